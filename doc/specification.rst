@@ -1,8 +1,289 @@
 lipper-ba specification
 =======================
 
-.. Seed sections. The window rules below are normative and are expanded in
-   place into the full specification.
+lipper-ba applies the MPDU status records of four Wi-Fi 7 radios to their
+block-ack windows and answers every trigger-based exchange with its
+multi-station block-ack (BA) contents and a retry list. Each radio is
+connected by its own link in each direction. The 8,192 windows live in a table
+in SDRAM, a session cache of 512 lines holds the working set, and the host
+processor opens and closes windows and reads counters over a gigabit Ethernet
+port. This document gives what you can observe at the links, at the host port
+and in the table. The ports themselves are listed in the interface
+description, and the registers in the register map.
+
+SN arithmetic, window sizes and the record rules are those of the section
+Window rules, which is normative.
+
+Link format
+-----------
+
+Lanes and bytes
+~~~~~~~~~~~~~~~
+
+Every link direction has two LVDS data pairs at 600 Mb/s and a forwarded
+300 MHz clock. Each pair carries one nibble per 150 MHz cycle, so a link moves
+one byte per cycle (1.2 Gb/s). Bits [3:0] of a byte travel on data pair 0 and
+bits [7:4] on data pair 1, bit 0 of each nibble first. The clock-to-data
+relationship at the pins is given in the timing budgets.
+
+A side that has nothing to send in data mode sends the idle byte. The sync
+byte starts every frame.
+
+=========  =====  ============================================
+Byte       Value  Use
+=========  =====  ============================================
+Sync       0xC3   first byte of a frame
+Idle       0x5A   fill between frames in data mode
+TS1        0x11   every byte of the TS1 training word
+TS2 A, B   0x3C,  alignment bytes of the TS2 training word
+           0xC3
+Locked     0xF0   lock state byte of TS2, receiver locked
+Unlocked   0x0F   lock state byte of TS2, receiver not locked
+=========  =====  ============================================
+
+Frames
+~~~~~~
+
+A frame is 36 bytes, sent in this order:
+
+======  =====  ==================================================
+Byte    Size   Content
+======  =====  ==================================================
+0       1      sync byte 0xC3
+1       1      frame type
+2..33   32     body, body byte 0 first
+34      1      CRC bits [15:8]
+35      1      CRC bits [7:0]
+======  =====  ==================================================
+
+Body bit ``8k + j`` is bit j of body byte k, so a multi-byte field is sent
+least significant byte first. The CRC is CRC-16/CCITT-FALSE (polynomial
+0x1021, initial value 0xFFFF, no reflection, no final XOR) over the type byte
+and the 32 body bytes. Note that, unlike the body, the CRC is sent high byte
+first. For example, an exchange end frame for exchange 5 with all other bits
+zero is ``C3 04 05 00 ... 00 88 73``.
+
+Frames can follow each other with no idle byte between them. Reserved bits
+are sent as zero and ignored on receipt.
+
+============  =====  ================  ===================================
+Type          Value  Direction         Body
+============  =====  ================  ===================================
+Recipient     0x01   radio to FPGA     one recipient status record
+Originator    0x02   radio to FPGA     one originator status record
+Trigger       0x03   radio to FPGA     trigger schedule of one exchange
+Exchange end  0x04   radio to FPGA     end of an exchange
+Link status   0x05   both              receiver state and counts
+BA station    0x11   FPGA to radio     first BA frame of one station
+BA continue   0x12   FPGA to radio     further bitmap bits of that station
+Retry list    0x13   FPGA to radio     up to two retry list entries
+============  =====  ================  ===================================
+
+A type that is not listed for the receiving direction is a framing error.
+
+Status records
+~~~~~~~~~~~~~~
+
+=========  ========  ====================================================
+Bits       Field     Meaning
+=========  ========  ====================================================
+[12:0]     handle    window handle assigned by the host
+[15:13]    reserved
+[27:16]    AID       station, checked against the window key
+[31:28]    TID       traffic identifier, checked against the window key
+[43:32]    base SN   SN of bitmap bit 0, a multiple of 64
+[47:44]    reserved
+[55:48]    exchange  exchange ID (recipient only, reserved in originator)
+[56]       last      last record of the exchange (recipient only)
+[63:57]    reserved
+[127:64]   bitmap A  received bitmap (recipient) or acknowledged bitmap
+                     (originator), bit i stands for SN ``base + i``
+[191:128]  bitmap B  attempted bitmap (originator only, reserved in
+                     recipient)
+[255:192]  reserved
+=========  ========  ====================================================
+
+A record whose base SN has any of bits [37:32] set is discarded and counted
+as stale (CR_STALE).
+
+Trigger schedule
+~~~~~~~~~~~~~~~~
+
+===============  ========  ================================================
+Bits             Field     Meaning
+===============  ========  ================================================
+[7:0]            exchange  exchange ID
+[12:8]           count     number of stations, 1 to 16
+[15:13]          length    BA bitmap length code, the same for every station
+[47:16]          reserved
+[48+13k +: 13]   handle k  window of station k, k from 0 to count - 1
+===============  ========  ================================================
+
+Length codes 0 to 4 stand for 64, 128, 256, 512 and 1,024 bits. Handles from
+index ``count`` upward are ignored. A schedule with a count of 0 or above 16,
+or a length code above 4, is discarded and counted in CR_FRAMING_ERR. It is a
+CRC-good frame, so it does not count towards loss of lock.
+
+Exchange end
+~~~~~~~~~~~~
+
+Bits [7:0] hold the exchange ID, and the rest of the body is reserved. The
+radio sends it when no recipient record can carry the last flag of an
+exchange. It has the same effect as a last flag.
+
+BA station and BA continue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =========  =====================================================
+Bits        Field      Meaning
+==========  =========  =====================================================
+[7:0]       exchange   exchange ID of the schedule
+[11:8]      index      station index k in the schedule
+[16:12]     count      station count of the schedule
+[17]        last       set in the frame of the last station (k = count - 1)
+[19:18]     status     0 OK, 1 missing, 2 closed, key mismatch or
+                       originator, 3 not used
+[31:20]     AID        window key
+[35:32]     TID        window key
+[47:36]     SSN        WinStart of the window
+[50:48]     length     length code of the schedule
+[63:51]     handle     handle k of the schedule
+[255:64]    bitmap     bitmap bits 0 to 191
+==========  =========  =====================================================
+
+Bitmap bit i is set when SN ``SSN + i`` has been received. Bits at and
+beyond the window size are zero. A BA continue frame carries the next 256
+bitmap bits of the same station, so body bit j of the c-th continue frame
+(c from 1) is bitmap bit ``192 + 256 (c - 1) + j``. Bits beyond the length
+are zero. The frames of one station for each length are:
+
+=================  ===  ===  ===  ===  =====
+Length (bits)      64   128  256  512  1024
+=================  ===  ===  ===  ===  =====
+BA station frames  1    1    1    1    1
+BA continue        0    0    1    2    4
+Total              1    1    2    3    5
+=================  ===  ===  ===  ===  =====
+
+A station whose status is not OK is sent as one BA station frame with AID,
+TID, SSN and bitmap zero and no continue frame.
+
+Retry list
+~~~~~~~~~~
+
+Entry e (0 or 1) occupies body bits ``[128e +: 128]``:
+
+=============  ========  ===============================================
+Bits of entry  Field     Meaning
+=============  ========  ===============================================
+[12:0]         handle    originator window
+[13]           valid     entry present
+[14]           drop      0 retry mask, 1 drop mask
+[15]           reserved
+[27:16]        base SN   SN of mask bit 0, the base SN of the record
+[63:28]        reserved
+[127:64]       mask      bit i stands for SN ``base + i``
+=============  ========  ===============================================
+
+Entry 0 is always valid. Entry 1 is valid only when the frame carries two
+entries.
+
+Link status
+~~~~~~~~~~~
+
+===========  ==========  ===================================================
+Bits         Field       Meaning
+===========  ==========  ===================================================
+[0]          locked      the sender's receiver is locked
+[1]          data mode   the sender is in data mode, always 1
+[7:2]        reserved
+[15:8]       FIFO level  records in the sender's receive FIFO for this link
+[47:16]      CRC errors  frames received with a bad CRC
+[79:48]      frames      CRC-good frames received
+[111:80]     overflow    records lost to a full receive FIFO
+[255:112]    reserved
+===========  ==========  ===================================================
+
+The counts run modulo 2^32 from the release of the sender's receive domain
+reset. The fields are for diagnostics, and a receiver takes no action on them.
+A link status frame is CRC-good, so it serves as a lock report during training.
+
+Training
+~~~~~~~~
+
+A side in training sends TS1 and TS2 alternately, each eight bytes long and
+never broken:
+
+====  =====================================================
+Word  Bytes in the order sent
+====  =====================================================
+TS1   11 11 11 11 11 11 11 11
+TS2   3C C3 3C C3 3C C3 L ~L
+====  =====================================================
+
+L is 0xF0 when the sender's receiver is locked and 0x0F when it is not, and
+~L is its complement. L is taken at the start of each TS2. A received TS2 is
+good when its first six bytes are as shown, L is 0xF0 or 0x0F and the last
+byte is the complement of L. Training is the same on both sides, so the radio
+follows the rules below exactly as the FPGA does.
+
+The receiver locks in three steps:
+
+1. Nibble alignment, each pair on its own. A pair is aligned when it delivers
+   eight consecutive nibbles of 0x1 (one TS1 word). If it has not done so
+   within 32 cycles, the receiver pulses the bit slip of that pair's gearing
+   once, discards 8 cycles and looks again. It keeps slipping until the pair
+   is aligned.
+2. Byte alignment and lane deskew. With both pairs aligned, the receiver
+   forms bytes from pair 0 (low nibble) and pair 1 (high nibble) with pair 1
+   delayed by one cycle, not delayed, or advanced by one cycle. It tries each
+   setting for 32 cycles and keeps the first one under which a good TS2
+   arrives. If no setting gives one, it returns to step 1.
+3. Lock. The receiver is locked after 4 consecutive good TS2 words under the
+   same setting. A TS2 that is not good before then returns it to step 2.
+
+A locked receiver parses idle bytes, frames and training words. It loses lock
+after 4 consecutive errors, and at once when its receive clock is lost. An
+error is a frame with a bad CRC or a framing error. Each frame that is CRC-good
+and each good training word clears the error run. A framing error is any of
+the following, counted once, after which the receiver looks for a frame or a
+training word from the next byte on:
+
+* a byte between frames that is not idle, sync, 0x11 or 0x3C,
+* a type byte that is not valid for the direction,
+* a TS1 or TS2 word that is not good.
+
+A frame with a bad CRC is dropped whole (36 bytes) and counted in CR_CRC_ERR.
+A receiver that loses lock goes back to step 1.
+
+Each side has two modes, training and data:
+
+==========  =========================================  ====================
+Mode        Leaves the mode when                       Goes to
+==========  =========================================  ====================
+training    its receiver is locked and it receives     data mode
+            a lock report: a good TS2 with L = 0xF0
+            or any CRC-good frame
+data        its receiver loses lock, or it receives a  training
+            good TS2 with L = 0x0F
+==========  =========================================  ====================
+
+The switch takes place at the next word or frame boundary of the sender. In
+data mode a side ignores TS1 words and TS2 words with L = 0xF0, because the
+other side may still be training after this side has seen its lock. A CRC-good
+frame counts as a lock report because the other side sends frames only once it
+is in data mode, where it sends no training words. Returning to training does
+not clear the lock of the receiver.
+
+A side in data mode sends a link status frame when 1,024 cycles have passed
+since the start of its previous one. Because BA frames go first and an
+exchange's BA stream is at most 80 frames (2,880 cycles), the gap between two
+link status frames never exceeds 1,024 + 36 + 2,880 = 3,940 cycles, within
+the required 4,096. A side in training therefore sees a lock report within
+4,096 cycles of the other side entering data mode.
+
+Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
+described in Link loss, flush and retrain.
 
 Window rules
 ------------
