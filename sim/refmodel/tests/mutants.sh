@@ -1,0 +1,45 @@
+#!/bin/bash
+# Reference model planted faults
+# Every fault below must make the unit tests fail.
+
+set -u
+out=${1:-build/tb/mutants}
+mkdir -p "$out"
+src=sim/refmodel/lipper_model.cpp
+
+faults=(
+  's/set_recip_bit(sn_add(ws, W + k), false);/;/'
+  's/set_orig_count(s, 0);/;/'
+  's/orig_count(s) < hdr.retry_limit/orig_count(s) <= hdr.retry_limit/'
+  's/int parity = __builtin_parityll(d) ^/int parity =/'
+  's/if (sn_ahead(top, hdr.high_sn)) hdr.high_sn = top;/hdr.high_sn = top;/'
+  's/r.set_field(64, 12, hdr.high_sn);/r.set_field(66, 12, hdr.high_sn);/'
+)
+
+caught=0
+missed=0
+n=0
+for f in "${faults[@]}"; do
+  n=$((n + 1))
+  sed "$f" $src > "$out/model_$n.cpp"
+  if cmp -s $src "$out/model_$n.cpp"; then
+    echo "fault $n: pattern not found ($f)"
+    missed=$((missed + 1))
+    continue
+  fi
+  cp sim/refmodel/lipper_model.hpp "$out/"
+  if ! g++ -std=c++17 -O2 -I"$out" -o "$out/tests_$n" "$out/model_$n.cpp" sim/refmodel/tests/model_tests.cpp; then
+    echo "fault $n: does not build"
+    missed=$((missed + 1))
+    continue
+  fi
+  if "$out/tests_$n" > "$out/tests_$n.log" 2>&1; then
+    echo "fault $n: not caught ($f)"
+    missed=$((missed + 1))
+  else
+    echo "fault $n: caught, $(grep -c '^FAIL' "$out/tests_$n.log") tests fail"
+    caught=$((caught + 1))
+  fi
+done
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]
