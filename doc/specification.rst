@@ -285,6 +285,55 @@ the required 4,096. A side in training therefore sees a lock report within
 Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
 described in Link loss, flush and retrain.
 
+Window record
+-------------
+
+The host opens a window under a 13-bit handle and gives the handle to the
+radio, which sends it in every record. The table is direct-mapped by handle.
+A window is 2,304 bits, stored as eight rows of 288 bits. Bits [255:0] of a
+row are data and bits [287:256] are four check bytes. Check byte k (row bits
+``[256 + 8k +: 8]``) protects data bits ``[64k +: 64]`` with the (72,64) code
+of the section ECC.
+
+Row 0 holds the header:
+
+==========  ============  ===================================================
+Bits        Field         Meaning
+==========  ============  ===================================================
+[12:0]      handle        handle of the window
+[27:16]     AID           key
+[31:28]     TID           key
+[32]        role          0 recipient, 1 originator
+[35:33]     size code     W = ``64 << size code``
+[38:36]     retry limit   originator only
+[39]        bad           an uncorrectable ECC error was found
+[43:40]     link mask     bit r set when radio r may send records for the
+                          window
+[59:48]     WinStart      first SN of the window
+[75:64]     high-water    high-water SN
+[80]        open          the window is open
+==========  ============  ===================================================
+
+All other bits of row 0 are reserved, written as zero and kept for
+per-station statistics. The other rows depend on the role:
+
+=====  =====================================  ===============================
+Row    Recipient (W up to 1,024)              Originator (W up to 256)
+=====  =====================================  ===============================
+1      bitmap positions 0 to 255              acknowledged bit of positions
+                                              0 to 255
+2..4   bitmap positions 256 to 1,023          unused, zero
+5..7   unused, zero                           attempt counts, 85 per row
+=====  =====================================  ===============================
+
+Storage is circular, so a window that advances never shifts a row. Exactly
+where each position and count lies is given in Window rules.
+
+Note that the count placement of Window rules has no place for position 255:
+``5 + 255 / 85`` is row 8, which does not exist. Until the package places it,
+the reference model keeps count 255 in row 4, bits [2:0], which originator
+windows leave unused. The design review record lists this as an open finding.
+
 Window rules
 ------------
 
@@ -349,3 +398,49 @@ A and the attempted bitmap T.
    each (retry and drop), carrying the handle, B and the mask.
 
 Retry limit 0 drops every unacknowledged attempt at once.
+
+Record outcomes
+~~~~~~~~~~~~~~~
+
+Every CRC-good status record is checked in this order and gets exactly one
+outcome:
+
+==================================  ===================  ==================
+Condition                           Outcome              Counter
+==================================  ===================  ==================
+base SN not a multiple of 64        discarded            CR_STALE
+window closed or marked bad         not applied          CR_CLOSED
+AID, TID or role does not match     not applied          CR_KEY_MISMATCH
+(a recipient record for an
+originator window, or the reverse)
+no bit inside the window            changes nothing      CR_STALE
+otherwise                           applied              CR_RECORDS
+==================================  ===================  ==================
+
+An originator record that is applied but also names SNs outside its window
+is counted in CR_STALE as well. Each counter counts the record once, on the
+radio that sent it. The last flag of a recipient record ends its exchange
+whatever the record's outcome.
+
+A few points of the rules above need saying plainly:
+
+* Unacknowledged (originator step 5) means that the position's acknowledged
+  bit is still 0 after step 4. An SN that was acknowledged or dropped earlier
+  goes into neither mask, even when it is attempted again.
+* The attempt count of a position saturates at 7, so a retry limit of 7 drops
+  an MPDU on its seventh failed attempt. Limits 0 and 1 both drop at the first
+  failed attempt.
+* The hole search of originator step 6 runs over at most 256 positions and
+  wraps around row 1. When the high-water SN is not raised, H' is H.
+* Because positions ``H + 1`` to ``H'`` are all initialized, a first attempt
+  below the high-water SN never inherits the acknowledged bit or count of the
+  MPDU that used its position 256 SNs earlier.
+* SNs wrap at 4096, which is a multiple of both 1,024 and 256, so a position
+  never changes when its SN wraps.
+
+Opening a window sets its header from the host's command, clears ``bad`` and
+every bitmap, acknowledged and count bit, sets ``open`` and makes the
+high-water SN ``WinStart - 1``. An open with a size code above 4 (recipient)
+or 2 (originator) is refused and changes nothing. Closing a window clears
+``open`` and keeps the rest. A window marked bad stays bad until it is opened
+again.
