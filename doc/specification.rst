@@ -444,3 +444,63 @@ high-water SN ``WinStart - 1``. An open with a size code above 4 (recipient)
 or 2 (originator) is refused and changes nothing. Closing a window clears
 ``open`` and keeps the rest. A window marked bad stays bad until it is opened
 again.
+
+Ordering
+--------
+
+Every operation on a window passes one pipeline in the engine clock, and the
+order in which its arbiter (stage S0) grants operations for one handle is the
+order in which they take effect. The rules below say which orders you can
+rely on.
+
+============================  ==============================================
+Between                       Order
+============================  ==============================================
+records of one radio for one  arrival order at the link pins
+window
+records of one radio for      free. A record that misses waits in its
+different windows             radio's miss queue while later records that hit
+                              go ahead (hit under miss).
+records of different radios   S0 grant order, free with respect to the pins.
+for one window                A multi-link window can receive records on any
+                              of the radios in its link mask.
+a host session command and a  S0 grant order. A record whose first byte
+record for its window         reaches the pins after the host port has sent
+                              the command's response is applied after the
+                              command. A record applied before the command
+                              was written to the host port is applied before
+                              it. In between the order is free, because a
+                              record can wait in a miss queue.
+============================  ==============================================
+
+Records for one window are therefore applied in each radio's own order, and
+the testbench drives its reference model in the engine's commit order.
+
+Handle lock
+~~~~~~~~~~~
+
+An operation locks its handle from its grant at S0 until its last row write
+at S6, and S0 grants no other operation for a locked handle. Operations for
+other handles are granted every cycle. A record that touches several rows
+(clears of entering positions, initialization of attempt counts) is planned at
+S2 and expanded into at most four row operations. The first replaces the
+granted operation, and the others are inserted at S0 ahead of every requester
+in the following cycles, under the same lock. A BA read is expanded the same
+way and returns one consistent window.
+
+A record is therefore atomic. No requester can see the window between a
+record's header update and its last row write, and no operation reads a row
+that an older operation of the same handle has yet to write.
+
+The lock replaces the row and header forwarding of the plan, in which an
+operation read the newest row and hot header from stages S4 to S6 through a
+forwarding mux. Forwarding kept single-row operations correct, but other
+requesters could be granted between a record's header update and its row
+clears, and read cleared positions as still set. The mux also sat in the
+S5 to S6 loop that limits the engine clock. The lock costs a gap of about
+seven cycles between two operations for one handle, against at least eleven
+cycles between records for one window under the specified load (Load and
+budgets).
+
+Where two requests for one window or resource can meet, the interface
+description gives the outcome.
