@@ -467,9 +467,9 @@ for one window                A multi-link window can receive records on any
 a host session command and a  S0 grant order. A record whose first byte
 record for its window         reaches the pins after the host port has sent
                               the command's response is applied after the
-                              command. A record applied before the command
-                              was written to the host port is applied before
-                              it. In between the order is free, because a
+                              command. A record applied before the request
+                              frame carrying the command reaches the host
+                              port is applied before it. In between the order is free, because a
                               record can wait in a miss queue.
 ============================  ==============================================
 
@@ -504,3 +504,154 @@ budgets).
 
 Where two requests for one window or resource can meet, the interface
 description gives the outcome.
+
+Session cache
+-------------
+
+The cache holds 512 lines in 128 sets of four ways. The set of handle h is
+``h[6:0] ^ {0, h[12:7]}``, and the tag is ``h[12:7]``. Each way has a line
+state, a protection count and the hot header fields of row 0.
+
+Line states
+~~~~~~~~~~~
+
+=========  ===================================================================
+State      Meaning
+=========  ===================================================================
+invalid    holds no window
+filling    reserved for a handle whose fill is under way
+clean      equal to the table
+dirty      changed since it was filled
+leaving    its rows are being copied into a write-back entry
+=========  ===================================================================
+
+=========  ===========================================  ====================
+From       Event                                        To
+=========  ===========================================  ====================
+invalid    chosen for a miss                            filling
+clean      chosen as victim for a miss                  filling
+dirty      chosen as victim for a miss                  leaving
+leaving    last of the eight rows copied                filling
+filling    fill installed from SDRAM                    clean
+filling    fill served from a write-back entry          dirty
+clean      an operation changes the line                dirty
+dirty      written back by the flush walk, and it       clean
+           stays cached
+clean,     flushed, used by the flushed radio alone     invalid
+dirty
+=========  ===========================================  ====================
+
+A victim is an invalid way if the set has one, otherwise the pseudo-LRU choice
+among the clean and dirty ways whose protection count is zero. A way is never
+chosen while a write-back entry for its own handle exists. A miss whose set
+has no possible victim waits in the line engine until one of the set's fills
+completes.
+
+Misses and the miss queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record that misses is answered "miss" (RS_MISS) after the cache has
+requested its fill, or found one already under way. The window unit parks it
+in its miss queue of 8 entries. Later records of that radio for the same
+handle park behind it, in order. Records for other handles go ahead. The
+cache sends a wake for the handle when its line becomes valid or when a
+write-back entry that refused merges is freed, and the window unit then
+reissues the parked records of that handle in order. A reissued record can
+miss again, and is parked again in its place. Only while the miss queue is
+full does the window unit stop reading its receive FIFO.
+
+Fills and priorities
+~~~~~~~~~~~~~~~~~~~~
+
+There are four fill entries and four write-back entries. The SDRAM controller
+serves demand fills first, then write-backs in the order they were issued,
+then prefetch fills. At most four prefetch fills are in flight. When all four
+fill entries hold prefetch fills, a demand fill takes the first entry that is
+freed, which costs it no more than the transfer in progress. A prefetch and a
+demand fill for one handle are one fill, which keeps the priority of the
+request that started it.
+
+A completed fill is installed at the highest S0 priority, eight row writes
+under the handle lock. Rows with an uncorrectable error are installed as read,
+and the window is marked bad.
+
+Write-back and merge
+~~~~~~~~~~~~~~~~~~~~
+
+At any time exactly one copy of a window takes updates: its cache way, a
+write-back entry, or the table.
+
+1. A dirty victim is copied row by row into a free write-back entry under the
+   handle lock, and its way is then reserved for the new handle. The write
+   command is sent after all eight rows are in the entry.
+2. A record for a handle whose line sits in a write-back entry is applied to
+   the entry (a merge, CG_MERGES).
+3. A merge after the write command was issued sets the entry's
+   merged-after-issue bit. When the completion returns with the bit set, the
+   whole line is written again (CG_REWRITES). An entry is rewritten at most
+   once. From the issue of its rewrite the entry takes no merges, and records
+   for its handle are answered "miss" and park until the rewrite completes and
+   frees the entry. Their wake then leads to a normal fill from the table.
+4. A fill for a handle that sits in a write-back entry is served from the
+   entry, never from SDRAM. The way is installed dirty, the entry takes no
+   further merges, and a rewrite it still owes is cancelled, because the way
+   will be written back itself. Records for the handle park until the way is
+   valid.
+5. The entry is freed by the completion of its last write.
+
+Rule 3 bounds the time an entry can be held. Without it, four windows that
+keep receiving records could hold all four entries forever, and no other
+dirty line could leave.
+
+Protection
+~~~~~~~~~~
+
+Each window has a protection count from 0 to 8, the number of open exchanges
+that name it. A trigger schedule raises the count of every window it names by
+one (and prefetches the windows that miss), and the end or abort of the
+exchange lowers it again. A line is evicted only while its count is zero.
+
+At most three ways of a set have a non-zero count, so a miss can always choose
+a victim once its set's fills complete. A window that would be the fourth goes
+to the overflow store, which holds 16 lines and is searched by handle at S2
+(CG_OVF_INSTALLS). When the overflow store is full, or a count would pass 8,
+the protect is refused, the window stays as it was, and CG_UNPROTECTED counts
+the event. The trigger tracker lowers a count only for the protects that
+succeeded. A window in the overflow store whose count returns to zero leaves
+it the way an eviction does.
+
+A window named by two open exchanges therefore stays protected until both are
+answered or aborted.
+
+ECC
+~~~
+
+Each 64-bit word of a row has a check byte of an extended Hamming (72,64)
+code. Data bit i takes code position P(i), the i-th number from 3 upward that
+is not a power of two, so data bits fill positions 3 to 71. Check bit j
+(j < 7) is the XOR of the data bits whose position has bit j set, and check
+bit 7 is the XOR of all 64 data bits and check bits 0 to 6. The check bytes
+are generated when a line is written to SDRAM. The check bytes held in the
+cache are not kept up to date.
+
+When a row is read from SDRAM, each word's syndrome S (7 bits, the received
+check bits 0 to 6 XOR the ones recomputed from the received data) and its
+overall parity Q (XOR of all 72 bits) decide:
+
+====  ========  ===============================================  ==========
+Q     S         Action                                           Result
+====  ========  ===============================================  ==========
+0     0         none                                             good
+1     0         check bit 7 was wrong, data used as read         corrected
+1     1..71     flip the bit at position S (a data bit, or a     corrected
+                check bit if S is a power of two)
+1     72..127   none                                             uncorrect.
+0     not 0     none                                             uncorrect.
+====  ========  ===============================================  ==========
+
+A row with at least one corrected word and no uncorrectable word counts once
+in CG_ECC_CORR. A row with an uncorrectable word counts once in CG_ECC_UNCORR,
+marks the window bad and raises the host interrupt (see the register map). A
+bad window takes no record (CR_CLOSED) and its BA station is sent as missing.
+It is written back with ``bad`` set, so it stays bad in the table until the
+host opens it again.
