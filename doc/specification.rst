@@ -638,16 +638,16 @@ When a row is read from SDRAM, each word's syndrome S (7 bits, the received
 check bits 0 to 6 XOR the ones recomputed from the received data) and its
 overall parity Q (XOR of all 72 bits) decide:
 
-====  ========  ===============================================  ==========
-Q     S         Action                                           Result
-====  ========  ===============================================  ==========
-0     0         none                                             good
-1     0         check bit 7 was wrong, data used as read         corrected
-1     1..71     flip the bit at position S (a data bit, or a     corrected
+====  ========  ============================================  ==============
+Q     S         Action                                        Result
+====  ========  ============================================  ==============
+0     0         none                                          good
+1     0         check bit 7 was wrong, data used as read      corrected
+1     1..71     flip the bit at position S (a data bit, or a  corrected
                 check bit if S is a power of two)
-1     72..127   none                                             uncorrect.
-0     not 0     none                                             uncorrect.
-====  ========  ===============================================  ==========
+1     72..127   none                                          uncorrectable
+0     not 0     none                                          uncorrectable
+====  ========  ============================================  ==============
 
 A row with at least one corrected word and no uncorrectable word counts once
 in CG_ECC_CORR. A row with an uncorrectable word counts once in CG_ECC_UNCORR,
@@ -655,3 +655,76 @@ marks the window bad and raises the host interrupt (see the register map). A
 bad window takes no record (CR_CLOSED) and its BA station is sent as missing.
 It is written back with ``bad`` set, so it stays bad in the table until the
 host opens it again.
+
+Table in SDRAM
+--------------
+
+The table is held in one 128 Mbit x32 SDR SDRAM of 4 banks, 4,096 rows and
+256 columns, clocked at 133.33 MHz (7.5 ns). Window h has a slot of 128 words
+at word address ``h * 128`` (512 bytes):
+
+==============  ==========================================================
+Slot words      Content
+==============  ==========================================================
+9r + k (k < 8)  row r, bits ``[32k + 31 : 32k]``
+9r + 8          row r, bits [287:256] (the four check bytes)
+72 to 127       unused, never written
+==============  ==========================================================
+
+Word w of slot h is at bank ``h[1:0]``, row ``{00, h[12:3]}`` and column
+``{h[2], w[6:0]}``, so one SDRAM row holds two slots and consecutive handles
+lie in different banks. Only rows 0 to 1,023 of each bank are used. An open
+never reads the table. The new window is installed in a way as a dirty line.
+
+Controller timing
+~~~~~~~~~~~~~~~~~
+
+The controller writes whole 32-bit words only. One DQM pin drives all four
+byte masks. It is held high from reset until initialization ends and low
+after. The controller uses these settings, in cycles of 7.5 ns:
+
+===================================  ======  ======================
+Parameter                            Cycles  Part limit
+===================================  ======  ======================
+CAS latency                          3
+tRCD, ACTIVE to READ or WRITE        3       20 ns min
+tRP, PRECHARGE period                3       20 ns min
+tRAS, ACTIVE to PRECHARGE            6       45 ns min, 100 us max
+tRC, ACTIVE to ACTIVE in one bank    9       67.5 ns min
+tRFC, AUTO REFRESH period            9       67.5 ns min
+tRRD, ACTIVE to ACTIVE across banks  2       15 ns min
+tWR, last write data to PRECHARGE    2       15 ns min
+tMRD, mode register to next command  2       2 cycles min
+refresh interval                     1,950   15.625 us max
+===================================  ======  ======================
+
+The mode register is loaded with 0x033: burst length 8, sequential, CAS
+latency 3, burst writes. A line is nine back-to-back bursts of 8 words in one
+open row. A fill issues ACTIVE, then READ every 8 cycles from cycle 3, and
+receives words 0 to 71 in cycles 6 to 77. A write-back issues ACTIVE, then
+WRITE every 8 cycles from cycle 3 with its data in cycles 3 to 74, and
+precharges no earlier than cycle 76. Every transfer closes its row, either
+with PRECHARGE or with auto precharge on its last burst. The next transfer may
+activate another bank while the current one is still moving data. DQ is idle
+for at least one cycle between read data and write data. A transfer takes
+about 82 cycles (615 ns) with its overheads, and a swap (write-back and fill)
+about 1.23 us.
+
+AUTO REFRESH is issued every 1,950 cycles (14.6 us), after the transfer in
+progress, so the longest interval is 1,950 + 82 = 2,032 cycles (15.2 us). All
+4,096 rows are then refreshed within 60 ms, which leaves 4 ms of the 64 ms
+allowed. Refresh costs under 1 % of the bus.
+
+Initialization
+~~~~~~~~~~~~~~
+
+When the sdram_clk domain leaves reset, the controller:
+
+1. holds CKE high with NOP commands for 26,667 cycles (200 us),
+2. issues PRECHARGE with A10 high (all banks) and waits tRP,
+3. issues 8 AUTO REFRESH commands, each followed by tRFC,
+4. loads the mode register (BA 00, A 0x033) and waits tMRD,
+5. starts its refresh timer and accepts commands from the engine.
+
+During its reset, CS# is high, CKE is low and DQ is not driven. Until step 5
+the command FIFO from the engine is not read.
