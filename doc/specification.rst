@@ -728,3 +728,102 @@ When the sdram_clk domain leaves reset, the controller:
 
 During its reset, CS# is high, CKE is low and DQ is not driven. Until step 5
 the command FIFO from the engine is not read.
+
+Exchanges, block acks and retries
+---------------------------------
+
+Trigger tracker
+~~~~~~~~~~~~~~~
+
+Each radio has a trigger tracker with two exchange slots. A valid trigger
+schedule opens an exchange in a free slot (CR_TRIGGERS) and protects each
+window it names, which prefetches the windows that miss. The tracker keeps,
+for each station, whether its protect succeeded.
+
+An exchange ends when a recipient record with its exchange ID and the last
+flag set, or an exchange end frame with its ID, is read from the receive FIFO.
+An end for an ID that is not open is ignored.
+
+An open exchange that has not ended is aborted in these cases:
+
+=================================================  =================
+Case                                               Counter
+=================================================  =================
+a schedule arrives while both slots are in use     CR_ABORT_SUPER
+(the older exchange is aborted)
+a schedule arrives with the ID of an open          CR_ABORT_SUPER
+exchange (the open one is aborted)
+a later exchange of the same radio ends, because   CR_ABORT_SUPER
+a radio's exchanges end in the order of their
+schedules
+no record with its ID has arrived for the abort    CR_ABORT_TIME
+interval, counted from the schedule or from the
+latest such record (default 6 ms, longer than the
+longest trigger-based PPDU)
+its link drops                                     CR_ABORT_TIME
+=================================================  =================
+
+An aborted exchange sends no BA frame and releases its protects. Records that
+carry its ID are still applied. Exchange IDs are compared for equality only.
+
+BA builder
+~~~~~~~~~~
+
+The BA builder of a radio starts on an ended exchange once every record with
+its ID that arrived before the end has been completed by the pipeline, so that
+none is in flight or parked in the miss queue. Records for other exchanges and
+other windows do not hold it. One exchange is answered at a time.
+
+The builder reads the scheduled windows in schedule order, one BA read each
+at the highest S0 priority after fill installs. A BA read returns the header
+and the rows that hold the schedule's length from WinStart, all under one
+lock. The builder shifts the rows so that bitmap bit i is the position of SN
+``WinStart + i`` (a funnel shift over two rows), sets bits at and beyond the
+window size to zero, and writes the station's frames (see BA station and BA
+continue) to its BA queue. A length of 1,024 bits needs five row reads,
+because the first and last bits share the row of WinStart.
+
+===========================================  ==========
+Window at the BA read                        Status
+===========================================  ==========
+open recipient window, cached, not bad       0, OK
+not cached (the read misses), or bad         1, missing
+closed, or an originator window              2
+===========================================  ==========
+
+A BA read that misses starts a fill but the builder does not wait for it,
+because a fill takes longer than the stream allows. The builder starts a
+station only while its BA queue holds at most 4 frames, so that four builders
+starting together share the pipeline and every stream stays ahead of its link.
+When the last station's frames are queued, the exchange is answered and its
+protects are released. Each BA frame queued counts in CR_BA_FRAMES.
+
+CR_LATE_BA counts an exchange whose first BA frame is queued more than 120
+engine cycles after the frame that ended it was read from the receive FIFO.
+Past that point the first frame can reach the pins later than 2 us after the
+ending record (see Load and budgets).
+
+Retry list
+~~~~~~~~~~
+
+An applied originator record with a non-empty retry mask or drop mask makes a
+retry list entry for each, the retry entry first. The window unit packs
+entries two to a frame in the order the records completed. An entry that has
+waited 64 engine cycles without a partner is sent alone. Each frame queued
+counts in CR_RETRY_FRAMES. A frame that finds the retry queue full (64 frames)
+is dropped, and CR_RETRY_DROP counts each entry in it.
+
+Framer
+~~~~~~
+
+At every frame boundary the transmitter sends, in this order of priority:
+
+1. the next frame of the BA queue,
+2. a link status frame, if one is due,
+3. the next frame of the retry queue,
+4. idle bytes.
+
+A frame, once started, is never broken, so a BA waits at most one frame time
+(36 cycles, 240 ns). Because of the builder's run-ahead, the frames of an
+exchange follow each other with no idle byte between them, from the first
+station frame to the frame of the last station.
