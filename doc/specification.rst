@@ -827,3 +827,118 @@ A frame, once started, is never broken, so a BA waits at most one frame time
 (36 cycles, 240 ns). Because of the builder's run-ahead, the frames of an
 exchange follow each other with no idle byte between them, from the first
 station frame to the frame of the last station.
+
+Host port
+---------
+
+The host processor is connected MAC to MAC over RGMII at 1000 Mb/s, with no
+PHY and no MDIO. The host port accepts every frame of EtherType 0x88B5 whatever
+its destination address. A request frame carries a list of register
+operations, and each good request gets exactly one response frame. All
+multi-byte fields are big-endian. Offsets count from the first byte of the
+destination address:
+
+=============  =====  ======================================================
+Offset         Size   Field
+=============  =====  ======================================================
+0              6      destination address
+6              6      source address
+12             2      EtherType 0x88B5
+14             2      sequence number
+16             2      count N of operations, 1 to 187
+18 + 8n        1      operation n: op code, 0x01 read, 0x02 write
+19 + 8n        3      operation n: register address [23:0]
+22 + 8n        4      operation n: data [31:0], ignored in a read request
+18 + 8N        any    padding to the minimum frame length, ignored
+last 4         4      FCS
+=============  =====  ======================================================
+
+The response swaps the two addresses, repeats the sequence number, the count,
+and every op code and address, and carries the data read, or the data written
+for a write. It is padded to the minimum frame length. Registers and their
+addresses are listed in the register map.
+
+The host port checks a whole request before it executes any operation of it:
+
+=============================================  =====================
+Request                                        Result
+=============================================  =====================
+bad FCS                                        dropped, CG_HOST_FCS_ERR
+other EtherType, shorter than 64 or longer     dropped, CG_HOST_BAD
+than 1,518 bytes, N outside 1 to 187, frame
+too short for N, unknown op code
+arrives while two requests are waiting         dropped, CG_HOST_BAD
+good                                           executed, answered,
+                                               CG_HOST_FRAMES
+=============================================  =====================
+
+Requests are executed in arrival order and the operations of one request in
+list order. An operation starts when the one before it has finished, and the
+response is sent when the last has finished.
+
+Session commands
+~~~~~~~~~~~~~~~~
+
+A session command is started by a register write (see the register map) and
+is finished when it has completed in the cache pipeline. It passes S0 as the
+host requester, under the handle lock, so it is ordered with records as given
+in Ordering. Each command counts in CG_SESSION_CMDS.
+
+=============  ==============================================================
+Command        Effect
+=============  ==============================================================
+open           creates the window with the given header (Window record)
+close          clears ``open``. Later records are counted in CR_CLOSED, and a
+               BA station for the window has status 2.
+read window    returns the data bits of one row as left by every operation
+               granted before it. A window that is not cached is filled
+               first.
+flush radio    runs the flush walk for one radio (Link loss, flush and
+               retrain) without dropping its link
+=============  ==============================================================
+
+Counters
+~~~~~~~~
+
+Every counter is 32 bits and wraps. Radio r's counters are at index
+``16 r + item``, and the shared counters at 64 to 79:
+
+=====  ===============  ==================================================
+Index  Name             Counts
+=====  ===============  ==================================================
+0      CR_RECORDS       status records applied
+1      CR_CRC_ERR       frames with a bad CRC
+2      CR_FIFO_OVF      records lost to a full receive FIFO
+3      CR_PARTIAL_DROP  partial frames dropped at a link drop
+4      CR_LATE_BA       exchanges whose BA started late
+5      CR_ABORT_TIME    exchanges aborted by time-out or link drop
+6      CR_ABORT_SUPER   exchanges aborted as superseded
+7      CR_LINK_DROP     exits from data mode
+8      CR_RETRY_DROP    retry entries lost
+9      CR_KEY_MISMATCH  records with a wrong AID, TID or role
+10     CR_STALE         stale or out-of-window records
+11     CR_CLOSED        records for a closed or bad window
+12     CR_BA_FRAMES     BA frames queued
+13     CR_RETRY_FRAMES  retry frames queued
+14     CR_TRIGGERS      trigger schedules accepted
+15     CR_FRAMING_ERR   framing errors and invalid schedules
+64     CG_HITS          operations that found their window cached
+65     CG_MISSES        operations answered "miss"
+66     CG_EVICTIONS     lines evicted
+67     CG_MERGES        records applied to a write-back entry
+68     CG_REWRITES      merged-after-issue rewrites
+69     CG_UNPROTECTED   protects refused
+70     CG_OVF_INSTALLS  windows placed in the overflow store
+71     CG_DEMAND_FILLS  demand fills started
+72     CG_PREFETCHES    prefetch fills started
+73     CG_ECC_CORR      rows read with a corrected error
+74     CG_ECC_UNCORR    rows read with an uncorrectable error
+75     CG_HOST_FRAMES   requests answered
+76     CG_HOST_FCS_ERR  requests with a bad FCS
+77     CG_HOST_BAD      requests dropped for another reason
+78     CG_SESSION_CMDS  session commands
+79     CG_PIPE_SLOTS    pipeline issue slots used
+=====  ===============  ==================================================
+
+A frame received with a bad CRC while the receive FIFO is full counts only in
+CR_CRC_ERR. CR_FIFO_OVF can only count if the specified load is exceeded.
