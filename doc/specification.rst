@@ -942,3 +942,264 @@ Index  Name             Counts
 
 A frame received with a bad CRC while the receive FIFO is full counts only in
 CR_CRC_ERR. CR_FIFO_OVF can only count if the specified load is exceeded.
+
+Link loss, flush and retrain
+----------------------------
+
+A link drops when its side of the FPGA leaves data mode, for any of the
+reasons in Training, when its receive clock is lost, or when a reset takes
+either direction of the link down. The link supervisor declares a receive
+clock lost when it has seen no edge of it for 64 engine cycles (0.71 us), and
+releases the receive domain from reset once the clock has run again for 1,024
+engine cycles (11.4 us). A drop of radio r has these effects, while the other
+three links run on without a stall:
+
+1. CR_LINK_DROP counts the drop. A frame partly received is dropped and
+   counted in CR_PARTIAL_DROP. Records that were complete and CRC-checked
+   before the drop are applied.
+2. The receive FIFO is reset as a pair. The engine side reads up to the last
+   write pointer it has synchronized, resets its read pointer, and only then
+   releases the receive side, which starts writing at zero.
+3. The open exchanges of radio r are aborted (CR_ABORT_TIME). The BA and retry
+   queues are emptied after the frame on the wire, and each retry entry
+   discarded counts in CR_RETRY_DROP.
+4. The flush walk visits every cached and overflow line. It writes back each
+   dirty line whose link mask includes r, and invalidates each line whose link
+   mask is r alone, after its write-back. Lines that other radios also use stay
+   cached, clean. The walk has the lowest S0 priority, uses at most two
+   write-back entries, and starts a write-back only when no fill is waiting at
+   the SDRAM controller, so that the other radios' misses go first.
+5. The link trains again. Records that arrive once it is back in data mode are
+   applied as usual, also while the walk is still running.
+
+The host's flush radio command runs step 4 alone.
+
+Resets
+~~~~~~
+
+Every clock domain has its own reset synchronizer, and each reset can be
+asserted alone. While a reset is asserted, no interface of that domain accepts
+a transfer, and an interface that crosses to another domain holds ready low on
+both sides. From the first cycle after the reset ends, each interface either
+takes a whole transfer or holds ready low, and never takes part of one.
+
+=============  ==============================================================
+Reset alone    Outcome
+=============  ==============================================================
+rx_clk r       Link r drops as above. The receiver ignores its pins, and after
+               the release it restarts nibble alignment.
+tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
+               held at a constant level, so the radios lose lock too. After
+               the release both transmitters start in training.
+tx_clk_right   The same for radios 2 and 3.
+engine_clk     Every engine state is lost: cached and overflow lines (dirty
+               ones included), write-back entries, miss queues, exchanges and
+               counters. All four receive FIFOs and transmit queues are reset
+               as pairs, so every link drops. The SDRAM controller finishes
+               its transfer in progress, discards its queued commands and
+               keeps refreshing. The host port drops requests. After the
+               release the table can hold older versions of windows, so the
+               host must open every window again.
+sdram_clk      The controller stops, with CS# high and CKE low, and runs its
+               initialization after the release. The engine keeps its fill and
+               write-back entries, reissues every command that had no
+               completion, and goes on applying records to cached lines while
+               misses wait. The table keeps its contents if the reset and the
+               initialization last under 4 ms together.
+host_clk       A request being received is dropped, and a response being sent
+               is cut short, so the host sees a bad FCS. An operation already
+               passed to the engine finishes there and its response is
+               discarded. Counters and windows are kept.
+board (rst_n)  Every domain is reset. The SDRAM is initialized, the cache is
+               empty, the counters are zero and the links train. The table is
+               not cleared, so the host must open every window again before
+               the radios use it.
+=============  ==============================================================
+
+Load and budgets
+----------------
+
+Every rate in this document rests on the specified load below. A load above it
+can back up a link, and any record or entry that is lost then is counted.
+
+===========================  ===============================================
+Item                         Specified load
+===========================  ===============================================
+status records               4.0 M frames/s on each of the four links at
+                             once, schedules and exchange ends included
+record mix, worst case       all originator, every record raising the
+                             high-water SN across rows (4 slots)
+record mix, recipient        1.25 slots per record on average (one record in
+                             four clears a further row after a window jump)
+records for one window       at most one every 11 engine cycles (one window
+                             at full rate on two links)
+exchanges                    at least 50 us apart per radio, 16 stations,
+                             1,024-bit bitmaps
+retry list entries           at most one per originator record, evenly
+                             spread
+line swaps                   400,000/s in total, of which at most 100,000/s
+                             are demand fills, which come in bursts of at
+                             most 8 over all radios
+host                         at most 1 M pipeline operations/s
+===========================  ===============================================
+
+Pipeline issue slots
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline issues one operation per engine cycle, 90 M slots/s.
+
+=========================================  ==============  ==============
+Use                                        Originator      Recipient
+=========================================  ==============  ==============
+records, 16 M/s at 4 or 1.25 slots         64.0 M          20.0 M
+BA reads, 4 x 20 k x 16 x 5                6.4 M           6.4 M
+protects, 4 x 20 k x 16                    1.3 M           1.3 M
+unprotects                                 1.3 M           1.3 M
+fill installs, 400 k x 8                   3.2 M           3.2 M
+eviction reads, 400 k x 8                  3.2 M           3.2 M
+reissued records after a miss              0.4 M           0.4 M
+host                                       1.0 M           1.0 M
+total                                      80.8 M (90 %)   36.8 M (41 %)
+=========================================  ==============  ==============
+
+Evictions, host commands and the flush walk rank below the window units at
+S0. In the worst case 13.4 M slots/s are left over for them, against the
+4.2 M they need.
+
+Output link
+~~~~~~~~~~~
+
+Each link carries 150 MB/s.
+
+=================================================  =============
+Traffic                                            Rate
+=================================================  =============
+BA, 16 stations x 5 frames x 36 bytes per 50 us    57.6 MB/s
+retry, 2 M frames/s x 36 bytes                     72.0 MB/s
+link status, 36 bytes per 1,024 cycles             5.3 MB/s
+total                                              134.9 MB/s (90 %)
+=================================================  =============
+
+During one BA stream (80 frames, 19.2 us) retry frames queue at 2 M/s, so the
+retry queue holds at most 39 frames of its 64. They drain at about 2 M
+frames/s before the next exchange.
+
+SDRAM
+~~~~~
+
+400,000 swaps/s move ``400 k x 2 x 288 bytes = 230 MB/s``. At 1.23 us per swap
+the controller can do about 810,000 swaps/s, so it is busy 49 % of the time.
+
+Demand fill wait
+~~~~~~~~~~~~~~~~
+
+A demand fill waits at most for:
+
+==============================================================  ========
+Item                                                            Time
+==============================================================  ========
+the transfer in progress                                        0.62 us
+7 demand fills ahead, each with the write-back of its victim    8.61 us
+its own victim's write-back and its fill                        1.23 us
+install and reissue of the parked record, 20 cycles             0.22 us
+total                                                           10.7 us
+==============================================================  ========
+
+Prefetch fills never go ahead of a demand fill, apart from the one in
+progress, and flush write-backs wait for every fill.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The receive FIFO fills only while its radio's miss queue is full, for at most
+the wait of the oldest parked record (10.7 us), in which 43 records arrive at
+4 M/s. With up to 8 more that arrive while records wait for their S0 grant,
+the FIFO holds at most 51 of its 128 records.
+
+Response deadline
+~~~~~~~~~~~~~~~~~
+
+The chain below counts from the first byte of the last record, so it also
+holds when the deadline is taken from the record's last bit.
+
+=============================================================  ======  ========
+Step                                                           Cycles  Time
+=============================================================  ======  ========
+last record on the input pins, 36 bytes                        36 rx   240 ns
+input gearing, deskew, CRC check, write pointer published      6 rx    40 ns
+FIFO crossing, synchronizer and registered read                4 eng   44 ns
+window unit decode                                             2 eng   22 ns
+wait at S0: a fill install (8), the first reads of three       45 eng  500 ns
+other builders (15), three other window units (12), the
+handle lock (10)
+record through S0 to S6, four row operations                   10 eng  111 ns
+tracker sees the completion and starts the builder             2 eng   22 ns
+first BA read waits behind a fill install and three builders   23 eng  256 ns
+BA read of the header and two rows, shift, frame queued        12 eng  133 ns
+BA queue crossing                                              5 tx    33 ns
+framer waits for the frame in progress                         36 tx   240 ns
+output gearing to the pins                                     4 tx    27 ns
+total                                                                  1.67 us
+=============================================================  ======  ========
+
+The engine's part, from decode to the queued frame, is 94 cycles. The
+CR_LATE_BA threshold of 120 cycles leaves 624 ns for the parts outside the
+engine, within 2 us. A station of 1,024 bits needs at most about 60 cycles
+(0.67 us) to read and queue, while the 4 frames that the builder keeps ahead
+take 0.96 us to send, so the stream has no gap.
+
+Queues and FIFOs
+~~~~~~~~~~~~~~~~
+
+=================================  =======================  ===============
+Queue                              Depth                    Worst use
+=================================  =======================  ===============
+receive FIFO, per radio            128 records (512 x 72)   51 records
+miss queue, per radio              8 records                full stops the
+                                                            FIFO reads
+BA queue, per radio                16 frames                9 frames
+retry queue, per radio             64 frames                39 frames
+exchange slots, per radio          2                        2
+fill entries                       4
+write-back entries                 4
+prefetch fills in flight           4
+overflow store                     16 lines
+SDRAM commands and completions     16 each                  8
+host requests waiting              2 frames of 1,518 bytes
+host responses waiting             2 frames of 1,518 bytes
+=================================  =======================  ===============
+
+Resources
+~~~~~~~~~
+
+The figures below are the estimates of the requirements, not synthesis
+results.
+
+================================================  =====  ==========  ======
+Unit                                              Count  LUTs each   RAMs
+                                                                     each
+================================================  =====  ==========  ======
+link receiver: gearing, alignment, parser, FIFO   4      1,300       2
+link transmitter: framer, gearing, queues         4      900         2
+window datapath: bitmap, advance, hole search,    4      5,500       3
+retry state
+trigger tracker and BA builder                    4      1,400       2
+session cache: tags, compare                      1      6,500       72
+overflow store                                    1                  8
+prefetch, eviction, write-back merge, ECC         1      3,200       8
+SDRAM controller                                  1      1,500       2
+host port, register bus, session commands,        1      3,400       6
+counters
+clock, reset and link supervisor                  1      800         0
+total                                                    51,800      132
+================================================  =====  ==========  ======
+
+That is 62 % of the 83,640 LUTs and 63 % of the 208 block RAMs, with no
+multipliers. The session cache estimate still includes the forwarding that
+the handle lock removed.
+
+The requirements estimate about 135 of the 205 I/O, while the bank plan,
+which follows the external bank and voltage rule, needs
+``4 x 12 + 1 + 4 + 53 + 6 + 7 = 119`` pins (radios, oscillator, reset and
+LEDs, SDRAM, RGMII receive, RGMII transmit with the interrupt). The pin plan
+keeps the external rule, and 119 is the figure.
