@@ -469,8 +469,9 @@ record for its window         reaches the pins after the host port has sent
                               the command's response is applied after the
                               command. A record applied before the request
                               frame carrying the command reaches the host
-                              port is applied before it. In between the order is free, because a
-                              record can wait in a miss queue.
+                              port is applied before it. In between the order
+                              is free, because a record can wait in a miss
+                              queue.
 ============================  ==============================================
 
 Records for one window are therefore applied in each radio's own order, and
@@ -496,7 +497,7 @@ The lock replaces the row and header forwarding of the plan, in which an
 operation read the newest row and hot header from stages S4 to S6 through a
 forwarding mux. Forwarding kept single-row operations correct, but other
 requesters could be granted between a record's header update and its row
-clears, and read cleared positions as still set. The mux also sat in the
+clears, and read positions that the record was about to clear as still set. The mux also sat in the
 S5 to S6 loop that limits the engine clock. The lock costs a gap of about
 seven cycles between two operations for one handle, against at least eleven
 cycles between records for one window under the specified load (Load and
@@ -598,6 +599,9 @@ write-back entry, or the table.
    will be written back itself. Records for the handle park until the way is
    valid.
 5. The entry is freed by the completion of its last write.
+
+When the flush walk writes back a line that stays cached, its entry is a copy
+only. It takes no merges, because the way still takes the updates.
 
 Rule 3 bounds the time an entry can be held. Without it, four windows that
 keep receiving records could hold all four entries forever, and no other
@@ -742,7 +746,10 @@ for each station, whether its protect succeeded.
 
 An exchange ends when a recipient record with its exchange ID and the last
 flag set, or an exchange end frame with its ID, is read from the receive FIFO.
-An end for an ID that is not open is ignored.
+An end for an ID that is not open is ignored. A schedule that finds both
+slots in use aborts the older exchange that has not ended. If both have
+ended and wait for their BA, the schedule waits in the receive FIFO until one
+is answered.
 
 An open exchange that has not ended is aborted in these cases:
 
@@ -750,7 +757,6 @@ An open exchange that has not ended is aborted in these cases:
 Case                                               Counter
 =================================================  =================
 a schedule arrives while both slots are in use     CR_ABORT_SUPER
-(the older exchange is aborted)
 a schedule arrives with the ID of an open          CR_ABORT_SUPER
 exchange (the open one is aborted)
 a later exchange of the same radio ends, because   CR_ABORT_SUPER
