@@ -208,8 +208,10 @@ Architecture change
        the S5 to S6 loop that limits the engine clock.
      - high
      - The pipeline has no forwarding. Two operations for one handle are
-       about seven cycles apart, against at least eleven cycles between
-       records for one window under the specified load. The slot budget was
+       7 to 13 cycles apart, depending on the row operations of the first,
+       and the specified load keeps records for one window at least 13
+       cycles apart. The plan's figure of eleven cycles, a window at full
+       rate on two links, is too close for records of four or five rows. The slot budget was
        recounted with four-slot originator records, unprotects and reissued
        records: 80.8 M of 90 M slots/s.
      - ``tests/cases/record_lock_ba_race.case`` and
@@ -234,9 +236,10 @@ Found while writing the specification
        row number it wraps to row 0 and overwrites bits [2:0] of the
        handle.
      - high
-     - Open. The package must place count 255. The reference model keeps it
-       in row 4, bits [2:0], meanwhile. Four rows of 64 counts (rows 4 to 7)
-       would also put every record's counts in a single row.
+     - Open. The package must place count 255. The reference model and the
+       record planner keep it in row 4, bits [2:0], meanwhile, which lets an
+       originator record need five row operations. Four rows of 64 counts
+       (rows 4 to 7) would also put every record's counts in a single row.
      - ``tests/cases/window_jumps.case`` (SN wrap at 4095 on an originator
        window), not yet built
    * - SP-2

@@ -484,10 +484,12 @@ An operation locks its handle from its grant at S0 until its last row write
 at S6, and S0 grants no other operation for a locked handle. Operations for
 other handles are granted every cycle. A record that touches several rows
 (clears of entering positions, initialization of attempt counts) is planned at
-S2 and expanded into at most four row operations. The first replaces the
+S2 and expanded into at most five row operations. The first replaces the
 granted operation, and the others are inserted at S0 ahead of every requester
-in the following cycles, under the same lock. A BA read is expanded the same
-way and returns one consistent window.
+in the following cycles, under the same lock. A recipient record needs at most
+four. An originator record needs five only when its initialization spans
+every count row, because count 255 lies in row 4. A BA read is expanded the
+same way, up to five row reads, and returns one consistent window.
 
 A record is therefore atomic. No requester can see the window between a
 record's header update and its last row write, and no operation reads a row
@@ -498,10 +500,10 @@ operation read the newest row and hot header from stages S4 to S6 through a
 forwarding mux. Forwarding kept single-row operations correct, but other
 requesters could be granted between a record's header update and its row
 clears, and read positions that the record was about to clear as still set. The mux also sat in the
-S5 to S6 loop that limits the engine clock. The lock costs a gap of about
-seven cycles between two operations for one handle, against at least eleven
-cycles between records for one window under the specified load (Load and
-budgets).
+S5 to S6 loop that limits the engine clock. The next operation for the handle can be granted 7 cycles after a
+single-row operation and ``8 + n`` cycles after one of n row operations (13
+for five). The specified load keeps records for one window at least 13 cycles
+apart (Load and budgets), so the lock never holds a radio back at that load.
 
 Where two requests for one window or resource can meet, the interface
 description gives the outcome.
@@ -1034,11 +1036,11 @@ Item                         Specified load
 status records               4.0 M frames/s on each of the four links at
                              once, schedules and exchange ends included
 record mix, worst case       all originator, every record raising the
-                             high-water SN across rows (4 slots)
+                             high-water SN across rows, 4 slots per record
+                             on average (a single record can take 5)
 record mix, recipient        1.25 slots per record on average (one record in
                              four clears a further row after a window jump)
-records for one window       at most one every 11 engine cycles (one window
-                             at full rate on two links)
+records for one window       at most one every 13 engine cycles (7 M/s)
 exchanges                    at least 50 us apart per radio, 16 stations,
                              1,024-bit bitmaps
 retry list entries           at most one per originator record, evenly
@@ -1135,20 +1137,20 @@ last record on the input pins, 36 bytes                        36 rx   240 ns
 input gearing, deskew, CRC check, write pointer published      6 rx    40 ns
 FIFO crossing, synchronizer and registered read                4 eng   44 ns
 window unit decode                                             2 eng   22 ns
-wait at S0: a fill install (8), the first reads of three       45 eng  500 ns
-other builders (15), three other window units (12), the
+wait at S0: a fill install (8), the first reads of three       48 eng  533 ns
+other builders (15), three other window units (15), the
 handle lock (10)
-record through S0 to S6, four row operations                   10 eng  111 ns
+record through S0 to S6, five row operations                   11 eng  122 ns
 tracker sees the completion and starts the builder             2 eng   22 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
 BA read of the header and two rows, shift, frame queued        12 eng  133 ns
 BA queue crossing                                              5 tx    33 ns
 framer waits for the frame in progress                         36 tx   240 ns
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.67 us
+total                                                                  1.71 us
 =============================================================  ======  ========
 
-The engine's part, from decode to the queued frame, is 94 cycles. The
+The engine's part, from decode to the queued frame, is 98 cycles. The
 CR_LATE_BA threshold of 120 cycles leaves 624 ns for the parts outside the
 engine, within 2 us. A station of 1,024 bits needs at most about 60 cycles
 (0.67 us) to read and queue, while the 4 frames that the builder keeps ahead
