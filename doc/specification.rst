@@ -1137,9 +1137,9 @@ last record on the input pins, 36 bytes                        36 rx   240 ns
 input gearing, deskew, CRC check, write pointer published      6 rx    40 ns
 FIFO crossing, synchronizer and registered read                4 eng   44 ns
 window unit decode                                             2 eng   22 ns
-wait at S0: a fill install (8), the first reads of three       48 eng  533 ns
+wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
 other builders (15), three other window units (15), the
-handle lock (10)
+handle lock (13)
 record through S0 to S6, five row operations                   11 eng  122 ns
 tracker sees the completion and starts the builder             2 eng   22 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
@@ -1147,10 +1147,10 @@ BA read of the header and two rows, shift, frame queued        12 eng  133 ns
 BA queue crossing                                              5 tx    33 ns
 framer waits for the frame in progress                         36 tx   240 ns
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.71 us
+total                                                                  1.75 us
 =============================================================  ======  ========
 
-The engine's part, from decode to the queued frame, is 98 cycles. The
+The engine's part, from decode to the queued frame, is 101 cycles. The
 CR_LATE_BA threshold of 120 cycles leaves 624 ns for the parts outside the
 engine, within 2 us. A station of 1,024 bits needs at most about 60 cycles
 (0.67 us) to read and queue, while the 4 frames that the builder keeps ahead
