@@ -1,11 +1,12 @@
 lipper-ba design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
-fault below has its failing case, its severity, the fix that the architecture
-and the specification now carry, and the test or run that is to show it
-fixed. A test case is named by its file in ``tests/cases``, and a run by its
+Before design work the plan was checked against the requirements alone by
+working concrete cases through it, and it was checked again after its first
+fixes. Each fault below has its failing case, its severity, the fix that the
+architecture and the specification now carry, and the test or run that is to
+show it fixed. Changes to the architecture made later are checked the same
+way. A test case is named by its file in ``tests/cases``, and a run by its
 record in ``runs``. "Not yet built" means that the file does not exist yet.
 
 Plan review
