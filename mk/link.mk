@@ -1,0 +1,93 @@
+# Link units: lint, unit testbench, planted-fault check, out-of-context timing
+
+BUILD ?= build
+LINK_BUILD := $(BUILD)/link
+
+LINK_COMMON := rtl/pkg/lipper_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv
+LINK_RTL    := rtl/link/link_frame_fifo.sv rtl/link/link_rx_align.sv rtl/link/link_rx.sv \
+               rtl/link/link_tx.sv rtl/link/link_supervisor.sv
+LINK_TB     := rtl/link/tb/link_tb_lane.sv rtl/link/tb/link_tb.sv
+LINK_TOPS   := link_rx link_tx link_supervisor
+
+# Timing targets in MHz, a third above the 150 MHz and 90 MHz clocks
+LINK_FAST_MHZ   ?= 200
+LINK_ENGINE_MHZ ?= 120
+
+VERILATOR ?= verilator
+YOSYS     ?= yosys
+NEXTPNR   ?= nextpnr-ecp5
+
+.PHONY: link-lint link-test link-test-fault link-timing
+
+link-lint:
+	@for top in $(LINK_TOPS); do \
+	  echo "link-lint: $$top"; \
+	  $(VERILATOR) --lint-only -Wall rtl/link/link_lint.vlt $(LINK_COMMON) $(LINK_RTL) --top-module $$top || exit 1; \
+	done
+	@echo "link-lint: clean"
+
+# Build and run the testbench on a given source list
+define link_sim
+	@mkdir -p $(1)
+	@echo "link-test: building in $(1)"
+	$(VERILATOR) --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module link_tb \
+	  -Mdir $(1)/obj -o link_tb $(LINK_COMMON) $(2) $(LINK_TB) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	@echo "link-test: running"
+	$(1)/obj/link_tb | tee $(1)/run.log; test $${PIPESTATUS[0]} -eq 0
+	@grep -q "link_tb: PASSED" $(1)/run.log
+endef
+
+link-test: SHELL := /bin/bash
+link-test: link-lint
+	$(call link_sim,$(LINK_BUILD)/sim,$(LINK_RTL))
+	@echo "link-test: passed"
+
+# Publish every finished frame, good or bad, in a copy of the receiver. The
+# testbench must fail on it.
+link-test-fault: SHELL := /bin/bash
+link-test-fault:
+	@mkdir -p $(LINK_BUILD)/fault/rtl
+	cp $(LINK_RTL) $(LINK_BUILD)/fault/rtl/
+	sed -i 's/\.wr_commit  (frame_good \&\& claimed)/.wr_commit  (end_pending \&\& claimed)/' \
+	  $(LINK_BUILD)/fault/rtl/link_rx.sv
+	@! cmp -s rtl/link/link_rx.sv $(LINK_BUILD)/fault/rtl/link_rx.sv || { echo "link-test-fault: fault not planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -f mk/link.mk link-fault-run BUILD=$(BUILD); then \
+	  echo "link-test-fault: testbench passed on the planted fault"; exit 1; \
+	else \
+	  echo "link-test-fault: testbench failed on the planted fault, as it must"; \
+	fi
+
+.PHONY: link-fault-run
+link-fault-run: SHELL := /bin/bash
+link-fault-run:
+	$(call link_sim,$(LINK_BUILD)/fault/sim,$(addprefix $(LINK_BUILD)/fault/rtl/,$(notdir $(LINK_RTL))))
+
+# Out-of-context synthesis and place and route of each clocked unit alone
+link-timing: $(LINK_BUILD)/timing/link_rx.rpt $(LINK_BUILD)/timing/link_tx.rpt
+	@for top in link_rx link_tx; do \
+	  echo "link-timing: $$top"; \
+	  grep -E "Max frequency for clock|^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" \
+	    $(LINK_BUILD)/timing/$$top.rpt || { echo "link-timing: no report for $$top"; exit 1; }; \
+	done
+
+$(LINK_BUILD)/timing/%.json: $(LINK_COMMON) $(LINK_RTL)
+	@mkdir -p $(dir $@)
+	$(YOSYS) -l $(LINK_BUILD)/timing/$*.synth.log -q -p \
+	  "read_slang $(LINK_COMMON) $(LINK_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
+	@grep -q "DP16KD" $(LINK_BUILD)/timing/$*.synth.log || { echo "link-timing: no block RAM in $*"; exit 1; }
+
+$(LINK_BUILD)/timing/link_rx.lpf:
+	@mkdir -p $(dir $@)
+	printf 'FREQUENCY NET "rx_clk$$TRELLIS_IO_IN" %s MHZ;\nFREQUENCY NET "engine_clk$$TRELLIS_IO_IN" %s MHZ;\n' \
+	  $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
+
+$(LINK_BUILD)/timing/link_tx.lpf:
+	@mkdir -p $(dir $@)
+	printf 'FREQUENCY NET "tx_clk$$TRELLIS_IO_IN" %s MHZ;\nFREQUENCY NET "engine_clk$$TRELLIS_IO_IN" %s MHZ;\n' \
+	  $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
+
+$(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.lpf
+	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed 1 \
+	  --json $< --lpf $(LINK_BUILD)/timing/$*.lpf --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
+	  > /dev/null 2>&1 || { tail -20 $@; exit 1; }

@@ -1,0 +1,112 @@
+// Dual-clock frame FIFO
+
+// The write side fills the slot at its frame pointer word by word and makes
+// the frame visible with wr_commit, so the read side never sees a partial or
+// discarded frame. Both pointers count frames and cross in gray code, where
+// one commit or release changes one bit.
+module link_frame_fifo #(
+  parameter int WORD_W      = 36,
+  parameter int WORDS_LOG2  = 3,
+  parameter int FRAMES_LOG2 = 6
+) (
+  input  logic                   wr_clk,
+  input  logic                   wr_rst_n,
+  output logic                   wr_space,
+  input  logic                   wr_en,
+  input  logic [WORDS_LOG2-1:0]  wr_word,
+  input  logic [WORD_W-1:0]      wr_data,
+  input  logic                   wr_commit,
+  output logic [FRAMES_LOG2:0]   wr_level,
+
+  input  logic                   rd_clk,
+  input  logic                   rd_rst_n,
+  input  logic                   rd_freeze,
+  input  logic                   rd_clear,
+  output logic                   rd_avail,
+  input  logic                   rd_en,
+  input  logic [WORDS_LOG2-1:0]  rd_word,
+  output logic [WORD_W-1:0]      rd_data,
+  input  logic                   rd_release,
+  output logic [FRAMES_LOG2:0]   rd_level
+);
+
+  localparam int FRAMES = 1 << FRAMES_LOG2;
+  localparam int DEPTH  = FRAMES << WORDS_LOG2;
+  typedef logic [FRAMES_LOG2:0] ptr_t;
+
+  function automatic ptr_t bin2gray(input ptr_t b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic ptr_t gray2bin(input ptr_t g);
+    ptr_t b;
+    b[FRAMES_LOG2] = g[FRAMES_LOG2];
+    for (int i = FRAMES_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [WORD_W-1:0] mem [DEPTH];
+
+  ptr_t wr_ptr, wr_gray, rd_gray_sync, rd_bin_wr;
+  ptr_t rd_ptr, rd_gray, wr_gray_sync, wr_seen;
+
+  // Write side
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en) mem[{wr_ptr[FRAMES_LOG2-1:0], wr_word}] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr    <= '0;
+      wr_gray   <= '0;
+      rd_bin_wr <= '0;
+    end else begin
+      if (wr_commit) begin
+        wr_ptr  <= wr_ptr + 1'b1;
+        wr_gray <= bin2gray(wr_ptr + 1'b1);
+      end
+      rd_bin_wr <= gray2bin(rd_gray_sync);
+    end
+  end
+
+  assign wr_level = wr_ptr - rd_bin_wr;
+  assign wr_space = (wr_level != ptr_t'(FRAMES));
+
+  sync_bits #(.WIDTH(FRAMES_LOG2+1)) u_rd2wr (
+    .clk(wr_clk), .rst_n(wr_rst_n), .in(rd_gray), .out(rd_gray_sync)
+  );
+
+  // Read side
+  sync_bits #(.WIDTH(FRAMES_LOG2+1)) u_wr2rd (
+    .clk(rd_clk), .rst_n(rd_rst_n), .in(wr_gray), .out(wr_gray_sync)
+  );
+
+  // Hold the write pointer view while frozen, so that a write side reset
+  // during the pair reset is never seen as new frames
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_seen <= '0;
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else if (rd_clear) begin
+      wr_seen <= '0;
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else begin
+      if (!rd_freeze) wr_seen <= wr_gray_sync;
+      if (rd_release) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= bin2gray(rd_ptr + 1'b1);
+      end
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_en) rd_data <= mem[{rd_ptr[FRAMES_LOG2-1:0], rd_word}];
+  end
+
+  assign rd_avail = (rd_gray != wr_seen);
+  assign rd_level = gray2bin(wr_seen) - rd_ptr;
+
+endmodule

@@ -1,0 +1,438 @@
+// Link transmitter
+
+module link_tx
+  import lipper_pkg::*;
+(
+  // Engine domain
+  input  logic         engine_clk,
+  input  logic         engine_rst_n,
+  input  logic         ba_valid,
+  output logic         ba_ready,
+  input  logic [7:0]   ba_type,
+  input  logic [255:0] ba_body,
+  input  logic         retry_valid,
+  output logic         retry_ready,
+  input  logic [255:0] retry_body,
+  output logic         ev_ba_frames,
+  output logic         ev_retry_frames,
+  output logic [6:0]   ba_level,
+  output logic [6:0]   retry_level,
+  output logic         data_mode_e,
+
+  // Transmit clock domain
+  input  logic         tx_clk,
+  input  logic         tx_rst_n,
+  output logic [3:0]   lane0_d,
+  output logic [3:0]   lane1_d,
+  output logic         data_mode,
+
+  // Receive clock domain of the same radio
+  input  logic         rx_locked,
+  input  logic         remote_locked,
+  output logic         stat_req,
+  input  logic         stat_ack,
+  input  logic [7:0]   stat_level,
+  input  logic [31:0]  stat_crc_errors,
+  input  logic [31:0]  stat_frames,
+  input  logic [31:0]  stat_overflows
+);
+
+  localparam int STATUS_DUE    = 2048;
+  localparam int STATUS_URGENT = 4000;
+  localparam int STAT_SETTLE   = 15;
+
+  // Reset either side of the queues together with the other
+  logic eng_rst_n;
+  logic tx_side_rst_n;
+
+  reset_sync u_eng_rst (.clk(engine_clk), .arst_n(engine_rst_n && tx_rst_n), .rst_n(eng_rst_n));
+  reset_sync u_tx_rst  (.clk(tx_clk),     .arst_n(engine_rst_n && tx_rst_n), .rst_n(tx_side_rst_n));
+
+  // Queue write sides: a frame is stored as eight 36-bit words, the type in
+  // the spare bits of words 0 and 1
+  logic        ba_space, retry_space;
+  logic        ba_busy, retry_busy;
+  logic [2:0]  ba_word, retry_word;
+  logic [255:0] ba_hold, retry_hold;
+  logic [7:0]  ba_type_hold;
+
+  assign ba_ready    = eng_rst_n && !ba_busy && ba_space;
+  assign retry_ready = eng_rst_n && !retry_busy && retry_space;
+
+  always_ff @(posedge engine_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      ba_busy    <= 1'b0;
+      ba_word    <= '0;
+      retry_busy <= 1'b0;
+      retry_word <= '0;
+    end else begin
+      if (ba_valid && ba_ready) begin
+        ba_busy <= 1'b1;
+        ba_word <= '0;
+      end else if (ba_busy) begin
+        ba_word <= ba_word + 1'b1;
+        if (&ba_word) ba_busy <= 1'b0;
+      end
+
+      if (retry_valid && retry_ready) begin
+        retry_busy <= 1'b1;
+        retry_word <= '0;
+      end else if (retry_busy) begin
+        retry_word <= retry_word + 1'b1;
+        if (&retry_word) retry_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (ba_valid && ba_ready) begin
+      ba_hold      <= ba_body;
+      ba_type_hold <= ba_type;
+    end
+    if (retry_valid && retry_ready) retry_hold <= retry_body;
+  end
+
+  logic [3:0] ba_extra;
+
+  always_comb begin
+    case (ba_word)
+      3'd0:    ba_extra = ba_type_hold[3:0];
+      3'd1:    ba_extra = ba_type_hold[7:4];
+      default: ba_extra = 4'h0;
+    endcase
+  end
+
+  // Queues
+  logic        ba_avail, retry_avail;
+  logic        ba_rd_en, retry_rd_en;
+  logic [2:0]  rd_word;
+  logic [35:0] ba_rd_data, retry_rd_data;
+  logic        ba_release, retry_release;
+
+  link_frame_fifo #(.WORD_W(36), .WORDS_LOG2(3), .FRAMES_LOG2(6)) u_ba_queue (
+    .wr_clk     (engine_clk),
+    .wr_rst_n   (eng_rst_n),
+    .wr_space   (ba_space),
+    .wr_en      (ba_busy),
+    .wr_word    (ba_word),
+    .wr_data    ({ba_extra, ba_hold[32*ba_word +: 32]}),
+    .wr_commit  (ba_busy && &ba_word),
+    .wr_level   (ba_level),
+    .rd_clk     (tx_clk),
+    .rd_rst_n   (tx_side_rst_n),
+    .rd_freeze  (1'b0),
+    .rd_clear   (1'b0),
+    .rd_avail   (ba_avail),
+    .rd_en      (ba_rd_en),
+    .rd_word    (rd_word),
+    .rd_data    (ba_rd_data),
+    .rd_release (ba_release),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rd_level   ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  link_frame_fifo #(.WORD_W(36), .WORDS_LOG2(3), .FRAMES_LOG2(6)) u_retry_queue (
+    .wr_clk     (engine_clk),
+    .wr_rst_n   (eng_rst_n),
+    .wr_space   (retry_space),
+    .wr_en      (retry_busy),
+    .wr_word    (retry_word),
+    .wr_data    ({4'h0, retry_hold[32*retry_word +: 32]}),
+    .wr_commit  (retry_busy && &retry_word),
+    .wr_level   (retry_level),
+    .rd_clk     (tx_clk),
+    .rd_rst_n   (tx_side_rst_n),
+    .rd_freeze  (1'b0),
+    .rd_clear   (1'b0),
+    .rd_avail   (retry_avail),
+    .rd_en      (retry_rd_en),
+    .rd_word    (rd_word),
+    .rd_data    (retry_rd_data),
+    .rd_release (retry_release),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rd_level   ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Training inputs from the receiver
+  logic rx_locked_s;
+  logic remote_locked_s;
+
+  sync_bits #(.WIDTH(2)) u_train_sync (
+    .clk(tx_clk), .rst_n(tx_side_rst_n),
+    .in({remote_locked, rx_locked}), .out({remote_locked_s, rx_locked_s})
+  );
+
+  // Status snapshot handshake with the receiver. The first request waits a
+  // few cycles after reset so that an acknowledge left over from before the
+  // reset has been withdrawn.
+  logic        stat_ack_s;
+  logic [3:0]  stat_settle;
+  logic [7:0]  status_level;
+  logic [31:0] status_crc_errors;
+  logic [31:0] status_frames;
+  logic [31:0] status_overflows;
+
+  sync_bits u_stat_ack_sync (.clk(tx_clk), .rst_n(tx_side_rst_n), .in(stat_ack), .out(stat_ack_s));
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      stat_req          <= 1'b0;
+      stat_settle       <= 4'(STAT_SETTLE);
+      status_level      <= '0;
+      status_crc_errors <= '0;
+      status_frames     <= '0;
+      status_overflows  <= '0;
+    end else if (stat_settle != 0) begin
+      stat_settle <= stat_settle - 1'b1;
+    end else if (!stat_req && !stat_ack_s) begin
+      stat_req <= 1'b1;
+    end else if (stat_req && stat_ack_s) begin
+      stat_req          <= 1'b0;
+      status_level      <= stat_level;
+      status_crc_errors <= stat_crc_errors;
+      status_frames     <= stat_frames;
+      status_overflows  <= stat_overflows;
+    end
+  end
+
+  // Link status body words 0 to 3, the rest is zero
+  logic [31:0] status_word [4];
+
+  assign status_word[0] = {status_crc_errors[15:0], status_level, 6'd0, 1'b1, rx_locked_s};
+  assign status_word[1] = {status_frames[15:0], status_crc_errors[31:16]};
+  assign status_word[2] = {status_overflows[15:0], status_frames[31:16]};
+  assign status_word[3] = {16'd0, status_overflows[31:16]};
+
+  // Framer
+  typedef enum logic [1:0] {
+    SRC_BA,
+    SRC_STATUS,
+    SRC_RETRY
+  } source_e;
+
+  typedef enum logic [1:0] {
+    TX_TRAIN,
+    TX_ENTER,
+    TX_DATA,
+    TX_FRAME
+  } tx_state_e;
+
+  tx_state_e   state;
+  source_e     source;
+  logic [2:0]  train_index;
+  logic        train_ts2;
+  logic        train_lock_bit;
+  logic [5:0]  pos;
+  logic [35:0] first_word;
+  logic [31:0] cur_word;
+  logic [11:0] status_age;
+  logic        status_due, status_urgent;
+  logic [7:0]  stage_byte;
+  logic        stage_crc_en, stage_crc_init, stage_crc_high, stage_crc_low;
+  logic [15:0] crc;
+  logic [7:0]  out_byte;
+  logic        leave;
+  logic        ba_frame_start, retry_frame_start;
+
+  assign status_due    = status_age >= 12'(STATUS_DUE);
+  assign status_urgent = status_age >= 12'(STATUS_URGENT);
+  assign leave         = !rx_locked_s || !remote_locked_s;
+
+  // Choose the next frame at a frame boundary
+  logic    pick;
+  source_e pick_source;
+
+  always_comb begin
+    pick        = 1'b1;
+    pick_source = SRC_STATUS;
+    if (status_urgent)    pick_source = SRC_STATUS;
+    else if (ba_avail)    pick_source = SRC_BA;
+    else if (status_due)  pick_source = SRC_STATUS;
+    else if (retry_avail) pick_source = SRC_RETRY;
+    else                  pick = 1'b0;
+  end
+
+  logic boundary;
+  logic start;
+
+  assign boundary = state == TX_DATA || (state == TX_FRAME && pos == 6'd35);
+  assign start    = boundary && !leave && pick;
+
+  // Queue reads run one byte ahead of the bytes they feed
+  logic rd_issue;
+
+  always_comb begin
+    rd_issue = 1'b0;
+    rd_word  = '0;
+    if (start) begin
+      rd_issue = 1'b1;
+      rd_word  = 3'd0;
+    end else if (state == TX_FRAME && pos == 6'd0) begin
+      rd_issue = 1'b1;
+      rd_word  = 3'd1;
+    end else if (state == TX_FRAME && pos[1:0] == 2'd1 && pos >= 6'd5 && pos <= 6'd25) begin
+      rd_issue = 1'b1;
+      rd_word  = 3'(pos[5:2] + 4'd1);
+    end
+  end
+
+  source_e rd_source;
+  assign rd_source = start ? pick_source : source;
+
+  assign ba_rd_en      = rd_issue && rd_source == SRC_BA;
+  assign retry_rd_en   = rd_issue && rd_source == SRC_RETRY;
+  assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd29;
+  assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd29;
+
+  logic [35:0] rd_data;
+  assign rd_data = (source == SRC_BA) ? ba_rd_data : retry_rd_data;
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      state             <= TX_TRAIN;
+      source            <= SRC_STATUS;
+      train_index       <= '0;
+      train_ts2         <= 1'b0;
+      train_lock_bit    <= 1'b0;
+      pos               <= '0;
+      first_word        <= '0;
+      cur_word          <= '0;
+      status_age        <= '0;
+      stage_byte        <= BYTE_IDLE;
+      stage_crc_en      <= 1'b0;
+      stage_crc_init    <= 1'b0;
+      stage_crc_high    <= 1'b0;
+      stage_crc_low     <= 1'b0;
+      ba_frame_start    <= 1'b0;
+      retry_frame_start <= 1'b0;
+    end else begin
+      stage_crc_en      <= 1'b0;
+      stage_crc_init    <= 1'b0;
+      stage_crc_high    <= 1'b0;
+      stage_crc_low     <= 1'b0;
+      ba_frame_start    <= 1'b0;
+      retry_frame_start <= 1'b0;
+      if (!status_urgent) status_age <= status_age + 1'b1;
+
+      case (state)
+        TX_TRAIN: begin
+          if (train_index == 3'd0) train_lock_bit <= rx_locked_s;
+          if (!train_ts2) begin
+            stage_byte <= BYTE_TS1;
+          end else begin
+            case (train_index)
+              3'd0, 3'd2, 3'd6: stage_byte <= BYTE_TS2_A;
+              3'd4:    stage_byte <= train_lock_bit ? BYTE_TS2_LOCKED : BYTE_TS2_UNLOCK;
+              3'd5:    stage_byte <= train_lock_bit ? BYTE_TS2_UNLOCK : BYTE_TS2_LOCKED;
+              default: stage_byte <= BYTE_TS2_B;
+            endcase
+          end
+          train_index <= train_index + 1'b1;
+          if (&train_index) begin
+            train_ts2 <= !train_ts2;
+            if (!leave) state <= TX_ENTER;
+          end
+        end
+
+        // One idle byte separates training from the first frame
+        TX_ENTER: begin
+          stage_byte <= BYTE_IDLE;
+          status_age <= 12'(STATUS_URGENT);
+          state      <= TX_DATA;
+        end
+
+        TX_DATA, TX_FRAME: begin
+          if (state == TX_FRAME) begin
+            pos <= pos + 1'b1;
+            case (pos)
+              6'd0: begin
+                first_word   <= rd_data;
+                stage_byte   <= BYTE_SYNC;
+                stage_crc_init <= 1'b1;
+              end
+              6'd1: begin
+                case (source)
+                  SRC_BA:     stage_byte <= {rd_data[35:32], first_word[35:32]};
+                  SRC_RETRY:  stage_byte <= FT_RETRY;
+                  default:    stage_byte <= FT_LINK_STAT;
+                endcase
+                stage_crc_en <= 1'b1;
+                cur_word     <= (source == SRC_STATUS) ? status_word[0] : first_word[31:0];
+              end
+              6'd34: stage_byte <= 8'h00;
+              6'd35: stage_byte <= 8'h00;
+              default: begin
+                stage_byte   <= cur_word[{pos[1:0] - 2'd2, 3'd0} +: 8];
+                stage_crc_en <= 1'b1;
+                if (pos[1:0] == 2'd1) begin
+                  if (source != SRC_STATUS)  cur_word <= rd_data[31:0];
+                  else if (pos[5:2] < 4'd4)  cur_word <= status_word[pos[3:2]];
+                  else                       cur_word <= '0;
+                end
+              end
+            endcase
+            stage_crc_high <= pos == 6'd34;
+            stage_crc_low  <= pos == 6'd35;
+          end else begin
+            stage_byte <= BYTE_IDLE;
+          end
+
+          if (boundary) begin
+            if (leave) begin
+              state       <= TX_TRAIN;
+              train_index <= '0;
+              train_ts2   <= 1'b0;
+            end else if (pick) begin
+              state             <= TX_FRAME;
+              source            <= pick_source;
+              pos               <= '0;
+              ba_frame_start    <= pick_source == SRC_BA;
+              retry_frame_start <= pick_source == SRC_RETRY;
+              if (pick_source == SRC_STATUS) status_age <= '0;
+            end else begin
+              state <= TX_DATA;
+            end
+          end
+        end
+
+        default: state <= TX_TRAIN;
+      endcase
+    end
+  end
+
+  // CRC runs one stage behind the byte stream and fills in the last two bytes
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      crc      <= CRC16_INIT;
+      out_byte <= BYTE_IDLE;
+    end else begin
+      if (stage_crc_init)    crc <= CRC16_INIT;
+      else if (stage_crc_en) crc <= crc16_byte(crc, stage_byte);
+
+      if (stage_crc_high)     out_byte <= crc[15:8];
+      else if (stage_crc_low) out_byte <= crc[7:0];
+      else                    out_byte <= stage_byte;
+    end
+  end
+
+  assign lane0_d = out_byte[3:0];
+  assign lane1_d = out_byte[7:4];
+
+  assign data_mode = state != TX_TRAIN;
+
+  // Events and status into the engine
+  pulse_sync u_ev_ba (
+    .src_clk(tx_clk), .src_rst_n(tx_side_rst_n), .src_pulse(ba_frame_start),
+    .dst_clk(engine_clk), .dst_rst_n(eng_rst_n), .dst_pulse(ev_ba_frames)
+  );
+
+  pulse_sync u_ev_retry (
+    .src_clk(tx_clk), .src_rst_n(tx_side_rst_n), .src_pulse(retry_frame_start),
+    .dst_clk(engine_clk), .dst_rst_n(eng_rst_n), .dst_pulse(ev_retry_frames)
+  );
+
+  sync_bits u_mode_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(data_mode), .out(data_mode_e));
+
+endmodule

@@ -1,0 +1,733 @@
+// Link unit testbench
+
+`timescale 1ps / 1ps
+
+module link_tb;
+  import lipper_pkg::*;
+
+  localparam int TX_A_HALF   = 3333;   // 150 MHz
+  localparam int TX_B_HALF   = 3325;   // 150.4 MHz
+  localparam int ENGINE_HALF = 5555;   // 90 MHz
+
+  int errors = 0;
+
+  task automatic fail(input string msg);
+    errors++;
+    $display("%t ERROR %s", $time, msg);
+    if (errors > 20) $fatal(1, "too many errors");
+  endtask
+
+  task automatic check(input bit cond, input string msg);
+    if (!cond) fail(msg);
+  endtask
+
+  // Clocks and resets
+  logic tx_clk_a = 0, tx_clk_b = 0, engine_clk = 0;
+  logic gate_a = 1, gate_b = 1;
+  logic rx_clk_a, rx_clk_b;
+  logic arst_n = 0;
+  logic engine_arst_n = 1;
+  logic tx_a_arst_n = 1, tx_b_arst_n = 1;
+  logic engine_rst_n, tx_a_rst_n, tx_b_rst_n;
+
+  always #(TX_A_HALF)   tx_clk_a   = !tx_clk_a;
+  always #(TX_B_HALF)   tx_clk_b   = !tx_clk_b;
+  always #(ENGINE_HALF) engine_clk = !engine_clk;
+
+  // Each receive clock is the other side's forwarded transmit clock
+  assign rx_clk_b = tx_clk_a && gate_b;
+  assign rx_clk_a = tx_clk_b && gate_a;
+
+  reset_sync u_engine_rst (.clk(engine_clk), .arst_n(arst_n && engine_arst_n), .rst_n(engine_rst_n));
+  reset_sync u_tx_a_rst   (.clk(tx_clk_a),   .arst_n(arst_n && tx_a_arst_n),   .rst_n(tx_a_rst_n));
+  reset_sync u_tx_b_rst   (.clk(tx_clk_b),   .arst_n(arst_n && tx_b_arst_n),   .rst_n(tx_b_rst_n));
+
+  // Gate a receive clock while it is low, so that no edge is cut short
+  task automatic set_gate(input bit side_b, input bit value);
+    if (side_b) begin
+      @(negedge tx_clk_a);
+      gate_b = value;
+    end else begin
+      @(negedge tx_clk_b);
+      gate_a = value;
+    end
+  endtask
+
+  // Side signals, index 0 is side A and 1 is side B
+  logic [3:0]   tx_lane0 [2], tx_lane1 [2], rx_lane0 [2], rx_lane1 [2];
+  logic [1:0]   alignwd [2];
+  logic [1:0]   delay_loadn [2], delay_move [2], delay_direction [2];
+  logic         clk_alive [2], rx_locked [2], remote_locked [2];
+  logic         stat_req [2], stat_ack [2];
+  logic [7:0]   stat_level [2];
+  logic [31:0]  stat_crc_errors [2], stat_frames [2], stat_overflows [2];
+  logic         rec_valid [2], rec_ready [2];
+  logic [7:0]   rec_type [2];
+  logic [255:0] rec_body [2];
+  logic [7:0]   fifo_level [2], fifo_high_water [2];
+  logic         high_water_clear [2];
+  logic         ev_crc_err [2], ev_fifo_ovf [2], ev_partial_drop [2], ev_framing_err [2];
+  logic         locked_e [2], remote_locked_e [2];
+  logic [1:0]   lane_aligned_e [2], skew_e [2];
+  logic         delay_start [2], delay_busy [2];
+  logic [13:0]  delay_taps [2];
+  logic         ba_valid [2], ba_ready [2], retry_valid [2], retry_ready [2];
+  logic [7:0]   ba_type [2];
+  logic [255:0] ba_body [2], retry_body [2];
+  logic         ev_ba_frames [2], ev_retry_frames [2];
+  logic [6:0]   ba_level [2], retry_level [2];
+  logic         data_mode_e [2], data_mode [2];
+
+  logic [3:0] sv_hold_n, sv_freeze, sv_clear, sv_link_down, sv_flush_req, sv_flush_done;
+  logic [3:0] sv_ev_link_drop, sv_clock_present, sv_link_up;
+  logic [3:0] sv_alive, sv_locked, sv_drained;
+
+  // Wires and lane offsets, flips and garbling per direction
+  int   offset [2][2];
+  logic flip [2][2];
+  logic garble [2];
+
+  initial begin
+    offset[0][0] = 1; offset[0][1] = 6;
+    offset[1][0] = 6; offset[1][1] = 1;
+    flip[0][0] = 0; flip[0][1] = 0; flip[1][0] = 0; flip[1][1] = 0;
+    garble[0] = 0; garble[1] = 0;
+  end
+
+  // Direction 0 is A to B, direction 1 is B to A
+  link_tb_lane u_ab0 (.clk(tx_clk_a), .d(tx_lane0[0]), .alignwd(alignwd[1][0]), .flip(flip[0][0]),
+                      .garble(garble[0]), .offset(offset[0][0]), .q(rx_lane0[1]));
+  link_tb_lane u_ab1 (.clk(tx_clk_a), .d(tx_lane1[0]), .alignwd(alignwd[1][1]), .flip(flip[0][1]),
+                      .garble(garble[0]), .offset(offset[0][1]), .q(rx_lane1[1]));
+  link_tb_lane u_ba0 (.clk(tx_clk_b), .d(tx_lane0[1]), .alignwd(alignwd[0][0]), .flip(flip[1][0]),
+                      .garble(garble[1]), .offset(offset[1][0]), .q(rx_lane0[0]));
+  link_tb_lane u_ba1 (.clk(tx_clk_b), .d(tx_lane1[1]), .alignwd(alignwd[0][1]), .flip(flip[1][1]),
+                      .garble(garble[1]), .offset(offset[1][1]), .q(rx_lane1[0]));
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic rx_clk;
+    logic tx_clk;
+    logic tx_rst_n;
+
+    if (s == 0) begin : g_a
+      assign rx_clk   = rx_clk_a;
+      assign tx_clk   = tx_clk_a;
+      assign tx_rst_n = tx_a_rst_n;
+    end else begin : g_b
+      assign rx_clk   = rx_clk_b;
+      assign tx_clk   = tx_clk_b;
+      assign tx_rst_n = tx_b_rst_n;
+    end
+
+    link_rx u_rx (
+      .rx_clk          (rx_clk),
+      .arst_n          (arst_n),
+      .hold_n          (sv_hold_n[s]),
+      .lane0_q         (rx_lane0[s]),
+      .lane1_q         (rx_lane1[s]),
+      .alignwd         (alignwd[s]),
+      .delay_loadn     (delay_loadn[s]),
+      .delay_move      (delay_move[s]),
+      .delay_direction (delay_direction[s]),
+      .clk_alive       (clk_alive[s]),
+      .rx_locked       (rx_locked[s]),
+      .remote_locked   (remote_locked[s]),
+      .stat_req        (stat_req[s]),
+      .stat_ack        (stat_ack[s]),
+      .stat_level      (stat_level[s]),
+      .stat_crc_errors (stat_crc_errors[s]),
+      .stat_frames     (stat_frames[s]),
+      .stat_overflows  (stat_overflows[s]),
+      .engine_clk      (engine_clk),
+      .engine_rst_n    (engine_rst_n),
+      .rec_valid       (rec_valid[s]),
+      .rec_ready       (rec_ready[s]),
+      .rec_type        (rec_type[s]),
+      .rec_body        (rec_body[s]),
+      .fifo_level      (fifo_level[s]),
+      .fifo_high_water (fifo_high_water[s]),
+      .high_water_clear(high_water_clear[s]),
+      .fifo_freeze     (sv_freeze[s]),
+      .fifo_clear      (sv_clear[s]),
+      .fifo_drained    (sv_drained[s]),
+      .ev_crc_err      (ev_crc_err[s]),
+      .ev_fifo_ovf     (ev_fifo_ovf[s]),
+      .ev_partial_drop (ev_partial_drop[s]),
+      .ev_framing_err  (ev_framing_err[s]),
+      .locked_e        (locked_e[s]),
+      .remote_locked_e (remote_locked_e[s]),
+      .lane_aligned_e  (lane_aligned_e[s]),
+      .skew_e          (skew_e[s]),
+      .delay_start     (delay_start[s]),
+      .delay_taps      (delay_taps[s]),
+      .delay_busy      (delay_busy[s])
+    );
+
+    link_tx u_tx (
+      .engine_clk      (engine_clk),
+      .engine_rst_n    (engine_rst_n),
+      .ba_valid        (ba_valid[s]),
+      .ba_ready        (ba_ready[s]),
+      .ba_type         (ba_type[s]),
+      .ba_body         (ba_body[s]),
+      .retry_valid     (retry_valid[s]),
+      .retry_ready     (retry_ready[s]),
+      .retry_body      (retry_body[s]),
+      .ev_ba_frames    (ev_ba_frames[s]),
+      .ev_retry_frames (ev_retry_frames[s]),
+      .ba_level        (ba_level[s]),
+      .retry_level     (retry_level[s]),
+      .data_mode_e     (data_mode_e[s]),
+      .tx_clk          (tx_clk),
+      .tx_rst_n        (tx_rst_n),
+      .lane0_d         (tx_lane0[s]),
+      .lane1_d         (tx_lane1[s]),
+      .data_mode       (data_mode[s]),
+      .rx_locked       (rx_locked[s]),
+      .remote_locked   (remote_locked[s]),
+      .stat_req        (stat_req[s]),
+      .stat_ack        (stat_ack[s]),
+      .stat_level      (stat_level[s]),
+      .stat_crc_errors (stat_crc_errors[s]),
+      .stat_frames     (stat_frames[s]),
+      .stat_overflows  (stat_overflows[s])
+    );
+
+    assign sv_alive[s]   = clk_alive[s];
+    assign sv_locked[s]  = locked_e[s];
+  end
+
+  // Radios 2 and 3 of the supervisor have no clock
+  assign sv_alive[3:2]   = 2'b00;
+  assign sv_locked[3:2]  = 2'b00;
+  assign sv_drained[3:2] = 2'b11;
+
+  link_supervisor u_supervisor (
+    .engine_clk    (engine_clk),
+    .engine_rst_n  (engine_rst_n),
+    .clk_alive     (sv_alive),
+    .locked        (sv_locked),
+    .fifo_drained  (sv_drained),
+    .hold_n        (sv_hold_n),
+    .fifo_freeze   (sv_freeze),
+    .fifo_clear    (sv_clear),
+    .link_down     (sv_link_down),
+    .flush_req     (sv_flush_req),
+    .flush_done    (sv_flush_done),
+    .ev_link_drop  (sv_ev_link_drop),
+    .clock_present (sv_clock_present),
+    .link_up       (sv_link_up)
+  );
+
+  // Answer flush requests after a while, as the cache would
+  int flush_count [4];
+  int flush_wait  [4];
+
+  initial for (int r = 0; r < 4; r++) begin flush_count[r] = 0; flush_wait[r] = 0; end
+
+  for (genvar r = 0; r < 4; r++) begin : g_flush
+    always @(posedge engine_clk) begin
+      sv_flush_done[r] <= 1'b0;
+      if (sv_flush_req[r] && !sv_flush_done[r]) begin
+        flush_wait[r]++;
+        if (flush_wait[r] == 200) begin
+          sv_flush_done[r] <= 1'b1;
+          flush_wait[r] = 0;
+          flush_count[r]++;
+        end
+      end
+    end
+  end
+
+  // Frame contents carry a sequence number and a check pattern
+  function automatic logic [255:0] make_body(input int kind, input int seq);
+    logic [255:0] b;
+    b[31:0] = 32'(seq);
+    for (int k = 1; k < 8; k++) b[32*k +: 32] = 32'(seq) * 32'h9E3779B1 + 32'(k * 40503) + 32'(kind << 28);
+    return b;
+  endfunction
+
+  function automatic logic [7:0] ba_type_of(input int seq);
+    return seq[0] ? FT_BA_CONT : FT_BA_STATION;
+  endfunction
+
+  // Engine-side senders
+  int ba_to_send [2], retry_to_send [2];
+  int ba_seq [2], retry_seq [2];
+  int ba_accepted [2], retry_accepted [2];
+  bit steady [2];
+
+  initial for (int s = 0; s < 2; s++) begin
+    ba_to_send[s] = 0; retry_to_send[s] = 0; ba_seq[s] = 0; retry_seq[s] = 0;
+    ba_accepted[s] = 0; retry_accepted[s] = 0; steady[s] = 0;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_send
+    always @(posedge engine_clk) begin
+      if (ba_valid[s] && ba_ready[s]) begin
+        ba_accepted[s]++;
+        ba_seq[s]++;
+        ba_to_send[s]--;
+      end
+      if (retry_valid[s] && retry_ready[s]) begin
+        retry_accepted[s]++;
+        retry_seq[s]++;
+        retry_to_send[s]--;
+      end
+      ba_valid[s]    <= (ba_to_send[s] > 0) && (steady[s] || $urandom_range(0, 3) != 0);
+      ba_type[s]     <= ba_type_of(ba_seq[s]);
+      ba_body[s]     <= make_body(1, ba_seq[s]);
+      retry_valid[s] <= (retry_to_send[s] > 0) && ($urandom_range(0, 3) != 0);
+      retry_body[s]  <= make_body(2, retry_seq[s]);
+    end
+  end
+
+  // Engine-side receivers with random stalls and a scoreboard
+  int  rx_ba [2], rx_retry [2], rx_status [2];
+  int  last_ba [2], last_retry [2];
+  int  ba_gaps [2], retry_gaps [2];
+  bit  stall [2];
+  logic [255:0] last_status [2];
+
+  initial for (int s = 0; s < 2; s++) begin
+    rx_ba[s] = 0; rx_retry[s] = 0; rx_status[s] = 0;
+    last_ba[s] = -1; last_retry[s] = -1; ba_gaps[s] = 0; retry_gaps[s] = 0;
+    stall[s] = 0;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_recv
+    always @(posedge engine_clk) begin
+      if (rec_valid[s] && rec_ready[s]) begin
+        int seq;
+        seq = int'(rec_body[s][31:0]);
+        if (rec_type[s] == FT_LINK_STAT) begin
+          rx_status[s]++;
+          last_status[s] = rec_body[s];
+          check(rec_body[s][F_LS_DATAMODE] == 1'b1, $sformatf("side %0d status frame without data mode", s));
+          check(rec_body[s][255:112] == '0, $sformatf("side %0d status frame spare bits set", s));
+        end else if (rec_type[s] == FT_RETRY) begin
+          rx_retry[s]++;
+          check(rec_body[s] == make_body(2, seq), $sformatf("side %0d retry frame %0d corrupted", s, seq));
+          check(seq > last_retry[s], $sformatf("side %0d retry frame %0d after %0d", s, seq, last_retry[s]));
+          retry_gaps[s] += seq - last_retry[s] - 1;
+          last_retry[s] = seq;
+        end else begin
+          rx_ba[s]++;
+          check(rec_type[s] == ba_type_of(seq), $sformatf("side %0d BA frame %0d has type %02h", s, seq, rec_type[s]));
+          check(rec_body[s] == make_body(1, seq), $sformatf("side %0d BA frame %0d corrupted", s, seq));
+          check(seq > last_ba[s], $sformatf("side %0d BA frame %0d after %0d", s, seq, last_ba[s]));
+          ba_gaps[s] += seq - last_ba[s] - 1;
+          last_ba[s] = seq;
+        end
+      end
+      rec_ready[s] <= !stall[s] && ($urandom_range(0, 4) != 0);
+    end
+  end
+
+  // Event counters
+  int n_crc [2], n_ovf [2], n_partial [2], n_framing [2], n_ba_frames [2], n_retry_frames [2];
+  int n_link_drop [4];
+
+  initial for (int s = 0; s < 2; s++) begin
+    n_crc[s] = 0; n_ovf[s] = 0; n_partial[s] = 0; n_framing[s] = 0;
+    n_ba_frames[s] = 0; n_retry_frames[s] = 0;
+  end
+  initial for (int r = 0; r < 4; r++) n_link_drop[r] = 0;
+
+  always @(posedge engine_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (ev_crc_err[s])      n_crc[s]++;
+      if (ev_fifo_ovf[s])     n_ovf[s]++;
+      if (ev_partial_drop[s]) n_partial[s]++;
+      if (ev_framing_err[s])  n_framing[s]++;
+      if (ev_ba_frames[s])    n_ba_frames[s]++;
+      if (ev_retry_frames[s]) n_retry_frames[s]++;
+    end
+    for (int r = 0; r < 4; r++) if (sv_ev_link_drop[r]) n_link_drop[r]++;
+  end
+
+  // Transmit stream monitor: checks framing and CRC of every sent frame,
+  // the link status interval, and tells the injectors where a frame is
+  int  mon_pos [2];
+  int  mon_type [2];
+  int  mon_frames [2], mon_status [2], mon_ba [2], mon_retry [2];
+  int  mon_last_status [2];
+  int  mon_max_status_gap [2];
+  int  mon_cycle [2];
+  bit  mon_prev_ok [2];
+  logic [15:0] mon_crc [2];
+  logic [7:0]  mon_crc_high [2];
+
+  initial for (int s = 0; s < 2; s++) begin
+    mon_pos[s] = -1; mon_type[s] = 0; mon_frames[s] = 0; mon_status[s] = 0;
+    mon_ba[s] = 0; mon_retry[s] = 0; mon_last_status[s] = -1; mon_max_status_gap[s] = 0;
+    mon_cycle[s] = 0; mon_prev_ok[s] = 0; mon_crc[s] = 16'hFFFF; mon_crc_high[s] = 0;
+  end
+
+  task automatic monitor_byte(input int s, input logic [7:0] b, input bit mode);
+    mon_cycle[s]++;
+    if (!mode) begin
+      mon_pos[s] = -1;
+      mon_last_status[s] = -1;
+      mon_prev_ok[s] = 0;
+      return;
+    end
+    if (mon_pos[s] < 0) begin
+      if (b == BYTE_SYNC && mon_prev_ok[s]) begin
+        mon_pos[s] = 0;
+        mon_crc[s] = CRC16_INIT;
+      end else begin
+        check(b == BYTE_IDLE || b == BYTE_TS1 || b == BYTE_TS2_A || b == BYTE_TS2_B ||
+              b == BYTE_TS2_LOCKED || b == BYTE_TS2_UNLOCK,
+              $sformatf("side %0d sent %02h between frames", s, b));
+        mon_prev_ok[s] = (b == BYTE_IDLE);
+      end
+      return;
+    end
+    mon_pos[s]++;
+    if (mon_pos[s] == 1) begin
+      mon_type[s] = int'(b);
+      if (b == FT_LINK_STAT) begin
+        if (mon_last_status[s] >= 0 && mon_cycle[s] - mon_last_status[s] > mon_max_status_gap[s])
+          mon_max_status_gap[s] = mon_cycle[s] - mon_last_status[s];
+        mon_last_status[s] = mon_cycle[s];
+      end
+    end
+    if (mon_pos[s] <= 33) mon_crc[s] = crc16_byte(mon_crc[s], b);
+    if (mon_pos[s] == 34) mon_crc_high[s] = b;
+    if (mon_pos[s] == 35) begin
+      check({mon_crc_high[s], b} == mon_crc[s], $sformatf("side %0d sent a frame with a bad CRC", s));
+      mon_frames[s]++;
+      if (mon_type[s] == int'(FT_LINK_STAT)) mon_status[s]++;
+      else if (mon_type[s] == int'(FT_RETRY)) mon_retry[s]++;
+      else mon_ba[s]++;
+      mon_pos[s] = -1;
+      mon_prev_ok[s] = 1;
+    end
+  endtask
+
+  // The output byte trails the framer state by two cycles
+  logic [1:0] mode_a, mode_b;
+
+  always @(posedge tx_clk_a) begin
+    mode_a <= {mode_a[0], data_mode[0]};
+    if (tx_a_rst_n) monitor_byte(0, {tx_lane1[0], tx_lane0[0]}, mode_a[1]);
+    else mon_pos[0] = -1;
+  end
+
+  always @(posedge tx_clk_b) begin
+    mode_b <= {mode_b[0], data_mode[1]};
+    if (tx_b_rst_n) monitor_byte(1, {tx_lane1[1], tx_lane0[1]}, mode_b[1]);
+    else mon_pos[1] = -1;
+  end
+
+  // Check that a status frame follows the last one within 4096 cycles
+  always @(posedge tx_clk_a) begin
+    if (mode_a[1] && mon_last_status[0] >= 0)
+      check(mon_cycle[0] - mon_last_status[0] <= 4096, "side 0 link status overdue");
+  end
+
+  // Delay line output checks
+  int loadn_cycles [2][2], move_pulses [2][2];
+
+  initial for (int s = 0; s < 2; s++) for (int l = 0; l < 2; l++) begin
+    loadn_cycles[s][l] = 0; move_pulses[s][l] = 0;
+  end
+
+  always @(posedge rx_clk_a) for (int l = 0; l < 2; l++) begin
+    if (!delay_loadn[0][l]) loadn_cycles[0][l]++;
+    if (delay_move[0][l]) move_pulses[0][l]++;
+  end
+  always @(posedge rx_clk_b) for (int l = 0; l < 2; l++) begin
+    if (!delay_loadn[1][l]) loadn_cycles[1][l]++;
+    if (delay_move[1][l]) move_pulses[1][l]++;
+  end
+
+  // Helpers
+  task automatic wait_engine(input int n);
+    repeat (n) @(posedge engine_clk);
+  endtask
+
+  task automatic wait_data_mode(input string what, input int limit_us);
+    int waited = 0;
+    while (!(data_mode_e[0] && data_mode_e[1] && locked_e[0] && locked_e[1] &&
+             sv_link_up[0] && sv_link_up[1])) begin
+      wait_engine(90);
+      waited++;
+      if (waited > limit_us) begin
+        fail($sformatf("%s: no data mode after %0d us (lock %0d %0d, mode %0d %0d)", what, limit_us,
+                       locked_e[0], locked_e[1], data_mode_e[0], data_mode_e[1]));
+        return;
+      end
+    end
+    $display("%t   %s: both sides in data mode after %0d us", $time, what, waited);
+  endtask
+
+  task automatic wait_idle(input int s_from);
+    int guard = 0;
+    while ((ba_to_send[s_from] > 0 || retry_to_send[s_from] > 0 || ba_level[s_from] != 0 ||
+            retry_level[s_from] != 0) && guard < 100000) begin
+      wait_engine(1);
+      guard++;
+    end
+    wait_engine(400);
+  endtask
+
+  task automatic send(input int s, input int n_ba, input int n_retry);
+    ba_to_send[s] += n_ba;
+    retry_to_send[s] += n_retry;
+  endtask
+
+  // Wait for side A's transmitter to reach byte pos of a BA frame, or of
+  // any frame
+  task automatic wait_ba_byte(input int pos, input bit any_type = 0);
+    do @(posedge tx_clk_a);
+    while (!(mon_pos[0] == pos - 1 &&
+             (any_type || (mon_type[0] != int'(FT_LINK_STAT) && mon_type[0] != int'(FT_RETRY)))));
+  endtask
+
+  task automatic flip_a_to_b();
+    @(posedge tx_clk_a);
+    flip[0][0] = 1;
+    @(negedge tx_clk_a);
+    @(posedge tx_clk_a);
+    flip[0][0] = 0;
+  endtask
+
+  int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
+  int base_accept;
+
+  initial begin
+    for (int s = 0; s < 2; s++) begin
+      high_water_clear[s] = 0;
+      delay_start[s] = 0;
+      delay_taps[s] = '0;
+    end
+
+    $display("link_tb: reset");
+    #100ns;
+    arst_n = 1;
+
+    // Test 1: both sides start untrained
+    $display("link_tb: test 1, training from both sides untrained");
+    wait_data_mode("test 1", 200);
+    check(sv_clock_present[3:2] == 2'b00 && sv_hold_n[3:2] == 2'b00, "radios 2 and 3 not held");
+    check(skew_e[1] == 2'd0, $sformatf("side B skew %0d, expected 0 (lane 1 late)", skew_e[1]));
+    check(skew_e[0] == 2'd2, $sformatf("side A skew %0d, expected 2 (lane 1 early)", skew_e[0]));
+    $display("%t   slips A->B lanes %0d %0d, B->A lanes %0d %0d", $time, u_ab0.slips, u_ab1.slips,
+             u_ba0.slips, u_ba1.slips);
+
+    // Test 2: traffic both ways with stalls
+    $display("link_tb: test 2, traffic");
+    send(0, 300, 150);
+    send(1, 40, 20);
+    wait_idle(0);
+    wait_idle(1);
+    check(rx_ba[1] == 300 && rx_retry[1] == 150,
+          $sformatf("B received %0d BA and %0d retry frames, expected 300 and 150", rx_ba[1], rx_retry[1]));
+    check(rx_ba[0] == 40 && rx_retry[0] == 20,
+          $sformatf("A received %0d BA and %0d retry frames, expected 40 and 20", rx_ba[0], rx_retry[0]));
+    check(n_ba_frames[0] == 300 && n_retry_frames[0] == 150,
+          $sformatf("A counted %0d BA and %0d retry frames", n_ba_frames[0], n_retry_frames[0]));
+    check(n_crc[0] == 0 && n_crc[1] == 0 && n_framing[0] == 0 && n_framing[1] == 0,
+          "CRC or framing errors on a clean link");
+    check(rx_status[1] > 0 && rx_status[0] > 0, "no link status frames received");
+    check(last_status[1][F_LS_LOCKED] == 1'b1, "A reports its receiver unlocked");
+    $display("%t   B got %0d BA, %0d retry, %0d status; A got %0d BA, %0d retry, %0d status", $time,
+             rx_ba[1], rx_retry[1], rx_status[1], rx_ba[0], rx_retry[0], rx_status[0]);
+    $display("%t   longest status interval A %0d, B %0d cycles", $time, mon_max_status_gap[0],
+             mon_max_status_gap[1]);
+
+    // Test 3: one CRC error, then four in a row
+    $display("link_tb: test 3, CRC error injection");
+    base_crc  = n_crc[1];
+    base_gaps = ba_gaps[1];
+    send(0, 60, 0);
+    wait_ba_byte(12);
+    flip_a_to_b();
+    wait_idle(0);
+    check(n_crc[1] == base_crc + 1, $sformatf("B counted %0d CRC errors, expected 1", n_crc[1] - base_crc));
+    check(ba_gaps[1] == base_gaps + 1, $sformatf("B lost %0d BA frames, expected 1", ba_gaps[1] - base_gaps));
+    check(sv_link_up[1] && n_link_drop[1] == 0, "single CRC error dropped the link");
+    check(stat_crc_errors[1] == 32'(n_crc[1]) || stat_crc_errors[1] == 32'(n_crc[1] - 1),
+          "receiver CRC error count disagrees with the events");
+
+    base_crc  = n_crc[1];
+    base_drop = n_link_drop[1];
+    base_flush = flush_count[1];
+    stall[0] = 0;
+    send(0, 200, 0);
+    wait_engine(500);
+    for (int i = 0; i < 4; i++) begin
+      wait_ba_byte(20, 1);
+      flip_a_to_b();
+    end
+    wait_engine(2000);
+    check(n_crc[1] >= base_crc + 4, $sformatf("B counted %0d CRC errors, expected 4", n_crc[1] - base_crc));
+    check(n_link_drop[1] == base_drop + 1, "four bad frames did not drop the link");
+    wait_data_mode("test 3 retrain", 300);
+    check(flush_count[1] == base_flush + 1, "no flush after the link drop");
+    check(sv_link_down[1] == 1'b0, "link_down still asserted");
+    wait_idle(0);
+    $display("%t   B lost %0d BA frames in total so far", $time, ba_gaps[1]);
+
+    // Test 4: receive FIFO full
+    $display("link_tb: test 4, FIFO full");
+    stall[1] = 1;
+    wait_engine(20);
+    base_ovf  = n_ovf[1];
+    base_sent = mon_frames[0];
+    base_ba   = rx_ba[1];
+    base_gaps = ba_gaps[1];
+    send(0, 160, 0);
+    wait_idle(0);
+    wait_engine(200);
+    check(fifo_level[1] == 8'd129, $sformatf("B FIFO level %0d, expected 129", fifo_level[1]));
+    check(fifo_high_water[1] == 8'd129, $sformatf("B high water %0d", fifo_high_water[1]));
+    check(n_ovf[1] - base_ovf == (mon_frames[0] - base_sent) - 129,
+          $sformatf("B counted %0d overflows for %0d frames", n_ovf[1] - base_ovf, mon_frames[0] - base_sent));
+    stall[1] = 0;
+    wait_engine(3000);
+    send(0, 1, 0);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba + ba_gaps[1] - base_gaps == 161, "BA frame accounting after overflow");
+    check(ba_gaps[1] - base_gaps <= n_ovf[1] - base_ovf, "more BA frames lost than overflows counted");
+    $display("%t   %0d frames sent, %0d overflows, %0d BA frames dropped", $time,
+             mon_frames[0] - base_sent, n_ovf[1] - base_ovf, ba_gaps[1] - base_gaps);
+    high_water_clear[1] = 1;
+    wait_engine(1);
+    high_water_clear[1] = 0;
+    wait_engine(10);
+    check(fifo_high_water[1] < 8'd4, "high water mark not cleared");
+
+    // Test 5: receive clock lost in the middle of a frame, pair reset and retrain
+    $display("link_tb: test 5, link drop mid-frame");
+    base_drop    = n_link_drop[1];
+    base_partial = n_partial[1];
+    base_flush   = flush_count[1];
+    send(0, 400, 100);
+    wait_engine(3000);
+    wait_ba_byte(15);
+    set_gate(1, 0);
+    wait_engine(200);
+    check(sv_clock_present[1] == 1'b0, "clock loss not seen");
+    check(sv_link_down[1] == 1'b1, "link_down not asserted");
+    check(sv_link_up[0] == 1'b1, "radio 0 stalled by radio 1's drop");
+    wait_engine(3000);
+    check(sv_hold_n[1] == 1'b0, "receive side released without a clock");
+    set_gate(1, 1);
+    wait_data_mode("test 5 retrain", 300);
+    check(n_link_drop[1] == base_drop + 1, "link drop not counted");
+    check(n_partial[1] == base_partial + 1, $sformatf("partial drops %0d, expected 1", n_partial[1] - base_partial));
+    check(flush_count[1] == base_flush + 1, "no flush after the clock loss");
+    wait_idle(0);
+    check(rx_ba[1] + ba_gaps[1] == ba_seq[0], "BA frames after the drop");
+    $display("%t   BA frames lost across the drop so far %0d", $time, ba_gaps[1]);
+
+    // Test 6: transmit reset alone in mid-traffic
+    $display("link_tb: test 6, transmit reset alone");
+    send(0, 200, 0);
+    wait_engine(2000);
+    tx_a_arst_n = 0;
+    wait_engine(2);
+    check(ba_ready[0] == 1'b0 && retry_ready[0] == 1'b0, "queue accepts a frame during reset");
+    wait_engine(20);
+    check(ba_ready[0] == 1'b0, "queue accepts a frame during reset");
+    tx_a_arst_n = 1;
+    wait_data_mode("test 6", 100);
+    ba_to_send[0] = 0;
+    wait_engine(200);
+    base_ba = rx_ba[1];
+    send(0, 50, 10);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 50, $sformatf("after transmit reset B got %0d of 50 BA frames", rx_ba[1] - base_ba));
+    check(sv_link_up[1] == 1'b1, "transmit reset dropped the far receiver");
+
+    // Test 7: first-cycle access after a transmit reset
+    $display("link_tb: test 7, access in the first cycle after reset");
+    base_ba = rx_ba[1];
+    base_accept = ba_accepted[0];
+    tx_a_arst_n = 0;
+    steady[0] = 1;
+    ba_to_send[0] = 1;
+    wait_engine(10);
+    check(ba_valid[0] && !ba_ready[0], "frame not offered during reset");
+    tx_a_arst_n = 1;
+    while (!ba_ready[0]) begin
+      wait_engine(1);
+      check(ba_accepted[0] == base_accept, "frame taken while in reset");
+    end
+    wait_engine(1);
+    check(ba_to_send[0] == 0, "frame not taken in the first cycle after reset");
+    steady[0] = 0;
+    wait_data_mode("test 7", 100);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 1, "frame offered in the first cycle after reset not delivered");
+
+    // Test 8: one side locks long before the other
+    $display("link_tb: test 8, side A locks first");
+    set_gate(1, 0);
+    engine_arst_n = 0;
+    wait_engine(10);
+    engine_arst_n = 1;
+    wait_engine(9000);
+    check(locked_e[0] == 1'b1, "A did not lock on B's training");
+    check(data_mode_e[0] == 1'b0, "A left training without B's lock report");
+    set_gate(1, 1);
+    wait_data_mode("test 8 A first", 300);
+
+    $display("link_tb: test 8, side B locks first");
+    set_gate(0, 0);
+    engine_arst_n = 0;
+    wait_engine(10);
+    engine_arst_n = 1;
+    wait_engine(9000);
+    check(locked_e[1] == 1'b1, "B did not lock on A's training");
+    check(data_mode_e[1] == 1'b0, "B left training without A's lock report");
+    set_gate(0, 1);
+    wait_data_mode("test 8 B first", 300);
+    base_ba = rx_ba[1];
+    base_gaps = ba_gaps[1];
+    send(0, 40, 0);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 40, "traffic after the engine reset");
+
+    // Test 9: garbage on the wire until the receiver loses lock
+    $display("link_tb: test 9, framing errors");
+    base_drop = n_link_drop[1];
+    garble[0] = 1;
+    wait_engine(300);
+    garble[0] = 0;
+    wait_engine(2000);
+    check(n_link_drop[1] == base_drop + 1, "garbage did not drop the link");
+    check(n_framing[1] > 0 || n_crc[1] > 0, "garbage counted no error");
+    wait_data_mode("test 9 retrain", 300);
+    $display("%t   framing errors counted %0d", $time, n_framing[1]);
+
+    // Test 10: delay line control
+    $display("link_tb: test 10, delay control");
+    loadn_cycles[1][0] = 0; loadn_cycles[1][1] = 0; move_pulses[1][0] = 0; move_pulses[1][1] = 0;
+    delay_taps[1] = {7'd3, 7'd5};
+    delay_start[1] = 1;
+    wait_engine(1);
+    delay_start[1] = 0;
+    wait_engine(1);
+    check(delay_busy[1] == 1'b1, "delay request not taken");
+    @(posedge engine_clk iff !delay_busy[1]);
+    check(loadn_cycles[1][0] == 4 && loadn_cycles[1][1] == 4, "delay load pulse length");
+    check(move_pulses[1][0] == 5 && move_pulses[1][1] == 3,
+          $sformatf("delay moves %0d %0d, expected 5 3", move_pulses[1][0], move_pulses[1][1]));
+
+    $display("link_tb: status intervals at most %0d and %0d cycles", mon_max_status_gap[0], mon_max_status_gap[1]);
+    if (errors != 0) $fatal(1, "link_tb: FAILED with %0d errors", errors);
+    $display("link_tb: PASSED");
+    $finish;
+  end
+
+  // Overall time limit
+  initial begin
+    #50ms;
+    $fatal(1, "link_tb: time limit");
+  end
+
+endmodule
