@@ -11,14 +11,16 @@ FREQUENCY PORT "clk_25m" 25 MHZ;
 LOCATE COMP "rst_n" SITE "B5";
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS25 PULLMODE=UP;
 
-# Internal clocks from the PLLs
-FREQUENCY NET "tx_eclk_left" 300 MHZ;
+# Internal clocks from the PLLs, edge clocks per bank
+FREQUENCY NET "tx_eclk[0]" 300 MHZ;
+FREQUENCY NET "tx_eclk[1]" 300 MHZ;
 FREQUENCY NET "tx_clk_left" 150 MHZ;
-FREQUENCY NET "tx_eclk_right" 300 MHZ;
+FREQUENCY NET "tx_eclk[2]" 300 MHZ;
+FREQUENCY NET "tx_eclk[3]" 300 MHZ;
 FREQUENCY NET "tx_clk_right" 150 MHZ;
 FREQUENCY NET "engine_clk" 90 MHZ;
-FREQUENCY NET "sdram_clk" 133.333 MHZ;
-FREQUENCY NET "sdram_pin_clk" 133.333 MHZ;
+FREQUENCY NET "sd_clk" 133.333 MHZ;
+FREQUENCY NET "sd_pin_clk" 133.333 MHZ;
 
 # Radio 0, bank 7, edge clock 0
 LOCATE COMP "radio0_rx_clk" SITE "F2";

@@ -11,3 +11,24 @@ pins:
 pins-test:
 	@echo "pins-test: committed LPF and planted faults"
 	python3 tests/pins/test_check_pins.py
+
+# I/O and clock plan: lipper_clocks and lipper_io placed and routed in io_plan_top
+IO_PLAN     := $(BUILD)/io/plan
+IO_PLAN_SRC := rtl/common/reset_sync.sv rtl/io/gear_sync.sv rtl/io/lipper_clocks.sv rtl/io/lipper_io.sv tests/pins/io_plan_top.sv
+ECP5_BB     := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: io-plan
+
+io-plan:
+	@mkdir -p $(IO_PLAN)
+	@echo "io-plan: synthesizing io_plan_top"
+	yosys -q -l $(IO_PLAN)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_slang -v $(ECP5_BB) --top io_plan_top $(IO_PLAN_SRC); synth_ecp5 -nowidelut -top io_plan_top -json $(IO_PLAN)/io_plan_top.json"
+	@echo "io-plan: checking the LPF against the netlist"
+	python3 scripts/check_pins.py --lpf constraints/lipper.lpf --netlist $(IO_PLAN)/io_plan_top.json --top io_plan_top
+	@echo "io-plan: place and route, then the clock plan check"
+	nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json $(IO_PLAN)/io_plan_top.json \
+	  --lpf constraints/lipper.lpf --post-route tests/pins/clock_plan_check.py \
+	  --report $(IO_PLAN)/report.json --log $(IO_PLAN)/nextpnr.log > $(IO_PLAN)/clock_plan.txt 2>&1; \
+	  status=$$?; \
+	  grep -E "Promoted|Max frequency|clock_plan|ERROR" $(IO_PLAN)/nextpnr.log $(IO_PLAN)/clock_plan.txt | sed 's/^[^:]*://' | sort -u; \
+	  echo "io-plan: nextpnr exit $$status"; exit $$status

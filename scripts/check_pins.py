@@ -24,11 +24,11 @@ RADIO_BANK = {0: 7, 1: 6, 2: 2, 3: 3}
 PORT_FREQ = {"clk_25m": 25.0, "rgmii_rxc": 125.0}
 PORT_FREQ.update({f"radio{r}_rx_clk": 300.0 for r in range(4)})
 NET_FREQ = {
-    "tx_eclk_left": 300.0, "tx_clk_left": 150.0,
-    "tx_eclk_right": 300.0, "tx_clk_right": 150.0,
-    "engine_clk": 90.0, "sdram_clk": 133.333, "sdram_pin_clk": 133.333,
+    "tx_clk_left": 150.0, "tx_clk_right": 150.0,
+    "engine_clk": 90.0, "sd_clk": 133.333, "sd_pin_clk": 133.333,
 }
 NET_FREQ.update({f"rx_clk[{r}]": 150.0 for r in range(4)})
+NET_FREQ.update({f"tx_eclk[{r}]": 300.0 for r in range(4)})
 
 
 class PlanError(Exception):
