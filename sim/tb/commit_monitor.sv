@@ -1,0 +1,29 @@
+// Commit monitor on the cache response bus
+
+`timescale 1ns / 1fs
+
+// The response bus of stage S6 is reached by hierarchical reference, so this
+// is the one file to change when the cache hierarchy changes. TB_CACHE is the
+// instance path of session_cache below lipper_top. The loopback stand-in has
+// no cache, and the monitor is then empty.
+`ifdef TB_WITH_DUT
+`define TB_CACHE u_cache
+`endif
+
+module commit_monitor;
+  import tb_dpi_pkg::*;
+
+`ifdef TB_CACHE
+  always @(posedge tb_top.dut.`TB_CACHE.clk) begin
+    if (tb_top.dut.`TB_CACHE.resp_valid && tb_top.dut.`TB_CACHE.resp.last)
+      tb_commit($realtime, int'(tb_top.dut.`TB_CACHE.resp.requester),
+                int'(tb_top.dut.`TB_CACHE.resp.status), int'(tb_top.dut.`TB_CACHE.resp.handle),
+                int'(tb_top.dut.`TB_CACHE.resp.header.win_start),
+                int'(tb_top.dut.`TB_CACHE.resp.header.high_sn),
+                int'(tb_top.dut.`TB_CACHE.resp.base_sn),
+                longint'(tb_top.dut.`TB_CACHE.resp.retry_mask),
+                longint'(tb_top.dut.`TB_CACHE.resp.drop_mask));
+  end
+`endif
+
+endmodule

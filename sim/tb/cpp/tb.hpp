@@ -1,0 +1,289 @@
+// lipper-ba testbench core
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "lipper_model.hpp"
+
+namespace tb {
+
+using lipper::Table;
+
+// Link codes of the specification, Link format
+constexpr uint8_t kSync = 0xC3, kIdle = 0x5A, kTs1 = 0x11, kTs2A = 0x3C, kTs2B = 0xC3;
+constexpr uint8_t kLocked = 0xF0, kUnlocked = 0x0F;
+constexpr uint8_t FT_RECIPIENT = 0x01, FT_ORIGINATOR = 0x02, FT_TRIGGER = 0x03,
+                  FT_EXCH_END = 0x04, FT_LINK_STAT = 0x05, FT_BA_STATION = 0x11,
+                  FT_BA_CONT = 0x12, FT_RETRY = 0x13;
+constexpr int kFrameBytes = 36;
+constexpr double kUiNs = 1000.0 / 600.0;        // 600 Mb/s per pair
+constexpr double kBaDeadlineNs = 2000.0;
+
+// Logging and check counts
+void info(const char *fmt, ...) __attribute__((format(printf, 1, 2)));
+void error(const char *fmt, ...) __attribute__((format(printf, 1, 2)));
+void pass_check(const char *fmt, ...) __attribute__((format(printf, 1, 2)));
+void fail_check(const char *fmt, ...) __attribute__((format(printf, 1, 2)));
+extern double g_now;
+
+uint16_t crc16(const uint8_t *data, int n);
+uint32_t crc32_eth(const uint8_t *data, int n);
+
+struct Body {
+  std::array<uint8_t, 32> b{};
+  uint64_t get(int lsb, int width) const;
+  void put(int lsb, int width, uint64_t v);
+  uint64_t word(int k) const { return get(64 * k, 64); }
+};
+
+struct Frame {
+  uint8_t type = 0;
+  Body body;
+  std::array<uint8_t, kFrameBytes> bytes() const;
+};
+
+// A frame handed to a radio for sending, with what the scoreboard needs
+struct TxItem {
+  double not_before = 0;      // ns
+  Frame frame;
+  bool corrupt = false;       // flip one body bit after the CRC
+  int exch = -1;              // exchange this frame belongs to (trigger, record, end)
+  bool closing = false;       // carries the last flag or is the exchange end
+  uint64_t id = 0;
+};
+
+// Case description
+struct WindowSpec {
+  int first = 0, last = 0;
+  int role = 0, size_code = 0, ws = 0, limit = 3, links = 1;
+  int aid = -1, tid = 0;
+  bool random_ws = false;
+  bool via_host = false;
+};
+
+struct StreamSpec {
+  int radio = 0, role = 0;
+  std::vector<int> handles;
+  double rate = 1.0;                 // M records/s
+  double start_us = 0, stop_us = -1;
+  double loss = 0.1;                 // fraction of SNs not received / not acked
+  std::vector<int> jumps;            // recipient jumps, taken in turn
+  int jump_every = 0;                // records between jumps, 0 none
+  double stale = 0;                  // fraction of stale records
+  double key_error = 0;              // fraction with a wrong AID
+  bool sequential = false;           // handles in turn, else random
+};
+
+struct ExchangeSpec {
+  int radio = 0;
+  std::vector<int> handles;
+  int stations = 4, len_code = 0, records = 2;
+  double period_us = 50, start_us = 5, stop_us = -1, spread_us = 10;
+  bool exch_end = false;             // close with an exchange end frame
+  int first_exch = 0;
+};
+
+struct Event {
+  double at_us = 0;
+  std::string action;
+  std::vector<std::string> args;
+  bool done = false;
+};
+
+struct Expect {
+  std::string what;
+  int radio = -1;
+  std::string op;
+  double value = 0;
+  int line = 0;
+};
+
+struct LinkSpec {
+  double ppm = 0, drift_ppm = 0, drift_period_us = 100, phase = 0;
+};
+
+struct CaseConfig {
+  std::string name, path;
+  double duration_us = 100, drain_us = 30;
+  uint64_t seed = 1;
+  double sdram_init_us = 100;
+  double reset_us = 1.0;
+  double osc_ppm = 0, rgmii_ppm = 0;
+  bool commit_monitor = true;
+  bool selftest = false;             // loopback stand-in, links and host see themselves
+  std::array<LinkSpec, 4> links{};
+  std::vector<WindowSpec> windows;
+  std::vector<StreamSpec> streams;
+  std::vector<ExchangeSpec> exchanges;
+  std::vector<Event> events;
+  std::vector<Expect> expects;
+  std::vector<std::string> allow;    // relaxations: late_ba, missing_ba, retry_drop
+  bool allowed(const std::string &w) const;
+};
+
+bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err);
+std::vector<int> parse_handles(const std::string &s);
+
+// Radio link agent, both directions of one radio
+class RadioLink {
+ public:
+  int radio = 0;
+  LinkSpec spec;
+  std::mt19937_64 rng;
+
+  // radio to FPGA
+  bool tx_data_mode = false;
+  bool lock_report = false;
+  bool other_retraining = false;
+  int drop_phase = 0;                // 1 flush, 2 partial frame, 4 stop next, 3 stopped
+  bool drop_clock_stop = true, drop_midframe = false;
+  double drop_dur = 0, drop_until = -1;
+  int next_ts = 1;
+  uint64_t cycle = 0, status_cycle = 0;
+  std::deque<TxItem> queue;          // frames waiting for data mode and their time
+  std::deque<uint8_t> out;           // bytes of the current word or frame
+  bool out_is_frame = false;
+  TxItem current;
+  double current_start = 0;
+  uint64_t frames_sent = 0, crc_errors_sent = 0, link_drops = 0, data_entries = 0;
+
+  // FPGA to radio
+  uint32_t sh[2] = {0, 0};
+  uint64_t ui_count = 0;
+  int nib_phase[2] = {-1, -1};
+  std::deque<uint8_t> nib_hist[2];
+  int lock_stage = 0;                // 0 byte search, 1 aligned
+  std::vector<uint8_t> search[3];
+  bool rx_locked = false;
+  int good_ts2 = 0, skew = 1;
+  int parse_state = 0;
+  std::vector<uint8_t> word;
+  double word_start = 0;
+  int err_run = 0;
+  double last_ui_time = -1;
+  double rx_hold_until = -1;
+  uint64_t rx_frames = 0, rx_crc_err = 0, rx_framing_err = 0, rx_lock_losses = 0;
+  uint64_t rx_ba_frames = 0, rx_retry_frames = 0, rx_status_frames = 0;
+
+  void init(int r, const LinkSpec &s, uint64_t seed);
+  double ui_ns(double now) const;
+  uint8_t next_byte(double now, bool *clock);
+  void rx_ui(double now, int d0, int d1);
+  void start_drop(double now, double dur_ns, bool clock_stop, bool midframe);
+  void retrain(double now);
+
+ private:
+  void refill(double now);
+  void rx_byte(uint8_t b, double t);
+  void lose_lock(const char *why);
+  void rx_error(const char *why);
+};
+
+// SDR SDRAM, x32, 4 banks, timing in clock cycles at the pins
+class Sdram {
+ public:
+  std::vector<uint32_t> mem;
+  uint64_t violations = 0, cycles = 0, reads = 0, writes = 0, activates = 0, refreshes = 0;
+  uint64_t busy_cycles = 0;
+  double init_wait_ns = 100000;
+  double max_ref_gap_ns = 0;
+
+  Sdram();
+  // One rising clock edge at the pins, gives the data to drive before the next
+  void edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, int dqm, int ba,
+            int a, uint32_t dq_in, uint32_t *dq_out, int *dq_oe);
+  uint32_t &word(int bank, int row, int col) {
+    return mem[(size_t(bank) << 20) | (size_t(row) << 8) | size_t(col)];
+  }
+  uint32_t &table_word(int handle, int w);
+  bool initialized() const { return init_state >= 3; }
+  void report() const;
+
+ private:
+  struct Bank {
+    bool active = false;
+    int row = 0;
+    int64_t t_act = -1000, t_pre = -1000, t_last_write = -1000;
+    double t_act_ns = 0;
+    bool auto_pre = false;
+    int64_t auto_pre_at = -1;
+  };
+  Bank bank_[4];
+  int64_t cyc_ = 0;
+  int64_t t_last_act_any = -1000, t_ref = -1000, t_mrs = -1000;
+  double t_first_edge = -1, t_last_ref_ns = -1, last_edge_ns = -1;
+  bool refresh_late_flagged = false;
+  int init_state = 0;
+  int init_refs = 0;
+  bool mode_set = false;
+  int bl = 1;
+  bool full_page = false;
+  bool burst_read = false, burst_write = false;
+  int burst_bank = 0, burst_col = 0, burst_left = 0;
+  std::deque<std::pair<int64_t, std::pair<uint32_t, int>>> read_pipe;
+  int dqm_prev[2] = {0, 0};
+  void violation(const char *fmt, ...) __attribute__((format(printf, 2, 3)));
+  void finish_burst_precharge(int bank);
+};
+
+// Host port agent, Ethernet frames over RGMII
+class HostAgent {
+ public:
+  std::deque<int> tx;                // bytes towards the FPGA, preamble to FCS
+  int gap = 0;
+  std::vector<uint8_t> rx;
+  bool rx_active = false, rx_error = false;
+  uint64_t frames_sent = 0, frames_received = 0, fcs_errors = 0, bad_sent = 0;
+  std::deque<std::vector<uint8_t>> sent;
+  std::deque<bool> sent_bad;
+  // Frame from destination address to the end of the payload, FCS added here
+  void send_frame(const std::vector<uint8_t> &frame, bool bad_fcs);
+  void tx_byte(int *data, int *dv, int *er);
+  void rx_byte(double now, int data, int dv, int er);
+};
+
+// Scoreboard
+struct Exchange {
+  int radio = 0, id = 0, len_code = 0;
+  std::vector<int> handles;
+  double t_trigger = -1, t_closing_end = -1, t_closing_commit = -1;
+  bool closing_sent = false, closing_corrupt = false;
+  bool aborted_expected = false, ambiguous = false;
+  bool answered = false;
+  int next_station = 0, cont_left = 0, cont_index = 0;
+  bool reported = false;
+  double t_ba_start = -1;
+  int frames_seen = 0;
+  uint64_t closing_id = 0;
+  std::vector<uint64_t> closing_seq;  // per station, model version at the closing commit
+  std::vector<uint64_t> bitmap;       // station being assembled
+  lipper::BaStation got;
+  double last_frame_end = -1;
+};
+
+class Scoreboard;
+
+struct Testbench {
+  CaseConfig cfg;
+  Table model;
+  std::array<RadioLink, 4> link;
+  Sdram sdram;
+  HostAgent host;
+  std::unique_ptr<Scoreboard> score;
+  std::mt19937_64 rng;
+  bool finished = false, draining = false;
+  double end_ns = 0;
+  int rst_n = 0;
+};
+
+extern Testbench *g_tb;
+
+}  // namespace tb

@@ -1,0 +1,242 @@
+// Case file parser
+
+#include <cstdio>
+#include <fstream>
+#include <sstream>
+
+#include "tb.hpp"
+
+namespace tb {
+
+namespace {
+
+bool to_num(const std::string &s, double &v) {
+  char *end = nullptr;
+  v = strtod(s.c_str(), &end);
+  return end && *end == 0 && !s.empty();
+}
+
+int to_int(const std::string &s) { return int(strtol(s.c_str(), nullptr, 0)); }
+
+int size_code_of(int size) {
+  for (int c = 0; c <= 4; c++)
+    if ((64 << c) == size) return c;
+  return -1;
+}
+
+}  // namespace
+
+// Handle lists: "5", "0-63", "0-3,100-103", "set:S:N" (N handles of set S)
+std::vector<int> parse_handles(const std::string &s) {
+  std::vector<int> out;
+  if (s.rfind("set:", 0) == 0) {
+    int set = 0, n = 0;
+    if (sscanf(s.c_str(), "set:%i:%i", &set, &n) != 2) return out;
+    for (int tag = 0; tag < n && tag < 64; tag++) out.push_back((tag << 7) | ((set ^ tag) & 127));
+    return out;
+  }
+  std::stringstream ss(s);
+  std::string part;
+  while (std::getline(ss, part, ',')) {
+    size_t dash = part.find('-');
+    if (dash == std::string::npos) {
+      out.push_back(to_int(part));
+    } else {
+      int a = to_int(part.substr(0, dash)), b = to_int(part.substr(dash + 1));
+      for (int h = a; h <= b; h++) out.push_back(h);
+    }
+  }
+  return out;
+}
+
+bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
+  std::ifstream in(path);
+  if (!in) {
+    err = "cannot open " + path;
+    return false;
+  }
+  cfg.path = path;
+  size_t slash = path.rfind('/');
+  std::string stem = path.substr(slash == std::string::npos ? 0 : slash + 1);
+  cfg.name = stem.substr(0, stem.rfind('.'));
+
+  std::string line;
+  int lineno = 0;
+  auto fail = [&](const std::string &why) -> bool {
+    err = path + ":" + std::to_string(lineno) + ": " + why + ": " + line;
+    return false;
+  };
+
+  while (std::getline(in, line)) {
+    lineno++;
+    std::string text = line.substr(0, line.find('#'));
+    std::stringstream ss(text);
+    std::vector<std::string> w;
+    std::string tok;
+    while (ss >> tok) w.push_back(tok);
+    if (w.empty()) continue;
+    const std::string &key = w[0];
+    double v = 0;
+
+    // Key and value pairs from position i on, bare words are flags
+    auto options = [&](size_t i, std::map<std::string, std::string> &opt,
+                       std::vector<std::string> &flags,
+                       std::initializer_list<const char *> flag_words) {
+      while (i < w.size()) {
+        bool is_flag = false;
+        for (auto f : flag_words) is_flag |= w[i] == f;
+        if (is_flag || i + 1 >= w.size()) {
+          flags.push_back(w[i]);
+          i++;
+        } else {
+          opt[w[i]] = w[i + 1];
+          i += 2;
+        }
+      }
+    };
+    auto num = [&](std::map<std::string, std::string> &opt, const char *k, double dflt) {
+      auto it = opt.find(k);
+      if (it == opt.end()) return dflt;
+      double x = dflt;
+      to_num(it->second, x);
+      return x;
+    };
+
+    if (key == "name" && w.size() >= 2) {
+      cfg.name = w[1];
+    } else if ((key == "duration_us" || key == "drain_us" || key == "seed" ||
+                key == "sdram_init_us" || key == "reset_us") && w.size() == 2) {
+      if (!to_num(w[1], v)) return fail("bad number");
+      if (key == "duration_us") cfg.duration_us = v;
+      if (key == "drain_us") cfg.drain_us = v;
+      if (key == "seed") cfg.seed = uint64_t(v);
+      if (key == "sdram_init_us") cfg.sdram_init_us = v;
+      if (key == "reset_us") cfg.reset_us = v;
+    } else if (key == "commit_monitor" && w.size() == 2) {
+      cfg.commit_monitor = w[1] == "on";
+    } else if (key == "selftest") {
+      cfg.selftest = true;
+    } else if (key == "osc" && w.size() == 3 && w[1] == "ppm") {
+      to_num(w[2], cfg.osc_ppm);
+    } else if (key == "rgmii" && w.size() == 3 && w[1] == "ppm") {
+      to_num(w[2], cfg.rgmii_ppm);
+    } else if (key == "link" && w.size() >= 2) {
+      int r = to_int(w[1]);
+      if (r < 0 || r > 3) return fail("radio out of range");
+      std::map<std::string, std::string> opt;
+      std::vector<std::string> flags;
+      options(2, opt, flags, {});
+      if (!flags.empty()) return fail("unknown link option " + flags[0]);
+      LinkSpec &l = cfg.links[r];
+      l.ppm = num(opt, "ppm", 0);
+      l.drift_ppm = num(opt, "drift", 0);
+      l.drift_period_us = num(opt, "period_us", 100);
+      l.phase = num(opt, "phase", 0);
+    } else if (key == "window" && w.size() >= 3) {
+      WindowSpec s;
+      auto hs = parse_handles(w[1]);
+      if (hs.empty()) return fail("bad handle list");
+      if (w[2] != "recipient" && w[2] != "originator") return fail("role");
+      s.role = w[2] == "originator";
+      std::map<std::string, std::string> opt;
+      std::vector<std::string> flags;
+      options(3, opt, flags, {"host"});
+      s.size_code = size_code_of(int(num(opt, "size", s.role ? 256 : 1024)));
+      if (s.size_code < 0) return fail("bad size");
+      s.random_ws = opt.count("ws") && opt["ws"] == "random";
+      s.ws = int(num(opt, "ws", 0));
+      s.limit = int(num(opt, "limit", 3));
+      s.links = int(num(opt, "links", 1));
+      s.aid = int(num(opt, "aid", -1));
+      s.tid = int(num(opt, "tid", 0));
+      for (auto &f : flags) {
+        if (f == "host") s.via_host = true;
+        else return fail("unknown window option " + f);
+      }
+      // One spec per handle keeps lists like set:S:N exact
+      for (int h : hs) {
+        WindowSpec one = s;
+        one.first = one.last = h;
+        cfg.windows.push_back(one);
+      }
+    } else if (key == "stream" && w.size() >= 4) {
+      StreamSpec s;
+      s.radio = to_int(w[1]);
+      if (w[2] != "recipient" && w[2] != "originator") return fail("role");
+      s.role = w[2] == "originator";
+      s.handles = parse_handles(w[3]);
+      if (s.handles.empty()) return fail("bad handle list");
+      std::map<std::string, std::string> opt;
+      std::vector<std::string> flags;
+      options(4, opt, flags, {"sequential"});
+      s.rate = num(opt, "rate", 1);
+      s.start_us = num(opt, "start_us", 5);
+      s.stop_us = num(opt, "stop_us", -1);
+      s.loss = num(opt, "loss", 0.1);
+      s.jump_every = int(num(opt, "jump_every", 0));
+      s.stale = num(opt, "stale", 0);
+      s.key_error = num(opt, "key_error", 0);
+      if (opt.count("jumps")) {
+        std::stringstream js(opt["jumps"]);
+        std::string j;
+        while (std::getline(js, j, ',')) s.jumps.push_back(to_int(j));
+      }
+      for (auto &f : flags) {
+        if (f == "sequential") s.sequential = true;
+        else return fail("unknown stream option " + f);
+      }
+      cfg.streams.push_back(s);
+    } else if (key == "exchanges" && w.size() >= 3) {
+      ExchangeSpec e;
+      e.radio = to_int(w[1]);
+      e.handles = parse_handles(w[2]);
+      if (e.handles.empty()) return fail("bad handle list");
+      std::map<std::string, std::string> opt;
+      std::vector<std::string> flags;
+      options(3, opt, flags, {"exch_end"});
+      e.stations = int(num(opt, "stations", 4));
+      e.len_code = int(num(opt, "len", 0));
+      e.records = int(num(opt, "records", 2));
+      e.period_us = num(opt, "period_us", 50);
+      e.start_us = num(opt, "start_us", 5);
+      e.stop_us = num(opt, "stop_us", -1);
+      e.spread_us = num(opt, "spread_us", 10);
+      e.first_exch = int(num(opt, "first_exch", 0));
+      for (auto &f : flags) {
+        if (f == "exch_end") e.exch_end = true;
+        else return fail("unknown exchanges option " + f);
+      }
+      if (e.stations < 1 || e.stations > 16) return fail("stations out of range");
+      cfg.exchanges.push_back(e);
+    } else if (key == "at" && w.size() >= 3) {
+      Event ev;
+      if (!to_num(w[1], ev.at_us)) return fail("bad time");
+      ev.action = w[2];
+      ev.args.assign(w.begin() + 3, w.end());
+      static const char *known[] = {"drop", "retrain", "rx_hold", "corrupt", "checkpoint",
+                                    "reset", "host_raw", "pause", "resume"};
+      bool ok = false;
+      for (auto k : known) ok |= ev.action == k;
+      if (!ok) return fail("unknown action");
+      cfg.events.push_back(ev);
+    } else if (key == "expect" && w.size() >= 4) {
+      Expect e;
+      e.what = w[1];
+      e.line = lineno;
+      size_t i = 2;
+      if (w.size() == 5) e.radio = to_int(w[i++]);
+      e.op = w[i++];
+      if (!to_num(w[i], e.value)) return fail("bad value");
+      if (e.op != "==" && e.op != ">=" && e.op != "<=" && e.op != ">" && e.op != "<")
+        return fail("bad operator");
+      cfg.expects.push_back(e);
+    } else if (key == "allow" && w.size() >= 2) {
+      for (size_t i = 1; i < w.size(); i++) cfg.allow.push_back(w[i]);
+    } else {
+      return fail("unknown line");
+    }
+  }
+  return true;
+}
+
+}  // namespace tb

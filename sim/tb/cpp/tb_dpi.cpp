@@ -1,0 +1,300 @@
+// Testbench DPI-C entry points
+
+#include <cmath>
+#include <cstdio>
+#include <cstring>
+
+#include "tb.hpp"
+#include "tb_score.hpp"
+#include "tb_traffic.hpp"
+
+namespace tb {
+extern uint64_t g_checks_passed, g_checks_failed;
+}
+
+using namespace tb;
+
+extern "C" void tb_stub_report() __attribute__((weak));
+
+namespace {
+
+Testbench g_bench;
+bool g_ok = false;
+double g_reset_until = 0;
+
+void preload_windows() {
+  for (auto &w : g_bench.cfg.windows) {
+    if (w.via_host) continue;
+    for (int h = w.first; h <= w.last; h++) {
+      lipper::Header hd;
+      hd.handle = h;
+      hd.aid = w.aid >= 0 ? w.aid : (h * 7 + 1) & 0xfff;
+      hd.tid = w.tid;
+      hd.role = w.role;
+      hd.size_code = w.size_code;
+      hd.retry_limit = w.limit;
+      hd.link_mask = w.links;
+      hd.win_start = w.ws;
+      g_bench.score->open_window(hd, 0);
+      auto slot = g_bench.model.slot_image(h);
+      for (int k = 0; k < lipper::kLineWords; k++) g_bench.sdram.table_word(h, k) = slot[size_t(k)];
+    }
+  }
+}
+
+void run_event(Event &e, double now) {
+  e.done = true;
+  auto arg = [&](size_t i) { return i < e.args.size() ? e.args[i] : std::string(); };
+  auto radio = [&]() {
+    int r = atoi(arg(0).c_str());
+    return r < 0 || r > 3 ? 0 : r;
+  };
+  info("event: %s %s %s %s", e.action.c_str(), arg(0).c_str(), arg(1).c_str(), arg(2).c_str());
+  if (e.action == "drop") {
+    bool clock_stop = arg(1) != "garbage";
+    double dur = atof(arg(2).c_str()) * 1000;
+    bool mid = false;
+    for (auto &a : e.args) mid |= a == "midframe";
+    g_bench.link[size_t(radio())].start_drop(now, dur, clock_stop, mid);
+  } else if (e.action == "retrain") {
+    g_bench.link[size_t(radio())].retrain(now);
+  } else if (e.action == "rx_hold") {
+    g_bench.link[size_t(radio())].rx_hold_until = now + atof(arg(1).c_str()) * 1000;
+    g_bench.link[size_t(radio())].retrain(now);
+  } else if (e.action == "corrupt") {
+    auto &q = g_bench.link[size_t(radio())].queue;
+    if (arg(1) == "closing") {
+      for (auto &it : q)
+        if (it.closing) {
+          it.corrupt = true;
+          break;
+        }
+    } else {
+      int n = atoi(arg(2).c_str());
+      for (size_t i = 0; i < q.size() && n > 0; i++, n--) q[i].corrupt = true;
+    }
+  } else if (e.action == "reset") {
+    g_reset_until = now + atof(arg(1).c_str()) * 1000;
+  } else if (e.action == "host_raw") {
+    int n = atoi(arg(0).c_str());
+    bool bad = arg(1) == "bad_fcs";
+    for (int i = 0; i < n; i++) {
+      std::vector<uint8_t> f(14 + 46 + i, 0);
+      for (size_t k = 0; k < 6; k++) f[k] = 0xff;
+      f[6] = 0x02;
+      f[12] = 0x88;
+      f[13] = 0xb5;
+      for (size_t k = 14; k < f.size(); k++) f[k] = uint8_t(g_bench.rng());
+      g_bench.host.send_frame(f, bad && i == 0);
+    }
+  } else if (e.action == "checkpoint") {
+    if (g_bench.cfg.selftest) g_bench.score->compare_table("checkpoint");
+    else fail_check("checkpoint at %.1f us not run: needs the host flush command of the register map", now / 1000);
+  }
+}
+
+bool compare(double a, const std::string &op, double b) {
+  if (op == "==") return a == b;
+  if (op == ">=") return a >= b;
+  if (op == "<=") return a <= b;
+  if (op == ">") return a > b;
+  return a < b;
+}
+
+// Values a case can put an expectation on
+bool measured(const Expect &e, double &v) {
+  auto &s = g_bench.score->st;
+  auto per_radio = [&](auto fn) {
+    double sum = 0;
+    for (int r = 0; r < 4; r++)
+      if (e.radio < 0 || e.radio == r) sum += double(fn(g_bench.link[size_t(r)], r));
+    return sum;
+  };
+  const std::string &w = e.what;
+  if (w == "sdram_violations") v = double(g_bench.sdram.violations);
+  else if (w == "sdram_refreshes") v = double(g_bench.sdram.refreshes);
+  else if (w == "sdram_writes") v = double(g_bench.sdram.writes);
+  else if (w == "sdram_reads") v = double(g_bench.sdram.reads);
+  else if (w == "loop_frames") v = double(s.loop_frames);
+  else if (w == "loop_lost") v = double(s.loop_lost);
+  else if (w == "host_ok") v = double(s.host_ok);
+  else if (w == "host_bad") v = double(s.host_bad);
+  else if (w == "late_ba") v = double(s.late_ba);
+  else if (w == "missing_ba") v = double(s.missing_ba);
+  else if (w == "ba_exchanges") v = double(s.ba_exchanges);
+  else if (w == "aborted_expected") v = double(s.aborted_expected);
+  else if (w == "worst_latency_ns") v = s.worst_latency;
+  else if (w == "records_committed") v = double(s.records_committed);
+  else if (w == "retry_entries") v = double(s.retry_entries);
+  else if (w == "crc_errors_seen") v = per_radio([](RadioLink &l, int) { return l.rx_crc_err; });
+  else if (w == "crc_errors_sent") v = per_radio([](RadioLink &l, int) { return l.crc_errors_sent; });
+  else if (w == "lock_losses") v = per_radio([](RadioLink &l, int) { return l.rx_lock_losses; });
+  else if (w == "data_entries") v = per_radio([](RadioLink &l, int) { return l.data_entries; });
+  else if (w == "link_drops") v = per_radio([](RadioLink &l, int) { return l.link_drops; });
+  else if (w == "frames_sent") v = per_radio([](RadioLink &l, int) { return l.frames_sent; });
+  else if (w == "left_data") v = per_radio([&](RadioLink &, int r) { return s.link_left_data[size_t(r)]; });
+  else return false;
+  return true;
+}
+
+}  // namespace
+
+extern "C" {
+
+int tb_init(const char *path) {
+  g_tb = &g_bench;
+  std::string err;
+  if (!parse_case(path, g_bench.cfg, err)) {
+    printf("case error: %s\n", err.c_str());
+    return 1;
+  }
+  const CaseConfig &c = g_bench.cfg;
+  info("case %s: %.1f us of traffic, seed %llu%s", c.name.c_str(), c.duration_us,
+       (unsigned long long)c.seed, c.selftest ? ", loopback stand-in" : "");
+  g_bench.rng.seed(c.seed);
+  g_bench.score.reset(new Scoreboard(g_bench));
+  g_bench.sdram.init_wait_ns = c.sdram_init_us * 1000;
+  for (int r = 0; r < 4; r++) g_bench.link[size_t(r)].init(r, c.links[size_t(r)], c.seed);
+  preload_windows();
+  generate_traffic(g_bench);
+  g_bench.end_ns = (c.duration_us + c.drain_us) * 1000;
+  g_ok = true;
+  return 0;
+}
+
+double tb_param(const char *name) {
+  const CaseConfig &c = g_bench.cfg;
+  if (!strcmp(name, "osc_ppm")) return c.osc_ppm;
+  if (!strcmp(name, "rgmii_ppm")) return c.rgmii_ppm;
+  if (!strcmp(name, "reset_us")) return c.reset_us;
+  if (!strcmp(name, "selftest")) return c.selftest;
+  if (!strcmp(name, "sdram_init_us")) return c.sdram_init_us;
+  return 0;
+}
+
+int tb_stub_fault(const char *name) {
+  for (auto &a : g_bench.cfg.allow)
+    if (a == std::string("stub_fault_") + name) return 1;
+  return 0;
+}
+
+int tb_link_tx(int r, double now, int *byte, double *ui) {
+  RadioLink &l = g_bench.link[size_t(r & 3)];
+  bool clock = true;
+  *byte = l.next_byte(now, &clock);
+  *ui = l.ui_ns(now);
+  g_bench.score->st.tx_bytes[size_t(r & 3)]++;
+  return clock;
+}
+
+void tb_link_rx(int r, double now, int d0, int d1) { g_bench.link[size_t(r & 3)].rx_ui(now, d0, d1); }
+
+void tb_sdram_edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, int dqm, int ba,
+                   int a, int dq_in, int *dq_out, int *dq_oe) {
+  uint32_t out = 0;
+  g_bench.sdram.edge(now, cke, cs_n, ras_n, cas_n, we_n, dqm, ba, a, uint32_t(dq_in), &out, dq_oe);
+  *dq_out = int(out);
+}
+
+void tb_rgmii_tx(double now, int *d, int *dv, int *er) {
+  g_now = now;
+  g_bench.host.tx_byte(d, dv, er);
+}
+
+void tb_rgmii_rx(double now, int d, int dv, int er) { g_bench.host.rx_byte(now, d, dv, er); }
+
+void tb_commit(double now, int requester, int status, int handle, int win_start, int high_sn,
+               int base_sn, long long retry_mask, long long drop_mask) {
+  if (!g_bench.cfg.commit_monitor) return;
+  g_bench.score->commit(requester, status, handle, win_start, high_sn, base_sn,
+                        uint64_t(retry_mask), uint64_t(drop_mask), now);
+}
+
+int tb_tick(double now, int *rst_n) {
+  g_now = now;
+  if (!g_ok) return 1;
+  *rst_n = now >= g_bench.cfg.reset_us * 1000 && now >= g_reset_until;
+  for (auto &e : g_bench.cfg.events)
+    if (!e.done && now >= e.at_us * 1000) run_event(e, now);
+  g_bench.score->tick(now);
+  if (now < g_bench.end_ns) return 0;
+  size_t left = 0;
+  for (auto &l : g_bench.link) left += l.queue.size();
+  if (left && now < g_bench.end_ns * 2) return 0;
+  if (left) error("%zu frames still queued at the radios when the run ends", left);
+  return 1;
+}
+
+int tb_finish() {
+  Testbench &b = g_bench;
+  if (!g_ok) {
+    printf("0 passed, 1 failed\n");
+    return 1;
+  }
+  info("run ends at %.3f us", g_now / 1000);
+  Scoreboard &s = *b.score;
+  s.finish();
+
+  if (tb_stub_report) tb_stub_report();
+  info("host: %llu frames sent (%llu with a bad FCS), %llu received, %llu with a bad FCS",
+       (unsigned long long)b.host.frames_sent, (unsigned long long)b.host.bad_sent,
+       (unsigned long long)b.host.frames_received, (unsigned long long)b.host.fcs_errors);
+
+  // SDRAM protocol
+  b.sdram.report();
+  if (b.sdram.violations && !b.cfg.allowed("sdram_violations"))
+    fail_check("sdram: %llu timing or protocol violations", (unsigned long long)b.sdram.violations);
+  else if (!b.sdram.initialized())
+    fail_check("sdram: never initialized");
+  else
+    pass_check("sdram: initialization, timing and refresh interval kept");
+
+  // Links
+  for (int r = 0; r < 4; r++) {
+    RadioLink &l = b.link[size_t(r)];
+    double occ = s.st.tx_bytes[size_t(r)] ? 100.0 * double(s.st.tx_busy_bytes[size_t(r)]) /
+                                                double(s.st.tx_bytes[size_t(r)])
+                                          : 0;
+    info("radio %d: sent %llu frames (%llu corrupted), input link %.1f %% busy; received %llu frames, "
+         "%llu BA, %llu retry, %llu status, %llu CRC errors, %llu framing errors, %llu lock losses",
+         r, (unsigned long long)l.frames_sent, (unsigned long long)l.crc_errors_sent, occ,
+         (unsigned long long)l.rx_frames, (unsigned long long)l.rx_ba_frames,
+         (unsigned long long)l.rx_retry_frames, (unsigned long long)l.rx_status_frames,
+         (unsigned long long)l.rx_crc_err, (unsigned long long)l.rx_framing_err,
+         (unsigned long long)l.rx_lock_losses);
+    if (!l.rx_locked) fail_check("radio %d: receiver not locked at the end", r);
+    if (!l.tx_data_mode) fail_check("radio %d: not in data mode at the end", r);
+  }
+  info("scoreboard: %llu records sent, %llu committed, %llu miss responses, %llu exchanges, "
+       "%llu answered, worst BA start %.1f ns after the closing record, %llu retry entries",
+       (unsigned long long)s.st.records_sent, (unsigned long long)s.st.records_committed,
+       (unsigned long long)s.st.commits_miss, (unsigned long long)s.st.exchanges,
+       (unsigned long long)s.st.ba_exchanges, s.st.worst_latency,
+       (unsigned long long)s.st.retry_entries);
+
+  // End-of-run state of the table and the counters
+  if (b.cfg.selftest) {
+    s.compare_table("at the end");
+  } else {
+    fail_check("counters and table at the end not compared: needs the host register format and flush command");
+  }
+
+  for (auto &e : b.cfg.expects) {
+    double v = 0;
+    if (!measured(e, v)) {
+      fail_check("expect line %d: %s cannot be measured", e.line, e.what.c_str());
+      continue;
+    }
+    if (compare(v, e.op, e.value))
+      pass_check("expect %s %s %g (got %g)", e.what.c_str(), e.op.c_str(), e.value, v);
+    else
+      fail_check("expect %s %s %g, got %g", e.what.c_str(), e.op.c_str(), e.value, v);
+  }
+
+  printf("%s: %llu passed, %llu failed\n", b.cfg.name.c_str(), (unsigned long long)g_checks_passed,
+         (unsigned long long)g_checks_failed);
+  printf("%llu passed, %llu failed\n", (unsigned long long)g_checks_passed,
+         (unsigned long long)g_checks_failed);
+  return g_checks_failed ? 1 : 0;
+}
+}

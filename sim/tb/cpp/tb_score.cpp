@@ -1,0 +1,514 @@
+// Testbench scoreboard
+
+#include <algorithm>
+#include <cmath>
+
+#include "tb_score.hpp"
+
+namespace tb {
+
+using lipper::BaStation;
+
+Scoreboard::Scoreboard(Testbench &t) : tb_(t) {}
+
+static const char *status_name(int s) {
+  static const char *n[] = {"done", "miss", "key", "closed", "stale", "noroom", "6", "7"};
+  return n[s & 7];
+}
+
+void Scoreboard::open_window(const lipper::Header &h, double now) {
+  tb_.model.open(h);
+  new_version(h.handle, now);
+}
+
+void Scoreboard::new_version(int handle, double now) {
+  auto &v = versions_[handle];
+  v.push_back({++seq_, now, tb_.model.ba(handle, 4)});
+  while (v.size() > 48) v.pop_front();
+}
+
+uint64_t Scoreboard::current_seq(int handle) const {
+  auto it = versions_.find(handle);
+  return it == versions_.end() || it->second.empty() ? 0 : it->second.back().seq;
+}
+
+Exchange *Scoreboard::find_exchange(int radio, int id) {
+  for (auto it = exch.rbegin(); it != exch.rend(); ++it)
+    if (it->radio == radio && it->id == id && !it->answered) return &*it;
+  return nullptr;
+}
+
+// Frames handed to the FPGA
+void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, double t_end) {
+  const Frame &f = item.frame;
+  st.tx_busy_bytes[radio] += kFrameBytes;
+  if (tb_.cfg.selftest) {
+    if (!item.corrupt) loop_expected_[radio].push_back(f);
+    return;
+  }
+  if (item.corrupt) {
+    if (item.closing) {
+      Exchange *x = find_exchange(radio, item.exch);
+      if (x) {
+        x->closing_corrupt = true;
+        x->aborted_expected = true;
+        st.aborted_expected++;
+        info("radio %d: closing record of exchange %d sent corrupted", radio, x->id);
+      }
+    }
+    return;
+  }
+
+  if (f.type == FT_TRIGGER) {
+    Exchange x;
+    x.radio = radio;
+    x.id = int(f.body.get(0, 8));
+    int count = int(f.body.get(8, 5));
+    x.len_code = int(f.body.get(13, 3));
+    for (int k = 0; k < count; k++) x.handles.push_back(int(f.body.get(48 + 13 * k, 13)));
+    x.t_trigger = t_start;
+    x.closing_seq.assign(count, 0);
+    // A second open exchange with the same ID supersedes the first
+    if (Exchange *old = find_exchange(radio, x.id)) {
+      old->ambiguous = true;
+      old->answered = true;
+    }
+    exch.push_back(x);
+    st.exchanges++;
+    return;
+  }
+
+  if (f.type == FT_RECIPIENT || f.type == FT_ORIGINATOR) {
+    st.records_sent++;
+    PendingRecord p;
+    p.id = item.id;
+    p.type = f.type;
+    p.body = f.body;
+    p.t_end = t_end;
+    p.exch = item.exch;
+    p.closing = item.closing;
+    int handle = int(f.body.get(0, 13));
+    if (item.closing) {
+      if (Exchange *x = find_exchange(radio, item.exch)) {
+        x->closing_sent = true;
+        x->t_closing_end = t_end;
+        x->closing_id = item.id;
+      }
+    }
+    if (tb_.cfg.commit_monitor) pending_[{radio, handle}].push_back(p);
+    else apply_record(radio, p, t_end, false, 0, 0, 0, 0, 0);
+    return;
+  }
+
+  if (f.type == FT_EXCH_END && item.closing) {
+    if (Exchange *x = find_exchange(radio, int(f.body.get(0, 8)))) {
+      x->closing_sent = true;
+      x->t_closing_end = t_end;
+      x->closing_id = item.id;
+      x->t_closing_commit = t_end;
+      for (size_t k = 0; k < x->handles.size(); k++) x->closing_seq[k] = current_seq(x->handles[k]);
+    }
+  }
+}
+
+// Apply one record to the model in commit order and compare the response
+void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, bool check,
+                              int status, int win_start, int high_sn, uint64_t retry,
+                              uint64_t drop) {
+  uint64_t w0 = p.body.word(0);
+  int handle = int(w0 & 0x1fff);
+  lipper::Outcome o;
+  if (p.type == FT_RECIPIENT) {
+    lipper::RecipientRecord r{handle, int((w0 >> 16) & 0xfff), int((w0 >> 28) & 0xf),
+                              int((w0 >> 32) & 0xfff), p.body.word(1), int((w0 >> 48) & 0xff),
+                              bool((w0 >> 56) & 1)};
+    o = tb_.model.apply(radio, r);
+  } else {
+    lipper::OriginatorRecord r{handle, int((w0 >> 16) & 0xfff), int((w0 >> 28) & 0xf),
+                               int((w0 >> 32) & 0xfff), p.body.word(1), p.body.word(2)};
+    o = tb_.model.apply(radio, r);
+  }
+  st.records_committed++;
+  if (o.status == lipper::kDone) new_version(handle, now);
+  committed_[{radio, handle}].push_back({p.id, current_seq(handle)});
+  if (committed_[{radio, handle}].size() > 64) committed_[{radio, handle}].pop_front();
+  for (auto &e : o.entries) retry_expected_[radio].push_back(e);
+
+  if (check) {
+    const lipper::Header &h = tb_.model.win[handle].hdr;
+    if (status != o.status)
+      error("radio %d handle %d base %d: response %s, model %s", radio, handle,
+            int((w0 >> 32) & 0xfff), status_name(status), status_name(o.status));
+    else if (h.win_start != win_start || h.high_sn != high_sn)
+      error("radio %d handle %d: header WinStart %d high-water %d, model %d %d", radio, handle,
+            win_start, high_sn, h.win_start, h.high_sn);
+    else if (p.type == FT_ORIGINATOR && (retry != o.retry_mask || drop != o.drop_mask))
+      error("radio %d handle %d: retry %016llx drop %016llx, model %016llx %016llx", radio,
+            handle, (unsigned long long)retry, (unsigned long long)drop,
+            (unsigned long long)o.retry_mask, (unsigned long long)o.drop_mask);
+  }
+
+  if (p.closing) {
+    if (Exchange *x = find_exchange(radio, p.exch)) {
+      x->t_closing_commit = now;
+      for (size_t k = 0; k < x->handles.size(); k++) x->closing_seq[k] = current_seq(x->handles[k]);
+    }
+  }
+}
+
+void Scoreboard::commit(int requester, int status, int handle, int win_start, int high_sn,
+                        int base_sn, uint64_t retry_mask, uint64_t drop_mask, double now) {
+  g_now = now;
+  if (requester < 5 || requester > 8) return;
+  int radio = requester - 5;
+  if (status == lipper::kMiss) {
+    st.commits_miss++;
+    return;
+  }
+  auto &q = pending_[{radio, handle}];
+
+  // Records with a misaligned base SN are discarded before the cache
+  while (!q.empty() && (q.front().body.get(32, 12) & 63)) {
+    apply_record(radio, q.front(), now, false, 0, 0, 0, 0, 0);
+    q.pop_front();
+  }
+  if (q.empty()) {
+    error("radio %d: commit for handle %d base %d that the radio did not send", radio, handle,
+          base_sn);
+    return;
+  }
+  PendingRecord p = q.front();
+  q.pop_front();
+  int sent_base = int(p.body.get(32, 12));
+  if (sent_base != base_sn)
+    error("radio %d handle %d: commit base SN %d, next record in arrival order has %d", radio,
+          handle, base_sn, sent_base);
+  apply_record(radio, p, now, true, status, win_start, high_sn, retry_mask, drop_mask);
+}
+
+void Scoreboard::link_dropped(int radio, double now) {
+  (void)now;
+  for (auto &x : exch) {
+    if (x.radio != radio || x.answered || x.aborted_expected || x.ambiguous) continue;
+    if (x.closing_sent) x.ambiguous = true;
+    else x.aborted_expected = true;
+  }
+}
+
+void Scoreboard::radio_left_data(int radio, double now) {
+  st.link_left_data[radio]++;
+  link_dropped(radio, now);
+}
+
+void Scoreboard::rx_crc_error(int radio, double t) {
+  (void)t;
+  if (!tb_.cfg.selftest) error("radio %d: frame with a bad CRC from the FPGA", radio);
+}
+
+// Frames from the FPGA
+void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_end) {
+  if (tb_.cfg.selftest) {
+    auto &q = loop_expected_[radio];
+    st.loop_frames++;
+    if (q.empty()) {
+      error("radio %d: looped frame type %02x with nothing outstanding", radio, f.type);
+      st.loop_mismatch++;
+      return;
+    }
+    // Frames lost in a link drop are skipped over
+    size_t k = 0;
+    while (k < q.size() && (q[k].type != f.type || q[k].body.b != f.body.b)) k++;
+    if (k == q.size()) {
+      error("radio %d: looped frame type %02x matches nothing sent", radio, f.type);
+      st.loop_mismatch++;
+      return;
+    }
+    if (k > 0) info("radio %d: %zu looped frames lost before this one", radio, k);
+    st.loop_lost += k;
+    q.erase(q.begin(), q.begin() + long(k) + 1);
+    return;
+  }
+
+  if (f.type == FT_LINK_STAT) return;
+
+  if (f.type == FT_RETRY) {
+    for (int e = 0; e < 2; e++) {
+      int base = 128 * e;
+      bool valid = f.body.get(base + 13, 1);
+      if (e == 0 && !valid) error("radio %d: retry frame with entry 0 not valid", radio);
+      if (!valid) continue;
+      lipper::RetryEntry got{int(f.body.get(base, 13)), int(f.body.get(base + 16, 12)),
+                             f.body.get(base + 64, 64), bool(f.body.get(base + 14, 1))};
+      st.retry_entries++;
+      auto &q = retry_expected_[radio];
+      size_t k = 0;
+      while (k < q.size() && !(q[k] == got)) k++;
+      if (k == q.size()) {
+        error("radio %d: retry entry handle %d base %d mask %016llx drop %d not in the model", radio,
+              got.handle, got.base_sn, (unsigned long long)got.mask, got.drop);
+        continue;
+      }
+      st.retry_skipped += k;
+      q.erase(q.begin(), q.begin() + long(k) + 1);
+    }
+    return;
+  }
+
+  if (f.type != FT_BA_STATION && f.type != FT_BA_CONT) {
+    error("radio %d: frame type %02x from the FPGA", radio, f.type);
+    return;
+  }
+
+  // BA stream: station frames and their continuations, without gaps
+  if (f.type == FT_BA_STATION) {
+    int id = int(f.body.get(0, 8));
+    int index = int(f.body.get(8, 4));
+    Exchange *x = nullptr;
+    for (auto &e : exch)
+      if (e.radio == radio && e.id == id && !e.answered) x = &e;
+    if (!x) {
+      for (auto it = exch.rbegin(); it != exch.rend(); ++it)
+        if (it->radio == radio && it->id == id) {
+          x = &*it;
+          break;
+        }
+      if (!x || !x->ambiguous) {
+        error("radio %d: BA station frame for exchange %d that is not open", radio, id);
+        st.unexpected_ba++;
+        return;
+      }
+    }
+    if (x->aborted_expected && !x->ambiguous) {
+      error("radio %d: BA for exchange %d, which must have been aborted", radio, id);
+      st.unexpected_ba++;
+    }
+    if (index == 0) {
+      x->t_ba_start = t_start;
+      x->next_station = 0;
+      double lat = t_start - x->t_closing_end;
+      if (!x->closing_sent) {
+        if (!x->ambiguous) error("radio %d: BA for exchange %d before its closing record", radio, id);
+      } else {
+        st.worst_latency = std::max(st.worst_latency, lat);
+        if (lat > kBaDeadlineNs) {
+          st.late_ba++;
+          if (!tb_.cfg.allowed("late_ba"))
+            error("radio %d: BA of exchange %d starts %.1f ns after the closing record", radio, id, lat);
+        }
+      }
+      ba_active_[radio] = int(x - exch.data());
+    } else if (x->last_frame_end >= 0 && t_start - x->last_frame_end > 3.0) {
+      st.gaps++;
+      error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio,
+            t_start - x->last_frame_end, id);
+    }
+    if (index != x->next_station || x->cont_left != 0)
+      error("radio %d: exchange %d station %d out of order (expected %d)", radio, id, index,
+            x->next_station);
+    int count = int(f.body.get(12, 5));
+    if (count != int(x->handles.size()))
+      error("radio %d: exchange %d station count %d, schedule has %zu", radio, id, count,
+            x->handles.size());
+    bool last = f.body.get(17, 1);
+    if (last != (index == count - 1)) error("radio %d: exchange %d last flag wrong at %d", radio, id, index);
+    BaStation &b = x->got;
+    b = BaStation{};
+    b.status = int(f.body.get(18, 2));
+    b.aid = int(f.body.get(20, 12));
+    b.tid = int(f.body.get(32, 4));
+    b.ssn = int(f.body.get(36, 12));
+    b.len_code = int(f.body.get(48, 3));
+    b.handle = int(f.body.get(51, 13));
+    int len = 64 << b.len_code;
+    b.bitmap.assign(len / 64, 0);
+    for (int i = 0; i < 192 && i < len; i++)
+      if (f.body.get(64 + i, 1)) b.bitmap[i / 64] |= uint64_t(1) << (i % 64);
+    x->cont_left = b.status == lipper::kBaOk && len > 192 ? (len - 192 + 255) / 256 : 0;
+    x->cont_index = 0;
+    x->last_frame_end = t_end;
+    if (x->cont_left == 0) station_done(*x, radio, t_start);
+    return;
+  }
+
+  // Continuation
+  if (ba_active_[radio] < 0) {
+    error("radio %d: BA continue frame outside a station", radio);
+    return;
+  }
+  Exchange &x = exch[size_t(ba_active_[radio])];
+  if (x.cont_left <= 0) {
+    error("radio %d: surplus BA continue frame in exchange %d", radio, x.id);
+    return;
+  }
+  if (t_start - x.last_frame_end > 3.0) {
+    st.gaps++;
+    error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio, t_start - x.last_frame_end, x.id);
+  }
+  x.last_frame_end = t_end;
+  int len = 64 << x.got.len_code;
+  int first = 192 + 256 * x.cont_index;
+  for (int j = 0; j < 256 && first + j < len; j++)
+    if (f.body.get(j, 1)) x.got.bitmap[(first + j) / 64] |= uint64_t(1) << ((first + j) % 64);
+  x.cont_index++;
+  if (--x.cont_left == 0) station_done(x, radio, t_start);
+}
+
+// Compare one station with the model versions the BA may show
+void Scoreboard::station_done(Exchange &x, int radio, double t) {
+  int k = x.next_station++;
+  st.ba_stations++;
+  if (k >= int(x.handles.size())) return;
+  int h = x.handles[size_t(k)];
+  if (x.got.handle != h) error("radio %d: exchange %d station %d handle %d, schedule has %d", radio, x.id, k, x.got.handle, h);
+  if (x.got.len_code != x.len_code) error("radio %d: exchange %d length code %d, schedule has %d", radio, x.id, x.got.len_code, x.len_code);
+
+  // Lowest version: the closing commit and this radio's own earlier records
+  uint64_t low = x.closing_seq.empty() ? 0 : x.closing_seq[size_t(k)];
+  auto pit = pending_.find({radio, h});
+  if (pit != pending_.end())
+    for (auto &p : pit->second)
+      if (p.id < x.closing_id) {
+        error("radio %d: BA of exchange %d read handle %d before record %llu was applied", radio, x.id, h, (unsigned long long)p.id);
+        break;
+      }
+  auto cit = committed_.find({radio, h});
+  if (cit != committed_.end())
+    for (auto &c : cit->second)
+      if (c.first < x.closing_id) low = std::max(low, c.second);
+
+  int len = 64 << x.len_code;
+  bool ok = false;
+  BaStation best;
+  if (x.got.status == lipper::kBaMissing && tb_.cfg.allowed("missing_ba")) {
+    st.missing_ba++;
+    ok = true;
+  }
+  auto &vs = versions_[h];
+  for (size_t i = 0; i < vs.size() && !ok; i++) {
+    bool in_range = (vs[i].seq <= low && (i + 1 == vs.size() || vs[i + 1].seq > low)) ||
+                    (vs[i].seq > low && vs[i].t <= t);
+    if (!in_range) continue;
+    BaStation want = vs[i].ba;
+    want.len_code = x.len_code;
+    want.bitmap.resize(size_t(len / 64));
+    if (want.status != lipper::kBaOk) {
+      want.aid = want.tid = want.ssn = 0;
+      std::fill(want.bitmap.begin(), want.bitmap.end(), 0);
+    }
+    best = want;
+    ok = want == x.got;
+  }
+  if (vs.empty()) {
+    BaStation want = tb_.model.ba(h, x.len_code);
+    if (want.status != lipper::kBaOk) {
+      want.aid = want.tid = want.ssn = 0;
+      std::fill(want.bitmap.begin(), want.bitmap.end(), 0);
+    }
+    best = want;
+    ok = want == x.got;
+  }
+  if (!ok) {
+    if (x.got.status == lipper::kBaMissing) st.missing_ba++;
+    error("radio %d: exchange %d station %d handle %d: BA status %d ssn %d bitmap[0] %016llx, "
+          "model status %d ssn %d bitmap[0] %016llx", radio, x.id, k, h, x.got.status, x.got.ssn,
+          (unsigned long long)(x.got.bitmap.empty() ? 0 : x.got.bitmap[0]), best.status, best.ssn,
+          (unsigned long long)(best.bitmap.empty() ? 0 : best.bitmap[0]));
+  }
+  if (x.next_station == int(x.handles.size())) {
+    x.answered = true;
+    st.ba_exchanges++;
+    ba_active_[radio] = -1;
+  }
+}
+
+void Scoreboard::host_frame(const std::vector<uint8_t> &f, bool fcs_ok) {
+  if (tb_.cfg.selftest) {
+    auto &h = tb_.host;
+    if (h.sent.empty()) {
+      error("host: looped frame with nothing outstanding");
+      return;
+    }
+    std::vector<uint8_t> want = h.sent.front();
+    bool want_ok = !h.sent_bad.front();
+    h.sent.pop_front();
+    h.sent_bad.pop_front();
+    while (want.size() < 60) want.push_back(0);
+    if (want != f || want_ok != fcs_ok) error("host: looped frame differs from the one sent");
+    else if (fcs_ok) st.host_ok++;
+    else st.host_bad++;
+    return;
+  }
+  if (fcs_ok) st.host_ok++;
+  else {
+    st.host_bad++;
+    error("host: frame with a bad FCS from the FPGA");
+  }
+}
+
+// Exchanges whose BA is overdue
+void Scoreboard::tick(double now) {
+  for (auto &x : exch) {
+    if (x.answered || x.aborted_expected || x.ambiguous || !x.closing_sent || x.reported) continue;
+    if (x.t_ba_start < 0 && now > x.t_closing_end + kBaDeadlineNs + 5000) {
+      x.reported = true;
+      st.missing_ba++;
+      error("radio %d: no BA for exchange %d, closing record ended at %.3f us", x.radio, x.id,
+            x.t_closing_end / 1000);
+    }
+  }
+}
+
+bool Scoreboard::compare_table(const char *when) {
+  int bad = 0, compared = 0;
+  for (int h = 0; h < lipper::kNumWindows; h++) {
+    if (!tb_.model.used[h]) continue;
+    compared++;
+    auto want = tb_.model.slot_image(h);
+    for (int w = 0; w < lipper::kLineWords; w++) {
+      uint32_t got = tb_.sdram.table_word(h, w);
+      if (got != want[size_t(w)]) {
+        if (bad < 8)
+          error("table %s: handle %d word %d is %08x, model %08x", when, h, w, got, want[size_t(w)]);
+        bad++;
+        break;
+      }
+    }
+  }
+  if (bad) fail_check("table %s: %d of %d windows differ from the model", when, bad, compared);
+  else pass_check("table %s: %d windows equal the model", when, compared);
+  return bad == 0;
+}
+
+void Scoreboard::finish() {
+  // Every record the radios sent has been applied
+  uint64_t left = 0;
+  for (auto &p : pending_) left += p.second.size();
+  if (!tb_.cfg.selftest) {
+    if (left) fail_check("%llu records sent but never committed", (unsigned long long)left);
+    else pass_check("every one of %llu records committed in arrival order per window",
+                    (unsigned long long)st.records_committed);
+    uint64_t open = 0;
+    for (auto &x : exch)
+      if (!x.answered && !x.aborted_expected && !x.ambiguous && x.closing_sent) open++;
+    if (open || st.missing_ba) fail_check("%llu exchanges without a BA", (unsigned long long)(open + st.missing_ba));
+    else pass_check("%llu exchanges answered, %llu BA stations equal the model",
+                    (unsigned long long)st.ba_exchanges, (unsigned long long)st.ba_stations);
+    uint64_t retry_left = 0;
+    for (auto &q : retry_expected_) retry_left += q.size();
+    if (retry_left + st.retry_skipped && !tb_.cfg.allowed("retry_drop"))
+      fail_check("%llu retry entries of the model never seen", (unsigned long long)(retry_left + st.retry_skipped));
+    else
+      pass_check("%llu retry entries equal the model", (unsigned long long)st.retry_entries);
+  } else {
+    uint64_t left_loop = 0;
+    for (auto &q : loop_expected_) left_loop += q.size();
+    if (st.loop_mismatch || left_loop > 4)
+      fail_check("loopback: %llu mismatches, %llu frames not returned", (unsigned long long)st.loop_mismatch,
+                 (unsigned long long)left_loop);
+    else
+      pass_check("loopback: %llu frames returned intact, %llu lost in drops", (unsigned long long)st.loop_frames,
+                 (unsigned long long)st.loop_lost);
+  }
+}
+
+}  // namespace tb

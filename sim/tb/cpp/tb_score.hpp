@@ -1,0 +1,81 @@
+// Testbench scoreboard
+
+#pragma once
+
+#include <set>
+
+#include "tb.hpp"
+
+namespace tb {
+
+struct PendingRecord {
+  uint64_t id = 0;
+  int type = 0;
+  Body body;
+  double t_end = 0;
+  int exch = -1;
+  bool closing = false;
+};
+
+struct Version {
+  uint64_t seq = 0;
+  double t = 0;
+  lipper::BaStation ba;
+};
+
+struct Stats {
+  uint64_t records_sent = 0, records_committed = 0, commits_miss = 0;
+  uint64_t ba_stations = 0, ba_exchanges = 0, retry_entries = 0, retry_skipped = 0;
+  uint64_t exchanges = 0, aborted_expected = 0, ambiguous = 0, late_ba = 0, missing_ba = 0;
+  uint64_t unexpected_ba = 0, gaps = 0;
+  double worst_latency = 0;
+  uint64_t loop_frames = 0, loop_mismatch = 0, loop_lost = 0;
+  uint64_t host_ok = 0, host_bad = 0;
+  std::array<uint64_t, 4> link_left_data{};
+  std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
+};
+
+class Scoreboard {
+ public:
+  explicit Scoreboard(Testbench &t);
+
+  // Link agents
+  void frame_sent(int radio, const TxItem &item, double t_start, double t_end);
+  void link_dropped(int radio, double now);
+  void radio_left_data(int radio, double now);
+  void rx_frame(int radio, const Frame &f, double t_start, double t_end);
+  void rx_crc_error(int radio, double t);
+
+  // Commit monitor: one response with its last flag set
+  void commit(int requester, int status, int handle, int win_start, int high_sn, int base_sn,
+              uint64_t retry_mask, uint64_t drop_mask, double now);
+
+  void host_frame(const std::vector<uint8_t> &f, bool fcs_ok);
+  void tick(double now);
+  void finish();
+
+  void open_window(const lipper::Header &h, double now);
+  bool compare_table(const char *when);
+
+  Stats st;
+  std::vector<Exchange> exch;
+
+ private:
+  Testbench &tb_;
+  uint64_t seq_ = 0;
+  std::map<int, std::deque<Version>> versions_;
+  std::map<std::pair<int, int>, std::deque<PendingRecord>> pending_;
+  std::map<std::pair<int, int>, std::deque<std::pair<uint64_t, uint64_t>>> committed_;
+  std::array<std::deque<lipper::RetryEntry>, 4> retry_expected_;
+  std::array<std::deque<Frame>, 4> loop_expected_;
+  std::array<int, 4> ba_active_{{-1, -1, -1, -1}};
+
+  void apply_record(int radio, const PendingRecord &p, double now, bool check,
+                    int status, int win_start, int high_sn, uint64_t retry, uint64_t drop);
+  void new_version(int handle, double now);
+  uint64_t current_seq(int handle) const;
+  void station_done(Exchange &x, int radio, double t);
+  Exchange *find_exchange(int radio, int id);
+};
+
+}  // namespace tb
