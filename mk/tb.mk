@@ -21,7 +21,7 @@ refmodel-test: $(TB_BUILD)/model_tests
 TB_TOP_RTL := $(wildcard rtl/top/lipper_top.sv)
 ifeq ($(TB_TOP_RTL),)
 TB_DUT     := sim/tb/stub/lipper_top_stub.sv
-TB_DUT_CPP := sim/tb/stub/stub_sdram.cpp
+TB_DUT_CPP := sim/tb/stub/stub_sdram.cpp sim/tb/stub/stub_engine.cpp
 TB_DEFINES :=
 else
 TB_DUT     := $(RTL) $(wildcard sim/models/*.sv)

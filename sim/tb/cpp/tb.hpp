@@ -119,6 +119,8 @@ struct CaseConfig {
   double osc_ppm = 0, rgmii_ppm = 0;
   bool commit_monitor = true;
   bool selftest = false;             // loopback stand-in, links and host see themselves
+  bool planted_fault = false;        // the run must report at least one failure
+  bool standin_case = false;         // meant for a stand-in, not for lipper_top
   std::array<LinkSpec, 4> links{};
   std::vector<WindowSpec> windows;
   std::vector<StreamSpec> streams;
@@ -132,10 +134,24 @@ struct CaseConfig {
 bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err);
 std::vector<int> parse_handles(const std::string &s);
 
-// Radio link agent, both directions of one radio
+// Receiver of a link agent's events
+class LinkSink {
+ public:
+  virtual ~LinkSink() = default;
+  virtual void frame_sent(int radio, const TxItem &item, double t_start, double t_end) = 0;
+  virtual void link_dropped(int radio, double now) = 0;
+  virtual void radio_left_data(int radio, double now) = 0;
+  virtual void rx_frame(int radio, const Frame &f, double t_start, double t_end) = 0;
+  virtual void rx_crc_error(int radio, double t) = 0;
+};
+
+// Link agent, both directions of one end of a link
 class RadioLink {
  public:
   int radio = 0;
+  LinkSink *sink = nullptr;
+  bool fpga_side = false;            // the stand-in engine's end of the link
+  const char *who() const { return fpga_side ? "stand-in" : "radio"; }
   LinkSpec spec;
   std::mt19937_64 rng;
 
@@ -151,6 +167,7 @@ class RadioLink {
   std::deque<TxItem> queue;          // frames waiting for data mode and their time
   std::deque<uint8_t> out;           // bytes of the current word or frame
   bool out_is_frame = false;
+  bool hold_status = false;          // a BA stream goes ahead of link status
   TxItem current;
   double current_start = 0;
   uint64_t frames_sent = 0, crc_errors_sent = 0, link_drops = 0, data_entries = 0;
@@ -220,7 +237,7 @@ class Sdram {
   int64_t cyc_ = 0;
   int64_t t_last_act_any = -1000, t_ref = -1000, t_mrs = -1000;
   double t_first_edge = -1, t_last_ref_ns = -1, last_edge_ns = -1;
-  bool refresh_late_flagged = false;
+  bool refresh_late_flagged = false, reinit = false;
   int init_state = 0;
   int init_refs = 0;
   bool mode_set = false;
@@ -234,9 +251,33 @@ class Sdram {
   void finish_burst_precharge(int bank);
 };
 
+// Register operation of a host request
+struct HostOp {
+  int op = 1;                        // 1 read, 2 write
+  uint32_t addr = 0, data = 0;
+  bool check = false;                // compare the data read with expect
+  uint32_t expect = 0;
+  std::string name;
+};
+
+struct HostRequest {
+  int seq = 0;
+  std::vector<HostOp> ops;
+  bool bad_fcs = false, answered = false;
+  double t_sent = 0;
+};
+
 // Host port agent, Ethernet frames over RGMII
 class HostAgent {
  public:
+  std::deque<HostRequest> requests;
+  int next_seq = 1;
+  std::map<std::string, uint32_t> read_values;
+  uint64_t responses = 0, response_errors = 0;
+  // Queue a request frame of the specification's host format
+  void request(const std::vector<HostOp> &ops, bool bad_fcs);
+  void response(const std::vector<uint8_t> &f);
+
   std::deque<int> tx;                // bytes towards the FPGA, preamble to FCS
   int gap = 0;
   std::vector<uint8_t> rx;
@@ -270,6 +311,7 @@ struct Exchange {
 };
 
 class Scoreboard;
+class StandinEngine;
 
 struct Testbench {
   CaseConfig cfg;
@@ -278,6 +320,8 @@ struct Testbench {
   Sdram sdram;
   HostAgent host;
   std::unique_ptr<Scoreboard> score;
+  StandinEngine *standin = nullptr;
+  std::array<RadioLink, 4> fpga_link;
   std::mt19937_64 rng;
   bool finished = false, draining = false;
   double end_ns = 0;

@@ -116,6 +116,11 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       cfg.commit_monitor = w[1] == "on";
     } else if (key == "selftest") {
       cfg.selftest = true;
+      cfg.standin_case = true;
+    } else if (key == "standin") {
+      cfg.standin_case = true;
+    } else if (key == "planted_fault") {
+      cfg.planted_fault = true;
     } else if (key == "osc" && w.size() == 3 && w[1] == "ppm") {
       to_num(w[2], cfg.osc_ppm);
     } else if (key == "rgmii" && w.size() == 3 && w[1] == "ppm") {
@@ -214,7 +219,7 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       ev.action = w[2];
       ev.args.assign(w.begin() + 3, w.end());
       static const char *known[] = {"drop", "retrain", "rx_hold", "corrupt", "checkpoint",
-                                    "reset", "host_raw", "pause", "resume"};
+                                    "reset", "host_raw", "host"};
       bool ok = false;
       for (auto k : known) ok |= ev.action == k;
       if (!ok) return fail("unknown action");

@@ -15,6 +15,7 @@ extern uint64_t g_checks_passed, g_checks_failed;
 using namespace tb;
 
 extern "C" void tb_stub_report() __attribute__((weak));
+extern "C" void tb_standin_init() __attribute__((weak));
 
 namespace {
 
@@ -87,6 +88,32 @@ void run_event(Event &e, double now) {
       for (size_t k = 14; k < f.size(); k++) f[k] = uint8_t(g_bench.rng());
       g_bench.host.send_frame(f, bad && i == 0);
     }
+  } else if (e.action == "host") {
+    // host read ADDR [EXPECT], host write ADDR DATA, host bad_fcs ADDR, host bad_type
+    HostOp o;
+    o.addr = uint32_t(strtoul(arg(1).c_str(), nullptr, 0));
+    if (arg(0) == "read" || arg(0) == "bad_fcs") {
+      o.op = 1;
+      if (!arg(2).empty()) {
+        o.check = true;
+        o.expect = uint32_t(strtoul(arg(2).c_str(), nullptr, 0));
+      }
+      g_bench.host.request({o}, arg(0) == "bad_fcs");
+    } else if (arg(0) == "write") {
+      o.op = 2;
+      o.data = uint32_t(strtoul(arg(2).c_str(), nullptr, 0));
+      g_bench.host.request({o}, false);
+    } else if (arg(0) == "bad_type") {
+      std::vector<uint8_t> f(60, 0);
+      f[0] = 0x02;
+      f[6] = 0x02;
+      f[11] = 0x01;
+      f[12] = 0x08;
+      f[13] = 0x00;
+      g_bench.host.send_frame(f, false);
+    } else {
+      fail_check("event host %s is not known", arg(0).c_str());
+    }
   } else if (e.action == "checkpoint") {
     if (g_bench.cfg.selftest) g_bench.score->compare_table("checkpoint");
     else fail_check("checkpoint at %.1f us not run: needs the host flush command of the register map", now / 1000);
@@ -154,8 +181,12 @@ int tb_init(const char *path) {
   g_bench.rng.seed(c.seed);
   g_bench.score.reset(new Scoreboard(g_bench));
   g_bench.sdram.init_wait_ns = c.sdram_init_us * 1000;
-  for (int r = 0; r < 4; r++) g_bench.link[size_t(r)].init(r, c.links[size_t(r)], c.seed);
+  for (int r = 0; r < 4; r++) {
+    g_bench.link[size_t(r)].init(r, c.links[size_t(r)], c.seed);
+    g_bench.link[size_t(r)].sink = g_bench.score.get();
+  }
   preload_windows();
+  if (tb_standin_init) tb_standin_init();
   generate_traffic(g_bench);
   g_bench.end_ns = (c.duration_us + c.drain_us) * 1000;
   g_ok = true;
@@ -272,12 +303,31 @@ int tb_finish() {
        (unsigned long long)s.st.ba_exchanges, s.st.worst_latency,
        (unsigned long long)s.st.retry_entries);
 
+  size_t unanswered = 0;
+  for (auto &r : b.host.requests) unanswered += !r.answered && !r.bad_fcs;
+  if (unanswered) fail_check("host: %zu good requests without a response", unanswered);
+  else if (b.host.responses) pass_check("host: %llu requests answered", (unsigned long long)b.host.responses);
+
+  // A planted fault passes when the checks above caught it
+  if (b.cfg.planted_fault) {
+    uint64_t caught = g_checks_failed;
+    g_checks_failed = 0;
+    if (caught) pass_check("planted fault caught by %llu failed checks", (unsigned long long)caught);
+    else fail_check("planted fault not caught");
+  }
+
   // End-of-run state of the table and the counters
+  bool standin = b.cfg.selftest || b.standin;
   if (b.cfg.selftest) {
     s.compare_table("at the end");
+  } else if (standin) {
+    info("table and counters not compared: the behavioural stand-in keeps neither");
   } else {
-    fail_check("counters and table at the end not compared: needs the host register format and flush command");
+    fail_check("counters and table at the end not compared: needs the register map's counter "
+               "addresses and flush command");
   }
+  if (standin && !b.cfg.standin_case)
+    fail_check("this run used the stand-in instead of lipper_top, so it tests no design");
 
   for (auto &e : b.cfg.expects) {
     double v = 0;

@@ -28,13 +28,13 @@ void RadioLink::start_drop(double now, double dur_ns, bool clock_stop, bool midf
   drop_clock_stop = clock_stop;
   drop_midframe = midframe;
   drop_dur = dur_ns;
-  info("radio %d: link drop requested (%s%s, %.1f us)", radio, clock_stop ? "clock stop" : "garbage",
+  info("%s %d: link drop requested (%s%s, %.1f us)", who(), radio, clock_stop ? "clock stop" : "garbage",
        midframe ? ", mid-frame" : "", dur_ns / 1000.0);
   (void)now;
 }
 
 void RadioLink::retrain(double now) {
-  info("radio %d: receiver retrains alone", radio);
+  info("%s %d: receiver retrains alone", who(), radio);
   lose_lock("forced retrain");
   (void)now;
 }
@@ -53,7 +53,7 @@ uint8_t RadioLink::next_byte(double now, bool *clock) {
   if (drop_phase == 3) {
     if (now >= drop_until) {
       drop_phase = 0;
-      info("radio %d: link restored, training", radio);
+      info("%s %d: link restored, training", who(), radio);
       tx_data_mode = false;
       lock_report = false;
       other_retraining = false;
@@ -69,7 +69,7 @@ uint8_t RadioLink::next_byte(double now, bool *clock) {
     drop_phase = 3;
     drop_until = now + drop_dur;
     link_drops++;
-    if (g_tb->score) g_tb->score->link_dropped(radio, now);
+    if (sink) sink->link_dropped(radio, now);
     *clock = !drop_clock_stop;
     return drop_clock_stop ? 0 : uint8_t(rng());
   }
@@ -82,7 +82,7 @@ uint8_t RadioLink::next_byte(double now, bool *clock) {
   if (out_is_frame && out.empty()) {
     out_is_frame = false;
     double end = now + 4 * ui_ns(now);
-    if (g_tb->score) g_tb->score->frame_sent(radio, current, current_start, end);
+    if (sink) sink->frame_sent(radio, current, current_start, end);
   }
   return b;
 }
@@ -112,13 +112,13 @@ void RadioLink::refill(double now) {
     tx_data_mode = true;
     data_entries++;
     status_cycle = cycle - 2048;
-    info("radio %d: data mode", radio);
+    info("%s %d: data mode", who(), radio);
   } else if (tx_data_mode && (!rx_locked || other_retraining)) {
     tx_data_mode = false;
-    info("radio %d: back to training (%s)", radio, rx_locked ? "other side retrains" : "receiver lost lock");
+    info("%s %d: back to training (%s)", who(), radio, rx_locked ? "other side retrains" : "receiver lost lock");
     lock_report = false;
     next_ts = 1;
-    if (g_tb->score) g_tb->score->radio_left_data(radio, now);
+    if (sink) sink->radio_left_data(radio, now);
   }
   other_retraining = false;
 
@@ -136,7 +136,7 @@ void RadioLink::refill(double now) {
   }
 
   // Data mode: link status every 1,024 cycles, then queued frames, else idle
-  if (cycle - status_cycle >= 1024) {
+  if (cycle - status_cycle >= 1024 && !hold_status) {
     status_cycle = cycle;
     current = TxItem{};
     current.frame.type = FT_LINK_STAT;
@@ -224,7 +224,7 @@ void RadioLink::rx_ui(double now, int d0, int d1) {
 void RadioLink::lose_lock(const char *why) {
   if (rx_locked) {
     rx_lock_losses++;
-    info("radio %d: receiver lost lock (%s)", radio, why);
+    info("%s %d: receiver lost lock (%s)", who(), radio, why);
   }
   rx_locked = false;
   lock_stage = 0;
@@ -283,7 +283,7 @@ void RadioLink::rx_byte(uint8_t b, double t) {
     if (!rx_locked) {
       if (++good_ts2 >= 4 && g_now >= rx_hold_until) {
         rx_locked = true;
-        info("radio %d: receiver locked", radio);
+        info("%s %d: receiver locked", who(), radio);
       }
       return;
     }
@@ -299,7 +299,8 @@ void RadioLink::rx_byte(uint8_t b, double t) {
   uint16_t crc = uint16_t(word[34] << 8 | word[35]);
   bool type_ok = f.type == FT_LINK_STAT || f.type == FT_BA_STATION || f.type == FT_BA_CONT ||
                  f.type == FT_RETRY;
-  if (g_tb->cfg.selftest) type_ok |= f.type >= FT_RECIPIENT && f.type <= FT_LINK_STAT;
+  if (g_tb->cfg.selftest || fpga_side) type_ok = f.type >= FT_RECIPIENT && f.type <= FT_LINK_STAT;
+  if (g_tb->cfg.selftest) type_ok |= f.type >= FT_BA_STATION && f.type <= FT_RETRY;
   if (!type_ok) {
     rx_error("frame type");
     return;
@@ -307,7 +308,7 @@ void RadioLink::rx_byte(uint8_t b, double t) {
   if (crc16(&word[1], 33) != crc) {
     rx_crc_err++;
     rx_error("crc");
-    if (g_tb->score) g_tb->score->rx_crc_error(radio, word_start);
+    if (sink) sink->rx_crc_error(radio, word_start);
     return;
   }
   err_run = 0;
@@ -316,7 +317,7 @@ void RadioLink::rx_byte(uint8_t b, double t) {
   if (f.type == FT_LINK_STAT) rx_status_frames++;
   if (f.type == FT_BA_STATION || f.type == FT_BA_CONT) rx_ba_frames++;
   if (f.type == FT_RETRY) rx_retry_frames++;
-  if (g_tb->score) g_tb->score->rx_frame(radio, f, word_start, t);
+  if (sink) sink->rx_frame(radio, f, word_start, t + 4 * kUiNs);
 }
 
 }  // namespace tb

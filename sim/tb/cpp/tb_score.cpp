@@ -130,7 +130,7 @@ void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, boo
   }
   st.records_committed++;
   if (o.status == lipper::kDone) new_version(handle, now);
-  committed_[{radio, handle}].push_back({p.id, current_seq(handle)});
+  committed_[{radio, handle}].push_back({p.id, current_seq(handle), p.exch});
   if (committed_[{radio, handle}].size() > 64) committed_[{radio, handle}].pop_front();
   for (auto &e : o.entries) retry_expected_[radio].push_back(e);
 
@@ -362,19 +362,20 @@ void Scoreboard::station_done(Exchange &x, int radio, double t) {
   if (x.got.handle != h) error("radio %d: exchange %d station %d handle %d, schedule has %d", radio, x.id, k, x.got.handle, h);
   if (x.got.len_code != x.len_code) error("radio %d: exchange %d length code %d, schedule has %d", radio, x.id, x.got.len_code, x.len_code);
 
-  // Lowest version: the closing commit and this radio's own earlier records
+  // Lowest version: the closing commit and the exchange's own earlier records
   uint64_t low = x.closing_seq.empty() ? 0 : x.closing_seq[size_t(k)];
   auto pit = pending_.find({radio, h});
   if (pit != pending_.end())
     for (auto &p : pit->second)
-      if (p.id < x.closing_id) {
-        error("radio %d: BA of exchange %d read handle %d before record %llu was applied", radio, x.id, h, (unsigned long long)p.id);
+      if (p.id < x.closing_id && p.exch == x.id) {
+        error("radio %d: BA of exchange %d read handle %d before record %llu of the exchange was applied",
+              radio, x.id, h, (unsigned long long)p.id);
         break;
       }
   auto cit = committed_.find({radio, h});
   if (cit != committed_.end())
     for (auto &c : cit->second)
-      if (c.first < x.closing_id) low = std::max(low, c.second);
+      if (c.id < x.closing_id && c.exch == x.id) low = std::max(low, c.seq);
 
   int len = 64 << x.len_code;
   bool ok = false;
@@ -438,8 +439,10 @@ void Scoreboard::host_frame(const std::vector<uint8_t> &f, bool fcs_ok) {
     else st.host_bad++;
     return;
   }
-  if (fcs_ok) st.host_ok++;
-  else {
+  if (fcs_ok) {
+    st.host_ok++;
+    tb_.host.response(f);
+  } else {
     st.host_bad++;
     error("host: frame with a bad FCS from the FPGA");
   }

@@ -35,16 +35,16 @@ struct Stats {
   std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
 };
 
-class Scoreboard {
+class Scoreboard : public LinkSink {
  public:
   explicit Scoreboard(Testbench &t);
 
   // Link agents
-  void frame_sent(int radio, const TxItem &item, double t_start, double t_end);
-  void link_dropped(int radio, double now);
-  void radio_left_data(int radio, double now);
-  void rx_frame(int radio, const Frame &f, double t_start, double t_end);
-  void rx_crc_error(int radio, double t);
+  void frame_sent(int radio, const TxItem &item, double t_start, double t_end) override;
+  void link_dropped(int radio, double now) override;
+  void radio_left_data(int radio, double now) override;
+  void rx_frame(int radio, const Frame &f, double t_start, double t_end) override;
+  void rx_crc_error(int radio, double t) override;
 
   // Commit monitor: one response with its last flag set
   void commit(int requester, int status, int handle, int win_start, int high_sn, int base_sn,
@@ -65,7 +65,11 @@ class Scoreboard {
   uint64_t seq_ = 0;
   std::map<int, std::deque<Version>> versions_;
   std::map<std::pair<int, int>, std::deque<PendingRecord>> pending_;
-  std::map<std::pair<int, int>, std::deque<std::pair<uint64_t, uint64_t>>> committed_;
+  struct Committed {
+    uint64_t id, seq;
+    int exch;
+  };
+  std::map<std::pair<int, int>, std::deque<Committed>> committed_;
   std::array<std::deque<lipper::RetryEntry>, 4> retry_expected_;
   std::array<std::deque<Frame>, 4> loop_expected_;
   std::array<int, 4> ba_active_{{-1, -1, -1, -1}};

@@ -12,6 +12,9 @@ constexpr int kCl = 3, kTrcd = 3, kTrp = 3, kTras = 6, kTrc = 9, kTrfc = 9, kTrr
               kTmrd = 2;
 constexpr double kTrasMaxNs = 100000, kTckMinNs = 7.49, kRefreshMaxNs = 15625;
 
+// A controller reset may pause refresh this long, the specification's figure
+constexpr double kRetentionNs = 4e6;
+
 Sdram::Sdram() : mem(size_t(4) << 20, 0) {}
 
 uint32_t &Sdram::table_word(int handle, int w) {
@@ -42,7 +45,8 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
   g_now = now;
   cyc_++;
   cycles++;
-  if (t_first_edge < 0) t_first_edge = now;
+  *dq_out = 0;
+  *dq_oe = 0;
   if (last_edge_ns >= 0 && now - last_edge_ns < kTckMinNs && init_state >= 3)
     violation("clock period %.3f ns below tCK", now - last_edge_ns);
   last_edge_ns = now;
@@ -66,8 +70,20 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       default: cmd = NOP;
     }
   }
-  if (!cke && init_state >= 3) violation("CKE low after initialization (power-down is not modelled)");
-  if (!cke) cmd = NOP;
+  // CKE low is the controller's reset, after which it initializes again
+  if (!cke) {
+    if (cmd != NOP) violation("command %d with CKE low", cmd);
+    if (init_state != 0) {
+      info("sdram: CKE low, initialization starts again");
+      reinit = init_state >= 3;
+      init_state = 0;
+      init_refs = 0;
+      mode_set = false;
+    }
+    t_first_edge = -1;
+    return;
+  }
+  if (t_first_edge < 0) t_first_edge = now;
 
   // Initialization sequence
   if (cmd != NOP && init_state == 0) {
@@ -152,6 +168,10 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       if (c - t_ref < kTrc) violation("AUTO REFRESH within tRC of AUTO REFRESH");
       if (init_state >= 3 && t_last_ref_ns >= 0 && now - t_last_ref_ns > kRefreshMaxNs)
         violation("refresh interval %.2f us above 15.625 us", (now - t_last_ref_ns) / 1000);
+      if (reinit && t_last_ref_ns >= 0 && now - t_last_ref_ns > kRetentionNs)
+        violation("no refresh for %.0f us across a controller reset, the table is not kept",
+                  (now - t_last_ref_ns) / 1000);
+      reinit = false;
       if (t_last_ref_ns >= 0 && now - t_last_ref_ns > max_ref_gap_ns && init_state >= 3)
         max_ref_gap_ns = now - t_last_ref_ns;
       t_last_ref_ns = now;
@@ -179,7 +199,7 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
     default:
       break;
   }
-  if (init_state >= 3 && t_last_ref_ns >= 0 && now - t_last_ref_ns > kRefreshMaxNs &&
+  if (init_state >= 3 && !reinit && t_last_ref_ns >= 0 && now - t_last_ref_ns > kRefreshMaxNs &&
       !refresh_late_flagged) {
     refresh_late_flagged = true;
     violation("no AUTO REFRESH for %.2f us", (now - t_last_ref_ns) / 1000);

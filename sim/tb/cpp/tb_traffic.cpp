@@ -9,6 +9,9 @@ namespace tb {
 
 namespace {
 
+// Exchange ID of recipient records outside any exchange, never scheduled
+constexpr int kBackgroundExch = 255;
+
 // What the radios believe about each window
 struct View {
   int role = 0, size = 64, limit = 3, aid = 0, tid = 0;
@@ -163,6 +166,7 @@ struct Generator {
         int h = s.sequential ? s.handles[k % s.handles.size()]
                              : s.handles[size_t(rng() % s.handles.size())];
         Frame f = s.role ? originator(h, &s) : recipient(h, &s);
+        if (!s.role) f.body.put(48, 8, kBackgroundExch);
         if (s.key_error > 0 && uniform() < s.key_error) f.body.put(16, 12, f.body.get(16, 12) ^ 1);
         push(s.radio, tt, f);
       }
@@ -173,7 +177,7 @@ struct Generator {
       int id = e.first_exch;
       size_t next_handle = 0;
       for (double t0 = e.start_us * 1000; t0 + e.spread_us * 1000 < stop && t0 < end_ns;
-           t0 += e.period_us * 1000, id = (id + 1) & 255) {
+           t0 += e.period_us * 1000, id = (id + 1) % kBackgroundExch) {
         Frame trig;
         trig.type = FT_TRIGGER;
         trig.body.put(0, 8, uint64_t(id));

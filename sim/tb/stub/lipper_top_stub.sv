@@ -35,6 +35,7 @@ module lipper_top (
     output logic [3:0]  rgmii_txd,
     output logic        host_irq
 );
+  import "DPI-C" function int tb_standin_active();
   import "DPI-C" function void tb_stub_sdram(input real now, input int dq_in, output int cke,
                                              output int cs_n, output int ras_n,
                                              output int cas_n, output int we_n,
@@ -44,15 +45,25 @@ module lipper_top (
   assign led      = {2'b00, rst_n};
   assign host_irq = 1'b0;
 
-  // Links looped back
-  assign radio0_tx_clk = radio0_rx_clk;
-  assign radio0_tx_d   = radio0_rx_d;
-  assign radio1_tx_clk = radio1_rx_clk;
-  assign radio1_tx_d   = radio1_rx_d;
-  assign radio2_tx_clk = radio2_rx_clk;
-  assign radio2_tx_d   = radio2_rx_d;
-  assign radio3_tx_clk = radio3_rx_clk;
-  assign radio3_tx_d   = radio3_rx_d;
+  // Links looped back, or answered by the behavioural engine
+  wire [3:0] engine_clk;
+  wire [1:0] engine_d[4];
+  logic      engine_on = 1'b0;
+  initial #0.5 engine_on = tb_standin_active() != 0;
+
+  standin_link #(.RADIO(0)) link0 (.rx_clk(radio0_rx_clk), .rx_d(radio0_rx_d), .tx_clk(engine_clk[0]), .tx_d(engine_d[0]));
+  standin_link #(.RADIO(1)) link1 (.rx_clk(radio1_rx_clk), .rx_d(radio1_rx_d), .tx_clk(engine_clk[1]), .tx_d(engine_d[1]));
+  standin_link #(.RADIO(2)) link2 (.rx_clk(radio2_rx_clk), .rx_d(radio2_rx_d), .tx_clk(engine_clk[2]), .tx_d(engine_d[2]));
+  standin_link #(.RADIO(3)) link3 (.rx_clk(radio3_rx_clk), .rx_d(radio3_rx_d), .tx_clk(engine_clk[3]), .tx_d(engine_d[3]));
+
+  assign radio0_tx_clk = engine_on ? engine_clk[0] : radio0_rx_clk;
+  assign radio0_tx_d   = engine_on ? engine_d[0] : radio0_rx_d;
+  assign radio1_tx_clk = engine_on ? engine_clk[1] : radio1_rx_clk;
+  assign radio1_tx_d   = engine_on ? engine_d[1] : radio1_rx_d;
+  assign radio2_tx_clk = engine_on ? engine_clk[2] : radio2_rx_clk;
+  assign radio2_tx_d   = engine_on ? engine_d[2] : radio2_rx_d;
+  assign radio3_tx_clk = engine_on ? engine_clk[3] : radio3_rx_clk;
+  assign radio3_tx_d   = engine_on ? engine_d[3] : radio3_rx_d;
 
   // Host port looped back, clock moved by 6 ns (inverted, 2 ns later) so that
   // it is edge-aligned like the FPGA's own transmitter
@@ -68,7 +79,11 @@ module lipper_top (
   assign sdram_clk = clk_sd;
   assign sdram_dq  = dq_en ? dq_drive : 'z;
 
-  initial forever #3.75 clk_sd = ~clk_sd;
+  initial begin
+    sdram_cke  = 1'b0;
+    sdram_cs_n = 1'b1;
+    forever #3.75 clk_sd = ~clk_sd;
+  end
 
   always @(posedge clk_sd) dq_sampled <= sdram_dq;
 
@@ -86,5 +101,45 @@ module lipper_top (
     dq_drive    <= dq;
     dq_en       <= oe[0];
   end
+
+endmodule
+
+// Link end of the behavioural engine
+module standin_link #(
+    parameter int RADIO = 0
+) (
+    input  logic       rx_clk,
+    input  logic [1:0] rx_d,
+    output logic       tx_clk,
+    output logic [1:0] tx_d
+);
+  import "DPI-C" function int tb_standin_active();
+  import "DPI-C" function int tb_standin_tx(input int radio, input real now, output int data,
+                                            output real ui);
+  import "DPI-C" function void tb_standin_rx(input int radio, input real now, input int d0,
+                                             input int d1);
+
+  initial begin
+    int  data;
+    int  clock_on;
+    real ui;
+    tx_clk = 1'b0;
+    tx_d   = 2'b00;
+    #(1.0 + 0.21 * RADIO);
+    if (tb_standin_active() != 0) begin
+      forever begin
+        clock_on = tb_standin_tx(RADIO, $realtime, data, ui);
+        for (int k = 0; k < 4; k++) begin
+          tx_d[0] = data[k];
+          tx_d[1] = data[4+k];
+          #(ui / 2.0);
+          if (clock_on != 0) tx_clk = ~tx_clk;
+          #(ui / 2.0);
+        end
+      end
+    end
+  end
+
+  always @(posedge rx_clk or negedge rx_clk) tb_standin_rx(RADIO, $realtime, int'(rx_d[0]), int'(rx_d[1]));
 
 endmodule
