@@ -32,3 +32,28 @@ io-plan:
 	  status=$$?; \
 	  grep -E "Promoted|Max frequency|clock_plan|ERROR" $(IO_PLAN)/nextpnr.log $(IO_PLAN)/clock_plan.txt | sed 's/^[^:]*://' | sort -u; \
 	  echo "io-plan: nextpnr exit $$status"; exit $$status
+
+# ECP5 primitive models: gearing self-test in Icarus and Verilator, and a
+# mutant IDDRX2F whose ALIGNWD does nothing, which the self-test must reject
+IO_MODELS := $(BUILD)/io/models
+MODELS    := $(wildcard sim/models/*.sv)
+
+.PHONY: io-models
+
+io-models:
+	@mkdir -p $(IO_MODELS)/mutant
+	@echo "io-models: Icarus"
+	iverilog -g2012 -o $(IO_MODELS)/tb_gearing.vvp $(MODELS) sim/models/tests/tb_gearing.sv
+	vvp -n $(IO_MODELS)/tb_gearing.vvp
+	@echo "io-models: Verilator"
+	verilator --binary --timing -Wall --top-module tb_gearing -Mdir $(IO_MODELS)/verilator -o tb_gearing \
+	  $(MODELS) sim/models/tests/tb_gearing.sv > $(IO_MODELS)/verilator.log 2>&1 || (cat $(IO_MODELS)/verilator.log; exit 1)
+	$(IO_MODELS)/verilator/tb_gearing
+	@echo "io-models: mutant IDDRX2F without word slip must fail"
+	sed 's/offset <= offset - 2.d1;/offset <= offset;/' sim/models/IDDRX2F.sv > $(IO_MODELS)/mutant/IDDRX2F.sv
+	@if cmp -s sim/models/IDDRX2F.sv $(IO_MODELS)/mutant/IDDRX2F.sv; then echo "io-models: FAIL mutation not applied"; exit 1; fi
+	iverilog -g2012 -o $(IO_MODELS)/mutant.vvp $(filter-out sim/models/IDDRX2F.sv,$(MODELS)) \
+	  $(IO_MODELS)/mutant/IDDRX2F.sv sim/models/tests/tb_gearing.sv
+	@if vvp -n $(IO_MODELS)/mutant.vvp > $(IO_MODELS)/mutant.log 2>&1; then \
+	  cat $(IO_MODELS)/mutant.log; echo "io-models: FAIL mutant passed"; exit 1; \
+	else grep "FAIL" $(IO_MODELS)/mutant.log; echo "io-models: ok   mutant rejected"; fi

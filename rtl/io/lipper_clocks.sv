@@ -34,12 +34,18 @@ module lipper_clocks (
   // fabric routing. A DCCA primary clock cannot be used for them, because
   // nextpnr leaves a DCCA output into a PLL CLKI unrouted without an error.
 
+  // Unused PLL outputs are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+
   // Transmit PLLs A (upper left) and B (upper right)
   // 25 MHz / 1 * 12 = 300 MHz on CLKOP, VCO 600 MHz, CLKOS 150 MHz. The
   // feedback is taken from the edge clock of radio 0 (left) or radio 2 (right),
   // so the edge clock at the I/O cells is phase locked to the reference.
   for (genvar side = 0; side < 2; side++) begin : g_tx_pll
+    // Read only by the BEL attribute
+    /* verilator lint_off UNUSEDPARAM */
     localparam string PLL_BEL = (side == 0) ? "X1/Y4/EHXPLL_UL" : "X125/Y4/EHXPLL_UR";
+    /* verilator lint_on UNUSEDPARAM */
 
     (* BEL = PLL_BEL *)
     EHXPLLL #(
@@ -179,6 +185,8 @@ module lipper_clocks (
     .REFCLK(),
     .CLKINTFB()
   );
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign pll_lock = {sd_lock, engine_lock, tx_pll_lock};
 

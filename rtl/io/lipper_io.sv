@@ -117,7 +117,7 @@ module lipper_io (
     logic       gear_rst;
     logic [1:0] lane_delayed;
     logic [3:0] lane_q [2];
-    logic [3:0] toggle_count = '0;
+    logic [3:0] toggle_count;
 
     gear_sync u_gear_sync (
       .clk(engine_clk),
@@ -178,7 +178,10 @@ module lipper_io (
     reset_sync u_rx_reset (.clk(rx_clk[r]), .arst_n(rx_gear_ready[r]), .rst_n(rx_rst_n[r]));
 
     // Toggle every eight cycles so the engine can see the clock
-    always_ff @(posedge rx_clk[r]) toggle_count <= toggle_count + 1'b1;
+    always_ff @(posedge rx_clk[r] or negedge rx_rst_n[r]) begin
+      if (!rx_rst_n[r]) toggle_count <= '0;
+      else toggle_count <= toggle_count + 1'b1;
+    end
     assign rx_clk_toggle[r] = toggle_count[3];
   end
 
@@ -298,14 +301,17 @@ module lipper_io (
   assign host_clk = rgmii_rxc;
 
   // RGMII receive, rising edge first
+  logic [4:0] rx_pins;
   logic [4:0] rx_rise;
   logic [4:0] rx_fall;
+
+  assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : g_rgmii_rx
     IDDRX1F #(
       .GSR("DISABLED")
     ) u_iddr (
-      .D((i < 4) ? rgmii_rxd[i] : rgmii_rx_ctl),
+      .D(rx_pins[i]),
       .SCLK(host_clk),
       .RST(1'b0),
       .Q0(rx_rise[i]),

@@ -101,21 +101,33 @@ module io_plan_top (
   logic [3:0] rx_fold;
 
   for (genvar r = 0; r < 4; r++) begin : g_rx
+    logic       fold;
+    logic [1:0] align;
+    logic [1:0] loadn;
+    logic [1:0] move;
+    logic [1:0] direction;
+
     always_ff @(posedge rx_clk[r] or negedge rx_rst_n[r]) begin
       if (!rx_rst_n[r]) begin
-        rx_fold[r]            <= 1'b0;
-        rx_align[r]           <= '0;
-        rx_delay_loadn[r]     <= '0;
-        rx_delay_move[r]      <= '0;
-        rx_delay_direction[r] <= '0;
+        fold      <= 1'b0;
+        align     <= '0;
+        loadn     <= '0;
+        move      <= '0;
+        direction <= '0;
       end else begin
-        rx_fold[r]            <= ^{rx_lane1[r], rx_lane0[r], rx_delay_cflag[r]};
-        rx_align[r]           <= {rx_lane1[r] == 4'hA, rx_lane0[r] == 4'hA};
-        rx_delay_loadn[r]     <= 2'b11;
-        rx_delay_move[r]      <= {^rx_lane1[r], ^rx_lane0[r]} & ~rx_delay_cflag[r];
-        rx_delay_direction[r] <= {rx_lane1[r][0], rx_lane0[r][0]};
+        fold      <= ^{rx_lane1[r], rx_lane0[r], rx_delay_cflag[r]};
+        align     <= {rx_lane1[r] == 4'hA, rx_lane0[r] == 4'hA};
+        loadn     <= 2'b11;
+        move      <= {^rx_lane1[r], ^rx_lane0[r]} & ~rx_delay_cflag[r];
+        direction <= {rx_lane1[r][0], rx_lane0[r][0]};
       end
     end
+
+    assign rx_fold[r]            = fold;
+    assign rx_align[r]           = align;
+    assign rx_delay_loadn[r]     = loadn;
+    assign rx_delay_move[r]      = move;
+    assign rx_delay_direction[r] = direction;
   end
 
   // Transmit: counters per side

@@ -1,0 +1,40 @@
+// 2:1 output DDR model
+
+// D0 and D1 are taken on the SCLK rising edge; D0 is sent while SCLK is high
+// and D1 while it is low.
+/* verilator lint_off UNUSEDPARAM */
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  wire SCLK,
+  input  wire RST,
+  input  wire D0,
+  input  wire D1,
+  output wire Q
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  reg first;
+  reg second;
+
+  initial begin
+    first = 1'b0;
+    second = 1'b0;
+  end
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= D0;
+      second <= D1;
+    end
+  end
+
+  assign Q = SCLK ? first : second;
+
+endmodule
+/* verilator lint_on UNUSEDPARAM */
