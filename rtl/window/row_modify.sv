@@ -16,6 +16,9 @@ module row_modify
   output logic [63:0] drop_mask
 );
 
+  // Every operation other than a count row leaves the context zero, so the
+  // acknowledged row takes context_in as it is. Gating it with the first flag
+  // would lengthen the hole search path.
   row_t reach_in;
   logic unused_last;
 
@@ -48,63 +51,73 @@ module row_modify
   row_t acked_pos, ack_row, hole, open_pos;
 
   assign acked_pos = row_t'({192'b0, op.bits_a}) << (64 * op.slot);
-  assign ack_row   = (row_in & ~op.clear) | acked_pos | reach_in;
+  assign ack_row   = (row_in & ~op.clear) | acked_pos | context_in;
   assign open_pos  = ~row_in | op.clear;
-  assign hole      = op.mark & ~reach_in & open_pos;
+  assign hole      = op.mark & ~context_in & open_pos;
 
-  // Find the first hole from WinStart, two levels of sixteen. The groups at
-  // and above the WinStart group are searched first, then all groups.
-  logic [7:0]  ws_low;
-  logic [15:0] group_any, group_high;
-  logic [3:0]  first_any [16];
-  logic [3:0]  first_high [16];
+  // Find the first hole from WinStart, two levels of sixteen. Positions at
+  // and above WinStart are searched first, then all of them, because
+  // storage is circular. Thermometers are written as shifts of a constant so
+  // that they map to single LUTs instead of carry chains.
+  function automatic logic [3:0] first_of16(input logic [15:0] v);
+    logic [2:0] nibble_any;
+    logic [1:0] nibble, in_nibble [4];
+    for (int n = 0; n < 4; n++)
+      in_nibble[n] = v[4*n] ? 2'd0 : v[4*n+1] ? 2'd1 : v[4*n+2] ? 2'd2 : 2'd3;
+    for (int n = 0; n < 3; n++) nibble_any[n] = |v[4*n +: 4];
+    nibble = nibble_any[0] ? 2'd0 : nibble_any[1] ? 2'd1 : nibble_any[2] ? 2'd2 : 2'd3;
+    return {nibble, in_nibble[nibble]};
+  endfunction
 
-  assign ws_low = header.win_start[7:0];
+  function automatic logic [15:0] first_onehot16(input logic [15:0] v);
+    logic [15:0] pick;
+    for (int g = 0; g < 16; g++) pick[g] = v[g] && !(|(v & ((16'h1 << g) - 16'h1)));
+    return pick;
+  endfunction
+
+  logic [15:0] group_above, group_at, bit_above;
+  logic [15:0] any_all, any_start, any_high, pick_all, pick_high;
+  logic [3:0]  index_all [16];
+  logic [3:0]  index_start [16];
+  logic [7:0]  pos_all, pos_high;
+  logic        found_all, found_high;
+  sn_t         ws_next;
+
+  assign group_above = 16'hFFFE << header.win_start[7:4];
+  assign group_at    = 16'h0001 << header.win_start[7:4];
+  assign bit_above   = 16'hFFFF << header.win_start[3:0];
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] bits, high;
-      bits = hole[16*g +: 16];
-      for (int b = 0; b < 16; b++)
-        high[b] = bits[b] && (4'(g) > ws_low[7:4] ||
-                              (4'(g) == ws_low[7:4] && 4'(b) >= ws_low[3:0]));
-      group_any[g]  = |bits;
-      group_high[g] = |high;
-      first_any[g]  = '0;
-      first_high[g] = '0;
-      for (int b = 15; b >= 0; b--) begin
-        if (bits[b]) first_any[g]  = 4'(b);
-        if (high[b]) first_high[g] = 4'(b);
-      end
+      any_all[g]     = |hole[16*g +: 16];
+      any_start[g]   = |(hole[16*g +: 16] & bit_above);
+      any_high[g]    = (group_above[g] && any_all[g]) || (group_at[g] && any_start[g]);
+      index_all[g]   = first_of16(hole[16*g +: 16]);
+      index_start[g] = first_of16(hole[16*g +: 16] & bit_above);
     end
+    pick_all  = first_onehot16(any_all);
+    pick_high = first_onehot16(any_high);
+    pos_all   = '0;
+    pos_high  = '0;
+    for (int g = 0; g < 16; g++) begin
+      pos_all  = pos_all  | ({8{pick_all[g]}} & {4'(g), index_all[g]});
+      pos_high = pos_high | ({8{pick_high[g]}} &
+                             {4'(g), group_at[g] ? index_start[g] : index_all[g]});
+    end
+    found_all  = |any_all;
+    found_high = |any_high;
   end
 
-  logic        found_high, found_any;
-  logic [7:0]  hole_pos;
-  sn_t         ws_next;
-
-  always_comb begin
-    found_high = |group_high;
-    found_any  = |group_any;
-    hole_pos   = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (!found_high && group_any[g])  hole_pos = {4'(g), first_any[g]};
-    end
-    for (int g = 15; g >= 0; g--) begin
-      if (group_high[g]) hole_pos = {4'(g), first_high[g]};
-    end
-  end
-
-  assign ws_next = found_high ? {header.win_start[11:8], hole_pos}
-                 : found_any  ? {header.win_start[11:8] + 4'd1, hole_pos}
+  assign ws_next = found_high ? {header.win_start[11:8], pos_high}
+                 : found_all  ? {header.win_start[11:8] + 4'd1, pos_all}
                  :              header.high_sn + sn_t'(1);
 
   // Retry and drop masks in record bit order
   row_t        retry_pos, drop_pos;
   logic [63:0] retry_bits, drop_bits;
 
-  assign retry_pos  = open_pos & ~reach_in;
-  assign drop_pos   = open_pos & reach_in;
+  assign retry_pos  = open_pos & ~context_in;
+  assign drop_pos   = open_pos & context_in;
   assign retry_bits = 64'(retry_pos >> (64 * op.slot));
   assign drop_bits  = 64'(drop_pos >> (64 * op.slot));
 
