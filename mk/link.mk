@@ -18,6 +18,8 @@ YOSYS     ?= yosys
 NEXTPNR   ?= nextpnr-ecp5
 
 .PHONY: link-lint link-test link-test-fault link-timing
+link-timing: SHELL := /bin/bash
+.PRECIOUS: $(LINK_BUILD)/timing/%.json
 
 link-lint:
 	@for top in $(LINK_TOPS); do \
@@ -63,13 +65,19 @@ link-fault-run: SHELL := /bin/bash
 link-fault-run:
 	$(call link_sim,$(LINK_BUILD)/fault/sim,$(addprefix $(LINK_BUILD)/fault/rtl/,$(notdir $(LINK_RTL))))
 
-# Out-of-context synthesis and place and route of each clocked unit alone
+# Out-of-context synthesis and place and route of each clocked unit alone.
+# The log is kept when nextpnr misses a clock, and the check below fails.
 link-timing: $(LINK_BUILD)/timing/link_rx.rpt $(LINK_BUILD)/timing/link_tx.rpt
-	@for top in link_rx link_tx; do \
+	@status=0; for top in link_rx link_tx; do \
+	  rpt=$(LINK_BUILD)/timing/$$top.rpt; \
 	  echo "link-timing: $$top"; \
-	  grep -E "Max frequency for clock|^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" \
-	    $(LINK_BUILD)/timing/$$top.rpt || { echo "link-timing: no report for $$top"; exit 1; }; \
-	done
+	  grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" $$rpt; \
+	  grep -E "Max frequency for clock" $$rpt | tail -2; \
+	  grep -q "Max frequency for clock" $$rpt || { echo "link-timing: no timing in $$rpt"; status=1; }; \
+	  ! grep -q "FAIL at" <(grep "Max frequency for clock" $$rpt | tail -2) || status=1; \
+	  grep -q "Program finished normally" $$rpt || { echo "link-timing: nextpnr did not finish on $$top"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "link-timing: target missed"; exit 1; fi; echo "link-timing: met"
 
 $(LINK_BUILD)/timing/%.json: $(LINK_COMMON) $(LINK_RTL)
 	@mkdir -p $(dir $@)
@@ -77,17 +85,15 @@ $(LINK_BUILD)/timing/%.json: $(LINK_COMMON) $(LINK_RTL)
 	  "read_slang $(LINK_COMMON) $(LINK_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
 	@grep -q "DP16KD" $(LINK_BUILD)/timing/$*.synth.log || { echo "link-timing: no block RAM in $*"; exit 1; }
 
-$(LINK_BUILD)/timing/link_rx.lpf:
+$(LINK_BUILD)/timing/link_rx.py:
 	@mkdir -p $(dir $@)
-	printf 'FREQUENCY NET "rx_clk$$TRELLIS_IO_IN" %s MHZ;\nFREQUENCY NET "engine_clk$$TRELLIS_IO_IN" %s MHZ;\n' \
-	  $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
+	printf 'ctx.addClock("rx_clk", %s)\nctx.addClock("engine_clk", %s)\n' $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
 
-$(LINK_BUILD)/timing/link_tx.lpf:
+$(LINK_BUILD)/timing/link_tx.py:
 	@mkdir -p $(dir $@)
-	printf 'FREQUENCY NET "tx_clk$$TRELLIS_IO_IN" %s MHZ;\nFREQUENCY NET "engine_clk$$TRELLIS_IO_IN" %s MHZ;\n' \
-	  $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
+	printf 'ctx.addClock("tx_clk", %s)\nctx.addClock("engine_clk", %s)\n' $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
 
-$(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.lpf
+$(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.py
 	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed 1 \
-	  --json $< --lpf $(LINK_BUILD)/timing/$*.lpf --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
-	  > /dev/null 2>&1 || { tail -20 $@; exit 1; }
+	  --json $< --pre-pack $(LINK_BUILD)/timing/$*.py --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
+	  > /dev/null 2>&1 || true

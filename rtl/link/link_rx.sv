@@ -154,6 +154,20 @@ module link_rx
   assign fe_gap     = active && at_gap && !start_frame && !gap_byte_ok;
   assign fe_type    = end_pending && crc_match && !type_known;
 
+  // Count framing errors one cycle after they are seen
+  logic fe_gap_q;
+  logic fe_type_q;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      fe_gap_q  <= 1'b0;
+      fe_type_q <= 1'b0;
+    end else begin
+      fe_gap_q  <= fe_gap;
+      fe_type_q <= fe_type;
+    end
+  end
+
   // Receive FIFO write side
   logic       wr_space;
   logic [7:0] wr_level;
@@ -223,7 +237,7 @@ module link_rx
   logic [5:0] window_sum;
   logic       lose_now;
 
-  assign fe_count   = 2'(fe_gap) + 2'(fe_type);
+  assign fe_count   = 2'(fe_gap_q) + 2'(fe_type_q);
   assign window_sum = 6'(window_errors) + 6'(fe_count);
   assign lose_now   = active && (window_sum >= 6'd16 || (frame_bad && bad_run == 3'd3));
 

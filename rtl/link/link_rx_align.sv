@@ -83,8 +83,10 @@ module link_rx_align
           run   <= '0;
         end
 
+        // Judge the run by its own value, because the current nibble may
+        // already belong to the next training word
         if (state == ST_ALIGN && !lane_aligned[l] && blank == 0 && run >= 3'(RUN_MIN)) begin
-          if (nibble[l] == 4'h1) begin
+          if (last == 4'h1) begin
             lane_aligned[l] <= 1'b1;
           end else begin
             alignwd[l] <= 1'b1;

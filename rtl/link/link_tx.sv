@@ -212,15 +212,19 @@ module link_tx
     SRC_RETRY
   } source_e;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     TX_TRAIN,
     TX_ENTER,
-    TX_DATA,
+    TX_IDLE,
+    TX_LEAD,
     TX_FRAME
   } tx_state_e;
 
   tx_state_e   state;
   source_e     source;
+  source_e     next_source;
+  logic        next_valid;
+  logic        leave_pending;
   logic [2:0]  train_index;
   logic        train_ts2;
   logic        train_lock_bit;
@@ -240,7 +244,7 @@ module link_tx
   assign status_urgent = status_age >= 12'(STATUS_URGENT);
   assign leave         = !rx_locked_s || !remote_locked_s;
 
-  // Choose the next frame at a frame boundary
+  // Choose the next frame two bytes ahead of its sync byte
   logic    pick;
   source_e pick_source;
 
@@ -254,45 +258,60 @@ module link_tx
     else                  pick = 1'b0;
   end
 
-  logic boundary;
+  logic decide;
   logic start;
 
-  assign boundary = state == TX_DATA || (state == TX_FRAME && pos == 6'd35);
-  assign start    = boundary && !leave && pick;
+  assign decide = state == TX_IDLE || (state == TX_FRAME && pos == 6'd34);
+  assign start  = decide && !leave && pick;
 
-  // Queue reads run one byte ahead of the bytes they feed
-  logic rd_issue;
+  // Read words 0 and 1 in the two cycles before the sync byte and word k
+  // at byte 4k-1, because the queue read data passes a fabric register
+  logic    rd_issue;
+  source_e rd_source;
 
   always_comb begin
-    rd_issue = 1'b0;
-    rd_word  = '0;
+    rd_issue  = 1'b0;
+    rd_word   = '0;
+    rd_source = source;
     if (start) begin
-      rd_issue = 1'b1;
-      rd_word  = 3'd0;
-    end else if (state == TX_FRAME && pos == 6'd0) begin
+      rd_issue  = 1'b1;
+      rd_source = pick_source;
+    end else if (state == TX_LEAD) begin
       rd_issue = 1'b1;
       rd_word  = 3'd1;
-    end else if (state == TX_FRAME && pos[1:0] == 2'd1 && pos >= 6'd5 && pos <= 6'd25) begin
+    end else if (state == TX_FRAME && pos == 6'd35 && next_valid) begin
+      rd_issue  = 1'b1;
+      rd_word   = 3'd1;
+      rd_source = next_source;
+    end else if (state == TX_FRAME && pos[1:0] == 2'd3 && pos >= 6'd7 && pos <= 6'd27) begin
       rd_issue = 1'b1;
       rd_word  = 3'(pos[5:2] + 4'd1);
     end
   end
 
-  source_e rd_source;
-  assign rd_source = start ? pick_source : source;
-
   assign ba_rd_en      = rd_issue && rd_source == SRC_BA;
   assign retry_rd_en   = rd_issue && rd_source == SRC_RETRY;
-  assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd29;
-  assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd29;
+  assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd27;
+  assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd27;
 
+  // Register the block RAM outputs before any logic
+  logic [35:0] ba_rd_q, retry_rd_q;
   logic [35:0] rd_data;
-  assign rd_data = (source == SRC_BA) ? ba_rd_data : retry_rd_data;
+
+  always_ff @(posedge tx_clk) begin
+    ba_rd_q    <= ba_rd_data;
+    retry_rd_q <= retry_rd_data;
+  end
+
+  assign rd_data = (source == SRC_BA) ? ba_rd_q : retry_rd_q;
 
   always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
     if (!tx_side_rst_n) begin
       state             <= TX_TRAIN;
       source            <= SRC_STATUS;
+      next_source       <= SRC_STATUS;
+      next_valid        <= 1'b0;
+      leave_pending     <= 1'b0;
       train_index       <= '0;
       train_ts2         <= 1'b0;
       train_lock_bit    <= 1'b0;
@@ -308,6 +327,7 @@ module link_tx
       ba_frame_start    <= 1'b0;
       retry_frame_start <= 1'b0;
     end else begin
+      stage_byte        <= BYTE_IDLE;
       stage_crc_en      <= 1'b0;
       stage_crc_init    <= 1'b0;
       stage_crc_high    <= 1'b0;
@@ -315,6 +335,12 @@ module link_tx
       ba_frame_start    <= 1'b0;
       retry_frame_start <= 1'b0;
       if (!status_urgent) status_age <= status_age + 1'b1;
+
+      if (start) begin
+        ba_frame_start    <= pick_source == SRC_BA;
+        retry_frame_start <= pick_source == SRC_RETRY;
+        if (pick_source == SRC_STATUS) status_age <= '0;
+      end
 
       case (state)
         TX_TRAIN: begin
@@ -336,65 +362,77 @@ module link_tx
           end
         end
 
-        // One idle byte separates training from the first frame
+        // An idle byte separates training from the first frame, which is a
+        // link status frame
         TX_ENTER: begin
-          stage_byte <= BYTE_IDLE;
           status_age <= 12'(STATUS_URGENT);
-          state      <= TX_DATA;
+          state      <= TX_IDLE;
         end
 
-        TX_DATA, TX_FRAME: begin
-          if (state == TX_FRAME) begin
-            pos <= pos + 1'b1;
-            case (pos)
-              6'd0: begin
-                first_word   <= rd_data;
-                stage_byte   <= BYTE_SYNC;
-                stage_crc_init <= 1'b1;
-              end
-              6'd1: begin
-                case (source)
-                  SRC_BA:     stage_byte <= {rd_data[35:32], first_word[35:32]};
-                  SRC_RETRY:  stage_byte <= FT_RETRY;
-                  default:    stage_byte <= FT_LINK_STAT;
-                endcase
-                stage_crc_en <= 1'b1;
-                cur_word     <= (source == SRC_STATUS) ? status_word[0] : first_word[31:0];
-              end
-              6'd34: stage_byte <= 8'h00;
-              6'd35: stage_byte <= 8'h00;
-              default: begin
-                stage_byte   <= cur_word[{pos[1:0] - 2'd2, 3'd0} +: 8];
-                stage_crc_en <= 1'b1;
-                if (pos[1:0] == 2'd1) begin
-                  if (source != SRC_STATUS)  cur_word <= rd_data[31:0];
-                  else if (pos[5:2] < 4'd4)  cur_word <= status_word[pos[3:2]];
-                  else                       cur_word <= '0;
-                end
-              end
-            endcase
-            stage_crc_high <= pos == 6'd34;
-            stage_crc_low  <= pos == 6'd35;
-          end else begin
-            stage_byte <= BYTE_IDLE;
+        TX_IDLE: begin
+          if (leave) begin
+            state       <= TX_TRAIN;
+            train_index <= '0;
+            train_ts2   <= 1'b0;
+          end else if (start) begin
+            state  <= TX_LEAD;
+            source <= pick_source;
           end
+        end
 
-          if (boundary) begin
-            if (leave) begin
-              state       <= TX_TRAIN;
-              train_index <= '0;
-              train_ts2   <= 1'b0;
-            end else if (pick) begin
-              state             <= TX_FRAME;
-              source            <= pick_source;
-              pos               <= '0;
-              ba_frame_start    <= pick_source == SRC_BA;
-              retry_frame_start <= pick_source == SRC_RETRY;
-              if (pick_source == SRC_STATUS) status_age <= '0;
-            end else begin
-              state <= TX_DATA;
+        TX_LEAD: begin
+          state <= TX_FRAME;
+          pos   <= '0;
+        end
+
+        TX_FRAME: begin
+          pos <= pos + 1'b1;
+          case (pos)
+            6'd0: begin
+              first_word     <= rd_data;
+              stage_byte     <= BYTE_SYNC;
+              stage_crc_init <= 1'b1;
             end
-          end
+            6'd1: begin
+              case (source)
+                SRC_BA:    stage_byte <= {rd_data[35:32], first_word[35:32]};
+                SRC_RETRY: stage_byte <= FT_RETRY;
+                default:   stage_byte <= FT_LINK_STAT;
+              endcase
+              stage_crc_en <= 1'b1;
+              cur_word     <= (source == SRC_STATUS) ? status_word[0] : first_word[31:0];
+            end
+            6'd34: begin
+              stage_byte     <= 8'h00;
+              stage_crc_high <= 1'b1;
+              next_valid     <= start;
+              next_source    <= pick_source;
+              leave_pending  <= leave;
+            end
+            6'd35: begin
+              stage_byte    <= 8'h00;
+              stage_crc_low <= 1'b1;
+              pos           <= '0;
+              if (next_valid) begin
+                source <= next_source;
+              end else if (leave_pending) begin
+                state       <= TX_TRAIN;
+                train_index <= '0;
+                train_ts2   <= 1'b0;
+              end else begin
+                state <= TX_IDLE;
+              end
+            end
+            default: begin
+              stage_byte   <= cur_word[{pos[1:0] - 2'd2, 3'd0} +: 8];
+              stage_crc_en <= 1'b1;
+              if (pos[1:0] == 2'd1) begin
+                if (source != SRC_STATUS)  cur_word <= rd_data[31:0];
+                else if (pos[5:2] < 4'd4)  cur_word <= status_word[pos[3:2]];
+                else                       cur_word <= '0;
+              end
+            end
+          endcase
         end
 
         default: state <= TX_TRAIN;

@@ -95,13 +95,13 @@ module link_tb;
   end
 
   // Direction 0 is A to B, direction 1 is B to A
-  link_tb_lane u_ab0 (.clk(tx_clk_a), .d(tx_lane0[0]), .alignwd(alignwd[1][0]), .flip(flip[0][0]),
+  link_tb_lane u_ab0 (.clk(tx_clk_a), .rx_clk(rx_clk_b), .d(tx_lane0[0]), .alignwd(alignwd[1][0]), .flip(flip[0][0]),
                       .garble(garble[0]), .offset(offset[0][0]), .q(rx_lane0[1]));
-  link_tb_lane u_ab1 (.clk(tx_clk_a), .d(tx_lane1[0]), .alignwd(alignwd[1][1]), .flip(flip[0][1]),
+  link_tb_lane u_ab1 (.clk(tx_clk_a), .rx_clk(rx_clk_b), .d(tx_lane1[0]), .alignwd(alignwd[1][1]), .flip(flip[0][1]),
                       .garble(garble[0]), .offset(offset[0][1]), .q(rx_lane1[1]));
-  link_tb_lane u_ba0 (.clk(tx_clk_b), .d(tx_lane0[1]), .alignwd(alignwd[0][0]), .flip(flip[1][0]),
+  link_tb_lane u_ba0 (.clk(tx_clk_b), .rx_clk(rx_clk_a), .d(tx_lane0[1]), .alignwd(alignwd[0][0]), .flip(flip[1][0]),
                       .garble(garble[1]), .offset(offset[1][0]), .q(rx_lane0[0]));
-  link_tb_lane u_ba1 (.clk(tx_clk_b), .d(tx_lane1[1]), .alignwd(alignwd[0][1]), .flip(flip[1][1]),
+  link_tb_lane u_ba1 (.clk(tx_clk_b), .rx_clk(rx_clk_a), .d(tx_lane1[1]), .alignwd(alignwd[0][1]), .flip(flip[1][1]),
                       .garble(garble[1]), .offset(offset[1][1]), .q(rx_lane1[0]));
 
   for (genvar s = 0; s < 2; s++) begin : g_side
@@ -496,6 +496,7 @@ module link_tb;
 
   int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
   int base_accept;
+  int slips_trained [4];
 
   initial begin
     for (int s = 0; s < 2; s++) begin
@@ -516,6 +517,7 @@ module link_tb;
     check(skew_e[0] == 2'd2, $sformatf("side A skew %0d, expected 2 (lane 1 early)", skew_e[0]));
     $display("%t   slips A->B lanes %0d %0d, B->A lanes %0d %0d", $time, u_ab0.slips, u_ab1.slips,
              u_ba0.slips, u_ba1.slips);
+    slips_trained = '{u_ab0.slips, u_ab1.slips, u_ba0.slips, u_ba1.slips};
 
     // Test 2: traffic both ways with stalls
     $display("link_tb: test 2, traffic");
@@ -718,6 +720,12 @@ module link_tb;
     check(move_pulses[1][0] == 5 && move_pulses[1][1] == 3,
           $sformatf("delay moves %0d %0d, expected 5 3", move_pulses[1][0], move_pulses[1][1]));
 
+    $display("%t   slips A->B lanes %0d %0d, B->A lanes %0d %0d", $time, u_ab0.slips, u_ab1.slips,
+             u_ba0.slips, u_ba1.slips);
+    // Retraining over unchanged wires must not move any word boundary
+    check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
+          slips_trained[2] == u_ba0.slips && slips_trained[3] == u_ba1.slips,
+          "lanes slipped again while retraining over unchanged wires");
     $display("link_tb: status intervals at most %0d and %0d cycles", mon_max_status_gap[0], mon_max_status_gap[1]);
     if (errors != 0) $fatal(1, "link_tb: FAILED with %0d errors", errors);
     $display("link_tb: PASSED");
