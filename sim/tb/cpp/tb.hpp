@@ -80,6 +80,9 @@ struct StreamSpec {
   double stale = 0;                  // fraction of stale records
   double key_error = 0;              // fraction with a wrong AID
   bool sequential = false;           // handles in turn, else random
+  int ahead = 0;                     // originator: new SNs this far past the shared front
+  std::vector<int> cold;             // rarely used handles, each use a likely miss
+  double cold_fraction = 0;
 };
 
 struct ExchangeSpec {
@@ -168,6 +171,7 @@ class RadioLink {
   std::deque<uint8_t> out;           // bytes of the current word or frame
   bool out_is_frame = false;
   bool hold_status = false;          // a BA stream goes ahead of link status
+  double corrupt_until = -1;         // every frame sent before this is corrupted
   TxItem current;
   double current_start = 0;
   uint64_t frames_sent = 0, crc_errors_sent = 0, link_drops = 0, data_entries = 0;
@@ -189,6 +193,7 @@ class RadioLink {
   double rx_hold_until = -1;
   uint64_t rx_frames = 0, rx_crc_err = 0, rx_framing_err = 0, rx_lock_losses = 0;
   uint64_t rx_ba_frames = 0, rx_retry_frames = 0, rx_status_frames = 0;
+  uint64_t rx_bytes = 0, rx_frame_bytes = 0;
 
   void init(int r, const LinkSpec &s, uint64_t seed);
   double ui_ns(double now) const;
@@ -209,7 +214,7 @@ class Sdram {
  public:
   std::vector<uint32_t> mem;
   uint64_t violations = 0, cycles = 0, reads = 0, writes = 0, activates = 0, refreshes = 0;
-  uint64_t busy_cycles = 0;
+  uint64_t busy_cycles = 0, read_transfers = 0, write_transfers = 0;
   double init_wait_ns = 100000;
   double max_ref_gap_ns = 0;
 
@@ -222,6 +227,9 @@ class Sdram {
   }
   uint32_t &table_word(int handle, int w);
   bool initialized() const { return init_state >= 3; }
+  double span_s() const { return (last_edge_ns - first_edge_ns) * 1e-9; }
+  double write_rate() const { return span_s() > 0 ? double(write_transfers) / span_s() : 0; }
+  double read_rate() const { return span_s() > 0 ? double(read_transfers) / span_s() : 0; }
   void report() const;
 
  private:
@@ -230,10 +238,11 @@ class Sdram {
     int row = 0;
     int64_t t_act = -1000, t_pre = -1000, t_last_write = -1000;
     double t_act_ns = 0;
-    bool auto_pre = false;
+    bool auto_pre = false, accessed = false;
     int64_t auto_pre_at = -1;
   };
   Bank bank_[4];
+  double first_edge_ns = -1;
   int64_t cyc_ = 0;
   int64_t t_last_act_any = -1000, t_ref = -1000, t_mrs = -1000;
   double t_first_edge = -1, t_last_ref_ns = -1, last_edge_ns = -1;
@@ -324,7 +333,7 @@ struct Testbench {
   std::array<RadioLink, 4> fpga_link;
   std::mt19937_64 rng;
   bool finished = false, draining = false;
-  double end_ns = 0;
+  double end_ns = 0, first_traffic_us = 0;
   int rst_n = 0;
 };
 

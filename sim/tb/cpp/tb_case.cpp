@@ -181,6 +181,9 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       s.jump_every = int(num(opt, "jump_every", 0));
       s.stale = num(opt, "stale", 0);
       s.key_error = num(opt, "key_error", 0);
+      s.ahead = int(num(opt, "ahead", 0));
+      if (opt.count("cold")) s.cold = parse_handles(opt["cold"]);
+      s.cold_fraction = num(opt, "cold_fraction", 0);
       if (opt.count("jumps")) {
         std::stringstream js(opt["jumps"]);
         std::string j;

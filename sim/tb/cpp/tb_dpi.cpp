@@ -70,12 +70,16 @@ void run_event(Event &e, double now) {
           it.corrupt = true;
           break;
         }
+    } else if (arg(1) == "time") {
+      g_bench.link[size_t(radio())].corrupt_until = now + atof(arg(2).c_str()) * 1000;
     } else {
       int n = atoi(arg(2).c_str());
       for (size_t i = 0; i < q.size() && n > 0; i++, n--) q[i].corrupt = true;
     }
   } else if (e.action == "reset") {
-    g_reset_until = now + atof(arg(1).c_str()) * 1000;
+    // Board reset through rst_n; a domain alone needs a hook into lipper_top
+    if (arg(0) == "board") g_reset_until = now + atof(arg(1).c_str()) * 1000;
+    else fail_check("reset of %s alone not run: no reset hook into lipper_top", arg(0).c_str());
   } else if (e.action == "host_raw") {
     int n = atoi(arg(0).c_str());
     bool bad = arg(1) == "bad_fcs";
@@ -152,6 +156,8 @@ bool measured(const Expect &e, double &v) {
   else if (w == "aborted_expected") v = double(s.aborted_expected);
   else if (w == "worst_latency_ns") v = s.worst_latency;
   else if (w == "records_committed") v = double(s.records_committed);
+  else if (w == "line_writes_per_s") v = g_bench.sdram.write_rate();
+  else if (w == "line_reads_per_s") v = g_bench.sdram.read_rate();
   else if (w == "retry_entries") v = double(s.retry_entries);
   else if (w == "crc_errors_seen") v = per_radio([](RadioLink &l, int) { return l.rx_crc_err; });
   else if (w == "crc_errors_sent") v = per_radio([](RadioLink &l, int) { return l.crc_errors_sent; });
@@ -287,15 +293,21 @@ int tb_finish() {
                                                 double(s.st.tx_bytes[size_t(r)])
                                           : 0;
     info("radio %d: sent %llu frames (%llu corrupted), input link %.1f %% busy; received %llu frames, "
-         "%llu BA, %llu retry, %llu status, %llu CRC errors, %llu framing errors, %llu lock losses",
+         "%llu BA, %llu retry, %llu status, %llu CRC errors, %llu framing errors, %llu lock losses, "
+         "output link %.1f %% busy",
          r, (unsigned long long)l.frames_sent, (unsigned long long)l.crc_errors_sent, occ,
          (unsigned long long)l.rx_frames, (unsigned long long)l.rx_ba_frames,
          (unsigned long long)l.rx_retry_frames, (unsigned long long)l.rx_status_frames,
          (unsigned long long)l.rx_crc_err, (unsigned long long)l.rx_framing_err,
-         (unsigned long long)l.rx_lock_losses);
+         (unsigned long long)l.rx_lock_losses,
+         l.rx_bytes ? 100.0 * double(l.rx_frame_bytes) / double(l.rx_bytes) : 0.0);
     if (!l.rx_locked) fail_check("radio %d: receiver not locked at the end", r);
     if (!l.tx_data_mode) fail_check("radio %d: not in data mode at the end", r);
   }
+  double traffic_us = b.cfg.duration_us - b.first_traffic_us;
+  if (traffic_us > 0)
+    info("record rate: %.3f M/s offered, %.3f M/s committed over %.1f us of traffic",
+         double(s.st.records_sent) / traffic_us, double(s.st.records_committed) / traffic_us, traffic_us);
   info("scoreboard: %llu records sent, %llu committed, %llu miss responses, %llu exchanges, "
        "%llu answered, worst BA start %.1f ns after the closing record, %llu retry entries",
        (unsigned long long)s.st.records_sent, (unsigned long long)s.st.records_committed,

@@ -152,6 +152,7 @@ void RadioLink::refill(double now) {
     return;
   }
   auto bytes = current.frame.bytes();
+  if (now < corrupt_until) current.corrupt = true;
   if (current.corrupt) {
     int bit = int(rng() % 256);
     bytes[2 + bit / 8] ^= uint8_t(1 << (bit % 8));
@@ -248,6 +249,10 @@ void RadioLink::rx_error(const char *why) {
 
 // Byte parser of a receiver past byte alignment
 void RadioLink::rx_byte(uint8_t b, double t) {
+  if (rx_locked) {
+    rx_bytes++;
+    rx_frame_bytes += b != kIdle || parse_state != 0;
+  }
   if (parse_state == 0) {
     word.clear();
     if (b == kIdle && rx_locked) return;

@@ -190,8 +190,13 @@ void Scoreboard::link_dropped(int radio, double now) {
   (void)now;
   for (auto &x : exch) {
     if (x.radio != radio || x.answered || x.aborted_expected || x.ambiguous) continue;
-    if (x.closing_sent) x.ambiguous = true;
-    else x.aborted_expected = true;
+    if (x.closing_sent) {
+      x.ambiguous = true;
+      st.ambiguous++;
+    } else {
+      x.aborted_expected = true;
+      st.aborted_expected++;
+    }
   }
 }
 

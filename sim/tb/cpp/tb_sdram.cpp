@@ -47,6 +47,7 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
   cycles++;
   *dq_out = 0;
   *dq_oe = 0;
+  if (first_edge_ns < 0) first_edge_ns = now;
   if (last_edge_ns >= 0 && now - last_edge_ns < kTckMinNs && init_state >= 3)
     violation("clock period %.3f ns below tCK", now - last_edge_ns);
   last_edge_ns = now;
@@ -119,6 +120,7 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       bk.row = a & 0xfff;
       bk.t_act = c;
       bk.t_act_ns = now;
+      bk.accessed = false;
       t_last_act_any = c;
       break;
     case RD:
@@ -126,6 +128,10 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       if (!bk.active) violation("%s to idle bank %d", cmd == RD ? "READ" : "WRITE", ba);
       if (c - bk.t_act < kTrcd) violation("tRCD: %s %lld cycles after ACTIVE, bank %d", cmd == RD ? "READ" : "WRITE", (long long)(c - bk.t_act), ba);
       if (cmd == RD && burst_write && c - bk.t_last_write < 1) violation("READ on the write data cycle");
+      if (!bk.accessed) {
+        bk.accessed = true;
+        (cmd == RD ? read_transfers : write_transfers)++;
+      }
       burst_read = cmd == RD;
       burst_write = cmd == WR;
       burst_bank = ba & 3;
@@ -235,6 +241,10 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
 }
 
 void Sdram::report() const {
+  double span_s = (last_edge_ns - first_edge_ns) * 1e-9;
+  if (span_s > 0)
+    info("sdram: %.0f line reads/s and %.0f line writes/s over the run", double(read_transfers) / span_s,
+         double(write_transfers) / span_s);
   info("sdram: %llu cycles, %llu activates, %llu reads, %llu writes, %llu refreshes, data bus %.1f %%, "
        "longest refresh gap %.2f us, %llu violations",
        (unsigned long long)cycles, (unsigned long long)activates, (unsigned long long)reads,

@@ -107,6 +107,16 @@ struct Generator {
         ++it;
       }
     }
+    // A stream ahead of the others reports later SNs first and leaves a gap
+    if (s && s->ahead > 0 && v.outstanding.empty()) {
+      int sn = lipper::sn_add(v.front, s->ahead);
+      if (lipper::sn_dist(sn, v.ws) < v.size) {
+        Frame f = header(FT_ORIGINATOR, handle, v, sn & ~63);
+        f.body.put(128 + (sn & 63), 1, 1);
+        if (uniform() >= loss) f.body.put(64 + (sn & 63), 1, 1);
+        return f;
+      }
+    }
     int n = 1 + int(rng() % 12);
     for (int i = 0; i < n; i++) {
       if ((v.front & ~63) != base_sn) break;
@@ -165,6 +175,7 @@ struct Generator {
       for (double tt = s.start_us * 1000; tt < stop && tt < end_ns; tt += step, k++) {
         int h = s.sequential ? s.handles[k % s.handles.size()]
                              : s.handles[size_t(rng() % s.handles.size())];
+        if (!s.cold.empty() && uniform() < s.cold_fraction) h = s.cold[size_t(rng() % s.cold.size())];
         Frame f = s.role ? originator(h, &s) : recipient(h, &s);
         if (!s.role) f.body.put(48, 8, kBackgroundExch);
         if (s.key_error > 0 && uniform() < s.key_error) f.body.put(16, 12, f.body.get(16, 12) ^ 1);
@@ -209,6 +220,10 @@ struct Generator {
       }
     }
 
+    double first = 1e300;
+    for (auto &v : items)
+      for (auto &it : v) first = std::min(first, it.not_before);
+    t.first_traffic_us = first < 1e300 ? first / 1000 : 0;
     for (int r = 0; r < 4; r++) {
       auto &v = items[size_t(r)];
       std::stable_sort(v.begin(), v.end(),

@@ -68,7 +68,7 @@ module lipper_top (
   // Host port looped back, clock moved by 6 ns (inverted, 2 ns later) so that
   // it is edge-aligned like the FPGA's own transmitter
   assign #2 rgmii_txc = ~rgmii_rxc;
-  assign rgmii_tx_ctl = rgmii_rx_ctl;
+  assign rgmii_tx_ctl = rgmii_rx_ctl & ~engine_on;
   assign rgmii_txd    = rgmii_rxd;
 
   // SDRAM exerciser, outputs change on the falling edge
