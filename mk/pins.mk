@@ -6,7 +6,7 @@ PINS_NETLIST := $(wildcard $(BUILD)/synth/lipper_top.json)
 
 pins:
 	@echo "pins: checking constraints/lipper.lpf"
-	python3 scripts/check_pins.py --lpf constraints/lipper.lpf $(if $(PINS_NETLIST),--netlist $(PINS_NETLIST))
+	python3 scripts/check_pins.py --lpf constraints/lipper.lpf --doc doc/pinout.rst $(if $(PINS_NETLIST),--netlist $(PINS_NETLIST))
 
 pins-test:
 	@echo "pins-test: committed LPF and planted faults"

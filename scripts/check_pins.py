@@ -35,8 +35,11 @@ class PlanError(Exception):
     pass
 
 
+PROGRESS = sys.stdout
+
+
 def progress(text):
-    print(f"check_pins: {text}", flush=True)
+    print(f"check_pins: {text}", file=PROGRESS, flush=True)
 
 
 def group_banks(port):
@@ -320,7 +323,66 @@ def check(args):
         per_bank[sites[pin]["bank"]] = per_bank.get(sites[pin]["bank"], 0) + 1
     summary = ", ".join(f"bank {b}: {n}" for b, n in sorted(per_bank.items()))
     progress(f"{len(owner)} pins used ({summary})")
+
+    # Pin tables of the pin plan document
+    if not errors and (args.tables or args.doc):
+        tables = pin_tables(locate, iobuf, sites, by_key)
+        if args.tables:
+            print(tables, end="")
+        if args.doc:
+            doc = open(args.doc).read() if os.path.isfile(args.doc) else None
+            if doc is None:
+                errors.append(f"document {args.doc} not found")
+            elif TABLE_START + "\n" + tables + TABLE_END not in doc:
+                errors.append(f"pin tables in {args.doc} differ from the LPF, rewrite them with --tables")
+            else:
+                progress(f"pin tables in {args.doc} match the LPF")
     return errors
+
+
+TABLE_START = ".. Pin tables written by scripts/check_pins.py --tables from the LPF.\n"
+TABLE_END = ".. End of pin tables.\n"
+
+
+def natural(text):
+    return [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", text)]
+
+
+def pin_tables(locate, iobuf, sites, by_key):
+    out = []
+    banks = sorted({sites[site]["bank"] for site in locate.values()})
+    for bank in banks:
+        rows = []
+        for bit, site in locate.items():
+            s = sites[site]
+            if s["bank"] != bank:
+                continue
+            io_type = iobuf[bit]["IO_TYPE"]
+            row, col, pio = s["key"]
+            pin = site
+            if io_type == "LVDS":
+                pin = f"{site}, {by_key[(row, col, 'B' if pio == 'A' else 'D')]}"
+            rows.append((natural(bit), bit, pin, pio, s["function"] or "", io_type))
+        title = f"Bank {bank} ({BANK_VCCIO[bank]} V)"
+        out.append(title)
+        out.append("~" * len(title))
+        out.append("")
+        out.append(".. list-table::")
+        out.append("   :header-rows: 1")
+        out.append("")
+        out.append("   * - Port")
+        out.append("     - Pins")
+        out.append("     - Pad")
+        out.append("     - Function")
+        out.append("     - Standard")
+        for _, bit, pin, pio, function, io_type in sorted(rows):
+            out.append(f"   * - ``{bit}``")
+            out.append(f"     - {pin}")
+            out.append(f"     - {pio}")
+            out.append(f"     - {function}")
+            out.append(f"     - {io_type}")
+        out.append("")
+    return "\n".join(out)
 
 
 def main():
@@ -331,7 +393,12 @@ def main():
                         help="document with the Top-level ports table")
     parser.add_argument("--netlist", help="synthesized JSON netlist, cross-checked against the table")
     parser.add_argument("--top", default="lipper_top")
+    parser.add_argument("--tables", action="store_true", help="print the pin tables of the pin plan document")
+    parser.add_argument("--doc", help="document whose pin tables must match the LPF")
     args = parser.parse_args()
+    global PROGRESS
+    if args.tables:
+        PROGRESS = sys.stderr
     try:
         errors = check(args)
     except PlanError as e:
@@ -339,11 +406,11 @@ def main():
     except (OSError, ValueError, KeyError) as e:
         errors = [f"check could not run: {e}"]
     for e in errors:
-        print(f"check_pins: FAIL {e}")
+        print(f"check_pins: FAIL {e}", file=PROGRESS)
     if errors:
-        print(f"check_pins: {len(errors)} violations in {args.lpf}")
+        print(f"check_pins: {len(errors)} violations in {args.lpf}", file=PROGRESS)
         return 1
-    print(f"check_pins: PASS {args.lpf}")
+    print(f"check_pins: PASS {args.lpf}", file=PROGRESS)
     return 0
 
 

@@ -99,7 +99,29 @@ def main():
             print(f"test_check_pins: FAIL {name} passed (exit {rc})")
             failures += 1
 
-    total = len(cases(text)) + 3
+    # A valid but changed plan no longer matches the document tables
+    swapped = edit(edit(text, r'^(LOCATE COMP "sdram_dq\[0\]" SITE )"E11";', r'\1"XX";'),
+                   r'^(LOCATE COMP "sdram_dq\[1\]" SITE )"B12";', r'\1"E11";')
+    swapped = edit(swapped, r'^(LOCATE COMP "sdram_dq\[0\]" SITE )"XX";', r'\1"B12";')
+    path = os.path.join(WORK, "swapped.lpf")
+    with open(path, "w") as f:
+        f.write(swapped)
+    rc, out = run(path, "--doc", os.path.join(ROOT, "doc", "pinout.rst"))
+    if rc != 0 and "differ from the LPF" in out:
+        print("test_check_pins: ok   document tables out of date rejected")
+    else:
+        print(out)
+        print(f"test_check_pins: FAIL stale document tables not caught (exit {rc})")
+        failures += 1
+    rc, out = run(LPF, "--doc", os.path.join(ROOT, "doc", "pinout.rst"))
+    if rc == 0:
+        print("test_check_pins: ok   document tables match the committed LPF")
+    else:
+        print(out)
+        print("test_check_pins: FAIL document tables differ from the committed LPF")
+        failures += 1
+
+    total = len(cases(text)) + 5
     print(f"test_check_pins: {total - failures} of {total} cases as expected")
     return 1 if failures else 0
 
