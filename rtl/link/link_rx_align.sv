@@ -154,30 +154,35 @@ module link_rx_align
     assign hit_unlocked[k] = frame_ok && is_0f[k][3] && is_f0[k][2];
   end
 
-  // Follow the selected candidate
+  // Register the matches, then follow the selected candidate
+  logic [2:0] hit_locked_q, hit_unlocked_q;
   logic [7:0] byte_sel;
   logic [7:0] is_ts1;
+  logic       ts1_end_q;
   logic       hit_any_sel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_sel          <= '0;
-      byte_out          <= '0;
-      is_ts1            <= '0;
-      word_end          <= 1'b0;
-      ts2_locked_seen   <= 1'b0;
-      ts2_unlocked_seen <= 1'b0;
+      hit_locked_q   <= '0;
+      hit_unlocked_q <= '0;
+      byte_sel       <= '0;
+      byte_out       <= '0;
+      is_ts1         <= '0;
+      ts1_end_q      <= 1'b0;
     end else begin
-      byte_sel          <= candidate[skew];
-      byte_out          <= byte_sel;
-      is_ts1            <= {is_ts1[6:0], candidate[skew] == BYTE_TS1};
-      word_end          <= (&is_ts1) || hit_locked[skew] || hit_unlocked[skew];
-      ts2_locked_seen   <= hit_locked[skew];
-      ts2_unlocked_seen <= hit_unlocked[skew];
+      hit_locked_q   <= hit_locked;
+      hit_unlocked_q <= hit_unlocked;
+      byte_sel       <= candidate[skew];
+      byte_out       <= byte_sel;
+      is_ts1         <= {is_ts1[6:0], candidate[skew] == BYTE_TS1};
+      ts1_end_q      <= &is_ts1;
     end
   end
 
-  assign hit_any_sel = hit_locked[skew] || hit_unlocked[skew];
+  assign ts2_locked_seen   = hit_locked_q[skew];
+  assign ts2_unlocked_seen = hit_unlocked_q[skew];
+  assign word_end          = ts1_end_q || ts2_locked_seen || ts2_unlocked_seen;
+  assign hit_any_sel       = ts2_locked_seen || ts2_unlocked_seen;
 
   // Lock on four TS2 words 16 bytes apart at one skew
   assign search_timeout = (timer == 10'(SEARCH_CYCLES));
@@ -197,14 +202,14 @@ module link_rx_align
 
         ST_SEARCH: begin
           timer <= timer + 1'b1;
-          if (hit_locked[1] || hit_unlocked[1]) begin
+          if (hit_locked_q[1] || hit_unlocked_q[1]) begin
             skew <= 2'd1;
-          end else if (hit_locked[0] || hit_unlocked[0]) begin
+          end else if (hit_locked_q[0] || hit_unlocked_q[0]) begin
             skew <= 2'd0;
-          end else if (hit_locked[2] || hit_unlocked[2]) begin
+          end else if (hit_locked_q[2] || hit_unlocked_q[2]) begin
             skew <= 2'd2;
           end
-          if ((|hit_locked) || (|hit_unlocked)) begin
+          if ((|hit_locked_q) || (|hit_unlocked_q)) begin
             good  <= 2'd1;
             timer <= 10'(TS2_PERIOD - 1);
             state <= ST_VERIFY;
@@ -236,10 +241,6 @@ module link_rx_align
     end
   end
 
-  // Delay lock by one byte so that it starts after the last TS2 byte
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) locked <= 1'b0;
-    else        locked <= (state == ST_LOCKED);
-  end
+  assign locked = (state == ST_LOCKED);
 
 endmodule
