@@ -237,10 +237,9 @@ Found while writing the specification
        row number it wraps to row 0 and overwrites bits [2:0] of the
        handle.
      - high
-     - Open. The package must place count 255. The reference model and the
-       record planner keep it in row 4, bits [2:0], meanwhile, which lets an
-       originator record need five row operations. Four rows of 64 counts
-       (rows 4 to 7) would also put every record's counts in a single row.
+     - Fixed. The attempt counts take rows 4 to 7 with 64 counts each, so
+       every position has a place and the 64 counts of one record share a
+       row.
      - ``tests/cases/window_jumps.case`` (SN wrap at 4095 on an originator
        window), not yet built
    * - SP-2

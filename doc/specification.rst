@@ -322,17 +322,18 @@ Row    Recipient (W up to 1,024)              Originator (W up to 256)
 =====  =====================================  ===============================
 1      bitmap positions 0 to 255              acknowledged bit of positions
                                               0 to 255
-2..4   bitmap positions 256 to 1,023          unused, zero
-5..7   unused, zero                           attempt counts, 85 per row
+2..3   bitmap positions 256 to 767            unused, zero
+4      bitmap positions 768 to 1,023          attempt counts of positions
+                                              0 to 63
+5..7   unused, zero                           attempt counts, 64 per row
 =====  =====================================  ===============================
 
 Storage is circular, so a window that advances never shifts a row. Exactly
 where each position and count lies is given in Window rules.
 
-Note that the count placement of Window rules has no place for position 255:
-``5 + 255 / 85`` is row 8, which does not exist. Until the package places it,
-the reference model keeps count 255 in row 4, bits [2:0], which originator
-windows leave unused. The design review record lists this as an open finding.
+The attempt counts take rows 4 to 7 with 64 counts each, not rows 5 to 7 of
+the plan. Three rows of 85 counts leave no place for position 255, and with
+64 counts per row the 64 SNs of one record always share one row.
 
 Window rules
 ------------
@@ -371,7 +372,7 @@ Originator window
 ~~~~~~~~~~~~~~~~~
 
 Position p of SN s is ``s mod 256``. The acknowledged bit is row 1, bit p. The
-attempt count (3 bits) is row ``5 + p / 85``, bits ``3 * (p mod 85)`` upward.
+attempt count (3 bits) is row ``4 + p / 64``, bits ``3 * (p mod 64)`` upward.
 A position is done when its acknowledged bit is set, which also marks a
 dropped MPDU. An originator status record carries B, the acknowledged bitmap
 A and the attempted bitmap T.

@@ -154,12 +154,12 @@ package lipper_pkg;
 
   // Recipient bitmap position p = SN mod 1024 is row 1 + p/256, bit p mod 256.
   // Originator acknowledged bit p = SN mod 256 is row 1, bit p. Its attempt
-  // count (3 bits) is count index p in rows 5 to 7, 85 counts per row at bits
-  // [3k+2:3k], so count p is row 5 + p/85, bits 3*(p mod 85).
+  // count (3 bits) is in rows 4 to 7, 64 counts per row, so count p is row
+  // 4 + p/64, bits [3*(p mod 64) +: 3]. The 64 SNs of one record share a row.
   localparam int RECIP_BITMAP_ROW0 = 1;
   localparam int ORIG_ACK_ROW      = 1;
-  localparam int ORIG_COUNT_ROW0   = 5;
-  localparam int COUNTS_PER_ROW    = 85;
+  localparam int ORIG_COUNT_ROW0   = 4;
+  localparam int COUNTS_PER_ROW    = 64;
 
   // ---------------------------------------------------------------------------
   // Session cache geometry
