@@ -12,7 +12,13 @@ module radio_agent #(
 );
   import tb_dpi_pkg::*;
 
+  // The FPGA launches its forwarded clock with the data, so its pairs are
+  // sampled half a unit interval after each edge. The stand-ins centre theirs.
+`ifdef TB_WITH_DUT
+  real sample_delay = 0.83;
+`else
   real sample_delay = 0.0;
+`endif
 
   // Send one byte per call: four unit intervals per pair, clock edge mid-UI
   initial begin
