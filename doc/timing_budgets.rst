@@ -181,6 +181,11 @@ the first word, and two are the capture point above. Each further word of the bu
 registers as the command, so you present it in the same cycle as the WRITE
 command. The output enable changes at the same edge as the data it belongs to.
 
+In RTL simulation the pads and the board have no delay. A behavioural SDRAM
+is captured as in hardware when it changes its read data between 5.0 and
+12.5 ns after each of its clock edges; 8.5 ns (tAC plus the nominal round trip)
+is a good choice. It must hold each word until it drives the next one.
+
 RGMII
 -----
 
@@ -240,3 +245,13 @@ and ``gmii_rx_dv`` carry what was on the pins at RXC rising edge k,
 ``gmii_rx_er`` is RX_CTL of the rising edge XOR RX_CTL of the falling edge.
 They are valid in ``host_clk`` cycle k + 2. A byte on ``gmii_txd`` in cycle m
 is on the pins from rising edge m + 1, low nibble first with TXC high.
+
+Simulation
+----------
+
+The primitive models have no pad or clock tree delay. A testbench agent must
+therefore not change data at the same instant as the clock that samples it:
+the RGMII host agent presents RXD and RX_CTL about 2 ns after each RXC edge,
+and the radio link agents either skew their data against the forwarded clock
+or leave the first delay setting to the training, because at zero taps a lane
+and its clock change together.
