@@ -35,9 +35,8 @@ Call                        Effect
 
 The outcome order of Record outcomes is kept: base SN alignment, closed or bad,
 key and role, stale, applied. An originator record that is applied but names
-SNs outside the window is counted in CR_STALE as well. The count of position
-255 of an originator window lies in row 4, bits [2:0], as the specification
-states for now.
+SNs outside the window is counted in CR_STALE as well. Originator attempt
+counts lie in rows 4 to 7, 64 to a row.
 
 The unit tests (``sim/refmodel/tests/model_tests.cpp``) use values worked out
 by hand: ECC check bytes, the row 0 image, the slot layout, recipient jumps of

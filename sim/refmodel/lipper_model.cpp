@@ -157,16 +157,8 @@ void Window::set_recip_bit(int sn, bool v) {
 bool Window::orig_ack(int sn) const { return rows[1].bit(sn & 255); }
 void Window::set_orig_ack(int sn, bool v) { rows[1].set(sn & 255, v); }
 
-// The package rule gives 85 counts per row in rows 5 to 7, which holds
-// positions 0 to 254 only. Position 255 is placed in row 4 bits [2:0], a row
-// that originator windows leave unused, until the package fixes a place.
 void Window::count_slot(int pos, int &row, int &lsb) {
-  if (pos == 255) {
-    row = 4;
-    lsb = 0;
-    return;
-  }
-  row = 5 + pos / kCountsPerRow;
+  row = 4 + pos / kCountsPerRow;
   lsb = 3 * (pos % kCountsPerRow);
 }
 

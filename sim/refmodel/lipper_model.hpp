@@ -14,7 +14,7 @@ constexpr int kNumRadios = 4;
 constexpr int kNumWindows = 8192;
 constexpr int kSnMod = 4096;
 constexpr int kRows = 8;
-constexpr int kCountsPerRow = 85;
+constexpr int kCountsPerRow = 64;
 constexpr int kSlotWords = 128;
 constexpr int kLineWords = 72;
 

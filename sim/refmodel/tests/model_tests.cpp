@@ -178,13 +178,21 @@ TEST(row_image_and_slot_layout) {
 TEST(count_slots) {
   int row, lsb;
   Window::count_slot(0, row, lsb);
+  EXPECT(row == 4 && lsb == 0);
+  Window::count_slot(63, row, lsb);
+  EXPECT(row == 4 && lsb == 189);
+  Window::count_slot(64, row, lsb);
   EXPECT(row == 5 && lsb == 0);
-  Window::count_slot(84, row, lsb);
-  EXPECT(row == 5 && lsb == 252);
-  Window::count_slot(85, row, lsb);
-  EXPECT(row == 6 && lsb == 0);
-  Window::count_slot(254, row, lsb);
-  EXPECT(row == 7 && lsb == 252);
+  Window::count_slot(200, row, lsb);
+  EXPECT(row == 7 && lsb == 24);
+  Window::count_slot(255, row, lsb);
+  EXPECT(row == 7 && lsb == 189);
+  // Count of SN 5 set to 6 shows at row 4 bits [17:15]
+  Window w;
+  w.open(originator(1, 2, 0, 3));
+  w.set_orig_count(5, 6);
+  EXPECT_EQ(w.rows[4].w[0], uint64_t(6) << 15);
+  EXPECT_EQ(w.rows[5].w[0] | w.rows[6].w[0] | w.rows[7].w[0], 0);
 }
 
 TEST(recipient_basic) {

@@ -14,6 +14,7 @@ faults=(
   's/int parity = __builtin_parityll(d) ^/int parity =/'
   's/if (sn_ahead(top, hdr.high_sn)) hdr.high_sn = top;/hdr.high_sn = top;/'
   's/r.set_field(64, 12, hdr.high_sn);/r.set_field(66, 12, hdr.high_sn);/'
+  's/lsb = 3 \* (pos % kCountsPerRow);/lsb = 3 * (pos % kCountsPerRow) + 1;/'
 )
 
 caught=0
