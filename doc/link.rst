@@ -1,0 +1,536 @@
+Link units
+==========
+
+Each radio has a receiver (``link_rx``) and a transmitter (``link_tx``), and
+one supervisor (``link_supervisor``) serves all four radios. The receiver
+turns the two lane nibbles of its forwarded 150 MHz clock into checked frames
+and hands them to the engine through a 128-record FIFO. The transmitter takes
+BA and retry frames from two engine-side queues, adds link status frames and
+sends everything with training whenever the link is not up. The supervisor
+watches every receive clock and lock, and takes a lost link down and back up
+without touching the other radios. All three live in ``rtl/link`` together
+with ``link_frame_fifo``, the dual-clock frame FIFO behind the receive FIFO
+and both transmit queues.
+
+Link format as sent and received
+--------------------------------
+
+A link moves one byte per 150 MHz cycle. Bits [3:0] travel on data pair 0
+(lane 0) and bits [7:4] on pair 1 (lane 1), bit 0 of each nibble first. The
+transmitter gives the I/O wrapper D0 to D3 per lane (D0 first) and the
+receiver takes Q0 to Q3 per lane (Q0 earliest).
+
+The training words are eight bytes each and are sent alternately, TS1 first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bytes in order of transmission
+   * - TS1
+     - ``11 11 11 11 11 11 11 11``
+   * - TS2, receiver locked
+     - ``3C C3 3C C3 F0 0F 3C C3``
+   * - TS2, receiver not locked
+     - ``3C C3 3C C3 0F F0 3C C3``
+
+Byte 4 of TS2 is the state of the sender's own receiver and byte 5 is its
+complement. The state is taken when the word starts.
+
+A frame is the sync byte ``C3``, the type, 32 body bytes and the CRC-16
+(CCITT-FALSE over the type and the body, high byte first). Idle bytes
+``5A`` fill the gaps. Because ``C3`` also occurs inside TS2, the receiver
+takes a ``C3`` as a sync byte only when the byte before it was an idle byte,
+the last CRC byte of a frame, or the last byte of a complete TS1 or TS2 word
+seen between frames. The transmitter always sends at least one idle byte
+between its last training word and its first frame.
+
+Receiver
+--------
+
+Alignment and lock
+~~~~~~~~~~~~~~~~~~
+
+Each lane is aligned on its own. When a lane shows six equal one-hot nibbles
+in a row, it is aligned if the value is ``1``, otherwise the receiver pulses
+that lane's ALIGNWD once and ignores the next 15 nibbles before it looks
+again. Only TS1 gives such runs, and the direction of the slip does not
+matter because at most three slips reach ``1``.
+
+With both lanes aligned, the receiver matches TS2 on three candidate byte
+streams, with lane 1 taken one cycle early, aligned, or one cycle late
+against lane 0. The first match picks the candidate (``skew_e`` 0 means lane
+1 arrives one cycle after lane 0, 1 aligned, 2 one cycle before). The
+receiver locks when four TS2 words match on that candidate, each exactly 16
+bytes after the previous one. A TS2 that is not there 16 bytes later restarts
+the count. Without any TS2 for 1023 cycles the receiver returns to lane
+alignment.
+
+A locked receiver loses lock when either of these happens:
+
+- four frames in a row end with a bad CRC, or with a good CRC and an unknown
+  type;
+- 16 framing errors fall in one 256-cycle interval. The intervals are counted
+  by a free-running counter that starts at lock, so they do not slide.
+
+A framing error is a byte between frames that is not idle, sync or a training
+byte (``11``, ``3C``, ``C3``, ``F0``, ``0F``), or a frame with a good CRC and
+an unknown type. Note that a sync byte hit by a bit error turns the 35 bytes
+of its frame into bytes between frames, which usually exceeds 16 framing
+errors and costs a retrain.
+
+The other side's lock report is held in ``remote_locked``. It is set by a TS2
+that reports lock or by any frame with a good CRC, and cleared by a TS2 that
+reports not locked or by the loss of the own lock. A TS2 counts only when its
+eight bytes all arrived between frames.
+
+Parser and receive FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame is 36 bytes long once its sync byte is accepted. The parser
+claims a record slot at the first body byte and writes the record as four
+72-bit words (body bytes 8k to 8k+7 in bits [63:0] of word k, the type in
+bits [71:64] of word 0). The write pointer, which counts records and crosses
+in gray code, moves only after the CRC check passed and the type is known,
+so a bad or partial frame is overwritten by the next one and never becomes
+visible. A good frame that finds no free slot is dropped and counted. Every known
+type is accepted, link status frames included, so the engine side sees the
+other side's link status frames as records of type ``05``.
+
+The FIFO is one 512 x 72 memory in two DP16KD blocks. It holds 128 records,
+and the engine-side output register holds one more, so 129 records are
+stored before the first overflow. The engine side reads a record in four
+cycles into the output register. ``fifo_level`` counts the records in the
+memory and the output register, and ``fifo_high_water`` is its maximum since
+reset or the last ``high_water_clear``.
+
+Events and status
+~~~~~~~~~~~~~~~~~
+
+CRC errors and overflows cross to the engine through ``pulse_sync``, at most
+one per frame. Framing errors can come every byte, so they are queued in a
+6-bit counter and passed on at most once per eight receive cycles. The
+counter saturates at 63. Because lock is lost after 16 framing errors in an
+interval, it can only fill when the link locks and loses lock again within a
+few hundred cycles, over and over. Counts still queued when the receive
+clock stops are lost.
+``ev_partial_drop`` is raised in the engine domain when the supervisor
+freezes the FIFO while a frame is in progress.
+
+Lock, lock report, lane alignment and skew reach the engine through
+``sync_bits``. For the link status frames of the own transmitter, the
+receiver keeps 32-bit counts of CRC errors, good frames and overflows, which
+restart at every receive reset, and hands a snapshot with its FIFO level to
+the transmitter through a four-phase handshake.
+
+Delay control
+~~~~~~~~~~~~~
+
+A ``delay_start`` pulse takes ``delay_taps`` (lane 0 in bits [6:0], lane 1 in
+[13:7]) into a four-phase handshake with the receive clock. The receive side
+then holds LOADN low for four cycles, which loads the delay value the I/O
+wrapper sets in its DELAYF parameters, and gives each lane its number of MOVE
+pulses, one every four cycles, with DIRECTION 0. DIRECTION 0 is taken to
+increase the delay. ``delay_busy`` stays high until the handshake has closed,
+so a request needs a running receive clock. The delay control runs on the
+board reset only, so a link loss leaves the delay lines as they are.
+
+Transmitter
+-----------
+
+Queues
+~~~~~~
+
+The BA and retry queues are ``link_frame_fifo`` instances of 512 x 36, one
+DP16KD each, holding 64 frames of eight 32-bit words. The BA type goes into
+the spare bits of words 0 and 1, and retry frames always carry type ``13``.
+A frame is taken in one transfer and written in the next eight engine
+cycles, during which the port is not ready. The queue publishes the frame
+when its last word is written. ``ba_level`` and ``retry_level`` count the
+frames in each queue as the engine side sees them.
+
+Framer and training
+~~~~~~~~~~~~~~~~~~~
+
+While training, the transmitter sends TS1 and TS2 alternately with the
+receiver's lock state in TS2. At the end of any training word it enters data
+mode if its receiver is locked and the other side reported lock. It then
+sends one idle byte and a link status frame. In data mode it chooses the
+next frame two bytes before its sync byte, in this order:
+
+#. a link status frame, if 4000 cycles have passed since the last one started;
+#. a BA frame;
+#. a link status frame, if 2048 cycles have passed;
+#. a retry frame;
+#. otherwise idle bytes.
+
+The first rule keeps the interval between status frames at 4036 cycles or
+less under any BA load. The cost is that a BA frame can wait for one status
+frame as well as for the frame in progress. A frame is never broken. At a
+frame boundary the transmitter returns to training when its receiver has
+lost lock or the other side reported not locked.
+
+The link status body carries the receiver's lock state (bit 0), data mode
+(bit 1, always set), the receive FIFO level, CRC errors, good frames and
+overflows in the package's field positions. The counts come from the last
+completed snapshot. ``ev_ba_frames`` and ``ev_retry_frames`` pulse for every
+BA or retry frame started.
+
+Supervisor
+----------
+
+Each receive side toggles ``clk_alive`` every eight receive cycles. The
+supervisor counts engine cycles between toggles and declares the clock lost
+after 64 engine cycles without a toggle, which is 0.7 us at 90 MHz. The
+clock is present again after 32 toggles, none more than 64 cycles apart.
+
+A radio whose receiver is locked is up. It is lost when its clock is lost or
+its receiver loses lock. The supervisor then does the following for that
+radio alone:
+
+#. pulses ``ev_link_drop`` and raises ``link_down``, which stays high until
+   the receive side is released again;
+#. waits three cycles for the receive status synchronizers, then asserts
+   ``fifo_freeze``, so that the engine side keeps the last write pointer it
+   has seen and counts a frame in progress as a partial drop;
+#. one cycle later pulls ``hold_n`` low, which resets the receive side;
+#. waits until the engine has read every record up to the frozen pointer
+   (``fifo_drained``), then pulses ``fifo_clear`` to reset the read pointer;
+#. raises ``flush_req`` and waits for ``flush_done``. The request is
+   complete on the cycle where both are high;
+#. waits until the clock is present, then releases ``hold_n`` and the
+   freeze together. The receive side leaves reset two receive cycles later
+   and starts writing at record 0.
+
+A clock lost while the radio was still training runs the same sequence
+without ``link_down``, the drop count and the flush. The other radios keep
+running throughout, because each has its own state machine.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - Receive side (``hold_n`` low)
+     - Lock, lane alignment, parser, counts and the FIFO write side are reset,
+       and the frame in progress is lost. The own transmitter sees the
+       receiver unlocked and goes to training, so the other side retrains too.
+       The engine side keeps delivering the records it had seen, because the
+       supervisor freezes its view first. The delay control and the clock
+       toggle run on the board reset (``arst_n``) and keep going.
+   * - Transmit side (``tx_rst_n`` low)
+     - ``link_tx`` carries the reset into its engine side, so both queues are
+       emptied and their frames are lost without a count. ``ba_ready`` and
+       ``retry_ready`` are low until both sides are out of reset. The framer
+       restarts with TS1. A frame on the wire is cut, and the far receiver
+       counts one CRC error. The far side stays in data mode, and the own
+       side returns to data mode after one training word if its receiver is
+       still locked.
+   * - Engine (``engine_rst_n`` low)
+     - The supervisor holds every receive side and releases each once its
+       clock is present. The receive FIFOs and both transmit queues of every
+       radio are emptied, and every link retrains.
+
+No port takes a transfer while the logic behind it is in reset, and the
+first engine cycle after a transmit reset accepts a frame. The testbench
+checks both for the transmit queues.
+
+Ports
+-----
+
+``link_rx``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receive clock, 150 MHz
+   * - ``arst_n``
+     - in
+     - 1
+     - async
+     - board reset
+   * - ``hold_n``
+     - in
+     - 1
+     - async
+     - receive side reset from the supervisor
+   * - ``lane0_q``, ``lane1_q``
+     - in
+     - 4, 4
+     - rx
+     - IDDRX2F Q3..Q0 of each lane
+   * - ``alignwd``
+     - out
+     - 2
+     - rx
+     - ALIGNWD pulse per lane
+   * - ``delay_loadn``, ``delay_move``, ``delay_direction``
+     - out
+     - 2 each
+     - rx
+     - DELAYF controls per lane
+   * - ``clk_alive``
+     - out
+     - 1
+     - rx
+     - clock presence toggle
+   * - ``rx_locked``, ``remote_locked``
+     - out
+     - 1, 1
+     - rx
+     - to the transmitter of the same radio
+   * - ``stat_req``, ``stat_ack``
+     - in, out
+     - 1, 1
+     - tx, rx
+     - status snapshot handshake
+   * - ``stat_level``, ``stat_crc_errors``, ``stat_frames``, ``stat_overflows``
+     - out
+     - 8, 32, 32, 32
+     - rx
+     - snapshot, stable while ``stat_ack`` is high
+   * - ``engine_clk``, ``engine_rst_n``
+     - in
+     - 1, 1
+     -
+     - engine clock and reset
+   * - ``rec_valid``, ``rec_ready``, ``rec_type``, ``rec_body``
+     - out, in, out, out
+     - 1, 1, 8, 256
+     - engine
+     - one checked frame per transfer
+   * - ``fifo_level``, ``fifo_high_water``, ``high_water_clear``
+     - out, out, in
+     - 8, 8, 1
+     - engine
+     - records held, maximum, clear
+   * - ``fifo_freeze``, ``fifo_clear``, ``fifo_drained``
+     - in, in, out
+     - 1 each
+     - engine
+     - pair reset with the supervisor
+   * - ``ev_crc_err``, ``ev_fifo_ovf``, ``ev_partial_drop``, ``ev_framing_err``
+     - out
+     - 1 each
+     - engine
+     - CR_CRC_ERR, CR_FIFO_OVF, CR_PARTIAL_DROP, CR_FRAMING_ERR
+   * - ``locked_e``, ``remote_locked_e``, ``lane_aligned_e``, ``skew_e``
+     - out
+     - 1, 1, 2, 2
+     - engine
+     - synchronized training status
+   * - ``delay_start``, ``delay_taps``, ``delay_busy``
+     - in, in, out
+     - 1, 14, 1
+     - engine
+     - delay request
+
+``link_tx``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``engine_clk``, ``engine_rst_n``
+     - in
+     - 1, 1
+     -
+     - engine clock and reset
+   * - ``ba_valid``, ``ba_ready``, ``ba_type``, ``ba_body``
+     - in, out, in, in
+     - 1, 1, 8, 256
+     - engine
+     - BA queue, one frame per transfer
+   * - ``retry_valid``, ``retry_ready``, ``retry_body``
+     - in, out, in
+     - 1, 1, 256
+     - engine
+     - retry queue, one frame per transfer
+   * - ``ev_ba_frames``, ``ev_retry_frames``
+     - out
+     - 1, 1
+     - engine
+     - CR_BA_FRAMES, CR_RETRY_FRAMES
+   * - ``ba_level``, ``retry_level``
+     - out
+     - 7, 7
+     - engine
+     - frames queued
+   * - ``data_mode_e``
+     - out
+     - 1
+     - engine
+     - synchronized data mode
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1, 1
+     -
+     - transmit clock (left or right) and its reset
+   * - ``lane0_d``, ``lane1_d``
+     - out
+     - 4, 4
+     - tx
+     - ODDRX2F D3..D0 of each lane
+   * - ``data_mode``
+     - out
+     - 1
+     - tx
+     - framer in data mode
+   * - ``rx_locked``, ``remote_locked``
+     - in
+     - 1, 1
+     - rx
+     - from the receiver of the same radio
+   * - ``stat_req``, ``stat_ack``, ``stat_level``, ``stat_crc_errors``, ``stat_frames``, ``stat_overflows``
+     - out, in, in, in, in, in
+     - 1, 1, 8, 32, 32, 32
+     - tx, rx
+     - status snapshot from the receiver
+
+``link_supervisor`` (every port is one bit per radio, engine clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk_alive``
+     - in
+     - toggle from each receive clock, asynchronous
+   * - ``locked``, ``fifo_drained``
+     - in
+     - ``locked_e`` and ``fifo_drained`` of each receiver
+   * - ``hold_n``, ``fifo_freeze``, ``fifo_clear``
+     - out
+     - to each receiver
+   * - ``link_down``
+     - out
+     - to the trigger tracker, high from the loss to the release
+   * - ``flush_req``, ``flush_done``
+     - out, in
+     - flush of the radio's lines by the cache
+   * - ``ev_link_drop``
+     - out
+     - CR_LINK_DROP
+   * - ``clock_present``, ``link_up``
+     - out
+     - status
+
+Verification
+------------
+
+You run the unit testbench with ``make link-test`` (or
+``make -f mk/link.mk link-test``). It lints the three units, then connects
+two sides, each with a receiver and a transmitter, through behavioural lanes
+with a different bit offset per lane (1 and 6 bits one way, 6 and 1 the
+other), so that lane 1 arrives one cycle late on one side and one cycle
+early on the other. One supervisor serves both sides as radios 0 and 1 and
+has no clock on radios 2 and 3. The receive clock of each side is the other
+side's transmit clock (150 MHz and 150.4 MHz), and the engine runs at 90 MHz.
+A monitor checks the framing, the CRC and the status interval of everything
+each transmitter sends, and a scoreboard checks the order and contents of
+every record received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - 1, both sides start untrained
+     - data mode on both sides, skew 0 and 2 found, radios 2 and 3 held
+   * - 2, traffic both ways with random stalls
+     - 300 BA and 150 retry frames one way, 40 and 20 the other, no loss, frame events counted
+   * - 3, CRC errors
+     - one bad frame is dropped and counted without a link drop, four in a row drop the link, flush, retrain
+   * - 4, receive FIFO full
+     - level and high-water mark 129, overflow count equal to the frames beyond 129, high-water clear
+   * - 5, receive clock stopped in a frame
+     - clock loss, partial drop, link drop, flush, hold while the clock is away, other radio up, retrain, no duplicate or damaged record
+   * - 6, transmit reset alone in traffic
+     - no transfer during reset, retrain, far receiver stays up, traffic resumes
+   * - 7, first cycle after a transmit reset
+     - a frame offered during the reset is taken in the first ready cycle and delivered
+   * - 8, one side locks first
+     - after an engine reset with one receive clock stopped, the other side locks and stays in training until the stopped side comes back, for both orders
+   * - 9, garbage on the wire
+     - framing errors drop the link, retrain
+   * - 10, delay control
+     - four LOADN cycles, five and three MOVE pulses
+   * - end of run
+     - no lane slipped again while retraining over unchanged wires
+
+The testbench passes. It fails, as it must, when the receiver publishes every
+finished frame whatever its CRC (``make -f mk/link.mk link-test-fault``
+plants that change in a copy and passes only when the testbench fails). The
+testbench also failed on an aligner that judged a run by the nibble after
+it, which slipped aligned lanes.
+
+The testbench does not cover drifting clocks beyond the 0.27 % between the
+two transmit clocks, the I/O wrapper primitives, four-state simulation, or
+receive-clock loss during training.
+
+Timing
+------
+
+``make link-timing`` synthesizes ``link_rx`` and ``link_tx`` alone with
+``synth_ecp5 -nowidelut`` and places and routes each with ``nextpnr-ecp5
+--85k --speed 8 --package CABGA381 --out-of-context`` against 200 MHz on the
+150 MHz clock and 120 MHz on the engine clock. It fails when a clock misses
+its target. The figures below are from seed 1, the ``link_tx`` transmit
+clock also from seeds 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 150 MHz clock
+     - Engine clock
+     - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+   * - ``link_rx``
+     - 216.9 MHz
+     - 153.0 MHz
+     - 632
+     - 113
+     - 945
+     - 2
+   * - ``link_tx``
+     - 171.5, 168.0, 155.3 MHz
+     - 184.0 MHz
+     - 868
+     - 41
+     - 999
+     - 2
+   * - ``link_supervisor`` (synthesis only)
+     - none
+     - not run
+     - 172
+     - 28
+     - 128
+     - 0
+
+The transmit clock misses 200 MHz. Its path runs from a queue block RAM
+output into the register that follows it. Yosys maps the queues to PDPW16KD
+without the block's output register, whose clock-to-output nextpnr gives as
+4.26 ns against 0.74 ns with it. The transmitter already reads two cycles
+ahead, so the output register could be used by instantiating the block
+directly.
