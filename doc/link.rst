@@ -473,6 +473,8 @@ every record received.
      - framing errors drop the link, retrain
    * - 10, delay control
      - four LOADN cycles, five and three MOVE pulses
+   * - 11, receive clock lost while training
+     - receive side held, no link drop, no flush, retrain when the clock returns
    * - end of run
      - no lane slipped again while retraining over unchanged wires
 
@@ -483,8 +485,7 @@ testbench also failed on an aligner that judged a run by the nibble after
 it, which slipped aligned lanes.
 
 The testbench does not cover drifting clocks beyond the 0.27 % between the
-two transmit clocks, the I/O wrapper primitives, four-state simulation, or
-receive-clock loss during training.
+two transmit clocks, the I/O wrapper primitives, or four-state simulation.
 
 Timing
 ------

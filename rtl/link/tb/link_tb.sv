@@ -722,6 +722,24 @@ module link_tb;
 
     $display("%t   slips A->B lanes %0d %0d, B->A lanes %0d %0d", $time, u_ab0.slips, u_ab1.slips,
              u_ba0.slips, u_ba1.slips);
+    // Test 11: receive clock lost while the radio is still training
+    $display("link_tb: test 11, clock loss during training");
+    base_drop  = n_link_drop[1];
+    base_flush = flush_count[1];
+    engine_arst_n = 0;
+    wait_engine(10);
+    engine_arst_n = 1;
+    @(posedge engine_clk iff sv_hold_n[1]);
+    wait_engine(20);
+    check(u_supervisor.g_radio[1].state == 3'd1 && !locked_e[1], "radio 1 not training after release");
+    set_gate(1, 0);
+    wait_engine(300);
+    check(sv_hold_n[1] == 1'b0, "receive side not held after a clock loss in training");
+    check(sv_link_down[1] == 1'b0 && n_link_drop[1] == base_drop && flush_count[1] == base_flush,
+          "clock loss in training treated as a link drop");
+    set_gate(1, 1);
+    wait_data_mode("test 11", 300);
+
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
           slips_trained[2] == u_ba0.slips && slips_trained[3] == u_ba1.slips,
