@@ -74,8 +74,11 @@ Part                         Function
                              4 good TS2 words, checks every CRC and passes
                              frames to the scoreboard with their pin times.
 ``sdram_agent.sv``,          x32 SDR SDRAM of 4 banks with the package's address
-``tb_sdram.cpp``             map. Read data is driven from tAC (5.4 ns) after
-                             the edge and turns to garbage after tOH (2.7 ns).
+``tb_sdram.cpp``             map. The pins are taken at the falling edge of
+                             ``sdram_clk``, so a command launched on a rising
+                             edge is sampled at the next one. Read data is
+                             driven from tAC (5.4 ns) after the edge and turns
+                             to garbage after tOH (2.7 ns).
                              Bursts of 1, 2, 4, 8 and full page, auto precharge,
                              burst stop, read masking by DQM. A backdoor reads and
                              writes table slots.

@@ -24,12 +24,35 @@ module sdram_agent (
   logic        dq_en = 1'b0;
   assign dq = dq_en ? dq_drive : 'z;
 
+  // Take the pins at the falling edge. What the controller launched on a
+  // rising edge is sampled at the next one, as on the board, and a launch in
+  // the same time step as the clock edge cannot race the sampling.
+  logic        s_cke, s_cs_n, s_ras_n, s_cas_n, s_we_n, s_dqm;
+  logic [1:0]  s_ba;
+  logic [11:0] s_a;
+  logic [31:0] s_dq;
+  initial begin
+    s_cke  = 1'b0;
+    s_cs_n = 1'b1;
+  end
+  always @(negedge clk) begin
+    s_cke   = cke;
+    s_cs_n  = cs_n;
+    s_ras_n = ras_n;
+    s_cas_n = cas_n;
+    s_we_n  = we_n;
+    s_dqm   = dqm;
+    s_ba    = ba;
+    s_a     = a;
+    s_dq    = dq;
+  end
+
   // Drive each read word from tAC after the edge, garbage once tOH has passed
   always @(posedge clk) begin
     int data;
     int oe;
-    tb_sdram_edge($realtime, int'(cke), int'(cs_n), int'(ras_n), int'(cas_n), int'(we_n),
-                  int'(dqm), int'(ba), int'(a), int'(dq), data, oe);
+    tb_sdram_edge($realtime, int'(s_cke), int'(s_cs_n), int'(s_ras_n), int'(s_cas_n),
+                  int'(s_we_n), int'(s_dqm), int'(s_ba), int'(s_a), int'(s_dq), data, oe);
     #(T_OH);
     if (dq_en) dq_drive = dq_drive ^ 32'hA5C3_5A3C;
     #(T_AC - T_OH);

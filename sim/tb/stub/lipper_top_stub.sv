@@ -71,11 +71,10 @@ module lipper_top (
   assign rgmii_tx_ctl = rgmii_rx_ctl & ~engine_on;
   assign rgmii_txd    = rgmii_rxd;
 
-  // SDRAM exerciser, outputs change on the falling edge
+  // SDRAM exerciser, launching on the rising edge like a controller
   logic        clk_sd = 1'b0;
   logic [31:0] dq_drive = '0;
   logic        dq_en = 1'b0;
-  logic [31:0] dq_sampled = '0;
   assign sdram_clk = clk_sd;
   assign sdram_dq  = dq_en ? dq_drive : 'z;
 
@@ -85,11 +84,9 @@ module lipper_top (
     forever #3.75 clk_sd = ~clk_sd;
   end
 
-  always @(posedge clk_sd) dq_sampled <= sdram_dq;
-
-  always @(negedge clk_sd) begin
+  always @(posedge clk_sd) begin
     int cke, cs_n, ras_n, cas_n, we_n, dqm, ba, a, dq, oe;
-    tb_stub_sdram($realtime, int'(dq_sampled), cke, cs_n, ras_n, cas_n, we_n, dqm, ba, a, dq, oe);
+    tb_stub_sdram($realtime, int'(sdram_dq), cke, cs_n, ras_n, cas_n, we_n, dqm, ba, a, dq, oe);
     sdram_cke   <= cke[0];
     sdram_cs_n  <= cs_n[0];
     sdram_ras_n <= ras_n[0];

@@ -50,8 +50,9 @@ Exerciser ex;
 
 }  // namespace
 
-// Called at each falling edge of the stand-in's SDRAM clock. The outputs are
-// sampled by the SDRAM at the next rising edge, so dq_in is that edge's data.
+// Called at each rising edge of the stand-in's SDRAM clock with the data at
+// that edge. A command launched here is sampled by the SDRAM at the next edge,
+// so read data of a READ launched at edge k is at edge k + 4.
 extern "C" void tb_stub_sdram(double now, int dq_in, int *cke, int *cs_n, int *ras_n, int *cas_n,
                               int *we_n, int *dqm, int *ba, int *a, int *dq_out, int *dq_oe) {
   g_now = now;
@@ -59,10 +60,10 @@ extern "C" void tb_stub_sdram(double now, int dq_in, int *cke, int *cs_n, int *r
   ex.cycle++;
 
   // Read data of earlier commands
-  while (!ex.expect.empty() && ex.expect.front().first < ex.cycle) {
+  while (!ex.expect.empty() && ex.expect.front().first <= ex.cycle) {
     auto e = ex.expect.front();
     ex.expect.pop_front();
-    if (e.first == ex.cycle - 1) {
+    if (e.first == ex.cycle) {
       if (uint32_t(dq_in) == e.second) ex.read_ok++;
       else if (ex.read_bad++ < 4)
         error("stand-in: read %08x, expected %08x", uint32_t(dq_in), e.second);
@@ -103,7 +104,7 @@ extern "C" void tb_stub_sdram(double now, int dq_in, int *cke, int *cs_n, int *r
       ex.pass++;
     }
   }
-  if (cmd == RD) ex.expect.push_back({ex.cycle + 3, uint32_t(dq)});
+  if (cmd == RD) ex.expect.push_back({ex.cycle + 4, uint32_t(dq)});
   *cke = 1;
   *cs_n = cmd == NOP;
   *ras_n = (cmd >> 2) & 1;
