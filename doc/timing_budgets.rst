@@ -181,10 +181,13 @@ the first word, and two are the capture point above. Each further word of the bu
 registers as the command, so you present it in the same cycle as the WRITE
 command. The output enable changes at the same edge as the data it belongs to.
 
-In RTL simulation the pads and the board have no delay. A behavioural SDRAM
-is captured as in hardware when it changes its read data between 5.0 and
-12.5 ns after each of its clock edges; 8.5 ns (tAC plus the nominal round trip)
-is a good choice. It must hold each word until it drives the next one.
+In RTL simulation the pads and the board have no delay, and the input
+registers take each word 12.5 ns after the ``sdram_clk`` pin edge that
+launched it. A behavioural SDRAM that changes its read data once per word is
+captured as in hardware when it changes between 5.0 and 12.5 ns after each of
+its clock edges. One that models tAC and tOH must add the round trip that the
+pads and the board would add (tOUT + 2 tF + tIN, 3.6 to 6.3 ns, 4.9 nominal)
+to both; any added delay from 2.5 to 7.1 ns works.
 
 RGMII
 -----
