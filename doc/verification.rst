@@ -76,9 +76,10 @@ Part                         Function
 ``sdram_agent.sv``,          x32 SDR SDRAM of 4 banks with the package's address
 ``tb_sdram.cpp``             map. The pins are taken at the falling edge of
                              ``sdram_clk``, so a command launched on a rising
-                             edge is sampled at the next one. Read data is
-                             driven from tAC (5.4 ns) after the edge and turns
-                             to garbage after tOH (2.7 ns).
+                             edge is sampled at the next one. A read word
+                             changes 8.5 ns after the edge that launches it and
+                             is held until the next one, the figure the timing
+                             budgets give for RTL simulation.
                              Bursts of 1, 2, 4, 8 and full page, auto precharge,
                              burst stop, read masking by DQM. A backdoor reads and
                              writes table slots.
@@ -194,7 +195,8 @@ Directive                                        Meaning
 ``sdram_init_us T``                              power-up wait the SDRAM model demands (100)
 ``reset_us T``                                   board reset held for T
 ``link R ppm P [drift D] [period_us T]``         clock offset of radio R, with a sine drift of
-                                                 D ppm over period T
+``[skew S]``                                     D ppm over period T, clock edge S ns after
+                                                 each data change
 ``osc ppm P``, ``rgmii ppm P``                   offsets of the oscillator and of ``rgmii_rxc``
 ``window H recipient|originator [size W]         windows written into the table before reset
 [ws SN|random] [limit N] [links M] [aid A]       (size 1,024 or 256 by default, retry limit 3,
@@ -264,7 +266,8 @@ loopback stand-in before. To run one case by hand::
    build/tb/obj/Vtb_top +case=tests/cases/steady_misses.case
 
 ``+link_sample_delay=NS`` moves the sampling point of the FPGA's link data
-after each clock edge. Logs of the suites are in ``build/tb/logs``.
+after each clock edge (0.83 ns, half a bit, with lipper_top, because its
+forwarded clock is edge aligned). Logs of the suites are in ``build/tb/logs``.
 
 ``sim/tb/run_cases.py`` reads ``tests/expected_failures.txt``, one case name
 and its reason per line. A listed case that fails is reported as a known

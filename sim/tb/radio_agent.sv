@@ -20,23 +20,27 @@ module radio_agent #(
   real sample_delay = 0.0;
 `endif
 
-  // Send one byte per call: four unit intervals per pair, clock edge mid-UI
+  // Send one byte per call, four unit intervals per pair. The clock is edge
+  // aligned as on the board, moved by the link's skew after each data change
+  // so that zero delay taps do not sample at the instant the data changes.
   initial begin
     int  data;
     int  clock_on;
     real ui;
+    real skew;
     rx_clk = 1'b0;
     rx_d   = 2'b00;
     void'($value$plusargs("link_sample_delay=%f", sample_delay));
     #(1.0 + 0.37 * RADIO);
+    skew = tb_link_skew(RADIO);
     forever begin
       clock_on = tb_link_tx(RADIO, $realtime, data, ui);
       for (int k = 0; k < 4; k++) begin
         rx_d[0] = data[k];
         rx_d[1] = data[4+k];
-        #(ui / 2.0);
+        #(skew);
         if (clock_on != 0) rx_clk = ~rx_clk;
-        #(ui / 2.0);
+        #(ui - skew);
       end
     end
   end

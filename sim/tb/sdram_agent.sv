@@ -16,9 +16,9 @@ module sdram_agent (
 );
   import tb_dpi_pkg::*;
 
-  // Output hold and access time of the part at CL 3
-  localparam real T_OH = 2.7;
-  localparam real T_AC = 5.4;
+  // Read data changes this long after the clock edge that launches it, the
+  // timing budgets' figure for RTL simulation (tAC plus the board round trip)
+  localparam real T_DRIVE = 8.5;
 
   logic [31:0] dq_drive = '0;
   logic        dq_en = 1'b0;
@@ -47,17 +47,21 @@ module sdram_agent (
     s_dq    = dq;
   end
 
-  // Drive each read word from tAC after the edge, garbage once tOH has passed
+  // Drive each word from T_DRIVE after its edge and hold it until the next
   always @(posedge clk) begin
     int data;
     int oe;
     tb_sdram_edge($realtime, int'(s_cke), int'(s_cs_n), int'(s_ras_n), int'(s_cas_n),
                   int'(s_we_n), int'(s_dqm), int'(s_ba), int'(s_a), int'(s_dq), data, oe);
-    #(T_OH);
-    if (dq_en) dq_drive = dq_drive ^ 32'hA5C3_5A3C;
-    #(T_AC - T_OH);
-    dq_drive = data;
-    dq_en    = oe != 0;
+    fork
+      automatic int word = data;
+      automatic int enable = oe;
+      begin
+        #(T_DRIVE);
+        dq_drive = word;
+        dq_en    = enable != 0;
+      end
+    join_none
   end
 
 endmodule

@@ -9,6 +9,7 @@ package tb_dpi_pkg;
 
   import "DPI-C" function int tb_link_tx(input int radio, input real now, output int data,
                                          output real ui);
+  import "DPI-C" function real tb_link_skew(input int radio);
   import "DPI-C" function void tb_link_rx(input int radio, input real now, input int d0,
                                           input int d1);
 

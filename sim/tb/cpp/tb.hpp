@@ -111,6 +111,7 @@ struct Expect {
 
 struct LinkSpec {
   double ppm = 0, drift_ppm = 0, drift_period_us = 100, phase = 0;
+  double skew = 0.3;                 // ns from a data change to the clock edge
 };
 
 struct CaseConfig {

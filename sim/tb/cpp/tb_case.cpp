@@ -137,6 +137,8 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       l.drift_ppm = num(opt, "drift", 0);
       l.drift_period_us = num(opt, "period_us", 100);
       l.phase = num(opt, "phase", 0);
+      l.skew = num(opt, "skew", 0.3);
+      if (l.skew < 0 || l.skew > 1.5) return fail("skew out of range");
     } else if (key == "window" && w.size() >= 3) {
       WindowSpec s;
       auto hs = parse_handles(w[1]);

@@ -224,6 +224,8 @@ int tb_link_tx(int r, double now, int *byte, double *ui) {
   return clock;
 }
 
+double tb_link_skew(int r) { return g_bench.cfg.links[size_t(r & 3)].skew; }
+
 void tb_link_rx(int r, double now, int d0, int d1) { g_bench.link[size_t(r & 3)].rx_ui(now, d0, d1); }
 
 void tb_sdram_edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, int dqm, int ba,

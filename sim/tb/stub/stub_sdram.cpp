@@ -52,7 +52,7 @@ Exerciser ex;
 
 // Called at each rising edge of the stand-in's SDRAM clock with the data at
 // that edge. A command launched here is sampled by the SDRAM at the next edge,
-// so read data of a READ launched at edge k is at edge k + 4.
+// and its word changes 8.5 ns after edge k + 3, so it is taken at edge k + 5.
 extern "C" void tb_stub_sdram(double now, int dq_in, int *cke, int *cs_n, int *ras_n, int *cas_n,
                               int *we_n, int *dqm, int *ba, int *a, int *dq_out, int *dq_oe) {
   g_now = now;
@@ -104,7 +104,7 @@ extern "C" void tb_stub_sdram(double now, int dq_in, int *cke, int *cs_n, int *r
       ex.pass++;
     }
   }
-  if (cmd == RD) ex.expect.push_back({ex.cycle + 4, uint32_t(dq)});
+  if (cmd == RD) ex.expect.push_back({ex.cycle + 5, uint32_t(dq)});
   *cke = 1;
   *cs_n = cmd == NOP;
   *ras_n = (cmd >> 2) & 1;
