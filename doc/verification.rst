@@ -63,8 +63,9 @@ Part                         Function
                              the DUT, the agents, and the case loop
 ``radio_agent.sv``,          one per radio. Sends bytes on the two data pairs
 ``tb_link.cpp``              with a forwarded 300 MHz DDR clock at the link's own
-                             offset and sine drift, the clock edge in the middle
-                             of each bit. Trains as the specification's Training
+                             offset and sine drift. The clock is edge aligned,
+                             each edge a skew (0.3 ns unless the case sets it)
+                             after the data change. Trains as the specification's Training
                              section describes for both ends, sends frames, idle
                              bytes and a link status frame every 1,024 cycles,
                              corrupts frames, drops the link (clock stopped or
