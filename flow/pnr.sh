@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Place and route one seed of the full design
+set -euo pipefail
+
+netlist=$1
+out=$2
+seed=$3
+lpf=${LPF:-constraints/lipper.lpf}
+mkdir -p "$out"
+
+# Place and route with the static placer, timing-driven
+echo "pnr: seed $seed into $out"
+nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
+  --json "$netlist" --lpf "$lpf" \
+  --placer static --seed "$seed" \
+  --report "$out/report.json" --write "$out/routed.json" \
+  --textcfg "$out/lipper.config" --log "$out/nextpnr.log" || status=$?
+status=${status:-0}
+echo "pnr: nextpnr exit $status"
+
+# Summarize timing and utilization, fail on any missed clock
+python3 flow/timing_summary.py "$out" > "$out/summary.txt" || summary=$?
+cat "$out/summary.txt"
+python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" || true
+[ "$status" -eq 0 ] && [ "${summary:-0}" -eq 0 ]

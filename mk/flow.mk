@@ -1,0 +1,42 @@
+# Lint, synthesis, packing and place and route
+
+TOP        ?= lipper_top
+SIM_MODELS := $(wildcard sim/models/*.sv)
+LPF        := constraints/lipper.lpf
+SEED       ?= $(shell cat flow/seed)
+NEXTPNR    := nextpnr-ecp5 --85k --speed 8 --package CABGA381
+
+.PHONY: lint lint-verilator lint-slang synth pack pnr pnr-seeds
+
+lint: lint-verilator lint-slang
+
+lint-verilator:
+	@echo "lint: verilator $(TOP)"
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(TOP) $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint-verilator.log
+	@scripts/check_lint.py $(BUILD)/lint-verilator.log
+
+lint-slang:
+	@mkdir -p $(BUILD)/lint
+	@echo "lint: yosys read_slang $(TOP)"
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top $(TOP) $(RTL); hierarchy -check -top $(TOP)"
+
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	@echo "synth: $(TOP)"
+	TOP=$(TOP) OUT=$(BUILD)/synth/$(TOP) yosys -q -l $(BUILD)/synth/$(TOP).log -c flow/synth.tcl
+	@grep -A40 "Printing statistics" $(BUILD)/synth/$(TOP).stat.txt | head -60 || true
+
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/pack/$(TOP).json: $(BUILD)/synth/$(TOP).json $(LPF)
+	@mkdir -p $(BUILD)/pack
+	@echo "pack: $(TOP)"
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --write $@ --log $(BUILD)/pack/$(TOP).log
+
+pack: $(BUILD)/pack/$(TOP).json
+
+pnr: $(BUILD)/synth/$(TOP).json $(LPF)
+	flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+pnr-seeds: $(BUILD)/synth/$(TOP).json $(LPF)
+	flow/pnr_seeds.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr
