@@ -199,9 +199,9 @@ Directive                                        Meaning
 ``[skew S]``                                     D ppm over period T, clock edge S ns after
                                                  each data change
 ``osc ppm P``, ``rgmii ppm P``                   offsets of the oscillator and of ``rgmii_rxc``
-``window H recipient|originator [size W]         windows written into the table before reset
-[ws SN|random] [limit N] [links M] [aid A]       (size 1,024 or 256 by default, retry limit 3,
-[tid T]``                                        link mask 1, AID from the handle)
+``window H recipient|originator [size W]``       windows written into the table before reset
+``[ws SN|random] [limit N] [links M] [aid A]``   (size 1,024 or 256 by default, retry limit 3,
+``[tid T]``                                      link mask 1, AID from the handle)
 ``stream R recipient|originator H rate M``       background records of radio R at M million per
 ``[start_us T] [stop_us T] [loss F]``            second over handles H, a fraction F of SNs
 ``[jumps J1,J2,...] [jump_every N] [stale F]``   lost, a window jump every N records taken in
