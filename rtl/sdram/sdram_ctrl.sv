@@ -1,0 +1,708 @@
+// SDRAM controller
+
+module sdram_ctrl
+  import lipper_pkg::*;
+  import sdram_pkg::*;
+#(
+  parameter int POWERUP_CYCLES = 13334,
+  parameter int INIT_REFRESHES = 2,
+  parameter int RD_LATENCY     = SD_CL + 2
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           cmd_valid,
+  output logic           cmd_ready,
+  input  sdram_cmd_t     cmd,
+
+  output logic           cpl_valid,
+  input  logic           cpl_ready,
+  output sdram_cpl_rec_t cpl,
+
+  output logic           wb_rd_en,
+  output logic [6:0]     wb_rd_addr,
+  input  logic [35:0]    wb_rd_even,
+  input  logic [35:0]    wb_rd_odd,
+
+  output logic           fill_wr_en,
+  output logic [6:0]     fill_wr_addr,
+  output logic [33:0]    fill_wr_even,
+  output logic [31:0]    fill_wr_odd,
+
+  output logic           init_done,
+
+  output logic           sd_cke,
+  output logic           sd_cs_n,
+  output logic           sd_ras_n,
+  output logic           sd_cas_n,
+  output logic           sd_we_n,
+  output logic [1:0]     sd_ba,
+  output logic [11:0]    sd_a,
+  output logic           sd_dqm,
+  output logic [31:0]    sd_dq_out,
+  output logic           sd_dq_oe,
+  input  logic [31:0]    sd_dq_in
+);
+
+  // Refresh is requested this many cycles before the interval ends, enough
+  // for an activated line to finish, precharge and meet tRP.
+  localparam int REFRESH_LEAD = 128;
+  localparam int REFRESH_AT   = SD_TREFI - REFRESH_LEAD;
+
+  // Column spacing: seamless bursts, and one idle bus cycle from read to write
+  localparam int GAP_SAME       = SD_BL;
+  localparam int GAP_READ_WRITE = SD_CL + SD_BL + 1;
+
+  // Cycles from the last column command to the precharge
+  localparam int PRE_AFTER_READ  = SD_BL;
+  localparam int PRE_AFTER_WRITE = SD_BL - 1 + SD_TWR;
+
+  typedef enum logic [3:0] {
+    CMD_INHIBIT, CMD_NOP, CMD_ACT, CMD_READ, CMD_WRITE, CMD_PRE, CMD_PRE_ALL, CMD_REF, CMD_MRS
+  } sd_op_e;
+
+  // ---------------------------------------------------------------------------
+  // Command queues, demand fills, write-backs, prefetch fills
+  // ---------------------------------------------------------------------------
+  localparam int Q_DEMAND = 0;
+  localparam int Q_WB     = 1;
+  localparam int Q_PREF   = 2;
+
+  typedef struct packed {
+    logic [1:0] entry;
+    handle_t    handle;
+  } queue_item_t;
+
+  queue_item_t q_mem  [3][4];
+  logic [1:0]  q_head [3];
+  logic [1:0]  q_tail [3];
+  logic [2:0]  q_count[3];
+
+  logic [1:0] in_class;
+  logic       q_push;
+  logic [2:0] q_pop;
+
+  always_comb begin
+    case (cmd.cmd)
+      SC_DEMAND_FILL: in_class = 2'(Q_DEMAND);
+      SC_WRITEBACK:   in_class = 2'(Q_WB);
+      default:        in_class = 2'(Q_PREF);
+    endcase
+  end
+
+  assign cmd_ready = init_done && (q_count[in_class] != 3'd4);
+  assign q_push    = cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 3; q++) begin
+        q_head[q]  <= '0;
+        q_tail[q]  <= '0;
+        q_count[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < 3; q++) begin
+        if (q_push && in_class == 2'(q)) q_tail[q] <= q_tail[q] + 1'b1;
+        if (q_pop[q]) q_head[q] <= q_head[q] + 1'b1;
+        q_count[q] <= q_count[q] + 3'(q_push && in_class == 2'(q)) - 3'(q_pop[q]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_push) q_mem[in_class][q_tail[in_class]] <= '{entry: cmd.entry, handle: cmd.handle};
+  end
+
+  // Remember the command of each entry for its completion
+  handle_t    wb_handle   [4];
+  handle_t    fill_handle [4];
+  sdram_cmd_e fill_kind   [4];
+
+  always_ff @(posedge clk) begin
+    if (q_push) begin
+      if (cmd.cmd == SC_WRITEBACK) wb_handle[cmd.entry] <= cmd.handle;
+      else begin
+        fill_handle[cmd.entry] <= cmd.handle;
+        fill_kind[cmd.entry]   <= cmd.cmd;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Timing counters, each holds the cycles since its event, saturating
+  // ---------------------------------------------------------------------------
+  logic [3:0] bank_since_act [4];
+  logic [3:0] bank_since_pre [4];
+  logic [3:0] bank_open;
+  logic [3:0] since_act;
+  logic [3:0] since_ref;
+  logic [4:0] since_col;
+  logic       last_col_write;
+  logic [11:0] refresh_timer;
+
+  // ---------------------------------------------------------------------------
+  // Current line transfer and the pending precharge
+  // ---------------------------------------------------------------------------
+  logic       cur_valid;
+  logic       cur_write;
+  logic       cur_active;
+  logic [1:0] cur_entry;
+  logic [1:0] cur_bank;
+  logic [11:0] cur_row;
+  logic       cur_col_hi;
+  logic [3:0] cur_burst;
+
+  logic       pre_pending;
+  logic [1:0] pre_bank;
+  logic [3:0] pre_wait;
+
+  // ---------------------------------------------------------------------------
+  // Initialization
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    INIT_POWERUP, INIT_CKE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
+  } init_state_e;
+
+  init_state_e init_state;
+  logic [15:0] init_count;
+  logic [3:0]  init_refs;
+  sd_op_e      init_op;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_state <= INIT_POWERUP;
+      init_count <= 16'(POWERUP_CYCLES);
+      init_refs  <= '0;
+      sd_cke     <= 1'b0;
+      init_done  <= 1'b0;
+    end else begin
+      if (init_count != 0) init_count <= init_count - 1'b1;
+      case (init_state)
+        INIT_POWERUP: if (init_count == 0) begin
+          sd_cke     <= 1'b1;
+          init_count <= 16'd4;
+          init_state <= INIT_CKE;
+        end
+        INIT_CKE: if (init_count == 0) begin
+          init_count <= 16'(SD_TRP - 1);
+          init_state <= INIT_PRE;
+        end
+        INIT_PRE: if (init_count == 0) begin
+          init_count <= 16'(SD_TRFC - 1);
+          init_state <= INIT_REF;
+        end
+        INIT_REF: if (init_count == 0) begin
+          init_refs <= init_refs + 1'b1;
+          if (init_refs == 4'(INIT_REFRESHES - 1)) begin
+            init_count <= 16'(SD_TMRD - 1);
+            init_state <= INIT_MRS;
+          end else init_count <= 16'(SD_TRFC - 1);
+        end
+        INIT_MRS: if (init_count == 0) begin
+          init_done  <= 1'b1;
+          init_state <= INIT_DONE;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Issue each init command on entry to the state that waits after it
+  always_comb begin
+    init_op = CMD_NOP;
+    case (init_state)
+      INIT_POWERUP: init_op = CMD_INHIBIT;
+      INIT_CKE:     if (init_count == 0) init_op = CMD_PRE_ALL;
+      INIT_PRE:     if (init_count == 0) init_op = CMD_REF;
+      INIT_REF:     if (init_count == 0) init_op = (init_refs == 4'(INIT_REFRESHES - 1)) ? CMD_MRS : CMD_REF;
+      default:      init_op = CMD_NOP;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scheduler, one command per cycle
+  // ---------------------------------------------------------------------------
+  logic refresh_pending;
+  logic col_ok, pre_ok, ref_ok, act_ok;
+  logic issue_col, issue_pre, issue_ref, issue_act;
+  logic last_burst;
+  logic load_next;
+  logic [1:0] next_class;
+  logic       next_any;
+  sd_op_e     op;
+  logic [1:0] op_ba;
+  logic [11:0] op_a;
+
+  assign refresh_pending = init_done && (refresh_timer >= 12'(REFRESH_AT));
+
+  always_comb begin
+    col_ok = cur_valid && cur_active && bank_since_act[cur_bank] >= 4'(SD_TRCD);
+    if (cur_write && !last_col_write) col_ok = col_ok && since_col >= 5'(GAP_READ_WRITE);
+    else col_ok = col_ok && since_col >= 5'(GAP_SAME);
+
+    pre_ok = pre_pending && pre_wait == 0 && bank_since_act[pre_bank] >= 4'(SD_TRAS);
+
+    ref_ok = refresh_pending && !cur_active && !pre_pending && bank_open == 0 && since_ref >= 4'(SD_TRFC);
+    for (int b = 0; b < 4; b++) ref_ok = ref_ok && bank_since_pre[b] >= 4'(SD_TRP);
+
+    act_ok = cur_valid && !cur_active && !refresh_pending && !bank_open[cur_bank] &&
+             bank_since_pre[cur_bank] >= 4'(SD_TRP) && bank_since_act[cur_bank] >= 4'(SD_TRC) &&
+             since_act >= 4'(SD_TRRD) && since_ref >= 4'(SD_TRFC);
+  end
+
+  assign issue_col  = init_done && col_ok;
+  assign issue_pre  = init_done && !issue_col && pre_ok;
+  assign issue_ref  = init_done && !issue_col && !issue_pre && ref_ok;
+  assign issue_act  = init_done && !issue_col && !issue_pre && !issue_ref && act_ok;
+  assign last_burst = cur_burst == 4'(LINE_BURSTS - 1);
+
+  // Pick the next transfer, demand fills first, then write-backs, then prefetch
+  always_comb begin
+    next_any   = 1'b1;
+    next_class = 2'(Q_PREF);
+    if (q_count[Q_DEMAND] != 0) next_class = 2'(Q_DEMAND);
+    else if (q_count[Q_WB] != 0) next_class = 2'(Q_WB);
+    else if (q_count[Q_PREF] == 0) next_any = 1'b0;
+  end
+
+  assign load_next = init_done && !refresh_pending && next_any && (!cur_valid || (issue_col && last_burst));
+
+  always_comb begin
+    q_pop = '0;
+    if (load_next) q_pop[next_class] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid   <= 1'b0;
+      cur_active  <= 1'b0;
+      cur_write   <= 1'b0;
+      cur_entry   <= '0;
+      cur_bank    <= '0;
+      cur_row     <= '0;
+      cur_col_hi  <= 1'b0;
+      cur_burst   <= '0;
+      pre_pending <= 1'b0;
+      pre_bank    <= '0;
+      pre_wait    <= '0;
+    end else begin
+      if (pre_wait != 0) pre_wait <= pre_wait - 1'b1;
+      if (issue_pre) pre_pending <= 1'b0;
+      if (issue_act) cur_active <= 1'b1;
+
+      if (issue_col) begin
+        cur_burst <= cur_burst + 1'b1;
+        if (last_burst) begin
+          cur_valid   <= 1'b0;
+          cur_active  <= 1'b0;
+          pre_pending <= 1'b1;
+          pre_bank    <= cur_bank;
+          pre_wait    <= cur_write ? 4'(PRE_AFTER_WRITE - 1) : 4'(PRE_AFTER_READ - 1);
+        end
+      end
+
+      if (load_next) begin
+        cur_valid  <= 1'b1;
+        cur_active <= 1'b0;
+        cur_write  <= next_class == 2'(Q_WB);
+        cur_entry  <= q_mem[next_class][q_head[next_class]].entry;
+        cur_bank   <= sd_bank(q_mem[next_class][q_head[next_class]].handle);
+        cur_row    <= sd_row(q_mem[next_class][q_head[next_class]].handle);
+        cur_col_hi <= q_mem[next_class][q_head[next_class]].handle[2];
+        cur_burst  <= '0;
+      end
+    end
+  end
+
+  // Timing counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_since_act[b] <= '1;
+        bank_since_pre[b] <= '1;
+      end
+      bank_open      <= '0;
+      since_act      <= '1;
+      since_ref      <= '1;
+      since_col      <= '1;
+      last_col_write <= 1'b0;
+      refresh_timer  <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_since_act[b] != '1) bank_since_act[b] <= bank_since_act[b] + 1'b1;
+        if (bank_since_pre[b] != '1) bank_since_pre[b] <= bank_since_pre[b] + 1'b1;
+      end
+      if (since_act != '1) since_act <= since_act + 1'b1;
+      if (since_ref != '1) since_ref <= since_ref + 1'b1;
+      if (since_col != '1) since_col <= since_col + 1'b1;
+      if (refresh_timer != '1) refresh_timer <= refresh_timer + 1'b1;
+
+      if (issue_act) begin
+        bank_since_act[cur_bank] <= 4'd1;
+        bank_open[cur_bank]      <= 1'b1;
+        since_act                <= 4'd1;
+      end
+      if (issue_pre) begin
+        bank_since_pre[pre_bank] <= 4'd1;
+        bank_open[pre_bank]      <= 1'b0;
+      end
+      if (issue_col) begin
+        since_col      <= 5'd1;
+        last_col_write <= cur_write;
+      end
+      if (issue_ref || init_op == CMD_REF) begin
+        since_ref     <= 4'd1;
+        refresh_timer <= '0;
+      end
+      if (init_op == CMD_PRE_ALL)
+        for (int b = 0; b < 4; b++) bank_since_pre[b] <= 4'd1;
+    end
+  end
+
+  // Command and address of this cycle
+  always_comb begin
+    op    = init_op;
+    op_ba = '0;
+    op_a  = '0;
+    if (init_op == CMD_PRE_ALL) op_a[10] = 1'b1;
+    if (init_op == CMD_MRS) op_a = SD_MODE_REG;
+    if (issue_col) begin
+      op    = cur_write ? CMD_WRITE : CMD_READ;
+      op_ba = cur_bank;
+      op_a  = 12'({cur_col_hi, cur_burst, 3'b000});
+    end else if (issue_pre) begin
+      op    = CMD_PRE;
+      op_ba = pre_bank;
+    end else if (issue_ref) begin
+      op = CMD_REF;
+    end else if (issue_act) begin
+      op    = CMD_ACT;
+      op_ba = cur_bank;
+      op_a  = cur_row;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command pipeline, three stages to line up with the write data
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic        cs_n;
+    logic        ras_n;
+    logic        cas_n;
+    logic        we_n;
+    logic [1:0]  ba;
+    logic [11:0] a;
+  } pin_cmd_t;
+
+  pin_cmd_t op_pins;
+  pin_cmd_t cmd_pipe [3];
+
+  always_comb begin
+    op_pins = '{cs_n: 1'b0, ras_n: 1'b1, cas_n: 1'b1, we_n: 1'b1, ba: op_ba, a: op_a};
+    case (op)
+      CMD_INHIBIT: op_pins.cs_n = 1'b1;
+      CMD_ACT:     op_pins.ras_n = 1'b0;
+      CMD_READ:    op_pins.cas_n = 1'b0;
+      CMD_WRITE:   {op_pins.cas_n, op_pins.we_n} = 2'b00;
+      CMD_PRE, CMD_PRE_ALL: {op_pins.ras_n, op_pins.we_n} = 2'b00;
+      CMD_REF:     {op_pins.ras_n, op_pins.cas_n} = 2'b00;
+      CMD_MRS:     {op_pins.ras_n, op_pins.cas_n, op_pins.we_n} = 3'b000;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) cmd_pipe[i] <= '{cs_n: 1'b1, ras_n: 1'b1, cas_n: 1'b1, we_n: 1'b1, ba: '0, a: '0};
+      sd_dqm <= 1'b1;
+    end else begin
+      cmd_pipe[0] <= op_pins;
+      cmd_pipe[1] <= cmd_pipe[0];
+      cmd_pipe[2] <= cmd_pipe[1];
+      sd_dqm      <= !init_done;
+    end
+  end
+
+  assign sd_cs_n  = cmd_pipe[2].cs_n;
+  assign sd_ras_n = cmd_pipe[2].ras_n;
+  assign sd_cas_n = cmd_pipe[2].cas_n;
+  assign sd_we_n  = cmd_pipe[2].we_n;
+  assign sd_ba    = cmd_pipe[2].ba;
+  assign sd_a     = cmd_pipe[2].a;
+
+  // ---------------------------------------------------------------------------
+  // Write data, eight words per WRITE, the ninth word of a row is assembled
+  // from the check nibbles stored beside the eight data words
+  // ---------------------------------------------------------------------------
+  logic [3:0]  ws_left;
+  logic [1:0]  ws_entry;
+  logic [2:0]  ws_row;
+  logic [3:0]  ws_k;
+  logic        wd_valid;
+  logic [3:0]  wd_k;
+  logic        wd_last;
+  logic [1:0]  wd_entry;
+  logic [31:0] check_word;
+  logic [31:0] wd_word;
+  logic [3:0]  wd_nibble;
+  logic        wb_done;
+  logic [1:0]  wb_done_entry;
+
+  assign wb_rd_en   = ws_left != 0 && ws_k != 4'd8;
+  assign wb_rd_addr = {ws_entry, ws_row, ws_k[2:1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ws_left  <= '0;
+      ws_entry <= '0;
+      ws_row   <= '0;
+      ws_k     <= '0;
+      wd_valid <= 1'b0;
+      wd_k     <= '0;
+      wd_last  <= 1'b0;
+      wd_entry <= '0;
+    end else begin
+      wd_valid <= ws_left != 0;
+      wd_k     <= ws_k;
+      wd_last  <= ws_row == 3'd7 && ws_k == 4'd8;
+      wd_entry <= ws_entry;
+      if (ws_left != 0) begin
+        ws_left <= ws_left - 1'b1;
+        if (ws_k == 4'd8) begin
+          ws_k   <= '0;
+          ws_row <= ws_row + 1'b1;
+        end else ws_k <= ws_k + 1'b1;
+      end
+      if (issue_col && cur_write) begin
+        ws_left  <= 4'(SD_BL);
+        ws_entry <= cur_entry;
+        if (cur_burst == 0) begin
+          ws_row <= '0;
+          ws_k   <= '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    wd_word   = wd_k[0] ? wb_rd_odd[31:0] : wb_rd_even[31:0];
+    wd_nibble = wd_k[0] ? wb_rd_odd[35:32] : wb_rd_even[35:32];
+    if (wd_k == 4'd8) wd_word = check_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wd_valid && wd_k != 4'd8) check_word[4*wd_k[2:0] +: 4] <= wd_nibble;
+    sd_dq_out <= wd_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sd_dq_oe      <= 1'b0;
+      wb_done       <= 1'b0;
+      wb_done_entry <= '0;
+    end else begin
+      sd_dq_oe      <= wd_valid;
+      wb_done       <= wd_valid && wd_last;
+      wb_done_entry <= wd_entry;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data capture, tagged with entry, row and word within the row
+  // ---------------------------------------------------------------------------
+  localparam int TOKEN_DELAY = RD_LATENCY + 2;
+
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic [1:0] entry;
+  } read_token_t;
+
+  read_token_t read_token [TOKEN_DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TOKEN_DELAY; i++) read_token[i] <= '0;
+    end else begin
+      read_token[0] <= '{valid: issue_col && !cur_write, first: cur_burst == 0, entry: cur_entry};
+      for (int i = 1; i < TOKEN_DELAY; i++) read_token[i] <= read_token[i-1];
+    end
+  end
+
+  logic [3:0] cap_left;
+  logic [1:0] cap_entry;
+  logic [2:0] cap_row;
+  logic [3:0] cap_k;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_left  <= '0;
+      cap_entry <= '0;
+      cap_row   <= '0;
+      cap_k     <= '0;
+    end else begin
+      if (cap_left != 0) begin
+        cap_left <= cap_left - 1'b1;
+        if (cap_k == 4'd8) begin
+          cap_k   <= '0;
+          cap_row <= cap_row + 1'b1;
+        end else cap_k <= cap_k + 1'b1;
+      end
+      if (read_token[TOKEN_DELAY-1].valid) begin
+        cap_left  <= 4'(SD_BL);
+        cap_entry <= read_token[TOKEN_DELAY-1].entry;
+        if (read_token[TOKEN_DELAY-1].first) begin
+          cap_row <= '0;
+          cap_k   <= '0;
+        end
+      end
+    end
+  end
+
+  // Delay line, a pair is checked once its row's check word has arrived
+  typedef struct packed {
+    logic [1:0]  entry;
+    logic [2:0]  row;
+    logic [3:0]  k;
+    logic        parity;
+    logic [31:0] data;
+  } read_word_t;
+
+  localparam int DELAY_STAGES = 10;
+
+  logic       delay_valid [DELAY_STAGES];
+  read_word_t delay       [DELAY_STAGES];
+  logic [31:0] row_check;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DELAY_STAGES; i++) delay_valid[i] <= 1'b0;
+    end else begin
+      delay_valid[0] <= cap_left != 0;
+      for (int i = 1; i < DELAY_STAGES; i++) delay_valid[i] <= delay_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay[0] <= '{entry: cap_entry, row: cap_row, k: cap_k, parity: ^sd_dq_in, data: sd_dq_in};
+    for (int i = 1; i < DELAY_STAGES; i++) delay[i] <= delay[i-1];
+    if (delay_valid[0] && delay[0].k == 4'd8) row_check <= delay[0].data;
+  end
+
+  // ECC stage 1, pair and its check byte
+  logic        e1_valid;
+  logic [1:0]  e1_entry;
+  logic [2:0]  e1_row;
+  logic [1:0]  e1_pair;
+  logic [63:0] e1_data;
+  logic [6:0]  e1_check;
+  logic        e1_parity;
+
+  // ECC stage 2, syndrome
+  logic        e2_valid;
+  logic [1:0]  e2_entry;
+  logic [2:0]  e2_row;
+  logic [1:0]  e2_pair;
+  logic [63:0] e2_data;
+  logic [7:0]  e2_syndrome;
+
+  logic        pair_at_check;
+  // Bit 7 of the check is rebuilt from the word parities instead
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  e1_hamming;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [65:0] e2_fixed;
+
+  // Odd k is the second word of a pair, its partner is one stage behind
+  assign pair_at_check = delay_valid[8] && delay[8].k[0];
+  assign e1_hamming    = ecc_check(e1_data);
+  assign e2_fixed      = ecc_fix(e2_data, e2_syndrome);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1_valid   <= 1'b0;
+      e2_valid   <= 1'b0;
+      fill_wr_en <= 1'b0;
+    end else begin
+      e1_valid   <= pair_at_check;
+      e2_valid   <= e1_valid;
+      fill_wr_en <= e2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_entry  <= delay[8].entry;
+    e1_row    <= delay[8].row;
+    e1_pair   <= delay[8].k[2:1];
+    e1_data   <= {delay[8].data, delay[9].data};
+    e1_check  <= row_check[8*delay[8].k[2:1] +: 7];
+    e1_parity <= delay[8].parity ^ delay[9].parity ^ ^row_check[8*delay[8].k[2:1] +: 8];
+
+    e2_entry    <= e1_entry;
+    e2_row      <= e1_row;
+    e2_pair     <= e1_pair;
+    e2_data     <= e1_data;
+    e2_syndrome <= {e1_parity, e1_hamming[6:0] ^ e1_check[6:0]};
+
+    fill_wr_addr <= {e2_entry, e2_row, e2_pair};
+    fill_wr_even <= {e2_fixed[65:64], e2_fixed[31:0]};
+    fill_wr_odd  <= e2_fixed[63:32];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line ECC totals and completions
+  // ---------------------------------------------------------------------------
+  logic       fill_done;
+  logic [1:0] fill_done_entry;
+  logic [5:0] line_corr;
+  logic [5:0] line_uncorr;
+  logic [5:0] sum_corr;
+  logic [5:0] sum_uncorr;
+
+  logic           cpl_fill_pending;
+  logic           cpl_wb_pending;
+  sdram_cpl_rec_t cpl_fill_rec;
+  sdram_cpl_rec_t cpl_wb_rec;
+
+  assign sum_corr   = ((e2_row == 0 && e2_pair == 0) ? 6'd0 : line_corr) + 6'(e2_fixed[64]);
+  assign sum_uncorr = ((e2_row == 0 && e2_pair == 0) ? 6'd0 : line_uncorr) + 6'(e2_fixed[65]);
+  assign fill_done  = e2_valid && e2_row == 3'd7 && e2_pair == 2'd3;
+  assign fill_done_entry = e2_entry;
+
+  always_ff @(posedge clk) begin
+    if (e2_valid) begin
+      line_corr   <= sum_corr;
+      line_uncorr <= sum_uncorr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_fill_pending <= 1'b0;
+      cpl_wb_pending   <= 1'b0;
+      cpl_fill_rec     <= '0;
+      cpl_wb_rec       <= '0;
+    end else begin
+      if (cpl_valid && cpl_ready) begin
+        if (cpl_fill_pending) cpl_fill_pending <= 1'b0;
+        else cpl_wb_pending <= 1'b0;
+      end
+      if (fill_done) begin
+        cpl_fill_pending <= 1'b1;
+        cpl_fill_rec <= '{cpl: '{cmd: fill_kind[fill_done_entry], entry: fill_done_entry,
+                                 handle: fill_handle[fill_done_entry]},
+                          corrected: sum_corr != 0, uncorrectable: sum_uncorr != 0,
+                          corr_count: sum_corr, uncorr_count: sum_uncorr};
+      end
+      if (wb_done) begin
+        cpl_wb_pending <= 1'b1;
+        cpl_wb_rec <= '{cpl: '{cmd: SC_WRITEBACK, entry: wb_done_entry, handle: wb_handle[wb_done_entry]},
+                        corrected: 1'b0, uncorrectable: 1'b0, corr_count: '0, uncorr_count: '0};
+      end
+    end
+  end
+
+  assign cpl_valid = cpl_fill_pending || cpl_wb_pending;
+  assign cpl       = cpl_fill_pending ? cpl_fill_rec : cpl_wb_rec;
+
+endmodule

@@ -1,0 +1,260 @@
+// SDRAM subsystem
+
+module sdram_subsystem
+  import lipper_pkg::*;
+  import sdram_pkg::*;
+#(
+  parameter int POWERUP_CYCLES = 13334,
+  parameter int INIT_REFRESHES = 2,
+  parameter int RD_LATENCY     = SD_CL + 2
+) (
+  input  logic        engine_clk,
+  input  logic        engine_rst_n,
+  input  logic        sdram_clk,
+  input  logic        sdram_rst_n,
+
+  // Commands and completions
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  sdram_cmd_t  cmd,
+  output logic        cpl_valid,
+  output sdram_cpl_t  cpl,
+  output logic        cpl_ecc_corrected,
+  output logic        cpl_ecc_uncorrectable,
+
+  // Write-back rows
+  input  logic        wb_row_valid,
+  output logic        wb_row_ready,
+  input  logic [1:0]  wb_row_entry,
+  input  logic [2:0]  wb_row_index,
+  input  row_t        wb_row_data,
+
+  // Fill rows
+  input  logic        fill_row_req,
+  output logic        fill_row_ready,
+  input  logic [1:0]  fill_row_entry,
+  input  logic [2:0]  fill_row_index,
+  output logic        fill_row_valid,
+  output row_t        fill_row_data,
+  output logic        fill_row_corrected,
+  output logic        fill_row_uncorrectable,
+
+  output logic        init_done,
+  output logic        evt_ecc_corr,
+  output logic        evt_ecc_uncorr,
+
+  // SDRAM pins, through the I/O cells
+  output logic        sd_cke,
+  output logic        sd_cs_n,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  output logic [1:0]  sd_ba,
+  output logic [11:0] sd_a,
+  output logic        sd_dqm,
+  output logic [31:0] sd_dq_out,
+  output logic        sd_dq_oe,
+  input  logic [31:0] sd_dq_in
+);
+
+  // ---------------------------------------------------------------------------
+  // Write-back rows into the line buffer, one 64-bit word and its check byte
+  // per cycle, so a row takes four cycles
+  // ---------------------------------------------------------------------------
+  logic        wb_busy;
+  logic [1:0]  wb_pair;
+  logic [1:0]  wb_entry;
+  logic [2:0]  wb_index;
+  row_t        wb_shift;
+  logic [7:0]  wb_check;
+
+  assign wb_row_ready = engine_rst_n && (!wb_busy || wb_pair == 2'd3);
+  assign wb_check     = ecc_check(wb_shift[63:0]);
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      wb_busy <= 1'b0;
+      wb_pair <= '0;
+    end else if (wb_row_valid && wb_row_ready) begin
+      wb_busy <= 1'b1;
+      wb_pair <= '0;
+    end else if (wb_busy) begin
+      wb_pair <= wb_pair + 1'b1;
+      if (wb_pair == 2'd3) wb_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (wb_row_valid && wb_row_ready) begin
+      wb_shift <= wb_row_data;
+      wb_entry <= wb_row_entry;
+      wb_index <= wb_row_index;
+    end else wb_shift <= wb_shift >> 64;
+  end
+
+  logic        wb_rd_en;
+  logic [6:0]  wb_rd_addr;
+  logic [35:0] wb_rd_even;
+  logic [35:0] wb_rd_odd;
+
+  sdram_line_ram u_wb_even (
+    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({wb_entry, wb_index, wb_pair}),
+    .wr_data({wb_check[3:0], wb_shift[31:0]}),
+    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr(wb_rd_addr), .rd_data(wb_rd_even)
+  );
+
+  sdram_line_ram u_wb_odd (
+    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({wb_entry, wb_index, wb_pair}),
+    .wr_data({wb_check[7:4], wb_shift[63:32]}),
+    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr(wb_rd_addr), .rd_data(wb_rd_odd)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Commands cross after the row writes of the line have finished
+  // ---------------------------------------------------------------------------
+  logic       cmd_fifo_ready;
+  logic       sd_cmd_valid;
+  logic       sd_cmd_ready;
+  sdram_cmd_t sd_cmd;
+
+  // Levels are not needed, the entries bound both FIFOs
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] cmd_fifo_level;
+  logic [3:0] cpl_fifo_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cmd_ready = cmd_fifo_ready && !wb_busy;
+
+  async_fifo #(.WIDTH($bits(sdram_cmd_t)), .DEPTH_LOG2(3)) u_cmd_fifo (
+    .wr_clk(engine_clk), .wr_rst_n(engine_rst_n), .wr_valid(cmd_valid && !wb_busy),
+    .wr_ready(cmd_fifo_ready), .wr_data(cmd), .wr_level(cmd_fifo_level),
+    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n), .rd_valid(sd_cmd_valid),
+    .rd_ready(sd_cmd_ready), .rd_data(sd_cmd)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Controller
+  // ---------------------------------------------------------------------------
+  logic           sd_cpl_valid;
+  logic           sd_cpl_ready;
+  sdram_cpl_rec_t sd_cpl;
+  logic           fill_wr_en;
+  logic [6:0]     fill_wr_addr;
+  logic [33:0]    fill_wr_even;
+  logic [31:0]    fill_wr_odd;
+  logic           sd_init_done;
+
+  sdram_ctrl #(
+    .POWERUP_CYCLES(POWERUP_CYCLES), .INIT_REFRESHES(INIT_REFRESHES), .RD_LATENCY(RD_LATENCY)
+  ) u_ctrl (
+    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .cmd_valid(sd_cmd_valid), .cmd_ready(sd_cmd_ready), .cmd(sd_cmd),
+    .cpl_valid(sd_cpl_valid), .cpl_ready(sd_cpl_ready), .cpl(sd_cpl),
+    .wb_rd_en(wb_rd_en), .wb_rd_addr(wb_rd_addr), .wb_rd_even(wb_rd_even), .wb_rd_odd(wb_rd_odd),
+    .fill_wr_en(fill_wr_en), .fill_wr_addr(fill_wr_addr), .fill_wr_even(fill_wr_even),
+    .fill_wr_odd(fill_wr_odd),
+    .init_done(sd_init_done),
+    .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n),
+    .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe),
+    .sd_dq_in(sd_dq_in)
+  );
+
+  sync_bits u_init_sync (.clk(engine_clk), .rst_n(engine_rst_n), .in(sd_init_done), .out(init_done));
+
+  // ---------------------------------------------------------------------------
+  // Completions, at most eight are outstanding so the FIFO never fills
+  // ---------------------------------------------------------------------------
+  logic           cpl_fifo_valid;
+  sdram_cpl_rec_t cpl_rec;
+
+  async_fifo #(.WIDTH($bits(sdram_cpl_rec_t)), .DEPTH_LOG2(3)) u_cpl_fifo (
+    .wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n), .wr_valid(sd_cpl_valid),
+    .wr_ready(sd_cpl_ready), .wr_data(sd_cpl), .wr_level(cpl_fifo_level),
+    .rd_clk(engine_clk), .rd_rst_n(engine_rst_n), .rd_valid(cpl_fifo_valid),
+    .rd_ready(1'b1), .rd_data(cpl_rec)
+  );
+
+  assign cpl_valid             = cpl_fifo_valid;
+  assign cpl                   = cpl_rec.cpl;
+  assign cpl_ecc_corrected     = cpl_rec.corrected;
+  assign cpl_ecc_uncorrectable = cpl_rec.uncorrectable;
+
+  // Count every corrected and uncorrectable word, one pulse per cycle
+  logic [7:0] corr_backlog;
+  logic [7:0] uncorr_backlog;
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      corr_backlog   <= '0;
+      uncorr_backlog <= '0;
+      evt_ecc_corr   <= 1'b0;
+      evt_ecc_uncorr <= 1'b0;
+    end else begin
+      corr_backlog   <= corr_backlog - 8'(corr_backlog != 0) +
+                        (cpl_fifo_valid ? 8'(cpl_rec.corr_count) : 8'd0);
+      uncorr_backlog <= uncorr_backlog - 8'(uncorr_backlog != 0) +
+                        (cpl_fifo_valid ? 8'(cpl_rec.uncorr_count) : 8'd0);
+      evt_ecc_corr   <= corr_backlog != 0;
+      evt_ecc_uncorr <= uncorr_backlog != 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill rows out of the line buffer, four reads per row
+  // ---------------------------------------------------------------------------
+  logic        fr_busy;
+  logic [1:0]  fr_pair;
+  logic [1:0]  fr_entry;
+  logic [2:0]  fr_index;
+  logic        fr_data_valid;
+  logic [1:0]  fr_data_pair;
+  logic [33:0] fill_rd_even;
+  logic [31:0] fill_rd_odd;
+
+  assign fill_row_ready = engine_rst_n && (!fr_busy || fr_pair == 2'd3);
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      fr_busy        <= 1'b0;
+      fr_pair        <= '0;
+      fr_entry       <= '0;
+      fr_index       <= '0;
+      fr_data_valid  <= 1'b0;
+      fr_data_pair   <= '0;
+      fill_row_valid <= 1'b0;
+    end else begin
+      fr_data_valid  <= fr_busy;
+      fr_data_pair   <= fr_pair;
+      fill_row_valid <= fr_data_valid && fr_data_pair == 2'd3;
+      if (fill_row_req && fill_row_ready) begin
+        fr_busy  <= 1'b1;
+        fr_pair  <= '0;
+        fr_entry <= fill_row_entry;
+        fr_index <= fill_row_index;
+      end else if (fr_busy) begin
+        fr_pair <= fr_pair + 1'b1;
+        if (fr_pair == 2'd3) fr_busy <= 1'b0;
+      end
+    end
+  end
+
+  sdram_line_ram #(.DATA_W(34)) u_fill_even (
+    .wr_clk(sdram_clk), .wr_en(fill_wr_en), .wr_addr(fill_wr_addr), .wr_data(fill_wr_even),
+    .rd_clk(engine_clk), .rd_en(fr_busy), .rd_addr({fr_entry, fr_index, fr_pair}), .rd_data(fill_rd_even)
+  );
+
+  sdram_line_ram #(.DATA_W(32)) u_fill_odd (
+    .wr_clk(sdram_clk), .wr_en(fill_wr_en), .wr_addr(fill_wr_addr), .wr_data(fill_wr_odd),
+    .rd_clk(engine_clk), .rd_en(fr_busy), .rd_addr({fr_entry, fr_index, fr_pair}), .rd_data(fill_rd_odd)
+  );
+
+  // Assemble the row from the top, pair 0 ends at bits [63:0]
+  always_ff @(posedge engine_clk) begin
+    if (fr_data_valid) begin
+      fill_row_data          <= {fill_rd_odd[31:0], fill_rd_even[31:0], fill_row_data[255:64]};
+      fill_row_corrected     <= (fr_data_pair != 0 && fill_row_corrected) | fill_rd_even[32];
+      fill_row_uncorrectable <= (fr_data_pair != 0 && fill_row_uncorrectable) | fill_rd_even[33];
+    end
+  end
+
+endmodule
