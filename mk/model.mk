@@ -1,0 +1,74 @@
+# Protocol models: Murphi under rumur, outside CI
+
+MODEL_DIR     := $(BUILD)/model
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 300
+MODEL_CC      := cc -O2 -mcx16
+
+.PHONY: model model-pass model-fail model-clean
+
+model: model-pass model-fail
+	@echo "model: PASS"
+
+model-clean:
+	rm -rf $(MODEL_DIR)
+
+# Check one model and fail on any error, deadlock, time-out or missing
+# summary: $(call model_check,name,source)
+define model_check
+	@mkdir -p $(MODEL_DIR)
+	@echo "model $(1): generate and compile"
+	rumur --quiet --threads $(MODEL_THREADS) -o $(MODEL_DIR)/$(1).c $(2)
+	$(MODEL_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	@echo "model $(1): run, limit $(MODEL_TIMEOUT) s"
+	@start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; rc=$$?; \
+	  end=$$(date +%s); \
+	  grep '^	cover' $(MODEL_DIR)/$(1).log || true; \
+	  summary=$$(grep -E '^	[0-9]+ states, [0-9]+ rules fired in [0-9]+s\.$$' $(MODEL_DIR)/$(1).log | tr -d '\t'); \
+	  echo "model $(1): exit $$rc, $$((end - start)) s wall, $$summary"; \
+	  test $$rc -eq 0 || { echo "model $(1): FAIL, exit code $$rc (124 is the time limit)"; \
+	    sed -n '/error trace for the error/,/^$$/p' $(MODEL_DIR)/$(1).log | head -4; exit 1; }; \
+	  grep -q '^	No error found\.$$' $(MODEL_DIR)/$(1).log || { echo "model $(1): FAIL, no result line"; exit 1; }; \
+	  test -n "$$summary" || { echo "model $(1): FAIL, no state count"; exit 1; }
+endef
+
+model-pass:
+	$(call model_check,cache_messages,models/cache_messages.m)
+	$(call model_check,cache_pipeline,models/cache_pipeline.m)
+
+# Each variant turns off one protocol rule and must fail with the named
+# error: model:switch:expected text, spaces written as underscores
+MODEL_VARIANTS := \
+  cache_messages:SERVE_STOPS_MERGES:one_copy_takes_updates \
+  cache_messages:REWRITE_ON_MERGE:owner_equals_the_window \
+  cache_messages:ONE_REWRITE:one_rewrite_per_entry \
+  cache_pipeline:HANDLE_LOCK:stale_header_read \
+  cache_pipeline:ONE_RECORD_PER_HANDLE:committed_out_of_order
+
+model-fail:
+	@mkdir -p $(MODEL_DIR)
+	@for v in $(MODEL_VARIANTS); do \
+	  m=$${v%%:*}; rest=$${v#*:}; s=$${rest%%:*}; text=$$(echo $${rest#*:} | tr _ ' '); \
+	  name=$${m}_no_$$s; \
+	  echo "model $$name: $$s off, expect \"$$text\""; \
+	  sed "s/^  $$s: true;/  $$s: false;/" models/$$m.m > $(MODEL_DIR)/$$name.m; \
+	  test $$(grep -c "^  $$s: false;" $(MODEL_DIR)/$$name.m) -eq 1 || { echo "model $$name: FAIL, switch not found"; exit 1; }; \
+	  rumur --quiet --threads 1 -o $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
+	  $(MODEL_CC) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; rc=$$?; \
+	  summary=$$(grep -E '^	[0-9]+ states, [0-9]+ rules fired in [0-9]+s\.$$' $(MODEL_DIR)/$$name.log | tr -d '\t'); \
+	  found=$$(sed -n '/error trace for the error/{n;n;p;q}' $(MODEL_DIR)/$$name.log | sed 's/^	//'); \
+	  echo "model $$name: exit $$rc, $$summary, error: $$found"; \
+	  test $$rc -eq 1 || { echo "model $$name: FAIL, expected an error"; exit 1; }; \
+	  echo "$$found" | grep -q "$$text" || { echo "model $$name: FAIL, wrong error"; exit 1; }; \
+	done
+	@echo "model cache_pipeline_no_HANDLE_LOCK: every error, expect a record split by another requester"
+	rumur --quiet --threads 1 --max-errors 100000 -o $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.c \
+	  $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK.m
+	$(MODEL_CC) -o $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.c -lpthread
+	@timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all > $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log 2>&1; \
+	  grep -A2 'error trace for the error' $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log \
+	    | grep -v -e 'error trace' -e '^--' -e '^$$' | sort | uniq -c; \
+	  grep -q "^	operation between a record's header update and its row clear$$" \
+	    $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log || { echo "model: FAIL, record split not found"; exit 1; }
