@@ -327,6 +327,8 @@ begin
   if stage[6].valid then
     q := stage[6].requester;
     if stage[6].miss then
+      cover "record parked on a miss" is_record(q);
+      cover "BA read parked on a miss" q = BA_READ;
       phase[q] := RQ_PARKED;
       retire(q);
     elsif is_record(q) then
@@ -369,6 +371,7 @@ begin
              & context[q].row_a = context[q].expected_row_a
              & context[q].row_b = context[q].expected_row_b
           "BA read saw an inconsistent window";
+        cover "BA read between two records" committed > 0 & committed < RECORDS;
         phase[q] := RQ_DONE;
         retire(q);
       end;
@@ -410,6 +413,7 @@ begin
   if wake then
     for a: requester_t do
       if phase[a] = RQ_PARKED then
+        cover "parked record woken by the fill" is_record(a);
         phase[a] := RQ_WANT;
       end;
     end;
