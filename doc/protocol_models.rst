@@ -1,0 +1,332 @@
+Protocol models
+===============
+
+The session cache coherence protocol is checked by two Murphi models before
+its RTL is written. The message model (``models/cache_messages.m``) follows
+one window through the way, the overflow store, the write-back entry, the
+fill entry and the SDRAM table, with the pipeline operations taken as atomic
+steps and the line engine to SDRAM traffic as queued messages. The pipeline
+model (``models/cache_pipeline.m``) follows the cache pipeline cycle by cycle
+from S0 to S6 for one handle, with the handle lock and no forwarding. Both
+run under rumur.
+
+Running the models
+------------------
+
+You run both models with ``make model``. It generates the C verifier with
+rumur, compiles it with ``cc -O2 -mcx16``, runs it under a limit of 300
+seconds and prints the cover points, the states and the rules fired. The
+target fails on an error, a deadlock, a missed cover point, a time-out or a
+missing result line. It then builds five variants, each with one protocol
+rule switched off, and fails unless each of them reports its own error.
+Everything is built under ``build/model``, and ``make model-clean`` removes
+it. The figures of the last run are in the run record of the protocol
+models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Rule switched off
+     - Expected error
+   * - ``cache_messages_no_SERVE_STOPS_MERGES``
+     - a fill served from a write-back entry stops its merges
+     - one copy takes updates
+   * - ``cache_messages_no_REWRITE_ON_MERGE``
+     - merged-after-issue rewrite
+     - owner equals the window
+   * - ``cache_messages_no_ONE_REWRITE``
+     - no merges once the rewrite is issued
+     - one rewrite per entry
+   * - ``cache_pipeline_no_HANDLE_LOCK``
+     - handle lock
+     - stale header read, and with every error listed, operation between a
+       record's header update and its row clear
+   * - ``cache_pipeline_no_ONE_RECORD_PER_HANDLE``
+     - one record per handle in flight from a window unit
+     - radio 0 records committed out of order
+
+Message model
+-------------
+
+The model is set at the smallest size at which requests collide. Two radios
+send status records for two windows that map to one cache set. The set has
+one way and one line of the protected overflow store. The line engine has one
+write-back entry and one fill entry, and the SDRAM table holds both windows.
+Window 0 is used by radio 0 alone and window 1 by both radios, so a flush
+meets both kinds of line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+     - Size in the design
+   * - Radios, windows
+     - 2, 2 in one set
+     - 4, 8,192
+   * - Ways per set, overflow lines
+     - 1, 1
+     - 4, 16
+   * - Write-back entries, fill entries
+     - 1, 1
+     - 4, 4
+   * - Records per radio, miss queue depth
+     - 2, 2
+     - unbounded, 8
+   * - Open exchanges per window, protection count
+     - 1 for window 0 and 2 for window 1, 0 to 2
+     - unbounded, 0 to 8
+   * - Command FIFO, completion FIFO
+     - 2, 1
+     - as built
+   * - Link drops
+     - one, radio 0
+     - any
+
+A record is an increment of the window's abstract version. It is applied
+exactly once, either to a valid line (a hit), to the write-back entry that
+holds its window and still takes merges (a merge), or it misses and parks in
+its radio's miss queue. Only the oldest record of a handle in a miss queue
+may issue. A miss asks the line engine for a fill unless the window has a
+location or its entry is waiting for a rewrite. The line engine reserves the
+way for a demand fill, evicting an unprotected victim into the write-back
+entry, and starts the fill from the entry when it holds the window, from
+SDRAM otherwise. The install is one step that makes the line valid and wakes
+every parked record of the handle.
+
+The write-back entry issues its write command, the SDRAM controller performs
+it with the entry as it is at that step, and the completion either frees the
+entry or, when a record was merged after the issue, issues the rewrite. The
+SDRAM controller serves demand fills first, then write-backs in order, then
+prefetch fills. A completion that no entry expects is an error, and so are a
+write command without its entry and a fill from SDRAM while an entry holds
+the window.
+
+A trigger schedule protects a window by one count, and its end removes the
+count. With one way the cap of protected ways is modelled as follows: the
+way may be protected, a second protected window goes to the overflow store,
+and a third (the store being full with other sets' windows, chosen at the
+start state) stays unprotected. An overflow line leaves once its count is
+zero. A link drop of radio 0 walks the set and handles each line as listed in
+the decisions below. Once all traffic has stopped, every dirty line is
+written back, the table is compared with the abstract windows, and the model
+starts again.
+
+The model checks these properties:
+
+* at most one copy of a window takes updates, and a window has at most one
+  location in the set,
+* the copy that owns the window (valid line, then fill entry with data, then
+  write-back entry, then table) equals the abstract window in every state,
+* a clean line equals the table or the write-back entry that holds it,
+* each radio's records for a window are applied in arrival order and each
+  exactly once, and after quiescence the table equals the windows,
+* the protection count of a line equals the number of open exchanges that
+  protect it, and a protected window is always resident,
+* no fill is served from SDRAM while a write-back entry holds its window,
+* rumur's deadlock check (no state without a successor that changes it),
+* the livelock guard: at most one rewrite per write-back entry, and from
+  every reachable state quiescence can still be reached (a rumur liveness
+  property). Every event source is bounded, so a run that keeps cycling
+  without reaching quiescence can only be a miss, wake and eviction loop.
+
+Nine cover points must be hit, among them a merge after the write was issued,
+a rewrite, a record parked behind a rewrite, a fill served from the entry, a
+window placed in the overflow store, a window left unprotected, and both
+kinds of flush write-back.
+
+The model leaves out the following, to keep the run within five minutes:
+
+* pipeline timing, which the pipeline model covers. Every pipeline
+  operation is one atomic step, including the eviction read sequence.
+* more than one write-back or fill entry, so two entries for one handle and
+  the order of writes between entries are not checked. The decisions below
+  forbid two entries for one handle.
+* the fourth way. With one way a demand miss can wait until the protected
+  way is released, which the design never needs because one way of each set
+  is never protected.
+* a link drop of radio 1, which meets only shared lines and adds no case
+  that a drop of radio 0 does not already cover.
+* the exchange logic. An exchange end can happen at any time, which stands
+  for both the BA answer and an abort. The BA builder's wait for parked
+  records is not modelled.
+* originator records, ECC errors, bad windows, host session commands,
+  counters, the limit of four prefetch fills and resets.
+
+Pipeline model
+--------------
+
+The model follows one handle through S0 to S6. The tag store holds the line
+state and the hot header, and the data rows are two rows (A and B) with small
+values. Six requesters compete at S0 in fixed priority: the fill install,
+the BA read, radio 0 (two records, presented one at a time on its port),
+radio 1 (one record) and the eviction reads. A record of radio 0 is a
+two-operation record: the first operation writes the header and row A, and
+S2 plans a clear of row B, which is inserted at S0 in the next cycle ahead of
+every requester. A record of radio 1 is one operation whose bit lands in
+row B. The BA read is expanded in the same way into a row A read and a
+row B read. The eviction reads both rows and leaves the tag invalid at its
+last S6, and the fill install then writes both rows and makes the line valid
+at its last S6, where it also asserts the wake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work in the model
+   * - S0
+     - grant, or the inserted second operation of a sequence
+   * - S1
+     - tag and hot header read
+   * - S2
+     - hit or miss, record plan, second operation scheduled
+   * - S3
+     - row read
+   * - S4, S5
+     - no modelled work
+   * - S6
+     - row and header write, tag write, response, lock release, wake
+
+Every stage works on the memories as they were at the start of the cycle,
+and an S6 write is seen from the next cycle on. The lock is taken at the S0
+grant and released at the end of the cycle of the sequence's last S6 write,
+so the next operation for the handle can be granted in the following cycle.
+A request stays presented at S0 until it is granted. A miss leaves S6 with
+RS_MISS and parks its requester, which presents the request again after the
+wake.
+
+The model checks that no operation reads the tag, the header or a row while
+an older sequence of the handle still has to write it, that no other
+operation of the handle reads or writes between a record's first and last
+S6 write, that radio 0's records commit in arrival order, that a BA read
+sees one consistent window, that the eviction copy equals the line, that
+the final window equals a reference updated in commit order, and deadlock.
+Four cover points show that records and BA reads miss and park, that a
+parked record is woken by the fill, and that a BA read can fall between two
+records.
+
+The model leaves out the following:
+
+* other handles. They never meet the lock, and the tag compare, the set
+  hash and the overflow store lookup are not modelled.
+* six of the eight rows and the bit level of a row. A record writes its
+  whole value to each row it touches, so a stale read shows up at the read
+  check rather than as a wrong bit.
+* round robin between the window units, host commands, prefetch lookups,
+  the flush walk and write-back merges in S2. Records park while the line
+  is out.
+* block RAM read-during-write behaviour beyond "a read in the cycle of the
+  write sees the old value".
+* originator records and the order of attempt-count rows before row 1.
+
+Findings
+--------
+
+Each counterexample below has a case description in ``tests/cases`` for the
+testbench.
+
+``model_cex_1``, records of one handle in flight together. The plan lets a
+requester have several requests in flight. When radio 0 presents a second
+record for a handle while the first is still in the pipeline, the first can
+miss and park, the fill installs, and the second record, which was already
+presented, is granted before the woken first one. The window then receives
+the two records out of arrival order. The decision is that a window unit
+keeps at most one record per handle in flight, and that a record behind an
+in-flight one of the same handle waits for its response and parks with it on
+RS_MISS. Several records in flight for different handles stay allowed.
+
+``model_cex_2``, why the handle lock exists. Without the lock, radio 1's
+record is granted while radio 0's record has written its new header but not
+yet cleared row B. Radio 1 reads the moved header, then reads row B in the
+cycle in which the clear writes it, and writes the uncleared row back with
+its own bit, so the BA acknowledges positions of the previous window lap.
+With the lock the second record is granted no earlier than the cycle after
+the clear's S6 write. The shortest trace without the lock is a plain stale
+header read one cycle after the first grant.
+
+``model_cex_3``, ``model_cex_4`` and ``model_cex_5`` come from the message
+model with one rule of the plan switched off. They show the loss of a record
+when a served entry keeps taking merges (DR-11 of the design review), the
+loss of a record merged after the write command when no rewrite follows
+(DR-12), and an entry that rewrites again and again while records keep
+merging. The rules of the plan stand as they are, with the details listed
+below.
+
+The message model found no fault in the protocol as planned with the
+decisions below. Note that it cannot show faults that need two write-back
+entries or two fill entries.
+
+Decisions for the specification
+-------------------------------
+
+The models had to fix the following points. Each is stated here so that it
+can be copied into the specification.
+
+1. A record for a handle is applied to a valid line of the handle (way or
+   overflow store) if there is one. Otherwise it is merged into the
+   write-back entry that holds the handle if that entry takes merges.
+   Otherwise it gets RS_MISS.
+2. The victim is chosen and its eviction reads run as one locked sequence,
+   and only when a dirty victim has a free write-back entry. A miss or a
+   protect that finds no victim keeps its request pending in the line
+   engine, which tries again later.
+3. A write-back entry takes merges from the end of the eviction reads until
+   a fill is served from it or its rewrite is issued. A merge after the write
+   command was issued sets merged-after-issue.
+4. At the write completion, an entry with merged-after-issue set that still
+   takes merges issues exactly one rewrite of the whole line and takes no
+   merges after that. Every other completion frees the entry and asserts
+   the wake for its handle.
+5. A fill served from an entry whose write command was not yet issued frees
+   the entry at once, and the write is dropped. A fill served from an entry
+   whose write is in flight stops its merges, and the entry is freed by its
+   completion with no rewrite, because the line installed dirty owns the
+   window.
+6. No fill is served from an entry whose rewrite was issued. Records for its
+   handle park without a fill request, are woken when the completion frees
+   the entry, and then miss and get a fill from SDRAM.
+7. A fill is requested only for a handle with no location in its set. A
+   record that misses on a filling line parks without a new request.
+8. A fill from SDRAM is sent as a demand fill when a parked record waits for
+   its handle at the time the command is sent, and as a prefetch fill
+   otherwise. It is not upgraded later.
+9. The install writes the rows first and marks the line valid at its last
+   row write, where the wake for the handle is asserted.
+10. A write-back entry holds at most one handle, and a handle has at most one
+    write-back entry. A dirty line whose handle still has an entry is not
+    evicted or flushed until the entry is free. With four entries this keeps
+    an older entry's rewrite from landing in the table after a newer entry's
+    write.
+11. The SDRAM controller writes the table with the entry as it is during the
+    burst. The engine treats any merge after the write command as possibly
+    missed by the burst.
+12. The protection count is held with the line from the protect operation
+    on, also while the line is filling. A protect for a handle with no
+    location reserves one at once: the way if it is free or holds an
+    unprotected line that can be evicted now, the overflow store if the set
+    already has MAX_PROTECTED_WAYS protected ways, and no location
+    (RS_NOROOM, counted, no later unprotect) if the overflow store is full.
+    A protect that finds no such location waits.
+13. An overflow store line whose count falls to zero leaves the store. It is
+    written back if dirty and is not moved into a way.
+14. The flush walk of radio r visits every line and waits at a line that is
+    filling. A dirty line used by r alone is evicted. A dirty line shared
+    with another radio is copied into a write-back entry that takes no merges
+    and stays in the cache clean, still taking records. A clean line used by
+    r alone is invalidated. A line used by r alone that is still protected is
+    handled once its count is zero, which follows from the abort of r's
+    exchanges.
+15. The handle lock is taken at the S0 grant and released at the end of the
+    cycle of the sequence's last S6 write. S0 can grant the next operation
+    for the handle in the following cycle. The S1 tag and header read and
+    the S3 row read see only writes of earlier cycles.
+16. The operations of an expanded record or BA read are inserted at S0 in
+    the cycles after the first operation leaves S2, ahead of every
+    requester and under the same lock. Fill installs and eviction reads are
+    locked sequences in the same way.
+17. A window unit has at most one record per handle in flight. A requester
+    keeps its request at S0 unchanged until it is granted.
+18. A requester parks a record on the RS_MISS response and is woken only by
+    a later wake for its handle. The lock makes every wake for a handle
+    follow the miss response of any operation of that handle.
