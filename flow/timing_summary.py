@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# Timing and utilization summary of one place-and-route run
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# Exit codes
+MET, MISSED, BROKEN = 0, 1, 2
+
+UTILIZATION_ROWS = [
+    ("TRELLIS_COMB", "LUTs and carries"),
+    ("TRELLIS_FF", "flip-flops"),
+    ("TRELLIS_RAMW", "LUT RAM write ports"),
+    ("DP16KD", "block RAMs"),
+    ("MULT18X18D", "multipliers"),
+    ("EHXPLLL", "PLLs"),
+    ("CLKDIVF", "clock dividers"),
+    ("ECLKSYNCB", "edge clock syncs"),
+    ("DCCA", "primary clocks"),
+    ("TRELLIS_IO", "I/O pins"),
+    ("IOLOGIC", "I/O logic"),
+    ("SIOLOGIC", "I/O logic, simple"),
+]
+
+MAX_FREQ = re.compile(
+    r"Max frequency for clock\s+'(?P<clock>[^']+)':\s+(?P<achieved>[0-9.]+) MHz "
+    r"\((?P<verdict>PASS|FAIL) at (?P<target>[0-9.]+) MHz\)")
+NO_PATHS = re.compile(r"Clock '(?P<clock>[^']+)' has no interior paths")
+DROPPED = re.compile(r"Warning: net '(?P<net>[^']+)' does not exist in design, ignoring clock constraint")
+CONSTRAINED = re.compile(r"constraining clock net '(?P<net>[^']+)' to (?P<mhz>[0-9.]+) MHz")
+
+
+class Broken(Exception):
+    pass
+
+
+def read_lpf_clocks(path):
+    """Return {name: MHz} of every FREQUENCY constraint in an LPF."""
+    if not os.path.isfile(path):
+        raise Broken(f"constraint file {path} not found")
+    clocks = {}
+    units = {"HZ": 1e-6, "KHZ": 1e-3, "MHZ": 1.0, "GHZ": 1e3}
+    pattern = re.compile(r'^FREQUENCY\s+(NET|PORT)\s+"?([^"\s;]+)"?\s+([0-9.]+)\s*([A-Za-z]+)\s*;')
+    with open(path) as lpf:
+        text = " ".join(line.split("#", 1)[0] for line in lpf)
+    for statement in text.split(";"):
+        line = " ".join(statement.split())
+        if not line.upper().startswith("FREQUENCY"):
+            continue
+        match = pattern.match(line + ";")
+        if not match or match.group(4).upper() not in units:
+            raise Broken(f"cannot parse LPF statement '{line};'")
+        clocks[match.group(2)] = float(match.group(3)) * units[match.group(4).upper()]
+    if not clocks:
+        raise Broken(f"no FREQUENCY constraint in {path}")
+    return clocks
+
+
+def base_net_name(name):
+    """Strip the names nextpnr gives to promoted and buffered clock nets."""
+    for prefix in ("$glbnet$", "$gbuf$"):
+        if name.startswith(prefix):
+            name = name[len(prefix):]
+    for suffix in ("$TRELLIS_IO_IN", "$TRELLIS_IO_OUT"):
+        if name.endswith(suffix):
+            name = name[: -len(suffix)]
+    return name
+
+
+def read_log(path):
+    if not os.path.isfile(path):
+        raise Broken(f"log {path} not found")
+    final = {}
+    no_paths = set()
+    dropped = []
+    constrained = {}
+    finished = False
+    with open(path, errors="replace") as log:
+        for line in log:
+            if "Max frequency for clock" in line:
+                match = MAX_FREQ.search(line)
+                if not match:
+                    raise Broken(f"cannot parse log line: {line.strip()}")
+                final[match.group("clock")] = match
+            elif "has no interior paths" in line:
+                match = NO_PATHS.search(line)
+                if not match:
+                    raise Broken(f"cannot parse log line: {line.strip()}")
+                no_paths.add(match.group("clock"))
+            elif "ignoring clock constraint" in line:
+                match = DROPPED.search(line)
+                if not match:
+                    raise Broken(f"cannot parse log line: {line.strip()}")
+                dropped.append(match.group("net"))
+            elif "constraining clock net" in line:
+                match = CONSTRAINED.search(line)
+                if match:
+                    constrained[match.group("net")] = float(match.group("mhz"))
+            elif "Program finished normally" in line:
+                finished = True
+    return final, no_paths, dropped, constrained, finished
+
+
+def unit_of(cell):
+    """First hierarchy level of a flattened cell name."""
+    name = cell.lstrip("\\")
+    if name.startswith("$"):
+        return "other"
+    head = re.split(r"[./ ]", name, maxsplit=1)[0]
+    return head if head.startswith("u_") else "top"
+
+
+def clock_of(domain):
+    return domain.split(" ", 1)[1] if " " in domain else domain
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarize a nextpnr-ecp5 run")
+    parser.add_argument("outdir")
+    parser.add_argument("--lpf", default=os.environ.get("LPF", "constraints/lipper.lpf"))
+    parser.add_argument("--paths", type=int, default=8, help="critical paths to list")
+    args = parser.parse_args()
+
+    try:
+        return summarize(args)
+    except Broken as error:
+        print(f"error: {error}")
+        print("result: missed")
+        return BROKEN
+
+
+def summarize(args):
+    report_path = os.path.join(args.outdir, "report.json")
+    if not os.path.isfile(report_path):
+        raise Broken(f"report {report_path} not found")
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except ValueError as error:
+        raise Broken(f"report {report_path} is not JSON: {error}")
+    for key in ("fmax", "utilization", "critical_paths"):
+        if key not in report:
+            raise Broken(f"report has no '{key}' section")
+
+    required = read_lpf_clocks(args.lpf)
+    final, no_paths, dropped, constrained, finished = read_log(os.path.join(args.outdir, "nextpnr.log"))
+    if not finished:
+        raise Broken("nextpnr log does not end with 'Program finished normally'")
+
+    missed = []
+
+    # Match every required clock to the clocks nextpnr timed
+    by_base = {}
+    for clock in list(report["fmax"]) + sorted(no_paths):
+        by_base.setdefault(base_net_name(clock), []).append(clock)
+
+    print(f"Clocks ({args.lpf})")
+    print(f"{'clock':<24} {'target MHz':>10} {'achieved MHz':>12} {'slack ns':>9}  result")
+    seen = set()
+    for name, target in required.items():
+        matches = by_base.get(name, [])
+        if not matches:
+            print(f"{name:<24} {target:>10.2f} {'-':>12} {'-':>9}  FAIL (not in report)")
+            missed.append(f"clock {name} not timed")
+            continue
+        for clock in matches:
+            seen.add(clock)
+            if clock in no_paths and clock not in report["fmax"]:
+                print(f"{name:<24} {target:>10.2f} {'-':>12} {'-':>9}  no interior paths")
+                continue
+            entry = report["fmax"][clock]
+            try:
+                achieved = float(entry["achieved"])
+                constraint = float(entry["constraint"])
+            except (KeyError, TypeError, ValueError):
+                raise Broken(f"fmax entry of {clock} lacks achieved or constraint")
+            if clock not in final:
+                raise Broken(f"log has no final 'Max frequency' line for {clock}")
+            if abs(constraint - target) > 0.01 * target:
+                print(f"{name:<24} {target:>10.2f} {achieved:>12.2f} {'-':>9}  FAIL (timed at {constraint:.2f} MHz)")
+                missed.append(f"clock {name} constrained at {constraint} MHz instead of {target}")
+                continue
+            slack = 1000.0 / target - 1000.0 / achieved if achieved > 0 else float("-inf")
+            verdict = "PASS" if achieved >= target else "FAIL"
+            if final[clock].group("verdict") != verdict:
+                raise Broken(f"log and report disagree on {clock}")
+            if verdict == "FAIL":
+                missed.append(f"clock {name} at {achieved:.2f} of {target:.2f} MHz")
+            print(f"{name:<24} {target:>10.2f} {achieved:>12.2f} {slack:>9.3f}  {verdict}")
+
+    # List clocks timed but not in the constraint file
+    for clock, entry in report["fmax"].items():
+        if clock in seen:
+            continue
+        achieved = float(entry["achieved"])
+        constraint = float(entry["constraint"])
+        verdict = "PASS" if achieved >= constraint else "FAIL"
+        if verdict == "FAIL":
+            missed.append(f"derived clock {clock} at {achieved:.2f} of {constraint:.2f} MHz")
+        print(f"{clock:<24} {constraint:>10.2f} {achieved:>12.2f} "
+              f"{1000.0 / constraint - 1000.0 / achieved:>9.3f}  {verdict} (not in LPF)")
+
+    for net in dropped:
+        print(f"constraint on '{net}' dropped by nextpnr: net not in the design")
+        missed.append(f"constraint on {net} dropped")
+
+    # Show the main resources
+    print()
+    print("Utilization")
+    print(f"{'resource':<14} {'':<20} {'used':>7} {'available':>9} {'%':>5}")
+    for bel, label in UTILIZATION_ROWS:
+        if bel not in report["utilization"]:
+            raise Broken(f"utilization has no {bel} row")
+        row = report["utilization"][bel]
+        used, available = int(row["used"]), int(row["available"])
+        percent = 100.0 * used / available if available else 0.0
+        print(f"{bel:<14} {label:<20} {used:>7} {available:>9} {percent:>5.1f}")
+
+    # List the worst paths with their end cells
+    print()
+    print("Worst paths")
+    for path in report["critical_paths"][: args.paths]:
+        steps = path.get("path")
+        if not steps or "from" not in path or "to" not in path:
+            raise Broken("critical path entry without from, to or path")
+        total = sum(float(step["delay"]) for step in steps)
+        start, end = steps[0]["from"], steps[-1]["to"]
+        source, sink = clock_of(path["from"]), clock_of(path["to"])
+        if "<async>" in (source, sink):
+            kind = "  (I/O path, unconstrained)"
+        elif source != sink:
+            kind = "  (cross-domain, not checked by nextpnr)"
+        else:
+            kind = ""
+        print(f"{base_net_name(source)} -> {base_net_name(sink)}: {total:.3f} ns{kind}")
+        print(f"    from {start['cell']}.{start['port']} [{unit_of(start['cell'])}]")
+        print(f"    to   {end['cell']}.{end['port']} [{unit_of(end['cell'])}]")
+
+    # Take in the hold and CDC results where they were run
+    print()
+    for check, filename in (("hold", "hold_report.txt"), ("cdc", "cdc_report.txt")):
+        path = os.path.join(args.outdir, filename)
+        if not os.path.isfile(path):
+            print(f"{check} check: not run ({filename} absent)")
+            continue
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.startswith("result:")]
+        if not lines or lines[-1] not in ("result: pass", "result: fail"):
+            raise Broken(f"{filename} has no result line")
+        verdict = lines[-1].split()[1]
+        print(f"{check} check: {verdict} ({filename})")
+        if verdict != "pass":
+            missed.append(f"{check} check failed")
+
+    print()
+    for reason in missed:
+        print(f"missed: {reason}")
+    print("result: missed" if missed else "result: met")
+    return MISSED if missed else MET
+
+
+if __name__ == "__main__":
+    sys.exit(main())
