@@ -17,7 +17,7 @@ You run both models with ``make model``. It generates the C verifier with
 rumur, compiles it with ``cc -O2 -mcx16``, runs it under a limit of 300
 seconds and prints the cover points, the states and the rules fired. The
 target fails on an error, a deadlock, a missed cover point, a time-out or a
-missing result line. It then builds five variants, each with one protocol
+missing result line. It then builds six variants, each with one protocol
 rule switched off, and fails unless each of them reports its own error.
 Everything is built under ``build/model``, and ``make model-clean`` removes
 it. The figures of the last run are in the run record of the protocol
@@ -45,6 +45,9 @@ models.
    * - ``cache_pipeline_no_ONE_RECORD_PER_HANDLE``
      - one record per handle in flight from a window unit
      - radio 0 records committed out of order
+   * - ``cache_messages_CMD_DEPTH_1``
+     - one command FIFO place per entry (``CMD_DEPTH`` set to 1)
+     - deadlock
 
 Message model
 -------------
@@ -253,9 +256,18 @@ loss of a record merged after the write command when no rewrite follows
 merging. The rules of the plan stand as they are, with the details listed
 below.
 
-The message model found no fault in the protocol as planned with the
-decisions below. Note that it cannot show faults that need two write-back
-entries or two fill entries.
+``model_cex_6``, a deadlock between the two FIFOs. The plan does not size
+the command FIFO. With one place fewer than the number of entries, a write
+completion that needs a rewrite can sit at the head of a full completion
+FIFO while a fill command fills the command FIFO. The line engine waits for
+room to issue the rewrite and the SDRAM controller waits for room to return
+the fill, so neither moves. The decision is that the command FIFO has one
+place per fill and write-back entry, eight in the design. Each entry has at
+most one command outstanding, so a push never waits.
+
+Apart from the FIFO depth, the message model found no fault in the protocol
+as planned with the decisions below. Note that it cannot show faults that
+need two write-back entries or two fill entries.
 
 Decisions for the specification
 -------------------------------
@@ -330,3 +342,7 @@ can be copied into the specification.
 18. A requester parks a record on the RS_MISS response and is woken only by
     a later wake for its handle. The lock makes every wake for a handle
     follow the miss response of any operation of that handle.
+19. The command FIFO from the line engine to the SDRAM subsystem has at
+    least one place per fill entry and write-back entry (eight). A fill
+    entry has at most one command outstanding, and a write-back entry at
+    most one (its write or its rewrite).

@@ -37,23 +37,32 @@ model-pass:
 	$(call model_check,cache_messages,models/cache_messages.m)
 	$(call model_check,cache_pipeline,models/cache_pipeline.m)
 
-# Each variant turns off one protocol rule and must fail with the named
-# error: model:switch:expected text, spaces written as underscores
+# Each variant turns off one protocol rule, or sets a constant with
+# NAME=value, and must fail with the named error: model:switch:expected
+# text, spaces written as underscores
 MODEL_VARIANTS := \
   cache_messages:SERVE_STOPS_MERGES:one_copy_takes_updates \
   cache_messages:REWRITE_ON_MERGE:owner_equals_the_window \
   cache_messages:ONE_REWRITE:one_rewrite_per_entry \
   cache_pipeline:HANDLE_LOCK:stale_header_read \
-  cache_pipeline:ONE_RECORD_PER_HANDLE:committed_out_of_order
+  cache_pipeline:ONE_RECORD_PER_HANDLE:committed_out_of_order \
+  cache_messages:CMD_DEPTH=1:deadlock
 
 model-fail:
 	@mkdir -p $(MODEL_DIR)
 	@for v in $(MODEL_VARIANTS); do \
 	  m=$${v%%:*}; rest=$${v#*:}; s=$${rest%%:*}; text=$$(echo $${rest#*:} | tr _ ' '); \
-	  name=$${m}_no_$$s; \
-	  echo "model $$name: $$s off, expect \"$$text\""; \
-	  sed "s/^  $$s: true;/  $$s: false;/" models/$$m.m > $(MODEL_DIR)/$$name.m; \
-	  test $$(grep -c "^  $$s: false;" $(MODEL_DIR)/$$name.m) -eq 1 || { echo "model $$name: FAIL, switch not found"; exit 1; }; \
+	  case $$s in \
+	    *=*) key=$${s%%=*}; value=$${s#*=}; name=$${m}_$${key}_$$value; \
+	         echo "model $$name: $$key set to $$value, expect \"$$text\""; \
+	         sed "s/^  $$key: [0-9a-z]*;/  $$key: $$value;/" models/$$m.m > $(MODEL_DIR)/$$name.m; \
+	         pattern="^  $$key: $$value;";; \
+	    *)   name=$${m}_no_$$s; \
+	         echo "model $$name: $$s off, expect \"$$text\""; \
+	         sed "s/^  $$s: true;/  $$s: false;/" models/$$m.m > $(MODEL_DIR)/$$name.m; \
+	         pattern="^  $$s: false;";; \
+	  esac; \
+	  test $$(grep -c "$$pattern" $(MODEL_DIR)/$$name.m) -eq 1 || { echo "model $$name: FAIL, switch not found"; exit 1; }; \
 	  rumur --quiet --threads 1 -o $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
 	  $(MODEL_CC) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; rc=$$?; \

@@ -325,7 +325,7 @@ end;
 
 procedure pop_cmd(i: 0..CMD_DEPTH-1);
 begin
-  for j: 0..CMD_DEPTH-2 do
+  for j: 0..CMD_DEPTH-1 do
     if j >= i & j + 1 < cmdq.count then
       cmdq.slot[j] := cmdq.slot[j + 1];
     end;
