@@ -3,7 +3,9 @@
 BUILD ?= build
 LINK_BUILD := $(BUILD)/link
 
-LINK_COMMON := rtl/pkg/lipper_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv
+LINK_COMMON := rtl/pkg/lipper_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
+               rtl/common/bram_2clk_outreg.sv
+LINK_MODELS := sim/models/DP16KD.sv
 LINK_RTL    := rtl/link/link_frame_fifo.sv rtl/link/link_rx_align.sv rtl/link/link_rx.sv \
                rtl/link/link_tx.sv rtl/link/link_supervisor.sv
 LINK_TB     := rtl/link/tb/link_tb_lane.sv rtl/link/tb/link_tb.sv
@@ -17,23 +19,58 @@ VERILATOR ?= verilator
 YOSYS     ?= yosys
 NEXTPNR   ?= nextpnr-ecp5
 
-.PHONY: link-lint link-test link-test-fault link-timing
+.PHONY: link-lint link-bram-test link-test link-test-fault link-timing link-timing-seeds
 link-timing: SHELL := /bin/bash
 .PRECIOUS: $(LINK_BUILD)/timing/%.json
+
+# The RTL has no timescale of its own, the block RAM model has one
+LINK_LINT := $(VERILATOR) --lint-only -Wall --timescale 1ns/1ps rtl/link/link_lint.vlt
 
 link-lint:
 	@for top in $(LINK_TOPS); do \
 	  echo "link-lint: $$top"; \
-	  $(VERILATOR) --lint-only -Wall rtl/link/link_lint.vlt $(LINK_COMMON) $(LINK_RTL) --top-module $$top || exit 1; \
+	  $(LINK_LINT) $(LINK_COMMON) $(LINK_MODELS) $(LINK_RTL) --top-module $$top || exit 1; \
 	done
+	@echo "link-lint: bram_2clk_outreg at 18 bits"
+	@$(LINK_LINT) $(LINK_MODELS) rtl/common/bram_2clk_outreg.sv -GWIDTH=18 --top-module bram_2clk_outreg
 	@echo "link-lint: clean"
+
+# Block RAM wrapper and its model under Icarus and Verilator, then a model
+# copy without the output register, which the testbench must reject
+LINK_BRAM    := $(LINK_BUILD)/bram
+LINK_BRAM_TB := rtl/common/bram_2clk_outreg.sv rtl/link/tb/bram_2clk_outreg_tb.sv
+
+link-bram-test:
+	@mkdir -p $(LINK_BRAM)/mutant
+	@echo "link-bram-test: Icarus"
+	iverilog -g2012 -o $(LINK_BRAM)/tb.vvp $(LINK_MODELS) $(LINK_BRAM_TB)
+	vvp -n $(LINK_BRAM)/tb.vvp | tee $(LINK_BRAM)/icarus.log
+	@grep -q "bram_2clk_outreg_tb: PASSED" $(LINK_BRAM)/icarus.log
+	@echo "link-bram-test: Verilator"
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bram_2clk_outreg_tb \
+	  -Mdir $(LINK_BRAM)/obj -o tb $(LINK_MODELS) $(LINK_BRAM_TB) > $(LINK_BRAM)/build.log 2>&1 \
+	  || { tail -20 $(LINK_BRAM)/build.log; exit 1; }
+	$(LINK_BRAM)/obj/tb | tee $(LINK_BRAM)/verilator.log
+	@grep -q "bram_2clk_outreg_tb: PASSED" $(LINK_BRAM)/verilator.log
+	@echo "link-bram-test: model without the output register must fail"
+	sed 's/localparam bit OUTREG = REGMODE_B == "OUTREG";/localparam bit OUTREG = 1'"'"'b0;/' \
+	  sim/models/DP16KD.sv > $(LINK_BRAM)/mutant/DP16KD.sv
+	@! cmp -s sim/models/DP16KD.sv $(LINK_BRAM)/mutant/DP16KD.sv || { echo "link-bram-test: fault not planted"; exit 1; }
+	iverilog -g2012 -o $(LINK_BRAM)/mutant.vvp $(LINK_BRAM)/mutant/DP16KD.sv $(LINK_BRAM_TB)
+	@if vvp -n $(LINK_BRAM)/mutant.vvp > $(LINK_BRAM)/mutant.log 2>&1; then \
+	  echo "link-bram-test: testbench passed on the planted fault"; exit 1; \
+	elif grep -q "bram_2clk_outreg_tb: FAILED with" $(LINK_BRAM)/mutant.log; then \
+	  grep "FAILED with" $(LINK_BRAM)/mutant.log; echo "link-bram-test: testbench failed on the planted fault, as it must"; \
+	else \
+	  tail -5 $(LINK_BRAM)/mutant.log; echo "link-bram-test: planted fault run broke without a check failing"; exit 1; \
+	fi
 
 # Build and run the testbench on a given source list
 define link_sim
 	@mkdir -p $(1)
 	@echo "link-test: building in $(1)"
-	$(VERILATOR) --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module link_tb \
-	  -Mdir $(1)/obj -o link_tb $(LINK_COMMON) $(2) $(LINK_TB) > $(1)/build.log 2>&1 \
+	$(VERILATOR) --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module link_tb \
+	  -Mdir $(1)/obj -o link_tb $(LINK_COMMON) $(LINK_MODELS) $(2) $(LINK_TB) > $(1)/build.log 2>&1 \
 	  || { tail -20 $(1)/build.log; exit 1; }
 	@echo "link-test: running"
 	$(1)/obj/link_tb | tee $(1)/run.log; test $${PIPESTATUS[0]} -eq 0
@@ -41,7 +78,7 @@ define link_sim
 endef
 
 link-test: SHELL := /bin/bash
-link-test: link-lint
+link-test: link-lint link-bram-test
 	$(call link_sim,$(LINK_BUILD)/sim,$(LINK_RTL))
 	@echo "link-test: passed"
 
@@ -79,11 +116,20 @@ link-timing: $(LINK_BUILD)/timing/link_rx.rpt $(LINK_BUILD)/timing/link_tx.rpt
 	done; \
 	if [ $$status -ne 0 ]; then echo "link-timing: target missed"; exit 1; fi; echo "link-timing: met"
 
+# The queues of link_tx instantiate DP16KD with its output register, the
+# receive FIFO is inferred without it
+LINK_OUTREG_link_rx := 0
+LINK_OUTREG_link_tx := 2
+
 $(LINK_BUILD)/timing/%.json: $(LINK_COMMON) $(LINK_RTL)
 	@mkdir -p $(dir $@)
 	$(YOSYS) -l $(LINK_BUILD)/timing/$*.synth.log -q -p \
-	  "read_slang $(LINK_COMMON) $(LINK_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
+	  "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	   read_slang $(LINK_COMMON) $(LINK_RTL) --top $*; synth_ecp5 -nowidelut -top $* -json $@"
 	@grep -q "DP16KD" $(LINK_BUILD)/timing/$*.synth.log || { echo "link-timing: no block RAM in $*"; exit 1; }
+	@outreg=$$(grep -c '"REGMODE_B": "OUTREG"' $@); \
+	  echo "link-timing: $* has $$outreg DP16KD with REGMODE_B OUTREG"; \
+	  test "$$outreg" -eq $(LINK_OUTREG_$*) || { echo "link-timing: expected $(LINK_OUTREG_$*)"; rm -f $@; exit 1; }
 
 $(LINK_BUILD)/timing/link_rx.py:
 	@mkdir -p $(dir $@)

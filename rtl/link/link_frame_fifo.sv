@@ -3,11 +3,14 @@
 // The write side fills the slot at its frame pointer word by word and makes
 // the frame visible with wr_commit, so the read side never sees a partial or
 // discarded frame. Both pointers count frames and cross in gray code, where
-// one commit or release changes one bit.
+// one commit or release changes one bit. Read data follows rd_en by one
+// rd_clk cycle, or by two with OUTPUT_REGISTER, which takes it through the
+// output register of one DP16KD.
 module link_frame_fifo #(
-  parameter int WORD_W      = 36,
-  parameter int WORDS_LOG2  = 3,
-  parameter int FRAMES_LOG2 = 6
+  parameter int WORD_W          = 36,
+  parameter int WORDS_LOG2      = 3,
+  parameter int FRAMES_LOG2     = 6,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -45,17 +48,10 @@ module link_frame_fifo #(
     return b;
   endfunction
 
-  logic [WORD_W-1:0] mem [DEPTH];
-
   ptr_t wr_ptr, wr_gray, rd_gray_sync, rd_bin_wr;
   ptr_t rd_ptr, rd_gray, wr_gray_sync, wr_seen;
 
   // Write side
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) mem[{wr_ptr[FRAMES_LOG2-1:0], wr_word}] <= wr_data;
-  end
-
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr    <= '0;
@@ -102,8 +98,32 @@ module link_frame_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_en) rd_data <= mem[{rd_ptr[FRAMES_LOG2-1:0], rd_word}];
+  // Frame memory
+  if (OUTPUT_REGISTER) begin : g_block
+    if (!((WORD_W == 36 && DEPTH == 512) || (WORD_W == 18 && DEPTH == 1024))) begin : g_bad_geometry
+      $fatal(1, "link_frame_fifo: OUTPUT_REGISTER needs 512 x 36 or 1024 x 18");
+    end
+
+    bram_2clk_outreg #(.WIDTH(WORD_W)) u_ram (
+      .wr_clk  (wr_clk),
+      .wr_en   (wr_en),
+      .wr_addr ({wr_ptr[FRAMES_LOG2-1:0], wr_word}),
+      .wr_data (wr_data),
+      .rd_clk  (rd_clk),
+      .rd_en   (rd_en),
+      .rd_addr ({rd_ptr[FRAMES_LOG2-1:0], rd_word}),
+      .rd_data (rd_data)
+    );
+  end else begin : g_inferred
+    logic [WORD_W-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) mem[{wr_ptr[FRAMES_LOG2-1:0], wr_word}] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_en) rd_data <= mem[{rd_ptr[FRAMES_LOG2-1:0], rd_word}];
+    end
   end
 
   assign rd_avail = (rd_gray != wr_seen);

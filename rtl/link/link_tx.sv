@@ -109,7 +109,12 @@ module link_tx
   logic [35:0] ba_rd_data, retry_rd_data;
   logic        ba_release, retry_release;
 
-  link_frame_fifo #(.WORD_W(36), .WORDS_LOG2(3), .FRAMES_LOG2(6)) u_ba_queue (
+  link_frame_fifo #(
+    .WORD_W          (36),
+    .WORDS_LOG2      (3),
+    .FRAMES_LOG2     (6),
+    .OUTPUT_REGISTER (1'b1)
+  ) u_ba_queue (
     .wr_clk     (engine_clk),
     .wr_rst_n   (eng_rst_n),
     .wr_space   (ba_space),
@@ -132,7 +137,12 @@ module link_tx
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  link_frame_fifo #(.WORD_W(36), .WORDS_LOG2(3), .FRAMES_LOG2(6)) u_retry_queue (
+  link_frame_fifo #(
+    .WORD_W          (36),
+    .WORDS_LOG2      (3),
+    .FRAMES_LOG2     (6),
+    .OUTPUT_REGISTER (1'b1)
+  ) u_retry_queue (
     .wr_clk     (engine_clk),
     .wr_rst_n   (eng_rst_n),
     .wr_space   (retry_space),
@@ -265,7 +275,8 @@ module link_tx
   assign start  = decide && !leave && pick;
 
   // Read words 0 and 1 in the two cycles before the sync byte and word k
-  // at byte 4k-1, because the queue read data passes a fabric register
+  // at byte 4k-1, because queue read data leaves the block RAM output
+  // register two cycles after the read
   logic    rd_issue;
   source_e rd_source;
 
@@ -294,16 +305,9 @@ module link_tx
   assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd27;
   assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd27;
 
-  // Register the block RAM outputs before any logic
-  logic [35:0] ba_rd_q, retry_rd_q;
   logic [35:0] rd_data;
 
-  always_ff @(posedge tx_clk) begin
-    ba_rd_q    <= ba_rd_data;
-    retry_rd_q <= retry_rd_data;
-  end
-
-  assign rd_data = (source == SRC_BA) ? ba_rd_q : retry_rd_q;
+  assign rd_data = (source == SRC_BA) ? ba_rd_data : retry_rd_data;
 
   always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
     if (!tx_side_rst_n) begin
