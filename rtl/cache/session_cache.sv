@@ -1,0 +1,860 @@
+// Session cache pipeline
+
+module session_cache
+  import lipper_pkg::*, window_pkg::*, cache_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Requests and responses
+  input  logic [NUM_REQ-1:0]       req_valid,
+  output logic [NUM_REQ-1:0]       req_ready,
+  input  cache_req_t [NUM_REQ-1:0] req,
+
+  output logic                     resp_valid,
+  output cache_resp_t              resp,
+  output logic                     wake_valid,
+  output handle_t                  wake_handle,
+
+  // Flush walk
+  input  logic [NUM_RADIOS-1:0]    flush_req,
+  output logic [NUM_RADIOS-1:0]    flush_done,
+
+  // SDRAM subsystem
+  output logic                     cmd_valid,
+  input  logic                     cmd_ready,
+  output sdram_cmd_t               cmd,
+  input  logic                     cpl_valid,
+  output logic                     cpl_ready,
+  input  sdram_cpl_t               cpl,
+
+  output logic                     wb_row_valid,
+  input  logic                     wb_row_ready,
+  output logic [1:0]               wb_row_entry,
+  output logic [2:0]               wb_row_index,
+  output row_t                     wb_row_data,
+
+  output logic                     fill_row_req,
+  output logic [1:0]               fill_row_entry,
+  output logic [2:0]               fill_row_index,
+  input  logic                     fill_row_valid,
+  input  row_t                     fill_row_data,
+  input  logic                     fill_row_corrected,
+  input  logic                     fill_row_uncorrectable,
+
+  output logic [NUM_COUNTERS-1:0]  events
+);
+
+  localparam int LOCKS = 7;
+
+  // ---------------------------------------------------------------------------
+  // Directory reset walk
+  // ---------------------------------------------------------------------------
+  logic       init_busy;
+  set_t       init_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_set  <= '0;
+    end else if (init_busy) begin
+      init_set <= init_set + 1'b1;
+      if (init_set == set_t'(CACHE_SETS - 1)) init_busy <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers
+  // ---------------------------------------------------------------------------
+  front_t   s1, s2;
+  pipe_op_t s3, s4, s5, s6;
+  pipe_op_t s5_out;
+  row_op_t  s3_rop, s4_rop, s5_rop;
+
+  logic     s2_fire;
+  logic     s2_stall;
+  logic     s1_adv;
+  logic     s2_free;
+  logic     s1_free;
+  logic     ins_active;
+
+  assign s2_fire = s2.valid && !ins_active && !s2_stall;
+  assign s2_free = !s2.valid || s2_fire;
+  assign s1_adv  = s1.valid && s2_free;
+  assign s1_free = !s1.valid || s1_adv;
+
+  // ---------------------------------------------------------------------------
+  // Line engine
+  // ---------------------------------------------------------------------------
+  localparam int NUM_INT = 3;
+  logic     [NUM_INT-1:0] int_valid;
+  int_req_t [NUM_INT-1:0] int_req;
+
+  // ---------------------------------------------------------------------------
+  // S0 arbitration under the handle lock
+  // ---------------------------------------------------------------------------
+  logic [NUM_REQ-1:0]    arb_valid;
+  logic [NUM_REQ-1:0]    arb_allowed;
+  logic [NUM_REQ-1:0]    arb_uses_lock;
+  handle_t [NUM_REQ-1:0] arb_handle;
+  logic [LOCKS-1:0]      lock_valid;
+  handle_t [LOCKS-1:0]   lock_handle;
+  logic                  grant_valid;
+  logic [3:0]            grant_index;
+  logic [NUM_REQ-1:0]    grant;
+  logic [NUM_REQ-1:0]    resource_ok;
+
+  // Map the line engine onto its requester numbers
+  always_comb begin
+    arb_valid     = req_valid;
+    arb_uses_lock = '1;
+    for (int r = 0; r < NUM_REQ; r++) arb_handle[r] = req[r].handle;
+    arb_valid[REQ_FILL]      = int_valid[0];
+    arb_handle[REQ_FILL]     = int_req[0].handle;
+    arb_valid[REQ_EVICT]     = int_valid[1];
+    arb_handle[REQ_EVICT]    = int_req[1].handle;
+    arb_valid[REQ_FLUSH]     = int_valid[2];
+    arb_handle[REQ_FLUSH]    = int_req[2].handle;
+    arb_uses_lock[REQ_FLUSH] = 1'b0;
+  end
+
+  assign arb_allowed = resource_ok;
+
+  // Handles held from grant to the last row write
+  logic     ins_holds;
+  handle_t  ins_handle;
+
+  always_comb begin
+    lock_valid[0]  = s1.valid && s1.locks;  lock_handle[0] = s1.handle;
+    lock_valid[1]  = s2.valid && s2.locks;  lock_handle[1] = s2.handle;
+    lock_valid[2]  = s3.valid;              lock_handle[2] = s3.handle;
+    lock_valid[3]  = s4.valid;              lock_handle[3] = s4.handle;
+    lock_valid[4]  = s5.valid;              lock_handle[4] = s5.handle;
+    lock_valid[5]  = s6.valid;              lock_handle[5] = s6.handle;
+    lock_valid[6]  = ins_holds;             lock_handle[6] = ins_handle;
+  end
+
+  cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
+    .clk, .rst_n,
+    .enable      (s1_free && !init_busy),
+    .valid       (arb_valid),
+    .allowed     (arb_allowed),
+    .uses_lock   (arb_uses_lock),
+    .handle      (arb_handle),
+    .lock_valid, .lock_handle,
+    .grant_valid, .grant_index, .grant
+  );
+
+  logic [NUM_INT-1:0] int_grant;
+  always_comb begin
+    req_ready = grant;
+    req_ready[REQ_FILL]  = 1'b0;
+    req_ready[REQ_EVICT] = 1'b0;
+    req_ready[REQ_FLUSH] = 1'b0;
+    int_grant = {grant[REQ_FLUSH], grant[REQ_EVICT], grant[REQ_FILL]};
+  end
+
+  // Register the grant into S1
+  front_t s0_op;
+  always_comb begin
+    s0_op           = '0;
+    s0_op.valid     = grant_valid;
+    s0_op.requester = grant_index;
+    s0_op.req       = req[grant_index];
+    s0_op.locks     = 1'b1;
+    s0_op.handle    = req[grant_index].handle;
+    unique case (grant_index)
+      4'(REQ_FILL):  begin s0_op.internal = 1'b1; s0_op.ireq = int_req[0]; end
+      4'(REQ_EVICT): begin s0_op.internal = 1'b1; s0_op.ireq = int_req[1]; end
+      4'(REQ_FLUSH): begin s0_op.internal = 1'b1; s0_op.ireq = int_req[2]; s0_op.locks = 1'b0; end
+      default: ;
+    endcase
+    if (s0_op.internal) begin
+      s0_op.req    = '0;
+      s0_op.handle = s0_op.ireq.handle;
+    end
+    s0_op.set = (s0_op.internal && s0_op.ireq.kind == IK_FLUSH) ? s0_op.ireq.set : set_of(s0_op.handle);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) s1 <= '0;
+    else if (s1_free) s1 <= s0_op;
+  end
+
+  // ---------------------------------------------------------------------------
+  // S1: directory, overflow CAM and header reads
+  // ---------------------------------------------------------------------------
+  set_dir_t dir_rd, dir_s1;
+  logic     dir_we;
+  set_t     dir_waddr;
+  set_dir_t dir_wdata;
+  logic     d_dir_we;
+  set_dir_t d_dir;
+
+  assign dir_we    = init_busy || (s2_fire && d_dir_we);
+  assign dir_waddr = init_busy ? init_set : s2.set;
+  assign dir_wdata = init_busy ? set_dir_t'('0) : d_dir;
+
+  cache_lut_ram #(.WIDTH(SET_DIR_W), .DEPTH(CACHE_SETS)) u_dir (
+    .clk,
+    .wr_en(dir_we), .wr_addr(dir_waddr), .wr_data(dir_wdata),
+    .rd_addr(s1.set), .rd_data(dir_rd)
+  );
+
+  // Take the S2 update of the same set, written at this edge
+  assign dir_s1 = (dir_we && dir_waddr == s1.set) ? dir_wdata : dir_rd;
+
+  // Overflow store directory
+  line_state_e [OVF_LINES-1:0] ovf_state;
+  handle_t     [OVF_LINES-1:0] ovf_handle;
+  count_t      [OVF_LINES-1:0] ovf_count;
+  logic        [OVF_LINES-1:0] d_ovf_we;
+  line_state_e                 d_ovf_state;
+  handle_t                     d_ovf_handle;
+  count_t                      d_ovf_count;
+
+  logic [OVF_LINES-1:0] s1_ovf_match;
+  always_comb begin
+    for (int e = 0; e < OVF_LINES; e++) begin
+      if (s2_fire && d_ovf_we[e])
+        s1_ovf_match[e] = d_ovf_state != LS_INVALID && d_ovf_handle == s1.handle;
+      else
+        s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1.handle;
+    end
+  end
+
+  logic [3:0] s1_ovf_index;
+  always_comb begin
+    s1_ovf_index = '0;
+    for (int e = OVF_LINES - 1; e >= 0; e--)
+      if (s1_ovf_match[e]) s1_ovf_index = 4'(e);
+  end
+
+  // Ways whose handle an operation past S2 still holds
+  logic [CACHE_WAYS-1:0] s1_way_busy;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      handle_t h;
+      h = handle_of(s1.set, dir_s1.way[w].tag);
+      s1_way_busy[w] = 1'b0;
+      for (int l = 1; l < LOCKS; l++)
+        if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
+    end
+  end
+
+  logic                  s2_ovf_hit;
+  logic [3:0]            s2_ovf_index;
+  set_dir_t              s2_dir;
+  logic [CACHE_WAYS-1:0] s2_way_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2           <= '0;
+      s2_ovf_hit   <= 1'b0;
+      s2_ovf_index <= '0;
+      s2_dir       <= '0;
+      s2_way_busy  <= '0;
+    end else if (s2_free) begin
+      s2 <= s1_adv ? s1 : front_t'('0);
+      s2_ovf_hit   <= s1_ovf_match != '0;
+      s2_ovf_index <= s1_ovf_index;
+      s2_dir       <= dir_s1;
+      s2_way_busy  <= s1_way_busy;
+    end
+  end
+
+  // Hot headers, one memory per way so that ways are written alone
+  header_t [CACHE_WAYS-1:0] s2_hdr;
+  logic    [CACHE_WAYS-1:0] hdr_we;
+  header_t                  hdr_wdata;
+  set_t                     hdr_waddr;
+
+  for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_hdr
+    cache_sdp_ram #(.WIDTH($bits(header_t)), .DEPTH(CACHE_SETS)) u_hdr (
+      .clk,
+      .wr_en(hdr_we[w]), .wr_addr(hdr_waddr), .wr_data(hdr_wdata),
+      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s2_hdr[w])
+    );
+  end
+
+  // Overflow headers are read at S2 from the matched line
+  logic    ovf_hdr_we;
+  logic [3:0] ovf_hdr_waddr;
+  header_t s2_ovf_hdr;
+
+  cache_lut_ram #(.WIDTH($bits(header_t)), .DEPTH(OVF_LINES)) u_ovf_hdr (
+    .clk,
+    .wr_en(ovf_hdr_we), .wr_addr(ovf_hdr_waddr), .wr_data(hdr_wdata),
+    .rd_addr(s2_ovf_index), .rd_data(s2_ovf_hdr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // S2: compare, plan and decide
+  // ---------------------------------------------------------------------------
+  logic [CACHE_WAYS-1:0] s2_match, s2_hit;
+  logic [1:0]            s2_hit_way;
+  logic                  s2_way_hit;
+  logic                  s2_ovf_valid;
+  logic                  s2_present;
+  loc_t                  s2_loc;
+  header_t               s2_cur_hdr;
+  count_t                s2_cur_count;
+  line_state_e           s2_cur_state;
+
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s2_match[w] = s2_dir.way[w].state != LS_INVALID && s2_dir.way[w].tag == tag_of(s2.handle);
+      s2_hit[w]   = s2_match[w] && line_valid(s2_dir.way[w].state);
+    end
+    s2_hit_way = '0;
+    for (int w = CACHE_WAYS - 1; w >= 0; w--)
+      if (s2_hit[w]) s2_hit_way = 2'(w);
+    s2_way_hit   = s2_hit != '0;
+    s2_ovf_valid = s2_ovf_hit && line_valid(ovf_state[s2_ovf_index]);
+    s2_present   = s2_way_hit || s2_ovf_valid;
+
+    if (s2_way_hit) begin
+      s2_loc       = '{kind: LOC_WAY, index: 4'(s2_hit_way)};
+      s2_cur_hdr   = s2_hdr[s2_hit_way];
+      s2_cur_count = s2_dir.way[s2_hit_way].count;
+      s2_cur_state = s2_dir.way[s2_hit_way].state;
+    end else begin
+      s2_loc       = '{kind: LOC_OVF, index: s2_ovf_index};
+      s2_cur_hdr   = s2_ovf_hdr;
+      s2_cur_count = ovf_count[s2_ovf_index];
+      s2_cur_state = ovf_state[s2_ovf_index];
+    end
+  end
+
+  // Plan records and BA reads on the header of the hit
+  resp_status_e plan_status;
+  logic [2:0]   plan_count;
+  row_ops_t     plan_ops;
+  header_t      plan_header;
+
+  record_plan u_plan (
+    .req        (s2.req),
+    .header     (s2_cur_hdr),
+    .status     (plan_status),
+    .op_count   (plan_count),
+    .ops        (plan_ops),
+    .new_header (plan_header)
+  );
+
+  // Protected ways of the set
+  logic [2:0] s2_protected_ways;
+  always_comb begin
+    s2_protected_ways = '0;
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (s2_dir.way[w].state != LS_INVALID && s2_dir.way[w].count != '0)
+        s2_protected_ways = s2_protected_ways + 3'd1;
+  end
+
+  // Victim choice: an invalid way first, then the pseudo-LRU choice among
+  // unprotected valid ways that no operation past S2 holds
+  logic [CACHE_WAYS-1:0] s2_empty, s2_evictable;
+  logic [1:0]            s2_victim;
+  logic                  s2_victim_ok;
+
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
+      s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w];
+    end
+    s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
+    s2_victim_ok = (s2_empty | s2_evictable) != '0;
+  end
+
+  // Decision
+  typedef enum logic [1:0] {
+    SEQ_PLAN  = 2'd0,   // row operations from the plan
+    SEQ_ROWS  = 2'd1,   // rows 0 to 7 in order
+    SEQ_MERGE = 2'd2    // plan operations, then row 0 takes the new header
+  } seq_mode_e;
+
+  pipe_op_t      d_mid, d_end;
+  seq_mode_e     d_mode;
+  logic [3:0]    d_count;
+  row_ops_t      d_ops;
+  logic [$bits(events)-1:0] d_events;
+
+  // Decision outcome, one template for the middle operations and one for
+  // the last
+  always_comb begin
+    pipe_op_t base;
+    set_dir_t dn;
+    logic     touch;
+
+    base           = '0;
+    base.valid     = 1'b1;
+    base.requester = s2.requester;
+    base.tag       = s2.req.tag;
+    base.kind      = s2.req.kind;
+    base.handle    = s2.handle;
+    base.set       = s2.set;
+    base.rd_loc    = s2_loc;
+    base.wr_loc    = s2_loc;
+    base.hdr_loc   = s2_loc;
+    base.header    = s2_cur_hdr;
+    base.base_sn   = s2.req.base_sn;
+    base.status    = RS_DONE;
+
+    d_mode    = SEQ_PLAN;
+    d_count   = 4'd1;
+    d_ops     = plan_ops;
+    d_events  = '0;
+    d_ovf_we  = '0;
+    d_ovf_state  = LS_INVALID;
+    d_ovf_handle = s2.handle;
+    d_ovf_count  = '0;
+    dn        = s2_dir;
+    touch     = 1'b0;
+    d_dir_we  = 1'b0;
+    s2_stall  = 1'b0;
+
+    d_mid = base;
+    d_end = base;
+
+    if (!s2.internal) begin
+      d_end.resp = 1'b1;
+      d_end.last = 1'b1;
+      if (s2.req.kind != OP_LOOKUP && s2.req.kind != OP_NOP)
+        d_events[s2_present ? CG_HITS : CG_MISSES] = 1'b1;
+
+      unique case (s2.req.kind)
+        OP_RECIPIENT, OP_ORIGINATOR, OP_BA_READ: begin
+          if (!s2_present) begin
+            d_end.status = RS_MISS;
+          end else if (plan_status != RS_DONE || plan_count == '0) begin
+            d_end.status = plan_status;
+          end else begin
+            d_count     = {1'b0, plan_count};
+            d_mid.rd    = 1'b1;
+            d_mid.mod   = MOD_PLAN;
+            d_mid.header = plan_header;
+            if (s2.req.kind == OP_BA_READ) begin
+              d_mid.resp = 1'b1;
+              d_end.rd   = 1'b1;
+              d_end.mod  = MOD_PLAN;
+              d_end.header = plan_header;
+            end else begin
+              d_mid.wr   = 1'b1;
+              d_end      = d_mid;
+              d_end.resp = 1'b1;
+              d_end.last = 1'b1;
+              d_end.hdr_wr = 1'b1;
+              touch      = 1'b1;
+              if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
+              else begin
+                d_ovf_we[s2_ovf_index] = 1'b1;
+                d_ovf_state  = LS_DIRTY;
+                d_ovf_count  = s2_cur_count;
+              end
+            end
+          end
+        end
+
+        OP_LOOKUP: begin
+          if (!s2_present) d_end.status = RS_MISS;
+        end
+
+        OP_ROW_READ: begin
+          if (!s2_present) d_end.status = RS_MISS;
+          else begin
+            d_end.rd  = 1'b1;
+            d_end.row = s2.req.row;
+            touch     = 1'b1;
+          end
+        end
+
+        OP_FETCH: begin
+          if (!s2_present) d_end.status = RS_MISS;
+        end
+
+        OP_PROTECT, OP_UNPROTECT: begin
+          if (!s2_present) d_end.status = RS_MISS;
+          else begin
+            count_t c;
+            c = s2_cur_count;
+            if (s2.req.kind == OP_UNPROTECT) begin
+              if (c != '0) c = c - 1'b1;
+            end else if (c == count_t'(MAX_COUNT)
+                         || (s2_way_hit && c == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
+              d_end.status = RS_NOROOM;
+              d_events[CG_UNPROTECTED] = 1'b1;
+            end else begin
+              c = c + 1'b1;
+            end
+            if (s2_way_hit) dn.way[s2_hit_way].count = c;
+            else begin
+              d_ovf_we[s2_ovf_index] = 1'b1;
+              d_ovf_state  = s2_cur_state;
+              d_ovf_count  = c;
+            end
+          end
+        end
+
+        OP_OPEN: begin
+          header_t h;
+          h           = s2.req.open_header;
+          h.open      = 1'b1;
+          h.bad       = 1'b0;
+          h.high_sn   = h.win_start - 1'b1;
+          if (h.size_code > ((h.role == ROLE_ORIGINATOR) ? 3'd2 : 3'd4)) begin
+            d_end.status = RS_KEY;
+          end else if (s2_present || s2_empty != '0) begin
+            loc_t l;
+            l = s2_present ? s2_loc : '{kind: LOC_WAY, index: 4'(s2_victim)};
+            d_mode  = SEQ_ROWS;
+            d_count = 4'd8;
+            d_mid.wr      = 1'b1;
+            d_mid.wr_loc  = l;
+            d_mid.hdr_loc = l;
+            d_mid.mod     = MOD_OPEN;
+            d_mid.header  = h;
+            d_end = d_mid;
+            d_end.resp   = 1'b1;
+            d_end.last   = 1'b1;
+            d_end.hdr_wr = 1'b1;
+            touch = 1'b1;
+            if (l.kind == LOC_WAY) begin
+              dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
+              dn.way[l.index[1:0]].state = LS_DIRTY;
+              if (!s2_present) dn.way[l.index[1:0]].count = '0;
+            end else begin
+              d_ovf_we[l.index] = 1'b1;
+              d_ovf_state  = LS_DIRTY;
+              d_ovf_count  = s2_cur_count;
+            end
+          end else begin
+            d_end.status = RS_MISS;
+          end
+        end
+
+        OP_CLOSE: begin
+          if (!s2_present) d_end.status = RS_MISS;
+          else begin
+            d_end.header.open = 1'b0;
+            d_end.hdr_wr = 1'b1;
+            if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
+            else begin
+              d_ovf_we[s2_ovf_index] = 1'b1;
+              d_ovf_state  = LS_DIRTY;
+              d_ovf_count  = s2_cur_count;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+
+    // Pseudo-LRU follows every use of a way
+    if (touch && s2_way_hit)
+      dn.plru = plru_touch(dn.plru, s2_hit_way);
+    else if (touch && d_mid.wr_loc.kind == LOC_WAY)
+      dn.plru = plru_touch(dn.plru, d_mid.wr_loc.index[1:0]);
+
+    d_dir    = dn;
+    d_dir_we = dn != s2_dir;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Inserter: further row operations go straight into S3 while S0 to S2 hold
+  // ---------------------------------------------------------------------------
+  logic       ins_busy;
+  logic [3:0] ins_k, ins_n;
+  seq_mode_e  ins_mode;
+  pipe_op_t   ins_mid, ins_end;
+  row_ops_t   ins_ops;
+
+  assign ins_active = ins_busy;
+  assign ins_holds  = ins_busy;
+  assign ins_handle = ins_mid.handle;
+
+  // Build operation k of a sequence from its templates
+  function automatic pipe_op_t seq_op(input pipe_op_t mid, input pipe_op_t fin, input seq_mode_e mode,
+                                      input row_ops_t ops, input logic [3:0] k, input logic [3:0] n);
+    pipe_op_t op;
+    logic last;
+    last = (k == n - 1'b1);
+    op = last ? fin : mid;
+    op.first = (k == '0);
+    op.seq   = k[2:0];
+    unique case (mode)
+      SEQ_ROWS:  op.row = k[2:0];
+      SEQ_MERGE: op.row = last ? 3'd0 : ops[k[2:0]].row;
+      default:   op.row = (op.mod == MOD_PLAN) ? ops[k[2:0]].row : op.row;
+    endcase
+    return op;
+  endfunction
+
+  pipe_op_t s3_in;
+  row_op_t  s3_rop_in;
+  logic     s3_load;
+
+  always_comb begin
+    if (ins_busy) begin
+      s3_in     = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
+      s3_rop_in = ins_ops[ins_k[2:0]];
+    end else begin
+      s3_in     = seq_op(d_mid, d_end, d_mode, d_ops, 4'd0, d_count);
+      s3_rop_in = d_ops[0];
+    end
+    s3_load = ins_busy || s2_fire;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ins_busy <= 1'b0;
+      ins_k    <= '0;
+      ins_n    <= '0;
+      ins_mode <= SEQ_PLAN;
+      ins_mid  <= '0;
+      ins_end  <= '0;
+    end else if (ins_busy) begin
+      ins_k <= ins_k + 1'b1;
+      if (ins_k == ins_n - 1'b1) ins_busy <= 1'b0;
+    end else if (s2_fire && d_count > 4'd1) begin
+      ins_busy <= 1'b1;
+      ins_k    <= 4'd1;
+      ins_n    <= d_count;
+      ins_mode <= d_mode;
+      ins_mid  <= d_mid;
+      ins_end  <= d_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ins_busy && s2_fire) ins_ops <= d_ops;
+  end
+
+  // ---------------------------------------------------------------------------
+  // S3 row read, S4 block RAM output
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3 <= '0;
+      s4 <= '0;
+      s5 <= '0;
+      s6 <= '0;
+    end else begin
+      s3 <= s3_load ? s3_in : pipe_op_t'('0);
+      s4 <= s3;
+      s5 <= s4;
+      s6 <= s5_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_rop <= s3_rop_in;
+    s4_rop <= s3_rop;
+    s5_rop <= s4_rop;
+  end
+
+  // Data memories
+  localparam int WB_ROWS_W = $clog2(WB_ENTRIES * ROWS_PER_LINE);
+  row_t [CACHE_WAYS-1:0] way_rd_data;
+  row_t                  ovf_rd_data;
+  row_t                  wb_rd_data;
+  logic [CACHE_WAYS-1:0] way_we;
+  logic                  ovf_we;
+  logic                  wb_we;
+  row_t                  row_wdata;
+
+  for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_way
+    cache_sdp_ram #(.WIDTH(ROW_DATA_W), .DEPTH(CACHE_SETS * ROWS_PER_LINE)) u_data (
+      .clk,
+      .wr_en(way_we[w]), .wr_addr({s6.set, s6.row}), .wr_data(row_wdata),
+      .rd_en(s3.valid && s3.rd && s3.rd_loc.kind == LOC_WAY && s3.rd_loc.index[1:0] == 2'(w)),
+      .rd_addr({s3.set, s3.row}), .rd_data(way_rd_data[w])
+    );
+  end
+
+  cache_sdp_ram #(.WIDTH(ROW_DATA_W), .DEPTH(OVF_LINES * ROWS_PER_LINE)) u_ovf (
+    .clk,
+    .wr_en(ovf_we), .wr_addr({s6.wr_loc.index, s6.row}), .wr_data(row_wdata),
+    .rd_en(s3.valid && s3.rd && s3.rd_loc.kind == LOC_OVF),
+    .rd_addr({s3.rd_loc.index, s3.row}), .rd_data(ovf_rd_data)
+  );
+
+  cache_sdp_ram #(.WIDTH(ROW_DATA_W), .DEPTH(WB_ENTRIES * ROWS_PER_LINE)) u_wb (
+    .clk,
+    .wr_en(wb_we), .wr_addr(WB_ROWS_W'({s6.wr_loc.index[1:0], s6.row})), .wr_data(row_wdata),
+    .rd_en(s3.valid && s3.rd && s3.rd_loc.kind == LOC_WB),
+    .rd_addr(WB_ROWS_W'({s3.rd_loc.index[1:0], s3.row})), .rd_data(wb_rd_data)
+  );
+
+  // Select the row of the operation in S4
+  row_t s5_row_in;
+  always_ff @(posedge clk) begin
+    unique case (s4.rd_loc.kind)
+      LOC_OVF: s5_row_in <= ovf_rd_data;
+      LOC_WB:  s5_row_in <= wb_rd_data;
+      default: s5_row_in <= way_rd_data[s4.rd_loc.index[1:0]];
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // S5 row modify
+  // ---------------------------------------------------------------------------
+  logic        rm_write;
+  row_t        rm_row, rm_context;
+  header_t     rm_header;
+  logic [63:0] rm_retry, rm_drop;
+  row_t        context_q;
+  header_t     last_header_q;
+
+  row_modify u_modify (
+    .op          (s5_rop),
+    .row_in      (s5_row_in),
+    .context_in  (s5.first ? row_t'('0) : context_q),
+    .header      (s5.header),
+    .write       (rm_write),
+    .row_out     (rm_row),
+    .context_out (rm_context),
+    .header_out  (rm_header),
+    .retry_mask  (rm_retry),
+    .drop_mask   (rm_drop)
+  );
+
+  // Fill rows staged by the line engine
+  row_t    stage_row;
+  logic    stage_bad;
+
+  row_t     s5_row_out;
+  row_t     s5_resp_row;
+  logic [63:0] s5_retry, s5_drop;
+
+  always_comb begin
+    s5_out      = s5;
+    s5_row_out  = s5_row_in;
+    s5_resp_row = s5_row_in;
+    s5_retry    = '0;
+    s5_drop     = '0;
+    unique case (s5.mod)
+      MOD_PLAN: begin
+        s5_row_out    = rm_row;
+        s5_out.wr     = s5.wr && rm_write;
+        s5_out.header = rm_header;
+        s5_retry      = rm_retry;
+        s5_drop       = rm_drop;
+      end
+      MOD_ROW0: begin
+        header_t h;
+        h = s5.prev_header ? last_header_q : s5.header;
+        s5_row_out    = row0_merge(s5_row_in, h, s5.handle);
+        s5_out.header = h;
+      end
+      MOD_FILL: begin
+        s5_row_out = stage_row;
+        if (s5.row == 3'd0) s5_out.header = row0_header(stage_row);
+        if (stage_bad) s5_out.header.bad = 1'b1;
+      end
+      MOD_OPEN: begin
+        s5_row_out = (s5.row == 3'd0) ? row0_merge('0, s5.header, s5.handle) : '0;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5.valid && s5.mod == MOD_PLAN) begin
+      context_q     <= rm_context;
+      last_header_q <= rm_header;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // S6 row and header writes, response
+  // ---------------------------------------------------------------------------
+  row_t        s6_row;
+  row_t        s6_resp_row;
+  logic [63:0] s6_retry, s6_drop;
+
+  always_ff @(posedge clk) begin
+    s6_row      <= s5_row_out;
+    s6_resp_row <= s5_resp_row;
+    s6_retry    <= s5_retry;
+    s6_drop     <= s5_drop;
+  end
+
+  assign row_wdata = s6_row;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++)
+      way_we[w] = s6.valid && s6.wr && s6.wr_loc.kind == LOC_WAY && s6.wr_loc.index[1:0] == 2'(w);
+    ovf_we = s6.valid && s6.wr && s6.wr_loc.kind == LOC_OVF;
+    wb_we  = s6.valid && s6.wr && s6.wr_loc.kind == LOC_WB;
+    for (int w = 0; w < CACHE_WAYS; w++)
+      hdr_we[w] = s6.valid && s6.hdr_wr && s6.hdr_loc.kind == LOC_WAY && s6.hdr_loc.index[1:0] == 2'(w);
+    ovf_hdr_we    = s6.valid && s6.hdr_wr && s6.hdr_loc.kind == LOC_OVF;
+    ovf_hdr_waddr = s6.hdr_loc.index;
+    hdr_waddr     = s6.set;
+    hdr_wdata     = s6.header;
+  end
+
+  always_comb begin
+    resp_valid      = s6.valid && s6.resp;
+    resp            = '0;
+    resp.requester  = s6.requester;
+    resp.tag        = s6.tag;
+    resp.status     = s6.status;
+    resp.seq        = s6.seq;
+    resp.last       = s6.last;
+    resp.handle     = s6.handle;
+    resp.header     = s6.header;
+    resp.row        = s6_resp_row;
+    resp.base_sn    = s6.base_sn;
+    resp.retry_mask = s6_retry;
+    resp.drop_mask  = s6_drop;
+  end
+
+  assign wake_valid  = s6.valid && s6.wake;
+  assign wake_handle = s6.handle;
+
+  // ---------------------------------------------------------------------------
+  // Directory state in fabric
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ovf_state  <= '{default: LS_INVALID};
+      ovf_handle <= '0;
+      ovf_count  <= '0;
+    end else if (s2_fire) begin
+      for (int e = 0; e < OVF_LINES; e++)
+        if (d_ovf_we[e]) begin
+          ovf_state[e]  <= d_ovf_state;
+          ovf_handle[e] <= d_ovf_handle;
+          ovf_count[e]  <= d_ovf_count;
+        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resources and events
+  // ---------------------------------------------------------------------------
+  assign resource_ok = '1;
+  assign int_valid   = '0;
+  assign int_req     = '0;
+  assign stage_row   = '0;
+  assign stage_bad   = 1'b0;
+
+  always_comb begin
+    events = '0;
+    if (s2_fire) events = d_events;
+    events[CG_PIPE_SLOTS] = s3_load;
+  end
+
+  assign flush_done     = '0;
+  assign cmd_valid      = 1'b0;
+  assign cmd            = '0;
+  assign cpl_ready      = 1'b1;
+  assign wb_row_valid   = 1'b0;
+  assign wb_row_entry   = '0;
+  assign wb_row_index   = '0;
+  assign wb_row_data    = '0;
+  assign fill_row_req   = 1'b0;
+  assign fill_row_entry = '0;
+  assign fill_row_index = '0;
+
+endmodule
