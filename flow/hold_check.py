@@ -38,19 +38,21 @@ class Netlist:
 
     def __init__(self, path):
         if not os.path.isfile(path):
-            raise Broken(f"routed netlist {path} not found")
+            raise Broken(f"netlist {path} not found")
         try:
             with open(path) as handle:
                 design = json.load(handle)
         except ValueError as error:
-            raise Broken(f"routed netlist {path} is not JSON: {error}")
+            raise Broken(f"netlist {path} is not JSON: {error}")
         modules = design.get("modules", {})
-        if len(modules) != 1:
-            raise Broken(f"routed netlist has {len(modules)} modules, expected one flattened top")
-        top = next(iter(modules.values()))
+        tops = [module for module in modules.values()
+                if len(modules) == 1 or str(module.get("attributes", {}).get("top", "0")).strip("0")]
+        if len(tops) != 1:
+            raise Broken(f"netlist {path} has no single flattened top module")
+        top = tops[0]
         self.cells = top.get("cells", {})
         if not self.cells:
-            raise Broken("routed netlist has no cells")
+            raise Broken(f"netlist {path} has no cells")
 
         # Name every net bit, preferring visible names
         self.net_name = {}
@@ -233,7 +235,7 @@ class ClockTree:
                 return result
             bits.append(bit)
             source = netlist.driver[bit]
-            delay = self.sdf.interconnect.get((source, pin))
+            delay = self.sdf.interconnect.get((source, pin)) if self.sdf else (0.0, 0.0)
             if delay is None:
                 raise Broken(f"SDF has no interconnect {source[0]}.{source[1]} -> {pin[0]}.{pin[1]}")
             driver_type = netlist.cell_type(source[0])
@@ -266,19 +268,19 @@ class ClockTree:
         cell_name, port = source
         cell = self.netlist.cells[cell_name]
         cell_type = cell["type"]
-        arcs = self.sdf.arcs.get(cell_name, {})
+        arcs = self.sdf.arcs.get(cell_name, {}) if self.sdf else {}
         if cell_type in CLOCK_BUFFERS:
             input_port, output_port = CLOCK_BUFFERS[cell_type]
             if input_port is None or port != output_port:
                 return None
             return input_port, arcs.get((input_port, port), (0.0, 0.0)), False
-        if cell_type == "TRELLIS_COMB" and port == "F":
+        if (cell_type, port) in (("TRELLIS_COMB", "F"), ("LUT4", "Z")):
             connected = [pin for pin in ("A", "B", "C", "D")
                          if (cell_name, pin) in self.netlist.pin_net]
             if len(connected) != 1 or (cell_name, "WCK") in self.netlist.pin_net:
                 return None
             pin = connected[0]
-            arc = arcs.get((pin, "F"))
+            arc = arcs.get((pin, port)) if self.sdf else (0.0, 0.0)
             if arc is None:
                 raise Broken(f"SDF has no arc {pin} -> F for clock buffer {cell_name}")
             init = lut_init(cell)

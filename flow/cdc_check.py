@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+# Clock domain crossing check of a routed or synthesized ECP5 design
+
+import argparse
+import os
+import re
+import sys
+
+from timing_summary import read_lpf_clocks, unit_of, Broken
+from hold_check import Netlist, Sdf, ClockTree, PRIMARY_SKEW_NS, EDGE_SKEW_NS
+
+# Exit codes
+PASS, FAIL, BROKEN = 0, 1, 2
+
+# Cells that only carry or make clocks
+CLOCK_CELLS = {"DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "CLKDIVF", "EHXPLLL",
+               "OSCG", "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK",
+               "SEDGA", "DTR", "EXTREFB", "DCUA", "PCSCLKDIV"}
+
+RAM_WRITE_PINS = re.compile(r"^(WD\d*|WAD\d*|WRE|DI\d+|WCK)$")
+
+
+def source_file(netlist, cell_name):
+    return netlist.src(cell_name).split("|", 1)[0].split(":", 1)[0]
+
+
+class Domains:
+    """Clock pin of every register pin, and the clock root behind it."""
+
+    def __init__(self, netlist, clocks):
+        self.netlist = netlist
+        self.clocks = clocks
+        self.launch = {}
+        self.capture = {}
+        self.comb = {}
+        self.memories = []
+        self.reach_cache = {}
+        for cell_name, cell in netlist.cells.items():
+            self.classify(cell_name, cell)
+
+    def connected(self, cell_name, cell, direction):
+        directions = cell.get("port_directions", {})
+        return [port for port in cell.get("connections", {})
+                if (cell_name, port) in self.netlist.pin_net and directions.get(port) == direction]
+
+    def classify(self, cell_name, cell):
+        kind = cell["type"]
+        inputs = self.connected(cell_name, cell, "input")
+        outputs = self.connected(cell_name, cell, "output")
+        if kind in CLOCK_CELLS:
+            return
+        if kind == "TRELLIS_FF" or kind.startswith("IOLOGIC") or kind == "SIOLOGIC":
+            clock = (cell_name, "CLK")
+            if clock not in self.netlist.pin_net:
+                return
+            for port in inputs:
+                if port not in ("CLK", "ECLK"):
+                    self.capture[(cell_name, port)] = clock
+            for port in outputs:
+                self.launch[(cell_name, port)] = clock
+            return
+        if kind == "DP16KD":
+            clocks = {}
+            for side in "AB":
+                if (cell_name, f"CLK{side}") in self.netlist.pin_net:
+                    clocks[side] = (cell_name, f"CLK{side}")
+            for port in inputs + outputs:
+                side = port.rstrip("0123456789")[-1:]
+                if port.startswith("CLK") or side not in clocks:
+                    continue
+                (self.launch if port in outputs else self.capture)[(cell_name, port)] = clocks[side]
+            self.memories.append((cell_name, clocks))
+            return
+        if kind in ("TRELLIS_COMB", "TRELLIS_DPR16X4") and (cell_name, "WCK") in self.netlist.pin_net:
+            # A LUT RAM output carries data written in the WCK domain and is
+            # also combinational from the read address.
+            clock = (cell_name, "WCK")
+            reads = []
+            for port in inputs:
+                if RAM_WRITE_PINS.match(port):
+                    if port != "WCK":
+                        self.capture[(cell_name, port)] = clock
+                else:
+                    reads.append(port)
+            for port in outputs:
+                self.launch[(cell_name, port)] = clock
+                self.comb[(cell_name, port)] = [(cell_name, port_in) for port_in in reads]
+            return
+        for port in outputs:
+            self.comb[(cell_name, port)] = [(cell_name, port_in) for port_in in inputs]
+
+    def reaching(self, bit):
+        """Clock roots whose launches reach a net through logic."""
+        cache = self.reach_cache
+        if bit in cache:
+            return cache[bit]
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in cache and cache[current] is not None:
+                continue
+            driver = self.netlist.driver.get(current)
+            upstream = [self.netlist.pin_net[pin] for pin in self.comb.get(driver, [])
+                        if pin in self.netlist.pin_net]
+            if not expanded:
+                # Mark in progress so that a combinational loop ends here
+                cache[current] = None
+                stack.append((current, True))
+                stack.extend((other, False) for other in upstream if other not in cache)
+                continue
+            roots = set()
+            if driver in self.launch:
+                root = self.root(self.launch[driver])[0]
+                if root is not None:
+                    roots.add(root)
+            for other in upstream:
+                roots |= cache.get(other) or set()
+            cache[current] = frozenset(roots)
+        return cache[bit] or frozenset()
+
+    def root(self, clock_pin):
+        root, name, _segments, _inverted = self.clocks.trace(*clock_pin)
+        return root, name
+
+    def sources(self, pin):
+        """Launch pins behind a capture pin and whether logic lies between."""
+        found = {}
+        stack = [(pin, False)]
+        seen = set()
+        while stack:
+            sink, through_logic = stack.pop()
+            bit = self.netlist.pin_net.get(sink)
+            driver = self.netlist.driver.get(bit)
+            if driver is None or (driver, through_logic) in seen:
+                continue
+            seen.add((driver, through_logic))
+            if driver in self.launch:
+                found[driver] = found.get(driver, False) or through_logic
+            for upstream in self.comb.get(driver, []):
+                stack.append((upstream, True))
+        return found
+
+
+def synchronizer_kind(netlist, cell_name, port, prefixes):
+    """Name the project synchronizer a capture pin belongs to, else None."""
+    if netlist.cell_type(cell_name) != "TRELLIS_FF":
+        return None, None
+    filename = os.path.basename(source_file(netlist, cell_name))
+    q_bit = netlist.pin_net.get((cell_name, "Q"))
+    q_name = netlist.net_name.get(q_bit, "")
+    match = re.match(r"^(?:(.*)\.)?meta(\[\d+\])?$", q_name)
+    instance = match.group(1) or "" if match else None
+    if filename == "reset_sync.sv" and port == "LSR":
+        return "reset_sync", cell_name.rsplit(".", 1)[0] if "." in cell_name else ""
+    if match is None or port not in ("DI", "M"):
+        return None, None
+    if filename == "reset_sync.sv":
+        return "reset_sync", instance
+    if filename != "sync_bits.sv":
+        return None, None
+    # Name the parent from its own cells, which the top level cannot give
+    parent = instance.rsplit(".", 1)[0] if "." in instance else None
+    files = prefixes.get(parent, set()) if parent else set()
+    if "async_fifo.sv" in files:
+        return "async_fifo gray pointer", instance
+    if "pulse_sync.sv" in files:
+        return "pulse_sync", instance
+    return "sync_bits", instance
+
+
+def memory_kind(netlist, cell_name, prefixes):
+    path = cell_name
+    while "." in path:
+        path = path.rsplit(".", 1)[0]
+        if "async_fifo.sv" in prefixes.get(path, set()):
+            return "async_fifo memory"
+    return "dual-clock memory"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List and check every clock crossing")
+    parser.add_argument("outdir")
+    parser.add_argument("--lpf", default=os.environ.get("LPF", "constraints/lipper.lpf"))
+    parser.add_argument("--netlist", help="netlist to read instead of <outdir>/routed.json")
+    parser.add_argument("--sdf", help="SDF to read instead of <outdir>/routed.sdf")
+    args = parser.parse_args()
+
+    lines = []
+    try:
+        status = check(args, lines)
+    except Broken as error:
+        for text in (f"error: {error}", "result: fail"):
+            print(text)
+            lines.append(text)
+        status = BROKEN
+    if os.path.isdir(args.outdir):
+        with open(os.path.join(args.outdir, "cdc_report.txt"), "w") as report:
+            report.write("\n".join(lines) + "\n")
+    return status
+
+
+def check(args, lines):
+    def say(text=""):
+        print(text, flush=True)
+        lines.append(text)
+
+    frequencies = read_lpf_clocks(args.lpf)
+    netlist_path = args.netlist or os.path.join(args.outdir, "routed.json")
+    say(f"cdc: reading {netlist_path}")
+    netlist = Netlist(netlist_path)
+    sdf_path = args.sdf or os.path.join(args.outdir, "routed.sdf")
+    sdf = None
+    if os.path.isfile(sdf_path):
+        say(f"cdc: reading {sdf_path}")
+        sdf = Sdf(sdf_path)
+    else:
+        say(f"cdc: {sdf_path} absent, routed delays cannot be bounded")
+    clocks = ClockTree(netlist, sdf, frequencies)
+    domains = Domains(netlist, clocks)
+
+    # Source files of the cells directly in every instance path
+    prefixes = {}
+    for cell_name in netlist.cells:
+        path = cell_name.rsplit(".", 1)[0] if "." in cell_name else ""
+        prefixes.setdefault(path, set()).add(os.path.basename(source_file(netlist, cell_name)))
+
+    # Name every clock root
+    names = {}
+    for clock_pin in set(domains.launch.values()) | set(domains.capture.values()):
+        root, name = domains.root(clock_pin)
+        if root is not None:
+            names.setdefault(root, set()).add(name)
+    for root, found in names.items():
+        if len(found) > 1:
+            raise Broken(f"clock root {root[0]}.{root[1]} carries several names: {sorted(found)}")
+    names = {root: found.pop() for root, found in names.items()}
+    say(f"cdc: {len(names)} clocks: {', '.join(sorted(names.values()))}")
+    for name in sorted(set(names.values()) - set(frequencies)):
+        say(f"cdc: clock {name} has no FREQUENCY constraint")
+
+    # Find every capture pin fed from another clock
+    crossings = {}
+    unrecognized = []
+    for pin, clock_pin in sorted(domains.capture.items()):
+        root, name = domains.root(clock_pin)
+        if root is None:
+            continue
+        if not domains.reaching(netlist.pin_net[pin]) - {root}:
+            continue
+        sources = domains.sources(pin)
+        foreign = {source: logic for source, logic in sources.items()
+                   if domains.root(domains.launch[source])[0] not in (None, root)}
+        if not foreign:
+            continue
+        kind, instance = synchronizer_kind(netlist, pin[0], pin[1], prefixes)
+        for source, logic in sorted(foreign.items()):
+            source_root, source_name = domains.root(domains.launch[source])
+            source_type = netlist.cell_type(source[0])
+            if source_type in ("TRELLIS_COMB", "TRELLIS_DPR16X4") and source[1] in ("F", "DO0", "DO1", "DO2", "DO3"):
+                label = memory_kind(netlist, source[0], prefixes) + " read"
+                group = source[0].split(".mem", 1)[0]
+            elif kind and kind != "reset_sync" and (logic or len(foreign) > 1):
+                label = None
+                reason = "logic or several sources ahead of a synchronizer"
+            elif kind:
+                label, group = kind, instance
+            else:
+                label = None
+                reason = "no synchronizer"
+            if label is None:
+                unrecognized.append((source_name, name, source, pin, reason))
+                continue
+            key = (source_name, name, label, group)
+            crossings.setdefault(key, []).append((source, pin))
+
+    # Dual-clock block RAMs
+    for cell_name, ports in domains.memories:
+        roots = {side: domains.root(pin) for side, pin in ports.items()}
+        if len(roots) == 2 and roots["A"][0] != roots["B"][0]:
+            label = memory_kind(netlist, cell_name, prefixes).replace("memory", "block RAM")
+            key = (roots["A"][1], roots["B"][1], label, cell_name)
+            crossings.setdefault(key, []).append(((cell_name, "CLKA"), (cell_name, "CLKB")))
+
+    say()
+    say("Crossings")
+    say(f"{'from':<16} {'to':<16} {'bits':>4}  {'synchronizer':<28} instance")
+    for (source_name, name, label, group), pairs in sorted(crossings.items()):
+        say(f"{source_name:<16} {name:<16} {len(pairs):>4}  {label:<28} {group}")
+    by_endpoint = {}
+    for source_name, name, source, pin, reason in unrecognized:
+        by_endpoint.setdefault((source_name, name, pin, reason), []).append(source)
+    for (source_name, name, pin, reason), sources in sorted(by_endpoint.items()):
+        say(f"{source_name:<16} {name:<16} {1:>4}  UNSYNCHRONIZED, {reason}")
+        say(f"    to   {pin[0]}.{pin[1]} [{unit_of(pin[0])}]")
+        for source in sources[:3]:
+            say(f"    from {source[0]}.{source[1]} [{unit_of(source[0])}]")
+        if len(sources) > 3:
+            say(f"    and {len(sources) - 3} more registers")
+
+    # Bound the routed skew of every multi-bit synchronizer
+    say()
+    say("Multi-bit synchronizers, routed delay spread against the shorter clock period")
+    unbounded = []
+    for (source_name, name, label, group), pairs in sorted(crossings.items()):
+        if label not in ("sync_bits", "async_fifo gray pointer") or len(pairs) < 2:
+            continue
+        periods = [1000.0 / frequencies[clock] for clock in (source_name, name) if clock in frequencies]
+        if sdf is None or len(periods) < 2:
+            why = "no SDF" if sdf is None else "a clock has no FREQUENCY constraint"
+            say(f"{group:<32} {len(pairs):>3} bits  not bounded ({why})")
+            unbounded.append(group)
+            continue
+        early, late = [], []
+        for source, pin in pairs:
+            clock_to_out = sdf.arcs.get(source[0], {}).get(("CLK", source[1]))
+            wire = sdf.interconnect.get((source, pin))
+            if clock_to_out is None or wire is None:
+                raise Broken(f"SDF lacks the delays of {source[0]}.{source[1]} -> {pin[0]}.{pin[1]}")
+            launch = clock_arrival(clocks, domains.launch[source])
+            capture = clock_arrival(clocks, domains.capture[pin])
+            early.append(launch[0] + clock_to_out[0] + wire[0] - capture[1])
+            late.append(launch[1] + clock_to_out[1] + wire[1] - capture[0])
+        skew = sum(network_skew(netlist, clocks, [pair[side] for pair in pairs], domains, side)
+                   for side in (0, 1))
+        spread = max(late) - min(early) + skew
+        limit = min(periods)
+        verdict = "bounded" if spread < limit else "NOT BOUNDED"
+        say(f"{group:<32} {len(pairs):>3} bits  spread {spread:.3f} ns (network skew {skew:.2f}) "
+            f"limit {limit:.3f} ns  {verdict}")
+        if spread >= limit:
+            unbounded.append(group)
+
+    say()
+    if unrecognized:
+        say(f"cdc: {len(by_endpoint)} registers capture another clock without a synchronizer")
+    if unbounded:
+        say(f"cdc: {len(unbounded)} multi-bit synchronizers not bounded")
+    if unrecognized or unbounded:
+        say("result: fail")
+        return FAIL
+    say("result: pass")
+    return PASS
+
+
+def clock_arrival(clocks, clock_pin):
+    _root, _name, segments, _inverted = clocks.trace(*clock_pin)
+    return sum(segment[1] for segment in segments), sum(segment[2] for segment in segments)
+
+
+def network_skew(netlist, clocks, pins, domains, side):
+    """Assumed network skew across the clock pins of one side of a bus."""
+    table = domains.launch if side == 0 else domains.capture
+    kinds = set()
+    tiles = set()
+    for pin in pins:
+        _root, _name, segments, _inverted = clocks.trace(*table[pin])
+        if segments:
+            kinds.add(segments[-1][3])
+        tiles.add(netlist.location(pin[0]))
+    if len(tiles) < 2:
+        return 0.0
+    if "primary" in kinds:
+        return PRIMARY_SKEW_NS
+    if "edge" in kinds:
+        return EDGE_SKEW_NS
+    return 0.0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
