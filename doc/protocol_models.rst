@@ -18,10 +18,10 @@ rumur, compiles it with ``cc -O2 -mcx16``, runs it under a limit of 300
 seconds and prints the cover points, the states and the rules fired. The
 target fails on an error, a deadlock, a missed cover point, a time-out or a
 missing result line. It then builds six variants, each with one protocol
-rule switched off, and fails unless each of them reports its own error.
-Everything is built under ``build/model``, and ``make model-clean`` removes
-it. The figures of the last run are in the run record of the protocol
-models.
+rule switched off or one size cut, and fails unless each of them reports
+its own error. Everything is built under ``build/model``, and
+``make model-clean`` removes it. The figures of the last run are in the run
+record of the protocol models.
 
 .. list-table::
    :header-rows: 1
