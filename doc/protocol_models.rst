@@ -82,7 +82,7 @@ meets both kinds of line.
      - unbounded, 0 to 8
    * - Command FIFO, completion FIFO
      - 2, 1
-     - as built
+     - at least 8 (decision 19), not fixed
    * - Link drops
      - one, radio 0
      - any
