@@ -31,6 +31,12 @@ MAX_FREQ = re.compile(
 NO_PATHS = re.compile(r"Clock '(?P<clock>[^']+)' has no interior paths")
 DROPPED = re.compile(r"Warning: net '(?P<net>[^']+)' does not exist in design, ignoring clock constraint")
 CONSTRAINED = re.compile(r"constraining clock net '(?P<net>[^']+)' to (?P<mhz>[0-9.]+) MHz")
+HOLD_COUNT = re.compile(r"(?P<count>\d+) Hold/min time violations")
+
+# Clock inputs that nextpnr does not time against a register of the clock
+REFERENCE_PINS = {("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("CLKDIVF", "CLKI"), ("ECLKSYNCB", "ECLKI"),
+                  ("DCCA", "CLKI"), ("TRELLIS_ECLKBUF", "A"), ("ECLKBRIDGECS", "CLK0"), ("TRELLIS_IO", "B"),
+                  ("ECLKBRIDGECS", "CLK1"), ("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("DQSBUFM", "ECLK")}
 
 
 class Broken(Exception):
@@ -78,9 +84,15 @@ def read_log(path):
     dropped = []
     constrained = {}
     finished = False
+    hold_violations = 0
     with open(path, errors="replace") as log:
         for line in log:
-            if "Max frequency for clock" in line:
+            if "Hold/min time violations" in line:
+                match = HOLD_COUNT.search(line)
+                if not match:
+                    raise Broken(f"cannot parse log line: {line.strip()}")
+                hold_violations = int(match.group("count"))
+            elif "Max frequency for clock" in line:
                 match = MAX_FREQ.search(line)
                 if not match:
                     raise Broken(f"cannot parse log line: {line.strip()}")
@@ -101,7 +113,31 @@ def read_log(path):
                     constrained[match.group("net")] = float(match.group("mhz"))
             elif "Program finished normally" in line:
                 finished = True
-    return final, no_paths, dropped, constrained, finished
+    return final, no_paths, dropped, constrained, finished, hold_violations
+
+
+def untimed_sinks(outdir, name):
+    """Cell pins a constrained but untimed clock reaches, None if it reaches registers."""
+    from hold_check import Netlist
+    netlist = Netlist(os.path.join(outdir, "routed.json"))
+    bits = [bit for bit, net in netlist.net_name.items() if base_net_name(net) == name]
+    sinks = set()
+    stack = list(bits)
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for cell_name, port in netlist.sinks.get(bit, []):
+            kind = netlist.cell_type(cell_name)
+            if kind == "DCCA" and port == "CLKI":
+                stack.append(netlist.pin_net.get((cell_name, "CLKO")))
+                continue
+            if (kind, port) not in REFERENCE_PINS:
+                return None
+            sinks.add(f"{kind}.{port}")
+    return sorted(sinks) if bits else None
 
 
 def unit_of(cell):
@@ -146,7 +182,8 @@ def summarize(args):
             raise Broken(f"report has no '{key}' section")
 
     required = read_lpf_clocks(args.lpf)
-    final, no_paths, dropped, constrained, finished = read_log(os.path.join(args.outdir, "nextpnr.log"))
+    final, no_paths, dropped, constrained, finished, hold_violations = \
+        read_log(os.path.join(args.outdir, "nextpnr.log"))
     if not finished:
         raise Broken("nextpnr log does not end with 'Program finished normally'")
 
@@ -163,6 +200,10 @@ def summarize(args):
     for name, target in required.items():
         matches = by_base.get(name, [])
         if not matches:
+            sinks = untimed_sinks(args.outdir, name) if name in constrained else None
+            if sinks:
+                print(f"{name:<24} {target:>10.2f} {'-':>12} {'-':>9}  no registers ({', '.join(sinks)})")
+                continue
             print(f"{name:<24} {target:>10.2f} {'-':>12} {'-':>9}  FAIL (not in report)")
             missed.append(f"clock {name} not timed")
             continue
@@ -206,6 +247,9 @@ def summarize(args):
     for net in dropped:
         print(f"constraint on '{net}' dropped by nextpnr: net not in the design")
         missed.append(f"constraint on {net} dropped")
+    if hold_violations:
+        print(f"nextpnr reports {hold_violations} hold/min time violations")
+        missed.append(f"{hold_violations} nextpnr hold/min time violations")
 
     # Show the main resources
     print()

@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+# Sign-off script tests
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import struct
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+FLOW = os.path.dirname(HERE)
+REPO = os.path.dirname(FLOW)
+DESIGNS = os.path.join(HERE, "designs")
+COMMON = os.path.join(REPO, "rtl", "common")
+NEXTPNR = ["nextpnr-ecp5", "--85k", "--speed", "8", "--package", "CABGA381"]
+
+# Designs, their sources and constraint files
+RUNS = {
+    "meet": ("pipeline", ["pipeline.sv"], "pipeline_meet.lpf"),
+    "miss": ("pipeline", ["pipeline.sv"], "pipeline_miss.lpf"),
+    "dropped": ("pipeline", ["pipeline.sv"], "pipeline_dropped.lpf"),
+    "hold_skew": ("hold_skew", ["hold_skew.sv"], "hold_skew.lpf"),
+    "cdc_sync": ("cdc_sync", ["@sync_bits.sv", "@pulse_sync.sv", "@reset_sync.sv", "@async_fifo.sv",
+                              "cdc_sync.sv"], "cdc_sync.lpf"),
+    "cdc_unsync": ("cdc_unsync", ["@sync_bits.sv", "cdc_unsync.sv"], "cdc_unsync.lpf"),
+    "scale": ("scale", ["scale.sv"], "scale.lpf"),
+}
+
+failures = []
+
+
+def run(command, log=None, timeout=1800):
+    """Run a command, return its exit code; a time-out counts as a crash."""
+    try:
+        with open(log, "w") if log else open(os.devnull, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout, cwd=REPO)
+        return result.returncode
+    except subprocess.TimeoutExpired:
+        return "time-out"
+    except FileNotFoundError:
+        return "tool missing"
+
+
+def build(root, name):
+    """Synthesize and place and route one design, once per build folder."""
+    top, sources, lpf = RUNS[name]
+    out = os.path.join(root, name)
+    paths = [os.path.join(COMMON, source[1:]) if source.startswith("@") else os.path.join(DESIGNS, source)
+             for source in sources]
+
+    # Reuse a run whose sources and constraints are unchanged
+    digest = hashlib.sha1()
+    for path in paths + [os.path.join(DESIGNS, lpf)]:
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(out, "pnr.status")
+    if os.path.isfile(stamp) and open(stamp).read().split()[-1] == digest.hexdigest():
+        return out
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    script = (f"read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; "
+              f"read_slang -v {datdir}/ecp5/cells_bb.v -v {DESIGNS}/lut4_lib.v --top {top} {' '.join(paths)}; "
+              f"synth_ecp5 -nowidelut -top {top} -json {out}/synth.json")
+    print(f"  synth {name}", flush=True)
+    status = run(["yosys", "-q", "-p", script], os.path.join(out, "synth.out"))
+    if status != 0:
+        raise RuntimeError(f"synthesis of {name} failed ({status}), see {out}/synth.out")
+    print(f"  pnr {name}", flush=True)
+    started = time.time()
+    status = run(NEXTPNR + ["--json", f"{out}/synth.json", "--lpf", os.path.join(DESIGNS, lpf),
+                            "--report", f"{out}/report.json", "--write", f"{out}/routed.json",
+                            "--sdf", f"{out}/routed.sdf", "--log", f"{out}/nextpnr.log", "-q"],
+                 os.path.join(out, "nextpnr.out"), timeout=3 * 3600)
+    if not os.path.isfile(f"{out}/routed.json"):
+        raise RuntimeError(f"nextpnr wrote no routed netlist for {name} ({status})")
+    with open(stamp, "w") as handle:
+        handle.write(f"{status} {time.time() - started:.0f} {digest.hexdigest()}\n")
+    return out
+
+
+def copy_run(root, name, copy):
+    """Fresh copy of a routed run, so that a doctored file leaves the original alone."""
+    source = build(root, name)
+    target = os.path.join(root, copy)
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    for report in ("hold_report.txt", "cdc_report.txt", "summary.txt"):
+        if os.path.exists(os.path.join(target, report)):
+            os.remove(os.path.join(target, report))
+    return target
+
+
+def expect(label, command, wanted, out, log_name, pattern=None):
+    """Run one script and compare its exit code, and optionally its output."""
+    log = os.path.join(out, log_name)
+    status = run(command, log)
+    text = open(log).read() if os.path.isfile(log) else ""
+    matched = pattern is None or re.search(pattern, text, re.MULTILINE)
+    verdict = "ok" if status == wanted and matched else "UNEXPECTED"
+    print(f"  {verdict:<10} {label}: exit {status}, expected {wanted}"
+          + ("" if matched else f", output lacks /{pattern}/"), flush=True)
+    if verdict != "ok":
+        failures.append(f"{label} (see {log})")
+
+
+def script(name, *arguments):
+    return [sys.executable, os.path.join(FLOW, name)] + list(arguments)
+
+
+def lpf(name):
+    return os.path.join(DESIGNS, RUNS[name][2])
+
+
+def edit_sdf(path, pattern, change):
+    """Rewrite the delays of the first INTERCONNECT line matching a pattern."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    for index, line in enumerate(lines):
+        if line.lstrip().startswith("(INTERCONNECT") and re.search(pattern, line):
+            lines[index] = re.sub(r"\((\d+):(\d+):(\d+)\)", lambda m: "({}:{}:{})".format(
+                *(int(value) + change for value in m.groups())), line)
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            return line.strip()
+    raise RuntimeError(f"no INTERCONNECT line matches {pattern} in {path}")
+
+
+def png_size(path):
+    with open(path, "rb") as image:
+        head = image.read(24)
+    if head[:8] != b"\x89PNG\r\n\x1a\n":
+        return None
+    return struct.unpack(">II", head[16:24])
+
+
+def timing_tests(root):
+    print("timing summary", flush=True)
+    out = build(root, "meet")
+    expect("met design", script("timing_summary.py", out, "--lpf", lpf("meet")), 0, out, "summary.txt",
+           r"^result: met$")
+    out = build(root, "miss")
+    expect("missed design", script("timing_summary.py", out, "--lpf", lpf("miss")), 1, out, "summary.txt",
+           r"^result: missed$")
+    out = build(root, "dropped")
+    expect("dropped constraint", script("timing_summary.py", out, "--lpf", lpf("dropped")), 1, out,
+           "summary.txt", r"dropped by nextpnr")
+    out = copy_run(root, "meet", "meet_no_report")
+    os.remove(os.path.join(out, "report.json"))
+    expect("missing report", script("timing_summary.py", out, "--lpf", lpf("meet")), 2, out, "summary.txt")
+    out = copy_run(root, "meet", "meet_bad_log")
+    log = os.path.join(out, "nextpnr.log")
+    text = open(log).read()
+    open(log, "w").write(re.sub(r"(Max frequency for clock '[^']+'): [0-9.]+ MHz", r"\1: fast MHz", text))
+    expect("unparsed log line", script("timing_summary.py", out, "--lpf", lpf("meet")), 2, out, "summary.txt")
+    out = copy_run(root, "meet", "meet_other_lpf")
+    expect("clock missing from report", script("timing_summary.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
+           "summary.txt", r"FAIL \(not in report\)")
+
+
+def hold_tests(root):
+    print("hold check", flush=True)
+    out = build(root, "meet")
+    expect("met design", script("hold_check.py", out, "--lpf", lpf("meet")), 0, out, "hold.out",
+           r"^result: pass$")
+    out = build(root, "cdc_sync")
+    expect("two-clock design", script("hold_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "hold.out",
+           r"^result: pass$")
+    out = build(root, "hold_skew")
+    expect("fabric clock hazard", script("hold_check.py", out, "--lpf", lpf("hold_skew")), 1, out, "hold.out",
+           r"slack -\d+\.\d+ ns.*\n\s+from launch_TRELLIS_FF_Q")
+
+    # Delay one capture clock pin on the primary network by 1.5 ns
+    out = copy_run(root, "meet", "meet_late_clock")
+    line = edit_sdf(os.path.join(out, "routed.sdf"), r"gbuf.*\s+fold_TRELLIS_FF_Q_1/CLK ", 1500)
+    print(f"    doctored: {line}", flush=True)
+    expect("doctored late clock", script("hold_check.py", out, "--lpf", lpf("meet")), 1, out, "hold.out",
+           r"to\s+fold_TRELLIS_FF_Q_1\.")
+
+    out = copy_run(root, "meet", "meet_bad_sdf")
+    sdf = os.path.join(out, "routed.sdf")
+    text = open(sdf).read()
+    open(sdf, "w").write(text.replace("(IOPATH CLK Q", "(IOPATH CLK Q (bad)", 1))
+    expect("unparsed SDF", script("hold_check.py", out, "--lpf", lpf("meet")), 2, out, "hold.out")
+    out = copy_run(root, "meet", "meet_no_sdf")
+    os.remove(os.path.join(out, "routed.sdf"))
+    expect("missing SDF", script("hold_check.py", out, "--lpf", lpf("meet")), 2, out, "hold.out")
+
+
+def cdc_tests(root):
+    print("clock crossing check", flush=True)
+    out = build(root, "meet")
+    expect("one clock", script("cdc_check.py", out, "--lpf", lpf("meet")), 0, out, "cdc.out",
+           r"^result: pass$")
+    out = build(root, "cdc_sync")
+    expect("synchronized crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out",
+           r"\A(?=[\s\S]*pulse_sync\s+u_pulse)(?=[\s\S]*async_fifo gray pointer\s+u_big\.u_wr2rd)"
+           r"(?=[\s\S]*async_fifo memory read\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)")
+    out = build(root, "cdc_unsync")
+    expect("unsynchronized bus", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out, "cdc.out",
+           r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
+
+    # Stretch one gray pointer bit past the 100 MHz period
+    out = copy_run(root, "cdc_sync", "cdc_sync_skewed")
+    line = edit_sdf(os.path.join(out, "routed.sdf"), r"u_big\.wr_gray.*u_big\.u_wr2rd\.meta", 12000)
+    print(f"    doctored: {line}", flush=True)
+    expect("doctored gray skew", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"u_big\.u_wr2rd .*NOT BOUNDED")
+    out = copy_run(root, "cdc_sync", "cdc_sync_no_sdf")
+    os.remove(os.path.join(out, "routed.sdf"))
+    expect("crossings without SDF", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"not bounded \(no SDF\)")
+
+
+def summary_tests(root):
+    print("summary with hold and crossing results", flush=True)
+    out = build(root, "cdc_sync")
+    expect("all checks pass", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 0, out, "summary.txt",
+           r"hold check: pass[\s\S]*cdc check: pass[\s\S]*^result: met$")
+    out = build(root, "cdc_unsync")
+    expect("crossing failure", script("timing_summary.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
+           "summary.txt", r"cdc check: fail")
+
+
+def placement_tests(root):
+    print("placement picture", flush=True)
+    out = build(root, "cdc_sync")
+    picture = os.path.join(out, "placement.png")
+    expect("picture", script("placement_png.py", os.path.join(out, "routed.json"), picture), 0, out,
+           "placement.out", r"placement: 9 units")
+    size = png_size(picture) if os.path.isfile(picture) else None
+    small = size == (600, 600) and os.path.getsize(picture) < 100_000
+    print(f"  {'ok' if small else 'UNEXPECTED':<10} picture size: {size}, "
+          f"{os.path.getsize(picture) if os.path.isfile(picture) else 0} bytes", flush=True)
+    if not small:
+        failures.append("placement picture size")
+    expect("missing netlist", script("placement_png.py", os.path.join(out, "none.json"), picture), 2, out,
+           "placement_missing.out")
+
+
+def scale_tests(root):
+    print("run time on the replicated datapath", flush=True)
+    out = build(root, "scale")
+    with open(os.path.join(out, "pnr.status")) as handle:
+        status, seconds, _digest = handle.read().split()
+    print(f"  nextpnr: exit {status} in {seconds} s", flush=True)
+    for name, limit in (("hold_check.py", 180), ("cdc_check.py", 180), ("timing_summary.py", 60)):
+        started = time.time()
+        status = run(script(name, out, "--lpf", lpf("scale")), os.path.join(out, name + ".out"))
+        elapsed = time.time() - started
+        verdict = "ok" if elapsed < limit and status in (0, 1) else "UNEXPECTED"
+        print(f"  {verdict:<10} {name}: exit {status} in {elapsed:.0f} s (limit {limit} s)", flush=True)
+        if verdict != "ok":
+            failures.append(f"{name} on the replicated datapath")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the sign-off script tests")
+    parser.add_argument("root", help="build folder")
+    parser.add_argument("--scale", action="store_true", help="also time the scripts on a 50,000-LUT design")
+    args = parser.parse_args()
+    os.makedirs(args.root, exist_ok=True)
+    groups = [timing_tests, hold_tests, cdc_tests, summary_tests, placement_tests]
+    if args.scale:
+        groups.append(scale_tests)
+    for group in groups:
+        try:
+            group(args.root)
+        except (RuntimeError, OSError) as error:
+            print(f"  UNEXPECTED {group.__name__}: {error}", flush=True)
+            failures.append(f"{group.__name__}: {error}")
+    print()
+    for failure in failures:
+        print(f"flow-test: unexpected result: {failure}")
+    print(f"flow-test: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
