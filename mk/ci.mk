@@ -10,3 +10,14 @@ test:
 test-build: pack
 
 test-checks: lint pins-test refmodel-test tb-short
+
+# Check a planted fault: the testbench must build and then fail
+MUTANT_CASES ?= steady_misses training_order link_drop_midframe
+
+.PHONY: tb-mutant mutants
+tb-mutant:
+	@$(MAKE) --no-print-directory tb-build || { echo "mutant does not build"; exit 3; }
+	sim/tb/run_cases.py --sim $(TB_SIM) --jobs 3 --logs $(TB_BUILD)/mutant-logs $(MUTANT_CASES)
+
+mutants:
+	scripts/mutate.py run --logs $(BUILD)/mutate

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted faults"""
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -130,40 +131,44 @@ def run(args):
         print(f"mutate: only {len(rows)} planted faults, at least three are required")
         return 2
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    failures = 0
+    os.makedirs(args.logs, exist_ok=True)
 
     # Plant each fault in a copy of the tree and expect its check to fail
-    for row in rows:
+    def check(row):
         root = tempfile.mkdtemp(prefix=f"lipper-{row['id']}-")
-        for name in files:
-            os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
-            shutil.copy2(name, os.path.join(root, name))
         try:
-            plant(row, root)
-        except RuntimeError as error:
-            print(f"mutate: {error}")
-            failures += 1
-            continue
-        build = os.path.join(root, "build")
-        log = os.path.join(args.logs, f"{row['id']}.log")
-        os.makedirs(args.logs, exist_ok=True)
-        print(f"mutate: {row['id']} {row['file']} {row['operator']}, running '{row['check']}'")
-        with open(log, "w") as out:
-            result = subprocess.run(row["check"], shell=True, cwd=root, stdout=out, stderr=subprocess.STDOUT,
-                                    env=dict(os.environ, BUILD=build), timeout=args.timeout)
-        caught = result.returncode != 0
-        text = open(log, encoding="utf-8", errors="replace").read()
-        if caught and "mutant does not build" in text:
-            print(f"mutate: {row['id']} did not build, see {log}")
-            failures += 1
-        elif caught:
-            print(f"mutate: {row['id']} caught")
-        else:
-            print(f"mutate: {row['id']} NOT caught, see {log}")
-            failures += 1
-        shutil.rmtree(root, ignore_errors=True)
-    print(f"mutate: {len(rows) - failures} of {len(rows)} planted faults caught")
-    return 1 if failures else 0
+            for name in files:
+                os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
+                shutil.copy2(name, os.path.join(root, name))
+            try:
+                plant(row, root)
+            except RuntimeError as error:
+                return f"mutate: {error}", False
+            log = os.path.join(os.path.abspath(args.logs), f"{row['id']}.log")
+            print(f"mutate: {row['id']} {row['file']} {row['operator']}, running '{row['check']}'", flush=True)
+            with open(log, "w") as out:
+                try:
+                    result = subprocess.run(row["check"], shell=True, cwd=root, stdout=out,
+                                            stderr=subprocess.STDOUT, timeout=args.timeout,
+                                            env=dict(os.environ, BUILD=os.path.join(root, "build")))
+                except subprocess.TimeoutExpired:
+                    return f"mutate: {row['id']} timed out, see {log}", False
+            text = open(log, encoding="utf-8", errors="replace").read()
+            if result.returncode != 0 and "mutant does not build" in text:
+                return f"mutate: {row['id']} did not build, see {log}", False
+            if result.returncode != 0:
+                return f"mutate: {row['id']} caught", True
+            return f"mutate: {row['id']} NOT caught, see {log}", False
+        finally:
+            shutil.rmtree(root, ignore_errors=True)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(check, rows))
+    for message, _ in results:
+        print(message)
+    caught = sum(1 for _, ok in results if ok)
+    print(f"mutate: {caught} of {len(rows)} planted faults caught")
+    return 0 if caught == len(rows) else 1
 
 
 def main():
@@ -179,6 +184,7 @@ def main():
     r.add_argument("--ids", nargs="*")
     r.add_argument("--logs", default="build/mutate")
     r.add_argument("--timeout", type=int, default=900)
+    r.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
