@@ -105,7 +105,7 @@ module link_tx
   // Queues
   logic        ba_avail, retry_avail;
   logic        ba_rd_en, retry_rd_en;
-  logic [2:0]  rd_word;
+  logic [2:0]  ba_rd_word, retry_rd_word;
   logic [35:0] ba_rd_data, retry_rd_data;
   logic        ba_release, retry_release;
 
@@ -129,7 +129,7 @@ module link_tx
     .rd_clear   (1'b0),
     .rd_avail   (ba_avail),
     .rd_en      (ba_rd_en),
-    .rd_word    (rd_word),
+    .rd_word    (ba_rd_word),
     .rd_data    (ba_rd_data),
     .rd_release (ba_release),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -157,7 +157,7 @@ module link_tx
     .rd_clear   (1'b0),
     .rd_avail   (retry_avail),
     .rd_en      (retry_rd_en),
-    .rd_word    (rd_word),
+    .rd_word    (retry_rd_word),
     .rd_data    (retry_rd_data),
     .rd_release (retry_release),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -254,18 +254,31 @@ module link_tx
   assign status_urgent = status_age >= 12'(STATUS_URGENT);
   assign leave         = !rx_locked_s || !remote_locked_s;
 
-  // Choose the next frame two bytes ahead of its sync byte
+  // Choose the next frame two bytes ahead of its sync byte. A queue counts
+  // as holding a frame one cycle after it shows one, because that is when
+  // its speculative read of word 0 below starts.
   logic    pick;
   source_e pick_source;
+  logic    ba_queued, retry_queued;
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      ba_queued    <= 1'b0;
+      retry_queued <= 1'b0;
+    end else begin
+      ba_queued    <= ba_avail;
+      retry_queued <= retry_avail;
+    end
+  end
 
   always_comb begin
     pick        = 1'b1;
     pick_source = SRC_STATUS;
-    if (status_urgent)    pick_source = SRC_STATUS;
-    else if (ba_avail)    pick_source = SRC_BA;
-    else if (status_due)  pick_source = SRC_STATUS;
-    else if (retry_avail) pick_source = SRC_RETRY;
-    else                  pick = 1'b0;
+    if (status_urgent)      pick_source = SRC_STATUS;
+    else if (ba_queued)    pick_source = SRC_BA;
+    else if (status_due)    pick_source = SRC_STATUS;
+    else if (retry_queued) pick_source = SRC_RETRY;
+    else                    pick = 1'b0;
   end
 
   logic decide;
@@ -274,34 +287,66 @@ module link_tx
   assign decide = state == TX_IDLE || (state == TX_FRAME && pos == 6'd34);
   assign start  = decide && !leave && pick;
 
-  // Read words 0 and 1 in the two cycles before the sync byte and word k
-  // at byte 4k-1, because queue read data leaves the block RAM output
-  // register two cycles after the read
-  logic    rd_issue;
-  source_e rd_source;
+  // Queue reads. Read data leaves the block RAM output register two cycles
+  // after the read, and the read controls come from flip-flops, so each
+  // read is set up one cycle ahead. Word 1 is read in the cycle after the
+  // decision and word k at byte 4k-1. Word 0 is read speculatively in every
+  // cycle in which a queue holds a frame and its own frame in progress does
+  // not need the held data (from the cycle after the decision to byte 28),
+  // so it is there two cycles after any decision. Byte 28 is held as well
+  // because the slot released at byte 27 must not be read before the queue
+  // shows whether the next one is there, to avoid reading a slot while the
+  // engine side writes it.
+  logic       sched_ba, sched_retry;
+  logic [2:0] sched_word;
+  logic       hold_ba, hold_retry;
+  source_e    hold_source;
+  logic       hold_any;
 
   always_comb begin
-    rd_issue  = 1'b0;
-    rd_word   = '0;
-    rd_source = source;
+    sched_ba    = 1'b0;
+    sched_retry = 1'b0;
+    sched_word  = 3'd0;
     if (start) begin
-      rd_issue  = 1'b1;
-      rd_source = pick_source;
-    end else if (state == TX_LEAD) begin
-      rd_issue = 1'b1;
-      rd_word  = 3'd1;
-    end else if (state == TX_FRAME && pos == 6'd35 && next_valid) begin
-      rd_issue  = 1'b1;
-      rd_word   = 3'd1;
-      rd_source = next_source;
-    end else if (state == TX_FRAME && pos[1:0] == 2'd3 && pos >= 6'd7 && pos <= 6'd27) begin
-      rd_issue = 1'b1;
-      rd_word  = 3'(pos[5:2] + 4'd1);
+      sched_ba    = pick_source == SRC_BA;
+      sched_retry = pick_source == SRC_RETRY;
+      sched_word  = 3'd1;
+    end else if (state == TX_FRAME && pos[1:0] == 2'd2 && pos >= 6'd6 && pos <= 6'd26) begin
+      sched_ba    = source == SRC_BA;
+      sched_retry = source == SRC_RETRY;
+      sched_word  = 3'(pos[5:2] + 4'd1);
     end
   end
 
-  assign ba_rd_en      = rd_issue && rd_source == SRC_BA;
-  assign retry_rd_en   = rd_issue && rd_source == SRC_RETRY;
+  always_comb begin
+    hold_any    = 1'b0;
+    hold_source = source;
+    if (state == TX_LEAD) begin
+      hold_any = 1'b1;
+    end else if (state == TX_FRAME && pos == 6'd35 && next_valid) begin
+      hold_any    = 1'b1;
+      hold_source = next_source;
+    end else if (state == TX_FRAME && pos <= 6'd27) begin
+      hold_any = 1'b1;
+    end
+    hold_ba    = hold_any && hold_source == SRC_BA;
+    hold_retry = hold_any && hold_source == SRC_RETRY;
+  end
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      ba_rd_en      <= 1'b0;
+      ba_rd_word    <= '0;
+      retry_rd_en   <= 1'b0;
+      retry_rd_word <= '0;
+    end else begin
+      ba_rd_en      <= sched_ba || (!hold_ba && ba_avail && state != TX_TRAIN);
+      ba_rd_word    <= sched_ba ? sched_word : 3'd0;
+      retry_rd_en   <= sched_retry || (!hold_retry && retry_avail && state != TX_TRAIN);
+      retry_rd_word <= sched_retry ? sched_word : 3'd0;
+    end
+  end
+
   assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd27;
   assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd27;
 
