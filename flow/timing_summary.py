@@ -34,9 +34,11 @@ CONSTRAINED = re.compile(r"constraining clock net '(?P<net>[^']+)' to (?P<mhz>[0
 HOLD_COUNT = re.compile(r"(?P<count>\d+) Hold/min time violations")
 
 # Clock inputs that nextpnr does not time against a register of the clock
-REFERENCE_PINS = {("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("CLKDIVF", "CLKI"), ("ECLKSYNCB", "ECLKI"),
-                  ("DCCA", "CLKI"), ("TRELLIS_ECLKBUF", "A"), ("ECLKBRIDGECS", "CLK0"), ("TRELLIS_IO", "B"),
-                  ("ECLKBRIDGECS", "CLK1"), ("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("DQSBUFM", "ECLK")}
+REFERENCE_PINS = {
+    ("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("CLKDIVF", "CLKI"), ("ECLKSYNCB", "ECLKI"),
+    ("TRELLIS_ECLKBUF", "A"), ("ECLKBRIDGECS", "CLK0"), ("ECLKBRIDGECS", "CLK1"), ("TRELLIS_IO", "B"),
+    ("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("DQSBUFM", "ECLK"),
+}
 
 
 class Broken(Exception):
@@ -290,6 +292,9 @@ def summarize(args):
         if not os.path.isfile(path):
             print(f"{check} check: not run ({filename} absent)")
             continue
+        routed = os.path.join(args.outdir, "routed.json")
+        if os.path.isfile(routed) and os.path.getmtime(path) < os.path.getmtime(routed):
+            raise Broken(f"{filename} is older than routed.json; run {check} again")
         with open(path) as handle:
             lines = [line.strip() for line in handle if line.startswith("result:")]
         if not lines or lines[-1] not in ("result: pass", "result: fail"):

@@ -224,6 +224,14 @@ def summary_tests(root):
     out = build(root, "cdc_unsync")
     expect("crossing failure", script("timing_summary.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
            "summary.txt", r"cdc check: fail")
+    out = copy_run(root, "cdc_sync", "cdc_sync_stale")
+    report = os.path.join(out, "hold_report.txt")
+    with open(report, "w") as handle:
+        handle.write("result: pass\n")
+    routed_time = os.path.getmtime(os.path.join(out, "routed.json"))
+    os.utime(report, (routed_time - 60, routed_time - 60))
+    expect("stale hold report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 2, out,
+           "summary.txt", r"older than routed.json")
 
 
 def placement_tests(root):
