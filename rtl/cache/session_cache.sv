@@ -463,6 +463,7 @@ module session_cache
           else begin
             d_end.rd  = 1'b1;
             d_end.row = s2.req.row;
+            d_end.mod = (s2.req.row == 3'd0) ? MOD_ROW0 : MOD_NONE;
             touch     = 1'b1;
           end
         end
@@ -580,7 +581,7 @@ module session_cache
     last = (k == n - 1'b1);
     op = last ? fin : mid;
     op.first = (k == '0);
-    op.seq   = k[2:0];
+    op.seq   = (op.kind == OP_BA_READ) ? k[2:0] : 3'd0;
     unique case (mode)
       SEQ_ROWS:  op.row = k[2:0];
       SEQ_MERGE: op.row = last ? 3'd0 : ops[k[2:0]].row;
@@ -730,6 +731,7 @@ module session_cache
     s5_out      = s5;
     s5_row_out  = s5_row_in;
     s5_resp_row = s5_row_in;
+    if (s5.mod == MOD_ROW0) s5_resp_row = row0_merge(s5_row_in, s5.header, s5.handle);
     s5_retry    = '0;
     s5_drop     = '0;
     unique case (s5.mod)

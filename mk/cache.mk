@@ -1,0 +1,62 @@
+# Session cache unit testbench and out-of-context timing
+
+CACHE_BUILD := $(BUILD)/cache
+CACHE_RTL   := rtl/cache/cache_pkg.sv $(filter-out rtl/cache/cache_pkg.sv,$(wildcard rtl/cache/*.sv))
+CACHE_TB    := rtl/cache/tb/tb_cache_pkg.sv rtl/cache/tb/tb_window_doubles.sv \
+               rtl/cache/tb/tb_sdram_stub.sv rtl/cache/tb/tb_session_cache.sv
+CACHE_SEEDS ?= 1 2 3 4
+CACHE_CYCLES ?= 20000
+VERILATOR_TB := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                --top-module tb_session_cache
+
+.PHONY: cache-test cache-test-fault cache-lint cache-ooc
+
+# The testbench uses its own record_plan and row_modify, so only the window
+# package comes from rtl/window
+define cache_tb_build
+	@mkdir -p $(2)
+	@echo "cache-test: building $(2)"
+	$(VERILATOR_TB) -Mdir $(2)/obj -o tb rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv \
+	  $(1) $(CACHE_TB) > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; exit 1)
+endef
+
+$(CACHE_BUILD)/tb/obj/tb: $(CACHE_RTL) $(CACHE_TB) rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv
+	$(call cache_tb_build,$(CACHE_RTL),$(CACHE_BUILD)/tb)
+
+cache-test: $(CACHE_BUILD)/tb/obj/tb
+	@set -e; pass=0; fail=0; \
+	for mode in "open_only=1 +handles=48" "open_only=0 +handles=48"; do \
+	  for s in $(CACHE_SEEDS); do \
+	    log=$(CACHE_BUILD)/tb/seed$$s.$${mode%% *}.log; \
+	    echo "cache-test: seed $$s, $$mode"; \
+	    timeout 600 $(CACHE_BUILD)/tb/obj/tb +seed=$$s +cycles=$(CACHE_CYCLES) +$$mode > $$log 2>&1 || true; \
+	    if grep -q "^PASS" $$log; then pass=$$((pass+1)); tail -3 $$log | head -1; \
+	    else fail=$$((fail+1)); grep -m 10 -E "ERROR|FAIL" $$log || tail -5 $$log; fi; \
+	  done; \
+	done; \
+	echo "cache-test: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# Plant a fault in a copy of the pipeline: S3 drops out of the handle lock,
+# so a second operation can read a row or header before the first writes it.
+# The target succeeds only if the testbench fails.
+CACHE_FAULT := $(CACHE_BUILD)/fault
+$(CACHE_FAULT)/session_cache.sv: rtl/cache/session_cache.sv
+	@mkdir -p $(CACHE_FAULT)
+	sed 's/lock_valid\[2\]  = s3.valid;/lock_valid[2]  = 1'"'"'b0;/' $< > $@
+	@! cmp -s $< $@ || (echo "cache-test-fault: the fault was not planted"; exit 1)
+
+$(CACHE_FAULT)/obj/tb: $(CACHE_FAULT)/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
+	$(call cache_tb_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $(CACHE_FAULT)/session_cache.sv,$(CACHE_FAULT))
+
+cache-test-fault: $(CACHE_FAULT)/obj/tb
+	@echo "cache-test-fault: running with S3 outside the handle lock"
+	@timeout 600 $(CACHE_FAULT)/obj/tb +seed=1 +cycles=$(CACHE_CYCLES) +open_only=1 +handles=48 \
+	  > $(CACHE_FAULT)/run.log 2>&1 || true
+	@grep -m 3 ERROR $(CACHE_FAULT)/run.log || true
+	@if grep -q "^FAIL" $(CACHE_FAULT)/run.log; then echo "cache-test-fault: caught, 1 passed, 0 failed"; \
+	 else echo "cache-test-fault: the planted fault was not caught, 0 passed, 1 failed"; exit 1; fi
+
+cache-lint:
+	@echo "cache-lint: verilator session_cache"
+	verilator --lint-only -Wall --top-module session_cache rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv \
+	  $(CACHE_RTL) rtl/window/record_plan.sv rtl/window/row_modify.sv

@@ -1,0 +1,555 @@
+// Session cache unit testbench
+
+module tb_session_cache;
+  import lipper_pkg::*;
+  import window_pkg::*;
+  import cache_pkg::*;
+  import tb_cache_pkg::*;
+
+  // Run settings
+  int unsigned seed       = 1;
+  int unsigned cycles     = 20000;
+  int unsigned handles    = 48;
+  int unsigned open_only  = 0;
+  int unsigned flush_test = 1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // DUT and SDRAM stub
+  // ---------------------------------------------------------------------------
+  logic [NUM_REQ-1:0]       req_valid = '0;
+  logic [NUM_REQ-1:0]       req_ready;
+  cache_req_t [NUM_REQ-1:0] req = '0;
+  logic                     resp_valid;
+  cache_resp_t              resp;
+  logic                     wake_valid;
+  handle_t                  wake_handle;
+  logic [NUM_RADIOS-1:0]    flush_req = '0;
+  logic [NUM_RADIOS-1:0]    flush_done;
+  logic                     cmd_valid, cmd_ready, cpl_valid, cpl_ready;
+  sdram_cmd_t               cmd;
+  sdram_cpl_t               cpl;
+  logic                     wb_row_valid, wb_row_ready;
+  logic [1:0]               wb_row_entry;
+  logic [2:0]               wb_row_index;
+  row_t                     wb_row_data;
+  logic                     fill_row_req;
+  logic [1:0]               fill_row_entry;
+  logic [2:0]               fill_row_index;
+  logic                     fill_row_valid, fill_row_corrected, fill_row_uncorrectable;
+  row_t                     fill_row_data;
+  logic [NUM_COUNTERS-1:0]  events;
+
+  session_cache dut (.*);
+
+  tb_sdram_stub sdram (.*);
+
+  // ---------------------------------------------------------------------------
+  // Reference model: the window contents in commit order
+  // ---------------------------------------------------------------------------
+  row_t    model_rows [NUM_WINDOWS][ROWS_PER_LINE];
+  header_t model_hdr  [NUM_WINDOWS];
+  handle_t pool [$];
+  int      errors = 0;
+
+  function automatic header_t random_header(input handle_t h);
+    header_t x;
+    x = '0;
+    x.aid         = AID_W'(h * 7 + 3);
+    x.tid         = TID_W'(h % 8);
+    x.role        = h[0];
+    x.size_code   = 3'd2;
+    x.retry_limit = 3'd4;
+    x.open        = 1'b1;
+    x.link_mask   = 4'(1 << (h % 4)) | (h[3] ? 4'b0110 : 4'b0000);
+    x.win_start   = SN_W'($urandom);
+    x.high_sn     = x.win_start - 1'b1;
+    return x;
+  endfunction
+
+  function automatic row_t table_row0(input handle_t h);
+    return row0_merge(model_rows[h][0], model_hdr[h], h);
+  endfunction
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) $display("ERROR %0t: %s", $time, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    cache_req_t r;
+    logic       parked;
+  } pend_t;
+
+  // Outstanding requests by requester and tag
+  cache_req_t out_req   [NUM_REQ][16];
+  logic       out_valid [NUM_REQ][16];
+  int         out_count [NUM_REQ];
+
+  // Window units keep per-handle order, one record of a handle at a time
+  pend_t      missq [NUM_REQ][$];
+  logic       busy_handle [NUM_REQ][NUM_WINDOWS];
+
+  // Protects that succeeded, per BA requester
+  int         protects [NUM_REQ][NUM_WINDOWS];
+
+  int         sent_ops, done_ops, miss_resps, wakes;
+  int         records_applied;
+  int         last_progress;
+  logic       traffic_on;
+
+  function automatic logic [3:0] free_tag(input int r);
+    for (int t = 0; t < 16; t++) if (!out_valid[r][t]) return 4'(t);
+    return 4'hF;
+  endfunction
+
+  function automatic cache_req_t make_record(input int r, input handle_t h);
+    cache_req_t x;
+    x          = '0;
+    x.kind     = ($urandom_range(0, 1) != 0) ? OP_RECIPIENT : OP_ORIGINATOR;
+    x.handle   = h;
+    x.aid      = model_hdr[h].aid;
+    x.tid      = model_hdr[h].tid;
+    if ($urandom_range(0, 40) == 0) x.aid = x.aid ^ 12'h001;
+    x.base_sn  = SN_W'($urandom_range(0, 63) * 64);
+    x.bitmap_a = {$urandom, $urandom};
+    x.bitmap_b = {$urandom, $urandom};
+    x.exch     = EXCH_W'(r);
+    return x;
+  endfunction
+
+  function automatic handle_t pick_handle();
+    return pool[$urandom_range(0, pool.size() - 1)];
+  endfunction
+
+  // Choose the next request a requester presents, or nothing
+  function automatic logic next_request(input int r, output cache_req_t x);
+    x = '0;
+    if (out_count[r] >= 4) return 1'b0;
+    if (r >= REQ_WIN0 && r < REQ_WIN0 + NUM_RADIOS) begin
+      // Issue the oldest unparked record of a handle with nothing in flight
+      foreach (missq[r][i]) begin
+        if (!missq[r][i].parked && !busy_handle[r][missq[r][i].r.handle]) begin
+          logic older;
+          older = 1'b0;
+          for (int j = 0; j < i; j++) if (missq[r][j].r.handle == missq[r][i].r.handle) older = 1'b1;
+          if (!older) begin
+            x = missq[r][i].r;
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    end
+    if (!traffic_on) return 1'b0;
+    if (r >= REQ_BA0 && r < REQ_BA0 + NUM_RADIOS) begin
+      handle_t h;
+      int c;
+      if ($urandom_range(0, 5) != 0) return 1'b0;
+      h = pick_handle();
+      if (busy_handle[r][h]) return 1'b0;
+      x.handle = h;
+      c = $urandom_range(0, 9);
+      if (c < 5) begin
+        x.kind = OP_BA_READ;
+        x.len_code = 3'($urandom_range(0, 4));
+      end else if (c < 8 && protects[r][h] < 2) begin
+        x.kind = OP_PROTECT;
+      end else if (protects[r][h] > 0) begin
+        x.kind = OP_UNPROTECT;
+      end else begin
+        x.kind = OP_LOOKUP;
+      end
+      return 1'b1;
+    end
+    if (r == REQ_HOST) begin
+      handle_t h;
+      int c;
+      if ($urandom_range(0, 7) != 0) return 1'b0;
+      h = pick_handle();
+      if (busy_handle[r][h]) return 1'b0;
+      x.handle = h;
+      c = $urandom_range(0, 99);
+      if (c < 40)      begin x.kind = OP_ROW_READ; x.row = 3'($urandom_range(0, 7)); end
+      else if (c < 60) x.kind = OP_LOOKUP;
+      else if (c < 80) x.kind = OP_FETCH;
+      else if (c < 90) begin x.kind = OP_OPEN; x.open_header = random_header(h); end
+      else             x.kind = OP_CLOSE;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Response checks against the model
+  // ---------------------------------------------------------------------------
+  logic [2:0]   resp_seq_expect   [NUM_REQ][16];
+  resp_status_e last_status       [NUM_REQ][16];
+  logic         woken_since_issue [NUM_REQ][16];
+  logic         woken [NUM_WINDOWS];
+
+  task automatic check_response(input cache_resp_t p);
+    int r, t;
+    cache_req_t x;
+    handle_t h;
+    r = int'(p.requester);
+    t = int'(p.tag);
+    if (r >= NUM_REQ || !out_valid[r][t]) begin
+      fail($sformatf("response for requester %0d tag %0d that is not outstanding", r, t));
+      return;
+    end
+    x = out_req[r][t];
+    h = x.handle;
+    if (p.handle != h) fail($sformatf("response handle %0d, expected %0d", p.handle, h));
+    if (p.seq != resp_seq_expect[r][t])
+      fail($sformatf("response seq %0d, expected %0d (handle %0d)", p.seq, resp_seq_expect[r][t], h));
+    resp_seq_expect[r][t] = resp_seq_expect[r][t] + 1'b1;
+
+    if (p.status == RS_MISS) begin
+      if (open_only != 0 && x.kind != OP_LOOKUP) fail($sformatf("miss on handle %0d with no evictions", h));
+      if (!p.last) fail("miss response not flagged last");
+    end else begin
+      unique case (x.kind)
+        OP_RECIPIENT, OP_ORIGINATOR: begin
+          plan_t pl;
+          modify_t m;
+          row_t ctx;
+          pl = tb_plan(x, model_hdr[h]);
+          if (p.status != pl.status)
+            fail($sformatf("record status %0d, model %0d, handle %0d", p.status, pl.status, h));
+          else if (pl.status == RS_DONE) begin
+            ctx = '0;
+            for (int k = 0; k < int'(pl.op_count); k++) begin
+              m = tb_modify(pl.ops[k], model_rows[h][pl.ops[k].row], ctx, pl.new_header);
+              model_rows[h][pl.ops[k].row] = m.row_out;
+              ctx = m.context_out;
+            end
+            model_hdr[h] = m.header_out;
+            records_applied++;
+            if (p.header != m.header_out) fail($sformatf("record header differs, handle %0d", h));
+            if (p.retry_mask != m.retry_mask || p.drop_mask != m.drop_mask)
+              fail($sformatf("record masks differ, handle %0d", h));
+          end
+        end
+        OP_BA_READ: begin
+          plan_t pl;
+          pl = tb_plan(x, model_hdr[h]);
+          if (p.status != pl.status) fail($sformatf("BA status %0d, model %0d", p.status, pl.status));
+          else if (pl.status == RS_DONE) begin
+            if (p.row != model_rows[h][pl.ops[p.seq].row])
+              fail($sformatf("BA row %0d of handle %0d differs", pl.ops[p.seq].row, h));
+            if (p.last != (int'(p.seq) == int'(pl.op_count) - 1)) fail("BA last flag wrong");
+          end
+          if (p.header != model_hdr[h]) fail($sformatf("BA header differs, handle %0d", h));
+        end
+        OP_LOOKUP, OP_FETCH: begin
+          if (p.header != model_hdr[h] && x.kind == OP_LOOKUP) fail($sformatf("lookup header differs, handle %0d", h));
+        end
+        OP_ROW_READ: begin
+          row_t e;
+          e = (x.row == 3'd0) ? table_row0(h) : model_rows[h][x.row];
+          if (p.row != e) fail($sformatf("row read %0d of handle %0d differs", x.row, h));
+        end
+        OP_OPEN: begin
+          if (p.status == RS_DONE) begin
+            header_t n;
+            n = x.open_header;
+            n.open = 1'b1; n.bad = 1'b0; n.high_sn = n.win_start - 1'b1;
+            model_hdr[h] = n;
+            for (int k = 0; k < ROWS_PER_LINE; k++) model_rows[h][k] = '0;
+            if (p.header != n) fail("open header differs");
+          end
+        end
+        OP_CLOSE: begin
+          if (p.status == RS_DONE) model_hdr[h].open = 1'b0;
+          if (p.header != model_hdr[h]) fail("close header differs");
+        end
+        OP_PROTECT: begin
+          if (p.status == RS_DONE) protects[r][h]++;
+          else if (p.status != RS_NOROOM) fail("protect status");
+        end
+        OP_UNPROTECT: begin
+          protects[r][h]--;
+        end
+        default: fail("response for an unknown kind");
+      endcase
+    end
+
+    if (p.last) begin
+      out_valid[r][t] = 1'b0;
+      out_count[r]--;
+      busy_handle[r][h] = 1'b0;
+      done_ops++;
+      last_progress = int'($time / 10);
+      if (r >= REQ_WIN0 && r < REQ_WIN0 + NUM_RADIOS) begin
+        foreach (missq[r][i]) begin
+          if (missq[r][i].r.handle == h) begin
+            if (p.status == RS_MISS) missq[r][i].parked = 1'b1;
+            else missq[r].delete(i);
+            break;
+          end
+        end
+      end
+      last_status[r][t] = p.status;
+      if (p.status == RS_MISS) miss_resps++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drive and sample
+  // ---------------------------------------------------------------------------
+  logic [NUM_REQ-1:0] taken;
+
+  task automatic sample_outputs();
+    if (resp_valid) check_response(resp);
+    if (wake_valid) begin
+      wakes++;
+      woken[wake_handle] = 1'b1;
+      for (int r = 0; r < NUM_REQ; r++)
+        for (int t = 0; t < 16; t++)
+          if (out_valid[r][t] && out_req[r][t].handle == wake_handle) woken_since_issue[r][t] = 1'b1;
+      for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++)
+        foreach (missq[r][i]) if (missq[r][i].r.handle == wake_handle) missq[r][i].parked = 1'b0;
+    end
+    taken = req_valid & req_ready;
+  endtask
+
+  task automatic drive_inputs();
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (taken[r]) begin
+        cache_req_t x;
+        x = req[r];
+        out_req[r][x.tag]   = x;
+        out_valid[r][x.tag] = 1'b1;
+        resp_seq_expect[r][x.tag] = '0;
+        out_count[r]++;
+        busy_handle[r][x.handle] = 1'b1;
+        sent_ops++;
+        woken_since_issue[r][x.tag] = 1'b0;
+        req_valid[r] = 1'b0;
+      end
+      if (!req_valid[r]) begin
+        cache_req_t x;
+        if (next_request(r, x)) begin
+          logic [3:0] t;
+          t = free_tag(r);
+          if (t != 4'hF) begin
+            x.tag = t;
+            req[r] = x;
+            req_valid[r] = 1'b1;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Feed records into the window units' miss queues
+  task automatic generate_records();
+    for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++) begin
+      if (traffic_on && missq[r].size() < MISSQ_DEPTH && $urandom_range(0, 2) == 0) begin
+        pend_t e;
+        e.r = make_record(r, pick_handle());
+        e.parked = 1'b0;
+        missq[r].push_back(e);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks on the DUT internals
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int w = 0; w < CACHE_WAYS; w++)
+        if (dut.way_we[w] && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_WAY
+            && dut.s3.rd_loc.index[1:0] == 2'(w) && {dut.s3.set, dut.s3.row} == {dut.s6.set, dut.s6.row})
+          fail($sformatf("way %0d row read and write collide", w));
+      if (dut.ovf_we && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_OVF
+          && {dut.s3.rd_loc.index, dut.s3.row} == {dut.s6.wr_loc.index, dut.s6.row})
+        fail("overflow row read and write collide");
+      if (dut.wb_we && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_WB
+          && {dut.s3.rd_loc.index, dut.s3.row} == {dut.s6.wr_loc.index, dut.s6.row})
+        fail("write-back row read and write collide");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host operations that wait for their outcome
+  // ---------------------------------------------------------------------------
+  task automatic host_op(input cache_req_t x, output resp_status_e status);
+    int tries;
+    tries = 0;
+    status = RS_MISS;
+    while (status == RS_MISS && tries < 6) begin
+      int wait_cycles;
+      x.tag = 4'(tries);
+      woken[x.handle] = 1'b0;
+      @(posedge clk); #1;
+      req[REQ_HOST] = x;
+      req_valid[REQ_HOST] = 1'b1;
+      forever begin
+        @(negedge clk);
+        sample_outputs();
+        if (taken[REQ_HOST]) break;
+        @(posedge clk); #1;
+      end
+      @(posedge clk); #1;
+      req_valid[REQ_HOST] = 1'b0;
+      out_req[REQ_HOST][x.tag] = x;
+      out_valid[REQ_HOST][x.tag] = 1'b1;
+      woken_since_issue[REQ_HOST][x.tag] = 1'b0;
+      resp_seq_expect[REQ_HOST][x.tag] = '0;
+      out_count[REQ_HOST]++;
+      busy_handle[REQ_HOST][x.handle] = 1'b1;
+      wait_cycles = 0;
+      while (out_valid[REQ_HOST][x.tag] && wait_cycles < 5000) begin
+        @(negedge clk); sample_outputs(); wait_cycles++;
+      end
+      status = last_status[REQ_HOST][x.tag];
+      if (status == RS_MISS) begin
+        wait_cycles = 0;
+        while (!woken[x.handle] && wait_cycles < 5000) begin
+          @(negedge clk); sample_outputs(); wait_cycles++;
+        end
+        if (!woken[x.handle]) fail($sformatf("no wake for handle %0d after a miss", x.handle));
+      end
+      tries++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+  task automatic init_windows();
+    // Handles spread over few sets, so that sets overflow
+    pool.delete();
+    for (int i = 0; i < int'(handles); i++) begin
+      handle_t h;
+      if (open_only != 0) h = handle_t'((i % 4) * 128 + (i / 4));
+      else                h = handle_t'((i % 8) * 128 + (i % 6) + 16 * (i / 48));
+      pool.push_back(h);
+    end
+    for (int h = 0; h < NUM_WINDOWS; h++) begin
+      model_hdr[h] = random_header(handle_t'(h));
+      for (int k = 0; k < ROWS_PER_LINE; k++) begin
+        model_rows[h][k] = {8{$urandom}};
+        if (k == 0) model_rows[h][k] = row0_merge(model_rows[h][k], model_hdr[h], handle_t'(h));
+        sdram.table_rows[h * 8 + k] = model_rows[h][k];
+      end
+      sdram.bad_handle[h] = 1'b0;
+    end
+  endtask
+
+  int cyc;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("handles=%d", handles));
+    void'($value$plusargs("open_only=%d", open_only));
+    void'($value$plusargs("flush=%d", flush_test));
+    void'($urandom(seed));
+    $display("tb_session_cache: seed %0d, %0d cycles, %0d handles%s", seed, cycles, handles,
+             open_only != 0 ? ", opened windows only" : "");
+
+    for (int r = 0; r < NUM_REQ; r++) begin
+      out_count[r] = 0;
+      for (int t = 0; t < 16; t++) out_valid[r][t] = 1'b0;
+      for (int h = 0; h < NUM_WINDOWS; h++) begin busy_handle[r][h] = 1'b0; protects[r][h] = 0; end
+    end
+    init_windows();
+    traffic_on = 1'b0;
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    wait (!dut.init_busy);
+    @(posedge clk);
+
+    // Open the pool first when no fills are wanted
+    if (open_only != 0) begin
+      foreach (pool[i]) begin
+        cache_req_t x;
+        resp_status_e st;
+        x = '0;
+        x.kind = OP_OPEN;
+        x.handle = pool[i];
+        x.open_header = random_header(pool[i]);
+        host_op(x, st);
+        if (st != RS_DONE) fail($sformatf("open of handle %0d answered %0d", pool[i], st));
+      end
+    end
+
+    // Random traffic
+    traffic_on = 1'b1;
+    last_progress = int'($time / 10);
+    for (cyc = 0; cyc < int'(cycles); cyc++) begin
+      @(negedge clk);
+      sample_outputs();
+      @(posedge clk); #1;
+      generate_records();
+      drive_inputs();
+      if (cyc % 5000 == 0)
+        $display("  cycle %0d: %0d sent, %0d done, %0d records applied, %0d misses, %0d wakes, %0d errors",
+                 cyc, sent_ops, done_ops, records_applied, miss_resps, wakes, errors);
+      if (int'($time / 10) - last_progress > 5000) begin
+        fail("no response for 5000 cycles");
+        break;
+      end
+    end
+
+    // Drain
+    traffic_on = 1'b0;
+    begin
+      int idle;
+      idle = 0;
+      while (idle < 20000) begin
+        logic pending;
+        @(negedge clk);
+        sample_outputs();
+        @(posedge clk); #1;
+        drive_inputs();
+        pending = 1'b0;
+        for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq[r].size() != 0) pending = 1'b1;
+        if (!pending) break;
+        idle++;
+      end
+      for (int r = 0; r < NUM_REQ; r++)
+        if (out_count[r] != 0 || missq[r].size() != 0)
+          fail($sformatf("requester %0d still has %0d in flight and %0d queued", r, out_count[r], missq[r].size()));
+    end
+
+    // Read every window of the pool and compare with the model
+    $display("  final check: reading %0d windows", pool.size());
+    foreach (pool[i]) begin
+      for (int k = 0; k < ROWS_PER_LINE; k++) begin
+        cache_req_t x;
+        resp_status_e st;
+        x = '0;
+        x.kind = OP_ROW_READ;
+        x.handle = pool[i];
+        x.row = 3'(k);
+        host_op(x, st);
+        if (st != RS_DONE) fail($sformatf("window %0d row %0d never read", pool[i], k));
+      end
+    end
+
+    $display("tb_session_cache: %0d operations, %0d records applied, %0d misses, %0d wakes, %0d fills, %0d write-backs",
+             done_ops, records_applied, miss_resps, wakes, sdram.served_fills, sdram.served_writes);
+    errors += sdram.errors;
+    if (errors == 0) begin
+      $display("PASS seed %0d", seed);
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("FAIL seed %0d: %0d errors", seed, errors);
+      $display("0 passed, 1 failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+// Record plan and row modify doubles
+
+module record_plan
+  import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
+(
+  input  cache_req_t   req,
+  input  header_t      header,
+
+  output resp_status_e status,
+  output logic [2:0]   op_count,
+  output row_ops_t     ops,
+  output header_t      new_header
+);
+
+  plan_t p;
+  assign p          = tb_plan(req, header);
+  assign status     = p.status;
+  assign op_count   = p.op_count;
+  assign ops        = p.ops;
+  assign new_header = p.new_header;
+
+endmodule
+
+module row_modify
+  import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
+(
+  input  row_op_t     op,
+  input  row_t        row_in,
+  input  row_t        context_in,
+  input  header_t     header,
+
+  output logic        write,
+  output row_t        row_out,
+  output row_t        context_out,
+  output header_t     header_out,
+  output logic [63:0] retry_mask,
+  output logic [63:0] drop_mask
+);
+
+  modify_t m;
+  assign m           = tb_modify(op, row_in, context_in, header);
+  assign write       = m.write;
+  assign row_out     = m.row_out;
+  assign context_out = m.context_out;
+  assign header_out  = m.header_out;
+  assign retry_mask  = m.retry_mask;
+  assign drop_mask   = m.drop_mask;
+
+endmodule
