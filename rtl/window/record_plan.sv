@@ -15,46 +15,67 @@ module record_plan
   output header_t      new_header
 );
 
-  // Position masks of 256 bits, one per row
-  function automatic row_t ge_mask(input logic [7:0] v);
-    row_t m;
-    for (int p = 0; p < 256; p++) m[p] = 8'(p) >= v;
-    return m;
-  endfunction
-
-  function automatic row_t le_mask(input logic [7:0] v);
-    row_t m;
-    for (int p = 0; p < 256; p++) m[p] = 8'(p) <= v;
-    return m;
-  endfunction
-
   function automatic row_t place64(input logic [63:0] bits, input logic [1:0] slot);
     return row_t'({192'b0, bits}) << (64 * slot);
   endfunction
 
-  function automatic logic [84:0] count_slice(input row_t pos, input logic [2:0] row);
-    case (row)
-      3'd5:    return pos[84:0];
-      3'd6:    return pos[169:85];
-      3'd7:    return pos[254:170];
-      default: return {84'b0, pos[255]};
-    endcase
+  // Bit j set when any bit at j or above is set, so bit j reads "j <= top"
+  function automatic logic [63:0] up_to_top(input logic [63:0] bits);
+    logic [63:0] v;
+    for (int j = 0; j < 64; j++) v[j] = |(bits >> j);
+    return v;
   endfunction
 
-  sn_t         ws, hs, base;
+  function automatic logic [63:0] top_onehot(input logic [63:0] bits);
+    logic [63:0] v;
+    for (int j = 0; j < 64; j++) v[j] = bits[j] && !(|(bits >> (j + 1)));
+    return v;
+  endfunction
+
+  function automatic logic [5:0] top_index(input logic [63:0] bits);
+    logic [5:0] index;
+    logic [63:0] pick;
+    pick  = top_onehot(bits);
+    index = '0;
+    for (int j = 0; j < 64; j++) index = index | ({6{pick[j]}} & 6'(j));
+    return index;
+  endfunction
+
+  // One 64-position block of a circular range. The range starts in block
+  // 0 (after rotation) at start_vec and ends in block span at end_vec; when
+  // it starts and ends in one block and goes around, wrap is set.
+  function automatic logic [63:0] block_mask(input logic [3:0] block, input logic [3:0] span,
+                                             input logic wrap, input logic [63:0] start_vec,
+                                             input logic [63:0] end_vec);
+    if (span == '0) begin
+      if (block == '0) return wrap ? (start_vec | end_vec) : (start_vec & end_vec);
+      return wrap ? '1 : '0;
+    end
+    if (block == '0)  return start_vec;
+    if (block < span) return '1;
+    if (block == span) return end_vec;
+    return '0;
+  endfunction
+
+  sn_t         ws, hs;
+  logic [5:0]  base_block, ws_low, hs_low;
   logic [10:0] size;
+  logic [4:0]  size_blocks;
   logic        is_recip, is_orig, is_ba;
   logic        closed, size_bad, key_bad;
   logic [1:0]  slot;
 
-  assign ws       = header.win_start;
-  assign hs       = header.high_sn;
-  assign base     = req.base_sn;
-  assign size     = win_size(header.size_code);
-  assign slot     = base[7:6];
-  assign is_recip = req.kind == OP_RECIPIENT;
-  assign is_orig  = req.kind == OP_ORIGINATOR;
-  assign is_ba    = req.kind == OP_BA_READ;
+  assign ws          = header.win_start;
+  assign hs          = header.high_sn;
+  assign ws_low      = ws[5:0];
+  assign hs_low      = hs[5:0];
+  assign base_block  = req.base_sn[11:6];
+  assign size        = win_size(header.size_code);
+  assign size_blocks = 5'(size[10:6]);
+  assign slot        = base_block[1:0];
+  assign is_recip    = req.kind == OP_RECIPIENT;
+  assign is_orig     = req.kind == OP_ORIGINATOR;
+  assign is_ba       = req.kind == OP_BA_READ;
 
   // Check the window state and key
   assign closed   = !header.open || header.bad;
@@ -63,121 +84,174 @@ module record_plan
   assign key_bad  = header.aid != req.aid || header.tid != req.tid ||
                     header.role != (is_orig ? ROLE_ORIGINATOR : ROLE_RECIPIENT);
 
-  // Classify the record bits by offset from WinStart
-  sn_t         base_offset;
-  logic [63:0] in_window, stale_bit;
+  // Classify the record bits by offset from WinStart. The base SN is a
+  // multiple of 64, so the offset of bit i has one of two upper parts,
+  // chosen by whether i is at or above the low bits of WinStart.
+  logic [5:0]  upper_ws, upper_ws_low, upper_hs, upper_hs_low, far_blocks;
+  logic [63:0] cross_ws, cross_hs, last_low, in_window, stale_bit, far_bit, ahead_hs;
 
-  assign base_offset = sn_dist(base, ws);
+  assign upper_ws     = base_block - ws[11:6];
+  assign upper_ws_low = upper_ws - 6'd1;
+  assign upper_hs     = base_block - hs[11:6];
+  assign upper_hs_low = upper_hs - 6'd1;
+  assign far_blocks   = {size_blocks, 1'b0};
+  assign cross_ws     = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
+  assign cross_hs     = 64'hFFFF_FFFF_FFFF_FFFF << hs_low;
+  assign last_low     = 64'h1 << (ws_low - 6'd1);
+
+  function automatic logic [3:0] upper_flags(input logic [5:0] upper, input logic [4:0] blocks,
+                                             input logic [5:0] far);
+    // in window, stale, far, far when the low offset is 63
+    return {upper < 6'(blocks), upper[5], upper >= far, upper == far - 6'd1};
+  endfunction
+
+  logic [3:0] flags_high, flags_low;
+  logic       ahead_high, ahead_low, zero_high, zero_low;
+
+  assign flags_high = upper_flags(upper_ws, size_blocks, far_blocks);
+  assign flags_low  = upper_flags(upper_ws_low, size_blocks, far_blocks);
+  assign ahead_high = !upper_hs[5];
+  assign ahead_low  = !upper_hs_low[5];
+  assign zero_high  = upper_hs == '0;
+  assign zero_low   = upper_hs_low == '0;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      sn_t offset;
-      offset       = base_offset + sn_t'(i);
-      in_window[i] = offset < {1'b0, size};
-      stale_bit[i] = offset[SN_W-1];
+      logic [3:0] f;
+      f            = cross_ws[i] ? flags_high : flags_low;
+      in_window[i] = f[3];
+      stale_bit[i] = f[2];
+      far_bit[i]   = f[1] || (f[0] && last_low[i]);
+      ahead_hs[i]  = cross_hs[i] ? (ahead_high && !(zero_high && 6'(i) == hs_low))
+                                 : (ahead_low && !(zero_low && 6'(i) == hs_low));
     end
   end
 
-  // Recipient: bits to apply, window move and high-water SN
-  logic [63:0] recip_apply, recip_beyond;
-  logic        recip_move;
+  // Recipient: bits to apply, window move and high-water SN. The high-water
+  // SN of a window lies from WinStart - 1 to the window end, so the most
+  // advanced bit is ahead of it exactly when any bit is.
+  logic [63:0] recip_apply, recip_beyond, beyond_up;
+  logic        recip_move, recip_far, recip_ahead;
   logic [5:0]  top_beyond, top_apply;
-  sn_t         recip_end, recip_ws, recip_jump, recip_top, recip_hs;
-  logic [10:0] clear_count;
+  sn_t         recip_end, recip_ws, recip_hs;
 
   assign recip_apply  = req.bitmap_a & ~stale_bit;
-  assign recip_beyond = req.bitmap_a & ~stale_bit & ~in_window;
+  assign recip_beyond = recip_apply & ~in_window;
   assign recip_move   = |recip_beyond;
+  assign recip_far    = |(recip_beyond & far_bit);
+  assign recip_ahead  = |(recip_apply & ahead_hs);
+  assign beyond_up    = up_to_top(recip_beyond);
+  assign top_beyond   = top_index(recip_beyond);
+  assign top_apply    = top_index(recip_apply);
 
-  always_comb begin
-    top_beyond = '0;
-    top_apply  = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (recip_beyond[i]) top_beyond = 6'(i);
-      if (recip_apply[i])  top_apply  = 6'(i);
-    end
-  end
+  assign recip_end = {base_block, top_beyond};
+  assign recip_ws  = recip_end - sn_t'(size) + sn_t'(1);
+  assign recip_hs  = recip_move ? recip_end : recip_ahead ? {base_block, top_apply} : hs;
 
-  assign recip_end   = base + sn_t'(top_beyond);
-  assign recip_ws    = recip_end - sn_t'(size) + sn_t'(1);
-  assign recip_jump  = sn_dist(recip_ws, ws);
-  assign clear_count = (recip_jump >= sn_t'(size)) ? size : recip_jump[10:0];
-  assign recip_top   = base + sn_t'(top_apply);
-  assign recip_hs    = recip_move ? recip_end
-                     : (|recip_apply && sn_ahead(recip_top, hs)) ? recip_top : hs;
-
-  // Recipient clear range over positions mod 1024, at most four rows. A
-  // range that wraps back into its first row is merged into one operation,
-  // so no row is written twice by one record.
-  logic [9:0]  clear_lo, clear_hi;
+  // Recipient clear range over positions mod 1024 in blocks of 64. A short
+  // jump clears from the old window end, a jump of the window size or more
+  // clears the whole new window. Operations go back from the record row, and
+  // a range that wraps into its own row is one operation, so no row is
+  // written twice by one record.
+  logic [3:0]  clear_first, clear_span;
+  logic        clear_wrap;
+  logic [63:0] clear_start_vec;
   logic [2:0]  clear_rows;
 
-  assign clear_hi   = recip_end[9:0];
-  assign clear_lo   = clear_hi - clear_count[9:0] + 10'd1;
-  assign clear_rows = 3'(({3'b0, clear_lo[7:0]} + clear_count - 11'd1) >> 8) + 3'd1;
+  always_comb begin
+    if (recip_far && recip_beyond[63]) begin
+      clear_first     = base_block[3:0] - size_blocks[3:0] + 4'd1;
+      clear_start_vec = '1;
+      clear_wrap      = 1'b0;
+    end else if (recip_far) begin
+      clear_first     = base_block[3:0] - size_blocks[3:0];
+      clear_start_vec = ~beyond_up;
+      clear_wrap      = size_blocks[4];
+    end else begin
+      clear_first     = ws[9:6] + size_blocks[3:0];
+      clear_start_vec = cross_ws;
+      clear_wrap      = (base_block[3:0] == clear_first) && !(|(recip_beyond & cross_ws));
+    end
+    clear_span = base_block[3:0] - clear_first;
+    if (clear_wrap || ({3'b0, clear_first[1:0]} + {1'b0, clear_span}) >= 5'd12)
+      clear_rows = 3'd4;
+    else
+      clear_rows = 3'(({3'b0, clear_first[1:0]} + {1'b0, clear_span}) >> 2) + 3'd1;
+  end
 
-  // Originator: bits in the window, high-water SN, initialize range
-  logic [63:0] orig_tried, orig_acked;
+  // Originator: bits in the window, high-water SN
+  logic [63:0] orig_tried, orig_acked, tried_up;
   logic        orig_stale, orig_any, orig_raise;
   logic [5:0]  top_tried;
-  sn_t         orig_top, orig_hs, init_count, cand_count;
+  sn_t         orig_top, orig_hs, init_start, held_count;
 
   assign orig_tried = req.bitmap_b & in_window;
   assign orig_acked = req.bitmap_a & in_window;
   assign orig_stale = |((req.bitmap_a | req.bitmap_b) & ~in_window);
   assign orig_any   = |(orig_tried | orig_acked);
+  assign tried_up   = up_to_top(orig_tried);
+  assign top_tried  = top_index(orig_tried);
+  assign orig_raise = |(orig_tried & ahead_hs);
+  assign orig_top   = {base_block, top_tried};
+  assign orig_hs    = orig_raise ? orig_top : hs;
+  assign init_start = hs + sn_t'(1);
+  assign held_count = sn_dist(init_start, ws);
+
+  // Tell whether the initialize range goes around the whole 256 positions.
+  // Comparisons with the top bit use a mask of the bits at or above a
+  // position, because indexing the prefix OR with a variable is a deep mux.
+  logic init_wraps;
+
+  assign init_wraps = !(slot > init_start[7:6] ||
+                        (slot == init_start[7:6] &&
+                         |(orig_tried & (64'hFFFF_FFFF_FFFF_FFFF << init_start[5:0]))));
+
+  // Originator ranges over positions mod 256: initialize from the old
+  // high-water SN, hole candidates from WinStart, both up to the new one
+  row_t init_pos, cand_pos, acked_pos, raised_pos, held_pos;
 
   always_comb begin
-    top_tried = '0;
-    for (int i = 0; i < 64; i++)
-      if (orig_tried[i]) top_tried = 6'(i);
+    logic [1:0] init_span, cand_span, held_span;
+    logic       init_wrap, cand_wrap, held_wrap;
+    logic [63:0] held_end;
+    init_span = slot - init_start[7:6];
+    init_wrap = init_span == '0 && init_wraps;
+    cand_span = slot - ws[7:6];
+    cand_wrap = cand_span == '0 && !(|(orig_tried & cross_ws));
+    held_span = hs[7:6] - ws[7:6];
+    held_wrap = held_span == '0 && ws_low > hs_low;
+    held_end  = ~(64'hFFFF_FFFF_FFFF_FFFE << hs_low);
+    for (int c = 0; c < 4; c++) begin
+      logic [1:0] c_init, c_cand;
+      c_init = 2'(c) - init_start[7:6];
+      c_cand = 2'(c) - ws[7:6];
+      init_pos[64*c +: 64]   = block_mask({2'b0, c_init}, {2'b0, init_span}, init_wrap,
+                                          64'hFFFF_FFFF_FFFF_FFFF << init_start[5:0], tried_up);
+      raised_pos[64*c +: 64] = block_mask({2'b0, c_cand}, {2'b0, cand_span}, cand_wrap,
+                                          cross_ws, tried_up);
+      held_pos[64*c +: 64]   = block_mask({2'b0, c_cand}, {2'b0, held_span}, held_wrap,
+                                          cross_ws, held_end);
+    end
+    if (!orig_raise) init_pos = '0;
+    if (held_count == '0 || held_count[SN_W-1]) held_pos = '0;
+    else if (held_count > sn_t'(256))           held_pos = '1;
   end
 
-  assign orig_top   = base + sn_t'(top_tried);
-  assign orig_raise = |orig_tried && sn_ahead(orig_top, hs);
-  assign orig_hs    = orig_raise ? orig_top : hs;
-  assign init_count = sn_dist(orig_hs, hs);
-  assign cand_count = sn_dist(orig_hs + sn_t'(1), ws);
+  assign acked_pos = place64(orig_acked, slot);
+  assign cand_pos  = ~acked_pos & (orig_raise ? raised_pos : held_pos);
 
-  // Shared thermometers, recipient clear range or originator ranges
-  logic [7:0] range_lo, range_hi;
-  row_t       ge_lo, le_hi, ge_ws;
-
-  assign range_lo = is_recip ? clear_lo[7:0] : 8'(hs + sn_t'(1));
-  assign range_hi = is_recip ? clear_hi[7:0] : orig_hs[7:0];
-  assign ge_lo    = ge_mask(range_lo);
-  assign le_hi    = le_mask(range_hi);
-  assign ge_ws    = ge_mask(ws[7:0]);
-
-  // Originator position masks
-  row_t init_pos, cand_pos, tried_pos, acked_pos, range_pos, window_pos;
-
-  assign range_pos  = (range_lo <= range_hi) ? (ge_lo & le_hi) : (ge_lo | le_hi);
-  assign window_pos = (ws[7:0] <= range_hi) ? (ge_ws & le_hi) : (ge_ws | le_hi);
-  assign init_pos   = !orig_raise ? '0 : (init_count > sn_t'(256)) ? '1 : range_pos;
-  assign tried_pos  = place64(orig_tried, slot);
-  assign acked_pos  = place64(orig_acked, slot);
-  assign cand_pos   = ~acked_pos & ((cand_count == '0 || cand_count[SN_W-1]) ? '0 :
-                                    (cand_count >= sn_t'(256)) ? '1 : window_pos);
-
-  // Originator count rows in the order 4, 5, 6, 7, then row 1
-  logic [3:0] count_touched;
+  // Originator count rows, one per block of 64 positions, from the record's
+  // own block back to the start of the initialize range, then row 1
   logic [2:0] count_ops;
-  logic [2:0] count_row_of [4];
+
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic [2:0] r;
-      r = 3'(COUNT_255_ROW + k);
-      count_touched[k] = |count_slice(init_pos | tried_pos, r);
-    end
-    count_ops = '0;
-    for (int k = 0; k < 4; k++) count_row_of[k] = 3'd0;
-    for (int k = 0; k < 4; k++)
-      if (count_touched[k]) begin
-        count_row_of[count_ops[1:0]] = 3'(COUNT_255_ROW + k);
-        count_ops = count_ops + 3'd1;
-      end
+    if (!orig_raise)
+      count_ops = {2'b0, |orig_tried};
+    else if (slot == init_start[7:6] && init_wraps)
+      count_ops = 3'd4;
+    else
+      count_ops = 3'(2'(slot - init_start[7:6])) + 3'd1;
   end
 
   // BA read rows from WinStart, in circular order over rows 1 to 4
@@ -209,10 +283,11 @@ module record_plan
   end
 
   // Operation list
-  logic [1:0] clear_row;
+  logic [1:0] clear_row, count_block;
 
   always_comb begin
-    clear_row  = '0;
+    clear_row   = '0;
+    count_block = '0;
     ops        = '0;
     op_count   = 3'd1;
     new_header = header;
@@ -222,36 +297,29 @@ module record_plan
     if (recip_ok) begin
       new_header.win_start = recip_move ? recip_ws : ws;
       new_header.high_sn   = recip_hs;
-      if (!recip_move) begin
-        ops[0].kind = RK_RECIPIENT;
-        ops[0].row  = 3'd1 + 3'(base[9:8]);
-        ops[0].mark = place64(recip_apply, slot);
-      end else begin
-        op_count = (clear_rows > 3'd4) ? 3'd4 : clear_rows;
+      ops[0].kind = RK_RECIPIENT;
+      ops[0].row  = 3'd1 + 3'(base_block[3:2]);
+      ops[0].mark = place64(recip_apply, slot);
+      if (recip_move) begin
+        op_count = clear_rows;
         for (int k = 0; k < 4; k++) begin
-          clear_row   = clear_lo[9:8] + 2'(k);
+          clear_row   = base_block[3:2] - 2'(k);
           ops[k].kind = RK_RECIPIENT;
           ops[k].row  = 3'd1 + 3'(clear_row);
-          if (clear_rows == 3'd1)
-            ops[k].clear = ge_lo & le_hi;
-          else if (k == 0)
-            ops[k].clear = (clear_rows == 3'd5) ? (ge_lo | le_hi) : ge_lo;
-          else if (3'(k) == clear_rows - 3'd1)
-            ops[k].clear = le_hi;
-          else
-            ops[k].clear = '1;
-          if (clear_row == clear_hi[9:8])
-            ops[k].mark = place64(recip_apply, slot);
+          for (int j = 0; j < 4; j++)
+            ops[k].clear[64*j +: 64] = block_mask({clear_row, 2'(j)} - clear_first, clear_span,
+                                                  clear_wrap, clear_start_vec, beyond_up);
         end
       end
     end else if (orig_ok) begin
       new_header.high_sn = orig_hs;
       op_count = count_ops + 3'd1;
       for (int k = 0; k < 4; k++) begin
+        count_block  = slot - 2'(k);
         ops[k].kind  = RK_COUNT;
-        ops[k].row   = count_row_of[k];
-        ops[k].clear = row_t'(count_slice(init_pos, count_row_of[k]));
-        ops[k].mark  = row_t'(count_slice(tried_pos, count_row_of[k]));
+        ops[k].row   = 3'(ORIG_COUNT_ROW0) + 3'(count_block);
+        ops[k].clear = row_t'(init_pos[64*count_block +: 64]);
+        ops[k].mark  = (k == 0) ? row_t'(orig_tried) : '0;
       end
       for (int k = 0; k < MAX_ROW_OPS; k++)
         if (3'(k) == count_ops) begin
@@ -271,9 +339,8 @@ module record_plan
       end
     end
 
-    // Clear the unused entries and mark the ends
+    // Mark the ends, entries from op_count up are left as they are
     for (int k = 0; k < MAX_ROW_OPS; k++) begin
-      if (3'(k) >= op_count) ops[k] = '0;
       ops[k].first = k == 0;
       ops[k].last  = 3'(k) == op_count - 3'd1;
     end

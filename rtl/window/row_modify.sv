@@ -30,7 +30,7 @@ module row_modify
 
   always_comb begin
     count_result = row_in;
-    reach_out = reach_in;
+    reach_out    = reach_in;
     for (int j = 0; j < COUNTS_PER_ROW; j++) begin
       logic [2:0] count;
       logic       hit;
@@ -38,12 +38,7 @@ module row_modify
       if (op.mark[j] && count != 3'd7) count = count + 3'd1;
       count_result[3*j +: 3] = count;
       hit = op.mark[j] && count >= header.retry_limit;
-      case (op.row)
-        3'd5:    reach_out[j]       = reach_in[j]       | hit;
-        3'd6:    reach_out[85 + j]  = reach_in[85 + j]  | hit;
-        3'd7:    reach_out[170 + j] = reach_in[170 + j] | hit;
-        default: if (j == 0) reach_out[255] = reach_in[255] | hit;
-      endcase
+      reach_out[64*op.row[1:0] + j] = reach_in[64*op.row[1:0] + j] | hit;
     end
   end
 

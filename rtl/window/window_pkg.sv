@@ -16,7 +16,8 @@ package window_pkg;
 
   // Field use by kind:
   //   RK_RECIPIENT  clear: positions to clear, mark: positions to set
-  //   RK_COUNT      clear: bit j initializes count j, mark: bit j increments count j
+  //   RK_COUNT      clear: bit j initializes count j, mark: bit j increments
+  //                 count j (j < 64)
   //   RK_ACK        clear: positions to initialize, mark: hole candidates,
   //                 bits_a: acknowledged, bits_b: attempted and not acknowledged,
   //                 both in window, record bit i at position 64*slot + i
@@ -33,21 +34,6 @@ package window_pkg;
   } row_op_t;
 
   typedef row_op_t [MAX_ROW_OPS-1:0] row_ops_t;
-
-  // Originator attempt counts. Count p < 255 follows the record layout
-  // (row 5 + p/85). That formula has no place for count 255, so it is kept in
-  // row 4, bits [2:0], which the originator layout leaves unused.
-  localparam int COUNT_255_ROW = 4;
-
-  function automatic logic [2:0] count_row(input logic [7:0] p);
-    if (p == 8'd255) return 3'(COUNT_255_ROW);
-    return 3'(ORIG_COUNT_ROW0 + int'(p) / COUNTS_PER_ROW);
-  endfunction
-
-  function automatic int count_index(input int p);
-    if (p == 255) return 0;
-    return p % COUNTS_PER_ROW;
-  endfunction
 
   // Window size from the size code
   function automatic logic [10:0] win_size(input logic [2:0] code);

@@ -63,11 +63,11 @@ module tb_window_rows;
 
   // Count p storage, independent of the design's mapping
   function automatic int cnt_row(input int p);
-    return (p == 255) ? 4 : 5 + p / 85;
+    return 4 + p / 64;
   endfunction
 
   function automatic int cnt_bit(input int p);
-    return (p == 255) ? 0 : 3 * (p % 85);
+    return 3 * (p % 64);
   endfunction
 
   // Load the model from the rows
@@ -261,6 +261,8 @@ module tb_window_rows;
     logic [63:0] retry, drop;
     row_t rows_before [8];
     header_t header_before;
+    int errors_before;
+    errors_before = errors;
     req = '0;
     req.kind     = kind;
     req.aid      = 12'h123;
@@ -276,6 +278,10 @@ module tb_window_rows;
     else model_originator(base, a, b);
     dut_apply(status, retry, drop);
     check_window(name, status, retry, drop);
+    if (errors != errors_before)
+      $display("  record base %0d acked %h tried %h, window ws %0d high %0d size %0d limit %0d",
+               base, a, b, header_before.win_start, header_before.high_sn,
+               size_of(header_before.size_code), header_before.retry_limit);
     op_histogram[kind == OP_ORIGINATOR][plan_count]++;
     status_histogram[status]++;
     if (retry != 0) retries++;
