@@ -263,7 +263,8 @@ module record_plan
   assign ba_length = (win_size(ba_code) < size) ? win_size(ba_code) : size;
   assign ba_rows   = 3'(({3'b0, ws[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
 
-  // Status
+  // Status. RS_STALE means that nothing changed. An originator record with
+  // bits both inside and outside the window is applied and reported done.
   logic recip_ok, orig_ok;
 
   assign recip_ok = is_recip && !closed && !size_bad && !key_bad && |recip_apply;
@@ -275,7 +276,7 @@ module record_plan
       if (closed || size_bad)            status = RS_CLOSED;
       else if (key_bad)                  status = RS_KEY;
       else if (is_recip && !recip_ok)    status = RS_STALE;
-      else if (is_orig && orig_stale)    status = RS_STALE;
+      else if (is_orig && !orig_ok && orig_stale) status = RS_STALE;
     end else if (is_ba) begin
       if (closed || size_bad)            status = RS_CLOSED;
       else if (header.role != ROLE_RECIPIENT) status = RS_KEY;

@@ -125,14 +125,17 @@ module tb_window_rows;
                                   input logic [63:0] tried);
     int w, ws, hs, hsn, s, p, n;
     bit stale;
+    logic [63:0] outside;
     w  = size_of(m_hdr.size_code);
     ws = int'(m_hdr.win_start);
     hs = int'(m_hdr.high_sn);
     stale = 0;
     hsn = hs;
+    outside = '0;
     for (int i = 0; i < 64; i++) begin
       s = (base + i) & 4095;
-      if ((acked[i] || tried[i]) && sn_gap(s, ws) >= w) stale = 1;
+      outside[i] = sn_gap(s, ws) >= w;
+      if ((acked[i] || tried[i]) && outside[i]) stale = 1;
       if (tried[i] && sn_gap(s, ws) < w && ahead(s, hsn)) hsn = s;
     end
     n = sn_gap(hsn, hs);
@@ -169,7 +172,7 @@ module tb_window_rows;
       m_hdr.win_start = sn_t'((ws + t) & 4095);
     end
     m_hdr.high_sn = sn_t'(hsn);
-    m_status = stale ? RS_STALE : RS_DONE;
+    m_status = (stale && ((tried | acked) & ~outside) == '0) ? RS_STALE : RS_DONE;
   endtask
 
   // Run the plan and every row operation on the rows
