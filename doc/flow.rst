@@ -179,9 +179,11 @@ hazard in the other direction. The hold check finds that hazard at -3.6 ns.
 
 What it does not cover:
 
-* I/O logic (IDDRX2F, ODDRX2F, DELAYF). The SDF carries no hold figure for
-  it, so the gearing registers are not checked. Their timing is part of the
-  interface budgets.
+* I/O logic (IDDRX2F, ODDRX2F, DELAYF) is checked at its fabric pins only,
+  with nextpnr's uncharacterized placeholder figures (hold 0, setup 0.1 ns,
+  clock to output 0.5 ns). The transfer between edge clock and system clock
+  inside the gearing and the pad side are not checked. Their timing is part
+  of the interface budgets.
 * Paths between two roots, including CLKOP and CLKOS of one PLL. These belong
   to the crossing check.
 * Falling-edge registers and inverted clocks. The check compares them as if
@@ -215,6 +217,9 @@ path, else from the root net. Every crossing must end in one of these:
        ``async_fifo.sv``
    * - ``reset_sync``
      - the asynchronous reset pin of a flip-flop from ``reset_sync.sv``
+   * - ``gear_sync start-up reset``
+     - the reset pin of an I/O logic cell driven directly by a register of
+       ``gear_sync.sv``, which releases it while the edge clock is stopped
    * - ``async_fifo memory read``
      - the read path of a LUT RAM inside an ``async_fifo``
    * - ``async_fifo block RAM``, ``dual-clock block RAM``, ``dual-clock memory read``
@@ -238,8 +243,9 @@ the group is reported as not bounded and the check fails.
 What it does not cover: it checks structure, not behaviour. It does not show
 that a pointer is gray coded, that pulses into ``pulse_sync`` are four
 destination cycles apart, that resets are released in order, or that the
-pointer protocol of a dual-clock block RAM really guards its data. It treats
-every pair of roots as unrelated, so a path between CLKOP and CLKOS of one PLL
+pointer protocol of a dual-clock block RAM really guards its data. It does not
+see that ``gear_sync`` stops the edge clock around the release of the
+gearing reset. It treats every pair of roots as unrelated, so a path between CLKOP and CLKOS of one PLL
 needs a synchronizer or is reported. Paths from and to pins are outside it and
 are covered by the interface timing budgets.
 

@@ -35,6 +35,7 @@ class Domains:
         self.comb = {}
         self.memories = []
         self.reach_cache = {}
+        self.names = {}
         for cell_name, cell in netlist.cells.items():
             self.classify(cell_name, cell)
 
@@ -120,7 +121,7 @@ class Domains:
 
     def root(self, clock_pin):
         root, name, _segments, _inverted = self.clocks.trace(*clock_pin)
-        return root, name
+        return root, self.names.get(root, name)
 
     def sources(self, pin):
         """Launch pins behind a capture pin and whether logic lies between."""
@@ -166,6 +167,12 @@ def synchronizer_kind(netlist, cell_name, port, prefixes):
     if "pulse_sync.sv" in files:
         return "pulse_sync", instance
     return "sync_bits", instance
+
+
+def gear_reset(netlist, source, pin, logic):
+    """The gear_sync reset of an I/O logic cell, released while its edge clock is stopped."""
+    return (not logic and pin[1] == "LSR" and netlist.cell_type(pin[0]) in ("IOLOGIC", "SIOLOGIC")
+            and os.path.basename(source_file(netlist, source[0])) == "gear_sync.sv")
 
 
 def memory_kind(netlist, cell_name, prefixes):
@@ -230,12 +237,11 @@ def check(args, lines):
         root, name = domains.root(clock_pin)
         if root is not None:
             names.setdefault(root, set()).add(name)
-    for root, found in names.items():
-        if len(found) > 1:
-            raise Broken(f"clock root {root[0]}.{root[1]} carries several names: {sorted(found)}")
-    names = {root: found.pop() for root, found in names.items()}
+    # One root seen under several constrained nets keeps all their names
+    names = {root: "+".join(sorted(found)) for root, found in names.items()}
+    domains.names = names
     say(f"cdc: {len(names)} clocks: {', '.join(sorted(names.values()))}")
-    for name in sorted(set(names.values()) - set(frequencies)):
+    for name in sorted({part for name in names.values() for part in name.split("+")} - set(frequencies)):
         say(f"cdc: clock {name} has no FREQUENCY constraint")
 
     # Find every capture pin fed from another clock
@@ -259,6 +265,9 @@ def check(args, lines):
             if source_type in ("TRELLIS_COMB", "TRELLIS_DPR16X4") and source[1] in ("F", "DO0", "DO1", "DO2", "DO3"):
                 label = memory_kind(netlist, source[0], prefixes) + " read"
                 group = source[0].split(".mem", 1)[0]
+            elif gear_reset(netlist, source, pin, logic):
+                label = "gear_sync start-up reset"
+                group = source[0].rsplit(".", 1)[0]
             elif kind and kind != "reset_sync" and (logic or len(foreign) > 1):
                 label = None
                 reason = "logic or several sources ahead of a synchronizer"
@@ -304,8 +313,9 @@ def check(args, lines):
     for (source_name, name, label, group), pairs in sorted(crossings.items()):
         if label not in ("sync_bits", "async_fifo gray pointer") or len(pairs) < 2:
             continue
-        periods = [1000.0 / frequencies[clock] for clock in (source_name, name) if clock in frequencies]
-        if sdf is None or len(periods) < 2:
+        parts = [part for clock in (source_name, name) for part in clock.split("+")]
+        periods = [1000.0 / frequencies[part] for part in parts if part in frequencies]
+        if sdf is None or len(periods) < len(parts):
             why = "no SDF" if sdf is None else "a clock has no FREQUENCY constraint"
             say(f"{group:<32} {len(pairs):>3} bits  not bounded ({why})")
             unbounded.append(group)

@@ -26,7 +26,7 @@ CLOCK_BUFFERS = {
     "DCCA": ("CLKI", "CLKO"),
     "DCSC": (None, "DCSOUT"),
     "ECLKSYNCB": ("ECLKI", "ECLKO"),
-    "TRELLIS_ECLKBUF": ("A", "Z"),
+    "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"),
     "ECLKBRIDGECS": (None, "ECSOUT"),
 }
 

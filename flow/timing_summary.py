@@ -35,10 +35,13 @@ HOLD_COUNT = re.compile(r"(?P<count>\d+) Hold/min time violations")
 
 # Clock inputs that nextpnr does not time against a register of the clock
 REFERENCE_PINS = {
-    ("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("CLKDIVF", "CLKI"), ("ECLKSYNCB", "ECLKI"),
-    ("TRELLIS_ECLKBUF", "A"), ("ECLKBRIDGECS", "CLK0"), ("ECLKBRIDGECS", "CLK1"), ("TRELLIS_IO", "B"),
-    ("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("DQSBUFM", "ECLK"),
+    ("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("CLKDIVF", "CLKI"), ("ECLKBRIDGECS", "CLK0"),
+    ("ECLKBRIDGECS", "CLK1"), ("TRELLIS_IO", "B"), ("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"),
+    ("DQSBUFM", "ECLK"),
 }
+
+# Clock buffers the search for registers passes through
+BUFFER_PINS = {("DCCA", "CLKI"): "CLKO", ("TRELLIS_ECLKBUF", "ECLKI"): "ECLKO", ("ECLKSYNCB", "ECLKI"): "ECLKO"}
 
 
 class Broken(Exception):
@@ -75,7 +78,7 @@ def base_net_name(name):
     for suffix in ("$TRELLIS_IO_IN", "$TRELLIS_IO_OUT"):
         if name.endswith(suffix):
             name = name[: -len(suffix)]
-    return name
+    return re.sub(r"\$eclk\d+_\d+$", "", name)
 
 
 def read_log(path):
@@ -133,8 +136,8 @@ def untimed_sinks(outdir, name):
         seen.add(bit)
         for cell_name, port in netlist.sinks.get(bit, []):
             kind = netlist.cell_type(cell_name)
-            if kind == "DCCA" and port == "CLKI":
-                stack.append(netlist.pin_net.get((cell_name, "CLKO")))
+            if (kind, port) in BUFFER_PINS:
+                stack.append(netlist.pin_net.get((cell_name, BUFFER_PINS[(kind, port)])))
                 continue
             if (kind, port) not in REFERENCE_PINS:
                 return None
