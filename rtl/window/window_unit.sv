@@ -1,0 +1,357 @@
+// Window unit
+
+module window_unit
+  import lipper_pkg::*;
+#(
+  parameter int RADIO   = 0,
+  parameter int ENTRIES = 12
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     rec_valid,
+  output logic                     rec_ready,
+  input  logic [7:0]               rec_type,
+  input  logic [BODY_W-1:0]        rec_body,
+
+  output logic                     req_valid,
+  input  logic                     req_ready,
+  output cache_req_t               req,
+  input  logic                     resp_valid,
+  // The shared response bus carries row data for other requesters
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cache_resp_t              resp,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                     wake_valid,
+  input  handle_t                  wake_handle,
+
+  output logic                     trig_valid,
+  input  logic                     trig_ready,
+  output logic [7:0]               trig_type,
+  output logic [BODY_W-1:0]        trig_body,
+  output logic                     seen_valid,
+  output exch_t                    seen_exch,
+  output logic                     seen_last,
+  output logic                     done_valid,
+  output exch_t                    done_exch,
+  output logic                     done_last,
+  input  exch_t [1:0]              query_exch,
+  output logic [1:0]               query_busy,
+
+  output logic                     stat_valid,
+  output logic [BODY_W-1:0]        stat_body,
+
+  output logic                     retry_valid,
+  input  logic                     retry_ready,
+  output logic [BODY_W-1:0]        retry_body,
+
+  input  logic [9:0]               retry_wait,
+  output logic [CNT_PER_RADIO-1:0] events
+);
+
+  localparam logic [3:0] REQUESTER = 4'(REQ_WIN0 + RADIO);
+  localparam int         INDEX_W   = $clog2(ENTRIES);
+
+  typedef enum logic [1:0] {
+    E_FREE   = 2'd0,
+    E_READY  = 2'd1,
+    E_FLIGHT = 2'd2,
+    E_PARKED = 2'd3
+  } entry_state_e;
+
+  typedef struct packed {
+    logic        originator;
+    handle_t     handle;
+    logic [AID_W-1:0] aid;
+    logic [TID_W-1:0] tid;
+    sn_t         base_sn;
+    logic [63:0] bitmap_a;
+    logic [63:0] bitmap_b;
+    exch_t       exch;
+    logic        last;
+  } record_t;
+
+  entry_state_e               state [ENTRIES];
+  record_t                    entry [ENTRIES];
+  logic [ENTRIES-1:0]         pred_valid, has_succ;
+  logic [INDEX_W-1:0]         pred_index [ENTRIES];
+
+  // Decode the incoming frame
+  logic is_record, is_recipient, is_trigger, is_end, is_status, base_ok, schedule_ok;
+  record_t incoming;
+
+  assign is_recipient = rec_type == FT_RECIPIENT;
+  assign is_record    = is_recipient || rec_type == FT_ORIGINATOR;
+  assign is_trigger   = rec_type == FT_TRIGGER;
+  assign is_end       = rec_type == FT_EXCH_END;
+  assign is_status    = rec_type == FT_LINK_STAT;
+  assign base_ok      = rec_body[F_BASE_SN +: 6] == '0;
+  assign schedule_ok  = rec_body[F_TRIG_COUNT +: 5] >= 5'd1 && rec_body[F_TRIG_COUNT +: 5] <= 5'd16 &&
+                        rec_body[F_TRIG_LENCODE +: 3] <= 3'd4;
+
+  assign incoming.originator = !is_recipient;
+  assign incoming.handle     = rec_body[F_HANDLE +: HANDLE_W];
+  assign incoming.aid        = rec_body[F_AID +: AID_W];
+  assign incoming.tid        = rec_body[F_TID +: TID_W];
+  assign incoming.base_sn    = rec_body[F_BASE_SN +: SN_W];
+  assign incoming.bitmap_a   = rec_body[F_BITMAP_A +: 64];
+  assign incoming.bitmap_b   = is_recipient ? 64'b0 : rec_body[F_BITMAP_B +: 64];
+  assign incoming.exch       = is_recipient ? rec_body[F_EXCH +: EXCH_W] : '0;
+  assign incoming.last       = is_recipient && rec_body[F_LAST];
+
+  // Find a free entry, the tail of the incoming handle's chain, the waiting
+  // records and the record to issue
+  logic               free_any, issue_any, tail_any;
+  logic [INDEX_W-1:0] free_index, issue_index, tail_index;
+  logic [3:0]         waiting;
+
+  always_comb begin
+    free_any    = 1'b0;
+    free_index  = '0;
+    issue_any   = 1'b0;
+    issue_index = '0;
+    tail_any    = 1'b0;
+    tail_index  = '0;
+    waiting     = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (state[e] == E_FREE) begin
+        free_any   = 1'b1;
+        free_index = INDEX_W'(e);
+      end
+      if (state[e] == E_READY && !pred_valid[e]) begin
+        issue_any   = 1'b1;
+        issue_index = INDEX_W'(e);
+      end
+      if (state[e] != E_FREE && !has_succ[e] && entry[e].handle == incoming.handle) begin
+        tail_any   = 1'b1;
+        tail_index = INDEX_W'(e);
+      end
+      if (state[e] == E_PARKED || (state[e] == E_READY && pred_valid[e]))
+        waiting = waiting + 4'd1;
+    end
+  end
+
+  // Accept the frame. Records stop only when the miss queue is full.
+  logic accept, accept_record, record_room;
+
+  assign record_room = free_any && waiting < 4'(MISSQ_DEPTH);
+
+  always_comb begin
+    if (is_record && base_ok)                  rec_ready = record_room;
+    else if ((is_trigger && schedule_ok) || is_end) rec_ready = trig_ready;
+    else                                       rec_ready = 1'b1;
+  end
+
+  assign accept        = rec_valid && rec_ready;
+  assign accept_record = accept && is_record && base_ok;
+
+  assign trig_valid = rec_valid && ((is_trigger && schedule_ok) || is_end);
+  assign trig_type  = rec_type;
+  assign trig_body  = rec_body;
+  assign stat_valid = rec_valid && is_status;
+  assign stat_body  = rec_body;
+  assign seen_valid = accept_record && is_recipient;
+  assign seen_exch  = incoming.exch;
+  assign seen_last  = incoming.last;
+
+  // Request register
+  logic               issue_load;
+
+  assign issue_load = issue_any && (!req_valid || req_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid    <= 1'b0;
+      req          <= '0;
+    end else if (issue_load) begin
+      req_valid    <= 1'b1;
+      req          <= '0;
+      req.kind     <= entry[issue_index].originator ? OP_ORIGINATOR : OP_RECIPIENT;
+      req.tag      <= 4'(issue_index);
+      req.handle   <= entry[issue_index].handle;
+      req.aid      <= entry[issue_index].aid;
+      req.tid      <= entry[issue_index].tid;
+      req.base_sn  <= entry[issue_index].base_sn;
+      req.bitmap_a <= entry[issue_index].bitmap_a;
+      req.bitmap_b <= entry[issue_index].bitmap_b;
+      req.exch     <= entry[issue_index].exch;
+      req.last     <= entry[issue_index].last;
+    end else if (req_ready) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // Final response of one of this unit's records
+  logic               resp_mine, resp_miss, resp_final;
+  logic [INDEX_W-1:0] resp_index;
+  handle_t            resp_handle;
+  sn_t                resp_base;
+  logic               resp_originator;
+
+  assign resp_mine   = resp_valid && resp.requester == REQUESTER && resp.last &&
+                       32'(resp.tag) < ENTRIES;
+  assign resp_index  = INDEX_W'(resp.tag);
+  assign resp_handle     = entry[resp_index].handle;
+  assign resp_base       = entry[resp_index].base_sn;
+  assign resp_originator = entry[resp_index].originator;
+  assign resp_miss   = resp_mine && resp.status == RS_MISS;
+  assign resp_final  = resp_mine && resp.status != RS_MISS;
+
+  // Entry table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        state[e]      <= E_FREE;
+        entry[e]      <= '0;
+        pred_index[e] <= '0;
+      end
+      pred_valid <= '0;
+      has_succ   <= '0;
+    end else begin
+      // Wake the parked records of a handle
+      if (wake_valid)
+        for (int e = 0; e < ENTRIES; e++)
+          if (state[e] == E_PARKED && entry[e].handle == wake_handle) state[e] <= E_READY;
+
+      if (issue_load) state[issue_index] <= E_FLIGHT;
+
+      // Park on a miss, free on any other final status. A wake in the same
+      // cycle as the miss puts the record straight back in line.
+      if (resp_miss)
+        state[resp_index] <= (wake_valid && wake_handle == resp_handle) ? E_READY : E_PARKED;
+      if (resp_final) begin
+        state[resp_index]    <= E_FREE;
+        has_succ[resp_index] <= 1'b0;
+        for (int e = 0; e < ENTRIES; e++)
+          if (pred_valid[e] && pred_index[e] == resp_index) pred_valid[e] <= 1'b0;
+      end
+
+      if (accept_record) begin
+        state[free_index]      <= E_READY;
+        entry[free_index]      <= incoming;
+        pred_valid[free_index] <= tail_any && !(resp_final && tail_index == resp_index);
+        pred_index[free_index] <= tail_index;
+        has_succ[free_index]   <= 1'b0;
+        if (tail_any) has_succ[tail_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Commits and parked-record queries for the trigger tracker
+  assign done_valid = resp_final && !resp_originator;
+  assign done_exch  = entry[resp_index].exch;
+  assign done_last  = entry[resp_index].last;
+
+  always_comb begin
+    query_busy = '0;
+    for (int q = 0; q < 2; q++)
+      for (int e = 0; e < ENTRIES; e++)
+        if (state[e] != E_FREE && !entry[e].originator && entry[e].exch == query_exch[q])
+          query_busy[q] = 1'b1;
+  end
+
+  // Retry packing: two entries per frame, a lone entry leaves after the wait
+  logic [127:0] retry_entry, drop_entry, lone_entry, frame_first, frame_second;
+  logic         retry_new, drop_new, lone_valid, lone_next_valid, lone_load, frame_make, lone_due;
+  logic [9:0]   lone_age;
+  logic [127:0] lone_next;
+  logic [1:0]   frame_entries;
+
+  function automatic logic [127:0] retry_item(input handle_t h, input logic drop, input sn_t b,
+                                              input logic [63:0] m);
+    logic [127:0] v;
+    v = '0;
+    v[F_RT_HANDLE +: HANDLE_W] = h;
+    v[F_RT_VALID]              = 1'b1;
+    v[F_RT_DROP]               = drop;
+    v[F_RT_BASESN +: SN_W]     = b;
+    v[F_RT_MASK +: 64]         = m;
+    return v;
+  endfunction
+
+  assign retry_new   = resp_final && resp_originator && resp.retry_mask != '0;
+  assign drop_new    = resp_final && resp_originator && resp.drop_mask != '0;
+  assign retry_entry = retry_item(resp_handle, 1'b0, resp_base, resp.retry_mask);
+  assign drop_entry  = retry_item(resp_handle, 1'b1, resp_base, resp.drop_mask);
+  assign lone_due    = lone_valid && lone_age >= retry_wait;
+
+  always_comb begin
+    frame_make      = 1'b0;
+    frame_first     = lone_entry;
+    frame_second    = '0;
+    lone_next_valid = lone_valid;
+    lone_next       = lone_entry;
+    lone_load       = 1'b0;
+    if (retry_new && drop_new) begin
+      frame_make = 1'b1;
+      if (lone_valid) begin
+        frame_second    = retry_entry;
+        lone_next       = drop_entry;
+        lone_load       = 1'b1;
+      end else begin
+        frame_first     = retry_entry;
+        frame_second    = drop_entry;
+      end
+    end else if (retry_new || drop_new) begin
+      if (lone_valid) begin
+        frame_make      = 1'b1;
+        frame_second    = retry_new ? retry_entry : drop_entry;
+        lone_next_valid = 1'b0;
+      end else begin
+        lone_next_valid = 1'b1;
+        lone_next       = retry_new ? retry_entry : drop_entry;
+        lone_load       = 1'b1;
+      end
+    end else if (lone_due) begin
+      frame_make      = 1'b1;
+      lone_next_valid = 1'b0;
+    end
+    frame_entries = frame_second[F_RT_VALID] ? 2'd2 : 2'd1;
+  end
+
+  // Frame register toward the retry queue; a frame that finds it full is
+  // dropped, and each of its entries is counted
+  logic       frame_room;
+  logic [3:0] drops_pending;
+
+  assign frame_room = !retry_valid || retry_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lone_valid    <= 1'b0;
+      lone_entry    <= '0;
+      lone_age      <= '0;
+      retry_valid   <= 1'b0;
+      retry_body    <= '0;
+      drops_pending <= '0;
+    end else begin
+      lone_valid <= lone_next_valid;
+      lone_entry <= lone_next;
+      if (lone_load) lone_age <= '0;
+      else if (lone_valid && lone_age != '1) lone_age <= lone_age + 10'd1;
+
+      if (retry_valid && retry_ready) retry_valid <= 1'b0;
+      if (frame_make && frame_room) begin
+        retry_valid <= 1'b1;
+        retry_body  <= {frame_second, frame_first};
+      end
+
+      drops_pending <= drops_pending - 4'(drops_pending != '0)
+                       + ((frame_make && !frame_room) ? 4'(frame_entries) : 4'd0);
+    end
+  end
+
+  // Events
+  always_comb begin
+    events = '0;
+    events[CR_RECORDS]      = resp_final && resp.status == RS_DONE;
+    events[CR_KEY_MISMATCH] = resp_final && resp.status == RS_KEY;
+    events[CR_STALE]        = resp_final && resp.status == RS_STALE;
+    events[CR_CLOSED]       = resp_final && resp.status == RS_CLOSED;
+    events[CR_TRIGGERS]     = accept && is_trigger && schedule_ok;
+    events[CR_FRAMING_ERR]  = accept && !(is_record && base_ok) && !(is_trigger && schedule_ok) &&
+                              !is_end && !is_status;
+    events[CR_RETRY_DROP]   = drops_pending != '0;
+  end
+
+endmodule
