@@ -313,8 +313,9 @@ own folders.
      - 12 ns added to one pointer bit of ``cdc_sync``
      - crossings exit 1, ``NOT BOUNDED``
    * - crossings without SDF
-     - ``routed.sdf`` removed
-     - crossings exit 1
+     - ``routed.sdf`` removed, and the synthesized netlist of ``cdc_sync``
+     - crossings exit 1 with every synchronizer named and the pointers not
+       bounded
    * - picture
      - ``cdc_sync``, and a missing netlist
      - 600 by 600 PNG under 100 kB, exit 2 without a netlist

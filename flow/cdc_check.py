@@ -13,7 +13,7 @@ from hold_check import Netlist, Sdf, ClockTree, PRIMARY_SKEW_NS, EDGE_SKEW_NS
 PASS, FAIL, BROKEN = 0, 1, 2
 
 # Cells that only carry or make clocks
-CLOCK_CELLS = {"DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "CLKDIVF", "EHXPLLL",
+CLOCK_CELLS = {"PORT", "DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "CLKDIVF", "EHXPLLL",
                "OSCG", "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK",
                "SEDGA", "DTR", "EXTREFB", "DCUA", "PCSCLKDIV"}
 
@@ -41,8 +41,13 @@ class Domains:
 
     def connected(self, cell_name, cell, direction):
         directions = cell.get("port_directions", {})
-        return [port for port in cell.get("connections", {})
-                if (cell_name, port) in self.netlist.pin_net and directions.get(port) == direction]
+        pins = []
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) != direction:
+                continue
+            names = [port] if len(bits) == 1 else [f"{port}{index}" for index in range(len(bits))]
+            pins.extend(pin for pin in names if (cell_name, pin) in self.netlist.pin_net)
+        return pins
 
     def classify(self, cell_name, cell):
         kind = cell["type"]
@@ -285,7 +290,7 @@ def check(args, lines):
     # Dual-clock block RAMs
     for cell_name, ports in domains.memories:
         roots = {side: domains.root(pin) for side, pin in ports.items()}
-        if len(roots) == 2 and roots["A"][0] != roots["B"][0]:
+        if len(roots) == 2 and None not in (roots["A"][0], roots["B"][0]) and roots["A"][0] != roots["B"][0]:
             label = memory_kind(netlist, cell_name, prefixes).replace("memory", "block RAM")
             key = (roots["A"][1], roots["B"][1], label, cell_name)
             crossings.setdefault(key, []).append(((cell_name, "CLKA"), (cell_name, "CLKB")))

@@ -74,14 +74,30 @@ class Netlist:
         for cell_name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
             for port, bits in cell.get("connections", {}).items():
-                if len(bits) != 1 or isinstance(bits[0], str):
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, str):
+                        continue
+                    # Vector ports of a synthesized netlist become DO0, DO1 and so on
+                    pin = port if len(bits) == 1 else f"{port}{index}"
+                    self.pin_net[(cell_name, pin)] = bit
+                    if directions.get(port) == "output":
+                        self.driver[bit] = (cell_name, pin)
+                    else:
+                        self.sinks.setdefault(bit, []).append((cell_name, pin))
+
+        # Drive the nets of undriven top-level inputs from a port cell, as
+        # in a synthesized netlist, where clocks enter without an I/O cell
+        for name, port in top.get("ports", {}).items():
+            if port.get("direction") != "input":
+                continue
+            for index, bit in enumerate(port.get("bits", [])):
+                if isinstance(bit, str) or bit in self.driver:
                     continue
-                bit = bits[0]
-                self.pin_net[(cell_name, port)] = bit
-                if directions.get(port) == "output":
-                    self.driver[bit] = (cell_name, port)
-                else:
-                    self.sinks.setdefault(bit, []).append((cell_name, port))
+                cell_name = f"$port${name}[{index}]"
+                self.cells[cell_name] = {"type": "PORT", "attributes": {}, "port_directions": {"O": "output"},
+                                         "connections": {"O": [bit]}}
+                self.driver[bit] = (cell_name, "O")
+                self.pin_net[(cell_name, "O")] = bit
 
     def location(self, cell_name):
         bel = self.cells[cell_name].get("attributes", {}).get("NEXTPNR_BEL", "")

@@ -121,10 +121,16 @@ def read_log(path):
     return final, no_paths, dropped, constrained, finished, hold_violations
 
 
+NETLISTS = {}
+
+
 def untimed_sinks(outdir, name):
     """Cell pins a constrained but untimed clock reaches, None if it reaches registers."""
     from hold_check import Netlist
-    netlist = Netlist(os.path.join(outdir, "routed.json"))
+    path = os.path.join(outdir, "routed.json")
+    if path not in NETLISTS:
+        NETLISTS[path] = Netlist(path)
+    netlist = NETLISTS[path]
     bits = [bit for bit, net in netlist.net_name.items() if base_net_name(net) == name]
     sinks = set()
     stack = list(bits)

@@ -210,6 +210,13 @@ def cdc_tests(root):
     print(f"    doctored: {line}", flush=True)
     expect("doctored gray skew", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
            r"u_big\.u_wr2rd .*NOT BOUNDED")
+    out = build(root, "cdc_sync")
+    synthesized = os.path.join(root, "cdc_sync_synth")
+    os.makedirs(synthesized, exist_ok=True)
+    expect("synthesized netlist", script("cdc_check.py", synthesized, "--netlist", os.path.join(out, "synth.json"),
+                                         "--lpf", lpf("cdc_sync")), 1, synthesized, "cdc.out",
+           r"\A(?=[\s\S]*pulse_sync\s+u_pulse)(?=[\s\S]*async_fifo memory read\s+u_small)"
+           r"(?=[\s\S]*not bounded \(no SDF\))")
     out = copy_run(root, "cdc_sync", "cdc_sync_no_sdf")
     os.remove(os.path.join(out, "routed.sdf"))
     expect("crossings without SDF", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
