@@ -143,3 +143,23 @@ $(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.p
 	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed 1 \
 	  --json $< --pre-pack $(LINK_BUILD)/timing/$*.py --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
 	  > /dev/null 2>&1 || true
+
+# The transmitter alone on several seeds side by side (make -j3), one line
+# per seed. It fails when a seed misses a clock or a report is incomplete.
+LINK_SEEDS ?= 1 2 3
+
+link-timing-seeds: SHELL := /bin/bash
+link-timing-seeds: $(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/timing/link_tx.seed$(seed).rpt)
+	@status=0; for seed in $(LINK_SEEDS); do \
+	  rpt=$(LINK_BUILD)/timing/link_tx.seed$$seed.rpt; \
+	  grep -q "Program finished normally" $$rpt || { echo "link-timing-seeds: seed $$seed did not finish"; status=1; continue; }; \
+	  line=$$(grep "Max frequency for clock" $$rpt | tail -2 | sed -E "s/.*clock +'([a-z_]+)': ([0-9.]+ MHz) \((PASS|FAIL).*/\1 \2 \3/" | tr '\n' ' '); \
+	  echo "link-timing-seeds: link_tx seed $$seed: $$line"; \
+	  [ $$(grep "Max frequency for clock" $$rpt | tail -2 | grep -c "PASS at") -eq 2 ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "link-timing-seeds: target missed"; exit 1; fi; echo "link-timing-seeds: met on every seed"
+
+$(LINK_BUILD)/timing/link_tx.seed%.rpt: $(LINK_BUILD)/timing/link_tx.json $(LINK_BUILD)/timing/link_tx.py
+	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
+	  --json $< --pre-pack $(LINK_BUILD)/timing/link_tx.py --log $@ --report $(LINK_BUILD)/timing/link_tx.seed$*.json \
+	  > /dev/null 2>&1 || true
