@@ -20,14 +20,11 @@ Link format
 Lanes and bytes
 ~~~~~~~~~~~~~~~
 
-Every link direction has two LVDS data pairs at 600 Mb/s and a forwarded
-300 MHz clock. Each pair carries one nibble per 150 MHz cycle, so a link moves
-one byte per cycle (1.2 Gb/s). Bits [3:0] of a byte travel on data pair 0 and
-bits [7:4] on data pair 1, bit 0 of each nibble first. The clock-to-data
-relationship at the pins is given in the timing budgets.
-
-A side that has nothing to send in data mode sends the idle byte. The sync
-byte starts every frame.
+Every link direction has two LVDS data pairs and a forwarded clock, and moves
+one byte per 150 MHz cycle. Bits [3:0] of a byte travel on data pair 0 and
+bits [7:4] on data pair 1, bit 0 of each nibble first. The pair rates and the
+clock-to-data relationship at the pins are given in the interface description
+and the timing budgets.
 
 =========  =====  ============================================
 Byte       Value  Use
@@ -40,6 +37,14 @@ TS2 A, B   0x3C,  alignment bytes of the TS2 training word
 Locked     0xF0   lock state byte of TS2, receiver locked
 Unlocked   0x0F   lock state byte of TS2, receiver not locked
 =========  =====  ============================================
+
+A side that has nothing to send in data mode sends idle bytes. Because 0xC3
+also occurs in TS2, a receiver takes 0xC3 as the sync byte of a frame only
+when the byte before it was an idle byte, the last CRC byte of a frame, or
+the last byte of a complete TS1 or TS2 word received between frames. A
+transmitter therefore sends at least one idle byte between its last training
+word and its first frame. Once a sync byte is accepted, the next 35 bytes are
+the frame, whatever they contain.
 
 Frames
 ~~~~~~
@@ -79,7 +84,9 @@ BA continue   0x12   FPGA to radio     further bitmap bits of that station
 Retry list    0x13   FPGA to radio     up to two retry list entries
 ============  =====  ================  ===================================
 
-A type that is not listed for the receiving direction is a framing error.
+A type byte with none of the eight values is a framing error. The FPGA's
+receiver accepts all eight types from the radio, and the window unit discards
+a frame of a type sent only by the FPGA and counts it in CR_FRAMING_ERR.
 
 Status records
 ~~~~~~~~~~~~~~
@@ -200,7 +207,7 @@ Bits         Field       Meaning
 [15:8]       FIFO level  records in the sender's receive FIFO for this link
 [47:16]      CRC errors  frames received with a bad CRC
 [79:48]      frames      CRC-good frames received
-[111:80]     overflow    records lost to a full receive FIFO
+[111:80]     overflow    frames lost to a full receive FIFO
 [255:112]    reserved
 ===========  ==========  ===================================================
 
@@ -211,79 +218,90 @@ A link status frame is CRC-good, so it serves as a lock report during training.
 Training
 ~~~~~~~~
 
-A side in training sends TS1 and TS2 alternately, each eight bytes long and
-never broken:
+A side in training sends TS1 and TS2 alternately, TS1 first. Each word is
+eight bytes long and never broken:
 
-====  =====================================================
-Word  Bytes in the order sent
-====  =====================================================
-TS1   11 11 11 11 11 11 11 11
-TS2   3C C3 3C C3 3C C3 L ~L
-====  =====================================================
+=========================  ==========================
+Word                       Bytes in the order sent
+=========================  ==========================
+TS1                        11 11 11 11 11 11 11 11
+TS2, receiver locked       3C C3 3C C3 F0 0F 3C C3
+TS2, receiver not locked   3C C3 3C C3 0F F0 3C C3
+=========================  ==========================
 
-L is 0xF0 when the sender's receiver is locked and 0x0F when it is not, and
-~L is its complement. L is taken at the start of each TS2. A received TS2 is
-good when its first six bytes are as shown, L is 0xF0 or 0x0F and the last
-byte is the complement of L. Training is the same on both sides, so the radio
-follows the rules below exactly as the FPGA does.
+Byte 4 of TS2 is the state of the sender's own receiver, taken when the word
+starts, and byte 5 is its complement. A received TS2 counts only when all
+eight bytes match one of the two words. Training is the same on both sides,
+so the radio follows the rules below exactly as the FPGA does.
 
 The receiver locks in three steps:
 
-1. Nibble alignment, each pair on its own. A pair is aligned when it delivers
-   eight consecutive nibbles of 0x1 (one TS1 word). If it has not done so
-   within 32 cycles, the receiver pulses the bit slip of that pair's gearing
-   once, discards 8 cycles and looks again. It keeps slipping until the pair
-   is aligned.
-2. Byte alignment and lane deskew. With both pairs aligned, the receiver
-   forms bytes from pair 0 (low nibble) and pair 1 (high nibble) with pair 1
-   delayed by one cycle, not delayed, or advanced by one cycle. It tries each
-   setting for 32 cycles and keeps the first one under which a good TS2
-   arrives. If no setting gives one, it returns to step 1.
-3. Lock. The receiver is locked after 4 consecutive good TS2 words under the
-   same setting. A TS2 that is not good before then returns it to step 2.
+1. Lane alignment, each data pair on its own. When a lane delivers six equal
+   one-hot nibbles in a row, it is aligned if the nibble is 0x1. Otherwise the
+   receiver pulses the bit slip of that lane's gearing once and ignores the
+   next 15 nibbles of the lane before it looks again. Only TS1 gives such runs,
+   and at most three slips bring a lane to 0x1.
+2. Lane deskew. With both lanes aligned, the receiver looks for TS2 on three
+   byte streams at once, formed from lane 0 (low nibble) and lane 1 (high
+   nibble) with lane 1 taken one cycle early, aligned, or one cycle late. The
+   stream of the first TS2 found is kept. If no TS2 arrives within 1,023
+   cycles, the receiver returns to step 1 with both lanes.
+3. Lock. The receiver is locked when four TS2 words have arrived on the kept
+   stream, each exactly 16 bytes after the one before. A TS2 missing 16 bytes
+   after the previous one returns the receiver to step 2.
 
-A locked receiver parses idle bytes, frames and training words. It loses lock
-after 4 consecutive errors, and at once when its receive clock is lost. An
-error is a frame with a bad CRC or a framing error. Each frame that is CRC-good
-and each good training word clears the error run. A framing error is any of
-the following, counted once, after which the receiver looks for a frame or a
-training word from the next byte on:
+A locked receiver parses idle bytes, frames and training words. It loses
+lock when any of these happens:
 
-* a byte between frames that is not idle, sync, 0x11 or 0x3C,
-* a type byte that is not valid for the direction,
-* a TS1 or TS2 word that is not good.
+* four frames in a row end with a bad CRC, or with a good CRC and an unknown
+  type. A CRC-good frame of a known type ends the run.
+* 16 framing errors fall in one interval of 256 cycles. The intervals follow
+  each other from the cycle of lock, so they do not slide.
+* its receive clock is lost (Link loss, flush and retrain).
 
-A frame with a bad CRC is dropped whole (36 bytes) and counted in CR_CRC_ERR.
-A receiver that loses lock goes back to step 1.
+A framing error is a byte between frames that is not idle, sync or one of
+the training bytes 0x11, 0x3C, 0xF0 and 0x0F, or a CRC-good frame of an
+unknown type. Note that a sync byte hit by a bit error leaves the rest of its
+frame as bytes between frames, which usually costs a loss of lock. A frame
+with a bad CRC is dropped whole and counted in CR_CRC_ERR. A receiver that
+loses lock goes back to step 1.
+
+The receiver holds the other side's lock report. It is set by a TS2 that
+reports lock and by any CRC-good frame of a known type, and cleared by a TS2
+that reports no lock and by the loss of the receiver's own lock. A TS2 counts
+here only when its eight bytes all arrived between frames.
 
 Each side has two modes, training and data:
 
 ==========  =========================================  ====================
 Mode        Leaves the mode when                       Goes to
 ==========  =========================================  ====================
-training    its receiver is locked and it receives     data mode
-            a lock report: a good TS2 with L = 0xF0
-            or any CRC-good frame
-data        its receiver loses lock, or it receives a  training
-            good TS2 with L = 0x0F
+training    at the end of a training word, its         data mode
+            receiver is locked and the other side's
+            lock report is held
+data        at a frame boundary, its receiver has      training
+            lost lock or the lock report is cleared
 ==========  =========================================  ====================
 
-The switch takes place at the next word or frame boundary of the sender. In
-data mode a side ignores TS1 words and TS2 words with L = 0xF0, because the
-other side may still be training after this side has seen its lock. A CRC-good
-frame counts as a lock report because the other side sends frames only once it
-is in data mode, where it sends no training words. Returning to training does
-not clear the lock of the receiver.
+In data mode a TS1 word or a TS2 that reports lock changes nothing, because
+the other side may still be training after this side has seen its lock. A
+CRC-good frame counts as a lock report because the other side sends frames
+only once it is in data mode, where it sends no training words. A side that
+enters data mode sends one idle byte and then a link status frame.
 
-A side in data mode sends a link status frame when 1,024 cycles have passed
-since the start of its previous one. Because BA frames go first and an
-exchange's BA stream is at most 80 frames (2,880 cycles), the gap between two
-link status frames never exceeds 1,024 + 36 + 2,880 = 3,940 cycles, within
-the required 4,096. A side in training therefore sees a lock report within
-4,096 cycles of the other side entering data mode.
+A side in data mode chooses its next frame two bytes before that frame's
+sync byte (Framer). It sends a link status frame once 1,024 cycles have
+passed since its previous one started, after any BA frame that is waiting,
+and ahead of any BA frame once 4,000 cycles have passed. An exchange's BA
+stream is at most 80 frames (2,880 cycles), so at the specified load the gap
+between two link status frames is at most 1,024 + 36 + 2,880 = 3,940 cycles
+and the second rule never splits a BA stream. Under any load the gap is at
+most 4,000 + 36 = 4,036 cycles. A side in training therefore sees a lock
+report within 4,096 cycles of the other side entering data mode.
 
 Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
-described in Link loss, flush and retrain.
+described in Link loss, flush and retrain. This includes an exit on the
+other side's report of no lock while the receiver itself stays locked.
 
 Window record
 -------------
@@ -355,7 +373,10 @@ Position p of SN s is ``s mod 1024``, held in row ``1 + p / 256``, bit
    beyond the window end. One with ``offset >= 2048`` is stale and ignored.
 2. If any set bit is beyond the window end, let s_max be the most advanced of
    them. The window moves to ``WinStart' = s_max - W + 1``. The jump is
-   ``J = d(WinStart', WinStart)``.
+   ``J = d(WinStart', WinStart)``. Because s_max is less than 2,048 ahead of
+   WinStart, J is at most ``2048 - W`` (1,024 for a window of 1,024, 1,984
+   for a window of 64). A larger jump would need an SN 2,048 or more ahead,
+   which is stale.
 3. Every position that enters the window is cleared before any bit of the
    record is set: the SNs from ``WinStart + W`` to ``WinStart' + W - 1``, at
    most W of them (all of ``WinStart'`` to ``WinStart' + W - 1`` when
