@@ -504,14 +504,32 @@ Handle lock
 
 An operation locks its handle from its grant at S0 until its last row write
 at S6, and S0 grants no other operation for a locked handle. Operations for
-other handles are granted every cycle. A record that touches several rows
-(clears of entering positions, initialization of attempt counts) is planned at
-S2 and expanded into at most five row operations. The first replaces the
-granted operation, and the others are inserted at S0 ahead of every requester
-in the following cycles, under the same lock. A recipient record needs at most
-four. An originator record needs five only when its initialization spans
-every count row, because count 255 lies in row 4. A BA read is expanded the
-same way, up to five row reads, and returns one consistent window.
+other handles are granted every cycle. The lock is released at the end of
+the cycle of the last S6 write, so S0 can grant the next operation for the
+handle in the following cycle. The tag and header read at S1 and the row
+read at S3 see only the writes of earlier cycles.
+
+A record that touches several rows is planned at S2 and expanded into at
+most five row operations. The first replaces the granted operation, and the
+others are inserted at S0 in the cycles after the first leaves S2, ahead of
+every requester and under the same lock:
+
+==================  =======================================================
+Operation           Row operations
+==================  =======================================================
+recipient record    the row of its bitmap, and a clear of each further
+                    row that the entering positions span, at most four in
+                    all
+originator record   the count row of its attempted SNs, if it has any,
+                    then row 1. When it raises
+                    the high-water SN across count rows, the other count
+                    rows of the initialized range come first, at most four
+                    count rows and row 1 in all.
+BA read             the bitmap rows that hold its length from WinStart,
+                    five for 1,024 bits, returned as one consistent window
+fill install        the eight rows of the line
+eviction read       the eight rows of the line
+==================  =======================================================
 
 A record is therefore atomic. No requester can see the window between a
 record's header update and its last row write, and no operation reads a row
@@ -521,11 +539,28 @@ The lock replaces the row and header forwarding of the plan, in which an
 operation read the newest row and hot header from stages S4 to S6 through a
 forwarding mux. Forwarding kept single-row operations correct, but other
 requesters could be granted between a record's header update and its row
-clears, and read positions that the record was about to clear as still set. The mux also sat in the
-S5 to S6 loop that limits the engine clock. The next operation for the handle can be granted 7 cycles after a
-single-row operation and ``8 + n`` cycles after one of n row operations (13
-for five). The specified load keeps records for one window at least 13 cycles
-apart (Load and budgets), so the lock never holds a radio back at that load.
+clears, and read positions that the record was about to clear as still set.
+The mux also sat in the S5 to S6 loop that limits the engine clock. The next
+operation for the handle can be granted 7 cycles after a single-row
+operation and ``8 + n`` cycles after one of n row operations (13 for five).
+The specified load keeps records for one window at least 13 cycles apart
+(Load and budgets), so the lock never holds a radio back at that load.
+
+Requesters
+~~~~~~~~~~
+
+Every requester holds its request at S0 unchanged until it is granted. A
+requester can have several requests in flight, but a window unit has at most
+one record per handle in flight. A record for a handle that already has a
+record of the same window unit in the pipeline waits for that record's
+response, and parks behind it if the response is "miss" (RS_MISS). Without
+this rule a second record presented while the first was in flight could be
+granted after the first one's miss and fill but before the woken first one,
+and the window would receive the two out of arrival order.
+
+A requester parks a record on RS_MISS and reissues it only after a later wake
+for its handle. Because of the lock, every wake for a handle comes after the
+miss response of any operation on that handle, so no wake is lost.
 
 Where two requests for one window or resource can meet, the interface
 description gives the outcome.
@@ -553,37 +588,52 @@ leaving    its rows are being copied into a write-back entry
 =========  ===========================================  ====================
 From       Event                                        To
 =========  ===========================================  ====================
-invalid    chosen for a miss                            filling
-clean      chosen as victim for a miss                  filling
-dirty      chosen as victim for a miss                  leaving
+invalid    chosen for a miss or a protect               filling
+clean      chosen as victim                             filling
+dirty      chosen as victim                             leaving
 leaving    last of the eight rows copied                filling
 filling    fill installed from SDRAM                    clean
 filling    fill served from a write-back entry          dirty
 clean      an operation changes the line                dirty
-dirty      written back by the flush walk, and it       clean
-           stays cached
-clean,     flushed, used by the flushed radio alone     invalid
-dirty
+dirty      flushed, shared with another radio           clean
+dirty      flushed, used by the flushed radio alone     leaving
+leaving    last row copied for the flush                invalid
+clean      flushed, used by the flushed radio alone     invalid
 =========  ===========================================  ====================
 
-A victim is an invalid way if the set has one, otherwise the pseudo-LRU choice
-among the clean and dirty ways whose protection count is zero. A way is never
-chosen while a write-back entry for its own handle exists. A miss whose set
-has no possible victim waits in the line engine until one of the set's fills
-completes.
+Where a record is applied
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record for a handle is applied to a valid (clean or dirty) line of the
+handle, in a way or in the overflow store, if there is one. Otherwise it is
+merged into the write-back entry that holds the handle, if that entry takes
+merges (Write-back and merge). Otherwise it is answered "miss" (RS_MISS).
 
 Misses and the miss queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A record that misses is answered "miss" (RS_MISS) after the cache has
-requested its fill, or found one already under way. The window unit parks it
-in its miss queue of 8 entries. Later records of that radio for the same
-handle park behind it, in order. Records for other handles go ahead. The
-cache sends a wake for the handle when its line becomes valid or when a
-write-back entry that refused merges is freed, and the window unit then
-reissues the parked records of that handle in order. A reissued record can
-miss again, and is parked again in its place. Only while the miss queue is
-full does the window unit stop reading its receive FIFO.
+A record that misses is answered RS_MISS after the cache has requested its
+fill, or found one already under way. A fill is requested only for a handle
+that has no location in its set, so a record that misses on a filling line
+parks without a new request. The window unit parks the record in its miss
+queue of 8 entries. Later records of that radio for the same handle park
+behind it, in order. Records for other handles go ahead. The cache sends a
+wake for the handle when its line becomes valid or when a write-back entry
+that refused merges is freed, and the window unit then reissues the parked
+records of that handle in order. A reissued record can miss again, and is
+parked again in its place. Only while the miss queue is full does the window
+unit stop reading its receive FIFO.
+
+Victims
+~~~~~~~
+
+A victim is an invalid way if the set has one, otherwise the pseudo-LRU choice
+among the clean and dirty ways whose protection count is zero. A dirty way is
+never chosen while a write-back entry for its own handle exists, and only
+when a write-back entry is free. The victim is chosen and its eviction reads
+run as one locked sequence. A miss or a protect that finds no victim keeps
+its request pending in the line engine, which tries again later, at the
+latest when one of the set's fills completes.
 
 Fills and priorities
 ~~~~~~~~~~~~~~~~~~~~
@@ -592,44 +642,56 @@ There are four fill entries and four write-back entries. The SDRAM controller
 serves demand fills first, then write-backs in the order they were issued,
 then prefetch fills. At most four prefetch fills are in flight. When all four
 fill entries hold prefetch fills, a demand fill takes the first entry that is
-freed, which costs it no more than the transfer in progress. A prefetch and a
-demand fill for one handle are one fill, which keeps the priority of the
-request that started it.
+freed, which costs it no more than the transfer in progress.
+
+A fill from SDRAM is sent as a demand fill when a parked record waits for its
+handle at the time its command is sent, and as a prefetch fill otherwise. It
+is not upgraded later, so a record can wait for a prefetch fill (Load and
+budgets, Record waiting for a prefetch fill). A handle never has two fills.
 
 A completed fill is installed at the highest S0 priority, eight row writes
-under the handle lock. Rows with an uncorrectable error are installed as read,
-and the window is marked bad.
+under the handle lock. The line becomes valid at the last row write, where
+the wake for the handle is asserted. Rows with an uncorrectable error are
+installed as read, and the window is marked bad.
 
 Write-back and merge
 ~~~~~~~~~~~~~~~~~~~~
 
 At any time exactly one copy of a window takes updates: its cache way, a
-write-back entry, or the table.
+write-back entry, or the table. A write-back entry holds one handle, and a
+handle has at most one write-back entry.
 
 1. A dirty victim is copied row by row into a free write-back entry under the
    handle lock, and its way is then reserved for the new handle. The write
    command is sent after all eight rows are in the entry.
-2. A record for a handle whose line sits in a write-back entry is applied to
-   the entry (a merge, CG_MERGES).
-3. A merge after the write command was issued sets the entry's
-   merged-after-issue bit. When the completion returns with the bit set, the
-   whole line is written again (CG_REWRITES). An entry is rewritten at most
-   once. From the issue of its rewrite the entry takes no merges, and records
-   for its handle are answered "miss" and park until the rewrite completes and
-   frees the entry. Their wake then leads to a normal fill from the table.
-4. A fill for a handle that sits in a write-back entry is served from the
-   entry, never from SDRAM. The way is installed dirty, the entry takes no
-   further merges, and a rewrite it still owes is cancelled, because the way
-   will be written back itself. Records for the handle park until the way is
-   valid.
-5. The entry is freed by the completion of its last write.
+2. The entry takes merges from the end of its eviction reads until a fill is
+   served from it or its rewrite is issued. A record for its handle is then
+   applied to the entry (a merge, CG_MERGES).
+3. The SDRAM controller writes the table with the entry as it is during the
+   burst, so a merge after the write command was issued may be missed by the
+   burst. Such a merge sets the entry's merged-after-issue bit.
+4. At the write completion, an entry with merged-after-issue set that still
+   takes merges issues exactly one rewrite of the whole line (CG_REWRITES)
+   and takes no merges after that. Every other completion frees the entry and
+   asserts the wake for its handle.
+5. A fill for a handle that sits in a write-back entry is served from the
+   entry, never from SDRAM, and the way is installed dirty. If the entry's
+   write command has not been issued, the entry is freed at once and the
+   write is dropped. If the write is in flight, the entry takes no further
+   merges and is freed by its completion with no rewrite, because the way,
+   installed dirty, now owns the window. Records for the handle park until
+   the way is valid.
+6. No fill is served from an entry whose rewrite was issued. Records for its
+   handle park without a fill request, are woken when the completion frees
+   the entry, and then miss and get a fill from the table.
 
-When the flush walk writes back a line that stays cached, its entry is a copy
-only. It takes no merges, because the way still takes the updates.
+When the flush walk copies a line that stays cached, its entry takes no
+merges, because the way still takes the updates.
 
-Rule 3 bounds the time an entry can be held. Without it, four windows that
+Rule 4 bounds the time an entry can be held. Without it, four windows that
 keep receiving records could hold all four entries forever, and no other
-dirty line could leave.
+dirty line could leave. The rule of one entry per handle keeps an older
+entry's rewrite from reaching the table after a newer entry's write.
 
 Protection
 ~~~~~~~~~~
@@ -639,14 +701,25 @@ that name it. A trigger schedule raises the count of every window it names by
 one (and prefetches the windows that miss), and the end or abort of the
 exchange lowers it again. A line is evicted only while its count is zero.
 
-At most three ways of a set have a non-zero count, so a miss can always choose
-a victim once its set's fills complete. A window that would be the fourth goes
-to the overflow store, which holds 16 lines and is searched by handle at S2
-(CG_OVF_INSTALLS). When the overflow store is full, or a count would pass 8,
-the protect is refused, the window stays as it was, and CG_UNPROTECTED counts
-the event. The trigger tracker lowers a count only for the protects that
-succeeded. A window in the overflow store whose count returns to zero leaves
-it the way an eviction does.
+The count is held with the line from the protect on, also while the line is
+filling. At most three ways of a set have a non-zero count, so a miss can
+always choose a victim once its set's fills complete. A protect for a handle
+with no location reserves one at once:
+
+* the way, if it is free or holds an unprotected line that can be evicted
+  now,
+* a line of the overflow store, if the set already has three protected ways.
+  The store holds 16 lines and is searched by handle at S2
+  (CG_OVF_INSTALLS).
+* none, if the overflow store is full. The protect is refused (RS_NOROOM),
+  the window stays unprotected, CG_UNPROTECTED counts the event and no
+  unprotect follows.
+
+A protect that finds none of these waits in the line engine. A protect that
+would take a count past 8 is refused in the same way as one that finds the
+overflow store full. The trigger tracker lowers a count only for the protects
+that succeeded. An overflow store line whose count falls to zero leaves the
+store. It is written back if dirty and is not moved into a way.
 
 A window named by two open exchanges therefore stays protected until both are
 answered or aborted.
@@ -754,8 +827,8 @@ When the sdram_clk domain leaves reset, the controller:
 4. loads the mode register (BA 00, A 0x033) and waits tMRD,
 5. starts its refresh timer and accepts commands from the engine.
 
-During its reset, CS# is high, CKE is low and DQ is not driven. Until step 5
-the command FIFO from the engine is not read.
+Until step 5 the command FIFO from the engine is not read. The pins during
+the reset are given in the interface description.
 
 Exchanges, block acks and retries
 ---------------------------------
@@ -978,31 +1051,40 @@ Link loss, flush and retrain
 
 A link drops when its side of the FPGA leaves data mode, for any of the
 reasons in Training, when its receive clock is lost, or when a reset takes
-either direction of the link down. The link supervisor declares a receive
-clock lost when it has seen no edge of it for 64 engine cycles (0.71 us), and
-releases the receive domain from reset once the clock has run again for 1,024
-engine cycles (11.4 us). A drop of radio r has these effects, while the other
-three links run on without a stall:
+either direction of the link down. Each receive domain inverts a toggle every
+8 of its cycles, and the link supervisor watches it in the engine clock. The
+receive clock is lost when no toggle has arrived for 64 engine cycles
+(0.71 us), and present again after 32 toggles in a row, none more than 64
+engine cycles after the one before. A drop of radio r has these effects,
+while the other three links run on without a stall:
 
-1. CR_LINK_DROP counts the drop. A frame partly received is dropped and
-   counted in CR_PARTIAL_DROP. Records that were complete and CRC-checked
-   before the drop are applied.
-2. The receive FIFO is reset as a pair. The engine side reads up to the last
-   write pointer it has synchronized, resets its read pointer, and only then
-   releases the receive side, which starts writing at zero.
-3. The open exchanges of radio r are aborted (CR_ABORT_TIME). The BA and retry
-   queues are emptied after the frame on the wire, and each retry entry
-   discarded counts in CR_RETRY_DROP.
-4. The flush walk visits every cached and overflow line. It writes back each
-   dirty line whose link mask includes r, and invalidates each line whose link
-   mask is r alone, after its write-back. Lines that other radios also use stay
-   cached, clean. The walk has the lowest S0 priority, uses at most two
-   write-back entries, and starts a write-back only when no fill is waiting at
-   the SDRAM controller, so that the other radios' misses go first.
-5. The link trains again. Records that arrive once it is back in data mode are
-   applied as usual, also while the walk is still running.
+1. CR_LINK_DROP counts the drop, and the open exchanges of radio r are
+   aborted (CR_ABORT_TIME). The BA and retry queues are emptied after the
+   frame on the wire, and each retry entry discarded counts in CR_RETRY_DROP.
+2. The receive FIFO is reset as a pair. The engine side keeps the last write
+   pointer it has synchronized, and the receive side is held in reset. A frame
+   partly received is dropped and counted in CR_PARTIAL_DROP. The engine side
+   reads every record up to the kept pointer, so records that were complete
+   and CRC-checked before the drop are applied, and then resets its read
+   pointer.
+3. The flush walk visits every cached and overflow line, and waits at a line
+   that is filling. A dirty line used by radio r alone is evicted: it is
+   written back and then invalidated. A dirty line shared with another radio
+   is copied into a write-back entry that takes no merges, and stays cached,
+   clean, still taking records. A clean line used by r alone is invalidated.
+   A line used by r alone that is still protected is handled once its count
+   is zero, which follows from the abort of r's exchanges. The walk has the
+   lowest S0 priority, uses at most two write-back entries, and starts a
+   write-back only when no fill is waiting at the SDRAM controller, so that
+   the other radios' misses go first.
+4. When the walk has finished and the receive clock is present, the receive
+   side is released. It starts writing at record 0 and restarts lane
+   alignment, and the link trains again.
 
-The host's flush radio command runs step 4 alone.
+A receive clock lost while the link is still in training holds and releases
+the receive side in the same way, without a drop count, abort or flush walk.
+
+The host's flush radio command runs step 3 alone.
 
 Resets
 ~~~~~~
@@ -1017,7 +1099,7 @@ takes a whole transfer or holds ready low, and never takes part of one.
 Reset alone    Outcome
 =============  ==============================================================
 rx_clk r       Link r drops as above. The receiver ignores its pins, and after
-               the release it restarts nibble alignment.
+               the release it restarts lane alignment.
 tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
                held at a constant level, so the radios lose lock too. After
                the release both transmitters start in training.
@@ -1030,8 +1112,8 @@ engine_clk     Every engine state is lost: cached and overflow lines (dirty
                keeps refreshing. The host port drops requests. After the
                release the table can hold older versions of windows, so the
                host must open every window again.
-sdram_clk      The controller stops, with CS# high and CKE low, and runs its
-               initialization after the release. The engine keeps its fill and
+sdram_clk      The controller stops, with its pins as the interface description
+               gives them, and runs its initialization after the release. The engine keeps its fill and
                write-back entries, reissues every command that had no
                completion, and goes on applying records to cached lines while
                misses wait. The table keeps its contents if the reset and the
