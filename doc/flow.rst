@@ -5,9 +5,10 @@ The design is synthesized by Yosys (``read_slang`` and ``synth_ecp5
 -nowidelut``) and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F,
 speed grade 8, CABGA381. Every place-and-route run leaves its files in one
 folder, and four scripts in ``flow/`` judge that folder: a timing summary, a
-hold check, a clock crossing check and a placement picture. nextpnr alone
-times only the register paths inside each clock at their maximum delay, so the
-hold and crossing checks fill the gaps that a release must close.
+hold check, a clock crossing check and a placement picture. nextpnr times the
+register paths inside each clock at their maximum delay and checks hold only
+between clocks it sees as related, so the hold and crossing checks fill the
+gaps that a release must close.
 
 Running the flow
 ----------------
@@ -63,7 +64,9 @@ The run folder holds these files:
      - ``flow/placement_png.py``
      - the placement by unit
 
-Run the checks in this order, so that the summary takes in their results::
+The hold and crossing checks need ``routed.sdf``, so the place-and-route
+command must include ``--sdf``. Run the checks in this order, so that the
+summary takes in their results::
 
    python3 flow/hold_check.py build/pnr/seed1
    python3 flow/cdc_check.py build/pnr/seed1
@@ -116,12 +119,14 @@ end cell and the top-level unit they are in. Paths between two clocks are
 marked, because nextpnr reports their delay but does not check them. Last, it
 takes in ``hold_report.txt`` and ``cdc_report.txt`` where they exist and says
 plainly when they do not. A report older than ``routed.json`` belongs to an
-earlier run and stops the summary with exit code 2. It ends with ``result: met`` only when every clock
-passes and every check that was run passes, otherwise with ``result: missed``.
+earlier run and stops the summary with exit code 2. The summary ends with
+``result: met`` only when every clock passes and every check that was run
+passes, otherwise with ``result: missed``.
 
 What it does not cover: the summary shows nextpnr's own setup analysis, which
 is single-corner, gives the primary and edge clock trees zero delay, leaves
-pad paths unconstrained and ignores every path between two clocks.
+pad paths unconstrained and does not check a path between two clocks that it
+sees as unrelated.
 
 Hold check
 ----------
@@ -129,11 +134,11 @@ Hold check
 ``hold_check.py <folder>`` checks every register-to-register path inside one
 clock for hold, from the minimum delays of ``routed.sdf`` and the connections
 and placement of ``routed.json``. Registers are the slice flip-flops, the
-write ports of LUT RAM and both ports of every DP16KD, each with the hold
-figure that the SDF gives for the pin.
+write ports of LUT RAM, both ports of every DP16KD and the fabric pins of the
+I/O logic, each with the hold figure that the SDF gives for the pin.
 
 The clock of a register pin is traced back from its clock net through DCCA,
-DCSC, ECLKSYNCB and edge clock buffers and through single-input LUTs to its
+ECLKSYNCB and edge clock buffers and through single-input LUTs to its
 root: an input pin, a PLL output, a divider output or a register. Two pins with
 the same root are one clock. The trace keeps every interconnect and cell delay
 on the way, so a clock that reaches some registers through fabric routing or
@@ -165,17 +170,17 @@ skews between two sinks of one network in different tiles:
      - 0.15
 
 Both are estimates that must be replaced by the device data sheet's clock
-skew figures; they are set in ``hold_check.py``. Two sinks in one tile share
+skew figures. They are set in ``hold_check.py``. Two sinks in one tile share
 their branch and get no skew. When the capture register hangs on a network
 that the launch register does not, the insertion delay of that network
 decides the slack, and no figure for it exists. The check reports such a path
 as ``unbounded`` and fails. The opposite case, launch on the network and
 capture on fabric, is safe to take with zero insertion delay.
 
-Note that nextpnr's own hold analysis covers only paths between related
-clocks, and on the ``hold_skew`` test design it flags the path from the late
-fabric clock back to the primary clock (at -0.02 ns) while it misses the real
-hazard in the other direction. The hold check finds that hazard at -3.6 ns.
+Note that nextpnr 0.11 does report some hold violations. On the
+``hold_skew`` test design it flags only the path from the late fabric clock
+back to the primary clock (at -0.02 ns) and misses the real hazard in the
+other direction, which the hold check finds at -3.6 ns.
 
 What it does not cover:
 
@@ -245,8 +250,8 @@ that a pointer is gray coded, that pulses into ``pulse_sync`` are four
 destination cycles apart, that resets are released in order, or that the
 pointer protocol of a dual-clock block RAM really guards its data. It does not
 see that ``gear_sync`` stops the edge clock around the release of the
-gearing reset. It treats every pair of roots as unrelated, so a path between CLKOP and CLKOS of one PLL
-needs a synchronizer or is reported. Paths from and to pins are outside it and
+gearing reset. It treats every pair of roots as unrelated, so a path between
+CLKOP and CLKOS of one PLL needs a synchronizer or is reported. Paths from and to pins are outside it and
 are covered by the interface timing budgets.
 
 Placement picture
@@ -264,8 +269,8 @@ Tests
 -----
 
 ``make flow-test`` runs ``flow/tests/run_tests.py``. It synthesizes and places
-the small designs in ``flow/tests/designs/`` with the heap placer (the static
-placer was seen to hang on a tiny design), runs each script and fails unless
+the small designs in ``flow/tests/designs/`` with nextpnr's default heap
+placer, runs each script and fails unless
 every result is the expected one. Doctored copies of a run are made in their
 own folders.
 
@@ -320,7 +325,26 @@ own folders.
      - ``cdc_sync``, and a missing netlist
      - 600 by 600 PNG under 100 kB, exit 2 without a netlist
 
-``make flow-scale`` adds a replicated datapath of about 50,000 LUTs and
-31,000 flip-flops (``scale.sv``) and checks that the hold and crossing checks
-finish within three minutes on it. It stays outside CI because nextpnr needs
-about half an hour for the design.
+``make flow-scale`` adds a replicated datapath (``scale.sv``) and checks that
+the hold and crossing checks finish within three minutes on it. It stays
+outside CI because nextpnr needs about a quarter of an hour for the design.
+One run gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - nextpnr, heap placer, one core
+     - 14 min
+     - 53,432 LUTs and carries, 31,200 flip-flops, clock at 243.8 MHz
+   * - ``hold_check.py``
+     - 18 s, 1.1 GB
+     - 40,560 endpoints, worst slack 0.102 ns
+   * - ``cdc_check.py``
+     - 16 s, 0.9 GB
+     - no crossing
+   * - ``timing_summary.py``, ``placement_png.py``
+     - 0.1 s, 2.5 s
+     - met, 5 kB picture
