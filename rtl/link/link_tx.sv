@@ -274,11 +274,11 @@ module link_tx
   always_comb begin
     pick        = 1'b1;
     pick_source = SRC_STATUS;
-    if (status_urgent)      pick_source = SRC_STATUS;
+    if (status_urgent)     pick_source = SRC_STATUS;
     else if (ba_queued)    pick_source = SRC_BA;
-    else if (status_due)    pick_source = SRC_STATUS;
+    else if (status_due)   pick_source = SRC_STATUS;
     else if (retry_queued) pick_source = SRC_RETRY;
-    else                    pick = 1'b0;
+    else                   pick = 1'b0;
   end
 
   logic decide;
@@ -287,34 +287,32 @@ module link_tx
   assign decide = state == TX_IDLE || (state == TX_FRAME && pos == 6'd34);
   assign start  = decide && !leave && pick;
 
-  // Queue reads. Read data leaves the block RAM output register two cycles
-  // after the read, and the read controls come from flip-flops, so each
-  // read is set up one cycle ahead. Word 1 is read in the cycle after the
-  // decision and word k at byte 4k-1. Word 0 is read speculatively in every
-  // cycle in which a queue holds a frame and its own frame in progress does
-  // not need the held data (from the cycle after the decision to byte 28),
-  // so it is there two cycles after any decision. Byte 28 is held as well
-  // because the slot released at byte 27 must not be read before the queue
-  // shows whether the next one is there, to avoid reading a slot while the
-  // engine side writes it.
-  logic       sched_ba, sched_retry;
-  logic [2:0] sched_word;
+  // Set up each queue read one cycle ahead, so that the block RAM controls
+  // come from flip-flops. Read data leaves the output register two cycles
+  // after the read. Word 1 is read in the cycle after the decision and word
+  // k at byte 4k-1. Word 0 is needed two cycles after the decision, so a
+  // queue that holds a frame reads its word 0 in every cycle in which its
+  // own frame does not need the held data (the cycle after the decision to
+  // byte 28). Byte 28 is held too, because at byte 27 the queue still shows
+  // the slot it releases, while the engine side may be writing the next.
+  logic       next_read_ba, next_read_retry;
+  logic [2:0] next_read_word;
   logic       hold_ba, hold_retry;
   source_e    hold_source;
   logic       hold_any;
 
   always_comb begin
-    sched_ba    = 1'b0;
-    sched_retry = 1'b0;
-    sched_word  = 3'd0;
+    next_read_ba    = 1'b0;
+    next_read_retry = 1'b0;
+    next_read_word  = 3'd0;
     if (start) begin
-      sched_ba    = pick_source == SRC_BA;
-      sched_retry = pick_source == SRC_RETRY;
-      sched_word  = 3'd1;
+      next_read_ba    = pick_source == SRC_BA;
+      next_read_retry = pick_source == SRC_RETRY;
+      next_read_word  = 3'd1;
     end else if (state == TX_FRAME && pos[1:0] == 2'd2 && pos >= 6'd6 && pos <= 6'd26) begin
-      sched_ba    = source == SRC_BA;
-      sched_retry = source == SRC_RETRY;
-      sched_word  = 3'(pos[5:2] + 4'd1);
+      next_read_ba    = source == SRC_BA;
+      next_read_retry = source == SRC_RETRY;
+      next_read_word  = 3'(pos[5:2] + 4'd1);
     end
   end
 
@@ -340,10 +338,10 @@ module link_tx
       retry_rd_en   <= 1'b0;
       retry_rd_word <= '0;
     end else begin
-      ba_rd_en      <= sched_ba || (!hold_ba && ba_avail && state != TX_TRAIN);
-      ba_rd_word    <= sched_ba ? sched_word : 3'd0;
-      retry_rd_en   <= sched_retry || (!hold_retry && retry_avail && state != TX_TRAIN);
-      retry_rd_word <= sched_retry ? sched_word : 3'd0;
+      ba_rd_en      <= next_read_ba || (!hold_ba && ba_avail && state != TX_TRAIN);
+      ba_rd_word    <= next_read_ba ? next_read_word : 3'd0;
+      retry_rd_en   <= next_read_retry || (!hold_retry && retry_avail && state != TX_TRAIN);
+      retry_rd_word <= next_read_retry ? next_read_word : 3'd0;
     end
   end
 

@@ -38,10 +38,15 @@ in progress does not need the held read data. A queue counts as holding a
 frame one cycle after it shows one, which is when that read starts. The
 critical path is now fabric logic of the frame choice, seed 1:
 
-    Info:   clk-to-q  0.40  0.40 Source leave_LUT4_A_1_Z_..._TRELLIS_FF_Q.Q
-    Info:      logic  0.18  4.53 Source retry_rd_word_TRELLIS_FF_Q_DI_LUT4_Z_1.F
-    Info:      setup  0.00  4.64 Source retry_rd_word_TRELLIS_FF_Q.DI
-    Info: 1.62 ns logic, 3.03 ns routing
+    Info:   clk-to-q  0.40  0.40 Source leave_LUT4_A_1_Z_..._TRELLIS_FF_DI.Q
+    Info:      logic  0.33  2.17 Source $nextpnr_CCU2C_19$CCU2_COMB0.F
+    Info:      logic  0.18  3.69 Source retry_avail_LUT4_D_Z_LUT4_Z_1.F
+    Info:      logic  0.18  4.72 Source retry_rd_word_TRELLIS_FF_Q_DI_LUT4_Z_1.F
+    Info:      setup  0.00  4.84 Source retry_rd_word_TRELLIS_FF_Q.DI
+    Info: 1.67 ns logic, 3.16 ns routing
+
+It runs from the status age compare (a carry chain) through the frame choice
+into the read word register, with 0.16 ns to spare at 200 MHz.
 
 ## Result
 
@@ -49,7 +54,11 @@ critical path is now fabric logic of the frame choice, seed 1:
 |---|---|---|---|---|---|
 | Before | 171.5 / 168.0 / 155.3 MHz | 184.0 / 153.5 / 174.1 MHz | 868 | 999 | 2 |
 | Output register only | 164.6 / 180.0 / 169.9 MHz | 173.1 / 172.4 / 168.9 MHz | 866 | 931 | 2 |
-| Output register, registered read controls | 215.3 / 215.4 / 207.7 MHz | 178.5 / 191.1 / 177.4 MHz | 877 | 941 | 2 |
+| Output register, registered read controls | 206.8 / 216.4 / 211.4 MHz | 194.7 / 195.4 / 191.5 MHz | 877 | 941 | 2 |
+
+The last row is the committed RTL. The same logic before three read-control
+signals were renamed gave 215.3, 215.4 and 207.7 MHz, which shows how much
+the figures move with the mapping alone.
 
 The yosys JSON of `link_tx` holds two DP16KD cells with REGMODE_B OUTREG,
 which the `link-timing` netlist step checks. `link_rx` is unchanged in its
