@@ -616,7 +616,7 @@ A record that misses is answered RS_MISS after the cache has requested its
 fill, or found one already under way. A fill is requested only for a handle
 that has no location in its set, so a record that misses on a filling line
 parks without a new request. The window unit parks the record in its miss
-queue of 8 entries. Later records of that radio for the same handle park
+queue. Later records of that radio for the same handle park
 behind it, in order. Records for other handles go ahead. The cache sends a
 wake for the handle when its line becomes valid or when a write-back entry
 that refused merges is freed, and the window unit then reissues the parked
@@ -638,11 +638,11 @@ latest when one of the set's fills completes.
 Fills and priorities
 ~~~~~~~~~~~~~~~~~~~~
 
-There are four fill entries and four write-back entries. The SDRAM controller
-serves demand fills first, then write-backs in the order they were issued,
-then prefetch fills. At most four prefetch fills are in flight. When all four
-fill entries hold prefetch fills, a demand fill takes the first entry that is
-freed, which costs it no more than the transfer in progress.
+The numbers of fill entries, write-back entries and prefetch fills in flight
+are given in Queues and FIFOs. The SDRAM controller serves demand fills
+first, then write-backs in the order they were issued, then prefetch fills.
+When every fill entry holds a prefetch fill, a demand fill takes the first
+entry that is freed, which costs it no more than the transfer in progress.
 
 A fill from SDRAM is sent as a demand fill when a parked record waits for its
 handle at the time its command is sent, and as a prefetch fill otherwise. It
@@ -709,8 +709,7 @@ with no location reserves one at once:
 * the way, if it is free or holds an unprotected line that can be evicted
   now,
 * a line of the overflow store, if the set already has three protected ways.
-  The store holds 16 lines and is searched by handle at S2
-  (CG_OVF_INSTALLS).
+  The store is searched by handle at S2 (CG_OVF_INSTALLS).
 * none, if the overflow store is full. The protect is refused (RS_NOROOM),
   the window stays unprotected, CG_UNPROTECTED counts the event and no
   unprotect follows.
@@ -899,7 +898,8 @@ because a fill takes longer than the stream allows. The builder starts a
 station only while its BA queue holds at most 4 frames, so that four builders
 starting together share the pipeline and every stream stays ahead of its link.
 When the last station's frames are queued, the exchange is answered and its
-protects are released. Each BA frame queued counts in CR_BA_FRAMES.
+protects are released. Each BA frame counts in CR_BA_FRAMES when the
+transmitter starts it.
 
 CR_LATE_BA counts an exchange whose first BA frame is queued more than 120
 engine cycles after the frame that ended it was read from the receive FIFO.
@@ -912,24 +912,30 @@ Retry list
 An applied originator record with a non-empty retry mask or drop mask makes a
 retry list entry for each, the retry entry first. The window unit packs
 entries two to a frame in the order the records completed. An entry that has
-waited 64 engine cycles without a partner is sent alone. Each frame queued
-counts in CR_RETRY_FRAMES. A frame that finds the retry queue full (64 frames)
-is dropped, and CR_RETRY_DROP counts each entry in it.
+waited 64 engine cycles without a partner is sent alone. Each frame counts
+in CR_RETRY_FRAMES when the transmitter starts it. A frame that finds the
+retry queue full is dropped, and CR_RETRY_DROP counts each entry in it.
 
 Framer
 ~~~~~~
 
-At every frame boundary the transmitter sends, in this order of priority:
+The transmitter chooses each frame two bytes before its sync byte, and in
+data mode sends, in this order of priority:
 
-1. the next frame of the BA queue,
-2. a link status frame, if one is due,
-3. the next frame of the retry queue,
-4. idle bytes.
+1. a link status frame, if 4,000 cycles have passed since the previous one
+   started,
+2. the next frame of the BA queue,
+3. a link status frame, if 1,024 cycles have passed since the previous one
+   started,
+4. the next frame of the retry queue,
+5. idle bytes.
 
-A frame, once started, is never broken, so a BA waits at most one frame time
-(36 cycles, 240 ns). Because of the builder's run-ahead, the frames of an
-exchange follow each other with no idle byte between them, from the first
-station frame to the frame of the last station.
+A frame, once started, is never broken. At the specified load the first rule
+never applies (Training), so the first BA frame of an exchange waits at most
+for the frame in progress and the frame already chosen after it. Because of
+the builder's run-ahead, the frames of an exchange follow each other with no
+idle byte or other frame between them, from the first station frame to the
+frame of the last station.
 
 Host port
 ---------
@@ -1011,7 +1017,7 @@ Index  Name             Counts
 =====  ===============  ==================================================
 0      CR_RECORDS       status records applied
 1      CR_CRC_ERR       frames with a bad CRC
-2      CR_FIFO_OVF      records lost to a full receive FIFO
+2      CR_FIFO_OVF      CRC-good frames lost to a full receive FIFO
 3      CR_PARTIAL_DROP  partial frames dropped at a link drop
 4      CR_LATE_BA       exchanges whose BA started late
 5      CR_ABORT_TIME    exchanges aborted by time-out or link drop
@@ -1021,10 +1027,11 @@ Index  Name             Counts
 9      CR_KEY_MISMATCH  records with a wrong AID, TID or role
 10     CR_STALE         stale or out-of-window records
 11     CR_CLOSED        records for a closed or bad window
-12     CR_BA_FRAMES     BA frames queued
-13     CR_RETRY_FRAMES  retry frames queued
+12     CR_BA_FRAMES     BA frames sent
+13     CR_RETRY_FRAMES  retry frames sent
 14     CR_TRIGGERS      trigger schedules accepted
-15     CR_FRAMING_ERR   framing errors and invalid schedules
+15     CR_FRAMING_ERR   framing errors, invalid schedules and frames of an
+                        FPGA-to-radio type
 64     CG_HITS          operations that found their window cached
 65     CG_MISSES        operations answered "miss"
 66     CG_EVICTIONS     lines evicted
@@ -1045,6 +1052,12 @@ Index  Name             Counts
 
 A frame received with a bad CRC while the receive FIFO is full counts only in
 CR_CRC_ERR. CR_FIFO_OVF can only count if the specified load is exceeded.
+
+The receiver passes framing errors to the engine at most once every 8 receive
+cycles, and holds at most 63 that wait. CR_FRAMING_ERR therefore falls short
+of the errors received when more than 63 wait, which takes a link that locks
+and loses lock again within a few hundred cycles over and over, and by the
+errors still waiting when the receive clock stops.
 
 Link loss, flush and retrain
 ----------------------------
@@ -1193,7 +1206,7 @@ total                                              134.9 MB/s (90 %)
 =================================================  =============
 
 During one BA stream (80 frames, 19.2 us) retry frames queue at 2 M/s, so the
-retry queue holds at most 39 frames of its 64. They drain at about 2 M
+retry queue holds at most 39 frames. They drain at about 2 M
 frames/s before the next exchange.
 
 SDRAM
@@ -1220,26 +1233,46 @@ total                                                           10.7 us
 Prefetch fills never go ahead of a demand fill, apart from the one in
 progress, and flush write-backs wait for every fill.
 
+Record waiting for a prefetch fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill keeps the kind it was sent with (Fills and priorities), so a record
+that parks on a prefetch fill waits at most for:
+
+==============================================================  ========
+Item                                                            Time
+==============================================================  ========
+the transfer in progress                                        0.62 us
+a burst of 8 demand fills, each with the write-back of its      9.84 us
+victim
+one rewrite of each of the four write-back entries              2.46 us
+3 prefetch fills ahead, each with the write-back of its victim  3.69 us
+its own victim's write-back and its fill                        1.23 us
+install and reissue of the parked record, 20 cycles             0.22 us
+total                                                           18.1 us
+==============================================================  ========
+
 Receive FIFO
 ~~~~~~~~~~~~
 
 The receive FIFO fills only while its radio's miss queue is full, for at most
-the wait of the oldest parked record (10.7 us), in which 43 records arrive at
+the wait of the oldest parked record (18.1 us), in which 73 records arrive at
 4 M/s. With up to 8 more that arrive while records wait for their S0 grant,
-the FIFO holds at most 51 of its 128 records.
+the FIFO holds at most 81 of the 129 records it can store (Queues and FIFOs).
 
 Response deadline
 ~~~~~~~~~~~~~~~~~
 
-The chain below counts from the first byte of the last record, so it also
-holds when the deadline is taken from the record's last bit.
+The chain below counts from the last bit of the last record at the input
+pins to the first bit of the first BA frame at the output pins. The steps in
+the link units and the transmit queue are counted from their RTL.
 
 =============================================================  ======  ========
 Step                                                           Cycles  Time
 =============================================================  ======  ========
-last record on the input pins, 36 bytes                        36 rx   240 ns
-input gearing, deskew, CRC check, write pointer published      6 rx    40 ns
-FIFO crossing, synchronizer and registered read                4 eng   44 ns
+input gearing, alignment, CRC check, write pointer published   8 rx    53 ns
+FIFO crossing, synchronizer, read of four words into the       10 eng  111 ns
+output register
 window unit decode                                             2 eng   22 ns
 wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
 other builders (15), three other window units (15), the
@@ -1247,18 +1280,25 @@ handle lock (13)
 record through S0 to S6, five row operations                   11 eng  122 ns
 tracker sees the completion and starts the builder             2 eng   22 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
-BA read of the header and two rows, shift, frame queued        12 eng  133 ns
+BA read of the header and two rows, shift, frame handed over   12 eng  133 ns
+frame written into the BA queue, eight words                   8 eng   89 ns
 BA queue crossing                                              5 tx    33 ns
-framer waits for the frame in progress                         36 tx   240 ns
+framer ends the frame in progress and the frame chosen after   38 tx   253 ns
+it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.75 us
+total                                                                  1.69 us
 =============================================================  ======  ========
 
-The engine's part, from decode to the queued frame, is 101 cycles. The
-CR_LATE_BA threshold of 120 cycles leaves 624 ns for the parts outside the
-engine, within 2 us. A station of 1,024 bits needs at most about 60 cycles
-(0.67 us) to read and queue, while the 4 frames that the builder keeps ahead
-take 0.96 us to send, so the stream has no gap.
+The engine's part, from decode to the frame handed to the transmitter, is
+101 cycles. The CR_LATE_BA threshold of 120 cycles (1,333 ns) leaves 667 ns
+for the parts outside it, which take 566 ns, so an exchange that is not
+counted late meets 2 us. Counted from the first byte of the last record, the
+chain is 240 ns longer and still within 2 us.
+
+Once the queue has dropped to 4 frames (0.96 us of link time), the builder
+delivers the first frame of the next station within 44 cycles (0.49 us), and
+each later frame of that station every 9 cycles (100 ns), faster than the
+link sends them (240 ns), so the stream has no gap.
 
 Queues and FIFOs
 ~~~~~~~~~~~~~~~~
@@ -1266,20 +1306,31 @@ Queues and FIFOs
 =================================  =======================  ===============
 Queue                              Depth                    Worst use
 =================================  =======================  ===============
-receive FIFO, per radio            128 records (512 x 72)   51 records
+receive FIFO, per radio            128 records (512 x 72)   81 records
+                                   and the output register
+                                   holding one more: 129
 miss queue, per radio              8 records                full stops the
                                                             FIFO reads
-BA queue, per radio                16 frames                9 frames
+BA queue, per radio                64 frames                9 frames
 retry queue, per radio             64 frames                39 frames
 exchange slots, per radio          2                        2
 fill entries                       4
 write-back entries                 4
 prefetch fills in flight           4
 overflow store                     16 lines
-SDRAM commands and completions     16 each                  8
+SDRAM command FIFO                 8 commands               8
+SDRAM completion FIFO              8 completions            8
 host requests waiting              2 frames of 1,518 bytes
 host responses waiting             2 frames of 1,518 bytes
 =================================  =======================  ===============
+
+The command FIFO from the line engine to the SDRAM subsystem has one place
+per fill entry and write-back entry. A fill entry has at most one command
+outstanding, and a write-back entry at most one (its write or its rewrite),
+so a push never waits. With fewer places, a write completion that needs a
+rewrite can wait at the head of a full completion FIFO for room in the
+command FIFO, while the command FIFO holds a fill that the controller cannot
+complete, and both sides stop.
 
 Resources
 ~~~~~~~~~
