@@ -47,19 +47,19 @@ Port                       Dir    Width  Standard   Use
 
 The design uses internal clocks that do not appear at a port: the
 150 MHz receive clocks (the forwarded clock divided by two), the 150 MHz
-transmit clocks and 300 MHz edge clocks of each side, and the 90 MHz engine
-clock. At the boundary a link is timed by its 300 MHz clock alone.
+transmit clock of each side, the 300 MHz transmit edge clock of each bank,
+and the 90 MHz engine clock. Their sources are given in the pin, clock and
+reset plan. At the boundary a link is timed by its 300 MHz clock alone.
 
 Radio links
 -----------
 
-Each direction of a link has one clock pair and two data pairs. Data changes
-on both edges of the 300 MHz clock, so each pair carries 600 Mb/s. Pair
-``rx_d[0]`` (and ``tx_d[0]``) carries bits [3:0] of each byte and pair 1 bits
-[7:4], bit 0 first. The receiver does not rely on the phase of the byte or
-nibble boundary against the clock, because training finds it with bit slip and
-lane deskew. The frame format, training words and lock rules are in the
-specification, Link format.
+Each direction of a link has one clock pair and two data pairs, and data
+changes on both edges of the clock. Which bits of a byte each pair carries,
+the frame format, the training words and the lock rules are in the
+specification, Link format. The receiver does not rely on the phase of the
+byte or nibble boundary against the clock, because training finds it with
+bit slip and lane deskew.
 
 The FPGA transmit clock and data of one side (radios 0 and 1 on the left,
 2 and 3 on the right) come from that side's PLL. The phase of the 150 MHz
@@ -70,13 +70,16 @@ a constant level. After the release the transmitter sends training words.
 SDRAM
 -----
 
-The controller drives a 128 Mbit x32 SDR SDRAM with the commands NOP, ACTIVE,
-READ, WRITE, PRECHARGE (one bank, or all with A10 high), AUTO REFRESH and LOAD
-MODE REGISTER. It never uses BURST TERMINATE or self refresh. ``sdram_clk`` is
-the controller's clock sent out through an output register pair, so commands
-and write data are launched on the controller's clock. Burst length, CAS
-latency, timing parameters, address mapping and the power-up sequence are in
-the specification, Table in SDRAM.
+The controller drives the SDRAM of the specification (Table in SDRAM) with
+the commands NOP, ACTIVE, READ, WRITE, PRECHARGE (one bank, or all with A10
+high), AUTO REFRESH and LOAD MODE REGISTER. It never uses BURST TERMINATE or
+self refresh. Commands, addresses and write data are launched from I/O
+registers on the controller's clock. ``sdram_clk`` is driven by an output
+register pair from a second output of the SDRAM PLL, which lags the
+controller's clock so that the SDRAM samples them near the middle of their
+valid time. The phase and the read capture are given in the timing budgets
+(SDRAM at 133.33 MHz). Burst length, CAS latency, timing parameters, address
+mapping and the power-up sequence are in the specification, Table in SDRAM.
 
 While sdram_clk is in reset, ``sdram_cs_n`` is high, ``sdram_cke`` low,
 ``sdram_dqm`` high, and ``sdram_dq`` is not driven.
@@ -115,6 +118,10 @@ accept both. In every case each record is applied exactly once.
 =================================  =========================================
 Requests                           Outcome
 =================================  =========================================
+two records of one radio for one   Applied in arrival order. The window
+window                             unit presents the second only after the
+                                   first one's response, and parks it
+                                   behind the first if that one missed.
 records from two radios for one    Applied one after the other in the order
 window                             of their S0 grants, which is free. Each
                                    sees the window left by the other.
@@ -133,11 +140,13 @@ a record and its line's fill       The record is answered "miss", waits in
                                    fill has been installed. Only one fill
                                    runs per handle. A fill from a write-back
                                    entry carries every merge made into the
-                                   entry.
+                                   entry, and no record is merged into the
+                                   entry after it.
 a host close and a record          S0 grant order, free as seen from the
-                                   pins (Ordering). A record granted before
-                                   the close is applied, and one granted
-                                   after it is counted in CR_CLOSED.
+                                   pins (specification, Ordering). A record
+                                   granted before the close is applied, and
+                                   one granted after it is counted in
+                                   CR_CLOSED.
 a BA read and a record             The BA shows the window either before or
                                    after the record, never partly updated.
                                    The record that ended the exchange, and
@@ -150,12 +159,19 @@ a flush and a miss                 A demand or prefetch fill goes before any
                                    invalidated the line, the miss fills it
                                    again from the table, which holds every
                                    update. A miss for a line the walk is
-                                   writing back is served from the
-                                   write-back entry.
-a prefetch and a demand fill for   One fill serves both. It keeps the
-one handle                         priority of the request that started it,
-                                   and the demand record is applied after
-                                   the install.
+                                   evicting is served from the write-back
+                                   entry.
+a flush and a record for a shared  The line is copied into a write-back
+dirty line                         entry and stays cached. The record is
+                                   applied to the way, before or after the
+                                   copy (free), and the table receives it
+                                   with the line's next write-back.
+a prefetch and a demand fill for   One fill serves both. Its priority at the
+one handle                         SDRAM is fixed when its command is sent:
+                                   demand if a record was parked for the
+                                   handle at that time, prefetch otherwise.
+                                   The demand record is applied after the
+                                   install.
 two schedules naming one window    The window's protection count holds both,
                                    so it stays protected until the second
                                    exchange is answered or aborted. Each

@@ -803,7 +803,10 @@ latency 3, burst writes. A line is nine back-to-back bursts of 8 words in one
 open row. A fill issues ACTIVE, then READ every 8 cycles from cycle 3, and
 receives words 0 to 71 in cycles 6 to 77. A write-back issues ACTIVE, then
 WRITE every 8 cycles from cycle 3 with its data in cycles 3 to 74, and
-precharges no earlier than cycle 76. Every transfer closes its row, either
+precharges no earlier than cycle 76. These are cycles of the clock at the
+SDRAM pins. The controller drives every command through its I/O registers
+and registers each read word some cycles after the SDRAM drives it, as the
+timing budgets give (SDRAM at 133.33 MHz, Read latency). Every transfer closes its row, either
 with PRECHARGE or with auto precharge on its last burst. The next transfer may
 activate another bank while the current one is still moving data. DQ is idle
 for at least one cycle between read data and write data. A transfer takes
@@ -940,8 +943,8 @@ frame of the last station.
 Host port
 ---------
 
-The host processor is connected MAC to MAC over RGMII at 1000 Mb/s, with no
-PHY and no MDIO. The host port accepts every frame of EtherType 0x88B5 whatever
+The host processor is connected over RGMII as the interface description
+gives (Host port). The host port accepts every frame of EtherType 0x88B5 whatever
 its destination address. A request frame carries a list of register
 operations, and each good request gets exactly one response frame. All
 multi-byte fields are big-endian. Offsets count from the first byte of the
