@@ -8,6 +8,9 @@ architecture and the specification now carry, and the test or run that is to
 show it fixed. Changes to the architecture made later are checked the same
 way. A test case is named by its file in ``tests/cases``, and a run by its
 record in ``runs``. "Not yet built" means that the file does not exist yet.
+"Known miss" means that the case exists but is listed among the expected
+failures of the testbench, because the top level is not integrated yet and
+the case runs on the behavioural stand-in, which tests no design.
 
 Plan review
 -----------
@@ -40,7 +43,9 @@ Plan review
        The FIFO is reset as a pair by handshake: the engine drains, resets
        its side, then releases the receive side.
      - ``tests/cases/link_drop_midframe.case`` and
-       ``tests/cases/link_drop_midtrigger.case``, not yet built
+       ``tests/cases/link_drop_midtrigger.case``, known misses. The link
+       unit testbench (link units, Verification, cases 3 and 5) passes a
+       drop in mid-frame with the pair reset.
    * - DR-03
      - Each end keeps training until the other reports lock in a status
        frame, which neither may send while training, so no link ever comes
@@ -48,7 +53,8 @@ Plan review
      - high
      - Training is symmetric, and the TS2 training word carries the sender's
        lock state.
-     - ``tests/cases/training_order.case``, not yet built
+     - ``tests/cases/training_order.case``, known miss. The link unit
+       testbench passes both ends starting untrained (case 1).
    * - DR-04
      - A 1,024-position recipient window at WinStart 200 has position 200
        set. A record at base SN 1280 moves WinStart to 257 and writes row 2
@@ -59,7 +65,12 @@ Plan review
        with one clear operation for each further row the range spans.
        Originator windows use 256 positions and initialize a position when
        the high-water SN passes it.
-     - ``tests/cases/window_jumps.case``, not yet built
+     - ``tests/cases/window_jumps.case``, known miss: jumps of 1, 63, 64,
+       255, 256, 1,023 and 1,024 positions, 1,984 in a window of 64, and SN
+       wrap. A jump of 2,047 cannot occur, because the largest jump is
+       ``2048 - W`` (specification, Window rules), so the case sends one and
+       expects a stale record. The reference model's unit tests cover the
+       farthest accepted SN and the first stale one.
    * - DR-05
      - The record that closes an exchange fails its CRC. The exchange keeps
        its slot and its protection forever, and after a second such loss the
@@ -68,7 +79,7 @@ Plan review
      - An exchange is aborted and counted after the abort interval without a
        record, or when a later exchange supersedes it, and its protection is
        released.
-     - ``tests/cases/closing_record_corrupt.case``, not yet built
+     - ``tests/cases/closing_record_corrupt.case``, known miss
    * - DR-06
      - An originator record for an uncached window arrives 0.25 us before the
        last record of an exchange. The radio's records stall behind a swap of
@@ -77,15 +88,15 @@ Plan review
      - Each radio has a miss queue of 8 with hit under miss and per-window
        order. Demand fills go before prefetch fills. The BA builder waits
        only for its own exchange's records.
-     - ``tests/cases/deadline_unrelated_misses.case``, not yet built
+     - ``tests/cases/deadline_unrelated_misses.case``, known miss
    * - DR-07
      - The receive FIFO budget counted 8 queued transfers but not the
        prefetch queue. With 64 scheduled misses ahead, a demand miss waits
        about 79 us while 315 records arrive for 128 places.
      - high
      - Demand fills first, at most four prefetch fills in flight, hit under
-       miss. The specification derives a worst demand wait of 10.7 us and a
-       FIFO use of 51 records.
+       miss. The specification derives the worst waits of a parked record
+       and the FIFO use from them (Load and budgets).
      - run record of ``full_recipient`` and ``full_originator`` with FIFO
        high-water marks, not yet built
    * - DR-08
@@ -95,7 +106,7 @@ Plan review
      - high
      - Protected overflow store of 16 lines with a handle CAM. When it is
        full the window stays unprotected and the event is counted.
-     - ``tests/cases/five_in_one_set.case``, not yet built
+     - ``tests/cases/five_in_one_set.case``, known miss
    * - DR-09
      - There was no output link budget. All-originator traffic makes a retry
        frame per record (144 MB/s, 96 % of the link) before any BA, and BA
@@ -121,8 +132,9 @@ Plan review
      - high
      - Exactly one copy takes updates. A fill from e installs the way dirty,
        e takes no more merges, and records wait until the way is valid.
-     - protocol message model, and
-       ``tests/cases/prefetch_during_eviction.case``, not yet built
+     - protocol message model, whose variant without this rule fails
+       (``tests/cases/model_cex_3.txt``), and
+       ``tests/cases/prefetch_during_eviction.case``, known miss
    * - DR-12
      - The engine cannot see which word a 133 MHz burst has reached, so a
        merge into row 1 while word 30 is being written counts as in time and
@@ -130,8 +142,9 @@ Plan review
      - medium
      - Merged-after-issue bit per entry. A completion with the bit set
        writes the whole line again.
-     - protocol message model, and ``tests/cases/evict_race_burst.case``,
-       not yet built
+     - protocol message model, whose variant without the rewrite fails
+       (``tests/cases/model_cex_4.txt``), and
+       ``tests/cases/evict_race_burst.case``, known miss
 
 Second review of the plan
 -------------------------
@@ -153,7 +166,7 @@ Second review of the plan
      - high
      - When a record raises the high-water SN, every position from the old
        value to the new one is initialized, the skipped ones too.
-     - ``tests/cases/orig_hwm_multilink.case``, not yet built
+     - ``tests/cases/orig_hwm_multilink.case``, known miss
    * - R2-2
      - A recipient record that jumps its window updates the header in its
        first row operation and clears the other rows later. A BA read or a
@@ -162,7 +175,9 @@ Second review of the plan
      - high
      - Handle lock from the S0 grant to the last S6 write, with the record's
        row operations inserted at S0 ahead of every requester.
-     - ``tests/cases/record_lock_ba_race.case``, not yet built
+     - protocol pipeline model, whose variant without the lock fails
+       (``tests/cases/model_cex_2.txt``), and
+       ``tests/cases/record_lock_ba_race.case``, known miss
    * - R2-3
      - End B locks first and reports lock in its TS2 words. End A locks
        later, sees B's report and enters data mode at once, before it has
@@ -173,7 +188,8 @@ Second review of the plan
        in data mode sends a link status frame at least every 4,096 cycles.
        In data mode TS2 words that report lock are ignored, and TS2 words
        that report no lock return the side to training.
-     - ``tests/cases/training_order.case``, not yet built
+     - ``tests/cases/training_order.case``, known miss. The link unit
+       testbench passes one side locking first (case 8).
    * - R2-4
      - Four windows that keep receiving records sit in the four write-back
        entries. Each completion finds the merged-after-issue bit set and
@@ -181,7 +197,9 @@ Second review of the plan
      - high
      - One rewrite per entry. From the issue of the rewrite the entry takes
        no merges, and records for its handle park until it is freed.
-     - ``tests/cases/rewrite_livelock.case``, not yet built
+     - protocol message model, whose variant without the rule fails
+       (``tests/cases/model_cex_5.txt``), and
+       ``tests/cases/rewrite_livelock.case``, known miss
    * - R2-5
      - A window is named by two open exchanges. The first is answered and
        clears the single protection bit, so the window can be evicted before
@@ -189,7 +207,7 @@ Second review of the plan
      - high
      - Protection is a count from 0 to 8 in the tags and in the overflow
        store, and eviction happens only at zero.
-     - ``tests/cases/protect_two_exchanges.case``, not yet built
+     - ``tests/cases/protect_two_exchanges.case``, known miss
 
 Architecture change
 -------------------
@@ -215,9 +233,9 @@ Architecture change
        rate on two links, is too close for records of four or five rows. The slot budget was
        recounted with four-slot originator records, unprotects and reissued
        records: 80.8 M of 90 M slots/s.
-     - ``tests/cases/record_lock_ba_race.case`` and
-       ``tests/cases/multilink_window.case``, and the run record of
-       ``full_originator``, not yet built
+     - protocol pipeline model, ``tests/cases/record_lock_ba_race.case``
+       and ``tests/cases/multilink_window.case`` (known misses), and the run
+       record of ``full_originator``, not yet built
 
 Found while writing the specification
 -------------------------------------
@@ -240,8 +258,9 @@ Found while writing the specification
      - Fixed. The attempt counts take rows 4 to 7 with 64 counts each, so
        every position has a place and the 64 counts of one record share a
        row.
-     - ``tests/cases/window_jumps.case`` (SN wrap at 4095 on an originator
-       window), not yet built
+     - ``tests/cases/orig_hwm_multilink.case``, known miss. Its originator
+       windows start at WinStart 4,000, so their SNs pass position 255 and
+       wrap at 4,095.
    * - SP-2
      - All four radios end an exchange at once. BA requesters have fixed
        priority, and each builder could read its whole stream of 80 rows
@@ -259,10 +278,111 @@ Found while writing the specification
      - medium
      - A fill from an entry cancels the rewrite it owes, and a way is not
        chosen as a victim while a write-back entry for its handle exists.
-     - protocol message model, not yet built
+     - not covered. The message model has one write-back entry and cannot
+       show it. The rule of one write-back entry per handle was worked out
+       by hand for four entries (run record of the protocol models, Not
+       checked).
 
 Protocol model findings
 -----------------------
 
-The findings of the protocol models, and the decisions their writer had to
-make, are added here.
+The protocol models and what they leave out are described in the protocol
+models document, and their figures are in the run record
+``runs/2026-12-21-protocol-models.md``. Each counterexample has a case
+description in ``tests/cases``. No runnable ``.case`` file has been written
+for either finding yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - Radio 0 presents a second record for a window while its first is
+       still in the pipeline. The first misses and parks, the fill installs,
+       and the second, presented all along, is granted before the woken
+       first. The window receives radio 0's records out of arrival order.
+     - high
+     - A window unit has at most one record per handle in flight. A record
+       behind an in-flight one of the same handle waits for its response and
+       parks with it on RS_MISS. A requester holds its request at S0 until it
+       is granted. Records for other handles can still be in flight together
+       (specification, Requesters).
+     - pipeline model variant ``cache_pipeline_no_ONE_RECORD_PER_HANDLE``
+       fails, the model with the rule passes. ``tests/cases/model_cex_1.txt``
+       and the run record. The runnable case does not exist yet.
+   * - PM-2
+     - The SDRAM command FIFO has one place fewer than the fill and
+       write-back entries. A write completion that needs a rewrite waits at
+       the head of the full completion FIFO for room in the command FIFO,
+       which holds a fill command that the controller cannot complete. The
+       engine and the SDRAM subsystem wait for each other for ever.
+     - high
+     - The command FIFO has one place per fill and write-back entry, eight
+       in all, and each entry has at most one command outstanding
+       (specification, Queues and FIFOs). The SDRAM subsystem as built has
+       eight places.
+     - message model variant ``cache_messages_CMD_DEPTH_1`` deadlocks, the
+       model with two places for its two entries passes.
+       ``tests/cases/model_cex_6.txt`` and the run record. The runnable case
+       does not exist yet.
+
+Units against the specification
+-------------------------------
+
+These faults were found by reading the RTL of the link units against the
+requirements and the specification. The specification keeps its rule, and
+the fix belongs in the RTL. None of them has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LK-1
+     - The transmitter sends a link status frame ahead of BA frames once
+       4,000 cycles have passed, and after them once 2,048 have passed. A
+       16-station, 1,024-bit BA stream (2,880 cycles) that starts 1,200
+       cycles after the last status frame reaches 4,000 cycles in its middle,
+       so a status frame splits the stream, against the requirement that
+       the contents stream without a gap.
+     - high
+     - Send the status frame that follows BA frames after 1,024 cycles, as
+       the specification's Training and Framer sections give. A stream then
+       starts at most 1,060 cycles after a status frame and ends by 3,940,
+       before the 4,000-cycle rule applies.
+     - not yet covered. The scoreboard's BA stream check looks for idle
+       bytes between the frames of an exchange, not for other frames.
+   * - LK-2
+     - A link drops in the middle of a BA stream. The transmitter has no
+       way to empty its queues except its own reset, which takes down both
+       radios of its side, so after the retrain it sends the rest of the
+       aborted exchange's BA and stale retry entries, uncounted.
+     - medium
+     - Give each transmitter a queue flush for its radio, driven by the
+       supervisor at a drop, and count each retry entry discarded in
+       CR_RETRY_DROP (specification, Link loss, flush and retrain).
+     - ``tests/cases/link_drop_midtrigger.case`` checks that an exchange
+       whose link dropped gets no BA, known miss
+   * - LK-3
+     - The radio's receiver loses lock, and the radio retrains and sends TS2
+       words that report no lock. The FPGA's transmitter returns to
+       training, but its receiver stays locked, and the supervisor, which
+       watches only the receiver's lock and clock, takes no action. The drop
+       is not counted, the radio's exchanges stay open and its lines are not
+       flushed, against the requirement that a radio that loses its link
+       has its windows flushed.
+     - medium
+     - Take a radio down also when its transmitter leaves data mode
+       (``data_mode_e`` falls) after the link was up.
+     - ``tests/cases/training_order.case`` has radio 1's receiver retrain
+       alone, known miss. It does not yet check a drop count or a flush for
+       radio 1, because the counters need the register map.
