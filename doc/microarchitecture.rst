@@ -10,23 +10,34 @@ package is right and this document must be corrected.
 Units and clock domains
 -----------------------
 
+The table lists the modules as they stand in ``rtl``. A unit whose module is
+marked "not yet written" is described here as planned.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Module and folder
+     - Modules (folder)
      - Count
      - Clock
-   * - Top level, I/O cells, PLLs, reset synchronizers
-     - ``lipper_top`` (``rtl/top``), ``lipper_clocks`` and I/O wrappers (``rtl/io``)
+   * - Top level
+     - ``lipper_top`` (``rtl/top``), not yet written
      - 1
      - all
-   * - Link receiver
-     - ``link_rx`` (``rtl/link``)
+   * - PLLs, edge clocks and domain resets
+     - ``lipper_clocks`` (``rtl/io``)
+     - 1
+     - all
+   * - I/O cells and receive gearing start
+     - ``lipper_io``, ``gear_sync`` (``rtl/io``)
+     - 1
+     - all
+   * - Link receiver with its alignment, parser and receive FIFO
+     - ``link_rx``, ``link_rx_align``, ``link_frame_fifo`` (``rtl/link``)
      - 4
      - rx_clk r and engine
    * - Link transmitter with its BA and retry queues
-     - ``link_tx`` (``rtl/link``)
+     - ``link_tx``, ``link_frame_fifo`` (``rtl/link``)
      - 4
      - engine and tx_clk left or right
    * - Link supervisor
@@ -34,33 +45,38 @@ Units and clock domains
      - 1
      - engine
    * - Window unit (record decode, miss queue, retry packing)
-     - ``window_unit`` (``rtl/window``)
+     - ``window_unit`` (``rtl/window``), not yet written
      - 4
      - engine
-   * - Row modify and record planning
-     - ``row_modify``, ``record_plan`` (``rtl/window``), instantiated in the cache pipeline
+   * - Record planning and row modify, instantiated in the cache pipeline
+     - ``record_plan``, ``row_modify``, ``window_pkg`` (``rtl/window``)
      - 1
      - engine
    * - Trigger tracker and BA builder
-     - ``trigger_ba`` (``rtl/window``)
+     - ``trigger_ba`` (``rtl/window``), not yet written
      - 4
      - engine
-   * - Session cache pipeline, tag store, overflow store, write-back entries
-     - ``session_cache`` (``rtl/cache``)
-     - 1
-     - engine
-   * - Prefetch, eviction, fill install, flush walk
-     - ``line_engine`` (``rtl/cache``)
+   * - Session cache pipeline, directory, overflow store, write-back
+       entries, and the line engine (prefetch, eviction, fill install, flush
+       walk)
+     - ``session_cache``, ``cache_arbiter``, ``cache_lut_ram``,
+       ``cache_sdp_ram``, ``cache_pkg`` (``rtl/cache``)
      - 1
      - engine
    * - SDRAM controller, line buffers, ECC
-     - ``sdram_subsystem`` (``rtl/sdram``)
+     - ``sdram_subsystem``, ``sdram_ctrl``, ``sdram_line_ram``,
+       ``sdram_pkg`` (``rtl/sdram``)
      - 1
      - engine and sdram_clk
    * - Host port, register bus, counters, session commands
-     - ``host_port`` (``rtl/host``)
+     - ``host_port`` (``rtl/host``), not yet written
      - 1
      - host_clk and engine
+   * - Synchronizers and clock crossings shared by the units
+     - ``reset_sync``, ``sync_bits``, ``pulse_sync``, ``async_fifo``,
+       ``bram_2clk_outreg`` (``rtl/common``)
+     -
+     -
 
 All engine-side interfaces use valid/ready handshakes. A transfer happens on a
 rising edge of the clock where both are high. Every reset is active low and
@@ -166,30 +182,44 @@ Record path
      - 256
      - frame body
 
+``link_rx`` passes every CRC-good frame of the eight known types, so
 ``window_unit`` takes every frame of its radio. Status records become cache
 requests. Trigger schedules and exchange ends go to ``trigger_ba`` of the same
-radio. Link status frames update the link supervisor's view of the radio.
+radio. Link status frames are dropped, and frames of the types the FPGA sends
+are dropped and counted (specification, Frames).
 
 Cache requests
 --------------
 
 Every requester drives a ``cache_req_t`` with ``req_valid`` and receives
-``req_ready`` when S0 grants it. Responses (``cache_resp_t``) leave S6 on one
-bus shared by all requesters, qualified by ``resp_valid`` and the requester
-number. A requester may have several requests in flight and matches
-responses by tag. Requester numbers and the fixed S0 priority are the
-``REQ_*`` constants of the package.
+``req_ready`` when S0 grants it. It holds the request unchanged until then.
+Responses (``cache_resp_t``) leave S6 on one bus shared by all requesters,
+qualified by ``resp_valid`` and the requester number. Requester numbers and
+the fixed S0 priority are the ``REQ_*`` constants of the package.
+
+A requester may have several requests in flight and matches responses by
+tag, but a window unit has at most one record per handle in flight. It holds
+a record for a handle that already has one in the pipeline until that
+record's response, and parks it behind that record on ``RS_MISS``. Without
+this, a record presented while an earlier one of its handle missed could be
+granted before the woken earlier one (specification, Requesters).
+
+The pipeline follows the decisions of the protocol models document, which
+the specification states as rules: the handle lock, where a record is
+applied, the victim and eviction sequence, the fill kinds, the write-back
+entry rules and the protection count.
 
 Handle lock
 ~~~~~~~~~~~
 
 An operation locks its handle from its grant in S0 until its last row write
-in S6. S0 grants no other operation for a locked handle. Operations for other
-handles are granted every cycle. Because of the lock, no operation can read a
-row or a header that an older operation of the same handle has yet to write,
-so the pipeline needs no row or header forwarding. The cost is a gap of about
-seven cycles between two operations for one handle, against at least eleven
-cycles between records of one window at the specified rates.
+in S6, and the lock is released at the end of that cycle. S0 grants no other
+operation for a locked handle. Operations for other handles are granted every
+cycle. Because of the lock, no operation can read a row or a header that an
+older operation of the same handle has yet to write, so the pipeline needs no
+row or header forwarding. The gap it puts between two operations for one
+handle, and the load that keeps it from holding a radio back, are given in
+the specification (Handle lock, Load and budgets).
 
 Record expansion
 ~~~~~~~~~~~~~~~~
@@ -197,14 +227,18 @@ Record expansion
 A record is granted as one operation. In S2 the pipeline reads the hot header
 of the hit way and plans the record (``record_plan``): which rows it touches,
 the new WinStart and high-water SN, and the ranges of positions to clear or
-initialize in each row. The first row operation replaces the granted one, and
-the remaining row operations (at most three) are inserted at S0 ahead of all
-requesters in the following cycles. They carry their own parameters, so no
-later operation depends on a header that is not yet written. The lock covers
-the whole sequence.
+initialize in each row. The plan has up to five row operations
+(``MAX_ROW_OPS``). The first replaces the granted one, and the others are
+inserted at S0 ahead of all requesters in the cycles after the first leaves
+S2. They carry their own parameters, so no later operation depends on a
+header that is not yet written. The lock covers the whole sequence.
 
-For an originator record the attempt-count rows come first and row 1 last.
-The attempt-count operations compute the drop mask in S5 and pass it in a
+A recipient record has its own bitmap row and a clear of each further row
+that the entering positions span, at most four rows. An originator record has
+the count row of its attempted SNs and row 1. When it raises the high-water
+SN across count rows, the count rows of the initialized range are added, up
+to all four, so it has at most five operations. The count rows come first and
+row 1 last. The count operations compute the drop mask in S5 and pass it in a
 record context register to the row 1 operation, which sets the acknowledged
 bits, marks dropped positions done and runs the hole search that moves
 WinStart. The response of the last operation carries the retry and drop masks.
@@ -214,8 +248,10 @@ BA reads
 
 ``OP_BA_READ`` is expanded like a record. It returns the hot header and then
 the bitmap rows that hold the ``len_code`` positions from WinStart, in order
-and under one lock, so that the BA builder sees one consistent window. Each
-response carries its number (``seq``) and ``last`` marks the final one.
+and under one lock, so that the BA builder sees one consistent window. A
+1,024-bit read from a WinStart that is not on a row boundary takes five rows,
+because the first and last positions share a row. Each response carries its
+number (``seq``) and ``last`` marks the final one.
 
 Misses and wakes
 ~~~~~~~~~~~~~~~~
@@ -223,38 +259,56 @@ Misses and wakes
 A record or fetch that misses gets ``RS_MISS``. The cache has by then requested
 the fill, or one is already under way. The requester parks the record and
 reissues it after ``wake_valid`` with its handle (``wake_handle``), which the
-cache asserts when a line for the handle becomes valid or a write-back entry
-that refused merges is freed. Because of the handle lock the wake always
+cache asserts at the last row write of a fill install, and when a write-back
+entry that refused merges is freed. Because of the handle lock the wake always
 follows the miss response. A reissued record can miss again, and is parked
 again.
 
 Engine to SDRAM
 ---------------
 
-``line_engine`` sends ``sdram_cmd_t`` commands and receives ``sdram_cpl_t``
-completions. Row data crosses through the line buffers of
-``sdram_subsystem``:
+The line engine in ``session_cache`` sends ``sdram_cmd_t`` commands and
+receives ``sdram_cpl_t`` completions, and row data crosses through the line
+buffers of ``sdram_subsystem``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Port of ``sdram_subsystem``
      - Direction
      - Meaning
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd``
+     - in, out, in
+     - one command, not ready while a write-back row is being written
+   * - ``cpl_valid``, ``cpl``, ``cpl_ecc_corrected``, ``cpl_ecc_uncorrectable``
+     - out
+     - one completion, with the ECC result of a fill. The engine takes it in
+       the cycle it is shown.
    * - ``wb_row_valid``, ``wb_row_ready``, ``wb_row_entry`` (2), ``wb_row_index`` (3), ``wb_row_data`` (256)
-     - in
+     - in, out, in, in, in
      - one row of a write-back line, check bytes are generated inside
-   * - ``fill_row_req``, ``fill_row_entry``, ``fill_row_index``
-     - in
+   * - ``fill_row_req``, ``fill_row_ready``, ``fill_row_entry``, ``fill_row_index``
+     - in, out, in, in
      - read one row of a filled line
    * - ``fill_row_valid``, ``fill_row_data`` (256), ``fill_row_corrected``, ``fill_row_uncorrectable``
      - out
      - the corrected row and its ECC result
+   * - ``init_done``
+     - out
+     - SDRAM initialization finished
+   * - ``evt_ecc_corr``, ``evt_ecc_uncorr``
+     - out
+     - counter events
 
 A write-back command is sent only after its eight rows were accepted. A fill
 entry is read only after its completion. The subsystem serves demand fills
 first, then write-backs, then prefetch fills, and executes write-backs in
 command order.
+
+The command FIFO has one place per fill and write-back entry, eight in all,
+and each entry keeps at most one command outstanding, so the line engine
+never waits to push one. A shorter FIFO can deadlock a rewrite against a
+fill (design review, PM-2). The completion FIFO also has eight places.
 
 Counters
 --------
