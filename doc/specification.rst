@@ -723,6 +723,20 @@ store. It is written back if dirty and is not moved into a way.
 A window named by two open exchanges therefore stays protected until both are
 answered or aborted.
 
+Checked by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of this section, Handle lock and Requesters were checked with two
+models at the smallest size at which requests collide (protocol models
+document). The models do not cover two write-back or fill entries holding
+one handle, the order of writes between entries, more than one handle in the
+pipeline, originator records, ECC errors and bad windows, host session
+commands, the limit on prefetch fills in flight, resets, or a link drop of a
+radio that shares every line it uses. They show that quiescence can always be
+reached, not that the hardware reaches it, so a woken record can in the model
+lose its line to another window's fill again and again. These points are left
+to the unit testbenches and the cases of the top-level testbench.
+
 ECC
 ~~~
 
@@ -904,10 +918,11 @@ When the last station's frames are queued, the exchange is answered and its
 protects are released. Each BA frame counts in CR_BA_FRAMES when the
 transmitter starts it.
 
-CR_LATE_BA counts an exchange whose first BA frame is queued more than 120
-engine cycles after the frame that ended it was read from the receive FIFO.
-Past that point the first frame can reach the pins later than 2 us after the
-ending record (see Load and budgets).
+CR_LATE_BA counts an exchange whose first BA frame is handed to the
+transmitter more than 120 engine cycles after the frame that ended it was
+read from the receive FIFO. Within that threshold the first frame reaches
+the pins within 2 us of the ending record (Load and budgets, Response
+deadline).
 
 Retry list
 ~~~~~~~~~~
@@ -1293,9 +1308,9 @@ total                                                                  1.69 us
 =============================================================  ======  ========
 
 The engine's part, from decode to the frame handed to the transmitter, is
-101 cycles. The CR_LATE_BA threshold of 120 cycles (1,333 ns) leaves 667 ns
-for the parts outside it, which take 566 ns, so an exchange that is not
-counted late meets 2 us. Counted from the first byte of the last record, the
+101 cycles. The CR_LATE_BA threshold (BA builder) is 1,333 ns and leaves
+667 ns for the parts outside the engine, which take 566 ns, so an exchange
+that is not counted late meets 2 us. Counted from the first byte of the last record, the
 chain is 240 ns longer and still within 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder
