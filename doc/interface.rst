@@ -24,7 +24,7 @@ Port                       Dir    Width  Standard   Use
 ``radio<r>_rx_d``          in     2      LVDS       link data, 600 Mb/s per pair
 ``radio<r>_tx_clk``        out    1      LVDS       forwarded 300 MHz link clock
 ``radio<r>_tx_d``          out    2      LVDS       link data, 600 Mb/s per pair
-``sdram_clk``              out    1      LVCMOS33   133.33 MHz SDRAM clock
+``sdram_clk``              out    1      LVCMOS33   SDRAM clock
 ``sdram_cke``              out    1      LVCMOS33   clock enable
 ``sdram_cs_n``             out    1      LVCMOS33   chip select
 ``sdram_ras_n``            out    1      LVCMOS33   command
@@ -62,8 +62,8 @@ byte or nibble boundary against the clock, because training finds it with
 bit slip and lane deskew.
 
 The FPGA transmit clock and data of one side (radios 0 and 1 on the left,
-2 and 3 on the right) come from that side's PLL. The phase of the 150 MHz
-transmit clock can be stepped over the register bus to center the output
+2 and 3 on the right) come from that side's PLL. The phase of the transmit
+clock can be stepped over the register bus to center the output
 gearing at bring-up. While a transmit domain is in reset its pairs are held at
 a constant level. After the release the transmitter sends training words.
 

@@ -817,18 +817,21 @@ latency 3, burst writes. A line is nine back-to-back bursts of 8 words in one
 open row. A fill issues ACTIVE, then READ every 8 cycles from cycle 3, and
 receives words 0 to 71 in cycles 6 to 77. A write-back issues ACTIVE, then
 WRITE every 8 cycles from cycle 3 with its data in cycles 3 to 74, and
-precharges no earlier than cycle 76. These are cycles of the clock at the
-SDRAM pins. The controller drives every command through its I/O registers
-and registers each read word some cycles after the SDRAM drives it, as the
-timing budgets give (SDRAM at 133.33 MHz, Read latency). Every transfer closes its row, either
+precharges no earlier than cycle 76. Every transfer closes its row, either
 with PRECHARGE or with auto precharge on its last burst. The next transfer may
 activate another bank while the current one is still moving data. DQ is idle
-for at least one cycle between read data and write data. A transfer takes
+for at least one cycle between read data and write data.
+
+These are cycles of the clock at the SDRAM pins. The controller drives every
+command through its I/O registers and registers each read word some cycles
+after the SDRAM drives it, as the timing budgets give (SDRAM at 133.33 MHz,
+Read latency). A transfer takes
 about 82 cycles (615 ns) with its overheads, and a swap (write-back and fill)
 about 1.23 us.
 
-AUTO REFRESH is issued every 1,950 cycles (14.6 us), after the transfer in
-progress, so the longest interval is 1,950 + 82 = 2,032 cycles (15.2 us). All
+AUTO REFRESH is issued at the refresh interval of the table (14.6 us), after
+the transfer in progress, so the longest interval is 1,950 + 82 = 2,032
+cycles (15.2 us). All
 4,096 rows are then refreshed within 60 ms, which leaves 4 ms of the 64 ms
 allowed. Refresh costs under 1 % of the bus.
 
@@ -840,7 +843,7 @@ When the sdram_clk domain leaves reset, the controller:
 1. holds CKE high with NOP commands for 26,667 cycles (200 us),
 2. issues PRECHARGE with A10 high (all banks) and waits tRP,
 3. issues 8 AUTO REFRESH commands, each followed by tRFC,
-4. loads the mode register (BA 00, A 0x033) and waits tMRD,
+4. loads the mode register (BA 00, A as above) and waits tMRD,
 5. starts its refresh timer and accepts commands from the engine.
 
 Until step 5 the command FIFO from the engine is not read. The pins during
@@ -959,10 +962,10 @@ Host port
 ---------
 
 The host processor is connected over RGMII as the interface description
-gives (Host port). The host port accepts every frame of EtherType 0x88B5 whatever
-its destination address. A request frame carries a list of register
-operations, and each good request gets exactly one response frame. All
-multi-byte fields are big-endian. Offsets count from the first byte of the
+gives (Host port). The host port accepts every frame of the EtherType in the
+table below, whatever its destination address. A request frame carries a
+list of register operations, and each good request gets exactly one response
+frame. All multi-byte fields are big-endian. Offsets count from the first byte of the
 destination address:
 
 =============  =====  ======================================================
@@ -992,7 +995,7 @@ Request                                        Result
 =============================================  =====================
 bad FCS                                        dropped, CG_HOST_FCS_ERR
 other EtherType, shorter than 64 or longer     dropped, CG_HOST_BAD
-than 1,518 bytes, N outside 1 to 187, frame
+than 1,518 bytes, N out of range, frame
 too short for N, unknown op code
 arrives while two requests are waiting         dropped, CG_HOST_BAD
 good                                           executed, answered,
