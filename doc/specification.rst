@@ -1135,8 +1135,10 @@ Reset alone    Outcome
 rx_clk r       Link r drops as above. The receiver ignores its pins, and after
                the release it restarts lane alignment.
 tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
-               held at a constant level, so the radios lose lock too. After
-               the release both transmitters start in training.
+               held at a constant level, so the radios lose lock too. The
+               reset empties both transmitters' BA and retry queues, and
+               the retry entries in them are not counted. After the release
+               both transmitters start in training.
 tx_clk_right   The same for radios 2 and 3.
 engine_clk     Every engine state is lost: cached and overflow lines (dirty
                ones included), write-back entries, miss queues, exchanges and
