@@ -93,7 +93,7 @@ module trigger_ba
   endfunction
 
   // Builder hand-off, defined with the builder below
-  logic       build_start, build_done, build_slot;
+  logic       build_start, build_done, build_slot, start_slot;
   logic       build_active;
 
   // Decide the aborts of this cycle
@@ -115,9 +115,9 @@ module trigger_ba
       if (link_down && (x_state[s] == X_OPEN || x_state[s] == X_BUILD)) abort_time[s] = 1'b1;
     end
 
-    // A schedule takes a free slot. It waits while its slot is released:
-    // the open exchange of the same ID, or else the older exchange that is
-    // not being built, is aborted first.
+    // A schedule takes a free slot. Otherwise it waits while a slot is
+    // released: the open exchange of the same ID, or else the older
+    // exchange that is not being built, is aborted first.
     new_slot_hit = '0;
     for (int s = 0; s < 2; s++)
       if (x_state[s] == X_OPEN && x_exch[s] == trig_exch) new_slot_hit[s] = 1'b1;
@@ -125,6 +125,8 @@ module trigger_ba
     else if (new_slot_hit[1])          new_slot = 1'b1;
     else if (x_state[0] == X_FREE)     new_slot = 1'b0;
     else if (x_state[1] == X_FREE)     new_slot = 1'b1;
+    else if (x_state[0] == X_CLOSING)  new_slot = 1'b0;
+    else if (x_state[1] == X_CLOSING)  new_slot = 1'b1;
     else if (x_state[older] == X_OPEN) new_slot = older;
     else                               new_slot = !older;
     if (schedule && !link_down && x_state[new_slot] == X_OPEN) abort_super[new_slot] = 1'b1;
@@ -344,7 +346,7 @@ module trigger_ba
             end
 
         // Start, finish and abort
-        if (build_start && build_slot == 1'(s)) x_state[s] <= X_BUILD;
+        if (build_start && start_slot == 1'(s)) x_state[s] <= X_BUILD;
         if (abort_any[s] || (build_done && build_slot == 1'(s))) begin
           x_state[s]          <= X_CLOSING;
           x_protect_todo[s]   <= '0;
@@ -417,6 +419,7 @@ module trigger_ba
   assign build_active  = b_state != B_IDLE && b_state != B_WAIT;
   assign build_slot    = b_slot;
   assign build_start   = b_state == B_IDLE && ready_to_build != '0 && !e_full;
+  assign start_slot    = !ready_to_build[0];
 
   logic b_owns, b_deadline, b_abort;
   assign b_owns     = job == J_BUILD && job_slot == b_slot;
@@ -569,9 +572,9 @@ module trigger_ba
 
       unique case (b_state)
         B_IDLE: if (build_start) begin
-          b_slot       <= !ready_to_build[0];
-          b_count      <= x_count[!ready_to_build[0]];
-          b_len        <= x_len[!ready_to_build[0]];
+          b_slot       <= start_slot;
+          b_count      <= x_count[start_slot];
+          b_len        <= x_len[start_slot];
           b_present    <= '0;
           b_missing    <= '0;
           b_first_sent <= 1'b0;

@@ -1,0 +1,536 @@
+// Trigger tracker and BA builder testbench with a stub cache
+
+module tb_trigger_ba;
+  import lipper_pkg::*;
+
+  localparam int RADIO = 1;
+  localparam int DRAIN = 22;   // engine cycles per frame on the output link
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  logic                     trig_valid, trig_ready;
+  logic [7:0]               trig_type;
+  logic [BODY_W-1:0]        trig_body;
+  logic                     seen_valid, seen_last, done_valid, done_last;
+  exch_t                    seen_exch, done_exch;
+  exch_t [1:0]              query_exch;
+  logic [1:0]               query_busy;
+  logic                     link_down;
+  logic                     req_valid, req_ready;
+  cache_req_t               req;
+  logic                     resp_valid;
+  cache_resp_t              resp;
+  logic                     wake_valid;
+  handle_t                  wake_handle;
+  logic                     ba_valid, ba_ready;
+  logic [7:0]               ba_type;
+  logic [BODY_W-1:0]        ba_body;
+  logic [15:0]              abort_interval;
+  logic [9:0]               late_limit, miss_deadline;
+  logic [CNT_PER_RADIO-1:0] events;
+
+  trigger_ba #(.RADIO(RADIO)) dut (
+    .clk, .rst_n, .trig_valid, .trig_ready, .trig_type, .trig_body,
+    .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
+    .query_exch, .query_busy, .link_down,
+    .req_valid, .req_ready, .req, .resp_valid, .resp, .wake_valid, .wake_handle,
+    .ba_valid, .ba_ready, .ba_type, .ba_body,
+    .abort_interval, .late_limit, .miss_deadline, .events
+  );
+
+  int errors = 0;
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string text);
+    $display("FAIL at cycle %0d: %s", cycle, text);
+    errors++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stub cache
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bit      present;
+    int      fill_at;
+    int      protect;
+    header_t header;
+    row_t    rows [5];
+  } window_t;
+
+  window_t     win [bit [12:0]];
+  cache_resp_t out_q [$];
+  int          out_due [$];
+  int          fill_time = 60;
+
+  task automatic new_window(input handle_t h, input bit present, input logic role,
+                            input logic [2:0] code, input bit open, input bit bad);
+    window_t w;
+    w.present = present;
+    w.fill_at = -1;
+    w.protect = 0;
+    w.header = '0;
+    w.header.aid = 12'(h * 7);
+    w.header.tid = 4'(h);
+    w.header.role = role;
+    w.header.size_code = code;
+    w.header.open = open;
+    w.header.bad = bad;
+    w.header.win_start = sn_t'($urandom);
+    for (int r = 0; r < 5; r++) for (int b = 0; b < 256; b += 32) w.rows[r][b +: 32] = $urandom;
+    win[h] = w;
+  endtask
+
+  function automatic cache_resp_t base_resp(input cache_req_t r);
+    cache_resp_t p;
+    p = '0;
+    p.requester = 4'(REQ_BA0 + RADIO);
+    p.tag = r.tag;
+    p.handle = r.handle;
+    p.last = 1'b1;
+    return p;
+  endfunction
+
+  always @(posedge clk) req_ready <= ($urandom % 10) < 8;
+
+  always @(posedge clk) begin
+    resp_valid <= 1'b0;
+    wake_valid <= 1'b0;
+    if (rst_n && req_valid && req_ready) begin
+      cache_req_t r;
+      cache_resp_t p;
+      int due;
+      r = req;
+      p = base_resp(r);
+      due = cycle + 6 + $urandom % 3;
+      if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
+      if (!win[r.handle].present) begin
+        p.status = RS_MISS;
+        if ((r.kind == OP_PROTECT || r.kind == OP_FETCH) && win[r.handle].fill_at < 0)
+          win[r.handle].fill_at = cycle + fill_time;
+        out_q.push_back(p);
+        out_due.push_back(due);
+      end else begin
+        p.header = win[r.handle].header;
+        case (r.kind)
+          OP_PROTECT: begin
+            if (r.handle % 16 == 12) p.status = RS_NOROOM;
+            else win[r.handle].protect++;
+            out_q.push_back(p);
+            out_due.push_back(due);
+          end
+          OP_UNPROTECT: begin
+            if (win[r.handle].protect == 0) fail($sformatf("unprotect of unprotected %0d", r.handle));
+            else win[r.handle].protect--;
+            out_q.push_back(p);
+            out_due.push_back(due);
+          end
+          OP_LOOKUP, OP_FETCH: begin
+            out_q.push_back(p);
+            out_due.push_back(due);
+          end
+          OP_BA_READ: begin
+            header_t h;
+            int w, len, n, first;
+            h = win[r.handle].header;
+            if (!h.open || h.bad) begin
+              p.status = RS_CLOSED;
+              out_q.push_back(p);
+              out_due.push_back(due);
+            end else if (h.role != ROLE_RECIPIENT) begin
+              p.status = RS_KEY;
+              out_q.push_back(p);
+              out_due.push_back(due);
+            end else begin
+              w = 64 << h.size_code;
+              len = 64 << r.len_code;
+              if (len < w) w = len;
+              n = ((h.win_start % 256) + w - 1) / 256 + 1;
+              first = (h.win_start % 1024) / 256;
+              for (int k = 0; k < n; k++) begin
+                cache_resp_t q;
+                q = p;
+                q.seq = 3'(k);
+                q.last = k == n - 1;
+                q.row = win[r.handle].rows[1 + (first + k) % 4];
+                out_q.push_back(q);
+                out_due.push_back(due + k);
+              end
+            end
+          end
+          default: fail("unexpected request kind");
+        endcase
+      end
+    end
+    if (out_q.size() != 0 && out_due[0] <= cycle) begin
+      resp_valid <= 1'b1;
+      resp <= out_q.pop_front();
+      void'(out_due.pop_front());
+    end
+    begin
+      bit woke;
+      woke = 0;
+      foreach (win[h])
+        if (!woke && win[h].fill_at >= 0 && win[h].fill_at <= cycle) begin
+          win[h].present = 1;
+          win[h].fill_at = -1;
+          wake_valid  <= 1'b1;
+          wake_handle <= h;
+          woke = 1;
+        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output link: drains one frame every DRAIN cycles, checks the stream
+  // ---------------------------------------------------------------------------
+  logic [BODY_W-1:0] expected_body [$];
+  logic [7:0]        expected_type [$];
+  int drain_count = 0;
+  int streaming = 0;
+  bit started = 0;
+  int gaps = 0;
+  int frames_seen = 0;
+  int event_count [CNT_PER_RADIO];
+
+  always @(posedge clk) begin
+    ba_ready <= 1'b0;
+    if (rst_n) begin
+      drain_count <= (drain_count == DRAIN - 1) ? 0 : drain_count + 1;
+      if (drain_count == DRAIN - 1) begin
+        ba_ready <= 1'b1;
+        if (started && streaming > 0 && !ba_valid) begin
+          gaps++;
+          fail("gap in the BA stream");
+        end
+      end
+      if (ba_valid && ba_ready) begin
+        frames_seen++;
+        if (expected_body.size() == 0) fail("BA frame not expected");
+        else begin
+          logic [BODY_W-1:0] b;
+          logic [7:0] t;
+          b = expected_body.pop_front();
+          t = expected_type.pop_front();
+          if (b !== ba_body || t !== ba_type) begin
+            fail($sformatf("BA frame %0d differs: type %h, expected %h", frames_seen, ba_type, t));
+            $display("  got      %h", ba_body);
+            $display("  expected %h", b);
+          end
+        end
+        if (streaming > 0) streaming--;
+        started <= streaming > 1;
+      end
+      for (int k = 0; k < CNT_PER_RADIO; k++) if (events[k]) event_count[k]++;
+    end
+  end
+
+  // Optional state trace
+  bit trace = 0;
+  int trace_from = 0;
+  initial begin
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("trace_from=%d", trace_from));
+  end
+  always @(posedge clk)
+    if (trace && cycle >= trace_from && cycle < trace_from + 1500 && (cycle % 10 == 0 || trig_valid))
+      $display("%0d: tv %b tt %h take %b slot %b x %0d/%0d committed %b ended %b job %0d slot %0d out %0d b %0d todo %h present %h ptodo %h prot %h",
+               cycle, trig_valid, trig_type, dut.schedule_take, dut.new_slot, dut.x_state[0], dut.x_state[1], dut.x_committed, dut.x_ended, dut.job,
+               dut.job_slot, dut.outstanding, dut.b_state, dut.b_todo, dut.b_present,
+               dut.x_protect_todo[0], dut.x_protected[0]);
+
+  // Expected frames of one exchange
+  function automatic int frames_of(input int code);
+    case (code)
+      0, 1: return 1;
+      2: return 2;
+      3: return 3;
+      default: return 5;
+    endcase
+  endfunction
+
+  task automatic expect_exchange(input exch_t x, input handle_t handles [16], input int count,
+                                 input int code, input bit missing [16]);
+    for (int k = 0; k < count; k++) begin
+      window_t w;
+      logic [1:0] st;
+      logic [1279:0] bitmap;
+      logic [BODY_W-1:0] b;
+      int limit;
+      w = win[handles[k]];
+      if (missing[k]) st = BA_MISSING;
+      else if (w.header.bad) st = BA_MISSING;
+      else if (!w.header.open || w.header.role != ROLE_RECIPIENT) st = BA_KEY_OR_ROLE;
+      else st = BA_OK;
+      limit = 64 << w.header.size_code;
+      if ((64 << code) < limit) limit = 64 << code;
+      bitmap = '0;
+      if (st == BA_OK)
+        for (int j = 0; j < limit; j++) begin
+          int p;
+          p = (int'(w.header.win_start) + j) % 1024;
+          bitmap[j] = w.rows[1 + p / 256][p % 256];
+        end
+      b = '0;
+      b[F_BA_EXCH +: 8] = x;
+      b[F_BA_INDEX +: 4] = 4'(k);
+      b[F_BA_COUNT +: 5] = 5'(count);
+      b[F_BA_LASTSTA] = k == count - 1;
+      b[F_BA_STATUS +: 2] = st;
+      if (!(st == BA_MISSING && !w.header.bad)) begin
+        b[F_BA_AID +: 12] = w.header.aid;
+        b[F_BA_TID +: 4] = w.header.tid;
+        b[F_BA_SSN +: 12] = w.header.win_start;
+      end
+      b[F_BA_LENCODE +: 3] = 3'(code);
+      b[F_BA_HANDLE +: 13] = handles[k];
+      b[F_BA_BITMAP +: 192] = bitmap[191:0];
+      expected_body.push_back(b);
+      expected_type.push_back(FT_BA_STATION);
+      for (int f = 1; f < frames_of(code); f++) begin
+        expected_body.push_back(bitmap[192 + 256 * (f - 1) +: 256]);
+        expected_type.push_back(FT_BA_CONT);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------
+  // Frames toward the tracker, held until taken
+  logic [7:0]        trig_q_type [$];
+  logic [BODY_W-1:0] trig_q_body [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) trig_valid <= 1'b0;
+    else begin
+      if (trig_valid && trig_ready) trig_valid <= 1'b0;
+      if ((!trig_valid || trig_ready) && trig_q_type.size() != 0) begin
+        trig_valid <= 1'b1;
+        trig_type  <= trig_q_type.pop_front();
+        trig_body  <= trig_q_body.pop_front();
+      end
+    end
+  end
+
+  task automatic send_schedule(input exch_t x, input handle_t handles [16], input int count,
+                               input int code);
+    logic [BODY_W-1:0] b;
+    b = '0;
+    b[F_TRIG_EXCH +: 8] = x;
+    b[F_TRIG_COUNT +: 5] = 5'(count);
+    b[F_TRIG_LENCODE +: 3] = 3'(code);
+    for (int k = 0; k < 16; k++) b[F_TRIG_HANDLES + 13 * k +: 13] = handles[k];
+    trig_q_type.push_back(FT_TRIGGER);
+    trig_q_body.push_back(b);
+    while (trig_q_type.size() != 0 || trig_valid) @(posedge clk);
+  endtask
+
+  task automatic send_end(input exch_t x);
+    logic [BODY_W-1:0] b;
+    b = '0;
+    b[F_TRIG_EXCH +: 8] = x;
+    trig_q_type.push_back(FT_EXCH_END);
+    trig_q_body.push_back(b);
+    while (trig_q_type.size() != 0 || trig_valid) @(posedge clk);
+  endtask
+
+  task automatic record(input exch_t x, input bit last);
+    seen_valid <= 1'b1;
+    seen_exch  <= x;
+    seen_last  <= last;
+    @(posedge clk);
+    seen_valid <= 1'b0;
+    repeat (8) @(posedge clk);
+    done_valid <= 1'b1;
+    done_exch  <= x;
+    done_last  <= last;
+    @(posedge clk);
+    done_valid <= 1'b0;
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int t;
+    t = 0;
+    while ((expected_body.size() != 0 || dut.x_state[0] != 0 || dut.x_state[1] != 0) && t < limit) begin
+      @(posedge clk);
+      t++;
+    end
+    if (t >= limit) fail("exchange did not finish");
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic check_protection(input string name);
+    foreach (win[h]) if (win[h].protect != 0) begin
+      fail($sformatf("%s: handle %0d left with protection %0d", name, h, win[h].protect));
+      break;
+    end
+  endtask
+
+  // One complete exchange with random windows
+  task automatic exchange(input exch_t x, input int count, input int code, input int absent,
+                          input bit use_end);
+    handle_t handles [16];
+    bit missing [16];
+    for (int k = 0; k < 16; k++) begin
+      handles[k] = 13'(16 * (x % 64) + k + 1024);
+      missing[k] = 0;
+      if (k < count) begin
+        int kind;
+        kind = $urandom % 10;
+        new_window(handles[k], k >= absent, (kind == 8) ? ROLE_ORIGINATOR : ROLE_RECIPIENT,
+                   3'($urandom % 5), kind != 9, kind == 7);
+      end
+    end
+    send_schedule(x, handles, count, code);
+    repeat (100 + $urandom % 100) @(posedge clk);
+    for (int n = 0; n < 3; n++) record(x, 1'b0);
+    if (use_end) send_end(x);
+    else record(x, 1'b1);
+    expect_exchange(x, handles, count, code, missing);
+    streaming = expected_body.size();
+    wait_quiet(20000);
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("tb_trigger_ba: seed %0d", seed);
+    for (int k = 0; k < CNT_PER_RADIO; k++) event_count[k] = 0;
+    seen_valid = 0; done_valid = 0; link_down = 0; query_busy = '0;
+    abort_interval = 16'd9000;
+    late_limit = 10'd135;
+    miss_deadline = 10'd108;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // Complete exchanges of every length, windows present or fetched by the
+    // protect misses, ends by flag or by exchange-end frame
+    for (int n = 0; n < 30; n++)
+      exchange(exch_t'(n), 1 + $urandom % 16, n % 5, (n % 3 == 0) ? 1 + $urandom % 3 : 0, n % 4 == 3);
+    check_protection("complete exchanges");
+    $display("  complete exchanges: %0d frames, %0d errors, %0d late", frames_seen, errors,
+             event_count[CR_LATE_BA]);
+    if (event_count[CR_LATE_BA] != 0) fail("late BA with every window cached");
+
+    // A window that stays missing past the deadline is sent as missing
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3000 + k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      send_schedule(8'd40, handles, 4, 4);
+      repeat (100) @(posedge clk);
+      win[handles[2]].present = 0;
+      fill_time = 2000;
+      record(8'd40, 1'b1);
+      missing[2] = 1;
+      expect_exchange(8'd40, handles, 4, 4, missing);
+      streaming = expected_body.size();
+      wait_quiet(20000);
+      fill_time = 60;
+      repeat (2100) @(posedge clk);
+      win[handles[2]].protect = 0;
+      check_protection("missing window");
+      $display("  missing window: %0d errors", errors);
+    end
+
+    // The build waits for parked records of the exchange
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      int start;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3100 + k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd1, 1'b1, 1'b0);
+      end
+      send_schedule(8'd41, handles, 2, 1);
+      repeat (50) @(posedge clk);
+      query_busy = (query_exch[0] == 8'd41) ? 2'b01 : 2'b10;
+      record(8'd41, 1'b1);
+      start = frames_seen;
+      repeat (300) @(posedge clk);
+      if (frames_seen != start || dut.b_state != 0) fail("build started with a parked record");
+      query_busy = '0;
+      expect_exchange(8'd41, handles, 2, 1, missing);
+      streaming = expected_body.size();
+      wait_quiet(20000);
+      check_protection("parked record");
+    end
+
+    // Aborts: time-out, superseded, third schedule, link down
+    begin
+      handle_t handles [16];
+      int count_before;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3200 + k);
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd2, 1'b1, 1'b0);
+      end
+      abort_interval = 16'd400;
+      count_before = event_count[CR_ABORT_TIME];
+      send_schedule(8'd50, handles, 8, 2);
+      repeat (600) @(posedge clk);
+      if (event_count[CR_ABORT_TIME] != count_before + 1) fail("no time-out abort");
+      wait_quiet(5000);
+      abort_interval = 16'd9000;
+
+      count_before = event_count[CR_ABORT_SUPER];
+      send_schedule(8'd60, handles, 8, 2);
+      send_schedule(8'd61, handles, 8, 2);
+      repeat (100) @(posedge clk);
+      record(8'd61, 1'b1);
+      begin
+        bit missing [16];
+        for (int k = 0; k < 16; k++) missing[k] = 0;
+        expect_exchange(8'd61, handles, 8, 2, missing);
+      end
+      streaming = expected_body.size();
+      wait_quiet(20000);
+      if (event_count[CR_ABORT_SUPER] != count_before + 1) fail("no supersede abort");
+
+      count_before = event_count[CR_ABORT_SUPER];
+      send_schedule(8'd70, handles, 4, 0);
+      send_schedule(8'd71, handles, 4, 0);
+      send_schedule(8'd72, handles, 4, 0);
+      repeat (100) @(posedge clk);
+      if (event_count[CR_ABORT_SUPER] != count_before + 1) fail("third schedule did not abort the oldest");
+      if (dut.x_exch[0] == 8'd70 && dut.x_state[0] == 1 || dut.x_exch[1] == 8'd70 && dut.x_state[1] == 1)
+        fail("oldest exchange still open");
+      count_before = event_count[CR_ABORT_TIME];
+      link_down = 1'b1;
+      repeat (3) @(posedge clk);
+      link_down = 1'b0;
+      wait_quiet(5000);
+      if (event_count[CR_ABORT_TIME] != count_before + 2) fail("link down did not abort both exchanges");
+      check_protection("aborts");
+      $display("  aborts: time %0d, superseded %0d, %0d errors", event_count[CR_ABORT_TIME],
+               event_count[CR_ABORT_SUPER], errors);
+    end
+
+    // A late threshold below the build time is counted
+    begin
+      int count_before;
+      late_limit = 10'd5;
+      count_before = event_count[CR_LATE_BA];
+      exchange(8'd80, 16, 4, 0, 1'b0);
+      if (event_count[CR_LATE_BA] != count_before + 1) fail("late BA not counted");
+      late_limit = 10'd135;
+    end
+
+    if (errors != 0) begin
+      $display("tb_trigger_ba: FAIL, %0d errors", errors);
+      $fatal(1);
+    end
+    $display("tb_trigger_ba: PASS, %0d frames", frames_seen);
+    $finish;
+  end
+
+endmodule
