@@ -42,8 +42,8 @@ A side that has nothing to send in data mode sends idle bytes. Because 0xC3
 also occurs in TS2, a receiver takes 0xC3 as the sync byte of a frame only
 when the byte before it was an idle byte, the last CRC byte of a frame, or
 the last byte of a complete TS1 or TS2 word received between frames. A
-transmitter therefore sends at least one idle byte between its last training
-word and its first frame. Once a sync byte is accepted, the next 35 bytes are
+transmitter sends at least one idle byte between its last training word and
+its first frame. Once a sync byte is accepted, the next 35 bytes are
 the frame, whatever they contain.
 
 Frames
@@ -298,6 +298,13 @@ between two link status frames is at most 1,024 + 36 + 2,880 = 3,940 cycles
 and the second rule never splits a BA stream. Under any load the gap is at
 most 4,000 + 36 = 4,036 cycles. A side in training therefore sees a lock
 report within 4,096 cycles of the other side entering data mode.
+
+Each lane of a receive link has its own input delay, which the host sets
+at bring-up. A request loads the delay's default and then steps each lane by
+its own number of taps, and needs a running receive clock. The settings are
+kept through a link loss and cleared only by the board reset. The request and
+its timing are described in the link units document (Receiver, Delay
+control).
 
 Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
 described in Link loss, flush and retrain. This includes an exit on the
