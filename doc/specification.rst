@@ -299,16 +299,19 @@ and the second rule never splits a BA stream. Under any load the gap is at
 most 4,000 + 36 = 4,036 cycles. A side in training therefore sees a lock
 report within 4,096 cycles of the other side entering data mode.
 
+Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
+described in Link loss, flush and retrain. This includes an exit on the
+other side's report of no lock while the receiver itself stays locked.
+
+Receive delay
+~~~~~~~~~~~~~
+
 Each lane of a receive link has its own input delay, which the host sets
 at bring-up. A request loads the delay's default and then steps each lane by
 its own number of taps, and needs a running receive clock. The settings are
 kept through a link loss and cleared only by the board reset. The request and
 its timing are described in the link units document (Receiver, Delay
 control).
-
-Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
-described in Link loss, flush and retrain. This includes an exit on the
-other side's report of no lock while the receiver itself stays locked.
 
 Window record
 -------------
