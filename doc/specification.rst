@@ -308,8 +308,9 @@ Receive delay
 
 Each lane of a receive link has its own input delay, which the host sets
 at bring-up. A request loads the delay's default and then steps each lane by
-its own number of taps, and needs a running receive clock. The settings are
-kept through a link loss and cleared only by the board reset. The request and
+its own number of taps, and needs a running receive clock. A link loss
+leaves the settings as they are, because the delay control is reset only by
+the board reset. The request and
 its timing are described in the link units document (Receiver, Delay
 control).
 
