@@ -15,9 +15,6 @@ module trigger_ba
   input  logic                     seen_valid,
   input  exch_t                    seen_exch,
   input  logic                     seen_last,
-  input  logic                     done_valid,
-  input  exch_t                    done_exch,
-  input  logic                     done_last,
   output exch_t [1:0]              query_exch,
   input  logic [1:0]               query_busy,
   input  logic                     link_down,
@@ -37,10 +34,10 @@ module trigger_ba
   input  logic                     ba_ready,
   output logic [7:0]               ba_type,
   output logic [BODY_W-1:0]        ba_body,
+  input  logic [6:0]               ba_level,
 
-  input  logic [15:0]              abort_interval,
+  input  logic [19:0]              abort_interval,
   input  logic [9:0]               late_limit,
-  input  logic [9:0]               miss_deadline,
   output logic [CNT_PER_RADIO-1:0] events
 );
 
@@ -65,8 +62,8 @@ module trigger_ba
   logic [15:0]        x_protect_todo [2];
   logic [15:0]        x_protect_wait [2];  // missed, protect again after the wake
   logic [15:0]        x_unprotect_todo [2];
-  logic [15:0]        x_timer [2];
-  logic [1:0]         x_ended, x_committed;
+  logic [19:0]        x_timer [2];
+  logic [1:0]         x_ended;
   logic [9:0]         x_end_age [2];
   logic               older;             // slot holding the older exchange
 
@@ -85,20 +82,14 @@ module trigger_ba
   assign query_exch[0] = x_exch[0];
   assign query_exch[1] = x_exch[1];
 
-  // Later means 1 to 127 ahead, modulo 256
-  function automatic logic later(input exch_t a, input exch_t b);
-    exch_t d;
-    d = a - b;
-    return d != '0 && !d[EXCH_W-1];
-  endfunction
-
   // Builder hand-off, defined with the builder below
   logic       build_start, build_done, build_slot, start_slot;
   logic       build_active;
 
-  // Decide the aborts of this cycle
-  logic [1:0] abort_time, abort_super, abort_any, new_slot_hit;
-  logic       new_slot;
+  // Decide the aborts of this cycle. Exchanges end in the order of their
+  // schedules, so the end of the younger aborts an older one still open.
+  logic [1:0] abort_time, abort_super, abort_any, open_slot, end_hit;
+  logic       new_slot, schedule_wait;
   logic       last_arrival;
   exch_t      last_exch;
 
@@ -109,34 +100,40 @@ module trigger_ba
     abort_time  = '0;
     abort_super = '0;
     for (int s = 0; s < 2; s++) begin
-      if (x_state[s] == X_OPEN && x_timer[s] >= abort_interval) abort_time[s] = 1'b1;
-      if (x_state[s] == X_OPEN && !x_ended[s] && last_arrival && later(last_exch, x_exch[s]))
-        abort_super[s] = 1'b1;
-      if (link_down && (x_state[s] == X_OPEN || x_state[s] == X_BUILD)) abort_time[s] = 1'b1;
+      open_slot[s] = x_state[s] == X_OPEN && !x_ended[s];
+      end_hit[s]   = open_slot[s] && last_arrival && last_exch == x_exch[s];
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (open_slot[s] && x_timer[s] >= abort_interval) abort_time[s] = 1'b1;
+      if (open_slot[s] && end_hit[1-s] && older == 1'(s) && !end_hit[s]) abort_super[s] = 1'b1;
+      if (link_down && x_state[s] != X_FREE && x_state[s] != X_CLOSING) abort_time[s] = 1'b1;
     end
 
-    // A schedule takes a free slot. Otherwise it waits while a slot is
-    // released: the open exchange of the same ID, or else the older
-    // exchange that is not being built, is aborted first.
-    new_slot_hit = '0;
-    for (int s = 0; s < 2; s++)
-      if (x_state[s] == X_OPEN && x_exch[s] == trig_exch) new_slot_hit[s] = 1'b1;
-    if (new_slot_hit[0])               new_slot = 1'b0;
-    else if (new_slot_hit[1])          new_slot = 1'b1;
-    else if (x_state[0] == X_FREE)     new_slot = 1'b0;
-    else if (x_state[1] == X_FREE)     new_slot = 1'b1;
-    else if (x_state[0] == X_CLOSING)  new_slot = 1'b0;
-    else if (x_state[1] == X_CLOSING)  new_slot = 1'b1;
-    else if (x_state[older] == X_OPEN) new_slot = older;
-    else                               new_slot = !older;
-    if (schedule && !link_down && x_state[new_slot] == X_OPEN) abort_super[new_slot] = 1'b1;
+    // A schedule takes a free slot. Otherwise it aborts the open exchange
+    // of the same ID, or else the older exchange that has not ended, and
+    // waits while that slot is released. With both exchanges ended it waits
+    // for one of them to be answered.
+    schedule_wait = 1'b0;
+    if (open_slot[0] && x_exch[0] == trig_exch)      new_slot = 1'b0;
+    else if (open_slot[1] && x_exch[1] == trig_exch) new_slot = 1'b1;
+    else if (x_state[0] == X_FREE)                  new_slot = 1'b0;
+    else if (x_state[1] == X_FREE)                  new_slot = 1'b1;
+    else if (x_state[0] == X_CLOSING)               new_slot = 1'b0;
+    else if (x_state[1] == X_CLOSING)               new_slot = 1'b1;
+    else if (open_slot[older])                      new_slot = older;
+    else if (open_slot[!older])                     new_slot = !older;
+    else begin
+      new_slot      = older;
+      schedule_wait = 1'b1;
+    end
+    if (schedule && !link_down && !schedule_wait && open_slot[new_slot]) abort_super[new_slot] = 1'b1;
 
     abort_any = abort_time | abort_super;
   end
 
   logic schedule_take;
-  assign schedule_take = schedule && !link_down && x_state[new_slot] == X_FREE;
-  assign trig_ready    = !schedule || link_down || x_state[new_slot] == X_FREE;
+  assign schedule_take = schedule && !link_down && !schedule_wait && x_state[new_slot] == X_FREE;
+  assign trig_ready    = !schedule || link_down || schedule_take;
 
   // ---------------------------------------------------------------------------
   // Request port, shared by protect, unprotect and the builder. One job owns
@@ -289,7 +286,6 @@ module trigger_ba
         for (int k = 0; k < 16; k++) x_handle[s][k] <= '0;
       end
       x_ended             <= '0;
-      x_committed         <= '0;
       older               <= 1'b0;
       abort_time_pending  <= '0;
       abort_super_pending <= '0;
@@ -301,26 +297,14 @@ module trigger_ba
 
       for (int s = 0; s < 2; s++) begin
         // Age the exchange and its last record
-        if (x_state[s] == X_OPEN && x_timer[s] != '1) x_timer[s] <= x_timer[s] + 16'd1;
+        if (x_state[s] == X_OPEN && x_timer[s] != '1) x_timer[s] <= x_timer[s] + 20'd1;
         if (x_ended[s] && x_end_age[s] != '1) x_end_age[s] <= x_end_age[s] + 10'd1;
 
         // Records and exchange ends naming the exchange
-        if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) begin
-          x_timer[s] <= '0;
-          if (seen_last && !x_ended[s]) begin
-            x_ended[s]   <= 1'b1;
-            x_end_age[s] <= '0;
-          end
-        end
-        if (x_state[s] == X_OPEN && done_valid && done_last && done_exch == x_exch[s])
-          x_committed[s] <= 1'b1;
-        if (x_state[s] == X_OPEN && exch_end && trig_exch == x_exch[s]) begin
-          x_timer[s]     <= '0;
-          x_committed[s] <= 1'b1;
-          if (!x_ended[s]) begin
-            x_ended[s]   <= 1'b1;
-            x_end_age[s] <= '0;
-          end
+        if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) x_timer[s] <= '0;
+        if (end_hit[s]) begin
+          x_ended[s]   <= 1'b1;
+          x_end_age[s] <= '0;
         end
 
         // Protection results; a window that missed is protected again once
@@ -355,7 +339,6 @@ module trigger_ba
                                  ((job == J_PROTECT && job_slot == 1'(s) && resp_final &&
                                    resp.status == RS_DONE) ? (16'h1 << resp_station) : 16'h0);
           x_ended[s]          <= 1'b0;
-          x_committed[s]      <= 1'b0;
         end
         if (x_state[s] == X_CLOSING && x_unprotect_todo[s] == '0 &&
             !((job == J_PROTECT || job == J_UNPROTECT) && job_slot == 1'(s) && !req_idle))
@@ -370,7 +353,6 @@ module trigger_ba
         x_len[new_slot]            <= trig_len;
         x_timer[new_slot]          <= '0;
         x_ended[new_slot]          <= 1'b0;
-        x_committed[new_slot]      <= 1'b0;
         x_protect_wait[new_slot]   <= '0;
         x_protected[new_slot]      <= '0;
         x_protect_todo[new_slot]   <= 16'((17'h1 << trig_count) - 17'h1);
@@ -382,21 +364,21 @@ module trigger_ba
   end
 
   // ---------------------------------------------------------------------------
-  // BA builder: look up every window, fetch the missing ones until the
-  // deadline, then read and send one station after another
+  // BA builder: read the scheduled windows in order and send each station's
+  // frames. A window that misses is sent as missing at once, because a fill
+  // takes longer than the stream allows.
   // ---------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    B_IDLE   = 3'd0,
-    B_WAIT   = 3'd1,   // waiting for the request port
-    B_LOOKUP = 3'd2,
-    B_FETCH  = 3'd3,
-    B_READ   = 3'd4,
-    B_EMIT   = 3'd5
+  typedef enum logic [1:0] {
+    B_IDLE = 2'd0,
+    B_WAIT = 2'd1,   // waiting for the request port
+    B_READ = 2'd2,
+    B_EMIT = 2'd3
   } build_state_e;
+
+  localparam int RUN_AHEAD = 4;   // frames queued before a station starts
 
   build_state_e b_state;
   logic         b_slot;
-  logic [15:0]  b_todo, b_present, b_missing;
   logic [3:0]   b_station;
   logic [1:0]   b_status;
   header_t      b_header;
@@ -405,55 +387,32 @@ module trigger_ba
   logic [4:0]   b_count;
   logic [2:0]   b_len;
 
-  logic [15:0]  station_mask;
-  assign station_mask = 16'((17'h1 << b_count) - 17'h1);
-
-  // Pick an exchange whose last record is in and none of whose records is
-  // waiting in the miss queue
+  // Start with an ended exchange none of whose records is still in the
+  // window unit, the older one first
   logic [1:0] ready_to_build;
   always_comb
     for (int s = 0; s < 2; s++)
-      ready_to_build[s] = x_state[s] == X_OPEN && x_committed[s] && !query_busy[s] && !abort_any[s];
+      ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !abort_any[s];
 
+  logic e_full;
   assign build_request = b_state == B_WAIT;
   assign build_active  = b_state != B_IDLE && b_state != B_WAIT;
   assign build_slot    = b_slot;
   assign build_start   = b_state == B_IDLE && ready_to_build != '0 && !e_full;
-  assign start_slot    = !ready_to_build[0];
+  assign start_slot    = ready_to_build[older] ? older : !older;
 
-  logic b_owns, b_deadline, b_abort;
-  assign b_owns     = job == J_BUILD && job_slot == b_slot;
-  assign b_deadline = x_end_age[b_slot] >= miss_deadline;
-  assign b_abort    = abort_any[b_slot];
-
-  // Builder requests
-  logic [3:0] b_pick;
-  assign b_pick = lowest(b_todo);
+  logic b_owns, b_abort, b_room;
+  assign b_owns  = job == J_BUILD && job_slot == b_slot;
+  assign b_abort = abort_any[b_slot];
+  assign b_room  = 8'(ba_level) + 8'(ba_valid) + 8'(e_full) <= 8'(RUN_AHEAD);
 
   always_comb begin
-    build_want = 1'b0;
-    build_req  = '0;
-    build_req.handle = x_handle[b_slot][b_pick];
-    build_req.tag    = b_pick;
-    unique case (b_state)
-      B_LOOKUP: begin
-        build_want     = b_todo != '0;
-        build_req.kind = OP_LOOKUP;
-      end
-      B_FETCH: begin
-        build_want     = b_todo != '0;
-        build_req.kind = OP_FETCH;
-      end
-      B_READ: begin
-        build_want        = !b_read_sent;
-        build_req.kind    = OP_BA_READ;
-        build_req.handle  = x_handle[b_slot][b_station];
-        build_req.tag     = b_station;
-        build_req.len_code = b_len;
-      end
-      default: ;
-    endcase
-    if (!b_owns) build_want = 1'b0;
+    build_want         = b_owns && b_state == B_READ && !b_read_sent && b_room;
+    build_req          = '0;
+    build_req.kind     = OP_BA_READ;
+    build_req.handle   = x_handle[b_slot][b_station];
+    build_req.tag      = b_station;
+    build_req.len_code = b_len;
   end
 
   // Frame emitter: station frame with bitmap bits 0 to 191, then
@@ -468,7 +427,6 @@ module trigger_ba
   logic [2:0]  e_frame;       // frame being filled
   logic [1:0]  e_slot;        // word slot in the frame
   logic [BODY_W-1:0] e_body;
-  logic        e_full;        // frame waiting for the output register
 
   function automatic logic [4:0] frame_words(input logic [2:0] code);
     case (code)
@@ -483,12 +441,12 @@ module trigger_ba
   logic [10:0] window_bits, length_bits;
 
   assign row_word    = (e_source < 5'd20) ? b_rows[e_source[4:2]][64*e_source[1:0] +: 64] : 64'b0;
-  assign bitmap_word = (e_word < e_limit && b_status == BA_OK)
-                     ? 64'({row_word, e_low} >> b_header.win_start[5:0]) : 64'b0;
+  assign bitmap_word = (e_word < e_limit) ? 64'({row_word, e_low} >> b_header.win_start[5:0]) : 64'b0;
   assign window_bits = 11'(64) << b_header.size_code;
   assign length_bits = 11'(64) << b_len;
 
-  // Station frame header, from the fields of the hot header it needs
+  // Station frame header; a station that is not OK has AID, TID, SSN and
+  // bitmap zero
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [BODY_W-1:0] station_header(input exch_t x, input logic [3:0] k,
                                                        input logic [4:0] n, input logic [1:0] st,
@@ -496,16 +454,18 @@ module trigger_ba
                                                        input handle_t hd);
     logic [BODY_W-1:0] b;
     b = '0;
-    b[F_BA_EXCH +: EXCH_W]    = x;
-    b[F_BA_INDEX +: 4]        = k;
-    b[F_BA_COUNT +: 5]        = n;
-    b[F_BA_LASTSTA]           = 5'(k) == n - 5'd1;
-    b[F_BA_STATUS +: 2]       = st;
-    b[F_BA_AID +: AID_W]      = (st == BA_MISSING && !h.bad) ? '0 : h.aid;
-    b[F_BA_TID +: TID_W]      = (st == BA_MISSING && !h.bad) ? '0 : h.tid;
-    b[F_BA_SSN +: SN_W]       = (st == BA_MISSING && !h.bad) ? '0 : h.win_start;
-    b[F_BA_LENCODE +: 3]      = len;
+    b[F_BA_EXCH +: EXCH_W]     = x;
+    b[F_BA_INDEX +: 4]         = k;
+    b[F_BA_COUNT +: 5]         = n;
+    b[F_BA_LASTSTA]            = 5'(k) == n - 5'd1;
+    b[F_BA_STATUS +: 2]        = st;
+    b[F_BA_LENCODE +: 3]       = len;
     b[F_BA_HANDLE +: HANDLE_W] = hd;
+    if (st == BA_OK) begin
+      b[F_BA_AID +: AID_W] = h.aid;
+      b[F_BA_TID +: TID_W] = h.tid;
+      b[F_BA_SSN +: SN_W]  = h.win_start;
+    end
     return b;
   endfunction
 
@@ -527,9 +487,6 @@ module trigger_ba
     if (!rst_n) begin
       b_state      <= B_IDLE;
       b_slot       <= 1'b0;
-      b_todo       <= '0;
-      b_present    <= '0;
-      b_missing    <= '0;
       b_station    <= '0;
       b_status     <= BA_OK;
       b_header     <= '0;
@@ -575,49 +532,21 @@ module trigger_ba
           b_slot       <= start_slot;
           b_count      <= x_count[start_slot];
           b_len        <= x_len[start_slot];
-          b_present    <= '0;
-          b_missing    <= '0;
           b_first_sent <= 1'b0;
           b_state      <= B_WAIT;
         end
 
         B_WAIT: if (b_owns && req_idle) begin
-          b_todo  <= station_mask;
-          b_state <= B_LOOKUP;
-        end
-
-        // Presence: look up all, fetch the missing, wait for their wakes
-        B_LOOKUP, B_FETCH: begin
-          if (issue) b_todo[b_pick] <= 1'b0;
-          if (resp_final) begin
-            if (resp.status == RS_MISS) b_missing[resp_station] <= 1'b1;
-            else                        b_present[resp_station] <= 1'b1;
-          end
-          if (wake_valid)
-            for (int k = 0; k < 16; k++)
-              if (b_missing[k] && x_handle[b_slot][k] == wake_handle) begin
-                b_missing[k] <= 1'b0;
-                b_present[k] <= 1'b1;
-              end
-          if (b_todo == '0 && !issue && outstanding == '0 && !req_valid) begin
-            if (b_state == B_LOOKUP && b_missing != '0) begin
-              b_todo  <= b_missing;
-              b_state <= B_FETCH;
-            end else if ((b_present & station_mask) == station_mask || b_deadline) begin
-              b_station   <= '0;
-              b_read_sent <= 1'b0;
-              b_read_done <= 1'b0;
-              b_state     <= B_READ;
-            end else if (b_state == B_LOOKUP) begin
-              b_state <= B_FETCH;
-            end
-          end
+          b_station   <= '0;
+          b_read_sent <= 1'b0;
+          b_read_done <= 1'b0;
+          b_state     <= B_READ;
         end
 
         // Read one station's header and rows
         B_READ: begin
           if (issue) b_read_sent <= 1'b1;
-          if (resp_mine && resp_station == b_station) begin
+          if (resp_mine && resp_station == b_station && b_read_sent) begin
             if (resp.status == RS_DONE && resp.seq < 3'd5) b_rows[resp.seq] <= resp.row;
             if (resp.last) begin
               b_header    <= resp.header;
@@ -627,14 +556,15 @@ module trigger_ba
           end
           if (b_read_done && !e_full) begin
             e_word   <= '0;
-            e_words  <= frame_words(b_len);
+            e_words  <= (b_status == BA_OK) ? frame_words(b_len) : 5'd3;
             e_source <= {3'b0, b_header.win_start[7:6]};
             e_primed <= 1'b0;
             e_frame  <= '0;
             e_slot   <= 2'd1;
             e_body   <= station_header(x_exch[b_slot], b_station, b_count, b_status, b_header,
                                        b_len, x_handle[b_slot][b_station]);
-            e_limit  <= 5'(((window_bits < length_bits) ? window_bits : length_bits) >> 6);
+            e_limit  <= (b_status != BA_OK) ? 5'd0
+                      : 5'(((window_bits < length_bits) ? window_bits : length_bits) >> 6);
             b_state  <= B_EMIT;
           end
         end

@@ -131,7 +131,9 @@ module window_unit
     end
   end
 
-  // Accept the frame. Records stop only when the miss queue is full.
+  // Accept the frame. Records stop only when the miss queue is full. A
+  // record whose base SN is not a multiple of 64 is discarded as stale, and
+  // its last flag still ends its exchange.
   logic accept, accept_record, record_room;
 
   assign record_room = free_any && waiting < 4'(MISSQ_DEPTH);
@@ -150,7 +152,7 @@ module window_unit
   assign trig_body  = rec_body;
   assign stat_valid = rec_valid && is_status;
   assign stat_body  = rec_body;
-  assign seen_valid = accept_record && is_recipient;
+  assign seen_valid = accept && is_recipient;
   assign seen_exch  = incoming.exch;
   assign seen_last  = incoming.last;
 
@@ -346,11 +348,11 @@ module window_unit
     events = '0;
     events[CR_RECORDS]      = resp_final && resp.status == RS_DONE;
     events[CR_KEY_MISMATCH] = resp_final && resp.status == RS_KEY;
-    events[CR_STALE]        = resp_final && resp.status == RS_STALE;
+    events[CR_STALE]        = (resp_final && resp.status == RS_STALE) ||
+                              (accept && is_record && !base_ok);
     events[CR_CLOSED]       = resp_final && resp.status == RS_CLOSED;
     events[CR_TRIGGERS]     = accept && is_trigger && schedule_ok;
-    events[CR_FRAMING_ERR]  = accept && !(is_record && base_ok) && !(is_trigger && schedule_ok) &&
-                              !is_end && !is_status;
+    events[CR_FRAMING_ERR]  = accept && !is_record && !(is_trigger && schedule_ok) && !is_end && !is_status;
     events[CR_RETRY_DROP]   = drops_pending != '0;
   end
 

@@ -13,8 +13,8 @@ module tb_trigger_ba;
   logic                     trig_valid, trig_ready;
   logic [7:0]               trig_type;
   logic [BODY_W-1:0]        trig_body;
-  logic                     seen_valid, seen_last, done_valid, done_last;
-  exch_t                    seen_exch, done_exch;
+  logic                     seen_valid, seen_last;
+  exch_t                    seen_exch;
   exch_t [1:0]              query_exch;
   logic [1:0]               query_busy;
   logic                     link_down;
@@ -27,17 +27,17 @@ module tb_trigger_ba;
   logic                     ba_valid, ba_ready;
   logic [7:0]               ba_type;
   logic [BODY_W-1:0]        ba_body;
-  logic [15:0]              abort_interval;
-  logic [9:0]               late_limit, miss_deadline;
+  logic [6:0]               ba_level;
+  logic [19:0]              abort_interval;
+  logic [9:0]               late_limit;
   logic [CNT_PER_RADIO-1:0] events;
 
   trigger_ba #(.RADIO(RADIO)) dut (
     .clk, .rst_n, .trig_valid, .trig_ready, .trig_type, .trig_body,
-    .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
-    .query_exch, .query_busy, .link_down,
+    .seen_valid, .seen_exch, .seen_last, .query_exch, .query_busy, .link_down,
     .req_valid, .req_ready, .req, .resp_valid, .resp, .wake_valid, .wake_handle,
-    .ba_valid, .ba_ready, .ba_type, .ba_body,
-    .abort_interval, .late_limit, .miss_deadline, .events
+    .ba_valid, .ba_ready, .ba_type, .ba_body, .ba_level,
+    .abort_interval, .late_limit, .events
   );
 
   int errors = 0;
@@ -191,55 +191,65 @@ module tb_trigger_ba;
   int drain_count = 0;
   int streaming = 0;
   bit started = 0;
+  int last_arrival = -1;
+  int latency_max = 0;
+
+  // Cycles from the last record to the first frame of its exchange
+  always @(posedge clk) begin
+    if ((seen_valid && seen_last) || (trig_valid && trig_ready && trig_type == FT_EXCH_END))
+      last_arrival <= cycle;
+    if (ba_valid && ba_ready && last_arrival >= 0) begin
+      if (cycle - last_arrival > latency_max) latency_max = cycle - last_arrival;
+      last_arrival <= -1;
+    end
+  end
   int gaps = 0;
   int frames_seen = 0;
   int event_count [CNT_PER_RADIO];
 
+  // The BA queue of the transmitter takes every frame at once and sends one
+  // every DRAIN cycles; an empty queue in the middle of a stream is a gap
+  logic [BODY_W-1:0] queue_body [$];
+  logic [7:0]        queue_type [$];
+
+  assign ba_ready = 1'b1;
+  assign ba_level = 7'(queue_body.size());
+
   always @(posedge clk) begin
-    ba_ready <= 1'b0;
     if (rst_n) begin
+      if (ba_valid && ba_ready) begin
+        queue_body.push_back(ba_body);
+        queue_type.push_back(ba_type);
+      end
       drain_count <= (drain_count == DRAIN - 1) ? 0 : drain_count + 1;
       if (drain_count == DRAIN - 1) begin
-        ba_ready <= 1'b1;
-        if (started && streaming > 0 && !ba_valid) begin
+        if (started && streaming > 0 && queue_body.size() == 0) begin
           gaps++;
           fail("gap in the BA stream");
         end
-      end
-      if (ba_valid && ba_ready) begin
-        frames_seen++;
-        if (expected_body.size() == 0) fail("BA frame not expected");
-        else begin
-          logic [BODY_W-1:0] b;
-          logic [7:0] t;
-          b = expected_body.pop_front();
-          t = expected_type.pop_front();
-          if (b !== ba_body || t !== ba_type) begin
-            fail($sformatf("BA frame %0d differs: type %h, expected %h", frames_seen, ba_type, t));
-            $display("  got      %h", ba_body);
-            $display("  expected %h", b);
+        if (queue_body.size() != 0) begin
+          logic [BODY_W-1:0] got_body, b;
+          logic [7:0] got_type, t;
+          got_body = queue_body.pop_front();
+          got_type = queue_type.pop_front();
+          frames_seen++;
+          if (expected_body.size() == 0) fail("BA frame not expected");
+          else begin
+            b = expected_body.pop_front();
+            t = expected_type.pop_front();
+            if (b !== got_body || t !== got_type) begin
+              fail($sformatf("BA frame %0d differs: type %h, expected %h", frames_seen, got_type, t));
+              $display("  got      %h", got_body);
+              $display("  expected %h", b);
+            end
           end
+          if (streaming > 0) streaming--;
+          started <= streaming > 1;
         end
-        if (streaming > 0) streaming--;
-        started <= streaming > 1;
       end
       for (int k = 0; k < CNT_PER_RADIO; k++) if (events[k]) event_count[k]++;
     end
   end
-
-  // Optional state trace
-  bit trace = 0;
-  int trace_from = 0;
-  initial begin
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("trace_from=%d", trace_from));
-  end
-  always @(posedge clk)
-    if (trace && cycle >= trace_from && cycle < trace_from + 1500 && (cycle % 10 == 0 || trig_valid))
-      $display("%0d: tv %b tt %h take %b slot %b x %0d/%0d committed %b ended %b job %0d slot %0d out %0d b %0d todo %h present %h ptodo %h prot %h",
-               cycle, trig_valid, trig_type, dut.schedule_take, dut.new_slot, dut.x_state[0], dut.x_state[1], dut.x_committed, dut.x_ended, dut.job,
-               dut.job_slot, dut.outstanding, dut.b_state, dut.b_todo, dut.b_present,
-               dut.x_protect_todo[0], dut.x_protected[0]);
 
   // Expected frames of one exchange
   function automatic int frames_of(input int code);
@@ -279,7 +289,7 @@ module tb_trigger_ba;
       b[F_BA_COUNT +: 5] = 5'(count);
       b[F_BA_LASTSTA] = k == count - 1;
       b[F_BA_STATUS +: 2] = st;
-      if (!(st == BA_MISSING && !w.header.bad)) begin
+      if (st == BA_OK) begin
         b[F_BA_AID +: 12] = w.header.aid;
         b[F_BA_TID +: 4] = w.header.tid;
         b[F_BA_SSN +: 12] = w.header.win_start;
@@ -289,7 +299,7 @@ module tb_trigger_ba;
       b[F_BA_BITMAP +: 192] = bitmap[191:0];
       expected_body.push_back(b);
       expected_type.push_back(FT_BA_STATION);
-      for (int f = 1; f < frames_of(code); f++) begin
+      for (int f = 1; f < frames_of(code) && st == BA_OK; f++) begin
         expected_body.push_back(bitmap[192 + 256 * (f - 1) +: 256]);
         expected_type.push_back(FT_BA_CONT);
       end
@@ -344,11 +354,6 @@ module tb_trigger_ba;
     @(posedge clk);
     seen_valid <= 1'b0;
     repeat (8) @(posedge clk);
-    done_valid <= 1'b1;
-    done_exch  <= x;
-    done_last  <= last;
-    @(posedge clk);
-    done_valid <= 1'b0;
   endtask
 
   task automatic wait_quiet(input int limit);
@@ -400,10 +405,9 @@ module tb_trigger_ba;
     void'($urandom(seed));
     $display("tb_trigger_ba: seed %0d", seed);
     for (int k = 0; k < CNT_PER_RADIO; k++) event_count[k] = 0;
-    seen_valid = 0; done_valid = 0; link_down = 0; query_busy = '0;
-    abort_interval = 16'd9000;
-    late_limit = 10'd135;
-    miss_deadline = 10'd108;
+    seen_valid = 0; link_down = 0; query_busy = '0;
+    abort_interval = 20'd540000;
+    late_limit = 10'd120;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -413,8 +417,8 @@ module tb_trigger_ba;
     for (int n = 0; n < 30; n++)
       exchange(exch_t'(n), 1 + $urandom % 16, n % 5, (n % 3 == 0) ? 1 + $urandom % 3 : 0, n % 4 == 3);
     check_protection("complete exchanges");
-    $display("  complete exchanges: %0d frames, %0d errors, %0d late", frames_seen, errors,
-             event_count[CR_LATE_BA]);
+    $display("  complete exchanges: %0d frames, %0d errors, %0d late, first frame at most %0d cycles after the last record",
+             frames_seen, errors, event_count[CR_LATE_BA], latency_max);
     if (event_count[CR_LATE_BA] != 0) fail("late BA with every window cached");
 
     // A window that stays missing past the deadline is sent as missing
@@ -474,13 +478,13 @@ module tb_trigger_ba;
         handles[k] = 13'(3200 + k);
         new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd2, 1'b1, 1'b0);
       end
-      abort_interval = 16'd400;
+      abort_interval = 20'd400;
       count_before = event_count[CR_ABORT_TIME];
       send_schedule(8'd50, handles, 8, 2);
       repeat (600) @(posedge clk);
       if (event_count[CR_ABORT_TIME] != count_before + 1) fail("no time-out abort");
       wait_quiet(5000);
-      abort_interval = 16'd9000;
+      abort_interval = 20'd540000;
 
       count_before = event_count[CR_ABORT_SUPER];
       send_schedule(8'd60, handles, 8, 2);
@@ -522,7 +526,7 @@ module tb_trigger_ba;
       count_before = event_count[CR_LATE_BA];
       exchange(8'd80, 16, 4, 0, 1'b0);
       if (event_count[CR_LATE_BA] != count_before + 1) fail("late BA not counted");
-      late_limit = 10'd135;
+      late_limit = 10'd120;
     end
 
     if (errors != 0) begin

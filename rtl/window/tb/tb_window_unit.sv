@@ -182,7 +182,7 @@ module tb_window_unit;
   frame_t     frames [$];
   int         sent_order [bit [12:0]][$];
   int         records_sent = 0;
-  int         triggers_sent = 0, status_sent = 0, bad_sent = 0;
+  int         triggers_sent = 0, status_sent = 0, bad_sent = 0, misaligned_sent = 0;
   int         next_id = 1;
   int         min_stall_outstanding = 1000;
   int         outstanding = 0;
@@ -252,7 +252,7 @@ module tb_window_unit;
     end
 
   int triggers_seen = 0, status_seen = 0, seen_count = 0, done_count = 0;
-  int recipients_sent = 0, recipients_done = 0;
+  int recipients_sent = 0, recipients_done = 0, misaligned_seen = 0;
   int event_count [CNT_PER_RADIO];
   logic [127:0] received_entries [$];
   int lone_frames = 0, pair_frames = 0;
@@ -266,6 +266,8 @@ module tb_window_unit;
       if (done_valid) done_count++;
       if (rec_valid && rec_ready && rec_type == FT_RECIPIENT && rec_body[F_BASE_SN +: 6] == 0)
         recipients_sent++;
+      if (rec_valid && rec_ready && rec_type == FT_RECIPIENT && rec_body[F_BASE_SN +: 6] != 0)
+        misaligned_seen++;
       if (stat_valid && rec_ready) status_seen++;
       for (int k = 0; k < CNT_PER_RADIO; k++) if (events[k]) event_count[k]++;
       if (retry_valid && retry_ready) begin
@@ -360,9 +362,9 @@ module tb_window_unit;
           bad_sent++;
         end
         3: begin
-          f = make_record(13'(3), 1'b1);
+          f = make_record(13'(3), 1'b0);
           f.body[F_BASE_SN +: SN_W] = 12'd65;
-          bad_sent++;
+          misaligned_sent++;
         end
         default: f = make_record(13'(6), 1'b1);
       endcase
@@ -413,7 +415,7 @@ module tb_window_unit;
     end
 
     // Routing and events
-    if (seen_count != recipients_sent || done_count != recipients_sent)
+    if (seen_count != recipients_sent + misaligned_seen || done_count != recipients_sent)
       fail($sformatf("recipient records %0d, arrivals %0d, commits %0d", recipients_sent,
                      seen_count, done_count));
     if (triggers_seen != triggers_sent) fail($sformatf("%0d schedules passed, %0d sent", triggers_seen, triggers_sent));
@@ -431,7 +433,7 @@ module tb_window_unit;
           default: done_n += applied_order[h].size();
         endcase
       if (event_count[CR_RECORDS] != done_n || event_count[CR_KEY_MISMATCH] != key_n ||
-          event_count[CR_CLOSED] != closed_n || event_count[CR_STALE] != stale_n)
+          event_count[CR_CLOSED] != closed_n || event_count[CR_STALE] != stale_n + misaligned_sent)
         fail("record status counts");
     end
 
