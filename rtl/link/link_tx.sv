@@ -37,7 +37,7 @@ module link_tx
   input  logic [31:0]  stat_overflows
 );
 
-  localparam int STATUS_DUE    = 2048;
+  localparam int STATUS_DUE    = 1024;
   localparam int STATUS_URGENT = 4000;
   localparam int STAT_SETTLE   = 15;
 

@@ -355,6 +355,7 @@ module link_tb;
   int  mon_max_status_gap [2];
   int  mon_cycle [2];
   bit  mon_prev_ok [2];
+  int  stream_left, stream_prev, stream_breaks, stream_age;
   logic [15:0] mon_crc [2];
   logic [7:0]  mon_crc_high [2];
 
@@ -363,6 +364,7 @@ module link_tb;
     mon_ba[s] = 0; mon_retry[s] = 0; mon_last_status[s] = -1; mon_max_status_gap[s] = 0;
     mon_cycle[s] = 0; mon_prev_ok[s] = 0; mon_crc[s] = 16'hFFFF; mon_crc_high[s] = 0;
   end
+  initial begin stream_left = 0; stream_prev = -1; stream_breaks = 0; stream_age = -1; end
 
   task automatic monitor_byte(input int s, input logic [7:0] b, input bit mode);
     mon_cycle[s]++;
@@ -387,6 +389,14 @@ module link_tb;
     mon_pos[s]++;
     if (mon_pos[s] == 1) begin
       mon_type[s] = int'(b);
+
+      // Time the frames of a watched BA stream from side A
+      if (s == 0 && stream_left > 0 && (b == FT_BA_STATION || b == FT_BA_CONT)) begin
+        if (stream_prev < 0) stream_age = mon_cycle[s] - mon_last_status[s];
+        else if (mon_cycle[s] - stream_prev != 36) stream_breaks++;
+        stream_prev = mon_cycle[s];
+        stream_left--;
+      end
       if (b == FT_LINK_STAT) begin
         if (mon_last_status[s] >= 0 && mon_cycle[s] - mon_last_status[s] > mon_max_status_gap[s])
           mon_max_status_gap[s] = mon_cycle[s] - mon_last_status[s];
@@ -421,10 +431,15 @@ module link_tb;
     else mon_pos[1] = -1;
   end
 
-  // Check that a status frame follows the last one within 4096 cycles
+  // Check that a status frame follows the last one within 4036 cycles
   always @(posedge tx_clk_a) begin
     if (mode_a[1] && mon_last_status[0] >= 0)
-      check(mon_cycle[0] - mon_last_status[0] <= 4096, "side 0 link status overdue");
+      check(mon_cycle[0] - mon_last_status[0] <= 4036, "side 0 link status overdue");
+  end
+
+  always @(posedge tx_clk_b) begin
+    if (mode_b[1] && mon_last_status[1] >= 0)
+      check(mon_cycle[1] - mon_last_status[1] <= 4036, "side 1 link status overdue");
   end
 
   // Delay line output checks
@@ -739,6 +754,24 @@ module link_tb;
           "clock loss in training treated as a link drop");
     set_gate(1, 1);
     wait_data_mode("test 11", 300);
+
+    // Test 12: the longest BA stream, started late after a status frame
+    $display("link_tb: test 12, BA stream of 80 frames late after a status frame");
+    wait_idle(0);
+    @(posedge tx_clk_a iff (mon_pos[0] == 1 && mon_type[0] == int'(FT_LINK_STAT)));
+    repeat (1230) @(posedge tx_clk_a);
+    base_ba = rx_ba[1];
+    stream_left = 80;
+    stream_prev = -1;
+    stream_breaks = 0;
+    steady[0] = 1;
+    send(0, 80, 0);
+    wait_idle(0);
+    steady[0] = 0;
+    check(stream_left == 0 && rx_ba[1] - base_ba == 80, "BA stream not delivered");
+    check(stream_breaks == 0, $sformatf("BA stream broken %0d times", stream_breaks));
+    $display("%t   stream requested 1230 cycles after a status frame, started %0d cycles after the last one, %0d breaks",
+             $time, stream_age, stream_breaks);
 
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
