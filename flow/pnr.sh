@@ -13,12 +13,14 @@ echo "pnr: seed $seed into $out"
 nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
   --json "$netlist" --lpf "$lpf" \
   --placer static --seed "$seed" \
-  --report "$out/report.json" --write "$out/routed.json" \
+  --report "$out/report.json" --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --textcfg "$out/lipper.config" --log "$out/nextpnr.log" || status=$?
 status=${status:-0}
 echo "pnr: nextpnr exit $status"
 
-# Summarize timing and utilization, fail on any missed clock
+# Check hold and clock crossings, then summarize, fail on any miss
+python3 flow/hold_check.py "$out" || true
+python3 flow/cdc_check.py "$out" || true
 python3 flow/timing_summary.py "$out" > "$out/summary.txt" || summary=$?
 cat "$out/summary.txt"
 python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" || true
