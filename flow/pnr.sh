@@ -6,6 +6,7 @@ netlist=$1
 out=$2
 seed=$3
 lpf=${LPF:-constraints/lipper.lpf}
+export LPF="$lpf"
 mkdir -p "$out"
 
 # Place and route with the static placer, timing-driven
