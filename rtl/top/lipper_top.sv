@@ -1,0 +1,311 @@
+// lipper-ba top level
+
+module lipper_top
+  import lipper_pkg::*;
+(
+  input  logic        clk_25m,
+  input  logic        rst_n,
+  output logic [2:0]  led,
+
+  input  logic        radio0_rx_clk,
+  input  logic [1:0]  radio0_rx_d,
+  output logic        radio0_tx_clk,
+  output logic [1:0]  radio0_tx_d,
+  input  logic        radio1_rx_clk,
+  input  logic [1:0]  radio1_rx_d,
+  output logic        radio1_tx_clk,
+  output logic [1:0]  radio1_tx_d,
+  input  logic        radio2_rx_clk,
+  input  logic [1:0]  radio2_rx_d,
+  output logic        radio2_tx_clk,
+  output logic [1:0]  radio2_tx_d,
+  input  logic        radio3_rx_clk,
+  input  logic [1:0]  radio3_rx_d,
+  output logic        radio3_tx_clk,
+  output logic [1:0]  radio3_tx_d,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic        sdram_dqm,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_a,
+  inout  wire  [31:0] sdram_dq,
+
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        host_irq
+);
+
+  // Clocks and resets
+  logic [3:0] tx_eclk;
+  logic       tx_clk_left, tx_clk_right;
+  logic       tx_rst_n_left, tx_rst_n_right;
+  logic       engine_clk, engine_rst_n;
+  logic       sd_clk, sd_pin_clk, sd_rst_n;
+  logic       host_clk, host_rst_n;
+  logic [3:0] pll_lock;
+  logic [1:0] tx_phase_step, tx_phase_dir;
+
+  lipper_clocks u_clocks (
+    .clk_25m, .rst_n, .host_clk,
+    .tx_phase_step, .tx_phase_dir,
+    .tx_eclk, .tx_clk_left, .tx_clk_right, .engine_clk, .sd_clk, .sd_pin_clk, .pll_lock,
+    .tx_rst_n_left, .tx_rst_n_right, .engine_rst_n, .sd_rst_n, .host_rst_n
+  );
+
+  // I/O cells
+  logic [3:0]       rx_clk, rx_rst_n, rx_clk_toggle, rx_restart, rx_gear_ready;
+  logic [3:0][3:0]  rx_lane0, rx_lane1, tx_lane0, tx_lane1;
+  logic [3:0][1:0]  rx_align, rx_delay_loadn, rx_delay_move, rx_delay_direction, rx_delay_cflag;
+  logic             sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_dqm, sd_dq_oe;
+  logic [1:0]       sd_ba;
+  logic [11:0]      sd_a;
+  logic [31:0]      sd_dq_out, sd_dq_in;
+  logic [7:0]       gmii_rxd, gmii_txd;
+  logic             gmii_rx_dv, gmii_rx_er, gmii_tx_en, gmii_tx_er;
+  logic [2:0]       status_led;
+  logic             host_irq_req;
+
+  lipper_io u_io (
+    .radio0_rx_clk, .radio0_rx_d, .radio0_tx_clk, .radio0_tx_d,
+    .radio1_rx_clk, .radio1_rx_d, .radio1_tx_clk, .radio1_tx_d,
+    .radio2_rx_clk, .radio2_rx_d, .radio2_tx_clk, .radio2_tx_d,
+    .radio3_rx_clk, .radio3_rx_d, .radio3_tx_clk, .radio3_tx_d,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dqm,
+    .sdram_ba, .sdram_a, .sdram_dq,
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .led, .host_irq,
+    .tx_eclk, .tx_clk_left, .tx_clk_right, .tx_rst_n_left, .tx_rst_n_right,
+    .engine_clk, .engine_rst_n, .sd_clk, .sd_pin_clk,
+    .rx_clk, .rx_rst_n, .rx_lane0, .rx_lane1, .rx_align,
+    .rx_delay_loadn, .rx_delay_move, .rx_delay_direction, .rx_delay_cflag, .rx_clk_toggle,
+    .rx_restart, .rx_gear_ready,
+    .tx_lane0, .tx_lane1,
+    .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in,
+    .host_clk, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er, .gmii_txd, .gmii_tx_en, .gmii_tx_er,
+    .status_led, .host_irq_req
+  );
+
+  // Cache requesters and the shared response bus
+  logic [NUM_REQ-1:0]       req_valid, req_ready;
+  cache_req_t [NUM_REQ-1:0] req;
+  logic                     resp_valid;
+  cache_resp_t              resp;
+  logic                     wake_valid;
+  handle_t                  wake_handle;
+
+  // Register-bus settings
+  logic [15:0] abort_interval;
+  logic [9:0]  late_limit, miss_deadline, retry_wait;
+  logic [3:0]  delay_start;
+  logic [13:0] delay_taps;
+
+  // Per-radio status and events
+  logic [3:0]                      clk_alive, locked, fifo_drained, hold_n, fifo_freeze, fifo_clear;
+  logic [3:0]                      link_down, link_up, clock_present, ev_link_drop;
+  logic [3:0]                      flush_req_link, flush_req_host, flush_done;
+  logic [3:0]                      data_mode;
+  logic [3:0][7:0]                 fifo_level, fifo_high_water;
+  logic [3:0]                      delay_busy;
+  logic [NUM_COUNTERS-1:0]         events, cache_events;
+  logic [3:0][CNT_PER_RADIO-1:0]   radio_events;
+  logic                            ev_ecc_corr, ev_ecc_uncorr;
+
+  for (genvar r = 0; r < NUM_RADIOS; r++) begin : gen_radio
+    logic         tx_clk, tx_rst_n;
+    logic         rx_locked, remote_locked;
+    logic         stat_req, stat_ack;
+    logic [7:0]   stat_level;
+    logic [31:0]  stat_crc_errors, stat_frames, stat_overflows;
+    logic         rec_valid, rec_ready;
+    logic [7:0]   rec_type;
+    logic [255:0] rec_body;
+    logic         ev_crc_err, ev_fifo_ovf, ev_partial_drop, ev_framing_err;
+    logic         ev_ba_frames, ev_retry_frames;
+    logic         ba_valid, ba_ready, retry_valid, retry_ready;
+    logic [7:0]   ba_type;
+    logic [255:0] ba_body, retry_body;
+    logic         trig_valid, trig_ready;
+    logic [7:0]   trig_type;
+    logic [255:0] trig_body;
+    logic         seen_valid, seen_last, done_valid, done_last;
+    exch_t        seen_exch, done_exch;
+    exch_t [1:0]  query_exch;
+    logic [1:0]   query_busy;
+    logic         stat_valid;
+    logic [255:0] stat_body;
+    logic [CNT_PER_RADIO-1:0] window_events, trigger_events;
+    logic         framing_pending;
+
+    assign tx_clk   = (r < 2) ? tx_clk_left : tx_clk_right;
+    assign tx_rst_n = (r < 2) ? tx_rst_n_left : tx_rst_n_right;
+
+    link_rx u_link_rx (
+      .rx_clk(rx_clk[r]), .arst_n(rx_rst_n[r]), .hold_n(hold_n[r]),
+      .lane0_q(rx_lane0[r]), .lane1_q(rx_lane1[r]), .alignwd(rx_align[r]),
+      .delay_loadn(rx_delay_loadn[r]), .delay_move(rx_delay_move[r]), .delay_direction(rx_delay_direction[r]),
+      .clk_alive(clk_alive[r]), .rx_locked, .remote_locked,
+      .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows,
+      .engine_clk, .engine_rst_n,
+      .rec_valid, .rec_ready, .rec_type, .rec_body,
+      .fifo_level(fifo_level[r]), .fifo_high_water(fifo_high_water[r]), .high_water_clear(1'b0),
+      .fifo_freeze(fifo_freeze[r]), .fifo_clear(fifo_clear[r]), .fifo_drained(fifo_drained[r]),
+      .ev_crc_err, .ev_fifo_ovf, .ev_partial_drop, .ev_framing_err,
+      .locked_e(locked[r]), .remote_locked_e(), .lane_aligned_e(), .skew_e(),
+      .delay_start(delay_start[r]), .delay_taps, .delay_busy(delay_busy[r])
+    );
+
+    link_tx u_link_tx (
+      .engine_clk, .engine_rst_n,
+      .ba_valid, .ba_ready, .ba_type, .ba_body,
+      .retry_valid, .retry_ready, .retry_body,
+      .ev_ba_frames, .ev_retry_frames, .ba_level(), .retry_level(), .data_mode_e(data_mode[r]),
+      .tx_clk, .tx_rst_n, .lane0_d(tx_lane0[r]), .lane1_d(tx_lane1[r]), .data_mode(),
+      .rx_locked, .remote_locked,
+      .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows
+    );
+
+    window_unit #(.RADIO(r)) u_window (
+      .clk(engine_clk), .rst_n(engine_rst_n),
+      .rec_valid, .rec_ready, .rec_type, .rec_body,
+      .req_valid(req_valid[REQ_WIN0 + r]), .req_ready(req_ready[REQ_WIN0 + r]), .req(req[REQ_WIN0 + r]),
+      .resp_valid, .resp, .wake_valid, .wake_handle,
+      .trig_valid, .trig_ready, .trig_type, .trig_body,
+      .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
+      .query_exch, .query_busy,
+      .stat_valid, .stat_body,
+      .retry_valid, .retry_ready, .retry_body,
+      .retry_wait, .events(window_events)
+    );
+
+    trigger_ba #(.RADIO(r)) u_trigger (
+      .clk(engine_clk), .rst_n(engine_rst_n),
+      .trig_valid, .trig_ready, .trig_type, .trig_body,
+      .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
+      .query_exch, .query_busy, .link_down(link_down[r]),
+      .req_valid(req_valid[REQ_BA0 + r]), .req_ready(req_ready[REQ_BA0 + r]), .req(req[REQ_BA0 + r]),
+      .resp_valid, .resp, .wake_valid, .wake_handle,
+      .ba_valid, .ba_ready, .ba_type, .ba_body,
+      .abort_interval, .late_limit, .miss_deadline, .events(trigger_events)
+    );
+
+    // Merge the radio's events. Framing errors come from the receiver and
+    // the window unit, so a coincident one is counted a cycle later.
+    always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) framing_pending <= 1'b0;
+      else framing_pending <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
+                              framing_pending && (ev_framing_err || window_events[CR_FRAMING_ERR]);
+    end
+
+    always_comb begin
+      radio_events[r] = window_events | trigger_events;
+      radio_events[r][CR_CRC_ERR]      = ev_crc_err;
+      radio_events[r][CR_FIFO_OVF]     = ev_fifo_ovf;
+      radio_events[r][CR_PARTIAL_DROP] = ev_partial_drop;
+      radio_events[r][CR_FRAMING_ERR]  = ev_framing_err || window_events[CR_FRAMING_ERR] || framing_pending;
+      radio_events[r][CR_LINK_DROP]    = ev_link_drop[r];
+      radio_events[r][CR_BA_FRAMES]    = ev_ba_frames;
+      radio_events[r][CR_RETRY_FRAMES] = ev_retry_frames;
+    end
+
+    // Restart the receive gearing when the link clock returns
+    logic clock_present_q;
+    always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) clock_present_q <= 1'b0;
+      else clock_present_q <= clock_present[r];
+    end
+    assign rx_restart[r] = clock_present[r] && !clock_present_q;
+  end
+
+  // Link supervisor
+  link_supervisor u_supervisor (
+    .engine_clk, .engine_rst_n,
+    .clk_alive, .locked, .fifo_drained, .hold_n, .fifo_freeze, .fifo_clear,
+    .link_down, .flush_req(flush_req_link), .flush_done(flush_done & flush_req_link),
+    .ev_link_drop, .clock_present, .link_up
+  );
+
+  // Session cache
+  logic             cmd_valid, cmd_ready, cpl_valid, cpl_ready;
+  sdram_cmd_t       cmd;
+  sdram_cpl_t       cpl;
+  logic             cpl_ecc_corrected, cpl_ecc_uncorrectable;
+  logic             wb_row_valid, wb_row_ready;
+  logic [1:0]       wb_row_entry, fill_row_entry;
+  logic [2:0]       wb_row_index, fill_row_index;
+  row_t             wb_row_data, fill_row_data;
+  logic             fill_row_req, fill_row_ready, fill_row_valid, fill_row_corrected, fill_row_uncorrectable;
+  logic             sdram_init_done;
+
+  session_cache u_cache (
+    .clk(engine_clk), .rst_n(engine_rst_n),
+    .req_valid, .req_ready, .req,
+    .resp_valid, .resp, .wake_valid, .wake_handle,
+    .flush_req(flush_req_link | flush_req_host), .flush_done,
+    .cmd_valid, .cmd_ready, .cmd, .cpl_valid, .cpl_ready, .cpl,
+    .wb_row_valid, .wb_row_ready, .wb_row_entry, .wb_row_index, .wb_row_data,
+    .fill_row_req, .fill_row_entry, .fill_row_index,
+    .fill_row_valid, .fill_row_data, .fill_row_corrected, .fill_row_uncorrectable,
+    .events(cache_events)
+  );
+
+  // SDRAM subsystem
+  sdram_subsystem u_sdram (
+    .engine_clk, .engine_rst_n, .sdram_clk(sd_clk), .sdram_rst_n(sd_rst_n),
+    .cmd_valid, .cmd_ready, .cmd, .cpl_valid, .cpl,
+    .cpl_ecc_corrected, .cpl_ecc_uncorrectable,
+    .wb_row_valid, .wb_row_ready, .wb_row_entry, .wb_row_index, .wb_row_data,
+    .fill_row_req, .fill_row_ready, .fill_row_entry, .fill_row_index,
+    .fill_row_valid, .fill_row_data, .fill_row_corrected, .fill_row_uncorrectable,
+    .init_done(sdram_init_done), .evt_ecc_corr(ev_ecc_corr), .evt_ecc_uncorr(ev_ecc_uncorr),
+    .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
+    .sd_dq_out, .sd_dq_oe, .sd_dq_in
+  );
+
+  // Counter events
+  always_comb begin
+    events = '0;
+    for (int r = 0; r < NUM_RADIOS; r++)
+      events[CNT_RADIO_BASE + CNT_PER_RADIO*r +: CNT_PER_RADIO] = radio_events[r];
+    for (int i = CG_BASE; i < NUM_COUNTERS; i++)
+      if (i != CG_ECC_CORR && i != CG_ECC_UNCORR) events[i] = cache_events[i];
+    events[CG_ECC_CORR]   = ev_ecc_corr;
+    events[CG_ECC_UNCORR] = ev_ecc_uncorr;
+  end
+
+  // HOST_PORT
+  assign req_valid[REQ_FILL]  = 1'b0;
+  assign req_valid[REQ_EVICT] = 1'b0;
+  assign req_valid[REQ_FLUSH] = 1'b0;
+  assign req_valid[REQ_HOST]  = 1'b0;
+  assign req[REQ_FILL]  = '0;
+  assign req[REQ_EVICT] = '0;
+  assign req[REQ_FLUSH] = '0;
+  assign req[REQ_HOST]  = '0;
+  assign flush_req_host = '0;
+  assign abort_interval = 16'hFFFF;
+  assign late_limit     = 10'd180;
+  assign miss_deadline  = 10'd150;
+  assign retry_wait     = 10'd64;
+  assign delay_start    = '0;
+  assign delay_taps     = '0;
+  assign tx_phase_step  = '0;
+  assign tx_phase_dir   = '0;
+  assign gmii_txd       = '0;
+  assign gmii_tx_en     = 1'b0;
+  assign gmii_tx_er     = 1'b0;
+  assign host_irq_req   = 1'b0;
+
+  // Status pins
+  assign status_led = {sdram_init_done, &data_mode, &pll_lock};
+
+endmodule
