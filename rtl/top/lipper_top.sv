@@ -104,8 +104,8 @@ module lipper_top
   handle_t                  wake_handle;
 
   // Register-bus settings
-  logic [15:0] abort_interval;
-  logic [9:0]  late_limit, miss_deadline, retry_wait;
+  logic [19:0] abort_interval;
+  logic [9:0]  late_limit, retry_wait;
   logic [3:0]  delay_start;
   logic [13:0] delay_taps;
 
@@ -130,7 +130,7 @@ module lipper_top
     logic [7:0]   rec_type;
     logic [255:0] rec_body;
     logic         ev_crc_err, ev_fifo_ovf, ev_partial_drop, ev_framing_err;
-    logic         ev_ba_frames, ev_retry_frames;
+    logic         ev_ba_frames, ev_retry_frames, ev_retry_drop;
     logic         ba_valid, ba_ready, retry_valid, retry_ready;
     logic [7:0]   ba_type;
     logic [255:0] ba_body, retry_body;
@@ -141,10 +141,11 @@ module lipper_top
     exch_t        seen_exch, done_exch;
     exch_t [1:0]  query_exch;
     logic [1:0]   query_busy;
+    logic [6:0]   ba_level;
     logic         stat_valid;
     logic [255:0] stat_body;
     logic [CNT_PER_RADIO-1:0] window_events, trigger_events;
-    logic         framing_pending;
+    logic         framing_pending, retry_drop_pending;
 
     assign tx_clk   = (r < 2) ? tx_clk_left : tx_clk_right;
     assign tx_rst_n = (r < 2) ? tx_rst_n_left : tx_rst_n_right;
@@ -167,8 +168,8 @@ module lipper_top
     link_tx u_link_tx (
       .engine_clk, .engine_rst_n,
       .ba_valid, .ba_ready, .ba_type, .ba_body,
-      .retry_valid, .retry_ready, .retry_body,
-      .ev_ba_frames, .ev_retry_frames, .ba_level(), .retry_level(), .data_mode_e(data_mode[r]),
+      .retry_valid, .retry_ready, .retry_body, .queue_flush(link_down[r]), .ev_retry_drop,
+      .ev_ba_frames, .ev_retry_frames, .ba_level, .retry_level(), .data_mode_e(data_mode[r]),
       .tx_clk, .tx_rst_n, .lane0_d(tx_lane0[r]), .lane1_d(tx_lane1[r]), .data_mode(),
       .rx_locked, .remote_locked,
       .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows
@@ -190,20 +191,26 @@ module lipper_top
     trigger_ba #(.RADIO(r)) u_trigger (
       .clk(engine_clk), .rst_n(engine_rst_n),
       .trig_valid, .trig_ready, .trig_type, .trig_body,
-      .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
+      .seen_valid, .seen_exch, .seen_last,
       .query_exch, .query_busy, .link_down(link_down[r]),
       .req_valid(req_valid[REQ_BA0 + r]), .req_ready(req_ready[REQ_BA0 + r]), .req(req[REQ_BA0 + r]),
       .resp_valid, .resp, .wake_valid, .wake_handle,
-      .ba_valid, .ba_ready, .ba_type, .ba_body,
-      .abort_interval, .late_limit, .miss_deadline, .events(trigger_events)
+      .ba_valid, .ba_ready, .ba_type, .ba_body, .ba_level,
+      .abort_interval, .late_limit, .events(trigger_events)
     );
 
-    // Merge the radio's events. Framing errors come from the receiver and
-    // the window unit, so a coincident one is counted a cycle later.
+    // Merge the radio's events. Framing errors and retry drops each have two
+    // sources, so a coincident pulse is counted a cycle later.
     always_ff @(posedge engine_clk or negedge engine_rst_n) begin
-      if (!engine_rst_n) framing_pending <= 1'b0;
-      else framing_pending <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
+      if (!engine_rst_n) begin
+        framing_pending    <= 1'b0;
+        retry_drop_pending <= 1'b0;
+      end else begin
+        framing_pending    <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
                               framing_pending && (ev_framing_err || window_events[CR_FRAMING_ERR]);
+        retry_drop_pending <= ev_retry_drop && window_events[CR_RETRY_DROP] ||
+                              retry_drop_pending && (ev_retry_drop || window_events[CR_RETRY_DROP]);
+      end
     end
 
     always_comb begin
@@ -212,6 +219,7 @@ module lipper_top
       radio_events[r][CR_FIFO_OVF]     = ev_fifo_ovf;
       radio_events[r][CR_PARTIAL_DROP] = ev_partial_drop;
       radio_events[r][CR_FRAMING_ERR]  = ev_framing_err || window_events[CR_FRAMING_ERR] || framing_pending;
+      radio_events[r][CR_RETRY_DROP]   = ev_retry_drop || window_events[CR_RETRY_DROP] || retry_drop_pending;
       radio_events[r][CR_LINK_DROP]    = ev_link_drop[r];
       radio_events[r][CR_BA_FRAMES]    = ev_ba_frames;
       radio_events[r][CR_RETRY_FRAMES] = ev_retry_frames;
@@ -292,9 +300,8 @@ module lipper_top
   assign req[REQ_FLUSH] = '0;
   assign req[REQ_HOST]  = '0;
   assign flush_req_host = '0;
-  assign abort_interval = 16'hFFFF;
-  assign late_limit     = 10'd180;
-  assign miss_deadline  = 10'd150;
+  assign abort_interval = 20'd540000;
+  assign late_limit     = 10'd120;
   assign retry_wait     = 10'd64;
   assign delay_start    = '0;
   assign delay_taps     = '0;
