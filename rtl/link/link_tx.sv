@@ -13,8 +13,10 @@ module link_tx
   input  logic         retry_valid,
   output logic         retry_ready,
   input  logic [255:0] retry_body,
+  input  logic         queue_flush,
   output logic         ev_ba_frames,
   output logic         ev_retry_frames,
+  output logic         ev_retry_drop,
   output logic [6:0]   ba_level,
   output logic [6:0]   retry_level,
   output logic         data_mode_e,
@@ -56,8 +58,56 @@ module link_tx
   logic [255:0] ba_hold, retry_hold;
   logic [7:0]  ba_type_hold;
 
-  assign ba_ready    = eng_rst_n && !ba_busy && ba_space;
-  assign retry_ready = eng_rst_n && !retry_busy && retry_space;
+  // Queue flush handshake, engine side. The request stays up until the
+  // transmit side has acknowledged it and both queues are seen empty, and
+  // writes resume only once the acknowledge has fallen again, so that the
+  // transmit side has stopped discarding before a new frame can arrive.
+  typedef enum logic [1:0] {
+    FL_IDLE,
+    FL_ACTIVE,
+    FL_RELEASE
+  } flush_state_e;
+
+  flush_state_e flush_state;
+  logic         flush_request;
+  logic         flush_ack_e;
+  logic         writes_open;
+
+  assign writes_open = flush_state == FL_IDLE && !queue_flush;
+  assign ba_ready    = eng_rst_n && writes_open && !ba_busy && ba_space;
+  assign retry_ready = eng_rst_n && writes_open && !retry_busy && retry_space;
+
+  always_ff @(posedge engine_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      flush_state   <= FL_IDLE;
+      flush_request <= 1'b0;
+    end else begin
+      case (flush_state)
+        FL_IDLE: begin
+          if (queue_flush) begin
+            flush_state   <= FL_ACTIVE;
+            flush_request <= 1'b1;
+          end
+        end
+
+        FL_ACTIVE: begin
+          if (!queue_flush && flush_ack_e && !ba_busy && !retry_busy && ba_level == '0 && retry_level == '0) begin
+            flush_state   <= FL_RELEASE;
+            flush_request <= 1'b0;
+          end
+        end
+
+        FL_RELEASE: begin
+          if (!flush_ack_e) flush_state <= FL_IDLE;
+        end
+
+        default: begin
+          flush_state   <= FL_IDLE;
+          flush_request <= 1'b0;
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge engine_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
@@ -174,6 +224,20 @@ module link_tx
     .in({remote_locked, rx_locked}), .out({remote_locked_s, rx_locked_s})
   );
 
+  // Queue flush request from the engine side, acknowledged one cycle after
+  // the framer stops choosing queue frames
+  logic flush_tx;
+  logic flush_tx_q;
+
+  sync_bits u_flush_sync (.clk(tx_clk), .rst_n(tx_side_rst_n), .in(flush_request), .out(flush_tx));
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) flush_tx_q <= 1'b0;
+    else flush_tx_q <= flush_tx;
+  end
+
+  sync_bits u_flush_ack_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(flush_tx_q), .out(flush_ack_e));
+
   // Status snapshot handshake with the receiver. The first request waits a
   // few cycles after reset so that an acknowledge left over from before the
   // reset has been withdrawn.
@@ -266,8 +330,8 @@ module link_tx
       ba_queued    <= 1'b0;
       retry_queued <= 1'b0;
     end else begin
-      ba_queued    <= ba_avail;
-      retry_queued <= retry_avail;
+      ba_queued    <= ba_avail && !flush_tx;
+      retry_queued <= retry_avail && !flush_tx;
     end
   end
 
@@ -286,6 +350,60 @@ module link_tx
 
   assign decide = state == TX_IDLE || (state == TX_FRAME && pos == 6'd34);
   assign start  = decide && !leave && pick;
+
+  // Discard queued frames while flushing. The framer has started its last
+  // queue frame by the cycle after flush_tx, and discarding waits until that
+  // frame has released its slot and read its last word (byte 28). A BA frame
+  // is released every other cycle. A retry frame is read at word 4 first,
+  // whose bit 13 is the valid bit of entry 1, and counts one or two entries.
+  typedef enum logic [2:0] {
+    DR_IDLE,
+    DR_READ,
+    DR_WAIT,
+    DR_FIRST,
+    DR_SECOND
+  } drain_state_e;
+
+  drain_state_e drain_state;
+  logic         queue_in_use;
+  logic         drain_ok;
+  logic         drain_read;
+  logic         ba_discard;
+  logic [7:0]   drop_count;
+  logic [7:0]   drop_gray;
+
+  assign queue_in_use = (state == TX_LEAD && source != SRC_STATUS) ||
+                        (state == TX_FRAME && source != SRC_STATUS && pos <= 6'd27) ||
+                        (state == TX_FRAME && pos == 6'd35 && next_valid && next_source != SRC_STATUS);
+  assign drain_read   = drain_state == DR_IDLE && drain_ok && retry_avail;
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      drain_ok     <= 1'b0;
+      drain_state  <= DR_IDLE;
+      ba_discard   <= 1'b0;
+      drop_count   <= '0;
+      drop_gray    <= '0;
+    end else begin
+      drain_ok   <= flush_tx && flush_tx_q && !queue_in_use;
+      ba_discard <= drain_ok && ba_avail && !ba_discard;
+
+      case (drain_state)
+        DR_IDLE:  if (drain_read) drain_state <= DR_READ;
+        DR_READ:  drain_state <= DR_WAIT;
+        DR_WAIT:  drain_state <= DR_FIRST;
+        DR_FIRST: drain_state <= retry_rd_data[13] ? DR_SECOND : DR_IDLE;
+        DR_SECOND: drain_state <= DR_IDLE;
+        default:   drain_state <= DR_IDLE;
+      endcase
+
+      // Count one entry per cycle, so that the gray count changes one bit
+      if (drain_state == DR_FIRST || drain_state == DR_SECOND) begin
+        drop_count <= drop_count + 1'b1;
+        drop_gray  <= (drop_count + 1'b1) ^ ((drop_count + 1'b1) >> 1);
+      end
+    end
+  end
 
   // Set up each queue read one cycle ahead, so that the block RAM controls
   // come from flip-flops. Read data leaves the output register two cycles
@@ -340,13 +458,13 @@ module link_tx
     end else begin
       ba_rd_en      <= next_read_ba || (!hold_ba && ba_avail && state != TX_TRAIN);
       ba_rd_word    <= next_read_ba ? next_read_word : 3'd0;
-      retry_rd_en   <= next_read_retry || (!hold_retry && retry_avail && state != TX_TRAIN);
-      retry_rd_word <= next_read_retry ? next_read_word : 3'd0;
+      retry_rd_en   <= next_read_retry || drain_read || (!hold_retry && retry_avail && state != TX_TRAIN);
+      retry_rd_word <= next_read_retry ? next_read_word : drain_read ? 3'd4 : 3'd0;
     end
   end
 
-  assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd27;
-  assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd27;
+  assign ba_release    = state == TX_FRAME && source == SRC_BA && pos == 6'd27 || ba_discard;
+  assign retry_release = state == TX_FRAME && source == SRC_RETRY && pos == 6'd27 || drain_state == DR_FIRST;
 
   logic [35:0] rd_data;
 
@@ -519,5 +637,32 @@ module link_tx
   );
 
   sync_bits u_mode_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(data_mode), .out(data_mode_e));
+
+  // Pulse once per discarded retry entry. At most 128 entries are queued, so
+  // the 8-bit counts never lap each other.
+  logic [7:0] drop_gray_e;
+  logic [7:0] drop_count_e;
+  logic [7:0] drops_seen;
+
+  sync_bits #(.WIDTH(8)) u_drop_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(drop_gray), .out(drop_gray_e));
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] g);
+    logic [7:0] b;
+    b[7] = g[7];
+    for (int i = 6; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  assign drop_count_e = gray_to_binary(drop_gray_e);
+
+  always_ff @(posedge engine_clk or negedge eng_rst_n) begin
+    if (!eng_rst_n) begin
+      drops_seen    <= '0;
+      ev_retry_drop <= 1'b0;
+    end else begin
+      ev_retry_drop <= drops_seen != drop_count_e;
+      if (drops_seen != drop_count_e) drops_seen <= drops_seen + 1'b1;
+    end
+  end
 
 endmodule

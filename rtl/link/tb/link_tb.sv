@@ -74,7 +74,7 @@ module link_tb;
   logic         ba_valid [2], ba_ready [2], retry_valid [2], retry_ready [2];
   logic [7:0]   ba_type [2];
   logic [255:0] ba_body [2], retry_body [2];
-  logic         ev_ba_frames [2], ev_retry_frames [2];
+  logic         ev_ba_frames [2], ev_retry_frames [2], ev_retry_drop [2];
   logic [6:0]   ba_level [2], retry_level [2];
   logic         data_mode_e [2], data_mode [2];
 
@@ -173,8 +173,10 @@ module link_tb;
       .retry_valid     (retry_valid[s]),
       .retry_ready     (retry_ready[s]),
       .retry_body      (retry_body[s]),
+      .queue_flush     (sv_link_down[s]),
       .ev_ba_frames    (ev_ba_frames[s]),
       .ev_retry_frames (ev_retry_frames[s]),
+      .ev_retry_drop   (ev_retry_drop[s]),
       .ba_level        (ba_level[s]),
       .retry_level     (retry_level[s]),
       .data_mode_e     (data_mode_e[s]),
@@ -284,6 +286,7 @@ module link_tb;
 
   // Engine-side receivers with random stalls and a scoreboard
   int  rx_ba [2], rx_retry [2], rx_status [2];
+  bit  retry_got [int];
   int  last_ba [2], last_retry [2];
   int  ba_gaps [2], retry_gaps [2];
   bit  stall [2];
@@ -307,6 +310,7 @@ module link_tb;
           check(rec_body[s][255:112] == '0, $sformatf("side %0d status frame spare bits set", s));
         end else if (rec_type[s] == FT_RETRY) begin
           rx_retry[s]++;
+          if (s == 1) retry_got[seq] = 1'b1;
           check(rec_body[s] == make_body(2, seq), $sformatf("side %0d retry frame %0d corrupted", s, seq));
           check(seq > last_retry[s], $sformatf("side %0d retry frame %0d after %0d", s, seq, last_retry[s]));
           retry_gaps[s] += seq - last_retry[s] - 1;
@@ -326,11 +330,12 @@ module link_tb;
 
   // Event counters
   int n_crc [2], n_ovf [2], n_partial [2], n_framing [2], n_ba_frames [2], n_retry_frames [2];
+  int n_retry_drop [2];
   int n_link_drop [4];
 
   initial for (int s = 0; s < 2; s++) begin
     n_crc[s] = 0; n_ovf[s] = 0; n_partial[s] = 0; n_framing[s] = 0;
-    n_ba_frames[s] = 0; n_retry_frames[s] = 0;
+    n_ba_frames[s] = 0; n_retry_frames[s] = 0; n_retry_drop[s] = 0;
   end
   initial for (int r = 0; r < 4; r++) n_link_drop[r] = 0;
 
@@ -342,8 +347,24 @@ module link_tb;
       if (ev_framing_err[s])  n_framing[s]++;
       if (ev_ba_frames[s])    n_ba_frames[s]++;
       if (ev_retry_frames[s]) n_retry_frames[s]++;
+      if (ev_retry_drop[s])   n_retry_drop[s]++;
     end
     for (int r = 0; r < 4; r++) if (sv_ev_link_drop[r]) n_link_drop[r]++;
+  end
+
+  // Check that a queue takes no frame while its radio is down, one report
+  // per drop
+  bit ready_seen [2] = '{0, 0};
+
+  always @(posedge engine_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!sv_link_down[s]) begin
+        ready_seen[s] = 1'b0;
+      end else if ((ba_ready[s] || retry_ready[s]) && !ready_seen[s]) begin
+        ready_seen[s] = 1'b1;
+        fail($sformatf("side %0d queue ready while its radio is down", s));
+      end
+    end
   end
 
   // Transmit stream monitor: checks framing and CRC of every sent frame,
@@ -511,6 +532,7 @@ module link_tb;
 
   int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
   int base_accept;
+  int base_retry_drop, base_retry_seq, fresh_retry_seq, expected_drops, base_retry;
   int slips_trained [4];
 
   initial begin
@@ -772,6 +794,49 @@ module link_tb;
     check(stream_breaks == 0, $sformatf("BA stream broken %0d times", stream_breaks));
     $display("%t   stream requested 1230 cycles after a status frame, started %0d cycles after the last one, %0d breaks",
              $time, stream_age, stream_breaks);
+
+    // Test 13: link drop with both queues holding frames
+    $display("link_tb: test 13, link drop with BA and retry frames queued");
+    wait_idle(0);
+    base_drop       = n_link_drop[0];
+    base_flush      = flush_count[0];
+    base_retry_drop = n_retry_drop[0];
+    base_retry_seq  = retry_seq[0];
+    steady[0] = 1;
+    send(0, 50, 50);
+    @(posedge engine_clk iff (ba_level[0] >= 7'd10 && retry_level[0] >= 7'd20));
+    ba_to_send[0] = 0;
+    retry_to_send[0] = 0;
+    set_gate(0, 0);
+    wait_engine(2);
+    ba_to_send[0] = 0;
+    retry_to_send[0] = 0;
+    steady[0] = 0;
+    @(posedge engine_clk iff sv_link_down[0]);
+    $display("%t   radio 0 down with %0d BA and %0d retry frames queued", $time, ba_level[0], retry_level[0]);
+    wait_engine(1000);
+    check(ba_level[0] == 0 && retry_level[0] == 0,
+          $sformatf("queues hold %0d BA and %0d retry frames after the drop", ba_level[0], retry_level[0]));
+    set_gate(0, 1);
+    wait_data_mode("test 13 retrain", 300);
+    check(n_link_drop[0] == base_drop + 1, "radio 0 drop not counted");
+    check(flush_count[0] == base_flush + 1, "no flush for radio 0");
+    fresh_retry_seq = retry_seq[0];
+    expected_drops = 0;
+    for (int seq = base_retry_seq; seq < fresh_retry_seq; seq++)
+      if (!retry_got.exists(seq)) expected_drops += 1 + int'(make_body(2, seq)[128 + F_RT_VALID]);
+    base_ba    = rx_ba[1];
+    base_retry = rx_retry[1];
+    send(0, 20, 10);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 20 && rx_retry[1] - base_retry == 10,
+          $sformatf("B got %0d BA and %0d retry frames after the retrain, sent 20 and 10",
+                    rx_ba[1] - base_ba, rx_retry[1] - base_retry));
+    check(expected_drops > 0, "no retry frame was left in the queue at the drop");
+    check(n_retry_drop[0] - base_retry_drop == expected_drops,
+          $sformatf("%0d retry entries counted as dropped, %0d discarded", n_retry_drop[0] - base_retry_drop,
+                    expected_drops));
+    $display("%t   %0d retry entries discarded and counted", $time, n_retry_drop[0] - base_retry_drop);
 
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
