@@ -2,9 +2,9 @@
 
 SDRAM_DIR := $(BUILD)/sdram
 SDRAM_RTL := rtl/pkg/lipper_pkg.sv rtl/sdram/sdram_pkg.sv rtl/common/sync_bits.sv \
-             rtl/common/async_fifo.sv rtl/sdram/sdram_line_ram.sv rtl/sdram/sdram_ctrl.sv \
+             rtl/common/async_fifo.sv rtl/common/bram_2clk_outreg.sv rtl/sdram/sdram_line_ram.sv rtl/sdram/sdram_wait.sv rtl/sdram/sdram_ctrl.sv \
              rtl/sdram/sdram_subsystem.sv
-SDRAM_TB  := $(SDRAM_DIR)/tb/sdram_model.sv $(SDRAM_DIR)/tb/tb_sdram.sv
+SDRAM_TB  := sim/models/DP16KD.sv rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/tb_sdram.sv
 
 .PHONY: sdram-lint sdram-test sdram-fault sdram-timing
 
@@ -16,12 +16,12 @@ $(SDRAM_DIR)/lint.vlt:
 
 sdram-lint: $(SDRAM_DIR)/lint.vlt
 	@echo "sdram-lint: verilator --lint-only -Wall"
-	verilator --lint-only -Wall $(SDRAM_DIR)/lint.vlt $(SDRAM_RTL) --top-module sdram_subsystem
+	verilator --lint-only -Wall --timescale 1ns/1ps $(SDRAM_DIR)/lint.vlt sim/models/DP16KD.sv $(SDRAM_RTL) --top-module sdram_subsystem
 
 # Build and run the testbench on a list of RTL files: $(call sdram_sim,dir,rtl files)
 define sdram_sim
 	@mkdir -p $(1)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
 	  -Mdir $(1)/obj $(2) $(SDRAM_TB) -o tb_sdram > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
 	$(1)/obj/tb_sdram +verilator+seed+1 | tee $(1)/run.log
 	@grep -q "^tb_sdram: PASS" $(1)/run.log
@@ -34,9 +34,9 @@ sdram-test: sdram-lint
 
 # Planted faults, each copy of the RTL must make the testbench fail
 SDRAM_FAULTS := trcd ecc order
-SDRAM_FAULT_trcd  := s/bank_since_act\[cur_bank\] >= 4'(SD_TRCD)/bank_since_act[cur_bank] >= 4'(SD_TRCD - 1)/
+SDRAM_FAULT_trcd  := s/SD_TRCD - 1/SD_TRCD - 2/
 SDRAM_FAULT_ecc   := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
-SDRAM_FAULT_order := s/if (q_count\[Q_DEMAND\] != 0) next_class = 2'(Q_DEMAND);/if (q_count[Q_PREF] != 0) next_class = 2'(Q_PREF);/
+SDRAM_FAULT_order := s/if (q_count\[Q_DEMAND\] != 0) next_class/if (q_count[Q_DEMAND] != 0 \&\& q_count[Q_WB] == 0) next_class/
 
 sdram-fault:
 	@for f in $(SDRAM_FAULTS); do \
@@ -46,18 +46,28 @@ sdram-fault:
 	  if cmp -s $$d/rtl/sdram_ctrl.sv rtl/sdram/sdram_ctrl.sv && cmp -s $$d/rtl/sdram_pkg.sv rtl/sdram/sdram_pkg.sv; then \
 	    echo "sdram-fault: $$f: the edit did not apply"; exit 1; fi; \
 	  echo "sdram-fault: $$f: running"; \
-	  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram -Mdir $$d/obj \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram -Mdir $$d/obj \
 	    $$(for s in $(SDRAM_RTL); do echo $$d/rtl/$$(basename $$s); done) $(SDRAM_TB) -o tb_sdram > $$d/build.log 2>&1 \
 	    || { echo "sdram-fault: $$f: build failed"; exit 1; }; \
 	  if $$d/obj/tb_sdram > $$d/run.log 2>&1; then echo "sdram-fault: $$f: NOT caught"; exit 1; fi; \
 	  grep -m 3 "ERROR\|FAIL" $$d/run.log; echo "sdram-fault: $$f: caught"; \
 	done
 
-# Out-of-context synthesis and place-and-route
+# Out-of-context synthesis and place-and-route, clock targets a third above
+# 133.33 MHz and 90 MHz
+SDRAM_CLK_MHZ    ?= 175
+SDRAM_ENGINE_MHZ ?= 120
+
 sdram-timing:
 	@mkdir -p $(SDRAM_DIR)/pnr
-	yosys -q -l $(SDRAM_DIR)/pnr/synth.log -p "read_slang $(SDRAM_RTL) --top sdram_subsystem; \
-	  synth_ecp5 -nowidelut -top sdram_subsystem -json $(SDRAM_DIR)/pnr/sdram.json; tee -o $(SDRAM_DIR)/pnr/stat.txt stat"
+	@printf 'ctx.addClock("sdram_clk", $(SDRAM_CLK_MHZ))\nctx.addClock("engine_clk", $(SDRAM_ENGINE_MHZ))\n' > $(SDRAM_DIR)/pnr/clocks.py
+	@echo "sdram-timing: yosys synth_ecp5 -nowidelut"
+	yosys -q -l $(SDRAM_DIR)/pnr/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top sdram_subsystem $(SDRAM_RTL); \
+	  synth_ecp5 -nowidelut -top sdram_subsystem -json $(SDRAM_DIR)/pnr/sdram.json; tee -q -o $(SDRAM_DIR)/pnr/stat.txt stat"
+	@grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4|PFUMX" $(SDRAM_DIR)/pnr/stat.txt
+	@echo "sdram-timing: nextpnr-ecp5 --out-of-context"
 	nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $(SDRAM_DIR)/pnr/sdram.json \
-	  --pre-pack mk/sdram_clocks.py --report $(SDRAM_DIR)/pnr/report.json -l $(SDRAM_DIR)/pnr/pnr.log
-	@grep -A 3 "Max frequency" $(SDRAM_DIR)/pnr/pnr.log | tail -4
+	  --pre-pack $(SDRAM_DIR)/pnr/clocks.py --report $(SDRAM_DIR)/pnr/report.json -l $(SDRAM_DIR)/pnr/pnr.log -q
+	@grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr.log | tail -2
+	@! grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr.log | tail -2 | grep -q FAIL

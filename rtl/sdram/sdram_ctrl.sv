@@ -129,16 +129,15 @@ module sdram_ctrl
   end
 
   // ---------------------------------------------------------------------------
-  // Timing counters, each holds the cycles since its event, saturating
+  // Timing waits, each loaded with its minimum less one at the event, so a
+  // zero means the command may go this cycle
   // ---------------------------------------------------------------------------
-  logic [3:0] bank_since_act [4];
-  logic [3:0] bank_since_pre [4];
-  logic [3:0] bank_open;
-  logic [3:0] since_act;
-  logic [3:0] since_ref;
-  logic [4:0] since_col;
-  logic       last_col_write;
+  logic [3:0]  trcd_ok, tras_ok, trc_ok, trp_ok;
+  logic        trrd_ok, trfc_ok, gap_ok, turn_ok, pre_wait_ok;
+  logic [3:0]  bank_open;
+  logic        last_col_write;
   logic [11:0] refresh_timer;
+  logic        refresh_pending;
 
   // ---------------------------------------------------------------------------
   // Current line transfer and the pending precharge
@@ -154,7 +153,6 @@ module sdram_ctrl
 
   logic       pre_pending;
   logic [1:0] pre_bank;
-  logic [3:0] pre_wait;
 
   // ---------------------------------------------------------------------------
   // Initialization
@@ -222,7 +220,6 @@ module sdram_ctrl
   // ---------------------------------------------------------------------------
   // Scheduler, one command per cycle
   // ---------------------------------------------------------------------------
-  logic refresh_pending;
   logic col_ok, pre_ok, ref_ok, act_ok;
   logic issue_col, issue_pre, issue_ref, issue_act;
   logic last_burst;
@@ -233,21 +230,13 @@ module sdram_ctrl
   logic [1:0] op_ba;
   logic [11:0] op_a;
 
-  assign refresh_pending = init_done && (refresh_timer >= 12'(REFRESH_AT));
-
   always_comb begin
-    col_ok = cur_valid && cur_active && bank_since_act[cur_bank] >= 4'(SD_TRCD);
-    if (cur_write && !last_col_write) col_ok = col_ok && since_col >= 5'(GAP_READ_WRITE);
-    else col_ok = col_ok && since_col >= 5'(GAP_SAME);
-
-    pre_ok = pre_pending && pre_wait == 0 && bank_since_act[pre_bank] >= 4'(SD_TRAS);
-
-    ref_ok = refresh_pending && !cur_active && !pre_pending && bank_open == 0 && since_ref >= 4'(SD_TRFC);
-    for (int b = 0; b < 4; b++) ref_ok = ref_ok && bank_since_pre[b] >= 4'(SD_TRP);
-
+    col_ok = cur_valid && cur_active && trcd_ok[cur_bank] && gap_ok &&
+             (!cur_write || last_col_write || turn_ok);
+    pre_ok = pre_pending && pre_wait_ok && tras_ok[pre_bank];
+    ref_ok = refresh_pending && !cur_active && !pre_pending && bank_open == 0 && trfc_ok && trp_ok == '1;
     act_ok = cur_valid && !cur_active && !refresh_pending && !bank_open[cur_bank] &&
-             bank_since_pre[cur_bank] >= 4'(SD_TRP) && bank_since_act[cur_bank] >= 4'(SD_TRC) &&
-             since_act >= 4'(SD_TRRD) && since_ref >= 4'(SD_TRFC);
+             trp_ok[cur_bank] && trc_ok[cur_bank] && trrd_ok && trfc_ok;
   end
 
   assign issue_col  = init_done && col_ok;
@@ -284,9 +273,7 @@ module sdram_ctrl
       cur_burst   <= '0;
       pre_pending <= 1'b0;
       pre_bank    <= '0;
-      pre_wait    <= '0;
     end else begin
-      if (pre_wait != 0) pre_wait <= pre_wait - 1'b1;
       if (issue_pre) pre_pending <= 1'b0;
       if (issue_act) cur_active <= 1'b1;
 
@@ -297,7 +284,6 @@ module sdram_ctrl
           cur_active  <= 1'b0;
           pre_pending <= 1'b1;
           pre_bank    <= cur_bank;
-          pre_wait    <= cur_write ? 4'(PRE_AFTER_WRITE - 1) : 4'(PRE_AFTER_READ - 1);
         end
       end
 
@@ -314,77 +300,106 @@ module sdram_ctrl
     end
   end
 
-  // Timing counters
+  // Timing waits and the refresh timer
+  logic [3:0] bank_act;
+  logic [3:0] bank_pre;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_act[b] = issue_act && cur_bank == 2'(b);
+      bank_pre[b] = (issue_pre && pre_bank == 2'(b)) || init_op == CMD_PRE_ALL;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    sdram_wait u_trcd (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRCD - 1)), .zero(trcd_ok[b]));
+    sdram_wait u_tras (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRAS - 1)), .zero(tras_ok[b]));
+    sdram_wait u_trc  (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRC - 1)),  .zero(trc_ok[b]));
+    sdram_wait u_trp  (.clk, .rst_n, .load(bank_pre[b]), .value(4'(SD_TRP - 1)),  .zero(trp_ok[b]));
+  end
+
+  sdram_wait u_trrd (.clk, .rst_n, .load(issue_act), .value(4'(SD_TRRD - 1)), .zero(trrd_ok));
+  sdram_wait u_trfc (.clk, .rst_n, .load(issue_ref || init_op == CMD_REF), .value(4'(SD_TRFC - 1)), .zero(trfc_ok));
+  sdram_wait u_gap  (.clk, .rst_n, .load(issue_col), .value(4'(GAP_SAME - 1)), .zero(gap_ok));
+  sdram_wait u_turn (.clk, .rst_n, .load(issue_col), .value(4'(GAP_READ_WRITE - 1)), .zero(turn_ok));
+  sdram_wait u_pre  (.clk, .rst_n, .load(issue_col && last_burst),
+                     .value(cur_write ? 4'(PRE_AFTER_WRITE - 1) : 4'(PRE_AFTER_READ - 1)), .zero(pre_wait_ok));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        bank_since_act[b] <= '1;
-        bank_since_pre[b] <= '1;
-      end
-      bank_open      <= '0;
-      since_act      <= '1;
-      since_ref      <= '1;
-      since_col      <= '1;
-      last_col_write <= 1'b0;
-      refresh_timer  <= '0;
+      bank_open       <= '0;
+      last_col_write  <= 1'b0;
+      refresh_timer   <= '0;
+      refresh_pending <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (bank_since_act[b] != '1) bank_since_act[b] <= bank_since_act[b] + 1'b1;
-        if (bank_since_pre[b] != '1) bank_since_pre[b] <= bank_since_pre[b] + 1'b1;
-      end
-      if (since_act != '1) since_act <= since_act + 1'b1;
-      if (since_ref != '1) since_ref <= since_ref + 1'b1;
-      if (since_col != '1) since_col <= since_col + 1'b1;
       if (refresh_timer != '1) refresh_timer <= refresh_timer + 1'b1;
-
-      if (issue_act) begin
-        bank_since_act[cur_bank] <= 4'd1;
-        bank_open[cur_bank]      <= 1'b1;
-        since_act                <= 4'd1;
-      end
-      if (issue_pre) begin
-        bank_since_pre[pre_bank] <= 4'd1;
-        bank_open[pre_bank]      <= 1'b0;
-      end
-      if (issue_col) begin
-        since_col      <= 5'd1;
-        last_col_write <= cur_write;
-      end
-      if (issue_ref || init_op == CMD_REF) begin
-        since_ref     <= 4'd1;
-        refresh_timer <= '0;
-      end
-      if (init_op == CMD_PRE_ALL)
-        for (int b = 0; b < 4; b++) bank_since_pre[b] <= 4'd1;
+      refresh_pending <= init_done && !issue_ref && refresh_timer >= 12'(REFRESH_AT - 1);
+      if (issue_act) bank_open[cur_bank] <= 1'b1;
+      if (issue_pre) bank_open[pre_bank] <= 1'b0;
+      if (issue_col) last_col_write <= cur_write;
+      if (issue_ref || init_op == CMD_REF) refresh_timer <= '0;
     end
   end
 
-  // Command and address of this cycle
+  // Register the decision, the pins are built from it one cycle later
+  logic        dec_col, dec_pre, dec_ref, dec_act, dec_write;
+  sd_op_e      dec_init_op;
+  logic [1:0]  dec_cur_bank;
+  logic [1:0]  dec_pre_bank;
+  logic [11:0] dec_row;
+  logic [7:0]  dec_col_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_col     <= 1'b0;
+      dec_pre     <= 1'b0;
+      dec_ref     <= 1'b0;
+      dec_act     <= 1'b0;
+      dec_init_op <= CMD_INHIBIT;
+    end else begin
+      dec_col     <= issue_col;
+      dec_pre     <= issue_pre;
+      dec_ref     <= issue_ref;
+      dec_act     <= issue_act;
+      dec_init_op <= init_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dec_write    <= cur_write;
+    dec_cur_bank <= cur_bank;
+    dec_pre_bank <= pre_bank;
+    dec_row      <= cur_row;
+    dec_col_addr <= {cur_col_hi, cur_burst, 3'b000};
+  end
+
   always_comb begin
-    op    = init_op;
+    op    = dec_init_op;
     op_ba = '0;
     op_a  = '0;
-    if (init_op == CMD_PRE_ALL) op_a[10] = 1'b1;
-    if (init_op == CMD_MRS) op_a = SD_MODE_REG;
-    if (issue_col) begin
-      op    = cur_write ? CMD_WRITE : CMD_READ;
-      op_ba = cur_bank;
-      op_a  = 12'({cur_col_hi, cur_burst, 3'b000});
-    end else if (issue_pre) begin
+    if (dec_init_op == CMD_PRE_ALL) op_a[10] = 1'b1;
+    if (dec_init_op == CMD_MRS) op_a = SD_MODE_REG;
+    if (dec_col) begin
+      op    = dec_write ? CMD_WRITE : CMD_READ;
+      op_ba = dec_cur_bank;
+      op_a  = 12'(dec_col_addr);
+    end else if (dec_pre) begin
       op    = CMD_PRE;
-      op_ba = pre_bank;
-    end else if (issue_ref) begin
+      op_ba = dec_pre_bank;
+    end else if (dec_ref) begin
       op = CMD_REF;
-    end else if (issue_act) begin
+    end else if (dec_act) begin
       op    = CMD_ACT;
-      op_ba = cur_bank;
-      op_a  = cur_row;
+      op_ba = dec_cur_bank;
+      op_a  = dec_row;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Command pipeline, three stages to line up with the write data
+  // Command pipeline, the decision stage and these line up with the write data
   // ---------------------------------------------------------------------------
+  localparam int CMD_STAGES = 4;
+
   typedef struct packed {
     logic        cs_n;
     logic        ras_n;
@@ -395,7 +410,7 @@ module sdram_ctrl
   } pin_cmd_t;
 
   pin_cmd_t op_pins;
-  pin_cmd_t cmd_pipe [3];
+  pin_cmd_t cmd_pipe [CMD_STAGES-1];
 
   always_comb begin
     op_pins = '{cs_n: 1'b0, ras_n: 1'b1, cas_n: 1'b1, we_n: 1'b1, ba: op_ba, a: op_a};
@@ -413,22 +428,22 @@ module sdram_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) cmd_pipe[i] <= '{cs_n: 1'b1, ras_n: 1'b1, cas_n: 1'b1, we_n: 1'b1, ba: '0, a: '0};
+      for (int i = 0; i < CMD_STAGES - 1; i++)
+        cmd_pipe[i] <= '{cs_n: 1'b1, ras_n: 1'b1, cas_n: 1'b1, we_n: 1'b1, ba: '0, a: '0};
       sd_dqm <= 1'b1;
     end else begin
       cmd_pipe[0] <= op_pins;
-      cmd_pipe[1] <= cmd_pipe[0];
-      cmd_pipe[2] <= cmd_pipe[1];
-      sd_dqm      <= !init_done;
+      for (int i = 1; i < CMD_STAGES - 1; i++) cmd_pipe[i] <= cmd_pipe[i-1];
+      sd_dqm <= !init_done;
     end
   end
 
-  assign sd_cs_n  = cmd_pipe[2].cs_n;
-  assign sd_ras_n = cmd_pipe[2].ras_n;
-  assign sd_cas_n = cmd_pipe[2].cas_n;
-  assign sd_we_n  = cmd_pipe[2].we_n;
-  assign sd_ba    = cmd_pipe[2].ba;
-  assign sd_a     = cmd_pipe[2].a;
+  assign sd_cs_n  = cmd_pipe[CMD_STAGES-2].cs_n;
+  assign sd_ras_n = cmd_pipe[CMD_STAGES-2].ras_n;
+  assign sd_cas_n = cmd_pipe[CMD_STAGES-2].cas_n;
+  assign sd_we_n  = cmd_pipe[CMD_STAGES-2].we_n;
+  assign sd_ba    = cmd_pipe[CMD_STAGES-2].ba;
+  assign sd_a     = cmd_pipe[CMD_STAGES-2].a;
 
   // ---------------------------------------------------------------------------
   // Write data, eight words per WRITE, the ninth word of a row is assembled
@@ -438,10 +453,16 @@ module sdram_ctrl
   logic [1:0]  ws_entry;
   logic [2:0]  ws_row;
   logic [3:0]  ws_k;
+  logic        wr_valid;
+  logic [3:0]  wr_k;
+  logic        wr_last;
+  logic [1:0]  wr_entry;
   logic        wd_valid;
   logic [3:0]  wd_k;
   logic        wd_last;
   logic [1:0]  wd_entry;
+  logic [35:0] wd_even;
+  logic [35:0] wd_odd;
   logic [31:0] check_word;
   logic [31:0] wd_word;
   logic [3:0]  wd_nibble;
@@ -457,15 +478,23 @@ module sdram_ctrl
       ws_entry <= '0;
       ws_row   <= '0;
       ws_k     <= '0;
+      wr_valid <= 1'b0;
+      wr_k     <= '0;
+      wr_last  <= 1'b0;
+      wr_entry <= '0;
       wd_valid <= 1'b0;
       wd_k     <= '0;
       wd_last  <= 1'b0;
       wd_entry <= '0;
     end else begin
-      wd_valid <= ws_left != 0;
-      wd_k     <= ws_k;
-      wd_last  <= ws_row == 3'd7 && ws_k == 4'd8;
-      wd_entry <= ws_entry;
+      wr_valid <= ws_left != 0;
+      wr_k     <= ws_k;
+      wr_last  <= ws_row == 3'd7 && ws_k == 4'd8;
+      wr_entry <= ws_entry;
+      wd_valid <= wr_valid;
+      wd_k     <= wr_k;
+      wd_last  <= wr_last;
+      wd_entry <= wr_entry;
       if (ws_left != 0) begin
         ws_left <= ws_left - 1'b1;
         if (ws_k == 4'd8) begin
@@ -484,9 +513,13 @@ module sdram_ctrl
     end
   end
 
+  // Read data arrives two cycles after the address from the output register
+  assign wd_even = wb_rd_even;
+  assign wd_odd  = wb_rd_odd;
+
   always_comb begin
-    wd_word   = wd_k[0] ? wb_rd_odd[31:0] : wb_rd_even[31:0];
-    wd_nibble = wd_k[0] ? wb_rd_odd[35:32] : wb_rd_even[35:32];
+    wd_word   = wd_k[0] ? wd_odd[31:0] : wd_even[31:0];
+    wd_nibble = wd_k[0] ? wd_odd[35:32] : wd_even[35:32];
     if (wd_k == 4'd8) wd_word = check_word;
   end
 
@@ -510,7 +543,7 @@ module sdram_ctrl
   // ---------------------------------------------------------------------------
   // Read data capture, tagged with entry, row and word within the row
   // ---------------------------------------------------------------------------
-  localparam int TOKEN_DELAY = RD_LATENCY + 2;
+  localparam int TOKEN_DELAY = RD_LATENCY + CMD_STAGES - 1;
 
   typedef struct packed {
     logic       valid;
@@ -664,13 +697,17 @@ module sdram_ctrl
   sdram_cpl_rec_t cpl_fill_rec;
   sdram_cpl_rec_t cpl_wb_rec;
 
-  assign sum_corr   = ((e2_row == 0 && e2_pair == 0) ? 6'd0 : line_corr) + 6'(e2_fixed[64]);
-  assign sum_uncorr = ((e2_row == 0 && e2_pair == 0) ? 6'd0 : line_uncorr) + 6'(e2_fixed[65]);
-  assign fill_done  = e2_valid && e2_row == 3'd7 && e2_pair == 2'd3;
-  assign fill_done_entry = e2_entry;
+  // Add up the flags after the corrected pair is registered for its write
+  logic line_start;
+
+  assign line_start      = fill_wr_addr[4:0] == 5'd0;
+  assign sum_corr        = (line_start ? 6'd0 : line_corr) + 6'(fill_wr_even[32]);
+  assign sum_uncorr      = (line_start ? 6'd0 : line_uncorr) + 6'(fill_wr_even[33]);
+  assign fill_done       = fill_wr_en && fill_wr_addr[4:0] == 5'h1F;
+  assign fill_done_entry = fill_wr_addr[6:5];
 
   always_ff @(posedge clk) begin
-    if (e2_valid) begin
+    if (fill_wr_en) begin
       line_corr   <= sum_corr;
       line_uncorr <= sum_uncorr;
     end

@@ -97,16 +97,18 @@ module sdram_subsystem
   logic [35:0] wb_rd_even;
   logic [35:0] wb_rd_odd;
 
-  sdram_line_ram u_wb_even (
-    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({wb_entry, wb_index, wb_pair}),
+  // The SDRAM side reads through the block RAM output register, its
+  // clock-to-output time without it is most of a 133 MHz cycle
+  bram_2clk_outreg #(.WIDTH(36)) u_wb_even (
+    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({2'b00, wb_entry, wb_index, wb_pair}),
     .wr_data({wb_check[3:0], wb_shift[31:0]}),
-    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr(wb_rd_addr), .rd_data(wb_rd_even)
+    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr({2'b00, wb_rd_addr}), .rd_data(wb_rd_even)
   );
 
-  sdram_line_ram u_wb_odd (
-    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({wb_entry, wb_index, wb_pair}),
+  bram_2clk_outreg #(.WIDTH(36)) u_wb_odd (
+    .wr_clk(engine_clk), .wr_en(wb_busy), .wr_addr({2'b00, wb_entry, wb_index, wb_pair}),
     .wr_data({wb_check[7:4], wb_shift[63:32]}),
-    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr(wb_rd_addr), .rd_data(wb_rd_odd)
+    .rd_clk(sdram_clk), .rd_en(wb_rd_en), .rd_addr({2'b00, wb_rd_addr}), .rd_data(wb_rd_odd)
   );
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,475 @@
+// SDRAM subsystem unit testbench
+
+`timescale 1ps/1ps
+
+module tb_sdram;
+
+  import lipper_pkg::*;
+
+  localparam int POWERUP = 200;
+  localparam int RDL     = SD_CL + 2;
+  localparam int FILL_LATENCY = 6;
+  localparam int STREAM_SWAPS = 400;
+
+  logic engine_clk = 0;
+  logic sdram_clk  = 0;
+  always #5556 engine_clk = ~engine_clk;
+  always #3750 sdram_clk  = ~sdram_clk;
+
+  logic engine_rst_n = 0;
+  logic sdram_rst_n  = 0;
+
+  logic        cmd_valid = 0;
+  logic        cmd_ready;
+  sdram_cmd_t  cmd;
+  logic        cpl_valid;
+  sdram_cpl_t  cpl;
+  logic        cpl_ecc_corrected, cpl_ecc_uncorrectable;
+  logic        wb_row_valid = 0;
+  logic        wb_row_ready;
+  logic [1:0]  wb_row_entry = 0;
+  logic [2:0]  wb_row_index = 0;
+  row_t        wb_row_data = '0;
+  logic        fill_row_req = 0;
+  logic        fill_row_ready;
+  logic [1:0]  fill_row_entry = 0;
+  logic [2:0]  fill_row_index = 0;
+  logic        fill_row_valid;
+  row_t        fill_row_data;
+  logic        fill_row_corrected, fill_row_uncorrectable;
+  logic        init_done;
+  logic        evt_ecc_corr, evt_ecc_uncorr;
+
+  logic        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_dqm, sd_dq_oe;
+  logic [1:0]  sd_ba;
+  logic [11:0] sd_a;
+  logic [31:0] sd_dq_out, sd_dq_in;
+
+  sdram_subsystem #(.POWERUP_CYCLES(POWERUP), .RD_LATENCY(RDL)) dut (.*);
+
+  sdram_model #(.POWERUP_CYCLES(POWERUP), .RD_LATENCY(RDL)) model (
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n),
+    .we_n(sd_we_n), .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe),
+    .dq_in(sd_dq_in)
+  );
+
+  int errors = 0;
+
+  task automatic check(input bit ok, input string msg);
+    if (!ok) begin
+      errors++;
+      if (errors <= 30) $display("tb_sdram: ERROR at %0t: %s", $time, msg);
+    end
+  endtask
+
+  // Expected table, lines never written are zero
+  typedef logic [7:0][255:0] line_t;
+  line_t table_model [int];
+
+  function automatic line_t expected(input handle_t h);
+    int key;
+    key = int'(h);
+    if (table_model.exists(key)) return table_model[key];
+    return '0;
+  endfunction
+
+  function automatic void remember(input handle_t h, input line_t l);
+    int key;
+    key = int'(h);
+    table_model[key] = l;
+  endfunction
+
+  function automatic line_t random_line();
+    line_t l;
+    for (int r = 0; r < 8; r++)
+      for (int w = 0; w < 8; w++) l[r][32*w +: 32] = $urandom;
+    return l;
+  endfunction
+
+  // Completions and ECC events
+  int n_cpl = 0;
+  sdram_cpl_t cpl_log [$];
+  bit cpl_corr_log [$];
+  bit cpl_uncorr_log [$];
+  bit wb_cpl_seen [4];
+  bit fill_cpl_seen [4];
+  bit fill_cpl_corr [4];
+  bit fill_cpl_uncorr [4];
+  int n_evt_corr = 0;
+  int n_evt_uncorr = 0;
+
+  always @(posedge engine_clk) begin
+    if (cpl_valid) begin
+      n_cpl++;
+      if ($test$plusargs("trace")) $display("tb_sdram: %0t completion %p corr %0d uncorr %0d", $time, cpl, dut.cpl_rec.corr_count, dut.cpl_rec.uncorr_count);
+      cpl_log.push_back(cpl);
+      cpl_corr_log.push_back(cpl_ecc_corrected);
+      cpl_uncorr_log.push_back(cpl_ecc_uncorrectable);
+      if (cpl.cmd == SC_WRITEBACK) wb_cpl_seen[cpl.entry] = 1;
+      else begin
+        fill_cpl_seen[cpl.entry]   = 1;
+        fill_cpl_corr[cpl.entry]   = cpl_ecc_corrected;
+        fill_cpl_uncorr[cpl.entry] = cpl_ecc_uncorrectable;
+      end
+    end
+    if (evt_ecc_corr) n_evt_corr++;
+    if (evt_ecc_uncorr) n_evt_uncorr++;
+  end
+
+  // Engine-side drivers, inputs change 1 ps after the clock edge
+  semaphore cmd_lock = new(1);
+
+  task automatic send_cmd(input sdram_cmd_e kind, input logic [1:0] entry, input handle_t h);
+    bit ready_now;
+    cmd_lock.get();
+    @(negedge engine_clk);
+    if (kind == SC_WRITEBACK) wb_cpl_seen[entry] = 0;
+    else fill_cpl_seen[entry] = 0;
+    cmd_valid = 1;
+    cmd = '{cmd: kind, entry: entry, handle: h};
+    forever begin
+      ready_now = cmd_ready;
+      @(posedge engine_clk); #1;
+      if (ready_now) break;
+    end
+    cmd_valid = 0;
+    cmd_lock.put();
+  endtask
+
+  task automatic write_line(input logic [1:0] entry, input line_t l);
+    bit ready_now;
+    @(negedge engine_clk);
+    for (int r = 0; r < 8; r++) begin
+      wb_row_valid = 1;
+      wb_row_entry = entry;
+      wb_row_index = 3'(r);
+      wb_row_data  = l[r];
+      forever begin
+        ready_now = wb_row_ready;
+        @(posedge engine_clk); #1;
+        if (ready_now) break;
+      end
+      wb_row_valid = 0;
+    end
+    @(posedge engine_clk); #1;
+  endtask
+
+  semaphore fill_lock = new(1);
+
+  task automatic read_line(input logic [1:0] entry, output line_t l, output bit [7:0] corr, output bit [7:0] uncorr);
+    bit ready_now;
+    fill_lock.get();
+    @(negedge engine_clk);
+    for (int r = 0; r < 8; r++) begin
+      fill_row_req   = 1;
+      fill_row_entry = entry;
+      fill_row_index = 3'(r);
+      forever begin
+        ready_now = fill_row_ready;
+        @(posedge engine_clk); #1;
+        if (ready_now) break;
+      end
+      fill_row_req = 0;
+      for (int c = 1; c < FILL_LATENCY; c++) begin
+        check(!fill_row_valid, $sformatf("fill_row_valid early, %0d cycles after the request", c));
+        @(posedge engine_clk); #1;
+      end
+      check(fill_row_valid, "fill_row_valid missing at the stated latency");
+      l[r] = fill_row_data;
+      corr[r] = fill_row_corrected;
+      uncorr[r] = fill_row_uncorrectable;
+    end
+    fill_lock.put();
+  endtask
+
+  task automatic wait_wb(input logic [1:0] entry);
+    while (!wb_cpl_seen[entry]) @(posedge engine_clk);
+    #1;
+  endtask
+
+  task automatic wait_fill(input logic [1:0] entry);
+    while (!fill_cpl_seen[entry]) @(posedge engine_clk);
+    #1;
+  endtask
+
+  realtime last_cmd_to_cpl;
+
+  task automatic writeback(input logic [1:0] entry, input handle_t h, input line_t l);
+    realtime t0;
+    write_line(entry, l);
+    t0 = $realtime;
+    send_cmd(SC_WRITEBACK, entry, h);
+    wait_wb(entry);
+    last_cmd_to_cpl = $realtime - t0;
+    remember(h, l);
+  endtask
+
+  task automatic fill_and_check(input sdram_cmd_e kind, input logic [1:0] entry, input handle_t h,
+                                input bit [7:0] want_corr, input bit [7:0] want_uncorr);
+    line_t got;
+    line_t want;
+    bit [7:0] corr, uncorr;
+    realtime t0;
+    t0 = $realtime;
+    send_cmd(kind, entry, h);
+    wait_fill(entry);
+    last_cmd_to_cpl = $realtime - t0;
+    read_line(entry, got, corr, uncorr);
+    want = expected(h);
+    for (int r = 0; r < 8; r++)
+      if (!want_uncorr[r]) check(got[r] == want[r], $sformatf("handle %h row %0d data %h, want %h", h, r, got[r], want[r]));
+    check(corr == want_corr, $sformatf("handle %h corrected rows %b, want %b", h, corr, want_corr));
+    check(uncorr == want_uncorr, $sformatf("handle %h uncorrectable rows %b, want %b", h, uncorr, want_uncorr));
+    check(fill_cpl_corr[entry] == (want_corr != 0), "completion corrected flag");
+    check(fill_cpl_uncorr[entry] == (want_uncorr != 0), "completion uncorrectable flag");
+  endtask
+
+  // Table layout in SDRAM words, row r word k at column {h[2], 9r+k}
+  function automatic logic [31:0] table_word(input handle_t h, input int w);
+    return model.peek(sd_bank(h), sd_row(h), sd_col(h, 7'(w)));
+  endfunction
+
+  task automatic flip_bit(input handle_t h, input int w, input int b);
+    logic [31:0] v;
+    v = table_word(h, w);
+    v[b] = ~v[b];
+    model.poke(sd_bank(h), sd_row(h), sd_col(h, 7'(w)), v);
+  endtask
+
+  task automatic check_layout(input handle_t h, input line_t l);
+    logic [31:0] chk;
+    for (int r = 0; r < 8; r++) begin
+      for (int k = 0; k < 8; k++)
+        check(table_word(h, 9*r + k) == l[r][32*k +: 32], $sformatf("layout handle %h row %0d word %0d", h, r, k));
+      for (int j = 0; j < 4; j++) chk[8*j +: 8] = ecc_check(l[r][64*j +: 64]);
+      check(table_word(h, 9*r + 8) == chk, $sformatf("check word handle %h row %0d", h, r));
+    end
+  endtask
+
+  always @(posedge sdram_clk) if ($test$plusargs("trace")) begin
+    if (dut.u_ctrl.q_push) $display("tb_sdram: %0t push %p", $time, dut.u_ctrl.cmd);
+    if (dut.u_ctrl.load_next) $display("tb_sdram: %0t load class %0d", $time, dut.u_ctrl.next_class);
+  end
+
+  // Refresh cost, cycles in which refresh holds the scheduler
+  longint sd_cycles = 0;
+  longint refresh_cycles = 0;
+  bit measuring = 0;
+
+  always @(posedge sdram_clk) begin
+    if (measuring) begin
+      sd_cycles++;
+      if ((dut.u_ctrl.refresh_pending && !dut.u_ctrl.cur_active) || !dut.u_ctrl.trfc_ok) refresh_cycles++;
+    end
+  end
+
+  // Streaming run, write-backs and fills kept in flight on all entries
+  realtime stream_start, stream_end;
+
+  task automatic stream();
+    line_t lines [4];
+    handle_t wb_h [4];
+    int wb_issued = 0, wb_done = 0, fill_issued = 0, fill_done = 0;
+    bit wb_busy_e [4];
+    bit fill_busy_e [4];
+    handle_t fill_h [4];
+    for (int e = 0; e < 4; e++) begin
+      wb_busy_e[e] = 0;
+      fill_busy_e[e] = 0;
+    end
+    stream_start = $realtime;
+    measuring = 1;
+    fork
+      // Write-back producer, handles with bit 12 clear
+      begin
+        while (wb_issued < STREAM_SWAPS) begin
+          for (int e = 0; e < 4 && wb_issued < STREAM_SWAPS; e++) begin
+            if (wb_busy_e[e] && wb_cpl_seen[e]) begin
+              remember(wb_h[e], lines[e]);
+              wb_busy_e[e] = 0;
+              wb_done++;
+            end
+            if (!wb_busy_e[e]) begin
+              wb_h[e] = handle_t'($urandom_range(0, 4095));
+              lines[e] = random_line();
+              write_line(2'(e), lines[e]);
+              send_cmd(SC_WRITEBACK, 2'(e), wb_h[e]);
+              wb_busy_e[e] = 1;
+              wb_issued++;
+            end
+          end
+          @(posedge engine_clk); #1;
+        end
+        for (int e = 0; e < 4; e++) if (wb_busy_e[e]) begin
+          wait_wb(2'(e));
+          remember(wb_h[e], lines[e]);
+          wb_done++;
+        end
+      end
+      // Fill consumer, handles with bit 12 set, demand and prefetch mixed
+      begin
+        while (fill_issued < STREAM_SWAPS || fill_done < fill_issued) begin
+          for (int e = 0; e < 4; e++) begin
+            if (fill_busy_e[e] && fill_cpl_seen[e]) begin
+              line_t got;
+              line_t want;
+              bit [7:0] corr, uncorr;
+              read_line(2'(e), got, corr, uncorr);
+              want = expected(fill_h[e]);
+              for (int r = 0; r < 8; r++) check(got[r] == want[r], $sformatf("stream fill %h row %0d", fill_h[e], r));
+              check(corr == 0 && uncorr == 0, "stream fill flagged");
+              fill_busy_e[e] = 0;
+              fill_done++;
+            end
+            if (!fill_busy_e[e] && fill_issued < STREAM_SWAPS) begin
+              fill_h[e] = handle_t'(4096 + $urandom_range(0, 4094));
+              send_cmd(($urandom_range(0, 1) != 0) ? SC_DEMAND_FILL : SC_PREFETCH_FILL, 2'(e), fill_h[e]);
+              fill_busy_e[e] = 1;
+              fill_issued++;
+            end
+          end
+          @(posedge engine_clk); #1;
+        end
+      end
+    join
+    stream_end = $realtime;
+    measuring = 0;
+  endtask
+
+  initial begin
+    line_t l;
+    handle_t basic [8] = '{13'h0000, 13'h0001, 13'h0002, 13'h0003, 13'h0004, 13'h0007, 13'h1FFF, 13'h0AB5};
+    real wb_latency_ns, fill_latency_ns;
+    real line_ns, swaps_per_s, refresh_pct;
+
+    repeat (3) @(posedge sdram_clk);
+    sdram_rst_n = 1;
+    engine_rst_n = 1;
+
+    // Initialization
+    $display("tb_sdram: waiting for initialization");
+    fork
+      wait (init_done);
+      begin
+        #(400us);
+        check(0, "initialization did not finish");
+      end
+    join_any
+    disable fork;
+    check(model.init_ok, "mode register not seen");
+    check(model.n_ref >= 2, "fewer than two initialization refreshes");
+    $display("tb_sdram: init done, %0d refreshes, mode register written", model.n_ref);
+
+    // Write-back then fill of the same handle, all banks and both column halves
+    $display("tb_sdram: write-back and fill, %0d handles", $size(basic));
+    for (int i = 0; i < $size(basic); i++) begin
+      l = random_line();
+      writeback(2'(i), basic[i], l);
+      if (i == 0) wb_latency_ns = last_cmd_to_cpl / 1ns;
+      check_layout(basic[i], l);
+      fill_and_check(SC_DEMAND_FILL, 2'(3 - i), basic[i], '0, '0);
+      if (i == 0) fill_latency_ns = last_cmd_to_cpl / 1ns;
+      if (i == 0) $display("tb_sdram: RESULT isolated lines, ACT to PRE + tRP: %0d cycles average of %0d lines",
+                           model.busy_sum / model.busy_lines, model.busy_lines);
+    end
+
+    // Second write of one handle, the fill returns the newer line
+    writeback(2'd1, basic[3], random_line());
+    fill_and_check(SC_PREFETCH_FILL, 2'd0, basic[3], '0, '0);
+
+    // Single errors: data bits in rows 2 and 7, a check bit in row 5
+    $display("tb_sdram: single-bit errors");
+    flip_bit(basic[5], 9*2 + 3, 5);
+    flip_bit(basic[5], 9*5 + 8, 13);
+    flip_bit(basic[5], 9*7 + 7, 31);
+    n_evt_corr = 0;
+    fill_and_check(SC_DEMAND_FILL, 2'd2, basic[5], 8'b1010_0100, '0);
+    repeat (20) @(posedge engine_clk);
+    check(n_evt_corr == 3, $sformatf("ECC corrected events %0d, want 3", n_evt_corr));
+
+    // Double error in one word of row 4, single error in row 0
+    $display("tb_sdram: double-bit error");
+    flip_bit(basic[6], 9*4 + 2, 0);
+    flip_bit(basic[6], 9*4 + 3, 7);
+    flip_bit(basic[6], 9*0 + 0, 0);
+    n_evt_corr = 0;
+    n_evt_uncorr = 0;
+    fill_and_check(SC_DEMAND_FILL, 2'd1, basic[6], 8'b0000_0001, 8'b0001_0000);
+    repeat (20) @(posedge engine_clk);
+    check(n_evt_uncorr == 1, $sformatf("ECC uncorrectable events %0d, want 1", n_evt_uncorr));
+    check(n_evt_corr == 1, $sformatf("ECC corrected events %0d, want 1", n_evt_corr));
+
+    // Service order: demand fills, then write-backs in order, then prefetch
+    $display("tb_sdram: service order");
+    begin
+      handle_t ha = 13'h0100, hb = 13'h0205, hc = 13'h0302, hd = 13'h0407, he = 13'h0501, hf = 13'h0606;
+      sdram_cpl_t want [6];
+      line_t la, lc, le;
+      int base;
+      la = random_line();
+      lc = random_line();
+      le = random_line();
+      write_line(2'd0, la);
+      write_line(2'd1, lc);
+      write_line(2'd2, le);
+      base = cpl_log.size();
+      send_cmd(SC_WRITEBACK, 2'd0, ha);
+      send_cmd(SC_PREFETCH_FILL, 2'd0, hb);
+      send_cmd(SC_WRITEBACK, 2'd1, hc);
+      send_cmd(SC_DEMAND_FILL, 2'd1, hd);
+      send_cmd(SC_WRITEBACK, 2'd2, he);
+      send_cmd(SC_DEMAND_FILL, 2'd2, hf);
+      want = '{'{SC_WRITEBACK, 2'd0, ha}, '{SC_DEMAND_FILL, 2'd1, hd}, '{SC_DEMAND_FILL, 2'd2, hf},
+               '{SC_WRITEBACK, 2'd1, hc}, '{SC_WRITEBACK, 2'd2, he}, '{SC_PREFETCH_FILL, 2'd0, hb}};
+      while (cpl_log.size() < base + 6) @(posedge engine_clk);
+      for (int i = 0; i < 6; i++)
+        check(cpl_log[base + i] == want[i], $sformatf("completion %0d is %p, want %p", i, cpl_log[base + i], want[i]));
+      remember(ha, la);
+      remember(hc, lc);
+      remember(he, le);
+      wait_fill(2'd0);
+      for (int e = 0; e < 3; e++) begin
+        line_t got;
+        bit [7:0] c, u;
+        read_line(2'(e), got, c, u);
+      end
+    end
+
+    // Streaming rates
+    $display("tb_sdram: streaming %0d write-backs and %0d fills", STREAM_SWAPS, STREAM_SWAPS);
+    stream();
+    line_ns     = ((stream_end - stream_start) / 1ns) / (2.0 * STREAM_SWAPS);
+    swaps_per_s = 1.0e9 / (2.0 * line_ns);
+    refresh_pct = 100.0 * refresh_cycles / sd_cycles;
+
+    $display("tb_sdram: RESULT single write-back, command to completion: %0.1f ns", wb_latency_ns);
+    $display("tb_sdram: RESULT single demand fill, command to completion: %0.1f ns", fill_latency_ns);
+    $display("tb_sdram: RESULT bank busy per line, ACT to PRE + tRP: min %0d max %0d cycles over %0d lines",
+             model.busy_min, model.busy_max, model.busy_lines);
+    $display("tb_sdram: RESULT streaming time per line: %0.1f ns (%0.1f SDRAM cycles)", line_ns, line_ns / 7.5);
+    $display("tb_sdram: RESULT swap rate: %0.0f swaps/s", swaps_per_s);
+    $display("tb_sdram: RESULT refresh: %0d refreshes, longest interval %0d cycles, scheduler idle for refresh %0.2f %% of %0d cycles",
+             model.n_ref, model.max_ref_gap, refresh_pct, sd_cycles);
+    $display("tb_sdram: RESULT commands ACT %0d READ %0d WRITE %0d PRE %0d REF %0d",
+             model.n_act, model.n_read, model.n_write, model.n_pre, model.n_ref);
+
+    // Idle run through a few refresh intervals
+    repeat (3 * SD_TREFI) @(posedge sdram_clk);
+
+    check(model.errors == 0, $sformatf("%0d SDRAM model errors", model.errors));
+    if (errors != 0) begin
+      $display("tb_sdram: FAIL, %0d errors", errors);
+      $fatal(1);
+    end
+    $display("tb_sdram: PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(40ms);
+    $display("tb_sdram: FAIL, time-out");
+    $fatal(1);
+  end
+
+endmodule
