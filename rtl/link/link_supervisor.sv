@@ -8,6 +8,7 @@ module link_supervisor
 
   input  logic [NUM_RADIOS-1:0] clk_alive,
   input  logic [NUM_RADIOS-1:0] locked,
+  input  logic [NUM_RADIOS-1:0] data_mode,
   input  logic [NUM_RADIOS-1:0] fifo_drained,
   output logic [NUM_RADIOS-1:0] hold_n,
   output logic [NUM_RADIOS-1:0] fifo_freeze,
@@ -77,12 +78,14 @@ module link_supervisor
     sv_state_e state;
     logic [1:0] settle;
     logic       was_up;
+    logic       mode_seen;
 
     always_ff @(posedge engine_clk or negedge engine_rst_n) begin
       if (!engine_rst_n) begin
         state           <= SV_WAIT_CLOCK;
         settle          <= '0;
         was_up          <= 1'b0;
+        mode_seen       <= 1'b0;
         hold_n[r]       <= 1'b0;
         fifo_freeze[r]  <= 1'b1;
         fifo_clear[r]   <= 1'b0;
@@ -99,11 +102,13 @@ module link_supervisor
               hold_n[r]      <= 1'b1;
               fifo_freeze[r] <= 1'b0;
               link_down[r]   <= 1'b0;
+              mode_seen      <= 1'b0;
               state          <= SV_TRAIN;
             end
           end
 
           SV_TRAIN: begin
+            if (data_mode[r]) mode_seen <= 1'b1;
             if (!clock_present[r]) begin
               was_up <= 1'b0;
               settle <= 2'(SETTLE);
@@ -113,8 +118,11 @@ module link_supervisor
             end
           end
 
+          // A transmitter leaves data mode when the radio reports that its
+          // own receiver is not locked, while this receiver can stay locked
           SV_UP: begin
-            if (!clock_present[r] || !locked[r]) begin
+            if (data_mode[r]) mode_seen <= 1'b1;
+            if (!clock_present[r] || !locked[r] || mode_seen && !data_mode[r]) begin
               was_up          <= 1'b1;
               link_down[r]    <= 1'b1;
               ev_link_drop[r] <= 1'b1;

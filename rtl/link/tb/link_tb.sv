@@ -80,7 +80,7 @@ module link_tb;
 
   logic [3:0] sv_hold_n, sv_freeze, sv_clear, sv_link_down, sv_flush_req, sv_flush_done;
   logic [3:0] sv_ev_link_drop, sv_clock_present, sv_link_up;
-  logic [3:0] sv_alive, sv_locked, sv_drained;
+  logic [3:0] sv_alive, sv_locked, sv_drained, sv_data_mode;
 
   // Wires and lane offsets, flips and garbling per direction
   int   offset [2][2];
@@ -197,11 +197,13 @@ module link_tb;
 
     assign sv_alive[s]   = clk_alive[s];
     assign sv_locked[s]  = locked_e[s];
+    assign sv_data_mode[s] = data_mode_e[s];
   end
 
   // Radios 2 and 3 of the supervisor have no clock
   assign sv_alive[3:2]   = 2'b00;
   assign sv_locked[3:2]  = 2'b00;
+  assign sv_data_mode[3:2] = 2'b00;
   assign sv_drained[3:2] = 2'b11;
 
   link_supervisor u_supervisor (
@@ -209,6 +211,7 @@ module link_tb;
     .engine_rst_n  (engine_rst_n),
     .clk_alive     (sv_alive),
     .locked        (sv_locked),
+    .data_mode     (sv_data_mode),
     .fifo_drained  (sv_drained),
     .hold_n        (sv_hold_n),
     .fifo_freeze   (sv_freeze),
@@ -350,6 +353,16 @@ module link_tb;
       if (ev_retry_drop[s])   n_retry_drop[s]++;
     end
     for (int r = 0; r < 4; r++) if (sv_ev_link_drop[r]) n_link_drop[r]++;
+  end
+
+  // Note why radio 0 was taken down
+  bit drop0_locked = 0, drop0_clock = 0;
+
+  always @(posedge engine_clk) begin
+    if (sv_ev_link_drop[0]) begin
+      drop0_locked = locked_e[0];
+      drop0_clock  = sv_clock_present[0];
+    end
   end
 
   // Check that a queue takes no frame while its radio is down, one report
@@ -532,6 +545,7 @@ module link_tb;
 
   int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
   int base_accept;
+  int base_drop0, base_flush0;
   int base_retry_drop, base_retry_seq, fresh_retry_seq, expected_drops, base_retry;
   int slips_trained [4];
 
@@ -642,6 +656,7 @@ module link_tb;
     // Test 5: receive clock lost in the middle of a frame, pair reset and retrain
     $display("link_tb: test 5, link drop mid-frame");
     base_drop    = n_link_drop[1];
+    base_drop0   = n_link_drop[0];
     base_partial = n_partial[1];
     base_flush   = flush_count[1];
     send(0, 400, 100);
@@ -651,12 +666,12 @@ module link_tb;
     wait_engine(200);
     check(sv_clock_present[1] == 1'b0, "clock loss not seen");
     check(sv_link_down[1] == 1'b1, "link_down not asserted");
-    check(sv_link_up[0] == 1'b1, "radio 0 stalled by radio 1's drop");
     wait_engine(3000);
     check(sv_hold_n[1] == 1'b0, "receive side released without a clock");
     set_gate(1, 1);
     wait_data_mode("test 5 retrain", 300);
     check(n_link_drop[1] == base_drop + 1, "link drop not counted");
+    check(n_link_drop[0] == base_drop0 + 1, "radio 0, the far end of the link, did not drop");
     check(n_partial[1] == base_partial + 1, $sformatf("partial drops %0d, expected 1", n_partial[1] - base_partial));
     check(flush_count[1] == base_flush + 1, "no flush after the clock loss");
     wait_idle(0);
@@ -665,22 +680,28 @@ module link_tb;
 
     // Test 6: transmit reset alone in mid-traffic
     $display("link_tb: test 6, transmit reset alone");
+    base_drop0 = n_link_drop[0];
+    base_drop  = n_link_drop[1];
     send(0, 200, 0);
     wait_engine(2000);
     tx_a_arst_n = 0;
     wait_engine(2);
     check(ba_ready[0] == 1'b0 && retry_ready[0] == 1'b0, "queue accepts a frame during reset");
+    ba_to_send[0] = 0;
     wait_engine(20);
     check(ba_ready[0] == 1'b0, "queue accepts a frame during reset");
+    ba_to_send[0] = 0;
     tx_a_arst_n = 1;
     wait_data_mode("test 6", 100);
-    ba_to_send[0] = 0;
+    check(n_link_drop[0] == base_drop0 + 1 && n_link_drop[1] == base_drop + 1,
+          $sformatf("transmit reset counted %0d and %0d link drops, expected one on each end",
+                    n_link_drop[0] - base_drop0, n_link_drop[1] - base_drop));
     wait_engine(200);
     base_ba = rx_ba[1];
     send(0, 50, 10);
     wait_idle(0);
     check(rx_ba[1] - base_ba == 50, $sformatf("after transmit reset B got %0d of 50 BA frames", rx_ba[1] - base_ba));
-    check(sv_link_up[1] == 1'b1, "transmit reset dropped the far receiver");
+    check(sv_link_up[0] && sv_link_up[1], "link not up after the transmit reset");
 
     // Test 7: first-cycle access after a transmit reset
     $display("link_tb: test 7, access in the first cycle after reset");
@@ -837,6 +858,27 @@ module link_tb;
           $sformatf("%0d retry entries counted as dropped, %0d discarded", n_retry_drop[0] - base_retry_drop,
                     expected_drops));
     $display("%t   %0d retry entries discarded and counted", $time, n_retry_drop[0] - base_retry_drop);
+
+    // Test 14: the far receiver loses lock, this receiver stays locked
+    $display("link_tb: test 14, far receiver loses lock");
+    base_drop   = n_link_drop[1];
+    base_drop0  = n_link_drop[0];
+    base_flush0 = flush_count[0];
+    drop0_locked = 0;
+    drop0_clock  = 0;
+    garble[0] = 1;
+    wait_engine(300);
+    garble[0] = 0;
+    wait_engine(2000);
+    check(n_link_drop[1] == base_drop + 1, "far receiver did not lose lock");
+    check(n_link_drop[0] == base_drop0 + 1, "radio 0 not taken down when its transmitter left data mode");
+    check(drop0_locked && drop0_clock, "radio 0 was taken down for its own lock or clock, not for data mode");
+    wait_data_mode("test 14 retrain", 300);
+    check(flush_count[0] == base_flush0 + 1, "no flush for radio 0");
+    base_ba = rx_ba[1];
+    send(0, 20, 0);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 20, "traffic after the far receiver retrained");
 
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
