@@ -82,25 +82,59 @@ link-test: link-lint link-bram-test
 	$(call link_sim,$(LINK_BUILD)/sim,$(LINK_RTL))
 	@echo "link-test: passed"
 
-# Publish every finished frame, good or bad, in a copy of the receiver. The
-# testbench must fail on it.
+# Planted faults: each puts one fault into a copy of the RTL, and the
+# testbench must fail on it with the given message. The first publishes every
+# finished frame whatever its CRC, the others undo the status interval rule,
+# the queue flush, the second retry entry count and the data mode drop.
+LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop
+
+LINK_FAULT_FILE_crc_publish  := link_rx.sv
+LINK_FAULT_SED_crc_publish   := s/\.wr_commit  (frame_good \&\& claimed)/.wr_commit  (end_pending \&\& claimed)/
+LINK_FAULT_MSG_crc_publish   := BA frame [0-9]* corrupted
+LINK_FAULT_FILE_status_2048  := link_tx.sv
+LINK_FAULT_SED_status_2048   := s/STATUS_DUE    = 1024;/STATUS_DUE    = 2048;/
+LINK_FAULT_MSG_status_2048   := BA stream broken
+LINK_FAULT_FILE_no_flush     := link_tx.sv
+LINK_FAULT_SED_no_flush      := s/if (queue_flush) begin/if (1'"'"'b0) begin/; s/assign writes_open = flush_state == FL_IDLE \&\& !queue_flush;/assign writes_open = 1'"'"'b1;/
+LINK_FAULT_MSG_no_flush      := queues hold [0-9]* BA and [0-9]* retry frames after the drop
+LINK_FAULT_FILE_one_entry    := link_tx.sv
+LINK_FAULT_SED_one_entry     := s/DR_FIRST: drain_state <= retry_rd_data\[13\] ? DR_SECOND : DR_IDLE;/DR_FIRST: drain_state <= DR_IDLE;/
+LINK_FAULT_MSG_one_entry     := retry entries counted as dropped
+LINK_FAULT_FILE_no_mode_drop := link_supervisor.sv
+LINK_FAULT_SED_no_mode_drop  := s/ || mode_seen \&\& !data_mode\[r\]//
+LINK_FAULT_MSG_no_mode_drop  := radio 0 not taken down when its transmitter left data mode
+
 link-test-fault: SHELL := /bin/bash
 link-test-fault:
-	@mkdir -p $(LINK_BUILD)/fault/rtl
-	cp $(LINK_RTL) $(LINK_BUILD)/fault/rtl/
-	sed -i 's/\.wr_commit  (frame_good \&\& claimed)/.wr_commit  (end_pending \&\& claimed)/' \
-	  $(LINK_BUILD)/fault/rtl/link_rx.sv
-	@! cmp -s rtl/link/link_rx.sv $(LINK_BUILD)/fault/rtl/link_rx.sv || { echo "link-test-fault: fault not planted"; exit 1; }
-	@if $(MAKE) --no-print-directory -f mk/link.mk link-fault-run BUILD=$(BUILD); then \
-	  echo "link-test-fault: testbench passed on the planted fault"; exit 1; \
+	@status=0; for fault in $(LINK_FAULTS); do \
+	  $(MAKE) --no-print-directory -f mk/link.mk link-fault-one FAULT=$$fault BUILD=$(BUILD) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "link-test-fault: a planted fault was missed"; exit 1; fi; \
+	echo "link-test-fault: the testbench failed on every planted fault, as it must"
+
+.PHONY: link-fault-one link-fault-run
+link-fault-one: SHELL := /bin/bash
+link-fault-one:
+	@echo "link-test-fault: planting $(FAULT) in $(LINK_FAULT_FILE_$(FAULT))"
+	@rm -rf $(LINK_BUILD)/fault/$(FAULT) && mkdir -p $(LINK_BUILD)/fault/$(FAULT)/rtl
+	@cp $(LINK_RTL) $(LINK_BUILD)/fault/$(FAULT)/rtl/
+	@sed -i '$(LINK_FAULT_SED_$(FAULT))' $(LINK_BUILD)/fault/$(FAULT)/rtl/$(LINK_FAULT_FILE_$(FAULT))
+	@! cmp -s rtl/link/$(LINK_FAULT_FILE_$(FAULT)) $(LINK_BUILD)/fault/$(FAULT)/rtl/$(LINK_FAULT_FILE_$(FAULT)) \
+	  || { echo "link-test-fault: $(FAULT) not planted"; exit 1; }
+	@if $(MAKE) --no-print-directory -f mk/link.mk link-fault-run FAULT_DIR=$(LINK_BUILD)/fault/$(FAULT) BUILD=$(BUILD) \
+	    > $(LINK_BUILD)/fault/$(FAULT).log 2>&1; then \
+	  echo "link-test-fault: testbench passed on $(FAULT)"; exit 1; \
+	elif grep -q "ERROR.*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; then \
+	  grep -m1 "ERROR.*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; \
+	  echo "link-test-fault: testbench failed on $(FAULT), as it must"; \
 	else \
-	  echo "link-test-fault: testbench failed on the planted fault, as it must"; \
+	  tail -5 $(LINK_BUILD)/fault/$(FAULT).log; \
+	  echo "link-test-fault: $(FAULT) run failed without the expected check"; exit 1; \
 	fi
 
-.PHONY: link-fault-run
 link-fault-run: SHELL := /bin/bash
 link-fault-run:
-	$(call link_sim,$(LINK_BUILD)/fault/sim,$(addprefix $(LINK_BUILD)/fault/rtl/,$(notdir $(LINK_RTL))))
+	$(call link_sim,$(FAULT_DIR),$(addprefix $(FAULT_DIR)/rtl/,$(notdir $(LINK_RTL))))
 
 # Out-of-context synthesis and place and route of each clocked unit alone.
 # The log is kept when nextpnr misses a clock, and the check below fails.
