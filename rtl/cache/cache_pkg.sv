@@ -106,6 +106,77 @@ package cache_pkg;
     return h;
   endfunction
 
+  // Write-back entries as S2 sees them
+  typedef enum logic [1:0] {
+    WB_FREE    = 2'd0,
+    WB_HOLD    = 2'd1,   // rows in, write command not yet issued
+    WB_ISSUED  = 2'd2,   // write command issued
+    WB_REWRITE = 2'd3    // rewrite issued, takes no merges
+  } wb_state_e;
+
+  typedef struct packed {
+    wb_state_e state;
+    handle_t   handle;
+    header_t   header;
+    logic      merging;  // takes merges and can serve a fill
+  } wb_view_t;
+
+  // Fill entries as S2 sees them
+  typedef struct packed {
+    logic    valid;
+    handle_t handle;
+    loc_t    loc;
+    logic    sent;       // SDRAM command sent, priority fixed
+  } fill_view_t;
+
+  // Outcome of an S2 decision for the line engine, valid with s2_fire
+  typedef struct packed {
+    logic       wb_alloc;        // eviction or flush copy starts
+    logic [1:0] wb_entry;
+    handle_t    wb_handle;
+    header_t    wb_header;
+    logic       wb_merging;
+    logic [1:0] wb_flush;        // flush copy: radio that owns it, with wb_flush_own
+    logic       wb_flush_own;
+    logic       wb_rows;         // rows of this sequence go to the line buffer
+    logic [1:0] wb_rows_entry;
+    logic [3:0] wb_rows_count;
+    logic       wb_merge;        // a merge into wb_rows_entry
+    logic       wb_serve;        // a fill is served from wb_rows_entry
+    logic       wb_done_free;    // completion frees wb_entry
+    logic       wb_done_rewrite; // completion starts the rewrite of wb_entry
+    logic       fill_alloc;
+    logic [1:0] fill_entry;
+    handle_t    fill_handle;
+    loc_t       fill_loc;
+    logic       fill_demand;
+    logic       fill_from_wb;
+    logic [1:0] fill_wb;
+    logic       fill_upgrade;    // a demand miss met a prefetch fill not yet sent
+    logic [1:0] fill_upgrade_entry;
+    logic       fill_installed;
+    logic [1:0] fill_installed_entry;
+    logic       push_demand;     // demand fill request waits for a location
+    logic       push_protect;    // protect waits for a location
+    handle_t    push_handle;
+    logic [3:0] push_requester;
+    logic [3:0] push_tag;
+    logic       alloc_done;      // the line engine's pending request is resolved
+    logic       alloc_retry;     // the line engine tries it again later
+    logic       evict_request;   // a dirty victim must leave first
+    handle_t    evict_handle;
+    loc_t       evict_loc;
+    logic       evict_done;      // an eviction operation is resolved
+    logic       evict_retry;
+    logic       ovf_leave;       // an overflow line at count zero could not leave yet
+    logic [3:0] ovf_leave_line;
+    logic       flush_next;      // flush walk moves on
+    logic       flush_retry;     // flush walk tries this line again
+    logic       flush_evict;     // flush walk needs an eviction or a copy first
+    handle_t    flush_handle;
+    logic       flush_keep;
+  } s2_act_t;
+
   // Operations the line engine sends through S0
   typedef enum logic [2:0] {
     IK_INSTALL = 3'd0,   // write a filled line into its location
@@ -124,6 +195,9 @@ package cache_pkg;
     set_t       set;
     logic [1:0] radio;
     logic       keep;      // IK_EVICT: the line stays cached as clean
+    logic       demand;    // IK_ALLOC: demand fill, otherwise a waiting protect
+    logic [3:0] requester; // IK_ALLOC of a protect: where its response goes
+    logic [3:0] tag;
   } int_req_t;
 
   // S1 and S2 hold the request as granted

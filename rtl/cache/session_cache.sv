@@ -115,7 +115,7 @@ module session_cache
     arb_handle[REQ_EVICT]    = int_req[1].handle;
     arb_valid[REQ_FLUSH]     = int_valid[2];
     arb_handle[REQ_FLUSH]    = int_req[2].handle;
-    arb_uses_lock[REQ_FLUSH] = 1'b0;
+    arb_uses_lock[REQ_FLUSH] = int_req[2].kind != IK_FLUSH;
   end
 
   assign arb_allowed = resource_ok;
@@ -166,7 +166,11 @@ module session_cache
     unique case (grant_index)
       4'(REQ_FILL):  begin s0_op.internal = 1'b1; s0_op.ireq = int_req[0]; end
       4'(REQ_EVICT): begin s0_op.internal = 1'b1; s0_op.ireq = int_req[1]; end
-      4'(REQ_FLUSH): begin s0_op.internal = 1'b1; s0_op.ireq = int_req[2]; s0_op.locks = 1'b0; end
+      4'(REQ_FLUSH): begin
+        s0_op.internal = 1'b1;
+        s0_op.ireq     = int_req[2];
+        s0_op.locks    = int_req[2].kind != IK_FLUSH;
+      end
       default: ;
     endcase
     if (s0_op.internal) begin
@@ -224,10 +228,22 @@ module session_cache
   end
 
   logic [3:0] s1_ovf_index;
+  logic       s1_by_loc;
   always_comb begin
     s1_ovf_index = '0;
     for (int e = OVF_LINES - 1; e >= 0; e--)
       if (s1_ovf_match[e]) s1_ovf_index = 4'(e);
+    s1_by_loc = s1.internal && (s1.ireq.kind == IK_FLUSH || s1.ireq.kind == IK_EVICT)
+                && s1.ireq.loc.kind == LOC_OVF;
+    if (s1_by_loc) s1_ovf_index = s1.ireq.loc.index;
+  end
+
+  // An overflow line visited by the flush walk may still be in flight
+  logic s1_ovf_busy;
+  always_comb begin
+    s1_ovf_busy = 1'b0;
+    for (int l = 1; l < LOCKS; l++)
+      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1_ovf_index]) s1_ovf_busy = 1'b1;
   end
 
   // Ways whose handle an operation past S2 still holds
@@ -243,6 +259,7 @@ module session_cache
   end
 
   logic                  s2_ovf_hit;
+  logic                  s2_ovf_busy;
   logic [3:0]            s2_ovf_index;
   set_dir_t              s2_dir;
   logic [CACHE_WAYS-1:0] s2_way_busy;
@@ -251,12 +268,14 @@ module session_cache
     if (!rst_n) begin
       s2           <= '0;
       s2_ovf_hit   <= 1'b0;
+      s2_ovf_busy  <= 1'b0;
       s2_ovf_index <= '0;
       s2_dir       <= '0;
       s2_way_busy  <= '0;
     end else if (s2_free) begin
       s2 <= s1_adv ? s1 : front_t'('0);
-      s2_ovf_hit   <= s1_ovf_match != '0;
+      s2_ovf_hit   <= (s1_ovf_match != '0) && !s1_by_loc;
+      s2_ovf_busy  <= s1_ovf_busy;
       s2_ovf_index <= s1_ovf_index;
       s2_dir       <= dir_s1;
       s2_way_busy  <= s1_way_busy;
@@ -291,11 +310,18 @@ module session_cache
   // ---------------------------------------------------------------------------
   // S2: compare, plan and decide
   // ---------------------------------------------------------------------------
+  wb_view_t   [WB_ENTRIES-1:0]   wb_view;
+  logic       [WB_ENTRIES-1:0]   wb_mai;
+  fill_view_t [FILL_ENTRIES-1:0] fill_view;
+  logic [4:0]                    wb_credits;
+  logic                          demand_room, protect_room;
+
   logic [CACHE_WAYS-1:0] s2_match, s2_hit;
-  logic [1:0]            s2_hit_way;
+  logic [1:0]            s2_hit_way;      // the way whose tag matches, in any state
   logic                  s2_way_hit;
   logic                  s2_ovf_valid;
   logic                  s2_present;
+  logic [1:0]            s2_wb_index;
   loc_t                  s2_loc;
   header_t               s2_cur_hdr;
   count_t                s2_cur_count;
@@ -308,12 +334,12 @@ module session_cache
     end
     s2_hit_way = '0;
     for (int w = CACHE_WAYS - 1; w >= 0; w--)
-      if (s2_hit[w]) s2_hit_way = 2'(w);
+      if (s2_match[w]) s2_hit_way = 2'(w);
     s2_way_hit   = s2_hit != '0;
     s2_ovf_valid = s2_ovf_hit && line_valid(ovf_state[s2_ovf_index]);
     s2_present   = s2_way_hit || s2_ovf_valid;
 
-    if (s2_way_hit) begin
+    if (s2_match != '0) begin
       s2_loc       = '{kind: LOC_WAY, index: 4'(s2_hit_way)};
       s2_cur_hdr   = s2_hdr[s2_hit_way];
       s2_cur_count = s2_dir.way[s2_hit_way].count;
@@ -332,9 +358,14 @@ module session_cache
   row_ops_t     plan_ops;
   header_t      plan_header;
 
+  // A record for a handle that sits only in a write-back entry is planned on
+  // the entry's header
+  header_t s2_plan_hdr;
+  assign s2_plan_hdr = s2_present ? s2_cur_hdr : wb_view[s2_wb_index].header;
+
   record_plan u_plan (
     .req        (s2.req),
-    .header     (s2_cur_hdr),
+    .header     (s2_plan_hdr),
     .status     (plan_status),
     .op_count   (plan_count),
     .ops        (plan_ops),
@@ -350,8 +381,67 @@ module session_cache
         s2_protected_ways = s2_protected_ways + 3'd1;
   end
 
+  // Write-back and fill entries, free places
+
+  handle_t [CACHE_WAYS-1:0] s2_way_handle;
+  logic    [CACHE_WAYS-1:0] s2_way_wb;
+  logic    [WB_ENTRIES-1:0] s2_wb_match;
+  logic                     s2_wb_any, s2_wb_merging, s2_wb_rewrite;
+  logic                     s2_wb_free_any;
+  logic [1:0]               s2_wb_free_index;
+  logic [2:0]               s2_wb_free_count;
+  logic                     s2_fill_any, s2_fill_sent;
+  logic [1:0]               s2_fill_index;
+  logic                     s2_fill_free_any;
+  logic [1:0]               s2_fill_free_index;
+  logic                     s2_ovf_free_any;
+  logic [3:0]               s2_ovf_free_index;
+  logic                     s2_has_loc;
+
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s2_way_handle[w] = handle_of(s2.set, s2_dir.way[w].tag);
+      s2_way_wb[w] = 1'b0;
+      for (int e = 0; e < WB_ENTRIES; e++)
+        if (wb_view[e].state != WB_FREE && wb_view[e].handle == s2_way_handle[w]) s2_way_wb[w] = 1'b1;
+    end
+
+    s2_wb_any = 1'b0;
+    s2_wb_index = '0;
+    s2_wb_free_any = 1'b0;
+    s2_wb_free_index = '0;
+    s2_wb_free_count = '0;
+    for (int e = WB_ENTRIES - 1; e >= 0; e--) begin
+      s2_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s2.handle;
+      if (s2_wb_match[e]) begin s2_wb_any = 1'b1; s2_wb_index = 2'(e); end
+      if (wb_view[e].state == WB_FREE) begin
+        s2_wb_free_any = 1'b1; s2_wb_free_index = 2'(e); s2_wb_free_count = s2_wb_free_count + 3'd1;
+      end
+    end
+    s2_wb_merging = s2_wb_any && wb_view[s2_wb_index].merging;
+    s2_wb_rewrite = s2_wb_any && wb_view[s2_wb_index].state == WB_REWRITE;
+
+    s2_fill_any = 1'b0;
+    s2_fill_index = '0;
+    s2_fill_free_any = 1'b0;
+    s2_fill_free_index = '0;
+    for (int f = FILL_ENTRIES - 1; f >= 0; f--) begin
+      if (fill_view[f].valid && fill_view[f].handle == s2.handle) begin s2_fill_any = 1'b1; s2_fill_index = 2'(f); end
+      if (!fill_view[f].valid) begin s2_fill_free_any = 1'b1; s2_fill_free_index = 2'(f); end
+    end
+    s2_fill_sent = fill_view[s2_fill_index].sent;
+
+    s2_ovf_free_any = 1'b0;
+    s2_ovf_free_index = '0;
+    for (int e = OVF_LINES - 1; e >= 0; e--)
+      if (ovf_state[e] == LS_INVALID) begin s2_ovf_free_any = 1'b1; s2_ovf_free_index = 4'(e); end
+
+    s2_has_loc = s2_match != '0 || (s2_ovf_hit && ovf_state[s2_ovf_index] != LS_INVALID);
+  end
+
   // Victim choice: an invalid way first, then the pseudo-LRU choice among
-  // unprotected valid ways that no operation past S2 holds
+  // unprotected valid ways that no operation in flight holds and whose
+  // handle has no write-back entry
   logic [CACHE_WAYS-1:0] s2_empty, s2_evictable;
   logic [1:0]            s2_victim;
   logic                  s2_victim_ok;
@@ -359,31 +449,65 @@ module session_cache
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
-      s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w];
+      s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
+                        && !s2_way_wb[w] && !(s1.valid && s1.handle == s2_way_handle[w]);
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
+  end
+
+  // The line an eviction or a flush visit works on
+  loc_t        s2_t_loc;
+  line_state_e s2_t_state;
+  handle_t     s2_t_handle;
+  count_t      s2_t_count;
+  header_t     s2_t_hdr;
+  logic        s2_t_busy;
+
+  always_comb begin
+    s2_t_loc = s2.ireq.loc;
+    if (s2_t_loc.kind == LOC_OVF) begin
+      s2_t_state  = ovf_state[s2_t_loc.index];
+      s2_t_handle = ovf_handle[s2_t_loc.index];
+      s2_t_count  = ovf_count[s2_t_loc.index];
+      s2_t_hdr    = s2_ovf_hdr;
+      s2_t_busy   = s2_ovf_busy;
+    end else begin
+      s2_t_state  = s2_dir.way[s2_t_loc.index[1:0]].state;
+      s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
+      s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
+      s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
+      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1.valid && s1.handle == s2_t_handle);
+    end
   end
 
   // Decision
   typedef enum logic [1:0] {
     SEQ_PLAN  = 2'd0,   // row operations from the plan
     SEQ_ROWS  = 2'd1,   // rows 0 to 7 in order
-    SEQ_MERGE = 2'd2    // plan operations, then row 0 takes the new header
+    SEQ_MERGE = 2'd2,   // plan operations, then row 0 takes the new header
+    SEQ_EVICT = 2'd3    // rows 0 to 7 copied, row 0 takes the header
   } seq_mode_e;
 
   pipe_op_t      d_mid, d_end;
   seq_mode_e     d_mode;
   logic [3:0]    d_count;
   row_ops_t      d_ops;
+  s2_act_t       d_act;
   logic [$bits(events)-1:0] d_events;
 
-  // Decision outcome, one template for the middle operations and one for
-  // the last
   always_comb begin
     pipe_op_t base;
     set_dir_t dn;
     logic     touch;
+    logic     touch_way_valid;
+    logic [1:0] touch_way;
+    logic     reserve;
+    logic     reserve_protect;
+    logic     reserve_demand;
+    logic     r_done, r_noroom;
+    logic     miss_path;
+    logic     is_record;
 
     base           = '0;
     base.valid     = 1'b1;
@@ -403,54 +527,104 @@ module session_cache
     d_count   = 4'd1;
     d_ops     = plan_ops;
     d_events  = '0;
+    d_act     = '0;
     d_ovf_we  = '0;
     d_ovf_state  = LS_INVALID;
     d_ovf_handle = s2.handle;
     d_ovf_count  = '0;
     dn        = s2_dir;
     touch     = 1'b0;
-    d_dir_we  = 1'b0;
+    touch_way_valid = 1'b0;
+    touch_way = s2_hit_way;
     s2_stall  = 1'b0;
+    reserve   = 1'b0;
+    reserve_protect = 1'b0;
+    reserve_demand  = 1'b0;
+    miss_path = 1'b0;
+    r_done    = 1'b0;
+    r_noroom  = 1'b0;
+    is_record = s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR;
+
+    d_act.fill_handle = s2.handle;
+    d_act.push_handle = s2.handle;
+    d_act.push_requester = s2.requester;
+    d_act.push_tag    = s2.req.tag;
+    d_act.fill_demand = 1'b1;
 
     d_mid = base;
     d_end = base;
 
     if (!s2.internal) begin
+      // Requests from the requesters
       d_end.resp = 1'b1;
       d_end.last = 1'b1;
-      if (s2.req.kind != OP_LOOKUP && s2.req.kind != OP_NOP)
-        d_events[s2_present ? CG_HITS : CG_MISSES] = 1'b1;
+      if (s2.req.kind != OP_NOP)
+        d_events[(s2_present || (is_record && s2_wb_merging)) ? CG_HITS : CG_MISSES] = 1'b1;
 
       unique case (s2.req.kind)
         OP_RECIPIENT, OP_ORIGINATOR, OP_BA_READ: begin
-          if (!s2_present) begin
-            d_end.status = RS_MISS;
-          end else if (plan_status != RS_DONE || plan_count == '0) begin
-            d_end.status = plan_status;
-          end else begin
-            d_count     = {1'b0, plan_count};
-            d_mid.rd    = 1'b1;
-            d_mid.mod   = MOD_PLAN;
-            d_mid.header = plan_header;
-            if (s2.req.kind == OP_BA_READ) begin
-              d_mid.resp = 1'b1;
-              d_end.rd   = 1'b1;
-              d_end.mod  = MOD_PLAN;
-              d_end.header = plan_header;
+          if (s2_present) begin
+            if (plan_status != RS_DONE || plan_count == '0) begin
+              d_end.status = plan_status;
             end else begin
-              d_mid.wr   = 1'b1;
-              d_end      = d_mid;
-              d_end.resp = 1'b1;
-              d_end.last = 1'b1;
-              d_end.hdr_wr = 1'b1;
-              touch      = 1'b1;
-              if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
-              else begin
-                d_ovf_we[s2_ovf_index] = 1'b1;
-                d_ovf_state  = LS_DIRTY;
-                d_ovf_count  = s2_cur_count;
+              d_count      = {1'b0, plan_count};
+              d_mid.rd     = 1'b1;
+              d_mid.mod    = MOD_PLAN;
+              d_mid.header = plan_header;
+              if (s2.req.kind == OP_BA_READ) begin
+                d_mid.resp   = 1'b1;
+                d_end        = d_mid;
+                d_end.last   = 1'b1;
+                touch        = 1'b1;
+              end else begin
+                d_mid.wr     = 1'b1;
+                d_end        = d_mid;
+                d_end.resp   = 1'b1;
+                d_end.last   = 1'b1;
+                d_end.hdr_wr = 1'b1;
+                touch        = 1'b1;
+                if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
+                else begin
+                  d_ovf_we[s2_ovf_index] = 1'b1;
+                  d_ovf_state = LS_DIRTY;
+                  d_ovf_count = s2_cur_count;
+                end
               end
             end
+          end else if (is_record && s2_wb_merging) begin
+            // Merge into the write-back entry, then refresh its row 0
+            d_end.header = wb_view[s2_wb_index].header;
+            if (plan_status != RS_DONE || plan_count == '0) begin
+              d_end.status = plan_status;
+            end else if (wb_credits < 5'(plan_count) + 5'd1) begin
+              s2_stall = 1'b1;
+            end else begin
+              loc_t l;
+              l = '{kind: LOC_WB, index: {2'b00, s2_wb_index}};
+              d_mode        = SEQ_MERGE;
+              d_count       = {1'b0, plan_count} + 4'd1;
+              d_mid.rd      = 1'b1;
+              d_mid.wr      = 1'b1;
+              d_mid.rd_loc  = l;
+              d_mid.wr_loc  = l;
+              d_mid.hdr_loc = l;
+              d_mid.wb_out  = 1'b1;
+              d_mid.mod     = MOD_PLAN;
+              d_mid.header  = plan_header;
+              d_end         = d_mid;
+              d_end.mod     = MOD_ROW0;
+              d_end.prev_header = 1'b1;
+              d_end.hdr_wr  = 1'b1;
+              d_end.resp    = 1'b1;
+              d_end.last    = 1'b1;
+              d_act.wb_rows       = 1'b1;
+              d_act.wb_rows_entry = s2_wb_index;
+              d_act.wb_rows_count = {1'b0, plan_count} + 4'd1;
+              d_act.wb_merge      = 1'b1;
+              d_events[CG_MERGES] = 1'b1;
+            end
+          end else begin
+            miss_path = 1'b1;
           end
         end
 
@@ -459,7 +633,7 @@ module session_cache
         end
 
         OP_ROW_READ: begin
-          if (!s2_present) d_end.status = RS_MISS;
+          if (!s2_present) miss_path = 1'b1;
           else begin
             d_end.rd  = 1'b1;
             d_end.row = s2.req.row;
@@ -469,43 +643,88 @@ module session_cache
         end
 
         OP_FETCH: begin
-          if (!s2_present) d_end.status = RS_MISS;
+          if (!s2_present) miss_path = 1'b1;
         end
 
-        OP_PROTECT, OP_UNPROTECT: begin
-          if (!s2_present) d_end.status = RS_MISS;
-          else begin
-            count_t c;
-            c = s2_cur_count;
-            if (s2.req.kind == OP_UNPROTECT) begin
-              if (c != '0) c = c - 1'b1;
-            end else if (c == count_t'(MAX_COUNT)
-                         || (s2_way_hit && c == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
+        OP_PROTECT: begin
+          if (s2_has_loc) begin
+            if (s2_cur_count == count_t'(MAX_COUNT)
+                || (!s2_way_hit && s2_match != '0 && s2_cur_count == '0
+                    && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
+              r_noroom = 1'b1;
+            end else if (s2_way_hit && s2_cur_count == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS)) begin
+              // The fourth protected way moves to the overflow store
+              if (!s2_ovf_free_any) r_noroom = 1'b1;
+              else begin
+                loc_t l;
+                l = '{kind: LOC_OVF, index: s2_ovf_free_index};
+                d_mode        = SEQ_ROWS;
+                d_count       = 4'd8;
+                d_mid.rd      = 1'b1;
+                d_mid.wr      = 1'b1;
+                d_mid.wr_loc  = l;
+                d_mid.hdr_loc = l;
+                d_mid.mod     = MOD_PASS;
+                d_end         = d_mid;
+                d_end.hdr_wr  = 1'b1;
+                d_end.resp    = 1'b1;
+                d_end.last    = 1'b1;
+                dn.way[s2_hit_way].state = LS_INVALID;
+                dn.way[s2_hit_way].count = '0;
+                d_ovf_we[s2_ovf_free_index] = 1'b1;
+                d_ovf_state  = s2_cur_state;
+                d_ovf_count  = 4'd1;
+                d_events[CG_OVF_INSTALLS] = 1'b1;
+              end
+            end else begin
+              if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count + 1'b1;
+              else begin
+                d_ovf_we[s2_ovf_index] = 1'b1;
+                d_ovf_state = s2_cur_state;
+                d_ovf_count = s2_cur_count + 1'b1;
+              end
+            end
+            if (r_noroom) begin
               d_end.status = RS_NOROOM;
               d_events[CG_UNPROTECTED] = 1'b1;
-            end else begin
-              c = c + 1'b1;
             end
-            if (s2_way_hit) dn.way[s2_hit_way].count = c;
-            else begin
+          end else begin
+            reserve = 1'b1;
+            reserve_protect = 1'b1;
+          end
+        end
+
+        OP_UNPROTECT: begin
+          if (s2_has_loc && s2_cur_count != '0) begin
+            if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count - 1'b1;
+            else if (s2_cur_count == 4'd1 && s2_cur_state == LS_CLEAN) begin
               d_ovf_we[s2_ovf_index] = 1'b1;
-              d_ovf_state  = s2_cur_state;
-              d_ovf_count  = c;
+              d_ovf_state = LS_INVALID;
+            end else begin
+              d_ovf_we[s2_ovf_index] = 1'b1;
+              d_ovf_state = s2_cur_state;
+              d_ovf_count = s2_cur_count - 1'b1;
+              if (s2_cur_count == 4'd1) begin
+                d_act.ovf_leave      = 1'b1;
+                d_act.ovf_leave_line = s2_ovf_index;
+                d_act.evict_handle   = s2.handle;
+              end
             end
           end
         end
 
         OP_OPEN: begin
           header_t h;
-          h           = s2.req.open_header;
-          h.open      = 1'b1;
-          h.bad       = 1'b0;
-          h.high_sn   = h.win_start - 1'b1;
+          h         = s2.req.open_header;
+          h.open    = 1'b1;
+          h.bad     = 1'b0;
+          h.high_sn = h.win_start - 1'b1;
           if (h.size_code > ((h.role == ROLE_ORIGINATOR) ? 3'd2 : 3'd4)) begin
             d_end.status = RS_KEY;
-          end else if (s2_present || s2_empty != '0) begin
+          end else if (s2_present || (!s2_has_loc && !s2_wb_any && s2_victim_ok
+                                      && (s2_empty != '0 || s2_dir.way[s2_victim].state == LS_CLEAN))) begin
             loc_t l;
-            l = s2_present ? s2_loc : '{kind: LOC_WAY, index: 4'(s2_victim)};
+            l = s2_present ? s2_loc : '{kind: LOC_WAY, index: {2'b00, s2_victim}};
             d_mode  = SEQ_ROWS;
             d_count = 4'd8;
             d_mid.wr      = 1'b1;
@@ -517,44 +736,335 @@ module session_cache
             d_end.resp   = 1'b1;
             d_end.last   = 1'b1;
             d_end.hdr_wr = 1'b1;
-            touch = 1'b1;
             if (l.kind == LOC_WAY) begin
+              if (!s2_present && s2_empty == '0) d_events[CG_EVICTIONS] = 1'b1;
               dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
               dn.way[l.index[1:0]].state = LS_DIRTY;
               if (!s2_present) dn.way[l.index[1:0]].count = '0;
+              touch_way_valid = 1'b1;
+              touch_way = l.index[1:0];
             end else begin
               d_ovf_we[l.index] = 1'b1;
-              d_ovf_state  = LS_DIRTY;
-              d_ovf_count  = s2_cur_count;
+              d_ovf_state = LS_DIRTY;
+              d_ovf_count = s2_cur_count;
             end
           end else begin
-            d_end.status = RS_MISS;
+            miss_path = 1'b1;
           end
         end
 
         OP_CLOSE: begin
-          if (!s2_present) d_end.status = RS_MISS;
+          if (!s2_present) miss_path = 1'b1;
           else begin
             d_end.header.open = 1'b0;
             d_end.hdr_wr = 1'b1;
             if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
             else begin
               d_ovf_we[s2_ovf_index] = 1'b1;
-              d_ovf_state  = LS_DIRTY;
-              d_ovf_count  = s2_cur_count;
+              d_ovf_state = LS_DIRTY;
+              d_ovf_count = s2_cur_count;
             end
           end
         end
 
         default: ;
       endcase
+
+      // A miss is answered at once and its fill found, started or queued
+      if (miss_path) begin
+        d_end.status = RS_MISS;
+        if (s2_has_loc) begin
+          if (s2_fill_any && !s2_fill_sent) begin
+            d_act.fill_upgrade       = 1'b1;
+            d_act.fill_upgrade_entry = s2_fill_index;
+          end
+        end else if (!s2_wb_rewrite) begin
+          reserve = 1'b1;
+          reserve_demand = 1'b1;
+        end
+      end
+
+    end else begin
+      // Operations of the line engine
+      base.requester = s2.requester;
+      d_mid = base;
+      d_end = base;
+
+      unique case (s2.ireq.kind)
+        IK_INSTALL: begin
+          loc_t l;
+          logic from_wb;
+          l = fill_view[s2.ireq.request[1:0]].loc;
+          from_wb = s2.ireq.keep;
+          d_mode  = SEQ_ROWS;
+          d_count = 4'd8;
+          d_mid.rd      = from_wb;
+          d_mid.rd_loc  = '{kind: LOC_WB, index: {2'b00, s2.ireq.entry}};
+          d_mid.wr      = 1'b1;
+          d_mid.wr_loc  = l;
+          d_mid.hdr_loc = l;
+          d_mid.mod     = from_wb ? MOD_PASS : MOD_FILL;
+          d_mid.header  = wb_view[s2.ireq.entry].header;
+          d_end = d_mid;
+          d_end.hdr_wr     = 1'b1;
+          d_end.wake       = 1'b1;
+          d_end.done_event = 1'b1;
+          d_act.fill_installed       = 1'b1;
+          d_act.fill_installed_entry = s2.ireq.request[1:0];
+          if (from_wb) begin
+            d_act.wb_serve      = 1'b1;
+            d_act.wb_rows_entry = s2.ireq.entry;
+          end
+          if (l.kind == LOC_WAY) begin
+            dn.way[l.index[1:0]].state = from_wb ? LS_DIRTY : LS_CLEAN;
+            touch_way_valid = 1'b1;
+            touch_way = l.index[1:0];
+          end else begin
+            d_ovf_we[l.index] = 1'b1;
+            d_ovf_handle = s2.handle;
+            d_ovf_state  = from_wb ? LS_DIRTY : LS_CLEAN;
+            d_ovf_count  = ovf_count[l.index];
+            if (ovf_count[l.index] == '0) begin
+              d_act.ovf_leave      = 1'b1;
+              d_act.ovf_leave_line = l.index;
+              d_act.evict_handle   = s2.handle;
+            end
+          end
+        end
+
+        IK_WB_DONE: begin
+          logic [1:0] e;
+          e = s2.ireq.entry;
+          d_act.wb_entry = e;
+          if (wb_view[e].state == WB_ISSUED && wb_view[e].merging && wb_mai[e]) begin
+            d_act.wb_done_rewrite = 1'b1;
+            d_events[CG_REWRITES] = 1'b1;
+          end else begin
+            d_act.wb_done_free = 1'b1;
+            d_end.wake = 1'b1;
+          end
+        end
+
+        IK_ALLOC: begin
+          d_act.fill_demand = s2.ireq.demand;
+          if (s2.ireq.demand) begin
+            if (s2_has_loc || s2_wb_rewrite) begin
+              d_act.alloc_done = 1'b1;
+              if (s2_fill_any && !s2_fill_sent) begin
+                d_act.fill_upgrade       = 1'b1;
+                d_act.fill_upgrade_entry = s2_fill_index;
+              end
+            end else begin
+              reserve = 1'b1;
+              reserve_demand = 1'b1;
+            end
+          end else begin
+            // A waiting protect answers its requester when it is resolved
+            base.requester = s2.ireq.requester;
+            base.tag       = s2.ireq.tag;
+            base.kind      = OP_PROTECT;
+            d_mid = base;
+            d_end = base;
+            d_act.push_requester = s2.ireq.requester;
+            d_act.push_tag       = s2.ireq.tag;
+            if (s2_has_loc) begin
+              d_act.alloc_done = 1'b1;
+              d_end.resp = 1'b1;
+              d_end.last = 1'b1;
+              if (s2_cur_count == count_t'(MAX_COUNT)
+                  || (s2_match != '0 && s2_cur_count == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
+                d_end.status = RS_NOROOM;
+                d_events[CG_UNPROTECTED] = 1'b1;
+              end else if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count + 1'b1;
+              else begin
+                d_ovf_we[s2_ovf_index] = 1'b1;
+                d_ovf_state = s2_cur_state;
+                d_ovf_count = s2_cur_count + 1'b1;
+              end
+            end else begin
+              reserve = 1'b1;
+              reserve_protect = 1'b1;
+            end
+          end
+        end
+
+        IK_EVICT: begin
+          logic flush_op;
+          logic gone;
+          logic can_move;
+          flush_op = s2.requester == 4'(REQ_FLUSH);
+          gone = !line_valid(s2_t_state) || s2_t_handle != s2.handle
+                 || (!s2.ireq.keep && s2_t_count != '0) || (s2.ireq.keep && s2_t_state == LS_CLEAN);
+          can_move = s2_wb_free_any && !s2_wb_any && wb_credits >= 5'd8
+                     && (!flush_op || s2_wb_free_count >= 3'd2);
+          if (gone) begin
+            d_act.evict_done = 1'b1;
+            d_act.flush_next = flush_op;
+          end else if (s2_t_state == LS_CLEAN) begin
+            d_act.evict_done = 1'b1;
+            d_act.flush_next = flush_op;
+            if (s2_t_loc.kind == LOC_WAY) dn.way[s2_t_loc.index[1:0]].state = LS_INVALID;
+            else begin
+              d_ovf_we[s2_t_loc.index] = 1'b1;
+              d_ovf_state = LS_INVALID;
+            end
+            d_events[CG_EVICTIONS] = 1'b1;
+          end else if (can_move) begin
+            loc_t l;
+            l = '{kind: LOC_WB, index: {2'b00, s2_wb_free_index}};
+            d_mode  = SEQ_EVICT;
+            d_count = 4'd8;
+            d_mid.rd      = 1'b1;
+            d_mid.rd_loc  = s2_t_loc;
+            d_mid.wr      = 1'b1;
+            d_mid.wr_loc  = l;
+            d_mid.wb_out  = 1'b1;
+            d_mid.mod     = MOD_PASS;
+            d_mid.header  = s2_t_hdr;
+            d_end = d_mid;
+            d_act.wb_alloc      = 1'b1;
+            d_act.wb_entry      = s2_wb_free_index;
+            d_act.wb_handle     = s2.handle;
+            d_act.wb_header     = s2_t_hdr;
+            d_act.wb_merging    = !s2.ireq.keep;
+            d_act.wb_flush      = s2.ireq.radio;
+            d_act.wb_flush_own  = flush_op;
+            d_act.wb_rows       = 1'b1;
+            d_act.wb_rows_entry = s2_wb_free_index;
+            d_act.wb_rows_count = 4'd8;
+            d_act.evict_done    = 1'b1;
+            d_act.flush_next    = flush_op;
+            if (s2_t_loc.kind == LOC_WAY)
+              dn.way[s2_t_loc.index[1:0]].state = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
+            else begin
+              d_ovf_we[s2_t_loc.index] = 1'b1;
+              d_ovf_handle = s2.handle;
+              d_ovf_state  = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
+              d_ovf_count  = s2_t_count;
+            end
+            if (!s2.ireq.keep) d_events[CG_EVICTIONS] = 1'b1;
+          end else begin
+            d_act.evict_retry = !flush_op;
+            d_act.flush_retry = flush_op;
+            if (!flush_op && s2_t_loc.kind == LOC_OVF) begin
+              d_act.ovf_leave      = 1'b1;
+              d_act.ovf_leave_line = s2_t_loc.index;
+              d_act.evict_handle   = s2.handle;
+            end
+          end
+        end
+
+        IK_FLUSH: begin
+          logic uses, alone;
+          uses  = s2_t_hdr.link_mask[s2.ireq.radio];
+          alone = s2_t_hdr.link_mask == 4'(1 << s2.ireq.radio);
+          if (s2_t_state == LS_INVALID) d_act.flush_next = 1'b1;
+          else if (s2_t_state == LS_FILLING || s2_t_busy) d_act.flush_retry = 1'b1;
+          else if (!uses) d_act.flush_next = 1'b1;
+          else if (alone) begin
+            if (s2_t_count != '0) d_act.flush_retry = 1'b1;
+            else if (s2_t_state == LS_CLEAN) begin
+              d_act.flush_next = 1'b1;
+              if (s2_t_loc.kind == LOC_WAY) dn.way[s2_t_loc.index[1:0]].state = LS_INVALID;
+              else begin
+                d_ovf_we[s2_t_loc.index] = 1'b1;
+                d_ovf_state = LS_INVALID;
+              end
+            end else begin
+              d_act.flush_evict  = 1'b1;
+              d_act.flush_handle = s2_t_handle;
+              d_act.flush_keep   = 1'b0;
+            end
+          end else if (s2_t_state == LS_DIRTY) begin
+            d_act.flush_evict  = 1'b1;
+            d_act.flush_handle = s2_t_handle;
+            d_act.flush_keep   = 1'b1;
+          end else d_act.flush_next = 1'b1;
+        end
+
+        default: ;
+      endcase
+    end
+
+    // Find a location for a handle that has none: the overflow store for a
+    // fourth protected way, else an invalid way, else a clean victim. A dirty
+    // victim is evicted first and the request tries again.
+    if (reserve) begin
+      logic use_ovf;
+      logic have;
+      loc_t l;
+      use_ovf = reserve_protect && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS);
+      have    = 1'b0;
+      l       = '0;
+      if (use_ovf) begin
+        if (!s2_ovf_free_any) r_noroom = 1'b1;
+        else if (s2_fill_free_any) begin
+          have = 1'b1;
+          l = '{kind: LOC_OVF, index: s2_ovf_free_index};
+          d_ovf_we[s2_ovf_free_index] = 1'b1;
+          d_ovf_handle = s2.handle;
+          d_ovf_state  = LS_FILLING;
+          d_ovf_count  = 4'd1;
+          d_events[CG_OVF_INSTALLS] = 1'b1;
+        end
+      end else if (s2_victim_ok) begin
+        if (s2_empty == '0 && s2_dir.way[s2_victim].state == LS_DIRTY) begin
+          d_act.evict_request = 1'b1;
+          d_act.evict_handle  = s2_way_handle[s2_victim];
+          d_act.evict_loc     = '{kind: LOC_WAY, index: {2'b00, s2_victim}};
+        end else if (s2_fill_free_any) begin
+          have = 1'b1;
+          l = '{kind: LOC_WAY, index: {2'b00, s2_victim}};
+          if (s2_empty == '0) d_events[CG_EVICTIONS] = 1'b1;
+          dn.way[s2_victim].tag   = tag_of(s2.handle);
+          dn.way[s2_victim].state = LS_FILLING;
+          dn.way[s2_victim].count = reserve_protect ? 4'd1 : 4'd0;
+          touch_way_valid = 1'b1;
+          touch_way = s2_victim;
+        end
+      end
+      r_done = have;
+
+      if (have) begin
+        d_act.fill_alloc   = 1'b1;
+        d_act.fill_entry   = s2_fill_free_index;
+        d_act.fill_loc     = l;
+        d_act.fill_demand  = reserve_demand;
+        d_act.fill_from_wb = s2_wb_any && !s2_wb_rewrite;
+        d_act.fill_wb      = s2_wb_index;
+      end
+
+      // Outcome for the requester or the waiting request
+      if (s2.internal) begin
+        if (have || r_noroom) d_act.alloc_done = 1'b1;
+        else begin
+          d_act.alloc_retry  = 1'b1;
+          d_act.push_demand  = reserve_demand;
+          d_act.push_protect = reserve_protect;
+        end
+        if (reserve_protect && (have || r_noroom)) begin
+          d_end.resp = 1'b1;
+          d_end.last = 1'b1;
+        end
+      end else if (reserve_protect) begin
+        if (!have && !r_noroom) begin
+          d_end.resp = 1'b0;
+          d_act.push_protect = 1'b1;
+        end
+      end else if (!have) begin
+        d_act.push_demand = 1'b1;
+      end
+      if (reserve_protect && r_noroom) begin
+        d_end.status = RS_NOROOM;
+        d_events[CG_UNPROTECTED] = 1'b1;
+      end
     end
 
     // Pseudo-LRU follows every use of a way
     if (touch && s2_way_hit)
       dn.plru = plru_touch(dn.plru, s2_hit_way);
-    else if (touch && d_mid.wr_loc.kind == LOC_WAY)
-      dn.plru = plru_touch(dn.plru, d_mid.wr_loc.index[1:0]);
+    else if (touch_way_valid)
+      dn.plru = plru_touch(dn.plru, touch_way);
 
     d_dir    = dn;
     d_dir_we = dn != s2_dir;
@@ -584,6 +1094,10 @@ module session_cache
     op.seq   = (op.kind == OP_BA_READ) ? k[2:0] : 3'd0;
     unique case (mode)
       SEQ_ROWS:  op.row = k[2:0];
+      SEQ_EVICT: begin
+        op.row = k[2:0];
+        if (k == '0) op.mod = MOD_ROW0;
+      end
       SEQ_MERGE: op.row = last ? 3'd0 : ops[k[2:0]].row;
       default:   op.row = (op.mod == MOD_PLAN) ? ops[k[2:0]].row : op.row;
     endcase
@@ -705,6 +1219,8 @@ module session_cache
   logic [63:0] rm_retry, rm_drop;
   row_t        context_q;
   header_t     last_header_q;
+  header_t     fill_header_q;
+  logic [63:0] last_retry_q, last_drop_q;
 
   row_modify u_modify (
     .op          (s5_rop),
@@ -747,10 +1263,14 @@ module session_cache
         h = s5.prev_header ? last_header_q : s5.header;
         s5_row_out    = row0_merge(s5_row_in, h, s5.handle);
         s5_out.header = h;
+        if (s5.prev_header) begin
+          s5_retry = last_retry_q;
+          s5_drop  = last_drop_q;
+        end
       end
       MOD_FILL: begin
-        s5_row_out = stage_row;
-        if (s5.row == 3'd0) s5_out.header = row0_header(stage_row);
+        s5_row_out    = stage_row;
+        s5_out.header = (s5.row == 3'd0) ? row0_header(stage_row) : fill_header_q;
         if (stage_bad) s5_out.header.bad = 1'b1;
       end
       MOD_OPEN: begin
@@ -761,9 +1281,15 @@ module session_cache
   end
 
   always_ff @(posedge clk) begin
+    if (s5.valid && s5.mod == MOD_FILL && s5.row == 3'd0) fill_header_q <= row0_header(stage_row);
+  end
+
+  always_ff @(posedge clk) begin
     if (s5.valid && s5.mod == MOD_PLAN) begin
       context_q     <= rm_context;
       last_header_q <= rm_header;
+      last_retry_q  <= rm_retry;
+      last_drop_q   <= rm_drop;
     end
   end
 
@@ -833,30 +1359,53 @@ module session_cache
   end
 
   // ---------------------------------------------------------------------------
-  // Resources and events
+  // Line engine
   // ---------------------------------------------------------------------------
-  assign resource_ok = '1;
-  assign int_valid   = '0;
-  assign int_req     = '0;
-  assign stage_row   = '0;
-  assign stage_bad   = 1'b0;
+  logic ev_demand_fill, ev_prefetch, ev_rewrite;
+
+  line_engine u_line_engine (
+    .clk, .rst_n,
+    .op_valid        (int_valid),
+    .op_req          (int_req),
+    .op_grant        (int_grant),
+    .wb_view, .wb_mai, .fill_view, .wb_credits, .demand_room, .protect_room,
+    .act_valid       (s2_fire),
+    .act             (d_act),
+    .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
+    .s6_wb_entry     (s6.wr_loc.index[1:0]),
+    .s6_wb_index     (s6.row),
+    .s6_wb_data      (s6_row),
+    .s6_wb_header    (s6.valid && s6.hdr_wr && s6.hdr_loc.kind == LOC_WB),
+    .s6_header       (s6.header),
+    .s6_install_done (s6.valid && s6.done_event && s6.mod == MOD_FILL),
+    .stage_index     (s5.row),
+    .stage_row, .stage_bad,
+    .flush_req, .flush_done,
+    .cmd_valid, .cmd_ready, .cmd, .cpl_valid, .cpl_ready, .cpl,
+    .wb_row_valid, .wb_row_ready, .wb_row_entry, .wb_row_index, .wb_row_data,
+    .fill_row_req, .fill_row_entry, .fill_row_index,
+    .fill_row_valid, .fill_row_data, .fill_row_uncorrectable,
+    .ev_demand_fill, .ev_prefetch, .ev_rewrite
+  );
+
+  // Hold back requesters whose miss or protect could find the line engine's
+  // queues full
+  always_comb begin
+    resource_ok = '1;
+    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++) resource_ok[r] = demand_room && protect_room;
+    for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++) resource_ok[r] = demand_room;
+    resource_ok[REQ_HOST] = demand_room;
+  end
 
   always_comb begin
     events = '0;
     if (s2_fire) events = d_events;
-    events[CG_PIPE_SLOTS] = s3_load;
+    events[CG_PIPE_SLOTS]   = s3_load;
+    events[CG_DEMAND_FILLS] = ev_demand_fill;
+    events[CG_PREFETCHES]   = ev_prefetch;
   end
 
-  assign flush_done     = '0;
-  assign cmd_valid      = 1'b0;
-  assign cmd            = '0;
-  assign cpl_ready      = 1'b1;
-  assign wb_row_valid   = 1'b0;
-  assign wb_row_entry   = '0;
-  assign wb_row_index   = '0;
-  assign wb_row_data    = '0;
-  assign fill_row_req   = 1'b0;
-  assign fill_row_entry = '0;
-  assign fill_row_index = '0;
+  logic unused;
+  assign unused = fill_row_corrected ^ ev_rewrite;
 
 endmodule

@@ -49,9 +49,13 @@ module tb_sdram_stub
 
   int unsigned ready_percent = 90;
 
-  assign cmd_ready = rst_n && queue.size() < 6;
-  assign cpl_valid = done.size() > 0;
-  assign cpl       = (done.size() > 0) ? done[0] : '0;
+  // Every output comes from a register, so the DUT never sees this
+  // block's updates in the cycle they are made
+  logic       cmd_ready_q, cpl_valid_q;
+  sdram_cpl_t cpl_q;
+  assign cmd_ready = cmd_ready_q;
+  assign cpl_valid = cpl_valid_q;
+  assign cpl       = cpl_q;
 
   // Pick demand fills, then write-backs, then prefetch fills
   function automatic int pick();
@@ -74,6 +78,9 @@ module tb_sdram_stub
     if (!rst_n) begin
       queue.delete();
       done.delete();
+      cmd_ready_q <= 1'b0;
+      cpl_valid_q <= 1'b0;
+      cpl_q <= '0;
       busy <= 1'b0;
       wb_row_ready <= 1'b0;
       for (int i = 0; i < 3; i++) fr_valid[i] <= 1'b0;
@@ -120,11 +127,18 @@ module tb_sdram_stub
         end
       end
 
+      // Outputs for the next cycle
+      cmd_ready_q <= queue.size() < 5;
+      cpl_valid_q <= done.size() > 0;
+      cpl_q       <= (done.size() > 0) ? done[0] : '0;
+
       // Write-back rows in
       if (wb_row_valid && wb_row_ready) wb_buffer[wb_row_entry][wb_row_index] = wb_row_data;
       wb_row_ready <= ($urandom_range(0, 99) < ready_percent);
 
       // Fill rows out, two cycles after the request
+      fr_data     <= fill_buffer[fr_entry[0]][fr_index[0]];
+      fr_bad      <= fr_valid[0] && fill_bad[fr_entry[0]] && fr_index[0] == 3'd2;
       fr_valid[0] <= fill_row_req;
       fr_entry[0] <= fill_row_entry;
       fr_index[0] <= fill_row_index;
@@ -136,9 +150,11 @@ module tb_sdram_stub
     end
   end
 
+  row_t fr_data;
+  logic fr_bad;
   assign fill_row_valid         = fr_valid[1];
-  assign fill_row_data          = fill_buffer[fr_entry[1]][fr_index[1]];
-  assign fill_row_uncorrectable = fr_valid[1] && fill_bad[fr_entry[1]] && fr_index[1] == 3'd2;
+  assign fill_row_data          = fr_data;
+  assign fill_row_uncorrectable = fr_bad;
   assign fill_row_corrected     = 1'b0;
 
 endmodule

@@ -82,7 +82,7 @@ module tb_session_cache;
   // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
-  typedef struct {
+  typedef struct packed {
     cache_req_t r;
     logic       parked;
   } pend_t;
@@ -93,7 +93,13 @@ module tb_session_cache;
   int         out_count [NUM_REQ];
 
   // Window units keep per-handle order, one record of a handle at a time
-  pend_t      missq [NUM_REQ][$];
+  pend_t      missq   [NUM_REQ][MISSQ_DEPTH];
+  int         missq_n [NUM_REQ];
+
+  task automatic missq_delete(input int r, input int i);
+    for (int j = i; j < missq_n[r] - 1; j++) missq[r][j] = missq[r][j + 1];
+    missq_n[r]--;
+  endtask
   logic       busy_handle [NUM_REQ][NUM_WINDOWS];
 
   // Protects that succeeded, per BA requester
@@ -134,18 +140,20 @@ module tb_session_cache;
     if (out_count[r] >= 4) return 1'b0;
     if (r >= REQ_WIN0 && r < REQ_WIN0 + NUM_RADIOS) begin
       // Issue the oldest unparked record of a handle with nothing in flight
-      foreach (missq[r][i]) begin
+      int found;
+      found = -1;
+      for (int i = 0; i < missq_n[r] && found < 0; i++) begin
         if (!missq[r][i].parked && !busy_handle[r][missq[r][i].r.handle]) begin
-          logic older;
-          older = 1'b0;
-          for (int j = 0; j < i; j++) if (missq[r][j].r.handle == missq[r][i].r.handle) older = 1'b1;
-          if (!older) begin
-            x = missq[r][i].r;
-            return 1'b1;
-          end
+          int older;
+          older = 0;
+          for (int j = 0; j < i; j++) if (missq[r][j].r.handle == missq[r][i].r.handle) older = 1;
+          if (older == 0) found = i;
         end
       end
-      return 1'b0;
+      if (found < 0) return 1'b0;
+      x = missq[r][found].r;
+      if (x.kind == OP_NOP) $display("ERROR: empty record in the miss queue of %0d", r);
+      return 1'b1;
     end
     if (!traffic_on) return 1'b0;
     if (r >= REQ_BA0 && r < REQ_BA0 + NUM_RADIOS) begin
@@ -156,6 +164,8 @@ module tb_session_cache;
       if (busy_handle[r][h]) return 1'b0;
       x.handle = h;
       c = $urandom_range(0, 9);
+      x.aid = model_hdr[h].aid;
+      x.tid = model_hdr[h].tid;
       if (c < 5) begin
         x.kind = OP_BA_READ;
         x.len_code = 3'($urandom_range(0, 4));
@@ -288,13 +298,16 @@ module tb_session_cache;
       done_ops++;
       last_progress = int'($time / 10);
       if (r >= REQ_WIN0 && r < REQ_WIN0 + NUM_RADIOS) begin
-        foreach (missq[r][i]) begin
-          if (missq[r][i].r.handle == h) begin
-            if (p.status == RS_MISS) missq[r][i].parked = 1'b1;
-            else missq[r].delete(i);
-            break;
-          end
+        int found;
+        found = -1;
+        for (int i = 0; i < missq_n[r] && found < 0; i++)
+          if (missq[r][i].r.handle == h) found = i;
+        if (found < 0) begin
+          fail($sformatf("response for handle %0d that window unit %0d does not hold", h, r));
+          for (int i = 0; i < missq_n[r]; i++) $display("    holds %0d", missq[r][i].r.handle);
         end
+        else if (p.status == RS_MISS) missq[r][found].parked = 1'b1;
+        else missq_delete(r, found);
       end
       last_status[r][t] = p.status;
       if (p.status == RS_MISS) miss_resps++;
@@ -315,7 +328,8 @@ module tb_session_cache;
         for (int t = 0; t < 16; t++)
           if (out_valid[r][t] && out_req[r][t].handle == wake_handle) woken_since_issue[r][t] = 1'b1;
       for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++)
-        foreach (missq[r][i]) if (missq[r][i].r.handle == wake_handle) missq[r][i].parked = 1'b0;
+        for (int i = 0; i < missq_n[r]; i++)
+          if (missq[r][i].r.handle == wake_handle) missq[r][i].parked = 1'b0;
     end
     taken = req_valid & req_ready;
   endtask
@@ -352,14 +366,48 @@ module tb_session_cache;
   // Feed records into the window units' miss queues
   task automatic generate_records();
     for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++) begin
-      if (traffic_on && missq[r].size() < MISSQ_DEPTH && $urandom_range(0, 2) == 0) begin
+      if (traffic_on && missq_n[r] < MISSQ_DEPTH && $urandom_range(0, 2) == 0) begin
         pend_t e;
         e.r = make_record(r, pick_handle());
         e.parked = 1'b0;
-        missq[r].push_back(e);
+        missq[r][missq_n[r]] = e;
+        missq_n[r]++;
       end
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Trace of S2 decisions, responses and SDRAM traffic
+  // ---------------------------------------------------------------------------
+  int unsigned trace = 0;
+  always @(posedge clk) begin
+    if (trace != 0 && rst_n) begin
+      if (dut.s2_fire)
+        $display("%0t S2 req%0d %s h%0d kind %0d ik %0d n%0d act: fa%0d fl%0d/%0d pd%0d pp%0d ad%0d ar%0d er%0d ev%0d wa%0d wm%0d ws%0d wf%0d wr%0d fi%0d fn%0d fr%0d fe%0d ol%0d",
+                 $time, dut.s2.requester, dut.s2.internal ? "int" : "ext", dut.s2.handle, dut.s2.req.kind,
+                 dut.s2.ireq.kind, dut.d_count, dut.d_act.fill_alloc, dut.d_act.fill_loc.kind, dut.d_act.fill_loc.index,
+                 dut.d_act.push_demand, dut.d_act.push_protect, dut.d_act.alloc_done, dut.d_act.alloc_retry,
+                 dut.d_act.evict_request, dut.d_act.evict_done, dut.d_act.wb_alloc, dut.d_act.wb_merge,
+                 dut.d_act.wb_serve, dut.d_act.wb_done_free, dut.d_act.wb_done_rewrite, dut.d_act.fill_installed,
+                 dut.d_act.flush_next, dut.d_act.flush_retry, dut.d_act.flush_evict, dut.d_act.ovf_leave);
+      if (dut.s2_fire && dut.d_act.wb_alloc)
+        $display("%0t WBALLOC e%0d h%0d aid %0d tid %0d open %0d", $time, dut.d_act.wb_entry, dut.d_act.wb_handle,
+                 dut.d_act.wb_header.aid, dut.d_act.wb_header.tid, dut.d_act.wb_header.open);
+      if (dut.ovf_hdr_we)
+        $display("%0t OVFHDR %0d aid %0d open %0d", $time, dut.ovf_hdr_waddr, dut.hdr_wdata.aid, dut.hdr_wdata.open);
+      if (resp_valid)
+        $display("%0t RESP req%0d tag%0d h%0d status %0d seq %0d last %0d", $time, resp.requester, resp.tag,
+                 resp.handle, resp.status, resp.seq, resp.last);
+      if (wake_valid) $display("%0t WAKE h%0d", $time, wake_handle);
+      if (trace > 1)
+        $display("%0t FE %0d %0d %0d %0d stage busy %0d entry %0d req %0d got %0d frq %0d frv %0d",
+                 $time, dut.u_line_engine.fe_state[0], dut.u_line_engine.fe_state[1], dut.u_line_engine.fe_state[2],
+                 dut.u_line_engine.fe_state[3], dut.u_line_engine.stage_busy, dut.u_line_engine.stage_entry,
+                 dut.u_line_engine.stage_req_count, dut.u_line_engine.stage_got, fill_row_req, fill_row_valid);
+      if (cmd_valid && cmd_ready) $display("%0t CMD %0d entry %0d h%0d", $time, cmd.cmd, cmd.entry, cmd.handle);
+      if (cpl_valid && cpl_ready) $display("%0t CPL %0d entry %0d h%0d", $time, cpl.cmd, cpl.entry, cpl.handle);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Checks on the DUT internals
@@ -386,7 +434,7 @@ module tb_session_cache;
     int tries;
     tries = 0;
     status = RS_MISS;
-    while (status == RS_MISS && tries < 6) begin
+    while (status == RS_MISS && tries < 4 && errors == 0) begin
       int wait_cycles;
       x.tag = 4'(tries);
       woken[x.handle] = 1'b0;
@@ -408,13 +456,13 @@ module tb_session_cache;
       out_count[REQ_HOST]++;
       busy_handle[REQ_HOST][x.handle] = 1'b1;
       wait_cycles = 0;
-      while (out_valid[REQ_HOST][x.tag] && wait_cycles < 5000) begin
+      while (out_valid[REQ_HOST][x.tag] && wait_cycles < 3000) begin
         @(negedge clk); sample_outputs(); wait_cycles++;
       end
       status = last_status[REQ_HOST][x.tag];
       if (status == RS_MISS) begin
         wait_cycles = 0;
-        while (!woken[x.handle] && wait_cycles < 5000) begin
+        while (!woken[x.handle] && wait_cycles < 3000) begin
           @(negedge clk); sample_outputs(); wait_cycles++;
         end
         if (!woken[x.handle]) fail($sformatf("no wake for handle %0d after a miss", x.handle));
@@ -431,8 +479,11 @@ module tb_session_cache;
     pool.delete();
     for (int i = 0; i < int'(handles); i++) begin
       handle_t h;
-      if (open_only != 0) h = handle_t'((i % 4) * 128 + (i / 4));
-      else                h = handle_t'((i % 8) * 128 + (i % 6) + 16 * (i / 48));
+      // Handle j * 128 + (j ^ s) falls in set s
+      int s, j;
+      s = (open_only != 0) ? i % 12 : i % 4;
+      j = (open_only != 0) ? i / 12 : i / 4;
+      h = handle_t'(j * 128 + (j ^ s));
       pool.push_back(h);
     end
     for (int h = 0; h < NUM_WINDOWS; h++) begin
@@ -454,12 +505,14 @@ module tb_session_cache;
     void'($value$plusargs("handles=%d", handles));
     void'($value$plusargs("open_only=%d", open_only));
     void'($value$plusargs("flush=%d", flush_test));
+    void'($value$plusargs("trace=%d", trace));
     void'($urandom(seed));
     $display("tb_session_cache: seed %0d, %0d cycles, %0d handles%s", seed, cycles, handles,
              open_only != 0 ? ", opened windows only" : "");
 
     for (int r = 0; r < NUM_REQ; r++) begin
       out_count[r] = 0;
+      missq_n[r] = 0;
       for (int t = 0; t < 16; t++) out_valid[r][t] = 1'b0;
       for (int h = 0; h < NUM_WINDOWS; h++) begin busy_handle[r][h] = 1'b0; protects[r][h] = 0; end
     end
@@ -515,18 +568,25 @@ module tb_session_cache;
         @(posedge clk); #1;
         drive_inputs();
         pending = 1'b0;
-        for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq[r].size() != 0) pending = 1'b1;
+        for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq_n[r] != 0) pending = 1'b1;
         if (!pending) break;
         idle++;
       end
       for (int r = 0; r < NUM_REQ; r++)
-        if (out_count[r] != 0 || missq[r].size() != 0)
-          fail($sformatf("requester %0d still has %0d in flight and %0d queued", r, out_count[r], missq[r].size()));
+        if (out_count[r] != 0 || missq_n[r] != 0) begin
+          fail($sformatf("requester %0d still has %0d in flight and %0d queued", r, out_count[r], missq_n[r]));
+          for (int i = 0; i < missq_n[r]; i++)
+            $display("    queued: handle %0d parked %0d busy %0d", missq[r][i].r.handle, missq[r][i].parked,
+                     busy_handle[r][missq[r][i].r.handle]);
+          $display("    valid %0d ready %0d allowed %0d demand room %0d protect room %0d", req_valid[r], req_ready[r],
+                   dut.resource_ok[r], dut.demand_room, dut.protect_room);
+        end
     end
 
     // Read every window of the pool and compare with the model
     $display("  final check: reading %0d windows", pool.size());
     foreach (pool[i]) begin
+      if (errors != 0) break;
       for (int k = 0; k < ROWS_PER_LINE; k++) begin
         cache_req_t x;
         resp_status_e st;
