@@ -98,7 +98,7 @@ LINK_FAULT_FILE_no_flush     := link_tx.sv
 LINK_FAULT_SED_no_flush      := s/if (queue_flush) begin/if (1'"'"'b0) begin/; s/assign writes_open = flush_state == FL_IDLE \&\& !queue_flush;/assign writes_open = 1'"'"'b1;/
 LINK_FAULT_MSG_no_flush      := queues hold [0-9]* BA and [0-9]* retry frames after the drop
 LINK_FAULT_FILE_one_entry    := link_tx.sv
-LINK_FAULT_SED_one_entry     := s/DR_FIRST: drain_state <= retry_rd_data\[13\] ? DR_SECOND : DR_IDLE;/DR_FIRST: drain_state <= DR_IDLE;/
+LINK_FAULT_SED_one_entry     := s/DR_FIRST: drain_state <= retry_rd_data\[F_RT_VALID\] ? DR_SECOND : DR_IDLE;/DR_FIRST: drain_state <= DR_IDLE;/
 LINK_FAULT_MSG_one_entry     := retry entries counted as dropped
 LINK_FAULT_FILE_no_mode_drop := link_supervisor.sv
 LINK_FAULT_SED_no_mode_drop  := s/ || mode_seen \&\& !data_mode\[r\]//

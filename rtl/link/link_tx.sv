@@ -42,6 +42,7 @@ module link_tx
   localparam int STATUS_DUE    = 1024;
   localparam int STATUS_URGENT = 4000;
   localparam int STAT_SETTLE   = 15;
+  localparam logic [2:0] ENTRY1_WORD = 3'(128 / 32);
 
   // Reset either side of the queues together with the other
   logic eng_rst_n;
@@ -354,8 +355,8 @@ module link_tx
   // Discard queued frames while flushing. The framer has started its last
   // queue frame by the cycle after flush_tx, and discarding waits until that
   // frame has released its slot and read its last word (byte 28). A BA frame
-  // is released every other cycle. A retry frame is read at word 4 first,
-  // whose bit 13 is the valid bit of entry 1, and counts one or two entries.
+  // is released every other cycle. A retry frame is read at word 4, which
+  // holds the valid bit of entry 1, and counts one or two entries.
   typedef enum logic [2:0] {
     DR_IDLE,
     DR_READ,
@@ -392,7 +393,7 @@ module link_tx
         DR_IDLE:  if (drain_read) drain_state <= DR_READ;
         DR_READ:  drain_state <= DR_WAIT;
         DR_WAIT:  drain_state <= DR_FIRST;
-        DR_FIRST: drain_state <= retry_rd_data[13] ? DR_SECOND : DR_IDLE;
+        DR_FIRST: drain_state <= retry_rd_data[F_RT_VALID] ? DR_SECOND : DR_IDLE;
         DR_SECOND: drain_state <= DR_IDLE;
         default:   drain_state <= DR_IDLE;
       endcase
@@ -459,7 +460,7 @@ module link_tx
       ba_rd_en      <= next_read_ba || (!hold_ba && ba_avail && state != TX_TRAIN);
       ba_rd_word    <= next_read_ba ? next_read_word : 3'd0;
       retry_rd_en   <= next_read_retry || drain_read || (!hold_retry && retry_avail && state != TX_TRAIN);
-      retry_rd_word <= next_read_retry ? next_read_word : drain_read ? 3'd4 : 3'd0;
+      retry_rd_word <= next_read_retry ? next_read_word : drain_read ? ENTRY1_WORD : 3'd0;
     end
   end
 
