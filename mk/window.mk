@@ -20,9 +20,10 @@ WINDOW_ENGINE_MHZ ?= 120
 
 VERILATOR ?= verilator
 YOSYS     ?= yosys
-NEXTPNR   ?= nextpnr-ecp5
+WINDOW_PNR := nextpnr-ecp5 --85k --speed 8 --package CABGA381
 
 .PHONY: window-lint window-test window-test-fault window-timing
+.PRECIOUS: $(WINDOW_BUILD)/timing/%.json
 
 # The shared package has constants and helpers that no window unit uses
 $(WINDOW_BUILD)/lint.vlt:
@@ -112,5 +113,5 @@ $(WINDOW_BUILD)/timing/%.json: $(WINDOW_PKG) $(WINDOW_RTL) rtl/window/tb/window_
 	   synth_ecp5 -nowidelut -top $* -json $@"
 
 $(WINDOW_BUILD)/timing/%.rpt: $(WINDOW_BUILD)/timing/%.json
-	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed 1 --freq $(WINDOW_ENGINE_MHZ) \
+	$(WINDOW_PNR) --out-of-context --seed 1 --freq $(WINDOW_ENGINE_MHZ) \
 	  --json $< --log $@ > /dev/null 2>&1 || true
