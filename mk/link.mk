@@ -85,8 +85,9 @@ link-test: link-lint link-bram-test
 # Planted faults: each puts one fault into a copy of the RTL, and the
 # testbench must fail on it with the given message. The first publishes every
 # finished frame whatever its CRC, the others undo the status interval rule,
-# the queue flush, the second retry entry count and the data mode drop.
-LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop
+# the queue flush, the second retry entry count and the data mode drop, and
+# the last opens the queues one cycle late after a reset.
+LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready
 
 LINK_FAULT_FILE_crc_publish  := link_rx.sv
 LINK_FAULT_SED_crc_publish   := s/\.wr_commit  (frame_good \&\& claimed)/.wr_commit  (end_pending \&\& claimed)/
@@ -103,6 +104,9 @@ LINK_FAULT_MSG_one_entry     := retry entries counted as dropped
 LINK_FAULT_FILE_no_mode_drop := link_supervisor.sv
 LINK_FAULT_SED_no_mode_drop  := s/ || mode_seen \&\& !data_mode\[r\]//
 LINK_FAULT_MSG_no_mode_drop  := radio 0 not taken down when its transmitter left data mode
+LINK_FAULT_FILE_late_ready   := link_tx.sv
+LINK_FAULT_SED_late_ready    := 0,/flush_state   <= FL_IDLE;/s//flush_state   <= FL_RELEASE;/
+LINK_FAULT_MSG_late_ready    := queue not ready in the first cycle after its reset
 
 link-test-fault: SHELL := /bin/bash
 link-test-fault:

@@ -81,6 +81,7 @@ module link_tb;
   logic [3:0] sv_hold_n, sv_freeze, sv_clear, sv_link_down, sv_flush_req, sv_flush_done;
   logic [3:0] sv_ev_link_drop, sv_clock_present, sv_link_up;
   logic [3:0] sv_alive, sv_locked, sv_drained, sv_data_mode;
+  bit         flush_off [2] = '{0, 0};
 
   // Wires and lane offsets, flips and garbling per direction
   int   offset [2][2];
@@ -173,7 +174,7 @@ module link_tb;
       .retry_valid     (retry_valid[s]),
       .retry_ready     (retry_ready[s]),
       .retry_body      (retry_body[s]),
-      .queue_flush     (sv_link_down[s]),
+      .queue_flush     (sv_link_down[s] && !flush_off[s]),
       .ev_ba_frames    (ev_ba_frames[s]),
       .ev_retry_frames (ev_retry_frames[s]),
       .ev_retry_drop   (ev_retry_drop[s]),
@@ -371,7 +372,7 @@ module link_tb;
 
   always @(posedge engine_clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!sv_link_down[s]) begin
+      if (!sv_link_down[s] || flush_off[s]) begin
         ready_seen[s] = 1'b0;
       end else if ((ba_ready[s] || retry_ready[s]) && !ready_seen[s]) begin
         ready_seen[s] = 1'b1;
@@ -703,8 +704,11 @@ module link_tb;
     check(rx_ba[1] - base_ba == 50, $sformatf("after transmit reset B got %0d of 50 BA frames", rx_ba[1] - base_ba));
     check(sv_link_up[0] && sv_link_up[1], "link not up after the transmit reset");
 
-    // Test 7: first-cycle access after a transmit reset
+    // Test 7: first-cycle access after a transmit reset. The transmit reset
+    // is a link drop, so the queue flush is kept off to reach the queue in
+    // the first cycle after its own reset.
     $display("link_tb: test 7, access in the first cycle after reset");
+    flush_off[0] = 1;
     base_ba = rx_ba[1];
     base_accept = ba_accepted[0];
     tx_a_arst_n = 0;
@@ -714,6 +718,7 @@ module link_tb;
     check(ba_valid[0] && !ba_ready[0], "frame not offered during reset");
     tx_a_arst_n = 1;
     while (!ba_ready[0]) begin
+      check(!g_side[0].u_tx.eng_rst_n, "queue not ready in the first cycle after its reset");
       wait_engine(1);
       check(ba_accepted[0] == base_accept, "frame taken while in reset");
     end
@@ -721,6 +726,7 @@ module link_tb;
     check(ba_to_send[0] == 0, "frame not taken in the first cycle after reset");
     steady[0] = 0;
     wait_data_mode("test 7", 100);
+    flush_off[0] = 0;
     wait_idle(0);
     check(rx_ba[1] - base_ba == 1, "frame offered in the first cycle after reset not delivered");
 
