@@ -7,8 +7,8 @@ turns the two lane nibbles of its forwarded 150 MHz clock into checked frames
 and hands them to the engine through a 128-record FIFO. The transmitter takes
 BA and retry frames from two engine-side queues, adds link status frames and
 sends everything with training whenever the link is not up. The supervisor
-watches every receive clock and lock, and takes a lost link down and back up
-without touching the other radios. All three live in ``rtl/link`` together
+watches every receive clock, receiver lock and transmitter data mode, and
+takes a lost link down and back up without touching the other radios. All three live in ``rtl/link`` together
 with ``link_frame_fifo``, the dual-clock frame FIFO behind the receive FIFO
 and both transmit queues.
 
@@ -149,6 +149,38 @@ cycles, during which the port is not ready. The queue publishes the frame
 when its last word is written. ``ba_level`` and ``retry_level`` count the
 frames in each queue as the engine side sees them.
 
+Queue flush
+~~~~~~~~~~~
+
+While ``queue_flush`` is high, both queues refuse writes and the transmit
+side discards every frame in them. The frame on the wire is sent in full, and
+so is a frame the framer had already chosen when the flush reached it, which
+can happen in the last two bytes of a frame. Each discarded retry frame gives
+one ``ev_retry_drop`` pulse per valid entry, so one or two, and discarded BA
+frames are not counted. Writes resume a few cycles after ``queue_flush``
+falls. In the top level ``queue_flush`` is the supervisor's ``link_down`` for
+the radio, so the queues stay empty and closed from the drop to the release
+of the receive side.
+
+The flush crosses to the transmit clock as a four-phase handshake:
+
+#. The engine side closes both queues and raises its request.
+#. The transmit side stops choosing queue frames and acknowledges one cycle
+   later. Once the framer has released its last queue frame and read its
+   last word, it releases a BA frame every other cycle. It reads word 4 of
+   each retry frame, which holds the valid bit of entry 1, and releases that
+   frame two cycles later, so a retry frame takes four or five cycles.
+#. The engine side withdraws its request once ``queue_flush`` is low, no
+   write is in progress, both levels are zero and the acknowledge is high.
+#. The engine side opens the queues when the acknowledge has fallen. This
+   keeps a new frame away from a transmit side that is still discarding.
+
+The transmit side counts discarded entries one per cycle in an 8-bit gray
+counter, which crosses through ``sync_bits``. The engine side gives one pulse
+per cycle until its own count has caught up. The queues hold at most 128
+entries, so the two counts never differ by more than 128. A full flush of
+both queues takes about 330 transmit cycles (2.2 us).
+
 Framer and training
 ~~~~~~~~~~~~~~~~~~~
 
@@ -160,15 +192,32 @@ next frame two bytes before its sync byte, in this order:
 
 #. a link status frame, if 4000 cycles have passed since the last one started;
 #. a BA frame;
-#. a link status frame, if 2048 cycles have passed;
+#. a link status frame, if 1024 cycles have passed;
 #. a retry frame;
 #. otherwise idle bytes.
 
-The first rule keeps the interval between status frames at 4036 cycles or
-less under any BA load. The cost is that a BA frame can wait for one status
-frame as well as for the frame in progress. A frame is never broken. At a
-frame boundary the transmitter returns to training when its receiver has
-lost lock or the other side reported not locked.
+A frame is never broken. The next decision comes 36 cycles after the one
+that started a frame, or in the next cycle when the link is idle. The first
+rule therefore keeps the interval between status frames at 4035 cycles or
+less under any load, which meets the specification's 4,036.
+
+The third rule keeps the first out of a BA stream at the specified load.
+Without a BA frame waiting, a status frame that is due starts at the next
+decision, at most 35 cycles after it fell due. A BA stream therefore starts
+at most 1059 cycles after the last status frame. The stream of one exchange
+is at most 80 frames (16 stations of 1,024 bits), one every 36 cycles, so its
+last frame is chosen at most 1059 + 79 x 36 = 3903 cycles after the status
+frame, before the first rule can apply at 4000. The status frame follows the
+stream at 3939 cycles at most. A radio's exchanges end at least 50 us (7,500
+cycles) apart, and a stream is over about 2 us + 2,880 cycles (3,180 cycles)
+after its exchange ended, so status frames have restarted the count before
+the next stream. The bound holds as long as the BA queue shows the next frame
+of a stream at every decision, which the BA builder's run-ahead provides. A
+stream whose queue runs dry in its middle gets an idle gap, and a status frame
+that is due can fall into it.
+
+At a frame boundary the transmitter returns to training when its receiver
+has lost lock or the other side reported not locked.
 
 The link status body carries the receiver's lock state (bit 0), data mode
 (bit 1, always set), the receive FIFO level, CRC errors, good frames and
@@ -184,12 +233,23 @@ supervisor counts engine cycles between toggles and declares the clock lost
 after 64 engine cycles without a toggle, which is 0.7 us at 90 MHz. The
 clock is present again after 32 toggles, none more than 64 cycles apart.
 
-A radio whose receiver is locked is up. It is lost when its clock is lost or
-its receiver loses lock. The supervisor then does the following for that
-radio alone:
+A radio whose receiver is locked is up. It is lost when any of these
+happens:
+
+- its receive clock is lost;
+- its receiver loses lock;
+- its transmitter leaves data mode (``data_mode`` falls) after having entered
+  it since the radio came up.
+
+The last covers a radio that retrains its own receiver alone. Its TS2 words
+then report not locked, which sends this transmitter back to training while
+this receiver stays locked. A transmit reset also takes ``data_mode`` low, so
+it counts as a drop of every radio on that side. The supervisor then does the
+following for that radio alone:
 
 #. pulses ``ev_link_drop`` and raises ``link_down``, which stays high until
-   the receive side is released again;
+   the receive side is released again and also holds the radio's
+   ``queue_flush``;
 #. waits three cycles for the receive status synchronizers, then asserts
    ``fifo_freeze``, so that the engine side keeps the last write pointer it
    has seen and counts a frame in progress as a partial drop;
@@ -225,18 +285,20 @@ Resets
      - ``link_tx`` carries the reset into its engine side, so both queues are
        emptied and their frames are lost without a count. ``ba_ready`` and
        ``retry_ready`` are low until both sides are out of reset. The framer
-       restarts with TS1. A frame on the wire is cut, and the far receiver
-       counts one CRC error. The far side stays in data mode, and the own
-       side returns to data mode after one training word if its receiver is
-       still locked.
+       restarts with TS1 and ``data_mode_e`` falls, so the supervisor takes
+       the radio down as a link drop. Its receive reset makes the TS2 words
+       report not locked, so the far side retrains as well. A frame on the
+       wire is cut, and the far receiver counts one CRC error.
    * - Engine (``engine_rst_n`` low)
      - The supervisor holds every receive side and releases each once its
        clock is present. The receive FIFOs and both transmit queues of every
        radio are emptied, and every link retrains.
 
-No port takes a transfer while the logic behind it is in reset, and the
-first engine cycle after a transmit reset accepts a frame. The testbench
-checks both for the transmit queues.
+No port takes a transfer while the logic behind it is in reset. With
+``queue_flush`` low, ``link_tx`` accepts a frame in the first engine cycle
+after its reset. In the top level the transmit reset is a link drop, so its
+queues stay closed until the supervisor releases the receive side. The
+testbench checks all three for the transmit queues.
 
 Ports
 -----
@@ -362,11 +424,17 @@ Ports
      - 1, 1, 256
      - engine
      - retry queue, one frame per transfer
-   * - ``ev_ba_frames``, ``ev_retry_frames``
-     - out
-     - 1, 1
+   * - ``queue_flush``
+     - in
+     - 1
      - engine
-     - CR_BA_FRAMES, CR_RETRY_FRAMES
+     - while high, refuse writes and discard every queued frame
+   * - ``ev_ba_frames``, ``ev_retry_frames``, ``ev_retry_drop``
+     - out
+     - 1, 1, 1
+     - engine
+     - CR_BA_FRAMES, CR_RETRY_FRAMES, CR_RETRY_DROP (one pulse per discarded
+       retry entry)
    * - ``ba_level``, ``retry_level``
      - out
      - 7, 7
@@ -417,12 +485,16 @@ Ports
    * - ``locked``, ``fifo_drained``
      - in
      - ``locked_e`` and ``fifo_drained`` of each receiver
+   * - ``data_mode``
+     - in
+     - ``data_mode_e`` of each transmitter
    * - ``hold_n``, ``fifo_freeze``, ``fifo_clear``
      - out
      - to each receiver
    * - ``link_down``
      - out
-     - to the trigger tracker, high from the loss to the release
+     - to the trigger tracker and the transmitter's ``queue_flush``, high from
+       the loss to the release
    * - ``flush_req``, ``flush_done``
      - out, in
      - flush of the radio's lines by the cache
@@ -462,11 +534,11 @@ every record received.
    * - 4, receive FIFO full
      - level and high-water mark 129, overflow count equal to the frames beyond 129, high-water clear
    * - 5, receive clock stopped in a frame
-     - clock loss, partial drop, link drop, flush, hold while the clock is away, other radio up, retrain, no duplicate or damaged record
+     - clock loss, partial drop, link drop, flush, hold while the clock is away, far end of the link drops too, retrain, no duplicate or damaged record
    * - 6, transmit reset alone in traffic
-     - no transfer during reset, retrain, far receiver stays up, traffic resumes
+     - no transfer during reset, one link drop on each end, retrain, traffic resumes
    * - 7, first cycle after a transmit reset
-     - a frame offered during the reset is taken in the first ready cycle and delivered
+     - with the queue flush held off, ready rises in the first engine cycle after the reset, and a frame offered during the reset is taken then and delivered
    * - 8, one side locks first
      - after an engine reset with one receive clock stopped, the other side locks and stays in training until the stopped side comes back, for both orders
    * - 9, garbage on the wire
@@ -475,17 +547,48 @@ every record received.
      - four LOADN cycles, five and three MOVE pulses
    * - 11, receive clock lost while training
      - receive side held, no link drop, no flush, retrain when the clock returns
+   * - 12, longest BA stream late after a status frame
+     - 80 BA frames requested 1230 cycles after a status frame start 36 cycles apart, with no status frame among them
+   * - 13, link drop with both queues holding frames
+     - queues empty while the radio is down, only new frames after the retrain, one CR_RETRY_DROP per discarded retry entry
+   * - 14, far receiver loses lock
+     - radio 0 is taken down while its receiver is locked and its clock present, drop counted, flush, retrain, traffic resumes
+   * - every case
+     - no queue ready while its radio is down, status interval at most 4036 cycles on both sides
    * - end of run
      - no lane slipped again while retraining over unchanged wires
 
-The testbench passes. It fails, as it must, when the receiver publishes every
-finished frame whatever its CRC (``make -f mk/link.mk link-test-fault``
-plants that change in a copy and passes only when the testbench fails). The
-testbench also failed on an aligner that judged a run by the nibble after
+The testbench passes. ``make -f mk/link.mk link-test-fault`` plants each of
+the faults below in a copy of the RTL and passes only when the testbench
+fails on every one with the check named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - the receiver publishes every finished frame whatever its CRC
+     - case 2, BA frame corrupted
+   * - a status frame falls due at 2048 cycles
+     - case 12, BA stream broken
+   * - ``queue_flush`` is ignored
+     - case 13, queues not empty after the drop
+   * - a discarded retry frame counts one entry
+     - case 13, retry entries counted
+   * - no drop when the transmitter leaves data mode
+     - case 14, radio 0 not taken down
+   * - the queues open one cycle late after a reset
+     - case 7, queue not ready in the first cycle
+
+The testbench also failed on an aligner that judged a run by the nibble after
 it, which slipped aligned lanes.
 
 The testbench does not cover drifting clocks beyond the 0.27 % between the
 two transmit clocks, the I/O wrapper primitives, or four-state simulation.
+Its radios 0 and 1 are the two ends of one link, so a drop of one is followed
+by a drop of the other, and the testbench cannot show that a drop leaves
+another radio's link running. A flush that starts while the framer is in
+data mode and a BA frame is on the wire is not aimed at by any case.
 
 Timing
 ------
@@ -494,8 +597,9 @@ Timing
 ``synth_ecp5 -nowidelut`` and places and routes each with ``nextpnr-ecp5
 --85k --speed 8 --package CABGA381 --out-of-context`` against 200 MHz on the
 150 MHz clock and 120 MHz on the engine clock. It fails when a clock misses
-its target. The figures below are from seed 1, the ``link_tx`` transmit
-clock also from seeds 2 and 3.
+its target. ``make -j3 link-timing-seeds`` repeats ``link_tx`` on seeds 1 to
+3 and fails when any seed misses. The figures below are from seed 1, the
+``link_tx`` clocks also from seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -515,23 +619,23 @@ clock also from seeds 2 and 3.
      - 945
      - 2
    * - ``link_tx``
-     - 171.5, 168.0, 155.3 MHz
-     - 184.0 MHz
-     - 868
-     - 41
-     - 999
+     - 214.1, 209.8, 217.7 MHz
+     - 159.4, 178.4, 169.0 MHz
+     - 922
+     - 47
+     - 997
      - 2
    * - ``link_supervisor`` (synthesis only)
      - none
      - not run
-     - 172
+     - 191
      - 28
-     - 128
+     - 132
      - 0
 
-The transmit clock misses 200 MHz. Its path runs from a queue block RAM
-output into the register that follows it. Yosys maps the queues to PDPW16KD
-without the block's output register, whose clock-to-output nextpnr gives as
-4.26 ns against 0.74 ns with it. The transmitter already reads two cycles
-ahead, so the output register could be used by instantiating the block
-directly.
+The queues of ``link_tx`` instantiate DP16KD with its output register, and
+``link-timing`` checks that the netlist holds two such blocks. The transmit
+clock's critical path runs from the status age compare through the frame
+choice into a queue's registered read enable. The engine clock's runs from a
+queue's write pointer through ``ba_ready`` into the clock enable of the 256
+holding registers of ``ba_body``.
