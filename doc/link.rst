@@ -550,7 +550,7 @@ every record received.
    * - 12, longest BA stream late after a status frame
      - 80 BA frames requested 1230 cycles after a status frame start 36 cycles apart, with no status frame among them
    * - 13, link drop with both queues holding frames
-     - queues empty while the radio is down, only new frames after the retrain, one CR_RETRY_DROP per discarded retry entry
+     - the drop finds a BA frame on the wire, queues empty while the radio is down, only new frames after the retrain, one CR_RETRY_DROP per discarded retry entry
    * - 14, far receiver loses lock
      - radio 0 is taken down while its receiver is locked and its clock present, drop counted, flush, retrain, traffic resumes
    * - every case
@@ -587,8 +587,9 @@ The testbench does not cover drifting clocks beyond the 0.27 % between the
 two transmit clocks, the I/O wrapper primitives, or four-state simulation.
 Its radios 0 and 1 are the two ends of one link, so a drop of one is followed
 by a drop of the other, and the testbench cannot show that a drop leaves
-another radio's link running. A flush that starts while the framer is in
-data mode and a BA frame is on the wire is not aimed at by any case.
+another radio's link running. Case 13 starts its flush while a BA frame is
+on the wire in data mode. No case starts a flush in the last two bytes of a
+frame, where the frame already chosen is sent as well.
 
 Timing
 ------

@@ -840,6 +840,8 @@ module link_tb;
     retry_to_send[0] = 0;
     steady[0] = 0;
     @(posedge engine_clk iff sv_link_down[0]);
+    check(data_mode[0] && mon_pos[0] >= 0 && mon_type[0] != int'(FT_LINK_STAT) && mon_type[0] != int'(FT_RETRY),
+          "the drop did not find a BA frame on the wire in data mode");
     $display("%t   radio 0 down with %0d BA and %0d retry frames queued", $time, ba_level[0], retry_level[0]);
     wait_engine(1000);
     check(ba_level[0] == 0 && retry_level[0] == 0,
