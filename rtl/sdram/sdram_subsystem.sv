@@ -202,8 +202,15 @@ module sdram_subsystem
   end
 
   // ---------------------------------------------------------------------------
-  // Fill rows out of the line buffer, four reads per row
+  // Fill rows out of the line buffer, four reads per row. Requests queue up
+  // to a whole line, so a line can be asked for in eight cycles.
   // ---------------------------------------------------------------------------
+  logic [4:0]  fr_queue [8];
+  logic [2:0]  fr_head;
+  logic [2:0]  fr_tail;
+  logic [3:0]  fr_count;
+  logic        fr_take;
+  logic        fr_push;
   logic        fr_busy;
   logic [1:0]  fr_pair;
   logic [1:0]  fr_entry;
@@ -213,10 +220,19 @@ module sdram_subsystem
   logic [33:0] fill_rd_even;
   logic [31:0] fill_rd_odd;
 
-  assign fill_row_ready = engine_rst_n && (!fr_busy || fr_pair == 2'd3);
+  assign fill_row_ready = engine_rst_n && fr_count != 4'd8;
+  assign fr_push = fill_row_req && fill_row_ready;
+  assign fr_take = fr_count != 0 && (!fr_busy || fr_pair == 2'd3);
+
+  always_ff @(posedge engine_clk) begin
+    if (fr_push) fr_queue[fr_tail] <= {fill_row_entry, fill_row_index};
+  end
 
   always_ff @(posedge engine_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
+      fr_head        <= '0;
+      fr_tail        <= '0;
+      fr_count       <= '0;
       fr_busy        <= 1'b0;
       fr_pair        <= '0;
       fr_entry       <= '0;
@@ -228,11 +244,13 @@ module sdram_subsystem
       fr_data_valid  <= fr_busy;
       fr_data_pair   <= fr_pair;
       fill_row_valid <= fr_data_valid && fr_data_pair == 2'd3;
-      if (fill_row_req && fill_row_ready) begin
+      if (fr_push) fr_tail <= fr_tail + 1'b1;
+      if (fr_take) fr_head <= fr_head + 1'b1;
+      fr_count <= fr_count + 4'(fr_push) - 4'(fr_take);
+      if (fr_take) begin
         fr_busy  <= 1'b1;
         fr_pair  <= '0;
-        fr_entry <= fill_row_entry;
-        fr_index <= fill_row_index;
+        {fr_entry, fr_index} <= fr_queue[fr_head];
       end else if (fr_busy) begin
         fr_pair <= fr_pair + 1'b1;
         if (fr_pair == 2'd3) fr_busy <= 1'b0;

@@ -8,7 +8,7 @@ module tb_sdram;
 
   localparam int POWERUP = 200;
   localparam int RDL     = SD_CL + 2;
-  localparam int FILL_LATENCY = 6;
+  localparam int FILL_LATENCY = 7;
   localparam int STREAM_SWAPS = 400;
 
   logic engine_clk = 0;
@@ -156,29 +156,45 @@ module tb_sdram;
 
   semaphore fill_lock = new(1);
 
+  // Ask for all eight rows in consecutive cycles, rows return in order, the
+  // first FILL_LATENCY cycles after its request and then one every four
   task automatic read_line(input logic [1:0] entry, output line_t l, output bit [7:0] corr, output bit [7:0] uncorr);
-    bit ready_now;
+    int got;
+    int cycles;
     fill_lock.get();
     @(negedge engine_clk);
+    got = 0;
+    cycles = 0;
     for (int r = 0; r < 8; r++) begin
+      check(fill_row_ready, "fill_row_ready low with room for a line");
       fill_row_req   = 1;
       fill_row_entry = entry;
       fill_row_index = 3'(r);
-      forever begin
-        ready_now = fill_row_ready;
-        @(posedge engine_clk); #1;
-        if (ready_now) break;
+      @(posedge engine_clk); #1;
+      cycles++;
+      if (fill_row_valid) begin
+        check(cycles == FILL_LATENCY + 4 * got, $sformatf("fill row %0d back after %0d cycles, want %0d",
+                                                           got, cycles, FILL_LATENCY + 4 * got));
+        l[got] = fill_row_data;
+        corr[got] = fill_row_corrected;
+        uncorr[got] = fill_row_uncorrectable;
+        got++;
       end
-      fill_row_req = 0;
-      for (int c = 1; c < FILL_LATENCY; c++) begin
-        check(!fill_row_valid, $sformatf("fill_row_valid early, %0d cycles after the request", c));
-        @(posedge engine_clk); #1;
-      end
-      check(fill_row_valid, "fill_row_valid missing at the stated latency");
-      l[r] = fill_row_data;
-      corr[r] = fill_row_corrected;
-      uncorr[r] = fill_row_uncorrectable;
     end
+    fill_row_req = 0;
+    while (got < 8 && cycles < 64) begin
+      @(posedge engine_clk); #1;
+      cycles++;
+      if (fill_row_valid) begin
+        check(cycles == FILL_LATENCY + 4 * got, $sformatf("fill row %0d back after %0d cycles, want %0d",
+                                                           got, cycles, FILL_LATENCY + 4 * got));
+        l[got] = fill_row_data;
+        corr[got] = fill_row_corrected;
+        uncorr[got] = fill_row_uncorrectable;
+        got++;
+      end
+    end
+    check(got == 8, "fill rows missing");
     fill_lock.put();
   endtask
 
