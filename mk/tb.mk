@@ -17,11 +17,15 @@ refmodel-test: $(TB_BUILD)/model_tests
 	@echo "refmodel-test: reference model unit tests"
 	$(TB_BUILD)/model_tests
 
-# Top-level testbench: the loopback stand-in until the top level exists
-TB_TOP_RTL := $(wildcard rtl/top/lipper_top.sv)
+# Top-level testbench. The DUT is lipper_top once it exists. Cases marked
+# standin or selftest check the testbench itself and always run on a second
+# image built around the loopback stand-in.
+TB_TOP_RTL    := $(wildcard rtl/top/lipper_top.sv)
+TB_STANDIN    := sim/tb/stub/lipper_top_stub.sv
+TB_STANDIN_CPP := sim/tb/stub/stub_sdram.cpp sim/tb/stub/stub_engine.cpp
 ifeq ($(TB_TOP_RTL),)
-TB_DUT     := sim/tb/stub/lipper_top_stub.sv
-TB_DUT_CPP := sim/tb/stub/stub_sdram.cpp sim/tb/stub/stub_engine.cpp
+TB_DUT     := $(TB_STANDIN)
+TB_DUT_CPP := $(TB_STANDIN_CPP)
 TB_DEFINES :=
 else
 TB_DUT     := $(RTL) $(wildcard sim/models/*.sv)
@@ -33,24 +37,55 @@ TB_SV  := sim/tb/tb_dpi_pkg.sv sim/tb/radio_agent.sv sim/tb/sdram_agent.sv sim/t
           sim/tb/commit_monitor.sv sim/tb/tb_top.sv
 TB_CPP := $(wildcard sim/tb/cpp/*.cpp) $(REFMODEL_SRC) sim/refmodel/refmodel_dpi.cpp $(TB_DUT_CPP)
 TB_HDR := $(wildcard sim/tb/cpp/*.hpp) $(REFMODEL_HDR)
-TB_SIM := $(TB_BUILD)/obj/Vtb_top
 TB_JOBS ?= 3
+
+# Verilator settings. Registers without reset start at zero as in the device,
+# and --x-initial-edge gives every asynchronous reset its edge at time zero,
+# so registers with one start at their reset value as after configuration.
+# TB_TRACE=1 builds a separate image that dumps VCD (+vcd=FILE).
+TB_OPT    ?= -O2
+TB_VFLAGS := --binary --timing -O2 --x-assign fast --x-initial fast --x-initial-edge -j 4 \
+             --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs
+ifeq ($(TB_TRACE),1)
+TB_OBJ    := $(TB_BUILD)/obj_trace
+TB_VFLAGS += --trace +define+TB_TRACE
+else
+TB_OBJ    := $(TB_BUILD)/obj
+endif
+TB_SIM := $(TB_OBJ)/Vtb_top
+
+# Build one image: $(call tb_verilate,folder,defines,dut files,extra C++)
+define tb_verilate
+	@mkdir -p $(1)
+	verilator $(TB_VFLAGS) $(2) --Mdir $(1) -o Vtb_top \
+	  -CFLAGS "-std=c++17 $(TB_OPT) -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
+	  $(3) $(TB_SV) $(abspath $(TB_CPP) $(4)) > $(1)/verilator.log 2>&1 \
+	  || (tail -40 $(1)/verilator.log; exit 1)
+	@grep -E '^%(Warning|Error)' $(1)/verilator.log || true
+endef
 
 .PHONY: tb-build tb-short tb-full
 
 $(TB_SIM): $(TB_SV) $(TB_DUT) $(TB_CPP) $(TB_HDR) mk/tb.mk
-	@mkdir -p $(TB_BUILD)/obj
 	@echo "tb-build: verilator, DUT from $(if $(TB_TOP_RTL),the RTL,the loopback stand-in)"
-	verilator --binary --timing -O2 -j 4 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1fs $(TB_DEFINES) --Mdir $(TB_BUILD)/obj -o Vtb_top \
-	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
-	  $(TB_DUT) $(TB_SV) $(abspath $(TB_CPP)) > $(TB_BUILD)/verilator.log 2>&1 \
-	  || (tail -40 $(TB_BUILD)/verilator.log; exit 1)
+	$(call tb_verilate,$(TB_OBJ),$(TB_DEFINES),$(TB_DUT),)
 
-tb-build: $(TB_SIM)
+ifeq ($(TB_TOP_RTL),)
+TB_STANDIN_SIM := $(TB_SIM)
+else
+TB_STANDIN_SIM := $(TB_BUILD)/obj_standin/Vtb_top
+$(TB_STANDIN_SIM): $(TB_SV) $(TB_STANDIN) $(TB_CPP) $(TB_STANDIN_CPP) $(TB_HDR) mk/tb.mk
+	@echo "tb-build: verilator, loopback stand-in for the testbench self-checks"
+	$(call tb_verilate,$(TB_BUILD)/obj_standin,,$(TB_STANDIN),$(TB_STANDIN_CPP))
+endif
 
-tb-short: $(TB_SIM)
-	sim/tb/run_cases.py --sim $(TB_SIM) --jobs $(TB_JOBS) --logs $(TB_BUILD)/logs --suite short
+tb-build: $(TB_SIM) $(TB_STANDIN_SIM)
 
-tb-full: $(TB_SIM)
-	sim/tb/run_cases.py --sim $(TB_SIM) --jobs $(TB_JOBS) --logs $(TB_BUILD)/logs --suite full
+TB_RUN = sim/tb/run_cases.py --sim $(TB_SIM) --standin-sim $(TB_STANDIN_SIM) --jobs $(TB_JOBS) \
+         --logs $(TB_BUILD)/logs
+
+tb-short: tb-build
+	$(TB_RUN) --suite short
+
+tb-full: tb-build
+	$(TB_RUN) --suite full

@@ -37,6 +37,16 @@ def suite_cases(suite):
     return [n for n in names if not n.startswith("full_")]
 
 
+def self_check(name):
+    """A case marked standin or selftest checks the testbench on the stand-in."""
+    with open(f"{CASES}/{name}.case") as f:
+        for line in f:
+            words = line.split("#")[0].split()
+            if words and words[0] in ("standin", "selftest"):
+                return True
+    return False
+
+
 def run_case(sim, name, logs, timeout):
     log = os.path.join(logs, name + ".log")
     start = time.time()
@@ -61,6 +71,7 @@ def run_case(sim, name, logs, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
+    parser.add_argument("--standin-sim", help="image for the standin and selftest cases, else --sim")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--suite", choices=["short", "full"], default="short")
@@ -68,10 +79,12 @@ def main():
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
-    if not os.access(args.sim, os.X_OK):
-        print(f"simulator {args.sim} not built")
-        print("0 passed, 1 failed")
-        return 1
+    standin_sim = args.standin_sim or args.sim
+    for sim in (args.sim, standin_sim):
+        if not os.access(sim, os.X_OK):
+            print(f"simulator {sim} not built")
+            print("0 passed, 1 failed")
+            return 1
     os.makedirs(args.logs, exist_ok=True)
     expected = read_expected(EXPECTED)
     names = args.cases or suite_cases(args.suite)
@@ -84,7 +97,8 @@ def main():
 
     passed, failed, known, fixed = [], [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run_case, args.sim, n, args.logs, timeout) for n in names]
+        jobs = [pool.submit(run_case, standin_sim if self_check(n) else args.sim, n, args.logs, timeout)
+                for n in names]
         for job in concurrent.futures.as_completed(jobs):
             name, ok, detail, seconds = job.result()
             if ok and name in expected:

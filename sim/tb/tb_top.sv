@@ -90,6 +90,26 @@ module tb_top;
     forever #(osc_half) clk_25m = ~clk_25m;
   end
 
+  // Dump a time window of every signal, debug builds only (TB_TRACE=1)
+`ifdef TB_TRACE
+  initial begin
+    string file;
+    real   from_us;
+    real   to_us;
+    if ($value$plusargs("vcd=%s", file)) begin
+      from_us = 0.0;
+      to_us   = 1.0e9;
+      void'($value$plusargs("vcd_from_us=%f", from_us));
+      void'($value$plusargs("vcd_to_us=%f", to_us));
+      $dumpfile(file);
+      $dumpvars(0, tb_top);
+      $dumpoff;
+      #(from_us * 1000.0) $dumpon;
+      #((to_us - from_us) * 1000.0) $dumpoff;
+    end
+  end
+`endif
+
   // Case control: reset, events, end of run
   initial begin
     string path;

@@ -161,8 +161,7 @@ class RadioLink {
 
   // radio to FPGA
   bool tx_data_mode = false;
-  bool lock_report = false;
-  bool other_retraining = false;
+  bool lock_report = false;          // the other side's lock report, held
   int drop_phase = 0;                // 1 flush, 2 partial frame, 4 stop next, 3 stopped
   bool drop_clock_stop = true, drop_midframe = false;
   double drop_dur = 0, drop_until = -1;
@@ -177,24 +176,30 @@ class RadioLink {
   double current_start = 0;
   uint64_t frames_sent = 0, crc_errors_sent = 0, link_drops = 0, data_entries = 0;
 
-  // FPGA to radio
+  // FPGA to radio: lane alignment, deskew, lock, parser (Training)
+  enum { kAlign, kSearch, kVerify, kParse };
   uint32_t sh[2] = {0, 0};
   uint64_t ui_count = 0;
-  int nib_phase[2] = {-1, -1};
+  int lane_phase[2] = {0, 0};        // unit interval, modulo 4, that ends a nibble
+  bool lane_aligned[2] = {false, false};
+  int lane_run[2] = {0, 0}, lane_blank[2] = {0, 0};
+  uint8_t lane_last[2] = {0, 0};
   std::deque<uint8_t> nib_hist[2];
-  int lock_stage = 0;                // 0 byte search, 1 aligned
+  int rx_state = kAlign;
   std::vector<uint8_t> search[3];
+  int search_cycles = 0, good_ts2 = 0, since_ts2 = 0, skew = 1;
   bool rx_locked = false;
-  int good_ts2 = 0, skew = 1;
-  int parse_state = 0;
-  std::vector<uint8_t> word;
+  bool in_frame = false, prev_ok = true;
+  std::vector<uint8_t> word, gap;
   double word_start = 0;
-  int err_run = 0;
+  int bad_run = 0, interval_errors = 0;
+  uint64_t locked_cycles = 0;
   double last_ui_time = -1;
   double rx_hold_until = -1;
   uint64_t rx_frames = 0, rx_crc_err = 0, rx_framing_err = 0, rx_lock_losses = 0;
   uint64_t rx_ba_frames = 0, rx_retry_frames = 0, rx_status_frames = 0;
   uint64_t rx_bytes = 0, rx_frame_bytes = 0;
+  double last_status_start = -1, worst_status_gap = 0;
 
   void init(int r, const LinkSpec &s, uint64_t seed);
   double ui_ns(double now) const;
@@ -205,9 +210,12 @@ class RadioLink {
 
  private:
   void refill(double now);
+  void lane_nibble(int lane, uint8_t n);
   void rx_byte(uint8_t b, double t);
+  void end_frame(double t);
+  void framing_error();
   void lose_lock(const char *why);
-  void rx_error(const char *why);
+  void restart_alignment();
 };
 
 // SDR SDRAM, x32, 4 banks, timing in clock cycles at the pins

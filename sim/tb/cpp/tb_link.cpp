@@ -43,10 +43,9 @@ uint8_t RadioLink::next_byte(double now, bool *clock) {
   g_now = now;
 
   // Receive clock from the FPGA lost
-  if (rx_locked && last_ui_time >= 0 && now - last_ui_time > 60.0) lose_lock("receive clock lost");
-  if (nib_phase[0] >= 0 && last_ui_time >= 0 && now - last_ui_time > 60.0 && !rx_locked) {
-    nib_phase[0] = nib_phase[1] = -1;
-    lock_stage = 0;
+  if (last_ui_time >= 0 && now - last_ui_time > 60.0 && rx_state != kAlign) {
+    if (rx_locked) lose_lock("receive clock lost");
+    else restart_alignment();
   }
 
   // Link stopped: clock held or garbage sent
@@ -55,8 +54,6 @@ uint8_t RadioLink::next_byte(double now, bool *clock) {
       drop_phase = 0;
       info("%s %d: link restored, training", who(), radio);
       tx_data_mode = false;
-      lock_report = false;
-      other_retraining = false;
       next_ts = 1;
       out.clear();
     } else {
@@ -107,20 +104,21 @@ void RadioLink::refill(double now) {
     return;
   }
 
-  // Mode changes at word and frame boundaries
+  // Mode changes at word and frame boundaries. A side entering data mode
+  // sends one idle byte and then a link status frame.
   if (!tx_data_mode && rx_locked && lock_report) {
     tx_data_mode = true;
     data_entries++;
     status_cycle = cycle - 2048;
     info("%s %d: data mode", who(), radio);
-  } else if (tx_data_mode && (!rx_locked || other_retraining)) {
+    out.push_back(kIdle);
+    return;
+  } else if (tx_data_mode && (!rx_locked || !lock_report)) {
     tx_data_mode = false;
     info("%s %d: back to training (%s)", who(), radio, rx_locked ? "other side retrains" : "receiver lost lock");
-    lock_report = false;
     next_ts = 1;
     if (sink) sink->radio_left_data(radio, now);
   }
-  other_retraining = false;
 
   if (!tx_data_mode) {
     if (next_ts == 1) {
@@ -128,7 +126,7 @@ void RadioLink::refill(double now) {
       next_ts = 2;
     } else {
       uint8_t l = rx_locked ? kLocked : kUnlocked;
-      const uint8_t w[8] = {kTs2A, kTs2B, kTs2A, kTs2B, kTs2A, kTs2B, l, uint8_t(~l)};
+      const uint8_t w[8] = {kTs2A, kTs2B, kTs2A, kTs2B, l, uint8_t(~l), kTs2A, kTs2B};
       for (auto x : w) out.push_back(x);
       next_ts = 1;
     }
@@ -172,24 +170,24 @@ void RadioLink::rx_ui(double now, int d0, int d1) {
   sh[0] = (sh[0] >> 1) | (uint32_t(d0 & 1) << 31);
   sh[1] = (sh[1] >> 1) | (uint32_t(d1 & 1) << 31);
 
-  // Nibble alignment of each pair on a TS1 word
-  for (int p = 0; p < 2; p++) {
-    if (nib_phase[p] < 0 && sh[p] == 0x11111111u && now >= rx_hold_until) {
-      nib_phase[p] = int(ui_count % 4);
-      nib_hist[p].clear();
-    }
-  }
+  // A nibble ends on each lane every four unit intervals, bit 0 first
   bool event[2] = {false, false};
   for (int p = 0; p < 2; p++) {
-    if (nib_phase[p] >= 0 && int(ui_count % 4) == nib_phase[p]) {
-      nib_hist[p].push_back(uint8_t(sh[p] >> 28));
-      if (nib_hist[p].size() > 4) nib_hist[p].pop_front();
-      event[p] = true;
-    }
+    if (int(ui_count % 4) != lane_phase[p]) continue;
+    uint8_t n = uint8_t(sh[p] >> 28);
+    nib_hist[p].push_back(n);
+    if (nib_hist[p].size() > 4) nib_hist[p].pop_front();
+    event[p] = true;
+    if (rx_state == kAlign) lane_nibble(p, n);
   }
-  if (!event[0] || nib_phase[1] < 0 || nib_hist[0].size() < 2 || nib_hist[1].size() < 2) return;
+  if (rx_state == kAlign && lane_aligned[0] && lane_aligned[1]) {
+    rx_state = kSearch;
+    search_cycles = 0;
+    for (auto &s : search) s.clear();
+  }
+  if (!event[0] || rx_state == kAlign || nib_hist[0].size() < 2 || nib_hist[1].size() < 2) return;
 
-  // Pair 1 one nibble late, aligned, one nibble early
+  // Byte candidates: lane 1 one nibble late, aligned, one nibble early
   auto &h0 = nib_hist[0];
   auto &h1 = nib_hist[1];
   uint8_t cand[3] = {
@@ -198,28 +196,88 @@ void RadioLink::rx_ui(double now, int d0, int d1) {
       uint8_t(h0.back() | (h1[h1.size() - 2] << 4)),
   };
   double t_start = now - 3.5 * kUiNs;
+  auto is_ts2 = [](const std::vector<uint8_t> &w) {
+    return w.size() == 8 && w[0] == kTs2A && w[1] == kTs2B && w[2] == kTs2A && w[3] == kTs2B &&
+           (w[4] == kLocked || w[4] == kUnlocked) && w[5] == uint8_t(~w[4]) && w[6] == kTs2A &&
+           w[7] == kTs2B;
+  };
 
-  if (lock_stage == 0) {
-    // Byte alignment and deskew: first good TS2 under any setting
+  // Deskew: the first TS2 on any candidate picks it
+  if (rx_state == kSearch) {
     for (int c = 0; c < 3; c++) {
-      auto &wv = search[c];
-      wv.push_back(cand[c]);
-      if (wv.size() > 8) wv.erase(wv.begin());
-      if (wv.size() == 8 && wv[0] == kTs2A && wv[1] == kTs2B && wv[2] == kTs2A &&
-          wv[3] == kTs2B && wv[4] == kTs2A && wv[5] == kTs2B &&
-          (wv[6] == kLocked || wv[6] == kUnlocked) && wv[7] == uint8_t(~wv[6])) {
+      auto &w = search[c];
+      w.push_back(cand[c]);
+      if (w.size() > 8) w.erase(w.begin());
+      if (is_ts2(w)) {
         skew = c;
-        lock_stage = 1;
+        rx_state = kVerify;
         good_ts2 = 1;
-        word.clear();
-        parse_state = 0;
-        for (auto &s : search) s.clear();
+        since_ts2 = 0;
+        search[0] = w;
         return;
       }
+    }
+    if (++search_cycles >= 1023) restart_alignment();
+    return;
+  }
+
+  // Lock on four TS2 words, each 16 bytes after the one before
+  if (rx_state == kVerify) {
+    auto &w = search[0];
+    w.push_back(cand[skew]);
+    if (w.size() > 8) w.erase(w.begin());
+    if (++since_ts2 < 16) return;
+    if (!is_ts2(w)) {
+      rx_state = kSearch;
+      search_cycles = 0;
+      for (auto &s : search) s.clear();
+      return;
+    }
+    since_ts2 = 0;
+    if (++good_ts2 >= 4) {
+      rx_state = kParse;
+      rx_locked = true;
+      in_frame = false;
+      prev_ok = true;
+      gap.clear();
+      bad_run = interval_errors = 0;
+      locked_cycles = 0;
+      info("%s %d: receiver locked", who(), radio);
     }
     return;
   }
   rx_byte(cand[skew], t_start);
+}
+
+// Lane alignment on six equal one-hot nibbles, one bit slip otherwise
+void RadioLink::lane_nibble(int lane, uint8_t n) {
+  if (lane_aligned[lane]) return;
+  if (lane_blank[lane] > 0) {
+    lane_blank[lane]--;
+    lane_last[lane] = n;
+    return;
+  }
+  bool onehot = n == 1 || n == 2 || n == 4 || n == 8;
+  lane_run[lane] = onehot && n == lane_last[lane] ? lane_run[lane] + 1 : 0;
+  lane_last[lane] = n;
+  if (lane_run[lane] < 5 || g_now < rx_hold_until) return;
+  if (n == 1) {
+    lane_aligned[lane] = true;
+    return;
+  }
+  lane_phase[lane] = (lane_phase[lane] + 1) % 4;
+  lane_blank[lane] = 15;
+  lane_run[lane] = 0;
+}
+
+void RadioLink::restart_alignment() {
+  rx_state = kAlign;
+  for (int p = 0; p < 2; p++) {
+    lane_aligned[p] = false;
+    lane_run[p] = lane_blank[p] = 0;
+    nib_hist[p].clear();
+  }
+  for (auto &s : search) s.clear();
 }
 
 void RadioLink::lose_lock(const char *why) {
@@ -228,98 +286,90 @@ void RadioLink::lose_lock(const char *why) {
     info("%s %d: receiver lost lock (%s)", who(), radio, why);
   }
   rx_locked = false;
-  lock_stage = 0;
-  nib_phase[0] = nib_phase[1] = -1;
-  err_run = 0;
+  lock_report = false;
+  in_frame = false;
   word.clear();
-  parse_state = 0;
-  for (auto &s : search) s.clear();
+  gap.clear();
+  restart_alignment();
 }
 
-void RadioLink::rx_error(const char *why) {
-  if (!rx_locked) {
-    // A bad word while locking returns to byte alignment
-    lock_stage = 0;
-    for (auto &s : search) s.clear();
-    return;
-  }
-  rx_framing_err += strcmp(why, "crc") != 0;
-  if (++err_run >= 4) lose_lock("four errors in a row");
+// Sixteen framing errors in one 256-cycle interval from lock lose lock
+void RadioLink::framing_error() {
+  rx_framing_err++;
+  if (++interval_errors >= 16) lose_lock("16 framing errors in 256 cycles");
 }
 
-// Byte parser of a receiver past byte alignment
+// Byte parser of a locked receiver
 void RadioLink::rx_byte(uint8_t b, double t) {
-  if (rx_locked) {
-    rx_bytes++;
-    rx_frame_bytes += b != kIdle || parse_state != 0;
+  rx_bytes++;
+  rx_frame_bytes += b != kIdle || in_frame;
+  if (locked_cycles++ % 256 == 0) interval_errors = 0;
+
+  if (in_frame) {
+    word.push_back(b);
+    if (word.size() == size_t(kFrameBytes)) end_frame(t);
+    return;
   }
-  if (parse_state == 0) {
-    word.clear();
-    if (b == kIdle && rx_locked) return;
+
+  // Between frames: a sync byte after idle, a frame end or a training word
+  if (b == kSync && prev_ok) {
+    in_frame = true;
+    word.assign(1, b);
     word_start = t;
-    if (b == kSync && rx_locked) parse_state = 36;
-    else if (b == kTs1) parse_state = 8;
-    else if (b == kTs2A) parse_state = 8;
-    else {
-      rx_error("byte between frames");
-      return;
-    }
-  }
-  word.push_back(b);
-  if (int(word.size()) < parse_state) return;
-  parse_state = 0;
-
-  if (word.size() == 8 && word[0] == kTs1) {
-    bool good = true;
-    for (auto x : word) good &= x == kTs1;
-    if (good) err_run = 0;
-    else rx_error("bad TS1");
+    gap.clear();
     return;
   }
-  if (word.size() == 8) {
-    bool good = word[1] == kTs2B && word[2] == kTs2A && word[3] == kTs2B && word[4] == kTs2A &&
-                word[5] == kTs2B && (word[6] == kLocked || word[6] == kUnlocked) &&
-                word[7] == uint8_t(~word[6]);
-    if (!good) {
-      rx_error("bad TS2");
-      return;
-    }
-    err_run = 0;
-    if (!rx_locked) {
-      if (++good_ts2 >= 4 && g_now >= rx_hold_until) {
-        rx_locked = true;
-        info("%s %d: receiver locked", who(), radio);
-      }
-      return;
-    }
-    if (word[6] == kLocked && !tx_data_mode) lock_report = true;
-    if (word[6] == kUnlocked && tx_data_mode) other_retraining = true;
-    return;
+  if (b != kIdle && b != kSync && b != kTs1 && b != kTs2A && b != kLocked && b != kUnlocked) {
+    framing_error();
+    if (!rx_locked) return;
   }
+  prev_ok = b == kIdle;
+  gap.push_back(b);
+  if (gap.size() > 8) gap.erase(gap.begin());
+  if (gap.size() < 8) return;
 
-  // A whole frame
+  // Training words seen between frames carry the other side's lock report
+  bool ts1 = true;
+  for (auto x : gap) ts1 &= x == kTs1;
+  bool ts2 = gap[0] == kTs2A && gap[1] == kTs2B && gap[2] == kTs2A && gap[3] == kTs2B &&
+             (gap[4] == kLocked || gap[4] == kUnlocked) && gap[5] == uint8_t(~gap[4]) &&
+             gap[6] == kTs2A && gap[7] == kTs2B;
+  if (!ts1 && !ts2) return;
+  prev_ok = true;
+  if (ts2) lock_report = gap[4] == kLocked;
+  gap.clear();
+}
+
+// A whole frame: four bad ones in a row lose lock, a good one ends the run
+void RadioLink::end_frame(double t) {
+  in_frame = false;
+  prev_ok = true;
   Frame f;
   f.type = word[1];
-  for (int k = 0; k < 32; k++) f.body.b[k] = word[2 + k];
+  for (int k = 0; k < 32; k++) f.body.b[size_t(k)] = word[size_t(2 + k)];
   uint16_t crc = uint16_t(word[34] << 8 | word[35]);
-  bool type_ok = f.type == FT_LINK_STAT || f.type == FT_BA_STATION || f.type == FT_BA_CONT ||
-                 f.type == FT_RETRY;
-  if (g_tb->cfg.selftest || fpga_side) type_ok = f.type >= FT_RECIPIENT && f.type <= FT_LINK_STAT;
-  if (g_tb->cfg.selftest) type_ok |= f.type >= FT_BA_STATION && f.type <= FT_RETRY;
-  if (!type_ok) {
-    rx_error("frame type");
+  bool crc_ok = crc16(&word[1], 33) == crc;
+  bool known = (f.type >= FT_RECIPIENT && f.type <= FT_LINK_STAT) ||
+               (f.type >= FT_BA_STATION && f.type <= FT_RETRY);
+  if (!crc_ok || !known) {
+    if (!crc_ok) {
+      rx_crc_err++;
+      if (sink) sink->rx_crc_error(radio, word_start);
+    } else {
+      framing_error();
+    }
+    if (rx_locked && ++bad_run >= 4) lose_lock("four bad frames in a row");
     return;
   }
-  if (crc16(&word[1], 33) != crc) {
-    rx_crc_err++;
-    rx_error("crc");
-    if (sink) sink->rx_crc_error(radio, word_start);
-    return;
-  }
-  err_run = 0;
+  bad_run = 0;
   rx_frames++;
-  if (!tx_data_mode) lock_report = true;
-  if (f.type == FT_LINK_STAT) rx_status_frames++;
+  lock_report = true;
+  if (f.type == FT_LINK_STAT) {
+    rx_status_frames++;
+    if (last_status_start >= 0 && tx_data_mode)
+      worst_status_gap = std::max(worst_status_gap, word_start - last_status_start);
+    last_status_start = word_start;
+  }
   if (f.type == FT_BA_STATION || f.type == FT_BA_CONT) rx_ba_frames++;
   if (f.type == FT_RETRY) rx_retry_frames++;
   if (sink) sink->rx_frame(radio, f, word_start, t + 4 * kUiNs);
