@@ -119,6 +119,7 @@ package cache_pkg;
     handle_t   handle;
     header_t   header;
     logic      merging;  // takes merges and can serve a fill
+    logic      pinned;   // a fill will be served from it
   } wb_view_t;
 
   // Fill entries as S2 sees them
@@ -145,6 +146,7 @@ package cache_pkg;
     logic       wb_serve;        // a fill is served from wb_rows_entry
     logic       wb_done_free;    // completion frees wb_entry
     logic       wb_done_rewrite; // completion starts the rewrite of wb_entry
+    logic       wb_done_retry;   // completion waits for the fill it serves
     logic       fill_alloc;
     logic [1:0] fill_entry;
     handle_t    fill_handle;

@@ -76,6 +76,7 @@ module line_engine
   handle_t   [WB_ENTRIES-1:0] wb_handle;
   header_t   [WB_ENTRIES-1:0] wb_header;
   logic      [WB_ENTRIES-1:0] wb_merging;
+  logic      [WB_ENTRIES-1:0] wb_pinned;
   logic      [WB_ENTRIES-1:0] wb_cmd_out;
   logic      [WB_ENTRIES-1:0] wb_rewrite_due;
   logic      [WB_ENTRIES-1:0] wb_done_due;
@@ -88,6 +89,7 @@ module line_engine
       wb_view[e].handle  = wb_handle[e];
       wb_view[e].header  = wb_header[e];
       wb_view[e].merging = wb_merging[e];
+      wb_view[e].pinned  = wb_pinned[e];
     end
   end
 
@@ -255,6 +257,7 @@ module line_engine
   logic [1:0]              fw_radio;
   logic [9:0]              fw_pos;
   logic [NUM_RADIOS-1:0]   fw_pending;
+  logic [NUM_RADIOS-1:0]   fw_again;
   handle_t                 fw_handle;
   logic                    fw_keep;
   logic [3:0]              fw_delay;
@@ -292,10 +295,10 @@ module line_engine
     op_valid = '0;
     op_req   = '0;
 
-    // Fill slot: completions first, then installs
-    fill_op_is_done = done_any;
-    fill_op_entry   = done_any ? done_pick : install_pick;
-    if (done_any) begin
+    // Fill slot: installs first, since a completion can wait for one
+    fill_op_is_done = !install_any;
+    fill_op_entry   = install_any ? install_pick : done_pick;
+    if (!install_any && done_any) begin
       op_valid[0]        = 1'b1;
       op_req[0].kind     = IK_WB_DONE;
       op_req[0].handle   = wb_handle[done_pick];
@@ -415,6 +418,7 @@ module line_engine
       wb_handle      <= '0;
       wb_header      <= '0;
       wb_merging     <= '0;
+      wb_pinned      <= '0;
       wb_mai         <= '0;
       wb_cmd_out     <= '0;
       wb_rewrite_due <= '0;
@@ -448,6 +452,7 @@ module line_engine
       fw_radio       <= '0;
       fw_pos         <= '0;
       fw_pending     <= '0;
+      fw_again       <= '0;
       fw_handle      <= '0;
       fw_keep        <= 1'b0;
       fw_delay       <= '0;
@@ -480,9 +485,11 @@ module line_engine
         end
         if (act.wb_merge && wb_state[act.wb_rows_entry] == WB_ISSUED)
           wb_mai[act.wb_rows_entry] <= 1'b1;
+        if (act.fill_alloc && act.fill_from_wb) wb_pinned[act.fill_wb] <= 1'b1;
         if (act.wb_serve) begin
           if (wb_state[act.wb_rows_entry] == WB_HOLD) wb_state[act.wb_rows_entry] <= WB_FREE;
           wb_merging[act.wb_rows_entry] <= 1'b0;
+          wb_pinned[act.wb_rows_entry]  <= 1'b0;
         end
         if (act.wb_done_rewrite) begin
           wb_state[act.wb_entry]       <= WB_REWRITE;
@@ -513,6 +520,7 @@ module line_engine
         end
       end
       if (op_grant[0] && fill_op_is_done) wb_done_due[fill_op_entry] <= 1'b0;
+      if (act_valid && act.wb_done_retry) wb_done_due[act.wb_entry] <= 1'b1;
 
       // Fill entries from S2
       if (act_valid && act.fill_alloc) begin
@@ -594,7 +602,13 @@ module line_engine
       end
 
       // Flush walk
-      for (int r = 0; r < NUM_RADIOS; r++) if (flush_req[r] && !flush_done[r]) fw_pending[r] <= 1'b1;
+      // A request for the radio being walked runs one more walk after it,
+      // because the walk may have passed lines that changed since
+      for (int r = 0; r < NUM_RADIOS; r++)
+        if (flush_req[r]) begin
+          if (fw_state != FW_IDLE && fw_radio == 2'(r)) fw_again[r] <= 1'b1;
+          else fw_pending[r] <= 1'b1;
+        end
       if (fw_delay != '0) fw_delay <= fw_delay - 1'b1;
       unique case (fw_state)
         FW_IDLE: begin
@@ -627,7 +641,8 @@ module line_engine
         FW_DRAIN: begin
           if (!wb_flush_busy) begin
             flush_done[fw_radio] <= 1'b1;
-            fw_pending[fw_radio] <= 1'b0;
+            fw_pending[fw_radio] <= fw_again[fw_radio];
+            fw_again[fw_radio]   <= 1'b0;
             fw_state <= FW_IDLE;
           end
         end

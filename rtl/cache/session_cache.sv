@@ -450,7 +450,7 @@ module session_cache
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
       s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !(s1.valid && s1.handle == s2_way_handle[w]);
+                        && !s2_way_wb[w] && !(s1.valid && s1.locks && s1.handle == s2_way_handle[w]);
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
@@ -477,7 +477,7 @@ module session_cache
       s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
       s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
       s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
-      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1.valid && s1.handle == s2_t_handle);
+      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1.valid && s1.locks && s1.handle == s2_t_handle);
     end
   end
 
@@ -815,14 +815,16 @@ module session_cache
             d_act.wb_serve      = 1'b1;
             d_act.wb_rows_entry = s2.ireq.entry;
           end
+          // A line with an uncorrectable row is installed dirty, so that it
+          // is written back with bad set
           if (l.kind == LOC_WAY) begin
-            dn.way[l.index[1:0]].state = from_wb ? LS_DIRTY : LS_CLEAN;
+            dn.way[l.index[1:0]].state = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
             touch_way_valid = 1'b1;
             touch_way = l.index[1:0];
           end else begin
             d_ovf_we[l.index] = 1'b1;
             d_ovf_handle = s2.handle;
-            d_ovf_state  = from_wb ? LS_DIRTY : LS_CLEAN;
+            d_ovf_state  = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
             d_ovf_count  = ovf_count[l.index];
             if (ovf_count[l.index] == '0) begin
               d_act.ovf_leave      = 1'b1;
@@ -836,7 +838,9 @@ module session_cache
           logic [1:0] e;
           e = s2.ireq.entry;
           d_act.wb_entry = e;
-          if (wb_view[e].state == WB_ISSUED && wb_view[e].merging && wb_mai[e]) begin
+          if (wb_view[e].pinned) begin
+            d_act.wb_done_retry = 1'b1;
+          end else if (wb_view[e].state == WB_ISSUED && wb_view[e].merging && wb_mai[e]) begin
             d_act.wb_done_rewrite = 1'b1;
             d_events[CG_REWRITES] = 1'b1;
           end else begin
@@ -956,6 +960,10 @@ module session_cache
 
         IK_FLUSH: begin
           logic uses, alone;
+          // A visit writes no row and holds no lock, so it leaves no
+          // operation behind
+          d_mid.valid = 1'b0;
+          d_end.valid = 1'b0;
           uses  = s2_t_hdr.link_mask[s2.ireq.radio];
           alone = s2_t_hdr.link_mask == 4'(1 << s2.ireq.radio);
           if (s2_t_state == LS_INVALID) d_act.flush_next = 1'b1;

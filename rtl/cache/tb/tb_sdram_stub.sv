@@ -115,6 +115,7 @@ module tb_sdram_stub
             for (int r = 0; r < ROWS_PER_LINE; r++)
               fill_buffer[current.entry][r] = table_rows[int'(current.handle) * 8 + r];
             fill_bad[current.entry] = bad_handle[current.handle];
+            bad_handle[current.handle] = 1'b0;
             served_fills++;
           end else begin
             served_writes++;

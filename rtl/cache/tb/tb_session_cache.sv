@@ -390,9 +390,16 @@ module tb_session_cache;
                  dut.d_act.evict_request, dut.d_act.evict_done, dut.d_act.wb_alloc, dut.d_act.wb_merge,
                  dut.d_act.wb_serve, dut.d_act.wb_done_free, dut.d_act.wb_done_rewrite, dut.d_act.fill_installed,
                  dut.d_act.flush_next, dut.d_act.flush_retry, dut.d_act.flush_evict, dut.d_act.ovf_leave);
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.d_act.alloc_retry)
+        $display("%0t ALLOCFAIL h%0d empty %b evictable %b busy %b wb %b victim %0d ok %0d s1 %0d/%0d fillfree %0d",
+                 $time, dut.s2.handle, dut.s2_empty, dut.s2_evictable, dut.s2_way_busy, dut.s2_way_wb, dut.s2_victim,
+                 dut.s2_victim_ok, dut.s1.valid, dut.s1.handle, dut.s2_fill_free_any);
       if (dut.s2_fire && dut.d_act.wb_alloc)
         $display("%0t WBALLOC e%0d h%0d aid %0d tid %0d open %0d", $time, dut.d_act.wb_entry, dut.d_act.wb_handle,
                  dut.d_act.wb_header.aid, dut.d_act.wb_header.tid, dut.d_act.wb_header.open);
+      if (dut.s5.valid && dut.s5.mod == MOD_FILL && dut.s5.row == 3'd7)
+        $display("%0t FILLHDR h%0d bad %0d stage_bad %0d", $time, dut.s5.handle, dut.s5_out.header.bad, dut.stage_bad);
+      if (fill_row_valid && fill_row_uncorrectable) $display("%0t UNCORRECTABLE", $time);
       if (dut.ovf_hdr_we)
         $display("%0t OVFHDR %0d aid %0d open %0d", $time, dut.ovf_hdr_waddr, dut.hdr_wdata.aid, dut.hdr_wdata.open);
       if (resp_valid)
@@ -406,6 +413,18 @@ module tb_session_cache;
                  dut.u_line_engine.stage_req_count, dut.u_line_engine.stage_got, fill_row_req, fill_row_valid);
       if (cmd_valid && cmd_ready) $display("%0t CMD %0d entry %0d h%0d", $time, cmd.cmd, cmd.entry, cmd.handle);
       if (cpl_valid && cpl_ready) $display("%0t CPL %0d entry %0d h%0d", $time, cpl.cmd, cpl.entry, cpl.handle);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event counts and flush completions
+  // ---------------------------------------------------------------------------
+  int ev_count [NUM_COUNTERS];
+  int flush_done_count [NUM_RADIOS];
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = CG_BASE; i < NUM_COUNTERS; i++) if (events[i]) ev_count[i]++;
+      for (int r = 0; r < NUM_RADIOS; r++) if (flush_done[r]) flush_done_count[r]++;
     end
   end
 
@@ -495,6 +514,10 @@ module tb_session_cache;
       end
       sdram.bad_handle[h] = 1'b0;
     end
+    if (open_only == 0) begin
+      sdram.bad_handle[pool[5]] = 1'b1;
+      model_hdr[pool[5]].bad = 1'b1;
+    end
   endtask
 
   int cyc;
@@ -547,6 +570,8 @@ module tb_session_cache;
       @(posedge clk); #1;
       generate_records();
       drive_inputs();
+      flush_req = '0;
+      if (flush_test != 0 && $urandom_range(0, 1999) == 0) flush_req[$urandom_range(0, NUM_RADIOS - 1)] = 1'b1;
       if (cyc % 5000 == 0)
         $display("  cycle %0d: %0d sent, %0d done, %0d records applied, %0d misses, %0d wakes, %0d errors",
                  cyc, sent_ops, done_ops, records_applied, miss_resps, wakes, errors);
@@ -568,16 +593,27 @@ module tb_session_cache;
         @(posedge clk); #1;
         drive_inputs();
         pending = 1'b0;
-        for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq_n[r] != 0) pending = 1'b1;
+        for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq_n[r] != 0 || req_valid[r]) pending = 1'b1;
         if (!pending) break;
         idle++;
       end
       for (int r = 0; r < NUM_REQ; r++)
         if (out_count[r] != 0 || missq_n[r] != 0) begin
           fail($sformatf("requester %0d still has %0d in flight and %0d queued", r, out_count[r], missq_n[r]));
-          for (int i = 0; i < missq_n[r]; i++)
+          for (int i = 0; i < missq_n[r]; i++) begin
+            set_dir_t d;
             $display("    queued: handle %0d parked %0d busy %0d", missq[r][i].r.handle, missq[r][i].parked,
                      busy_handle[r][missq[r][i].r.handle]);
+            d = dut.u_dir.mem[set_of(missq[r][i].r.handle)];
+            for (int w = 0; w < CACHE_WAYS; w++)
+              $display("      set %0d way %0d: handle %0d state %0d count %0d", set_of(missq[r][i].r.handle), w,
+                       handle_of(set_of(missq[r][i].r.handle), d.way[w].tag), d.way[w].state, d.way[w].count);
+          end
+          for (int f = 0; f < FILL_ENTRIES; f++)
+            $display("      fill %0d: state %0d handle %0d", f, dut.u_line_engine.fe_state[f], dut.u_line_engine.fe_handle[f]);
+          for (int e = 0; e < WB_ENTRIES; e++)
+            $display("      write-back %0d: state %0d handle %0d pending %0d", e, dut.u_line_engine.wb_state[e],
+                     dut.u_line_engine.wb_handle[e], dut.u_line_engine.wb_pending[e]);
           $display("    valid %0d ready %0d allowed %0d demand room %0d protect room %0d", req_valid[r], req_ready[r],
                    dut.resource_ok[r], dut.demand_room, dut.protect_room);
         end
@@ -599,6 +635,76 @@ module tb_session_cache;
       end
     end
 
+    // Release every protect, as the end or abort of the exchanges would
+    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++)
+      foreach (pool[i]) begin
+        while (protects[r][pool[i]] > 0 && errors == 0) begin
+          cache_req_t x;
+          int waited;
+          x = '0;
+          x.kind = OP_UNPROTECT;
+          x.handle = pool[i];
+          x.tag = 4'd0;
+          @(posedge clk); #1;
+          req[r] = x;
+          req_valid[r] = 1'b1;
+          forever begin
+            @(negedge clk);
+            sample_outputs();
+            if (taken[r]) break;
+            @(posedge clk); #1;
+          end
+          @(posedge clk); #1;
+          req_valid[r] = 1'b0;
+          out_req[r][0] = x;
+          out_valid[r][0] = 1'b1;
+          resp_seq_expect[r][0] = '0;
+          out_count[r]++;
+          busy_handle[r][x.handle] = 1'b1;
+          waited = 0;
+          while (out_valid[r][0] && waited < 3000) begin @(negedge clk); sample_outputs(); waited++; end
+        end
+      end
+
+    // Flush every radio, then the table must hold every window
+    if (flush_test != 0 && errors == 0) begin
+      int flushes_before [NUM_RADIOS];
+      int waited;
+      for (int r = 0; r < NUM_RADIOS; r++) flushes_before[r] = flush_done_count[r];
+      $display("  final check: flushing every radio");
+      @(posedge clk); #1;
+      flush_req = '1;
+      @(posedge clk); #1;
+      flush_req = '0;
+      waited = 0;
+      while (waited < 200000) begin
+        logic all_done;
+        @(negedge clk);
+        sample_outputs();
+        all_done = 1'b1;
+        for (int r = 0; r < NUM_RADIOS; r++) if (flush_done_count[r] == flushes_before[r]) all_done = 1'b0;
+        if (dut.u_line_engine.fw_pending != '0 || dut.u_line_engine.fw_again != '0) all_done = 1'b0;
+        if (all_done) break;
+        waited++;
+      end
+      if (waited >= 200000) fail("flush of every radio did not finish");
+      foreach (pool[i]) begin
+        handle_t h;
+        h = pool[i];
+        for (int k = 0; k < ROWS_PER_LINE; k++) begin
+          row_t e;
+          e = (k == 0) ? table_row0(h) : model_rows[h][k];
+          if (sdram.table_rows[int'(h) * 8 + k] != e)
+            fail($sformatf("table row %0d of window %0d differs after the flush", k, h));
+        end
+      end
+    end
+
+    $display("  events: hits %0d misses %0d evictions %0d merges %0d rewrites %0d unprotected %0d overflow %0d demand %0d prefetch %0d flushes %0d",
+             ev_count[CG_HITS], ev_count[CG_MISSES], ev_count[CG_EVICTIONS], ev_count[CG_MERGES],
+             ev_count[CG_REWRITES], ev_count[CG_UNPROTECTED], ev_count[CG_OVF_INSTALLS],
+             ev_count[CG_DEMAND_FILLS], ev_count[CG_PREFETCHES],
+             flush_done_count[0] + flush_done_count[1] + flush_done_count[2] + flush_done_count[3]);
     $display("tb_session_cache: %0d operations, %0d records applied, %0d misses, %0d wakes, %0d fills, %0d write-backs",
              done_ops, records_applied, miss_resps, wakes, sdram.served_fills, sdram.served_writes);
     errors += sdram.errors;
