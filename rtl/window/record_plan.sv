@@ -19,25 +19,30 @@ module record_plan
     return row_t'({192'b0, bits}) << (64 * slot);
   endfunction
 
-  // Bit j set when any bit at j or above is set, so bit j reads "j <= top"
+  // Bit j set when any bit at j or above is set, so bit j reads "j <= top".
+  // The prefix is built in three steps of four-input ORs, one LUT each, so
+  // that it is not a chain of 64.
   function automatic logic [63:0] up_to_top(input logic [63:0] bits);
     logic [63:0] v;
-    for (int j = 0; j < 64; j++) v[j] = |(bits >> j);
+    v = bits;
+    for (int step = 1; step < 64; step *= 4)
+      v = v | (v >> step) | (v >> (2 * step)) | (v >> (3 * step));
     return v;
   endfunction
 
   function automatic logic [63:0] top_onehot(input logic [63:0] bits);
-    logic [63:0] v;
-    for (int j = 0; j < 64; j++) v[j] = bits[j] && !(|(bits >> (j + 1)));
-    return v;
+    return bits & ~(up_to_top(bits) >> 1);
   endfunction
 
   function automatic logic [5:0] top_index(input logic [63:0] bits);
-    logic [5:0] index;
+    logic [5:0]  index;
     logic [63:0] pick;
-    pick  = top_onehot(bits);
-    index = '0;
-    for (int j = 0; j < 64; j++) index = index | ({6{pick[j]}} & 6'(j));
+    pick = top_onehot(bits);
+    for (int b = 0; b < 6; b++) begin
+      index[b] = 1'b0;
+      for (int j = 0; j < 64; j++)
+        if (j[b]) index[b] = index[b] | pick[j];
+    end
     return index;
   endfunction
 
@@ -149,34 +154,89 @@ module record_plan
   assign recip_hs  = recip_move ? recip_end : recip_ahead ? {base_block, top_apply} : hs;
 
   // Recipient clear range over positions mod 1024 in blocks of 64. A short
-  // jump clears from the old window end, a jump of the window size or more
-  // clears the whole new window. Operations go back from the record row, and
-  // a range that wraps into its own row is one operation, so no row is
-  // written twice by one record.
-  logic [3:0]  clear_first, clear_span;
-  logic        clear_wrap;
-  logic [63:0] clear_start_vec;
+  // jump (near) clears from the old window end, a jump of the window size or
+  // more (far) clears the whole new window, which starts on a block boundary
+  // when the jump ends on one (far aligned). The first block and span of
+  // each case depend on the header and the base SN only, so all three are
+  // worked out in parallel and the record bits choose one at the end.
+  // Operations go back from the record row, and a range that wraps into its
+  // own row is one operation, so no row is written twice by one record.
+  typedef struct packed {
+    logic full;
+    logic use_start;
+    logic use_end;
+    logic merge;      // start and end in one block: OR when wrapping, else AND
+  } block_ctl_t;
+
+  function automatic block_ctl_t block_control(input logic [3:0] block, input logic [3:0] first,
+                                               input logic [3:0] span, input logic wrap);
+    block_ctl_t c;
+    logic [3:0] e;
+    e = block - first;
+    c = '0;
+    if (span == '0) begin
+      c.use_start = e == '0;
+      c.use_end   = e == '0;
+      c.merge     = wrap;
+      c.full      = e != '0 && wrap;
+    end else begin
+      c.use_start = e == '0;
+      c.use_end   = e == span;
+      c.full      = e != '0 && e < span;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [63:0] block_bits(input block_ctl_t c, input logic [63:0] start_vec,
+                                             input logic [63:0] end_vec);
+    if (c.full) return '1;
+    if (c.use_start && c.use_end) return c.merge ? (start_vec | end_vec) : (start_vec & end_vec);
+    return (c.use_start ? start_vec : '0) | (c.use_end ? end_vec : '0);
+  endfunction
+
+  function automatic logic [2:0] rows_spanned(input logic [1:0] first, input logic [3:0] span,
+                                              input logic wrap);
+    logic [4:0] last;
+    last = {3'b0, first} + {1'b0, span};
+    return (wrap || last >= 5'd12) ? 3'd4 : 3'(last >> 2) + 3'd1;
+  endfunction
+
+  logic [3:0]  near_first, near_span, far_first, aligned_first;
+  logic        near_wrap, far_aligned;
   logic [2:0]  clear_rows;
+  logic [63:0] clear_start_vec;
+
+  assign near_first    = ws[9:6] + size_blocks[3:0];
+  assign near_span     = base_block[3:0] - near_first;
+  assign near_wrap     = near_span == '0 && !(|(recip_beyond & cross_ws));
+  assign far_first     = base_block[3:0] - size_blocks[3:0];
+  assign aligned_first = far_first + 4'd1;
+  assign far_aligned   = recip_far && recip_beyond[63];
 
   always_comb begin
-    if (recip_far && recip_beyond[63]) begin
-      clear_first     = base_block[3:0] - size_blocks[3:0] + 4'd1;
-      clear_start_vec = '1;
-      clear_wrap      = 1'b0;
-    end else if (recip_far) begin
-      clear_first     = base_block[3:0] - size_blocks[3:0];
-      clear_start_vec = ~beyond_up;
-      clear_wrap      = size_blocks[4];
-    end else begin
-      clear_first     = ws[9:6] + size_blocks[3:0];
-      clear_start_vec = cross_ws;
-      clear_wrap      = (base_block[3:0] == clear_first) && !(|(recip_beyond & cross_ws));
-    end
-    clear_span = base_block[3:0] - clear_first;
-    if (clear_wrap || ({3'b0, clear_first[1:0]} + {1'b0, clear_span}) >= 5'd12)
-      clear_rows = 3'd4;
-    else
-      clear_rows = 3'(({3'b0, clear_first[1:0]} + {1'b0, clear_span}) >> 2) + 3'd1;
+    if (far_aligned)    clear_rows = rows_spanned(aligned_first[1:0], size_blocks[3:0] - 4'd1, 1'b0);
+    else if (recip_far) clear_rows = rows_spanned(far_first[1:0], size_blocks[3:0], size_blocks[4]);
+    else                clear_rows = rows_spanned(near_first[1:0], near_span, near_wrap);
+    clear_start_vec = far_aligned ? '1 : recip_far ? ~beyond_up : cross_ws;
+  end
+
+  // Clear masks of the four recipient operations, back from the record's row
+  row_t clear_mask [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      for (int j = 0; j < 4; j++) begin
+        logic [3:0] block;
+        block_ctl_t c;
+        block = {base_block[3:2] - 2'(k), 2'(j)};
+        if (far_aligned)
+          c = block_control(block, aligned_first, size_blocks[3:0] - 4'd1, 1'b0);
+        else if (recip_far)
+          c = block_control(block, far_first, size_blocks[3:0], size_blocks[4]);
+        else
+          c = block_control(block, near_first, near_span, near_wrap);
+        clear_mask[k][64*j +: 64] = block_bits(c, clear_start_vec, beyond_up);
+      end
   end
 
   // Originator: bits in the window, high-water SN
@@ -304,12 +364,10 @@ module record_plan
       if (recip_move) begin
         op_count = clear_rows;
         for (int k = 0; k < 4; k++) begin
-          clear_row   = base_block[3:2] - 2'(k);
-          ops[k].kind = RK_RECIPIENT;
-          ops[k].row  = 3'd1 + 3'(clear_row);
-          for (int j = 0; j < 4; j++)
-            ops[k].clear[64*j +: 64] = block_mask({clear_row, 2'(j)} - clear_first, clear_span,
-                                                  clear_wrap, clear_start_vec, beyond_up);
+          clear_row    = base_block[3:2] - 2'(k);
+          ops[k].kind  = RK_RECIPIENT;
+          ops[k].row   = 3'd1 + 3'(clear_row);
+          ops[k].clear = clear_mask[k];
         end
       end
     end else if (orig_ok) begin
