@@ -24,9 +24,13 @@ module sdram_agent (
   logic        dq_en = 1'b0;
   assign dq = dq_en ? dq_drive : 'z;
 
-  // Take the pins at the falling edge. What the controller launched on a
-  // rising edge is sampled at the next one, as on the board, and a launch in
-  // the same time step as the clock edge cannot race the sampling.
+  // Take the pins T_SETUP before each rising edge, which is what the part
+  // samples there. The FPGA launches its commands 2.5 ns ahead of the pin
+  // clock edge and the stand-in on the edge itself, and both are seen at the
+  // right edge without a race in the time step of the edge.
+  localparam real T_CK    = 7.5;
+  localparam real T_SETUP = 1.5;
+
   logic        s_cke, s_cs_n, s_ras_n, s_cas_n, s_we_n, s_dqm;
   logic [1:0]  s_ba;
   logic [11:0] s_a;
@@ -35,7 +39,8 @@ module sdram_agent (
     s_cke  = 1'b0;
     s_cs_n = 1'b1;
   end
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #(T_CK - T_SETUP);
     s_cke   = cke;
     s_cs_n  = cs_n;
     s_ras_n = ras_n;
