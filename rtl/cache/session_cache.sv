@@ -312,6 +312,8 @@ module session_cache
   // ---------------------------------------------------------------------------
   wb_view_t   [WB_ENTRIES-1:0]   wb_view;
   logic       [WB_ENTRIES-1:0]   wb_mai;
+  row_t                          stage_row;
+  logic                          stage_bad;
   fill_view_t [FILL_ENTRIES-1:0] fill_view;
   logic [4:0]                    wb_credits;
   logic                          demand_room, protect_room;
@@ -1243,9 +1245,6 @@ module session_cache
     .drop_mask   (rm_drop)
   );
 
-  // Fill rows staged by the line engine
-  row_t    stage_row;
-  logic    stage_bad;
 
   row_t     s5_row_out;
   row_t     s5_resp_row;

@@ -571,7 +571,7 @@ module tb_session_cache;
       generate_records();
       drive_inputs();
       flush_req = '0;
-      if (flush_test != 0 && $urandom_range(0, 1999) == 0) flush_req[$urandom_range(0, NUM_RADIOS - 1)] = 1'b1;
+      if (flush_test != 0 && open_only == 0 && $urandom_range(0, 1999) == 0) flush_req[$urandom_range(0, NUM_RADIOS - 1)] = 1'b1;
       if (cyc % 5000 == 0)
         $display("  cycle %0d: %0d sent, %0d done, %0d records applied, %0d misses, %0d wakes, %0d errors",
                  cyc, sent_ops, done_ops, records_applied, miss_resps, wakes, errors);
