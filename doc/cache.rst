@@ -1,0 +1,325 @@
+Session cache
+=============
+
+The session cache holds 512 windows in 128 sets of four ways, plus 16 lines
+of the protected overflow store. One pipeline of seven stages serves every
+requester, one operation per engine clock. ``session_cache`` contains the
+pipeline, the memories and the directory. ``line_engine``, instantiated
+inside it, owns the fill and write-back entries, the requests that wait for
+a location, the evictions that a request asks for and the flush walk, and it
+drives the SDRAM subsystem ports. The top level instantiates only
+``session_cache``.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - fixed-priority arbitration under the handle lock, the window units
+       round robin
+   * - S1
+     - directory read for the set, hot header read for all four ways,
+       overflow CAM search, lock check of the set's four handles
+   * - S2
+     - four-way compare, write-back and fill entry search, victim choice,
+       ``record_plan``, every directory and entry decision
+   * - S3
+     - row read from a way, the overflow store or a write-back entry
+   * - S4
+     - block RAM output, row select into a register
+   * - S5
+     - ``row_modify``, fill data, header merge into row 0
+   * - S6
+     - row write, hot header write, response, wake, row to the SDRAM line
+       buffer
+
+An operation locks its handle from its grant until its last S6 write. The
+lock is the set of handles held by the operations in S1 to S6 and by the
+sequence being inserted, so it needs no table. S0 grants no requester whose
+handle is in that set, and a requester that is held back blocks nobody
+behind it.
+
+When S2 expands an operation into a sequence (a record with several rows, a
+BA read, an open, an install, an eviction or a merge), the first operation
+goes to S3 and the others are inserted straight into S3 in the following
+cycles while S0 to S2 hold. This gives the same order and the same issue
+slots as inserting them at S0 ahead of every requester, and it keeps the
+operations of one sequence in consecutive cycles. ``row_modify`` therefore
+passes its context from one S5 cycle to the next through a single register,
+and no per-sequence context storage is needed. A sequence has at most eight
+operations.
+
+Directory in fabric
+~~~~~~~~~~~~~~~~~~~
+
+The tag, line state and protection count of every way and the tree
+pseudo-LRU bits of every set are kept in distributed RAM (55 bits per set),
+not in the block RAM tag store. S1 reads the set and takes the word that S2
+writes in the same cycle, and S2 is the only writer. Every decision that
+depends on the directory is therefore made in S2 in grant order. A miss of
+one handle can choose a victim of another handle in the same set, a protect
+can change a count that the next victim choice reads, and a fill can reserve
+a way in the cycle after another fill reserved its neighbour. With the state
+in block RAM read at S1 and written at S6, each of these would need a bypass
+over four stages or a stall. The block RAM tag store keeps only the hot
+header (53 bits per way), which only operations holding the way's handle
+read or write.
+
+The directory is cleared by a walk over the 128 sets after reset. No request
+is granted during the walk (128 engine cycles).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Mapped to
+   * - Way rows, one memory per way
+     - 4 x 1,024 x 256 bits, address {set, row}
+     - 60 DP16KD in 1,024 x 18 mode (15 per way)
+   * - Hot headers, one memory per way
+     - 4 x 128 x 53 bits
+     - 8 PDPW16KD
+   * - Overflow store rows
+     - 128 x 256 bits, address {line, row}
+     - 8 PDPW16KD
+   * - Write-back entry rows
+     - 32 x 256 bits, address {entry, row}
+     - distributed RAM
+   * - Directory
+     - 128 x 55 bits
+     - distributed RAM
+   * - Overflow headers
+     - 16 x 53 bits
+     - distributed RAM
+   * - Fill staging, line buffer FIFO
+     - 8 x 256 bits, 16 x 261 bits
+     - distributed RAM
+
+The cache keeps only the 256 data bits of a row. Check bytes are generated
+and checked in the SDRAM subsystem, so a way needs 15 blocks, not 16. Block
+RAM reads and writes of the same address in one cycle do not occur (a read
+at S3 and a write at S6 of one row belong to one handle and one sequence,
+and the rows of a sequence are distinct), so the memories carry
+``no_rw_check`` and synthesis adds no bypass. The unit testbench asserts
+this on every cycle.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Line present
+     - Line absent
+   * - ``OP_RECIPIENT``, ``OP_ORIGINATOR``
+     - planned and applied, line dirty, one response after the last row
+     - merged into the write-back entry of the handle if it takes merges,
+       otherwise ``RS_MISS``
+   * - ``OP_BA_READ``
+     - one response per row, ``seq`` 0 to n-1, each with the header,
+       ``last`` on the final one
+     - ``RS_MISS``
+   * - ``OP_LOOKUP``
+     - ``RS_DONE`` with the header
+     - ``RS_MISS``, no fill and no wake
+   * - ``OP_ROW_READ``
+     - ``RS_DONE`` with the row, row 0 with the hot header merged in
+     - ``RS_MISS``
+   * - ``OP_FETCH``
+     - ``RS_DONE``
+     - ``RS_MISS``
+   * - ``OP_PROTECT``
+     - count up, or ``RS_NOROOM`` at 8 or when the fourth protected way
+       finds no free overflow line. A fourth protected way moves to the
+       overflow store (eight row copies).
+     - a location is reserved with count 1 (way, or overflow line when the
+       set has three protected ways), or ``RS_NOROOM`` when the overflow
+       store is full. When no location can be reserved now, the request
+       waits in the line engine and its response comes later.
+   * - ``OP_UNPROTECT``
+     - count down. An overflow line that reaches 0 leaves the store.
+     - ``RS_DONE``, nothing changes
+   * - ``OP_OPEN``
+     - rows cleared, row 0 built from the header, line dirty
+     - the same in a free or clean way, otherwise ``RS_MISS``
+   * - ``OP_CLOSE``
+     - ``open`` cleared, line dirty
+     - ``RS_MISS``
+
+Every ``RS_MISS`` except that of ``OP_LOOKUP`` comes with a fill: the cache
+reserves a location and starts the fill at once when it can, finds the fill
+already under way, or queues a demand request in the line engine. A miss for
+a handle whose write-back entry has issued its rewrite queues nothing. The
+wake for a handle is sent at the last row write of its install and when a
+write-back entry of the handle is freed. Because the lock covers both, a wake
+always follows the miss responses of that handle.
+
+Line engine
+-----------
+
+Fills
+~~~~~
+
+There are four fill entries, and a location is reserved only together with
+a free fill entry. A fill is served from the write-back entry that holds its
+handle unless that entry has issued its rewrite; otherwise it is sent to
+SDRAM once no write-back entry holds the handle. Demand fills are sent before
+write-backs and prefetch fills, and a prefetch fill becomes a demand fill if
+a miss finds it before its command is sent. A completed fill is staged (eight
+``fill_row_req``) and installed by eight row writes at the highest S0
+priority. A row with an uncorrectable error sets ``bad`` and installs the
+line dirty, so the flag reaches the table.
+
+A write-back entry that will serve a fill is pinned from the reservation to
+the install. A write completion for a pinned entry is deferred, and installs
+take the fill slot before completions.
+
+Evictions and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request for a location picks a victim in S2: an invalid way, otherwise the
+pseudo-LRU choice among clean and dirty ways with count 0 whose handle has no
+write-back entry and is not held by an operation in flight. A clean victim is
+replaced at once. A dirty victim is not: the request asks the line engine for
+an eviction and tries again. The eviction is one locked sequence under the
+victim's own handle. Its S2 checks the line again, takes a free write-back
+entry and 8 line buffer credits, and its eight operations copy the rows (row
+0 with the hot header merged in) into the entry and, in the same S6, into the
+line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
+retried request reserves it or another way.
+
+The write command is sent when no row of the entry is left in the FIFO or in
+the pipeline. A merge writes its rows into the entry and the FIFO as well and
+ends with a row 0 update that carries the new header. A merge after the issue
+sets merged-after-issue. The completion is handled by a locked operation in
+S2: with the bit set and merges still allowed it starts the one rewrite (the
+line buffer already holds the merged rows), otherwise it frees the entry and
+wakes the handle. A fill served from an entry before its command was sent
+frees the entry, and after that stops its merges.
+
+Flush walk
+~~~~~~~~~~
+
+A pulse on ``flush_req[r]`` starts a walk over the 512 ways and 16 overflow
+lines. A visit holds no lock. It skips lines not used by radio r, waits at a
+filling line, at a line held by an operation in flight and at a line used by
+r alone whose count is not 0, invalidates a clean line used by r alone, and
+asks for a locked eviction of a dirty line: the line leaves if r used it
+alone, and otherwise it is copied into an entry that takes no merges and
+stays cached as clean. A walk evicts only while two write-back entries are
+free, so that misses of the other radios keep their entries. ``flush_done[r]``
+pulses when the walk has ended and every entry it filled has been written.
+A request for the radio being walked runs one more walk afterwards.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - engine clock, active-low reset
+   * - ``req_valid[12]``, ``req_ready[12]``, ``req[12]``
+     - in, out, in
+     - one ``cache_req_t`` per requester number; the entries for REQ_FILL,
+       REQ_EVICT and REQ_FLUSH are ignored and their ``req_ready`` is 0
+   * - ``resp_valid``, ``resp``
+     - out
+     - ``cache_resp_t`` from S6
+   * - ``wake_valid``, ``wake_handle``
+     - out
+     - the handle's line became valid or its write-back entry was freed
+   * - ``flush_req[4]``, ``flush_done[4]``
+     - in, out
+     - one-cycle pulses per radio
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd``
+     - out, in, out
+     - ``sdram_cmd_t``, at most one command outstanding per entry
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl``
+     - in, out, in
+     - ``sdram_cpl_t``; ``cpl_ready`` is 1 outside reset, completions are
+       never refused
+   * - ``wb_row_valid``, ``wb_row_ready``, ``wb_row_entry``,
+       ``wb_row_index``, ``wb_row_data``
+     - out, in, out, out, out
+     - rows of write-back entries in the order they were written
+   * - ``fill_row_req``, ``fill_row_entry``, ``fill_row_index``
+     - out
+     - at most eight requests outstanding, for one fill entry at a time
+   * - ``fill_row_valid``, ``fill_row_data``, ``fill_row_corrected``,
+       ``fill_row_uncorrectable``
+     - in
+     - rows in request order; ``fill_row_corrected`` is not used, because
+       the SDRAM subsystem counts corrected errors
+   * - ``events[80]``
+     - out
+     - CG_HITS, CG_MISSES, CG_EVICTIONS, CG_MERGES, CG_REWRITES,
+       CG_UNPROTECTED, CG_OVF_INSTALLS, CG_DEMAND_FILLS, CG_PREFETCHES,
+       CG_PIPE_SLOTS; every other bit is 0
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - Line buffer FIFO
+     - 16 rows
+     - an eviction (8 rows) and a merge (up to 5) fit together
+   * - Waiting demand requests
+     - 16
+     - S0 holds the window units, BA requesters and the host when fewer than
+       3 places are free, one for each operation in S0 to S2
+   * - Waiting protects
+     - 8
+     - as above, for the BA requesters
+   * - Eviction requests
+     - 4
+     - a full queue drops the request, and the fill request asks again
+   * - Retry interval
+     - 16 cycles
+     - after a request or eviction that could not proceed; the demand and
+       protect queues take turns
+
+Verification
+------------
+
+``make cache-test`` builds the unit testbench with Verilator and runs four
+seeds in two modes, 20,000 cycles of random traffic each. The testbench
+replaces ``record_plan`` and ``row_modify`` by doubles with the same ports
+whose row updates depend on the previous row value and on the order of the
+operations, so that a lost, repeated or reordered operation shows up, and it
+keeps a model of every window in commit order. Four window units with
+per-handle order and parking, four BA requesters (BA reads, protects and
+unprotects) and the host (row reads, lookups, fetches, opens, closes) drive
+the cache, and a stub SDRAM subsystem serves the commands with random
+latency, copies write-back rows over the burst so that merges race it, and
+returns one uncorrectable row. Every response is checked against the model.
+At the end every row of every window is read back, every protect is released,
+every radio is flushed, and the table must equal the model.
+
+The first mode opens 48 windows that fit in the ways and never misses. The
+second puts 48 windows into four sets, so that evictions, merges, rewrites,
+overflow installs, refused protects and flushes happen many times per run.
+``make cache-test-fault`` removes S3 from the handle lock in a copy of the
+pipeline and passes only if the testbench fails.
+
+The testbench does not check the window rules themselves, the retry and
+drop masks of the real ``row_modify``, the timing of the real SDRAM
+subsystem, or resets during traffic.
