@@ -67,3 +67,59 @@ coverage-test:
 	echo "coverage-test: half data, exit $$rc: $$(tail -n 1 $(COVERAGE_TEST)/half.log)"; \
 	test $$rc -eq 1 && grep -q "^coverage: 50.0 % of 2 RTL lines" $(COVERAGE_TEST)/half.log || status=1; \
 	if [ $$status -eq 0 ]; then echo "coverage-test: passed"; else echo "coverage-test: FAILED"; fi; exit $$status
+
+# Four-state run ------------------------------------------------------------
+
+FOURSTATE_DIR    := $(RELEASE_DIR)/fourstate
+FOURSTATE_SIMLIB  = $(shell yosys-config --datdir)/simlib.v
+FOURSTATE_MODELS := $(wildcard sim/models/*.sv)
+FOURSTATE_TB     := sim/fourstate/fourstate_tb.sv
+FOURSTATE_RUN_US ?= 250
+
+.PHONY: fourstate fourstate-fault
+
+# Convert the RTL to Verilog that keeps x, then compile it with Yosys's
+# internal cell models and the project's primitive models:
+# $(call fourstate_build,folder,rtl files)
+define fourstate_build
+	@mkdir -p $(1)
+	@echo "fourstate: yosys read_slang, proc, pmuxtree, write_verilog into $(1)"
+	TOP=lipper_top OUT=$(1)/lipper_top_4s.v RTL="$(2)" yosys -q -l $(1)/convert.log -c sim/fourstate/convert.tcl \
+	  > $(1)/convert.out 2>&1 || { grep ERROR $(1)/convert.out; exit 1; }
+	@echo "fourstate: iverilog -g2012"
+	iverilog -g2012 -o $(1)/fourstate.vvp -s fourstate_tb $(1)/lipper_top_4s.v $(FOURSTATE_SIMLIB) \
+	  $(FOURSTATE_MODELS) $(FOURSTATE_TB) > $(1)/iverilog.log 2>&1 || { tail -20 $(1)/iverilog.log; exit 1; }
+endef
+
+$(FOURSTATE_DIR)/fourstate.vvp: $(RTL) $(FOURSTATE_MODELS) $(FOURSTATE_TB) sim/fourstate/convert.tcl
+	$(call fourstate_build,$(FOURSTATE_DIR),$(RTL))
+
+fourstate: $(FOURSTATE_DIR)/fourstate.vvp
+	@echo "fourstate: running $(FOURSTATE_RUN_US) us after the resets"
+	timeout 3600 vvp -n $(FOURSTATE_DIR)/fourstate.vvp +run_us=$(FOURSTATE_RUN_US) > $(FOURSTATE_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E "ERROR|^fourstate:|^\[" $(FOURSTATE_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q "^fourstate: PASS" $(FOURSTATE_DIR)/run.log
+
+# Plant an x in a copy of lipper_top: a register without reset or initial
+# value drives led[0]. The target succeeds only if the run reports led[0].
+FOURSTATE_FAULT := $(FOURSTATE_DIR)/fault
+
+$(FOURSTATE_FAULT)/lipper_top.sv: rtl/top/lipper_top.sv
+	@mkdir -p $(@D)
+	python3 -c 'import sys; t = open(sys.argv[1]).read(); \
+	  a = "assign status_led = {sdram_init_done, &data_mode, &pll_lock};"; \
+	  b = "logic planted_q;\n  always_ff @(posedge engine_clk) planted_q <= planted_q;\n" \
+	      "  assign status_led = {sdram_init_done, &data_mode, planted_q};"; \
+	  sys.exit("fourstate-fault: fault site not found once") if t.count(a) != 1 else open(sys.argv[2], "w").write(t.replace(a, b))' \
+	  $< $@
+
+$(FOURSTATE_FAULT)/fourstate.vvp: $(FOURSTATE_FAULT)/lipper_top.sv $(RTL) $(FOURSTATE_MODELS) $(FOURSTATE_TB) sim/fourstate/convert.tcl
+	$(call fourstate_build,$(FOURSTATE_FAULT),$(filter-out rtl/top/lipper_top.sv,$(RTL)) $(FOURSTATE_FAULT)/lipper_top.sv)
+
+fourstate-fault: $(FOURSTATE_FAULT)/fourstate.vvp
+	@echo "fourstate-fault: running with an unreset register on led[0]"
+	@timeout 3600 vvp -n $(FOURSTATE_FAULT)/fourstate.vvp +run_us=5 > $(FOURSTATE_FAULT)/run.log 2>&1 || true
+	@grep -E "ERROR|FAIL" $(FOURSTATE_FAULT)/run.log || true
+	@if grep -q "ERROR led\[0\] is x" $(FOURSTATE_FAULT)/run.log && grep -q "^fourstate: FAIL" $(FOURSTATE_FAULT)/run.log; then \
+	  echo "fourstate-fault: caught, the check fails on the planted x"; \
+	else echo "fourstate-fault: the planted x was not caught"; exit 1; fi
