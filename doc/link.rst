@@ -620,11 +620,11 @@ its target. ``make -j3 link-timing-seeds`` repeats ``link_tx`` on seeds 1 to
      - 945
      - 2
    * - ``link_tx``
-     - 214.1, 209.8, 217.7 MHz
-     - 159.4, 178.4, 169.0 MHz
-     - 922
+     - 214.8, 206.0, 216.5 MHz
+     - 160.4, 172.6, 178.3 MHz
+     - 921
      - 47
-     - 997
+     - 998
      - 2
    * - ``link_supervisor`` (synthesis only)
      - none
@@ -637,6 +637,6 @@ its target. ``make -j3 link-timing-seeds`` repeats ``link_tx`` on seeds 1 to
 The queues of ``link_tx`` instantiate DP16KD with its output register, and
 ``link-timing`` checks that the netlist holds two such blocks. The transmit
 clock's critical path runs from the status age compare through the frame
-choice into a queue's registered read enable. The engine clock's runs from a
+choice into a queue's registered read controls. The engine clock's runs from a
 queue's write pointer through ``ba_ready`` into the clock enable of the 256
 holding registers of ``ba_body``.

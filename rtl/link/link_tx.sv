@@ -637,7 +637,17 @@ module link_tx
     .dst_clk(engine_clk), .dst_rst_n(eng_rst_n), .dst_pulse(ev_retry_frames)
   );
 
-  sync_bits u_mode_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(data_mode), .out(data_mode_e));
+  // Register data mode ahead of its synchronizer. The supervisor takes the
+  // radio down when data_mode_e falls, and the state decode alone can pulse
+  // low between LEAD and FRAME, whose codes differ in every bit.
+  logic data_mode_q;
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) data_mode_q <= 1'b0;
+    else data_mode_q <= data_mode;
+  end
+
+  sync_bits u_mode_sync (.clk(engine_clk), .rst_n(eng_rst_n), .in(data_mode_q), .out(data_mode_e));
 
   // Pulse once per discarded retry entry. At most 128 entries are queued, so
   // the 8-bit counts never lap each other.
