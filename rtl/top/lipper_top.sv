@@ -145,7 +145,8 @@ module lipper_top
     logic         stat_valid;
     logic [255:0] stat_body;
     logic [CNT_PER_RADIO-1:0] window_events, trigger_events;
-    logic         framing_pending, retry_drop_pending;
+    logic         framing_pending;
+    logic [7:0]   retry_drop_extra;
 
     assign tx_clk   = (r < 2) ? tx_clk_left : tx_clk_right;
     assign tx_rst_n = (r < 2) ? tx_rst_n_left : tx_rst_n_right;
@@ -200,16 +201,17 @@ module lipper_top
     );
 
     // Merge the radio's events. Framing errors and retry drops each have two
-    // sources, so a coincident pulse is counted a cycle later.
+    // sources, so a coincident pulse is counted in a later idle cycle. Retry
+    // drops come in bursts at a link drop and keep a count of their own.
     always_ff @(posedge engine_clk or negedge engine_rst_n) begin
       if (!engine_rst_n) begin
-        framing_pending    <= 1'b0;
-        retry_drop_pending <= 1'b0;
+        framing_pending  <= 1'b0;
+        retry_drop_extra <= '0;
       end else begin
-        framing_pending    <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
-                              framing_pending && (ev_framing_err || window_events[CR_FRAMING_ERR]);
-        retry_drop_pending <= ev_retry_drop && window_events[CR_RETRY_DROP] ||
-                              retry_drop_pending && (ev_retry_drop || window_events[CR_RETRY_DROP]);
+        framing_pending  <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
+                            framing_pending && (ev_framing_err || window_events[CR_FRAMING_ERR]);
+        retry_drop_extra <= retry_drop_extra + 8'(ev_retry_drop && window_events[CR_RETRY_DROP])
+                            - 8'(retry_drop_extra != '0 && !ev_retry_drop && !window_events[CR_RETRY_DROP]);
       end
     end
 
@@ -219,7 +221,7 @@ module lipper_top
       radio_events[r][CR_FIFO_OVF]     = ev_fifo_ovf;
       radio_events[r][CR_PARTIAL_DROP] = ev_partial_drop;
       radio_events[r][CR_FRAMING_ERR]  = ev_framing_err || window_events[CR_FRAMING_ERR] || framing_pending;
-      radio_events[r][CR_RETRY_DROP]   = ev_retry_drop || window_events[CR_RETRY_DROP] || retry_drop_pending;
+      radio_events[r][CR_RETRY_DROP]   = ev_retry_drop || window_events[CR_RETRY_DROP] || retry_drop_extra != '0;
       radio_events[r][CR_LINK_DROP]    = ev_link_drop[r];
       radio_events[r][CR_BA_FRAMES]    = ev_ba_frames;
       radio_events[r][CR_RETRY_FRAMES] = ev_retry_frames;
@@ -237,7 +239,7 @@ module lipper_top
   // Link supervisor
   link_supervisor u_supervisor (
     .engine_clk, .engine_rst_n,
-    .clk_alive, .locked, .fifo_drained, .hold_n, .fifo_freeze, .fifo_clear,
+    .clk_alive, .locked, .data_mode, .fifo_drained, .hold_n, .fifo_freeze, .fifo_clear,
     .link_down, .flush_req(flush_req_link), .flush_done(flush_done & flush_req_link),
     .ev_link_drop, .clock_present, .link_up
   );
