@@ -421,10 +421,10 @@ between registers (``rtl/window/tb/window_timing.sv``) with ``synth_ecp5
      - 96.9 MHz
      - 12
    * - ``record_plan``
-     - 9,976
+     - 9,706
      - 3,508
-     - 41.4 MHz
-     - 28
+     - 43.4 MHz
+     - 25
 
 Neither meets 120 MHz. ``row_modify`` meets the 90 MHz engine clock alone,
 with little margin left for the routing to and from the block RAM in the
@@ -435,7 +435,7 @@ weaknesses).
 Known weaknesses
 ----------------
 
-* ``record_plan`` reaches 41 MHz alone, against 120 MHz. Its longest paths go
+* ``record_plan`` reaches 43 MHz alone, against 120 MHz. Its longest paths go
   from the record bits through the top-bit and range logic to the per-row
   masks and the variable place of the ``RK_ACK`` operation. The cache runs it
   after the tag compare in one cycle. Splitting it over two stages (row
