@@ -6,7 +6,6 @@ package cache_pkg;
   localparam int TAG_W       = HANDLE_W - 7;
   localparam int COUNT_W     = 4;
   localparam int MAX_COUNT   = 8;
-  localparam int MAX_SEQ_OPS = 8;
 
   typedef logic [TAG_W-1:0]   tag_t;
   typedef logic [COUNT_W-1:0] count_t;
@@ -30,9 +29,12 @@ package cache_pkg;
     return {tag, set ^ {1'b0, tag}};
   endfunction
 
+  // The tag is the upper part of the handle only
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic tag_t tag_of(input handle_t h);
     return h[HANDLE_W-1:7];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic line_valid(input line_state_e s);
     return (s == LS_CLEAN) || (s == LS_DIRTY);

@@ -19,7 +19,10 @@ module line_engine
   output logic                          demand_room,
   output logic                          protect_room,
   input  logic                          act_valid,
+  // Some outcome bits only tell the testbench what S2 decided
+  /* verilator lint_off UNUSEDSIGNAL */
   input  s2_act_t                       act,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // S6 writes into write-back entries
   input  logic                          s6_wb_row,
@@ -43,7 +46,10 @@ module line_engine
   output sdram_cmd_t                    cmd,
   input  logic                          cpl_valid,
   output logic                          cpl_ready,
+  // The entry number identifies a completion, its handle is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   input  sdram_cpl_t                    cpl,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                          wb_row_valid,
   input  logic                          wb_row_ready,

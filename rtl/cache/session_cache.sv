@@ -67,7 +67,10 @@ module session_cache
   // Pipeline registers
   // ---------------------------------------------------------------------------
   front_t   s1, s2;
+  // S6 no longer needs the read and modify fields of its operation
+  /* verilator lint_off UNUSEDSIGNAL */
   pipe_op_t s3, s4, s5, s6;
+  /* verilator lint_on UNUSEDSIGNAL */
   pipe_op_t s5_out;
   row_op_t  s3_rop, s4_rop, s5_rop;
 
@@ -507,9 +510,13 @@ module session_cache
     logic     reserve;
     logic     reserve_protect;
     logic     reserve_demand;
-    logic     r_done, r_noroom;
+    logic     r_noroom;
     logic     miss_path;
     logic     is_record;
+    loc_t     l;
+    header_t  h;
+    logic     from_wb, flush_op, gone, can_move, uses, alone, use_ovf, have;
+    logic [1:0] e;
 
     base           = '0;
     base.valid     = 1'b1;
@@ -543,9 +550,19 @@ module session_cache
     reserve_protect = 1'b0;
     reserve_demand  = 1'b0;
     miss_path = 1'b0;
-    r_done    = 1'b0;
     r_noroom  = 1'b0;
     is_record = s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR;
+    l         = '0;
+    h         = s2.req.open_header;
+    from_wb   = 1'b0;
+    flush_op  = 1'b0;
+    gone      = 1'b0;
+    can_move  = 1'b0;
+    uses      = 1'b0;
+    alone     = 1'b0;
+    use_ovf   = 1'b0;
+    have      = 1'b0;
+    e         = '0;
 
     d_act.fill_handle = s2.handle;
     d_act.push_handle = s2.handle;
@@ -601,7 +618,6 @@ module session_cache
             end else if (wb_credits < 5'(plan_count) + 5'd1) begin
               s2_stall = 1'b1;
             end else begin
-              loc_t l;
               l = '{kind: LOC_WB, index: {2'b00, s2_wb_index}};
               d_mode        = SEQ_MERGE;
               d_count       = {1'b0, plan_count} + 4'd1;
@@ -658,7 +674,6 @@ module session_cache
               // The fourth protected way moves to the overflow store
               if (!s2_ovf_free_any) r_noroom = 1'b1;
               else begin
-                loc_t l;
                 l = '{kind: LOC_OVF, index: s2_ovf_free_index};
                 d_mode        = SEQ_ROWS;
                 d_count       = 4'd8;
@@ -716,7 +731,6 @@ module session_cache
         end
 
         OP_OPEN: begin
-          header_t h;
           h         = s2.req.open_header;
           h.open    = 1'b1;
           h.bad     = 1'b0;
@@ -725,7 +739,6 @@ module session_cache
             d_end.status = RS_KEY;
           end else if (s2_present || (!s2_has_loc && !s2_wb_any && s2_victim_ok
                                       && (s2_empty != '0 || s2_dir.way[s2_victim].state == LS_CLEAN))) begin
-            loc_t l;
             l = s2_present ? s2_loc : '{kind: LOC_WAY, index: {2'b00, s2_victim}};
             d_mode  = SEQ_ROWS;
             d_count = 4'd8;
@@ -794,8 +807,6 @@ module session_cache
 
       unique case (s2.ireq.kind)
         IK_INSTALL: begin
-          loc_t l;
-          logic from_wb;
           l = fill_view[s2.ireq.request[1:0]].loc;
           from_wb = s2.ireq.keep;
           d_mode  = SEQ_ROWS;
@@ -837,7 +848,6 @@ module session_cache
         end
 
         IK_WB_DONE: begin
-          logic [1:0] e;
           e = s2.ireq.entry;
           d_act.wb_entry = e;
           if (wb_view[e].pinned) begin
@@ -895,9 +905,6 @@ module session_cache
         end
 
         IK_EVICT: begin
-          logic flush_op;
-          logic gone;
-          logic can_move;
           flush_op = s2.requester == 4'(REQ_FLUSH);
           gone = !line_valid(s2_t_state) || s2_t_handle != s2.handle
                  || (!s2.ireq.keep && s2_t_count != '0) || (s2.ireq.keep && s2_t_state == LS_CLEAN);
@@ -916,7 +923,6 @@ module session_cache
             end
             d_events[CG_EVICTIONS] = 1'b1;
           end else if (can_move) begin
-            loc_t l;
             l = '{kind: LOC_WB, index: {2'b00, s2_wb_free_index}};
             d_mode  = SEQ_EVICT;
             d_count = 4'd8;
@@ -961,7 +967,6 @@ module session_cache
         end
 
         IK_FLUSH: begin
-          logic uses, alone;
           // A visit writes no row and holds no lock, so it leaves no
           // operation behind
           d_mid.valid = 1'b0;
@@ -1000,9 +1005,6 @@ module session_cache
     // fourth protected way, else an invalid way, else a clean victim. A dirty
     // victim is evicted first and the request tries again.
     if (reserve) begin
-      logic use_ovf;
-      logic have;
-      loc_t l;
       use_ovf = reserve_protect && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS);
       have    = 1'b0;
       l       = '0;
@@ -1033,7 +1035,6 @@ module session_cache
           touch_way = s2_victim;
         end
       end
-      r_done = have;
 
       if (have) begin
         d_act.fill_alloc   = 1'b1;
@@ -1250,6 +1251,9 @@ module session_cache
   row_t     s5_resp_row;
   logic [63:0] s5_retry, s5_drop;
 
+  header_t s5_row0_header;
+  assign s5_row0_header = s5.prev_header ? last_header_q : s5.header;
+
   always_comb begin
     s5_out      = s5;
     s5_row_out  = s5_row_in;
@@ -1266,10 +1270,8 @@ module session_cache
         s5_drop       = rm_drop;
       end
       MOD_ROW0: begin
-        header_t h;
-        h = s5.prev_header ? last_header_q : s5.header;
-        s5_row_out    = row0_merge(s5_row_in, h, s5.handle);
-        s5_out.header = h;
+        s5_row_out    = row0_merge(s5_row_in, s5_row0_header, s5.handle);
+        s5_out.header = s5_row0_header;
         if (s5.prev_header) begin
           s5_retry = last_retry_q;
           s5_drop  = last_drop_q;
