@@ -57,6 +57,8 @@ cache-test-fault: $(CACHE_FAULT)/obj/tb
 	 else echo "cache-test-fault: the planted fault was not caught, 0 passed, 1 failed"; exit 1; fi
 
 cache-lint:
-	@echo "cache-lint: verilator session_cache"
-	verilator --lint-only -Wall --top-module session_cache rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv \
-	  $(CACHE_RTL) rtl/window/record_plan.sv rtl/window/row_modify.sv
+	@mkdir -p $(CACHE_BUILD)
+	@echo "cache-lint: verilator -Wall session_cache"
+	verilator --lint-only -Wall --top-module session_cache rtl/cache/cache_lint.vlt \
+	  rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv $(CACHE_RTL) rtl/window/record_plan.sv rtl/window/row_modify.sv
+	@echo "cache-lint: clean"

@@ -122,6 +122,17 @@ module line_engine
   assign wb_row_data  = wbq_head.data;
   assign wbq_pop      = wb_row_valid && wb_row_ready;
 
+  // Rows of each entry not yet in the line buffer
+  logic [WB_ENTRIES-1:0][4:0] wb_pending_next;
+  always_comb begin
+    for (int e = 0; e < WB_ENTRIES; e++) begin
+      wb_pending_next[e] = wb_pending[e];
+      if (act_valid && act.wb_rows && act.wb_rows_entry == 2'(e))
+        wb_pending_next[e] = wb_pending_next[e] + 5'(act.wb_rows_count);
+      if (wbq_pop && wbq_head.entry == 2'(e)) wb_pending_next[e] = wb_pending_next[e] - 1'b1;
+    end
+  end
+
   // Credits count places not yet promised to an operation past S2
   logic [4:0] credits;
   assign wb_credits = credits;
@@ -217,6 +228,21 @@ module line_engine
 
   assign demand_room  = demq_used <= ($clog2(DEMQ_DEPTH)+1)'(DEMQ_DEPTH - ROOM);
   assign protect_room = proq_used <= ($clog2(PROQ_DEPTH)+1)'(PROQ_DEPTH - ROOM);
+
+  // Places count from the push until the request is resolved, so that a
+  // request taken out for an attempt keeps its place
+  logic [$clog2(DEMQ_DEPTH):0] demq_used_next;
+  logic [$clog2(PROQ_DEPTH):0] proq_used_next;
+  always_comb begin
+    demq_used_next = demq_used;
+    proq_used_next = proq_used;
+    if (act_valid && act.push_demand && !act.alloc_retry)  demq_used_next = demq_used_next + 1'b1;
+    if (act_valid && act.push_protect && !act.alloc_retry) proq_used_next = proq_used_next + 1'b1;
+    if (act_valid && act.alloc_done) begin
+      if (act.fill_demand) demq_used_next = demq_used_next - 1'b1;
+      else                 proq_used_next = proq_used_next - 1'b1;
+    end
+  end
 
   logic demq_has, proq_has;
   assign demq_has = demq_wr != demq_rd;
@@ -466,14 +492,7 @@ module line_engine
     end else begin
       flush_done <= '0;
 
-      // Rows reach the line buffer
-      for (int e = 0; e < WB_ENTRIES; e++) begin
-        logic [4:0] p;
-        p = wb_pending[e];
-        if (act_valid && act.wb_rows && act.wb_rows_entry == 2'(e)) p = p + 5'(act.wb_rows_count);
-        if (wbq_pop && wbq_head.entry == 2'(e)) p = p - 1'b1;
-        wb_pending[e] <= p;
-      end
+      wb_pending <= wb_pending_next;
 
       // Headers of write-back entries follow their merges
       if (s6_wb_header) wb_header[s6_wb_entry] <= s6_header;
@@ -564,10 +583,6 @@ module line_engine
 
       // Waiting requests
       begin
-        logic [$clog2(DEMQ_DEPTH):0] du;
-        logic [$clog2(PROQ_DEPTH):0] pu;
-        du = demq_used;
-        pu = proq_used;
         if (op_grant[1] && op_req[1].kind == IK_ALLOC) begin
           if (op_req[1].demand) demq_rd <= demq_rd + 1'b1;
           else                  proq_rd <= proq_rd + 1'b1;
@@ -575,20 +590,14 @@ module line_engine
         if (act_valid && act.push_demand) begin
           demq[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: '0, tag: '0};
           demq_wr <= demq_wr + 1'b1;
-          if (!act.alloc_retry) du = du + 1'b1;
         end
         if (act_valid && act.push_protect) begin
           proq[proq_wr[$clog2(PROQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: act.push_requester,
                                                      tag: act.push_tag};
           proq_wr <= proq_wr + 1'b1;
-          if (!act.alloc_retry) pu = pu + 1'b1;
         end
-        if (act_valid && act.alloc_done) begin
-          if (act.fill_demand) du = du - 1'b1;
-          else                 pu = pu - 1'b1;
-        end
-        demq_used <= du;
-        proq_used <= pu;
+        demq_used <= demq_used_next;
+        proq_used <= proq_used_next;
       end
 
       if (act_valid && (act.alloc_retry || act.evict_retry)) alloc_backoff <= 5'd16;

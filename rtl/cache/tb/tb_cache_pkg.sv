@@ -31,7 +31,7 @@ package tb_cache_pkg;
     p.status = RS_DONE;
     if (req.kind == OP_BA_READ) begin
       n = 1 + int'(req.len_code) % 5;
-      for (int k = 0; k < n; k++) begin
+      for (int k = 0; k < MAX_ROW_OPS; k++) if (k < n) begin
         p.ops[k].kind  = RK_READ;
         p.ops[k].row   = 3'(1 + (int'(h.win_start[2:0]) + k) % 7);
         p.ops[k].first = (k == 0);
@@ -39,7 +39,7 @@ package tb_cache_pkg;
       end
     end else begin
       n = 1 + int'(req.bitmap_a[1:0]);
-      for (int k = 0; k < n; k++) begin
+      for (int k = 0; k < MAX_ROW_OPS; k++) if (k < n) begin
         p.ops[k].kind   = (req.kind == OP_ORIGINATOR) ? RK_COUNT : RK_RECIPIENT;
         p.ops[k].row    = 3'(1 + (int'(req.bitmap_a[4:2]) + k) % 7);
         p.ops[k].first  = (k == 0);
