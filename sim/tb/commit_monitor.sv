@@ -2,10 +2,10 @@
 
 `timescale 1ns / 1fs
 
-// The response bus of stage S6 is reached by hierarchical reference, so this
-// is the one file to change when the cache hierarchy changes. TB_CACHE is the
-// instance path of session_cache below lipper_top. The loopback stand-in has
-// no cache, and the monitor is then empty.
+// The response bus of stage S6 and the counter events are reached by
+// hierarchical reference, so this is the file to change when the hierarchy
+// changes. TB_CACHE is the instance path of session_cache below lipper_top.
+// The loopback stand-in has neither, and the monitor is then empty.
 `ifdef TB_WITH_DUT
 `define TB_CACHE u_cache
 `endif
@@ -23,6 +23,12 @@ module commit_monitor;
                 int'(tb_top.dut.`TB_CACHE.resp.base_sn),
                 longint'(tb_top.dut.`TB_CACHE.resp.retry_mask),
                 longint'(tb_top.dut.`TB_CACHE.resp.drop_mask));
+  end
+
+  // Count the engine's counter events, one-cycle pulses per CR_* and CG_* index
+  always @(posedge tb_top.dut.engine_clk) begin
+    if (|tb_top.dut.events)
+      tb_events($realtime, longint'(tb_top.dut.events[63:0]), int'(tb_top.dut.events[79:64]));
   end
 `endif
 

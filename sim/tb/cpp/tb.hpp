@@ -226,6 +226,7 @@ class Sdram {
   uint64_t busy_cycles = 0, read_transfers = 0, write_transfers = 0;
   double init_wait_ns = 100000;
   double max_ref_gap_ns = 0;
+  double last_access_ns = 0;         // last ACTIVE, READ or WRITE
 
   Sdram();
   // One rising clock edge at the pins, gives the data to drive before the next
@@ -344,6 +345,9 @@ struct Testbench {
   bool finished = false, draining = false;
   double end_ns = 0, first_traffic_us = 0;
   int rst_n = 0;
+  std::array<uint64_t, lipper::kNumCounters> events{};   // engine counter pulses
+  std::array<int, 4> flushed{{-1, -1, -1, -1}};          // end flush: 1 done, 0 timed out
+  double flush_end_ns = 0;
 };
 
 extern Testbench *g_tb;

@@ -170,6 +170,79 @@ bool measured(const Expect &e, double &v) {
   return true;
 }
 
+// Counter events of the engine against the model and the agents. Radios
+// whose link dropped, retrained or was reset keep only the record counts exact.
+void compare_events(Testbench &b) {
+  auto &ev = b.events;
+  auto &st = b.score->st;
+  auto &mc = b.model.counters;
+  int bad = 0, checked = 0;
+  auto check = [&](const char *what, int index, uint64_t want) {
+    checked++;
+    if (ev[size_t(index)] == want) return;
+    bad++;
+    fail_check("counter event %s (index %d): %llu pulses, expected %llu", what, index,
+               (unsigned long long)ev[size_t(index)], (unsigned long long)want);
+  };
+  for (int r = 0; r < 4; r++) {
+    int base = lipper::kCountersPerRadio * r;
+    RadioLink &l = b.link[size_t(r)];
+    info("radio %d counter events: records %llu, CRC %llu, overflow %llu, partial %llu, late BA %llu, "
+         "abort time %llu, abort superseded %llu, link drop %llu, retry drop %llu, key %llu, stale %llu, "
+         "closed %llu, BA frames %llu, retry frames %llu, triggers %llu, framing %llu",
+         r, (unsigned long long)ev[size_t(base + 0)], (unsigned long long)ev[size_t(base + 1)],
+         (unsigned long long)ev[size_t(base + 2)], (unsigned long long)ev[size_t(base + 3)],
+         (unsigned long long)ev[size_t(base + 4)], (unsigned long long)ev[size_t(base + 5)],
+         (unsigned long long)ev[size_t(base + 6)], (unsigned long long)ev[size_t(base + 7)],
+         (unsigned long long)ev[size_t(base + 8)], (unsigned long long)ev[size_t(base + 9)],
+         (unsigned long long)ev[size_t(base + 10)], (unsigned long long)ev[size_t(base + 11)],
+         (unsigned long long)ev[size_t(base + 12)], (unsigned long long)ev[size_t(base + 13)],
+         (unsigned long long)ev[size_t(base + 14)], (unsigned long long)ev[size_t(base + 15)]);
+    check("CR_RECORDS", base + lipper::CR_RECORDS, mc[size_t(base + lipper::CR_RECORDS)]);
+    check("CR_KEY_MISMATCH", base + lipper::CR_KEY_MISMATCH, mc[size_t(base + lipper::CR_KEY_MISMATCH)]);
+    check("CR_STALE", base + lipper::CR_STALE, mc[size_t(base + lipper::CR_STALE)]);
+    check("CR_CLOSED", base + lipper::CR_CLOSED, mc[size_t(base + lipper::CR_CLOSED)]);
+    check("CR_FIFO_OVF", base + lipper::CR_FIFO_OVF, 0);
+    if (!b.cfg.allowed("retry_drop")) check("CR_RETRY_DROP", base + lipper::CR_RETRY_DROP, 0);
+    if (st.disturbed[size_t(r)]) continue;
+    check("CR_CRC_ERR", base + lipper::CR_CRC_ERR, l.crc_errors_sent);
+    check("CR_PARTIAL_DROP", base + lipper::CR_PARTIAL_DROP, 0);
+    check("CR_LINK_DROP", base + lipper::CR_LINK_DROP, 0);
+    check("CR_FRAMING_ERR", base + lipper::CR_FRAMING_ERR, 0);
+    check("CR_BA_FRAMES", base + lipper::CR_BA_FRAMES, l.rx_ba_frames);
+    check("CR_RETRY_FRAMES", base + lipper::CR_RETRY_FRAMES, l.rx_retry_frames);
+    check("CR_TRIGGERS", base + lipper::CR_TRIGGERS, st.triggers_sent[size_t(r)]);
+    // Every BA late at the pins must be counted, and one counted may still be in time
+    checked++;
+    if (ev[size_t(base + lipper::CR_LATE_BA)] < st.late_radio[size_t(r)]) {
+      bad++;
+      fail_check("counter event CR_LATE_BA of radio %d: %llu, but %llu BAs were late at the pins", r,
+                 (unsigned long long)ev[size_t(base + lipper::CR_LATE_BA)],
+                 (unsigned long long)st.late_radio[size_t(r)]);
+    }
+    checked++;
+    uint64_t aborts = ev[size_t(base + lipper::CR_ABORT_TIME)] + ev[size_t(base + lipper::CR_ABORT_SUPER)];
+    if (aborts != st.aborted_radio[size_t(r)]) {
+      bad++;
+      fail_check("counter events CR_ABORT_TIME and CR_ABORT_SUPER of radio %d: %llu, expected %llu", r,
+                 (unsigned long long)aborts, (unsigned long long)st.aborted_radio[size_t(r)]);
+    }
+  }
+  info("shared counter events: hits %llu, misses %llu, evictions %llu, merges %llu, rewrites %llu, "
+       "unprotected %llu, overflow installs %llu, demand fills %llu, prefetches %llu, ECC corrected %llu, "
+       "uncorrectable %llu, session commands %llu, pipeline slots %llu",
+       (unsigned long long)ev[lipper::CG_HITS], (unsigned long long)ev[lipper::CG_MISSES],
+       (unsigned long long)ev[lipper::CG_EVICTIONS], (unsigned long long)ev[lipper::CG_MERGES],
+       (unsigned long long)ev[lipper::CG_REWRITES], (unsigned long long)ev[lipper::CG_UNPROTECTED],
+       (unsigned long long)ev[lipper::CG_OVF_INSTALLS], (unsigned long long)ev[lipper::CG_DEMAND_FILLS],
+       (unsigned long long)ev[lipper::CG_PREFETCHES], (unsigned long long)ev[lipper::CG_ECC_CORR],
+       (unsigned long long)ev[lipper::CG_ECC_UNCORR], (unsigned long long)ev[lipper::CG_SESSION_CMDS],
+       (unsigned long long)ev[lipper::CG_PIPE_SLOTS]);
+  check("CG_ECC_CORR", lipper::CG_ECC_CORR, 0);
+  check("CG_ECC_UNCORR", lipper::CG_ECC_UNCORR, 0);
+  if (!bad) pass_check("%d counter event totals equal the model and the agents", checked);
+}
+
 }  // namespace
 
 extern "C" {
@@ -206,6 +279,7 @@ double tb_param(const char *name) {
   if (!strcmp(name, "reset_us")) return c.reset_us;
   if (!strcmp(name, "selftest")) return c.selftest;
   if (!strcmp(name, "sdram_init_us")) return c.sdram_init_us;
+  if (!strcmp(name, "end_flush")) return !c.selftest && !c.standin_case;
   return 0;
 }
 
@@ -247,6 +321,26 @@ void tb_commit(double now, int requester, int status, int handle, int win_start,
   if (!g_bench.cfg.commit_monitor) return;
   g_bench.score->commit(requester, status, handle, win_start, high_sn, base_sn,
                         uint64_t(retry_mask), uint64_t(drop_mask), now);
+}
+
+void tb_events(double now, long long low, int high) {
+  (void)now;
+  for (int i = 0; i < 64; i++)
+    if ((uint64_t(low) >> i) & 1) g_bench.events[size_t(i)]++;
+  for (int i = 64; i < lipper::kNumCounters; i++)
+    if ((high >> (i - 64)) & 1) g_bench.events[size_t(i)]++;
+}
+
+void tb_flushed(int radio, double now, int done) {
+  g_now = now;
+  g_bench.flushed[size_t(radio & 3)] = done != 0;
+  g_bench.flush_end_ns = now;
+  info("end flush of radio %d %s", radio, done ? "done" : "not finished after 1 ms");
+}
+
+double tb_sdram_quiet(double now) {
+  g_now = now;
+  return now - g_bench.sdram.last_access_ns;
 }
 
 int tb_tick(double now, int *rst_n) {
@@ -337,8 +431,15 @@ int tb_finish() {
   } else if (standin) {
     info("table and counters not compared: the behavioural stand-in keeps neither");
   } else {
-    fail_check("counters and table at the end not compared: needs the register map's counter "
-               "addresses and flush command");
+    bool flushed = true;
+    for (int r = 0; r < 4; r++) flushed &= b.flushed[size_t(r)] == 1;
+    if (!flushed) fail_check("table at the end not compared: the flush of every radio did not finish");
+    else if (g_now - b.sdram.last_access_ns < 5000)
+      fail_check("table at the end not compared: the SDRAM was still busy %.1f us after the flush",
+                 (g_now - b.flush_end_ns) / 1000);
+    else
+      s.compare_table("after the flush of every radio");
+    compare_events(b);
   }
   if (standin && !b.cfg.standin_case)
     fail_check("this run used the stand-in instead of lipper_top, so it tests no design");

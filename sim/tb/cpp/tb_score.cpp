@@ -53,6 +53,7 @@ void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, doubl
         x->closing_corrupt = true;
         x->aborted_expected = true;
         st.aborted_expected++;
+        st.aborted_radio[radio]++;
         info("radio %d: closing record of exchange %d sent corrupted", radio, x->id);
       }
     }
@@ -75,6 +76,7 @@ void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, doubl
     }
     exch.push_back(x);
     st.exchanges++;
+    st.triggers_sent[radio]++;
     return;
   }
 
@@ -188,6 +190,7 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
 
 void Scoreboard::link_dropped(int radio, double now) {
   (void)now;
+  st.disturbed[radio] = true;
   for (auto &x : exch) {
     if (x.radio != radio || x.answered || x.aborted_expected || x.ambiguous) continue;
     if (x.closing_sent) {
@@ -295,8 +298,10 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
         if (!x->ambiguous) error("radio %d: BA for exchange %d before its closing record", radio, id);
       } else {
         st.worst_latency = std::max(st.worst_latency, lat);
+        info("radio %d: BA of exchange %d starts %.1f ns after the closing record", radio, id, lat);
         if (lat > kBaDeadlineNs) {
           st.late_ba++;
+          st.late_radio[radio]++;
           if (!tb_.cfg.allowed("late_ba"))
             error("radio %d: BA of exchange %d starts %.1f ns after the closing record", radio, id, lat);
         }

@@ -32,6 +32,8 @@ struct Stats {
   uint64_t loop_frames = 0, loop_mismatch = 0, loop_lost = 0;
   uint64_t host_ok = 0, host_bad = 0;
   std::array<uint64_t, 4> link_left_data{};
+  std::array<uint64_t, 4> triggers_sent{}, aborted_radio{}, late_radio{};
+  std::array<bool, 4> disturbed{};   // dropped, retrained or reset: link counts not exact
   std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
 };
 

@@ -109,6 +109,7 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
   if (cmd != NOP && c - t_mrs < kTmrd) violation("command %d within tMRD of MODE REGISTER SET", cmd);
   if (cmd != NOP && c - t_ref < kTrfc) violation("command %d within tRFC of AUTO REFRESH", cmd);
   Bank &bk = bank_[ba & 3];
+  if (cmd == ACT || cmd == RD || cmd == WR) last_access_ns = now;
   switch (cmd) {
     case ACT:
       activates++;
