@@ -123,3 +123,229 @@ fourstate-fault: $(FOURSTATE_FAULT)/fourstate.vvp
 	@if grep -q "ERROR led\[0\] is x" $(FOURSTATE_FAULT)/run.log && grep -q "^fourstate: FAIL" $(FOURSTATE_FAULT)/run.log; then \
 	  echo "fourstate-fault: caught, the check fails on the planted x"; \
 	else echo "fourstate-fault: the planted x was not caught"; exit 1; fi
+
+# Netlist smoke test ----------------------------------------------------------
+
+NETLIST_DIR     := $(RELEASE_DIR)/netlist
+NETLIST_JSON    := $(BUILD)/synth/$(TOP).json
+NETLIST_CASE    := tests/cases/netlist/netlist_smoke.case
+NETLIST_TIMEOUT ?= 7200
+
+# Yosys's fabric cell models come from the installed library at run time.
+# NO_INCLUDES keeps out its I/O register and pad wrappers, which sim/models
+# has too. The block RAM model of sim/netlist replaces the one of sim/models,
+# which covers only the modes the RTL instantiates.
+NETLIST_FABRIC   = $(addprefix $(shell yosys-config --datdir)/ecp5/,common_sim.vh ccu2c_sim.vh)
+NETLIST_MODELS  := sim/netlist/DP16KD.sv $(filter-out sim/models/DP16KD.sv,$(wildcard sim/models/*.sv))
+
+.PHONY: netlist-smoke netlist-build
+
+# Write the mapped design of flow/synth.tcl as Verilog
+$(NETLIST_DIR)/$(TOP).v: $(NETLIST_JSON) sim/netlist/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "netlist-smoke: write_verilog of $(NETLIST_JSON)"
+	IN=$< OUT=$@ yosys -q -l $(NETLIST_DIR)/write.log -c sim/netlist/write_netlist.tcl
+
+# Build the testbench of mk/tb.mk around the netlist. TB_WITH_DUT stays
+# undefined, so the commit monitor, which needs the cache hierarchy, is empty.
+$(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/$(TOP).v $(NETLIST_MODELS) $(TB_SOURCES)
+	@mkdir -p $(NETLIST_DIR)/obj
+	@echo "netlist-smoke: verilator, DUT from the netlist"
+	verilator --binary --timing -O1 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
+	  --timescale 1ns/1fs --Mdir $(NETLIST_DIR)/obj -o Vtb_top \
+	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
+	  $(NETLIST_DIR)/$(TOP).v $(NETLIST_FABRIC) $(NETLIST_MODELS) $(TB_SV) $(abspath $(TB_CPP)) \
+	  > $(NETLIST_DIR)/verilator.log 2>&1 || (tail -40 $(NETLIST_DIR)/verilator.log; exit 1)
+
+netlist-build: $(NETLIST_DIR)/obj/Vtb_top
+
+# Run the case on the netlist and on the RTL. The netlist's own verdict
+# decides; the checks whose outcome differs from the RTL are listed.
+netlist-smoke: $(NETLIST_DIR)/obj/Vtb_top
+	@$(MAKE) --no-print-directory tb-build
+	@echo "netlist-smoke: $(NETLIST_CASE) on the RTL"
+	@timeout $(NETLIST_TIMEOUT) $(TB_SIM) +case=$(NETLIST_CASE) > $(NETLIST_DIR)/rtl.log 2>&1 || true
+	@echo "netlist-smoke: $(NETLIST_CASE) on the netlist"
+	@timeout $(NETLIST_TIMEOUT) $(NETLIST_DIR)/obj/Vtb_top +case=$(NETLIST_CASE) +link_sample_delay=0.83 \
+	  > $(NETLIST_DIR)/netlist.log 2>&1; echo "netlist-smoke: exit $$?"
+	@for run in rtl netlist; do \
+	  grep -E "^\[ *[0-9.]+ us\] (PASS|FAIL|ERROR)" $(NETLIST_DIR)/$$run.log | sed 's/^\[[^]]*\] //' | sort -u > $(NETLIST_DIR)/$$run.checks; \
+	done
+	@grep -E "^\[.*(FAIL|ERROR)" $(NETLIST_DIR)/netlist.log | head -20 || true
+	@echo "netlist-smoke: outcomes only on the netlist:"; comm -13 $(NETLIST_DIR)/rtl.checks $(NETLIST_DIR)/netlist.checks | sed 's/^/  /'
+	@echo "netlist-smoke: outcomes only on the RTL:"; comm -23 $(NETLIST_DIR)/rtl.checks $(NETLIST_DIR)/netlist.checks | sed 's/^/  /'
+	@rtl=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(NETLIST_DIR)/rtl.log | tail -n 1); \
+	 net=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(NETLIST_DIR)/netlist.log | tail -n 1); \
+	 echo "netlist-smoke: netlist $${net:-no closing line}, RTL $${rtl:-no closing line}"; \
+	 case "$$net" in *" 0 failed") ;; *) exit 1;; esac; \
+	 case "$$net" in "0 passed"*) exit 1;; esac
+
+# Bitstream -----------------------------------------------------------------
+
+BITSTREAM_DIR    := $(RELEASE_DIR)/bitstream
+BITSTREAM_CONFIG := $(BUILD)/pnr/seed$(SEED)/lipper.config
+
+.PHONY: bitstream bitstream-test
+
+# Pack the routed configuration of the committed seed, left by make pnr or
+# make pnr-seeds. ecppack takes a configuration cut at a line boundary, so
+# the nextpnr log must show a normal end.
+BITSTREAM_LOG := $(dir $(BITSTREAM_CONFIG))nextpnr.log
+
+bitstream:
+	@mkdir -p $(BITSTREAM_DIR)
+	@test -s $(BITSTREAM_CONFIG) || { echo "bitstream: no routed configuration $(BITSTREAM_CONFIG), run make pnr first"; exit 1; }
+	@grep -q "Program finished normally" $(BITSTREAM_LOG) 2>/dev/null \
+	  || { echo "bitstream: $(BITSTREAM_LOG) does not end normally, the configuration may be incomplete"; exit 1; }
+	@grep -q "^result: met" $(dir $(BITSTREAM_CONFIG))summary.txt 2>/dev/null \
+	  || echo "bitstream: note, seed $(SEED) has no 'result: met' in its summary"
+	ecppack --compress --input $(BITSTREAM_CONFIG) --bit $(BITSTREAM_DIR)/$(TOP).bit > $(BITSTREAM_DIR)/ecppack.log 2>&1 \
+	  || { tail -5 $(BITSTREAM_DIR)/ecppack.log; exit 1; }
+	@echo "bitstream: $(BITSTREAM_DIR)/$(TOP).bit, $$(stat -c %s $(BITSTREAM_DIR)/$(TOP).bit) bytes from seed $(SEED)"
+
+# ecppack on an empty configuration and on one with an unknown entry must fail
+bitstream-test:
+	@mkdir -p $(BITSTREAM_DIR)/test
+	@: > $(BITSTREAM_DIR)/test/empty.config
+	@printf '.device LFE5U-85F\n\n.tile R2C2:PLC2\nunknown_entry 1\n' > $(BITSTREAM_DIR)/test/garbled.config
+	@status=0; for bad in empty garbled; do \
+	  if ecppack --input $(BITSTREAM_DIR)/test/$$bad.config --bit $(BITSTREAM_DIR)/test/$$bad.bit \
+	    > $(BITSTREAM_DIR)/test/$$bad.log 2>&1; then \
+	    echo "bitstream-test: ecppack took the $$bad configuration"; status=1; \
+	  else echo "bitstream-test: ecppack refused the $$bad configuration: $$(grep -v '^ *$$' $(BITSTREAM_DIR)/test/$$bad.log | tail -n 1)"; fi; \
+	done; exit $$status
+
+# Self-tests of the release checks
+.PHONY: release-checks-test
+release-checks-test: coverage-test fourstate-fault bitstream-test
+
+# Release run ---------------------------------------------------------------
+
+RELEASE_REV   ?= HEAD
+RELEASE_SKIP  ?=
+RELEASE_ITEMS := lint synth pins tb-short tb-full coverage netlist-smoke fourstate checks-test pnr-seeds bitstream
+RELEASE_RUN   := $(RELEASE_DIR)/run
+RELEASE_ITEM_DIR := $(RELEASE_DIR)/items
+
+.PHONY: release release-summary $(addprefix release-,$(RELEASE_ITEMS))
+
+# Export the revision into a fresh folder and run every item there with a
+# fresh build folder, so neither uncommitted edits nor old results count.
+# Every item runs even when an earlier one missed.
+release:
+	@rm -rf $(RELEASE_RUN)
+	@mkdir -p $(RELEASE_RUN)/src $(RELEASE_RUN)/build
+	@git archive $(RELEASE_REV) | tar -x -C $(RELEASE_RUN)/src
+	@{ echo "revision $$(git rev-parse --short $(RELEASE_REV)) ($(RELEASE_REV)), exported with git archive"; \
+	   changed=$$(git status --porcelain --untracked-files=no | wc -l); \
+	   if [ $$changed -ne 0 ]; then echo "the working tree has $$changed changed files, which are not part of this release"; fi; \
+	   echo "started $$(date -u '+%Y-%m-%d %H:%M') UTC"; } > $(RELEASE_RUN)/build/source.txt
+	@cat $(RELEASE_RUN)/build/source.txt
+	@for item in $(RELEASE_ITEMS); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_RUN)/src BUILD=$(abspath $(RELEASE_RUN)/build) \
+	    RELEASE_SKIP="$(RELEASE_SKIP)" release-$$item || true; \
+	done
+	@$(MAKE) --no-print-directory -C $(RELEASE_RUN)/src BUILD=$(abspath $(RELEASE_RUN)/build) release-summary \
+	  | tee $(RELEASE_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+release: SHELL := /bin/bash
+
+# Run one item: its target, its log, its verdict and the lines that carry
+# its figure. $(1) item, $(2) targets, $(3) pattern of the figure lines
+define release_item
+release-$(1):
+	@mkdir -p $(RELEASE_ITEM_DIR)
+	@if echo " $(RELEASE_SKIP) " | grep -q " $(1) "; then \
+	  echo "release: $(1) not run, left out with RELEASE_SKIP"; \
+	  printf 'not run\n\nleft out with RELEASE_SKIP\n' > $(RELEASE_ITEM_DIR)/$(1).result; exit 0; \
+	fi; \
+	echo "release: $(1) started $$$$(date -u +%H:%M:%S)"; \
+	start=$$$$(date +%s); \
+	$(MAKE) -k --no-print-directory $(2) > $(RELEASE_ITEM_DIR)/$(1).log 2>&1; status=$$$$?; \
+	minutes=$$$$(( ($$$$(date +%s) - start + 30) / 60 )); \
+	if [ $$$$status -eq 0 ]; then verdict=met; else verdict=missed; fi; \
+	figure=$$$$(grep -h -E '$(3)' $(RELEASE_ITEM_DIR)/$(1).log $(4) 2>/dev/null | sed 's/^ *//'); \
+	{ echo "$$$$verdict"; echo "$$$$minutes min, exit $$$$status, log $(RELEASE_ITEM_DIR)/$(1).log"; \
+	  echo "$$$${figure:-no figure in the log}"; } > $(RELEASE_ITEM_DIR)/$(1).result; \
+	echo "release: $(1) $$$$verdict after $$$$minutes min"
+endef
+
+$(eval $(call release_item,lint,lint,^lint: [0-9]+ findings|^ERROR))
+$(eval $(call release_item,synth,synth,^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD)$$$$|ERROR))
+$(eval $(call release_item,pins,pins,^check_pins: (PASS|FAIL)|^check_pins:.*netlist))
+$(eval $(call release_item,tb-short,tb-short,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|^failed: ))
+$(eval $(call release_item,tb-full,tb-full,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|record rate:|line (reads|writes)|expect ,$(BUILD)/tb/logs/full_*.log))
+$(eval $(call release_item,coverage,coverage,^total |^coverage: [0-9.]+ %|no figure|no coverage data))
+$(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|error:))
+$(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|ERROR|unknown [0-9]+ times))
+$(eval $(call release_item,checks-test,release-checks-test,^(coverage-test|fourstate-fault|bitstream-test): ))
+$(eval $(call release_item,pnr-seeds,pnr-seeds,^seeds meeting every clock|^== seed|^result: ))
+$(eval $(call release_item,bitstream,bitstream,^bitstream: ))
+
+# nextpnr runs of pnr-seeds write beside their folders, which must exist
+release-pnr-seeds: pnr-seeds-folder
+.PHONY: pnr-seeds-folder
+pnr-seeds-folder:
+	@mkdir -p $(BUILD)/pnr
+
+# Print every item with its verdict and figure, fail unless all are met
+release-summary:
+	@cat $(BUILD)/source.txt 2>/dev/null || true
+	@echo "finished $$(date -u '+%Y-%m-%d %H:%M') UTC"
+	@echo
+	@met=0; missed=0; notrun=0; \
+	for item in $(RELEASE_ITEMS); do \
+	  result=$(RELEASE_ITEM_DIR)/$$item.result; \
+	  if [ -s $$result ]; then verdict=$$(head -n 1 $$result); else verdict="not run"; fi; \
+	  case "$$verdict" in met) met=$$((met + 1));; missed) missed=$$((missed + 1));; *) verdict="not run"; notrun=$$((notrun + 1));; esac; \
+	  printf '%-14s %-8s %s\n' "$$item" "$$verdict" "$$(tail -n 1 $$result 2>/dev/null)"; \
+	  if [ -s $$result ]; then tail -n +3 $$result | head -n -1; sed -n 2p $$result | grep .; fi | sed 's/^/                        /'; \
+	done; \
+	echo; \
+	echo "release: $$met met, $$missed missed, $$notrun not run"; \
+	test $$missed -eq 0 && test $$notrun -eq 0
+
+# Block RAM model test: the design's four block RAM modes, synthesized, must
+# give the same read trace as the RTL with the RAM model of sim/models. A
+# copy of the netlist model with the halves of the 36-bit read word swapped
+# must not.
+NETLIST_TEST     := $(NETLIST_DIR)/model-test
+NETLIST_TEST_RTL := rtl/cache/cache_sdp_ram.sv rtl/sdram/sdram_line_ram.sv rtl/common/bram_2clk_outreg.sv \
+                    sim/netlist/tests/bram_check.sv
+NETLIST_TEST_VL  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
+                    --top-module tb_bram_check
+
+.PHONY: netlist-model-test
+
+# Build and trace one side: $(call netlist_trace,name,sources,defines)
+define netlist_trace
+	@echo "netlist-model-test: $(1)"
+	$(NETLIST_TEST_VL) $(3) -Mdir $(NETLIST_TEST)/$(1) -o tb $(2) sim/netlist/tests/tb_bram_check.sv \
+	  > $(NETLIST_TEST)/$(1).build.log 2>&1 || { tail -20 $(NETLIST_TEST)/$(1).build.log; exit 1; }
+	$(NETLIST_TEST)/$(1)/tb +trace=$(NETLIST_TEST)/$(1).trace > $(NETLIST_TEST)/$(1).log 2>&1 \
+	  || { tail -5 $(NETLIST_TEST)/$(1).log; exit 1; }
+endef
+
+netlist-model-test:
+	@rm -rf $(NETLIST_TEST)
+	@mkdir -p $(NETLIST_TEST)
+	@echo "netlist-model-test: synth_ecp5 of bram_check"
+	yosys -q -l $(NETLIST_TEST)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v --top bram_check $(NETLIST_TEST_RTL); \
+	  synth_ecp5 -nowidelut -top bram_check -json $(NETLIST_TEST)/bram_check.json"
+	TOP=bram_check NAME=bram_check_netlist IN=$(NETLIST_TEST)/bram_check.json OUT=$(NETLIST_TEST)/bram_check_netlist.v \
+	  yosys -q -l $(NETLIST_TEST)/write.log -c sim/netlist/write_netlist.tcl
+	$(call netlist_trace,rtl,$(NETLIST_TEST_RTL) sim/models/DP16KD.sv,)
+	$(call netlist_trace,netlist,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) sim/netlist/DP16KD.sv,+define+NETLIST)
+	python3 -c 'import sys; t = open(sys.argv[1]).read(); \
+	  a = "latch_b <= {mem[word_b + 10'"'"'d1], mem[word_b]};"; b = "latch_b <= {mem[word_b], mem[word_b + 10'"'"'d1]};"; \
+	  sys.exit("netlist-model-test: fault site not found once") if t.count(a) != 1 else open(sys.argv[2], "w").write(t.replace(a, b))' \
+	  sim/netlist/DP16KD.sv $(NETLIST_TEST)/DP16KD_fault.sv
+	$(call netlist_trace,fault,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) $(NETLIST_TEST)/DP16KD_fault.sv,+define+NETLIST)
+	@lines=$$(wc -l < $(NETLIST_TEST)/rtl.trace); \
+	 data=$$(awk '{for (i = 3; i <= NF; i++) if ($$i !~ /^0+$$/) n++} END {print n + 0}' $(NETLIST_TEST)/rtl.trace); \
+	 echo "netlist-model-test: $$lines trace lines, $$data non-zero read words"; \
+	 test $$data -gt 1000 || { echo "netlist-model-test: too few reads return data"; exit 1; }; \
+	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace; then echo "netlist-model-test: netlist trace equals the RTL trace"; \
+	 else diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace | head -5; echo "netlist-model-test: FAIL, the traces differ"; exit 1; fi; \
+	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace; then echo "netlist-model-test: FAIL, the planted fault gives the RTL trace"; exit 1; \
+	 else echo "netlist-model-test: the planted fault changes $$(diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace | grep -c '^<') trace lines, as it must"; fi
