@@ -1,0 +1,70 @@
+# Host port: lint, unit testbench, planted faults, out-of-context timing
+
+HOST_DIR := $(BUILD)/host
+HOST_RTL := rtl/pkg/lipper_pkg.sv rtl/host/host_eth_pkg.sv rtl/host/host_regs_pkg.sv \
+            rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv \
+            rtl/common/bram_2clk_outreg.sv rtl/host/host_rx_mac.sv rtl/host/host_tx_mac.sv \
+            rtl/host/host_request.sv rtl/host/host_counters.sv rtl/host/host_regs.sv rtl/host/host_port.sv
+HOST_TB  := sim/models/DP16KD.sv rtl/host/tb/tb_host.sv
+
+.PHONY: host-lint host-test host-fault host-timing
+
+# The shared package holds constants for every unit, and its address
+# functions take whole handles
+$(HOST_DIR)/lint.vlt:
+	@mkdir -p $(@D)
+	@printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*lipper_pkg.sv"\nlint_off -rule UNUSEDSIGNAL -file "*lipper_pkg.sv"\n' > $@
+
+host-lint: $(HOST_DIR)/lint.vlt
+	@echo "host-lint: verilator --lint-only -Wall"
+	verilator --lint-only -Wall --timescale 1ns/1ps $(HOST_DIR)/lint.vlt sim/models/DP16KD.sv $(HOST_RTL) --top-module host_port
+
+host-test: host-lint
+	@echo "host-test: unit testbench"
+	@mkdir -p $(HOST_DIR)/sim
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+	  -Mdir $(HOST_DIR)/sim/obj $(HOST_RTL) $(HOST_TB) -o tb_host > $(HOST_DIR)/sim/build.log 2>&1 \
+	  || (cat $(HOST_DIR)/sim/build.log; exit 1)
+	$(HOST_DIR)/sim/obj/tb_host +verilator+seed+1 | tee $(HOST_DIR)/sim/run.log
+	@grep -q "^tb_host: PASS" $(HOST_DIR)/sim/run.log
+	@echo "host-test: PASS"
+
+# Planted faults, each copy of the RTL must make the testbench fail
+HOST_FAULTS := crc counter status
+HOST_FAULT_crc     := s/crc_match <= crc32_byte(crc, rxd) == CRC32_RESIDUE;/crc_match <= 1'b1;/
+HOST_FAULT_counter := s/pending\[i\] <= ((slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending\[i\]) + 8'(events\[i\]);/pending[i] <= (slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending[i] + 8'(events[i]);/
+HOST_FAULT_status  := s/BUS_READ_ONLY: return OPS_READ_ONLY;/BUS_READ_ONLY: return OPS_UNMAPPED;/
+
+host-fault:
+	@for f in $(HOST_FAULTS); do \
+	  d=$(HOST_DIR)/fault/$$f; rm -rf $$d; mkdir -p $$d/rtl; cp $(HOST_RTL) $$d/rtl/; \
+	  case $$f in crc) e="$(HOST_FAULT_crc)";; counter) e="$(HOST_FAULT_counter)";; status) e="$(HOST_FAULT_status)";; esac; \
+	  sed -i "$$e" $$d/rtl/*.sv; \
+	  if diff -q $$d/rtl rtl/host > /dev/null 2>&1 || [ -z "$$(for s in $(HOST_RTL); do cmp -s $$s $$d/rtl/$$(basename $$s) || echo x; done)" ]; then \
+	    echo "host-fault: $$f: the edit did not apply"; exit 1; fi; \
+	  echo "host-fault: $$f: running"; \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host -Mdir $$d/obj \
+	    $$(for s in $(HOST_RTL); do echo $$d/rtl/$$(basename $$s); done) $(HOST_TB) -o tb_host > $$d/build.log 2>&1 \
+	    || { echo "host-fault: $$f: build failed"; exit 1; }; \
+	  if $$d/obj/tb_host > $$d/run.log 2>&1; then echo "host-fault: $$f: NOT caught"; exit 1; fi; \
+	  grep -m 3 "ERROR\|FAIL" $$d/run.log; echo "host-fault: $$f: caught"; \
+	done
+
+# Out-of-context synthesis and place-and-route, clock targets a third above
+# 125 MHz and 90 MHz
+HOST_CLK_MHZ    ?= 165
+HOST_ENGINE_MHZ ?= 120
+
+host-timing:
+	@mkdir -p $(HOST_DIR)/pnr
+	@printf 'ctx.addClock("host_clk", $(HOST_CLK_MHZ))\nctx.addClock("engine_clk", $(HOST_ENGINE_MHZ))\n' > $(HOST_DIR)/pnr/clocks.py
+	@echo "host-timing: yosys synth_ecp5 -nowidelut"
+	yosys -q -l $(HOST_DIR)/pnr/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top host_port $(HOST_RTL); \
+	  synth_ecp5 -nowidelut -top host_port -json $(HOST_DIR)/pnr/host.json; tee -q -o $(HOST_DIR)/pnr/stat.txt stat"
+	@grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4|PFUMX" $(HOST_DIR)/pnr/stat.txt
+	@echo "host-timing: nextpnr-ecp5 --out-of-context"
+	nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $(HOST_DIR)/pnr/host.json \
+	  --pre-pack $(HOST_DIR)/pnr/clocks.py --report $(HOST_DIR)/pnr/report.json -l $(HOST_DIR)/pnr/pnr.log -q
+	@grep "Max frequency for clock" $(HOST_DIR)/pnr/pnr.log | tail -2
+	@! grep "Max frequency for clock" $(HOST_DIR)/pnr/pnr.log | tail -2 | grep -q FAIL

@@ -1,0 +1,565 @@
+// Host port unit testbench
+
+`timescale 1ps/1ps
+
+module tb_host;
+
+  import lipper_pkg::*;
+  import host_regs_pkg::*;
+
+  localparam logic [47:0] HOST_MAC = 48'h00_11_22_33_44_55;
+  localparam logic [47:0] OUR_MAC  = 48'h02_00_00_4C_42_41;
+
+  logic host_clk = 0;
+  logic engine_clk = 0;
+  always #4000 host_clk = ~host_clk;
+  always #5556 engine_clk = ~engine_clk;
+
+  logic host_rst_n = 0;
+  logic engine_rst_n = 0;
+
+  logic [7:0]  gmii_rxd = 0;
+  logic        gmii_rx_dv = 0;
+  logic        gmii_rx_er = 0;
+  logic [7:0]  gmii_txd;
+  logic        gmii_tx_en, gmii_tx_er;
+
+  logic [NUM_COUNTERS-1:0] events = '0;
+  logic        req_valid;
+  logic        req_ready = 0;
+  cache_req_t  req;
+  logic        resp_valid = 0;
+  cache_resp_t resp = '0;
+  logic        wake_valid = 0;
+  handle_t     wake_handle = '0;
+  logic        flush_req;
+  logic [1:0]  flush_radio;
+  logic        flush_done = 0;
+  logic [3:0]  link_locked = 4'b0101;
+  logic [3:0]  link_data_mode = 4'b0001;
+  logic [3:0]  pll_locked = 4'b1111;
+  logic        sdram_init_done = 1;
+  logic        window_bad_valid = 0;
+  handle_t     window_bad_handle = '0;
+  logic [HWM_W-1:0] hw_level [NUM_HWM];
+  logic [3:0]  radio_enable;
+  logic [19:0] abort_interval;
+  logic [15:0] retry_wait;
+  logic [7:0]  delay_step;
+  logic        delay_dir;
+  logic [1:0]  pll_step;
+  logic        pll_dir;
+  logic [47:0] mac_addr;
+  logic        host_irq;
+
+  host_port dut (.*);
+
+  int errors = 0;
+
+  task automatic check(input bit ok, input string msg);
+    if (!ok) begin
+      errors++;
+      if (errors <= 40) $display("tb_host: ERROR at %0t: %s", $time, msg);
+    end
+  endtask
+
+  // Ethernet CRC-32, bit by bit
+  function automatic logic [31:0] fcs_of(input byte unsigned data [$]);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    foreach (data[i])
+      for (int b = 0; b < 8; b++) begin
+        logic bit_in = data[i][b] ^ crc[0];
+        crc = crc >> 1;
+        if (bit_in) crc ^= 32'hEDB8_8320;
+      end
+    return ~crc;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // GMII transmitter towards the DUT
+  // ---------------------------------------------------------------------------
+  task automatic send_raw(input byte unsigned frame [$], input bit bad_fcs, input bit rx_error);
+    logic [31:0] fcs;
+    byte unsigned line_bytes [$];
+    fcs = fcs_of(frame);
+    if (bad_fcs) fcs ^= 32'h0000_0100;
+    line_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+    foreach (frame[i]) line_bytes.push_back(frame[i]);
+    for (int i = 0; i < 4; i++) line_bytes.push_back(fcs[8*i +: 8]);
+    @(posedge host_clk); #1;
+    foreach (line_bytes[i]) begin
+      gmii_rx_dv = 1;
+      gmii_rxd   = line_bytes[i];
+      gmii_rx_er = rx_error && i == 20;
+      @(posedge host_clk); #1;
+    end
+    gmii_rx_dv = 0;
+    gmii_rx_er = 0;
+    gmii_rxd   = 0;
+    repeat (12) @(posedge host_clk);
+    #1;
+  endtask
+
+  typedef struct {
+    logic [7:0]  op;
+    logic [23:0] addr;
+    logic [31:0] data;
+  } op_t;
+
+  function automatic void put16(ref byte unsigned q [$], input logic [15:0] v);
+    q.push_back(v[15:8]);
+    q.push_back(v[7:0]);
+  endfunction
+
+  function automatic void put32(ref byte unsigned q [$], input logic [31:0] v);
+    for (int i = 3; i >= 0; i--) q.push_back(v[8*i +: 8]);
+  endfunction
+
+  function automatic void put48(ref byte unsigned q [$], input logic [47:0] v);
+    for (int i = 5; i >= 0; i--) q.push_back(v[8*i +: 8]);
+  endfunction
+
+  function automatic void build_request(ref byte unsigned f [$], input logic [47:0] dst, input logic [15:0] etype,
+                                        input logic [15:0] seq, input logic [7:0] count, input logic [7:0] flags,
+                                        input op_t ops [$]);
+    f.delete();
+    put48(f, dst);
+    put48(f, HOST_MAC);
+    put16(f, etype);
+    put16(f, seq);
+    f.push_back(count);
+    f.push_back(flags);
+    foreach (ops[i]) begin
+      f.push_back(ops[i].op);
+      for (int b = 2; b >= 0; b--) f.push_back(ops[i].addr[8*b +: 8]);
+      put32(f, ops[i].data);
+    end
+    while (f.size() < 60) f.push_back(8'h00);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // GMII receiver from the DUT, checks preamble, FCS, size and gap
+  // ---------------------------------------------------------------------------
+  typedef byte unsigned frame_t [$];
+  frame_t rx_frames [$];
+  longint last_end = -100;
+  longint host_cycle = 0;
+  int min_gap = 1000;
+
+  always @(posedge host_clk) host_cycle++;
+
+  initial begin
+    byte unsigned bytes [$];
+    forever begin
+      @(negedge host_clk);
+      if (gmii_tx_en) begin
+        automatic longint start = host_cycle;
+        if (last_end >= 0 && start - last_end < min_gap) min_gap = int'(start - last_end);
+        bytes = {};
+        while (gmii_tx_en) begin
+          bytes.push_back(gmii_txd);
+          check(!gmii_tx_er, "tx_er asserted");
+          @(negedge host_clk);
+        end
+        last_end = host_cycle;
+        if ($test$plusargs("trace")) begin
+          automatic string t = "";
+          foreach (bytes[i]) t = {t, $sformatf("%02h ", bytes[i])};
+          $display("tb_host: %0t response bytes %s", $time, t);
+        end
+        begin
+          automatic frame_t f = {};
+          automatic bit pre_ok = bytes.size() > 8;
+          for (int i = 0; i < 7 && pre_ok; i++) pre_ok = bytes[i] == 8'h55;
+          check(pre_ok && bytes[7] == 8'hD5, "response preamble or SFD");
+          for (int i = 8; i < bytes.size() - 4; i++) f.push_back(bytes[i]);
+          check(f.size() >= 60, $sformatf("response of %0d bytes before the FCS", f.size()));
+          check(fcs_of(f) == {bytes[bytes.size()-1], bytes[bytes.size()-2], bytes[bytes.size()-3], bytes[bytes.size()-4]},
+                "response FCS");
+          rx_frames.push_back(f);
+        end
+      end
+    end
+  end
+
+  // Send a request and return its response, none when expect_none
+  int seq_next = 1;
+
+  task automatic transact(input op_t ops [$], output op_t result [$], input bit expect_none = 0,
+                          input logic [47:0] dst = OUR_MAC, input logic [15:0] etype = 16'h88B5,
+                          input bit bad_fcs = 0, input int force_count = -1, input bit rx_error = 0,
+                          input logic [47:0] want_src = OUR_MAC);
+    byte unsigned f [$];
+    logic [15:0] seq;
+    int count;
+    int n_before;
+    seq = 16'(seq_next);
+    seq_next++;
+    count = (force_count >= 0) ? force_count : ops.size();
+    build_request(f, dst, etype, seq, 8'(count), 8'h05, ops);
+    n_before = rx_frames.size();
+    send_raw(f, bad_fcs, rx_error);
+    result.delete();
+    if (expect_none) begin
+      repeat (3000) @(posedge host_clk);
+      check(rx_frames.size() == n_before, "a response to a frame that must be dropped");
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_back());
+      return;
+    end
+    for (int t = 0; t < 40000 && rx_frames.size() == n_before; t++) @(posedge host_clk);
+    if (rx_frames.size() == n_before) begin
+      check(0, $sformatf("no response to sequence %0d", seq));
+      return;
+    end
+    begin
+      frame_t r = rx_frames.pop_front();
+      logic [47:0] rdst, rsrc;
+      for (int i = 0; i < 6; i++) begin
+        rdst[8*(5-i) +: 8] = r[i];
+        rsrc[8*(5-i) +: 8] = r[6+i];
+      end
+      check(rdst == HOST_MAC, $sformatf("response destination %h", rdst));
+      check(rsrc == want_src, $sformatf("response source %h", rsrc));
+      check({r[12], r[13]} == 16'h88B5, "response EtherType");
+      check({r[14], r[15]} == seq, $sformatf("response sequence %h, want %h", {r[14], r[15]}, seq));
+      check(r[16] == 8'(count), "response operation count");
+      check(r[17] == 8'h85, "response flags");
+      check(r.size() >= 18 + 8 * count, "response too short");
+      for (int i = 0; i < count && 18 + 8 * i + 7 < r.size(); i++) begin
+        op_t o;
+        int b = 18 + 8 * i;
+        o.op   = r[b];
+        o.addr = {r[b+1], r[b+2], r[b+3]};
+        o.data = {r[b+4], r[b+5], r[b+6], r[b+7]};
+        if (i < ops.size()) check(o.addr == ops[i].addr, "response address");
+        result.push_back(o);
+      end
+    end
+  endtask
+
+  function automatic op_t rd(input logic [23:0] a);
+    return '{op: OPC_READ, addr: a, data: 32'h0};
+  endfunction
+
+  function automatic op_t wr(input logic [23:0] a, input logic [31:0] d);
+    return '{op: OPC_WRITE, addr: a, data: d};
+  endfunction
+
+  task automatic read_reg(input logic [23:0] a, output logic [31:0] v);
+    op_t r [$];
+    transact('{rd(a)}, r);
+    check(r.size() == 1 && r[0].op == OPS_READ_OK, $sformatf("read of %h status %h", a, r.size() ? r[0].op : 0));
+    v = r.size() ? r[0].data : 'x;
+  endtask
+
+  task automatic write_reg(input logic [23:0] a, input logic [31:0] v);
+    op_t r [$];
+    transact('{wr(a, v)}, r);
+    check(r.size() == 1 && r[0].op == OPS_WRITE_OK, $sformatf("write of %h status", a));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cache model: row reads miss once and wake later, flushes finish later
+  // ---------------------------------------------------------------------------
+  cache_req_t cache_log [$];
+  bit missed [int];
+
+  function automatic row_t row_pattern(input handle_t h, input logic [2:0] r);
+    row_t v;
+    for (int i = 0; i < 8; i++) v[32*i +: 32] = {3'(r), h, 8'(i), 8'hA5};
+    return v;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge engine_clk); #1;
+      req_ready = 0;
+      if (req_valid && $urandom_range(0, 2) == 0) begin
+        automatic cache_req_t q = req;
+        req_ready = 1;
+        @(posedge engine_clk); #1;
+        req_ready = 0;
+        cache_log.push_back(q);
+        fork
+          automatic cache_req_t qq = q;
+          begin
+            repeat ($urandom_range(3, 20)) @(posedge engine_clk);
+            #1;
+            resp = '0;
+            resp.requester = 4'(REQ_HOST);
+            resp.tag = qq.tag;
+            resp.handle = qq.handle;
+            resp.last = 1;
+            if (qq.kind == OP_ROW_READ && !missed.exists(int'(qq.handle))) begin
+              missed[int'(qq.handle)] = 1;
+              resp.status = RS_MISS;
+            end else begin
+              resp.status = RS_DONE;
+              if (qq.kind == OP_ROW_READ) resp.row = row_pattern(qq.handle, qq.row);
+            end
+            resp_valid = 1;
+            @(posedge engine_clk); #1;
+            resp_valid = 0;
+            if (resp.status == RS_MISS) begin
+              repeat (50) @(posedge engine_clk);
+              #1;
+              wake_valid = 1;
+              wake_handle = qq.handle;
+              @(posedge engine_clk); #1;
+              wake_valid = 0;
+            end
+          end
+        join_none
+      end
+    end
+  end
+
+  int flushes = 0;
+
+  always @(posedge engine_clk) begin
+    if (flush_req && !flush_done) begin
+      repeat (30) @(posedge engine_clk);
+      #1;
+      flush_done = 1;
+      flushes++;
+      @(posedge engine_clk); #1;
+      flush_done = 0;
+    end
+  end
+
+  // Pulses seen on the one-cycle control outputs
+  int pll_pulses = 0, delay_pulses = 0;
+  always @(posedge engine_clk) begin
+    if (pll_step != 0) pll_pulses++;
+    if (delay_step != 0) delay_pulses++;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event generator, counts what it sent
+  // ---------------------------------------------------------------------------
+  longint sent [NUM_COUNTERS];
+
+  task automatic pulse_events();
+    for (int i = 0; i < NUM_COUNTERS; i++) sent[i] = 0;
+    @(posedge engine_clk); #1;
+    // Every counter index + 1 times, up to four at once
+    for (int c = 0; c < 20; c++) begin
+      automatic logic [NUM_COUNTERS-1:0] v = '0;
+      for (int i = 0; i < 64; i++) if (c <= i % 20) v[i] = 1;
+      events = v;
+      @(posedge engine_clk); #1;
+      for (int i = 0; i < NUM_COUNTERS; i++) sent[i] += v[i];
+    end
+    // All radio counters at once for 300 cycles, and one counter every cycle for 1000
+    for (int c = 0; c < 1000; c++) begin
+      automatic logic [NUM_COUNTERS-1:0] v = '0;
+      if (c < 300) v[63:0] = '1;
+      v[CG_HITS] = 1;
+      if (c % 3 == 0) v[CG_PIPE_SLOTS] = 1;
+      events = v;
+      @(posedge engine_clk); #1;
+      for (int i = 0; i < NUM_COUNTERS; i++) sent[i] += v[i];
+    end
+    events = '0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+  initial begin
+    op_t r [$];
+    op_t ops [$];
+    logic [31:0] v;
+    int host_frames = 0, host_fcs = 0, host_bad = 0, sessions = 0;
+
+    for (int i = 0; i < NUM_HWM; i++) hw_level[i] = '0;
+
+    begin
+      byte unsigned chk [$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+      check(fcs_of(chk) == 32'hCBF4_3926, "testbench CRC-32 check value");
+    end
+
+    repeat (4) @(posedge engine_clk);
+    host_rst_n = 1;
+    engine_rst_n = 1;
+    repeat (200) @(posedge engine_clk);
+
+    $display("tb_host: identification, scratch and statuses");
+    transact('{rd(REG_ID), rd(REG_VERSION), wr(REG_SCRATCH, 32'hCAFE_F00D), rd(REG_SCRATCH), rd(REG_STATUS),
+               rd(REG_ABORT_INTERVAL), rd(REG_RETRY_WAIT)}, r);
+    host_frames++;
+    check(r.size() == 7, "seven operations back");
+    if (r.size() == 7) begin
+      check(r[0].op == OPS_READ_OK && r[0].data == ID_VALUE, "ID");
+      check(r[1].op == OPS_READ_OK && r[1].data == VERSION_VALUE, "VERSION");
+      check(r[2].op == OPS_WRITE_OK && r[2].data == 32'hCAFE_F00D, "scratch write echo");
+      check(r[3].data == 32'hCAFE_F00D, "scratch read back");
+      check(r[4].data == 32'h1F15, $sformatf("STATUS %h", r[4].data));
+      check(r[5].data == 4500 && r[6].data == 90, "interval reset values");
+    end
+
+    $display("tb_host: bad FCS, receive error, wrong EtherType, wrong address, bad count, short frame");
+    transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 1);
+    host_fcs++;
+    transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, -1, 1);
+    host_fcs++;
+    transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h0800);
+    host_bad++;
+    transact('{rd(REG_ID)}, r, 1, 48'h02_00_00_00_00_99);
+    host_bad++;
+    transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, 129);
+    host_bad++;
+    transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, 7);
+    host_bad++;
+
+    $display("tb_host: broadcast request, operation errors");
+    transact('{rd(REG_ID)}, r, 0, 48'hFF_FF_FF_FF_FF_FF);
+    host_frames++;
+    transact('{'{op: 8'h07, addr: REG_SCRATCH, data: 32'h1234}, rd(24'h000FF0), wr(REG_ID, 0), rd(24'h000009),
+               wr(REG_COUNTER0, 0), rd(24'h001000 + 4 * NUM_COUNTERS)}, r);
+    host_frames++;
+    host_bad++;
+    if (r.size() == 6) begin
+      check(r[0].op == OPS_BAD_OP && r[0].data == 32'h1234, "unknown operation status");
+      check(r[1].op == OPS_UNMAPPED, "unmapped read status");
+      check(r[2].op == OPS_READ_ONLY, "read-only write status");
+      check(r[3].op == OPS_UNMAPPED, "misaligned read status");
+      check(r[4].op == OPS_READ_ONLY, "counter write status");
+      check(r[5].op == OPS_UNMAPPED, "read past the counters");
+    end
+
+    $display("tb_host: controls, MAC address, interrupts, high-water marks");
+    transact('{wr(REG_CONTROL, 32'h5), wr(REG_ABORT_INTERVAL, 32'h12345), wr(REG_RETRY_WAIT, 32'h777),
+               wr(REG_PLL_STEP, 32'h102), wr(REG_DELAY_STEP, 32'h81)}, r);
+    host_frames++;
+    repeat (10) @(posedge engine_clk);
+    check(radio_enable == 4'h5 && abort_interval == 20'h12345 && retry_wait == 16'h777, "control outputs");
+    check(pll_pulses == 1 && pll_dir == 1 && delay_pulses == 1 && delay_dir == 0, "step pulses");
+    // A response leaves from the address in force after its request's operations
+    transact('{wr(REG_MAC_LOW, 32'h0A0B0C0D), wr(REG_MAC_HIGH, 32'h0206)}, r, 0, OUR_MAC, 16'h88B5, 0, -1, 0,
+             48'h02_06_0A_0B_0C_0D);
+    host_frames++;
+    repeat (20) @(posedge host_clk);
+    transact('{rd(REG_ID)}, r, 1);
+    host_bad++;
+    transact('{rd(REG_MAC_LOW), rd(REG_MAC_HIGH)}, r, 0, 48'h02_06_0A_0B_0C_0D, 16'h88B5, 0, -1, 0, 48'h02_06_0A_0B_0C_0D);
+    host_frames++;
+    check(r.size() == 2 && r[0].data == 32'h0A0B0C0D && r[1].data == 32'h0206, "MAC registers");
+    transact('{wr(REG_MAC_LOW, 32'h004C4241), wr(REG_MAC_HIGH, 32'h0200)}, r, 0, 48'h02_06_0A_0B_0C_0D);
+    host_frames++;
+    repeat (20) @(posedge host_clk);
+
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    host_frames++;
+    check(!host_irq, "interrupt before any source");
+    @(posedge engine_clk); #1;
+    window_bad_valid = 1;
+    window_bad_handle = 13'h0ABC;
+    @(posedge engine_clk); #1;
+    window_bad_valid = 0;
+    repeat (3) @(posedge engine_clk);
+    check(host_irq, "interrupt for a window marked bad");
+    transact('{rd(REG_IRQ_STATUS), rd(REG_BAD_HANDLE), wr(REG_IRQ_STATUS, 32'h1), rd(REG_IRQ_STATUS)}, r);
+    host_frames++;
+    check(r.size() == 4 && r[0].data[0] && r[1].data == 32'h8000_0ABC && r[3].data[0] == 0, "interrupt status and handle");
+    repeat (3) @(posedge engine_clk);
+    check(!host_irq, "interrupt cleared");
+
+    hw_level[3] = 10'd77;
+    repeat (3) @(posedge engine_clk);
+    hw_level[3] = 10'd12;
+    transact('{rd(REG_HWM0 + 12), wr(REG_HWM0 + 12, 0), rd(REG_HWM0 + 12)}, r);
+    host_frames++;
+    check(r.size() == 3 && r[0].data == 77 && r[2].data == 12, "high-water mark and its restart");
+
+    $display("tb_host: session commands");
+    transact('{wr(REG_SESS_HANDLE, 32'h1234), wr(REG_SESS_KEY, 32'h0005_0ABC), wr(REG_SESS_PARAMS, 32'h000A_0531),
+               wr(REG_SESS_WINSTART, 32'h0100), wr(REG_SESS_CMD, 32'h1), wr(REG_SESS_CMD, 32'h2)}, r);
+    host_frames++;
+    sessions++;
+    check(r.size() == 6 && r[5].op == OPS_BUSY, "second command while busy is refused");
+    for (int t = 0; t < 20; t++) begin
+      read_reg(REG_SESS_CMD, v);
+      host_frames++;
+      if (v[CMD_DONE]) break;
+    end
+    check(v[CMD_DONE] && !v[CMD_BUSY] && v[CMD_REJECTED] && v[CMD_CODE +: 4] == 1, $sformatf("open done, SESS_CMD %h", v));
+    if (cache_log.size() > 0) begin
+      automatic cache_req_t q = cache_log[$];
+      check(q.kind == OP_OPEN && q.handle == 13'h1234 && q.aid == 12'hABC && q.tid == 4'h5, "open request fields");
+      check(q.open_header.role == 1 && q.open_header.size_code == 3 && q.open_header.retry_limit == 5 &&
+            q.open_header.link_mask == 4'hA && q.open_header.win_start == 12'h100 &&
+            q.open_header.high_sn == 12'h0FF && q.open_header.open, "open header");
+    end else check(0, "no open request reached the cache");
+
+    transact('{wr(REG_SESS_CMD, 32'h0603)}, r);
+    host_frames++;
+    sessions++;
+    for (int t = 0; t < 20; t++) begin
+      read_reg(REG_SESS_CMD, v);
+      host_frames++;
+      if (v[CMD_DONE]) break;
+    end
+    check(v[CMD_DONE] && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("row read done, SESS_CMD %h", v));
+    check(cache_log.size() >= 3 && cache_log[$].kind == OP_ROW_READ && cache_log[$-1].kind == OP_ROW_READ,
+          "row read reissued after the miss");
+    ops.delete();
+    for (int i = 0; i < 8; i++) ops.push_back(rd(REG_SESS_DATA0 + 24'(4 * i)));
+    transact(ops, r);
+    host_frames++;
+    begin
+      automatic row_t want = row_pattern(13'h1234, 3'd6);
+      for (int i = 0; i < 8 && i < r.size(); i++)
+        check(r[i].data == want[32*i +: 32], $sformatf("row word %0d %h, want %h", i, r[i].data, want[32*i +: 32]));
+    end
+
+    transact('{wr(REG_SESS_CMD, 32'h2004)}, r);
+    host_frames++;
+    sessions++;
+    for (int t = 0; t < 20; t++) begin
+      read_reg(REG_SESS_CMD, v);
+      host_frames++;
+      if (v[CMD_DONE]) break;
+    end
+    check(v[CMD_DONE] && flushes == 1, "flush done");
+
+    $display("tb_host: largest request, 128 operations");
+    ops.delete();
+    for (int i = 0; i < 128; i++) ops.push_back((i % 2) ? rd(REG_SCRATCH) : wr(REG_SCRATCH, 32'(i)));
+    transact(ops, r);
+    host_frames++;
+    check(r.size() == 128, "128 operations back");
+    for (int i = 1; i < r.size(); i += 2) check(r[i].data == 32'(i - 1), "scratch in a long request");
+
+    $display("tb_host: counters");
+    pulse_events();
+    repeat (300) @(posedge engine_clk);
+    ops.delete();
+    for (int i = 0; i < NUM_COUNTERS; i++) ops.push_back(rd(REG_COUNTER0 + 24'(4 * i)));
+    transact(ops, r);
+    sent[CG_HOST_FRAMES]  += host_frames;
+    sent[CG_HOST_FCS_ERR] += host_fcs;
+    sent[CG_HOST_BAD]     += host_bad;
+    sent[CG_SESSION_CMDS] += sessions;
+    check(r.size() == NUM_COUNTERS, "all counters back");
+    for (int i = 0; i < r.size(); i++)
+      check(r[i].op == OPS_READ_OK && r[i].data == 32'(sent[i]),
+            $sformatf("counter %0d is %0d, want %0d", i, r[i].data, sent[i]));
+
+    repeat (100) @(posedge engine_clk);
+    check(min_gap >= 12, $sformatf("inter-frame gap %0d bytes", min_gap));
+    if (errors != 0) begin
+      $display("tb_host: FAIL, %0d errors", errors);
+      $fatal(1);
+    end
+    $display("tb_host: PASS");
+    $finish;
+  end
+
+  initial begin
+    #(20ms);
+    $display("tb_host: FAIL, time-out");
+    $fatal(1);
+  end
+
+endmodule
