@@ -107,7 +107,7 @@ module lipper_top
   logic [19:0] abort_interval;
   logic [9:0]  late_limit, retry_wait;
   logic [3:0]  delay_start;
-  logic [13:0] delay_taps;
+  logic [3:0][1:0][6:0] delay_value;
 
   // Per-radio status and events
   logic [3:0]                      clk_alive, locked, fifo_drained, hold_n, fifo_freeze, fifo_clear;
@@ -163,7 +163,7 @@ module lipper_top
       .fifo_freeze(fifo_freeze[r]), .fifo_clear(fifo_clear[r]), .fifo_drained(fifo_drained[r]),
       .ev_crc_err, .ev_fifo_ovf, .ev_partial_drop, .ev_framing_err,
       .locked_e(locked[r]), .remote_locked_e(), .lane_aligned_e(), .skew_e(),
-      .delay_start(delay_start[r]), .delay_taps, .delay_busy(delay_busy[r])
+      .delay_start(delay_start[r]), .delay_taps({delay_value[r][1], delay_value[r][0]}), .delay_busy(delay_busy[r])
     );
 
     link_tx u_link_tx (
@@ -292,27 +292,65 @@ module lipper_top
     events[CG_ECC_UNCORR] = ev_ecc_uncorr;
   end
 
-  // HOST_PORT
+  // Internal requesters take no S0 port
   assign req_valid[REQ_FILL]  = 1'b0;
   assign req_valid[REQ_EVICT] = 1'b0;
   assign req_valid[REQ_FLUSH] = 1'b0;
-  assign req_valid[REQ_HOST]  = 1'b0;
   assign req[REQ_FILL]  = '0;
   assign req[REQ_EVICT] = '0;
   assign req[REQ_FLUSH] = '0;
-  assign req[REQ_HOST]  = '0;
-  assign flush_req_host = '0;
-  assign abort_interval = 20'd540000;
-  assign late_limit     = 10'd120;
-  assign retry_wait     = 10'd64;
-  assign delay_start    = '0;
-  assign delay_taps     = '0;
-  assign tx_phase_step  = '0;
-  assign tx_phase_dir   = '0;
-  assign gmii_txd       = '0;
-  assign gmii_tx_en     = 1'b0;
-  assign gmii_tx_er     = 1'b0;
-  assign host_irq_req   = 1'b0;
+
+  // Host port, register bus and counters
+  logic [3:0]                       radio_enable;
+  logic [15:0]                      retry_wait_host;
+  logic [7:0]                       delay_step;
+  logic                             delay_dir;
+  logic [1:0]                       pll_step;
+  logic                             pll_dir;
+  logic [host_regs_pkg::HWM_W-1:0]  hw_level [host_regs_pkg::NUM_HWM];
+
+  host_port u_host (
+    .host_clk, .host_rst_n, .engine_clk, .engine_rst_n,
+    .gmii_rxd, .gmii_rx_dv, .gmii_rx_er, .gmii_txd, .gmii_tx_en, .gmii_tx_er,
+    .events,
+    .req_valid(req_valid[REQ_HOST]), .req_ready(req_ready[REQ_HOST]), .req(req[REQ_HOST]),
+    .resp_valid, .resp, .wake_valid, .wake_handle,
+    .flush_req(flush_req_host), .flush_done(flush_done & flush_req_host),
+    .link_locked(locked), .link_data_mode(data_mode), .pll_locked(pll_lock),
+    .sdram_init_done, .window_bad_valid(1'b0), .window_bad_handle('0),
+    .hw_level,
+    .radio_enable, .abort_interval, .retry_wait(retry_wait_host),
+    .delay_step, .delay_dir, .pll_step, .pll_dir, .mac_addr(), .host_irq(host_irq_req)
+  );
+
+  assign retry_wait    = (retry_wait_host > 16'd1023) ? 10'd1023 : retry_wait_host[9:0];
+  assign late_limit    = 10'd120;
+  assign tx_phase_step = pll_step;
+  assign tx_phase_dir  = {2{pll_dir}};
+
+  // High-water levels: receive FIFOs, then BA queues
+  for (genvar r = 0; r < NUM_RADIOS; r++) begin : gen_levels
+    assign hw_level[r]      = host_regs_pkg::HWM_W'(fifo_level[r]);
+    assign hw_level[4 + r]  = host_regs_pkg::HWM_W'(gen_radio[r].ba_level);
+    assign hw_level[8 + r]  = '0;
+    assign hw_level[12 + r] = '0;
+  end
+
+  // Step the receive delay of a lane by one tap per host request
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      delay_value <= '0;
+      delay_start <= '0;
+    end else begin
+      delay_start <= '0;
+      for (int r = 0; r < NUM_RADIOS; r++)
+        for (int lane = 0; lane < 2; lane++)
+          if (delay_step[2*r + lane] && !delay_busy[r]) begin
+            delay_value[r][lane] <= delay_dir ? delay_value[r][lane] - 7'd1 : delay_value[r][lane] + 7'd1;
+            delay_start[r] <= 1'b1;
+          end
+    end
+  end
 
   // Status pins
   assign status_led = {sdram_init_done, &data_mode, &pll_lock};
