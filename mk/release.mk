@@ -217,7 +217,16 @@ bitstream-test:
 
 # Self-tests of the release checks
 .PHONY: release-checks-test
-release-checks-test: coverage-test fourstate-fault bitstream-test
+release-checks-test: coverage-test fourstate-fault netlist-model-test bitstream-test
+
+# Testbench suites for a release, where a known miss is a miss
+.PHONY: tb-short-release tb-full-release
+tb-short-release tb-full-release: tb-%-release:
+	@mkdir -p $(RELEASE_DIR)
+	@$(MAKE) --no-print-directory tb-$* > $(RELEASE_DIR)/tb-$*.log 2>&1; status=$$?; cat $(RELEASE_DIR)/tb-$*.log; \
+	 known=$$(sed -n 's/^\([0-9]*\) known misses$$/\1/p' $(RELEASE_DIR)/tb-$*.log); \
+	 test $$status -eq 0 || exit 1; \
+	 test "$$known" = 0 || { echo "tb-$*: $${known:-an unknown number of} known misses, which a release does not accept"; exit 1; }
 
 # Release run ---------------------------------------------------------------
 
@@ -272,12 +281,12 @@ endef
 $(eval $(call release_item,lint,lint,^lint: [0-9]+ findings|^ERROR))
 $(eval $(call release_item,synth,synth,^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD)$$$$|ERROR))
 $(eval $(call release_item,pins,pins,^check_pins: (PASS|FAIL)|^check_pins:.*netlist))
-$(eval $(call release_item,tb-short,tb-short,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|^failed: ))
-$(eval $(call release_item,tb-full,tb-full,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|record rate:|line (reads|writes)|expect ,$(BUILD)/tb/logs/full_*.log))
+$(eval $(call release_item,tb-short,tb-short-release,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|^failed: |which a release))
+$(eval $(call release_item,tb-full,tb-full-release,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|which a release|record rate:|expect ,$(BUILD)/tb/logs/full_*.log))
 $(eval $(call release_item,coverage,coverage,^total |^coverage: [0-9.]+ %|no figure|no coverage data))
 $(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|error:))
 $(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|ERROR|unknown [0-9]+ times))
-$(eval $(call release_item,checks-test,release-checks-test,^(coverage-test|fourstate-fault|bitstream-test): ))
+$(eval $(call release_item,checks-test,release-checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): ))
 $(eval $(call release_item,pnr-seeds,pnr-seeds,^seeds meeting every clock|^== seed|^result: ))
 $(eval $(call release_item,bitstream,bitstream,^bitstream: ))
 
