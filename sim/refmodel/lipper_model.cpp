@@ -407,6 +407,22 @@ Outcome Table::apply(int radio, const OriginatorRecord &r) {
 
 BaStation Table::ba(int handle, int len_code) const { return win[handle].ba(len_code); }
 
+bool Table::load_slot(int handle, const std::array<uint32_t, kLineWords> &slot) {
+  Window &w = win[handle];
+  bool ok = true;
+  for (int r = 0; r < kRows; r++) {
+    RowImage im;
+    for (int k = 0; k < 9; k++) im[k] = slot[9 * r + k];
+    Row row;
+    int ecc = 0;
+    ok &= row_from_image(im, row, ecc) && ecc != 2;
+    if (r == 0) w.hdr = header_from_row0(row);
+    else w.rows[r] = row;
+  }
+  used[handle] = true;
+  return ok;
+}
+
 std::array<uint32_t, kLineWords> Table::slot_image(int handle) const {
   std::array<uint32_t, kLineWords> s{};
   for (int r = 0; r < kRows; r++) {

@@ -182,6 +182,9 @@ class Table {
 
   // Table slot image of one handle as the SDRAM holds it, 72 words
   std::array<uint32_t, kLineWords> slot_image(int handle) const;
+  // Take a window from a table slot, as after an engine reset; returns false
+  // when a row has an uncorrectable check byte
+  bool load_slot(int handle, const std::array<uint32_t, kLineWords> &slot);
 
  private:
   template <typename R> bool admit(int radio, const R &r, Outcome &o);

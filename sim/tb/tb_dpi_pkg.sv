@@ -4,7 +4,7 @@ package tb_dpi_pkg;
 
   import "DPI-C" function int tb_init(input string path);
   import "DPI-C" function real tb_param(input string name);
-  import "DPI-C" function int tb_tick(input real now, output int rst_n);
+  import "DPI-C" function int tb_tick(input real now, output int rst_n, output int domains);
   import "DPI-C" function int tb_finish();
 
   import "DPI-C" function int tb_link_tx(input int radio, input real now, output int data,

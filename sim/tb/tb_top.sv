@@ -101,16 +101,40 @@ module tb_top;
       to_us   = 1.0e9;
       void'($value$plusargs("vcd_from_us=%f", from_us));
       void'($value$plusargs("vcd_to_us=%f", to_us));
+      #(from_us * 1000.0);
       $dumpfile(file);
       $dumpvars(0, tb_top);
+      #((to_us - from_us) * 1000.0);
       $dumpoff;
-      #(from_us * 1000.0) $dumpon;
-      #((to_us - from_us) * 1000.0) $dumpoff;
+      $dumpflush;
+      if ($test$plusargs("vcd_finish")) $finish;
     end
   end
 `endif
 
 `ifdef TB_WITH_DUT
+  // Hold one clock domain in reset by forcing both stages of its reset
+  // synchronizer low. On release the synchronizer leaves reset two edges
+  // later, as after its own asynchronous reset.
+  `define TB_HOLD(bit, sync) \
+    if (mask[bit] && !held[bit]) begin \
+      force dut.u_clocks.sync.meta = 1'b0; \
+      force dut.u_clocks.sync.rst_n = 1'b0; \
+    end else if (!mask[bit] && held[bit]) begin \
+      release dut.u_clocks.sync.meta; \
+      release dut.u_clocks.sync.rst_n; \
+    end
+
+  int held = 0;
+  task automatic hold_domains(input int mask);
+    `TB_HOLD(0, u_tx_left_reset)
+    `TB_HOLD(1, u_tx_right_reset)
+    `TB_HOLD(2, u_engine_reset)
+    `TB_HOLD(3, u_sd_reset)
+    `TB_HOLD(4, u_host_reset)
+    held = mask;
+  endtask
+
   // Flush every radio through the cache's flush request, as the host's flush
   // radio command does, then wait until the SDRAM has had no ACTIVE for 5 us.
   // The host port is not there yet, so its request line is forced.
@@ -135,6 +159,7 @@ module tb_top;
   initial begin
     string path;
     int    rst;
+    int    domains;
     int    failed;
     if (!$value$plusargs("case=%s", path)) begin
       $display("no +case=<file> given");
@@ -145,8 +170,11 @@ module tb_top;
       void'(tb_finish());
       $finish;
     end
-    while (tb_tick($realtime, rst) == 0) begin
+    while (tb_tick($realtime, rst, domains) == 0) begin
       rst_n = rst[0];
+`ifdef TB_WITH_DUT
+      hold_domains(domains);
+`endif
       #100;
     end
 `ifdef TB_WITH_DUT

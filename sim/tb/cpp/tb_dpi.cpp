@@ -23,6 +23,12 @@ Testbench g_bench;
 bool g_ok = false;
 double g_reset_until = 0;
 
+// Domains a case can reset alone, bit i of the mask tb_tick hands back
+const char *const kDomains[] = {"tx_clk_left", "tx_clk_right", "engine_clk", "sdram_clk", "host_clk"};
+constexpr int kEngineDomain = 2;
+double g_domain_until[5] = {-1, -1, -1, -1, -1};
+bool g_domain_held[5] = {false, false, false, false, false};
+
 void preload_windows() {
   for (auto &w : g_bench.cfg.windows) {
     if (w.via_host) continue;
@@ -77,9 +83,19 @@ void run_event(Event &e, double now) {
       for (size_t i = 0; i < q.size() && n > 0; i++, n--) q[i].corrupt = true;
     }
   } else if (e.action == "reset") {
-    // Board reset through rst_n; a domain alone needs a hook into lipper_top
-    if (arg(0) == "board") g_reset_until = now + atof(arg(1).c_str()) * 1000;
-    else fail_check("reset of %s alone not run: no reset hook into lipper_top", arg(0).c_str());
+    // Board reset through rst_n, one domain through its synchronizer
+    double until = now + atof(arg(1).c_str()) * 1000;
+    int d = -1;
+    for (int i = 0; i < 5; i++)
+      if (arg(0) == kDomains[i]) d = i;
+    if (arg(0) == "board") g_reset_until = until;
+    else if (d < 0) fail_check("reset of %s: no such clock domain", arg(0).c_str());
+    else if (g_bench.cfg.selftest || g_bench.cfg.standin_case)
+      fail_check("reset of %s alone not run: the stand-in has no clock domains", arg(0).c_str());
+    else {
+      g_domain_until[d] = until;
+      if (d == kEngineDomain) g_bench.score->engine_reset(now);
+    }
   } else if (e.action == "host_raw") {
     int n = atoi(arg(0).c_str());
     bool bad = arg(1) == "bad_fcs";
@@ -343,10 +359,19 @@ double tb_sdram_quiet(double now) {
   return now - g_bench.sdram.last_access_ns;
 }
 
-int tb_tick(double now, int *rst_n) {
+int tb_tick(double now, int *rst_n, int *domains) {
   g_now = now;
+  *domains = 0;
   if (!g_ok) return 1;
   *rst_n = now >= g_bench.cfg.reset_us * 1000 && now >= g_reset_until;
+  for (int d = 0; d < 5; d++) {
+    bool held = now < g_domain_until[d];
+    if (held != g_domain_held[d])
+      info("%s reset %s", kDomains[d], held ? "asserted alone" : "released");
+    if (!held && g_domain_held[d] && d == kEngineDomain) g_bench.score->engine_release(now);
+    g_domain_held[d] = held;
+    *domains |= int(held) << d;
+  }
   for (auto &e : g_bench.cfg.events)
     if (!e.done && now >= e.at_us * 1000) run_event(e, now);
   g_bench.score->tick(now);

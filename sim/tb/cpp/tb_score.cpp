@@ -38,10 +38,49 @@ Exchange *Scoreboard::find_exchange(int radio, int id) {
   return nullptr;
 }
 
+void Scoreboard::engine_reset(double now) {
+  (void)now;
+  for (auto &q : pending_) st.records_lost_reset += q.second.size();
+  pending_.clear();
+  for (auto &x : exch)
+    if (!x.answered) x.ambiguous = true;
+  for (int r = 0; r < 4; r++) {
+    st.disturbed[size_t(r)] = true;
+    retry_expected_[size_t(r)].clear();
+    lost_[size_t(r)] = true;
+    lost_entries_[size_t(r)] = tb_.link[size_t(r)].data_entries;
+    ba_active_[size_t(r)] = -1;
+  }
+  info("engine reset: %llu records in flight are lost, open exchanges may go unanswered",
+       (unsigned long long)st.records_lost_reset);
+}
+
+void Scoreboard::engine_release(double now) {
+  int bad = 0, loaded = 0;
+  for (int h = 0; h < lipper::kNumWindows; h++) {
+    if (!tb_.model.used[size_t(h)]) continue;
+    std::array<uint32_t, lipper::kLineWords> slot;
+    for (int w = 0; w < lipper::kLineWords; w++) slot[size_t(w)] = tb_.sdram.table_word(h, w);
+    if (!tb_.model.load_slot(h, slot)) bad++;
+    new_version(h, now);
+    loaded++;
+  }
+  info("engine reset released: %d windows taken from the table into the model", loaded);
+  if (bad) error("engine reset: %d table slots with an uncorrectable row", bad);
+}
+
 // Frames handed to the FPGA
 void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, double t_end) {
   const Frame &f = item.frame;
   st.tx_busy_bytes[radio] += kFrameBytes;
+  if (lost_[radio]) {
+    if (tb_.link[radio].data_entries > lost_entries_[radio]) {
+      lost_[radio] = false;
+    } else {
+      st.frames_lost_reset++;
+      return;
+    }
+  }
   if (tb_.cfg.selftest) {
     if (!item.corrupt) loop_expected_[radio].push_back(f);
     return;
@@ -256,7 +295,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
               got.handle, got.base_sn, (unsigned long long)got.mask, got.drop);
         continue;
       }
-      st.retry_skipped += k;
+      if (!st.disturbed[size_t(radio)]) st.retry_skipped += k;
       q.erase(q.begin(), q.begin() + long(k) + 1);
     }
     return;
@@ -506,8 +545,11 @@ void Scoreboard::finish() {
     if (open || st.missing_ba) fail_check("%llu exchanges without a BA", (unsigned long long)(open + st.missing_ba));
     else pass_check("%llu exchanges answered, %llu BA stations equal the model",
                     (unsigned long long)st.ba_exchanges, (unsigned long long)st.ba_stations);
+    // A link drop or reset empties the retry queue, so only undisturbed
+    // radios must deliver every entry
     uint64_t retry_left = 0;
-    for (auto &q : retry_expected_) retry_left += q.size();
+    for (int r = 0; r < 4; r++)
+      if (!st.disturbed[size_t(r)]) retry_left += retry_expected_[size_t(r)].size();
     if (retry_left + st.retry_skipped && !tb_.cfg.allowed("retry_drop"))
       fail_check("%llu retry entries of the model never seen", (unsigned long long)(retry_left + st.retry_skipped));
     else

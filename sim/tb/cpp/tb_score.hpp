@@ -28,6 +28,7 @@ struct Stats {
   uint64_t ba_stations = 0, ba_exchanges = 0, retry_entries = 0, retry_skipped = 0;
   uint64_t exchanges = 0, aborted_expected = 0, ambiguous = 0, late_ba = 0, missing_ba = 0;
   uint64_t unexpected_ba = 0, gaps = 0;
+  uint64_t frames_lost_reset = 0, records_lost_reset = 0;
   double worst_latency = 0;
   uint64_t loop_frames = 0, loop_mismatch = 0, loop_lost = 0;
   uint64_t host_ok = 0, host_bad = 0;
@@ -57,6 +58,10 @@ class Scoreboard : public LinkSink {
   void finish();
 
   void open_window(const lipper::Header &h, double now);
+  // Engine reset alone: in-flight records and exchanges are lost, and the
+  // windows are what the table holds at the release
+  void engine_reset(double now);
+  void engine_release(double now);
   bool compare_table(const char *when);
 
   Stats st;
@@ -75,6 +80,8 @@ class Scoreboard : public LinkSink {
   std::array<std::deque<lipper::RetryEntry>, 4> retry_expected_;
   std::array<std::deque<Frame>, 4> loop_expected_;
   std::array<int, 4> ba_active_{{-1, -1, -1, -1}};
+  std::array<bool, 4> lost_{};               // frames lost until the radio trains again
+  std::array<uint64_t, 4> lost_entries_{};
 
   void apply_record(int radio, const PendingRecord &p, double now, bool check,
                     int status, int win_start, int high_sn, uint64_t retry, uint64_t drop);
