@@ -4,19 +4,16 @@ BUILD ?= build
 WINDOW_BUILD := $(BUILD)/window
 
 WINDOW_PKG := rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv
-WINDOW_RTL := rtl/window/record_plan.sv rtl/window/row_modify.sv rtl/window/window_unit.sv \
-              rtl/window/trigger_ba.sv
-WINDOW_TOPS := record_plan row_modify window_unit trigger_ba
+WINDOW_ROWS := rtl/window/record_plan.sv rtl/window/row_prepare.sv rtl/window/row_modify.sv
+WINDOW_RTL := $(WINDOW_ROWS) rtl/window/window_unit.sv rtl/window/trigger_ba.sv
+WINDOW_TOPS := record_plan row_prepare row_modify window_unit trigger_ba
 
 # Row planning and modify against the rule model, then the two units
 WINDOW_TBS := tb_window_rows tb_window_unit tb_trigger_ba
-WINDOW_SRC_tb_window_rows := rtl/window/record_plan.sv rtl/window/row_modify.sv
+WINDOW_SRC_tb_window_rows := $(WINDOW_ROWS)
 WINDOW_SRC_tb_window_unit := rtl/window/window_unit.sv
 WINDOW_SRC_tb_trigger_ba  := rtl/window/trigger_ba.sv
 WINDOW_SEED ?= 1
-
-# Timing target in MHz, a third above the 90 MHz engine clock
-WINDOW_ENGINE_MHZ ?= 120
 
 VERILATOR ?= verilator
 YOSYS     ?= yosys
@@ -58,7 +55,7 @@ window-test: window-lint
 
 # One fault per testbench, each in its own copy of the sources, written as
 # file::text::replacement. Every testbench must fail on its fault.
-WINDOW_FAULT_tb_window_rows := row_modify.sv::assign open_pos  = ~row_in | op.clear;::assign open_pos  = ~row_in;
+WINDOW_FAULT_tb_window_rows := row_modify.sv::assign open_pos = ~row_in | prepared.clear;::assign open_pos = ~row_in;
 WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_valid[e]) begin::if (state[e] == E_READY) begin
 WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[5:0])::>> b_header.win_start[4:0])
 
@@ -90,28 +87,44 @@ window-test-fault:
 	  fi; \
 	done; exit $$status
 
-# Planning and modify alone between registers, out of context
-WINDOW_TIMING_TOPS := plan_timing modify_timing
+# Each block alone between registers, out of context, against its own
+# target: a third above the 90 MHz engine clock for the two blocks that share
+# a stage with the cache's own logic, 150 MHz for the mask expansion
+WINDOW_TIMING_TOPS := plan_timing prepare_timing modify_timing
+WINDOW_MHZ_plan_timing    ?= 120
+WINDOW_MHZ_prepare_timing ?= 150
+WINDOW_MHZ_modify_timing  ?= 120
 
+# A missed target, a failed or missing place and route, or a report without
+# a final frequency fails the target after all blocks have been reported
 window-timing: SHELL := /bin/bash
-window-timing: $(foreach top,$(WINDOW_TIMING_TOPS),$(WINDOW_BUILD)/timing/$(top).rpt)
+window-timing: $(foreach top,$(WINDOW_TIMING_TOPS),$(WINDOW_BUILD)/timing/$(top).json)
 	@status=0; for top in $(WINDOW_TIMING_TOPS); do \
+	  case $$top in \
+	    plan_timing)    mhz=$(WINDOW_MHZ_plan_timing);; \
+	    prepare_timing) mhz=$(WINDOW_MHZ_prepare_timing);; \
+	    modify_timing)  mhz=$(WINDOW_MHZ_modify_timing);; \
+	  esac; \
 	  rpt=$(WINDOW_BUILD)/timing/$$top.rpt; \
-	  echo "window-timing: $$top"; \
+	  echo "window-timing: placing $$top against $$mhz MHz"; \
+	  if $(WINDOW_PNR) --out-of-context --seed 1 --freq $$mhz \
+	       --json $(WINDOW_BUILD)/timing/$$top.json --log $$rpt > /dev/null 2>&1; \
+	  then pnr=0; else pnr=1; fi; \
 	  grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|CCU2C):" $$rpt | head -3; \
-	  grep -q "Max frequency for clock" $$rpt || { echo "window-timing: no timing in $$rpt"; status=1; continue; }; \
-	  grep "Max frequency for clock" $$rpt | tail -1; \
-	  ! grep "Max frequency for clock" $$rpt | tail -1 | grep -q "FAIL at" || status=1; \
+	  line=$$(grep "Max frequency for clock" $$rpt | tail -1); \
+	  if [ -z "$$line" ]; then \
+	    echo "window-timing: $$top: no timing result, nextpnr exit status $$pnr"; status=1; \
+	  else \
+	    echo "$$line"; \
+	    if echo "$$line" | grep -q "FAIL at"; then echo "window-timing: $$top misses $$mhz MHz"; status=1; \
+	    elif [ $$pnr -ne 0 ]; then echo "window-timing: $$top: nextpnr failed"; status=1; fi; \
+	  fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "window-timing: target of $(WINDOW_ENGINE_MHZ) MHz missed"; exit 1; fi; \
-	echo "window-timing: met"
+	if [ $$status -ne 0 ]; then echo "window-timing: FAIL"; exit 1; fi; \
+	echo "window-timing: every block meets its target"
 
-$(WINDOW_BUILD)/timing/%.json: $(WINDOW_PKG) $(WINDOW_RTL) rtl/window/tb/window_timing.sv
+$(WINDOW_BUILD)/timing/%.json: $(WINDOW_PKG) $(WINDOW_ROWS) rtl/window/tb/window_timing.sv
 	@mkdir -p $(dir $@)
 	$(YOSYS) -l $(WINDOW_BUILD)/timing/$*.synth.log -q -p \
-	  "read_slang $(WINDOW_PKG) rtl/window/record_plan.sv rtl/window/row_modify.sv rtl/window/tb/window_timing.sv --top $*; \
+	  "read_slang $(WINDOW_PKG) $(WINDOW_ROWS) rtl/window/tb/window_timing.sv --top $*; \
 	   synth_ecp5 -nowidelut -top $* -json $@"
-
-$(WINDOW_BUILD)/timing/%.rpt: $(WINDOW_BUILD)/timing/%.json
-	$(WINDOW_PNR) --out-of-context --seed 1 --freq $(WINDOW_ENGINE_MHZ) \
-	  --json $< --log $@ > /dev/null 2>&1 || true

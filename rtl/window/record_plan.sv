@@ -12,60 +12,63 @@ module record_plan
   output resp_status_e status,
   output logic [2:0]   op_count,
   output row_ops_t     ops,
+  output record_bits_t bits,
   output header_t      new_header
 );
 
-  function automatic row_t place64(input logic [63:0] bits, input logic [1:0] slot);
-    return row_t'({192'b0, bits}) << (64 * slot);
-  endfunction
-
-  // Bit j set when any bit at j or above is set, so bit j reads "j <= top".
-  // The prefix is built in three steps of four-input ORs, one LUT each, so
-  // that it is not a chain of 64.
-  function automatic logic [63:0] up_to_top(input logic [63:0] bits);
-    logic [63:0] v;
-    v = bits;
-    for (int step = 1; step < 64; step *= 4)
-      v = v | (v >> step) | (v >> (2 * step)) | (v >> (3 * step));
-    return v;
-  endfunction
-
-  function automatic logic [63:0] top_onehot(input logic [63:0] bits);
-    return bits & ~(up_to_top(bits) >> 1);
-  endfunction
-
-  function automatic logic [5:0] top_index(input logic [63:0] bits);
-    logic [5:0]  index;
-    logic [63:0] pick;
-    pick = top_onehot(bits);
-    for (int b = 0; b < 6; b++) begin
-      index[b] = 1'b0;
-      for (int j = 0; j < 64; j++)
-        if (j[b]) index[b] = index[b] | pick[j];
+  // Highest set bit of 64. Groups of four are merged twice by a priority
+  // pick, so the index is three small multiplexers deep.
+  function automatic logic [5:0] top_index(input logic [63:0] v);
+    logic [15:0]      any4;
+    logic [15:0][1:0] index4;
+    // The lowest group is chosen when no other has a bit, so its own flag
+    // is not needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]       any16;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0][3:0]  index16;
+    logic [1:0]       pick;
+    for (int q = 0; q < 16; q++) begin
+      any4[q]   = |v[4*q +: 4];
+      index4[q] = v[4*q+3] ? 2'd3 : v[4*q+2] ? 2'd2 : v[4*q+1] ? 2'd1 : 2'd0;
     end
-    return index;
+    for (int s = 0; s < 4; s++) begin
+      any16[s]   = |any4[4*s +: 4];
+      pick       = any4[4*s+3] ? 2'd3 : any4[4*s+2] ? 2'd2 : any4[4*s+1] ? 2'd1 : 2'd0;
+      index16[s] = {pick, index4[4*s + int'(pick)]};
+    end
+    pick = any16[3] ? 2'd3 : any16[2] ? 2'd2 : any16[1] ? 2'd1 : 2'd0;
+    return {pick, index16[pick]};
   endfunction
 
-  // One 64-position block of a circular range. The range starts in block
-  // 0 (after rotation) at start_vec and ends in block span at end_vec; when
-  // it starts and ends in one block and goes around, wrap is set.
-  function automatic logic [63:0] block_mask(input logic [3:0] block, input logic [3:0] span,
-                                             input logic wrap, input logic [63:0] start_vec,
-                                             input logic [63:0] end_vec);
-    if (span == '0) begin
-      if (block == '0) return wrap ? (start_vec | end_vec) : (start_vec & end_vec);
-      return wrap ? '1 : '0;
-    end
-    if (block == '0)  return start_vec;
-    if (block < span) return '1;
-    if (block == span) return end_vec;
-    return '0;
+  // Offset block u (offset / 64) inside the window of size code c, and
+  // at least twice the window size ahead. Codes above 4 are refused by the
+  // status, so they may give anything here.
+  function automatic logic within_size(input logic [5:0] u, input logic [2:0] code);
+    case (code)
+      3'd0:    return u == '0;
+      3'd1:    return u[5:1] == '0;
+      3'd2:    return u[5:2] == '0;
+      3'd3:    return u[5:3] == '0;
+      default: return u[5:4] == '0;
+    endcase
+  endfunction
+
+  function automatic logic twice_ahead(input logic [5:1] u, input logic [2:0] code);
+    case (code)
+      3'd0:    return u[5:1] != '0;
+      3'd1:    return u[5:2] != '0;
+      3'd2:    return u[5:3] != '0;
+      3'd3:    return u[5:4] != '0;
+      default: return u[5];
+    endcase
   endfunction
 
   sn_t         ws, hs;
   logic [5:0]  base_block, ws_low, hs_low;
   logic [10:0] size;
   logic [4:0]  size_blocks;
+  logic [2:0]  code;
   logic        is_recip, is_orig, is_ba;
   logic        closed, size_bad, key_bad;
   logic [1:0]  slot;
@@ -75,7 +78,8 @@ module record_plan
   assign ws_low      = ws[5:0];
   assign hs_low      = hs[5:0];
   assign base_block  = req.base_sn[11:6];
-  assign size        = win_size(header.size_code);
+  assign code        = header.size_code;
+  assign size        = win_size(code);
   assign size_blocks = 5'(size[10:6]);
   assign slot        = base_block[1:0];
   assign is_recip    = req.kind == OP_RECIPIENT;
@@ -84,234 +88,252 @@ module record_plan
 
   // Check the window state and key
   assign closed   = !header.open || header.bad;
-  assign size_bad = (header.role == ROLE_RECIPIENT) ? (header.size_code > 3'd4)
-                                                    : (header.size_code > 3'd2);
+  assign size_bad = (header.role == ROLE_RECIPIENT) ? (code > 3'd4) : (code > 3'd2);
   assign key_bad  = header.aid != req.aid || header.tid != req.tid ||
                     header.role != (is_orig ? ROLE_ORIGINATOR : ROLE_RECIPIENT);
 
   // Classify the record bits by offset from WinStart. The base SN is a
-  // multiple of 64, so the offset of bit i has one of two upper parts,
-  // chosen by whether i is at or above the low bits of WinStart.
-  logic [5:0]  upper_ws, upper_ws_low, upper_hs, upper_hs_low, far_blocks;
-  logic [63:0] cross_ws, cross_hs, last_low, in_window, stale_bit, far_bit, ahead_hs;
+  // multiple of 64, so bits at and above the low six bits of WinStart (the
+  // high part) share one offset block and the bits below it (the low part)
+  // the block before. Every bit of a part is classified alike, so the plan
+  // works on a few flags per part and on the two top indices of the part
+  // bits, which need no header but the WinStart low bits.
+  logic [5:0]  upper_high, upper_low;
+  logic [63:0] high_part;
+  logic        apply_high, apply_low, in_high, in_low;
+  logic        beyond_high, beyond_low, far_high, far_low;
 
-  assign upper_ws     = base_block - ws[11:6];
-  assign upper_ws_low = upper_ws - 6'd1;
-  assign upper_hs     = base_block - hs[11:6];
-  assign upper_hs_low = upper_hs - 6'd1;
-  assign far_blocks   = {size_blocks, 1'b0};
-  assign cross_ws     = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
-  assign cross_hs     = 64'hFFFF_FFFF_FFFF_FFFF << hs_low;
-  assign last_low     = 64'h1 << (ws_low - 6'd1);
+  assign upper_high  = base_block - ws[11:6];
+  assign upper_low   = base_block + ~ws[11:6];
+  assign high_part   = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
+  assign apply_high  = !upper_high[5];
+  assign apply_low   = !upper_low[5];
+  assign in_high     = within_size(upper_high, code);
+  assign in_low      = within_size(upper_low, code);
+  assign beyond_high = apply_high && !in_high;
+  assign beyond_low  = apply_low && !in_low;
+  assign far_high    = apply_high && twice_ahead(upper_high[5:1], code);
+  assign far_low     = apply_low && twice_ahead(upper_low[5:1], code);
 
-  function automatic logic [3:0] upper_flags(input logic [5:0] upper, input logic [4:0] blocks,
-                                             input logic [5:0] far);
-    // in window, stale, far, far when the low offset is 63
-    return {upper < 6'(blocks), upper[5], upper >= far, upper == far - 6'd1};
-  endfunction
+  logic [63:0] chosen;
+  logic [5:0]  top_all, top_below;
+  logic        a_high, a_low, b_high, b_low;
 
-  logic [3:0] flags_high, flags_low;
-  logic       ahead_high, ahead_low, zero_high, zero_low;
+  assign chosen    = is_orig ? req.bitmap_b : req.bitmap_a;
+  assign top_all   = top_index(chosen);
+  assign top_below = top_index(chosen & ~high_part);
+  assign a_high    = |(req.bitmap_a & high_part);
+  assign a_low     = |(req.bitmap_a & ~high_part);
+  assign b_high    = |(req.bitmap_b & high_part);
+  assign b_low     = |(req.bitmap_b & ~high_part);
 
-  assign flags_high = upper_flags(upper_ws, size_blocks, far_blocks);
-  assign flags_low  = upper_flags(upper_ws_low, size_blocks, far_blocks);
-  assign ahead_high = !upper_hs[5];
-  assign ahead_low  = !upper_hs_low[5];
-  assign zero_high  = upper_hs == '0;
-  assign zero_low   = upper_hs_low == '0;
+  // Bits ahead of the high-water SN, split around its low bits into the
+  // bits above, at and below it. The chosen bits are searched per part and
+  // per side, so that the part flags come in only at the end.
+  logic [5:0]  upper_hs;
+  logic [63:0] above_hs, below_hs;
+  logic        ahead_above, ahead_at, ahead_below;
+  logic        high_above, low_above, high_below, low_below, at_bit, at_high;
+
+  assign upper_hs    = base_block - hs[11:6];
+  assign above_hs    = 64'hFFFF_FFFF_FFFF_FFFE << hs_low;
+  assign below_hs    = ~(64'hFFFF_FFFF_FFFF_FFFF << hs_low);
+  assign ahead_above = !upper_hs[5];
+  assign ahead_at    = !upper_hs[5] && upper_hs != '0;
+  assign ahead_below = upper_hs != '0 && (!upper_hs[5] || upper_hs[4:0] == '0);
+  assign high_above  = |(chosen & high_part & above_hs);
+  assign low_above   = |(chosen & ~high_part & above_hs);
+  assign high_below  = |(chosen & high_part & below_hs);
+  assign low_below   = |(chosen & ~high_part & below_hs);
+  assign at_bit      = chosen[hs_low];
+  assign at_high     = hs_low >= ws_low;
+
+  // Record bits in the window (originator) or not stale (recipient)
+  logic [63:0] keep_mask;
+
+  always_comb
+    for (int i = 0; i < 64; i++)
+      keep_mask[i] = high_part[i] ? (is_orig ? in_high : apply_high)
+                                  : (is_orig ? in_low : apply_low);
+
+  assign bits.a = req.bitmap_a & keep_mask;
+  assign bits.b = req.bitmap_b & keep_mask;
+
+  // Whether a kept chosen bit is ahead of the high-water SN
+  logic keep_high, keep_low, ahead_any;
+
+  assign keep_high = is_orig ? in_high : apply_high;
+  assign keep_low  = is_orig ? in_low : apply_low;
+  assign ahead_any = (keep_high && ((high_above && ahead_above) || (high_below && ahead_below))) ||
+                     (keep_low && ((low_above && ahead_above) || (low_below && ahead_below))) ||
+                     (at_bit && ahead_at && (at_high ? keep_high : keep_low));
+
+  // Recipient: window move and high-water SN. The high-water SN of a window
+  // lies from WinStart - 1 to the window end, so the most advanced applied
+  // bit is ahead of it exactly when any is. A move is far when the window
+  // end moves by twice the window size or more. A move of exactly the window
+  // size clears the same positions near or far.
+  logic       recip_any, recip_move, move_high, recip_far, recip_ahead, beyond_top_bit;
+  logic [5:0] top_beyond, top_apply;
+  sn_t        recip_ws, recip_hs;
+
+  assign recip_any      = (a_high && apply_high) || (a_low && apply_low);
+  assign move_high      = a_high && beyond_high;
+  assign recip_move     = move_high || (a_low && beyond_low);
+  assign recip_far      = move_high ? far_high : far_low;
+  assign top_beyond     = move_high ? top_all : top_below;
+  assign top_apply      = (a_high && apply_high) ? top_all : top_below;
+  assign beyond_top_bit = req.bitmap_a[63] && beyond_high;
+  assign recip_ahead    = ahead_any;
+
+  // The new WinStart is the window end - W + 1. Its block is the base block
+  // less the size, plus one when the end is bit 63, so the top index only
+  // feeds the low six bits.
+  assign recip_ws = {base_block - 6'(size_blocks) + 6'(beyond_top_bit), top_beyond + 6'd1};
+  assign recip_hs = recip_move ? {base_block, top_beyond}
+                  : recip_ahead ? {base_block, top_apply} : hs;
+
+  // Recipient clear range over positions mod 1024, from its start to the
+  // window end. A near move clears from the old window end, a far one the
+  // whole new window. Operation k clears in row end_row - k, back from the
+  // record's own row, and a range that goes around into its own row is one
+  // operation, so no row is written twice.
+  logic [1:0] end_row, start_row, near_row, far_row;
+  logic [7:0] start_pos, near_pos, far_pos;
+  logic [3:0] near_block, far_block;
+  logic       near_around;
+  logic [2:0] clear_ops;
+
+  assign end_row     = base_block[3:2];
+  assign near_block  = ws[9:6] + size_blocks[3:0];
+  assign near_row    = near_block[3:2];
+  assign near_pos    = {near_block[1:0], ws_low};
+  assign far_block   = base_block[3:0] - size_blocks[3:0] + 4'(beyond_top_bit);
+  assign far_row     = far_block[3:2];
+  assign far_pos     = {far_block[1:0], top_beyond + 6'd1};
+  assign start_row   = recip_far ? far_row : near_row;
+  assign start_pos   = recip_far ? far_pos : near_pos;
+  assign near_around = near_row == end_row &&
+                       (near_block[1:0] > slot || (near_block[1:0] == slot && !move_high));
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      logic [3:0] f;
-      f            = cross_ws[i] ? flags_high : flags_low;
-      in_window[i] = f[3];
-      stale_bit[i] = f[2];
-      far_bit[i]   = f[1] || (f[0] && last_low[i]);
-      ahead_hs[i]  = cross_hs[i] ? (ahead_high && !(zero_high && 6'(i) == hs_low))
-                                 : (ahead_low && !(zero_low && 6'(i) == hs_low));
-    end
+    if (!recip_move)
+      clear_ops = 3'd1;
+    else if (recip_far)
+      clear_ops = size_blocks[4] ? 3'd4 : 3'(2'(end_row - far_row)) + 3'd1;
+    else
+      clear_ops = near_around ? 3'd4 : 3'(2'(end_row - near_row)) + 3'd1;
   end
 
-  // Recipient: bits to apply, window move and high-water SN. The high-water
-  // SN of a window lies from WinStart - 1 to the window end, so the most
-  // advanced bit is ahead of it exactly when any bit is.
-  logic [63:0] recip_apply, recip_beyond, beyond_up;
-  logic        recip_move, recip_far, recip_ahead;
-  logic [5:0]  top_beyond, top_apply;
-  sn_t         recip_end, recip_ws, recip_hs;
+  row_op_t [3:0] recip_ops;
 
-  assign recip_apply  = req.bitmap_a & ~stale_bit;
-  assign recip_beyond = recip_apply & ~in_window;
-  assign recip_move   = |recip_beyond;
-  assign recip_far    = |(recip_beyond & far_bit);
-  assign recip_ahead  = |(recip_apply & ahead_hs);
-  assign beyond_up    = up_to_top(recip_beyond);
-  assign top_beyond   = top_index(recip_beyond);
-  assign top_apply    = top_index(recip_apply);
-
-  assign recip_end = {base_block, top_beyond};
-  assign recip_ws  = recip_end - sn_t'(size) + sn_t'(1);
-  assign recip_hs  = recip_move ? recip_end : recip_ahead ? {base_block, top_apply} : hs;
-
-  // Recipient clear range over positions mod 1024 in blocks of 64. A short
-  // jump (near) clears from the old window end, a jump of the window size or
-  // more (far) clears the whole new window, which starts on a block boundary
-  // when the jump ends on one (far aligned). The first block and span of
-  // each case depend on the header and the base SN only, so all three are
-  // worked out in parallel and the record bits choose one at the end.
-  // Operations go back from the record row, and a range that wraps into its
-  // own row is one operation, so no row is written twice by one record.
-  typedef struct packed {
-    logic full;
-    logic use_start;
-    logic use_end;
-    logic merge;      // start and end in one block: OR when wrapping, else AND
-  } block_ctl_t;
-
-  function automatic block_ctl_t block_control(input logic [3:0] block, input logic [3:0] first,
-                                               input logic [3:0] span, input logic wrap);
-    block_ctl_t c;
-    logic [3:0] e;
-    e = block - first;
-    c = '0;
-    if (span == '0) begin
-      c.use_start = e == '0;
-      c.use_end   = e == '0;
-      c.merge     = wrap;
-      c.full      = e != '0 && wrap;
-    end else begin
-      c.use_start = e == '0;
-      c.use_end   = e == span;
-      c.full      = e != '0 && e < span;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] row;
+      row = end_row - 2'(k);
+      recip_ops[k]             = '0;
+      recip_ops[k].kind        = RK_RECIPIENT;
+      recip_ops[k].row         = 3'd1 + 3'(row);
+      recip_ops[k].slot        = slot;
+      recip_ops[k].clear.any   = recip_move;
+      recip_ops[k].clear.first = (row == start_row) ? start_pos : 8'd0;
+      recip_ops[k].clear.last  = (k == 0) ? {slot, top_beyond} : 8'd255;
     end
-    return c;
-  endfunction
-
-  function automatic logic [63:0] block_bits(input block_ctl_t c, input logic [63:0] start_vec,
-                                             input logic [63:0] end_vec);
-    if (c.full) return '1;
-    if (c.use_start && c.use_end) return c.merge ? (start_vec | end_vec) : (start_vec & end_vec);
-    return (c.use_start ? start_vec : '0) | (c.use_end ? end_vec : '0);
-  endfunction
-
-  function automatic logic [2:0] rows_spanned(input logic [1:0] first, input logic [3:0] span,
-                                              input logic wrap);
-    logic [4:0] last;
-    last = {3'b0, first} + {1'b0, span};
-    return (wrap || last >= 5'd12) ? 3'd4 : 3'(last >> 2) + 3'd1;
-  endfunction
-
-  logic [3:0]  near_first, near_span, far_first, aligned_first;
-  logic        near_wrap, far_aligned;
-  logic [2:0]  clear_rows;
-  logic [63:0] clear_start_vec;
-
-  assign near_first    = ws[9:6] + size_blocks[3:0];
-  assign near_span     = base_block[3:0] - near_first;
-  assign near_wrap     = near_span == '0 && !(|(recip_beyond & cross_ws));
-  assign far_first     = base_block[3:0] - size_blocks[3:0];
-  assign aligned_first = far_first + 4'd1;
-  assign far_aligned   = recip_far && recip_beyond[63];
-
-  always_comb begin
-    if (far_aligned)    clear_rows = rows_spanned(aligned_first[1:0], size_blocks[3:0] - 4'd1, 1'b0);
-    else if (recip_far) clear_rows = rows_spanned(far_first[1:0], size_blocks[3:0], size_blocks[4]);
-    else                clear_rows = rows_spanned(near_first[1:0], near_span, near_wrap);
-    clear_start_vec = far_aligned ? '1 : recip_far ? ~beyond_up : cross_ws;
-  end
-
-  // Clear masks of the four recipient operations, back from the record's row
-  row_t clear_mask [4];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      for (int j = 0; j < 4; j++) begin
-        logic [3:0] block;
-        block_ctl_t c;
-        block = {base_block[3:2] - 2'(k), 2'(j)};
-        if (far_aligned)
-          c = block_control(block, aligned_first, size_blocks[3:0] - 4'd1, 1'b0);
-        else if (recip_far)
-          c = block_control(block, far_first, size_blocks[3:0], size_blocks[4]);
-        else
-          c = block_control(block, near_first, near_span, near_wrap);
-        clear_mask[k][64*j +: 64] = block_bits(c, clear_start_vec, beyond_up);
-      end
   end
 
   // Originator: bits in the window, high-water SN
-  logic [63:0] orig_tried, orig_acked, tried_up;
-  logic        orig_stale, orig_any, orig_raise;
-  logic [5:0]  top_tried;
-  sn_t         orig_top, orig_hs, init_start, held_count;
+  logic       tried_high, orig_tried, orig_any, orig_stale, orig_raise;
+  logic [5:0] top_tried;
+  logic [7:0] init_start;
+  sn_t        orig_hs, held;
 
-  assign orig_tried = req.bitmap_b & in_window;
-  assign orig_acked = req.bitmap_a & in_window;
-  assign orig_stale = |((req.bitmap_a | req.bitmap_b) & ~in_window);
-  assign orig_any   = |(orig_tried | orig_acked);
-  assign tried_up   = up_to_top(orig_tried);
-  assign top_tried  = top_index(orig_tried);
-  assign orig_raise = |(orig_tried & ahead_hs);
-  assign orig_top   = {base_block, top_tried};
-  assign orig_hs    = orig_raise ? orig_top : hs;
-  assign init_start = hs + sn_t'(1);
-  assign held_count = sn_dist(init_start, ws);
+  assign tried_high = b_high && in_high;
+  assign orig_tried = tried_high || (b_low && in_low);
+  assign orig_any   = orig_tried || (a_high && in_high) || (a_low && in_low);
+  assign orig_stale = ((a_high || b_high) && !in_high) || ((a_low || b_low) && !in_low);
+  assign top_tried  = tried_high ? top_all : top_below;
+  assign orig_raise = ahead_any;
+  assign orig_hs    = orig_raise ? {base_block, top_tried} : hs;
+  assign init_start = hs[7:0] + 8'd1;
+  assign held       = hs - ws;
 
-  // Tell whether the initialize range goes around the whole 256 positions.
-  // Comparisons with the top bit use a mask of the bits at or above a
-  // position, because indexing the prefix OR with a variable is a deep mux.
-  logic init_wraps;
+  // Count rows, one per block of 64 positions, from the record's own block
+  // back to the start of the initialize range (old high-water SN + 1). The
+  // range goes around into the record's block when it starts there above
+  // every attempted bit, and then takes all four count rows.
+  logic       init_around;
+  logic [2:0] span_ops;
 
-  assign init_wraps = !(slot > init_start[7:6] ||
-                        (slot == init_start[7:6] &&
-                         |(orig_tried & (64'hFFFF_FFFF_FFFF_FFFF << init_start[5:0]))));
+  assign init_around = hs_low != 6'd63 && slot == hs[7:6] &&
+                       !((in_high && high_above) || (in_low && low_above));
+  assign span_ops    = 3'(2'(slot - init_start[7:6])) + 3'd1;
 
-  // Originator ranges over positions mod 256: initialize from the old
-  // high-water SN, hole candidates from WinStart, both up to the new one
-  row_t init_pos, cand_pos, acked_pos, raised_pos, held_pos;
+  // Without a raise the hole candidates are the held range from WinStart to
+  // the high-water SN, empty when that is WinStart - 1
+  row_range_t held_hole;
 
   always_comb begin
-    logic [1:0] init_span, cand_span, held_span;
-    logic       init_wrap, cand_wrap, held_wrap;
-    logic [63:0] held_end;
-    init_span = slot - init_start[7:6];
-    init_wrap = init_span == '0 && init_wraps;
-    cand_span = slot - ws[7:6];
-    cand_wrap = cand_span == '0 && !(|(orig_tried & cross_ws));
-    held_span = hs[7:6] - ws[7:6];
-    held_wrap = held_span == '0 && ws_low > hs_low;
-    held_end  = ~(64'hFFFF_FFFF_FFFF_FFFE << hs_low);
-    for (int c = 0; c < 4; c++) begin
-      logic [1:0] c_init, c_cand;
-      c_init = 2'(c) - init_start[7:6];
-      c_cand = 2'(c) - ws[7:6];
-      init_pos[64*c +: 64]   = block_mask({2'b0, c_init}, {2'b0, init_span}, init_wrap,
-                                          64'hFFFF_FFFF_FFFF_FFFF << init_start[5:0], tried_up);
-      raised_pos[64*c +: 64] = block_mask({2'b0, c_cand}, {2'b0, cand_span}, cand_wrap,
-                                          cross_ws, tried_up);
-      held_pos[64*c +: 64]   = block_mask({2'b0, c_cand}, {2'b0, held_span}, held_wrap,
-                                          cross_ws, held_end);
-    end
-    if (!orig_raise) init_pos = '0;
-    if (held_count == '0 || held_count[SN_W-1]) held_pos = '0;
-    else if (held_count > sn_t'(256))           held_pos = '1;
+    held_hole.first = ws[7:0];
+    held_hole.last  = hs[7:0];
+    held_hole.any   = !held[SN_W-1] && held[10:0] != 11'h7FF;
+    if (held_hole.any && held[10:8] != '0) held_hole.last = ws[7:0] - 8'd1;
   end
 
-  assign acked_pos = place64(orig_acked, slot);
-  assign cand_pos  = ~acked_pos & (orig_raise ? raised_pos : held_pos);
-
-  // Originator count rows, one per block of 64 positions, from the record's
-  // own block back to the start of the initialize range, then row 1
-  logic [2:0] count_ops;
-
+  // Build the lists of the three cases side by side and choose one at the
+  // end, because the raise is the last flag to settle: no raise, a raise
+  // back to the start block, and a raise that goes around
+  row_op_t [MAX_ROW_OPS-1:0] hold_ops, span_list, around_ops, orig_ops;
+  logic [2:0]                orig_count;
 
   always_comb begin
-    if (!orig_raise)
-      count_ops = {2'b0, |orig_tried};
-    else if (slot == init_start[7:6] && init_wraps)
-      count_ops = 3'd4;
-    else
-      count_ops = 3'(2'(slot - init_start[7:6])) + 3'd1;
+    row_op_t [3:0] count;
+    row_op_t       ack, hold_ack;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] block;
+      block = slot - 2'(k);
+      count[k]             = '0;
+      count[k].kind        = RK_COUNT;
+      count[k].row         = 3'(ORIG_COUNT_ROW0) + 3'(block);
+      count[k].slot        = block;
+      count[k].clear.any   = 1'b1;
+      count[k].clear.first = (block == init_start[7:6]) ? {2'b0, init_start[5:0]} : 8'd0;
+      count[k].clear.last  = (k == 0) ? {2'b0, top_tried} : 8'd63;
+    end
+
+    ack             = '0;
+    ack.kind        = RK_ACK;
+    ack.row         = 3'(ORIG_ACK_ROW);
+    ack.slot        = slot;
+    ack.clear.any   = 1'b1;
+    ack.clear.first = init_start;
+    ack.clear.last  = {slot, top_tried};
+    ack.hole.any    = 1'b1;
+    ack.hole.first  = ws[7:0];
+    ack.hole.last   = {slot, top_tried};
+
+    hold_ack           = ack;
+    hold_ack.clear.any = 1'b0;
+    hold_ack.hole      = held_hole;
+    hold_ops           = '0;
+    hold_ops[0]        = count[0];
+    hold_ops[0].clear.any = 1'b0;
+    if (orig_tried) hold_ops[1] = hold_ack;
+    else            hold_ops[0] = hold_ack;
+
+    for (int k = 0; k < MAX_ROW_OPS; k++)
+      span_list[k] = (3'(k) < span_ops) ? count[k[1:0]] : ack;
+    around_ops = {ack, count[3], count[2], count[1], count[0]};
+
+    if (!orig_raise) begin
+      orig_ops   = hold_ops;
+      orig_count = orig_tried ? 3'd2 : 3'd1;
+    end else if (init_around) begin
+      orig_ops   = around_ops;
+      orig_count = 3'd5;
+    end else begin
+      orig_ops   = span_list;
+      orig_count = span_ops + 3'd1;
+    end
   end
 
   // BA read rows from WinStart, in circular order over rows 1 to 4
@@ -327,7 +349,7 @@ module record_plan
   // bits both inside and outside the window is applied and reported done.
   logic recip_ok, orig_ok;
 
-  assign recip_ok = is_recip && !closed && !size_bad && !key_bad && |recip_apply;
+  assign recip_ok = is_recip && !closed && !size_bad && !key_bad && recip_any;
   assign orig_ok  = is_orig && !closed && !size_bad && !key_bad && orig_any;
 
   always_comb begin
@@ -343,66 +365,39 @@ module record_plan
     end
   end
 
-  // Operation list
-  logic [1:0] clear_row, count_block;
-
+  // Operation list. The request kind chooses the list, and a request that
+  // changes nothing keeps one read of the first entry. Entries from op_count
+  // up are undefined.
   always_comb begin
-    clear_row   = '0;
-    count_block = '0;
     ops        = '0;
     op_count   = 3'd1;
     new_header = header;
-    ops[0].kind = RK_READ;
-    ops[0].row  = is_ba ? 3'd1 : req.row;
 
-    if (recip_ok) begin
-      new_header.win_start = recip_move ? recip_ws : ws;
-      new_header.high_sn   = recip_hs;
-      ops[0].kind = RK_RECIPIENT;
-      ops[0].row  = 3'd1 + 3'(base_block[3:2]);
-      ops[0].mark = place64(recip_apply, slot);
-      if (recip_move) begin
-        op_count = clear_rows;
-        for (int k = 0; k < 4; k++) begin
-          clear_row    = base_block[3:2] - 2'(k);
-          ops[k].kind  = RK_RECIPIENT;
-          ops[k].row   = 3'd1 + 3'(clear_row);
-          ops[k].clear = clear_mask[k];
-        end
+    if (is_recip) begin
+      for (int k = 0; k < 4; k++) ops[k] = recip_ops[k];
+      if (recip_ok) begin
+        op_count             = clear_ops;
+        new_header.win_start = recip_move ? recip_ws : ws;
+        new_header.high_sn   = recip_hs;
       end
-    end else if (orig_ok) begin
-      new_header.high_sn = orig_hs;
-      op_count = count_ops + 3'd1;
-      for (int k = 0; k < 4; k++) begin
-        count_block  = slot - 2'(k);
-        ops[k].kind  = RK_COUNT;
-        ops[k].row   = 3'(ORIG_COUNT_ROW0) + 3'(count_block);
-        ops[k].clear = row_t'(init_pos[64*count_block +: 64]);
-        ops[k].mark  = (k == 0) ? row_t'(orig_tried) : '0;
+    end else if (is_orig) begin
+      ops = orig_ops;
+      if (orig_ok) begin
+        op_count           = orig_count;
+        new_header.high_sn = orig_hs;
       end
-      for (int k = 0; k < MAX_ROW_OPS; k++)
-        if (3'(k) == count_ops) begin
-          ops[k].kind   = RK_ACK;
-          ops[k].row    = 3'(ORIG_ACK_ROW);
-          ops[k].slot   = slot;
-          ops[k].bits_a = orig_acked;
-          ops[k].bits_b = orig_tried & ~orig_acked;
-          ops[k].clear  = init_pos;
-          ops[k].mark   = cand_pos;
-        end
-    end else if (is_ba && status == RS_DONE) begin
-      op_count = ba_rows;
+    end else begin
       for (int k = 0; k < MAX_ROW_OPS; k++) begin
         ops[k].kind = RK_READ;
         ops[k].row  = 3'd1 + 3'(2'(ws[9:8] + 2'(k)));
       end
+      if (is_ba && status == RS_DONE) op_count = ba_rows;
+      else ops[0].row = is_ba ? 3'd1 : req.row;
     end
 
-    // Mark the ends, entries from op_count up are left as they are
-    for (int k = 0; k < MAX_ROW_OPS; k++) begin
-      ops[k].first = k == 0;
-      ops[k].last  = 3'(k) == op_count - 3'd1;
-    end
+    if (!recip_ok && !orig_ok) ops[0].kind = RK_READ;
+
+    for (int k = 0; k < MAX_ROW_OPS; k++) ops[k].first = k == 0;
   end
 
 endmodule

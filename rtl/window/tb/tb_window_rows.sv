@@ -10,21 +10,26 @@ module tb_window_rows;
   logic [2:0]   plan_count;
   row_ops_t     plan_ops;
   header_t      plan_header;
+  record_bits_t plan_bits;
 
   row_op_t      op;
+  prepared_op_t prepared;
   row_t         row_in, context_in, row_out, context_out;
-  header_t      modify_header, header_out;
+  header_t      modify_header;
+  hole_search_t search;
   logic         write;
   logic [63:0]  retry_mask, drop_mask;
 
   record_plan plan (
     .req, .header, .status(plan_status), .op_count(plan_count),
-    .ops(plan_ops), .new_header(plan_header)
+    .ops(plan_ops), .bits(plan_bits), .new_header(plan_header)
   );
 
+  row_prepare prepare (.op, .bits(plan_bits), .header(modify_header), .prepared);
+
   row_modify modify (
-    .op, .row_in, .context_in, .header(modify_header),
-    .write, .row_out, .context_out, .header_out, .retry_mask, .drop_mask
+    .prepared, .row_in, .context_in, .retry_limit(modify_header.retry_limit),
+    .write, .row_out, .context_out, .search, .retry_mask, .drop_mask
   );
 
   // Window under test as the cache holds it
@@ -105,6 +110,10 @@ module tb_window_rows;
       jump = sn_gap(wsn, ws);
       n    = (jump < w) ? jump : w;
       for (int t = 0; t < n; t++) m_bit[(wsn + w - 1 - t) & 1023] = 1'b0;
+      // The new window end is set below. It can lie exactly 2048 from the
+      // old high-water SN, so that neither is ahead of the other, and it is
+      // still the most advanced SN set in the window.
+      hs = smax;
     end
     applied = 0;
     for (int i = 0; i < 64; i++)
@@ -193,13 +202,14 @@ module tb_window_rows;
     for (int k = 0; k < int'(plan_count); k++) begin
       op            = plan_ops[k];
       row_in        = rows[op.row];
-      context_in    = chain;
+      context_in    = (k == 0) ? '0 : chain;
       modify_header = plan_header;
       #1;
       if (write) rows[op.row] = row_out;
       chain = context_out;
-      if (op.last) begin
-        final_header = header_out;
+      if (k == int'(plan_count) - 1) begin
+        final_header = modify_header;
+        final_header.win_start = hole_pick(search, modify_header.win_start);
         retry = retry_mask;
         drop  = drop_mask;
       end
@@ -440,8 +450,7 @@ module tb_window_rows;
         errors++;
       end
       for (int k = 0; k < rows_expected && k < 5; k++)
-        if (plan_ops[k].kind != RK_READ || int'(plan_ops[k].row) != 1 + (first + k) % 4 ||
-            plan_ops[k].last != (k == rows_expected - 1)) begin
+        if (plan_ops[k].kind != RK_READ || int'(plan_ops[k].row) != 1 + (first + k) % 4) begin
           $display("FAIL BA read ws %0d len %0d: op %0d row %0d", ws, w, k, plan_ops[k].row);
           errors++;
         end

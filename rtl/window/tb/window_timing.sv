@@ -1,4 +1,4 @@
-// Timing harnesses for the S2 and S5 logic
+// Timing harnesses for the S2, S4 and S5 logic
 
 module plan_timing
   import lipper_pkg::*, window_pkg::*;
@@ -9,6 +9,7 @@ module plan_timing
   output resp_status_e status_q,
   output logic [2:0]   op_count_q,
   output row_ops_t     ops_q,
+  output record_bits_t bits_q,
   output header_t      new_header_q
 );
 
@@ -17,9 +18,10 @@ module plan_timing
   resp_status_e status;
   logic [2:0]   op_count;
   row_ops_t     ops;
+  record_bits_t bits;
   header_t      new_header;
 
-  record_plan plan (.req, .header, .status, .op_count, .ops, .new_header);
+  record_plan plan (.req, .header, .status, .op_count, .ops, .bits, .new_header);
 
   always_ff @(posedge clk) begin
     req          <= req_d;
@@ -27,46 +29,82 @@ module plan_timing
     status_q     <= status;
     op_count_q   <= op_count;
     ops_q        <= ops;
+    bits_q       <= bits;
     new_header_q <= new_header;
   end
 
 endmodule
 
-module modify_timing
+module prepare_timing
   import lipper_pkg::*, window_pkg::*;
 (
-  input  logic        clk,
-  input  row_op_t     op_d,
-  input  row_t        row_d,
-  input  header_t     header_d,
-  output logic        write_q,
-  output row_t        row_q,
-  output header_t     header_q,
-  output logic [63:0] retry_q,
-  output logic [63:0] drop_q
+  input  logic         clk,
+  input  row_op_t      op_d,
+  input  record_bits_t bits_d,
+  input  header_t      header_d,
+  output prepared_op_t prepared_q
 );
 
-  row_op_t     op;
-  row_t        row_in, context_in, row_out, context_out;
-  header_t     header, header_out;
-  logic        write;
-  logic [63:0] retry_mask, drop_mask;
+  row_op_t      op;
+  record_bits_t bits;
+  header_t      header;
+  prepared_op_t prepared;
 
-  row_modify modify (
-    .op, .row_in, .context_in, .header, .write, .row_out, .context_out,
-    .header_out, .retry_mask, .drop_mask
-  );
+  row_prepare prepare (.op, .bits, .header, .prepared);
 
   always_ff @(posedge clk) begin
     op         <= op_d;
-    row_in     <= row_d;
+    bits       <= bits_d;
     header     <= header_d;
-    context_in <= context_out;
-    write_q    <= write;
-    row_q      <= row_out;
-    header_q   <= header_out;
-    retry_q    <= retry_mask;
-    drop_q     <= drop_mask;
+    prepared_q <= prepared;
+  end
+
+endmodule
+
+// The record context goes from one S5 cycle to the next through a register,
+// and the hole pick runs in the next stage, as in the cache
+module modify_timing
+  import lipper_pkg::*, window_pkg::*;
+(
+  input  logic         clk,
+  input  prepared_op_t prepared_d,
+  input  row_t         row_d,
+  input  header_t      header_d,
+  output logic         write_q,
+  output row_t         row_q,
+  output header_t      header_q,
+  output logic [63:0]  retry_q,
+  output logic [63:0]  drop_q
+);
+
+  prepared_op_t prepared;
+  row_t         row_in, context_in, row_out, context_out;
+  header_t      header, pick_header;
+  hole_search_t search, pick_search;
+  logic         write;
+  logic [63:0]  retry_mask, drop_mask;
+
+  row_modify modify (
+    .prepared, .row_in, .context_in, .retry_limit(header.retry_limit), .write, .row_out,
+    .context_out, .search, .retry_mask, .drop_mask
+  );
+
+  always_ff @(posedge clk) begin
+    prepared    <= prepared_d;
+    row_in      <= row_d;
+    header      <= header_d;
+    context_in  <= context_out;
+    write_q     <= write;
+    row_q       <= row_out;
+    retry_q     <= retry_mask;
+    drop_q      <= drop_mask;
+    pick_search <= search;
+    pick_header <= header;
+  end
+
+  always_ff @(posedge clk) begin
+    header_q           <= pick_header;
+    header_q.win_start <= hole_pick(pick_search, pick_header.win_start);
   end
 
 endmodule
