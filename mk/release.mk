@@ -148,12 +148,14 @@ $(NETLIST_DIR)/$(TOP).v: $(NETLIST_JSON) sim/netlist/write_netlist.tcl
 
 # Build the testbench of mk/tb.mk around the netlist. TB_WITH_DUT stays
 # undefined, so the commit monitor, which needs the cache hierarchy, is empty.
+# The C++ of the flat netlist takes long to compile, so the code that runs
+# once is compiled without optimization.
 $(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/$(TOP).v $(NETLIST_MODELS) $(TB_SOURCES)
 	@mkdir -p $(NETLIST_DIR)/obj
 	@echo "netlist-smoke: verilator, DUT from the netlist"
 	verilator --binary --timing -O1 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
-	  --timescale 1ns/1fs --Mdir $(NETLIST_DIR)/obj -o Vtb_top \
-	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
+	  --timescale 1ns/1fs --Mdir $(NETLIST_DIR)/obj -o Vtb_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	  -CFLAGS "-std=c++17 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
 	  $(NETLIST_DIR)/$(TOP).v $(NETLIST_FABRIC) $(NETLIST_MODELS) $(TB_SV) $(abspath $(TB_CPP)) \
 	  > $(NETLIST_DIR)/verilator.log 2>&1 || (tail -40 $(NETLIST_DIR)/verilator.log; exit 1)
 
@@ -179,6 +181,52 @@ netlist-smoke: $(NETLIST_DIR)/obj/Vtb_top
 	 echo "netlist-smoke: netlist $${net:-no closing line}, RTL $${rtl:-no closing line}"; \
 	 case "$$net" in *" 0 failed") ;; *) exit 1;; esac; \
 	 case "$$net" in "0 passed"*) exit 1;; esac
+
+# Block RAM model test: the design's four block RAM modes, synthesized, must
+# give the same read trace as the RTL with the RAM model of sim/models. A
+# copy of the netlist model with the halves of the 36-bit read word swapped
+# must not.
+NETLIST_TEST     := $(NETLIST_DIR)/model-test
+NETLIST_TEST_RTL := rtl/cache/cache_sdp_ram.sv rtl/sdram/sdram_line_ram.sv rtl/common/bram_2clk_outreg.sv \
+                    sim/netlist/tests/bram_check.sv
+NETLIST_TEST_VL  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
+                    --top-module tb_bram_check
+
+.PHONY: netlist-model-test
+
+# Build and trace one side: $(call netlist_trace,name,sources,defines)
+define netlist_trace
+	@echo "netlist-model-test: $(1)"
+	$(NETLIST_TEST_VL) $(3) -Mdir $(NETLIST_TEST)/$(1) -o tb $(2) sim/netlist/tests/tb_bram_check.sv \
+	  > $(NETLIST_TEST)/$(1).build.log 2>&1 || { tail -20 $(NETLIST_TEST)/$(1).build.log; exit 1; }
+	$(NETLIST_TEST)/$(1)/tb +trace=$(NETLIST_TEST)/$(1).trace > $(NETLIST_TEST)/$(1).log 2>&1 \
+	  || { tail -5 $(NETLIST_TEST)/$(1).log; exit 1; }
+endef
+
+netlist-model-test:
+	@rm -rf $(NETLIST_TEST)
+	@mkdir -p $(NETLIST_TEST)
+	@echo "netlist-model-test: synth_ecp5 of bram_check"
+	yosys -q -l $(NETLIST_TEST)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+	  read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v --top bram_check $(NETLIST_TEST_RTL); \
+	  synth_ecp5 -nowidelut -top bram_check -json $(NETLIST_TEST)/bram_check.json"
+	TOP=bram_check NAME=bram_check_netlist IN=$(NETLIST_TEST)/bram_check.json OUT=$(NETLIST_TEST)/bram_check_netlist.v \
+	  yosys -q -l $(NETLIST_TEST)/write.log -c sim/netlist/write_netlist.tcl
+	$(call netlist_trace,rtl,$(NETLIST_TEST_RTL) sim/models/DP16KD.sv,)
+	$(call netlist_trace,netlist,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) sim/netlist/DP16KD.sv,+define+NETLIST)
+	python3 -c 'import sys; t = open(sys.argv[1]).read(); \
+	  a = "latch_b <= {mem[word_b + 10'"'"'d1], mem[word_b]};"; b = "latch_b <= {mem[word_b], mem[word_b + 10'"'"'d1]};"; \
+	  sys.exit("netlist-model-test: fault site not found once") if t.count(a) != 1 else open(sys.argv[2], "w").write(t.replace(a, b))' \
+	  sim/netlist/DP16KD.sv $(NETLIST_TEST)/DP16KD_fault.sv
+	$(call netlist_trace,fault,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) $(NETLIST_TEST)/DP16KD_fault.sv,+define+NETLIST)
+	@lines=$$(wc -l < $(NETLIST_TEST)/rtl.trace); \
+	 data=$$(awk '{for (i = 3; i <= NF; i++) if ($$i !~ /^0+$$/) n++} END {print n + 0}' $(NETLIST_TEST)/rtl.trace); \
+	 echo "netlist-model-test: $$lines trace lines, $$data non-zero read words"; \
+	 test $$data -gt 1000 || { echo "netlist-model-test: too few reads return data"; exit 1; }; \
+	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace; then echo "netlist-model-test: netlist trace equals the RTL trace"; \
+	 else diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace | head -5; echo "netlist-model-test: FAIL, the traces differ"; exit 1; fi; \
+	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace; then echo "netlist-model-test: FAIL, the planted fault gives the RTL trace"; exit 1; \
+	 else echo "netlist-model-test: the planted fault changes $$(diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace | grep -c '^<') trace lines, as it must"; fi
 
 # Bitstream -----------------------------------------------------------------
 
@@ -312,49 +360,3 @@ release-summary:
 	echo; \
 	echo "release: $$met met, $$missed missed, $$notrun not run"; \
 	test $$missed -eq 0 && test $$notrun -eq 0
-
-# Block RAM model test: the design's four block RAM modes, synthesized, must
-# give the same read trace as the RTL with the RAM model of sim/models. A
-# copy of the netlist model with the halves of the 36-bit read word swapped
-# must not.
-NETLIST_TEST     := $(NETLIST_DIR)/model-test
-NETLIST_TEST_RTL := rtl/cache/cache_sdp_ram.sv rtl/sdram/sdram_line_ram.sv rtl/common/bram_2clk_outreg.sv \
-                    sim/netlist/tests/bram_check.sv
-NETLIST_TEST_VL  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
-                    --top-module tb_bram_check
-
-.PHONY: netlist-model-test
-
-# Build and trace one side: $(call netlist_trace,name,sources,defines)
-define netlist_trace
-	@echo "netlist-model-test: $(1)"
-	$(NETLIST_TEST_VL) $(3) -Mdir $(NETLIST_TEST)/$(1) -o tb $(2) sim/netlist/tests/tb_bram_check.sv \
-	  > $(NETLIST_TEST)/$(1).build.log 2>&1 || { tail -20 $(NETLIST_TEST)/$(1).build.log; exit 1; }
-	$(NETLIST_TEST)/$(1)/tb +trace=$(NETLIST_TEST)/$(1).trace > $(NETLIST_TEST)/$(1).log 2>&1 \
-	  || { tail -5 $(NETLIST_TEST)/$(1).log; exit 1; }
-endef
-
-netlist-model-test:
-	@rm -rf $(NETLIST_TEST)
-	@mkdir -p $(NETLIST_TEST)
-	@echo "netlist-model-test: synth_ecp5 of bram_check"
-	yosys -q -l $(NETLIST_TEST)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-	  read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v --top bram_check $(NETLIST_TEST_RTL); \
-	  synth_ecp5 -nowidelut -top bram_check -json $(NETLIST_TEST)/bram_check.json"
-	TOP=bram_check NAME=bram_check_netlist IN=$(NETLIST_TEST)/bram_check.json OUT=$(NETLIST_TEST)/bram_check_netlist.v \
-	  yosys -q -l $(NETLIST_TEST)/write.log -c sim/netlist/write_netlist.tcl
-	$(call netlist_trace,rtl,$(NETLIST_TEST_RTL) sim/models/DP16KD.sv,)
-	$(call netlist_trace,netlist,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) sim/netlist/DP16KD.sv,+define+NETLIST)
-	python3 -c 'import sys; t = open(sys.argv[1]).read(); \
-	  a = "latch_b <= {mem[word_b + 10'"'"'d1], mem[word_b]};"; b = "latch_b <= {mem[word_b], mem[word_b + 10'"'"'d1]};"; \
-	  sys.exit("netlist-model-test: fault site not found once") if t.count(a) != 1 else open(sys.argv[2], "w").write(t.replace(a, b))' \
-	  sim/netlist/DP16KD.sv $(NETLIST_TEST)/DP16KD_fault.sv
-	$(call netlist_trace,fault,$(NETLIST_TEST)/bram_check_netlist.v $(NETLIST_FABRIC) $(NETLIST_TEST)/DP16KD_fault.sv,+define+NETLIST)
-	@lines=$$(wc -l < $(NETLIST_TEST)/rtl.trace); \
-	 data=$$(awk '{for (i = 3; i <= NF; i++) if ($$i !~ /^0+$$/) n++} END {print n + 0}' $(NETLIST_TEST)/rtl.trace); \
-	 echo "netlist-model-test: $$lines trace lines, $$data non-zero read words"; \
-	 test $$data -gt 1000 || { echo "netlist-model-test: too few reads return data"; exit 1; }; \
-	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace; then echo "netlist-model-test: netlist trace equals the RTL trace"; \
-	 else diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/netlist.trace | head -5; echo "netlist-model-test: FAIL, the traces differ"; exit 1; fi; \
-	 if cmp -s $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace; then echo "netlist-model-test: FAIL, the planted fault gives the RTL trace"; exit 1; \
-	 else echo "netlist-model-test: the planted fault changes $$(diff $(NETLIST_TEST)/rtl.trace $(NETLIST_TEST)/fault.trace | grep -c '^<') trace lines, as it must"; fi
