@@ -22,8 +22,10 @@ Pipeline
      - fixed-priority arbitration under the handle lock, the window units
        round robin
    * - S1
-     - directory read for the set, hot header read for all four ways,
-       overflow CAM search, lock check of the set's four handles
+     - two cycles: the first addresses the hot header memories of all four
+       ways, the second registers their output, reads the directory of the
+       set, searches the overflow CAM and checks the set's four handles
+       against the lock
    * - S2
      - four-way compare, write-back and fill entry search, victim choice,
        ``record_plan``, every directory and entry decision
@@ -38,8 +40,10 @@ Pipeline
        buffer
 
 An operation locks its handle from its grant until its last S6 write. The
-lock is the set of handles held by the operations in S1 to S6 and by the
-sequence being inserted, so it needs no table. S0 grants no requester whose
+lock is the set of handles held by the operations in the two cycles of S1,
+in S2 to S6 and by the sequence being inserted, so it needs no table. With
+S1 taking two cycles, two operations for one handle are at least eight
+cycles apart. S0 grants no requester whose
 handle is in that set, and a requester that is held back blocks nobody
 behind it.
 
@@ -285,7 +289,8 @@ Sizes
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than
-       3 places are free, one for each operation in S0 to S2
+       4 places are free, one for each operation in S0, the two cycles of S1
+       and S2
    * - Waiting protects
      - 8
      - as above, for the BA requesters

@@ -1,6 +1,7 @@
 # Session cache unit testbench and out-of-context timing
 
 CACHE_BUILD := $(BUILD)/cache
+CACHE_WINDOW ?= rtl/window
 CACHE_RTL   := rtl/cache/cache_pkg.sv $(filter-out rtl/cache/cache_pkg.sv,$(wildcard rtl/cache/*.sv))
 CACHE_TB    := rtl/cache/tb/tb_cache_pkg.sv rtl/cache/tb/tb_window_doubles.sv \
                rtl/cache/tb/tb_sdram_stub.sv rtl/cache/tb/tb_session_cache.sv
@@ -12,15 +13,15 @@ VERILATOR_TB := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 .PHONY: cache-test cache-test-fault cache-lint cache-ooc
 
 # The testbench uses its own record_plan and row_modify, so only the window
-# package comes from rtl/window
+# package comes from the window folder (CACHE_WINDOW, rtl/window unless set)
 define cache_tb_build
 	@mkdir -p $(2)
 	@echo "cache-test: building $(2)"
-	$(VERILATOR_TB) -Mdir $(2)/obj -o tb rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv \
+	$(VERILATOR_TB) -Mdir $(2)/obj -o tb rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv \
 	  $(1) $(CACHE_TB) > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; exit 1)
 endef
 
-$(CACHE_BUILD)/tb/obj/tb: $(CACHE_RTL) $(CACHE_TB) rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv
+$(CACHE_BUILD)/tb/obj/tb: $(CACHE_RTL) $(CACHE_TB) rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv
 	$(call cache_tb_build,$(CACHE_RTL),$(CACHE_BUILD)/tb)
 
 cache-test: $(CACHE_BUILD)/tb/obj/tb
@@ -60,5 +61,35 @@ cache-lint:
 	@mkdir -p $(CACHE_BUILD)
 	@echo "cache-lint: verilator -Wall session_cache"
 	verilator --lint-only -Wall --top-module session_cache rtl/cache/cache_lint.vlt \
-	  rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv $(CACHE_RTL) rtl/window/record_plan.sv rtl/window/row_modify.sv
+	  rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) $(CACHE_WINDOW)/record_plan.sv \
+	  $(CACHE_WINDOW)/row_modify.sv
 	@echo "cache-lint: clean"
+
+# Out-of-context timing of the cache with the window datapath it instantiates.
+# Two seeds run side by side, and the target fails when either misses the aim
+# of 120 MHz (a third faster than the 90 MHz engine clock) or reports nothing.
+CACHE_OOC       := $(CACHE_BUILD)/ooc
+CACHE_OOC_SRC   := rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) \
+                   $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_modify.sv
+CACHE_OOC_SEEDS ?= 1 2
+CACHE_OOC_MHZ   ?= 120
+
+$(CACHE_OOC)/session_cache.json: $(CACHE_OOC_SRC)
+	@mkdir -p $(CACHE_OOC)
+	@echo "cache-ooc: synth_ecp5 -nowidelut"
+	yosys -q -l $(CACHE_OOC)/synth.log -p "read_slang --top session_cache $(CACHE_OOC_SRC); \
+	  synth_ecp5 -nowidelut -top session_cache -json $@; tee -o $(CACHE_OOC)/stat.txt stat"
+	@grep -E "mapping memory" $(CACHE_OOC)/synth.log
+
+cache-ooc: $(CACHE_OOC)/session_cache.json
+	@set -e; for s in $(CACHE_OOC_SEEDS); do \
+	  echo "cache-ooc: nextpnr seed $$s"; \
+	  nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $< --freq $(CACHE_OOC_MHZ) \
+	    --seed $$s --report $(CACHE_OOC)/seed$$s.json --log $(CACHE_OOC)/seed$$s.log > /dev/null 2>&1 & \
+	done; wait; \
+	fail=0; for s in $(CACHE_OOC_SEEDS); do \
+	  line=$$(grep "Max frequency for clock" $(CACHE_OOC)/seed$$s.log | tail -1); \
+	  if [ -z "$$line" ]; then echo "cache-ooc: seed $$s reported no frequency"; fail=1; continue; fi; \
+	  echo "cache-ooc: seed $$s: $$line"; \
+	  echo "$$line" | grep -q "PASS at" || fail=1; \
+	done; test $$fail -eq 0

@@ -2,11 +2,13 @@
 
 // Fixed priority by requester number, the window units round robin among
 // themselves. A requester whose handle is locked, or whose class is held
-// back by the caller, is skipped so that it blocks nobody behind it.
+// back by the caller, is skipped so that it blocks nobody behind it. The
+// grant is one-hot and computed in parallel. The stage enable comes late in
+// the cycle, so it is applied to the grant last.
 module cache_arbiter
   import lipper_pkg::*;
 #(
-  parameter int LOCKS = 7
+  parameter int LOCKS = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,6 +27,8 @@ module cache_arbiter
   output logic [NUM_REQ-1:0]    grant
 );
 
+  localparam int WIN_LAST = REQ_WIN0 + NUM_RADIOS - 1;
+
   // Compare every requester against every held lock
   logic [NUM_REQ-1:0] locked;
   always_comb begin
@@ -36,54 +40,72 @@ module cache_arbiter
   end
 
   logic [NUM_REQ-1:0] eligible;
-  assign eligible = valid & allowed & ~(locked & uses_lock) & {NUM_REQ{enable}};
+  assign eligible = valid & allowed & ~(locked & uses_lock);
 
-  // Rotate the window units behind the last one granted
-  logic [1:0] win_last;
-  logic [3:0] win_eligible;
-  logic [1:0] win_pick;
-  logic       win_any;
+  // Fill writes and BA requesters first, lowest number wins
+  logic [REQ_WIN0-1:0] high;
+  logic                high_any;
+  always_comb begin
+    for (int r = 0; r < REQ_WIN0; r++) begin
+      high[r] = eligible[r];
+      for (int q = 0; q < r; q++) if (eligible[q]) high[r] = 1'b0;
+    end
+    high_any = eligible[REQ_WIN0-1:0] != '0;
+  end
 
-  assign win_eligible = eligible[REQ_WIN0 +: NUM_RADIOS];
+  // Window units in turn after the last one granted
+  logic [NUM_RADIOS-1:0] win_eligible, win_after, win_pick;
+  logic [1:0]            win_last;
+  logic                  win_any;
+
+  assign win_eligible = eligible[WIN_LAST:REQ_WIN0];
   assign win_any      = win_eligible != '0;
 
   always_comb begin
-    win_pick = win_last + 2'd1;
-    for (int k = 3; k >= 0; k--) begin
-      logic [1:0] cand;
-      cand = win_last + 2'(k + 1);
-      if (win_eligible[cand]) win_pick = cand;
+    for (int k = 0; k < NUM_RADIOS; k++) win_after[k] = win_eligible[k] && 2'(k) > win_last;
+    for (int k = 0; k < NUM_RADIOS; k++) begin
+      win_pick[k] = 1'b0;
+      if (win_after != '0) begin
+        win_pick[k] = win_after[k];
+        for (int q = 0; q < k; q++) if (win_after[q]) win_pick[k] = 1'b0;
+      end else begin
+        win_pick[k] = win_eligible[k];
+        for (int q = 0; q < k; q++) if (win_eligible[q]) win_pick[k] = 1'b0;
+      end
     end
   end
 
-  // Fill writes and BA requesters, then the window units, then the rest
-  logic [REQ_WIN0-1:0]            high;
-  logic [NUM_REQ-1:REQ_EVICT]     low;
-  assign high = eligible[REQ_WIN0-1:0];
-  assign low  = eligible[NUM_REQ-1:REQ_EVICT];
+  // Eviction reads, host and flush walk last
+  logic [NUM_REQ-1:WIN_LAST+1] low;
+  always_comb begin
+    for (int r = WIN_LAST + 1; r < NUM_REQ; r++) begin
+      low[r] = eligible[r];
+      for (int q = WIN_LAST + 1; q < r; q++) if (eligible[q]) low[r] = 1'b0;
+    end
+  end
+
+  logic [NUM_REQ-1:0] pick;
+  always_comb begin
+    pick = '0;
+    pick[REQ_WIN0-1:0] = high;
+    if (!high_any) begin
+      pick[WIN_LAST:REQ_WIN0] = win_pick;
+      if (!win_any) pick[NUM_REQ-1:WIN_LAST+1] = low;
+    end
+  end
+
+  assign grant       = enable ? pick : '0;
+  assign grant_valid = grant != '0;
 
   always_comb begin
-    grant_valid = 1'b1;
     grant_index = '0;
-    if (high != '0) begin
-      for (int r = REQ_WIN0 - 1; r >= 0; r--)
-        if (high[r]) grant_index = 4'(r);
-    end else if (win_any) begin
-      grant_index = 4'(REQ_WIN0) + 4'(win_pick);
-    end else if (low != '0) begin
-      for (int r = NUM_REQ - 1; r >= REQ_EVICT; r--)
-        if (low[r]) grant_index = 4'(r);
-    end else begin
-      grant_valid = 1'b0;
-    end
-    grant = '0;
-    if (grant_valid) grant[grant_index] = 1'b1;
+    for (int r = 0; r < NUM_REQ; r++) if (pick[r]) grant_index = grant_index | 4'(r);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) win_last <= 2'd3;
-    else if (grant_valid && grant_index >= 4'(REQ_WIN0) && grant_index < 4'(REQ_WIN0 + NUM_RADIOS))
-      win_last <= 2'(grant_index - 4'(REQ_WIN0));
+    else if (grant[WIN_LAST:REQ_WIN0] != '0)
+      for (int k = 0; k < NUM_RADIOS; k++) if (grant[REQ_WIN0 + k]) win_last <= 2'(k);
   end
 
 endmodule

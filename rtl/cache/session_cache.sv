@@ -45,7 +45,7 @@ module session_cache
   output logic [NUM_COUNTERS-1:0]  events
 );
 
-  localparam int LOCKS = 7;
+  localparam int LOCKS = 8;
 
   // ---------------------------------------------------------------------------
   // Directory reset walk
@@ -66,7 +66,7 @@ module session_cache
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
-  front_t   s1, s2;
+  front_t   s1, s1b, s2;
   // S6 no longer needs the read and modify fields of its operation
   /* verilator lint_off UNUSEDSIGNAL */
   pipe_op_t s3, s4, s5, s6;
@@ -76,15 +76,19 @@ module session_cache
 
   logic     s2_fire;
   logic     s2_stall;
-  logic     s1_adv;
-  logic     s2_free;
+  logic     s1_adv, s1b_adv;
+  logic     s2_free, s1b_free;
   logic     s1_free;
   logic     ins_active;
 
-  assign s2_fire = s2.valid && !ins_active && !s2_stall;
-  assign s2_free = !s2.valid || s2_fire;
-  assign s1_adv  = s1.valid && s2_free;
-  assign s1_free = !s1.valid || s1_adv;
+  // S1 takes two cycles: the first addresses the header memories, the
+  // second registers their output and reads the directory
+  assign s2_fire  = s2.valid && !ins_active && !s2_stall;
+  assign s2_free  = !s2.valid || s2_fire;
+  assign s1b_adv  = s1b.valid && s2_free;
+  assign s1b_free = !s1b.valid || s1b_adv;
+  assign s1_adv   = s1.valid && s1b_free;
+  assign s1_free  = !s1.valid || s1_adv;
 
   // ---------------------------------------------------------------------------
   // Line engine
@@ -128,13 +132,14 @@ module session_cache
   handle_t  ins_handle;
 
   always_comb begin
-    lock_valid[0]  = s1.valid && s1.locks;  lock_handle[0] = s1.handle;
-    lock_valid[1]  = s2.valid && s2.locks;  lock_handle[1] = s2.handle;
-    lock_valid[2]  = s3.valid;              lock_handle[2] = s3.handle;
-    lock_valid[3]  = s4.valid;              lock_handle[3] = s4.handle;
-    lock_valid[4]  = s5.valid;              lock_handle[4] = s5.handle;
-    lock_valid[5]  = s6.valid;              lock_handle[5] = s6.handle;
-    lock_valid[6]  = ins_holds;             lock_handle[6] = ins_handle;
+    lock_valid[0]  = s1.valid && s1.locks;   lock_handle[0] = s1.handle;
+    lock_valid[1]  = s1b.valid && s1b.locks; lock_handle[1] = s1b.handle;
+    lock_valid[2]  = s2.valid && s2.locks;   lock_handle[2] = s2.handle;
+    lock_valid[3]  = s3.valid;               lock_handle[3] = s3.handle;
+    lock_valid[4]  = s4.valid;               lock_handle[4] = s4.handle;
+    lock_valid[5]  = s5.valid;               lock_handle[5] = s5.handle;
+    lock_valid[6]  = s6.valid;               lock_handle[6] = s6.handle;
+    lock_valid[7]  = ins_holds;              lock_handle[7] = ins_handle;
   end
 
   cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
@@ -157,41 +162,46 @@ module session_cache
     int_grant = {grant[REQ_FLUSH], grant[REQ_EVICT], grant[REQ_FILL]};
   end
 
-  // Register the grant into S1
-  front_t s0_op;
+  // Register the grant into S1, selecting by AND-OR on the one-hot grant
+  front_t     s0_op;
+  cache_req_t s0_req;
+  int_req_t   s0_ireq;
+  logic       s0_internal;
   always_comb begin
+    s0_req  = '0;
+    for (int r = 0; r < NUM_REQ; r++)
+      if (r != REQ_FILL && r != REQ_EVICT && r != REQ_FLUSH)
+        s0_req = s0_req | (req[r] & {$bits(cache_req_t){grant[r]}});
+    s0_ireq = (int_req[0] & {$bits(int_req_t){grant[REQ_FILL]}})
+            | (int_req[1] & {$bits(int_req_t){grant[REQ_EVICT]}})
+            | (int_req[2] & {$bits(int_req_t){grant[REQ_FLUSH]}});
+    s0_internal = grant[REQ_FILL] || grant[REQ_EVICT] || grant[REQ_FLUSH];
+
     s0_op           = '0;
     s0_op.valid     = grant_valid;
     s0_op.requester = grant_index;
-    s0_op.req       = req[grant_index];
-    s0_op.locks     = 1'b1;
-    s0_op.handle    = req[grant_index].handle;
-    unique case (grant_index)
-      4'(REQ_FILL):  begin s0_op.internal = 1'b1; s0_op.ireq = int_req[0]; end
-      4'(REQ_EVICT): begin s0_op.internal = 1'b1; s0_op.ireq = int_req[1]; end
-      4'(REQ_FLUSH): begin
-        s0_op.internal = 1'b1;
-        s0_op.ireq     = int_req[2];
-        s0_op.locks    = int_req[2].kind != IK_FLUSH;
-      end
-      default: ;
-    endcase
-    if (s0_op.internal) begin
-      s0_op.req    = '0;
-      s0_op.handle = s0_op.ireq.handle;
-    end
-    s0_op.set = (s0_op.internal && s0_op.ireq.kind == IK_FLUSH) ? s0_op.ireq.set : set_of(s0_op.handle);
+    s0_op.internal  = s0_internal;
+    s0_op.req       = s0_req;
+    s0_op.ireq      = s0_ireq;
+    s0_op.handle    = s0_internal ? s0_ireq.handle : s0_req.handle;
+    s0_op.locks     = !(grant[REQ_FLUSH] && int_req[2].kind == IK_FLUSH);
+    s0_op.set       = (s0_internal && s0_ireq.kind == IK_FLUSH) ? s0_ireq.set : set_of(s0_op.handle);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) s1 <= '0;
-    else if (s1_free) s1 <= s0_op;
+    if (!rst_n) begin
+      s1  <= '0;
+      s1b <= '0;
+    end else begin
+      if (s1_free) s1 <= s0_op;
+      if (s1b_free) s1b <= s1_adv ? s1 : front_t'('0);
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // S1: directory, overflow CAM and header reads
+  // S1: header read, then directory, overflow CAM and lock checks
   // ---------------------------------------------------------------------------
-  set_dir_t dir_rd, dir_s1;
+  set_dir_t dir_rd, dir_s1b;
   logic     dir_we;
   set_t     dir_waddr;
   set_dir_t dir_wdata;
@@ -205,11 +215,11 @@ module session_cache
   cache_lut_ram #(.WIDTH(SET_DIR_W), .DEPTH(CACHE_SETS)) u_dir (
     .clk,
     .wr_en(dir_we), .wr_addr(dir_waddr), .wr_data(dir_wdata),
-    .rd_addr(s1.set), .rd_data(dir_rd)
+    .rd_addr(s1b.set), .rd_data(dir_rd)
   );
 
   // Take the S2 update of the same set, written at this edge
-  assign dir_s1 = (dir_we && dir_waddr == s1.set) ? dir_wdata : dir_rd;
+  assign dir_s1b = (dir_we && dir_waddr == s1b.set) ? dir_wdata : dir_rd;
 
   // Overflow store directory
   line_state_e [OVF_LINES-1:0] ovf_state;
@@ -224,9 +234,9 @@ module session_cache
   always_comb begin
     for (int e = 0; e < OVF_LINES; e++) begin
       if (s2_fire && d_ovf_we[e])
-        s1_ovf_match[e] = d_ovf_state != LS_INVALID && d_ovf_handle == s1.handle;
+        s1_ovf_match[e] = d_ovf_state != LS_INVALID && d_ovf_handle == s1b.handle;
       else
-        s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1.handle;
+        s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1b.handle;
     end
   end
 
@@ -236,16 +246,16 @@ module session_cache
     s1_ovf_index = '0;
     for (int e = OVF_LINES - 1; e >= 0; e--)
       if (s1_ovf_match[e]) s1_ovf_index = 4'(e);
-    s1_by_loc = s1.internal && (s1.ireq.kind == IK_FLUSH || s1.ireq.kind == IK_EVICT)
-                && s1.ireq.loc.kind == LOC_OVF;
-    if (s1_by_loc) s1_ovf_index = s1.ireq.loc.index;
+    s1_by_loc = s1b.internal && (s1b.ireq.kind == IK_FLUSH || s1b.ireq.kind == IK_EVICT)
+                && s1b.ireq.loc.kind == LOC_OVF;
+    if (s1_by_loc) s1_ovf_index = s1b.ireq.loc.index;
   end
 
   // An overflow line visited by the flush walk may still be in flight
   logic s1_ovf_busy;
   always_comb begin
     s1_ovf_busy = 1'b0;
-    for (int l = 1; l < LOCKS; l++)
+    for (int l = 2; l < LOCKS; l++)
       if (lock_valid[l] && lock_handle[l] == ovf_handle[s1_ovf_index]) s1_ovf_busy = 1'b1;
   end
 
@@ -254,9 +264,9 @@ module session_cache
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
       handle_t h;
-      h = handle_of(s1.set, dir_s1.way[w].tag);
+      h = handle_of(s1b.set, dir_s1b.way[w].tag);
       s1_way_busy[w] = 1'b0;
-      for (int l = 1; l < LOCKS; l++)
+      for (int l = 2; l < LOCKS; l++)
         if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
     end
   end
@@ -276,11 +286,11 @@ module session_cache
       s2_dir       <= '0;
       s2_way_busy  <= '0;
     end else if (s2_free) begin
-      s2 <= s1_adv ? s1 : front_t'('0);
+      s2 <= s1b_adv ? s1b : front_t'('0);
       s2_ovf_hit   <= (s1_ovf_match != '0) && !s1_by_loc;
       s2_ovf_busy  <= s1_ovf_busy;
       s2_ovf_index <= s1_ovf_index;
-      s2_dir       <= dir_s1;
+      s2_dir       <= dir_s1b;
       s2_way_busy  <= s1_way_busy;
     end
   end
@@ -291,12 +301,19 @@ module session_cache
   header_t                  hdr_wdata;
   set_t                     hdr_waddr;
 
+  header_t [CACHE_WAYS-1:0] s1b_hdr;
+
   for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_hdr
     cache_sdp_ram #(.WIDTH($bits(header_t)), .DEPTH(CACHE_SETS)) u_hdr (
       .clk,
       .wr_en(hdr_we[w]), .wr_addr(hdr_waddr), .wr_data(hdr_wdata),
-      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s2_hdr[w])
+      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s1b_hdr[w])
     );
+  end
+
+  // The block RAM output is registered before any S2 logic uses it
+  always_ff @(posedge clk) begin
+    if (s2_free) s2_hdr <= s1b_hdr;
   end
 
   // Overflow headers are read at S2 from the matched line
@@ -455,7 +472,7 @@ module session_cache
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
       s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !(s1.valid && s1.locks && s1.handle == s2_way_handle[w]);
+                        && !s2_way_wb[w] && !(s1b.valid && s1b.locks && s1b.handle == s2_way_handle[w]);
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
@@ -482,7 +499,7 @@ module session_cache
       s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
       s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
       s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
-      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1.valid && s1.locks && s1.handle == s2_t_handle);
+      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1b.valid && s1b.locks && s1b.handle == s2_t_handle);
     end
   end
 
@@ -545,7 +562,6 @@ module session_cache
     touch     = 1'b0;
     touch_way_valid = 1'b0;
     touch_way = s2_hit_way;
-    s2_stall  = 1'b0;
     reserve   = 1'b0;
     reserve_protect = 1'b0;
     reserve_demand  = 1'b0;
@@ -615,8 +631,6 @@ module session_cache
             d_end.header = wb_view[s2_wb_index].header;
             if (plan_status != RS_DONE || plan_count == '0) begin
               d_end.status = plan_status;
-            end else if (wb_credits < 5'(plan_count) + 5'd1) begin
-              s2_stall = 1'b1;
             end else begin
               l = '{kind: LOC_WB, index: {2'b00, s2_wb_index}};
               d_mode        = SEQ_MERGE;
@@ -1078,8 +1092,14 @@ module session_cache
       dn.plru = plru_touch(dn.plru, touch_way);
 
     d_dir    = dn;
-    d_dir_we = dn != s2_dir;
+    d_dir_we = 1'b1;
   end
+
+  // A merge waits in S2 until the line buffer has room for its longest
+  // sequence. The test uses no plan output, so that the hold of S0 to S2
+  // stays a short path.
+  assign s2_stall = s2.valid && !s2.internal && (s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR)
+                    && !s2_present && s2_wb_merging && wb_credits < 5'(MAX_ROW_OPS);
 
   // ---------------------------------------------------------------------------
   // Inserter: further row operations go straight into S3 while S0 to S2 hold
@@ -1211,13 +1231,24 @@ module session_cache
     .rd_addr(WB_ROWS_W'({s3.rd_loc.index[1:0], s3.row})), .rd_data(wb_rd_data)
   );
 
-  // Select the row of the operation in S4
-  row_t s5_row_in;
+  // Register every memory output on its own, then select in S5. The block
+  // RAM clock-to-output delay and the route from 60 blocks leave no time for
+  // a select in S4.
+  row_t [CACHE_WAYS-1:0] s5_way_row;
+  row_t                  s5_ovf_row;
+  row_t                  s5_wb_row;
   always_ff @(posedge clk) begin
-    unique case (s4.rd_loc.kind)
-      LOC_OVF: s5_row_in <= ovf_rd_data;
-      LOC_WB:  s5_row_in <= wb_rd_data;
-      default: s5_row_in <= way_rd_data[s4.rd_loc.index[1:0]];
+    s5_way_row <= way_rd_data;
+    s5_ovf_row <= ovf_rd_data;
+    s5_wb_row  <= wb_rd_data;
+  end
+
+  row_t s5_row_in;
+  always_comb begin
+    unique case (s5.rd_loc.kind)
+      LOC_OVF: s5_row_in = s5_ovf_row;
+      LOC_WB:  s5_row_in = s5_wb_row;
+      default: s5_row_in = s5_way_row[s5.rd_loc.index[1:0]];
     endcase
   end
 

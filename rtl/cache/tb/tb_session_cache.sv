@@ -394,6 +394,12 @@ module tb_session_cache;
         $display("%0t ALLOCFAIL h%0d empty %b evictable %b busy %b wb %b victim %0d ok %0d s1 %0d/%0d fillfree %0d",
                  $time, dut.s2.handle, dut.s2_empty, dut.s2_evictable, dut.s2_way_busy, dut.s2_way_wb, dut.s2_victim,
                  dut.s2_victim_ok, dut.s1.valid, dut.s1.handle, dut.s2_fill_free_any);
+      if (dut.s2_fire && dut.d_act.push_demand)
+        $display("%0t PUSHD h%0d at %0d rd %0d used %0d retry %0d", $time, dut.d_act.push_handle,
+                 dut.u_line_engine.demq_wr, dut.u_line_engine.demq_rd, dut.u_line_engine.demq_used, dut.d_act.alloc_retry);
+      if (dut.u_line_engine.op_grant[1])
+        $display("%0t GRANT1 kind %0d h%0d demand %0d", $time, dut.u_line_engine.op_req[1].kind,
+                 dut.u_line_engine.op_req[1].handle, dut.u_line_engine.op_req[1].demand);
       if (dut.s2_fire && dut.d_act.wb_alloc)
         $display("%0t WBALLOC e%0d h%0d aid %0d tid %0d open %0d", $time, dut.d_act.wb_entry, dut.d_act.wb_handle,
                  dut.d_act.wb_header.aid, dut.d_act.wb_header.tid, dut.d_act.wb_header.open);
@@ -437,6 +443,9 @@ module tb_session_cache;
         if (dut.way_we[w] && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_WAY
             && dut.s3.rd_loc.index[1:0] == 2'(w) && {dut.s3.set, dut.s3.row} == {dut.s6.set, dut.s6.row})
           fail($sformatf("way %0d row read and write collide", w));
+      if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 8
+          || dut.u_line_engine.credits > 16)
+        fail("a line engine queue overflowed");
       if (dut.ovf_we && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_OVF
           && {dut.s3.rd_loc.index, dut.s3.row} == {dut.s6.wr_loc.index, dut.s6.row})
         fail("overflow row read and write collide");
@@ -611,6 +620,10 @@ module tb_session_cache;
           end
           for (int f = 0; f < FILL_ENTRIES; f++)
             $display("      fill %0d: state %0d handle %0d", f, dut.u_line_engine.fe_state[f], dut.u_line_engine.fe_handle[f]);
+          $display("      demand queue: used %0d wr %0d rd %0d, protect queue: used %0d wr %0d rd %0d, backoff %0d evq %0d/%0d",
+                   dut.u_line_engine.demq_used, dut.u_line_engine.demq_wr, dut.u_line_engine.demq_rd,
+                   dut.u_line_engine.proq_used, dut.u_line_engine.proq_wr, dut.u_line_engine.proq_rd,
+                   dut.u_line_engine.alloc_backoff, dut.u_line_engine.evq_wr, dut.u_line_engine.evq_rd);
           for (int e = 0; e < WB_ENTRIES; e++)
             $display("      write-back %0d: state %0d handle %0d pending %0d", e, dut.u_line_engine.wb_state[e],
                      dut.u_line_engine.wb_handle[e], dut.u_line_engine.wb_pending[e]);
