@@ -6,7 +6,7 @@ package host_eth_pkg;
   localparam logic [47:0] HOST_MAC_RESET = 48'h02_00_00_4C_42_41;
   localparam int          MAX_OPS        = 128;
   localparam int          MIN_FRAME      = 64;    // destination to FCS
-  localparam int          MAX_FRAME      = 1522;
+  localparam int          MAX_FRAME      = 1518;
   localparam int          HEADER_BYTES   = 14;
   localparam int          IFG_BYTES      = 12;
 

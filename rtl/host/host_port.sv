@@ -28,9 +28,8 @@ module host_port
   input  cache_resp_t             resp,
   input  logic                    wake_valid,
   input  handle_t                 wake_handle,
-  output logic                    flush_req,
-  output logic [1:0]              flush_radio,
-  input  logic                    flush_done,
+  output logic [3:0]              flush_req,
+  input  logic [3:0]              flush_done,
 
   input  logic [3:0]              link_locked,
   input  logic [3:0]              link_data_mode,
@@ -54,15 +53,6 @@ module host_port
   // ---------------------------------------------------------------------------
   // Receive side, host_clk
   // ---------------------------------------------------------------------------
-  // The MAC address changes only by a register write, so its bits are
-  // synchronized one by one. A frame arriving within a few cycles of a change
-  // can be compared with a mix of the old and new address.
-  logic [47:0] host_mac_addr;
-
-  sync_bits #(.WIDTH(48), .RESET_VALUE(HOST_MAC_RESET)) u_mac_sync (
-    .clk(host_clk), .rst_n(host_rst_n), .in(mac_addr), .out(host_mac_addr)
-  );
-
   logic        rxb_wr_en;
   logic [8:0]  rxb_wr_addr;
   logic [31:0] rxb_wr_data;
@@ -77,7 +67,6 @@ module host_port
   host_rx_mac u_rx_mac (
     .clk(host_clk), .rst_n(host_rst_n),
     .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
-    .mac_addr(host_mac_addr),
     .buf_wr_en(rxb_wr_en), .buf_wr_addr(rxb_wr_addr), .buf_wr_data(rxb_wr_data), .buf_rd_gray(rxb_rd_gray),
     .desc_valid(rx_desc_push), .desc_ready(rx_desc_push_ready), .desc(rx_desc_in),
     .ev_fcs_err(host_ev_fcs_err), .ev_bad(host_ev_bad), .ev_drop(host_ev_drop)
@@ -165,7 +154,7 @@ module host_port
     all_events = events;
     all_events[CG_HOST_FRAMES]  = events[CG_HOST_FRAMES] | ev_frame;
     all_events[CG_HOST_FCS_ERR] = events[CG_HOST_FCS_ERR] | ev_fcs_err;
-    all_events[CG_HOST_BAD]     = events[CG_HOST_BAD] | ev_rx_bad | ev_op_bad;
+    all_events[CG_HOST_BAD]     = events[CG_HOST_BAD] | ev_rx_bad | ev_rx_drop | ev_op_bad;
     all_events[CG_SESSION_CMDS] = events[CG_SESSION_CMDS] | ev_session;
   end
 
@@ -176,7 +165,7 @@ module host_port
     .link_locked, .link_data_mode, .pll_locked, .sdram_init_done,
     .window_bad_valid, .window_bad_handle, .hw_level, .ev_rx_drop,
     .req_valid, .req_ready, .req, .resp_valid, .resp, .wake_valid, .wake_handle,
-    .flush_req, .flush_radio, .flush_done,
+    .flush_req, .flush_done,
     .radio_enable, .abort_interval, .retry_wait, .delay_step, .delay_dir, .pll_step, .pll_dir,
     .mac_addr, .host_irq, .ev_session
   );

@@ -38,9 +38,8 @@ module host_regs
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    wake_valid,
   input  handle_t                 wake_handle,
-  output logic                    flush_req,
-  output logic [1:0]              flush_radio,
-  input  logic                    flush_done,
+  output logic [3:0]              flush_req,
+  input  logic [3:0]              flush_done,
 
   // Controls
   output logic [3:0]              radio_enable,
@@ -374,9 +373,7 @@ module host_regs
                         win_start: sess_winstart, high_sn: sess_winstart - 1'b1};
   end
 
-  assign req_valid   = sess_state == SS_ISSUE;
-  assign flush_req   = sess_state == SS_FLUSH;
-  assign flush_radio = sess_radio;
+  assign req_valid = sess_state == SS_ISSUE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,8 +387,10 @@ module host_regs
       sess_tag      <= '0;
       sess_woken    <= 1'b0;
       ev_session    <= 1'b0;
+      flush_req     <= '0;
     end else begin
       ev_session <= 1'b0;
+      flush_req  <= '0;
       if (acc_valid && acc_write && acc_sel == SEL_CMD && acc_status == BUS_BUSY) sess_rejected <= 1'b1;
 
       case (sess_state)
@@ -404,7 +403,10 @@ module host_regs
           sess_status   <= '0;
           case (acc_wdata[CMD_CODE +: 4])
             SESS_OPEN, SESS_CLOSE, SESS_READ, SESS_FETCH: sess_state <= SS_ISSUE;
-            SESS_FLUSH: sess_state <= SS_FLUSH;
+            SESS_FLUSH: begin
+              flush_req[acc_wdata[CMD_RADIO +: 2]] <= 1'b1;
+              sess_state <= SS_FLUSH;
+            end
             default: sess_rejected <= 1'b1;
           endcase
         end
@@ -431,7 +433,7 @@ module host_regs
 
         SS_WAKE: if (wake_valid && wake_handle == sess_handle) sess_state <= SS_ISSUE;
 
-        default: if (flush_done) begin
+        default: if (flush_done[sess_radio]) begin
           sess_status <= '0;
           sess_done   <= 1'b1;
           ev_session  <= 1'b1;

@@ -10,8 +10,6 @@ module host_rx_mac
   input  logic        gmii_rx_dv,
   input  logic        gmii_rx_er,
 
-  input  logic [47:0] mac_addr,
-
   // Receive buffer write port and the engine's read pointer (gray)
   output logic        buf_wr_en,
   output logic [8:0]  buf_wr_addr,
@@ -62,8 +60,6 @@ module host_rx_mac
   rx_state_e   state;
   logic [10:0] count;        // bytes from the destination address, saturating
   logic [31:0] crc;
-  logic        match_unicast;
-  logic        match_broadcast;
   logic [47:0] src_mac;
   logic [15:0] ethertype;
   logic [7:0]  op_count;
@@ -97,7 +93,7 @@ module host_rx_mac
   logic        form_ok;
 
   assign fcs_ok  = crc_match && !err_seen;
-  assign form_ok = (match_unicast || match_broadcast) && ethertype == HOST_ETHERTYPE &&
+  assign form_ok = ethertype == HOST_ETHERTYPE &&
                    count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) &&
                    op_count <= 8'(MAX_OPS) && count >= need_bytes;
 
@@ -183,8 +179,9 @@ module host_rx_mac
         RX_END: begin
           state <= RX_IDLE;
           if (!fcs_ok) ev_fcs_err <= 1'b1;
-          else if (!form_ok || words != need) ev_bad <= 1'b1;
+          else if (!form_ok) ev_bad <= 1'b1;
           else if (overflow || desc_valid) ev_drop <= 1'b1;
+          else if (words != need) ev_bad <= 1'b1;
           else begin
             desc_valid <= 1'b1;
             desc       <= '{src_mac: src_mac};
@@ -199,15 +196,7 @@ module host_rx_mac
 
   // Header fields and the payload word being assembled
   always_ff @(posedge clk) begin
-    if (state == RX_IDLE) begin
-      match_unicast   <= 1'b1;
-      match_broadcast <= 1'b1;
-    end
     if (state == RX_BODY && rx_dv) begin
-      if (count < 11'd6) begin
-        if (rxd != mac_addr[47 - 8*count[2:0] -: 8]) match_unicast <= 1'b0;
-        if (rxd != 8'hFF) match_broadcast <= 1'b0;
-      end
       if (count >= 11'd6 && count < 11'd12) src_mac <= {src_mac[39:0], rxd};
       if (count == 11'd12 || count == 11'd13) ethertype <= {ethertype[7:0], rxd};
       word_acc <= {word_acc[15:0], rxd};

@@ -697,17 +697,30 @@ module sdram_ctrl
   sdram_cpl_rec_t cpl_fill_rec;
   sdram_cpl_rec_t cpl_wb_rec;
 
-  // Add up the flags after the corrected pair is registered for its write
+  // Count rows with a corrected and with an uncorrectable word, after the
+  // corrected pair is registered for its write
   logic line_start;
+  logic row_start;
+  logic row_end;
+  logic row_corr;
+  logic row_uncorr;
+  logic row_corr_now;
+  logic row_uncorr_now;
 
   assign line_start      = fill_wr_addr[4:0] == 5'd0;
-  assign sum_corr        = (line_start ? 6'd0 : line_corr) + 6'(fill_wr_even[32]);
-  assign sum_uncorr      = (line_start ? 6'd0 : line_uncorr) + 6'(fill_wr_even[33]);
+  assign row_start       = fill_wr_addr[1:0] == 2'd0;
+  assign row_end         = fill_wr_addr[1:0] == 2'd3;
+  assign row_corr_now    = (!row_start && row_corr) || fill_wr_even[32];
+  assign row_uncorr_now  = (!row_start && row_uncorr) || fill_wr_even[33];
+  assign sum_corr        = (line_start ? 6'd0 : line_corr) + 6'(row_end && row_corr_now);
+  assign sum_uncorr      = (line_start ? 6'd0 : line_uncorr) + 6'(row_end && row_uncorr_now);
   assign fill_done       = fill_wr_en && fill_wr_addr[4:0] == 5'h1F;
   assign fill_done_entry = fill_wr_addr[6:5];
 
   always_ff @(posedge clk) begin
     if (fill_wr_en) begin
+      row_corr    <= row_corr_now;
+      row_uncorr  <= row_uncorr_now;
       line_corr   <= sum_corr;
       line_uncorr <= sum_uncorr;
     end

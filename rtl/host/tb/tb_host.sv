@@ -32,9 +32,8 @@ module tb_host;
   cache_resp_t resp = '0;
   logic        wake_valid = 0;
   handle_t     wake_handle = '0;
-  logic        flush_req;
-  logic [1:0]  flush_radio;
-  logic        flush_done = 0;
+  logic [3:0]  flush_req;
+  logic [3:0]  flush_done = 0;
   logic [3:0]  link_locked = 4'b0101;
   logic [3:0]  link_data_mode = 4'b0001;
   logic [3:0]  pll_locked = 4'b1111;
@@ -315,12 +314,16 @@ module tb_host;
   end
 
   int flushes = 0;
+  int flush_radio = -1;
 
   always @(posedge engine_clk) begin
-    if (flush_req && !flush_done) begin
+    if (flush_req != 0) begin
+      automatic logic [3:0] which = flush_req;
+      check($countones(which) == 1, "flush request for more than one radio");
+      flush_radio = $clog2(which);
       repeat (30) @(posedge engine_clk);
       #1;
-      flush_done = 1;
+      flush_done = which;
       flushes++;
       @(posedge engine_clk); #1;
       flush_done = 0;
@@ -398,15 +401,15 @@ module tb_host;
       check(r[5].data == 4500 && r[6].data == 90, "interval reset values");
     end
 
-    $display("tb_host: bad FCS, receive error, wrong EtherType, wrong address, bad count, short frame");
+    $display("tb_host: bad FCS, receive error, wrong EtherType, any address, bad count, short frame");
     transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 1);
     host_fcs++;
     transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, -1, 1);
     host_fcs++;
     transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h0800);
     host_bad++;
-    transact('{rd(REG_ID)}, r, 1, 48'h02_00_00_00_00_99);
-    host_bad++;
+    transact('{rd(REG_ID)}, r, 0, 48'h02_00_00_00_00_99);
+    host_frames++;
     transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, 129);
     host_bad++;
     transact('{rd(REG_ID)}, r, 1, OUR_MAC, 16'h88B5, 0, 7);
@@ -439,9 +442,6 @@ module tb_host;
     transact('{wr(REG_MAC_LOW, 32'h0A0B0C0D), wr(REG_MAC_HIGH, 32'h0206)}, r, 0, OUR_MAC, 16'h88B5, 0, -1, 0,
              48'h02_06_0A_0B_0C_0D);
     host_frames++;
-    repeat (20) @(posedge host_clk);
-    transact('{rd(REG_ID)}, r, 1);
-    host_bad++;
     transact('{rd(REG_MAC_LOW), rd(REG_MAC_HIGH)}, r, 0, 48'h02_06_0A_0B_0C_0D, 16'h88B5, 0, -1, 0, 48'h02_06_0A_0B_0C_0D);
     host_frames++;
     check(r.size() == 2 && r[0].data == 32'h0A0B0C0D && r[1].data == 32'h0206, "MAC registers");
@@ -521,7 +521,7 @@ module tb_host;
       host_frames++;
       if (v[CMD_DONE]) break;
     end
-    check(v[CMD_DONE] && flushes == 1, "flush done");
+    check(v[CMD_DONE] && flushes == 1 && flush_radio == 2, "flush of radio 2 done");
 
     $display("tb_host: largest request, 128 operations");
     ops.delete();
@@ -530,6 +530,31 @@ module tb_host;
     host_frames++;
     check(r.size() == 128, "128 operations back");
     for (int i = 1; i < r.size(); i += 2) check(r[i].data == 32'(i - 1), "scratch in a long request");
+
+    $display("tb_host: six largest requests back to back, the receive buffer overflows");
+    begin
+      automatic int n_before = rx_frames.size();
+      automatic int answered;
+      automatic logic [31:0] drops;
+      byte unsigned f [$];
+      ops.delete();
+      for (int i = 0; i < 128; i++) ops.push_back(rd(REG_ID));
+      for (int k = 0; k < 6; k++) begin
+        build_request(f, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd128, 8'h05, ops);
+        seq_next++;
+        send_raw(f, 0, 0);
+      end
+      repeat (20000) @(posedge host_clk);
+      answered = rx_frames.size() - n_before;
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_back());
+      host_frames += answered;
+      host_bad += 6 - answered;
+      read_reg(REG_RX_DROPS, drops);
+      host_frames++;
+      $display("tb_host: RESULT %0d of 6 back-to-back 128-operation requests answered, %0d dropped", answered, drops);
+      check(answered >= 2 && answered < 6, $sformatf("%0d of 6 answered", answered));
+      check(drops == 32'(6 - answered), "RX_DROPS counts the dropped requests");
+    end
 
     $display("tb_host: counters");
     pulse_events();

@@ -393,15 +393,17 @@ module tb_sdram;
     writeback(2'd1, basic[3], random_line());
     fill_and_check(SC_PREFETCH_FILL, 2'd0, basic[3], '0, '0);
 
-    // Single errors: data bits in rows 2 and 7, a check bit in row 5
+    // Single errors: data bits in rows 2 (two words) and 7, a check bit in
+    // row 5, so three rows count
     $display("tb_sdram: single-bit errors");
     flip_bit(basic[5], 9*2 + 3, 5);
+    flip_bit(basic[5], 9*2 + 6, 17);
     flip_bit(basic[5], 9*5 + 8, 13);
     flip_bit(basic[5], 9*7 + 7, 31);
     n_evt_corr = 0;
     fill_and_check(SC_DEMAND_FILL, 2'd2, basic[5], 8'b1010_0100, '0);
     repeat (20) @(posedge engine_clk);
-    check(n_evt_corr == 3, $sformatf("ECC corrected events %0d, want 3", n_evt_corr));
+    check(n_evt_corr == 3, $sformatf("ECC corrected rows %0d, want 3", n_evt_corr));
 
     // Double error in one word of row 4, single error in row 0
     $display("tb_sdram: double-bit error");
