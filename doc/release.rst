@@ -94,7 +94,7 @@ Items
      - ``make fourstate``
      - no control output is unknown after the domain resets are released
    * - ``checks-test``
-     - ``make release-checks-test``
+     - ``make checks-test``
      - every release check fails on its doctored input (see below)
    * - ``pnr-seeds``
      - ``make pnr-seeds``
@@ -255,7 +255,7 @@ complete one. A seed that did not meet timing is noted.
 Self-tests of the checks
 ------------------------
 
-``make release-checks-test`` runs the doctored inputs of every check written
+``make checks-test`` runs the doctored inputs of every check written
 for the release:
 
 .. list-table::

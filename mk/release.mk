@@ -130,6 +130,7 @@ NETLIST_DIR     := $(RELEASE_DIR)/netlist
 NETLIST_JSON    := $(BUILD)/synth/$(TOP).json
 NETLIST_CASE    := tests/cases/netlist/netlist_smoke.case
 NETLIST_TIMEOUT ?= 7200
+NETLIST_JOBS    ?= 3
 
 # Yosys's fabric cell models come from the installed library at run time.
 # NO_INCLUDES keeps out its I/O register and pad wrappers, which sim/models
@@ -153,7 +154,7 @@ $(NETLIST_DIR)/$(TOP).v: $(NETLIST_JSON) sim/netlist/write_netlist.tcl
 $(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/$(TOP).v $(NETLIST_MODELS) $(TB_SOURCES)
 	@mkdir -p $(NETLIST_DIR)/obj
 	@echo "netlist-smoke: verilator, DUT from the netlist"
-	verilator --binary --timing -O1 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
+	verilator --binary --timing -O1 -j $(NETLIST_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
 	  --timescale 1ns/1fs --Mdir $(NETLIST_DIR)/obj -o Vtb_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  -CFLAGS "-std=c++17 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
 	  $(NETLIST_DIR)/$(TOP).v $(NETLIST_FABRIC) $(NETLIST_MODELS) $(TB_SV) $(abspath $(TB_CPP)) \
@@ -264,8 +265,8 @@ bitstream-test:
 	done; exit $$status
 
 # Self-tests of the release checks
-.PHONY: release-checks-test
-release-checks-test: coverage-test fourstate-fault netlist-model-test bitstream-test
+.PHONY: checks-test
+checks-test: coverage-test fourstate-fault netlist-model-test bitstream-test
 
 # Testbench suites for a release, where a known miss is a miss
 .PHONY: tb-short-release tb-full-release
@@ -329,12 +330,12 @@ endef
 $(eval $(call release_item,lint,lint,^lint: [0-9]+ findings|^ERROR))
 $(eval $(call release_item,synth,synth,^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4|DP16KD)$$$$|ERROR))
 $(eval $(call release_item,pins,pins,^check_pins: (PASS|FAIL)|^check_pins:.*netlist))
-$(eval $(call release_item,tb-short,tb-short-release,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|^failed: |which a release))
-$(eval $(call release_item,tb-full,tb-full-release,known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|which a release|record rate:|expect ,$(BUILD)/tb/logs/full_*.log))
-$(eval $(call release_item,coverage,coverage,^total |^coverage: [0-9.]+ %|no figure|no coverage data))
-$(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|error:))
-$(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|ERROR|unknown [0-9]+ times))
-$(eval $(call release_item,checks-test,release-checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): ))
+$(eval $(call release_item,tb-short,tb-short-release,^%Error|known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|^failed: |which a release))
+$(eval $(call release_item,tb-full,tb-full-release,^%Error|known misses$$$$|^[0-9]+ passed. [0-9]+ failed$$$$|which a release|record rate:|expect ,$(BUILD)/tb/logs/full_*.log))
+$(eval $(call release_item,coverage,coverage,^%Error|^total |^coverage: [0-9.]+ %|no figure|no coverage data))
+$(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|^%Error))
+$(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|\] ERROR|^ERROR|unknown [0-9]+ times))
+$(eval $(call release_item,checks-test,checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): ))
 $(eval $(call release_item,pnr-seeds,pnr-seeds,^seeds meeting every clock|^== seed|^result: ))
 $(eval $(call release_item,bitstream,bitstream,^bitstream: ))
 
