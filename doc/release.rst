@@ -152,6 +152,14 @@ the netlist run's own closing line, and the checks whose outcome differs
 between the two runs are listed, which points to a difference between
 synthesis and simulation.
 
+Note that the testbench reaches into ``lipper_top`` for two end-of-run
+checks when ``TB_WITH_DUT`` is defined: it forces the cache flush request to
+flush every radio before the table is compared, and it counts the engine's
+counter events. A flat netlist has neither path, so in the netlist build the
+flush does not happen and no event is counted, and both checks fail. The
+netlist smoke test can pass only once the testbench flushes the table and
+reads the counters through the host port.
+
 Each cell of the netlist has its model from exactly one file:
 
 .. list-table::
