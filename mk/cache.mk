@@ -43,7 +43,7 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 CACHE_FAULT := $(CACHE_BUILD)/fault
 $(CACHE_FAULT)/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(CACHE_FAULT)
-	sed 's/lock_valid\[2\]  = s3.valid;/lock_valid[2]  = 1'"'"'b0;/' $< > $@
+	sed 's/lock_valid\[3\]  = s3.valid;/lock_valid[3]  = 1'"'"'b0;/' $< > $@
 	@! cmp -s $< $@ || (echo "cache-test-fault: the fault was not planted"; exit 1)
 
 $(CACHE_FAULT)/obj/tb: $(CACHE_FAULT)/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
@@ -62,7 +62,7 @@ cache-lint:
 	@echo "cache-lint: verilator -Wall session_cache"
 	verilator --lint-only -Wall --top-module session_cache rtl/cache/cache_lint.vlt \
 	  rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) $(CACHE_WINDOW)/record_plan.sv \
-	  $(CACHE_WINDOW)/row_modify.sv
+	  $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv
 	@echo "cache-lint: clean"
 
 # Out-of-context timing of the cache with the window datapath it instantiates.
@@ -70,7 +70,7 @@ cache-lint:
 # of 120 MHz (a third faster than the 90 MHz engine clock) or reports nothing.
 CACHE_OOC       := $(CACHE_BUILD)/ooc
 CACHE_OOC_SRC   := rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) \
-                   $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_modify.sv
+                   $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv
 CACHE_OOC_SEEDS ?= 1 2
 CACHE_OOC_MHZ   ?= 120
 

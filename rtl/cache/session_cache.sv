@@ -72,7 +72,10 @@ module session_cache
   pipe_op_t s3, s4, s5, s6;
   /* verilator lint_on UNUSEDSIGNAL */
   pipe_op_t s5_out;
-  row_op_t  s3_rop, s4_rop, s5_rop;
+  header_t  s6_header;
+  row_op_t      s3_rop, s4_rop;
+  record_bits_t s3_bits, s4_bits;
+  prepared_op_t s5_prep;
 
   logic     s2_fire;
   logic     s2_stall;
@@ -378,6 +381,7 @@ module session_cache
   resp_status_e plan_status;
   logic [2:0]   plan_count;
   row_ops_t     plan_ops;
+  record_bits_t plan_bits;
   header_t      plan_header;
 
   // A record for a handle that sits only in a write-back entry is planned on
@@ -391,6 +395,7 @@ module session_cache
     .status     (plan_status),
     .op_count   (plan_count),
     .ops        (plan_ops),
+    .bits       (plan_bits),
     .new_header (plan_header)
   );
 
@@ -1108,7 +1113,8 @@ module session_cache
   logic [3:0] ins_k, ins_n;
   seq_mode_e  ins_mode;
   pipe_op_t   ins_mid, ins_end;
-  row_ops_t   ins_ops;
+  row_ops_t     ins_ops;
+  record_bits_t ins_bits;
 
   assign ins_active = ins_busy;
   assign ins_holds  = ins_busy;
@@ -1135,17 +1141,20 @@ module session_cache
     return op;
   endfunction
 
-  pipe_op_t s3_in;
-  row_op_t  s3_rop_in;
-  logic     s3_load;
+  pipe_op_t     s3_in;
+  row_op_t      s3_rop_in;
+  record_bits_t s3_bits_in;
+  logic         s3_load;
 
   always_comb begin
     if (ins_busy) begin
-      s3_in     = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
-      s3_rop_in = ins_ops[ins_k[2:0]];
+      s3_in      = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
+      s3_rop_in  = ins_ops[ins_k[2:0]];
+      s3_bits_in = ins_bits;
     end else begin
-      s3_in     = seq_op(d_mid, d_end, d_mode, d_ops, 4'd0, d_count);
-      s3_rop_in = d_ops[0];
+      s3_in      = seq_op(d_mid, d_end, d_mode, d_ops, 4'd0, d_count);
+      s3_rop_in  = d_ops[0];
+      s3_bits_in = plan_bits;
     end
     s3_load = ins_busy || s2_fire;
   end
@@ -1172,7 +1181,10 @@ module session_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!ins_busy && s2_fire) ins_ops <= d_ops;
+    if (!ins_busy && s2_fire) begin
+      ins_ops  <= d_ops;
+      ins_bits <= plan_bits;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1193,9 +1205,24 @@ module session_cache
   end
 
   always_ff @(posedge clk) begin
-    s3_rop <= s3_rop_in;
-    s4_rop <= s3_rop;
-    s5_rop <= s4_rop;
+    s3_rop  <= s3_rop_in;
+    s4_rop  <= s3_rop;
+    s3_bits <= s3_bits_in;
+    s4_bits <= s3_bits;
+  end
+
+  // Expand the row operation into its masks in S4, beside the block RAM
+  // output
+  prepared_op_t s4_prep;
+  row_prepare u_prepare (
+    .op       (s4_rop),
+    .header   (s4.header),
+    .bits     (s4_bits),
+    .prepared (s4_prep)
+  );
+
+  always_ff @(posedge clk) begin
+    s5_prep <= s4_prep;
   end
 
   // Data memories
@@ -1255,24 +1282,23 @@ module session_cache
   // ---------------------------------------------------------------------------
   // S5 row modify
   // ---------------------------------------------------------------------------
-  logic        rm_write;
-  row_t        rm_row, rm_context;
-  header_t     rm_header;
-  logic [63:0] rm_retry, rm_drop;
+  logic         rm_write;
+  row_t         rm_row, rm_context;
+  hole_search_t rm_search;
+  logic [63:0]  rm_retry, rm_drop;
   row_t        context_q;
-  header_t     last_header_q;
   header_t     fill_header_q;
   logic [63:0] last_retry_q, last_drop_q;
 
   row_modify u_modify (
-    .op          (s5_rop),
+    .prepared    (s5_prep),
     .row_in      (s5_row_in),
     .context_in  (s5.first ? row_t'('0) : context_q),
-    .header      (s5.header),
+    .retry_limit (s5.header.retry_limit),
     .write       (rm_write),
     .row_out     (rm_row),
     .context_out (rm_context),
-    .header_out  (rm_header),
+    .search      (rm_search),
     .retry_mask  (rm_retry),
     .drop_mask   (rm_drop)
   );
@@ -1282,8 +1308,10 @@ module session_cache
   row_t     s5_resp_row;
   logic [63:0] s5_retry, s5_drop;
 
+  // The row 0 update of a merge follows the last planned operation, which is
+  // in S6 in the same cycle, and takes its final header from there
   header_t s5_row0_header;
-  assign s5_row0_header = s5.prev_header ? last_header_q : s5.header;
+  assign s5_row0_header = s5.prev_header ? s6_header : s5.header;
 
   always_comb begin
     s5_out      = s5;
@@ -1296,7 +1324,6 @@ module session_cache
       MOD_PLAN: begin
         s5_row_out    = rm_row;
         s5_out.wr     = s5.wr && rm_write;
-        s5_out.header = rm_header;
         s5_retry      = rm_retry;
         s5_drop       = rm_drop;
       end
@@ -1326,25 +1353,32 @@ module session_cache
 
   always_ff @(posedge clk) begin
     if (s5.valid && s5.mod == MOD_PLAN) begin
-      context_q     <= rm_context;
-      last_header_q <= rm_header;
-      last_retry_q  <= rm_retry;
-      last_drop_q   <= rm_drop;
+      context_q    <= rm_context;
+      last_retry_q <= rm_retry;
+      last_drop_q  <= rm_drop;
     end
   end
 
   // ---------------------------------------------------------------------------
   // S6 row and header writes, response
   // ---------------------------------------------------------------------------
-  row_t        s6_row;
-  row_t        s6_resp_row;
-  logic [63:0] s6_retry, s6_drop;
+  row_t         s6_row;
+  row_t         s6_resp_row;
+  logic [63:0]  s6_retry, s6_drop;
+  hole_search_t s6_search;
 
   always_ff @(posedge clk) begin
     s6_row      <= s5_row_out;
     s6_resp_row <= s5_resp_row;
     s6_retry    <= s5_retry;
     s6_drop     <= s5_drop;
+    s6_search   <= (s5.mod == MOD_PLAN) ? rm_search : hole_search_t'('0);
+  end
+
+  // WinStart after the hole search of an acknowledged-bit row
+  always_comb begin
+    s6_header = s6.header;
+    s6_header.win_start = hole_pick(s6_search, s6.header.win_start);
   end
 
   assign row_wdata = s6_row;
@@ -1358,7 +1392,7 @@ module session_cache
     ovf_hdr_we    = s6.valid && s6.hdr_wr && s6.hdr_loc.kind == LOC_OVF;
     ovf_hdr_waddr = s6.hdr_loc.index;
     hdr_waddr     = s6.set;
-    hdr_wdata     = s6.header;
+    hdr_wdata     = s6_header;
   end
 
   always_comb begin
@@ -1370,7 +1404,7 @@ module session_cache
     resp.seq        = s6.seq;
     resp.last       = s6.last;
     resp.handle     = s6.handle;
-    resp.header     = s6.header;
+    resp.header     = s6_header;
     resp.row        = s6_resp_row;
     resp.base_sn    = s6.base_sn;
     resp.retry_mask = s6_retry;
@@ -1416,7 +1450,7 @@ module session_cache
     .s6_wb_index     (s6.row),
     .s6_wb_data      (s6_row),
     .s6_wb_header    (s6.valid && s6.hdr_wr && s6.hdr_loc.kind == LOC_WB),
-    .s6_header       (s6.header),
+    .s6_header       (s6_header),
     .s6_install_done (s6.valid && s6.done_event && s6.mod == MOD_FILL),
     .stage_index     (s5.row),
     .stage_row, .stage_bad,

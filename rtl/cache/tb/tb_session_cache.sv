@@ -236,13 +236,14 @@ module tb_session_cache;
           else if (pl.status == RS_DONE) begin
             ctx = '0;
             for (int k = 0; k < int'(pl.op_count); k++) begin
-              m = tb_modify(pl.ops[k], model_rows[h][pl.ops[k].row], ctx, pl.new_header);
+              m = tb_modify(tb_prepare(pl.ops[k], pl.new_header, pl.bits), model_rows[h][pl.ops[k].row], ctx);
               model_rows[h][pl.ops[k].row] = m.row_out;
               ctx = m.context_out;
             end
-            model_hdr[h] = m.header_out;
+            model_hdr[h] = pl.new_header;
+            model_hdr[h].win_start = hole_pick(m.search, pl.new_header.win_start);
             records_applied++;
-            if (p.header != m.header_out) fail($sformatf("record header differs, handle %0d", h));
+            if (p.header != model_hdr[h]) fail($sformatf("record header differs, handle %0d", h));
             if (p.retry_mask != m.retry_mask || p.drop_mask != m.drop_mask)
               fail($sformatf("record masks differ, handle %0d", h));
           end

@@ -1,4 +1,4 @@
-// Record plan and row modify doubles
+// Record plan, row prepare and row modify doubles
 
 module record_plan
   import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
@@ -9,6 +9,7 @@ module record_plan
   output resp_status_e status,
   output logic [2:0]   op_count,
   output row_ops_t     ops,
+  output record_bits_t bits,
   output header_t      new_header
 );
 
@@ -17,33 +18,50 @@ module record_plan
   assign status     = p.status;
   assign op_count   = p.op_count;
   assign ops        = p.ops;
+  assign bits       = p.bits;
   assign new_header = p.new_header;
+
+endmodule
+
+module row_prepare
+  import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
+(
+  input  row_op_t      op,
+  input  header_t      header,
+  input  record_bits_t bits,
+  output prepared_op_t prepared
+);
+
+  assign prepared = tb_prepare(op, header, bits);
 
 endmodule
 
 module row_modify
   import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
 (
-  input  row_op_t     op,
-  input  row_t        row_in,
-  input  row_t        context_in,
-  input  header_t     header,
+  input  prepared_op_t prepared,
+  input  row_t         row_in,
+  input  row_t         context_in,
+  input  logic [2:0]   retry_limit,
 
-  output logic        write,
-  output row_t        row_out,
-  output row_t        context_out,
-  output header_t     header_out,
-  output logic [63:0] retry_mask,
-  output logic [63:0] drop_mask
+  output logic         write,
+  output row_t         row_out,
+  output row_t         context_out,
+  output hole_search_t search,
+  output logic [63:0]  retry_mask,
+  output logic [63:0]  drop_mask
 );
 
   modify_t m;
-  assign m           = tb_modify(op, row_in, context_in, header);
+  assign m           = tb_modify(prepared, row_in, context_in);
   assign write       = m.write;
   assign row_out     = m.row_out;
   assign context_out = m.context_out;
-  assign header_out  = m.header_out;
+  assign search      = m.search;
   assign retry_mask  = m.retry_mask;
   assign drop_mask   = m.drop_mask;
+
+  logic unused;
+  assign unused = ^retry_limit;
 
 endmodule
