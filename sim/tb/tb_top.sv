@@ -141,7 +141,7 @@ module tb_top;
   task automatic flush_table();
     realtime limit;
     for (int r = 0; r < 4; r++) begin
-      limit = $realtime + 1.0e6;
+      limit = $realtime + 4.0e5;
       force dut.flush_req_host = 4'b0001 << r;
       @(posedge dut.engine_clk);
       while (!dut.flush_done[r] && $realtime < limit) @(posedge dut.engine_clk);

@@ -83,6 +83,8 @@ struct StreamSpec {
   int ahead = 0;                     // originator: new SNs this far past the shared front
   std::vector<int> cold;             // rarely used handles, each use a likely miss
   double cold_fraction = 0;
+  double warm_us = 0;                // first each handle once, in turn, over this time
+  double every_us = 0, active_us = 0; // send only active_us out of every every_us
 };
 
 struct ExchangeSpec {

@@ -186,6 +186,11 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       s.ahead = int(num(opt, "ahead", 0));
       if (opt.count("cold")) s.cold = parse_handles(opt["cold"]);
       s.cold_fraction = num(opt, "cold_fraction", 0);
+      s.warm_us = num(opt, "warm_us", 0);
+      s.every_us = num(opt, "every_us", 0);
+      s.active_us = num(opt, "active_us", 0);
+      if (s.every_us > 0 && (s.active_us <= 0 || s.active_us > s.every_us))
+        return fail("active_us must lie in (0, every_us]");
       if (opt.count("jumps")) {
         std::stringstream js(opt["jumps"]);
         std::string j;

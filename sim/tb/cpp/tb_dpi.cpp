@@ -148,6 +148,21 @@ bool compare(double a, const std::string &op, double b) {
   return a < b;
 }
 
+const char *const kCounterNames[] = {
+    "CR_RECORDS", "CR_CRC_ERR", "CR_FIFO_OVF", "CR_PARTIAL_DROP", "CR_LATE_BA", "CR_ABORT_TIME",
+    "CR_ABORT_SUPER", "CR_LINK_DROP", "CR_RETRY_DROP", "CR_KEY_MISMATCH", "CR_STALE", "CR_CLOSED",
+    "CR_BA_FRAMES", "CR_RETRY_FRAMES", "CR_TRIGGERS", "CR_FRAMING_ERR", "CG_HITS", "CG_MISSES",
+    "CG_EVICTIONS", "CG_MERGES", "CG_REWRITES", "CG_UNPROTECTED", "CG_OVF_INSTALLS",
+    "CG_DEMAND_FILLS", "CG_PREFETCHES", "CG_ECC_CORR", "CG_ECC_UNCORR", "CG_HOST_FRAMES",
+    "CG_HOST_FCS_ERR", "CG_HOST_BAD", "CG_SESSION_CMDS", "CG_PIPE_SLOTS"};
+
+// Index of a counter name: 0 to 15 for CR_*, 64 to 79 for CG_*, else -1
+int counter_index(const std::string &name) {
+  for (int i = 0; i < 32; i++)
+    if (name == kCounterNames[i]) return i < 16 ? i : 48 + i;
+  return -1;
+}
+
 // Values a case can put an expectation on
 bool measured(const Expect &e, double &v) {
   auto &s = g_bench.score->st;
@@ -182,7 +197,12 @@ bool measured(const Expect &e, double &v) {
   else if (w == "link_drops") v = per_radio([](RadioLink &l, int) { return l.link_drops; });
   else if (w == "frames_sent") v = per_radio([](RadioLink &l, int) { return l.frames_sent; });
   else if (w == "left_data") v = per_radio([&](RadioLink &, int r) { return s.link_left_data[size_t(r)]; });
-  else return false;
+  else if (counter_index(w) >= 0) {
+    // Counter events by the package name, per radio or summed for CR_*
+    int i = counter_index(w);
+    if (i >= lipper::kCountersPerRadio) v = double(g_bench.events[size_t(i)]);
+    else v = per_radio([&](RadioLink &, int r) { return g_bench.events[size_t(16 * r + i)]; });
+  } else return false;
   return true;
 }
 
@@ -351,7 +371,7 @@ void tb_flushed(int radio, double now, int done) {
   g_now = now;
   g_bench.flushed[size_t(radio & 3)] = done != 0;
   g_bench.flush_end_ns = now;
-  info("end flush of radio %d %s", radio, done ? "done" : "not finished after 1 ms");
+  info("end flush of radio %d %s", radio, done ? "done" : "not finished after 400 us");
 }
 
 double tb_sdram_quiet(double now) {

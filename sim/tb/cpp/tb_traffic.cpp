@@ -1,6 +1,7 @@
 // Traffic generation
 
 #include <algorithm>
+#include <cmath>
 
 #include "tb.hpp"
 #include "tb_traffic.hpp"
@@ -172,7 +173,28 @@ struct Generator {
       double stop = (s.stop_us < 0 ? c.duration_us : s.stop_us) * 1000;
       double step = 1000.0 / s.rate;
       size_t k = 0;
-      for (double tt = s.start_us * 1000; tt < stop && tt < end_ns; tt += step, k++) {
+      double first = s.start_us * 1000;
+
+      // Warm-up: one record per handle, in turn, so that the fills of a cold
+      // cache stay within the miss queues
+      if (s.warm_us > 0) {
+        double warm_step = s.warm_us * 1000 / double(s.handles.size());
+        for (size_t i = 0; i < s.handles.size() && first < stop && first < end_ns; i++, first += warm_step) {
+          int h = s.handles[i];
+          push(s.radio, first, s.role ? originator(h, &s) : recipient(h, &s));
+          if (!s.role) items[size_t(s.radio)].back().frame.body.put(48, 8, kBackgroundExch);
+        }
+      }
+      for (double tt = first; tt < stop && tt < end_ns; tt += step, k++) {
+        // Bursts: skip to the next period once the active part has passed
+        if (s.every_us > 0) {
+          double period = s.every_us * 1000, phase = fmod(tt - first, period);
+          if (phase >= s.active_us * 1000) {
+            tt += period - phase - step;
+            k--;
+            continue;
+          }
+        }
         int h = s.sequential ? s.handles[k % s.handles.size()]
                              : s.handles[size_t(rng() % s.handles.size())];
         if (!s.cold.empty() && uniform() < s.cold_fraction) h = s.cold[size_t(rng() % s.cold.size())];
