@@ -4,7 +4,9 @@ Session cache
 The session cache holds 512 windows in 128 sets of four ways, plus 16 lines
 of the protected overflow store. One pipeline of seven stages serves every
 requester, one operation per engine clock. ``session_cache`` contains the
-pipeline, the memories and the directory. ``line_engine``, instantiated
+pipeline, the memories and the directory, and it instantiates
+``record_plan`` (S2), ``row_prepare`` (S4) and ``row_modify`` (S5) of the
+window datapath. ``line_engine``, instantiated
 inside it, owns the fill and write-back entries, the requests that wait for
 a location, the evictions that a request asks for and the flush walk, and it
 drives the SDRAM subsystem ports. The top level instantiates only
@@ -32,12 +34,13 @@ Pipeline
    * - S3
      - row read from a way, the overflow store or a write-back entry
    * - S4
-     - block RAM output, row select into a register
+     - block RAM output into one register per memory, ``row_prepare``
+       expands the operation into its masks
    * - S5
-     - ``row_modify``, fill data, header merge into row 0
+     - row select, ``row_modify``, fill data, header merge into row 0
    * - S6
-     - row write, hot header write, response, wake, row to the SDRAM line
-       buffer
+     - WinStart from the hole search (``hole_pick``), row write, hot header
+       write, response, wake, row to the SDRAM line buffer
 
 An operation locks its handle from its grant until its last S6 write. The
 lock is the set of handles held by the operations in the two cycles of S1,
@@ -322,9 +325,15 @@ every radio is flushed, and the table must equal the model.
 The first mode opens 48 windows that fit in the ways and never misses. The
 second puts 48 windows into four sets, so that evictions, merges, rewrites,
 overflow installs, refused protects and flushes happen many times per run.
-``make cache-test-fault`` removes S3 from the handle lock in a copy of the
-pipeline and passes only if the testbench fails.
+The testbench also asserts in every cycle that a newly granted operation
+shares its handle with no operation in flight, that no block RAM row is read
+and written in the same cycle, and that no line engine queue overflows.
 
-The testbench does not check the window rules themselves, the retry and
-drop masks of the real ``row_modify``, the timing of the real SDRAM
-subsystem, or resets during traffic.
+``make cache-test-fault`` plants two faults in copies of the pipeline, one
+at a time, and passes only if the testbench fails on each: S3 to S6 left out
+of the handle lock, and the S1 directory read without its bypass from the S2
+write.
+
+The testbench does not check the window rules themselves, the masks and
+hole search of the real ``row_prepare`` and ``row_modify``, the timing of the
+real SDRAM subsystem, or resets during traffic.

@@ -37,25 +37,33 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 	done; \
 	echo "cache-test: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Plant a fault in a copy of the pipeline: S3 drops out of the handle lock,
-# so a second operation can read a row or header before the first writes it.
-# The target succeeds only if the testbench fails.
-CACHE_FAULT := $(CACHE_BUILD)/fault
-$(CACHE_FAULT)/session_cache.sv: rtl/cache/session_cache.sv
-	@mkdir -p $(CACHE_FAULT)
-	sed 's/lock_valid\[3\]  = s3.valid;/lock_valid[3]  = 1'"'"'b0;/' $< > $@
-	@! cmp -s $< $@ || (echo "cache-test-fault: the fault was not planted"; exit 1)
+# Plant faults in copies of the pipeline, one at a time. The targets succeed
+# only if the testbench fails on each.
+#   lock:   S3 to S6 leave the handle lock, so a second operation can read a
+#           row or header before the first writes it
+#   bypass: S1 reads the directory without the S2 write of the same cycle
+CACHE_FAULT  := $(CACHE_BUILD)/fault
+CACHE_FAULTS := lock bypass
+fault_sed_lock   := -e 's/lock_valid\[\([3-6]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
+fault_sed_bypass := -e 's/assign dir_s1b = (dir_we \&\& dir_waddr == s1b.set) ? dir_wdata : dir_rd;/assign dir_s1b = dir_rd;/'
 
-$(CACHE_FAULT)/obj/tb: $(CACHE_FAULT)/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
-	$(call cache_tb_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $(CACHE_FAULT)/session_cache.sv,$(CACHE_FAULT))
+$(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
+	@mkdir -p $(@D)
+	sed $(fault_sed_$*) $< > $@
+	@! cmp -s $< $@ || (echo "cache-test-fault: fault $* was not planted"; exit 1)
 
-cache-test-fault: $(CACHE_FAULT)/obj/tb
-	@echo "cache-test-fault: running with S3 outside the handle lock"
-	@timeout 600 $(CACHE_FAULT)/obj/tb +seed=1 +cycles=$(CACHE_CYCLES) +open_only=1 +handles=48 \
-	  > $(CACHE_FAULT)/run.log 2>&1 || true
-	@grep -m 3 ERROR $(CACHE_FAULT)/run.log || true
-	@if grep -q "^FAIL" $(CACHE_FAULT)/run.log; then echo "cache-test-fault: caught, 1 passed, 0 failed"; \
-	 else echo "cache-test-fault: the planted fault was not caught, 0 passed, 1 failed"; exit 1; fi
+$(CACHE_FAULT)/%/obj/tb: $(CACHE_FAULT)/%/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
+	$(call cache_tb_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $<,$(CACHE_FAULT)/$*)
+
+cache-test-fault: $(foreach f,$(CACHE_FAULTS),$(CACHE_FAULT)/$(f)/obj/tb)
+	@pass=0; fail=0; for f in $(CACHE_FAULTS); do \
+	  echo "cache-test-fault: running with fault $$f"; \
+	  timeout 600 $(CACHE_FAULT)/$$f/obj/tb +seed=1 +cycles=$(CACHE_CYCLES) +open_only=0 \
+	    > $(CACHE_FAULT)/$$f/run.log 2>&1 || true; \
+	  grep -m 2 ERROR $(CACHE_FAULT)/$$f/run.log || true; \
+	  if grep -q "^FAIL" $(CACHE_FAULT)/$$f/run.log; then echo "cache-test-fault: $$f caught"; pass=$$((pass+1)); \
+	  else echo "cache-test-fault: $$f not caught"; fail=$$((fail+1)); fi; \
+	done; echo "cache-test-fault: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 cache-lint:
 	@mkdir -p $(CACHE_BUILD)

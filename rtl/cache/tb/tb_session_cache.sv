@@ -438,12 +438,25 @@ module tb_session_cache;
   // ---------------------------------------------------------------------------
   // Checks on the DUT internals
   // ---------------------------------------------------------------------------
+  // S1 holds a new grant in the cycle after the arbiter gave one
+  logic s1_new = 1'b0;
+  always @(posedge clk) s1_new <= dut.grant_valid;
+
   always @(posedge clk) begin
     if (rst_n) begin
       for (int w = 0; w < CACHE_WAYS; w++)
         if (dut.way_we[w] && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_WAY
             && dut.s3.rd_loc.index[1:0] == 2'(w) && {dut.s3.set, dut.s3.row} == {dut.s6.set, dut.s6.row})
           fail($sformatf("way %0d row read and write collide", w));
+      // A newly granted operation shares its handle with nothing in flight
+      if (dut.s1.valid && dut.s1.locks && s1_new) begin
+        if ((dut.s1b.valid && dut.s1b.locks && dut.s1b.handle == dut.s1.handle)
+            || (dut.s2.valid && dut.s2.locks && dut.s2.handle == dut.s1.handle)
+            || (dut.s3.valid && dut.s3.handle == dut.s1.handle) || (dut.s4.valid && dut.s4.handle == dut.s1.handle)
+            || (dut.s5.valid && dut.s5.handle == dut.s1.handle) || (dut.s6.valid && dut.s6.handle == dut.s1.handle)
+            || (dut.ins_busy && dut.ins_mid.handle == dut.s1.handle))
+          fail($sformatf("handle lock violated for handle %0d", dut.s1.handle));
+      end
       if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 8
           || dut.u_line_engine.credits > 16)
         fail("a line engine queue overflowed");
