@@ -45,7 +45,7 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 CACHE_FAULT  := $(CACHE_BUILD)/fault
 CACHE_FAULTS := lock bypass
 fault_sed_lock   := -e 's/lock_valid\[\([3-6]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
-fault_sed_bypass := -e 's/assign dir_s1b = (dir_we \&\& dir_waddr == s1b.set) ? dir_wdata : dir_rd;/assign dir_s1b = dir_rd;/'
+fault_sed_bypass := -e 's/assign dir_s1b       = s1_dir_bypass ? dir_wdata : dir_rd;/assign dir_s1b       = dir_rd;/'
 
 $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(@D)

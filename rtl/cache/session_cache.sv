@@ -222,7 +222,9 @@ module session_cache
   );
 
   // Take the S2 update of the same set, written at this edge
-  assign dir_s1b = (dir_we && dir_waddr == s1b.set) ? dir_wdata : dir_rd;
+  logic s1_dir_bypass;
+  assign s1_dir_bypass = dir_we && dir_waddr == s1b.set;
+  assign dir_s1b       = s1_dir_bypass ? dir_wdata : dir_rd;
 
   // Overflow store directory
   line_state_e [OVF_LINES-1:0] ovf_state;
@@ -233,14 +235,14 @@ module session_cache
   handle_t                     d_ovf_handle;
   count_t                      d_ovf_count;
 
+  // Search the overflow CAM. No bypass from S2 is needed: only an operation
+  // of the handle itself makes a line hold that handle, and the handle in
+  // S1 is locked, while a line that S2 invalidates is seen in its live state
+  // at S2.
   logic [OVF_LINES-1:0] s1_ovf_match;
   always_comb begin
-    for (int e = 0; e < OVF_LINES; e++) begin
-      if (s2_fire && d_ovf_we[e])
-        s1_ovf_match[e] = d_ovf_state != LS_INVALID && d_ovf_handle == s1b.handle;
-      else
-        s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1b.handle;
-    end
+    for (int e = 0; e < OVF_LINES; e++)
+      s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1b.handle;
   end
 
   logic [3:0] s1_ovf_index;
@@ -259,16 +261,19 @@ module session_cache
   always_comb begin
     s1_ovf_busy = 1'b0;
     for (int l = 2; l < LOCKS; l++)
-      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1_ovf_index]) s1_ovf_busy = 1'b1;
+      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1b.ireq.loc.index]) s1_ovf_busy = 1'b1;
   end
 
-  // Ways whose handle an operation past S2 still holds
+  // Ways whose handle an operation past S2 still holds. The check uses the
+  // directory as read; a way that S2 gives a new tag in this cycle belongs to
+  // the S2 operation, which is in flight, so it is busy as well. This keeps
+  // the S2 decision out of the compare.
   logic [CACHE_WAYS-1:0] s1_way_busy;
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
       handle_t h;
-      h = handle_of(s1b.set, dir_s1b.way[w].tag);
-      s1_way_busy[w] = 1'b0;
+      h = handle_of(s1b.set, dir_rd.way[w].tag);
+      s1_way_busy[w] = s1_dir_bypass && dir_wdata.way[w].tag != dir_rd.way[w].tag;
       for (int l = 2; l < LOCKS; l++)
         if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
     end
