@@ -25,6 +25,16 @@ module commit_monitor;
                 longint'(tb_top.dut.`TB_CACHE.resp.drop_mask));
   end
 
+  // Pass every frame that a window unit takes from its receive FIFO, so that
+  // the scoreboard knows exactly which frames a drop or an overflow lost
+  initial tb_accept_mode();
+  for (genvar r = 0; r < 4; r++) begin : g_accept
+    always @(posedge tb_top.dut.engine_clk) begin
+      if (tb_top.dut.gen_radio[r].rec_valid && tb_top.dut.gen_radio[r].rec_ready)
+        tb_accepted($realtime, r, int'(tb_top.dut.gen_radio[r].rec_type), tb_top.dut.gen_radio[r].rec_body);
+    end
+  end
+
   // Count the engine's counter events, one-cycle pulses per CR_* and CG_* index
   always @(posedge tb_top.dut.engine_clk) begin
     if (|tb_top.dut.events)

@@ -347,6 +347,7 @@ struct Testbench {
   bool finished = false, draining = false;
   double end_ns = 0, first_traffic_us = 0;
   int rst_n = 0;
+  bool exact_accept = false;         // the DUT reports every frame its window units take
   std::array<uint64_t, lipper::kNumCounters> events{};   // engine counter pulses
   std::array<int, 4> flushed{{-1, -1, -1, -1}};          // end flush: 1 done, 0 timed out
   double flush_end_ns = 0;

@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstring>
 
+#include "svdpi.h"
 #include "tb.hpp"
 #include "tb_score.hpp"
 #include "tb_traffic.hpp"
@@ -365,6 +366,15 @@ void tb_events(double now, long long low, int high) {
     if ((uint64_t(low) >> i) & 1) g_bench.events[size_t(i)]++;
   for (int i = 64; i < lipper::kNumCounters; i++)
     if ((high >> (i - 64)) & 1) g_bench.events[size_t(i)]++;
+}
+
+void tb_accept_mode() { g_bench.exact_accept = true; }
+
+void tb_accepted(double now, int radio, int type, const svBitVecVal *body) {
+  if (!g_ok) return;
+  Body b;
+  for (int k = 0; k < 32; k++) b.b[size_t(k)] = uint8_t(body[k / 4] >> (8 * (k % 4)));
+  g_bench.score->frame_accepted(radio & 3, type & 0xff, b, now);
 }
 
 void tb_flushed(int radio, double now, int done) {

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 
 #include "tb_score.hpp"
 
@@ -9,7 +10,11 @@ namespace tb {
 
 using lipper::BaStation;
 
-Scoreboard::Scoreboard(Testbench &t) : tb_(t) {}
+// TB_DEBUG_HANDLE=h prints every record sent and committed for window h
+Scoreboard::Scoreboard(Testbench &t) : tb_(t) {
+  const char *h = getenv("TB_DEBUG_HANDLE");
+  debug_handle_ = h ? atoi(h) : -1;
+}
 
 static const char *status_name(int s) {
   static const char *n[] = {"done", "miss", "key", "closed", "stale", "noroom", "6", "7"};
@@ -47,8 +52,6 @@ void Scoreboard::engine_reset(double now) {
   for (int r = 0; r < 4; r++) {
     st.disturbed[size_t(r)] = true;
     retry_expected_[size_t(r)].clear();
-    lost_[size_t(r)] = true;
-    lost_entries_[size_t(r)] = tb_.link[size_t(r)].data_entries;
     ba_active_[size_t(r)] = -1;
   }
   info("engine reset: %llu records in flight are lost, open exchanges may go unanswered",
@@ -73,14 +76,6 @@ void Scoreboard::engine_release(double now) {
 void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, double t_end) {
   const Frame &f = item.frame;
   st.tx_busy_bytes[radio] += kFrameBytes;
-  if (lost_[radio]) {
-    if (tb_.link[radio].data_entries > lost_entries_[radio]) {
-      lost_[radio] = false;
-    } else {
-      st.frames_lost_reset++;
-      return;
-    }
-  }
   if (tb_.cfg.selftest) {
     if (!item.corrupt) loop_expected_[radio].push_back(f);
     return;
@@ -98,7 +93,51 @@ void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, doubl
     }
     return;
   }
+  if (tb_.exact_accept) sent_[radio].push_back({item, t_start, t_end});
+  else deliver(radio, item, t_start, t_end);
+}
 
+// The window unit took a frame from the receive FIFO. Frames the radio sent
+// before it and that never arrived were lost in the link or the FIFO.
+void Scoreboard::frame_accepted(int radio, int type, const Body &body, double now) {
+  g_now = now;
+  auto &q = sent_[radio];
+  size_t k = 0;
+  while (k < q.size() && (q[k].item.frame.type != type || q[k].item.frame.body.b != body.b)) k++;
+  if (k == q.size()) {
+    error("radio %d: the window unit took a frame of type %02x that the radio did not send", radio, type);
+    return;
+  }
+  for (size_t i = 0; i < k; i++) frame_lost(radio, q[i].item);
+  SentFrame s = q[k];
+  q.erase(q.begin(), q.begin() + long(k) + 1);
+  deliver(radio, s.item, s.t_start, s.t_end);
+}
+
+void Scoreboard::frame_lost(int radio, const TxItem &item) {
+  const Frame &f = item.frame;
+  st.frames_lost[radio]++;
+  if (f.type == FT_LINK_STAT) {
+    st.status_lost[radio]++;
+    return;
+  }
+  if (st.frames_lost[radio] - st.status_lost[radio] <= 8)
+    info("radio %d: frame %llu of type %02x never reached the window unit%s", radio,
+         (unsigned long long)item.id, f.type, st.disturbed[radio] ? " (link dropped or reset)" : "");
+  if (!st.disturbed[radio]) st.lost_undisturbed[radio]++;
+  if (item.closing) {
+    if (Exchange *x = find_exchange(radio, item.exch)) {
+      if (!x->ambiguous && !x->aborted_expected) {
+        x->aborted_expected = true;
+        st.aborted_expected++;
+        st.aborted_radio[radio]++;
+      }
+    }
+  }
+}
+
+void Scoreboard::deliver(int radio, const TxItem &item, double t_start, double t_end) {
+  const Frame &f = item.frame;
   if (f.type == FT_TRIGGER) {
     Exchange x;
     x.radio = radio;
@@ -129,6 +168,10 @@ void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, doubl
     p.exch = item.exch;
     p.closing = item.closing;
     int handle = int(f.body.get(0, 13));
+    if (handle == debug_handle_)
+      info("debug: radio %d sent record %llu for handle %d, base %d, bitmap %016llx %016llx", radio,
+           (unsigned long long)item.id, handle, int(f.body.get(32, 12)),
+           (unsigned long long)f.body.get(64, 64), (unsigned long long)f.body.get(128, 64));
     if (item.closing) {
       if (Exchange *x = find_exchange(radio, item.exch)) {
         x->closing_sent = true;
@@ -202,6 +245,9 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
   g_now = now;
   if (requester < 5 || requester > 8) return;
   int radio = requester - 5;
+  if (handle == debug_handle_)
+    info("debug: commit radio %d handle %d status %d base %d WinStart %d high-water %d", radio, handle,
+         status, base_sn, win_start, high_sn);
   if (status == lipper::kMiss) {
     st.commits_miss++;
     return;
@@ -532,6 +578,19 @@ bool Scoreboard::compare_table(const char *when) {
 }
 
 void Scoreboard::finish() {
+  // Frames still waiting for the window unit were lost
+  for (int r = 0; r < 4; r++) {
+    for (auto &e : sent_[size_t(r)])
+      if (e.item.frame.type != FT_LINK_STAT) frame_lost(r, e.item);
+    sent_[size_t(r)].clear();
+    if (st.lost_undisturbed[size_t(r)])
+      fail_check("radio %d: %llu frames never reached the window unit, and its link did not drop", r,
+                 (unsigned long long)st.lost_undisturbed[size_t(r)]);
+    else if (st.frames_lost[size_t(r)] > st.status_lost[size_t(r)])
+      info("radio %d: %llu frames lost in link drops or resets", r,
+           (unsigned long long)(st.frames_lost[size_t(r)] - st.status_lost[size_t(r)]));
+  }
+
   // Every record the radios sent has been applied
   uint64_t left = 0;
   for (auto &p : pending_) left += p.second.size();

@@ -28,7 +28,8 @@ struct Stats {
   uint64_t ba_stations = 0, ba_exchanges = 0, retry_entries = 0, retry_skipped = 0;
   uint64_t exchanges = 0, aborted_expected = 0, ambiguous = 0, late_ba = 0, missing_ba = 0;
   uint64_t unexpected_ba = 0, gaps = 0;
-  uint64_t frames_lost_reset = 0, records_lost_reset = 0;
+  uint64_t records_lost_reset = 0;
+  std::array<uint64_t, 4> frames_lost{}, status_lost{}, lost_undisturbed{};
   double worst_latency = 0;
   uint64_t loop_frames = 0, loop_mismatch = 0, loop_lost = 0;
   uint64_t host_ok = 0, host_bad = 0;
@@ -53,6 +54,9 @@ class Scoreboard : public LinkSink {
   void commit(int requester, int status, int handle, int win_start, int high_sn, int base_sn,
               uint64_t retry_mask, uint64_t drop_mask, double now);
 
+  // Receive FIFO to window unit handshake of lipper_top
+  void frame_accepted(int radio, int type, const Body &body, double now);
+
   void host_frame(const std::vector<uint8_t> &f, bool fcs_ok);
   void tick(double now);
   void finish();
@@ -69,6 +73,7 @@ class Scoreboard : public LinkSink {
 
  private:
   Testbench &tb_;
+  int debug_handle_ = -1;
   uint64_t seq_ = 0;
   std::map<int, std::deque<Version>> versions_;
   std::map<std::pair<int, int>, std::deque<PendingRecord>> pending_;
@@ -80,12 +85,17 @@ class Scoreboard : public LinkSink {
   std::array<std::deque<lipper::RetryEntry>, 4> retry_expected_;
   std::array<std::deque<Frame>, 4> loop_expected_;
   std::array<int, 4> ba_active_{{-1, -1, -1, -1}};
-  std::array<bool, 4> lost_{};               // frames lost until the radio trains again
-  std::array<uint64_t, 4> lost_entries_{};
+  struct SentFrame {
+    TxItem item;
+    double t_start, t_end;
+  };
+  std::array<std::deque<SentFrame>, 4> sent_;   // sent, not yet taken by the window unit
 
   void apply_record(int radio, const PendingRecord &p, double now, bool check,
                     int status, int win_start, int high_sn, uint64_t retry, uint64_t drop);
   void new_version(int handle, double now);
+  void deliver(int radio, const TxItem &item, double t_start, double t_end);
+  void frame_lost(int radio, const TxItem &item);
   uint64_t current_seq(int handle) const;
   void station_done(Exchange &x, int radio, double t);
   Exchange *find_exchange(int radio, int id);
