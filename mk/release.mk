@@ -335,7 +335,7 @@ $(eval $(call release_item,tb-full,tb-full-release,^%Error|known misses$$$$|^[0-
 $(eval $(call release_item,coverage,coverage,^%Error|^total |^coverage: [0-9.]+ %|no figure|no coverage data))
 $(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|^%Error))
 $(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|\] ERROR|^ERROR|unknown [0-9]+ times))
-$(eval $(call release_item,checks-test,checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): ))
+$(eval $(call release_item,checks-test,checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): .*(passed|FAIL|caught|equals|changes|refused|took)))
 $(eval $(call release_item,pnr-seeds,pnr-seeds,^seeds meeting every clock|^== seed|^result: ))
 $(eval $(call release_item,bitstream,bitstream,^bitstream: ))
 

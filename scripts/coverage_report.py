@@ -122,7 +122,8 @@ def main():
 
     # Verdict
     if missing:
-        print(f"coverage: {total:.1f} % of {total_lines} RTL lines, but {len(missing)} cases left no data")
+        cases = "case" if len(missing) == 1 else "cases"
+        print(f"coverage: {total:.1f} % of {total_lines} RTL lines, but {len(missing)} {cases} left no data")
         return 2
     verdict = "met" if total >= args.bar else "missed"
     print(f"coverage: {total:.1f} % of {total_lines} RTL lines, bar {args.bar:g} %, {verdict}")
