@@ -31,7 +31,7 @@ host-test: host-lint
 
 # Planted faults, each copy of the RTL must make the testbench fail
 HOST_FAULTS := crc counter status
-HOST_FAULT_crc     := s/crc_match <= crc32_byte(crc, rxd) == CRC32_RESIDUE;/crc_match <= 1'b1;/
+HOST_FAULT_crc     := s/crc_match <= crc == CRC32_RESIDUE;/crc_match <= 1'b1;/
 HOST_FAULT_counter := s/pending\[i\] <= ((slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending\[i\]) + 8'(events\[i\]);/pending[i] <= (slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending[i] + 8'(events[i]);/
 HOST_FAULT_status  := s/BUS_READ_ONLY: return OPS_READ_ONLY;/BUS_READ_ONLY: return OPS_UNMAPPED;/
 

@@ -26,7 +26,7 @@ module host_rx_mac
   output logic        ev_drop
 );
 
-  typedef enum logic [2:0] {RX_IDLE, RX_PREAMBLE, RX_BODY, RX_END, RX_DROP} rx_state_e;
+  typedef enum logic [2:0] {RX_IDLE, RX_PREAMBLE, RX_BODY, RX_CRC, RX_END, RX_DROP} rx_state_e;
 
   // Register the inputs
   logic [7:0] rxd;
@@ -86,7 +86,7 @@ module host_rx_mac
     else room <= (wr_ptr + words - rd_ptr) != buf_ptr_t'(1 << BUF_ADDR_W);
   end
 
-  // Judge the frame in the cycle after its end, from flags kept on the way
+  // Judge the frame two cycles after its end, from flags kept on the way
   logic        crc_match;
   logic [10:0] need_bytes;
   logic        fcs_ok;
@@ -153,8 +153,7 @@ module host_rx_mac
 
         RX_BODY: begin
           if (rx_dv) begin
-            crc       <= crc32_byte(crc, rxd);
-            crc_match <= crc32_byte(crc, rxd) == CRC32_RESIDUE;
+            crc <= crc32_byte(crc, rxd);
             if (rx_er) err_seen <= 1'b1;
             if (count != '1) count <= count + 1'b1;
             if (in_payload && payload == 11'd2) begin
@@ -171,7 +170,13 @@ module host_rx_mac
                 words       <= words + 1'b1;
               end else overflow <= 1'b1;
             end
-          end else state <= RX_END;
+          end else state <= RX_CRC;
+        end
+
+        // Compare the final CRC in a cycle of its own
+        RX_CRC: begin
+          crc_match <= crc == CRC32_RESIDUE;
+          state     <= RX_END;
         end
 
         // A frame that ends while the last descriptor still waits for the
