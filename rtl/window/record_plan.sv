@@ -115,13 +115,20 @@ module record_plan
   assign far_high    = apply_high && twice_ahead(upper_high[5:1], code);
   assign far_low     = apply_low && twice_ahead(upper_low[5:1], code);
 
-  logic [63:0] chosen;
-  logic [5:0]  top_all, top_below;
+  // Top bits of the chosen bitmap (originator: attempted, recipient:
+  // received): of all bits, which is the top of the high part when it has
+  // one, and of the low part. The positions one above them, for the new
+  // WinStart, are encoded from the shifted bits so that no adder follows.
+  logic [63:0] chosen, chosen_low;
+  logic [5:0]  top_all, top_below, next_all, next_below;
   logic        a_high, a_low, b_high, b_low;
 
-  assign chosen    = is_orig ? req.bitmap_b : req.bitmap_a;
-  assign top_all   = top_index(chosen);
-  assign top_below = top_index(chosen & ~high_part);
+  assign chosen     = is_orig ? req.bitmap_b : req.bitmap_a;
+  assign chosen_low = chosen & ~high_part;
+  assign top_all    = top_index(chosen);
+  assign top_below  = top_index(chosen_low);
+  assign next_all   = chosen[63] ? 6'd0 : top_index(chosen << 1);
+  assign next_below = top_index(chosen_low << 1);
   assign a_high    = |(req.bitmap_a & high_part);
   assign a_low     = |(req.bitmap_a & ~high_part);
   assign b_high    = |(req.bitmap_b & high_part);
@@ -174,33 +181,31 @@ module record_plan
   // end moves by twice the window size or more. A move of exactly the window
   // size clears the same positions near or far.
   logic       recip_any, recip_move, move_high, recip_far, recip_ahead, beyond_top_bit;
-  logic [5:0] top_beyond, top_apply;
-  sn_t        recip_ws, recip_hs;
+  logic       apply_top_high;
+  logic [5:0] top_beyond, ws_block;
 
   assign recip_any      = (a_high && apply_high) || (a_low && apply_low);
   assign move_high      = a_high && beyond_high;
   assign recip_move     = move_high || (a_low && beyond_low);
   assign recip_far      = move_high ? far_high : far_low;
   assign top_beyond     = move_high ? top_all : top_below;
-  assign top_apply      = (a_high && apply_high) ? top_all : top_below;
+  assign apply_top_high = a_high && apply_high;
   assign beyond_top_bit = req.bitmap_a[63] && beyond_high;
   assign recip_ahead    = ahead_any;
 
   // The new WinStart is the window end - W + 1. Its block is the base block
   // less the size, plus one when the end is bit 63, so the top index only
   // feeds the low six bits.
-  assign recip_ws = {base_block - 6'(size_blocks) + 6'(beyond_top_bit), top_beyond + 6'd1};
-  assign recip_hs = recip_move ? {base_block, top_beyond}
-                  : recip_ahead ? {base_block, top_apply} : hs;
+  assign ws_block = base_block - 6'(size_blocks) + 6'(beyond_top_bit);
 
   // Recipient clear range over positions mod 1024, from its start to the
   // window end. A near move clears from the old window end, a far one the
   // whole new window. Operation k clears in row end_row - k, back from the
   // record's own row, and a range that goes around into its own row is one
   // operation, so no row is written twice.
-  logic [1:0] end_row, start_row, near_row, far_row;
-  logic [7:0] start_pos, near_pos, far_pos;
-  logic [3:0] near_block, far_block;
+  logic [1:0] end_row, near_row, far_row;
+  logic [7:0] near_pos;
+  logic [3:0] near_block;
   logic       near_around;
   logic [2:0] clear_ops;
 
@@ -208,11 +213,7 @@ module record_plan
   assign near_block  = ws[9:6] + size_blocks[3:0];
   assign near_row    = near_block[3:2];
   assign near_pos    = {near_block[1:0], ws_low};
-  assign far_block   = base_block[3:0] - size_blocks[3:0] + 4'(beyond_top_bit);
-  assign far_row     = far_block[3:2];
-  assign far_pos     = {far_block[1:0], top_beyond + 6'd1};
-  assign start_row   = recip_far ? far_row : near_row;
-  assign start_pos   = recip_far ? far_pos : near_pos;
+  assign far_row     = ws_block[3:2];
   assign near_around = near_row == end_row &&
                        (near_block[1:0] > slot || (near_block[1:0] == slot && !move_high));
 
@@ -236,7 +237,8 @@ module record_plan
       recip_ops[k].row         = 3'd1 + 3'(row);
       recip_ops[k].slot        = slot;
       recip_ops[k].clear.any   = recip_move;
-      recip_ops[k].clear.first = (row == start_row) ? start_pos : 8'd0;
+      recip_ops[k].clear.at_ws = recip_far && row == far_row;
+      recip_ops[k].clear.first = (!recip_far && row == near_row) ? near_pos : 8'd0;
       recip_ops[k].clear.last  = (k == 0) ? {slot, top_beyond} : 8'd255;
     end
   end
@@ -245,7 +247,7 @@ module record_plan
   logic       tried_high, orig_tried, orig_any, orig_stale, orig_raise;
   logic [5:0] top_tried;
   logic [7:0] init_start;
-  sn_t        orig_hs, held;
+  sn_t        held;
 
   assign tried_high = b_high && in_high;
   assign orig_tried = tried_high || (b_low && in_low);
@@ -253,7 +255,6 @@ module record_plan
   assign orig_stale = ((a_high || b_high) && !in_high) || ((a_low || b_low) && !in_low);
   assign top_tried  = tried_high ? top_all : top_below;
   assign orig_raise = ahead_any;
-  assign orig_hs    = orig_raise ? {base_block, top_tried} : hs;
   assign init_start = hs[7:0] + 8'd1;
   assign held       = hs - ws;
 
@@ -270,10 +271,9 @@ module record_plan
 
   // Without a raise the hole candidates are the held range from WinStart to
   // the high-water SN, empty when that is WinStart - 1
-  row_range_t held_hole;
+  hole_range_t held_hole;
 
   always_comb begin
-    held_hole.first = ws[7:0];
     held_hole.last  = hs[7:0];
     held_hole.any   = !held[SN_W-1] && held[10:0] != 11'h7FF;
     if (held_hole.any && held[10:8] != '0) held_hole.last = ws[7:0] - 8'd1;
@@ -308,7 +308,6 @@ module record_plan
     ack.clear.first = init_start;
     ack.clear.last  = {slot, top_tried};
     ack.hole.any    = 1'b1;
-    ack.hole.first  = ws[7:0];
     ack.hole.last   = {slot, top_tried};
 
     hold_ack           = ack;
@@ -365,27 +364,38 @@ module record_plan
     end
   end
 
+  // New header. The top indices settle last, so the flags choose between
+  // them at the end.
+  logic hs_all, hs_below, ws_all, ws_below;
+
+  assign hs_all   = (recip_ok && (recip_move ? move_high : recip_ahead && apply_top_high)) ||
+                    (orig_ok && orig_raise && tried_high);
+  assign hs_below = (recip_ok && (recip_move ? !move_high : recip_ahead && !apply_top_high)) ||
+                    (orig_ok && orig_raise && !tried_high);
+  assign ws_all   = recip_ok && move_high;
+  assign ws_below = recip_ok && recip_move && !move_high;
+
+  always_comb begin
+    new_header = header;
+    if (hs_all)        new_header.high_sn = {base_block, top_all};
+    else if (hs_below) new_header.high_sn = {base_block, top_below};
+    if (ws_all)        new_header.win_start = {ws_block, next_all};
+    else if (ws_below) new_header.win_start = {ws_block, next_below};
+  end
+
   // Operation list. The request kind chooses the list, and a request that
   // changes nothing keeps one read of the first entry. Entries from op_count
   // up are undefined.
   always_comb begin
-    ops        = '0;
-    op_count   = 3'd1;
-    new_header = header;
+    ops      = '0;
+    op_count = 3'd1;
 
     if (is_recip) begin
       for (int k = 0; k < 4; k++) ops[k] = recip_ops[k];
-      if (recip_ok) begin
-        op_count             = clear_ops;
-        new_header.win_start = recip_move ? recip_ws : ws;
-        new_header.high_sn   = recip_hs;
-      end
+      if (recip_ok) op_count = clear_ops;
     end else if (is_orig) begin
       ops = orig_ops;
-      if (orig_ok) begin
-        op_count           = orig_count;
-        new_header.high_sn = orig_hs;
-      end
+      if (orig_ok) op_count = orig_count;
     end else begin
       for (int k = 0; k < MAX_ROW_OPS; k++) begin
         ops[k].kind = RK_READ;

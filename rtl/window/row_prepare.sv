@@ -3,8 +3,8 @@
 module row_prepare
   import lipper_pkg::*, window_pkg::*;
 (
-  // The row number is the cache's, and only the two SNs of the planned
-  // header are used here
+  // The row number is the cache's, and only the SNs of the planned header
+  // are used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  row_op_t      op,
   input  header_t      header,
@@ -39,15 +39,17 @@ module row_prepare
   endfunction
 
   // Expand the two ranges
-  row_t clear_from, clear_to, hole_from, hole_to;
-  logic clear_wraps, hole_wraps;
+  logic [7:0] clear_first;
+  row_t       clear_from, clear_to, hole_from, hole_to;
+  logic       clear_wraps, hole_wraps;
 
-  assign clear_from  = at_or_above(op.clear.first);
+  assign clear_first = op.clear.at_ws ? header.win_start[7:0] : op.clear.first;
+  assign clear_from  = at_or_above(clear_first);
   assign clear_to    = at_or_below(op.clear.last);
-  assign clear_wraps = op.clear.first > op.clear.last;
-  assign hole_from   = at_or_above(op.hole.first);
+  assign clear_wraps = clear_first > op.clear.last;
+  assign hole_from   = at_or_above(header.win_start[7:0]);
   assign hole_to     = at_or_below(op.hole.last);
-  assign hole_wraps  = op.hole.first > op.hole.last;
+  assign hole_wraps  = header.win_start[7:0] > op.hole.last;
 
   // Take the record bits on the operations that apply them, in their word
   logic        own_bits, is_count;

@@ -17,12 +17,20 @@ package window_pkg;
   // In-row range of positions. Nothing when any is clear, first to last when
   // first <= last, and otherwise first to the row end plus the row start to
   // last, which is how a range that goes around storage meets its own row.
-  // Count rows use positions 0 to 63, one per count.
+  // With at_ws the range starts at the position of the planned WinStart
+  // instead of first. Count rows use positions 0 to 63, one per count.
   typedef struct packed {
     logic       any;
+    logic       at_ws;
     logic [7:0] first;
     logic [7:0] last;
   } row_range_t;
+
+  // Hole candidates of RK_ACK, from the planned WinStart to last
+  typedef struct packed {
+    logic       any;
+    logic [7:0] last;
+  } hole_range_t;
 
   // Planned row operation, as S2 leaves it:
   //   RK_RECIPIENT  clear: positions to clear, then the record's positions
@@ -39,7 +47,7 @@ package window_pkg;
     logic        first;
     logic [1:0]  slot;
     row_range_t  clear;
-    row_range_t  hole;
+    hole_range_t hole;
   } row_op_t;
 
   // Record bits of a planned request, inside the window, bit i for SN
