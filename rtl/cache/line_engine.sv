@@ -305,6 +305,8 @@ module line_engine
   // ---------------------------------------------------------------------------
   logic       fill_op_is_done;
   logic [1:0] fill_op_entry;
+  logic     [2:0] op_valid_n;
+  int_req_t [2:0] op_req_n;
   logic [1:0] done_pick;
   logic       done_any;
   logic [1:0] install_pick;
@@ -324,65 +326,84 @@ module line_engine
   end
 
   always_comb begin
-    op_valid = '0;
-    op_req   = '0;
+    op_valid_n = '0;
+    op_req_n   = '0;
 
     // Fill slot: installs first, since a completion can wait for one
-    fill_op_is_done = !install_any;
-    fill_op_entry   = install_any ? install_pick : done_pick;
     if (!install_any && done_any) begin
-      op_valid[0]        = 1'b1;
-      op_req[0].kind     = IK_WB_DONE;
-      op_req[0].handle   = wb_handle[done_pick];
-      op_req[0].entry    = done_pick;
+      op_valid_n[0]        = 1'b1;
+      op_req_n[0].kind     = IK_WB_DONE;
+      op_req_n[0].handle   = wb_handle[done_pick];
+      op_req_n[0].entry    = done_pick;
     end else if (install_any) begin
-      op_valid[0]        = 1'b1;
-      op_req[0].kind     = IK_INSTALL;
-      op_req[0].handle   = fe_handle[install_pick];
-      op_req[0].request  = {2'b00, install_pick};
-      op_req[0].entry    = fe_wb[install_pick];
-      op_req[0].keep     = fe_state[install_pick] == FE_WB;
-      op_req[0].loc      = fe_loc[install_pick];
+      op_valid_n[0]        = 1'b1;
+      op_req_n[0].kind     = IK_INSTALL;
+      op_req_n[0].handle   = fe_handle[install_pick];
+      op_req_n[0].request  = {2'b00, install_pick};
+      op_req_n[0].entry    = fe_wb[install_pick];
+      op_req_n[0].keep     = fe_state[install_pick] == FE_WB;
+      op_req_n[0].loc      = fe_loc[install_pick];
     end
 
     // Eviction slot: evictions, overflow lines leaving, then waiting requests
     if (evq_has) begin
-      op_valid[1]        = 1'b1;
-      op_req[1].kind     = IK_EVICT;
-      op_req[1].handle   = evq[evq_rd[$clog2(EVQ_DEPTH)-1:0]].handle;
-      op_req[1].loc      = evq[evq_rd[$clog2(EVQ_DEPTH)-1:0]].loc;
+      op_valid_n[1]        = 1'b1;
+      op_req_n[1].kind     = IK_EVICT;
+      op_req_n[1].handle   = evq[evq_rd[$clog2(EVQ_DEPTH)-1:0]].handle;
+      op_req_n[1].loc      = evq[evq_rd[$clog2(EVQ_DEPTH)-1:0]].loc;
     end else if (ovf_leave_due != '0) begin
-      op_valid[1]        = 1'b1;
-      op_req[1].kind     = IK_EVICT;
-      op_req[1].handle   = ovf_leave_handle[ovf_leave_pick];
-      op_req[1].loc      = '{kind: LOC_OVF, index: ovf_leave_pick};
+      op_valid_n[1]        = 1'b1;
+      op_req_n[1].kind     = IK_EVICT;
+      op_req_n[1].handle   = ovf_leave_handle[ovf_leave_pick];
+      op_req_n[1].loc      = '{kind: LOC_OVF, index: ovf_leave_pick};
     end else if (alloc_backoff == '0 && (demq_has || proq_has)) begin
-      op_valid[1]        = 1'b1;
-      op_req[1].kind     = IK_ALLOC;
+      op_valid_n[1]        = 1'b1;
+      op_req_n[1].kind     = IK_ALLOC;
       if (demq_has && !(proq_has && alloc_turn)) begin
-        op_req[1].handle = demq[demq_rd[$clog2(DEMQ_DEPTH)-1:0]].handle;
-        op_req[1].demand = 1'b1;
+        op_req_n[1].handle = demq[demq_rd[$clog2(DEMQ_DEPTH)-1:0]].handle;
+        op_req_n[1].demand = 1'b1;
       end else begin
-        op_req[1].handle    = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].handle;
-        op_req[1].requester = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].requester;
-        op_req[1].tag       = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].tag;
+        op_req_n[1].handle    = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].handle;
+        op_req_n[1].requester = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].requester;
+        op_req_n[1].tag       = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].tag;
       end
     end
 
     // Flush slot
-    op_req[2].radio = fw_radio;
-    op_req[2].loc   = fw_loc;
-    op_req[2].set   = set_t'(fw_pos[8:2]);
+    op_req_n[2].radio = fw_radio;
+    op_req_n[2].loc   = fw_loc;
+    op_req_n[2].set   = set_t'(fw_pos[8:2]);
     if (fw_state == FW_VISIT && fw_delay == '0) begin
-      op_valid[2]      = 1'b1;
-      op_req[2].kind   = IK_FLUSH;
+      op_valid_n[2]      = 1'b1;
+      op_req_n[2].kind   = IK_FLUSH;
     end else if (fw_state == FW_EVICT && fw_delay == '0) begin
-      op_valid[2]      = 1'b1;
-      op_req[2].kind   = IK_EVICT;
-      op_req[2].handle = fw_handle;
-      op_req[2].keep   = fw_keep;
+      op_valid_n[2]      = 1'b1;
+      op_req_n[2].kind   = IK_EVICT;
+      op_req_n[2].handle = fw_handle;
+      op_req_n[2].keep   = fw_keep;
     end
   end
+
+  // Present every request from a register, so that the S0 lock compare and
+  // request select start at flip-flops. A granted slot stays empty for one
+  // cycle while the state takes the grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= '0;
+      op_req   <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (op_grant[i]) op_valid[i] <= 1'b0;
+        else if (!op_valid[i]) begin
+          op_valid[i] <= op_valid_n[i];
+          op_req[i]   <= op_req_n[i];
+        end
+      end
+    end
+  end
+
+  assign fill_op_is_done = op_req[0].kind == IK_WB_DONE;
+  assign fill_op_entry   = fill_op_is_done ? op_req[0].entry : op_req[0].request[1:0];
 
   // ---------------------------------------------------------------------------
   // SDRAM commands: demand fills, then write-backs, then prefetch fills
@@ -605,12 +626,13 @@ module line_engine
       if (act_valid && act.alloc_retry) alloc_turn <= act.fill_demand;
 
       // Evictions
-      if (op_grant[1] && op_req[1].kind == IK_EVICT && evq_has) evq_rd <= evq_rd + 1'b1;
+      if (op_grant[1] && op_req[1].kind == IK_EVICT && op_req[1].loc.kind == LOC_WAY) evq_rd <= evq_rd + 1'b1;
       if (act_valid && act.evict_request && !evq_full) begin
         evq[evq_wr[$clog2(EVQ_DEPTH)-1:0]] <= '{handle: act.evict_handle, loc: act.evict_loc};
         evq_wr <= evq_wr + 1'b1;
       end
-      if (op_grant[1] && op_req[1].kind == IK_EVICT && !evq_has) ovf_leave_due[ovf_leave_pick] <= 1'b0;
+      if (op_grant[1] && op_req[1].kind == IK_EVICT && op_req[1].loc.kind == LOC_OVF)
+        ovf_leave_due[op_req[1].loc.index] <= 1'b0;
       if (act_valid && act.ovf_leave) begin
         ovf_leave_due[act.ovf_leave_line]    <= 1'b1;
         ovf_leave_handle[act.ovf_leave_line] <= act.evict_handle;
