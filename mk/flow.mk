@@ -6,7 +6,7 @@ LPF        := constraints/lipper.lpf
 SEED       ?= $(shell cat flow/seed)
 NEXTPNR    := nextpnr-ecp5 --85k --speed 8 --package CABGA381
 
-.PHONY: lint lint-verilator lint-slang synth pack pnr pnr-seeds
+.PHONY: lint lint-verilator lint-slang synth synth-flat pack pnr pnr-seeds
 
 lint: lint-verilator lint-slang
 
@@ -20,13 +20,18 @@ lint-slang:
 	@echo "lint: yosys read_slang $(TOP)"
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top $(TOP) $(RTL); hierarchy -check -top $(TOP)"
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
+# Units side by side, then the top level around them
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth_units.sh flow/stitch_units.py
 	@mkdir -p $(BUILD)/synth
-	@echo "synth: $(TOP)"
-	TOP=$(TOP) OUT=$(BUILD)/synth/$(TOP) yosys -q -l $(BUILD)/synth/$(TOP).log -c flow/synth.tcl
-	@grep -A40 "Printing statistics" $(BUILD)/synth/$(TOP).stat.txt | head -60 || true
+	@echo "synth: $(TOP) from units"
+	flow/synth_units.sh $(BUILD)/synth
 
 synth: $(BUILD)/synth/$(TOP).json
+
+# The flattened design in one run, about 16 minutes
+synth-flat:
+	@mkdir -p $(BUILD)/synth-flat
+	TOP=$(TOP) OUT=$(BUILD)/synth-flat/$(TOP) yosys -q -l $(BUILD)/synth-flat/$(TOP).log -c flow/synth.tcl
 
 $(BUILD)/pack/$(TOP).json: $(BUILD)/synth/$(TOP).json $(LPF)
 	@mkdir -p $(BUILD)/pack
