@@ -73,6 +73,15 @@ module session_cache
   /* verilator lint_on UNUSEDSIGNAL */
   pipe_op_t s5_out;
   header_t  s6_header;
+
+  // Line engine state seen by S1 and S2
+  wb_view_t   [WB_ENTRIES-1:0]   wb_view;
+  logic       [WB_ENTRIES-1:0]   wb_mai;
+  row_t                          stage_row;
+  logic                          stage_bad;
+  fill_view_t [FILL_ENTRIES-1:0] fill_view;
+  logic [4:0]                    wb_credits;
+  logic                          demand_room, protect_room;
   row_op_t      s3_rop, s4_rop;
   record_bits_t s3_bits, s4_bits;
   prepared_op_t s5_prep;
@@ -279,6 +288,24 @@ module session_cache
     end
   end
 
+  // Which way, write-back entry and fill entry hold the handle is found here
+  // and registered. No S2 decision can change it for a locked handle: only
+  // the handle's own operations move it, and a victim is never the way of
+  // the operation in S1.
+  logic [CACHE_WAYS-1:0]   s1_way_tag;
+  logic [WB_ENTRIES-1:0]   s1_wb_match;
+  logic [FILL_ENTRIES-1:0] s1_fill_match;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) s1_way_tag[w] = dir_rd.way[w].tag == tag_of(s1b.handle);
+    for (int e = 0; e < WB_ENTRIES; e++)
+      s1_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s1b.handle;
+    for (int f = 0; f < FILL_ENTRIES; f++)
+      s1_fill_match[f] = fill_view[f].valid && fill_view[f].handle == s1b.handle;
+  end
+
+  logic [CACHE_WAYS-1:0]   s2_way_tag;
+  logic [WB_ENTRIES-1:0]   s2_wb_match_q;
+  logic [FILL_ENTRIES-1:0] s2_fill_match_q;
   logic                  s2_ovf_hit;
   logic                  s2_ovf_busy;
   logic [3:0]            s2_ovf_index;
@@ -293,7 +320,13 @@ module session_cache
       s2_ovf_index <= '0;
       s2_dir       <= '0;
       s2_way_busy  <= '0;
+      s2_way_tag   <= '0;
+      s2_wb_match_q   <= '0;
+      s2_fill_match_q <= '0;
     end else if (s2_free) begin
+      s2_way_tag      <= s1_way_tag;
+      s2_wb_match_q   <= s1_wb_match;
+      s2_fill_match_q <= s1_fill_match;
       s2 <= s1b_adv ? s1b : front_t'('0);
       s2_ovf_hit   <= (s1_ovf_match != '0) && !s1_by_loc;
       s2_ovf_busy  <= s1_ovf_busy;
@@ -338,13 +371,6 @@ module session_cache
   // ---------------------------------------------------------------------------
   // S2: compare, plan and decide
   // ---------------------------------------------------------------------------
-  wb_view_t   [WB_ENTRIES-1:0]   wb_view;
-  logic       [WB_ENTRIES-1:0]   wb_mai;
-  row_t                          stage_row;
-  logic                          stage_bad;
-  fill_view_t [FILL_ENTRIES-1:0] fill_view;
-  logic [4:0]                    wb_credits;
-  logic                          demand_room, protect_room;
 
   logic [CACHE_WAYS-1:0] s2_match, s2_hit;
   logic [1:0]            s2_hit_way;      // the way whose tag matches, in any state
@@ -359,7 +385,7 @@ module session_cache
 
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
-      s2_match[w] = s2_dir.way[w].state != LS_INVALID && s2_dir.way[w].tag == tag_of(s2.handle);
+      s2_match[w] = s2_dir.way[w].state != LS_INVALID && s2_way_tag[w];
       s2_hit[w]   = s2_match[w] && line_valid(s2_dir.way[w].state);
     end
     s2_hit_way = '0;
@@ -444,7 +470,7 @@ module session_cache
     s2_wb_free_index = '0;
     s2_wb_free_count = '0;
     for (int e = WB_ENTRIES - 1; e >= 0; e--) begin
-      s2_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s2.handle;
+      s2_wb_match[e] = s2_wb_match_q[e];
       if (s2_wb_match[e]) begin s2_wb_any = 1'b1; s2_wb_index = 2'(e); end
       if (wb_view[e].state == WB_FREE) begin
         s2_wb_free_any = 1'b1; s2_wb_free_index = 2'(e); s2_wb_free_count = s2_wb_free_count + 3'd1;
@@ -458,7 +484,7 @@ module session_cache
     s2_fill_free_any = 1'b0;
     s2_fill_free_index = '0;
     for (int f = FILL_ENTRIES - 1; f >= 0; f--) begin
-      if (fill_view[f].valid && fill_view[f].handle == s2.handle) begin s2_fill_any = 1'b1; s2_fill_index = 2'(f); end
+      if (s2_fill_match_q[f]) begin s2_fill_any = 1'b1; s2_fill_index = 2'(f); end
       if (!fill_view[f].valid) begin s2_fill_free_any = 1'b1; s2_fill_free_index = 2'(f); end
     end
     s2_fill_sent = fill_view[s2_fill_index].sent;
