@@ -2,12 +2,13 @@ Window units
 ============
 
 The window datapath applies status records to their windows, and the trigger
-tracker turns each trigger-based exchange into its block-ack stream. Four
+tracker turns each trigger-based exchange into its block-ack stream. Five
 modules in ``rtl/window`` do this work:
 
-* ``record_plan`` and ``row_modify`` are combinational and sit inside the
-  session cache pipeline, ``record_plan`` at S2 and ``row_modify`` at S5. One
-  instance of each serves all radios.
+* ``record_plan``, ``row_prepare`` and ``row_modify`` are combinational and
+  sit inside the session cache pipeline, at S2, S4 and S5. One instance of
+  each serves all radios. The last step of the hole search, ``hole_pick`` in
+  ``window_pkg``, runs at S6.
 * ``window_unit`` (one per radio) decodes the frames of its link, sends status
   records to the cache, parks records that miss, and packs retry lists.
 * ``trigger_ba`` (one per radio) tracks two open exchanges, protects their
@@ -21,33 +22,37 @@ Row operations
 --------------
 
 A request that touches window rows is split at S2 into one to five row
-operations (``row_op_t``), one per row, all under the handle lock. Each
-operation carries every mask it needs, so S5 does no planning and no
-operation depends on a header that is not yet written.
+operations, one per row, all under the handle lock. The plan is compact: an
+operation (``row_op_t``, 35 bits) holds its row, its kind, the 64-bit word of
+the record in the row (``slot``) and two in-row ranges as 8-bit positions,
+and the request's two 64-bit record bitmaps (``record_bits_t``) are given
+once for all its operations. The cache carries these through S3 and S4, where
+``row_prepare`` expands the operation in S4 into the 256-bit masks that
+``row_modify`` applies in S5 (``prepared_op_t``). Only one operation is in
+S4 at a time, so there is one expansion in hardware.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Row
-     - ``clear``
-     - ``mark``
+     - ``clear`` range
+     - Record bits
      - Result at S5
    * - ``RK_RECIPIENT``
      - 1 to 4
      - positions to clear
-     - positions to set
-     - ``(row & ~clear) | mark``
+     - ``a`` set at ``slot``, first operation only
+     - ``(row & ~clear) | set``
    * - ``RK_COUNT``
      - 4 to 7
-     - bit j initializes count j
-     - bit j increments count j
+     - counts to initialize
+     - ``b`` increments, first operation only
      - counts, and the positions whose count reached the retry limit
    * - ``RK_ACK``
      - 1
      - positions to initialize
-     - hole candidates (WinStart to the new high-water SN, less this
-       record's acknowledgements)
+     - ``a`` acknowledged, ``b`` attempted
      - acknowledged bits, drop marks, hole search, retry and drop masks
    * - ``RK_READ``
      - any
@@ -55,15 +60,21 @@ operation depends on a header that is not yet written.
      - unused
      - no write
 
-``RK_ACK`` also carries the record's acknowledged bits (``bits_a``), its
-attempted and unacknowledged bits (``bits_b``) and the 64-bit slot of the row
-they belong to (``slot``). Operations beyond ``op_count`` are undefined.
+A range (``row_range_t``) is empty unless ``any`` is set. It covers
+``first`` to ``last`` when ``first`` is not above ``last``, and otherwise
+``first`` to the row end and the row start to ``last``, which is how a range
+that goes around storage meets its own row. With ``at_ws`` it starts at the
+position of the planned WinStart instead of ``first``. Count rows use
+positions 0 to 63, one per count. ``RK_ACK`` also has the hole range
+(``hole_range_t``), from the planned WinStart to ``last``. The record bits
+hold only bits inside the window (originator) or not stale (recipient).
+Operations beyond ``op_count`` are undefined.
 
 Planning
 --------
 
 ``record_plan`` takes the request and the hot header of the hit line and
-returns the status, the operation list and the new header.
+returns the status, the operation list, the record bits and the new header.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +103,14 @@ returns the status, the operation list and the new header.
      - out
      - ``row_ops_t``
      - operations in issue order, entry 0 first
+   * - ``bits``
+     - out
+     - ``record_bits_t``
+     - record bits for every operation of the request
    * - ``new_header``
      - out
      - ``header_t``
-     - the header to pass to every ``row_modify`` of the request
+     - the header to pass to ``row_prepare`` and ``row_modify``
 
 A record is checked in the order of the specification (Record outcomes):
 closed or bad window (or a size code out of range) gives RS_CLOSED, a wrong
@@ -103,22 +118,29 @@ AID, TID or role gives RS_KEY, and a record that changes nothing gives
 RS_STALE. Each of these has one ``RK_READ`` operation that writes nothing,
 so you can run or drop it. The cache runs the operations only for RS_DONE.
 
+Because the base SN is a multiple of 64, the offset from WinStart of record
+bit i takes one of two upper parts, chosen by whether i is at or above the
+low six bits of WinStart (the high part) or below them (the low part). Every
+bit of a part is classified alike, so the plan works on a few flags per part
+(inside, beyond the window end, stale, twice the window size ahead) and on
+two top indices: that of all bits, which is the top of the high part when it
+has one, and that of the low part. The positions one above the tops, for the
+new WinStart, come from encoders of the shifted bits rather than from an
+adder, and the flags choose among the tops only at the end, because the tops
+settle last.
+
 Recipient records
 ~~~~~~~~~~~~~~~~~
 
-Because the base SN is a multiple of 64, the offset from WinStart of record
-bit i takes one of two upper parts, chosen by whether i is at or above the
-low six bits of WinStart. The plan therefore classifies all 64 bits (inside,
-beyond the window end, stale) with four flags and one thermometer instead of
-64 subtractors. The most advanced bit beyond the end moves the window, and a
-jump of the window size or more clears the whole new window.
-
-The clear range always ends at the record's own position, so the operations
-go back from the record's row: operation 0 is always the record's row, which
-also carries the set bits, and the others cover the rows the range spans. A
-range that wraps back into its own row is one operation with a two-piece
-mask, so no row is written twice by one record. The masks are built per block
-of 64 positions from the start and end thermometers.
+The most advanced bit beyond the end moves the window. The clear range
+always ends at the record's own position, so the operations go back from
+the record's row: operation 0 is always the record's row, which also sets
+the record bits, and the others cover the rows the range spans. A near move
+clears from the old window end, and a jump of more than the window size (far)
+clears the whole new window, so its range starts at the planned WinStart
+(``at_ws``). A jump of exactly the window size clears the same positions
+either way. A range that goes around into its own row is one operation, so no
+row is written twice by one record.
 
 Originator records
 ~~~~~~~~~~~~~~~~~~
@@ -130,6 +152,9 @@ the rows back to the start of that range, at most four. Row 1 comes last.
 ``RK_COUNT`` leaves in the record context (``context_out``) the positions
 whose new count reached the retry limit, and ``RK_ACK`` sets their
 acknowledged bits, reports them in the drop mask and runs the hole search.
+The three lists (no raise of the high-water SN, a raise back to the start
+block, a raise that goes around into the record's block) are built side by
+side and the raise chooses one at the end.
 
 The plan treats the high-water SN as lying from WinStart - 1 to the window
 end, which every sequence of records and opens keeps. Under that condition
@@ -145,14 +170,12 @@ order over rows 1 to 4. A length of 1,024 from a WinStart that is not on a
 row boundary reads the first row twice, five reads in all. A closed or bad
 window gives RS_CLOSED and an originator window RS_KEY.
 
-Row modify
-----------
+Row prepare
+-----------
 
-``row_modify`` is the S5 logic. Its ``header`` input is the plan's new header
-of the request, and ``context_in`` must be the ``context_out`` of the previous
-operation that passed S5 (zero after reset). Every operation other than
-``RK_COUNT`` returns a zero context, so the first operation of a record sees
-zero without gating.
+``row_prepare`` is the S4 logic. It builds each 256-bit mask from two
+thermometers of 16-bit shifts, one LUT per position to combine them, so no
+comparator or carry chain sits in front of the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -160,18 +183,58 @@ zero without gating.
    * - Port
      - Direction
      - Meaning
-   * - ``op``, ``row_in``, ``context_in``, ``header``
+   * - ``op``, ``bits``, ``header``
      - in
-     - operation, row read at S3 and S4, record context, planned header
+     - operation, record bits and planned header of the request
+   * - ``prepared``
+     - out
+     - ``prepared_op_t``, registered by the cache into S5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``clear``
+     - positions to clear or initialize, counts to initialize
+   * - ``set``
+     - record positions to set or acknowledge, counts to increment
+   * - ``hole_high``, ``hole_low``
+     - hole candidates at and above the WinStart position, and below it
+       (past the wrap), without the record's acknowledged positions
+   * - ``tried``
+     - attempted and not acknowledged, in record bit order
+   * - ``slot``
+     - record word, for ``RK_COUNT`` the count row's block
+   * - ``wrap_page``, ``all_done``
+     - WinStart[11:8] + 1 and the new high-water SN + 1, for the hole pick
+
+Row modify
+----------
+
+``row_modify`` is the S5 logic. ``context_in`` must be the ``context_out`` of
+the previous operation that passed S5, and the cache gives zero to the first
+operation of a request. Every operation other than ``RK_COUNT`` returns a
+zero context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``prepared``, ``row_in``, ``context_in``, ``retry_limit``
+     - in
+     - prepared operation, row read at S3, record context, planned limit
    * - ``write``, ``row_out``
      - out
      - write enable and the row to write at S6
    * - ``context_out``
      - out
      - positions that reached the retry limit, for the next operation
-   * - ``header_out``
+   * - ``search``
      - out
-     - header to write; WinStart comes from the hole search on ``RK_ACK``
+     - ``hole_search_t``, hole search per word, valid on ``RK_ACK``
    * - ``retry_mask``, ``drop_mask``
      - out
      - valid on ``RK_ACK``, in record bit order
@@ -180,15 +243,16 @@ Hole search
 ~~~~~~~~~~~
 
 The search finds the first position that is not done in circular order from
-WinStart. It splits the 256 positions into 16 groups of 16. For every group
-it computes in parallel whether it holds a hole and the index of its first
-hole, once over all positions and once over those at or above WinStart. A
-one-hot pick of the first group then selects the index: the search at or
-above WinStart wins, and otherwise the search over all positions gives a
-hole that lies past the wrap, in the next 256 SNs. When there is no hole the
-new WinStart is the high-water SN + 1. The WinStart thermometers are written
-as shifts of a constant, so that they map to single LUTs and not to carry
-chains.
+WinStart. ``row_modify`` forms the holes at and above the WinStart position
+and those below it, and for each of the four 64-position words of row 1 it
+returns whether each part has a hole and the index of its first one, found
+by two levels of priority picks over groups of four. The cache registers the
+result into S6, where ``hole_pick`` chooses the first word: a hole at or
+above WinStart wins, otherwise a hole below it lies past the wrap, in the
+next 256 SNs, and when there is no hole the new WinStart is the high-water
+SN + 1. The cache writes and returns the header with that WinStart, and the
+row 0 operation that ends a write-back merge takes it from S6 in the same
+cycle.
 
 Window unit
 -----------
@@ -354,8 +418,8 @@ frames, and a 64-bit station 15 cycles against 22, so the stream has no gap.
 Verification
 ------------
 
-``make window-test`` lints the four modules and runs three testbenches
-(``rtl/window/tb``) in about 45 s. ``make window-test-fault`` plants one
+``make window-test`` lints the five modules and runs three testbenches
+(``rtl/window/tb``) in about a minute. ``make window-test-fault`` plants one
 fault per testbench in a copy of the sources and passes only when each
 testbench fails on its fault.
 
@@ -366,7 +430,8 @@ testbench fails on its fault.
      - Checks
      - Result (seed 1)
    * - ``tb_window_rows``
-     - ``record_plan`` and every ``row_modify`` of a request against a
+     - ``record_plan``, then ``row_prepare``, ``row_modify`` and
+       ``hole_pick`` for every operation of a request, against a
        behavioural model of the window rules written in the testbench, on
        random row contents: all 1,024 recipient positions, all 256
        acknowledged bits and counts, header, status, retry and drop masks.
@@ -390,6 +455,14 @@ testbench fails on its fault.
        late count
      - pass, 555 frames
 
+The recipient model takes the new window end as the high-water SN when a
+record moves the window. That end can lie exactly 2,048 from the old
+high-water SN, so that neither SN is ahead of the other, and it is still the
+most advanced SN set in the window. ``tb_window_rows`` passes on seeds 1 to
+12, and on each of them its output (checks, operation counts per record,
+status counts) is the same as that of the earlier planning, in which every
+operation carried its 256-bit masks from S2.
+
 The planted faults are: a row modify that forgets the initialize mask on the
 acknowledged row, a window unit that issues a record while an older one of
 its handle is unfinished, and a funnel shifted by five bits of WinStart
@@ -397,15 +470,22 @@ instead of six. Each testbench failed on its fault.
 
 Not checked here: the units inside the real session cache, the schedule that
 waits while both exchanges have ended, four builders sharing the pipeline,
-and resets in mid-traffic. The top-level testbench covers the integration.
+and resets in mid-traffic. The cache unit testbench replaces the three
+datapath modules by doubles with the same ports, and the top-level testbench
+covers the integration.
 
 Timing
 ~~~~~~
 
-``make window-timing`` synthesizes ``record_plan`` and ``row_modify`` alone
-between registers (``rtl/window/tb/window_timing.sv``) with ``synth_ecp5
--nowidelut`` and places them with ``nextpnr-ecp5 --out-of-context`` against
-120 MHz, a third above the engine clock.
+``make window-timing`` synthesizes each block alone between registers
+(``rtl/window/tb/window_timing.sv``) with ``synth_ecp5 -nowidelut``, places it
+with ``nextpnr-ecp5 --out-of-context`` on seed 1, and fails when a block
+misses its target or has no timing result. The targets are 120 MHz, a third
+above the engine clock, for ``record_plan`` and ``row_modify``, and 150 MHz
+for ``row_prepare``. The ``row_modify`` harness passes the record context
+from one cycle to the next through a register and runs ``hole_pick`` in the
+following stage, as the cache does. The FF counts include the harness
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -414,38 +494,59 @@ between registers (``rtl/window/tb/window_timing.sv``) with ``synth_ecp5
      - Logic cells (TRELLIS_COMB)
      - FF
      - Fmax (seed 1)
-     - Levels on the critical path
-   * - ``row_modify``
-     - 4,220
-     - 1,650
-     - 96.9 MHz
-     - 12
-   * - ``record_plan``
+     - LUT levels on the critical path
+   * - ``record_plan``, 256-bit masks per operation
      - 9,706
      - 3,508
      - 43.4 MHz
      - 25
+   * - ``row_modify``, with the hole pick
+     - 4,220
+     - 1,650
+     - 96.9 MHz
+     - 12
+   * - ``record_plan``, compact plan
+     - 1,794
+     - 560
+     - 88.6 MHz
+     - 11
+   * - ``row_prepare``
+     - 2,615
+     - 1,293
+     - 164.1 MHz
+     - 6
+   * - ``row_modify``, hole pick at S6
+     - 3,768
+     - 2,238
+     - 134.7 MHz
+     - 8
 
-Neither meets 120 MHz. ``row_modify`` meets the 90 MHz engine clock alone,
-with little margin left for the routing to and from the block RAM in the
-cache. ``record_plan`` cannot share S2 with the tag compare. It needs a
-pipeline stage of its own, and even then it misses the target (see Known
-weaknesses).
+``record_plan`` reached 87.5 and 84.1 MHz on seeds 2 and 3. Its critical
+path goes from the request kind through the bits ahead of the high-water SN
+and the choice of the originator list to the operation fields, and most of
+its delay is routing (8.6 of 11.3 ns). Synthesized together with the session
+cache, the compact datapath takes 20,961 LUT4 and 7,596 FF against 29,438 and
+11,032 with the masks planned at S2 (``synth_ecp5 -nowidelut``, the same
+cache source for both).
 
 Known weaknesses
 ----------------
 
-* ``record_plan`` reaches 43 MHz alone, against 120 MHz. Its longest paths go
-  from the record bits through the top-bit and range logic to the per-row
-  masks and the variable place of the ``RK_ACK`` operation. The cache runs it
-  after the tag compare in one cycle. Splitting it over two stages (row
-  numbers and counts early, masks a cycle later, where S3 and S4 leave time)
-  is the next step.
+* ``record_plan`` reaches 84 to 89 MHz alone, against 120 MHz. In the cache it
+  also follows the tag compare and the header select at S2, so it is likely
+  to limit the engine clock. Not tried yet: part flags and top indices for
+  both bitmaps apart, which takes the bitmap select off the request path at
+  the cost of a second set of searches, and a plan split over two stages.
+* The cache selects the row of S5 among six memory registers in front of
+  ``row_modify``. The out-of-context figure does not include that select.
 * An originator record that is applied and also names SNs outside its window
   is reported RS_DONE, so it is not counted in CR_STALE as the specification
   requires. The response format has no field for it. A status such as
   ``RS_PARTIAL`` that the cache runs like RS_DONE would fix it.
 * The originator plan assumes a high-water SN from WinStart - 1 to the
   window end. A host open that breaks this is not detected.
+* The specification's recipient rule 5 does not say which SN is the
+  high-water SN when the new window end lies exactly 2,048 from the old one.
+  The design takes the new window end.
 * ``trigger_ba`` re-protects a window after the wake that ends its prefetch,
   which the specification does not mention.

@@ -105,13 +105,13 @@ window-timing: $(foreach top,$(WINDOW_TIMING_TOPS),$(WINDOW_BUILD)/timing/$(top)
 	    prepare_timing) mhz=$(WINDOW_MHZ_prepare_timing);; \
 	    modify_timing)  mhz=$(WINDOW_MHZ_modify_timing);; \
 	  esac; \
-	  rpt=$(WINDOW_BUILD)/timing/$$top.rpt; \
+	  rpt=$(WINDOW_BUILD)/timing/$$top.rpt; rm -f $$rpt; \
 	  echo "window-timing: placing $$top against $$mhz MHz"; \
 	  if $(WINDOW_PNR) --out-of-context --seed 1 --freq $$mhz \
 	       --json $(WINDOW_BUILD)/timing/$$top.json --log $$rpt > /dev/null 2>&1; \
 	  then pnr=0; else pnr=1; fi; \
-	  grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|CCU2C):" $$rpt | head -3; \
-	  line=$$(grep "Max frequency for clock" $$rpt | tail -1); \
+	  grep -sE "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|CCU2C):" $$rpt | head -3; \
+	  line=$$(grep -s "Max frequency for clock" $$rpt | tail -1); \
 	  if [ -z "$$line" ]; then \
 	    echo "window-timing: $$top: no timing result, nextpnr exit status $$pnr"; status=1; \
 	  else \
