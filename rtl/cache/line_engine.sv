@@ -424,8 +424,7 @@ module line_engine
         cmd_pick = '{cmd: SC_PREFETCH_FILL, entry: 2'(f), handle: fe_handle[f]};
       end
     for (int e = WB_ENTRIES - 1; e >= 0; e--)
-      if ((wb_state[e] == WB_HOLD || wb_rewrite_due[e]) && !wb_cmd_out[e] && wb_pending[e] == '0
-          && !(act_valid && act.wb_rows && act.wb_rows_entry == 2'(e))) begin
+      if ((wb_state[e] == WB_HOLD || wb_rewrite_due[e]) && !wb_cmd_out[e] && wb_pending[e] == '0) begin
         cmd_pick_valid = 1'b1; cmd_pick_fill = 1'b0; cmd_pick_entry = 2'(e);
         cmd_pick = '{cmd: SC_WRITEBACK, entry: 2'(e), handle: wb_handle[e]};
       end
@@ -436,9 +435,12 @@ module line_engine
       end
   end
 
-  // One registered command, taken when the port is free
+  // One registered command, taken when the port is free. The choice uses
+  // registered state only. A merge decided in the same cycle counts as a
+  // merge after the issue, and an upgrade in that cycle comes too late for
+  // the command, as it would one cycle later.
   logic cmd_take;
-  assign cmd_take  = cmd_pick_valid && (!cmd_valid || cmd_ready) && !(act_valid && act.fill_upgrade);
+  assign cmd_take  = cmd_pick_valid && (!cmd_valid || cmd_ready);
   assign cpl_ready = 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -529,7 +531,8 @@ module line_engine
           wb_rewrite_due[act.wb_entry] <= 1'b0;
           wb_flush_owner[act.wb_entry] <= act.wb_flush_own ? NUM_RADIOS'(1 << act.wb_flush) : '0;
         end
-        if (act.wb_merge && wb_state[act.wb_rows_entry] == WB_ISSUED)
+        if (act.wb_merge && (wb_state[act.wb_rows_entry] == WB_ISSUED
+                             || (cmd_take && !cmd_pick_fill && cmd_pick_entry == act.wb_rows_entry)))
           wb_mai[act.wb_rows_entry] <= 1'b1;
         if (act.fill_alloc && act.fill_from_wb) wb_pinned[act.fill_wb] <= 1'b1;
         if (act.wb_serve) begin
