@@ -4,8 +4,8 @@ module sdram_ctrl
   import lipper_pkg::*;
   import sdram_pkg::*;
 #(
-  parameter int POWERUP_CYCLES = 13334,
-  parameter int INIT_REFRESHES = 2,
+  parameter int POWERUP_CYCLES = 26667,
+  parameter int INIT_REFRESHES = 8,
   parameter int RD_LATENCY     = SD_CL + 2
 ) (
   input  logic           clk,
@@ -158,7 +158,7 @@ module sdram_ctrl
   // Initialization
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
-    INIT_POWERUP, INIT_CKE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
+    INIT_POWERUP, INIT_SETTLE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
   } init_state_e;
 
   init_state_e init_state;
@@ -174,14 +174,14 @@ module sdram_ctrl
       sd_cke     <= 1'b0;
       init_done  <= 1'b0;
     end else begin
+      sd_cke <= 1'b1;
       if (init_count != 0) init_count <= init_count - 1'b1;
       case (init_state)
         INIT_POWERUP: if (init_count == 0) begin
-          sd_cke     <= 1'b1;
-          init_count <= 16'd4;
-          init_state <= INIT_CKE;
+          init_count <= 16'd1;
+          init_state <= INIT_SETTLE;
         end
-        INIT_CKE: if (init_count == 0) begin
+        INIT_SETTLE: if (init_count == 0) begin
           init_count <= 16'(SD_TRP - 1);
           init_state <= INIT_PRE;
         end
@@ -209,8 +209,8 @@ module sdram_ctrl
   always_comb begin
     init_op = CMD_NOP;
     case (init_state)
-      INIT_POWERUP: init_op = CMD_INHIBIT;
-      INIT_CKE:     if (init_count == 0) init_op = CMD_PRE_ALL;
+      INIT_POWERUP: init_op = CMD_NOP;
+      INIT_SETTLE:     if (init_count == 0) init_op = CMD_PRE_ALL;
       INIT_PRE:     if (init_count == 0) init_op = CMD_REF;
       INIT_REF:     if (init_count == 0) init_op = (init_refs == 4'(INIT_REFRESHES - 1)) ? CMD_MRS : CMD_REF;
       default:      init_op = CMD_NOP;

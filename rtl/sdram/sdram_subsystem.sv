@@ -4,8 +4,8 @@ module sdram_subsystem
   import lipper_pkg::*;
   import sdram_pkg::*;
 #(
-  parameter int POWERUP_CYCLES = 13334,
-  parameter int INIT_REFRESHES = 2,
+  parameter int POWERUP_CYCLES = 26667,
+  parameter int INIT_REFRESHES = 8,
   parameter int RD_LATENCY     = SD_CL + 2
 ) (
   input  logic        engine_clk,
