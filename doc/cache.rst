@@ -173,6 +173,11 @@ always follows the miss responses of that handle.
 Line engine
 -----------
 
+The line engine presents its operations (install, write completion, request
+for a location, eviction, flush visit) on REQ_FILL, REQ_EVICT and REQ_FLUSH
+from registers. A slot that was granted stays empty for one cycle, so each
+slot issues at most every other cycle.
+
 Fills
 ~~~~~
 
@@ -205,7 +210,8 @@ line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
 retried request reserves it or another way.
 
 The write command is sent when no row of the entry is left in the FIFO or in
-the pipeline. A merge writes its rows into the entry and the FIFO as well and
+the pipeline. The choice of command uses registered state only, so a merge
+decided in S2 in the cycle of the issue counts as a merge after the issue. A merge writes its rows into the entry and the FIFO as well and
 ends with a row 0 update that carries the new header. A merge after the issue
 sets merged-after-issue. The completion is handled by a locked operation in
 S2: with the bit set and merges still allowed it starts the one rewrite (the
