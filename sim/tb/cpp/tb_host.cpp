@@ -52,7 +52,9 @@ void HostAgent::response(const std::vector<uint8_t> &f) {
   it->answered = true;
   responses++;
   if (n != int(it->ops.size()) || f.size() < size_t(18 + 8 * n)) {
-    bad("has the wrong operation count", seq);
+    response_errors++;
+    error("host: response %d has %d operations in %zu bytes, the request had %zu", seq, n, f.size(),
+          it->ops.size());
     return;
   }
   for (int i = 0; i < n; i++) {
