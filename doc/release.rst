@@ -113,10 +113,12 @@ Line coverage
 -------------
 
 ``make coverage`` builds the top-level testbench of ``mk/tb.mk`` again with
-Verilator's ``--coverage-line``, from the same sources and options, and runs
-the short suite through a wrapper that gives each case its own data file
-(``+verilator+coverage+file+``). ``verilator_coverage`` merges the files, and
-``scripts/coverage_report.py`` counts the lines of the RTL only.
+its own sources and settings (``tb_verilate``) and ``--coverage-line`` added,
+and runs the short suite through a wrapper that gives each case its own data
+file (``+verilator+coverage+file+``). The self-check cases run on the
+loopback stand-in as in ``make tb-short``, hold no RTL and add nothing.
+``verilator_coverage`` merges the files, and ``scripts/coverage_report.py``
+counts the lines of the RTL only.
 
 A line counts when a line coverage point of Verilator spans it, and it is
 covered when at least one of those points was hit in any instance. Branch
@@ -125,7 +127,9 @@ writes the line numbers that were never executed to
 ``build/release/coverage/report.txt``. A case that fails still adds its
 coverage. The report exits with 0 when the total reaches the bar, 1 below it
 and 2 when the data is missing or cannot be read: an empty or unparsed data
-file, no point in any RTL file, or a case that ended without writing its data.
+file, no point in any RTL file, or a case on the RTL that ended without
+writing its data. Such a case is named, and the figure of the other cases is
+still printed.
 
 Note that Verilator places line points in procedural code only. A file with
 only continuous assignments and instances (``lipper_clocks.sv``,
@@ -147,7 +151,10 @@ four-station exchange every 25 us from 220 us to 280 us, and expects at least
 one answered exchange. The case lies in a folder of its own, so the short
 suite does not run it.
 
-The same case runs on the RTL build of ``mk/tb.mk`` as well. The verdict is
+The netlist image takes the Verilator settings of ``mk/tb.mk``
+(``TB_VFLAGS``). Its C++ is compiled with ``-O1``, and the code that runs
+once without optimization, because the flat netlist gives several hundred
+large files. The same case runs on the RTL build of ``mk/tb.mk`` as well. The verdict is
 the netlist run's own closing line, and the checks whose outcome differs
 between the two runs are listed, which points to a difference between
 synthesis and simulation.

@@ -12,36 +12,40 @@ COVERAGE_SIM    := $(COVERAGE_DIR)/obj/Vtb_top
 COVERAGE_SUITES ?= short
 COVERAGE_BAR    ?= 90
 
-# Build the testbench of mk/tb.mk again, with line coverage
+# Build the testbench of mk/tb.mk again, with its own settings and line
+# coverage added
 $(COVERAGE_SIM): $(TB_SOURCES) mk/tb.mk mk/release.mk
-	@mkdir -p $(COVERAGE_DIR)/obj
 	@echo "coverage: verilator --coverage-line, DUT from the RTL"
-	verilator --binary --timing --coverage-line -O2 -j 3 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1fs $(TB_DEFINES) --Mdir $(COVERAGE_DIR)/obj -o Vtb_top \
-	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
-	  $(TB_DUT) $(TB_SV) $(abspath $(TB_CPP)) > $(COVERAGE_DIR)/verilator.log 2>&1 \
-	  || (tail -40 $(COVERAGE_DIR)/verilator.log; exit 1)
+	$(call tb_verilate,$(COVERAGE_DIR)/obj,$(TB_DEFINES) --coverage-line,$(TB_DUT),)
+	@test -x $@ || { echo "coverage: no image built, mk/tb.mk has no tb_verilate"; exit 1; }
 
 coverage-build: $(COVERAGE_SIM)
 
 # Run the suites through a wrapper that gives every case its own data file.
-# A case that fails still counts towards coverage, a case that dies without
-# writing its data is listed by the report.
+# The self-check cases run on the stand-in of mk/tb.mk, which holds no RTL,
+# and leave a marker instead. A case that fails still counts towards
+# coverage, a case that dies without writing its data is listed by the report.
 coverage: $(COVERAGE_SIM)
+	@$(MAKE) --no-print-directory $(TB_STANDIN_SIM)
 	@rm -rf $(COVERAGE_DIR)/data $(COVERAGE_DIR)/logs
 	@mkdir -p $(COVERAGE_DIR)/data
 	@{ echo '#!/bin/sh'; \
 	   echo 'for arg in "$$@"; do case $$arg in +case=*) name=$${arg##*/}; name=$${name%.case};; esac; done'; \
 	   echo 'exec $(abspath $(COVERAGE_SIM)) "$$@" +verilator+coverage+file+$(abspath $(COVERAGE_DIR))/data/$$name.dat'; \
 	 } > $(COVERAGE_DIR)/run_case.sh
-	@chmod +x $(COVERAGE_DIR)/run_case.sh
+	@{ echo '#!/bin/sh'; \
+	   echo 'for arg in "$$@"; do case $$arg in +case=*) name=$${arg##*/}; name=$${name%.case};; esac; done'; \
+	   echo ': > $(abspath $(COVERAGE_DIR))/data/$$name.standin'; \
+	   echo 'exec $(abspath $(TB_STANDIN_SIM)) "$$@"'; \
+	 } > $(COVERAGE_DIR)/run_standin.sh
+	@chmod +x $(COVERAGE_DIR)/run_case.sh $(COVERAGE_DIR)/run_standin.sh
 	@for suite in $(COVERAGE_SUITES); do \
 	  echo "coverage: $$suite suite"; \
-	  sim/tb/run_cases.py --sim $(COVERAGE_DIR)/run_case.sh --jobs $(TB_JOBS) --logs $(COVERAGE_DIR)/logs --suite $$suite \
-	    > $(COVERAGE_DIR)/$$suite.log 2>&1; \
+	  sim/tb/run_cases.py --sim $(COVERAGE_DIR)/run_case.sh --standin-sim $(COVERAGE_DIR)/run_standin.sh \
+	    --jobs $(TB_JOBS) --logs $(COVERAGE_DIR)/logs --suite $$suite > $(COVERAGE_DIR)/$$suite.log 2>&1; \
 	  tail -n 2 $(COVERAGE_DIR)/$$suite.log; \
 	done
-	@echo "coverage: merging $$(ls $(COVERAGE_DIR)/data | wc -l) data files of $$(ls $(COVERAGE_DIR)/logs | wc -l) cases"
+	@echo "coverage: merging $$(ls $(COVERAGE_DIR)/data | grep -c '\.dat$$') data files of $$(ls $(COVERAGE_DIR)/logs | wc -l) cases"
 	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(COVERAGE_DIR)/data/*.dat
 	python3 scripts/coverage_report.py --bar $(COVERAGE_BAR) --cases $(COVERAGE_DIR)/logs --data $(COVERAGE_DIR)/data \
 	  --report $(COVERAGE_DIR)/report.txt $(COVERAGE_DIR)/merged.dat $(filter rtl/%,$(RTL))
@@ -147,15 +151,16 @@ $(NETLIST_DIR)/$(TOP).v: $(NETLIST_JSON) sim/netlist/write_netlist.tcl
 	@echo "netlist-smoke: write_verilog of $(NETLIST_JSON)"
 	IN=$< OUT=$@ yosys -q -l $(NETLIST_DIR)/write.log -c sim/netlist/write_netlist.tcl
 
-# Build the testbench of mk/tb.mk around the netlist. TB_WITH_DUT stays
+# Build the testbench of mk/tb.mk around the netlist, with its settings.
+# TB_WITH_DUT stays
 # undefined, so the commit monitor, which needs the cache hierarchy, is empty.
 # The C++ of the flat netlist takes long to compile, so the code that runs
 # once is compiled without optimization.
 $(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/$(TOP).v $(NETLIST_MODELS) $(TB_SOURCES)
 	@mkdir -p $(NETLIST_DIR)/obj
 	@echo "netlist-smoke: verilator, DUT from the netlist"
-	verilator --binary --timing -O1 -j $(NETLIST_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+NO_INCLUDES \
-	  --timescale 1ns/1fs --Mdir $(NETLIST_DIR)/obj -o Vtb_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	verilator $(TB_VFLAGS) -O1 -j $(NETLIST_JOBS) -Wno-SPECIFYIGN +define+NO_INCLUDES \
+	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  -CFLAGS "-std=c++17 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
 	  $(NETLIST_DIR)/$(TOP).v $(NETLIST_FABRIC) $(NETLIST_MODELS) $(TB_SV) $(abspath $(TB_CPP)) \
 	  > $(NETLIST_DIR)/verilator.log 2>&1 || (tail -40 $(NETLIST_DIR)/verilator.log; exit 1)

@@ -62,7 +62,7 @@ def main():
     parser.add_argument("--bar", type=float, default=90.0)
     parser.add_argument("--report")
     parser.add_argument("--cases", help="folder of case logs, one data file is expected per log")
-    parser.add_argument("--data", help="folder of per-case data files")
+    parser.add_argument("--data", help="folder of per-case data files, and NAME.standin for stand-in runs")
     parser.add_argument("merged")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
@@ -97,11 +97,12 @@ def main():
         return 2
 
     # Cases that left no data
-    missing = []
+    missing, standin = [], []
     if args.cases and args.data:
         cases = sorted(f[:-4] for f in os.listdir(args.cases) if f.endswith(".log"))
         have = {f[:-4] for f in os.listdir(args.data) if f.endswith(".dat")}
-        missing = [c for c in cases if c not in have]
+        standin = sorted(f[:-8] for f in os.listdir(args.data) if f.endswith(".standin"))
+        missing = [c for c in cases if c not in have and c not in standin]
 
     # Write the table and the uncovered lines
     total = 100.0 * total_hit / total_lines
@@ -111,6 +112,8 @@ def main():
     out.append(f"{'total':40} {total_lines:6} {total_hit:6} {total:6.1f}")
     for path in no_points:
         out.append(f"{path}: no line points, no procedural code in the build")
+    if standin:
+        out.append(f"{len(standin)} self-check cases ran on the stand-in and add no RTL coverage")
     for case in missing:
         out.append(f"case {case}: no coverage data, the run did not end normally")
     detail = [f"{path}: not hit {ranges(lines)}" for path, lines in uncovered.items() if lines]
