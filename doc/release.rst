@@ -100,7 +100,7 @@ Items
      - ``make pnr-seeds``
      - the committed seed and at least one of seeds 11, 23 and 37 meet every
        clock, hold and the clock crossing check (see the flow guide, Running
-       the flow)
+       the flow). The figures are the verdicts of all four seeds.
    * - ``bitstream``
      - ``make bitstream``
      - ``ecppack`` packs the routed configuration of the committed seed

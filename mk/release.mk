@@ -341,7 +341,7 @@ $(eval $(call release_item,coverage,coverage,^%Error|^total |^coverage: [0-9.]+ 
 $(eval $(call release_item,netlist-smoke,netlist-smoke,^netlist-smoke: netlist |^ERROR|^%Error))
 $(eval $(call release_item,fourstate,fourstate,^fourstate: (PASS|FAIL)|\] ERROR|^ERROR|unknown [0-9]+ times))
 $(eval $(call release_item,checks-test,checks-test,^(coverage-test|fourstate-fault|netlist-model-test|bitstream-test): .*(passed|FAIL|caught|equals|changes|refused|took)))
-$(eval $(call release_item,pnr-seeds,pnr-seeds,^seeds meeting every clock|^== seed|^result: ))
+$(eval $(call release_item,pnr-seeds,pnr-seeds,^== seed|^(hold|cdc) check: |^missed: |^result: |^seeds meeting every clock))
 $(eval $(call release_item,bitstream,bitstream,^bitstream: ))
 
 # nextpnr runs of pnr-seeds write beside their folders, which must exist
