@@ -141,9 +141,7 @@ package cache_pkg;
     logic       wb_merging;
     logic [1:0] wb_flush;        // flush copy: radio that owns it, with wb_flush_own
     logic       wb_flush_own;
-    logic       wb_rows;         // rows of this sequence go to the line buffer
-    logic [1:0] wb_rows_entry;
-    logic [3:0] wb_rows_count;
+    logic [1:0] wb_rows_entry;   // entry of a merge or a served fill
     logic       wb_merge;        // a merge into wb_rows_entry
     logic       wb_serve;        // a fill is served from wb_rows_entry
     logic       wb_done_free;    // completion frees wb_entry

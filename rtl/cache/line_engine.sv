@@ -16,6 +16,8 @@ module line_engine
   output logic       [WB_ENTRIES-1:0]   wb_mai,
   output fill_view_t [FILL_ENTRIES-1:0] fill_view,
   output logic [4:0]                    wb_credits,
+  input  logic [WB_ENTRIES-1:0]         wb_inflight,
+  input  logic [3:0]                    rows_inflight,
   output logic                          demand_room,
   output logic                          protect_room,
   input  logic                          act_valid,
@@ -122,30 +124,30 @@ module line_engine
   assign wb_row_data  = wbq_head.data;
   assign wbq_pop      = wb_row_valid && wb_row_ready;
 
-  // Rows of each entry not yet in the line buffer
+  // Rows of each entry waiting in the line buffer FIFO
   logic [WB_ENTRIES-1:0][4:0] wb_pending_next;
   always_comb begin
     for (int e = 0; e < WB_ENTRIES; e++) begin
       wb_pending_next[e] = wb_pending[e];
-      if (act_valid && act.wb_rows && act.wb_rows_entry == 2'(e))
-        wb_pending_next[e] = wb_pending_next[e] + 5'(act.wb_rows_count);
+      if (s6_wb_row && s6_wb_entry == 2'(e)) wb_pending_next[e] = wb_pending_next[e] + 1'b1;
       if (wbq_pop && wbq_head.entry == 2'(e)) wb_pending_next[e] = wb_pending_next[e] - 1'b1;
     end
   end
 
-  // Credits count places not yet promised to an operation past S2
+  // Places neither filled nor promised to an operation past S2. Both terms
+  // come from registers, so S2 compares against them without arithmetic of
+  // its own.
   logic [4:0] credits;
+  assign credits    = 5'(WBQ_DEPTH) - 5'(wbq_wr - wbq_rd) - 5'(rows_inflight);
   assign wb_credits = credits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wbq_wr  <= '0;
       wbq_rd  <= '0;
-      credits <= 5'(WBQ_DEPTH);
     end else begin
       if (s6_wb_row) wbq_wr <= wbq_wr + 1'b1;
       if (wbq_pop) wbq_rd <= wbq_rd + 1'b1;
-      credits <= credits + 5'(wbq_pop) - ((act_valid && act.wb_rows) ? 5'(act.wb_rows_count) : 5'd0);
     end
   end
 
@@ -424,7 +426,8 @@ module line_engine
         cmd_pick = '{cmd: SC_PREFETCH_FILL, entry: 2'(f), handle: fe_handle[f]};
       end
     for (int e = WB_ENTRIES - 1; e >= 0; e--)
-      if ((wb_state[e] == WB_HOLD || wb_rewrite_due[e]) && !wb_cmd_out[e] && wb_pending[e] == '0) begin
+      if ((wb_state[e] == WB_HOLD || wb_rewrite_due[e]) && !wb_cmd_out[e] && wb_pending[e] == '0
+          && !wb_inflight[e]) begin
         cmd_pick_valid = 1'b1; cmd_pick_fill = 1'b0; cmd_pick_entry = 2'(e);
         cmd_pick = '{cmd: SC_WRITEBACK, entry: 2'(e), handle: wb_handle[e]};
       end

@@ -685,9 +685,7 @@ module session_cache
               d_end.hdr_wr  = 1'b1;
               d_end.resp    = 1'b1;
               d_end.last    = 1'b1;
-              d_act.wb_rows       = 1'b1;
               d_act.wb_rows_entry = s2_wb_index;
-              d_act.wb_rows_count = {1'b0, plan_count} + 4'd1;
               d_act.wb_merge      = 1'b1;
               d_events[CG_MERGES] = 1'b1;
             end
@@ -991,9 +989,7 @@ module session_cache
             d_act.wb_merging    = !s2.ireq.keep;
             d_act.wb_flush      = s2.ireq.radio;
             d_act.wb_flush_own  = flush_op;
-            d_act.wb_rows       = 1'b1;
             d_act.wb_rows_entry = s2_wb_free_index;
-            d_act.wb_rows_count = 4'd8;
             d_act.evict_done    = 1'b1;
             d_act.flush_next    = flush_op;
             if (s2_t_loc.kind == LOC_WAY)
@@ -1468,12 +1464,29 @@ module session_cache
   // ---------------------------------------------------------------------------
   logic ev_demand_fill, ev_prefetch, ev_rewrite;
 
+  // Rows for the line buffer still in S3 to S6 or in the inserter, per entry
+  // and in all
+  logic [WB_ENTRIES-1:0] wb_inflight;
+  logic [3:0]            rows_inflight;
+  always_comb begin
+    pipe_op_t stage [4];
+    stage = '{s3, s4, s5, s6};
+    wb_inflight   = '0;
+    rows_inflight = (ins_busy && ins_mid.wb_out) ? (ins_n - ins_k) : 4'd0;
+    if (ins_busy && ins_mid.wb_out) wb_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      if (stage[i].valid && stage[i].wb_out) begin
+        wb_inflight[stage[i].wr_loc.index[1:0]] = 1'b1;
+        rows_inflight = rows_inflight + 4'd1;
+      end
+  end
+
   line_engine u_line_engine (
     .clk, .rst_n,
     .op_valid        (int_valid),
     .op_req          (int_req),
     .op_grant        (int_grant),
-    .wb_view, .wb_mai, .fill_view, .wb_credits, .demand_room, .protect_room,
+    .wb_view, .wb_mai, .fill_view, .wb_credits, .wb_inflight, .rows_inflight, .demand_room, .protect_room,
     .act_valid       (s2_fire),
     .act             (d_act),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
