@@ -59,26 +59,36 @@ module window_unit
     E_PARKED = 2'd3
   } entry_state_e;
 
+  // Entry contents. The payload goes to the cache through the block RAM's
+  // output register, and two LUT RAM copies of the summary are read by the
+  // issue and by the final response. Flip-flops hold only what is compared
+  // in every entry at once.
+  typedef struct packed {
+    logic [AID_W-1:0] aid;
+    logic [TID_W-1:0] tid;
+    logic [63:0]      bitmap_a;
+    logic [63:0]      bitmap_b;
+  } payload_t;
+
   typedef struct packed {
     logic        originator;
     handle_t     handle;
-    logic [AID_W-1:0] aid;
-    logic [TID_W-1:0] tid;
-    sn_t         base_sn;
-    logic [63:0] bitmap_a;
-    logic [63:0] bitmap_b;
+    logic [5:0]  block;      // base SN [11:6]
     exch_t       exch;
     logic        last;
-  } record_t;
+  } summary_t;
 
   entry_state_e               state [ENTRIES];
-  record_t                    entry [ENTRIES];
+  handle_t                    entry_handle [ENTRIES];
+  exch_t                      entry_exch [ENTRIES];
+  logic [ENTRIES-1:0]         entry_recipient;
   logic [ENTRIES-1:0]         pred_valid, has_succ;
   logic [INDEX_W-1:0]         pred_index [ENTRIES];
 
   // Decode the incoming frame
   logic is_record, is_recipient, is_trigger, is_end, is_status, base_ok, schedule_ok;
-  record_t incoming;
+  payload_t incoming_payload;
+  summary_t incoming;
 
   assign is_recipient = rec_type == FT_RECIPIENT;
   assign is_record    = is_recipient || rec_type == FT_ORIGINATOR;
@@ -89,13 +99,14 @@ module window_unit
   assign schedule_ok  = rec_body[F_TRIG_COUNT +: 5] >= 5'd1 && rec_body[F_TRIG_COUNT +: 5] <= 5'd16 &&
                         rec_body[F_TRIG_LENCODE +: 3] <= 3'd4;
 
+  assign incoming_payload.aid      = rec_body[F_AID +: AID_W];
+  assign incoming_payload.tid      = rec_body[F_TID +: TID_W];
+  assign incoming_payload.bitmap_a = rec_body[F_BITMAP_A +: 64];
+  assign incoming_payload.bitmap_b = is_recipient ? 64'b0 : rec_body[F_BITMAP_B +: 64];
+
   assign incoming.originator = !is_recipient;
   assign incoming.handle     = rec_body[F_HANDLE +: HANDLE_W];
-  assign incoming.aid        = rec_body[F_AID +: AID_W];
-  assign incoming.tid        = rec_body[F_TID +: TID_W];
-  assign incoming.base_sn    = rec_body[F_BASE_SN +: SN_W];
-  assign incoming.bitmap_a   = rec_body[F_BITMAP_A +: 64];
-  assign incoming.bitmap_b   = is_recipient ? 64'b0 : rec_body[F_BITMAP_B +: 64];
+  assign incoming.block      = rec_body[F_BASE_SN + 6 +: 6];
   assign incoming.exch       = is_recipient ? rec_body[F_EXCH +: EXCH_W] : '0;
   assign incoming.last       = is_recipient && rec_body[F_LAST];
 
@@ -103,7 +114,6 @@ module window_unit
   // records and the record to issue
   logic               free_any, issue_any, tail_any;
   logic [INDEX_W-1:0] free_index, issue_index, tail_index;
-  logic [3:0]         waiting;
 
   always_comb begin
     free_any    = 1'b0;
@@ -112,7 +122,6 @@ module window_unit
     issue_index = '0;
     tail_any    = 1'b0;
     tail_index  = '0;
-    waiting     = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (state[e] == E_FREE) begin
         free_any   = 1'b1;
@@ -122,19 +131,18 @@ module window_unit
         issue_any   = 1'b1;
         issue_index = INDEX_W'(e);
       end
-      if (state[e] != E_FREE && !has_succ[e] && entry[e].handle == incoming.handle) begin
+      if (state[e] != E_FREE && !has_succ[e] && entry_handle[e] == incoming.handle) begin
         tail_any   = 1'b1;
         tail_index = INDEX_W'(e);
       end
-      if (state[e] == E_PARKED || (state[e] == E_READY && pred_valid[e]))
-        waiting = waiting + 4'd1;
     end
   end
 
   // Accept the frame. Records stop only when the miss queue is full. A
   // record whose base SN is not a multiple of 64 is discarded as stale, and
   // its last flag still ends its exchange.
-  logic accept, accept_record, record_room;
+  logic       accept, accept_record, record_room;
+  logic [3:0] waiting;     // parked, or ready behind another record
 
   assign record_room = free_any && waiting < 4'(MISSQ_DEPTH);
 
@@ -156,64 +164,125 @@ module window_unit
   assign seen_exch  = incoming.exch;
   assign seen_last  = incoming.last;
 
-  // Request register
-  logic               issue_load;
+  // Entry memories, all written by the accepted record
+  (* ram_style = "block" *) payload_t payload_mem [ENTRIES];
+  summary_t issue_mem [ENTRIES];
+  summary_t final_mem [ENTRIES];
+  payload_t payload_q;
+  logic     issue_load;
 
-  assign issue_load = issue_any && (!req_valid || req_ready);
+  // Write the free entry every cycle, so that the accept decision only
+  // changes entry states
+  always_ff @(posedge clk)
+    if (free_any) payload_mem[free_index] <= incoming_payload;
+
+  always_ff @(posedge clk)
+    if (issue_load) payload_q <= payload_mem[issue_index];
+
+  always_ff @(posedge clk)
+    if (free_any) issue_mem[free_index] <= incoming;
+
+  always_ff @(posedge clk)
+    if (free_any) final_mem[free_index] <= incoming;
+
+  // Request register; the payload read in the same cycle stays in the
+  // block RAM's output register until the next issue
+  summary_t           issue_summary;
+  logic [INDEX_W-1:0] req_index;
+  summary_t           req_summary;
+
+  assign issue_summary = issue_mem[issue_index];
+  assign issue_load    = issue_any && (!req_valid || req_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid    <= 1'b0;
-      req          <= '0;
+      req_valid   <= 1'b0;
+      req_index   <= '0;
+      req_summary <= '0;
     end else if (issue_load) begin
-      req_valid    <= 1'b1;
-      req          <= '0;
-      req.kind     <= entry[issue_index].originator ? OP_ORIGINATOR : OP_RECIPIENT;
-      req.tag      <= 4'(issue_index);
-      req.handle   <= entry[issue_index].handle;
-      req.aid      <= entry[issue_index].aid;
-      req.tid      <= entry[issue_index].tid;
-      req.base_sn  <= entry[issue_index].base_sn;
-      req.bitmap_a <= entry[issue_index].bitmap_a;
-      req.bitmap_b <= entry[issue_index].bitmap_b;
-      req.exch     <= entry[issue_index].exch;
-      req.last     <= entry[issue_index].last;
+      req_valid   <= 1'b1;
+      req_index   <= issue_index;
+      req_summary <= issue_summary;
     end else if (req_ready) begin
       req_valid <= 1'b0;
     end
   end
 
+  always_comb begin
+    req          = '0;
+    req.kind     = req_summary.originator ? OP_ORIGINATOR : OP_RECIPIENT;
+    req.tag      = 4'(req_index);
+    req.handle   = req_summary.handle;
+    req.aid      = payload_q.aid;
+    req.tid      = payload_q.tid;
+    req.base_sn  = {req_summary.block, 6'b0};
+    req.bitmap_a = payload_q.bitmap_a;
+    req.bitmap_b = payload_q.bitmap_b;
+    req.exch     = req_summary.exch;
+    req.last     = req_summary.last;
+  end
+
   // Final response of one of this unit's records
   logic               resp_mine, resp_miss, resp_final;
   logic [INDEX_W-1:0] resp_index;
+  summary_t           final_summary;
   handle_t            resp_handle;
   sn_t                resp_base;
   logic               resp_originator;
 
-  assign resp_mine   = resp_valid && resp.requester == REQUESTER && resp.last &&
-                       32'(resp.tag) < ENTRIES;
-  assign resp_index  = INDEX_W'(resp.tag);
-  assign resp_handle     = entry[resp_index].handle;
-  assign resp_base       = entry[resp_index].base_sn;
-  assign resp_originator = entry[resp_index].originator;
-  assign resp_miss   = resp_mine && resp.status == RS_MISS;
-  assign resp_final  = resp_mine && resp.status != RS_MISS;
+  assign resp_mine       = resp_valid && resp.requester == REQUESTER && resp.last &&
+                           32'(resp.tag) < ENTRIES;
+  assign resp_index      = INDEX_W'(resp.tag);
+  assign final_summary   = final_mem[resp_index];
+  assign resp_handle     = final_summary.handle;
+  assign resp_base       = {final_summary.block, 6'b0};
+  assign resp_originator = final_summary.originator;
+  assign resp_miss       = resp_mine && resp.status == RS_MISS;
+  assign resp_final      = resp_mine && resp.status != RS_MISS;
+
+  // Count the waiting entries by their changes. A handle has at most one
+  // record in flight or parked, so a wake readies at most one entry and a
+  // freed entry releases at most one successor.
+  logic link_new, park_new, wake_hit;
+
+  assign link_new = tail_any && !(resp_final && tail_index == resp_index);
+  assign park_new = resp_miss && !(wake_valid && wake_handle == resp_handle);
+
+  always_comb begin
+    wake_hit = 1'b0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (state[e] == E_PARKED && entry_handle[e] == wake_handle) wake_hit = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) waiting <= '0;
+    else waiting <= waiting + 4'(accept_record && link_new) + 4'(park_new)
+                    - 4'(wake_valid && wake_hit) - 4'(resp_final && has_succ[resp_index]);
+  end
 
   // Entry table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        state[e]      <= E_FREE;
-        entry[e]      <= '0;
-        pred_index[e] <= '0;
+        state[e]        <= E_FREE;
+        entry_handle[e] <= '0;
+        entry_exch[e]   <= '0;
+        pred_index[e]   <= '0;
       end
-      pred_valid <= '0;
-      has_succ   <= '0;
+      entry_recipient <= '0;
+      pred_valid      <= '0;
+      has_succ        <= '0;
     end else begin
+      if (free_any) begin
+        entry_handle[free_index]    <= incoming.handle;
+        entry_exch[free_index]      <= incoming.exch;
+        entry_recipient[free_index] <= is_recipient;
+      end
+
       // Wake the parked records of a handle
       if (wake_valid)
         for (int e = 0; e < ENTRIES; e++)
-          if (state[e] == E_PARKED && entry[e].handle == wake_handle) state[e] <= E_READY;
+          if (state[e] == E_PARKED && entry_handle[e] == wake_handle) state[e] <= E_READY;
 
       if (issue_load) state[issue_index] <= E_FLIGHT;
 
@@ -230,8 +299,7 @@ module window_unit
 
       if (accept_record) begin
         state[free_index]      <= E_READY;
-        entry[free_index]      <= incoming;
-        pred_valid[free_index] <= tail_any && !(resp_final && tail_index == resp_index);
+        pred_valid[free_index] <= link_new;
         pred_index[free_index] <= tail_index;
         has_succ[free_index]   <= 1'b0;
         if (tail_any) has_succ[tail_index] <= 1'b1;
@@ -241,14 +309,14 @@ module window_unit
 
   // Commits and parked-record queries for the trigger tracker
   assign done_valid = resp_final && !resp_originator;
-  assign done_exch  = entry[resp_index].exch;
-  assign done_last  = entry[resp_index].last;
+  assign done_exch  = final_summary.exch;
+  assign done_last  = final_summary.last;
 
   always_comb begin
     query_busy = '0;
     for (int q = 0; q < 2; q++)
       for (int e = 0; e < ENTRIES; e++)
-        if (state[e] != E_FREE && !entry[e].originator && entry[e].exch == query_exch[q])
+        if (state[e] != E_FREE && entry_recipient[e] && entry_exch[e] == query_exch[q])
           query_busy[q] = 1'b1;
   end
 

@@ -286,6 +286,16 @@ module tb_window_unit;
     end
   end
 
+  // The unit counts its waiting entries by their changes; recount them
+  always @(posedge clk)
+    if (rst_n) begin
+      int n;
+      n = 0;
+      for (int e = 0; e < 12; e++)
+        if (dut.state[e] == 2'd3 || (dut.state[e] == 2'd1 && dut.pred_valid[e])) n++;
+      if (n != int'(dut.waiting)) fail($sformatf("waiting count %0d, %0d entries waiting", dut.waiting, n));
+    end
+
   // Lone frames leave only after the wait
   always @(posedge clk)
     if (rst_n && retry_valid && retry_ready && !retry_body[128 + F_RT_VALID]) begin
