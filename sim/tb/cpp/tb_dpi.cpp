@@ -360,12 +360,16 @@ void tb_commit(double now, int requester, int status, int handle, int win_start,
                         uint64_t(retry_mask), uint64_t(drop_mask), now);
 }
 
+// TB_DEBUG_EVENT=i prints every pulse of counter event i
 void tb_events(double now, long long low, int high) {
-  (void)now;
-  for (int i = 0; i < 64; i++)
-    if ((uint64_t(low) >> i) & 1) g_bench.events[size_t(i)]++;
-  for (int i = 64; i < lipper::kNumCounters; i++)
-    if ((high >> (i - 64)) & 1) g_bench.events[size_t(i)]++;
+  static int debug_event = getenv("TB_DEBUG_EVENT") ? atoi(getenv("TB_DEBUG_EVENT")) : -1;
+  g_now = now;
+  for (int i = 0; i < lipper::kNumCounters; i++) {
+    bool hit = i < 64 ? (uint64_t(low) >> i) & 1 : (high >> (i - 64)) & 1;
+    if (!hit) continue;
+    g_bench.events[size_t(i)]++;
+    if (i == debug_event) info("debug: counter event %d", i);
+  }
 }
 
 void tb_accept_mode() { g_bench.exact_accept = true; }
