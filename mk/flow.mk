@@ -12,7 +12,7 @@ lint: lint-verilator lint-slang
 
 lint-verilator:
 	@echo "lint: verilator $(TOP)"
-	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(TOP) $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint-verilator.log
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(TOP) flow/lint.vlt $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint-verilator.log
 	@scripts/check_lint.py $(BUILD)/lint-verilator.log
 
 lint-slang:

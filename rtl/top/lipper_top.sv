@@ -137,8 +137,8 @@ module lipper_top
     logic         trig_valid, trig_ready;
     logic [7:0]   trig_type;
     logic [255:0] trig_body;
-    logic         seen_valid, seen_last, done_valid, done_last;
-    exch_t        seen_exch, done_exch;
+    logic         seen_valid, seen_last;
+    exch_t        seen_exch;
     exch_t [1:0]  query_exch;
     logic [1:0]   query_busy;
     logic [6:0]   ba_level;
@@ -182,7 +182,7 @@ module lipper_top
       .req_valid(req_valid[REQ_WIN0 + r]), .req_ready(req_ready[REQ_WIN0 + r]), .req(req[REQ_WIN0 + r]),
       .resp_valid, .resp, .wake_valid, .wake_handle,
       .trig_valid, .trig_ready, .trig_type, .trig_body,
-      .seen_valid, .seen_exch, .seen_last, .done_valid, .done_exch, .done_last,
+      .seen_valid, .seen_exch, .seen_last, .done_valid(), .done_exch(), .done_last(),
       .query_exch, .query_busy,
       .stat_valid, .stat_body,
       .retry_valid, .retry_ready, .retry_body,
@@ -280,6 +280,18 @@ module lipper_top
     .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm,
     .sd_dq_out, .sd_dq_oe, .sd_dq_in
   );
+
+`ifndef SYNTHESIS
+  // The cache never holds a completion and never asks for a fill row the
+  // SDRAM subsystem cannot queue. Both ready signals stay unused in the
+  // netlist, so check the assumption here.
+  always @(posedge engine_clk) begin
+    if (engine_rst_n && cpl_valid && !cpl_ready)
+      $error("lipper_top: SDRAM completion not taken by the cache");
+    if (engine_rst_n && fill_row_req && !fill_row_ready)
+      $error("lipper_top: fill row request while the SDRAM subsystem is not ready");
+  end
+`endif
 
   // Counter events
   always_comb begin
