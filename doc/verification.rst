@@ -70,14 +70,19 @@ Part                         Function
                              bytes and a link status frame every 1,024 cycles,
                              corrupts frames, drops the link (clock stopped or
                              garbage sent, optionally after part of a frame) and
-                             retrains. Its receiver finds nibble and byte
-                             alignment on the FPGA's training words, locks after
-                             4 good TS2 words, checks every CRC and passes
+                             retrains. Its receiver follows the specification's
+                             Training rules exactly as the FPGA's does: lane
+                             alignment on six equal one-hot nibbles with bit
+                             slips, deskew over three byte candidates, lock on
+                             four TS2 words 16 bytes apart, lock loss on four
+                             bad frames in a row or 16 framing errors in a
+                             256-cycle interval. It checks every CRC and passes
                              frames to the scoreboard with their pin times.
 ``sdram_agent.sv``,          x32 SDR SDRAM of 4 banks with the package's address
-``tb_sdram.cpp``             map. The pins are taken at the falling edge of
-                             ``sdram_clk``, so a command launched on a rising
-                             edge is sampled at the next one. A read word
+``tb_sdram.cpp``             map. The pins are taken 1.5 ns before each rising
+                             edge of ``sdram_clk``, which is what the part
+                             samples at that edge. The FPGA launches its
+                             commands 2.5 ns ahead of the pin clock. A read word
                              changes 8.5 ns after the edge that launches it and
                              is held until the next one, the figure the timing
                              budgets give for RTL simulation.
@@ -89,9 +94,10 @@ Part                         Function
                              samples the FPGA's frames 2 ns after each edge of
                              ``rgmii_txc``, checks the FCS and matches each
                              response to its request.
-``commit_monitor.sv``        reads the S6 response bus of the session cache by
-                             hierarchical reference and passes every response
-                             with ``last`` set to the scoreboard
+``commit_monitor.sv``        reads by hierarchical reference the S6 response bus
+                             of the session cache, the receive FIFO handshake
+                             of each window unit and the engine's counter
+                             events, and passes them to the scoreboard
 ``tb_traffic.cpp``           generates each radio's frames from the case:
                              trigger schedules, exchange records with the last
                              flag or an exchange end, and background streams of
@@ -115,11 +121,18 @@ Scoreboard
 ==========================  =====================================================
 Check                       Rule
 ==========================  =====================================================
+frames taken                every frame that a window unit takes from its
+                            receive FIFO must be the oldest frame its radio
+                            sent and that was not taken yet, or a later one.
+                            Frames passed over were lost, which is a failure
+                            unless the link dropped or was reset.
 per-window order            every commit of radio r for handle h must be the
-                            oldest record of r for h sent and not yet
+                            oldest record of r for h taken and not yet
                             committed, with the same base SN. A record with a
                             misaligned base SN may be discarded before the
-                            cache.
+                            cache. Only a response with ``last`` set commits
+                            a record (one per record, Session cache,
+                            Operations), and ``RS_MISS`` commits nothing.
 record outcome              status, WinStart and high-water SN after the
                             record, and for originator records the retry and
                             drop masks, equal the model's
@@ -147,14 +160,26 @@ host port                   each good request gets exactly one response, in
                             order, repeating the operations
 table at the end            every window that was ever opened equals the model
                             word for word in SDRAM, check bytes included, after
-                            a flush of every radio
-counters at the end         read over the host port and compared with the
-                            model and the agents' own counts
+                            a flush of every radio. A flush that does not
+                            finish in 400 us, or an SDRAM that is still busy,
+                            fails the check.
+counter events              the one-cycle event pulses of every CR_* and CG_*
+                            index (``events`` of ``lipper_top``) are counted
+                            and compared with the model (records, key, stale,
+                            closed) and with the agents (CRC errors, BA and
+                            retry frames, triggers, aborts). CR_FIFO_OVF,
+                            CR_RETRY_DROP and the ECC counts must stay zero,
+                            and every BA late at the pins must be in
+                            CR_LATE_BA. A radio whose link dropped or was reset
+                            keeps only the record counts and the zero counts.
 ==========================  =====================================================
 
-The last two checks, and checkpoints, need the register map (counter addresses and the flush
-radio command), which is not written yet, so every design case fails them
-today with that reason. A check that cannot run is a failure, never a pass.
+The flush at the end is requested by forcing ``flush_req_host`` of
+``lipper_top`` one radio at a time, because the register map that gives the
+host's flush radio command is not written yet. For the same reason the
+counters are compared as event pulses and not read over the host port, and
+``checkpoint`` events fail in a design case. A check that cannot run is a
+failure, never a pass.
 
 Each check that fails prints a line with ``ERROR`` or ``FAIL`` and the time.
 A run ends with the line ``N passed, N failed``, where every error counts as a
@@ -163,21 +188,52 @@ failed check.
 Hierarchical paths
 ------------------
 
-The testbench depends on these paths below ``tb_top.dut``, all set in
-``commit_monitor.sv``:
+The testbench depends on these paths below ``tb_top.dut``. The first group is
+read in ``commit_monitor.sv``, the second is forced in ``tb_top.sv``.
 
-==========================  =====================================================
-Path                        Use
-==========================  =====================================================
-``u_cache.clk``             engine clock, samples the response bus
-``u_cache.resp_valid``      response valid at S6
-``u_cache.resp``            ``cache_resp_t`` of the package (requester, status,
-                            last, handle, header, base SN, retry and drop masks)
-==========================  =====================================================
+==========================================  ==============================================
+Path                                        Use
+==========================================  ==============================================
+``u_cache.clk``                             engine clock, samples the response bus
+``u_cache.resp_valid``, ``u_cache.resp``    S6 response bus, ``cache_resp_t`` of the
+                                            package
+``gen_radio[r].rec_valid``, ``rec_ready``,  handshake of radio r's receive FIFO with its
+``rec_type``, ``rec_body``                  window unit, the frames the engine takes
+``engine_clk``, ``events``                  counter event pulses, indexed by CR_* and CG_*
+``flush_req_host``, ``flush_done``          flush of each radio at the end of a run
+``u_clocks.u_tx_left_reset``,               reset synchronizers of tx_clk_left,
+``u_tx_right_reset``, ``u_engine_reset``,   tx_clk_right, engine_clk, sdram_clk and
+``u_sd_reset``, ``u_host_reset``            host_clk, stages ``meta`` and ``rst_n``
+==========================================  ==============================================
 
-Resetting a single domain (tx_clk_left, tx_clk_right, engine_clk, sdram_clk,
-host_clk) needs a hook into the reset synchronizers of ``lipper_top``, which
-does not exist yet. A receive domain is reset by stopping its link clock.
+Resets alone
+------------
+
+``lipper_top`` has one board reset pin, so ``at T reset DOMAIN D`` holds one
+domain in reset by forcing both stages (``meta`` and ``rst_n``) of its reset
+synchronizer in ``lipper_clocks`` low for D us. Every register behind the
+synchronizer sees the asynchronous reset at once. On release the synchronizer
+leaves reset two clock edges later, as after its own reset, and the traffic
+of the case goes on, so the interfaces of the domain see transfers from the
+first cycles after the release. A receive domain is reset by stopping its
+link clock (``drop R clock D``), which is how the link supervisor resets it.
+
+After an engine reset the cache is empty and its dirty lines are lost, so the
+scoreboard drops the records in flight, lets open exchanges go unanswered and
+takes every window from the table into the model at the release, which is
+what the host does by opening every window again. The radios pause around the
+reset and warm their windows up again after it.
+
+Load
+----
+
+A design case keeps to the specification's load (Load and budgets) unless it
+says otherwise: at most 100,000 demand fills per second in bursts of at most
+eight over all radios, about one retry entry per originator record, and
+windows cached before an exchange that reads them. Hot windows are first sent
+one record each (``warm_us``), and eviction races use bursts in one cache set
+(``every_us``, ``active_us``). A case above the load can back up a link, and
+the records then lost fail it.
 
 Case format
 -----------
@@ -207,18 +263,25 @@ Directive                                        Meaning
 ``[jumps J1,J2,...] [jump_every N] [stale F]``   lost, a window jump every N records taken in
 ``[key_error F] [sequential] [ahead N]``         turn from the list, a fraction of stale and of
 ``[cold H] [cold_fraction F]``                   wrong-AID records, handles in turn or at
-                                                 random, originator SNs N ahead of the shared
-                                                 front, and a fraction F sent to cold handles
+``[warm_us W] [every_us P active_us A]``         random, originator SNs N ahead of the shared
+                                                 front, and a fraction F sent to cold handles.
+                                                 ``warm_us`` first sends each handle one record,
+                                                 in turn, over W us. ``every_us`` sends only in
+                                                 the first A us of every P us.
 ``exchanges R H stations N len C records K``     every P us a schedule of N stations from H and
 ``period_us P [start_us T] [stop_us T]``         length code C, then K records per station over
-``[spread_us S] [exch_end] [first_exch N]``      S us, closed by the last flag or an exchange end
+``[spread_us S] [exch_end] [first_exch N]``      S us, closed by the last flag or an exchange end.
+                                                 With ``records 0 exch_end`` the schedule only
+                                                 prefetches its windows and is ended S us later.
 ``at T drop R clock|garbage D [midframe]``       stop radio R's clock or send garbage for D us,
                                                  optionally after a partial frame
 ``at T retrain R``, ``at T rx_hold R D``         radio R's receiver retrains alone, or also
                                                  refuses to lock for D us
 ``at T corrupt R closing|frames N|time D``       corrupt the next closing record, the next N
                                                  frames or every frame for D us
-``at T reset board D``, ``at T reset DOMAIN D``  reset through ``rst_n``, or one domain alone
+``at T reset board D``, ``at T reset DOMAIN D``  reset through ``rst_n``, or one domain alone:
+                                                 ``tx_clk_left``, ``tx_clk_right``,
+                                                 ``engine_clk``, ``sdram_clk``, ``host_clk``
 ``at T host read A [V]``, ``host write A V``,    host requests; ``bad_fcs`` sends a read with a
 ``host bad_fcs A``, ``host bad_type``            bad FCS, ``bad_type`` a frame of another
                                                  EtherType
@@ -236,8 +299,9 @@ Directive                                        Meaning
 ``retry_entries``, ``sdram_violations``, ``sdram_refreshes``,
 ``line_writes_per_s``, ``line_reads_per_s``, and per radio (with R, or summed
 without it) ``crc_errors_seen``, ``crc_errors_sent``, ``lock_losses``,
-``data_entries``, ``link_drops``, ``left_data`` and ``frames_sent``. An
-unknown name fails the run.
+``data_entries``, ``link_drops``, ``left_data`` and ``frames_sent``, and any
+counter event by its package name (``CG_REWRITES``, or ``CR_RECORDS`` with a
+radio or summed). An unknown name fails the run.
 
 For example, the closing record case is::
 
@@ -254,10 +318,26 @@ Running
 Target                   Runs
 =======================  ============================================================
 ``make refmodel-test``   the model's unit tests
-``make tb-build``        builds ``build/tb/obj/Vtb_top`` with Verilator
+``make tb-build``        builds ``build/tb/obj/Vtb_top`` with ``lipper_top`` and
+                         ``build/tb/obj_standin/Vtb_top`` with the stand-in
 ``make tb-short``        every case except ``full_*``, three at a time (``TB_JOBS``)
 ``make tb-full``         ``full_recipient`` and ``full_originator``
 =======================  ============================================================
+
+Registers without a reset start at zero, as in the device, and Verilator's
+``--x-initial-edge`` gives every asynchronous reset its edge at time zero, so
+registers with a reset start at their reset value, as after configuration.
+The C++ side is compiled with ``-O2`` (``TB_OPT``) and the model runs in one
+thread, because the suite runs several cases side by side. These times were
+measured on the shared machine with its other load:
+
+==================================================  ===========  ===========
+Step                                                ``-O1``      ``-O2``
+==================================================  ===========  ===========
+build of the ``lipper_top`` image, 4 compile jobs   24 s         38 s
+``steady_misses`` (686 us simulated)                28 s         19 s
+``make tb-short``, 41 cases, 3 at a time, builds    not run      about 4 min
+==================================================  ===========  ===========
 
 ``mk/tb.mk`` builds the DUT from the Makefile variable ``RTL`` and
 ``sim/models/*.sv`` once ``rtl/top/lipper_top.sv`` exists, and from the
@@ -265,6 +345,12 @@ loopback stand-in before. To run one case by hand::
 
    make tb-build
    build/tb/obj/Vtb_top +case=tests/cases/steady_misses.case
+
+To look into a failure, ``TB_DEBUG_HANDLE=h`` prints every record sent and
+committed for window h, ``TB_DEBUG_EVENT=i`` every pulse of counter event i,
+and ``make tb-build TB_TRACE=1`` builds ``build/tb/obj_trace/Vtb_top``, which
+dumps every signal between ``+vcd_from_us=T0`` and ``+vcd_to_us=T1`` into
+``+vcd=FILE`` and stops there with ``+vcd_finish``.
 
 ``+link_sample_delay=NS`` moves the sampling point of the FPGA's link data
 after each clock edge (0.83 ns, half a bit, with lipper_top, because its
@@ -281,13 +367,15 @@ is never removed or weakened.
 Stand-ins
 ---------
 
-While ``rtl/top/lipper_top.sv`` does not exist, ``sim/tb/stub`` provides a
-module of the same name and ports. In a ``selftest`` case it loops every link
+``sim/tb/stub`` provides a module with the name and ports of ``lipper_top``,
+built into its own image. The runner sends the cases marked ``standin`` or
+``selftest`` to that image and every other case to ``lipper_top``. In a
+``selftest`` case the stand-in loops every link
 and the host port back, so the agents meet themselves, and an SDRAM exerciser
 writes and reads lines through the SDRAM model. In any other case a
 behavioural engine answers the radios from its own copy of the reference model
-(commits, BA streams, retry frames). Design cases that run on a stand-in fail
-with the reason that they test no design, so they are listed as known misses.
+(commits, BA streams, retry frames). A design case that runs on a stand-in
+fails with the reason that it tests no design.
 
 ================================  ============================================
 Self-check case                   Shows
@@ -317,20 +405,23 @@ scoreboard. The table lists what each case adds.
 ==============================  =================================================
 Case                            Traffic and extra checks
 ==============================  =================================================
-``steady_misses``               512 windows per radio at 2.5 M records/s and a
-                                16-station exchange every 50 us on each link,
-                                four offsets and drifts; no late BA
-``evict_race_record``           twelve windows of one set written in turn by two
-                                radios, so records meet their line leaving or in
-                                a write-back entry
-``evict_race_burst``            five windows of one set at 4 M/s on two links,
-                                records follow their eviction within 0.3 us
-                                (merged-after-issue rewrite)
-``prefetch_during_eviction``    radio 0 keeps eight windows of a set leaving,
-                                radio 1 schedules them (prefetch meets a queued
-                                eviction)
-``rewrite_livelock``            eight windows of one set from all four radios at
-                                3.5 M/s each, every write-back entry merging
+``steady_misses``               each radio 2.5 M records/s to 16 windows, 0.8 %
+                                to 12 windows of one set (about 80,000 demand
+                                fills/s with evictions), a 16-station exchange
+                                every 50 us, four offsets and drifts; no late BA,
+                                at least 10 evictions
+``evict_race_record``           bursts of eight records to the five windows of
+                                set 5 from two radios, each evicting the window
+                                the next one names, while a third radio
+                                schedules four of them; at least one merge
+``evict_race_burst``            bursts to set 9 with records 0.5, 0.67 and
+                                0.83 us apart, so that records meet the write
+                                burst of their line; at least one rewrite
+``prefetch_during_eviction``    a burst of six records queues evictions in set 21
+                                1.4 us before a schedule names all eight windows
+``rewrite_livelock``            four windows in the four write-back entries take
+                                records from all radios at 3.5 M/s; at least
+                                four merges and one rewrite
 ``window_jumps``                jumps of 1 to 2,047 positions in windows of
                                 1,024, 256 and 64 starting near 4,095, with BAs
 ``orig_hwm_multilink``          originator windows on two radios, radio 1 reports
@@ -348,15 +439,18 @@ Case                            Traffic and extra checks
                                 3 loses lock alone to corrupted frames
 ``closing_record_corrupt``      one closing record corrupted, that exchange gets
                                 no BA, the following ones complete
-``deadline_unrelated_misses``   originator records for 1,024 cold windows keep
-                                the miss queue busy as exchanges end; worst BA
-                                start under 2 us
+``deadline_unrelated_misses``   eight originator records to cold windows from
+                                0.56 us before the last record of an exchange;
+                                worst BA start under 2 us
 ``five_in_one_set``             two radios schedule eight windows of one set in
                                 overlapping exchanges (overflow store)
 ``protect_two_exchanges``       two radios schedule the same two windows while
-                                radio 2 evicts in their set
-``resets_alone``                receive domain reset by a clock stop, then each
-                                other domain alone, a host access after the last
+                                radio 2 evicts in their set; no late or missing
+                                BA
+``resets_alone``                receive domain reset by a clock stop, then
+                                tx_clk_left, tx_clk_right, sdram_clk, host_clk
+                                and engine_clk alone, records throughout and a
+                                host access after the host_clk reset
 ``host_registers``              reads, writes, a request with a bad FCS and one
                                 of another EtherType
 ``full_recipient``              four links near 4 M frames/s for 2 ms, 448 hot
@@ -366,12 +460,55 @@ Case                            Traffic and extra checks
 ``full_originator``             the same with originator stream records
 ==============================  =================================================
 
+Protocol model counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models (``tests/cases/model_cex_<n>.txt``)
+has a case ``model_cex_<n>`` that drives the same sequence at the pins. The
+pins cannot place an operation in a chosen pipeline cycle, so each case sends
+the frames one frame time (0.24 us) apart on one or two links, repeats the
+pattern with several spacings, and checks the order, the outcomes, the BAs and
+the table at the end.
+
+============  ==================================================================
+Case          How close to the counterexample
+============  ==================================================================
+model_cex_1   Exact in order. A window of set 5, 9 or 13 is brought in clean by
+              a schedule without records, evicted by the fourth of four records
+              to the set, and then gets R1 and R2 back to back. R2 reaches the
+              window unit while R1 is parked on its miss (seen in the run:
+              R1 ``RS_MISS``, R2 sent, both applied in order 2.8 us later).
+model_cex_2   Close. A jump record of radio 0 (300, 700 or 1,024 positions,
+              one to four row clears), a record of radio 1 and the exchange's
+              BA read meet within 8 to 20 engine cycles, and radio 1's record
+              moves by 13 ns at each of the eight exchanges, so it is requested
+              both before and after the jump record is granted.
+model_cex_3   Order as in the model, with four ways. Three other windows of
+              set 0 are protected before A's schedule, so that A goes to the
+              overflow store, as the model's one way did. The protect of B
+              evicts A and A's prefetch follows one frame time later, while the
+              eviction is queued. Whether the fill was served from the entry is
+              not visible at the pins; the table and the outcomes are checked.
+model_cex_4   Exact in order. The protect of a schedule evicts A, and R2 for A
+              follows the schedule by 0.3, 0.5, 0.7 and 0.9 us in four sets.
+              The run shows four merges and four rewrites, and the table keeps
+              every R2.
+model_cex_5   Exact in order. The protect of a schedule evicts B, R2 merges after
+              the write is issued, and radio 1's records for B arrive during
+              the rewrite 1.0, 1.2 or 1.4 us after the schedule. At most one
+              rewrite per eviction (``CG_REWRITES`` at most 3) and every record
+              applied once.
+model_cex_6   Not buildable as such. The design's command FIFO has one place per
+              fill and write-back entry, so the one-place deadlock cannot occur.
+              The case builds the state the model needed, four write-back
+              entries rewriting after merges while the parked records wait for
+              demand fills, and checks that every record is applied and that
+              the end flush finishes.
+============  ==================================================================
+
 The full-length runs print the offered and committed record rate, the input
 and output link occupancy, the SDRAM line rates and data bus use, and the
-worst BA start latency. Receive FIFO and miss queue high-water marks, the
-pipeline slot count (CG_PIPE_SLOTS) and retry drops (CR_RETRY_DROP) need the
-register map or probes into the units, and are not reported yet.
+worst BA start latency, and the counter events, CG_PIPE_SLOTS and
+CR_RETRY_DROP among them. Receive FIFO and miss queue high-water marks need
+the register map or probes into the units, and are not reported yet.
 
-Counterexamples of the protocol models are to be turned into
-``model_cex_<n>.case`` files, one for each ``model_cex_<n>.txt``. None has been
-written yet.

@@ -136,8 +136,9 @@ module tb_top;
   endtask
 
   // Flush every radio through the cache's flush request, as the host's flush
-  // radio command does, then wait until the SDRAM has had no ACTIVE for 5 us.
-  // The host port is not there yet, so its request line is forced.
+  // radio command does, then wait until the SDRAM has had no access for 5 us.
+  // The register map of that command is not written, so the host port's
+  // request line is forced.
   task automatic flush_table();
     realtime limit;
     for (int r = 0; r < 4; r++) begin
