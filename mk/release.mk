@@ -313,7 +313,9 @@ release:
 release: SHELL := /bin/bash
 
 # Run one item: its target, its log, its verdict and the lines that carry
-# its figure. $(1) item, $(2) targets, $(3) pattern of the figure lines
+# its figure. $(1) item, $(2) targets, $(3) pattern of the figure lines,
+# $(4) further logs to take figures from. The last figure line is printed
+# beside the verdict.
 define release_item
 release-$(1):
 	@mkdir -p $(RELEASE_ITEM_DIR)
@@ -326,7 +328,7 @@ release-$(1):
 	$(MAKE) -k --no-print-directory $(2) > $(RELEASE_ITEM_DIR)/$(1).log 2>&1; status=$$$$?; \
 	minutes=$$$$(( ($$$$(date +%s) - start + 30) / 60 )); \
 	if [ $$$$status -eq 0 ]; then verdict=met; else verdict=missed; fi; \
-	figure=$$$$(grep -h -E '$(3)' $(RELEASE_ITEM_DIR)/$(1).log $(4) 2>/dev/null | sed 's/^ *//'); \
+	figure=$$$$(grep -h -E '$(3)' $(4) $(RELEASE_ITEM_DIR)/$(1).log 2>/dev/null | sed 's/^ *//'); \
 	{ echo "$$$$verdict"; echo "$$$$minutes min, exit $$$$status, log $(RELEASE_ITEM_DIR)/$(1).log"; \
 	  echo "$$$${figure:-no figure in the log}"; } > $(RELEASE_ITEM_DIR)/$(1).result; \
 	echo "release: $(1) $$$$verdict after $$$$minutes min"
