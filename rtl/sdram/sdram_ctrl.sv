@@ -78,20 +78,42 @@ module sdram_ctrl
   logic [1:0]  q_tail [3];
   logic [2:0]  q_count[3];
 
+  // Hold each command in a register before it joins its queue, so the FIFO
+  // read does not depend on the queue levels
+  logic       hold_valid;
+  sdram_cmd_t hold;
   logic [1:0] in_class;
   logic       q_push;
   logic [2:0] q_pop;
 
-  always_comb begin
-    case (cmd.cmd)
-      SC_DEMAND_FILL: in_class = 2'(Q_DEMAND);
-      SC_WRITEBACK:   in_class = 2'(Q_WB);
-      default:        in_class = 2'(Q_PREF);
-    endcase
+  logic [2:0] q_room;
+
+  assign cmd_ready = init_done && !hold_valid;
+  assign q_push    = hold_valid && q_room[in_class];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) hold_valid <= 1'b0;
+    else if (cmd_valid && cmd_ready) hold_valid <= 1'b1;
+    else if (q_push) hold_valid <= 1'b0;
   end
 
-  assign cmd_ready = init_done && (q_count[in_class] != 3'd4);
-  assign q_push    = cmd_valid && cmd_ready;
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      hold <= cmd;
+      case (cmd.cmd)
+        SC_DEMAND_FILL: in_class <= 2'(Q_DEMAND);
+        SC_WRITEBACK:   in_class <= 2'(Q_WB);
+        default:        in_class <= 2'(Q_PREF);
+      endcase
+    end
+  end
+
+  // Queue levels, with a registered room flag per queue
+  logic [2:0] q_next [3];
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) q_next[q] = q_count[q] + 3'(q_push && in_class == 2'(q)) - 3'(q_pop[q]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,18 +121,20 @@ module sdram_ctrl
         q_head[q]  <= '0;
         q_tail[q]  <= '0;
         q_count[q] <= '0;
+        q_room[q]  <= 1'b1;
       end
     end else begin
       for (int q = 0; q < 3; q++) begin
         if (q_push && in_class == 2'(q)) q_tail[q] <= q_tail[q] + 1'b1;
         if (q_pop[q]) q_head[q] <= q_head[q] + 1'b1;
-        q_count[q] <= q_count[q] + 3'(q_push && in_class == 2'(q)) - 3'(q_pop[q]);
+        q_count[q] <= q_next[q];
+        q_room[q]  <= q_next[q] != 3'd4;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (q_push) q_mem[in_class][q_tail[in_class]] <= '{entry: cmd.entry, handle: cmd.handle};
+    if (q_push) q_mem[in_class][q_tail[in_class]] <= '{entry: hold.entry, handle: hold.handle};
   end
 
   // Remember the command of each entry for its completion
@@ -120,10 +144,10 @@ module sdram_ctrl
 
   always_ff @(posedge clk) begin
     if (q_push) begin
-      if (cmd.cmd == SC_WRITEBACK) wb_handle[cmd.entry] <= cmd.handle;
+      if (hold.cmd == SC_WRITEBACK) wb_handle[hold.entry] <= hold.handle;
       else begin
-        fill_handle[cmd.entry] <= cmd.handle;
-        fill_kind[cmd.entry]   <= cmd.cmd;
+        fill_handle[hold.entry] <= hold.handle;
+        fill_kind[hold.entry]   <= hold.cmd;
       end
     end
   end
@@ -254,7 +278,9 @@ module sdram_ctrl
     else if (q_count[Q_PREF] == 0) next_any = 1'b0;
   end
 
-  assign load_next = init_done && !refresh_pending && next_any && (!cur_valid || (issue_col && last_burst));
+  // Load the next transfer once the slot is free, a cycle after the last
+  // burst, which still leaves the next ACTIVE time before the bus frees up
+  assign load_next = init_done && !refresh_pending && next_any && !cur_valid;
 
   always_comb begin
     q_pop = '0;

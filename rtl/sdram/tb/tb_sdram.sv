@@ -263,7 +263,7 @@ module tb_sdram;
   endtask
 
   always @(posedge sdram_clk) if ($test$plusargs("trace")) begin
-    if (dut.u_ctrl.q_push) $display("tb_sdram: %0t push %p", $time, dut.u_ctrl.cmd);
+    if (dut.u_ctrl.q_push) $display("tb_sdram: %0t push %p", $time, dut.u_ctrl.hold);
     if (dut.u_ctrl.load_next) $display("tb_sdram: %0t load class %0d", $time, dut.u_ctrl.next_class);
   end
 
