@@ -63,6 +63,7 @@ module trigger_ba
   logic [15:0]        x_protect_wait [2];  // missed, protect again after the wake
   logic [15:0]        x_unprotect_todo [2];
   logic [19:0]        x_timer [2];
+  logic [1:0]         x_expired;         // timer at or past the abort interval
   logic [1:0]         x_ended;
   logic [9:0]         x_end_age [2];
   logic               older;             // slot holding the older exchange
@@ -104,7 +105,7 @@ module trigger_ba
       end_hit[s]   = open_slot[s] && last_arrival && last_exch == x_exch[s];
     end
     for (int s = 0; s < 2; s++) begin
-      if (open_slot[s] && x_timer[s] >= abort_interval) abort_time[s] = 1'b1;
+      if (open_slot[s] && x_expired[s]) abort_time[s] = 1'b1;
       if (open_slot[s] && end_hit[1-s] && older == 1'(s) && !end_hit[s]) abort_super[s] = 1'b1;
       if (link_down && x_state[s] != X_FREE && x_state[s] != X_CLOSING) abort_time[s] = 1'b1;
     end
@@ -165,11 +166,24 @@ module trigger_ba
   logic [15:0] protect_pick, unprotect_pick;
   logic [3:0]  protect_station, unprotect_station;
 
+  // Find the lowest set bit by nibbles, which is shallower than a chain
   function automatic logic [3:0] lowest(input logic [15:0] v);
-    logic [3:0] k;
-    k = '0;
-    for (int i = 15; i >= 0; i--) if (v[i]) k = 4'(i);
-    return k;
+    logic [2:0] any;
+    logic [1:0] low [4];
+    logic [1:0] nibble;
+    for (int n = 0; n < 4; n++) begin
+      if (n < 3) any[n] = v[4*n +: 4] != '0;
+      low[n] = v[4*n] ? 2'd0 : v[4*n+1] ? 2'd1 : v[4*n+2] ? 2'd2 : 2'd3;
+    end
+    nibble = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
+    return {nibble, low[nibble]};
+  endfunction
+
+  // The lowest set bit alone
+  function automatic logic [15:0] first_one(input logic [15:0] v);
+    logic [15:0] f;
+    for (int i = 0; i < 16; i++) f[i] = v[i] && (i == 0 || (v & ((16'h1 << i) - 16'h1)) == '0);
+    return f;
   endfunction
 
   assign protect_pick      = x_protect_todo[job_slot];
@@ -179,27 +193,62 @@ module trigger_ba
 
   // Builder request, defined with the builder
   logic       build_want;
-  cache_req_t build_req;
+  logic [3:0] b_station;
+  logic [2:0] b_len;
+
+  // Pick the next station of a protect or release job a cycle ahead of its
+  // request, so that the handle read below starts at flip-flops. The pick
+  // clears the station's bit. A protect picked for a slot that has been
+  // aborted since is dropped without a request.
+  logic       pick_valid, pick_want, pick_load, pick_stale;
+  logic [3:0] pick_station;
+  logic [15:0] protect_first, unprotect_first;
+
+  assign pick_stale = job == J_PROTECT && x_state[job_slot] == X_CLOSING;
+  assign pick_want  = (job == J_PROTECT && protect_pick != '0 && !pick_stale) ||
+                      (job == J_UNPROTECT && unprotect_pick != '0);
+  assign pick_load  = pick_want && (!pick_valid || issue);
+
+  assign protect_first   = first_one(protect_pick);
+  assign unprotect_first = first_one(unprotect_pick);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid   <= 1'b0;
+      pick_station <= '0;
+    end else if (pick_load) begin
+      pick_valid   <= 1'b1;
+      pick_station <= (job == J_PROTECT) ? protect_station : unprotect_station;
+    end else if (issue || pick_stale) begin
+      pick_valid <= 1'b0;
+    end
+  end
+
+  // Read the station's handle through one shared multiplexer for every job
+  logic [3:0] req_station;
+  handle_t    req_handle;
+
+  assign req_station = (job == J_BUILD) ? b_station : pick_station;
+  assign req_handle  = x_handle[job_slot][req_station];
 
   always_comb begin
-    want_req = 1'b0;
-    next_req = '0;
+    want_req        = 1'b0;
+    next_req        = '0;
+    next_req.tag    = req_station;
+    next_req.handle = req_handle;
     unique case (job)
       J_PROTECT: begin
-        want_req        = protect_pick != '0;
-        next_req.kind   = OP_PROTECT;
-        next_req.tag    = protect_station;
-        next_req.handle = x_handle[job_slot][protect_station];
+        want_req      = pick_valid && !pick_stale;
+        next_req.kind = OP_PROTECT;
       end
       J_UNPROTECT: begin
-        want_req        = unprotect_pick != '0;
-        next_req.kind   = OP_UNPROTECT;
-        next_req.tag    = unprotect_station;
-        next_req.handle = x_handle[job_slot][unprotect_station];
+        want_req      = pick_valid;
+        next_req.kind = OP_UNPROTECT;
       end
       J_BUILD: begin
-        want_req = build_want;
-        next_req = build_req;
+        want_req          = build_want;
+        next_req.kind     = OP_BA_READ;
+        next_req.len_code = b_len;
       end
       default: ;
     endcase
@@ -223,7 +272,7 @@ module trigger_ba
   logic       job_idle, req_idle;
   logic [1:0] protect_ready, unprotect_ready;
 
-  assign req_idle = outstanding == '0 && !req_valid && !issue;
+  assign req_idle = outstanding == '0 && !req_valid && !issue && !pick_valid;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -270,6 +319,24 @@ module trigger_ba
   logic [1:0] abort_time_pending, abort_super_pending;
   logic       late_event;
 
+  // Age the exchange since its schedule or its latest record. The
+  // comparison with the abort interval is registered with the timer, so
+  // that the abort decision starts at a flip-flop.
+  logic [19:0] timer_next [2];
+  logic [1:0]  expired_next;
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      timer_next[s] = x_timer[s];
+      if (x_state[s] == X_OPEN && x_timer[s] != '1) timer_next[s] = x_timer[s] + 20'd1;
+      if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) timer_next[s] = '0;
+      expired_next[s] = timer_next[s] >= abort_interval;
+      if (schedule_take && new_slot == 1'(s)) begin
+        timer_next[s]   = '0;
+        expired_next[s] = abort_interval == '0;
+      end
+    end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -282,6 +349,7 @@ module trigger_ba
         x_protect_wait[s]   <= '0;
         x_unprotect_todo[s] <= '0;
         x_timer[s]          <= '0;
+        x_expired[s]        <= 1'b0;
         x_end_age[s]        <= '0;
         for (int k = 0; k < 16; k++) x_handle[s][k] <= '0;
       end
@@ -296,12 +364,12 @@ module trigger_ba
                              + 2'(abort_super[0] && !abort_time[0]) + 2'(abort_super[1] && !abort_time[1]);
 
       for (int s = 0; s < 2; s++) begin
-        // Age the exchange and its last record
-        if (x_state[s] == X_OPEN && x_timer[s] != '1) x_timer[s] <= x_timer[s] + 20'd1;
+        // Age the end of the exchange
         if (x_ended[s] && x_end_age[s] != '1) x_end_age[s] <= x_end_age[s] + 10'd1;
 
         // Records and exchange ends naming the exchange
-        if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) x_timer[s] <= '0;
+        x_timer[s]   <= timer_next[s];
+        x_expired[s] <= expired_next[s];
         if (end_hit[s]) begin
           x_ended[s]   <= 1'b1;
           x_end_age[s] <= '0;
@@ -318,10 +386,10 @@ module trigger_ba
         end
         if (job == J_UNPROTECT && job_slot == 1'(s) && resp_final)
           x_protected[s][resp_station] <= 1'b0;
-        if (issue && job == J_PROTECT && job_slot == 1'(s))
-          x_protect_todo[s][protect_station] <= 1'b0;
-        if (issue && job == J_UNPROTECT && job_slot == 1'(s))
-          x_unprotect_todo[s][unprotect_station] <= 1'b0;
+        if (pick_load && job == J_PROTECT && job_slot == 1'(s))
+          x_protect_todo[s] <= x_protect_todo[s] & ~protect_first;
+        if (pick_load && job == J_UNPROTECT && job_slot == 1'(s))
+          x_unprotect_todo[s] <= x_unprotect_todo[s] & ~unprotect_first;
         if (wake_valid && x_state[s] == X_OPEN)
           for (int k = 0; k < 16; k++)
             if (x_protect_wait[s][k] && x_handle[s][k] == wake_handle) begin
@@ -351,7 +419,6 @@ module trigger_ba
         x_exch[new_slot]           <= trig_exch;
         x_count[new_slot]          <= trig_count;
         x_len[new_slot]            <= trig_len;
-        x_timer[new_slot]          <= '0;
         x_ended[new_slot]          <= 1'b0;
         x_protect_wait[new_slot]   <= '0;
         x_protected[new_slot]      <= '0;
@@ -379,13 +446,12 @@ module trigger_ba
 
   build_state_e b_state;
   logic         b_slot;
-  logic [3:0]   b_station;
   logic [1:0]   b_status;
   header_t      b_header;
-  row_t         b_rows [5];
+  handle_t      b_handle;
   logic         b_read_sent, b_read_done, b_first_sent;
   logic [4:0]   b_count;
-  logic [2:0]   b_len;
+  logic         b_last;          // the station is the last of the schedule
 
   // Start with an ended exchange none of whose records is still in the
   // window unit, the older one first
@@ -394,70 +460,88 @@ module trigger_ba
     for (int s = 0; s < 2; s++)
       ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !abort_any[s];
 
-  logic e_full;
   assign build_request = b_state == B_WAIT;
   assign build_active  = b_state != B_IDLE && b_state != B_WAIT;
   assign build_slot    = b_slot;
-  assign build_start   = b_state == B_IDLE && ready_to_build != '0 && !e_full;
+  assign build_start   = b_state == B_IDLE && ready_to_build != '0;
   assign start_slot    = ready_to_build[older] ? older : !older;
 
   logic b_owns, b_abort, b_room;
-  assign b_owns  = job == J_BUILD && job_slot == b_slot;
-  assign b_abort = abort_any[b_slot];
-  assign b_room  = 8'(ba_level) + 8'(ba_valid) + 8'(e_full) <= 8'(RUN_AHEAD);
+  assign b_owns     = job == J_BUILD && job_slot == b_slot;
+  assign b_abort    = abort_any[b_slot];
+  assign b_room     = ba_valid ? ba_level < 7'(RUN_AHEAD) : ba_level <= 7'(RUN_AHEAD);
+  assign build_want = b_owns && b_state == B_READ && !b_read_sent && b_room;
 
-  always_comb begin
-    build_want         = b_owns && b_state == B_READ && !b_read_sent && b_room;
-    build_req          = '0;
-    build_req.kind     = OP_BA_READ;
-    build_req.handle   = x_handle[b_slot][b_station];
-    build_req.tag      = b_station;
-    build_req.len_code = b_len;
+  // Station buffer: eight LUT RAMs of 32-bit half words, one per half word
+  // of a row, written a row at a time and read a half word at a time.
+  // Half word q is row q / 8 of the BA read, bits [32 (q mod 8) +: 32].
+  logic        row_write;
+  logic [5:0]  e_source;      // half word read into the funnel next
+  logic [31:0] lane_half [8];
+  logic [31:0] source_half;
+
+  assign row_write = b_state == B_READ && resp_mine && resp_station == b_station && b_read_sent &&
+                     resp.status == RS_DONE && resp.seq < 3'd5;
+
+  for (genvar h = 0; h < 8; h++) begin : g_lane
+    logic [31:0] mem [8];
+    always_ff @(posedge clk)
+      if (row_write) mem[resp.seq] <= resp.row[32*h +: 32];
+    assign lane_half[h] = mem[e_source[5:3]];
   end
 
-  // Frame emitter: station frame with bitmap bits 0 to 191, then
-  // continuation frames of 256 bits. Words of 64 bits come through a funnel
-  // over the station's rows, one per cycle.
-  logic [4:0]  e_word;        // bitmap word being made
-  logic [4:0]  e_words;       // words in this station's frames
-  logic [4:0]  e_source;      // row word feeding the funnel
-  logic [63:0] e_low;         // row word below e_source
-  logic        e_primed;
-  logic [4:0]  e_limit;       // bitmap words inside the window and the BA length
-  logic [2:0]  e_frame;       // frame being filled
-  logic [1:0]  e_slot;        // word slot in the frame
-  logic [BODY_W-1:0] e_body;
+  assign source_half = lane_half[e_source[2:0]];
 
-  function automatic logic [4:0] frame_words(input logic [2:0] code);
+  // Frame emitter: station frame with bitmap bits 0 to 191, then
+  // continuation frames of 256 bits, made in the output register one half
+  // word per cycle. Bitmap half m is half words q0 + m and q0 + m + 1 of the
+  // buffer shifted by WinStart[4:0], where q0 is WinStart[7:5].
+  logic [31:0] e_last, e_prev;  // the two half words under the funnel
+  logic [1:0]  e_fill;          // half words loaded since the station start
+  logic [5:0]  e_index;         // bitmap half word being made
+  logic [5:0]  e_left;          // half words left in this station's frames
+  logic [5:0]  e_limit;         // half words inside the window and the BA length
+  logic [2:0]  e_half;          // half word slot in the frame
+  logic [2:0]  e_frame;         // frame being filled
+  logic        e_primed, e_make, e_step;
+
+  function automatic logic [5:0] frame_halves(input logic [2:0] code);
     case (code)
-      3'd0, 3'd1: return 5'd3;
-      3'd2:       return 5'd7;
-      3'd3:       return 5'd11;
-      default:    return 5'd19;
+      3'd0, 3'd1: return 6'd6;
+      3'd2:       return 6'd14;
+      3'd3:       return 6'd22;
+      default:    return 6'd38;
     endcase
   endfunction
 
-  logic [63:0] row_word, bitmap_word;
+  logic [31:0] funnel, bitmap_half;
   logic [10:0] window_bits, length_bits;
 
-  assign row_word    = (e_source < 5'd20) ? b_rows[e_source[4:2]][64*e_source[1:0] +: 64] : 64'b0;
-  assign bitmap_word = (e_word < e_limit) ? 64'({row_word, e_low} >> b_header.win_start[5:0]) : 64'b0;
+  assign funnel      = 32'({e_last, e_prev} >> b_header.win_start[4:0]);
+  assign bitmap_half = (e_index < e_limit) ? funnel : 32'b0;
   assign window_bits = 11'(64) << b_header.size_code;
   assign length_bits = 11'(64) << b_len;
+
+  // Make a half word while the output register is empty, and move the
+  // funnel while loading and after each half word made
+  assign e_primed = e_fill == 2'd2;
+  assign e_make   = b_state == B_EMIT && e_primed && !ba_valid;
+  assign e_step   = b_state == B_EMIT && (!e_primed || e_make);
 
   // Station frame header; a station that is not OK has AID, TID, SSN and
   // bitmap zero
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [BODY_W-1:0] station_header(input exch_t x, input logic [3:0] k,
-                                                       input logic [4:0] n, input logic [1:0] st,
-                                                       input header_t h, input logic [2:0] len,
-                                                       input handle_t hd);
-    logic [BODY_W-1:0] b;
+  function automatic logic [63:0] station_header(input exch_t x, input logic [3:0] k,
+                                                 input logic [4:0] n, input logic last,
+                                                 input logic [1:0] st,
+                                                 input header_t h, input logic [2:0] len,
+                                                 input handle_t hd);
+    logic [63:0] b;
     b = '0;
     b[F_BA_EXCH +: EXCH_W]     = x;
     b[F_BA_INDEX +: 4]         = k;
     b[F_BA_COUNT +: 5]         = n;
-    b[F_BA_LASTSTA]            = 5'(k) == n - 5'd1;
+    b[F_BA_LASTSTA]            = last;
     b[F_BA_STATUS +: 2]        = st;
     b[F_BA_LENCODE +: 3]       = len;
     b[F_BA_HANDLE +: HANDLE_W] = hd;
@@ -480,8 +564,8 @@ module trigger_ba
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic frame_out;   // a finished frame moves to the output register
-  assign frame_out = e_full && (!ba_valid || ba_ready);
+  logic station_end;
+  assign station_end = e_make && e_left == 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -490,22 +574,22 @@ module trigger_ba
       b_station    <= '0;
       b_status     <= BA_OK;
       b_header     <= '0;
-      for (int r = 0; r < 5; r++) b_rows[r] <= '0;
+      b_handle     <= '0;
       b_read_sent  <= 1'b0;
       b_read_done  <= 1'b0;
       b_first_sent <= 1'b0;
       b_count      <= '0;
+      b_last       <= 1'b0;
       b_len        <= '0;
-      e_word       <= '0;
-      e_words      <= '0;
       e_source     <= '0;
-      e_low        <= '0;
-      e_primed     <= 1'b0;
+      e_last       <= '0;
+      e_prev       <= '0;
+      e_fill       <= '0;
+      e_index      <= '0;
+      e_left       <= '0;
       e_limit      <= '0;
+      e_half       <= '0;
       e_frame      <= '0;
-      e_slot       <= '0;
-      e_body       <= '0;
-      e_full       <= 1'b0;
       ba_valid     <= 1'b0;
       ba_type      <= '0;
       ba_body      <= '0;
@@ -514,16 +598,31 @@ module trigger_ba
       late_event <= 1'b0;
       if (ba_valid && ba_ready) ba_valid <= 1'b0;
 
-      // Output register
-      if (frame_out) begin
-        ba_valid <= 1'b1;
-        ba_type  <= (e_frame == '0) ? FT_BA_STATION : FT_BA_CONT;
-        ba_body  <= e_body;
-        e_full   <= 1'b0;
-        e_frame  <= e_frame + 3'd1;
-        if (!b_first_sent) begin
-          b_first_sent <= 1'b1;
-          late_event   <= x_end_age[b_slot] > late_limit;
+      // Funnel input
+      if (e_step) begin
+        e_last   <= source_half;
+        e_prev   <= e_last;
+        e_source <= e_source + 6'd1;
+        if (!e_primed) e_fill <= e_fill + 2'd1;
+      end
+
+      // Output register, filled in place; a full frame is handed over
+      if (e_make) begin
+        ba_body[32*e_half +: 32] <= bitmap_half;
+        if (e_frame == '0 && e_half == 3'd2)
+          ba_body[63:0] <= station_header(x_exch[b_slot], b_station, b_count, b_last, b_status, b_header,
+                                          b_len, b_handle);
+        e_index <= e_index + 6'd1;
+        e_left  <= e_left - 6'd1;
+        e_half  <= e_half + 3'd1;
+        if (e_half == 3'd7) begin
+          ba_valid <= 1'b1;
+          ba_type  <= (e_frame == '0) ? FT_BA_STATION : FT_BA_CONT;
+          e_frame  <= e_frame + 3'd1;
+          if (!b_first_sent) begin
+            b_first_sent <= 1'b1;
+            late_event   <= x_end_age[b_slot] > late_limit;
+          end
         end
       end
 
@@ -538,6 +637,7 @@ module trigger_ba
 
         B_WAIT: if (b_owns && req_idle) begin
           b_station   <= '0;
+          b_last      <= b_count == 5'd1;
           b_read_sent <= 1'b0;
           b_read_done <= 1'b0;
           b_state     <= B_READ;
@@ -545,68 +645,49 @@ module trigger_ba
 
         // Read one station's header and rows
         B_READ: begin
-          if (issue) b_read_sent <= 1'b1;
-          if (resp_mine && resp_station == b_station && b_read_sent) begin
-            if (resp.status == RS_DONE && resp.seq < 3'd5) b_rows[resp.seq] <= resp.row;
-            if (resp.last) begin
-              b_header    <= resp.header;
-              b_status    <= station_status(resp.status, resp.header);
-              b_read_done <= 1'b1;
-            end
+          if (issue && b_owns) begin
+            b_read_sent <= 1'b1;
+            b_handle    <= req_handle;
           end
-          if (b_read_done && !e_full) begin
-            e_word   <= '0;
-            e_words  <= (b_status == BA_OK) ? frame_words(b_len) : 5'd3;
-            e_source <= {3'b0, b_header.win_start[7:6]};
-            e_primed <= 1'b0;
+          if (resp_mine && resp_station == b_station && b_read_sent && resp.last) begin
+            b_header    <= resp.header;
+            b_status    <= station_status(resp.status, resp.header);
+            b_read_done <= 1'b1;
+          end
+          if (b_read_done) begin
+            e_source <= {3'b0, b_header.win_start[7:5]};
+            e_fill   <= '0;
+            e_index  <= '0;
+            e_left   <= (b_status == BA_OK) ? frame_halves(b_len) : 6'd6;
+            e_half   <= 3'd2;
             e_frame  <= '0;
-            e_slot   <= 2'd1;
-            e_body   <= station_header(x_exch[b_slot], b_station, b_count, b_status, b_header,
-                                       b_len, x_handle[b_slot][b_station]);
-            e_limit  <= (b_status != BA_OK) ? 5'd0
-                      : 5'(((window_bits < length_bits) ? window_bits : length_bits) >> 6);
+            e_limit  <= (b_status != BA_OK) ? 6'd0
+                      : 6'(((window_bits < length_bits) ? window_bits : length_bits) >> 5);
             b_state  <= B_EMIT;
           end
         end
 
-        // Make the station's frames one word per cycle
-        B_EMIT: begin
-          if (!e_primed) begin
-            e_low    <= row_word;
-            e_source <= e_source + 5'd1;
-            e_primed <= 1'b1;
-          end else if (!e_full || frame_out) begin
-            e_low    <= row_word;
-            e_source <= e_source + 5'd1;
-            e_body[64*e_slot +: 64] <= bitmap_word;
-            e_word   <= e_word + 5'd1;
-            e_slot   <= e_slot + 2'd1;
-            if (e_slot == 2'd3) e_full <= 1'b1;
-            if (e_word == e_words - 5'd1) begin
-              if (5'(b_station) == b_count - 5'd1) begin
-                b_state <= B_IDLE;
-              end else begin
-                b_station   <= b_station + 4'd1;
-                b_read_sent <= 1'b0;
-                b_read_done <= 1'b0;
-                b_state     <= B_READ;
-              end
-            end
+        // Make the station's frames
+        B_EMIT: if (station_end) begin
+          if (b_last) begin
+            b_state <= B_IDLE;
+          end else begin
+            b_station   <= b_station + 4'd1;
+            b_last      <= 5'(b_station) + 5'd2 == b_count;
+            b_read_sent <= 1'b0;
+            b_read_done <= 1'b0;
+            b_state     <= B_READ;
           end
         end
 
         default: b_state <= B_IDLE;
       endcase
 
-      if (b_abort && b_state != B_IDLE) begin
-        b_state <= B_IDLE;
-        e_full  <= 1'b0;
-      end
+      if (b_abort && b_state != B_IDLE) b_state <= B_IDLE;
     end
   end
 
-  assign build_done = b_state == B_EMIT && e_primed && (!e_full || frame_out) &&
-                      e_word == e_words - 5'd1 && 5'(b_station) == b_count - 5'd1;
+  assign build_done = b_state == B_EMIT && station_end && b_last;
 
   // ---------------------------------------------------------------------------
   // Events
