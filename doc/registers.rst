@@ -1,0 +1,129 @@
+Every register is one 32-bit word at a byte address of the 24-bit register
+bus, and the address must be a multiple of 4. The addresses are the
+``REG_*`` constants of ``rtl/host/host_regs_pkg.sv``. Bits not listed read as
+0 and are ignored on write. Reset values apply after a reset of the engine
+clock domain, which also clears every counter.
+
+Access codes: RW read and write, RO read only, RW1C read, and write 1 to
+clear, W1P write 1 to pulse for one engine cycle (reads as 0).
+
+Register map
+~~~~~~~~~~~~
+
+==========  ==================  ======  ============  =========================================
+Address     Name                Access  Reset         Meaning
+==========  ==================  ======  ============  =========================================
+0x000000    ID                  RO      0x4C424131    identification, "LBA1"
+0x000004    VERSION             RO      0x00010000    register map version 1.0
+0x000008    SCRATCH             RW      0             free for the host
+0x00000C    MAC_LOW             RW      0x004C4241    source address of responses, bits [31:0]
+0x000010    MAC_HIGH            RW      0x00000200    [15:0] source address bits [47:32]
+0x000014    CONTROL             RW      0             [3:0] radio enable, bit r for radio r
+0x000018    IRQ_STATUS          RW1C    0             [0] window marked bad, [1] counter wrapped,
+                                                      [2] session command finished,
+                                                      [3] request dropped for lack of space
+0x00001C    IRQ_ENABLE          RW      0             [3:0] enable per IRQ_STATUS bit
+0x000020    STATUS              RO      inputs        [3:0] receiver locked per radio,
+                                                      [7:4] link in data mode per radio,
+                                                      [11:8] PLL locks, [12] SDRAM ready
+0x000024    ABORT_INTERVAL      RW      4500          [19:0] exchange abort interval, engine
+                                                      cycles (4500 is 50 us)
+0x000028    RETRY_WAIT          RW      90            [15:0] wait of a lone retry entry for a
+                                                      partner, engine cycles (90 is 1 us)
+0x00002C    PLL_STEP            W1P     0             [0] step the left transmit PLL phase,
+                                                      [1] the right one, [8] direction (held,
+                                                      reads back)
+0x000030    DELAY_STEP          W1P     0             [7:0] step the receive delay of lane
+                                                      2r + p (radio r, pair p), [8] direction
+                                                      (held, reads back)
+0x000034    BAD_HANDLE          RO      0             [12:0] last window marked bad, [31] set
+                                                      once any window was marked bad
+0x000038    RX_DROPS            RO      0             requests dropped for lack of receive
+                                                      buffer space, wraps
+0x000100    SESS_HANDLE         RW      0             [12:0] handle of the session command
+0x000104    SESS_KEY            RW      0             [11:0] AID, [19:16] TID
+0x000108    SESS_PARAMS         RW      0             [0] role (1 originator), [6:4] size code,
+                                                      [10:8] retry limit, [19:16] link mask
+0x00010C    SESS_WINSTART       RW      0             [11:0] WinStart of an open
+0x000110    SESS_CMD            RW      0             session command, see below
+0x000120    SESS_DATA0-7        RO      0             row read by the last read command, word
+                                                      k at 0x120 + 4k holds bits [32k+31:32k]
+0x000200    HWM0-15             RW      0             [9:0] highest level seen of FIFO i at
+                                                      0x200 + 4i, a write restarts it from the
+                                                      present level
+0x001000    COUNTER0-79         RO      0             counter i at 0x1000 + 4i, indexed by the
+                                                      CR_* and CG_* constants, 32 bits, wraps
+==========  ==================  ======  ============  =========================================
+
+Any other address answers "not mapped". Counters are never cleared by a read.
+A counter read returns every event up to the cycle in which the read reaches
+the counter block. A counter that wraps from 0xFFFFFFFF to 0 sets
+IRQ_STATUS bit 1. ``host_irq`` is high while any enabled IRQ_STATUS bit is
+set.
+
+The high-water marks follow the levels that the top level wires to the host
+port: 0 to 3 the receive FIFO of radio r, 4 to 7 the miss queue of radio r,
+8 to 11 the BA queue of radio r, and 12 to 15 the retry queue of radio r. A
+mark whose level is not wired reads 0.
+
+Session commands
+~~~~~~~~~~~~~~~~
+
+You set SESS_HANDLE, SESS_KEY, SESS_PARAMS and SESS_WINSTART as the command
+needs them and then write SESS_CMD:
+
+=========  ==================================================================
+Bits       Write
+=========  ==================================================================
+[3:0]      command: 1 open, 2 close, 3 read row, 4 flush radio, 5 fetch
+[10:8]     row of a read row command
+[13:12]    radio of a flush radio command
+=========  ==================================================================
+
+An open creates the window with the key, role, size code, retry limit, link
+mask and WinStart of the session registers, with ``open`` set, ``bad``
+clear and the high-water SN at WinStart - 1. A fetch loads the window into
+the cache without reading it. Open, close, read row and fetch go to the
+cache as one request of the host requester. A "miss" answer parks the
+command until the cache reports the handle's line, and the command is then
+sent again, so you see only the final answer. A flush radio starts the
+cache's flush walk for that radio and finishes when the walk has ended.
+
+=========  ==================================================================
+Bits       Read
+=========  ==================================================================
+[3:0]      last command
+[10:8]     its row
+[13:12]    its radio
+[16]       busy, the command has not finished
+[17]       done, the command has finished (cleared by the next command)
+[18]       rejected, a command was written while one was busy, or the code
+           was not 1 to 5
+[26:24]    the cache's answer (``resp_status_e``): 0 done, 2 key mismatch,
+           3 closed or bad, 0 for a flush
+=========  ==================================================================
+
+A write of SESS_CMD while busy is not carried out. It is answered with
+status 0xE3 and sets the rejected bit. Each finished command counts one in
+CG_SESSION_CMDS and sets IRQ_STATUS bit 2.
+
+Operation status
+~~~~~~~~~~~~~~~~
+
+The response to a request carries each operation with its op code byte
+replaced by a status, its address, and the data read, or for a write the
+data written:
+
+======  ==========================================================
+Status  Meaning
+======  ==========================================================
+0x81    read done
+0x82    write done
+0xE0    unknown op code, nothing done, data returned unchanged
+0xE1    address not mapped or not a multiple of 4, data 0 on read
+0xE2    write to a read-only register, ignored
+0xE3    session command written while one is busy, ignored
+======  ==========================================================
+
+A request with any operation of status 0xE0 still gets its response and
+counts once in CG_HOST_BAD as well as in CG_HOST_FRAMES.
