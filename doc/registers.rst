@@ -62,9 +62,9 @@ IRQ_STATUS bit 1. ``host_irq`` is high while any enabled IRQ_STATUS bit is
 set.
 
 The high-water marks follow the levels that the top level wires to the host
-port: 0 to 3 the receive FIFO of radio r, 4 to 7 the miss queue of radio r,
-8 to 11 the BA queue of radio r, and 12 to 15 the retry queue of radio r. A
-mark whose level is not wired reads 0.
+port: mark r (0 to 3) is the receive FIFO of radio r and mark 4 + r the BA
+queue of radio r, both in records or frames. Marks 8 to 15 are not wired and
+read 0.
 
 Session commands
 ~~~~~~~~~~~~~~~~
