@@ -227,7 +227,6 @@ module window_unit
   logic [INDEX_W-1:0] resp_index;
   summary_t           final_summary;
   handle_t            resp_handle;
-  sn_t                resp_base;
   logic               resp_originator;
 
   assign resp_mine       = resp_valid && resp.requester == REQUESTER && resp.last &&
@@ -235,7 +234,6 @@ module window_unit
   assign resp_index      = INDEX_W'(resp.tag);
   assign final_summary   = final_mem[resp_index];
   assign resp_handle     = final_summary.handle;
-  assign resp_base       = {final_summary.block, 6'b0};
   assign resp_originator = final_summary.originator;
   assign resp_miss       = resp_mine && resp.status == RS_MISS;
   assign resp_final      = resp_mine && resp.status != RS_MISS;
@@ -320,63 +318,70 @@ module window_unit
           query_busy[q] = 1'b1;
   end
 
-  // Retry packing: two entries per frame, a lone entry leaves after the wait
-  logic [127:0] retry_entry, drop_entry, lone_entry, frame_first, frame_second;
-  logic         retry_new, drop_new, lone_valid, lone_next_valid, lone_load, frame_make, lone_due;
-  logic [9:0]   lone_age;
-  logic [127:0] lone_next;
-  logic [1:0]   frame_entries;
+  // Retry packing: two entries per frame, a lone entry leaves after the wait.
+  // The two entries of one record share its handle and base, so only the
+  // masks and drop flags are chosen.
+  typedef struct packed {
+    handle_t     handle;
+    logic        drop;
+    logic [5:0]  block;
+    logic [63:0] mask;
+  } retry_entry_t;
 
-  function automatic logic [127:0] retry_item(input handle_t h, input logic drop, input sn_t b,
-                                              input logic [63:0] m);
+  function automatic logic [127:0] retry_item(input logic valid, input retry_entry_t e);
     logic [127:0] v;
     v = '0;
-    v[F_RT_HANDLE +: HANDLE_W] = h;
-    v[F_RT_VALID]              = 1'b1;
-    v[F_RT_DROP]               = drop;
-    v[F_RT_BASESN +: SN_W]     = b;
-    v[F_RT_MASK +: 64]         = m;
+    if (valid) begin
+      v[F_RT_HANDLE +: HANDLE_W] = e.handle;
+      v[F_RT_VALID]              = 1'b1;
+      v[F_RT_DROP]               = e.drop;
+      v[F_RT_BASESN +: SN_W]     = {e.block, 6'b0};
+      v[F_RT_MASK +: 64]         = e.mask;
+    end
     return v;
   endfunction
 
-  assign retry_new   = resp_final && resp_originator && resp.retry_mask != '0;
-  assign drop_new    = resp_final && resp_originator && resp.drop_mask != '0;
-  assign retry_entry = retry_item(resp_handle, 1'b0, resp_base, resp.retry_mask);
-  assign drop_entry  = retry_item(resp_handle, 1'b1, resp_base, resp.drop_mask);
-  assign lone_due    = lone_valid && lone_age >= retry_wait;
+  retry_entry_t lone_entry, frame_first, frame_second, lone_next;
+  logic         retry_new, drop_new, new_any, lone_valid, lone_next_valid, lone_load;
+  logic         frame_make, frame_pair, lone_due, second_retry, load_retry;
+  logic [9:0]   lone_age;
+  logic [1:0]   frame_entries;
+
+  assign retry_new = resp_final && resp_originator && resp.retry_mask != '0;
+  assign drop_new  = resp_final && resp_originator && resp.drop_mask != '0;
+  assign new_any   = retry_new || drop_new;
+  assign lone_due  = lone_valid && lone_age >= retry_wait;
+
+  // Pair the new entries with the lone one: a record with both entries
+  // makes a frame and leaves its drop entry lone if one was waiting; a
+  // record with one entry pairs with the lone entry or becomes lone itself
+  assign frame_pair   = (retry_new && drop_new) || (new_any && lone_valid);
+  assign frame_make   = frame_pair || (!new_any && lone_due);
+  assign second_retry = retry_new && lone_valid;
+  assign load_retry   = retry_new && !drop_new;
+  assign lone_load    = (retry_new && drop_new && lone_valid) || (retry_new != drop_new && !lone_valid);
 
   always_comb begin
-    frame_make      = 1'b0;
-    frame_first     = lone_entry;
-    frame_second    = '0;
     lone_next_valid = lone_valid;
-    lone_next       = lone_entry;
-    lone_load       = 1'b0;
-    if (retry_new && drop_new) begin
-      frame_make = 1'b1;
-      if (lone_valid) begin
-        frame_second    = retry_entry;
-        lone_next       = drop_entry;
-        lone_load       = 1'b1;
-      end else begin
-        frame_first     = retry_entry;
-        frame_second    = drop_entry;
-      end
-    end else if (retry_new || drop_new) begin
-      if (lone_valid) begin
-        frame_make      = 1'b1;
-        frame_second    = retry_new ? retry_entry : drop_entry;
-        lone_next_valid = 1'b0;
-      end else begin
-        lone_next_valid = 1'b1;
-        lone_next       = retry_new ? retry_entry : drop_entry;
-        lone_load       = 1'b1;
-      end
-    end else if (lone_due) begin
-      frame_make      = 1'b1;
-      lone_next_valid = 1'b0;
-    end
-    frame_entries = frame_second[F_RT_VALID] ? 2'd2 : 2'd1;
+    if (lone_load) lone_next_valid = 1'b1;
+    else if (frame_make) lone_next_valid = 1'b0;
+
+    frame_first.handle = lone_valid ? lone_entry.handle : resp_handle;
+    frame_first.drop   = lone_valid && lone_entry.drop;
+    frame_first.block  = lone_valid ? lone_entry.block : final_summary.block;
+    frame_first.mask   = lone_valid ? lone_entry.mask : resp.retry_mask;
+
+    frame_second.handle = resp_handle;
+    frame_second.drop   = !second_retry;
+    frame_second.block  = final_summary.block;
+    frame_second.mask   = second_retry ? resp.retry_mask : resp.drop_mask;
+
+    lone_next.handle = resp_handle;
+    lone_next.drop   = !load_retry;
+    lone_next.block  = final_summary.block;
+    lone_next.mask   = load_retry ? resp.retry_mask : resp.drop_mask;
+
+    frame_entries = frame_pair ? 2'd2 : 2'd1;
   end
 
   // Frame register toward the retry queue; a frame that finds it full is
@@ -396,14 +401,14 @@ module window_unit
       drops_pending <= '0;
     end else begin
       lone_valid <= lone_next_valid;
-      lone_entry <= lone_next;
+      if (lone_load) lone_entry <= lone_next;
       if (lone_load) lone_age <= '0;
       else if (lone_valid && lone_age != '1) lone_age <= lone_age + 10'd1;
 
       if (retry_valid && retry_ready) retry_valid <= 1'b0;
       if (frame_make && frame_room) begin
         retry_valid <= 1'b1;
-        retry_body  <= {frame_second, frame_first};
+        retry_body  <= {retry_item(frame_pair, frame_second), retry_item(1'b1, frame_first)};
       end
 
       drops_pending <= drops_pending - 4'(drops_pending != '0)

@@ -280,6 +280,7 @@ module tb_window_unit;
           received_entries.push_back(second);
           pair_frames++;
         end else begin
+          if (second != '0) fail("lone retry frame with a non-zero second entry");
           lone_frames++;
         end
       end
