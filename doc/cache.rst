@@ -24,13 +24,14 @@ Pipeline
      - fixed-priority arbitration under the handle lock, the window units
        round robin
    * - S1
-     - two cycles: the first addresses the hot header memories of all four
-       ways, the second registers their output, reads the directory of the
-       set, searches the overflow CAM and checks the set's four handles
-       against the lock
+     - three cycles: S1a addresses the hot header memories of all four ways;
+       S1b registers their output, reads the directory of the set and finds
+       the handle's way, overflow line, write-back entry and fill entry;
+       S1c selects the header, runs ``record_plan`` into registers and checks
+       the set's four handles against the lock
    * - S2
-     - four-way compare, write-back and fill entry search, victim choice,
-       ``record_plan``, every directory and entry decision
+     - line state check of the match, victim choice, every directory and
+       entry decision
    * - S3
      - row read from a way, the overflow store or a write-back entry
    * - S4
@@ -43,10 +44,20 @@ Pipeline
        write, response, wake, row to the SDRAM line buffer
 
 An operation locks its handle from its grant until its last S6 write. The
-lock is the set of handles held by the operations in the two cycles of S1,
-in S2 to S6 and by the sequence being inserted, so it needs no table. With
-S1 taking two cycles, two operations for one handle are at least eight
-cycles apart. S0 grants no requester whose
+lock is the set of handles held by the operations in the three cycles of
+S1, in S2 to S6 and by the sequence being inserted, so it needs no table.
+Two operations for one handle are therefore at least nine cycles apart,
+against at least eleven cycles between records for one window under the
+specified load.
+
+S1 takes three cycles for timing. The hot header block RAM has 4.1 ns from
+clock to output, so its output is registered before use, and
+``record_plan`` gets a cycle of its own, from registers to registers.
+Because only the handle's own operations change where its line is, the way,
+overflow line and entries found in S1b stay valid until S2, which checks
+only the line state again. The directory word itself follows every S2 write
+of its set until it reaches S2, so S2 always decides on the current
+directory. S0 grants no requester whose
 handle is in that set, and a requester that is held back blocks nobody
 behind it.
 
@@ -298,8 +309,8 @@ Sizes
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than
-       4 places are free, one for each operation in S0, the two cycles of S1
-       and S2
+       5 places are free, one for each operation in S0, the three cycles of
+       S1 and S2
    * - Waiting protects
      - 8
      - as above, for the BA requesters

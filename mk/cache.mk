@@ -44,8 +44,8 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 #   bypass: S1 reads the directory without the S2 write of the same cycle
 CACHE_FAULT  := $(CACHE_BUILD)/fault
 CACHE_FAULTS := lock bypass
-fault_sed_lock   := -e 's/lock_valid\[\([3-6]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
-fault_sed_bypass := -e 's/assign dir_s1b       = s1_dir_bypass ? dir_wdata : dir_rd;/assign dir_s1b       = dir_rd;/'
+fault_sed_lock   := -e 's/lock_valid\[\([4-7]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
+fault_sed_bypass := -e 's/assign dir_s1c        = s1c_dir_bypass ? dir_wdata : s1c_dir;/assign dir_s1c        = s1c_dir;/'
 
 $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(@D)

@@ -45,7 +45,8 @@ module session_cache
   output logic [NUM_COUNTERS-1:0]  events
 );
 
-  localparam int LOCKS = 8;
+  localparam int LOCKS = 9;
+  localparam int LOCK_PAST_S2 = 3;   // first lock entry held past S2 from S1c on
 
   // ---------------------------------------------------------------------------
   // Directory reset walk
@@ -66,7 +67,7 @@ module session_cache
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
-  front_t   s1, s1b, s2;
+  front_t   s1, s1b, s1c, s2;
   // S6 no longer needs the read and modify fields of its operation
   /* verilator lint_off UNUSEDSIGNAL */
   pipe_op_t s3, s4, s5, s6;
@@ -88,16 +89,19 @@ module session_cache
 
   logic     s2_fire;
   logic     s2_stall;
-  logic     s1_adv, s1b_adv;
-  logic     s2_free, s1b_free;
+  logic     s1_adv, s1b_adv, s1c_adv;
+  logic     s2_free, s1b_free, s1c_free;
   logic     s1_free;
   logic     ins_active;
 
-  // S1 takes two cycles: the first addresses the header memories, the
-  // second registers their output and reads the directory
+  // S1 takes three cycles: the first addresses the header memories, the
+  // second registers their output and finds the handle's way and entries,
+  // the third plans the record and reads the directory for S2
   assign s2_fire  = s2.valid && !ins_active && !s2_stall;
   assign s2_free  = !s2.valid || s2_fire;
-  assign s1b_adv  = s1b.valid && s2_free;
+  assign s1c_adv  = s1c.valid && s2_free;
+  assign s1c_free = !s1c.valid || s1c_adv;
+  assign s1b_adv  = s1b.valid && s1c_free;
   assign s1b_free = !s1b.valid || s1b_adv;
   assign s1_adv   = s1.valid && s1b_free;
   assign s1_free  = !s1.valid || s1_adv;
@@ -146,12 +150,13 @@ module session_cache
   always_comb begin
     lock_valid[0]  = s1.valid && s1.locks;   lock_handle[0] = s1.handle;
     lock_valid[1]  = s1b.valid && s1b.locks; lock_handle[1] = s1b.handle;
-    lock_valid[2]  = s2.valid && s2.locks;   lock_handle[2] = s2.handle;
-    lock_valid[3]  = s3.valid;               lock_handle[3] = s3.handle;
-    lock_valid[4]  = s4.valid;               lock_handle[4] = s4.handle;
-    lock_valid[5]  = s5.valid;               lock_handle[5] = s5.handle;
-    lock_valid[6]  = s6.valid;               lock_handle[6] = s6.handle;
-    lock_valid[7]  = ins_holds;              lock_handle[7] = ins_handle;
+    lock_valid[2]  = s1c.valid && s1c.locks; lock_handle[2] = s1c.handle;
+    lock_valid[3]  = s2.valid && s2.locks;   lock_handle[3] = s2.handle;
+    lock_valid[4]  = s3.valid;               lock_handle[4] = s3.handle;
+    lock_valid[5]  = s4.valid;               lock_handle[5] = s4.handle;
+    lock_valid[6]  = s5.valid;               lock_handle[6] = s5.handle;
+    lock_valid[7]  = s6.valid;               lock_handle[7] = s6.handle;
+    lock_valid[8]  = ins_holds;              lock_handle[8] = ins_handle;
   end
 
   cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
@@ -204,16 +209,18 @@ module session_cache
     if (!rst_n) begin
       s1  <= '0;
       s1b <= '0;
+      s1c <= '0;
     end else begin
       if (s1_free) s1 <= s0_op;
       if (s1b_free) s1b <= s1_adv ? s1 : front_t'('0);
+      if (s1c_free) s1c <= s1b_adv ? s1b : front_t'('0);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // S1: header read, then directory, overflow CAM and lock checks
+  // S1: header read; handle's way and entries; plan and directory for S2
   // ---------------------------------------------------------------------------
-  set_dir_t dir_rd, dir_s1b;
+  set_dir_t dir_rd;
   logic     dir_we;
   set_t     dir_waddr;
   set_dir_t dir_wdata;
@@ -230,10 +237,14 @@ module session_cache
     .rd_addr(s1b.set), .rd_data(dir_rd)
   );
 
-  // Take the S2 update of the same set, written at this edge
-  logic s1_dir_bypass;
-  assign s1_dir_bypass = dir_we && dir_waddr == s1b.set;
-  assign dir_s1b       = s1_dir_bypass ? dir_wdata : dir_rd;
+  // The directory word follows the S2 writes of its set in both cycles it
+  // waits for S2
+  logic     s1b_dir_bypass, s1c_dir_bypass;
+  set_dir_t dir_s1b, s1c_dir, dir_s1c;
+  assign s1b_dir_bypass = dir_we && dir_waddr == s1b.set;
+  assign dir_s1b        = s1b_dir_bypass ? dir_wdata : dir_rd;
+  assign s1c_dir_bypass = dir_we && dir_waddr == s1c.set;
+  assign dir_s1c        = s1c_dir_bypass ? dir_wdata : s1c_dir;
 
   // Overflow store directory
   line_state_e [OVF_LINES-1:0] ovf_state;
@@ -265,43 +276,126 @@ module session_cache
     if (s1_by_loc) s1_ovf_index = s1b.ireq.loc.index;
   end
 
-  // An overflow line visited by the flush walk may still be in flight
-  logic s1_ovf_busy;
-  always_comb begin
-    s1_ovf_busy = 1'b0;
-    for (int l = 2; l < LOCKS; l++)
-      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1b.ireq.loc.index]) s1_ovf_busy = 1'b1;
-  end
-
-  // Ways whose handle an operation past S2 still holds. The check uses the
-  // directory as read; a way that S2 gives a new tag in this cycle belongs to
-  // the S2 operation, which is in flight, so it is busy as well. This keeps
-  // the S2 decision out of the compare.
-  logic [CACHE_WAYS-1:0] s1_way_busy;
-  always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      handle_t h;
-      h = handle_of(s1b.set, dir_rd.way[w].tag);
-      s1_way_busy[w] = s1_dir_bypass && dir_wdata.way[w].tag != dir_rd.way[w].tag;
-      for (int l = 2; l < LOCKS; l++)
-        if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
-    end
-  end
-
-  // Which way, write-back entry and fill entry hold the handle is found here
-  // and registered. No S2 decision can change it for a locked handle: only
-  // the handle's own operations move it, and a victim is never the way of
-  // the operation in S1.
+  // Which way, write-back entry and fill entry hold the handle is found in
+  // S1b and registered. No S2 decision can change it for a locked handle:
+  // only the handle's own operations move it, a victim is never the way of
+  // an operation in S1b or S1c, and S2 checks the line state again. An
+  // invalid way never matches, because S2 may give it to another handle
+  // while this operation waits.
   logic [CACHE_WAYS-1:0]   s1_way_tag;
   logic [WB_ENTRIES-1:0]   s1_wb_match;
   logic [FILL_ENTRIES-1:0] s1_fill_match;
   always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) s1_way_tag[w] = dir_rd.way[w].tag == tag_of(s1b.handle);
+    for (int w = 0; w < CACHE_WAYS; w++)
+      s1_way_tag[w] = dir_rd.way[w].state != LS_INVALID && dir_rd.way[w].tag == tag_of(s1b.handle);
     for (int e = 0; e < WB_ENTRIES; e++)
       s1_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s1b.handle;
     for (int f = 0; f < FILL_ENTRIES; f++)
       s1_fill_match[f] = fill_view[f].valid && fill_view[f].handle == s1b.handle;
   end
+
+  // Hot headers, one memory per way so that ways are written alone
+  header_t [CACHE_WAYS-1:0] s1b_hdr, s1c_hdr;
+  logic    [CACHE_WAYS-1:0] hdr_we;
+  header_t                  hdr_wdata;
+  set_t                     hdr_waddr;
+
+  for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_hdr
+    cache_sdp_ram #(.WIDTH($bits(header_t)), .DEPTH(CACHE_SETS)) u_hdr (
+      .clk,
+      .wr_en(hdr_we[w]), .wr_addr(hdr_waddr), .wr_data(hdr_wdata),
+      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s1b_hdr[w])
+    );
+  end
+
+  logic [CACHE_WAYS-1:0]   s1c_way_tag;
+  logic [WB_ENTRIES-1:0]   s1c_wb_match;
+  logic [FILL_ENTRIES-1:0] s1c_fill_match;
+  logic                    s1c_ovf_hit;
+  logic [3:0]              s1c_ovf_index;
+
+  // The block RAM output is registered before any logic uses it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1c_dir        <= '0;
+      s1c_way_tag    <= '0;
+      s1c_wb_match   <= '0;
+      s1c_fill_match <= '0;
+      s1c_ovf_hit    <= 1'b0;
+      s1c_ovf_index  <= '0;
+    end else if (s1c_free) begin
+      s1c_dir        <= dir_s1b;
+      s1c_way_tag    <= s1_way_tag;
+      s1c_wb_match   <= s1_wb_match;
+      s1c_fill_match <= s1_fill_match;
+      s1c_ovf_hit    <= (s1_ovf_match != '0) && !s1_by_loc;
+      s1c_ovf_index  <= s1_ovf_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1c_free) s1c_hdr <= s1b_hdr;
+  end
+
+  // An overflow line visited by the flush walk may still be in flight
+  logic s1_ovf_busy;
+  always_comb begin
+    s1_ovf_busy = 1'b0;
+    for (int l = LOCK_PAST_S2; l < LOCKS; l++)
+      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1c.ireq.loc.index]) s1_ovf_busy = 1'b1;
+  end
+
+  // Ways whose handle an operation past S2 holds when this one reaches S2.
+  // The check uses the registered directory word; a way that S2 gives a new
+  // tag in this cycle belongs to the S2 operation, which is in flight, so it
+  // is busy as well. This keeps the S2 decision out of the compare.
+  logic [CACHE_WAYS-1:0] s1_way_busy;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      handle_t h;
+      h = handle_of(s1c.set, s1c_dir.way[w].tag);
+      s1_way_busy[w] = s1c_dir_bypass && dir_wdata.way[w].tag != s1c_dir.way[w].tag;
+      for (int l = LOCK_PAST_S2; l < LOCKS; l++)
+        if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
+    end
+  end
+
+  // Select the header the handle's record is planned on: its way, its
+  // overflow line, or its write-back entry
+  header_t s1c_ovf_hdr;
+  header_t s1c_sel_hdr;
+  logic    s1c_plan_on_wb;
+  logic [1:0] s1c_way_index, s1c_wb_index;
+  always_comb begin
+    s1c_way_index = '0;
+    for (int w = CACHE_WAYS - 1; w >= 0; w--) if (s1c_way_tag[w]) s1c_way_index = 2'(w);
+    s1c_wb_index = '0;
+    for (int e = WB_ENTRIES - 1; e >= 0; e--) if (s1c_wb_match[e]) s1c_wb_index = 2'(e);
+    s1c_plan_on_wb = 1'b0;
+    if (s1c_way_tag != '0 && s1c_dir.way[s1c_way_index].state != LS_INVALID) s1c_sel_hdr = s1c_hdr[s1c_way_index];
+    else if (s1c_ovf_hit)                                                      s1c_sel_hdr = s1c_ovf_hdr;
+    else begin
+      s1c_sel_hdr    = wb_view[s1c_wb_index].header;
+      s1c_plan_on_wb = 1'b1;
+    end
+  end
+
+  // Plan records and BA reads, registered for S2
+  resp_status_e plan_status_c;
+  logic [2:0]   plan_count_c;
+  row_ops_t     plan_ops_c;
+  record_bits_t plan_bits_c;
+  header_t      plan_header_c;
+
+  record_plan u_plan (
+    .req        (s1c.req),
+    .header     (s1c_sel_hdr),
+    .status     (plan_status_c),
+    .op_count   (plan_count_c),
+    .ops        (plan_ops_c),
+    .bits       (plan_bits_c),
+    .new_header (plan_header_c)
+  );
 
   logic [CACHE_WAYS-1:0]   s2_way_tag;
   logic [WB_ENTRIES-1:0]   s2_wb_match_q;
@@ -311,6 +405,13 @@ module session_cache
   logic [3:0]            s2_ovf_index;
   set_dir_t              s2_dir;
   logic [CACHE_WAYS-1:0] s2_way_busy;
+  header_t [CACHE_WAYS-1:0] s2_hdr;
+  logic                  plan_on_wb;
+  resp_status_e          plan_status;
+  logic [2:0]            plan_count;
+  row_ops_t              plan_ops;
+  record_bits_t          plan_bits;
+  header_t               plan_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,49 +425,44 @@ module session_cache
       s2_wb_match_q   <= '0;
       s2_fill_match_q <= '0;
     end else if (s2_free) begin
-      s2_way_tag      <= s1_way_tag;
-      s2_wb_match_q   <= s1_wb_match;
-      s2_fill_match_q <= s1_fill_match;
-      s2 <= s1b_adv ? s1b : front_t'('0);
-      s2_ovf_hit   <= (s1_ovf_match != '0) && !s1_by_loc;
-      s2_ovf_busy  <= s1_ovf_busy;
-      s2_ovf_index <= s1_ovf_index;
-      s2_dir       <= dir_s1b;
-      s2_way_busy  <= s1_way_busy;
+      s2 <= s1c_adv ? s1c : front_t'('0);
+      s2_way_tag      <= s1c_way_tag;
+      s2_wb_match_q   <= s1c_wb_match;
+      s2_fill_match_q <= s1c_fill_match;
+      s2_ovf_hit      <= s1c_ovf_hit;
+      s2_ovf_busy     <= s1_ovf_busy;
+      s2_ovf_index    <= s1c_ovf_index;
+      s2_dir          <= dir_s1c;
+      s2_way_busy     <= s1_way_busy;
     end
   end
 
-  // Hot headers, one memory per way so that ways are written alone
-  header_t [CACHE_WAYS-1:0] s2_hdr;
-  logic    [CACHE_WAYS-1:0] hdr_we;
-  header_t                  hdr_wdata;
-  set_t                     hdr_waddr;
-
-  header_t [CACHE_WAYS-1:0] s1b_hdr;
-
-  for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_hdr
-    cache_sdp_ram #(.WIDTH($bits(header_t)), .DEPTH(CACHE_SETS)) u_hdr (
-      .clk,
-      .wr_en(hdr_we[w]), .wr_addr(hdr_waddr), .wr_data(hdr_wdata),
-      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s1b_hdr[w])
-    );
-  end
-
-  // The block RAM output is registered before any S2 logic uses it
   always_ff @(posedge clk) begin
-    if (s2_free) s2_hdr <= s1b_hdr;
+    if (s2_free) begin
+      s2_hdr      <= s1c_hdr;
+      plan_on_wb  <= s1c_plan_on_wb;
+      plan_status <= plan_status_c;
+      plan_count  <= plan_count_c;
+      plan_ops    <= plan_ops_c;
+      plan_bits   <= plan_bits_c;
+      plan_header <= plan_header_c;
+    end
   end
 
-  // Overflow headers are read at S2 from the matched line
-  logic    ovf_hdr_we;
+  // Overflow headers are read in S1c from the matched line
+  logic       ovf_hdr_we;
   logic [3:0] ovf_hdr_waddr;
-  header_t s2_ovf_hdr;
+  header_t    s2_ovf_hdr;
 
   cache_lut_ram #(.WIDTH($bits(header_t)), .DEPTH(OVF_LINES)) u_ovf_hdr (
     .clk,
     .wr_en(ovf_hdr_we), .wr_addr(ovf_hdr_waddr), .wr_data(hdr_wdata),
-    .rd_addr(s2_ovf_index), .rd_data(s2_ovf_hdr)
+    .rd_addr(s1c_ovf_index), .rd_data(s1c_ovf_hdr)
   );
+
+  always_ff @(posedge clk) begin
+    if (s2_free) s2_ovf_hdr <= s1c_ovf_hdr;
+  end
 
   // ---------------------------------------------------------------------------
   // S2: compare, plan and decide
@@ -408,27 +504,6 @@ module session_cache
     end
   end
 
-  // Plan records and BA reads on the header of the hit
-  resp_status_e plan_status;
-  logic [2:0]   plan_count;
-  row_ops_t     plan_ops;
-  record_bits_t plan_bits;
-  header_t      plan_header;
-
-  // A record for a handle that sits only in a write-back entry is planned on
-  // the entry's header
-  header_t s2_plan_hdr;
-  assign s2_plan_hdr = s2_present ? s2_cur_hdr : wb_view[s2_wb_index].header;
-
-  record_plan u_plan (
-    .req        (s2.req),
-    .header     (s2_plan_hdr),
-    .status     (plan_status),
-    .op_count   (plan_count),
-    .ops        (plan_ops),
-    .bits       (plan_bits),
-    .new_header (plan_header)
-  );
 
   // Protected ways of the set
   logic [2:0] s2_protected_ways;
@@ -508,7 +583,8 @@ module session_cache
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
       s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !(s1b.valid && s1b.locks && s1b.handle == s2_way_handle[w]);
+                        && !s2_way_wb[w] && !(s1b.valid && s1b.locks && s1b.handle == s2_way_handle[w])
+                        && !(s1c.valid && s1c.locks && s1c.handle == s2_way_handle[w]);
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
@@ -535,7 +611,8 @@ module session_cache
       s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
       s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
       s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
-      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1b.valid && s1b.locks && s1b.handle == s2_t_handle);
+      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1b.valid && s1b.locks && s1b.handle == s2_t_handle)
+                    || (s1c.valid && s1c.locks && s1c.handle == s2_t_handle);
     end
   end
 
@@ -662,7 +739,7 @@ module session_cache
                 end
               end
             end
-          end else if (is_record && s2_wb_merging) begin
+          end else if (is_record && s2_wb_merging && plan_on_wb) begin
             // Merge into the write-back entry, then refresh its row 0
             d_end.header = wb_view[s2_wb_index].header;
             if (plan_status != RS_DONE || plan_count == '0) begin

@@ -398,6 +398,17 @@ module tb_session_cache;
       if (dut.s2_fire && dut.d_act.push_demand)
         $display("%0t PUSHD h%0d at %0d rd %0d used %0d retry %0d", $time, dut.d_act.push_handle,
                  dut.u_line_engine.demq_wr, dut.u_line_engine.demq_rd, dut.u_line_engine.demq_used, dut.d_act.alloc_retry);
+      if (dut.s2_fire && dut.s2.set == 7'd2 && trace > 2)
+        for (int w = 0; w < 4; w++)
+          if (dut.d_dir.way[w].tag == tag_of(14'd518) || dut.s2_dir.way[w].tag == tag_of(14'd518))
+            $display("%0t SET2 op h%0d kind %0d ik %0d int %0d way %0d: old tag %0d st %0d cnt %0d -> tag %0d st %0d cnt %0d",
+                     $time, dut.s2.handle, dut.s2.req.kind, dut.s2.ireq.kind, dut.s2.internal, w,
+                     dut.s2_dir.way[w].tag, dut.s2_dir.way[w].state, dut.s2_dir.way[w].count,
+                     dut.d_dir.way[w].tag, dut.d_dir.way[w].state, dut.d_dir.way[w].count);
+      if (dut.s2_fire && dut.d_act.flush_retry)
+        $display("%0t FLUSHRETRY pos %0d loc %0d/%0d state %0d handle %0d count %0d busy %0d link %b radio %0d",
+                 $time, dut.u_line_engine.fw_pos, dut.s2_t_loc.kind, dut.s2_t_loc.index, dut.s2_t_state,
+                 dut.s2_t_handle, dut.s2_t_count, dut.s2_t_busy, dut.s2_t_hdr.link_mask, dut.s2.ireq.radio);
       if (dut.u_line_engine.op_grant[1])
         $display("%0t GRANT1 kind %0d h%0d demand %0d", $time, dut.u_line_engine.op_req[1].kind,
                  dut.u_line_engine.op_req[1].handle, dut.u_line_engine.op_req[1].demand);
@@ -451,6 +462,7 @@ module tb_session_cache;
       // A newly granted operation shares its handle with nothing in flight
       if (dut.s1.valid && dut.s1.locks && s1_new) begin
         if ((dut.s1b.valid && dut.s1b.locks && dut.s1b.handle == dut.s1.handle)
+            || (dut.s1c.valid && dut.s1c.locks && dut.s1c.handle == dut.s1.handle)
             || (dut.s2.valid && dut.s2.locks && dut.s2.handle == dut.s1.handle)
             || (dut.s3.valid && dut.s3.handle == dut.s1.handle) || (dut.s4.valid && dut.s4.handle == dut.s1.handle)
             || (dut.s5.valid && dut.s5.handle == dut.s1.handle) || (dut.s6.valid && dut.s6.handle == dut.s1.handle)
