@@ -45,11 +45,15 @@ item is met.
    * - ``NETLIST_TIMEOUT``
      - 7200
      - limit in seconds for each run of the netlist smoke case
+   * - ``NETLIST_JOBS``
+     - 3
+     - parallel jobs of the netlist image build
 
-The items run one after another. Synthesis, the full-length cases and place
-and route take the longest, so a release needs several hours. Place and
-route runs four nextpnr processes side by side, and the testbench suites run
-three cases at a time (``TB_JOBS``).
+The items run one after another. Without place and route a release takes
+about an hour, most of it in synthesis and in the netlist image build (10 to
+15 minutes). Place and route adds the time of the slowest of four nextpnr
+processes, which run side by side. The testbench suites run three cases at a
+time (``TB_JOBS``).
 
 Items
 -----
