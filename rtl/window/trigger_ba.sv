@@ -272,7 +272,9 @@ module trigger_ba
   logic       job_idle, req_idle;
   logic [1:0] protect_ready, unprotect_ready;
 
-  assign req_idle = outstanding == '0 && !req_valid && !issue && !pick_valid;
+  // A job issues only from a pick or from the builder's read state, so
+  // neither is idle while a request is being issued
+  assign req_idle = outstanding == '0 && !req_valid && !pick_valid;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -280,7 +282,7 @@ module trigger_ba
       unprotect_ready[s] = x_unprotect_todo[s] != '0;
     end
     unique case (job)
-      J_PROTECT:   job_idle = protect_pick == '0 || abort_any[job_slot];
+      J_PROTECT:   job_idle = protect_pick == '0;
       J_UNPROTECT: job_idle = unprotect_pick == '0;
       J_BUILD:     job_idle = !build_active;
       default:     job_idle = 1'b1;
@@ -500,6 +502,7 @@ module trigger_ba
   logic [1:0]  e_fill;          // half words loaded since the station start
   logic [5:0]  e_index;         // bitmap half word being made
   logic [5:0]  e_left;          // half words left in this station's frames
+  logic        e_final;         // the next half word ends the station
   logic [5:0]  e_limit;         // half words inside the window and the BA length
   logic [2:0]  e_half;          // half word slot in the frame
   logic [2:0]  e_frame;         // frame being filled
@@ -565,7 +568,7 @@ module trigger_ba
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic station_end;
-  assign station_end = e_make && e_left == 6'd1;
+  assign station_end = e_make && e_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -587,6 +590,7 @@ module trigger_ba
       e_fill       <= '0;
       e_index      <= '0;
       e_left       <= '0;
+      e_final      <= 1'b0;
       e_limit      <= '0;
       e_half       <= '0;
       e_frame      <= '0;
@@ -614,6 +618,7 @@ module trigger_ba
                                           b_len, b_handle);
         e_index <= e_index + 6'd1;
         e_left  <= e_left - 6'd1;
+        e_final <= e_left == 6'd2;
         e_half  <= e_half + 3'd1;
         if (e_half == 3'd7) begin
           ba_valid <= 1'b1;
@@ -659,6 +664,7 @@ module trigger_ba
             e_fill   <= '0;
             e_index  <= '0;
             e_left   <= (b_status == BA_OK) ? frame_halves(b_len) : 6'd6;
+            e_final  <= 1'b0;
             e_half   <= 3'd2;
             e_frame  <= '0;
             e_limit  <= (b_status != BA_OK) ? 6'd0
