@@ -9,7 +9,7 @@ test:
 
 test-build: pack
 
-test-checks: lint pins-test flow-test refmodel-test tb-short
+test-checks: lint pins-test flow-test refmodel-test tb-short mutants
 
 # Check a planted fault: the testbench must build and then fail
 MUTANT_CASES ?= steady_misses training_order link_drop_midframe
