@@ -327,7 +327,7 @@ module lipper_top
     .events,
     .req_valid(req_valid[REQ_HOST]), .req_ready(req_ready[REQ_HOST]), .req(req[REQ_HOST]),
     .resp_valid, .resp, .wake_valid, .wake_handle,
-    .flush_req(flush_req_host), .flush_done(flush_done & flush_req_host),
+    .flush_req(flush_req_host), .flush_done(flush_done),
     .link_locked(locked), .link_data_mode(data_mode), .pll_locked(pll_lock),
     .sdram_init_done, .window_bad_valid(1'b0), .window_bad_handle('0),
     .hw_level,
