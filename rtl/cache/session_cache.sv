@@ -360,6 +360,23 @@ module session_cache
     end
   end
 
+  // For every way of the set: does its handle have a write-back entry, and
+  // is it the handle of an operation that will be right behind in S1 when
+  // this one is in S2. A change of either in between would come from an
+  // operation of that handle, which makes the way busy.
+  logic [CACHE_WAYS-1:0] s1_way_wb, s1_way_behind;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      handle_t h;
+      h = handle_of(s1c.set, s1c_dir.way[w].tag);
+      s1_way_wb[w] = 1'b0;
+      for (int e = 0; e < WB_ENTRIES; e++)
+        if (wb_view[e].state != WB_FREE && wb_view[e].handle == h) s1_way_wb[w] = 1'b1;
+      s1_way_behind[w] = (s1b.valid && s1b.locks && s1b.handle == h) || (s1.valid && s1.locks && s1.handle == h)
+                         || (s1c_dir_bypass && dir_wdata.way[w].tag != s1c_dir.way[w].tag);
+    end
+  end
+
   // Select the header the handle's record is planned on: its way, its
   // overflow line, or its write-back entry
   header_t s1c_ovf_hdr;
@@ -405,6 +422,7 @@ module session_cache
   logic [3:0]            s2_ovf_index;
   set_dir_t              s2_dir;
   logic [CACHE_WAYS-1:0] s2_way_busy;
+  logic [CACHE_WAYS-1:0] s2_way_wb_q, s2_way_behind;
   header_t [CACHE_WAYS-1:0] s2_hdr;
   logic                  plan_on_wb;
   resp_status_e          plan_status;
@@ -421,6 +439,8 @@ module session_cache
       s2_ovf_index <= '0;
       s2_dir       <= '0;
       s2_way_busy  <= '0;
+      s2_way_wb_q  <= '0;
+      s2_way_behind <= '0;
       s2_way_tag   <= '0;
       s2_wb_match_q   <= '0;
       s2_fill_match_q <= '0;
@@ -434,6 +454,8 @@ module session_cache
       s2_ovf_index    <= s1c_ovf_index;
       s2_dir          <= dir_s1c;
       s2_way_busy     <= s1_way_busy;
+      s2_way_wb_q     <= s1_way_wb;
+      s2_way_behind   <= s1_way_behind;
     end
   end
 
@@ -534,9 +556,7 @@ module session_cache
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_way_handle[w] = handle_of(s2.set, s2_dir.way[w].tag);
-      s2_way_wb[w] = 1'b0;
-      for (int e = 0; e < WB_ENTRIES; e++)
-        if (wb_view[e].state != WB_FREE && wb_view[e].handle == s2_way_handle[w]) s2_way_wb[w] = 1'b1;
+      s2_way_wb[w]     = s2_way_wb_q[w];
     end
 
     s2_wb_any = 1'b0;
@@ -583,8 +603,7 @@ module session_cache
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
       s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !(s1b.valid && s1b.locks && s1b.handle == s2_way_handle[w])
-                        && !(s1c.valid && s1c.locks && s1c.handle == s2_way_handle[w]);
+                        && !s2_way_wb[w] && !s2_way_behind[w];
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
@@ -611,8 +630,7 @@ module session_cache
       s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
       s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
       s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
-      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || (s1b.valid && s1b.locks && s1b.handle == s2_t_handle)
-                    || (s1c.valid && s1c.locks && s1c.handle == s2_t_handle);
+      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || s2_way_behind[s2_t_loc.index[1:0]];
     end
   end
 
@@ -1268,24 +1286,23 @@ module session_cache
       ins_busy <= 1'b0;
       ins_k    <= '0;
       ins_n    <= '0;
-      ins_mode <= SEQ_PLAN;
-      ins_mid  <= '0;
-      ins_end  <= '0;
     end else if (ins_busy) begin
       ins_k <= ins_k + 1'b1;
       if (ins_k == ins_n - 1'b1) ins_busy <= 1'b0;
-    end else if (s2_fire && d_count > 4'd1) begin
-      ins_busy <= 1'b1;
+    end else if (s2_fire) begin
+      ins_busy <= d_count > 4'd1;
       ins_k    <= 4'd1;
       ins_n    <= d_count;
-      ins_mode <= d_mode;
-      ins_mid  <= d_mid;
-      ins_end  <= d_end;
     end
   end
 
+  // The templates load on every S2 decision, whether or not it inserts, so
+  // that the sequence length is not the enable of these registers
   always_ff @(posedge clk) begin
     if (!ins_busy && s2_fire) begin
+      ins_mode <= d_mode;
+      ins_mid  <= d_mid;
+      ins_end  <= d_end;
       ins_ops  <= d_ops;
       ins_bits <= plan_bits;
     end
