@@ -282,12 +282,17 @@ module session_cache
   // an operation in S1b or S1c, and S2 checks the line state again. An
   // invalid way never matches, because S2 may give it to another handle
   // while this operation waits.
-  logic [CACHE_WAYS-1:0]   s1_way_tag;
+  logic [CACHE_WAYS-1:0]   s1_way_tag, s1_sel_way;
   logic [WB_ENTRIES-1:0]   s1_wb_match;
   logic [FILL_ENTRIES-1:0] s1_fill_match;
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++)
       s1_way_tag[w] = dir_rd.way[w].state != LS_INVALID && dir_rd.way[w].tag == tag_of(s1b.handle);
+    // One-hot header selects for S1c: the first matching way
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s1_sel_way[w] = s1_way_tag[w];
+      for (int q = 0; q < w; q++) if (s1_way_tag[q]) s1_sel_way[w] = 1'b0;
+    end
     for (int e = 0; e < WB_ENTRIES; e++)
       s1_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s1b.handle;
     for (int f = 0; f < FILL_ENTRIES; f++)
@@ -309,6 +314,8 @@ module session_cache
   end
 
   logic [CACHE_WAYS-1:0]   s1c_way_tag;
+  logic [CACHE_WAYS-1:0]   s1c_sel_way;
+  logic                    s1c_sel_ovf, s1c_sel_wb;
   logic [WB_ENTRIES-1:0]   s1c_wb_match;
   logic [FILL_ENTRIES-1:0] s1c_fill_match;
   logic                    s1c_ovf_hit;
@@ -319,6 +326,9 @@ module session_cache
     if (!rst_n) begin
       s1c_dir        <= '0;
       s1c_way_tag    <= '0;
+      s1c_sel_way    <= '0;
+      s1c_sel_ovf    <= 1'b0;
+      s1c_sel_wb     <= 1'b0;
       s1c_wb_match   <= '0;
       s1c_fill_match <= '0;
       s1c_ovf_hit    <= 1'b0;
@@ -326,6 +336,9 @@ module session_cache
     end else if (s1c_free) begin
       s1c_dir        <= dir_s1b;
       s1c_way_tag    <= s1_way_tag;
+      s1c_sel_way    <= s1_sel_way;
+      s1c_sel_ovf    <= s1_way_tag == '0 && s1_ovf_match != '0 && !s1_by_loc;
+      s1c_sel_wb     <= s1_way_tag == '0 && !(s1_ovf_match != '0 && !s1_by_loc);
       s1c_wb_match   <= s1_wb_match;
       s1c_fill_match <= s1_fill_match;
       s1c_ovf_hit    <= (s1_ovf_match != '0) && !s1_by_loc;
@@ -382,19 +395,15 @@ module session_cache
   header_t s1c_ovf_hdr;
   header_t s1c_sel_hdr;
   logic    s1c_plan_on_wb;
-  logic [1:0] s1c_way_index, s1c_wb_index;
+  logic [1:0] s1c_wb_index;
   always_comb begin
-    s1c_way_index = '0;
-    for (int w = CACHE_WAYS - 1; w >= 0; w--) if (s1c_way_tag[w]) s1c_way_index = 2'(w);
     s1c_wb_index = '0;
     for (int e = WB_ENTRIES - 1; e >= 0; e--) if (s1c_wb_match[e]) s1c_wb_index = 2'(e);
-    s1c_plan_on_wb = 1'b0;
-    if (s1c_way_tag != '0 && s1c_dir.way[s1c_way_index].state != LS_INVALID) s1c_sel_hdr = s1c_hdr[s1c_way_index];
-    else if (s1c_ovf_hit)                                                      s1c_sel_hdr = s1c_ovf_hdr;
-    else begin
-      s1c_sel_hdr    = wb_view[s1c_wb_index].header;
-      s1c_plan_on_wb = 1'b1;
-    end
+    // AND-OR on the one-hot selects registered in S1b
+    s1c_plan_on_wb = s1c_sel_wb;
+    s1c_sel_hdr    = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? wb_view[s1c_wb_index].header : '0);
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (s1c_sel_way[w]) s1c_sel_hdr = s1c_sel_hdr | s1c_hdr[w];
   end
 
   // Plan records and BA reads, registered for S2
