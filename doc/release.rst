@@ -50,10 +50,10 @@ item is met.
      - parallel jobs of the netlist image build
 
 The items run one after another. Without place and route a release takes
-about an hour, most of it in synthesis and in the netlist image build (10 to
-15 minutes). Place and route adds the time of the slowest of four nextpnr
-processes, which run side by side. The testbench suites run three cases at a
-time (``TB_JOBS``).
+half an hour to an hour, the most in the netlist item (about 10 minutes to
+build the image) and in synthesis. Place and route adds the time of the
+slowest of four nextpnr processes, which run side by side. The testbench
+suites run three cases at a time (``TB_JOBS``).
 
 Items
 -----
