@@ -4,6 +4,7 @@ set -uo pipefail
 
 netlist=$1
 root=$2
+mkdir -p "$root"
 committed=$(cat flow/seed)
 seeds="$committed 11 23 37"
 

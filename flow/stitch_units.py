@@ -4,8 +4,11 @@
 stub: point every unit instance of lipper_top at a black box that has the
 ports of its unit netlist, so that the top level can be mapped alone.
 fill: replace those black boxes with the unit netlists.
+names: after flattening, hide the unit-level names of every net that an LPF
+FREQUENCY NET line names, so that nextpnr keeps the top-level name.
 """
 import json
+import re
 import sys
 
 
@@ -53,10 +56,32 @@ def fill(design, unit_dir, mappings):
         print(f"stitch: {name} netlist added")
 
 
+def names(design, lpf_path, _):
+    top = design["modules"]["lipper_top"]
+    netnames = top["netnames"]
+    pattern = re.compile(r'^\s*FREQUENCY\s+NET\s+"([^"]+)"')
+    for line in open(lpf_path):
+        match = pattern.match(line)
+        if not match:
+            continue
+        name = match.group(1)
+        wire, index = (re.match(r"(.*)\[(\d+)\]$", name).groups() if name.endswith("]") else (name, None))
+        if wire not in netnames:
+            sys.exit(f"stitch: clock net {name} of the LPF is not a net of lipper_top")
+        bits = netnames[wire]["bits"]
+        bit = bits[int(index)] if index is not None else bits[0]
+        hidden = 0
+        for other, info in netnames.items():
+            if other != wire and info["bits"] == [bit] and not info.get("hide_name"):
+                info["hide_name"] = 1
+                hidden += 1
+        print(f"stitch: clock net {name} keeps its name, {hidden} unit names hidden")
+
+
 def main():
     mode, in_path, unit_dir, out_path = sys.argv[1:5]
     design = json.load(open(in_path))
-    (stub if mode == "stub" else fill)(design, unit_dir, sys.argv[5:])
+    {"stub": stub, "fill": fill, "names": names}[mode](design, unit_dir, sys.argv[5:])
     json.dump(design, open(out_path, "w"))
 
 

@@ -64,7 +64,8 @@ yosys -q -l "$out/top_glue.log" -p "$read_cells; read_json $out/top_stub.json; \
 # Put the unit netlists in place of the black boxes and flatten
 python3 flow/stitch_units.py fill "$out/top_glue.json" "$out/units" "$out/top_filled.json" $map
 yosys -q -l "$out/lipper_top.log" -p "read_json $out/top_filled.json; hierarchy -top lipper_top; \
-  flatten; opt_clean -purge; select -assert-none t:*__unit $(for module in $blackboxes; do echo -n "t:$module "; done); \
-  write_json $out/lipper_top.json; tee -q -o $out/lipper_top.stat.txt stat"
+  flatten; opt_clean; select -assert-none t:*__unit $(for module in $blackboxes; do echo -n "t:$module "; done); \
+  write_json $out/flat.json; tee -q -o $out/lipper_top.stat.txt stat"
+python3 flow/stitch_units.py names "$out/flat.json" "${LPF:-constraints/lipper.lpf}" "$out/lipper_top.json"
 
 grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|EHXPLLL)$" "$out/lipper_top.stat.txt" | tail -6
