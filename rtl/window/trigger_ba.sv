@@ -90,50 +90,60 @@ module trigger_ba
   // Decide the aborts of this cycle. Exchanges end in the order of their
   // schedules, so the end of the younger aborts an older one still open.
   logic [1:0] abort_time, abort_super, abort_any, open_slot, end_hit;
-  logic       new_slot, schedule_wait;
+  logic [1:0] free_slot, closing_slot, same_slot, take_slot, abort_schedule;
+  logic       schedule_go, settled;
   logic       last_arrival;
   exch_t      last_exch;
 
   assign last_arrival = (seen_valid && seen_last) || exch_end;
   assign last_exch    = exch_end ? trig_exch : seen_exch;
 
+  // The schedule, the record and the exchange end paths meet in the window
+  // unit's rec_ready, so each is kept in its own block
+  always_comb
+    for (int s = 0; s < 2; s++) open_slot[s] = x_state[s] == X_OPEN && !x_ended[s];
+
+  always_comb
+    for (int s = 0; s < 2; s++) end_hit[s] = open_slot[s] && last_arrival && last_exch == x_exch[s];
+
   always_comb begin
     abort_time  = '0;
     abort_super = '0;
-    for (int s = 0; s < 2; s++) begin
-      open_slot[s] = x_state[s] == X_OPEN && !x_ended[s];
-      end_hit[s]   = open_slot[s] && last_arrival && last_exch == x_exch[s];
-    end
     for (int s = 0; s < 2; s++) begin
       if (open_slot[s] && x_expired[s]) abort_time[s] = 1'b1;
       if (open_slot[s] && end_hit[1-s] && older == 1'(s) && !end_hit[s]) abort_super[s] = 1'b1;
       if (link_down && x_state[s] != X_FREE && x_state[s] != X_CLOSING) abort_time[s] = 1'b1;
     end
 
-    // A schedule takes a free slot. Otherwise it aborts the open exchange
-    // of the same ID, or else the older exchange that has not ended, and
-    // waits while that slot is released. With both exchanges ended it waits
-    // for one of them to be answered.
-    schedule_wait = 1'b0;
-    if (open_slot[0] && x_exch[0] == trig_exch)      new_slot = 1'b0;
-    else if (open_slot[1] && x_exch[1] == trig_exch) new_slot = 1'b1;
-    else if (x_state[0] == X_FREE)                  new_slot = 1'b0;
-    else if (x_state[1] == X_FREE)                  new_slot = 1'b1;
-    else if (x_state[0] == X_CLOSING)               new_slot = 1'b0;
-    else if (x_state[1] == X_CLOSING)               new_slot = 1'b1;
-    else if (open_slot[older])                      new_slot = older;
-    else if (open_slot[!older])                     new_slot = !older;
-    else begin
-      new_slot      = older;
-      schedule_wait = 1'b1;
-    end
-    if (schedule && !link_down && !schedule_wait && open_slot[new_slot]) abort_super[new_slot] = 1'b1;
-
-    abort_any = abort_time | abort_super;
+    abort_any = abort_time | abort_super | abort_schedule;
   end
 
-  logic schedule_take;
-  assign schedule_take = schedule && !link_down && !schedule_wait && x_state[new_slot] == X_FREE;
+  // A schedule takes a free slot. Otherwise it aborts the open exchange of
+  // the same ID, or else the older exchange that has not ended, and waits
+  // while that slot is released. With both exchanges ended it waits for one
+  // of them to be answered. The choice is written out per slot, which keeps
+  // it shallow.
+  always_comb begin
+    abort_schedule = '0;
+    for (int s = 0; s < 2; s++) begin
+      free_slot[s]    = x_state[s] == X_FREE;
+      closing_slot[s] = x_state[s] == X_CLOSING;
+      same_slot[s]    = open_slot[s] && x_exch[s] == trig_exch;
+    end
+    schedule_go = schedule && !link_down;
+    settled     = free_slot != '0 || closing_slot != '0;
+    take_slot[0] = schedule_go && same_slot == '0 && free_slot[0];
+    take_slot[1] = schedule_go && same_slot == '0 && !free_slot[0] && free_slot[1];
+    for (int s = 0; s < 2; s++)
+      if (schedule_go && ((same_slot[s] && (s == 0 || !same_slot[0])) ||
+                          (same_slot == '0 && !settled && open_slot[s] &&
+                           (older == 1'(s) || !open_slot[1-s]))))
+        abort_schedule[s] = 1'b1;
+  end
+
+  logic schedule_take, new_slot;
+  assign schedule_take = take_slot != '0;
+  assign new_slot      = take_slot[1];
   assign trig_ready    = !schedule || link_down || schedule_take;
 
   // ---------------------------------------------------------------------------
@@ -333,7 +343,7 @@ module trigger_ba
       if (x_state[s] == X_OPEN && x_timer[s] != '1) timer_next[s] = x_timer[s] + 20'd1;
       if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) timer_next[s] = '0;
       expired_next[s] = timer_next[s] >= abort_interval;
-      if (schedule_take && new_slot == 1'(s)) begin
+      if (take_slot[s]) begin
         timer_next[s]   = '0;
         expired_next[s] = abort_interval == '0;
       end
@@ -363,7 +373,8 @@ module trigger_ba
       abort_time_pending  <= abort_time_pending - 2'(abort_time_pending != '0)
                              + 2'(abort_time[0]) + 2'(abort_time[1]);
       abort_super_pending <= abort_super_pending - 2'(abort_super_pending != '0)
-                             + 2'(abort_super[0] && !abort_time[0]) + 2'(abort_super[1] && !abort_time[1]);
+                             + 2'((abort_super[0] || abort_schedule[0]) && !abort_time[0])
+                             + 2'((abort_super[1] || abort_schedule[1]) && !abort_time[1]);
 
       for (int s = 0; s < 2; s++) begin
         // Age the end of the exchange
@@ -424,7 +435,7 @@ module trigger_ba
         x_ended[new_slot]          <= 1'b0;
         x_protect_wait[new_slot]   <= '0;
         x_protected[new_slot]      <= '0;
-        x_protect_todo[new_slot]   <= 16'((17'h1 << trig_count) - 17'h1);
+        for (int k = 0; k < 16; k++) x_protect_todo[new_slot][k] <= 5'(k) < trig_count;
         for (int k = 0; k < 16; k++)
           x_handle[new_slot][k] <= trig_body[F_TRIG_HANDLES + HANDLE_W*k +: HANDLE_W];
         older <= !new_slot;
@@ -438,22 +449,38 @@ module trigger_ba
   // takes longer than the stream allows.
   // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {
-    B_IDLE = 2'd0,
-    B_WAIT = 2'd1,   // waiting for the request port
-    B_READ = 2'd2,
-    B_EMIT = 2'd3
+    B_IDLE  = 2'd0,
+    B_WAIT  = 2'd1,   // waiting for the request port
+    B_BUILD = 2'd2    // reading and emitting the stations
   } build_state_e;
 
-  localparam int RUN_AHEAD = 4;   // frames queued before a station starts
+  localparam int RUN_AHEAD = 4;   // frames queued or still to make before a read
 
   build_state_e b_state;
   logic         b_slot;
+  logic         b_first_sent;
+  logic [4:0]   b_count;
+
+  // The reader reads one station ahead of the emitter. A station's rows go
+  // to the buffer bank of its station number's parity, so the read of the
+  // next station never overwrites the station being emitted.
+  logic         r_active, r_sent, r_last;
+  handle_t      r_handle;
+
+  // Station whose read has finished, waiting for the emitter
+  logic         s_valid, s_last;
+  logic [3:0]   s_station;
+  logic [1:0]   s_status;
+  header_t      s_header;
+  handle_t      s_handle;
+
+  // Station being emitted
+  logic         e_active, e_last_station;
+  logic [3:0]   e_station;
   logic [1:0]   b_status;
   header_t      b_header;
   handle_t      b_handle;
-  logic         b_read_sent, b_read_done, b_first_sent;
-  logic [4:0]   b_count;
-  logic         b_last;          // the station is the last of the schedule
+  logic [2:0]   e_frames_left;
 
   // Start with an ended exchange none of whose records is still in the
   // window unit, the older one first
@@ -463,33 +490,40 @@ module trigger_ba
       ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !abort_any[s];
 
   assign build_request = b_state == B_WAIT;
-  assign build_active  = b_state != B_IDLE && b_state != B_WAIT;
+  assign build_active  = b_state == B_BUILD;
   assign build_slot    = b_slot;
   assign build_start   = b_state == B_IDLE && ready_to_build != '0;
   assign start_slot    = ready_to_build[older] ? older : !older;
 
-  logic b_owns, b_abort, b_room;
+  // Read the next station only while the frames queued, in the output
+  // register and still to make for the station being emitted are at most
+  // RUN_AHEAD
+  logic       b_owns, b_abort, b_room;
+  logic [3:0] b_pending;
+
   assign b_owns     = job == J_BUILD && job_slot == b_slot;
   assign b_abort    = abort_any[b_slot];
-  assign b_room     = ba_valid ? ba_level < 7'(RUN_AHEAD) : ba_level <= 7'(RUN_AHEAD);
-  assign build_want = b_owns && b_state == B_READ && !b_read_sent && b_room;
+  assign b_pending  = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0);
+  assign b_room     = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
+  assign build_want = b_owns && b_state == B_BUILD && r_active && !r_sent && !s_valid && b_room;
 
   // Station buffer: eight LUT RAMs of 32-bit half words, one per half word
-  // of a row, written a row at a time and read a half word at a time.
-  // Half word q is row q / 8 of the BA read, bits [32 (q mod 8) +: 32].
-  logic        row_write;
+  // of a row, two banks of eight rows. Half word q of a station is row q / 8
+  // of its BA read, bits [32 (q mod 8) +: 32].
+  logic        row_write, read_end;
   logic [5:0]  e_source;      // half word read into the funnel next
   logic [31:0] lane_half [8];
   logic [31:0] source_half;
 
-  assign row_write = b_state == B_READ && resp_mine && resp_station == b_station && b_read_sent &&
+  assign row_write = b_state == B_BUILD && resp_mine && resp_station == b_station && r_sent &&
                      resp.status == RS_DONE && resp.seq < 3'd5;
+  assign read_end  = b_state == B_BUILD && resp_mine && resp_station == b_station && r_sent && resp.last;
 
   for (genvar h = 0; h < 8; h++) begin : g_lane
-    logic [31:0] mem [8];
+    logic [31:0] mem [16];
     always_ff @(posedge clk)
-      if (row_write) mem[resp.seq] <= resp.row[32*h +: 32];
-    assign lane_half[h] = mem[e_source[5:3]];
+      if (row_write) mem[{b_station[0], resp.seq}] <= resp.row[32*h +: 32];
+    assign lane_half[h] = mem[{e_station[0], e_source[5:3]}];
   end
 
   assign source_half = lane_half[e_source[2:0]];
@@ -506,7 +540,7 @@ module trigger_ba
   logic [5:0]  e_limit;         // half words inside the window and the BA length
   logic [2:0]  e_half;          // half word slot in the frame
   logic [2:0]  e_frame;         // frame being filled
-  logic        e_primed, e_make, e_step;
+  logic        e_primed, e_make, e_step, e_take;
 
   function automatic logic [5:0] frame_halves(input logic [2:0] code);
     case (code)
@@ -517,19 +551,30 @@ module trigger_ba
     endcase
   endfunction
 
+  function automatic logic [2:0] station_frames(input logic [2:0] code);
+    case (code)
+      3'd0, 3'd1: return 3'd1;
+      3'd2:       return 3'd2;
+      3'd3:       return 3'd3;
+      default:    return 3'd5;
+    endcase
+  endfunction
+
   logic [31:0] funnel, bitmap_half;
   logic [10:0] window_bits, length_bits;
 
   assign funnel      = 32'({e_last, e_prev} >> b_header.win_start[4:0]);
   assign bitmap_half = (e_index < e_limit) ? funnel : 32'b0;
-  assign window_bits = 11'(64) << b_header.size_code;
+  assign window_bits = 11'(64) << s_header.size_code;
   assign length_bits = 11'(64) << b_len;
 
-  // Make a half word while the output register is empty, and move the
-  // funnel while loading and after each half word made
+  // Take the waiting station when the emitter is free. Make a half word
+  // while the output register is empty, and move the funnel while loading
+  // and after each half word made.
+  assign e_take   = b_state == B_BUILD && s_valid && !e_active;
   assign e_primed = e_fill == 2'd2;
-  assign e_make   = b_state == B_EMIT && e_primed && !ba_valid;
-  assign e_step   = b_state == B_EMIT && (!e_primed || e_make);
+  assign e_make   = e_active && e_primed && !ba_valid;
+  assign e_step   = e_active && (!e_primed || e_make);
 
   // Station frame header; a station that is not OK has AID, TID, SSN and
   // bitmap zero
@@ -572,35 +617,110 @@ module trigger_ba
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_state      <= B_IDLE;
-      b_slot       <= 1'b0;
-      b_station    <= '0;
-      b_status     <= BA_OK;
-      b_header     <= '0;
-      b_handle     <= '0;
-      b_read_sent  <= 1'b0;
-      b_read_done  <= 1'b0;
-      b_first_sent <= 1'b0;
-      b_count      <= '0;
-      b_last       <= 1'b0;
-      b_len        <= '0;
-      e_source     <= '0;
-      e_last       <= '0;
-      e_prev       <= '0;
-      e_fill       <= '0;
-      e_index      <= '0;
-      e_left       <= '0;
-      e_final      <= 1'b0;
-      e_limit      <= '0;
-      e_half       <= '0;
-      e_frame      <= '0;
-      ba_valid     <= 1'b0;
-      ba_type      <= '0;
-      ba_body      <= '0;
-      late_event   <= 1'b0;
+      b_state        <= B_IDLE;
+      b_slot         <= 1'b0;
+      b_first_sent   <= 1'b0;
+      b_count        <= '0;
+      b_len          <= '0;
+      b_station      <= '0;
+      r_active       <= 1'b0;
+      r_sent         <= 1'b0;
+      r_last         <= 1'b0;
+      r_handle       <= '0;
+      s_valid        <= 1'b0;
+      s_last         <= 1'b0;
+      s_station      <= '0;
+      s_status       <= BA_OK;
+      s_header       <= '0;
+      s_handle       <= '0;
+      e_active       <= 1'b0;
+      e_last_station <= 1'b0;
+      e_station      <= '0;
+      b_status       <= BA_OK;
+      b_header       <= '0;
+      b_handle       <= '0;
+      e_frames_left  <= '0;
+      e_source       <= '0;
+      e_last         <= '0;
+      e_prev         <= '0;
+      e_fill         <= '0;
+      e_index        <= '0;
+      e_left         <= '0;
+      e_final        <= 1'b0;
+      e_limit        <= '0;
+      e_half         <= '0;
+      e_frame        <= '0;
+      ba_valid       <= 1'b0;
+      ba_type        <= '0;
+      ba_body        <= '0;
+      late_event     <= 1'b0;
     end else begin
       late_event <= 1'b0;
       if (ba_valid && ba_ready) ba_valid <= 1'b0;
+
+      // Start, and hand the port to the reader
+      unique case (b_state)
+        B_IDLE: if (build_start) begin
+          b_slot       <= start_slot;
+          b_count      <= x_count[start_slot];
+          b_len        <= x_len[start_slot];
+          b_first_sent <= 1'b0;
+          b_state      <= B_WAIT;
+        end
+
+        B_WAIT: if (b_owns && req_idle) begin
+          b_station <= '0;
+          r_last    <= b_count == 5'd1;
+          r_active  <= 1'b1;
+          r_sent    <= 1'b0;
+          s_valid   <= 1'b0;
+          e_active  <= 1'b0;
+          b_state   <= B_BUILD;
+        end
+
+        B_BUILD: if (station_end && e_last_station) b_state <= B_IDLE;
+
+        default: b_state <= B_IDLE;
+      endcase
+
+      // Read one station's header and rows, then go on to the next
+      if (issue && b_owns) begin
+        r_sent   <= 1'b1;
+        r_handle <= req_handle;
+      end
+      if (read_end) begin
+        s_valid   <= 1'b1;
+        s_station <= b_station;
+        s_last    <= r_last;
+        s_header  <= resp.header;
+        s_status  <= station_status(resp.status, resp.header);
+        s_handle  <= r_handle;
+        r_sent    <= 1'b0;
+        if (r_last) r_active <= 1'b0;
+        b_station <= b_station + 4'd1;
+        r_last    <= 5'(b_station) + 5'd2 == b_count;
+      end
+
+      // Take the station that was read
+      if (e_take) begin
+        s_valid        <= 1'b0;
+        e_active       <= 1'b1;
+        e_station      <= s_station;
+        e_last_station <= s_last;
+        b_status       <= s_status;
+        b_header       <= s_header;
+        b_handle       <= s_handle;
+        e_frames_left  <= (s_status == BA_OK) ? station_frames(b_len) : 3'd1;
+        e_source       <= {3'b0, s_header.win_start[7:5]};
+        e_fill         <= '0;
+        e_index        <= '0;
+        e_left         <= (s_status == BA_OK) ? frame_halves(b_len) : 6'd6;
+        e_final        <= 1'b0;
+        e_half         <= 3'd2;
+        e_frame        <= '0;
+        e_limit        <= (s_status != BA_OK) ? 6'd0
+                        : 6'(((window_bits < length_bits) ? window_bits : length_bits) >> 5);
+      end
 
       // Funnel input
       if (e_step) begin
@@ -614,86 +734,35 @@ module trigger_ba
       if (e_make) begin
         ba_body[32*e_half +: 32] <= bitmap_half;
         if (e_frame == '0 && e_half == 3'd2)
-          ba_body[63:0] <= station_header(x_exch[b_slot], b_station, b_count, b_last, b_status, b_header,
-                                          b_len, b_handle);
+          ba_body[63:0] <= station_header(x_exch[b_slot], e_station, b_count, e_last_station,
+                                          b_status, b_header, b_len, b_handle);
         e_index <= e_index + 6'd1;
         e_left  <= e_left - 6'd1;
         e_final <= e_left == 6'd2;
         e_half  <= e_half + 3'd1;
         if (e_half == 3'd7) begin
-          ba_valid <= 1'b1;
-          ba_type  <= (e_frame == '0) ? FT_BA_STATION : FT_BA_CONT;
-          e_frame  <= e_frame + 3'd1;
+          ba_valid      <= 1'b1;
+          ba_type       <= (e_frame == '0) ? FT_BA_STATION : FT_BA_CONT;
+          e_frame       <= e_frame + 3'd1;
+          e_frames_left <= e_frames_left - 3'd1;
           if (!b_first_sent) begin
             b_first_sent <= 1'b1;
             late_event   <= x_end_age[b_slot] > late_limit;
           end
         end
       end
+      if (station_end) e_active <= 1'b0;
 
-      unique case (b_state)
-        B_IDLE: if (build_start) begin
-          b_slot       <= start_slot;
-          b_count      <= x_count[start_slot];
-          b_len        <= x_len[start_slot];
-          b_first_sent <= 1'b0;
-          b_state      <= B_WAIT;
-        end
-
-        B_WAIT: if (b_owns && req_idle) begin
-          b_station   <= '0;
-          b_last      <= b_count == 5'd1;
-          b_read_sent <= 1'b0;
-          b_read_done <= 1'b0;
-          b_state     <= B_READ;
-        end
-
-        // Read one station's header and rows
-        B_READ: begin
-          if (issue && b_owns) begin
-            b_read_sent <= 1'b1;
-            b_handle    <= req_handle;
-          end
-          if (resp_mine && resp_station == b_station && b_read_sent && resp.last) begin
-            b_header    <= resp.header;
-            b_status    <= station_status(resp.status, resp.header);
-            b_read_done <= 1'b1;
-          end
-          if (b_read_done) begin
-            e_source <= {3'b0, b_header.win_start[7:5]};
-            e_fill   <= '0;
-            e_index  <= '0;
-            e_left   <= (b_status == BA_OK) ? frame_halves(b_len) : 6'd6;
-            e_final  <= 1'b0;
-            e_half   <= 3'd2;
-            e_frame  <= '0;
-            e_limit  <= (b_status != BA_OK) ? 6'd0
-                      : 6'(((window_bits < length_bits) ? window_bits : length_bits) >> 5);
-            b_state  <= B_EMIT;
-          end
-        end
-
-        // Make the station's frames
-        B_EMIT: if (station_end) begin
-          if (b_last) begin
-            b_state <= B_IDLE;
-          end else begin
-            b_station   <= b_station + 4'd1;
-            b_last      <= 5'(b_station) + 5'd2 == b_count;
-            b_read_sent <= 1'b0;
-            b_read_done <= 1'b0;
-            b_state     <= B_READ;
-          end
-        end
-
-        default: b_state <= B_IDLE;
-      endcase
-
-      if (b_abort && b_state != B_IDLE) b_state <= B_IDLE;
+      if (b_abort && b_state != B_IDLE) begin
+        b_state  <= B_IDLE;
+        r_active <= 1'b0;
+        s_valid  <= 1'b0;
+        e_active <= 1'b0;
+      end
     end
   end
 
-  assign build_done = b_state == B_EMIT && station_end && b_last;
+  assign build_done = b_state == B_BUILD && station_end && e_last_station;
 
   // ---------------------------------------------------------------------------
   // Events

@@ -64,6 +64,7 @@ module tb_trigger_ba;
   cache_resp_t out_q [$];
   int          out_due [$];
   int          fill_time = 60;
+  int          resp_delay = 6;   // cycles from a grant to its first response
 
   task automatic new_window(input handle_t h, input bit present, input logic role,
                             input logic [2:0] code, input bit open, input bit bad);
@@ -104,7 +105,7 @@ module tb_trigger_ba;
       int due;
       r = req;
       p = base_resp(r);
-      due = cycle + 6 + $urandom % 3;
+      due = cycle + resp_delay + $urandom % 3;
       if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
       if (!win[r.handle].present) begin
         p.status = RS_MISS;
@@ -517,6 +518,18 @@ module tb_trigger_ba;
       check_protection("aborts");
       $display("  aborts: time %0d, superseded %0d, %0d errors", event_count[CR_ABORT_TIME],
                event_count[CR_ABORT_SUPER], errors);
+    end
+
+    // A slower pipeline: stations of 64 bits still follow each other
+    // without a gap while each read takes about as long as the link needs
+    // for one frame
+    begin
+      int gaps_before;
+      gaps_before = gaps;
+      resp_delay = 16;
+      for (int n = 0; n < 4; n++) exchange(exch_t'(90 + n), 16, n % 2, 0, 1'b0);
+      resp_delay = 6;
+      $display("  slow pipeline: %0d gaps, %0d errors", gaps - gaps_before, errors);
     end
 
     // A late threshold below the build time is counted
