@@ -26,10 +26,10 @@ Address     Name                Access  Reset         Meaning
 0x000020    STATUS              RO      inputs        [3:0] receiver locked per radio,
                                                       [7:4] link in data mode per radio,
                                                       [11:8] PLL locks, [12] SDRAM ready
-0x000024    ABORT_INTERVAL      RW      4500          [19:0] exchange abort interval, engine
-                                                      cycles (4500 is 50 us)
-0x000028    RETRY_WAIT          RW      90            [15:0] wait of a lone retry entry for a
-                                                      partner, engine cycles (90 is 1 us)
+0x000024    ABORT_INTERVAL      RW      540000        [19:0] exchange abort interval, engine
+                                                      cycles (540000 is 6 ms)
+0x000028    RETRY_WAIT          RW      64            [15:0] wait of a lone retry entry for a
+                                                      partner, engine cycles
 0x00002C    PLL_STEP            W1P     0             [0] step the left transmit PLL phase,
                                                       [1] the right one, [8] direction (held,
                                                       reads back)

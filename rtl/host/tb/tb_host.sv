@@ -398,7 +398,7 @@ module tb_host;
       check(r[2].op == OPS_WRITE_OK && r[2].data == 32'hCAFE_F00D, "scratch write echo");
       check(r[3].data == 32'hCAFE_F00D, "scratch read back");
       check(r[4].data == 32'h1F15, $sformatf("STATUS %h", r[4].data));
-      check(r[5].data == 4500 && r[6].data == 90, "interval reset values");
+      check(r[5].data == 540000 && r[6].data == 64, "interval reset values");
     end
 
     $display("tb_host: bad FCS, receive error, wrong EtherType, any address, bad count, short frame");
