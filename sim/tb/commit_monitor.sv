@@ -35,10 +35,11 @@ module commit_monitor;
     end
   end
 
-  // Count the engine's counter events, one-cycle pulses per CR_* and CG_* index
+  // Count the engine's counter events, one-cycle pulses per CR_* and CG_*
+  // index, as the host port's counters take them (its own events included)
   always @(posedge tb_top.dut.engine_clk) begin
-    if (|tb_top.dut.events)
-      tb_events($realtime, longint'(tb_top.dut.events[63:0]), int'(tb_top.dut.events[79:64]));
+    if (|tb_top.dut.u_host.all_events)
+      tb_events($realtime, longint'(tb_top.dut.u_host.all_events[63:0]), int'(tb_top.dut.u_host.all_events[79:64]));
   end
 `endif
 

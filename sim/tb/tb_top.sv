@@ -134,26 +134,6 @@ module tb_top;
     `TB_HOLD(4, u_host_reset)
     held = mask;
   endtask
-
-  // Flush every radio through the cache's flush request, as the host's flush
-  // radio command does, then wait until the SDRAM has had no access for 5 us.
-  // The register map of that command is not written, so the host port's
-  // request line is forced.
-  task automatic flush_table();
-    realtime limit;
-    for (int r = 0; r < 4; r++) begin
-      limit = $realtime + 4.0e5;
-      force dut.flush_req_host = 4'b0001 << r;
-      @(posedge dut.engine_clk);
-      while (!dut.flush_done[r] && $realtime < limit) @(posedge dut.engine_clk);
-      force dut.flush_req_host = 4'b0000;
-      tb_flushed(r, $realtime, int'(dut.flush_done[r]));
-      @(posedge dut.engine_clk);
-    end
-    release dut.flush_req_host;
-    limit = $realtime + 2.0e5;
-    while (tb_sdram_quiet($realtime) < 5000.0 && $realtime < limit) #1000;
-  endtask
 `endif
 
   // Case control: reset, events, end of run
@@ -178,9 +158,6 @@ module tb_top;
 `endif
       #100;
     end
-`ifdef TB_WITH_DUT
-    if (tb_param("end_flush") != 0) flush_table();
-`endif
     failed = tb_finish();
     $finish;
   end

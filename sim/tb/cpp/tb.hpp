@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -274,30 +275,83 @@ class Sdram {
 
 // Register operation of a host request
 struct HostOp {
-  int op = 1;                        // 1 read, 2 write
+  int op = 1;                        // op code: 1 read, 2 write, anything else unknown
   uint32_t addr = 0, data = 0;
-  bool check = false;                // compare the data read with expect
-  uint32_t expect = 0;
-  std::string name;
+  bool check = false;                // compare the data read, under mask, with expect
+  uint32_t expect = 0, mask = 0xffffffffu;
+  int status = -1;                   // expected status, -1 for read or write done
+  int got_status = 0;
+  uint32_t got = 0;
 };
+
+struct HostRequest;
+using HostDone = std::function<void(HostRequest &)>;
 
 struct HostRequest {
-  int seq = 0;
+  int seq = 0, flags = 0;
   std::vector<HostOp> ops;
-  bool bad_fcs = false, answered = false;
+  bool answered = false;
+  bool may_drop = false;             // part of an overload burst
   double t_sent = 0;
+  std::array<uint64_t, lipper::kNumCounters> events_sent{};
+  HostDone done;
 };
 
-// Host port agent, Ethernet frames over RGMII
+// One step of the host's work: a request, or a frame that gets no response
+struct HostStep {
+  std::vector<HostOp> ops;
+  HostDone done;
+  bool no_wait = false;              // issue the next step without waiting
+  bool may_drop = false;
+  bool frame_only = false;
+  std::vector<uint8_t> frame;        // destination address to the end of the payload
+  bool bad_fcs = false;
+  int counts_bad = 0;                // CG_HOST_BAD pulses the frame must cause
+  double delay_ns = 0;               // wait before it is issued
+  double quiet_ns = 0;               // wait until the FPGA has sent nothing for this long
+  std::function<void()> start;       // run when it is issued
+};
+
+// Session command the host has issued and not yet seen finish
+struct HostSession {
+  bool active = false, committed = false;
+  int code = 0, handle = 0, row = 0, radio = 0;
+  int commit_status = 0, model_status = 0;
+  lipper::Header header;
+  lipper::Row row_data;
+};
+
+// Host port agent, Ethernet frames over RGMII in the host port's format:
+// EtherType 0x88B5, sequence, count, flags, then 8 bytes per operation
 class HostAgent {
  public:
-  std::deque<HostRequest> requests;
+  std::deque<HostRequest> requests;  // sent and not yet answered or dropped
+  std::deque<HostStep> steps;
   int next_seq = 1;
-  std::map<std::string, uint32_t> read_values;
   uint64_t responses = 0, response_errors = 0;
-  // Queue a request frame of the specification's host format
-  void request(const std::vector<HostOp> &ops, bool bad_fcs);
+  uint64_t fcs_sent = 0, bad_expected = 0, dropped = 0, session_done = 0;
+  uint64_t steps_done = 0;
+  double ready_at = 0, timeout_ns = 200000, last_rx_ns = 0;
+  std::array<uint8_t, 6> fpga_mac{{0x02, 0x00, 0x00, 0x4c, 0x42, 0x41}};
+  HostSession session;
+  bool disturbed = false;            // an engine or host_clk reset: host counts not exact
+  std::array<uint64_t, lipper::kNumCounters> event_base{};   // pulses before the last engine reset release
+
+  void tick(double now);
+  bool idle() const { return steps.empty() && !waiting(); }
+  bool waiting() const;
   void response(const std::vector<uint8_t> &f);
+  void session_commit(int status, int handle, double now);
+
+  // Case commands, queued as steps
+  void add_request(const std::vector<HostOp> &ops, HostDone done = nullptr);
+  void add_frame(const std::vector<uint8_t> &frame, bool bad_fcs, int counts_bad);
+  void add_session(int code, const lipper::Header &h, int row, int radio, bool busy_check,
+                   HostDone finished = nullptr);
+  void add_counters(HostDone finished = nullptr);
+  void add_burst(int requests, int ops);
+  // Request header of the host format with count and flags as given
+  std::vector<uint8_t> header(int count, int flags);
 
   std::deque<int> tx;                // bytes towards the FPGA, preamble to FCS
   int gap = 0;
@@ -310,6 +364,10 @@ class HostAgent {
   void send_frame(const std::vector<uint8_t> &frame, bool bad_fcs);
   void tx_byte(int *data, int *dv, int *er);
   void rx_byte(double now, int data, int dv, int er);
+
+ private:
+  void issue(HostStep &s, double now);
+  void poll_session(double limit_ns, bool rejected, HostDone finished);
 };
 
 // Scoreboard
@@ -351,6 +409,9 @@ struct Testbench {
   std::array<uint64_t, lipper::kNumCounters> events{};   // engine counter pulses
   std::array<int, 4> flushed{{-1, -1, -1, -1}};          // end flush: 1 done, 0 timed out
   double flush_end_ns = 0;
+  int end_phase = 0;                 // end of run: flush, quiet SDRAM, counters
+  double end_limit_ns = 0;
+  bool counters_read = false;
 };
 
 extern Testbench *g_tb;

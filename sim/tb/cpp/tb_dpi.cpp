@@ -1,5 +1,6 @@
 // Testbench DPI-C entry points
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -26,7 +27,7 @@ double g_reset_until = 0;
 
 // Domains a case can reset alone, bit i of the mask tb_tick hands back
 const char *const kDomains[] = {"tx_clk_left", "tx_clk_right", "engine_clk", "sdram_clk", "host_clk"};
-constexpr int kEngineDomain = 2;
+constexpr int kEngineDomain = 2, kHostDomain = 4;
 double g_domain_until[5] = {-1, -1, -1, -1, -1};
 bool g_domain_held[5] = {false, false, false, false, false};
 
@@ -47,6 +48,143 @@ void preload_windows() {
       auto slot = g_bench.model.slot_image(h);
       for (int k = 0; k < lipper::kLineWords; k++) g_bench.sdram.table_word(h, k) = slot[size_t(k)];
     }
+  }
+}
+
+// Header of a window named in the case, for the host's session commands
+bool case_window(int handle, lipper::Header &h, bool &via_host) {
+  for (auto &w : g_bench.cfg.windows) {
+    if (w.first != handle) continue;
+    h.handle = handle;
+    h.aid = w.aid >= 0 ? w.aid : (handle * 7 + 1) & 0xfff;
+    h.tid = w.tid;
+    h.role = w.role;
+    h.size_code = w.size_code;
+    h.retry_limit = w.limit;
+    h.link_mask = w.links;
+    h.win_start = w.ws;
+    via_host = w.via_host;
+    return true;
+  }
+  h = lipper::Header{};
+  h.handle = handle;
+  via_host = false;
+  return false;
+}
+
+// One register operation: read A [V] [mask M] [status S], write A V
+// [status S], op CODE A V [status S]
+bool parse_host_op(const std::vector<std::string> &w, HostOp &o) {
+  auto num = [](const std::string &t) { return uint32_t(strtoul(t.c_str(), nullptr, 0)); };
+  size_t i = 1;
+  if (w.empty()) return false;
+  if (w[0] == "read") o.op = 1;
+  else if (w[0] == "write") o.op = 2;
+  else if (w[0] == "op" && w.size() >= 2) o.op = int(num(w[i++]));
+  else return false;
+  if (i >= w.size()) return false;
+  o.addr = num(w[i++]) & 0xffffff;
+  if (o.op != 1) {
+    if (i >= w.size()) return false;
+    o.data = num(w[i++]);
+  } else if (i < w.size() && w[i] != "mask" && w[i] != "status") {
+    o.check = true;
+    o.expect = num(w[i++]);
+  }
+  while (i + 1 < w.size()) {
+    if (w[i] == "mask") o.mask = num(w[i + 1]);
+    else if (w[i] == "status") o.status = int(num(w[i + 1]));
+    else return false;
+    i += 2;
+  }
+  return i == w.size();
+}
+
+// Host events: register operations separated by ",", session commands,
+// counter reads, bursts and malformed frames
+void run_host_event(Event &e) {
+  HostAgent &h = g_bench.host;
+  auto arg = [&](size_t i) { return i < e.args.size() ? e.args[i] : std::string(); };
+  auto has = [&](const char *word) { return std::find(e.args.begin(), e.args.end(), word) != e.args.end(); };
+  const std::string &what = arg(0);
+  int n1 = atoi(arg(1).c_str());
+
+  if (what == "read" || what == "write" || what == "op") {
+    std::vector<HostOp> ops;
+    std::vector<std::string> seg;
+    for (size_t i = 0; i <= e.args.size(); i++) {
+      if (i < e.args.size() && e.args[i] != ",") {
+        seg.push_back(e.args[i]);
+        continue;
+      }
+      HostOp o;
+      if (!parse_host_op(seg, o)) {
+        fail_check("host operation '%s' cannot be parsed", seg.empty() ? "" : seg[0].c_str());
+        return;
+      }
+      ops.push_back(o);
+      seg.clear();
+    }
+    h.add_request(ops);
+  } else if (what == "none") {
+    h.add_request({});
+  } else if (what == "open" || what == "close" || what == "read_row" || what == "fetch") {
+    lipper::Header hd;
+    bool via_host = false;
+    bool known = case_window(n1, hd, via_host);
+    if (what == "open" && (!known || !via_host)) {
+      fail_check("host open %d: the case has no window %d marked host", n1, n1);
+      return;
+    }
+    int code = what == "open" ? 1 : what == "close" ? 2 : what == "read_row" ? 3 : 5;
+    int row = what == "read_row" ? atoi(arg(2).c_str()) & 7 : 0;
+    HostDone check_row = nullptr;
+    if (code == 3) {
+      // Read the row the command left in SESS_DATA0-7 and compare it with
+      // the model's row at the cache response
+      check_row = [&h](HostRequest &) {
+        std::vector<HostOp> ops;
+        for (int k = 0; k < 8; k++) {
+          HostOp o;
+          o.addr = 0x120 + 4 * uint32_t(k);
+          o.check = true;
+          o.expect = uint32_t(h.session.row_data.w[size_t(k / 2)] >> (32 * (k % 2)));
+          ops.push_back(o);
+        }
+        h.steps.push_front(HostStep{});
+        h.steps.front().ops = ops;
+        h.steps.front().done = [](HostRequest &r) {
+          info("host: row read over SESS_DATA, word 0 %08x", r.ops[0].got);
+        };
+      };
+    }
+    h.add_session(code, hd, row, 0, has("busy_check"), check_row);
+  } else if (what == "flush") {
+    lipper::Header hd;
+    h.add_session(4, hd, 0, n1 & 3, has("busy_check"));
+  } else if (what == "counters") {
+    h.add_counters();
+  } else if (what == "burst") {
+    h.add_burst(n1, std::max(1, std::min(128, atoi(arg(2).c_str()))));
+  } else if (what == "bad_fcs" || what == "bad_type" || what == "bad_count" || what == "short" ||
+             what == "short_word" || what == "runt" || what == "long") {
+    // Malformed frames. Each one is dropped, a bad FCS counts in
+    // CG_HOST_FCS_ERR and everything else in CG_HOST_BAD.
+    uint32_t addr = uint32_t(strtoul(arg(1).c_str(), nullptr, 0));
+    int count = what == "bad_count" ? 129 : what == "short" ? 8 : what == "short_word" ? 6 : 1;
+    int ops = what == "short" ? 1 : count;
+    std::vector<uint8_t> f = h.header(count, 0);
+    for (int k = 0; k < ops; k++) f.insert(f.end(), {0x01, uint8_t(addr >> 16), uint8_t(addr >> 8), uint8_t(addr), 0, 0, 0, 0});
+    if (what == "bad_type") {
+      f[12] = 0x08;
+      f[13] = 0x00;
+    }
+    if (what == "short_word") f.resize(f.size() - 4);
+    size_t pad = what == "runt" ? 0 : what == "long" ? 1516 : 60;
+    while (f.size() < pad) f.push_back(0);
+    h.add_frame(f, what == "bad_fcs", what == "bad_fcs" ? 0 : 1);
+  } else {
+    fail_check("event host %s is not known", what.c_str());
   }
 }
 
@@ -110,34 +248,45 @@ void run_event(Event &e, double now) {
       g_bench.host.send_frame(f, bad && i == 0);
     }
   } else if (e.action == "host") {
-    // host read ADDR [EXPECT], host write ADDR DATA, host bad_fcs ADDR, host bad_type
-    HostOp o;
-    o.addr = uint32_t(strtoul(arg(1).c_str(), nullptr, 0));
-    if (arg(0) == "read" || arg(0) == "bad_fcs") {
-      o.op = 1;
-      if (!arg(2).empty()) {
-        o.check = true;
-        o.expect = uint32_t(strtoul(arg(2).c_str(), nullptr, 0));
-      }
-      g_bench.host.request({o}, arg(0) == "bad_fcs");
-    } else if (arg(0) == "write") {
-      o.op = 2;
-      o.data = uint32_t(strtoul(arg(2).c_str(), nullptr, 0));
-      g_bench.host.request({o}, false);
-    } else if (arg(0) == "bad_type") {
-      std::vector<uint8_t> f(60, 0);
-      f[0] = 0x02;
-      f[6] = 0x02;
-      f[11] = 0x01;
-      f[12] = 0x08;
-      f[13] = 0x00;
-      g_bench.host.send_frame(f, false);
-    } else {
-      fail_check("event host %s is not known", arg(0).c_str());
-    }
+    run_host_event(e);
   } else if (e.action == "checkpoint") {
     if (g_bench.cfg.selftest) g_bench.score->compare_table("checkpoint");
-    else fail_check("checkpoint at %.1f us not run: needs the host flush command of the register map", now / 1000);
+    else fail_check("checkpoint at %.1f us not run: the table equals the model only once traffic has stopped", now / 1000);
+  }
+}
+
+// End of a design run: the host flushes every radio with its flush radio
+// command, the SDRAM must then stay idle for 5 us, and the host reads every
+// counter. Returns 1 when the run can end.
+int end_sequence(double now) {
+  Testbench &b = g_bench;
+  HostAgent &h = b.host;
+  if (b.cfg.selftest || b.cfg.standin_case || b.standin) return 1;
+  switch (b.end_phase) {
+    case 0:
+      info("end of traffic: flushing every radio through the host port");
+      for (int r = 0; r < 4; r++) {
+        lipper::Header none;
+        h.add_session(4, none, 0, r, false, [r](HostRequest &) {
+          g_bench.flushed[size_t(r)] = 1;
+          g_bench.flush_end_ns = g_now;
+          info("end flush of radio %d done", r);
+        });
+      }
+      b.end_phase = 1;
+      return 0;
+    case 1:
+      if (!h.idle()) return 0;
+      b.end_limit_ns = now + 200000;
+      b.end_phase = 2;
+      return 0;
+    case 2:
+      if (now - b.sdram.last_access_ns < 5000 && now < b.end_limit_ns) return 0;
+      h.add_counters([](HostRequest &) { g_bench.counters_read = true; });
+      b.end_phase = 3;
+      return 0;
+    default:
+      return h.idle() ? 1 : 0;
   }
 }
 
@@ -277,6 +426,21 @@ void compare_events(Testbench &b) {
        (unsigned long long)ev[lipper::CG_PIPE_SLOTS]);
   check("CG_ECC_CORR", lipper::CG_ECC_CORR, 0);
   check("CG_ECC_UNCORR", lipper::CG_ECC_UNCORR, 0);
+
+  // Host port events against the frames the host agent sent and received
+  HostAgent &h = b.host;
+  info("host counter events: frames %llu, FCS errors %llu, bad %llu; agent: %llu answered, %llu bad FCS sent, "
+       "%llu malformed or with an unknown op, %llu dropped, %llu session commands",
+       (unsigned long long)ev[lipper::CG_HOST_FRAMES], (unsigned long long)ev[lipper::CG_HOST_FCS_ERR],
+       (unsigned long long)ev[lipper::CG_HOST_BAD], (unsigned long long)h.responses,
+       (unsigned long long)h.fcs_sent, (unsigned long long)h.bad_expected, (unsigned long long)h.dropped,
+       (unsigned long long)h.session_done);
+  if (!h.disturbed) {
+    check("CG_HOST_FRAMES", lipper::CG_HOST_FRAMES, h.responses);
+    check("CG_HOST_FCS_ERR", lipper::CG_HOST_FCS_ERR, h.fcs_sent);
+    check("CG_HOST_BAD", lipper::CG_HOST_BAD, h.bad_expected + h.dropped);
+    check("CG_SESSION_CMDS", lipper::CG_SESSION_CMDS, h.session_done);
+  }
   if (!bad) pass_check("%d counter event totals equal the model and the agents", checked);
 }
 
@@ -316,7 +480,6 @@ double tb_param(const char *name) {
   if (!strcmp(name, "reset_us")) return c.reset_us;
   if (!strcmp(name, "selftest")) return c.selftest;
   if (!strcmp(name, "sdram_init_us")) return c.sdram_init_us;
-  if (!strcmp(name, "end_flush")) return !c.selftest && !c.standin_case;
   return 0;
 }
 
@@ -381,17 +544,6 @@ void tb_accepted(double now, int radio, int type, const svBitVecVal *body) {
   g_bench.score->frame_accepted(radio & 3, type & 0xff, b, now);
 }
 
-void tb_flushed(int radio, double now, int done) {
-  g_now = now;
-  g_bench.flushed[size_t(radio & 3)] = done != 0;
-  g_bench.flush_end_ns = now;
-  info("end flush of radio %d %s", radio, done ? "done" : "not finished after 400 us");
-}
-
-double tb_sdram_quiet(double now) {
-  g_now = now;
-  return now - g_bench.sdram.last_access_ns;
-}
 
 int tb_tick(double now, int *rst_n, int *domains) {
   g_now = now;
@@ -402,19 +554,24 @@ int tb_tick(double now, int *rst_n, int *domains) {
     bool held = now < g_domain_until[d];
     if (held != g_domain_held[d])
       info("%s reset %s", kDomains[d], held ? "asserted alone" : "released");
-    if (!held && g_domain_held[d] && d == kEngineDomain) g_bench.score->engine_release(now);
+    if (!held && g_domain_held[d] && d == kEngineDomain) {
+      g_bench.score->engine_release(now);
+      g_bench.host.event_base = g_bench.events;
+    }
+    if (held && (d == kEngineDomain || d == kHostDomain)) g_bench.host.disturbed = true;
     g_domain_held[d] = held;
     *domains |= int(held) << d;
   }
   for (auto &e : g_bench.cfg.events)
     if (!e.done && now >= e.at_us * 1000) run_event(e, now);
   g_bench.score->tick(now);
+  g_bench.host.tick(now);
   if (now < g_bench.end_ns) return 0;
   size_t left = 0;
   for (auto &l : g_bench.link) left += l.queue.size();
   if (left && now < g_bench.end_ns * 2) return 0;
-  if (left) error("%zu frames still queued at the radios when the run ends", left);
-  return 1;
+  if (left && !g_bench.end_phase) error("%zu frames still queued at the radios when the run ends", left);
+  return end_sequence(now);
 }
 
 int tb_finish() {
@@ -471,9 +628,15 @@ int tb_finish() {
        (unsigned long long)s.st.retry_entries);
 
   size_t unanswered = 0;
-  for (auto &r : b.host.requests) unanswered += !r.answered && !r.bad_fcs;
-  if (unanswered) fail_check("host: %zu good requests without a response", unanswered);
-  else if (b.host.responses) pass_check("host: %llu requests answered", (unsigned long long)b.host.responses);
+  for (auto &r : b.host.requests) unanswered += !r.may_drop;
+  if (unanswered || b.host.response_errors)
+    fail_check("host: %zu good requests without a response, %llu responses wrong", unanswered,
+               (unsigned long long)b.host.response_errors);
+  else if (!b.host.steps.empty())
+    fail_check("host: %zu requests or frames never sent", b.host.steps.size());
+  else if (b.host.responses)
+    pass_check("host: %llu requests answered, %llu dropped in bursts", (unsigned long long)b.host.responses,
+               (unsigned long long)b.host.dropped);
 
   // A planted fault passes when the checks above caught it
   if (b.cfg.planted_fault) {
@@ -491,7 +654,11 @@ int tb_finish() {
     info("table and counters not compared: the behavioural stand-in keeps neither");
   } else {
     bool flushed = true;
-    for (int r = 0; r < 4; r++) flushed &= b.flushed[size_t(r)] == 1;
+    for (int r = 0; r < 4; r++) {
+      if (b.flushed[size_t(r)] != 1) info("end flush of radio %d did not finish", r);
+      flushed &= b.flushed[size_t(r)] == 1;
+    }
+    if (!b.counters_read) fail_check("counters at the end not read over the host port");
     if (!flushed) fail_check("table at the end not compared: the flush of every radio did not finish");
     else if (g_now - b.sdram.last_access_ns < 5000)
       fail_check("table at the end not compared: the SDRAM was still busy %.1f us after the flush",

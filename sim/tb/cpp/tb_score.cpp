@@ -16,6 +16,8 @@ Scoreboard::Scoreboard(Testbench &t) : tb_(t) {
   debug_handle_ = h ? atoi(h) : -1;
 }
 
+constexpr int kReqHost = 10;
+
 static const char *status_name(int s) {
   static const char *n[] = {"done", "miss", "key", "closed", "stale", "noroom", "6", "7"};
   return n[s & 7];
@@ -243,6 +245,10 @@ void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, boo
 void Scoreboard::commit(int requester, int status, int handle, int win_start, int high_sn,
                         int base_sn, uint64_t retry_mask, uint64_t drop_mask, double now) {
   g_now = now;
+  if (requester == kReqHost && status != lipper::kMiss) {
+    host_commit(status, handle, now);
+    return;
+  }
   if (requester < 5 || requester > 8) return;
   int radio = requester - 5;
   if (handle == debug_handle_)
@@ -271,6 +277,31 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
     error("radio %d handle %d: commit base SN %d, next record in arrival order has %d", radio,
           handle, base_sn, sent_base);
   apply_record(radio, p, now, true, status, win_start, high_sn, retry_mask, drop_mask);
+}
+
+// A host session command has completed in the pipeline, so the model
+// takes it in the same place among the records
+void Scoreboard::host_commit(int status, int handle, double now) {
+  HostSession &s = tb_.host.session;
+  tb_.host.session_commit(status, handle, now);
+  if (!s.active || handle != s.handle) return;
+  int want = lipper::kDone;
+  if (s.code == 1) {
+    lipper::Header h = s.header;
+    want = tb_.model.open(h);
+    if (want == lipper::kDone) new_version(handle, now);
+  } else if (s.code == 2) {
+    want = tb_.model.close(handle);
+    new_version(handle, now);
+  } else if (s.code == 3) {
+    s.row_data = tb_.model.win[size_t(handle)].row(s.row);
+  }
+  s.model_status = want;
+  if (status != want)
+    error("host: session command %d on handle %d answered %s by the cache, model %s", s.code, handle,
+          status_name(status), status_name(want));
+  else
+    info("host: session command %d on handle %d done in the pipeline", s.code, handle);
 }
 
 void Scoreboard::link_dropped(int radio, double now) {

@@ -58,6 +58,7 @@ class Scoreboard : public LinkSink {
   void frame_accepted(int radio, int type, const Body &body, double now);
 
   void host_frame(const std::vector<uint8_t> &f, bool fcs_ok);
+  void host_commit(int status, int handle, double now);
   void tick(double now);
   void finish();
 
