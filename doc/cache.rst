@@ -21,8 +21,8 @@ Pipeline
    * - Stage
      - Work
    * - S0
-     - fixed-priority arbitration under the handle lock, the window units
-       round robin
+     - two cycles: a fixed-priority pick under the handle lock (the window
+       units round robin) into a register, then the grant of that pick
    * - S1
      - three cycles: S1a addresses the hot header memories of all four ways;
        S1b registers their output, reads the directory of the set and finds
@@ -220,6 +220,12 @@ entry and 8 line buffer credits, and its eight operations copy the rows (row
 line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
 retried request reserves it or another way.
 
+A way filled in the last 32 cycles is not chosen as a victim. The records
+woken by an install need about seven cycles to reach S2, and without the
+grace a set whose other three ways are protected could pass its one free way
+from fill to fill before any woken record is applied. The unit testbench
+showed this starvation; the protocol models do not check fairness.
+
 The write command is sent when no row of the entry is left in the FIFO or in
 the pipeline. The choice of command uses registered state only, so a merge
 decided in S2 in the cycle of the issue counts as a merge after the issue. A merge writes its rows into the entry and the FIFO as well and
@@ -309,8 +315,8 @@ Sizes
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than
-       5 places are free, one for each operation in S0, the three cycles of
-       S1 and S2
+       6 places are free, one for each operation admitted ahead of S2's
+       decision: the pick, the grant, the three cycles of S1 and S2
    * - Waiting protects
      - 8
      - as above, for the BA requesters

@@ -2,13 +2,19 @@
 
 // Fixed priority by requester number, the window units round robin among
 // themselves. A requester whose handle is locked, or whose class is held
-// back by the caller, is skipped so that it blocks nobody behind it. The
-// grant is one-hot and computed in parallel. The stage enable comes late in
-// the cycle, so it is applied to the grant last.
+// back by the caller, is skipped so that it blocks nobody behind it.
+//
+// The choice is made in one cycle and registered, and granted in the next,
+// so that neither the lock compare nor the priority sits in front of the
+// request select. While the pick waits for its grant, the lock also covers
+// its handle, through a registered matrix of equal handles between
+// requesters. A request is picked at the earliest in the cycle after it was
+// first presented, when its row of the matrix is valid; requesters keep a
+// presented request unchanged until it is granted.
 module cache_arbiter
   import lipper_pkg::*;
 #(
-  parameter int LOCKS = 8
+  parameter int LOCKS = 9
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,6 +35,10 @@ module cache_arbiter
 
   localparam int WIN_LAST = REQ_WIN0 + NUM_RADIOS - 1;
 
+  logic [NUM_REQ-1:0] pick_q;
+  logic [NUM_REQ-1:0] waited_q;
+  logic [NUM_REQ-1:0][NUM_REQ-1:0] same_q;
+
   // Compare every requester against every held lock
   logic [NUM_REQ-1:0] locked;
   always_comb begin
@@ -36,11 +46,13 @@ module cache_arbiter
       locked[r] = 1'b0;
       for (int l = 0; l < LOCKS; l++)
         if (lock_valid[l] && lock_handle[l] == handle[r]) locked[r] = 1'b1;
+      for (int q = 0; q < NUM_REQ; q++)
+        if (q != r && pick_q[q] && uses_lock[q] && same_q[r][q]) locked[r] = 1'b1;
     end
   end
 
   logic [NUM_REQ-1:0] eligible;
-  assign eligible = valid & allowed & ~(locked & uses_lock);
+  assign eligible = valid & waited_q & allowed & ~(locked & uses_lock) & ~pick_q;
 
   // Fill writes and BA requesters first, lowest number wins
   logic [REQ_WIN0-1:0] high;
@@ -94,18 +106,31 @@ module cache_arbiter
     end
   end
 
-  assign grant       = enable ? pick : '0;
+  // Grant the registered pick when S1 can take it; a pick that waits keeps
+  // its place and no other is made
+  assign grant       = enable ? pick_q : '0;
   assign grant_valid = grant != '0;
 
   always_comb begin
     grant_index = '0;
-    for (int r = 0; r < NUM_REQ; r++) if (pick[r]) grant_index = grant_index | 4'(r);
+    for (int r = 0; r < NUM_REQ; r++) if (pick_q[r]) grant_index = grant_index | 4'(r);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) win_last <= 2'd3;
-    else if (grant[WIN_LAST:REQ_WIN0] != '0)
-      for (int k = 0; k < NUM_RADIOS; k++) if (grant[REQ_WIN0 + k]) win_last <= 2'(k);
+    if (!rst_n) begin
+      pick_q   <= '0;
+      waited_q <= '0;
+      same_q   <= '0;
+      win_last <= 2'd3;
+    end else begin
+      if (pick_q == '0 || enable) pick_q <= pick;
+      waited_q <= valid & ~grant;
+      for (int r = 0; r < NUM_REQ; r++)
+        for (int q = 0; q < NUM_REQ; q++)
+          same_q[r][q] <= handle[r] == handle[q];
+      if (grant[WIN_LAST:REQ_WIN0] != '0)
+        for (int k = 0; k < NUM_RADIOS; k++) if (grant[REQ_WIN0 + k]) win_last <= 2'(k);
+    end
   end
 
 endmodule

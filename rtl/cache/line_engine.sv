@@ -75,7 +75,7 @@ module line_engine
   localparam int DEMQ_DEPTH = 16;
   localparam int PROQ_DEPTH = 8;
   localparam int EVQ_DEPTH  = 4;
-  localparam int ROOM       = 5;   // operations in S0, S1 (three cycles) and S2
+  localparam int ROOM       = 6;   // the pick, the grant, S1 (three cycles) and S2
 
   // ---------------------------------------------------------------------------
   // Write-back entries

@@ -390,6 +390,29 @@ module session_cache
     end
   end
 
+  // A line installed in the last YOUNG_CYCLES cycles is not chosen as a
+  // victim, so that the records woken by its install reach it before the
+  // next fill request of its set takes the way again. Without this a set
+  // whose other ways are protected can pass one way from fill to fill
+  // without any record being applied. The list has a place per fill entry.
+  localparam int YOUNG_CYCLES = 32;
+  typedef struct packed {
+    set_t       set;
+    logic [1:0] way;
+    logic [5:0] age;
+  } young_t;
+  young_t [FILL_ENTRIES-1:0] young;
+  logic   [1:0]              young_next;
+  logic [CACHE_WAYS-1:0]     s1_way_young;
+
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s1_way_young[w] = 1'b0;
+      for (int y = 0; y < FILL_ENTRIES; y++)
+        if (young[y].age != '0 && young[y].set == s1c.set && young[y].way == 2'(w)) s1_way_young[w] = 1'b1;
+    end
+  end
+
   // Select the header the handle's record is planned on: its way, its
   // overflow line, or its write-back entry
   header_t s1c_ovf_hdr;
@@ -431,7 +454,7 @@ module session_cache
   logic [3:0]            s2_ovf_index;
   set_dir_t              s2_dir;
   logic [CACHE_WAYS-1:0] s2_way_busy;
-  logic [CACHE_WAYS-1:0] s2_way_wb_q, s2_way_behind;
+  logic [CACHE_WAYS-1:0] s2_way_wb_q, s2_way_behind, s2_way_young;
   header_t [CACHE_WAYS-1:0] s2_hdr;
   logic                  plan_on_wb;
   resp_status_e          plan_status;
@@ -450,6 +473,7 @@ module session_cache
       s2_way_busy  <= '0;
       s2_way_wb_q  <= '0;
       s2_way_behind <= '0;
+      s2_way_young <= '0;
       s2_way_tag   <= '0;
       s2_wb_match_q   <= '0;
       s2_fill_match_q <= '0;
@@ -465,6 +489,7 @@ module session_cache
       s2_way_busy     <= s1_way_busy;
       s2_way_wb_q     <= s1_way_wb;
       s2_way_behind   <= s1_way_behind;
+      s2_way_young    <= s1_way_young;
     end
   end
 
@@ -612,7 +637,7 @@ module session_cache
     for (int w = 0; w < CACHE_WAYS; w++) begin
       s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
       s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !s2_way_behind[w];
+                        && !s2_way_wb[w] && !s2_way_behind[w] && !s2_way_young[w];
     end
     s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
     s2_victim_ok = (s2_empty | s2_evictable) != '0;
@@ -1543,6 +1568,20 @@ module session_cache
 
   assign wake_valid  = s6.valid && s6.wake;
   assign wake_handle = s6.handle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      young      <= '0;
+      young_next <= '0;
+    end else begin
+      for (int y = 0; y < FILL_ENTRIES; y++) if (young[y].age != '0) young[y].age <= young[y].age - 1'b1;
+      if (s2_fire && s2.internal && s2.ireq.kind == IK_INSTALL && fill_view[s2.ireq.request[1:0]].loc.kind == LOC_WAY) begin
+        young[young_next] <= '{set: s2.set, way: fill_view[s2.ireq.request[1:0]].loc.index[1:0],
+                               age: 6'(YOUNG_CYCLES)};
+        young_next <= young_next + 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Directory state in fabric

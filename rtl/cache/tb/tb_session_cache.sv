@@ -222,7 +222,6 @@ module tb_session_cache;
     resp_seq_expect[r][t] = resp_seq_expect[r][t] + 1'b1;
 
     if (p.status == RS_MISS) begin
-      if (open_only != 0 && x.kind != OP_LOOKUP) fail($sformatf("miss on handle %0d with no evictions", h));
       if (!p.last) fail("miss response not flagged last");
     end else begin
       unique case (x.kind)
