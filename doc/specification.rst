@@ -973,11 +973,11 @@ Host port
 ---------
 
 The host processor is connected over RGMII as the interface description
-gives (Host port). The host port accepts every frame of the EtherType in the
-table below, whatever its destination address. A request frame carries a
-list of register operations, and each good request gets exactly one response
-frame. All multi-byte fields are big-endian. Offsets count from the first byte of the
-destination address:
+gives (Host port). The host port takes every frame of EtherType 0x88B5 as a
+request, whatever its destination address. A request carries a list of
+register operations, and every well-formed request gets exactly one response,
+sent to the request's source address. Multi-byte fields are big-endian, and
+offsets count from the first byte of the destination address:
 
 =============  =====  ======================================================
 Offset         Size   Field
@@ -986,44 +986,82 @@ Offset         Size   Field
 6              6      source address
 12             2      EtherType 0x88B5
 14             2      sequence number
-16             2      count N of operations, 1 to 187
+16             1      count N of operations, 0 to 128
+17             1      flags
 18 + 8n        1      operation n: op code, 0x01 read, 0x02 write
 19 + 8n        3      operation n: register address [23:0]
-22 + 8n        4      operation n: data [31:0], ignored in a read request
+22 + 8n        4      operation n: data [31:0], ignored in a read
 18 + 8N        any    padding to the minimum frame length, ignored
 last 4         4      FCS
 =============  =====  ======================================================
 
-The response swaps the two addresses, repeats the sequence number, the count,
-and every op code and address, and carries the data read, or the data written
-for a write. It is padded to the minimum frame length. Registers and their
-addresses are listed in the register map.
+A response has the same layout. Its destination is the source address of the
+request and its source the address held in MAC_LOW and MAC_HIGH (register
+map). It repeats the sequence number and the count, returns the flags with
+bit 7 set, and carries every operation in list order with its op code
+replaced by a status, its address unchanged, and the data below. It is padded
+with zeros to the minimum frame length. A request with a count of 0 gets a
+response with no operation.
 
-The host port checks a whole request before it executes any operation of it:
+======  ===============================================  ====================
+Status  Meaning                                          Data
+======  ===============================================  ====================
+0x81    read done                                        the register
+0x82    write done                                       the data written
+0xE0    unknown op code, nothing done                    as in the request
+0xE1    address not mapped or not a multiple of 4        0 for a read, as in
+                                                         the request for a
+                                                         write
+0xE2    write to a read-only register, ignored           as in the request
+0xE3    SESS_CMD written while a command is busy,        as in the request
+        ignored
+======  ===============================================  ====================
 
-=============================================  =====================
-Request                                        Result
-=============================================  =====================
-bad FCS                                        dropped, CG_HOST_FCS_ERR
-other EtherType, shorter than 64 or longer     dropped, CG_HOST_BAD
-than 1,518 bytes, N out of range, frame
-too short for N, unknown op code
-arrives while two requests are waiting         dropped, CG_HOST_BAD
-good                                           executed, answered,
-                                               CG_HOST_FRAMES
-=============================================  =====================
+The host port judges a frame when it has been received, and executes only a
+well-formed one:
+
+==============================================  ==============================
+Request                                         Result
+==============================================  ==============================
+bad FCS, or RX_ER asserted in the frame         dropped, CG_HOST_FCS_ERR
+other EtherType, preamble other than 0x55       dropped, CG_HOST_BAD
+bytes and 0xD5, shorter than 64 or longer
+than 1,518 bytes, count above 128, frame too
+short for its count
+no room for it in the receive buffer, or six    dropped, CG_HOST_BAD and
+requests already held                           RX_DROPS, IRQ_STATUS bit 3
+well formed                                     executed and answered,
+                                                CG_HOST_FRAMES
+well formed, with an unknown op code            executed and answered,
+                                                CG_HOST_FRAMES, and
+                                                CG_HOST_BAD once
+==============================================  ==============================
 
 Requests are executed in arrival order and the operations of one request in
-list order. An operation starts when the one before it has finished, and the
-response is sent when the last has finished.
+list order. An operation starts when the one before it has finished. A
+register operation takes about 10 engine cycles and a counter read about
+26, and a request starts only when the transmit buffer has room for its whole
+response, so responses are never dropped.
+
+The receive buffer holds 2,048 bytes of requests, counted from the sequence
+number to the last operation (4 + 8N bytes each), and up to six requests,
+the one being executed included. Requests of more than five operations sent
+back to back arrive faster than they are executed, so they fill the buffer,
+and those that find no room are dropped and counted as above. You never lose
+a request if you wait for each response before you send the next request,
+or keep the requests you have outstanding within the buffer.
 
 Session commands
 ~~~~~~~~~~~~~~~~
 
-A session command is started by a register write (see the register map) and
-is finished when it has completed in the cache pipeline. It passes S0 as the
+A session command is started by a write of SESS_CMD (register map) and is
+finished when it has completed in the cache pipeline. It passes S0 as the
 host requester, under the handle lock, so it is ordered with records as given
-in Ordering. Each command counts in CG_SESSION_CMDS.
+in Ordering. SESS_CMD reads busy until the command has finished and done from
+then until the next command. One command runs at a time. A write of SESS_CMD
+while one is busy is answered with status 0xE3, is not carried out, and sets
+the rejected bit. Each finished command counts in CG_SESSION_CMDS and sets
+IRQ_STATUS bit 2.
 
 =============  ==============================================================
 Command        Effect
@@ -1036,13 +1074,16 @@ read window    returns the data bits of one row as left by every operation
                first.
 flush radio    runs the flush walk for one radio (Link loss, flush and
                retrain) without dropping its link
+fetch          loads the window into the cache without reading it
 =============  ==============================================================
 
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits and wraps. Radio r's counters are at index
-``16 r + item``, and the shared counters at 64 to 79:
+Every counter is 32 bits, wraps, and is read at address ``0x001000 + 4 i``
+for index i. A read returns every event up to the cycle in which it reaches
+the counter. Radio r's counters are at index ``16 r + item``, and the shared
+counters at 64 to 79:
 
 =====  ===============  ==================================================
 Index  Name             Counts
@@ -1354,8 +1395,10 @@ prefetch fills in flight           4
 overflow store                     16 lines
 SDRAM command FIFO                 8 commands               8
 SDRAM completion FIFO              8 completions            8
-host requests waiting              2 frames of 1,518 bytes
-host responses waiting             2 frames of 1,518 bytes
+host receive buffer                2,048 bytes and six      full drops and
+                                   requests                 counts requests
+host transmit buffer               2,048 bytes              full holds the
+                                                            next request
 =================================  =======================  ===============
 
 The command FIFO from the line engine to the SDRAM subsystem has one place
