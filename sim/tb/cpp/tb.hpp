@@ -348,7 +348,8 @@ class HostAgent {
   void add_frame(const std::vector<uint8_t> &frame, bool bad_fcs, int counts_bad);
   void add_session(int code, const lipper::Header &h, int row, int radio, bool busy_check,
                    HostDone finished = nullptr);
-  void add_counters(HostDone finished = nullptr);
+  // final: traffic has stopped, so the record counts must equal the model's
+  void add_counters(bool final, HostDone finished = nullptr);
   void add_burst(int requests, int ops);
   // Request header of the host format with count and flags as given
   std::vector<uint8_t> header(int count, int flags);

@@ -163,7 +163,7 @@ void run_host_event(Event &e) {
     lipper::Header hd;
     h.add_session(4, hd, 0, n1 & 3, has("busy_check"));
   } else if (what == "counters") {
-    h.add_counters();
+    h.add_counters(false);
   } else if (what == "burst") {
     h.add_burst(n1, std::max(1, std::min(128, atoi(arg(2).c_str()))));
   } else if (what == "bad_fcs" || what == "bad_type" || what == "bad_count" || what == "short" ||
@@ -282,7 +282,7 @@ int end_sequence(double now) {
       return 0;
     case 2:
       if (now - b.sdram.last_access_ns < 5000 && now < b.end_limit_ns) return 0;
-      h.add_counters([](HostRequest &) { g_bench.counters_read = true; });
+      h.add_counters(true, [](HostRequest &) { g_bench.counters_read = true; });
       b.end_phase = 3;
       return 0;
     default:

@@ -14,7 +14,7 @@ namespace {
 constexpr uint32_t kRegMacLow = 0x00000C, kRegMacHigh = 0x000010, kRegRxDrops = 0x000038;
 constexpr uint32_t kRegSessHandle = 0x000100, kRegSessKey = 0x000104, kRegSessParams = 0x000108;
 constexpr uint32_t kRegSessWinStart = 0x00010C, kRegSessCmd = 0x000110, kRegSessData0 = 0x000120;
-constexpr uint32_t kRegScratch = 0x000008, kRegCounter0 = 0x001000;
+constexpr uint32_t kRegScratch = 0x000008, kRegHwm0 = 0x000200, kRegCounter0 = 0x001000;
 constexpr int kOpRead = 0x01, kOpWrite = 0x02;
 constexpr int kReadDone = 0x81, kWriteDone = 0x82, kBadOp = 0xE0, kUnmapped = 0xE1;
 constexpr int kSessFlush = 4;
@@ -194,14 +194,20 @@ void HostAgent::session_commit(int status, int handle, double now) {
 // Every counter and RX_DROPS in one request. A counter read returns the
 // events up to the cycle of the read, so it must lie between the pulses
 // seen when the request was queued and when its response arrived.
-void HostAgent::add_counters(HostDone finished) {
+void HostAgent::add_counters(bool final, HostDone finished) {
   HostStep s;
   for (int i = 0; i < lipper::kNumCounters; i++) s.ops.push_back(read_op(kRegCounter0 + 4 * uint32_t(i)));
   s.ops.push_back(read_op(kRegRxDrops));
-  s.done = [this, finished](HostRequest &r) {
+  for (int i = 0; i < 8; i++) s.ops.push_back(read_op(kRegHwm0 + 4 * uint32_t(i)));
+  s.done = [this, final, finished](HostRequest &r) {
     int bad = 0, n = 0;
     auto &now_events = g_tb->events;
+    std::vector<uint32_t> hwm;
     for (auto &o : r.ops) {
+      if (o.addr >= kRegHwm0 && o.addr < kRegCounter0) {
+        hwm.push_back(o.got);
+        continue;
+      }
       if (o.addr == kRegRxDrops) {
         if (o.got != uint32_t(dropped)) {
           bad++;
@@ -217,7 +223,19 @@ void HostAgent::add_counters(HostDone finished) {
         bad++;
         error("host: counter %zu reads %u, the engine pulsed it %u to %u times", i, o.got, low, high);
       }
+
+      // Once traffic has stopped, the record outcome counts equal the model's
+      int item = int(i) % lipper::kCountersPerRadio;
+      bool model_item = item == lipper::CR_RECORDS || item == lipper::CR_KEY_MISMATCH ||
+                        item == lipper::CR_STALE || item == lipper::CR_CLOSED;
+      if (final && !disturbed && i < size_t(lipper::CG_HITS) && model_item && o.got != g_tb->model.counters[i]) {
+        bad++;
+        error("host: counter %zu reads %u, the model counted %llu", i, o.got,
+              (unsigned long long)g_tb->model.counters[i]);
+      }
     }
+    info("host: high-water marks, receive FIFOs %u %u %u %u records, BA queues %u %u %u %u frames", hwm[0],
+         hwm[1], hwm[2], hwm[3], hwm[4], hwm[5], hwm[6], hwm[7]);
     if (bad) fail_check("host: %d of %d counters read over the host port differ from the counter events", bad, n);
     else pass_check("host: %d counters read over the host port equal the counter events", n);
     if (finished) finished(r);
