@@ -118,7 +118,7 @@ Memories
      - 16 x 53 bits
      - distributed RAM
    * - Fill staging, line buffer FIFO
-     - 8 x 256 bits, 16 x 261 bits
+     - 8 x 256 bits, 32 x 261 bits
      - distributed RAM
 
 The cache keeps only the 256 data bits of a row. Check bytes are generated
@@ -310,8 +310,10 @@ Sizes
      - Value
      - Reason
    * - Line buffer FIFO
-     - 16 rows
-     - an eviction (8 rows) and a merge (up to 5) fit together
+     - 32 rows
+     - S2 sees the free places of the cycle before as two flags (room for a
+       merge of up to 5 rows, room for an eviction of 8), each with 8 places
+       in hand for the sequence S2 may have started in that cycle
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than

@@ -15,7 +15,8 @@ module line_engine
   output wb_view_t   [WB_ENTRIES-1:0]   wb_view,
   output logic       [WB_ENTRIES-1:0]   wb_mai,
   output fill_view_t [FILL_ENTRIES-1:0] fill_view,
-  output logic [4:0]                    wb_credits,
+  output logic                          wb_room_merge,
+  output logic                          wb_room_evict,
   input  logic [WB_ENTRIES-1:0]         wb_inflight,
   input  logic [3:0]                    rows_inflight,
   output logic                          demand_room,
@@ -71,10 +72,11 @@ module line_engine
   output logic                          ev_rewrite
 );
 
-  localparam int WBQ_DEPTH  = 16;
+  localparam int WBQ_DEPTH  = 32;
   localparam int DEMQ_DEPTH = 16;
   localparam int PROQ_DEPTH = 8;
   localparam int EVQ_DEPTH  = 4;
+  localparam int MERGE_ROWS = 5;   // planned rows of a record and its row 0 update
   localparam int ROOM       = 6;   // the pick, the grant, S1 (three cycles) and S2
 
   // ---------------------------------------------------------------------------
@@ -134,12 +136,22 @@ module line_engine
     end
   end
 
-  // Places neither filled nor promised to an operation past S2. Both terms
-  // come from registers, so S2 compares against them without arithmetic of
-  // its own.
-  logic [4:0] credits;
-  assign credits    = 5'(WBQ_DEPTH) - 5'(wbq_wr - wbq_rd) - 5'(rows_inflight);
-  assign wb_credits = credits;
+  // Places neither filled nor promised to an operation past S2. S2 sees the
+  // result of the cycle before as two registered flags. In that cycle S2 may
+  // have sent one more sequence of up to eight rows on its way, so each flag
+  // keeps eight places in hand.
+  logic [5:0] credits;
+  assign credits = 6'(WBQ_DEPTH) - 6'(wbq_wr - wbq_rd) - 6'(rows_inflight);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_room_merge <= 1'b0;
+      wb_room_evict <= 1'b0;
+    end else begin
+      wb_room_merge <= credits >= 6'(MERGE_ROWS + 8);
+      wb_room_evict <= credits >= 6'(ROWS_PER_LINE + 8);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

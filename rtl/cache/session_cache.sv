@@ -81,7 +81,7 @@ module session_cache
   row_t                          stage_row;
   logic                          stage_bad;
   fill_view_t [FILL_ENTRIES-1:0] fill_view;
-  logic [4:0]                    wb_credits;
+  logic                          wb_room_merge, wb_room_evict;
   logic                          demand_room, protect_room;
   row_op_t      s3_rop, s4_rop;
   record_bits_t s3_bits, s4_bits;
@@ -1085,7 +1085,7 @@ module session_cache
           flush_op = s2.requester == 4'(REQ_FLUSH);
           gone = !line_valid(s2_t_state) || s2_t_handle != s2.handle
                  || (!s2.ireq.keep && s2_t_count != '0) || (s2.ireq.keep && s2_t_state == LS_CLEAN);
-          can_move = s2_wb_free_any && !s2_wb_any && wb_credits >= 5'd8
+          can_move = s2_wb_free_any && !s2_wb_any && wb_room_evict
                      && (!flush_op || s2_wb_free_count >= 3'd2);
           if (gone) begin
             d_act.evict_done = 1'b1;
@@ -1260,7 +1260,7 @@ module session_cache
   // sequence. The test uses no plan output, so that the hold of S0 to S2
   // stays a short path.
   assign s2_stall = s2.valid && !s2.internal && (s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR)
-                    && !s2_present && s2_wb_merging && wb_credits < 5'(MAX_ROW_OPS);
+                    && !s2_present && s2_wb_merging && !wb_room_merge;
 
   // ---------------------------------------------------------------------------
   // Inserter: further row operations go straight into S3 while S0 to S2 hold
@@ -1628,7 +1628,8 @@ module session_cache
     .op_valid        (int_valid),
     .op_req          (int_req),
     .op_grant        (int_grant),
-    .wb_view, .wb_mai, .fill_view, .wb_credits, .wb_inflight, .rows_inflight, .demand_room, .protect_room,
+    .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
+    .demand_room, .protect_room,
     .act_valid       (s2_fire),
     .act             (d_act),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),

@@ -469,7 +469,7 @@ module tb_session_cache;
           fail($sformatf("handle lock violated for handle %0d", dut.s1.handle));
       end
       if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 8
-          || dut.u_line_engine.credits > 16)
+          || dut.u_line_engine.credits > 32)
         fail("a line engine queue overflowed");
       if (dut.ovf_we && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_OVF
           && {dut.s3.rd_loc.index, dut.s3.row} == {dut.s6.wr_loc.index, dut.s6.row})
