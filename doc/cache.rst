@@ -215,7 +215,8 @@ write-back entry and is not held by an operation in flight. A clean victim is
 replaced at once. A dirty victim is not: the request asks the line engine for
 an eviction and tries again. The eviction is one locked sequence under the
 victim's own handle. Its S2 checks the line again, takes a free write-back
-entry and 8 line buffer credits, and its eight operations copy the rows (row
+entry when the line buffer FIFO has room for eight rows, and its eight
+operations copy the rows (row
 0 with the hot header merged in) into the entry and, in the same S6, into the
 line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
 retried request reserves it or another way.
