@@ -394,7 +394,10 @@ Position p of SN s is ``s mod 1024``, held in row ``1 + p / 256``, bit
    ``J >= W``).
 4. Then every set bit of M that is inside the (new) window sets its position.
 5. The high-water SN is the most advanced SN ever set in the window (initial
-   value ``WinStart - 1``).
+   value ``WinStart - 1``). A record that moves the window makes its new end
+   ``WinStart' + W - 1`` the high-water SN. That end can lie exactly 2,048
+   from the old high-water SN, so that neither is ahead of the other, and the
+   new end is then taken.
 6. A record with no set bit inside the new window and none beyond it is
    stale. It changes nothing and is counted once.
 
@@ -774,9 +777,9 @@ Q     S         Action                                        Result
 0     not 0     none                                          uncorrectable
 ====  ========  ============================================  ==============
 
-A row with at least one corrected word and no uncorrectable word counts once
-in CG_ECC_CORR. A row with an uncorrectable word counts once in CG_ECC_UNCORR,
-marks the window bad and raises the host interrupt (see the register map). A
+A row with at least one corrected word counts once in CG_ECC_CORR, and a row
+with at least one uncorrectable word counts once in CG_ECC_UNCORR, so a row
+with both counts once in each. An uncorrectable word marks the window bad and raises the host interrupt (see the register map). A
 bad window takes no record (CR_CLOSED) and its BA station is sent as missing.
 It is written back with ``bad`` set, so it stays bad in the table until the
 host opens it again.
@@ -834,17 +837,18 @@ activate another bank while the current one is still moving data. DQ is idle
 for at least one cycle between read data and write data.
 
 These are cycles of the clock at the SDRAM pins. The controller drives every
-command through its I/O registers and registers each read word some cycles
-after the SDRAM drives it, as the timing budgets give (SDRAM at 133.33 MHz,
-Read latency). A transfer takes
+command through its I/O registers, and the first word of a READ reaches the
+controller 5 cycles after the controller drives the command, as the timing
+budgets derive it (SDRAM at 133.33 MHz, Read latency). A transfer takes
 about 82 cycles (615 ns) with its overheads, and a swap (write-back and fill)
 about 1.23 us.
 
-AUTO REFRESH is issued at the refresh interval of the table (14.6 us), after
-the transfer in progress, so the longest interval is 1,950 + 82 = 2,032
-cycles (15.2 us). All
-4,096 rows are then refreshed within 60 ms, which leaves 4 ms of the 64 ms
-allowed. Refresh costs under 1 % of the bus.
+An AUTO REFRESH falls due at the refresh interval of the table (14.6 us)
+after the previous one. The controller starts no transfer in the last 128
+cycles before that, which covers the longest transfer and its precharge, so
+no interval is longer than the table's figure. All 4,096 rows are then
+refreshed within 60 ms, which leaves 4 ms of the 64 ms allowed. Refresh costs
+under 1 % of the bus.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -891,8 +895,9 @@ a radio's exchanges end in the order of their
 schedules
 no record with its ID has arrived for the abort    CR_ABORT_TIME
 interval, counted from the schedule or from the
-latest such record (default 6 ms, longer than the
-longest trigger-based PPDU)
+latest such record (register ABORT_INTERVAL,
+reset to 540,000 engine cycles or 6 ms, longer
+than the longest trigger-based PPDU)
 its link drops                                     CR_ABORT_TIME
 =================================================  =================
 
@@ -944,7 +949,8 @@ Retry list
 An applied originator record with a non-empty retry mask or drop mask makes a
 retry list entry for each, the retry entry first. The window unit packs
 entries two to a frame in the order the records completed. An entry that has
-waited 64 engine cycles without a partner is sent alone. Each frame counts
+waited RETRY_WAIT engine cycles (reset to 64) without a partner is sent
+alone. Each frame counts
 in CR_RETRY_FRAMES when the transmitter starts it. A frame that finds the
 retry queue full is dropped, and CR_RETRY_DROP counts each entry in it.
 
@@ -1340,7 +1346,9 @@ Response deadline
 
 The chain below counts from the last bit of the last record at the input
 pins to the first bit of the first BA frame at the output pins. The steps in
-the link units and the transmit queue are counted from their RTL.
+the link units and the transmit queue are counted from their RTL, and the
+builder's steps are the figures of the window units document (BA builder,
+Latency) with the waits of this load added.
 
 =============================================================  ======  ========
 Step                                                           Cycles  Time
@@ -1353,19 +1361,20 @@ wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
 other builders (15), three other window units (15), the
 handle lock (13)
 record through S0 to S6, five row operations                   11 eng  122 ns
-tracker sees the completion and starts the builder             2 eng   22 ns
+tracker sees the completion, builder issues its first BA read  4 eng   44 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
-BA read of the header and two rows, shift, frame handed over   12 eng  133 ns
+BA read of the header and two rows through the pipeline        10 eng  111 ns
+funnel shift and output register, frame handed over            6 eng   67 ns
 frame written into the BA queue, eight words                   8 eng   89 ns
 BA queue crossing                                              5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.69 us
+total                                                                  1.76 us
 =============================================================  ======  ========
 
 The engine's part, from decode to the frame handed to the transmitter, is
-101 cycles. The CR_LATE_BA threshold (BA builder) is 1,333 ns and leaves
+107 cycles. The CR_LATE_BA threshold (BA builder) is 1,333 ns and leaves
 667 ns for the parts outside the engine, which take 566 ns, so an exchange
 that is not counted late meets 2 us. Counted from the first byte of the last record, the
 chain is 240 ns longer and still within 2 us.
