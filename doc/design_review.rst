@@ -5,12 +5,18 @@ Before design work the plan was checked against the requirements alone by
 working concrete cases through it, and it was checked again after its first
 fixes. Each fault below has its failing case, its severity, the fix that the
 architecture and the specification now carry, and the test or run that is to
-show it fixed. Changes to the architecture made later are checked the same
-way. A test case is named by its file in ``tests/cases``, and a run by its
-record in ``runs``. "Not yet built" means that the file does not exist yet.
-"Known miss" means that the case exists but is listed among the expected
-failures of the testbench, because the top level is not integrated yet and
-the case runs on the behavioural stand-in, which tests no design.
+shows it fixed. Changes to the architecture made later, and faults found
+on the units and the integrated top level, are listed the same way.
+
+A case of the top-level testbench is named by its file in ``tests/cases``
+and runs on ``lipper_top``. Its result is the closing line (``N passed, N
+failed``) of its log in the latest suite run, which is not tied to a commit.
+"Known miss" means that the case is listed in ``tests/expected_failures.txt``
+with the reason given there. A unit testbench result is the one its unit
+document or run record gives, and a model result the one of the run record
+``runs/2026-12-21-protocol-models.md``. "Not yet built" means that the case
+or run does not exist, and "result not recorded" that it exists but no log
+or record of its result was found.
 
 Plan review
 -----------
@@ -32,8 +38,12 @@ Plan review
      - Each side's 150 MHz transmit clock comes from its own PLL, locked to
        the 300 MHz edge clock, with its phase steppable over the register
        bus. RGMII transmit is timed from RXC to free the fourth PLL.
-     - run record of the first full place-and-route with its clock report,
-       not yet built
+     - ``runs/2026-12-21-io-clock-plan.md``: the clocks and I/O alone,
+       routed, every PLL, CLKDIVF and ECLKSYNCB at its planned site, every
+       clock above its constraint. ``runs/2026-12-21-pnr-first.md``: the
+       full top level placed the same clock plan with no error, but routing
+       was stopped, so no routed clock report of the full design exists
+       (see TL-5).
    * - DR-02
      - A receive domain reset returns its gray write pointer to 0 while the
        engine's read pointer stays at 180. The engine then sees 844 words
@@ -42,10 +52,11 @@ Plan review
      - The write pointer is published once per complete, CRC-checked record.
        The FIFO is reset as a pair by handshake: the engine drains, resets
        its side, then releases the receive side.
-     - ``tests/cases/link_drop_midframe.case`` and
-       ``tests/cases/link_drop_midtrigger.case``, known misses. The link
-       unit testbench (link units, Verification, cases 3 and 5) passes a
-       drop in mid-frame with the pair reset.
+     - ``tests/cases/link_drop_midframe.case``, 10 passed, 0 failed.
+       ``tests/cases/link_drop_midtrigger.case``, known miss for the BA
+       stream gaps of TL-3 (10 passed, 11 failed). Cases 3 and 5 of
+       ``rtl/link/tb/link_tb.sv`` (drop in mid-frame with the pair reset)
+       pass in ``runs/2026-12-21-link-ooc.md``.
    * - DR-03
      - Each end keeps training until the other reports lock in a status
        frame, which neither may send while training, so no link ever comes
@@ -53,8 +64,9 @@ Plan review
      - high
      - Training is symmetric, and the TS2 training word carries the sender's
        lock state.
-     - ``tests/cases/training_order.case``, known miss. The link unit
-       testbench passes both ends starting untrained (case 1).
+     - ``tests/cases/training_order.case``, 11 passed, 0 failed. Case 1
+       of ``rtl/link/tb/link_tb.sv`` (both ends start untrained) passes in
+       ``runs/2026-12-21-link-ooc.md``.
    * - DR-04
      - A 1,024-position recipient window at WinStart 200 has position 200
        set. A record at base SN 1280 moves WinStart to 257 and writes row 2
@@ -65,12 +77,16 @@ Plan review
        with one clear operation for each further row the range spans.
        Originator windows use 256 positions and initialize a position when
        the high-water SN passes it.
-     - ``tests/cases/window_jumps.case``, known miss: jumps of 1, 63, 64,
-       255, 256, 1,023 and 1,024 positions, 1,984 in a window of 64, and SN
-       wrap. A jump of 2,047 cannot occur, because the largest jump is
-       ``2048 - W`` (specification, Window rules), so the case sends one and
-       expects a stale record. The reference model's unit tests cover the
-       farthest accepted SN and the first stale one.
+     - ``tests/cases/window_jumps.case`` (jumps of 1 to 2,047 positions in
+       windows of 1,024, 256 and 64 near SN 4,095), listed as a known miss
+       for a 13.3 ns gap in a BA stream, but 9 passed, 0 failed in the
+       latest run. A jump of 2,047 cannot occur, because the largest jump
+       is ``2048 - W`` (specification, Window rules), so the case sends one
+       and expects a stale record. ``rtl/window/tb/tb_window_rows.sv``
+       passes 20,825 checks with jumps for every size (window units,
+       Verification). The reference model's unit tests
+       (``sim/refmodel/tests/model_tests.cpp``), with the farthest accepted
+       SN and the first stale one, result not recorded.
    * - DR-05
      - The record that closes an exchange fails its CRC. The exchange keeps
        its slot and its protection forever, and after a second such loss the
@@ -79,7 +95,10 @@ Plan review
      - An exchange is aborted and counted after the abort interval without a
        record, or when a later exchange supersedes it, and its protection is
        released.
-     - ``tests/cases/closing_record_corrupt.case``, known miss
+     - ``tests/cases/closing_record_corrupt.case``, 11 passed, 3 failed,
+       not listed as a known miss. The corrupted exchange is aborted and
+       gets no BA, but the BAs of exchanges 0, 2 and 3 start 2,042 to
+       2,076 ns after their closing records, over the 2 us deadline.
    * - DR-06
      - An originator record for an uncached window arrives 0.25 us before the
        last record of an exchange. The radio's records stall behind a swap of
@@ -88,7 +107,8 @@ Plan review
      - Each radio has a miss queue of 8 with hit under miss and per-window
        order. Demand fills go before prefetch fills. The BA builder waits
        only for its own exchange's records.
-     - ``tests/cases/deadline_unrelated_misses.case``, known miss
+     - ``tests/cases/deadline_unrelated_misses.case``, 10 passed,
+       0 failed
    * - DR-07
      - The receive FIFO budget counted 8 queued transfers but not the
        prefetch queue. With 64 scheduled misses ahead, a demand miss waits
@@ -97,8 +117,8 @@ Plan review
      - Demand fills first, at most four prefetch fills in flight, hit under
        miss. The specification derives the worst waits of a parked record
        and the FIFO use from them (Load and budgets).
-     - run record of ``full_recipient`` and ``full_originator`` with FIFO
-       high-water marks, not yet built
+     - ``full_recipient`` and ``full_originator`` with FIFO high-water
+       marks, not yet built (no case file, no run record)
    * - DR-08
      - Two open schedules per radio name 128 handles, so some set usually
        holds four of them. Only three ways can be protected, the fourth
@@ -106,7 +126,7 @@ Plan review
      - high
      - Protected overflow store of 16 lines with a handle CAM. When it is
        full the window stays unprotected and the event is counted.
-     - ``tests/cases/five_in_one_set.case``, known miss
+     - ``tests/cases/five_in_one_set.case``, 9 passed, 0 failed
    * - DR-09
      - There was no output link budget. All-originator traffic makes a retry
        frame per record (144 MB/s, 96 % of the link) before any BA, and BA
@@ -115,8 +135,8 @@ Plan review
      - Separate BA and retry queues with BA first at the framer, two entries
        per retry frame, exchanges at least 50 us apart. The output link is at
        90 % in the specification's recount.
-     - run record of ``full_originator`` with output link use and retry
-       drops, not yet built
+     - ``full_originator`` with output link use and retry drops, not yet
+       built (no case file, no run record)
    * - DR-10
      - The pipeline issues one operation per cycle, but the budget counted
        its read and write ports apart. With jump clears and five-row BA reads
@@ -124,7 +144,8 @@ Plan review
      - medium
      - The budget counts issue slots. The specification's recount, with
        four-slot originator records, is 80.8 M slots/s (90 %).
-     - run record of ``full_originator`` with CG_PIPE_SLOTS, not yet built
+     - ``full_originator`` with CG_PIPE_SLOTS, not yet built (no case
+       file, no run record)
    * - DR-11
      - A fill served from write-back entry e leaves the window both in e and
        in the cache. A record merged into e is lost when e is freed and the
@@ -132,9 +153,12 @@ Plan review
      - high
      - Exactly one copy takes updates. A fill from e installs the way dirty,
        e takes no more merges, and records wait until the way is valid.
-     - protocol message model, whose variant without this rule fails
-       (``tests/cases/model_cex_3.txt``), and
-       ``tests/cases/prefetch_during_eviction.case``, known miss
+     - ``models/cache_messages.m`` passes, and its variant with
+       SERVE_STOPS_MERGES off fails (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_3.case``, 10 passed, 0 failed.
+       ``tests/cases/prefetch_during_eviction.case``, 8 passed, 3 failed,
+       not listed as a known miss: radio 1's exchange 2 gets no BA, and two
+       of its stations read status 1 where the model has 0.
    * - DR-12
      - The engine cannot see which word a 133 MHz burst has reached, so a
        merge into row 1 while word 30 is being written counts as in time and
@@ -142,9 +166,10 @@ Plan review
      - medium
      - Merged-after-issue bit per entry. A completion with the bit set
        writes the whole line again.
-     - protocol message model, whose variant without the rewrite fails
-       (``tests/cases/model_cex_4.txt``), and
-       ``tests/cases/evict_race_burst.case``, known miss
+     - ``models/cache_messages.m`` passes, and its variant with
+       REWRITE_ON_MERGE off fails (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_4.case``, 9 passed, 0 failed.
+       ``tests/cases/evict_race_burst.case``, 10 passed, 0 failed.
 
 Second review of the plan
 -------------------------
@@ -166,7 +191,9 @@ Second review of the plan
      - high
      - When a record raises the high-water SN, every position from the old
        value to the new one is initialized, the skipped ones too.
-     - ``tests/cases/orig_hwm_multilink.case``, known miss
+     - ``tests/cases/orig_hwm_multilink.case``, known miss for the
+       CR_STALE count of TL-2 (7 passed, 1 failed). Its record outcomes and
+       table checks pass.
    * - R2-2
      - A recipient record that jumps its window updates the header in its
        first row operation and clears the other rows later. A BA read or a
@@ -175,9 +202,10 @@ Second review of the plan
      - high
      - Handle lock from the S0 grant to the last S6 write, with the record's
        row operations inserted at S0 ahead of every requester.
-     - protocol pipeline model, whose variant without the lock fails
-       (``tests/cases/model_cex_2.txt``), and
-       ``tests/cases/record_lock_ba_race.case``, known miss
+     - ``models/cache_pipeline.m`` passes, and its variant with
+       HANDLE_LOCK off fails (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_2.case``, 9 passed, 0 failed.
+       ``tests/cases/record_lock_ba_race.case``, 9 passed, 0 failed.
    * - R2-3
      - End B locks first and reports lock in its TS2 words. End A locks
        later, sees B's report and enters data mode at once, before it has
@@ -188,8 +216,9 @@ Second review of the plan
        in data mode sends a link status frame at least every 4,096 cycles.
        In data mode TS2 words that report lock are ignored, and TS2 words
        that report no lock return the side to training.
-     - ``tests/cases/training_order.case``, known miss. The link unit
-       testbench passes one side locking first (case 8).
+     - ``tests/cases/training_order.case``, 11 passed, 0 failed. Case 8
+       of ``rtl/link/tb/link_tb.sv`` (one side locks first) passes in
+       ``runs/2026-12-21-link-ooc.md``.
    * - R2-4
      - Four windows that keep receiving records sit in the four write-back
        entries. Each completion finds the merged-after-issue bit set and
@@ -197,9 +226,10 @@ Second review of the plan
      - high
      - One rewrite per entry. From the issue of the rewrite the entry takes
        no merges, and records for its handle park until it is freed.
-     - protocol message model, whose variant without the rule fails
-       (``tests/cases/model_cex_5.txt``), and
-       ``tests/cases/rewrite_livelock.case``, known miss
+     - ``models/cache_messages.m`` passes, and its variant with
+       ONE_REWRITE off fails (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_5.case``, 10 passed, 0 failed.
+       ``tests/cases/rewrite_livelock.case``, 10 passed, 0 failed.
    * - R2-5
      - A window is named by two open exchanges. The first is answered and
        clears the single protection bit, so the window can be evicted before
@@ -207,7 +237,7 @@ Second review of the plan
      - high
      - Protection is a count from 0 to 8 in the tags and in the overflow
        store, and eviction happens only at zero.
-     - ``tests/cases/protect_two_exchanges.case``, known miss
+     - ``tests/cases/protect_two_exchanges.case``, 10 passed, 0 failed
 
 Architecture change
 -------------------
@@ -233,9 +263,11 @@ Architecture change
        rate on two links, is too close for records of four or five rows. The slot budget was
        recounted with four-slot originator records, unprotects and reissued
        records: 80.8 M of 90 M slots/s.
-     - protocol pipeline model, ``tests/cases/record_lock_ba_race.case``
-       and ``tests/cases/multilink_window.case`` (known misses), and the run
-       record of ``full_originator``, not yet built
+     - ``models/cache_pipeline.m`` passes
+       (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/record_lock_ba_race.case``, 9 passed, 0 failed.
+       ``tests/cases/multilink_window.case``, 9 passed, 0 failed. The slot
+       count of ``full_originator``, not yet built.
 
 Found while writing the specification
 -------------------------------------
@@ -258,9 +290,11 @@ Found while writing the specification
      - Fixed. The attempt counts take rows 4 to 7 with 64 counts each, so
        every position has a place and the 64 counts of one record share a
        row.
-     - ``tests/cases/orig_hwm_multilink.case``, known miss. Its originator
-       windows start at WinStart 4,000, so their SNs pass position 255 and
-       wrap at 4,095.
+     - ``tests/cases/orig_hwm_multilink.case``, known miss for the
+       CR_STALE count of TL-2 (7 passed, 1 failed). Its originator windows
+       start at WinStart 4,000, so their SNs pass position 255 and wrap at
+       4,095. ``rtl/window/tb/tb_window_rows.sv`` checks all 256 counts and
+       passes (window units, Verification).
    * - SP-2
      - All four radios end an exchange at once. BA requesters have fixed
        priority, and each builder could read its whole stream of 80 rows
@@ -270,7 +304,7 @@ Found while writing the specification
      - A builder starts a station only while its BA queue holds at most 4
        frames, so the first reads of three other builders cost radio 3 at
        most 15 slots.
-     - not yet built (needs a case with four exchanges ending together)
+     - not yet built. No case has four exchanges ending together.
    * - SP-3
      - A fill is served from a write-back entry that owes a rewrite, and the
        new way is evicted into a second entry before the rewrite is issued.
@@ -288,9 +322,9 @@ Protocol model findings
 
 The protocol models and what they leave out are described in the protocol
 models document, and their figures are in the run record
-``runs/2026-12-21-protocol-models.md``. Each counterexample has a case
-description in ``tests/cases``. No runnable ``.case`` file has been written
-for either finding yet.
+``runs/2026-12-21-protocol-models.md``. Each counterexample has its trace in
+``tests/cases/model_cex_<n>.txt`` and a case ``tests/cases/model_cex_<n>.case``
+that drives the same sequence at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +346,12 @@ for either finding yet.
        parks with it on RS_MISS. A requester holds its request at S0 until it
        is granted. Records for other handles can still be in flight together
        (specification, Requesters).
-     - pipeline model variant ``cache_pipeline_no_ONE_RECORD_PER_HANDLE``
-       fails, the model with the rule passes. ``tests/cases/model_cex_1.txt``
-       and the run record. The runnable case does not exist yet.
+     - ``models/cache_pipeline.m`` passes, and its variant with
+       ONE_RECORD_PER_HANDLE off fails
+       (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_1.case``, 10 passed, 0 failed.
+       ``rtl/window/tb/tb_window_unit.sv`` passes with 846 records (window
+       units, Verification).
    * - PM-2
      - The SDRAM command FIFO has one place fewer than the fill and
        write-back entries. A write completion that needs a rewrite waits at
@@ -326,17 +363,22 @@ for either finding yet.
        in all, and each entry has at most one command outstanding
        (specification, Queues and FIFOs). The SDRAM subsystem as built has
        eight places.
-     - message model variant ``cache_messages_CMD_DEPTH_1`` deadlocks, the
-       model with two places for its two entries passes.
-       ``tests/cases/model_cex_6.txt`` and the run record. The runnable case
-       does not exist yet.
+     - ``models/cache_messages.m`` with two places for its two entries
+       passes, and its variant with CMD_DEPTH 1 deadlocks
+       (``runs/2026-12-21-protocol-models.md``).
+       ``tests/cases/model_cex_6.case``, 9 passed, 0 failed. It cannot
+       build the one-place deadlock on the design and checks the state
+       around it.
 
 Units against the specification
 -------------------------------
 
 These faults were found by reading the RTL of the link units against the
-requirements and the specification. The specification keeps its rule, and
-the fix belongs in the RTL. None of them has been run.
+requirements and the specification. The specification kept its rule, and
+the RTL was fixed. Each fault has a case of ``rtl/link/tb/link_tb.sv`` that
+failed before its fix and passes after it, and a fault planted by ``make -f
+mk/link.mk link-test-fault`` that the case catches, both in the second part
+of ``runs/2026-12-21-link-ooc.md``.
 
 .. list-table::
    :header-rows: 1
@@ -355,23 +397,31 @@ the fix belongs in the RTL. None of them has been run.
        so a status frame splits the stream, against the requirement that
        the contents stream without a gap.
      - high
-     - Send the status frame that follows BA frames after 1,024 cycles, as
-       the specification's Training and Framer sections give. A stream then
-       starts at most 1,060 cycles after a status frame and ends by 3,940,
-       before the 4,000-cycle rule applies.
-     - not yet covered. The scoreboard's BA stream check looks for idle
-       bytes between the frames of an exchange, not for other frames.
+     - Fixed. The status frame that follows BA frames is due after 1,024
+       cycles, as the specification's Training and Framer sections give. A
+       stream then starts at most 1,059 cycles after a status frame and its
+       80th frame is chosen by 3,903, before the 4,000-cycle rule applies.
+     - Case 12 of ``rtl/link/tb/link_tb.sv`` (80 BA frames requested 1,230
+       cycles after a status frame) failed before the fix and passes. The
+       planted 2,048-cycle threshold is caught by case 12. The top-level
+       scoreboard's BA stream check looks for idle bytes between the frames
+       of an exchange, not for other frames.
    * - LK-2
      - A link drops in the middle of a BA stream. The transmitter has no
        way to empty its queues except its own reset, which takes down both
        radios of its side, so after the retrain it sends the rest of the
        aborted exchange's BA and stale retry entries, uncounted.
      - medium
-     - Give each transmitter a queue flush for its radio, driven by the
-       supervisor at a drop, and count each retry entry discarded in
-       CR_RETRY_DROP (specification, Link loss, flush and retrain).
-     - ``tests/cases/link_drop_midtrigger.case`` checks that an exchange
-       whose link dropped gets no BA, known miss
+     - Fixed. Each transmitter has a queue flush for its radio
+       (``queue_flush``), driven by the supervisor at a drop, and counts
+       each retry entry discarded in CR_RETRY_DROP (specification, Link
+       loss, flush and retrain).
+     - Case 13 of ``rtl/link/tb/link_tb.sv`` failed before the fix and
+       passes. The planted ignored ``queue_flush`` and one count per
+       discarded retry frame are caught by case 13.
+       ``tests/cases/link_drop_midtrigger.case`` checks that an exchange
+       whose link dropped gets no BA, known miss for the BA stream gaps of
+       TL-3.
    * - LK-3
      - The radio's receiver loses lock, and the radio retrains and sends TS2
        words that report no lock. The FPGA's transmitter returns to
@@ -381,8 +431,11 @@ the fix belongs in the RTL. None of them has been run.
        flushed, against the requirement that a radio that loses its link
        has its windows flushed.
      - medium
-     - Take a radio down also when its transmitter leaves data mode
-       (``data_mode_e`` falls) after the link was up.
-     - ``tests/cases/training_order.case`` has radio 1's receiver retrain
-       alone, known miss. It does not yet check a drop count or a flush for
-       radio 1, because the counters need the register map.
+     - Fixed. The supervisor takes a radio down also when its transmitter
+       leaves data mode after the link was up. A transmit reset is then a
+       link drop too.
+     - Case 14 of ``rtl/link/tb/link_tb.sv`` failed before the fix and
+       passes. The planted missing drop on a data mode exit is caught by
+       case 14. ``tests/cases/training_order.case`` has radio 1's receiver
+       retrain alone, 11 passed, 0 failed. Its expectations name no drop
+       count or flush for radio 1.
