@@ -439,3 +439,78 @@ of ``runs/2026-12-21-link-ooc.md``.
        case 14. ``tests/cases/training_order.case`` has radio 1's receiver
        retrain alone, 11 passed, 0 failed. Its expectations name no drop
        count or flush for radio 1.
+
+Integrated top level
+--------------------
+
+These were found by running the top-level testbench on ``lipper_top`` and by
+the first place-and-route of the whole design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TL-1
+     - The host port as built frames its requests and responses differently
+       from the specification's first host format: a one-byte count of 0 to
+       128, the flags returned with bit 7 set, and a status in place of each
+       op code.
+     - medium
+     - Decided. The specification follows the host port as built
+       (specification, Host port), with its status codes, dropped frames,
+       overload and session command rules, and the testbench's host agent
+       uses that format.
+     - ``tests/cases/host_registers.case``, listed as a known miss (0x80
+       in byte 17 of a response, register map not written), but 14 passed,
+       0 failed in the latest run. ``tests/cases/host_short_frame.case``,
+       6 passed, 6 failed in the latest run, not listed: two responses
+       answer no outstanding request and CG_HOST_BAD stays 0. That log
+       precedes the case's last change. ``rtl/host/tb/tb_host.sv``, result
+       not recorded.
+   * - TL-2
+     - An applied originator record that also names SNs outside its window
+       is not counted in CR_STALE, against the specification's Record
+       outcomes.
+     - low
+     - Open. The response needs a status RS_PARTIAL (applied, and partly
+       stale) that the window unit counts in CR_RECORDS and CR_STALE. The
+       package has no such status yet.
+     - ``tests/cases/orig_hwm_multilink.case``, known miss, 7 passed,
+       1 failed (CR_STALE of radio 0, 0 pulses for 2 expected)
+   * - TL-3
+     - The session cache admits BA requesters only while the protect queue
+       has room (``protect_room``), for BA reads as well as protects. A
+       schedule of cold windows on radio 2 fills that queue and holds radio
+       0's BA read 2.4 us, so radio 0's stream has a gap of 1.8 us.
+     - high
+     - Open. BA reads must not wait for protect queue room.
+     - ``tests/cases/link_drop_midtrigger.case``, known miss, 10 passed,
+       11 failed (gaps of 67 to 1,047 ns in the BA streams of radios 0
+       and 1)
+   * - TL-4
+     - After an engine reset alone, a fill of handle 43 returns another
+       window's line (RS_KEY), 7 records never complete, no flush finishes,
+       and the host port sends three frames during the engine reset, against
+       the specification's Resets.
+     - high
+     - Open.
+     - ``tests/cases/resets_alone.case``, known miss, 2 passed, 20 failed,
+       the SDRAM model also reporting a timing or protocol violation
+   * - TL-5
+     - The first integration fills 88 % of the LUTs (74,060 of 83,640)
+       against the 62 % of the estimate (specification, Resources), and
+       routing does not converge. The record planner built the masks of
+       five row operations at once in S2, about 10,000 LUTs, and set the
+       engine clock at 41 MHz out of context.
+     - high
+     - The record planner plans compact row operations and expands one
+       per cycle. A placement of the reworked netlist reached 68 % (57,269
+       LUTs) with an engine clock estimate of 31 to 37 MHz over five seeds
+       against 90 MHz, and has no run record.
+     - ``runs/2026-12-21-pnr-first.md`` (88 %, routing stopped, no timing
+       figure). No routed figure of the reworked design is recorded.
