@@ -10,73 +10,80 @@ package is right and this document must be corrected.
 Units and clock domains
 -----------------------
 
-The table lists the modules as they stand in ``rtl``. A unit whose module is
-marked "not yet written" is described here as planned.
+The table lists the modules as they stand in ``rtl`` and the instance
+names that ``lipper_top`` gives them. The per-radio units sit in the
+generate block ``gen_radio[r]`` for r = 0 to 3.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Modules (folder)
-     - Count
+     - Instance in ``lipper_top``
      - Clock
    * - Top level
-     - ``lipper_top`` (``rtl/top``), not yet written
-     - 1
+     - ``lipper_top`` (``rtl/top``)
+     -
      - all
    * - PLLs, edge clocks and domain resets
      - ``lipper_clocks`` (``rtl/io``)
-     - 1
+     - ``u_clocks``
      - all
    * - I/O cells and receive gearing start
      - ``lipper_io``, ``gear_sync`` (``rtl/io``)
-     - 1
+     - ``u_io``
      - all
    * - Link receiver with its alignment, parser and receive FIFO
      - ``link_rx``, ``link_rx_align``, ``link_frame_fifo`` (``rtl/link``)
-     - 4
+     - ``gen_radio[r].u_link_rx``
      - rx_clk r and engine
    * - Link transmitter with its BA and retry queues
      - ``link_tx``, ``link_frame_fifo`` (``rtl/link``)
-     - 4
+     - ``gen_radio[r].u_link_tx``
      - engine and tx_clk left or right
    * - Link supervisor
      - ``link_supervisor`` (``rtl/link``)
-     - 1
+     - ``u_supervisor``
      - engine
-   * - Window unit (record decode, miss queue, retry packing)
-     - ``window_unit`` (``rtl/window``), not yet written
-     - 4
-     - engine
-   * - Record planning and row modify, instantiated in the cache pipeline
-     - ``record_plan``, ``row_modify``, ``window_pkg`` (``rtl/window``)
-     - 1
+   * - Window unit (record decode, per-handle order and parking, retry
+       packing)
+     - ``window_unit`` (``rtl/window``)
+     - ``gen_radio[r].u_window``
      - engine
    * - Trigger tracker and BA builder
-     - ``trigger_ba`` (``rtl/window``), not yet written
-     - 4
+     - ``trigger_ba`` (``rtl/window``)
+     - ``gen_radio[r].u_trigger``
      - engine
    * - Session cache pipeline, directory, overflow store, write-back
        entries, and the line engine (prefetch, eviction, fill install, flush
-       walk)
-     - ``session_cache``, ``cache_arbiter``, ``cache_lut_ram``,
-       ``cache_sdp_ram``, ``cache_pkg`` (``rtl/cache``)
-     - 1
+       walk), with the record planning and row modify of the window rules
+     - ``session_cache``, ``cache_arbiter``, ``line_engine``,
+       ``cache_lut_ram``, ``cache_sdp_ram``, ``cache_pkg`` (``rtl/cache``),
+       ``record_plan``, ``row_prepare``, ``row_modify``, ``window_pkg``
+       (``rtl/window``)
+     - ``u_cache``
      - engine
    * - SDRAM controller, line buffers, ECC
-     - ``sdram_subsystem``, ``sdram_ctrl``, ``sdram_line_ram``,
-       ``sdram_pkg`` (``rtl/sdram``)
-     - 1
+     - ``sdram_subsystem``, ``sdram_ctrl``, ``sdram_wait``,
+       ``sdram_line_ram``, ``sdram_pkg`` (``rtl/sdram``)
+     - ``u_sdram``
      - engine and sdram_clk
    * - Host port, register bus, counters, session commands
-     - ``host_port`` (``rtl/host``), not yet written
-     - 1
+     - ``host_port``, ``host_rx_mac``, ``host_tx_mac``, ``host_request``,
+       ``host_regs``, ``host_counters``, ``host_regs_pkg``,
+       ``host_eth_pkg`` (``rtl/host``)
+     - ``u_host``
      - host_clk and engine
    * - Synchronizers and clock crossings shared by the units
      - ``reset_sync``, ``sync_bits``, ``pulse_sync``, ``async_fifo``,
        ``bram_2clk_outreg`` (``rtl/common``)
+     - inside the units
      -
-     -
+
+The synthesis flow (``flow/synth_units.sh``) synthesizes the cache, the SDRAM
+subsystem, the host port, the supervisor and every per-radio unit alone, maps
+the rest of the top level around them as black boxes and stitches the
+netlists, so no logic is optimized across a unit boundary.
 
 All engine-side interfaces use valid/ready handshakes. A transfer happens on a
 rising edge of the clock where both are high. Every reset is active low and
@@ -224,14 +231,16 @@ the specification (Handle lock, Load and budgets).
 Record expansion
 ~~~~~~~~~~~~~~~~
 
-A record is granted as one operation. In S2 the pipeline reads the hot header
-of the hit way and plans the record (``record_plan``): which rows it touches,
-the new WinStart and high-water SN, and the ranges of positions to clear or
-initialize in each row. The plan has up to five row operations
-(``MAX_ROW_OPS``). The first replaces the granted one, and the others are
-inserted at S0 ahead of all requesters in the cycles after the first leaves
-S2. They carry their own parameters, so no later operation depends on a
-header that is not yet written. The lock covers the whole sequence.
+A record is granted as one operation. In S1c the pipeline selects the hot
+header of the hit way and plans the record (``record_plan``): which rows it
+touches, the new WinStart and high-water SN, and the ranges of positions to
+clear or initialize in each row. The plan has up to five row operations
+(``MAX_ROW_OPS``). S2 sends the first to S3 and inserts the others straight
+into S3 in the following cycles while S0 to S2 hold, which gives the same
+order and issue slots as inserting them at S0 ahead of all requesters.
+``row_prepare`` expands each into its masks in S4. The operations carry their
+own parameters, so no later operation depends on a header that is not yet
+written. The lock covers the whole sequence.
 
 A recipient record has its own bitmap row and a clear of each further row
 that the entering positions span, at most four rows. An originator record has
