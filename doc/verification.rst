@@ -89,11 +89,16 @@ Part                         Function
                              Bursts of 1, 2, 4, 8 and full page, auto precharge,
                              burst stop, read masking by DQM. A backdoor reads and
                              writes table slots.
-``rgmii_agent.sv``,          host agent. Sends request frames of the host format
-``tb_host.cpp``              with preamble and FCS, centred 2 ns inside the data,
-                             samples the FPGA's frames 2 ns after each edge of
-                             ``rgmii_txc``, checks the FCS and matches each
-                             response to its request.
+``rgmii_agent.sv``,          host agent. Sends requests in the format of the
+``tb_host.cpp``              specification's Host port section with preamble and
+                             FCS, centred 2 ns inside the data, samples the
+                             FPGA's frames 2 ns after each edge of
+                             ``rgmii_txc``, checks the FCS and checks each
+                             response against its request. Runs its work as a
+                             queue of steps, one request at a time: register
+                             operations, session commands polled through
+                             SESS_CMD, counter reads, overload bursts and
+                             malformed frames.
 ``commit_monitor.sv``        reads by hierarchical reference the S6 response bus
                              of the session cache, the receive FIFO handshake
                              of each window unit and the engine's counter
@@ -156,8 +161,34 @@ aborted exchanges           no BA for an exchange whose closing record was
 retry list                  entries, in commit order per radio, equal the model.
                             An entry may be missing only where the case allows
                             retry drops.
-host port                   each good request gets exactly one response, in
-                            order, repeating the operations
+host port                   each well-formed request gets exactly one response,
+                            in order, sent to the host's address from the
+                            address in MAC_LOW and MAC_HIGH, with the sequence
+                            number, the count, the flags with bit 7 set, the
+                            length padded to 64 bytes with zeros, and every
+                            operation's address. Each status is the one
+                            expected (0x81 or 0x82 unless the case names
+                            another), a write returns its data, an unmapped
+                            read 0, and a read with a value compares it. No
+                            response may come for a dropped frame. A request
+                            with no response after 200 us fails.
+session commands            SESS_CMD reads busy and then done, never both, with
+                            the command's code and the rejected bit as
+                            expected. Its status field equals the cache's
+                            response to the command, which the commit monitor
+                            sees on the response bus. The model opens or
+                            closes the window at that response, in pipeline
+                            order with the records, and keeps the row a read
+                            row command returns, which SESS_DATA0-7 must then
+                            hold.
+counters over the host      every counter read over the host port lies between
+                            the event pulses counted when its request was
+                            queued and when its response arrived (after an
+                            engine reset, from the release on). In the read at
+                            the end, CR_RECORDS, CR_KEY_MISMATCH, CR_STALE
+                            and CR_CLOSED also equal the model's counts, and
+                            RX_DROPS equals the requests of bursts that got
+                            no response.
 table at the end            every window that was ever opened equals the model
                             word for word in SDRAM, check bytes included, after
                             a flush of every radio. A flush that does not
@@ -172,14 +203,33 @@ counter events              the one-cycle event pulses of every CR_* and CG_*
                             and every BA late at the pins must be in
                             CR_LATE_BA. A radio whose link dropped or was reset
                             keeps only the record counts and the zero counts.
+                            CG_HOST_FRAMES equals the responses,
+                            CG_HOST_FCS_ERR the frames sent with a bad FCS,
+                            CG_HOST_BAD the malformed frames, the responses
+                            with an unknown op code and the requests dropped,
+                            and CG_SESSION_CMDS the session commands finished,
+                            unless the engine or host_clk domain was reset.
 ==========================  =====================================================
 
-The flush at the end is requested by forcing ``flush_req_host`` of
-``lipper_top`` one radio at a time, because the register map that gives the
-host's flush radio command is not written yet. For the same reason the
-counters are compared as event pulses and not read over the host port, and
-``checkpoint`` events fail in a design case. A check that cannot run is a
-failure, never a pass.
+At the end of a design case the host agent flushes each radio in turn with
+the flush radio command (SESS_CMD code 4, up to 400 us each), the run waits
+until the SDRAM has had no access for 5 us (up to 200 us), and the agent
+reads every counter, RX_DROPS and the high-water marks HWM0-7 in one request.
+The marks are printed and not checked. A flush that does not finish, or a
+final counter read that does not come back, fails the run, and the table is
+then not compared. ``checkpoint`` events fail in a design case, because the
+table equals the model only once traffic has stopped. A check that cannot run
+is a failure, never a pass.
+
+The host checks were seen to fail once on a copy of the host port with four
+faults planted by hand and ``host_registers`` run on it: a write to a
+read-only register answered 0xE1 (``host_request``), a row read that leaves
+SESS_DATA at zero (``host_regs``), counter pending counts that lose events
+(``host_counters``), and an FCS check that passes every frame
+(``host_rx_mac``). The run failed 30 checks: the four 0xE2 statuses, the row
+words, counters 0, 65, 75 and 79 outside their pulse bounds and CR_RECORDS
+one short of the model, and a response to the frame with a bad FCS with
+CG_HOST_FCS_ERR at 0. This run is not part of a make target.
 
 Each check that fails prints a line with ``ERROR`` or ``FAIL`` and the time.
 A run ends with the line ``N passed, N failed``, where every error counts as a
@@ -199,8 +249,8 @@ Path                                        Use
                                             package
 ``gen_radio[r].rec_valid``, ``rec_ready``,  handshake of radio r's receive FIFO with its
 ``rec_type``, ``rec_body``                  window unit, the frames the engine takes
-``engine_clk``, ``events``                  counter event pulses, indexed by CR_* and CG_*
-``flush_req_host``, ``flush_done``          flush of each radio at the end of a run
+``engine_clk``, ``u_host.all_events``       counter event pulses, indexed by CR_* and CG_*,
+                                            as the host port's counters take them
 ``u_clocks.u_tx_left_reset``,               reset synchronizers of tx_clk_left,
 ``u_tx_right_reset``, ``u_engine_reset``,   tx_clk_right, engine_clk, sdram_clk and
 ``u_sd_reset``, ``u_host_reset``            host_clk, stages ``meta`` and ``rst_n``
@@ -257,7 +307,9 @@ Directive                                        Meaning
 ``osc ppm P``, ``rgmii ppm P``                   offsets of the oscillator and of ``rgmii_rxc``
 ``window H recipient|originator [size W]``       windows written into the table before reset
 ``[ws SN|random] [limit N] [links M] [aid A]``   (size 1,024 or 256 by default, retry limit 3,
-``[tid T]``                                      link mask 1, AID from the handle)
+``[tid T] [host]``                               link mask 1, AID from the handle); with
+                                                 ``host`` they are not written, and ``host
+                                                 open H`` opens them
 ``stream R recipient|originator H rate M``       background records of radio R at M million per
 ``[start_us T] [stop_us T] [loss F]``            second over handles H, a fraction F of SNs
 ``[jumps J1,J2,...] [jump_every N] [stale F]``   lost, a window jump every N records taken in
@@ -282,9 +334,22 @@ Directive                                        Meaning
 ``at T reset board D``, ``at T reset DOMAIN D``  reset through ``rst_n``, or one domain alone:
                                                  ``tx_clk_left``, ``tx_clk_right``,
                                                  ``engine_clk``, ``sdram_clk``, ``host_clk``
-``at T host read A [V]``, ``host write A V``,    host requests; ``bad_fcs`` sends a read with a
-``host bad_fcs A``, ``host bad_type``            bad FCS, ``bad_type`` a frame of another
-                                                 EtherType
+``at T host OP [, OP ...]``                      one request of register operations, separated
+                                                 by a ``,`` word: ``read A [V] [mask M]``,
+                                                 ``write A V``, ``op CODE A V``, each with an
+                                                 optional ``status S``
+``at T host none``                               a request with a count of 0
+``at T host open|close|fetch H``,                a session command on window H, then SESS_CMD
+``host read_row H R``, ``host flush R``          polled until done; ``busy_check`` adds a read
+``[busy_check]``                                 of busy and a refused second command to the
+                                                 request
+``at T host counters``                           every counter, RX_DROPS and HWM0-7 in one request
+``at T host burst N K``                          N requests of K reads back to back, then
+                                                 RX_DROPS once the port is quiet for 30 us
+``at T host bad_fcs A``, ``host bad_type``,      malformed frames: a read with a bad FCS, another
+``bad_count``, ``short``, ``short_word``,        EtherType, a count of 129, 8 operations
+``runt``, ``long``                               announced and one sent, the last data word
+                                                 missing, 30 bytes, 1,520 bytes
 ``at T host_raw N [bad_fcs]``, ``checkpoint``    raw frames; table comparison at time T
 ``expect WHAT [R] OP V``                         a measured value (see below) compared with V
                                                  by ``==``, ``>=``, ``<=``, ``>`` or ``<``
@@ -451,8 +516,20 @@ Case                            Traffic and extra checks
                                 tx_clk_left, tx_clk_right, sdram_clk, host_clk
                                 and engine_clk alone, records throughout and a
                                 host access after the host_clk reset
-``host_registers``              reads, writes, a request with a bad FCS and one
-                                of another EtherType
+``host_registers``              ID, VERSION, SCRATCH and MAC reads and writes,
+                                writes to four read-only registers (0xE2), five
+                                unmapped or unaligned addresses (0xE1), an
+                                unknown op code (0xE0), a request with no
+                                operation, opens of two windows that radios 0
+                                and 1 then send records to, row reads before
+                                and after the records, a close (later records
+                                in CR_CLOSED), a flush of radio 3 with busy and
+                                a refused second command (0xE3), counter reads,
+                                the seven malformed frames, and a burst of six
+                                128-read requests of which the port drops and
+                                counts some
+``host_short_frame``            two requests four bytes short of their count,
+                                which must be dropped and counted
 ``full_recipient``              four links near 4 M frames/s for 2 ms, 448 hot
                                 windows and 2.5 % of records to 4,096 cold ones,
                                 16-station 1,024-bit exchanges every 50 us; at
@@ -508,7 +585,8 @@ model_cex_6   Not buildable as such. The design's command FIFO has one place per
 
 The full-length runs print the offered and committed record rate, the input
 and output link occupancy, the SDRAM line rates and data bus use, and the
-worst BA start latency, and the counter events, CG_PIPE_SLOTS and
-CR_RETRY_DROP among them. Receive FIFO and miss queue high-water marks need
-the register map or probes into the units, and are not reported yet.
+worst BA start latency, the counter events, CG_PIPE_SLOTS and CR_RETRY_DROP
+among them, and the receive FIFO and BA queue high-water marks read over the
+host port at the end. Miss queue marks are not wired to the register map and
+are not reported.
 
