@@ -1051,11 +1051,12 @@ response, so responses are never dropped.
 
 The receive buffer holds 2,048 bytes of requests, counted from the sequence
 number to the last operation (4 + 8N bytes each), and up to six requests,
-the one being executed included. Requests of more than five operations sent
-back to back arrive faster than they are executed, so they fill the buffer,
-and those that find no room are dropped and counted as above. You never lose
-a request if you wait for each response before you send the next request,
-or keep the requests you have outstanding within the buffer.
+the one being executed included. Requests of more than about five
+operations sent back to back arrive faster than they are executed, so they
+fill the buffer, and those that find no room are dropped and counted as
+above. You never lose a request if you wait for each response before you send
+the next request, or keep the requests you have outstanding within the
+buffer.
 
 Session commands
 ~~~~~~~~~~~~~~~~
