@@ -505,19 +505,22 @@ module session_cache
     end
   end
 
-  // Overflow headers are read in S1c from the matched line
+  // Overflow headers are read in S1b from the matched line and registered,
+  // so that the plan cycle starts at flip-flops
   logic       ovf_hdr_we;
   logic [3:0] ovf_hdr_waddr;
+  header_t    s1b_ovf_hdr;
   header_t    s2_ovf_hdr;
 
   cache_lut_ram #(.WIDTH($bits(header_t)), .DEPTH(OVF_LINES)) u_ovf_hdr (
     .clk,
     .wr_en(ovf_hdr_we), .wr_addr(ovf_hdr_waddr), .wr_data(hdr_wdata),
-    .rd_addr(s1c_ovf_index), .rd_data(s1c_ovf_hdr)
+    .rd_addr(s1_ovf_index), .rd_data(s1b_ovf_hdr)
   );
 
   always_ff @(posedge clk) begin
-    if (s2_free) s2_ovf_hdr <= s1c_ovf_hdr;
+    if (s1c_free) s1c_ovf_hdr <= s1b_ovf_hdr;
+    if (s2_free)  s2_ovf_hdr  <= s1c_ovf_hdr;
   end
 
   // ---------------------------------------------------------------------------
