@@ -426,18 +426,24 @@ module trigger_ba
           x_state[s] <= X_FREE;
       end
 
+      // Load the schedule fields into a free slot every cycle, so that only
+      // the state and the station bits wait for the slot choice
+      for (int s = 0; s < 2; s++)
+        if (x_state[s] == X_FREE) begin
+          x_exch[s]  <= trig_exch;
+          x_count[s] <= trig_count;
+          x_len[s]   <= trig_len;
+          for (int k = 0; k < 16; k++)
+            x_handle[s][k] <= trig_body[F_TRIG_HANDLES + HANDLE_W*k +: HANDLE_W];
+        end
+
       // Open the new exchange
       if (schedule_take) begin
         x_state[new_slot]          <= X_OPEN;
-        x_exch[new_slot]           <= trig_exch;
-        x_count[new_slot]          <= trig_count;
-        x_len[new_slot]            <= trig_len;
         x_ended[new_slot]          <= 1'b0;
         x_protect_wait[new_slot]   <= '0;
         x_protected[new_slot]      <= '0;
         for (int k = 0; k < 16; k++) x_protect_todo[new_slot][k] <= 5'(k) < trig_count;
-        for (int k = 0; k < 16; k++)
-          x_handle[new_slot][k] <= trig_body[F_TRIG_HANDLES + HANDLE_W*k +: HANDLE_W];
         older <= !new_slot;
       end
     end
