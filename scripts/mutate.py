@@ -146,11 +146,15 @@ def run(args):
                 return f"mutate: {error}", False
             log = os.path.join(os.path.abspath(args.logs), f"{row['id']}.log")
             print(f"mutate: {row['id']} {row['file']} {row['operator']}, running '{row['check']}'", flush=True)
+            # Drop the calling make's variables, whose BUILD would override
+            # the copy's own build folder
+            env = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+            env["BUILD"] = os.path.join(root, "build")
             with open(log, "w") as out:
                 try:
                     result = subprocess.run(row["check"], shell=True, cwd=root, stdout=out,
-                                            stderr=subprocess.STDOUT, timeout=args.timeout,
-                                            env=dict(os.environ, BUILD=os.path.join(root, "build")))
+                                            stderr=subprocess.STDOUT, timeout=args.timeout, env=env)
                 except subprocess.TimeoutExpired:
                     return f"mutate: {row['id']} timed out, see {log}", False
             text = open(log, encoding="utf-8", errors="replace").read()

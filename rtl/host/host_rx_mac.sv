@@ -132,6 +132,7 @@ module host_rx_mac
           words    <= '0;
           need     <= buf_ptr_t'(1);
           op_count <= '0;
+          need_bytes <= 11'(HEADER_BYTES + 8);
           if (rxd == 8'h55) state <= RX_PREAMBLE;
           else if (rxd == 8'hD5) state <= RX_BODY;
           else begin
@@ -159,6 +160,8 @@ module host_rx_mac
             if (in_payload && payload == 11'd2) begin
               op_count <= rxd;
               need     <= buf_ptr_t'(1) + buf_ptr_t'({rxd, 1'b0});
+              // Sequence, count, flags, the operations and the FCS
+              need_bytes <= 11'(HEADER_BYTES + 8) + {rxd, 3'b000};
             end
 
             // Write each payload word the frame claims, while there is room
