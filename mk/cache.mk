@@ -65,12 +65,16 @@ cache-test-fault: $(foreach f,$(CACHE_FAULTS),$(CACHE_FAULT)/$(f)/obj/tb)
 	  else echo "cache-test-fault: $$f not caught"; fail=$$((fail+1)); fi; \
 	done; echo "cache-test-fault: $$pass passed, $$fail failed"; test $$fail -eq 0
 
+CACHE_LINT_SRC := rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) $(CACHE_WINDOW)/record_plan.sv \
+                  $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv
+
 cache-lint:
 	@mkdir -p $(CACHE_BUILD)
 	@echo "cache-lint: verilator -Wall session_cache"
-	verilator --lint-only -Wall --top-module session_cache rtl/cache/cache_lint.vlt \
-	  rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) $(CACHE_WINDOW)/record_plan.sv \
-	  $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv
+	verilator --lint-only -Wall --top-module session_cache rtl/cache/cache_lint.vlt $(CACHE_LINT_SRC)
+	@echo "cache-lint: yosys read_slang session_cache"
+	yosys -q -l $(CACHE_BUILD)/lint-slang.log -p "read_slang --top session_cache $(CACHE_LINT_SRC); \
+	  hierarchy -check -top session_cache"
 	@echo "cache-lint: clean"
 
 # Out-of-context timing of the cache with the window datapath it instantiates.

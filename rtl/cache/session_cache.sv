@@ -416,15 +416,13 @@ module session_cache
   // Select the header the handle's record is planned on: its way, its
   // overflow line, or its write-back entry
   header_t s1c_ovf_hdr;
+  header_t s1b_wb_hdr, s1c_wb_hdr;
   header_t s1c_sel_hdr;
   logic    s1c_plan_on_wb;
-  logic [1:0] s1c_wb_index;
   always_comb begin
-    s1c_wb_index = '0;
-    for (int e = WB_ENTRIES - 1; e >= 0; e--) if (s1c_wb_match[e]) s1c_wb_index = 2'(e);
     // AND-OR on the one-hot selects registered in S1b
     s1c_plan_on_wb = s1c_sel_wb;
-    s1c_sel_hdr    = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? wb_view[s1c_wb_index].header : '0);
+    s1c_sel_hdr    = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? s1c_wb_hdr : '0);
     for (int w = 0; w < CACHE_WAYS; w++)
       if (s1c_sel_way[w]) s1c_sel_hdr = s1c_sel_hdr | s1c_hdr[w];
   end
@@ -518,9 +516,20 @@ module session_cache
     .rd_addr(s1_ovf_index), .rd_data(s1b_ovf_hdr)
   );
 
+  // The write-back entry header is taken in S1b as well; only the handle's
+  // own merges and evictions change it
+  always_comb begin
+    s1b_wb_hdr = '0;
+    for (int e = 0; e < WB_ENTRIES; e++)
+      if (s1_wb_match[e]) s1b_wb_hdr = s1b_wb_hdr | wb_view[e].header;
+  end
+
   always_ff @(posedge clk) begin
-    if (s1c_free) s1c_ovf_hdr <= s1b_ovf_hdr;
-    if (s2_free)  s2_ovf_hdr  <= s1c_ovf_hdr;
+    if (s1c_free) begin
+      s1c_ovf_hdr <= s1b_ovf_hdr;
+      s1c_wb_hdr  <= s1b_wb_hdr;
+    end
+    if (s2_free) s2_ovf_hdr <= s1c_ovf_hdr;
   end
 
   // ---------------------------------------------------------------------------
