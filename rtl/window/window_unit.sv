@@ -114,6 +114,7 @@ module window_unit
   // records and the record to issue
   logic               free_any, issue_any, tail_any;
   logic [INDEX_W-1:0] free_index, issue_index, tail_index;
+  logic [ENTRIES-1:0] tail_match;
 
   always_comb begin
     free_any    = 1'b0;
@@ -131,7 +132,8 @@ module window_unit
         issue_any   = 1'b1;
         issue_index = INDEX_W'(e);
       end
-      if (state[e] != E_FREE && !has_succ[e] && entry_handle[e] == incoming.handle) begin
+      tail_match[e] = state[e] != E_FREE && !has_succ[e] && entry_handle[e] == incoming.handle;
+      if (tail_match[e]) begin
         tail_any   = 1'b1;
         tail_index = INDEX_W'(e);
       end
@@ -243,7 +245,9 @@ module window_unit
   // freed entry releases at most one successor.
   logic link_new, park_new, wake_hit;
 
-  assign link_new = tail_any && !(resp_final && tail_index == resp_index);
+  // A handle's chain has one tail, so the tail being freed in this cycle is
+  // found from the match vector without its index
+  assign link_new = tail_any && !(resp_final && tail_match[resp_index]);
   assign park_new = resp_miss && !(wake_valid && wake_handle == resp_handle);
 
   always_comb begin
