@@ -117,8 +117,10 @@ Plan review
      - Demand fills first, at most four prefetch fills in flight, hit under
        miss. The specification derives the worst waits of a parked record
        and the FIFO use from them (Load and budgets).
-     - ``full_recipient`` and ``full_originator`` with FIFO high-water
-       marks, not yet built (no case file, no run record)
+     - ``tests/cases/full_recipient.case`` and
+       ``tests/cases/full_originator.case``, run record
+       ``runs/2026-12-21-full-length.md``: both fail, the receive FIFOs
+       overflow during the cold start, so the budget is not yet shown
    * - DR-08
      - Two open schedules per radio name 128 handles, so some set usually
        holds four of them. Only three ways can be protected, the fourth
@@ -135,8 +137,9 @@ Plan review
      - Separate BA and retry queues with BA first at the framer, two entries
        per retry frame, exchanges at least 50 us apart. The output link is at
        90 % in the specification's recount.
-     - ``full_originator`` with output link use and retry drops, not yet
-       built (no case file, no run record)
+     - ``tests/cases/full_originator.case``, run record
+       ``runs/2026-12-21-full-length.md``: output link below 40 %, no retry
+       drop, the case fails on other checks
    * - DR-10
      - The pipeline issues one operation per cycle, but the budget counted
        its read and write ports apart. With jump clears and five-row BA reads
@@ -144,8 +147,9 @@ Plan review
      - medium
      - The budget counts issue slots. The specification's recount, with
        four-slot originator records, is 80.8 M slots/s (90 %).
-     - ``full_originator`` with CG_PIPE_SLOTS, not yet built (no case
-       file, no run record)
+     - ``tests/cases/full_recipient.case`` with CG_PIPE_SLOTS, run record
+       ``runs/2026-12-21-full-length.md``: 40 M slots/s at 14.3 M records/s,
+       the case fails on other checks
    * - DR-11
      - A fill served from write-back entry e leaves the window both in e and
        in the cache. A record merged into e is lost when e is freed and the
@@ -267,7 +271,8 @@ Architecture change
        (``runs/2026-12-21-protocol-models.md``).
        ``tests/cases/record_lock_ba_race.case``, 9 passed, 0 failed.
        ``tests/cases/multilink_window.case``, 9 passed, 0 failed. The slot
-       count of ``full_originator``, not yet built.
+       count of the full-length cases is in ``runs/2026-12-21-full-length.md``
+       (40 M slots/s at 14.3 M records/s).
 
 Found while writing the specification
 -------------------------------------

@@ -75,7 +75,7 @@ Figures below come from commit 58f097c unless a line names another run.
 | Receive clocks 150 MHz | 103.4 to 171.3 MHz routed | receive logic placed far from its bank; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-reduced.md |
 | Four seeds meeting timing | none; two seeds routed | as above | runs/2026-12-21-pnr-reduced.md |
 | Crossing check | fails | it does not recognise the 36-bit block RAM ports, the link status snapshot handshake and the receive FIFO memory | runs/2026-12-21-pnr-reduced.md |
-| Full-length cases at 4 M records/s per link | both fail (late BAs, 38 and 49 failed checks) | see the run record | runs/2026-12-21-full-length.md |
+| Full-length cases at 4 M records/s per link | both fail: 14.3 M records/s offered, receive FIFOs overflow during the cold start, BAs up to 191 us late | the miss queues fill while every window is cold; the cases do not yet separate the warm-up | runs/2026-12-21-full-length.md |
 | Coverage 90 % | 86.9 % of RTL lines | host port registers and request parser barely exercised | `make coverage` at f2ab78d |
 | Netlist smoke test | traffic checks pass, the end-of-run table and counter checks fail | the case then read the table through the design hierarchy, which a flat netlist lacks | `make netlist-smoke` at f2ab78d |
 | Logic size | 68 % of the LUTs against the 62 % estimate | see the design review record, TL-5 | runs/2026-12-21-pnr-reduced.md |
