@@ -25,8 +25,9 @@ Pipeline
        units round robin) into a register, then the grant of that pick
    * - S1
      - three cycles: S1a addresses the hot header memories of all four ways;
-       S1b registers their output, reads the directory of the set and finds
-       the handle's way, overflow line, write-back entry and fill entry;
+       S1b registers their output, reads the directory of the set, finds
+       the handle's way, overflow line, write-back entry and fill entry, and
+       registers the headers of that overflow line and entry;
        S1c selects the header, runs ``record_plan`` into registers and checks
        the set's four handles against the lock
    * - S2
