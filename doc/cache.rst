@@ -241,8 +241,9 @@ frees the entry, and after that stops its merges.
 Flush walk
 ~~~~~~~~~~
 
-A pulse on ``flush_req[r]`` starts a walk over the 512 ways and 16 overflow
-lines. A visit holds no lock. It skips lines not used by radio r, waits at a
+A rising edge of ``flush_req[r]`` starts a walk over the 512 ways and 16
+overflow lines, so a request held until ``flush_done[r]`` and a one-cycle
+request both start one walk. A visit holds no lock. It skips lines not used by radio r, waits at a
 filling line, at a line held by an operation in flight and at a line used by
 r alone whose count is not 0, invalidates a clean line used by r alone, and
 asks for a locked eviction of a dirty line: the line leaves if r used it
@@ -276,7 +277,8 @@ Ports
      - the handle's line became valid or its write-back entry was freed
    * - ``flush_req[4]``, ``flush_done[4]``
      - in, out
-     - one-cycle pulses per radio
+     - a walk per rising edge of a request; ``flush_done`` pulses for one
+       cycle at the end of the walk
    * - ``cmd_valid``, ``cmd_ready``, ``cmd``
      - out, in, out
      - ``sdram_cmd_t``, at most one command outstanding per entry

@@ -304,6 +304,7 @@ module line_engine
   logic [9:0]              fw_pos;
   logic [NUM_RADIOS-1:0]   fw_pending;
   logic [NUM_RADIOS-1:0]   fw_again;
+  logic [NUM_RADIOS-1:0]   flush_req_q;
   handle_t                 fw_handle;
   logic                    fw_keep;
   logic [3:0]              fw_delay;
@@ -523,6 +524,7 @@ module line_engine
       fw_pos         <= '0;
       fw_pending     <= '0;
       fw_again       <= '0;
+      flush_req_q    <= '0;
       fw_handle      <= '0;
       fw_keep        <= 1'b0;
       fw_delay       <= '0;
@@ -657,10 +659,13 @@ module line_engine
       end
 
       // Flush walk
+      // A walk starts on the rising edge of a request, so that a request
+      // held until flush_done and a one-cycle request both start one walk.
       // A request for the radio being walked runs one more walk after it,
-      // because the walk may have passed lines that changed since
+      // because the walk may have passed lines that changed since.
+      flush_req_q <= flush_req;
       for (int r = 0; r < NUM_RADIOS; r++)
-        if (flush_req[r]) begin
+        if (flush_req[r] && !flush_req_q[r]) begin
           if (fw_state != FW_IDLE && fw_radio == 2'(r)) fw_again[r] <= 1'b1;
           else fw_pending[r] <= 1'b1;
         end

@@ -438,10 +438,12 @@ module tb_session_cache;
   // ---------------------------------------------------------------------------
   int ev_count [NUM_COUNTERS];
   int flush_done_count [NUM_RADIOS];
+  logic [NUM_RADIOS-1:0] flush_done_seen = '0;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int i = CG_BASE; i < NUM_COUNTERS; i++) if (events[i]) ev_count[i]++;
       for (int r = 0; r < NUM_RADIOS; r++) if (flush_done[r]) flush_done_count[r]++;
+      flush_done_seen <= flush_done_seen | flush_done;
     end
   end
 
@@ -709,16 +711,20 @@ module tb_session_cache;
       int flushes_before [NUM_RADIOS];
       int waited;
       for (int r = 0; r < NUM_RADIOS; r++) flushes_before[r] = flush_done_count[r];
+      flush_done_seen = '0;
+      // Hold each request until its done, as the link supervisor does
       $display("  final check: flushing every radio");
       @(posedge clk); #1;
       flush_req = '1;
-      @(posedge clk); #1;
-      flush_req = '0;
       waited = 0;
       while (waited < 200000) begin
         logic all_done;
         @(negedge clk);
         sample_outputs();
+        if (flush_done != '0) begin
+          @(posedge clk); #1;
+          flush_req = flush_req & ~flush_done_seen;
+        end
         all_done = 1'b1;
         for (int r = 0; r < NUM_RADIOS; r++) if (flush_done_count[r] == flushes_before[r]) all_done = 1'b0;
         if (dut.u_line_engine.fw_pending != '0 || dut.u_line_engine.fw_again != '0) all_done = 1'b0;
