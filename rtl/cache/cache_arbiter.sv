@@ -47,7 +47,7 @@ module cache_arbiter
       for (int l = 0; l < LOCKS; l++)
         if (lock_valid[l] && lock_handle[l] == handle[r]) locked[r] = 1'b1;
       for (int q = 0; q < NUM_REQ; q++)
-        if (q != r && pick_q[q] && uses_lock[q] && same_q[r][q]) locked[r] = 1'b1;
+        if (q != r && pick_q[q] && uses_lock[q] && same_q[(r < q) ? r : q][(r < q) ? q : r]) locked[r] = 1'b1;
     end
   end
 
@@ -125,8 +125,9 @@ module cache_arbiter
     end else begin
       if (pick_q == '0 || enable) pick_q <= pick;
       waited_q <= valid & ~grant;
+      // Each pair once, at [lower][higher]
       for (int r = 0; r < NUM_REQ; r++)
-        for (int q = 0; q < NUM_REQ; q++)
+        for (int q = r + 1; q < NUM_REQ; q++)
           same_q[r][q] <= handle[r] == handle[q];
       if (grant[WIN_LAST:REQ_WIN0] != '0)
         for (int k = 0; k < NUM_RADIOS; k++) if (grant[REQ_WIN0 + k]) win_last <= 2'(k);
