@@ -2,14 +2,14 @@ Session cache
 =============
 
 The session cache holds 512 windows in 128 sets of four ways, plus 16 lines
-of the protected overflow store. One pipeline of seven stages serves every
-requester, one operation per engine clock. ``session_cache`` contains the
-pipeline, the memories and the directory, and it instantiates
-``record_plan`` (S2), ``row_prepare`` (S4) and ``row_modify`` (S5) of the
-window datapath. ``line_engine``, instantiated
-inside it, owns the fill and write-back entries, the requests that wait for
-a location, the evictions that a request asks for and the flush walk, and it
-drives the SDRAM subsystem ports. The top level instantiates only
+of the protected overflow store. One pipeline of seven stages (ten cycles)
+serves every requester, one operation per engine clock. ``session_cache``
+contains the pipeline, the memories and the directory, and it instantiates
+``record_plan`` (S1c), ``row_prepare`` (S4) and ``row_modify`` (S5) of the
+window datapath. ``line_engine``, instantiated inside it, owns the fill and
+write-back entries, the requests that wait for a location, the evictions
+that a request asks for and the flush walk, and it drives the SDRAM
+subsystem ports. The top level instantiates only
 ``session_cache``.
 
 Pipeline
@@ -46,10 +46,14 @@ Pipeline
 
 An operation locks its handle from its grant until its last S6 write. The
 lock is the set of handles held by the operations in the three cycles of
-S1, in S2 to S6 and by the sequence being inserted, so it needs no table.
-Two operations for one handle are therefore at least nine cycles apart,
-against at least eleven cycles between records for one window under the
-specified load.
+S1, in S2 to S6 and by the sequence being inserted, so it needs no table,
+and the pick that waits for its grant holds its handle too. S0 picks no
+requester whose handle is in that set, and a requester that is held back
+blocks nobody behind it. Two grants for one handle are therefore at least
+ten cycles apart, against at least eleven cycles between records for one
+window under the specified load. A request is picked at the earliest in the
+cycle after it is first presented, so one requester issues at most every
+third cycle.
 
 S1 takes three cycles for timing. The hot header block RAM has 4.1 ns from
 clock to output, so its output is registered before use, and
@@ -58,9 +62,7 @@ Because only the handle's own operations change where its line is, the way,
 overflow line and entries found in S1b stay valid until S2, which checks
 only the line state again. The directory word itself follows every S2 write
 of its set until it reaches S2, so S2 always decides on the current
-directory. S0 grants no requester whose
-handle is in that set, and a requester that is held back blocks nobody
-behind it.
+directory.
 
 When S2 expands an operation into a sequence (a record with several rows, a
 BA read, an open, an install, an eviction or a merge), the first operation
@@ -217,21 +219,21 @@ replaced at once. A dirty victim is not: the request asks the line engine for
 an eviction and tries again. The eviction is one locked sequence under the
 victim's own handle. Its S2 checks the line again, takes a free write-back
 entry when the line buffer FIFO has room for eight rows, and its eight
-operations copy the rows (row
-0 with the hot header merged in) into the entry and, in the same S6, into the
-line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
+operations copy the rows (row 0 with the hot header merged in) into the
+entry and, in the same S6, into the line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
 retried request reserves it or another way.
 
 A way filled in the last 32 cycles is not chosen as a victim. The records
-woken by an install need about seven cycles to reach S2, and without the
+woken by an install need about ten cycles to reach S2, and without the
 grace a set whose other three ways are protected could pass its one free way
 from fill to fill before any woken record is applied. The unit testbench
 showed this starvation; the protocol models do not check fairness.
 
 The write command is sent when no row of the entry is left in the FIFO or in
 the pipeline. The choice of command uses registered state only, so a merge
-decided in S2 in the cycle of the issue counts as a merge after the issue. A merge writes its rows into the entry and the FIFO as well and
-ends with a row 0 update that carries the new header. A merge after the issue
+decided in S2 in the cycle of the issue counts as a merge after the issue.
+A merge writes its rows into the entry and the FIFO as well and ends with a
+row 0 update that carries the new header. A merge after the issue
 sets merged-after-issue. The completion is handled by a locked operation in
 S2: with the bit set and merges still allowed it starts the one rewrite (the
 line buffer already holds the merged rows), otherwise it frees the entry and
@@ -243,8 +245,8 @@ Flush walk
 
 A rising edge of ``flush_req[r]`` starts a walk over the 512 ways and 16
 overflow lines, so a request held until ``flush_done[r]`` and a one-cycle
-request both start one walk. A visit holds no lock. It skips lines not used by radio r, waits at a
-filling line, at a line held by an operation in flight and at a line used by
+request both start one walk. A visit holds no lock. It skips lines not used
+by radio r, waits at a filling line, at a line held by an operation in flight and at a line used by
 r alone whose count is not 0, invalidates a clean line used by r alone, and
 asks for a locked eviction of a dirty line: the line leaves if r used it
 alone, and otherwise it is copied into an entry that takes no merges and

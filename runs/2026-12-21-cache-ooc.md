@@ -80,8 +80,8 @@ victim choice into S1c, are the next steps; neither was done.
 
 ## Changes of behaviour made for timing
 
-- S0 takes two cycles (pick, then grant) and S1 three, so two operations for
-  one handle are at least nine cycles apart, and a requester can issue at
+- S0 takes two cycles (pick, then grant) and S1 three, so two grants for
+  one handle are at least ten cycles apart, and a requester can issue at
   most every third cycle.
 - A line installed in the last 32 cycles is not a victim. Without this the
   longer front end let a woken record lose its line to the next fill request
