@@ -57,7 +57,7 @@ window-test: window-lint
 # file::text::replacement. Every testbench must fail on its fault.
 WINDOW_FAULT_tb_window_rows := row_modify.sv::assign open_pos = ~row_in | prepared.clear;::assign open_pos = ~row_in;
 WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_valid[e]) begin::if (state[e] == E_READY) begin
-WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[5:0])::>> b_header.win_start[4:0])
+WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[4:0])::>> b_header.win_start[3:0])
 
 window-test-fault: SHELL := /bin/bash
 window-test-fault:
