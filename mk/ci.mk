@@ -9,7 +9,11 @@ test:
 
 test-build: pack
 
-test-checks: lint pins-test flow-test refmodel-test tb-short mutants
+test-checks: lint pins-test flow-test refmodel-test unit-tests tb-short mutants
+
+# Unit testbenches of every unit
+.PHONY: unit-tests
+unit-tests: link-test window-test cache-test sdram-test host-test
 
 # Check a planted fault: the testbench must build and then fail
 MUTANT_CASES ?= steady_misses training_order link_drop_midframe
