@@ -61,24 +61,26 @@ Figures below come from commit 58f097c unless a line names another run.
 | Protocol models | message model 2,355,230 states, pipeline model 8,790 states, both pass; six rule variants fail as they must | runs/2026-12-21-protocol-models.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
 | Clock plan of DR-01 | four EHXPLLL, four CLKDIVF, eight ECLKSYNCB placed by nextpnr | runs/2026-12-21-io-clock-plan.md |
-| Short testbench suite | 30 of 36 cases pass against the reference model, 6 are listed known misses | `make tb-short` |
+| Short testbench suite | 31 of 36 cases pass against the reference model, 5 are listed known misses | `make tb-short` |
+| Unit testbenches | link, window, cache, SDRAM and host pass, each seen to fail on its planted faults | `make unit-tests` |
 | Planted faults | 3 of 3 caught (two in the link receiver, one in the LPF) | `make mutants` |
 | Synthesis and packing | 49,332 LUT4, 1,842 CCU2C, 813 TRELLIS_DPR16X4, 28,587 FF, 115 DP16KD; packs | `make pack` |
-| Hold, routed | worst slack 0.017 ns on the engine clock, with the assumed clock network skew | runs/2026-12-21-pnr-reduced.md |
+| Hold, routed | worst slack 0.078 ns on the engine clock, with the assumed clock network skew | runs/2026-12-21-pnr-58f097c.md |
+| sd_clk, host_clk, both transmit clocks, rx_clk[1] to rx_clk[3] | 139.7, 162.7, 182.4, 198.4, 163.5 to 178.2 MHz routed (seed 11) | runs/2026-12-21-pnr-58f097c.md |
 | Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | `make fourstate` at f2ab78d |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 47.18 MHz routed (seed 11) | a 22-level path from the cache's S3 stage through the S0 grant into a window unit; record planning in S2 | runs/2026-12-21-pnr-reduced.md |
-| Receive clocks 150 MHz | 103.4 to 171.3 MHz routed | receive logic placed far from its bank; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-reduced.md |
-| Four seeds meeting timing | none; two seeds routed | as above | runs/2026-12-21-pnr-reduced.md |
-| Crossing check | fails | it does not recognise the 36-bit block RAM ports, the link status snapshot handshake and the receive FIFO memory | runs/2026-12-21-pnr-reduced.md |
+| Engine clock 90 MHz | 51.88 MHz routed (seed 11) | a 24-level path through the combinational record and trigger handshake between a window unit and its tracker; the cache alone reaches 55.4 MHz out of context | runs/2026-12-21-pnr-58f097c.md, runs/2026-12-21-cache-ooc.md |
+| rx_clk[0] 150 MHz | 121.88 MHz routed | receive logic spread away from bank 7; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-58f097c.md |
+| Four seeds meeting timing | none; seed 11 routed, three seeds still routing at the stop | as above | runs/2026-12-21-pnr-58f097c.md |
+| Crossing check | fails, 2,157 registers | it does not recognise the 36-bit block RAM ports, the link status snapshot handshake and the receive FIFO memory | runs/2026-12-21-pnr-58f097c.md |
 | Full-length cases at 4 M records/s per link | both fail: 14.3 M records/s offered, receive FIFOs overflow during the cold start, BAs up to 191 us late | the miss queues fill while every window is cold; the cases do not yet separate the warm-up | runs/2026-12-21-full-length.md |
 | Coverage 90 % | 86.9 % of RTL lines | host port registers and request parser barely exercised | `make coverage` at f2ab78d |
 | Netlist smoke test | traffic checks pass, the end-of-run table and counter checks fail | the case then read the table through the design hierarchy, which a flat netlist lacks | `make netlist-smoke` at f2ab78d |
-| Logic size | 68 % of the LUTs against the 62 % estimate | see the design review record, TL-5 | runs/2026-12-21-pnr-reduced.md |
+| Logic size | 71 % of the LUT cells against the 62 % estimate | the cache is at 22,988 LUT4 against 9,700 estimated; see the design review record, TL-5 | runs/2026-12-21-pnr-58f097c.md |
 | Per-station retry histograms | not started | the release comes first | |
 
 ### Known issues
