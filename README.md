@@ -51,7 +51,10 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Figures below come from commit 58f097c unless a line names another run.
+Test results come from CI at commit 4fb270f (`.ci/run` on a clean clone, 5
+min 44 s). Synthesis and place-and-route figures come from commit 58f097c,
+the last one placed. A line that names another run takes its figure from
+there.
 
 ### Met
 
@@ -66,16 +69,17 @@ Figures below come from commit 58f097c unless a line names another run.
 | Planted faults | 3 of 3 caught (two in the link receiver, one in the LPF) | `make mutants` |
 | Synthesis and packing | 49,332 LUT4, 1,842 CCU2C, 813 TRELLIS_DPR16X4, 28,587 FF, 115 DP16KD; packs | `make pack` |
 | Hold, routed | worst slack 0.078 ns on the engine clock, with the assumed clock network skew | runs/2026-12-21-pnr-58f097c.md |
-| sd_clk, host_clk, both transmit clocks, rx_clk[1] to rx_clk[3] | 139.7, 162.7, 182.4, 198.4, 163.5 to 178.2 MHz routed (seed 11) | runs/2026-12-21-pnr-58f097c.md |
+| host_clk, both transmit clocks, rx_clk[1] and rx_clk[3] | met on seeds 1, 11 and 23 (lowest 162.7, 175.5, 183.6, 152.8, 173.6 MHz) | runs/2026-12-21-pnr-58f097c.md |
 | Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | `make fourstate` at f2ab78d |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 51.88 MHz routed (seed 11) | a 24-level path through the combinational record and trigger handshake between a window unit and its tracker; the cache alone reaches 55.4 MHz out of context | runs/2026-12-21-pnr-58f097c.md, runs/2026-12-21-cache-ooc.md |
-| rx_clk[0] 150 MHz | 121.88 MHz routed | receive logic spread away from bank 7; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-58f097c.md |
-| Four seeds meeting timing | none; seed 11 routed, three seeds still routing at the stop | as above | runs/2026-12-21-pnr-58f097c.md |
+| Engine clock 90 MHz | 54.93 MHz routed (seed 23; 52.69 on the committed seed) | a 24-level path through the combinational record and trigger handshake between a window unit and its tracker; the cache alone reaches 55.4 MHz out of context | runs/2026-12-21-pnr-58f097c.md, runs/2026-12-21-cache-ooc.md |
+| rx_clk[0] and rx_clk[2] 150 MHz | rx_clk[0] 127.96 MHz at best, rx_clk[2] 139.74 on seed 23 | receive logic spread away from its bank; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-58f097c.md |
+| sd_clk 133.33 MHz | 139.72 MHz on seed 11, 131.37 and 128.80 on seeds 1 and 23 | the controller's refresh issue logic | runs/2026-12-21-pnr-58f097c.md |
+| Four seeds meeting timing | none; seeds 1, 11 and 23 routed, seed 37 still routing at the stop | as above | runs/2026-12-21-pnr-58f097c.md |
 | Crossing check | fails, 2,157 registers | it does not recognise the 36-bit block RAM ports, the link status snapshot handshake and the receive FIFO memory | runs/2026-12-21-pnr-58f097c.md |
 | Full-length cases at 4 M records/s per link | both fail: 14.3 M records/s offered, receive FIFOs overflow during the cold start, BAs up to 191 us late | the miss queues fill while every window is cold; the cases do not yet separate the warm-up | runs/2026-12-21-full-length.md |
 | Coverage 90 % | 86.9 % of RTL lines | host port registers and request parser barely exercised | `make coverage` at f2ab78d |

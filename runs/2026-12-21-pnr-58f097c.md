@@ -3,10 +3,10 @@
 Netlist: `flow/synth_units.sh` on a `git archive` of commit 58f097c (1 min
 46 s), with the constrained clock nets keeping their top-level names.
 nextpnr-ecp5 0.11.1, `--85k --speed 8 --package CABGA381`, committed LPF,
-`--placer static`, router1, seeds 1, 11, 23 and 37 side by side. Seed 11
-finished; the other three were still routing when this record was written
-(seed 23 with 590 arcs left, seeds 1 and 37 with about 21,000 and 50,000), so
-only seed 11 has a result here.
+`--placer static`, router1, seeds 1, 11, 23 and 37 side by side. Seeds 1, 11
+and 23 finished (routing took 27 to 35 minutes after about 5 minutes of
+placement). Seed 37 was still routing, with about 11,000 arcs left, when this
+record was written, so it has no result here.
 
 ## Utilization
 
@@ -20,21 +20,23 @@ only seed 11 has a result here.
 | ECLKSYNCB | 8 | 10 | 80 |
 | DCCA (primary clocks) | 10 | 56 | 17.9 |
 
-## Timing, seed 11
+## Timing
 
-| Clock | Target MHz | Achieved MHz | Slack ns |
-|---|---|---|---|
-| engine_clk | 90 | 51.88 | -8.163 |
-| sd_clk | 133.33 | 139.72 | 0.343 |
-| rgmii_rxc (host_clk) | 125 | 162.71 | 1.854 |
-| tx_clk_left | 150 | 182.35 | 1.183 |
-| tx_clk_right | 150 | 198.41 | 1.627 |
-| rx_clk[0] | 150 | 121.88 | -1.538 |
-| rx_clk[1] | 150 | 163.51 | 0.551 |
-| rx_clk[2] | 150 | 178.16 | 1.054 |
-| rx_clk[3] | 150 | 174.34 | 0.931 |
-| hold (`flow/hold_check.py`) | | pass, worst 0.078 ns | |
-| crossings (`flow/cdc_check.py`) | | fail, 2,157 registers | |
+Achieved MHz per seed, from `flow/timing_summary.py`:
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 11 | Seed 23 |
+|---|---|---|---|---|
+| engine_clk | 90 | 52.69 | 51.88 | 54.93 |
+| sd_clk | 133.33 | 131.37 | 139.72 | 128.80 |
+| rgmii_rxc (host_clk) | 125 | 165.78 | 162.71 | 178.99 |
+| tx_clk_left | 150 | 175.53 | 182.35 | 176.87 |
+| tx_clk_right | 150 | 183.62 | 198.41 | 188.11 |
+| rx_clk[0] | 150 | 127.96 | 121.88 | 119.52 |
+| rx_clk[1] | 150 | 152.77 | 163.51 | 162.89 |
+| rx_clk[2] | 150 | 150.65 | 178.16 | 139.74 |
+| rx_clk[3] | 150 | 173.61 | 174.34 | 176.46 |
+| hold (`flow/hold_check.py`) | | pass, 0.086 ns | pass, 0.078 ns | pass, 0.086 ns |
+| crossings (`flow/cdc_check.py`) | | fail | fail | fail |
 
 ```
 engine_clk                    90.00        51.88    -8.163  FAIL
@@ -59,11 +61,11 @@ the trig and seen interfaces (a skid buffer on each) breaks the chain. The
 cache alone reaches 55.4 MHz out of context (runs/2026-12-21-cache-ooc.md),
 so it is the next limit after that.
 
-rx_clk[0] misses while the three other receive domains pass with the same
-logic. Its placement is spread away from bank 7, the same cause as in the
-previous run.
+rx_clk[0] misses on every seed, and rx_clk[2] on one, while the same logic
+passes in the other domains. Their placement is spread away from the bank,
+the same cause as in the previous run. sd_clk misses on two seeds by up to
+0.26 ns, in the controller's refresh issue logic.
 
-Not checked: seeds 1, 23 and 37 of this netlist, bitstream packing of a
-routed result.
+Not checked: seed 37 of this netlist, bitstream packing of a routed result.
 
 ![placement of seed 11](2026-12-21-pnr-58f097c-seed11.png)
