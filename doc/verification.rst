@@ -1,7 +1,7 @@
 Verification
 ============
 
-The design is verified at the pins of ``lipper_top``. A Verilator testbench
+The design is tested at the pins of ``lipper_top``. A Verilator testbench
 drives the four radio links, the SDRAM, the host port and the oscillator, and
 compares everything the FPGA sends, and everything it leaves in the table,
 with a bit-exact C++ reference model of the windows. The model is written from
