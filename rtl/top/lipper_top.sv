@@ -145,8 +145,7 @@ module lipper_top
     logic         stat_valid;
     logic [255:0] stat_body;
     logic [CNT_PER_RADIO-1:0] window_events, trigger_events;
-    logic         framing_pending;
-    logic [7:0]   retry_drop_extra;
+    logic         framing_err, retry_drop;
 
     assign tx_clk   = (r < 2) ? tx_clk_left : tx_clk_right;
     assign tx_rst_n = (r < 2) ? tx_rst_n_left : tx_rst_n_right;
@@ -201,27 +200,23 @@ module lipper_top
     );
 
     // Merge the radio's events. Framing errors and retry drops each have two
-    // sources, so a coincident pulse is counted in a later idle cycle. Retry
-    // drops come in bursts at a link drop and keep a count of their own.
-    always_ff @(posedge engine_clk or negedge engine_rst_n) begin
-      if (!engine_rst_n) begin
-        framing_pending  <= 1'b0;
-        retry_drop_extra <= '0;
-      end else begin
-        framing_pending  <= ev_framing_err && window_events[CR_FRAMING_ERR] ||
-                            framing_pending && (ev_framing_err || window_events[CR_FRAMING_ERR]);
-        retry_drop_extra <= retry_drop_extra + 8'(ev_retry_drop && window_events[CR_RETRY_DROP])
-                            - 8'(retry_drop_extra != '0 && !ev_retry_drop && !window_events[CR_RETRY_DROP]);
-      end
-    end
+    // sources, and retry drops come in bursts at a link drop.
+    event_merge u_framing_merge (
+      .clk(engine_clk), .rst_n(engine_rst_n),
+      .a(ev_framing_err), .b(window_events[CR_FRAMING_ERR]), .out(framing_err)
+    );
+    event_merge u_retry_drop_merge (
+      .clk(engine_clk), .rst_n(engine_rst_n),
+      .a(ev_retry_drop), .b(window_events[CR_RETRY_DROP]), .out(retry_drop)
+    );
 
     always_comb begin
       radio_events[r] = window_events | trigger_events;
       radio_events[r][CR_CRC_ERR]      = ev_crc_err;
       radio_events[r][CR_FIFO_OVF]     = ev_fifo_ovf;
       radio_events[r][CR_PARTIAL_DROP] = ev_partial_drop;
-      radio_events[r][CR_FRAMING_ERR]  = ev_framing_err || window_events[CR_FRAMING_ERR] || framing_pending;
-      radio_events[r][CR_RETRY_DROP]   = ev_retry_drop || window_events[CR_RETRY_DROP] || retry_drop_extra != '0;
+      radio_events[r][CR_FRAMING_ERR]  = framing_err;
+      radio_events[r][CR_RETRY_DROP]   = retry_drop;
       radio_events[r][CR_LINK_DROP]    = ev_link_drop[r];
       radio_events[r][CR_BA_FRAMES]    = ev_ba_frames;
       radio_events[r][CR_RETRY_FRAMES] = ev_retry_frames;
