@@ -11,6 +11,7 @@ NEXTPNR    := nextpnr-ecp5 --85k --speed 8 --package CABGA381
 lint: lint-verilator lint-slang
 
 lint-verilator:
+	@mkdir -p $(BUILD)
 	@echo "lint: verilator $(TOP)"
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps --top-module $(TOP) flow/lint.vlt $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint-verilator.log
 	@scripts/check_lint.py $(BUILD)/lint-verilator.log
