@@ -341,10 +341,13 @@ Bits        Field         Meaning
 [59:48]     WinStart      first SN of the window
 [75:64]     high-water    high-water SN
 [80]        open          the window is open
+[88+8j+:7]  zero-from j   originator only: the counts of row 4 + j at offset
+                          zero-from j and above read as 0 (64: none), for j
+                          from 0 to 3
 ==========  ============  ===================================================
 
-All other bits of row 0 are reserved, written as zero and kept for
-per-station statistics. The other rows depend on the role:
+All other bits of row 0 are reserved and written as zero. Bits [255:128] are
+kept for per-station statistics. The other rows depend on the role:
 
 =====  =====================================  ===============================
 Row    Recipient (W up to 1,024)              Originator (W up to 256)
@@ -434,6 +437,45 @@ A and the attempted bitmap T.
    each (retry and drop), carrying the handle, B and the mask.
 
 Retry limit 0 drops every unacknowledged attempt at once.
+
+Lazy count initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Step 2 initializes up to 256 positions, which can span all four count rows,
+but a record writes only row 1 and the count row of its own block (the 64
+SNs from B). The count rows that the initialized range covers but the record
+does not write are initialized through the header instead. The count at
+offset k of row ``4 + j`` (position ``64j + k``) reads as 0 when
+``k >= zero-from j``, whatever the row holds.
+
+When a record raises the high-water SN from H to H', the positions H + 1 to
+H' form one run. For every count row ``4 + j`` other than the record's own:
+
+* if the run covers all 64 positions of the row, zero-from j becomes 0,
+* if the run covers offsets x to 63 of the row (the row of H), zero-from j
+  becomes x,
+* otherwise zero-from j is unchanged.
+
+The run never covers only the lower offsets of a row other than the
+record's own, because it ends in the record's block. When a record writes
+its count row ``4 + j``, every count of that row is written as it reads
+(with the initialization of step 2 and the increment of step 3 applied), and
+zero-from j becomes 64. Row 1 is written by every record, so its acknowledged
+bits are initialized in the row itself and have no zero-from field.
+
+A record therefore takes at most two row operations (its count row and row
+1), and one when it has no attempted SN. Every count that the window rules
+read is the same as with an explicit initialization. A count row read from
+the table, by the host or in a write-back, holds the counts as stored, and
+you must apply zero-from to obtain the counts of the window. Opening a window
+clears every row and sets every zero-from field to 64.
+
+For example, take W = 256, WinStart 300 and H = 330 (row 5, offset 10), with
+a record at B = 512 that attempts SN 520. H' is 520 (row 4, offset 8). The
+run 331 to 520 covers offsets 11 to 63 of row 5 (zero-from 1 becomes 11),
+all of rows 6 and 7 (zero-from 2 and 3 become 0) and offsets 0 to 8 of row
+4, the record's own row, which it writes. Position 300 (row 4, offset 44) is
+not in the run and keeps its count in row 4.
 
 Record outcomes
 ~~~~~~~~~~~~~~~
@@ -535,10 +577,9 @@ recipient record    the row of its bitmap, and a clear of each further
                     row that the entering positions span, at most four in
                     all
 originator record   the count row of its attempted SNs, if it has any,
-                    then row 1. When it raises
-                    the high-water SN across count rows, the other count
-                    rows of the initialized range come first, at most four
-                    count rows and row 1 in all.
+                    then row 1. The other count rows of an initialized
+                    range are initialized through zero-from (Lazy count
+                    initialization), so a record takes at most two.
 BA read             the bitmap rows that hold its length from WinStart,
                     five for 1,024 bits, returned as one consistent window
 fill install        the eight rows of the line
@@ -1234,9 +1275,8 @@ Item                         Specified load
 ===========================  ===============================================
 status records               4.0 M frames/s on each of the four links at
                              once, schedules and exchange ends included
-record mix, worst case       all originator, every record raising the
-                             high-water SN across rows, 4 slots per record
-                             on average (a single record can take 5)
+record mix, worst case       all originator, every record with attempted
+                             SNs, 2 slots per record
 record mix, recipient        1.25 slots per record on average (one record in
                              four clears a further row after a window jump)
 records for one window       at most one every 13 engine cycles (7 M/s)
@@ -1258,7 +1298,7 @@ The pipeline issues one operation per engine cycle, 90 M slots/s.
 =========================================  ==============  ==============
 Use                                        Originator      Recipient
 =========================================  ==============  ==============
-records, 16 M/s at 4 or 1.25 slots         64.0 M          20.0 M
+records, 16 M/s at 2 or 1.25 slots         32.0 M          20.0 M
 BA reads, 4 x 20 k x 16 x 5                6.4 M           6.4 M
 protects, 4 x 20 k x 16                    1.3 M           1.3 M
 unprotects                                 1.3 M           1.3 M
@@ -1266,11 +1306,17 @@ fill installs, 400 k x 8                   3.2 M           3.2 M
 eviction reads, 400 k x 8                  3.2 M           3.2 M
 reissued records after a miss              0.4 M           0.4 M
 host                                       1.0 M           1.0 M
-total                                      80.8 M (90 %)   36.8 M (41 %)
+total                                      48.8 M (54 %)   36.8 M (41 %)
 =========================================  ==============  ==============
 
+The worst case stays below 70 % of the slots, and the remainder (more than
+18 M slots/s) is kept for the per-station retry histograms of a later
+release. With the explicit initialization of every count row of a raised
+range, a record took four slots on average in the worst case and the total
+was 80.8 M (90 %).
+
 Evictions, host commands and the flush walk rank below the window units at
-S0. In the worst case 13.4 M slots/s are left over for them, against the
+S0. In the worst case 45.4 M slots/s are left over for them, against the
 4.2 M they need.
 
 Output link

@@ -90,6 +90,8 @@ package cache_pkg;
     r[R0_WINSTART +: SN_W]    = h.win_start;
     r[R0_HIGHSN +: SN_W]      = h.high_sn;
     r[R0_OPEN]                = h.open;
+    for (int j = 0; j < 4; j++)
+      r[R0_ZEROFROM + 8*j +: 7] = h.zero_from[j];
     return r;
   endfunction
 
@@ -105,6 +107,8 @@ package cache_pkg;
     h.link_mask   = r[R0_LINKMASK +: 4];
     h.win_start   = r[R0_WINSTART +: SN_W];
     h.high_sn     = r[R0_HIGHSN +: SN_W];
+    for (int j = 0; j < 4; j++)
+      h.zero_from[j] = r[R0_ZEROFROM + 8*j +: 7];
     return h;
   endfunction
 

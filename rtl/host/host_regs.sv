@@ -370,7 +370,8 @@ module host_regs
     endcase
     req.open_header = '{aid: sess_aid, tid: sess_tid, role: sess_role, size_code: sess_size,
                         retry_limit: sess_retry, bad: 1'b0, open: 1'b1, link_mask: sess_linkmask,
-                        win_start: sess_winstart, high_sn: sess_winstart - 1'b1};
+                        win_start: sess_winstart, high_sn: sess_winstart - 1'b1,
+                        zero_from: {4{ZERO_FROM_NONE}}};
   end
 
   assign req_valid = sess_state == SS_ISSUE;

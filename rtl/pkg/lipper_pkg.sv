@@ -133,6 +133,7 @@ package lipper_pkg;
   localparam int R0_WINSTART = 48;   // [59:48]
   localparam int R0_HIGHSN   = 64;   // [75:64]
   localparam int R0_OPEN     = 80;
+  localparam int R0_ZEROFROM = 88;   // originator count row 4+j: [88+8j +: 7]
   // [255:81] reserved for per-station statistics, zero
 
   localparam logic ROLE_RECIPIENT  = 1'b0;
@@ -150,16 +151,21 @@ package lipper_pkg;
     logic [3:0]       link_mask;
     sn_t              win_start;
     sn_t              high_sn;
+    logic [3:0][6:0]  zero_from;   // originator count row 4+j reads 0 from this offset, 64 none
   } header_t;
 
   // Recipient bitmap position p = SN mod 1024 is row 1 + p/256, bit p mod 256.
   // Originator acknowledged bit p = SN mod 256 is row 1, bit p. Its attempt
   // count (3 bits) is in rows 4 to 7, 64 counts per row, so count p is row
   // 4 + p/64, bits [3*(p mod 64) +: 3]. The 64 SNs of one record share a row.
+  // A count at offset zero_from[j] or above in row 4+j reads as 0, so a rise
+  // of the high-water SN initializes the count rows it does not write by
+  // lowering zero_from instead of issuing a row operation.
   localparam int RECIP_BITMAP_ROW0 = 1;
   localparam int ORIG_ACK_ROW      = 1;
   localparam int ORIG_COUNT_ROW0   = 4;
   localparam int COUNTS_PER_ROW    = 64;
+  localparam logic [6:0] ZERO_FROM_NONE = 7'd64;
 
   // ---------------------------------------------------------------------------
   // Session cache geometry
@@ -237,7 +243,8 @@ package lipper_pkg;
     RS_KEY       = 3'd2,  // AID/TID mismatch, counted, not applied
     RS_CLOSED    = 3'd3,  // window closed or marked bad, counted, not applied
     RS_STALE     = 3'd4,  // record entirely outside the window, counted
-    RS_NOROOM    = 3'd5   // protect: overflow store full, window left unprotected, counted
+    RS_NOROOM    = 3'd5,  // protect: overflow store full, window left unprotected, counted
+    RS_PARTIAL   = 3'd6   // originator record applied, but it also named SNs outside the window
   } resp_status_e;
 
   typedef struct packed {

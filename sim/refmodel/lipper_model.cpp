@@ -99,7 +99,8 @@ bool Header::operator==(const Header &o) const {
   return handle == o.handle && aid == o.aid && tid == o.tid && role == o.role &&
          size_code == o.size_code && retry_limit == o.retry_limit && bad == o.bad &&
          link_mask == o.link_mask && win_start == o.win_start && high_sn == o.high_sn &&
-         open == o.open;
+         open == o.open && zero_from[0] == o.zero_from[0] && zero_from[1] == o.zero_from[1] &&
+         zero_from[2] == o.zero_from[2] && zero_from[3] == o.zero_from[3];
 }
 
 // Row 0 fields of the package
@@ -116,6 +117,7 @@ Row Window::row0() const {
   r.set_field(48, 12, hdr.win_start);
   r.set_field(64, 12, hdr.high_sn);
   r.set_field(80, 1, hdr.open);
+  for (int j = 0; j < 4; j++) r.set_field(88 + 8 * j, 7, hdr.zero_from[j]);
   return r;
 }
 
@@ -132,6 +134,7 @@ Header header_from_row0(const Row &r) {
   h.win_start = int(r.field(48, 12));
   h.high_sn = int(r.field(64, 12));
   h.open = r.field(80, 1);
+  for (int j = 0; j < 4; j++) h.zero_from[j] = int(r.field(88 + 8 * j, 7));
   return h;
 }
 
@@ -140,6 +143,7 @@ void Window::open(const Header &h) {
   hdr.open = true;
   hdr.bad = false;
   hdr.high_sn = sn_add(h.win_start, -1);
+  for (int &z : hdr.zero_from) z = 64;
   for (auto &r : rows) r = Row{};
 }
 

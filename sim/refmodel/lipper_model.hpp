@@ -88,6 +88,7 @@ struct Header {
   int win_start = 0;
   int high_sn = 0;
   bool open = false;
+  int zero_from[4] = {64, 64, 64, 64};  // originator count row 4+j reads 0 from this offset
   int size() const { return 64 << size_code; }
   bool operator==(const Header &o) const;
   bool operator!=(const Header &o) const { return !(*this == o); }

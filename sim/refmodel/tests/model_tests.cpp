@@ -147,7 +147,7 @@ TEST(row0_layout) {
   w.open(h);
   Row r = w.row0();
   EXPECT_EQ(r.w[0], 0x07FF0A4551231ABCULL);
-  EXPECT_EQ(r.w[1], 0x00000000000107FEULL);
+  EXPECT_EQ(r.w[1], 0x00404040400107FEULL);  // zero-from 64 in all four
   EXPECT_EQ(r.w[2], 0);
   EXPECT_EQ(r.w[3], 0);
   EXPECT(header_from_row0(r) == w.hdr);
@@ -167,8 +167,8 @@ TEST(row_image_and_slot_layout) {
   // Row 0: handle 9, aid 0x123, tid 5, size code 4, mask 1, ws 0, hsn 0, open
   EXPECT_EQ(slot[0], 0x51230009u);
   EXPECT_EQ(slot[1], 0x00000108u);
-  EXPECT_EQ(slot[2], 0x00010000u);
-  EXPECT_EQ(slot[3], 0x00000000u);
+  EXPECT_EQ(slot[2], 0x40010000u);
+  EXPECT_EQ(slot[3], 0x00404040u);
   Row back;
   int ecc;
   EXPECT(row_from_image(im, back, ecc));
