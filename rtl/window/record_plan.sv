@@ -3,6 +3,9 @@
 module record_plan
   import lipper_pkg::*, window_pkg::*;
 (
+  input  logic         clk,
+  input  logic         enable,
+
   // Tag, handle, exchange and open header are the cache's own fields
   /* verilator lint_off UNUSEDSIGNAL */
   input  cache_req_t   req,
@@ -64,139 +67,169 @@ module record_plan
     endcase
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Stage 1: classify the record bits
+  // ---------------------------------------------------------------------------
+  // The base SN is a multiple of 64, so bits at and above the low six bits
+  // of WinStart (the high part) share one offset block and the bits below
+  // it (the low part) the block before. Every bit of a part is classified
+  // alike, so the plan works on a few flags per part and on the two top
+  // indices of the part bits, which need no header but the WinStart low
+  // bits. Everything that needs all 64 bits is done here.
+  typedef struct packed {
+    logic        is_recip, is_orig, is_ba;
+    logic [2:0]  row, len_code;
+    logic [5:0]  base_block;
+    logic [63:0] bitmap_a, bitmap_b;
+    header_t     header;
+    logic        closed, size_bad, key_bad;
+    logic        apply_high, apply_low, in_high, in_low;
+    logic        beyond_high, beyond_low, far_high, far_low;
+    logic        a_high, a_low, b_high, b_low;
+    logic [5:0]  top_all, top_below, next_all, next_below;
+    logic        ahead_above, ahead_at, ahead_below;
+    logic        high_above, low_above, high_below, low_below, at_bit, at_high;
+    logic        beyond_top_bit;
+  } classify_t;
+
+  classify_t c_d, c;
+
+  always_comb begin
+    logic [5:0]  ws_block, hs_block, ws_low, hs_low, upper_high, upper_low, upper_hs;
+    logic [2:0]  code;
+    logic [63:0] high_part, above_hs, below_hs, chosen, chosen_low;
+
+    ws_block = header.win_start[11:6];
+    ws_low   = header.win_start[5:0];
+    hs_block = header.high_sn[11:6];
+    hs_low   = header.high_sn[5:0];
+    code     = header.size_code;
+
+    c_d.is_recip   = req.kind == OP_RECIPIENT;
+    c_d.is_orig    = req.kind == OP_ORIGINATOR;
+    c_d.is_ba      = req.kind == OP_BA_READ;
+    c_d.row        = req.row;
+    c_d.len_code   = req.len_code;
+    c_d.base_block = req.base_sn[11:6];
+    c_d.bitmap_a   = req.bitmap_a;
+    c_d.bitmap_b   = req.bitmap_b;
+    c_d.header     = header;
+
+    // Check the window state and key
+    c_d.closed   = !header.open || header.bad;
+    c_d.size_bad = (header.role == ROLE_RECIPIENT) ? (code > 3'd4) : (code > 3'd2);
+    c_d.key_bad  = header.aid != req.aid || header.tid != req.tid ||
+                   header.role != (c_d.is_orig ? ROLE_ORIGINATOR : ROLE_RECIPIENT);
+
+    // Classify the two parts by offset block
+    upper_high      = c_d.base_block - ws_block;
+    upper_low       = c_d.base_block + ~ws_block;
+    high_part       = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
+    c_d.apply_high  = !upper_high[5];
+    c_d.apply_low   = !upper_low[5];
+    c_d.in_high     = within_size(upper_high, code);
+    c_d.in_low      = within_size(upper_low, code);
+    c_d.beyond_high = c_d.apply_high && !c_d.in_high;
+    c_d.beyond_low  = c_d.apply_low && !c_d.in_low;
+    c_d.far_high    = c_d.apply_high && twice_ahead(upper_high[5:1], code);
+    c_d.far_low     = c_d.apply_low && twice_ahead(upper_low[5:1], code);
+
+    // Top bits of the chosen bitmap (originator: attempted, recipient:
+    // received): of all bits, which is the top of the high part when it
+    // has one, and of the low part. The positions one above them, for the
+    // new WinStart, are encoded from the shifted bits so that no adder
+    // follows.
+    chosen         = c_d.is_orig ? req.bitmap_b : req.bitmap_a;
+    chosen_low     = chosen & ~high_part;
+    c_d.top_all    = top_index(chosen);
+    c_d.top_below  = top_index(chosen_low);
+    c_d.next_all   = chosen[63] ? 6'd0 : top_index(chosen << 1);
+    c_d.next_below = top_index(chosen_low << 1);
+    c_d.a_high     = |(req.bitmap_a & high_part);
+    c_d.a_low      = |(req.bitmap_a & ~high_part);
+    c_d.b_high     = |(req.bitmap_b & high_part);
+    c_d.b_low      = |(req.bitmap_b & ~high_part);
+
+    // Bits ahead of the high-water SN, split around its low bits into the
+    // bits above, at and below it
+    upper_hs        = c_d.base_block - hs_block;
+    above_hs        = 64'hFFFF_FFFF_FFFF_FFFE << hs_low;
+    below_hs        = ~(64'hFFFF_FFFF_FFFF_FFFF << hs_low);
+    c_d.ahead_above = !upper_hs[5];
+    c_d.ahead_at    = !upper_hs[5] && upper_hs != '0;
+    c_d.ahead_below = upper_hs != '0 && (!upper_hs[5] || upper_hs[4:0] == '0);
+    c_d.high_above  = |(chosen & high_part & above_hs);
+    c_d.low_above   = |(chosen & ~high_part & above_hs);
+    c_d.high_below  = |(chosen & high_part & below_hs);
+    c_d.low_below   = |(chosen & ~high_part & below_hs);
+    c_d.at_bit      = chosen[hs_low];
+    c_d.at_high     = hs_low >= ws_low;
+
+    c_d.beyond_top_bit = req.bitmap_a[63] && c_d.beyond_high;
+  end
+
+  always_ff @(posedge clk)
+    if (enable) c <= c_d;
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: plan the rows and the header
+  // ---------------------------------------------------------------------------
   sn_t         ws, hs;
-  logic [5:0]  base_block, ws_low, hs_low;
+  logic [5:0]  ws_low, hs_low;
   logic [10:0] size;
   logic [4:0]  size_blocks;
   logic [2:0]  code;
-  logic        is_recip, is_orig, is_ba;
-  logic        closed, size_bad, key_bad;
   logic [1:0]  slot;
 
-  assign ws          = header.win_start;
-  assign hs          = header.high_sn;
+  assign ws          = c.header.win_start;
+  assign hs          = c.header.high_sn;
   assign ws_low      = ws[5:0];
   assign hs_low      = hs[5:0];
-  assign base_block  = req.base_sn[11:6];
-  assign code        = header.size_code;
+  assign code        = c.header.size_code;
   assign size        = win_size(code);
   assign size_blocks = 5'(size[10:6]);
-  assign slot        = base_block[1:0];
-  assign is_recip    = req.kind == OP_RECIPIENT;
-  assign is_orig     = req.kind == OP_ORIGINATOR;
-  assign is_ba       = req.kind == OP_BA_READ;
-
-  // Check the window state and key
-  assign closed   = !header.open || header.bad;
-  assign size_bad = (header.role == ROLE_RECIPIENT) ? (code > 3'd4) : (code > 3'd2);
-  assign key_bad  = header.aid != req.aid || header.tid != req.tid ||
-                    header.role != (is_orig ? ROLE_ORIGINATOR : ROLE_RECIPIENT);
-
-  // Classify the record bits by offset from WinStart. The base SN is a
-  // multiple of 64, so bits at and above the low six bits of WinStart (the
-  // high part) share one offset block and the bits below it (the low part)
-  // the block before. Every bit of a part is classified alike, so the plan
-  // works on a few flags per part and on the two top indices of the part
-  // bits, which need no header but the WinStart low bits.
-  logic [5:0]  upper_high, upper_low;
-  logic [63:0] high_part;
-  logic        apply_high, apply_low, in_high, in_low;
-  logic        beyond_high, beyond_low, far_high, far_low;
-
-  assign upper_high  = base_block - ws[11:6];
-  assign upper_low   = base_block + ~ws[11:6];
-  assign high_part   = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
-  assign apply_high  = !upper_high[5];
-  assign apply_low   = !upper_low[5];
-  assign in_high     = within_size(upper_high, code);
-  assign in_low      = within_size(upper_low, code);
-  assign beyond_high = apply_high && !in_high;
-  assign beyond_low  = apply_low && !in_low;
-  assign far_high    = apply_high && twice_ahead(upper_high[5:1], code);
-  assign far_low     = apply_low && twice_ahead(upper_low[5:1], code);
-
-  // Top bits of the chosen bitmap (originator: attempted, recipient:
-  // received): of all bits, which is the top of the high part when it has
-  // one, and of the low part. The positions one above them, for the new
-  // WinStart, are encoded from the shifted bits so that no adder follows.
-  logic [63:0] chosen, chosen_low;
-  logic [5:0]  top_all, top_below, next_all, next_below;
-  logic        a_high, a_low, b_high, b_low;
-
-  assign chosen     = is_orig ? req.bitmap_b : req.bitmap_a;
-  assign chosen_low = chosen & ~high_part;
-  assign top_all    = top_index(chosen);
-  assign top_below  = top_index(chosen_low);
-  assign next_all   = chosen[63] ? 6'd0 : top_index(chosen << 1);
-  assign next_below = top_index(chosen_low << 1);
-  assign a_high    = |(req.bitmap_a & high_part);
-  assign a_low     = |(req.bitmap_a & ~high_part);
-  assign b_high    = |(req.bitmap_b & high_part);
-  assign b_low     = |(req.bitmap_b & ~high_part);
-
-  // Bits ahead of the high-water SN, split around its low bits into the
-  // bits above, at and below it. The chosen bits are searched per part and
-  // per side, so that the part flags come in only at the end.
-  logic [5:0]  upper_hs;
-  logic [63:0] above_hs, below_hs;
-  logic        ahead_above, ahead_at, ahead_below;
-  logic        high_above, low_above, high_below, low_below, at_bit, at_high;
-
-  assign upper_hs    = base_block - hs[11:6];
-  assign above_hs    = 64'hFFFF_FFFF_FFFF_FFFE << hs_low;
-  assign below_hs    = ~(64'hFFFF_FFFF_FFFF_FFFF << hs_low);
-  assign ahead_above = !upper_hs[5];
-  assign ahead_at    = !upper_hs[5] && upper_hs != '0;
-  assign ahead_below = upper_hs != '0 && (!upper_hs[5] || upper_hs[4:0] == '0);
-  assign high_above  = |(chosen & high_part & above_hs);
-  assign low_above   = |(chosen & ~high_part & above_hs);
-  assign high_below  = |(chosen & high_part & below_hs);
-  assign low_below   = |(chosen & ~high_part & below_hs);
-  assign at_bit      = chosen[hs_low];
-  assign at_high     = hs_low >= ws_low;
+  assign slot        = c.base_block[1:0];
 
   // Record bits in the window (originator) or not stale (recipient)
-  logic [63:0] keep_mask;
+  logic [63:0] high_part, keep_mask;
+  logic        keep_high, keep_low;
+
+  assign high_part = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
+  assign keep_high = c.is_orig ? c.in_high : c.apply_high;
+  assign keep_low  = c.is_orig ? c.in_low : c.apply_low;
 
   always_comb
     for (int i = 0; i < 64; i++)
-      keep_mask[i] = high_part[i] ? (is_orig ? in_high : apply_high)
-                                  : (is_orig ? in_low : apply_low);
-
-  assign bits.a = req.bitmap_a & keep_mask;
-  assign bits.b = req.bitmap_b & keep_mask;
+      keep_mask[i] = high_part[i] ? keep_high : keep_low;
 
   // Whether a kept chosen bit is ahead of the high-water SN
-  logic keep_high, keep_low, ahead_any;
+  logic ahead_any;
 
-  assign keep_high = is_orig ? in_high : apply_high;
-  assign keep_low  = is_orig ? in_low : apply_low;
-  assign ahead_any = (keep_high && ((high_above && ahead_above) || (high_below && ahead_below))) ||
-                     (keep_low && ((low_above && ahead_above) || (low_below && ahead_below))) ||
-                     (at_bit && ahead_at && (at_high ? keep_high : keep_low));
+  assign ahead_any = (keep_high && ((c.high_above && c.ahead_above) || (c.high_below && c.ahead_below))) ||
+                     (keep_low && ((c.low_above && c.ahead_above) || (c.low_below && c.ahead_below))) ||
+                     (c.at_bit && c.ahead_at && (c.at_high ? keep_high : keep_low));
 
   // Recipient: window move and high-water SN. The high-water SN of a window
   // lies from WinStart - 1 to the window end, so the most advanced applied
   // bit is ahead of it exactly when any is. A move is far when the window
   // end moves by twice the window size or more. A move of exactly the window
   // size clears the same positions near or far.
-  logic       recip_any, recip_move, move_high, recip_far, recip_ahead, beyond_top_bit;
+  logic       recip_any, recip_move, move_high, recip_far, recip_ahead;
   logic       apply_top_high;
   logic [5:0] top_beyond, ws_block;
 
-  assign recip_any      = (a_high && apply_high) || (a_low && apply_low);
-  assign move_high      = a_high && beyond_high;
-  assign recip_move     = move_high || (a_low && beyond_low);
-  assign recip_far      = move_high ? far_high : far_low;
-  assign top_beyond     = move_high ? top_all : top_below;
-  assign apply_top_high = a_high && apply_high;
-  assign beyond_top_bit = req.bitmap_a[63] && beyond_high;
+  assign recip_any      = (c.a_high && c.apply_high) || (c.a_low && c.apply_low);
+  assign move_high      = c.a_high && c.beyond_high;
+  assign recip_move     = move_high || (c.a_low && c.beyond_low);
+  assign recip_far      = move_high ? c.far_high : c.far_low;
+  assign top_beyond     = move_high ? c.top_all : c.top_below;
+  assign apply_top_high = c.a_high && c.apply_high;
   assign recip_ahead    = ahead_any;
 
   // The new WinStart is the window end - W + 1. Its block is the base block
   // less the size, plus one when the end is bit 63, so the top index only
   // feeds the low six bits.
-  assign ws_block = base_block - 6'(size_blocks) + 6'(beyond_top_bit);
+  assign ws_block = c.base_block - 6'(size_blocks) + 6'(c.beyond_top_bit);
 
   // Recipient clear range over positions mod 1024, from its start to the
   // window end. A near move clears from the old window end, a far one the
@@ -209,7 +242,7 @@ module record_plan
   logic       near_around;
   logic [2:0] clear_ops;
 
-  assign end_row     = base_block[3:2];
+  assign end_row     = c.base_block[3:2];
   assign near_block  = ws[9:6] + size_blocks[3:0];
   assign near_row    = near_block[3:2];
   assign near_pos    = {near_block[1:0], ws_low};
@@ -249,11 +282,11 @@ module record_plan
   logic [7:0] init_start;
   sn_t        held;
 
-  assign tried_high = b_high && in_high;
-  assign orig_tried = tried_high || (b_low && in_low);
-  assign orig_any   = orig_tried || (a_high && in_high) || (a_low && in_low);
-  assign orig_stale = ((a_high || b_high) && !in_high) || ((a_low || b_low) && !in_low);
-  assign top_tried  = tried_high ? top_all : top_below;
+  assign tried_high = c.b_high && c.in_high;
+  assign orig_tried = tried_high || (c.b_low && c.in_low);
+  assign orig_any   = orig_tried || (c.a_high && c.in_high) || (c.a_low && c.in_low);
+  assign orig_stale = ((c.a_high || c.b_high) && !c.in_high) || ((c.a_low || c.b_low) && !c.in_low);
+  assign top_tried  = tried_high ? c.top_all : c.top_below;
   assign orig_raise = ahead_any;
   assign init_start = hs[7:0] + 8'd1;
   assign held       = hs - ws;
@@ -266,7 +299,7 @@ module record_plan
   logic [2:0] span_ops;
 
   assign init_around = hs_low != 6'd63 && slot == hs[7:6] &&
-                       !((in_high && high_above) || (in_low && low_above));
+                       !((c.in_high && c.high_above) || (c.in_low && c.low_above));
   assign span_ops    = 3'(2'(slot - init_start[7:6])) + 3'd1;
 
   // Without a raise the hole candidates are the held range from WinStart to
@@ -340,33 +373,36 @@ module record_plan
   logic [2:0]  ba_rows;
   logic [2:0]  ba_code;
 
-  assign ba_code   = (req.len_code > 3'd4) ? 3'd4 : req.len_code;
+  assign ba_code   = (c.len_code > 3'd4) ? 3'd4 : c.len_code;
   assign ba_length = (win_size(ba_code) < size) ? win_size(ba_code) : size;
   assign ba_rows   = 3'(({3'b0, ws[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
 
   // Status. RS_STALE means that nothing changed. An originator record with
   // bits both inside and outside the window is applied and reported done.
-  logic recip_ok, orig_ok;
+  logic         recip_ok, orig_ok, reject;
+  resp_status_e status_d;
 
-  assign recip_ok = is_recip && !closed && !size_bad && !key_bad && recip_any;
-  assign orig_ok  = is_orig && !closed && !size_bad && !key_bad && orig_any;
+  assign reject   = c.closed || c.size_bad || c.key_bad;
+  assign recip_ok = c.is_recip && !reject && recip_any;
+  assign orig_ok  = c.is_orig && !reject && orig_any;
 
   always_comb begin
-    status = RS_DONE;
-    if (is_recip || is_orig) begin
-      if (closed || size_bad)            status = RS_CLOSED;
-      else if (key_bad)                  status = RS_KEY;
-      else if (is_recip && !recip_ok)    status = RS_STALE;
-      else if (is_orig && !orig_ok && orig_stale) status = RS_STALE;
-    end else if (is_ba) begin
-      if (closed || size_bad)            status = RS_CLOSED;
-      else if (header.role != ROLE_RECIPIENT) status = RS_KEY;
+    status_d = RS_DONE;
+    if (c.is_recip || c.is_orig) begin
+      if (c.closed || c.size_bad)             status_d = RS_CLOSED;
+      else if (c.key_bad)                     status_d = RS_KEY;
+      else if (c.is_recip && !recip_ok)       status_d = RS_STALE;
+      else if (c.is_orig && !orig_ok && orig_stale) status_d = RS_STALE;
+    end else if (c.is_ba) begin
+      if (c.closed || c.size_bad)             status_d = RS_CLOSED;
+      else if (c.header.role != ROLE_RECIPIENT) status_d = RS_KEY;
     end
   end
 
   // New header. The top indices settle last, so the flags choose between
   // them at the end.
-  logic hs_all, hs_below, ws_all, ws_below;
+  logic    hs_all, hs_below, ws_all, ws_below;
+  header_t header_d;
 
   assign hs_all   = (recip_ok && (recip_move ? move_high : recip_ahead && apply_top_high)) ||
                     (orig_ok && orig_raise && tried_high);
@@ -376,38 +412,52 @@ module record_plan
   assign ws_below = recip_ok && recip_move && !move_high;
 
   always_comb begin
-    new_header = header;
-    if (hs_all)        new_header.high_sn = {base_block, top_all};
-    else if (hs_below) new_header.high_sn = {base_block, top_below};
-    if (ws_all)        new_header.win_start = {ws_block, next_all};
-    else if (ws_below) new_header.win_start = {ws_block, next_below};
+    header_d = c.header;
+    if (hs_all)        header_d.high_sn = {c.base_block, c.top_all};
+    else if (hs_below) header_d.high_sn = {c.base_block, c.top_below};
+    if (ws_all)        header_d.win_start = {ws_block, c.next_all};
+    else if (ws_below) header_d.win_start = {ws_block, c.next_below};
   end
 
   // Operation list. The request kind chooses the list, and a request that
   // changes nothing keeps one read of the first entry. Entries from op_count
   // up are undefined.
-  always_comb begin
-    ops      = '0;
-    op_count = 3'd1;
+  row_ops_t   ops_d;
+  logic [2:0] count_d;
 
-    if (is_recip) begin
-      for (int k = 0; k < 4; k++) ops[k] = recip_ops[k];
-      if (recip_ok) op_count = clear_ops;
-    end else if (is_orig) begin
-      ops = orig_ops;
-      if (orig_ok) op_count = orig_count;
+  always_comb begin
+    ops_d   = '0;
+    count_d = 3'd1;
+
+    if (c.is_recip) begin
+      for (int k = 0; k < 4; k++) ops_d[k] = recip_ops[k];
+      if (recip_ok) count_d = clear_ops;
+    end else if (c.is_orig) begin
+      ops_d = orig_ops;
+      if (orig_ok) count_d = orig_count;
     end else begin
       for (int k = 0; k < MAX_ROW_OPS; k++) begin
-        ops[k].kind = RK_READ;
-        ops[k].row  = 3'd1 + 3'(2'(ws[9:8] + 2'(k)));
+        ops_d[k].kind = RK_READ;
+        ops_d[k].row  = 3'd1 + 3'(2'(ws[9:8] + 2'(k)));
       end
-      if (is_ba && status == RS_DONE) op_count = ba_rows;
-      else ops[0].row = is_ba ? 3'd1 : req.row;
+      if (c.is_ba && status_d == RS_DONE) count_d = ba_rows;
+      else ops_d[0].row = c.is_ba ? 3'd1 : c.row;
     end
 
-    if (!recip_ok && !orig_ok) ops[0].kind = RK_READ;
+    if (!recip_ok && !orig_ok) ops_d[0].kind = RK_READ;
 
-    for (int k = 0; k < MAX_ROW_OPS; k++) ops[k].first = k == 0;
+    for (int k = 0; k < MAX_ROW_OPS; k++) ops_d[k].first = k == 0;
   end
+
+  // Register the plan
+  always_ff @(posedge clk)
+    if (enable) begin
+      status     <= status_d;
+      op_count   <= count_d;
+      ops        <= ops_d;
+      bits.a     <= c.bitmap_a & keep_mask;
+      bits.b     <= c.bitmap_b & keep_mask;
+      new_header <= header_d;
+    end
 
 endmodule

@@ -7,6 +7,12 @@ package window_pkg;
   // window from an unaligned WinStart needs five
   localparam int MAX_ROW_OPS = 5;
 
+  // Enabled clock edges from a request at record_plan to its registered
+  // plan. The cache and the testbenches use it, the datapath itself does not.
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int PLAN_LATENCY = 2;
+  /* verilator lint_on UNUSEDPARAM */
+
   typedef enum logic [1:0] {
     RK_READ      = 2'd0,  // read only, no row write
     RK_RECIPIENT = 2'd1,  // clear, then set

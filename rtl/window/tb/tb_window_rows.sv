@@ -20,8 +20,11 @@ module tb_window_rows;
   logic         write;
   logic [63:0]  retry_mask, drop_mask;
 
+  logic clk    = 1'b0;
+  logic enable = 1'b1;
+
   record_plan plan (
-    .req, .header, .status(plan_status), .op_count(plan_count),
+    .clk, .enable, .req, .header, .status(plan_status), .op_count(plan_count),
     .ops(plan_ops), .bits(plan_bits), .new_header(plan_header)
   );
 
@@ -184,12 +187,43 @@ module tb_window_rows;
     m_status = (stale && ((tried | acked) & ~outside) == '0) ? RS_STALE : RS_DONE;
   endtask
 
+  task automatic plan_clock();
+    #1 clk = 1'b1;
+    #1 clk = 1'b0;
+  endtask
+
+  // Clock the request through the plan registers. Between the enabled edges,
+  // and once after the last, a disabled edge with the inverted request in
+  // front must leave the plan as it is.
+  task automatic plan_run();
+    cache_req_t given_req;
+    header_t    given_header;
+    given_req    = req;
+    given_header = header;
+    enable = 1'b1;
+    plan_clock();
+    req    = ~given_req;
+    header = ~given_header;
+    for (int k = 1; k < PLAN_LATENCY; k++) begin
+      enable = 1'b0;
+      plan_clock();
+      enable = 1'b1;
+      plan_clock();
+    end
+    enable = 1'b0;
+    plan_clock();
+    enable = 1'b1;
+    req    = given_req;
+    header = given_header;
+    #1;
+  endtask
+
   // Run the plan and every row operation on the rows
   task automatic dut_apply(output resp_status_e status, output logic [63:0] retry,
                            output logic [63:0] drop);
     row_t chain;
     header_t final_header;
-    #1;
+    plan_run();
     status = plan_status;
     final_header = plan_header;
     retry = '0;
@@ -438,7 +472,7 @@ module tb_window_rows;
       req.kind = OP_BA_READ;
       req.len_code = 3'(len);
       header = hot;
-      #1;
+      plan_run();
       w = size_of(3'(code));
       if (size_of(3'(len)) < w) w = size_of(3'(len));
       rows_expected = ((ws % 256) + w - 1) / 256 + 1;
