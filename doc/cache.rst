@@ -2,10 +2,10 @@ Session cache
 =============
 
 The session cache holds 512 windows in 128 sets of four ways, plus 16 lines
-of the protected overflow store. One pipeline of seven stages (ten cycles)
-serves every requester, one operation per engine clock. ``session_cache``
+of the protected overflow store. One pipeline of seven stages (eleven
+cycles) serves every requester, one operation per engine clock. ``session_cache``
 contains the pipeline, the memories and the directory, and it instantiates
-``record_plan`` (S1c), ``row_prepare`` (S4) and ``row_modify`` (S5) of the
+``record_plan`` (S1c and S1d), ``row_prepare`` (S4) and ``row_modify`` (S5) of the
 window datapath. ``line_engine``, instantiated inside it, owns the fill and
 write-back entries, the requests that wait for a location, the evictions
 that a request asks for and the flush walk, and it drives the SDRAM
@@ -15,54 +15,195 @@ subsystem ports. The top level instantiates only
 Pipeline
 --------
 
+Every operation passes S0 to S6 in order, one operation per engine clock.
+S0 and S1 take two and four cycles, so an operation that reads and writes n
+rows takes ``10 + n`` cycles from its pick to its last row write.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-   * - S0
-     - two cycles: a fixed-priority pick under the handle lock (the window
-       units round robin) into a register, then the grant of that pick
-   * - S1
-     - three cycles: S1a addresses the hot header memories of all four ways;
-       S1b registers their output, reads the directory of the set, finds
-       the handle's way, overflow line, write-back entry and fill entry, and
-       registers the headers of that overflow line and entry;
-       S1c selects the header, runs ``record_plan`` into registers and checks
-       the set's four handles against the lock
+     - Registered at the end of the stage
+   * - S0 pick
+     - fixed-priority pick among the requesters whose handle is free of the
+       lock and whose resources have room (the window units round robin)
+     - the pick, one-hot
+   * - S0 grant
+     - the pick is granted when the front end moves, and its request is
+       selected by AND-OR
+     - the request (``s1``)
+   * - S1a
+     - hot header block RAM address; directory read of the set, which takes
+       the S2 write of the same cycle; the handle against the four way tags,
+       the 16 overflow lines, the write-back entries and the fill entries
+     - directory word, way match, overflow line and hit, entry matches
+   * - S1b
+     - hot header block RAM output; overflow header (distributed RAM) at the
+       registered line; write-back header of the matched entry
+     - the four way headers, the overflow and entry headers, the one-hot
+       header select
+   * - S1c
+     - header select by AND-OR; first half of ``record_plan``; for every way
+       of the set: busy, behind, write-back entry, young (below)
+     - ``record_plan`` stage register, way flags
+   * - S1d
+     - second half of ``record_plan``; the operation class; presence of the
+       line; victim choice; protected ways of the set; the line an eviction
+       or a flush visit names
+     - ``record_plan`` outputs, one-hot class, victim, condition bits
    * - S2
-     - line state check of the match, victim choice, every directory and
-       entry decision
+     - the decision: directory write, overflow write, row operations, line
+       engine request, response and wake, each from its own logic selected
+       by the class
+     - first operation into S3, directory and overflow state, line engine
+       state, inserter templates
    * - S3
      - row read from a way, the overflow store or a write-back entry
+     - block RAM read
    * - S4
      - block RAM output into one register per memory, ``row_prepare``
-       expands the operation into its masks
+     - rows, prepared masks
    * - S5
      - row select, ``row_modify``, fill data, header merge into row 0
+     - row, response row, hole search
    * - S6
      - WinStart from the hole search (``hole_pick``), row write, hot header
        write, response, wake, row to the SDRAM line buffer
+     - memories and line engine
 
-An operation locks its handle from its grant until its last S6 write. The
-lock is the set of handles held by the operations in the three cycles of
-S1, in S2 to S6 and by the sequence being inserted, so it needs no table,
-and the pick that waits for its grant holds its handle too. S0 picks no
-requester whose handle is in that set, and a requester that is held back
-blocks nobody behind it. Two grants for one handle are therefore at least
-ten cycles apart, against at least eleven cycles between records for one
-window under the specified load. A request is picked at the earliest in the
-cycle after it is first presented, so one requester issues at most every
-third cycle.
+``record_plan`` takes its request and header in S1c and returns its outputs
+from registers in S2 (``PLAN_LATENCY`` is 2). Its registers load only when
+the front end moves, so the plan stays aligned with its operation.
 
-S1 takes three cycles for timing. The hot header block RAM has 4.1 ns from
-clock to output, so its output is registered before use, and
-``record_plan`` gets a cycle of its own, from registers to registers.
-Because only the handle's own operations change where its line is, the way,
-overflow line and entries found in S1b stay valid until S2, which checks
-only the line state again. The directory word itself follows every S2 write
-of its set until it reaches S2, so S2 always decides on the current
-directory.
+Front end
+~~~~~~~~~
+
+S0 grant and S1a to S1d move together, as one shift register. They move in
+a cycle in which S2 is empty or fires, and they all hold otherwise. A bubble
+in S1 is not squeezed out. S2 fires unless one of the three holds below
+applies, and every hold keeps S0 to S2 as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold of S2
+     - Condition
+     - Length
+   * - Insertion
+     - S2 inserts the further operations of the sequence it fired
+     - ``n - 1`` cycles for n operations
+   * - Merge room
+     - the operation is a record whose handle's write-back entry takes
+       merges, its line is absent, and the registered room flag for a merge
+       is clear
+     - until the flag is set
+   * - Victim redo
+     - the operation's class uses the victim or the protected-ways count,
+       and S2 wrote the directory of the same set in the cycle the
+       operation entered S2
+     - one cycle
+
+S0 grants only in a cycle in which the front end moves, and no request is
+granted during the directory walk after reset.
+
+Directory bypass
+~~~~~~~~~~~~~~~~
+
+S2 is the only writer of the directory. Its write reaches every copy of the
+directory word that an operation behind it holds, in the cycle it is made:
+the S1a read (a write to the set being read replaces the read data) and the
+words held in S1b, S1c, S1d and S2 for the same set (whether the stage moves
+or holds). S2 therefore always decides on the current directory word.
+
+The victim, the state of the victim and the count of protected ways are
+computed in S1d from S1d's word. They miss only the S2 write of the cycle in
+which the operation enters S2. A registered flag (``redo``) is set when that
+write is to the same set, and S2 then recomputes the three from its own word
+in one cycle (Victim redo above) before it decides. Hits, records that are
+applied, BA reads and installs never use them, so they never wait for a
+redo.
+
+Way flags
+~~~~~~~~~
+
+S1c registers four flags for every way of the set, from S1c's directory
+word. They name the state that the way will have when the operation reaches
+S2, so they are compared with the operations that will then be ahead of it
+or just behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when the way's handle is held by
+   * - busy
+     - an operation in S1d or S2 to S6, or the inserter
+   * - behind
+     - an operation in S1a or S1b, or the waiting pick
+   * - write-back
+     - a write-back entry that is not free
+   * - young
+     - a way installed in the last 32 cycles (a fill entry's record of its
+       install)
+
+A busy way is written by an operation in flight, and a behind way has been
+matched by an operation that will reach S2 after this one, so neither may
+be chosen as a victim, invalidated by a flush visit or moved. Only
+operations of the way's own handle change these flags between S1c and S2,
+and such an operation is in flight and makes the way busy already. The one
+exception is a new tag that S2 gives a way of the same set (a reserve or an
+open). The flags held in S1d and S2 are therefore ORed with busy for the
+way that S2's victim names, whenever the S2 operation of that cycle has a
+class that can reserve or open and writes the same set. This can only make
+a way busy that is not, which delays a victim choice or a flush visit and is
+never wrong. The overflow line that a flush visit names gets the busy and
+behind flags in the same way, against the line's handle.
+
+Class
+~~~~~
+
+S1d decodes the operation into one of the classes below and registers it
+one-hot. Presence (a valid way of the handle, or a valid overflow line of
+the handle) is decided in S1d from its directory word and the overflow
+state. Only the handle's own operations and flush visits change either of
+them, and a flush visit never changes a busy or behind line, so presence
+stays valid until S2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Operations
+   * - K_PLAN
+     - record or BA read with its line present
+   * - K_MERGE
+     - record with its line absent whose write-back entry takes merges
+   * - K_MISS
+     - record, BA read, row read, fetch or close with its line absent and
+       no merge
+   * - K_HIT
+     - lookup (either way), fetch or close with the line present, ``OP_NOP``
+   * - K_ROW_READ
+     - row read with the line present
+   * - K_PROTECT, K_UNPROTECT, K_OPEN
+     - the operations of those names
+   * - K_INSTALL, K_WB_DONE, K_EVICT, K_FLUSH
+     - the line engine's operations of those names
+   * - K_ALLOC_DEMAND, K_ALLOC_PROTECT
+     - a waiting demand request or protect asking for a location
+
+In S2 each output is a small function of the class, the registered
+condition bits and the plan outputs: the first operation and the inserter
+templates, the directory word, the overflow line write, the line engine
+action and the events. S2 compares nothing across the set. The only
+searches left in S2 are the first free fill entry, write-back entry and
+overflow line, each a priority pick over registered state of four or
+sixteen bits, because other handles' S2 decisions take them in the cycle
+before.
+
+Sequences
+~~~~~~~~~
 
 When S2 expands an operation into a sequence (a record with several rows, a
 BA read, an open, an install, an eviction or a merge), the first operation
@@ -72,23 +213,65 @@ slots as inserting them at S0 ahead of every requester, and it keeps the
 operations of one sequence in consecutive cycles. ``row_modify`` therefore
 passes its context from one S5 cycle to the next through a single register,
 and no per-sequence context storage is needed. A sequence has at most eight
-operations.
+operations. An originator record has at most two (its count row, then row
+1), a recipient record at most four, and a BA read at most five.
+
+Bypasses inside the back end are those of the row path. The row 0 update of
+a merge takes the final header of the last planned operation from S6 in the
+same cycle, ``row_modify`` takes the context of the previous operation of
+the sequence from its S5 register, and WinStart takes the hole search
+result of S6.
+
+Handle lock
+~~~~~~~~~~~
+
+An operation locks its handle from its grant until its last S6 write. The
+lock is the set of handles held by the waiting pick, by the operations in
+S1a to S1d and S2 to S5, and by the sequence being inserted, so it needs no
+table. S0 picks no requester whose handle is in that set, and a requester
+that is held back blocks nobody behind it. S6 is not part of the set,
+because an operation picked in the cycle of the last S6 write is granted in
+the next cycle at the earliest, after the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (grant = 0)
+     - Stage of the first operation
+   * - 1 to 4
+     - S1a to S1d
+   * - 5
+     - S2
+   * - 6 to 9
+     - S3 to S6, row k reaches S6 in cycle ``9 + k``
+
+For an operation of n rows the last write is in cycle ``8 + n``, the next
+pick for the handle in that cycle at the earliest and its grant in cycle
+``9 + n``. Two grants for one handle are therefore at least 10 cycles apart
+after a one-row operation, 11 after an originator record (two rows), 13
+after a recipient record of four rows, 14 after a BA read of five rows and
+17 after an eight-row install, eviction or open. Any hold of S2 while the
+operation is in the front end adds its length. The specified rate of records
+for one window is at most one every 13 engine cycles, so at that load the
+lock never holds a record back behind an earlier record of its window.
+
+A request is picked at the earliest in the cycle after it is first
+presented, so one requester issues at most every third cycle.
 
 Directory in fabric
 ~~~~~~~~~~~~~~~~~~~
 
 The tag, line state and protection count of every way and the tree
 pseudo-LRU bits of every set are kept in distributed RAM (55 bits per set),
-not in the block RAM tag store. S1 reads the set and takes the word that S2
-writes in the same cycle, and S2 is the only writer. Every decision that
-depends on the directory is therefore made in S2 in grant order. A miss of
-one handle can choose a victim of another handle in the same set, a protect
-can change a count that the next victim choice reads, and a fill can reserve
-a way in the cycle after another fill reserved its neighbour. With the state
-in block RAM read at S1 and written at S6, each of these would need a bypass
-over four stages or a stall. The block RAM tag store keeps only the hot
-header (53 bits per way), which only operations holding the way's handle
-read or write.
+not in the block RAM tag store, because every decision that depends on them
+is made in S2 in grant order. A miss of one handle can choose a victim of
+another handle in the same set, a protect can change a count that the next
+victim choice reads, and a fill can reserve a way in the cycle after another
+fill reserved its neighbour. With the state in block RAM read at S1 and
+written at S6, each of these would need a bypass over four stages or a
+stall. The block RAM tag store keeps only the hot header (81 bits per way,
+with the four zero-from offsets), which only operations holding the way's
+handle read or write.
 
 The directory is cleared by a walk over the 128 sets after reset. No request
 is granted during the walk (128 engine cycles).
@@ -106,8 +289,8 @@ Memories
      - 4 x 1,024 x 256 bits, address {set, row}
      - 60 DP16KD in 1,024 x 18 mode (15 per way)
    * - Hot headers, one memory per way
-     - 4 x 128 x 53 bits
-     - 8 PDPW16KD
+     - 4 x 128 x 81 bits
+     - 12 PDPW16KD
    * - Overflow store rows
      - 128 x 256 bits, address {line, row}
      - 8 PDPW16KD
@@ -118,7 +301,7 @@ Memories
      - 128 x 55 bits
      - distributed RAM
    * - Overflow headers
-     - 16 x 53 bits
+     - 16 x 81 bits
      - distributed RAM
    * - Fill staging, line buffer FIFO
      - 8 x 256 bits, 32 x 261 bits
@@ -170,7 +353,8 @@ Operations
      - count down. An overflow line that reaches 0 leaves the store.
      - ``RS_DONE``, nothing changes
    * - ``OP_OPEN``
-     - rows cleared, row 0 built from the header, line dirty
+     - rows cleared, row 0 built from the header with all four zero-from
+       offsets at 64 (``ZERO_FROM_NONE``), line dirty
      - the same in a free or clean way, otherwise ``RS_MISS``
    * - ``OP_CLOSE``
      - ``open`` cleared, line dirty
@@ -224,7 +408,7 @@ entry and, in the same S6, into the line buffer FIFO towards ``wb_row_*``. The w
 retried request reserves it or another way.
 
 A way filled in the last 32 cycles is not chosen as a victim. The records
-woken by an install need about ten cycles to reach S2, and without the
+woken by an install need about twelve cycles to reach S2, and without the
 grace a set whose other three ways are protected could pass its one free way
 from fill to fill before any woken record is applied. The unit testbench
 showed this starvation; the protocol models do not check fairness.
@@ -277,6 +461,10 @@ Ports
    * - ``wake_valid``, ``wake_handle``
      - out
      - the handle's line became valid or its write-back entry was freed
+   * - ``bad_valid``, ``bad_handle``
+     - out
+     - one-cycle pulse at the last row write of an install that marked the
+       window bad, because a row of its fill had an uncorrectable error
    * - ``flush_req[4]``, ``flush_done[4]``
      - in, out
      - a walk per rising edge of a request; ``flush_done`` pulses for one
@@ -323,11 +511,14 @@ Sizes
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than
-       6 places are free, one for each operation admitted ahead of S2's
-       decision: the pick, the grant, the three cycles of S1 and S2
+       7 places are free, one for each operation admitted ahead of S2's
+       decision: the pick, the grant, the four cycles of S1 and S2
    * - Waiting protects
-     - 8
-     - as above, for the BA requesters
+     - 8, two per radio
+     - S0 holds a BA requester's protect (and nothing else of it) while two
+       protects of its radio are granted and not resolved, in flight or
+       waiting, so one radio's schedule never holds another radio's
+       requests
    * - Eviction requests
      - 4
      - a full queue drops the request, and the fill request asks again
