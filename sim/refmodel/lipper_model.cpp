@@ -166,10 +166,16 @@ void Window::count_slot(int pos, int &row, int &lsb) {
   lsb = 3 * (pos % kCountsPerRow);
 }
 
-int Window::orig_count(int sn) const {
+int Window::stored_count(int sn) const {
   int row, lsb;
   count_slot(sn & 255, row, lsb);
   return int(rows[row].field(lsb, 3));
+}
+
+int Window::orig_count(int sn) const {
+  int p = sn & 255;
+  if (p % kCountsPerRow >= hdr.zero_from[p / kCountsPerRow]) return 0;
+  return stored_count(sn);
 }
 
 void Window::set_orig_count(int sn, int v) {
@@ -248,7 +254,10 @@ Outcome Window::apply(const OriginatorRecord &r) {
     if (!((named >> i) & 1)) continue;
     if (sn_dist(sn_add(r.base_sn, i), ws) < W) inside |= uint64_t(1) << i;
   }
-  if (named & ~inside) o.stale_counted = true;
+  if (named & ~inside) {
+    o.status = kPartial;
+    o.stale_counted = true;
+  }
   if (inside == 0) {
     o.status = kStale;
     o.stale_counted = true;
@@ -267,14 +276,37 @@ Outcome Window::apply(const OriginatorRecord &r) {
     if (off > best) best = off;
   }
   int new_h = h;
+  std::array<bool, 256> in_run{};
   if (best >= 0) {
     new_h = sn_add(ws, best);
     int n = sn_dist(new_h, h);
     for (int k = 1; k <= n; k++) {
       int s = sn_add(h, k);
+      in_run[s & 255] = true;
       set_orig_ack(s, false);
-      set_orig_count(s, 0);
     }
+  }
+
+  // Write the record's own count row as it reads, run positions zero. No
+  // count row is written without an attempted SN inside the window.
+  const int own = (r.base_sn & 255) / kCountsPerRow;
+  if (att) {
+    for (int k = 0; k < kCountsPerRow; k++) {
+      int p = own * kCountsPerRow + k;
+      set_orig_count(p, in_run[p] ? 0 : orig_count(p));
+    }
+    hdr.zero_from[own] = 64;
+  }
+
+  // Initialize the other count rows of the run through zero-from
+  for (int j = 0; j < 4; j++) {
+    if (j == own) continue;
+    int covered = 0;
+    for (int k = 0; k < kCountsPerRow; k++) covered += in_run[j * kCountsPerRow + k];
+    int from = kCountsPerRow - covered;
+    bool tail = covered > 0;
+    for (int k = from; k < kCountsPerRow; k++) tail = tail && in_run[j * kCountsPerRow + k];
+    if (tail) hdr.zero_from[j] = from;
   }
 
   // Count attempts
@@ -405,7 +437,7 @@ Outcome Table::apply(int radio, const OriginatorRecord &r) {
   o = win[r.handle].apply(r);
   uint64_t *c = &counters[radio * kCountersPerRadio];
   if (o.stale_counted) c[CR_STALE]++;
-  if (o.status == kDone) c[CR_RECORDS]++;
+  if (o.status == kDone || o.status == kPartial) c[CR_RECORDS]++;
   return o;
 }
 
@@ -447,7 +479,9 @@ std::string describe(const Header &h) {
   std::ostringstream s;
   s << "handle " << h.handle << " aid " << h.aid << " tid " << h.tid << " role " << h.role
     << " size " << h.size() << " limit " << h.retry_limit << " mask " << h.link_mask
-    << " ws " << h.win_start << " hsn " << h.high_sn << " open " << h.open << " bad " << h.bad;
+    << " ws " << h.win_start << " hsn " << h.high_sn << " open " << h.open << " bad " << h.bad
+    << " zero-from " << h.zero_from[0] << " " << h.zero_from[1] << " " << h.zero_from[2] << " "
+    << h.zero_from[3];
   return s.str();
 }
 

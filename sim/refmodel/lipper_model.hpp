@@ -25,6 +25,7 @@ enum RespStatus : int {
   kClosed = 3,
   kStale = 4,
   kNoRoom = 5,
+  kPartial = 6,   // originator record applied, also named SNs outside the window
 };
 
 enum BaStatus : int { kBaOk = 0, kBaMissing = 1, kBaKeyOrRole = 2 };
@@ -153,10 +154,12 @@ class Window {
   RowImage image(int r) const { return row_image(row(r)); }
   BaStation ba(int len_code) const;
 
-  // Position access
+  // Position access. orig_count reads through zero-from, the stored counts
+  // are those of the rows as held.
   bool recip_bit(int sn) const;
   bool orig_ack(int sn) const;
   int orig_count(int sn) const;
+  int stored_count(int sn) const;
   void set_orig_count(int sn, int v);
 
   static void count_slot(int pos, int &row, int &lsb);

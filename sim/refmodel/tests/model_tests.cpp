@@ -473,7 +473,7 @@ TEST(originator_out_of_window) {
   // SNs 0..59 behind, 124 and up beyond: only 60..123 count
   Outcome o = t.apply(0, orec(25, 64, 0, bit(0) | bit(60)));  // SN 64 in, SN 124 out
   EXPECT(o.stale_counted);
-  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(o.status, kPartial);
   EXPECT_EQ(o.retry_mask, bit(0));
   EXPECT_EQ(t.win[25].hdr.high_sn, 64);
   EXPECT_EQ(t.counters[CR_STALE], 1);
@@ -498,6 +498,373 @@ TEST(originator_wrap_and_256) {
   EXPECT_EQ(t.win[26].orig_count(255), 1);
   EXPECT_EQ(t.win[26].hdr.high_sn, 255);
   EXPECT_EQ(t.win[26].orig_count(200), 0);
+}
+
+// Counts of one count row as stored, offset k at index k
+std::array<int, 64> stored_row(const Window &w, int row) {
+  std::array<int, 64> c{};
+  for (int k = 0; k < 64; k++) c[k] = int(w.rows[row].field(3 * k, 3));
+  return c;
+}
+
+void fill_rows(Window &w) {
+  for (int r = 1; r <= 7; r++) w.rows[r].w = {~0ULL, ~0ULL, ~0ULL, ~0ULL};
+}
+
+// The example of the specification, Lazy count initialization, over rows
+// preset to all ones. Two records first bring H to 330 with a count at 300.
+TEST(lazy_specification_example) {
+  Table t;
+  t.open(originator(50, 2, 300, 4));
+  Window &w = t.win[50];
+  fill_rows(w);
+
+  // SN 300 is row 4 offset 44, the run is 300 alone
+  Outcome o = t.apply(0, orec(50, 256, 0, bit(44)));
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(w.hdr.high_sn, 300);
+  EXPECT_EQ(w.stored_count(300), 1);
+  EXPECT_EQ(w.stored_count(301), 7);
+  EXPECT_EQ(w.hdr.zero_from[0], 64);
+
+  // H to 330 (row 5 offset 10): row 4 offsets 45 to 63 by zero-from
+  t.apply(0, orec(50, 320, 0, bit(10)));
+  EXPECT_EQ(w.hdr.high_sn, 330);
+  EXPECT_EQ(w.hdr.zero_from[0], 45);
+  EXPECT_EQ(w.hdr.zero_from[1], 64);
+  EXPECT_EQ(w.stored_count(301), 7);
+  EXPECT_EQ(w.orig_count(301), 0);
+  EXPECT_EQ(w.orig_count(300), 1);
+
+  // The example record: B = 512 attempts SN 520
+  Row row5_before = w.rows[5], row6_before = w.rows[6], row7_before = w.rows[7];
+  o = t.apply(0, orec(50, 512, 0, bit(8)));
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(o.retry_mask, bit(8));
+  EXPECT_EQ(w.hdr.high_sn, 520);
+  EXPECT_EQ(w.hdr.win_start, 300);
+  EXPECT_EQ(w.hdr.zero_from[0], 64);
+  EXPECT_EQ(w.hdr.zero_from[1], 11);
+  EXPECT_EQ(w.hdr.zero_from[2], 0);
+  EXPECT_EQ(w.hdr.zero_from[3], 0);
+  EXPECT(w.rows[5] == row5_before && w.rows[6] == row6_before && w.rows[7] == row7_before);
+  // Row 4 as written: 0 to 7 zero, 8 one, 9 to 43 stored, 44 one, 45 on zero
+  auto c = stored_row(w, 4);
+  for (int k = 0; k < 64; k++) {
+    int want = k == 8 || k == 44 ? 1 : (k >= 9 && k < 44) ? 7 : 0;
+    EXPECT_EQ(c[k], want);
+  }
+  EXPECT_EQ(w.orig_count(300), 1);
+  EXPECT_EQ(w.orig_count(330), 1);
+  EXPECT_EQ(w.orig_count(331), 0);
+  EXPECT_EQ(w.stored_count(331), 7);
+  EXPECT_EQ(w.orig_count(400), 0);
+  EXPECT_EQ(w.orig_count(511), 0);
+  for (int s = 301; s <= 520; s++) EXPECT(!w.orig_ack(s));
+  // Row 0 carries the offsets at [88 + 8j +: 7]
+  Row r0 = w.row0();
+  EXPECT_EQ(r0.field(88, 8), 64);
+  EXPECT_EQ(r0.field(96, 8), 11);
+  EXPECT_EQ(r0.field(104, 8), 0);
+  EXPECT_EQ(r0.field(112, 8), 0);
+  EXPECT_EQ(r0.w[1], 0x0000000B40010208ULL);
+  EXPECT(header_from_row0(r0) == w.hdr);
+}
+
+// A raise from WinStart - 1 to the window end covers all four count rows
+TEST(lazy_raise_whole_rows) {
+  Table t;
+  t.open(originator(51, 2, 0, 3));
+  Window &w = t.win[51];
+  fill_rows(w);
+  Outcome o = t.apply(0, orec(51, 192, 0, bit(63)));   // SN 255, row 7
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(w.hdr.high_sn, 255);
+  EXPECT_EQ(w.hdr.zero_from[0], 0);
+  EXPECT_EQ(w.hdr.zero_from[1], 0);
+  EXPECT_EQ(w.hdr.zero_from[2], 0);
+  EXPECT_EQ(w.hdr.zero_from[3], 64);
+  auto c = stored_row(w, 7);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k == 63 ? 1 : 0);
+  EXPECT_EQ(w.rows[4].w[0], ~0ULL);                    // held as stored
+  EXPECT_EQ(w.rows[1].w[0] | w.rows[1].w[1] | w.rows[1].w[2] | w.rows[1].w[3], 0);
+  for (int s = 0; s < 255; s++) EXPECT_EQ(w.orig_count(s), 0);
+  EXPECT_EQ(w.hdr.win_start, 0);
+  // Size 64: the run from 4095 to 63 lies in the record's own row
+  t.open(originator(52, 0, 0, 3));
+  fill_rows(t.win[52]);
+  t.apply(0, orec(52, 0, 0, bit(63)));
+  for (int j = 0; j < 4; j++) EXPECT_EQ(t.win[52].hdr.zero_from[j], 64);
+  EXPECT_EQ(t.win[52].rows[5].w[0], ~0ULL);
+}
+
+// Raises that start in the middle of a row
+TEST(lazy_raise_from_row_middle) {
+  Table t;
+  t.open(originator(53, 2, 0, 5));
+  Window &w = t.win[53];
+  t.apply(0, orec(53, 0, 0, bit(20)));                 // H 20
+  fill_rows(w);                                        // stale contents above H
+  for (int k = 0; k <= 20; k++) w.set_orig_count(k, 2);
+  w.rows[1].w = {0, 0, 0, 0};
+
+  // Inside the record's own row: written, nothing lowered
+  t.apply(0, orec(53, 0, 0, bit(40)));
+  EXPECT_EQ(w.hdr.high_sn, 40);
+  for (int j = 0; j < 4; j++) EXPECT_EQ(w.hdr.zero_from[j], 64);
+  auto c = stored_row(w, 4);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k <= 20 ? 2 : k < 40 ? 0 : k == 40 ? 1 : 7);
+
+  // Into the next row: row 4 from offset 41 by zero-from
+  Row row4_before = w.rows[4];
+  Outcome o = t.apply(0, orec(53, 64, 0, bit(6)));     // SN 70
+  EXPECT_EQ(o.retry_mask, bit(6));
+  EXPECT_EQ(w.hdr.high_sn, 70);
+  EXPECT_EQ(w.hdr.zero_from[0], 41);
+  EXPECT_EQ(w.hdr.zero_from[1], 64);
+  EXPECT(w.rows[4] == row4_before);
+  EXPECT_EQ(w.orig_count(40), 1);
+  EXPECT_EQ(w.orig_count(41), 0);
+  EXPECT_EQ(w.orig_count(63), 0);
+  c = stored_row(w, 5);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k < 6 ? 0 : k == 6 ? 1 : 7);
+  EXPECT_EQ(w.hdr.win_start, 0);
+}
+
+// The run goes around the 256 positions back into the record's own row
+TEST(lazy_raise_around) {
+  Table t;
+  t.open(originator(54, 2, 0, 4));
+  Window &w = t.win[54];
+  t.apply(0, orec(54, 0, bits(0, 50), bits(0, 50)));   // H 50, all done
+  EXPECT_EQ(w.hdr.win_start, 51);
+  fill_rows(w);
+  for (int k = 0; k <= 50; k++) w.rows[1].set(k, true);
+  Outcome o = t.apply(0, orec(54, 256, 0, bit(8)));    // SN 264, position 8
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(w.hdr.high_sn, 264);
+  EXPECT_EQ(w.hdr.zero_from[0], 64);
+  EXPECT_EQ(w.hdr.zero_from[1], 0);
+  EXPECT_EQ(w.hdr.zero_from[2], 0);
+  EXPECT_EQ(w.hdr.zero_from[3], 0);
+  auto c = stored_row(w, 4);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k == 8 ? 1 : (k > 8 && k <= 50) ? 7 : 0);
+  EXPECT_EQ(w.hdr.win_start, 51);
+  for (int s = 51; s <= 264; s++) EXPECT(!w.orig_ack(s));
+  EXPECT(w.orig_ack(9) && w.orig_ack(50));
+}
+
+// A first attempt below the high-water SN in rows initialized through zero-from
+TEST(lazy_first_attempt_below_high_water) {
+  Table t;
+  t.open(originator(55, 2, 300, 4));
+  Window &w = t.win[55];
+  fill_rows(w);
+  t.apply(0, orec(55, 256, 0, bit(44)));               // H 300
+  t.apply(0, orec(55, 320, 0, bit(10)));               // H 330, row 4 from 45
+  t.apply(0, orec(55, 512, 0, bit(8)));                // H 520, zero-from 64 11 0 0
+
+  // SN 400 is row 6 offset 16, the row reads all zero
+  Outcome o = t.apply(0, orec(55, 384, 0, bit(16)));
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(o.retry_mask, bit(16));
+  EXPECT_EQ(o.drop_mask, 0);
+  EXPECT_EQ(w.hdr.high_sn, 520);
+  EXPECT_EQ(w.hdr.zero_from[2], 64);
+  EXPECT_EQ(w.hdr.zero_from[1], 11);
+  EXPECT_EQ(w.hdr.zero_from[3], 0);
+  auto c = stored_row(w, 6);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k == 16 ? 1 : 0);
+
+  // Row 5 partly lowered: SN 330 keeps its count, SN 340 starts from zero
+  o = t.apply(0, orec(55, 320, 0, bit(10) | bit(20)));
+  EXPECT_EQ(o.retry_mask, bit(10) | bit(20));
+  EXPECT_EQ(w.orig_count(330), 2);
+  EXPECT_EQ(w.orig_count(340), 1);
+  EXPECT_EQ(w.hdr.zero_from[1], 64);
+  c = stored_row(w, 5);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k == 10 ? 2 : k == 20 ? 1 : 0);
+
+  // An acknowledgement alone writes no count row and keeps zero-from
+  Row row7_before = w.rows[7];
+  o = t.apply(0, orec(55, 448, bit(5), 0));
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(w.hdr.zero_from[3], 0);
+  EXPECT(w.rows[7] == row7_before);
+  EXPECT(w.orig_ack(453));
+
+  EXPECT_EQ(t.counters[CR_RECORDS], 6);
+  EXPECT_EQ(t.counters[CR_STALE], 0);
+
+  // Attempts outside the window write no count row either. Window 32 to 95,
+  // H 70, row 4 from offset 41 by zero-from.
+  t.open(originator(57, 0, 32, 4));
+  Window &v = t.win[57];
+  fill_rows(v);
+  t.apply(1, orec(57, 0, 0, bit(40)));
+  t.apply(1, orec(57, 64, 0, bit(6)));
+  EXPECT_EQ(v.hdr.zero_from[0], 41);
+  Row row4_before = v.rows[4];
+  o = t.apply(1, orec(57, 0, bit(35), bit(10)));       // SN 35 in, SN 10 behind
+  EXPECT_EQ(o.status, kPartial);
+  EXPECT(o.stale_counted);
+  EXPECT_EQ(o.retry_mask, 0);
+  EXPECT_EQ(v.hdr.zero_from[0], 41);
+  EXPECT(v.rows[4] == row4_before);
+  EXPECT(v.orig_ack(35));
+  const uint64_t *c1 = &t.counters[kCountersPerRadio];
+  EXPECT_EQ(c1[CR_RECORDS], 3);
+  EXPECT_EQ(c1[CR_STALE], 1);
+}
+
+// SN wrap at 4095 with a run across it
+TEST(lazy_wrap) {
+  Table t;
+  t.open(originator(56, 2, 4000, 3));
+  Window &w = t.win[56];
+  fill_rows(w);
+  t.apply(0, orec(56, 3968, 0, bit(32)));              // SN 4000, row 6 offset 32
+  EXPECT_EQ(w.hdr.high_sn, 4000);
+  Outcome o = t.apply(0, orec(56, 0, 0, bit(5)));      // SN 5, row 4 offset 5
+  EXPECT_EQ(o.retry_mask, bit(5));
+  EXPECT_EQ(w.hdr.high_sn, 5);
+  EXPECT_EQ(w.hdr.zero_from[0], 64);
+  EXPECT_EQ(w.hdr.zero_from[1], 64);
+  EXPECT_EQ(w.hdr.zero_from[2], 33);
+  EXPECT_EQ(w.hdr.zero_from[3], 0);
+  auto c = stored_row(w, 4);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k < 5 ? 0 : k == 5 ? 1 : 7);
+  EXPECT_EQ(w.orig_count(4000), 1);
+  EXPECT_EQ(w.orig_count(4001), 0);
+  EXPECT_EQ(w.orig_count(4095), 0);
+  EXPECT_EQ(w.orig_count(0), 0);
+  EXPECT_EQ(w.stored_count(4095), 7);
+
+  // SN 4050 below the high-water SN, row 7 read through zero-from 0
+  o = t.apply(0, orec(56, 4032, 0, bit(18)));
+  EXPECT_EQ(o.retry_mask, bit(18));
+  EXPECT_EQ(w.orig_count(4050), 1);
+  EXPECT_EQ(w.hdr.zero_from[3], 64);
+  c = stored_row(w, 7);
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c[k], k == 18 ? 1 : 0);
+  EXPECT_EQ(w.hdr.win_start, 4000);
+}
+
+// The same record sequences against explicit initialization of every
+// position of the run: every count the window rules read must agree, and a
+// record changes only row 1 and the count row of its own block
+namespace {
+struct Explicit {
+  int W = 0, ws = 0, hs = 0, limit = 0;
+  std::array<bool, 256> ack{};
+  std::array<int, 256> count{};
+  int status = kDone;
+  uint64_t retry = 0, drop = 0;
+
+  void apply(int base, uint64_t acked, uint64_t tried) {
+    retry = drop = 0;
+    bool outside = false, any = false;
+    int top = hs;
+    for (int i = 0; i < 64; i++) {
+      if (!(((acked | tried) >> i) & 1)) continue;
+      int s = sn_add(base, i);
+      if (sn_dist(s, ws) >= W) outside = true;
+      else any = true;
+    }
+    if (!any) { status = kStale; return; }
+    status = outside ? kPartial : kDone;
+    for (int i = 0; i < 64; i++) {
+      int s = sn_add(base, i);
+      if (((tried >> i) & 1) && sn_dist(s, ws) < W && sn_ahead(s, top)) top = s;
+    }
+    for (int s = sn_add(hs, 1); hs != top; s = sn_add(s, 1)) {
+      ack[s & 255] = false;
+      count[s & 255] = 0;
+      if (s == top) break;
+    }
+    hs = top;
+    for (int i = 0; i < 64; i++) {
+      int s = sn_add(base, i), p = s & 255;
+      if (sn_dist(s, ws) >= W) continue;
+      if (((tried >> i) & 1) && count[p] < 7) count[p]++;
+      if ((acked >> i) & 1) ack[p] = true;
+    }
+    for (int i = 0; i < 64; i++) {
+      int s = sn_add(base, i), p = s & 255;
+      if (sn_dist(s, ws) >= W || !((tried >> i) & 1) || ack[p]) continue;
+      if (count[p] < limit) retry |= bit(i);
+      else { drop |= bit(i); ack[p] = true; }
+    }
+    int len = sn_dist(sn_add(hs, 1), ws), k = 0;
+    if (len < 2048)
+      while (k < len && ack[(ws + k) & 255]) k++;
+    ws = sn_add(ws, k);
+  }
+};
+}  // namespace
+
+TEST(lazy_equals_explicit_random) {
+  std::mt19937_64 rng(11);
+  int records = 0, lowered = 0, partial = 0;
+  for (int n = 0; n < 3000; n++) {
+    Table t;
+    int code = int(rng() % 3), ws = int(rng() % 4096), limit = int(rng() % 8);
+    t.open(originator(60, code, ws, limit));
+    Window &w = t.win[60];
+    for (int r = 1; r <= 7; r++)
+      for (auto &x : w.rows[r].w) x = rng();
+    Explicit e;
+    e.W = 64 << code;
+    e.ws = ws;
+    e.hs = sn_add(ws, -1);
+    e.limit = limit;
+    for (int p = 0; p < 256; p++) {
+      e.ack[p] = w.orig_ack(p);
+      e.count[p] = w.orig_count(p);
+    }
+    bool failed = false;
+    for (int k = 0; k < 24 && !failed; k++) {
+      int base = (w.hdr.win_start - 64 + int(rng() % (e.W + 192))) & 4095 & ~63;
+      uint64_t tried, acked;
+      switch (rng() % 4) {
+        case 0: tried = ~0ULL; break;
+        case 1: tried = rng(); break;
+        case 2: tried = bit(int(rng() % 64)); break;
+        default: tried = rng() & rng() & rng(); break;
+      }
+      switch (rng() % 4) {
+        case 0: acked = tried & rng(); break;
+        case 1: acked = 0; break;
+        case 2: acked = tried; break;
+        default: acked = rng() & rng(); break;
+      }
+      if (rng() % 16 == 0) tried = 0;
+      auto before = w.rows;
+      Outcome o = t.apply(0, orec(60, base, acked, tried));
+      e.apply(base, acked, tried);
+      records++;
+      partial += o.status == kPartial;
+      for (int j = 0; j < 4; j++) lowered += w.hdr.zero_from[j] < 64;
+      int own = 4 + (base & 255) / 64;
+      int bad = 0;
+      if (o.status != e.status || o.retry_mask != e.retry || o.drop_mask != e.drop ||
+          w.hdr.win_start != e.ws || w.hdr.high_sn != e.hs)
+        bad++;
+      for (int p = 0; p < 256; p++)
+        if (w.orig_ack(p) != e.ack[p] || w.orig_count(p) != e.count[p]) bad++;
+      for (int r = 2; r < 8; r++)
+        if (r != own && w.rows[r] != before[r]) bad++;
+      if (bad) {
+        printf("    window %d record %d: base %d acked %016llx tried %016llx, %d differences, %s\n", n,
+               k, base, (unsigned long long)acked, (unsigned long long)tried, bad,
+               describe(w.hdr).c_str());
+        g_checks_failed++;
+        failed = true;
+      }
+    }
+  }
+  printf("    %d records, %d partial, %d lowered zero-from fields seen\n", records, partial, lowered);
+  EXPECT(partial > 0 && lowered > 0);
 }
 
 TEST(ba_lengths) {

@@ -9,12 +9,20 @@ src=sim/refmodel/lipper_model.cpp
 
 faults=(
   's/set_recip_bit(sn_add(ws, W + k), false);/;/'
-  's/set_orig_count(s, 0);/;/'
+  's/set_orig_count(p, in_run\[p\] ? 0 : orig_count(p));/set_orig_count(p, orig_count(p));/'
   's/orig_count(s) < hdr.retry_limit/orig_count(s) <= hdr.retry_limit/'
   's/int parity = __builtin_parityll(d) ^/int parity =/'
   's/if (sn_ahead(top, hdr.high_sn)) hdr.high_sn = top;/hdr.high_sn = top;/'
   's/r.set_field(64, 12, hdr.high_sn);/r.set_field(66, 12, hdr.high_sn);/'
   's/lsb = 3 \* (pos % kCountsPerRow);/lsb = 3 * (pos % kCountsPerRow) + 1;/'
+  's/if (p % kCountsPerRow >= hdr.zero_from\[p \/ kCountsPerRow\]) return 0;/;/'
+  's/hdr.zero_from\[own\] = 64;/;/'
+  's/if (tail) hdr.zero_from\[j\] = from;/if (tail) hdr.zero_from[j] = from + 1;/'
+  's/bool tail = covered > 0;/bool tail = covered == 64;/'
+  's/^  if (att) {$/  if (true) {/'
+  's/o.status = kPartial;/;/'
+  's/if (o.status == kDone || o.status == kPartial) c\[CR_RECORDS\]++;/if (o.status == kDone) c[CR_RECORDS]++;/'
+  's/r.set_field(88 + 8 \* j, 7, hdr.zero_from\[j\]);/r.set_field(89 + 8 * j, 7, hdr.zero_from[j]);/'
 )
 
 caught=0
