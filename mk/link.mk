@@ -6,7 +6,8 @@ LINK_BUILD := $(BUILD)/link
 LINK_COMMON := rtl/pkg/lipper_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
                rtl/common/bram_2clk_outreg.sv
 LINK_MODELS := sim/models/DP16KD.sv
-LINK_RTL    := rtl/link/link_frame_fifo.sv rtl/link/link_rx_align.sv rtl/link/link_rx.sv \
+LINK_RTL    := rtl/link/link_frame_fifo.sv rtl/link/link_rx_align.sv rtl/link/link_rx_line.sv \
+               rtl/link/link_rx_engine.sv rtl/link/link_rx.sv \
                rtl/link/link_tx.sv rtl/link/link_supervisor.sv
 LINK_TB     := rtl/link/tb/link_tb_lane.sv rtl/link/tb/link_tb.sv
 LINK_TOPS   := link_rx link_tx link_supervisor
@@ -89,8 +90,8 @@ link-test: link-lint link-bram-test
 # the last opens the queues one cycle late after a reset.
 LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready
 
-LINK_FAULT_FILE_crc_publish  := link_rx.sv
-LINK_FAULT_SED_crc_publish   := s/\.wr_commit  (frame_good \&\& claimed)/.wr_commit  (end_pending \&\& claimed)/
+LINK_FAULT_FILE_crc_publish  := link_rx_line.sv
+LINK_FAULT_SED_crc_publish   := s/      if (frame_good \&\& claimed) begin/      if (end_pending \&\& claimed) begin/
 LINK_FAULT_MSG_crc_publish   := BA frame [0-9]* corrupted
 LINK_FAULT_FILE_status_2048  := link_tx.sv
 LINK_FAULT_SED_status_2048   := s/STATUS_DUE    = 1024;/STATUS_DUE    = 2048;/
