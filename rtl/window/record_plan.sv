@@ -86,9 +86,10 @@ module record_plan
     logic        apply_high, apply_low, in_high, in_low;
     logic        beyond_high, beyond_low, far_high, far_low;
     logic        a_high, a_low, b_high, b_low;
-    logic [5:0]  top_all, top_below, next_all, next_below;
+    logic [1:0][5:0] top_all, top_below, next_all, next_below;
     logic        ahead_above, ahead_at, ahead_below;
-    logic        high_above, low_above, high_below, low_below, at_bit, at_high;
+    logic [1:0]  high_above, low_above, high_below, low_below, at_bit;
+    logic        at_high;
     logic        beyond_top_bit;
   } classify_t;
 
@@ -97,7 +98,8 @@ module record_plan
   always_comb begin
     logic [5:0]  ws_block, hs_block, ws_low, hs_low, upper_high, upper_low, upper_hs;
     logic [2:0]  code;
-    logic [63:0] high_part, above_hs, below_hs, chosen, chosen_low;
+    logic [63:0] high_part, above_hs, below_hs;
+    logic [1:0][63:0] bitmap;
 
     ws_block = header.win_start[11:6];
     ws_low   = header.win_start[5:0];
@@ -134,36 +136,39 @@ module record_plan
     c_d.far_high    = c_d.apply_high && twice_ahead(upper_high[5:1], code);
     c_d.far_low     = c_d.apply_low && twice_ahead(upper_low[5:1], code);
 
-    // Top bits of the chosen bitmap (originator: attempted, recipient:
-    // received): of all bits, which is the top of the high part when it
-    // has one, and of the low part. The positions one above them, for the
-    // new WinStart, are encoded from the shifted bits so that no adder
-    // follows.
-    chosen         = c_d.is_orig ? req.bitmap_b : req.bitmap_a;
-    chosen_low     = chosen & ~high_part;
-    c_d.top_all    = top_index(chosen);
-    c_d.top_below  = top_index(chosen_low);
-    c_d.next_all   = chosen[63] ? 6'd0 : top_index(chosen << 1);
-    c_d.next_below = top_index(chosen_low << 1);
-    c_d.a_high     = |(req.bitmap_a & high_part);
-    c_d.a_low      = |(req.bitmap_a & ~high_part);
-    c_d.b_high     = |(req.bitmap_b & high_part);
-    c_d.b_low      = |(req.bitmap_b & ~high_part);
+    c_d.a_high = |(req.bitmap_a & high_part);
+    c_d.a_low  = |(req.bitmap_a & ~high_part);
+    c_d.b_high = |(req.bitmap_b & high_part);
+    c_d.b_low  = |(req.bitmap_b & ~high_part);
 
-    // Bits ahead of the high-water SN, split around its low bits into the
-    // bits above, at and below it
+    // Bits ahead of the high-water SN are split around its low bits into
+    // the bits above, at and below it
     upper_hs        = c_d.base_block - hs_block;
     above_hs        = 64'hFFFF_FFFF_FFFF_FFFE << hs_low;
     below_hs        = ~(64'hFFFF_FFFF_FFFF_FFFF << hs_low);
     c_d.ahead_above = !upper_hs[5];
     c_d.ahead_at    = !upper_hs[5] && upper_hs != '0;
     c_d.ahead_below = upper_hs != '0 && (!upper_hs[5] || upper_hs[4:0] == '0);
-    c_d.high_above  = |(chosen & high_part & above_hs);
-    c_d.low_above   = |(chosen & ~high_part & above_hs);
-    c_d.high_below  = |(chosen & high_part & below_hs);
-    c_d.low_below   = |(chosen & ~high_part & below_hs);
-    c_d.at_bit      = chosen[hs_low];
     c_d.at_high     = hs_low >= ws_low;
+
+    // Search both bitmaps, because the request kind that chooses one
+    // (originator: attempted, recipient: received) would otherwise sit in
+    // front of every search. The tops are those of all bits, which is the
+    // top of the high part when it has one, and of the low part. The
+    // positions one above them, for the new WinStart, are encoded from the
+    // shifted bits so that no adder follows.
+    bitmap = {req.bitmap_b, req.bitmap_a};
+    for (int m = 0; m < 2; m++) begin
+      c_d.top_all[m]    = top_index(bitmap[m]);
+      c_d.top_below[m]  = top_index(bitmap[m] & ~high_part);
+      c_d.next_all[m]   = bitmap[m][63] ? 6'd0 : top_index(bitmap[m] << 1);
+      c_d.next_below[m] = top_index((bitmap[m] & ~high_part) << 1);
+      c_d.high_above[m] = |(bitmap[m] & high_part & above_hs);
+      c_d.low_above[m]  = |(bitmap[m] & ~high_part & above_hs);
+      c_d.high_below[m] = |(bitmap[m] & high_part & below_hs);
+      c_d.low_below[m]  = |(bitmap[m] & ~high_part & below_hs);
+      c_d.at_bit[m]     = bitmap[m][hs_low];
+    end
 
     c_d.beyond_top_bit = req.bitmap_a[63] && c_d.beyond_high;
   end
@@ -190,6 +195,20 @@ module record_plan
   assign size_blocks = 5'(size[10:6]);
   assign slot        = c.base_block[1:0];
 
+  // Results of the chosen bitmap
+  logic [5:0] top_all, top_below, next_all, next_below;
+  logic       high_above, low_above, high_below, low_below, at_bit;
+
+  assign top_all    = c.top_all[c.is_orig];
+  assign top_below  = c.top_below[c.is_orig];
+  assign next_all   = c.next_all[c.is_orig];
+  assign next_below = c.next_below[c.is_orig];
+  assign high_above = c.high_above[c.is_orig];
+  assign low_above  = c.low_above[c.is_orig];
+  assign high_below = c.high_below[c.is_orig];
+  assign low_below  = c.low_below[c.is_orig];
+  assign at_bit     = c.at_bit[c.is_orig];
+
   // Record bits in the window (originator) or not stale (recipient)
   logic [63:0] high_part, keep_mask;
   logic        keep_high, keep_low;
@@ -205,9 +224,9 @@ module record_plan
   // Whether a kept chosen bit is ahead of the high-water SN
   logic ahead_any;
 
-  assign ahead_any = (keep_high && ((c.high_above && c.ahead_above) || (c.high_below && c.ahead_below))) ||
-                     (keep_low && ((c.low_above && c.ahead_above) || (c.low_below && c.ahead_below))) ||
-                     (c.at_bit && c.ahead_at && (c.at_high ? keep_high : keep_low));
+  assign ahead_any = (keep_high && ((high_above && c.ahead_above) || (high_below && c.ahead_below))) ||
+                     (keep_low && ((low_above && c.ahead_above) || (low_below && c.ahead_below))) ||
+                     (at_bit && c.ahead_at && (c.at_high ? keep_high : keep_low));
 
   // Recipient: window move and high-water SN. The high-water SN of a window
   // lies from WinStart - 1 to the window end, so the most advanced applied
@@ -222,7 +241,7 @@ module record_plan
   assign move_high      = c.a_high && c.beyond_high;
   assign recip_move     = move_high || (c.a_low && c.beyond_low);
   assign recip_far      = move_high ? c.far_high : c.far_low;
-  assign top_beyond     = move_high ? c.top_all : c.top_below;
+  assign top_beyond     = move_high ? top_all : top_below;
   assign apply_top_high = c.a_high && c.apply_high;
   assign recip_ahead    = ahead_any;
 
@@ -286,21 +305,17 @@ module record_plan
   assign orig_tried = tried_high || (c.b_low && c.in_low);
   assign orig_any   = orig_tried || (c.a_high && c.in_high) || (c.a_low && c.in_low);
   assign orig_stale = ((c.a_high || c.b_high) && !c.in_high) || ((c.a_low || c.b_low) && !c.in_low);
-  assign top_tried  = tried_high ? c.top_all : c.top_below;
+  assign top_tried  = tried_high ? top_all : top_below;
   assign orig_raise = ahead_any;
   assign init_start = hs[7:0] + 8'd1;
   assign held       = hs - ws;
 
-  // Count rows, one per block of 64 positions, from the record's own block
-  // back to the start of the initialize range (old high-water SN + 1). The
-  // range goes around into the record's block when it starts there above
-  // every attempted bit, and then takes all four count rows.
-  logic       init_around;
-  logic [2:0] span_ops;
+  // Records that are applied
+  logic reject, recip_ok, orig_ok;
 
-  assign init_around = hs_low != 6'd63 && slot == hs[7:6] &&
-                       !((c.in_high && c.high_above) || (c.in_low && c.low_above));
-  assign span_ops    = 3'(2'(slot - init_start[7:6])) + 3'd1;
+  assign reject   = c.closed || c.size_bad || c.key_bad;
+  assign recip_ok = c.is_recip && !reject && recip_any;
+  assign orig_ok  = c.is_orig && !reject && orig_any;
 
   // Without a raise the hole candidates are the held range from WinStart to
   // the high-water SN, empty when that is WinStart - 1
@@ -312,59 +327,71 @@ module record_plan
     if (held_hole.any && held[10:8] != '0) held_hole.last = ws[7:0] - 8'd1;
   end
 
-  // Build the lists of the three cases side by side and choose one at the
-  // end, because the raise is the last flag to settle: no raise, a raise
-  // back to the start block, and a raise that goes around
-  row_op_t [MAX_ROW_OPS-1:0] hold_ops, span_list, around_ops, orig_ops;
+  // The record's count row, then row 1. On a raise both initialize the
+  // positions of the raised range that they hold, from the old high-water
+  // SN + 1 to the top attempted bit. The range goes around into the
+  // record's block when it starts there above every attempted bit.
+  logic    init_around;
+  row_op_t count_op, ack_op;
+
+  assign init_around = hs_low != 6'd63 && slot == hs[7:6] &&
+                       !((c.in_high && high_above) || (c.in_low && low_above));
+
+  always_comb begin
+    count_op             = '0;
+    count_op.kind        = RK_COUNT;
+    count_op.row         = 3'(ORIG_COUNT_ROW0) + 3'(slot);
+    count_op.slot        = slot;
+    count_op.clear.any   = orig_raise;
+    count_op.clear.first = (slot == init_start[7:6]) ? {2'b0, init_start[5:0]} : 8'd0;
+    count_op.clear.last  = {2'b0, top_tried};
+    count_op.zero_from   = c.header.zero_from[slot];
+
+    ack_op      = '0;
+    ack_op.kind = RK_ACK;
+    ack_op.row  = 3'(ORIG_ACK_ROW);
+    ack_op.slot = slot;
+    if (orig_raise) begin
+      ack_op.clear.any   = 1'b1;
+      ack_op.clear.first = init_start;
+      ack_op.clear.last  = {slot, top_tried};
+      ack_op.hole.any    = 1'b1;
+      ack_op.hole.last   = {slot, top_tried};
+    end else begin
+      ack_op.hole = held_hole;
+    end
+  end
+
+  row_op_t [MAX_ROW_OPS-1:0] orig_ops;
   logic [2:0]                orig_count;
 
   always_comb begin
-    row_op_t [3:0] count;
-    row_op_t       ack, hold_ack;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] block;
-      block = slot - 2'(k);
-      count[k]             = '0;
-      count[k].kind        = RK_COUNT;
-      count[k].row         = 3'(ORIG_COUNT_ROW0) + 3'(block);
-      count[k].slot        = block;
-      count[k].clear.any   = 1'b1;
-      count[k].clear.first = (block == init_start[7:6]) ? {2'b0, init_start[5:0]} : 8'd0;
-      count[k].clear.last  = (k == 0) ? {2'b0, top_tried} : 8'd63;
-    end
+    orig_ops    = '0;
+    orig_ops[0] = orig_tried ? count_op : ack_op;
+    orig_ops[1] = ack_op;
+    orig_count  = orig_tried ? 3'd2 : 3'd1;
+  end
 
-    ack             = '0;
-    ack.kind        = RK_ACK;
-    ack.row         = 3'(ORIG_ACK_ROW);
-    ack.slot        = slot;
-    ack.clear.any   = 1'b1;
-    ack.clear.first = init_start;
-    ack.clear.last  = {slot, top_tried};
-    ack.hole.any    = 1'b1;
-    ack.hole.last   = {slot, top_tried};
+  // Lower zero-from of the other count rows that the raised range covers:
+  // to 0 for a whole row and to the range start for the row it starts in.
+  // Count rows back from the record's own are k = 1 to 3 blocks away, and
+  // the range starts start_back blocks back. The record's own count row is
+  // written, so its zero-from is cleared.
+  logic [3:0][6:0] zero_from_d;
 
-    hold_ack           = ack;
-    hold_ack.clear.any = 1'b0;
-    hold_ack.hole      = held_hole;
-    hold_ops           = '0;
-    hold_ops[0]        = count[0];
-    hold_ops[0].clear.any = 1'b0;
-    if (orig_tried) hold_ops[1] = hold_ack;
-    else            hold_ops[0] = hold_ack;
-
-    for (int k = 0; k < MAX_ROW_OPS; k++)
-      span_list[k] = (3'(k) < span_ops) ? count[k[1:0]] : ack;
-    around_ops = {ack, count[3], count[2], count[1], count[0]};
-
-    if (!orig_raise) begin
-      orig_ops   = hold_ops;
-      orig_count = orig_tried ? 3'd2 : 3'd1;
-    end else if (init_around) begin
-      orig_ops   = around_ops;
-      orig_count = 3'd5;
-    end else begin
-      orig_ops   = span_list;
-      orig_count = span_ops + 3'd1;
+  always_comb begin
+    logic [1:0] start_back;
+    start_back = slot - init_start[7:6];
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] back;
+      back = slot - 2'(j);
+      zero_from_d[j] = c.header.zero_from[j];
+      if (orig_ok && orig_tried && back == 2'd0)
+        zero_from_d[j] = ZERO_FROM_NONE;
+      else if (orig_ok && orig_raise && back != 2'd0) begin
+        if (init_around || start_back > back) zero_from_d[j] = 7'd0;
+        else if (start_back == back)          zero_from_d[j] = {1'b0, init_start[5:0]};
+      end
     end
   end
 
@@ -377,14 +404,9 @@ module record_plan
   assign ba_length = (win_size(ba_code) < size) ? win_size(ba_code) : size;
   assign ba_rows   = 3'(({3'b0, ws[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
 
-  // Status. RS_STALE means that nothing changed. An originator record with
-  // bits both inside and outside the window is applied and reported done.
-  logic         recip_ok, orig_ok, reject;
+  // Status. RS_STALE means that nothing changed, and RS_PARTIAL that an
+  // applied originator record also named SNs outside its window.
   resp_status_e status_d;
-
-  assign reject   = c.closed || c.size_bad || c.key_bad;
-  assign recip_ok = c.is_recip && !reject && recip_any;
-  assign orig_ok  = c.is_orig && !reject && orig_any;
 
   always_comb begin
     status_d = RS_DONE;
@@ -392,7 +414,7 @@ module record_plan
       if (c.closed || c.size_bad)             status_d = RS_CLOSED;
       else if (c.key_bad)                     status_d = RS_KEY;
       else if (c.is_recip && !recip_ok)       status_d = RS_STALE;
-      else if (c.is_orig && !orig_ok && orig_stale) status_d = RS_STALE;
+      else if (c.is_orig && orig_stale)       status_d = orig_ok ? RS_PARTIAL : RS_STALE;
     end else if (c.is_ba) begin
       if (c.closed || c.size_bad)             status_d = RS_CLOSED;
       else if (c.header.role != ROLE_RECIPIENT) status_d = RS_KEY;
@@ -412,11 +434,12 @@ module record_plan
   assign ws_below = recip_ok && recip_move && !move_high;
 
   always_comb begin
-    header_d = c.header;
-    if (hs_all)        header_d.high_sn = {c.base_block, c.top_all};
-    else if (hs_below) header_d.high_sn = {c.base_block, c.top_below};
-    if (ws_all)        header_d.win_start = {ws_block, c.next_all};
-    else if (ws_below) header_d.win_start = {ws_block, c.next_below};
+    header_d           = c.header;
+    header_d.zero_from = zero_from_d;
+    if (hs_all)        header_d.high_sn = {c.base_block, top_all};
+    else if (hs_below) header_d.high_sn = {c.base_block, top_below};
+    if (ws_all)        header_d.win_start = {ws_block, next_all};
+    else if (ws_below) header_d.win_start = {ws_block, next_below};
   end
 
   // Operation list. The request kind chooses the list, and a request that

@@ -51,6 +51,11 @@ module row_prepare
   assign hole_to     = at_or_below(op.hole.last);
   assign hole_wraps  = header.win_start[7:0] > op.hole.last;
 
+  // Counts at and above zero-from read as 0, so they are initialized too
+  row_t stored_zero;
+
+  assign stored_zero = at_or_above({1'b0, op.zero_from});
+
   // Take the record bits on the operations that apply them, in their word
   logic        own_bits, is_count;
   logic [63:0] set_bits;
@@ -75,8 +80,9 @@ module row_prepare
     for (int i = 0; i < 256; i++) begin
       logic candidate;
       candidate = op.hole.any && !placed[i];
-      prepared.clear[i]     = op.clear.any && (clear_wraps ? clear_from[i] || clear_to[i]
-                                                          : clear_from[i] && clear_to[i]);
+      prepared.clear[i]     = (op.clear.any && (clear_wraps ? clear_from[i] || clear_to[i]
+                                                           : clear_from[i] && clear_to[i])) ||
+                              (is_count && i < COUNTS_PER_ROW && stored_zero[i]);
       prepared.hole_high[i] = candidate && hole_from[i] && (hole_wraps || hole_to[i]);
       prepared.hole_low[i]  = candidate && hole_wraps && hole_to[i];
     end

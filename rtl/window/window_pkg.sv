@@ -38,11 +38,13 @@ package window_pkg;
     logic [7:0] last;
   } hole_range_t;
 
-  // Planned row operation, as S2 leaves it:
+  // Planned row operation, as record_plan leaves it:
   //   RK_RECIPIENT  clear: positions to clear, then the record's positions
   //                 are set (first operation only)
   //   RK_COUNT      clear: counts to initialize, then the record's attempted
-  //                 counts are incremented (first operation only)
+  //                 counts are incremented (first operation only).
+  //                 zero_from: the row's zero-from before the record, counts
+  //                 at and above it read as 0
   //   RK_ACK        clear: positions to initialize, hole: WinStart to the new
   //                 high-water SN
   // slot is the record's 64-bit word in the row, and for RK_COUNT the count
@@ -54,6 +56,7 @@ package window_pkg;
     logic [1:0]  slot;
     row_range_t  clear;
     hole_range_t hole;
+    logic [6:0]  zero_from;
   } row_op_t;
 
   // Record bits of a planned request, inside the window, bit i for SN

@@ -47,6 +47,10 @@ module tb_window_rows;
   logic [63:0] m_retry, m_drop;
   resp_status_e m_status;
 
+  // Rows as the rules say they are stored, with zero-from
+  row_t        m_rows [8];
+  logic        m_count_written;
+
   int errors = 0;
   int checks = 0;
   int records = 0;
@@ -78,13 +82,21 @@ module tb_window_rows;
     return 3 * (p % 64);
   endfunction
 
+  // Count p as the window rules read it, through zero-from
+  function automatic logic [2:0] read_count(input row_t r [8], input header_t h, input int p);
+    if (p % 64 >= int'(h.zero_from[p / 64])) return 3'd0;
+    return r[cnt_row(p)][cnt_bit(p) +: 3];
+  endfunction
+
   // Load the model from the rows
   task automatic model_load();
     m_hdr = hot;
+    m_rows = rows;
+    m_count_written = 1'b0;
     for (int p = 0; p < 1024; p++) m_bit[p] = rows[1 + p / 256][p % 256];
     for (int p = 0; p < 256; p++) begin
       m_ack[p]   = rows[1][p];
-      m_count[p] = rows[cnt_row(p)][cnt_bit(p) +: 3];
+      m_count[p] = read_count(rows, hot, p);
     end
   endtask
 
@@ -135,9 +147,10 @@ module tb_window_rows;
   // Originator rules
   task automatic model_originator(input int base, input logic [63:0] acked,
                                   input logic [63:0] tried);
-    int w, ws, hs, hsn, s, p, n;
-    bit stale;
-    logic [63:0] outside;
+    int w, ws, hs, hsn, s, p, n, own, covered, from;
+    bit stale, tried_inside, tail;
+    logic [63:0]  outside;
+    logic [255:0] run;
     w  = size_of(m_hdr.size_code);
     ws = int'(m_hdr.win_start);
     hs = int'(m_hdr.high_sn);
@@ -151,7 +164,9 @@ module tb_window_rows;
       if (tried[i] && sn_gap(s, ws) < w && ahead(s, hsn)) hsn = s;
     end
     n = sn_gap(hsn, hs);
+    run = '0;
     for (int t = 1; t <= n && t <= 256; t++) begin
+      run[(hs + t) & 255]     = 1'b1;
       m_ack[(hs + t) & 255]   = 1'b0;
       m_count[(hs + t) & 255] = 3'd0;
     end
@@ -184,7 +199,28 @@ module tb_window_rows;
       m_hdr.win_start = sn_t'((ws + t) & 4095);
     end
     m_hdr.high_sn = sn_t'(hsn);
-    m_status = (stale && ((tried | acked) & ~outside) == '0) ? RS_STALE : RS_DONE;
+    m_status = ((tried | acked) & ~outside) == '0 ? RS_STALE : stale ? RS_PARTIAL : RS_DONE;
+    if (m_status == RS_STALE) return;
+
+    // Stored layout: row 1 and the record's own count row are written, the
+    // other count rows of the run are initialized by lowering zero-from
+    own = (base & 255) / 64;
+    tried_inside = (tried & ~outside) != '0;
+    for (int q = 0; q < 256; q++) m_rows[1][q] = m_ack[q];
+    if (tried_inside) begin
+      for (int k = 0; k < 64; k++) m_rows[4 + own][3 * k +: 3] = m_count[64 * own + k];
+      m_hdr.zero_from[own] = ZERO_FROM_NONE;
+      m_count_written = 1'b1;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (j == own) continue;
+      covered = 0;
+      for (int k = 0; k < 64; k++) covered += run[64 * j + k];
+      from = 64 - covered;
+      tail = covered > 0;
+      for (int k = from; k < 64; k++) tail &= run[64 * j + k];
+      if (tail) m_hdr.zero_from[j] = 7'(from);
+    end
   endtask
 
   task automatic plan_clock();
@@ -248,7 +284,7 @@ module tb_window_rows;
         drop  = drop_mask;
       end
     end
-    if (status == RS_DONE || status == RS_STALE) hot = final_header;
+    if (status == RS_DONE || status == RS_STALE || status == RS_PARTIAL) hot = final_header;
   endtask
 
   // Compare everything the rules define
@@ -275,13 +311,37 @@ module tb_window_rows;
                                 rows[1 + p / 256][p % 256], m_bit[p]);
           mismatches++;
         end
+      if (hot.zero_from != m_hdr.zero_from) begin
+        $display("FAIL %s: recipient record changed zero-from to %h, was %h", name,
+                 hot.zero_from, m_hdr.zero_from);
+        mismatches++;
+      end
     end else begin
       for (int p = 0; p < 256; p++)
-        if (rows[1][p] !== m_ack[p] || rows[cnt_row(p)][cnt_bit(p) +: 3] !== m_count[p]) begin
+        if (rows[1][p] !== m_ack[p] || read_count(rows, hot, p) !== m_count[p]) begin
           if (mismatches < 4) $display("FAIL %s: position %0d ack %b count %0d, model %b %0d", name, p,
-                                rows[1][p], rows[cnt_row(p)][cnt_bit(p) +: 3], m_ack[p], m_count[p]);
+                                rows[1][p], read_count(rows, hot, p), m_ack[p], m_count[p]);
           mismatches++;
         end
+
+      // Layout: zero-from, the count bits of rows 4 to 7 as stored, rows 2
+      // and 3 untouched, and the one or two row operations of the rules
+      if (hot.zero_from != m_hdr.zero_from) begin
+        $display("FAIL %s: zero-from %0d %0d %0d %0d, model %0d %0d %0d %0d", name,
+                 hot.zero_from[0], hot.zero_from[1], hot.zero_from[2], hot.zero_from[3],
+                 m_hdr.zero_from[0], m_hdr.zero_from[1], m_hdr.zero_from[2], m_hdr.zero_from[3]);
+        mismatches++;
+      end
+      for (int r = 2; r < 8; r++)
+        if (rows[r][191:0] !== m_rows[r][191:0] || (r < 4 && rows[r] !== m_rows[r])) begin
+          if (mismatches < 6) $display("FAIL %s: row %0d as stored differs from the rules", name, r);
+          mismatches++;
+        end
+      if (status != RS_STALE && int'(plan_count) != (m_count_written ? 2 : 1)) begin
+        $display("FAIL %s: %0d row operations, the rules take %0d", name, plan_count,
+                 m_count_written ? 2 : 1);
+        mismatches++;
+      end
     end
     if (mismatches != 0) errors++;
   endtask
@@ -300,6 +360,7 @@ module tb_window_rows;
     hot.open        = 1'b1;
     hot.win_start   = sn_t'(ws);
     hot.high_sn     = sn_t'(ws - 1);
+    for (int j = 0; j < 4; j++) hot.zero_from[j] = ZERO_FROM_NONE;
   endtask
 
   task automatic send(input op_kind_e kind, input int base, input logic [63:0] a,
@@ -512,8 +573,9 @@ module tb_window_rows;
       $display("  %s operations per record 1..5: %0d %0d %0d %0d %0d",
                r ? "originator" : "recipient ", op_histogram[r][1], op_histogram[r][2],
                op_histogram[r][3], op_histogram[r][4], op_histogram[r][5]);
-    $display("  done %0d, stale %0d, with retries %0d, with drops %0d",
-             status_histogram[RS_DONE], status_histogram[RS_STALE], retries, drops);
+    $display("  done %0d, partial %0d, stale %0d, with retries %0d, with drops %0d",
+             status_histogram[RS_DONE], status_histogram[RS_PARTIAL], status_histogram[RS_STALE],
+             retries, drops);
 
     if (errors != 0) begin
       $display("tb_window_rows: FAIL, %0d errors in %0d checks", errors, checks);
