@@ -34,7 +34,7 @@ TB_DEFINES := +define+TB_WITH_DUT
 endif
 
 TB_SV  := sim/tb/tb_dpi_pkg.sv sim/tb/radio_agent.sv sim/tb/sdram_agent.sv sim/tb/rgmii_agent.sv \
-          sim/tb/commit_monitor.sv sim/tb/tb_top.sv
+          sim/tb/commit_monitor.sv sim/tb/perf_monitor.sv sim/tb/tb_top.sv
 TB_CPP := $(wildcard sim/tb/cpp/*.cpp) $(REFMODEL_SRC) sim/refmodel/refmodel_dpi.cpp $(TB_DUT_CPP)
 TB_HDR := $(wildcard sim/tb/cpp/*.hpp) $(REFMODEL_HDR)
 TB_JOBS ?= 3

@@ -12,6 +12,7 @@ import time
 CASES = "tests/cases"
 EXPECTED = "tests/expected_failures.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
+LIMIT = re.compile(r"^\[ *[0-9.]+ us\] (PASS|FAIL) limit (.*)$")
 
 
 def read_expected(path):
@@ -65,7 +66,24 @@ def run_case(sim, name, logs, timeout):
     if closing is None:
         return name, False, f"no closing line (exit {rc})", time.time() - start
     ok = rc == 0 and closing[1] == 0 and closing[0] > 0
-    return name, ok, f"{closing[0]} passed, {closing[1]} failed, exit {rc}", time.time() - start
+    detail = f"{closing[0]} passed, {closing[1]} failed, exit {rc}"
+    limits = limit_lines(log)
+    if limits:
+        missed = [text for verdict, text in limits if verdict == "FAIL"]
+        detail += f", {len(limits) - len(missed)} of {len(limits)} limits met"
+        detail += "".join(f"\n       limit missed: {text}" for text in missed)
+    return name, ok, detail, time.time() - start
+
+
+def limit_lines(log):
+    """The limit checks of a full-length case, as (PASS or FAIL, text)."""
+    found = []
+    with open(log, errors="replace") as f:
+        for line in f:
+            m = LIMIT.match(line.strip())
+            if m:
+                found.append((m.group(1), m.group(2)))
+    return found
 
 
 def main():
@@ -95,6 +113,7 @@ def main():
     timeout = args.timeout or (600 if args.suite == "short" else 7200)
     print(f"{args.suite} suite: {len(names)} cases, {args.jobs} at a time, logs in {args.logs}")
 
+    suite_start = time.time()
     passed, failed, known, fixed = [], [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_case, standin_sim if self_check(n) else args.sim, n, args.logs, timeout)
@@ -121,6 +140,7 @@ def main():
         print(f"notice: {name} is listed as an expected failure but passes")
     for name in sorted(failed):
         print(f"failed: {name}, see {args.logs}/{name}.log")
+    print(f"{args.suite} suite took {time.time() - suite_start:.0f} s")
     print(f"{len(known)} known misses")
     print(f"{len(passed) + len(fixed)} passed, {len(failed)} failed")
     return 1 if failed else 0

@@ -82,6 +82,7 @@ module tb_top;
   );
 
   commit_monitor monitor ();
+  perf_monitor perf ();
 
   // Oscillator, 25 MHz with its own offset
   real osc_half;

@@ -5,6 +5,7 @@
 #include <sstream>
 
 #include "tb.hpp"
+#include "tb_score.hpp"
 
 namespace tb {
 
@@ -222,6 +223,19 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
         else return fail("unknown exchanges option " + f);
       }
       if (e.stations < 1 || e.stations > 16) return fail("stations out of range");
+      // Name cold_stations handles of the cold list, each once in turn, as
+      // the last stations of every schedule, so that each schedule prefetches them
+      if (opt.count("cold")) {
+        std::vector<int> cold = parse_handles(opt["cold"]), hot = e.handles, list;
+        int n = int(num(opt, "cold_stations", 0));
+        if (cold.empty() || n < 1 || n >= e.stations) return fail("cold needs cold_stations from 1 to stations - 1");
+        size_t next_hot = 0;
+        for (size_t next_cold = 0; next_cold < cold.size();) {
+          for (int k = 0; k < e.stations - n; k++) list.push_back(hot[next_hot++ % hot.size()]);
+          for (int k = 0; k < n; k++) list.push_back(cold[next_cold++ % cold.size()]);
+        }
+        e.handles = list;
+      }
       cfg.exchanges.push_back(e);
     } else if (key == "at" && w.size() >= 3) {
       Event ev;
@@ -245,6 +259,27 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       if (e.op != "==" && e.op != ">=" && e.op != "<=" && e.op != ">" && e.op != "<")
         return fail("bad operator");
       cfg.expects.push_back(e);
+    } else if (key == "measure_us" && w.size() == 3) {
+      PerfSpec &p = perf_spec();
+      if (!to_num(w[1], p.from_us) || !to_num(w[2], p.to_us) || p.to_us <= p.from_us)
+        return fail("measure_us needs a start and a later end");
+    } else if (key == "limit" && w.size() >= 5) {
+      // limit WHAT [R] OP V SECTION: the section of the specification it comes from
+      Limit l;
+      l.what = w[1];
+      l.line = lineno;
+      size_t i = 2;
+      if (to_num(w[i], v)) {
+        l.radio = int(v);
+        if (l.radio < 0 || l.radio > 3) return fail("radio out of range");
+        i++;
+      }
+      if (i + 2 >= w.size()) return fail("a limit needs an operator, a value and its source");
+      l.op = w[i++];
+      if (l.op != "==" && l.op != ">=" && l.op != "<=" && l.op != ">" && l.op != "<") return fail("bad operator");
+      if (!to_num(w[i++], l.value)) return fail("bad value");
+      for (; i < w.size(); i++) l.source += (l.source.empty() ? "" : " ") + w[i];
+      perf_spec().limits.push_back(l);
     } else if (key == "allow" && w.size() >= 2) {
       for (size_t i = 1; i < w.size(); i++) cfg.allow.push_back(w[i]);
     } else {

@@ -78,6 +78,15 @@ void Scoreboard::engine_release(double now) {
 void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, double t_end) {
   const Frame &f = item.frame;
   st.tx_busy_bytes[radio] += kFrameBytes;
+  if (perf_spec().enabled() && f.type != FT_LINK_STAT) {
+    int p = phase_of(item.not_before);
+    phase_[size_t(p)].frames_offered[radio]++;
+    phase_[size_t(phase_of(t_start))].frames_sent[radio]++;
+    if (f.type == FT_RECIPIENT || f.type == FT_ORIGINATOR) {
+      phase_[size_t(p)].records_offered[radio]++;
+      if (p == 1) measured_ids_.insert(item.id);
+    }
+  }
   if (tb_.cfg.selftest) {
     if (!item.corrupt) loop_expected_[radio].push_back(f);
     return;
@@ -110,15 +119,18 @@ void Scoreboard::frame_accepted(int radio, int type, const Body &body, double no
     error("radio %d: the window unit took a frame of type %02x that the radio did not send", radio, type);
     return;
   }
-  for (size_t i = 0; i < k; i++) frame_lost(radio, q[i].item);
+  for (size_t i = 0; i < k; i++) frame_lost(radio, q[i].item, q[i].t_start);
   SentFrame s = q[k];
   q.erase(q.begin(), q.begin() + long(k) + 1);
   deliver(radio, s.item, s.t_start, s.t_end);
 }
 
-void Scoreboard::frame_lost(int radio, const TxItem &item) {
+void Scoreboard::frame_lost(int radio, const TxItem &item, double t_start) {
   const Frame &f = item.frame;
   st.frames_lost[radio]++;
+  PerfPhase &ph = phase_[size_t(phase_of(t_start))];
+  ph.frames_lost[radio]++;
+  if (f.type == FT_RECIPIENT || f.type == FT_ORIGINATOR) ph.records_lost[radio]++;
   if (f.type == FT_LINK_STAT) {
     st.status_lost[radio]++;
     return;
@@ -215,6 +227,7 @@ void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, boo
     o = tb_.model.apply(radio, r);
   }
   st.records_committed++;
+  measured_ids_.erase(p.id);
   if (o.status == lipper::kDone) new_version(handle, now);
   committed_[{radio, handle}].push_back({p.id, current_seq(handle), p.exch});
   if (committed_[{radio, handle}].size() > 64) committed_[{radio, handle}].pop_front();
@@ -256,6 +269,7 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
          status, base_sn, win_start, high_sn);
   if (status == lipper::kMiss) {
     st.commits_miss++;
+    misses_by_range_[handle / 256]++;
     return;
   }
   auto &q = pending_[{radio, handle}];
@@ -425,6 +439,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
       ba_active_[radio] = int(x - exch.data());
     } else if (x->last_frame_end >= 0 && t_start - x->last_frame_end > 3.0) {
       st.gaps++;
+      note_gap(*x);
       error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio,
             t_start - x->last_frame_end, id);
     }
@@ -468,6 +483,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
   }
   if (t_start - x.last_frame_end > 3.0) {
     st.gaps++;
+    note_gap(x);
     error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio, t_start - x.last_frame_end, x.id);
   }
   x.last_frame_end = t_end;
@@ -576,6 +592,7 @@ void Scoreboard::host_frame(const std::vector<uint8_t> &f, bool fcs_ok) {
 
 // Exchanges whose BA is overdue
 void Scoreboard::tick(double now) {
+  if (perf_spec().enabled()) perf_tick(now);
   for (auto &x : exch) {
     if (x.answered || x.aborted_expected || x.ambiguous || !x.closing_sent || x.reported) continue;
     if (x.t_ba_start < 0 && now > x.t_closing_end + kBaDeadlineNs + 5000) {
@@ -612,9 +629,15 @@ void Scoreboard::finish() {
   // Frames still waiting for the window unit were lost
   for (int r = 0; r < 4; r++) {
     for (auto &e : sent_[size_t(r)])
-      if (e.item.frame.type != FT_LINK_STAT) frame_lost(r, e.item);
+      if (e.item.frame.type != FT_LINK_STAT) frame_lost(r, e.item, e.t_start);
     sent_[size_t(r)].clear();
-    if (st.lost_undisturbed[size_t(r)])
+    // An overload case loses frames on purpose, and its limits compare
+    // them with the counters read over the host port
+    bool counted = tb_.cfg.allowed("fifo_overflow");
+    if (st.lost_undisturbed[size_t(r)] && counted)
+      info("radio %d: %llu frames never reached the window unit, each must be counted", r,
+           (unsigned long long)st.lost_undisturbed[size_t(r)]);
+    else if (st.lost_undisturbed[size_t(r)])
       fail_check("radio %d: %llu frames never reached the window unit, and its link did not drop", r,
                  (unsigned long long)st.lost_undisturbed[size_t(r)]);
     else if (st.frames_lost[size_t(r)] > st.status_lost[size_t(r)])
@@ -644,6 +667,7 @@ void Scoreboard::finish() {
       fail_check("%llu retry entries of the model never seen", (unsigned long long)(retry_left + st.retry_skipped));
     else
       pass_check("%llu retry entries equal the model", (unsigned long long)st.retry_entries);
+    if (perf_spec().enabled() || !perf_spec().limits.empty()) perf_report();
   } else {
     uint64_t left_loop = 0;
     for (auto &q : loop_expected_) left_loop += q.size();
@@ -656,4 +680,245 @@ void Scoreboard::finish() {
   }
 }
 
+PerfSpec &perf_spec() {
+  static PerfSpec spec;
+  return spec;
+}
+
+int Scoreboard::phase_of(double t) const {
+  const PerfSpec &p = perf_spec();
+  if (t < p.from_us * 1000) return 0;
+  return t < p.to_us * 1000 ? 1 : 2;
+}
+
+void Scoreboard::perf_level(int kind, int radio, int level, double now) {
+  if (kind < 0 || kind >= kNumLevels || radio < 0 || radio > 3) return;
+  level_[size_t(kind)][size_t(radio)] = level;
+  int &high = phase_[size_t(phase_of(now))].high[size_t(kind)][size_t(radio)];
+  high = std::max(high, level);
+}
+
+void Scoreboard::note_gap(const Exchange &x) { gaps_[size_t(&x - exch.data())]++; }
+
+PerfSnapshot Scoreboard::snapshot(double now) const {
+  PerfSnapshot m;
+  m.t = now;
+  m.events = tb_.events;
+  for (size_t r = 0; r < 4; r++) {
+    m.tx_bytes[r] = st.tx_bytes[r];
+    m.tx_busy[r] = st.tx_busy_bytes[r];
+    m.rx_bytes[r] = tb_.link[r].rx_bytes;
+    m.rx_frame_bytes[r] = tb_.link[r].rx_frame_bytes;
+  }
+  m.sdram_cycles = tb_.sdram.cycles;
+  m.sdram_busy = tb_.sdram.busy_cycles;
+  m.line_reads = tb_.sdram.read_transfers;
+  m.line_writes = tb_.sdram.write_transfers;
+  return m;
+}
+
+// Take the marks of the warm-up and of the measured interval, and read the
+// counters over the host port once more at the end of the run
+void Scoreboard::perf_tick(double now) {
+  const PerfSpec &p = perf_spec();
+  const double mark_at[3] = {tb_.first_traffic_us * 1000, p.from_us * 1000, p.to_us * 1000};
+  while (marks_taken_ < 3 && now >= mark_at[marks_taken_]) {
+    marks_[size_t(marks_taken_)] = snapshot(now);
+    if (marks_taken_ > 0) phase_[size_t(marks_taken_)].high = level_;
+    static const char *what[] = {"warm-up starts", "measured interval starts", "measured interval ends"};
+    info("perf: %s", what[marks_taken_]);
+    marks_taken_++;
+  }
+  if (tb_.end_phase == 3 && !host_read_queued_) {
+    host_read_queued_ = true;
+    tb_.host.add_counters(true, [this](HostRequest &r) {
+      for (size_t i = 0; i < r.ops.size() && i < size_t(lipper::kNumCounters); i++) host_counters_[i] = r.ops[i].got;
+      host_read_done_ = true;
+    });
+  }
+}
+
+// Figures of one radio, or of the engine when radio is -1
+bool Scoreboard::perf_per_radio(const std::string &what) const {
+  static const char *names[] = {"frames_offered_mps", "frames_sent_mps", "records_offered", "input_link_pct",
+                                "output_link_pct", "rx_fifo_hwm", "miss_queue_hwm", "ba_queue_hwm",
+                                "retry_queue_hwm", "fifo_overflows", "frames_lost", "retry_drops",
+                                "late_ba", "ba_gaps", "missing_ba", "exchanges_closed", "worst_ba_ns",
+                                "host_fifo_ovf", "lost_uncounted", "host_other_losses"};
+  for (auto n : names)
+    if (what == n) return true;
+  return false;
+}
+
+bool Scoreboard::perf_value(const std::string &what, int radio, double &v) const {
+  const PerfPhase &ph = phase_[1];
+  const PerfSnapshot &a = marks_[1], &b = marks_[2];
+  double us = (b.t - a.t) / 1000;
+  auto ev = [&](int index) { return double(b.events[size_t(index)] - a.events[size_t(index)]); };
+  auto ratio = [](double x, double y) { return y > 0 ? x / y : 0.0; };
+  size_t r = size_t(radio < 0 ? 0 : radio);
+  int base = lipper::kCountersPerRadio * int(r);
+
+  // Exchanges closed in the interval, per radio or over all
+  if (what == "late_ba" || what == "ba_gaps" || what == "missing_ba" || what == "exchanges_closed" ||
+      what == "worst_ba_ns") {
+    v = 0;
+    for (size_t i = 0; i < exch.size(); i++) {
+      const Exchange &x = exch[i];
+      if (radio >= 0 && x.radio != radio) continue;
+      if (!x.closing_sent || x.ambiguous || x.aborted_expected || phase_of(x.t_closing_end) != 1) continue;
+      double lat = x.t_ba_start >= 0 ? x.t_ba_start - x.t_closing_end : -1;
+      auto g = gaps_.find(i);
+      if (what == "exchanges_closed") v += 1;
+      else if (what == "late_ba") v += lat > kBaDeadlineNs;
+      else if (what == "missing_ba") v += !x.answered;
+      else if (what == "ba_gaps") v += g == gaps_.end() ? 0 : g->second;
+      else v = std::max(v, lat);
+    }
+    return true;
+  }
+
+  if (perf_per_radio(what) && radio < 0) return false;
+  if (what == "frames_offered_mps") v = ratio(double(ph.frames_offered[r]), us);
+  else if (what == "frames_sent_mps") v = ratio(double(ph.frames_sent[r]), us);
+  else if (what == "records_offered") v = double(ph.records_offered[r]);
+  else if (what == "input_link_pct") v = 100 * ratio(double(b.tx_busy[r] - a.tx_busy[r]), double(b.tx_bytes[r] - a.tx_bytes[r]));
+  else if (what == "output_link_pct")
+    v = 100 * ratio(double(b.rx_frame_bytes[r] - a.rx_frame_bytes[r]), double(b.rx_bytes[r] - a.rx_bytes[r]));
+  else if (what == "rx_fifo_hwm") v = ph.high[kLevelRxFifo][r];
+  else if (what == "miss_queue_hwm") v = ph.high[kLevelMissQueue][r];
+  else if (what == "ba_queue_hwm") v = ph.high[kLevelBaQueue][r];
+  else if (what == "retry_queue_hwm") v = ph.high[kLevelRetryQueue][r];
+  else if (what == "fifo_overflows") v = ev(base + lipper::CR_FIFO_OVF);
+  else if (what == "frames_lost") v = double(ph.frames_lost[r]);
+  else if (what == "retry_drops") v = ev(base + lipper::CR_RETRY_DROP);
+  else if (what == "records_uncommitted") v = double(measured_ids_.size());
+  else if (what == "pipe_slots_mps") v = ratio(ev(lipper::CG_PIPE_SLOTS), us);
+  else if (what == "demand_fills_per_s") v = 1e6 * ratio(ev(lipper::CG_DEMAND_FILLS), us);
+  else if (what == "prefetches_per_s") v = 1e6 * ratio(ev(lipper::CG_PREFETCHES), us);
+  else if (what == "evictions_per_s") v = 1e6 * ratio(ev(lipper::CG_EVICTIONS), us);
+  else if (what == "line_reads_per_s") v = 1e6 * ratio(double(b.line_reads - a.line_reads), us);
+  else if (what == "line_writes_per_s") v = 1e6 * ratio(double(b.line_writes - a.line_writes), us);
+  else if (what == "sdram_bus_pct") v = 100 * ratio(double(b.sdram_busy - a.sdram_busy), double(b.sdram_cycles - a.sdram_cycles));
+  else if (what == "host_fifo_ovf" || what == "lost_uncounted" || what == "host_other_losses") {
+    // Whole run, from the counters read over the host port after the flush
+    if (!host_read_done_) return false;
+    uint64_t lost = 0;
+    for (auto &p : phase_) lost += p.frames_lost[r];
+    double ovf = host_counters_[size_t(base + lipper::CR_FIFO_OVF)];
+    if (what == "host_fifo_ovf") v = ovf;
+    else if (what == "lost_uncounted") v = double(lost) - ovf;
+    else
+      v = double(host_counters_[size_t(base + lipper::CR_CRC_ERR)]) +
+          host_counters_[size_t(base + lipper::CR_PARTIAL_DROP)] + host_counters_[size_t(base + lipper::CR_LINK_DROP)];
+  } else if (what == "records_unaccounted") {
+    // Every record offered over the run is either committed or lost
+    uint64_t offered = 0, lost = 0;
+    for (auto &p : phase_)
+      for (size_t k = 0; k < 4; k++) {
+        offered += p.records_offered[k];
+        lost += p.records_lost[k];
+      }
+    v = double(offered) - double(st.records_committed) - double(lost);
+  } else return false;
+  return true;
+}
+
+void Scoreboard::perf_report() {
+  const PerfSpec &p = perf_spec();
+  if (!p.enabled()) {
+    fail_check("perf: %zu limits but no measured interval (measure_us)", p.limits.size());
+    return;
+  }
+  if (marks_taken_ < 3) {
+    fail_check("perf: the run ended before the measured interval did (%d of 3 marks)", marks_taken_);
+    return;
+  }
+
+  // Warm-up, reported apart
+  for (int phase = 0; phase < 2; phase++) {
+    const PerfPhase &ph = phase_[size_t(phase)];
+    const PerfSnapshot &a = marks_[size_t(phase)], &b = marks_[size_t(phase) + 1];
+    double us = (b.t - a.t) / 1000;
+    const char *name = phase ? "measured" : "warm-up";
+    info("perf: %s interval %.1f to %.1f us (%.1f us)", name, a.t / 1000, b.t / 1000, us);
+    for (size_t r = 0; r < 4; r++) {
+      int base = lipper::kCountersPerRadio * int(r);
+      info("perf: %s radio %zu: %.3f M frames/s offered, %.3f M/s sent, %llu records, %llu frames lost, "
+           "%llu CR_FIFO_OVF, high-water marks: receive FIFO %d, miss queue %d, BA queue %d, retry queue %d",
+           name, r, us > 0 ? double(ph.frames_offered[r]) / us : 0.0, us > 0 ? double(ph.frames_sent[r]) / us : 0.0,
+           (unsigned long long)ph.records_offered[r], (unsigned long long)ph.frames_lost[r],
+           (unsigned long long)(b.events[size_t(base + lipper::CR_FIFO_OVF)] - a.events[size_t(base + lipper::CR_FIFO_OVF)]),
+           ph.high[kLevelRxFifo][r], ph.high[kLevelMissQueue][r], ph.high[kLevelBaQueue][r],
+           ph.high[kLevelRetryQueue][r]);
+    }
+    info("perf: %s: %.1f M slots/s, %.0f demand fills/s, %.0f prefetches/s, %.0f line reads/s, %.0f line writes/s",
+         name, us > 0 ? double(b.events[lipper::CG_PIPE_SLOTS] - a.events[lipper::CG_PIPE_SLOTS]) / us : 0.0,
+         us > 0 ? 1e6 * double(b.events[lipper::CG_DEMAND_FILLS] - a.events[lipper::CG_DEMAND_FILLS]) / us : 0.0,
+         us > 0 ? 1e6 * double(b.events[lipper::CG_PREFETCHES] - a.events[lipper::CG_PREFETCHES]) / us : 0.0,
+         us > 0 ? 1e6 * double(b.line_reads - a.line_reads) / us : 0.0,
+         us > 0 ? 1e6 * double(b.line_writes - a.line_writes) / us : 0.0);
+  }
+
+  // Where the misses fall, to tell windows in use from cold ones
+  std::string ranges;
+  for (auto &m : misses_by_range_) {
+    char buf[48];
+    snprintf(buf, sizeof buf, " %d-%d: %llu", 256 * m.first, 256 * m.first + 255, (unsigned long long)m.second);
+    ranges += buf;
+  }
+  info("perf: miss responses to records over the run, by handle range:%s", ranges.empty() ? " none" : ranges.c_str());
+
+  // Every figure of the measured interval
+  static const char *global[] = {"records_uncommitted", "pipe_slots_mps", "demand_fills_per_s", "prefetches_per_s",
+                                 "evictions_per_s", "line_reads_per_s", "line_writes_per_s", "sdram_bus_pct",
+                                 "exchanges_closed", "late_ba", "ba_gaps", "missing_ba", "worst_ba_ns",
+                                 "records_unaccounted"};
+  static const char *radio_names[] = {"frames_offered_mps", "frames_sent_mps", "records_offered", "input_link_pct",
+                                      "output_link_pct", "rx_fifo_hwm", "miss_queue_hwm", "ba_queue_hwm",
+                                      "retry_queue_hwm", "fifo_overflows", "frames_lost", "retry_drops",
+                                      "exchanges_closed", "late_ba", "ba_gaps", "missing_ba", "worst_ba_ns",
+                                      "host_fifo_ovf", "lost_uncounted", "host_other_losses"};
+  double v = 0;
+  for (auto n : global)
+    if (perf_value(n, -1, v)) info("perf: measured %s %.6g", n, v);
+  for (auto n : radio_names) {
+    std::string line;
+    for (int r = 0; r < 4; r++) {
+      if (!perf_value(n, r, v)) break;
+      char buf[32];
+      snprintf(buf, sizeof buf, " %.6g", v);
+      line += buf;
+    }
+    if (!line.empty()) info("perf: measured %s per radio%s", n, line.c_str());
+  }
+
+  // Limits of the case
+  bool counts_losses = false;
+  for (auto &l : p.limits) {
+    counts_losses |= l.what == "lost_uncounted";
+    std::vector<int> radios;
+    if (l.radio >= 0 || !perf_per_radio(l.what)) radios.push_back(l.radio);
+    else radios = {0, 1, 2, 3};
+    for (int r : radios) {
+      char who[16] = "";
+      if (r >= 0) snprintf(who, sizeof who, " radio %d", r);
+      if (!perf_value(l.what, r, v)) {
+        fail_check("limit line %d: %s%s cannot be measured", l.line, l.what.c_str(), who);
+        continue;
+      }
+      double x = l.value;
+      bool ok = l.op == "==" ? v == x : l.op == ">=" ? v >= x : l.op == "<=" ? v <= x : l.op == ">" ? v > x : v < x;
+      if (ok) pass_check("limit %s%s: %.6g %s %g (%s)", l.what.c_str(), who, v, l.op.c_str(), x, l.source.c_str());
+      else fail_check("limit %s%s: %.6g, not %s %g (%s)", l.what.c_str(), who, v, l.op.c_str(), x, l.source.c_str());
+    }
+  }
+  if (tb_.cfg.allowed("fifo_overflow") && !counts_losses)
+    fail_check("allow fifo_overflow needs a limit on lost_uncounted");
+}
+
 }  // namespace tb
+
+extern "C" void tb_perf_level(double now, int kind, int radio, int level) {
+  if (tb::g_tb && tb::g_tb->score) tb::g_tb->score->perf_level(kind, radio, level, now);
+}

@@ -3,6 +3,7 @@
 #pragma once
 
 #include <set>
+#include <unordered_set>
 
 #include "tb.hpp"
 
@@ -39,6 +40,44 @@ struct Stats {
   std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
 };
 
+// Limit on a full-length figure, with the specification section it comes from
+struct Limit {
+  std::string what;
+  int radio = -1;                    // -1: every radio for a per-radio figure
+  std::string op;
+  double value = 0;
+  std::string source;
+  int line = 0;
+};
+
+// Measured interval of a full-length case. The traffic before it is the
+// warm-up, reported apart.
+struct PerfSpec {
+  double from_us = -1, to_us = -1;
+  std::vector<Limit> limits;
+  bool enabled() const { return from_us >= 0 && to_us > from_us; }
+};
+
+PerfSpec &perf_spec();
+
+// Queue levels sampled in the engine clock (perf_monitor.sv)
+enum PerfLevel { kLevelRxFifo, kLevelMissQueue, kLevelBaQueue, kLevelRetryQueue, kNumLevels };
+
+// Counts of the testbench at one instant
+struct PerfSnapshot {
+  double t = 0;
+  std::array<uint64_t, lipper::kNumCounters> events{};
+  std::array<uint64_t, 4> tx_bytes{}, tx_busy{}, rx_bytes{}, rx_frame_bytes{};
+  uint64_t sdram_cycles = 0, sdram_busy = 0, line_reads = 0, line_writes = 0;
+};
+
+// Figures of the warm-up (0) and of the measured interval (1)
+struct PerfPhase {
+  std::array<uint64_t, 4> frames_offered{}, frames_sent{}, frames_lost{}, records_offered{}, records_lost{};
+  std::array<std::array<int, 4>, kNumLevels> high{};
+  uint64_t records_uncommitted = 0;
+};
+
 class Scoreboard : public LinkSink {
  public:
   explicit Scoreboard(Testbench &t);
@@ -61,6 +100,9 @@ class Scoreboard : public LinkSink {
   void host_commit(int status, int handle, double now);
   void tick(double now);
   void finish();
+
+  // Queue level change seen by perf_monitor.sv
+  void perf_level(int kind, int radio, int level, double now);
 
   void open_window(const lipper::Header &h, double now);
   // Engine reset alone: in-flight records and exchanges are lost, and the
@@ -96,10 +138,28 @@ class Scoreboard : public LinkSink {
                     int status, int win_start, int high_sn, uint64_t retry, uint64_t drop);
   void new_version(int handle, double now);
   void deliver(int radio, const TxItem &item, double t_start, double t_end);
-  void frame_lost(int radio, const TxItem &item);
+  void frame_lost(int radio, const TxItem &item, double t_start);
   uint64_t current_seq(int handle) const;
   void station_done(Exchange &x, int radio, double t);
   Exchange *find_exchange(int radio, int id);
+
+  // Full-length figures
+  int phase_of(double t) const;
+  void perf_tick(double now);
+  void perf_report();
+  bool perf_value(const std::string &what, int radio, double &v) const;
+  bool perf_per_radio(const std::string &what) const;
+  PerfSnapshot snapshot(double now) const;
+  std::array<PerfPhase, 3> phase_{};
+  std::array<PerfSnapshot, 3> marks_{};   // start of traffic, start and end of the interval
+  int marks_taken_ = 0;
+  std::array<std::array<int, 4>, kNumLevels> level_{};
+  std::unordered_set<uint64_t> measured_ids_;
+  std::map<size_t, int> gaps_;             // gaps per exchange, by its index in exch
+  std::map<int, uint64_t> misses_by_range_;
+  bool host_read_queued_ = false, host_read_done_ = false;
+  std::array<uint32_t, lipper::kNumCounters> host_counters_{};
+  void note_gap(const Exchange &x);
 };
 
 }  // namespace tb
