@@ -17,7 +17,20 @@ CLOCK_CELLS = {"PORT", "DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRID
                "OSCG", "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK",
                "SEDGA", "DTR", "EXTREFB", "DCUA", "PCSCLKDIV"}
 
+MEMORY_LABELS = {"async_fifo memory read", "dual-clock memory read", "async_fifo block RAM",
+                 "dual-clock block RAM"}
+
 RAM_WRITE_PINS = re.compile(r"^(WD\d*|WAD\d*|WRE|DI\d+|WCK)$")
+
+
+def parameter(cell, name):
+    value = str(cell.get("parameters", {}).get(name, ""))
+    if value and not set(value) - {"0", "1"}:
+        return int(value, 2)
+    try:
+        return int(value)
+    except ValueError:
+        return None
 
 
 def source_file(netlist, cell_name):
@@ -70,8 +83,17 @@ class Domains:
             for side in "AB":
                 if (cell_name, f"CLK{side}") in self.netlist.pin_net:
                     clocks[side] = (cell_name, f"CLK{side}")
+            # At 36 bits port A writes through DIA and DIB, and port B reads
+            # through DOA and DOB
+            wide_write = parameter(cell, "DATA_WIDTH_A") == 36
+            wide_read = parameter(cell, "DATA_WIDTH_B") == 36
             for port in inputs + outputs:
-                side = port.rstrip("0123456789")[-1:]
+                base = port.rstrip("0123456789")
+                side = base[-1:]
+                if wide_write and base in ("DIA", "DIB"):
+                    side = "A"
+                if wide_read and base in ("DOA", "DOB"):
+                    side = "B"
                 if port.startswith("CLK") or side not in clocks:
                     continue
                 (self.launch if port in outputs else self.capture)[(cell_name, port)] = clocks[side]
@@ -251,7 +273,8 @@ def check(args, lines):
 
     # Find every capture pin fed from another clock
     crossings = {}
-    unrecognized = []
+    candidates = []
+    sync_meta = {}
     for pin, clock_pin in sorted(domains.capture.items()):
         root, name = domains.root(clock_pin)
         if root is None:
@@ -278,14 +301,39 @@ def check(args, lines):
                 reason = "logic or several sources ahead of a synchronizer"
             elif kind:
                 label, group = kind, instance
+                if kind != "reset_sync":
+                    sync_meta[pin[0]] = (source_root, instance)
             else:
                 label = None
                 reason = "no synchronizer"
             if label is None:
-                unrecognized.append((source_name, name, source, pin, reason))
+                candidates.append((source_name, name, source, pin, reason, source_root, root))
                 continue
             key = (source_name, name, label, group)
             crossings.setdefault(key, []).append((source, pin))
+
+    # The output register of every synchronizer, with the clock it comes from
+    sync_out = {}
+    for meta, entry in sync_meta.items():
+        for sink in netlist.sinks.get(netlist.pin_net.get((meta, "Q")), []):
+            if netlist.cell_type(sink[0]) == "TRELLIS_FF" and sink[1] in ("DI", "M"):
+                sync_out[sink[0]] = entry
+
+    # Data taken under a request and acknowledge handshake: the capture
+    # register and its source register are joined by no logic but a mux, and
+    # the capture is qualified within two register stages by a synchronizer
+    # from the source clock
+    unrecognized = []
+    for source_name, name, source, pin, reason, source_root, root in candidates:
+        qualifier = None
+        if reason == "no synchronizer" and netlist.cell_type(source[0]) == "TRELLIS_FF" \
+                and netlist.cell_type(pin[0]) == "TRELLIS_FF":
+            qualifier = handshake_qualifier(netlist, domains, pin[0], root, source_root, sync_out)
+        if qualifier is None:
+            unrecognized.append((source_name, name, source, pin, reason))
+            continue
+        key = (source_name, name, "req/ack handshake data", qualifier)
+        crossings.setdefault(key, []).append((source, pin))
 
     # Dual-clock block RAMs
     for cell_name, ports in domains.memories:
@@ -295,11 +343,35 @@ def check(args, lines):
             key = (roots["A"][1], roots["B"][1], label, cell_name)
             crossings.setdefault(key, []).append(((cell_name, "CLKA"), (cell_name, "CLKB")))
 
+    # Bound the routed delay of every register to register crossing
+    delays = {}
+    unbounded = []
+    for key, pairs in sorted(crossings.items()):
+        source_name, name, label, group = key
+        if label in MEMORY_LABELS:
+            continue
+        parts = [part for clock in (source_name, name) for part in clock.split("+")]
+        missing = [part for part in parts if part not in frequencies]
+        if sdf is None or missing:
+            delays[key] = "not bounded (no SDF)" if sdf is None else \
+                f"not bounded ({', '.join(missing)} has no FREQUENCY constraint)"
+            unbounded.append(group)
+            continue
+        destination = min(1000.0 / frequencies[part] for part in name.split("+"))
+        worst = max(crossing_delay(netlist, sdf, clocks, domains, source, pin) for source, pin in pairs)
+        verdict = "bounded" if worst < destination else "NOT BOUNDED"
+        delays[key] = f"{worst:6.3f} < {destination:6.3f}  {verdict}" if worst < destination else \
+            f"{worst:6.3f} > {destination:6.3f}  {verdict}"
+        if worst >= destination:
+            unbounded.append(group)
+
     say()
-    say("Crossings")
-    say(f"{'from':<16} {'to':<16} {'bits':>4}  {'synchronizer':<28} instance")
-    for (source_name, name, label, group), pairs in sorted(crossings.items()):
-        say(f"{source_name:<16} {name:<16} {len(pairs):>4}  {label:<28} {group}")
+    say("Crossings, worst routed delay against one destination period in ns")
+    say(f"{'from':<16} {'to':<16} {'bits':>4}  {'synchronizer':<28} {'delay, bound':<30} instance")
+    for key, pairs in sorted(crossings.items()):
+        source_name, name, label, group = key
+        delay = delays.get(key, "inside the memory")
+        say(f"{source_name:<16} {name:<16} {len(pairs):>4}  {label:<28} {delay:<30} {group}")
     by_endpoint = {}
     for source_name, name, source, pin, reason in unrecognized:
         by_endpoint.setdefault((source_name, name, pin, reason), []).append(source)
@@ -311,10 +383,9 @@ def check(args, lines):
         if len(sources) > 3:
             say(f"    and {len(sources) - 3} more registers")
 
-    # Bound the routed skew of every multi-bit synchronizer
+    # Bound the skew of every multi-bit synchronizer
     say()
     say("Multi-bit synchronizers, routed delay spread against the shorter clock period")
-    unbounded = []
     for (source_name, name, label, group), pairs in sorted(crossings.items()):
         if label not in ("sync_bits", "async_fifo gray pointer") or len(pairs) < 2:
             continue
@@ -349,12 +420,80 @@ def check(args, lines):
     if unrecognized:
         say(f"cdc: {len(by_endpoint)} registers capture another clock without a synchronizer")
     if unbounded:
-        say(f"cdc: {len(unbounded)} multi-bit synchronizers not bounded")
+        say(f"cdc: {len(unbounded)} crossings not bounded")
     if unrecognized or unbounded:
         say("result: fail")
         return FAIL
     say("result: pass")
     return PASS
+
+
+def handshake_qualifier(netlist, domains, cell_name, root, source_root, sync_out):
+    """Synchronizer from the source clock that qualifies a capture register, else None."""
+    frontier = {cell_name}
+    seen = set(frontier)
+    for _stage in range(3):
+        registers = set()
+        for register in frontier:
+            for port in ("DI", "M", "CE", "LSR"):
+                pin = (register, port)
+                if pin not in netlist.pin_net:
+                    continue
+                for launch in domains.sources(pin):
+                    if launch[0] in seen or netlist.cell_type(launch[0]) != "TRELLIS_FF":
+                        continue
+                    if domains.root(domains.launch[launch])[0] != root:
+                        continue
+                    entry = sync_out.get(launch[0])
+                    if entry is not None and entry[0] == source_root:
+                        return entry[1]
+                    registers.add(launch[0])
+        seen |= registers
+        frontier = registers
+    return None
+
+
+def crossing_delay(netlist, sdf, clocks, domains, source, pin):
+    """Latest arrival at a capture pin from one launch pin, relative to the capture clock."""
+    memo = {}
+
+    def arrival(sink):
+        if sink in memo:
+            return memo[sink]
+        memo[sink] = None
+        bit = netlist.pin_net.get(sink)
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            return None
+        wire = sdf.interconnect.get((driver, sink))
+        if wire is None:
+            raise Broken(f"SDF has no interconnect {driver[0]}.{driver[1]} -> {sink[0]}.{sink[1]}")
+        if driver == source:
+            arcs = sdf.arcs.get(source[0], {})
+            clock_port = domains.launch[source][1]
+            clock_to_out = arcs.get((clock_port, source[1]))
+            if clock_to_out is None:
+                raise Broken(f"SDF has no arc {clock_port} -> {source[1]} of {source[0]}")
+            memo[sink] = clock_to_out[1] + wire[1]
+            return memo[sink]
+        best = None
+        for upstream in domains.comb.get(driver, []):
+            before = arrival(upstream)
+            if before is None:
+                continue
+            arc = sdf.arcs.get(driver[0], {}).get((upstream[1], driver[1]))
+            if arc is None:
+                raise Broken(f"SDF has no arc {upstream[1]} -> {driver[1]} of {driver[0]}")
+            best = max(best or 0.0, before + arc[1] + wire[1])
+        memo[sink] = best
+        return best
+
+    path = arrival(pin)
+    if path is None:
+        raise Broken(f"no routed path from {source[0]}.{source[1]} to {pin[0]}.{pin[1]}")
+    launch = clock_arrival(clocks, domains.launch[source])
+    capture = clock_arrival(clocks, domains.capture[pin])
+    return launch[1] + path - capture[0]
 
 
 def clock_arrival(clocks, clock_pin):

@@ -1,22 +1,135 @@
-# Floorplan of the radio link units, run by nextpnr before placement
+# Receive floorplan and edge clock plan, run by nextpnr before placement
 
-# Keep each radio's receive and transmit logic beside its bank, so that the
-# 150 MHz paths from the gearing stay short. Radios 0 and 1 sit on the left
-# edge at rows 38 to 53, radios 2 and 3 on the right edge.
+# Fence the receive clock domain of every radio beside its bank: the flip-flops
+# on rx_clk[r], the LUT RAM and block RAM written on it, and the logic whose
+# every output stays in that domain. The regions take the block RAM row at
+# y 46, which lies between the radio banks of each side.
 regions = {
-    0: (1, 26, 30, 46),
-    1: (1, 45, 30, 66),
-    2: (96, 26, 125, 46),
-    3: (96, 45, 125, 66),
+    0: (1, 32, 28, 46),
+    1: (1, 46, 28, 60),
+    2: (98, 32, 125, 46),
+    3: (98, 46, 125, 60),
 }
 
+# Plan of the edge clocks per bank, as the CLKDIVF of each receive link needs
+# the index of its own edge clock and the two dividers of a side differ
+edge_clock_plan = {
+    "u_io.g_rx[0].eclk": (7, 0), "tx_eclk[0]": (7, 1),
+    "tx_eclk[1]": (6, 0), "u_io.g_rx[1].eclk": (6, 1),
+    "u_io.g_rx[2].eclk": (2, 0), "tx_eclk[2]": (2, 1),
+    "tx_eclk[3]": (3, 0), "u_io.g_rx[3].eclk": (3, 1),
+}
+
+import re
+
+# The pybind11 iterators of nextpnr have no __iter__, so only plain for loops
+# can walk cells, ports and users, never comprehensions.
+
+
+def fail(message):
+    print(f"floorplan: ERROR {message}", flush=True)
+    raise SystemExit(1)
+
+
+# Check the edge clock plan on the packed buffers
+found = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_ECLKBUF":
+        match = re.match(r"(.*)\$eclk(\d)_(\d)\$buffer$", name)
+        if not match:
+            fail(f"edge clock buffer {name} not parsed")
+        found[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+for net, (bank, index) in edge_clock_plan.items():
+    if net not in found:
+        fail(f"edge clock {net} was not promoted")
+    if found[net] != (bank, index):
+        fail(f"edge clock {net} on bank {found[net][0]} ECLK{found[net][1]}, planned bank {bank} ECLK{index}")
+    print(f"floorplan: edge clock {net} on bank {bank} ECLK{index}")
+extra = sorted(set(found) - set(edge_clock_plan))
+if extra:
+    fail(f"edge clocks outside the plan: {', '.join(extra)}")
+
+clock_ports = {"TRELLIS_FF": ("CLK",), "TRELLIS_COMB": ("WCK",), "TRELLIS_RAMW": ("WCK",),
+               "DP16KD": ("CLKA", "CLKB")}
+
+
+def root_name(net):
+    # Step back through the primary clock buffer to the net the LPF names
+    name = net.name
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    driver = net.driver.cell
+    if driver is not None and driver.type == "DCCA":
+        for port_name, port in driver.ports:
+            if port_name == "CLKI" and port.net is not None:
+                return port.net.name
+    return name
+
+
+# Find the sinks of every receive clock
+fenced = {r: set() for r in regions}
+clocks = {f"rx_clk[{r}]": r for r in regions}
+for name, cell in ctx.cells:
+    ports = clock_ports.get(cell.type)
+    if not ports:
+        continue
+    for port_name, port in cell.ports:
+        if port_name in ports and port.net is not None:
+            radio = clocks.get(root_name(port.net))
+            if radio is not None:
+                fenced[radio].add(name)
+
+# Take in the logic whose outputs reach only fenced cells of one radio
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+owner = {name: r for r, names in fenced.items() for name in names}
+changed = True
+while changed:
+    changed = False
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_COMB" or name in owner:
+            continue
+        radios = set()
+        used = False
+        for port_name, port in cell.ports:
+            if not str(port.type).endswith("PORT_OUT") or port.net is None or port_name == "FCO":
+                continue
+            for user in port.net.users:
+                used = True
+                radios.add(owner.get(user.cell.name, -1))
+        if used and len(radios) == 1 and -1 not in radios:
+            radio = radios.pop()
+            owner[name] = radio
+            fenced[radio].add(name)
+            changed = True
+
+# Keep carry chains whole
+for radio in regions:
+    stack = [name for name in fenced[radio] if cells[name].type == "TRELLIS_COMB"]
+    while stack:
+        cell = cells[stack.pop()]
+        for port_name, port in cell.ports:
+            if port_name not in ("FCI", "FCO") or port.net is None:
+                continue
+            neighbours = [port.net.driver.cell]
+            for user in port.net.users:
+                neighbours.append(user.cell)
+            for neighbour in neighbours:
+                if neighbour is not None and neighbour.type == "TRELLIS_COMB" and neighbour.name not in owner:
+                    owner[neighbour.name] = radio
+                    fenced[radio].add(neighbour.name)
+                    stack.append(neighbour.name)
+
+# Constrain every fenced cell to its region
 for radio, (x0, y0, x1, y1) in regions.items():
-    name = f"radio{radio}_links"
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    prefixes = (f"gen_radio[{radio}].u_link_rx.", f"gen_radio[{radio}].u_link_tx.")
-    count = 0
-    for cell_name, cell in ctx.cells:
-        if cell_name.startswith(prefixes) and cell.type != "DP16KD":
-            ctx.constrainCellToRegion(cell_name, name)
-            count += 1
-    print(f"floorplan: {count} cells of radio {radio} in x {x0}-{x1}, y {y0}-{y1}")
+    region = f"radio{radio}_receive"
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    counts = {}
+    for name in sorted(fenced[radio]):
+        ctx.constrainCellToRegion(name, region)
+        counts[cells[name].type] = counts.get(cells[name].type, 0) + 1
+    if counts.get("TRELLIS_FF", 0) == 0:
+        fail(f"no flip-flop found on rx_clk[{radio}]")
+    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
+    print(f"floorplan: rx_clk[{radio}] {summary} in x {x0}-{x1}, y {y0}-{y1}", flush=True)

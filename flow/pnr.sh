@@ -9,11 +9,13 @@ lpf=${LPF:-constraints/lipper.lpf}
 export LPF="$lpf"
 mkdir -p "$out"
 
-# Place and route with the static placer, timing-driven
+# Place with the receive fences and the edge clock plan, then route. The
+# heap placer keeps fenced cells inside their regions while it solves; the
+# static placer solves without them and never finishes legalising.
 echo "pnr: seed $seed into $out"
 nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
   --json "$netlist" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer heap --pre-place flow/floorplan.py --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --textcfg "$out/lipper.config" --log "$out/nextpnr.log" || status=$?
 status=${status:-0}

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -25,9 +26,11 @@ RUNS = {
     "dropped": ("pipeline", ["pipeline.sv"], "pipeline_dropped.lpf"),
     "hold_skew": ("hold_skew", ["hold_skew.sv"], "hold_skew.lpf"),
     "cdc_sync": ("cdc_sync", ["@sync_bits.sv", "@pulse_sync.sv", "@reset_sync.sv", "@async_fifo.sv",
-                              "cdc_sync.sv"], "cdc_sync.lpf"),
+                              "@bram_2clk_outreg.sv", "cdc_sync.sv"], "cdc_sync.lpf"),
     "cdc_unsync": ("cdc_unsync", ["@sync_bits.sv", "cdc_unsync.sv"], "cdc_unsync.lpf"),
     "scale": ("scale", ["scale.sv"], "scale.lpf"),
+    "io_plan": ("io_plan_top", ["/rtl/common/reset_sync.sv", "/rtl/io/gear_sync.sv", "/rtl/io/lipper_clocks.sv",
+                                "/rtl/io/lipper_io.sv", "/tests/pins/io_plan_top.sv"], "/constraints/lipper.lpf"),
 }
 
 failures = []
@@ -45,16 +48,24 @@ def run(command, log=None, timeout=1800):
         return "tool missing"
 
 
+def design_path(source):
+    """Test design file, file of rtl/common (@) or file of the repository (/)."""
+    if source.startswith("@"):
+        return os.path.join(COMMON, source[1:])
+    if source.startswith("/"):
+        return os.path.join(REPO, source[1:])
+    return os.path.join(DESIGNS, source)
+
+
 def build(root, name):
     """Synthesize and place and route one design, once per build folder."""
     top, sources, lpf = RUNS[name]
     out = os.path.join(root, name)
-    paths = [os.path.join(COMMON, source[1:]) if source.startswith("@") else os.path.join(DESIGNS, source)
-             for source in sources]
+    paths = [design_path(source) for source in sources]
 
     # Reuse a run whose sources and constraints are unchanged
     digest = hashlib.sha1()
-    for path in paths + [os.path.join(DESIGNS, lpf)]:
+    for path in paths + [design_path(lpf)]:
         with open(path, "rb") as handle:
             digest.update(handle.read())
     stamp = os.path.join(out, "pnr.status")
@@ -72,7 +83,7 @@ def build(root, name):
         raise RuntimeError(f"synthesis of {name} failed ({status}), see {out}/synth.out")
     print(f"  pnr {name}", flush=True)
     started = time.time()
-    status = run(NEXTPNR + ["--json", f"{out}/synth.json", "--lpf", os.path.join(DESIGNS, lpf),
+    status = run(NEXTPNR + ["--json", f"{out}/synth.json", "--lpf", design_path(lpf),
                             "--report", f"{out}/report.json", "--write", f"{out}/routed.json",
                             "--sdf", f"{out}/routed.sdf", "--log", f"{out}/nextpnr.log", "-q"],
                  os.path.join(out, "nextpnr.out"), timeout=3 * 3600)
@@ -113,7 +124,7 @@ def script(name, *arguments):
 
 
 def lpf(name):
-    return os.path.join(DESIGNS, RUNS[name][2])
+    return design_path(RUNS[name][2])
 
 
 def edit_sdf(path, pattern, change):
@@ -198,11 +209,28 @@ def cdc_tests(root):
            r"^result: pass$")
     out = build(root, "cdc_sync")
     expect("synchronized crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out",
-           r"\A(?=[\s\S]*pulse_sync\s+u_pulse)(?=[\s\S]*async_fifo gray pointer\s+u_big\.u_wr2rd)"
-           r"(?=[\s\S]*async_fifo memory read\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)")
+           r"\A(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
+           r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
+           r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
+           r"(?=[\s\S]*dual-clock block RAM\s+inside the memory\s+u_wide\.u_ram)")
     out = build(root, "cdc_unsync")
     expect("unsynchronized bus", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out, "cdc.out",
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
+    expect("snapshot on a local strobe", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
+           "cdc_strobe.out", r"UNSYNCHRONIZED, no synchronizer\n\s+to\s+snapshot_TRELLIS_FF_Q")
+
+    # Read the 36-bit block RAM as if its port B were 18 bits wide, so that
+    # DOA belongs to the write clock
+    out = copy_run(root, "cdc_sync", "cdc_sync_narrow")
+    netlist = os.path.join(out, "routed.json")
+    text = open(netlist).read()
+    design = json.loads(text)
+    module = next(iter(design["modules"].values()))
+    ram = module["cells"]["u_wide.u_ram"]
+    ram["parameters"]["DATA_WIDTH_B"] = format(18, "032b")
+    json.dump(design, open(netlist, "w"))
+    expect("36-bit read taken as 18 bits", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"UNSYNCHRONIZED[\s\S]*from\s+u_wide\.u_ram\.DOA")
 
     # Stretch one gray pointer bit past the 100 MHz period
     out = copy_run(root, "cdc_sync", "cdc_sync_skewed")
@@ -210,17 +238,68 @@ def cdc_tests(root):
     print(f"    doctored: {line}", flush=True)
     expect("doctored gray skew", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
            r"u_big\.u_wr2rd .*NOT BOUNDED")
+
+    # Delay a single-bit level and the snapshot data past the 75 MHz period
+    out = copy_run(root, "cdc_sync", "cdc_sync_slow_level")
+    line = edit_sdf(os.path.join(out, "routed.sdf"), r"\s\S*flag_a\S*/Q\s+u_flag\.meta", 14000)
+    print(f"    doctored: {line}", flush=True)
+    expect("doctored level delay", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"sync_bits\s+\d+\.\d+ > 13\.333  NOT BOUNDED\s+u_flag$")
+    out = copy_run(root, "cdc_sync", "cdc_sync_slow_snapshot")
+    line = edit_sdf(os.path.join(out, "routed.sdf"), r"\s\S*snap_a\S*/Q\s+snapshot", 14000)
+    print(f"    doctored: {line}", flush=True)
+    expect("doctored snapshot delay", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"req/ack handshake data\s+\d+\.\d+ > 13\.333  NOT BOUNDED\s+u_snap_req$")
+
     out = build(root, "cdc_sync")
     synthesized = os.path.join(root, "cdc_sync_synth")
     os.makedirs(synthesized, exist_ok=True)
     expect("synthesized netlist", script("cdc_check.py", synthesized, "--netlist", os.path.join(out, "synth.json"),
                                          "--lpf", lpf("cdc_sync")), 1, synthesized, "cdc.out",
-           r"\A(?=[\s\S]*pulse_sync\s+u_pulse)(?=[\s\S]*async_fifo memory read\s+u_small)"
+           r"\A(?=[\s\S]*pulse_sync\s+not bounded \(no SDF\)\s+u_pulse)"
+           r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)"
            r"(?=[\s\S]*not bounded \(no SDF\))")
     out = copy_run(root, "cdc_sync", "cdc_sync_no_sdf")
     os.remove(os.path.join(out, "routed.sdf"))
     expect("crossings without SDF", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
            r"not bounded \(no SDF\)")
+
+
+def floorplan_tests(root):
+    print("receive floorplan and edge clock plan", flush=True)
+    build(root, "io_plan")
+    netlist = os.path.join(root, "io_plan", "synth.json")
+    placer = ["--placer", "heap", "--no-route"]
+
+    # The clock plan wrapper places with the fences
+    out = os.path.join(root, "floorplan_pass")
+    os.makedirs(out, exist_ok=True)
+    expect("io plan with fences", NEXTPNR + ["--json", netlist, "--lpf", lpf("io_plan"), *placer,
+                                              "--pre-place", os.path.join(FLOW, "floorplan.py")], 0, out,
+           "nextpnr.out", r"\A(?=[\s\S]*edge clock tx_eclk\[0\] on bank 7 ECLK1)"
+           r"(?=[\s\S]*floorplan: rx_clk\[3\] .*\b[1-9]\d* TRELLIS_FF)")
+
+    # A plan that swaps the indices of bank 7 must stop the run
+    out = os.path.join(root, "floorplan_swapped")
+    os.makedirs(out, exist_ok=True)
+    swapped = os.path.join(out, "floorplan.py")
+    text = open(os.path.join(FLOW, "floorplan.py")).read()
+    planned = '"u_io.g_rx[0].eclk": (7, 0), "tx_eclk[0]": (7, 1),'
+    if text.count(planned) != 1:
+        raise RuntimeError("bank 7 entry of the edge clock plan not found once in floorplan.py")
+    open(swapped, "w").write(text.replace(planned, '"u_io.g_rx[0].eclk": (7, 1), "tx_eclk[0]": (7, 0),'))
+    expect("swapped edge clock plan", NEXTPNR + ["--json", netlist, "--lpf", lpf("io_plan"), *placer,
+                                                  "--pre-place", swapped], 1, out, "nextpnr.out",
+           r"floorplan: ERROR edge clock u_io\.g_rx\[0\]\.eclk on bank 7 ECLK0, planned bank 7 ECLK1")
+
+    # A design without the radio clocks must stop the run
+    meet = build(root, "meet")
+    out = os.path.join(root, "floorplan_no_radios")
+    os.makedirs(out, exist_ok=True)
+    expect("design without radio clocks", NEXTPNR + ["--json", os.path.join(meet, "synth.json"),
+                                                      "--lpf", lpf("meet"), *placer,
+                                                      "--pre-place", os.path.join(FLOW, "floorplan.py")],
+           1, out, "nextpnr.out", r"floorplan: ERROR edge clock \S+ was not promoted")
 
 
 def summary_tests(root):
@@ -246,7 +325,7 @@ def placement_tests(root):
     out = build(root, "cdc_sync")
     picture = os.path.join(out, "placement.png")
     expect("picture", script("placement_png.py", os.path.join(out, "routed.json"), picture), 0, out,
-           "placement.out", r"placement: 9 units")
+           "placement.out", r"placement: 12 units")
     size = png_size(picture) if os.path.isfile(picture) else None
     small = size == (600, 600) and os.path.getsize(picture) < 100_000
     print(f"  {'ok' if small else 'UNEXPECTED':<10} picture size: {size}, "
@@ -279,7 +358,7 @@ def main():
     parser.add_argument("--scale", action="store_true", help="also time the scripts on a 50,000-LUT design")
     args = parser.parse_args()
     os.makedirs(args.root, exist_ok=True)
-    groups = [timing_tests, hold_tests, cdc_tests, summary_tests, placement_tests]
+    groups = [timing_tests, hold_tests, cdc_tests, floorplan_tests, summary_tests, placement_tests]
     if args.scale:
         groups.append(scale_tests)
     for group in groups:

@@ -64,3 +64,39 @@ LOCATE COMP "pulse_count[2]" SITE "E7";
 IOBUF PORT "pulse_count[2]" IO_TYPE=LVCMOS33;
 LOCATE COMP "pulse_count[3]" SITE "D7";
 IOBUF PORT "pulse_count[3]" IO_TYPE=LVCMOS33;
+
+# Snapshot and block RAM outputs, banks 0 and 1
+LOCATE COMP "snapshot[0]" SITE "A7";
+IOBUF PORT "snapshot[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[1]" SITE "A8";
+IOBUF PORT "snapshot[1]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[2]" SITE "B6";
+IOBUF PORT "snapshot[2]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[3]" SITE "B8";
+IOBUF PORT "snapshot[3]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[4]" SITE "B9";
+IOBUF PORT "snapshot[4]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[5]" SITE "C6";
+IOBUF PORT "snapshot[5]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[6]" SITE "C7";
+IOBUF PORT "snapshot[6]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[7]" SITE "C8";
+IOBUF PORT "snapshot[7]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[0]" SITE "C9";
+IOBUF PORT "wide_fold[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[1]" SITE "C10";
+IOBUF PORT "wide_fold[1]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[2]" SITE "D8";
+IOBUF PORT "wide_fold[2]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[3]" SITE "D9";
+IOBUF PORT "wide_fold[3]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[4]" SITE "D10";
+IOBUF PORT "wide_fold[4]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[5]" SITE "E8";
+IOBUF PORT "wide_fold[5]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[6]" SITE "E9";
+IOBUF PORT "wide_fold[6]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[7]" SITE "E10";
+IOBUF PORT "wide_fold[7]" IO_TYPE=LVCMOS33;
+LOCATE COMP "wide_fold[8]" SITE "D11";
+IOBUF PORT "wide_fold[8]" IO_TYPE=LVCMOS33;

@@ -11,7 +11,9 @@ module cdc_sync (
   output logic       dout_valid,
   output logic       flag,
   output logic       ack,
-  output logic [3:0] pulse_count
+  output logic [3:0] pulse_count,
+  output logic [7:0] snapshot,
+  output logic [8:0] wide_fold
 );
 
   logic clk_p;
@@ -82,6 +84,55 @@ module cdc_sync (
     .rd_clk(clk_p), .rd_rst_n(rst_p_n), .rd_valid(big_valid), .rd_ready(1'b1), .rd_data(big_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Take a snapshot into clk_p under a request and acknowledge handshake
+  logic       snap_req, snap_req_p, snap_ack, snap_ack_a;
+  logic [7:0] snap_a;
+  sync_bits u_snap_req (.clk(clk_p), .rst_n(rst_p_n), .in(snap_req), .out(snap_req_p));
+  sync_bits u_snap_ack (.clk(clk_a), .rst_n(rst_a_n), .in(snap_ack), .out(snap_ack_a));
+  always_ff @(posedge clk_a or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      snap_req <= 1'b0;
+      snap_a   <= '0;
+    end else if (!snap_req && !snap_ack_a) begin
+      snap_req <= 1'b1;
+      snap_a   <= din_q;
+    end else if (snap_req && snap_ack_a) begin
+      snap_req <= 1'b0;
+    end
+  end
+  always_ff @(posedge clk_p or negedge rst_p_n) begin
+    if (!rst_p_n) begin
+      snap_ack <= 1'b0;
+      snapshot <= '0;
+    end else if (snap_req_p && !snap_ack) begin
+      snap_ack <= 1'b1;
+      snapshot <= snap_a;
+    end else if (!snap_req_p) begin
+      snap_ack <= 1'b0;
+    end
+  end
+
+  // Write a 36-bit block RAM in clk_a and read it in clk_p
+  logic [8:0]  wide_wr_addr, wide_rd_addr;
+  logic [35:0] wide_data;
+  always_ff @(posedge clk_a or negedge rst_a_n) begin
+    if (!rst_a_n) wide_wr_addr <= '0;
+    else if (din_valid_q) wide_wr_addr <= wide_wr_addr + 1'b1;
+  end
+  always_ff @(posedge clk_p or negedge rst_p_n) begin
+    if (!rst_p_n) begin
+      wide_rd_addr <= '0;
+      wide_fold    <= '0;
+    end else begin
+      wide_rd_addr <= wide_rd_addr + 1'b1;
+      wide_fold    <= wide_data[35:27] ^ wide_data[26:18] ^ wide_data[17:9] ^ wide_data[8:0];
+    end
+  end
+  bram_2clk_outreg #(.WIDTH(36)) u_wide (
+    .wr_clk(clk_a), .wr_en(din_valid_q), .wr_addr(wide_wr_addr), .wr_data({din_q, ~din_q, din_q, ~din_q, din_q[3:0]}),
+    .rd_clk(clk_p), .rd_en(1'b1), .rd_addr(wide_rd_addr), .rd_data(wide_data)
+  );
 
   // Combine in clk_p
   always_ff @(posedge clk_p or negedge rst_p_n) begin

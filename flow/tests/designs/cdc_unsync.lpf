@@ -43,3 +43,21 @@ LOCATE COMP "dout[7]" SITE "C15";
 IOBUF PORT "dout[7]" IO_TYPE=LVCMOS33;
 LOCATE COMP "flag" SITE "D15";
 IOBUF PORT "flag" IO_TYPE=LVCMOS33;
+
+# Snapshot, bank 0
+LOCATE COMP "snapshot[0]" SITE "A7";
+IOBUF PORT "snapshot[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[1]" SITE "A8";
+IOBUF PORT "snapshot[1]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[2]" SITE "B6";
+IOBUF PORT "snapshot[2]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[3]" SITE "B8";
+IOBUF PORT "snapshot[3]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[4]" SITE "B9";
+IOBUF PORT "snapshot[4]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[5]" SITE "C6";
+IOBUF PORT "snapshot[5]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[6]" SITE "C7";
+IOBUF PORT "snapshot[6]" IO_TYPE=LVCMOS33;
+LOCATE COMP "snapshot[7]" SITE "C8";
+IOBUF PORT "snapshot[7]" IO_TYPE=LVCMOS33;

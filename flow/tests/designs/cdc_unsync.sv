@@ -5,7 +5,8 @@ module cdc_unsync (
   input  logic       clk_b,
   input  logic [7:0] din,
   output logic [7:0] dout,
-  output logic       flag
+  output logic       flag,
+  output logic [7:0] snapshot
 );
 
   logic [7:0] din_q;
@@ -23,6 +24,13 @@ module cdc_unsync (
   always_ff @(posedge clk_b) begin
     bus_b <= din_q ^ count_a;
     dout  <= bus_b + 1'b1;
+  end
+
+  // Snapshot on a local strobe, not on a synchronized request
+  logic [3:0] count_b;
+  always_ff @(posedge clk_b) begin
+    count_b <= count_b + 1'b1;
+    if (count_b == 4'd0) snapshot <= din_q;
   end
 
   // Level through a proper synchronizer
