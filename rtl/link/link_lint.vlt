@@ -8,3 +8,5 @@ lint_off -rule UNUSEDSIGNAL -file "*lipper_pkg.sv"
 // blocks, which the synthesized logic never does
 lint_off -rule SYNCASYNCNET -file "*link_rx_line.sv" -match "*rx_rst_n*"
 lint_off -rule SYNCASYNCNET -file "*link_rx.sv" -match "*engine_rst_n*"
+lint_off -rule SYNCASYNCNET -file "*link_rx_line.sv" -match "*ptr_rst_n*"
+lint_off -rule SYNCASYNCNET -file "*link_tx.sv" -match "*_rst_n*"

@@ -107,17 +107,14 @@ module link_rx
 
 `ifndef SYNTHESIS
   // Check the pair reset at both ends of the FIFO: the receive side commits
-  // no record and acknowledges no snapshot while the logic behind it is in
-  // reset, and the engine side takes no write pointer from a receive side
-  // in reset
+  // no record while the engine side is in reset, and the engine side takes
+  // no write pointer from a write side in reset
   logic [7:0] wr_gray_q;
 
   always @(posedge rx_clk) begin
     wr_gray_q <= wr_gray;
     if (rx_reset_n && wr_gray != wr_gray_q && !engine_rst_n)
       $error("link_rx: record committed while the engine side is in reset");
-    if (stat_ack && !rx_reset_n)
-      $error("link_rx: status snapshot acknowledged while the receive side is in reset");
   end
 
   always @(posedge engine_clk) begin

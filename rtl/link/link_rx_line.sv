@@ -15,7 +15,7 @@ module link_rx_line
   output logic         clk_alive,
   output logic         rx_locked,
   output logic         remote_locked,
-  output logic         rx_reset_n,
+  output logic         rx_reset_n,     // FIFO write side out of reset
   input  logic         stat_req,
   output logic         stat_ack,
   output logic [7:0]   stat_level,
@@ -50,10 +50,17 @@ module link_rx_line
   logic rx_por_n;
   logic rx_rst_n;
 
+  // The FIFO write pointer is reset by the supervisor alone. A receive
+  // reset that comes from arst_n first leaves the pointer where it was,
+  // because the engine side has not frozen its view yet, and the pair reset
+  // of the link drop that follows brings both pointers back to zero.
+  logic ptr_rst_n;
+
   reset_sync u_por_sync  (.clk(rx_clk), .arst_n(arst_n),          .rst_n(rx_por_n));
   reset_sync u_hold_sync (.clk(rx_clk), .arst_n(arst_n && hold_n), .rst_n(rx_rst_n));
+  reset_sync u_ptr_sync  (.clk(rx_clk), .arst_n(hold_n),           .rst_n(ptr_rst_n));
 
-  assign rx_reset_n = rx_rst_n;
+  assign rx_reset_n = ptr_rst_n;
 
   // Toggle for the clock presence check
   logic [2:0] alive_div;
@@ -326,10 +333,10 @@ module link_rx_line
     return b;
   endfunction
 
-  sync_bits #(.WIDTH(8)) u_rd_sync (.clk(rx_clk), .rst_n(rx_rst_n), .in(rd_gray), .out(rd_gray_sync));
+  sync_bits #(.WIDTH(8)) u_rd_sync (.clk(rx_clk), .rst_n(ptr_rst_n), .in(rd_gray), .out(rd_gray_sync));
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  always_ff @(posedge rx_clk or negedge ptr_rst_n) begin
+    if (!ptr_rst_n) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
       rd_bin  <= '0;
@@ -444,5 +451,13 @@ module link_rx_line
   end
 
   assign delay_direction = 2'b00;
+
+`ifndef SYNTHESIS
+  // Check that the snapshot handshake takes no request while in reset
+  always @(posedge rx_clk) begin
+    if (stat_ack && !rx_rst_n)
+      $error("link_rx: status snapshot acknowledged while the receive side is in reset");
+  end
+`endif
 
 endmodule

@@ -7,6 +7,7 @@ module link_supervisor
   input  logic                  engine_rst_n,
 
   input  logic [NUM_RADIOS-1:0] clk_alive,
+  input  logic [NUM_RADIOS-1:0] status_toggle = '0,
   input  logic [NUM_RADIOS-1:0] locked,
   input  logic [NUM_RADIOS-1:0] data_mode,
   input  logic [NUM_RADIOS-1:0] fifo_drained,
@@ -14,18 +15,24 @@ module link_supervisor
   output logic [NUM_RADIOS-1:0] fifo_freeze,
   output logic [NUM_RADIOS-1:0] fifo_clear,
 
+  input  logic [NUM_RADIOS-1:0] radio_enable = '1,
   output logic [NUM_RADIOS-1:0] link_down,
+
+  // Flush walks of the cache, requested for a link and for the host
   output logic [NUM_RADIOS-1:0] flush_req,
   input  logic [NUM_RADIOS-1:0] flush_done,
+  input  logic [NUM_RADIOS-1:0] host_flush_req = '0,
+  output logic [NUM_RADIOS-1:0] host_flush_done,
 
   output logic [NUM_RADIOS-1:0] ev_link_drop,
   output logic [NUM_RADIOS-1:0] clock_present,
   output logic [NUM_RADIOS-1:0] link_up
 );
 
-  localparam int CLOCK_TIMEOUT = 64;
-  localparam int CLOCK_EDGES   = 32;
-  localparam int SETTLE        = 3;
+  localparam int CLOCK_TIMEOUT  = 64;
+  localparam int CLOCK_EDGES    = 32;
+  localparam int SETTLE         = 3;
+  localparam int STATUS_TIMEOUT = 5120;
 
   typedef enum logic [2:0] {
     SV_WAIT_CLOCK,
@@ -38,9 +45,14 @@ module link_supervisor
   } sv_state_e;
 
   logic [NUM_RADIOS-1:0] alive_s;
+  logic [NUM_RADIOS-1:0] status_s;
 
   sync_bits #(.WIDTH(NUM_RADIOS)) u_alive_sync (
     .clk(engine_clk), .rst_n(engine_rst_n), .in(clk_alive), .out(alive_s)
+  );
+
+  sync_bits #(.WIDTH(NUM_RADIOS)) u_status_sync (
+    .clk(engine_clk), .rst_n(engine_rst_n), .in(status_toggle), .out(status_s)
   );
 
   for (genvar r = 0; r < NUM_RADIOS; r++) begin : g_radio
@@ -74,11 +86,44 @@ module link_supervisor
       end
     end
 
+    // Watch the radio's link status frames while the link is up. The watch
+    // starts at the first status frame, so a radio that sends none is never
+    // timed out, and the limit spans two of the longest status intervals,
+    // so one frame lost to a CRC error does not drop the link.
+    sv_state_e   state;
+    logic        status_q;
+    logic        status_armed;
+    logic [12:0] status_gap;
+    logic        status_lost;
+
+    assign status_lost = status_armed && status_gap == 13'(STATUS_TIMEOUT);
+
+    always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        status_q     <= 1'b0;
+        status_armed <= 1'b0;
+        status_gap   <= '0;
+      end else begin
+        status_q <= status_s[r];
+        if (state != SV_UP) begin
+          status_armed <= 1'b0;
+          status_gap   <= '0;
+        end else if (status_s[r] != status_q) begin
+          status_armed <= 1'b1;
+          status_gap   <= '0;
+        end else if (status_armed && !status_lost) begin
+          status_gap <= status_gap + 1'b1;
+        end
+      end
+    end
+
     // Take the radio down and back up
-    sv_state_e state;
     logic [1:0] settle;
     logic       was_up;
     logic       mode_seen;
+    logic       enable_q;
+    logic       walk_due;
+    logic       link_walk_done;
 
     always_ff @(posedge engine_clk or negedge engine_rst_n) begin
       if (!engine_rst_n) begin
@@ -86,22 +131,29 @@ module link_supervisor
         settle          <= '0;
         was_up          <= 1'b0;
         mode_seen       <= 1'b0;
+        enable_q        <= 1'b0;
+        walk_due        <= 1'b0;
         hold_n[r]       <= 1'b0;
         fifo_freeze[r]  <= 1'b1;
         fifo_clear[r]   <= 1'b0;
         link_down[r]    <= 1'b0;
-        flush_req[r]    <= 1'b0;
         ev_link_drop[r] <= 1'b0;
       end else begin
         fifo_clear[r]   <= 1'b0;
         ev_link_drop[r] <= 1'b0;
+        enable_q        <= radio_enable[r];
+
+        // Flush the radio's lines once for every disable
+        if (enable_q && !radio_enable[r]) walk_due <= 1'b1;
 
         case (state)
           SV_WAIT_CLOCK: begin
-            if (clock_present[r] && !fifo_clear[r]) begin
+            if (walk_due) begin
+              walk_due <= 1'b0;
+              state    <= SV_FLUSH;
+            end else if (clock_present[r] && radio_enable[r] && !fifo_clear[r]) begin
               hold_n[r]      <= 1'b1;
               fifo_freeze[r] <= 1'b0;
-              link_down[r]   <= 1'b0;
               mode_seen      <= 1'b0;
               state          <= SV_TRAIN;
             end
@@ -109,12 +161,13 @@ module link_supervisor
 
           SV_TRAIN: begin
             if (data_mode[r]) mode_seen <= 1'b1;
-            if (!clock_present[r]) begin
+            if (!clock_present[r] || !radio_enable[r]) begin
               was_up <= 1'b0;
               settle <= 2'(SETTLE);
               state  <= SV_SETTLE;
             end else if (locked[r]) begin
-              state <= SV_UP;
+              link_down[r] <= 1'b0;
+              state        <= SV_UP;
             end
           end
 
@@ -122,7 +175,8 @@ module link_supervisor
           // own receiver is not locked, while this receiver can stay locked
           SV_UP: begin
             if (data_mode[r]) mode_seen <= 1'b1;
-            if (!clock_present[r] || !locked[r] || mode_seen && !data_mode[r]) begin
+            if (!clock_present[r] || !locked[r] || mode_seen && !data_mode[r] || status_lost ||
+                !radio_enable[r]) begin
               was_up          <= 1'b1;
               link_down[r]    <= 1'b1;
               ev_link_drop[r] <= 1'b1;
@@ -149,9 +203,9 @@ module link_supervisor
           SV_DRAIN: begin
             if (fifo_drained[r]) begin
               fifo_clear[r] <= 1'b1;
-              if (was_up) begin
-                flush_req[r] <= 1'b1;
-                state        <= SV_FLUSH;
+              if (was_up || walk_due) begin
+                walk_due <= 1'b0;
+                state    <= SV_FLUSH;
               end else begin
                 state <= SV_WAIT_CLOCK;
               end
@@ -159,9 +213,9 @@ module link_supervisor
           end
 
           SV_FLUSH: begin
-            if (flush_done[r]) begin
-              flush_req[r] <= 1'b0;
-              state        <= SV_WAIT_CLOCK;
+            if (link_walk_done) begin
+              was_up <= 1'b0;
+              state  <= SV_WAIT_CLOCK;
             end
           end
 
@@ -171,6 +225,52 @@ module link_supervisor
     end
 
     assign link_up[r] = state == SV_UP;
+
+    // Share the cache's flush walk between the link and the host. A host
+    // request that finds a link walk running joins it and finishes with it.
+    // A link walk never joins a host walk, because that walk may have
+    // passed lines before the drop; it starts once the host walk is over.
+    // The request falls for at least one cycle between walks, so that the
+    // cache sees every walk start as a new edge.
+    logic host_req_q;
+    logic host_pending;
+    logic host_want;
+    logic walk_link;
+    logic walk_host;
+    logic walk_end;
+
+    assign host_want      = host_pending || (host_flush_req[r] && !host_req_q);
+    assign walk_end       = flush_req[r] && flush_done[r];
+    assign link_walk_done = walk_end && walk_link;
+    assign host_flush_done[r] = walk_end && walk_host;
+
+    always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+      if (!engine_rst_n) begin
+        host_req_q   <= 1'b0;
+        host_pending <= 1'b0;
+        walk_link    <= 1'b0;
+        walk_host    <= 1'b0;
+        flush_req[r] <= 1'b0;
+      end else begin
+        host_req_q   <= host_flush_req[r];
+        host_pending <= host_want;
+        if (walk_end) begin
+          flush_req[r] <= 1'b0;
+          walk_link    <= 1'b0;
+          walk_host    <= 1'b0;
+        end else if (flush_req[r]) begin
+          if (walk_link && host_want) begin
+            walk_host    <= 1'b1;
+            host_pending <= 1'b0;
+          end
+        end else if (state == SV_FLUSH || host_want) begin
+          flush_req[r] <= 1'b1;
+          walk_link    <= state == SV_FLUSH;
+          walk_host    <= host_want;
+          host_pending <= 1'b0;
+        end
+      end
+    end
   end
 
 endmodule

@@ -74,9 +74,19 @@ module link_tx
   logic         flush_ack_e;
   logic         writes_open;
 
-  assign writes_open = flush_state == FL_IDLE && !queue_flush;
-  assign ba_ready    = eng_rst_n && writes_open && !ba_busy && ba_space;
-  assign retry_ready = eng_rst_n && writes_open && !retry_busy && retry_space;
+  // While queue_flush is high, every frame offered is taken and dropped, so
+  // that nothing the engine made before the link came back is sent after
+  // the retrain. Each entry of a dropped retry frame is counted below.
+  logic       ba_take, retry_take, retry_discard;
+  logic [1:0] discard_drops;
+
+  assign writes_open   = flush_state == FL_IDLE && !queue_flush;
+  assign ba_ready      = eng_rst_n && (queue_flush || (writes_open && !ba_busy && ba_space));
+  assign retry_ready   = eng_rst_n && (queue_flush ? discard_drops == '0
+                                                   : writes_open && !retry_busy && retry_space);
+  assign ba_take       = ba_valid && ba_ready && !queue_flush;
+  assign retry_take    = retry_valid && retry_ready && !queue_flush;
+  assign retry_discard = retry_valid && retry_ready && queue_flush;
 
   always_ff @(posedge engine_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
@@ -117,7 +127,7 @@ module link_tx
       retry_busy <= 1'b0;
       retry_word <= '0;
     end else begin
-      if (ba_valid && ba_ready) begin
+      if (ba_take) begin
         ba_busy <= 1'b1;
         ba_word <= '0;
       end else if (ba_busy) begin
@@ -125,7 +135,7 @@ module link_tx
         if (&ba_word) ba_busy <= 1'b0;
       end
 
-      if (retry_valid && retry_ready) begin
+      if (retry_take) begin
         retry_busy <= 1'b1;
         retry_word <= '0;
       end else if (retry_busy) begin
@@ -136,11 +146,11 @@ module link_tx
   end
 
   always_ff @(posedge engine_clk) begin
-    if (ba_valid && ba_ready) begin
+    if (ba_take) begin
       ba_hold      <= ba_body;
       ba_type_hold <= ba_type;
     end
-    if (retry_valid && retry_ready) retry_hold <= retry_body;
+    if (retry_take) retry_hold <= retry_body;
   end
 
   logic [3:0] ba_extra;
@@ -666,14 +676,39 @@ module link_tx
 
   assign drop_count_e = gray_to_binary(drop_gray_e);
 
+  // Entries of frames dropped on the engine side wait behind those counted
+  // on the transmit side
+  logic       tx_drop_due;
+  logic [1:0] discard_entries;
+
+  assign tx_drop_due     = drops_seen != drop_count_e;
+  assign discard_entries = retry_discard ? 2'd1 + 2'(retry_body[128 + F_RT_VALID]) : 2'd0;
+
   always_ff @(posedge engine_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
       drops_seen    <= '0;
+      discard_drops <= '0;
       ev_retry_drop <= 1'b0;
     end else begin
-      ev_retry_drop <= drops_seen != drop_count_e;
-      if (drops_seen != drop_count_e) drops_seen <= drops_seen + 1'b1;
+      ev_retry_drop <= tx_drop_due || discard_drops != '0;
+      if (tx_drop_due) drops_seen <= drops_seen + 1'b1;
+      discard_drops <= discard_drops + discard_entries - 2'(!tx_drop_due && discard_drops != '0);
     end
   end
+
+`ifndef SYNTHESIS
+  // Check both ends of the queues: the engine side takes no frame while the
+  // transmit side is in reset, and the transmit side sees no frame while
+  // the engine side is in reset
+  always @(posedge engine_clk) begin
+    if (((ba_valid && ba_ready) || (retry_valid && retry_ready)) && !(tx_rst_n && engine_rst_n))
+      $error("link_tx: frame taken while the transmit side is in reset");
+  end
+
+  always @(posedge tx_clk) begin
+    if ((ba_avail || retry_avail) && !engine_rst_n)
+      $error("link_tx: queue frame shown to the framer while the engine side is in reset");
+  end
+`endif
 
 endmodule

@@ -268,8 +268,24 @@ module link_tb;
     ba_accepted[s] = 0; retry_accepted[s] = 0; steady[s] = 0;
   end
 
+  // Frames taken while their radio is down are dropped by the transmitter
+  // and must never reach the far end
+  bit ba_dropped [2][int];
+  bit retry_dropped [2][int];
+  int ba_discarded [2], retry_discarded [2];
+
+  initial for (int s = 0; s < 2; s++) begin ba_discarded[s] = 0; retry_discarded[s] = 0; end
+
   for (genvar s = 0; s < 2; s++) begin : g_send
     always @(posedge engine_clk) begin
+      if (ba_valid[s] && ba_ready[s] && sv_link_down[s] && !flush_off[s]) begin
+        ba_dropped[s][ba_seq[s]] = 1'b1;
+        ba_discarded[s]++;
+      end
+      if (retry_valid[s] && retry_ready[s] && sv_link_down[s] && !flush_off[s]) begin
+        retry_dropped[s][retry_seq[s]] = 1'b1;
+        retry_discarded[s]++;
+      end
       if (ba_valid[s] && ba_ready[s]) begin
         ba_accepted[s]++;
         ba_seq[s]++;
@@ -317,14 +333,18 @@ module link_tb;
           if (s == 1) retry_got[seq] = 1'b1;
           check(rec_body[s] == make_body(2, seq), $sformatf("side %0d retry frame %0d corrupted", s, seq));
           check(seq > last_retry[s], $sformatf("side %0d retry frame %0d after %0d", s, seq, last_retry[s]));
-          retry_gaps[s] += seq - last_retry[s] - 1;
+          check(!retry_dropped[1-s].exists(seq),
+                $sformatf("side %0d retry frame %0d taken while its radio was down was sent", 1 - s, seq));
+          for (int k = last_retry[s] + 1; k < seq; k++) if (!retry_dropped[1-s].exists(k)) retry_gaps[s]++;
           last_retry[s] = seq;
         end else begin
           rx_ba[s]++;
           check(rec_type[s] == ba_type_of(seq), $sformatf("side %0d BA frame %0d has type %02h", s, seq, rec_type[s]));
           check(rec_body[s] == make_body(1, seq), $sformatf("side %0d BA frame %0d corrupted", s, seq));
           check(seq > last_ba[s], $sformatf("side %0d BA frame %0d after %0d", s, seq, last_ba[s]));
-          ba_gaps[s] += seq - last_ba[s] - 1;
+          check(!ba_dropped[1-s].exists(seq),
+                $sformatf("side %0d BA frame %0d taken while its radio was down was sent", 1 - s, seq));
+          for (int k = last_ba[s] + 1; k < seq; k++) if (!ba_dropped[1-s].exists(k)) ba_gaps[s]++;
           last_ba[s] = seq;
         end
       end
@@ -366,17 +386,22 @@ module link_tb;
     end
   end
 
-  // Check that a queue takes no frame while its radio is down, one report
-  // per drop
-  bit ready_seen [2] = '{0, 0};
+  // Check that no frame enters a queue while its radio is down, once the
+  // flush has emptied both queues, one report per drop
+  bit level_seen [2] = '{0, 0};
+  int down_cycles [2] = '{0, 0};
 
   always @(posedge engine_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!sv_link_down[s] || flush_off[s]) begin
-        ready_seen[s] = 1'b0;
-      end else if ((ba_ready[s] || retry_ready[s]) && !ready_seen[s]) begin
-        ready_seen[s] = 1'b1;
-        fail($sformatf("side %0d queue ready while its radio is down", s));
+        level_seen[s] = 1'b0;
+        down_cycles[s] = 0;
+      end else begin
+        down_cycles[s]++;
+        if (down_cycles[s] > 1000 && (ba_level[s] != 0 || retry_level[s] != 0) && !level_seen[s]) begin
+          level_seen[s] = 1'b1;
+          fail($sformatf("side %0d queue filled while its radio is down", s));
+        end
       end
     end
   end
@@ -545,7 +570,7 @@ module link_tb;
   endtask
 
   int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
-  int base_accept;
+  int base_accept, base_level;
   int base_drop0, base_flush0;
   int base_retry_drop, base_retry_seq, fresh_retry_seq, expected_drops, base_retry;
   int slips_trained [4];
@@ -623,6 +648,10 @@ module link_tb;
     check(flush_count[1] == base_flush + 1, "no flush after the link drop");
     check(sv_link_down[1] == 1'b0, "link_down still asserted");
     wait_idle(0);
+
+    // A last frame makes the frames lost at the drop show as a gap
+    send(0, 1, 0);
+    wait_idle(0);
     $display("%t   B lost %0d BA frames in total so far", $time, ba_gaps[1]);
 
     // Test 4: receive FIFO full
@@ -633,18 +662,19 @@ module link_tb;
     base_sent = mon_frames[0];
     base_ba   = rx_ba[1];
     base_gaps = ba_gaps[1];
+    base_level = fifo_level[1];
     send(0, 160, 0);
     wait_idle(0);
     wait_engine(200);
     check(fifo_level[1] == 8'd129, $sformatf("B FIFO level %0d, expected 129", fifo_level[1]));
     check(fifo_high_water[1] == 8'd129, $sformatf("B high water %0d", fifo_high_water[1]));
-    check(n_ovf[1] - base_ovf == (mon_frames[0] - base_sent) - 129,
+    check(n_ovf[1] - base_ovf == (mon_frames[0] - base_sent) - (129 - base_level),
           $sformatf("B counted %0d overflows for %0d frames", n_ovf[1] - base_ovf, mon_frames[0] - base_sent));
     stall[1] = 0;
     wait_engine(3000);
     send(0, 1, 0);
     wait_idle(0);
-    check(rx_ba[1] - base_ba + ba_gaps[1] - base_gaps == 161, "BA frame accounting after overflow");
+    check(rx_ba[1] - base_ba + ba_gaps[1] - base_gaps == 161, $sformatf("BA frame accounting after overflow: %0d received, %0d lost, %0d dropped at the transmitter", rx_ba[1] - base_ba, ba_gaps[1] - base_gaps, ba_discarded[0]));
     check(ba_gaps[1] - base_gaps <= n_ovf[1] - base_ovf, "more BA frames lost than overflows counted");
     $display("%t   %0d frames sent, %0d overflows, %0d BA frames dropped", $time,
              mon_frames[0] - base_sent, n_ovf[1] - base_ovf, ba_gaps[1] - base_gaps);
@@ -676,7 +706,9 @@ module link_tb;
     check(n_partial[1] == base_partial + 1, $sformatf("partial drops %0d, expected 1", n_partial[1] - base_partial));
     check(flush_count[1] == base_flush + 1, "no flush after the clock loss");
     wait_idle(0);
-    check(rx_ba[1] + ba_gaps[1] == ba_seq[0], "BA frames after the drop");
+    send(0, 1, 0);
+    wait_idle(0);
+    check(rx_ba[1] + ba_gaps[1] + ba_discarded[0] == ba_seq[0], "BA frames after the drop");
     $display("%t   BA frames lost across the drop so far %0d", $time, ba_gaps[1]);
 
     // Test 6: transmit reset alone in mid-traffic
