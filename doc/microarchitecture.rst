@@ -232,8 +232,8 @@ Record expansion
 ~~~~~~~~~~~~~~~~
 
 A record is granted as one operation. In S1c the pipeline selects the hot
-header of the hit way and plans the record (``record_plan``): which rows it
-touches, the new WinStart and high-water SN, and the ranges of positions to
+header of the hit way, and ``record_plan`` plans the record over S1c and S1d
+into registers: which rows it touches, the new WinStart and high-water SN, and the ranges of positions to
 clear or initialize in each row. The plan has up to five row operations
 (``MAX_ROW_OPS``). S2 sends the first to S3 and inserts the others straight
 into S3 in the following cycles while S0 to S2 hold, which gives the same
@@ -244,13 +244,15 @@ written. The lock covers the whole sequence.
 
 A recipient record has its own bitmap row and a clear of each further row
 that the entering positions span, at most four rows. An originator record has
-the count row of its attempted SNs and row 1. When it raises the high-water
-SN across count rows, the count rows of the initialized range are added, up
-to all four, so it has at most five operations. The count rows come first and
-row 1 last. The count operations compute the drop mask in S5 and pass it in a
-record context register to the row 1 operation, which sets the acknowledged
-bits, marks dropped positions done and runs the hole search that moves
-WinStart. The response of the last operation carries the retry and drop masks.
+the count row of its attempted SNs, if it has any, and then row 1, so it has
+at most two operations. The other count rows that a raise of the high-water
+SN covers are initialized by lowering their zero-from fields in the header
+(specification, Lazy count initialization), and the count operation carries
+its row's old zero-from so that counts at and above it read as 0. The count
+operation computes the drop mask in S5 and passes it in a record context
+register to the row 1 operation, which sets the acknowledged bits, marks
+dropped positions done and runs the hole search that moves WinStart. The
+response of the last operation carries the retry and drop masks.
 
 BA reads
 ~~~~~~~~

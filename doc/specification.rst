@@ -565,10 +565,10 @@ the cycle of the last S6 write, so S0 can grant the next operation for the
 handle in the following cycle. The tag and header read at S1 and the row
 read at S3 see only the writes of earlier cycles.
 
-A record that touches several rows is planned at S2 and expanded into at
-most five row operations. The first replaces the granted operation, and the
-others are inserted at S0 in the cycles after the first leaves S2, ahead of
-every requester and under the same lock:
+A request that touches several rows is planned before S2 and expanded into
+at most five row operations (five only for a BA read). The first replaces
+the granted operation, and the others are inserted in the cycles after the
+first leaves S2, ahead of every requester and under the same lock:
 
 ==================  =======================================================
 Operation           Row operations
@@ -595,11 +595,16 @@ operation read the newest row and hot header from stages S4 to S6 through a
 forwarding mux. Forwarding kept single-row operations correct, but other
 requesters could be granted between a record's header update and its row
 clears, and read positions that the record was about to clear as still set.
-The mux also sat in the S5 to S6 loop that limits the engine clock. The next
-operation for the handle can be granted 7 cycles after a single-row
-operation and ``8 + n`` cycles after one of n row operations (13 for five).
-The specified load keeps records for one window at least 13 cycles apart
-(Load and budgets), so the lock never holds a radio back at that load.
+The mux also sat in the S5 to S6 loop that limits the engine clock.
+
+The next operation for the handle can be granted 10 cycles after the grant
+of a single-row operation and ``9 + n`` cycles after one of n row
+operations: 11 after an originator record, 13 after a recipient record of
+four rows, 14 after a BA read of five rows. A hold of the pipeline while
+the operation is between S0 and S2 adds its length. The specified load
+keeps records for one window at least 13 cycles apart (Load and budgets),
+so the lock never holds a record back behind an earlier record of its
+window at that load.
 
 Requesters
 ~~~~~~~~~~
@@ -769,7 +774,10 @@ with no location reserves one at once:
   the window stays unprotected, CG_UNPROTECTED counts the event and no
   unprotect follows.
 
-A protect that finds none of these waits in the line engine. A protect that
+A protect that finds none of these waits in the line engine. At most two
+protects of one radio wait or are in flight between S0 and S2 at a time. A
+third protect of that radio is held at S0, and no other request of any
+requester is held because of waiting protects. A protect that
 would take a count past 8 is refused in the same way as one that finds the
 overflow store full. The trigger tracker lowers a count only for the protects
 that succeeded. An overflow store line whose count falls to zero leaves the
@@ -1404,27 +1412,36 @@ input gearing, alignment, CRC check, write pointer published   8 rx    53 ns
 FIFO crossing, synchronizer, read of four words into the       10 eng  111 ns
 output register
 window unit decode                                             2 eng   22 ns
-wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
-other builders (15), three other window units (15), the
+wait at S0: a fill install (8), the first reads of three       48 eng  533 ns
+other builders (15), three other window units (12), the
 handle lock (13)
-record through S0 to S6, five row operations                   11 eng  122 ns
+record through S0 to S6, four row operations: presented (1),   15 eng  167 ns
+pick and grant (2), S1 (4), S2 (1), S3 to S6 (4), three more
+rows (3)
 tracker sees the completion, builder issues its first BA read  4 eng   44 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
-BA read of the header and two rows through the pipeline        10 eng  111 ns
+BA read of the header and two rows through the pipeline        13 eng  144 ns
 funnel shift and output register, frame handed over            6 eng   67 ns
 frame written into the BA queue, eight words                   8 eng   89 ns
 BA queue crossing                                              5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.76 us
+total                                                                  1.80 us
 =============================================================  ======  ========
 
+A record takes at most four issue slots (a recipient record with three
+clears), so three other window units hold a record for at most 12 cycles,
+and the handle lock after a four-row recipient record is 13 cycles. The
+victim redo hold of S2 applies only to operations that reserve a location,
+so it adds nothing to this chain, whose operations all hit.
+
 The engine's part, from decode to the frame handed to the transmitter, is
-107 cycles. The CR_LATE_BA threshold (BA builder) is 1,333 ns and leaves
-667 ns for the parts outside the engine, which take 566 ns, so an exchange
-that is not counted late meets 2 us. Counted from the first byte of the last record, the
-chain is 240 ns longer and still within 2 us.
+111 cycles (1,233 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
+leaves 667 ns for the parts outside the engine, which take 566 ns, so an
+exchange that is not counted late meets 2 us. The chain keeps 200 ns below
+2 us. Counted from the first byte of the last record instead of its last
+bit, the chain is 240 ns longer (2.04 us) and exceeds 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder
 delivers the first frame of the next station within 44 cycles (0.49 us), and
