@@ -11,9 +11,10 @@ mkdir -p "$out"
 
 # Place with the receive fences and the edge clock plan, then route. The
 # heap placer keeps fenced cells inside their regions while it solves; the
-# static placer solves without them and never finishes legalising.
+# static placer solves without them and never finishes legalising. A run
+# that passes PNR_TIMEOUT is stopped and fails.
 echo "pnr: seed $seed into $out"
-nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
+timeout "${PNR_TIMEOUT:-3h}" nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
   --json "$netlist" --lpf "$lpf" \
   --placer heap --pre-place flow/floorplan.py --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/routed.sdf" \

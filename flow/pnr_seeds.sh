@@ -6,24 +6,23 @@ netlist=$1
 root=$2
 mkdir -p "$root"
 committed=$(cat flow/seed)
-seeds="$committed 11 23 37"
+others=$(for seed in 11 23 37 1; do [ "$seed" != "$committed" ] && echo "$seed"; done | head -n 3)
+seeds="$committed $others"
+jobs=${PNR_JOBS:-4}
 
-# Run every seed in the background
+# Run the seeds in the background, at most PNR_JOBS at once
 for seed in $seeds; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  echo "pnr-seeds: seed $seed started $(date -u +%H:%M)"
   flow/pnr.sh "$netlist" "$root/seed$seed" "$seed" > "$root/seed$seed.out" 2>&1 &
 done
 wait
 
-# Report all four, pass when the committed seed and one other meet timing
-met=0
-committed_met=0
+# Report every seed, then the table of all four
 for seed in $seeds; do
   echo "== seed $seed"
   tail -n 30 "$root/seed$seed.out"
-  if grep -q "^result: met" "$root/seed$seed/summary.txt" 2>/dev/null; then
-    met=$((met + 1))
-    [ "$seed" = "$committed" ] && committed_met=1
-  fi
 done
-echo "seeds meeting every clock: $met of 4 (committed seed met: $committed_met)"
-[ "$committed_met" -eq 1 ] && [ "$met" -ge 2 ]
+echo
+python3 flow/seed_table.py "$root" $seeds | tee "$root/seeds.txt"
+test "${PIPESTATUS[0]}" -eq 0

@@ -320,6 +320,39 @@ def summary_tests(root):
            "summary.txt", r"older than routed.json")
 
 
+def seed_tests(root):
+    print("seed table", flush=True)
+    met = os.path.join(build(root, "cdc_sync"), "summary.txt")
+    missed = os.path.join(build(root, "miss"), "summary.txt")
+
+    def table(name, summaries):
+        folder = os.path.join(root, name)
+        shutil.rmtree(folder, ignore_errors=True)
+        for seed, summary in summaries.items():
+            os.makedirs(os.path.join(folder, f"seed{seed}"))
+            if summary:
+                shutil.copy(summary, os.path.join(folder, f"seed{seed}", "summary.txt"))
+        return folder
+
+    seeds = ["1", "11", "23", "37"]
+    out = table("seeds_met", {"1": met, "11": missed, "23": met, "37": None})
+    expect("committed and one other met", script("seed_table.py", out, *seeds), 0, out, "seeds.txt",
+           r"^result\s+met\s+missed\s+met\s+no summary$[\s\S]*^seeds meeting every clock: 2 of 4 "
+           r"\(committed seed met: 1\)$")
+    out = table("seeds_unchecked", {"1": met, "11": met, "23": met, "37": met})
+    summary = os.path.join(out, "seed1", "summary.txt")
+    text = open(summary).read()
+    open(summary, "w").write(text.replace("cdc check: pass (cdc_report.txt)", "cdc check: not run (cdc_report.txt absent)"))
+    expect("committed seed without crossing check", script("seed_table.py", out, *seeds), 1, out, "seeds.txt",
+           r"^result\s+unchecked\s+met\s+met\s+met$")
+    out = table("seeds_garbled", {"1": met, "11": met, "23": missed, "37": missed})
+    summary = os.path.join(out, "seed1", "summary.txt")
+    text = open(summary).read()
+    open(summary, "w").write(re.sub(r"^(clk_a\s+100\.00\s+)[\d.]+", r"\1fast", text, count=1, flags=re.MULTILINE))
+    expect("unparsed summary of the committed seed", script("seed_table.py", out, *seeds), 1, out, "seeds.txt",
+           r"^result\s+no summary\s+met\s+missed\s+missed$")
+
+
 def placement_tests(root):
     print("placement picture", flush=True)
     out = build(root, "cdc_sync")
@@ -358,7 +391,8 @@ def main():
     parser.add_argument("--scale", action="store_true", help="also time the scripts on a 50,000-LUT design")
     args = parser.parse_args()
     os.makedirs(args.root, exist_ok=True)
-    groups = [timing_tests, hold_tests, cdc_tests, floorplan_tests, summary_tests, placement_tests]
+    groups = [timing_tests, hold_tests, cdc_tests, floorplan_tests, summary_tests, seed_tests,
+              placement_tests]
     if args.scale:
         groups.append(scale_tests)
     for group in groups:
