@@ -81,7 +81,17 @@ module link_tb;
   logic [3:0] sv_hold_n, sv_freeze, sv_clear, sv_link_down, sv_flush_req, sv_flush_done;
   logic [3:0] sv_ev_link_drop, sv_clock_present, sv_link_up;
   logic [3:0] sv_alive, sv_locked, sv_drained, sv_data_mode;
+  logic [3:0] sv_status, sv_enable, sv_host_flush, sv_host_done;
+  logic       status_toggle [2];
+  logic [1:0] status_held;
+  bit         status_block [2] = '{0, 0};
   bit         flush_off [2] = '{0, 0};
+  logic       rx_arst_n [2] = '{1, 1};
+
+  initial begin
+    sv_enable     = 4'hF;
+    sv_host_flush = 4'h0;
+  end
 
   // Wires and lane offsets, flips and garbling per direction
   int   offset [2][2];
@@ -122,7 +132,7 @@ module link_tb;
 
     link_rx u_rx (
       .rx_clk          (rx_clk),
-      .arst_n          (arst_n),
+      .arst_n          (arst_n && rx_arst_n[s]),
       .hold_n          (sv_hold_n[s]),
       .lane0_q         (rx_lane0[s]),
       .lane1_q         (rx_lane1[s]),
@@ -133,6 +143,7 @@ module link_tb;
       .clk_alive       (clk_alive[s]),
       .rx_locked       (rx_locked[s]),
       .remote_locked   (remote_locked[s]),
+      .status_toggle   (status_toggle[s]),
       .stat_req        (stat_req[s]),
       .stat_ack        (stat_ack[s]),
       .stat_level      (stat_level[s]),
@@ -196,6 +207,11 @@ module link_tb;
       .stat_overflows  (stat_overflows[s])
     );
 
+    // A blocked status toggle stands still, as if the radio sent no link
+    // status frames
+    always @(posedge engine_clk) if (!status_block[s]) status_held[s] <= status_toggle[s];
+
+    assign sv_status[s]  = status_held[s];
     assign sv_alive[s]   = clk_alive[s];
     assign sv_locked[s]  = locked_e[s];
     assign sv_data_mode[s] = data_mode_e[s];
@@ -206,40 +222,57 @@ module link_tb;
   assign sv_locked[3:2]  = 2'b00;
   assign sv_data_mode[3:2] = 2'b00;
   assign sv_drained[3:2] = 2'b11;
+  assign sv_status[3:2]  = 2'b00;
 
   link_supervisor u_supervisor (
     .engine_clk    (engine_clk),
     .engine_rst_n  (engine_rst_n),
     .clk_alive     (sv_alive),
+    .status_toggle (sv_status),
     .locked        (sv_locked),
     .data_mode     (sv_data_mode),
     .fifo_drained  (sv_drained),
     .hold_n        (sv_hold_n),
     .fifo_freeze   (sv_freeze),
     .fifo_clear    (sv_clear),
+    .radio_enable  (sv_enable),
     .link_down     (sv_link_down),
     .flush_req     (sv_flush_req),
     .flush_done    (sv_flush_done),
+    .host_flush_req  (sv_host_flush),
+    .host_flush_done (sv_host_done),
     .ev_link_drop  (sv_ev_link_drop),
     .clock_present (sv_clock_present),
     .link_up       (sv_link_up)
   );
 
-  // Answer flush requests after a while, as the cache would
+  // Answer flush requests after a while, as the cache would. A walk starts
+  // on a rising edge of the request, so the request must fall between walks.
   int flush_count [4];
   int flush_wait  [4];
+  int host_done_count [4];
+  logic [3:0] flush_req_q = '0;
 
-  initial for (int r = 0; r < 4; r++) begin flush_count[r] = 0; flush_wait[r] = 0; end
+  initial for (int r = 0; r < 4; r++) begin flush_count[r] = 0; flush_wait[r] = 0; host_done_count[r] = 0; end
+
+  bit walking [4] = '{0, 0, 0, 0};
 
   for (genvar r = 0; r < 4; r++) begin : g_flush
     always @(posedge engine_clk) begin
+      flush_req_q[r] <= sv_flush_req[r];
+      if (sv_host_done[r]) host_done_count[r]++;
       sv_flush_done[r] <= 1'b0;
-      if (sv_flush_req[r] && !sv_flush_done[r]) begin
+      if (sv_flush_req[r] && !flush_req_q[r]) begin
+        if (walking[r]) fail($sformatf("radio %0d flush walk requested while one runs", r));
+        walking[r] = 1'b1;
+      end
+      if (walking[r]) begin
         flush_wait[r]++;
         if (flush_wait[r] == 200) begin
           sv_flush_done[r] <= 1'b1;
           flush_wait[r] = 0;
           flush_count[r]++;
+          walking[r] = 1'b0;
         end
       end
     end
@@ -919,6 +952,183 @@ module link_tb;
     send(0, 20, 0);
     wait_idle(0);
     check(rx_ba[1] - base_ba == 20, "traffic after the far receiver retrained");
+
+    // Test 15: the engine keeps offering frames from the drop to the retrain
+    $display("link_tb: test 15, frames offered while the radio is down");
+    wait_idle(0);
+    base_drop       = n_link_drop[0];
+    base_retry_drop = n_retry_drop[0];
+    base_retry_seq  = retry_seq[0];
+    base_ba         = ba_discarded[0];
+    base_retry      = retry_discarded[0];
+    steady[0] = 1;
+    send(0, 100000, 100000);
+    wait_engine(1500);
+    set_gate(0, 0);
+    wait_engine(4000);
+    check(sv_link_down[0] && sv_hold_n[0] == 1'b0, "radio 0 not down while its clock is stopped");
+    set_gate(0, 1);
+    @(posedge engine_clk iff sv_link_up[0]);
+    ba_to_send[0] = 0;
+    retry_to_send[0] = 0;
+    wait_data_mode("test 15 retrain", 300);
+    steady[0] = 0;
+    wait_idle(0);
+    send(0, 1, 1);
+    wait_idle(0);
+    check(n_link_drop[0] == base_drop + 1, "radio 0 drop not counted");
+    check(ba_discarded[0] > base_ba && retry_discarded[0] > base_retry,
+          "no frame was offered while radio 0 was down");
+    expected_drops = 0;
+    for (int seq = base_retry_seq; seq < retry_seq[0]; seq++)
+      if (!retry_got.exists(seq)) expected_drops += 1 + int'(make_body(2, seq)[128 + F_RT_VALID]);
+    check(n_retry_drop[0] - base_retry_drop == expected_drops,
+          $sformatf("%0d retry entries counted as dropped, %0d lost", n_retry_drop[0] - base_retry_drop,
+                    expected_drops));
+    check(rx_ba[1] + ba_gaps[1] + ba_discarded[0] == ba_seq[0], "BA frames after the drop with the engine sending");
+    $display("%t   %0d BA and %0d retry frames taken and dropped while down, %0d retry entries counted", $time,
+             ba_discarded[0] - base_ba, retry_discarded[0] - base_retry, n_retry_drop[0] - base_retry_drop);
+
+    // Test 16: radio 0 disabled in traffic, then enabled; radio 2, which
+    // has no clock, disabled while held
+    $display("link_tb: test 16, radio enable");
+    base_drop   = n_link_drop[1];
+    base_drop0  = n_link_drop[0];
+    base_flush0 = flush_count[0];
+    base_flush  = flush_count[2];
+    send(0, 200, 50);
+    send(1, 200, 0);
+    wait_engine(1500);
+    sv_enable[0] = 1'b0;
+    wait_engine(3000);
+    check(n_link_drop[0] == base_drop0 + 1, "disabling radio 0 in data mode counted no link drop");
+    check(flush_count[0] == base_flush0 + 1, "no flush walk for the disabled radio 0");
+    check(sv_hold_n[0] == 1'b0 && sv_link_down[0], "disabled radio 0 not held down");
+    base_ba    = rx_ba[0];
+    base_retry = rx_status[0];
+    wait_engine(20000);
+    check(!data_mode_e[0] && !data_mode_e[1], "the link left training while radio 0 is disabled");
+    check(rx_ba[0] == base_ba && rx_status[0] == base_retry, "records of the disabled radio 0 were read");
+    check(sv_hold_n[0] == 1'b0 && flush_count[0] == base_flush0 + 1, "disabled radio 0 released or flushed again");
+    ba_to_send[0] = 0;
+    retry_to_send[0] = 0;
+    ba_to_send[1] = 0;
+    sv_enable[2] = 1'b0;
+    wait_engine(600);
+    check(flush_count[2] == base_flush + 1, "no flush walk for radio 2 disabled while held");
+    sv_enable[2] = 1'b1;
+    sv_enable[0] = 1'b1;
+    wait_data_mode("test 16 enabled", 300);
+    check(flush_count[2] == base_flush + 1 && flush_count[0] == base_flush0 + 1, "flush walk on enable");
+    check(n_link_drop[2] == 0, "radio 2 counted a link drop");
+    wait_idle(0);
+    wait_idle(1);
+    base_ba = rx_ba[0];
+    send(1, 20, 0);
+    send(0, 1, 1);
+    wait_idle(1);
+    wait_idle(0);
+    check(rx_ba[0] - base_ba == 20, "traffic to radio 0 after it was enabled again");
+
+    // Test 17: the radio's link status frames stop while the link stays locked
+    $display("link_tb: test 17, link status frames stop");
+    base_drop0 = n_link_drop[0];
+    status_block[0] = 1;
+    wait_engine(2000);
+    status_block[0] = 0;
+    wait_engine(1000);
+    check(n_link_drop[0] == base_drop0, "a gap of three status frames dropped the link");
+    @(posedge engine_clk iff (sv_status[0] != u_supervisor.g_radio[0].status_q));
+    status_block[0] = 1;
+    wait_engine(5000);
+    check(n_link_drop[0] == base_drop0, "radio 0 dropped before the status time-out");
+    wait_engine(200);
+    check(n_link_drop[0] == base_drop0 + 1, "no link drop after the link status frames stopped");
+    status_block[0] = 0;
+    wait_data_mode("test 17 retrain", 300);
+
+    // Test 18: host flush walks next to link walks
+    $display("link_tb: test 18, host flush and link flush");
+    base_flush0 = flush_count[0];
+    base_drop0  = host_done_count[0];
+    sv_host_flush[0] = 1'b1;
+    wait_engine(1);
+    sv_host_flush[0] = 1'b0;
+    wait_engine(400);
+    check(flush_count[0] == base_flush0 + 1 && host_done_count[0] == base_drop0 + 1 && sv_link_up[0],
+          "host flush of an up radio");
+
+    base_flush0 = flush_count[0];
+    set_gate(0, 0);
+    @(posedge engine_clk iff sv_flush_req[0]);
+    wait_engine(50);
+    sv_host_flush[0] = 1'b1;
+    wait_engine(1);
+    sv_host_flush[0] = 1'b0;
+    @(posedge engine_clk iff sv_host_done[0]);
+    check(u_supervisor.g_radio[0].link_walk_done, "host flush did not end with the link walk it joined");
+    set_gate(0, 1);
+    wait_data_mode("test 18 join", 300);
+    check(flush_count[0] == base_flush0 + 1 && host_done_count[0] == base_drop0 + 2,
+          $sformatf("host flush during a link walk took %0d walks", flush_count[0] - base_flush0));
+
+    base_flush0 = flush_count[0];
+    sv_host_flush[0] = 1'b1;
+    wait_engine(1);
+    sv_host_flush[0] = 1'b0;
+    set_gate(0, 0);
+    @(posedge engine_clk iff sv_host_done[0]);
+    wait_engine(1);
+    check(flush_count[0] == base_flush0 + 1 && sv_hold_n[0] == 1'b0, "host walk ended with the radio released");
+    set_gate(0, 1);
+    wait_data_mode("test 18 wait", 300);
+    check(flush_count[0] == base_flush0 + 2,
+          $sformatf("link drop during a host flush took %0d walks, expected 2", flush_count[0] - base_flush0));
+
+    // Test 19: engine reset alone in mid-traffic
+    $display("link_tb: test 19, engine reset alone in traffic");
+    base_drop = n_link_drop[1];
+    send(0, 300, 100);
+    send(1, 100, 0);
+    wait_engine(2000);
+    engine_arst_n = 0;
+    wait_engine(2000);
+    engine_arst_n = 1;
+    wait_data_mode("test 19", 300);
+    wait_idle(0);
+    wait_idle(1);
+    base_ba = rx_ba[1];
+    send(0, 20, 0);
+    wait_idle(0);
+    check(rx_ba[1] - base_ba == 20, "traffic after the engine reset in traffic");
+
+    // Test 20: receive reset of side B alone in mid-traffic, with a delay
+    // request waiting for the first cycle after it
+    $display("link_tb: test 20, receive reset alone");
+    base_drop  = n_link_drop[1];
+    base_flush = flush_count[1];
+    send(0, 300, 50);
+    wait_engine(2000);
+    rx_arst_n[1] = 0;
+    loadn_cycles[1][0] = 0; loadn_cycles[1][1] = 0; move_pulses[1][0] = 0; move_pulses[1][1] = 0;
+    delay_taps[1] = {7'd2, 7'd4};
+    delay_start[1] = 1;
+    wait_engine(1);
+    delay_start[1] = 0;
+    wait_engine(200);
+    check(delay_busy[1] && loadn_cycles[1][0] == 0, "delay request not held during the receive reset");
+    rx_arst_n[1] = 1;
+    @(posedge engine_clk iff !delay_busy[1]);
+    check(loadn_cycles[1][0] == 4 && loadn_cycles[1][1] == 4 && move_pulses[1][0] == 4 && move_pulses[1][1] == 2,
+          $sformatf("delay after the receive reset: %0d %0d load cycles, %0d %0d moves",
+                    loadn_cycles[1][0], loadn_cycles[1][1], move_pulses[1][0], move_pulses[1][1]));
+    wait_data_mode("test 20", 300);
+    check(n_link_drop[1] == base_drop + 1 && flush_count[1] == base_flush + 1,
+          "receive reset alone not handled as one link drop with a flush");
+    wait_idle(0);
+    send(0, 1, 0);
+    wait_idle(0);
+    check(rx_ba[1] + ba_gaps[1] + ba_discarded[0] == ba_seq[0], "BA frames across the receive reset");
 
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
