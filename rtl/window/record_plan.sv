@@ -19,29 +19,39 @@ module record_plan
   output header_t      new_header
 );
 
-  // Highest set bit of 64. Groups of four are merged twice by a priority
-  // pick, so the index is three small multiplexers deep.
-  function automatic logic [5:0] top_index(input logic [63:0] v);
+  // Highest set bit of 64, in two halves on either side of the stage
+  // register: groups of four are merged into groups of 16 by a priority
+  // pick, and the last pick chooses among the four groups of 16.
+  typedef struct packed {
+    logic [3:0]      any;
+    logic [3:0][3:0] index;
+  } top_part_t;
+
+  function automatic top_part_t top_groups(input logic [63:0] v);
     logic [15:0]      any4;
     logic [15:0][1:0] index4;
-    // The lowest group is chosen when no other has a bit, so its own flag
-    // is not needed
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [3:0]       any16;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [3:0][3:0]  index16;
     logic [1:0]       pick;
+    top_part_t        part;
     for (int q = 0; q < 16; q++) begin
       any4[q]   = |v[4*q +: 4];
       index4[q] = v[4*q+3] ? 2'd3 : v[4*q+2] ? 2'd2 : v[4*q+1] ? 2'd1 : 2'd0;
     end
-    for (int s = 0; s < 4; s++) begin
-      any16[s]   = |any4[4*s +: 4];
-      pick       = any4[4*s+3] ? 2'd3 : any4[4*s+2] ? 2'd2 : any4[4*s+1] ? 2'd1 : 2'd0;
-      index16[s] = {pick, index4[4*s + int'(pick)]};
+    for (int g = 0; g < 4; g++) begin
+      part.any[g]   = |any4[4*g +: 4];
+      pick          = any4[4*g+3] ? 2'd3 : any4[4*g+2] ? 2'd2 : any4[4*g+1] ? 2'd1 : 2'd0;
+      part.index[g] = {pick, index4[4*g + int'(pick)]};
     end
-    pick = any16[3] ? 2'd3 : any16[2] ? 2'd2 : any16[1] ? 2'd1 : 2'd0;
-    return {pick, index16[pick]};
+    return part;
+  endfunction
+
+  // The lowest group is chosen when no other has a bit, so its own flag is
+  // not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [5:0] top_finish(input top_part_t part);
+  /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0] pick;
+    pick = part.any[3] ? 2'd3 : part.any[2] ? 2'd2 : part.any[1] ? 2'd1 : 2'd0;
+    return {pick, part.index[pick]};
   endfunction
 
   // Offset block u (offset / 64) inside the window of size code c, and
@@ -78,7 +88,7 @@ module record_plan
   // bits. Everything that needs all 64 bits is done here.
   typedef struct packed {
     logic        is_recip, is_orig, is_ba;
-    logic [2:0]  row, len_code;
+    logic [2:0]  row;
     logic [5:0]  base_block;
     logic [63:0] bitmap_a, bitmap_b;
     header_t     header;
@@ -86,11 +96,15 @@ module record_plan
     logic        apply_high, apply_low, in_high, in_low;
     logic        beyond_high, beyond_low, far_high, far_low;
     logic        a_high, a_low, b_high, b_low;
-    logic [1:0][5:0] top_all, top_below, next_all, next_below;
+    top_part_t [1:0] top_all, top_below, next_all, next_below;
     logic        ahead_above, ahead_at, ahead_below;
     logic [1:0]  high_above, low_above, high_below, low_below, at_bit;
     logic        at_high;
-    logic        beyond_top_bit;
+    logic [5:0]  ws_block;
+    logic [3:0]  near_block;
+    logic [7:0]  init_start;
+    hole_range_t held_hole;
+    logic [2:0]  ba_rows;
   } classify_t;
 
   classify_t c_d, c;
@@ -100,6 +114,10 @@ module record_plan
     logic [2:0]  code;
     logic [63:0] high_part, above_hs, below_hs;
     logic [1:0][63:0] bitmap;
+    logic [4:0]  size_blocks;
+    logic [2:0]  ba_code;
+    logic [10:0] ba_length;
+    sn_t         held;
 
     ws_block = header.win_start[11:6];
     ws_low   = header.win_start[5:0];
@@ -111,7 +129,6 @@ module record_plan
     c_d.is_orig    = req.kind == OP_ORIGINATOR;
     c_d.is_ba      = req.kind == OP_BA_READ;
     c_d.row        = req.row;
-    c_d.len_code   = req.len_code;
     c_d.base_block = req.base_sn[11:6];
     c_d.bitmap_a   = req.bitmap_a;
     c_d.bitmap_b   = req.bitmap_b;
@@ -159,10 +176,10 @@ module record_plan
     // shifted bits so that no adder follows.
     bitmap = {req.bitmap_b, req.bitmap_a};
     for (int m = 0; m < 2; m++) begin
-      c_d.top_all[m]    = top_index(bitmap[m]);
-      c_d.top_below[m]  = top_index(bitmap[m] & ~high_part);
-      c_d.next_all[m]   = bitmap[m][63] ? 6'd0 : top_index(bitmap[m] << 1);
-      c_d.next_below[m] = top_index((bitmap[m] & ~high_part) << 1);
+      c_d.top_all[m]    = top_groups(bitmap[m]);
+      c_d.top_below[m]  = top_groups(bitmap[m] & ~high_part);
+      c_d.next_all[m]   = top_groups(bitmap[m] << 1);
+      c_d.next_below[m] = top_groups((bitmap[m] & ~high_part) << 1);
       c_d.high_above[m] = |(bitmap[m] & high_part & above_hs);
       c_d.low_above[m]  = |(bitmap[m] & ~high_part & above_hs);
       c_d.high_below[m] = |(bitmap[m] & high_part & below_hs);
@@ -170,7 +187,26 @@ module record_plan
       c_d.at_bit[m]     = bitmap[m][hs_low];
     end
 
-    c_d.beyond_top_bit = req.bitmap_a[63] && c_d.beyond_high;
+    // Work out the header arithmetic of stage 2 here, beside the searches.
+    // The new WinStart of a recipient move is the window end - W + 1. Its
+    // block is the base block less the size, plus one when the end is bit
+    // 63, so the top index only feeds the low six bits.
+    size_blocks    = 5'(win_size(code) >> 6);
+    c_d.ws_block   = c_d.base_block - 6'(size_blocks) + 6'(req.bitmap_a[63] && c_d.beyond_high);
+    c_d.near_block = header.win_start[9:6] + size_blocks[3:0];
+    c_d.init_start = header.high_sn[7:0] + 8'd1;
+
+    // Without a raise the hole candidates are the held range from WinStart
+    // to the high-water SN, empty when that is WinStart - 1
+    held = header.high_sn - header.win_start;
+    c_d.held_hole.last = header.high_sn[7:0];
+    c_d.held_hole.any  = !held[SN_W-1] && held[10:0] != 11'h7FF;
+    if (c_d.held_hole.any && held[10:8] != '0) c_d.held_hole.last = header.win_start[7:0] - 8'd1;
+
+    // BA read rows from WinStart, in circular order over rows 1 to 4
+    ba_code     = (req.len_code > 3'd4) ? 3'd4 : req.len_code;
+    ba_length   = (win_size(ba_code) < win_size(code)) ? win_size(ba_code) : win_size(code);
+    c_d.ba_rows = 3'(({3'b0, header.win_start[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
   end
 
   always_ff @(posedge clk)
@@ -179,30 +215,23 @@ module record_plan
   // ---------------------------------------------------------------------------
   // Stage 2: plan the rows and the header
   // ---------------------------------------------------------------------------
-  sn_t         ws, hs;
-  logic [5:0]  ws_low, hs_low;
-  logic [10:0] size;
-  logic [4:0]  size_blocks;
-  logic [2:0]  code;
-  logic [1:0]  slot;
+  logic [5:0] ws_low, hs_low;
+  logic [1:0] slot;
+  logic       full_size;
 
-  assign ws          = c.header.win_start;
-  assign hs          = c.header.high_sn;
-  assign ws_low      = ws[5:0];
-  assign hs_low      = hs[5:0];
-  assign code        = c.header.size_code;
-  assign size        = win_size(code);
-  assign size_blocks = 5'(size[10:6]);
-  assign slot        = c.base_block[1:0];
+  assign ws_low    = c.header.win_start[5:0];
+  assign hs_low    = c.header.high_sn[5:0];
+  assign slot      = c.base_block[1:0];
+  assign full_size = c.header.size_code == 3'd4;
 
   // Results of the chosen bitmap
   logic [5:0] top_all, top_below, next_all, next_below;
   logic       high_above, low_above, high_below, low_below, at_bit;
 
-  assign top_all    = c.top_all[c.is_orig];
-  assign top_below  = c.top_below[c.is_orig];
-  assign next_all   = c.next_all[c.is_orig];
-  assign next_below = c.next_below[c.is_orig];
+  assign top_all    = top_finish(c.top_all[c.is_orig]);
+  assign top_below  = top_finish(c.top_below[c.is_orig]);
+  assign next_all   = (c.is_orig ? c.bitmap_b[63] : c.bitmap_a[63]) ? 6'd0 : top_finish(c.next_all[c.is_orig]);
+  assign next_below = top_finish(c.next_below[c.is_orig]);
   assign high_above = c.high_above[c.is_orig];
   assign low_above  = c.low_above[c.is_orig];
   assign high_below = c.high_below[c.is_orig];
@@ -235,7 +264,7 @@ module record_plan
   // size clears the same positions near or far.
   logic       recip_any, recip_move, move_high, recip_far, recip_ahead;
   logic       apply_top_high;
-  logic [5:0] top_beyond, ws_block;
+  logic [5:0] top_beyond;
 
   assign recip_any      = (c.a_high && c.apply_high) || (c.a_low && c.apply_low);
   assign move_high      = c.a_high && c.beyond_high;
@@ -244,11 +273,6 @@ module record_plan
   assign top_beyond     = move_high ? top_all : top_below;
   assign apply_top_high = c.a_high && c.apply_high;
   assign recip_ahead    = ahead_any;
-
-  // The new WinStart is the window end - W + 1. Its block is the base block
-  // less the size, plus one when the end is bit 63, so the top index only
-  // feeds the low six bits.
-  assign ws_block = c.base_block - 6'(size_blocks) + 6'(c.beyond_top_bit);
 
   // Recipient clear range over positions mod 1024, from its start to the
   // window end. A near move clears from the old window end, a far one the
@@ -262,10 +286,10 @@ module record_plan
   logic [2:0] clear_ops;
 
   assign end_row     = c.base_block[3:2];
-  assign near_block  = ws[9:6] + size_blocks[3:0];
+  assign near_block  = c.near_block;
   assign near_row    = near_block[3:2];
   assign near_pos    = {near_block[1:0], ws_low};
-  assign far_row     = ws_block[3:2];
+  assign far_row     = c.ws_block[3:2];
   assign near_around = near_row == end_row &&
                        (near_block[1:0] > slot || (near_block[1:0] == slot && !move_high));
 
@@ -273,7 +297,7 @@ module record_plan
     if (!recip_move)
       clear_ops = 3'd1;
     else if (recip_far)
-      clear_ops = size_blocks[4] ? 3'd4 : 3'(2'(end_row - far_row)) + 3'd1;
+      clear_ops = full_size ? 3'd4 : 3'(2'(end_row - far_row)) + 3'd1;
     else
       clear_ops = near_around ? 3'd4 : 3'(2'(end_row - near_row)) + 3'd1;
   end
@@ -299,7 +323,6 @@ module record_plan
   logic       tried_high, orig_tried, orig_any, orig_stale, orig_raise;
   logic [5:0] top_tried;
   logic [7:0] init_start;
-  sn_t        held;
 
   assign tried_high = c.b_high && c.in_high;
   assign orig_tried = tried_high || (c.b_low && c.in_low);
@@ -307,8 +330,7 @@ module record_plan
   assign orig_stale = ((c.a_high || c.b_high) && !c.in_high) || ((c.a_low || c.b_low) && !c.in_low);
   assign top_tried  = tried_high ? top_all : top_below;
   assign orig_raise = ahead_any;
-  assign init_start = hs[7:0] + 8'd1;
-  assign held       = hs - ws;
+  assign init_start = c.init_start;
 
   // Records that are applied
   logic reject, recip_ok, orig_ok;
@@ -317,16 +339,6 @@ module record_plan
   assign recip_ok = c.is_recip && !reject && recip_any;
   assign orig_ok  = c.is_orig && !reject && orig_any;
 
-  // Without a raise the hole candidates are the held range from WinStart to
-  // the high-water SN, empty when that is WinStart - 1
-  hole_range_t held_hole;
-
-  always_comb begin
-    held_hole.last  = hs[7:0];
-    held_hole.any   = !held[SN_W-1] && held[10:0] != 11'h7FF;
-    if (held_hole.any && held[10:8] != '0) held_hole.last = ws[7:0] - 8'd1;
-  end
-
   // The record's count row, then row 1. On a raise both initialize the
   // positions of the raised range that they hold, from the old high-water
   // SN + 1 to the top attempted bit. The range goes around into the
@@ -334,7 +346,7 @@ module record_plan
   logic    init_around;
   row_op_t count_op, ack_op;
 
-  assign init_around = hs_low != 6'd63 && slot == hs[7:6] &&
+  assign init_around = hs_low != 6'd63 && slot == c.header.high_sn[7:6] &&
                        !((c.in_high && high_above) || (c.in_low && low_above));
 
   always_comb begin
@@ -358,7 +370,7 @@ module record_plan
       ack_op.hole.any    = 1'b1;
       ack_op.hole.last   = {slot, top_tried};
     end else begin
-      ack_op.hole = held_hole;
+      ack_op.hole = c.held_hole;
     end
   end
 
@@ -395,15 +407,6 @@ module record_plan
     end
   end
 
-  // BA read rows from WinStart, in circular order over rows 1 to 4
-  logic [10:0] ba_length;
-  logic [2:0]  ba_rows;
-  logic [2:0]  ba_code;
-
-  assign ba_code   = (c.len_code > 3'd4) ? 3'd4 : c.len_code;
-  assign ba_length = (win_size(ba_code) < size) ? win_size(ba_code) : size;
-  assign ba_rows   = 3'(({3'b0, ws[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
-
   // Status. RS_STALE means that nothing changed, and RS_PARTIAL that an
   // applied originator record also named SNs outside its window.
   resp_status_e status_d;
@@ -438,8 +441,8 @@ module record_plan
     header_d.zero_from = zero_from_d;
     if (hs_all)        header_d.high_sn = {c.base_block, top_all};
     else if (hs_below) header_d.high_sn = {c.base_block, top_below};
-    if (ws_all)        header_d.win_start = {ws_block, next_all};
-    else if (ws_below) header_d.win_start = {ws_block, next_below};
+    if (ws_all)        header_d.win_start = {c.ws_block, next_all};
+    else if (ws_below) header_d.win_start = {c.ws_block, next_below};
   end
 
   // Operation list. The request kind chooses the list, and a request that
@@ -461,9 +464,9 @@ module record_plan
     end else begin
       for (int k = 0; k < MAX_ROW_OPS; k++) begin
         ops_d[k].kind = RK_READ;
-        ops_d[k].row  = 3'd1 + 3'(2'(ws[9:8] + 2'(k)));
+        ops_d[k].row  = 3'd1 + 3'(2'(c.header.win_start[9:8] + 2'(k)));
       end
-      if (c.is_ba && status_d == RS_DONE) count_d = ba_rows;
+      if (c.is_ba && status_d == RS_DONE) count_d = c.ba_rows;
       else ops_d[0].row = c.is_ba ? 3'd1 : c.row;
     end
 
