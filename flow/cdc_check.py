@@ -17,8 +17,6 @@ CLOCK_CELLS = {"PORT", "DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRID
                "OSCG", "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK",
                "SEDGA", "DTR", "EXTREFB", "DCUA", "PCSCLKDIV"}
 
-MEMORY_LABELS = {"async_fifo memory read", "dual-clock memory read", "async_fifo block RAM",
-                 "dual-clock block RAM"}
 
 RAM_WRITE_PINS = re.compile(r"^(WD\d*|WAD\d*|WRE|DI\d+|WCK)$")
 
@@ -186,12 +184,15 @@ def synchronizer_kind(netlist, cell_name, port, prefixes):
         return "reset_sync", instance
     if filename != "sync_bits.sv":
         return None, None
-    # Name the parent from its own cells, which the top level cannot give
-    parent = instance.rsplit(".", 1)[0] if "." in instance else None
+    # Name the parent from its own cells and the instance name it gives the
+    # synchronizer, because a parent's output logic can carry the parent's
+    # source file into the level above
+    parent, _, leaf = instance.rpartition(".")
     files = prefixes.get(parent, set()) if parent else set()
-    if "async_fifo.sv" in files:
-        return "async_fifo gray pointer", instance
-    if "pulse_sync.sv" in files:
+    for fifo in ("async_fifo", "link_frame_fifo"):
+        if f"{fifo}.sv" in files and leaf in ("u_rd2wr", "u_wr2rd"):
+            return f"{fifo} gray pointer", instance
+    if "pulse_sync.sv" in files and leaf == "u_sync":
         return "pulse_sync", instance
     return "sync_bits", instance
 
@@ -202,12 +203,22 @@ def gear_reset(netlist, source, pin, logic):
             and os.path.basename(source_file(netlist, source[0])) == "gear_sync.sv")
 
 
+MEMORY_MODULES = ("link_frame_fifo", "async_fifo", "sdram_line_ram", "bram_2clk_outreg")
+
+
 def memory_kind(netlist, cell_name, prefixes):
-    path = cell_name
-    while "." in path:
-        path = path.rsplit(".", 1)[0]
-        if "async_fifo.sv" in prefixes.get(path, set()):
-            return "async_fifo memory"
+    """Name a memory after its own source file, else after the instance that owns it."""
+    stem = os.path.basename(source_file(netlist, cell_name)).rsplit(".", 1)[0]
+    if stem in MEMORY_MODULES:
+        return f"{stem} memory"
+    # An inferred memory carries the library's source file, so take the
+    # module from the other cells of the instance that owns it
+    owner = cell_name.split(".mem", 1)[0] if ".mem" in cell_name else cell_name.rsplit(".", 1)[0]
+    if owner.rpartition(".")[2].startswith("g_"):
+        owner = owner.rpartition(".")[0]
+    for module in MEMORY_MODULES:
+        if f"{module}.sv" in prefixes.get(owner, set()):
+            return f"{module} memory"
     return "dual-clock memory"
 
 
@@ -348,7 +359,7 @@ def check(args, lines):
     unbounded = []
     for key, pairs in sorted(crossings.items()):
         source_name, name, label, group = key
-        if label in MEMORY_LABELS:
+        if label.endswith((" memory read", " block RAM")):
             continue
         parts = [part for clock in (source_name, name) for part in clock.split("+")]
         missing = [part for part in parts if part not in frequencies]
@@ -387,7 +398,7 @@ def check(args, lines):
     say()
     say("Multi-bit synchronizers, routed delay spread against the shorter clock period")
     for (source_name, name, label, group), pairs in sorted(crossings.items()):
-        if label not in ("sync_bits", "async_fifo gray pointer") or len(pairs) < 2:
+        if (label != "sync_bits" and not label.endswith("gray pointer")) or len(pairs) < 2:
             continue
         parts = [part for clock in (source_name, name) for part in clock.split("+")]
         periods = [1000.0 / frequencies[part] for part in parts if part in frequencies]

@@ -5,10 +5,10 @@
 # every output stays in that domain. The regions take the block RAM row at
 # y 46, which lies between the radio banks of each side.
 regions = {
-    0: (1, 32, 28, 46),
-    1: (1, 46, 28, 60),
-    2: (98, 32, 125, 46),
-    3: (98, 46, 125, 60),
+    0: (1, 30, 34, 46),
+    1: (1, 46, 34, 62),
+    2: (92, 30, 125, 46),
+    3: (92, 46, 125, 62),
 }
 
 # Plan of the edge clocks per bank, as the CLKDIVF of each receive link needs

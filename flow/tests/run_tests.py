@@ -212,7 +212,7 @@ def cdc_tests(root):
            r"\A(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
            r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
            r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
-           r"(?=[\s\S]*dual-clock block RAM\s+inside the memory\s+u_wide\.u_ram)")
+           r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)")
     out = build(root, "cdc_unsync")
     expect("unsynchronized bus", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out, "cdc.out",
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
