@@ -19,17 +19,38 @@ You run synthesis and one place-and-route seed with::
    make pnr            # the committed seed in flow/seed
    make pnr SEED=23    # any other seed
 
-``flow/synth.tcl`` writes ``build/synth/lipper_top.json``. ``flow/pnr.sh``
+``flow/synth_units.sh`` writes ``build/synth/lipper_top.json``. ``flow/pnr.sh``
 places and routes it into ``build/pnr/seed<N>/`` with
-``constraints/lipper.lpf`` and then runs the timing summary and the placement
-picture. A release runs four seeds side by side::
+``constraints/lipper.lpf`` and the receive floorplan of ``flow/floorplan.py``
+(see Receive floorplan and edge clocks), then runs the hold check, the
+crossing check, the timing summary and the placement picture. nextpnr is
+stopped after ``PNR_TIMEOUT`` (default ``3h``), and a stopped run fails. A
+release runs four seeds side by side::
 
    make pnr-seeds
 
-``flow/pnr_seeds.sh`` runs the committed seed and seeds 11, 23 and 37, prints
-the summary of all four and passes only when the committed seed and at least
-one other end with ``result: met``. No seed is run with
-``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
+``flow/pnr_seeds.sh`` runs the committed seed and three of seeds 11, 23, 37
+and 1, at most ``PNR_JOBS`` (default 4) at a time. It prints the end of every
+seed's summary and then one table of all four, which it also writes to
+``build/pnr/seeds.txt``:
+
+.. code-block:: text
+
+   clock              target      seed 1     seed 11     seed 23     seed 37
+   engine_clk          90.00     52.69 F     51.88 F     54.93 F     50.69 F
+   rx_clk[0]          150.00    127.96 F    121.88 F    119.52 F    135.35 F
+   hold check                       pass        pass        pass        pass
+   cdc check                        fail        fail        fail        fail
+   result                         missed      missed      missed      missed
+   seeds meeting every clock: 0 of 4 (committed seed met: 0)
+
+``F`` marks a clock below its target. A seed counts as met only when its
+summary ends with ``result: met`` and both the hold and the crossing check
+were run and passed. A missing or unparsed summary counts as not met. The
+target passes only when the committed seed and at least one other are met,
+and the release reads its last line. No seed is run with
+``--timing-allow-fail`` or ``--lpf-allow-unconstrained``, and nextpnr's
+``set_false_path`` is not used because it has no effect.
 
 The run folder holds these files:
 
@@ -77,6 +98,70 @@ Every script takes ``--lpf`` (default ``$LPF``, else
 ``constraints/lipper.lpf``) for the clock names and frequencies. The checks
 exit with 0 on a pass, 1 on a failure and 2 when a file, a section or a line
 cannot be read. An exit code of 2 is never a pass.
+
+Receive floorplan and edge clocks
+---------------------------------
+
+``flow/floorplan.py`` runs in nextpnr after packing (``--pre-place``) on every
+run. It does two things.
+
+It fences the receive clock domain of each radio beside its bank. The fence
+takes every flip-flop clocked by ``rx_clk[r]``, every LUT RAM and block RAM
+written on it, the LUTs whose outputs reach only those cells and the whole of
+any carry chain among them. This covers ``link_rx``, ``link_rx_align``, the
+write side of the receive FIFO and the gearing, and leaves the FIFO's read
+side and everything else on the engine clock free. Each fence is a
+rectangle of 34 columns and 17 rows at the die edge that holds the radio's
+pins and the block RAM row at y 46:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Radio
+     - Bank
+     - Pins at
+     - Fence, x and y
+   * - 0
+     - 7
+     - X0, Y38 to Y44
+     - 1 to 34, 30 to 46
+   * - 1
+     - 6
+     - X0, Y47 to Y53
+     - 1 to 34, 46 to 62
+   * - 2
+     - 2
+     - X126, Y38 to Y44
+     - 92 to 125, 30 to 46
+   * - 3
+     - 3
+     - X126, Y47 to Y53
+     - 92 to 125, 46 to 62
+
+On the netlist of commit 0d7213c a fence holds 625 LUTs, 578 flip-flops and
+2 block RAMs. The script stops the run if it finds no flip-flop on a receive
+clock.
+
+The fences need the heap placer (``--placer heap``). Its analytic solver
+clamps a fenced cell into its region, and its legaliser searches inside the
+region. The static placer solves without regard to regions and its legaliser
+searches outward from the unconstrained position, so with the fences it did
+not finish legalising. The heap legaliser can still need many attempts to
+bring a cell back into its region after spreading, so ``pnr.sh`` raises its
+limit with ``--placer-heap-cell-placement-timeout 1``. With the default limit
+seed 11 stopped on a fenced flip-flop.
+
+It also checks the edge clock of every bank against the clock plan (the pin,
+clock and reset plan, Edge clocks and dividers) and stops the run with
+``floorplan: ERROR`` on any difference. nextpnr 0.11.1 gives each bank's
+edge clocks their indices in the order in which it visits the I/O logic
+cells and reads no attribute or constraint for them: a ``LOCATE COMP`` of an
+ECLKSYNCB in the LPF becomes a ``LOC`` attribute that the packer ignores, and
+the packer overwrites any ``BEL`` attribute of an ECLKSYNCB from the edge
+clock it has already chosen. The pre-place script runs after the edge clocks
+are routed, so it can check the assignment but not choose it. The check
+turns a change of nextpnr's order into a failed run instead of a wrong
+bitstream.
 
 Timing summary
 --------------
@@ -202,9 +287,12 @@ Clock crossing check
 
 ``cdc_check.py <folder>`` reads ``routed.json`` (or a synthesized netlist with
 ``--netlist``) and lists every clock crossing: a register input whose logic
-cone contains a register, or a LUT RAM output, of another clock root. Clock
-names come from the LPF ``FREQUENCY`` constraints on any net of the clock
-path, else from the root net. Every crossing must end in one of these:
+cone contains a register, a block RAM output or a LUT RAM output of another
+clock root. Clock names come from the LPF ``FREQUENCY`` constraints on any net
+of the clock path, else from the root net. A block RAM pin belongs to the
+clock of its port, except in the 36-bit mode, where port A writes through
+``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``. Every
+crossing must end in one of these:
 
 .. list-table::
    :header-rows: 1
@@ -215,44 +303,60 @@ path, else from the root net. Every crossing must end in one of these:
      - a flip-flop from ``rtl/common/sync_bits.sv`` whose output net is
        ``meta``, fed directly by exactly one register of the other clock
    * - ``pulse_sync``
-     - the same, inside an instance whose other cells come from
-       ``pulse_sync.sv``
-   * - ``async_fifo gray pointer``
-     - the same, inside an instance whose other cells come from
-       ``async_fifo.sv``
+     - the same, where the synchronizer is the ``u_sync`` instance of a
+       ``pulse_sync``
+   * - ``async_fifo gray pointer``, ``link_frame_fifo gray pointer``
+     - the same, where the synchronizer is the ``u_rd2wr`` or ``u_wr2rd``
+       instance of an ``async_fifo`` or ``link_frame_fifo``
    * - ``reset_sync``
      - the asynchronous reset pin of a flip-flop from ``reset_sync.sv``
    * - ``gear_sync start-up reset``
      - the reset pin of an I/O logic cell driven directly by a register of
        ``gear_sync.sv``, which releases it while the edge clock is stopped
+   * - ``req/ack handshake data``
+     - a flip-flop that takes a register of the other clock, directly or
+       through a multiplexer, and whose inputs reach, within three register
+       stages of its own clock, the output register of a ``sync_bits`` fed
+       from that other clock (the snapshot of the link statistics and the
+       delay line request)
    * - ``async_fifo memory read``
      - the read path of a LUT RAM inside an ``async_fifo``
-   * - ``async_fifo block RAM``, ``dual-clock block RAM``, ``dual-clock memory read``
-     - a DP16KD whose two ports run on two clocks, or a LUT RAM read in another
-       clock than it is written
+   * - ``<module> block RAM``, ``dual-clock block RAM``
+     - a block RAM whose two ports run on two clocks, named after the module
+       that owns it (``bram_2clk_outreg``, ``link_frame_fifo``), or a LUT RAM
+       read in another clock than it is written
 
 Any other crossing, and any logic or second source ahead of a ``meta``
 flip-flop, is listed as ``UNSYNCHRONIZED`` with its registers and fails the
 check.
 
-Each multi-bit ``sync_bits`` group is then bounded in the routed delays. For
-every bit the arrival at the ``meta`` flip-flop is taken relative to its own
-capture clock, from the launch clock, clock-to-output and interconnect
-delays, at minimum and maximum. The spread (latest maximum minus earliest
-minimum, plus the assumed network skew of each side whose bits span more than
-one tile) must be below the shorter of the two clock periods. The destination
-period alone is not enough, because a gray pointer must not change twice
-within the spread. Without an SDF, or without a frequency for either clock,
-the group is reported as not bounded and the check fails.
+Every crossing that has a routed path between two registers is then bounded.
+The check takes the latest arrival at the capture pin through the crossing's
+logic, from the launch clock, clock-to-output, cell and interconnect delays
+of ``routed.sdf``, relative to the earliest capture clock, and compares it
+with one period of the destination clock (the derivation is in the interface
+timing budgets, Clock crossings). The memories have no routed path between
+their clocks and are listed as ``inside the memory``. Each multi-bit
+``sync_bits`` group is also bounded in skew: for every bit the arrival at the
+``meta`` flip-flop is taken at minimum and maximum, and the spread (latest
+maximum minus earliest minimum, plus the assumed network skew of each side
+whose bits span more than one tile) must be below the shorter of the two
+clock periods, because a gray pointer must not change twice within the
+spread. Without an SDF, or without a frequency for either clock, a crossing
+is reported as not bounded and the check fails.
+
+The crossings of the design, with their synchronizers, are listed in the pin,
+clock and reset plan, Clock crossings.
 
 What it does not cover: it checks structure, not behaviour. It does not show
 that a pointer is gray coded, that pulses into ``pulse_sync`` are four
-destination cycles apart, that resets are released in order, or that the
-pointer protocol of a dual-clock block RAM really guards its data. It does not
-see that ``gear_sync`` stops the edge clock around the release of the
-gearing reset. It treats every pair of roots as unrelated, so a path between
-CLKOP and CLKOS of one PLL needs a synchronizer or is reported. Paths from and to pins are outside it and
-are covered by the interface timing budgets.
+destination cycles apart, that handshake data is held while the request is
+high, that resets are released in order, or that the pointer protocol of a
+dual-clock block RAM really guards its data. It does not see that
+``gear_sync`` stops the edge clock around the release of the gearing reset.
+It treats every pair of roots as unrelated, so a path between CLKOP and CLKOS
+of one PLL needs a synchronizer or is reported. Paths from and to pins are
+outside it and are covered by the interface timing budgets.
 
 Placement picture
 -----------------
@@ -269,9 +373,9 @@ Tests
 -----
 
 ``make flow-test`` runs ``flow/tests/run_tests.py``. It synthesizes and places
-the small designs in ``flow/tests/designs/`` with nextpnr's default heap
-placer, runs each script and fails unless
-every result is the expected one. Doctored copies of a run are made in their
+the small designs in ``flow/tests/designs/`` and the clock plan wrapper
+``tests/pins/io_plan_top.sv`` with nextpnr's heap placer, runs each script
+and fails unless every result is the expected one. Doctored copies of a run are made in their
 own folders.
 
 .. list-table::
@@ -296,9 +400,9 @@ own folders.
      - LPF of another design
      - summary exit 1
    * - two-clock design
-     - ``cdc_sync``
-     - hold exit 0, crossings exit 0 with every synchronizer named, summary
-       ``result: met``
+     - ``cdc_sync``, with a handshake snapshot and a 36-bit block RAM
+     - hold exit 0, crossings exit 0 with every synchronizer named and
+       bounded, summary ``result: met``
    * - fabric clock hazard
      - ``hold_skew``, capture clock through six LUTs
      - hold exit 1 on the launch to capture path
@@ -321,6 +425,27 @@ own folders.
      - ``routed.sdf`` removed, and the synthesized netlist of ``cdc_sync``
      - crossings exit 1 with every synchronizer named and the pointers not
        bounded
+   * - snapshot on a local strobe
+     - ``cdc_unsync``, a register taken on a counter of its own clock
+     - crossings exit 1 at ``snapshot``
+   * - 36-bit read taken as 18 bits
+     - ``DATA_WIDTH_B`` of the ``cdc_sync`` block RAM set to 18
+     - crossings exit 1 from ``DOA``
+   * - doctored level and snapshot delays
+     - 14 ns added to the ``u_flag`` input and to one snapshot bit of
+       ``cdc_sync``
+     - crossings exit 1, ``NOT BOUNDED``
+   * - receive fences
+     - ``io_plan_top`` with ``flow/floorplan.py``, placement only
+     - nextpnr exit 0, the edge clock plan and the four fences printed
+   * - swapped edge clock plan, no radio clocks
+     - the bank 7 entries of the plan swapped, and ``pipeline`` with the
+       script
+     - nextpnr exit 1 with ``floorplan: ERROR``
+   * - seed table
+     - four seed folders of test summaries, one with the crossing check not
+       run, one with an unparsed clock line
+     - exit 0 with 2 of 4 met, exit 1 for ``unchecked`` and ``no summary``
    * - picture
      - ``cdc_sync``, and a missing netlist
      - 600 by 600 PNG under 100 kB, exit 2 without a netlist

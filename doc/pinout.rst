@@ -740,12 +740,17 @@ transmit edge clock of each bank takes the other one.
      - X126/Y46/CLKDIV1, radio 3
 
 nextpnr assigns edge clock indices itself, in the order in which it creates
-the I/O logic cells of a bank, and offers no attribute to choose them. Without
-help it gives every transmit clock ECLK0 and every receive clock ECLK1, and
-both receive dividers of a side then compete for CLKDIV1. ``lipper_io``
-therefore passes the three transmit outputs of radios 0 and 2 through DELAYG
-cells at zero taps, which makes nextpnr create those output cells first, and
-the receive clocks of banks 7 and 2 get ECLK0. ``make io-plan`` fails if any
+the I/O logic cells of a bank. It reads no attribute or LPF constraint for
+them: a ``LOCATE COMP`` of an ECLKSYNCB becomes a ``LOC`` attribute that the
+packer ignores, and the packer overwrites the ``BEL`` of every ECLKSYNCB from
+the edge clock it has chosen (tried with nextpnr-ecp5 0.11.1 on the full
+netlist). Without help it gives every transmit clock ECLK0 and every receive
+clock ECLK1, and both receive dividers of a side then compete for CLKDIV1.
+``lipper_io`` therefore passes the three transmit outputs of radios 0 and 2
+through DELAYG cells at zero taps, which makes nextpnr create those output
+cells first, and the receive clocks of banks 7 and 2 get ECLK0. Every place
+and route of the flow checks the table above after packing and stops with
+``floorplan: ERROR`` on any difference, and ``make io-plan`` fails if any
 PLL, ECLKSYNCB or CLKDIVF lands off the sites above. The zero-tap delay adds
 the same small fixed delay to the clock and data pins of radios 0 and 2, so
 their clock-to-data relationship is unchanged.
@@ -857,6 +862,102 @@ The SDRAM I/O registers have no reset. The chip select, command and DQM
 registers and the DQ output enable register start set from configuration, so
 the SDRAM sees an inhibit command and a released bus until the controller
 drives them; CKE starts low.
+
+Clock crossings
+---------------
+
+Every crossing between two of the clocks above passes one of the
+synchronizers of ``rtl/common`` or a FIFO built on them. The table lists them
+as the crossing check of the flow finds them in the synthesized netlist of
+commit 0d7213c (the flow guide, Clock crossing check); r is the radio and
+side is ``left`` for radios 0 and 1 and ``right`` for radios 2 and 3.
+Instance names are relative to ``lipper_top``, with ``rx`` for
+``gen_radio[r].u_link_rx`` and ``tx`` for ``gen_radio[r].u_link_tx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - Synchronizer
+     - Instances
+   * - ``engine_clk``
+     - ``host_clk``
+     - transmit buffer and its descriptors, receive buffer read pointer
+     - ``bram_2clk_outreg`` block RAM, ``async_fifo``, gray pointer in
+       ``sync_bits``
+     - ``u_host.u_tx_buffer``, ``u_host.u_tx_desc_fifo``,
+       ``u_host.u_rx_desc_fifo.u_rd2wr``, ``u_host.u_rx_mac.u_rd_sync``
+   * - ``host_clk``
+     - ``engine_clk``
+     - receive buffer and its descriptors, transmit buffer read pointer,
+       error events
+     - ``bram_2clk_outreg`` block RAM, ``async_fifo``, gray pointer in
+       ``sync_bits``, ``pulse_sync``
+     - ``u_host.u_rx_buffer``, ``u_host.u_rx_desc_fifo``,
+       ``u_host.u_tx_desc_fifo.u_rd2wr``, ``u_host.u_request.u_tx_sync``,
+       ``u_host.u_fcs_sync``, ``u_bad_sync``, ``u_drop_sync``
+   * - ``engine_clk``
+     - ``sd_clk``
+     - commands, write-back data, completion read pointer
+     - ``async_fifo``, ``bram_2clk_outreg`` block RAM
+     - ``u_sdram.u_cmd_fifo``, ``u_sdram.u_wb_even``, ``u_wb_odd``,
+       ``u_sdram.u_cpl_fifo.u_rd2wr``
+   * - ``sd_clk``
+     - ``engine_clk``
+     - completions, fill data, initialization done
+     - ``async_fifo``, dual-clock block RAM, ``sync_bits``
+     - ``u_sdram.u_cpl_fifo``, ``u_sdram.u_fill_even``, ``u_fill_odd``,
+       ``u_sdram.u_cmd_fifo.u_rd2wr``, ``u_sdram.u_init_sync``
+   * - ``rx_clk[r]``
+     - ``engine_clk``
+     - received frames, events, link status, delay acknowledge, link alive
+     - ``link_frame_fifo`` block RAM and gray pointers, ``pulse_sync``,
+       ``sync_bits``
+     - ``rx.u_fifo``, ``rx.u_ev_crc``, ``rx.u_ev_ovf``, ``rx.u_ev_framing``,
+       ``rx.u_status_sync``, ``rx.u_delay_ack_sync``,
+       ``u_supervisor.u_alive_sync``
+   * - ``engine_clk``
+     - ``rx_clk[r]``
+     - FIFO read pointer, delay line request and its tap counts, receive
+       resets, gearing reset
+     - gray pointer, ``sync_bits`` with req/ack handshake data,
+       ``reset_sync``, ``gear_sync`` start-up reset
+     - ``rx.u_fifo.u_rd2wr``, ``rx.u_delay_req_sync``, ``rx.u_hold_sync``,
+       ``u_io.g_rx[r].u_rx_reset``, ``u_io.g_rx[r].u_gear_sync``
+   * - ``engine_clk``
+     - ``tx_clk_<side>``
+     - BA and retry queues, flush request, transmit reset
+     - ``link_frame_fifo`` with ``bram_2clk_outreg`` block RAM and gray
+       pointers, ``sync_bits``, ``reset_sync``
+     - ``tx.u_ba_queue``, ``tx.u_retry_queue``, ``tx.u_flush_sync``,
+       ``tx.u_tx_rst``
+   * - ``tx_clk_<side>``
+     - ``engine_clk``
+     - queue read pointers, events, drop pointer, flush acknowledge, data
+       mode, engine-side reset
+     - gray pointers, ``pulse_sync``, ``sync_bits``, ``reset_sync``
+     - ``tx.u_ba_queue.u_rd2wr``, ``tx.u_retry_queue.u_rd2wr``,
+       ``tx.u_ev_ba``, ``tx.u_ev_retry``, ``tx.u_drop_sync``,
+       ``tx.u_flush_ack_sync``, ``tx.u_mode_sync``, ``tx.u_eng_rst``
+   * - ``tx_clk_<side>``
+     - ``rx_clk[r]``
+     - statistics request
+     - ``sync_bits``
+     - ``rx.u_stat_req_sync``
+   * - ``rx_clk[r]``
+     - ``tx_clk_<side>``
+     - statistics snapshot and its acknowledge, lock states for training
+     - ``sync_bits`` with req/ack handshake data, ``sync_bits``
+     - ``tx.u_stat_ack_sync``, ``tx.u_train_sync``
+
+Two of these inputs are not taken from a register. ``rx_locked`` enters
+``rx.u_status_sync`` and ``tx.u_train_sync`` as a decode of the state
+register of ``link_rx_align``, so the synchronizers can capture a glitch of
+the decode, and the crossing check reports both as ``UNSYNCHRONIZED, logic
+ahead of a synchronizer``. A register for ``locked`` in ``link_rx_align``
+removes the finding.
 
 I/O cell interface
 ------------------

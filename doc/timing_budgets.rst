@@ -249,6 +249,48 @@ and ``gmii_rx_dv`` carry what was on the pins at RXC rising edge k,
 They are valid in ``host_clk`` cycle k + 2. A byte on ``gmii_txd`` in cycle m
 is on the pins from rising edge m + 1, low nibble first with TXC high.
 
+Clock crossings
+---------------
+
+nextpnr does not time a path between two unrelated clocks, so the crossing
+check of the flow bounds each crossing's routed delay d: the latest arrival
+at the capture pin, from the launch clock edge, relative to the earliest
+capture clock edge. T_d is the destination period, T_s the source period.
+The synchronizers of the design are listed in the pin, clock and reset plan,
+Clock crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bound
+     - Reason
+   * - ``sync_bits`` level, ``pulse_sync`` toggle, ``reset_sync`` release,
+       ``gear_sync`` reset
+     - d < T_d
+     - a change launched at t = 0 reaches the ``meta`` flip-flop at the first
+       destination edge after d and the output one edge later, so every
+       latency in destination cycles that the design counts holds
+   * - gray pointer and other multi-bit ``sync_bits`` group
+     - spread < min(T_s, T_d), and d < T_d for each bit
+     - the pointer changes at most once per source cycle, and its bits must
+       not be captured from two different changes
+   * - ``req/ack handshake data``
+     - d < T_d
+     - data and request (or acknowledge) leave on the same source edge, and
+       the capture register loads at least two destination edges after the
+       request reaches ``meta`` (``meta``, output register, capture), so
+       d < 2 T_d - setup would do. One period leaves the margin for a capture
+       decoded from a state register.
+   * - block RAM, LUT RAM of a FIFO
+     - none routed
+     - the data crosses inside the memory and is read at least two
+       destination cycles after its write pointer, which is bounded as above
+
+At 90 MHz T_d is 11.1 ns, at 125 MHz 8.0 ns, at 133.33 MHz 7.5 ns and at
+150 MHz 6.67 ns. The delays come from nextpnr's single corner and include the
+assumed network skews of the hold check for bits that span several tiles.
+
 Simulation
 ----------
 
