@@ -84,11 +84,14 @@ link-test: link-lint link-bram-test
 	@echo "link-test: passed"
 
 # Planted faults: each puts one fault into a copy of the RTL, and the
-# testbench must fail on it with the given message. The first publishes every
-# finished frame whatever its CRC, the others undo the status interval rule,
-# the queue flush, the second retry entry count and the data mode drop, and
-# the last opens the queues one cycle late after a reset.
-LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready
+# testbench or a check in the RTL must fail on it with the given message. The
+# first publishes every finished frame whatever its CRC, the next undo the
+# status interval rule, the queue flush, the second retry entry count and the
+# data mode drop, and late_ready opens the queues one cycle late after a
+# reset. The faults after it are listed with their own comments.
+LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready \
+               no_discard no_enable slow_status_watch link_joins_host \
+               hold_open ptr_on_rx_reset ack_in_reset tx_reset_open engine_reset_open
 
 LINK_FAULT_FILE_crc_publish  := link_rx_line.sv
 LINK_FAULT_SED_crc_publish   := s/      if (frame_good \&\& claimed) begin/      if (end_pending \&\& claimed) begin/
@@ -108,6 +111,37 @@ LINK_FAULT_MSG_no_mode_drop  := radio 0 not taken down when its transmitter left
 LINK_FAULT_FILE_late_ready   := link_tx.sv
 LINK_FAULT_SED_late_ready    := 0,/flush_state   <= FL_IDLE;/s//flush_state   <= FL_RELEASE;/
 LINK_FAULT_MSG_late_ready    := queue not ready in the first cycle after its reset
+
+# Faults in the drop, enable, status watch and flush sharing rules
+LINK_FAULT_FILE_no_discard        := link_tx.sv
+LINK_FAULT_SED_no_discard         := s/assign ba_ready      = eng_rst_n \&\& (queue_flush || (writes_open/assign ba_ready      = eng_rst_n \&\& ((writes_open/; s/assign retry_ready   = eng_rst_n \&\& (queue_flush ? discard_drops == '"'"'0/assign retry_ready   = eng_rst_n \&\& (queue_flush ? 1'"'"'b0/
+LINK_FAULT_MSG_no_discard         := no frame was offered while radio 0 was down
+LINK_FAULT_FILE_no_enable         := link_supervisor.sv
+LINK_FAULT_SED_no_enable          := s/                !radio_enable\[r\]) begin/                1'"'"'b0) begin/
+LINK_FAULT_MSG_no_enable          := disabling radio 0 in data mode counted no link drop
+LINK_FAULT_FILE_slow_status_watch := link_supervisor.sv
+LINK_FAULT_SED_slow_status_watch  := s/STATUS_TIMEOUT = 5120;/STATUS_TIMEOUT = 8191;/
+LINK_FAULT_MSG_slow_status_watch  := no link drop after the link status frames stopped
+LINK_FAULT_FILE_link_joins_host   := link_supervisor.sv
+LINK_FAULT_SED_link_joins_host    := s/assign link_walk_done = walk_end \&\& walk_link;/assign link_walk_done = walk_end;/
+LINK_FAULT_MSG_link_joins_host    := link drop during a host flush took 1 walks
+
+# Bad resets at the clock crossings, each caught by the RTL's own check
+LINK_FAULT_FILE_hold_open         := link_supervisor.sv
+LINK_FAULT_SED_hold_open          := s/        hold_n\[r\]       <= 1'"'"'b0;/        hold_n[r]       <= 1'"'"'b1;/
+LINK_FAULT_MSG_hold_open          := record committed while the engine side is in reset
+LINK_FAULT_FILE_ptr_on_rx_reset   := link_rx_line.sv
+LINK_FAULT_SED_ptr_on_rx_reset    := s/u_ptr_sync  (.clk(rx_clk), .arst_n(hold_n),           .rst_n(ptr_rst_n));/u_ptr_sync  (.clk(rx_clk), .arst_n(arst_n \&\& hold_n), .rst_n(ptr_rst_n));/
+LINK_FAULT_MSG_ptr_on_rx_reset    := write pointer taken from a receive side in reset
+LINK_FAULT_FILE_ack_in_reset      := link_rx_line.sv
+LINK_FAULT_SED_ack_in_reset       := s/if (!rx_rst_n)                    stat_ack <= 1'"'"'b0;/if (!rx_rst_n)                    stat_ack <= 1'"'"'b1;/
+LINK_FAULT_MSG_ack_in_reset       := status snapshot acknowledged while the receive side is in reset
+LINK_FAULT_FILE_tx_reset_open     := link_tx.sv
+LINK_FAULT_SED_tx_reset_open      := s/u_eng_rst (.clk(engine_clk), .arst_n(engine_rst_n \&\& tx_rst_n)/u_eng_rst (.clk(engine_clk), .arst_n(engine_rst_n)/
+LINK_FAULT_MSG_tx_reset_open      := frame taken while the transmit side is in reset
+LINK_FAULT_FILE_engine_reset_open := link_tx.sv
+LINK_FAULT_SED_engine_reset_open  := s/u_tx_rst  (.clk(tx_clk),     .arst_n(engine_rst_n \&\& tx_rst_n)/u_tx_rst  (.clk(tx_clk),     .arst_n(tx_rst_n)/
+LINK_FAULT_MSG_engine_reset_open  := queue frame shown to the framer while the engine side is in reset
 
 link-test-fault: SHELL := /bin/bash
 link-test-fault:
@@ -129,8 +163,8 @@ link-fault-one:
 	@if $(MAKE) --no-print-directory -f mk/link.mk link-fault-run FAULT_DIR=$(LINK_BUILD)/fault/$(FAULT) BUILD=$(BUILD) \
 	    > $(LINK_BUILD)/fault/$(FAULT).log 2>&1; then \
 	  echo "link-test-fault: testbench passed on $(FAULT)"; exit 1; \
-	elif grep -q "ERROR.*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; then \
-	  grep -m1 "ERROR.*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; \
+	elif grep -qE "(ERROR|%Error).*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; then \
+	  grep -m1 -E "(ERROR|%Error).*$(LINK_FAULT_MSG_$(FAULT))" $(LINK_BUILD)/fault/$(FAULT)/run.log; \
 	  echo "link-test-fault: testbench failed on $(FAULT), as it must"; \
 	else \
 	  tail -5 $(LINK_BUILD)/fault/$(FAULT).log; \
