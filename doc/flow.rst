@@ -345,6 +345,15 @@ clock periods, because a gray pointer must not change twice within the
 spread. Without an SDF, or without a frequency for either clock, a crossing
 is reported as not bounded and the check fails.
 
+In the 36-bit mode nextpnr gives ``DOA`` only a clock-to-output arc from
+``CLKA``, also where port B reads through it. The read path from ``DOA`` of a
+dual-clock block RAM therefore looks to nextpnr like a path from the write
+clock, and it is not timed at all. The check times these paths itself: the
+latest arrival at every register of the read clock that ``DOA`` reaches, with
+the ``CLKA`` figure as the clock-to-output and the setup of the capture pin,
+must be below the read clock period. A slower path is reported as
+``MISSED`` and fails the check.
+
 The crossings of the design, with their synchronizers, are listed in the pin,
 clock and reset plan, Clock crossings.
 
@@ -435,6 +444,9 @@ own folders.
      - 14 ns added to the ``u_flag`` input and to one snapshot bit of
        ``cdc_sync``
      - crossings exit 1, ``NOT BOUNDED``
+   * - doctored block RAM read
+     - 14 ns added to one ``DOA`` path of the ``cdc_sync`` block RAM
+     - crossings exit 1, ``MISSED``
    * - receive fences
      - ``io_plan_top`` with ``flow/floorplan.py``, placement only
      - nextpnr exit 0, the edge clock plan and the four fences printed

@@ -49,6 +49,10 @@ class Domains:
         self.names = {}
         for cell_name, cell in netlist.cells.items():
             self.classify(cell_name, cell)
+        self.comb_outputs = {}
+        for output, inputs in self.comb.items():
+            for pin in inputs:
+                self.comb_outputs.setdefault(pin, []).append((output, inputs))
 
     def connected(self, cell_name, cell, direction):
         directions = cell.get("port_directions", {})
@@ -427,12 +431,51 @@ def check(args, lines):
         if spread >= limit:
             unbounded.append(group)
 
+    # Time the DOA read paths of 36-bit dual-clock block RAMs, which nextpnr
+    # takes for paths from the write clock and leaves untimed
     say()
+    say("36-bit dual-clock block RAM reads through DOA, worst routed delay plus setup against the read clock period")
+    late_reads = []
+    for cell_name, ports in domains.memories:
+        if parameter(netlist.cells[cell_name], "DATA_WIDTH_B") != 36 or len(ports) != 2:
+            continue
+        root, name = domains.root(ports["B"])
+        if root == domains.root(ports["A"])[0]:
+            continue
+        outputs = [pin for pin in domains.launch if pin[0] == cell_name and pin[1].startswith("DOA")]
+        if root is None or not outputs:
+            continue
+        if sdf is None or name not in frequencies:
+            why = "no SDF" if sdf is None else f"{name} has no FREQUENCY constraint"
+            say(f"{cell_name:<56} not bounded ({why})")
+            unbounded.append(cell_name)
+            continue
+        period = 1000.0 / frequencies[name]
+        worst, worst_pin = None, None
+        for source in outputs:
+            for pin in downstream_captures(netlist, domains, source):
+                if domains.root(domains.capture[pin])[0] != root:
+                    continue
+                setup = sdf.checks.get(pin[0], {}).get(pin[1], (None, 0.0, 0.0))[1]
+                delay = crossing_delay(netlist, sdf, clocks, domains, source, pin) + setup
+                if worst is None or delay > worst:
+                    worst, worst_pin = delay, pin
+        if worst is None:
+            continue
+        verdict = "met" if worst < period else "MISSED"
+        say(f"{cell_name:<56} {worst:6.3f} ns against {period:6.3f} ns ({name})  {verdict}"
+            f"  to {worst_pin[0]}.{worst_pin[1]}")
+        if worst >= period:
+            late_reads.append(cell_name)
+
+    say()
+    if late_reads:
+        say(f"cdc: {len(late_reads)} block RAM reads through DOA miss the read clock")
     if unrecognized:
         say(f"cdc: {len(by_endpoint)} registers capture another clock without a synchronizer")
     if unbounded:
         say(f"cdc: {len(unbounded)} crossings not bounded")
-    if unrecognized or unbounded:
+    if unrecognized or unbounded or late_reads:
         say("result: fail")
         return FAIL
     say("result: pass")
@@ -464,6 +507,24 @@ def handshake_qualifier(netlist, domains, cell_name, root, source_root, sync_out
     return None
 
 
+def downstream_captures(netlist, domains, source):
+    """Capture pins reached from a launch pin through logic."""
+    found = []
+    stack = [source]
+    seen = set()
+    while stack:
+        pin = stack.pop()
+        for sink in netlist.sinks.get(netlist.pin_net.get(pin), []):
+            if sink in seen:
+                continue
+            seen.add(sink)
+            if sink in domains.capture:
+                found.append(sink)
+            for output, inputs in domains.comb_outputs.get(sink, []):
+                stack.append(output)
+    return found
+
+
 def crossing_delay(netlist, sdf, clocks, domains, source, pin):
     """Latest arrival at a capture pin from one launch pin, relative to the capture clock."""
     memo = {}
@@ -483,6 +544,10 @@ def crossing_delay(netlist, sdf, clocks, domains, source, pin):
             arcs = sdf.arcs.get(source[0], {})
             clock_port = domains.launch[source][1]
             clock_to_out = arcs.get((clock_port, source[1]))
+            if clock_to_out is None and netlist.cell_type(source[0]) == "DP16KD":
+                # nextpnr gives DOA only an arc from CLKA, also where port B
+                # reads through it; the figure is taken as the read port's
+                clock_to_out = arcs.get(("CLKA" if clock_port == "CLKB" else "CLKB", source[1]))
             if clock_to_out is None:
                 raise Broken(f"SDF has no arc {clock_port} -> {source[1]} of {source[0]}")
             memo[sink] = clock_to_out[1] + wire[1]

@@ -212,7 +212,8 @@ def cdc_tests(root):
            r"\A(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
            r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
            r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
-           r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)")
+           r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)"
+           r"(?=[\s\S]*^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\)  met)")
     out = build(root, "cdc_unsync")
     expect("unsynchronized bus", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out, "cdc.out",
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
@@ -250,6 +251,14 @@ def cdc_tests(root):
     print(f"    doctored: {line}", flush=True)
     expect("doctored snapshot delay", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
            r"req/ack handshake data\s+\d+\.\d+ > 13\.333  NOT BOUNDED\s+u_snap_req$")
+
+    # Delay a read of the 36-bit block RAM past the 75 MHz period, a path
+    # that nextpnr leaves untimed
+    out = copy_run(root, "cdc_sync", "cdc_sync_slow_read")
+    line = edit_sdf(os.path.join(out, "routed.sdf"), r"u_wide\.u_ram/DOA\d+\s", 14000)
+    print(f"    doctored: {line}", flush=True)
+    expect("doctored block RAM read", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\)  MISSED")
 
     out = build(root, "cdc_sync")
     synthesized = os.path.join(root, "cdc_sync_synth")
