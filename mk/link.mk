@@ -20,7 +20,7 @@ VERILATOR ?= verilator
 YOSYS     ?= yosys
 NEXTPNR   ?= nextpnr-ecp5
 
-.PHONY: link-lint link-bram-test link-test link-test-fault link-timing link-timing-seeds
+.PHONY: link-lint link-bram-test link-test link-test-fault link-timing link-timing-seeds link-domains
 link-timing: SHELL := /bin/bash
 .PRECIOUS: $(LINK_BUILD)/timing/%.json
 
@@ -236,3 +236,19 @@ $(LINK_BUILD)/timing/link_tx.seed%.rpt: $(LINK_BUILD)/timing/link_tx.json $(LINK
 	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
 	  --json $< --pre-pack $(LINK_BUILD)/timing/link_tx.py --log $@ --report $(LINK_BUILD)/timing/link_tx.seed$*.json \
 	  > /dev/null 2>&1 || true
+
+# Names of the receive clock cells. A placement region holds a radio's
+# rx_clk logic by these prefixes under gen_radio[r].u_link_rx, so every
+# rx_clk cell of the synthesized link_rx must carry one of them. Engine
+# cells that match are counted in the report. The check must also fail once
+# the prefix of the receive side's own nets is left out.
+LINK_RX_PREFIXES := u_line. line_ alignwd_ delay_loadn_ delay_move_ clk_alive_ status_toggle_ stat_ack_ \
+                    arst_n_ hold_n_
+
+link-domains: $(LINK_BUILD)/timing/link_rx.json
+	@echo "link-domains: rx_clk cell names in link_rx"
+	python3 rtl/link/tb/check_rx_domains.py $< $(LINK_RX_PREFIXES)
+	@echo "link-domains: the check without the line_ prefix must fail"
+	@if python3 rtl/link/tb/check_rx_domains.py $< $(filter-out line_,$(LINK_RX_PREFIXES)) > $(LINK_BUILD)/domains-fault.log 2>&1; then \
+	  echo "link-domains: check passed with a prefix missing"; exit 1; \
+	else tail -1 $(LINK_BUILD)/domains-fault.log; echo "link-domains: failed as it must"; fi

@@ -53,56 +53,80 @@ module link_rx
   // Receive clock side: alignment, parser, FIFO write side, counts, delay
   // stepping. Everything on rx_clk stays inside u_line, so that a placement
   // region can hold it by name.
-  logic         mem_wr_en;
-  logic [8:0]   mem_wr_addr;
-  logic [71:0]  mem_wr_data;
-  logic         mem_rd_en;
-  logic [8:0]   mem_rd_addr;
-  logic [71:0]  mem_rd_data;
-  logic [7:0]   wr_gray, rd_gray;
-  logic         ptr_update;
-  logic         crc_toggle, ovf_toggle, framing_toggle;
-  logic         in_frame;
-  logic [1:0]   lane_aligned, skew;
-  logic         delay_req, delay_ack;
-  logic [13:0]  delay_hold;
-  logic         rx_reset_n;
+  logic         line_mem_wr_en;
+  logic [8:0]   line_mem_wr_addr;
+  logic [71:0]  line_mem_wr_data;
+  logic         engine_mem_rd_en;
+  logic [8:0]   engine_mem_rd_addr;
+  logic [71:0]  engine_mem_rd_data;
+  logic [7:0]   line_wr_gray, engine_rd_gray;
+  logic         engine_ptr_update;
+  logic         line_crc_toggle, line_ovf_toggle, line_framing_toggle;
+  logic         line_in_frame;
+  logic [1:0]   line_lane_aligned, line_skew;
+  logic         engine_delay_req, line_delay_ack;
+  logic [13:0]  engine_delay_hold;
+  logic         line_rx_reset_n;
 
   link_rx_line u_line (
     .rx_clk, .arst_n, .hold_n, .lane0_q, .lane1_q, .alignwd,
-    .delay_loadn, .delay_move, .delay_direction, .clk_alive, .rx_locked, .remote_locked, .rx_reset_n,
+    .delay_loadn, .delay_move, .delay_direction, .clk_alive, .rx_locked, .remote_locked,
+    .rx_reset_n     (line_rx_reset_n),
     .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows,
-    .mem_wr_en, .mem_wr_addr, .mem_wr_data,
-    .wr_gray, .rd_gray, .crc_toggle, .ovf_toggle, .framing_toggle, .status_toggle,
-    .in_frame, .lane_aligned, .skew, .delay_req, .delay_hold, .delay_ack
+    .mem_wr_en      (line_mem_wr_en),
+    .mem_wr_addr    (line_mem_wr_addr),
+    .mem_wr_data    (line_mem_wr_data),
+    .wr_gray        (line_wr_gray),
+    .rd_gray        (engine_rd_gray),
+    .crc_toggle     (line_crc_toggle),
+    .ovf_toggle     (line_ovf_toggle),
+    .framing_toggle (line_framing_toggle),
+    .status_toggle,
+    .in_frame       (line_in_frame),
+    .lane_aligned   (line_lane_aligned),
+    .skew           (line_skew),
+    .delay_req      (engine_delay_req),
+    .delay_hold     (engine_delay_hold),
+    .delay_ack      (line_delay_ack)
   );
 
   // Receive FIFO memory, 128 records of four 72-bit words, written on rx_clk
   // and read on engine_clk
-  logic [71:0] mem [512];
+  logic [71:0] fifo_mem [512];
 
   always_ff @(posedge rx_clk) begin
-    if (mem_wr_en) mem[mem_wr_addr] <= mem_wr_data;
+    if (line_mem_wr_en) fifo_mem[line_mem_wr_addr] <= line_mem_wr_data;
   end
 
   always_ff @(posedge engine_clk) begin
-    if (mem_rd_en) mem_rd_data <= mem[mem_rd_addr];
+    if (engine_mem_rd_en) engine_mem_rd_data <= fifo_mem[engine_mem_rd_addr];
   end
 
   // Engine side: FIFO read side, record fetch, events, status, delay request
   link_rx_engine u_engine (
     .engine_clk, .engine_rst_n,
-    .mem_rd_en, .mem_rd_addr, .mem_rd_data,
-    .wr_gray, .rd_gray, .crc_toggle, .ovf_toggle, .framing_toggle,
-    .in_frame, .rx_locked, .remote_locked, .lane_aligned, .skew,
-    .delay_req, .delay_hold, .delay_ack,
+    .mem_rd_en      (engine_mem_rd_en),
+    .mem_rd_addr    (engine_mem_rd_addr),
+    .mem_rd_data    (engine_mem_rd_data),
+    .wr_gray        (line_wr_gray),
+    .rd_gray        (engine_rd_gray),
+    .crc_toggle     (line_crc_toggle),
+    .ovf_toggle     (line_ovf_toggle),
+    .framing_toggle (line_framing_toggle),
+    .in_frame       (line_in_frame),
+    .rx_locked, .remote_locked,
+    .lane_aligned   (line_lane_aligned),
+    .skew           (line_skew),
+    .delay_req      (engine_delay_req),
+    .delay_hold     (engine_delay_hold),
+    .delay_ack      (line_delay_ack),
     .rec_valid, .rec_ready, .rec_type, .rec_body,
     .fifo_level, .fifo_high_water, .high_water_clear,
     .fifo_freeze, .fifo_clear, .fifo_drained,
     .ev_crc_err, .ev_fifo_ovf, .ev_partial_drop, .ev_framing_err,
     .locked_e, .remote_locked_e, .lane_aligned_e, .skew_e,
     .delay_start, .delay_taps, .delay_busy,
-    .ptr_update
+    .ptr_update     (engine_ptr_update)
   );
 
 `ifndef SYNTHESIS
@@ -112,13 +136,13 @@ module link_rx
   logic [7:0] wr_gray_q;
 
   always @(posedge rx_clk) begin
-    wr_gray_q <= wr_gray;
-    if (rx_reset_n && wr_gray != wr_gray_q && !engine_rst_n)
+    wr_gray_q <= line_wr_gray;
+    if (line_rx_reset_n && line_wr_gray != wr_gray_q && !engine_rst_n)
       $error("link_rx: record committed while the engine side is in reset");
   end
 
   always @(posedge engine_clk) begin
-    if (engine_rst_n && ptr_update && !rx_reset_n)
+    if (engine_rst_n && engine_ptr_update && !line_rx_reset_n)
       $error("link_rx: write pointer taken from a receive side in reset");
   end
 `endif
