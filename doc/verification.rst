@@ -103,6 +103,9 @@ Part                         Function
                              of the session cache, the receive FIFO handshake
                              of each window unit and the engine's counter
                              events, and passes them to the scoreboard
+``perf_monitor.sv``          samples the receive FIFO, miss queue, BA queue and
+                             retry queue levels of every radio in the engine
+                             clock and passes each change to the scoreboard
 ``tb_traffic.cpp``           generates each radio's frames from the case:
                              trigger schedules, exchange records with the last
                              flag or an exchange end, and background streams of
@@ -251,6 +254,11 @@ Path                                        Use
 ``rec_type``, ``rec_body``                  window unit, the frames the engine takes
 ``engine_clk``, ``u_host.all_events``       counter event pulses, indexed by CR_* and CG_*,
                                             as the host port's counters take them
+``fifo_level[r]``                           receive FIFO level in records (perf_monitor)
+``gen_radio[r].u_window.waiting``           parked entries and entries waiting behind
+                                            another, the miss queue (perf_monitor)
+``gen_radio[r].ba_level``,                  BA queue and retry queue levels in frames,
+``gen_radio[r].u_link_tx.retry_level``      write side (perf_monitor)
 ``u_clocks.u_tx_left_reset``,               reset synchronizers of tx_clk_left,
 ``u_tx_right_reset``, ``u_engine_reset``,   tx_clk_right, engine_clk, sdram_clk and
 ``u_sd_reset``, ``u_host_reset``            host_clk, stages ``meta`` and ``rst_n``
@@ -323,8 +331,10 @@ Directive                                        Meaning
 ``exchanges R H stations N len C records K``     every P us a schedule of N stations from H and
 ``period_us P [start_us T] [stop_us T]``         length code C, then K records per station over
 ``[spread_us S] [exch_end] [first_exch N]``      S us, closed by the last flag or an exchange end.
-                                                 With ``records 0 exch_end`` the schedule only
+``[cold H cold_stations N]``                     With ``records 0 exch_end`` the schedule only
                                                  prefetches its windows and is ended S us later.
+                                                 With ``cold``, the last N stations of every
+                                                 schedule are the next handles of H in turn.
 ``at T drop R clock|garbage D [midframe]``       stop radio R's clock or send garbage for D us,
                                                  optionally after a partial frame
 ``at T retrain R``, ``at T rx_hold R D``         radio R's receiver retrains alone, or also
@@ -354,6 +364,9 @@ Directive                                        Meaning
 ``expect WHAT [R] OP V``                         a measured value (see below) compared with V
                                                  by ``==``, ``>=``, ``<=``, ``>`` or ``<``
 ``allow late_ba|missing_ba|retry_drop|...``      relaxes one scoreboard rule
+``measure_us T0 T1``                             measured interval of a full-length case
+``limit WHAT [R] OP V SECTION``                  a full-length figure compared with V, with the
+                                                 section of the specification V comes from
 ``standin``, ``selftest``, ``planted_fault``     testbench self-checks (see Stand-ins)
 ``commit_monitor on|off``                        drive the model from the response bus, or
                                                  from the arrival order at the pins
@@ -386,7 +399,7 @@ Target                   Runs
 ``make tb-build``        builds ``build/tb/obj/Vtb_top`` with ``lipper_top`` and
                          ``build/tb/obj_standin/Vtb_top`` with the stand-in
 ``make tb-short``        every case except ``full_*``, three at a time (``TB_JOBS``)
-``make tb-full``         ``full_recipient`` and ``full_originator``
+``make tb-full``         ``full_recipient``, ``full_originator`` and ``full_overload``
 =======================  ============================================================
 
 Registers without a reset start at zero, as in the device, and Verilator's
@@ -530,11 +543,9 @@ Case                            Traffic and extra checks
                                 counts some
 ``host_short_frame``            two requests four bytes short of their count,
                                 which must be dropped and counted
-``full_recipient``              four links near 4 M frames/s for 2 ms, 448 hot
-                                windows and 2.5 % of records to 4,096 cold ones,
-                                16-station 1,024-bit exchanges every 50 us; at
-                                least 400,000 line writes/s
-``full_originator``             the same with originator stream records
+``full_recipient``,             the specified load on four links, see Full-length
+``full_originator``,            runs
+``full_overload``
 ==============================  =================================================
 
 Protocol model counterexamples
@@ -583,10 +594,102 @@ model_cex_6   Not buildable as such. The design's command FIFO has one place per
               the end flush finishes.
 ============  ==================================================================
 
-The full-length runs print the offered and committed record rate, the input
-and output link occupancy, the SDRAM line rates and data bus use, and the
-worst BA start latency, the counter events, CG_PIPE_SLOTS and CR_RETRY_DROP
-among them, and the receive FIFO and BA queue high-water marks read over the
-host port at the end. Miss queue marks are not wired to the register map and
-are not reported.
+Full-length runs
+----------------
 
+The full-length cases offer the specified load (Load and budgets) on all four
+links at once and measure the design over 2 ms after a warm-up.
+``full_recipient`` sends recipient stream records and ``full_originator``
+originator ones. Everything else is the same in both.
+
+===========================  ==================================================
+Traffic                      Per radio
+===========================  ==================================================
+stream records               3.006 M/s to 64 windows of its own. Handles 0 to
+                             255 fill exactly two ways of every cache set. In
+                             the recipient case one record in four jumps its
+                             window by 256 positions, which costs one further
+                             row clear (1.25 slots per record).
+exchanges                    one every 50 us, 16 stations, 1,024-bit bitmaps,
+                             three records per station over 20 us. Twelve
+                             stations are the radio's own windows and the last
+                             four (three on radio 3) are windows that no
+                             schedule named before, which the prefetcher
+                             fetches: 300,000 fills/s over the four radios.
+demand misses                two records every 84 us to windows that are not
+                             cached, at the same time on all radios, so that
+                             eight demand fills arrive together (95,000/s in
+                             all)
+total                        4.01 M frames/s, schedules included
+===========================  ==================================================
+
+The radio agent adds a link status frame every 1,024 cycles (one in 29
+frames), so the input link is 99.7 % busy. A burst of exchange records then
+waits up to about 7 us at the radio, and the closing record's time at the pins
+is what the BA deadline counts from.
+
+From 220 us to 620 us every stream window gets one record in turn, and the
+exchanges start at 600 us. This warm-up fills the cache at about 640,000
+demand fills/s, above the specified load. The measured interval runs from
+720 us to 2,720 us. The run prints every figure for the warm-up and for the
+measured interval (``perf:`` lines), and the case's ``limit`` lines are
+checked on the measured interval only. Each limit names the section of the
+specification it comes from. Apart from the limits, every check of the
+scoreboard applies to the whole run, so an overflow in the warm-up still
+fails the case through CR_FIFO_OVF.
+
+========================  =====================================================
+Figure                    Measured as
+========================  =====================================================
+``frames_offered_mps``    frames whose scheduled time lies in the interval, per
+                          radio, link status excluded
+``records_uncommitted``   records offered in the interval that were never
+                          committed, up to the end of the run
+``fifo_overflows``,       CR_FIFO_OVF pulses, and frames sent but never taken
+``frames_lost``           by the window unit, in the interval
+``rx_fifo_hwm``,          highest level sampled by ``perf_monitor.sv``
+``miss_queue_hwm``,
+``ba_queue_hwm``,
+``retry_queue_hwm``
+``late_ba``,              exchanges whose closing record ends in the interval:
+``ba_gaps``,              BA start later than 2 us at the pins, gaps inside
+``missing_ba``,           the stream, no BA at all, and their number
+``exchanges_closed``
+``pipe_slots_mps``        CG_PIPE_SLOTS pulses per microsecond
+``pipe_slots_of_table_``  the slots used, against the specification's slot
+``pct``                   table applied to the operations of the interval
+                          (records, BA reads, protects, unprotects, fills,
+                          write-backs other than rewrites, reissues and 1 M/s
+                          for the host)
+``demand_fills_per_s``,   CG_DEMAND_FILLS and CG_PREFETCHES, and line reads
+``line_reads_per_s``      and writes at the SDRAM pins
+``sdram_bus_pct``         SDRAM cycles with a data word on the bus
+``output_link_pct``       bytes of frames received by the radio agent
+``retry_drops``           CR_RETRY_DROP pulses
+========================  =====================================================
+
+The limits on ``demand_fills_per_s`` and ``line_reads_per_s`` check the load
+itself. A demand fill of a window in use, which the victim choice evicted,
+counts as well, so the design can exceed the specified load with a case that
+offers it. The run prints the miss responses by handle range to show which
+windows missed.
+
+``full_overload`` sends two demand misses per radio every 10 us instead of
+every 84 us, 800,000 demand fills/s against the specified 100,000, for 1 ms.
+The miss queues fill, the links back up and the receive FIFOs overflow. The
+case allows late and missing BAs, retry drops and lost frames
+(``allow fifo_overflow``, which needs a limit on ``lost_uncounted``), and
+checks that every loss is counted. After the end flush the scoreboard reads
+every counter over the host port once more and compares, per radio, the
+frames that never reached the window unit with CR_FIFO_OVF
+(``lost_uncounted``), requires CR_CRC_ERR, CR_PARTIAL_DROP and CR_LINK_DROP
+to stay at zero, and checks that every record offered was either committed
+or lost (``records_unaccounted``). The check of ``lost_uncounted`` was seen to
+fail (71 to 78 frames per radio) on a copy of ``link_rx`` that does not count
+link status frames lost to a full FIFO.
+
+``make tb-full`` builds the image and runs the three cases side by side
+(``TB_JOBS``). Each case takes 80 to 105 s of wall time at ``-O2`` on the
+shared machine, so the target takes about 2.5 minutes with the build. The
+runner prints, for each case, the number of limits met and every limit
+missed. The figures of a run are kept in the run records.

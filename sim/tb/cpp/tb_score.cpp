@@ -84,6 +84,7 @@ void Scoreboard::frame_sent(int radio, const TxItem &item, double t_start, doubl
     phase_[size_t(phase_of(t_start))].frames_sent[radio]++;
     if (f.type == FT_RECIPIENT || f.type == FT_ORIGINATOR) {
       phase_[size_t(p)].records_offered[radio]++;
+      (f.type == FT_RECIPIENT ? phase_[size_t(p)].recipient_records : phase_[size_t(p)].originator_records)++;
       if (p == 1) measured_ids_.insert(item.id);
     }
   }
@@ -270,6 +271,7 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
   if (status == lipper::kMiss) {
     st.commits_miss++;
     misses_by_range_[handle / 256]++;
+    if (perf_spec().enabled()) phase_[size_t(phase_of(now))].miss_responses++;
     return;
   }
   auto &q = pending_[{radio, handle}];
@@ -794,6 +796,21 @@ bool Scoreboard::perf_value(const std::string &what, int radio, double &v) const
   else if (what == "retry_drops") v = ev(base + lipper::CR_RETRY_DROP);
   else if (what == "records_uncommitted") v = double(measured_ids_.size());
   else if (what == "pipe_slots_mps") v = ratio(ev(lipper::CG_PIPE_SLOTS), us);
+  else if (what == "pipe_slots_table_mps" || what == "pipe_slots_of_table_pct") {
+    // The slot table applied to the operations of the interval: 1.25 slots
+    // per recipient record and 2 per originator record, five row reads per
+    // 1,024-bit BA station, a protect and an unprotect per station, eight
+    // rows per fill and per write-back that is not a rewrite, one per
+    // reissue, and the host's 1 M/s
+    double slots = 1.25 * double(ph.recipient_records) + 2.0 * double(ph.originator_records);
+    for (auto &x : exch)
+      if (x.closing_sent && !x.ambiguous && !x.aborted_expected && phase_of(x.t_closing_end) == 1)
+        slots += double(x.handles.size()) * ((64 << x.len_code) / 256 + 1 + 2);
+    double evictions = double(b.line_writes - a.line_writes) - ev(lipper::CG_REWRITES);
+    slots += 8 * (ev(lipper::CG_DEMAND_FILLS) + ev(lipper::CG_PREFETCHES) + std::max(evictions, 0.0));
+    slots += double(ph.miss_responses) + 1.0 * us;
+    v = what == "pipe_slots_table_mps" ? ratio(slots, us) : 100 * ratio(ev(lipper::CG_PIPE_SLOTS), slots);
+  }
   else if (what == "demand_fills_per_s") v = 1e6 * ratio(ev(lipper::CG_DEMAND_FILLS), us);
   else if (what == "prefetches_per_s") v = 1e6 * ratio(ev(lipper::CG_PREFETCHES), us);
   else if (what == "evictions_per_s") v = 1e6 * ratio(ev(lipper::CG_EVICTIONS), us);
@@ -870,7 +887,8 @@ void Scoreboard::perf_report() {
   info("perf: miss responses to records over the run, by handle range:%s", ranges.empty() ? " none" : ranges.c_str());
 
   // Every figure of the measured interval
-  static const char *global[] = {"records_uncommitted", "pipe_slots_mps", "demand_fills_per_s", "prefetches_per_s",
+  static const char *global[] = {"records_uncommitted", "pipe_slots_mps", "pipe_slots_table_mps",
+                                 "pipe_slots_of_table_pct", "demand_fills_per_s", "prefetches_per_s",
                                  "evictions_per_s", "line_reads_per_s", "line_writes_per_s", "sdram_bus_pct",
                                  "exchanges_closed", "late_ba", "ba_gaps", "missing_ba", "worst_ba_ns",
                                  "records_unaccounted"};

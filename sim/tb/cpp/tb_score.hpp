@@ -75,7 +75,7 @@ struct PerfSnapshot {
 struct PerfPhase {
   std::array<uint64_t, 4> frames_offered{}, frames_sent{}, frames_lost{}, records_offered{}, records_lost{};
   std::array<std::array<int, 4>, kNumLevels> high{};
-  uint64_t records_uncommitted = 0;
+  uint64_t recipient_records = 0, originator_records = 0, miss_responses = 0;
 };
 
 class Scoreboard : public LinkSink {
