@@ -8,9 +8,11 @@ and hands them to the engine through a 128-record FIFO. The transmitter takes
 BA and retry frames from two engine-side queues, adds link status frames and
 sends everything with training whenever the link is not up. The supervisor
 watches every receive clock, receiver lock and transmitter data mode, and
-takes a lost link down and back up without touching the other radios. All three live in ``rtl/link`` together
-with ``link_frame_fifo``, the dual-clock frame FIFO behind the receive FIFO
-and both transmit queues.
+takes a lost link down and back up without touching the other radios. It
+also carries out the host's radio enable bits and shares the cache's flush
+walk between link drops and the host. All three live in ``rtl/link``
+together with ``link_frame_fifo``, the dual-clock frame FIFO behind both
+transmit queues.
 
 Link format as sent and received
 --------------------------------
@@ -47,6 +49,17 @@ between its last training word and its first frame.
 
 Receiver
 --------
+
+``link_rx`` is split by clock. ``link_rx_line`` (instance ``u_line``)
+holds every register on the receive clock: alignment, parser, lock rules,
+counts, the FIFO write side and the delay stepping. ``link_rx_engine``
+(``u_engine``) holds every register on the engine clock: the FIFO read
+side, the record fetch, the event and status synchronizers and the delay
+request. Between them sits the FIFO memory ``fifo_mem``, written on the
+receive clock and read on the engine clock. The nets between the halves are
+named ``line_*`` or ``engine_*`` after the side that drives them. A
+placement region can therefore hold a radio's receive clock logic by name
+(Timing, Cell names).
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
@@ -95,7 +108,15 @@ in gray code, moves only after the CRC check passed and the type is known,
 so a bad or partial frame is overwritten by the next one and never becomes
 visible. A good frame that finds no free slot is dropped and counted. Every known
 type is accepted, link status frames included, so the engine side sees the
-other side's link status frames as records of type ``05``.
+other side's link status frames as records of type ``05``. Each CRC-good
+link status frame also inverts ``status_toggle``, whether or not the FIFO
+has room, and the supervisor watches that toggle.
+
+The write pointer is reset by ``hold_n`` alone, not by ``arst_n``. A
+receive reset that reaches ``arst_n`` first, before the supervisor has
+frozen the engine side's view, therefore leaves the pointer where it was.
+The engine side goes on reading the records that were complete, and the
+pair reset of the link drop that follows brings both pointers to zero.
 
 The FIFO is one 512 x 72 memory in two DP16KD blocks. It holds 128 records,
 and the engine-side output register holds one more, so 129 records are
@@ -152,15 +173,20 @@ frames in each queue as the engine side sees them.
 Queue flush
 ~~~~~~~~~~~
 
-While ``queue_flush`` is high, both queues refuse writes and the transmit
-side discards every frame in them. The frame on the wire is sent in full, and
-so is a frame the framer had already chosen when the flush reached it, which
-can happen in the last two bytes of a frame. Each discarded retry frame gives
-one ``ev_retry_drop`` pulse per valid entry, so one or two, and discarded BA
-frames are not counted. Writes resume a few cycles after ``queue_flush``
-falls. In the top level ``queue_flush`` is the supervisor's ``link_down`` for
-the radio, so the queues stay empty and closed from the drop to the release
-of the receive side.
+While ``queue_flush`` is high, nothing enters either queue and the transmit
+side discards every frame in them. A frame offered on ``ba_valid`` or
+``retry_valid`` is taken in the cycle it is offered and dropped, so a frame
+that the engine made before a drop is never sent after the retrain. Each
+entry of a dropped retry frame gives one ``ev_retry_drop`` pulse, one or
+two per frame, and a dropped BA frame gives none. A retry frame is taken
+only while no dropped entry waits for its pulse, so at most one is taken
+every second cycle. The frame on the wire is sent in full, and so is a
+frame the framer had already chosen when the flush reached it, which can
+happen in the last two bytes of a frame. Each retry frame discarded from a
+queue gives one pulse per valid entry as well. Writes resume a few cycles
+after ``queue_flush`` falls. In the top level ``queue_flush`` is the
+supervisor's ``link_down`` for the radio, so frames are dropped from the
+drop until the receiver locks again.
 
 The flush crosses to the transmit clock as a four-phase handshake:
 
@@ -239,32 +265,85 @@ happens:
 - its receive clock is lost;
 - its receiver loses lock;
 - its transmitter leaves data mode (``data_mode`` falls) after having entered
-  it since the radio came up.
+  it since the radio came up;
+- no link status frame has arrived for 5,120 engine cycles (56.9 us) since
+  the previous one;
+- its bit of ``radio_enable`` is cleared.
 
-The last covers a radio that retrains its own receiver alone. Its TS2 words
+The third covers a radio that retrains its own receiver alone. Its TS2 words
 then report not locked, which sends this transmitter back to training while
 this receiver stays locked. A transmit reset also takes ``data_mode`` low, so
-it counts as a drop of every radio on that side. The supervisor then does the
-following for that radio alone:
+it counts as a drop of every radio on that side. The status watch starts at
+the first ``status_toggle`` change after the radio came up, so a radio that
+never sends a status frame is not timed out. Its limit is two of the
+longest status intervals of the specification (4,036 link cycles, 2,422
+engine cycles each) with margin, so one status frame lost to a CRC error
+does not drop the link. The supervisor then does the following for that
+radio alone:
 
 #. pulses ``ev_link_drop`` and raises ``link_down``, which stays high until
-   the receive side is released again and also holds the radio's
-   ``queue_flush``;
+   the receiver has locked again and also holds the radio's ``queue_flush``;
 #. waits three cycles for the receive status synchronizers, then asserts
    ``fifo_freeze``, so that the engine side keeps the last write pointer it
    has seen and counts a frame in progress as a partial drop;
 #. one cycle later pulls ``hold_n`` low, which resets the receive side;
 #. waits until the engine has read every record up to the frozen pointer
    (``fifo_drained``), then pulses ``fifo_clear`` to reset the read pointer;
-#. raises ``flush_req`` and waits for ``flush_done``. The request is
-   complete on the cycle where both are high;
-#. waits until the clock is present, then releases ``hold_n`` and the
-   freeze together. The receive side leaves reset two receive cycles later
-   and starts writing at record 0.
+#. runs one flush walk of the radio's lines (below);
+#. waits until the clock is present and the radio is enabled, then releases
+   ``hold_n`` and the freeze together. The receive side leaves reset two
+   receive cycles later and starts writing at record 0.
 
 A clock lost while the radio was still training runs the same sequence
 without ``link_down``, the drop count and the flush. The other radios keep
 running throughout, because each has its own state machine.
+
+Radio enable
+~~~~~~~~~~~~
+
+``radio_enable`` comes from the CONTROL register. A radio whose bit is clear
+is held with ``hold_n`` low, so its transmitter sends training words that
+report no lock and the radio stays in training as well. No record of the
+radio is read once its FIFO has drained. Every falling edge of the bit runs
+one flush walk: as part of the drop sequence when the radio was up (counted
+in CR_LINK_DROP), and on its own when the radio was training or held. A
+rising edge releases the radio once its clock is present. The input
+defaults to all radios enabled, so a top level that does not connect it
+behaves as before.
+
+Flush walks
+~~~~~~~~~~~
+
+The supervisor issues every flush walk of the cache on ``flush_req``, for
+its own drops and for the host's flush radio command (``host_flush_req``,
+a pulse). The request is held until ``flush_done`` and then falls for at
+least one cycle, because the cache starts a walk on a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - While a walk of the same radio runs for
+     - Outcome
+   * - host flush
+     - nothing
+     - one walk, ``host_flush_done`` at its end
+   * - host flush
+     - a link drop
+     - joins that walk and finishes with it
+   * - link drop
+     - the host
+     - waits for the host walk to end, then runs its own walk. The host
+       command finishes with the first walk, and the receive side is
+       released after the second.
+   * - host flush
+     - the host
+     - one more walk after the present one
+
+A link walk never joins a host walk, because the host walk may already have
+passed lines that the radio's last records changed. While ``host_flush_req``
+stays low, ``flush_req`` and ``flush_done`` behave exactly as the former
+link-only request, so the top level can keep its old wiring.
 
 Resets
 ------
@@ -281,6 +360,12 @@ Resets
        The engine side keeps delivering the records it had seen, because the
        supervisor freezes its view first. The delay control and the clock
        toggle run on the board reset (``arst_n``) and keep going.
+   * - Receive domain (``arst_n`` low alone)
+     - The parser, lock, counts, delay control and clock toggle are reset,
+       but not the FIFO write pointer. The engine side keeps reading the
+       records that were complete. The loss of lock takes the radio down as
+       above, and the pair reset sets both pointers to zero. A delay request
+       made during the reset is carried out once after it.
    * - Transmit side (``tx_rst_n`` low)
      - ``link_tx`` carries the reset into its engine side, so both queues are
        emptied and their frames are lost without a count. ``ba_ready`` and
@@ -296,9 +381,31 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset. With
 ``queue_flush`` low, ``link_tx`` accepts a frame in the first engine cycle
-after its reset. In the top level the transmit reset is a link drop, so its
-queues stay closed until the supervisor releases the receive side. The
-testbench checks all three for the transmit queues.
+after its reset. In the top level the transmit reset is a link drop, so
+frames offered after it are dropped until the receiver locks again. The RTL
+checks each crossing in simulation and stops with an error when a transfer
+meets a side in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Check (message)
+   * - receive FIFO, write side
+     - ``link_rx: record committed while the engine side is in reset``
+   * - receive FIFO, read side
+     - ``link_rx: write pointer taken from a receive side in reset``
+   * - status snapshot to the transmitter
+     - ``link_rx: status snapshot acknowledged while the receive side is in reset``
+   * - transmit queues, engine side
+     - ``link_tx: frame taken while the transmit side is in reset``
+   * - transmit queues, transmit side
+     - ``link_tx: queue frame shown to the framer while the engine side is in reset``
+
+The delay request and the queue flush handshake have no such check. An
+engine reset alone while a delay request is being carried out leaves the
+receive side finishing the old request, and a new request made before it
+has finished is answered by the old one's acknowledge.
 
 Ports
 -----
@@ -353,6 +460,11 @@ Ports
      - 1, 1
      - rx
      - to the transmitter of the same radio
+   * - ``status_toggle``
+     - out
+     - 1
+     - rx
+     - inverted at every CRC-good link status frame, to the supervisor
    * - ``stat_req``, ``stat_ack``
      - in, out
      - 1, 1
@@ -428,7 +540,8 @@ Ports
      - in
      - 1
      - engine
-     - while high, refuse writes and discard every queued frame
+     - while high, take and drop every frame offered and discard every
+       queued frame
    * - ``ev_ba_frames``, ``ev_retry_frames``, ``ev_retry_drop``
      - out
      - 1, 1, 1
@@ -478,31 +591,49 @@ Ports
 
    * - Port
      - Dir
+     - Default
      - Meaning
-   * - ``clk_alive``
+   * - ``clk_alive``, ``status_toggle``
      - in
-     - toggle from each receive clock, asynchronous
+     - none, 0
+     - toggles from each receive clock and each CRC-good link status frame,
+       asynchronous
    * - ``locked``, ``fifo_drained``
      - in
+     -
      - ``locked_e`` and ``fifo_drained`` of each receiver
    * - ``data_mode``
      - in
+     -
      - ``data_mode_e`` of each transmitter
    * - ``hold_n``, ``fifo_freeze``, ``fifo_clear``
      - out
+     -
      - to each receiver
+   * - ``radio_enable``
+     - in
+     - all 1
+     - CONTROL[3:0]
    * - ``link_down``
      - out
+     -
      - to the trigger tracker and the transmitter's ``queue_flush``, high from
-       the loss to the release
+       the loss until the receiver locks again
    * - ``flush_req``, ``flush_done``
      - out, in
-     - flush of the radio's lines by the cache
+     -
+     - flush walk of the cache, for the link and the host
+   * - ``host_flush_req``, ``host_flush_done``
+     - in, out
+     - 0
+     - the host's flush radio command and its end
    * - ``ev_link_drop``
      - out
+     -
      - CR_LINK_DROP
    * - ``clock_present``, ``link_up``
      - out
+     -
      - status
 
 Verification
@@ -553,14 +684,26 @@ every record received.
      - the drop finds a BA frame on the wire, queues empty while the radio is down, only new frames after the retrain, one CR_RETRY_DROP per discarded retry entry
    * - 14, far receiver loses lock
      - radio 0 is taken down while its receiver is locked and its clock present, drop counted, flush, retrain, traffic resumes
+   * - 15, frames offered while the radio is down
+     - the engine offers a BA and a retry frame every cycle from before the drop to after the relock, every frame taken while down is dropped and never received, one CR_RETRY_DROP per entry lost
+   * - 16, radio enable
+     - radio 0 disabled in traffic: one link drop, one flush walk, held, both ends stay in training and no record is read for 20,000 cycles; radio 2 disabled while held: one walk, no drop; both enabled: retrain, traffic resumes
+   * - 17, link status frames stop
+     - a gap of 2,000 cycles keeps the link, a standing status toggle drops it between 5,000 and 5,200 cycles, retrain
+   * - 18, host flush and link flush
+     - host flush of an up radio takes one walk; a host flush during a link walk ends with it; a link drop during a host walk runs a second walk before the release
+   * - 19, engine reset alone in traffic
+     - 2,000 cycles of reset while both sides send, retrain, traffic resumes
+   * - 20, receive reset alone in traffic
+     - ``arst_n`` of side B alone, a delay request made during the reset is carried out once after it (four LOADN cycles, four and two MOVE pulses), one link drop and one walk, no duplicate or damaged record
    * - every case
-     - no queue ready while its radio is down, status interval at most 4036 cycles on both sides
+     - no queue fills while its radio is down, no frame taken while down is received, status interval at most 4036 cycles on both sides, no reset check of the RTL fires
    * - end of run
      - no lane slipped again while retraining over unchanged wires
 
 The testbench passes. ``make -f mk/link.mk link-test-fault`` plants each of
-the faults below in a copy of the RTL and passes only when the testbench
-fails on every one with the check named:
+the faults below in a copy of the RTL and passes only when the testbench, or
+one of the RTL's reset checks, fails on every one with the message named:
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +722,24 @@ fails on every one with the check named:
      - case 14, radio 0 not taken down
    * - the queues open one cycle late after a reset
      - case 7, queue not ready in the first cycle
+   * - frames offered while down are refused instead of dropped
+     - case 15, no frame was offered while radio 0 was down
+   * - the enable bit is ignored in data mode
+     - case 16, no link drop on the disable
+   * - the status watch waits 8,191 cycles
+     - case 17, no link drop after the status frames stopped
+   * - a link walk ends with any walk
+     - case 18, one walk for a drop during a host walk
+   * - ``hold_n`` stays high during an engine reset
+     - case 19, record committed while the engine side is in reset
+   * - the write pointer is reset by ``arst_n`` too
+     - case 20, write pointer taken from a receive side in reset
+   * - the snapshot acknowledge resets high
+     - status snapshot acknowledged while the receive side is in reset
+   * - the engine side of the queues ignores the transmit reset
+     - case 6, frame taken while the transmit side is in reset
+   * - the transmit side of the queues ignores the engine reset
+     - case 8, queue frame shown to the framer while the engine side is in reset
 
 The testbench also failed on an aligner that judged a run by the nibble after
 it, which slipped aligned lanes.
@@ -589,7 +750,10 @@ Its radios 0 and 1 are the two ends of one link, so a drop of one is followed
 by a drop of the other, and the testbench cannot show that a drop leaves
 another radio's link running. Case 13 starts its flush while a BA frame is
 on the wire in data mode. No case starts a flush in the last two bytes of a
-frame, where the frame already chosen is sent as well.
+frame, where the frame already chosen is sent as well. The flush walks come
+from a model that answers 200 cycles after each rising edge of
+``flush_req``, not from the cache. No case disables a radio while a flush
+walk of it runs.
 
 Timing
 ------
