@@ -351,8 +351,11 @@ dual-clock block RAM therefore looks to nextpnr like a path from the write
 clock, and it is not timed at all. The check times these paths itself: the
 latest arrival at every register of the read clock that ``DOA`` reaches, with
 the ``CLKA`` figure as the clock-to-output and the setup of the capture pin,
-must be below the read clock period. A slower path is reported as
-``MISSED`` and fails the check.
+must be below the read clock period, and the earliest arrival must leave a
+positive hold slack after the hold figure of the pin and the assumed primary
+clock skew of the hold check. Any other path is reported as ``MISSED`` and
+fails the check. The hold check leaves these paths out, because it sees their
+two ends on two clocks.
 
 The crossings of the design, with their synchronizers, are listed in the pin,
 clock and reset plan, Clock crossings.
@@ -444,9 +447,10 @@ own folders.
      - 14 ns added to the ``u_flag`` input and to one snapshot bit of
        ``cdc_sync``
      - crossings exit 1, ``NOT BOUNDED``
-   * - doctored block RAM read
-     - 14 ns added to one ``DOA`` path of the ``cdc_sync`` block RAM
-     - crossings exit 1, ``MISSED``
+   * - doctored block RAM reads
+     - 14 ns added to one ``DOA`` path of the ``cdc_sync`` block RAM, and
+       every ``DOA`` path set to -3 ns
+     - crossings exit 1, ``MISSED`` on setup and on hold
    * - receive fences
      - ``io_plan_top`` with ``flow/floorplan.py``, placement only
      - nextpnr exit 0, the edge clock plan and the four fences printed

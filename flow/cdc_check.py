@@ -434,7 +434,8 @@ def check(args, lines):
     # Time the DOA read paths of 36-bit dual-clock block RAMs, which nextpnr
     # takes for paths from the write clock and leaves untimed
     say()
-    say("36-bit dual-clock block RAM reads through DOA, worst routed delay plus setup against the read clock period")
+    say("36-bit dual-clock block RAM reads through DOA, worst routed delay plus setup against the read clock period,")
+    say(f"and hold slack with {PRIMARY_SKEW_NS:.2f} ns assumed network skew")
     late_reads = []
     for cell_name, ports in domains.memories:
         if parameter(netlist.cells[cell_name], "DATA_WIDTH_B") != 36 or len(ports) != 2:
@@ -451,21 +452,24 @@ def check(args, lines):
             unbounded.append(cell_name)
             continue
         period = 1000.0 / frequencies[name]
-        worst, worst_pin = None, None
+        worst, worst_pin, hold = None, None, None
         for source in outputs:
             for pin in downstream_captures(netlist, domains, source):
                 if domains.root(domains.capture[pin])[0] != root:
                     continue
-                setup = sdf.checks.get(pin[0], {}).get(pin[1], (None, 0.0, 0.0))[1]
-                delay = crossing_delay(netlist, sdf, clocks, domains, source, pin) + setup
+                check = sdf.checks.get(pin[0], {}).get(pin[1], (None, 0.0, 0.0))
+                delay = crossing_delay(netlist, sdf, clocks, domains, source, pin) + check[1]
                 if worst is None or delay > worst:
                     worst, worst_pin = delay, pin
+                slack = crossing_delay(netlist, sdf, clocks, domains, source, pin, earliest=True) \
+                    - check[2] - PRIMARY_SKEW_NS
+                hold = slack if hold is None else min(hold, slack)
         if worst is None:
             continue
-        verdict = "met" if worst < period else "MISSED"
-        say(f"{cell_name:<56} {worst:6.3f} ns against {period:6.3f} ns ({name})  {verdict}"
-            f"  to {worst_pin[0]}.{worst_pin[1]}")
-        if worst >= period:
+        verdict = "met" if worst < period and hold >= 0 else "MISSED"
+        say(f"{cell_name:<56} {worst:6.3f} ns against {period:6.3f} ns ({name}), hold slack {hold:6.3f} ns"
+            f"  {verdict}  to {worst_pin[0]}.{worst_pin[1]}")
+        if verdict != "met":
             late_reads.append(cell_name)
 
     say()
@@ -525,9 +529,11 @@ def downstream_captures(netlist, domains, source):
     return found
 
 
-def crossing_delay(netlist, sdf, clocks, domains, source, pin):
-    """Latest arrival at a capture pin from one launch pin, relative to the capture clock."""
+def crossing_delay(netlist, sdf, clocks, domains, source, pin, earliest=False):
+    """Latest (or earliest) arrival at a capture pin from one launch pin, relative to the capture clock."""
     memo = {}
+    side = 0 if earliest else 1
+    pick = min if earliest else max
 
     def arrival(sink):
         if sink in memo:
@@ -550,7 +556,7 @@ def crossing_delay(netlist, sdf, clocks, domains, source, pin):
                 clock_to_out = arcs.get(("CLKA" if clock_port == "CLKB" else "CLKB", source[1]))
             if clock_to_out is None:
                 raise Broken(f"SDF has no arc {clock_port} -> {source[1]} of {source[0]}")
-            memo[sink] = clock_to_out[1] + wire[1]
+            memo[sink] = clock_to_out[side] + wire[side]
             return memo[sink]
         best = None
         for upstream in domains.comb.get(driver, []):
@@ -560,7 +566,8 @@ def crossing_delay(netlist, sdf, clocks, domains, source, pin):
             arc = sdf.arcs.get(driver[0], {}).get((upstream[1], driver[1]))
             if arc is None:
                 raise Broken(f"SDF has no arc {upstream[1]} -> {driver[1]} of {driver[0]}")
-            best = max(best or 0.0, before + arc[1] + wire[1])
+            total = before + arc[side] + wire[side]
+            best = total if best is None else pick(best, total)
         memo[sink] = best
         return best
 
@@ -569,6 +576,8 @@ def crossing_delay(netlist, sdf, clocks, domains, source, pin):
         raise Broken(f"no routed path from {source[0]}.{source[1]} to {pin[0]}.{pin[1]}")
     launch = clock_arrival(clocks, domains.launch[source])
     capture = clock_arrival(clocks, domains.capture[pin])
+    if earliest:
+        return launch[0] + path - capture[1]
     return launch[1] + path - capture[0]
 
 

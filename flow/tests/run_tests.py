@@ -213,7 +213,7 @@ def cdc_tests(root):
            r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
            r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
            r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)"
-           r"(?=[\s\S]*^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\)  met)")
+           r"(?=[\s\S]*^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\), hold slack +\d+\.\d+ ns  met)")
     out = build(root, "cdc_unsync")
     expect("unsynchronized bus", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out, "cdc.out",
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
@@ -258,7 +258,16 @@ def cdc_tests(root):
     line = edit_sdf(os.path.join(out, "routed.sdf"), r"u_wide\.u_ram/DOA\d+\s", 14000)
     print(f"    doctored: {line}", flush=True)
     expect("doctored block RAM read", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
-           r"^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\)  MISSED")
+           r"^u_wide\.u_ram\s+\d+\.\d+ ns against 13\.333 ns \(clk_p\), hold slack +\d+\.\d+ ns  MISSED")
+
+    out = copy_run(root, "cdc_sync", "cdc_sync_fast_read")
+    sdf = os.path.join(out, "routed.sdf")
+    text = open(sdf).read()
+    text = re.sub(r"(\(INTERCONNECT u_wide\.u_ram/DOA\d+ \S+) \([\d:]+\) \([\d:]+\)\)",
+                  r"\1 (-3000:-3000:-3000) (-3000:-3000:-3000))", text)
+    open(sdf, "w").write(text)
+    expect("doctored fast block RAM read", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 1, out, "cdc.out",
+           r"^u_wide\.u_ram\s+-?\d+\.\d+ ns against 13\.333 ns \(clk_p\), hold slack +-\d+\.\d+ ns  MISSED")
 
     out = build(root, "cdc_sync")
     synthesized = os.path.join(root, "cdc_sync_synth")
