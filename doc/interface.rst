@@ -82,7 +82,10 @@ valid time. The phase and the read capture are given in the timing budgets
 mapping and the power-up sequence are in the specification, Table in SDRAM.
 
 While sdram_clk is in reset, ``sdram_cs_n`` is high, ``sdram_cke`` low,
-``sdram_dqm`` high, and ``sdram_dq`` is not driven.
+``sdram_dqm`` high, and ``sdram_dq`` is not driven. After the release the
+controller runs the whole power-up sequence of the specification (Table in
+SDRAM, Initialization). A reset of the engine clock alone leaves the SDRAM
+pins running, and refreshes continue.
 
 Host port
 ---------
@@ -101,7 +104,12 @@ The clock delay that centers each direction's data is given in the timing
 budgets, and for transmit it is supplied by the host's receiver. The frame
 format of requests and responses is in the specification, Host port.
 
-While host_clk is in reset, ``rgmii_tx_ctl`` is low.
+While host_clk or the engine clock is in reset, ``rgmii_tx_ctl`` is low, so a
+response being sent is cut short and the host sees a bad FCS. Requests
+received during either reset are dropped. A request whose preamble has
+started before the release is taken if its start of frame delimiter comes
+after it. ``host_irq`` is low while the engine clock is in reset and keeps
+its state through a reset of host_clk alone.
 
 Registers
 ---------
@@ -177,4 +185,22 @@ two schedules naming one window    The window's protection count holds both,
                                    exchange is answered or aborted. Each
                                    exchange's BA reads the window on its own,
                                    as it is at that read.
+a frame for the transmit queues    Taken and dropped from the drop until the
+and a link drop of its radio       receiver locks again, and never sent after
+                                   the retrain. A frame already in a queue
+                                   is discarded unless it is on the wire or
+                                   chosen next. Each retry entry dropped
+                                   counts once in CR_RETRY_DROP. A frame
+                                   offered after the relock is sent.
+a host flush radio and the link    The command joins the running walk and
+flush walk of that radio           finishes when it ends. One walk runs.
+a link drop and a host flush       The link waits for the host walk to end,
+radio already running for that     then runs its own walk. The command
+radio                              finishes with the first walk, and the
+                                   receive side is released after the
+                                   second.
+a disable of a radio and its       The disable is a link drop. The walk
+link drop                          that the drop runs serves both, and a
+                                   disable while a walk runs adds one more
+                                   walk after it.
 =================================  =========================================

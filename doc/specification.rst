@@ -214,6 +214,14 @@ Bits         Field       Meaning
 The counts run modulo 2^32 from the release of the sender's receive domain
 reset. The fields are for diagnostics, and a receiver takes no action on them.
 A link status frame is CRC-good, so it serves as a lock report during training.
+In data mode its arrival is watched: the FPGA drops a link on which no
+CRC-good link status frame has arrived for 5,120 engine cycles (56.9 us),
+counted from the previous one (Link loss, flush and retrain). This is two of
+the longest intervals a sender may leave (4,036 link cycles, 26.9 us each)
+with margin, so one status frame lost to a CRC error does not drop the link.
+The watch starts with the first status frame after the receiver locks, and a
+status frame counts when its CRC is checked, whether or not the receive FIFO
+has room for it.
 
 Training
 ~~~~~~~~
@@ -301,7 +309,8 @@ report within 4,096 cycles of the other side entering data mode.
 
 Every exit from data mode is a link drop (CR_LINK_DROP) and is handled as
 described in Link loss, flush and retrain. This includes an exit on the
-other side's report of no lock while the receiver itself stays locked.
+other side's report of no lock while the receiver itself stays locked, the
+end of the link status frames, and the host clearing the radio's enable bit.
 
 Receive delay
 ~~~~~~~~~~~~~
@@ -828,8 +837,15 @@ Q     S         Action                                        Result
 
 A row with at least one corrected word counts once in CG_ECC_CORR, and a row
 with at least one uncorrectable word counts once in CG_ECC_UNCORR, so a row
-with both counts once in each. An uncorrectable word marks the window bad and raises the host interrupt (see the register map). A
-bad window takes no record (CR_CLOSED) and its BA station is sent as missing.
+with both counts once in each. An uncorrectable word marks the window bad.
+The cache reports the window's handle to the host port, which sets
+IRQ_STATUS bit 0 in the next engine cycle and keeps the handle in
+BAD_HANDLE, with BAD_HANDLE bit 31 set (register map). ``host_irq`` is high
+from the cycle after that while IRQ_STATUS bit 0 and IRQ_ENABLE bit 0 are
+both set. Bit 0 is cleared by writing 1 to it. BAD_HANDLE holds the last
+window marked bad until the engine domain is reset, so of several windows
+marked bad before the host reads it only the last is shown. A bad window
+takes no record (CR_CLOSED) and its BA station is sent as missing.
 It is written back with ``bad`` set, so it stays bad in the table until the
 host opens it again.
 
@@ -1192,8 +1208,10 @@ Link loss, flush and retrain
 ----------------------------
 
 A link drops when its side of the FPGA leaves data mode, for any of the
-reasons in Training, when its receive clock is lost, or when a reset takes
-either direction of the link down. Each receive domain inverts a toggle every
+reasons in Training, when its receive clock is lost, when no link status
+frame has arrived for 5,120 engine cycles (Link status), when the host
+disables the radio (Radio enable), or when a reset takes either direction
+of the link down. Each receive domain inverts a toggle every
 8 of its cycles, and the link supervisor watches it in the engine clock. The
 receive clock is lost when no toggle has arrived for 64 engine cycles
 (0.71 us), and present again after 32 toggles in a row, none more than 64
@@ -1202,7 +1220,13 @@ while the other three links run on without a stall:
 
 1. CR_LINK_DROP counts the drop, and the open exchanges of radio r are
    aborted (CR_ABORT_TIME). The BA and retry queues are emptied after the
-   frame on the wire, and each retry entry discarded counts in CR_RETRY_DROP.
+   frame on the wire and the frame already chosen after it. From the drop
+   until the receiver of radio r has locked again, every BA and retry frame
+   that the engine offers to the transmitter is taken and dropped, so no
+   frame made before the drop is sent after the retrain. Each retry entry
+   discarded, in a queue or when offered, counts once in CR_RETRY_DROP.
+   Discarded BA frames are not counted, since their exchange is counted as
+   aborted.
 2. The receive FIFO is reset as a pair. The engine side keeps the last write
    pointer it has synchronized, and the receive side is held in reset. A frame
    partly received is dropped and counted in CR_PARTIAL_DROP. The engine side
@@ -1226,7 +1250,33 @@ while the other three links run on without a stall:
 A receive clock lost while the link is still in training holds and releases
 the receive side in the same way, without a drop count, abort or flush walk.
 
-The host's flush radio command runs step 3 alone.
+The host's flush radio command runs step 3 alone. A flush radio command for
+a radio whose link flush walk is running joins that walk and finishes when
+it ends, because no record of that radio is read while its link is down. A
+link drop while a host flush walk of the same radio runs waits for that walk
+to end and then starts its own walk, because the host walk may already have
+passed lines that the radio's last records changed. The receive side is
+released only after that second walk. Two flush walks never run at once.
+
+An originator record read from the receive FIFO before the drop can still
+complete after the relock when it waited for a fill, and its retry entries
+are then sent. No BA frame of an exchange that the drop aborted is sent
+after the retrain.
+
+Radio enable
+~~~~~~~~~~~~
+
+Bit r of the CONTROL register enables radio r, and every bit is set after a
+reset. Clearing the bit takes radio r down as a link drop if it is in data
+mode. Its receive side is held in reset, its receive FIFO is drained as in
+step 2 and no record of the radio is read after that, its open exchanges are
+aborted, and its lines are flushed by one walk (step 3). While the radio is
+disabled its transmitter sends training words that report no lock, so the
+radio stays in training too. Clearing the bit while the link is in training
+or its clock is absent holds the receive side and runs the walk as well,
+without a drop count. Each clearing of the bit runs one walk. Setting the bit
+releases the receive side once its clock is present, and the link trains
+again.
 
 Resets
 ~~~~~~
@@ -1235,13 +1285,20 @@ Every clock domain has its own reset synchronizer, and each reset can be
 asserted alone. While a reset is asserted, no interface of that domain accepts
 a transfer, and an interface that crosses to another domain holds ready low on
 both sides. From the first cycle after the reset ends, each interface either
-takes a whole transfer or holds ready low, and never takes part of one.
+takes a whole transfer or holds ready low, and never takes part of one. A
+crossing takes its first transfer only after both of its sides are out of
+reset, which is a few cycles of each clock after the later release, and for
+the SDRAM command FIFO after an engine reset also after the controller's
+transfer in progress has ended (about 120 SDRAM cycles at most).
 
 =============  ==============================================================
 Reset alone    Outcome
 =============  ==============================================================
 rx_clk r       Link r drops as above. The receiver ignores its pins, and after
-               the release it restarts lane alignment.
+               the release it restarts lane alignment. Records that were
+               complete in the receive FIFO before the reset are still
+               applied, because the FIFO write pointer is reset only by the
+               pair reset of the drop.
 tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
                held at a constant level, so the radios lose lock too. The
                reset empties both transmitters' BA and retry queues, and
@@ -1249,23 +1306,40 @@ tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
                both transmitters start in training.
 tx_clk_right   The same for radios 2 and 3.
 engine_clk     Every engine state is lost: cached and overflow lines (dirty
-               ones included), write-back entries, miss queues, exchanges and
-               counters. All four receive FIFOs and transmit queues are reset
-               as pairs, so every link drops. The SDRAM controller finishes
-               its transfer in progress, discards its queued commands and
-               keeps refreshing. The host port drops requests. After the
-               release the table can hold older versions of windows, so the
-               host must open every window again.
-sdram_clk      The controller stops, with its pins as the interface description
-               gives them, and runs its initialization after the release. The engine keeps its fill and
-               write-back entries, reissues every command that had no
-               completion, and goes on applying records to cached lines while
-               misses wait. The table keeps its contents if the reset and the
-               initialization last under 4 ms together.
-host_clk       A request being received is dropped, and a response being sent
-               is cut short, so the host sees a bad FCS. An operation already
-               passed to the engine finishes there and its response is
-               discarded. Counters and windows are kept.
+               ones included), write-back entries, miss queues, exchanges,
+               registers and counters. All four receive FIFOs and transmit
+               queues are reset as pairs, so every link drops. The SDRAM
+               command and completion FIFOs are reset as a pair. The SDRAM
+               controller finishes its transfer in progress, drops its
+               completion, discards its queued commands and keeps refreshing.
+               It takes the first new command once that transfer has ended.
+               The host port's buffers and descriptor FIFOs are reset as
+               pairs with its host_clk side: a request being received or
+               waiting is dropped, and a response being sent is cut short,
+               so the host sees a bad FCS. After the release the table can
+               hold older versions of windows, so the host must open every
+               window again.
+sdram_clk      The controller stops, with its pins as the interface
+               description gives them, and runs its initialization after the
+               release. The command and completion FIFOs are reset as a pair,
+               so commands and completions in them are lost. The engine keeps
+               its fill and write-back entries and a record of every command
+               without a completion. Once the controller side is out of
+               reset, the engine sends every recorded command again before
+               any new one, so each command gets exactly one completion. The
+               engine goes on applying records to cached lines while misses
+               wait. The table keeps its contents if the reset and the
+               initialization last under 4 ms together. A row that was open
+               at the reset stays open until the PRECHARGE of the
+               initialization, which exceeds the part's tRAS maximum when the
+               reset and the power-up wait last over 100 us.
+host_clk       The host port's buffers and descriptor FIFOs are reset as
+               pairs with the request logic in the engine domain. A request
+               being received or waiting is dropped, and a response being
+               sent is cut short, so the host sees a bad FCS. An operation
+               already passed to the registers finishes there and its
+               response is discarded, and the next request starts after it.
+               Registers, counters and windows are kept.
 board (rst_n)  Every domain is reset. The SDRAM is initialized, the cache is
                empty, the counters are zero and the links train. The table is
                not cleared, so the host must open every window again before

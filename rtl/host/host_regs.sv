@@ -265,7 +265,7 @@ module host_regs
     if (!rst_n) begin
       scratch        <= '0;
       mac_addr       <= HOST_MAC_RESET;
-      radio_enable   <= '0;
+      radio_enable   <= 4'hF;
       irq_status     <= '0;
       irq_enable     <= '0;
       abort_interval <= ABORT_INTERVAL_RESET;
