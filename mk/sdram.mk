@@ -1,7 +1,7 @@
 # SDRAM subsystem: lint, unit testbench, planted faults, out-of-context timing
 
 SDRAM_DIR := $(BUILD)/sdram
-SDRAM_RTL := rtl/pkg/lipper_pkg.sv rtl/sdram/sdram_pkg.sv rtl/common/sync_bits.sv \
+SDRAM_RTL := rtl/pkg/lipper_pkg.sv rtl/sdram/sdram_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
              rtl/common/async_fifo.sv rtl/common/bram_2clk_outreg.sv rtl/sdram/sdram_line_ram.sv rtl/sdram/sdram_wait.sv rtl/sdram/sdram_ctrl.sv \
              rtl/sdram/sdram_subsystem.sv
 SDRAM_TB  := sim/models/DP16KD.sv rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/tb_sdram.sv
@@ -32,31 +32,48 @@ sdram-test: sdram-lint
 	$(call sdram_sim,$(SDRAM_DIR)/sim,$(SDRAM_RTL))
 	@echo "sdram-test: PASS"
 
-# Planted faults, each copy of the RTL must make the testbench fail
-SDRAM_FAULTS := trcd ecc order
-SDRAM_FAULT_trcd  := s/SD_TRCD - 1/SD_TRCD - 2/
-SDRAM_FAULT_ecc   := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
-SDRAM_FAULT_order := s/if (q_count\[Q_DEMAND\] != 0) next_class/if (q_count[Q_DEMAND] != 0 \&\& q_count[Q_WB] == 0) next_class/
+# Planted faults, each copy of the RTL must make the testbench fail, and the
+# reset faults must fail on the crossing checks named beside them
+SDRAM_FAULTS := trcd ecc order reset_eng reset_sd reset_cpl
+SDRAM_FAULT_trcd      := s/SD_TRCD - 1/SD_TRCD - 2/
+SDRAM_FAULT_ecc       := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
+SDRAM_FAULT_order     := s/if (q_count\[Q_DEMAND\] != 0) next_class/if (q_count[Q_DEMAND] != 0 \&\& q_count[Q_WB] == 0) next_class/
+SDRAM_FAULT_reset_eng := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(eng_pair_rst_n)/.arst_n(engine_rst_n), .rst_n(eng_pair_rst_n)/
+SDRAM_FAULT_reset_sd  := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(sd_pair_rst_n)/.arst_n(sdram_rst_n), .rst_n(sd_pair_rst_n)/
+SDRAM_FAULT_reset_cpl := s/\.wr_clk(sdram_clk), \.wr_rst_n(sd_pair_rst_n)/.wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n)/;s/if (!queue_en) {cpl_fill_pending/if (1'b0) {cpl_fill_pending/
+SDRAM_EXPECT_reset_eng := command taken while the SDRAM side|write-back row taken while the SDRAM side|completion delivered while the SDRAM side
+SDRAM_EXPECT_reset_sd  := controller took a command while the engine side
+SDRAM_EXPECT_reset_cpl := completion written while the engine side
 
 sdram-fault:
 	@for f in $(SDRAM_FAULTS); do \
 	  d=$(SDRAM_DIR)/fault/$$f; rm -rf $$d; mkdir -p $$d/rtl; cp $(SDRAM_RTL) $$d/rtl/; \
-	  case $$f in trcd) e="$(SDRAM_FAULT_trcd)";; ecc) e="$(SDRAM_FAULT_ecc)";; order) e="$(SDRAM_FAULT_order)";; esac; \
+	  case $$f in trcd) e="$(SDRAM_FAULT_trcd)";; ecc) e="$(SDRAM_FAULT_ecc)";; order) e="$(SDRAM_FAULT_order)";; \
+	    reset_eng) e="$(SDRAM_FAULT_reset_eng)"; x="$(SDRAM_EXPECT_reset_eng)";; \
+	    reset_sd) e="$(SDRAM_FAULT_reset_sd)"; x="$(SDRAM_EXPECT_reset_sd)";; \
+	    reset_cpl) e="$(SDRAM_FAULT_reset_cpl)"; x="$(SDRAM_EXPECT_reset_cpl)";; esac; \
 	  sed -i "$$e" $$d/rtl/*.sv; \
-	  if cmp -s $$d/rtl/sdram_ctrl.sv rtl/sdram/sdram_ctrl.sv && cmp -s $$d/rtl/sdram_pkg.sv rtl/sdram/sdram_pkg.sv; then \
+	  if [ -z "$$(for s in $(SDRAM_RTL); do cmp -s $$s $$d/rtl/$$(basename $$s) || echo x; done)" ]; then \
 	    echo "sdram-fault: $$f: the edit did not apply"; exit 1; fi; \
 	  echo "sdram-fault: $$f: running"; \
 	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram -Mdir $$d/obj \
 	    $$(for s in $(SDRAM_RTL); do echo $$d/rtl/$$(basename $$s); done) $(SDRAM_TB) -o tb_sdram > $$d/build.log 2>&1 \
 	    || { echo "sdram-fault: $$f: build failed"; exit 1; }; \
 	  if $$d/obj/tb_sdram > $$d/run.log 2>&1; then echo "sdram-fault: $$f: NOT caught"; exit 1; fi; \
-	  grep -m 3 "ERROR\|FAIL" $$d/run.log; echo "sdram-fault: $$f: caught"; \
+	  grep -m 3 "ERROR\|FAIL" $$d/run.log; \
+	  case $$f in reset_*) \
+	    echo "$$x" | tr '|' '\n' | while read -r m; do \
+	      grep -q "crossing: $$m" $$d/run.log || { echo "sdram-fault: $$f: the check '$$m' did not fire"; exit 1; }; \
+	      echo "sdram-fault: $$f: fired: $$m"; \
+	    done || exit 1;; esac; \
+	  echo "sdram-fault: $$f: caught"; \
 	done
 
-# Out-of-context synthesis and place-and-route, clock targets a third above
-# 133.33 MHz and 90 MHz
-SDRAM_CLK_MHZ    ?= 175
+# Out-of-context synthesis and place-and-route on two seeds, clock targets a
+# third above 133.33 MHz and 90 MHz
+SDRAM_CLK_MHZ    ?= 177
 SDRAM_ENGINE_MHZ ?= 120
+SDRAM_SEEDS      ?= 1 2
 
 sdram-timing:
 	@mkdir -p $(SDRAM_DIR)/pnr
@@ -66,8 +83,18 @@ sdram-timing:
 	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top sdram_subsystem $(SDRAM_RTL); \
 	  synth_ecp5 -nowidelut -top sdram_subsystem -json $(SDRAM_DIR)/pnr/sdram.json; tee -q -o $(SDRAM_DIR)/pnr/stat.txt stat"
 	@grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4|PFUMX" $(SDRAM_DIR)/pnr/stat.txt
-	@echo "sdram-timing: nextpnr-ecp5 --out-of-context"
-	nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $(SDRAM_DIR)/pnr/sdram.json \
-	  --pre-pack $(SDRAM_DIR)/pnr/clocks.py --report $(SDRAM_DIR)/pnr/report.json -l $(SDRAM_DIR)/pnr/pnr.log -q
-	@grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr.log | tail -2
-	@! grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr.log | tail -2 | grep -q FAIL
+	@grep -q "DP16KD" $(SDRAM_DIR)/pnr/stat.txt || { echo "sdram-timing: no DP16KD in the netlist"; exit 1; }
+	@for s in $(SDRAM_SEEDS); do \
+	  echo "sdram-timing: nextpnr-ecp5 --out-of-context, seed $$s"; \
+	  nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --seed $$s --json $(SDRAM_DIR)/pnr/sdram.json \
+	    --pre-pack $(SDRAM_DIR)/pnr/clocks.py --report $(SDRAM_DIR)/pnr/report-$$s.json -l $(SDRAM_DIR)/pnr/pnr-$$s.log -q \
+	    || grep -q "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr-$$s.log \
+	    || { echo "sdram-timing: seed $$s: nextpnr failed"; exit 1; }; \
+	done
+	@fail=0; for s in $(SDRAM_SEEDS); do \
+	  n=$$(grep -c "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr-$$s.log); \
+	  [ "$$n" -ge 2 ] || { echo "sdram-timing: seed $$s: no frequency report"; fail=1; }; \
+	  grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr-$$s.log | tail -2 | sed "s/^/seed $$s: /"; \
+	  if grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr-$$s.log | tail -2 | grep -q FAIL; then fail=1; fi; \
+	done; \
+	if [ $$fail -ne 0 ]; then echo "sdram-timing: FAIL"; exit 1; fi; echo "sdram-timing: PASS"

@@ -11,6 +11,10 @@ module sdram_ctrl
   input  logic           clk,
   input  logic           rst_n,
 
+  // Low while the engine side of the crossings is reset
+  input  logic           queue_en,
+  output logic           idle,
+
   input  logic           cmd_valid,
   output logic           cmd_ready,
   input  sdram_cmd_t     cmd,
@@ -53,6 +57,9 @@ module sdram_ctrl
   localparam int GAP_SAME       = SD_BL;
   localparam int GAP_READ_WRITE = SD_CL + SD_BL + 1;
 
+  // Registers from the scheduler's decision to the sd_* ports
+  localparam int CMD_STAGES = 4;
+
   // Cycles from the last column command to the precharge
   localparam int PRE_AFTER_READ  = SD_BL;
   localparam int PRE_AFTER_WRITE = SD_BL - 1 + SD_TWR;
@@ -82,17 +89,20 @@ module sdram_ctrl
   // read does not depend on the queue levels
   logic       hold_valid;
   sdram_cmd_t hold;
-  logic [1:0] in_class;
+  logic [2:0] in_hot;
+  logic [2:0] q_push_hot;
   logic       q_push;
   logic [2:0] q_pop;
 
   logic [2:0] q_room;
 
-  assign cmd_ready = init_done && !hold_valid;
-  assign q_push    = hold_valid && q_room[in_class];
+  assign cmd_ready  = init_done && queue_en && !hold_valid;
+  assign q_push_hot = {3{hold_valid}} & in_hot & q_room;
+  assign q_push     = q_push_hot != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) hold_valid <= 1'b0;
+    else if (!queue_en) hold_valid <= 1'b0;
     else if (cmd_valid && cmd_ready) hold_valid <= 1'b1;
     else if (q_push) hold_valid <= 1'b0;
   end
@@ -101,9 +111,9 @@ module sdram_ctrl
     if (cmd_valid && cmd_ready) begin
       hold <= cmd;
       case (cmd.cmd)
-        SC_DEMAND_FILL: in_class <= 2'(Q_DEMAND);
-        SC_WRITEBACK:   in_class <= 2'(Q_WB);
-        default:        in_class <= 2'(Q_PREF);
+        SC_DEMAND_FILL: in_hot <= 3'(1 << Q_DEMAND);
+        SC_WRITEBACK:   in_hot <= 3'(1 << Q_WB);
+        default:        in_hot <= 3'(1 << Q_PREF);
       endcase
     end
   end
@@ -112,7 +122,7 @@ module sdram_ctrl
   logic [2:0] q_next [3];
 
   always_comb begin
-    for (int q = 0; q < 3; q++) q_next[q] = q_count[q] + 3'(q_push && in_class == 2'(q)) - 3'(q_pop[q]);
+    for (int q = 0; q < 3; q++) q_next[q] = q_count[q] + 3'(q_push_hot[q]) - 3'(q_pop[q]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,9 +133,16 @@ module sdram_ctrl
         q_count[q] <= '0;
         q_room[q]  <= 1'b1;
       end
+    end else if (!queue_en) begin
+      for (int q = 0; q < 3; q++) begin
+        q_head[q]  <= '0;
+        q_tail[q]  <= '0;
+        q_count[q] <= '0;
+        q_room[q]  <= 1'b1;
+      end
     end else begin
       for (int q = 0; q < 3; q++) begin
-        if (q_push && in_class == 2'(q)) q_tail[q] <= q_tail[q] + 1'b1;
+        if (q_push_hot[q]) q_tail[q] <= q_tail[q] + 1'b1;
         if (q_pop[q]) q_head[q] <= q_head[q] + 1'b1;
         q_count[q] <= q_next[q];
         q_room[q]  <= q_next[q] != 3'd4;
@@ -134,7 +151,9 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (q_push) q_mem[in_class][q_tail[in_class]] <= '{entry: hold.entry, handle: hold.handle};
+    for (int q = 0; q < 3; q++)
+      for (int i = 0; i < 4; i++)
+        if (q_push_hot[q] && q_tail[q] == 2'(i)) q_mem[q][i] <= '{entry: hold.entry, handle: hold.handle};
   end
 
   // Remember the command of each entry for its completion
@@ -153,11 +172,14 @@ module sdram_ctrl
   end
 
   // ---------------------------------------------------------------------------
-  // Timing waits, each loaded with its minimum less one at the event, so a
-  // zero means the command may go this cycle
+  // Timing waits, each loaded with its minimum less one at the event. A soon
+  // flag means the command may go in the next cycle if nothing is issued in
+  // this one.
   // ---------------------------------------------------------------------------
-  logic [3:0]  trcd_ok, tras_ok, trc_ok, trp_ok;
-  logic        trrd_ok, trfc_ok, gap_ok, turn_ok, pre_wait_ok;
+  logic        trcd_soon;
+  logic [3:0]  tras_soon, trc_soon, trp_soon;
+  logic        trrd_soon, trfc_soon, gap_soon, turn_soon, pre_wait_soon;
+  logic        gap_two;
   logic [3:0]  bank_open;
   logic        last_col_write;
   logic [11:0] refresh_timer;
@@ -171,12 +193,14 @@ module sdram_ctrl
   logic       cur_active;
   logic [1:0] cur_entry;
   logic [1:0] cur_bank;
+  logic [3:0] cur_hot;
   logic [11:0] cur_row;
   logic       cur_col_hi;
   logic [3:0] cur_burst;
 
   logic       pre_pending;
   logic [1:0] pre_bank;
+  logic [3:0] pre_hot;
 
   // ---------------------------------------------------------------------------
   // Initialization
@@ -216,7 +240,7 @@ module sdram_ctrl
         INIT_REF: if (init_count == 0) begin
           init_refs <= init_refs + 1'b1;
           if (init_refs == 4'(INIT_REFRESHES - 1)) begin
-            init_count <= 16'(SD_TMRD - 1);
+            init_count <= 16'(SD_TMRD + CMD_STAGES);
             init_state <= INIT_MRS;
           end else init_count <= 16'(SD_TRFC - 1);
         end
@@ -241,32 +265,69 @@ module sdram_ctrl
     endcase
   end
 
+  // Register the initialization command, it loads the waits like the others
+  sd_op_e init_cmd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) init_cmd <= CMD_NOP;
+    else init_cmd <= init_op;
+  end
+
   // ---------------------------------------------------------------------------
-  // Scheduler, one command per cycle
+  // Scheduler. The choice for the next cycle is made from flops and
+  // registered, and it is dropped if this cycle issues a command or loads a
+  // transfer, so at most one command goes every other cycle. The other
+  // commands keep out of the cycle before a column command falls due, so the
+  // bursts stay seamless.
   // ---------------------------------------------------------------------------
-  logic col_ok, pre_ok, ref_ok, act_ok;
+  logic cand_col, cand_pre, cand_ref, cand_act, reserve;
+  logic sel_col, sel_pre, sel_ref, sel_act;
+  logic changed;
   logic issue_col, issue_pre, issue_ref, issue_act;
   logic last_burst;
   logic load_next;
   logic [1:0] next_class;
   logic       next_any;
+  logic       refresh_soon;
+  logic [3:0] act_bank_ok;
+  logic       pre_tras_ok;
   sd_op_e     op;
   logic [1:0] op_ba;
   logic [11:0] op_a;
 
   always_comb begin
-    col_ok = cur_valid && cur_active && trcd_ok[cur_bank] && gap_ok &&
-             (!cur_write || last_col_write || turn_ok);
-    pre_ok = pre_pending && pre_wait_ok && tras_ok[pre_bank];
-    ref_ok = refresh_pending && !cur_active && !pre_pending && bank_open == 0 && trfc_ok && trp_ok == '1;
-    act_ok = cur_valid && !cur_active && !refresh_pending && !bank_open[cur_bank] &&
-             trp_ok[cur_bank] && trc_ok[cur_bank] && trrd_ok && trfc_ok;
+    pre_tras_ok = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      act_bank_ok[b] = cur_hot[b] && !bank_open[b] && trp_soon[b] && trc_soon[b];
+      pre_tras_ok    = pre_tras_ok || (pre_hot[b] && tras_soon[b]);
+    end
+    cand_col = cur_valid && cur_active && trcd_soon && gap_soon && (!cur_write || last_col_write || turn_soon);
+    cand_pre = pre_pending && pre_wait_soon && pre_tras_ok;
+    cand_ref = refresh_soon && !cur_active && !pre_pending && bank_open == 0 && trfc_soon && trp_soon == '1;
+    cand_act = cur_valid && !cur_active && !refresh_soon && act_bank_ok != 0 && trrd_soon && trfc_soon;
+    reserve  = cur_valid && cur_active && gap_two;
   end
 
-  assign issue_col  = init_done && col_ok;
-  assign issue_pre  = init_done && !issue_col && pre_ok;
-  assign issue_ref  = init_done && !issue_col && !issue_pre && ref_ok;
-  assign issue_act  = init_done && !issue_col && !issue_pre && !issue_ref && act_ok;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_col <= 1'b0;
+      sel_pre <= 1'b0;
+      sel_ref <= 1'b0;
+      sel_act <= 1'b0;
+      changed <= 1'b1;
+    end else begin
+      sel_col <= init_done && cand_col;
+      sel_pre <= init_done && cand_pre && !cand_col && !reserve;
+      sel_ref <= init_done && cand_ref && !cand_col && !cand_pre && !reserve;
+      sel_act <= init_done && cand_act && !cand_col && !cand_pre && !cand_ref && !reserve;
+      changed <= issue_col || issue_pre || issue_ref || issue_act || load_next;
+    end
+  end
+
+  assign issue_col  = sel_col && !changed;
+  assign issue_pre  = sel_pre && !changed;
+  assign issue_ref  = sel_ref && !changed;
+  assign issue_act  = sel_act && !changed;
   assign last_burst = cur_burst == 4'(LINE_BURSTS - 1);
 
   // Pick the next transfer, demand fills first, then write-backs, then prefetch
@@ -278,13 +339,36 @@ module sdram_ctrl
     else if (q_count[Q_PREF] == 0) next_any = 1'b0;
   end
 
+  // Register the head of the chosen queue. It is used only when no queue
+  // changed in the cycle before, so it always matches the queues.
+  queue_item_t next_item;
+  logic [1:0]  next_item_class;
+  logic        next_item_any;
+  logic        next_fresh;
+
+  always_ff @(posedge clk) begin
+    next_item <= q_mem[next_class][q_head[next_class]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_item_class <= '0;
+      next_item_any   <= 1'b0;
+      next_fresh      <= 1'b0;
+    end else begin
+      next_item_class <= next_class;
+      next_item_any   <= next_any;
+      next_fresh      <= queue_en && !q_push && q_pop == '0;
+    end
+  end
+
   // Load the next transfer once the slot is free, a cycle after the last
   // burst, which still leaves the next ACTIVE time before the bus frees up
-  assign load_next = init_done && !refresh_pending && next_any && !cur_valid;
+  assign load_next = init_done && queue_en && next_fresh && !refresh_pending && next_item_any && !cur_valid;
 
   always_comb begin
     q_pop = '0;
-    if (load_next) q_pop[next_class] = 1'b1;
+    if (load_next) q_pop[next_item_class] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,11 +378,13 @@ module sdram_ctrl
       cur_write   <= 1'b0;
       cur_entry   <= '0;
       cur_bank    <= '0;
+      cur_hot     <= '0;
       cur_row     <= '0;
       cur_col_hi  <= 1'b0;
       cur_burst   <= '0;
       pre_pending <= 1'b0;
       pre_bank    <= '0;
+      pre_hot     <= '0;
     end else begin
       if (issue_pre) pre_pending <= 1'b0;
       if (issue_act) cur_active <= 1'b1;
@@ -310,17 +396,19 @@ module sdram_ctrl
           cur_active  <= 1'b0;
           pre_pending <= 1'b1;
           pre_bank    <= cur_bank;
+          pre_hot     <= cur_hot;
         end
       end
 
       if (load_next) begin
         cur_valid  <= 1'b1;
         cur_active <= 1'b0;
-        cur_write  <= next_class == 2'(Q_WB);
-        cur_entry  <= q_mem[next_class][q_head[next_class]].entry;
-        cur_bank   <= sd_bank(q_mem[next_class][q_head[next_class]].handle);
-        cur_row    <= sd_row(q_mem[next_class][q_head[next_class]].handle);
-        cur_col_hi <= q_mem[next_class][q_head[next_class]].handle[2];
+        cur_write  <= next_item_class == 2'(Q_WB);
+        cur_entry  <= next_item.entry;
+        cur_bank   <= sd_bank(next_item.handle);
+        cur_hot    <= 4'b0001 << sd_bank(next_item.handle);
+        cur_row    <= sd_row(next_item.handle);
+        cur_col_hi <= next_item.handle[2];
         cur_burst  <= '0;
       end
     end
@@ -332,38 +420,68 @@ module sdram_ctrl
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_act[b] = issue_act && cur_bank == 2'(b);
-      bank_pre[b] = (issue_pre && pre_bank == 2'(b)) || init_op == CMD_PRE_ALL;
+      bank_act[b] = issue_act && cur_hot[b];
+      bank_pre[b] = (issue_pre && pre_hot[b]) || init_cmd == CMD_PRE_ALL;
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    sdram_wait u_trcd (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRCD - 1)), .zero(trcd_ok[b]));
-    sdram_wait u_tras (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRAS - 1)), .zero(tras_ok[b]));
-    sdram_wait u_trc  (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRC - 1)),  .zero(trc_ok[b]));
-    sdram_wait u_trp  (.clk, .rst_n, .load(bank_pre[b]), .value(4'(SD_TRP - 1)),  .zero(trp_ok[b]));
+    sdram_wait u_tras (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRAS - 1)), .soon(tras_soon[b]));
+    sdram_wait u_trc  (.clk, .rst_n, .load(bank_act[b]), .value(4'(SD_TRC - 1)),  .soon(trc_soon[b]));
+    sdram_wait u_trp  (.clk, .rst_n, .load(bank_pre[b]), .value(4'(SD_TRP - 1)),  .soon(trp_soon[b]));
   end
 
-  sdram_wait u_trrd (.clk, .rst_n, .load(issue_act), .value(4'(SD_TRRD - 1)), .zero(trrd_ok));
-  sdram_wait u_trfc (.clk, .rst_n, .load(issue_ref || init_op == CMD_REF), .value(4'(SD_TRFC - 1)), .zero(trfc_ok));
-  sdram_wait u_gap  (.clk, .rst_n, .load(issue_col), .value(4'(GAP_SAME - 1)), .zero(gap_ok));
-  sdram_wait u_turn (.clk, .rst_n, .load(issue_col), .value(4'(GAP_READ_WRITE - 1)), .zero(turn_ok));
+  // Only the bank of the current transfer is read or written, so one tRCD wait serves all four
+  sdram_wait u_trcd (.clk, .rst_n, .load(issue_act), .value(4'(SD_TRCD - 1)), .soon(trcd_soon));
+  sdram_wait u_trrd (.clk, .rst_n, .load(issue_act), .value(4'(SD_TRRD - 1)), .soon(trrd_soon));
+  sdram_wait u_trfc (.clk, .rst_n, .load(issue_ref || init_cmd == CMD_REF), .value(4'(SD_TRFC - 1)), .soon(trfc_soon));
+  sdram_wait u_turn (.clk, .rst_n, .load(issue_col), .value(4'(GAP_READ_WRITE - 1)), .soon(turn_soon));
   sdram_wait u_pre  (.clk, .rst_n, .load(issue_col && last_burst),
-                     .value(cur_write ? 4'(PRE_AFTER_WRITE - 1) : 4'(PRE_AFTER_READ - 1)), .zero(pre_wait_ok));
+                     .value(cur_write ? 4'(PRE_AFTER_WRITE - 1) : 4'(PRE_AFTER_READ - 1)), .soon(pre_wait_soon));
+
+  // Burst spacing, with a flag two cycles ahead for the reservation
+  logic [2:0] gap_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count <= '0;
+      gap_soon  <= 1'b1;
+      gap_two   <= 1'b0;
+    end else if (issue_col) begin
+      gap_count <= 3'(GAP_SAME - 1);
+      gap_soon  <= 1'b0;
+      gap_two   <= 1'b0;
+    end else if (gap_count != 0) begin
+      gap_count <= gap_count - 1'b1;
+      gap_soon  <= gap_count <= 3'd2;
+      gap_two   <= gap_count == 3'd3;
+    end
+  end
+
+  // The timer compare is registered, refresh_soon is the pending flag of the
+  // next cycle if no refresh is issued in this one
+  logic refresh_due;
+
+  assign refresh_soon = init_done && refresh_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_open       <= '0;
       last_col_write  <= 1'b0;
       refresh_timer   <= '0;
+      refresh_due     <= 1'b0;
       refresh_pending <= 1'b0;
     end else begin
       if (refresh_timer != '1) refresh_timer <= refresh_timer + 1'b1;
-      refresh_pending <= init_done && !issue_ref && refresh_timer >= 12'(REFRESH_AT - 1);
-      if (issue_act) bank_open[cur_bank] <= 1'b1;
-      if (issue_pre) bank_open[pre_bank] <= 1'b0;
+      refresh_due     <= refresh_timer >= 12'(REFRESH_AT - 2);
+      refresh_pending <= refresh_soon && !issue_ref;
+      if (issue_act) bank_open <= bank_open | cur_hot;
+      if (issue_pre) bank_open <= bank_open & ~pre_hot;
       if (issue_col) last_col_write <= cur_write;
-      if (issue_ref || init_op == CMD_REF) refresh_timer <= '0;
+      if (issue_ref || init_cmd == CMD_REF) begin
+        refresh_timer <= '0;
+        refresh_due   <= 1'b0;
+      end
     end
   end
 
@@ -387,7 +505,7 @@ module sdram_ctrl
       dec_pre     <= issue_pre;
       dec_ref     <= issue_ref;
       dec_act     <= issue_act;
-      dec_init_op <= init_op;
+      dec_init_op <= init_cmd;
     end
   end
 
@@ -424,7 +542,6 @@ module sdram_ctrl
   // ---------------------------------------------------------------------------
   // Command pipeline, the decision stage and these line up with the write data
   // ---------------------------------------------------------------------------
-  localparam int CMD_STAGES = 4;
 
   typedef struct packed {
     logic        cs_n;
@@ -775,6 +892,25 @@ module sdram_ctrl
         cpl_wb_rec <= '{cpl: '{cmd: SC_WRITEBACK, entry: wb_done_entry, handle: wb_handle[wb_done_entry]},
                         corrected: 1'b0, uncorrectable: 1'b0, corr_count: '0, uncorr_count: '0};
       end
+      // Drop the completions of a transfer drained after an engine reset
+      if (!queue_en) {cpl_fill_pending, cpl_wb_pending} <= 2'b00;
+    end
+  end
+
+  // Idle once no transfer is open and the data of the last column command
+  // has passed the ECC stages and the completion logic
+  localparam int TAIL_CYCLES = TOKEN_DELAY + SD_BL + DELAY_STAGES + 8;
+
+  logic [5:0] tail_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count <= '0;
+      idle       <= 1'b1;
+    end else begin
+      if (issue_col) tail_count <= 6'(TAIL_CYCLES);
+      else if (tail_count != 0) tail_count <= tail_count - 1'b1;
+      idle <= !cur_valid && !pre_pending && !hold_valid && tail_count == 0 && !issue_col;
     end
   end
 

@@ -58,6 +58,48 @@ module sdram_subsystem
 );
 
   // ---------------------------------------------------------------------------
+  // Crossing resets. Either domain's reset resets both sides of the command
+  // and completion FIFOs at once. After the release each side reports itself
+  // awake, the SDRAM side only once its transfer in progress has drained, and
+  // neither side takes a transfer before it has seen the other awake.
+  // ---------------------------------------------------------------------------
+  logic eng_pair_rst_n;
+  logic sd_pair_rst_n;
+
+  reset_sync u_eng_pair (.clk(engine_clk), .arst_n(engine_rst_n && sdram_rst_n), .rst_n(eng_pair_rst_n));
+  reset_sync u_sd_pair  (.clk(sdram_clk),  .arst_n(engine_rst_n && sdram_rst_n), .rst_n(sd_pair_rst_n));
+
+  logic eng_awake;
+  logic sd_awake;
+  logic eng_awake_sd;
+  logic sd_awake_eng;
+  logic eng_up;
+  logic eng_link;
+  logic queue_en;
+  logic ctrl_idle;
+
+  always_ff @(posedge engine_clk or negedge eng_pair_rst_n) begin
+    if (!eng_pair_rst_n) eng_awake <= 1'b0;
+    else eng_awake <= 1'b1;
+  end
+
+  always_ff @(posedge sdram_clk or negedge sd_pair_rst_n) begin
+    if (!sd_pair_rst_n) sd_awake <= 1'b0;
+    else if (ctrl_idle && !queue_en) sd_awake <= 1'b1;
+  end
+
+  sync_bits u_sd_awake_sync  (.clk(engine_clk), .rst_n(eng_pair_rst_n), .in(sd_awake), .out(sd_awake_eng));
+  sync_bits u_eng_awake_sync (.clk(sdram_clk), .rst_n(sd_pair_rst_n), .in(eng_awake), .out(eng_awake_sd));
+
+  // The engine ports close at once with the pair reset. The replay and the
+  // controller queues follow a synchronized copy, so that no flop of their
+  // own domain sees the asynchronous edge.
+  assign eng_up = sd_awake_eng;
+
+  sync_bits u_eng_link_sync (.clk(engine_clk), .rst_n(engine_rst_n), .in(eng_up), .out(eng_link));
+  sync_bits u_queue_sync (.clk(sdram_clk), .rst_n(sdram_rst_n), .in(sd_awake && eng_awake_sd), .out(queue_en));
+
+  // ---------------------------------------------------------------------------
   // Write-back rows into the line buffer, one 64-bit word and its check byte
   // per cycle, so a row takes four cycles
   // ---------------------------------------------------------------------------
@@ -68,7 +110,7 @@ module sdram_subsystem
   row_t        wb_shift;
   logic [7:0]  wb_check;
 
-  assign wb_row_ready = engine_rst_n && (!wb_busy || wb_pair == 2'd3);
+  assign wb_row_ready = eng_up && (!wb_busy || wb_pair == 2'd3);
   assign wb_check     = ecc_check(wb_shift[63:0]);
 
   always_ff @(posedge engine_clk or negedge engine_rst_n) begin
@@ -112,12 +154,66 @@ module sdram_subsystem
   );
 
   // ---------------------------------------------------------------------------
-  // Commands cross after the row writes of the line have finished
+  // Commands cross after the row writes of the line have finished. Every
+  // command stays on record until its completion, and after a reset of the
+  // SDRAM domain alone the recorded ones are sent again before any new one.
   // ---------------------------------------------------------------------------
   logic       cmd_fifo_ready;
+  logic       cmd_fifo_valid;
+  sdram_cmd_t cmd_fifo_data;
   logic       sd_cmd_valid;
   logic       sd_cmd_ready;
   sdram_cmd_t sd_cmd;
+  logic       cmd_take;
+
+  logic [7:0] outstanding;
+  logic [7:0] replay;
+  handle_t    rec_handle [8];
+  sdram_cmd_e rec_kind   [4];
+  logic [2:0] replay_slot;
+  logic       replay_go;
+
+  // Slots 0 to 3 are the write-back entries, 4 to 7 the fill entries
+  function automatic logic [2:0] cmd_slot(input sdram_cmd_e kind, input logic [1:0] entry);
+    return {kind != SC_WRITEBACK, entry};
+  endfunction
+
+  always_comb begin
+    replay_slot = '0;
+    for (int i = 7; i >= 0; i--) if (replay[i]) replay_slot = 3'(i);
+  end
+
+  assign replay_go = eng_up && eng_link && replay != 0;
+  assign cmd_take  = cmd_valid && cmd_ready;
+
+  always_ff @(posedge engine_clk) begin
+    if (cmd_take) begin
+      rec_handle[cmd_slot(cmd.cmd, cmd.entry)] <= cmd.handle;
+      if (cmd.cmd != SC_WRITEBACK) rec_kind[cmd.entry] <= cmd.cmd;
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      outstanding <= '0;
+      replay      <= '0;
+    end else begin
+      if (cpl_valid) outstanding[cmd_slot(cpl.cmd, cpl.entry)] <= 1'b0;
+      if (cmd_take) outstanding[cmd_slot(cmd.cmd, cmd.entry)] <= 1'b1;
+      if (!eng_link) replay <= outstanding;
+      else if (replay_go && cmd_fifo_ready) replay[replay_slot] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    cmd_fifo_valid = cmd_take;
+    cmd_fifo_data  = cmd;
+    if (replay_go) begin
+      cmd_fifo_valid = 1'b1;
+      cmd_fifo_data  = '{cmd: replay_slot[2] ? rec_kind[replay_slot[1:0]] : SC_WRITEBACK,
+                         entry: replay_slot[1:0], handle: rec_handle[replay_slot]};
+    end
+  end
 
   // Levels are not needed, the entries bound both FIFOs
   /* verilator lint_off UNUSEDSIGNAL */
@@ -125,12 +221,12 @@ module sdram_subsystem
   logic [3:0] cpl_fifo_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cmd_ready = cmd_fifo_ready && !wb_busy;
+  assign cmd_ready = eng_up && eng_link && replay == 0 && cmd_fifo_ready && !wb_busy;
 
   async_fifo #(.WIDTH($bits(sdram_cmd_t)), .DEPTH_LOG2(3)) u_cmd_fifo (
-    .wr_clk(engine_clk), .wr_rst_n(engine_rst_n), .wr_valid(cmd_valid && !wb_busy),
-    .wr_ready(cmd_fifo_ready), .wr_data(cmd), .wr_level(cmd_fifo_level),
-    .rd_clk(sdram_clk), .rd_rst_n(sdram_rst_n), .rd_valid(sd_cmd_valid),
+    .wr_clk(engine_clk), .wr_rst_n(eng_pair_rst_n), .wr_valid(cmd_fifo_valid),
+    .wr_ready(cmd_fifo_ready), .wr_data(cmd_fifo_data), .wr_level(cmd_fifo_level),
+    .rd_clk(sdram_clk), .rd_rst_n(sd_pair_rst_n), .rd_valid(sd_cmd_valid),
     .rd_ready(sd_cmd_ready), .rd_data(sd_cmd)
   );
 
@@ -149,7 +245,7 @@ module sdram_subsystem
   sdram_ctrl #(
     .POWERUP_CYCLES(POWERUP_CYCLES), .INIT_REFRESHES(INIT_REFRESHES), .RD_LATENCY(RD_LATENCY)
   ) u_ctrl (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .queue_en, .idle(ctrl_idle),
     .cmd_valid(sd_cmd_valid), .cmd_ready(sd_cmd_ready), .cmd(sd_cmd),
     .cpl_valid(sd_cpl_valid), .cpl_ready(sd_cpl_ready), .cpl(sd_cpl),
     .wb_rd_en(wb_rd_en), .wb_rd_addr(wb_rd_addr), .wb_rd_even(wb_rd_even), .wb_rd_odd(wb_rd_odd),
@@ -170,9 +266,9 @@ module sdram_subsystem
   sdram_cpl_rec_t cpl_rec;
 
   async_fifo #(.WIDTH($bits(sdram_cpl_rec_t)), .DEPTH_LOG2(3)) u_cpl_fifo (
-    .wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n), .wr_valid(sd_cpl_valid),
+    .wr_clk(sdram_clk), .wr_rst_n(sd_pair_rst_n), .wr_valid(sd_cpl_valid),
     .wr_ready(sd_cpl_ready), .wr_data(sd_cpl), .wr_level(cpl_fifo_level),
-    .rd_clk(engine_clk), .rd_rst_n(engine_rst_n), .rd_valid(cpl_fifo_valid),
+    .rd_clk(engine_clk), .rd_rst_n(eng_pair_rst_n), .rd_valid(cpl_fifo_valid),
     .rd_ready(1'b1), .rd_data(cpl_rec)
   );
 

@@ -1,13 +1,14 @@
 // SDRAM timing wait
 
-// The zero flag is registered from the next count so that the scheduler
-// reads a flop, not a compare.
+// The flag is registered from the next count so that the scheduler reads a
+// flop, not a compare. It means the wait is over in the next cycle unless
+// the wait is loaded in this one.
 module sdram_wait (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       load,
   input  logic [3:0] value,
-  output logic       zero
+  output logic       soon
 );
 
   logic [3:0] count;
@@ -15,13 +16,13 @@ module sdram_wait (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      zero  <= 1'b1;
+      soon  <= 1'b1;
     end else if (load) begin
       count <= value;
-      zero  <= value == 0;
+      soon  <= value <= 4'd1;
     end else if (count != 0) begin
       count <= count - 1'b1;
-      zero  <= count == 4'd1;
+      soon  <= count <= 4'd2;
     end
   end
 

@@ -91,7 +91,32 @@ module sdram_model
     dq_in = '0;
   end
 
-  always @(posedge clk) if (rst_n) begin
+  // A controller reset cuts the burst in progress, and the controller then
+  // initializes again from the power-up wait
+  longint reset_cycle = 0;
+  int     n_resets = 0;
+  bit     in_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !in_reset) begin
+      in_reset = 1;
+      n_resets++;
+      wr_left = 0;
+      rd_sched.delete();
+      dev_drive.delete();
+      fpga_drive.delete();
+      init_ok = 0;
+      init_pre = 0;
+      init_refs = 0;
+      first_cke = -1;
+    end
+    if (rst_n && in_reset) begin
+      in_reset = 0;
+      reset_cycle = cycle;
+    end
+  end
+
+  always @(posedge clk) if (rst_n && !in_reset) begin
     logic [3:0] c;
     cycle++;
     c = {cs_n, ras_n, cas_n, we_n};
@@ -114,7 +139,7 @@ module sdram_model
     if (!cs_n && c != 4'b0111) begin
       if (!cke) fail("command while CKE is low");
       if (first_cke < 0 || cycle - first_cke < 1) fail("command right after CKE");
-      if (cycle < POWERUP_CYCLES) fail("command inside the power-up wait");
+      if (cycle - reset_cycle < POWERUP_CYCLES) fail("command inside the power-up wait");
       if (cycle - t_ref < SD_TRFC) fail($sformatf("tRFC violated (%0d)", cycle - t_ref));
       if (cycle - t_mrs < SD_TMRD) fail("tMRD violated");
     end

@@ -116,6 +116,46 @@ module tb_sdram;
     if (evt_ecc_uncorr) n_evt_uncorr++;
   end
 
+  // Every completion must answer one command taken and not yet completed
+  int open_cmds [8];
+
+  function automatic int cmd_slot(input sdram_cmd_e kind, input logic [1:0] entry);
+    return (kind == SC_WRITEBACK) ? int'(entry) : 4 + int'(entry);
+  endfunction
+
+  always @(posedge engine_clk) begin
+    if (cpl_valid) begin
+      if (open_cmds[cmd_slot(cpl.cmd, cpl.entry)] == 0)
+        check(0, $sformatf("completion %p without an open command", cpl));
+      else open_cmds[cmd_slot(cpl.cmd, cpl.entry)]--;
+    end
+  end
+
+  // Crossing checks: no transfer is taken while the logic behind it is in
+  // reset, on either side of each clock crossing
+  int crossing_errors = 0;
+
+  task automatic crossing_error(input string msg);
+    crossing_errors++;
+    check(0, {"crossing: ", msg});
+  endtask
+
+  always @(posedge engine_clk) begin
+    if (cmd_valid && cmd_ready && (!sdram_rst_n || !dut.sd_pair_rst_n))
+      crossing_error("command taken while the SDRAM side is in reset");
+    if (wb_row_valid && wb_row_ready && (!sdram_rst_n || !dut.sd_pair_rst_n))
+      crossing_error("write-back row taken while the SDRAM side is in reset");
+    if (cpl_valid && (!sdram_rst_n || !dut.sd_pair_rst_n))
+      crossing_error("completion delivered while the SDRAM side is in reset");
+  end
+
+  always @(posedge sdram_clk) begin
+    if (dut.sd_cmd_valid && dut.sd_cmd_ready && (!engine_rst_n || !dut.eng_pair_rst_n))
+      crossing_error("controller took a command while the engine side is in reset");
+    if (dut.sd_cpl_valid && dut.sd_cpl_ready && (!engine_rst_n || !dut.eng_pair_rst_n))
+      crossing_error("completion written while the engine side is in reset");
+  end
+
   // Engine-side drivers, inputs change 1 ps after the clock edge
   semaphore cmd_lock = new(1);
 
@@ -133,6 +173,7 @@ module tb_sdram;
       if (ready_now) break;
     end
     cmd_valid = 0;
+    open_cmds[cmd_slot(kind, entry)]++;
     cmd_lock.put();
   endtask
 
@@ -275,7 +316,7 @@ module tb_sdram;
   always @(posedge sdram_clk) begin
     if (measuring) begin
       sd_cycles++;
-      if ((dut.u_ctrl.refresh_pending && !dut.u_ctrl.cur_active) || !dut.u_ctrl.trfc_ok) refresh_cycles++;
+      if ((dut.u_ctrl.refresh_pending && !dut.u_ctrl.cur_active) || !dut.u_ctrl.trfc_soon) refresh_cycles++;
     end
   end
 
@@ -350,6 +391,222 @@ module tb_sdram;
     join
     stream_end = $realtime;
     measuring = 0;
+  endtask
+
+  // Traffic for the reset cases, every entry kept busy. Write-backs go to
+  // handles 2048 to 4095, fills read handles below 2048 with a known line.
+  bit      traffic_stop;
+  handle_t known [$];
+  bit      unknown [int];
+  handle_t traffic_wb_h [4];
+  bit      traffic_wb_busy [4];
+  int      traffic_lines = 0;
+
+  task automatic traffic();
+    line_t lines [4];
+    bit fill_busy_e [4];
+    handle_t fill_h [4];
+    for (int e = 0; e < 4; e++) begin
+      traffic_wb_busy[e] = 0;
+      fill_busy_e[e] = 0;
+    end
+    fork
+      begin
+        while (!traffic_stop) begin
+          for (int e = 0; e < 4 && !traffic_stop; e++) begin
+            if (traffic_wb_busy[e] && wb_cpl_seen[e]) begin
+              remember(traffic_wb_h[e], lines[e]);
+              traffic_wb_busy[e] = 0;
+              traffic_lines++;
+            end
+            if (!traffic_wb_busy[e]) begin
+              traffic_wb_h[e] = handle_t'($urandom_range(2048, 4095));
+              while (traffic_wb_h[e] == traffic_wb_h[(e + 1) % 4] || traffic_wb_h[e] == traffic_wb_h[(e + 2) % 4] ||
+                     traffic_wb_h[e] == traffic_wb_h[(e + 3) % 4])
+                traffic_wb_h[e] = handle_t'($urandom_range(2048, 4095));
+              lines[e] = random_line();
+              traffic_wb_busy[e] = 1;
+              write_line(2'(e), lines[e]);
+              send_cmd(SC_WRITEBACK, 2'(e), traffic_wb_h[e]);
+            end
+          end
+          @(posedge engine_clk); #1;
+        end
+        for (int e = 0; e < 4; e++) if (traffic_wb_busy[e]) begin
+          wait_wb(2'(e));
+          remember(traffic_wb_h[e], lines[e]);
+          traffic_wb_busy[e] = 0;
+          traffic_lines++;
+        end
+      end
+      begin
+        while (!traffic_stop || fill_busy_e[0] || fill_busy_e[1] || fill_busy_e[2] || fill_busy_e[3]) begin
+          for (int e = 0; e < 4; e++) begin
+            if (fill_busy_e[e] && fill_cpl_seen[e]) begin
+              line_t got;
+              line_t want;
+              bit [7:0] corr, uncorr;
+              read_line(2'(e), got, corr, uncorr);
+              want = expected(fill_h[e]);
+              for (int r = 0; r < 8; r++)
+                check(got[r] == want[r], $sformatf("reset traffic fill %h row %0d", fill_h[e], r));
+              fill_busy_e[e] = 0;
+              traffic_lines++;
+            end
+            if (!fill_busy_e[e] && !traffic_stop) begin
+              fill_h[e] = known[$urandom_range(0, known.size() - 1)];
+              send_cmd(($urandom_range(0, 1) != 0) ? SC_DEMAND_FILL : SC_PREFETCH_FILL, 2'(e), fill_h[e]);
+              fill_busy_e[e] = 1;
+            end
+          end
+          @(posedge engine_clk); #1;
+        end
+      end
+    join
+  endtask
+
+  // Assert a reset between two engine edges while the signal the reset
+  // must stop is offered
+  task automatic wait_offer(input bit row);
+    do begin
+      @(negedge engine_clk);
+      #1;
+    end while (row ? !wb_row_valid : !cmd_valid);
+    #1300;
+  endtask
+
+  task automatic wait_all_done(input string what);
+    int waited = 0;
+    while ((open_cmds.sum() != 0 || cmd_valid) && waited < 200000) begin
+      @(posedge engine_clk);
+      waited++;
+    end
+    check(open_cmds.sum() == 0, $sformatf("%s: %0d commands never completed", what, open_cmds.sum()));
+  endtask
+
+  task automatic check_handles(input string what, input handle_t hs [$]);
+    foreach (hs[i]) if (!unknown.exists(int'(hs[i]))) fill_and_check(SC_DEMAND_FILL, 2'(i % 4), hs[i], '0, '0);
+    $display("tb_sdram: %s: %0d handles read back", what, hs.size());
+  endtask
+
+  task automatic reset_cases();
+    handle_t written [$];
+    line_t l;
+    int lines_before;
+    realtime t_release;
+
+    // Known lines below 2048 for the fills
+    foreach (table_model[k]) if (k < 2048) known.push_back(handle_t'(k));
+    $display("tb_sdram: reset cases, fills from %0d known handles", known.size());
+
+    // SDRAM domain alone, once while a row is offered and once while a
+    // command is offered. The offered transfer waits through the reset,
+    // so it is there in the first cycle after the release.
+    for (int pass = 0; pass < 2; pass++) begin
+      traffic_stop = 0;
+      lines_before = traffic_lines;
+      fork
+        traffic();
+        begin
+          repeat (400) @(posedge engine_clk);
+          wait_offer(pass == 0);
+          $display("tb_sdram: %0t sdram_clk reset alone, %s offered", $time, pass == 0 ? "row" : "command");
+          sdram_rst_n = 0;
+          #(2us);
+          @(posedge sdram_clk);
+          #700;
+          sdram_rst_n = 1;
+          check(pass == 0 ? wb_row_valid : cmd_valid, "nothing offered in the first cycle after the reset");
+          wait (init_done);
+          repeat (1500) @(posedge engine_clk);
+          traffic_stop = 1;
+        end
+      join
+      wait_all_done("sdram_clk reset");
+      $display("tb_sdram: sdram_clk reset alone: %0d lines moved, every command completed once",
+               traffic_lines - lines_before);
+      check(traffic_lines - lines_before > 20, "too little traffic around the sdram_clk reset");
+    end
+    foreach (table_model[k]) if (k >= 2048 && k < 4096) written.push_back(handle_t'(k));
+    while (written.size() > 12) written.pop_front();
+    check_handles("after the sdram_clk resets", written);
+
+    // Engine domain alone, while a command is offered. Everything the
+    // engine had in flight is forgotten, so the write-backs in flight leave
+    // their handles unknown and no completion may follow for them.
+    traffic_stop = 0;
+    fork
+      traffic();
+      begin
+        repeat (400) @(posedge engine_clk);
+        wait_offer(0);
+      end
+    join_any
+    $display("tb_sdram: %0t engine_clk reset alone, command offered", $time);
+    engine_rst_n = 0;
+    disable fork;
+    for (int e = 0; e < 4; e++) if (traffic_wb_busy[e]) unknown[int'(traffic_wb_h[e])] = 1;
+    cmd_valid = 0;
+    wb_row_valid = 0;
+    fill_row_req = 0;
+    cmd_lock = new(1);
+    fill_lock = new(1);
+    for (int i = 0; i < 8; i++) open_cmds[i] = 0;
+    #(1us);
+    @(posedge engine_clk);
+    #1300;
+
+    // Offer a row in the first cycle after the release
+    l = random_line();
+    engine_rst_n = 1;
+    t_release = $realtime;
+    wb_row_valid = 1;
+    wb_row_entry = 2'd0;
+    wb_row_index = 3'd0;
+    wb_row_data  = l[0];
+    @(posedge engine_clk); #1;
+    check(wb_row_valid, "row not offered in the first cycle after the engine reset");
+    while (!wb_row_ready) begin
+      @(posedge engine_clk); #1;
+    end
+    @(posedge engine_clk); #1;
+    wb_row_valid = 0;
+    $display("tb_sdram: engine_clk reset alone: first row taken %0.0f ns after the release", ($realtime - t_release) / 1ns);
+    for (int r = 1; r < 8; r++) begin
+      @(negedge engine_clk);
+      wb_row_valid = 1;
+      wb_row_index = 3'(r);
+      wb_row_data  = l[r];
+      do @(posedge engine_clk); while (!wb_row_ready);
+      #1;
+      wb_row_valid = 0;
+    end
+    @(posedge engine_clk); #1;
+    send_cmd(SC_WRITEBACK, 2'd0, 13'h0ABC);
+    wait_wb(2'd0);
+    remember(13'h0ABC, l);
+    unknown.delete(int'(13'h0ABC));
+    check_layout(13'h0ABC, l);
+    fill_and_check(SC_DEMAND_FILL, 2'd3, 13'h0ABC, '0, '0);
+
+    // Traffic again after the engine reset
+    traffic_stop = 0;
+    lines_before = traffic_lines;
+    fork
+      traffic();
+      begin
+        repeat (3000) @(posedge engine_clk);
+        traffic_stop = 1;
+      end
+    join
+    wait_all_done("engine_clk reset");
+    $display("tb_sdram: after the engine_clk reset: %0d lines moved", traffic_lines - lines_before);
+    check(traffic_lines - lines_before > 20, "too little traffic after the engine_clk reset");
+    written.delete();
+    foreach (table_model[k]) if (k >= 2048 && k < 4096) written.push_back(handle_t'(k));
+    while (written.size() > 8) written.pop_front();
+    check_handles("after the engine_clk reset", written);
+    check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
   endtask
 
   initial begin
@@ -471,9 +728,14 @@ module tb_sdram;
     $display("tb_sdram: RESULT commands ACT %0d READ %0d WRITE %0d PRE %0d REF %0d",
              model.n_act, model.n_read, model.n_write, model.n_pre, model.n_ref);
 
+    // Resets of one domain alone
+    reset_cases();
+
     // Idle run through a few refresh intervals
     repeat (3 * SD_TREFI) @(posedge sdram_clk);
 
+    // The power-up reset and the two of the reset cases
+    check(model.n_resets == 3, $sformatf("the SDRAM model saw %0d controller resets, want 3", model.n_resets));
     check(model.errors == 0, $sformatf("%0d SDRAM model errors", model.errors));
     if (errors != 0) begin
       $display("tb_sdram: FAIL, %0d errors", errors);
