@@ -75,7 +75,10 @@ module link_rx_line
     end
   end
 
-  // Alignment and lock
+  // Alignment and lock. The aligner decodes lock from its state, so the
+  // copy that leaves for the transmitter and the engine is registered, to
+  // keep decode glitches out of their synchronizers.
+  logic       align_locked;
   logic       lose_lock;
   logic [7:0] rx_byte;
   logic       word_end;
@@ -89,7 +92,7 @@ module link_rx_line
     .lane1_q           (lane1_q),
     .alignwd           (alignwd),
     .lose_lock         (lose_lock),
-    .locked            (rx_locked),
+    .locked            (align_locked),
     .byte_out          (rx_byte),
     .word_end          (word_end),
     .ts2_locked_seen   (ts2_locked_seen),
@@ -116,8 +119,9 @@ module link_rx_line
   logic        end_pending;
   logic        crc_match;
 
-  assign active = rx_locked && !lost;
-  assign first  = rx_locked && !locked_q;
+  assign rx_locked = locked_q;
+  assign active    = align_locked && !lost;
+  assign first     = align_locked && !locked_q;
 
   logic at_gap;
   logic gap_prev_ok;
@@ -182,14 +186,13 @@ module link_rx_line
       crc          <= CRC16_INIT;
       crc_high     <= '0;
       frame_type   <= '0;
-      body_shift   <= '0;
       claimed      <= 1'b0;
       word_pending <= 1'b0;
       word_index   <= '0;
       end_pending  <= 1'b0;
       crc_match    <= 1'b0;
     end else begin
-      locked_q     <= rx_locked;
+      locked_q     <= align_locked;
       word_pending <= 1'b0;
       end_pending  <= 1'b0;
 
@@ -210,7 +213,6 @@ module link_rx_line
           pos <= pos + 1'b1;
           if (pos == 6'd1) frame_type <= rx_byte;
           if (pos <= 6'd33) crc <= crc16_byte(crc, rx_byte);
-          if (pos >= 6'd2 && pos <= 6'd33) body_shift <= {rx_byte, body_shift[63:8]};
           if (pos == 6'd2) claimed <= wr_space;
           if (pos[2:0] == 3'd1 && pos >= 6'd9 && pos <= 6'd33) begin
             word_pending <= 1'b1;
@@ -227,6 +229,11 @@ module link_rx_line
       end
     end
   end
+
+  // Keep the last eight bytes. A record word is written in the cycle after
+  // body byte 8k + 7, when these are exactly body bytes 8k to 8k + 7, so the
+  // register needs no enable and stays off the parser's decode paths.
+  always_ff @(posedge rx_clk) body_shift <= {rx_byte, body_shift[63:8]};
 
   // Apply the lock loss rule
   logic [7:0] window;
@@ -249,10 +256,10 @@ module link_rx_line
       lost          <= 1'b0;
     end else begin
       lose_lock <= lose_now;
-      if (!rx_locked) lost <= 1'b0;
+      if (!align_locked) lost <= 1'b0;
       else if (lose_now) lost <= 1'b1;
 
-      if (!rx_locked) begin
+      if (!align_locked) begin
         window        <= '0;
         window_errors <= '0;
         bad_run       <= '0;
@@ -271,7 +278,7 @@ module link_rx_line
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       remote_locked <= 1'b0;
-    end else if (!rx_locked) begin
+    end else if (!align_locked) begin
       remote_locked <= 1'b0;
     end else if (ts_qualified && ts2_unlocked_seen) begin
       remote_locked <= 1'b0;
