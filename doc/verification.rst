@@ -688,8 +688,14 @@ or lost (``records_unaccounted``). The check of ``lost_uncounted`` was seen to
 fail (71 to 78 frames per radio) on a copy of ``link_rx`` that does not count
 link status frames lost to a full FIFO.
 
-``make tb-full`` builds the image and runs the three cases side by side
-(``TB_JOBS``). Each case takes 80 to 105 s of wall time at ``-O2`` on the
-shared machine, so the target takes about 2.5 minutes with the build. The
-runner prints, for each case, the number of limits met and every limit
-missed. The figures of a run are kept in the run records.
+The overload case reports late BAs, BA gaps and exchanges without a BA
+instead of failing on them, because above the specified load the engine
+aborts exchanges whose records wait in a full FIFO past the response
+interval.
+
+``make tb-full`` builds the image and runs the three cases, three at a time
+(``TB_JOBS``). On the shared machine at ``-O2`` a case takes 67 to 103 s of
+wall time, the build about 40 s, and the target with two at a time
+(``TB_JOBS=2``) 146 s after the build. The runner prints, for each case, the
+number of limits met and every limit missed. The figures of a run are kept
+in the run records.

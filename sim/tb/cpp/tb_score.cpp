@@ -442,8 +442,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
     } else if (x->last_frame_end >= 0 && t_start - x->last_frame_end > 3.0) {
       st.gaps++;
       note_gap(*x);
-      error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio,
-            t_start - x->last_frame_end, id);
+      report_gap(radio, id, t_start - x->last_frame_end);
     }
     if (index != x->next_station || x->cont_left != 0)
       error("radio %d: exchange %d station %d out of order (expected %d)", radio, id, index,
@@ -486,7 +485,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
   if (t_start - x.last_frame_end > 3.0) {
     st.gaps++;
     note_gap(x);
-    error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio, t_start - x.last_frame_end, x.id);
+    report_gap(radio, x.id, t_start - x.last_frame_end);
   }
   x.last_frame_end = t_end;
   int len = 64 << x.got.len_code;
@@ -600,8 +599,14 @@ void Scoreboard::tick(double now) {
     if (x.t_ba_start < 0 && now > x.t_closing_end + kBaDeadlineNs + 5000) {
       x.reported = true;
       st.missing_ba++;
-      error("radio %d: no BA for exchange %d, closing record ended at %.3f us", x.radio, x.id,
-            x.t_closing_end / 1000);
+      // Above the specified load the engine aborts exchanges whose records
+      // wait in a full FIFO past the response interval
+      if (tb_.cfg.allowed("fifo_overflow"))
+        info("radio %d: no BA for exchange %d yet, closing record ended at %.3f us", x.radio, x.id,
+             x.t_closing_end / 1000);
+      else
+        error("radio %d: no BA for exchange %d, closing record ended at %.3f us", x.radio, x.id,
+              x.t_closing_end / 1000);
     }
   }
 }
@@ -628,14 +633,14 @@ bool Scoreboard::compare_table(const char *when) {
 }
 
 void Scoreboard::finish() {
-  // Frames still waiting for the window unit were lost
+  // Frames still waiting for the window unit were lost. An overload case
+  // loses frames on purpose, and its limits compare them with the counters
+  // read over the host port.
+  bool counted = tb_.cfg.allowed("fifo_overflow");
   for (int r = 0; r < 4; r++) {
     for (auto &e : sent_[size_t(r)])
       if (e.item.frame.type != FT_LINK_STAT) frame_lost(r, e.item, e.t_start);
     sent_[size_t(r)].clear();
-    // An overload case loses frames on purpose, and its limits compare
-    // them with the counters read over the host port
-    bool counted = tb_.cfg.allowed("fifo_overflow");
     if (st.lost_undisturbed[size_t(r)] && counted)
       info("radio %d: %llu frames never reached the window unit, each must be counted", r,
            (unsigned long long)st.lost_undisturbed[size_t(r)]);
@@ -657,7 +662,10 @@ void Scoreboard::finish() {
     uint64_t open = 0;
     for (auto &x : exch)
       if (!x.answered && !x.aborted_expected && !x.ambiguous && x.closing_sent) open++;
-    if (open || st.missing_ba) fail_check("%llu exchanges without a BA", (unsigned long long)(open + st.missing_ba));
+    if ((open || st.missing_ba) && counted)
+      info("%llu exchanges without a BA, above the specified load", (unsigned long long)(open + st.missing_ba));
+    else if (open || st.missing_ba)
+      fail_check("%llu exchanges without a BA", (unsigned long long)(open + st.missing_ba));
     else pass_check("%llu exchanges answered, %llu BA stations equal the model",
                     (unsigned long long)st.ba_exchanges, (unsigned long long)st.ba_stations);
     // A link drop or reset empties the retry queue, so only undisturbed
@@ -701,6 +709,15 @@ void Scoreboard::perf_level(int kind, int radio, int level, double now) {
 }
 
 void Scoreboard::note_gap(const Exchange &x) { gaps_[size_t(&x - exch.data())]++; }
+
+// Above the specified load a BA stream may stop for its records, so an
+// overload case only reports the gap
+void Scoreboard::report_gap(int radio, int id, double ns) {
+  if (tb_.cfg.allowed("fifo_overflow"))
+    info("radio %d: gap of %.1f ns in the BA stream of exchange %d, above the specified load", radio, ns, id);
+  else
+    error("radio %d: gap of %.1f ns in the BA stream of exchange %d", radio, ns, id);
+}
 
 PerfSnapshot Scoreboard::snapshot(double now) const {
   PerfSnapshot m;

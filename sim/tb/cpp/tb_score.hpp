@@ -160,6 +160,7 @@ class Scoreboard : public LinkSink {
   bool host_read_queued_ = false, host_read_done_ = false;
   std::array<uint32_t, lipper::kNumCounters> host_counters_{};
   void note_gap(const Exchange &x);
+  void report_gap(int radio, int id, double ns);
 };
 
 }  // namespace tb
