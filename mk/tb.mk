@@ -87,5 +87,6 @@ TB_RUN = sim/tb/run_cases.py --sim $(TB_SIM) --standin-sim $(TB_STANDIN_SIM) --j
 tb-short: tb-build
 	$(TB_RUN) --suite short
 
+# A full-length case runs for about 100 s, so one that takes 15 minutes has hung
 tb-full: tb-build
-	$(TB_RUN) --suite full
+	$(TB_RUN) --suite full --timeout 900

@@ -263,8 +263,9 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       PerfSpec &p = perf_spec();
       if (!to_num(w[1], p.from_us) || !to_num(w[2], p.to_us) || p.to_us <= p.from_us)
         return fail("measure_us needs a start and a later end");
-    } else if (key == "limit" && w.size() >= 5) {
+    } else if (key == "limit") {
       // limit WHAT [R] OP V SECTION: the section of the specification it comes from
+      if (w.size() < 5) return fail("a limit needs a figure, an operator, a value and its source");
       Limit l;
       l.what = w[1];
       l.line = lineno;
