@@ -696,6 +696,7 @@ interval.
 ``make tb-full`` builds the image and runs the three cases, three at a time
 (``TB_JOBS``). On the shared machine at ``-O2`` a case takes 67 to 103 s of
 wall time, the build about 40 s, and the target with two at a time
-(``TB_JOBS=2``) 146 s after the build. The runner prints, for each case, the
-number of limits met and every limit missed. The figures of a run are kept
+(``TB_JOBS=2``) 146 s after the build. A case still running after 900 s
+fails as hung. The runner prints, for each case, the number of limits met
+and every limit missed. The figures of a run are kept
 in the run records.
