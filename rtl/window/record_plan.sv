@@ -96,7 +96,7 @@ module record_plan
     logic        apply_high, apply_low, in_high, in_low;
     logic        beyond_high, beyond_low, far_high, far_low;
     logic        a_high, a_low, b_high, b_low;
-    top_part_t [1:0] top_all, top_below, next_all, next_below;
+    top_part_t [1:0] top_all, top_below;
     logic        ahead_above, ahead_at, ahead_below;
     logic [1:0]  high_above, low_above, high_below, low_below, at_bit;
     logic        at_high;
@@ -116,7 +116,7 @@ module record_plan
     logic [1:0][63:0] bitmap;
     logic [4:0]  size_blocks;
     logic [2:0]  ba_code;
-    logic [10:0] ba_length;
+    logic [7:0]  ws_pos;
     sn_t         held;
 
     ws_block = header.win_start[11:6];
@@ -171,15 +171,11 @@ module record_plan
     // Search both bitmaps, because the request kind that chooses one
     // (originator: attempted, recipient: received) would otherwise sit in
     // front of every search. The tops are those of all bits, which is the
-    // top of the high part when it has one, and of the low part. The
-    // positions one above them, for the new WinStart, are encoded from the
-    // shifted bits so that no adder follows.
+    // top of the high part when it has one, and of the low part.
     bitmap = {req.bitmap_b, req.bitmap_a};
     for (int m = 0; m < 2; m++) begin
       c_d.top_all[m]    = top_groups(bitmap[m]);
       c_d.top_below[m]  = top_groups(bitmap[m] & ~high_part);
-      c_d.next_all[m]   = top_groups(bitmap[m] << 1);
-      c_d.next_below[m] = top_groups((bitmap[m] & ~high_part) << 1);
       c_d.high_above[m] = |(bitmap[m] & high_part & above_hs);
       c_d.low_above[m]  = |(bitmap[m] & ~high_part & above_hs);
       c_d.high_below[m] = |(bitmap[m] & high_part & below_hs);
@@ -203,10 +199,19 @@ module record_plan
     c_d.held_hole.any  = !held[SN_W-1] && held[10:0] != 11'h7FF;
     if (c_d.held_hole.any && held[10:8] != '0) c_d.held_hole.last = header.win_start[7:0] - 8'd1;
 
-    // BA read rows from WinStart, in circular order over rows 1 to 4
-    ba_code     = (req.len_code > 3'd4) ? 3'd4 : req.len_code;
-    ba_length   = (win_size(ba_code) < win_size(code)) ? win_size(ba_code) : win_size(code);
-    c_d.ba_rows = 3'(({3'b0, header.win_start[7:0]} + ba_length - 11'd1) >> 8) + 3'd1;
+    // Count the BA read rows: those of the shorter of the BA length and the
+    // window size from WinStart, one more when the range ends past a row
+    // boundary. Rows are read in circular order over rows 1 to 4.
+    ba_code = (req.len_code > 3'd4) ? 3'd4 : req.len_code;
+    if (code < ba_code) ba_code = code;
+    ws_pos = header.win_start[7:0];
+    case (ba_code)
+      3'd0:    c_d.ba_rows = (ws_pos > 8'd192) ? 3'd2 : 3'd1;
+      3'd1:    c_d.ba_rows = (ws_pos > 8'd128) ? 3'd2 : 3'd1;
+      3'd2:    c_d.ba_rows = (ws_pos != '0) ? 3'd2 : 3'd1;
+      3'd3:    c_d.ba_rows = (ws_pos != '0) ? 3'd3 : 3'd2;
+      default: c_d.ba_rows = (ws_pos != '0) ? 3'd5 : 3'd4;
+    endcase
   end
 
   always_ff @(posedge clk)
@@ -230,13 +235,17 @@ module record_plan
 
   assign top_all    = top_finish(c.top_all[c.is_orig]);
   assign top_below  = top_finish(c.top_below[c.is_orig]);
-  assign next_all   = (c.is_orig ? c.bitmap_b[63] : c.bitmap_a[63]) ? 6'd0 : top_finish(c.next_all[c.is_orig]);
-  assign next_below = top_finish(c.next_below[c.is_orig]);
   assign high_above = c.high_above[c.is_orig];
   assign low_above  = c.low_above[c.is_orig];
   assign high_below = c.high_below[c.is_orig];
   assign low_below  = c.low_below[c.is_orig];
   assign at_bit     = c.at_bit[c.is_orig];
+
+  // The new WinStart of a recipient move is one above a top of the
+  // received bits, which is used only when its part has a bit, so top 63
+  // wraps to 0 as it must
+  assign next_all   = top_finish(c.top_all[0]) + 6'd1;
+  assign next_below = top_finish(c.top_below[0]) + 6'd1;
 
   // Record bits in the window (originator) or not stale (recipient)
   logic [63:0] high_part, keep_mask;
