@@ -7,8 +7,8 @@ one window through the way, the overflow store, the write-back entry, the
 fill entry and the SDRAM table, with the pipeline operations taken as atomic
 steps and the line engine to SDRAM traffic as queued messages. The pipeline
 model (``models/cache_pipeline.m``) follows the cache pipeline cycle by cycle
-from S0 to S6 for one handle, with the handle lock and no forwarding. Both
-run under rumur.
+from the S0 pick to S6, as the session cache document describes it, for two
+handles of one set. Both run under rumur.
 
 Running the models
 ------------------
@@ -17,11 +17,11 @@ You run both models with ``make model``. It generates the C verifier with
 rumur, compiles it with ``cc -O2 -mcx16``, runs it under a limit of 300
 seconds and prints the cover points, the states and the rules fired. The
 target fails on an error, a deadlock, a missed cover point, a time-out or a
-missing result line. It then builds six variants, each with one protocol
+missing result line. It then builds nine variants, each with one protocol
 rule switched off or one size cut, and fails unless each of them reports
 its own error. Everything is built under ``build/model``, and
 ``make model-clean`` removes it. The figures of the last run are in the run
-record of the protocol models.
+record of the protocol models for the restructured pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,16 @@ record of the protocol models.
    * - ``cache_pipeline_no_ONE_RECORD_PER_HANDLE``
      - one record per handle in flight from a window unit
      - radio 0 records committed out of order
+   * - ``cache_pipeline_no_DIRECTORY_BYPASS``
+     - S2's directory write reaching the S1a read and the words held in S1b
+       to S2
+     - row operation on a way that another handle holds
+   * - ``cache_pipeline_no_VICTIM_REDO``
+     - victim redo after an S2 write of the set
+     - way reserved over a live or filling line
+   * - ``cache_pipeline_no_WAY_FLAGS``
+     - busy and behind way flags
+     - clean line replaced while an operation of its handle is in flight
    * - ``cache_messages_CMD_DEPTH_1``
      - one command FIFO place per entry (``CMD_DEPTH`` set to 1)
      - deadlock
@@ -160,68 +170,130 @@ The model leaves out the following, to keep the run within five minutes:
 Pipeline model
 --------------
 
-The model follows one handle through S0 to S6. The tag store holds the line
-state and the hot header, and the data rows are two rows (A and B) with small
-values. Six requesters compete at S0 in fixed priority: the fill install,
-the BA read, radio 0 (two records, presented one at a time on its port),
-radio 1 (one record) and the eviction reads. A record of radio 0 is a
-two-operation record: the first operation writes the header and row A, and
-S2 plans a clear of row B, which is inserted at S0 in the next cycle ahead of
-every requester. A record of radio 1 is one operation whose bit lands in
-row B. The BA read is expanded in the same way into a row A read and a
-row B read. The eviction reads both rows and leaves the tag invalid at its
-last S6, and the fill install then writes both rows and makes the line valid
-at its last S6, where it also asserts the wake.
+The model follows one set with one way through the stages of the session
+cache document: the S0 pick register, the grant, S1a to S1d, S2, and S3 to
+S6. The way holds window H, clean, at the start, and window G has no
+location. The directory word of the way (handle and line state), the hot
+header of the way and two data rows (A and B) with small values are the
+memories. Nine requesters compete at the pick in fixed priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Handle
+     - Operations
+   * - fill install of H, fill install of G
+     - H, G
+     - two row writes. S2 marks the line valid (dirty for H, whose fill
+       comes from the write-back entry or the table, clean for G), and H's
+       last row write asserts the wake.
+   * - location request of H, location request of G
+     - H, G
+     - one operation. S2 reserves the victim if it is invalid or clean,
+       asks for the eviction of H if it is dirty, and otherwise leaves the
+       request to try again.
+   * - BA read of H
+     - H
+     - two row reads, one consistent window
+   * - radio 0, two records of H presented one at a time on its port
+     - H
+     - S2 plans the record and marks the line dirty. The first operation
+       writes the header and row A, and the second, inserted, writes row B.
+   * - radio 1, one record of H
+     - H
+     - one operation whose bit lands in row B
+   * - eviction of H
+     - H
+     - S2 leaves the way invalid, and two row reads copy the line into the
+       write-back entry.
+
+A record or BA read that finds H absent in S1d is answered RS_MISS at S6
+and parks, and its S2 starts a location request for H unless H already has
+a location. G's location request stands for any reservation by another
+handle of the set, by a protect or by the line engine's demand queue.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work in the model
-   * - S0
-     - grant, or the inserted second operation of a sequence
-   * - S1
-     - tag and hot header read
+   * - S0 pick
+     - fixed-priority pick of a requester whose handle is not locked, into
+       the pick register, in a cycle in which the register is empty or
+       granted
+   * - S0 grant
+     - the pick enters S1a when the front end moves
+   * - S1a
+     - directory read, which takes the S2 write of the same cycle
+   * - S1b
+     - hot header read
+   * - S1c
+     - busy and behind flags of the way, against the handle of the word held
+   * - S1d
+     - class (planned, miss, location request, eviction, install) and victim
+       from the word and flags held
    * - S2
-     - hit or miss, record plan, second operation scheduled
+     - victim redo, the decision and the directory write; the first
+       operation of a sequence goes to S3 and the second is inserted in the
+       next cycle
    * - S3
      - row read
    * - S4, S5
      - no modelled work
    * - S6
-     - row and header write, tag write, response, lock release, wake
+     - row and header write, response, wake
 
-Every stage works on the memories as they were at the start of the cycle,
-and an S6 write is seen from the next cycle on. The lock is taken at the S0
-grant and released at the end of the cycle of the sequence's last S6 write,
-so the next operation for the handle can be granted in the following cycle.
-A request stays presented at S0 until it is granted. A miss leaves S6 with
-RS_MISS and parks its requester, which presents the request again after the
-wake.
+The pick register, S1a to S1d and S2 move together when S2 is empty or
+fires, and hold otherwise. S2 holds while it inserts the second operation of
+its sequence, and for one cycle to redo its victim when S2 wrote the
+directory of the set in the cycle the operation entered S2. S2's directory
+write reaches the S1a read and the words held in S1b to S2 in the same
+cycle. A reserve in S2 marks the way busy for the flags held in S1d and S2.
+The lock is the set of handles of the pick register, S1a to S1d, S2 to S5
+and the inserter, so the next pick for a handle can be made in the cycle of
+its last S6 write. Every stage works on the memories as they were at the
+start of the cycle, and an S6 write is seen from the next cycle on.
 
-The model checks that no operation reads the tag, the header or a row while
-an older sequence of the handle still has to write it, that no other
-operation of the handle reads or writes between a record's first and last
-S6 write, that radio 0's records commit in arrival order, that a BA read
-sees one consistent window, that the eviction copy equals the line, that
-the final window equals a reference updated in commit order, and deadlock.
-Four cover points show that records and BA reads miss and park, that a
-parked record is woken by the fill, and that a BA read can fall between two
-records.
+The model checks that no operation of H reads the header or a row while an
+older sequence of H still has to write it, that no other operation reads or
+writes between a record's first and last S6 write, that radio 0's records
+commit in arrival order, that a BA read sees one consistent window, that the
+eviction copy equals the window, that a clean line replaced at once equals
+the table, that the window in its owning copy (way, write-back entry or
+table) equals a reference updated in commit order, and deadlock. Ownership
+is checked at every reservation and row operation: a way is reserved only
+when it is invalid or clean, a clean line is replaced only while no
+operation of its handle has read the directory (S1b to S6 and the
+inserter), a row is read or written only by the handle that the way holds
+(the eviction copy excepted, because its S2 has left the way invalid), and
+an install needs its reservation. Ten cover points show misses, parking and
+the wake, a BA read between two records, an eviction, fills from the
+write-back entry and from the table, a clean line replaced, a victim redone
+with a changed result and a valid way kept from the victim choice by its
+flags.
 
 The model leaves out the following:
 
-* other handles. They never meet the lock, and the tag compare, the set
-  hash and the overflow store lookup are not modelled.
+* the other three ways, the pseudo-LRU bits, the protection count and the
+  overflow store. With one way the victim choice is the way or none.
+* the young flag (32 cycles after an install) and the write-back flag of
+  the way flags, so a woken record can lose its line again and again, which
+  the model allows because it does not check fairness.
+* the merge room hold and write-back merges. A record for an absent window
+  always misses.
+* the plan registers of ``record_plan``. The model plans a record in S2 from
+  the header read in S1b, which is the same under the lock.
+* opens, which would exercise the busy flag set on the way that S2 reserves
+  or opens. With reserves alone the flag is never needed, because a filling
+  way is never a victim.
+* host commands, prefetch lookups, the flush walk, the directory walk after
+  reset, the rule that a line engine slot issues at most every other cycle,
+  and round robin between the window units.
 * six of the eight rows and the bit level of a row. A record writes its
   whole value to each row it touches, so a stale read shows up at the read
   check rather than as a wrong bit.
-* round robin between the window units, host commands, prefetch lookups,
-  the flush walk and write-back merges in S2. Records park while the line
-  is out.
-* block RAM read-during-write behaviour beyond "a read in the cycle of the
-  write sees the old value".
-* originator records and the order of attempt-count rows before row 1.
+* originator records, their two row operations and zero-from.
 
 Findings
 --------
@@ -264,6 +336,16 @@ room to issue the rewrite and the SDRAM controller waits for room to return
 the fill, so neither moves. The decision is that the command FIFO has one
 place per fill and write-back entry, eight in the design. Each entry has at
 most one command outstanding, so a push never waits.
+
+``model_cex_7``, ``model_cex_8`` and ``model_cex_9`` come from the pipeline
+model with one mechanism of the restructured pipeline switched off. Without
+the way flags, a location request replaces a clean line while a record of
+that window is one stage behind it and already holds its class as planned,
+so the record is applied to the way reserved for the other window. Without
+the victim redo, two location requests granted in consecutive cycles both
+choose the one invalid way. Without the directory bypass, a record that
+reads the directory in S1a in the cycle of the reserving S2 write is planned
+on the old word. The pipeline as documented passes, so these need no fix.
 
 Apart from the FIFO depth, the message model found no fault in the protocol
 as planned with the decisions below. Note that it cannot show faults that
@@ -346,3 +428,26 @@ can be copied into the specification.
     least one place per fill entry and write-back entry (eight). A fill
     entry has at most one command outstanding, and a write-back entry at
     most one (its write or its rewrite).
+20. With the restructured pipeline, the lock holds the handles of the
+    waiting pick, S1a to S1d, S2 to S5 and the sequence being inserted. The
+    pick for a handle can be made in the cycle of its last S6 write and is
+    granted in the next cycle at the earliest, so its S1b header read comes
+    two cycles after the write. A sequence's further operations are inserted
+    into S3 while S0 to S2 hold, which keeps the order of decision 16.
+21. S2's directory write must reach the S1a read of the same cycle and the
+    words held in S1b to S2, and a location request must redo its victim
+    for one cycle when S2 wrote the directory of its set in the cycle it
+    entered S2. Without either, two handles can be planned on one way
+    (model_cex_8, model_cex_9).
+22. A victim must not be a way whose handle is held by an operation in S1d
+    to S6 or the inserter (busy) or by one in S1a, S1b or the pick register
+    (behind), counted when the location request is in S1c. An operation of
+    that handle picked later reads the directory in S1a no earlier than the
+    cycle of the S2 write and sees the change (model_cex_7).
+23. An eviction's S2 leaves the way invalid while its row copy is still in
+    S3 to S6. Another handle may reserve the way at once. Its reservation
+    fires in S2 after the eviction's, so its install is granted at least two
+    cycles after the eviction's S2 and writes its first row nine cycles
+    later still, while the eviction reads its last of eight rows in S3 eight
+    cycles after its S2. The model shows this with two rows, and the
+    eight-row figure is worked by hand from the stage table.

@@ -46,6 +46,9 @@ MODEL_VARIANTS := \
   cache_messages:ONE_REWRITE:one_rewrite_per_entry \
   cache_pipeline:HANDLE_LOCK:stale_header_read \
   cache_pipeline:ONE_RECORD_PER_HANDLE:committed_out_of_order \
+  cache_pipeline:DIRECTORY_BYPASS:row_operation_on_a_way_that_another_handle_holds \
+  cache_pipeline:VICTIM_REDO:way_reserved_over_a_live_or_filling_line \
+  cache_pipeline:WAY_FLAGS:clean_line_replaced_while_an_operation_of_its_handle_is_in_flight \
   cache_messages:CMD_DEPTH=1:deadlock
 
 model-fail:
@@ -76,8 +79,11 @@ model-fail:
 	rumur --quiet --threads 1 --max-errors 100000 -o $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.c \
 	  $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK.m
 	$(MODEL_CC) -o $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.c -lpthread
-	@timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all > $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log 2>&1; \
-	  grep -A2 'error trace for the error' $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log \
-	    | grep -v -e 'error trace' -e '^--' -e '^$$' | sort | uniq -c; \
+	@( timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all 2>&1; echo "verifier exit $$?" ) \
+	  | grep -A2 -e 'error trace for the error' -e '^verifier exit' | grep -v -e 'error trace' -e '^--' -e '^$$' \
+	  > $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.errors; \
+	  grep -v '^verifier exit' $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.errors | sort | uniq -c; \
+	  grep -q '^verifier exit 1$$' $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.errors \
+	    || { echo "model: FAIL, the every-error run did not end on its errors"; exit 1; }; \
 	  grep -q "^	operation between a record's header update and its row clear$$" \
-	    $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.log || { echo "model: FAIL, record split not found"; exit 1; }
+	    $(MODEL_DIR)/cache_pipeline_no_HANDLE_LOCK_all.errors || { echo "model: FAIL, record split not found"; exit 1; }

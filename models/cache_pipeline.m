@@ -1,39 +1,71 @@
 -- Session cache pipeline, cycle by cycle
 
 const
-  STAGES: 7;
-  REQUESTERS: 6;
-  RADIO0_FIRST: 0;
-  RADIO0_SECOND: 1;
-  RADIO1_FIRST: 2;
+  -- Requesters. Every one but the last two works on handle H.
+  R0_FIRST: 0;
+  R0_SECOND: 1;
+  R1_RECORD: 2;
   BA_READ: 3;
-  EVICTION: 4;
-  FILL: 5;
-  NONE: 6;
-  RECORDS: 3;
+  EVICT_H: 4;
+  FILL_H: 5;
+  ALLOC_H: 6;
+  ALLOC_G: 7;
+  FILL_G: 8;
+  REQUESTERS: 9;
+  NONE: 9;
 
-  -- Protocol switches, both true for the design
+  -- Pipeline positions after the pick register
+  S1A: 0;
+  S1B: 1;
+  S1C: 2;
+  S1D: 3;
+  S2: 4;
+  S3: 5;
+  S6: 8;
+  POSITIONS: 9;
+
+  RECORDS: 3;
+  G_DATA: 4;
+
+  -- Protocol switches, all true for the design
   HANDLE_LOCK: true;
   ONE_RECORD_PER_HANDLE: true;
+  DIRECTORY_BYPASS: true;
+  VICTIM_REDO: true;
+  WAY_FLAGS: true;
 
 type
-  stage_t: 0..STAGES-1;
+  position_t: 0..POSITIONS-1;
   requester_t: 0..REQUESTERS-1;
   requester_or_none_t: 0..REQUESTERS;
-  value_t: 0..RECORDS;
+  value_t: 0..G_DATA;
   part_t: 1..2;
+
+  handle_t: enum { T_NONE, T_H, T_G };
+  line_t: enum { INVALID, FILLING, CLEAN, DIRTY };
+  class_t: enum { K_PLAN, K_MISS, K_ALLOC, K_EVICT, K_INSTALL, K_NOP };
+  victim_t: enum { V_NONE, V_INVALID, V_CLEAN, V_DIRTY };
+
+  word_t: record
+    tag: handle_t;
+    state: line_t;
+  end;
 
   operation_t: record
     valid: boolean;
     requester: requester_t;
     part: part_t;
-    miss: boolean;
+    word: word_t;
+    class: class_t;
+    busy: boolean;
+    behind: boolean;
+    victim: victim_t;
+    redo: boolean;
   end;
 
-  phase_t: enum { RQ_WAIT, RQ_WANT, RQ_BUSY, RQ_PARKED, RQ_DONE };
+  phase_t: enum { RQ_IDLE, RQ_WAIT, RQ_WANT, RQ_BUSY, RQ_PARKED, RQ_RETRY, RQ_DONE };
 
   context_t: record
-    tag_valid: boolean;
     header: value_t;
     row_a: value_t;
     row_b: value_t;
@@ -44,63 +76,106 @@ type
   end;
 
 var
-  stage: array[stage_t] of operation_t;
+  pick: requester_or_none_t;
+  stage: array[position_t] of operation_t;
+  inserting: requester_or_none_t;
+  insert_class: class_t;
   phase: array[requester_t] of phase_t;
   context: array[requester_t] of context_t;
 
-  tag_valid: boolean;
+  directory: word_t;
   header: value_t;
   row_a: value_t;
   row_b: value_t;
+  entry_valid: boolean;
   entry: context_t;
-  committed: value_t;
+  table: context_t;
+
+  committed: 0..RECORDS;
   radio0_committed: 0..2;
   reference_header: value_t;
   reference_row_a: value_t;
   reference_row_b: value_t;
 
   radio0_port: requester_or_none_t;
-  lock_owner: requester_or_none_t;
   active: array[requester_t] of boolean;
   older: array[requester_t] of array[requester_t] of boolean;
-  pending_tag: array[requester_t] of boolean;
   pending_header: array[requester_t] of boolean;
   pending_row_a: array[requester_t] of boolean;
   pending_row_b: array[requester_t] of boolean;
   writing: array[requester_t] of boolean;
 
+function handle_of(q: requester_t): handle_t;
+begin
+  if q = ALLOC_G | q = FILL_G then
+    return T_G;
+  end;
+  return T_H;
+end;
+
 function is_record(q: requester_t): boolean;
 begin
-  return q = RADIO0_FIRST | q = RADIO0_SECOND | q = RADIO1_FIRST;
+  return q = R0_FIRST | q = R0_SECOND | q = R1_RECORD;
 end;
 
-function reads_header(q: requester_t): boolean;
+function planned(q: requester_t): boolean;
 begin
-  return q != FILL;
+  return is_record(q) | q = BA_READ;
 end;
 
--- Radio 1 sends a one-row record whose bit lands in row B, every other
--- sequence has two operations, row A first
+-- Radio 1's record and the allocations are one operation, every other
+-- sequence has two, row A first
 function two_part(q: requester_t): boolean;
 begin
-  return q != RADIO1_FIRST;
+  return q != R1_RECORD & q != ALLOC_H & q != ALLOC_G;
 end;
 
 function row_of(q: requester_t; p: part_t): 1..2;
 begin
-  if p = 2 | q = RADIO1_FIRST then
+  if p = 2 | q = R1_RECORD then
     return 2;
   end;
   return 1;
 end;
 
--- Requests presented at S0, highest priority first
+-- Handles held by the waiting pick, S1a to S5 and the inserter
+function locked(h: handle_t): boolean;
+begin
+  if pick != NONE & handle_of(pick) = h then
+    return true;
+  end;
+  if inserting != NONE & handle_of(inserting) = h then
+    return true;
+  end;
+  for p: position_t do
+    if p != S6 & stage[p].valid & handle_of(stage[p].requester) = h then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An operation of the handle that has read the directory before this cycle.
+-- One in S1a reads this cycle's S2 write, and the pick reads it later.
+function in_flight(h: handle_t): boolean;
+begin
+  if inserting != NONE & handle_of(inserting) = h then
+    return true;
+  end;
+  for p: position_t do
+    if p >= S1B & stage[p].valid & handle_of(stage[p].requester) = h then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function requesting(q: requester_t): boolean;
 begin
   if phase[q] != RQ_WANT then
     return false;
   end;
-  if q = RADIO0_FIRST | q = RADIO0_SECOND then
+  if q = R0_FIRST | q = R0_SECOND then
     return radio0_port = q;
   end;
   return true;
@@ -109,57 +184,119 @@ end;
 -- Radio 0 presents one record at a time and holds it until the grant
 function radio0_next(): requester_or_none_t;
 begin
-  if phase[RADIO0_FIRST] = RQ_WANT then
-    return RADIO0_FIRST;
+  if phase[R0_FIRST] = RQ_WANT then
+    return R0_FIRST;
   end;
-  if phase[RADIO0_SECOND] = RQ_WANT
-     & (phase[RADIO0_FIRST] = RQ_DONE | (!ONE_RECORD_PER_HANDLE & phase[RADIO0_FIRST] = RQ_BUSY)) then
-    return RADIO0_SECOND;
+  if phase[R0_SECOND] = RQ_WANT
+     & (phase[R0_FIRST] = RQ_DONE | (!ONE_RECORD_PER_HANDLE & phase[R0_FIRST] = RQ_BUSY)) then
+    return R0_SECOND;
   end;
   return NONE;
 end;
 
+-- Fixed priority: the line engine's fill slot, the BA requester, the radios,
+-- the eviction slot
+function eligible(q: requester_t): boolean;
+begin
+  return requesting(q) & (!HANDLE_LOCK | !locked(handle_of(q)));
+end;
+
 function winner(): requester_or_none_t;
 begin
-  if HANDLE_LOCK & lock_owner != NONE then
-    return NONE;
-  end;
-  if requesting(FILL) then return FILL; end;
-  if requesting(BA_READ) then return BA_READ; end;
-  if requesting(RADIO0_FIRST) then return RADIO0_FIRST; end;
-  if requesting(RADIO0_SECOND) then return RADIO0_SECOND; end;
-  if requesting(RADIO1_FIRST) then return RADIO1_FIRST; end;
-  if requesting(EVICTION) then return EVICTION; end;
+  if eligible(FILL_H) then return FILL_H; end;
+  if eligible(FILL_G) then return FILL_G; end;
+  if eligible(ALLOC_H) then return ALLOC_H; end;
+  if eligible(ALLOC_G) then return ALLOC_G; end;
+  if eligible(BA_READ) then return BA_READ; end;
+  if eligible(R0_FIRST) then return R0_FIRST; end;
+  if eligible(R0_SECOND) then return R0_SECOND; end;
+  if eligible(R1_RECORD) then return R1_RECORD; end;
+  if eligible(EVICT_H) then return EVICT_H; end;
   return NONE;
 end;
 
 function pipeline_empty(): boolean;
 begin
-  return forall s: stage_t do !stage[s].valid endforall;
+  return pick = NONE & inserting = NONE & forall p: position_t do !stage[p].valid endforall;
 end;
 
 function all_done(): boolean;
 begin
-  return forall q: requester_t do phase[q] = RQ_DONE endforall & pipeline_empty();
+  return pipeline_empty()
+       & forall q: requester_t do phase[q] = RQ_IDLE | phase[q] = RQ_DONE endforall;
 end;
 
--- Check one read against every older sequence of the handle
-procedure check_read(q: requester_t; tag_or_header: boolean; row: 0..2);
+function present(w: word_t; h: handle_t): boolean;
 begin
-  for a: requester_t do
-    if a != q & active[a] & older[a][q] then
-      if tag_or_header & (pending_tag[a] | pending_header[a]) then
-        error "stale header read";
-      end;
-      if row = 1 & pending_row_a[a] then
-        error "stale row read";
-      end;
-      if row = 2 & pending_row_b[a] then
-        error "stale row read";
-      end;
+  return w.tag = h & (w.state = CLEAN | w.state = DIRTY);
+end;
+
+-- Victim of a location request: the way if it is invalid, or valid and
+-- neither busy nor behind
+function victim_of(w: word_t; busy: boolean; behind: boolean): victim_t;
+begin
+  if w.state = INVALID then
+    return V_INVALID;
+  end;
+  if (w.state = CLEAN | w.state = DIRTY) & !(WAY_FLAGS & (busy | behind)) then
+    if w.state = CLEAN then
+      return V_CLEAN;
     end;
-    if a != q & writing[a] then
-      error "operation between a record's header update and its row clear";
+    return V_DIRTY;
+  end;
+  return V_NONE;
+end;
+
+function class_of(q: requester_t; w: word_t): class_t;
+begin
+  if planned(q) then
+    if present(w, T_H) then
+      return K_PLAN;
+    end;
+    return K_MISS;
+  end;
+  if q = ALLOC_H | q = ALLOC_G then
+    if w.tag = handle_of(q) then
+      return K_NOP;
+    end;
+    return K_ALLOC;
+  end;
+  if q = EVICT_H then
+    if w.tag = T_H & w.state = DIRTY then
+      return K_EVICT;
+    end;
+    return K_NOP;
+  end;
+  return K_INSTALL;
+end;
+
+-- Start a requester again after a miss, a refused location or a done sequence
+procedure request(q: requester_t);
+begin
+  if phase[q] = RQ_IDLE | phase[q] = RQ_DONE then
+    phase[q] := RQ_WAIT;
+  end;
+end;
+
+-- Check one header or row read of handle H against every older sequence
+procedure check_read(q: requester_t; read_header: boolean; row: 0..2);
+begin
+  if handle_of(q) = T_H then
+    for a: requester_t do
+      if a != q & active[a] & older[a][q] then
+        if read_header & pending_header[a] then
+          error "stale header read";
+        end;
+        if row = 1 & pending_row_a[a] then
+          error "stale row read";
+        end;
+        if row = 2 & pending_row_b[a] then
+          error "stale row read";
+        end;
+      end;
+      if a != q & writing[a] then
+        error "operation between a record's header update and its row clear";
+      end;
     end;
   end;
 end;
@@ -173,19 +310,32 @@ begin
   end;
 end;
 
-procedure empty_stage(s: stage_t);
+-- Rows of the way may be read or written only by the handle it holds,
+-- except by the eviction copy, whose S2 has already left the way invalid
+procedure check_owner(q: requester_t);
 begin
-  stage[s].valid := false;
-  undefine stage[s].requester;
-  undefine stage[s].part;
-  undefine stage[s].miss;
+  if q != EVICT_H & directory.tag != handle_of(q) then
+    error "row operation on a way that another handle holds";
+  end;
+end;
+
+procedure empty_position(p: position_t);
+begin
+  stage[p].valid := false;
+  undefine stage[p].requester;
+  undefine stage[p].part;
+  undefine stage[p].word;
+  undefine stage[p].class;
+  undefine stage[p].busy;
+  undefine stage[p].behind;
+  undefine stage[p].victim;
+  undefine stage[p].redo;
 end;
 
 procedure retire(q: requester_t);
 begin
   active[q] := false;
   writing[q] := false;
-  pending_tag[q] := false;
   pending_header[q] := false;
   pending_row_a[q] := false;
   pending_row_b[q] := false;
@@ -193,23 +343,22 @@ begin
     older[q][a] := false;
     older[a][q] := false;
   end;
-  if lock_owner = q then
-    lock_owner := NONE;
-  end;
   undefine context[q];
 end;
 
 procedure initialize();
 begin
-  for s: stage_t do
-    empty_stage(s);
+  pick := NONE;
+  inserting := NONE;
+  undefine insert_class;
+  for p: position_t do
+    empty_position(p);
   end;
   for q: requester_t do
-    phase[q] := RQ_WAIT;
+    phase[q] := RQ_IDLE;
     undefine context[q];
     active[q] := false;
     writing[q] := false;
-    pending_tag[q] := false;
     pending_header[q] := false;
     pending_row_a[q] := false;
     pending_row_b[q] := false;
@@ -217,93 +366,210 @@ begin
       older[q][a] := false;
     end;
   end;
-  tag_valid := true;
+  phase[R0_FIRST] := RQ_WAIT;
+  phase[R0_SECOND] := RQ_WAIT;
+  phase[R1_RECORD] := RQ_WAIT;
+  phase[BA_READ] := RQ_WAIT;
+  phase[ALLOC_G] := RQ_WAIT;
+  directory.tag := T_H;
+  directory.state := CLEAN;
   header := 0;
   row_a := 0;
   row_b := 0;
+  entry_valid := false;
   undefine entry;
+  undefine table;
+  table.header := 0;
+  table.row_a := 0;
+  table.row_b := 0;
   committed := 0;
   radio0_committed := 0;
   reference_header := 0;
   reference_row_a := 0;
   reference_row_b := 0;
-  lock_owner := NONE;
   radio0_port := NONE;
 end;
 
-startstate "line valid, all requesters idle"
+startstate "H clean in the way, G absent, every requester idle"
 begin
   initialize();
 end;
 
--- Requests arrive. The fill is requested once the eviction has left.
+-- Requests arrive. The second record of radio 0 follows the first.
 ruleset q: requester_t do
   rule "request arrives"
-    phase[q] = RQ_WAIT
-    & (q != RADIO0_SECOND | phase[RADIO0_FIRST] != RQ_WAIT)
-    & (q != FILL | phase[EVICTION] = RQ_DONE)
+    phase[q] = RQ_WAIT & (q != R0_SECOND | phase[R0_FIRST] != RQ_WAIT)
+  ==>
+  begin
+    phase[q] := RQ_WANT;
+  end;
+
+  rule "location request tried again"
+    phase[q] = RQ_RETRY
   ==>
   begin
     phase[q] := RQ_WANT;
   end;
 end;
 
--- One engine clock. Every stage works on the memories as they were at the
--- start of the cycle, and the S6 writes are seen from the next cycle on, so
--- the reads are checked before the writes retire their sequences.
+-- One engine clock. Every position works on the memories and the directory
+-- as they were at the start of the cycle. S2's directory write reaches the
+-- S1a read and the words held in S1b to S2 in the same cycle, and the S6
+-- writes are seen from the next cycle on.
 rule "clock"
   !all_done()
 ==>
 var
   q: requester_t;
-  follow: boolean;
-  follow_requester: requester_t;
-  grant: requester_or_none_t;
-  new_tag_valid: boolean;
+  fire: boolean;
+  moves: boolean;
+  wrote: boolean;
+  reserved: boolean;
+  new_word: word_t;
   new_header: value_t;
   new_row_a: value_t;
   new_row_b: value_t;
   wake: boolean;
+  into_s3: operation_t;
+  grant: requester_or_none_t;
+  busy: boolean;
+  behind: boolean;
 begin
-  new_tag_valid := tag_valid;
+  -- S1c way flags, from the occupancy at the start of the cycle
+  if stage[S1C].valid then
+    busy := false;
+    behind := false;
+    for p: position_t do
+      if p >= S1D & stage[p].valid & handle_of(stage[p].requester) = stage[S1C].word.tag then
+        busy := true;
+      end;
+      if p <= S1B & stage[p].valid & handle_of(stage[p].requester) = stage[S1C].word.tag then
+        behind := true;
+      end;
+    end;
+    if inserting != NONE & handle_of(inserting) = stage[S1C].word.tag then
+      busy := true;
+    end;
+    if pick != NONE & handle_of(pick) = stage[S1C].word.tag then
+      behind := true;
+    end;
+    stage[S1C].busy := busy;
+    stage[S1C].behind := behind;
+  end;
+
+  -- S1d class and victim from the word and flags as held
+  if stage[S1D].valid then
+    stage[S1D].class := class_of(stage[S1D].requester, stage[S1D].word);
+    stage[S1D].victim := victim_of(stage[S1D].word, stage[S1D].busy, stage[S1D].behind);
+    cover "valid way kept from the victim choice by its flags"
+      stage[S1D].class = K_ALLOC & stage[S1D].victim = V_NONE & stage[S1D].word.state != FILLING;
+  end;
+
+  new_word := directory;
   new_header := header;
   new_row_a := row_a;
   new_row_b := row_b;
   wake := false;
-  follow := false;
+  wrote := false;
+  reserved := false;
+  into_s3.valid := false;
 
-  -- S2 hit or miss, record plan
-  if stage[2].valid & stage[2].part = 1 & stage[2].requester != FILL then
-    q := stage[2].requester;
-    if !context[q].tag_valid then
-      if q = EVICTION then
-        error "eviction of a line that is not valid";
+  -- S2 fires unless it inserts, or its victim is redone
+  fire := false;
+  if stage[S2].valid & inserting = NONE then
+    if VICTIM_REDO & stage[S2].redo & stage[S2].class = K_ALLOC then
+      cover "victim redone after an S2 write of the set"
+        stage[S2].victim != victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
+      stage[S2].victim := victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
+      stage[S2].redo := false;
+    else
+      fire := true;
+    end;
+  end;
+  moves := !stage[S2].valid | fire;
+
+  -- S0 pick for a free handle, into a register that is empty or granted now
+  grant := NONE;
+  if pick = NONE | moves then
+    grant := winner();
+  end;
+
+  -- S2 decision, directory write
+  if fire then
+    q := stage[S2].requester;
+    switch stage[S2].class
+    case K_PLAN:
+      if is_record(q) then
+        context[q].value := context[q].header + 1;
+        new_word.state := DIRTY;
+        wrote := true;
       end;
-      stage[2].miss := true;
+    case K_MISS:
+      if stage[S2].word.tag != T_H then
+        request(ALLOC_H);
+      end;
       pending_header[q] := false;
       pending_row_a[q] := false;
       pending_row_b[q] := false;
+    case K_ALLOC:
+      switch stage[S2].victim
+      case V_INVALID, V_CLEAN:
+        if directory.state != INVALID & directory.state != CLEAN then
+          error "way reserved over a live or filling line";
+        end;
+        if directory.state = CLEAN & in_flight(directory.tag) then
+          error "clean line replaced while an operation of its handle is in flight";
+        end;
+        if directory.state = CLEAN & directory.tag = T_H then
+          assert header = table.header & row_a = table.row_a & row_b = table.row_b
+            "clean line differs from the table";
+        end;
+        cover "clean line replaced by a location request" stage[S2].victim = V_CLEAN;
+        new_word.tag := handle_of(q);
+        new_word.state := FILLING;
+        wrote := true;
+        reserved := true;
+        if q = ALLOC_H then
+          request(FILL_H);
+        else
+          request(FILL_G);
+        end;
+      case V_DIRTY:
+        request(EVICT_H);
+      else
+      end;
+    case K_EVICT:
+      new_word.tag := T_NONE;
+      new_word.state := INVALID;
+      wrote := true;
+    case K_INSTALL:
+      if directory.tag != handle_of(q) | directory.state != FILLING then
+        error "install without its reservation";
+      end;
+      new_word.state := (q = FILL_H) ? DIRTY : CLEAN;
+      wrote := true;
     else
-      if is_record(q) then
-        context[q].value := context[q].header + 1;
-      end;
-      if two_part(q) then
-        follow := true;
-        follow_requester := q;
-      end;
     end;
-  end;
-
-  -- Plan the second fill write
-  if stage[2].valid & stage[2].part = 1 & stage[2].requester = FILL then
-    follow := true;
-    follow_requester := FILL;
+    into_s3 := stage[S2];
+    if two_part(q) & stage[S2].class != K_MISS & stage[S2].class != K_NOP then
+      inserting := q;
+      insert_class := stage[S2].class;
+    end;
+  elsif inserting != NONE then
+    into_s3 := stage[S2];
+    into_s3.valid := true;
+    into_s3.requester := inserting;
+    into_s3.part := 2;
+    into_s3.class := insert_class;
+    inserting := NONE;
+    undefine insert_class;
   end;
 
   -- S3 row reads
-  if stage[3].valid & !stage[3].miss & stage[3].requester != FILL then
-    q := stage[3].requester;
-    if row_of(q, stage[3].part) = 1 then
+  if stage[S3].valid & (stage[S3].class = K_PLAN | stage[S3].class = K_EVICT) then
+    q := stage[S3].requester;
+    check_owner(q);
+    if row_of(q, stage[S3].part) = 1 then
       check_read(q, false, 1);
       context[q].row_a := row_a;
     else
@@ -312,61 +578,73 @@ begin
     end;
   end;
 
-  -- S1 tag and header read
-  if stage[1].valid & stage[1].part = 1 & reads_header(stage[1].requester) then
-    q := stage[1].requester;
+  -- S1b hot header read
+  if stage[S1B].valid & stage[S1B].part = 1 & handle_of(stage[S1B].requester) = T_H
+     & stage[S1B].requester != FILL_H then
+    q := stage[S1B].requester;
     check_read(q, true, 0);
-    context[q].tag_valid := tag_valid;
     context[q].header := header;
     context[q].expected_header := reference_header;
     context[q].expected_row_a := reference_row_a;
     context[q].expected_row_b := reference_row_b;
   end;
 
-  -- S6 row and tag writes, responses
-  if stage[6].valid then
-    q := stage[6].requester;
-    if stage[6].miss then
+  -- S6 row and header writes, responses
+  if stage[S6].valid then
+    q := stage[S6].requester;
+    switch stage[S6].class
+    case K_MISS:
       cover "record parked on a miss" is_record(q);
       cover "BA read parked on a miss" q = BA_READ;
       phase[q] := RQ_PARKED;
       retire(q);
-    elsif is_record(q) then
-      check_write(q);
-      if stage[6].part = 1 then
-        assert context[q].value = reference_header + 1 "record planned on a stale header";
-        reference_header := context[q].value;
-        new_header := context[q].value;
-        pending_header[q] := false;
-        if q = RADIO1_FIRST then
-          reference_row_b := context[q].value;
-          new_row_b := context[q].value;
+    case K_NOP:
+      phase[q] := RQ_DONE;
+      retire(q);
+    case K_ALLOC:
+      if stage[S6].victim = V_INVALID | stage[S6].victim = V_CLEAN then
+        phase[q] := RQ_DONE;
+      else
+        phase[q] := RQ_RETRY;
+      end;
+      retire(q);
+    case K_PLAN:
+      if is_record(q) then
+        check_write(q);
+        check_owner(q);
+        if stage[S6].part = 1 then
+          assert context[q].value = reference_header + 1 "record planned on a stale header";
+          reference_header := context[q].value;
+          new_header := context[q].value;
+          pending_header[q] := false;
+          if q = R1_RECORD then
+            reference_row_b := context[q].value;
+            new_row_b := context[q].value;
+          else
+            reference_row_a := context[q].value;
+            reference_row_b := context[q].value;
+            new_row_a := context[q].value;
+            pending_row_a[q] := false;
+            writing[q] := true;
+          end;
+          if q = R0_FIRST then
+            assert radio0_committed = 0 "radio 0 records committed out of order";
+            radio0_committed := 1;
+          elsif q = R0_SECOND then
+            assert radio0_committed = 1 "radio 0 records committed out of order";
+            radio0_committed := 2;
+          end;
+          committed := committed + 1;
+          if q = R1_RECORD then
+            phase[q] := RQ_DONE;
+            retire(q);
+          end;
         else
-          reference_row_a := context[q].value;
-          reference_row_b := context[q].value;
-          new_row_a := context[q].value;
-          pending_row_a[q] := false;
-          writing[q] := true;
-        end;
-        if q = RADIO0_FIRST then
-          assert radio0_committed = 0 "radio 0 records committed out of order";
-          radio0_committed := 1;
-        elsif q = RADIO0_SECOND then
-          assert radio0_committed = 1 "radio 0 records committed out of order";
-          radio0_committed := 2;
-        end;
-        committed := committed + 1;
-        if q = RADIO1_FIRST then
+          new_row_b := context[q].value;
           phase[q] := RQ_DONE;
           retire(q);
         end;
-      else
-        new_row_b := context[q].value;
-        phase[q] := RQ_DONE;
-        retire(q);
-      end;
-    elsif q = BA_READ then
-      if stage[6].part = 2 then
+      elsif stage[S6].part = 2 then
         assert context[q].header = context[q].expected_header
              & context[q].row_a = context[q].expected_row_a
              & context[q].row_b = context[q].expected_row_b
@@ -375,41 +653,126 @@ begin
         phase[q] := RQ_DONE;
         retire(q);
       end;
-    elsif q = EVICTION then
-      if stage[6].part = 2 then
+    case K_EVICT:
+      if stage[S6].part = 2 then
         check_write(q);
-        assert context[q].header = header & context[q].row_a = row_a & context[q].row_b = row_b
+        assert context[q].header = reference_header & context[q].row_a = reference_row_a
+             & context[q].row_b = reference_row_b
           "eviction copy differs from the line";
+        cover "dirty line evicted for a location request" true;
+        entry_valid := true;
         entry := context[q];
-        new_tag_valid := false;
         phase[q] := RQ_DONE;
         retire(q);
       end;
-    else
+    case K_INSTALL:
       check_write(q);
-      if stage[6].part = 1 then
-        new_row_a := entry.row_a;
+      check_owner(q);
+      if q = FILL_G then
+        if stage[S6].part = 1 then
+          new_row_a := G_DATA;
+        else
+          new_row_b := G_DATA;
+          new_header := G_DATA;
+          phase[q] := RQ_DONE;
+          retire(q);
+        end;
+      elsif stage[S6].part = 1 then
+        new_row_a := entry_valid ? entry.row_a : table.row_a;
         pending_row_a[q] := false;
       else
-        new_row_b := entry.row_b;
-        new_header := entry.header;
-        new_tag_valid := true;
+        new_row_b := entry_valid ? entry.row_b : table.row_b;
+        new_header := entry_valid ? entry.header : table.header;
+        cover "fill served from the write-back entry" entry_valid;
+        cover "fill served from the table" !entry_valid;
+        entry_valid := false;
+        undefine entry;
         wake := true;
         phase[q] := RQ_DONE;
         retire(q);
       end;
+    else
     end;
   end;
 
-  -- Advance the stages
-  for s: stage_t do
-    if s < STAGES - 1 then
-      stage[STAGES - 1 - s] := stage[STAGES - 2 - s];
+  -- S1a directory read
+  if stage[S1A].valid then
+    stage[S1A].word := (DIRECTORY_BYPASS & wrote) ? new_word : directory;
+  end;
+
+  -- Advance S3 to S6
+  for p: position_t do
+    if p >= S3 & p < S6 then
+      stage[S6 + S3 - p] := stage[S6 + S3 - 1 - p];
     end;
   end;
-  empty_stage(0);
+  if into_s3.valid then
+    stage[S3] := into_s3;
+  else
+    empty_position(S3);
+  end;
 
-  -- Wake parked requesters of the handle
+  -- Advance the front end, or hold it
+  if moves then
+    for p: position_t do
+      if p < S2 then
+        stage[S2 - p] := stage[S2 - 1 - p];
+      end;
+    end;
+    if stage[S2].valid then
+      stage[S2].redo := wrote;
+    end;
+    empty_position(S1A);
+    if pick != NONE then
+      q := pick;
+      stage[S1A].valid := true;
+      stage[S1A].requester := q;
+      stage[S1A].part := 1;
+      stage[S1A].word := (DIRECTORY_BYPASS & wrote) ? new_word : directory;
+      stage[S1A].busy := false;
+      stage[S1A].behind := false;
+      stage[S1A].victim := V_NONE;
+      stage[S1A].redo := false;
+      stage[S1A].class := K_NOP;
+      for a: requester_t do
+        older[a][q] := active[a];
+      end;
+      active[q] := true;
+      writing[q] := false;
+      pending_header[q] := is_record(q) | q = FILL_H;
+      pending_row_a[q] := q = R0_FIRST | q = R0_SECOND | q = FILL_H;
+      pending_row_b[q] := is_record(q) | q = FILL_H;
+      context[q].header := 0;
+      context[q].row_a := 0;
+      context[q].row_b := 0;
+      context[q].value := 0;
+      context[q].expected_header := 0;
+      context[q].expected_row_a := 0;
+      context[q].expected_row_b := 0;
+      pick := NONE;
+    end;
+  elsif !stage[S1A].valid then
+    undefine stage[S1A].word;
+  end;
+
+  -- S2's write reaches the words held in S1b to S2, and a reserve makes the
+  -- reserved way busy for the flags held in S1d and S2
+  if wrote & DIRECTORY_BYPASS then
+    for p: position_t do
+      if p >= S1B & p <= S2 & stage[p].valid then
+        stage[p].word := new_word;
+      end;
+    end;
+  end;
+  if reserved then
+    for p: position_t do
+      if p >= S1D & p <= S2 & stage[p].valid then
+        stage[p].busy := true;
+      end;
+    end;
+  end;
+
+  -- Wake the parked requesters of H
   if wake then
     for a: requester_t do
       if phase[a] = RQ_PARKED then
@@ -424,47 +787,16 @@ begin
     radio0_port := radio0_next();
   end;
 
-  -- S0 inserts the second row operation ahead of every requester
-  if follow then
-    stage[0].valid := true;
-    stage[0].requester := follow_requester;
-    stage[0].part := 2;
-    stage[0].miss := false;
-  else
-    grant := winner();
-    if grant != NONE then
-      stage[0].valid := true;
-      stage[0].requester := grant;
-      stage[0].part := 1;
-      stage[0].miss := false;
-      phase[grant] := RQ_BUSY;
-      if radio0_port = grant then
-        radio0_port := NONE;
-      end;
-      for a: requester_t do
-        older[a][grant] := active[a];
-      end;
-      active[grant] := true;
-      writing[grant] := false;
-      pending_tag[grant] := grant = EVICTION | grant = FILL;
-      pending_header[grant] := is_record(grant) | grant = FILL;
-      pending_row_a[grant] := grant = RADIO0_FIRST | grant = RADIO0_SECOND | grant = FILL;
-      pending_row_b[grant] := is_record(grant) | grant = FILL;
-      if HANDLE_LOCK then
-        lock_owner := grant;
-      end;
-      context[grant].tag_valid := false;
-      context[grant].header := 0;
-      context[grant].row_a := 0;
-      context[grant].row_b := 0;
-      context[grant].value := 0;
-      context[grant].expected_header := 0;
-      context[grant].expected_row_a := 0;
-      context[grant].expected_row_b := 0;
+  -- Load the pick register
+  if grant != NONE then
+    pick := grant;
+    phase[grant] := RQ_BUSY;
+    if radio0_port = grant then
+      radio0_port := NONE;
     end;
   end;
 
-  tag_valid := new_tag_valid;
+  directory := new_word;
   header := new_header;
   row_a := new_row_a;
   row_b := new_row_b;
@@ -476,14 +808,20 @@ rule "all requests answered"
 ==>
 begin
   assert committed = RECORDS "record lost";
-  assert tag_valid "line not valid at the end";
-  assert header = reference_header & row_a = reference_row_a & row_b = reference_row_b
-    "window differs from the records applied";
+  if present(directory, T_H) then
+    assert header = reference_header & row_a = reference_row_a & row_b = reference_row_b
+      "window differs from the records applied";
+  elsif entry_valid then
+    assert entry.header = reference_header & entry.row_a = reference_row_a
+         & entry.row_b = reference_row_b
+      "write-back entry differs from the records applied";
+  else
+    assert table.header = reference_header & table.row_a = reference_row_a
+         & table.row_b = reference_row_b
+      "table differs from the records applied";
+  end;
   initialize();
 end;
-
-invariant "lock held by an active sequence"
-  lock_owner != NONE -> active[lock_owner];
 
 invariant "one sequence writing at a time"
   forall a: requester_t do
@@ -491,3 +829,4 @@ invariant "one sequence writing at a time"
       (a != b & writing[a]) -> !writing[b]
     endforall
   endforall;
+
