@@ -90,7 +90,7 @@ link-test: link-lint link-bram-test
 # data mode drop, and late_ready opens the queues one cycle late after a
 # reset. The faults after it are listed with their own comments.
 LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready \
-               no_discard no_enable slow_status_watch link_joins_host \
+               no_discard no_enable slow_status_watch link_joins_host early_status_flag early_read_flag \
                hold_open ptr_on_rx_reset ack_in_reset tx_reset_open engine_reset_open
 
 LINK_FAULT_FILE_crc_publish  := link_rx_line.sv
@@ -114,7 +114,7 @@ LINK_FAULT_MSG_late_ready    := queue not ready in the first cycle after its res
 
 # Faults in the drop, enable, status watch and flush sharing rules
 LINK_FAULT_FILE_no_discard        := link_tx.sv
-LINK_FAULT_SED_no_discard         := s/assign ba_ready      = eng_rst_n \&\& (queue_flush || (writes_open/assign ba_ready      = eng_rst_n \&\& ((writes_open/; s/assign retry_ready   = eng_rst_n \&\& (queue_flush ? discard_drops == '"'"'0/assign retry_ready   = eng_rst_n \&\& (queue_flush ? 1'"'"'b0/
+LINK_FAULT_SED_no_discard         := s/assign ba_ready        = ba_open || (eng_rst_n \&\& queue_flush);/assign ba_ready        = ba_open;/; s/assign retry_ready     = retry_open || retry_drop_open;/assign retry_ready     = retry_open;/
 LINK_FAULT_MSG_no_discard         := no frame was offered while radio 0 was down
 LINK_FAULT_FILE_no_enable         := link_supervisor.sv
 LINK_FAULT_SED_no_enable          := s/                !radio_enable\[r\]) begin/                1'"'"'b0) begin/
@@ -125,6 +125,12 @@ LINK_FAULT_MSG_slow_status_watch  := no link drop after the link status frames s
 LINK_FAULT_FILE_link_joins_host   := link_supervisor.sv
 LINK_FAULT_SED_link_joins_host    := s/assign link_walk_done = walk_end \&\& walk_link;/assign link_walk_done = walk_end;/
 LINK_FAULT_MSG_link_joins_host    := link drop during a host flush took 1 walks
+LINK_FAULT_FILE_early_status_flag := link_tx.sv
+LINK_FAULT_SED_early_status_flag  := s/status_due    <= status_age >= 12'"'"'(STATUS_DUE - 1);/status_due    <= status_age >= 12'"'"'(STATUS_DUE - 2);/
+LINK_FAULT_MSG_early_status_flag  := status flags disagree with the status age
+LINK_FAULT_FILE_early_read_flag   := link_tx.sv
+LINK_FAULT_SED_early_read_flag    := s/pos\[1:0\] == 2'"'"'d1 \&\& pos >= 6'"'"'d5 \&\& pos <= 6'"'"'d25;/pos[1:0] == 2'"'"'d1 \&\& pos >= 6'"'"'d1 \&\& pos <= 6'"'"'d25;/
+LINK_FAULT_MSG_early_read_flag    := position flags disagree with the frame position
 
 # Bad resets at the clock crossings, each caught by the RTL's own check
 LINK_FAULT_FILE_hold_open         := link_supervisor.sv
@@ -217,25 +223,33 @@ $(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.p
 	  --json $< --pre-pack $(LINK_BUILD)/timing/$*.py --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
 	  > /dev/null 2>&1 || true
 
-# The transmitter alone on several seeds side by side (make -j3), one line
-# per seed. It fails when a seed misses a clock or a report is incomplete.
-LINK_SEEDS ?= 1 2 3
+# Both units alone on several seeds side by side (make -j2), one line per
+# unit and seed. It fails when a seed misses a clock or a report is
+# incomplete.
+LINK_SEEDS      ?= 1 2 3
+LINK_SEED_UNITS ?= link_rx link_tx
+LINK_SEED_RPTS  := $(foreach unit,$(LINK_SEED_UNITS),$(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/timing/seeds/$(unit).$(seed).rpt))
 
 link-timing-seeds: SHELL := /bin/bash
-link-timing-seeds: $(foreach seed,$(LINK_SEEDS),$(LINK_BUILD)/timing/link_tx.seed$(seed).rpt)
-	@status=0; for seed in $(LINK_SEEDS); do \
-	  rpt=$(LINK_BUILD)/timing/link_tx.seed$$seed.rpt; \
-	  grep -q "Program finished normally" $$rpt || { echo "link-timing-seeds: seed $$seed did not finish"; status=1; continue; }; \
+link-timing-seeds: $(LINK_SEED_RPTS)
+	@status=0; for rpt in $(LINK_SEED_RPTS); do \
+	  name=$$(basename $$rpt .rpt); \
+	  grep -q "Program finished normally" $$rpt || { echo "link-timing-seeds: $$name did not finish"; status=1; continue; }; \
 	  line=$$(grep "Max frequency for clock" $$rpt | tail -2 | sed -E "s/.*clock +'([a-z_]+)': ([0-9.]+ MHz) \((PASS|FAIL).*/\1 \2 \3/" | tr '\n' ' '); \
-	  echo "link-timing-seeds: link_tx seed $$seed: $$line"; \
+	  echo "link-timing-seeds: $$name: $$line"; \
 	  [ $$(grep "Max frequency for clock" $$rpt | tail -2 | grep -c "PASS at") -eq 2 ] || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "link-timing-seeds: target missed"; exit 1; fi; echo "link-timing-seeds: met on every seed"
 
-$(LINK_BUILD)/timing/link_tx.seed%.rpt: $(LINK_BUILD)/timing/link_tx.json $(LINK_BUILD)/timing/link_tx.py
+$(LINK_BUILD)/timing/seeds/link_rx.%.rpt: $(LINK_BUILD)/timing/link_rx.json $(LINK_BUILD)/timing/link_rx.py
+	@mkdir -p $(dir $@)
 	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
-	  --json $< --pre-pack $(LINK_BUILD)/timing/link_tx.py --log $@ --report $(LINK_BUILD)/timing/link_tx.seed$*.json \
-	  > /dev/null 2>&1 || true
+	  --json $< --pre-pack $(LINK_BUILD)/timing/link_rx.py --log $@ > /dev/null 2>&1 || true
+
+$(LINK_BUILD)/timing/seeds/link_tx.%.rpt: $(LINK_BUILD)/timing/link_tx.json $(LINK_BUILD)/timing/link_tx.py
+	@mkdir -p $(dir $@)
+	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
+	  --json $< --pre-pack $(LINK_BUILD)/timing/link_tx.py --log $@ > /dev/null 2>&1 || true
 
 # Names of the receive clock cells. A placement region holds a radio's
 # rx_clk logic by these prefixes under gen_radio[r].u_link_rx, so every

@@ -77,16 +77,19 @@ module link_tx
   // While queue_flush is high, every frame offered is taken and dropped, so
   // that nothing the engine made before the link came back is sent after
   // the retrain. Each entry of a dropped retry frame is counted below.
+  logic       ba_open, retry_open, retry_drop_open;
   logic       ba_take, retry_take, retry_discard;
   logic [1:0] discard_drops;
 
-  assign writes_open   = flush_state == FL_IDLE && !queue_flush;
-  assign ba_ready      = eng_rst_n && (queue_flush || (writes_open && !ba_busy && ba_space));
-  assign retry_ready   = eng_rst_n && (queue_flush ? discard_drops == '0
-                                                   : writes_open && !retry_busy && retry_space);
-  assign ba_take       = ba_valid && ba_ready && !queue_flush;
-  assign retry_take    = retry_valid && retry_ready && !queue_flush;
-  assign retry_discard = retry_valid && retry_ready && queue_flush;
+  assign writes_open     = flush_state == FL_IDLE && !queue_flush;
+  assign ba_open         = eng_rst_n && writes_open && !ba_busy && ba_space;
+  assign retry_open      = eng_rst_n && writes_open && !retry_busy && retry_space;
+  assign retry_drop_open = eng_rst_n && queue_flush && discard_drops == '0;
+  assign ba_ready        = ba_open || (eng_rst_n && queue_flush);
+  assign retry_ready     = retry_open || retry_drop_open;
+  assign ba_take         = ba_valid && ba_open;
+  assign retry_take      = retry_valid && retry_open;
+  assign retry_discard   = retry_valid && retry_drop_open;
 
   always_ff @(posedge engine_clk or negedge eng_rst_n) begin
     if (!eng_rst_n) begin
@@ -325,8 +328,6 @@ module link_tx
   logic        leave;
   logic        ba_frame_start, retry_frame_start;
 
-  assign status_due    = status_age >= 12'(STATUS_DUE);
-  assign status_urgent = status_age >= 12'(STATUS_URGENT);
   assign leave         = !rx_locked_s || !remote_locked_s;
 
   // Choose the next frame two bytes ahead of its sync byte. A queue counts
@@ -358,8 +359,10 @@ module link_tx
 
   logic decide;
   logic start;
+  logic at_decide;    // pos is 34
+  logic at_read;      // pos is 6, 10, ... 26, where a queue word is read
 
-  assign decide = state == TX_IDLE || (state == TX_FRAME && pos == 6'd34);
+  assign decide = state == TX_IDLE || (state == TX_FRAME && at_decide);
   assign start  = decide && !leave && pick;
 
   // Discard queued frames while flushing. The framer has started its last
@@ -438,7 +441,7 @@ module link_tx
       next_read_ba    = pick_source == SRC_BA;
       next_read_retry = pick_source == SRC_RETRY;
       next_read_word  = 3'd1;
-    end else if (state == TX_FRAME && pos[1:0] == 2'd2 && pos >= 6'd6 && pos <= 6'd26) begin
+    end else if (state == TX_FRAME && at_read) begin
       next_read_ba    = source == SRC_BA;
       next_read_retry = source == SRC_RETRY;
       next_read_word  = 3'(pos[5:2] + 4'd1);
@@ -495,6 +498,8 @@ module link_tx
       first_word        <= '0;
       cur_word          <= '0;
       status_age        <= '0;
+      status_due        <= 1'b0;
+      status_urgent     <= 1'b0;
       stage_byte        <= BYTE_IDLE;
       stage_crc_en      <= 1'b0;
       stage_crc_init    <= 1'b0;
@@ -510,12 +515,22 @@ module link_tx
       stage_crc_low     <= 1'b0;
       ba_frame_start    <= 1'b0;
       retry_frame_start <= 1'b0;
-      if (!status_urgent) status_age <= status_age + 1'b1;
+      // Keep status_due and status_urgent equal to the age compares, set
+      // one cycle ahead, so that the frame choice starts at flip-flops
+      if (!status_urgent) begin
+        status_age    <= status_age + 1'b1;
+        status_due    <= status_age >= 12'(STATUS_DUE - 1);
+        status_urgent <= status_age >= 12'(STATUS_URGENT - 1);
+      end
 
       if (start) begin
         ba_frame_start    <= pick_source == SRC_BA;
         retry_frame_start <= pick_source == SRC_RETRY;
-        if (pick_source == SRC_STATUS) status_age <= '0;
+        if (pick_source == SRC_STATUS) begin
+          status_age    <= '0;
+          status_due    <= 1'b0;
+          status_urgent <= 1'b0;
+        end
       end
 
       case (state)
@@ -541,8 +556,10 @@ module link_tx
         // An idle byte separates training from the first frame, which is a
         // link status frame
         TX_ENTER: begin
-          status_age <= 12'(STATUS_URGENT);
-          state      <= TX_IDLE;
+          status_age    <= 12'(STATUS_URGENT);
+          status_due    <= 1'b1;
+          status_urgent <= 1'b1;
+          state         <= TX_IDLE;
         end
 
         TX_IDLE: begin
@@ -613,6 +630,18 @@ module link_tx
 
         default: state <= TX_TRAIN;
       endcase
+    end
+  end
+
+  // Decode the frame positions one cycle ahead. Within a frame pos counts up
+  // by one from 0 to 35, so the flags follow from the position before.
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      at_decide <= 1'b0;
+      at_read   <= 1'b0;
+    end else begin
+      at_decide <= state == TX_FRAME && pos == 6'd33;
+      at_read   <= state == TX_FRAME && pos[1:0] == 2'd1 && pos >= 6'd5 && pos <= 6'd25;
     end
   end
 
@@ -697,6 +726,17 @@ module link_tx
   end
 
 `ifndef SYNTHESIS
+  // Check that the status flags follow the age, and the position flags the
+  // position
+  always @(posedge tx_clk) begin
+    if (tx_side_rst_n && state == TX_FRAME &&
+        (at_decide != (pos == 6'd34) || at_read != (pos[1:0] == 2'd2 && pos >= 6'd6 && pos <= 6'd26)))
+      $error("link_tx: position flags disagree with the frame position");
+    if (tx_side_rst_n && (status_due != (status_age >= 12'(STATUS_DUE)) ||
+                          status_urgent != (status_age >= 12'(STATUS_URGENT))))
+      $error("link_tx: status flags disagree with the status age");
+  end
+
   // Check both ends of the queues: the engine side takes no frame while the
   // transmit side is in reset, and the transmit side sees no frame while
   // the engine side is in reset
