@@ -128,8 +128,9 @@ reset or the last ``high_water_clear``.
 Events and status
 ~~~~~~~~~~~~~~~~~
 
-CRC errors and overflows cross to the engine through ``pulse_sync``, at most
-one per frame. Framing errors can come every byte, so they are queued in a
+CRC errors and overflows cross to the engine as toggles, which the receive
+side inverts and the engine side turns back into pulses, at most one per
+frame. Framing errors can come every byte, so they are queued in a
 6-bit counter and passed on at most once per eight receive cycles. The
 counter saturates at 63. Because lock is lost after 16 framing errors in an
 interval, it can only fill when the link locks and loses lock again within a
@@ -139,7 +140,8 @@ clock stops are lost.
 freezes the FIFO while a frame is in progress.
 
 Lock, lock report, lane alignment and skew reach the engine through
-``sync_bits``. For the link status frames of the own transmitter, the
+``sync_bits``. The lock state that leaves the receive side, toward the
+engine and the transmitter, is a register, not the aligner's state decode. For the link status frames of the own transmitter, the
 receiver keeps 32-bit counts of CRC errors, good frames and overflows, which
 restart at every receive reset, and hands a snapshot with its FIFO level to
 the transmitter through a four-phase handshake.
@@ -730,6 +732,10 @@ one of the RTL's reset checks, fails on every one with the message named:
      - case 17, no link drop after the status frames stopped
    * - a link walk ends with any walk
      - case 18, one walk for a drop during a host walk
+   * - the status due flag is set one cycle early
+     - status flags disagree with the status age
+   * - the read position flag is set for every fourth byte from byte 2
+     - position flags disagree with the frame position
    * - ``hold_n`` stays high during an engine reset
      - case 19, record committed while the engine side is in reset
    * - the write pointer is reset by ``arst_n`` too
@@ -762,45 +768,85 @@ Timing
 ``synth_ecp5 -nowidelut`` and places and routes each with ``nextpnr-ecp5
 --85k --speed 8 --package CABGA381 --out-of-context`` against 200 MHz on the
 150 MHz clock and 120 MHz on the engine clock. It fails when a clock misses
-its target. ``make -j3 link-timing-seeds`` repeats ``link_tx`` on seeds 1 to
-3 and fails when any seed misses. The figures below are from seed 1, the
-``link_tx`` clocks also from seeds 2 and 3.
+its target. ``make -j2 link-timing-seeds`` repeats both units on seeds 1 to
+3 and fails when any seed misses.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - 150 MHz clock
-     - Engine clock
+     - 150 MHz clock, seeds 1, 2, 3
+     - Engine clock, seeds 1, 2, 3
      - LUT4
      - CCU2C
      - FF
      - DP16KD
    * - ``link_rx``
-     - 216.9 MHz
-     - 153.0 MHz
-     - 632
-     - 113
-     - 945
+     - 215.9, 211.6, 218.4 MHz
+     - 148.6, 152.2, 150.4 MHz
+     - 640
+     - 111
+     - 948
      - 2
    * - ``link_tx``
-     - 214.8, 206.0, 216.5 MHz
-     - 160.4, 172.6, 178.3 MHz
-     - 921
-     - 47
-     - 998
+     - 212.2, 203.8, 208.8 MHz
+     - 158.3, 163.8, 176.3 MHz
+     - 935
+     - 56
+     - 1004
      - 2
    * - ``link_supervisor`` (synthesis only)
      - none
      - not run
-     - 191
-     - 28
-     - 132
+     - 363
+     - 56
+     - 224
      - 0
 
 The queues of ``link_tx`` instantiate DP16KD with its output register, and
-``link-timing`` checks that the netlist holds two such blocks. The transmit
-clock's critical path runs from the status age compare through the frame
-choice into a queue's registered read controls. The engine clock's runs from a
-queue's write pointer through ``ba_ready`` into the clock enable of the 256
-holding registers of ``ba_body``.
+``link-timing`` checks that the netlist holds two such blocks. Three
+changes keep the 150 MHz clocks above 200 MHz after the receiver split and
+the drop path of the queues, which had brought seed 1 down to 169.5 MHz on
+``rx_clk`` and 172.7 MHz on ``tx_clk``:
+
+- the receiver keeps the body bytes in a shift register without an enable,
+  which took the parser's decode off 64 clock enables;
+- ``link_tx`` decodes the status due flags and the frame positions one cycle
+  ahead, each with a simulation check that the flag matches its compare;
+- the drop path of the queues stays off the write enables of the holding
+  registers.
+
+The transmit clock's critical path now runs from the frame choice into a
+queue's registered read controls, and the engine clock's from a queue's
+write pointer through ``ba_level``.
+
+Cell names
+~~~~~~~~~~
+
+A placement region can hold a radio's receive clock logic by cell name.
+``make -f mk/link.mk link-domains`` synthesizes ``link_rx`` alone, sorts
+every cell into the receive or engine clock domain (registers by their
+clock, LUTs and carry cells by the registers they drive) and fails when a
+receive clock cell carries none of these prefixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix, under ``gen_radio[r].u_link_rx.``
+     - Cells
+   * - ``u_line.``
+     - the receive side's own logic
+   * - ``line_``
+     - logic named after the nets from the receive side
+   * - ``alignwd_``, ``delay_loadn_``, ``delay_move_``, ``clk_alive_``,
+       ``status_toggle_``, ``stat_ack_``, ``arst_n_``, ``hold_n_``
+     - logic named after receive clock ports of ``link_rx``
+
+At commit 718819f the check finds 1,048 receive clock cells, every one with
+a prefix, and 647 engine clock cells, of which 14 also match
+``delay_loadn_`` because Yosys names them after a neighbouring cell. Both
+block RAMs of the receive FIFO are ``fifo_mem.0.0`` and ``fifo_mem.0.1``.
+The check also runs once without the ``line_`` prefix and must fail. The
+names were taken from the unit netlist alone; the stitched netlist of the
+whole design and the receive logic in ``lipper_io`` (``u_io.g_rx[r]``)
+were not checked.
