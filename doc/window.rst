@@ -5,10 +5,11 @@ The window datapath applies status records to their windows, and the trigger
 tracker turns each trigger-based exchange into its block-ack stream. Five
 modules in ``rtl/window`` do this work:
 
-* ``record_plan``, ``row_prepare`` and ``row_modify`` are combinational and
-  sit inside the session cache pipeline, at S2, S4 and S5. One instance of
-  each serves all radios. The last step of the hole search, ``hole_pick`` in
-  ``window_pkg``, runs at S6.
+* ``record_plan``, ``row_prepare`` and ``row_modify`` sit inside the session
+  cache pipeline. ``record_plan`` has two register stages of its own and
+  runs in S1c and S1d, and ``row_prepare`` and ``row_modify`` are
+  combinational at S4 and S5. One instance of each serves all radios. The
+  last step of the hole search, ``hole_pick`` in ``window_pkg``, runs at S6.
 * ``window_unit`` (one per radio) decodes the frames of its link, sends status
   records to the cache, parks records that miss, and packs retry lists.
 * ``trigger_ba`` (one per radio) tracks two open exchanges, protects their
@@ -21,12 +22,14 @@ document only says how the hardware carries them out.
 Row operations
 --------------
 
-A request that touches window rows is split at S2 into one to five row
-operations, one per row, all under the handle lock. The plan is compact: an
-operation (``row_op_t``, 35 bits) holds its row, its kind, the 64-bit word of
-the record in the row (``slot``) and two in-row ranges as 8-bit positions,
-and the request's two 64-bit record bitmaps (``record_bits_t``) are given
-once for all its operations. The cache carries these through S3 and S4, where
+A request that touches window rows is planned into one to five row
+operations, one per row, all under the handle lock. A recipient record takes
+one to four, an originator record one or two, and only a BA read takes five.
+The plan is compact: an operation (``row_op_t``, 42 bits) holds its row, its
+kind, the 64-bit word of the record in the row (``slot``), two in-row ranges
+as 8-bit positions and, for a count row, the row's zero-from, and the
+request's two 64-bit record bitmaps (``record_bits_t``) are given once for
+all its operations. The cache carries these through S3 and S4, where
 ``row_prepare`` expands the operation in S4 into the 256-bit masks that
 ``row_modify`` applies in S5 (``prepared_op_t``). Only one operation is in
 S4 at a time, so there is one expansion in hardware.
@@ -46,7 +49,7 @@ S4 at a time, so there is one expansion in hardware.
      - ``(row & ~clear) | set``
    * - ``RK_COUNT``
      - 4 to 7
-     - counts to initialize
+     - counts to initialize, and every count at and above ``zero_from``
      - ``b`` increments, first operation only
      - counts, and the positions whose count reached the retry limit
    * - ``RK_ACK``
@@ -66,7 +69,10 @@ A range (``row_range_t``) is empty unless ``any`` is set. It covers
 that goes around storage meets its own row. With ``at_ws`` it starts at the
 position of the planned WinStart instead of ``first``. Count rows use
 positions 0 to 63, one per count. ``RK_ACK`` also has the hole range
-(``hole_range_t``), from the planned WinStart to ``last``. The record bits
+(``hole_range_t``), from the planned WinStart to ``last``. The
+``zero_from`` field of ``RK_COUNT`` is the row's zero-from before the record
+(64 when no count of the row reads as 0), and it is 0 in the other kinds.
+The record bits
 hold only bits inside the window (originator) or not stale (recipient).
 Operations beyond ``op_count`` are undefined.
 
@@ -75,6 +81,10 @@ Planning
 
 ``record_plan`` takes the request and the hot header of the hit line and
 returns the status, the operation list, the record bits and the new header.
+Its outputs are registered and valid ``PLAN_LATENCY`` (2, in
+``window_pkg``) enabled clock edges after the inputs were presented. Both
+register levels load only while ``enable`` is 1, so the cache can hold the
+plan with its stage. The registers have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +93,10 @@ returns the status, the operation list, the record bits and the new header.
      - Direction
      - Type
      - Meaning
+   * - ``clk``, ``enable``
+     - in
+     - 1 bit each
+     - engine clock, load enable of both stages
    * - ``req``
      - in
      - ``cache_req_t``
@@ -94,7 +108,7 @@ returns the status, the operation list, the record bits and the new header.
    * - ``status``
      - out
      - ``resp_status_e``
-     - RS_DONE, RS_CLOSED, RS_KEY or RS_STALE
+     - RS_DONE, RS_PARTIAL, RS_CLOSED, RS_KEY or RS_STALE
    * - ``op_count``
      - out
      - 3 bits
@@ -116,7 +130,17 @@ A record is checked in the order of the specification (Record outcomes):
 closed or bad window (or a size code out of range) gives RS_CLOSED, a wrong
 AID, TID or role gives RS_KEY, and a record that changes nothing gives
 RS_STALE. Each of these has one ``RK_READ`` operation that writes nothing,
-so you can run or drop it. The cache runs the operations only for RS_DONE.
+so you can run or drop it. An originator record that is applied but also
+names SNs outside its window gives RS_PARTIAL, which the cache must run and
+answer like RS_DONE. The window unit counts it in CR_RECORDS and CR_STALE.
+
+The first stage classifies the record bits and does all the work that
+needs the 64 bits or the header arithmetic: the part flags, the first half
+of every top search, the bits ahead of the high-water SN, the new WinStart
+block, the initialize start and the hole range of a held window. The
+request kind would otherwise sit in front of every search, so both bitmaps
+are searched. The second stage picks the results of the chosen bitmap and
+builds the operations, the status and the new header.
 
 Because the base SN is a multiple of 64, the offset from WinStart of record
 bit i takes one of two upper parts, chosen by whether i is at or above the
@@ -124,10 +148,10 @@ low six bits of WinStart (the high part) or below them (the low part). Every
 bit of a part is classified alike, so the plan works on a few flags per part
 (inside, beyond the window end, stale, twice the window size ahead) and on
 two top indices: that of all bits, which is the top of the high part when it
-has one, and that of the low part. The positions one above the tops, for the
-new WinStart, come from encoders of the shifted bits rather than from an
-adder, and the flags choose among the tops only at the end, because the tops
-settle last.
+has one, and that of the low part. Each search stops at four groups of 16 in
+the first stage and makes its last pick in the second. The position one
+above a top, for the new WinStart of a recipient move, is the top plus one
+in the second stage.
 
 Recipient records
 ~~~~~~~~~~~~~~~~~
@@ -145,16 +169,24 @@ row is written twice by one record.
 Originator records
 ~~~~~~~~~~~~~~~~~~
 
-The 64 SNs of a record share one count row (row 4 + slot). The initialize
-range from the old high-water SN + 1 to the new one spans one count row per
-block of 64 positions, so the count operations are the record's row and then
-the rows back to the start of that range, at most four. Row 1 comes last.
+The 64 SNs of a record share one count row (row 4 + slot), so a record with
+attempted SNs in the window has its count row and then row 1, and one
+without has row 1 alone. Counts are initialized lazily (specification,
+Lazy count initialization). When the record raises the high-water SN, the
+initialize range from the old high-water SN + 1 to the new one is cleared
+in the count row and in row 1 by the operations' ``clear`` ranges. The
+other count rows that the range covers are not read. ``record_plan`` sets
+their zero-from in the new header instead: 0 for a row the range covers
+whole, and the range start for the row it starts in. The range starts
+``slot - init_start[7:6]`` blocks back from the record's row, and a range
+that goes around into the record's block covers the other three rows whole.
+The written count row gets zero-from 64, and its old zero-from travels with
+the count operation, so that ``row_prepare`` initializes every count at and
+above it along with the range.
+
 ``RK_COUNT`` leaves in the record context (``context_out``) the positions
 whose new count reached the retry limit, and ``RK_ACK`` sets their
 acknowledged bits, reports them in the drop mask and runs the hole search.
-The three lists (no raise of the high-water SN, a raise back to the start
-block, a raise that goes around into the record's block) are built side by
-side and the raise chooses one at the end.
 
 The plan treats the high-water SN as lying from WinStart - 1 to the window
 end, which every sequence of records and opens keeps. Under that condition
@@ -175,7 +207,9 @@ Row prepare
 
 ``row_prepare`` is the S4 logic. It builds each 256-bit mask from two
 thermometers of 16-bit shifts, one LUT per position to combine them, so no
-comparator or carry chain sits in front of the outputs.
+comparator or carry chain sits in front of the outputs. For ``RK_COUNT`` a
+third thermometer from ``zero_from`` is ORed into the lower 64 bits of
+``clear``.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +230,8 @@ comparator or carry chain sits in front of the outputs.
    * - Field
      - Meaning
    * - ``clear``
-     - positions to clear or initialize, counts to initialize
+     - positions to clear or initialize, counts to initialize (the range and
+       every count at and above ``zero_from``)
    * - ``set``
      - record positions to set or acknowledge, counts to increment
    * - ``hole_high``, ``hole_low``
@@ -438,8 +473,10 @@ testbench fails on its fault.
        Window jumps of 1, 63, 64, 255, 256, 700, 1,023, 1,024 and 2,047
        positions for every size and for WinStart near 4095, random sequences
        of both roles, counts that reach every retry limit and saturate,
-       rejected records, BA read row lists.
-     - pass, 20,825 checks
+       rejected records, BA read row lists. The plan is clocked through its
+       two stages, and a disabled edge with an inverted request in front
+       comes between the enabled edges and after the last.
+     - fails at 0b516e3: the rule model reads counts without zero-from
    * - ``tb_window_unit``
      - stub cache with misses and delayed wakes: every record lands once and
        in arrival order per handle, no handle has two records in flight,
@@ -458,10 +495,13 @@ testbench fails on its fault.
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
 high-water SN, so that neither SN is ahead of the other, and it is still the
-most advanced SN set in the window. ``tb_window_rows`` passes on seeds 1 to
-12, and on each of them its output (checks, operation counts per record,
-status counts) is the same as that of the earlier planning, in which every
-operation carried its 256-bit masks from S2.
+most advanced SN set in the window. With the plan split into two stages and
+before lazy count initialization, ``tb_window_rows`` passed seed 1 with the
+same checks, operation counts per record and status counts as the
+single-cycle plan. A copy of the testbench whose model applies zero-from to
+the counts it loads and compares, with random zero-from at open except in
+the row of the high-water SN, passes seeds 1 to 4 on 0b516e3, and fails
+when the plan sets the zero-from of the start row to 0.
 
 The planted faults are: a row modify that forgets the initialize mask on the
 acknowledged row, a window unit that issues a record while an older one of
@@ -477,15 +517,15 @@ covers the integration.
 Timing
 ~~~~~~
 
-``make window-timing`` synthesizes each block alone between registers
-(``rtl/window/tb/window_timing.sv``) with ``synth_ecp5 -nowidelut``, places it
-with ``nextpnr-ecp5 --out-of-context`` on seed 1, and fails when a block
-misses its target or has no timing result. The targets are 120 MHz, a third
-above the engine clock, for ``record_plan`` and ``row_modify``, and 150 MHz
-for ``row_prepare``. The ``row_modify`` harness passes the record context
-from one cycle to the next through a register and runs ``hole_pick`` in the
-following stage, as the cache does. The FF counts include the harness
-registers.
+``make datapath-timing`` synthesizes each datapath block alone between
+registers (``rtl/window/tb/datapath_timing.sv``) with ``synth_ecp5
+-nowidelut``, places it with ``nextpnr-ecp5 --out-of-context`` on seeds 1 and
+2 side by side, and fails when a block misses 120 MHz, a third above the
+engine clock, or has no timing result. The ``record_plan`` harness registers
+the inputs only, because the plan registers its own outputs. The
+``row_modify`` harness passes the record context from one cycle to the next
+through a register and runs ``hole_pick`` in the following stage, as the
+cache does. The FF counts include the harness registers.
 
 .. list-table::
    :header-rows: 1
@@ -493,58 +533,49 @@ registers.
    * - Block
      - Logic cells (TRELLIS_COMB)
      - FF
-     - Fmax (seed 1)
-     - LUT levels on the critical path
-   * - ``record_plan``, 256-bit masks per operation
-     - 9,706
-     - 3,508
-     - 43.4 MHz
-     - 25
-   * - ``row_modify``, with the hole pick
-     - 4,220
-     - 1,650
-     - 96.9 MHz
-     - 12
-   * - ``record_plan``, compact plan
-     - 1,794
-     - 560
-     - 88.6 MHz
-     - 11
+     - Fmax, seeds 1 and 2
+     - LUT levels on the critical path (seed 1)
+   * - ``record_plan``, two stages
+     - 2,142
+     - 917
+     - 149.8, 143.9 MHz
+     - 7
    * - ``row_prepare``
-     - 2,615
-     - 1,293
-     - 164.1 MHz
+     - 2,739
+     - 1,300
+     - 163.4, 164.0 MHz
      - 6
    * - ``row_modify``, hole pick at S6
-     - 3,768
-     - 2,238
-     - 134.7 MHz
+     - 3,782
+     - 2,322
+     - 141.5, 143.3 MHz
      - 8
 
-``record_plan`` reached 87.5 and 84.1 MHz on seeds 2 and 3. Its critical
-path goes from the request kind through the bits ahead of the high-water SN
-and the choice of the originator list to the operation fields, and most of
-its delay is routing (8.6 of 11.3 ns). Synthesized together with the session
-cache, the compact datapath takes 20,961 LUT4 and 7,596 FF against 29,438 and
-11,032 with the masks planned at S2 (``synth_ecp5 -nowidelut``, the same
-cache source for both).
+The single-cycle ``record_plan`` reached 83.9 and 84.8 MHz with the same
+flow. Both worst paths of the two-stage plan are in its first stage, from
+the low bits of WinStart through the part masks into a search or a part flag
+(6.7 and 7.0 ns, three quarters of it routing). In the cache the header
+select comes in front of that stage. The second stage alone, timed in a copy
+whose stage register is loaded from harness inputs, reached 169.2 MHz on
+seed 1 (5.9 ns). The run record of the datapath gives the steps and the
+paths.
 
 Known weaknesses
 ----------------
 
-* ``record_plan`` reaches 84 to 89 MHz alone, against 120 MHz. In the cache it
-  also follows the tag compare and the header select at S2, so it is likely
-  to limit the engine clock. Not tried yet: part flags and top indices for
-  both bitmaps apart, which takes the bitmap select off the request path at
-  the cost of a second set of searches, and a plan split over two stages.
+* The first stage of ``record_plan`` takes up to 7.0 ns alone, which leaves
+  about 1.3 ns at 120 MHz for the header select that the cache puts in front
+  of it. The out-of-context figures do not include that select.
 * The cache selects the row of S5 among six memory registers in front of
   ``row_modify``. The out-of-context figure does not include that select.
-* An originator record that is applied and also names SNs outside its window
-  is reported RS_DONE, so it is not counted in CR_STALE as the specification
-  requires. The response format has no field for it. A status such as
-  ``RS_PARTIAL`` that the cache runs like RS_DONE would fix it.
 * The originator plan assumes a high-water SN from WinStart - 1 to the
   window end. A host open that breaks this is not detected.
+* Lazy count initialization sets the zero-from of the row in which a raised
+  range starts to the range start, as the specification says, and does not
+  keep a lower value. This is the same only while that row (the row of the
+  old high-water SN) has zero-from 64, which every sequence of opens and
+  records keeps. A header loaded with other values would expose stored
+  counts.
 * The specification's recipient rule 5 does not say which SN is the
   high-water SN when the new window end lies exactly 2,048 from the old one.
   The design takes the new window end.
