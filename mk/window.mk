@@ -87,44 +87,66 @@ window-test-fault:
 	  fi; \
 	done; exit $$status
 
-# Each block alone between registers, out of context, against its own
-# target: a third above the 90 MHz engine clock for the two blocks that share
-# a stage with the cache's own logic, 150 MHz for the mask expansion
-WINDOW_TIMING_TOPS := plan_timing prepare_timing modify_timing
-WINDOW_MHZ_plan_timing    ?= 120
-WINDOW_MHZ_prepare_timing ?= 150
-WINDOW_MHZ_modify_timing  ?= 120
+# Each unit alone between registers, out of context, against a third above
+# the 90 MHz engine clock on two seeds. radio_timing joins one radio's window
+# unit and tracker as in the top level. Run it with -j 2 to place two at a
+# time. The datapath blocks have their own target, datapath-timing.
+WINDOW_TIMING_TOPS ?= window_unit_timing trigger_ba_timing radio_timing
+WINDOW_MHZ_window_unit_timing   ?= 120
+WINDOW_MHZ_trigger_ba_timing    ?= 120
+WINDOW_MHZ_radio_timing         ?= 120
+WINDOW_SEEDS_window_unit_timing ?= 1 2
+WINDOW_SEEDS_trigger_ba_timing  ?= 1 2
+WINDOW_SEEDS_radio_timing       ?= 1 2
+
+WINDOW_TIMING_RUNS := $(foreach top,$(WINDOW_TIMING_TOPS),$(foreach seed,$(WINDOW_SEEDS_$(top)),$(top).seed$(seed)))
 
 # A missed target, a failed or missing place and route, or a report without
-# a final frequency fails the target after all blocks have been reported
+# a final frequency fails the target after all runs have been reported
 window-timing: SHELL := /bin/bash
-window-timing: $(foreach top,$(WINDOW_TIMING_TOPS),$(WINDOW_BUILD)/timing/$(top).json)
-	@status=0; for top in $(WINDOW_TIMING_TOPS); do \
-	  case $$top in \
-	    plan_timing)    mhz=$(WINDOW_MHZ_plan_timing);; \
-	    prepare_timing) mhz=$(WINDOW_MHZ_prepare_timing);; \
-	    modify_timing)  mhz=$(WINDOW_MHZ_modify_timing);; \
-	  esac; \
-	  rpt=$(WINDOW_BUILD)/timing/$$top.rpt; rm -f $$rpt; \
-	  echo "window-timing: placing $$top against $$mhz MHz"; \
-	  if $(WINDOW_PNR) --out-of-context --seed 1 --freq $$mhz \
-	       --json $(WINDOW_BUILD)/timing/$$top.json --log $$rpt > /dev/null 2>&1; \
-	  then pnr=0; else pnr=1; fi; \
-	  grep -sE "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|CCU2C):" $$rpt | head -3; \
+window-timing: $(foreach run,$(WINDOW_TIMING_RUNS),$(WINDOW_BUILD)/timing/$(run).rpt)
+	@status=0; for run in $(WINDOW_TIMING_RUNS); do \
+	  rpt=$(WINDOW_BUILD)/timing/$$run.rpt; \
+	  echo "window-timing: $$run"; \
+	  grep -sE "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD):" $$rpt | head -3; \
 	  line=$$(grep -s "Max frequency for clock" $$rpt | tail -1); \
+	  exit_line=$$(grep -s "^nextpnr exit status" $$rpt | tail -1); \
 	  if [ -z "$$line" ]; then \
-	    echo "window-timing: $$top: no timing result, nextpnr exit status $$pnr"; status=1; \
+	    echo "window-timing: $$run: no timing result, $${exit_line:-no exit status}"; status=1; \
 	  else \
 	    echo "$$line"; \
-	    if echo "$$line" | grep -q "FAIL at"; then echo "window-timing: $$top misses $$mhz MHz"; status=1; \
-	    elif [ $$pnr -ne 0 ]; then echo "window-timing: $$top: nextpnr failed"; status=1; fi; \
+	    if echo "$$line" | grep -q "FAIL at"; then echo "window-timing: $$run misses its target"; status=1; \
+	    elif [ "$$exit_line" != "nextpnr exit status 0" ]; then \
+	      echo "window-timing: $$run: nextpnr failed, $${exit_line:-no exit status}"; status=1; fi; \
 	  fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "window-timing: FAIL"; exit 1; fi; \
 	echo "window-timing: every block meets its target"
 
-$(WINDOW_BUILD)/timing/%.json: $(WINDOW_PKG) $(WINDOW_ROWS) rtl/window/tb/window_timing.sv
+# Place one block on one seed: $(1) block, $(2) seed
+define window_pnr_run
+$(WINDOW_BUILD)/timing/$(1).seed$(2).rpt: $(WINDOW_BUILD)/timing/$(1).json
+	@echo "window-timing: placing $(1), seed $(2), against $(WINDOW_MHZ_$(1)) MHz"
+	@rm -f $$@ $$@.part
+	@nice -n 5 $(WINDOW_PNR) --out-of-context --seed $(2) --freq $(WINDOW_MHZ_$(1)) \
+	  --json $$< --log $$@.part > /dev/null 2>&1; echo "nextpnr exit status $$$$?" >> $$@.part
+	@mv $$@.part $$@
+endef
+
+$(foreach top,$(WINDOW_TIMING_TOPS),$(foreach seed,$(WINDOW_SEEDS_$(top)),$(eval $(call window_pnr_run,$(top),$(seed)))))
+
+WINDOW_TIMING_SRC := rtl/pkg/lipper_pkg.sv rtl/window/window_unit.sv rtl/window/trigger_ba.sv \
+                     rtl/window/tb/window_timing.sv
+
+# Synthesize one block and check that its memories went where they belong
+$(WINDOW_BUILD)/timing/%.json: $(WINDOW_TIMING_SRC)
 	@mkdir -p $(dir $@)
 	$(YOSYS) -l $(WINDOW_BUILD)/timing/$*.synth.log -q -p \
-	  "read_slang $(WINDOW_PKG) $(WINDOW_ROWS) rtl/window/tb/window_timing.sv --top $*; \
+	  "read_slang $(WINDOW_TIMING_SRC) --top $*; \
 	   synth_ecp5 -nowidelut -top $* -json $@"
+	@stats=$$(awk '/Printing statistics/ { text = ""; seen = 1 } seen { text = text $$0 "\n" } END { printf "%s", text }' \
+	  $(WINDOW_BUILD)/timing/$*.synth.log); \
+	if [ -z "$$stats" ]; then echo "window-timing: $*: no statistics in the synthesis log"; rm -f $@; exit 1; fi; \
+	echo "$$stats" | grep -E "^ +[0-9]+ +(DP16KD|TRELLIS_DPR16X4)$$" | sort -u || true; \
+	if echo "$$stats" | grep -q '\$$mem'; then \
+	  echo "window-timing: $*: a memory was left unmapped"; rm -f $@; exit 1; fi

@@ -68,17 +68,60 @@ module trigger_ba
   logic [9:0]         x_end_age [2];
   logic               older;             // slot holding the older exchange
 
-  // Schedule and exchange-end decode
-  logic       schedule, exch_end;
-  exch_t      trig_exch;
-  logic [4:0] trig_count;
-  logic [2:0] trig_len;
+  // Input registers for the window unit's frames, decoded and compared with
+  // the exchange IDs on the way in. A slot changes its ID only while it is
+  // free, and it opens only by taking the held schedule, so the compare
+  // still holds for every open slot when the frame is used. trig_ready is
+  // the empty input register, and the window unit takes no frame while a
+  // schedule waits there.
+  logic              sched_valid, end_valid, take_frame;
+  logic [1:0]        sched_same;
+  exch_t             trig_exch;
+  logic [4:0]        trig_count;
+  logic [2:0]        trig_len;
+  handle_t [15:0]    trig_handles;
+  logic              record_valid, record_last;
+  logic [1:0]        record_same;
 
-  assign schedule   = trig_valid && trig_type == FT_TRIGGER;
-  assign exch_end   = trig_valid && trig_type == FT_EXCH_END;
-  assign trig_exch  = trig_body[F_TRIG_EXCH +: EXCH_W];
-  assign trig_count = trig_body[F_TRIG_COUNT +: 5];
-  assign trig_len   = trig_body[F_TRIG_LENCODE +: 3];
+  assign trig_ready = !sched_valid && !end_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_valid  <= 1'b0;
+      end_valid    <= 1'b0;
+      sched_same   <= '0;
+      trig_exch    <= '0;
+      trig_count   <= '0;
+      trig_len     <= '0;
+      trig_handles <= '0;
+      record_valid <= 1'b0;
+      record_last  <= 1'b0;
+      record_same  <= '0;
+    end else begin
+      if (take_frame) begin
+        sched_valid <= 1'b0;
+        end_valid   <= 1'b0;
+      end
+      if (trig_ready) begin
+        sched_valid  <= trig_valid && trig_type == FT_TRIGGER;
+        end_valid    <= trig_valid && trig_type == FT_EXCH_END;
+        trig_exch    <= trig_body[F_TRIG_EXCH +: EXCH_W];
+        trig_count   <= trig_body[F_TRIG_COUNT +: 5];
+        trig_len     <= trig_body[F_TRIG_LENCODE +: 3];
+        for (int k = 0; k < 16; k++)
+          trig_handles[k] <= trig_body[F_TRIG_HANDLES + HANDLE_W*k +: HANDLE_W];
+        for (int s = 0; s < 2; s++)
+          sched_same[s] <= trig_body[F_TRIG_EXCH +: EXCH_W] == x_exch[s];
+      end
+      record_valid <= seen_valid;
+      record_last  <= seen_last;
+      for (int s = 0; s < 2; s++) record_same[s] <= seen_exch == x_exch[s];
+    end
+  end
+
+  logic schedule, exch_end;
+  assign schedule = sched_valid;
+  assign exch_end = end_valid;
 
   assign query_exch[0] = x_exch[0];
   assign query_exch[1] = x_exch[1];
@@ -92,19 +135,14 @@ module trigger_ba
   logic [1:0] abort_time, abort_super, abort_any, open_slot, end_hit;
   logic [1:0] free_slot, closing_slot, same_slot, take_slot, abort_schedule;
   logic       schedule_go, settled;
-  logic       last_arrival;
-  exch_t      last_exch;
 
-  assign last_arrival = (seen_valid && seen_last) || exch_end;
-  assign last_exch    = exch_end ? trig_exch : seen_exch;
-
-  // The schedule, the record and the exchange end paths meet in the window
-  // unit's rec_ready, so each is kept in its own block
   always_comb
     for (int s = 0; s < 2; s++) open_slot[s] = x_state[s] == X_OPEN && !x_ended[s];
 
   always_comb
-    for (int s = 0; s < 2; s++) end_hit[s] = open_slot[s] && last_arrival && last_exch == x_exch[s];
+    for (int s = 0; s < 2; s++)
+      end_hit[s] = open_slot[s] && ((record_valid && record_last && record_same[s]) ||
+                                    (exch_end && sched_same[s]));
 
   always_comb begin
     abort_time  = '0;
@@ -128,7 +166,7 @@ module trigger_ba
     for (int s = 0; s < 2; s++) begin
       free_slot[s]    = x_state[s] == X_FREE;
       closing_slot[s] = x_state[s] == X_CLOSING;
-      same_slot[s]    = open_slot[s] && x_exch[s] == trig_exch;
+      same_slot[s]    = open_slot[s] && sched_same[s];
     end
     schedule_go = schedule && !link_down;
     settled     = free_slot != '0 || closing_slot != '0;
@@ -144,7 +182,7 @@ module trigger_ba
   logic schedule_take, new_slot;
   assign schedule_take = take_slot != '0;
   assign new_slot      = take_slot[1];
-  assign trig_ready    = !schedule || link_down || schedule_take;
+  assign take_frame    = !schedule || link_down || schedule_take;
 
   // ---------------------------------------------------------------------------
   // Request port, shared by protect, unprotect and the builder. One job owns
@@ -210,14 +248,24 @@ module trigger_ba
   // request, so that the handle read below starts at flip-flops. The pick
   // clears the station's bit. A protect picked for a slot that has been
   // aborted since is dropped without a request.
-  logic       pick_valid, pick_want, pick_load, pick_stale;
+  // The pick issues only in its own jobs, so its issue test leaves out the
+  // builder's request and the port test is written out here.
+  logic       pick_valid, pick_want, pick_load, pick_stale, pick_issue;
   logic [3:0] pick_station;
   logic [15:0] protect_first, unprotect_first;
+  logic [1:0] protect_left, unprotect_left;
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      protect_left[s]   = x_protect_todo[s] != '0;
+      unprotect_left[s] = x_unprotect_todo[s] != '0;
+    end
 
   assign pick_stale = job == J_PROTECT && x_state[job_slot] == X_CLOSING;
-  assign pick_want  = (job == J_PROTECT && protect_pick != '0 && !pick_stale) ||
-                      (job == J_UNPROTECT && unprotect_pick != '0);
-  assign pick_load  = pick_want && (!pick_valid || issue);
+  assign pick_want  = (job == J_PROTECT && protect_left[job_slot] && !pick_stale) ||
+                      (job == J_UNPROTECT && unprotect_left[job_slot]);
+  assign pick_issue = pick_valid && !pick_stale && (!req_valid || req_ready);
+  assign pick_load  = pick_want && (!pick_valid || pick_issue);
 
   assign protect_first   = first_one(protect_pick);
   assign unprotect_first = first_one(unprotect_pick);
@@ -270,11 +318,9 @@ module trigger_ba
     if (!rst_n) begin
       req_valid <= 1'b0;
       req       <= '0;
-    end else if (issue) begin
-      req_valid <= 1'b1;
+    end else if (!req_valid || req_ready) begin
+      req_valid <= want_req;
       req       <= next_req;
-    end else if (req_ready) begin
-      req_valid <= 1'b0;
     end
   end
 
@@ -292,8 +338,8 @@ module trigger_ba
       unprotect_ready[s] = x_unprotect_todo[s] != '0;
     end
     unique case (job)
-      J_PROTECT:   job_idle = protect_pick == '0;
-      J_UNPROTECT: job_idle = unprotect_pick == '0;
+      J_PROTECT:   job_idle = !protect_left[job_slot];
+      J_UNPROTECT: job_idle = !unprotect_left[job_slot];
       J_BUILD:     job_idle = !build_active;
       default:     job_idle = 1'b1;
     endcase
@@ -333,20 +379,20 @@ module trigger_ba
 
   // Age the exchange since its schedule or its latest record. The
   // comparison with the abort interval is registered with the timer, so
-  // that the abort decision starts at a flip-flop.
+  // that the abort decision starts at a flip-flop. The compare sees only
+  // the count, and a restart picks the result for a zero count after it.
   logic [19:0] timer_next [2];
-  logic [1:0]  expired_next;
+  logic [1:0]  expired_next, restart;
+  logic        interval_zero;
+
+  assign interval_zero = abort_interval == '0;
 
   always_comb
     for (int s = 0; s < 2; s++) begin
       timer_next[s] = x_timer[s];
       if (x_state[s] == X_OPEN && x_timer[s] != '1) timer_next[s] = x_timer[s] + 20'd1;
-      if (x_state[s] == X_OPEN && seen_valid && seen_exch == x_exch[s]) timer_next[s] = '0;
       expired_next[s] = timer_next[s] >= abort_interval;
-      if (take_slot[s]) begin
-        timer_next[s]   = '0;
-        expired_next[s] = abort_interval == '0;
-      end
+      restart[s] = take_slot[s] || (x_state[s] == X_OPEN && record_valid && record_same[s]);
     end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -381,11 +427,13 @@ module trigger_ba
         if (x_ended[s] && x_end_age[s] != '1) x_end_age[s] <= x_end_age[s] + 10'd1;
 
         // Records and exchange ends naming the exchange
-        x_timer[s]   <= timer_next[s];
-        x_expired[s] <= expired_next[s];
+        x_timer[s]   <= restart[s] ? 20'd0 : timer_next[s];
+        x_expired[s] <= restart[s] ? interval_zero : expired_next[s];
+        // Start the age at 1, because the end arrives through the input
+        // registers one cycle after its frame was read
         if (end_hit[s]) begin
           x_ended[s]   <= 1'b1;
-          x_end_age[s] <= '0;
+          x_end_age[s] <= 10'd1;
         end
 
         // Protection results; a window that missed is protected again once
@@ -434,7 +482,7 @@ module trigger_ba
           x_count[s] <= trig_count;
           x_len[s]   <= trig_len;
           for (int k = 0; k < 16; k++)
-            x_handle[s][k] <= trig_body[F_TRIG_HANDLES + HANDLE_W*k +: HANDLE_W];
+            x_handle[s][k] <= trig_handles[k];
         end
 
       // Open the new exchange
@@ -489,11 +537,13 @@ module trigger_ba
   logic [2:0]   e_frames_left;
 
   // Start with an ended exchange none of whose records is still in the
-  // window unit, the older one first
+  // window unit, the older one first. Of the aborts only a link drop can
+  // meet an exchange that has ended, so the start and the build test for
+  // link_down alone and stay off the abort logic.
   logic [1:0] ready_to_build;
   always_comb
     for (int s = 0; s < 2; s++)
-      ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !abort_any[s];
+      ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !link_down;
 
   assign build_request = b_state == B_WAIT;
   assign build_active  = b_state == B_BUILD;
@@ -508,7 +558,7 @@ module trigger_ba
   logic [3:0] b_pending;
 
   assign b_owns     = job == J_BUILD && job_slot == b_slot;
-  assign b_abort    = abort_any[b_slot];
+  assign b_abort    = link_down;
   assign b_pending  = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0);
   assign b_room     = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
   assign build_want = b_owns && b_state == B_BUILD && r_active && !r_sent && !s_valid && b_room;

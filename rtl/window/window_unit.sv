@@ -110,6 +110,17 @@ module window_unit
   assign incoming.exch       = is_recipient ? rec_body[F_EXCH +: EXCH_W] : '0;
   assign incoming.last       = is_recipient && rec_body[F_LAST];
 
+  // Compare the handles a cycle ahead of the accept. A frame stays at the
+  // input until it is taken, and a record is taken only in its second cycle
+  // there, so handle_match always belongs to the frame on rec_body. An entry
+  // that changed since the compare is either free now or was taken by the
+  // accept of the previous cycle, which leaves no frame in its second cycle.
+  logic [ENTRIES-1:0] handle_match;
+  logic               lookup_done;
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENTRIES; e++) handle_match[e] <= entry_handle[e] == incoming.handle;
+
   // Find a free entry, the tail of the incoming handle's chain, the waiting
   // records and the record to issue
   logic               free_any, issue_any, tail_any;
@@ -132,7 +143,7 @@ module window_unit
         issue_any   = 1'b1;
         issue_index = INDEX_W'(e);
       end
-      tail_match[e] = state[e] != E_FREE && !has_succ[e] && entry_handle[e] == incoming.handle;
+      tail_match[e] = state[e] != E_FREE && !has_succ[e] && handle_match[e];
       if (tail_match[e]) begin
         tail_any   = 1'b1;
         tail_index = INDEX_W'(e);
@@ -142,25 +153,35 @@ module window_unit
 
   // Accept the frame. Records stop only when the miss queue is full. A
   // record whose base SN is not a multiple of 64 is discarded as stale, and
-  // its last flag still ends its exchange.
-  logic       accept, accept_record, record_room;
+  // its last flag still ends its exchange. trig_ready comes from the
+  // tracker's input register and is low while it holds a schedule, so every
+  // frame waits then and no record reaches the tracker ahead of a schedule
+  // read before it.
+  logic       accept, accept_record, record_room, is_trig;
+  logic       room;        // a free entry and fewer than 8 waiting
   logic [3:0] waiting;     // parked, or ready behind another record
 
-  assign record_room = free_any && waiting < 4'(MISSQ_DEPTH);
+  assign record_room = room && lookup_done;
+  assign is_trig     = (is_trigger && schedule_ok) || is_end;
 
   always_comb begin
-    if (is_record && base_ok)                  rec_ready = record_room;
-    else if ((is_trigger && schedule_ok) || is_end) rec_ready = trig_ready;
-    else                                       rec_ready = 1'b1;
+    if (!trig_ready)               rec_ready = 1'b0;
+    else if (is_record && base_ok) rec_ready = record_room;
+    else                           rec_ready = 1'b1;
   end
 
   assign accept        = rec_valid && rec_ready;
   assign accept_record = accept && is_record && base_ok;
 
-  assign trig_valid = rec_valid && ((is_trigger && schedule_ok) || is_end);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lookup_done <= 1'b0;
+    else lookup_done <= rec_valid && !accept;
+  end
+
+  assign trig_valid = rec_valid && is_trig;
   assign trig_type  = rec_type;
   assign trig_body  = rec_body;
-  assign stat_valid = rec_valid && is_status;
+  assign stat_valid = accept && is_status;
   assign stat_body  = rec_body;
   assign seen_valid = accept && is_recipient;
   assign seen_exch  = incoming.exch;
@@ -240,6 +261,26 @@ module window_unit
   assign resp_miss       = resp_mine && resp.status == RS_MISS;
   assign resp_final      = resp_mine && resp.status != RS_MISS;
 
+  // Take each wake a cycle late, with its handle already compared with the
+  // entries. A record whose miss is answered in the cycle of the delayed
+  // wake is put straight back in line, and one answered earlier is parked
+  // by then and readied by the wake.
+  logic               wake_q;
+  handle_t            wake_handle_q;
+  logic [ENTRIES-1:0] wake_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_q        <= 1'b0;
+      wake_handle_q <= '0;
+      wake_match    <= '0;
+    end else begin
+      wake_q        <= wake_valid;
+      wake_handle_q <= wake_handle;
+      for (int e = 0; e < ENTRIES; e++) wake_match[e] <= entry_handle[e] == wake_handle;
+    end
+  end
+
   // Count the waiting entries by their changes. A handle has at most one
   // record in flight or parked, so a wake readies at most one entry and a
   // freed entry releases at most one successor.
@@ -248,18 +289,30 @@ module window_unit
   // A handle's chain has one tail, so the tail being freed in this cycle is
   // found from the match vector without its index
   assign link_new = tail_any && !(resp_final && tail_match[resp_index]);
-  assign park_new = resp_miss && !(wake_valid && wake_handle == resp_handle);
+  assign park_new = resp_miss && !(wake_q && wake_handle_q == resp.handle);
 
   always_comb begin
     wake_hit = 1'b0;
     for (int e = 0; e < ENTRIES; e++)
-      if (state[e] == E_PARKED && entry_handle[e] == wake_handle) wake_hit = 1'b1;
+      if (state[e] == E_PARKED && wake_match[e]) wake_hit = 1'b1;
   end
 
+  // Register the room for the next record without this cycle's accept. A
+  // record accepted now leaves the next frame in its first cycle, which
+  // takes no record, so the room is exact whenever it is used.
+  logic [3:0] waiting_kept;
+
+  assign waiting_kept = waiting + 4'(park_new) - 4'(wake_q && wake_hit)
+                        - 4'(resp_final && has_succ[resp_index]);
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) waiting <= '0;
-    else waiting <= waiting + 4'(accept_record && link_new) + 4'(park_new)
-                    - 4'(wake_valid && wake_hit) - 4'(resp_final && has_succ[resp_index]);
+    if (!rst_n) begin
+      waiting <= '0;
+      room    <= 1'b0;
+    end else begin
+      waiting <= waiting_kept + 4'(accept_record && link_new);
+      room    <= (free_any || resp_final) && waiting_kept < 4'(MISSQ_DEPTH);
+    end
   end
 
   // Entry table
@@ -282,16 +335,16 @@ module window_unit
       end
 
       // Wake the parked records of a handle
-      if (wake_valid)
+      if (wake_q)
         for (int e = 0; e < ENTRIES; e++)
-          if (state[e] == E_PARKED && entry_handle[e] == wake_handle) state[e] <= E_READY;
+          if (state[e] == E_PARKED && wake_match[e]) state[e] <= E_READY;
 
       if (issue_load) state[issue_index] <= E_FLIGHT;
 
       // Park on a miss, free on any other final status. A wake in the same
       // cycle as the miss puts the record straight back in line.
       if (resp_miss)
-        state[resp_index] <= (wake_valid && wake_handle == resp_handle) ? E_READY : E_PARKED;
+        state[resp_index] <= (wake_q && wake_handle_q == resp.handle) ? E_READY : E_PARKED;
       if (resp_final) begin
         state[resp_index]    <= E_FREE;
         has_succ[resp_index] <= 1'b0;
@@ -309,17 +362,32 @@ module window_unit
     end
   end
 
-  // Commits and parked-record queries for the trigger tracker
-  assign done_valid = resp_final && !resp_originator;
-  assign done_exch  = final_summary.exch;
-  assign done_last  = final_summary.last;
+  // Commits and parked-record queries for the trigger tracker, registered.
+  // query_busy shows the entries of the previous cycle, which still holds
+  // every record read before the end of the exchange, because the end
+  // reaches the tracker through the seen slice one cycle after its read.
+  logic [1:0] busy_next;
 
   always_comb begin
-    query_busy = '0;
+    busy_next = '0;
     for (int q = 0; q < 2; q++)
       for (int e = 0; e < ENTRIES; e++)
         if (state[e] != E_FREE && entry_recipient[e] && entry_exch[e] == query_exch[q])
-          query_busy[q] = 1'b1;
+          busy_next[q] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_exch  <= '0;
+      done_last  <= 1'b0;
+      query_busy <= '0;
+    end else begin
+      done_valid <= resp_final && !resp_originator;
+      done_exch  <= final_summary.exch;
+      done_last  <= final_summary.last;
+      query_busy <= busy_next;
+    end
   end
 
   // Retry packing: two entries per frame, a lone entry leaves after the wait.
@@ -420,17 +488,28 @@ module window_unit
     end
   end
 
-  // Events
+  // Events, registered. A partial originator record counts as applied and
+  // as stale.
+  logic [CNT_PER_RADIO-1:0] events_next;
+  logic                     resp_applied;
+
+  assign resp_applied = resp.status == RS_DONE || resp.status == RS_PARTIAL;
+
   always_comb begin
-    events = '0;
-    events[CR_RECORDS]      = resp_final && resp.status == RS_DONE;
-    events[CR_KEY_MISMATCH] = resp_final && resp.status == RS_KEY;
-    events[CR_STALE]        = (resp_final && resp.status == RS_STALE) ||
-                              (accept && is_record && !base_ok);
-    events[CR_CLOSED]       = resp_final && resp.status == RS_CLOSED;
-    events[CR_TRIGGERS]     = accept && is_trigger && schedule_ok;
-    events[CR_FRAMING_ERR]  = accept && !is_record && !(is_trigger && schedule_ok) && !is_end && !is_status;
-    events[CR_RETRY_DROP]   = drops_pending != '0;
+    events_next = '0;
+    events_next[CR_RECORDS]      = resp_final && resp_applied;
+    events_next[CR_KEY_MISMATCH] = resp_final && resp.status == RS_KEY;
+    events_next[CR_STALE]        = (resp_final && (resp.status == RS_STALE || resp.status == RS_PARTIAL)) ||
+                                   (accept && is_record && !base_ok);
+    events_next[CR_CLOSED]       = resp_final && resp.status == RS_CLOSED;
+    events_next[CR_TRIGGERS]     = accept && is_trigger && schedule_ok;
+    events_next[CR_FRAMING_ERR]  = accept && !is_record && !is_trig && !is_status;
+    events_next[CR_RETRY_DROP]   = drops_pending != '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) events <= '0;
+    else events <= events_next;
   end
 
 endmodule

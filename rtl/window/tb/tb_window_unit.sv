@@ -67,6 +67,7 @@ module tb_window_unit;
   logic [127:0] expected_entries [$];
   int          expected_time [$];
   int          stall_mode = 0;
+  int          partial_count = 0;
 
   function automatic resp_status_e class_status(input handle_t h);
     case (h % 16)
@@ -127,6 +128,10 @@ module tb_window_unit;
       end else begin
         int id;
         p.status = class_status(r.handle);
+        if (p.status == RS_DONE && r.kind == OP_ORIGINATOR && r.handle % 16 == 12) begin
+          p.status = RS_PARTIAL;
+          partial_count++;
+        end
         id = int'(r.bitmap_a[15:0]);
         applied_order[r.handle].push_back(id);
         if (applied_count.exists(id)) applied_count[id]++;
@@ -135,7 +140,7 @@ module tb_window_unit;
           overtakes++;
           break;
         end
-        if (r.kind == OP_ORIGINATOR && p.status == RS_DONE) begin
+        if (r.kind == OP_ORIGINATOR && (p.status == RS_DONE || p.status == RS_PARTIAL)) begin
           p.retry_mask = r.bitmap_b & ~r.bitmap_a & 64'h0000_0000_FFFF_0000;
           p.drop_mask  = r.bitmap_b & ~r.bitmap_a & 64'hFFFF_0000_0000_0000;
           if (p.retry_mask != 0) begin
@@ -182,7 +187,7 @@ module tb_window_unit;
   frame_t     frames [$];
   int         sent_order [bit [12:0]][$];
   int         records_sent = 0;
-  int         triggers_sent = 0, status_sent = 0, bad_sent = 0, misaligned_sent = 0;
+  int         triggers_sent = 0, ends_sent = 0, status_sent = 0, bad_sent = 0, misaligned_sent = 0;
   int         next_id = 1;
   int         min_stall_outstanding = 1000;
   int         outstanding = 0;
@@ -225,7 +230,11 @@ module tb_window_unit;
         end
         rec_valid <= 1'b0;
       end
-      if (rec_valid && !rec_ready && (rec_type == FT_RECIPIENT || rec_type == FT_ORIGINATOR))
+      // A record always waits one cycle for its handle compare, and every
+      // frame waits while the tracker holds a schedule; only a wait beyond
+      // those is a stall
+      if (rec_valid && !rec_ready && trig_ready && dut.lookup_done &&
+          (rec_type == FT_RECIPIENT || rec_type == FT_ORIGINATOR))
         if (outstanding < min_stall_outstanding) min_stall_outstanding = outstanding;
       if ((!rec_valid || rec_ready) && frames.size() != 0 && ($urandom % 4) != 0) begin
         frame_t f;
@@ -258,7 +267,6 @@ module tb_window_unit;
   int lone_frames = 0, pair_frames = 0;
 
   always @(posedge clk) begin
-    trig_ready  <= ($urandom % 3) != 0;
     retry_ready <= (stall_mode == 1) ? (($urandom % 8) == 0) : (($urandom % 4) != 0);
     if (rst_n) begin
       if (trig_valid && trig_ready) triggers_seen++;
@@ -286,6 +294,63 @@ module tb_window_unit;
       end
     end
   end
+
+  // The tracker holds each schedule or exchange end in its input register
+  // for one to a few cycles, and trig_ready is that register empty
+  bit held = 0;
+  assign trig_ready = !held;
+
+  always @(posedge clk)
+    if (!rst_n) held <= 0;
+    else if (trig_valid && trig_ready) held <= 1;
+    else if (held && ($urandom % 3) == 0) held <= 0;
+
+  // Records and schedules reach the tracker in the order they were read,
+  // and no record while a schedule is held
+  typedef struct {
+    bit                trig;
+    logic [7:0]        kind;
+    logic [BODY_W-1:0] body;
+  } handover_t;
+
+  handover_t handovers [$];
+  int        order_errors = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      handover_t h;
+      if (rec_valid && rec_ready && rec_type == FT_RECIPIENT) begin
+        h.trig = 0;
+        h.kind = rec_type;
+        h.body = '0;
+        h.body[F_EXCH +: EXCH_W] = rec_body[F_EXCH +: EXCH_W];
+        h.body[F_LAST] = rec_body[F_LAST];
+        handovers.push_back(h);
+      end
+      if (rec_valid && rec_ready && (rec_type == FT_EXCH_END ||
+          (rec_type == FT_TRIGGER && rec_body[F_TRIG_COUNT +: 5] inside {[1:16]} &&
+           rec_body[F_TRIG_LENCODE +: 3] <= 3'd4))) begin
+        h.trig = 1;
+        h.kind = rec_type;
+        h.body = rec_body;
+        handovers.push_back(h);
+      end
+      if (seen_valid && held) begin
+        if (order_errors++ < 5) fail("recipient record passed to the tracker while it holds a schedule");
+      end
+      if (seen_valid) begin
+        if (handovers.size() == 0 || handovers[0].trig ||
+            handovers[0].body[F_EXCH +: EXCH_W] != seen_exch || handovers[0].body[F_LAST] != seen_last) begin
+          if (order_errors++ < 5) fail("recipient record passed to the tracker out of order");
+        end else void'(handovers.pop_front());
+      end
+      if (trig_valid && trig_ready) begin
+        if (handovers.size() == 0 || !handovers[0].trig || handovers[0].kind != trig_type ||
+            handovers[0].body != trig_body) begin
+          if (order_errors++ < 5) fail("schedule or exchange end passed to the tracker out of order");
+        end else void'(handovers.pop_front());
+      end
+    end
 
   // The unit counts its waiting entries by their changes; recount them
   always @(posedge clk)
@@ -382,6 +447,23 @@ module tb_window_unit;
       if (f.kind == FT_LINK_STAT) status_sent++;
       frames.push_back(f);
     end
+    // Schedules and exchange ends, each followed at once by a recipient
+    // record, while the tracker takes a third of them late
+    for (int n = 0; n < 60; n++) begin
+      frame_t f;
+      f.body = {8{$urandom}};
+      if (n % 2 == 0) begin
+        f.kind = FT_TRIGGER;
+        f.body[F_TRIG_COUNT +: 5] = 5'(1 + $urandom % 16);
+        f.body[F_TRIG_LENCODE +: 3] = 3'($urandom % 5);
+        triggers_sent++;
+      end else begin
+        f.kind = FT_EXCH_END;
+        ends_sent++;
+      end
+      frames.push_back(f);
+      frames.push_back(make_record(13'(3 * (n % 13)), 1'b0));
+    end
     stall_mode = 1;
     for (int n = 0; n < 200; n++) frames.push_back(make_record(13'(3 * (n % 13)), 1'b1));
     run_until_idle(200000);
@@ -429,7 +511,9 @@ module tb_window_unit;
     if (seen_count != recipients_sent + misaligned_seen || done_count != recipients_sent)
       fail($sformatf("recipient records %0d, arrivals %0d, commits %0d", recipients_sent,
                      seen_count, done_count));
-    if (triggers_seen != triggers_sent) fail($sformatf("%0d schedules passed, %0d sent", triggers_seen, triggers_sent));
+    if (triggers_seen != triggers_sent + ends_sent)
+      fail($sformatf("%0d schedules and ends passed, %0d sent", triggers_seen, triggers_sent + ends_sent));
+    if (handovers.size() != 0) fail($sformatf("%0d frames never reached the tracker", handovers.size()));
     if (status_seen != status_sent) fail($sformatf("%0d link status frames passed, %0d sent", status_seen, status_sent));
     if (event_count[CR_TRIGGERS] != triggers_sent) fail("trigger count");
     if (event_count[CR_FRAMING_ERR] != bad_sent) fail($sformatf("framing errors %0d, expected %0d", event_count[CR_FRAMING_ERR], bad_sent));
@@ -444,15 +528,19 @@ module tb_window_unit;
           default: done_n += applied_order[h].size();
         endcase
       if (event_count[CR_RECORDS] != done_n || event_count[CR_KEY_MISMATCH] != key_n ||
-          event_count[CR_CLOSED] != closed_n || event_count[CR_STALE] != stale_n + misaligned_sent)
-        fail("record status counts");
+          event_count[CR_CLOSED] != closed_n ||
+          event_count[CR_STALE] != stale_n + misaligned_sent + partial_count)
+        fail($sformatf("record status counts: records %0d of %0d, stale %0d of %0d (%0d partial)",
+                       event_count[CR_RECORDS], done_n, event_count[CR_STALE],
+                       stale_n + misaligned_sent + partial_count, partial_count));
+      if (partial_count == 0) fail("no partial record was answered");
     end
 
     if (errors != 0) begin
       $display("tb_window_unit: FAIL, %0d errors", errors);
       $fatal(1);
     end
-    $display("tb_window_unit: PASS, %0d records", records_sent);
+    $display("tb_window_unit: PASS, %0d records, %0d partial", records_sent, partial_count);
     $finish;
   end
 
