@@ -91,6 +91,7 @@ link-test: link-lint link-bram-test
 # reset. The faults after it are listed with their own comments.
 LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready \
                no_discard no_enable slow_status_watch link_joins_host early_status_flag early_read_flag \
+               delay_ack_reset \
                hold_open ptr_on_rx_reset ack_in_reset tx_reset_open engine_reset_open
 
 LINK_FAULT_FILE_crc_publish  := link_rx_line.sv
@@ -131,6 +132,9 @@ LINK_FAULT_MSG_early_status_flag  := status flags disagree with the status age
 LINK_FAULT_FILE_early_read_flag   := link_tx.sv
 LINK_FAULT_SED_early_read_flag    := s/pos\[1:0\] == 2'"'"'d1 \&\& pos >= 6'"'"'d5 \&\& pos <= 6'"'"'d25;/pos[1:0] == 2'"'"'d1 \&\& pos >= 6'"'"'d1 \&\& pos <= 6'"'"'d25;/
 LINK_FAULT_MSG_early_read_flag    := position flags disagree with the frame position
+LINK_FAULT_FILE_delay_ack_reset   := link_rx_engine.sv
+LINK_FAULT_SED_delay_ack_reset    := s/sync_bits \#(.RESET_VALUE(1'"'"'b1)) u_delay_ack_sync/sync_bits \#(.RESET_VALUE(1'"'"'b0)) u_delay_ack_sync/
+LINK_FAULT_MSG_delay_ack_reset    := delay requests across an engine reset
 
 # Bad resets at the clock crossings, each caught by the RTL's own check
 LINK_FAULT_FILE_hold_open         := link_supervisor.sv

@@ -191,16 +191,20 @@ module link_rx_engine
     end
   end
 
-  // Delay line requests
+  // Delay line requests. Busy and the synchronized acknowledge leave reset
+  // high, so busy falls only once the receive side shows no request in
+  // progress.
   logic delay_ack_e;
 
-  sync_bits u_delay_ack_sync (.clk(engine_clk), .rst_n(engine_rst_n), .in(delay_ack), .out(delay_ack_e));
+  sync_bits #(.RESET_VALUE(1'b1)) u_delay_ack_sync (
+    .clk(engine_clk), .rst_n(engine_rst_n), .in(delay_ack), .out(delay_ack_e)
+  );
 
   always_ff @(posedge engine_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
       delay_req  <= 1'b0;
       delay_hold <= '0;
-      delay_busy <= 1'b0;
+      delay_busy <= 1'b1;
     end else begin
       if (!delay_busy && delay_start) begin
         delay_hold <= delay_taps;

@@ -398,7 +398,10 @@ module link_rx_line
   end
 
   // Delay line requests: load the default, then step each lane by its tap
-  // count. delay_hold is stable while delay_req is high.
+  // count. The acknowledge rises when a request is taken and falls only
+  // once the steps are done and the request has gone, so the engine side
+  // holds delay_hold until then and, after its own reset, waits for a
+  // request still being carried out.
   typedef enum logic [1:0] {
     DL_IDLE,
     DL_LOAD,
@@ -428,8 +431,12 @@ module link_rx_line
       case (delay_state)
         DL_IDLE: begin
           delay_phase <= '0;
-          if (delay_req_s && !delay_ack) delay_state <= DL_LOAD;
-          else if (!delay_req_s) delay_ack <= 1'b0;
+          if (delay_req_s && !delay_ack) begin
+            delay_ack   <= 1'b1;
+            delay_state <= DL_LOAD;
+          end else if (!delay_req_s) begin
+            delay_ack <= 1'b0;
+          end
         end
 
         DL_LOAD: begin
@@ -446,10 +453,7 @@ module link_rx_line
             if (delay_phase == 2'd0 && delay_count[l] != 0) delay_move[l] <= 1'b1;
             if (delay_phase == 2'd3 && delay_count[l] != 0) delay_count[l] <= delay_count[l] - 1'b1;
           end
-          if (delay_count[0] == 0 && delay_count[1] == 0) begin
-            delay_ack   <= 1'b1;
-            delay_state <= DL_IDLE;
-          end
+          if (delay_count[0] == 0 && delay_count[1] == 0) delay_state <= DL_IDLE;
         end
 
         default: delay_state <= DL_IDLE;

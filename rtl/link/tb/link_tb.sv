@@ -1130,6 +1130,29 @@ module link_tb;
     wait_idle(0);
     check(rx_ba[1] + ba_gaps[1] + ba_discarded[0] == ba_seq[0], "BA frames across the receive reset");
 
+    // Test 21: engine reset alone while a long delay request is carried
+    // out, then a new request in the first cycle after the reset
+    $display("link_tb: test 21, engine reset during a delay request");
+    wait_data_mode("test 21 start", 300);
+    loadn_cycles[1][0] = 0; loadn_cycles[1][1] = 0; move_pulses[1][0] = 0; move_pulses[1][1] = 0;
+    delay_taps[1] = {7'd0, 7'd100};
+    delay_start[1] = 1;
+    wait_engine(1);
+    delay_start[1] = 0;
+    wait_engine(100);
+    engine_arst_n = 0;
+    wait_engine(10);
+    delay_taps[1] = {7'd3, 7'd5};
+    delay_start[1] = 1;
+    engine_arst_n = 1;
+    @(posedge engine_clk iff g_side[1].u_rx.u_engine.delay_req);
+    delay_start[1] = 0;
+    @(posedge engine_clk iff !delay_busy[1]);
+    check(loadn_cycles[1][0] == 8 && loadn_cycles[1][1] == 8 && move_pulses[1][0] == 105 && move_pulses[1][1] == 3,
+          $sformatf("delay requests across an engine reset: %0d %0d load cycles, %0d %0d moves, expected 8 8 105 3",
+                    loadn_cycles[1][0], loadn_cycles[1][1], move_pulses[1][0], move_pulses[1][1]));
+    wait_data_mode("test 21", 300);
+
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
           slips_trained[2] == u_ba0.slips && slips_trained[3] == u_ba1.slips,
