@@ -215,13 +215,23 @@ module sdram_subsystem
     end
   end
 
-  // Levels are not needed, the entries bound both FIFOs
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The completion level is not needed, the entries bound that FIFO
   logic [3:0] cmd_fifo_level;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] cpl_fifo_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cmd_ready = eng_up && eng_link && replay == 0 && cmd_fifo_ready && !wb_busy;
+  // Register the FIFO space, so that cmd_ready leaves from flops. The level
+  // only falls between updates, so the flag is never late in the unsafe
+  // direction.
+  logic cmd_space;
+
+  always_ff @(posedge engine_clk or negedge eng_pair_rst_n) begin
+    if (!eng_pair_rst_n) cmd_space <= 1'b0;
+    else cmd_space <= 4'(cmd_fifo_level) + 4'(cmd_fifo_valid) < 4'd8;
+  end
+
+  assign cmd_ready = eng_up && eng_link && replay == 0 && cmd_space && !wb_busy;
 
   async_fifo #(.WIDTH($bits(sdram_cmd_t)), .DEPTH_LOG2(3)) u_cmd_fifo (
     .wr_clk(engine_clk), .wr_rst_n(eng_pair_rst_n), .wr_valid(cmd_fifo_valid),
