@@ -154,9 +154,13 @@ A ``delay_start`` pulse takes ``delay_taps`` (lane 0 in bits [6:0], lane 1 in
 then holds LOADN low for four cycles, which loads the delay value the I/O
 wrapper sets in its DELAYF parameters, and gives each lane its number of MOVE
 pulses, one every four cycles, with DIRECTION 0. DIRECTION 0 is taken to
-increase the delay. ``delay_busy`` stays high until the handshake has closed,
-so a request needs a running receive clock. The delay control runs on the
-board reset only, so a link loss leaves the delay lines as they are.
+increase the delay. The receive side acknowledges a request when it takes
+it and keeps the acknowledge up until its steps are done and the request has
+gone. ``delay_busy`` stays high until then, so a request needs a running
+receive clock. The delay control runs on the board reset only, so a link
+loss leaves the delay lines as they are. After an engine reset alone,
+``delay_busy`` starts high and falls once the receive side has finished any
+request the reset cut, so the next request is carried out in full.
 
 Transmitter
 -----------
@@ -404,10 +408,11 @@ meets a side in reset:
    * - transmit queues, transmit side
      - ``link_tx: queue frame shown to the framer while the engine side is in reset``
 
-The delay request and the queue flush handshake have no such check. An
-engine reset alone while a delay request is being carried out leaves the
-receive side finishing the old request, and a new request made before it
-has finished is answered by the old one's acknowledge.
+The delay request and the queue flush handshake have no such check. The
+delay request is tested across an engine reset by case 21. An engine reset
+that falls in the four LOADN cycles of a request changes ``delay_hold``
+while the receive side takes it, so that request can load a mix of the old
+taps and zero.
 
 Ports
 -----
@@ -698,6 +703,8 @@ every record received.
      - 2,000 cycles of reset while both sides send, retrain, traffic resumes
    * - 20, receive reset alone in traffic
      - ``arst_n`` of side B alone, a delay request made during the reset is carried out once after it (four LOADN cycles, four and two MOVE pulses), one link drop and one walk, no duplicate or damaged record
+   * - 21, engine reset during a delay request
+     - a request of 100 steps cut by an engine reset finishes, and a request made in the first cycle after the reset is carried out after it (eight LOADN cycles, 105 and 3 MOVE pulses in all)
    * - every case
      - no queue fills while its radio is down, no frame taken while down is received, status interval at most 4036 cycles on both sides, no reset check of the RTL fires
    * - end of run
@@ -736,6 +743,8 @@ one of the RTL's reset checks, fails on every one with the message named:
      - status flags disagree with the status age
    * - the read position flag is set for every fourth byte from byte 2
      - position flags disagree with the frame position
+   * - the engine side's delay acknowledge leaves reset low
+     - case 21, delay requests across an engine reset
    * - ``hold_n`` stays high during an engine reset
      - case 19, record committed while the engine side is in reset
    * - the write pointer is reset by ``arst_n`` too
