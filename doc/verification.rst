@@ -605,9 +605,8 @@ originator ones. Everything else is the same in both.
 ===========================  ==================================================
 Traffic                      Per radio
 ===========================  ==================================================
-stream records               3.006 M/s to 64 windows of its own. Handles 0 to
-                             255 fill exactly two ways of every cache set. In
-                             the recipient case one record in four jumps its
+stream records               3.006 M/s to 52 windows of its own. In the
+                             recipient case one record in four jumps its
                              window by 256 positions, which costs one further
                              row clear (1.25 slots per record).
 exchanges                    one every 50 us, 16 stations, 1,024-bit bitmaps,
@@ -622,6 +621,13 @@ demand misses                two records every 84 us to windows that are not
                              all)
 total                        4.01 M frames/s, schedules included
 ===========================  ==================================================
+
+The 208 stream windows and the 48 windows that every schedule names take
+exactly two ways of every cache set, so two ways of each set are left for the
+prefetched and demand-filled windows. With three windows in use in a set, a
+fill into it while its fourth way is protected must evict a window in use,
+and the demand fills then exceed the specified load whatever the victim
+choice.
 
 The radio agent adds a link status frame every 1,024 cycles (one in 29
 frames), so the input link is 99.7 % busy. A burst of exchange records then
