@@ -40,7 +40,8 @@ rows takes ``10 + n`` cycles from its pick to its last row write.
      - directory word, way match, overflow line and hit, entry matches
    * - S1b
      - hot header block RAM output; overflow header (distributed RAM) at the
-       registered line; write-back header of the matched entry
+       registered line; write-back header of the matched entry; way match
+       checked again against S1b's directory word
      - the four way headers, the overflow and entry headers, the one-hot
        header select
    * - S1c
@@ -112,9 +113,16 @@ Directory bypass
 
 S2 is the only writer of the directory. Its write reaches every copy of the
 directory word that an operation behind it holds, in the cycle it is made:
-the S1a read (a write to the set being read replaces the read data) and the
-words held in S1b, S1c, S1d and S2 for the same set (whether the stage moves
-or holds). S2 therefore always decides on the current directory word.
+the S1a read (a write to the set being read replaces the read data that S1b
+registers) and the words held in S1b, S1c, S1d and S2 for the same set
+(whether the stage moves or holds). S2 therefore always decides on the
+current directory word.
+
+The S1a way match compares the raw read, to keep the S2 decision out of the
+compare. The operation picked in the cycle in which an S2 operation took its
+way flags is not among that operation's behind flags, and it is in S1a when
+that operation writes the set. S1b therefore ANDs the match with the tag and
+state of its own directory word, which has the write.
 
 The victim, the state of the victim and the count of protected ways are
 computed in S1d from S1d's word. They miss only the S2 write of the cycle in
@@ -183,9 +191,11 @@ stays valid until S2.
      - record, BA read, row read, fetch or close with its line absent and
        no merge
    * - K_HIT
-     - lookup (either way), fetch or close with the line present, ``OP_NOP``
+     - lookup (either way), fetch with the line present, ``OP_NOP``
    * - K_ROW_READ
      - row read with the line present
+   * - K_CLOSE
+     - close with the line present
    * - K_PROTECT, K_UNPROTECT, K_OPEN
      - the operations of those names
    * - K_INSTALL, K_WB_DONE, K_EVICT, K_FLUSH
@@ -514,11 +524,12 @@ Sizes
        7 places are free, one for each operation admitted ahead of S2's
        decision: the pick, the grant, the four cycles of S1 and S2
    * - Waiting protects
-     - 8, two per radio
-     - S0 holds a BA requester's protect (and nothing else of it) while two
+     - 16, four per radio
+     - S0 holds a BA requester's protect (and nothing else of it) while four
        protects of its radio are granted and not resolved, in flight or
        waiting, so one radio's schedule never holds another radio's
-       requests
+       requests. A requester issues at most every third cycle, so at most
+       three of its protects are in flight ahead of S2.
    * - Eviction requests
      - 4
      - a full queue drops the request, and the fill request asks again
@@ -533,8 +544,10 @@ Verification
 ``make cache-test`` builds the unit testbench with Verilator and runs four
 seeds in two modes, 20,000 cycles of random traffic each. The testbench
 replaces ``record_plan`` and ``row_modify`` by doubles with the same ports
-whose row updates depend on the previous row value and on the order of the
-operations, so that a lost, repeated or reordered operation shows up, and it
+(the ``record_plan`` double returns its plan from two enabled registers, and
+plans at most two row operations for an originator record and four for a
+recipient record), whose row updates depend on the previous row value and on
+the order of the operations, so that a lost, repeated or reordered operation shows up, and it
 keeps a model of every window in commit order. Four window units with
 per-handle order and parking, four BA requesters (BA reads, protects and
 unprotects) and the host (row reads, lookups, fetches, opens, closes) drive
@@ -548,13 +561,14 @@ The first mode opens 48 windows that fit in the ways and never misses. The
 second puts 48 windows into four sets, so that evictions, merges, rewrites,
 overflow installs, refused protects and flushes happen many times per run.
 The testbench also asserts in every cycle that a newly granted operation
-shares its handle with no operation in flight, that no block RAM row is read
+shares its handle with no operation in flight (S1b to S6 and the inserter), that no block RAM row is read
 and written in the same cycle, and that no line engine queue overflows.
 
-``make cache-test-fault`` plants two faults in copies of the pipeline, one
-at a time, and passes only if the testbench fails on each: S3 to S6 left out
-of the handle lock, and the S1 directory read without its bypass from the S2
-write.
+``make cache-test-fault`` plants four faults in copies of the pipeline, one
+at a time, and passes only if the testbench fails on each: S3 to S5 left out
+of the handle lock, the directory word entering S2 without the S2 write of
+the same cycle, S2 deciding without the victim redo, and S1b keeping the raw
+S1a way match.
 
 The testbench does not check the window rules themselves, the masks and
 hole search of the real ``row_prepare`` and ``row_modify``, the timing of the

@@ -41,11 +41,16 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 # only if the testbench fails on each.
 #   lock:   S3 to S6 leave the handle lock, so a second operation can read a
 #           row or header before the first writes it
-#   bypass: S1 reads the directory without the S2 write of the same cycle
+#   bypass:  the directory word moving from S1d into S2 misses the S2 write
+#            of the same cycle
+#   redo:    S2 decides on a victim chosen before the S2 write of its set
+#   recheck: S1b keeps a way match that the S2 write of the S1a cycle retagged
 CACHE_FAULT  := $(CACHE_BUILD)/fault
-CACHE_FAULTS := lock bypass
-fault_sed_lock   := -e 's/lock_valid\[\([4-7]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
-fault_sed_bypass := -e 's/assign dir_s1c        = s1c_dir_bypass ? dir_wdata : s1c_dir;/assign dir_s1c        = s1c_dir;/'
+CACHE_FAULTS := lock bypass redo recheck
+fault_sed_lock    := -e 's/lock_valid\[\([4-7]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
+fault_sed_bypass  := -e 's/s2_dir  <= dir_follow(s1d_dir, s1d.set, dir_we, dir_waddr, dir_wdata);/s2_dir  <= s1d_dir;/'
+fault_sed_redo    := -e 's/assign s2_redo = s2.valid \&\& redo_q \&\& s2_uses_choice;/assign s2_redo = 1'"'"'b0;/'
+fault_sed_recheck := -e 's/s1b_match\[w\] = s1b_way_tag\[w\] \&\& s1b_dir.way\[w\].state != LS_INVALID/s1b_match[w] = s1b_way_tag[w] || 1'"'"'b0/'
 
 $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(@D)
@@ -77,31 +82,38 @@ cache-lint:
 	  hierarchy -check -top session_cache"
 	@echo "cache-lint: clean"
 
-# Out-of-context timing of the cache with the window datapath it instantiates.
-# Two seeds run side by side, and the target fails when either misses the aim
-# of 120 MHz (a third faster than the 90 MHz engine clock) or reports nothing.
+# Out-of-context timing of the cache with the window datapath it instantiates,
+# inside a harness that registers every port on the far side. Two seeds run
+# side by side, and the target fails when either misses the aim of 120 MHz
+# (a third faster than the 90 MHz engine clock) or reports nothing.
 CACHE_OOC       := $(CACHE_BUILD)/ooc
 CACHE_OOC_SRC   := rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) \
-                   $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv
+                   $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv \
+                   rtl/cache/tb/cache_timing.sv
 CACHE_OOC_SEEDS ?= 1 2
 CACHE_OOC_MHZ   ?= 120
 
-$(CACHE_OOC)/session_cache.json: $(CACHE_OOC_SRC)
+.PHONY: cache-timing
+
+$(CACHE_OOC)/cache_timing.json: $(CACHE_OOC_SRC)
 	@mkdir -p $(CACHE_OOC)
-	@echo "cache-ooc: synth_ecp5 -nowidelut"
-	yosys -q -l $(CACHE_OOC)/synth.log -p "read_slang --top session_cache $(CACHE_OOC_SRC); \
-	  synth_ecp5 -nowidelut -top session_cache -json $@; tee -o $(CACHE_OOC)/stat.txt stat"
+	@echo "cache-timing: synth_ecp5 -nowidelut"
+	yosys -q -l $(CACHE_OOC)/synth.log -p "read_slang --top cache_timing $(CACHE_OOC_SRC); \
+	  synth_ecp5 -nowidelut -top cache_timing -json $@; tee -o $(CACHE_OOC)/stat.txt stat"
 	@grep -E "mapping memory" $(CACHE_OOC)/synth.log
 
-cache-ooc: $(CACHE_OOC)/session_cache.json
+cache-timing: $(CACHE_OOC)/cache_timing.json
 	@set -e; for s in $(CACHE_OOC_SEEDS); do \
-	  echo "cache-ooc: nextpnr seed $$s"; \
-	  nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $< --freq $(CACHE_OOC_MHZ) \
-	    --seed $$s --report $(CACHE_OOC)/seed$$s.json --log $(CACHE_OOC)/seed$$s.log > /dev/null 2>&1 & \
+	  echo "cache-timing: nextpnr seed $$s"; \
+	  nice -n 5 nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $< \
+	    --freq $(CACHE_OOC_MHZ) --seed $$s --report $(CACHE_OOC)/seed$$s.json --log $(CACHE_OOC)/seed$$s.log \
+	    > /dev/null 2>&1 & \
 	done; wait; \
 	fail=0; for s in $(CACHE_OOC_SEEDS); do \
 	  line=$$(grep "Max frequency for clock" $(CACHE_OOC)/seed$$s.log | tail -1); \
-	  if [ -z "$$line" ]; then echo "cache-ooc: seed $$s reported no frequency"; fail=1; continue; fi; \
-	  echo "cache-ooc: seed $$s: $$line"; \
+	  if [ -z "$$line" ]; then echo "cache-timing: seed $$s reported no frequency"; fail=1; continue; fi; \
+	  echo "cache-timing: seed $$s: $$line"; \
 	  echo "$$line" | grep -q "PASS at" || fail=1; \
 	done; test $$fail -eq 0
+
+cache-ooc: cache-timing

@@ -20,7 +20,6 @@ module line_engine
   input  logic [WB_ENTRIES-1:0]         wb_inflight,
   input  logic [3:0]                    rows_inflight,
   output logic                          demand_room,
-  output logic                          protect_room,
   input  logic                          act_valid,
   // Some outcome bits only tell the testbench what S2 decided
   /* verilator lint_off UNUSEDSIGNAL */
@@ -74,10 +73,10 @@ module line_engine
 
   localparam int WBQ_DEPTH  = 32;
   localparam int DEMQ_DEPTH = 16;
-  localparam int PROQ_DEPTH = 8;
+  localparam int PROQ_DEPTH = 16;
   localparam int EVQ_DEPTH  = 4;
   localparam int MERGE_ROWS = 5;   // planned rows of a record and its row 0 update
-  localparam int ROOM       = 6;   // the pick, the grant, S1 (three cycles) and S2
+  localparam int ROOM       = 7;   // the pick, the grant, S1 (four cycles) and S2
 
   // ---------------------------------------------------------------------------
   // Write-back entries
@@ -241,7 +240,6 @@ module line_engine
   logic [$clog2(PROQ_DEPTH):0] proq_wr, proq_rd, proq_used;
 
   assign demand_room  = demq_used <= ($clog2(DEMQ_DEPTH)+1)'(DEMQ_DEPTH - ROOM);
-  assign protect_room = proq_used <= ($clog2(PROQ_DEPTH)+1)'(PROQ_DEPTH - ROOM);
 
   // Places count from the push until the request is resolved, so that a
   // request taken out for an attempt keeps its place

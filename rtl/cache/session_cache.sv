@@ -15,6 +15,8 @@ module session_cache
   output cache_resp_t              resp,
   output logic                     wake_valid,
   output handle_t                  wake_handle,
+  output logic                     bad_valid,
+  output handle_t                  bad_handle,
 
   // Flush walk
   input  logic [NUM_RADIOS-1:0]    flush_req,
@@ -46,7 +48,6 @@ module session_cache
 );
 
   localparam int LOCKS = 9;
-  localparam int LOCK_PAST_S2 = 3;   // first lock entry held past S2 from S1c on
 
   // ---------------------------------------------------------------------------
   // Directory reset walk
@@ -67,7 +68,11 @@ module session_cache
   // ---------------------------------------------------------------------------
   // Pipeline registers
   // ---------------------------------------------------------------------------
-  front_t   s1, s1b, s1c, s2;
+  front_t   s1, s1b, s1c, s1d;
+  // S2 decides by class and no longer reads the internal flag
+  /* verilator lint_off UNUSEDSIGNAL */
+  front_t   s2;
+  /* verilator lint_on UNUSEDSIGNAL */
   // S6 no longer needs the read and modify fields of its operation
   /* verilator lint_off UNUSEDSIGNAL */
   pipe_op_t s3, s4, s5, s6;
@@ -82,29 +87,20 @@ module session_cache
   logic                          stage_bad;
   fill_view_t [FILL_ENTRIES-1:0] fill_view;
   logic                          wb_room_merge, wb_room_evict;
-  logic                          demand_room, protect_room;
+  logic                          demand_room;
   row_op_t      s3_rop, s4_rop;
   record_bits_t s3_bits, s4_bits;
   prepared_op_t s5_prep;
 
   logic     s2_fire;
   logic     s2_stall;
-  logic     s1_adv, s1b_adv, s1c_adv;
-  logic     s2_free, s1b_free, s1c_free;
-  logic     s1_free;
+  logic     s2_redo;
+  logic     front_adv;
   logic     ins_active;
 
-  // S1 takes three cycles: the first addresses the header memories, the
-  // second registers their output and finds the handle's way and entries,
-  // the third plans the record and reads the directory for S2
-  assign s2_fire  = s2.valid && !ins_active && !s2_stall;
-  assign s2_free  = !s2.valid || s2_fire;
-  assign s1c_adv  = s1c.valid && s2_free;
-  assign s1c_free = !s1c.valid || s1c_adv;
-  assign s1b_adv  = s1b.valid && s1c_free;
-  assign s1b_free = !s1b.valid || s1b_adv;
-  assign s1_adv   = s1.valid && s1b_free;
-  assign s1_free  = !s1.valid || s1_adv;
+  // S0 grant and S1a to S1d move as one, whenever S2 is empty or fires
+  assign s2_fire   = s2.valid && !ins_active && !s2_stall && !s2_redo;
+  assign front_adv = !s2.valid || s2_fire;
 
   // ---------------------------------------------------------------------------
   // Line engine
@@ -143,7 +139,8 @@ module session_cache
 
   assign arb_allowed = resource_ok;
 
-  // Handles held from grant to the last row write
+  // Handles held from grant to the last row write. S6 is left out: a pick
+  // made in the cycle of the last S6 write is granted after it.
   logic     ins_holds;
   handle_t  ins_handle;
 
@@ -151,17 +148,17 @@ module session_cache
     lock_valid[0]  = s1.valid && s1.locks;   lock_handle[0] = s1.handle;
     lock_valid[1]  = s1b.valid && s1b.locks; lock_handle[1] = s1b.handle;
     lock_valid[2]  = s1c.valid && s1c.locks; lock_handle[2] = s1c.handle;
-    lock_valid[3]  = s2.valid && s2.locks;   lock_handle[3] = s2.handle;
-    lock_valid[4]  = s3.valid;               lock_handle[4] = s3.handle;
-    lock_valid[5]  = s4.valid;               lock_handle[5] = s4.handle;
-    lock_valid[6]  = s5.valid;               lock_handle[6] = s5.handle;
-    lock_valid[7]  = s6.valid;               lock_handle[7] = s6.handle;
+    lock_valid[3]  = s1d.valid && s1d.locks; lock_handle[3] = s1d.handle;
+    lock_valid[4]  = s2.valid && s2.locks;   lock_handle[4] = s2.handle;
+    lock_valid[5]  = s3.valid;               lock_handle[5] = s3.handle;
+    lock_valid[6]  = s4.valid;               lock_handle[6] = s4.handle;
+    lock_valid[7]  = s5.valid;               lock_handle[7] = s5.handle;
     lock_valid[8]  = ins_holds;              lock_handle[8] = ins_handle;
   end
 
   cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
     .clk, .rst_n,
-    .enable      (s1_free && !init_busy),
+    .enable      (front_adv && !init_busy),
     .valid       (arb_valid),
     .allowed     (arb_allowed),
     .uses_lock   (arb_uses_lock),
@@ -179,7 +176,7 @@ module session_cache
     int_grant = {grant[REQ_FLUSH], grant[REQ_EVICT], grant[REQ_FILL]};
   end
 
-  // Register the grant into S1, selecting by AND-OR on the one-hot grant
+  // Register the grant into S1a, selecting by AND-OR on the one-hot grant
   front_t     s0_op;
   cache_req_t s0_req;
   int_req_t   s0_ireq;
@@ -210,43 +207,42 @@ module session_cache
       s1  <= '0;
       s1b <= '0;
       s1c <= '0;
-    end else begin
-      if (s1_free) s1 <= s0_op;
-      if (s1b_free) s1b <= s1_adv ? s1 : front_t'('0);
-      if (s1c_free) s1c <= s1b_adv ? s1b : front_t'('0);
+      s1d <= '0;
+      s2  <= '0;
+    end else if (front_adv) begin
+      s1  <= s0_op;
+      s1b <= s1;
+      s1c <= s1b;
+      s1d <= s1c;
+      s2  <= s1d;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // S1: header read; handle's way and entries; plan and directory for S2
+  // Directory and overflow state
   // ---------------------------------------------------------------------------
   set_dir_t dir_rd;
   logic     dir_we;
   set_t     dir_waddr;
   set_dir_t dir_wdata;
-  logic     d_dir_we;
   set_dir_t d_dir;
 
-  assign dir_we    = init_busy || (s2_fire && d_dir_we);
+  assign dir_we    = init_busy || s2_fire;
   assign dir_waddr = init_busy ? init_set : s2.set;
   assign dir_wdata = init_busy ? set_dir_t'('0) : d_dir;
 
   cache_lut_ram #(.WIDTH(SET_DIR_W), .DEPTH(CACHE_SETS)) u_dir (
     .clk,
     .wr_en(dir_we), .wr_addr(dir_waddr), .wr_data(dir_wdata),
-    .rd_addr(s1b.set), .rd_data(dir_rd)
+    .rd_addr(s1.set), .rd_data(dir_rd)
   );
 
-  // The directory word follows the S2 writes of its set in both cycles it
-  // waits for S2
-  logic     s1b_dir_bypass, s1c_dir_bypass;
-  set_dir_t dir_s1b, s1c_dir, dir_s1c;
-  assign s1b_dir_bypass = dir_we && dir_waddr == s1b.set;
-  assign dir_s1b        = s1b_dir_bypass ? dir_wdata : dir_rd;
-  assign s1c_dir_bypass = dir_we && dir_waddr == s1c.set;
-  assign dir_s1c        = s1c_dir_bypass ? dir_wdata : s1c_dir;
+  // Take the S2 write into a directory word held for the same set
+  function automatic set_dir_t dir_follow(input set_dir_t word, input set_t set, input logic we,
+                                          input set_t wset, input set_dir_t wdata);
+    return (we && wset == set) ? wdata : word;
+  endfunction
 
-  // Overflow store directory
   line_state_e [OVF_LINES-1:0] ovf_state;
   handle_t     [OVF_LINES-1:0] ovf_handle;
   count_t      [OVF_LINES-1:0] ovf_count;
@@ -255,51 +251,88 @@ module session_cache
   handle_t                     d_ovf_handle;
   count_t                      d_ovf_count;
 
-  // Search the overflow CAM. No bypass from S2 is needed: only an operation
-  // of the handle itself makes a line hold that handle, and the handle in
-  // S1 is locked, while a line that S2 invalidates is seen in its live state
-  // at S2.
-  logic [OVF_LINES-1:0] s1_ovf_match;
-  always_comb begin
-    for (int e = 0; e < OVF_LINES; e++)
-      s1_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1b.handle;
-  end
+  // ---------------------------------------------------------------------------
+  // S1a: directory read, handle compares, header read address
+  // ---------------------------------------------------------------------------
+  // The way match uses the raw read, and S1b checks it again against its
+  // directory word. An operation picked in the cycle in which S2's operation
+  // took its way flags is in S1a when that operation writes the set, so a
+  // way it matched here can have a new tag by S1b.
+  logic [CACHE_WAYS-1:0]   s1a_way_tag;
+  logic [OVF_LINES-1:0]    s1a_ovf_match;
+  logic [3:0]              s1a_ovf_index;
+  logic                    s1a_by_loc;
+  logic [WB_ENTRIES-1:0]   s1a_wb_match;
+  logic [FILL_ENTRIES-1:0] s1a_fill_match;
 
-  logic [3:0] s1_ovf_index;
-  logic       s1_by_loc;
-  always_comb begin
-    s1_ovf_index = '0;
-    for (int e = OVF_LINES - 1; e >= 0; e--)
-      if (s1_ovf_match[e]) s1_ovf_index = 4'(e);
-    s1_by_loc = s1b.internal && (s1b.ireq.kind == IK_FLUSH || s1b.ireq.kind == IK_EVICT)
-                && s1b.ireq.loc.kind == LOC_OVF;
-    if (s1_by_loc) s1_ovf_index = s1b.ireq.loc.index;
-  end
-
-  // Which way, write-back entry and fill entry hold the handle is found in
-  // S1b and registered. No S2 decision can change it for a locked handle:
-  // only the handle's own operations move it, a victim is never the way of
-  // an operation in S1b or S1c, and S2 checks the line state again. An
-  // invalid way never matches, because S2 may give it to another handle
-  // while this operation waits.
-  logic [CACHE_WAYS-1:0]   s1_way_tag, s1_sel_way;
-  logic [WB_ENTRIES-1:0]   s1_wb_match;
-  logic [FILL_ENTRIES-1:0] s1_fill_match;
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++)
-      s1_way_tag[w] = dir_rd.way[w].state != LS_INVALID && dir_rd.way[w].tag == tag_of(s1b.handle);
-    // One-hot header selects for S1c: the first matching way
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      s1_sel_way[w] = s1_way_tag[w];
-      for (int q = 0; q < w; q++) if (s1_way_tag[q]) s1_sel_way[w] = 1'b0;
-    end
+      s1a_way_tag[w] = dir_rd.way[w].state != LS_INVALID && dir_rd.way[w].tag == tag_of(s1.handle);
+    for (int e = 0; e < OVF_LINES; e++)
+      s1a_ovf_match[e] = ovf_state[e] != LS_INVALID && ovf_handle[e] == s1.handle;
+    s1a_ovf_index = '0;
+    for (int e = OVF_LINES - 1; e >= 0; e--)
+      if (s1a_ovf_match[e]) s1a_ovf_index = 4'(e);
+    s1a_by_loc = s1.internal && (s1.ireq.kind == IK_FLUSH || s1.ireq.kind == IK_EVICT)
+                 && s1.ireq.loc.kind == LOC_OVF;
+    if (s1a_by_loc) s1a_ovf_index = s1.ireq.loc.index;
     for (int e = 0; e < WB_ENTRIES; e++)
-      s1_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s1b.handle;
+      s1a_wb_match[e] = wb_view[e].state != WB_FREE && wb_view[e].handle == s1.handle;
     for (int f = 0; f < FILL_ENTRIES; f++)
-      s1_fill_match[f] = fill_view[f].valid && fill_view[f].handle == s1b.handle;
+      s1a_fill_match[f] = fill_view[f].valid && fill_view[f].handle == s1.handle;
   end
 
-  // Hot headers, one memory per way so that ways are written alone
+  set_dir_t                s1b_dir, s1c_dir, s1d_dir, s2_dir;
+  logic [CACHE_WAYS-1:0]   s1b_way_tag, s1c_way_tag, s1d_way_tag;
+  logic                    s1b_ovf_hit, s1c_ovf_hit, s1d_ovf_hit;
+  logic [3:0]              s1b_ovf_index, s1c_ovf_index, s1d_ovf_index;
+  logic [WB_ENTRIES-1:0]   s1b_wb_match, s1c_wb_match, s1d_wb_match;
+  logic [FILL_ENTRIES-1:0] s1b_fill_match, s1c_fill_match, s1d_fill_match;
+  logic [CACHE_WAYS-1:0]   s1b_match;
+
+  // Directory words follow every S2 write, whether the front end moves or not
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1b_dir <= '0;
+      s1c_dir <= '0;
+      s1d_dir <= '0;
+      s2_dir  <= '0;
+    end else if (front_adv) begin
+      s1b_dir <= dir_follow(dir_rd,  s1.set,  dir_we, dir_waddr, dir_wdata);
+      s1c_dir <= dir_follow(s1b_dir, s1b.set, dir_we, dir_waddr, dir_wdata);
+      s1d_dir <= dir_follow(s1c_dir, s1c.set, dir_we, dir_waddr, dir_wdata);
+      s2_dir  <= dir_follow(s1d_dir, s1d.set, dir_we, dir_waddr, dir_wdata);
+    end else begin
+      s1b_dir <= dir_follow(s1b_dir, s1b.set, dir_we, dir_waddr, dir_wdata);
+      s1c_dir <= dir_follow(s1c_dir, s1c.set, dir_we, dir_waddr, dir_wdata);
+      s1d_dir <= dir_follow(s1d_dir, s1d.set, dir_we, dir_waddr, dir_wdata);
+      s2_dir  <= dir_follow(s2_dir,  s2.set,  dir_we, dir_waddr, dir_wdata);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_adv) begin
+      s1b_way_tag    <= s1a_way_tag;
+      s1b_ovf_hit    <= s1a_ovf_match != '0 && !s1a_by_loc;
+      s1b_ovf_index  <= s1a_ovf_index;
+      s1b_wb_match   <= s1a_wb_match;
+      s1b_fill_match <= s1a_fill_match;
+      s1c_way_tag    <= s1b_match;
+      s1c_ovf_hit    <= s1b_ovf_hit;
+      s1c_ovf_index  <= s1b_ovf_index;
+      s1c_wb_match   <= s1b_wb_match;
+      s1c_fill_match <= s1b_fill_match;
+      s1d_way_tag    <= s1c_way_tag;
+      s1d_ovf_hit    <= s1c_ovf_hit;
+      s1d_ovf_index  <= s1c_ovf_index;
+      s1d_wb_match   <= s1c_wb_match;
+      s1d_fill_match <= s1c_fill_match;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // S1b: header memory outputs
+  // ---------------------------------------------------------------------------
   header_t [CACHE_WAYS-1:0] s1b_hdr, s1c_hdr;
   logic    [CACHE_WAYS-1:0] hdr_we;
   header_t                  hdr_wdata;
@@ -309,86 +342,86 @@ module session_cache
     cache_sdp_ram #(.WIDTH($bits(header_t)), .DEPTH(CACHE_SETS)) u_hdr (
       .clk,
       .wr_en(hdr_we[w]), .wr_addr(hdr_waddr), .wr_data(hdr_wdata),
-      .rd_en(s1_adv), .rd_addr(s1.set), .rd_data(s1b_hdr[w])
+      .rd_en(front_adv), .rd_addr(s1.set), .rd_data(s1b_hdr[w])
     );
   end
 
-  logic [CACHE_WAYS-1:0]   s1c_way_tag;
-  logic [CACHE_WAYS-1:0]   s1c_sel_way;
-  logic                    s1c_sel_ovf, s1c_sel_wb;
-  logic [WB_ENTRIES-1:0]   s1c_wb_match;
-  logic [FILL_ENTRIES-1:0] s1c_fill_match;
-  logic                    s1c_ovf_hit;
-  logic [3:0]              s1c_ovf_index;
+  logic       ovf_hdr_we;
+  logic [3:0] ovf_hdr_waddr;
+  header_t    s1b_ovf_hdr, s1c_ovf_hdr;
+  header_t    s1b_wb_hdr, s1c_wb_hdr;
 
-  // The block RAM output is registered before any logic uses it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1c_dir        <= '0;
-      s1c_way_tag    <= '0;
-      s1c_sel_way    <= '0;
-      s1c_sel_ovf    <= 1'b0;
-      s1c_sel_wb     <= 1'b0;
-      s1c_wb_match   <= '0;
-      s1c_fill_match <= '0;
-      s1c_ovf_hit    <= 1'b0;
-      s1c_ovf_index  <= '0;
-    end else if (s1c_free) begin
-      s1c_dir        <= dir_s1b;
-      s1c_way_tag    <= s1_way_tag;
-      s1c_sel_way    <= s1_sel_way;
-      s1c_sel_ovf    <= s1_way_tag == '0 && s1_ovf_match != '0 && !s1_by_loc;
-      s1c_sel_wb     <= s1_way_tag == '0 && !(s1_ovf_match != '0 && !s1_by_loc);
-      s1c_wb_match   <= s1_wb_match;
-      s1c_fill_match <= s1_fill_match;
-      s1c_ovf_hit    <= (s1_ovf_match != '0) && !s1_by_loc;
-      s1c_ovf_index  <= s1_ovf_index;
+  cache_lut_ram #(.WIDTH($bits(header_t)), .DEPTH(OVF_LINES)) u_ovf_hdr (
+    .clk,
+    .wr_en(ovf_hdr_we), .wr_addr(ovf_hdr_waddr), .wr_data(hdr_wdata),
+    .rd_addr(s1b_ovf_index), .rd_data(s1b_ovf_hdr)
+  );
+
+  // Only the handle's own merges and evictions change its entry header
+  always_comb begin
+    s1b_wb_hdr = '0;
+    for (int e = 0; e < WB_ENTRIES; e++)
+      if (s1b_wb_match[e]) s1b_wb_hdr = s1b_wb_hdr | wb_view[e].header;
+  end
+
+  // One-hot header selects: the first matching way, else the overflow
+  // line, else the write-back entry
+  logic [CACHE_WAYS-1:0] s1b_sel_way, s1c_sel_way;
+  logic                  s1c_sel_ovf, s1c_sel_wb;
+  always_comb begin
+    for (int w = 0; w < CACHE_WAYS; w++)
+      s1b_match[w] = s1b_way_tag[w] && s1b_dir.way[w].state != LS_INVALID
+                     && s1b_dir.way[w].tag == tag_of(s1b.handle);
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      s1b_sel_way[w] = s1b_match[w];
+      for (int q = 0; q < w; q++) if (s1b_match[q]) s1b_sel_way[w] = 1'b0;
     end
   end
 
+  // Register every memory output before use
   always_ff @(posedge clk) begin
-    if (s1c_free) s1c_hdr <= s1b_hdr;
-  end
-
-  // An overflow line visited by the flush walk may still be in flight
-  logic s1_ovf_busy;
-  always_comb begin
-    s1_ovf_busy = 1'b0;
-    for (int l = LOCK_PAST_S2; l < LOCKS; l++)
-      if (lock_valid[l] && lock_handle[l] == ovf_handle[s1c.ireq.loc.index]) s1_ovf_busy = 1'b1;
-  end
-
-  // Ways whose handle an operation past S2 holds when this one reaches S2.
-  // The check uses the registered directory word; a way that S2 gives a new
-  // tag in this cycle belongs to the S2 operation, which is in flight, so it
-  // is busy as well. This keeps the S2 decision out of the compare.
-  logic [CACHE_WAYS-1:0] s1_way_busy;
-  always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      handle_t h;
-      h = handle_of(s1c.set, s1c_dir.way[w].tag);
-      s1_way_busy[w] = s1c_dir_bypass && dir_wdata.way[w].tag != s1c_dir.way[w].tag;
-      for (int l = LOCK_PAST_S2; l < LOCKS; l++)
-        if (lock_valid[l] && lock_handle[l] == h) s1_way_busy[w] = 1'b1;
+    if (front_adv) begin
+      s1c_hdr     <= s1b_hdr;
+      s1c_ovf_hdr <= s1b_ovf_hdr;
+      s1c_wb_hdr  <= s1b_wb_hdr;
+      s1c_sel_way <= s1b_sel_way;
+      s1c_sel_ovf <= s1b_match == '0 && s1b_ovf_hit;
+      s1c_sel_wb  <= s1b_match == '0 && !s1b_ovf_hit;
     end
   end
 
-  // For every way of the set: does its handle have a write-back entry, and
-  // is it the handle of an operation that will be right behind in S1 when
-  // this one is in S2. A change of either in between would come from an
-  // operation of that handle, which makes the way busy.
-  logic [CACHE_WAYS-1:0] s1_way_wb, s1_way_behind;
+  // ---------------------------------------------------------------------------
+  // S1c: header select, record_plan, way flags
+  // ---------------------------------------------------------------------------
+  header_t s1c_plan_hdr, s1c_cur_hdr, s1c_t_hdr;
   always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      handle_t h;
-      h = handle_of(s1c.set, s1c_dir.way[w].tag);
-      s1_way_wb[w] = 1'b0;
-      for (int e = 0; e < WB_ENTRIES; e++)
-        if (wb_view[e].state != WB_FREE && wb_view[e].handle == h) s1_way_wb[w] = 1'b1;
-      s1_way_behind[w] = (s1b.valid && s1b.locks && s1b.handle == h) || (s1.valid && s1.locks && s1.handle == h)
-                         || (s1c_dir_bypass && dir_wdata.way[w].tag != s1c_dir.way[w].tag);
-    end
+    s1c_plan_hdr = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? s1c_wb_hdr : '0);
+    s1c_cur_hdr  = s1c_sel_way == '0 ? s1c_ovf_hdr : '0;
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (s1c_sel_way[w]) begin
+        s1c_plan_hdr = s1c_plan_hdr | s1c_hdr[w];
+        s1c_cur_hdr  = s1c_cur_hdr | s1c_hdr[w];
+      end
+    s1c_t_hdr = (s1c.ireq.loc.kind == LOC_OVF) ? s1c_ovf_hdr : s1c_hdr[s1c.ireq.loc.index[1:0]];
   end
+
+  resp_status_e plan_status;
+  logic [2:0]   plan_count;
+  row_ops_t     plan_ops;
+  record_bits_t plan_bits;
+  header_t      plan_header;
+
+  record_plan u_plan (
+    .clk,
+    .enable     (front_adv),
+    .req        (s1c.req),
+    .header     (s1c_plan_hdr),
+    .status     (plan_status),
+    .op_count   (plan_count),
+    .ops        (plan_ops),
+    .bits       (plan_bits),
+    .new_header (plan_header)
+  );
 
   // A line installed in the last YOUNG_CYCLES cycles is not chosen as a
   // victim, so that the records woken by its install reach it before the
@@ -403,284 +436,250 @@ module session_cache
   } young_t;
   young_t [FILL_ENTRIES-1:0] young;
   logic   [1:0]              young_next;
-  logic [CACHE_WAYS-1:0]     s1_way_young;
 
+  // Way flags for the time this operation reaches S2: busy against the
+  // operations that will then be ahead of it, behind against those that
+  // matched the set before its S2 write
+  logic [CACHE_WAYS-1:0] s1c_busy, s1c_behind, s1c_way_wb, s1c_young;
+  logic                  s1c_ovf_busy;
   always_comb begin
+    handle_t ahead [7];
+    logic    ahead_valid [7];
+    handle_t back [3];
+    logic    back_valid [3];
+    handle_t t_ovf;
+    ahead       = '{s1d.handle, s2.handle, s3.handle, s4.handle, s5.handle, s6.handle, ins_handle};
+    ahead_valid = '{s1d.valid && s1d.locks, s2.valid && s2.locks, s3.valid, s4.valid, s5.valid, s6.valid,
+                    ins_holds};
+    back        = '{s1b.handle, s1.handle, s0_op.handle};
+    back_valid  = '{s1b.valid && s1b.locks, s1.valid && s1.locks, s0_op.valid && s0_op.locks};
     for (int w = 0; w < CACHE_WAYS; w++) begin
-      s1_way_young[w] = 1'b0;
+      handle_t h;
+      h = handle_of(s1c.set, s1c_dir.way[w].tag);
+      s1c_busy[w]   = 1'b0;
+      s1c_behind[w] = 1'b0;
+      s1c_way_wb[w] = 1'b0;
+      s1c_young[w]  = 1'b0;
+      for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == h) s1c_busy[w] = 1'b1;
+      for (int l = 0; l < 3; l++) if (back_valid[l] && back[l] == h) s1c_behind[w] = 1'b1;
+      for (int e = 0; e < WB_ENTRIES; e++)
+        if (wb_view[e].state != WB_FREE && wb_view[e].handle == h) s1c_way_wb[w] = 1'b1;
       for (int y = 0; y < FILL_ENTRIES; y++)
-        if (young[y].age != '0 && young[y].set == s1c.set && young[y].way == 2'(w)) s1_way_young[w] = 1'b1;
+        if (young[y].age != '0 && young[y].set == s1c.set && young[y].way == 2'(w)) s1c_young[w] = 1'b1;
     end
+    // The overflow line a flush visit or an eviction names
+    t_ovf = ovf_handle[s1c.ireq.loc.index];
+    s1c_ovf_busy = 1'b0;
+    for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == t_ovf) s1c_ovf_busy = 1'b1;
+    for (int l = 0; l < 3; l++) if (back_valid[l] && back[l] == t_ovf) s1c_ovf_busy = 1'b1;
   end
 
-  // Select the header the handle's record is planned on: its way, its
-  // overflow line, or its write-back entry
-  header_t s1c_ovf_hdr;
-  header_t s1b_wb_hdr, s1c_wb_hdr;
-  header_t s1c_sel_hdr;
-  logic    s1c_plan_on_wb;
-  always_comb begin
-    // AND-OR on the one-hot selects registered in S1b
-    s1c_plan_on_wb = s1c_sel_wb;
-    s1c_sel_hdr    = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? s1c_wb_hdr : '0);
-    for (int w = 0; w < CACHE_WAYS; w++)
-      if (s1c_sel_way[w]) s1c_sel_hdr = s1c_sel_hdr | s1c_hdr[w];
-  end
+  // A way that S2 may retag in this cycle is busy from now on
+  logic [CACHE_WAYS-1:0] s2_retag;
+  logic                  s2_may_retag;
 
-  // Plan records and BA reads, registered for S2
-  resp_status_e plan_status_c;
-  logic [2:0]   plan_count_c;
-  row_ops_t     plan_ops_c;
-  record_bits_t plan_bits_c;
-  header_t      plan_header_c;
+  function automatic logic [CACHE_WAYS-1:0] retag_of(input set_t set);
+    return (s2_fire && s2_may_retag && s2.set == set) ? s2_retag : '0;
+  endfunction
 
-  record_plan u_plan (
-    .req        (s1c.req),
-    .header     (s1c_sel_hdr),
-    .status     (plan_status_c),
-    .op_count   (plan_count_c),
-    .ops        (plan_ops_c),
-    .bits       (plan_bits_c),
-    .new_header (plan_header_c)
-  );
-
-  logic [CACHE_WAYS-1:0]   s2_way_tag;
-  logic [WB_ENTRIES-1:0]   s2_wb_match_q;
-  logic [FILL_ENTRIES-1:0] s2_fill_match_q;
-  logic                  s2_ovf_hit;
-  logic                  s2_ovf_busy;
-  logic [3:0]            s2_ovf_index;
-  set_dir_t              s2_dir;
-  logic [CACHE_WAYS-1:0] s2_way_busy;
-  logic [CACHE_WAYS-1:0] s2_way_wb_q, s2_way_behind, s2_way_young;
-  header_t [CACHE_WAYS-1:0] s2_hdr;
-  logic                  plan_on_wb;
-  resp_status_e          plan_status;
-  logic [2:0]            plan_count;
-  row_ops_t              plan_ops;
-  record_bits_t          plan_bits;
-  header_t               plan_header;
+  logic [CACHE_WAYS-1:0] s1d_busy, s1d_behind, s1d_way_wb, s1d_young;
+  logic [CACHE_WAYS-1:0] s2_busy, s2_behind, s2_way_wb, s2_young;
+  logic                  s1d_ovf_busy, s2_ovf_busy;
+  header_t               s1d_cur_hdr, s1d_t_hdr, s2_cur_hdr, s2_t_hdr;
+  logic                  s1d_plan_on_wb;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2           <= '0;
-      s2_ovf_hit   <= 1'b0;
-      s2_ovf_busy  <= 1'b0;
-      s2_ovf_index <= '0;
-      s2_dir       <= '0;
-      s2_way_busy  <= '0;
-      s2_way_wb_q  <= '0;
-      s2_way_behind <= '0;
-      s2_way_young <= '0;
-      s2_way_tag   <= '0;
-      s2_wb_match_q   <= '0;
-      s2_fill_match_q <= '0;
-    end else if (s2_free) begin
-      s2 <= s1c_adv ? s1c : front_t'('0);
-      s2_way_tag      <= s1c_way_tag;
-      s2_wb_match_q   <= s1c_wb_match;
-      s2_fill_match_q <= s1c_fill_match;
-      s2_ovf_hit      <= s1c_ovf_hit;
-      s2_ovf_busy     <= s1_ovf_busy;
-      s2_ovf_index    <= s1c_ovf_index;
-      s2_dir          <= dir_s1c;
-      s2_way_busy     <= s1_way_busy;
-      s2_way_wb_q     <= s1_way_wb;
-      s2_way_behind   <= s1_way_behind;
-      s2_way_young    <= s1_way_young;
+      s1d_busy <= '0;
+      s2_busy  <= '0;
+    end else if (front_adv) begin
+      s1d_busy <= s1c_busy | retag_of(s1c.set);
+      s2_busy  <= s1d_busy | retag_of(s1d.set);
+    end else begin
+      s1d_busy <= s1d_busy | retag_of(s1d.set);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s2_free) begin
-      s2_hdr      <= s1c_hdr;
-      plan_on_wb  <= s1c_plan_on_wb;
-      plan_status <= plan_status_c;
-      plan_count  <= plan_count_c;
-      plan_ops    <= plan_ops_c;
-      plan_bits   <= plan_bits_c;
-      plan_header <= plan_header_c;
+    if (front_adv) begin
+      s1d_behind     <= s1c_behind;
+      s1d_way_wb     <= s1c_way_wb;
+      s1d_young      <= s1c_young;
+      s1d_ovf_busy   <= s1c_ovf_busy;
+      s1d_cur_hdr    <= s1c_cur_hdr;
+      s1d_t_hdr      <= s1c_t_hdr;
+      s1d_plan_on_wb <= s1c_sel_wb;
+      s2_behind      <= s1d_behind;
+      s2_way_wb      <= s1d_way_wb;
+      s2_young       <= s1d_young;
+      s2_ovf_busy    <= s1d_ovf_busy;
+      s2_cur_hdr     <= s1d_cur_hdr;
+      s2_t_hdr       <= s1d_t_hdr;
     end
   end
 
-  // Overflow headers are read in S1b from the matched line and registered,
-  // so that the plan cycle starts at flip-flops
-  logic       ovf_hdr_we;
-  logic [3:0] ovf_hdr_waddr;
-  header_t    s1b_ovf_hdr;
-  header_t    s2_ovf_hdr;
-
-  cache_lut_ram #(.WIDTH($bits(header_t)), .DEPTH(OVF_LINES)) u_ovf_hdr (
-    .clk,
-    .wr_en(ovf_hdr_we), .wr_addr(ovf_hdr_waddr), .wr_data(hdr_wdata),
-    .rd_addr(s1_ovf_index), .rd_data(s1b_ovf_hdr)
-  );
-
-  // The write-back entry header is taken in S1b as well; only the handle's
-  // own merges and evictions change it
-  always_comb begin
-    s1b_wb_hdr = '0;
-    for (int e = 0; e < WB_ENTRIES; e++)
-      if (s1_wb_match[e]) s1b_wb_hdr = s1b_wb_hdr | wb_view[e].header;
-  end
-
-  always_ff @(posedge clk) begin
-    if (s1c_free) begin
-      s1c_ovf_hdr <= s1b_ovf_hdr;
-      s1c_wb_hdr  <= s1b_wb_hdr;
-    end
-    if (s2_free) s2_ovf_hdr <= s1c_ovf_hdr;
-  end
-
   // ---------------------------------------------------------------------------
-  // S2: compare, plan and decide
+  // S1d: class, presence, victim
   // ---------------------------------------------------------------------------
+  typedef enum int {
+    K_PLAN, K_MERGE, K_MISS, K_HIT, K_ROW_READ, K_CLOSE, K_PROTECT, K_UNPROTECT, K_OPEN,
+    K_INSTALL, K_WB_DONE, K_ALLOC_DEMAND, K_ALLOC_PROTECT, K_EVICT, K_FLUSH, NUM_CLASSES
+  } class_e;
 
-  logic [CACHE_WAYS-1:0] s2_match, s2_hit;
-  logic [1:0]            s2_hit_way;      // the way whose tag matches, in any state
-  logic                  s2_way_hit;
-  logic                  s2_ovf_valid;
-  logic                  s2_present;
-  logic [1:0]            s2_wb_index;
-  loc_t                  s2_loc;
-  header_t               s2_cur_hdr;
-  count_t                s2_cur_count;
-  line_state_e           s2_cur_state;
+  typedef struct packed {
+    logic        match_any;   // a way holds the handle, in any state but invalid
+    logic        way_hit;     // that way is valid
+    logic [1:0]  hit_way;
+    logic        ovf_valid;
+    logic        present;
+    logic        has_loc;
+    loc_t        loc;
+    count_t      cur_count;
+    line_state_e cur_state;
+    logic        wb_any;
+    logic [1:0]  wb_index;
+    logic        wb_merging;
+    logic        wb_rewrite;
+    logic        fill_any;
+    logic [1:0]  fill_index;
+    logic        count_max;
+    logic        count_zero;
+    logic        ev_hit;
+    loc_t        fill_loc;    // K_INSTALL: the reserved location
+  } cond_t;
 
-  always_comb begin
+  // Set-wide choices that another operation of the set can change in S2
+  typedef struct packed {
+    logic       victim_ok;
+    logic [1:0] victim;
+    tag_t       victim_tag;
+    logic       victim_dirty;
+    logic       empty_any;
+    logic       prot3;
+  } choice_t;
+
+  function automatic choice_t choose(input set_dir_t dir, input logic [CACHE_WAYS-1:0] busy,
+                                     input logic [CACHE_WAYS-1:0] behind, input logic [CACHE_WAYS-1:0] way_wb,
+                                     input logic [CACHE_WAYS-1:0] young_ways);
+    choice_t c;
+    logic [CACHE_WAYS-1:0] empty, evictable;
+    logic [2:0] prot;
+    prot = '0;
     for (int w = 0; w < CACHE_WAYS; w++) begin
-      s2_match[w] = s2_dir.way[w].state != LS_INVALID && s2_way_tag[w];
-      s2_hit[w]   = s2_match[w] && line_valid(s2_dir.way[w].state);
+      empty[w]     = dir.way[w].state == LS_INVALID;
+      evictable[w] = line_valid(dir.way[w].state) && dir.way[w].count == '0 && !busy[w] && !behind[w]
+                     && !way_wb[w] && !young_ways[w];
+      if (dir.way[w].state != LS_INVALID && dir.way[w].count != '0) prot = prot + 3'd1;
     end
-    s2_hit_way = '0;
+    c.victim       = plru_victim(dir.plru, evictable, empty);
+    c.victim_ok    = (empty | evictable) != '0;
+    c.victim_tag   = dir.way[c.victim].tag;
+    c.empty_any    = empty != '0;
+    c.victim_dirty = empty == '0 && dir.way[c.victim].state == LS_DIRTY;
+    c.prot3        = prot >= 3'(MAX_PROTECTED_WAYS);
+    return c;
+  endfunction
+
+  logic [NUM_CLASSES-1:0] s1d_class, s2_class;
+  cond_t                  s1d_cond, s2_cond;
+  choice_t                s2_choice;
+  logic                   redo_q;
+
+  always_comb begin
+    logic [CACHE_WAYS-1:0] match, hit;
+    logic is_record;
+    cond_t c;
+    c = '0;
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      match[w] = s1d_dir.way[w].state != LS_INVALID && s1d_way_tag[w];
+      hit[w]   = match[w] && line_valid(s1d_dir.way[w].state);
+    end
     for (int w = CACHE_WAYS - 1; w >= 0; w--)
-      if (s2_match[w]) s2_hit_way = 2'(w);
-    s2_way_hit   = s2_hit != '0;
-    s2_ovf_valid = s2_ovf_hit && line_valid(ovf_state[s2_ovf_index]);
-    s2_present   = s2_way_hit || s2_ovf_valid;
-
-    if (s2_match != '0) begin
-      s2_loc       = '{kind: LOC_WAY, index: 4'(s2_hit_way)};
-      s2_cur_hdr   = s2_hdr[s2_hit_way];
-      s2_cur_count = s2_dir.way[s2_hit_way].count;
-      s2_cur_state = s2_dir.way[s2_hit_way].state;
+      if (match[w]) c.hit_way = 2'(w);
+    c.match_any = match != '0;
+    c.way_hit   = hit != '0;
+    c.ovf_valid = s1d_ovf_hit && line_valid(ovf_state[s1d_ovf_index]);
+    c.present   = c.way_hit || c.ovf_valid;
+    c.has_loc   = c.match_any || (s1d_ovf_hit && ovf_state[s1d_ovf_index] != LS_INVALID);
+    if (c.match_any) begin
+      c.loc       = '{kind: LOC_WAY, index: 4'(c.hit_way)};
+      c.cur_count = s1d_dir.way[c.hit_way].count;
+      c.cur_state = s1d_dir.way[c.hit_way].state;
     end else begin
-      s2_loc       = '{kind: LOC_OVF, index: s2_ovf_index};
-      s2_cur_hdr   = s2_ovf_hdr;
-      s2_cur_count = ovf_count[s2_ovf_index];
-      s2_cur_state = ovf_state[s2_ovf_index];
+      c.loc       = '{kind: LOC_OVF, index: s1d_ovf_index};
+      c.cur_count = ovf_count[s1d_ovf_index];
+      c.cur_state = ovf_state[s1d_ovf_index];
     end
-  end
+    c.count_max  = c.cur_count == count_t'(MAX_COUNT);
+    c.count_zero = c.cur_count == '0;
+    for (int e = WB_ENTRIES - 1; e >= 0; e--)
+      if (s1d_wb_match[e]) begin c.wb_any = 1'b1; c.wb_index = 2'(e); end
+    c.wb_merging = c.wb_any && wb_view[c.wb_index].merging;
+    c.wb_rewrite = c.wb_any && wb_view[c.wb_index].state == WB_REWRITE;
+    for (int f = FILL_ENTRIES - 1; f >= 0; f--)
+      if (s1d_fill_match[f]) begin c.fill_any = 1'b1; c.fill_index = 2'(f); end
+    is_record = s1d.req.kind == OP_RECIPIENT || s1d.req.kind == OP_ORIGINATOR;
+    c.ev_hit   = c.present || (is_record && c.wb_merging);
+    c.fill_loc = fill_view[s1d.ireq.request[1:0]].loc;
+    s1d_cond = c;
 
-
-  // Protected ways of the set
-  logic [2:0] s2_protected_ways;
-  always_comb begin
-    s2_protected_ways = '0;
-    for (int w = 0; w < CACHE_WAYS; w++)
-      if (s2_dir.way[w].state != LS_INVALID && s2_dir.way[w].count != '0)
-        s2_protected_ways = s2_protected_ways + 3'd1;
-  end
-
-  // Write-back and fill entries, free places
-
-  handle_t [CACHE_WAYS-1:0] s2_way_handle;
-  logic    [CACHE_WAYS-1:0] s2_way_wb;
-  logic    [WB_ENTRIES-1:0] s2_wb_match;
-  logic                     s2_wb_any, s2_wb_merging, s2_wb_rewrite;
-  logic                     s2_wb_free_any;
-  logic [1:0]               s2_wb_free_index;
-  logic [2:0]               s2_wb_free_count;
-  logic                     s2_fill_any, s2_fill_sent;
-  logic [1:0]               s2_fill_index;
-  logic                     s2_fill_free_any;
-  logic [1:0]               s2_fill_free_index;
-  logic                     s2_ovf_free_any;
-  logic [3:0]               s2_ovf_free_index;
-  logic                     s2_has_loc;
-
-  always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      s2_way_handle[w] = handle_of(s2.set, s2_dir.way[w].tag);
-      s2_way_wb[w]     = s2_way_wb_q[w];
-    end
-
-    s2_wb_any = 1'b0;
-    s2_wb_index = '0;
-    s2_wb_free_any = 1'b0;
-    s2_wb_free_index = '0;
-    s2_wb_free_count = '0;
-    for (int e = WB_ENTRIES - 1; e >= 0; e--) begin
-      s2_wb_match[e] = s2_wb_match_q[e];
-      if (s2_wb_match[e]) begin s2_wb_any = 1'b1; s2_wb_index = 2'(e); end
-      if (wb_view[e].state == WB_FREE) begin
-        s2_wb_free_any = 1'b1; s2_wb_free_index = 2'(e); s2_wb_free_count = s2_wb_free_count + 3'd1;
-      end
-    end
-    s2_wb_merging = s2_wb_any && wb_view[s2_wb_index].merging;
-    s2_wb_rewrite = s2_wb_any && wb_view[s2_wb_index].state == WB_REWRITE;
-
-    s2_fill_any = 1'b0;
-    s2_fill_index = '0;
-    s2_fill_free_any = 1'b0;
-    s2_fill_free_index = '0;
-    for (int f = FILL_ENTRIES - 1; f >= 0; f--) begin
-      if (s2_fill_match_q[f]) begin s2_fill_any = 1'b1; s2_fill_index = 2'(f); end
-      if (!fill_view[f].valid) begin s2_fill_free_any = 1'b1; s2_fill_free_index = 2'(f); end
-    end
-    s2_fill_sent = fill_view[s2_fill_index].sent;
-
-    s2_ovf_free_any = 1'b0;
-    s2_ovf_free_index = '0;
-    for (int e = OVF_LINES - 1; e >= 0; e--)
-      if (ovf_state[e] == LS_INVALID) begin s2_ovf_free_any = 1'b1; s2_ovf_free_index = 4'(e); end
-
-    s2_has_loc = s2_match != '0 || (s2_ovf_hit && ovf_state[s2_ovf_index] != LS_INVALID);
-  end
-
-  // Victim choice: an invalid way first, then the pseudo-LRU choice among
-  // unprotected valid ways that no operation in flight holds and whose
-  // handle has no write-back entry
-  logic [CACHE_WAYS-1:0] s2_empty, s2_evictable;
-  logic [1:0]            s2_victim;
-  logic                  s2_victim_ok;
-
-  always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      s2_empty[w]     = s2_dir.way[w].state == LS_INVALID;
-      s2_evictable[w] = line_valid(s2_dir.way[w].state) && s2_dir.way[w].count == '0 && !s2_way_busy[w]
-                        && !s2_way_wb[w] && !s2_way_behind[w] && !s2_way_young[w];
-    end
-    s2_victim    = plru_victim(s2_dir.plru, s2_evictable, s2_empty);
-    s2_victim_ok = (s2_empty | s2_evictable) != '0;
-  end
-
-  // The line an eviction or a flush visit works on
-  loc_t        s2_t_loc;
-  line_state_e s2_t_state;
-  handle_t     s2_t_handle;
-  count_t      s2_t_count;
-  header_t     s2_t_hdr;
-  logic        s2_t_busy;
-
-  always_comb begin
-    s2_t_loc = s2.ireq.loc;
-    if (s2_t_loc.kind == LOC_OVF) begin
-      s2_t_state  = ovf_state[s2_t_loc.index];
-      s2_t_handle = ovf_handle[s2_t_loc.index];
-      s2_t_count  = ovf_count[s2_t_loc.index];
-      s2_t_hdr    = s2_ovf_hdr;
-      s2_t_busy   = s2_ovf_busy;
+    s1d_class = '0;
+    if (s1d.internal) begin
+      unique case (s1d.ireq.kind)
+        IK_INSTALL: s1d_class[K_INSTALL] = 1'b1;
+        IK_WB_DONE: s1d_class[K_WB_DONE] = 1'b1;
+        IK_ALLOC:   s1d_class[s1d.ireq.demand ? K_ALLOC_DEMAND : K_ALLOC_PROTECT] = 1'b1;
+        IK_EVICT:   s1d_class[K_EVICT] = 1'b1;
+        default:    s1d_class[K_FLUSH] = 1'b1;
+      endcase
     end else begin
-      s2_t_state  = s2_dir.way[s2_t_loc.index[1:0]].state;
-      s2_t_handle = s2_way_handle[s2_t_loc.index[1:0]];
-      s2_t_count  = s2_dir.way[s2_t_loc.index[1:0]].count;
-      s2_t_hdr    = s2_hdr[s2_t_loc.index[1:0]];
-      s2_t_busy   = s2_way_busy[s2_t_loc.index[1:0]] || s2_way_behind[s2_t_loc.index[1:0]];
+      unique case (s1d.req.kind)
+        OP_RECIPIENT, OP_ORIGINATOR, OP_BA_READ:
+          if (c.present) s1d_class[K_PLAN] = 1'b1;
+          else if (is_record && c.wb_merging && s1d_plan_on_wb) s1d_class[K_MERGE] = 1'b1;
+          else s1d_class[K_MISS] = 1'b1;
+        OP_ROW_READ:
+          s1d_class[c.present ? K_ROW_READ : K_MISS] = 1'b1;
+        OP_FETCH:
+          s1d_class[c.present ? K_HIT : K_MISS] = 1'b1;
+        OP_CLOSE:
+          s1d_class[c.present ? K_CLOSE : K_MISS] = 1'b1;
+        OP_PROTECT:   s1d_class[K_PROTECT] = 1'b1;
+        OP_UNPROTECT: s1d_class[K_UNPROTECT] = 1'b1;
+        OP_OPEN:      s1d_class[K_OPEN] = 1'b1;
+        default:      s1d_class[K_HIT] = 1'b1;
+      endcase
     end
   end
 
-  // Decision
+  // The choice is made from S1d's word. When S2 writes the same set as the
+  // operation enters S2, S2 takes one more cycle to choose from its own
+  // word before it decides.
+  logic s2_uses_choice;
+  assign s2_uses_choice = s2_class[K_MISS] || s2_class[K_PROTECT] || s2_class[K_OPEN]
+                          || s2_class[K_ALLOC_DEMAND] || s2_class[K_ALLOC_PROTECT];
+  assign s2_redo = s2.valid && redo_q && s2_uses_choice;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_class  <= '0;
+      s2_cond   <= '0;
+      s2_choice <= '0;
+      redo_q    <= 1'b0;
+    end else if (front_adv) begin
+      s2_class  <= s1d_class;
+      s2_cond   <= s1d_cond;
+      s2_choice <= choose(s1d_dir, s1d_busy, s1d_behind, s1d_way_wb, s1d_young);
+      redo_q    <= s2_fire && s1d.valid && s1d.set == s2.set;
+    end else begin
+      s2_choice <= choose(s2_dir, s2_busy, s2_behind, s2_way_wb, s2_young);
+      redo_q    <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // S2: decision by class
+  // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {
     SEQ_PLAN  = 2'd0,   // row operations from the plan
     SEQ_ROWS  = 2'd1,   // rows 0 to 7 in order
@@ -688,29 +687,175 @@ module session_cache
     SEQ_EVICT = 2'd3    // rows 0 to 7 copied, row 0 takes the header
   } seq_mode_e;
 
-  pipe_op_t      d_mid, d_end;
-  seq_mode_e     d_mode;
-  logic [3:0]    d_count;
-  row_ops_t      d_ops;
-  s2_act_t       d_act;
-  logic [$bits(events)-1:0] d_events;
+  typedef struct packed {
+    pipe_op_t                 mid;
+    pipe_op_t                 fin;
+    seq_mode_e                mode;
+    logic [3:0]               count;
+    s2_act_t                  act;
+    set_dir_t                 dn;
+    logic [OVF_LINES-1:0]     ovf_we;
+    line_state_e              ovf_state;
+    handle_t                  ovf_handle;
+    count_t                   ovf_count;
+    logic [NUM_COUNTERS-1:0]  ev;
+  } dec_t;
+
+  // Free fill entries, write-back entries and overflow lines. Other handles'
+  // decisions take them, so they are picked from the live state.
+  logic       fill_free_any, wb_free_any, ovf_free_any;
+  logic [1:0] fill_free_index, wb_free_index;
+  logic [3:0] ovf_free_index;
+  logic [2:0] wb_free_count;
+  logic       s2_fill_sent;
 
   always_comb begin
-    pipe_op_t base;
-    set_dir_t dn;
-    logic     touch;
-    logic     touch_way_valid;
-    logic [1:0] touch_way;
-    logic     reserve;
-    logic     reserve_protect;
-    logic     reserve_demand;
-    logic     r_noroom;
-    logic     miss_path;
-    logic     is_record;
-    loc_t     l;
-    header_t  h;
-    logic     from_wb, flush_op, gone, can_move, uses, alone, use_ovf, have;
-    logic [1:0] e;
+    fill_free_any = 1'b0;
+    fill_free_index = '0;
+    for (int f = FILL_ENTRIES - 1; f >= 0; f--)
+      if (!fill_view[f].valid) begin fill_free_any = 1'b1; fill_free_index = 2'(f); end
+    wb_free_any = 1'b0;
+    wb_free_index = '0;
+    wb_free_count = '0;
+    for (int e = WB_ENTRIES - 1; e >= 0; e--)
+      if (wb_view[e].state == WB_FREE) begin
+        wb_free_any = 1'b1; wb_free_index = 2'(e); wb_free_count = wb_free_count + 3'd1;
+      end
+    ovf_free_any = 1'b0;
+    ovf_free_index = '0;
+    for (int e = OVF_LINES - 1; e >= 0; e--)
+      if (ovf_state[e] == LS_INVALID) begin ovf_free_any = 1'b1; ovf_free_index = 4'(e); end
+    s2_fill_sent = fill_view[s2_cond.fill_index].sent;
+  end
+
+  // Location for a handle that has none: the overflow store for a fourth
+  // protected way, else an invalid way, else a clean victim. A dirty victim
+  // is evicted first and the request tries again.
+  logic rs_protect, rs_use_ovf, rs_noroom, rs_have_ovf, rs_have_way, rs_have, rs_evict;
+  loc_t rs_loc;
+  always_comb begin
+    rs_protect  = s2_class[K_PROTECT] || s2_class[K_ALLOC_PROTECT];
+    rs_use_ovf  = rs_protect && s2_choice.prot3;
+    rs_noroom   = rs_use_ovf && !ovf_free_any;
+    rs_have_ovf = rs_use_ovf && ovf_free_any && fill_free_any;
+    rs_evict    = !rs_use_ovf && s2_choice.victim_ok && s2_choice.victim_dirty;
+    rs_have_way = !rs_use_ovf && s2_choice.victim_ok && !s2_choice.victim_dirty && fill_free_any;
+    rs_have     = rs_have_ovf || rs_have_way;
+    rs_loc      = rs_have_ovf ? '{kind: LOC_OVF, index: ovf_free_index}
+                              : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
+  end
+
+  assign s2_may_retag = s2_uses_choice;
+  always_comb begin
+    s2_retag = '0;
+    s2_retag[s2_choice.victim] = 1'b1;
+  end
+
+  function automatic dec_t reserve(input dec_t d0, input logic protect, input logic internal);
+    dec_t d;
+    d = d0;
+    if (rs_have_ovf) begin
+      d.ovf_we[ovf_free_index] = 1'b1;
+      d.ovf_handle = s2.handle;
+      d.ovf_state  = LS_FILLING;
+      d.ovf_count  = 4'd1;
+      d.ev[CG_OVF_INSTALLS] = 1'b1;
+    end
+    if (rs_evict) begin
+      d.act.evict_request = 1'b1;
+      d.act.evict_handle  = handle_of(s2.set, s2_choice.victim_tag);
+      d.act.evict_loc     = '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
+    end
+    if (rs_have_way) begin
+      if (!s2_choice.empty_any) d.ev[CG_EVICTIONS] = 1'b1;
+      d.dn.way[s2_choice.victim].tag   = tag_of(s2.handle);
+      d.dn.way[s2_choice.victim].state = LS_FILLING;
+      d.dn.way[s2_choice.victim].count = protect ? 4'd1 : 4'd0;
+      d.dn.plru = plru_touch(s2_dir.plru, s2_choice.victim);
+    end
+    if (rs_have) begin
+      d.act.fill_alloc   = 1'b1;
+      d.act.fill_entry   = fill_free_index;
+      d.act.fill_loc     = rs_loc;
+      d.act.fill_demand  = !protect;
+      d.act.fill_from_wb = s2_cond.wb_any && !s2_cond.wb_rewrite;
+      d.act.fill_wb      = s2_cond.wb_index;
+    end
+    if (internal) begin
+      if (rs_have || rs_noroom) d.act.alloc_done = 1'b1;
+      else begin
+        d.act.alloc_retry  = 1'b1;
+        d.act.push_demand  = !protect;
+        d.act.push_protect = protect;
+      end
+      if (protect && (rs_have || rs_noroom)) begin
+        d.fin.resp = 1'b1;
+        d.fin.last = 1'b1;
+      end
+    end else if (protect) begin
+      if (!rs_have && !rs_noroom) begin
+        d.fin.resp = 1'b0;
+        d.act.push_protect = 1'b1;
+      end
+    end else if (!rs_have) begin
+      d.act.push_demand = 1'b1;
+    end
+    if (protect && rs_noroom) begin
+      d.fin.status = RS_NOROOM;
+      d.ev[CG_UNPROTECTED] = 1'b1;
+    end
+    return d;
+  endfunction
+
+  // A miss is answered at once and its fill found, started or queued
+  function automatic dec_t miss(input dec_t d0, input logic internal);
+    dec_t d;
+    d = d0;
+    d.fin.status = RS_MISS;
+    if (s2_cond.has_loc) begin
+      if (s2_cond.fill_any && !s2_fill_sent) begin
+        d.act.fill_upgrade       = 1'b1;
+        d.act.fill_upgrade_entry = s2_cond.fill_index;
+      end
+    end else if (!s2_cond.wb_rewrite) begin
+      d = reserve(d, 1'b0, internal);
+    end
+    return d;
+  endfunction
+
+  pipe_op_t   d_mid, d_end;
+  seq_mode_e  d_mode;
+  logic [3:0] d_count;
+  row_ops_t   d_ops;
+  s2_act_t    d_act;
+  logic [NUM_COUNTERS-1:0] d_events;
+  logic       plan_ok;
+
+  assign plan_ok = plan_status == RS_DONE && plan_count != '0;
+
+  always_comb begin
+    dec_t        dflt, ext, sel;
+    dec_t        k [NUM_CLASSES];
+    // Presence details that only the class needed
+    /* verilator lint_off UNUSEDSIGNAL */
+    cond_t       c;
+    /* verilator lint_on UNUSEDSIGNAL */
+    pipe_op_t    base;
+    header_t     h;
+    loc_t        l;
+    loc_t        t_loc;
+    line_state_e t_state;
+    handle_t     t_handle;
+    count_t      t_count;
+    logic        t_busy, flush_op, gone, can_move, uses, alone, from_wb, noroom;
+    logic [1:0]  e;
+
+    c        = s2_cond;
+    h        = '0;
+    l        = '0;
+    from_wb  = 1'b0;
+    noroom   = 1'b0;
+    e        = '0;
 
     base           = '0;
     base.valid     = 1'b1;
@@ -719,560 +864,418 @@ module session_cache
     base.kind      = s2.req.kind;
     base.handle    = s2.handle;
     base.set       = s2.set;
-    base.rd_loc    = s2_loc;
-    base.wr_loc    = s2_loc;
-    base.hdr_loc   = s2_loc;
+    base.rd_loc    = c.loc;
+    base.wr_loc    = c.loc;
+    base.hdr_loc   = c.loc;
     base.header    = s2_cur_hdr;
     base.base_sn   = s2.req.base_sn;
     base.status    = RS_DONE;
 
-    d_mode    = SEQ_PLAN;
-    d_count   = 4'd1;
-    d_ops     = plan_ops;
-    d_events  = '0;
-    d_act     = '0;
-    d_ovf_we  = '0;
-    d_ovf_state  = LS_INVALID;
-    d_ovf_handle = s2.handle;
-    d_ovf_count  = '0;
-    dn        = s2_dir;
-    touch     = 1'b0;
-    touch_way_valid = 1'b0;
-    touch_way = s2_hit_way;
-    reserve   = 1'b0;
-    reserve_protect = 1'b0;
-    reserve_demand  = 1'b0;
-    miss_path = 1'b0;
-    r_noroom  = 1'b0;
-    is_record = s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR;
-    l         = '0;
-    h         = s2.req.open_header;
-    from_wb   = 1'b0;
-    flush_op  = 1'b0;
-    gone      = 1'b0;
-    can_move  = 1'b0;
-    uses      = 1'b0;
-    alone     = 1'b0;
-    use_ovf   = 1'b0;
-    have      = 1'b0;
-    e         = '0;
+    dflt            = '0;
+    dflt.mid        = base;
+    dflt.fin        = base;
+    dflt.mode       = SEQ_PLAN;
+    dflt.count      = 4'd1;
+    dflt.dn         = s2_dir;
+    dflt.ovf_state  = LS_INVALID;
+    dflt.ovf_handle = s2.handle;
+    dflt.act.fill_handle    = s2.handle;
+    dflt.act.push_handle    = s2.handle;
+    dflt.act.push_requester = s2.requester;
+    dflt.act.push_tag       = s2.req.tag;
+    dflt.act.fill_demand    = 1'b1;
 
-    d_act.fill_handle = s2.handle;
-    d_act.push_handle = s2.handle;
-    d_act.push_requester = s2.requester;
-    d_act.push_tag    = s2.req.tag;
-    d_act.fill_demand = 1'b1;
+    // Requests from the requesters answer in their last operation
+    ext          = dflt;
+    ext.fin.resp = 1'b1;
+    ext.fin.last = 1'b1;
+    if (s2.req.kind != OP_NOP) ext.ev[c.ev_hit ? CG_HITS : CG_MISSES] = 1'b1;
 
-    d_mid = base;
-    d_end = base;
+    for (int i = 0; i < NUM_CLASSES; i++) k[i] = dflt;
 
-    if (!s2.internal) begin
-      // Requests from the requesters
-      d_end.resp = 1'b1;
-      d_end.last = 1'b1;
-      if (s2.req.kind != OP_NOP)
-        d_events[(s2_present || (is_record && s2_wb_merging)) ? CG_HITS : CG_MISSES] = 1'b1;
-
-      unique case (s2.req.kind)
-        OP_RECIPIENT, OP_ORIGINATOR, OP_BA_READ: begin
-          if (s2_present) begin
-            if (plan_status != RS_DONE || plan_count == '0) begin
-              d_end.status = plan_status;
-            end else begin
-              d_count      = {1'b0, plan_count};
-              d_mid.rd     = 1'b1;
-              d_mid.mod    = MOD_PLAN;
-              d_mid.header = plan_header;
-              if (s2.req.kind == OP_BA_READ) begin
-                d_mid.resp   = 1'b1;
-                d_end        = d_mid;
-                d_end.last   = 1'b1;
-                touch        = 1'b1;
-              end else begin
-                d_mid.wr     = 1'b1;
-                d_end        = d_mid;
-                d_end.resp   = 1'b1;
-                d_end.last   = 1'b1;
-                d_end.hdr_wr = 1'b1;
-                touch        = 1'b1;
-                if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
-                else begin
-                  d_ovf_we[s2_ovf_index] = 1'b1;
-                  d_ovf_state = LS_DIRTY;
-                  d_ovf_count = s2_cur_count;
-                end
-              end
-            end
-          end else if (is_record && s2_wb_merging && plan_on_wb) begin
-            // Merge into the write-back entry, then refresh its row 0
-            d_end.header = wb_view[s2_wb_index].header;
-            if (plan_status != RS_DONE || plan_count == '0) begin
-              d_end.status = plan_status;
-            end else begin
-              l = '{kind: LOC_WB, index: {2'b00, s2_wb_index}};
-              d_mode        = SEQ_MERGE;
-              d_count       = {1'b0, plan_count} + 4'd1;
-              d_mid.rd      = 1'b1;
-              d_mid.wr      = 1'b1;
-              d_mid.rd_loc  = l;
-              d_mid.wr_loc  = l;
-              d_mid.hdr_loc = l;
-              d_mid.wb_out  = 1'b1;
-              d_mid.mod     = MOD_PLAN;
-              d_mid.header  = plan_header;
-              d_end         = d_mid;
-              d_end.mod     = MOD_ROW0;
-              d_end.prev_header = 1'b1;
-              d_end.hdr_wr  = 1'b1;
-              d_end.resp    = 1'b1;
-              d_end.last    = 1'b1;
-              d_act.wb_rows_entry = s2_wb_index;
-              d_act.wb_merge      = 1'b1;
-              d_events[CG_MERGES] = 1'b1;
-            end
-          end else begin
-            miss_path = 1'b1;
-          end
-        end
-
-        OP_LOOKUP: begin
-          if (!s2_present) d_end.status = RS_MISS;
-        end
-
-        OP_ROW_READ: begin
-          if (!s2_present) miss_path = 1'b1;
-          else begin
-            d_end.rd  = 1'b1;
-            d_end.row = s2.req.row;
-            d_end.mod = (s2.req.row == 3'd0) ? MOD_ROW0 : MOD_NONE;
-            touch     = 1'b1;
-          end
-        end
-
-        OP_FETCH: begin
-          if (!s2_present) miss_path = 1'b1;
-        end
-
-        OP_PROTECT: begin
-          if (s2_has_loc) begin
-            if (s2_cur_count == count_t'(MAX_COUNT)
-                || (!s2_way_hit && s2_match != '0 && s2_cur_count == '0
-                    && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
-              r_noroom = 1'b1;
-            end else if (s2_way_hit && s2_cur_count == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS)) begin
-              // The fourth protected way moves to the overflow store
-              if (!s2_ovf_free_any) r_noroom = 1'b1;
-              else begin
-                l = '{kind: LOC_OVF, index: s2_ovf_free_index};
-                d_mode        = SEQ_ROWS;
-                d_count       = 4'd8;
-                d_mid.rd      = 1'b1;
-                d_mid.wr      = 1'b1;
-                d_mid.wr_loc  = l;
-                d_mid.hdr_loc = l;
-                d_mid.mod     = MOD_PASS;
-                d_end         = d_mid;
-                d_end.hdr_wr  = 1'b1;
-                d_end.resp    = 1'b1;
-                d_end.last    = 1'b1;
-                dn.way[s2_hit_way].state = LS_INVALID;
-                dn.way[s2_hit_way].count = '0;
-                d_ovf_we[s2_ovf_free_index] = 1'b1;
-                d_ovf_state  = s2_cur_state;
-                d_ovf_count  = 4'd1;
-                d_events[CG_OVF_INSTALLS] = 1'b1;
-              end
-            end else begin
-              if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count + 1'b1;
-              else begin
-                d_ovf_we[s2_ovf_index] = 1'b1;
-                d_ovf_state = s2_cur_state;
-                d_ovf_count = s2_cur_count + 1'b1;
-              end
-            end
-            if (r_noroom) begin
-              d_end.status = RS_NOROOM;
-              d_events[CG_UNPROTECTED] = 1'b1;
-            end
-          end else begin
-            reserve = 1'b1;
-            reserve_protect = 1'b1;
-          end
-        end
-
-        OP_UNPROTECT: begin
-          if (s2_has_loc && s2_cur_count != '0) begin
-            if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count - 1'b1;
-            else if (s2_cur_count == 4'd1 && s2_cur_state == LS_CLEAN) begin
-              d_ovf_we[s2_ovf_index] = 1'b1;
-              d_ovf_state = LS_INVALID;
-            end else begin
-              d_ovf_we[s2_ovf_index] = 1'b1;
-              d_ovf_state = s2_cur_state;
-              d_ovf_count = s2_cur_count - 1'b1;
-              if (s2_cur_count == 4'd1) begin
-                d_act.ovf_leave      = 1'b1;
-                d_act.ovf_leave_line = s2_ovf_index;
-                d_act.evict_handle   = s2.handle;
-              end
-            end
-          end
-        end
-
-        OP_OPEN: begin
-          h         = s2.req.open_header;
-          h.open    = 1'b1;
-          h.bad     = 1'b0;
-          h.high_sn = h.win_start - 1'b1;
-          if (h.size_code > ((h.role == ROLE_ORIGINATOR) ? 3'd2 : 3'd4)) begin
-            d_end.status = RS_KEY;
-          end else if (s2_present || (!s2_has_loc && !s2_wb_any && s2_victim_ok
-                                      && (s2_empty != '0 || s2_dir.way[s2_victim].state == LS_CLEAN))) begin
-            l = s2_present ? s2_loc : '{kind: LOC_WAY, index: {2'b00, s2_victim}};
-            d_mode  = SEQ_ROWS;
-            d_count = 4'd8;
-            d_mid.wr      = 1'b1;
-            d_mid.wr_loc  = l;
-            d_mid.hdr_loc = l;
-            d_mid.mod     = MOD_OPEN;
-            d_mid.header  = h;
-            d_end = d_mid;
-            d_end.resp   = 1'b1;
-            d_end.last   = 1'b1;
-            d_end.hdr_wr = 1'b1;
-            if (l.kind == LOC_WAY) begin
-              if (!s2_present && s2_empty == '0) d_events[CG_EVICTIONS] = 1'b1;
-              dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
-              dn.way[l.index[1:0]].state = LS_DIRTY;
-              if (!s2_present) dn.way[l.index[1:0]].count = '0;
-              touch_way_valid = 1'b1;
-              touch_way = l.index[1:0];
-            end else begin
-              d_ovf_we[l.index] = 1'b1;
-              d_ovf_state = LS_DIRTY;
-              d_ovf_count = s2_cur_count;
-            end
-          end else begin
-            miss_path = 1'b1;
-          end
-        end
-
-        OP_CLOSE: begin
-          if (!s2_present) miss_path = 1'b1;
-          else begin
-            d_end.header.open = 1'b0;
-            d_end.hdr_wr = 1'b1;
-            if (s2_way_hit) dn.way[s2_hit_way].state = LS_DIRTY;
-            else begin
-              d_ovf_we[s2_ovf_index] = 1'b1;
-              d_ovf_state = LS_DIRTY;
-              d_ovf_count = s2_cur_count;
-            end
-          end
-        end
-
-        default: ;
-      endcase
-
-      // A miss is answered at once and its fill found, started or queued
-      if (miss_path) begin
-        d_end.status = RS_MISS;
-        if (s2_has_loc) begin
-          if (s2_fill_any && !s2_fill_sent) begin
-            d_act.fill_upgrade       = 1'b1;
-            d_act.fill_upgrade_entry = s2_fill_index;
-          end
-        end else if (!s2_wb_rewrite) begin
-          reserve = 1'b1;
-          reserve_demand = 1'b1;
-        end
-      end
-
-    end else begin
-      // Operations of the line engine
-      base.requester = s2.requester;
-      d_mid = base;
-      d_end = base;
-
-      unique case (s2.ireq.kind)
-        IK_INSTALL: begin
-          l = fill_view[s2.ireq.request[1:0]].loc;
-          from_wb = s2.ireq.keep;
-          d_mode  = SEQ_ROWS;
-          d_count = 4'd8;
-          d_mid.rd      = from_wb;
-          d_mid.rd_loc  = '{kind: LOC_WB, index: {2'b00, s2.ireq.entry}};
-          d_mid.wr      = 1'b1;
-          d_mid.wr_loc  = l;
-          d_mid.hdr_loc = l;
-          d_mid.mod     = from_wb ? MOD_PASS : MOD_FILL;
-          d_mid.header  = wb_view[s2.ireq.entry].header;
-          d_end = d_mid;
-          d_end.hdr_wr     = 1'b1;
-          d_end.wake       = 1'b1;
-          d_end.done_event = 1'b1;
-          d_act.fill_installed       = 1'b1;
-          d_act.fill_installed_entry = s2.ireq.request[1:0];
-          if (from_wb) begin
-            d_act.wb_serve      = 1'b1;
-            d_act.wb_rows_entry = s2.ireq.entry;
-          end
-          // A line with an uncorrectable row is installed dirty, so that it
-          // is written back with bad set
-          if (l.kind == LOC_WAY) begin
-            dn.way[l.index[1:0]].state = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
-            touch_way_valid = 1'b1;
-            touch_way = l.index[1:0];
-          end else begin
-            d_ovf_we[l.index] = 1'b1;
-            d_ovf_handle = s2.handle;
-            d_ovf_state  = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
-            d_ovf_count  = ovf_count[l.index];
-            if (ovf_count[l.index] == '0) begin
-              d_act.ovf_leave      = 1'b1;
-              d_act.ovf_leave_line = l.index;
-              d_act.evict_handle   = s2.handle;
-            end
-          end
-        end
-
-        IK_WB_DONE: begin
-          e = s2.ireq.entry;
-          d_act.wb_entry = e;
-          if (wb_view[e].pinned) begin
-            d_act.wb_done_retry = 1'b1;
-          end else if (wb_view[e].state == WB_ISSUED && wb_view[e].merging && wb_mai[e]) begin
-            d_act.wb_done_rewrite = 1'b1;
-            d_events[CG_REWRITES] = 1'b1;
-          end else begin
-            d_act.wb_done_free = 1'b1;
-            d_end.wake = 1'b1;
-          end
-        end
-
-        IK_ALLOC: begin
-          d_act.fill_demand = s2.ireq.demand;
-          if (s2.ireq.demand) begin
-            if (s2_has_loc || s2_wb_rewrite) begin
-              d_act.alloc_done = 1'b1;
-              if (s2_fill_any && !s2_fill_sent) begin
-                d_act.fill_upgrade       = 1'b1;
-                d_act.fill_upgrade_entry = s2_fill_index;
-              end
-            end else begin
-              reserve = 1'b1;
-              reserve_demand = 1'b1;
-            end
-          end else begin
-            // A waiting protect answers its requester when it is resolved
-            base.requester = s2.ireq.requester;
-            base.tag       = s2.ireq.tag;
-            base.kind      = OP_PROTECT;
-            d_mid = base;
-            d_end = base;
-            d_act.push_requester = s2.ireq.requester;
-            d_act.push_tag       = s2.ireq.tag;
-            if (s2_has_loc) begin
-              d_act.alloc_done = 1'b1;
-              d_end.resp = 1'b1;
-              d_end.last = 1'b1;
-              if (s2_cur_count == count_t'(MAX_COUNT)
-                  || (s2_match != '0 && s2_cur_count == '0 && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS))) begin
-                d_end.status = RS_NOROOM;
-                d_events[CG_UNPROTECTED] = 1'b1;
-              end else if (s2_match != '0) dn.way[s2_hit_way].count = s2_cur_count + 1'b1;
-              else begin
-                d_ovf_we[s2_ovf_index] = 1'b1;
-                d_ovf_state = s2_cur_state;
-                d_ovf_count = s2_cur_count + 1'b1;
-              end
-            end else begin
-              reserve = 1'b1;
-              reserve_protect = 1'b1;
-            end
-          end
-        end
-
-        IK_EVICT: begin
-          flush_op = s2.requester == 4'(REQ_FLUSH);
-          gone = !line_valid(s2_t_state) || s2_t_handle != s2.handle
-                 || (!s2.ireq.keep && s2_t_count != '0) || (s2.ireq.keep && s2_t_state == LS_CLEAN);
-          can_move = s2_wb_free_any && !s2_wb_any && wb_room_evict
-                     && (!flush_op || s2_wb_free_count >= 3'd2);
-          if (gone) begin
-            d_act.evict_done = 1'b1;
-            d_act.flush_next = flush_op;
-          end else if (s2_t_state == LS_CLEAN) begin
-            d_act.evict_done = 1'b1;
-            d_act.flush_next = flush_op;
-            if (s2_t_loc.kind == LOC_WAY) dn.way[s2_t_loc.index[1:0]].state = LS_INVALID;
-            else begin
-              d_ovf_we[s2_t_loc.index] = 1'b1;
-              d_ovf_state = LS_INVALID;
-            end
-            d_events[CG_EVICTIONS] = 1'b1;
-          end else if (can_move) begin
-            l = '{kind: LOC_WB, index: {2'b00, s2_wb_free_index}};
-            d_mode  = SEQ_EVICT;
-            d_count = 4'd8;
-            d_mid.rd      = 1'b1;
-            d_mid.rd_loc  = s2_t_loc;
-            d_mid.wr      = 1'b1;
-            d_mid.wr_loc  = l;
-            d_mid.wb_out  = 1'b1;
-            d_mid.mod     = MOD_PASS;
-            d_mid.header  = s2_t_hdr;
-            d_end = d_mid;
-            d_act.wb_alloc      = 1'b1;
-            d_act.wb_entry      = s2_wb_free_index;
-            d_act.wb_handle     = s2.handle;
-            d_act.wb_header     = s2_t_hdr;
-            d_act.wb_merging    = !s2.ireq.keep;
-            d_act.wb_flush      = s2.ireq.radio;
-            d_act.wb_flush_own  = flush_op;
-            d_act.wb_rows_entry = s2_wb_free_index;
-            d_act.evict_done    = 1'b1;
-            d_act.flush_next    = flush_op;
-            if (s2_t_loc.kind == LOC_WAY)
-              dn.way[s2_t_loc.index[1:0]].state = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
-            else begin
-              d_ovf_we[s2_t_loc.index] = 1'b1;
-              d_ovf_handle = s2.handle;
-              d_ovf_state  = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
-              d_ovf_count  = s2_t_count;
-            end
-            if (!s2.ireq.keep) d_events[CG_EVICTIONS] = 1'b1;
-          end else begin
-            d_act.evict_retry = !flush_op;
-            d_act.flush_retry = flush_op;
-            if (!flush_op && s2_t_loc.kind == LOC_OVF) begin
-              d_act.ovf_leave      = 1'b1;
-              d_act.ovf_leave_line = s2_t_loc.index;
-              d_act.evict_handle   = s2.handle;
-            end
-          end
-        end
-
-        IK_FLUSH: begin
-          // A visit writes no row and holds no lock, so it leaves no
-          // operation behind
-          d_mid.valid = 1'b0;
-          d_end.valid = 1'b0;
-          uses  = s2_t_hdr.link_mask[s2.ireq.radio];
-          alone = s2_t_hdr.link_mask == 4'(1 << s2.ireq.radio);
-          if (s2_t_state == LS_INVALID) d_act.flush_next = 1'b1;
-          else if (s2_t_state == LS_FILLING || s2_t_busy) d_act.flush_retry = 1'b1;
-          else if (!uses) d_act.flush_next = 1'b1;
-          else if (alone) begin
-            if (s2_t_count != '0) d_act.flush_retry = 1'b1;
-            else if (s2_t_state == LS_CLEAN) begin
-              d_act.flush_next = 1'b1;
-              if (s2_t_loc.kind == LOC_WAY) dn.way[s2_t_loc.index[1:0]].state = LS_INVALID;
-              else begin
-                d_ovf_we[s2_t_loc.index] = 1'b1;
-                d_ovf_state = LS_INVALID;
-              end
-            end else begin
-              d_act.flush_evict  = 1'b1;
-              d_act.flush_handle = s2_t_handle;
-              d_act.flush_keep   = 1'b0;
-            end
-          end else if (s2_t_state == LS_DIRTY) begin
-            d_act.flush_evict  = 1'b1;
-            d_act.flush_handle = s2_t_handle;
-            d_act.flush_keep   = 1'b1;
-          end else d_act.flush_next = 1'b1;
-        end
-
-        default: ;
-      endcase
-    end
-
-    // Find a location for a handle that has none: the overflow store for a
-    // fourth protected way, else an invalid way, else a clean victim. A dirty
-    // victim is evicted first and the request tries again.
-    if (reserve) begin
-      use_ovf = reserve_protect && s2_protected_ways >= 3'(MAX_PROTECTED_WAYS);
-      have    = 1'b0;
-      l       = '0;
-      if (use_ovf) begin
-        if (!s2_ovf_free_any) r_noroom = 1'b1;
-        else if (s2_fill_free_any) begin
-          have = 1'b1;
-          l = '{kind: LOC_OVF, index: s2_ovf_free_index};
-          d_ovf_we[s2_ovf_free_index] = 1'b1;
-          d_ovf_handle = s2.handle;
-          d_ovf_state  = LS_FILLING;
-          d_ovf_count  = 4'd1;
-          d_events[CG_OVF_INSTALLS] = 1'b1;
-        end
-      end else if (s2_victim_ok) begin
-        if (s2_empty == '0 && s2_dir.way[s2_victim].state == LS_DIRTY) begin
-          d_act.evict_request = 1'b1;
-          d_act.evict_handle  = s2_way_handle[s2_victim];
-          d_act.evict_loc     = '{kind: LOC_WAY, index: {2'b00, s2_victim}};
-        end else if (s2_fill_free_any) begin
-          have = 1'b1;
-          l = '{kind: LOC_WAY, index: {2'b00, s2_victim}};
-          if (s2_empty == '0) d_events[CG_EVICTIONS] = 1'b1;
-          dn.way[s2_victim].tag   = tag_of(s2.handle);
-          dn.way[s2_victim].state = LS_FILLING;
-          dn.way[s2_victim].count = reserve_protect ? 4'd1 : 4'd0;
-          touch_way_valid = 1'b1;
-          touch_way = s2_victim;
-        end
-      end
-
-      if (have) begin
-        d_act.fill_alloc   = 1'b1;
-        d_act.fill_entry   = s2_fill_free_index;
-        d_act.fill_loc     = l;
-        d_act.fill_demand  = reserve_demand;
-        d_act.fill_from_wb = s2_wb_any && !s2_wb_rewrite;
-        d_act.fill_wb      = s2_wb_index;
-      end
-
-      // Outcome for the requester or the waiting request
-      if (s2.internal) begin
-        if (have || r_noroom) d_act.alloc_done = 1'b1;
+    // Record or BA read on a present line
+    k[K_PLAN] = ext;
+    if (!plan_ok) k[K_PLAN].fin.status = plan_status;
+    else begin
+      k[K_PLAN].count      = {1'b0, plan_count};
+      k[K_PLAN].mid.rd     = 1'b1;
+      k[K_PLAN].mid.mod    = MOD_PLAN;
+      k[K_PLAN].mid.header = plan_header;
+      if (c.way_hit) k[K_PLAN].dn.plru = plru_touch(s2_dir.plru, c.hit_way);
+      if (s2.req.kind == OP_BA_READ) begin
+        k[K_PLAN].mid.resp = 1'b1;
+        k[K_PLAN].fin      = k[K_PLAN].mid;
+        k[K_PLAN].fin.last = 1'b1;
+      end else begin
+        k[K_PLAN].mid.wr     = 1'b1;
+        k[K_PLAN].fin        = k[K_PLAN].mid;
+        k[K_PLAN].fin.resp   = 1'b1;
+        k[K_PLAN].fin.last   = 1'b1;
+        k[K_PLAN].fin.hdr_wr = 1'b1;
+        if (c.way_hit) k[K_PLAN].dn.way[c.hit_way].state = LS_DIRTY;
         else begin
-          d_act.alloc_retry  = 1'b1;
-          d_act.push_demand  = reserve_demand;
-          d_act.push_protect = reserve_protect;
+          k[K_PLAN].ovf_we[c.loc.index] = 1'b1;
+          k[K_PLAN].ovf_state = LS_DIRTY;
+          k[K_PLAN].ovf_count = c.cur_count;
         end
-        if (reserve_protect && (have || r_noroom)) begin
-          d_end.resp = 1'b1;
-          d_end.last = 1'b1;
-        end
-      end else if (reserve_protect) begin
-        if (!have && !r_noroom) begin
-          d_end.resp = 1'b0;
-          d_act.push_protect = 1'b1;
-        end
-      end else if (!have) begin
-        d_act.push_demand = 1'b1;
-      end
-      if (reserve_protect && r_noroom) begin
-        d_end.status = RS_NOROOM;
-        d_events[CG_UNPROTECTED] = 1'b1;
       end
     end
 
-    // Pseudo-LRU follows every use of a way
-    if (touch && s2_way_hit)
-      dn.plru = plru_touch(dn.plru, s2_hit_way);
-    else if (touch_way_valid)
-      dn.plru = plru_touch(dn.plru, touch_way);
+    // Merge into the write-back entry, then refresh its row 0
+    k[K_MERGE] = ext;
+    k[K_MERGE].fin.header = wb_view[c.wb_index].header;
+    if (!plan_ok) k[K_MERGE].fin.status = plan_status;
+    else begin
+      l = '{kind: LOC_WB, index: {2'b00, c.wb_index}};
+      k[K_MERGE].mode        = SEQ_MERGE;
+      k[K_MERGE].count       = {1'b0, plan_count} + 4'd1;
+      k[K_MERGE].mid.rd      = 1'b1;
+      k[K_MERGE].mid.wr      = 1'b1;
+      k[K_MERGE].mid.rd_loc  = l;
+      k[K_MERGE].mid.wr_loc  = l;
+      k[K_MERGE].mid.hdr_loc = l;
+      k[K_MERGE].mid.wb_out  = 1'b1;
+      k[K_MERGE].mid.mod     = MOD_PLAN;
+      k[K_MERGE].mid.header  = plan_header;
+      k[K_MERGE].fin         = k[K_MERGE].mid;
+      k[K_MERGE].fin.mod     = MOD_ROW0;
+      k[K_MERGE].fin.prev_header = 1'b1;
+      k[K_MERGE].fin.hdr_wr  = 1'b1;
+      k[K_MERGE].fin.resp    = 1'b1;
+      k[K_MERGE].fin.last    = 1'b1;
+      k[K_MERGE].act.wb_rows_entry = c.wb_index;
+      k[K_MERGE].act.wb_merge      = 1'b1;
+      k[K_MERGE].ev[CG_MERGES]     = 1'b1;
+    end
 
-    d_dir    = dn;
-    d_dir_we = 1'b1;
+    k[K_MISS] = miss(ext, 1'b0);
+
+    // Lookups, fetches and no-operations answer alone
+    k[K_HIT] = ext;
+    if (s2.req.kind == OP_LOOKUP && !c.present) k[K_HIT].fin.status = RS_MISS;
+
+    k[K_ROW_READ] = ext;
+    k[K_ROW_READ].fin.rd  = 1'b1;
+    k[K_ROW_READ].fin.row = s2.req.row;
+    k[K_ROW_READ].fin.mod = (s2.req.row == 3'd0) ? MOD_ROW0 : MOD_NONE;
+    if (c.way_hit) k[K_ROW_READ].dn.plru = plru_touch(s2_dir.plru, c.hit_way);
+
+    k[K_CLOSE] = ext;
+    k[K_CLOSE].fin.header.open = 1'b0;
+    k[K_CLOSE].fin.hdr_wr = 1'b1;
+    if (c.way_hit) k[K_CLOSE].dn.way[c.hit_way].state = LS_DIRTY;
+    else begin
+      k[K_CLOSE].ovf_we[c.loc.index] = 1'b1;
+      k[K_CLOSE].ovf_state = LS_DIRTY;
+      k[K_CLOSE].ovf_count = c.cur_count;
+    end
+
+    // Protect: count up, move the fourth protected way to the overflow
+    // store, refuse, or reserve a location
+    k[K_PROTECT] = ext;
+    if (c.has_loc) begin
+      noroom = c.count_max || (!c.way_hit && c.match_any && c.count_zero && s2_choice.prot3);
+      if (!noroom && c.way_hit && c.count_zero && s2_choice.prot3) begin
+        if (!ovf_free_any) noroom = 1'b1;
+        else begin
+          l = '{kind: LOC_OVF, index: ovf_free_index};
+          k[K_PROTECT].mode        = SEQ_ROWS;
+          k[K_PROTECT].count       = 4'd8;
+          k[K_PROTECT].mid.rd      = 1'b1;
+          k[K_PROTECT].mid.wr      = 1'b1;
+          k[K_PROTECT].mid.wr_loc  = l;
+          k[K_PROTECT].mid.hdr_loc = l;
+          k[K_PROTECT].mid.mod     = MOD_PASS;
+          k[K_PROTECT].fin         = k[K_PROTECT].mid;
+          k[K_PROTECT].fin.hdr_wr  = 1'b1;
+          k[K_PROTECT].fin.resp    = 1'b1;
+          k[K_PROTECT].fin.last    = 1'b1;
+          k[K_PROTECT].dn.way[c.hit_way].state = LS_INVALID;
+          k[K_PROTECT].dn.way[c.hit_way].count = '0;
+          k[K_PROTECT].ovf_we[ovf_free_index] = 1'b1;
+          k[K_PROTECT].ovf_state = c.cur_state;
+          k[K_PROTECT].ovf_count = 4'd1;
+          k[K_PROTECT].ev[CG_OVF_INSTALLS] = 1'b1;
+        end
+      end else if (!noroom) begin
+        if (c.match_any) k[K_PROTECT].dn.way[c.hit_way].count = c.cur_count + 1'b1;
+        else begin
+          k[K_PROTECT].ovf_we[c.loc.index] = 1'b1;
+          k[K_PROTECT].ovf_state = c.cur_state;
+          k[K_PROTECT].ovf_count = c.cur_count + 1'b1;
+        end
+      end
+      if (noroom) begin
+        k[K_PROTECT].fin.status = RS_NOROOM;
+        k[K_PROTECT].ev[CG_UNPROTECTED] = 1'b1;
+      end
+    end else begin
+      k[K_PROTECT] = reserve(ext, 1'b1, 1'b0);
+    end
+
+    k[K_UNPROTECT] = ext;
+    if (c.has_loc && !c.count_zero) begin
+      if (c.match_any) k[K_UNPROTECT].dn.way[c.hit_way].count = c.cur_count - 1'b1;
+      else if (c.cur_count == 4'd1 && c.cur_state == LS_CLEAN) begin
+        k[K_UNPROTECT].ovf_we[c.loc.index] = 1'b1;
+        k[K_UNPROTECT].ovf_state = LS_INVALID;
+      end else begin
+        k[K_UNPROTECT].ovf_we[c.loc.index] = 1'b1;
+        k[K_UNPROTECT].ovf_state = c.cur_state;
+        k[K_UNPROTECT].ovf_count = c.cur_count - 1'b1;
+        if (c.cur_count == 4'd1) begin
+          k[K_UNPROTECT].act.ovf_leave      = 1'b1;
+          k[K_UNPROTECT].act.ovf_leave_line = c.loc.index;
+          k[K_UNPROTECT].act.evict_handle   = s2.handle;
+        end
+      end
+    end
+
+    // Open: rows cleared, row 0 from the header, every count row read as
+    // initialized
+    h           = s2.req.open_header;
+    h.open      = 1'b1;
+    h.bad       = 1'b0;
+    h.high_sn   = h.win_start - 1'b1;
+    h.zero_from = {4{ZERO_FROM_NONE}};
+    k[K_OPEN] = ext;
+    if (h.size_code > ((h.role == ROLE_ORIGINATOR) ? 3'd2 : 3'd4)) begin
+      k[K_OPEN].fin.status = RS_KEY;
+    end else if (c.present || (!c.has_loc && !c.wb_any && s2_choice.victim_ok && !s2_choice.victim_dirty)) begin
+      l = c.present ? c.loc : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
+      k[K_OPEN].mode        = SEQ_ROWS;
+      k[K_OPEN].count       = 4'd8;
+      k[K_OPEN].mid.wr      = 1'b1;
+      k[K_OPEN].mid.wr_loc  = l;
+      k[K_OPEN].mid.hdr_loc = l;
+      k[K_OPEN].mid.mod     = MOD_OPEN;
+      k[K_OPEN].mid.header  = h;
+      k[K_OPEN].fin         = k[K_OPEN].mid;
+      k[K_OPEN].fin.resp    = 1'b1;
+      k[K_OPEN].fin.last    = 1'b1;
+      k[K_OPEN].fin.hdr_wr  = 1'b1;
+      if (l.kind == LOC_WAY) begin
+        if (!c.present && !s2_choice.empty_any) k[K_OPEN].ev[CG_EVICTIONS] = 1'b1;
+        k[K_OPEN].dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
+        k[K_OPEN].dn.way[l.index[1:0]].state = LS_DIRTY;
+        if (!c.present) k[K_OPEN].dn.way[l.index[1:0]].count = '0;
+        k[K_OPEN].dn.plru = plru_touch(s2_dir.plru, l.index[1:0]);
+      end else begin
+        k[K_OPEN].ovf_we[l.index] = 1'b1;
+        k[K_OPEN].ovf_state = LS_DIRTY;
+        k[K_OPEN].ovf_count = c.cur_count;
+      end
+    end else begin
+      k[K_OPEN] = miss(ext, 1'b0);
+    end
+
+    // Install of a completed fill. A line with an uncorrectable row is
+    // installed dirty, so that it is written back with bad set.
+    l       = c.fill_loc;
+    from_wb = s2.ireq.keep;
+    k[K_INSTALL].mode        = SEQ_ROWS;
+    k[K_INSTALL].count       = 4'd8;
+    k[K_INSTALL].mid.rd      = from_wb;
+    k[K_INSTALL].mid.rd_loc  = '{kind: LOC_WB, index: {2'b00, s2.ireq.entry}};
+    k[K_INSTALL].mid.wr      = 1'b1;
+    k[K_INSTALL].mid.wr_loc  = l;
+    k[K_INSTALL].mid.hdr_loc = l;
+    k[K_INSTALL].mid.mod     = from_wb ? MOD_PASS : MOD_FILL;
+    k[K_INSTALL].mid.header  = wb_view[s2.ireq.entry].header;
+    k[K_INSTALL].fin            = k[K_INSTALL].mid;
+    k[K_INSTALL].fin.hdr_wr     = 1'b1;
+    k[K_INSTALL].fin.wake       = 1'b1;
+    k[K_INSTALL].fin.done_event = 1'b1;
+    k[K_INSTALL].act.fill_installed       = 1'b1;
+    k[K_INSTALL].act.fill_installed_entry = s2.ireq.request[1:0];
+    if (from_wb) begin
+      k[K_INSTALL].act.wb_serve      = 1'b1;
+      k[K_INSTALL].act.wb_rows_entry = s2.ireq.entry;
+    end
+    if (l.kind == LOC_WAY) begin
+      k[K_INSTALL].dn.way[l.index[1:0]].state = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
+      k[K_INSTALL].dn.plru = plru_touch(s2_dir.plru, l.index[1:0]);
+    end else begin
+      k[K_INSTALL].ovf_we[l.index] = 1'b1;
+      k[K_INSTALL].ovf_state = (from_wb || stage_bad) ? LS_DIRTY : LS_CLEAN;
+      k[K_INSTALL].ovf_count = ovf_count[l.index];
+      if (ovf_count[l.index] == '0) begin
+        k[K_INSTALL].act.ovf_leave      = 1'b1;
+        k[K_INSTALL].act.ovf_leave_line = l.index;
+        k[K_INSTALL].act.evict_handle   = s2.handle;
+      end
+    end
+
+    // Write completion: rewrite once, wait for the fill it serves, or free
+    e = s2.ireq.entry;
+    k[K_WB_DONE].act.wb_entry = e;
+    if (wb_view[e].pinned) k[K_WB_DONE].act.wb_done_retry = 1'b1;
+    else if (wb_view[e].state == WB_ISSUED && wb_view[e].merging && wb_mai[e]) begin
+      k[K_WB_DONE].act.wb_done_rewrite = 1'b1;
+      k[K_WB_DONE].ev[CG_REWRITES] = 1'b1;
+    end else begin
+      k[K_WB_DONE].act.wb_done_free = 1'b1;
+      k[K_WB_DONE].fin.wake = 1'b1;
+    end
+
+    // A waiting demand request finds its line, or a location
+    if (c.has_loc || c.wb_rewrite) begin
+      k[K_ALLOC_DEMAND].act.alloc_done = 1'b1;
+      if (c.fill_any && !s2_fill_sent) begin
+        k[K_ALLOC_DEMAND].act.fill_upgrade       = 1'b1;
+        k[K_ALLOC_DEMAND].act.fill_upgrade_entry = c.fill_index;
+      end
+    end else begin
+      k[K_ALLOC_DEMAND] = reserve(dflt, 1'b0, 1'b1);
+    end
+
+    // A waiting protect answers its requester when it is resolved
+    k[K_ALLOC_PROTECT].mid.requester = s2.ireq.requester;
+    k[K_ALLOC_PROTECT].mid.tag       = s2.ireq.tag;
+    k[K_ALLOC_PROTECT].mid.kind      = OP_PROTECT;
+    k[K_ALLOC_PROTECT].fin           = k[K_ALLOC_PROTECT].mid;
+    k[K_ALLOC_PROTECT].act.push_requester = s2.ireq.requester;
+    k[K_ALLOC_PROTECT].act.push_tag       = s2.ireq.tag;
+    k[K_ALLOC_PROTECT].act.fill_demand    = 1'b0;
+    if (c.has_loc) begin
+      k[K_ALLOC_PROTECT].act.alloc_done = 1'b1;
+      k[K_ALLOC_PROTECT].fin.resp = 1'b1;
+      k[K_ALLOC_PROTECT].fin.last = 1'b1;
+      if (c.count_max || (c.match_any && c.count_zero && s2_choice.prot3)) begin
+        k[K_ALLOC_PROTECT].fin.status = RS_NOROOM;
+        k[K_ALLOC_PROTECT].ev[CG_UNPROTECTED] = 1'b1;
+      end else if (c.match_any) k[K_ALLOC_PROTECT].dn.way[c.hit_way].count = c.cur_count + 1'b1;
+      else begin
+        k[K_ALLOC_PROTECT].ovf_we[c.loc.index] = 1'b1;
+        k[K_ALLOC_PROTECT].ovf_state = c.cur_state;
+        k[K_ALLOC_PROTECT].ovf_count = c.cur_count + 1'b1;
+      end
+    end else begin
+      k[K_ALLOC_PROTECT] = reserve(k[K_ALLOC_PROTECT], 1'b1, 1'b1);
+    end
+
+    // The line an eviction or a flush visit works on, from the live state
+    t_loc = s2.ireq.loc;
+    if (t_loc.kind == LOC_OVF) begin
+      t_state  = ovf_state[t_loc.index];
+      t_handle = ovf_handle[t_loc.index];
+      t_count  = ovf_count[t_loc.index];
+      t_busy   = s2_ovf_busy;
+    end else begin
+      t_state  = s2_dir.way[t_loc.index[1:0]].state;
+      t_handle = handle_of(s2.set, s2_dir.way[t_loc.index[1:0]].tag);
+      t_count  = s2_dir.way[t_loc.index[1:0]].count;
+      t_busy   = s2_busy[t_loc.index[1:0]] || s2_behind[t_loc.index[1:0]];
+    end
+
+    // Eviction: copy a dirty line into a free write-back entry
+    flush_op = s2.requester == 4'(REQ_FLUSH);
+    gone = !line_valid(t_state) || t_handle != s2.handle
+           || (!s2.ireq.keep && t_count != '0) || (s2.ireq.keep && t_state == LS_CLEAN);
+    can_move = wb_free_any && !c.wb_any && wb_room_evict && (!flush_op || wb_free_count >= 3'd2);
+    if (gone) begin
+      k[K_EVICT].act.evict_done = 1'b1;
+      k[K_EVICT].act.flush_next = flush_op;
+    end else if (t_state == LS_CLEAN) begin
+      k[K_EVICT].act.evict_done = 1'b1;
+      k[K_EVICT].act.flush_next = flush_op;
+      if (t_loc.kind == LOC_WAY) k[K_EVICT].dn.way[t_loc.index[1:0]].state = LS_INVALID;
+      else begin
+        k[K_EVICT].ovf_we[t_loc.index] = 1'b1;
+        k[K_EVICT].ovf_state = LS_INVALID;
+      end
+      k[K_EVICT].ev[CG_EVICTIONS] = 1'b1;
+    end else if (can_move) begin
+      l = '{kind: LOC_WB, index: {2'b00, wb_free_index}};
+      k[K_EVICT].mode        = SEQ_EVICT;
+      k[K_EVICT].count       = 4'd8;
+      k[K_EVICT].mid.rd      = 1'b1;
+      k[K_EVICT].mid.rd_loc  = t_loc;
+      k[K_EVICT].mid.wr      = 1'b1;
+      k[K_EVICT].mid.wr_loc  = l;
+      k[K_EVICT].mid.wb_out  = 1'b1;
+      k[K_EVICT].mid.mod     = MOD_PASS;
+      k[K_EVICT].mid.header  = s2_t_hdr;
+      k[K_EVICT].fin         = k[K_EVICT].mid;
+      k[K_EVICT].act.wb_alloc      = 1'b1;
+      k[K_EVICT].act.wb_entry      = wb_free_index;
+      k[K_EVICT].act.wb_handle     = s2.handle;
+      k[K_EVICT].act.wb_header     = s2_t_hdr;
+      k[K_EVICT].act.wb_merging    = !s2.ireq.keep;
+      k[K_EVICT].act.wb_flush      = s2.ireq.radio;
+      k[K_EVICT].act.wb_flush_own  = flush_op;
+      k[K_EVICT].act.wb_rows_entry = wb_free_index;
+      k[K_EVICT].act.evict_done    = 1'b1;
+      k[K_EVICT].act.flush_next    = flush_op;
+      if (t_loc.kind == LOC_WAY)
+        k[K_EVICT].dn.way[t_loc.index[1:0]].state = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
+      else begin
+        k[K_EVICT].ovf_we[t_loc.index] = 1'b1;
+        k[K_EVICT].ovf_state = s2.ireq.keep ? LS_CLEAN : LS_INVALID;
+        k[K_EVICT].ovf_count = t_count;
+      end
+      if (!s2.ireq.keep) k[K_EVICT].ev[CG_EVICTIONS] = 1'b1;
+    end else begin
+      k[K_EVICT].act.evict_retry = !flush_op;
+      k[K_EVICT].act.flush_retry = flush_op;
+      if (!flush_op && t_loc.kind == LOC_OVF) begin
+        k[K_EVICT].act.ovf_leave      = 1'b1;
+        k[K_EVICT].act.ovf_leave_line = t_loc.index;
+        k[K_EVICT].act.evict_handle   = s2.handle;
+      end
+    end
+
+    // Flush visit: writes no row and holds no lock, so it leaves no
+    // operation behind
+    k[K_FLUSH].mid.valid = 1'b0;
+    k[K_FLUSH].fin.valid = 1'b0;
+    uses  = s2_t_hdr.link_mask[s2.ireq.radio];
+    alone = s2_t_hdr.link_mask == 4'(1 << s2.ireq.radio);
+    if (t_state == LS_INVALID) k[K_FLUSH].act.flush_next = 1'b1;
+    else if (t_state == LS_FILLING || t_busy) k[K_FLUSH].act.flush_retry = 1'b1;
+    else if (!uses) k[K_FLUSH].act.flush_next = 1'b1;
+    else if (alone) begin
+      if (t_count != '0) k[K_FLUSH].act.flush_retry = 1'b1;
+      else if (t_state == LS_CLEAN) begin
+        k[K_FLUSH].act.flush_next = 1'b1;
+        if (t_loc.kind == LOC_WAY) k[K_FLUSH].dn.way[t_loc.index[1:0]].state = LS_INVALID;
+        else begin
+          k[K_FLUSH].ovf_we[t_loc.index] = 1'b1;
+          k[K_FLUSH].ovf_state = LS_INVALID;
+        end
+      end else begin
+        k[K_FLUSH].act.flush_evict  = 1'b1;
+        k[K_FLUSH].act.flush_handle = t_handle;
+        k[K_FLUSH].act.flush_keep   = 1'b0;
+      end
+    end else if (t_state == LS_DIRTY) begin
+      k[K_FLUSH].act.flush_evict  = 1'b1;
+      k[K_FLUSH].act.flush_handle = t_handle;
+      k[K_FLUSH].act.flush_keep   = 1'b1;
+    end else k[K_FLUSH].act.flush_next = 1'b1;
+
+    // Select the outputs of the operation's class by AND-OR
+    sel = '0;
+    for (int i = 0; i < NUM_CLASSES; i++)
+      if (s2_class[i]) sel = sel | k[i];
+
+    d_mid        = sel.mid;
+    d_end        = sel.fin;
+    d_mode       = sel.mode;
+    d_count      = sel.count;
+    d_ops        = plan_ops;
+    d_act        = sel.act;
+    d_dir        = sel.dn;
+    d_ovf_we     = sel.ovf_we;
+    d_ovf_state  = sel.ovf_state;
+    d_ovf_handle = sel.ovf_handle;
+    d_ovf_count  = sel.ovf_count;
+    d_events     = sel.ev;
   end
 
   // A merge waits in S2 until the line buffer has room for its longest
-  // sequence. The test uses no plan output, so that the hold of S0 to S2
-  // stays a short path.
-  assign s2_stall = s2.valid && !s2.internal && (s2.req.kind == OP_RECIPIENT || s2.req.kind == OP_ORIGINATOR)
-                    && !s2_present && s2_wb_merging && !wb_room_merge;
+  // sequence
+  assign s2_stall = s2.valid && s2_class[K_MERGE] && !wb_room_merge;
 
   // ---------------------------------------------------------------------------
   // Inserter: further row operations go straight into S3 while S0 to S2 hold
@@ -1587,8 +1590,8 @@ module session_cache
       young_next <= '0;
     end else begin
       for (int y = 0; y < FILL_ENTRIES; y++) if (young[y].age != '0) young[y].age <= young[y].age - 1'b1;
-      if (s2_fire && s2.internal && s2.ireq.kind == IK_INSTALL && fill_view[s2.ireq.request[1:0]].loc.kind == LOC_WAY) begin
-        young[young_next] <= '{set: s2.set, way: fill_view[s2.ireq.request[1:0]].loc.index[1:0],
+      if (s2_fire && s2_class[K_INSTALL] && s2_cond.fill_loc.kind == LOC_WAY) begin
+        young[young_next] <= '{set: s2.set, way: s2_cond.fill_loc.index[1:0],
                                age: 6'(YOUNG_CYCLES)};
         young_next <= young_next + 1'b1;
       end
@@ -1641,7 +1644,7 @@ module session_cache
     .op_req          (int_req),
     .op_grant        (int_grant),
     .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
-    .demand_room, .protect_room,
+    .demand_room,
     .act_valid       (s2_fire),
     .act             (d_act),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
@@ -1661,11 +1664,38 @@ module session_cache
     .ev_demand_fill, .ev_prefetch, .ev_rewrite
   );
 
+  // Protects of each radio granted and not yet resolved, in flight to S2 or
+  // waiting in the line engine. Four per radio share out the sixteen places
+  // of the protect queue, so that one radio's schedule holds no other
+  // radio's requests.
+  localparam int PROTECTS_PER_RADIO = 4;
+  logic [NUM_RADIOS-1:0][2:0] protects_open;
+  logic [NUM_RADIOS-1:0]      protect_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) protects_open <= '0;
+    else begin
+      for (int r = 0; r < NUM_RADIOS; r++) begin
+        logic up, down;
+        up   = grant[REQ_BA0 + r] && req[REQ_BA0 + r].kind == OP_PROTECT;
+        down = s2_fire && ((s2_class[K_PROTECT] && s2.requester == 4'(REQ_BA0 + r) && !d_act.push_protect)
+                           || (s2_class[K_ALLOC_PROTECT] && s2.ireq.requester == 4'(REQ_BA0 + r)
+                               && d_act.alloc_done));
+        protects_open[r] <= protects_open[r] + 3'(up) - 3'(down);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_RADIOS; r++) protect_room[r] = protects_open[r] < 3'(PROTECTS_PER_RADIO);
+  end
+
   // Hold back requesters whose miss or protect could find the line engine's
   // queues full
   always_comb begin
     resource_ok = '1;
-    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++) resource_ok[r] = demand_room && protect_room;
+    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++)
+      resource_ok[r] = demand_room && (req[r].kind != OP_PROTECT || protect_room[r - REQ_BA0]);
     for (int r = REQ_WIN0; r < REQ_WIN0 + NUM_RADIOS; r++) resource_ok[r] = demand_room;
     resource_ok[REQ_HOST] = demand_room;
   end
@@ -1677,6 +1707,15 @@ module session_cache
     events[CG_DEMAND_FILLS] = ev_demand_fill;
     events[CG_PREFETCHES]   = ev_prefetch;
   end
+
+  // Window marked bad by its install
+  logic bad_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) bad_q <= 1'b0;
+    else        bad_q <= s5.valid && s5.mod == MOD_FILL && s5.done_event && stage_bad;
+  end
+  assign bad_valid  = bad_q && s6.valid;
+  assign bad_handle = s6.handle;
 
   logic unused;
   assign unused = fill_row_corrected ^ ev_rewrite;

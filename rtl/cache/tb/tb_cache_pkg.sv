@@ -40,7 +40,9 @@ package tb_cache_pkg;
         p.ops[k].first = (k == 0);
       end
     end else begin
-      n = 1 + int'(req.bitmap_a[1:0]);
+      // An originator record takes at most two row operations, a recipient
+      // record at most four
+      n = (req.kind == OP_ORIGINATOR) ? 1 + int'(req.bitmap_a[0]) : 1 + int'(req.bitmap_a[1:0]);
       for (int k = 0; k < MAX_ROW_OPS; k++) if (k < n) begin
         p.ops[k].kind        = (req.kind == OP_ORIGINATOR) ? ((k == n - 1) ? RK_ACK : RK_COUNT) : RK_RECIPIENT;
         p.ops[k].row         = 3'(1 + (int'(req.bitmap_a[4:2]) + k) % 7);

@@ -27,6 +27,8 @@ module tb_session_cache;
   cache_resp_t              resp;
   logic                     wake_valid;
   handle_t                  wake_handle;
+  logic                     bad_valid;
+  handle_t                  bad_handle;
   logic [NUM_RADIOS-1:0]    flush_req = '0;
   logic [NUM_RADIOS-1:0]    flush_done;
   logic                     cmd_valid, cmd_ready, cpl_valid, cpl_ready;
@@ -270,7 +272,7 @@ module tb_session_cache;
           if (p.status == RS_DONE) begin
             header_t n;
             n = x.open_header;
-            n.open = 1'b1; n.bad = 1'b0; n.high_sn = n.win_start - 1'b1;
+            n.open = 1'b1; n.bad = 1'b0; n.high_sn = n.win_start - 1'b1; n.zero_from = {4{ZERO_FROM_NONE}};
             model_hdr[h] = n;
             for (int k = 0; k < ROWS_PER_LINE; k++) model_rows[h][k] = '0;
             if (p.header != n) fail("open header differs");
@@ -390,10 +392,15 @@ module tb_session_cache;
                  dut.d_act.evict_request, dut.d_act.evict_done, dut.d_act.wb_alloc, dut.d_act.wb_merge,
                  dut.d_act.wb_serve, dut.d_act.wb_done_free, dut.d_act.wb_done_rewrite, dut.d_act.fill_installed,
                  dut.d_act.flush_next, dut.d_act.flush_retry, dut.d_act.flush_evict, dut.d_act.ovf_leave);
+      if (dut.s2_fire)
+        $display("%0t S2C class %b present %0d has_loc %0d match %0d hit_way %0d ovf %0d/%0d wb %0d/%0d/%0d redo %0d",
+                 $time, dut.s2_class, dut.s2_cond.present, dut.s2_cond.has_loc, dut.s2_cond.match_any,
+                 dut.s2_cond.hit_way, dut.s2_cond.ovf_valid, dut.s2_cond.loc.index, dut.s2_cond.wb_any,
+                 dut.s2_cond.wb_merging, dut.s2_cond.wb_rewrite, dut.redo_q);
       if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.d_act.alloc_retry)
-        $display("%0t ALLOCFAIL h%0d empty %b evictable %b busy %b wb %b victim %0d ok %0d s1 %0d/%0d fillfree %0d",
-                 $time, dut.s2.handle, dut.s2_empty, dut.s2_evictable, dut.s2_way_busy, dut.s2_way_wb, dut.s2_victim,
-                 dut.s2_victim_ok, dut.s1.valid, dut.s1.handle, dut.s2_fill_free_any);
+        $display("%0t ALLOCFAIL h%0d busy %b behind %b wb %b young %b victim %0d ok %0d dirty %0d s1 %0d/%0d fillfree %0d",
+                 $time, dut.s2.handle, dut.s2_busy, dut.s2_behind, dut.s2_way_wb, dut.s2_young, dut.s2_choice.victim,
+                 dut.s2_choice.victim_ok, dut.s2_choice.victim_dirty, dut.s1.valid, dut.s1.handle, dut.fill_free_any);
       if (dut.s2_fire && dut.d_act.push_demand)
         $display("%0t PUSHD h%0d at %0d rd %0d used %0d retry %0d", $time, dut.d_act.push_handle,
                  dut.u_line_engine.demq_wr, dut.u_line_engine.demq_rd, dut.u_line_engine.demq_used, dut.d_act.alloc_retry);
@@ -405,9 +412,9 @@ module tb_session_cache;
                      dut.s2_dir.way[w].tag, dut.s2_dir.way[w].state, dut.s2_dir.way[w].count,
                      dut.d_dir.way[w].tag, dut.d_dir.way[w].state, dut.d_dir.way[w].count);
       if (dut.s2_fire && dut.d_act.flush_retry)
-        $display("%0t FLUSHRETRY pos %0d loc %0d/%0d state %0d handle %0d count %0d busy %0d link %b radio %0d",
-                 $time, dut.u_line_engine.fw_pos, dut.s2_t_loc.kind, dut.s2_t_loc.index, dut.s2_t_state,
-                 dut.s2_t_handle, dut.s2_t_count, dut.s2_t_busy, dut.s2_t_hdr.link_mask, dut.s2.ireq.radio);
+        $display("%0t FLUSHRETRY pos %0d loc %0d/%0d busy %b behind %b ovf busy %0d link %b radio %0d",
+                 $time, dut.u_line_engine.fw_pos, dut.s2.ireq.loc.kind, dut.s2.ireq.loc.index, dut.s2_busy,
+                 dut.s2_behind, dut.s2_ovf_busy, dut.s2_t_hdr.link_mask, dut.s2.ireq.radio);
       if (dut.u_line_engine.op_grant[1])
         $display("%0t GRANT1 kind %0d h%0d demand %0d", $time, dut.u_line_engine.op_req[1].kind,
                  dut.u_line_engine.op_req[1].handle, dut.u_line_engine.op_req[1].demand);
@@ -464,13 +471,14 @@ module tb_session_cache;
       if (dut.s1.valid && dut.s1.locks && s1_new) begin
         if ((dut.s1b.valid && dut.s1b.locks && dut.s1b.handle == dut.s1.handle)
             || (dut.s1c.valid && dut.s1c.locks && dut.s1c.handle == dut.s1.handle)
+            || (dut.s1d.valid && dut.s1d.locks && dut.s1d.handle == dut.s1.handle)
             || (dut.s2.valid && dut.s2.locks && dut.s2.handle == dut.s1.handle)
             || (dut.s3.valid && dut.s3.handle == dut.s1.handle) || (dut.s4.valid && dut.s4.handle == dut.s1.handle)
             || (dut.s5.valid && dut.s5.handle == dut.s1.handle) || (dut.s6.valid && dut.s6.handle == dut.s1.handle)
             || (dut.ins_busy && dut.ins_mid.handle == dut.s1.handle))
           fail($sformatf("handle lock violated for handle %0d", dut.s1.handle));
       end
-      if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 8
+      if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 16
           || dut.u_line_engine.credits > 32)
         fail("a line engine queue overflowed");
       if (dut.ovf_we && dut.s3.valid && dut.s3.rd && dut.s3.rd_loc.kind == LOC_OVF
@@ -655,7 +663,7 @@ module tb_session_cache;
             $display("      write-back %0d: state %0d handle %0d pending %0d", e, dut.u_line_engine.wb_state[e],
                      dut.u_line_engine.wb_handle[e], dut.u_line_engine.wb_pending[e]);
           $display("    valid %0d ready %0d allowed %0d demand room %0d protect room %0d", req_valid[r], req_ready[r],
-                   dut.resource_ok[r], dut.demand_room, dut.protect_room);
+                   dut.resource_ok[r], dut.demand_room, dut.protect_room[(r >= REQ_BA0 && r < REQ_BA0 + NUM_RADIOS) ? r - REQ_BA0 : 0]);
         end
     end
 

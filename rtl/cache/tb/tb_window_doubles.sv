@@ -3,6 +3,8 @@
 module record_plan
   import lipper_pkg::*, window_pkg::*, tb_cache_pkg::*;
 (
+  input  logic         clk,
+  input  logic         enable,
   input  cache_req_t   req,
   input  header_t      header,
 
@@ -13,8 +15,15 @@ module record_plan
   output header_t      new_header
 );
 
-  plan_t p;
-  assign p          = tb_plan(req, header);
+  // Two register stages, loaded only while enable is 1
+  plan_t p, p1;
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      p1 <= tb_plan(req, header);
+      p  <= p1;
+    end
+  end
+
   assign status     = p.status;
   assign op_count   = p.op_count;
   assign ops        = p.ops;
