@@ -2,7 +2,9 @@ Every register is one 32-bit word at a byte address of the 24-bit register
 bus, and the address must be a multiple of 4. The addresses are the
 ``REG_*`` constants of ``rtl/host/host_regs_pkg.sv``. Bits not listed read as
 0 and are ignored on write. Reset values apply after a reset of the engine
-clock domain, which also clears every counter.
+clock domain, which also clears every counter. A reset of the host clock
+domain alone changes no register, and a session command already started
+finishes.
 
 Access codes: RW read and write, RO read only, RW1C read, and write 1 to
 clear, W1P write 1 to pulse for one engine cycle (reads as 0).
@@ -18,7 +20,7 @@ Address     Name                Access  Reset         Meaning
 0x000008    SCRATCH             RW      0             free for the host
 0x00000C    MAC_LOW             RW      0x004C4241    source address of responses, bits [31:0]
 0x000010    MAC_HIGH            RW      0x00000200    [15:0] source address bits [47:32]
-0x000014    CONTROL             RW      0             [3:0] radio enable, bit r for radio r
+0x000014    CONTROL             RW      0x0000000F    [3:0] radio enable, bit r for radio r (specification, Radio enable)
 0x000018    IRQ_STATUS          RW1C    0             [0] window marked bad, [1] counter wrapped,
                                                       [2] session command finished,
                                                       [3] request dropped for lack of space
@@ -60,6 +62,17 @@ A counter read returns every event up to the cycle in which the read reaches
 the counter block. A counter that wraps from 0xFFFFFFFF to 0 sets
 IRQ_STATUS bit 1. ``host_irq`` is high while any enabled IRQ_STATUS bit is
 set.
+
+Bad windows
+~~~~~~~~~~~
+
+When the cache marks a window bad after an uncorrectable ECC error, IRQ_STATUS
+bit 0 is set in the next engine cycle, whether or not it is enabled, and
+BAD_HANDLE takes the window's handle with bit 31 set. With IRQ_ENABLE bit 0
+set, ``host_irq`` rises one engine cycle later. You clear the interrupt by
+writing 1 to IRQ_STATUS bit 0. BAD_HANDLE keeps its value after the clear and
+is only reset with the engine domain. If several windows are marked bad
+before you read BAD_HANDLE, it shows the last of them.
 
 The high-water marks follow the levels that the top level wires to the host
 port: mark r (0 to 3) is the receive FIFO of radio r and mark 4 + r the BA

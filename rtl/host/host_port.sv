@@ -51,6 +51,56 @@ module host_port
 );
 
   // ---------------------------------------------------------------------------
+  // Crossing resets. A reset of either domain resets both sides of the
+  // buffers and descriptor FIFOs at once, and the request logic with them.
+  // The registers and counters keep to the engine reset alone. After the
+  // release each side reports itself awake, and neither side takes a frame
+  // or descriptor before it has seen the other awake.
+  // ---------------------------------------------------------------------------
+  logic h_pair_rst_n;
+  logic e_pair_rst_n;
+
+  logic        bus_valid;
+  logic        bus_write;
+  logic [23:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_ack;
+  logic [31:0] bus_rdata;
+  bus_status_e bus_status;
+
+  reset_sync u_h_pair (.clk(host_clk),   .arst_n(host_rst_n && engine_rst_n), .rst_n(h_pair_rst_n));
+  reset_sync u_e_pair (.clk(engine_clk), .arst_n(host_rst_n && engine_rst_n), .rst_n(e_pair_rst_n));
+
+  logic h_awake;
+  logic e_awake;
+  logic h_up;
+  logic e_up;
+
+  always_ff @(posedge host_clk or negedge h_pair_rst_n) begin
+    if (!h_pair_rst_n) h_awake <= 1'b0;
+    else h_awake <= 1'b1;
+  end
+
+  always_ff @(posedge engine_clk or negedge e_pair_rst_n) begin
+    if (!e_pair_rst_n) e_awake <= 1'b0;
+    else e_awake <= 1'b1;
+  end
+
+  sync_bits u_h_up_sync (.clk(host_clk),   .rst_n(h_pair_rst_n), .in(e_awake), .out(h_up));
+  sync_bits u_e_up_sync (.clk(engine_clk), .rst_n(e_pair_rst_n), .in(h_awake), .out(e_up));
+
+  // A register access left running by a reset of the request logic is
+  // answered before the next request starts, so its answer is not taken
+  // for one of the new request's
+  logic bus_pending;
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) bus_pending <= 1'b0;
+    else if (bus_valid) bus_pending <= 1'b1;
+    else if (bus_ack) bus_pending <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
   // Receive side, host_clk
   // ---------------------------------------------------------------------------
   logic        rxb_wr_en;
@@ -65,10 +115,10 @@ module host_port
   logic        host_ev_drop;
 
   host_rx_mac u_rx_mac (
-    .clk(host_clk), .rst_n(host_rst_n),
+    .clk(host_clk), .rst_n(h_pair_rst_n),
     .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .buf_wr_en(rxb_wr_en), .buf_wr_addr(rxb_wr_addr), .buf_wr_data(rxb_wr_data), .buf_rd_gray(rxb_rd_gray),
-    .desc_valid(rx_desc_push), .desc_ready(rx_desc_push_ready), .desc(rx_desc_in),
+    .desc_valid(rx_desc_push), .desc_ready(rx_desc_push_ready && h_up), .desc(rx_desc_in),
     .ev_fcs_err(host_ev_fcs_err), .ev_bad(host_ev_bad), .ev_drop(host_ev_drop)
   );
 
@@ -95,9 +145,9 @@ module host_port
   assign rxb_spare = rxb_rd_data[35:32];
 
   async_fifo #(.WIDTH($bits(rx_desc_t)), .DEPTH_LOG2(2)) u_rx_desc_fifo (
-    .wr_clk(host_clk), .wr_rst_n(host_rst_n), .wr_valid(rx_desc_push), .wr_ready(rx_desc_push_ready),
+    .wr_clk(host_clk), .wr_rst_n(h_pair_rst_n), .wr_valid(rx_desc_push && h_up), .wr_ready(rx_desc_push_ready),
     .wr_data(rx_desc_in), .wr_level(rx_desc_level),
-    .rd_clk(engine_clk), .rd_rst_n(engine_rst_n), .rd_valid(rx_desc_valid), .rd_ready(rx_desc_ready),
+    .rd_clk(engine_clk), .rd_rst_n(e_pair_rst_n), .rd_valid(rx_desc_valid), .rd_ready(rx_desc_ready),
     .rd_data(rx_desc)
   );
 
@@ -107,12 +157,12 @@ module host_port
   logic ev_rx_bad;
   logic ev_rx_drop;
 
-  pulse_sync u_fcs_sync (.src_clk(host_clk), .src_rst_n(host_rst_n), .src_pulse(host_ev_fcs_err),
-                         .dst_clk(engine_clk), .dst_rst_n(engine_rst_n), .dst_pulse(ev_fcs_err));
-  pulse_sync u_bad_sync (.src_clk(host_clk), .src_rst_n(host_rst_n), .src_pulse(host_ev_bad),
-                         .dst_clk(engine_clk), .dst_rst_n(engine_rst_n), .dst_pulse(ev_rx_bad));
-  pulse_sync u_drop_sync (.src_clk(host_clk), .src_rst_n(host_rst_n), .src_pulse(host_ev_drop),
-                          .dst_clk(engine_clk), .dst_rst_n(engine_rst_n), .dst_pulse(ev_rx_drop));
+  pulse_sync u_fcs_sync (.src_clk(host_clk), .src_rst_n(h_pair_rst_n), .src_pulse(host_ev_fcs_err),
+                         .dst_clk(engine_clk), .dst_rst_n(e_pair_rst_n), .dst_pulse(ev_fcs_err));
+  pulse_sync u_bad_sync (.src_clk(host_clk), .src_rst_n(h_pair_rst_n), .src_pulse(host_ev_bad),
+                         .dst_clk(engine_clk), .dst_rst_n(e_pair_rst_n), .dst_pulse(ev_rx_bad));
+  pulse_sync u_drop_sync (.src_clk(host_clk), .src_rst_n(h_pair_rst_n), .src_pulse(host_ev_drop),
+                          .dst_clk(engine_clk), .dst_rst_n(e_pair_rst_n), .dst_pulse(ev_rx_drop));
 
   // ---------------------------------------------------------------------------
   // Requests and responses, engine_clk
@@ -125,37 +175,51 @@ module host_port
   logic        tx_desc_push_ready;
   tx_desc_t    tx_desc_in;
 
-  logic        bus_valid;
-  logic        bus_write;
-  logic [23:0] bus_addr;
-  logic [31:0] bus_wdata;
-  logic        bus_ack;
-  logic [31:0] bus_rdata;
-  bus_status_e bus_status;
   logic        ev_frame;
   logic        ev_op_bad;
   logic        ev_session;
 
+  // The request logic sees a descriptor only with both sides up and the
+  // register bus quiet
+  logic rq_desc_valid;
+  logic tx_desc_open;
+
+  assign rq_desc_valid = rx_desc_valid && e_up && !bus_pending;
+  assign tx_desc_open  = tx_desc_push_ready && e_up;
+
   host_request u_request (
-    .clk(engine_clk), .rst_n(engine_rst_n),
-    .rx_desc_valid, .rx_desc_ready, .rx_desc,
+    .clk(engine_clk), .rst_n(e_pair_rst_n),
+    .rx_desc_valid(rq_desc_valid), .rx_desc_ready, .rx_desc,
     .rx_rd_en(rxb_rd_en), .rx_rd_addr(rxb_rd_addr), .rx_rd_data(rxb_rd_data[31:0]), .rx_rd_gray(rxb_rd_gray),
     .tx_wr_en(txb_wr_en), .tx_wr_addr(txb_wr_addr), .tx_wr_data(txb_wr_data), .tx_rd_gray(txb_rd_gray),
-    .tx_desc_valid(tx_desc_push), .tx_desc_ready(tx_desc_push_ready), .tx_desc(tx_desc_in),
+    .tx_desc_valid(tx_desc_push), .tx_desc_ready(tx_desc_open), .tx_desc(tx_desc_in),
     .mac_addr,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .ev_frame, .ev_bad(ev_op_bad)
   );
 
-  // Add the host port's own events to the counter vector
+  // Register the event and level inputs at the port, then add the host
+  // port's own events to the counter vector
+  logic [NUM_COUNTERS-1:0] events_q;
+  logic [HWM_W-1:0]        hw_level_q [NUM_HWM];
   logic [NUM_COUNTERS-1:0] all_events;
 
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      events_q <= '0;
+      for (int i = 0; i < NUM_HWM; i++) hw_level_q[i] <= '0;
+    end else begin
+      events_q <= events;
+      hw_level_q <= hw_level;
+    end
+  end
+
   always_comb begin
-    all_events = events;
-    all_events[CG_HOST_FRAMES]  = events[CG_HOST_FRAMES] | ev_frame;
-    all_events[CG_HOST_FCS_ERR] = events[CG_HOST_FCS_ERR] | ev_fcs_err;
-    all_events[CG_HOST_BAD]     = events[CG_HOST_BAD] | ev_rx_bad | ev_rx_drop | ev_op_bad;
-    all_events[CG_SESSION_CMDS] = events[CG_SESSION_CMDS] | ev_session;
+    all_events = events_q;
+    all_events[CG_HOST_FRAMES]  = events_q[CG_HOST_FRAMES] | ev_frame;
+    all_events[CG_HOST_FCS_ERR] = events_q[CG_HOST_FCS_ERR] | ev_fcs_err;
+    all_events[CG_HOST_BAD]     = events_q[CG_HOST_BAD] | ev_rx_bad | ev_rx_drop | ev_op_bad;
+    all_events[CG_SESSION_CMDS] = events_q[CG_SESSION_CMDS] | ev_session;
   end
 
   host_regs u_regs (
@@ -163,7 +227,7 @@ module host_port
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .events(all_events),
     .link_locked, .link_data_mode, .pll_locked, .sdram_init_done,
-    .window_bad_valid, .window_bad_handle, .hw_level, .ev_rx_drop,
+    .window_bad_valid, .window_bad_handle, .hw_level(hw_level_q), .ev_rx_drop,
     .req_valid, .req_ready, .req, .resp_valid, .resp, .wake_valid, .wake_handle,
     .flush_req, .flush_done,
     .radio_enable, .abort_interval, .retry_wait, .delay_step, .delay_dir, .pll_step, .pll_dir,
@@ -187,9 +251,9 @@ module host_port
   tx_desc_t tx_desc;
 
   async_fifo #(.WIDTH($bits(tx_desc_t)), .DEPTH_LOG2(1)) u_tx_desc_fifo (
-    .wr_clk(engine_clk), .wr_rst_n(engine_rst_n), .wr_valid(tx_desc_push), .wr_ready(tx_desc_push_ready),
+    .wr_clk(engine_clk), .wr_rst_n(e_pair_rst_n), .wr_valid(tx_desc_push && e_up), .wr_ready(tx_desc_push_ready),
     .wr_data(tx_desc_in), .wr_level(tx_desc_level),
-    .rd_clk(host_clk), .rd_rst_n(host_rst_n), .rd_valid(tx_desc_valid), .rd_ready(tx_desc_ready),
+    .rd_clk(host_clk), .rd_rst_n(h_pair_rst_n), .rd_valid(tx_desc_valid), .rd_ready(tx_desc_ready && h_up),
     .rd_data(tx_desc)
   );
 
@@ -199,8 +263,8 @@ module host_port
   assign txb_spare = txb_rd_data[35:32];
 
   host_tx_mac u_tx_mac (
-    .clk(host_clk), .rst_n(host_rst_n),
-    .desc_valid(tx_desc_valid), .desc_ready(tx_desc_ready), .desc(tx_desc),
+    .clk(host_clk), .rst_n(h_pair_rst_n),
+    .desc_valid(tx_desc_valid && h_up), .desc_ready(tx_desc_ready), .desc(tx_desc),
     .buf_rd_en(txb_rd_en), .buf_rd_addr(txb_rd_addr), .buf_rd_data(txb_rd_data[31:0]), .buf_rd_gray(txb_rd_gray),
     .gmii_txd, .gmii_tx_en, .gmii_tx_er
   );

@@ -76,6 +76,7 @@ module host_regs
   logic [2:0]  sess_retry;
   logic [3:0]  sess_linkmask;
   sn_t         sess_winstart;
+  sn_t         sess_high_sn;
   logic [3:0]  sess_code;
   logic [2:0]  sess_row;
   logic [1:0]  sess_radio;
@@ -286,6 +287,7 @@ module host_regs
       sess_retry     <= '0;
       sess_linkmask  <= '0;
       sess_winstart  <= '0;
+      sess_high_sn   <= '1;
     end else begin
       pll_step   <= '0;
       delay_step <= '0;
@@ -318,7 +320,10 @@ module host_regs
             sess_retry    <= acc_wdata[PAR_RETRY +: 3];
             sess_linkmask <= acc_wdata[PAR_LINKMASK +: 4];
           end
-          SEL_WINSTART:   sess_winstart <= acc_wdata[11:0];
+          SEL_WINSTART: begin
+            sess_winstart <= acc_wdata[11:0];
+            sess_high_sn  <= acc_wdata[11:0] - 1'b1;
+          end
           default: ;
         endcase
       end
@@ -370,7 +375,7 @@ module host_regs
     endcase
     req.open_header = '{aid: sess_aid, tid: sess_tid, role: sess_role, size_code: sess_size,
                         retry_limit: sess_retry, bad: 1'b0, open: 1'b1, link_mask: sess_linkmask,
-                        win_start: sess_winstart, high_sn: sess_winstart - 1'b1,
+                        win_start: sess_winstart, high_sn: sess_high_sn,
                         zero_from: {4{ZERO_FROM_NONE}}};
   end
 

@@ -147,6 +147,48 @@ module tb_host;
 
   always @(posedge host_clk) host_cycle++;
 
+  // A response cut short by a reset is allowed while allow_cut is set
+  bit allow_cut = 0;
+  int cut_frames = 0;
+
+  function automatic bit frame_whole(input byte unsigned b [$]);
+    frame_t f = {};
+    if (b.size() < 72) return 0;
+    for (int i = 8; i < b.size() - 4; i++) f.push_back(b[i]);
+    return fcs_of(f) == {b[b.size()-1], b[b.size()-2], b[b.size()-3], b[b.size()-4]};
+  endfunction
+
+  // Crossing checks: no descriptor or request is taken while the logic
+  // behind it is in reset, on either side of each clock crossing
+  int crossing_errors = 0;
+
+  task automatic crossing_error(input string msg);
+    crossing_errors++;
+    check(0, {"crossing: ", msg});
+  endtask
+
+  always @(posedge host_clk) begin
+    if (dut.u_rx_desc_fifo.wr_valid && dut.u_rx_desc_fifo.wr_ready && (!engine_rst_n || !dut.e_pair_rst_n))
+      crossing_error("request descriptor pushed while the engine side is in reset");
+    if (dut.u_tx_desc_fifo.rd_valid && dut.u_tx_desc_fifo.rd_ready && (!engine_rst_n || !dut.e_pair_rst_n))
+      crossing_error("response descriptor taken while the engine side is in reset");
+  end
+
+  // Request logic around the resets, with +trace
+  always @(posedge engine_clk)
+    if ($test$plusargs("trace") && (!host_rst_n || !engine_rst_n) && dut.u_request.state != $past(dut.u_request.state))
+      $display("tb_host: %0t request state %0d ops left %0d rx_desc_valid %b tx_desc_valid %b tx push ready %b",
+               $time, dut.u_request.state, dut.u_request.op_left, dut.u_request.rx_desc_valid,
+               dut.u_request.tx_desc_valid, dut.u_tx_desc_fifo.wr_ready);
+
+  always @(posedge engine_clk) begin
+    if (dut.u_request.state == 0 && dut.u_request.rx_desc_valid && !dut.u_request.tx_desc_valid &&
+        (!host_rst_n || !dut.h_pair_rst_n))
+      crossing_error("request started while the host side is in reset");
+    if (dut.u_tx_desc_fifo.wr_valid && dut.u_tx_desc_fifo.wr_ready && (!host_rst_n || !dut.h_pair_rst_n))
+      crossing_error("response descriptor pushed while the host side is in reset");
+  end
+
   initial begin
     byte unsigned bytes [$];
     forever begin
@@ -161,6 +203,11 @@ module tb_host;
           @(negedge host_clk);
         end
         last_end = host_cycle;
+        if (allow_cut && !frame_whole(bytes)) begin
+          cut_frames++;
+          $display("tb_host: %0t response of %0d bytes cut short by a reset", $time, bytes.size());
+          continue;
+        end
         if ($test$plusargs("trace")) begin
           automatic string t = "";
           foreach (bytes[i]) t = {t, $sformatf("%02h ", bytes[i])};
@@ -367,6 +414,132 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets of one domain alone in mid-traffic, each followed by an access in
+  // the first cycle after the reset ends
+  // ---------------------------------------------------------------------------
+  task automatic long_request(output byte unsigned f [$]);
+    op_t ops [$];
+    for (int i = 0; i < 128; i++) ops.push_back(rd(REG_ID));
+    build_request(f, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd128, 8'h05, ops);
+    seq_next++;
+  endtask
+
+  // Send a one-read request from the next host edge on and check its answer
+  task automatic first_request(input string what, input logic [23:0] a, input logic [31:0] want);
+    op_t r [$];
+    transact('{rd(a)}, r);
+    check(r.size() == 1 && r[0].op == OPS_READ_OK && r[0].data == want,
+          $sformatf("%s: first request answered %p", what, r));
+    $display("tb_host: %s: the request sent in the first cycle after the release is answered", what);
+  endtask
+
+  task automatic reset_cases();
+    byte unsigned f [$];
+    int n_before;
+    op_t r [$];
+
+    // Host domain alone while a response is on the wire, then while a long
+    // request executes in the engine domain
+    $display("tb_host: host_clk reset alone");
+    write_reg(REG_SCRATCH, 32'h5A5A_0001);
+    for (int pass = 0; pass < 2; pass++) begin
+      // Choose the FIFO pointers so that a one-sided reset, as the reset
+      // faults plant it, leaves the request FIFO looking full of stale
+      // entries and the response FIFO with room, rather than by chance
+      while (pass == 0 && (dut.u_rx_desc_fifo.rd_bin[2:0] == 3'd7 || dut.u_tx_desc_fifo.wr_bin[1:0] == 2'd2))
+        write_reg(REG_SCRATCH, 32'h5A5A_0001);
+      long_request(f);
+      n_before = rx_frames.size();
+      allow_cut = 1;
+      if (pass == 0) begin
+        // A long request executes and a short one waits behind it
+        fork
+          begin
+            byte unsigned g [$];
+            send_raw(f, 0, 0);
+            build_request(g, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd1, 8'h05, '{rd(REG_ID)});
+            send_raw(g, 0, 0);
+          end
+        join_none
+        wait (dut.u_request.state > 2 && dut.u_request.op_left < 8'd64);
+      end else begin
+        // A response is on the wire
+        fork
+          send_raw(f, 0, 0);
+        join_none
+        wait (gmii_tx_en);
+        repeat (200) @(posedge host_clk);
+      end
+      #1700;
+      host_rst_n = 0;
+      disable fork;
+      gmii_rx_dv = 0;
+      gmii_rxd = 0;
+      #(20us);
+      @(posedge host_clk);
+      #1200;
+      host_rst_n = 1;
+      first_request($sformatf("host_clk reset %0d", pass), REG_SCRATCH, 32'h5A5A_0001);
+      allow_cut = 0;
+      repeat (2000) @(posedge host_clk);
+      check(rx_frames.size() == n_before, $sformatf("%0d stray responses after the host reset", rx_frames.size() - n_before));
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_front());
+    end
+    check(cut_frames == 1, $sformatf("%0d responses cut short by the host reset, want 1", cut_frames));
+    check(dut.u_request.state == 0, "request logic not idle after the host resets");
+
+    // Engine domain alone while a request arrives and a response leaves.
+    // Everything in the engine domain restarts, counters included.
+    $display("tb_host: engine_clk reset alone");
+    long_request(f);
+    allow_cut = 1;
+    n_before = rx_frames.size();
+    fork
+      send_raw(f, 0, 0);
+    join_none
+    wait (gmii_tx_en);
+
+    // One request is cut by the reset, a short one arrives during it
+    long_request(f);
+    fork
+      begin
+        byte unsigned g [$];
+        send_raw(f, 0, 0);
+        build_request(g, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd1, 8'h05, '{rd(REG_ID)});
+        send_raw(g, 0, 0);
+      end
+    join_none
+    repeat (400) @(posedge host_clk);
+    #1700;
+    engine_rst_n = 0;
+    #(10us);
+    @(posedge engine_clk);
+    #1200;
+    check(!gmii_rx_dv, "request still on the wire at the engine release");
+    engine_rst_n = 1;
+
+    // An event in the first engine cycle and a request from the first host
+    // cycle after the release
+    events[CG_HITS] = 1;
+    fork
+      begin
+        @(posedge engine_clk); #1;
+        events[CG_HITS] = 0;
+      end
+    join_none
+    allow_cut = 0;
+    check(rx_frames.size() == n_before, "a response completed across the engine reset");
+    while (rx_frames.size() > n_before) void'(rx_frames.pop_front());
+    first_request("engine_clk reset", REG_SCRATCH, 32'h0);
+    transact('{rd(REG_COUNTER0 + 24'(4 * CG_HITS)), rd(REG_IRQ_STATUS), rd(REG_SCRATCH)}, r);
+    check(r.size() == 3 && r[0].data == 1 && r[1].data == 0 && r[2].data == 0,
+          $sformatf("registers after the engine reset %p", r));
+    check(cut_frames == 2, $sformatf("%0d responses cut short, want 2", cut_frames));
+    check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
+    $display("tb_host: resets alone done, %0d responses cut short", cut_frames);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -464,6 +637,40 @@ module tb_host;
     check(r.size() == 4 && r[0].data[0] && r[1].data == 32'h8000_0ABC && r[3].data[0] == 0, "interrupt status and handle");
     repeat (3) @(posedge engine_clk);
     check(!host_irq, "interrupt cleared");
+
+    $display("tb_host: bad windows with the interrupt masked, the last handle kept");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    host_frames++;
+    for (int k = 0; k < 2; k++) begin
+      @(posedge engine_clk); #1;
+      window_bad_valid = 1;
+      window_bad_handle = (k == 0) ? 13'h1001 : 13'h0007;
+      @(posedge engine_clk); #1;
+      window_bad_valid = 0;
+      repeat (5) @(posedge engine_clk);
+    end
+    check(!host_irq, "interrupt while masked");
+    transact('{rd(REG_IRQ_STATUS), rd(REG_BAD_HANDLE)}, r);
+    host_frames++;
+    check(r.size() == 2 && r[0].data == 32'h1 && r[1].data == 32'h8000_0007,
+          $sformatf("masked bad window: IRQ_STATUS %h BAD_HANDLE %h", r.size() ? r[0].data : 0, r.size() > 1 ? r[1].data : 0));
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    host_frames++;
+    repeat (3) @(posedge engine_clk);
+    check(host_irq, "pending bad window raises the interrupt once enabled");
+    transact('{wr(REG_IRQ_STATUS, 32'hE), rd(REG_IRQ_STATUS), wr(REG_IRQ_STATUS, 32'h1), rd(REG_IRQ_STATUS),
+               rd(REG_BAD_HANDLE), wr(REG_BAD_HANDLE, 0), rd(REG_BAD_HANDLE)}, r);
+    host_frames++;
+    if (r.size() == 7) begin
+      check(r[1].data == 32'h1, "writing 1 to other IRQ_STATUS bits leaves bit 0");
+      check(r[3].data == 32'h0, "bit 0 cleared by writing 1");
+      check(r[4].data == 32'h8000_0007, "BAD_HANDLE kept after the clear");
+      check(r[5].op == OPS_READ_ONLY && r[6].data == 32'h8000_0007, "BAD_HANDLE is read only");
+    end else check(0, "seven operations back");
+    repeat (3) @(posedge engine_clk);
+    check(!host_irq, "interrupt cleared after the masked windows");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    host_frames++;
 
     hw_level[3] = 10'd77;
     repeat (3) @(posedge engine_clk);
@@ -570,6 +777,8 @@ module tb_host;
     for (int i = 0; i < r.size(); i++)
       check(r[i].op == OPS_READ_OK && r[i].data == 32'(sent[i]),
             $sformatf("counter %0d is %0d, want %0d", i, r[i].data, sent[i]));
+
+    reset_cases();
 
     repeat (100) @(posedge engine_clk);
     check(min_gap >= 12, $sformatf("inter-frame gap %0d bytes", min_gap));
