@@ -309,17 +309,19 @@ Window unit
      - shared response bus and wakes
    * - ``trig_valid``, ``trig_ready``, ``trig_type``, ``trig_body``
      - out, in
-     - checked schedules and exchange ends to ``trigger_ba``
+     - checked schedules and exchange ends to ``trigger_ba``. ``trig_ready``
+       is the tracker's empty input register, and no frame is taken while it
+       is low.
    * - ``seen_valid``, ``seen_exch``, ``seen_last``
      - out
      - a recipient record was read from the FIFO
    * - ``done_valid``, ``done_exch``, ``done_last``
      - out
-     - a recipient record finished (any status but RS_MISS)
+     - a recipient record finished (any status but RS_MISS), registered
    * - ``query_exch`` (2 x 8), ``query_busy`` (2)
      - in, out
      - whether a recipient record of the exchange is still waiting, in
-       flight or parked
+       flight or parked, registered
    * - ``stat_valid``, ``stat_body``
      - out
      - link status frames, one cycle each, for the supervisor
@@ -332,7 +334,7 @@ Window unit
    * - ``events`` (16)
      - out
      - CR_RECORDS, CR_KEY_MISMATCH, CR_STALE, CR_CLOSED, CR_TRIGGERS,
-       CR_FRAMING_ERR, CR_RETRY_DROP
+       CR_FRAMING_ERR, CR_RETRY_DROP, registered
 
 Record store and miss queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,8 +351,30 @@ entries waiting behind another, and the unit takes no further record while
 it holds 8 (MISSQ_DEPTH). Schedules, exchange ends and link status frames are
 taken whenever their receiver is ready.
 
+A record is taken in its second cycle at the input at the earliest. In its
+first cycle the unit compares its handle with every entry and registers the
+result, and the room for it (a free entry and fewer than 8 waiting) is a
+register too, computed without the accept of the cycle before. A record
+accepted in one cycle leaves the next frame in its first cycle, so that
+room is exact whenever it is used. The receiver reads a record from its
+FIFO as four words, one a cycle, so records come at most every fourth cycle
+and the compare costs one cycle of latency and no rate.
+Every frame waits while ``trig_ready`` is low, so that no record reaches the
+tracker ahead of a schedule read before it. A wake is taken one cycle late,
+with its handle already compared with the entries. A miss answered in the
+cycle of the delayed wake puts its record straight back in line, and a miss
+answered before it has been parked by then and is readied by the wake.
+
+The outputs toward the cache (``req_valid``, ``req``) come from registers
+and the payload block RAM's output register. ``query_busy`` shows the
+entries of the previous cycle. It still covers every record read before the
+end of its exchange, because the end reaches the tracker through its input
+register a cycle after the read.
+
 A record whose base SN is not a multiple of 64 is discarded and counted in
-CR_STALE, and its last flag still reports the end of its exchange. A schedule
+CR_STALE, and its last flag still reports the end of its exchange. A record
+answered RS_PARTIAL counts in CR_RECORDS and in CR_STALE and is otherwise
+handled like RS_DONE, retry and drop masks included. A schedule
 with a count of 0 or above 16 or a length code above 4, and a frame of
 unknown type, count in CR_FRAMING_ERR.
 
@@ -392,6 +416,15 @@ Trigger tracker
    * - ``events`` (16)
      - out
      - CR_ABORT_TIME, CR_ABORT_SUPER, CR_LATE_BA
+
+Schedules, exchange ends and the arrival of recipient records enter input
+registers first. The schedule's exchange ID and the record's are compared
+with the IDs of both slots on the way in. A slot changes its ID only while
+it is free and opens only by taking the held schedule, so the registered
+compare still holds for every open slot when the frame is used.
+``trig_ready`` is the empty input register, so a schedule that waits for a
+slot holds the window unit's input. The window unit and the tracker
+therefore never decide a frame together in one cycle.
 
 The tracker has two exchange slots. A schedule takes a free slot and protects
 each of its handles with ``OP_PROTECT``. A protect that misses has started a
@@ -441,12 +474,17 @@ builder more than ``late_limit`` cycles after its end was read.
 Latency
 ~~~~~~~
 
-With the windows cached, the first frame is ready about 20 cycles after the
-last record of the exchange completes in the pipeline: 4 cycles to start the
-build and issue the first read, the pipeline, 2 rows, and 6 cycles of funnel
-and output register. The tracker testbench, whose stub cache answers in 6 to
-8 cycles and grants 80 % of the time, measured at most 24 cycles from the end
-to the first frame. After that a station of 1,024 bits takes about 30
+With the windows cached, the first frame is ready about 21 cycles after the
+last record of the exchange completes in the pipeline: 5 cycles to start the
+build and issue the first read (one of them for the registered
+``query_busy``), the pipeline, 2 rows, and 6 cycles of funnel and output
+register. The window unit adds one cycle before the record is issued, for
+its handle compare. The tracker testbench, whose stub cache answers in 6 to
+8 cycles and grants 80 % of the time, measured at most 27, 29 and 27 cycles
+on seeds 1 to 3 from the end at its input to the first frame, against 26 on
+each before the input registers. CR_LATE_BA keeps its 120-cycle meaning,
+because the exchange's age starts at 1 when its end leaves the input
+register. After that a station of 1,024 bits takes about 30
 cycles to read and frame against 108 cycles for the link to send its five
 frames, and a 64-bit station 15 cycles against 22, so the stream has no gap.
 
@@ -491,15 +529,17 @@ testbench fails on its fault.
        in arrival order per handle, no handle has two records in flight,
        records overtake parked ones, a stall only with 8 records waiting,
        exchange queries, retry entries in order or counted as dropped, lone
-       entries only after the wait, routing and event counts
-     - pass, 846 records, 194 overtakes
+       entries only after the wait, routing and event counts, RS_PARTIAL
+       counted as applied and stale, no record passed while the tracker
+       holds a schedule, schedules followed at once by records
+     - pass, 906 records, 171 overtakes, 30 partial
    * - ``tb_trigger_ba``
      - stub cache holding window rows: every BA frame against a model of the
        funnel, no gap with one frame taken per 22 cycles, protection back to
        zero after every exchange, a missing window, the wait for a parked
        record, time-out, supersede, third schedule and link-down aborts, the
        late count
-     - pass, 555 frames
+     - pass, 674 frames
 
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
@@ -522,11 +562,18 @@ RS_PARTIAL. It failed on each.
 The planted faults are: a row modify that forgets the initialize mask on the
 acknowledged row, a window unit that issues a record while an older one of
 its handle is unfinished, and a funnel shifted by five bits of WinStart
-instead of six. Each testbench failed on its fault.
+instead of six. Each testbench failed on its fault. The new checks of
+``tb_window_unit`` were also run once on hand-made faults in a copy of the
+unit, outside ``window-test-fault``: records taken while ``trig_ready`` is
+low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
+counts failed), and a record taken in its first cycle with the compare of
+the previous frame (the waiting recount failed).
 
 Not checked here: the units inside the real session cache, the schedule that
 waits while both exchanges have ended, four builders sharing the pipeline,
-and resets in mid-traffic. The cache unit testbench replaces the three
+and resets in mid-traffic. ``tb_window_unit`` models the tracker's input
+register in its harness, so the two units run together only in the
+top-level testbench. The cache unit testbench replaces the three
 datapath modules by doubles with the same ports, and the top-level testbench
 covers the integration.
 
@@ -576,6 +623,64 @@ whose stage register is loaded from harness inputs, reached 169.2 MHz on
 seed 1 (5.9 ns). The run record of the datapath gives the steps and the
 paths.
 
+Unit timing
+~~~~~~~~~~~
+
+``make window-timing`` synthesizes ``window_unit`` and ``trigger_ba`` each
+with every port registered, and the two joined as in the top level
+(``radio_timing``) with the ports toward the link, the cache and the
+registers registered, all in ``rtl/window/tb/window_timing.sv``. It places
+each on seeds 1 and 2 against 120 MHz and fails when a run misses the
+target, has no timing result or fails in nextpnr, or when synthesis leaves a
+memory unmapped. Run it with ``-j 2`` to place two at a time. The window
+unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Logic cells (TRELLIS_COMB)
+     - FF
+     - Fmax, seeds 1 and 2
+     - LUT levels on the critical path (seed 1)
+   * - ``window_unit``, one-cycle handshake
+     - 1,537
+     - 1,764
+     - 120.1, 115.7 MHz
+     - 10
+   * - ``window_unit``
+     - 1,468
+     - 1,836
+     - 134.4, 140.9 MHz
+     - 8
+   * - ``trigger_ba``, one-cycle handshake
+     - 2,982
+     - 2,091
+     - 123.0, 119.5 MHz
+     - 10
+   * - ``trigger_ba``
+     - 3,097
+     - 2,323
+     - 134.0, 135.1 MHz
+     - 7
+   * - both joined, one-cycle handshake
+     - 4,461
+     - 3,216
+     - 100.0, 94.3 MHz
+     - 11
+   * - both joined
+     - 4,401
+     - 3,510
+     - 126.3, 127.9 MHz
+     - 7
+
+The one-cycle handshake rows are the units before the tracker's input
+registers. Joined, their worst path ran from the record decode through the
+tracker's schedule and end logic into ``rec_ready`` and on into the
+tracker's request, which is the path that the place and route of the full
+design found. The run record of the window units' out-of-context timing
+gives the steps and the paths.
+
 Known weaknesses
 ----------------
 
@@ -597,3 +702,15 @@ Known weaknesses
   The design takes the new window end.
 * ``trigger_ba`` re-protects a window after the wake that ends its prefetch,
   which the specification does not mention.
+* The unit figures are out of context. In the full design ``rec_ready``
+  also drives the read logic of the receive FIFO in ``link_rx``, and the
+  request ports meet the cache's arbiter. Neither is in these runs.
+* The input registers and the handle compare add two cycles to the
+  response deadline chain. The top-level case closing_record_corrupt, a
+  listed miss for BAs that start just over 2 us after the closing record,
+  moves later by about the same 20 ns.
+* A protect that finds no location waits in the line engine and is answered
+  only when one is reserved, and the fill it then starts can still be queued
+  behind write-backs when the BA read comes. The builder sends that window
+  as missing, as the specification requires (top-level case
+  prefetch_during_eviction).
