@@ -173,9 +173,11 @@ Pipeline model
 The model follows one set with one way through the stages of the session
 cache document: the S0 pick register, the grant, S1a to S1d, S2, and S3 to
 S6. The way holds window H, clean, at the start, and window G has no
-location. The directory word of the way (handle and line state), the hot
-header of the way and two data rows (A and B) with small values are the
-memories. Nine requesters compete at the pick in fixed priority:
+location. G comes either by a location request and a fill or by a host
+open, one start state each. The directory word of the way (handle and line
+state), the hot header of the way and two data rows (A and B) with small
+values are the memories. Eleven requesters compete at the pick in fixed
+priority:
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +198,10 @@ memories. Nine requesters compete at the pick in fixed priority:
    * - BA read of H
      - H
      - two row reads, one consistent window
+   * - open of G by the host
+     - G
+     - two row writes. S2 takes the way if it is invalid or clean and makes
+       it dirty, or answers RS_MISS, after which the open tries again.
    * - radio 0, two records of H presented one at a time on its port
      - H
      - S2 plans the record and marks the line dirty. The first operation
@@ -203,8 +209,8 @@ memories. Nine requesters compete at the pick in fixed priority:
    * - radio 1, one record of H
      - H
      - one operation whose bit lands in row B
-   * - eviction of H
-     - H
+   * - eviction of H, eviction of G
+     - H, G
      - S2 leaves the way invalid, and two row reads copy the line into the
        write-back entry.
 
@@ -231,8 +237,8 @@ handle of the set, by a protect or by the line engine's demand queue.
    * - S1c
      - busy and behind flags of the way, against the handle of the word held
    * - S1d
-     - class (planned, miss, location request, eviction, install) and victim
-       from the word and flags held
+     - class (planned, miss, location request, open, eviction, install) and
+       victim from the word and flags held
    * - S2
      - victim redo, the decision and the directory write; the first
        operation of a sequence goes to S3 and the second is inserted in the
@@ -246,10 +252,12 @@ handle of the set, by a protect or by the line engine's demand queue.
 
 The pick register, S1a to S1d and S2 move together when S2 is empty or
 fires, and hold otherwise. S2 holds while it inserts the second operation of
-its sequence, and for one cycle to redo its victim when S2 wrote the
-directory of the set in the cycle the operation entered S2. S2's directory
+its sequence, and for one cycle to redo the victim of a location request or
+an open when S2 wrote the directory of the set in the cycle the operation
+entered S2. S2's directory
 write reaches the S1a read and the words held in S1b to S2 in the same
-cycle. A reserve in S2 marks the way busy for the flags held in S1d and S2.
+cycle. A reserve or an open in S2 marks the way busy for the flags held in S1d
+and S2.
 The lock is the set of handles of the pick register, S1a to S1d, S2 to S5
 and the inserter, so the next pick for a handle can be made in the cycle of
 its last S6 write. Every stage works on the memories as they were at the
@@ -267,11 +275,11 @@ when it is invalid or clean, a clean line is replaced only while no
 operation of its handle has read the directory (S1b to S6 and the
 inserter), a row is read or written only by the handle that the way holds
 (the eviction copy excepted, because its S2 has left the way invalid), and
-an install needs its reservation. Ten cover points show misses, parking and
-the wake, a BA read between two records, an eviction, fills from the
-write-back entry and from the table, a clean line replaced, a victim redone
-with a changed result and a valid way kept from the victim choice by its
-flags.
+an install needs its reservation. Twelve cover points show misses, parking
+and the wake, a BA read between two records, evictions of H and of the
+opened G, fills from the write-back entry and from the table, a clean line
+replaced, an open that takes the way, a victim redone with a changed result
+and a valid way kept from the victim choice by its flags.
 
 The model leaves out the following:
 
@@ -284,10 +292,12 @@ The model leaves out the following:
   always misses.
 * the plan registers of ``record_plan``. The model plans a record in S2 from
   the header read in S1b, which is the same under the lock.
-* opens, which would exercise the busy flag set on the way that S2 reserves
-  or opens. With reserves alone the flag is never needed, because a filling
-  way is never a victim.
-* host commands, prefetch lookups, the flush walk, the directory walk after
+* the flush walk, for which the busy flag set on the way that S2 reserves
+  or opens is kept. With that flag switched off (``OPEN_BUSY`` false) the
+  model still passes: a reserved way is filling and never a victim, and an
+  opened way is dirty, so its eviction is a locked sequence that waits for
+  the open's last row write. No variant of ``make model`` uses the switch.
+* host commands other than the open, prefetch lookups, the directory walk after
   reset, the rule that a line engine slot issues at most every other cycle,
   and round robin between the window units.
 * six of the eight rows and the bit level of a row. A record writes its

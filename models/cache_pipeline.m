@@ -1,7 +1,7 @@
 -- Session cache pipeline, cycle by cycle
 
 const
-  -- Requesters. Every one but the last two works on handle H.
+  -- Requesters of handle H, then of handle G
   R0_FIRST: 0;
   R0_SECOND: 1;
   R1_RECORD: 2;
@@ -11,8 +11,10 @@ const
   ALLOC_H: 6;
   ALLOC_G: 7;
   FILL_G: 8;
-  REQUESTERS: 9;
-  NONE: 9;
+  OPEN_G: 9;
+  EVICT_G: 10;
+  REQUESTERS: 11;
+  NONE: 11;
 
   -- Pipeline positions after the pick register
   S1A: 0;
@@ -33,6 +35,7 @@ const
   DIRECTORY_BYPASS: true;
   VICTIM_REDO: true;
   WAY_FLAGS: true;
+  OPEN_BUSY: true;
 
 type
   position_t: 0..POSITIONS-1;
@@ -43,7 +46,7 @@ type
 
   handle_t: enum { T_NONE, T_H, T_G };
   line_t: enum { INVALID, FILLING, CLEAN, DIRTY };
-  class_t: enum { K_PLAN, K_MISS, K_ALLOC, K_EVICT, K_INSTALL, K_NOP };
+  class_t: enum { K_PLAN, K_MISS, K_ALLOC, K_OPEN, K_EVICT, K_INSTALL, K_NOP };
   victim_t: enum { V_NONE, V_INVALID, V_CLEAN, V_DIRTY };
 
   word_t: record
@@ -107,7 +110,7 @@ var
 
 function handle_of(q: requester_t): handle_t;
 begin
-  if q = ALLOC_G | q = FILL_G then
+  if q = ALLOC_G | q = FILL_G | q = OPEN_G | q = EVICT_G then
     return T_G;
   end;
   return T_H;
@@ -123,8 +126,8 @@ begin
   return is_record(q) | q = BA_READ;
 end;
 
--- Radio 1's record and the allocations are one operation, every other
--- sequence has two, row A first
+-- Radio 1's record and the location requests are one operation, every
+-- other sequence has two, row A first
 function two_part(q: requester_t): boolean;
 begin
   return q != R1_RECORD & q != ALLOC_H & q != ALLOC_G;
@@ -208,10 +211,12 @@ begin
   if eligible(ALLOC_H) then return ALLOC_H; end;
   if eligible(ALLOC_G) then return ALLOC_G; end;
   if eligible(BA_READ) then return BA_READ; end;
+  if eligible(OPEN_G) then return OPEN_G; end;
   if eligible(R0_FIRST) then return R0_FIRST; end;
   if eligible(R0_SECOND) then return R0_SECOND; end;
   if eligible(R1_RECORD) then return R1_RECORD; end;
   if eligible(EVICT_H) then return EVICT_H; end;
+  if eligible(EVICT_G) then return EVICT_G; end;
   return NONE;
 end;
 
@@ -261,8 +266,11 @@ begin
     end;
     return K_ALLOC;
   end;
-  if q = EVICT_H then
-    if w.tag = T_H & w.state = DIRTY then
+  if q = OPEN_G then
+    return K_OPEN;
+  end;
+  if q = EVICT_H | q = EVICT_G then
+    if w.tag = handle_of(q) & w.state = DIRTY then
       return K_EVICT;
     end;
     return K_NOP;
@@ -314,7 +322,7 @@ end;
 -- except by the eviction copy, whose S2 has already left the way invalid
 procedure check_owner(q: requester_t);
 begin
-  if q != EVICT_H & directory.tag != handle_of(q) then
+  if q != EVICT_H & q != EVICT_G & directory.tag != handle_of(q) then
     error "row operation on a way that another handle holds";
   end;
 end;
@@ -370,7 +378,6 @@ begin
   phase[R0_SECOND] := RQ_WAIT;
   phase[R1_RECORD] := RQ_WAIT;
   phase[BA_READ] := RQ_WAIT;
-  phase[ALLOC_G] := RQ_WAIT;
   directory.tag := T_H;
   directory.state := CLEAN;
   header := 0;
@@ -390,9 +397,16 @@ begin
   radio0_port := NONE;
 end;
 
-startstate "H clean in the way, G absent, every requester idle"
+startstate "H clean in the way, G comes by a location request and a fill"
 begin
   initialize();
+  phase[ALLOC_G] := RQ_WAIT;
+end;
+
+startstate "H clean in the way, G comes by an open"
+begin
+  initialize();
+  phase[OPEN_G] := RQ_WAIT;
 end;
 
 -- Requests arrive. The second record of radio 0 follows the first.
@@ -477,7 +491,7 @@ begin
   -- S2 fires unless it inserts, or its victim is redone
   fire := false;
   if stage[S2].valid & inserting = NONE then
-    if VICTIM_REDO & stage[S2].redo & stage[S2].class = K_ALLOC then
+    if VICTIM_REDO & stage[S2].redo & (stage[S2].class = K_ALLOC | stage[S2].class = K_OPEN) then
       cover "victim redone after an S2 write of the set"
         stage[S2].victim != victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
       stage[S2].victim := victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
@@ -535,8 +549,36 @@ begin
           request(FILL_G);
         end;
       case V_DIRTY:
-        request(EVICT_H);
+        if stage[S2].word.tag = T_G then
+          request(EVICT_G);
+        else
+          request(EVICT_H);
+        end;
       else
+      end;
+    case K_OPEN:
+      if stage[S2].word.tag = T_G then
+        new_word.state := DIRTY;
+        wrote := true;
+        reserved := true;
+      elsif stage[S2].victim = V_INVALID | stage[S2].victim = V_CLEAN then
+        if directory.state != INVALID & directory.state != CLEAN then
+          error "way reserved over a live or filling line";
+        end;
+        if directory.state = CLEAN & in_flight(directory.tag) then
+          error "clean line replaced while an operation of its handle is in flight";
+        end;
+        if directory.state = CLEAN & directory.tag = T_H then
+          assert header = table.header & row_a = table.row_a & row_b = table.row_b
+            "clean line differs from the table";
+        end;
+        cover "window opened in a way" true;
+        new_word.tag := T_G;
+        new_word.state := DIRTY;
+        wrote := true;
+        reserved := true;
+      else
+        stage[S2].class := K_MISS;
       end;
     case K_EVICT:
       new_word.tag := T_NONE;
@@ -579,7 +621,8 @@ begin
   end;
 
   -- S1b hot header read
-  if stage[S1B].valid & stage[S1B].part = 1 & handle_of(stage[S1B].requester) = T_H
+  if stage[S1B].valid & stage[S1B].part = 1
+     & (handle_of(stage[S1B].requester) = T_H | stage[S1B].requester = EVICT_G)
      & stage[S1B].requester != FILL_H then
     q := stage[S1B].requester;
     check_read(q, true, 0);
@@ -596,7 +639,11 @@ begin
     case K_MISS:
       cover "record parked on a miss" is_record(q);
       cover "BA read parked on a miss" q = BA_READ;
-      phase[q] := RQ_PARKED;
+      if q = OPEN_G then
+        phase[q] := RQ_RETRY;
+      else
+        phase[q] := RQ_PARKED;
+      end;
       retire(q);
     case K_NOP:
       phase[q] := RQ_DONE;
@@ -654,7 +701,14 @@ begin
         retire(q);
       end;
     case K_EVICT:
-      if stage[S6].part = 2 then
+      if stage[S6].part = 2 & q = EVICT_G then
+        check_write(q);
+        assert context[q].header = G_DATA & context[q].row_a = G_DATA & context[q].row_b = G_DATA
+          "eviction copy differs from the line";
+        cover "opened window evicted for a location request" true;
+        phase[q] := RQ_DONE;
+        retire(q);
+      elsif stage[S6].part = 2 then
         check_write(q);
         assert context[q].header = reference_header & context[q].row_a = reference_row_a
              & context[q].row_b = reference_row_b
@@ -662,6 +716,17 @@ begin
         cover "dirty line evicted for a location request" true;
         entry_valid := true;
         entry := context[q];
+        phase[q] := RQ_DONE;
+        retire(q);
+      end;
+    case K_OPEN:
+      check_write(q);
+      check_owner(q);
+      if stage[S6].part = 1 then
+        new_row_a := G_DATA;
+      else
+        new_row_b := G_DATA;
+        new_header := G_DATA;
         phase[q] := RQ_DONE;
         retire(q);
       end;
@@ -764,7 +829,7 @@ begin
       end;
     end;
   end;
-  if reserved then
+  if reserved & OPEN_BUSY then
     for p: position_t do
       if p >= S1D & p <= S2 & stage[p].valid then
         stage[p].busy := true;

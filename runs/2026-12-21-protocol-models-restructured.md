@@ -8,16 +8,16 @@ message model is unchanged. `make model-clean model` was run from an empty
 `cc -O2 -mcx16 ... -lpthread`, two threads for the models and one for the
 variants. It ended with `model: PASS`.
 
-    model cache_messages: exit 0, 122 s wall, 2355230 states, 10720429 rules fired in 122s.
-    model cache_pipeline: exit 0, 4 s wall, 227511 states, 457699 rules fired in 4s.
+    model cache_messages: exit 0, 127 s wall, 2355230 states, 10720429 rules fired in 127s.
+    model cache_pipeline: exit 0, 5 s wall, 266628 states, 541137 rules fired in 5s.
 
 | Model | States | Rules fired | Seconds | Result |
 |---|---|---|---|---|
-| cache_messages | 2,355,230 | 10,720,429 | 122 | no error, 9 of 9 cover points hit, liveness proved |
-| cache_pipeline | 227,511 | 457,699 | 4 | no error, 10 of 10 cover points hit |
+| cache_messages | 2,355,230 | 10,720,429 | 127 | no error, 9 of 9 cover points hit, liveness proved |
+| cache_pipeline | 266,628 | 541,137 | 5 | no error, 12 of 12 cover points hit |
 
-The message model took 97 s in the earlier run record and 108 s and 122 s
-in two runs today, with the same state count, on a machine shared with
+The message model took 97 s in the earlier run record and 108 s, 122 s and
+127 s in three runs today, with the same state count, on a machine shared with
 other jobs. Both models stay well inside the five-minute limit, so nothing
 was cut down.
 
@@ -27,14 +27,16 @@ was cut down.
 |---|---|---|
 | Stages | S0 grant, S1, S2, S3 to S6 | S0 pick register, grant, S1a to S1d, S2, S3 to S6 |
 | Handles, ways | one handle, tag valid bit | H and G in one set, one way with handle and line state |
-| Requesters | 6 | 9 (adds G's location request and install, H's location request) |
+| Start states | 1 | 2 (G by a location request and a fill, or by an open) |
+| Requesters | 6 | 11 (adds location requests of H and G, G's install, open and eviction) |
 | Stalls | none | insertion hold of S0 to S2, one-cycle victim redo |
 | Bypasses | none | S2 directory write into the S1a read and the words held in S1b to S2; busy for the way S2 reserves |
 | Lock | grant to last S6 | waiting pick, S1a to S1d, S2 to S5, inserter |
-| States, seconds | 8,790, 0 | 227,511, 4 |
+| States, seconds | 8,790, 0 | 266,628, 5 |
 
-Location requests, victims, clean replacement and eviction for another
-handle are new. The model follows the document and nothing else. The points
+Location requests, victims, clean replacement, the open and eviction for
+another handle are new. A first version without the open had 227,511
+states (4 s) and the same results. The model follows the document and nothing else. The points
 where the document had to be read one way are listed in the protocol models
 document (decisions 20 to 23).
 
@@ -46,20 +48,27 @@ document (decisions 20 to 23).
 | cache_messages, REWRITE_ON_MERGE off | 132,490 | 577,719 | 4 | invariant "owner equals the window" |
 | cache_messages, ONE_REWRITE off | 403,017 | 1,719,993 | 12 | invariant "one rewrite per entry" |
 | cache_messages, CMD_DEPTH 1 | 501,137 | 2,160,897 | 14 | deadlock |
-| cache_pipeline, HANDLE_LOCK off | 513 | 797 | 0 | stale header read |
-| cache_pipeline, ONE_RECORD_PER_HANDLE off | 155,377 | 330,518 | 6 | radio 0 records committed out of order |
-| cache_pipeline, DIRECTORY_BYPASS off | 3,608 | 7,564 | 0 | row operation on a way that another handle holds |
-| cache_pipeline, VICTIM_REDO off | 97,366 | 213,365 | 3 | way reserved over a live or filling line |
-| cache_pipeline, WAY_FLAGS off | 875 | 1,669 | 0 | clean line replaced while an operation of its handle is in flight |
+| cache_pipeline, HANDLE_LOCK off | 957 | 1,492 | 0 | stale header read |
+| cache_pipeline, ONE_RECORD_PER_HANDLE off | 202,100 | 428,779 | 7 | radio 0 records committed out of order |
+| cache_pipeline, DIRECTORY_BYPASS off | 6,502 | 13,463 | 0 | row operation on a way that another handle holds |
+| cache_pipeline, VICTIM_REDO off | 130,583 | 284,153 | 5 | way reserved over a live or filling line |
+| cache_pipeline, WAY_FLAGS off | 1,671 | 3,181 | 1 | clean line replaced while an operation of its handle is in flight |
 
 The last three variants are new. The lock-off variant, run with every error
-listed, stopped at rumur's limit of 100,000 errors after 1,086,979 states
-and 111 s:
+listed, stops at rumur's limit of 100,000 errors (the version without the
+open did so after 1,086,979 states and 111 s):
 
-    35031 	deadlock
-     1250 	operation between a record's header update and its row clear
-     1973 	row operation on a way that another handle holds
-    61746 	stale header read
+    32941 	deadlock
+     1552 	operation between a record's header update and its row clear
+     1920 	row operation on a way that another handle holds
+    63587 	stale header read
+
+The busy flag that a reserve or an open sets on its way was also switched
+off by hand (`OPEN_BUSY` false, two threads). That model passed with
+266,628 states in 7 s, the same as the design: a reserved way is filling,
+and an opened way is dirty, so its eviction is locked behind the open. The
+flag is meant for the flush walk, which the model leaves out, so the switch
+is in no variant of `make model`.
 
 The first run of that variant wrote every trace to its log, 2.7 GB. The make
 target now keeps only the error names, and it fails unless the verifier
@@ -98,8 +107,9 @@ record.
 ## Not checked
 
 - Three of the four ways, pseudo-LRU, protection counts, the overflow store,
-  the young and write-back way flags, the merge room hold, opens and the
-  busy flag that a reserve or open sets, host commands and the flush walk.
+  the young and write-back way flags, the merge room hold, host commands
+  other than the open, and the flush walk, where the busy flag that a
+  reserve or open sets is meant to matter.
 - The every-other-cycle rule of a line engine slot. The model lets two
   location requests be granted in consecutive cycles, which in the design
   needs one of them to come from a protect.
