@@ -334,7 +334,8 @@ Directive                                        Meaning
 ``[cold H cold_stations N]``                     With ``records 0 exch_end`` the schedule only
                                                  prefetches its windows and is ended S us later.
                                                  With ``cold``, the last N stations of every
-                                                 schedule are the next handles of H in turn.
+                                                 schedule are the next handles of H in turn,
+                                                 in a fixed shuffled order.
 ``at T drop R clock|garbage D [midframe]``       stop radio R's clock or send garbage for D us,
                                                  optionally after a partial frame
 ``at T retrain R``, ``at T rx_hold R D``         radio R's receiver retrains alone, or also
@@ -615,11 +616,15 @@ exchanges                    one every 50 us, 16 stations, 1,024-bit bitmaps,
                              four (three on radio 3) are windows that no
                              schedule named before, which the prefetcher
                              fetches: 300,000 fills/s over the four radios.
-demand misses                two records every 84 us to windows that are not
+                             They are drawn in a shuffled order, so that the
+                             four radios do not fill the same sets at once.
+demand misses                two records every 96 us to windows that are not
                              cached, at the same time on all radios, so that
-                             eight demand fills arrive together (95,000/s in
-                             all)
-total                        4.01 M frames/s, schedules included
+                             eight demand fills arrive together (83,000/s in
+                             all). Windows in use that are evicted while the
+                             free ways of their set are protected add about
+                             15,000/s.
+total                        4.009 M frames/s, schedules included
 ===========================  ==================================================
 
 The 208 stream windows and the 48 windows that every schedule names take

@@ -1,7 +1,9 @@
 // Case file parser
 
+#include <algorithm>
 #include <cstdio>
 #include <fstream>
+#include <random>
 #include <sstream>
 
 #include "tb.hpp"
@@ -229,6 +231,10 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
         std::vector<int> cold = parse_handles(opt["cold"]), hot = e.handles, list;
         int n = int(num(opt, "cold_stations", 0));
         if (cold.empty() || n < 1 || n >= e.stations) return fail("cold needs cold_stations from 1 to stations - 1");
+        // Shuffle them, because handles in a row fall into sets in a row, and
+        // the radios would then fill the same few sets at the same time
+        std::mt19937_64 order(uint64_t(cold.front()) * 7919 + cold.size());
+        std::shuffle(cold.begin(), cold.end(), order);
         size_t next_hot = 0;
         for (size_t next_cold = 0; next_cold < cold.size();) {
           for (int k = 0; k < e.stations - n; k++) list.push_back(hot[next_hot++ % hot.size()]);
