@@ -478,6 +478,32 @@ module tb_window_rows;
     end
   endtask
 
+  // The example of the specification's lazy count initialization, with the
+  // figures worked by hand rather than taken from the rule model
+  task automatic originator_lazy_example();
+    int wrong;
+    open_window(ROLE_ORIGINATOR, 3'd2, 300, 3'd4);
+    for (int r = 1; r < 8; r++) rows[r] = '1;
+    send(OP_ORIGINATOR, 256, '0, 64'h1 << 44, "lazy example, SN 300");
+    send(OP_ORIGINATOR, 320, '0, 64'h1 << 10, "lazy example, SN 330");
+    send(OP_ORIGINATOR, 512, '0, 64'h1 << 8, "lazy example, SN 520");
+    wrong = 0;
+    if (hot.zero_from[0] != 7'd64 || hot.zero_from[1] != 7'd11 || hot.zero_from[2] != 7'd0 ||
+        hot.zero_from[3] != 7'd0 || hot.high_sn != 12'd520 || hot.win_start != 12'd300)
+      wrong++;
+    for (int k = 0; k < 64; k++)
+      if (rows[4][3 * k +: 3] != ((k == 8 || k == 44) ? 3'd1 : (k > 8 && k < 44) ? 3'd7 : 3'd0))
+        wrong++;
+    if (rows[5][3 * 10 +: 3] != 3'd1 || rows[5][3 * 11 +: 3] != 3'd7 || rows[6] != '1 || rows[7] != '1)
+      wrong++;
+    checks++;
+    if (wrong != 0) begin
+      $display("FAIL lazy example: zero-from %0d %0d %0d %0d, high %0d, %0d differences from the hand figures",
+               hot.zero_from[0], hot.zero_from[1], hot.zero_from[2], hot.zero_from[3], hot.high_sn, wrong);
+      errors++;
+    end
+  endtask
+
   // Repeated attempts behind a hole reach the count limit and saturate
   task automatic originator_saturate();
     for (int limit = 0; limit < 8; limit++) begin
@@ -562,6 +588,7 @@ module tb_window_rows;
     $display("  recipient jumps: %0d records, %0d errors", records, errors);
     recipient_random(600);
     $display("  recipient random: %0d records, %0d errors", records, errors);
+    originator_lazy_example();
     originator_saturate();
     originator_random(800);
     $display("  originator random: %0d records, %0d errors", records, errors);
