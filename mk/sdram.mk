@@ -37,7 +37,7 @@ sdram-test: sdram-lint
 SDRAM_FAULTS := trcd ecc order reset_eng reset_sd reset_cpl
 SDRAM_FAULT_trcd      := s/SD_TRCD - 1/SD_TRCD - 2/
 SDRAM_FAULT_ecc       := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
-SDRAM_FAULT_order     := s/if (q_count\[Q_DEMAND\] != 0) next_class/if (q_count[Q_DEMAND] != 0 \&\& q_count[Q_WB] == 0) next_class/
+SDRAM_FAULT_order     := s/if (q_filled\[Q_DEMAND\]) next_class/if (q_filled[Q_DEMAND] \&\& !q_filled[Q_WB]) next_class/
 SDRAM_FAULT_reset_eng := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(eng_pair_rst_n)/.arst_n(engine_rst_n), .rst_n(eng_pair_rst_n)/
 SDRAM_FAULT_reset_sd  := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(sd_pair_rst_n)/.arst_n(sdram_rst_n), .rst_n(sd_pair_rst_n)/
 SDRAM_FAULT_reset_cpl := s/\.wr_clk(sdram_clk), \.wr_rst_n(sd_pair_rst_n)/.wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n)/;s/if (!queue_en) {cpl_fill_pending/if (1'b0) {cpl_fill_pending/

@@ -95,6 +95,7 @@ module sdram_ctrl
   logic [2:0] q_pop;
 
   logic [2:0] q_room;
+  logic [2:0] q_filled;
 
   assign cmd_ready  = init_done && queue_en && !hold_valid;
   assign q_push_hot = {3{hold_valid}} & in_hot & q_room;
@@ -132,6 +133,7 @@ module sdram_ctrl
         q_tail[q]  <= '0;
         q_count[q] <= '0;
         q_room[q]  <= 1'b1;
+        q_filled[q] <= 1'b0;
       end
     end else if (!queue_en) begin
       for (int q = 0; q < 3; q++) begin
@@ -139,6 +141,7 @@ module sdram_ctrl
         q_tail[q]  <= '0;
         q_count[q] <= '0;
         q_room[q]  <= 1'b1;
+        q_filled[q] <= 1'b0;
       end
     end else begin
       for (int q = 0; q < 3; q++) begin
@@ -146,6 +149,7 @@ module sdram_ctrl
         if (q_pop[q]) q_head[q] <= q_head[q] + 1'b1;
         q_count[q] <= q_next[q];
         q_room[q]  <= q_next[q] != 3'd4;
+        q_filled[q] <= q_next[q] != 3'd0;
       end
     end
   end
@@ -334,9 +338,9 @@ module sdram_ctrl
   always_comb begin
     next_any   = 1'b1;
     next_class = 2'(Q_PREF);
-    if (q_count[Q_DEMAND] != 0) next_class = 2'(Q_DEMAND);
-    else if (q_count[Q_WB] != 0) next_class = 2'(Q_WB);
-    else if (q_count[Q_PREF] == 0) next_any = 1'b0;
+    if (q_filled[Q_DEMAND]) next_class = 2'(Q_DEMAND);
+    else if (q_filled[Q_WB]) next_class = 2'(Q_WB);
+    else if (!q_filled[Q_PREF]) next_any = 1'b0;
   end
 
   // Register the head of the chosen queue. It is used only when no queue
@@ -346,8 +350,14 @@ module sdram_ctrl
   logic        next_item_any;
   logic        next_fresh;
 
+  queue_item_t q_head_item [3];
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) q_head_item[q] = q_mem[q][q_head[q]];
+  end
+
   always_ff @(posedge clk) begin
-    next_item <= q_mem[next_class][q_head[next_class]];
+    next_item <= q_head_item[next_class];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
