@@ -112,7 +112,8 @@ module lipper_top
   // Per-radio status and events
   logic [3:0]                      clk_alive, locked, fifo_drained, hold_n, fifo_freeze, fifo_clear;
   logic [3:0]                      link_down, link_up, clock_present, ev_link_drop;
-  logic [3:0]                      flush_req_link, flush_req_host, flush_done;
+  logic [3:0]                      flush_req_cache, flush_req_host, flush_done, flush_done_host;
+  logic [3:0]                      status_toggle;
   logic [3:0]                      data_mode;
   logic [3:0][7:0]                 fifo_level, fifo_high_water;
   logic [3:0]                      delay_busy;
@@ -142,8 +143,6 @@ module lipper_top
     exch_t [1:0]  query_exch;
     logic [1:0]   query_busy;
     logic [6:0]   ba_level;
-    logic         stat_valid;
-    logic [255:0] stat_body;
     logic [CNT_PER_RADIO-1:0] window_events, trigger_events;
     logic         framing_err, retry_drop;
 
@@ -154,7 +153,7 @@ module lipper_top
       .rx_clk(rx_clk[r]), .arst_n(rx_rst_n[r]), .hold_n(hold_n[r]),
       .lane0_q(rx_lane0[r]), .lane1_q(rx_lane1[r]), .alignwd(rx_align[r]),
       .delay_loadn(rx_delay_loadn[r]), .delay_move(rx_delay_move[r]), .delay_direction(rx_delay_direction[r]),
-      .clk_alive(clk_alive[r]), .rx_locked, .remote_locked,
+      .clk_alive(clk_alive[r]), .status_toggle(status_toggle[r]), .rx_locked, .remote_locked,
       .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows,
       .engine_clk, .engine_rst_n,
       .rec_valid, .rec_ready, .rec_type, .rec_body,
@@ -183,7 +182,7 @@ module lipper_top
       .trig_valid, .trig_ready, .trig_type, .trig_body,
       .seen_valid, .seen_exch, .seen_last, .done_valid(), .done_exch(), .done_last(),
       .query_exch, .query_busy,
-      .stat_valid, .stat_body,
+      .stat_valid(), .stat_body(),
       .retry_valid, .retry_ready, .retry_body,
       .retry_wait, .events(window_events)
     );
@@ -234,8 +233,10 @@ module lipper_top
   // Link supervisor
   link_supervisor u_supervisor (
     .engine_clk, .engine_rst_n,
-    .clk_alive, .locked, .data_mode, .fifo_drained, .hold_n, .fifo_freeze, .fifo_clear,
-    .link_down, .flush_req(flush_req_link), .flush_done(flush_done & flush_req_link),
+    .clk_alive, .status_toggle, .locked, .data_mode, .fifo_drained, .hold_n, .fifo_freeze, .fifo_clear,
+    .radio_enable, .link_down,
+    .flush_req(flush_req_cache), .flush_done,
+    .host_flush_req(flush_req_host), .host_flush_done(flush_done_host),
     .ev_link_drop, .clock_present, .link_up
   );
 
@@ -250,16 +251,19 @@ module lipper_top
   row_t             wb_row_data, fill_row_data;
   logic             fill_row_req, fill_row_ready, fill_row_valid, fill_row_corrected, fill_row_uncorrectable;
   logic             sdram_init_done;
+  logic             window_bad_valid;
+  handle_t          window_bad_handle;
 
   session_cache u_cache (
     .clk(engine_clk), .rst_n(engine_rst_n),
     .req_valid, .req_ready, .req,
     .resp_valid, .resp, .wake_valid, .wake_handle,
-    .flush_req(flush_req_link | flush_req_host), .flush_done,
+    .flush_req(flush_req_cache), .flush_done,
     .cmd_valid, .cmd_ready, .cmd, .cpl_valid, .cpl_ready, .cpl,
     .wb_row_valid, .wb_row_ready, .wb_row_entry, .wb_row_index, .wb_row_data,
     .fill_row_req, .fill_row_entry, .fill_row_index,
     .fill_row_valid, .fill_row_data, .fill_row_corrected, .fill_row_uncorrectable,
+    .bad_valid(window_bad_valid), .bad_handle(window_bad_handle),
     .events(cache_events)
   );
 
@@ -322,9 +326,9 @@ module lipper_top
     .events,
     .req_valid(req_valid[REQ_HOST]), .req_ready(req_ready[REQ_HOST]), .req(req[REQ_HOST]),
     .resp_valid, .resp, .wake_valid, .wake_handle,
-    .flush_req(flush_req_host), .flush_done(flush_done),
+    .flush_req(flush_req_host), .flush_done(flush_done_host),
     .link_locked(locked), .link_data_mode(data_mode), .pll_locked(pll_lock),
-    .sdram_init_done, .window_bad_valid(1'b0), .window_bad_handle('0),
+    .sdram_init_done, .window_bad_valid, .window_bad_handle,
     .hw_level,
     .radio_enable, .abort_interval, .retry_wait(retry_wait_host),
     .delay_step, .delay_dir, .pll_step, .pll_dir, .mac_addr(), .host_irq(host_irq_req)
