@@ -34,7 +34,7 @@ host-test: host-lint
 # faults give one side of the crossings its own reset alone and drop the
 # awake handshake, as the port had it before the pair resets.
 HOST_FAULTS := crc counter status reset_host reset_engine
-HOST_FAULT_crc          := s/crc_match <= crc == CRC32_RESIDUE;/crc_match <= 1'b1;/
+HOST_FAULT_crc          := s/fcs_ok    <= crc == CRC32_RESIDUE \&\& !err_seen;/fcs_ok    <= !err_seen;/
 HOST_FAULT_counter      := s/pending\[i\] <= ((slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending\[i\]) + 8'(events\[i\]);/pending[i] <= (slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending[i] + 8'(events[i]);/
 HOST_FAULT_status       := s/BUS_READ_ONLY: return OPS_READ_ONLY;/BUS_READ_ONLY: return OPS_UNMAPPED;/
 HOST_FAULT_reset_host   := s/\.arst_n(host_rst_n \&\& engine_rst_n), \.rst_n(h_pair_rst_n)/.arst_n(host_rst_n), .rst_n(h_pair_rst_n)/;s/sync_bits u_h_up_sync .*/assign h_up = 1'b1;/
@@ -65,11 +65,9 @@ host-fault:
 	  echo "host-fault: $$f: caught"; \
 	done
 
-# Out-of-context synthesis and place-and-route on two seeds. The engine
-# clock target is a third above 90 MHz. host_clk is checked against its own
-# 125 MHz here, because the receive MAC does not reach a third above it out of
-# context (see the run record).
-HOST_CLK_MHZ    ?= 125
+# Out-of-context synthesis and place-and-route on two seeds, clock targets a
+# third above 125 MHz and 90 MHz
+HOST_CLK_MHZ    ?= 167
 HOST_ENGINE_MHZ ?= 120
 HOST_SEEDS      ?= 1 2
 

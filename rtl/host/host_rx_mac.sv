@@ -86,16 +86,12 @@ module host_rx_mac
     else room <= (wr_ptr + words - rd_ptr) != buf_ptr_t'(1 << BUF_ADDR_W);
   end
 
-  // Judge the frame two cycles after its end, from flags kept on the way
-  logic        crc_match;
+  // Judge the frame two cycles after its end, from flags registered in the
+  // cycle after it
   logic [10:0] need_bytes;
   logic        fcs_ok;
   logic        form_ok;
-
-  assign fcs_ok  = crc_match && !err_seen;
-  assign form_ok = ethertype == HOST_ETHERTYPE &&
-                   count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) &&
-                   op_count <= 8'(MAX_OPS) && count >= need_bytes;
+  logic        words_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,7 +105,9 @@ module host_rx_mac
       need       <= '0;
       op_count   <= '0;
       need_bytes <= '0;
-      crc_match  <= 1'b0;
+      fcs_ok     <= 1'b0;
+      form_ok    <= 1'b0;
+      words_ok   <= 1'b0;
       desc_valid <= 1'b0;
       ev_fcs_err <= 1'b0;
       ev_bad     <= 1'b0;
@@ -127,7 +125,7 @@ module host_rx_mac
           count    <= '0;
           crc      <= CRC32_INIT;
           err_seen  <= rx_er;
-          crc_match <= 1'b0;
+          fcs_ok    <= 1'b0;
           overflow  <= 1'b0;
           words    <= '0;
           need     <= buf_ptr_t'(1);
@@ -176,9 +174,13 @@ module host_rx_mac
           end else state <= RX_CRC;
         end
 
-        // Compare the final CRC in a cycle of its own
+        // Compare the final CRC and the lengths in a cycle of their own
         RX_CRC: begin
-          crc_match <= crc == CRC32_RESIDUE;
+          fcs_ok    <= crc == CRC32_RESIDUE && !err_seen;
+          form_ok   <= ethertype == HOST_ETHERTYPE &&
+                       count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME) &&
+                       op_count <= 8'(MAX_OPS) && count >= need_bytes;
+          words_ok  <= words == need;
           state     <= RX_END;
         end
 
@@ -189,7 +191,7 @@ module host_rx_mac
           if (!fcs_ok) ev_fcs_err <= 1'b1;
           else if (!form_ok) ev_bad <= 1'b1;
           else if (overflow || desc_valid) ev_drop <= 1'b1;
-          else if (words != need) ev_bad <= 1'b1;
+          else if (!words_ok) ev_bad <= 1'b1;
           else begin
             desc_valid <= 1'b1;
             desc       <= '{src_mac: src_mac};
