@@ -63,7 +63,7 @@ datapath-test:
 # the testbench must fail on every one
 DATAPATH_FAULT_1 := record_plan.sv::zero_from_d[j] = {1'b0, init_start[5:0]};::zero_from_d[j] = 7'd0;
 DATAPATH_FAULT_2 := row_prepare.sv::(is_count && i < COUNTS_PER_ROW && stored_zero[i])::1'b0
-DATAPATH_FAULT_3 := record_plan.sv::status_d = orig_ok ? RS_PARTIAL : RS_STALE;::status_d = RS_STALE;
+DATAPATH_FAULT_3 := record_plan.sv::status_d = RS_PARTIAL;::status_d = RS_DONE;
 
 .PHONY: datapath-test-fault
 datapath-test-fault: SHELL := /bin/bash

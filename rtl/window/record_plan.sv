@@ -426,7 +426,8 @@ module record_plan
       if (c.closed || c.size_bad)             status_d = RS_CLOSED;
       else if (c.key_bad)                     status_d = RS_KEY;
       else if (c.is_recip && !recip_ok)       status_d = RS_STALE;
-      else if (c.is_orig && orig_stale)       status_d = orig_ok ? RS_PARTIAL : RS_STALE;
+      else if (c.is_orig && !orig_ok)         status_d = RS_STALE;
+      else if (c.is_orig && orig_stale)       status_d = RS_PARTIAL;
     end else if (c.is_ba) begin
       if (c.closed || c.size_bad)             status_d = RS_CLOSED;
       else if (c.header.role != ROLE_RECIPIENT) status_d = RS_KEY;

@@ -174,6 +174,12 @@ module tb_datapath_plan;
     expect_op(name, 0, RK_READ, 1);
     expect_value(name, "header unchanged", int'(new_header == header), 1);
 
+    // No bit at all: no bit inside the window, so stale as well
+    name = "no bit";
+    plan_record(0, 32, 31, ALL_NONE, 64, '0, '0);
+    expect_value(name, "status", int'(status), int'(RS_STALE));
+    expect_value(name, "operations", int'(op_count), 1);
+
     if (errors != 0) begin
       $display("tb_datapath_plan: FAIL, %0d of %0d checks", errors, checks);
       $fatal(1);
