@@ -514,16 +514,17 @@ testbench fails on its fault.
        rejected records, BA read row lists. The plan is clocked through its
        two stages, and a disabled edge with an inverted request in front
        comes between the enabled edges and after the last.
-     - fails at 0b516e3: the rule model reads counts without zero-from
+     - pass, 20,829 checks
    * - ``tb_datapath_plan``
-     - ``record_plan`` and ``row_prepare`` on nine originator records worked
+     - ``record_plan`` and ``row_prepare`` on ten originator records worked
        by hand from the specification: its example in Lazy count
        initialization, a raise over the whole window, across SN 4095, inside
        one row and around into its own block, a first attempt in a row with
        a lowered zero-from, an acknowledgement alone, a record partly and
-       wholly outside its window. Zero-from, operations, high-water SN,
-       status and the initialized counts of the count operation.
-     - pass, 66 checks
+       wholly outside its window, a record with no bit. Zero-from,
+       operations, high-water SN, status and the initialized counts of the
+       count operation.
+     - pass, 68 checks
    * - ``tb_window_unit``
      - stub cache with misses and delayed wakes: every record lands once and
        in arrival order per handle, no handle has two records in flight,
@@ -547,16 +548,13 @@ high-water SN, so that neither SN is ahead of the other, and it is still the
 most advanced SN set in the window. With the plan split into two stages and
 before lazy count initialization, ``tb_window_rows`` passed seed 1 with the
 same checks, operation counts per record and status counts as the
-single-cycle plan. A copy of the testbench whose model applies zero-from to
-the counts it loads and compares, with random zero-from at open except in
-the row of the high-water SN, passes seeds 1 to 4 on 0b516e3, and fails
-when the plan sets the zero-from of the start row to 0.
+single-cycle plan. With lazy count initialization it passes seeds 1 to 4.
 
 ``make datapath-test`` runs ``tb_datapath_plan``, and
 ``make datapath-test-fault`` plants three faults in copies of the plan and
 the prepare and passes only when the testbench fails on each: the start row
 of a raise lowered to 0 instead of the range start, the zero-from
-thermometer left out of the count initialization, and RS_STALE in place of
+thermometer left out of the count initialization, and RS_DONE in place of
 RS_PARTIAL. It failed on each.
 
 The planted faults are: a row modify that forgets the initialize mask on the
