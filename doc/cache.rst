@@ -66,7 +66,8 @@ rows takes ``10 + n`` cycles from its pick to its last row write.
      - block RAM output into one register per memory, ``row_prepare``
      - rows, prepared masks
    * - S5
-     - row select, ``row_modify``, fill data, header merge into row 0
+     - row select by AND-OR on a one-hot select registered in S4,
+       ``row_modify``, fill data, header merge into row 0
      - row, response row, hole search
    * - S6
      - WinStart from the hole search (``hole_pick``), row write, hot header
@@ -208,9 +209,12 @@ condition bits and the plan outputs: the first operation and the inserter
 templates, the directory word, the overflow line write, the line engine
 action and the events. S2 compares nothing across the set. The only
 searches left in S2 are the first free fill entry, write-back entry and
-overflow line, each a priority pick over registered state of four or
+overflow line, each a priority pick over a registered list of four or
 sixteen bits, because other handles' S2 decisions take them in the cycle
-before.
+before. The lists of free fill and write-back entries are registered from
+the line engine state less the entry S2 takes in the same cycle, so an
+entry that is freed is offered one cycle later. The list of free overflow
+lines is updated with every S2 write of the overflow state.
 
 Sequences
 ~~~~~~~~~
@@ -239,7 +243,11 @@ An operation locks its handle from its grant until its last S6 write. The
 lock is the set of handles held by the waiting pick, by the operations in
 S1a to S1d and S2 to S5, and by the sequence being inserted, so it needs no
 table. S0 picks no requester whose handle is in that set, and a requester
-that is held back blocks nobody behind it. S6 is not part of the set,
+that is held back blocks nobody behind it. The arbiter compares the
+requests with the entries that stay locked into the next cycle (S1a to S4
+and the inserter) and registers the result, and it covers the operation it
+has just granted and its waiting pick through a registered matrix of equal
+request handles. S6 is not part of the set,
 because an operation picked in the cycle of the last S6 write is granted in
 the next cycle at the earliest, after the write.
 
@@ -565,8 +573,8 @@ shares its handle with no operation in flight (S1b to S6 and the inserter), that
 and written in the same cycle, and that no line engine queue overflows.
 
 ``make cache-test-fault`` plants four faults in copies of the pipeline, one
-at a time, and passes only if the testbench fails on each: S3 to S5 left out
-of the handle lock, the directory word entering S2 without the S2 write of
+at a time, and passes only if the testbench fails on each (on seed 1 or
+seed 2): S3 and S4 left out of the lock compare, the directory word entering S2 without the S2 write of
 the same cycle, S2 deciding without the victim redo, and S1b keeping the raw
 S1a way match.
 

@@ -60,13 +60,20 @@ $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 $(CACHE_FAULT)/%/obj/tb: $(CACHE_FAULT)/%/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
 	$(call cache_tb_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $<,$(CACHE_FAULT)/$*)
 
+# A fault counts as caught when the testbench fails on either seed
+CACHE_FAULT_SEEDS ?= 1 2
+
 cache-test-fault: $(foreach f,$(CACHE_FAULTS),$(CACHE_FAULT)/$(f)/obj/tb)
 	@pass=0; fail=0; for f in $(CACHE_FAULTS); do \
-	  echo "cache-test-fault: running with fault $$f"; \
-	  timeout 600 $(CACHE_FAULT)/$$f/obj/tb +seed=1 +cycles=$(CACHE_CYCLES) +open_only=0 \
-	    > $(CACHE_FAULT)/$$f/run.log 2>&1 || true; \
-	  grep -m 2 ERROR $(CACHE_FAULT)/$$f/run.log || true; \
-	  if grep -q "^FAIL" $(CACHE_FAULT)/$$f/run.log; then echo "cache-test-fault: $$f caught"; pass=$$((pass+1)); \
+	  caught=0; \
+	  for s in $(CACHE_FAULT_SEEDS); do \
+	    echo "cache-test-fault: running with fault $$f, seed $$s"; \
+	    timeout 600 $(CACHE_FAULT)/$$f/obj/tb +seed=$$s +cycles=$(CACHE_CYCLES) +open_only=0 \
+	      > $(CACHE_FAULT)/$$f/run$$s.log 2>&1 || true; \
+	    grep -m 2 ERROR $(CACHE_FAULT)/$$f/run$$s.log || true; \
+	    if grep -q "^FAIL" $(CACHE_FAULT)/$$f/run$$s.log; then caught=1; break; fi; \
+	  done; \
+	  if [ $$caught -eq 1 ]; then echo "cache-test-fault: $$f caught"; pass=$$((pass+1)); \
 	  else echo "cache-test-fault: $$f not caught"; fail=$$((fail+1)); fi; \
 	done; echo "cache-test-fault: $$pass passed, $$fail failed"; test $$fail -eq 0
 

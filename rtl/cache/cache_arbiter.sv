@@ -6,11 +6,13 @@
 //
 // The choice is made in one cycle and registered, and granted in the next,
 // so that neither the lock compare nor the priority sits in front of the
-// request select. While the pick waits for its grant, the lock also covers
-// its handle, through a registered matrix of equal handles between
-// requesters. A request is picked at the earliest in the cycle after it was
-// first presented, when its row of the matrix is valid; requesters keep a
-// presented request unchanged until it is granted.
+// request select. The lock entries given are those that stay locked into
+// the next cycle, and their compare is registered for it. The operation
+// granted in a cycle and the pick that waits for its grant are covered
+// through a registered matrix of equal handles between requesters. A
+// request is picked at the earliest in the cycle after it was first
+// presented, when its compare and its row of the matrix are valid;
+// requesters keep a presented request unchanged until it is granted.
 module cache_arbiter
   import lipper_pkg::*;
 #(
@@ -37,17 +39,29 @@ module cache_arbiter
 
   logic [NUM_REQ-1:0] pick_q;
   logic [NUM_REQ-1:0] waited_q;
+  logic [NUM_REQ-1:0] granted_q;
+  logic [NUM_REQ-1:0] locked_q;
   logic [NUM_REQ-1:0][NUM_REQ-1:0] same_q;
 
-  // Compare every requester against every held lock
+  // Compare every requester against the entries that stay locked, for the
+  // next cycle
+  logic [NUM_REQ-1:0] locked_next;
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      locked_next[r] = 1'b0;
+      for (int l = 0; l < LOCKS; l++)
+        if (lock_valid[l] && lock_handle[l] == handle[r]) locked_next[r] = 1'b1;
+    end
+  end
+
+  // Add the operation granted in the last cycle and the waiting pick
   logic [NUM_REQ-1:0] locked;
   always_comb begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      locked[r] = 1'b0;
-      for (int l = 0; l < LOCKS; l++)
-        if (lock_valid[l] && lock_handle[l] == handle[r]) locked[r] = 1'b1;
+      locked[r] = locked_q[r];
       for (int q = 0; q < NUM_REQ; q++)
-        if (q != r && pick_q[q] && uses_lock[q] && same_q[(r < q) ? r : q][(r < q) ? q : r]) locked[r] = 1'b1;
+        if (q != r && (pick_q[q] || granted_q[q]) && uses_lock[q] && same_q[(r < q) ? r : q][(r < q) ? q : r])
+          locked[r] = 1'b1;
     end
   end
 
@@ -118,13 +132,17 @@ module cache_arbiter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_q   <= '0;
-      waited_q <= '0;
-      same_q   <= '0;
+      pick_q    <= '0;
+      waited_q  <= '0;
+      granted_q <= '0;
+      locked_q  <= '0;
+      same_q    <= '0;
       win_last <= 2'd3;
     end else begin
       if (pick_q == '0 || enable) pick_q <= pick;
-      waited_q <= valid & ~grant;
+      waited_q  <= valid & ~grant;
+      granted_q <= grant;
+      locked_q  <= locked_next;
       // Each pair once, at [lower][higher]
       for (int r = 0; r < NUM_REQ; r++)
         for (int q = r + 1; q < NUM_REQ; q++)

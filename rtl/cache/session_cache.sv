@@ -47,7 +47,7 @@ module session_cache
   output logic [NUM_COUNTERS-1:0]  events
 );
 
-  localparam int LOCKS = 9;
+  localparam int LOCKS = 8;
 
   // ---------------------------------------------------------------------------
   // Directory reset walk
@@ -139,8 +139,11 @@ module session_cache
 
   assign arb_allowed = resource_ok;
 
-  // Handles held from grant to the last row write. S6 is left out: a pick
-  // made in the cycle of the last S6 write is granted after it.
+  // Handles held from grant to the last row write. The arbiter registers
+  // its compare with the entries that are still locked in the next cycle:
+  // S1a to S4 and the inserter, since S5 moves on to S6 and a pick made in
+  // the cycle of the last S6 write is granted after it. It covers the
+  // operation it grants itself.
   logic     ins_holds;
   handle_t  ins_handle;
 
@@ -152,8 +155,7 @@ module session_cache
     lock_valid[4]  = s2.valid && s2.locks;   lock_handle[4] = s2.handle;
     lock_valid[5]  = s3.valid;               lock_handle[5] = s3.handle;
     lock_valid[6]  = s4.valid;               lock_handle[6] = s4.handle;
-    lock_valid[7]  = s5.valid;               lock_handle[7] = s5.handle;
-    lock_valid[8]  = ins_holds;              lock_handle[8] = ins_handle;
+    lock_valid[7]  = ins_holds;              lock_handle[7] = ins_handle;
   end
 
   cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
@@ -244,6 +246,7 @@ module session_cache
   endfunction
 
   line_state_e [OVF_LINES-1:0] ovf_state;
+  logic        [OVF_LINES-1:0] ovf_free;
   handle_t     [OVF_LINES-1:0] ovf_handle;
   count_t      [OVF_LINES-1:0] ovf_count;
   logic        [OVF_LINES-1:0] d_ovf_we;
@@ -702,29 +705,36 @@ module session_cache
   } dec_t;
 
   // Free fill entries, write-back entries and overflow lines. Other handles'
-  // decisions take them, so they are picked from the live state.
+  // decisions take them, so they are picked in S2. The fill and write-back
+  // entries are taken from the line engine state of the cycle before, less
+  // the entry S2 took in that cycle, so that an entry freed in the last
+  // cycle is seen one cycle late. The free overflow lines are kept exact.
   logic       fill_free_any, wb_free_any, ovf_free_any;
   logic [1:0] fill_free_index, wb_free_index;
   logic [3:0] ovf_free_index;
   logic [2:0] wb_free_count;
   logic       s2_fill_sent;
+  logic [FILL_ENTRIES-1:0] fill_free_q, fill_free;
+  logic [WB_ENTRIES-1:0]   wb_free_q, wb_free;
 
   always_comb begin
+    fill_free = fill_free_q;
+    wb_free   = wb_free_q;
     fill_free_any = 1'b0;
     fill_free_index = '0;
     for (int f = FILL_ENTRIES - 1; f >= 0; f--)
-      if (!fill_view[f].valid) begin fill_free_any = 1'b1; fill_free_index = 2'(f); end
+      if (fill_free[f]) begin fill_free_any = 1'b1; fill_free_index = 2'(f); end
     wb_free_any = 1'b0;
     wb_free_index = '0;
     wb_free_count = '0;
     for (int e = WB_ENTRIES - 1; e >= 0; e--)
-      if (wb_view[e].state == WB_FREE) begin
+      if (wb_free[e]) begin
         wb_free_any = 1'b1; wb_free_index = 2'(e); wb_free_count = wb_free_count + 3'd1;
       end
     ovf_free_any = 1'b0;
     ovf_free_index = '0;
     for (int e = OVF_LINES - 1; e >= 0; e--)
-      if (ovf_state[e] == LS_INVALID) begin ovf_free_any = 1'b1; ovf_free_index = 4'(e); end
+      if (ovf_free[e]) begin ovf_free_any = 1'b1; ovf_free_index = 4'(e); end
     s2_fill_sent = fill_view[s2_cond.fill_index].sent;
   end
 
@@ -832,6 +842,19 @@ module session_cache
   logic       plan_ok;
 
   assign plan_ok = plan_status == RS_DONE && plan_count != '0;
+
+  // Entries S2 takes leave the free lists at once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_free_q <= '0;
+      wb_free_q   <= '0;
+    end else begin
+      for (int f = 0; f < FILL_ENTRIES; f++)
+        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f));
+      for (int e = 0; e < WB_ENTRIES; e++)
+        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e));
+    end
+  end
 
   always_comb begin
     dec_t        dflt, ext, sel;
@@ -1434,19 +1457,23 @@ module session_cache
   row_t [CACHE_WAYS-1:0] s5_way_row;
   row_t                  s5_ovf_row;
   row_t                  s5_wb_row;
+  logic [CACHE_WAYS+1:0] s5_row_sel;
   always_ff @(posedge clk) begin
     s5_way_row <= way_rd_data;
     s5_ovf_row <= ovf_rd_data;
     s5_wb_row  <= wb_rd_data;
+    for (int w = 0; w < CACHE_WAYS; w++)
+      s5_row_sel[w] <= s4.rd_loc.kind == LOC_WAY && s4.rd_loc.index[1:0] == 2'(w);
+    s5_row_sel[CACHE_WAYS]     <= s4.rd_loc.kind == LOC_OVF;
+    s5_row_sel[CACHE_WAYS + 1] <= s4.rd_loc.kind == LOC_WB;
   end
 
+  // Select the row by AND-OR on a one-hot select registered in S4
   row_t s5_row_in;
   always_comb begin
-    unique case (s5.rd_loc.kind)
-      LOC_OVF: s5_row_in = s5_ovf_row;
-      LOC_WB:  s5_row_in = s5_wb_row;
-      default: s5_row_in = s5_way_row[s5.rd_loc.index[1:0]];
-    endcase
+    s5_row_in = (s5_row_sel[CACHE_WAYS] ? s5_ovf_row : '0) | (s5_row_sel[CACHE_WAYS + 1] ? s5_wb_row : '0);
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (s5_row_sel[w]) s5_row_in = s5_row_in | s5_way_row[w];
   end
 
   // ---------------------------------------------------------------------------
@@ -1606,12 +1633,14 @@ module session_cache
       ovf_state  <= '{default: LS_INVALID};
       ovf_handle <= '0;
       ovf_count  <= '0;
+      ovf_free   <= '1;
     end else if (s2_fire) begin
       for (int e = 0; e < OVF_LINES; e++)
         if (d_ovf_we[e]) begin
           ovf_state[e]  <= d_ovf_state;
           ovf_handle[e] <= d_ovf_handle;
           ovf_count[e]  <= d_ovf_count;
+          ovf_free[e]   <= d_ovf_state == LS_INVALID;
         end
     end
   end
