@@ -618,13 +618,12 @@ exchanges                    one every 50 us, 16 stations, 1,024-bit bitmaps,
                              fetches: 300,000 fills/s over the four radios.
                              They are drawn in a shuffled order, so that the
                              four radios do not fill the same sets at once.
-demand misses                two records every 96 us to windows that are not
-                             cached, at the same time on all radios, so that
-                             eight demand fills arrive together (83,000/s in
-                             all). Windows in use that are evicted while the
-                             free ways of their set are protected add about
-                             15,000/s.
-total                        4.009 M frames/s, schedules included
+demand misses                two records every 104 us to windows that are
+                             not cached, at the same time on all radios, so
+                             that eight demand fills arrive together
+                             (77,000/s in all). Windows in use that the victim
+                             choice evicts miss again and add about 20,000/s.
+total                        4.005 M frames/s, schedules included
 ===========================  ==================================================
 
 The 208 stream windows and the 48 windows that every schedule names take
@@ -639,9 +638,11 @@ frames), so the input link is 99.7 % busy. A burst of exchange records then
 waits up to about 7 us at the radio, and the closing record's time at the pins
 is what the BA deadline counts from.
 
-From 220 us to 620 us every stream window gets one record in turn, and the
-exchanges start at 600 us. This warm-up fills the cache at about 640,000
-demand fills/s, above the specified load. The measured interval runs from
+From 220 us to 620 us every stream window gets one record in turn, and
+every window that the schedules name in each exchange gets one in the first
+300 us, so that the first schedules, from 630 us on, find them cached as the
+specified load assumes. This warm-up fills the cache at about 640,000 demand
+fills/s, above the specified load. The measured interval runs from
 720 us to 2,720 us. The run prints every figure for the warm-up and for the
 measured interval (``perf:`` lines), and the case's ``limit`` lines are
 checked on the measured interval only. Each limit names the section of the
