@@ -704,11 +704,22 @@ Known weaknesses
   also drives the read logic of the receive FIFO in ``link_rx``, and the
   request ports meet the cache's arbiter. Neither is in these runs.
 * The input registers and the handle compare add two cycles to the
-  response deadline chain. The top-level case closing_record_corrupt, a
-  listed miss for BAs that start just over 2 us after the closing record,
-  moves later by about the same 20 ns.
+  response deadline chain. On the rest of the RTL of 0d7213c the listed
+  miss closing_record_corrupt, whose BAs start just over 2 us after the
+  closing record, moves from at most 2,076 ns to 2,095.6 ns. On e87347b it
+  is 2,442.3 ns with the window units of either version.
 * A protect that finds no location waits in the line engine and is answered
   only when one is reserved, and the fill it then starts can still be queued
   behind write-backs when the BA read comes. The builder sends that window
   as missing, as the specification requires (top-level case
   prefetch_during_eviction).
+* Protects and BA reads share the tracker's one request port, and responses
+  are matched by station tag, so the builder starts only after every
+  protect of the running protect job has been issued and answered. A
+  protect that the cache holds stays in the request register, because a
+  request cannot be withdrawn. With the cache holding a radio's protects
+  while four of them wait for a location, the top-level case
+  prefetch_during_eviction starts a BA 2.2 us after its closing record.
+  A separate requester or tag space for protects, or at most four
+  outstanding protects with per-station tracking, would let the build take
+  the port at once.

@@ -78,7 +78,16 @@ first frame on seeds 1 to 3, against 26 before.
 ## Checks
 
 The top-level short suite was run on the RTL of commit 0d7213c with the
-window files of 1840d6e: 31 passed, 0 failed, the 5 listed misses. The
+window files of 1840d6e: 31 passed, 0 failed, the 5 listed misses. On
+commit e87347b, which holds 1840d6e and the restructured session cache, it
+gave 35 passed (link_drop_midtrigger now passes) and 0 failed, with
+closing_record_corrupt, orig_hwm_multilink, prefetch_during_eviction and
+resets_alone failing as listed misses. orig_hwm_multilink no longer fails
+its CR_RECORDS and CR_STALE counts there (218 and 0 pulses against 220 and
+2 with the window unit of 0d7213c on the same commit); it still fails on
+the windows themselves, because the cache does not run a record answered
+RS_PARTIAL. prefetch_during_eviction fails on e87347b with either version
+of the window units, in different stations. The
 window unit and tracker testbenches pass on seeds 1 to 3. The new checks of
 the window unit testbench failed once each on a hand-made fault. The report
 check of `make window-timing` was run on copies of the reports with the
