@@ -468,8 +468,8 @@ H' form one run. For every count row ``4 + j`` other than the record's own:
 The run never covers only the lower offsets of a row other than the
 record's own, because it ends in the record's block. When a record writes
 its count row ``4 + j``, every count of that row is written as it reads
-(with the initialization of step 2 and the increment of step 3 applied), and
-zero-from j becomes 64. Row 1 is written by every record, so its acknowledged
+(with the initialization of step 2 and the increment of step 3 applied),
+bits [255:192] of the row are kept as stored, and zero-from j becomes 64. Row 1 is written by every record, so its acknowledged
 bits are initialized in the row itself and have no zero-from field.
 
 A record therefore takes at most two row operations (its count row and row
@@ -585,10 +585,11 @@ Operation           Row operations
 recipient record    the row of its bitmap, and a clear of each further
                     row that the entering positions span, at most four in
                     all
-originator record   the count row of its attempted SNs, if it has any,
-                    then row 1. The other count rows of an initialized
-                    range are initialized through zero-from (Lazy count
-                    initialization), so a record takes at most two.
+originator record   the count row of its attempted SNs inside the
+                    window, if it has any, then row 1. The other count
+                    rows of an initialized range are initialized through
+                    zero-from (Lazy count initialization), so a record
+                    takes at most two.
 BA read             the bitmap rows that hold its length from WinStart,
                     five for 1,024 bits, returned as one consistent window
 fill install        the eight rows of the line
@@ -719,8 +720,10 @@ is not upgraded later, so a record can wait for a prefetch fill (Load and
 budgets, Record waiting for a prefetch fill). A handle never has two fills.
 
 A completed fill is installed at the highest S0 priority, eight row writes
-under the handle lock. The line becomes valid at the last row write, where
-the wake for the handle is asserted. Rows with an uncorrectable error are
+under the handle lock. The install marks the line valid at its S2, and the
+lock keeps every other operation of the handle out until its last row
+write, where the wake for the handle is asserted. The line is therefore
+valid for the handle's next operation from the last row write. Rows with an uncorrectable error are
 installed as read, and the window is marked bad.
 
 Write-back and merge
@@ -800,11 +803,14 @@ Checked by the protocol models
 
 The rules of this section, Handle lock and Requesters were checked with two
 models at the smallest size at which requests collide (protocol models
-document). The models do not cover two write-back or fill entries holding
-one handle, the order of writes between entries, more than one handle in the
-pipeline, originator records, ECC errors and bad windows, host session
-commands, the limit on prefetch fills in flight, resets, or a link drop of a
-radio that shares every line it uses. They show that quiescence can always be
+document). The pipeline model follows two windows of one set through the
+restructured pipeline with one way, location requests, clean replacement
+and eviction. The models do not cover two write-back or fill entries
+holding one handle, the order of writes between entries, the other ways of
+a set, protection counts and the overflow store in the pipeline, opens,
+originator records and zero-from, ECC errors and bad windows, host session
+commands, the limit on prefetch fills in flight, resets, or a link drop of
+a radio that shares every line it uses. They show that quiescence can always be
 reached, not that the hardware reaches it, so a woken record can in the model
 lose its line to another window's fill again and again. These points are left
 to the unit testbenches and the cases of the top-level testbench.
@@ -1485,14 +1491,14 @@ Step                                                           Cycles  Time
 input gearing, alignment, CRC check, write pointer published   8 rx    53 ns
 FIFO crossing, synchronizer, read of four words into the       10 eng  111 ns
 output register
-window unit decode                                             2 eng   22 ns
+window unit decode, handle compare and accept                  3 eng   33 ns
 wait at S0: a fill install (8), the first reads of three       48 eng  533 ns
 other builders (15), three other window units (12), the
 handle lock (13)
 record through S0 to S6, four row operations: presented (1),   15 eng  167 ns
 pick and grant (2), S1 (4), S2 (1), S3 to S6 (4), three more
 rows (3)
-tracker sees the completion, builder issues its first BA read  4 eng   44 ns
+tracker sees the completion, builder issues its first BA read  5 eng   56 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
 BA read of the header and two rows through the pipeline        13 eng  144 ns
 funnel shift and output register, frame handed over            6 eng   67 ns
@@ -1501,7 +1507,7 @@ BA queue crossing                                              5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.80 us
+total                                                                  1.82 us
 =============================================================  ======  ========
 
 A record takes at most four issue slots (a recipient record with three
@@ -1510,11 +1516,15 @@ and the handle lock after a four-row recipient record is 13 cycles. The
 victim redo hold of S2 applies only to operations that reserve a location,
 so it adds nothing to this chain, whose operations all hit.
 
+The window unit compares a record's handle with its entries in the cycle
+before it takes the record, and the tracker sees the completion through its
+input register, which adds one cycle to each of these two steps.
+
 The engine's part, from decode to the frame handed to the transmitter, is
-111 cycles (1,233 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
+113 cycles (1,256 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
 leaves 667 ns for the parts outside the engine, which take 566 ns, so an
-exchange that is not counted late meets 2 us. The chain keeps 200 ns below
-2 us. Counted from the first byte of the last record instead of its last
+exchange that is not counted late meets 2 us. The chain keeps 178 ns below
+2 us, short of the 200 ns that the design aims to keep. Counted from the first byte of the last record instead of its last
 bit, the chain is 240 ns longer (2.04 us) and exceeds 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder

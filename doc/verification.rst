@@ -46,8 +46,15 @@ farthest accepted SN (2,047 ahead of WinStart, so the largest jump is
 originator initialization of skipped positions over stale row contents, retry
 limits 0, 1, 2 and 7, and the BA bitmap rules. A jump of 2,047 positions
 cannot occur in any window size, so the cases send it and expect a stale
-record. ``sim/refmodel/tests/mutants.sh`` plants six faults in a copy of the
-model and fails unless the tests catch each.
+record. Lazy count initialization has its own cases: the example of the
+specification, a raise over whole rows, a raise from the middle of a row,
+a run that goes around into the record's own row, a first attempt below
+the high-water SN in a row initialized through zero-from, wrap at SN 4,095
+and partial records (RS_PARTIAL, counted in CR_RECORDS and CR_STALE). A
+random test compares 72,000 records with an explicit initialization of
+every position of the run and checks that a record changes no row other
+than row 1 and its own count row. ``sim/refmodel/tests/mutants.sh`` plants
+15 faults in a copy of the model and fails unless the tests catch each.
 
 Testbench
 ---------
