@@ -365,7 +365,8 @@ module window_unit
   // Commits and parked-record queries for the trigger tracker, registered.
   // query_busy shows the entries of the previous cycle, which still holds
   // every record read before the end of the exchange, because the end
-  // reaches the tracker through the seen slice one cycle after its read.
+  // reaches the tracker through its input register one cycle after the
+  // read.
   logic [1:0] busy_next;
 
   always_comb begin
