@@ -700,7 +700,7 @@ every record received.
    * - 18, host flush and link flush
      - host flush of an up radio takes one walk; a host flush during a link walk ends with it; a link drop during a host walk runs a second walk before the release
    * - 19, engine reset alone in traffic
-     - 2,000 cycles of reset while both sides send, retrain, traffic resumes
+     - 2,000 cycles of reset while side A, kept out of the reset as a radio would be, goes on sending; side B commits nothing during the reset, retrain, traffic resumes
    * - 20, receive reset alone in traffic
      - ``arst_n`` of side B alone, a delay request made during the reset is carried out once after it (four LOADN cycles, four and two MOVE pulses), one link drop and one walk, no duplicate or damaged record
    * - 21, engine reset during a delay request

@@ -87,6 +87,7 @@ module link_tb;
   bit         status_block [2] = '{0, 0};
   bit         flush_off [2] = '{0, 0};
   logic       rx_arst_n [2] = '{1, 1};
+  bit         keep_side [2] = '{0, 0};
 
   initial begin
     sv_enable     = 4'hF;
@@ -133,7 +134,7 @@ module link_tb;
     link_rx u_rx (
       .rx_clk          (rx_clk),
       .arst_n          (arst_n && rx_arst_n[s]),
-      .hold_n          (sv_hold_n[s]),
+      .hold_n          (sv_hold_n[s] || keep_side[s]),
       .lane0_q         (rx_lane0[s]),
       .lane1_q         (rx_lane1[s]),
       .alignwd         (alignwd[s]),
@@ -151,7 +152,7 @@ module link_tb;
       .stat_frames     (stat_frames[s]),
       .stat_overflows  (stat_overflows[s]),
       .engine_clk      (engine_clk),
-      .engine_rst_n    (engine_rst_n),
+      .engine_rst_n    (engine_rst_n || keep_side[s]),
       .rec_valid       (rec_valid[s]),
       .rec_ready       (rec_ready[s]),
       .rec_type        (rec_type[s]),
@@ -177,7 +178,7 @@ module link_tb;
 
     link_tx u_tx (
       .engine_clk      (engine_clk),
-      .engine_rst_n    (engine_rst_n),
+      .engine_rst_n    (engine_rst_n || keep_side[s]),
       .ba_valid        (ba_valid[s]),
       .ba_ready        (ba_ready[s]),
       .ba_type         (ba_type[s]),
@@ -1085,15 +1086,22 @@ module link_tb;
     check(flush_count[0] == base_flush0 + 2,
           $sformatf("link drop during a host flush took %0d walks, expected 2", flush_count[0] - base_flush0));
 
-    // Test 19: engine reset alone in mid-traffic
+    // Test 19: engine reset alone in mid-traffic. Side A stays out of the
+    // reset and keeps sending, as a radio does when the engine of the FPGA
+    // is reset, until the supervisor has released its receive side again.
     $display("link_tb: test 19, engine reset alone in traffic");
     base_drop = n_link_drop[1];
     send(0, 300, 100);
     send(1, 100, 0);
     wait_engine(2000);
+    keep_side[0] = 1;
+    base_ba = mon_frames[0];
     engine_arst_n = 0;
     wait_engine(2000);
+    check(mon_frames[0] - base_ba > 20, "side A stopped sending during the engine reset");
     engine_arst_n = 1;
+    @(posedge engine_clk iff sv_hold_n[0]);
+    keep_side[0] = 0;
     wait_data_mode("test 19", 300);
     wait_idle(0);
     wait_idle(1);
