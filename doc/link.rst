@@ -791,9 +791,9 @@ its target. ``make -j2 link-timing-seeds`` repeats both units on seeds 1 to
      - FF
      - DP16KD
    * - ``link_rx``
-     - 215.9, 211.6, 218.4 MHz
-     - 148.6, 152.2, 150.4 MHz
-     - 640
+     - 207.2, 212.5, 207.9 MHz
+     - 148.3, 154.7, 146.4 MHz
+     - 632
      - 111
      - 948
      - 2
@@ -851,8 +851,8 @@ receive clock cell carries none of these prefixes:
        ``status_toggle_``, ``stat_ack_``, ``arst_n_``, ``hold_n_``
      - logic named after receive clock ports of ``link_rx``
 
-At commit 718819f the check finds 1,048 receive clock cells, every one with
-a prefix, and 647 engine clock cells, of which 14 also match
+At commit 0ace8d5 the check finds 1,042 receive clock cells, every one with
+a prefix, and 645 engine clock cells, of which 14 also match
 ``delay_loadn_`` because Yosys names them after a neighbouring cell. Both
 block RAMs of the receive FIFO are ``fifo_mem.0.0`` and ``fifo_mem.0.1``.
 The check also runs once without the ``line_`` prefix and must fail. The
