@@ -376,8 +376,10 @@ Placement picture
 ``placement_png.py <routed.json> <picture.png>`` draws a 600 by 600 pixel
 picture of the die, one block of 4 by 5 pixels per tile, in the colour of the
 top-level unit with the most cells in that tile. The unit is the first level
-of the cell's hierarchical name (``u_cache``, ``u_link_rx0``), and cells of
-the top level or of nextpnr's own making are grey (``other``). A legend under
+of the cell's hierarchical name (``u_cache``), or the level below a
+``gen_radio[r]`` block, so that the units of the four radios share one
+colour each (``u_link_rx``). Cells of the top level or of nextpnr's own
+making are grey (``other``). A legend under
 the die gives each unit's colour and cell count. The file is written with
 Python's ``zlib`` and ``struct`` only and stays well under 100 kB.
 

@@ -68,10 +68,14 @@ FONT = {
 
 
 def unit_of(name, attributes):
-    """First hierarchy level of a cell, or 'other' outside the u_ instances."""
+    """First u_ instance of a cell, or 'other' outside the u_ instances."""
     path = attributes.get("hdlname")
-    head = path.split(" ", 1)[0] if path else re.split(r"[./]", name.lstrip("\\"), maxsplit=1)[0]
-    return head if re.fullmatch(r"u_\w+", head) and (path or "." in name) else "other"
+    levels = path.split(" ") if path else re.split(r"[./]", name.lstrip("\\"))
+    # Draw the units of all radios in one colour each
+    if re.fullmatch(r"gen_radio\[\d+\]", levels[0]) and len(levels) > 2:
+        levels = levels[1:]
+    head = levels[0]
+    return head if re.fullmatch(r"u_\w+", head) and (path or len(levels) > 1) else "other"
 
 
 def write_png(path, pixels):
