@@ -841,7 +841,8 @@ module session_cache
   logic [NUM_COUNTERS-1:0] d_events;
   logic       plan_ok;
 
-  assign plan_ok = plan_status == RS_DONE && plan_count != '0;
+  // Apply a partial originator record too, and answer with its status
+  assign plan_ok = (plan_status == RS_DONE || plan_status == RS_PARTIAL) && plan_count != '0;
 
   // Entries S2 takes leave the free lists at once
   always_ff @(posedge clk or negedge rst_n) begin
@@ -934,6 +935,7 @@ module session_cache
         k[K_PLAN].fin        = k[K_PLAN].mid;
         k[K_PLAN].fin.resp   = 1'b1;
         k[K_PLAN].fin.last   = 1'b1;
+        k[K_PLAN].fin.status = plan_status;
         k[K_PLAN].fin.hdr_wr = 1'b1;
         if (c.way_hit) k[K_PLAN].dn.way[c.hit_way].state = LS_DIRTY;
         else begin
@@ -966,6 +968,7 @@ module session_cache
       k[K_MERGE].fin.hdr_wr  = 1'b1;
       k[K_MERGE].fin.resp    = 1'b1;
       k[K_MERGE].fin.last    = 1'b1;
+      k[K_MERGE].fin.status  = plan_status;
       k[K_MERGE].act.wb_rows_entry = c.wb_index;
       k[K_MERGE].act.wb_merge      = 1'b1;
       k[K_MERGE].ev[CG_MERGES]     = 1'b1;
