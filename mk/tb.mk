@@ -42,10 +42,13 @@ TB_JOBS ?= 3
 # Verilator settings. Registers without reset start at zero as in the device,
 # and --x-initial-edge gives every asynchronous reset its edge at time zero,
 # so registers with one start at their reset value as after configuration.
-# TB_TRACE=1 builds a separate image that dumps VCD (+vcd=FILE).
+# TB_TRACE=1 builds a separate image that dumps VCD (+vcd=FILE). An
+# unconnected input port is still reported, because it leaves a unit dead in
+# the image without failing any build.
 TB_OPT    ?= -O2
 TB_VFLAGS := --binary --timing -O2 --x-assign fast --x-initial fast --x-initial-edge -j 4 \
-             --top-module tb_top -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs
+             --top-module tb_top -Wno-fatal -Wno-lint -Wwarn-PINMISSING -Wno-style -Wno-ZERODLY \
+             --timescale 1ns/1fs
 ifeq ($(TB_TRACE),1)
 TB_OBJ    := $(TB_BUILD)/obj_trace
 TB_VFLAGS += --trace +define+TB_TRACE
