@@ -142,5 +142,3 @@ short suite took 346 s
 4 known misses
 35 passed, 0 failed
 ```
-
-`link_drop_midtrigger` is listed as a known miss and now passes.
