@@ -641,16 +641,16 @@ and the demand fills then exceed the specified load whatever the victim
 choice.
 
 The radio agent adds a link status frame every 1,024 cycles (one in 29
-frames), so the input link is 99.7 % busy. A burst of exchange records then
-waits up to about 7 us at the radio, and the closing record's time at the pins
-is what the BA deadline counts from.
+frames), so the input link is 99.6 % busy. A burst of exchange records then
+waits several microseconds at the radio, and the closing record's time at the
+pins is what the BA deadline counts from.
 
 From 220 us to 620 us every stream window gets one record in turn, and
 every window that the schedules name in each exchange gets one in the first
 300 us, so that the first schedules, from 630 us on, find them cached as the
-specified load assumes. This warm-up fills the cache at about 640,000 demand
-fills/s, above the specified load. The measured interval runs from
-720 us to 2,720 us. The run prints every figure for the warm-up and for the
+specified load assumes. This warm-up fills the cache at several times the
+specified rate of demand fills. The measured interval runs from 720 us to
+2,720 us. The run prints every figure for the warm-up and for the
 measured interval (``perf:`` lines), and the case's ``limit`` lines are
 checked on the measured interval only. Each limit names the section of the
 specification it comes from. Apart from the limits, every check of the
@@ -693,8 +693,9 @@ counts as well, so the design can exceed the specified load with a case that
 offers it. The run prints the miss responses by handle range to show which
 windows missed.
 
-``full_overload`` sends two demand misses per radio every 10 us instead of
-every 84 us, 800,000 demand fills/s against the specified 100,000, for 1 ms.
+``full_overload`` sends two records per radio to cold windows every 10 us
+instead of every 104 us, 800,000/s against the specified 100,000 demand
+fills/s, for 1 ms.
 The miss queues fill, the links back up and the receive FIFOs overflow. The
 case allows late and missing BAs, retry drops and lost frames
 (``allow fifo_overflow``, which needs a limit on ``lost_uncounted``), and
@@ -709,13 +710,12 @@ link status frames lost to a full FIFO.
 
 The overload case reports late BAs, BA gaps and exchanges without a BA
 instead of failing on them, because above the specified load the engine
-aborts exchanges whose records wait in a full FIFO past the response
-interval.
+aborts exchanges that later schedules supersede while their records wait in
+a full FIFO.
 
 ``make tb-full`` builds the image and runs the three cases, three at a time
-(``TB_JOBS``). On the shared machine at ``-O2`` a case takes 67 to 103 s of
-wall time, the build about 40 s, and the target with two at a time
-(``TB_JOBS=2``) 146 s after the build. A case still running after 900 s
+(``TB_JOBS``). On the shared machine at ``-O2`` a case takes 90 to 110 s of
+wall time and the build about 40 s, so the target takes about 4 minutes
+with two cases at a time (``TB_JOBS=2``). A case still running after 900 s
 fails as hung. The runner prints, for each case, the number of limits met
-and every limit missed. The figures of a run are kept
-in the run records.
+and every limit missed. The figures of a run are kept in the run records.
