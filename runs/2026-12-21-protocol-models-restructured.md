@@ -98,11 +98,14 @@ cycle the record met the location request, so it is not known that the
 exact alignment of each trace was reached.
 
 The three cases passed on the pipeline before the restructure (RTL at
-0d7213c with the reference model of e124873): 10 checks each, 0 failed,
-CG_EVICTIONS 15, 8 and 15. At the time of this run the committed
-session_cache did not yet connect the clock and enable of the two-stage
-record_plan, so the cases were not run on the restructured RTL for this
-record.
+0d7213c with the reference model of e124873) and on the restructured
+pipeline at ab0ae0d, 10 checks each and none failed, with CG_EVICTIONS 15,
+8 and 15. At ab0ae0d `make tb-short` (from a clean export) gave 35 passed
+with the 4 listed misses:
+
+    short suite took 327 s
+    4 known misses
+    35 passed, 0 failed
 
 ## Not checked
 
