@@ -18,6 +18,12 @@ warm-up from 220 us.
 no failed check. `full_overload` meets its 18 limits and fails 11 generic
 checks of the testbench core, which do not hold above the specified load.
 
+`make tb-full TB_JOBS=2` in a clean `git archive` of fa35333 (this
+testbench with the RTL of that commit) took 193 s with the build and gave
+the same verdicts: 59 of 59 limits in both cases (93,000 and 96,500 demand
+fills/s, BAs within 0.997 and 1.248 us), and 18 of 18 limits with 8 failed
+generic checks in `full_overload`.
+
 ## Results at 5298868
 
 | Figure, measured interval | Limit | full_recipient | full_originator |
