@@ -139,8 +139,11 @@ The slot table is checked as a total and against the table applied to the
 measured operations, not use by use, because CG_PIPE_SLOTS is one count.
 The host's own slot use is taken as the table's 1 M/s. The retry queue level
 is the write side of its crossing FIFO, and the miss queue is the window
-unit's count of parked entries and entries waiting behind another. No seed
-other than those in the case files was run. The short suite, run on
+unit's count of parked entries and entries waiting behind another. Besides
+the seeds of the case files, the two full-load cases were run once more on
+the image of fa35333 with seeds 301 and 302 (copies outside the repository):
+both pass, with 93,500 and 96,000 demand fills/s and BAs within 0.996 and
+1.200 us. The short suite, run on
 5298868 with this testbench, two cases at a time in 346 s:
 
 ```
