@@ -11,7 +11,7 @@ Every link is offered 4.006 M frames/s (4.005 M/s in `full_overload`), with
 300,000 prefetch fills/s and 77,000/s of records to windows that are not
 cached, in bursts of eight over the four radios. The limits and their
 sections of the specification are the `limit` lines of the case files. The
-measured interval is 720 to 2,720 us (1,720 us in `full_overload`), after a
+measured interval is 720 to 2,720 us (720 to 1,720 us in `full_overload`), after a
 warm-up from 220 us.
 
 `full_recipient` and `full_originator` pass, with 59 of 59 limits met and
@@ -57,7 +57,7 @@ PASS   full_recipient                   68 passed, 0 failed, exit 0, 59 of 59 li
 FAIL   full_overload                    25 passed, 11 failed, exit 0, 18 of 18 limits met (87 s)
 ```
 
-`full_overload` offers 733,000 demand fills/s. Every receive FIFO reaches
+`full_overload` reaches 733,000 demand fills/s. Every receive FIFO reaches
 129 and overflows (822 to 924 CR_FIFO_OVF in the measured interval). Over
 the run, the frames that never reached a window unit equal CR_FIFO_OVF read
 over the host port after the flush on every radio (920, 912, 1,003 and 915),
@@ -87,7 +87,8 @@ sets in a row, so the four radios prefetched into the same few sets at
 once. A copy of the cache whose victim choice tries the other half of the
 pseudo-LRU tree before the second way of the first half cut the demand
 fills only from 227,500 to 217,000/s, so the victim choice was not the main
-cause.
+cause. On 270dee2 with the cases of 2dc19fd the same change gave 98,500
+instead of 103,000 demand fills/s.
 
 | Cases | RTL | Demand fills, recipient | Late BAs, gaps |
 |---|---|---|---|
@@ -114,8 +115,9 @@ one record to each of those windows before the first schedule.
 - On 0d7213c one run of `full_originator` (the cases of d10e89f with the
   shuffled prefetch order) stopped at 1,954.94 us on the block RAM model:
   `DP16KD model: read and write of 36-bit word 103 at once` in
-  `u_sdram.u_wb_odd.u_ram`. It was not seen again in six later runs of the
-  cases on 0d7213c, 270dee2 and 5298868, and it was not traced.
+  `u_sdram.u_wb_odd.u_ram`. It was not seen again in the later runs of the
+  three cases on 0d7213c, 270dee2, 5298868 and fa35333, and it was not
+  traced.
 - The miss queue holds more than the specification's 8 records: 9 to 11
   in `full_overload` on 5298868, and 9 and 10 in the warm-up on 0d7213c.
   The window unit stops taking records at 8, and records already in flight
@@ -143,8 +145,8 @@ unit's count of parked entries and entries waiting behind another. Besides
 the seeds of the case files, the two full-load cases were run once more on
 the image of fa35333 with seeds 301 and 302 (copies outside the repository):
 both pass, with 93,500 and 96,000 demand fills/s and BAs within 0.996 and
-1.200 us. The short suite, run on
-5298868 with this testbench, two cases at a time in 346 s:
+1.200 us. The short suite, run on 5298868 with this testbench, two cases at
+a time in 346 s:
 
 ```
 short suite took 346 s
