@@ -84,7 +84,7 @@ Items
        a release does not.
    * - ``tb-full``
      - ``make tb-full-release``
-     - both full-length cases pass, which includes their ``expect`` lines on
+     - the three full-length cases pass, which includes their ``limit`` and ``expect`` lines on
        the record and SDRAM line rates, again without known misses. The
        figures are the offered and committed record rates and the ``expect``
        results.

@@ -388,7 +388,9 @@ void compare_events(Testbench &b) {
     check("CR_KEY_MISMATCH", base + lipper::CR_KEY_MISMATCH, mc[size_t(base + lipper::CR_KEY_MISMATCH)]);
     check("CR_STALE", base + lipper::CR_STALE, mc[size_t(base + lipper::CR_STALE)]);
     check("CR_CLOSED", base + lipper::CR_CLOSED, mc[size_t(base + lipper::CR_CLOSED)]);
-    check("CR_FIFO_OVF", base + lipper::CR_FIFO_OVF, 0);
+    // An overload case compares CR_FIFO_OVF with the frames lost in its limits
+    bool overload = b.cfg.allowed("fifo_overflow");
+    if (!overload) check("CR_FIFO_OVF", base + lipper::CR_FIFO_OVF, 0);
     if (!b.cfg.allowed("retry_drop")) check("CR_RETRY_DROP", base + lipper::CR_RETRY_DROP, 0);
     if (st.disturbed[size_t(r)]) continue;
     check("CR_CRC_ERR", base + lipper::CR_CRC_ERR, l.crc_errors_sent);
@@ -398,6 +400,12 @@ void compare_events(Testbench &b) {
     check("CR_BA_FRAMES", base + lipper::CR_BA_FRAMES, l.rx_ba_frames);
     check("CR_RETRY_FRAMES", base + lipper::CR_RETRY_FRAMES, l.rx_retry_frames);
     check("CR_TRIGGERS", base + lipper::CR_TRIGGERS, st.triggers_sent[size_t(r)]);
+    // Above the specified load a closing record can wait in a full receive FIFO
+    // before the engine's late measure starts, and exchanges whose records
+    // come after the response interval are aborted, so these two checks hold
+    // only at the specified load
+    if (overload) continue;
+
     // Every BA late at the pins must be counted, and one counted may still be in time
     checked++;
     if (ev[size_t(base + lipper::CR_LATE_BA)] < st.late_radio[size_t(r)]) {

@@ -19,7 +19,7 @@ Scoreboard::Scoreboard(Testbench &t) : tb_(t) {
 constexpr int kReqHost = 10;
 
 static const char *status_name(int s) {
-  static const char *n[] = {"done", "miss", "key", "closed", "stale", "noroom", "6", "7"};
+  static const char *n[] = {"done", "miss", "key", "closed", "stale", "noroom", "partial", "7"};
   return n[s & 7];
 }
 
@@ -229,7 +229,7 @@ void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, boo
   }
   st.records_committed++;
   measured_ids_.erase(p.id);
-  if (o.status == lipper::kDone) new_version(handle, now);
+  if (o.status == lipper::kDone || o.status == lipper::kPartial) new_version(handle, now);
   committed_[{radio, handle}].push_back({p.id, current_seq(handle), p.exch});
   if (committed_[{radio, handle}].size() > 64) committed_[{radio, handle}].pop_front();
   for (auto &e : o.entries) retry_expected_[radio].push_back(e);
