@@ -197,7 +197,7 @@ module trigger_ba
 
   job_e       job;
   logic       job_slot;
-  logic [4:0] outstanding;
+  logic [4:0] other_out;    // unprotects and BA reads not yet answered
 
   logic       resp_mine, resp_final;
   logic [3:0] resp_station;
@@ -205,6 +205,26 @@ module trigger_ba
   assign resp_mine    = resp_valid && resp.requester == REQUESTER;
   assign resp_final   = resp_mine && resp.last;
   assign resp_station = resp.tag;
+
+  // Protects in flight, by station, with their slot. The build may take the
+  // port while protects wait in the cache, and never reads a station whose
+  // protect is still out, so a response with that station's tag is always
+  // the protect's. At most PROTECT_AHEAD protects are picked and not yet
+  // answered: the cache holds a radio's next protect while four are open,
+  // and one held in the request register would keep the build off the port.
+  localparam int PROTECT_AHEAD = 4;
+
+  logic [15:0] protect_out, protect_out_slot;
+  logic [2:0]  protect_busy;
+  logic        protect_resp, protect_resp_slot;
+  logic [1:0]  protect_open;
+
+  assign protect_resp      = resp_final && protect_out[resp_station];
+  assign protect_resp_slot = protect_out_slot[resp_station];
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      protect_open[s] = (protect_out & (s == 1 ? protect_out_slot : ~protect_out_slot)) != '0;
 
   // Next request of the job
   logic       want_req;
@@ -261,8 +281,11 @@ module trigger_ba
       unprotect_left[s] = x_unprotect_todo[s] != '0;
     end
 
+  logic build_request;   // the builder waits for the port
+
   assign pick_stale = job == J_PROTECT && x_state[job_slot] == X_CLOSING;
-  assign pick_want  = (job == J_PROTECT && protect_left[job_slot] && !pick_stale) ||
+  assign pick_want  = (job == J_PROTECT && protect_left[job_slot] && !pick_stale &&
+                       !build_request && protect_busy < 3'(PROTECT_AHEAD)) ||
                       (job == J_UNPROTECT && unprotect_left[job_slot]);
   assign pick_issue = pick_valid && !pick_stale && (!req_valid || req_ready);
   assign pick_load  = pick_want && (!pick_valid || pick_issue);
@@ -330,7 +353,7 @@ module trigger_ba
 
   // A job issues only from a pick or from the builder's read state, so
   // neither is idle while a request is being issued
-  assign req_idle = outstanding == '0 && !req_valid && !pick_valid;
+  assign req_idle = other_out == '0 && protect_out == '0 && !req_valid && !pick_valid;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -345,20 +368,36 @@ module trigger_ba
     endcase
   end
 
-  logic build_request;   // the builder waits for the port
+  // The build takes the port from a protect job, or from an idle job, as
+  // soon as nothing but protects is out
+  logic build_take;
+
+  assign build_take = build_request && (job == J_PROTECT || job_idle) && !req_valid && !pick_valid &&
+                      other_out == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job         <= J_NONE;
-      job_slot    <= 1'b0;
-      outstanding <= '0;
+      job              <= J_NONE;
+      job_slot         <= 1'b0;
+      other_out        <= '0;
+      protect_out      <= '0;
+      protect_out_slot <= '0;
+      protect_busy     <= '0;
     end else begin
-      outstanding <= outstanding + 5'(issue) - 5'(resp_final);
-      if (job_idle && req_idle) begin
-        if (build_request) begin
-          job      <= J_BUILD;
-          job_slot <= build_slot;
-        end else if (protect_ready != '0) begin
+      other_out <= other_out + 5'(issue && job != J_PROTECT) - 5'(resp_final && !protect_out[resp_station]);
+      protect_busy <= protect_busy + 3'(pick_load && job == J_PROTECT) - 3'(protect_resp)
+                      - 3'(pick_valid && pick_stale);
+      if (protect_resp) protect_out[resp_station] <= 1'b0;
+      if (issue && job == J_PROTECT) begin
+        protect_out[pick_station]      <= 1'b1;
+        protect_out_slot[pick_station] <= job_slot;
+      end
+
+      if (build_take) begin
+        job      <= J_BUILD;
+        job_slot <= build_slot;
+      end else if (job_idle && req_idle) begin
+        if (protect_ready != '0) begin
           job      <= J_PROTECT;
           job_slot <= !protect_ready[0];
         end else if (unprotect_ready != '0) begin
@@ -438,14 +477,14 @@ module trigger_ba
 
         // Protection results; a window that missed is protected again once
         // its line is valid
-        if (job == J_PROTECT && job_slot == 1'(s) && resp_final) begin
+        if (protect_resp && protect_resp_slot == 1'(s)) begin
           if (resp.status == RS_DONE) x_protected[s][resp_station] <= 1'b1;
           if (resp.status == RS_DONE && x_state[s] == X_CLOSING)
             x_unprotect_todo[s][resp_station] <= 1'b1;
           if (resp.status == RS_MISS && x_state[s] == X_OPEN)
             x_protect_wait[s][resp_station] <= 1'b1;
         end
-        if (job == J_UNPROTECT && job_slot == 1'(s) && resp_final)
+        if (job == J_UNPROTECT && job_slot == 1'(s) && resp_final && !protect_out[resp_station])
           x_protected[s][resp_station] <= 1'b0;
         if (pick_load && job == J_PROTECT && job_slot == 1'(s))
           x_protect_todo[s] <= x_protect_todo[s] & ~protect_first;
@@ -465,12 +504,13 @@ module trigger_ba
           x_protect_todo[s]   <= '0;
           x_protect_wait[s]   <= '0;
           x_unprotect_todo[s] <= x_protected[s] |
-                                 ((job == J_PROTECT && job_slot == 1'(s) && resp_final &&
+                                 ((protect_resp && protect_resp_slot == 1'(s) &&
                                    resp.status == RS_DONE) ? (16'h1 << resp_station) : 16'h0);
           x_ended[s]          <= 1'b0;
         end
         if (x_state[s] == X_CLOSING && x_unprotect_todo[s] == '0 &&
-            !((job == J_PROTECT || job == J_UNPROTECT) && job_slot == 1'(s) && !req_idle))
+            !((job == J_PROTECT || job == J_UNPROTECT) && job_slot == 1'(s) && !req_idle) &&
+            !protect_open[s])
           x_state[s] <= X_FREE;
       end
 
@@ -561,7 +601,8 @@ module trigger_ba
   assign b_abort    = link_down;
   assign b_pending  = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0);
   assign b_room     = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
-  assign build_want = b_owns && b_state == B_BUILD && r_active && !r_sent && !s_valid && b_room;
+  assign build_want = b_owns && b_state == B_BUILD && r_active && !r_sent && !s_valid && b_room &&
+                      !protect_out[b_station];
 
   // Station buffer: eight LUT RAMs of 32-bit half words, one per half word
   // of a row, two banks of eight rows. Half word q of a station is row q / 8
@@ -724,7 +765,7 @@ module trigger_ba
           b_state      <= B_WAIT;
         end
 
-        B_WAIT: if (b_owns && req_idle) begin
+        B_WAIT: if (b_owns && !req_valid && !pick_valid && other_out == '0) begin
           b_station <= '0;
           r_last    <= b_count == 5'd1;
           r_active  <= 1'b1;

@@ -125,6 +125,8 @@ module window_unit
   // records and the record to issue
   logic               free_any, issue_any, tail_any;
   logic [INDEX_W-1:0] free_index, issue_index, tail_index;
+  logic               free_slot_ok;   // registered with room, see there
+  logic [INDEX_W-1:0] free_slot;
   logic [ENTRIES-1:0] tail_match;
 
   always_comb begin
@@ -194,19 +196,22 @@ module window_unit
   payload_t payload_q;
   logic     issue_load;
 
-  // Write the free entry every cycle, so that the accept decision only
-  // changes entry states
+  // Write the free entry in every cycle that can take a record, so that the
+  // accept decision only changes entry states
+  logic entry_write;
+  assign entry_write = lookup_done && free_slot_ok;
+
   always_ff @(posedge clk)
-    if (free_any) payload_mem[free_index] <= incoming_payload;
+    if (entry_write) payload_mem[free_slot] <= incoming_payload;
 
   always_ff @(posedge clk)
     if (issue_load) payload_q <= payload_mem[issue_index];
 
   always_ff @(posedge clk)
-    if (free_any) issue_mem[free_index] <= incoming;
+    if (entry_write) issue_mem[free_slot] <= incoming;
 
   always_ff @(posedge clk)
-    if (free_any) final_mem[free_index] <= incoming;
+    if (entry_write) final_mem[free_slot] <= incoming;
 
   // Request register; the payload read in the same cycle stays in the
   // block RAM's output register until the next issue
@@ -297,9 +302,10 @@ module window_unit
       if (state[e] == E_PARKED && wake_match[e]) wake_hit = 1'b1;
   end
 
-  // Register the room for the next record without this cycle's accept. A
-  // record accepted now leaves the next frame in its first cycle, which
-  // takes no record, so the room is exact whenever it is used.
+  // Register the room for the next record, and the entry it will take,
+  // without this cycle's accept. A record accepted now leaves the next frame
+  // in its first cycle, which takes no record, so both are exact whenever
+  // they are used. An entry freed now is free in the next cycle as well.
   logic [3:0] waiting_kept;
 
   assign waiting_kept = waiting + 4'(park_new) - 4'(wake_q && wake_hit)
@@ -307,11 +313,15 @@ module window_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
-      room    <= 1'b0;
+      waiting      <= '0;
+      room         <= 1'b0;
+      free_slot_ok <= 1'b0;
+      free_slot    <= '0;
     end else begin
-      waiting <= waiting_kept + 4'(accept_record && link_new);
-      room    <= (free_any || resp_final) && waiting_kept < 4'(MISSQ_DEPTH);
+      waiting      <= waiting_kept + 4'(accept_record && link_new);
+      room         <= (free_any || resp_final) && waiting_kept < 4'(MISSQ_DEPTH);
+      free_slot_ok <= free_any || resp_final;
+      free_slot    <= free_any ? free_index : resp_index;
     end
   end
 
@@ -328,10 +338,10 @@ module window_unit
       pred_valid      <= '0;
       has_succ        <= '0;
     end else begin
-      if (free_any) begin
-        entry_handle[free_index]    <= incoming.handle;
-        entry_exch[free_index]      <= incoming.exch;
-        entry_recipient[free_index] <= is_recipient;
+      if (entry_write) begin
+        entry_handle[free_slot]    <= incoming.handle;
+        entry_exch[free_slot]      <= incoming.exch;
+        entry_recipient[free_slot] <= is_recipient;
       end
 
       // Wake the parked records of a handle
@@ -353,10 +363,10 @@ module window_unit
       end
 
       if (accept_record) begin
-        state[free_index]      <= E_READY;
-        pred_valid[free_index] <= link_new;
-        pred_index[free_index] <= tail_index;
-        has_succ[free_index]   <= 1'b0;
+        state[free_slot]      <= E_READY;
+        pred_valid[free_slot] <= link_new;
+        pred_index[free_slot] <= tail_index;
+        has_succ[free_slot]   <= 1'b0;
         if (tail_any) has_succ[tail_index] <= 1'b1;
       end
     end

@@ -65,6 +65,16 @@ module tb_trigger_ba;
   int          out_due [$];
   int          fill_time = 60;
   int          resp_delay = 6;   // cycles from a grant to its first response
+  bit          out_protect [$];  // the response in out_q answers a protect
+
+  // Protects of chosen windows are answered late, as when they wait in the
+  // cache for a location; their answers have a queue of their own
+  int          slow_protect [bit [12:0]];
+  cache_resp_t slow_q [$];
+  int          slow_due [$];
+  int          protects_out = 0;
+  int          protects_out_max = 0;
+  int          protect_pending [bit [12:0]];
 
   task automatic new_window(input handle_t h, input bit present, input logic role,
                             input logic [2:0] code, input bit open, input bit bad);
@@ -107,30 +117,48 @@ module tb_trigger_ba;
       p = base_resp(r);
       due = cycle + resp_delay + $urandom % 3;
       if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
+      if (r.kind == OP_BA_READ && protect_pending.exists(r.handle) && protect_pending[r.handle] != 0)
+        fail($sformatf("BA read of %0d while its protect is unanswered", r.handle));
+      if (r.kind == OP_PROTECT) begin
+        if (protect_pending.exists(r.handle)) protect_pending[r.handle]++;
+        else protect_pending[r.handle] = 1;
+        protects_out++;
+        if (protects_out > protects_out_max) protects_out_max = protects_out;
+        if (protects_out > 4) fail($sformatf("%0d protects out at once", protects_out));
+      end
       if (!win[r.handle].present) begin
         p.status = RS_MISS;
         if ((r.kind == OP_PROTECT || r.kind == OP_FETCH) && win[r.handle].fill_at < 0)
           win[r.handle].fill_at = cycle + fill_time;
         out_q.push_back(p);
         out_due.push_back(due);
+        out_protect.push_back(r.kind == OP_PROTECT);
       end else begin
         p.header = win[r.handle].header;
         case (r.kind)
           OP_PROTECT: begin
             if (r.handle % 16 == 12) p.status = RS_NOROOM;
             else win[r.handle].protect++;
-            out_q.push_back(p);
-            out_due.push_back(due);
+            if (slow_protect.exists(r.handle)) begin
+              slow_q.push_back(p);
+              slow_due.push_back(due + slow_protect[r.handle]);
+            end else begin
+              out_q.push_back(p);
+              out_due.push_back(due);
+              out_protect.push_back(1'b1);
+            end
           end
           OP_UNPROTECT: begin
             if (win[r.handle].protect == 0) fail($sformatf("unprotect of unprotected %0d", r.handle));
             else win[r.handle].protect--;
             out_q.push_back(p);
             out_due.push_back(due);
+            out_protect.push_back(1'b0);
           end
           OP_LOOKUP, OP_FETCH: begin
             out_q.push_back(p);
             out_due.push_back(due);
+            out_protect.push_back(1'b0);
           end
           OP_BA_READ: begin
             header_t h;
@@ -140,10 +168,12 @@ module tb_trigger_ba;
               p.status = RS_CLOSED;
               out_q.push_back(p);
               out_due.push_back(due);
+              out_protect.push_back(1'b0);
             end else if (h.role != ROLE_RECIPIENT) begin
               p.status = RS_KEY;
               out_q.push_back(p);
               out_due.push_back(due);
+              out_protect.push_back(1'b0);
             end else begin
               w = 64 << h.size_code;
               len = 64 << r.len_code;
@@ -158,6 +188,7 @@ module tb_trigger_ba;
                 q.row = win[r.handle].rows[1 + (first + k) % 4];
                 out_q.push_back(q);
                 out_due.push_back(due + k);
+                out_protect.push_back(1'b0);
               end
             end
           end
@@ -166,9 +197,23 @@ module tb_trigger_ba;
       end
     end
     if (out_q.size() != 0 && out_due[0] <= cycle) begin
+      cache_resp_t o;
+      o = out_q.pop_front();
       resp_valid <= 1'b1;
-      resp <= out_q.pop_front();
+      resp <= o;
       void'(out_due.pop_front());
+      if (out_protect.pop_front()) begin
+        protects_out--;
+        protect_pending[o.handle]--;
+      end
+    end else if (slow_q.size() != 0 && slow_due[0] <= cycle) begin
+      cache_resp_t o;
+      o = slow_q.pop_front();
+      resp_valid <= 1'b1;
+      resp <= o;
+      void'(slow_due.pop_front());
+      protects_out--;
+      protect_pending[o.handle]--;
     end
     begin
       bit woke;
@@ -206,6 +251,15 @@ module tb_trigger_ba;
   end
   int gaps = 0;
   int frames_seen = 0;
+
+  // Cycle of the first frame handed over after ba_watch is set
+  bit ba_watch = 0;
+  int first_ba_at = -1;
+  always @(posedge clk)
+    if (ba_watch && ba_valid && ba_ready) begin
+      first_ba_at <= cycle;
+      ba_watch <= 0;
+    end
   int event_count [CNT_PER_RADIO];
 
   // The BA queue of the transmitter takes every frame at once and sends one
@@ -540,6 +594,65 @@ module tb_trigger_ba;
       exchange(8'd80, 16, 4, 0, 1'b0);
       if (event_count[CR_LATE_BA] != count_before + 1) fail("late BA not counted");
       late_limit = 10'd120;
+    end
+
+    // Protects that wait in the cache do not hold the build: the exchange
+    // ends while three of them are out, and the first frame still follows
+    // the end at once
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      int end_at;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3300 + k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+        if (k >= 5 && k < 8) slow_protect[handles[k]] = 300;
+      end
+      send_schedule(8'd45, handles, 8, 4);
+      repeat (20) @(posedge clk);
+      end_at = cycle;
+      ba_watch = 1;
+      record(8'd45, 1'b1);
+      expect_exchange(8'd45, handles, 8, 4, missing);
+      streaming = expected_body.size();
+      wait_quiet(20000);
+      if (first_ba_at < 0 || first_ba_at - end_at > 60)
+        fail($sformatf("first frame %0d cycles after the end with protects out", first_ba_at - end_at));
+      check_protection("slow protects");
+      slow_protect.delete();
+      $display("  slow protects: first frame %0d cycles after the end, at most %0d protects out, %0d errors",
+               first_ba_at - end_at, protects_out_max, errors);
+    end
+
+    // The first station's protect is slow: the build waits for its answer
+    // before reading that window, since both would carry station tag 0
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      int end_at;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3400 + k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd2, 1'b1, 1'b0);
+      end
+      slow_protect[handles[0]] = 150;
+      send_schedule(8'd46, handles, 4, 2);
+      repeat (10) @(posedge clk);
+      end_at = cycle;
+      first_ba_at = -1;
+      ba_watch = 1;
+      record(8'd46, 1'b1);
+      expect_exchange(8'd46, handles, 4, 2, missing);
+      streaming = expected_body.size();
+      wait_quiet(20000);
+      if (first_ba_at - end_at < 150 || first_ba_at - end_at > 250)
+        fail($sformatf("first frame %0d cycles after the end, its protect answered after 150",
+                       first_ba_at - end_at));
+      check_protection("slow first protect");
+      slow_protect.delete();
+      $display("  slow first protect: first frame %0d cycles after the end, %0d errors",
+               first_ba_at - end_at, errors);
     end
 
     if (errors != 0) begin
