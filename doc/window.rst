@@ -353,10 +353,11 @@ taken whenever their receiver is ready.
 
 A record is taken in its second cycle at the input at the earliest. In its
 first cycle the unit compares its handle with every entry and registers the
-result, and the room for it (a free entry and fewer than 8 waiting) is a
-register too, computed without the accept of the cycle before. A record
-accepted in one cycle leaves the next frame in its first cycle, so that
-room is exact whenever it is used. The receiver reads a record from its
+result. The room for it (a free entry and fewer than 8 waiting) and the
+entry it will take are registers too, computed without the accept of the
+cycle before, and the entry is written with the frame in every cycle that
+can take a record. A record accepted in one cycle leaves the next frame in
+its first cycle, so that room and entry are exact whenever they are used. The receiver reads a record from its
 FIFO as four words, one a cycle, so records come at most every fourth cycle
 and the compare costs one cycle of latency and no rate.
 Every frame waits while ``trig_ready`` is low, so that no record reaches the
@@ -444,10 +445,18 @@ the older one if it is still open; no record for the abort interval or a
 link drop aborts with CR_ABORT_TIME. A link drop also stops a build in
 progress.
 
-The protect, unprotect and BA read requests share one request port. One job
-(protect all of a slot, release all of a slot, or build) owns the port at a
-time, and the tag of each request is its station number, so the responses
-need no other matching. The build has priority.
+The protect, unprotect and BA read requests share one request port, and the
+tag of each request is its station number. One job (protect all of a slot,
+release all of a slot, or build) owns the port at a time, and the build has
+priority. At most four protects are picked and not yet answered, as many as
+the cache holds open for one radio, so that a protect never waits in the
+request register, where it could not be withdrawn. The build takes the port
+from a protect job as soon as the job's last pick has been issued, while its
+protects may still wait in the cache for a location. The tracker keeps, per
+station, which protects are out, and the builder reads no station whose
+protect is out, so a response with that station's tag is always the
+protect's. Unprotects and BA reads are only issued while no other job's
+request is out.
 
 BA builder
 ~~~~~~~~~~
@@ -539,8 +548,11 @@ testbench fails on its fault.
        funnel, no gap with one frame taken per 22 cycles, protection back to
        zero after every exchange, a missing window, the wait for a parked
        record, time-out, supersede, third schedule and link-down aborts, the
-       late count
-     - pass, 674 frames
+       late count, at most four protects out, no BA read of a window whose
+       protect is unanswered, the first frame within 60 cycles of the end
+       while three protects are held 300 cycles, the wait for a held
+       protect of the first station
+     - pass, 722 frames
 
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
@@ -564,8 +576,13 @@ instead of six. Each testbench failed on its fault. The new checks of
 ``tb_window_unit`` were also run once on hand-made faults in a copy of the
 unit, outside ``window-test-fault``: records taken while ``trig_ready`` is
 low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
-counts failed), and a record taken in its first cycle with the compare of
-the previous frame (the waiting recount failed).
+counts failed), a record taken in its first cycle with the compare of the
+previous frame (the check for two records of a handle in flight failed),
+and the registered free entry without the entry freed in the same cycle
+(the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
+the tracker before this change (more than four protects out, the first
+frame 325 cycles after the end) and on a builder that reads a station whose
+protect is out (the BA read check failed).
 
 Not checked here: the units inside the real session cache, the schedule that
 waits while both exchanges have ended, four builders sharing the pipeline,
@@ -647,19 +664,19 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 120.1, 115.7 MHz
      - 10
    * - ``window_unit``
-     - 1,468
-     - 1,836
-     - 134.4, 140.9 MHz
-     - 8
+     - 1,556
+     - 2,055
+     - 130.6, 136.9 MHz
+     - 9
    * - ``trigger_ba``, one-cycle handshake
      - 2,982
      - 2,091
      - 123.0, 119.5 MHz
      - 10
    * - ``trigger_ba``
-     - 3,097
-     - 2,323
-     - 134.0, 135.1 MHz
+     - 3,211
+     - 2,359
+     - 136.3, 140.6 MHz
      - 7
    * - both joined, one-cycle handshake
      - 4,461
@@ -667,10 +684,10 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 100.0, 94.3 MHz
      - 11
    * - both joined
-     - 4,401
-     - 3,510
-     - 126.3, 127.9 MHz
-     - 7
+     - 4,660
+     - 3,845
+     - 134.6, 133.4 MHz
+     - 8
 
 The one-cycle handshake rows are the units before the tracker's input
 registers. Joined, their worst path ran from the record decode through the
@@ -713,13 +730,15 @@ Known weaknesses
   behind write-backs when the BA read comes. The builder sends that window
   as missing, as the specification requires (top-level case
   prefetch_during_eviction).
-* Protects and BA reads share the tracker's one request port, and responses
-  are matched by station tag, so the builder starts only after every
-  protect of the running protect job has been issued and answered. A
-  protect that the cache holds stays in the request register, because a
-  request cannot be withdrawn. With the cache holding a radio's protects
-  while four of them wait for a location, the top-level case
-  prefetch_during_eviction starts a BA 2.2 us after its closing record.
-  A separate requester or tag space for protects, or at most four
-  outstanding protects with per-station tracking, would let the build take
-  the port at once.
+* Protects and BA reads share the tracker's one request port and its tag
+  space. The limit of four protects out copies the cache's limit per radio
+  (``PROTECTS_PER_RADIO`` in ``session_cache``). With a lower limit in the
+  cache a protect would again wait in the request register and the build
+  behind it. A BA read of a station whose protect is still out waits for
+  that answer, which can leave a gap in the stream. A tag space of its own
+  for protects would remove both.
+* The slow-pipeline phase of ``tb_trigger_ba`` (16 stations of 64 bits, a
+  stub that answers in 16 to 18 cycles, about the link's frame time) shows a
+  gap in the BA stream on 5 of seeds 1 to 40 (5, 10, 21, 22, 37). The
+  tracker of 0d7213c shows it on 4 of them (31, 32, 37, 39). Seed 1, which
+  ``make window-test`` runs, passes.

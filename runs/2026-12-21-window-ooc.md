@@ -1,6 +1,6 @@
 # Window unit and trigger tracker out-of-context timing
 
-`make -j2 window-timing` was run on commit 1840d6e. It synthesizes three
+`make -j2 window-timing` was run on commits 1840d6e and c39da0f. It synthesizes three
 harnesses of `rtl/window/tb/window_timing.sv` with `synth_ecp5 -nowidelut`
 (Yosys 0.69) and places each with
 `nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --freq 120`
@@ -31,6 +31,9 @@ do the two joined.
 | trigger_ba_timing | 1840d6e | 3,097 | 2,323 | 0 | 133.98 MHz | 135.08 MHz | 7 |
 | radio_timing | 0d7213c | 4,461 | 3,216 | 4 | 99.99 MHz | 94.28 MHz | 11 |
 | radio_timing | 1840d6e | 4,401 | 3,510 | 4 | 126.34 MHz | 127.88 MHz | 7 |
+| window_unit_timing | c39da0f | 1,556 | 2,055 | 4 | 130.58 MHz | 136.93 MHz | 9 |
+| trigger_ba_timing | c39da0f | 3,211 | 2,359 | 0 | 136.26 MHz | 140.61 MHz | 7 |
+| radio_timing | c39da0f | 4,660 | 3,845 | 4 | 134.64 MHz | 133.44 MHz | 8 |
 
 The FF counts include the harness registers. The synthesis logs show the
 window unit's payload memory in 4 DP16KD and its summaries and the BA
@@ -47,7 +50,9 @@ was read from its start and end registers and the logic between.
 | 1 | output registers in the window unit for trig and seen, registered query_busy | 114 / 119 | 109 / 108 | 109 / 103 | tracker: schedule and end decode, 8-bit ID compares, abort and take decision into the slot registers; unit: accept into the 256-bit schedule register enable |
 | 2 | input registers in the tracker instead, with the ID compares and the type decode made on the way in; rec_ready waits on trig_ready (a register); handle compare registered a cycle ahead of the accept; request register loaded whenever it may change | 124 / 114 | 125 / 120 | 117 / 118 | unit: free entry search and accept into the entry table; joined: response through the summary LUT RAM into the entry states; tracker: timer restart into the 20-bit interval compare |
 | 3 | room for the next record registered without the accept (exact, because a record is never taken in two cycles running); wake compared with the response's handle; timer compare on the count alone; build start and build abort test link_down only | 123 / 121 | 128 / 132 | 116 / 116 | unit: wake handle compare into the waiting count; joined: protect pick of the tracker into its station registers |
-| 4 | wakes taken a cycle late with their compare registered; the protect pick tests the port itself | 134 / 141 | 134 / 135 | 126 / 128 | unit: request port and tail match into the entry table; tracker: station header into the BA output register; joined: a window unit register to a tracker register, 7 LUTs (the names left by ABC do not say which) |
+| 4 | wakes taken a cycle late with their compare registered; the protect pick tests the port itself (commit 1840d6e) | 134 / 141 | 134 / 135 | 126 / 128 | unit: request port and tail match into the entry table; tracker: station header into the BA output register; joined: a window unit register to a tracker register, 7 LUTs (the names left by ABC do not say which) |
+| 5 | tracker: at most four protects out, per-station record of them, build takes the port while protects wait | 134 / 141 | 136 / 141 | 120 / 118 | joined: the unit's free entry search into the payload block RAM's write address |
+| 6 | unit: the free entry registered with the room (commit c39da0f) | 131 / 137 | 136 / 141 | 135 / 133 | unit: request port into the entry table; joined: 8 LUTs between registers of the two units |
 
 The worst path of the joined units before (0d7213c, seed 1, 11 LUTs):
 
@@ -93,6 +98,23 @@ the window unit testbench failed once each on a hand-made fault. The report
 check of `make window-timing` was run on copies of the reports with the
 frequency line removed, with a failing nextpnr exit status and with a
 missed target, and failed on each.
+
+## Tracker request port
+
+On commit e87347b the case prefetch_during_eviction started the BAs of
+radio 1's exchanges 1 and 2 1,941.9 and 2,235.2 ns after their closing
+records. A trace of exchange 2 showed the protect of window 787 held in the
+tracker's request register from 467.10 to 471.85 us, because the cache
+holds a radio's protect while four are open, and the builder waiting for the
+port from 470.88 us until the last protect was answered at 472.24 us.
+Commit c39da0f keeps at most four protects out and lets the build take the
+port while they wait. On commit 95fe052 with c39da0f the case starts the
+three BAs 768.6, 768.6 and 1,088.5 ns after the closing records and fails
+only on stations 21 and 279 of exchange 2, whose fills are still queued in
+the cache at the BA reads (cause traced on 0d7213c). The short suite on
+95fe052 with c39da0f gave 36 passed and 0 failed, with
+closing_record_corrupt, prefetch_during_eviction and resets_alone as listed
+misses.
 
 Not run: the full design's place and route with these units, `make
 window-test` as a whole at 1840d6e (its datapath testbench fails on the
