@@ -119,8 +119,9 @@ Plan review
        and the FIFO use from them (Load and budgets).
      - ``tests/cases/full_recipient.case`` and
        ``tests/cases/full_originator.case``, run record
-       ``runs/2026-12-21-full-length.md``: both fail, the receive FIFOs
-       overflow during the cold start, so the budget is not yet shown
+       ``runs/2026-12-21-full-length-rates.md``: both pass at 5298868 with
+       4.0 M frames/s per link, no overflow and receive FIFO marks of 1
+       against 81 in the measured 2 ms, miss queue marks up to 5 of 8
    * - DR-08
      - Two open schedules per radio name 128 handles, so some set usually
        holds four of them. Only three ways can be protected, the fourth
@@ -138,18 +139,22 @@ Plan review
        per retry frame, exchanges at least 50 us apart. The output link is at
        90 % in the specification's recount.
      - ``tests/cases/full_originator.case``, run record
-       ``runs/2026-12-21-full-length.md``: output link below 40 %, no retry
-       drop, the case fails on other checks
+       ``runs/2026-12-21-full-length-rates.md``: passes at 5298868, output
+       link 61 % in the originator case and 41 % in the recipient case,
+       retry queue mark 27 of 39, no retry drop
    * - DR-10
      - The pipeline issues one operation per cycle, but the budget counted
        its read and write ports apart. With jump clears and five-row BA reads
        the worst case reached 93.9 M slots/s against 90 M.
      - medium
-     - The budget counts issue slots. The specification's recount, with
-       four-slot originator records, is 80.8 M slots/s (90 %).
-     - ``tests/cases/full_recipient.case`` with CG_PIPE_SLOTS, run record
-       ``runs/2026-12-21-full-length.md``: 40 M slots/s at 14.3 M records/s,
-       the case fails on other checks
+     - The budget counts issue slots. With lazy count initialization an
+       originator record takes at most two slots, and the worst case is
+       48.8 M slots/s (54 %). The recount with four-slot originator records
+       had given 80.8 M (90 %).
+     - ``tests/cases/full_recipient.case`` and
+       ``tests/cases/full_originator.case`` with CG_PIPE_SLOTS, run record
+       ``runs/2026-12-21-full-length-rates.md``: 33.2 and 42.4 M slots/s
+       at 4.0 M frames/s per link, against 36.8 and 48.8 M
    * - DR-11
      - A fill served from write-back entry e leaves the window both in e and
        in the cache. A record merged into e is lost when e is freed and the
