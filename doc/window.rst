@@ -542,7 +542,7 @@ testbench fails on its fault.
        entries only after the wait, routing and event counts, RS_PARTIAL
        counted as applied and stale, no record passed while the tracker
        holds a schedule, schedules followed at once by records
-     - pass, 906 records, 171 overtakes, 30 partial
+     - pass, 906 records, 215 overtakes, 30 partial
    * - ``tb_trigger_ba``
      - stub cache holding window rows: every BA frame against a model of the
        funnel, no gap with one frame taken per 22 cycles, protection back to
