@@ -357,11 +357,11 @@ result. The room for it (a free entry and fewer than 8 waiting) and the
 entry it will take are registers too, computed without the accept of the
 cycle before, and the entry is written with the frame in every cycle that
 can take a record. A record accepted in one cycle leaves the next frame in
-its first cycle, so that room and entry are exact whenever they are used. The receiver reads a record from its
-FIFO as four words, one a cycle, so records come at most every fourth cycle
-and the compare costs one cycle of latency and no rate.
-Every frame waits while ``trig_ready`` is low, so that no record reaches the
-tracker ahead of a schedule read before it. A wake is taken one cycle late,
+its first cycle, so that room and entry are exact whenever they are used.
+The receiver reads a record from its FIFO as four words, one a cycle, so
+records come at most every fourth cycle and the compare costs one cycle of
+latency and no rate. Every frame waits while ``trig_ready`` is low, so that
+no record reaches the tracker ahead of a schedule read before it. A wake is taken one cycle late,
 with its handle already compared with the entries. A miss answered in the
 cycle of the delayed wake puts its record straight back in line, and a miss
 answered before it has been parked by then and is readied by the wake.
@@ -455,8 +455,8 @@ from a protect job as soon as the job's last pick has been issued, while its
 protects may still wait in the cache for a location. The tracker keeps, per
 station, which protects are out, and the builder reads no station whose
 protect is out, so a response with that station's tag is always the
-protect's. Unprotects and BA reads are only issued while no other job's
-request is out.
+protect's. Unprotects are issued only while no other request is out, and BA
+reads only while nothing but protects is out.
 
 BA builder
 ~~~~~~~~~~
