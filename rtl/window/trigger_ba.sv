@@ -186,7 +186,8 @@ module trigger_ba
 
   // ---------------------------------------------------------------------------
   // Request port, shared by protect, unprotect and the builder. One job owns
-  // it at a time, so the tag (station number) identifies each response.
+  // it at a time, and the tag (station number) with the record of the
+  // protects out identifies each response.
   // ---------------------------------------------------------------------------
   typedef enum logic [1:0] {
     J_NONE      = 2'd0,
