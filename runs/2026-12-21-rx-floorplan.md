@@ -1,0 +1,88 @@
+# Receive floorplan on commit 0d7213c
+
+Netlist: `flow/synth_units.sh` on a `git archive` of commit 0d7213c, 61,348
+LUTs and carries (73 %), 29,591 flip-flops, 119 DP16KD. nextpnr-ecp5 0.11.1,
+`--85k --speed 8 --package CABGA381`, committed LPF, `--placer heap` with
+`flow/floorplan.py` before placement, router1, nice 5, two runs side by side.
+
+## Cause
+
+The receive clock of radio 0 reached 120 to 128 MHz and that of radio 2
+140 MHz on one seed, because the static placer spread each receive domain
+over most of the die height. On seed 11 of 58f097c, 522 of the 578
+flip-flops on `rx_clk[0]` sat outside the box the fence now uses, spread over
+y 2 to 71.
+
+The earlier fence of `flow/floorplan.py` never finished legalising. The
+static placer's solver does not look at regions at all, and its legaliser
+searches outward from the unconstrained solver position, one step of radius
+per ten attempts, for each of the fenced cells. The heap placer clamps a
+fenced cell into its region in the solver and searches inside the region
+when it legalises, so the fence now runs with the heap placer.
+
+## Fix
+
+The fence is chosen by clock rather than by cell name: every flip-flop, LUT
+RAM and block RAM on `rx_clk[r]`, the logic that feeds only those, and whole
+carry chains. That is 625 LUTs, 578 flip-flops and the two FIFO block RAMs
+per radio. The first run used boxes of 28 columns by 15 rows (x 1 to 28 on
+the left). On seed 11 with those boxes the heap legaliser stopped after its
+default 10,000 attempts on a fenced flip-flop that spreading had pushed out
+of its region:
+
+```
+ERROR: Unable to find legal placement for cell 'gen_radio[0].u_link_rx.stat_crc_errors_TRELLIS_FF_Q_7'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+The committed boxes are 34 columns by 17 rows and `pnr.sh` passes
+`--placer-heap-cell-placement-timeout 1`. Seed 11 then legalised; it was
+still routing when this record was written.
+
+## Result
+
+| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence |
+|---|---|---|---|
+| rx_clk[0] | 150 | 127.96 | 203.50 |
+| rx_clk[1] | 150 | 152.77 | 190.19 |
+| rx_clk[2] | 150 | 150.65 | 203.92 |
+| rx_clk[3] | 150 | 173.61 | 204.92 |
+| tx_clk_left | 150 | 175.53 | 203.09 |
+| tx_clk_right | 150 | 183.62 | 205.51 |
+| engine_clk | 90 | 52.69 | 55.07 |
+| sd_clk | 133.33 | 131.37 | 119.52 |
+| rgmii_rxc | 125 | 165.78 | 131.63 |
+| hold | | pass | pass, 0.029 ns |
+| crossings | | fail, 2,157 registers | fail, 8 registers and 1 bound |
+| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s |
+
+```
+rx_clk[0]                    150.00       203.50     1.753  PASS
+rx_clk[1]                    150.00       190.19     1.409  PASS
+sd_clk                       133.33       119.52    -0.867  FAIL
+rx_clk[0]: 578 flip-flops, x 2-23, y 32-45, 0 outside the fence
+```
+
+Every receive flip-flop stayed inside its fence on both runs, and the worst
+receive path is now about 5 ns, inside the FIFO's write pointer logic.
+
+The crossing check finds 8 registers it cannot accept, all real: `rx_locked`
+is a decode of the state register of `link_rx_align` and enters
+`u_status_sync` and `u_train_sync` through logic. It also reports the
+release of `gen_radio[2].u_link_tx.u_tx_rst` at 6.787 ns against one
+150 MHz period, a reset path from the engine domain to the right side of the
+die, on the 28-column run. The DOA reads of all 22 dual-clock 36-bit block
+RAMs, which nextpnr does not time, pass, the slowest at 9.51 ns against
+11.11 ns (the radio 3 receive FIFO, whose block RAMs now sit at the edge).
+
+## Open
+
+`sd_clk` misses on the heap placement by 0.87 ns. The path is the same
+refresh issue logic as before, 6 logic levels and 6.9 ns of routing, one net
+of 3.0 ns. A fence for the SDRAM controller beside banks 0 and 1, in the
+same way, has not been tried. Routing took half again as long as with the
+static placer. The engine clock is unchanged in kind (window unit to
+tracker handshake). Seeds 23 and 37 were not run with the committed fence,
+and bitstream packing was not tried.
+
+![placement of seed 1, 28-column fence](2026-12-21-rx-floorplan-seed1.png)
