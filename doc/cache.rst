@@ -373,7 +373,10 @@ Operations
    * - ``OP_OPEN``
      - rows cleared, row 0 built from the header with all four zero-from
        offsets at 64 (``ZERO_FROM_NONE``), line dirty
-     - the same in a free or clean way, otherwise ``RS_MISS``
+     - the same in a free or clean way when the handle has no location in
+       the set (no way in any state, no overflow line) and no write-back
+       entry, otherwise ``RS_MISS``, so an open never builds a second copy
+       beside a filling way; the host port reissues it after the wake
    * - ``OP_CLOSE``
      - ``open`` cleared, line dirty
      - ``RS_MISS``
@@ -431,8 +434,9 @@ grace a set whose other three ways are protected could pass its one free way
 from fill to fill before any woken record is applied. The unit testbench
 showed this starvation; the protocol models do not check fairness.
 
-The write command is sent when no row of the entry is left in the FIFO or in
-the pipeline. The choice of command uses registered state only, so a merge
+The write command, and a rewrite command alike, is sent when no row of the
+entry is left in the FIFO or in the pipeline, so a rewrite never runs ahead
+of the merged rows it must carry. The choice of command uses registered state only, so a merge
 decided in S2 in the cycle of the issue counts as a merge after the issue.
 A merge writes its rows into the entry and the FIFO as well and ends with a
 row 0 update that carries the new header. A merge after the issue

@@ -487,21 +487,19 @@ the first place-and-route of the whole design.
        is not counted in CR_STALE, against the specification's Record
        outcomes.
      - low
-     - Open. The response needs a status RS_PARTIAL (applied, and partly
-       stale) that the window unit counts in CR_RECORDS and CR_STALE. The
-       package has no such status yet.
-     - ``tests/cases/orig_hwm_multilink.case``, known miss, 7 passed,
-       1 failed (CR_STALE of radio 0, 0 pulses for 2 expected)
+     - The response status RS_PARTIAL (applied, and partly stale), which
+       the window unit counts in CR_RECORDS and CR_STALE and the cache
+       applies like RS_DONE.
+     - ``tests/cases/orig_hwm_multilink.case``, 8 passed, 0 failed
    * - TL-3
      - The session cache admits BA requesters only while the protect queue
        has room (``protect_room``), for BA reads as well as protects. A
        schedule of cold windows on radio 2 fills that queue and holds radio
        0's BA read 2.4 us, so radio 0's stream has a gap of 1.8 us.
      - high
-     - Open. BA reads must not wait for protect queue room.
-     - ``tests/cases/link_drop_midtrigger.case``, known miss, 10 passed,
-       11 failed (gaps of 67 to 1,047 ns in the BA streams of radios 0
-       and 1)
+     - S0 holds only the protects of a radio that has four protects
+       granted and not resolved, and nothing else of any requester.
+     - ``tests/cases/link_drop_midtrigger.case``, 10 passed, 0 failed
    * - TL-4
      - After an engine reset alone, a fill of handle 43 returns another
        window's line (RS_KEY), 7 records never complete, no flush finishes,
@@ -524,3 +522,147 @@ the first place-and-route of the whole design.
        against 90 MHz, and has no run record.
      - ``runs/2026-12-21-pnr-first.md`` (88 %, routing stopped, no timing
        figure). No routed figure of the reworked design is recorded.
+
+Restructured engine
+-------------------
+
+The lazy count initialization of the specification and the restructured
+session cache pipeline (cache document, Pipeline) were checked against the
+specification and the cache document alone, with concrete cases worked by
+hand, before the RTL was built on them. The RTL, testbenches and models were
+not read for this check. Where a fix is given as text, the specification or
+the cache document now says it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Radios 1 to 3 each receive a 16-station schedule as radio 0's last
+       record is presented. Their protects go through the BA requesters,
+       which rank above the window units at S0, and take every pick for
+       48 cycles against the 15 that the response deadline chain allows.
+       The chain grows to 2.19 us, 2.56 us when radio 0's BA requester is
+       last in the fixed order, and a lower-ranked builder's stream can
+       have a gap.
+     - high
+     - Open. Protects and unprotects must rank below the window units, or
+       each BA requester must be limited to one protect per 16 cycles while
+       an exchange waits for its BA. The specification states the miss.
+     - not yet built
+   * - R3-2
+     - An eviction read granted two cycles and a host open granted one
+       cycle before the last record hold S0 to S2 for 14 cycles while they
+       are inserted. The chain counts only operations granted after the
+       record is presented, and grows to 2.13 us.
+     - high
+     - Open. While an exchange's closing record or first BA read waits, S0
+       must grant no multi-row sequence of a requester ranked below the
+       window units. The specification states the miss.
+     - not yet built
+   * - R3-3
+     - A held protect stays in the BA requester's one request port, so a BA
+       read of the radio's answered exchange can wait behind it for a free
+       write-back entry, about 10 us. The specification and the cache
+       document gave different per-radio protect limits.
+     - high
+     - The trigger tracker keeps at most four protects out, the number the
+       cache holds per radio, so no protect waits in its request port, and
+       the builder takes the port while protects wait. Both documents say
+       four.
+     - ``tests/cases/link_drop_midtrigger.case``, 10 passed, 0 failed;
+       ``tests/cases/prefetch_during_eviction.case``, known miss for two
+       stations that miss at the BA read
+   * - R3-4
+     - A late record for a closed, uncached handle reserves a way for its
+       fill, and the host then opens the handle. If the open built the
+       window in another free way, the install would give the set two valid
+       ways of one handle.
+     - high
+     - An open whose handle has a location in the set, also a filling one,
+       or a write-back entry answers RS_MISS, and the host port reissues it
+       after the wake (session cache, open class; host port, session
+       state). The cache document's operation table now says so.
+     - not covered by a case; the cache unit testbench's random host opens
+       do not target it
+   * - R3-5
+     - A merged record's rows sit in the line buffer FIFO behind another
+       entry's rows when the write completion starts the rewrite. If the
+       rewrite command did not wait for them, the burst could write the old
+       row 1 and the entry would be freed without the record.
+     - high
+     - The rewrite command waits, like the first write command, until no
+       row of the entry is left in the FIFO or in the pipeline, judged from
+       registered state (line engine, command choice). The cache document
+       now says so.
+     - ``make cache-test`` (rewrites in the second mode); the order is not
+       asserted on its own
+   * - R3-6
+     - The host reads count row 5 of an originator window with zero-from 1
+       at 11. The row holds a stale count at offset 40, and row 0 read at
+       another time can give another zero-from, so no order of two reads
+       gives the window's counts.
+     - medium
+     - Open. A row read of a count row should return it with zero-from
+       applied. Today the host gets the row as stored, and the
+       specification says that zero-from must be applied to it.
+     - not yet built
+   * - R3-7
+     - The 32-cycle grace after an install is shorter than a woken record's
+       path to S2 under the chain's waits (about 43 cycles), and the
+       specification's Victims section does not mention it.
+     - medium
+     - Open.
+     - not yet built
+   * - R3-8
+     - A four-row recipient record merged into a write-back entry takes five
+       slots with its row 0 update, so the lock after it is 14 cycles and
+       three other window units can hold 15 cycles, not 12.
+     - low
+     - The deadline chain counts 15 cycles for three window units (1.86 us)
+       and the slot table names the extra merge slot.
+     - specification text
+   * - R3-9
+     - The specification reserved an evicted dirty victim's way for its
+       requester, the cache document left it invalid, so a protect reaching
+       S2 first could take it.
+     - low
+     - The way is left invalid and the requester tries again; the
+       specification says so. A second eviction for the same request is not
+       counted in the demand fill and prefetch waits.
+     - not covered by a case
+   * - R3-10
+     - By the specification's line state table a fill with an uncorrectable
+       row was installed clean, so ``bad`` would never reach the table.
+     - low
+     - Such a fill is installed dirty; the table has the row.
+     - not yet covered at the top level
+   * - R3-11
+     - A protect for a cached, unprotected window in a set whose other
+       three ways are protected: the specification did not say whether the
+       line moves to the overflow store.
+     - low
+     - It moves, with eight row copies and CG_OVF_INSTALLS, or is refused
+       when the store is full; the specification says so.
+     - ``make cache-test`` (overflow installs in the second mode)
+   * - R3-12
+     - Two handles of one set: an operation at S1a reads the hot headers of
+       all four ways while another writes its way's hot header at S6, so
+       the claim that no block RAM address is read and written in one cycle
+       is false for ways that are not selected.
+     - low
+     - Open in the cache document. The collision touches only ways that
+       are not selected, whose read data is not used.
+     - not yet built
+   * - R3-13
+     - The slot table left out write completions, the retry after a dirty
+       eviction and the second slot of reissued originator records.
+     - low
+     - The table has them: 50.0 M slots/s (56 %) worst case, 13 M left for
+       the retry histograms below the 70 % aim.
+     - specification text

@@ -661,8 +661,9 @@ From       Event                                        To
 invalid    chosen for a miss or a protect               filling
 clean      chosen as victim                             filling
 dirty      chosen as victim                             leaving
-leaving    last of the eight rows copied                filling
+leaving    last of the eight rows copied                invalid
 filling    fill installed from SDRAM                    clean
+filling    fill installed with an uncorrectable row     dirty
 filling    fill served from a write-back entry          dirty
 clean      an operation changes the line                dirty
 dirty      flushed, shared with another radio           clean
@@ -701,9 +702,12 @@ A victim is an invalid way if the set has one, otherwise the pseudo-LRU choice
 among the clean and dirty ways whose protection count is zero. A dirty way is
 never chosen while a write-back entry for its own handle exists, and only
 when a write-back entry is free. The victim is chosen and its eviction reads
-run as one locked sequence. A miss or a protect that finds no victim keeps
-its request pending in the line engine, which tries again later, at the
-latest when one of the set's fills completes.
+run as one locked sequence. The evicted way is left invalid, and the request
+that asked for the eviction tries again and reserves that way or another. A
+miss or a protect of another handle that reaches S2 first can take the way,
+and the request then needs a further victim. A miss or a protect that finds
+no victim keeps its request pending in the line engine, which tries again
+later, at the latest when one of the set's fills completes.
 
 Fills and priorities
 ~~~~~~~~~~~~~~~~~~~~
@@ -786,10 +790,13 @@ with no location reserves one at once:
   the window stays unprotected, CG_UNPROTECTED counts the event and no
   unprotect follows.
 
-A protect that finds none of these waits in the line engine. At most two
-protects of one radio wait or are in flight between S0 and S2 at a time. A
-third protect of that radio is held at S0, and no other request of any
-requester is held because of waiting protects. A protect that
+A protect for a window that is cached in a way, unprotected, in a set whose
+other three ways are protected moves the line into the overflow store
+(eight row copies, CG_OVF_INSTALLS), or is refused as above when the store
+is full. A protect that finds none of these waits in the line engine. At
+most four protects of one radio are granted and not yet resolved, in flight
+or waiting, at a time. A fifth protect of that radio is held at S0, and no
+other request of any requester is held because of waiting protects. A protect that
 would take a count past 8 is refused in the same way as one that finds the
 overflow store full. The trigger tracker lowers a count only for the protects
 that succeeded. An overflow store line whose count falls to zero leaves the
@@ -1392,19 +1399,23 @@ protects, 4 x 20 k x 16                    1.3 M           1.3 M
 unprotects                                 1.3 M           1.3 M
 fill installs, 400 k x 8                   3.2 M           3.2 M
 eviction reads, 400 k x 8                  3.2 M           3.2 M
-reissued records after a miss              0.4 M           0.4 M
+reissued records after a miss              0.8 M           0.5 M
+write completions, 400 k                   0.4 M           0.4 M
+retried requests after a dirty eviction    0.4 M           0.4 M
 host                                       1.0 M           1.0 M
-total                                      48.8 M (54 %)   36.8 M (41 %)
+total                                      50.0 M (56 %)   37.7 M (42 %)
 =========================================  ==============  ==============
 
-The worst case stays below 70 % of the slots, and the remainder (more than
-18 M slots/s) is kept for the per-station retry histograms of a later
-release. With the explicit initialization of every count row of a raised
+The worst case stays below 70 % of the slots (63 M), which leaves 13 M
+slots/s for the per-station retry histograms of a later release. A record
+merged into a write-back entry takes one slot more for its row 0 update.
+Merges are not in the table, because the specified load gives no rate of
+records for windows that are leaving. With the explicit initialization of every count row of a raised
 range, a record took four slots on average in the worst case and the total
 was 80.8 M (90 %).
 
 Evictions, host commands and the flush walk rank below the window units at
-S0. In the worst case 45.4 M slots/s are left over for them, against the
+S0. In the worst case 40.0 M slots/s are left over for them, against the
 4.2 M they need.
 
 Output link
@@ -1492,8 +1503,8 @@ input gearing, alignment, CRC check, write pointer published   8 rx    53 ns
 FIFO crossing, synchronizer, read of four words into the       10 eng  111 ns
 output register
 window unit decode, handle compare and accept                  3 eng   33 ns
-wait at S0: a fill install (8), the first reads of three       48 eng  533 ns
-other builders (15), three other window units (12), the
+wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
+other builders (15), three other window units (15), the
 handle lock (13)
 record through S0 to S6, four row operations: presented (1),   15 eng  167 ns
 pick and grant (2), S1 (4), S2 (1), S3 to S6 (4), three more
@@ -1507,12 +1518,13 @@ BA queue crossing                                              5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.82 us
+total                                                                  1.86 us
 =============================================================  ======  ========
 
-A record takes at most four issue slots (a recipient record with three
-clears), so three other window units hold a record for at most 12 cycles,
-and the handle lock after a four-row recipient record is 13 cycles. The
+A record takes at most five issue slots (a recipient record with three
+clears, merged into a write-back entry with its row 0 update), so three
+other window units hold a record for at most 15 cycles, and the handle lock
+after a four-row recipient record is 13 cycles. The
 victim redo hold of S2 applies only to operations that reserve a location,
 so it adds nothing to this chain, whose operations all hit.
 
@@ -1521,10 +1533,19 @@ before it takes the record, and the tracker sees the completion through its
 input register, which adds one cycle to each of these two steps.
 
 The engine's part, from decode to the frame handed to the transmitter, is
-113 cycles (1,256 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
+116 cycles (1,289 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
 leaves 667 ns for the parts outside the engine, which take 566 ns, so an
-exchange that is not counted late meets 2 us. The chain keeps 178 ns below
-2 us, short of the 200 ns that the design aims to keep. Counted from the first byte of the last record instead of its last
+exchange that is not counted late meets 2 us. The chain keeps 144 ns below
+2 us, short of the 200 ns that the design aims to keep.
+
+The chain leaves out two waits, and with either of them it exceeds 2 us, so
+the deadline is not met in these cases. The protects of other radios'
+schedules rank above the window units at S0 and can take every pick for 48
+cycles, which makes the chain 2.19 us (2.56 us when the radio's BA
+requester is last in the fixed order). Multi-row sequences of lower-ranked
+requesters that were granted just before the record (an eviction read and a
+host open, 16 rows) hold S0 to S2 while they are inserted, which makes it
+2.13 us. Counted from the first byte of the last record instead of its last
 bit, the chain is 240 ns longer (2.04 us) and exceeds 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder
