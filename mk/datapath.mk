@@ -5,7 +5,7 @@ DATAPATH_BUILD := $(BUILD)/datapath
 
 DATAPATH_SRC := rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv rtl/window/record_plan.sv \
                 rtl/window/row_prepare.sv rtl/window/row_modify.sv rtl/window/tb/datapath_timing.sv
-DATAPATH_TIMING_TOPS := datapath_plan_timing datapath_prepare_timing datapath_modify_timing
+DATAPATH_TIMING_TOPS := datapath_plan_timing datapath_plan_select_timing datapath_prepare_timing datapath_modify_timing
 DATAPATH_MHZ   ?= 120
 DATAPATH_SEEDS ?= 1 2
 DATAPATH_PNR   := nice -n 5 nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context

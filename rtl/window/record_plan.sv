@@ -19,39 +19,69 @@ module record_plan
   output header_t      new_header
 );
 
-  // Highest set bit of 64, in two halves on either side of the stage
-  // register: groups of four are merged into groups of 16 by a priority
-  // pick, and the last pick chooses among the four groups of 16.
+  // Highest set bit of 64 in three priority picks: within groups of four,
+  // of four groups, and of the four groups of 16. A search that depends on
+  // the header registers the groups of four and leaves the other two picks
+  // to stage 2.
   typedef struct packed {
-    logic [3:0]      any;
-    logic [3:0][3:0] index;
+    logic [15:0]      any;
+    logic [15:0][1:0] index;
   } top_part_t;
 
-  function automatic top_part_t top_groups(input logic [63:0] v);
-    logic [15:0]      any4;
-    logic [15:0][1:0] index4;
-    logic [1:0]       pick;
-    top_part_t        part;
+  function automatic top_part_t top_fours(input logic [63:0] v);
+    top_part_t part;
     for (int q = 0; q < 16; q++) begin
-      any4[q]   = |v[4*q +: 4];
-      index4[q] = v[4*q+3] ? 2'd3 : v[4*q+2] ? 2'd2 : v[4*q+1] ? 2'd1 : 2'd0;
-    end
-    for (int g = 0; g < 4; g++) begin
-      part.any[g]   = |any4[4*g +: 4];
-      pick          = any4[4*g+3] ? 2'd3 : any4[4*g+2] ? 2'd2 : any4[4*g+1] ? 2'd1 : 2'd0;
-      part.index[g] = {pick, index4[4*g + int'(pick)]};
+      part.any[q]   = |v[4*q +: 4];
+      part.index[q] = v[4*q+3] ? 2'd3 : v[4*q+2] ? 2'd2 : v[4*q+1] ? 2'd1 : 2'd0;
     end
     return part;
   endfunction
 
   // The lowest group is chosen when no other has a bit, so its own flag is
   // not needed
-  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [5:0] top_finish(input top_part_t part);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]      any16;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0][3:0] index16;
+    logic [1:0]      pick;
+    for (int g = 0; g < 4; g++) begin
+      any16[g]   = |part.any[4*g +: 4];
+      pick       = part.any[4*g+3] ? 2'd3 : part.any[4*g+2] ? 2'd2 : part.any[4*g+1] ? 2'd1 : 2'd0;
+      index16[g] = {pick, part.index[4*g + int'(pick)]};
+    end
+    pick = any16[3] ? 2'd3 : any16[2] ? 2'd2 : any16[1] ? 2'd1 : 2'd0;
+    return {pick, index16[pick]};
+  endfunction
+
+  // Groups of 16 of a search, for the search that makes only its last pick
+  // in stage 2
+  typedef struct packed {
+    logic [3:0]      any;
+    logic [3:0][3:0] index;
+  } top_half_t;
+
+  function automatic top_half_t top_sixteens(input top_part_t part);
+    logic [1:0] pick;
+    top_half_t  half;
+    for (int g = 0; g < 4; g++) begin
+      half.any[g]   = |part.any[4*g +: 4];
+      pick          = part.any[4*g+3] ? 2'd3 : part.any[4*g+2] ? 2'd2 : part.any[4*g+1] ? 2'd1 : 2'd0;
+      half.index[g] = {pick, part.index[4*g + int'(pick)]};
+    end
+    return half;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [5:0] top_last(input top_half_t half);
   /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] pick;
-    pick = part.any[3] ? 2'd3 : part.any[2] ? 2'd2 : part.any[1] ? 2'd1 : 2'd0;
-    return {pick, part.index[pick]};
+    pick = half.any[3] ? 2'd3 : half.any[2] ? 2'd2 : half.any[1] ? 2'd1 : 2'd0;
+    return {pick, half.index[pick]};
+  endfunction
+
+  function automatic logic [15:0] fours(input logic [63:0] v);
+    for (int q = 0; q < 16; q++) fours[q] = |v[4*q +: 4];
   endfunction
 
   // Offset block u (offset / 64) inside the window of size code c, and
@@ -88,47 +118,47 @@ module record_plan
   // bits. Everything that needs all 64 bits is done here.
   typedef struct packed {
     logic        is_recip, is_orig, is_ba;
-    logic [2:0]  row;
+    logic [2:0]  row, len_code;
     logic [5:0]  base_block;
     logic [63:0] bitmap_a, bitmap_b;
     header_t     header;
     logic        closed, size_bad, key_bad;
     logic        apply_high, apply_low, in_high, in_low;
     logic        beyond_high, beyond_low, far_high, far_low;
-    logic        a_high, a_low, b_high, b_low;
-    top_part_t [1:0] top_all, top_below;
+    logic [15:0] a_high, a_low, b_high, b_low;
+    logic [1:0][5:0] top_all;
+    top_half_t [1:0] top_below;
     logic        ahead_above, ahead_at, ahead_below;
-    logic [1:0]  high_above, low_above, high_below, low_below, at_bit;
+    logic [1:0][15:0] high_above, low_above, high_below, low_below, at_bit;
     logic        at_high;
-    logic [5:0]  ws_block;
+    logic        beyond_top_bit;
+    logic [5:0]  ws_block, ws_block_next;
     logic [3:0]  near_block;
     logic [7:0]  init_start;
     hole_range_t held_hole;
-    logic [2:0]  ba_rows;
   } classify_t;
 
   classify_t c_d, c;
 
   always_comb begin
-    logic [5:0]  ws_block, hs_block, ws_low, hs_low, upper_high, upper_low, upper_hs;
+    logic [5:0]  start_block, high_block, ws_low, hs_low, upper_high, upper_low, upper_hs;
     logic [2:0]  code;
     logic [63:0] high_part, above_hs, below_hs;
     logic [1:0][63:0] bitmap;
     logic [4:0]  size_blocks;
-    logic [2:0]  ba_code;
-    logic [7:0]  ws_pos;
     sn_t         held;
 
-    ws_block = header.win_start[11:6];
-    ws_low   = header.win_start[5:0];
-    hs_block = header.high_sn[11:6];
-    hs_low   = header.high_sn[5:0];
-    code     = header.size_code;
+    start_block = header.win_start[11:6];
+    ws_low      = header.win_start[5:0];
+    high_block  = header.high_sn[11:6];
+    hs_low      = header.high_sn[5:0];
+    code        = header.size_code;
 
     c_d.is_recip   = req.kind == OP_RECIPIENT;
     c_d.is_orig    = req.kind == OP_ORIGINATOR;
     c_d.is_ba      = req.kind == OP_BA_READ;
     c_d.row        = req.row;
+    c_d.len_code   = req.len_code;
     c_d.base_block = req.base_sn[11:6];
     c_d.bitmap_a   = req.bitmap_a;
     c_d.bitmap_b   = req.bitmap_b;
@@ -141,8 +171,8 @@ module record_plan
                    header.role != (c_d.is_orig ? ROLE_ORIGINATOR : ROLE_RECIPIENT);
 
     // Classify the two parts by offset block
-    upper_high      = c_d.base_block - ws_block;
-    upper_low       = c_d.base_block + ~ws_block;
+    upper_high      = c_d.base_block - start_block;
+    upper_low       = c_d.base_block + ~start_block;
     high_part       = 64'hFFFF_FFFF_FFFF_FFFF << ws_low;
     c_d.apply_high  = !upper_high[5];
     c_d.apply_low   = !upper_low[5];
@@ -153,14 +183,16 @@ module record_plan
     c_d.far_high    = c_d.apply_high && twice_ahead(upper_high[5:1], code);
     c_d.far_low     = c_d.apply_low && twice_ahead(upper_low[5:1], code);
 
-    c_d.a_high = |(req.bitmap_a & high_part);
-    c_d.a_low  = |(req.bitmap_a & ~high_part);
-    c_d.b_high = |(req.bitmap_b & high_part);
-    c_d.b_low  = |(req.bitmap_b & ~high_part);
+    // Reduce the masked bitmaps to groups of four here and finish the ORs
+    // in stage 2, because the cache selects the header late in this cycle
+    c_d.a_high = fours(req.bitmap_a & high_part);
+    c_d.a_low  = fours(req.bitmap_a & ~high_part);
+    c_d.b_high = fours(req.bitmap_b & high_part);
+    c_d.b_low  = fours(req.bitmap_b & ~high_part);
 
     // Bits ahead of the high-water SN are split around its low bits into
     // the bits above, at and below it
-    upper_hs        = c_d.base_block - hs_block;
+    upper_hs        = c_d.base_block - high_block;
     above_hs        = 64'hFFFF_FFFF_FFFF_FFFE << hs_low;
     below_hs        = ~(64'hFFFF_FFFF_FFFF_FFFF << hs_low);
     c_d.ahead_above = !upper_hs[5];
@@ -174,21 +206,23 @@ module record_plan
     // top of the high part when it has one, and of the low part.
     bitmap = {req.bitmap_b, req.bitmap_a};
     for (int m = 0; m < 2; m++) begin
-      c_d.top_all[m]    = top_groups(bitmap[m]);
-      c_d.top_below[m]  = top_groups(bitmap[m] & ~high_part);
-      c_d.high_above[m] = |(bitmap[m] & high_part & above_hs);
-      c_d.low_above[m]  = |(bitmap[m] & ~high_part & above_hs);
-      c_d.high_below[m] = |(bitmap[m] & high_part & below_hs);
-      c_d.low_below[m]  = |(bitmap[m] & ~high_part & below_hs);
-      c_d.at_bit[m]     = bitmap[m][hs_low];
+      c_d.top_all[m]    = top_finish(top_fours(bitmap[m]));
+      c_d.top_below[m]  = top_sixteens(top_fours(bitmap[m] & ~high_part));
+      c_d.high_above[m] = fours(bitmap[m] & high_part & above_hs);
+      c_d.low_above[m]  = fours(bitmap[m] & ~high_part & above_hs);
+      c_d.high_below[m] = fours(bitmap[m] & high_part & below_hs);
+      c_d.low_below[m]  = fours(bitmap[m] & ~high_part & below_hs);
+      c_d.at_bit[m]     = fours(bitmap[m] & (64'h1 << hs_low));
     end
 
     // Work out the header arithmetic of stage 2 here, beside the searches.
     // The new WinStart of a recipient move is the window end - W + 1. Its
     // block is the base block less the size, plus one when the end is bit
     // 63, so the top index only feeds the low six bits.
-    size_blocks    = 5'(win_size(code) >> 6);
-    c_d.ws_block   = c_d.base_block - 6'(size_blocks) + 6'(req.bitmap_a[63] && c_d.beyond_high);
+    size_blocks        = 5'(win_size(code) >> 6);
+    c_d.ws_block       = c_d.base_block - 6'(size_blocks);
+    c_d.ws_block_next  = c_d.base_block - 6'(size_blocks) + 6'd1;
+    c_d.beyond_top_bit = req.bitmap_a[63] && c_d.beyond_high;
     c_d.near_block = header.win_start[9:6] + size_blocks[3:0];
     c_d.init_start = header.high_sn[7:0] + 8'd1;
 
@@ -198,20 +232,6 @@ module record_plan
     c_d.held_hole.last = header.high_sn[7:0];
     c_d.held_hole.any  = !held[SN_W-1] && held[10:0] != 11'h7FF;
     if (c_d.held_hole.any && held[10:8] != '0) c_d.held_hole.last = header.win_start[7:0] - 8'd1;
-
-    // Count the BA read rows: those of the shorter of the BA length and the
-    // window size from WinStart, one more when the range ends past a row
-    // boundary. Rows are read in circular order over rows 1 to 4.
-    ba_code = (req.len_code > 3'd4) ? 3'd4 : req.len_code;
-    if (code < ba_code) ba_code = code;
-    ws_pos = header.win_start[7:0];
-    case (ba_code)
-      3'd0:    c_d.ba_rows = (ws_pos > 8'd192) ? 3'd2 : 3'd1;
-      3'd1:    c_d.ba_rows = (ws_pos > 8'd128) ? 3'd2 : 3'd1;
-      3'd2:    c_d.ba_rows = (ws_pos != '0) ? 3'd2 : 3'd1;
-      3'd3:    c_d.ba_rows = (ws_pos != '0) ? 3'd3 : 3'd2;
-      default: c_d.ba_rows = (ws_pos != '0) ? 3'd5 : 3'd4;
-    endcase
   end
 
   always_ff @(posedge clk)
@@ -233,19 +253,32 @@ module record_plan
   logic [5:0] top_all, top_below, next_all, next_below;
   logic       high_above, low_above, high_below, low_below, at_bit;
 
-  assign top_all    = top_finish(c.top_all[c.is_orig]);
-  assign top_below  = top_finish(c.top_below[c.is_orig]);
-  assign high_above = c.high_above[c.is_orig];
-  assign low_above  = c.low_above[c.is_orig];
-  assign high_below = c.high_below[c.is_orig];
-  assign low_below  = c.low_below[c.is_orig];
-  assign at_bit     = c.at_bit[c.is_orig];
+  assign top_all    = c.top_all[c.is_orig];
+  assign top_below  = top_last(c.top_below[c.is_orig]);
+  assign high_above = |c.high_above[c.is_orig];
+  assign low_above  = |c.low_above[c.is_orig];
+  assign high_below = |c.high_below[c.is_orig];
+  assign low_below  = |c.low_below[c.is_orig];
+  assign at_bit     = |c.at_bit[c.is_orig];
+
+  // Part flags of both bitmaps
+  logic a_high, a_low, b_high, b_low;
+
+  assign a_high = |c.a_high;
+  assign a_low  = |c.a_low;
+  assign b_high = |c.b_high;
+  assign b_low  = |c.b_low;
+
+  // New WinStart block of a recipient move
+  logic [5:0] ws_block;
+
+  assign ws_block = c.beyond_top_bit ? c.ws_block_next : c.ws_block;
 
   // The new WinStart of a recipient move is one above a top of the
   // received bits, which is used only when its part has a bit, so top 63
   // wraps to 0 as it must
-  assign next_all   = top_finish(c.top_all[0]) + 6'd1;
-  assign next_below = top_finish(c.top_below[0]) + 6'd1;
+  assign next_all   = c.top_all[0] + 6'd1;
+  assign next_below = top_last(c.top_below[0]) + 6'd1;
 
   // Record bits in the window (originator) or not stale (recipient)
   logic [63:0] high_part, keep_mask;
@@ -275,12 +308,12 @@ module record_plan
   logic       apply_top_high;
   logic [5:0] top_beyond;
 
-  assign recip_any      = (c.a_high && c.apply_high) || (c.a_low && c.apply_low);
-  assign move_high      = c.a_high && c.beyond_high;
-  assign recip_move     = move_high || (c.a_low && c.beyond_low);
+  assign recip_any      = (a_high && c.apply_high) || (a_low && c.apply_low);
+  assign move_high      = a_high && c.beyond_high;
+  assign recip_move     = move_high || (a_low && c.beyond_low);
   assign recip_far      = move_high ? c.far_high : c.far_low;
   assign top_beyond     = move_high ? top_all : top_below;
-  assign apply_top_high = c.a_high && c.apply_high;
+  assign apply_top_high = a_high && c.apply_high;
   assign recip_ahead    = ahead_any;
 
   // Recipient clear range over positions mod 1024, from its start to the
@@ -298,7 +331,7 @@ module record_plan
   assign near_block  = c.near_block;
   assign near_row    = near_block[3:2];
   assign near_pos    = {near_block[1:0], ws_low};
-  assign far_row     = c.ws_block[3:2];
+  assign far_row     = ws_block[3:2];
   assign near_around = near_row == end_row &&
                        (near_block[1:0] > slot || (near_block[1:0] == slot && !move_high));
 
@@ -333,10 +366,10 @@ module record_plan
   logic [5:0] top_tried;
   logic [7:0] init_start;
 
-  assign tried_high = c.b_high && c.in_high;
-  assign orig_tried = tried_high || (c.b_low && c.in_low);
-  assign orig_any   = orig_tried || (c.a_high && c.in_high) || (c.a_low && c.in_low);
-  assign orig_stale = ((c.a_high || c.b_high) && !c.in_high) || ((c.a_low || c.b_low) && !c.in_low);
+  assign tried_high = b_high && c.in_high;
+  assign orig_tried = tried_high || (b_low && c.in_low);
+  assign orig_any   = orig_tried || (a_high && c.in_high) || (a_low && c.in_low);
+  assign orig_stale = ((a_high || b_high) && !c.in_high) || ((a_low || b_low) && !c.in_low);
   assign top_tried  = tried_high ? top_all : top_below;
   assign orig_raise = ahead_any;
   assign init_start = c.init_start;
@@ -416,6 +449,23 @@ module record_plan
     end
   end
 
+  // Count the BA read rows: those of the shorter of the BA length and the
+  // window size from WinStart, one more when the range ends past a row
+  // boundary. Rows are read in circular order over rows 1 to 4.
+  logic [2:0] ba_code, ba_rows;
+
+  always_comb begin
+    ba_code = (c.len_code > 3'd4) ? 3'd4 : c.len_code;
+    if (c.header.size_code < ba_code) ba_code = c.header.size_code;
+    case (ba_code)
+      3'd0:    ba_rows = (c.header.win_start[7:0] > 8'd192) ? 3'd2 : 3'd1;
+      3'd1:    ba_rows = (c.header.win_start[7:0] > 8'd128) ? 3'd2 : 3'd1;
+      3'd2:    ba_rows = (c.header.win_start[7:0] != '0) ? 3'd2 : 3'd1;
+      3'd3:    ba_rows = (c.header.win_start[7:0] != '0) ? 3'd3 : 3'd2;
+      default: ba_rows = (c.header.win_start[7:0] != '0) ? 3'd5 : 3'd4;
+    endcase
+  end
+
   // Status. RS_STALE means that nothing changed, and RS_PARTIAL that an
   // applied originator record also named SNs outside its window.
   resp_status_e status_d;
@@ -451,8 +501,8 @@ module record_plan
     header_d.zero_from = zero_from_d;
     if (hs_all)        header_d.high_sn = {c.base_block, top_all};
     else if (hs_below) header_d.high_sn = {c.base_block, top_below};
-    if (ws_all)        header_d.win_start = {c.ws_block, next_all};
-    else if (ws_below) header_d.win_start = {c.ws_block, next_below};
+    if (ws_all)        header_d.win_start = {ws_block, next_all};
+    else if (ws_below) header_d.win_start = {ws_block, next_below};
   end
 
   // Operation list. The request kind chooses the list, and a request that
@@ -476,7 +526,7 @@ module record_plan
         ops_d[k].kind = RK_READ;
         ops_d[k].row  = 3'd1 + 3'(2'(c.header.win_start[9:8] + 2'(k)));
       end
-      if (c.is_ba && status_d == RS_DONE) count_d = c.ba_rows;
+      if (c.is_ba && status_d == RS_DONE) count_d = ba_rows;
       else ops_d[0].row = c.is_ba ? 3'd1 : c.row;
     end
 

@@ -102,3 +102,44 @@ module datapath_modify_timing
   end
 
 endmodule
+
+// The plan behind a header select like the cache's: six registered headers
+// (four ways, an overflow line, a write-back entry) ANDed with a registered
+// one-hot select and ORed
+module datapath_plan_select_timing
+  import lipper_pkg::*, window_pkg::*;
+(
+  input  logic         clk,
+  input  logic         enable_d,
+  input  cache_req_t   req_d,
+  input  header_t      header_d [6],
+  input  logic [5:0]   select_d,
+  output resp_status_e status,
+  output logic [2:0]   op_count,
+  output row_ops_t     ops,
+  output record_bits_t bits,
+  output header_t      new_header
+);
+
+  logic       enable;
+  cache_req_t req;
+  header_t    candidate [6];
+  logic [5:0] select;
+  header_t    header;
+
+  always_ff @(posedge clk) begin
+    enable    <= enable_d;
+    req       <= req_d;
+    candidate <= header_d;
+    select    <= select_d;
+  end
+
+  always_comb begin
+    header = '0;
+    for (int k = 0; k < 6; k++)
+      if (select[k]) header = header | candidate[k];
+  end
+
+  record_plan plan (.clk, .enable, .req, .header, .status, .op_count, .ops, .bits, .new_header);
+
+endmodule
