@@ -134,13 +134,16 @@ so you can run or drop it. An originator record that is applied but also
 names SNs outside its window gives RS_PARTIAL, which the cache must run and
 answer like RS_DONE. The window unit counts it in CR_RECORDS and CR_STALE.
 
-The first stage classifies the record bits and does all the work that
-needs the 64 bits or the header arithmetic: the part flags, the first half
-of every top search, the bits ahead of the high-water SN, the new WinStart
-block, the initialize start and the hole range of a held window. The
-request kind would otherwise sit in front of every search, so both bitmaps
-are searched. The second stage picks the results of the chosen bitmap and
-builds the operations, the status and the new header.
+The first stage classifies the record bits and does the work that needs
+the 64 bits or the header arithmetic: the part flags, the top searches, the
+bits ahead of the high-water SN, the new WinStart block, the initialize
+start and the hole range of a held window. The cache selects the header
+late in that cycle, so every reduction of a bitmap under a mask from the
+header stops at groups of four bits there, and the second stage finishes
+the ORs. The request kind would otherwise sit in front of every search, so
+both bitmaps are searched. The second stage picks the results of the chosen
+bitmap and builds the operations, the status, the BA row count and the new
+header.
 
 Because the base SN is a multiple of 64, the offset from WinStart of record
 bit i takes one of two upper parts, chosen by whether i is at or above the
@@ -148,10 +151,11 @@ low six bits of WinStart (the high part) or below them (the low part). Every
 bit of a part is classified alike, so the plan works on a few flags per part
 (inside, beyond the window end, stale, twice the window size ahead) and on
 two top indices: that of all bits, which is the top of the high part when it
-has one, and that of the low part. Each search stops at four groups of 16 in
-the first stage and makes its last pick in the second. The position one
-above a top, for the new WinStart of a recipient move, is the top plus one
-in the second stage.
+has one, and that of the low part. The search of all bits needs the request
+alone and runs to the end in the first stage. The search of the low part
+needs the WinStart bits and stops at four groups of 16, and the second
+stage makes its last pick. The position one above a top, for the new
+WinStart of a recipient move, is the top plus one in the second stage.
 
 Recipient records
 ~~~~~~~~~~~~~~~~~
@@ -600,7 +604,9 @@ registers (``rtl/window/tb/datapath_timing.sv``) with ``synth_ecp5
 -nowidelut``, places it with ``nextpnr-ecp5 --out-of-context`` on seeds 1 and
 2 side by side, and fails when a block misses 120 MHz, a third above the
 engine clock, or has no timing result. The ``record_plan`` harness registers
-the inputs only, because the plan registers its own outputs. The
+the inputs only, because the plan registers its own outputs. A second
+``record_plan`` harness puts a header select like the cache's in front of
+it, an AND-OR of six registered headers with a registered one-hot select. The
 ``row_modify`` harness passes the record context from one cycle to the next
 through a register and runs ``hole_pick`` in the following stage, as the
 cache does. The FF counts include the harness registers.
@@ -613,11 +619,16 @@ cache does. The FF counts include the harness registers.
      - FF
      - Fmax, seeds 1 and 2
      - LUT levels on the critical path (seed 1)
-   * - ``record_plan``, two stages
-     - 2,142
-     - 917
-     - 149.8, 143.9 MHz
-     - 7
+   * - ``record_plan``
+     - 2,139
+     - 1,108
+     - 120.7, 123.6 MHz
+     - 9
+   * - ``record_plan`` behind the header select
+     - 2,515
+     - 1,519
+     - 126.5, 127.6 MHz
+     - 8
    * - ``row_prepare``
      - 2,739
      - 1,300
@@ -630,12 +641,14 @@ cache does. The FF counts include the harness registers.
      - 8
 
 The single-cycle ``record_plan`` reached 83.9 and 84.8 MHz with the same
-flow. Both worst paths of the two-stage plan are in its first stage, from
-the low bits of WinStart through the part masks into a search or a part flag
-(6.7 and 7.0 ns, three quarters of it routing). In the cache the header
-select comes in front of that stage. The second stage alone, timed in a copy
-whose stage register is loaded from harness inputs, reached 169.2 MHz on
-seed 1 (5.9 ns). The run record of the datapath gives the steps and the
+flow. Alone, the worst paths of the two-stage plan are in its second stage,
+from the registered groups of the bits ahead of the high-water SN through
+the raise and the window move into the operations and the new header (8.3
+and 8.1 ns, three quarters of it routing). Behind the header select they
+are in the first stage, from the select through the header masks into the
+groups of four (7.9 and 7.8 ns). A version with the whole reductions in the
+first stage reached 149.8 and 143.9 MHz alone but only 114.0 and 112.9 MHz
+behind the select. The run record of the datapath gives the steps and the
 paths.
 
 Unit timing
@@ -699,9 +712,10 @@ gives the steps and the paths.
 Known weaknesses
 ----------------
 
-* The first stage of ``record_plan`` takes up to 7.0 ns alone, which leaves
-  about 1.3 ns at 120 MHz for the header select that the cache puts in front
-  of it. The out-of-context figures do not include that select.
+* ``record_plan`` meets 120 MHz with little margin: 120.7 MHz on seed 1
+  alone (second stage) and 126.5 MHz behind a header select like the
+  cache's (first stage). In the cache its routing can be longer than out of
+  context.
 * The cache selects the row of S5 among six memory registers in front of
   ``row_modify``. The out-of-context figure does not include that select.
 * The originator plan assumes a high-water SN from WinStart - 1 to the

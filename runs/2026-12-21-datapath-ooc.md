@@ -10,11 +10,15 @@ final figures from the committed files (harnesses in
 0d7213c with the harnesses of the window timing testbench, which register
 the outputs of the then combinational `record_plan`.
 
-All three blocks meet 120 MHz on both seeds.
+All three blocks meet 120 MHz on both seeds, and `record_plan` also does
+behind a header select like the cache's (`datapath_plan_select_timing`: six
+registered headers ANDed with a registered one-hot select and ORed, as the
+cache's S1c does).
 
 | Block | Before, seed 1 / 2 | After, seed 1 / 2 | Logic cells before / after | FF before / after |
 |---|---|---|---|---|
-| record_plan | 83.93 / 84.75 MHz | 149.77 / 143.93 MHz | 1,831 / 2,142 | 616 / 917 |
+| record_plan | 83.93 / 84.75 MHz | 120.69 / 123.56 MHz | 1,831 / 2,139 | 616 / 1,108 |
+| record_plan behind the header select | not run | 126.50 / 127.58 MHz | not run / 2,515 | not run / 1,519 |
 | row_prepare | 157.01 / 154.25 MHz | 163.40 / 164.04 MHz | 2,629 / 2,739 | 1,293 / 1,300 |
 | row_modify | 141.52 / 143.25 MHz | 141.52 / 143.25 MHz | 3,782 / 3,782 | 2,322 / 2,322 |
 
@@ -34,24 +38,40 @@ after reading the paths of the row above.
 | 3 | header-only arithmetic (held hole range, initialize start, near clear block, new WinStart block, BA row count) in stage 1; searches end at four groups of 16 in stage 1 (f0000d4) | 148.26 / 141.00 | stage 1: WinStart low bits through the part mask into a part flag, 7 levels |
 | 4 | part flags reduced to one bit per quarter in stage 1, last OR in stage 2 (not kept) | 132.40 / 133.35 | stage 1 longer on seed 1 (ABC shared the masked searches into a 9-level chain), and stage 2 on seed 2 |
 | 5 | step 3, without the four searches of shifted bits: the next position is the top plus one in stage 2 | 138.97 / 138.29 | stage 2: request kind select, top pick and the increment into WinStart; stage 1: BA row count through an adder |
-| 6 | increment on the received bits' tops only; BA row count as a case (0b516e3) | 149.77 / 143.93 | stage 1: WinStart low bits through the part masks, 7 levels |
+| 6 | increment on the received bits' tops only; BA row count as a case (0b516e3) | 149.77 / 143.93; behind the select 113.96 / 112.89 | stage 1: WinStart low bits through the part masks, 7 levels; behind the select the same paths after the select's two levels (8.8 ns) |
+| 7 | every header-masked reduction and the masked search to groups of four in stage 1, the rest in stage 2; the +1 of the WinStart block in stage 2 (not kept) | 129.65 / 122.91; behind the select 118.13 / 122.87 | stage 2: top pick and increment into the row 1 operation; behind the select the BA row count in stage 1 |
+| 8 | step 7 with the masked search to groups of 16 and the BA row count in stage 2 (0d58878) | 120.69 / 123.56; behind the select 126.50 / 127.58 | stage 2: groups of the bits ahead of the high-water SN into the raise, the move and the operations; behind the select stage 1 |
 
-The final worst path, seed 2:
+Step 6 was the fastest alone, but the cache selects the header in front of
+stage 1, and behind the select only step 8 meets 120 MHz on both seeds. Step
+8 is the committed design.
 
-    Info:   clk-to-q  0.40  0.40 Source header_TRELLIS_FF_Q_7.Q
-    Info:    routing  1.07  1.46 Net header[40] (29,7) -> (28,8)
-    Info:      logic  0.18  1.64 Source plan.c_d_LUT4_Z_83_A_LUT4_Z_C_LUT4_Z.F
-    Info:    routing  1.21  2.85 Net plan.c_d_LUT4_Z_26_D_LUT4_Z_2_B_LUT4_Z_1_C[3] (28,8) -> (26,13)
+The final worst path alone, seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source plan.c_TRELLIS_FF_Q_90.Q
+    Info:    routing  0.67  1.06 Net plan.c[70] (49,5) -> (49,4)
+    Info:      logic  0.18  1.24 Source plan.recip_move_LUT4_D_B_LUT4_D_Z_...
     ...
-    Info:      setup  0.00  6.95 Source plan.c_TRELLIS_FF_Q_54.DI
-    Info: 1.48 ns logic, 5.47 ns routing
-    Info: Max frequency for clock 'clk': 143.93 MHz (PASS at 120.00 MHz)
+    Info:      setup  0.00  8.29 Source plan.ops_d...
+    Info: 2.02 ns logic, 6.27 ns routing
+    Info: Max frequency for clock 'clk': 120.69 MHz (PASS at 120.00 MHz)
 
-`header[40]` is WinStart bit 0; the path is the high-part mask of the
-bitmaps into a part flag. nextpnr prints only the worst path, so stage 2 was
-timed in a copy of step 6 whose stage register is loaded from harness
-inputs (not committed): 169.18 MHz on seed 1, 5.91 ns, from a stage 1
-register through the new header into the row 1 operation.
+`c[70]` is a registered group of four of the bits below the high-water SN;
+the path runs through the raise and window-move flags into the operation
+list, 9 levels. Behind the select, seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source candidate_TRELLIS_FF_Q_464.Q
+    Info:    routing  0.72  1.12 Net candidate[29] (54,16) -> (53,15)
+    Info:      logic  0.18  1.30 Source plan.header_LUT4_Z_16_D_LUT4_Z_1.F
+    Info:    routing  1.47  3.40 Net header[29] (53,15) -> (43,8)
+    ...
+    Info: 1.84 ns logic, 6.07 ns routing
+    Info: Max frequency for clock 'clk': 126.50 MHz (PASS at 120.00 MHz)
+
+`header[29]` is a high-water SN bit; the path ends in a registered group of
+four. nextpnr prints only the worst path, so stage 2 of step 6 was also timed
+in a copy whose stage register is loaded from harness inputs (not
+committed): 169.18 MHz on seed 1.
 
 Worst paths of the other blocks, seed 1: `row_prepare` 6.12 ns from the
 planned header (WinStart) through the thermometers into the masks, 6 levels;
@@ -60,8 +80,9 @@ the word search into the S6 search register, 8 levels.
 
 ## Not checked
 
-- The header select that the cache places in front of stage 1. Stage 1 has
-  up to 7.0 ns alone, which leaves about 1.3 ns at 120 MHz.
+- The plan inside the cache itself; the select harness stands in for the
+  cache's S1c, whose headers come from registers spread further over the
+  die.
 - Seeds 3 and 4, hold times, and timing with the ports placed.
 - `make datapath-timing` was seen to fail on a missed target (row_prepare
   against 200 MHz) and on a missing result (nextpnr replaced by `false`).
