@@ -32,7 +32,8 @@ module cache_arbiter
 
   output logic                  grant_valid,
   output logic [3:0]            grant_index,
-  output logic [NUM_REQ-1:0]    grant
+  output logic [NUM_REQ-1:0]    grant,
+  output logic [NUM_REQ-1:0]    pick_waiting
 );
 
   localparam int WIN_LAST = REQ_WIN0 + NUM_RADIOS - 1;
@@ -122,7 +123,8 @@ module cache_arbiter
 
   // Grant the registered pick when S1 can take it; a pick that waits keeps
   // its place and no other is made
-  assign grant       = enable ? pick_q : '0;
+  assign grant        = enable ? pick_q : '0;
+  assign pick_waiting = pick_q & uses_lock;
   assign grant_valid = grant != '0;
 
   always_comb begin

@@ -94,6 +94,8 @@ module session_cache
 
   logic     s2_fire;
   logic     s2_stall;
+  logic     act_valid_q;
+  s2_act_t  act_q;
   logic     s2_redo;
   logic     front_adv;
   logic     ins_active;
@@ -121,6 +123,7 @@ module session_cache
   logic                  grant_valid;
   logic [3:0]            grant_index;
   logic [NUM_REQ-1:0]    grant;
+  logic [NUM_REQ-1:0]    pick_waiting;
   logic [NUM_REQ-1:0]    resource_ok;
 
   // Map the line engine onto its requester numbers
@@ -166,7 +169,8 @@ module session_cache
     .uses_lock   (arb_uses_lock),
     .handle      (arb_handle),
     .lock_valid, .lock_handle,
-    .grant_valid, .grant_index, .grant
+    .grant_valid, .grant_index, .grant,
+    .pick_waiting
   );
 
   logic [NUM_INT-1:0] int_grant;
@@ -448,14 +452,14 @@ module session_cache
   always_comb begin
     handle_t ahead [7];
     logic    ahead_valid [7];
-    handle_t back [3];
-    logic    back_valid [3];
+    handle_t back [2];
+    logic    back_valid [2];
     handle_t t_ovf;
     ahead       = '{s1d.handle, s2.handle, s3.handle, s4.handle, s5.handle, s6.handle, ins_handle};
     ahead_valid = '{s1d.valid && s1d.locks, s2.valid && s2.locks, s3.valid, s4.valid, s5.valid, s6.valid,
                     ins_holds};
-    back        = '{s1b.handle, s1.handle, s0_op.handle};
-    back_valid  = '{s1b.valid && s1b.locks, s1.valid && s1.locks, s0_op.valid && s0_op.locks};
+    back        = '{s1b.handle, s1.handle};
+    back_valid  = '{s1b.valid && s1b.locks, s1.valid && s1.locks};
     for (int w = 0; w < CACHE_WAYS; w++) begin
       handle_t h;
       h = handle_of(s1c.set, s1c_dir.way[w].tag);
@@ -464,7 +468,10 @@ module session_cache
       s1c_way_wb[w] = 1'b0;
       s1c_young[w]  = 1'b0;
       for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == h) s1c_busy[w] = 1'b1;
-      for (int l = 0; l < 3; l++) if (back_valid[l] && back[l] == h) s1c_behind[w] = 1'b1;
+      for (int l = 0; l < 2; l++) if (back_valid[l] && back[l] == h) s1c_behind[w] = 1'b1;
+      // The waiting pick, compared request by request to keep the grant
+      // select out of the path; the flags load only when it is granted
+      for (int r = 0; r < NUM_REQ; r++) if (pick_waiting[r] && arb_handle[r] == h) s1c_behind[w] = 1'b1;
       for (int e = 0; e < WB_ENTRIES; e++)
         if (wb_view[e].state != WB_FREE && wb_view[e].handle == h) s1c_way_wb[w] = 1'b1;
       for (int y = 0; y < FILL_ENTRIES; y++)
@@ -474,7 +481,8 @@ module session_cache
     t_ovf = ovf_handle[s1c.ireq.loc.index];
     s1c_ovf_busy = 1'b0;
     for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == t_ovf) s1c_ovf_busy = 1'b1;
-    for (int l = 0; l < 3; l++) if (back_valid[l] && back[l] == t_ovf) s1c_ovf_busy = 1'b1;
+    for (int l = 0; l < 2; l++) if (back_valid[l] && back[l] == t_ovf) s1c_ovf_busy = 1'b1;
+    for (int r = 0; r < NUM_REQ; r++) if (pick_waiting[r] && arb_handle[r] == t_ovf) s1c_ovf_busy = 1'b1;
   end
 
   // A way that S2 may retag in this cycle is busy from now on
@@ -691,6 +699,7 @@ module session_cache
   } seq_mode_e;
 
   typedef struct packed {
+    pipe_op_t                 first;   // the operation for S3 in this cycle
     pipe_op_t                 mid;
     pipe_op_t                 fin;
     seq_mode_e                mode;
@@ -833,7 +842,7 @@ module session_cache
     return d;
   endfunction
 
-  pipe_op_t   d_mid, d_end;
+  pipe_op_t   d_first, d_mid, d_end;
   seq_mode_e  d_mode;
   logic [3:0] d_count;
   row_ops_t   d_ops;
@@ -851,9 +860,11 @@ module session_cache
       wb_free_q   <= '0;
     end else begin
       for (int f = 0; f < FILL_ENTRIES; f++)
-        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f));
+        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f))
+                          && !(act_valid_q && act_q.fill_alloc && act_q.fill_entry == 2'(f));
       for (int e = 0; e < WB_ENTRIES; e++)
-        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e));
+        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e))
+                        && !(act_valid_q && act_q.wb_alloc && act_q.wb_entry == 2'(e));
     end
   end
 
@@ -1280,10 +1291,15 @@ module session_cache
       k[K_FLUSH].act.flush_keep   = 1'b1;
     end else k[K_FLUSH].act.flush_next = 1'b1;
 
-    // Select the outputs of the operation's class by AND-OR
+    // Build each class's first operation before the select, so that the
+    // sequence length is not in front of the S3 register, then select the
+    // outputs of the operation's class by AND-OR
     sel = '0;
-    for (int i = 0; i < NUM_CLASSES; i++)
+    for (int i = 0; i < NUM_CLASSES; i++) begin
+      k[i].first = seq_op(k[i].mid, k[i].fin, k[i].mode, plan_ops, 4'd0, k[i].count);
       if (s2_class[i]) sel = sel | k[i];
+    end
+    d_first      = sel.first;
 
     d_mid        = sel.mid;
     d_end        = sel.fin;
@@ -1349,7 +1365,7 @@ module session_cache
       s3_rop_in  = ins_ops[ins_k[2:0]];
       s3_bits_in = ins_bits;
     end else begin
-      s3_in      = seq_op(d_mid, d_end, d_mode, d_ops, 4'd0, d_count);
+      s3_in      = d_first;
       s3_rop_in  = d_ops[0];
       s3_bits_in = plan_bits;
     end
@@ -1653,6 +1669,16 @@ module session_cache
   // ---------------------------------------------------------------------------
   logic ev_demand_fill, ev_prefetch, ev_rewrite;
 
+  // The line engine takes S2's outcome a cycle later, from registers. Only
+  // operations of the same handle read what it changes, and the lock keeps
+  // them more than a cycle apart; the free lists of S2 mask the entries
+  // taken in both cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) act_valid_q <= 1'b0;
+    else        act_valid_q <= s2_fire;
+  end
+  always_ff @(posedge clk) act_q <= d_act;
+
   // Rows for the line buffer still in S3 to S6 or in the inserter, per entry
   // and in all
   logic [WB_ENTRIES-1:0] wb_inflight;
@@ -1677,8 +1703,8 @@ module session_cache
     .op_grant        (int_grant),
     .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
     .demand_room,
-    .act_valid       (s2_fire),
-    .act             (d_act),
+    .act_valid       (act_valid_q),
+    .act             (act_q),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
     .s6_wb_entry     (s6.wr_loc.index[1:0]),
     .s6_wb_index     (s6.row),
