@@ -1538,6 +1538,14 @@ leaves 667 ns for the parts outside the engine, which take 566 ns, so an
 exchange that is not counted late meets 2 us. The chain keeps 144 ns below
 2 us, short of the 200 ns that the design aims to keep.
 
+The chain assumes that every window of the exchange is cached when its
+closing record is read, which the prefetch of the schedule provides when the
+schedule comes early enough. A window still filling at that time holds the
+closing record, or a record of its station parked ahead of it, for the rest
+of its fill (Record waiting for a prefetch fill), and the BA can then start
+later than 2 us. Sixteen cold windows take about 10 us to fill from an
+empty cache, one transfer of 0.62 us each.
+
 The chain leaves out two waits, and with either of them it exceeds 2 us, so
 the deadline is not met in these cases. The protects of other radios'
 schedules rank above the window units at S0 and can take every pick for 48
