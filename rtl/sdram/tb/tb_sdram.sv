@@ -167,9 +167,11 @@ module tb_sdram;
     else fill_cpl_seen[entry] = 0;
     cmd_valid = 1;
     cmd = '{cmd: kind, entry: entry, handle: h};
+    // Sample ready at the edge, a reset may take it away in between
     forever begin
+      @(posedge engine_clk);
       ready_now = cmd_ready;
-      @(posedge engine_clk); #1;
+      #1;
       if (ready_now) break;
     end
     cmd_valid = 0;
@@ -186,8 +188,9 @@ module tb_sdram;
       wb_row_index = 3'(r);
       wb_row_data  = l[r];
       forever begin
+        @(posedge engine_clk);
         ready_now = wb_row_ready;
-        @(posedge engine_clk); #1;
+        #1;
         if (ready_now) break;
       end
       wb_row_valid = 0;
@@ -466,12 +469,13 @@ module tb_sdram;
   endtask
 
   // Assert a reset between two engine edges while the signal the reset
-  // must stop is offered
+  // must stop is offered. A command is taken once the row write before it
+  // has ended, so that nothing but the reset holds it back.
   task automatic wait_offer(input bit row);
     do begin
       @(negedge engine_clk);
       #1;
-    end while (row ? !wb_row_valid : !cmd_valid);
+    end while (row ? !wb_row_valid : !(cmd_valid && !dut.wb_busy));
     #1300;
   endtask
 
@@ -499,9 +503,9 @@ module tb_sdram;
     foreach (table_model[k]) if (k < 2048) known.push_back(handle_t'(k));
     $display("tb_sdram: reset cases, fills from %0d known handles", known.size());
 
-    // SDRAM domain alone, once while a row is offered and once while a
-    // command is offered. The offered transfer waits through the reset,
-    // so it is there in the first cycle after the release.
+    // SDRAM domain alone, once while a command is offered and once while a
+    // row is offered. The offered transfer waits through the reset, so it
+    // is there in the first cycle after the release.
     for (int pass = 0; pass < 2; pass++) begin
       traffic_stop = 0;
       lines_before = traffic_lines;
@@ -509,14 +513,14 @@ module tb_sdram;
         traffic();
         begin
           repeat (400) @(posedge engine_clk);
-          wait_offer(pass == 0);
-          $display("tb_sdram: %0t sdram_clk reset alone, %s offered", $time, pass == 0 ? "row" : "command");
+          wait_offer(pass == 1);
+          $display("tb_sdram: %0t sdram_clk reset alone, %s offered", $time, pass == 1 ? "row" : "command");
           sdram_rst_n = 0;
           #(2us);
           @(posedge sdram_clk);
           #700;
           sdram_rst_n = 1;
-          check(pass == 0 ? wb_row_valid : cmd_valid, "nothing offered in the first cycle after the reset");
+          check(pass == 1 ? wb_row_valid : cmd_valid, "nothing offered in the first cycle after the reset");
           wait (init_done);
           repeat (1500) @(posedge engine_clk);
           traffic_stop = 1;
