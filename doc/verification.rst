@@ -171,6 +171,14 @@ aborted exchanges           no BA for an exchange whose closing record was
 retry list                  entries, in commit order per radio, equal the model.
                             An entry may be missing only where the case allows
                             retry drops.
+frames after a drop         once the radio has seen a training word from the
+                            FPGA after a drop of its link, no BA frame of an
+                            exchange that was open at the drop and no retry
+                            entry committed before the drop may reach the
+                            pins (specification, Link loss, flush and
+                            retrain, step 1). Frames on the wire or chosen
+                            before the FPGA left data mode arrive earlier and
+                            are accepted.
 host port                   each well-formed request gets exactly one response,
                             in order, sent to the host's address from the
                             address in MAC_LOW and MAC_HIGH, with the sequence
@@ -209,7 +217,9 @@ counter events              the one-cycle event pulses of every CR_* and CG_*
                             and compared with the model (records, key, stale,
                             closed) and with the agents (CRC errors, BA and
                             retry frames, triggers, aborts). CR_FIFO_OVF,
-                            CR_RETRY_DROP and the ECC counts must stay zero,
+                            CR_RETRY_DROP must stay zero, CG_ECC_CORR and
+                            CG_ECC_UNCORR must equal the errors the case
+                            planted in the table,
                             and every BA late at the pins must be in
                             CR_LATE_BA. A radio whose link dropped or was reset
                             keeps only the record counts and the zero counts.
@@ -353,7 +363,7 @@ Directive                                        Meaning
                                                  ``tx_clk_left``, ``tx_clk_right``,
                                                  ``engine_clk``, ``sdram_clk``, ``host_clk``
 ``at T host OP [, OP ...]``                      one request of register operations, separated
-                                                 by a ``,`` word: ``read A [V] [mask M]``,
+                                                 by a ``,`` word: ``read A [V|min V] [mask M]``,
                                                  ``write A V``, ``op CODE A V``, each with an
                                                  optional ``status S``
 ``at T host none``                               a request with a count of 0
@@ -368,6 +378,17 @@ Directive                                        Meaning
 ``bad_count``, ``short``, ``short_word``,        EtherType, a count of 129, 8 operations
 ``runt``, ``long``                               announced and one sent, the last data word
                                                  missing, 30 bytes, 1,520 bytes
+``at T host irq V``                              host_irq must be at level V once the steps
+                                                 before it are answered
+``at T host open H size_code C``                 an open with size code C instead of the
+                                                 window's own
+``at T status_stop R D``                         radio R starts no link status frame for D us
+``at T ecc H ROW WORD BIT [BIT] [silent]``       flip one bit, or two data bits of rows 1 to
+                                                 7, in word WORD (8 is the check bytes) of a
+                                                 row of window H in the table. With two bits
+                                                 the model marks the window bad with the row
+                                                 as read. ``silent`` tells the model nothing.
+``gap_from_us T``                                commit gaps are measured from T on
 ``at T host_raw N [bad_fcs]``, ``checkpoint``    raw frames; table comparison at time T
 ``expect WHAT [R] OP V``                         a measured value (see below) compared with V
                                                  by ``==``, ``>=``, ``<=``, ``>`` or ``<``
@@ -385,7 +406,12 @@ Directive                                        Meaning
 ``retry_entries``, ``sdram_violations``, ``sdram_refreshes``,
 ``line_writes_per_s``, ``line_reads_per_s``, and per radio (with R, or summed
 without it) ``crc_errors_seen``, ``crc_errors_sent``, ``lock_losses``,
-``data_entries``, ``link_drops``, ``left_data`` and ``frames_sent``, and any
+``data_entries``, ``link_drops``, ``left_data``, ``frames_sent``,
+``retry_uncounted`` (retry entries of the model that never reached the pins,
+less CR_RETRY_DROP), ``commit_gap_us`` (the longest time between two commits of
+the radio's records, from ``gap_from_us`` on) and ``status_gap_us`` (start of
+the last link status frame to the radio's last exit from data mode), also
+``frames_after_drop``, and any
 counter event by its package name (``CG_REWRITES``, or ``CR_RECORDS`` with a
 radio or summed). An unknown name fails the run.
 
@@ -479,7 +505,21 @@ Self-check case                   Shows
 ``tb_fault_ba_late``,             3 us late, a lost retry entry and a wrong
 ``tb_fault_retry_lost``,          WinStart in a commit
 ``tb_fault_commit_header``
+``tb_fault_ba_after_drop``        the scoreboard catches BA frames that the
+                                  stand-in keeps over a link drop and sends
+                                  after the retrain
+``tb_fault_ecc_silent``           on ``lipper_top``: errors planted in the
+                                  table without telling the model fail the
+                                  ECC counts, the outcomes of the bad window's
+                                  records and its BA station
+``tb_fault_host_checks``          on ``lipper_top``: a wrong host_irq level
+                                  and a register below its ``min`` fail
 ================================  ============================================
+
+A ``planted_fault`` case passes when at least one check of the run failed,
+the table and counter comparisons at the end included, and fails when none
+did. Without its fault, ``tb_fault_ba_after_drop`` passes, which was run once
+by hand.
 
 Cases
 -----
@@ -551,6 +591,65 @@ Case                            Traffic and extra checks
                                 counts some
 ``host_short_frame``            two requests four bytes short of their count,
                                 which must be dropped and counted
+``host_sessions``               reset values of the status, interrupt, abort,
+                                retry wait and step registers, writes to them
+                                and to read-only ones, opens, a fetch, codes 7
+                                and 0 (rejected), IRQ_STATUS bits 2 and 3 with
+                                host_irq masked and enabled, a close and a new
+                                open of a window while radio 0 sends records to
+                                it, a flush of radio 0 in traffic, HWM0 and
+                                HWM4 at least 1 and 0 after a restart, HWM8
+                                and HWM15 at 0. IRQ_STATUS bit 1 (counter wrap)
+                                is not run, since a counter wraps only after
+                                2^32 events.
+``host_open_refused``           opens with size code 5 (recipient) and 3
+                                (originator) after a good open, and the row
+                                the good open left
+``ecc_errors``                  one bit flipped in a data word and one in check
+                                bit 7 of two cold windows, two data bits in two
+                                others: CG_ECC_CORR and CG_ECC_UNCORR 2 each,
+                                the corrected rows read over SESS_DATA, records
+                                of the bad windows in CR_CLOSED, their BA
+                                stations missing, IRQ_STATUS bit 0 and
+                                BAD_HANDLE (the last window marked, kept after
+                                the clear), host_irq only while enabled, a new
+                                open that clears ``bad``, and a bad window in
+                                the table with ``bad`` set and the row as read
+``reset_rx_clk``,               each domain reset alone in mid-traffic, with
+``reset_tx_left``,              records and exchanges on every radio; per
+``reset_tx_right``,             radio the link drops the specification's
+``reset_sdram_clk``,            Resets table gives (CR_LINK_DROP, data mode
+``reset_host_clk``,             entries), the other radios without a drop and
+``reset_engine_clk``            every BA in time. The host_clk case sends its
+                                first request at the release and reads
+                                SCRATCH, CONTROL and every counter after it.
+``link_loss_clock``,            radio 1 stops its clock, or radio 3 sends
+``link_loss_garbage``           garbage, mid-frame and 4 us into an exchange:
+                                one drop, a partial frame (clock case), the
+                                exchange aborted, one retrain, and on the other
+                                radios no BA late and no gap of 3 us between
+                                commits from 300 us on
+``frames_after_drop``           radio 2 stops its clock 1.5 us into the BA
+                                stream of an exchange while its originator
+                                records make retry entries: no BA or retry
+                                frame of before the drop after the retrain,
+                                and ``retry_uncounted`` 0 on every radio
+``status_timeout``              radio 0 sends no link status frame for 40 us
+                                (the link stays up) and later for 80 us (the
+                                link drops between 56.9 and 59 us after the
+                                last one)
+``radio_disable``               CONTROL bit 2 cleared 2 us into an exchange,
+                                set and cleared again in one request while the
+                                link trains, then set: one drop, the exchange
+                                aborted, STATUS bits 2 and 6 low while
+                                disabled, one retrain, other radios as in
+                                ``link_loss_clock``
+``flush_during_drop``           a host flush of radio 1 1 us into its link
+                                flush walk, and a drop of radio 1 2 us into a
+                                host flush of radio 1: both commands finish,
+                                two drops, every record applied once. That the
+                                receive side waits for a second walk is not
+                                visible at the pins beyond the retrain time.
 ``full_recipient``,             the specified load on four links, see Full-length
 ``full_originator``,            runs
 ``full_overload``

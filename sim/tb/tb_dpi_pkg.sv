@@ -30,6 +30,7 @@ package tb_dpi_pkg;
                                          input longint retry_mask, input longint drop_mask);
 
   import "DPI-C" function void tb_accept_mode();
+  import "DPI-C" function void tb_irq(input real now, input int level);
   import "DPI-C" function void tb_accepted(input real now, input int radio, input int frame_type,
                                            input bit [255:0] body);
   import "DPI-C" function void tb_events(input real now, input longint low, input int high);

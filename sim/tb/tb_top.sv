@@ -49,6 +49,9 @@ module tb_top;
       .host_irq     (host_irq)
   );
 
+  // Watch the interrupt pin
+  always @(host_irq) tb_irq($realtime, int'(host_irq === 1'b1));
+
   // Agents
   for (genvar r = 0; r < 4; r++) begin : g_radio
     radio_agent #(.RADIO(r)) agent (

@@ -123,6 +123,7 @@ struct CaseConfig {
   uint64_t seed = 1;
   double sdram_init_us = 100;
   double reset_us = 1.0;
+  double gap_from_us = 0;            // commit gaps are measured from here on
   double osc_ppm = 0, rgmii_ppm = 0;
   bool commit_monitor = true;
   bool selftest = false;             // loopback stand-in, links and host see themselves
@@ -174,6 +175,9 @@ class RadioLink {
   std::deque<uint8_t> out;           // bytes of the current word or frame
   bool out_is_frame = false;
   bool hold_status = false;          // a BA stream goes ahead of link status
+  double status_off_until = -1;      // no link status frame is started before this
+  double last_status_ns = -1;        // start of the last link status frame
+  double status_gap_ns = -1;         // last status frame to the last exit from data mode
   double corrupt_until = -1;         // every frame sent before this is corrupted
   TxItem current;
   double current_start = 0;
@@ -201,6 +205,7 @@ class RadioLink {
   double rx_hold_until = -1;
   uint64_t rx_frames = 0, rx_crc_err = 0, rx_framing_err = 0, rx_lock_losses = 0;
   uint64_t rx_ba_frames = 0, rx_retry_frames = 0, rx_status_frames = 0;
+  uint64_t rx_ts_words = 0;          // training words from the FPGA, a lock counts as one
   uint64_t rx_bytes = 0, rx_frame_bytes = 0;
   double last_status_start = -1, worst_status_gap = 0;
 
@@ -279,6 +284,7 @@ struct HostOp {
   uint32_t addr = 0, data = 0;
   bool check = false;                // compare the data read, under mask, with expect
   uint32_t expect = 0, mask = 0xffffffffu;
+  bool at_least = false;             // the data read, under mask, must be expect or more
   int status = -1;                   // expected status, -1 for read or write done
   int got_status = 0;
   uint32_t got = 0;
@@ -304,6 +310,7 @@ struct HostStep {
   bool no_wait = false;              // issue the next step without waiting
   bool may_drop = false;
   bool frame_only = false;
+  bool check_only = false;           // runs start and sends nothing
   std::vector<uint8_t> frame;        // destination address to the end of the payload
   bool bad_fcs = false;
   int counts_bad = 0;                // CG_HOST_BAD pulses the frame must cause
@@ -388,6 +395,7 @@ struct Exchange {
   std::vector<uint64_t> bitmap;       // station being assembled
   lipper::BaStation got;
   double last_frame_end = -1;
+  int64_t drop_ts = -1;               // training words seen when the link dropped while open
 };
 
 class Scoreboard;
@@ -413,6 +421,8 @@ struct Testbench {
   int end_phase = 0;                 // end of run: flush, quiet SDRAM, counters
   double end_limit_ns = 0;
   bool counters_read = false;
+  int host_irq = 0;                  // level of the host_irq pin
+  uint64_t ecc_corr_expected = 0, ecc_uncorr_expected = 0;
 };
 
 extern Testbench *g_tb;

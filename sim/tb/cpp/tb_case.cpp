@@ -108,13 +108,14 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
     if (key == "name" && w.size() >= 2) {
       cfg.name = w[1];
     } else if ((key == "duration_us" || key == "drain_us" || key == "seed" ||
-                key == "sdram_init_us" || key == "reset_us") && w.size() == 2) {
+                key == "sdram_init_us" || key == "reset_us" || key == "gap_from_us") && w.size() == 2) {
       if (!to_num(w[1], v)) return fail("bad number");
       if (key == "duration_us") cfg.duration_us = v;
       if (key == "drain_us") cfg.drain_us = v;
       if (key == "seed") cfg.seed = uint64_t(v);
       if (key == "sdram_init_us") cfg.sdram_init_us = v;
       if (key == "reset_us") cfg.reset_us = v;
+      if (key == "gap_from_us") cfg.gap_from_us = v;
     } else if (key == "commit_monitor" && w.size() == 2) {
       cfg.commit_monitor = w[1] == "on";
     } else if (key == "selftest") {
@@ -249,7 +250,7 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       ev.action = w[2];
       ev.args.assign(w.begin() + 3, w.end());
       static const char *known[] = {"drop", "retrain", "rx_hold", "corrupt", "checkpoint",
-                                    "reset", "host_raw", "host"};
+                                    "reset", "host_raw", "host", "status_stop", "ecc"};
       bool ok = false;
       for (auto k : known) ok |= ev.action == k;
       if (!ok) return fail("unknown action");

@@ -87,12 +87,16 @@ bool parse_host_op(const std::vector<std::string> &w, HostOp &o) {
   if (o.op != 1) {
     if (i >= w.size()) return false;
     o.data = num(w[i++]);
-  } else if (i < w.size() && w[i] != "mask" && w[i] != "status") {
+  } else if (i < w.size() && w[i] != "mask" && w[i] != "status" && w[i] != "min") {
     o.check = true;
     o.expect = num(w[i++]);
   }
   while (i + 1 < w.size()) {
     if (w[i] == "mask") o.mask = num(w[i + 1]);
+    else if (w[i] == "min" && o.op == 1 && !o.check) {
+      o.check = o.at_least = true;
+      o.expect = num(w[i + 1]);
+    }
     else if (w[i] == "status") o.status = int(num(w[i + 1]));
     else return false;
     i += 2;
@@ -128,14 +132,28 @@ void run_host_event(Event &e) {
     h.add_request(ops);
   } else if (what == "none") {
     h.add_request({});
+  } else if (what == "irq") {
+    // Level of host_irq once the steps before have been answered
+    int want = n1 & 1;
+    HostStep s;
+    s.check_only = true;
+    s.start = [want]() {
+      if (g_bench.host_irq != want) fail_check("host_irq is %d, expected %d", g_bench.host_irq, want);
+      else pass_check("host_irq is %d", want);
+    };
+    h.steps.push_back(s);
   } else if (what == "open" || what == "close" || what == "read_row" || what == "fetch") {
     lipper::Header hd;
     bool via_host = false;
     bool known = case_window(n1, hd, via_host);
-    if (what == "open" && (!known || !via_host)) {
-      fail_check("host open %d: the case has no window %d marked host", n1, n1);
+    (void)via_host;
+    if (what == "open" && !known) {
+      fail_check("host open %d: the case has no window %d", n1, n1);
       return;
     }
+    // size_code C opens with a size code the case's window list cannot name
+    for (size_t i = 2; i + 1 < e.args.size(); i++)
+      if (e.args[i] == "size_code") hd.size_code = atoi(e.args[i + 1].c_str());
     int code = what == "open" ? 1 : what == "close" ? 2 : what == "read_row" ? 3 : 5;
     int row = what == "read_row" ? atoi(arg(2).c_str()) & 7 : 0;
     HostDone check_row = nullptr;
@@ -249,6 +267,35 @@ void run_event(Event &e, double now) {
     }
   } else if (e.action == "host") {
     run_host_event(e);
+  } else if (e.action == "status_stop") {
+    g_bench.link[size_t(radio())].status_off_until = now + atof(arg(1).c_str()) * 1000;
+  } else if (e.action == "ecc") {
+    // Flip one bit (corrected) or two data bits (uncorrectable) of a table
+    // word: ecc H ROW WORD BIT [BIT] [silent]. Word 8 of a row holds the
+    // check bytes. With silent the model and the counts are not told, which
+    // only a planted fault case does.
+    int handle = atoi(arg(0).c_str()) & (lipper::kNumWindows - 1);
+    int row = atoi(arg(1).c_str()), word = atoi(arg(2).c_str());
+    uint32_t flips = 0;
+    bool silent = false;
+    for (size_t i = 3; i < e.args.size(); i++) {
+      if (e.args[i] == "silent") silent = true;
+      else flips ^= 1u << (atoi(e.args[i].c_str()) & 31);
+    }
+    int n = __builtin_popcount(flips);
+    if (row < 0 || row > 7 || word < 0 || word > 8 || n < 1 || n > 2 || (n == 2 && (row == 0 || word == 8))) {
+      fail_check("ecc %s: needs a row, a word and one bit, or two data bits of rows 1 to 7", arg(0).c_str());
+      return;
+    }
+    g_bench.sdram.table_word(handle, 9 * row + word) ^= flips;
+    if (silent) {
+    } else if (n == 1) {
+      g_bench.ecc_corr_expected++;
+    } else {
+      g_bench.ecc_uncorr_expected++;
+      g_bench.score->mark_bad(handle, row, word, flips, now);
+    }
+    info("ecc: handle %d row %d word %d flipped %08x in the table", handle, row, word, flips);
   } else if (e.action == "checkpoint") {
     if (g_bench.cfg.selftest) g_bench.score->compare_table("checkpoint");
     else fail_check("checkpoint at %.1f us not run: the table equals the model only once traffic has stopped", now / 1000);
@@ -340,6 +387,20 @@ bool measured(const Expect &e, double &v) {
   else if (w == "line_writes_per_s") v = g_bench.sdram.write_rate();
   else if (w == "line_reads_per_s") v = g_bench.sdram.read_rate();
   else if (w == "retry_entries") v = double(s.retry_entries);
+  else if (w == "frames_after_drop") v = double(s.frames_after_drop);
+  else if (w == "retry_uncounted")
+    v = per_radio([&](RadioLink &, int r) {
+      return double(s.retry_lost[size_t(r)]) - double(g_bench.events[size_t(16 * r + lipper::CR_RETRY_DROP)]);
+    });
+  else if (w == "commit_gap_us") {
+    v = 0;
+    for (int r = 0; r < 4; r++)
+      if (e.radio < 0 || e.radio == r) v = std::max(v, s.commit_gap[size_t(r)] / 1000);
+  } else if (w == "status_gap_us") {
+    v = 0;
+    for (int r = 0; r < 4; r++)
+      if (e.radio < 0 || e.radio == r) v = std::max(v, g_bench.link[size_t(r)].status_gap_ns / 1000);
+  }
   else if (w == "crc_errors_seen") v = per_radio([](RadioLink &l, int) { return l.rx_crc_err; });
   else if (w == "crc_errors_sent") v = per_radio([](RadioLink &l, int) { return l.crc_errors_sent; });
   else if (w == "lock_losses") v = per_radio([](RadioLink &l, int) { return l.rx_lock_losses; });
@@ -432,8 +493,8 @@ void compare_events(Testbench &b) {
        (unsigned long long)ev[lipper::CG_PREFETCHES], (unsigned long long)ev[lipper::CG_ECC_CORR],
        (unsigned long long)ev[lipper::CG_ECC_UNCORR], (unsigned long long)ev[lipper::CG_SESSION_CMDS],
        (unsigned long long)ev[lipper::CG_PIPE_SLOTS]);
-  check("CG_ECC_CORR", lipper::CG_ECC_CORR, 0);
-  check("CG_ECC_UNCORR", lipper::CG_ECC_UNCORR, 0);
+  check("CG_ECC_CORR", lipper::CG_ECC_CORR, b.ecc_corr_expected);
+  check("CG_ECC_UNCORR", lipper::CG_ECC_UNCORR, b.ecc_uncorr_expected);
 
   // Host port events against the frames the host agent sent and received
   HostAgent &h = b.host;
@@ -545,6 +606,12 @@ void tb_events(double now, long long low, int high) {
 
 void tb_accept_mode() { g_bench.exact_accept = true; }
 
+void tb_irq(double now, int level) {
+  g_now = now;
+  if (level != g_bench.host_irq) info("host_irq %s", level ? "rises" : "falls");
+  g_bench.host_irq = level;
+}
+
 void tb_accepted(double now, int radio, int type, const svBitVecVal *body) {
   if (!g_ok) return;
   Body b;
@@ -646,14 +713,6 @@ int tb_finish() {
     pass_check("host: %llu requests answered, %llu dropped in bursts", (unsigned long long)b.host.responses,
                (unsigned long long)b.host.dropped);
 
-  // A planted fault passes when the checks above caught it
-  if (b.cfg.planted_fault) {
-    uint64_t caught = g_checks_failed;
-    g_checks_failed = 0;
-    if (caught) pass_check("planted fault caught by %llu failed checks", (unsigned long long)caught);
-    else fail_check("planted fault not caught");
-  }
-
   // End-of-run state of the table and the counters
   bool standin = b.cfg.selftest || b.standin;
   if (b.cfg.selftest) {
@@ -688,6 +747,14 @@ int tb_finish() {
       pass_check("expect %s %s %g (got %g)", e.what.c_str(), e.op.c_str(), e.value, v);
     else
       fail_check("expect %s %s %g, got %g", e.what.c_str(), e.op.c_str(), e.value, v);
+  }
+
+  // A planted fault passes when the checks above caught it
+  if (b.cfg.planted_fault) {
+    uint64_t caught = g_checks_failed;
+    g_checks_failed = 0;
+    if (caught) pass_check("planted fault caught by %llu failed checks", (unsigned long long)caught);
+    else fail_check("planted fault not caught");
   }
 
   printf("%s: %llu passed, %llu failed\n", b.cfg.name.c_str(), (unsigned long long)g_checks_passed,

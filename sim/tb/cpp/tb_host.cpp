@@ -246,6 +246,10 @@ void HostAgent::add_counters(bool final, HostDone finished) {
 void HostAgent::issue(HostStep &s, double now) {
   if (s.start) s.start();
   steps_done++;
+  if (s.check_only) {
+    ready_at = now;
+    return;
+  }
   if (s.frame_only) {
     send_frame(s.frame, s.bad_fcs);
     fcs_sent += s.bad_fcs;
@@ -385,7 +389,10 @@ void HostAgent::response(const std::vector<uint8_t> &f) {
       error("host: response %d operation %zu returns %08x, the request carried %08x", seq, i, o.got, o.data);
     else if (o.op == kOpRead && o.got_status == kUnmapped && o.got != 0)
       error("host: response %d reads %08x from unmapped %06x, expected 0", seq, o.got, o.addr);
-    else if (o.op == kOpRead && o.check && (o.got & o.mask) != (o.expect & o.mask))
+    else if (o.op == kOpRead && o.check && o.at_least && (o.got & o.mask) < (o.expect & o.mask))
+      error("host: register %06x read %08x, expected at least %08x under mask %08x", o.addr, o.got, o.expect,
+            o.mask);
+    else if (o.op == kOpRead && o.check && !o.at_least && (o.got & o.mask) != (o.expect & o.mask))
       error("host: register %06x read %08x, expected %08x under mask %08x", o.addr, o.got, o.expect, o.mask);
   }
   bad_expected += bad_op;

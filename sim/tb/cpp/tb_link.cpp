@@ -117,6 +117,7 @@ void RadioLink::refill(double now) {
     tx_data_mode = false;
     info("%s %d: back to training (%s)", who(), radio, rx_locked ? "other side retrains" : "receiver lost lock");
     next_ts = 1;
+    status_gap_ns = last_status_ns >= 0 ? now - last_status_ns : -1;
     if (sink) sink->radio_left_data(radio, now);
   }
 
@@ -134,8 +135,9 @@ void RadioLink::refill(double now) {
   }
 
   // Data mode: link status every 1,024 cycles, then queued frames, else idle
-  if (cycle - status_cycle >= 1024 && !hold_status) {
+  if (cycle - status_cycle >= 1024 && !hold_status && now >= status_off_until) {
     status_cycle = cycle;
+    last_status_ns = now;
     current = TxItem{};
     current.frame.type = FT_LINK_STAT;
     current.frame.body.put(0, 1, rx_locked);
@@ -237,6 +239,7 @@ void RadioLink::rx_ui(double now, int d0, int d1) {
     if (++good_ts2 >= 4) {
       rx_state = kParse;
       rx_locked = true;
+      rx_ts_words++;
       in_frame = false;
       prev_ok = true;
       gap.clear();
@@ -336,6 +339,7 @@ void RadioLink::rx_byte(uint8_t b, double t) {
              gap[6] == kTs2A && gap[7] == kTs2B;
   if (!ts1 && !ts2) return;
   prev_ok = true;
+  rx_ts_words++;
   if (ts2) lock_report = gap[4] == kLocked;
   gap.clear();
 }

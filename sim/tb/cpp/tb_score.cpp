@@ -229,6 +229,12 @@ void Scoreboard::apply_record(int radio, const PendingRecord &p, double now, boo
   }
   st.records_committed++;
   measured_ids_.erase(p.id);
+  double &last = st.last_commit[size_t(radio)];
+  if (last >= tb_.cfg.gap_from_us * 1000 && now - last > st.commit_gap[size_t(radio)]) {
+    st.commit_gap[size_t(radio)] = now - last;
+    st.commit_gap_at[size_t(radio)] = now;
+  }
+  last = now;
   if (o.status == lipper::kDone || o.status == lipper::kPartial) new_version(handle, now);
   committed_[{radio, handle}].push_back({p.id, current_seq(handle), p.exch});
   if (committed_[{radio, handle}].size() > 64) committed_[{radio, handle}].pop_front();
@@ -323,6 +329,11 @@ void Scoreboard::host_commit(int status, int handle, double now) {
 void Scoreboard::link_dropped(int radio, double now) {
   (void)now;
   st.disturbed[radio] = true;
+  int64_t ts = int64_t(tb_.link[size_t(radio)].rx_ts_words);
+  retry_pre_drop_[size_t(radio)] = retry_expected_[size_t(radio)].size();
+  retry_drop_ts_[size_t(radio)] = ts;
+  for (auto &x : exch)
+    if (x.radio == radio && !x.answered && x.drop_ts < 0) x.drop_ts = ts;
   for (auto &x : exch) {
     if (x.radio != radio || x.answered || x.aborted_expected || x.ambiguous) continue;
     if (x.closing_sent) {
@@ -389,6 +400,15 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
         continue;
       }
       if (!st.disturbed[size_t(radio)]) st.retry_skipped += k;
+      st.retry_lost[size_t(radio)] += k;
+      // An entry made before the drop is never sent once the FPGA has trained again
+      size_t &pre = retry_pre_drop_[size_t(radio)];
+      if (k < pre && int64_t(tb_.link[size_t(radio)].rx_ts_words) > retry_drop_ts_[size_t(radio)]) {
+        st.frames_after_drop++;
+        error("radio %d: retry entry handle %d base %d, made before the link drop, sent after the retrain",
+              radio, got.handle, got.base_sn);
+      }
+      pre = pre > k + 1 ? pre - k - 1 : 0;
       q.erase(q.begin(), q.begin() + long(k) + 1);
     }
     return;
@@ -421,6 +441,10 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
     if (x->aborted_expected && !x->ambiguous) {
       error("radio %d: BA for exchange %d, which must have been aborted", radio, id);
       st.unexpected_ba++;
+    }
+    if (x->drop_ts >= 0 && int64_t(tb_.link[size_t(radio)].rx_ts_words) > x->drop_ts) {
+      st.frames_after_drop++;
+      error("radio %d: BA station frame of exchange %d, open at the link drop, sent after the retrain", radio, id);
     }
     if (index == 0) {
       x->t_ba_start = t_start;
@@ -478,6 +502,10 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
     return;
   }
   Exchange &x = exch[size_t(ba_active_[radio])];
+  if (x.drop_ts >= 0 && int64_t(tb_.link[size_t(radio)].rx_ts_words) > x.drop_ts) {
+    st.frames_after_drop++;
+    error("radio %d: BA continue frame of exchange %d, open at the link drop, sent after the retrain", radio, x.id);
+  }
   if (x.cont_left <= 0) {
     error("radio %d: surplus BA continue frame in exchange %d", radio, x.id);
     return;
@@ -611,6 +639,14 @@ void Scoreboard::tick(double now) {
   }
 }
 
+void Scoreboard::mark_bad(int handle, int row, int word, uint32_t flips, double now) {
+  lipper::Window &w = tb_.model.win[size_t(handle)];
+  uint64_t bits = uint64_t(flips) << (32 * (word % 2));
+  w.rows[size_t(row)].w[size_t(word / 2)] ^= bits;
+  w.hdr.bad = true;
+  new_version(handle, now);
+}
+
 bool Scoreboard::compare_table(const char *when) {
   int bad = 0, compared = 0;
   for (int h = 0; h < lipper::kNumWindows; h++) {
@@ -652,6 +688,11 @@ void Scoreboard::finish() {
            (unsigned long long)(st.frames_lost[size_t(r)] - st.status_lost[size_t(r)]));
   }
 
+  for (int r = 0; r < 4; r++)
+    if (st.commit_gap[size_t(r)] > 0)
+      info("radio %d: longest time between two commits %.2f us, ending at %.3f us", r, st.commit_gap[size_t(r)] / 1000,
+           st.commit_gap_at[size_t(r)] / 1000);
+
   // Every record the radios sent has been applied
   uint64_t left = 0;
   for (auto &p : pending_) left += p.second.size();
@@ -671,8 +712,10 @@ void Scoreboard::finish() {
     // A link drop or reset empties the retry queue, so only undisturbed
     // radios must deliver every entry
     uint64_t retry_left = 0;
-    for (int r = 0; r < 4; r++)
+    for (int r = 0; r < 4; r++) {
+      st.retry_lost[size_t(r)] += retry_expected_[size_t(r)].size();
       if (!st.disturbed[size_t(r)]) retry_left += retry_expected_[size_t(r)].size();
+    }
     if (retry_left + st.retry_skipped && !tb_.cfg.allowed("retry_drop"))
       fail_check("%llu retry entries of the model never seen", (unsigned long long)(retry_left + st.retry_skipped));
     else

@@ -38,6 +38,9 @@ struct Stats {
   std::array<uint64_t, 4> triggers_sent{}, aborted_radio{}, late_radio{};
   std::array<bool, 4> disturbed{};   // dropped, retrained or reset: link counts not exact
   std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
+  std::array<uint64_t, 4> retry_lost{};      // entries of the model never seen at the pins
+  uint64_t frames_after_drop = 0;            // BA or retry frames made before a drop, after the retrain
+  std::array<double, 4> last_commit{{-1, -1, -1, -1}}, commit_gap{}, commit_gap_at{};
 };
 
 // Limit on a full-length figure, with the specification section it comes from
@@ -110,6 +113,8 @@ class Scoreboard : public LinkSink {
   void engine_reset(double now);
   void engine_release(double now);
   bool compare_table(const char *when);
+  // Uncorrectable error planted in a row: the window reads bad, with the row as read
+  void mark_bad(int handle, int row, int word, uint32_t flips, double now);
 
   Stats st;
   std::vector<Exchange> exch;
@@ -128,6 +133,10 @@ class Scoreboard : public LinkSink {
   std::array<std::deque<lipper::RetryEntry>, 4> retry_expected_;
   std::array<std::deque<Frame>, 4> loop_expected_;
   std::array<int, 4> ba_active_{{-1, -1, -1, -1}};
+  // Retry entries committed before the last drop of each radio, at the front of
+  // retry_expected_, and the training words seen at that drop
+  std::array<size_t, 4> retry_pre_drop_{};
+  std::array<int64_t, 4> retry_drop_ts_{{-1, -1, -1, -1}};
   struct SentFrame {
     TxItem item;
     double t_start, t_end;

@@ -22,7 +22,11 @@ class StandinEngine : public LinkSink {
   void radio_left_data(int radio, double now) override { link_dropped(radio, now); }
   void link_dropped(int radio, double) override {
     open_[size_t(radio)].clear();
-    ba_[size_t(radio)].clear();
+    // The planted fault keeps the BA frames of the drop and sends them after the retrain
+    if (!tb_stub_fault("ba_after_drop")) {
+      ba_[size_t(radio)].clear();
+      tb_.fpga_link[size_t(radio)].queue.clear();
+    }
   }
   void rx_frame(int radio, const Frame &f, double, double t_end) override {
     work_.push_back({t_end + 150.0, radio, f});
