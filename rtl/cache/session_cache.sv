@@ -400,16 +400,32 @@ module session_cache
   // ---------------------------------------------------------------------------
   // S1c: header select, record_plan, way flags
   // ---------------------------------------------------------------------------
-  header_t s1c_plan_hdr, s1c_cur_hdr, s1c_t_hdr;
+  header_t s1c_plan_hdr;
   always_comb begin
     s1c_plan_hdr = (s1c_sel_ovf ? s1c_ovf_hdr : '0) | (s1c_sel_wb ? s1c_wb_hdr : '0);
-    s1c_cur_hdr  = s1c_sel_way == '0 ? s1c_ovf_hdr : '0;
     for (int w = 0; w < CACHE_WAYS; w++)
-      if (s1c_sel_way[w]) begin
-        s1c_plan_hdr = s1c_plan_hdr | s1c_hdr[w];
-        s1c_cur_hdr  = s1c_cur_hdr | s1c_hdr[w];
-      end
-    s1c_t_hdr = (s1c.ireq.loc.kind == LOC_OVF) ? s1c_ovf_hdr : s1c_hdr[s1c.ireq.loc.index[1:0]];
+      if (s1c_sel_way[w]) s1c_plan_hdr = s1c_plan_hdr | s1c_hdr[w];
+  end
+
+  // The headers S2 needs are selected in S1d from copies, so that their
+  // select shares no logic with the plan input
+  header_t [CACHE_WAYS-1:0] s1d_hdr;
+  header_t                  s1d_ovf_hdr;
+  logic    [CACHE_WAYS-1:0] s1d_sel_way;
+  header_t                  s1d_cur_hdr, s1d_t_hdr;
+  always_ff @(posedge clk) begin
+    if (front_adv) begin
+      s1d_hdr     <= s1c_hdr;
+      s1d_ovf_hdr <= s1c_ovf_hdr;
+      s1d_sel_way <= s1c_sel_way;
+    end
+  end
+
+  always_comb begin
+    s1d_cur_hdr = s1d_sel_way == '0 ? s1d_ovf_hdr : '0;
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (s1d_sel_way[w]) s1d_cur_hdr = s1d_cur_hdr | s1d_hdr[w];
+    s1d_t_hdr = (s1d.ireq.loc.kind == LOC_OVF) ? s1d_ovf_hdr : s1d_hdr[s1d.ireq.loc.index[1:0]];
   end
 
   resp_status_e plan_status;
@@ -496,7 +512,7 @@ module session_cache
   logic [CACHE_WAYS-1:0] s1d_busy, s1d_behind, s1d_way_wb, s1d_young;
   logic [CACHE_WAYS-1:0] s2_busy, s2_behind, s2_way_wb, s2_young;
   logic                  s1d_ovf_busy, s2_ovf_busy;
-  header_t               s1d_cur_hdr, s1d_t_hdr, s2_cur_hdr, s2_t_hdr;
+  header_t               s2_cur_hdr, s2_t_hdr;
   logic                  s1d_plan_on_wb;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -517,8 +533,6 @@ module session_cache
       s1d_way_wb     <= s1c_way_wb;
       s1d_young      <= s1c_young;
       s1d_ovf_busy   <= s1c_ovf_busy;
-      s1d_cur_hdr    <= s1c_cur_hdr;
-      s1d_t_hdr      <= s1c_t_hdr;
       s1d_plan_on_wb <= s1c_sel_wb;
       s2_behind      <= s1d_behind;
       s2_way_wb      <= s1d_way_wb;
