@@ -114,6 +114,7 @@ module lipper_top
   logic [3:0]                      link_down, link_up, clock_present, ev_link_drop;
   logic [3:0]                      flush_req_cache, flush_req_host, flush_done, flush_done_host;
   logic [3:0]                      status_toggle;
+  logic [3:0]                      radio_enable;
   logic [3:0]                      data_mode;
   logic [3:0][7:0]                 fifo_level, fifo_high_water;
   logic [3:0]                      delay_busy;
@@ -312,7 +313,6 @@ module lipper_top
   assign req[REQ_FLUSH] = '0;
 
   // Host port, register bus and counters
-  logic [3:0]                       radio_enable;
   logic [15:0]                      retry_wait_host;
   logic [7:0]                       delay_step;
   logic                             delay_dir;
