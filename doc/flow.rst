@@ -335,8 +335,9 @@ The check takes the latest arrival at the capture pin through the crossing's
 logic, from the launch clock, clock-to-output, cell and interconnect delays
 of ``routed.sdf``, relative to the earliest capture clock, and compares it
 with one period of the destination clock (the derivation is in the interface
-timing budgets, Clock crossings). The memories have no routed path between
-their clocks and are listed as ``inside the memory``. Each multi-bit
+timing budgets, Clock crossings). The release of a ``reset_sync`` is
+listed with its delay but has no bound. The memories have no routed path
+between their clocks and are listed as ``inside the memory``. Each multi-bit
 ``sync_bits`` group is also bounded in skew: for every bit the arrival at the
 ``meta`` flip-flop is taken at minimum and maximum, and the spread (latest
 maximum minus earliest minimum, plus the assumed network skew of each side

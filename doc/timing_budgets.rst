@@ -265,12 +265,17 @@ Clock crossings.
    * - Crossing
      - Bound
      - Reason
-   * - ``sync_bits`` level, ``pulse_sync`` toggle, ``reset_sync`` release,
-       ``gear_sync`` reset
+   * - ``sync_bits`` level, ``pulse_sync`` toggle, ``gear_sync`` reset
      - d < T_d
      - a change launched at t = 0 reaches the ``meta`` flip-flop at the first
        destination edge after d and the output one edge later, so every
        latency in destination cycles that the design counts holds
+   * - ``reset_sync``
+     - none, d is listed
+     - assertion is asynchronous and the release only starts the domain;
+       no logic counts the cycles from a reset source to the release, so a
+       slow release starts the domain one edge later than the reset plan's
+       second edge and nothing else changes
    * - gray pointer and other multi-bit ``sync_bits`` group
      - spread < min(T_s, T_d), and d < T_d for each bit
      - the pointer changes at most once per source cycle, and its bits must

@@ -374,6 +374,11 @@ def check(args, lines):
             continue
         destination = min(1000.0 / frequencies[part] for part in name.split("+"))
         worst = max(crossing_delay(netlist, sdf, clocks, domains, source, pin) for source, pin in pairs)
+        if label == "reset_sync":
+            # The release only starts the domain, one edge later when slow,
+            # so its delay is listed without a bound
+            delays[key] = f"{worst:6.3f}, release, no bound"
+            continue
         verdict = "bounded" if worst < destination else "NOT BOUNDED"
         delays[key] = f"{worst:6.3f} < {destination:6.3f}  {verdict}" if worst < destination else \
             f"{worst:6.3f} > {destination:6.3f}  {verdict}"
