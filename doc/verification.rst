@@ -411,7 +411,7 @@ without it) ``crc_errors_seen``, ``crc_errors_sent``, ``lock_losses``,
 less CR_RETRY_DROP), ``commit_gap_us`` (the longest time between two commits of
 the radio's records, from ``gap_from_us`` on) and ``status_gap_us`` (start of
 the last link status frame to the radio's last exit from data mode), also
-``frames_after_drop``, and any
+``frames_after_drop`` and ``retry_after_drop``, and any
 counter event by its package name (``CG_REWRITES``, or ``CR_RECORDS`` with a
 radio or summed). An unknown name fails the run.
 
@@ -505,9 +505,13 @@ Self-check case                   Shows
 ``tb_fault_ba_late``,             3 us late, a lost retry entry and a wrong
 ``tb_fault_retry_lost``,          WinStart in a commit
 ``tb_fault_commit_header``
-``tb_fault_ba_after_drop``        the scoreboard catches BA frames that the
-                                  stand-in keeps over a link drop and sends
-                                  after the retrain
+``tb_fault_ba_after_drop``        the scoreboard catches BA frames and retry
+                                  entries that the stand-in keeps over a link
+                                  drop and sends after the retrain (79 in the
+                                  run, 3 of them retry entries)
+``tb_fault_retry_uncounted``      retry entries that the stand-in discards at
+                                  a drop without a count give a
+                                  ``retry_uncounted`` above 0 (5 in the run)
 ``tb_fault_ecc_silent``           on ``lipper_top``: errors planted in the
                                   table without telling the model fail the
                                   ECC counts, the outcomes of the bad window's
@@ -519,7 +523,8 @@ Self-check case                   Shows
 A ``planted_fault`` case passes when at least one check of the run failed,
 the table and counter comparisons at the end included, and fails when none
 did. Without its fault, ``tb_fault_ba_after_drop`` passes, which was run once
-by hand.
+by hand. The scoreboard prints at most 40 error lines, so a fault that
+floods them is counted by a measured value as well.
 
 Cases
 -----

@@ -388,6 +388,7 @@ bool measured(const Expect &e, double &v) {
   else if (w == "line_reads_per_s") v = g_bench.sdram.read_rate();
   else if (w == "retry_entries") v = double(s.retry_entries);
   else if (w == "frames_after_drop") v = double(s.frames_after_drop);
+  else if (w == "retry_after_drop") v = double(s.retry_after_drop);
   else if (w == "retry_uncounted")
     v = per_radio([&](RadioLink &, int r) {
       return double(s.retry_lost[size_t(r)]) - double(g_bench.events[size_t(16 * r + lipper::CR_RETRY_DROP)]);

@@ -332,6 +332,7 @@ void Scoreboard::link_dropped(int radio, double now) {
   int64_t ts = int64_t(tb_.link[size_t(radio)].rx_ts_words);
   retry_pre_drop_[size_t(radio)] = retry_expected_[size_t(radio)].size();
   retry_drop_ts_[size_t(radio)] = ts;
+  info("radio %d: link drop, %zu retry entries outstanding", radio, retry_pre_drop_[size_t(radio)]);
   for (auto &x : exch)
     if (x.radio == radio && !x.answered && x.drop_ts < 0) x.drop_ts = ts;
   for (auto &x : exch) {
@@ -405,6 +406,7 @@ void Scoreboard::rx_frame(int radio, const Frame &f, double t_start, double t_en
       size_t &pre = retry_pre_drop_[size_t(radio)];
       if (k < pre && int64_t(tb_.link[size_t(radio)].rx_ts_words) > retry_drop_ts_[size_t(radio)]) {
         st.frames_after_drop++;
+        st.retry_after_drop++;
         error("radio %d: retry entry handle %d base %d, made before the link drop, sent after the retrain",
               radio, got.handle, got.base_sn);
       }
@@ -688,6 +690,10 @@ void Scoreboard::finish() {
            (unsigned long long)(st.frames_lost[size_t(r)] - st.status_lost[size_t(r)]));
   }
 
+  if (st.frames_after_drop)
+    info("%llu BA frames and retry entries made before a link drop reached the pins after the retrain, "
+         "%llu of them retry entries", (unsigned long long)st.frames_after_drop,
+         (unsigned long long)st.retry_after_drop);
   for (int r = 0; r < 4; r++)
     if (st.commit_gap[size_t(r)] > 0)
       info("radio %d: longest time between two commits %.2f us, ending at %.3f us", r, st.commit_gap[size_t(r)] / 1000,

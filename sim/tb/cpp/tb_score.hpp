@@ -40,6 +40,7 @@ struct Stats {
   std::array<uint64_t, 4> tx_busy_bytes{}, tx_bytes{};
   std::array<uint64_t, 4> retry_lost{};      // entries of the model never seen at the pins
   uint64_t frames_after_drop = 0;            // BA or retry frames made before a drop, after the retrain
+  uint64_t retry_after_drop = 0;             // of them retry entries
   std::array<double, 4> last_commit{{-1, -1, -1, -1}}, commit_gap{}, commit_gap_at{};
 };
 

@@ -22,9 +22,13 @@ class StandinEngine : public LinkSink {
   void radio_left_data(int radio, double now) override { link_dropped(radio, now); }
   void link_dropped(int radio, double) override {
     open_[size_t(radio)].clear();
-    // The planted fault keeps the BA frames of the drop and sends them after the retrain
+    // The planted fault keeps the BA and retry frames of the drop and sends
+    // them after the retrain. Entries dropped here are not counted, since the
+    // stand-in keeps no counters.
     if (!tb_stub_fault("ba_after_drop")) {
       ba_[size_t(radio)].clear();
+      retry_[size_t(radio)].clear();
+      entries_[size_t(radio)].clear();
       tb_.fpga_link[size_t(radio)].queue.clear();
     }
   }
