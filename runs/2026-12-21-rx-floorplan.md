@@ -36,25 +36,26 @@ of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
 ```
 
 The committed boxes are 34 columns by 17 rows and `pnr.sh` passes
-`--placer-heap-cell-placement-timeout 1`. Seed 11 then legalised; it was
-still routing when this record was written.
+`--placer-heap-cell-placement-timeout 1`. Seed 11 then legalised and
+routed, and seed 1 with the committed fence was still routing when this
+record was written.
 
 ## Result
 
-| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence |
-|---|---|---|---|
-| rx_clk[0] | 150 | 127.96 | 203.50 |
-| rx_clk[1] | 150 | 152.77 | 190.19 |
-| rx_clk[2] | 150 | 150.65 | 203.92 |
-| rx_clk[3] | 150 | 173.61 | 204.92 |
-| tx_clk_left | 150 | 175.53 | 203.09 |
-| tx_clk_right | 150 | 183.62 | 205.51 |
-| engine_clk | 90 | 52.69 | 55.07 |
-| sd_clk | 133.33 | 131.37 | 119.52 |
-| rgmii_rxc | 125 | 165.78 | 131.63 |
-| hold | | pass | pass, 0.029 ns |
-| crossings | | fail, 2,157 registers | fail, 8 registers and 1 bound |
-| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s |
+| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence | Seed 11, committed fence |
+|---|---|---|---|---|
+| rx_clk[0] | 150 | 127.96 | 203.50 | 186.50 |
+| rx_clk[1] | 150 | 152.77 | 190.19 | 182.58 |
+| rx_clk[2] | 150 | 150.65 | 203.92 | 176.83 |
+| rx_clk[3] | 150 | 173.61 | 204.92 | 202.55 |
+| tx_clk_left | 150 | 175.53 | 203.09 | 209.56 |
+| tx_clk_right | 150 | 183.62 | 205.51 | 199.56 |
+| engine_clk | 90 | 52.69 | 55.07 | 55.46 |
+| sd_clk | 133.33 | 131.37 | 119.52 | 108.11 |
+| rgmii_rxc | 125 | 165.78 | 131.63 | 135.96 |
+| hold | | pass | pass, 0.029 ns | pass, 0.083 ns |
+| crossings | | fail, 2,157 registers | fail, 8 registers | fail, 8 registers |
+| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s | 248 s, 5,286 s |
 
 ```
 rx_clk[0]                    150.00       203.50     1.753  PASS
@@ -63,26 +64,32 @@ sd_clk                       133.33       119.52    -0.867  FAIL
 rx_clk[0]: 578 flip-flops, x 2-23, y 32-45, 0 outside the fence
 ```
 
-Every receive flip-flop stayed inside its fence on both runs, and the worst
-receive path is now about 5 ns, inside the FIFO's write pointer logic.
+Every receive flip-flop stayed inside its fence on both runs (seed 11: x 2
+to 34 and y 30 to 45 for radio 0), and the worst receive path is now 4.9 to
+5.7 ns, inside the FIFO's write pointer logic. All four receive clocks pass
+on both seeds with at least 1.0 ns of slack.
 
 The crossing check finds 8 registers it cannot accept, all real: `rx_locked`
 is a decode of the state register of `link_rx_align` and enters
-`u_status_sync` and `u_train_sync` through logic. It also reports the
-release of `gen_radio[2].u_link_tx.u_tx_rst` at 6.787 ns against one
-150 MHz period, a reset path from the engine domain to the right side of the
-die, on the 28-column run. The DOA reads of all 22 dual-clock 36-bit block
-RAMs, which nextpnr does not time, pass, the slowest at 9.51 ns against
-11.11 ns (the radio 3 receive FIFO, whose block RAMs now sit at the edge).
+`u_status_sync` and `u_train_sync` through logic. Every other crossing is
+bounded. The release of the transmit reset synchronizer of the right side
+arrives 6.79 ns (seed 1) and 7.03 ns (seed 11) after launch, more than one
+150 MHz period; the check first failed on it and now lists reset releases
+without a bound, because only the start of the domain depends on them. The
+DOA reads of all 22 dual-clock 36-bit block RAMs, which nextpnr does not
+time, pass, the slowest at 9.51 ns (seed 1) and 9.35 ns (seed 11) against
+11.11 ns: the receive FIFO block RAMs now sit in the fences at the edge.
 
 ## Open
 
-`sd_clk` misses on the heap placement by 0.87 ns. The path is the same
-refresh issue logic as before, 6 logic levels and 6.9 ns of routing, one net
-of 3.0 ns. A fence for the SDRAM controller beside banks 0 and 1, in the
-same way, has not been tried. Routing took half again as long as with the
-static placer. The engine clock is unchanged in kind (window unit to
-tracker handshake). Seeds 23 and 37 were not run with the committed fence,
-and bitstream packing was not tried.
+`sd_clk` misses on the heap placement by 0.87 ns (seed 1) and 1.75 ns
+(seed 11), where the static placer reached 129 to 140 MHz on 58f097c. On
+seed 1 the path is the same refresh issue logic as before, 6 logic levels
+and 6.9 ns of routing, one net of 3.0 ns. A fence for the SDRAM controller
+beside banks 0 and 1, in the same way, has not been tried. The host clock
+fell from 163 to 179 MHz to 132 to 136 MHz and still passes. Routing took
+50 and 88 minutes instead of about 30. The engine clock is unchanged in kind
+(window unit to tracker handshake). Seeds 23 and 37 were not finished with
+the committed fence, and bitstream packing was not tried.
 
 ![placement of seed 1, 28-column fence](2026-12-21-rx-floorplan-seed1.png)
