@@ -634,7 +634,7 @@ Case                            Traffic and extra checks
                                 exchange aborted, one retrain, and on the other
                                 radios no BA late and no gap of 3 us between
                                 commits from 300 us on
-``frames_after_drop``           radio 2 stops its clock 1.5 us into the BA
+``frames_after_drop``           radio 2 stops its clock 0.6 us into the BA
                                 stream of an exchange while its originator
                                 records make retry entries: no BA or retry
                                 frame of before the drop after the retrain,
@@ -652,9 +652,12 @@ Case                            Traffic and extra checks
 ``flush_during_drop``           a host flush of radio 1 1 us into its link
                                 flush walk, and a drop of radio 1 2 us into a
                                 host flush of radio 1: both commands finish,
-                                two drops, every record applied once. That the
-                                receive side waits for a second walk is not
-                                visible at the pins beyond the retrain time.
+                                two drops, every record applied once. In the
+                                run radio 1 is in data mode again 64 us after
+                                the first drop and 121 us after the second,
+                                one and two walks of about 64 us. Neither time
+                                is checked, since the specification gives no
+                                walk time.
 ``full_recipient``,             the specified load on four links, see Full-length
 ``full_originator``,            runs
 ``full_overload``
