@@ -1,5 +1,7 @@
 # Receive floorplan and edge clock plan, run by nextpnr before placement
 
+import re
+
 # Fence the receive clock domain of every radio beside its bank: the flip-flops
 # on rx_clk[r], the LUT RAM and block RAM written on it, and the logic whose
 # every output stays in that domain. The regions take the block RAM row at
@@ -19,8 +21,6 @@ edge_clock_plan = {
     "u_io.g_rx[2].eclk": (2, 0), "tx_eclk[2]": (2, 1),
     "tx_eclk[3]": (3, 0), "u_io.g_rx[3].eclk": (3, 1),
 }
-
-import re
 
 # The pybind11 iterators of nextpnr have no __iter__, so only plain for loops
 # can walk cells, ports and users, never comprehensions.

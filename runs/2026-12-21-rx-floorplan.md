@@ -85,8 +85,10 @@ time, pass, the slowest at 9.51 ns (seed 1) and 9.35 ns (seed 11) against
 `sd_clk` misses on the heap placement by 0.87 ns (seed 1) and 1.75 ns
 (seed 11), where the static placer reached 129 to 140 MHz on 58f097c. On
 seed 1 the path is the same refresh issue logic as before, 6 logic levels
-and 6.9 ns of routing, one net of 3.0 ns. A fence for the SDRAM controller
-beside banks 0 and 1, in the same way, has not been tried. The host clock
+and 6.9 ns of routing, one net of 3.0 ns. Its flip-flops sit in two clusters at the
+two ends of the top edge (539 at x below 16, 670 above 111 on seed 11),
+between the address pins at X6 to X20 and the data pins at X69 to X121. A
+fence for the controller core has not been tried. The host clock
 fell from 163 to 179 MHz to 132 to 136 MHz and still passes. Routing took
 50 and 88 minutes instead of about 30. The engine clock is unchanged in kind
 (window unit to tracker handshake). Seeds 23 and 37 were not finished with
