@@ -465,6 +465,9 @@ own folders.
      - four seed folders of test summaries, one with the crossing check not
        run, one with an unparsed clock line
      - exit 0 with 2 of 4 met, exit 1 for ``unchecked`` and ``no summary``
+   * - stopped run
+     - ``flow/pnr.sh`` on ``io_plan_top`` with ``PNR_TIMEOUT=1s``
+     - exit non-zero with ``nextpnr exit 124``
    * - picture
      - ``cdc_sync``, and a missing netlist
      - 600 by 600 PNG under 100 kB, exit 2 without a netlist

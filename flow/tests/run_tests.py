@@ -371,6 +371,25 @@ def seed_tests(root):
            r"^result\s+no summary\s+met\s+missed\s+missed$")
 
 
+def pnr_tests(root):
+    print("place and route script", flush=True)
+    build(root, "io_plan")
+    out = os.path.join(root, "pnr_stopped")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    environment = dict(os.environ, PNR_TIMEOUT="1s")
+    log = os.path.join(out, "pnr.out")
+    with open(log, "w") as output:
+        status = subprocess.run(["flow/pnr.sh", os.path.join(root, "io_plan", "synth.json"), out, "1"],
+                                stdout=output, stderr=subprocess.STDOUT, cwd=REPO, env=environment).returncode
+    text = open(log).read()
+    stopped = status != 0 and "pnr: nextpnr exit 124" in text
+    print(f"  {'ok' if stopped else 'UNEXPECTED':<10} run past PNR_TIMEOUT: exit {status}, expected non-zero "
+          f"with nextpnr exit 124", flush=True)
+    if not stopped:
+        failures.append(f"run past PNR_TIMEOUT (see {log})")
+
+
 def placement_tests(root):
     print("placement picture", flush=True)
     out = build(root, "cdc_sync")
@@ -409,7 +428,7 @@ def main():
     parser.add_argument("--scale", action="store_true", help="also time the scripts on a 50,000-LUT design")
     args = parser.parse_args()
     os.makedirs(args.root, exist_ok=True)
-    groups = [timing_tests, hold_tests, cdc_tests, floorplan_tests, summary_tests, seed_tests,
+    groups = [timing_tests, hold_tests, cdc_tests, floorplan_tests, summary_tests, seed_tests, pnr_tests,
               placement_tests]
     if args.scale:
         groups.append(scale_tests)
