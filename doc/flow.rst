@@ -149,7 +149,10 @@ searches outward from the unconstrained position, so with the fences it did
 not finish legalising. The heap legaliser can still need many attempts to
 bring a cell back into its region after spreading, so ``pnr.sh`` raises its
 limit with ``--placer-heap-cell-placement-timeout 1``. With the default limit
-seed 11 stopped on a fenced flip-flop.
+and fences of 28 columns, seed 11 stopped on a fenced flip-flop. The heap
+placement costs elsewhere: on commit 0d7213c routing took 50 to 90 minutes
+instead of about 30, and ``sd_clk`` reached only 108 to 120 MHz (the
+receive floorplan run record).
 
 It also checks the edge clock of every bank against the clock plan (the pin,
 clock and reset plan, Edge clocks and dividers) and stops the run with
