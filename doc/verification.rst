@@ -449,6 +449,7 @@ Step                                                ``-O1``      ``-O2``
 build of the ``lipper_top`` image, 4 compile jobs   24 s         38 s
 ``steady_misses`` (686 us simulated)                28 s         19 s
 ``make tb-short``, 36 cases, 3 at a time, builds    not run      about 4 min
+``make tb-short``, 65 cases, 2 at a time            not run      712 s
 ==================================================  ===========  ===========
 
 ``mk/tb.mk`` builds the DUT from the Makefile variable ``RTL`` and
