@@ -126,10 +126,10 @@ module record_plan
     logic        apply_high, apply_low, in_high, in_low;
     logic        beyond_high, beyond_low, far_high, far_low;
     logic [15:0] a_high, a_low, b_high, b_low;
-    logic [1:0][5:0] top_all;
-    top_half_t [1:0] top_below;
+    logic [5:0]  top_all;
+    top_half_t   top_below;
     logic        ahead_above, ahead_at, ahead_below;
-    logic [1:0][15:0] high_above, low_above, high_below, low_below, at_bit;
+    logic [15:0] high_above, low_above, high_below, low_below, at_bit;
     logic        at_high;
     logic        beyond_top_bit;
     logic [5:0]  ws_block, ws_block_next;
@@ -144,7 +144,7 @@ module record_plan
     logic [5:0]  start_block, high_block, ws_low, hs_low, upper_high, upper_low, upper_hs;
     logic [2:0]  code;
     logic [63:0] high_part, above_hs, below_hs;
-    logic [1:0][63:0] bitmap;
+    logic [63:0] chosen;
     logic [4:0]  size_blocks;
     sn_t         held;
 
@@ -200,20 +200,18 @@ module record_plan
     c_d.ahead_below = upper_hs != '0 && (!upper_hs[5] || upper_hs[4:0] == '0);
     c_d.at_high     = hs_low >= ws_low;
 
-    // Search both bitmaps, because the request kind that chooses one
-    // (originator: attempted, recipient: received) would otherwise sit in
-    // front of every search. The tops are those of all bits, which is the
-    // top of the high part when it has one, and of the low part.
-    bitmap = {req.bitmap_b, req.bitmap_a};
-    for (int m = 0; m < 2; m++) begin
-      c_d.top_all[m]    = top_finish(top_fours(bitmap[m]));
-      c_d.top_below[m]  = top_sixteens(top_fours(bitmap[m] & ~high_part));
-      c_d.high_above[m] = fours(bitmap[m] & high_part & above_hs);
-      c_d.low_above[m]  = fours(bitmap[m] & ~high_part & above_hs);
-      c_d.high_below[m] = fours(bitmap[m] & high_part & below_hs);
-      c_d.low_below[m]  = fours(bitmap[m] & ~high_part & below_hs);
-      c_d.at_bit[m]     = fours(bitmap[m] & (64'h1 << hs_low));
-    end
+    // Search the chosen bitmap (originator: attempted, recipient:
+    // received). The request kind that chooses it arrives with the request,
+    // ahead of the header. The tops are those of all bits, which is the top
+    // of the high part when it has one, and of the low part.
+    chosen         = c_d.is_orig ? req.bitmap_b : req.bitmap_a;
+    c_d.top_all    = top_finish(top_fours(chosen));
+    c_d.top_below  = top_sixteens(top_fours(chosen & ~high_part));
+    c_d.high_above = fours(chosen & high_part & above_hs);
+    c_d.low_above  = fours(chosen & ~high_part & above_hs);
+    c_d.high_below = fours(chosen & high_part & below_hs);
+    c_d.low_below  = fours(chosen & ~high_part & below_hs);
+    c_d.at_bit     = fours(chosen & (64'h1 << hs_low));
 
     // Work out the header arithmetic of stage 2 here, beside the searches.
     // The new WinStart of a recipient move is the window end - W + 1. Its
@@ -253,13 +251,13 @@ module record_plan
   logic [5:0] top_all, top_below, next_all, next_below;
   logic       high_above, low_above, high_below, low_below, at_bit;
 
-  assign top_all    = c.top_all[c.is_orig];
-  assign top_below  = top_last(c.top_below[c.is_orig]);
-  assign high_above = |c.high_above[c.is_orig];
-  assign low_above  = |c.low_above[c.is_orig];
-  assign high_below = |c.high_below[c.is_orig];
-  assign low_below  = |c.low_below[c.is_orig];
-  assign at_bit     = |c.at_bit[c.is_orig];
+  assign top_all    = c.top_all;
+  assign top_below  = top_last(c.top_below);
+  assign high_above = |c.high_above;
+  assign low_above  = |c.low_above;
+  assign high_below = |c.high_below;
+  assign low_below  = |c.low_below;
+  assign at_bit     = |c.at_bit;
 
   // Part flags of both bitmaps
   logic a_high, a_low, b_high, b_low;
@@ -274,11 +272,10 @@ module record_plan
 
   assign ws_block = c.beyond_top_bit ? c.ws_block_next : c.ws_block;
 
-  // The new WinStart of a recipient move is one above a top of the
-  // received bits, which is used only when its part has a bit, so top 63
-  // wraps to 0 as it must
-  assign next_all   = c.top_all[0] + 6'd1;
-  assign next_below = top_last(c.top_below[0]) + 6'd1;
+  // The new WinStart of a recipient move is one above a top, which is used
+  // only when its part has a bit, so top 63 wraps to 0 as it must
+  assign next_all   = top_all + 6'd1;
+  assign next_below = top_below + 6'd1;
 
   // Record bits in the window (originator) or not stale (recipient)
   logic [63:0] high_part, keep_mask;
