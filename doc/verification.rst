@@ -650,6 +650,9 @@ Case                            Traffic and extra checks
                                 aborted, STATUS bits 2 and 6 low while
                                 disabled, one retrain, other radios as in
                                 ``link_loss_clock``
+``radio_disable_no_clock``      CONTROL bit 3 cleared and set while radio 3's
+                                clock is stopped: one drop, one retrain (in
+                                the run 122 us after the drop, two walks)
 ``flush_during_drop``           a host flush of radio 1 1 us into its link
                                 flush walk, and a drop of radio 1 2 us into a
                                 host flush of radio 1: both commands finish,
