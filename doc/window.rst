@@ -140,10 +140,10 @@ bits ahead of the high-water SN, the new WinStart block, the initialize
 start and the hole range of a held window. The cache selects the header
 late in that cycle, so every reduction of a bitmap under a mask from the
 header stops at groups of four bits there, and the second stage finishes
-the ORs. The request kind would otherwise sit in front of every search, so
-both bitmaps are searched. The second stage picks the results of the chosen
-bitmap and builds the operations, the status, the BA row count and the new
-header.
+the ORs. The searches run on the chosen bitmap (originator: attempted,
+recipient: received), whose request kind arrives with the request ahead of
+the header. The second stage builds the operations, the status, the BA row
+count and the new header.
 
 Because the base SN is a multiple of 64, the offset from WinStart of record
 bit i takes one of two upper parts, chosen by whether i is at or above the
@@ -620,15 +620,15 @@ cache does. The FF counts include the harness registers.
      - Fmax, seeds 1 and 2
      - LUT levels on the critical path (seed 1)
    * - ``record_plan``
-     - 2,139
-     - 1,108
-     - 120.7, 123.6 MHz
-     - 9
-   * - ``record_plan`` behind the header select
-     - 2,515
-     - 1,519
-     - 126.5, 127.6 MHz
+     - 1,785
+     - 1,003
+     - 134.1, 121.1 MHz
      - 8
+   * - ``record_plan`` behind the header select
+     - 2,127
+     - 1,414
+     - 123.0, 128.4 MHz
+     - 9
    * - ``row_prepare``
      - 2,739
      - 1,300
@@ -641,12 +641,12 @@ cache does. The FF counts include the harness registers.
      - 8
 
 The single-cycle ``record_plan`` reached 83.9 and 84.8 MHz with the same
-flow. Alone, the worst paths of the two-stage plan are in its second stage,
-from the registered groups of the bits ahead of the high-water SN through
-the raise and the window move into the operations and the new header (8.3
-and 8.1 ns, three quarters of it routing). Behind the header select they
-are in the first stage, from the select through the header masks into the
-groups of four (7.9 and 7.8 ns). A version with the whole reductions in the
+flow. On seed 1 the worst path of the two-stage plan runs in the first
+stage from the request kind through the bitmap choice into the search of
+all bits (7.5 ns alone, 8.1 ns behind the select), and on seed 2 in the
+second stage into the new header (8.3 ns) or, behind the select, in the
+first stage from the select through the header masks (7.8 ns). About three
+quarters of each is routing. A version with the whole reductions in the
 first stage reached 149.8 and 143.9 MHz alone but only 114.0 and 112.9 MHz
 behind the select. The run record of the datapath gives the steps and the
 paths.
@@ -712,10 +712,9 @@ gives the steps and the paths.
 Known weaknesses
 ----------------
 
-* ``record_plan`` meets 120 MHz with little margin: 120.7 MHz on seed 1
-  alone (second stage) and 126.5 MHz behind a header select like the
-  cache's (first stage). In the cache its routing can be longer than out of
-  context.
+* ``record_plan`` meets 120 MHz with little margin: 121.1 MHz on seed 2
+  alone and 123.0 MHz on seed 1 behind a header select like the cache's. In
+  the cache its routing can be longer than out of context.
 * The cache selects the row of S5 among six memory registers in front of
   ``row_modify``. The out-of-context figure does not include that select.
 * The originator plan assumes a high-water SN from WinStart - 1 to the

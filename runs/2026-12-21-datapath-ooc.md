@@ -17,8 +17,8 @@ cache's S1c does).
 
 | Block | Before, seed 1 / 2 | After, seed 1 / 2 | Logic cells before / after | FF before / after |
 |---|---|---|---|---|
-| record_plan | 83.93 / 84.75 MHz | 120.69 / 123.56 MHz | 1,831 / 2,139 | 616 / 1,108 |
-| record_plan behind the header select | not run | 126.50 / 127.58 MHz | not run / 2,515 | not run / 1,519 |
+| record_plan | 83.93 / 84.75 MHz | 134.12 / 121.14 MHz | 1,831 / 1,785 | 616 / 1,003 |
+| record_plan behind the header select | not run | 122.99 / 128.40 MHz | not run / 2,127 | not run / 1,414 |
 | row_prepare | 157.01 / 154.25 MHz | 163.40 / 164.04 MHz | 2,629 / 2,739 | 1,293 / 1,300 |
 | row_modify | 141.52 / 143.25 MHz | 141.52 / 143.25 MHz | 3,782 / 3,782 | 2,322 / 2,322 |
 
@@ -40,36 +40,37 @@ after reading the paths of the row above.
 | 5 | step 3, without the four searches of shifted bits: the next position is the top plus one in stage 2 | 138.97 / 138.29 | stage 2: request kind select, top pick and the increment into WinStart; stage 1: BA row count through an adder |
 | 6 | increment on the received bits' tops only; BA row count as a case (0b516e3) | 149.77 / 143.93; behind the select 113.96 / 112.89 | stage 1: WinStart low bits through the part masks, 7 levels; behind the select the same paths after the select's two levels (8.8 ns) |
 | 7 | every header-masked reduction and the masked search to groups of four in stage 1, the rest in stage 2; the +1 of the WinStart block in stage 2 (not kept) | 129.65 / 122.91; behind the select 118.13 / 122.87 | stage 2: top pick and increment into the row 1 operation; behind the select the BA row count in stage 1 |
-| 8 | step 7 with the masked search to groups of 16 and the BA row count in stage 2 (0d58878) | 120.69 / 123.56; behind the select 126.50 / 127.58 | stage 2: groups of the bits ahead of the high-water SN into the raise, the move and the operations; behind the select stage 1 |
+| 8 | step 7 with the masked search to groups of 16 and the BA row count in stage 2 (0d58878) | 120.69 / 123.56; behind the select 126.50 / 127.58 | stage 2: groups of the bits ahead of the high-water SN into the raise, the move and the operations; behind the select stage 1 from the select through the header masks |
+| 9 | the chosen bitmap only, selected by the request kind before the searches (621cbaa) | 134.12 / 121.14; behind the select 122.99 / 128.40 | seed 1: stage 1 from the request kind through the choice into the search of all bits; seed 2: stage 2 into the new header, behind the select stage 1 |
 
 Step 6 was the fastest alone, but the cache selects the header in front of
-stage 1, and behind the select only step 8 meets 120 MHz on both seeds. Step
-8 is the committed design.
+stage 1, and behind the select only steps 8 and 9 meet 120 MHz on both
+seeds. Step 9 is the committed design: its lowest figure (121.14 MHz) is a
+little above step 8's (120.69 MHz), and it takes 354 fewer logic cells.
 
-The final worst path alone, seed 1:
+The final worst path alone, seed 2:
 
-    Info:   clk-to-q  0.40  0.40 Source plan.c_TRELLIS_FF_Q_90.Q
-    Info:    routing  0.67  1.06 Net plan.c[70] (49,5) -> (49,4)
-    Info:      logic  0.18  1.24 Source plan.recip_move_LUT4_D_B_LUT4_D_Z_...
+    Info:   clk-to-q  0.40  0.40 Source plan.c_TRELLIS_FF_Q_153.Q
+    Info:    routing  0.85  1.25 Net plan.c[103] ...
+    Info:      logic  0.18  1.43 Source plan.status_d_LUT4_Z_B_LUT4_D_1_Z_...
     ...
-    Info:      setup  0.00  8.29 Source plan.ops_d...
-    Info: 2.02 ns logic, 6.27 ns routing
-    Info: Max frequency for clock 'clk': 120.69 MHz (PASS at 120.00 MHz)
+    Info:      setup  0.00  8.26 Source plan.new_header_TRELLIS_FF_Q_75.DI
+    Info: 1.84 ns logic, 6.42 ns routing
+    Info: Max frequency for clock 'clk': 121.14 MHz (PASS at 120.00 MHz)
 
-`c[70]` is a registered group of four of the bits below the high-water SN;
-the path runs through the raise and window-move flags into the operation
-list, 9 levels. Behind the select, seed 1:
+Stage 2, 8 levels from a stage 1 register through the status and the
+applied-record flags into the new header. Behind the select, seed 1:
 
-    Info:   clk-to-q  0.40  0.40 Source candidate_TRELLIS_FF_Q_464.Q
-    Info:    routing  0.72  1.12 Net candidate[29] (54,16) -> (53,15)
-    Info:      logic  0.18  1.30 Source plan.header_LUT4_Z_16_D_LUT4_Z_1.F
-    Info:    routing  1.47  3.40 Net header[29] (53,15) -> (43,8)
+    Info:   clk-to-q  0.40  0.40 Source req_TRELLIS_FF_Q_10.Q
+    Info:    routing  0.65  1.05 Net req[272] ...
+    Info:    routing  1.09  2.32 Net plan.c_d[441] ...
     ...
-    Info: 1.84 ns logic, 6.07 ns routing
-    Info: Max frequency for clock 'clk': 126.50 MHz (PASS at 120.00 MHz)
+    Info:      setup  0.00  8.13 Source plan.c_TRELLIS_FF_Q_334.DI
+    Info: 2.02 ns logic, 6.12 ns routing
+    Info: Max frequency for clock 'clk': 122.99 MHz (PASS at 120.00 MHz)
 
-`header[29]` is a high-water SN bit; the path ends in a registered group of
-four. nextpnr prints only the worst path, so stage 2 of step 6 was also timed
+`req[272]` is a request kind bit and `c_d[441]` the originator flag; the
+path runs through the bitmap choice into the search of all bits, 9 levels. nextpnr prints only the worst path, so stage 2 of step 6 was also timed
 in a copy whose stage register is loaded from harness inputs (not
 committed): 169.18 MHz on seed 1.
 
