@@ -112,8 +112,8 @@ Bits       Read
 [17]       done, the command has finished (cleared by the next command)
 [18]       rejected, a command was written while one was busy, or the code
            was not 1 to 5
-[26:24]    the cache's answer (``resp_status_e``): 0 done, 2 key mismatch,
-           3 closed or bad, 0 for a flush
+[26:24]    the cache's answer (``resp_status_e``): 0 done, 2 key mismatch or
+           an open refused for its size code, 3 closed or bad, 0 for a flush
 =========  ==================================================================
 
 A write of SESS_CMD while busy is not carried out. It is answered with

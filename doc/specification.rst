@@ -528,7 +528,8 @@ A few points of the rules above need saying plainly:
 Opening a window sets its header from the host's command, clears ``bad`` and
 every bitmap, acknowledged and count bit, sets ``open`` and makes the
 high-water SN ``WinStart - 1``. An open with a size code above 4 (recipient)
-or 2 (originator) is refused and changes nothing. Closing a window clears
+or 2 (originator) is refused, changes nothing and is answered 2 (RS_KEY) in
+SESS_CMD. Closing a window clears
 ``open`` and keeps the rest. A window marked bad stays bad until it is opened
 again.
 

@@ -386,7 +386,7 @@ Table::Table() : win(kNumWindows), used(kNumWindows, false) {
 
 RespStatus Table::open(const Header &h) {
   int max_code = h.role ? 2 : 4;
-  if (h.handle < 0 || h.handle >= kNumWindows || h.size_code > max_code) return kClosed;
+  if (h.handle < 0 || h.handle >= kNumWindows || h.size_code > max_code) return kKey;
   win[h.handle].open(h);
   used[h.handle] = true;
   return kDone;

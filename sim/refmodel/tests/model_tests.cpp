@@ -887,8 +887,8 @@ TEST(ba_lengths) {
 
 TEST(open_rejects_sizes) {
   Table t;
-  EXPECT_EQ(t.open(originator(40, 3, 0, 1)), kClosed);
-  EXPECT_EQ(t.open(recipient(40, 5, 0)), kClosed);
+  EXPECT_EQ(t.open(originator(40, 3, 0, 1)), kKey);
+  EXPECT_EQ(t.open(recipient(40, 5, 0)), kKey);
   EXPECT_EQ(t.open(recipient(40, 4, 0)), kDone);
 }
 
