@@ -131,7 +131,8 @@ and then send the ``SC_WRITEBACK`` command, no earlier than the cycle after
 the last row was taken. A row takes four engine cycles to enter the buffer,
 one 64-bit word and its check byte per cycle, so ``wb_row_ready`` accepts a
 row every fourth cycle. ``cmd_ready`` stays low while a row is being written,
-so a command never overtakes its rows. The write-back completion comes once
+so a command never overtakes its rows. It is also low while either domain is
+in reset and while the commands of an SDRAM reset are sent again (Resets). The write-back completion comes once
 the last word has left for the SDRAM. After it, the entry may be written
 again.
 
@@ -192,12 +193,26 @@ next transfer may activate another bank while the current one is still
 moving data. One idle cycle of DQ separates read data from write data, so a
 WRITE follows a READ by at least 12 cycles.
 
-Each timing rule is a small down counter loaded at its command (tRCD, tRAS,
-tRC and tRP per bank, tRRD, tRFC, the burst spacing and the read-to-write
-turnaround), and the scheduler looks only at their registered zero flags.
-The decision is registered and the command then passes three more
-registers, so a command leaves on the ``sd_*`` ports four cycles after it
-was chosen. The write data path has the same length.
+Each timing rule is a small down counter loaded at its command (tRAS, tRC
+and tRP per bank, one tRCD for the bank of the current transfer, tRRD,
+tRFC, the burst spacing and the read-to-write turnaround). Each counter has
+a registered flag that is set when the rule allows its command in the next
+cycle. From these flags the scheduler chooses the command of the next
+cycle, in the order column, precharge, refresh, activate, and registers the
+choice. A choice is dropped when a command was issued or a transfer loaded
+in the cycle it was made, because the flags it was made from have moved on.
+So at most one command goes every other cycle. A line needs eleven commands
+in about 74 cycles, so this costs nothing as long as the column commands
+keep their slots. For that, no other command is chosen in the cycle before
+a column command falls due.
+
+The head of the chosen queue is registered too, and a transfer is loaded
+only in a cycle after one in which no queue changed. This keeps the 12-way
+queue read out of the path into the transfer registers.
+
+An issued command passes the decision register and three more registers,
+so it leaves on the ``sd_*`` ports four cycles after it is issued. The
+write data path has the same length.
 
 Refresh
 ~~~~~~~
@@ -227,11 +242,48 @@ pulses come one per engine cycle after it.
 Resets
 ~~~~~~
 
-Both domains must be reset together, because the command and completion
-FIFOs require it. A reset of ``sdram_clk`` alone would lose the commands in
-flight and confuse the FIFO pointers, and it is not supported. While
-``sdram_rst_n`` is low, ``sd_cs_n`` is high, ``sd_cke`` low, ``sd_dqm`` high
-and ``sd_dq_oe`` low.
+The command and completion FIFOs are reset as a pair. ``engine_rst_n`` and
+``sdram_rst_n`` together drive one reset synchronizer in each domain, so
+either reset empties both FIFOs at once. After the release, each side sets
+an awake flag, which the other side synchronizes. The engine side takes no
+command or write-back row until it has seen the SDRAM side awake, and the
+SDRAM side takes no command from the FIFO until it has seen the engine side
+awake. The SDRAM side sets its flag only once its controller is idle. The
+engine ports close in the cycle the reset asserts. The queues in the
+controller and the replay logic follow synchronized copies of the awake
+flags, so none of their own flops sees an asynchronous edge.
+
+The engine side keeps a record of every command it has taken, cleared by
+its completion. These records, the write-back entries and the fill entries
+are on ``engine_rst_n`` alone.
+
+=================  ===========================================================
+Reset alone        Outcome
+=================  ===========================================================
+``sdram_rst_n``    The controller stops with its pins as given below and
+                   initializes again after the release. Commands in the FIFOs
+                   and completions not yet delivered are lost. When the SDRAM
+                   side is awake again, the engine side sends every recorded
+                   command again before it takes a new one, so every command
+                   gets exactly one completion. A write-back is written in
+                   full, and a fill rewrites its fill entry. ``init_done``
+                   falls, and fill rows of completed entries stay readable.
+``engine_rst_n``   All records are lost. The controller finishes its transfer
+                   in progress and drops its completion, empties its queues and
+                   keeps refreshing. The engine side takes its first command
+                   after the controller is idle, which is at most about 120
+                   SDRAM cycles after the reset.
+=================  ===========================================================
+
+``cmd_ready`` and ``wb_row_ready`` are low from the reset until both sides
+are awake. The testbench measured 54 ns from an engine release to the first
+write-back row taken. ``fill_row_ready`` follows ``engine_rst_n`` alone,
+because the fill buffer is read in the engine domain.
+
+While ``sdram_rst_n`` is low, ``sd_cs_n`` is high, ``sd_cke`` low, ``sd_dqm``
+high and ``sd_dq_oe`` low. A row that was open at the reset stays open until
+the PRECHARGE of the new initialization, which comes after the power-up wait
+of 200 us. That is beyond the part's tRAS maximum of 100 us (see Open issues).
 
 Measured rates
 --------------
@@ -261,15 +313,17 @@ streaming time per line                 557 ns          615 ns
                                         (74.3 cycles)
 swap rate                               897,000 /s      about 810,000 /s
 refresh, longest interval               1,900 cycles    1,950 cycles
-refresh, controller held                1.05 %          under 1 %
+refresh, controller held                1.00 %          under 1 %
 refresh, tRFC alone                     0.47 %
-write-back, command to completion       733 ns
-demand fill, command to completion      822 ns
+write-back, command to completion       756 ns
+demand fill, command to completion      833 ns
 ======================================  ==============  ==============
 
 Streaming beats the isolated line time because the next line's ACTIVE
-overlaps the current line's bursts whenever the banks differ. The refresh
-figure is above 1 % because the controller stops starting transfers early
+overlaps the current line's bursts whenever the banks differ. A single
+transfer takes one or two cycles longer than with a scheduler that decides
+in the cycle of the command, because its ACTIVE waits for the registered
+choice. Streaming is not slowed. The refresh figure reaches 1 % because the controller stops starting transfers early
 to keep every interval within 1,950 cycles. The scheduler holds only the
 cycles that the drain and tRFC take, which is 20 cycles per interval.
 
@@ -283,36 +337,88 @@ words checked against the table layout and the check bytes against
 check bits (three rows corrected, two errors in one row counted once); a
 double error in one word together with a single error in another row; the
 service order of demand fills, write-backs and prefetch fills; the fill row
-latency of every row; and the streaming case. ``make sdram-fault`` builds
-three planted faults in copies of the RTL and requires each to fail: tRCD one
-cycle short (caught by the model), the ECC correction removed (caught by the
-data compare) and write-backs ahead of demand fills (caught by the order
-check).
+latency of every row; and the streaming case.
 
-Not checked by the unit testbench: a reset in mid-traffic, clocks other than
-the nominal pair, refresh during an open row (the controller never leaves
-one open), and the SDRAM's own timing at the pins, which belongs to the
-timing budgets.
+Resets of one domain alone run with every entry busy. ``sdram_rst_n`` is
+held low for 2 us twice, once while a command is offered and once while a
+write-back row is offered, and the offered transfer is still offered in the
+first cycle after the release. Every command must then complete exactly once
+and every fill must return its line. ``engine_rst_n`` is held low for 2 us, longer than
+the drain of the transfer in progress, while a command is offered, and a write-back row is offered in the first
+cycle after the release. No completion may come for a command from before
+that reset, and the new write-back and its fill must return the new line.
+The model checks the timing rules across both resets and sees the
+initialization again after each SDRAM reset.
+
+Five crossing checks in the testbench fail if a transfer is taken while the
+logic behind it is in reset:
+
+================================  ==============================================
+Crossing                          Error when
+================================  ==============================================
+command port                      a command is taken while ``sdram_rst_n`` or
+                                  the SDRAM side's pair reset is low
+write-back row port               a row is taken while the SDRAM side is in
+                                  reset
+completion port                   a completion is delivered while the SDRAM
+                                  side is in reset
+command FIFO, SDRAM side          the controller takes a command while the
+                                  engine side is in reset
+completion FIFO, SDRAM side       a completion is written while the engine
+                                  side is in reset
+================================  ==============================================
+
+``make sdram-fault`` builds seven planted faults in copies of the RTL and
+requires each to fail: tRCD one cycle short (caught by the model), the ECC
+correction removed (caught by the data compare), write-backs ahead of demand
+fills (caught by the order check), and four bad resets, each of which must
+trip the crossing checks named for it:
+
+=============  =============================================  =====================
+Fault          Reset planted                                  Checks that must fail
+=============  =============================================  =====================
+``reset_eng``  engine side of both FIFOs on ``engine_rst_n``  command port,
+               alone                                          completion port
+``reset_row``  ``wb_row_ready`` on ``engine_rst_n`` alone     write-back row port
+``reset_sd``   SDRAM side of both FIFOs on ``sdram_rst_n``    command FIFO, SDRAM
+               alone                                          side
+``reset_cpl``  completion FIFO write side on ``sdram_rst_n``  completion FIFO,
+               alone, drained completions kept                SDRAM side
+=============  =============================================  =====================
+
+Not checked by the unit testbench: clocks other than the nominal pair, a
+reset that asserts within a cycle of a completion (the assertion is
+asynchronous to the engine flops that take the completion), refresh during an
+open row (the controller never leaves one open), and the SDRAM's own timing
+at the pins, which belongs to the timing budgets.
 
 Out-of-context timing
 ---------------------
 
 ``make sdram-timing`` runs ``synth_ecp5 -nowidelut`` and
-``nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context`` with
-targets of 175 MHz for ``sdram_clk`` and 120 MHz for ``engine_clk``.
+``nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context`` on seeds
+1 and 2, with targets of 177 MHz for ``sdram_clk`` and 120 MHz for
+``engine_clk``, and fails if either clock misses on either seed.
 
 ==========  ===========  ============
 Seed        sdram_clk    engine_clk
 ==========  ===========  ============
-1           166.5 MHz    152.5 MHz
-2           175.8 MHz    160.2 MHz
-3           172.7 MHz    164.0 MHz
-4           171.2 MHz    151.7 MHz
+1           203.1 MHz    170.4 MHz
+2           190.3 MHz    172.1 MHz
 ==========  ===========  ============
 
-The unit takes 1,362 LUT4, 1,971 flip-flops, 40 CCU2C, 24 TRELLIS_DPR16X4
-(the FIFOs and queues) and 4 DP16KD. The ``sdram_clk`` target is met on one
-seed of four, the worst being 166.5 MHz, 25 % above the clock. The limiting
-paths are the scheduler's choice between column, precharge, refresh and
-activate, and the ECC row count into the completion record, each six logic
-levels with long routes.
+The unit takes 1,434 LUT4, 2,031 flip-flops, 42 CCU2C, 29 TRELLIS_DPR16X4
+(the FIFOs and queues) and 4 DP16KD. The ports on the engine side leave from
+flops or from one gate of flops (``cmd_ready``, ``wb_row_ready``,
+``fill_row_ready``), so the figures hold at the unit boundary as long as
+the session cache drives its side from flops too.
+
+Open issues
+-----------
+
+A row open at an ``sdram_rst_n`` reset stays open through the 200 us
+power-up wait, beyond the part's tRAS maximum of 100 us. Closing it at once
+would need a PRECHARGE inside the power-up wait, which a part that has just
+been powered does not allow. The controller would need to know that the part
+is already initialized, for example from a reset synchronizer on the board
+reset alone, to skip the wait after a reset of its own domain.

@@ -34,14 +34,16 @@ sdram-test: sdram-lint
 
 # Planted faults, each copy of the RTL must make the testbench fail, and the
 # reset faults must fail on the crossing checks named beside them
-SDRAM_FAULTS := trcd ecc order reset_eng reset_sd reset_cpl
+SDRAM_FAULTS := trcd ecc order reset_eng reset_row reset_sd reset_cpl
 SDRAM_FAULT_trcd      := s/SD_TRCD - 1/SD_TRCD - 2/
 SDRAM_FAULT_ecc       := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
 SDRAM_FAULT_order     := s/if (q_filled\[Q_DEMAND\]) next_class/if (q_filled[Q_DEMAND] \&\& !q_filled[Q_WB]) next_class/
 SDRAM_FAULT_reset_eng := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(eng_pair_rst_n)/.arst_n(engine_rst_n), .rst_n(eng_pair_rst_n)/
+SDRAM_FAULT_reset_row := s/assign wb_row_ready = eng_up \&\& /assign wb_row_ready = engine_rst_n \&\& /
 SDRAM_FAULT_reset_sd  := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(sd_pair_rst_n)/.arst_n(sdram_rst_n), .rst_n(sd_pair_rst_n)/
 SDRAM_FAULT_reset_cpl := s/\.wr_clk(sdram_clk), \.wr_rst_n(sd_pair_rst_n)/.wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n)/;s/if (!queue_en) {cpl_fill_pending/if (1'b0) {cpl_fill_pending/
-SDRAM_EXPECT_reset_eng := command taken while the SDRAM side|write-back row taken while the SDRAM side|completion delivered while the SDRAM side
+SDRAM_EXPECT_reset_eng := command taken while the SDRAM side|completion delivered while the SDRAM side
+SDRAM_EXPECT_reset_row := write-back row taken while the SDRAM side
 SDRAM_EXPECT_reset_sd  := controller took a command while the engine side
 SDRAM_EXPECT_reset_cpl := completion written while the engine side
 
@@ -50,6 +52,7 @@ sdram-fault:
 	  d=$(SDRAM_DIR)/fault/$$f; rm -rf $$d; mkdir -p $$d/rtl; cp $(SDRAM_RTL) $$d/rtl/; \
 	  case $$f in trcd) e="$(SDRAM_FAULT_trcd)";; ecc) e="$(SDRAM_FAULT_ecc)";; order) e="$(SDRAM_FAULT_order)";; \
 	    reset_eng) e="$(SDRAM_FAULT_reset_eng)"; x="$(SDRAM_EXPECT_reset_eng)";; \
+	    reset_row) e="$(SDRAM_FAULT_reset_row)"; x="$(SDRAM_EXPECT_reset_row)";; \
 	    reset_sd) e="$(SDRAM_FAULT_reset_sd)"; x="$(SDRAM_EXPECT_reset_sd)";; \
 	    reset_cpl) e="$(SDRAM_FAULT_reset_cpl)"; x="$(SDRAM_EXPECT_reset_cpl)";; esac; \
 	  sed -i "$$e" $$d/rtl/*.sv; \

@@ -542,11 +542,15 @@ module tb_sdram;
     fork
       traffic();
       begin
+        // A completion FIFO write pointer of 8 would make a one-sided reset
+        // of that FIFO look full, so the reset fault would block rather
+        // than write; avoid it so that the fault shows
         repeat (400) @(posedge engine_clk);
-        wait_offer(0);
+        do wait_offer(0); while (dut.u_cpl_fifo.wr_bin[3:0] == 4'd8);
       end
     join_any
-    $display("tb_sdram: %0t engine_clk reset alone, command offered", $time);
+    $display("tb_sdram: %0t engine_clk reset alone, command offered, %0d completions so far, controller %s",
+             $time, dut.u_cpl_fifo.wr_bin, dut.u_ctrl.idle ? "idle" : "busy");
     engine_rst_n = 0;
     disable fork;
     for (int e = 0; e < 4; e++) if (traffic_wb_busy[e]) unknown[int'(traffic_wb_h[e])] = 1;
@@ -556,7 +560,10 @@ module tb_sdram;
     cmd_lock = new(1);
     fill_lock = new(1);
     for (int i = 0; i < 8; i++) open_cmds[i] = 0;
-    #(1us);
+
+    // Hold the reset longer than the longest drain, so that the completion
+    // of the transfer in progress falls inside it
+    #(2us);
     @(posedge engine_clk);
     #1300;
 
