@@ -92,7 +92,8 @@ link-test: link-lint link-bram-test
 LINK_FAULTS := crc_publish status_2048 no_flush one_entry no_mode_drop late_ready \
                no_discard no_enable slow_status_watch link_joins_host early_status_flag early_read_flag \
                delay_ack_reset \
-               hold_open ptr_on_rx_reset ack_in_reset tx_reset_open engine_reset_open
+               hold_open ptr_on_rx_reset ack_in_reset tx_reset_open engine_reset_open \
+               late_publish writer_pause
 
 LINK_FAULT_FILE_crc_publish  := link_rx_line.sv
 LINK_FAULT_SED_crc_publish   := s/      if (frame_good \&\& claimed) begin/      if (end_pending \&\& claimed) begin/
@@ -152,6 +153,17 @@ LINK_FAULT_MSG_tx_reset_open      := frame taken while the transmit side is in r
 LINK_FAULT_FILE_engine_reset_open := link_tx.sv
 LINK_FAULT_SED_engine_reset_open  := s/u_tx_rst  (.clk(tx_clk),     .arst_n(engine_rst_n \&\& tx_rst_n)/u_tx_rst  (.clk(tx_clk),     .arst_n(tx_rst_n)/
 LINK_FAULT_MSG_engine_reset_open  := queue frame shown to the framer while the engine side is in reset
+
+# Faults in the early BA publish: the BA frame published with its last word,
+# as a retry frame is, which the latency limit of case 22 must catch, and a
+# writer that holds word 0 while no new frame is offered, which the FIFO's
+# write-before-read check must catch
+LINK_FAULT_FILE_late_publish      := link_tx.sv
+LINK_FAULT_SED_late_publish       := s/    .wr_publish (ba_take),/    .wr_publish (ba_busy \&\& \&ba_word),/
+LINK_FAULT_MSG_late_publish       := side 0 BA latency [0-9]* ps, limit
+LINK_FAULT_FILE_writer_pause      := link_tx.sv
+LINK_FAULT_SED_writer_pause       := s/        ba_word <= ba_word + 1'"'"'b1;/        if (ba_word != 3'"'"'d0 || ba_valid) ba_word <= ba_word + 1'"'"'b1;/
+LINK_FAULT_MSG_writer_pause       := link_frame_fifo: word [0-9]* of slot [0-9]* read before it was written
 
 link-test-fault: SHELL := /bin/bash
 link-test-fault:

@@ -1,11 +1,14 @@
 // Dual-clock frame FIFO
 
-// The write side fills the slot at its frame pointer word by word and makes
-// the frame visible with wr_commit, so the read side never sees a partial or
-// discarded frame. Both pointers count frames and cross in gray code, where
-// one commit or release changes one bit. Read data follows rd_en by one
-// rd_clk cycle, or by two with OUTPUT_REGISTER, which takes it through the
-// output register of one DP16KD.
+// The write side fills the slot at its frame pointer word by word and moves
+// on to the next slot with wr_commit. A frame becomes visible to the read
+// side with wr_publish, which is either wr_commit itself, so that the read
+// side never sees a partial or discarded frame, or an earlier pulse from a
+// writer that is known to stay ahead of the reader. Both published and read
+// pointers count frames and cross in gray code, where one publish or release
+// changes one bit. Read data follows rd_en by one rd_clk cycle, or by two
+// with OUTPUT_REGISTER, which takes it through the output register of one
+// DP16KD.
 module link_frame_fifo #(
   parameter int WORD_W          = 36,
   parameter int WORDS_LOG2      = 3,
@@ -18,6 +21,7 @@ module link_frame_fifo #(
   input  logic                   wr_en,
   input  logic [WORDS_LOG2-1:0]  wr_word,
   input  logic [WORD_W-1:0]      wr_data,
+  input  logic                   wr_publish,
   input  logic                   wr_commit,
   output logic [FRAMES_LOG2:0]   wr_level,
 
@@ -48,7 +52,7 @@ module link_frame_fifo #(
     return b;
   endfunction
 
-  ptr_t wr_ptr, wr_gray, rd_gray_sync, rd_bin_wr;
+  ptr_t wr_ptr, wr_published, wr_gray, rd_gray_sync, rd_bin_wr;
   ptr_t rd_ptr, rd_gray, wr_gray_sync, wr_seen;
 
   // Write side
@@ -64,21 +68,32 @@ module link_frame_fifo #(
     end
   end
 
+  // Keep the slot pointer apart from the published count, which runs one
+  // frame ahead of it while an early published frame is written
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_ptr    <= '0;
-      wr_gray   <= '0;
-      rd_bin_wr <= '0;
+      wr_ptr       <= '0;
+      wr_published <= '0;
+      wr_gray      <= '0;
+      rd_bin_wr    <= '0;
     end else begin
-      if (wr_commit) begin
-        wr_ptr  <= wr_ptr + 1'b1;
-        wr_gray <= bin2gray(wr_ptr + 1'b1);
+      if (wr_commit) wr_ptr <= wr_ptr + 1'b1;
+      if (wr_publish) begin
+        wr_published <= wr_published + 1'b1;
+        wr_gray      <= bin2gray(wr_published + 1'b1);
       end
       rd_bin_wr <= gray2bin(rd_gray_sync);
     end
   end
 
-  assign wr_level = wr_ptr - rd_bin_wr;
+  // Count the frames written in full, which the BA builder's run-ahead
+  // expects. A frame that the read side discards while it is still being
+  // written takes the difference to -1 for a few cycles, which counts as
+  // empty.
+  ptr_t written_level;
+
+  assign written_level = wr_ptr - rd_bin_wr;
+  assign wr_level      = (written_level > ptr_t'(FRAMES)) ? '0 : written_level;
   assign wr_space = (wr_level != ptr_t'(FRAMES));
 
   sync_bits #(.WIDTH(FRAMES_LOG2+1)) u_rd2wr (
@@ -134,5 +149,47 @@ module link_frame_fifo #(
 
   assign rd_avail = (rd_gray != wr_seen);
   assign rd_level = gray2bin(wr_seen) - rd_ptr;
+
+`ifndef SYNTHESIS
+  // Check that the read side never reads a word of a shown frame before the
+  // write side has written it for that frame. A slot's use starts with its
+  // first write or its publish after the previous commit, whichever comes
+  // first. A read of the slot at rd_ptr while it shows must find the word
+  // written in that use, strictly before the read edge. read_margin keeps
+  // the smallest time seen between such a write and its read.
+  logic   slot_open;
+  longint slot_start [FRAMES];
+  longint word_time  [DEPTH];
+  longint read_margin;
+
+  initial begin
+    for (int i = 0; i < FRAMES; i++) slot_start[i] = 0;
+    for (int i = 0; i < DEPTH; i++) word_time[i] = -1;
+    read_margin = 64'h7FFF_FFFF_FFFF_FFFF;
+  end
+
+  always @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      slot_open <= 1'b0;
+    end else begin
+      if ((wr_en || wr_publish) && !slot_open) slot_start[wr_ptr[FRAMES_LOG2-1:0]] <= longint'($time);
+      if (wr_en) word_time[{wr_ptr[FRAMES_LOG2-1:0], wr_word}] <= longint'($time);
+      slot_open <= !wr_commit && (slot_open || wr_en || wr_publish);
+    end
+  end
+
+  longint written;
+
+  assign written = word_time[{rd_ptr[FRAMES_LOG2-1:0], rd_word}];
+
+  always @(posedge rd_clk) begin
+    if (rd_rst_n && !rd_clear && rd_en && rd_avail) begin
+      if (written < slot_start[rd_ptr[FRAMES_LOG2-1:0]] || written >= longint'($time))
+        $error("link_frame_fifo: word %0d of slot %0d read before it was written", rd_word, rd_ptr[FRAMES_LOG2-1:0]);
+      else if (longint'($time) - written < read_margin)
+        read_margin <= longint'($time) - written;
+    end
+  end
+`endif
 
 endmodule

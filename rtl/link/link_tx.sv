@@ -166,7 +166,14 @@ module link_tx
     endcase
   end
 
-  // Queues
+  // Queues. A BA frame is published in the cycle it is taken. Its words are
+  // written in the next eight engine cycles without a pause, and the framer
+  // reads word 0 at least 4, word 1 at least 5 and each later word k at
+  // least 5 + 4k transmit cycles after the pointer changes, so every word is
+  // written about one engine cycle or more before it is read (link units
+  // document, BA queue timing). The FIFO checks this in simulation. A retry
+  // frame is published only once written, because the discard reads its
+  // word 4 soon after it shows.
   logic        ba_avail, retry_avail;
   logic        ba_rd_en, retry_rd_en;
   logic [2:0]  ba_rd_word, retry_rd_word;
@@ -185,6 +192,7 @@ module link_tx
     .wr_en      (ba_busy),
     .wr_word    (ba_word),
     .wr_data    ({ba_extra, ba_hold[32*ba_word +: 32]}),
+    .wr_publish (ba_take),
     .wr_commit  (ba_busy && &ba_word),
     .wr_level   (ba_level),
     .rd_clk     (tx_clk),
@@ -213,6 +221,7 @@ module link_tx
     .wr_en      (retry_busy),
     .wr_word    (retry_word),
     .wr_data    ({4'h0, retry_hold[32*retry_word +: 32]}),
+    .wr_publish (retry_busy && &retry_word),
     .wr_commit  (retry_busy && &retry_word),
     .wr_level   (retry_level),
     .rd_clk     (tx_clk),

@@ -603,6 +603,46 @@ module link_tb;
     flip[0][0] = 0;
   endtask
 
+  // Offer single BA frames to side s while its transmitter is idle, each
+  // just after a link status frame, so that no other frame is due, and time
+  // each from ba_valid to its sync byte. The start moves by one engine cycle
+  // from frame to frame to vary the clock phases.
+  localparam longint BA_LATENCY_LIMIT = 65000;
+
+  longint ba_latency_min [2] = '{0, 0};
+  longint ba_latency_max [2] = '{0, 0};
+
+  function automatic int tx_half(input int s);
+    return s == 0 ? TX_A_HALF : TX_B_HALF;
+  endfunction
+
+  task automatic time_ba_frames(input int s, input int n);
+    longint t_valid, t_sync, latency;
+    ba_latency_min[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+    ba_latency_max[s] = 0;
+    steady[s] = 1;
+    for (int i = 0; i < n; i++) begin
+      wait_idle(s);
+      @(posedge engine_clk iff mon_pos[s] >= 1 && mon_type[s] == int'(FT_LINK_STAT));
+      wait_engine(60 + i);
+      send(s, 1, 0);
+      wait (ba_valid[s]);
+      t_valid = $time;
+      #1;
+      check(ba_ready[s], $sformatf("side %0d BA frame not taken at once", s));
+      wait ({tx_lane1[s], tx_lane0[s]} == BYTE_SYNC);
+      t_sync = $time;
+      if (s == 0) @(posedge tx_clk_a); else @(posedge tx_clk_b);
+      #1;
+      check({tx_lane1[s], tx_lane0[s]} == ba_type_of(ba_seq[s] - 1),
+            $sformatf("side %0d timed frame is not the BA frame offered", s));
+      latency = t_sync - t_valid;
+      if (latency < ba_latency_min[s]) ba_latency_min[s] = latency;
+      if (latency > ba_latency_max[s]) ba_latency_max[s] = latency;
+    end
+    steady[s] = 0;
+  endtask
+
   int base_crc, base_ba, base_gaps, base_ovf, base_drop, base_partial, base_sent, base_flush;
   int base_accept, base_level;
   int base_drop0, base_flush0;
@@ -1160,6 +1200,28 @@ module link_tb;
           $sformatf("delay requests across an engine reset: %0d %0d load cycles, %0d %0d moves, expected 8 8 105 3",
                     loadn_cycles[1][0], loadn_cycles[1][1], move_pulses[1][0], move_pulses[1][1]));
     wait_data_mode("test 21", 300);
+
+    // Test 22: BA latency through the queue, one frame at a time into an
+    // idle transmitter, from the rise of ba_valid to the sync byte on the
+    // lanes. Side A's clocks are in a 5:3 ratio and give three phases, side
+    // B's drift and give many.
+    $display("link_tb: test 22, BA queue latency");
+    for (int s = 0; s < 2; s++) begin
+      time_ba_frames(s, 12);
+      check(ba_latency_max[s] <= BA_LATENCY_LIMIT,
+            $sformatf("side %0d BA latency %0d ps, limit %0d ps", s, ba_latency_max[s], BA_LATENCY_LIMIT));
+    end
+    for (int s = 0; s < 2; s++)
+      $display("%t   side %0d BA latency %0d to %0d ps (%.2f to %.2f engine cycles, %.2f to %.2f transmit cycles)",
+               $time, s, ba_latency_min[s], ba_latency_max[s],
+               real'(ba_latency_min[s]) / (2.0 * ENGINE_HALF), real'(ba_latency_max[s]) / (2.0 * ENGINE_HALF),
+               real'(ba_latency_min[s]) / (2.0 * tx_half(s)), real'(ba_latency_max[s]) / (2.0 * tx_half(s)));
+    $display("%t   smallest write-to-read time of a queue word: BA %0d and %0d ps, retry %0d and %0d ps", $time,
+             g_side[0].u_tx.u_ba_queue.read_margin, g_side[1].u_tx.u_ba_queue.read_margin,
+             g_side[0].u_tx.u_retry_queue.read_margin, g_side[1].u_tx.u_retry_queue.read_margin);
+    check(g_side[0].u_tx.u_ba_queue.read_margin < 1000000 && g_side[1].u_tx.u_ba_queue.read_margin < 1000000 &&
+          g_side[0].u_tx.u_retry_queue.read_margin < 1000000 && g_side[1].u_tx.u_retry_queue.read_margin < 1000000,
+          "a queue's write-before-read check saw no read");
 
     // Retraining over unchanged wires must not move any word boundary
     check(slips_trained[0] == u_ab0.slips && slips_trained[1] == u_ab1.slips &&
