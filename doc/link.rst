@@ -172,9 +172,93 @@ The BA and retry queues are ``link_frame_fifo`` instances of 512 x 36, one
 DP16KD each, holding 64 frames of eight 32-bit words. The BA type goes into
 the spare bits of words 0 and 1, and retry frames always carry type ``13``.
 A frame is taken in one transfer and written in the next eight engine
-cycles, during which the port is not ready. The queue publishes the frame
-when its last word is written. ``ba_level`` and ``retry_level`` count the
-frames in each queue as the engine side sees them.
+cycles, during which the port is not ready.
+
+``link_frame_fifo`` keeps the slot it writes (``wr_ptr``, moved by
+``wr_commit`` with the last word) apart from the count of frames it has
+published (``wr_published``, moved by ``wr_publish``). Only the published
+count crosses to the read side in gray code. A retry frame is published with
+its last word, so the transmit side never sees it half written, which
+matters because the queue discard reads its word 4 soon after it shows. A BA
+frame is published in the cycle it is taken, eight engine cycles (89 ns)
+before its last word is written, which takes that time off the response
+deadline chain.
+
+``ba_level`` and ``retry_level`` count the frames written in full and not
+yet released, as the engine side sees them, so a BA frame counts only from
+its last word, although the transmit side can see it earlier. The BA
+builder's run-ahead of four frames relies on this count. With the published
+frames counted instead, the builder started a station up to one link frame
+later, and radio 3 of the top-level case ``steady_misses`` had a 240 ns gap
+in its BA stream. A frame that a queue flush discards while it is still
+being written takes the difference below zero for a few cycles, and the
+level then reads zero.
+
+BA queue timing
+~~~~~~~~~~~~~~~
+
+A BA frame published before it is written is safe only because the framer
+can never read a word before the engine side has written it. Let t be the
+engine clock edge that takes the frame and changes the gray pointer, Pe
+the engine clock period and Pt the transmit clock period. The writer
+writes word k at t + (k + 1) Pe. It never pauses, because nothing but a
+reset stops its word counter, and a reset of either side resets both sides
+of the queue at once. On the transmit side the pointer passes the two
+synchronizer flip-flops and the ``wr_seen`` register, so the frame shows at
+the third transmit edge after t at the earliest, and edge n comes later than
+t + (n - 1) Pt. The framer sets up its reads one cycle ahead. It reads
+word 0 at the fifth edge at the earliest, word 1 at the sixth, and word k
+from 2 to 7 at edge 6 + 4k (bytes 7, 11, ... 27 of the frame). This holds
+when the frame is chosen at an idle link as well as at byte 34 of another
+frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Written at
+     - Read later than
+     - Margin at 90 and 150 MHz
+   * - 0
+     - t + Pe
+     - t + 4 Pt
+     - 15.6 ns
+   * - 1
+     - t + 2 Pe
+     - t + 5 Pt
+     - 11.1 ns
+   * - k from 2 to 7
+     - t + (k + 1) Pe
+     - t + (5 + 4k) Pt
+     - 53.3 ns or more
+
+Word 1 sets the limit Pe < 2.5 Pt, which holds for any engine
+clock above 60 MHz with a 150 MHz transmit clock. A frame that a queue flush
+discards while it is still being written only moves the read pointer, and
+the writer finishes into a slot that is free again and is not read. The
+engine side withdraws its flush request only once no write is in progress
+and the level is zero, as before.
+
+In simulation ``link_frame_fifo`` keeps the time of the last write of every
+word and the time at which each slot's present use started, which is its
+first write or its publish after the previous commit. A read of the slot at
+the read pointer while its frame shows must find the word written in that
+use, strictly before the read edge, or the FIFO reports ``word k of slot s
+read before it was written``. The check applies to both queues, and the
+testbench prints the smallest write-to-read time seen (``read_margin``).
+Over the whole unit testbench run it was 12.31 ns on side B, whose clocks
+drift against each other, and 13.33 ns on side A, whose clocks are in a
+5:3 ratio and meet in only three phases. The derivation gives 11.0 ns as
+the least for side B's 150.4 MHz, which the run did not reach. The ``writer_pause`` planted fault, a writer that holds
+word 0 while no new frame is offered, makes the check fail in case 2.
+
+From the rise of ``ba_valid`` to the sync byte at the ``link_tx`` lane
+outputs, an idle transmitter takes Pe + 7 Pt plus up to one
+Pt for the phase, 57.8 to 64.4 ns. Case 22 measures 58.9 to 64.4 ns
+(5.3 to 5.8 engine cycles) and fails above 65 ns. With the frame published
+with its last word, as the retry queue is, it measures 146.8 to 153.3 ns (13.2 to 13.8
+engine cycles). The ``late_publish`` planted fault restores that and must
+fail the limit.
 
 Queue flush
 ~~~~~~~~~~~
@@ -705,6 +789,8 @@ every record received.
      - ``arst_n`` of side B alone, a delay request made during the reset is carried out once after it (four LOADN cycles, four and two MOVE pulses), one link drop and one walk, no duplicate or damaged record
    * - 21, engine reset during a delay request
      - a request of 100 steps cut by an engine reset finishes, and a request made in the first cycle after the reset is carried out after it (eight LOADN cycles, 105 and 3 MOVE pulses in all)
+   * - 22, BA queue latency
+     - 12 single BA frames per side into an idle transmitter, each taken at once and sent as the next frame, from ``ba_valid`` to the sync byte at most 65 ns
    * - every case
      - no queue fills while its radio is down, no frame taken while down is received, status interval at most 4036 cycles on both sides, no reset check of the RTL fires
    * - end of run
@@ -755,6 +841,10 @@ one of the RTL's reset checks, fails on every one with the message named:
      - case 6, frame taken while the transmit side is in reset
    * - the transmit side of the queues ignores the engine reset
      - case 8, queue frame shown to the framer while the engine side is in reset
+   * - a BA frame is published with its last word
+     - case 22, BA latency above the limit
+   * - the BA writer holds word 0 while no new frame is offered
+     - the FIFO's check, word read before it was written
 
 The testbench also failed on an aligner that judged a run by the nibble after
 it, which slipped aligned lanes.
@@ -798,11 +888,11 @@ its target. ``make -j2 link-timing-seeds`` repeats both units on seeds 1 to
      - 948
      - 2
    * - ``link_tx``
-     - 212.2, 203.8, 208.8 MHz
-     - 158.3, 163.8, 176.3 MHz
-     - 935
-     - 56
-     - 1004
+     - 207.0, 213.3, 212.5 MHz
+     - 175.7, 176.6, 174.6 MHz
+     - 948
+     - 64
+     - 1018
      - 2
    * - ``link_supervisor`` (synthesis only)
      - none
@@ -825,9 +915,13 @@ the drop path of the queues, which had brought seed 1 down to 169.5 MHz on
 - the drop path of the queues stays off the write enables of the holding
   registers.
 
-The transmit clock's critical path now runs from the frame choice into a
-queue's registered read controls, and the engine clock's from a queue's
-write pointer through ``ba_level``.
+The ``link_tx`` row was taken with the BA frame published at its take. On
+the transmit clock the critical path of every seed ends in the BA queue's
+read pointer increment at the release, and on the engine clock it runs from
+the BA queue's write pointer through the level and the space check into the
+take. Before the early publish, ``link_tx`` reached 212.2, 203.8 and
+208.8 MHz on the transmit clock and 158.3, 163.8 and 176.3 MHz on the
+engine clock with 935 LUT4, 56 CCU2C and 1004 FF.
 
 Cell names
 ~~~~~~~~~~
