@@ -94,8 +94,6 @@ module session_cache
 
   logic     s2_fire;
   logic     s2_stall;
-  logic     act_valid_q;
-  s2_act_t  act_q;
   logic     s2_redo;
   logic     front_adv;
   logic     ins_active;
@@ -874,11 +872,9 @@ module session_cache
       wb_free_q   <= '0;
     end else begin
       for (int f = 0; f < FILL_ENTRIES; f++)
-        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f))
-                          && !(act_valid_q && act_q.fill_alloc && act_q.fill_entry == 2'(f));
+        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f));
       for (int e = 0; e < WB_ENTRIES; e++)
-        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e))
-                        && !(act_valid_q && act_q.wb_alloc && act_q.wb_entry == 2'(e));
+        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e));
     end
   end
 
@@ -1105,6 +1101,9 @@ module session_cache
       k[K_OPEN].fin.resp    = 1'b1;
       k[K_OPEN].fin.last    = 1'b1;
       k[K_OPEN].fin.hdr_wr  = 1'b1;
+      // Wake records parked on a demand request that is still waiting for a
+      // location, since the open has now made the line valid
+      k[K_OPEN].fin.wake    = 1'b1;
       if (l.kind == LOC_WAY) begin
         if (!c.present && !s2_choice.empty_any) k[K_OPEN].ev[CG_EVICTIONS] = 1'b1;
         k[K_OPEN].dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
@@ -1683,16 +1682,6 @@ module session_cache
   // ---------------------------------------------------------------------------
   logic ev_demand_fill, ev_prefetch, ev_rewrite;
 
-  // The line engine takes S2's outcome a cycle later, from registers. Only
-  // operations of the same handle read what it changes, and the lock keeps
-  // them more than a cycle apart; the free lists of S2 mask the entries
-  // taken in both cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) act_valid_q <= 1'b0;
-    else        act_valid_q <= s2_fire;
-  end
-  always_ff @(posedge clk) act_q <= d_act;
-
   // Rows for the line buffer still in S3 to S6 or in the inserter, per entry
   // and in all
   logic [WB_ENTRIES-1:0] wb_inflight;
@@ -1717,8 +1706,8 @@ module session_cache
     .op_grant        (int_grant),
     .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
     .demand_room,
-    .act_valid       (act_valid_q),
-    .act             (act_q),
+    .act_valid       (s2_fire),
+    .act             (d_act),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
     .s6_wb_entry     (s6.wr_loc.index[1:0]),
     .s6_wb_index     (s6.row),
