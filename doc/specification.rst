@@ -1514,12 +1514,11 @@ tracker sees the completion, builder issues its first BA read  5 eng   56 ns
 first BA read waits behind a fill install and three builders   23 eng  256 ns
 BA read of the header and two rows through the pipeline        13 eng  144 ns
 funnel shift and output register, frame handed over            6 eng   67 ns
-frame written into the BA queue, eight words                   8 eng   89 ns
-BA queue crossing                                              5 tx    33 ns
+BA queue crossing, frame published in the cycle it is taken    5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.86 us
+total                                                                  1.77 us
 =============================================================  ======  ========
 
 A record takes at most five issue slots (a recipient record with three
@@ -1535,9 +1534,15 @@ input register, which adds one cycle to each of these two steps.
 
 The engine's part, from decode to the frame handed to the transmitter, is
 116 cycles (1,289 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
-leaves 667 ns for the parts outside the engine, which take 566 ns, so an
-exchange that is not counted late meets 2 us. The chain keeps 144 ns below
-2 us, short of the 200 ns that the design aims to keep.
+leaves 667 ns for the parts outside the engine, which take 477 ns, so an
+exchange that is not counted late meets 2 us. The chain keeps 233 ns below
+2 us.
+
+The transmitter publishes a BA frame to its clock in the engine cycle it
+takes the frame, and the eight words follow in the next eight engine
+cycles. The framer reads one word per four transmit cycles, so at the
+engine and transmit clocks of this design it never reads a word before it
+is written (link units document, Transmitter, BA queue timing).
 
 The chain assumes that every window of the exchange is cached when its
 closing record is read, which the prefetch of the schedule provides when the
