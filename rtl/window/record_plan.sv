@@ -20,9 +20,9 @@ module record_plan
 );
 
   // Highest set bit of 64 in three priority picks: within groups of four,
-  // of four groups, and of the four groups of 16. A search that depends on
-  // the header registers the groups of four and leaves the other two picks
-  // to stage 2.
+  // of four groups, and of the four groups of 16. The search of the low
+  // part depends on the header, so it registers its groups of 16 and makes
+  // the last pick in stage 2 (top_sixteens, top_last).
   typedef struct packed {
     logic [15:0]      any;
     logic [15:0][1:0] index;
