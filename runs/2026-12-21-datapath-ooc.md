@@ -79,6 +79,10 @@ planned header (WinStart) through the thermometers into the masks, 6 levels;
 `row_modify` 7.07 ns from the row register through the hole candidates and
 the word search into the S6 search register, 8 levels.
 
+The margin is within the noise of synthesis. The same logic as step 9
+written with the two top searches sharing one function (not committed) gave
+129.62 / 120.18 MHz alone and 123.72 / 123.67 MHz behind the select.
+
 ## Not checked
 
 - The plan inside the cache itself; the select harness stands in for the
