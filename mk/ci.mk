@@ -2,7 +2,9 @@
 
 .PHONY: test test-checks test-build
 
-# Run synthesis and packing beside the checks, they take the longest
+# Run synthesis and packing beside the checks, they take the longest. The
+# short suite takes five cases at a time beside them.
+test: export TB_JOBS = 5
 test:
 	@echo "test: lint, unit tests, testbench, synthesis and packing"
 	$(MAKE) --no-print-directory -j4 -O test-build test-checks
