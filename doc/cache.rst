@@ -213,9 +213,8 @@ searches left in S2 are the first free fill entry, write-back entry and
 overflow line, each a priority pick over a registered list of four or
 sixteen bits, because other handles' S2 decisions take them in the cycle
 before. The lists of free fill and write-back entries are registered from
-the line engine state less the entries S2 takes in that cycle and took in
-the cycle before, which the line engine has not yet taken in, so an entry
-that is freed is offered one cycle later. The list of free overflow
+the line engine state less the entry S2 takes in the same cycle, so an
+entry that is freed is offered one cycle later. The list of free overflow
 lines is updated with every S2 write of the overflow state.
 
 Sequences
@@ -399,13 +398,6 @@ for a location, eviction, flush visit) on REQ_FILL, REQ_EVICT and REQ_FLUSH
 from registers. A slot that was granted stays empty for one cycle, so each
 slot issues at most every other cycle.
 
-The line engine takes each S2 outcome one cycle after S2, from a register,
-and its state (entries, queues, flush walk) changes at the end of that
-cycle. What it changes is read in S1 and S2 only by operations of the same
-handle, which the lock keeps at least ten cycles apart, except the free
-fill and write-back entries, whose lists in S2 leave out the entries taken
-in the last two cycles.
-
 Fills
 ~~~~~
 
@@ -542,9 +534,8 @@ Sizes
    * - Waiting demand requests
      - 16
      - S0 holds the window units, BA requesters and the host when fewer than
-       8 places are free, one for each operation admitted ahead of the line
-       engine's update: the pick, the grant, the four cycles of S1, S2 and
-       the register of S2's outcome
+       7 places are free, one for each operation admitted ahead of S2's
+       decision: the pick, the grant, the four cycles of S1 and S2
    * - Waiting protects
      - 16, four per radio
      - S0 holds a BA requester's protect (and nothing else of it) while four

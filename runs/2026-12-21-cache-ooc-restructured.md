@@ -18,7 +18,8 @@ The aim of 120 MHz is not met, and neither is the 90 MHz engine clock. The
 restructured cache at f42352b reaches 70.90 MHz (seed 1) and 73.91 MHz
 (seed 2), against 55.40 / 54.65 MHz for the pipeline before (Session cache
 out-of-context timing run record, run 11, same nextpnr options but without
-the port registers).
+the port registers). The commit after f42352b takes one of its timing
+changes out again for a functional fault (below), and was not timed.
 
 ## Before and after
 
@@ -34,6 +35,17 @@ the port registers).
 Run 1 used a working-tree copy of the window datapath that was committed
 shortly after with small changes, so its figure is not exactly comparable
 with runs 2 to 5.
+
+The action register of run 3 (the line engine taking each S2 outcome a
+cycle late) was taken out again after run 5: with it the top-level case
+open_during_fill failed (three windows differ in the table after the final
+flush, word 2 of handles 300 to 302), and a build of the same tree with
+only that register removed passed the case. Why the late action loses the
+update was not traced. The committed cache therefore has the changes of
+runs 1, 2, 4 and 5 without the action register, and that combination was
+not placed and routed: runs 2 (70.49 / 70.41 MHz) and 5 (70.90 /
+73.91 MHz) bracket it. The S2 decision into the line engine, which the
+register had taken out of the cycle, is again one of its worst paths.
 
 The worst path of run 4, seed 2 (seed 1 is the same path, 13.84 ns):
 
