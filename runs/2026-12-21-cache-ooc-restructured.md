@@ -5,7 +5,8 @@ cache RTL of the commits named below. The window datapath (`record_plan`
 with its two registered stages, `row_prepare`, `row_modify`, `window_pkg`)
 was copied with `git show` into `build/cache/window-head`, because the
 shared working tree held uncommitted window edits: from commit 635d1d7 for
-runs 2 to 5, and from the commit named in its row for run 6. The target synthesizes `cache_timing`
+runs 2 to 5, and from commit 43e0e9f (record_plan with the shorter first
+stage of 0d58878) for run 6. The target synthesizes `cache_timing`
 (`rtl/cache/tb/cache_timing.sv`), which registers every port of
 `session_cache` on the far side, with `synth_ecp5 -nowidelut` (Yosys 0.69)
 and places it with
@@ -15,11 +16,11 @@ and places it with
 the working tree is clean.
 
 The aim of 120 MHz is not met, and neither is the 90 MHz engine clock. The
-restructured cache at f42352b reaches 70.90 MHz (seed 1) and 73.91 MHz
+committed cache (e58ed80) reaches 70.48 MHz (seed 1) and 70.32 MHz
 (seed 2), against 55.40 / 54.65 MHz for the pipeline before (Session cache
 out-of-context timing run record, run 11, same nextpnr options but without
-the port registers). The commit after f42352b takes one of its timing
-changes out again for a functional fault (below), and was not timed.
+the port registers). The best run, 5, reached 70.90 / 73.91 MHz with an
+action register that was taken out again for a functional fault (below).
 
 ## Before and after
 
@@ -31,6 +32,7 @@ changes out again for a functional fault (below), and was not timed.
 | 3 | 5a983db and the action register of 1907efe | line engine takes the S2 outcome from a register | 67.44 MHz | 72.19 MHz | seed 1: header select into the first stage of record_plan (14.8 ns); seed 2: S2 decision into the S3 operation register (13.9 ns) |
 | 4 | 1907efe | way flags compare the waiting pick without the grant select, first operation built per class | 72.27 MHz | 71.54 MHz | both seeds: way select of S1c through the header select into the first stage of record_plan (13.8 and 14.0 ns) |
 | 5 | f42352b | current and named headers selected in S1d from copies | 70.90 MHz | 73.91 MHz | seed 1: S2 decision through the line engine action into an S2 state register (14.1 ns, 12 LUTs); seed 2: way select through the header select into the first stage of record_plan (13.5 ns, 12 LUTs) |
+| 6 | e58ed80 | action register taken out again; window datapath of 43e0e9f | 70.48 MHz | 70.32 MHz | both seeds: S2 class and condition registers through the S2 decision into the line engine's write-back entry state (14.2 ns, 12 LUTs, 2.2 ns logic and 11.6 ns routing) |
 
 Run 1 used a working-tree copy of the window datapath that was committed
 shortly after with small changes, so its figure is not exactly comparable
@@ -42,10 +44,9 @@ open_during_fill failed (three windows differ in the table after the final
 flush, word 2 of handles 300 to 302), and a build of the same tree with
 only that register removed passed the case. Why the late action loses the
 update was not traced. The committed cache therefore has the changes of
-runs 1, 2, 4 and 5 without the action register, and that combination was
-not placed and routed: runs 2 (70.49 / 70.41 MHz) and 5 (70.90 /
-73.91 MHz) bracket it. The S2 decision into the line engine, which the
-register had taken out of the cycle, is again one of its worst paths.
+runs 1, 2, 4 and 5 without the action register (run 6), and the S2
+decision into the line engine, which the register had taken out of the
+cycle, is again its worst path.
 
 The worst path of run 4, seed 2 (seed 1 is the same path, 13.84 ns):
 
@@ -69,7 +70,7 @@ run 5 separates.
 
 Run 5 netlist (`stat` after `synth_ecp5 -nowidelut`), including the
 harness; nextpnr packs it into 28,287 TRELLIS_COMB (33 %) and 13,467
-TRELLIS_FF (16 %) of the device:
+TRELLIS_FF (16 %) of the device. Run 6 is within 1 % of these counts:
 
 | Cell | Count |
 |---|---|
@@ -113,6 +114,18 @@ of it (12 to 13 levels).
   next to the hot header block RAMs and `record_plan` on the far side of
   the cache. At 0.9 ns a hop, 120 MHz needs about seven levels and a local
   placement for every path.
+
+## Functional checks of the committed state
+
+`make cache-test` (8 runs) and `make cache-test-fault` (four planted faults,
+all caught) pass at e58ed80, and seeds 5 to 12 of the unit testbench pass
+in both modes on the build before the action register was taken out.
+`make tb-short` on a copy of commit 8bc0970 with the cache files of e58ed80
+ran 63 cases: 63 passed, with the three listed misses closing_record_corrupt,
+prefetch_during_eviction and resets_alone (the commit message of e58ed80
+names 43e0e9f as the base by mistake). In closing_record_corrupt the BAs of
+radio 0 start 2216 to 2442 ns after the closing record, against 2042 to
+2076 ns with the cache of 0d7213c; the cause was not traced.
 
 ## Not checked
 
