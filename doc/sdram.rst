@@ -380,8 +380,8 @@ Fault          Reset planted                                  Checks that must f
 ``reset_eng``  engine side of both FIFOs on ``engine_rst_n``  command port,
                alone                                          completion port
 ``reset_row``  ``wb_row_ready`` on ``engine_rst_n`` alone     write-back row port
-``reset_sd``   SDRAM side of both FIFOs on ``sdram_rst_n``    command FIFO, SDRAM
-               alone                                          side
+``reset_sd``   SDRAM side of both FIFOs on ``sdram_rst_n``    both FIFOs, SDRAM
+               alone, queues kept open in an engine reset     side
 ``reset_cpl``  completion FIFO write side on ``sdram_rst_n``  completion FIFO,
                alone, drained completions kept                SDRAM side
 =============  =============================================  =====================

@@ -40,11 +40,11 @@ SDRAM_FAULT_ecc       := s/fixed\[i\] = ~d\[i\]/fixed[i] = d[i]/
 SDRAM_FAULT_order     := s/if (q_filled\[Q_DEMAND\]) next_class/if (q_filled[Q_DEMAND] \&\& !q_filled[Q_WB]) next_class/
 SDRAM_FAULT_reset_eng := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(eng_pair_rst_n)/.arst_n(engine_rst_n), .rst_n(eng_pair_rst_n)/
 SDRAM_FAULT_reset_row := s/assign wb_row_ready = eng_up \&\& /assign wb_row_ready = engine_rst_n \&\& /
-SDRAM_FAULT_reset_sd  := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(sd_pair_rst_n)/.arst_n(sdram_rst_n), .rst_n(sd_pair_rst_n)/
+SDRAM_FAULT_reset_sd  := s/\.arst_n(engine_rst_n \&\& sdram_rst_n), \.rst_n(sd_pair_rst_n)/.arst_n(sdram_rst_n), .rst_n(sd_pair_rst_n)/;s/\.in(sd_awake \&\& eng_awake_sd), \.out(queue_en)/.in(sd_awake), .out(queue_en)/
 SDRAM_FAULT_reset_cpl := s/\.wr_clk(sdram_clk), \.wr_rst_n(sd_pair_rst_n)/.wr_clk(sdram_clk), .wr_rst_n(sdram_rst_n)/;s/if (!queue_en) {cpl_fill_pending/if (1'b0) {cpl_fill_pending/
 SDRAM_EXPECT_reset_eng := command taken while the SDRAM side|completion delivered while the SDRAM side
 SDRAM_EXPECT_reset_row := write-back row taken while the SDRAM side
-SDRAM_EXPECT_reset_sd  := controller took a command while the engine side
+SDRAM_EXPECT_reset_sd  := controller took a command while the engine side|completion written while the engine side
 SDRAM_EXPECT_reset_cpl := completion written while the engine side
 
 sdram-fault:

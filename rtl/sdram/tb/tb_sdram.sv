@@ -542,11 +542,11 @@ module tb_sdram;
     fork
       traffic();
       begin
-        // A completion FIFO write pointer of 8 would make a one-sided reset
-        // of that FIFO look full, so the reset fault would block rather
-        // than write; avoid it so that the fault shows
+        // Choose the FIFO pointers so that a one-sided reset, as the reset
+        // faults plant it, leaves the command FIFO looking full of stale
+        // entries and the completion FIFO with room, rather than by chance
         repeat (400) @(posedge engine_clk);
-        do wait_offer(0); while (dut.u_cpl_fifo.wr_bin[3:0] == 4'd8);
+        do wait_offer(0); while (dut.u_cpl_fifo.wr_bin[3:0] == 4'd8 || dut.u_cmd_fifo.rd_bin[3:0] == 4'd0);
       end
     join_any
     $display("tb_sdram: %0t engine_clk reset alone, command offered, %0d completions so far, controller %s",
