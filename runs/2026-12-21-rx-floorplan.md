@@ -37,25 +37,25 @@ of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
 
 The committed boxes are 34 columns by 17 rows and `pnr.sh` passes
 `--placer-heap-cell-placement-timeout 1`. Seeds 1, 11, 23 and 37 then
-legalised, and seeds 1 and 11 routed; seeds 23 and 37 were still routing
-when this record was written.
+legalised, and seeds 1, 11 and 23 routed; seed 37 was still routing when
+this record was written.
 
 ## Result
 
-| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence | Seed 11, committed fence | Seed 1, committed fence |
-|---|---|---|---|---|---|
-| rx_clk[0] | 150 | 127.96 | 203.50 | 186.50 | 189.86 |
-| rx_clk[1] | 150 | 152.77 | 190.19 | 182.58 | 205.34 |
-| rx_clk[2] | 150 | 150.65 | 203.92 | 176.83 | 181.72 |
-| rx_clk[3] | 150 | 173.61 | 204.92 | 202.55 | 196.97 |
-| tx_clk_left | 150 | 175.53 | 203.09 | 209.56 | 204.00 |
-| tx_clk_right | 150 | 183.62 | 205.51 | 199.56 | 203.13 |
-| engine_clk | 90 | 52.69 | 55.07 | 55.46 | 56.13 |
-| sd_clk | 133.33 | 131.37 | 119.52 | 108.11 | 114.96 |
-| rgmii_rxc | 125 | 165.78 | 131.63 | 135.96 | 134.75 |
-| hold | | pass | pass, 0.029 ns | pass, 0.083 ns | pass, 0.102 ns |
-| crossings | | fail, 2,157 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers |
-| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s | 248 s, 5,286 s | 176 s, 3,372 s |
+| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence | Seed 11, committed fence | Seed 1, committed fence | Seed 23, committed fence |
+|---|---|---|---|---|---|---|
+| rx_clk[0] | 150 | 127.96 | 203.50 | 186.50 | 189.86 | 201.82 |
+| rx_clk[1] | 150 | 152.77 | 190.19 | 182.58 | 205.34 | 198.85 |
+| rx_clk[2] | 150 | 150.65 | 203.92 | 176.83 | 181.72 | 203.17 |
+| rx_clk[3] | 150 | 173.61 | 204.92 | 202.55 | 196.97 | 195.92 |
+| tx_clk_left | 150 | 175.53 | 203.09 | 209.56 | 204.00 | 207.04 |
+| tx_clk_right | 150 | 183.62 | 205.51 | 199.56 | 203.13 | 206.23 |
+| engine_clk | 90 | 52.69 | 55.07 | 55.46 | 56.13 | 53.75 |
+| sd_clk | 133.33 | 131.37 | 119.52 | 108.11 | 114.96 | 120.99 |
+| rgmii_rxc | 125 | 165.78 | 131.63 | 135.96 | 134.75 | 135.32 |
+| hold | | pass | pass, 0.029 ns | pass, 0.083 ns | pass, 0.102 ns | pass, 0.081 ns |
+| crossings | | fail, 2,157 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers |
+| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s | 248 s, 5,286 s | 176 s, 3,372 s | 241 s, 3,500 s |
 
 Seed 1 with the committed fence, from `summary.txt` and the placement:
 
@@ -68,7 +68,7 @@ cdc: 8 registers capture another clock without a synchronizer
 rx_clk[0]: 578 flip-flops, x 2-34, y 30-45, 0 outside the fence
 ```
 
-Every receive flip-flop stayed inside its fence on all three runs (x 2 to
+Every receive flip-flop stayed inside its fence on all four runs (x 2 to
 34 and y 30 to 45 for radio 0 on the committed fence), and the worst receive
 path is now 4.9 to 5.7 ns, inside the FIFO's write pointer logic. All four
 receive clocks pass on every seed with at least 1.0 ns of slack.
@@ -77,16 +77,17 @@ The crossing check finds 8 registers it cannot accept, all real: `rx_locked`
 is a decode of the state register of `link_rx_align` and enters
 `u_status_sync` and `u_train_sync` through logic. Every other crossing is
 bounded. The release of the transmit reset synchronizer of the right side
-arrives 6.79 to 7.03 ns after launch on the three runs, more than one
+arrives 6.79 to 7.03 ns after launch on the four runs, more than one
 150 MHz period; the check first failed on it and now lists reset releases
 without a bound, because only the start of the domain depends on them. The
 DOA reads of all 22 dual-clock 36-bit block RAMs, which nextpnr does not
-time, pass, the slowest at 9.35 to 9.51 ns against 11.11 ns: the receive
-FIFO block RAMs now sit in the fences at the edge.
+time, pass, the slowest at 9.35 to 10.83 ns against 11.11 ns: the receive
+FIFO block RAMs now sit in the fences at the edge, and on seed 23 only
+0.28 ns are left.
 
 ## Open
 
-`sd_clk` misses on the heap placement by 0.87 to 1.75 ns (108 to 120 MHz),
+`sd_clk` misses on the heap placement by 0.77 to 1.75 ns (108 to 121 MHz),
 where the static placer reached 129 to 140 MHz on 58f097c. The path is the
 same refresh issue logic as before, 6 logic levels and 6.9 to 7.2 ns of
 routing, one net of 3.0 to 3.2 ns. Its flip-flops sit in two clusters at the
@@ -95,26 +96,26 @@ between the address pins at X6 to X20 and the data pins at X69 to X121. A
 fence for the controller core has not been tried. The host clock
 fell from 163 to 179 MHz to 132 to 136 MHz and still passes. Routing took
 50 to 88 minutes instead of about 30. The engine clock is unchanged in kind
-(window unit to tracker handshake). Seeds 23 and 37 were not finished with
-the committed fence, and bitstream packing was not tried.
+(window unit to tracker handshake). Seed 37 was not finished with the
+committed fence, and bitstream packing was not tried.
 
 The seed table of `flow/seed_table.py` at the time of writing, with the
-two unfinished seeds counted as not met:
+unfinished seed counted as not met:
 
 ```
 clock              target      seed 1     seed 11     seed 23     seed 37
-tx_clk_left        150.00      204.00      209.56           -           -
-tx_clk_right       150.00      203.13      199.56           -           -
-engine_clk          90.00     56.13 F     55.46 F           -           -
-sd_clk             133.33    114.96 F    108.11 F           -           -
-rx_clk[0]          150.00      189.86      186.50           -           -
-rx_clk[1]          150.00      205.34      182.58           -           -
-rx_clk[2]          150.00      181.72      176.83           -           -
-rx_clk[3]          150.00      196.97      202.55           -           -
-rgmii_rxc          125.00      134.75      135.96           -           -
-hold check                       pass        pass           -           -
-cdc check                        fail        fail           -           -
-result                         missed      missed  no summary  no summary
+tx_clk_left        150.00      204.00      209.56      207.04           -
+tx_clk_right       150.00      203.13      199.56      206.23           -
+engine_clk          90.00     56.13 F     55.46 F     53.75 F           -
+sd_clk             133.33    114.96 F    108.11 F    120.99 F           -
+rx_clk[0]          150.00      189.86      186.50      201.82           -
+rx_clk[1]          150.00      205.34      182.58      198.85           -
+rx_clk[2]          150.00      181.72      176.83      203.17           -
+rx_clk[3]          150.00      196.97      202.55      195.92           -
+rgmii_rxc          125.00      134.75      135.96      135.32           -
+hold check                       pass        pass        pass           -
+cdc check                        fail        fail        fail           -
+result                         missed      missed      missed  no summary
 seeds meeting every clock: 0 of 4 (committed seed met: 0)
 ```
 
