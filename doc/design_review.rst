@@ -551,10 +551,12 @@ the cache document now says it.
        last in the fixed order, and a lower-ranked builder's stream can
        have a gap.
      - high
-     - Open. Protects and unprotects must rank below the window units, or
-       each BA requester must be limited to one protect per 16 cycles while
-       an exchange waits for its BA. The specification states the miss.
-     - not yet built
+     - A BA requester that presents a protect or an unprotect ranks after
+       the window units at S0 (cache arbiter).
+     - ``tests/cases/deadline_protect_burst.case`` and
+       ``deadline_protect_burst_last.case``, 10 passed each, worst BA
+       start 788.5 and 788.6 ns (895.5 and 1,021.1 ns with protects ranked
+       above the window units)
    * - R3-2
      - An eviction read granted two cycles and a host open granted one
        cycle before the last record hold S0 to S2 for 14 cycles while they
@@ -563,8 +565,11 @@ the cache document now says it.
      - high
      - Open. While an exchange's closing record or first BA read waits, S0
        must grant no multi-row sequence of a requester ranked below the
-       window units. The specification states the miss.
-     - not yet built
+       window units. The specification states the miss (2.08 us).
+     - ``tests/cases/deadline_evict_open.case`` and
+       ``deadline_stacked_waits.case`` pass (worst BA start 915.5 and
+       1,055.5 ns at ccacb88), but the pins cannot hold the exact cycle, so
+       they do not show the worst case
    * - R3-3
      - A held protect stays in the BA requester's one request port, so a BA
        read of the radio's answered exchange can wait behind it for a free

@@ -1552,14 +1552,14 @@ of its fill (Record waiting for a prefetch fill), and the BA can then start
 later than 2 us. Sixteen cold windows take about 10 us to fill from an
 empty cache, one transfer of 0.62 us each.
 
-The chain leaves out two waits, and with either of them it exceeds 2 us, so
-the deadline is not met in these cases. The protects of other radios'
-schedules rank above the window units at S0 and can take every pick for 48
-cycles, which makes the chain 2.19 us (2.56 us when the radio's BA
-requester is last in the fixed order). Multi-row sequences of lower-ranked
-requesters that were granted just before the record (an eviction read and a
-host open, 16 rows) hold S0 to S2 while they are inserted, which makes it
-2.13 us. Counted from the first byte of the last record instead of its last
+A BA requester that presents a protect or an unprotect ranks after the
+window units at S0, so the protects of other radios' schedules never hold a
+closing record. The chain leaves out one wait, and with it the chain exceeds
+2 us, so the deadline is not met in that case: multi-row sequences of
+lower-ranked requesters that were granted just before the record (an
+eviction read and a host open, 16 rows) hold S0 to S2 while they are
+inserted. That adds 14 cycles (156 ns) ahead of the record and as much
+again ahead of the first BA read, 2.08 us in all. Counted from the first byte of the last record instead of its last
 bit, the chain is 240 ns longer (2.04 us) and exceeds 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder

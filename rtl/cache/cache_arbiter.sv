@@ -1,7 +1,9 @@
 // Cache S0 arbiter
 
 // Fixed priority by requester number, the window units round robin among
-// themselves. A requester whose handle is locked, or whose class is held
+// themselves. A BA requester that presents a protect or an unprotect ranks
+// after the window units, so that other radios' schedules never hold a
+// closing record at S0. A requester whose handle is locked, or whose class is held
 // back by the caller, is skipped so that it blocks nobody behind it.
 //
 // The choice is made in one cycle and registered, and granted in the next,
@@ -25,6 +27,7 @@ module cache_arbiter
   input  logic [NUM_REQ-1:0]    valid,
   input  logic [NUM_REQ-1:0]    allowed,
   input  logic [NUM_REQ-1:0]    uses_lock,
+  input  logic [REQ_WIN0-1:0]   demoted,
   input  handle_t [NUM_REQ-1:0] handle,
 
   input  logic [LOCKS-1:0]      lock_valid,
@@ -69,15 +72,23 @@ module cache_arbiter
   logic [NUM_REQ-1:0] eligible;
   assign eligible = valid & waited_q & allowed & ~(locked & uses_lock) & ~pick_q;
 
-  // Fill writes and BA requesters first, lowest number wins
-  logic [REQ_WIN0-1:0] high;
-  logic                high_any;
+  // Fill writes and BA reads first, lowest number wins
+  logic [REQ_WIN0-1:0] high_eligible, mid_eligible;
+  logic [REQ_WIN0-1:0] high, mid;
+  logic                high_any, mid_any;
+  assign high_eligible = eligible[REQ_WIN0-1:0] & ~demoted;
+  assign mid_eligible  = eligible[REQ_WIN0-1:0] & demoted;
   always_comb begin
     for (int r = 0; r < REQ_WIN0; r++) begin
-      high[r] = eligible[r];
-      for (int q = 0; q < r; q++) if (eligible[q]) high[r] = 1'b0;
+      high[r] = high_eligible[r];
+      mid[r]  = mid_eligible[r];
+      for (int q = 0; q < r; q++) begin
+        if (high_eligible[q]) high[r] = 1'b0;
+        if (mid_eligible[q])  mid[r]  = 1'b0;
+      end
     end
-    high_any = eligible[REQ_WIN0-1:0] != '0;
+    high_any = high_eligible != '0;
+    mid_any  = mid_eligible != '0;
   end
 
   // Window units in turn after the last one granted
@@ -117,7 +128,10 @@ module cache_arbiter
     pick[REQ_WIN0-1:0] = high;
     if (!high_any) begin
       pick[WIN_LAST:REQ_WIN0] = win_pick;
-      if (!win_any) pick[NUM_REQ-1:WIN_LAST+1] = low;
+      if (!win_any) begin
+        pick[REQ_WIN0-1:0] = mid;
+        if (!mid_any) pick[NUM_REQ-1:WIN_LAST+1] = low;
+      end
     end
   end
 

@@ -115,6 +115,7 @@ module session_cache
   logic [NUM_REQ-1:0]    arb_valid;
   logic [NUM_REQ-1:0]    arb_allowed;
   logic [NUM_REQ-1:0]    arb_uses_lock;
+  logic [REQ_WIN0-1:0]   arb_demoted;
   handle_t [NUM_REQ-1:0] arb_handle;
   logic [LOCKS-1:0]      lock_valid;
   handle_t [LOCKS-1:0]   lock_handle;
@@ -136,6 +137,11 @@ module session_cache
     arb_valid[REQ_FLUSH]     = int_valid[2];
     arb_handle[REQ_FLUSH]    = int_req[2].handle;
     arb_uses_lock[REQ_FLUSH] = int_req[2].kind != IK_FLUSH;
+
+    // Protects and unprotects of the BA requesters rank after the window units
+    arb_demoted = '0;
+    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++)
+      arb_demoted[r] = req[r].kind == OP_PROTECT || req[r].kind == OP_UNPROTECT;
   end
 
   assign arb_allowed = resource_ok;
@@ -165,6 +171,7 @@ module session_cache
     .valid       (arb_valid),
     .allowed     (arb_allowed),
     .uses_lock   (arb_uses_lock),
+    .demoted     (arb_demoted),
     .handle      (arb_handle),
     .lock_valid, .lock_handle,
     .grant_valid, .grant_index, .grant,
