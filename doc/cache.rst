@@ -27,7 +27,8 @@ rows takes ``10 + n`` cycles from its pick to its last row write.
      - Registered at the end of the stage
    * - S0 pick
      - fixed-priority pick among the requesters whose handle is free of the
-       lock and whose resources have room (the window units round robin)
+       lock and whose resources have room (the window units round robin, a
+       BA requester's protect or unprotect after the window units)
      - the pick, one-hot
    * - S0 grant
      - the pick is granted when the front end moves, and its request is
