@@ -457,6 +457,20 @@ module tb_session_cache;
   // ---------------------------------------------------------------------------
   // Checks on the DUT internals
   // ---------------------------------------------------------------------------
+  // Stop a run whose pipeline grants nothing for 100,000 cycles while
+  // requests wait, since a stalled front end would otherwise hang the
+  // requesters' loops until the time limit of the make target
+  int unsigned stalled = 0;
+  always @(posedge clk) begin
+    if (dut.req_valid != '0 && !dut.grant_valid) stalled <= stalled + 1;
+    else stalled <= 0;
+    if (stalled == 100000) begin
+      $display("FAIL seed %0d: no grant for 100000 cycles with requests waiting", seed);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+  end
+
   // S1 holds a new grant in the cycle after the arbiter gave one
   logic s1_new = 1'b0;
   always @(posedge clk) s1_new <= dut.grant_valid;
