@@ -37,25 +37,24 @@ of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
 
 The committed boxes are 34 columns by 17 rows and `pnr.sh` passes
 `--placer-heap-cell-placement-timeout 1`. Seeds 1, 11, 23 and 37 then
-legalised, and seeds 1, 11 and 23 routed; seed 37 was still routing when
-this record was written.
+legalised and routed.
 
 ## Result
 
-| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence | Seed 11, committed fence | Seed 1, committed fence | Seed 23, committed fence |
-|---|---|---|---|---|---|---|
-| rx_clk[0] | 150 | 127.96 | 203.50 | 186.50 | 189.86 | 201.82 |
-| rx_clk[1] | 150 | 152.77 | 190.19 | 182.58 | 205.34 | 198.85 |
-| rx_clk[2] | 150 | 150.65 | 203.92 | 176.83 | 181.72 | 203.17 |
-| rx_clk[3] | 150 | 173.61 | 204.92 | 202.55 | 196.97 | 195.92 |
-| tx_clk_left | 150 | 175.53 | 203.09 | 209.56 | 204.00 | 207.04 |
-| tx_clk_right | 150 | 183.62 | 205.51 | 199.56 | 203.13 | 206.23 |
-| engine_clk | 90 | 52.69 | 55.07 | 55.46 | 56.13 | 53.75 |
-| sd_clk | 133.33 | 131.37 | 119.52 | 108.11 | 114.96 | 120.99 |
-| rgmii_rxc | 125 | 165.78 | 131.63 | 135.96 | 134.75 | 135.32 |
-| hold | | pass | pass, 0.029 ns | pass, 0.083 ns | pass, 0.102 ns | pass, 0.081 ns |
-| crossings | | fail, 2,157 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers |
-| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s | 248 s, 5,286 s | 176 s, 3,372 s | 241 s, 3,500 s |
+| Clock | Target MHz | 58f097c seed 1, static | Seed 1, 28-column fence | Seed 11, committed fence | Seed 1, committed fence | Seed 23, committed fence | Seed 37, committed fence |
+|---|---|---|---|---|---|---|---|
+| rx_clk[0] | 150 | 127.96 | 203.50 | 186.50 | 189.86 | 201.82 | 195.20 |
+| rx_clk[1] | 150 | 152.77 | 190.19 | 182.58 | 205.34 | 198.85 | 199.20 |
+| rx_clk[2] | 150 | 150.65 | 203.92 | 176.83 | 181.72 | 203.17 | 190.08 |
+| rx_clk[3] | 150 | 173.61 | 204.92 | 202.55 | 196.97 | 195.92 | 185.94 |
+| tx_clk_left | 150 | 175.53 | 203.09 | 209.56 | 204.00 | 207.04 | 202.22 |
+| tx_clk_right | 150 | 183.62 | 205.51 | 199.56 | 203.13 | 206.23 | 193.61 |
+| engine_clk | 90 | 52.69 | 55.07 | 55.46 | 56.13 | 53.75 | 56.34 |
+| sd_clk | 133.33 | 131.37 | 119.52 | 108.11 | 114.96 | 120.99 | 120.16 |
+| rgmii_rxc | 125 | 165.78 | 131.63 | 135.96 | 134.75 | 135.32 | 126.39 |
+| hold | | pass | pass, 0.029 ns | pass, 0.083 ns | pass, 0.102 ns | pass, 0.081 ns | pass, 0.029 ns |
+| crossings | | fail, 2,157 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers | fail, 8 registers |
+| placement, routing | | 371 s, 1,977 s | 171 s, 2,983 s | 248 s, 5,286 s | 176 s, 3,372 s | 241 s, 3,500 s | 219 s, 3,130 s |
 
 Seed 1 with the committed fence, from `summary.txt` and the placement:
 
@@ -96,26 +95,24 @@ between the address pins at X6 to X20 and the data pins at X69 to X121. A
 fence for the controller core has not been tried. The host clock
 fell from 163 to 179 MHz to 132 to 136 MHz and still passes. Routing took
 50 to 88 minutes instead of about 30. The engine clock is unchanged in kind
-(window unit to tracker handshake). Seed 37 was not finished with the
-committed fence, and bitstream packing was not tried.
+(window unit to tracker handshake). Bitstream packing was not tried.
 
-The seed table of `flow/seed_table.py` at the time of writing, with the
-unfinished seed counted as not met:
+The seed table of `flow/seed_table.py` for the four committed-fence runs:
 
 ```
 clock              target      seed 1     seed 11     seed 23     seed 37
-tx_clk_left        150.00      204.00      209.56      207.04           -
-tx_clk_right       150.00      203.13      199.56      206.23           -
-engine_clk          90.00     56.13 F     55.46 F     53.75 F           -
-sd_clk             133.33    114.96 F    108.11 F    120.99 F           -
-rx_clk[0]          150.00      189.86      186.50      201.82           -
-rx_clk[1]          150.00      205.34      182.58      198.85           -
-rx_clk[2]          150.00      181.72      176.83      203.17           -
-rx_clk[3]          150.00      196.97      202.55      195.92           -
-rgmii_rxc          125.00      134.75      135.96      135.32           -
-hold check                       pass        pass        pass           -
-cdc check                        fail        fail        fail           -
-result                         missed      missed      missed  no summary
+tx_clk_left        150.00      204.00      209.56      207.04      202.22
+tx_clk_right       150.00      203.13      199.56      206.23      193.61
+engine_clk          90.00     56.13 F     55.46 F     53.75 F     56.34 F
+sd_clk             133.33    114.96 F    108.11 F    120.99 F    120.16 F
+rx_clk[0]          150.00      189.86      186.50      201.82      195.20
+rx_clk[1]          150.00      205.34      182.58      198.85      199.20
+rx_clk[2]          150.00      181.72      176.83      203.17      190.08
+rx_clk[3]          150.00      196.97      202.55      195.92      185.94
+rgmii_rxc          125.00      134.75      135.96      135.32      126.39
+hold check                       pass        pass        pass        pass
+cdc check                        fail        fail        fail        fail
+result                         missed      missed      missed      missed
 seeds meeting every clock: 0 of 4 (committed seed met: 0)
 ```
 
