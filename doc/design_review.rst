@@ -506,9 +506,16 @@ the first place-and-route of the whole design.
        and the host port sends three frames during the engine reset, against
        the specification's Resets.
      - high
-     - Open.
-     - ``tests/cases/resets_alone.case``, known miss, 2 passed, 20 failed,
-       the SDRAM model also reporting a timing or protocol violation
+     - The host port's buffers and descriptor FIFOs and the SDRAM command
+       and completion FIFOs are reset as pairs with an awake handshake, and
+       commands without a completion are sent again after an SDRAM reset.
+     - Each domain reset alone passes in its own case (``reset_rx_clk``,
+       ``reset_tx_left``, ``reset_tx_right``, ``reset_sdram_clk``,
+       ``reset_host_clk``, ``reset_engine_clk``). ``resets_alone``, which
+       runs them in one sequence, is a known miss: the SDRAM
+       re-initialization after its reset runs into the engine reset, the
+       receive FIFOs overflow, and one window is committed out of order
+       (not traced)
    * - TL-5
      - The first integration fills 88 % of the LUTs (74,060 of 83,640)
        against the 62 % of the estimate (specification, Resources), and
@@ -522,6 +529,30 @@ the first place-and-route of the whole design.
        against 90 MHz, and has no run record.
      - ``runs/2026-12-21-pnr-first.md`` (88 %, routing stopped, no timing
        figure). No routed figure of the reworked design is recorded.
+   * - TL-6
+     - The session cache ran only records answered RS_DONE, so an
+       originator record answered RS_PARTIAL was reported but never applied
+       (its header and rows stayed as before).
+     - high
+     - RS_PARTIAL is applied like RS_DONE, and the response carries it.
+     - ``tests/cases/orig_hwm_multilink.case``, 8 passed, 0 failed
+   * - TL-7
+     - A record for an uncached window misses while every fill entry is in
+       use, so its demand request waits in the line engine without a
+       location, and the host then opens the window. The open builds the
+       window in a free way but sends no wake, so the parked record and
+       every later record of its radio wait until the end flush (208 us),
+       and the table keeps the window as just opened.
+     - high
+     - An open that builds a window wakes its handle.
+     - ``tests/cases/open_during_fill.case``, 8 passed, 0 failed
+   * - TL-8
+     - An open refused for its size code was answered 2 by the cache and 3
+       by the reference model; the specification named neither.
+     - low
+     - The answer is 2 (RS_KEY); the specification, the register map and
+       the model say so.
+     - ``tests/cases/host_open_refused.case``, 8 passed, 0 failed
 
 Restructured engine
 -------------------
