@@ -662,6 +662,29 @@ Case                            Traffic and extra checks
                                 one and two walks of about 64 us. Neither time
                                 is checked, since the specification gives no
                                 walk time.
+``deadline_protect_burst``      radios 1 to 3 send 16-station schedules of
+                                cached windows as radio 0's closing record
+                                arrives, 30 ns later each exchange (48
+                                protects at S0); no late BA and no gap.
+                                ``deadline_protect_burst_last`` does the same
+                                with radio 3 closing, whose BA requester is
+                                last at S0
+``deadline_evict_open``         a miss that evicts a dirty way of set 100 and
+                                a host open around radio 0's closing record,
+                                50 ns later each exchange; no late BA
+``deadline_stacked_waits``      the protects, the eviction, the host open, a
+                                fill install and busy window units at once
+``open_during_fill``            late records for closed, uncached windows miss
+                                behind six demand fills, and the host opens
+                                the windows during the fill; rows read back
+                                and the table
+``orig_lazy_init``              originator raises over whole count rows, from
+                                mid-row and across SN 4,095 over stale counts,
+                                first attempts below the high-water SN,
+                                zero-from left lowered at the end
+``ecc_bad_writeback``           a demand fill with an uncorrectable row, the
+                                eviction that writes the window back bad, and
+                                a refill that stays bad with CG_ECC_UNCORR at 1
 ``full_recipient``,             the specified load on four links, see Full-length
 ``full_originator``,            runs
 ``full_overload``
