@@ -51,81 +51,115 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit 4fb270f (`.ci/run` on a clean clone, 5
-min 44 s). Synthesis and place-and-route figures come from commit 58f097c,
-the last one placed. A line that names another run takes its figure from
-there.
+Test results come from CI at commit dfa9cf2 (`.ci/run` on a clean clone
+with an empty home, 8 min 1 s). Synthesis, place-and-route, full-length,
+coverage, netlist and four-state figures come from the release run of
+commit dfa9cf2 (runs/2026-12-21-release-dfa9cf2.md). A line that names
+another run takes its figure from there.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Specification, interface, register map, design review record | written, every DR row with its case or run | doc/ |
-| Protocol models | message model 2,355,230 states, pipeline model 8,790 states, both pass; six rule variants fail as they must | runs/2026-12-21-protocol-models.md |
+| Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13) | doc/design_review.rst |
+| Protocol models | message model 2,355,230 states in 127 s; pipeline model of the restructured pipeline 266,628 states in 5 s; nine variants fail as they must; model_cex_1 to 9 pass at the pins | runs/2026-12-21-protocol-models-restructured.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Clock plan of DR-01 | four EHXPLLL, four CLKDIVF, eight ECLKSYNCB placed by nextpnr | runs/2026-12-21-io-clock-plan.md |
-| Short testbench suite | 31 of 36 cases pass against the reference model, 5 are listed known misses | `make tb-short` |
-| Unit testbenches | link, window, cache, SDRAM and host pass, each seen to fail on its planted faults | `make unit-tests` |
-| Planted faults | 3 of 3 caught (two in the link receiver, one in the LPF) | `make mutants` |
-| Synthesis and packing | 49,332 LUT4, 1,842 CCU2C, 813 TRELLIS_DPR16X4, 28,587 FF, 115 DP16KD; packs | `make pack` |
-| Hold, routed | worst slack 0.078 ns on the engine clock, with the assumed clock network skew | runs/2026-12-21-pnr-58f097c.md |
-| host_clk, both transmit clocks, rx_clk[1] and rx_clk[3] | met on seeds 1, 11 and 23 (lowest 162.7, 175.5, 183.6, 152.8, 173.6 MHz) | runs/2026-12-21-pnr-58f097c.md |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | `make fourstate` at f2ab78d |
+| Short testbench suite | 63 of 66 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at dfa9cf2 |
+| Unit testbenches | link, window, window datapath, cache, SDRAM and host pass, each seen to fail on its planted faults | `make unit-tests` |
+| Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller) | `make mutants` |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with about 395,000 line fills/s (300,000 prefetch, 95,000 demand in bursts of 8): every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 1.25 us and without a gap, 33.2 and 42.4 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | runs/2026-12-21-full-length-rates.md (5298868), release run: 3 of 3 full-length cases pass (59, 59 and 18 limits met) |
+| Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
+| Response deadline chain | 1.77 us, 233 ns below 2 us, BA frames published when taken | specification, Load and budgets; runs of doc/link.rst |
+| Receive clocks 150 MHz | rx_clk[0..3] 197.8 to 215.6 MHz on seeds 23 and 37 of dfa9cf2, every receive flip-flop inside its bank's fence | runs/2026-12-21-release-dfa9cf2.md; runs/2026-12-21-rx-floorplan.md (0d7213c, all four seeds) |
+| Transmit, SDRAM and host clocks | tx_clk_left 192.1/189.4, tx_clk_right 199.2/194.9, sd_clk 144.2/143.5 against 133.33, rgmii_rxc 158.2/140.3 MHz on seeds 23/37 | runs/2026-12-21-release-dfa9cf2.md |
+| Hold and crossings, routed | hold check and crossing check pass on seeds 23 and 37 (worst hold slack 0.083 ns (seed 37) and 0.085 ns (seed 23) with the assumed clock network skew; every crossing recognised and within one destination period) | runs/2026-12-21-release-dfa9cf2.md |
+| Units out of context at a third above their clock | window_unit 130.6/136.9, trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk and tx_clk above 200 MHz | runs/2026-12-21-window-ooc.md, -datapath-ooc.md, -sdram-host-ooc.md, doc/link.rst |
+| Synthesis and packing | 51,984 LUT4, 2,004 CCU2C, 837 TRELLIS_DPR16X4, 33,397 FF, 119 DP16KD; 75 % of the LUT cells placed | release run |
+| Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
+| Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
+| ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
+| Coverage 90 % | 96.4 % of 2,100 RTL lines | release run |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 54.93 MHz routed (seed 23; 52.69 on the committed seed) | a 24-level path through the combinational record and trigger handshake between a window unit and its tracker; the cache alone reaches 55.4 MHz out of context | runs/2026-12-21-pnr-58f097c.md, runs/2026-12-21-cache-ooc.md |
-| rx_clk[0] and rx_clk[2] 150 MHz | rx_clk[0] 127.96 MHz at best, rx_clk[2] 139.74 on seed 23 | receive logic spread away from its bank; the fence in flow/floorplan.py has not finished a run | runs/2026-12-21-pnr-58f097c.md |
-| sd_clk 133.33 MHz | 139.72 MHz on seed 11, 131.37 and 128.80 on seeds 1 and 23 | the controller's refresh issue logic | runs/2026-12-21-pnr-58f097c.md |
-| Four seeds meeting timing | none; seeds 1, 11 and 23 routed, seed 37 still routing at the stop | as above | runs/2026-12-21-pnr-58f097c.md |
-| Crossing check | fails, 2,157 registers | it does not recognise the 36-bit block RAM ports, the link status snapshot handshake and the receive FIFO memory | runs/2026-12-21-pnr-58f097c.md |
-| Full-length cases at 4 M records/s per link | both fail: 14.3 M records/s offered, receive FIFOs overflow during the cold start, BAs up to 191 us late | the miss queues fill while every window is cold; the cases do not yet separate the warm-up | runs/2026-12-21-full-length.md |
-| Coverage 90 % | 86.9 % of RTL lines | host port registers and request parser barely exercised | `make coverage` at f2ab78d |
-| Netlist smoke test | traffic checks pass, the end-of-run table and counter checks fail | the case then read the table through the design hierarchy, which a flat netlist lacks | `make netlist-smoke` at f2ab78d |
-| Logic size | 71 % of the LUT cells against the 62 % estimate | the cache is at 22,988 LUT4 against 9,700 estimated; see the design review record, TL-5 | runs/2026-12-21-pnr-58f097c.md |
-| Per-station retry histograms | not started | the release comes first | |
+| Engine clock 90 MHz | 69.68 MHz on seed 23, 65.60 on seed 37 (51.9 to 54.9 at 58f097c); the worst path runs from the S2 decision into the S1b write-back header, 12 LUT levels, 2.2 of 14.4 ns in logic | the session cache: 70.5 MHz out of context after five restructuring runs (55.4 before); the S2 decision into the line engine's write-back state (12 LUT levels) and the header select into record_plan's first stage, about 80 % routing | runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-21-release-dfa9cf2.md |
+| Session cache 120 MHz out of context | 73.9 MHz on one seed (70.5/70.3 committed) | as above | runs/2026-12-21-cache-ooc-restructured.md |
+| Four seeds meeting every clock | 0 of 4: seeds 23 and 37 miss only the engine clock; seeds 1 (the committed seed) and 11 did not finish placing and were stopped after 55 minutes | the engine clock; the heap placer with the receive fences | runs/2026-12-21-release-dfa9cf2.md |
+| Netlist smoke test | 8 checks pass and 17 fail on the netlist, 10 of 10 on the RTL; every failing check compares counter events | the testbench taps five counter event nets that the netlist renames or merges, so it sees 0 pulses, while the counters read over the host port equal the expected counts | release run |
+| Logic size | 75 % of the LUT cells against the 62 % estimate | the cache at about 25,000 LUT4 against 9,700 estimated (TL-5) | release run |
+| Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | |
 
 ### Known issues
 
 The known misses of the testbench are listed with their causes in
-`tests/expected_failures.txt`; CI fails on any other failure. The design
-faults among them:
+`tests/expected_failures.txt`; CI fails on any other failure:
 
-- Late BAs (2.04 to 2.08 us) in `closing_record_corrupt` since S0 became a
-  registered pick and grant. The response deadline chain of the
-  specification leaves about 5 ns of margin, so one more engine cycle in the
-  pipeline breaks it.
-- The session cache holds every BA requester while the protect room is full,
-  so one radio's cold schedule stalls another radio's BA stream
-  (`link_drop_midtrigger`).
-- An applied originator record that also names SNs outside its window is not
-  counted in CR_STALE, because the response has no field for it
-  (`orig_hwm_multilink`).
-- Two scheduled windows reported missing in `prefetch_during_eviction`,
-  cause not traced.
-- A reset of the engine domain alone leaves the host port and the SDRAM
-  subsystem with one side of their clock-crossing FIFOs reset
-  (`resets_alone`). The specification's outcome of each domain reset alone is
-  not met for the engine and SDRAM domains.
+- `closing_record_corrupt`: BAs 2.31 to 2.44 us after the closing record.
+  Each exchange names 16 cold windows and its records start 0.5 us after the
+  schedule, so the closing record waits for the sixteenth prefetch fill; the
+  specification's deadline chain assumes the windows are cached by then.
+- `prefetch_during_eviction`: two stations sent as missing. Their protects
+  wait 4.4 and 4.8 us for a location while every way is dirty and every
+  write-back entry busy, and their fills are not done at the BA reads; the
+  cause is in the cache's protect and fill order.
+- `resets_alone`: the resets run in one sequence, the SDRAM
+  re-initialization after its reset runs into the engine reset, receive FIFOs
+  overflow, and one window is committed out of order (not traced).
 
-Other weaknesses, found by reading or by the unit tests:
+Other weaknesses, found by review, by reasoning or by the unit tests:
 
-- The radio's link status frames are not used by the supervisor, and the
-  per-radio enable register has no effect.
-- A window marked bad by an uncorrectable ECC error does not raise the host
-  interrupt (`window_bad_valid` is not driven by the cache).
-- A host flush of a radio whose link flush is running finishes when the
-  running walk ends.
-- The BA builder and the window unit can keep up to two BA frames and one
-  retry frame across a link drop and send them after the retrain.
-- The edge clock assignment of the transmit links relies on nextpnr's
-  packing order, and the 25 MHz reference reaches PLLs B, C and D over fabric
-  routing.
-- ALIGNWD slip, DELAYF direction and PLL phase-step behaviour are modelled as
-  assumed in the simulation models.
-- The hold check assumes 0.30 ns primary and 0.15 ns edge clock network skew,
-  because nextpnr reports zero delay for global nets.
-- The protocol models leave out what doc/protocol_models.rst lists (one way,
-  one write-back and one fill entry, no originator records, no host commands).
+- Response deadline: multi-row sequences of lower-ranked requesters granted
+  just before a closing record and ahead of its first BA read can make the
+  chain 2.08 us (review R3-2, open). The deadline cases pass (worst 1.06 us),
+  but the pins cannot hold the exact cycle.
+- A host row read of an originator count row returns it as stored, without
+  zero-from applied (R3-6). The 32-cycle grace after an install is shorter
+  than a woken record's path under the chain's waits (R3-7). A request whose
+  evicted way is taken by another handle's miss needs a second eviction that
+  the fill waits do not count (R3-9). The cache document's claim of no
+  read/write collision holds only for the selected way (R3-12).
+- The heap placer with the receive fences did not finish placing seeds 1
+  and 11 of dfa9cf2: each stayed in one placer iteration for about 50
+  minutes and was stopped (on 0d7213c all four seeds placed). The committed
+  seed therefore has no routed design at dfa9cf2 and no bitstream. Routing takes
+  about 60 to 90 minutes per seed against about 30 with the static placer.
+- The edge clock index of each transmit link follows nextpnr's packing
+  order: nextpnr-ecp5 0.11.1 ignores a LOCATE of the ECLKSYNCB, so the flow
+  checks the plan on every run and stops on a difference.
+- nextpnr does not time the read paths of 36-bit dual-clock block RAMs;
+  flow/cdc_check.py times them itself. The receive FIFO read paths in the
+  fences leave little margin (0.28 ns on one seed at 0d7213c).
+- The BA queue publishes a frame before its words are written; the ordering
+  rests on the clock ratio (11 ns of margin at 90 and 150 MHz) and is
+  checked in simulation only.
+- The trigger tracker's limit of four protects out and the cache's four per
+  radio are two constants that must be kept equal. A BA read of a station
+  whose protect is still out waits for that answer, which can leave a gap.
+  The tracker testbench's slow-pipeline phase shows a stream gap on 5 of
+  seeds 1 to 40 (seed 1, which CI runs, passes).
+- record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
+- After an sdram_clk reset a row open at the reset stays open through the
+  200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
+  within a cycle of a completion is not tested. Prefetch fills can starve
+  under constant write-backs, as the priority order allows.
+- BAD_HANDLE shows only the last window marked bad.
+- The link status watch starts with the first status frame after lock, so a
+  radio that never sends one is never timed out. Discarded BA frames at a
+  drop are not counted, and a queued answer of an exchange finished before
+  the drop is lost without a count. An engine reset during the four load
+  cycles of a delay request can load a mix of old taps and zero.
+- The miss queue reached 9 to 11 records under overload against the
+  specification's 8. A DP16KD read/write collision in the SDRAM write-back
+  buffer was seen once at 0d7213c and not again; not traced.
+- A dropped radio stays down about 64 us for one flush walk and 121 us for
+  two; the specification gives no limit.
+- The short suite takes about 6 minutes at five cases at a time.
+- The hold check assumes 0.30 ns primary and 0.15 ns edge clock network
+  skew, because nextpnr reports zero delay for global nets. ALIGNWD slip,
+  DELAYF direction and PLL phase-step behaviour are modelled as assumed.
+- The protocol models leave out what doc/protocol_models.rst lists (the
+  pipeline model has one way, no protection counts, overflow store, merges
+  or flush walk).
