@@ -72,67 +72,43 @@ module cache_arbiter
   logic [NUM_REQ-1:0] eligible;
   assign eligible = valid & waited_q & allowed & ~(locked & uses_lock) & ~pick_q;
 
-  // Fill writes and BA reads first, lowest number wins
-  logic [REQ_WIN0-1:0] high_eligible, mid_eligible;
-  logic [REQ_WIN0-1:0] high, mid;
-  logic                high_any, mid_any;
-  assign high_eligible = eligible[REQ_WIN0-1:0] & ~demoted;
-  assign mid_eligible  = eligible[REQ_WIN0-1:0] & demoted;
-  always_comb begin
-    for (int r = 0; r < REQ_WIN0; r++) begin
-      high[r] = high_eligible[r];
-      mid[r]  = mid_eligible[r];
-      for (int q = 0; q < r; q++) begin
-        if (high_eligible[q]) high[r] = 1'b0;
-        if (mid_eligible[q])  mid[r]  = 1'b0;
+  // One-hot of the lowest set bit
+  function automatic logic [NUM_REQ-1:0] lowest(input logic [NUM_REQ-1:0] v);
+    lowest = '0;
+    for (int r = NUM_REQ - 1; r >= 0; r--)
+      if (v[r]) begin
+        lowest    = '0;
+        lowest[r] = 1'b1;
       end
-    end
-    high_any = high_eligible != '0;
-    mid_any  = mid_eligible != '0;
-  end
+  endfunction
+
+  // Tiers: fill writes and BA reads, window units, protects and unprotects,
+  // then eviction reads, host and flush walk
+  localparam logic [NUM_REQ-1:0] BA_TIER  = NUM_REQ'((1 << REQ_WIN0) - 1);
+  localparam logic [NUM_REQ-1:0] WIN_TIER = NUM_REQ'((1 << (WIN_LAST + 1)) - 1) & ~BA_TIER;
+
+  logic [NUM_REQ-1:0] tier_high, tier_win, tier_mid, tier_low;
+  assign tier_high = eligible & BA_TIER & ~NUM_REQ'(demoted);
+  assign tier_mid  = eligible & NUM_REQ'(demoted);
+  assign tier_win  = eligible & WIN_TIER;
+  assign tier_low  = eligible & ~(BA_TIER | WIN_TIER);
 
   // Window units in turn after the last one granted
-  logic [NUM_RADIOS-1:0] win_eligible, win_after, win_pick;
-  logic [1:0]            win_last;
-  logic                  win_any;
-
-  assign win_eligible = eligible[WIN_LAST:REQ_WIN0];
-  assign win_any      = win_eligible != '0;
-
+  logic [1:0]         win_last;
+  logic [NUM_REQ-1:0] win_after;
   always_comb begin
-    for (int k = 0; k < NUM_RADIOS; k++) win_after[k] = win_eligible[k] && 2'(k) > win_last;
-    for (int k = 0; k < NUM_RADIOS; k++) begin
-      win_pick[k] = 1'b0;
-      if (win_after != '0) begin
-        win_pick[k] = win_after[k];
-        for (int q = 0; q < k; q++) if (win_after[q]) win_pick[k] = 1'b0;
-      end else begin
-        win_pick[k] = win_eligible[k];
-        for (int q = 0; q < k; q++) if (win_eligible[q]) win_pick[k] = 1'b0;
-      end
-    end
-  end
-
-  // Eviction reads, host and flush walk last
-  logic [NUM_REQ-1:WIN_LAST+1] low;
-  always_comb begin
-    for (int r = WIN_LAST + 1; r < NUM_REQ; r++) begin
-      low[r] = eligible[r];
-      for (int q = WIN_LAST + 1; q < r; q++) if (eligible[q]) low[r] = 1'b0;
-    end
+    win_after = '0;
+    for (int k = 0; k < NUM_RADIOS; k++)
+      win_after[REQ_WIN0 + k] = tier_win[REQ_WIN0 + k] && 2'(k) > win_last;
   end
 
   logic [NUM_REQ-1:0] pick;
   always_comb begin
-    pick = '0;
-    pick[REQ_WIN0-1:0] = high;
-    if (!high_any) begin
-      pick[WIN_LAST:REQ_WIN0] = win_pick;
-      if (!win_any) begin
-        pick[REQ_WIN0-1:0] = mid;
-        if (!mid_any) pick[NUM_REQ-1:WIN_LAST+1] = low;
-      end
-    end
+    if (tier_high != '0)      pick = lowest(tier_high);
+    else if (win_after != '0) pick = lowest(win_after);
+    else if (tier_win != '0)  pick = lowest(tier_win);
+    else if (tier_mid != '0)  pick = lowest(tier_mid);
+    else                      pick = lowest(tier_low);
   end
 
   // Grant the registered pick when S1 can take it; a pick that waits keeps
