@@ -65,7 +65,7 @@ another run takes its figure from there.
 | Protocol models | message model 2,355,230 states in 127 s; pipeline model of the restructured pipeline 266,628 states in 5 s; nine variants fail as they must; model_cex_1 to 9 pass at the pins | runs/2026-12-21-protocol-models-restructured.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
 | Short testbench suite | 63 of 66 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at dfa9cf2 |
-| Unit testbenches | link, window, window datapath, cache, SDRAM and host pass, each seen to fail on its planted faults | `make unit-tests` |
+| Unit testbenches | link, window, window datapath, cache, SDRAM and host pass, each seen to fail on its planted faults (the cache on 3 of its 4, see Known issues) | `make unit-tests` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller) | `make mutants` |
 | Full-length rates | recipient and originator cases at 4.006 M frames/s per link with about 395,000 line fills/s (300,000 prefetch, 95,000 demand in bursts of 8): every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 1.25 us and without a gap, 33.2 and 42.4 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | runs/2026-12-21-full-length-rates.md (5298868), release run: 3 of 3 full-length cases pass (59, 59 and 18 limits met) |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
@@ -141,6 +141,10 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   The tracker testbench's slow-pipeline phase shows a stream gap on 5 of
   seeds 1 to 40 (seed 1, which CI runs, passes).
 - record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
+- `make cache-test-fault` catches 3 of its 4 planted faults since protects
+  rank after the window units (9bbbb8c): the fault that drops the S1b
+  recheck of the way match is no longer hit on seeds 1 and 2 (it was at the
+  commit before). The target is not part of CI.
 - After an sdram_clk reset a row open at the reset stays open through the
   200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
   within a cycle of a completion is not tested. Prefetch fills can starve
