@@ -60,7 +60,6 @@ module commit_monitor;
   // to the read. The host counts a request in CG_HOST_FRAMES only after its
   // last operation, so the frame that carries the read adds one.
   longint unsigned total[Counters];
-  initial foreach (total[i]) total[i] = 0;
 
   function automatic bit [31:0] crc32(input byte unsigned data[$], input int count);
     bit [31:0] c = 32'hFFFF_FFFF;
@@ -79,6 +78,7 @@ module commit_monitor;
     foreach (want[i]) want[i] = total[i];
     for (int i = 0; i < ops; i++) begin
       int          p;
+      int          index;
       logic [23:0] addr;
       logic [31:0] value;
       p     = 18 + 8 * i;
@@ -86,7 +86,8 @@ module commit_monitor;
       value = {f[p + 4], f[p + 5], f[p + 6], f[p + 7]};
       if (f[p] != ReadDone || addr < RegCounter0 || addr >= RegCounter0 + 24'(4 * Counters) || addr[1:0] != 0)
         continue;
-      want[(addr - RegCounter0) / 4] = longint'(value) + longint'((addr - RegCounter0) / 4 == HostFrames);
+      index       = int'(addr[11:2]);
+      want[index] = longint'(value) + longint'(index == HostFrames);
     end
     do begin
       left  = 0;
@@ -113,7 +114,7 @@ module commit_monitor;
   // Collect a frame behind its preamble and SFD. It is taken at its last FCS
   // byte, one byte time before the host agent sees its end.
   byte unsigned frame[$];
-  bit           in_frame = 1'b0;
+  bit           in_frame;
   bit           frame_error;
   int           frame_length;
   always @(negedge tb_top.rgmii_txc) begin
