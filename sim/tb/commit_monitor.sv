@@ -57,8 +57,8 @@ module commit_monitor;
   localparam logic [7:0]   ReadDone    = 8'h81;
 
   // Every counter value read over the host port counts as the event total up
-  // to the read. The host counts a request in CG_HOST_FRAMES only after its
-  // last operation, so the frame that carries the read adds one.
+  // to the read. The host port counts a request in CG_HOST_FRAMES only after
+  // its last operation, so the frame that carries the read adds one.
   longint unsigned total[Counters];
 
   function automatic bit [31:0] crc32(input byte unsigned data[$], input int count);
