@@ -146,10 +146,11 @@ Netlist smoke test
 ``make netlist-smoke`` takes ``build/synth/lipper_top.json`` of
 ``flow/synth.tcl``, the netlist that is placed and routed, and writes it as
 Verilog with ``sim/netlist/write_netlist.tcl``. The testbench of
-``mk/tb.mk`` is then built around the netlist without ``TB_WITH_DUT``, so the
-commit monitor, which reads the cache response bus by hierarchical reference,
-is empty. The case ``tests/cases/netlist/netlist_smoke.case`` therefore
-drives the reference model in arrival order (``commit_monitor off``). It
+``mk/tb.mk`` is then built around the netlist without ``TB_WITH_DUT`` and
+with ``TB_NETLIST``. A flat netlist keeps no internal names, so the
+commit monitor cannot read the cache response bus, and the case
+``tests/cases/netlist/netlist_smoke.case`` drives the reference model in
+arrival order (``commit_monitor off``). It
 opens 16 recipient windows on radio 0, sends records at 0.5 M/s and a
 four-station exchange every 25 us from 220 us to 280 us, and expects at least
 one answered exchange. The case lies in a folder of its own, so the short
@@ -163,13 +164,31 @@ the netlist run's own closing line, and the checks whose outcome differs
 between the two runs are listed, which points to a difference between
 synthesis and simulation.
 
-Note that the testbench reaches into ``lipper_top`` for two end-of-run
-checks when ``TB_WITH_DUT`` is defined: it forces the cache flush request to
-flush every radio before the table is compared, and it counts the engine's
-counter events. A flat netlist has neither path, so in the netlist build the
-flush does not happen and no event is counted, and both checks fail. The
-netlist smoke test can pass only once the testbench flushes the table and
-reads the counters through the host port.
+The counter event pulses of the RTL image are not in the netlist either.
+In the netlist image the commit monitor decodes the host port's responses
+on the RGMII transmit pins, as the host agent does, and each counter read
+there raises that counter's event total to the value read, one byte time
+before the host agent handles the frame. The end of every run flushes the
+radios and then reads all counters over the host port, so the end-of-run
+checks compare the counters as the host sees them with the reference model
+and the agents. CG_HOST_FRAMES is taken as the value read plus one, because
+the host port counts a request only after its last operation.
+
+Note what this leaves out on the netlist. The check that each counter read
+lies between the event totals at the request and at the response only
+tests that successive reads do not go backwards, since the totals come from
+the reads. Pulses are not timed, so a limit of a full-length case on the
+events within a measured interval cannot run on the netlist. A case that
+resets the design during the run cannot run there either, because the
+counters restart from zero and the totals do not.
+
+To see that the test fails on wrong counters, the LUT that passes radio 0's
+CR_RECORDS event into the host port (output ``\u_host.events [0]``) was set
+to constant zero in a copy of the netlist. That run fails on the CR_RECORDS
+check against the model and on the counter read (8 passed, 3 failed) and
+passes every other check. The planted netlist is not part of
+``make checks-test``, because it needs a second netlist image (about 6
+minutes).
 
 Each cell of the netlist has its model from exactly one file:
 

@@ -109,7 +109,11 @@ Part                         Function
 ``commit_monitor.sv``        reads by hierarchical reference the S6 response bus
                              of the session cache, the receive FIFO handshake
                              of each window unit and the engine's counter
-                             events, and passes them to the scoreboard
+                             events, and passes them to the scoreboard. In
+                             the netlist image (``TB_NETLIST``) it takes the
+                             counter totals from the counters read over the
+                             host port instead (release guide, Netlist smoke
+                             test)
 ``perf_monitor.sv``          samples the receive FIFO, miss queue, BA queue and
                              retry queue levels of every radio in the engine
                              clock and passes each change to the scoreboard

@@ -152,14 +152,14 @@ $(NETLIST_DIR)/$(TOP).v: $(NETLIST_JSON) sim/netlist/write_netlist.tcl
 	IN=$< OUT=$@ yosys -q -l $(NETLIST_DIR)/write.log -c sim/netlist/write_netlist.tcl
 
 # Build the testbench of mk/tb.mk around the netlist, with its settings.
-# TB_WITH_DUT stays
-# undefined, so the commit monitor, which needs the cache hierarchy, is empty.
+# TB_WITH_DUT stays undefined and TB_NETLIST is set, so the commit monitor
+# takes the counter totals from the host port's counter reads at the pins.
 # The C++ of the flat netlist takes long to compile, so the code that runs
 # once is compiled without optimization.
 $(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/$(TOP).v $(NETLIST_MODELS) $(TB_SOURCES)
 	@mkdir -p $(NETLIST_DIR)/obj
 	@echo "netlist-smoke: verilator, DUT from the netlist"
-	verilator $(TB_VFLAGS) -O1 -j $(NETLIST_JOBS) -Wno-SPECIFYIGN +define+NO_INCLUDES \
+	verilator $(TB_VFLAGS) -O1 -j $(NETLIST_JOBS) -Wno-SPECIFYIGN +define+NO_INCLUDES +define+TB_NETLIST \
 	  --Mdir $(NETLIST_DIR)/obj -o Vtb_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
 	  -CFLAGS "-std=c++17 -I$(CURDIR)/sim/refmodel -I$(CURDIR)/sim/tb/cpp" \
 	  $(NETLIST_DIR)/$(TOP).v $(NETLIST_FABRIC) $(NETLIST_MODELS) $(TB_SV) $(abspath $(TB_CPP)) \
