@@ -121,6 +121,14 @@ Row Window::row0() const {
   return r;
 }
 
+// Row as the host reads it
+Row Window::row(int r) const {
+  Row out = stored_row(r);
+  if (hdr.role != 1 || r < 4) return out;
+  for (int k = hdr.zero_from[r - 4]; k < kCountsPerRow; k++) out.set_field(3 * k, 3, 0);
+  return out;
+}
+
 Header header_from_row0(const Row &r) {
   Header h;
   h.handle = int(r.field(0, 13));

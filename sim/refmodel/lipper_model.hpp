@@ -150,8 +150,11 @@ class Window {
   Outcome apply(const OriginatorRecord &r);
 
   Row row0() const;
-  Row row(int r) const { return r == 0 ? row0() : rows[r]; }
-  RowImage image(int r) const { return row_image(row(r)); }
+  // A read row command returns the count rows of an originator window with
+  // zero-from applied, while the table and a write-back hold them as stored.
+  Row row(int r) const;
+  Row stored_row(int r) const { return r == 0 ? row0() : rows[r]; }
+  RowImage image(int r) const { return row_image(stored_row(r)); }
   BaStation ba(int len_code) const;
 
   // Position access. orig_count reads through zero-from, the stored counts

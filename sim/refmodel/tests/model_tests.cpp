@@ -571,6 +571,57 @@ TEST(lazy_specification_example) {
   EXPECT(header_from_row0(r0) == w.hdr);
 }
 
+// Row reads of the same window: the count rows with zero-from applied, the
+// table image as stored, bits [255:192] kept, recipient rows never changed
+TEST(host_row_read_zero_from) {
+  Table t;
+  t.open(originator(50, 2, 300, 4));
+  Window &w = t.win[50];
+  fill_rows(w);
+  t.apply(0, orec(50, 256, 0, bit(44)));
+  t.apply(0, orec(50, 320, 0, bit(10)));
+
+  // H = 330: row 4 reads 0 from offset 45, rows 5 to 7 as stored
+  auto counts = [](const Row &r) {
+    std::array<int, 64> c{};
+    for (int k = 0; k < 64; k++) c[k] = int(r.field(3 * k, 3));
+    return c;
+  };
+  auto c4 = counts(w.row(4));
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c4[k], k < 44 ? 7 : k == 44 ? 1 : 0);
+  EXPECT_EQ(w.row(4).w[3], ~0ULL);
+  EXPECT(w.row(5) == w.rows[5] && w.row(6) == w.rows[6] && w.row(7) == w.rows[7]);
+  EXPECT_EQ(counts(w.stored_row(4))[50], 7);
+
+  // The example record: row 5 reads 0 from offset 11, rows 6 and 7 read 0
+  t.apply(0, orec(50, 512, 0, bit(8)));
+  EXPECT(w.row(4) == w.rows[4]);
+  auto c5 = counts(w.row(5));
+  for (int k = 0; k < 64; k++) EXPECT_EQ(c5[k], k == 10 ? 1 : 0);
+  EXPECT_EQ(counts(w.rows[5])[40], 7);
+  for (int r = 6; r <= 7; r++) {
+    Row applied = w.row(r);
+    EXPECT_EQ(applied.w[0], 0);
+    EXPECT_EQ(applied.w[1], 0);
+    EXPECT_EQ(applied.w[2], 0);
+    EXPECT_EQ(applied.w[3], ~0ULL);
+  }
+  EXPECT_EQ(w.image(6)[0], 0xFFFFFFFFu);
+  auto slot = t.slot_image(50);
+  EXPECT_EQ(slot[9 * 7], 0xFFFFFFFFu);
+
+  // Row 0 and row 1 as stored
+  EXPECT(w.row(0) == w.row0());
+  EXPECT(w.row(1) == w.rows[1]);
+
+  // A recipient window's row 4 is a bitmap row
+  t.open(recipient(9, 4, 768));
+  t.apply(0, rrec(9, 768, bits(0, 40)));
+  t.win[9].hdr.zero_from[0] = 0;
+  EXPECT(t.win[9].row(4) == t.win[9].rows[4]);
+  EXPECT_EQ(t.win[9].row(4).w[0], bits(0, 40));
+}
+
 // A raise from WinStart - 1 to the window end covers all four count rows
 TEST(lazy_raise_whole_rows) {
   Table t;

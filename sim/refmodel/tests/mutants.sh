@@ -23,6 +23,9 @@ faults=(
   's/o.status = kPartial;/;/'
   's/if (o.status == kDone || o.status == kPartial) c\[CR_RECORDS\]++;/if (o.status == kDone) c[CR_RECORDS]++;/'
   's/r.set_field(88 + 8 \* j, 7, hdr.zero_from\[j\]);/r.set_field(89 + 8 * j, 7, hdr.zero_from[j]);/'
+  's/k < kCountsPerRow; k++) out.set_field(3 \* k, 3, 0);/k < kCountsPerRow; k++) out.set_field(3 * k, 3, 7);/'
+  's/if (hdr.role != 1 || r < 4) return out;/if (r < 4) return out;/'
+  's/out.set_field(3 \* k, 3, 0);/out.set_field(3 * k + 1, 3, 0);/'
 )
 
 caught=0
