@@ -69,7 +69,12 @@ lines.append(f"""# Lower-ranked multi-row sequences around the closing records o
 # sweep 1 us before the closing record over the run. Link and host jitter
 # (up to 0.25 us) adds to both. Every BA must start within 2 us at the pins
 # and within the builder's 120-cycle threshold (CR_LATE_BA), and stream
-# without a gap.
+# without a gap. At 7323558 the worst BA start was 841.1 ns, and 728.9 ns in
+# a run without the opens and misses, so the sequences delayed some BAs.
+# The margin to 2 us is wide, and the case does not fail on a design in
+# which one sequence holds the record for its 14 cycles. On a copy of
+# 7323558 whose arbiter ranks evictions, host and flush walk above the
+# window units it passed as well (worst 782.2 ns).
 duration_us {DURATION:g}
 sdram_init_us 100
 seed 179""")
