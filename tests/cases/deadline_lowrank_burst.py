@@ -12,10 +12,10 @@ RECORDS = 2
 STATIONS = 16
 DURATION = 860.0
 OPEN_SET = 110
-OPEN_FROM = -1.4
+OPEN_FROM = -3.6
 OPEN_RANGE = 1.4
 MISS_SETS = (100, 101, 102, 103)
-MISS_OFFSET = 0.1
+MISS_OFFSET = 0.4
 MISS_PERIOD = 49.909
 GOLDEN = (math.sqrt(5) - 1) / 2
 
@@ -60,21 +60,25 @@ lines.append(f"""# Lower-ranked multi-row sequences around the closing records o
 # the specified 100,000/s, in bursts of at most two.
 # The pins cannot place a grant in a chosen cycle, so the phases are spread.
 # The open of closing i is requested at {OPEN_FROM} us + {OPEN_RANGE} us x frac(i x 0.618)
-# after the scheduled closing record, i counting the closings in time order.
-# This golden-ratio sequence covers the {OPEN_RANGE} us, in which the open's eviction
-# and row writes reach S0 from well before to after the closing record,
-# about evenly, {OPEN_RANGE * 1000 / len(closings):.0f} ns apart on average with no two closings at the
-# same phase. The miss records start {MISS_OFFSET} us after the closing record and
-# repeat every {MISS_PERIOD} us, so they move 91 ns earlier at every exchange and
-# sweep 1 us before the closing record over the run. Link and host jitter
-# (up to 0.25 us) adds to both. Every BA must start within 2 us at the pins
-# and within the builder's 120-cycle threshold (CR_LATE_BA), and stream
-# without a gap. At 7323558 the worst BA start was 841.1 ns, and 728.9 ns in
-# a run without the opens and misses, so the sequences delayed some BAs.
-# The margin to 2 us is wide, and the case does not fail on a design in
-# which one sequence holds the record for its 14 cycles. On a copy of
-# 7323558 whose arbiter ranks evictions, host and flush walk above the
-# window units it passed as well (worst 782.2 ns).
+# after the scheduled closing record, i counting the closings in time order,
+# a golden-ratio sequence that covers the {OPEN_RANGE} us about evenly, {OPEN_RANGE * 1000 / len(closings):.0f} ns apart
+# on average with no two closings at the same phase. An open takes about
+# 3.1 us from its request to its end, so its row writes come from before to
+# after the closing record. The miss records start {MISS_OFFSET} us after the closing
+# record and repeat every {MISS_PERIOD} us, so they move 91 ns earlier at every
+# exchange and sweep 1 us before the closing record over the run. Link and
+# host jitter (up to 0.25 us) adds to both. In the run at 7323558 the opens
+# ended (CG_SESSION_CMDS) from 0.74 us before to 0.83 us after the last bit
+# of the closing record in 40 of the 44 exchanges, and the nearest eviction
+# (CG_EVICTIONS) came from 0.67 us before to 0.41 us after it. The record
+# reaches S0 about 0.2 us after its last bit. Every BA must start within
+# 2 us at the pins and within the builder's 120-cycle threshold
+# (CR_LATE_BA), and stream without a gap. In that run the worst BA start
+# was 801.5 ns, and 728.9 ns without the opens and misses. The margin to
+# 2 us is wide, and the case does not fail on a design in which one
+# sequence holds the record for its 14 cycles. On a copy of 7323558 whose
+# arbiter ranks evictions, host and flush walk above the window units it
+# passed as well (worst 861.1 ns).
 duration_us {DURATION:g}
 sdram_init_us 100
 seed 179""")
