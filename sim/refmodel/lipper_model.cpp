@@ -243,7 +243,7 @@ Outcome Window::apply(const RecipientRecord &r) {
   }
 
   int top = sn_add(new_ws, max_inside);
-  if (sn_ahead(top, hdr.high_sn)) hdr.high_sn = top;
+  if (jump > 0 || sn_ahead(top, hdr.high_sn)) hdr.high_sn = top;
   hdr.win_start = new_ws;
   o.jump = jump;
   return o;

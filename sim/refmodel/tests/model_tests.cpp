@@ -295,6 +295,18 @@ TEST(recipient_farthest_sn) {
   EXPECT_EQ(t.win[12].hdr.win_start, 1696);
 }
 
+// A first record 2047 ahead of a fresh window: the new end lies exactly
+// 2048 from the initial high-water SN and is taken
+TEST(recipient_jump_end_2048_from_high_water) {
+  Table t;
+  t.open(recipient(13, 0, 128));
+  EXPECT_EQ(t.win[13].hdr.high_sn, 127);
+  Outcome o = t.apply(0, rsn(13, 128 + 2047));
+  EXPECT_EQ(o.status, kDone);
+  EXPECT_EQ(t.win[13].hdr.win_start, 2112);
+  EXPECT_EQ(t.win[13].hdr.high_sn, 2175);
+}
+
 TEST(recipient_jump_size_256_partial_rows) {
   Table t;
   t.open(recipient(5, 2, 960));
