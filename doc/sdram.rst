@@ -280,6 +280,16 @@ are awake. The testbench measured 54 ns from an engine release to the first
 write-back row taken. ``fill_row_ready`` follows ``engine_rst_n`` alone,
 because the fill buffer is read in the engine domain.
 
+The controller is idle while it initializes, so after an ``sdram_rst_n``
+reset the SDRAM side is awake again within a few cycles of the release. The
+engine side then sends its recorded commands, and new ones after them, long
+before the initialization ends (about 200 us with the default
+``POWERUP_CYCLES``). They wait in the command FIFO, which the controller
+does not read before ``init_done``, and no fill or write-back completes in
+that time. A miss in the engine therefore waits for the whole
+initialization. An ``engine_rst_n`` reset in that time discards the waiting
+commands with the FIFO, and none of them reaches the SDRAM.
+
 While ``sdram_rst_n`` is low, ``sd_cs_n`` is high, ``sd_cke`` low, ``sd_dqm``
 high and ``sd_dq_oe`` low. A row that was open at the reset stays open until
 the PRECHARGE of the new initialization, which comes after the power-up wait
@@ -349,6 +359,15 @@ cycle after the release. No completion may come for a command from before
 that reset, and the new write-back and its fill must return the new line.
 The model checks the timing rules across both resets and sees the
 initialization again after each SDRAM reset.
+
+A last case puts an engine reset inside the initialization after an SDRAM
+reset. The rows of four write-backs to handles with known lines are written
+before ``sdram_rst_n`` is held low for 2 us. Their commands are sent after
+the release and must be waiting in the command FIFO. ``engine_rst_n`` is then
+held low for 200 ns and released before the initialization ends. After
+``init_done`` a new write-back and its fill must return the new line, the
+four handles must read back their old lines, and exactly six completions
+may come.
 
 Five crossing checks in the testbench fail if a transfer is taken while the
 logic behind it is in reset:

@@ -620,6 +620,67 @@ module tb_sdram;
     check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
   endtask
 
+  // Engine reset inside the initialization that follows an SDRAM reset. The
+  // rows of four write-backs go into the buffer before the SDRAM reset, and
+  // their commands are sent after its release. The controller reads no
+  // command before init_done, so they wait in the FIFO, and the engine reset
+  // must discard them: the four handles keep their old lines.
+  task automatic reset_during_init();
+    handle_t victim [4];
+    line_t   l;
+    int      n;
+    int      cpl_before;
+
+    n = 0;
+    foreach (table_model[k])
+      if (n < 4 && k >= 2048 && k < 4096 && !unknown.exists(k)) begin
+        victim[n] = handle_t'(k);
+        n++;
+      end
+    check(n == 4, "fewer than four known handles for the reset inside the initialization");
+    wait_all_done("before the reset inside the initialization");
+
+    for (int e = 0; e < 4; e++) write_line(2'(e), random_line());
+
+    $display("tb_sdram: %0t sdram_clk reset, then engine_clk reset inside the initialization", $time);
+    sdram_rst_n = 0;
+    #(2us);
+    @(posedge sdram_clk);
+    #700;
+    sdram_rst_n = 1;
+
+    for (int e = 0; e < 4; e++) send_cmd(SC_WRITEBACK, 2'(e), victim[e]);
+    repeat (4) @(posedge sdram_clk);
+    check(!dut.sd_init_done, "initialization ended before the write-backs were discarded");
+    check(dut.u_cmd_fifo.wr_bin != dut.u_cmd_fifo.rd_bin, "the write-backs are not waiting in the command FIFO");
+
+    // Assert the engine reset between two engine edges, and release it
+    // while the controller still initializes
+    @(negedge engine_clk);
+    #1300;
+    cpl_before = n_cpl;
+    engine_rst_n = 0;
+    for (int i = 0; i < 8; i++) open_cmds[i] = 0;
+    #(200ns);
+    @(posedge engine_clk);
+    #1300;
+    check(!dut.sd_init_done, "initialization ended before the engine release");
+    engine_rst_n = 1;
+
+    wait (init_done);
+    $display("tb_sdram: %0t initialization done after the engine reset", $time);
+
+    // A new write-back and its fill, then the four handles read back
+    l = random_line();
+    writeback(2'd0, 13'h0ABD, l);
+    fill_and_check(SC_DEMAND_FILL, 2'd1, 13'h0ABD, '0, '0);
+    for (int e = 0; e < 4; e++) fill_and_check(SC_DEMAND_FILL, 2'(e), victim[e], '0, '0);
+    wait_all_done("after the reset inside the initialization");
+    check(n_cpl - cpl_before == 6, $sformatf("%0d completions after the engine reset, want 6", n_cpl - cpl_before));
+    check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
+    $display("tb_sdram: engine_clk reset inside the initialization: %0d write-backs discarded, their handles read back unchanged", n);
+  endtask
+
   initial begin
     line_t l;
     handle_t basic [8] = '{13'h0000, 13'h0001, 13'h0002, 13'h0003, 13'h0004, 13'h0007, 13'h1FFF, 13'h0AB5};
@@ -741,12 +802,14 @@ module tb_sdram;
 
     // Resets of one domain alone
     reset_cases();
+    reset_during_init();
 
     // Idle run through a few refresh intervals
     repeat (3 * SD_TREFI) @(posedge sdram_clk);
 
-    // The power-up reset and the two of the reset cases
-    check(model.n_resets == 3, $sformatf("the SDRAM model saw %0d controller resets, want 3", model.n_resets));
+    // The power-up reset, the two of the reset cases and the one before the
+    // engine reset inside the initialization
+    check(model.n_resets == 4, $sformatf("the SDRAM model saw %0d controller resets, want 4", model.n_resets));
     check(model.errors == 0, $sformatf("%0d SDRAM model errors", model.errors));
     if (errors != 0) begin
       $display("tb_sdram: FAIL, %0d errors", errors);
