@@ -1342,7 +1342,17 @@ sdram_clk      The controller stops, with its pins as the interface
                reset, the engine sends every recorded command again before
                any new one, so each command gets exactly one completion. The
                engine goes on applying records to cached lines while misses
-               wait. The table keeps its contents if the reset and the
+               wait. No fill or write-back is served until the
+               initialization has ended, about 200.6 us after the release.
+               A radio whose records miss in that time first fills its miss
+               queue and then its receive FIFO, which hold 137 records
+               together (34 us at the specified load), and every later
+               record is lost and counted in CR_FIFO_OVF. A flush walk with a
+               line to write back ends only after the initialization, so a
+               link that drops in that time trains again only then. An
+               engine reset in that time empties the cache, so from its
+               release every record misses and waits for the end of the
+               initialization. The table keeps its contents if the reset and the
                initialization last under 4 ms together. A row that was open
                at the reset stays open until the PRECHARGE of the
                initialization, which exceeds the part's tRAS maximum when the
@@ -1487,6 +1497,9 @@ The receive FIFO fills only while its radio's miss queue is full, for at most
 the wait of the oldest parked record (18.1 us), in which 73 records arrive at
 4 M/s. With up to 8 more that arrive while records wait for their S0 grant,
 the FIFO holds at most 81 of the 129 records it can store (Queues and FIFOs).
+These waits assume an initialized SDRAM. During the initialization after a
+board or sdram_clk reset no miss is served, and a radio whose records miss
+can overflow its FIFO (Resets).
 
 Response deadline
 ~~~~~~~~~~~~~~~~~

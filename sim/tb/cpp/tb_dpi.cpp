@@ -251,7 +251,6 @@ void run_event(Event &e, double now) {
       fail_check("reset of %s alone not run: the stand-in has no clock domains", arg(0).c_str());
     else {
       g_domain_until[d] = until;
-      if (d == kEngineDomain) g_bench.score->engine_reset(now);
     }
   } else if (e.action == "host_raw") {
     int n = atoi(arg(0).c_str());
@@ -630,6 +629,9 @@ int tb_tick(double now, int *rst_n, int *domains) {
     bool held = now < g_domain_until[d];
     if (held != g_domain_held[d])
       info("%s reset %s", kDomains[d], held ? "asserted alone" : "released");
+    // Forget the records in flight when the reset takes hold, not at the
+    // event, since the window units take records until the next tick
+    if (held && !g_domain_held[d] && d == kEngineDomain) g_bench.score->engine_reset(now);
     if (!held && g_domain_held[d] && d == kEngineDomain) {
       g_bench.score->engine_release(now);
       g_bench.host.event_base = g_bench.events;
