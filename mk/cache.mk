@@ -124,3 +124,39 @@ cache-timing: $(CACHE_OOC)/cache_timing.json
 	done; test $$fail -eq 0
 
 cache-ooc: cache-timing
+
+# The same netlist placed with the front end and the decision of the cache
+# fenced around the block RAM row at y 46 (rtl/cache/tb/cache_fence.py).
+# Both seeds run side by side with the heap placer, which keeps fenced cells
+# inside the region while it solves. The target fails when the fence did not
+# run, when either seed misses the aim or reports nothing, and it draws the
+# placement of the first seed with the blocks of the cache as units.
+CACHE_FENCE_OUT := $(CACHE_BUILD)/fence
+
+.PHONY: cache-timing-fence
+
+cache-timing-fence: $(CACHE_OOC)/cache_timing.json rtl/cache/tb/cache_fence.py
+	@set -e; mkdir -p $(CACHE_FENCE_OUT); for s in $(CACHE_OOC_SEEDS); do \
+	  echo "cache-timing-fence: nextpnr seed $$s"; \
+	  nice -n 5 nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json $< \
+	    --freq $(CACHE_OOC_MHZ) --seed $$s --placer heap --placer-heap-cell-placement-timeout 1 \
+	    --pre-place rtl/cache/tb/cache_fence.py --report $(CACHE_FENCE_OUT)/seed$$s.json \
+	    --write $(CACHE_FENCE_OUT)/routed$$s.json --log $(CACHE_FENCE_OUT)/seed$$s.log \
+	    > $(CACHE_FENCE_OUT)/nextpnr$$s.out 2>&1 & \
+	done; wait; \
+	fail=0; for s in $(CACHE_OOC_SEEDS); do \
+	  fence=$$(grep "^cache fence: " $(CACHE_FENCE_OUT)/nextpnr$$s.out | tail -1); \
+	  if [ -z "$$fence" ]; then echo "cache-timing-fence: seed $$s ran without the fence"; fail=1; continue; fi; \
+	  echo "cache-timing-fence: seed $$s: $$fence"; \
+	  line=$$(grep "Max frequency for clock" $(CACHE_FENCE_OUT)/seed$$s.log | tail -1); \
+	  if [ -z "$$line" ]; then echo "cache-timing-fence: seed $$s reported no frequency"; fail=1; continue; fi; \
+	  echo "cache-timing-fence: seed $$s: $$line"; \
+	  echo "$$line" | grep -q "PASS at" || fail=1; \
+	done; \
+	s=$(firstword $(CACHE_OOC_SEEDS)); \
+	if [ -f $(CACHE_FENCE_OUT)/routed$$s.json ]; then \
+	  sed -e 's/"u_cache\.\(u_[a-z_]*\)\./"\1./g' -e 's/"u_cache\.\(s[0-2][a-d]*_\)/"u_s0_s2.\1/g' \
+	    -e 's/"u_cache\.\(s[3-6]_\)/"u_s3_s6.\1/g' $(CACHE_FENCE_OUT)/routed$$s.json > $(CACHE_FENCE_OUT)/blocks$$s.json; \
+	  python3 flow/placement_png.py $(CACHE_FENCE_OUT)/blocks$$s.json $(CACHE_FENCE_OUT)/placement$$s.png || fail=1; \
+	fi; \
+	test $$fail -eq 0
