@@ -11,10 +11,10 @@ runs side by side on a loaded machine. Fenced runs add `--placer heap
 rtl/cache/tb/cache_fence.py`, which is what `make cache-timing-fence` runs.
 
 Neither the 120 MHz aim nor the 90 MHz engine clock is met. The fence
-raises the unit from 70.48 / 70.32 MHz to 74.32 / 72.59 MHz on seeds 1
-and 2. A register between the S2 decision and the line engine adds more
-(76.01 MHz on seed 2 without the fence), but it is not committed, for the
-reason given below.
+raises the unit from 71.47 / 71.27 MHz to 74.32 / 72.59 MHz on seeds 1
+and 2 (70.48 / 70.32 MHz in the earlier record). A register between the
+S2 decision and the line engine does more on its own (79.10 / 76.01 MHz
+without the fence), but it is not committed, for the reason given below.
 
 ## Where the cells sit
 
@@ -70,8 +70,9 @@ overused wires after 30 and 15 minutes, so both runs were stopped.
 ## Line engine action register
 
 With the fence, the worst path on seed 1 is again the S2 decision into the
-write-back entry header registers. The register tried in the third
-restructured run was therefore tried again. The line engine takes `d_act`
+write-back entry header registers, so the register of run 3 in the
+restructured pipeline record (Session cache out-of-context timing,
+restructured pipeline) was tried again. The line engine takes `d_act`
 and `s2_fire` a cycle later from `act_q` and `act_valid_q`, the fill and
 write-back free lists mask the entries taken in both cycles, and the
 demand room goes from 7 to 8.
@@ -103,7 +104,7 @@ The register on 7323558:
 | Check | 7323558 | 7323558 with the register |
 |---|---|---|
 | `make cache-test` | 8 of 8 | 8 of 8 |
-| `make cache-test-fault` | 3 of 4 (recheck not caught, listed in the README) | 2 of 4 (redo and recheck not caught) |
+| `make cache-test-fault` | 3 of 4, recheck not caught (redo and recheck run here, the others as in the README) | 2 of 4, redo and recheck not caught |
 | planted redo fault, seeds 1 to 8 | caught on 2, 4 and 6 | caught on 5 and 8 |
 | `make tb-short` | not run | 63 passed, 3 listed misses |
 
@@ -117,15 +118,11 @@ committed.
 | Run | RTL | Fence | Seed 1 | Seed 2 | Worst path |
 |---|---|---|---|---|---|
 | earlier record | e58ed80 | none | 70.48 MHz | 70.32 MHz | S2 decision into the write-back entry state, 14.2 ns |
-| baseline | 7323558 | none | not finished | 71.27 MHz | S2 class select through the directory word into a write-back entry header, 14.03 ns |
+| baseline | 7323558 | none | 71.47 MHz | 71.27 MHz | both seeds: S2 decision into a write-back entry header, 13.99 and 14.03 ns, last hop 2.40 and 2.58 ns |
 | fence | 7323558 | front box | 74.32 MHz | 72.59 MHz | seed 1: S2 decision into a write-back entry header, 13.46 ns; seed 2: directory write address through the S2 decision into an S2 condition register, 13.78 ns |
 | fence and core box | 7323558 | both boxes | stopped | stopped | not routed (above) |
-| register | 7323558 and register | none | not finished | 76.01 MHz | S2 decision into the reset input of `act_q`, 13.16 ns |
-
-The unfenced route of seed 1 on 7323558 still had 146 overused wires after
-35 minutes of routing when its process ended without a message. The seed 1
-figure to compare with is therefore the 70.48 MHz of e58ed80, which differs
-from 7323558 only in the arbiter.
+| register | 7323558 and register | none | 79.10 MHz | 76.01 MHz | seed 1: directory write address through the S2 decision into the S3 operation register, 12.64 ns, with one hop of 2.68 ns to the back end; seed 2: S2 decision into the reset input of `act_q`, 13.16 ns |
+| register and fence | 7323558 and register | front box | 70.49 MHz | routing | seed 1: directory write address through the S2 decision into an S2 condition register, 14.19 ns, with hops of 3.14 and 2.60 ns inside the box |
 
 The worst path of the fenced seed 1 from the nextpnr log:
 
@@ -153,8 +150,19 @@ the endpoint.
   and the back end, so one of their paths is long wherever they are placed.
   With the register the S2 end becomes `act_q`, which Yosys partly maps
   onto the flip-flop reset input (0.29 ns setup).
+- The box is 53 by 51 tiles, because the 13,748 fenced LUTs need about
+  that much room to legalise, so the cells of one path can still be 30
+  tiles apart inside it. With the register and the fence, seed 1 placed
+  part of the S2 decision at (70, 17), next to the arbiter, and lost
+  5.7 ns in two hops inside the box (70.49 MHz against 79.10 MHz without
+  the fence).
+- Seed 1 routes slowly with or without the fence (router1 took 3,560 s
+  unfenced, 1,224 s fenced and 2,870 s with the register and the fence,
+  against 480 to 680 s for seed 2), resolving its last few hundred
+  overused wires for most of that time.
 - Reaching 120 MHz needs the S2 decision in about seven LUT levels, that is
-  a second decision cycle (restructured run record, Causes).
+  a second decision cycle (restructured pipeline record, Causes of what
+  remains).
 
 ## Placement
 
