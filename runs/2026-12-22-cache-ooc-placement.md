@@ -9,6 +9,9 @@ is `nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context
 runs side by side on a loaded machine. Fenced runs add `--placer heap
 --placer-heap-cell-placement-timeout 1 --pre-place
 rtl/cache/tb/cache_fence.py`, which is what `make cache-timing-fence` runs.
+nextpnr is deterministic here: the target, rerun on seed 2 from the
+committed files, repeated the trial run line for line and gave the same
+72.59 MHz.
 
 Neither the 120 MHz aim nor the 90 MHz engine clock is met. The fence
 raises the unit from 71.47 / 71.27 MHz to 74.32 / 72.59 MHz on seeds 1
@@ -122,7 +125,7 @@ committed.
 | fence | 7323558 | front box | 74.32 MHz | 72.59 MHz | seed 1: S2 decision into a write-back entry header, 13.46 ns; seed 2: directory write address through the S2 decision into an S2 condition register, 13.78 ns |
 | fence and core box | 7323558 | both boxes | stopped | stopped | not routed (above) |
 | register | 7323558 and register | none | 79.10 MHz | 76.01 MHz | seed 1: directory write address through the S2 decision into the S3 operation register, 12.64 ns, with one hop of 2.68 ns to the back end; seed 2: S2 decision into the reset input of `act_q`, 13.16 ns |
-| register and fence | 7323558 and register | front box | 70.49 MHz | routing | seed 1: directory write address through the S2 decision into an S2 condition register, 14.19 ns, with hops of 3.14 and 2.60 ns inside the box |
+| register and fence | 7323558 and register | front box | 70.49 MHz | stopped | seed 1: directory write address through the S2 decision into an S2 condition register, 14.19 ns, with hops of 3.14 and 2.60 ns inside the box |
 
 The worst path of the fenced seed 1 from the nextpnr log:
 
@@ -156,6 +159,9 @@ the endpoint.
   part of the S2 decision at (70, 17), next to the arbiter, and lost
   5.7 ns in two hops inside the box (70.49 MHz against 79.10 MHz without
   the fence).
+- Seed 2 with the register and the fence (61.94 MHz estimated after
+  placement, against 60.32 MHz without the fence) still had 156 to 334
+  overused wires after 58 minutes of routing and was stopped.
 - Seed 1 routes slowly with or without the fence (router1 took 3,560 s
   unfenced, 1,224 s fenced and 2,870 s with the register and the fence,
   against 480 to 680 s for seed 2), resolving its last few hundred
