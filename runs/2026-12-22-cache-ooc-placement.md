@@ -9,9 +9,9 @@ is `nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context
 runs side by side on a loaded machine. Fenced runs add `--placer heap
 --placer-heap-cell-placement-timeout 1 --pre-place
 rtl/cache/tb/cache_fence.py`, which is what `make cache-timing-fence` runs.
-nextpnr is deterministic here: the target, rerun on seed 2 from the
-committed files, repeated the trial run line for line and gave the same
-72.59 MHz.
+nextpnr is deterministic here: the target, rerun on each seed from the
+committed files, repeated the trial runs line for line and gave the same
+74.32 and 72.59 MHz, and the same placement picture.
 
 Neither the 120 MHz aim nor the 90 MHz engine clock is met. The fence
 raises the unit from 71.47 / 71.27 MHz to 74.32 / 72.59 MHz on seeds 1
