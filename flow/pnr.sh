@@ -11,17 +11,43 @@ mkdir -p "$out"
 
 # Place with the receive fences and the edge clock plan, then route. The
 # heap placer keeps fenced cells inside their regions while it solves; the
-# static placer solves without them and never finishes legalising. The
-# legaliser may need more than its default 10,000 attempts to bring a fenced
-# cell back into its region after spreading. A run that passes PNR_TIMEOUT
-# is stopped and fails.
+# static placer solves without them and never finishes legalising.
+# nextpnr 0.11.1 squares the cell count in a 32-bit int for the legaliser's
+# attempt limit, so the limit changes with the size of the design and is far
+# too large to stop a stalled placement (874,242,064 attempts per cell here).
+# A placement that has not reached the router after PNR_PLACE_TIMEOUT
+# seconds is therefore stopped, as is a run past PNR_TIMEOUT, and both fail.
 echo "pnr: seed $seed into $out"
+rm -f "$out"/{stopped.txt,report.json,routed.json,routed.sdf,lipper.config,nextpnr.log} \
+  "$out"/{hold_report.txt,cdc_report.txt,summary.txt,placement.png}
 timeout "${PNR_TIMEOUT:-3h}" nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
   --json "$netlist" --lpf "$lpf" \
   --placer heap --placer-heap-cell-placement-timeout 1 --pre-place flow/floorplan.py --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" --sdf "$out/routed.sdf" \
-  --textcfg "$out/lipper.config" --log "$out/nextpnr.log" || status=$?
+  --textcfg "$out/lipper.config" --log "$out/nextpnr.log" &
+pid=$!
+
+# Watch the placement until the router starts
+place_limit=${PNR_PLACE_TIMEOUT:-2700}
+started=$SECONDS
+while kill -0 "$pid" 2>/dev/null; do
+  if grep -q "^Info: Routing" "$out/nextpnr.log" 2>/dev/null; then
+    break
+  fi
+  if [ $((SECONDS - started)) -ge "$place_limit" ]; then
+    echo "pnr: placement not finished after $((SECONDS - started)) s, stopped"
+    echo "placement not finished after $((SECONDS - started)) s (PNR_PLACE_TIMEOUT $place_limit)" > "$out/stopped.txt"
+    kill "$pid"
+    break
+  fi
+  sleep 5
+done
+wait "$pid" || status=$?
 status=${status:-0}
+if [ "$status" -eq 124 ]; then
+  echo "stopped after PNR_TIMEOUT ${PNR_TIMEOUT:-3h}" > "$out/stopped.txt"
+fi
+[ -f "$out/stopped.txt" ] && [ "$status" -ne 124 ] && status=124
 echo "pnr: nextpnr exit $status"
 
 # Check hold and clock crossings, then summarize, fail on any miss

@@ -45,6 +45,7 @@ def main():
     args = parser.parse_args()
 
     runs = {seed: read_summary(os.path.join(args.root, f"seed{seed}", "summary.txt")) for seed in args.seeds}
+    stopped = {seed for seed in args.seeds if os.path.isfile(os.path.join(args.root, f"seed{seed}", "stopped.txt"))}
     names = []
     for run in runs.values():
         for name, (_target, achieved, _result) in (run[0].items() if run else []):
@@ -79,7 +80,9 @@ def main():
     for seed in args.seeds:
         run = runs[seed]
         verdict = "no summary"
-        if run:
+        if seed in stopped:
+            verdict = "stopped"
+        elif run:
             verdict = run[2]
             if verdict == "met" and not all(run[1].get(check) == "pass" for check in ("hold", "cdc")):
                 verdict = "unchecked"
@@ -88,6 +91,9 @@ def main():
         row += f"{verdict:>12}"
     print(row)
     print("F marks a clock below its target; a seed counts as met only with every clock, hold and crossings passed")
+    for seed in sorted(stopped, key=args.seeds.index):
+        reason = open(os.path.join(args.root, f"seed{seed}", "stopped.txt")).read().strip()
+        print(f"seed {seed} stopped: {reason}")
     committed_met = args.seeds[0] in met
     print(f"seeds meeting every clock: {len(met)} of {len(args.seeds)} "
           f"(committed seed met: {1 if committed_met else 0})")

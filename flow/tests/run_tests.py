@@ -369,6 +369,12 @@ def seed_tests(root):
     open(summary, "w").write(re.sub(r"^(clk_a\s+100\.00\s+)[\d.]+", r"\1fast", text, count=1, flags=re.MULTILINE))
     expect("unparsed summary of the committed seed", script("seed_table.py", out, *seeds), 1, out, "seeds.txt",
            r"^result\s+no summary\s+met\s+missed\s+missed$")
+    out = table("seeds_stopped", {"1": met, "11": met, "23": met, "37": None})
+    open(os.path.join(out, "seed37", "stopped.txt"), "w").write("placement not finished after 2700 s\n")
+    open(os.path.join(out, "seed11", "stopped.txt"), "w").write("stopped after PNR_TIMEOUT 3h\n")
+    expect("stopped seeds", script("seed_table.py", out, *seeds), 0, out, "seeds.txt",
+           r"^result\s+met\s+stopped\s+met\s+stopped$[\s\S]*^seed 11 stopped: stopped after PNR_TIMEOUT 3h$"
+           r"[\s\S]*^seeds meeting every clock: 2 of 4")
 
 
 def pnr_tests(root):
@@ -388,6 +394,23 @@ def pnr_tests(root):
           f"with nextpnr exit 124", flush=True)
     if not stopped:
         failures.append(f"run past PNR_TIMEOUT (see {log})")
+
+    # Stop a placement that does not reach the router in time
+    out = os.path.join(root, "pnr_place_stopped")
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    environment = dict(os.environ, PNR_PLACE_TIMEOUT="0")
+    log = os.path.join(out, "pnr.out")
+    with open(log, "w") as output:
+        status = subprocess.run(["flow/pnr.sh", os.path.join(root, "io_plan", "synth.json"), out, "1"],
+                                stdout=output, stderr=subprocess.STDOUT, cwd=REPO, env=environment).returncode
+    text = open(log).read()
+    stopped = (status != 0 and "pnr: placement not finished" in text and "pnr: nextpnr exit 124" in text
+               and os.path.isfile(os.path.join(out, "stopped.txt")))
+    print(f"  {'ok' if stopped else 'UNEXPECTED':<10} placement past PNR_PLACE_TIMEOUT: exit {status}, expected "
+          f"non-zero with nextpnr exit 124 and stopped.txt", flush=True)
+    if not stopped:
+        failures.append(f"placement past PNR_PLACE_TIMEOUT (see {log})")
 
 
 def placement_tests(root):
