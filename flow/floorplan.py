@@ -133,3 +133,63 @@ for radio, (x0, y0, x1, y1) in regions.items():
         fail(f"no flip-flop found on rx_clk[{radio}]")
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
     print(f"floorplan: rx_clk[{radio}] {summary} in x {x0}-{x1}, y {y0}-{y1}", flush=True)
+
+# Keep the engine's flip-flops out of the fences. The flip-flops of one logic
+# tile share a clock and a set/reset signal in nextpnr's ECP5 model, so a
+# tile that holds one engine flip-flop takes no receive flip-flop, and ripping
+# up a single cell never frees it. With the engine spread into the fences the
+# strict legaliser of the heap placer was left with a few tiles for the
+# receive flip-flops, which then displaced one another without end. LUTs of
+# other units may still use the fences. The transmit flip-flops stay free
+# because they feed the output gearing at the pins inside the fences, and so
+# do the flip-flops fed directly by a fenced cell (the synchronizers and the
+# first registers of the receive engine), to keep those paths short. The
+# flip-flops one LUT behind a fence (about 250 a radio) are kept out, as that
+# many engine flip-flops would take most of the fence tiles again.
+def in_fence(loc):
+    for x0, y0, x1, y1 in regions.values():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            return True
+    return False
+
+
+def clock_of(cell):
+    for port_name, port in cell.ports:
+        if port_name == "CLK" and port.net is not None:
+            return root_name(port.net)
+    return None
+
+
+def behind_fence(cell):
+    for port_name, port in cell.ports:
+        if port_name in ("DI", "M") and port.net is not None and port.net.driver.cell is not None:
+            if port.net.driver.cell.name in owner:
+                return True
+    return False
+
+
+# Build the flip-flop region from a one-tile rectangle and every flip-flop
+# site outside the fences, as the Python API has no empty region
+core = "core_flipflops"
+ctx.createRectangularRegion(core, 60, 10, 60, 10)
+sites = 0
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF" and not in_fence(ctx.getBelLocation(bel)):
+        ctx.addBelToRegion(core, bel)
+        sites += 1
+
+# Constrain the other flip-flops to it
+kept_out = transmit = behind = 0
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_FF" or name in owner:
+        continue
+    if clock_of(cell) in ("tx_clk_left", "tx_clk_right"):
+        transmit += 1
+        continue
+    if behind_fence(cell):
+        behind += 1
+        continue
+    ctx.constrainCellToRegion(name, core)
+    kept_out += 1
+print(f"floorplan: {kept_out} other flip-flops kept to {sites} sites outside the fences, "
+      f"{transmit} transmit flip-flops and {behind} flip-flops fed by a fence left free", flush=True)
