@@ -24,8 +24,12 @@ places and routes it into ``build/pnr/seed<N>/`` with
 ``constraints/lipper.lpf`` and the receive floorplan of ``flow/floorplan.py``
 (see Receive floorplan and edge clocks), then runs the hold check, the
 crossing check, the timing summary and the placement picture. nextpnr is
-stopped after ``PNR_TIMEOUT`` (default ``3h``), and a stopped run fails. A
-release runs four seeds side by side::
+stopped when its placement has not reached the router after
+``PNR_PLACE_TIMEOUT`` seconds (default 2700) or when the whole run passes
+``PNR_TIMEOUT`` (default ``3h``). A stopped run leaves ``stopped.txt`` with
+the reason in its folder and fails. Every output of an earlier run in the
+same folder is removed first, so a stopped run cannot be judged on old
+files. A release runs four seeds side by side::
 
    make pnr-seeds
 
@@ -46,7 +50,9 @@ seed's summary and then one table of all four, which it also writes to
 
 ``F`` marks a clock below its target. A seed counts as met only when its
 summary ends with ``result: met`` and both the hold and the crossing check
-were run and passed. A missing or unparsed summary counts as not met. The
+were run and passed. A missing or unparsed summary counts as not met. A
+stopped seed is shown as ``stopped`` in the result row, whatever its folder
+holds, and its reason is printed under the table. The
 target passes only when the committed seed and at least one other are met,
 and the release reads its last line. No seed is run with
 ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``, and nextpnr's
@@ -138,21 +144,51 @@ pins and the block RAM row at y 46:
      - X126, Y47 to Y53
      - 92 to 125, 46 to 62
 
-On the netlist of commit 0d7213c a fence holds 625 LUTs, 578 flip-flops and
+On the netlist of commit 7323558 a fence holds 618 LUTs, 581 flip-flops and
 2 block RAMs. The script stops the run if it finds no flip-flop on a receive
 clock.
+
+The engine's flip-flops are kept out of the four fences. They are
+constrained to a region made of every flip-flop site outside the fences
+(67,800 sites), while LUTs of any unit may still be placed in a fence. The
+reason is a rule of nextpnr's ECP5 model: the eight flip-flops of a logic
+tile must share one clock and one set/reset signal. A tile that holds a
+single engine flip-flop therefore takes no receive flip-flop, and ripping up
+one cell does not free it. Without the constraint the analytic placer filled
+most fence tiles with engine flip-flops (on seed 1 of commit 7323558, 351
+of the 495 tiles of the radio 0 fence held flip-flops of other clocks only),
+and the strict legaliser was left with a few tiles for each group of
+receive flip-flops with the same set/reset. On seed 11 the flip-flops of
+``body_shift`` in the radio 2 receive line (no reset) then displaced one
+another for thousands of rounds each, and the placement did not finish.
+
+Two groups stay free. The transmit flip-flops (``tx_clk_left`` and
+``tx_clk_right``, 1,464 on commit 7323558) feed the output gearing at pins
+inside the fences. Kept out, they left ``tx_clk_left`` at 72 to 138 MHz after
+placement. The flip-flops fed directly by a fenced cell (132, the
+synchronizers and the first registers of the receive engine) stay free to
+keep those paths short. The flip-flops one LUT further (992, about 250 a
+radio) are kept out, because that many engine flip-flops could fill the
+fence tiles again. Letting them in was not tried. The cost is that the spreader still counts the fence sites for
+the engine flip-flops, so the legaliser moves them out on every iteration:
+the heap placement took 660 to 800 s on a loaded machine, against 208 s for
+seed 1 without the constraint.
 
 The fences need the heap placer (``--placer heap``). Its analytic solver
 clamps a fenced cell into its region, and its legaliser searches inside the
 region. The static placer solves without regard to regions and its legaliser
 searches outward from the unconstrained position, so with the fences it did
-not finish legalising. The heap legaliser can still need many attempts to
-bring a cell back into its region after spreading, so ``pnr.sh`` raises its
-limit with ``--placer-heap-cell-placement-timeout 1``. With the default limit
-and fences of 28 columns, seed 11 stopped on a fenced flip-flop. The heap
-placement costs elsewhere: on commit 0d7213c routing took 50 to 90 minutes
-instead of about 30, and ``sd_clk`` reached only 108 to 120 MHz (the
-receive floorplan run record).
+not finish legalising. ``pnr.sh`` passes
+``--placer-heap-cell-placement-timeout 1``, but this does not set a useful
+limit. nextpnr 0.11.1 computes the legaliser's attempt limit per cell as the
+square of the cell count over the given divisor in a 32-bit ``int``, which
+overflows. On commit 0d7213c it came out at the fallback of 10,000 attempts,
+and with fences of 28 columns seed 11 stopped on a fenced flip-flop. On commit 7323558 it is 874,242,064 attempts (the log
+prints it as ``max placement attempts per cell``), so a cell that cannot
+be placed stalls the run instead of stopping it. ``PNR_PLACE_TIMEOUT``
+catches such a stall. The heap placement costs elsewhere: on commit 0d7213c
+routing took 50 to 90 minutes instead of about 30, and ``sd_clk`` reached
+only 108 to 120 MHz (the receive floorplan run record).
 
 It also checks the edge clock of every bank against the clock plan (the pin,
 clock and reset plan, Edge clocks and dividers) and stops the run with
@@ -466,11 +502,17 @@ own folders.
      - nextpnr exit 1 with ``floorplan: ERROR``
    * - seed table
      - four seed folders of test summaries, one with the crossing check not
-       run, one with an unparsed clock line
-     - exit 0 with 2 of 4 met, exit 1 for ``unchecked`` and ``no summary``
+       run, one with an unparsed clock line, and two ``stopped.txt`` (one
+       beside a met summary)
+     - exit 0 with 2 of 4 met, exit 1 for ``unchecked`` and ``no summary``,
+       ``stopped`` for both stopped seeds
    * - stopped run
      - ``flow/pnr.sh`` on ``io_plan_top`` with ``PNR_TIMEOUT=1s``
      - exit non-zero with ``nextpnr exit 124``
+   * - stopped placement
+     - ``flow/pnr.sh`` on ``io_plan_top`` with ``PNR_PLACE_TIMEOUT=0``
+     - exit non-zero with ``placement not finished``, ``nextpnr exit 124``
+       and ``stopped.txt``
    * - picture
      - ``cdc_sync``, and a missing netlist
      - 600 by 600 PNG under 100 kB, exit 2 without a netlist
