@@ -140,12 +140,15 @@ for radio, (x0, y0, x1, y1) in regions.items():
 # up a single cell never frees it. With the engine spread into the fences the
 # strict legaliser of the heap placer was left with a few tiles for the
 # receive flip-flops, which then displaced one another without end. LUTs of
-# other units may still use the fences. The transmit flip-flops stay free
-# because they feed the output gearing at the pins inside the fences, and so
-# do the flip-flops fed directly by a fenced cell (the synchronizers and the
-# first registers of the receive engine), to keep those paths short. The
-# flip-flops one LUT behind a fence (about 250 a radio) are kept out, as that
-# many engine flip-flops would take most of the fence tiles again.
+# other units may still use the fences. A radio's transmit flip-flops join
+# its fence because they feed the output gearing at its pins, and so do the
+# flip-flops fed directly by a fenced cell (the synchronizers and the first
+# registers of the receive engine), to keep those paths short.
+#
+# Every flip-flop gets a region. The annealer of nextpnr 0.11.1 checks the
+# region of the moved cell only, not of the cell it swaps with, so a free
+# flip-flop in a fence could push an engine flip-flop into the fence, and
+# the annealer then searched the fence for a legal site without end.
 def in_fence(loc):
     for x0, y0, x1, y1 in regions.values():
         if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
@@ -160,12 +163,18 @@ def clock_of(cell):
     return None
 
 
-def behind_fence(cell):
+def radio_of(name):
+    match = re.match(r"gen_radio\[(\d)\]\.", name)
+    return int(match.group(1)) if match else None
+
+
+def fence_feeding(cell):
     for port_name, port in cell.ports:
         if port_name in ("DI", "M") and port.net is not None and port.net.driver.cell is not None:
-            if port.net.driver.cell.name in owner:
-                return True
-    return False
+            radio = owner.get(port.net.driver.cell.name)
+            if radio is not None:
+                return radio
+    return None
 
 
 # Build the flip-flop region from a one-tile rectangle and every flip-flop
@@ -178,18 +187,21 @@ for bel in ctx.getBels():
         ctx.addBelToRegion(core, bel)
         sites += 1
 
-# Constrain the other flip-flops to it
-kept_out = transmit = behind = 0
+# Constrain the other flip-flops to it or to a fence
+kept_out = transmit = fed = 0
 for name, cell in cells.items():
     if cell.type != "TRELLIS_FF" or name in owner:
         continue
-    if clock_of(cell) in ("tx_clk_left", "tx_clk_right"):
+    radio = fence_feeding(cell)
+    if radio is not None:
+        fed += 1
+    elif radio_of(name) is not None and clock_of(cell) in ("tx_clk_left", "tx_clk_right"):
+        radio = radio_of(name)
         transmit += 1
-        continue
-    if behind_fence(cell):
-        behind += 1
+    if radio is not None:
+        ctx.constrainCellToRegion(name, f"radio{radio}_receive")
         continue
     ctx.constrainCellToRegion(name, core)
     kept_out += 1
 print(f"floorplan: {kept_out} other flip-flops kept to {sites} sites outside the fences, "
-      f"{transmit} transmit flip-flops and {behind} flip-flops fed by a fence left free", flush=True)
+      f"{transmit} transmit flip-flops and {fed} flip-flops fed by a fence put in the fences", flush=True)
