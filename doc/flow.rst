@@ -162,17 +162,33 @@ receive flip-flops with the same set/reset. On seed 11 the flip-flops of
 ``body_shift`` in the radio 2 receive line (no reset) then displaced one
 another for thousands of rounds each, and the placement did not finish.
 
-Two groups stay free. The transmit flip-flops (``tx_clk_left`` and
-``tx_clk_right``, 1,464 on commit 7323558) feed the output gearing at pins
-inside the fences. Kept out, they left ``tx_clk_left`` at 72 to 138 MHz after
-placement. The flip-flops fed directly by a fenced cell (132, the
-synchronizers and the first registers of the receive engine) stay free to
-keep those paths short. The flip-flops one LUT further (992, about 250 a
-radio) are kept out, because that many engine flip-flops could fill the
-fence tiles again. Letting them in was not tried. The cost is that the spreader still counts the fence sites for
-the engine flip-flops, so the legaliser moves them out on every iteration:
-the heap placement took 660 to 800 s on a loaded machine, against 208 s for
-seed 1 without the constraint.
+Two groups join the fences instead. A radio's transmit flip-flops
+(``gen_radio[r]`` on ``tx_clk_left`` or ``tx_clk_right``) feed the output
+gearing at its pins, which lie inside its fence. Kept out of the fences,
+they left ``tx_clk_left`` at 72 to 138 MHz after placement. The flip-flops
+fed directly by a fenced cell (the synchronizers and the first registers of
+the receive engine) join the fence of that cell to keep those paths short.
+On commit 7323558 this puts 1,032 transmit flip-flops and 560 fed flip-flops
+into the fences and keeps 29,365 flip-flops out. The flip-flops one LUT
+further are kept out, because about a thousand more engine flip-flops could
+fill the fence tiles again. Letting them in was not tried.
+
+Every flip-flop must have a region. With the transmit flip-flops left
+without one, seeds 1 and 37 hung in the simulated annealing refinement for
+over 15 minutes, and a profile put every sample in one loop of random draws
+and region look-ups. The source of nextpnr 0.11.1 explains it, although the
+offending cell was not identified: the annealer checks the region of the
+cell it moves but not of the cell it swaps with, so a free flip-flop in a
+fence can swap an engine flip-flop into the fence. The search for a new
+site around that flip-flop looks only within three tiles of it and has no
+attempt limit, so it never returns. LUTs are not affected in this way,
+because the fences are rectangles and the search is clamped to them, but a
+fenced LUT can still be swapped out of its fence by the annealer.
+
+The cost of the rule is that the spreader still counts the fence sites for
+the engine flip-flops, so the legaliser moves them out on every iteration.
+The heap placement took 660 to 800 s on a loaded machine, against 208 s for
+seed 1 without the rule.
 
 The fences need the heap placer (``--placer heap``). Its analytic solver
 clamps a fenced cell into its region, and its legaliser searches inside the
