@@ -185,10 +185,11 @@ attempt limit, so it never returns. LUTs are not affected in this way,
 because the fences are rectangles and the search is clamped to them, but a
 fenced LUT can still be swapped out of its fence by the annealer.
 
-The cost of the rule is that the spreader still counts the fence sites for
-the engine flip-flops, so the legaliser moves them out on every iteration.
-The heap placement took 660 to 800 s on a loaded machine, against 208 s for
-seed 1 without the rule.
+The spreader still counts the fence sites for the engine flip-flops, so the
+legaliser moves them out on every iteration. With every flip-flop in a
+region the heap placement took 253 s on seed 1 and 134 s on seed 37 on a
+loaded machine, against 208 s for seed 1 without the rule. With the
+transmit flip-flops kept out as well it had taken 660 to 800 s.
 
 The fences need the heap placer (``--placer heap``). Its analytic solver
 clamps a fenced cell into its region, and its legaliser searches inside the
