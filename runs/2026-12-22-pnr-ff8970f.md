@@ -33,8 +33,8 @@ In nextpnr's ECP5 model all flip-flops of a logic tile share one clock and
 one set/reset signal. `body_shift` is on `rx_clk[2]` without a reset, so it
 can only use tiles that hold no flip-flop or only receive flip-flops without
 a reset. The analytic placer had spread the engine into the fences. On the
-finished placement of seed 1 (same run, which did place), the tiles of each
-fence held these flip-flops:
+finished placement of seed 1 (a second debug run of the same floorplan,
+which did place), the tiles of each fence held these flip-flops:
 
 | Fence | Tiles with flip-flops | with receive flip-flops | with engine flip-flops |
 |---|---|---|---|
@@ -52,9 +52,9 @@ Three versions of the flip-flop rule of `flow/floorplan.py` were run:
 
 | Version | Rule | Result |
 |---|---|---|
-| A | every flip-flop not on a receive clock kept out of the fences | seeds 1, 11, 23 and 37 placed in 490 to 803 s; `tx_clk_left` 72.3 to 137.7 MHz after placement (156.7 MHz before) |
+| A | every flip-flop not on a receive clock kept out of the fences | seeds 1, 11, 23 and 37 placed in 490 to 803 s; `tx_clk_left` 72.3 to 137.7 MHz after placement (156.7 MHz on seed 1 before) |
 | B (fdafcfd) | as A, transmit flip-flops and the 132 flip-flops fed directly by a fence left free | seeds 11 and 23 placed in 751 and 799 s; seeds 1 and 37 hung in the annealing refinement (below) |
-| C (ff8970f) | every flip-flop in a region, transmit and fence-fed flip-flops in their radio's fence | seeds 1, 23 and 37 placed in 253, 204 and 134 s |
+| C (ff8970f) | every flip-flop in a region, transmit and fence-fed flip-flops in their radio's fence | seeds 1, 11, 23 and 37 placed in 253, 209, 204 and 134 s (seed 11 in a `--no-route` run) |
 
 Seeds 1 and 37 of version B printed `at iteration #5` of the refinement and
 then nothing for over 15 minutes while using a full core. `perf record` on
@@ -72,7 +72,7 @@ after `PNR_PLACE_TIMEOUT` (2,700 s), and `flow/seed_table.py` shows such a
 seed as `stopped`.
 
 The committed floorplan of 7323558 was also run on seed 23 to compare
-routing, and it stalled the same way: the log stopped after
+routing, and it stalled as well: the log stopped after
 `at iteration #2` of the heap placer at 03:54:43 and was unchanged eleven
 minutes later, when the run was stopped. Iterations take 5 to 35 s.
 
@@ -171,17 +171,17 @@ the release run of dfa9cf2. The estimates are pessimistic against the
 routed result (47.69 against 65.60 to 69.68 MHz for the engine clock), so
 only the estimates compare with one another.
 
-| Clock | Target | dfa9cf2 routed, seeds 23 / 37 | 7323558 old floorplan, seed 1, placed | rule A, seeds 1 / 11 / 23 / 37, placed | rule C, seeds 1 / 23 / 37, placed |
+| Clock | Target | dfa9cf2 routed, seeds 23 / 37 | 7323558 old floorplan, seed 1, placed | rule A, seeds 1 / 11 / 23 / 37, placed | rule C, seeds 1 / 11 / 23 / 37, placed |
 |---|---|---|---|---|---|
-| engine_clk | 90 | 69.68 / 65.60 | 47.69 | 49.43 / 53.18 / 52.31 / 47.83 | 52.15 / 50.69 / 54.07 |
-| sd_clk | 133.33 | 144.24 / 143.47 | 100.24 | 97.17 / 95.34 / 96.48 / 94.93 | 100.24 / 94.38 / 97.22 |
-| rgmii_rxc | 125 | 158.20 / 140.29 | 108.19 | 98.24 / 105.36 / 103.94 / 108.78 | 100.63 / 107.40 / 106.69 |
-| tx_clk_left | 150 | 192.12 / 189.39 | 156.74 | 72.33 / 83.31 / 85.80 / 137.65 | 204.46 / 204.46 / 164.77 |
-| tx_clk_right | 150 | 199.16 / 194.89 | 173.61 | 156.74 / 166.44 / 169.95 / 148.13 | 161.47 / 173.64 / 150.33 |
-| rx_clk[0] | 150 | 208.42 / 207.38 | 161.32 | 207.04 / 230.73 / 183.32 / 233.75 | 199.16 / 196.73 / 212.27 |
-| rx_clk[1] | 150 | 197.82 / 215.56 | 192.05 | 206.83 / 199.16 / 201.65 / 185.43 | 204.21 / 185.43 / 177.46 |
-| rx_clk[2] | 150 | 203.25 / 213.08 | 199.16 | 212.49 / 214.09 / 218.01 / 189.79 | 201.65 / 206.83 / 218.01 |
-| rx_clk[3] | 150 | 208.12 / 209.03 | 181.26 | 177.27 / 187.58 / 181.26 / 177.27 | 194.36 / 147.99 / 187.37 |
+| engine_clk | 90 | 69.68 / 65.60 | 47.69 | 49.43 / 53.18 / 52.31 / 47.83 | 52.15 / 51.01 / 50.69 / 54.07 |
+| sd_clk | 133.33 | 144.24 / 143.47 | 100.24 | 97.17 / 95.34 / 96.48 / 94.93 | 100.24 / 96.64 / 94.38 / 97.22 |
+| rgmii_rxc | 125 | 158.20 / 140.29 | 108.19 | 98.24 / 105.36 / 103.94 / 108.78 | 100.63 / 101.97 / 107.40 / 106.69 |
+| tx_clk_left | 150 | 192.12 / 189.39 | 156.74 | 72.33 / 83.31 / 85.80 / 137.65 | 204.46 / 188.39 / 204.46 / 164.77 |
+| tx_clk_right | 150 | 199.16 / 194.89 | 173.61 | 156.74 / 166.44 / 169.95 / 148.13 | 161.47 / 164.77 / 173.64 / 150.33 |
+| rx_clk[0] | 150 | 208.42 / 207.38 | 161.32 | 207.04 / 230.73 / 183.32 / 233.75 | 199.16 / 206.83 / 196.73 / 212.27 |
+| rx_clk[1] | 150 | 197.82 / 215.56 | 192.05 | 206.83 / 199.16 / 201.65 / 185.43 | 204.21 / 192.05 / 185.43 / 177.46 |
+| rx_clk[2] | 150 | 203.25 / 213.08 | 199.16 | 212.49 / 214.09 / 218.01 / 189.79 | 201.65 / 215.10 / 206.83 / 218.01 |
+| rx_clk[3] | 150 | 208.12 / 209.03 | 181.26 | 177.27 / 187.58 / 181.26 / 177.27 | 194.36 / 192.05 / 147.99 / 187.37 |
 | hold, crossings | | pass / pass | not run | not run | not run |
 
 Not checked in this run: any routed timing, hold or crossing result of the
