@@ -187,9 +187,10 @@ fenced LUT can still be swapped out of its fence by the annealer.
 
 The spreader still counts the fence sites for the engine flip-flops, so the
 legaliser moves them out on every iteration. With every flip-flop in a
-region the heap placement took 253 s on seed 1 and 134 s on seed 37 on a
+region the heap placement took 134 to 253 s on seeds 1, 11, 23 and 37 on a
 loaded machine, against 208 s for seed 1 without the rule. With the
-transmit flip-flops kept out as well it had taken 660 to 800 s.
+transmit flip-flops kept out of the fences, or left without a region, it
+had taken 490 to 803 s.
 
 The fences need the heap placer (``--placer heap``). Its analytic solver
 clamps a fenced cell into its region, and its legaliser searches inside the
