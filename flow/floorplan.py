@@ -133,3 +133,75 @@ for radio, (x0, y0, x1, y1) in regions.items():
         fail(f"no flip-flop found on rx_clk[{radio}]")
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
     print(f"floorplan: rx_clk[{radio}] {summary} in x {x0}-{x1}, y {y0}-{y1}", flush=True)
+
+# Keep the engine's flip-flops out of the fences. The flip-flops of one logic
+# tile share a clock and a set/reset signal in nextpnr's ECP5 model, so a
+# tile that holds one engine flip-flop takes no receive flip-flop, and ripping
+# up a single cell never frees it. With the engine spread into the fences the
+# strict legaliser of the heap placer was left with a few tiles for the
+# receive flip-flops, which then displaced one another without end. LUTs of
+# other units may still use the fences. A radio's transmit flip-flops join
+# its fence because they feed the output gearing at its pins, and so do the
+# flip-flops fed directly by a fenced cell (the synchronizers and the first
+# registers of the receive engine), to keep those paths short.
+#
+# Every flip-flop gets a region. The annealer of nextpnr 0.11.1 checks the
+# region of the moved cell only, not of the cell it swaps with, so a free
+# flip-flop in a fence could push an engine flip-flop into the fence, and
+# the annealer then searched the fence for a legal site without end.
+def in_fence(loc):
+    for x0, y0, x1, y1 in regions.values():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            return True
+    return False
+
+
+def clock_of(cell):
+    for port_name, port in cell.ports:
+        if port_name == "CLK" and port.net is not None:
+            return root_name(port.net)
+    return None
+
+
+def radio_of(name):
+    match = re.match(r"gen_radio\[(\d)\]\.", name)
+    return int(match.group(1)) if match else None
+
+
+def fence_feeding(cell):
+    for port_name, port in cell.ports:
+        if port_name in ("DI", "M") and port.net is not None and port.net.driver.cell is not None:
+            radio = owner.get(port.net.driver.cell.name)
+            if radio is not None:
+                return radio
+    return None
+
+
+# Build the flip-flop region from a one-tile rectangle and every flip-flop
+# site outside the fences, as the Python API has no empty region
+core = "core_flipflops"
+ctx.createRectangularRegion(core, 60, 10, 60, 10)
+sites = 0
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF" and not in_fence(ctx.getBelLocation(bel)):
+        ctx.addBelToRegion(core, bel)
+        sites += 1
+
+# Constrain the other flip-flops to it or to a fence
+kept_out = transmit = fed = 0
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_FF" or name in owner:
+        continue
+    radio = fence_feeding(cell)
+    if radio is not None:
+        fed += 1
+    elif radio_of(name) is not None and clock_of(cell) in ("tx_clk_left", "tx_clk_right"):
+        radio = radio_of(name)
+        transmit += 1
+    if radio is not None:
+        ctx.constrainCellToRegion(name, f"radio{radio}_receive")
+        continue
+    ctx.constrainCellToRegion(name, core)
+    kept_out += 1
+print(f"floorplan: {kept_out} other flip-flops kept to {sites} sites outside the fences, "
+      f"{transmit} transmit flip-flops and {fed} flip-flops fed by a fence put in the fences", flush=True)
