@@ -212,6 +212,7 @@ package cache_pkg;
     logic [3:0] requester;
     logic       internal;
     logic       locks;
+    logic       spare;     // can start a sequence inserted in spare cycles
     handle_t    handle;
     set_t       set;
     cache_req_t req;

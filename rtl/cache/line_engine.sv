@@ -18,7 +18,7 @@ module line_engine
   output logic                          wb_room_merge,
   output logic                          wb_room_evict,
   input  logic [WB_ENTRIES-1:0]         wb_inflight,
-  input  logic [3:0]                    rows_inflight,
+  input  logic [4:0]                    rows_inflight,
   output logic                          demand_room,
   input  logic                          act_valid,
   // Some outcome bits only tell the testbench what S2 decided

@@ -47,7 +47,7 @@ module session_cache
   output logic [NUM_COUNTERS-1:0]  events
 );
 
-  localparam int LOCKS = 8;
+  localparam int LOCKS = 9;
 
   // ---------------------------------------------------------------------------
   // Directory reset walk
@@ -95,11 +95,19 @@ module session_cache
   logic     s2_fire;
   logic     s2_stall;
   logic     s2_redo;
+  logic     s2_redo_hold;
   logic     front_adv;
   logic     ins_active;
+  logic     s2_spare;
+  logic     spare_busy;
+  pipe_op_t spare_mid, spare_end;
 
-  // S0 grant and S1a to S1d move as one, whenever S2 is empty or fires
-  assign s2_fire   = s2.valid && !ins_active && !s2_stall && !s2_redo;
+  // S0 grant and S1a to S1d move as one, whenever S2 is empty or fires.
+  // A miss decides without a victim instead of waiting for the redo, and
+  // a second spare-cycle sequence waits for the first, which S0 already
+  // prevents.
+  assign s2_fire   = s2.valid && !ins_active && !s2_stall && !(s2_redo && s2_redo_hold)
+                     && !(s2_spare && spare_busy);
   assign front_adv = !s2.valid || s2_fire;
 
   // ---------------------------------------------------------------------------
@@ -144,7 +152,24 @@ module session_cache
       arb_demoted[r] = req[r].kind == OP_PROTECT || req[r].kind == OP_UNPROTECT;
   end
 
-  assign arb_allowed = resource_ok;
+  // Requests that can start an eight-row sequence of a lower-ranked
+  // requester: an eviction, a host open, a protect that moves its line
+  logic [NUM_REQ-1:0] spare_req;
+  logic               spare_claimed;
+  always_comb begin
+    spare_req = '0;
+    for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++) spare_req[r] = req[r].kind == OP_PROTECT;
+    spare_req[REQ_HOST]  = req[REQ_HOST].kind == OP_OPEN;
+    spare_req[REQ_EVICT] = int_req[1].kind == IK_EVICT;
+    spare_req[REQ_FLUSH] = int_req[2].kind == IK_EVICT;
+  end
+
+  // Grant one of them only while no other is between its grant and the
+  // insertion of its last row
+  assign spare_claimed = spare_busy || (pick_waiting & spare_req) != '0
+                         || (s1.valid && s1.spare) || (s1b.valid && s1b.spare) || (s1c.valid && s1c.spare)
+                         || (s1d.valid && s1d.spare) || (s2.valid && s2.spare);
+  assign arb_allowed = resource_ok & ~(spare_req & {NUM_REQ{spare_claimed}});
 
   // Handles held from grant to the last row write. The arbiter registers
   // its compare with the entries that are still locked in the next cycle:
@@ -153,6 +178,7 @@ module session_cache
   // operation it grants itself.
   logic     ins_holds;
   handle_t  ins_handle;
+  handle_t  spare_handle;
 
   always_comb begin
     lock_valid[0]  = s1.valid && s1.locks;   lock_handle[0] = s1.handle;
@@ -163,6 +189,7 @@ module session_cache
     lock_valid[5]  = s3.valid;               lock_handle[5] = s3.handle;
     lock_valid[6]  = s4.valid;               lock_handle[6] = s4.handle;
     lock_valid[7]  = ins_holds;              lock_handle[7] = ins_handle;
+    lock_valid[8]  = spare_busy;             lock_handle[8] = spare_handle;
   end
 
   cache_arbiter #(.LOCKS(LOCKS)) u_arbiter (
@@ -210,6 +237,7 @@ module session_cache
     s0_op.ireq      = s0_ireq;
     s0_op.handle    = s0_internal ? s0_ireq.handle : s0_req.handle;
     s0_op.locks     = !(grant[REQ_FLUSH] && int_req[2].kind == IK_FLUSH);
+    s0_op.spare     = (grant & spare_req) != '0;
     s0_op.set       = (s0_internal && s0_ireq.kind == IK_FLUSH) ? s0_ireq.set : set_of(s0_op.handle);
   end
 
@@ -402,6 +430,37 @@ module session_cache
     end
   end
 
+  // A flush visit holds no lock, so the header of the line it names can be
+  // written at S6 in the cycle of its read or while it waits in S1. Mark
+  // the visit then, and let it try the line again.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic named_hdr_written(input front_t op);
+    return op.valid && op.internal && op.ireq.kind == IK_FLUSH
+           && ((op.ireq.loc.kind == LOC_WAY && hdr_we[op.ireq.loc.index[1:0]] && hdr_waddr == op.set)
+               || (op.ireq.loc.kind == LOC_OVF && ovf_hdr_we && ovf_hdr_waddr == op.ireq.loc.index));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic s1b_t_new, s1c_t_new, s1d_t_new, s2_t_new;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1b_t_new <= 1'b0;
+      s1c_t_new <= 1'b0;
+      s1d_t_new <= 1'b0;
+      s2_t_new  <= 1'b0;
+    end else if (front_adv) begin
+      s1b_t_new <= named_hdr_written(s1);
+      s1c_t_new <= s1b_t_new || named_hdr_written(s1b);
+      s1d_t_new <= s1c_t_new || named_hdr_written(s1c);
+      s2_t_new  <= s1d_t_new || named_hdr_written(s1d);
+    end else begin
+      s1b_t_new <= s1b_t_new || named_hdr_written(s1b);
+      s1c_t_new <= s1c_t_new || named_hdr_written(s1c);
+      s1d_t_new <= s1d_t_new || named_hdr_written(s1d);
+      s2_t_new  <= s2_t_new || named_hdr_written(s2);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // S1c: header select, record_plan, way flags
   // ---------------------------------------------------------------------------
@@ -456,11 +515,13 @@ module session_cache
   // next fill request of its set takes the way again. Without this a set
   // whose other ways are protected can pass one way from fill to fill
   // without any record being applied. The list has a place per fill entry.
-  localparam int YOUNG_CYCLES = 32;
+  // A woken record reaches S2 73 cycles after the install's S2 under the
+  // waits of the response deadline, and the flag is read in S1c.
+  localparam int YOUNG_CYCLES = 80;
   typedef struct packed {
     set_t       set;
     logic [1:0] way;
-    logic [5:0] age;
+    logic [6:0] age;
   } young_t;
   young_t [FILL_ENTRIES-1:0] young;
   logic   [1:0]              young_next;
@@ -471,14 +532,15 @@ module session_cache
   logic [CACHE_WAYS-1:0] s1c_busy, s1c_behind, s1c_way_wb, s1c_young;
   logic                  s1c_ovf_busy;
   always_comb begin
-    handle_t ahead [7];
-    logic    ahead_valid [7];
+    handle_t ahead [8];
+    logic    ahead_valid [8];
     handle_t back [2];
     logic    back_valid [2];
     handle_t t_ovf;
-    ahead       = '{s1d.handle, s2.handle, s3.handle, s4.handle, s5.handle, s6.handle, ins_handle};
+    ahead       = '{s1d.handle, s2.handle, s3.handle, s4.handle, s5.handle, s6.handle, ins_handle,
+                    spare_handle};
     ahead_valid = '{s1d.valid && s1d.locks, s2.valid && s2.locks, s3.valid, s4.valid, s5.valid, s6.valid,
-                    ins_holds};
+                    ins_holds, spare_busy};
     back        = '{s1b.handle, s1.handle};
     back_valid  = '{s1b.valid && s1b.locks, s1.valid && s1.locks};
     for (int w = 0; w < CACHE_WAYS; w++) begin
@@ -488,7 +550,7 @@ module session_cache
       s1c_behind[w] = 1'b0;
       s1c_way_wb[w] = 1'b0;
       s1c_young[w]  = 1'b0;
-      for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == h) s1c_busy[w] = 1'b1;
+      for (int l = 0; l < 8; l++) if (ahead_valid[l] && ahead[l] == h) s1c_busy[w] = 1'b1;
       for (int l = 0; l < 2; l++) if (back_valid[l] && back[l] == h) s1c_behind[w] = 1'b1;
       // The waiting pick, compared request by request to keep the grant
       // select out of the path; the flags load only when it is granted
@@ -501,7 +563,7 @@ module session_cache
     // The overflow line a flush visit or an eviction names
     t_ovf = ovf_handle[s1c.ireq.loc.index];
     s1c_ovf_busy = 1'b0;
-    for (int l = 0; l < 7; l++) if (ahead_valid[l] && ahead[l] == t_ovf) s1c_ovf_busy = 1'b1;
+    for (int l = 0; l < 8; l++) if (ahead_valid[l] && ahead[l] == t_ovf) s1c_ovf_busy = 1'b1;
     for (int l = 0; l < 2; l++) if (back_valid[l] && back[l] == t_ovf) s1c_ovf_busy = 1'b1;
     for (int r = 0; r < NUM_REQ; r++) if (pick_waiting[r] && arb_handle[r] == t_ovf) s1c_ovf_busy = 1'b1;
   end
@@ -596,7 +658,9 @@ module session_cache
     logic [2:0] prot;
     prot = '0;
     for (int w = 0; w < CACHE_WAYS; w++) begin
-      empty[w]     = dir.way[w].state == LS_INVALID;
+      // An evicted or moved way keeps its old tag, and its busy flag while
+      // a spare-cycle sequence still reads its rows
+      empty[w]     = dir.way[w].state == LS_INVALID && !busy[w];
       evictable[w] = line_valid(dir.way[w].state) && dir.way[w].count == '0 && !busy[w] && !behind[w]
                      && !way_wb[w] && !young_ways[w];
       if (dir.way[w].state != LS_INVALID && dir.way[w].count != '0) prot = prot + 3'd1;
@@ -690,6 +754,11 @@ module session_cache
                           || s2_class[K_ALLOC_DEMAND] || s2_class[K_ALLOC_PROTECT];
   assign s2_redo = s2.valid && redo_q && s2_uses_choice;
 
+  // Only a protect and an open wait in S2 for the redo. Every other class
+  // fires with a stale choice marked, reserves nothing and leaves its
+  // request to the line engine, so that no miss holds the front end.
+  assign s2_redo_hold = s2_class[K_PROTECT] || s2_class[K_OPEN];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_class  <= '0;
@@ -759,10 +828,13 @@ module session_cache
       if (wb_free[e]) begin
         wb_free_any = 1'b1; wb_free_index = 2'(e); wb_free_count = wb_free_count + 3'd1;
       end
+    // An overflow line that an eviction still copies is not free yet
     ovf_free_any = 1'b0;
     ovf_free_index = '0;
     for (int e = OVF_LINES - 1; e >= 0; e--)
-      if (ovf_free[e]) begin ovf_free_any = 1'b1; ovf_free_index = 4'(e); end
+      if (ovf_free[e] && !(spare_busy && spare_mid.rd_loc.kind == LOC_OVF && spare_mid.rd_loc.index == 4'(e))) begin
+        ovf_free_any = 1'b1; ovf_free_index = 4'(e);
+      end
     s2_fill_sent = fill_view[s2_cond.fill_index].sent;
   end
 
@@ -774,10 +846,10 @@ module session_cache
   always_comb begin
     rs_protect  = s2_class[K_PROTECT] || s2_class[K_ALLOC_PROTECT];
     rs_use_ovf  = rs_protect && s2_choice.prot3;
-    rs_noroom   = rs_use_ovf && !ovf_free_any;
-    rs_have_ovf = rs_use_ovf && ovf_free_any && fill_free_any;
-    rs_evict    = !rs_use_ovf && s2_choice.victim_ok && s2_choice.victim_dirty;
-    rs_have_way = !rs_use_ovf && s2_choice.victim_ok && !s2_choice.victim_dirty && fill_free_any;
+    rs_noroom   = rs_use_ovf && !ovf_free_any && !s2_redo;
+    rs_have_ovf = rs_use_ovf && ovf_free_any && fill_free_any && !s2_redo;
+    rs_evict    = !rs_use_ovf && s2_choice.victim_ok && s2_choice.victim_dirty && !s2_redo;
+    rs_have_way = !rs_use_ovf && s2_choice.victim_ok && !s2_choice.victim_dirty && fill_free_any && !s2_redo;
     rs_have     = rs_have_ovf || rs_have_way;
     rs_loc      = rs_have_ovf ? '{kind: LOC_OVF, index: ovf_free_index}
                               : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
@@ -1194,7 +1266,10 @@ module session_cache
     k[K_ALLOC_PROTECT].act.push_requester = s2.ireq.requester;
     k[K_ALLOC_PROTECT].act.push_tag       = s2.ireq.tag;
     k[K_ALLOC_PROTECT].act.fill_demand    = 1'b0;
-    if (c.has_loc) begin
+    if (c.has_loc && s2_redo) begin
+      k[K_ALLOC_PROTECT].act.alloc_retry  = 1'b1;
+      k[K_ALLOC_PROTECT].act.push_protect = 1'b1;
+    end else if (c.has_loc) begin
       k[K_ALLOC_PROTECT].act.alloc_done = 1'b1;
       k[K_ALLOC_PROTECT].fin.resp = 1'b1;
       k[K_ALLOC_PROTECT].fin.last = 1'b1;
@@ -1289,7 +1364,7 @@ module session_cache
     uses  = s2_t_hdr.link_mask[s2.ireq.radio];
     alone = s2_t_hdr.link_mask == 4'(1 << s2.ireq.radio);
     if (t_state == LS_INVALID) k[K_FLUSH].act.flush_next = 1'b1;
-    else if (t_state == LS_FILLING || t_busy) k[K_FLUSH].act.flush_retry = 1'b1;
+    else if (t_state == LS_FILLING || t_busy || s2_t_new) k[K_FLUSH].act.flush_retry = 1'b1;
     else if (!uses) k[K_FLUSH].act.flush_next = 1'b1;
     else if (alone) begin
       if (t_count != '0) k[K_FLUSH].act.flush_retry = 1'b1;
@@ -1374,6 +1449,18 @@ module session_cache
     return op;
   endfunction
 
+  // Spare-cycle inserter: the further rows of an eviction, an open or an
+  // overflow move go into S3 only in cycles in which S2 fires nothing and
+  // no other sequence is being inserted. These rows need no context from
+  // row_modify, so other operations may come between them.
+  logic       spare_step;
+  logic [3:0] spare_k, spare_n;
+  seq_mode_e  spare_mode;
+
+  assign s2_spare     = s2_class[K_EVICT] || s2_class[K_OPEN] || s2_class[K_PROTECT];
+  assign spare_handle = spare_mid.handle;
+  assign spare_step   = spare_busy && !ins_busy && !s2_fire;
+
   pipe_op_t     s3_in;
   row_op_t      s3_rop_in;
   record_bits_t s3_bits_in;
@@ -1384,12 +1471,16 @@ module session_cache
       s3_in      = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
       s3_rop_in  = ins_ops[ins_k[2:0]];
       s3_bits_in = ins_bits;
-    end else begin
+    end else if (s2_fire) begin
       s3_in      = d_first;
       s3_rop_in  = d_ops[0];
       s3_bits_in = plan_bits;
+    end else begin
+      s3_in      = seq_op(spare_mid, spare_end, spare_mode, '0, spare_k, spare_n);
+      s3_rop_in  = '0;
+      s3_bits_in = '0;
     end
-    s3_load = ins_busy || s2_fire;
+    s3_load = ins_busy || s2_fire || spare_busy;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1401,9 +1492,32 @@ module session_cache
       ins_k <= ins_k + 1'b1;
       if (ins_k == ins_n - 1'b1) ins_busy <= 1'b0;
     end else if (s2_fire) begin
-      ins_busy <= d_count > 4'd1;
+      ins_busy <= d_count > 4'd1 && !s2_spare;
       ins_k    <= 4'd1;
       ins_n    <= d_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_busy <= 1'b0;
+      spare_k    <= '0;
+      spare_n    <= '0;
+    end else if (spare_step) begin
+      spare_k <= spare_k + 1'b1;
+      if (spare_k == spare_n - 1'b1) spare_busy <= 1'b0;
+    end else if (s2_fire && s2_spare) begin
+      spare_busy <= d_count > 4'd1;
+      spare_k    <= 4'd1;
+      spare_n    <= d_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_busy && s2_fire && s2_spare) begin
+      spare_mode <= d_mode;
+      spare_mid  <= d_mid;
+      spare_end  <= d_end;
     end
   end
 
@@ -1544,6 +1658,15 @@ module session_cache
   row_t     s5_resp_row;
   logic [63:0] s5_retry, s5_drop;
 
+  // A host read of an originator count row answers with zero-from applied,
+  // while the row itself keeps the counts as stored
+  logic        s5_count_read;
+  logic [63:0] s5_count_keep;
+  always_ff @(posedge clk) begin
+    s5_count_read <= s4.valid && s4.kind == OP_ROW_READ && s4.row[2] && s4.header.role == ROLE_ORIGINATOR;
+    for (int k = 0; k < 64; k++) s5_count_keep[k] <= 7'(k) < s4.header.zero_from[s4.row[1:0]];
+  end
+
   // The row 0 update of a merge follows the last planned operation, which is
   // in S6 in the same cycle, and takes its final header from there
   header_t s5_row0_header;
@@ -1554,6 +1677,8 @@ module session_cache
     s5_row_out  = s5_row_in;
     s5_resp_row = s5_row_in;
     if (s5.mod == MOD_ROW0) s5_resp_row = row0_merge(s5_row_in, s5.header, s5.handle);
+    if (s5_count_read)
+      for (int k = 0; k < 64; k++) if (!s5_count_keep[k]) s5_resp_row[3*k +: 3] = 3'd0;
     s5_retry    = '0;
     s5_drop     = '0;
     unique case (s5.mod)
@@ -1658,7 +1783,7 @@ module session_cache
       for (int y = 0; y < FILL_ENTRIES; y++) if (young[y].age != '0) young[y].age <= young[y].age - 1'b1;
       if (s2_fire && s2_class[K_INSTALL] && s2_cond.fill_loc.kind == LOC_WAY) begin
         young[young_next] <= '{set: s2.set, way: s2_cond.fill_loc.index[1:0],
-                               age: 6'(YOUNG_CYCLES)};
+                               age: 7'(YOUNG_CYCLES)};
         young_next <= young_next + 1'b1;
       end
     end
@@ -1692,17 +1817,21 @@ module session_cache
   // Rows for the line buffer still in S3 to S6 or in the inserter, per entry
   // and in all
   logic [WB_ENTRIES-1:0] wb_inflight;
-  logic [3:0]            rows_inflight;
+  logic [4:0]            rows_inflight;
   always_comb begin
     pipe_op_t stage [4];
     stage = '{s3, s4, s5, s6};
     wb_inflight   = '0;
-    rows_inflight = (ins_busy && ins_mid.wb_out) ? (ins_n - ins_k) : 4'd0;
+    rows_inflight = (ins_busy && ins_mid.wb_out) ? 5'(ins_n - ins_k) : 5'd0;
     if (ins_busy && ins_mid.wb_out) wb_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
+    if (spare_busy && spare_mid.wb_out) begin
+      wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'b1;
+      rows_inflight = rows_inflight + 5'(spare_n - spare_k);
+    end
     for (int i = 0; i < 4; i++)
       if (stage[i].valid && stage[i].wb_out) begin
         wb_inflight[stage[i].wr_loc.index[1:0]] = 1'b1;
-        rows_inflight = rows_inflight + 4'd1;
+        rows_inflight = rows_inflight + 5'd1;
       end
   end
 

@@ -69,6 +69,7 @@ module tb_session_cache;
     x.link_mask   = 4'(1 << (h % 4)) | (h[3] ? 4'b0110 : 4'b0000);
     x.win_start   = SN_W'($urandom);
     x.high_sn     = x.win_start - 1'b1;
+    for (int j = 0; j < 4; j++) x.zero_from[j] = 7'($urandom_range(0, 64));
     return x;
   endfunction
 
@@ -266,6 +267,9 @@ module tb_session_cache;
         OP_ROW_READ: begin
           row_t e;
           e = (x.row == 3'd0) ? table_row0(h) : model_rows[h][x.row];
+          if (x.row >= 3'd4 && model_hdr[h].role == ROLE_ORIGINATOR)
+            for (int k = 0; k < 64; k++)
+              if (k >= int'(model_hdr[h].zero_from[x.row - 3'd4])) e[3*k +: 3] = 3'd0;
           if (p.row != e) fail($sformatf("row read %0d of handle %0d differs", x.row, h));
         end
         OP_OPEN: begin
@@ -489,8 +493,25 @@ module tb_session_cache;
             || (dut.s2.valid && dut.s2.locks && dut.s2.handle == dut.s1.handle)
             || (dut.s3.valid && dut.s3.handle == dut.s1.handle) || (dut.s4.valid && dut.s4.handle == dut.s1.handle)
             || (dut.s5.valid && dut.s5.handle == dut.s1.handle) || (dut.s6.valid && dut.s6.handle == dut.s1.handle)
-            || (dut.ins_busy && dut.ins_mid.handle == dut.s1.handle))
+            || (dut.ins_busy && dut.ins_mid.handle == dut.s1.handle)
+            || (dut.spare_busy && dut.spare_mid.handle == dut.s1.handle))
           fail($sformatf("handle lock violated for handle %0d", dut.s1.handle));
+      end
+      // Directory invariants: at most three protected ways in a set, and no
+      // handle in two ways of one set
+      for (int st = 0; st < CACHE_SETS; st++) begin
+        set_dir_t d;
+        int prot;
+        d = dut.u_dir.mem[st];
+        prot = 0;
+        for (int w = 0; w < CACHE_WAYS; w++) begin
+          if (d.way[w].state != LS_INVALID && d.way[w].count != '0) prot++;
+          for (int v = w + 1; v < CACHE_WAYS; v++)
+            if (d.way[w].state != LS_INVALID && d.way[v].state != LS_INVALID && d.way[w].tag == d.way[v].tag)
+              fail($sformatf("set %0d holds handle %0d in ways %0d and %0d", st,
+                             handle_of(set_t'(st), d.way[w].tag), w, v));
+        end
+        if (prot > MAX_PROTECTED_WAYS) fail($sformatf("set %0d has %0d protected ways", st, prot));
       end
       if (dut.u_line_engine.demq_used > 16 || dut.u_line_engine.proq_used > 16
           || dut.u_line_engine.credits > 32)
@@ -546,6 +567,133 @@ module tb_session_cache;
       end
       tries++;
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // S0 wait behind lower-ranked sequences
+  // ---------------------------------------------------------------------------
+  // A host open of an uncached window takes eight rows, and a second open
+  // follows it at once. A BA read or a record presented d cycles after the
+  // first open's grant must still be granted within S0_WAIT_LIMIT cycles of
+  // being presented: two for the pick and grant, and one for a victim redo of
+  // a lower-ranked operation. S1 adds five cycles on the way to S2, where
+  // no hold of a lower-ranked sequence may add more.
+  localparam int S0_WAIT_LIMIT = 3;
+  localparam int S2_WAIT_LIMIT = S0_WAIT_LIMIT + 5;
+  int s0_wait_worst = 0;
+  int s2_wait_worst = 0;
+
+  task automatic one_cycle();
+    @(negedge clk);
+    sample_outputs();
+    @(posedge clk); #1;
+    drive_inputs();
+  endtask
+
+  task automatic wait_idle();
+    int n;
+    n = 0;
+    while (n < 3000) begin
+      logic pending;
+      one_cycle();
+      pending = dut.s1.valid || dut.s1b.valid || dut.s1c.valid || dut.s1d.valid || dut.s2.valid
+                || dut.s3.valid || dut.s4.valid || dut.s5.valid || dut.s6.valid || dut.ins_busy || dut.spare_busy;
+      for (int r = 0; r < NUM_REQ; r++) if (out_count[r] != 0 || missq_n[r] != 0 || req_valid[r]) pending = 1'b1;
+      if (!pending) break;
+      n++;
+    end
+    if (n >= 3000) fail("pipeline not idle after a directed step");
+  endtask
+
+  task automatic check_spare_waits();
+    $display("  directed: S0 wait of a BA read or a record behind two host opens");
+    for (int step = 0; step < 24; step++) begin
+      cache_req_t x;
+      int d, r, t, opened, second, wait_s0, wait_s2, presented;
+      logic [3:0] tag;
+      string what;
+      handle_t fresh [2];
+      d = step / 2 + 1;
+      r = (step % 2 == 0) ? REQ_BA0 : REQ_WIN0;
+      what = (r == REQ_BA0) ? "BA read" : "record";
+      // Handles 64 to 111 are alone in their sets in this mode
+      fresh[0] = handle_t'(64 + 2 * step);
+      fresh[1] = handle_t'(65 + 2 * step);
+      wait_idle();
+      x = '0;
+      x.kind = OP_OPEN;
+      x.handle = fresh[0];
+      x.tag = 4'd8;
+      x.open_header = random_header(fresh[0]);
+      req[REQ_HOST] = x;
+      req_valid[REQ_HOST] = 1'b1;
+      opened = -1;
+      second = -1;
+      presented = -1;
+      wait_s0 = -1;
+      wait_s2 = -1;
+      tag = '0;
+      for (t = 0; t < 200 && wait_s2 < 0; t++) begin
+        @(negedge clk);
+        if (dut.s2_fire && presented >= 0 && dut.s2.requester == 4'(r) && dut.s2.req.tag == tag)
+          wait_s2 = t - presented - 1;
+        sample_outputs();
+        if (taken[REQ_HOST] && opened >= 0 && second < 0) second = t - opened;
+        if (taken[REQ_HOST] && opened < 0) opened = t;
+        if (taken[r] && presented >= 0 && wait_s0 < 0) wait_s0 = t - presented - 1;
+        @(posedge clk); #1;
+        drive_inputs();
+        // The second open follows the first at once
+        if (opened == t) begin
+          x.handle = fresh[1];
+          x.tag = 4'd9;
+          x.open_header = random_header(fresh[1]);
+          req[REQ_HOST] = x;
+          req_valid[REQ_HOST] = 1'b1;
+        end
+        if (opened >= 0 && t == opened + d) begin
+          if (r == REQ_BA0) begin
+            cache_req_t b;
+            b = '0;
+            b.kind = OP_BA_READ;
+            b.handle = pool[0];
+            b.aid = model_hdr[pool[0]].aid;
+            b.tid = model_hdr[pool[0]].tid;
+            b.len_code = 3'(d % 5);
+            b.tag = free_tag(REQ_BA0);
+            tag = b.tag;
+            req[REQ_BA0] = b;
+            req_valid[REQ_BA0] = 1'b1;
+            presented = t;
+          end else begin
+            pend_t e;
+            e.r = make_record(REQ_WIN0, pool[1]);
+            e.parked = 1'b0;
+            missq[REQ_WIN0][missq_n[REQ_WIN0]] = e;
+            missq_n[REQ_WIN0]++;
+            // Present the record now; the grants of this cycle are booked
+            taken = '0;
+            drive_inputs();
+            if (req_valid[REQ_WIN0]) begin
+              presented = t;
+              tag = req[REQ_WIN0].tag;
+            end
+          end
+        end
+      end
+      $display("    opens granted %0d cycles apart, %s presented %0d cycles after the first: S0 wait %0d, S2 after %0d cycles",
+               second, what, d, wait_s0, wait_s2);
+      if (wait_s0 < 0 || wait_s2 < 0) fail($sformatf("directed %s at offset %0d never reached S2", what, d));
+      if (wait_s0 > S0_WAIT_LIMIT)
+        fail($sformatf("%s waited %0d cycles at S0 behind a lower-ranked sequence, limit %0d", what, wait_s0, S0_WAIT_LIMIT));
+      if (wait_s2 > S2_WAIT_LIMIT)
+        fail($sformatf("%s took %0d cycles to S2 behind a lower-ranked sequence, limit %0d", what, wait_s2, S2_WAIT_LIMIT));
+      if (wait_s0 > s0_wait_worst) s0_wait_worst = wait_s0;
+      if (wait_s2 > s2_wait_worst) s2_wait_worst = wait_s2;
+    end
+    wait_idle();
+    $display("  directed: worst S0 wait %0d cycles, limit %0d; worst path to S2 %0d cycles, limit %0d",
+             s0_wait_worst, S0_WAIT_LIMIT, s2_wait_worst, S2_WAIT_LIMIT);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -617,6 +765,7 @@ module tb_session_cache;
         host_op(x, st);
         if (st != RS_DONE) fail($sformatf("open of handle %0d answered %0d", pool[i], st));
       end
+      check_spare_waits();
     end
 
     // Random traffic
