@@ -60,7 +60,7 @@ rows takes ``10 + n`` cycles from its pick to its last row write.
        engine request, response and wake, each from its own logic selected
        by the class
      - first operation into S3, directory and overflow state, line engine
-       state, inserter templates
+       state, templates of the two inserters
    * - S3
      - row read from a way, the overflow store or a write-back entry
      - block RAM read
@@ -85,8 +85,8 @@ Front end
 
 S0 grant and S1a to S1d move together, as one shift register. They move in
 a cycle in which S2 is empty or fires, and they all hold otherwise. A bubble
-in S1 is not squeezed out. S2 fires unless one of the three holds below
-applies, and every hold keeps S0 to S2 as they are:
+in S1 is not squeezed out. S2 fires unless one of the holds below applies,
+and every hold keeps S0 to S2 as they are:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,8 @@ applies, and every hold keeps S0 to S2 as they are:
      - Condition
      - Length
    * - Insertion
-     - S2 inserts the further operations of the sequence it fired
+     - the main inserter puts the further operations of a fill install,
+       record, merge or BA read into S3
      - ``n - 1`` cycles for n operations
    * - Merge room
      - the operation is a record whose handle's write-back entry takes
@@ -103,13 +104,24 @@ applies, and every hold keeps S0 to S2 as they are:
        is clear
      - until the flag is set
    * - Victim redo
-     - the operation's class uses the victim or the protected-ways count,
-       and S2 wrote the directory of the same set in the cycle the
-       operation entered S2
+     - the operation is a protect or an open, and S2 wrote the directory of
+       the same set in the cycle the operation entered S2
      - one cycle
+   * - Spare inserter busy
+     - the operation can start a spare-cycle sequence and the spare
+       inserter still holds one. The S0 rule below keeps this from
+       happening, and the hold is kept as a guard.
+     - until the spare inserter is free
 
 S0 grants only in a cycle in which the front end moves, and no request is
 granted during the directory walk after reset.
+
+An eviction (``IK_EVICT`` on REQ_EVICT or REQ_FLUSH), a host open and a
+protect of a BA requester can each start a spare-cycle sequence (Sequences).
+S0 grants one of these only while no other is between its grant and the
+insertion of its last row: not in the waiting pick, not in S1a to S2, and
+not in the spare inserter. The requests it holds back block nobody behind
+them. At most one such operation is therefore in the front end at any time.
 
 Directory bypass
 ~~~~~~~~~~~~~~~~
@@ -130,10 +142,14 @@ state of its own directory word, which has the write.
 The victim, the state of the victim and the count of protected ways are
 computed in S1d from S1d's word. They miss only the S2 write of the cycle in
 which the operation enters S2. A registered flag (``redo``) is set when that
-write is to the same set, and S2 then recomputes the three from its own word
-in one cycle (Victim redo above) before it decides. Hits, records that are
-applied, BA reads and installs never use them, so they never wait for a
-redo.
+write is to the same set. A protect or an open then waits one cycle in S2,
+which recomputes the three from its own word (Victim redo above) before it
+decides. Every other class that uses them (a miss, a waiting demand request
+or protect asking for a location) does not wait. It fires in that cycle as
+if it had found no victim, reserves nothing and leaves its request in the
+line engine's queue, whose retry comes 16 cycles later. A miss therefore
+never holds the operations behind it. Hits, records that are applied, BA
+reads and installs never use the choice.
 
 Way flags
 ~~~~~~~~~
@@ -149,7 +165,7 @@ or just behind it.
    * - Flag
      - Set when the way's handle is held by
    * - busy
-     - an operation in S1d or S2 to S6, or the inserter
+     - an operation in S1d or S2 to S6, or either inserter
    * - behind
      - an operation in S1a or S1b, or the waiting pick
    * - write-back
@@ -170,6 +186,15 @@ class that can reserve or open and writes the same set. This can only make
 a way busy that is not, which delays a victim choice or a flush visit and is
 never wrong. The overflow line that a flush visit names gets the busy and
 behind flags in the same way, against the line's handle.
+
+An eviction or an overflow move leaves its way invalid at its S2, with the
+old tag, while the spare inserter may still read the way's rows for many
+cycles. An invalid way is therefore offered as a free way only when its
+busy flag is clear, which it is once the last row of the sequence has
+passed S3. A freed overflow line that the spare inserter still reads is
+left out of the list of free overflow lines. An invalid way whose old
+handle has another operation in flight is held back in the same way, which
+only delays a victim choice.
 
 Class
 ~~~~~
@@ -221,20 +246,48 @@ lines is updated with every S2 write of the overflow state.
 Sequences
 ~~~~~~~~~
 
-When S2 expands an operation into a sequence (a record with several rows, a
-BA read, an open, an install, an eviction or a merge), the first operation
-goes to S3 and the others are inserted straight into S3 in the following
-cycles while S0 to S2 hold. This gives the same order and the same issue
-slots as inserting them at S0 ahead of every requester, and it keeps the
+When S2 expands an operation into a sequence, the first operation goes to
+S3 in the operation's own S2 cycle. Two inserters put the others into S3,
+under the handle lock of the sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inserter
+     - Sequences
+     - Cycles used
+   * - main
+     - fill install (8 rows), record (up to 4), merge (up to 5 with the row
+       0 update), BA read (up to 5)
+     - the cycles right after S2 fires, while S0 to S2 hold
+   * - spare
+     - eviction read (8), open (8), protect that moves its line into the
+       overflow store (8)
+     - only cycles in which S2 fires nothing and the main inserter is idle
+
+The main inserter gives the same order and the same issue slots as
+inserting the operations at S0 ahead of every requester, and it keeps the
 operations of one sequence in consecutive cycles. ``row_modify`` therefore
 passes its context from one S5 cycle to the next through a single register,
-and no per-sequence context storage is needed. A sequence has at most eight
-operations. An originator record has at most two (its count row, then row
-1), a recipient record at most four, and a BA read at most five.
+and no per-sequence context storage is needed. An originator record has at
+most two operations (its count row, then row 1), a recipient record at most
+four, and a BA read at most five.
+
+The spare inserter serves the sequences of requesters ranked below the
+window units, so that they never hold a window unit, a BA read or a fill
+install at S0. Its rows copy or clear whole rows (``MOD_PASS``, ``MOD_OPEN``,
+the eviction's row 0 merge from the operation's own header) and use no
+context of ``row_modify``, so other operations may come between them. One
+sequence is in the spare inserter at a time (the S0 rule above). It has no
+bound of its own: under a long run of cycles in which S2 fires every cycle,
+its rows wait, and so do its handle and the next eviction, open or protect.
+The rows it still has to write to a write-back entry count in the line
+buffer's room and keep the entry's write command back, like those of the
+main inserter.
 
 Bypasses inside the back end are those of the row path. The row 0 update of
 a merge takes the final header of the last planned operation from S6 in the
-same cycle, ``row_modify`` takes the context of the previous operation of
+same cycle (both from the main inserter), ``row_modify`` takes the context of the previous operation of
 the sequence from its S5 register, and WinStart takes the hole search
 result of S6.
 
@@ -243,11 +296,11 @@ Handle lock
 
 An operation locks its handle from its grant until its last S6 write. The
 lock is the set of handles held by the waiting pick, by the operations in
-S1a to S1d and S2 to S5, and by the sequence being inserted, so it needs no
-table. S0 picks no requester whose handle is in that set, and a requester
+S1a to S1d and S2 to S5, and by the sequences in the two inserters, so it
+needs no table. S0 picks no requester whose handle is in that set, and a requester
 that is held back blocks nobody behind it. The arbiter compares the
 requests with the entries that stay locked into the next cycle (S1a to S4
-and the inserter) and registers the result, and it covers the operation it
+and both inserters) and registers the result, and it covers the operation it
 has just granted and its waiting pick through a registered matrix of equal
 request handles. S6 is not part of the set,
 because an operation picked in the cycle of the last S6 write is granted in
@@ -270,8 +323,9 @@ pick for the handle in that cycle at the earliest and its grant in cycle
 ``9 + n``. Two grants for one handle are therefore at least 10 cycles apart
 after a one-row operation, 11 after an originator record (two rows), 13
 after a recipient record of four rows, 14 after a BA read of five rows and
-17 after an eight-row install, eviction or open. Any hold of S2 while the
-operation is in the front end adds its length. The specified rate of records
+17 after an eight-row install. Any hold of S2 while the operation is in the
+front end adds its length. An eviction, open or overflow move locks its
+handle for at least 17 cycles, and longer when S2 is busy. The specified rate of records
 for one window is at most one every 13 engine cycles, so at that load the
 lock never holds a record back behind an earlier record of its window.
 
@@ -328,12 +382,27 @@ Memories
      - distributed RAM
 
 The cache keeps only the 256 data bits of a row. Check bytes are generated
-and checked in the SDRAM subsystem, so a way needs 15 blocks, not 16. Block
-RAM reads and writes of the same address in one cycle do not occur (a read
-at S3 and a write at S6 of one row belong to one handle and one sequence,
-and the rows of a sequence are distinct), so the memories carry
-``no_rw_check`` and synthesis adds no bypass. The unit testbench asserts
-this on every cycle.
+and checked in the SDRAM subsystem, so a way needs 15 blocks, not 16. The
+memories carry ``no_rw_check``, and synthesis adds no bypass, so a read of
+an address that is written in the same cycle returns undefined data.
+
+The row memories never see this. Only the way, overflow line or entry that
+S3 names is read, a read at S3 and a write at S6 of the same row belong to
+one handle, and the lock keeps them in one sequence, whose rows are
+distinct. The unit testbench asserts this on every cycle.
+
+The hot header memories do see it. S1a reads the headers of all four ways
+of its set, while S6 can write the header of another way of that set for
+another handle. The read of that way can be undefined. Its data is not
+used: S1b selects only the way whose tag matches the operation's handle,
+and the way written at S6 holds the handle of the writing operation, which
+the lock keeps out of S1a in that cycle. An eviction names its way by
+location, but its handle is the way's handle, so the same holds. A flush
+visit also names its way by location and holds no lock, so it can read the
+header of a line that is written in the same cycle or while the visit waits
+in S1. A flag follows the visit from S1a to S2 and is set by every S6
+header write of its line in that time, and a visit with the flag set tries
+the line again, as at a busy line.
 
 Operations
 ----------
@@ -356,7 +425,10 @@ Operations
      - ``RS_DONE`` with the header
      - ``RS_MISS``, no fill and no wake
    * - ``OP_ROW_READ``
-     - ``RS_DONE`` with the row, row 0 with the hot header merged in
+     - ``RS_DONE`` with the row, row 0 with the hot header merged in. A
+       count row (4 to 7) of an originator window has zero-from applied: the
+       count at offset k of row ``4 + j`` reads as 0 when ``k >= zero_from[j]``,
+       and bits [255:192] are returned as stored.
      - ``RS_MISS``
    * - ``OP_FETCH``
      - ``RS_DONE``
@@ -430,11 +502,33 @@ operations copy the rows (row 0 with the hot header merged in) into the
 entry and, in the same S6, into the line buffer FIFO towards ``wb_row_*``. The way is left invalid, and the
 retried request reserves it or another way.
 
-A way filled in the last 32 cycles is not chosen as a victim. The records
-woken by an install need about twelve cycles to reach S2, and without the
+A way filled in the last 80 cycles is not chosen as a victim. Without the
 grace a set whose other three ways are protected could pass its one free way
 from fill to fill before any woken record is applied. The unit testbench
-showed this starvation; the protocol models do not check fairness.
+showed this starvation, and the protocol models do not check fairness. The
+length covers a woken record's path to S2 under the waits of the response
+deadline (specification, Response deadline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the install's S2
+     - Cycles
+   * - last row write and wake
+     - 11
+   * - window unit presents the woken record
+     - 3
+   * - S0 wait of the deadline chain
+     - 52
+   * - pick, grant and S1 to S2
+     - 7
+   * - total, record in S2
+     - 73
+
+A competing operation reads the flag in S1c, two cycles before its S2, so
+it must still be set 71 cycles after the install's S2. The grace of 80
+leaves 9 cycles. A woken record that waits behind another record of its own
+window unit at S0 is not covered by this count.
 
 The write command, and a rewrite command alike, is sent when no row of the
 entry is left in the FIFO or in the pipeline, so a rewrite never runs ahead
@@ -454,8 +548,9 @@ Flush walk
 A rising edge of ``flush_req[r]`` starts a walk over the 512 ways and 16
 overflow lines, so a request held until ``flush_done[r]`` and a one-cycle
 request both start one walk. A visit holds no lock. It skips lines not used
-by radio r, waits at a filling line, at a line held by an operation in flight and at a line used by
-r alone whose count is not 0, invalidates a clean line used by r alone, and
+by radio r, waits at a filling line, at a line held by an operation in
+flight, at a line whose header was written while the visit was in S1
+(Memories) and at a line used by r alone whose count is not 0, invalidates a clean line used by r alone, and
 asks for a locked eviction of a dirty line: the line leaves if r used it
 alone, and otherwise it is copied into an entry that takes no merges and
 stays cached as clean. A walk evicts only while two write-back entries are
@@ -575,14 +670,38 @@ The first mode opens 48 windows that fit in the ways and never misses. The
 second puts 48 windows into four sets, so that evictions, merges, rewrites,
 overflow installs, refused protects and flushes happen many times per run.
 The testbench also asserts in every cycle that a newly granted operation
-shares its handle with no operation in flight (S1b to S6 and the inserter), that no block RAM row is read
-and written in the same cycle, and that no line engine queue overflows.
+shares its handle with no operation in flight (S1b to S6 and both
+inserters), that no block RAM row is read and written in the same cycle,
+and that no line engine queue overflows. It checks the directory in every
+cycle: no set has more than three protected ways or one handle in two
+ways. Window headers start with random
+zero-from offsets, and the expected value of a row read of a count row
+has zero-from applied.
+
+In the first mode a directed step runs before the random traffic. The host
+opens an uncached window (eight rows in the spare inserter) and at once a
+second one, and a BA read or a record is presented 1 to 12 cycles after the
+first open's grant, 24 cases in all. The testbench fails a case whose
+request waits more than 3 cycles from being presented to its grant (the
+pick and grant, and one cycle of victim redo of a lower-ranked operation),
+or more than 8 cycles to its S2. With the spare inserter and the S0 rule in
+place every case waits 2 and reaches S2 after 7. With every sequence put
+into the main inserter and the S0 rule left out, 22 of the 24 cases fail (8 on the wait at S0, 22 on
+the path to S2), with waits of up to 7 cycles at S0 and 19 to S2.
 
 ``make cache-test-fault`` plants four faults in copies of the pipeline, one
 at a time, and passes only if the testbench fails on each (on seed 1 or
-seed 2): S3 and S4 left out of the lock compare, the directory word entering S2 without the S2 write of
-the same cycle, S2 deciding without the victim redo, and S1b keeping the raw
-S1a way match.
+seed 2): S3 and S4 left out of the lock compare, the directory word entering
+S2 without the S2 write of the same cycle, S2 deciding without the victim
+redo, and S1b keeping the raw S1a way match. The first two are caught. The
+last two are not, and the target fails. The raw way match is no longer hit
+since protects rank after the window units. A stale victim choice is now
+harmless in nearly every case that the random traffic makes, because a way
+that the S2 write of the cycle before changed is busy for the operation
+behind it, and a busy way is never chosen, also when it is invalid. What
+the redo still guards is the count of protected ways after a protect of
+the cycle before, which the directory check above would report but which
+the random traffic did not produce on seeds 1 to 4.
 
 The testbench does not check the window rules themselves, the masks and
 hole search of the real ``row_prepare`` and ``row_modify``, the timing of the
