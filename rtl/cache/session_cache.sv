@@ -1418,7 +1418,7 @@ module session_cache
   // Inserter: further row operations go straight into S3 while S0 to S2 hold
   // ---------------------------------------------------------------------------
   logic       ins_busy;
-  logic [3:0] ins_k, ins_n;
+  logic [3:0] ins_k, ins_n, ins_left;
   seq_mode_e  ins_mode;
   pipe_op_t   ins_mid, ins_end;
   row_ops_t     ins_ops;
@@ -1454,7 +1454,7 @@ module session_cache
   // no other sequence is being inserted. These rows need no context from
   // row_modify, so other operations may come between them.
   logic       spare_step;
-  logic [3:0] spare_k, spare_n;
+  logic [3:0] spare_k, spare_n, spare_left;
   seq_mode_e  spare_mode;
 
   assign s2_spare     = s2_class[K_EVICT] || s2_class[K_OPEN] || s2_class[K_PROTECT];
@@ -1488,13 +1488,16 @@ module session_cache
       ins_busy <= 1'b0;
       ins_k    <= '0;
       ins_n    <= '0;
+      ins_left <= '0;
     end else if (ins_busy) begin
-      ins_k <= ins_k + 1'b1;
+      ins_k    <= ins_k + 1'b1;
+      ins_left <= ins_left - 1'b1;
       if (ins_k == ins_n - 1'b1) ins_busy <= 1'b0;
     end else if (s2_fire) begin
       ins_busy <= d_count > 4'd1 && !s2_spare;
       ins_k    <= 4'd1;
       ins_n    <= d_count;
+      ins_left <= d_count - 1'b1;
     end
   end
 
@@ -1503,13 +1506,16 @@ module session_cache
       spare_busy <= 1'b0;
       spare_k    <= '0;
       spare_n    <= '0;
+      spare_left <= '0;
     end else if (spare_step) begin
-      spare_k <= spare_k + 1'b1;
+      spare_k    <= spare_k + 1'b1;
+      spare_left <= spare_left - 1'b1;
       if (spare_k == spare_n - 1'b1) spare_busy <= 1'b0;
     end else if (s2_fire && s2_spare) begin
       spare_busy <= d_count > 4'd1;
       spare_k    <= 4'd1;
       spare_n    <= d_count;
+      spare_left <= d_count - 1'b1;
     end
   end
 
@@ -1814,19 +1820,20 @@ module session_cache
   // ---------------------------------------------------------------------------
   logic ev_demand_fill, ev_prefetch, ev_rewrite;
 
-  // Rows for the line buffer still in S3 to S6 or in the inserter, per entry
-  // and in all
+  // Rows for the line buffer still in S3 to S6 or in the inserters, per
+  // entry and in all. The inserters count their rows left in registers, to
+  // keep subtracters out of the line buffer's room.
   logic [WB_ENTRIES-1:0] wb_inflight;
   logic [4:0]            rows_inflight;
   always_comb begin
     pipe_op_t stage [4];
     stage = '{s3, s4, s5, s6};
     wb_inflight   = '0;
-    rows_inflight = (ins_busy && ins_mid.wb_out) ? 5'(ins_n - ins_k) : 5'd0;
+    rows_inflight = (ins_busy && ins_mid.wb_out) ? 5'(ins_left) : 5'd0;
     if (ins_busy && ins_mid.wb_out) wb_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
     if (spare_busy && spare_mid.wb_out) begin
       wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'b1;
-      rows_inflight = rows_inflight + 5'(spare_n - spare_k);
+      rows_inflight = rows_inflight + 5'(spare_left);
     end
     for (int i = 0; i < 4; i++)
       if (stage[i].valid && stage[i].wb_out) begin
