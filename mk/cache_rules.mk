@@ -1,0 +1,69 @@
+# Session cache directed testbench of the S0 and sequence rules
+
+RULES_BUILD := $(BUILD)/cache_rules
+RULES_TB    := rtl/cache/tb/tb_cache_pkg.sv rtl/cache/tb/tb_window_doubles.sv \
+               rtl/cache/tb/tb_sdram_stub.sv rtl/cache/tb/tb_cache_rules.sv
+RULES_SEED  ?= 1
+RULES_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   --top-module tb_cache_rules
+
+.PHONY: cache-rules cache-rules-fault
+
+define rules_build
+	@mkdir -p $(2)
+	@echo "cache-rules: building $(2)"
+	$(RULES_VERILATOR) -Mdir $(2)/obj -o tb rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv \
+	  $(1) $(RULES_TB) > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; exit 1)
+endef
+
+$(RULES_BUILD)/tb/obj/tb: $(CACHE_RTL) $(RULES_TB) rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv
+	$(call rules_build,$(CACHE_RTL),$(RULES_BUILD)/tb)
+
+# Run one seed and pass only on a PASS line
+cache-rules: $(RULES_BUILD)/tb/obj/tb
+	@echo "cache-rules: running seed $(RULES_SEED)"
+	@timeout 300 $< +seed=$(RULES_SEED) > $(RULES_BUILD)/tb/run.log 2>&1 || true
+	@grep -E "^  |ERROR" $(RULES_BUILD)/tb/run.log | grep -v "^    " || true
+	@grep -m 20 ERROR $(RULES_BUILD)/tb/run.log || true
+	@tail -2 $(RULES_BUILD)/tb/run.log
+	@grep -q "^PASS" $(RULES_BUILD)/tb/run.log
+
+# Plant faults in copies of the pipeline, one at a time. The target
+# succeeds only if the testbench fails on each.
+#   s0rule:   S0 grants an eviction, open or protect while another is in flight
+#   hold:     the further rows of those sequences go through the main inserter
+#             and hold S0 to S2, as before the spare inserter
+#   grace:    install grace of 32 cycles
+#   zerofrom: count row reads return the counts as stored
+#   recheck:  S1b keeps the raw S1a way match (the fault of the same name in
+#             the cache testbench's fault target)
+RULES_FAULT  := $(RULES_BUILD)/fault
+RULES_FAULTS := s0rule hold grace zerofrom recheck
+rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
+rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
+                      -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
+rules_sed_grace    := -e 's/localparam int YOUNG_CYCLES = 80;/localparam int YOUNG_CYCLES = 32;/'
+rules_sed_zerofrom := -e 's/^    if (s5_count_read)$$/    if (1'"'"'b0)/'
+rules_sed_recheck  := $(fault_sed_recheck)
+
+# Every expression of a fault must change one line
+rules_lines_hold := 2
+
+$(RULES_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
+	@mkdir -p $(@D)
+	sed $(rules_sed_$*) $< > $@
+	@lines=$$(diff $< $@ | grep -c '^>'); want=$(or $(rules_lines_$*),1); \
+	if [ "$$lines" -ne "$$want" ]; then \
+	  echo "cache-rules-fault: fault $* changed $$lines lines, expected $$want"; rm -f $@; exit 1; fi
+
+$(RULES_FAULT)/%/obj/tb: $(RULES_FAULT)/%/session_cache.sv $(CACHE_RTL) $(RULES_TB)
+	$(call rules_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $<,$(RULES_FAULT)/$*)
+
+cache-rules-fault: $(foreach f,$(RULES_FAULTS),$(RULES_FAULT)/$(f)/obj/tb)
+	@pass=0; fail=0; for f in $(RULES_FAULTS); do \
+	  echo "cache-rules-fault: running with fault $$f"; \
+	  timeout 300 $(RULES_FAULT)/$$f/obj/tb +seed=$(RULES_SEED) > $(RULES_FAULT)/$$f/run.log 2>&1 || true; \
+	  grep -m 3 ERROR $(RULES_FAULT)/$$f/run.log || true; \
+	  if grep -q "^FAIL" $(RULES_FAULT)/$$f/run.log; then echo "cache-rules-fault: $$f caught"; pass=$$((pass+1)); \
+	  else echo "cache-rules-fault: $$f not caught"; fail=$$((fail+1)); fi; \
+	done; echo "cache-rules-fault: $$pass caught, $$fail not caught"; test $$fail -eq 0

@@ -1,0 +1,920 @@
+// Session cache S0 and sequence rules
+
+module tb_cache_rules;
+  import lipper_pkg::*;
+  import window_pkg::*;
+  import cache_pkg::*;
+  import tb_cache_pkg::*;
+
+  int unsigned seed = 1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  // DUT and SDRAM stub
+  logic [NUM_REQ-1:0]       req_valid = '0;
+  logic [NUM_REQ-1:0]       req_ready;
+  cache_req_t [NUM_REQ-1:0] req = '0;
+  logic                     resp_valid;
+  cache_resp_t              resp;
+  logic                     wake_valid;
+  handle_t                  wake_handle;
+  logic                     bad_valid;
+  handle_t                  bad_handle;
+  logic [NUM_RADIOS-1:0]    flush_req = '0;
+  logic [NUM_RADIOS-1:0]    flush_done;
+  logic                     cmd_valid, cmd_ready, cpl_valid, cpl_ready;
+  sdram_cmd_t               cmd;
+  sdram_cpl_t               cpl;
+  logic                     wb_row_valid, wb_row_ready;
+  logic [1:0]               wb_row_entry;
+  logic [2:0]               wb_row_index;
+  row_t                     wb_row_data;
+  logic                     fill_row_req;
+  logic [1:0]               fill_row_entry;
+  logic [2:0]               fill_row_index;
+  logic                     fill_row_valid, fill_row_corrected, fill_row_uncorrectable;
+  row_t                     fill_row_data;
+  logic [NUM_COUNTERS-1:0]  events;
+
+  session_cache dut (.*);
+
+  tb_sdram_stub sdram (.*);
+
+  // Limits from the cache document (Front end, Handle lock, Evictions and
+  // write-back) and the specification's response deadline
+  localparam int PICK_GRANT    = 2;
+  localparam int REDO_CYCLES   = 1;
+  localparam int S0_WAIT_LIMIT = PICK_GRANT + REDO_CYCLES;
+  localparam int S2_WAIT_LIMIT = S0_WAIT_LIMIT + 5;
+  localparam int GRACE         = 80;
+
+  localparam int BA_MEAS  = REQ_BA0;
+  localparam int BA_PROT  = REQ_BA0 + 1;
+  localparam int BA_PROBE = REQ_BA0 + 2;
+  localparam int WIN_MEAS = REQ_WIN0;
+
+  int errors = 0;
+  int cyc = 0;
+
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cyc, what);
+  endfunction
+
+  function automatic handle_t hs(input int set, input int j);
+    return handle_of(set_t'(set), tag_t'(j));
+  endfunction
+
+  // Window headers and table contents
+  header_t table_hdr [NUM_WINDOWS];
+
+  function automatic header_t base_header(input handle_t h, input logic role);
+    header_t x;
+    x = '0;
+    x.aid         = AID_W'(h * 7 + 3);
+    x.tid         = TID_W'(h % 8);
+    x.role        = role;
+    x.size_code   = 3'd2;
+    x.retry_limit = 3'd4;
+    x.open        = 1'b1;
+    x.link_mask   = 4'b0001;
+    x.win_start   = SN_W'(h * 5);
+    x.high_sn     = x.win_start - 1'b1;
+    x.zero_from   = {4{ZERO_FROM_NONE}};
+    return x;
+  endfunction
+
+  task automatic table_window(input handle_t h, input header_t x);
+    table_hdr[h] = x;
+    for (int k = 0; k < ROWS_PER_LINE; k++) begin
+      row_t r;
+      r = {8{$urandom}};
+      if (k == 0) r = row0_merge(r, x, h);
+      sdram.table_rows[int'(h) * 8 + k] = r;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitor, sampled at the falling edge of every cycle
+  // ---------------------------------------------------------------------------
+  logic [NUM_REQ-1:0] taken = '0;
+  int          pres_cyc  [NUM_REQ][16];
+  int          grant_cyc [NUM_REQ][16];
+  int          s2_cyc    [NUM_REQ][16];
+  logic        pending   [NUM_REQ][16];
+  cache_req_t  sent      [NUM_REQ][16];
+  resp_status_e got_status [NUM_REQ][16];
+  header_t     got_header [NUM_REQ][16];
+  row_t        got_row    [NUM_REQ][16][8];
+  int          got_count  [NUM_REQ][16];
+  logic [3:0]  next_tag   [NUM_REQ];
+
+  int          last_grant [NUM_WINDOWS];
+  int          woken_cyc  [NUM_WINDOWS];
+
+  // Grants of the line engine's operations, newest first per slot
+  int          int_grant_cyc [3];
+  handle_t     int_grant_handle [3];
+  int_kind_e   int_grant_kind [3];
+  int          int_valid_cyc [3];
+  int          evict_grants;
+
+  // Row writes at S6 and row operations in S3, per handle since its last grant
+  typedef struct packed {
+    int         cycle;
+    handle_t    handle;
+    logic [2:0] row;
+    loc_kind_e  kind;
+  } write_log_t;
+  typedef struct packed {
+    int      cycle;
+    handle_t handle;
+  } grant_log_t;
+  write_log_t  writes [$];
+  grant_log_t  grants [$];
+  int          s3_seen [NUM_WINDOWS][$];
+  int          install_checked = -1;
+  logic        s3_spare [NUM_WINDOWS];
+
+  // Main sequences seen in S3 while the spare inserter held a sequence
+  int          main_checked [3];
+  int          main_with_spare [3];
+  string       main_name [3] = '{"record", "BA read", "fill install"};
+
+  // Directory history for the install grace
+  set_dir_t    dir_prev [CACHE_SETS];
+  int          install_cyc [CACHE_SETS][CACHE_WAYS];
+  int          installs = 0;
+  int          grace_taken = 0;
+  int          grace_min = 1 << 30;
+  int          grace_last_gap = -1;
+  int          grace_last_set = -1;
+
+  always @(negedge clk) begin
+    if (rst_n && !dut.init_busy) begin
+      // Grants of the ports
+      for (int r = 0; r < NUM_REQ; r++)
+        if (req_valid[r] && req_ready[r]) begin
+          taken[r] = 1'b1;
+          grant_cyc[r][req[r].tag] = cyc;
+          last_grant[req[r].handle] = cyc;
+          grants.push_back('{cycle: cyc, handle: req[r].handle});
+          s3_seen[req[r].handle].delete();
+          s3_spare[req[r].handle] = 1'b0;
+        end
+
+      // Grants of the line engine
+      for (int i = 0; i < 3; i++) begin
+        int slot;
+        slot = (i == 0) ? REQ_FILL : (i == 1) ? REQ_EVICT : REQ_FLUSH;
+        if (dut.int_valid[i] && dut.int_req[i].kind == IK_EVICT && int_valid_cyc[i] < 0) int_valid_cyc[i] = cyc;
+        if (dut.grant[slot]) begin
+          int_grant_cyc[i] = cyc;
+          int_grant_handle[i] = dut.int_req[i].handle;
+          int_grant_kind[i] = dut.int_req[i].kind;
+          if (dut.int_req[i].kind != IK_FLUSH) begin
+            last_grant[dut.int_req[i].handle] = cyc;
+            grants.push_back('{cycle: cyc, handle: dut.int_req[i].handle});
+            s3_seen[dut.int_req[i].handle].delete();
+            s3_spare[dut.int_req[i].handle] = 1'b0;
+          end
+          if (dut.int_req[i].kind == IK_EVICT) evict_grants++;
+        end
+      end
+
+      // S2 decisions of requests from the ports
+      if (dut.s2_fire && !dut.s2.internal && s2_cyc[dut.s2.requester][dut.s2.req.tag] < 0)
+        s2_cyc[dut.s2.requester][dut.s2.req.tag] = cyc;
+
+      // Row operations and row writes
+      if (dut.s3.valid) begin
+        s3_seen[dut.s3.handle].push_back(cyc);
+        if (dut.spare_busy) s3_spare[dut.s3.handle] = 1'b1;
+      end
+      if (dut.s6.valid && dut.s6.wr)
+        writes.push_back('{cycle: cyc, handle: dut.s6.handle, row: dut.s6.row, kind: dut.s6.wr_loc.kind});
+
+      // Responses
+      if (resp_valid) begin
+        int r, t;
+        r = int'(resp.requester);
+        t = int'(resp.tag);
+        if (!pending[r][t]) fail($sformatf("response for requester %0d tag %0d that is not outstanding", r, t));
+        else begin
+          got_status[r][t] = resp.status;
+          got_header[r][t] = resp.header;
+          got_row[r][t][resp.seq] = resp.row;
+          got_count[r][t]++;
+          if (resp.last) begin
+            pending[r][t] = 1'b0;
+            check_main_sequence(r, t);
+          end
+        end
+      end
+
+      // Wakes, and the end of a fill install
+      if (wake_valid) begin
+        woken_cyc[wake_handle] = cyc;
+        if (int_grant_kind[0] == IK_INSTALL && int_grant_handle[0] == wake_handle
+            && install_checked != int_grant_cyc[0]) begin
+          install_checked = int_grant_cyc[0];
+          check_consecutive(2, wake_handle, ROWS_PER_LINE);
+        end
+      end
+
+      check_grace();
+    end
+  end
+
+  // Check that the n row operations of a main sequence used n consecutive
+  // S3 cycles
+  task automatic check_consecutive(input int what, input handle_t h, input int n);
+    int ok;
+    ok = s3_seen[h].size() == n;
+    for (int i = 1; i < s3_seen[h].size(); i++) if (s3_seen[h][i] != s3_seen[h][i - 1] + 1) ok = 0;
+    main_checked[what]++;
+    if (s3_spare[h]) main_with_spare[what]++;
+    if (!ok) begin
+      string list;
+      list = "";
+      foreach (s3_seen[h][i]) list = {list, $sformatf(" %0d", s3_seen[h][i])};
+      fail($sformatf("main sequence (%s, %0d rows) of handle %0d not consecutive in S3:%s%s", main_name[what], n, h,
+                     list, s3_spare[h] ? ", spare sequence in progress" : ""));
+    end
+  endtask
+
+  task automatic check_main_sequence(input int r, input int t);
+    cache_req_t x;
+    x = sent[r][t];
+    if (got_status[r][t] != RS_DONE) return;
+    if (x.kind == OP_RECIPIENT || x.kind == OP_ORIGINATOR) begin
+      plan_t p;
+      p = tb_plan(x, table_hdr[x.handle]);
+      check_consecutive(0, x.handle, int'(p.op_count));
+    end else if (x.kind == OP_BA_READ) begin
+      check_consecutive(1, x.handle, 1 + int'(x.len_code) % 5);
+    end
+  endtask
+
+  // A valid way with no protection that gets another handle or leaves is a
+  // victim; it must have been installed at least GRACE cycles before. The
+  // directory is written in S2, so both ends of the gap are S2 cycles.
+  task automatic check_grace();
+    for (int s = 0; s < CACHE_SETS; s++) begin
+      set_dir_t d;
+      d = dut.u_dir.mem[s];
+      if (d != dir_prev[s]) begin
+        for (int w = 0; w < CACHE_WAYS; w++) begin
+          way_dir_t o, n;
+          o = dir_prev[s].way[w];
+          n = d.way[w];
+          if (o.state == LS_FILLING && line_valid(n.state) && o.tag == n.tag) begin
+            install_cyc[s][w] = cyc;
+            installs++;
+          end
+          else if (line_valid(o.state) && o.count == '0 && (n.tag != o.tag || !line_valid(n.state))) begin
+            if (install_cyc[s][w] >= 0) begin
+              int gap;
+              gap = cyc - install_cyc[s][w];
+              grace_taken++;
+              grace_last_gap = gap;
+              grace_last_set = s;
+              if (gap < grace_min) grace_min = gap;
+              if (gap < GRACE)
+                fail($sformatf("set %0d way %0d chosen as victim %0d cycles after its install, grace %0d",
+                               s, w, gap, GRACE));
+            end
+            install_cyc[s][w] = -1;
+          end
+        end
+        dir_prev[s] = d;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Driving requests
+  // ---------------------------------------------------------------------------
+  task automatic step();
+    @(posedge clk); #1;
+    cyc++;
+    for (int r = 0; r < NUM_REQ; r++) if (taken[r]) req_valid[r] = 1'b0;
+    taken = '0;
+  endtask
+
+  task automatic steps(input int n);
+    repeat (n) step();
+  endtask
+
+  // Present a request in the current cycle; returns its tag
+  function automatic int present(input int r, input cache_req_t x);
+    int t;
+    if (req_valid[r]) $display("ERROR cycle %0d: requester %0d presents over a waiting request", cyc, r);
+    t = int'(next_tag[r]);
+    next_tag[r] = next_tag[r] + 1'b1;
+    x.tag = 4'(t);
+    req[r] = x;
+    req_valid[r] = 1'b1;
+    sent[r][t] = x;
+    pending[r][t] = 1'b1;
+    pres_cyc[r][t] = cyc;
+    grant_cyc[r][t] = -1;
+    s2_cyc[r][t] = -1;
+    got_count[r][t] = 0;
+    got_status[r][t] = RS_MISS;
+    return t;
+  endfunction
+
+  task automatic wait_done(input int r, input int t, input int limit = 3000);
+    int n;
+    n = 0;
+    while (pending[r][t] && n < limit) begin step(); n++; end
+    if (pending[r][t]) fail($sformatf("no response for requester %0d tag %0d (kind %0d, handle %0d)", r, t,
+                                      sent[r][t].kind, sent[r][t].handle));
+  endtask
+
+  // Issue, wait for the answer, and after a miss wait for the wake and retry
+  task automatic do_op(input int r, input cache_req_t x, output resp_status_e st, output int t);
+    st = RS_MISS;
+    for (int tries = 0; tries < 4 && st == RS_MISS; tries++) begin
+      woken_cyc[x.handle] = -1;
+      t = present(r, x);
+      wait_done(r, t);
+      st = got_status[r][t];
+      if (st == RS_MISS && x.kind != OP_LOOKUP) begin
+        int n;
+        n = 0;
+        while (woken_cyc[x.handle] < 0 && n < 3000) begin step(); n++; end
+        if (woken_cyc[x.handle] < 0) fail($sformatf("no wake for handle %0d after a miss", x.handle));
+      end
+    end
+  endtask
+
+  task automatic expect_op(input int r, input cache_req_t x, input resp_status_e want, input string what);
+    resp_status_e st;
+    int t;
+    do_op(r, x, st, t);
+    if (st != want) fail($sformatf("%s of handle %0d answered %0d, expected %0d", what, x.handle, st, want));
+  endtask
+
+  function automatic cache_req_t op(input op_kind_e kind, input handle_t h);
+    cache_req_t x;
+    x = '0;
+    x.kind   = kind;
+    x.handle = h;
+    x.aid    = table_hdr[h].aid;
+    x.tid    = table_hdr[h].tid;
+    return x;
+  endfunction
+
+  task automatic open_window(input handle_t h);
+    cache_req_t x;
+    x = op(OP_OPEN, h);
+    x.open_header = table_hdr[h];
+    expect_op(REQ_HOST, x, RS_DONE, "open");
+  endtask
+
+  task automatic protect(input handle_t h);
+    expect_op(BA_PROT, op(OP_PROTECT, h), RS_DONE, "protect");
+  endtask
+
+  task automatic fetch(input handle_t h);
+    expect_op(REQ_HOST, op(OP_FETCH, h), RS_DONE, "fetch");
+  endtask
+
+  // A recipient record of four row operations under the record_plan double
+  function automatic cache_req_t record4(input handle_t h);
+    cache_req_t x;
+    x = op(OP_RECIPIENT, h);
+    x.base_sn  = SN_W'($urandom_range(0, 63) * 64);
+    x.bitmap_a = {$urandom, $urandom} | 64'h3;
+    x.bitmap_b = {$urandom, $urandom};
+    return x;
+  endfunction
+
+  function automatic cache_req_t ba_read5(input handle_t h);
+    cache_req_t x;
+    x = op(OP_BA_READ, h);
+    x.len_code = 3'd4;
+    return x;
+  endfunction
+
+  task automatic wait_idle();
+    int n;
+    n = 0;
+    while (n < 5000) begin
+      logic busy;
+      busy = dut.s1.valid || dut.s1b.valid || dut.s1c.valid || dut.s1d.valid || dut.s2.valid || dut.s3.valid
+             || dut.s4.valid || dut.s5.valid || dut.s6.valid || dut.ins_busy || dut.spare_busy || req_valid != '0
+             || dut.int_valid != '0;
+      for (int r = 0; r < NUM_REQ; r++) for (int t = 0; t < 16; t++) if (pending[r][t]) busy = 1'b1;
+      if (!busy) break;
+      step();
+      n++;
+    end
+    if (n >= 5000) fail("pipeline not idle");
+  endtask
+
+  int next_set = 0;
+  function automatic int new_set();
+    next_set++;
+    return next_set - 1;
+  endfunction
+
+  // Hit windows for the measured records and BA reads, one per set
+  handle_t hit_pool [8];
+  int      hit_next = 0;
+  function automatic handle_t hit_handle();
+    hit_next = (hit_next + 1) % 8;
+    return hit_pool[hit_next];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // 1. S0 wait behind eviction reads, host opens and overflow moves
+  // ---------------------------------------------------------------------------
+  typedef enum int { SP_OPEN, SP_MOVE, SP_EVICT, SP_OPEN_OPEN, SP_MOVE_OPEN } spare_kind_e;
+  string spare_name [5] = '{"host open", "overflow move", "eviction read", "two host opens", "overflow move and host open"};
+  int    worst_s0 [5][2];
+  int    worst_s2 [5][2];
+  logic  seen_offset [5][2][4];
+  int    lock_probes = 0;
+
+  // Rows written for handle h after cycle from, and the grants of h after it
+  function automatic int rows_after(input handle_t h, input int from);
+    int n;
+    n = 0;
+    foreach (writes[i]) if (writes[i].handle == h && writes[i].cycle > from) n++;
+    return n;
+  endfunction
+
+  // Check the eight rows of a spare sequence: written once each, in order,
+  // to the expected store, and no other grant of the handle up to the last;
+  // returns the cycle of the last row write
+  function automatic int check_spare_rows(input string what, input handle_t h, input loc_kind_e kind,
+                                          input int granted);
+    int n, last;
+    n = 0;
+    last = -1;
+    foreach (writes[i])
+      if (writes[i].handle == h && writes[i].cycle > granted && n < ROWS_PER_LINE) begin
+        if (writes[i].row != 3'(n) || writes[i].kind != kind)
+          fail($sformatf("%s of handle %0d: write %0d is row %0d to store %0d, expected row %0d to store %0d", what,
+                         h, n, writes[i].row, writes[i].kind, n, kind));
+        n++;
+        last = writes[i].cycle;
+      end
+    if (n != ROWS_PER_LINE) begin
+      fail($sformatf("%s of handle %0d wrote %0d rows, expected 8", what, h, n));
+      return -1;
+    end
+    foreach (grants[i])
+      if (grants[i].handle == h && grants[i].cycle > granted && grants[i].cycle <= last)
+        fail($sformatf("%s of handle %0d: handle granted again at cycle %0d, last row write at %0d", what, h,
+                       grants[i].cycle, last));
+    return last;
+  endfunction
+
+  function automatic int first_requester(input spare_kind_e kind);
+    return (kind == SP_MOVE || kind == SP_MOVE_OPEN) ? BA_PROT : REQ_HOST;
+  endfunction
+
+  task automatic spare_case(input spare_kind_e kind, input int meas, input int k);
+    int s, t_first, t_second, t_meas, t_probe, g_first, g_second, anchor, pres, waited, r_first;
+    handle_t h_first, h_second, h_meas, h_victim;
+    cache_req_t x;
+    int ri;
+    string what;
+    ri = (meas == BA_MEAS) ? 0 : 1;
+    what = (meas == BA_MEAS) ? "BA read" : "record";
+    r_first = first_requester(kind);
+    t_second = -1;
+    h_second = '0;
+
+    // Build the sets
+    s = new_set();
+    h_first = hs(s, 0);
+    if (kind == SP_MOVE || kind == SP_MOVE_OPEN || kind == SP_EVICT) begin
+      for (int j = 0; j < 4; j++) open_window(hs(s, j));
+      if (kind != SP_EVICT) begin
+        for (int j = 0; j < 3; j++) protect(hs(s, j));
+        h_first = hs(s, 3);
+      end else h_first = hs(s, 4);
+    end
+    if (kind == SP_OPEN_OPEN) h_second = hs(s, 1);
+    if (kind == SP_MOVE_OPEN) h_second = hs(new_set(), 0);
+    wait_idle();
+    steps(4);
+
+    // Start the first lower-ranked sequence. An eviction comes from a fetch
+    // of a fifth window of a set of four dirty ways.
+    int_valid_cyc[1] = -1;
+    anchor = -1;
+    if (kind == SP_EVICT) t_first = present(REQ_HOST, op(OP_FETCH, h_first));
+    else if (r_first == BA_PROT) t_first = present(BA_PROT, op(OP_PROTECT, h_first));
+    else begin
+      x = op(OP_OPEN, h_first);
+      x.open_header = table_hdr[h_first];
+      t_first = present(REQ_HOST, x);
+    end
+    if (kind != SP_EVICT) anchor = cyc + 1;
+
+    g_first = -1;
+    g_second = -1;
+    t_meas = -1;
+    t_probe = -1;
+    h_victim = h_first;
+    pres = -1;
+    for (waited = 0; waited < 1500; waited++) begin
+      step();
+      if (kind == SP_EVICT) begin
+        if (anchor < 0 && int_valid_cyc[1] >= 0) anchor = int_valid_cyc[1] + 1;
+        if (g_first < 0 && anchor >= 0 && int_grant_kind[1] == IK_EVICT && int_grant_cyc[1] >= anchor - 1) begin
+          g_first = int_grant_cyc[1];
+          h_victim = int_grant_handle[1];
+        end
+      end else if (g_first < 0 && grant_cyc[r_first][t_first] >= 0) begin
+        g_first = grant_cyc[r_first][t_first];
+        // The second sequence follows the first at once
+        if (kind == SP_OPEN_OPEN || kind == SP_MOVE_OPEN) begin
+          x = op(OP_OPEN, h_second);
+          x.open_header = table_hdr[h_second];
+          t_second = present(REQ_HOST, x);
+        end
+      end
+      if (t_second >= 0 && g_second < 0 && grant_cyc[REQ_HOST][t_second] >= 0) g_second = grant_cyc[REQ_HOST][t_second];
+
+      // The measured request, k cycles after the first cycle in which it
+      // could follow the lower-ranked request
+      if (anchor >= 0 && t_meas < 0 && cyc == anchor + k) begin
+        h_meas = hit_handle();
+        t_meas = present(meas, (meas == BA_MEAS) ? ba_read5(h_meas) : record4(h_meas));
+        pres = cyc;
+      end
+
+      // A request of the sequence's own handle, which the lock holds back
+      if (g_first >= 0 && t_probe < 0) begin
+        t_probe = present(BA_PROBE, op(OP_LOOKUP, h_victim));
+        lock_probes++;
+      end
+
+      if (t_meas >= 0 && !pending[meas][t_meas] && t_probe >= 0 && !pending[BA_PROBE][t_probe]
+          && rows_after(h_victim, g_first) >= ROWS_PER_LINE && (t_second < 0 || g_second >= 0)
+          && !dut.spare_busy) break;
+    end
+
+    if (g_first < 0 || t_meas < 0) begin
+      fail($sformatf("%s, %s at %0d: the case did not start", spare_name[kind], what, k));
+      wait_idle();
+      return;
+    end
+    begin
+      int d, w0, w2;
+      d  = pres - g_first;
+      w0 = grant_cyc[meas][t_meas] - pres;
+      w2 = s2_cyc[meas][t_meas] - pres;
+      $display("    %s, %s presented %0d cycles after its grant: S0 wait %0d, S2 after %0d%s", spare_name[kind],
+               what, d, w0, w2, (g_second >= 0) ? $sformatf(", second sequence granted %0d after the first",
+                                                             g_second - g_first) : "");
+      if (grant_cyc[meas][t_meas] < 0 || s2_cyc[meas][t_meas] < 0)
+        fail($sformatf("%s behind %s never reached S2", what, spare_name[kind]));
+      if (w0 > S0_WAIT_LIMIT)
+        fail($sformatf("%s waited %0d cycles at S0 behind %s (presented %0d after its grant), limit %0d", what, w0,
+                       spare_name[kind], d, S0_WAIT_LIMIT));
+      if (w2 > S2_WAIT_LIMIT)
+        fail($sformatf("%s reached S2 %0d cycles after it was presented behind %s (%0d after its grant), limit %0d",
+                       what, w2, spare_name[kind], d, S2_WAIT_LIMIT));
+      if (got_status[meas][t_meas] != RS_DONE)
+        fail($sformatf("%s behind %s answered %0d", what, spare_name[kind], got_status[meas][t_meas]));
+      if (d >= 0 && d <= 3) begin
+        seen_offset[kind][ri][d] = 1'b1;
+        if (w0 > worst_s0[kind][ri]) worst_s0[kind][ri] = w0;
+        if (w2 > worst_s2[kind][ri]) worst_s2[kind][ri] = w2;
+      end
+    end
+
+    // The sequences' rows and locks
+    if (t_probe >= 0) wait_done(BA_PROBE, t_probe);
+    if (t_second >= 0) wait_done(REQ_HOST, t_second);
+    wait_idle();
+    begin
+      int last;
+      last = check_spare_rows(spare_name[kind], h_victim,
+                              (kind == SP_EVICT) ? LOC_WB : (r_first == BA_PROT) ? LOC_OVF : LOC_WAY, g_first);
+      if (t_probe >= 0 && grant_cyc[BA_PROBE][t_probe] <= last)
+        fail($sformatf("lookup of handle %0d granted at cycle %0d, last row write at %0d", h_victim,
+                       grant_cyc[BA_PROBE][t_probe], last));
+      // The S0 rule: the second is granted once the first's last row has
+      // gone into S3, three cycles before its write
+      if (t_second >= 0) begin
+        if (got_status[REQ_HOST][t_second] != RS_DONE)
+          fail($sformatf("second open answered %0d", got_status[REQ_HOST][t_second]));
+        if (g_second >= 0 && last >= 0 && g_second < last - 3)
+          fail($sformatf("%s: second granted at cycle %0d, before the first's last row went into S3 (cycle %0d)",
+                         spare_name[kind], g_second, last - 3));
+        void'(check_spare_rows(spare_name[kind], h_second, LOC_WAY, g_second));
+      end
+    end
+    if (got_status[r_first][t_first] != RS_DONE && kind != SP_EVICT)
+      fail($sformatf("%s answered %0d", spare_name[kind], got_status[r_first][t_first]));
+    if (r_first == BA_PROT) expect_op(BA_PROT, op(OP_UNPROTECT, h_first), RS_DONE, "unprotect");
+    wait_idle();
+  endtask
+
+  task automatic check_s0_waits();
+    $display("  S0 wait of a BA read and a record behind lower-ranked sequences");
+    for (int kind = 0; kind < 5; kind++)
+      for (int m = 0; m < 2; m++)
+        for (int k = 0; k < 6; k++)
+          spare_case(spare_kind_e'(kind), (m == 0) ? BA_MEAS : WIN_MEAS, k);
+    for (int kind = 0; kind < 5; kind++)
+      for (int m = 0; m < 2; m++) begin
+        string missing;
+        missing = "";
+        for (int d = 0; d < 4; d++) if (!seen_offset[kind][m][d]) missing = {missing, $sformatf(" %0d", d)};
+        $display("  %s, %s: worst S0 wait %0d (limit %0d), worst path to S2 %0d (limit %0d)", spare_name[kind],
+                 (m == 0) ? "BA read" : "record", worst_s0[kind][m], S0_WAIT_LIMIT, worst_s2[kind][m], S2_WAIT_LIMIT);
+        if (missing != "") fail($sformatf("%s, %s: offsets not produced:%s", spare_name[kind],
+                                          (m == 0) ? "BA read" : "record", missing));
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 2. Main sequences while a spare sequence waits
+  // ---------------------------------------------------------------------------
+  task automatic check_main_during_spare();
+    int s, t_open, t_fetch, n;
+    handle_t h_open, h_fill;
+    cache_req_t x;
+    int t_unit [4];
+    int t_ba;
+    $display("  main sequences during a spare sequence");
+    s = new_set();
+    h_open = hs(s, 0);
+    h_fill = hs(s, 1);
+    wait_idle();
+    t_fetch = present(REQ_HOST, op(OP_FETCH, h_fill));
+    wait_done(REQ_HOST, t_fetch);
+    x = op(OP_OPEN, h_open);
+    x.open_header = table_hdr[h_open];
+    t_open = present(REQ_HOST, x);
+    for (int u = 0; u < 4; u++) t_unit[u] = -1;
+    t_ba = -1;
+
+    // Keep S2 busy with records and BA reads until the fill is installed
+    n = 0;
+    while (n < 3000 && (woken_cyc[h_fill] < 0 || pending[REQ_HOST][t_open])) begin
+      step();
+      n++;
+      if (woken_cyc[h_fill] >= 0 && n > 60) continue;
+      for (int u = 0; u < 4; u++)
+        if (!req_valid[REQ_WIN0 + u] && (t_unit[u] < 0 || !pending[REQ_WIN0 + u][t_unit[u]]))
+          t_unit[u] = present(REQ_WIN0 + u, record4(hit_pool[2 * u + ($urandom_range(0, 1))]));
+      if (!req_valid[BA_MEAS] && (t_ba < 0 || !pending[BA_MEAS][t_ba]))
+        t_ba = present(BA_MEAS, ba_read5(hit_pool[$urandom_range(0, 7)]));
+    end
+    wait_idle();
+    if (woken_cyc[h_fill] < 0) fail("fill install during the spare sequence never came");
+    for (int w = 0; w < 3; w++) begin
+      $display("    %s: %0d checked consecutive, %0d of them while a spare sequence waited", main_name[w],
+               main_checked[w], main_with_spare[w]);
+      if (main_with_spare[w] == 0) fail($sformatf("no %s ran while a spare sequence waited", main_name[w]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 3. Install grace
+  // ---------------------------------------------------------------------------
+  // Three protected ways and one free way: a fetch fills the free way, and a
+  // record of another window of the set misses right after the install. Its
+  // request must not take the way before the grace has passed. With fast
+  // installs, four more fills of other sets follow the first.
+  task automatic grace_case(input logic busy_fills);
+    int s, t_rec, n, taken_before, installs_before;
+    handle_t h_a, h_b;
+    int t_other [4];
+    s = new_set();
+    for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    h_a = hs(s, 3);
+    h_b = hs(s, 4);
+    wait_idle();
+    fetch(h_a);
+    taken_before = grace_taken;
+    t_rec = present(WIN_MEAS, record4(h_b));
+    installs_before = installs;
+    if (busy_fills) begin
+      for (int u = 0; u < 3; u++) t_other[u] = present(REQ_WIN0 + 1 + u, record4(hs(new_set(), 0)));
+      t_other[3] = present(REQ_HOST, op(OP_FETCH, hs(new_set(), 0)));
+    end
+    wait_done(WIN_MEAS, t_rec);
+    if (got_status[WIN_MEAS][t_rec] != RS_MISS)
+      fail($sformatf("record of handle %0d in a full set answered %0d", h_b, got_status[WIN_MEAS][t_rec]));
+    n = 0;
+    while (woken_cyc[h_b] < 0 && n < 3000) begin step(); n++; end
+    wait_idle();
+    if (grace_taken == taken_before || grace_last_set != s)
+      fail($sformatf("the fetched way of set %0d was never taken for the missing window", s));
+    else
+      $display("    the way installed for handle %0d was taken %0d cycles after its install (grace %0d), %0d installs of other sets in between",
+               h_a, grace_last_gap, GRACE, installs - installs_before - 1);
+  endtask
+
+  task automatic check_grace_cases();
+    $display("  install grace");
+    grace_case(1'b0);
+    fast_sdram = 1'b1;
+    grace_case(1'b1);
+    fast_sdram = 1'b0;
+  endtask
+
+  // Shorten the stub's service time for the fast installs above
+  logic fast_sdram = 1'b0;
+  always @(negedge clk) if (fast_sdram && sdram.busy && sdram.remaining > 9) sdram.remaining = 9;
+
+  // ---------------------------------------------------------------------------
+  // 4. Count row reads with zero-from applied
+  // ---------------------------------------------------------------------------
+  task automatic check_count_rows();
+    int s;
+    handle_t h_orig, h_recip;
+    header_t x;
+    row_t stored [8];
+    resp_status_e st;
+    int t, flushes;
+    logic [6:0] zf [4];
+    $display("  count row reads with zero-from applied");
+    s = new_set();
+    h_orig = hs(s, 0);
+    h_recip = hs(s, 1);
+    zf = '{7'd0, 7'd17, 7'd63, ZERO_FROM_NONE};
+    x = base_header(h_orig, ROLE_ORIGINATOR);
+    x.link_mask = 4'b1000;
+    for (int j = 0; j < 4; j++) x.zero_from[j] = zf[j];
+    table_window(h_orig, x);
+    x = base_header(h_recip, ROLE_RECIPIENT);
+    x.link_mask = 4'b1000;
+    table_window(h_recip, x);
+    for (int k = 0; k < 8; k++) stored[k] = sdram.table_rows[int'(h_orig) * 8 + k];
+
+    for (int i = 0; i < 2; i++) begin
+      handle_t h;
+      h = (i == 0) ? h_orig : h_recip;
+      for (int k = 4; k < 8; k++) begin
+        cache_req_t q;
+        row_t e;
+        int wrong;
+        q = op(OP_ROW_READ, h);
+        q.row = 3'(k);
+        do_op(REQ_HOST, q, st, t);
+        e = sdram.table_rows[int'(h) * 8 + k];
+        if (i == 0)
+          for (int c = 0; c < 64; c++) if (7'(c) >= zf[k - 4]) e[3 * c +: 3] = 3'd0;
+        wrong = 0;
+        for (int c = 0; c < 64; c++) if (got_row[REQ_HOST][t][0][3 * c +: 3] != e[3 * c +: 3]) wrong++;
+        if (st != RS_DONE) fail($sformatf("row read %0d of handle %0d answered %0d", k, h, st));
+        else if (got_row[REQ_HOST][t][0] != e)
+          fail($sformatf("%s row %0d (zero-from %0d): %0d counts differ, bits [255:192] %s", i == 0 ? "originator" : "recipient",
+                         k, zf[k - 4], wrong,
+                         got_row[REQ_HOST][t][0][255:192] == e[255:192] ? "as stored" : "differ"));
+        else $display("    %s row %0d read as expected%s", i == 0 ? "originator" : "recipient", k,
+                      i == 0 ? $sformatf(", counts from offset %0d read as 0", zf[k - 4]) : "");
+      end
+    end
+
+    // Close the originator window, so that its line is dirty, and write it
+    // back through a flush of its radio
+    expect_op(REQ_HOST, op(OP_CLOSE, h_orig), RS_DONE, "close");
+    wait_idle();
+    flushes = 0;
+    flush_req[3] = 1'b1;
+    for (int n = 0; n < 20000 && flushes == 0; n++) begin
+      step();
+      if (flush_done[3]) flushes++;
+    end
+    flush_req[3] = 1'b0;
+    wait_idle();
+    if (flushes == 0) fail("flush of radio 3 did not finish");
+    for (int k = 1; k < 8; k++)
+      if (sdram.table_rows[int'(h_orig) * 8 + k] != stored[k])
+        fail($sformatf("write-back of handle %0d changed stored row %0d", h_orig, k));
+    begin
+      header_t back;
+      back = row0_header(sdram.table_rows[int'(h_orig) * 8]);
+      if (back.zero_from != table_hdr[h_orig].zero_from || back.open)
+        fail($sformatf("write-back of handle %0d: header zero-from or open differs", h_orig));
+    end
+    if (sdram.served_writes == 0) fail("no write-back was served");
+    $display("    write-back after the flush keeps the stored count rows and zero-from");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 5. S1b recheck of a way match
+  // ---------------------------------------------------------------------------
+  // The way of X is the only victim of its set. A host open of Y takes it in
+  // S2 in the cycle in which a lookup of X is in S1a, whose raw directory
+  // read still shows X.
+  int recheck_races = 0;
+
+  task automatic check_recheck();
+    $display("  S1b recheck of a way match against the S2 write of the S1a cycle");
+    for (int o = 0; o < 7; o++) begin
+      int s, t_open, t_look, g_look, s2_open;
+      handle_t h_x, h_y;
+      cache_req_t q;
+      resp_status_e want;
+      s = new_set();
+      for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+      h_x = hs(s, 3);
+      h_y = hs(s, 4);
+      fetch(h_x);
+      wait_idle();
+      steps(GRACE + 10);
+      q = op(OP_OPEN, h_y);
+      q.open_header = table_hdr[h_y];
+      t_open = present(REQ_HOST, q);
+      t_look = -1;
+      for (int n = 0; n < 200 && (t_look < 0 || pending[BA_PROBE][t_look] || pending[REQ_HOST][t_open]); n++) begin
+        if (n == o) t_look = present(BA_PROBE, op(OP_LOOKUP, h_x));
+        step();
+      end
+      wait_idle();
+      g_look = grant_cyc[BA_PROBE][t_look];
+      s2_open = s2_cyc[REQ_HOST][t_open];
+      // The lookup misses only when the open took the way before it
+      want = (got_status[REQ_HOST][t_open] == RS_DONE && s2_cyc[BA_PROBE][t_look] > s2_open) ? RS_MISS : RS_DONE;
+      if (got_status[REQ_HOST][t_open] == RS_DONE && g_look + 1 == s2_open) recheck_races++;
+      $display("    lookup presented %0d after the open: in S1a %0d cycles after the open's S2, open answered %0d, lookup %0d, expected %0d",
+               o, g_look + 1 - s2_open, got_status[REQ_HOST][t_open], got_status[BA_PROBE][t_look], want);
+      if (got_status[BA_PROBE][t_look] != want)
+        fail($sformatf("lookup of handle %0d in S1a %0d cycles after the S2 write that retagged its way answered %0d, expected %0d",
+                       h_x, g_look + 1 - s2_open, got_status[BA_PROBE][t_look], want));
+    end
+    if (recheck_races == 0) fail("no lookup was in S1a in the cycle of the retagging S2 write");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("tb_cache_rules: seed %0d", seed);
+    for (int r = 0; r < NUM_REQ; r++) begin
+      next_tag[r] = '0;
+      for (int t = 0; t < 16; t++) pending[r][t] = 1'b0;
+    end
+    for (int h = 0; h < NUM_WINDOWS; h++) begin
+      last_grant[h] = -1;
+      woken_cyc[h] = -1;
+      s3_spare[h] = 1'b0;
+      sdram.bad_handle[h] = 1'b0;
+      table_window(handle_t'(h), base_header(handle_t'(h), ROLE_RECIPIENT));
+    end
+    for (int i = 0; i < 3; i++) begin int_grant_cyc[i] = -1; int_valid_cyc[i] = -1; end
+    for (int s = 0; s < CACHE_SETS; s++) begin
+      dir_prev[s] = '0;
+      for (int w = 0; w < CACHE_WAYS; w++) install_cyc[s][w] = -1;
+    end
+    for (int k = 0; k < 5; k++) for (int m = 0; m < 2; m++) begin
+      worst_s0[k][m] = 0;
+      worst_s2[k][m] = 0;
+      for (int d = 0; d < 4; d++) seen_offset[k][m][d] = 1'b0;
+    end
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    wait (!dut.init_busy);
+    step();
+
+    // Hit windows in the last eight sets
+    for (int i = 0; i < 8; i++) begin
+      hit_pool[i] = hs(CACHE_SETS - 1 - i, 0);
+      open_window(hit_pool[i]);
+    end
+
+    check_count_rows();
+    check_s0_waits();
+    check_main_during_spare();
+    check_grace_cases();
+    check_recheck();
+
+    $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
+             cyc, next_set, lock_probes, grace_taken, grace_min);
+    errors += sdram.errors;
+    if (errors == 0) begin
+      $display("PASS seed %0d", seed);
+    end else begin
+      $display("FAIL seed %0d: %0d errors", seed, errors);
+    end
+    $finish;
+  end
+
+  // Give up on a hung run
+  initial begin
+    #50ms;
+    $display("FAIL seed %0d: time limit", seed);
+    $finish;
+  end
+
+endmodule
