@@ -3,7 +3,7 @@
 RULES_BUILD := $(BUILD)/cache_rules
 RULES_TB    := rtl/cache/tb/tb_cache_pkg.sv rtl/cache/tb/tb_window_doubles.sv \
                rtl/cache/tb/tb_sdram_stub.sv rtl/cache/tb/tb_cache_rules.sv
-RULES_SEED  ?= 1
+RULES_SEEDS ?= 1 2 3
 RULES_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                    --top-module tb_cache_rules
 
@@ -19,17 +19,20 @@ endef
 $(RULES_BUILD)/tb/obj/tb: $(CACHE_RTL) $(RULES_TB) rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv
 	$(call rules_build,$(CACHE_RTL),$(RULES_BUILD)/tb)
 
-# Run one seed and pass only on a PASS line
+# Run every seed and pass only when each prints its PASS line
 cache-rules: $(RULES_BUILD)/tb/obj/tb
-	@echo "cache-rules: running seed $(RULES_SEED)"
-	@timeout 300 $< +seed=$(RULES_SEED) > $(RULES_BUILD)/tb/run.log 2>&1 || true
-	@grep -E "^  |ERROR" $(RULES_BUILD)/tb/run.log | grep -v "^    " || true
-	@grep -m 20 ERROR $(RULES_BUILD)/tb/run.log || true
-	@tail -2 $(RULES_BUILD)/tb/run.log
-	@grep -q "^PASS" $(RULES_BUILD)/tb/run.log
+	@fail=0; for s in $(RULES_SEEDS); do \
+	  log=$(RULES_BUILD)/tb/seed$$s.log; \
+	  echo "cache-rules: running seed $$s"; \
+	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after" $$log || true; \
+	  grep -m 20 ERROR $$log || true; \
+	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
+	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
+	done; echo "cache-rules: $$fail of $(words $(RULES_SEEDS)) seeds failed"; test $$fail -eq 0
 
-# Plant faults in copies of the pipeline, one at a time. The target
-# succeeds only if the testbench fails on each.
+# Plant faults in copies of the pipeline, one at a time, and run seed 1.
+# The target succeeds only if the testbench fails on each.
 #   s0rule:   S0 grants an eviction, open or protect while another is in flight
 #   hold:     the further rows of those sequences go through the main inserter
 #             and hold S0 to S2, as before the spare inserter
@@ -62,8 +65,10 @@ $(RULES_FAULT)/%/obj/tb: $(RULES_FAULT)/%/session_cache.sv $(CACHE_RTL) $(RULES_
 cache-rules-fault: $(foreach f,$(RULES_FAULTS),$(RULES_FAULT)/$(f)/obj/tb)
 	@pass=0; fail=0; for f in $(RULES_FAULTS); do \
 	  echo "cache-rules-fault: running with fault $$f"; \
-	  timeout 300 $(RULES_FAULT)/$$f/obj/tb +seed=$(RULES_SEED) > $(RULES_FAULT)/$$f/run.log 2>&1 || true; \
+	  timeout 300 $(RULES_FAULT)/$$f/obj/tb +seed=1 > $(RULES_FAULT)/$$f/run.log 2>&1 || true; \
 	  grep -m 3 ERROR $(RULES_FAULT)/$$f/run.log || true; \
 	  if grep -q "^FAIL" $(RULES_FAULT)/$$f/run.log; then echo "cache-rules-fault: $$f caught"; pass=$$((pass+1)); \
 	  else echo "cache-rules-fault: $$f not caught"; fail=$$((fail+1)); fi; \
 	done; echo "cache-rules-fault: $$pass caught, $$fail not caught"; test $$fail -eq 0
+
+.PRECIOUS: $(RULES_FAULT)/%/session_cache.sv

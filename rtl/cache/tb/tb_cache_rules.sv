@@ -53,6 +53,7 @@ module tb_cache_rules;
   localparam int BA_MEAS  = REQ_BA0;
   localparam int BA_PROT  = REQ_BA0 + 1;
   localparam int BA_PROBE = REQ_BA0 + 2;
+  localparam int BA_PRED  = REQ_BA0 + 3;
   localparam int WIN_MEAS = REQ_WIN0;
 
   int errors = 0;
@@ -63,8 +64,10 @@ module tb_cache_rules;
     if (errors <= 40) $display("ERROR cycle %0d: %s", cyc, what);
   endfunction
 
+  // Tags start at 1, because an invalid way after reset holds tag 0, and a
+  // way whose old handle is in flight is not offered as free
   function automatic handle_t hs(input int set, input int j);
-    return handle_of(set_t'(set), tag_t'(j));
+    return handle_of(set_t'(set), tag_t'(j + 1));
   endfunction
 
   // Window headers and table contents
@@ -183,6 +186,8 @@ module tb_cache_rules;
           if (dut.int_req[i].kind == IK_EVICT) evict_grants++;
         end
       end
+
+      if (dut.s2.valid && dut.s2_redo && dut.s2_redo_hold) redo_holds++;
 
       // S2 decisions of requests from the ports
       if (dut.s2_fire && !dut.s2.internal && s2_cyc[dut.s2.requester][dut.s2.req.tag] < 0)
@@ -434,11 +439,14 @@ module tb_cache_rules;
   // ---------------------------------------------------------------------------
   // 1. S0 wait behind eviction reads, host opens and overflow moves
   // ---------------------------------------------------------------------------
-  typedef enum int { SP_OPEN, SP_MOVE, SP_EVICT, SP_OPEN_OPEN, SP_MOVE_OPEN } spare_kind_e;
-  string spare_name [5] = '{"host open", "overflow move", "eviction read", "two host opens", "overflow move and host open"};
-  int    worst_s0 [5][2];
-  int    worst_s2 [5][2];
-  logic  seen_offset [5][2][4];
+  typedef enum int { SP_OPEN, SP_MOVE, SP_EVICT, SP_OPEN_OPEN, SP_MOVE_OPEN, SP_REDO } spare_kind_e;
+  localparam int SPARE_KINDS = 6;
+  string spare_name [SPARE_KINDS] = '{"host open", "overflow move", "eviction read", "two host opens",
+                                      "overflow move and host open", "host open with victim redo"};
+  int    worst_s0 [SPARE_KINDS][2];
+  int    worst_s2 [SPARE_KINDS][2];
+  logic  seen_offset [SPARE_KINDS][2][4];
+  int    redo_holds = 0;
   int    lock_probes = 0;
 
   // Rows written for handle h after cycle from, and the grants of h after it
@@ -502,6 +510,10 @@ module tb_cache_rules;
         h_first = hs(s, 3);
       end else h_first = hs(s, 4);
     end
+    if (kind == SP_REDO) begin
+      open_window(hs(s, 0));
+      h_first = hs(s, 1);
+    end
     if (kind == SP_OPEN_OPEN) h_second = hs(s, 1);
     if (kind == SP_MOVE_OPEN) h_second = hs(new_set(), 0);
     wait_idle();
@@ -517,6 +529,9 @@ module tb_cache_rules;
       x = op(OP_OPEN, h_first);
       x.open_header = table_hdr[h_first];
       t_first = present(REQ_HOST, x);
+      // A lookup of the same set granted just ahead writes the set's
+      // directory in the cycle before the open enters S2
+      if (kind == SP_REDO) void'(present(BA_PRED, op(OP_LOOKUP, hs(s, 0))));
     end
     if (kind != SP_EVICT) anchor = cyc + 1;
 
@@ -624,11 +639,11 @@ module tb_cache_rules;
 
   task automatic check_s0_waits();
     $display("  S0 wait of a BA read and a record behind lower-ranked sequences");
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < SPARE_KINDS; kind++)
       for (int m = 0; m < 2; m++)
         for (int k = 0; k < 6; k++)
           spare_case(spare_kind_e'(kind), (m == 0) ? BA_MEAS : WIN_MEAS, k);
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < SPARE_KINDS; kind++)
       for (int m = 0; m < 2; m++) begin
         string missing;
         missing = "";
@@ -638,6 +653,8 @@ module tb_cache_rules;
         if (missing != "") fail($sformatf("%s, %s: offsets not produced:%s", spare_name[kind],
                                           (m == 0) ? "BA read" : "record", missing));
       end
+    $display("  victim redo holds seen: %0d", redo_holds);
+    if (redo_holds == 0) fail("no victim redo hold was produced, so the redo cycle of the limit went untried");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -850,6 +867,7 @@ module tb_cache_rules;
         fail($sformatf("lookup of handle %0d in S1a %0d cycles after the S2 write that retagged its way answered %0d, expected %0d",
                        h_x, g_look + 1 - s2_open, got_status[BA_PROBE][t_look], want));
     end
+    $display("  lookups in S1a in the cycle of the S2 write that retagged their way: %0d", recheck_races);
     if (recheck_races == 0) fail("no lookup was in S1a in the cycle of the retagging S2 write");
   endtask
 
@@ -876,7 +894,7 @@ module tb_cache_rules;
       dir_prev[s] = '0;
       for (int w = 0; w < CACHE_WAYS; w++) install_cyc[s][w] = -1;
     end
-    for (int k = 0; k < 5; k++) for (int m = 0; m < 2; m++) begin
+    for (int k = 0; k < SPARE_KINDS; k++) for (int m = 0; m < 2; m++) begin
       worst_s0[k][m] = 0;
       worst_s2[k][m] = 0;
       for (int d = 0; d < 4; d++) seen_offset[k][m][d] = 1'b0;
