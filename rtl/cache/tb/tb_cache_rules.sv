@@ -660,12 +660,24 @@ module tb_cache_rules;
   // ---------------------------------------------------------------------------
   // 2. Main sequences while a spare sequence waits
   // ---------------------------------------------------------------------------
+  // Keep S2 busy: every window unit and one BA requester present a new
+  // four-row record or five-row BA read of a hit window as soon as the
+  // previous one is answered
+  int flood_unit [4] = '{-1, -1, -1, -1};
+  int flood_ba = -1;
+
+  task automatic flood_step();
+    for (int u = 0; u < 4; u++)
+      if (!req_valid[REQ_WIN0 + u] && (flood_unit[u] < 0 || !pending[REQ_WIN0 + u][flood_unit[u]]))
+        flood_unit[u] = present(REQ_WIN0 + u, record4(hit_pool[2 * u + ($urandom_range(0, 1))]));
+    if (!req_valid[BA_MEAS] && (flood_ba < 0 || !pending[BA_MEAS][flood_ba]))
+      flood_ba = present(BA_MEAS, ba_read5(hit_pool[$urandom_range(0, 7)]));
+  endtask
+
   task automatic check_main_during_spare();
     int s, t_open, t_fetch, n;
     handle_t h_open, h_fill;
     cache_req_t x;
-    int t_unit [4];
-    int t_ba;
     $display("  main sequences during a spare sequence");
     s = new_set();
     h_open = hs(s, 0);
@@ -676,20 +688,13 @@ module tb_cache_rules;
     x = op(OP_OPEN, h_open);
     x.open_header = table_hdr[h_open];
     t_open = present(REQ_HOST, x);
-    for (int u = 0; u < 4; u++) t_unit[u] = -1;
-    t_ba = -1;
 
-    // Keep S2 busy with records and BA reads until the fill is installed
+    // Flood until the fill is installed, then let the open finish
     n = 0;
     while (n < 3000 && (woken_cyc[h_fill] < 0 || pending[REQ_HOST][t_open])) begin
       step();
       n++;
-      if (woken_cyc[h_fill] >= 0 && n > 60) continue;
-      for (int u = 0; u < 4; u++)
-        if (!req_valid[REQ_WIN0 + u] && (t_unit[u] < 0 || !pending[REQ_WIN0 + u][t_unit[u]]))
-          t_unit[u] = present(REQ_WIN0 + u, record4(hit_pool[2 * u + ($urandom_range(0, 1))]));
-      if (!req_valid[BA_MEAS] && (t_ba < 0 || !pending[BA_MEAS][t_ba]))
-        t_ba = present(BA_MEAS, ba_read5(hit_pool[$urandom_range(0, 7)]));
+      if (woken_cyc[h_fill] < 0 || n <= 60) flood_step();
     end
     wait_idle();
     if (woken_cyc[h_fill] < 0) fail("fill install during the spare sequence never came");
@@ -698,6 +703,86 @@ module tb_cache_rules;
                main_checked[w], main_with_spare[w]);
       if (main_with_spare[w] == 0) fail($sformatf("no %s ran while a spare sequence waited", main_name[w]));
     end
+  endtask
+
+  // Rows and commands at the SDRAM ports
+  typedef struct packed {
+    int         cycle;
+    logic [1:0] entry;
+    logic [2:0] index;
+  } wb_row_log_t;
+  wb_row_log_t wb_rows [$];
+  int          wb_cmd_cyc [NUM_WINDOWS];
+  logic [1:0]  wb_cmd_entry [NUM_WINDOWS];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (wb_row_valid && wb_row_ready) wb_rows.push_back('{cycle: cyc, entry: wb_row_entry, index: wb_row_index});
+      if (cmd_valid && cmd_ready && cmd.cmd == SC_WRITEBACK) begin
+        wb_cmd_cyc[cmd.handle] = cyc;
+        wb_cmd_entry[cmd.handle] = cmd.entry;
+      end
+    end
+  end
+
+  // An eviction whose rows wait behind a flood of main sequences, while the
+  // fetch that asked for it retries its reservation. The way must stay out
+  // of reach until the last row is read, the write command must follow the
+  // eighth row out of the line buffer, and the table must get the window.
+  task automatic check_starved_eviction();
+    int s, t_fetch, g, n, first, last, cmd_at, seen;
+    handle_t h_victim;
+    $display("  eviction read behind a flood of main sequences");
+    s = new_set();
+    for (int j = 0; j < 4; j++) open_window(hs(s, j));
+    wait_idle();
+    int_valid_cyc[1] = -1;
+    t_fetch = present(REQ_HOST, op(OP_FETCH, hs(s, 4)));
+    g = -1;
+    for (n = 0; n < 3000 && g < 0; n++) begin
+      step();
+      if (int_valid_cyc[1] >= 0 && int_grant_kind[1] == IK_EVICT && int_grant_cyc[1] >= int_valid_cyc[1]) begin
+        g = int_grant_cyc[1];
+        h_victim = int_grant_handle[1];
+      end
+    end
+    if (g < 0) begin
+      fail("no eviction for a fetch into a set of four dirty ways");
+      return;
+    end
+    wb_cmd_cyc[h_victim] = -1;
+    for (n = 0; n < 150; n++) begin step(); flood_step(); end
+    n = 0;
+    while (n < 3000 && (woken_cyc[hs(s, 4)] < 0 || wb_cmd_cyc[h_victim] < 0)) begin step(); n++; end
+    wait_idle();
+    steps(200);
+
+    last = check_spare_rows("eviction read", h_victim, LOC_WB, g);
+    first = -1;
+    foreach (writes[i]) if (writes[i].handle == h_victim && writes[i].cycle > g && first < 0) first = writes[i].cycle;
+    cmd_at = wb_cmd_cyc[h_victim];
+    // Count the rows of the command's entry that left the line buffer before it
+    seen = 0;
+    for (int k = 0; k < ROWS_PER_LINE; k++) begin
+      logic out;
+      out = 1'b0;
+      foreach (wb_rows[i])
+        if (wb_rows[i].cycle > g && wb_rows[i].cycle < cmd_at && wb_rows[i].entry == wb_cmd_entry[h_victim]
+            && wb_rows[i].index == 3'(k)) out = 1'b1;
+      if (out) seen++;
+    end
+    $display("    eviction rows written from cycle %0d to %0d after its grant, write command %0d after it, %0d rows out before it",
+             first - g, last - g, cmd_at - g, seen);
+    if (cmd_at < 0) fail($sformatf("no write command for the evicted window %0d", h_victim));
+    else if (seen < ROWS_PER_LINE) fail($sformatf("write command of window %0d after %0d rows, expected 8", h_victim, seen));
+    if (last - first < 20) fail("the eviction's rows were not held back by the flood");
+    for (int k = 0; k < ROWS_PER_LINE; k++) begin
+      row_t e;
+      e = (k == 0) ? row0_merge('0, table_hdr[h_victim], h_victim) : '0;
+      if (sdram.table_rows[int'(h_victim) * 8 + k] != e)
+        fail($sformatf("table row %0d of evicted window %0d differs from the opened window", k, h_victim));
+    end
+    if (woken_cyc[hs(s, 4)] < 0) fail("the fetch after the eviction was never installed");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -914,6 +999,7 @@ module tb_cache_rules;
     check_count_rows();
     check_s0_waits();
     check_main_during_spare();
+    check_starved_eviction();
     check_grace_cases();
     check_recheck();
 
