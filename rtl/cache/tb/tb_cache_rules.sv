@@ -423,7 +423,9 @@ module tb_cache_rules;
   endtask
 
   int next_set = 0;
+  // Sets from 0 up, below the eight sets of the hit windows
   function automatic int new_set();
+    if (next_set >= CACHE_SETS - 8) fail("out of fresh sets");
     next_set++;
     return next_set - 1;
   endfunction
