@@ -114,17 +114,16 @@ module tb_cache_rules;
   int          got_count  [NUM_REQ][16];
   logic [3:0]  next_tag   [NUM_REQ];
 
-  int          last_grant [NUM_WINDOWS];
   int          woken_cyc  [NUM_WINDOWS];
 
-  // Grants of the line engine's operations, newest first per slot
+  // Latest grant of each line engine slot
   int          int_grant_cyc [3];
   handle_t     int_grant_handle [3];
   int_kind_e   int_grant_kind [3];
   int          int_valid_cyc [3];
-  int          evict_grants;
 
-  // Row writes at S6 and row operations in S3, per handle since its last grant
+  // Row writes at S6 and grants in order, row operations in S3 per handle
+  // since its last grant
   typedef struct packed {
     int         cycle;
     handle_t    handle;
@@ -162,7 +161,6 @@ module tb_cache_rules;
         if (req_valid[r] && req_ready[r]) begin
           taken[r] = 1'b1;
           grant_cyc[r][req[r].tag] = cyc;
-          last_grant[req[r].handle] = cyc;
           grants.push_back('{cycle: cyc, handle: req[r].handle});
           s3_seen[req[r].handle].delete();
           s3_spare[req[r].handle] = 1'b0;
@@ -178,12 +176,10 @@ module tb_cache_rules;
           int_grant_handle[i] = dut.int_req[i].handle;
           int_grant_kind[i] = dut.int_req[i].kind;
           if (dut.int_req[i].kind != IK_FLUSH) begin
-            last_grant[dut.int_req[i].handle] = cyc;
             grants.push_back('{cycle: cyc, handle: dut.int_req[i].handle});
             s3_seen[dut.int_req[i].handle].delete();
             s3_spare[dut.int_req[i].handle] = 1'b0;
           end
-          if (dut.int_req[i].kind == IK_EVICT) evict_grants++;
         end
       end
 
@@ -316,7 +312,7 @@ module tb_cache_rules;
   // Present a request in the current cycle; returns its tag
   function automatic int present(input int r, input cache_req_t x);
     int t;
-    if (req_valid[r]) $display("ERROR cycle %0d: requester %0d presents over a waiting request", cyc, r);
+    if (req_valid[r]) fail($sformatf("requester %0d presents over a waiting request", r));
     t = int'(next_tag[r]);
     next_tag[r] = next_tag[r] + 1'b1;
     x.tag = 4'(t);
@@ -486,6 +482,22 @@ module tb_cache_rules;
     return last;
   endfunction
 
+  // An opened window reads back as cleared rows and its header in row 0
+  task automatic read_back_opened(input handle_t h);
+    for (int k = 0; k < ROWS_PER_LINE; k++) begin
+      cache_req_t q;
+      resp_status_e st;
+      row_t e;
+      int t;
+      q = op(OP_ROW_READ, h);
+      q.row = 3'(k);
+      do_op(REQ_HOST, q, st, t);
+      e = (k == 0) ? row0_merge('0, table_hdr[h], h) : '0;
+      if (st != RS_DONE || got_row[REQ_HOST][t][0] != e)
+        fail($sformatf("row %0d of window %0d reads back wrong after its sequence (status %0d)", k, h, st));
+    end
+  endtask
+
   function automatic int first_requester(input spare_kind_e kind);
     return (kind == SP_MOVE || kind == SP_MOVE_OPEN) ? BA_PROT : REQ_HOST;
   endfunction
@@ -635,6 +647,12 @@ module tb_cache_rules;
     end
     if (got_status[r_first][t_first] != RS_DONE && kind != SP_EVICT)
       fail($sformatf("%s answered %0d", spare_name[kind], got_status[r_first][t_first]));
+    else if (kind != SP_EVICT && got_header[r_first][t_first] != table_hdr[h_first])
+      fail($sformatf("%s of handle %0d answered with another header", spare_name[kind], h_first));
+
+    // Read the copied or cleared windows back
+    if (kind != SP_EVICT) read_back_opened(h_first);
+    if (t_second >= 0) read_back_opened(h_second);
     if (r_first == BA_PROT) expect_op(BA_PROT, op(OP_UNPROTECT, h_first), RS_DONE, "unprotect");
     wait_idle();
   endtask
@@ -970,7 +988,6 @@ module tb_cache_rules;
       for (int t = 0; t < 16; t++) pending[r][t] = 1'b0;
     end
     for (int h = 0; h < NUM_WINDOWS; h++) begin
-      last_grant[h] = -1;
       woken_cyc[h] = -1;
       s3_spare[h] = 1'b0;
       sdram.bad_handle[h] = 1'b0;
