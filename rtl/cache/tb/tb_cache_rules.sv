@@ -291,6 +291,12 @@ module tb_cache_rules;
           end
         end
         dir_prev[s] = d;
+        begin
+          int prot;
+          prot = 0;
+          for (int w = 0; w < CACHE_WAYS; w++) if (d.way[w].state != LS_INVALID && d.way[w].count != '0) prot++;
+          if (prot > MAX_PROTECTED_WAYS) fail($sformatf("set %0d has %0d protected ways", s, prot));
+        end
       end
     end
   endtask
@@ -855,6 +861,78 @@ module tb_cache_rules;
   always @(negedge clk) if (fast_sdram && sdram.busy && sdram.remaining > 9) sdram.remaining = 9;
 
   // ---------------------------------------------------------------------------
+  // Victim redo of a protect behind a waiting protect's reservation
+  // ---------------------------------------------------------------------------
+  // Two protected ways, a present way W and a free way. Every fill entry is
+  // taken, so a protect of an uncached window P of the set waits in the line
+  // engine. When its retry finds a free fill entry, a protect of W is
+  // presented so that it enters S2 right behind the reservation that makes
+  // P the third protected way. The protect of W must take the victim redo,
+  // see three protected ways and move W into the overflow store.
+  task automatic check_protect_redo();
+    int s, t_p, t_w, n, alloc_fire, alloc_rise, tries, holds_before;
+    handle_t h_w, h_p;
+    logic alloc_seen;
+    $display("  victim redo of a protect behind a reservation of a waiting protect");
+    s = new_set();
+    for (int j = 0; j < 2; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    h_w = hs(s, 2);
+    h_p = hs(s, 3);
+    open_window(h_w);
+    wait_idle();
+
+    // Take every fill entry with misses of other sets
+    for (int u = 0; u < 4; u++) void'(present(REQ_WIN0 + u, record4(hs(new_set(), 0))));
+    steps(12);
+    t_p = present(BA_PROT, op(OP_PROTECT, h_p));
+    t_w = -1;
+    alloc_fire = -1;
+    alloc_rise = -1;
+    alloc_seen = 1'b0;
+    tries = 0;
+    holds_before = redo_holds;
+    for (n = 0; n < 3000 && (t_w < 0 || pending[BA_PROBE][t_w] || pending[BA_PROT][t_p]); n++) begin
+      logic alloc_now;
+      step();
+      alloc_now = dut.int_valid[1] && dut.int_req[1].kind == IK_ALLOC && dut.int_req[1].handle == h_p;
+      // Present the protect one cycle after the retry, so that it is
+      // granted one cycle after the retry and does not outrank it at S0
+      if (alloc_now && !alloc_seen) begin
+        tries++;
+        if (t_w < 0 && dut.fill_free_any) alloc_rise = cyc;
+      end
+      if (t_w < 0 && alloc_rise >= 0 && cyc == alloc_rise + 1) t_w = present(BA_PROBE, op(OP_PROTECT, h_w));
+      alloc_seen = alloc_now;
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.s2.handle == h_p
+          && dut.d_act.alloc_done) alloc_fire = cyc;
+    end
+    wait_idle();
+    if (t_w < 0 || alloc_fire < 0) begin
+      fail($sformatf("protect redo case not produced (%0d retries of the waiting protect)", tries));
+      return;
+    end
+    $display("    reservation of the waiting protect in S2 at %0d, protect of the present way fired %0d cycles later, %0d redo holds, answers %0d and %0d, present way rows to the overflow store: %0d",
+             alloc_fire, s2_cyc[BA_PROBE][t_w] - alloc_fire, redo_holds - holds_before, got_status[BA_PROT][t_p],
+             got_status[BA_PROBE][t_w], rows_after_to(h_w, alloc_fire, LOC_OVF));
+    if (s2_cyc[BA_PROBE][t_w] - alloc_fire != 2 || redo_holds == holds_before)
+      fail("protect redo case not produced: the protect did not enter S2 right behind the reservation");
+    if (got_status[BA_PROBE][t_w] != RS_DONE || got_status[BA_PROT][t_p] != RS_DONE)
+      fail("a protect of the redo case was refused");
+    if (rows_after_to(h_w, alloc_fire, LOC_OVF) != ROWS_PER_LINE)
+      fail($sformatf("protect of window %0d as the fourth protected way did not move it to the overflow store", h_w));
+    expect_op(BA_PROT, op(OP_UNPROTECT, h_p), RS_DONE, "unprotect");
+    expect_op(BA_PROBE, op(OP_UNPROTECT, h_w), RS_DONE, "unprotect");
+    wait_idle();
+  endtask
+
+  function automatic int rows_after_to(input handle_t h, input int from, input loc_kind_e kind);
+    int n;
+    n = 0;
+    foreach (writes[i]) if (writes[i].handle == h && writes[i].cycle > from && writes[i].kind == kind) n++;
+    return n;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // 4. Count row reads with zero-from applied
   // ---------------------------------------------------------------------------
   task automatic check_count_rows();
@@ -1020,6 +1098,7 @@ module tb_cache_rules;
     check_main_during_spare();
     check_starved_eviction();
     check_grace_cases();
+    check_protect_redo();
     check_recheck();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
