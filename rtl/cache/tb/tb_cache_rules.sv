@@ -986,6 +986,10 @@ module tb_cache_rules;
     // back through a flush of its radio
     expect_op(REQ_HOST, op(OP_CLOSE, h_orig), RS_DONE, "close");
     wait_idle();
+
+    // Wait out the grace of the recipient window's install first, because
+    // the directory watch takes a flush visit's invalidation for a victim
+    steps(GRACE);
     flushes = 0;
     flush_req[3] = 1'b1;
     for (int n = 0; n < 20000 && flushes == 0; n++) begin
