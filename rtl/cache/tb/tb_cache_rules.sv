@@ -408,6 +408,8 @@ module tb_cache_rules;
     return x;
   endfunction
 
+  // Wait until nothing is in flight, including fill and write-back entries,
+  // so that no install or completion of an earlier case competes at S0
   task automatic wait_idle();
     int n;
     n = 0;
@@ -416,6 +418,8 @@ module tb_cache_rules;
       busy = dut.s1.valid || dut.s1b.valid || dut.s1c.valid || dut.s1d.valid || dut.s2.valid || dut.s3.valid
              || dut.s4.valid || dut.s5.valid || dut.s6.valid || dut.ins_busy || dut.spare_busy || req_valid != '0
              || dut.int_valid != '0;
+      for (int f = 0; f < FILL_ENTRIES; f++) if (dut.u_line_engine.fill_view[f].valid) busy = 1'b1;
+      for (int e = 0; e < WB_ENTRIES; e++) if (dut.u_line_engine.wb_state[e] != WB_FREE) busy = 1'b1;
       for (int r = 0; r < NUM_REQ; r++) for (int t = 0; t < 16; t++) if (pending[r][t]) busy = 1'b1;
       if (!busy) break;
       step();
@@ -666,9 +670,15 @@ module tb_cache_rules;
   task automatic check_s0_waits();
     $display("  S0 wait of a BA read and a record behind lower-ranked sequences");
     for (int kind = 0; kind < SPARE_KINDS; kind++)
-      for (int m = 0; m < 2; m++)
+      for (int m = 0; m < 2; m++) begin
         for (int k = 0; k < 6; k++)
           spare_case(spare_kind_e'(kind), (m == 0) ? BA_MEAS : WIN_MEAS, k);
+        // Try a missing offset again, since the grant of a line engine
+        // operation can come a cycle later than usual
+        for (int d = 0; d < 4; d++)
+          for (int a = 0; a < 4 && !seen_offset[kind][m][d]; a++)
+            spare_case(spare_kind_e'(kind), (m == 0) ? BA_MEAS : WIN_MEAS, d + 1 + a % 3);
+      end
     for (int kind = 0; kind < SPARE_KINDS; kind++)
       for (int m = 0; m < 2; m++) begin
         string missing;
@@ -865,15 +875,17 @@ module tb_cache_rules;
   // ---------------------------------------------------------------------------
   // Two protected ways, a present way W and a free way. Every fill entry is
   // taken, so a protect of an uncached window P of the set waits in the line
-  // engine. When its retry finds a free fill entry, a protect of W is
+  // engine. At its first retry after a fill entry was freed, a protect of W is
   // presented so that it enters S2 right behind the reservation that makes
   // P the third protected way. The protect of W must take the victim redo,
   // see three protected ways and move W into the overflow store.
-  task automatic check_protect_redo();
+  int redo_other_sets [4];
+
+  task automatic protect_redo_attempt(input int attempt, output logic produced);
     int s, t_p, t_w, n, alloc_fire, alloc_rise, tries, holds_before;
+    handle_t other [4];
     handle_t h_w, h_p;
     logic alloc_seen;
-    $display("  victim redo of a protect behind a reservation of a waiting protect");
     s = new_set();
     for (int j = 0; j < 2; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
     h_w = hs(s, 2);
@@ -882,7 +894,10 @@ module tb_cache_rules;
     wait_idle();
 
     // Take every fill entry with misses of other sets
-    for (int u = 0; u < 4; u++) void'(present(REQ_WIN0 + u, record4(hs(new_set(), 0))));
+    for (int u = 0; u < 4; u++) begin
+      other[u] = hs(redo_other_sets[u], attempt);
+      void'(present(REQ_WIN0 + u, record4(other[u])));
+    end
     steps(12);
     t_p = present(BA_PROT, op(OP_PROTECT, h_p));
     t_w = -1;
@@ -899,7 +914,7 @@ module tb_cache_rules;
       // granted one cycle after the retry and does not outrank it at S0
       if (alloc_now && !alloc_seen) begin
         tries++;
-        if (t_w < 0 && dut.fill_free_any) alloc_rise = cyc;
+        if (t_w < 0) for (int f = 0; f < FILL_ENTRIES; f++) if (!dut.u_line_engine.fill_view[f].valid) alloc_rise = cyc;
       end
       if (t_w < 0 && alloc_rise >= 0 && cyc == alloc_rise + 1) t_w = present(BA_PROBE, op(OP_PROTECT, h_w));
       alloc_seen = alloc_now;
@@ -907,22 +922,35 @@ module tb_cache_rules;
           && dut.d_act.alloc_done) alloc_fire = cyc;
     end
     wait_idle();
-    if (t_w < 0 || alloc_fire < 0) begin
-      fail($sformatf("protect redo case not produced (%0d retries of the waiting protect)", tries));
-      return;
+    produced = t_w >= 0 && alloc_fire >= 0 && s2_cyc[BA_PROBE][t_w] - alloc_fire == 2 && redo_holds != holds_before;
+    if (t_w < 0 || alloc_fire < 0)
+      $display("    attempt %0d not produced: the protect was not presented behind a reservation (%0d retries)", attempt,
+               tries);
+    else
+      $display("    attempt %0d: reservation of the waiting protect in S2 at %0d, protect of the present way fired %0d cycles later, %0d redo holds, answers %0d and %0d, rows to the overflow store %0d",
+               attempt, alloc_fire, s2_cyc[BA_PROBE][t_w] - alloc_fire, redo_holds - holds_before,
+               got_status[BA_PROT][t_p], got_status[BA_PROBE][t_w], rows_after_to(h_w, alloc_fire, LOC_OVF));
+    if (produced) begin
+      if (got_status[BA_PROBE][t_w] != RS_DONE || got_status[BA_PROT][t_p] != RS_DONE)
+        fail("a protect of the redo case was refused");
+      if (rows_after_to(h_w, alloc_fire, LOC_OVF) != ROWS_PER_LINE)
+        fail($sformatf("protect of window %0d as the fourth protected way did not move it to the overflow store", h_w));
     end
-    $display("    reservation of the waiting protect in S2 at %0d, protect of the present way fired %0d cycles later, %0d redo holds, answers %0d and %0d, present way rows to the overflow store: %0d",
-             alloc_fire, s2_cyc[BA_PROBE][t_w] - alloc_fire, redo_holds - holds_before, got_status[BA_PROT][t_p],
-             got_status[BA_PROBE][t_w], rows_after_to(h_w, alloc_fire, LOC_OVF));
-    if (s2_cyc[BA_PROBE][t_w] - alloc_fire != 2 || redo_holds == holds_before)
-      fail("protect redo case not produced: the protect did not enter S2 right behind the reservation");
-    if (got_status[BA_PROBE][t_w] != RS_DONE || got_status[BA_PROT][t_p] != RS_DONE)
-      fail("a protect of the redo case was refused");
-    if (rows_after_to(h_w, alloc_fire, LOC_OVF) != ROWS_PER_LINE)
-      fail($sformatf("protect of window %0d as the fourth protected way did not move it to the overflow store", h_w));
-    expect_op(BA_PROT, op(OP_UNPROTECT, h_p), RS_DONE, "unprotect");
-    expect_op(BA_PROBE, op(OP_UNPROTECT, h_w), RS_DONE, "unprotect");
+
+    // Release both protects
+    if (got_status[BA_PROT][t_p] == RS_DONE) expect_op(BA_PROT, op(OP_UNPROTECT, h_p), RS_DONE, "unprotect");
+    if (t_w >= 0 && got_status[BA_PROBE][t_w] == RS_DONE)
+      expect_op(BA_PROBE, op(OP_UNPROTECT, h_w), RS_DONE, "unprotect");
     wait_idle();
+  endtask
+
+  task automatic check_protect_redo();
+    logic produced;
+    $display("  victim redo of a protect behind a reservation of a waiting protect");
+    for (int u = 0; u < 4; u++) redo_other_sets[u] = new_set();
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) protect_redo_attempt(attempt, produced);
+    if (!produced) fail("protect redo case not produced in three attempts");
   endtask
 
   function automatic int rows_after_to(input handle_t h, input int from, input loc_kind_e kind);
