@@ -149,6 +149,7 @@ module tb_cache_rules;
   set_dir_t    dir_prev [CACHE_SETS];
   int          install_cyc [CACHE_SETS][CACHE_WAYS];
   int          installs = 0;
+  int          install_log [$];
   int          grace_taken = 0;
   int          grace_min = 1 << 30;
   int          grace_last_gap = -1;
@@ -273,6 +274,7 @@ module tb_cache_rules;
           n = d.way[w];
           if (o.state == LS_FILLING && line_valid(n.state) && o.tag == n.tag) begin
             install_cyc[s][w] = cyc;
+            install_log.push_back(cyc);
             installs++;
           end
           else if (line_valid(o.state) && o.count == '0 && (n.tag != o.tag || !line_valid(n.state))) begin
@@ -837,10 +839,10 @@ module tb_cache_rules;
     h_a = hs(s, 3);
     h_b = hs(s, 4);
     wait_idle();
+    installs_before = installs;
     fetch(h_a);
     taken_before = grace_taken;
     t_rec = present(WIN_MEAS, record4(h_b));
-    installs_before = installs;
     if (busy_fills) begin
       for (int u = 0; u < 3; u++) t_other[u] = present(REQ_WIN0 + 1 + u, record4(hs(new_set(), 0)));
       t_other[3] = present(REQ_HOST, op(OP_FETCH, hs(new_set(), 0)));
@@ -854,8 +856,16 @@ module tb_cache_rules;
     if (grace_taken == taken_before || grace_last_set != s)
       fail($sformatf("the fetched way of set %0d was never taken for the missing window", s));
     else
-      $display("    the way installed for handle %0d was taken %0d cycles after its install (grace %0d), %0d installs of other sets in between",
-               h_a, grace_last_gap, GRACE, installs - installs_before - 1);
+    begin
+      string later;
+      int a_at;
+      later = "";
+      a_at = install_log[installs_before];
+      for (int i = installs_before + 1; i < install_log.size(); i++)
+        if (install_log[i] - a_at < grace_last_gap) later = {later, $sformatf(" %0d", install_log[i] - a_at)};
+      $display("    the way installed for handle %0d was taken %0d cycles after its install (grace %0d), installs of other sets in between at:%s",
+               h_a, grace_last_gap, GRACE, later == "" ? " none" : later);
+    end
   endtask
 
   task automatic check_grace_cases();
