@@ -49,6 +49,10 @@ MODEL_VARIANTS := \
   cache_pipeline:DIRECTORY_BYPASS:row_operation_on_a_way_that_another_handle_holds \
   cache_pipeline:VICTIM_REDO:way_reserved_over_a_live_or_filling_line \
   cache_pipeline:WAY_FLAGS:clean_line_replaced_while_an_operation_of_its_handle_is_in_flight \
+  cache_pipeline:SPARE_FREE_CYCLES:main_sequence_split_by_another_row \
+  cache_pipeline:SPARE_LOCK:stale_header_read \
+  cache_pipeline:SPARE_S0_RULE:eviction_or_open_held_in_S2_by_a_busy_spare_inserter \
+  cache_pipeline:FREE_WAY_BUSY:eviction_read_of_a_way_given_to_another_handle \
   cache_messages:CMD_DEPTH=1:deadlock
 
 model-fail:

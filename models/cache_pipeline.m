@@ -13,8 +13,13 @@ const
   FILL_G: 8;
   OPEN_G: 9;
   EVICT_G: 10;
-  REQUESTERS: 11;
-  NONE: 11;
+  RECORD_G: 11;
+  -- Requesters of windows in other sets
+  OTHER_A: 12;
+  OTHER_B: 13;
+  EVICT_OTHER: 14;
+  REQUESTERS: 15;
+  NONE: 15;
 
   -- Pipeline positions after the pick register
   S1A: 0;
@@ -23,6 +28,7 @@ const
   S1D: 3;
   S2: 4;
   S3: 5;
+  S5: 7;
   S6: 8;
   POSITIONS: 9;
 
@@ -36,6 +42,10 @@ const
   VICTIM_REDO: true;
   WAY_FLAGS: true;
   OPEN_BUSY: true;
+  SPARE_FREE_CYCLES: true;
+  SPARE_LOCK: true;
+  SPARE_S0_RULE: true;
+  FREE_WAY_BUSY: true;
 
 type
   position_t: 0..POSITIONS-1;
@@ -44,9 +54,9 @@ type
   value_t: 0..G_DATA;
   part_t: 1..2;
 
-  handle_t: enum { T_NONE, T_H, T_G };
+  handle_t: enum { T_NONE, T_H, T_G, T_A, T_B, T_C };
   line_t: enum { INVALID, FILLING, CLEAN, DIRTY };
-  class_t: enum { K_PLAN, K_MISS, K_ALLOC, K_OPEN, K_EVICT, K_INSTALL, K_NOP };
+  class_t: enum { K_PLAN, K_MISS, K_ALLOC, K_OPEN, K_EVICT, K_INSTALL, K_NOP, K_OTHER };
   victim_t: enum { V_NONE, V_INVALID, V_CLEAN, V_DIRTY };
 
   word_t: record
@@ -83,6 +93,7 @@ var
   stage: array[position_t] of operation_t;
   inserting: requester_or_none_t;
   insert_class: class_t;
+  spare: requester_or_none_t;
   phase: array[requester_t] of phase_t;
   context: array[requester_t] of context_t;
 
@@ -95,6 +106,7 @@ var
   table: context_t;
 
   committed: 0..RECORDS;
+  records_sent: 0..RECORDS;
   radio0_committed: 0..2;
   reference_header: value_t;
   reference_row_a: value_t;
@@ -110,10 +122,24 @@ var
 
 function handle_of(q: requester_t): handle_t;
 begin
-  if q = ALLOC_G | q = FILL_G | q = OPEN_G | q = EVICT_G then
+  if q = ALLOC_G | q = FILL_G | q = OPEN_G | q = EVICT_G | q = RECORD_G then
     return T_G;
   end;
+  if q = OTHER_A then
+    return T_A;
+  end;
+  if q = OTHER_B then
+    return T_B;
+  end;
+  if q = EVICT_OTHER then
+    return T_C;
+  end;
   return T_H;
+end;
+
+function other_set(q: requester_t): boolean;
+begin
+  return q = OTHER_A | q = OTHER_B | q = EVICT_OTHER;
 end;
 
 function is_record(q: requester_t): boolean;
@@ -126,28 +152,38 @@ begin
   return is_record(q) | q = BA_READ;
 end;
 
--- Radio 1's record and the location requests are one operation, every
--- other sequence has two, row A first
+-- Radio 1's record, the record of G and the location requests are one
+-- operation, every other sequence has two, row A first
 function two_part(q: requester_t): boolean;
 begin
-  return q != R1_RECORD & q != ALLOC_H & q != ALLOC_G;
+  return q != R1_RECORD & q != RECORD_G & q != ALLOC_H & q != ALLOC_G;
+end;
+
+-- Evictions and the open put their second row into S3 from the spare
+-- inserter
+function spare_kind(q: requester_t): boolean;
+begin
+  return q = EVICT_H | q = EVICT_G | q = OPEN_G | q = EVICT_OTHER;
 end;
 
 function row_of(q: requester_t; p: part_t): 1..2;
 begin
-  if p = 2 | q = R1_RECORD then
+  if p = 2 | q = R1_RECORD | q = RECORD_G then
     return 2;
   end;
   return 1;
 end;
 
--- Handles held by the waiting pick, S1a to S5 and the inserter
+-- Handles held by the waiting pick, S1a to S5 and both inserters
 function locked(h: handle_t): boolean;
 begin
   if pick != NONE & handle_of(pick) = h then
     return true;
   end;
   if inserting != NONE & handle_of(inserting) = h then
+    return true;
+  end;
+  if SPARE_LOCK & spare != NONE & handle_of(spare) = h then
     return true;
   end;
   for p: position_t do
@@ -163,6 +199,9 @@ end;
 function in_flight(h: handle_t): boolean;
 begin
   if inserting != NONE & handle_of(inserting) = h then
+    return true;
+  end;
+  if spare != NONE & handle_of(spare) = h then
     return true;
   end;
   for p: position_t do
@@ -197,10 +236,31 @@ begin
   return NONE;
 end;
 
+-- An eviction or open between its grant and its last row insertion: in the
+-- pick register, S1a to S2 or the spare inserter
+function spare_pending(): boolean;
+begin
+  if spare != NONE then
+    return true;
+  end;
+  if pick != NONE & spare_kind(pick) then
+    return true;
+  end;
+  for p: position_t do
+    if p <= S2 & stage[p].valid & spare_kind(stage[p].requester) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 -- Fixed priority: the line engine's fill slot, the BA requester, the radios,
--- the eviction slot
+-- the eviction slot, the host
 function eligible(q: requester_t): boolean;
 begin
+  if SPARE_S0_RULE & spare_kind(q) & spare_pending() then
+    return false;
+  end;
   return requesting(q) & (!HANDLE_LOCK | !locked(handle_of(q)));
 end;
 
@@ -211,18 +271,22 @@ begin
   if eligible(ALLOC_H) then return ALLOC_H; end;
   if eligible(ALLOC_G) then return ALLOC_G; end;
   if eligible(BA_READ) then return BA_READ; end;
-  if eligible(OPEN_G) then return OPEN_G; end;
   if eligible(R0_FIRST) then return R0_FIRST; end;
   if eligible(R0_SECOND) then return R0_SECOND; end;
   if eligible(R1_RECORD) then return R1_RECORD; end;
+  if eligible(RECORD_G) then return RECORD_G; end;
+  if eligible(OTHER_A) then return OTHER_A; end;
+  if eligible(OTHER_B) then return OTHER_B; end;
   if eligible(EVICT_H) then return EVICT_H; end;
   if eligible(EVICT_G) then return EVICT_G; end;
+  if eligible(EVICT_OTHER) then return EVICT_OTHER; end;
+  if eligible(OPEN_G) then return OPEN_G; end;
   return NONE;
 end;
 
 function pipeline_empty(): boolean;
 begin
-  return pick = NONE & inserting = NONE & forall p: position_t do !stage[p].valid endforall;
+  return pick = NONE & inserting = NONE & spare = NONE & forall p: position_t do !stage[p].valid endforall;
 end;
 
 function all_done(): boolean;
@@ -236,11 +300,20 @@ begin
   return w.tag = h & (w.state = CLEAN | w.state = DIRTY);
 end;
 
--- Victim of a location request: the way if it is invalid, or valid and
--- neither busy nor behind
+-- An invalid way keeps its old tag, which is no location
+function located(w: word_t; h: handle_t): boolean;
+begin
+  return w.tag = h & w.state != INVALID;
+end;
+
+-- Victim of a location request: the way if it is invalid and not busy, or
+-- valid and neither busy nor behind
 function victim_of(w: word_t; busy: boolean; behind: boolean): victim_t;
 begin
   if w.state = INVALID then
+    if FREE_WAY_BUSY & busy then
+      return V_NONE;
+    end;
     return V_INVALID;
   end;
   if (w.state = CLEAN | w.state = DIRTY) & !(WAY_FLAGS & (busy | behind)) then
@@ -254,6 +327,15 @@ end;
 
 function class_of(q: requester_t; w: word_t): class_t;
 begin
+  if other_set(q) then
+    return K_OTHER;
+  end;
+  if q = RECORD_G then
+    if present(w, T_G) then
+      return K_PLAN;
+    end;
+    return K_MISS;
+  end;
   if planned(q) then
     if present(w, T_H) then
       return K_PLAN;
@@ -261,7 +343,7 @@ begin
     return K_MISS;
   end;
   if q = ALLOC_H | q = ALLOC_G then
-    if w.tag = handle_of(q) then
+    if located(w, handle_of(q)) then
       return K_NOP;
     end;
     return K_ALLOC;
@@ -286,11 +368,11 @@ begin
   end;
 end;
 
--- Check one header or row read of handle H against every older sequence
+-- Check one header or row read against every older sequence of its handle
 procedure check_read(q: requester_t; read_header: boolean; row: 0..2);
 begin
-  if handle_of(q) = T_H then
-    for a: requester_t do
+  for a: requester_t do
+    if handle_of(a) = handle_of(q) then
       if a != q & active[a] & older[a][q] then
         if read_header & pending_header[a] then
           error "stale header read";
@@ -318,11 +400,16 @@ begin
   end;
 end;
 
--- Rows of the way may be read or written only by the handle it holds,
--- except by the eviction copy, whose S2 has already left the way invalid
+-- Rows of the way may be read or written only by the handle it holds. The
+-- eviction copy reads a way that its S2 left invalid, and no other handle
+-- may have it before the last row is read.
 procedure check_owner(q: requester_t);
 begin
-  if q != EVICT_H & q != EVICT_G & directory.tag != handle_of(q) then
+  if q = EVICT_H | q = EVICT_G then
+    if directory.tag != handle_of(q) | directory.state != INVALID then
+      error "eviction read of a way given to another handle";
+    end;
+  elsif directory.tag != handle_of(q) then
     error "row operation on a way that another handle holds";
   end;
 end;
@@ -359,6 +446,7 @@ begin
   pick := NONE;
   inserting := NONE;
   undefine insert_class;
+  spare := NONE;
   for p: position_t do
     empty_position(p);
   end;
@@ -390,6 +478,7 @@ begin
   table.row_a := 0;
   table.row_b := 0;
   committed := 0;
+  records_sent := RECORDS;
   radio0_committed := 0;
   reference_header := 0;
   reference_row_a := 0;
@@ -407,6 +496,43 @@ startstate "H clean in the way, G comes by an open"
 begin
   initialize();
   phase[OPEN_G] := RQ_WAIT;
+end;
+
+-- Keep radio 1's record only, so that other sets' traffic fits in the run
+procedure radio1_only();
+begin
+  phase[R0_FIRST] := RQ_IDLE;
+  phase[R0_SECOND] := RQ_IDLE;
+  phase[BA_READ] := RQ_IDLE;
+  records_sent := 1;
+end;
+
+startstate "G comes by a location request while other sets keep S2 busy"
+begin
+  initialize();
+  radio1_only();
+  phase[ALLOC_G] := RQ_WAIT;
+  phase[OTHER_A] := RQ_WAIT;
+  phase[OTHER_B] := RQ_WAIT;
+end;
+
+startstate "G opened and then updated while other sets keep S2 busy"
+begin
+  initialize();
+  radio1_only();
+  phase[OPEN_G] := RQ_WAIT;
+  phase[RECORD_G] := RQ_WAIT;
+  phase[OTHER_A] := RQ_WAIT;
+  phase[OTHER_B] := RQ_WAIT;
+end;
+
+startstate "G opened while another set evicts"
+begin
+  initialize();
+  radio1_only();
+  phase[OPEN_G] := RQ_WAIT;
+  phase[EVICT_OTHER] := RQ_WAIT;
+  phase[OTHER_A] := RQ_WAIT;
 end;
 
 -- Requests arrive. The second record of radio 0 follows the first.
@@ -464,6 +590,9 @@ begin
     if inserting != NONE & handle_of(inserting) = stage[S1C].word.tag then
       busy := true;
     end;
+    if spare != NONE & handle_of(spare) = stage[S1C].word.tag then
+      busy := true;
+    end;
     if pick != NONE & handle_of(pick) = stage[S1C].word.tag then
       behind := true;
     end;
@@ -488,14 +617,31 @@ begin
   reserved := false;
   into_s3.valid := false;
 
-  -- S2 fires unless it inserts, or its victim is redone
+  -- Check that the main inserter's rows follow each other. row_modify hands
+  -- its context from one S5 cycle to the next in a single register.
+  if stage[S5].valid & stage[S5].part = 2 & !spare_kind(stage[S5].requester) then
+    if !stage[S6].valid | stage[S6].requester != stage[S5].requester then
+      error "main sequence split by another row";
+    end;
+  end;
+
+  -- S2 fires unless it inserts, its victim is redone or the spare inserter
+  -- is busy. An open redoes its victim for one cycle, and a location request
+  -- decides without one.
   fire := false;
   if stage[S2].valid & inserting = NONE then
-    if VICTIM_REDO & stage[S2].redo & (stage[S2].class = K_ALLOC | stage[S2].class = K_OPEN) then
-      cover "victim redone after an S2 write of the set"
-        stage[S2].victim != victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
+    if spare_kind(stage[S2].requester) & stage[S2].class != K_NOP & stage[S2].class != K_MISS
+       & spare != NONE then
+      error "eviction or open held in S2 by a busy spare inserter";
+    elsif VICTIM_REDO & stage[S2].redo & stage[S2].class = K_OPEN then
+      cover "open's victim redone after an S2 write of the set" true;
       stage[S2].victim := victim_of(stage[S2].word, stage[S2].busy, stage[S2].behind);
       stage[S2].redo := false;
+    elsif VICTIM_REDO & stage[S2].redo & stage[S2].class = K_ALLOC then
+      cover "location request decided without a victim after an S2 write of the set"
+        stage[S2].victim != V_NONE;
+      stage[S2].victim := V_NONE;
+      fire := true;
     else
       fire := true;
     end;
@@ -517,9 +663,12 @@ begin
         context[q].value := context[q].header + 1;
         new_word.state := DIRTY;
         wrote := true;
+      elsif q = RECORD_G then
+        new_word.state := DIRTY;
+        wrote := true;
       end;
     case K_MISS:
-      if stage[S2].word.tag != T_H then
+      if handle_of(q) = T_H & !located(stage[S2].word, T_H) then
         request(ALLOC_H);
       end;
       pending_header[q] := false;
@@ -557,7 +706,7 @@ begin
       else
       end;
     case K_OPEN:
-      if stage[S2].word.tag = T_G then
+      if located(stage[S2].word, T_G) then
         new_word.state := DIRTY;
         wrote := true;
         reserved := true;
@@ -581,7 +730,6 @@ begin
         stage[S2].class := K_MISS;
       end;
     case K_EVICT:
-      new_word.tag := T_NONE;
       new_word.state := INVALID;
       wrote := true;
     case K_INSTALL:
@@ -594,10 +742,14 @@ begin
     end;
     into_s3 := stage[S2];
     if two_part(q) & stage[S2].class != K_MISS & stage[S2].class != K_NOP then
-      inserting := q;
-      insert_class := stage[S2].class;
+      if spare_kind(q) then
+        spare := q;
+      else
+        inserting := q;
+        insert_class := stage[S2].class;
+      end;
     end;
-  elsif inserting != NONE then
+  elsif inserting != NONE & (SPARE_FREE_CYCLES | spare = NONE) then
     into_s3 := stage[S2];
     into_s3.valid := true;
     into_s3.requester := inserting;
@@ -605,6 +757,26 @@ begin
     into_s3.class := insert_class;
     inserting := NONE;
     undefine insert_class;
+  elsif spare != NONE then
+    -- Insert the spare row in a cycle that S2 and the main inserter leave
+    -- free
+    cover "spare row inserted after other operations"
+      !stage[S3].valid | stage[S3].requester != spare;
+    cover "spare row inserted while a record waits in the front end"
+      exists p: position_t do
+        p <= S2 & stage[p].valid & is_record(stage[p].requester)
+      endexists;
+    into_s3.valid := true;
+    into_s3.requester := spare;
+    into_s3.part := 2;
+    if spare = OPEN_G then
+      into_s3.class := K_OPEN;
+    elsif spare = EVICT_OTHER then
+      into_s3.class := K_OTHER;
+    else
+      into_s3.class := K_EVICT;
+    end;
+    spare := NONE;
   end;
 
   -- S3 row reads
@@ -622,7 +794,8 @@ begin
 
   -- S1b hot header read
   if stage[S1B].valid & stage[S1B].part = 1
-     & (handle_of(stage[S1B].requester) = T_H | stage[S1B].requester = EVICT_G)
+     & (handle_of(stage[S1B].requester) = T_H | stage[S1B].requester = EVICT_G
+        | stage[S1B].requester = RECORD_G)
      & stage[S1B].requester != FILL_H then
     q := stage[S1B].requester;
     check_read(q, true, 0);
@@ -639,7 +812,7 @@ begin
     case K_MISS:
       cover "record parked on a miss" is_record(q);
       cover "BA read parked on a miss" q = BA_READ;
-      if q = OPEN_G then
+      if q = OPEN_G | q = RECORD_G then
         phase[q] := RQ_RETRY;
       else
         phase[q] := RQ_PARKED;
@@ -656,7 +829,15 @@ begin
       end;
       retire(q);
     case K_PLAN:
-      if is_record(q) then
+      if q = RECORD_G then
+        check_write(q);
+        check_owner(q);
+        cover "record of the opened window applied" true;
+        new_header := G_DATA;
+        new_row_b := G_DATA;
+        phase[q] := RQ_DONE;
+        retire(q);
+      elsif is_record(q) then
         check_write(q);
         check_owner(q);
         if stage[S6].part = 1 then
@@ -724,9 +905,15 @@ begin
       check_owner(q);
       if stage[S6].part = 1 then
         new_row_a := G_DATA;
+        pending_row_a[q] := false;
       else
         new_row_b := G_DATA;
         new_header := G_DATA;
+        phase[q] := RQ_DONE;
+        retire(q);
+      end;
+    case K_OTHER:
+      if stage[S6].part = 2 then
         phase[q] := RQ_DONE;
         retire(q);
       end;
@@ -804,9 +991,9 @@ begin
       end;
       active[q] := true;
       writing[q] := false;
-      pending_header[q] := is_record(q) | q = FILL_H;
-      pending_row_a[q] := q = R0_FIRST | q = R0_SECOND | q = FILL_H;
-      pending_row_b[q] := is_record(q) | q = FILL_H;
+      pending_header[q] := is_record(q) | q = FILL_H | q = OPEN_G | q = RECORD_G;
+      pending_row_a[q] := q = R0_FIRST | q = R0_SECOND | q = FILL_H | q = OPEN_G;
+      pending_row_b[q] := is_record(q) | q = FILL_H | q = OPEN_G | q = RECORD_G;
       context[q].header := 0;
       context[q].row_a := 0;
       context[q].row_b := 0;
@@ -872,7 +1059,7 @@ rule "all requests answered"
   all_done()
 ==>
 begin
-  assert committed = RECORDS "record lost";
+  assert committed = records_sent "record lost";
   if present(directory, T_H) then
     assert header = reference_header & row_a = reference_row_a & row_b = reference_row_b
       "window differs from the records applied";
