@@ -8,7 +8,7 @@ fill entry and the SDRAM table, with the pipeline operations taken as atomic
 steps and the line engine to SDRAM traffic as queued messages. The pipeline
 model (``models/cache_pipeline.m``) follows the cache pipeline cycle by cycle
 from the S0 pick to S6, as the session cache document describes it, for two
-handles of one set. Both run under rumur.
+handles of one set and the traffic of other sets. Both run under rumur.
 
 Running the models
 ------------------
@@ -17,11 +17,11 @@ You run both models with ``make model``. It generates the C verifier with
 rumur, compiles it with ``cc -O2 -mcx16``, runs it under a limit of 300
 seconds and prints the cover points, the states and the rules fired. The
 target fails on an error, a deadlock, a missed cover point, a time-out or a
-missing result line. It then builds nine variants, each with one protocol
-rule switched off or one size cut, and fails unless each of them reports
-its own error. Everything is built under ``build/model``, and
+missing result line. It then builds thirteen variants, each with one
+protocol rule switched off or one size cut, and fails unless each of them
+reports its own error. Everything is built under ``build/model``, and
 ``make model-clean`` removes it. The figures of the last run are in the run
-record of the protocol models for the restructured pipeline.
+record of the protocol models for the spare inserter.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,19 @@ record of the protocol models for the restructured pipeline.
    * - ``cache_pipeline_no_WAY_FLAGS``
      - busy and behind way flags
      - clean line replaced while an operation of its handle is in flight
+   * - ``cache_pipeline_no_SPARE_FREE_CYCLES``
+     - spare rows only while the main inserter is idle (the spare inserter
+       takes the cycle first)
+     - main sequence split by another row
+   * - ``cache_pipeline_no_SPARE_LOCK``
+     - the spare inserter's sequence in the handle lock
+     - stale header read
+   * - ``cache_pipeline_no_SPARE_S0_RULE``
+     - one eviction or open at a time from S0 to the end of its insertion
+     - eviction or open held in S2 by a busy spare inserter
+   * - ``cache_pipeline_no_FREE_WAY_BUSY``
+     - an invalid way is free only when its busy flag is clear
+     - eviction read of a way given to another handle
    * - ``cache_messages_CMD_DEPTH_1``
      - one command FIFO place per entry (``CMD_DEPTH`` set to 1)
      - deadlock
@@ -171,13 +184,14 @@ Pipeline model
 --------------
 
 The model follows one set with one way through the stages of the session
-cache document: the S0 pick register, the grant, S1a to S1d, S2, and S3 to
-S6. The way holds window H, clean, at the start, and window G has no
-location. G comes either by a location request and a fill or by a host
-open, one start state each. The directory word of the way (handle and line
-state), the hot header of the way and two data rows (A and B) with small
-values are the memories. Eleven requesters compete at the pick in fixed
-priority:
+cache document: the S0 pick register, the grant, S1a to S1d, S2, the main
+and spare inserters, and S3 to S6. The way holds window H, clean, at the
+start, and window G has no location. The directory word of the way (handle
+and line state), the hot header of the way and two data rows (A and B) with
+small values are the memories. An invalid way keeps the handle it had, as
+an eviction leaves it. Fifteen requesters compete at the pick in fixed
+priority, in the order of the table (the fill slot, the BA requester, the
+window units, the eviction slot, the host):
 
 .. list-table::
    :header-rows: 1
@@ -187,37 +201,66 @@ priority:
      - Operations
    * - fill install of H, fill install of G
      - H, G
-     - two row writes. S2 marks the line valid (dirty for H, whose fill
-       comes from the write-back entry or the table, clean for G), and H's
-       last row write asserts the wake.
+     - two row writes from the main inserter. S2 marks the line valid
+       (dirty for H, whose fill comes from the write-back entry or the
+       table, clean for G), and H's last row write asserts the wake.
    * - location request of H, location request of G
      - H, G
      - one operation. S2 reserves the victim if it is invalid or clean,
-       asks for the eviction of H if it is dirty, and otherwise leaves the
-       request to try again.
+       asks for the eviction of H or G if it is dirty, and otherwise leaves
+       the request to try again.
    * - BA read of H
      - H
      - two row reads, one consistent window
-   * - open of G by the host
-     - G
-     - two row writes. S2 takes the way if it is invalid or clean and makes
-       it dirty, or answers RS_MISS, after which the open tries again.
    * - radio 0, two records of H presented one at a time on its port
      - H
      - S2 plans the record and marks the line dirty. The first operation
-       writes the header and row A, and the second, inserted, writes row B.
+       writes the header and row A, and the second, from the main inserter,
+       writes row B.
    * - radio 1, one record of H
      - H
      - one operation whose bit lands in row B
-   * - eviction of H, eviction of G
-     - H, G
+   * - one record of G
+     - G
+     - one operation on row B and the header once G is present, otherwise
+       RS_MISS and a new try
+   * - records of two windows in other sets
+     - A, B
+     - two operations each (main inserter), touching neither the way nor
+       its rows
+   * - eviction of H, eviction of G, eviction in another set
+     - H, G, C
      - S2 leaves the way invalid, and two row reads copy the line into the
-       write-back entry.
+       write-back entry. The second read comes from the spare inserter.
+   * - open of G by the host
+     - G
+     - two row writes, the second from the spare inserter. S2 takes the way
+       if it is invalid or clean and makes it dirty, or answers RS_MISS,
+       after which the open tries again.
 
 A record or BA read that finds H absent in S1d is answered RS_MISS at S6
 and parks, and its S2 starts a location request for H unless H already has
 a location. G's location request stands for any reservation by another
-handle of the set, by a protect or by the line engine's demand queue.
+handle of the set, by a protect or by the line engine's demand queue. The
+records of other sets stand for any traffic that keeps S2 busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start state
+     - Requesters besides the fills, evictions and location requests they
+       call up
+   * - G by a location request
+     - both radios, the BA read, G's location request
+   * - G by an open
+     - both radios, the BA read, the open
+   * - G by a location request, other sets busy
+     - radio 1, G's location request, the two records of other sets
+   * - G opened and updated, other sets busy
+     - radio 1, the open, the record of G, the two records of other sets
+   * - G opened while another set evicts
+     - radio 1, the open, the eviction in another set, one record of
+       another set
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +270,9 @@ handle of the set, by a protect or by the line engine's demand queue.
    * - S0 pick
      - fixed-priority pick of a requester whose handle is not locked, into
        the pick register, in a cycle in which the register is empty or
-       granted
+       granted. An eviction or the open is picked only while no other
+       eviction or open is in the pick register, S1a to S2 or the spare
+       inserter.
    * - S0 grant
      - the pick enters S1a when the front end moves
    * - S1a
@@ -237,72 +282,99 @@ handle of the set, by a protect or by the line engine's demand queue.
    * - S1c
      - busy and behind flags of the way, against the handle of the word held
    * - S1d
-     - class (planned, miss, location request, open, eviction, install) and
-       victim from the word and flags held
+     - class (planned, miss, location request, open, eviction, install,
+       other set) and victim from the word and flags held
    * - S2
-     - victim redo, the decision and the directory write; the first
-       operation of a sequence goes to S3 and the second is inserted in the
-       next cycle
+     - victim redo of an open, the decision and the directory write. The
+       first operation of a sequence goes to S3.
+   * - main inserter
+     - the second operation of a record, BA read or fill install, into S3
+       in the next cycle while the front end holds
+   * - spare inserter
+     - the second operation of an eviction or the open, into S3 in the
+       first cycle in which S2 fires nothing and the main inserter is idle
    * - S3
      - row read
-   * - S4, S5
+   * - S4
      - no modelled work
+   * - S5
+     - the context hand-over check of the main inserter's rows
    * - S6
      - row and header write, response, wake
 
 The pick register, S1a to S1d and S2 move together when S2 is empty or
-fires, and hold otherwise. S2 holds while it inserts the second operation of
-its sequence, and for one cycle to redo the victim of a location request or
-an open when S2 wrote the directory of the set in the cycle the operation
-entered S2. S2's directory
-write reaches the S1a read and the words held in S1b to S2 in the same
-cycle. A reserve or an open in S2 marks the way busy for the flags held in S1d
-and S2.
-The lock is the set of handles of the pick register, S1a to S1d, S2 to S5
-and the inserter, so the next pick for a handle can be made in the cycle of
-its last S6 write. Every stage works on the memories as they were at the
-start of the cycle, and an S6 write is seen from the next cycle on.
+fires, and hold otherwise. S2 holds while the main inserter inserts, and
+for one cycle to redo the victim of an open when S2 wrote the directory of
+the set in the cycle the open entered S2. A location request in that
+position does not wait. It fires without a victim, reserves nothing and
+tries again later, as the line engine's queue does. A cycle of the redo
+hold is a free cycle for the spare inserter. S2's directory write reaches
+the S1a read and the words held in S1b to S2 in the same cycle. A reserve
+or an open in S2 marks the way busy for the flags held in S1d and S2. Busy
+counts both inserters, and an invalid way is a victim only while it is not
+busy. The lock is the set of handles of the pick register, S1a to S1d, S2
+to S5 and both inserters, so the next pick for a handle can be made in the
+cycle of its last S6 write. Every stage works on the memories as they were
+at the start of the cycle, and an S6 write is seen from the next cycle on.
 
-The model checks that no operation of H reads the header or a row while an
-older sequence of H still has to write it, that no other operation reads or
-writes between a record's first and last S6 write, that radio 0's records
-commit in arrival order, that a BA read sees one consistent window, that the
-eviction copy equals the window, that a clean line replaced at once equals
-the table, that the window in its owning copy (way, write-back entry or
-table) equals a reference updated in commit order, and deadlock. Ownership
-is checked at every reservation and row operation: a way is reserved only
-when it is invalid or clean, a clean line is replaced only while no
-operation of its handle has read the directory (S1b to S6 and the
-inserter), a row is read or written only by the handle that the way holds
-(the eviction copy excepted, because its S2 has left the way invalid), and
-an install needs its reservation. Twelve cover points show misses, parking
-and the wake, a BA read between two records, evictions of H and of the
-opened G, fills from the write-back entry and from the table, a clean line
-replaced, an open that takes the way, a victim redone with a changed result
-and a valid way kept from the victim choice by its flags.
+The spare inserter holds one row in the model, where the design's holds
+up to seven. That is enough for every ordering the model checks, because a
+spare row can be kept waiting for any number of cycles.
+
+The model checks that no operation reads the header or a row while an
+older sequence of its handle still has to write it, that no other operation
+reads or writes between a record's first and last S6 write, that the two
+rows of a main sequence reach S5 in consecutive cycles (``row_modify``
+hands its context over in one register), that radio 0's records commit in
+arrival order, that a BA read sees one consistent window, that the eviction
+copy equals the window, that a clean line replaced at once equals the
+table, that the window in its owning copy (way, write-back entry or table)
+equals a reference updated in commit order, that an eviction or open never
+meets a busy spare inserter in S2 (the document's guard hold, which the S0
+rule must keep unused), and deadlock. Ownership is checked at every
+reservation and row operation: a way is reserved only when it is invalid
+or clean, a clean line is replaced only while no operation of its handle
+has read the directory (S1b to S6 and both inserters), a row is read or
+written only by the handle that the way holds, an eviction reads only a way
+that is still invalid with its handle, and an install needs its
+reservation. Sixteen cover points show misses, parking and the wake, a BA
+read between two records, evictions of H and of the opened G, fills from
+the write-back entry and from the table, a clean line replaced, an open
+that takes the way, a record of the opened G, an open's victim redo, a
+location request decided without a victim, a spare row inserted after
+other operations and while a record waits in the front end, and a valid way
+kept from the victim choice by its flags.
 
 The model leaves out the following:
 
 * the other three ways, the pseudo-LRU bits, the protection count and the
-  overflow store. With one way the victim choice is the way or none.
-* the young flag (32 cycles after an install) and the write-back flag of
+  overflow store, so the protect and its move into the overflow store are
+  not modelled. With one way the victim choice is the way or none. The
+  open's victim redo never changes its result in the model, because a way
+  that the S2 write of the cycle before changed is busy for the open. The
+  redo matters only for the count of protected ways, which the model does
+  not have.
+* the young flag (80 cycles after an install) and the write-back flag of
   the way flags, so a woken record can lose its line again and again, which
-  the model allows because it does not check fairness.
+  the model allows because it does not check fairness. Neither does it
+  bound how long a spare row waits.
 * the merge room hold and write-back merges. A record for an absent window
-  always misses.
+  always misses. The lock over an eviction's spare rows also keeps merges
+  and fills of the handle away from an entry still being copied, which the
+  model cannot show.
 * the plan registers of ``record_plan``. The model plans a record in S2 from
   the header read in S1b, which is the same under the lock.
 * the flush walk, for which the busy flag set on the way that S2 reserves
   or opens is kept. With that flag switched off (``OPEN_BUSY`` false) the
-  model still passes: a reserved way is filling and never a victim, and an
-  opened way is dirty, so its eviction is a locked sequence that waits for
-  the open's last row write. No variant of ``make model`` uses the switch.
-* host commands other than the open, prefetch lookups, the directory walk after
-  reset, the rule that a line engine slot issues at most every other cycle,
-  and round robin between the window units.
+  model still passes. No variant of ``make model`` uses the switch.
+* host commands other than the open, prefetch lookups, the directory walk
+  after reset, the rule that a line engine slot issues at most every other
+  cycle, the line engine's 16-cycle retry, and round robin between the
+  window units.
 * six of the eight rows and the bit level of a row. A record writes its
   whole value to each row it touches, so a stale read shows up at the read
-  check rather than as a wrong bit.
+  check rather than as a wrong bit. The values written for G are not
+  followed.
 * originator records, their two row operations and zero-from.
 
 Findings
@@ -356,6 +428,22 @@ the victim redo, two location requests granted in consecutive cycles both
 choose the one invalid way. Without the directory bypass, a record that
 reads the directory in S1a in the cycle of the reserving S2 write is planned
 on the old word. The pipeline as documented passes, so these need no fix.
+
+``model_cex_10`` and ``model_cex_11`` come from the pipeline model with a
+rule of the spare inserter switched off. They show orderings that only the
+spare inserter makes possible, because an eviction's or open's rows can now
+wait behind other operations for many cycles. Without the spare sequence in
+the lock, a record for a window that the host has just opened is granted
+after the open's first row write and planned on the header from before the
+open, whose later rows then clear what the record wrote. Without the busy
+flag on an invalid way, the retried location request of the miss that asked
+for an eviction reserves the evicted way while the eviction still has rows
+to copy from it. The other two rules are shown by variants only. With spare
+rows taking cycles from the main inserter, a record's two rows reach S5 in
+cycles that are not consecutive, and ``row_modify`` would pass its context
+to the wrong operation. Without the S0 rule, a second eviction or open
+reaches S2 while the spare inserter is busy, so the guard hold acts and
+holds the window units. The pipeline as documented passes.
 
 Apart from the FIFO depth, the message model found no fault in the protocol
 as planned with the decisions below. Note that it cannot show faults that
@@ -427,8 +515,9 @@ can be copied into the specification.
     the S3 row read see only writes of earlier cycles.
 16. The operations of an expanded record or BA read are inserted at S0 in
     the cycles after the first operation leaves S2, ahead of every
-    requester and under the same lock. Fill installs and eviction reads are
-    locked sequences in the same way.
+    requester and under the same lock. Fill installs are locked sequences
+    in the same way. Eviction reads, opens and overflow moves are locked
+    sequences whose further rows come later (decision 24).
 17. A window unit has at most one record per handle in flight. A requester
     keeps its request at S0 unchanged until it is granted.
 18. A requester parks a record on the RS_MISS response and is woken only by
@@ -439,25 +528,35 @@ can be copied into the specification.
     entry has at most one command outstanding, and a write-back entry at
     most one (its write or its rewrite).
 20. With the restructured pipeline, the lock holds the handles of the
-    waiting pick, S1a to S1d, S2 to S5 and the sequence being inserted. The
-    pick for a handle can be made in the cycle of its last S6 write and is
-    granted in the next cycle at the earliest, so its S1b header read comes
-    two cycles after the write. A sequence's further operations are inserted
-    into S3 while S0 to S2 hold, which keeps the order of decision 16.
+    waiting pick, S1a to S1d, S2 to S5 and the sequences in both inserters.
+    The pick for a handle can be made in the cycle of its last S6 write and
+    is granted in the next cycle at the earliest, so its S1b header read
+    comes two cycles after the write. The further operations of a record, BA
+    read, merge or fill install are inserted into S3 by the main inserter
+    while S0 to S2 hold, which keeps the order of decision 16.
 21. S2's directory write must reach the S1a read of the same cycle and the
-    words held in S1b to S2, and a location request must redo its victim
+    words held in S1b to S2. An open (or a protect) must redo its victim
     for one cycle when S2 wrote the directory of its set in the cycle it
-    entered S2. Without either, two handles can be planned on one way
-    (model_cex_8, model_cex_9).
+    entered S2, and a location request in that position must decide without
+    a victim and try again. Without either, two handles can be planned on
+    one way (model_cex_8, model_cex_9).
 22. A victim must not be a way whose handle is held by an operation in S1d
-    to S6 or the inserter (busy) or by one in S1a, S1b or the pick register
-    (behind), counted when the location request is in S1c. An operation of
-    that handle picked later reads the directory in S1a no earlier than the
-    cycle of the S2 write and sees the change (model_cex_7).
-23. An eviction's S2 leaves the way invalid while its row copy is still in
-    S3 to S6. Another handle may reserve the way at once. Its reservation
-    fires in S2 after the eviction's, so its install is granted at least two
-    cycles after the eviction's S2 and writes its first row nine cycles
-    later still, while the eviction reads its last of eight rows in S3 eight
-    cycles after its S2. The model shows this with two rows, and the
-    eight-row figure is worked by hand from the stage table.
+    to S6 or either inserter (busy) or by one in S1a, S1b or the pick
+    register (behind), counted when the location request is in S1c. An
+    operation of that handle picked later reads the directory in S1a no
+    earlier than the cycle of the S2 write and sees the change (model_cex_7).
+23. An eviction's S2 leaves the way invalid, with its old tag, while its
+    rows are still being copied. The way is free for another handle only
+    when its busy flag is clear, which counts the spare inserter, so no
+    other handle reserves it before the last row has been read
+    (model_cex_11).
+24. The further rows of an eviction read, an open and an overflow move go
+    into S3 from the spare inserter, only in cycles in which S2 fires
+    nothing and the main inserter is idle. A cycle in which S2 holds (for
+    the victim redo, for merge room) is such a cycle. The rows of a main
+    sequence therefore stay in consecutive cycles.
+25. The lock holds the handle of a spare sequence until its last S6 write,
+    however long its rows wait (model_cex_10).
+26. S0 grants an eviction, an open or a protect only while no other such
+    operation is in the pick register, S1a to S2 or the spare inserter, so
+    the guard hold of S2 for a busy spare inserter never acts.
