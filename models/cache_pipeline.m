@@ -625,9 +625,10 @@ begin
     end;
   end;
 
-  -- S2 fires unless it inserts, its victim is redone or the spare inserter
-  -- is busy. An open redoes its victim for one cycle, and a location request
-  -- decides without one.
+  -- Fire S2 unless the main inserter holds it or an open redoes its victim.
+  -- A location request in the redo position decides without a victim. An
+  -- eviction or open meeting a busy spare inserter would take the guard
+  -- hold, which the S0 rule must keep unused, so it is reported.
   fire := false;
   if stage[S2].valid & inserting = NONE then
     if spare_kind(stage[S2].requester) & stage[S2].class != K_NOP & stage[S2].class != K_MISS
