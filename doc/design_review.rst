@@ -594,13 +594,18 @@ the cache document now says it.
        are inserted. The chain counts only operations granted after the
        record is presented, and grows to 2.13 us.
      - high
-     - Open. While an exchange's closing record or first BA read waits, S0
-       must grant no multi-row sequence of a requester ranked below the
-       window units. The specification states the miss (2.08 us).
-     - ``tests/cases/deadline_evict_open.case`` and
-       ``deadline_stacked_waits.case`` pass (worst BA start 915.5 and
-       1,055.5 ns at ccacb88), but the pins cannot hold the exact cycle, so
-       they do not show the worst case
+     - The further rows of an eviction read, a host open and an overflow
+       move go into S3 from a spare inserter only in cycles in which S2
+       issues nothing, S0 grants one such operation at a time, and a miss
+       never takes the victim redo. The chain is 1.79 us, 211 ns below
+       2 us. The spare inserter has no time bound of its own, so a record of
+       the moving window itself can wait longer while S2 is busy (listed).
+     - ``make cache-rules``: a record and a BA read presented 0 to 3 cycles
+       after such grants wait at most 2 cycles at S0 and 7 to S2 (limits 3
+       and 8), and the planted faults that let the rows hold S0 to S2 or
+       drop the S0 rule are caught; ``deadline_lowrank_burst.case`` and
+       ``deadline_flush_walk.case`` pass, but the pins cannot hold the
+       exact cycle
    * - R3-3
      - A held protect stays in the BA requester's one request port, so a BA
        read of the radio's answered exchange can wait behind it for a free
@@ -644,17 +649,23 @@ the cache document now says it.
        another time can give another zero-from, so no order of two reads
        gives the window's counts.
      - medium
-     - Open. A row read of a count row should return it with zero-from
-       applied. Today the host gets the row as stored, and the
-       specification says that zero-from must be applied to it.
-     - not yet built
+     - A host row read of a count row returns it with zero-from applied,
+       bits [255:192] as stored. The table and write-backs keep the rows as
+       stored.
+     - ``tests/cases/host_row_read_zero_from.case``; ``make cache-rules``
+       (zero-from 0, 17, 63 and 64, and the planted read without zero-from)
    * - R3-7
      - The 32-cycle grace after an install is shorter than a woken record's
        path to S2 under the chain's waits (about 43 cycles), and the
        specification's Victims section does not mention it.
      - medium
-     - Open.
-     - not yet built
+     - The grace is 80 cycles, from the woken record's path of 73 cycles
+       under the chain's waits; the specification's Victims section states
+       it. A woken record that waits behind another record of its own window
+       unit is not covered.
+     - ``tests/cases/install_grace_woken.case`` (a grace of 16 cycles fails
+       it, 20 does not); ``make cache-rules`` (no way taken within 80
+       cycles, and the planted 32-cycle grace is caught)
    * - R3-8
      - A four-row recipient record merged into a write-back entry takes five
        slots with its row 0 update, so the lock after it is 14 cycles and
@@ -692,9 +703,11 @@ the cache document now says it.
        the claim that no block RAM address is read and written in one cycle
        is false for ways that are not selected.
      - low
-     - Open in the cache document. The collision touches only ways that
-       are not selected, whose read data is not used.
-     - not yet built
+     - The cache document (Memories) states the collision and why the
+       data of an unselected way is unused. A flush visit, which names its
+       way by location and holds no lock, could decide on a header read in
+       the cycle it was written; it now tries such a line again.
+     - the flush visit's retry has no directed case
    * - R3-13
      - The slot table left out write completions, the retry after a dirty
        eviction and the second slot of reissued originator records.

@@ -474,9 +474,13 @@ bits are initialized in the row itself and have no zero-from field.
 
 A record therefore takes at most two row operations (its count row and row
 1), and one when it has no attempted SN. Every count that the window rules
-read is the same as with an explicit initialization. A count row read from
-the table, by the host or in a write-back, holds the counts as stored, and
-you must apply zero-from to obtain the counts of the window. Opening a window
+read is the same as with an explicit initialization. The table and a write-back hold the count rows as stored, and you must
+apply zero-from to them to obtain the counts of the window. A host row read
+of a count row (row 4 to 7 of an originator window) returns it with
+zero-from applied: the count at offset k of row ``4 + j`` reads as 0 when
+``k >= zero-from j``, and bits [255:192] are returned as stored. Each host
+row read therefore gives counts of the window as it is at that read,
+whatever order the rows and the header are read in. Opening a window
 clears every row and sets every zero-from field to 64.
 
 For example, take W = 256, WinStart 300 and H = 330 (row 5, offset 10), with
@@ -576,9 +580,16 @@ handle in the following cycle. The tag and header read at S1 and the row
 read at S3 see only the writes of earlier cycles.
 
 A request that touches several rows is planned before S2 and expanded into
-at most five row operations (five only for a BA read). The first replaces
-the granted operation, and the others are inserted in the cycles after the
-first leaves S2, ahead of every requester and under the same lock:
+row operations, at most five for a request of a window unit or a BA
+requester (five only for a BA read) and eight for a whole line. The first
+replaces the granted operation. The others of a fill install, a record or a
+BA read are inserted in the cycles right after the first leaves S2, ahead of
+every requester and under the same lock. The others of an eviction read, a
+host open or a protect that moves its line into the overflow store are
+inserted under the same lock in the cycles in which S2 issues no operation
+and no sequence of the first kind is being inserted, so that these
+lower-ranked requests never hold a window unit or BA requester for more
+than one cycle.
 
 ==================  =======================================================
 Operation           Row operations
@@ -594,7 +605,10 @@ originator record   the count row of its attempted SNs inside the
 BA read             the bitmap rows that hold its length from WinStart,
                     five for 1,024 bits, returned as one consistent window
 fill install        the eight rows of the line
-eviction read       the eight rows of the line
+eviction read       the eight rows of the line, when S2 issues nothing
+host open           the eight rows of the line, when S2 issues nothing
+overflow move       the eight rows of the line, copied from its way into
+                    an overflow line, when S2 issues nothing
 ==================  =======================================================
 
 A record is therefore atomic. No requester can see the window between a
@@ -612,7 +626,9 @@ The next operation for the handle can be granted 10 cycles after the grant
 of a single-row operation and ``9 + n`` cycles after one of n row
 operations: 11 after an originator record, 13 after a recipient record of
 four rows, 14 after a BA read of five rows. A hold of the pipeline while
-the operation is between S0 and S2 adds its length. The specified load
+the operation is between S0 and S2 adds its length. The lock of an eviction read, a host
+open or an overflow move lasts until its last row write, which comes later
+than ``8 + n`` cycles after the grant when S2 is busy. The specified load
 keeps records for one window at least 13 cycles apart (Load and budgets),
 so the lock never holds a record back behind an earlier record of its
 window at that load.
@@ -628,6 +644,12 @@ response, and parks behind it if the response is "miss" (RS_MISS). Without
 this rule a second record presented while the first was in flight could be
 granted after the first one's miss and fill but before the woken first one,
 and the window would receive the two out of arrival order.
+
+An eviction, a host open and a protect can each start a sequence that is
+inserted in free cycles (Handle lock). S0 grants an operation of one of
+these kinds only while no other is between its grant and the insertion of
+its last row operation, so at most one such sequence waits for free cycles
+at a time. A request held back by this rule blocks nobody behind it.
 
 A requester parks a record on RS_MISS and reissues it only after a later wake
 for its handle. Because of the lock, every wake for a handle comes after the
@@ -709,6 +731,17 @@ miss or a protect of another handle that reaches S2 first can take the way,
 and the request then needs a further victim. A miss or a protect that finds
 no victim keeps its request pending in the line engine, which tries again
 later, at the latest when one of the set's fills completes.
+
+A way installed in the last 80 engine cycles is not chosen as a victim.
+The records woken by its install reach S2 within 73 cycles of the
+install's S2 under the waits of the response deadline (11 cycles to the
+last row write and the wake, 3 until the window unit presents the record,
+the S0 wait of 52 and 7 cycles through S0 and S1), and a victim choice is
+read two cycles before S2. Without the grace, a set whose other three
+ways are protected could pass its one free way from fill to fill before any
+woken record is applied. A way or overflow line whose rows are still being
+copied by an eviction or an overflow move is given to no other handle
+until its last row has been read.
 
 Fills and priorities
 ~~~~~~~~~~~~~~~~~~~~
@@ -1427,7 +1460,8 @@ was 80.8 M (90 %).
 
 Evictions, host commands and the flush walk rank below the window units at
 S0. In the worst case 40.0 M slots/s are left over for them, against the
-4.2 M they need.
+4.2 M they need. The further row operations of their eight-row sequences
+take only the slots that S2 leaves free.
 
 Output link
 ~~~~~~~~~~~
@@ -1517,39 +1551,56 @@ input gearing, alignment, CRC check, write pointer published   8 rx    53 ns
 FIFO crossing, synchronizer, read of four words into the       10 eng  111 ns
 output register
 window unit decode, handle compare and accept                  3 eng   33 ns
-wait at S0: a fill install (8), the first reads of three       51 eng  567 ns
+wait at S0: a fill install (8), the first reads of three       52 eng  578 ns
 other builders (15), three other window units (15), the
-handle lock (13)
+handle lock (13), the victim redo of a lower-ranked
+operation granted before it (1)
 record through S0 to S6, four row operations: presented (1),   15 eng  167 ns
 pick and grant (2), S1 (4), S2 (1), S3 to S6 (4), three more
 rows (3)
 tracker sees the completion, builder issues its first BA read  5 eng   56 ns
-first BA read waits behind a fill install and three builders   23 eng  256 ns
+first BA read waits behind a fill install and three builders   24 eng  267 ns
+(23), and the victim redo of a lower-ranked operation (1)
 BA read of the header and two rows through the pipeline        13 eng  144 ns
 funnel shift and output register, frame handed over            6 eng   67 ns
 BA queue crossing, frame published in the cycle it is taken    5 tx    33 ns
 framer ends the frame in progress and the frame chosen after   38 tx   253 ns
 it
 output gearing to the pins                                     4 tx    27 ns
-total                                                                  1.77 us
+total                                                                  1.79 us
 =============================================================  ======  ========
 
 A record takes at most five issue slots (a recipient record with three
 clears, merged into a write-back entry with its row 0 update), so three
 other window units hold a record for at most 15 cycles, and the handle lock
-after a four-row recipient record is 13 cycles. The
-victim redo hold of S2 applies only to operations that reserve a location,
-so it adds nothing to this chain, whose operations all hit.
+after a four-row recipient record is 13 cycles.
+
+Operations of the requesters ranked below the window units (evictions, host
+commands, the flush walk, protects and unprotects) can be granted just
+before the record is presented, and they are ahead of it between S0 and
+S2. They hold the pipeline for no more than one cycle in all. The eviction
+read, host open and protect that moves its line into the overflow store
+take eight row operations, but only the first goes into S3 in the
+operation's own S2 cycle, and the other seven go into S3 only in cycles in
+which S2 issues nothing (Handle lock). S0 grants at most one operation that
+can start such a sequence at a time (Requesters). A miss, including a
+request of the line engine that asks for a location, never holds S2 for a
+victim redo: when the S2 write of the cycle before was to its set, it is
+decided without a victim and its request waits in the line engine. Only a
+protect or a host open can take the one-cycle redo hold, and at most one of
+them is between S0 and S2, which gives the redo cycle counted before the
+record and again before the first BA read. The operations of the chain all
+hit, so they never need a redo themselves.
 
 The window unit compares a record's handle with its entries in the cycle
 before it takes the record, and the tracker sees the completion through its
 input register, which adds one cycle to each of these two steps.
 
 The engine's part, from decode to the frame handed to the transmitter, is
-116 cycles (1,289 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns and
-leaves 667 ns for the parts outside the engine, which take 477 ns, so an
-exchange that is not counted late meets 2 us. The chain keeps 233 ns below
-2 us.
+118 cycles (1,311 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns
+and leaves 667 ns for the parts outside the engine, which take 477 ns, so
+an exchange that is not counted late meets 2 us. The chain keeps 211 ns
+below 2 us.
 
 The transmitter publishes a BA frame to its clock in the engine cycle it
 takes the frame, and the eight words follow in the next eight engine
@@ -1567,13 +1618,8 @@ empty cache, one transfer of 0.62 us each.
 
 A BA requester that presents a protect or an unprotect ranks after the
 window units at S0, so the protects of other radios' schedules never hold a
-closing record. The chain leaves out one wait, and with it the chain exceeds
-2 us, so the deadline is not met in that case: multi-row sequences of
-lower-ranked requesters that were granted just before the record (an
-eviction read and a host open, 16 rows) hold S0 to S2 while they are
-inserted. That adds 14 cycles (156 ns) ahead of the record and as much
-again ahead of the first BA read, 2.08 us in all. Counted from the first byte of the last record instead of its last
-bit, the chain is 240 ns longer (2.04 us) and exceeds 2 us.
+closing record. Counted from the first byte of the last record instead of
+its last bit, the chain is 240 ns longer (2.03 us) and exceeds 2 us.
 
 Once the queue has dropped to 4 frames (0.96 us of link time), the builder
 delivers the first frame of the next station within 44 cycles (0.49 us), and
