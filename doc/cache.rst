@@ -171,7 +171,7 @@ or just behind it.
    * - write-back
      - a write-back entry that is not free
    * - young
-     - a way installed in the last 32 cycles (a fill entry's record of its
+     - a way installed in the last 80 cycles (a fill entry's record of its
        install)
 
 A busy way is written by an operation in flight, and a behind way has been
@@ -191,7 +191,7 @@ An eviction or an overflow move leaves its way invalid at its S2, with the
 old tag, while the spare inserter may still read the way's rows for many
 cycles. An invalid way is therefore offered as a free way only when its
 busy flag is clear, which it is once the last row of the sequence has
-passed S3. A freed overflow line that the spare inserter still reads is
+passed S6. A freed overflow line that the spare inserter still reads is
 left out of the list of free overflow lines. An invalid way whose old
 handle has another operation in flight is held back in the same way, which
 only delays a victim choice.
@@ -263,7 +263,8 @@ under the handle lock of the sequence:
    * - spare
      - eviction read (8), open (8), protect that moves its line into the
        overflow store (8)
-     - only cycles in which S2 fires nothing and the main inserter is idle
+     - only cycles in which S2 fires nothing and the main inserter is idle. A cycle in which S2 holds (victim redo, merge
+       room) is a free cycle.
 
 The main inserter gives the same order and the same issue slots as
 inserting the operations at S0 ahead of every requester, and it keeps the
@@ -702,6 +703,139 @@ behind it, and a busy way is never chosen, also when it is invalid. What
 the redo still guards is the count of protected ways after a protect of
 the cycle before, which the directory check above would report but which
 the random traffic did not produce on seeds 1 to 4.
+
+Directed rules testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cache-rules`` builds ``tb_cache_rules`` with Verilator and runs it on
+seeds 1 to 3 (``RULES_SEEDS``, seeds 1 to 16 pass). It uses the doubles and
+the SDRAM stub of the unit testbench, drives the cache's ports from one
+directed sequence and reads the pipeline stages, the directory and the S6
+writes to time and check what it drives. Every case works in a set of its
+own, which it fills first, and starts only when no operation, fill entry or
+write-back entry of an earlier case is left. Cases whose timing depends on
+the line engine (an offset behind an eviction, the protect behind a
+reservation) are tried again, and fail when they are not produced. The run
+takes about 22 s, of which the build takes 21.
+
+The S0 wait is counted from the cycle in which a request is first presented
+to the cycle of its grant, and the path to S2 to the cycle in which its S2
+fires. A four-row recipient record of a window unit and a five-row BA read
+are presented from 1 cycle before to 4 cycles after the grant of each of the
+lower-ranked operations below. For each, the offsets 0 to 3 must occur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lower-ranked operation ahead
+     - Worst S0 wait
+     - Worst path to S2
+   * - host open of an uncached window
+     - 2
+     - 7
+   * - protect that moves its line into the overflow store
+     - 2
+     - 7
+   * - eviction read of a dirty victim
+     - 2
+     - 7
+   * - two host opens, the second presented at the first's grant
+     - 2
+     - 7
+   * - overflow move, then a host open presented at its grant
+     - 2
+     - 7
+   * - host open that takes the victim redo behind a lookup of its set
+     - 3
+     - 8
+
+The limits are 3 cycles at S0 (the pick and grant, and one victim redo of a
+lower-ranked operation) and 8 cycles to S2. The last row of the table reaches
+both. In every case the eight rows of each sequence must be written once, in
+order, to the way, the overflow line or the write-back entry, and no
+operation of its handle may be granted up to the last write. A lookup of the
+handle, presented in the cycle after the sequence's grant, checks this. The
+second sequence of a pair must not be granted before the first's last row has
+gone into S3.
+
+Further cases:
+
+* While a spare-cycle sequence waits, four window units and a BA requester
+  keep S2 busy. Every record, BA read and fill install that completes during
+  the run must have used consecutive S3 cycles. About 48 records, 39 BA reads
+  and at least one install (1 to 7 on the seeds run) do so while a spare
+  sequence is in progress.
+* An eviction read is held back by the same load, so that its rows are
+  written from 9 to between 63 and 173 cycles after its grant, while the
+  fetch that asked for it retries its reservation. Its write command must
+  follow the eighth row out of the line buffer, and the table must then hold
+  the evicted window.
+* Every change of the directory is watched, and a valid way with count 0 that
+  changes its tag or leaves must have been installed at least 80 cycles
+  before, counted from S2 to S2. In a set with three protected ways, a fetch
+  fills the fourth way and a record of another window misses right after the
+  install. Its request takes the way 91 cycles after the install, and 102
+  cycles after it when fills of four other sets are started at the same
+  time (two of them are installed in between, 63 and 94 cycles after it).
+  For this case the testbench shortens the stub's service time to 9 cycles.
+* Host row reads of rows 4 to 7 of an originator window with zero-from 0,
+  17, 63 and 64 return 0 from those offsets and bits [255:192] as stored. Rows
+  4 to 7 of a recipient window come back as stored. The originator window is
+  then closed and written back by a flush of its radio, and the table keeps
+  the stored count rows and zero-from.
+* In a set with two protected ways, a present way W and a free way, every
+  fill entry is taken, so that a protect of an uncached window P of the set
+  waits in the line engine. A protect of W is presented so that it enters S2
+  right behind the reservation that makes P the third protected way. It must
+  take the victim redo and move W into the overflow store. The directory
+  watch fails any set with more than three protected ways.
+* A lookup of a clean way that is the only victim of its set is presented 0
+  to 6 cycles after a host open of another window of the set. At an offset
+  of 4 the lookup is in S1a in the cycle in which the open retags the way in
+  S2, and it must miss. At offsets 0 to 3 the lookup is one of the open's
+  busy or behind flags, and the open answers ``RS_MISS``.
+
+``make cache-rules-fault`` plants seven faults in copies of
+``session_cache.sv`` with sed, one at a time, and passes only if seed 1 fails
+on each. A fault whose edit changes a different number of lines than expected
+fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``s0rule``
+     - S0 grants an eviction, open or protect while another is in flight
+     - second open granted 10 to 13 cycles before the first's last row went
+       into S3
+   * - ``hold``
+     - the rows of those sequences go through the main inserter and hold S0
+       to S2
+     - records and BA reads reaching S2 after 9 to 14 cycles
+   * - ``grace``
+     - install grace of 32 cycles
+     - victims taken 41 and 71 cycles after their install
+   * - ``zerofrom``
+     - row reads return the count rows as stored
+     - count rows 4, 5 and 6 differ
+   * - ``wbwait``
+     - the write command does not wait for the rows of the spare inserter
+     - write command after 4 of the 8 rows
+   * - ``recheck``
+     - S1b keeps the raw S1a way match (the fault of the same name in
+       ``cache-test-fault``)
+     - lookup answers ``RS_DONE`` for a retagged way
+   * - ``redo``
+     - S2 decides without the victim redo (the fault of the same name in
+       ``cache-test-fault``)
+     - a set with four protected ways
+
+The testbench does not check the contents of records and BA reads (the
+random testbench does), a dirty victim's choice (the directory shows only
+its eviction, which comes later), or installs faster than the stub's one per
+31 cycles.
 
 The testbench does not check the window rules themselves, the masks and
 hole search of the real ``row_prepare`` and ``row_modify``, the timing of the

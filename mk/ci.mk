@@ -15,7 +15,7 @@ test-checks: lint pins-test flow-test refmodel-test unit-tests tb-short mutants
 
 # Unit testbenches of every unit
 .PHONY: unit-tests
-unit-tests: link-test window-test datapath-test cache-test sdram-test host-test
+unit-tests: link-test window-test datapath-test cache-test cache-rules sdram-test host-test
 
 # Check a planted fault: the testbench must build and then fail
 MUTANT_CASES ?= steady_misses training_order link_drop_midframe
