@@ -76,7 +76,7 @@ module line_engine
   localparam int PROQ_DEPTH = 16;
   localparam int EVQ_DEPTH  = 4;
   localparam int MERGE_ROWS = 5;   // planned rows of a record and its row 0 update
-  localparam int ROOM       = 7;   // the pick, the grant, S1 (four cycles) and S2
+  localparam int ROOM       = 8;   // the pick, the grant, S1 (four cycles), S2 and the action register
 
   // ---------------------------------------------------------------------------
   // Write-back entries

@@ -96,6 +96,8 @@ module session_cache
   logic     s2_stall;
   logic     s2_redo;
   logic     s2_redo_hold;
+  logic     act_valid_q;
+  s2_act_t  act_q;
   logic     front_adv;
   logic     ins_active;
   logic     s2_spare;
@@ -951,9 +953,11 @@ module session_cache
       wb_free_q   <= '0;
     end else begin
       for (int f = 0; f < FILL_ENTRIES; f++)
-        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f));
+        fill_free_q[f] <= !fill_view[f].valid && !(s2_fire && d_act.fill_alloc && d_act.fill_entry == 2'(f))
+                          && !(act_valid_q && act_q.fill_alloc && act_q.fill_entry == 2'(f));
       for (int e = 0; e < WB_ENTRIES; e++)
-        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e));
+        wb_free_q[e] <= wb_view[e].state == WB_FREE && !(s2_fire && d_act.wb_alloc && d_act.wb_entry == 2'(e))
+                        && !(act_valid_q && act_q.wb_alloc && act_q.wb_entry == 2'(e));
     end
   end
 
@@ -1820,6 +1824,13 @@ module session_cache
   // ---------------------------------------------------------------------------
   logic ev_demand_fill, ev_prefetch, ev_rewrite;
 
+  // Line engine takes S2's outcome from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) act_valid_q <= 1'b0;
+    else        act_valid_q <= s2_fire;
+  end
+  always_ff @(posedge clk) act_q <= d_act;
+
   // Rows for the line buffer still in S3 to S6 or in the inserters, per
   // entry and in all. The inserters count their rows left in registers, to
   // keep subtracters out of the line buffer's room.
@@ -1849,8 +1860,8 @@ module session_cache
     .op_grant        (int_grant),
     .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
     .demand_room,
-    .act_valid       (s2_fire),
-    .act             (d_act),
+    .act_valid       (act_valid_q),
+    .act             (act_q),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
     .s6_wb_entry     (s6.wr_loc.index[1:0]),
     .s6_wb_index     (s6.row),
