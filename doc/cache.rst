@@ -558,6 +558,80 @@ free, so that misses of the other radios keep their entries. ``flush_done[r]``
 pulses when the walk has ended and every entry it filled has been written.
 A request for the radio being walked runs one more walk afterwards.
 
+Action register
+~~~~~~~~~~~~~~~
+
+The line engine takes S2's outcome (``d_act`` and ``s2_fire``) from a
+register (``act_q`` and ``act_valid_q``), which keeps the S2 decision out of
+the entry state logic. An outcome decided in cycle t changes the line engine
+state at the end of cycle t + 1, so the operation behind it, in S2 in cycle
+t + 1, reads line engine state that does not have it yet. The table below
+lists every line engine output that S0 to S2 read and shows why an operation
+of another handle one cycle behind cannot act on the missing outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Read in
+     - Why it is safe
+   * - Free fill and write-back entries
+     - S2
+     - Any handle can take an entry. The registered lists leave out the
+       entries taken by ``d_act`` and by ``act_q``, so an entry is never
+       offered while its allocation is still in the register. A freed entry
+       is offered two cycles after its S2 instead of one.
+   * - Demand room
+     - S0
+     - Any handle can push a waiting demand request. The room keeps 8
+       places in hand instead of 7, one for each operation admitted before
+       the push is counted: the pick, the grant, four cycles of S1, S2 and
+       the register.
+   * - Write-back and fill entry matches, entry header, merging and rewrite
+       state, the fill location of an install, the fill's sent flag, and
+       the pinned, state and merged-after-issue bits of a completion
+     - S1a to S2
+     - These belong to the operation's own handle, and only that handle's
+       operations (eviction, miss, merge, install, completion) allocate,
+       change or free them. The lock grants the next operation of the
+       handle 10 cycles after the previous grant at the earliest, so its
+       S1a comes 4 cycles after the line engine state holds the previous
+       outcome.
+   * - Write-back flag of a way's handle (way flags)
+     - S1c
+     - An entry is allocated to another handle only by that handle's
+       eviction, and the handle is then in S2 or in the spare inserter until
+       its last row, so the way is busy for at least 8 cycles. An entry that
+       is freed late only keeps a way from being chosen.
+   * - Line buffer room flags
+     - S2
+     - They are computed from the FIFO level and the rows in S3 to S6 and
+       both inserters, none of which passes through the register.
+   * - Rows in flight of both inserters, the grace list, the directory and
+       the overflow state
+     - S1c to S2
+     - These are kept in ``session_cache`` and updated from S2 directly.
+   * - Operations on REQ_FILL, REQ_EVICT and REQ_FLUSH
+     - S0
+     - The slot's state (install out, completion due, queue read pointers)
+       changes at the grant, not with the outcome. An outcome that asks for
+       an operation (a retry, an eviction, the next flush visit) only
+       presents it one cycle later.
+   * - Protect queue
+     - S0
+     - The count of open protects per radio is raised at the grant and
+       lowered at S2 in ``session_cache``. Four per radio fill at most the
+       16 places, whenever the push arrives.
+
+The register also delays three effects that are not S2 inputs. A miss that
+upgrades a prefetch fill reaches the entry one cycle later, so the command
+can still be sent as a prefetch in the cycle after the miss. The fill serves
+the miss either way, and the event is counted under CG_PREFETCHES. A merge
+still sets merged-after-issue whenever the write command is sent in its S2
+cycle. The entry is seen as issued when the outcome is applied, and from the
+next cycle on the merge's first row is in S3 and holds the command back. The retry interval, the flush walk and the eviction queue
+start one cycle later.
+
 Ports
 -----
 
