@@ -623,6 +623,14 @@ of another handle one cycle behind cannot act on the missing outcome.
        lowered at S2 in ``session_cache``. Four per radio fill at most the
        16 places, whenever the push arrives.
 
+Both fixes were tried against the unit testbench (``make cache-test``,
+20,000 cycles). Without the ``act_q`` terms in the free lists, the second
+mode fails on seeds 1 to 4 with wrong record and BA statuses and a lost
+response. With a demand room of 7, the demand queue overflows on 5 of seeds
+1 to 8. With 8, the queue reaches 16 of its 16 places on seeds 1, 3 and 7
+and overflows on none of seeds 1 to 12, so the bound is exact and has no
+margin.
+
 The register also delays three effects that are not S2 inputs. A miss that
 upgrades a prefetch fill reaches the entry one cycle later, so the command
 can still be sent as a prefetch in the cycle after the miss. The fill serves
