@@ -60,7 +60,7 @@ rows takes ``10 + n`` cycles from its pick to its last row write.
        engine request, response and wake, each from its own logic selected
        by the class
      - first operation into S3, directory and overflow state, line engine
-       state, templates of the two inserters
+       action register (Action register), templates of the two inserters
    * - S3
      - row read from a way, the overflow store or a write-back entry
      - block RAM read
@@ -238,9 +238,10 @@ action and the events. S2 compares nothing across the set. The only
 searches left in S2 are the first free fill entry, write-back entry and
 overflow line, each a priority pick over a registered list of four or
 sixteen bits, because other handles' S2 decisions take them in the cycle
-before. The lists of free fill and write-back entries are registered from
-the line engine state less the entry S2 takes in the same cycle, so an
-entry that is freed is offered one cycle later. The list of free overflow
+before. The lists of free fill and write-back entries
+are registered from the line engine state less the entries S2 took in the
+same cycle and in the cycle before, which are still in the action register,
+so an entry that is freed is offered two cycles later. The list of free overflow
 lines is updated with every S2 write of the overflow state.
 
 Sequences
@@ -712,9 +713,9 @@ Sizes
        in hand for the sequence S2 may have started in that cycle
    * - Waiting demand requests
      - 16
-     - S0 holds the window units, BA requesters and the host when fewer than
-       7 places are free, one for each operation admitted ahead of S2's
-       decision: the pick, the grant, the four cycles of S1 and S2
+     - S0 holds the window units, BA requesters and the host when fewer than 8 places are free, one for each
+operation admitted before its push is counted: the pick, the grant, the
+four cycles of S1, S2 and the action register
    * - Waiting protects
      - 16, four per radio
      - S0 holds a BA requester's protect (and nothing else of it) while four
@@ -776,9 +777,11 @@ the path to S2), with waits of up to 7 cycles at S0 and 19 to S2.
 at a time, and passes only if the testbench fails on each (on seed 1 or
 seed 2): S3 and S4 left out of the lock compare, the directory word entering
 S2 without the S2 write of the same cycle, S2 deciding without the victim
-redo, and S1b keeping the raw S1a way match. The first two are caught. The
-last two are not, and the target fails. The raw way match is no longer hit
-since protects rank after the window units. A stale victim choice is now
+redo, and S1b keeping the raw S1a way match. With the action register the
+first three are caught (the redo fault on seed 2). The raw way match is not
+hit since protects rank after the window units, so the target fails. The
+directed rules testbench below catches both the redo and the recheck
+fault. A stale victim choice is now
 harmless in nearly every case that the random traffic makes, because a way
 that the S2 write of the cycle before changed is busy for the operation
 behind it, and a busy way is never chosen, also when it is invalid. What
