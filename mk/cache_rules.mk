@@ -72,7 +72,7 @@ cache-rules-fault: $(foreach f,$(RULES_FAULTS),$(RULES_FAULT)/$(f)/obj/tb)
 	  echo "cache-rules-fault: running with fault $$f"; \
 	  timeout 300 $(RULES_FAULT)/$$f/obj/tb +seed=1 > $(RULES_FAULT)/$$f/run.log 2>&1 || true; \
 	  grep -m 3 ERROR $(RULES_FAULT)/$$f/run.log || true; \
-	  if grep -q "^FAIL" $(RULES_FAULT)/$$f/run.log; then echo "cache-rules-fault: $$f caught"; pass=$$((pass+1)); \
+	  if grep -q -e "^FAIL" -e "Assertion failed" $(RULES_FAULT)/$$f/run.log; then echo "cache-rules-fault: $$f caught"; pass=$$((pass+1)); \
 	  else echo "cache-rules-fault: $$f not caught"; fail=$$((fail+1)); fi; \
 	done; echo "cache-rules-fault: $$pass caught, $$fail not caught"; test $$fail -eq 0
 

@@ -108,8 +108,7 @@ module session_cache
   // A miss decides without a victim instead of waiting for the redo, and
   // a second spare-cycle sequence waits for the first, which S0 already
   // prevents.
-  assign s2_fire   = s2.valid && !ins_active && !s2_stall && !(s2_redo && s2_redo_hold)
-                     && !(s2_spare && spare_busy);
+  assign s2_fire   = s2.valid && !ins_active && !s2_stall && !(s2_redo && s2_redo_hold);
   assign front_adv = !s2.valid || s2_fire;
 
   // ---------------------------------------------------------------------------
@@ -1470,22 +1469,42 @@ module session_cache
   record_bits_t s3_bits_in;
   logic         s3_load;
 
+  // Select the inserters' row from registers alone, so that the S2
+  // decision passes one mux on its way into S3
+  pipe_op_t     ins_row;
+  row_op_t      ins_rop;
+  record_bits_t ins_row_bits;
+
   always_comb begin
     if (ins_busy) begin
-      s3_in      = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
-      s3_rop_in  = ins_ops[ins_k[2:0]];
-      s3_bits_in = ins_bits;
-    end else if (s2_fire) begin
+      ins_row      = seq_op(ins_mid, ins_end, ins_mode, ins_ops, ins_k, ins_n);
+      ins_rop      = ins_ops[ins_k[2:0]];
+      ins_row_bits = ins_bits;
+    end else begin
+      ins_row      = seq_op(spare_mid, spare_end, spare_mode, '0, spare_k, spare_n);
+      ins_rop      = '0;
+      ins_row_bits = '0;
+    end
+
+    if (!ins_busy && s2_fire) begin
       s3_in      = d_first;
       s3_rop_in  = d_ops[0];
       s3_bits_in = plan_bits;
     end else begin
-      s3_in      = seq_op(spare_mid, spare_end, spare_mode, '0, spare_k, spare_n);
-      s3_rop_in  = '0;
-      s3_bits_in = '0;
+      s3_in      = ins_row;
+      s3_rop_in  = ins_rop;
+      s3_bits_in = ins_row_bits;
     end
     s3_load = ins_busy || s2_fire || spare_busy;
   end
+
+`ifndef SYNTHESIS
+  // Check the S0 rule, which keeps a second spare-cycle sequence out of S2
+  // while the spare inserter holds one, so S2 needs no hold for it
+  always_ff @(posedge clk)
+    if (rst_n && s2.valid && s2_spare && spare_busy && !ins_active)
+      $error("session_cache: spare-cycle operation in S2 while the spare inserter is busy");
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
