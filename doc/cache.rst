@@ -107,11 +107,6 @@ and every hold keeps S0 to S2 as they are:
      - the operation is a protect or an open, and S2 wrote the directory of
        the same set in the cycle the operation entered S2
      - one cycle
-   * - Spare inserter busy
-     - the operation can start a spare-cycle sequence and the spare
-       inserter still holds one. The S0 rule below keeps this from
-       happening, and the hold is kept as a guard.
-     - until the spare inserter is free
 
 S0 grants only in a cycle in which the front end moves, and no request is
 granted during the directory walk after reset.
@@ -121,7 +116,10 @@ protect of a BA requester can each start a spare-cycle sequence (Sequences).
 S0 grants one of these only while no other is between its grant and the
 insertion of its last row: not in the waiting pick, not in S1a to S2, and
 not in the spare inserter. The requests it holds back block nobody behind
-them. At most one such operation is therefore in the front end at any time.
+them. At most one such operation is therefore in the front end at any time. S2
+therefore has no hold for a second spare-cycle sequence, and a simulation
+assertion in ``session_cache`` fails if one ever reaches S2 while the spare
+inserter is busy.
 
 Directory bypass
 ~~~~~~~~~~~~~~~~
