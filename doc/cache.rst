@@ -196,6 +196,17 @@ left out of the list of free overflow lines. An invalid way whose old
 handle has another operation in flight is held back in the same way, which
 only delays a victim choice.
 
+While a way of the set is being emptied, no other line of the set is
+chosen as a victim. A request that finds no other free way waits for that
+way and tries again. A way counts as being emptied when it is invalid and
+the spare inserter or an operation in S3 to S6 reads its rows. This is
+compared live in S1d and, on a redo, in S2, against the sequence's own
+registers. Without the rule the request that asked for an eviction comes
+back 16 cycles later, finds the evicted way still busy and replaces a clean
+line that is in use, which then misses and is fetched again. In the
+full-length recipient case this raised the demand fills from 95,000/s to
+139,000/s and the line reads from 392,500/s to 436,000/s.
+
 Class
 ~~~~~
 

@@ -654,26 +654,45 @@ module session_cache
 
   function automatic choice_t choose(input set_dir_t dir, input logic [CACHE_WAYS-1:0] busy,
                                      input logic [CACHE_WAYS-1:0] behind, input logic [CACHE_WAYS-1:0] way_wb,
-                                     input logic [CACHE_WAYS-1:0] young_ways);
+                                     input logic [CACHE_WAYS-1:0] young_ways,
+                                     input logic [CACHE_WAYS-1:0] draining);
     choice_t c;
-    logic [CACHE_WAYS-1:0] empty, evictable;
+    logic [CACHE_WAYS-1:0] empty, evictable, pending;
     logic [2:0] prot;
     prot = '0;
     for (int w = 0; w < CACHE_WAYS; w++) begin
       // An evicted or moved way keeps its old tag, and its busy flag while
       // a spare-cycle sequence still reads its rows
       empty[w]     = dir.way[w].state == LS_INVALID && !busy[w];
+      pending[w]   = dir.way[w].state == LS_INVALID && draining[w];
       evictable[w] = line_valid(dir.way[w].state) && dir.way[w].count == '0 && !busy[w] && !behind[w]
                      && !way_wb[w] && !young_ways[w];
       if (dir.way[w].state != LS_INVALID && dir.way[w].count != '0) prot = prot + 3'd1;
     end
     c.victim       = plru_victim(dir.plru, evictable, empty);
-    c.victim_ok    = (empty | evictable) != '0;
+    // Wait for a way that is being emptied instead of evicting a second
+    // line of the set. Without this the retried request finds the way
+    // still busy and replaces a line in use, which is fetched again.
+    c.victim_ok    = empty != '0 || (evictable != '0 && pending == '0);
     c.victim_tag   = dir.way[c.victim].tag;
     c.empty_any    = empty != '0;
     c.victim_dirty = empty == '0 && dir.way[c.victim].state == LS_DIRTY;
     c.prot3        = prot >= 3'(MAX_PROTECTED_WAYS);
     return c;
+  endfunction
+
+  // Ways of a set whose rows an eviction or a move still reads, in the
+  // spare inserter or in S3 to S6
+  function automatic logic [CACHE_WAYS-1:0] draining_ways(input set_t set);
+    logic [CACHE_WAYS-1:0] d;
+    pipe_op_t stage [5];
+    stage = '{spare_mid, s3, s4, s5, s6};
+    d = '0;
+    for (int i = 0; i < 5; i++)
+      if ((i == 0 ? spare_busy : stage[i].valid) && stage[i].rd && stage[i].set == set
+          && stage[i].rd_loc.kind == LOC_WAY)
+        d[stage[i].rd_loc.index[1:0]] = 1'b1;
+    return d;
   endfunction
 
   logic [NUM_CLASSES-1:0] s1d_class, s2_class;
@@ -770,10 +789,10 @@ module session_cache
     end else if (front_adv) begin
       s2_class  <= s1d_class;
       s2_cond   <= s1d_cond;
-      s2_choice <= choose(s1d_dir, s1d_busy, s1d_behind, s1d_way_wb, s1d_young);
+      s2_choice <= choose(s1d_dir, s1d_busy, s1d_behind, s1d_way_wb, s1d_young, draining_ways(s1d.set));
       redo_q    <= s2_fire && s1d.valid && s1d.set == s2.set;
     end else begin
-      s2_choice <= choose(s2_dir, s2_busy, s2_behind, s2_way_wb, s2_young);
+      s2_choice <= choose(s2_dir, s2_busy, s2_behind, s2_way_wb, s2_young, draining_ways(s2.set));
       redo_q    <= 1'b0;
     end
   end
