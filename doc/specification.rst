@@ -728,7 +728,10 @@ when a write-back entry is free. The victim is chosen and its eviction reads
 run as one locked sequence. The evicted way is left invalid, and the request
 that asked for the eviction tries again and reserves that way or another. A
 miss or a protect of another handle that reaches S2 first can take the way,
-and the request then needs a further victim. A miss or a protect that finds
+and the request then needs a further victim. While a way of a set is being
+emptied by an eviction or an overflow move, no other way of that set is
+chosen as a victim, and a request that finds no other invalid way waits for
+it in the line engine. A miss or a protect that finds
 no victim keeps its request pending in the line engine, which tries again
 later, at the latest when one of the set's fills completes.
 
