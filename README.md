@@ -51,45 +51,49 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit dfa9cf2 (`.ci/run` on a clean clone
-with an empty home, 8 min 1 s). Synthesis, place-and-route, full-length,
-coverage, netlist and four-state figures come from the release run of
-commit dfa9cf2 (runs/2026-12-21-release-dfa9cf2.md). A line that names
-another run takes its figure from there.
+Test results come from CI at commit 5e458dc (`.ci/run` on a clean clone
+with an empty home, green); the commits after it change documents and run
+records only. Synthesis, full-length, coverage, netlist and
+four-state figures come from the release run of commit 5e458dc, and place
+and route from commit 922f8c4, whose RTL differs from 5e458dc only in two
+changes to the session cache (runs/2026-12-22-release-5e458dc.md). A line
+that names another run takes its figure from there.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13) | doc/design_review.rst |
-| Protocol models | message model 2,355,230 states in 127 s; pipeline model of the restructured pipeline 266,628 states in 5 s; nine variants fail as they must; model_cex_1 to 9 pass at the pins | runs/2026-12-21-protocol-models-restructured.md |
+| Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | doc/design_review.rst |
+| Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 63 of 66 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at dfa9cf2 |
-| Unit testbenches | link, window, window datapath, cache, SDRAM and host pass, each seen to fail on its planted faults (the cache on 3 of its 4, see Known issues) | `make unit-tests` |
-| Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller) | `make mutants` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with about 395,000 line fills/s (300,000 prefetch, 95,000 demand in bursts of 8): every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 1.25 us and without a gap, 33.2 and 42.4 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | runs/2026-12-21-full-length-rates.md (5298868), release run: 3 of 3 full-length cases pass (59, 59 and 18 limits met) |
+| Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at 5e458dc |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 7 of 7) | `make unit-tests`, `make cache-rules-fault` |
+| Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 0.96 us and without a gap, 94,000 and 96,500 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | release run of 5e458dc, 3 of 3 full-length cases (59, 59 and 18 limits met) |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
-| Response deadline chain | 1.77 us, 233 ns below 2 us, BA frames published when taken | specification, Load and budgets; runs of doc/link.rst |
-| Receive clocks 150 MHz | rx_clk[0..3] 197.8 to 215.6 MHz on seeds 23 and 37 of dfa9cf2, every receive flip-flop inside its bank's fence | runs/2026-12-21-release-dfa9cf2.md; runs/2026-12-21-rx-floorplan.md (0d7213c, all four seeds) |
-| Transmit, SDRAM and host clocks | tx_clk_left 192.1/189.4, tx_clk_right 199.2/194.9, sd_clk 144.2/143.5 against 133.33, rgmii_rxc 158.2/140.3 MHz on seeds 23/37 | runs/2026-12-21-release-dfa9cf2.md |
-| Hold and crossings, routed | hold check and crossing check pass on seeds 23 and 37 (worst hold slack 0.083 ns (seed 37) and 0.085 ns (seed 23) with the assumed clock network skew; every crossing recognised and within one destination period) | runs/2026-12-21-release-dfa9cf2.md |
+| Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits at most 3 cycles at S0 | specification, Load and budgets; `make cache-rules` |
+| Receive clocks 150 MHz | rx_clk[0..3] 198.3 to 216.4 MHz on seeds 11 and 37 of 922f8c4, 208.7 to 213.0 on seed 1 of 0f05d31 | runs/2026-12-22-release-5e458dc.md |
+| Transmit, SDRAM and host clocks | tx_clk_left 197.9/181.2, tx_clk_right 183.6/186.6, sd_clk 148.4/144.3 against 133.33 on seeds 11/37 of 922f8c4; rgmii_rxc 145.2 MHz on seed 11 (missed on seed 37, see Open) | runs/2026-12-22-release-5e458dc.md |
+| Hold and crossings, routed | hold check and crossing check pass on seeds 11 and 37 of 922f8c4 and seed 1 of 0f05d31, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-5e458dc.md |
+| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; the committed seed 1 routes (0f05d31 and 922f8c4) | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-5e458dc.md |
 | Units out of context at a third above their clock | window_unit 130.6/136.9, trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk and tx_clk above 200 MHz | runs/2026-12-21-window-ooc.md, -datapath-ooc.md, -sdram-host-ooc.md, doc/link.rst |
-| Synthesis and packing | 51,984 LUT4, 2,004 CCU2C, 837 TRELLIS_DPR16X4, 33,397 FF, 119 DP16KD; 75 % of the LUT cells placed | release run |
-| Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
+| Synthesis and packing | 52,966 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,943 FF, 119 DP16KD | release run of 5e458dc |
+| Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and in one sequence with the engine reset after the SDRAM initialization; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone_after_init` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
-| Coverage 90 % | 96.4 % of 2,100 RTL lines | release run |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run |
+| Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
+| Coverage 90 % | 96.5 % of 2,160 RTL lines | release run of 5e458dc |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 5e458dc |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of 5e458dc |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 69.68 MHz on seed 23, 65.60 on seed 37 (51.9 to 54.9 at 58f097c); the worst path runs from the S2 decision into the S1b write-back header, 12 LUT levels, 2.2 of 14.4 ns in logic | the session cache: 70.5 MHz out of context after five restructuring runs (55.4 before); the S2 decision into the line engine's write-back state (12 LUT levels) and the header select into record_plan's first stage, about 80 % routing | runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-21-release-dfa9cf2.md |
-| Session cache 120 MHz out of context | 73.9 MHz on one seed (70.5/70.3 committed) | as above | runs/2026-12-21-cache-ooc-restructured.md |
-| Four seeds meeting every clock | 0 of 4: seeds 23 and 37 miss only the engine clock; seeds 1 (the committed seed) and 11 did not finish placing and were stopped after 55 minutes | the engine clock; the heap placer with the receive fences | runs/2026-12-21-release-dfa9cf2.md |
-| Netlist smoke test | 8 checks pass and 17 fail on the netlist, 10 of 10 on the RTL; every failing check compares counter events | the testbench taps five counter event nets that the netlist renames or merges, so it sees 0 pulses, while the counters read over the host port equal the expected counts | release run |
-| Logic size | 75 % of the LUT cells against the 62 % estimate | the cache at about 25,000 LUT4 against 9,700 estimated (TL-5) | release run |
+| Engine clock 90 MHz | 64.02 MHz on seed 11 and 61.41 on seed 37 of 922f8c4; 68.01 on the committed seed 1 of 0f05d31 (the cache before today's changes); 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision into S3 and into the line engine, 12 to 16 LUT levels with about 80 % routing; the spare inserter and its rules of today cost about 10 % out of context | runs/2026-12-22-release-5e458dc.md, runs/2026-12-22-cache-ooc-placement.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 64.54 / 56.74 MHz (20c4e7d) | four recorded attempts: retiming, the pipeline restructure, placement fences, the action register; twelve levels of the S2 decision put a floor near 100 MHz even with perfect placement, so a second S2 cycle is the next step | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md |
+| Four seeds meeting every clock | 0 of 4: seeds 11 and 37 of 922f8c4 routed and miss the engine clock, seed 37 also rgmii_rxc (116.7 of 125 MHz, the host receive descriptor FIFO, 0.03 ns of slack on 0f05d31 seed 1); seeds 1 and 23 had not finished routing after about 135 minutes | the engine clock | runs/2026-12-22-release-5e458dc.md |
+| Logic size | 75 % of the LUT cells against the 62 % estimate | the cache at about 25,700 LUT4 against 9,700 estimated (TL-5) | release run |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | |
 
 ### Known issues
@@ -105,33 +109,75 @@ The known misses of the testbench are listed with their causes in
   wait 4.4 and 4.8 us for a location while every way is dirty and every
   write-back entry busy, and their fills are not done at the BA reads; the
   cause is in the cache's protect and fill order.
-- `resets_alone`: the resets run in one sequence, the SDRAM
-  re-initialization after its reset runs into the engine reset, receive FIFOs
-  overflow, and one window is committed out of order (not traced).
+- `resets_alone`: the engine reset falls inside the SDRAM initialization
+  that the sdram_clk reset starts, so every record misses until it ends and
+  the receive FIFOs overflow (counted in CR_FIFO_OVF). The specification
+  serves no miss during the initialization, so the case expects more than it
+  promises; `resets_alone_after_init`, the same sequence with the engine
+  reset after the initialization, passes.
 
 Other weaknesses, found by review, by reasoning or by the unit tests:
 
-- Response deadline: multi-row sequences of lower-ranked requesters granted
-  just before a closing record and ahead of its first BA read can make the
-  chain 2.08 us (review R3-2, open). The deadline cases pass (worst 1.06 us),
-  but the pins cannot hold the exact cycle.
-- A host row read of an originator count row returns it as stored, without
-  zero-from applied (R3-6). The 32-cycle grace after an install is shorter
-  than a woken record's path under the chain's waits (R3-7). A request whose
-  evicted way is taken by another handle's miss needs a second eviction that
-  the fill waits do not count (R3-9). The cache document's claim of no
-  read/write collision holds only for the selected way (R3-12).
-- The heap placer with the receive fences did not finish placing seeds 1
-  and 11 of dfa9cf2: each stayed in one placer iteration for about 50
-  minutes and was stopped (on 0d7213c all four seeds placed). The committed
-  seed therefore has no routed design at dfa9cf2 and no bitstream. Routing takes
-  about 60 to 90 minutes per seed against about 30 with the static placer.
+- The spare inserter, which writes the further rows of evictions, host
+  opens and overflow moves in cycles that S2 leaves free, has no time bound
+  of its own. While S2 fires every cycle its handle waits, and so do the
+  next eviction, open or protect. A closing record of a window that is being
+  moved or reopened waits at least 17 cycles, without a bound while S2 is
+  busy, and a BA read waits behind its own radio's protect held at S0 by the
+  one-at-a-time rule; the deadline chain counts neither. A merge-room stall
+  of a record ahead is not counted either.
+- The pins cannot hold the exact cycle of the deadline holds:
+  `deadline_lowrank_burst` passes also on a design whose arbiter ranks
+  evictions and host commands above the window units, and the directed
+  cache testbench (`make cache-rules`) is what checks the S0 waits.
+  `install_grace_woken` fails a grace of 16 cycles but not 20, against the
+  80 cycles derived; `deadline_lowrank_burst` runs about 150,000 demand
+  fills/s, above the specified 100,000; `host_row_read_zero_from` relies on
+  seed 177 for its hand-worked header values.
+- The 80-cycle install grace does not cover a woken record that waits behind
+  another record of its own window unit. The grace list has four places, so
+  a fifth install within 80 cycles would end an earlier grace early (not
+  produced by the testbenches). A request whose evicted way is taken by
+  another handle's miss needs a second eviction that the fill waits do not
+  count (R3-9). The flush visit's retry of a line whose header was written
+  while it read it has no directed case, and no directed case checks the
+  rule that no second victim is chosen while a way of the set is emptied
+  (the full-length rates show it).
+- The demand room of the line engine is 8 with the action register, an
+  exact bound: the demand queue reaches 16 of its 16 places on some seeds of
+  the cache testbench. A prefetch fill upgraded by a miss in the cycle after
+  S2 can be sent and counted as a prefetch (CG_PREFETCHES) although it
+  serves the miss.
+- Unused ways keep tag 0 from reset, so while an operation of the set's
+  tag-0 handle is in flight a host open into that set is answered RS_MISS
+  although free ways exist; it costs a fill and a wake.
+- `make cache-test-fault` catches 3 of its 4 planted faults: the fault that
+  drops the S1b recheck of the way match is not hit by the random traffic
+  of seeds 1 and 2 since protects rank after the window units. The directed
+  testbench (`make cache-rules-fault`, 7 of 7, in CI through `cache-rules`)
+  catches it and the victim redo fault. `cache-test-fault` is not part of
+  CI.
+- The netlist smoke test takes the counter totals from the host port's reads
+  on the netlist, so its check that a read lies between the totals at
+  request and response only shows that reads do not go backwards; pulses
+  are not timed there, and a case that resets the design cannot run on the
+  netlist.
+- Placement keeps every flip-flop in a region (flow/floorplan.py), because
+  nextpnr-ecp5 0.11.1 overflows the heap legaliser's attempt limit on this
+  netlist and its annealer checks only the moved cell's region. Routing
+  takes 85 to 110 minutes a seed on a loaded machine. The annealer can
+  still swap a fenced LUT out of its fence.
+- rgmii_rxc has no margin in the host port's receive descriptor FIFO,
+  whose write pointer reaches the read-side logic through a carry chain:
+  116.7 MHz on seed 37 of 922f8c4, 125.49 on seed 1 of 0f05d31 and 145.2 on
+  seed 11 of 922f8c4, against 125. On seed 11 the worst engine path ends in
+  a trigger tracker register fed from the cache's S1d class register without
+  a register between them. Neither was traced further.
 - The edge clock index of each transmit link follows nextpnr's packing
   order: nextpnr-ecp5 0.11.1 ignores a LOCATE of the ECLKSYNCB, so the flow
   checks the plan on every run and stops on a difference.
 - nextpnr does not time the read paths of 36-bit dual-clock block RAMs;
-  flow/cdc_check.py times them itself. The receive FIFO read paths in the
-  fences leave little margin (0.28 ns on one seed at 0d7213c).
+  flow/cdc_check.py times them itself.
 - The BA queue publishes a frame before its words are written; the ordering
   rests on the clock ratio (11 ns of margin at 90 and 150 MHz) and is
   checked in simulation only.
@@ -141,14 +187,12 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   The tracker testbench's slow-pipeline phase shows a stream gap on 5 of
   seeds 1 to 40 (seed 1, which CI runs, passes).
 - record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
-- `make cache-test-fault` catches 3 of its 4 planted faults since protects
-  rank after the window units (9bbbb8c): the fault that drops the S1b
-  recheck of the way match is no longer hit on seeds 1 and 2 (it was at the
-  commit before). The target is not part of CI.
 - After an sdram_clk reset a row open at the reset stays open through the
   200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
   within a cycle of a completion is not tested. Prefetch fills can starve
-  under constant write-backs, as the priority order allows.
+  under constant write-backs, as the priority order allows. A link that
+  drops during the SDRAM initialization trains again only after it, because
+  its flush walk cannot write back.
 - BAD_HANDLE shows only the last window marked bad.
 - The link status watch starts with the first status frame after lock, so a
   radio that never sends one is never timed out. Discarded BA frames at a
@@ -160,10 +204,10 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   buffer was seen once at 0d7213c and not again; not traced.
 - A dropped radio stays down about 64 us for one flush walk and 121 us for
   two; the specification gives no limit.
-- The short suite takes about 6 minutes at five cases at a time.
+- The short suite takes about 4 to 8 minutes at five cases at a time.
 - The hold check assumes 0.30 ns primary and 0.15 ns edge clock network
   skew, because nextpnr reports zero delay for global nets. ALIGNWD slip,
   DELAYF direction and PLL phase-step behaviour are modelled as assumed.
 - The protocol models leave out what doc/protocol_models.rst lists (the
   pipeline model has one way, no protection counts, overflow store, merges
-  or flush walk).
+  or flush walk, and its spare sequences have one row).
