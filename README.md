@@ -75,7 +75,7 @@ that names another run takes its figure from there.
 | Receive clocks 150 MHz | rx_clk[0..3] 198.3 to 216.4 MHz on seeds 11 and 37 of 922f8c4, 208.7 to 213.0 on seed 1 of 0f05d31 | runs/2026-12-22-release-5e458dc.md |
 | Transmit, SDRAM and host clocks | tx_clk_left 197.9/181.2, tx_clk_right 183.6/186.6, sd_clk 148.4/144.3 against 133.33 on seeds 11/37 of 922f8c4; rgmii_rxc 145.2 MHz on seed 11 (missed on seed 37, see Open) | runs/2026-12-22-release-5e458dc.md |
 | Hold and crossings, routed | hold check and crossing check pass on seeds 11 and 37 of 922f8c4 and seed 1 of 0f05d31, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-5e458dc.md |
-| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; the committed seed 1 routes (0f05d31 and 922f8c4) | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-5e458dc.md |
+| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; the committed seed 1 routes on 0f05d31 and every clock but the engine clock meets there | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-5e458dc.md |
 | Units out of context at a third above their clock | window_unit 130.6/136.9, trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk and tx_clk above 200 MHz | runs/2026-12-21-window-ooc.md, -datapath-ooc.md, -sdram-host-ooc.md, doc/link.rst |
 | Synthesis and packing | 52,966 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,943 FF, 119 DP16KD | release run of 5e458dc |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and in one sequence with the engine reset after the SDRAM initialization; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone_after_init` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
@@ -90,7 +90,7 @@ that names another run takes its figure from there.
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 64.02 MHz on seed 11 and 61.41 on seed 37 of 922f8c4; 68.01 on the committed seed 1 of 0f05d31 (the cache before today's changes); 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision into S3 and into the line engine, 12 to 16 LUT levels with about 80 % routing; the spare inserter and its rules of today cost about 10 % out of context | runs/2026-12-22-release-5e458dc.md, runs/2026-12-22-cache-ooc-placement.md |
+| Engine clock 90 MHz | 64.02 MHz on seed 11 and 61.41 on seed 37 of 922f8c4; 68.01 on the committed seed 1 of 0f05d31 (the cache before the spare inserter); 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision into S3 and into the line engine, 12 to 16 LUT levels with about 80 % routing; the spare inserter and its rules cost about 10 % out of context | runs/2026-12-22-release-5e458dc.md, runs/2026-12-22-cache-ooc-placement.md |
 | Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 64.54 / 56.74 MHz (20c4e7d) | four recorded attempts: retiming, the pipeline restructure, placement fences, the action register; twelve levels of the S2 decision put a floor near 100 MHz even with perfect placement, so a second S2 cycle is the next step | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md |
 | Four seeds meeting every clock | 0 of 4: seeds 11 and 37 of 922f8c4 routed and miss the engine clock, seed 37 also rgmii_rxc (116.7 of 125 MHz, the host receive descriptor FIFO, 0.03 ns of slack on 0f05d31 seed 1); seeds 1 and 23 had not finished routing after about 135 minutes | the engine clock | runs/2026-12-22-release-5e458dc.md |
 | Logic size | 75 % of the LUT cells against the 62 % estimate | the cache at about 25,700 LUT4 against 9,700 estimated (TL-5) | release run |

@@ -12,7 +12,7 @@ below. Place and route of 5e458dc itself was not run.
 
 Beside it, seeds 1 and 37 of 0f05d31 were placed and routed in a clean
 clone from 04:40 UTC. 0f05d31 has the RTL of 7323558 (the cache before
-today's changes) with the new floorplan rule of flow/floorplan.py, which
+the spare inserter) with the new floorplan rule of flow/floorplan.py, which
 puts every flip-flop in a region (runs/2026-12-22-pnr-ff8970f.md).
 
 ## Items
@@ -28,7 +28,7 @@ puts every flip-flop in a region (runs/2026-12-22-pnr-ff8970f.md).
 | netlist-smoke | met | 10 passed, 0 failed on the netlist and on the RTL |
 | fourstate | met | 29 outputs known from 2.018 us to 252.018 us |
 | checks-test | met | every sign-off check fails on its planted bad input |
-| pnr-seeds | missed | run on 922f8c4: seeds 11 and 37 routed, the engine clock missed on both and rgmii_rxc on seed 37; seeds 1 and 23 still routing when the session ended |
+| pnr-seeds | missed | run on 922f8c4: seeds 11 and 37 routed, the engine clock missed on both and rgmii_rxc on seed 37; seeds 1 and 23 had not finished routing when this record was written |
 | bitstream | not run | no routed configuration of the committed seed of 922f8c4 |
 
 ```
@@ -111,7 +111,7 @@ seed 1, so the path has no margin. Neither was traced further.
 
 | Commit | Cache | Seed 1 | Seed 2 |
 |---|---|---|---|
-| 7323558 | before today | 71.47 | 71.27 |
+| 7323558 | before the spare inserter | 71.47 | 71.27 |
 | 15b2229 | spare inserter, S0 rule, misses without redo, grace 80 | 60.40 | 57.99 |
 | de0409d | and the line engine action register | 65.67 | 59.74 |
 | b719eca | and the S3 input mux | not finished | 62.56 |
