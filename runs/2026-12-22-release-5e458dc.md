@@ -10,8 +10,8 @@ cache: the S3 input mux, and the rule that no second victim is chosen in a
 set while one of its ways is being emptied. Their out-of-context figures are
 below. Place and route of 5e458dc itself was not run.
 
-Beside it, seeds 1 and 37 of 0f05d31 were placed and routed in a clean
-clone from 04:40 UTC. 0f05d31 has the RTL of 7323558 (the cache before
+Beside it, seeds 1 and 37 of 0f05d31 were placed in a clean clone from
+04:40 UTC, and seed 1 routed. 0f05d31 has the RTL of 7323558 (the cache before
 the spare inserter) with the new floorplan rule of flow/floorplan.py, which
 puts every flip-flop in a region (runs/2026-12-22-pnr-ff8970f.md).
 
