@@ -165,7 +165,8 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - Placement keeps every flip-flop in a region (flow/floorplan.py), because
   nextpnr-ecp5 0.11.1 overflows the heap legaliser's attempt limit on this
   netlist and its annealer checks only the moved cell's region. Routing
-  takes 85 to 110 minutes a seed on a loaded machine. The annealer can
+  takes about 130 minutes a seed on a loaded machine, and two of the four
+  seeds of 922f8c4 had not finished after 135 minutes. The annealer can
   still swap a fenced LUT out of its fence.
 - rgmii_rxc has no margin in the host port's receive descriptor FIFO,
   whose write pointer reaches the read-side logic through a carry chain:
