@@ -105,9 +105,9 @@ module session_cache
   pipe_op_t spare_mid, spare_end;
 
   // S0 grant and S1a to S1d move as one, whenever S2 is empty or fires.
-  // A miss decides without a victim instead of waiting for the redo, and
-  // a second spare-cycle sequence waits for the first, which S0 already
-  // prevents.
+  // A miss decides without a victim instead of waiting for the redo. S2
+  // has no hold for a second spare-cycle sequence, because the S0 rule
+  // keeps it out (asserted at the S3 input).
   assign s2_fire   = s2.valid && !ins_active && !s2_stall && !(s2_redo && s2_redo_hold);
   assign front_adv = !s2.valid || s2_fire;
 
@@ -1505,7 +1505,7 @@ module session_cache
       ins_row_bits = '0;
     end
 
-    if (!ins_busy && s2_fire) begin
+    if (s2_fire) begin
       s3_in      = d_first;
       s3_rop_in  = d_ops[0];
       s3_bits_in = plan_bits;
