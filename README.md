@@ -51,9 +51,8 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit 5e458dc (`.ci/run` on a clean clone
-with an empty home, green); the commits after it change documents and run
-records only. Synthesis, full-length, coverage, netlist and
+Test results come from CI at commit 26d2b40 (`.ci/run` on a clean clone
+with an empty home, 6 min 25 s). Synthesis, full-length, coverage, netlist and
 four-state figures come from the release run of commit 5e458dc, and place
 and route from commit 922f8c4, whose RTL differs from 5e458dc only in two
 changes to the session cache (runs/2026-12-22-release-5e458dc.md). A line
@@ -66,7 +65,7 @@ that names another run takes its figure from there.
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | doc/design_review.rst |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at 5e458dc |
+| Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at 26d2b40 |
 | Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 7 of 7) | `make unit-tests`, `make cache-rules-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
 | Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 0.96 us and without a gap, 94,000 and 96,500 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | release run of 5e458dc, 3 of 3 full-length cases (59, 59 and 18 limits met) |
