@@ -40,9 +40,11 @@ module async_fifo #(
   ptr_t wr_bin, wr_gray, rd_gray_sync;
   ptr_t rd_bin, rd_gray, wr_gray_sync;
 
-  // Write side
+  // Write side. Full is compared in gray code, which is the same flag as
+  // the pointer difference without a carry chain on the ready path.
+  localparam ptr_t FULL_FLIP = ptr_t'(3) << (DEPTH_LOG2 - 1);
   logic wr_fire;
-  assign wr_ready = wr_rst_n && ((wr_bin - gray2bin(rd_gray_sync)) != ptr_t'(DEPTH));
+  assign wr_ready = wr_rst_n && (wr_gray != (rd_gray_sync ^ FULL_FLIP));
   assign wr_fire  = wr_valid && wr_ready;
   assign wr_level = wr_bin - gray2bin(rd_gray_sync);
 
