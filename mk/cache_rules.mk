@@ -25,7 +25,7 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 	  log=$(RULES_BUILD)/tb/seed$$s.log; \
 	  echo "cache-rules: running seed $$s"; \
 	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
-	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired" $$log || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way" $$log || true; \
 	  grep -m 20 ERROR $$log || true; \
 	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
 	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
@@ -42,9 +42,11 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #             spare inserter still has to write
 #   recheck:  S1b keeps the raw S1a way match
 #   redo:     S2 decides on a victim choice made before the S2 write of its set
-# The last two are the faults of the same names in cache-test-fault.
+#   emptied:  the victim choice no longer waits for a way of the set that
+#             is being emptied
+# recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
-RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo
+RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -53,6 +55,7 @@ rules_sed_zerofrom := -e 's/^    if (s5_count_read)$$/    if (1'"'"'b0)/'
 rules_sed_wbwait   := -e 's/      wb_inflight\[spare_mid.wr_loc.index\[1:0\]\] = 1'"'"'b1;/      wb_inflight = wb_inflight;/'
 rules_sed_recheck  := $(fault_sed_recheck)
 rules_sed_redo     := $(fault_sed_redo)
+rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
 
 # Every expression of a fault must change one line
 rules_lines_hold := 2

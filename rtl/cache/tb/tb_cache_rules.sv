@@ -1097,6 +1097,160 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 6. No second victim while a way is emptied
+  // ---------------------------------------------------------------------------
+  // A set holds one dirty line D and three clean lines, with the pseudo-LRU
+  // pointing at D. A fetch of a fifth window X asks for D's eviction, whose
+  // rows are held back by a flood of main sequences, and a BA read of a sixth
+  // window Y misses in the set while they are read. From the eviction's S2
+  // to the S2 of the cycle of its last row write, no other line of the set
+  // may change its tag or leave.
+  int       empty_set = -1;
+  int       empty_way;
+  handle_t  empty_handle;
+  handle_t  empty_waiting [2];
+  int       empty_from;
+  int       empty_rows;
+  int       empty_last;
+  int       empty_retries;
+  int       empty_replaced;
+  set_dir_t empty_prev;
+
+  always @(negedge clk) begin
+    if (rst_n && empty_set >= 0) begin
+      set_dir_t d;
+      int s2_at;
+
+      // Eviction S2 and its row writes into the write-back entry
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_EVICT && dut.s2.handle == empty_handle
+          && empty_from < 0)
+        empty_from = cyc;
+      if (dut.s6.valid && dut.s6.wr && dut.s6.handle == empty_handle && dut.s6.wr_loc.kind == LOC_WB
+          && empty_from >= 0 && empty_last < 0) begin
+        empty_rows++;
+        if (empty_rows == ROWS_PER_LINE) empty_last = cyc;
+      end
+
+      // Retries of the waiting requests while the way is emptied
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && empty_from >= 0 && empty_last < 0
+          && (dut.s2.handle == empty_waiting[0] || dut.s2.handle == empty_waiting[1]))
+        empty_retries++;
+
+      // Directory changes of the other ways, written at S2 in the cycle before
+      d = dut.u_dir.mem[empty_set];
+      s2_at = cyc - 1;
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        way_dir_t o, n;
+        o = empty_prev.way[w];
+        n = d.way[w];
+        if (w != empty_way && line_valid(o.state) && (n.tag != o.tag || !line_valid(n.state))
+            && empty_from >= 0 && s2_at > empty_from && (empty_last < 0 || s2_at <= empty_last)) begin
+          empty_replaced++;
+          fail($sformatf("set %0d way %0d (handle %0d, %s) became handle %0d, %s, at S2 cycle %0d, %0d cycles after the eviction of handle %0d from way %0d, with %0d of its 8 rows written",
+                         empty_set, w, handle_of(set_t'(empty_set), o.tag), o.state.name(),
+                         handle_of(set_t'(empty_set), n.tag), n.state.name(), s2_at, s2_at - empty_from, empty_handle,
+                         empty_way, empty_rows));
+        end
+      end
+      empty_prev = d;
+    end
+  end
+
+  function automatic int way_of(input int s, input handle_t h);
+    set_dir_t d;
+    d = dut.u_dir.mem[s];
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (d.way[w].state != LS_INVALID && d.way[w].tag == tag_of(h)) return w;
+    return -1;
+  endfunction
+
+  task automatic touch(input handle_t h);
+    cache_req_t q;
+    q = op(OP_ROW_READ, h);
+    q.row = 3'd1;
+    expect_op(REQ_HOST, q, RS_DONE, "row read");
+  endtask
+
+  task automatic emptied_attempt(output logic produced);
+    int s, t_x, t_y, pres, g, n, y_s2;
+    handle_t h_x, h_y;
+    handle_t in_way [CACHE_WAYS];
+    s = new_set();
+    empty_handle = hs(s, 0);
+    open_window(empty_handle);
+    for (int j = 1; j < 4; j++) fetch(hs(s, j));
+    wait_idle();
+    empty_way = way_of(s, empty_handle);
+    for (int j = 0; j < 4; j++) in_way[way_of(s, hs(s, j))] = hs(s, j);
+
+    // Point the pseudo-LRU at the dirty way: touch its neighbour, then a
+    // way of the other half
+    touch(in_way[empty_way ^ 1]);
+    touch(in_way[empty_way ^ 2]);
+    wait_idle();
+    steps(GRACE + 10);
+
+    h_x = hs(s, 4);
+    h_y = hs(s, 5);
+    empty_waiting = '{h_x, h_y};
+    empty_from = -1;
+    empty_rows = 0;
+    empty_last = -1;
+    empty_retries = 0;
+    empty_replaced = 0;
+    empty_prev = dut.u_dir.mem[s];
+    empty_set = s;
+    woken_cyc[h_x] = -1;
+    woken_cyc[h_y] = -1;
+
+    // Ask for the eviction of D with a fetch of X
+    pres = cyc;
+    t_x = present(REQ_HOST, op(OP_FETCH, h_x));
+    g = -1;
+    for (n = 0; n < 500 && g < 0; n++) begin
+      step();
+      if (int_grant_kind[1] == IK_EVICT && int_grant_cyc[1] > pres) g = int_grant_cyc[1];
+    end
+    produced = 1'b0;
+    if (g < 0 || int_grant_handle[1] != empty_handle) begin
+      $display("    attempt in set %0d not produced: %s", s,
+               g < 0 ? "no eviction" : $sformatf("the eviction took handle %0d, not the dirty line", int_grant_handle[1]));
+      wait_idle();
+      empty_set = -1;
+      return;
+    end
+
+    // Miss Y in the set while the rows wait behind a flood
+    t_y = present(BA_PRED, ba_read5(h_y));
+    for (n = 0; n < 150; n++) begin step(); flood_step(); end
+    n = 0;
+    while (n < 3000 && (woken_cyc[h_x] < 0 || woken_cyc[h_y] < 0)) begin step(); n++; end
+    wait_idle();
+    empty_set = -1;
+
+    y_s2 = s2_cyc[BA_PRED][t_y];
+    produced = empty_from >= 0 && empty_last >= 0 && y_s2 > empty_from && y_s2 <= empty_last;
+    $display("    eviction of handle %0d emptied way %0d of set %0d from its S2 for %0d cycles, miss of handle %0d in S2 %0d cycles after the eviction's, %0d retries of the waiting requests meanwhile, %0d other lines replaced",
+             empty_handle, empty_way, s, empty_last - empty_from, h_y, y_s2 - empty_from, empty_retries,
+             empty_replaced);
+    if (woken_cyc[h_x] < 0 || woken_cyc[h_y] < 0)
+      fail($sformatf("handles %0d and %0d of set %0d were not both installed after the eviction", h_x, h_y, s));
+    else
+      $display("    afterwards handle %0d is in way %0d and handle %0d in way %0d", h_x, way_of(s, h_x), h_y,
+               way_of(s, h_y));
+    if (got_status[BA_PRED][t_y] != RS_MISS)
+      fail($sformatf("BA read of uncached handle %0d answered %0d", h_y, got_status[BA_PRED][t_y]));
+  endtask
+
+  task automatic check_emptied();
+    logic produced;
+    $display("  no second victim while a way is emptied");
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 2 && !produced; attempt++) emptied_attempt(produced);
+    if (!produced) fail("no miss reached S2 while a way of its set was emptied");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1142,6 +1296,7 @@ module tb_cache_rules;
     check_grace_cases();
     check_protect_redo();
     check_recheck();
+    check_emptied();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
