@@ -25,7 +25,7 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 	  log=$(RULES_BUILD)/tb/seed$$s.log; \
 	  echo "cache-rules: running seed $$s"; \
 	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
-	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way" $$log || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came" $$log || true; \
 	  grep -m 20 ERROR $$log || true; \
 	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
 	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
@@ -44,9 +44,11 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #   redo:     S2 decides on a victim choice made before the S2 write of its set
 #   emptied:  the victim choice no longer waits for a way of the set that
 #             is being emptied
+#   hdrflag:  a flush visit ignores the flag of a header written while it
+#             was in S1a to S2
 # recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
-RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied
+RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -56,6 +58,7 @@ rules_sed_wbwait   := -e 's/      wb_inflight\[spare_mid.wr_loc.index\[1:0\]\] =
 rules_sed_recheck  := $(fault_sed_recheck)
 rules_sed_redo     := $(fault_sed_redo)
 rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
+rules_sed_hdrflag  := -e 's/else if (t_state == LS_FILLING || t_busy || s2_t_new) k\[K_FLUSH\]/else if (t_state == LS_FILLING || t_busy) k[K_FLUSH]/'
 
 # Every expression of a fault must change one line
 rules_lines_hold := 2

@@ -1251,6 +1251,226 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 7. Flush visit whose line header is written in S1a to S2
+  // ---------------------------------------------------------------------------
+  // Seven dirty lines, each at way 0 of a set of its own, are used by radio 2,
+  // alone or with radio 0. During a walk of radio 2 a one-row record of each
+  // line is timed from the visits two places before it, so that its header
+  // write at S6 falls from 1 cycle before to 5 cycles after the line's visit
+  // enters S1a. A visit whose line header is written while it is in S1a to
+  // S2 must try the line again.
+  localparam int FLUSH_RADIO = 2;
+  localparam int FLUSH_LINES = 7;
+
+  typedef struct packed {
+    int        cycle;
+    int_kind_e kind;
+    int        pos;
+  } flush_grant_t;
+  typedef struct packed {
+    int cycle;
+    int pos;
+    int stage;   // stage of a visit of the line, S1a = 0 to S2 = 4, -1 if none
+  } hdr_write_t;
+  logic         flush_watch = 1'b0;
+  flush_grant_t flush_grants [$];
+  hdr_write_t   hdr_writes [$];
+
+  function automatic int pos_of(input loc_t loc, input set_t set);
+    return loc.kind == LOC_OVF ? CACHE_SETS * CACHE_WAYS + int'(loc.index) : int'(set) * CACHE_WAYS + int'(loc.index[1:0]);
+  endfunction
+
+  function automatic logic visit_of(input front_t x, input int pos);
+    return x.valid && x.internal && x.ireq.kind == IK_FLUSH && pos_of(x.ireq.loc, x.set) == pos;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && flush_watch) begin
+      if (dut.grant[REQ_FLUSH])
+        flush_grants.push_back('{cycle: cyc, kind: dut.int_req[2].kind, pos: pos_of(dut.int_req[2].loc, dut.int_req[2].set)});
+      if (dut.s6.valid && dut.s6.hdr_wr && dut.s6.hdr_loc.kind != LOC_WB) begin
+        int pos, stage;
+        front_t stages [5];
+        pos = pos_of(dut.s6.hdr_loc, dut.s6.set);
+        stages = '{dut.s1, dut.s1b, dut.s1c, dut.s1d, dut.s2};
+        stage = -1;
+        for (int i = 4; i >= 0; i--) if (visit_of(stages[i], pos)) stage = i;
+        hdr_writes.push_back('{cycle: cyc, pos: pos, stage: stage});
+      end
+    end
+  end
+
+  function automatic cache_req_t record1(input handle_t h);
+    cache_req_t x;
+    x = op(OP_RECIPIENT, h);
+    x.base_sn  = SN_W'($urandom_range(0, 4095));
+    x.bitmap_a = {$urandom, $urandom} & ~64'h3;
+    x.bitmap_b = {$urandom, $urandom};
+    return x;
+  endfunction
+
+  handle_t flush_line [FLUSH_LINES];
+  int      flush_line_set [FLUSH_LINES];
+  header_t flush_model [FLUSH_LINES];
+  int      flush_flagged [5];
+
+  // Apply a record to a line and to its model header
+  task automatic flush_record(input int i);
+    cache_req_t x;
+    resp_status_e st;
+    int t;
+    x = record1(flush_line[i]);
+    do_op(REQ_WIN0 + i % 4, x, st, t);
+    if (st != RS_DONE) fail($sformatf("record of handle %0d answered %0d", flush_line[i], st));
+    else flush_model[i] = tb_plan(x, flush_model[i]).new_header;
+  endtask
+
+  task automatic flush_walk(input int attempt, output logic produced);
+    int sched [FLUSH_LINES];
+    int t_rec [FLUSH_LINES];
+    logic done;
+    int n;
+    string names [5] = '{"S1a", "S1b", "S1c", "S1d", "S2"};
+    logic seen [5];
+
+    flush_grants.delete();
+    hdr_writes.delete();
+    for (int i = 0; i < FLUSH_LINES; i++) begin sched[i] = -1; t_rec[i] = -1; end
+    for (int k = 0; k < 5; k++) seen[k] = 1'b0;
+    wait_idle();
+    flush_watch = 1'b1;
+    flush_req[FLUSH_RADIO] = 1'b1;
+    done = 1'b0;
+    for (n = 0; n < 30000 && !done; n++) begin
+      step();
+      if (flush_done[FLUSH_RADIO]) done = 1'b1;
+
+      // Time each record from the visit two places before its line, using
+      // the spacing of the visits before that one
+      if (flush_grants.size() >= 2) begin
+        flush_grant_t a, b;
+        a = flush_grants[flush_grants.size() - 1];
+        b = flush_grants[flush_grants.size() - 2];
+        for (int i = 0; i < FLUSH_LINES; i++)
+          if (sched[i] < 0 && a.kind == IK_FLUSH && a.pos == flush_line_set[i] * CACHE_WAYS - 2 && b.pos == a.pos - 1)
+            sched[i] = a.cycle + 2 * (a.cycle - b.cycle) - 10 + (i + attempt) % FLUSH_LINES - 1;
+      end
+      for (int i = 0; i < FLUSH_LINES; i++)
+        if (sched[i] == cyc) t_rec[i] = present(REQ_WIN0 + i % 4, record1(flush_line[i]));
+    end
+    flush_req[FLUSH_RADIO] = 1'b0;
+    if (!done) fail($sformatf("flush of radio %0d did not finish", FLUSH_RADIO));
+    wait_idle();
+    flush_watch = 1'b0;
+
+    // Model headers of the records applied during the walk
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      if (t_rec[i] < 0) fail($sformatf("the record of handle %0d was never presented during the walk", flush_line[i]));
+      else if (got_status[REQ_WIN0 + i % 4][t_rec[i]] != RS_DONE)
+        fail($sformatf("record of handle %0d during the walk answered %0d", flush_line[i],
+                       got_status[REQ_WIN0 + i % 4][t_rec[i]]));
+      else flush_model[i] = tb_plan(sent[REQ_WIN0 + i % 4][t_rec[i]], flush_model[i]).new_header;
+    end
+
+    // Match each header write with the visit of its line and that visit's outcome
+    foreach (hdr_writes[j]) begin
+      int i, visit, after, offset;
+      string outcome, where;
+      i = -1;
+      for (int k = 0; k < FLUSH_LINES; k++) if (hdr_writes[j].pos == flush_line_set[k] * CACHE_WAYS) i = k;
+      if (i < 0) continue;
+      // The latest visit of the line granted before the write, or else the
+      // first one after it, and the next grant of the slot
+      visit = -1;
+      foreach (flush_grants[k])
+        if (flush_grants[k].kind == IK_FLUSH && flush_grants[k].pos == hdr_writes[j].pos
+            && (flush_grants[k].cycle < hdr_writes[j].cycle || visit < 0)) visit = k;
+      if (visit < 0) continue;
+      offset = hdr_writes[j].cycle - (flush_grants[visit].cycle + 1);
+      after = visit + 1;
+      if (after >= flush_grants.size()) outcome = "none";
+      else if (flush_grants[after].kind == IK_FLUSH && flush_grants[after].pos == flush_grants[visit].pos)
+        outcome = "tried the line again";
+      else if (flush_grants[after].kind == IK_EVICT) outcome = "asked for the eviction";
+      else outcome = "moved on";
+      if (hdr_writes[j].stage >= 0) where = $sformatf("%0d cycles after its visit entered S1a (visit in %s)", offset,
+                                                      names[hdr_writes[j].stage]);
+      else if (offset < 0) where = $sformatf("%0d cycles before its visit entered S1a", -offset);
+      else where = $sformatf("%0d cycles after its visit entered S1a (visit past S2)", offset);
+      $display("    line of handle %0d: header written at S6 %s, visit %s", flush_line[i], where, outcome);
+      if (hdr_writes[j].stage >= 0) begin
+        seen[hdr_writes[j].stage] = 1'b1;
+        flush_flagged[hdr_writes[j].stage]++;
+        if (outcome != "tried the line again")
+          fail($sformatf("flush visit of handle %0d granted at cycle %0d: its header was written at S6 in cycle %0d while the visit was in %s, and the visit %s",
+                         flush_line[i], flush_grants[visit].cycle, hdr_writes[j].cycle, names[hdr_writes[j].stage],
+                         outcome));
+      end
+    end
+    produced = seen[0] && seen[1];
+
+    // Check the lines: one that radio 0 uses too stays cached as clean, one
+    // that radio 2 used alone leaves, and the table and the cache hold the
+    // model header
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      resp_status_e st;
+      int t;
+      logic shared;
+      header_t back;
+      set_dir_t d;
+      shared = flush_model[i].link_mask[0];
+      do_op(BA_PROBE, op(OP_LOOKUP, flush_line[i]), st, t);
+      back = row0_header(sdram.table_rows[int'(flush_line[i]) * 8]);
+      d = dut.u_dir.mem[flush_line_set[i]];
+      if (back != flush_model[i])
+        fail($sformatf("table header of handle %0d after the walk differs from the model (WinStart %0d, expected %0d)",
+                       flush_line[i], back.win_start, flush_model[i].win_start));
+      if (shared && st != RS_DONE) fail($sformatf("shared line of handle %0d left the cache in the walk", flush_line[i]));
+      else if (shared && got_header[BA_PROBE][t] != flush_model[i])
+        fail($sformatf("cached header of handle %0d after the walk differs from the model", flush_line[i]));
+      else if (shared && d.way[0].state != LS_CLEAN)
+        fail($sformatf("shared line of handle %0d is not clean after the walk", flush_line[i]));
+      else if (!shared && st != RS_MISS) fail($sformatf("line of handle %0d used by radio %0d alone stayed cached",
+                                                        flush_line[i], FLUSH_RADIO));
+    end
+    $display("    walk %0d: flush_done came, tables hold the model headers, %0d shared lines stay clean and %0d leave",
+             attempt, (FLUSH_LINES + 1) / 2, FLUSH_LINES / 2);
+  endtask
+
+  task automatic check_flush_retry();
+    logic produced;
+    $display("  flush visit whose line header is written while it is in S1a to S2");
+    for (int k = 0; k < 5; k++) flush_flagged[k] = 0;
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      header_t x;
+      flush_line_set[i] = new_set();
+      flush_line[i] = hs(flush_line_set[i], 0);
+      x = base_header(flush_line[i], ROLE_RECIPIENT);
+      x.link_mask = (i % 2 == 0) ? 4'b0101 : 4'b0100;
+      table_window(flush_line[i], x);
+      open_window(flush_line[i]);
+      flush_model[i] = x;
+      if (way_of(flush_line_set[i], flush_line[i]) != 0)
+        fail($sformatf("window %0d of a fresh set is not in way 0", flush_line[i]));
+    end
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) begin
+      // Make every line dirty again, reopening those that left
+      if (attempt > 0)
+        for (int i = 0; i < FLUSH_LINES; i++)
+          if (flush_model[i].link_mask[0]) flush_record(i);
+          else begin
+            table_hdr[flush_line[i]] = flush_model[i];
+            open_window(flush_line[i]);
+          end
+      flush_walk(attempt, produced);
+    end
+    $display("  header writes during a visit: %0d in S1a, %0d in S1b, %0d in S1c, %0d in S1d, %0d in S2",
+             flush_flagged[0], flush_flagged[1], flush_flagged[2], flush_flagged[3], flush_flagged[4]);
+    if (!produced) fail("no header write fell in the S1a and S1b cycles of a visit in three walks");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1297,6 +1517,7 @@ module tb_cache_rules;
     check_protect_redo();
     check_recheck();
     check_emptied();
+    check_flush_retry();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
