@@ -25,7 +25,7 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 	  log=$(RULES_BUILD)/tb/seed$$s.log; \
 	  echo "cache-rules: running seed $$s"; \
 	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
-	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came" $$log || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came|install grace at S1c" $$log || true; \
 	  grep -m 20 ERROR $$log || true; \
 	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
 	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
@@ -46,9 +46,10 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #             is being emptied
 #   hdrflag:  a flush visit ignores the flag of a header written while it
 #             was in S1a to S2
+#   grace64:  install grace of 64 cycles
 # recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
-RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag
+RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -59,6 +60,7 @@ rules_sed_recheck  := $(fault_sed_recheck)
 rules_sed_redo     := $(fault_sed_redo)
 rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
 rules_sed_hdrflag  := -e 's/else if (t_state == LS_FILLING || t_busy || s2_t_new) k\[K_FLUSH\]/else if (t_state == LS_FILLING || t_busy) k[K_FLUSH]/'
+rules_sed_grace64  := -e 's/localparam int YOUNG_CYCLES = 80;/localparam int YOUNG_CYCLES = 64;/'
 
 # Every expression of a fault must change one line
 rules_lines_hold := 2

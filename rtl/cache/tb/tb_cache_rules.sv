@@ -1471,6 +1471,84 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 8. Install grace length at S1c
+  // ---------------------------------------------------------------------------
+  // Three protected ways and one way W. Each step installs a window in W and
+  // presents a fetch of another window of the set so that it is in S1c a
+  // chosen number of cycles after the install's S2, then checks whether its
+  // S2 takes W. A bisection finds the earliest S1c cycle that may take the
+  // way, and the flag must have held through cycle 71 (Evictions and
+  // write-back, the grace table).
+  localparam int GRACE_AT_S1C = 71;
+
+  int      inst_s2_cyc [NUM_WINDOWS];
+  int      s1c_cyc [NUM_WINDOWS];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_INSTALL) inst_s2_cyc[dut.s2.handle] = cyc;
+      if (dut.s1c.valid && !dut.s1c.internal) s1c_cyc[dut.s1c.handle] = cyc;
+    end
+  end
+
+  task automatic check_grace_length();
+    int s, w, lo, hi, t, n, k, at, offset;
+    handle_t h_prev, h_next;
+    logic took, consistent;
+    string result;
+    $display("  install grace length at S1c");
+    s = new_set();
+    for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    wait_idle();
+    h_prev = hs(s, 3);
+    inst_s2_cyc[h_prev] = -1;
+    void'(present(REQ_HOST, op(OP_FETCH, h_prev)));
+    for (n = 0; n < 3000 && inst_s2_cyc[h_prev] < 0; n++) step();
+    w = way_of(s, h_prev);
+    if (inst_s2_cyc[h_prev] < 0 || w < 0) begin
+      fail($sformatf("the fetch of handle %0d into set %0d was not installed", h_prev, s));
+      return;
+    end
+
+    // Largest S1c offset that was refused, smallest that took the way
+    lo = 16;
+    hi = 128;
+    consistent = 1'b1;
+    for (int j = 0; j < 12 && hi - lo > 1; j++) begin
+      k = (lo + hi) / 2;
+      h_next = hs(s, 4 + j);
+      at = inst_s2_cyc[h_prev] + k - 5;
+      while (cyc < at) step();
+      inst_s2_cyc[h_next] = -1;
+      s1c_cyc[h_next] = -1;
+      t = present(REQ_HOST, op(OP_FETCH, h_next));
+      for (n = 0; n < 100 && s2_cyc[REQ_HOST][t] < 0; n++) step();
+      took = way_of(s, h_next) == w;
+      offset = s1c_cyc[h_next] - inst_s2_cyc[h_prev];
+      result = took ? "takes the way" : "is refused";
+      $display("    fetch in S1c %0d cycles after the install's S2 of handle %0d %s", offset, h_prev, result);
+      if (took && offset <= lo || !took && offset >= hi) consistent = 1'b0;
+      if (took && offset < hi) hi = offset;
+      if (!took && offset > lo) lo = offset;
+      // Wait for the fetch's install, at once or after a retry, which the next step measures from
+      for (n = 0; n < 3000 && inst_s2_cyc[h_next] < 0; n++) step();
+      if (inst_s2_cyc[h_next] < 0 || way_of(s, h_next) != w) begin
+        fail($sformatf("the fetch of handle %0d was not installed in way %0d", h_next, w));
+        break;
+      end
+      h_prev = h_next;
+    end
+    wait_idle();
+    $display("    install grace at S1c: refused up to %0d cycles after the install's S2, taken from %0d (derived bound %0d)",
+             lo, hi, GRACE_AT_S1C);
+    if (!consistent) fail("a fetch took the way earlier than a refused one");
+    if (hi - lo != 1) fail($sformatf("install grace not bracketed to one cycle (refused at %0d, taken at %0d)", lo, hi));
+    else if (hi - 1 < GRACE_AT_S1C)
+      fail($sformatf("the way installed in set %0d was taken by a request in S1c %0d cycles after the install's S2, the grace must hold through %0d",
+                     s, hi, GRACE_AT_S1C));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1483,6 +1561,8 @@ module tb_cache_rules;
     end
     for (int h = 0; h < NUM_WINDOWS; h++) begin
       woken_cyc[h] = -1;
+      inst_s2_cyc[h] = -1;
+      s1c_cyc[h] = -1;
       s3_spare[h] = 1'b0;
       sdram.bad_handle[h] = 1'b0;
       table_window(handle_t'(h), base_header(handle_t'(h), ROLE_RECIPIENT));
@@ -1518,6 +1598,7 @@ module tb_cache_rules;
     check_recheck();
     check_emptied();
     check_flush_retry();
+    check_grace_length();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
