@@ -1523,6 +1523,10 @@ module tb_cache_rules;
       s1c_cyc[h_next] = -1;
       t = present(REQ_HOST, op(OP_FETCH, h_next));
       for (n = 0; n < 100 && s2_cyc[REQ_HOST][t] < 0; n++) step();
+      if (s2_cyc[REQ_HOST][t] < 0 || s1c_cyc[h_next] < 0) begin
+        fail($sformatf("the fetch of handle %0d did not reach S2", h_next));
+        break;
+      end
       took = way_of(s, h_next) == w;
       offset = s1c_cyc[h_next] - inst_s2_cyc[h_prev];
       result = took ? "takes the way" : "is refused";
