@@ -1097,6 +1097,462 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 6. No second victim while a way is emptied
+  // ---------------------------------------------------------------------------
+  // A set holds one dirty line D and three clean lines, with the pseudo-LRU
+  // pointing at D. A fetch of a fifth window X asks for D's eviction, whose
+  // rows are held back by a flood of main sequences, and a BA read of a sixth
+  // window Y misses in the set while they are read. From the eviction's S2
+  // to the S2 of the cycle of its last row write, no other line of the set
+  // may change its tag or leave.
+  int       empty_set = -1;
+  int       empty_way;
+  handle_t  empty_handle;
+  handle_t  empty_waiting [2];
+  int       empty_from;
+  int       empty_rows;
+  int       empty_last;
+  int       empty_retries;
+  int       empty_replaced;
+  set_dir_t empty_prev;
+
+  always @(negedge clk) begin
+    if (rst_n && empty_set >= 0) begin
+      set_dir_t d;
+      int s2_at;
+
+      // Eviction S2 and its row writes into the write-back entry
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_EVICT && dut.s2.handle == empty_handle
+          && empty_from < 0)
+        empty_from = cyc;
+      if (dut.s6.valid && dut.s6.wr && dut.s6.handle == empty_handle && dut.s6.wr_loc.kind == LOC_WB
+          && empty_from >= 0 && empty_last < 0) begin
+        empty_rows++;
+        if (empty_rows == ROWS_PER_LINE) empty_last = cyc;
+      end
+
+      // Retries of the waiting requests while the way is emptied
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && empty_from >= 0 && empty_last < 0
+          && (dut.s2.handle == empty_waiting[0] || dut.s2.handle == empty_waiting[1]))
+        empty_retries++;
+
+      // Directory changes of the other ways, written at S2 in the cycle before
+      d = dut.u_dir.mem[empty_set];
+      s2_at = cyc - 1;
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        way_dir_t o, n;
+        o = empty_prev.way[w];
+        n = d.way[w];
+        if (w != empty_way && line_valid(o.state) && (n.tag != o.tag || !line_valid(n.state))
+            && empty_from >= 0 && s2_at > empty_from && (empty_last < 0 || s2_at <= empty_last)) begin
+          empty_replaced++;
+          fail($sformatf("set %0d way %0d (handle %0d, %s) became handle %0d, %s, at S2 cycle %0d, %0d cycles after the eviction of handle %0d from way %0d, with %0d of its 8 rows written",
+                         empty_set, w, handle_of(set_t'(empty_set), o.tag), o.state.name(),
+                         handle_of(set_t'(empty_set), n.tag), n.state.name(), s2_at, s2_at - empty_from, empty_handle,
+                         empty_way, empty_rows));
+        end
+      end
+      empty_prev = d;
+    end
+  end
+
+  function automatic int way_of(input int s, input handle_t h);
+    set_dir_t d;
+    d = dut.u_dir.mem[s];
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (d.way[w].state != LS_INVALID && d.way[w].tag == tag_of(h)) return w;
+    return -1;
+  endfunction
+
+  task automatic touch(input handle_t h);
+    cache_req_t q;
+    q = op(OP_ROW_READ, h);
+    q.row = 3'd1;
+    expect_op(REQ_HOST, q, RS_DONE, "row read");
+  endtask
+
+  task automatic emptied_attempt(output logic produced);
+    int s, t_x, t_y, pres, g, n, y_s2;
+    handle_t h_x, h_y;
+    handle_t in_way [CACHE_WAYS];
+    s = new_set();
+    empty_handle = hs(s, 0);
+    open_window(empty_handle);
+    for (int j = 1; j < 4; j++) fetch(hs(s, j));
+    wait_idle();
+    empty_way = way_of(s, empty_handle);
+    for (int j = 0; j < 4; j++) in_way[way_of(s, hs(s, j))] = hs(s, j);
+
+    // Point the pseudo-LRU at the dirty way: touch its neighbour, then a
+    // way of the other half
+    touch(in_way[empty_way ^ 1]);
+    touch(in_way[empty_way ^ 2]);
+    wait_idle();
+    steps(GRACE + 10);
+
+    h_x = hs(s, 4);
+    h_y = hs(s, 5);
+    empty_waiting = '{h_x, h_y};
+    empty_from = -1;
+    empty_rows = 0;
+    empty_last = -1;
+    empty_retries = 0;
+    empty_replaced = 0;
+    empty_prev = dut.u_dir.mem[s];
+    empty_set = s;
+    woken_cyc[h_x] = -1;
+    woken_cyc[h_y] = -1;
+
+    // Ask for the eviction of D with a fetch of X
+    pres = cyc;
+    t_x = present(REQ_HOST, op(OP_FETCH, h_x));
+    g = -1;
+    for (n = 0; n < 500 && g < 0; n++) begin
+      step();
+      if (int_grant_kind[1] == IK_EVICT && int_grant_cyc[1] > pres) g = int_grant_cyc[1];
+    end
+    produced = 1'b0;
+    if (g < 0 || int_grant_handle[1] != empty_handle) begin
+      $display("    attempt in set %0d not produced: %s", s,
+               g < 0 ? "no eviction" : $sformatf("the eviction took handle %0d, not the dirty line", int_grant_handle[1]));
+      wait_idle();
+      empty_set = -1;
+      return;
+    end
+
+    // Miss Y in the set while the rows wait behind a flood
+    t_y = present(BA_PRED, ba_read5(h_y));
+    for (n = 0; n < 150; n++) begin step(); flood_step(); end
+    n = 0;
+    while (n < 3000 && (woken_cyc[h_x] < 0 || woken_cyc[h_y] < 0)) begin step(); n++; end
+    wait_idle();
+    empty_set = -1;
+
+    y_s2 = s2_cyc[BA_PRED][t_y];
+    produced = empty_from >= 0 && empty_last >= 0 && y_s2 > empty_from && y_s2 <= empty_last;
+    $display("    eviction of handle %0d emptied way %0d of set %0d from its S2 for %0d cycles, miss of handle %0d in S2 %0d cycles after the eviction's, %0d retries of the waiting requests meanwhile, %0d other lines replaced",
+             empty_handle, empty_way, s, empty_last - empty_from, h_y, y_s2 - empty_from, empty_retries,
+             empty_replaced);
+    if (woken_cyc[h_x] < 0 || woken_cyc[h_y] < 0)
+      fail($sformatf("handles %0d and %0d of set %0d were not both installed after the eviction", h_x, h_y, s));
+    else
+      $display("    afterwards handle %0d is in way %0d and handle %0d in way %0d", h_x, way_of(s, h_x), h_y,
+               way_of(s, h_y));
+    if (got_status[BA_PRED][t_y] != RS_MISS)
+      fail($sformatf("BA read of uncached handle %0d answered %0d", h_y, got_status[BA_PRED][t_y]));
+  endtask
+
+  task automatic check_emptied();
+    logic produced;
+    $display("  no second victim while a way is emptied");
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 2 && !produced; attempt++) emptied_attempt(produced);
+    if (!produced) fail("no miss reached S2 while a way of its set was emptied");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 7. Flush visit whose line header is written in S1a to S2
+  // ---------------------------------------------------------------------------
+  // Seven dirty lines, each at way 0 of a set of its own, are used by radio 2,
+  // alone or with radio 0. During a walk of radio 2 a one-row record of each
+  // line is timed from the visits two places before it, so that its header
+  // write at S6 falls from 1 cycle before to 5 cycles after the line's visit
+  // enters S1a. A visit whose line header is written while it is in S1a to
+  // S2 must try the line again.
+  localparam int FLUSH_RADIO = 2;
+  localparam int FLUSH_LINES = 7;
+
+  typedef struct packed {
+    int        cycle;
+    int_kind_e kind;
+    int        pos;
+  } flush_grant_t;
+  typedef struct packed {
+    int cycle;
+    int pos;
+    int stage;   // stage of a visit of the line, S1a = 0 to S2 = 4, -1 if none
+  } hdr_write_t;
+  logic         flush_watch = 1'b0;
+  flush_grant_t flush_grants [$];
+  hdr_write_t   hdr_writes [$];
+
+  function automatic int pos_of(input loc_t loc, input set_t set);
+    return loc.kind == LOC_OVF ? CACHE_SETS * CACHE_WAYS + int'(loc.index) : int'(set) * CACHE_WAYS + int'(loc.index[1:0]);
+  endfunction
+
+  function automatic logic visit_of(input front_t x, input int pos);
+    return x.valid && x.internal && x.ireq.kind == IK_FLUSH && pos_of(x.ireq.loc, x.set) == pos;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && flush_watch) begin
+      if (dut.grant[REQ_FLUSH])
+        flush_grants.push_back('{cycle: cyc, kind: dut.int_req[2].kind, pos: pos_of(dut.int_req[2].loc, dut.int_req[2].set)});
+      if (dut.s6.valid && dut.s6.hdr_wr && dut.s6.hdr_loc.kind != LOC_WB) begin
+        int pos, stage;
+        front_t stages [5];
+        pos = pos_of(dut.s6.hdr_loc, dut.s6.set);
+        stages = '{dut.s1, dut.s1b, dut.s1c, dut.s1d, dut.s2};
+        stage = -1;
+        for (int i = 4; i >= 0; i--) if (visit_of(stages[i], pos)) stage = i;
+        hdr_writes.push_back('{cycle: cyc, pos: pos, stage: stage});
+      end
+    end
+  end
+
+  function automatic cache_req_t record1(input handle_t h);
+    cache_req_t x;
+    x = op(OP_RECIPIENT, h);
+    x.base_sn  = SN_W'($urandom_range(0, 4095));
+    x.bitmap_a = {$urandom, $urandom} & ~64'h3;
+    x.bitmap_b = {$urandom, $urandom};
+    return x;
+  endfunction
+
+  handle_t flush_line [FLUSH_LINES];
+  int      flush_line_set [FLUSH_LINES];
+  header_t flush_model [FLUSH_LINES];
+  int      flush_flagged [5];
+
+  // Apply a record to a line and to its model header
+  task automatic flush_record(input int i);
+    cache_req_t x;
+    resp_status_e st;
+    int t;
+    x = record1(flush_line[i]);
+    do_op(REQ_WIN0 + i % 4, x, st, t);
+    if (st != RS_DONE) fail($sformatf("record of handle %0d answered %0d", flush_line[i], st));
+    else flush_model[i] = tb_plan(x, flush_model[i]).new_header;
+  endtask
+
+  task automatic flush_walk(input int attempt, output logic produced);
+    int sched [FLUSH_LINES];
+    int t_rec [FLUSH_LINES];
+    logic done;
+    int n;
+    string names [5] = '{"S1a", "S1b", "S1c", "S1d", "S2"};
+    logic seen [5];
+
+    flush_grants.delete();
+    hdr_writes.delete();
+    for (int i = 0; i < FLUSH_LINES; i++) begin sched[i] = -1; t_rec[i] = -1; end
+    for (int k = 0; k < 5; k++) seen[k] = 1'b0;
+    wait_idle();
+    flush_watch = 1'b1;
+    flush_req[FLUSH_RADIO] = 1'b1;
+    done = 1'b0;
+    for (n = 0; n < 30000 && !done; n++) begin
+      step();
+      if (flush_done[FLUSH_RADIO]) done = 1'b1;
+
+      // Time each record from the visit two places before its line, using
+      // the spacing of the visits before that one
+      if (flush_grants.size() >= 2) begin
+        flush_grant_t a, b;
+        a = flush_grants[flush_grants.size() - 1];
+        b = flush_grants[flush_grants.size() - 2];
+        for (int i = 0; i < FLUSH_LINES; i++)
+          if (sched[i] < 0 && a.kind == IK_FLUSH && a.pos == flush_line_set[i] * CACHE_WAYS - 2 && b.pos == a.pos - 1)
+            sched[i] = a.cycle + 2 * (a.cycle - b.cycle) - 10 + (i + attempt) % FLUSH_LINES - 1;
+      end
+      for (int i = 0; i < FLUSH_LINES; i++)
+        if (sched[i] == cyc) t_rec[i] = present(REQ_WIN0 + i % 4, record1(flush_line[i]));
+    end
+    flush_req[FLUSH_RADIO] = 1'b0;
+    if (!done) fail($sformatf("flush of radio %0d did not finish", FLUSH_RADIO));
+    wait_idle();
+    flush_watch = 1'b0;
+
+    // Model headers of the records applied during the walk
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      if (t_rec[i] < 0) fail($sformatf("the record of handle %0d was never presented during the walk", flush_line[i]));
+      else if (got_status[REQ_WIN0 + i % 4][t_rec[i]] != RS_DONE)
+        fail($sformatf("record of handle %0d during the walk answered %0d", flush_line[i],
+                       got_status[REQ_WIN0 + i % 4][t_rec[i]]));
+      else flush_model[i] = tb_plan(sent[REQ_WIN0 + i % 4][t_rec[i]], flush_model[i]).new_header;
+    end
+
+    // Match each header write with the visit of its line and that visit's outcome
+    foreach (hdr_writes[j]) begin
+      int i, visit, after, offset;
+      string outcome, where;
+      i = -1;
+      for (int k = 0; k < FLUSH_LINES; k++) if (hdr_writes[j].pos == flush_line_set[k] * CACHE_WAYS) i = k;
+      if (i < 0) continue;
+      // The latest visit of the line granted before the write, or else the
+      // first one after it, and the next grant of the slot
+      visit = -1;
+      foreach (flush_grants[k])
+        if (flush_grants[k].kind == IK_FLUSH && flush_grants[k].pos == hdr_writes[j].pos
+            && (flush_grants[k].cycle < hdr_writes[j].cycle || visit < 0)) visit = k;
+      if (visit < 0) continue;
+      offset = hdr_writes[j].cycle - (flush_grants[visit].cycle + 1);
+      after = visit + 1;
+      if (after >= flush_grants.size()) outcome = "none";
+      else if (flush_grants[after].kind == IK_FLUSH && flush_grants[after].pos == flush_grants[visit].pos)
+        outcome = "tried the line again";
+      else if (flush_grants[after].kind == IK_EVICT) outcome = "asked for the eviction";
+      else outcome = "moved on";
+      if (hdr_writes[j].stage >= 0) where = $sformatf("%0d cycles after its visit entered S1a (visit in %s)", offset,
+                                                      names[hdr_writes[j].stage]);
+      else if (offset < 0) where = $sformatf("%0d cycles before its visit entered S1a", -offset);
+      else where = $sformatf("%0d cycles after its visit entered S1a (visit past S2)", offset);
+      $display("    line of handle %0d: header written at S6 %s, visit %s", flush_line[i], where, outcome);
+      if (hdr_writes[j].stage >= 0) begin
+        seen[hdr_writes[j].stage] = 1'b1;
+        flush_flagged[hdr_writes[j].stage]++;
+        if (outcome != "tried the line again")
+          fail($sformatf("flush visit of handle %0d granted at cycle %0d: its header was written at S6 in cycle %0d while the visit was in %s, and the visit %s",
+                         flush_line[i], flush_grants[visit].cycle, hdr_writes[j].cycle, names[hdr_writes[j].stage],
+                         outcome));
+      end
+    end
+    produced = seen[0] && seen[1];
+
+    // Check the lines: one that radio 0 uses too stays cached as clean, one
+    // that radio 2 used alone leaves, and the table and the cache hold the
+    // model header
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      resp_status_e st;
+      int t;
+      logic shared;
+      header_t back;
+      set_dir_t d;
+      shared = flush_model[i].link_mask[0];
+      do_op(BA_PROBE, op(OP_LOOKUP, flush_line[i]), st, t);
+      back = row0_header(sdram.table_rows[int'(flush_line[i]) * 8]);
+      d = dut.u_dir.mem[flush_line_set[i]];
+      if (back != flush_model[i])
+        fail($sformatf("table header of handle %0d after the walk differs from the model (WinStart %0d, expected %0d)",
+                       flush_line[i], back.win_start, flush_model[i].win_start));
+      if (shared && st != RS_DONE) fail($sformatf("shared line of handle %0d left the cache in the walk", flush_line[i]));
+      else if (shared && got_header[BA_PROBE][t] != flush_model[i])
+        fail($sformatf("cached header of handle %0d after the walk differs from the model", flush_line[i]));
+      else if (shared && d.way[0].state != LS_CLEAN)
+        fail($sformatf("shared line of handle %0d is not clean after the walk", flush_line[i]));
+      else if (!shared && st != RS_MISS) fail($sformatf("line of handle %0d used by radio %0d alone stayed cached",
+                                                        flush_line[i], FLUSH_RADIO));
+    end
+    $display("    walk %0d: flush_done came, tables hold the model headers, %0d shared lines stay clean and %0d leave",
+             attempt, (FLUSH_LINES + 1) / 2, FLUSH_LINES / 2);
+  endtask
+
+  task automatic check_flush_retry();
+    logic produced;
+    $display("  flush visit whose line header is written while it is in S1a to S2");
+    for (int k = 0; k < 5; k++) flush_flagged[k] = 0;
+    for (int i = 0; i < FLUSH_LINES; i++) begin
+      header_t x;
+      flush_line_set[i] = new_set();
+      flush_line[i] = hs(flush_line_set[i], 0);
+      x = base_header(flush_line[i], ROLE_RECIPIENT);
+      x.link_mask = (i % 2 == 0) ? 4'b0101 : 4'b0100;
+      table_window(flush_line[i], x);
+      open_window(flush_line[i]);
+      flush_model[i] = x;
+      if (way_of(flush_line_set[i], flush_line[i]) != 0)
+        fail($sformatf("window %0d of a fresh set is not in way 0", flush_line[i]));
+    end
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) begin
+      // Make every line dirty again, reopening those that left
+      if (attempt > 0)
+        for (int i = 0; i < FLUSH_LINES; i++)
+          if (flush_model[i].link_mask[0]) flush_record(i);
+          else begin
+            table_hdr[flush_line[i]] = flush_model[i];
+            open_window(flush_line[i]);
+          end
+      flush_walk(attempt, produced);
+    end
+    $display("  header writes during a visit: %0d in S1a, %0d in S1b, %0d in S1c, %0d in S1d, %0d in S2",
+             flush_flagged[0], flush_flagged[1], flush_flagged[2], flush_flagged[3], flush_flagged[4]);
+    if (!produced) fail("no header write fell in the S1a and S1b cycles of a visit in three walks");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 8. Install grace length at S1c
+  // ---------------------------------------------------------------------------
+  // Three protected ways and one way W. Each step installs a window in W and
+  // presents a fetch of another window of the set so that it is in S1c a
+  // chosen number of cycles after the install's S2, then checks whether its
+  // S2 takes W. A bisection finds the earliest S1c cycle that may take the
+  // way, and the flag must have held through cycle 71 (Evictions and
+  // write-back, the grace table).
+  localparam int GRACE_AT_S1C = 71;
+
+  int      inst_s2_cyc [NUM_WINDOWS];
+  int      s1c_cyc [NUM_WINDOWS];
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_INSTALL) inst_s2_cyc[dut.s2.handle] = cyc;
+      if (dut.s1c.valid && !dut.s1c.internal) s1c_cyc[dut.s1c.handle] = cyc;
+    end
+  end
+
+  task automatic check_grace_length();
+    int s, w, lo, hi, t, n, k, at, offset;
+    handle_t h_prev, h_next;
+    logic took, consistent;
+    string result;
+    $display("  install grace length at S1c");
+    s = new_set();
+    for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    wait_idle();
+    h_prev = hs(s, 3);
+    inst_s2_cyc[h_prev] = -1;
+    void'(present(REQ_HOST, op(OP_FETCH, h_prev)));
+    for (n = 0; n < 3000 && inst_s2_cyc[h_prev] < 0; n++) step();
+    w = way_of(s, h_prev);
+    if (inst_s2_cyc[h_prev] < 0 || w < 0) begin
+      fail($sformatf("the fetch of handle %0d into set %0d was not installed", h_prev, s));
+      return;
+    end
+
+    // Largest S1c offset that was refused, smallest that took the way
+    lo = 16;
+    hi = 128;
+    consistent = 1'b1;
+    for (int j = 0; j < 12 && hi - lo > 1; j++) begin
+      k = (lo + hi) / 2;
+      h_next = hs(s, 4 + j);
+      at = inst_s2_cyc[h_prev] + k - 5;
+      while (cyc < at) step();
+      inst_s2_cyc[h_next] = -1;
+      s1c_cyc[h_next] = -1;
+      t = present(REQ_HOST, op(OP_FETCH, h_next));
+      for (n = 0; n < 100 && s2_cyc[REQ_HOST][t] < 0; n++) step();
+      if (s2_cyc[REQ_HOST][t] < 0 || s1c_cyc[h_next] < 0) begin
+        fail($sformatf("the fetch of handle %0d did not reach S2", h_next));
+        break;
+      end
+      took = way_of(s, h_next) == w;
+      offset = s1c_cyc[h_next] - inst_s2_cyc[h_prev];
+      result = took ? "takes the way" : "is refused";
+      $display("    fetch in S1c %0d cycles after the install's S2 of handle %0d %s", offset, h_prev, result);
+      if (took && offset <= lo || !took && offset >= hi) consistent = 1'b0;
+      if (took && offset < hi) hi = offset;
+      if (!took && offset > lo) lo = offset;
+      // Wait for the fetch's install, at once or after a retry, which the next step measures from
+      for (n = 0; n < 3000 && inst_s2_cyc[h_next] < 0; n++) step();
+      if (inst_s2_cyc[h_next] < 0 || way_of(s, h_next) != w) begin
+        fail($sformatf("the fetch of handle %0d was not installed in way %0d", h_next, w));
+        break;
+      end
+      h_prev = h_next;
+    end
+    wait_idle();
+    $display("    install grace at S1c: refused up to %0d cycles after the install's S2, taken from %0d (derived bound %0d)",
+             lo, hi, GRACE_AT_S1C);
+    if (!consistent) fail("a fetch took the way earlier than a refused one");
+    if (hi - lo != 1) fail($sformatf("install grace not bracketed to one cycle (refused at %0d, taken at %0d)", lo, hi));
+    else if (hi - 1 < GRACE_AT_S1C)
+      fail($sformatf("the way installed in set %0d was taken by a request in S1c %0d cycles after the install's S2, the grace must hold through %0d",
+                     s, hi, GRACE_AT_S1C));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1109,6 +1565,8 @@ module tb_cache_rules;
     end
     for (int h = 0; h < NUM_WINDOWS; h++) begin
       woken_cyc[h] = -1;
+      inst_s2_cyc[h] = -1;
+      s1c_cyc[h] = -1;
       s3_spare[h] = 1'b0;
       sdram.bad_handle[h] = 1'b0;
       table_window(handle_t'(h), base_header(handle_t'(h), ROLE_RECIPIENT));
@@ -1142,6 +1600,9 @@ module tb_cache_rules;
     check_grace_cases();
     check_protect_redo();
     check_recheck();
+    check_emptied();
+    check_flush_retry();
+    check_grace_length();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
