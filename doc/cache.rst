@@ -810,7 +810,8 @@ own, which it fills first, and starts only when no operation, fill entry or
 write-back entry of an earlier case is left. Cases whose timing depends on
 the line engine (an offset behind an eviction, the protect behind a
 reservation) are tried again, and fail when they are not produced. The run
-takes about 22 s, of which the build takes 21.
+takes about 40 s, nearly all of it the Verilator build (about 38,000
+simulated cycles, under 0.5 s per seed).
 
 The S0 wait is counted from the cycle in which a request is first presented
 to the cycle of its grant, and the path to S2 to the cycle in which its S2
@@ -888,8 +889,42 @@ Further cases:
   of 4 the lookup is in S1a in the cycle in which the open retags the way in
   S2, and it must miss. At offsets 0 to 3 the lookup is one of the open's
   busy or behind flags, and the open answers ``RS_MISS``.
+* A set holds one dirty line and three clean lines, and the pseudo-LRU points
+  at the dirty one. A fetch of a fifth window asks for its eviction, whose
+  rows a flood of main sequences holds back (91 to 168 cycles from the
+  eviction's S2 to its last row on seeds 1 to 16), and a BA read of a sixth
+  window misses in the set 3 cycles after the eviction's S2. From the
+  eviction's S2 to the S2 of the cycle of its last row write, no other line
+  of the set may change its tag or leave. The two waiting requests retry 4 to
+  10 times in that time and replace nothing.
+* Seven dirty lines, each in way 0 of a set of its own, are used by radio 2,
+  four of them shared with radio 0. During a walk of radio 2 each line gets a
+  one-row record, timed from the walk's earlier visits so that its header
+  write at S6 falls from 1 cycle before to 5 cycles after the line's visit
+  enters S1a. A visit whose line header is written while it is in S1a to S2
+  must try the line again, and a write must fall in the S1a and in the S1b
+  cycle of a visit (up to three walks are run). After the walk
+  ``flush_done`` must have come, the table and the cache must hold the
+  header with the records applied, a shared line must stay cached as clean
+  and a line of radio 2 alone must have left. On seeds 1 to 16 the first walk
+  places one write in each of S1a, S1b, S1c, S1d and S2.
+* In a set with three protected ways, each step installs a window in the
+  fourth way and presents a fetch of another window so that it is in S1c a
+  chosen number of cycles after the install's S2. A bisection over 16 to 128
+  cycles finds the earliest S1c cycle at which the fetch takes the way. The
+  young flag must hold through cycle 71 (the grace table above), so a take
+  at 71 or earlier fails. The design refuses the way up to cycle 80 and gives
+  it from 81, in 7 steps.
 
-``make cache-rules-fault`` plants seven faults in copies of
+The emptied-way case sees a second victim only when it is clean, because a
+dirty victim's choice shows in the directory only at its eviction, which the
+one-at-a-time rule at S0 delays. Only the retry check catches a visit that
+ignores the flag: the simulation model of the block RAM returns the old
+header on a read in the cycle of a write to the same address, and a record
+does not change the link mask, so the walk's outcome is the same with or
+without the retry.
+
+``make cache-rules-fault`` plants ten faults in copies of
 ``session_cache.sv`` with sed, one at a time, and passes only if seed 1 fails
 on each. A fault whose edit changes a different number of lines than expected
 fails the target.
@@ -910,7 +945,8 @@ fails the target.
      - records and BA reads reaching S2 after 9 to 14 cycles
    * - ``grace``
      - install grace of 32 cycles
-     - victims taken 41 and 71 cycles after their install
+     - victims taken 41 and 71 cycles after their install; the grace length
+       check takes the way from 33 cycles
    * - ``zerofrom``
      - row reads return the count rows as stored
      - count rows 4, 5 and 6 differ
@@ -925,6 +961,21 @@ fails the target.
      - S2 decides without the victim redo (the fault of the same name in
        ``cache-test-fault``)
      - a set with four protected ways
+   * - ``emptied``
+     - the victim choice no longer waits for a way of the set that is being
+       emptied
+     - two clean lines retagged 3 and 25 cycles after the eviction's S2, with
+       1 and 3 of its 8 rows written
+   * - ``hdrflag``
+     - a flush visit ignores the flag of a header written while it was in S1a
+       to S2
+     - the visits with the write in S1a and in S1b ask for the eviction
+       instead of trying the line again
+   * - ``grace64``
+     - install grace of 64 cycles
+     - way refused up to 64 cycles after the install and taken from 65; the
+       directory watch also reports victims 67 and 72 cycles after their
+       install
 
 The testbench does not check the contents of records and BA reads (the
 random testbench does), a dirty victim's choice (the directory shows only
