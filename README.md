@@ -66,7 +66,7 @@ that names another run takes its figure from there.
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
 | Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at 26d2b40 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 7 of 7) | `make unit-tests`, `make cache-rules-fault` |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 10 of 10) | `make unit-tests`, `make cache-rules-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
 | Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 0.96 us and without a gap, 94,000 and 96,500 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | release run of 5e458dc, 3 of 3 full-length cases (59, 59 and 18 limits met) |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
@@ -130,7 +130,8 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   evictions and host commands above the window units, and the directed
   cache testbench (`make cache-rules`) is what checks the S0 waits.
   `install_grace_woken` fails a grace of 16 cycles but not 20, against the
-  80 cycles derived; `deadline_lowrank_burst` runs about 150,000 demand
+  80 cycles derived (the directed cache testbench measures the grace at S1c
+  and fails one of 64); `deadline_lowrank_burst` runs about 150,000 demand
   fills/s, above the specified 100,000; `host_row_read_zero_from` relies on
   seed 177 for its hand-worked header values.
 - The 80-cycle install grace does not cover a woken record that waits behind
@@ -138,10 +139,11 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   a fifth install within 80 cycles would end an earlier grace early (not
   produced by the testbenches). A request whose evicted way is taken by
   another handle's miss needs a second eviction that the fill waits do not
-  count (R3-9). The flush visit's retry of a line whose header was written
-  while it read it has no directed case, and no directed case checks the
-  rule that no second victim is chosen while a way of the set is emptied
-  (the full-length rates show it).
+  count (R3-9). The directed case of the rule that no second victim is
+  chosen while a way of the set is emptied sees only a clean second victim,
+  and only the retry check of the flush visit case fails when a visit
+  ignores a header written while it read it; the walk's outcome is the
+  same in simulation either way.
 - The demand room of the line engine is 8 with the action register, an
   exact bound: the demand queue reaches 16 of its 16 places on some seeds of
   the cache testbench. A prefetch fill upgraded by a miss in the cycle after
@@ -153,7 +155,7 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - `make cache-test-fault` catches 3 of its 4 planted faults: the fault that
   drops the S1b recheck of the way match is not hit by the random traffic
   of seeds 1 and 2 since protects rank after the window units. The directed
-  testbench (`make cache-rules-fault`, 7 of 7, in CI through `cache-rules`)
+  testbench (`make cache-rules-fault`, 10 of 10, in CI through `cache-rules`)
   catches it and the victim redo fault. `cache-test-fault` is not part of
   CI.
 - The netlist smoke test takes the counter totals from the host port's reads
