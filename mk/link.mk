@@ -18,7 +18,6 @@ LINK_ENGINE_MHZ ?= 120
 
 VERILATOR ?= verilator
 YOSYS     ?= yosys
-NEXTPNR   ?= nextpnr-ecp5
 
 .PHONY: link-lint link-bram-test link-test link-test-fault link-timing link-timing-seeds link-domains
 link-timing: SHELL := /bin/bash
@@ -235,7 +234,7 @@ $(LINK_BUILD)/timing/link_tx.py:
 	printf 'ctx.addClock("tx_clk", %s)\nctx.addClock("engine_clk", %s)\n' $(LINK_FAST_MHZ) $(LINK_ENGINE_MHZ) > $@
 
 $(LINK_BUILD)/timing/%.rpt: $(LINK_BUILD)/timing/%.json $(LINK_BUILD)/timing/%.py
-	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed 1 \
+	$(NEXTPNR) --out-of-context --seed 1 \
 	  --json $< --pre-pack $(LINK_BUILD)/timing/$*.py --log $@ --report $(LINK_BUILD)/timing/$*.timing.json \
 	  > /dev/null 2>&1 || true
 
@@ -259,12 +258,12 @@ link-timing-seeds: $(LINK_SEED_RPTS)
 
 $(LINK_BUILD)/timing/seeds/link_rx.%.rpt: $(LINK_BUILD)/timing/link_rx.json $(LINK_BUILD)/timing/link_rx.py
 	@mkdir -p $(dir $@)
-	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
+	$(NEXTPNR) --out-of-context --seed $* \
 	  --json $< --pre-pack $(LINK_BUILD)/timing/link_rx.py --log $@ > /dev/null 2>&1 || true
 
 $(LINK_BUILD)/timing/seeds/link_tx.%.rpt: $(LINK_BUILD)/timing/link_tx.json $(LINK_BUILD)/timing/link_tx.py
 	@mkdir -p $(dir $@)
-	$(NEXTPNR) --85k --speed 8 --package CABGA381 --out-of-context --seed $* \
+	$(NEXTPNR) --out-of-context --seed $* \
 	  --json $< --pre-pack $(LINK_BUILD)/timing/link_tx.py --log $@ > /dev/null 2>&1 || true
 
 # Names of the receive clock cells. A placement region holds a radio's
