@@ -671,7 +671,9 @@ the cache document now says it.
        slots with its row 0 update, so the lock after it is 14 cycles and
        three other window units can hold 15 cycles, not 12.
      - low
-     - The deadline chain counts 15 cycles for three window units (1.86 us)
+     - The deadline chain counts 15 cycles for three window units (1.86 us
+       at the time; the chain of the specification, Load and budgets, now
+       gives 1.79 us)
        and the slot table names the extra merge slot.
      - specification text
    * - R3-9

@@ -31,7 +31,7 @@ with ``rx_align``.
    * - IDDRX2F setup plus hold at the pin
      - 640
      - 320 each, the vendor's figure for a centered GDDRX2 receiver at 400 MHz
-       (ECP5 and ECP5-5G High-Speed I/O Interface, timing analysis); *assumed*
+       (the vendor's ECP5 high-speed I/O interface technical note, timing analysis); *assumed*
        to hold at 300 MHz
    * - Transmitter clock-to-data skew, both directions
      - 320
