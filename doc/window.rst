@@ -343,22 +343,25 @@ Window unit
 Record store and miss queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every accepted record takes one of 12 entries until its final response. An
-entry is ready, in flight or parked. A new record for a handle that already
+Every accepted record takes one of 8 entries (MISSQ_DEPTH) until its final
+response. An entry is ready, in flight or parked. A new record for a handle that already
 has an entry links to the youngest one (the tail of that handle's chain) and
 is not issued until that entry is freed, so a handle never has two records in
 flight or parked, and its records land in arrival order. Records of other
 handles issue as soon as they are ready, which gives hit under miss. A
 response of RS_MISS parks the entry, and a wake for its handle makes it ready
 again; it may miss again. The miss queue is the set of parked entries and
-entries waiting behind another, and the unit takes no further record while
-it holds 8 (MISSQ_DEPTH). Schedules, exchange ends and link status frames are
-taken whenever their receiver is ready.
+entries waiting behind another. The unit takes a record only when an entry is
+free, so it stops reading its receive FIFO only while it holds 8 records,
+and the miss queue never holds more than 8. The room must count the records
+in flight as well, because each of them can still be answered RS_MISS and
+park. Schedules, exchange ends and link status frames are taken whenever
+their receiver is ready.
 
 A record is taken in its second cycle at the input at the earliest. In its
 first cycle the unit compares its handle with every entry and registers the
-result. The room for it (a free entry and fewer than 8 waiting) and the
-entry it will take are registers too, computed without the accept of the
+result. The room for it (a free entry) and the entry it will take are
+registers too, computed without the accept of the
 cycle before, and the entry is written with the frame in every cycle that
 can take a record. A record accepted in one cycle leaves the next frame in
 its first cycle, so that room and entry are exact whenever they are used.
@@ -541,12 +544,13 @@ testbench fails on its fault.
    * - ``tb_window_unit``
      - stub cache with misses and delayed wakes: every record lands once and
        in arrival order per handle, no handle has two records in flight,
-       records overtake parked ones, a stall only with 8 records waiting,
-       exchange queries, retry entries in order or counted as dropped, lone
+       records overtake parked ones, a stall only with 8 records held, at
+       most 8 records held and at most 8 in the miss queue, exchange queries, retry entries in order or counted as dropped, lone
        entries only after the wait, routing and event counts, RS_PARTIAL
        counted as applied and stale, no record passed while the tracker
        holds a schedule, schedules followed at once by records
-     - pass, 906 records, 215 overtakes, 30 partial
+     - pass, 906 records, 162 overtakes, 30 partial, at most 8 waiting and
+       8 held
    * - ``tb_trigger_ba``
      - stub cache holding window rows: every BA frame against a model of the
        funnel, no gap with one frame taken per 22 cycles, protection back to
@@ -583,7 +587,11 @@ low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
 counts failed), a record taken in its first cycle with the compare of the
 previous frame (the check for two records of a handle in flight failed),
 and the registered free entry without the entry freed in the same cycle
-(the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
+(the waiting recount failed). The depth checks of ``tb_window_unit`` were
+run on the earlier unit, which had 12 entries and a room that counted only
+the waiting entries. They failed on seed 1 with 12 records held and 12 in
+the miss queue, because records in flight parked after the room was
+taken. The new checks of ``tb_trigger_ba`` failed on
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
 protect is out (the BA read check failed).

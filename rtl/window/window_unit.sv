@@ -4,7 +4,7 @@ module window_unit
   import lipper_pkg::*;
 #(
   parameter int RADIO   = 0,
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = MISSQ_DEPTH
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -125,7 +125,7 @@ module window_unit
   // records and the record to issue
   logic               free_any, issue_any, tail_any;
   logic [INDEX_W-1:0] free_index, issue_index, tail_index;
-  logic               free_slot_ok;   // registered with room, see there
+  logic               free_slot_ok;   // registered, see there
   logic [INDEX_W-1:0] free_slot;
   logic [ENTRIES-1:0] tail_match;
 
@@ -153,17 +153,17 @@ module window_unit
     end
   end
 
-  // Accept the frame. Records stop only when the miss queue is full. A
-  // record whose base SN is not a multiple of 64 is discarded as stale, and
+  // Accept the frame. Records stop only when the miss queue is full, which
+  // is when every entry holds a record. A record whose base SN is not a
+  // multiple of 64 is discarded as stale, and
   // its last flag still ends its exchange. trig_ready comes from the
   // tracker's input register and is low while it holds a schedule, so every
   // frame waits then and no record reaches the tracker ahead of a schedule
   // read before it.
   logic       accept, accept_record, record_room, is_trig;
-  logic       room;        // a free entry and fewer than 8 waiting
   logic [3:0] waiting;     // parked, or ready behind another record
 
-  assign record_room = room && lookup_done;
+  assign record_room = free_slot_ok && lookup_done;
   assign is_trig     = (is_trigger && schedule_ok) || is_end;
 
   always_comb begin
@@ -286,7 +286,8 @@ module window_unit
     end
   end
 
-  // Count the waiting entries by their changes. A handle has at most one
+  // Count the waiting entries by their changes, for the testbenches' queue
+  // level; synthesis removes the count. A handle has at most one
   // record in flight or parked, so a wake readies at most one entry and a
   // freed entry releases at most one successor.
   logic link_new, park_new, wake_hit;
@@ -306,6 +307,9 @@ module window_unit
   // without this cycle's accept. A record accepted now leaves the next frame
   // in its first cycle, which takes no record, so both are exact whenever
   // they are used. An entry freed now is free in the next cycle as well.
+  // The room is a free entry and nothing else. A record in flight can still
+  // miss and park, so a count of the waiting entries alone would let the
+  // miss queue grow past its depth.
   logic [3:0] waiting_kept;
 
   assign waiting_kept = waiting + 4'(park_new) - 4'(wake_q && wake_hit)
@@ -314,12 +318,10 @@ module window_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting      <= '0;
-      room         <= 1'b0;
       free_slot_ok <= 1'b0;
       free_slot    <= '0;
     end else begin
       waiting      <= waiting_kept + 4'(accept_record && link_new);
-      room         <= (free_any || resp_final) && waiting_kept < 4'(MISSQ_DEPTH);
       free_slot_ok <= free_any || resp_final;
       free_slot    <= free_any ? free_index : resp_index;
     end

@@ -236,6 +236,12 @@ module tb_window_unit;
       if (rec_valid && !rec_ready && trig_ready && dut.lookup_done &&
           (rec_type == FT_RECIPIENT || rec_type == FT_ORIGINATOR))
         if (outstanding < min_stall_outstanding) min_stall_outstanding = outstanding;
+
+      // Count a final response after the stall check, because its record
+      // was still held in the cycle that refused the frame
+      if (resp_valid && resp.requester == 4'(REQ_WIN0 + RADIO) && resp.status != RS_MISS)
+        outstanding--;
+
       if ((!rec_valid || rec_ready) && frames.size() != 0 && ($urandom % 4) != 0) begin
         frame_t f;
         f = frames.pop_front();
@@ -245,10 +251,6 @@ module tb_window_unit;
       end
     end
   end
-
-  always @(posedge clk)
-    if (resp_valid && resp.requester == 4'(REQ_WIN0 + RADIO) && resp.status != RS_MISS)
-      outstanding--;
 
   // ---------------------------------------------------------------------------
   // Observers: triggers, link status, retry frames, events
@@ -352,14 +354,24 @@ module tb_window_unit;
       end
     end
 
-  // The unit counts its waiting entries by their changes; recount them
+  // The unit counts its waiting entries by their changes; recount them, and
+  // check that neither the miss queue nor the records held exceed its depth
+  int most_waiting = 0, most_held = 0;
+
   always @(posedge clk)
     if (rst_n) begin
-      int n;
+      int n, held;
       n = 0;
-      for (int e = 0; e < 12; e++)
+      held = 0;
+      for (int e = 0; e < dut.ENTRIES; e++) begin
         if (dut.state[e] == 2'd3 || (dut.state[e] == 2'd1 && dut.pred_valid[e])) n++;
+        if (dut.state[e] != 2'd0) held++;
+      end
       if (n != int'(dut.waiting)) fail($sformatf("waiting count %0d, %0d entries waiting", dut.waiting, n));
+      if (n > MISSQ_DEPTH && n > most_waiting) fail($sformatf("miss queue holds %0d records", n));
+      if (held > MISSQ_DEPTH && held > most_held) fail($sformatf("%0d records held", held));
+      if (n > most_waiting) most_waiting = n;
+      if (held > most_held) most_held = held;
     end
 
   // Lone frames leave only after the wait
@@ -420,6 +432,7 @@ module tb_window_unit;
     if (query_wrong) fail("the query showed an exchange with no record");
     if (query_busy != 2'b00) fail("query busy after every record finished");
     $display("  miss burst: smallest outstanding count at a stall %0d", min_stall_outstanding);
+    $display("  miss burst: at most %0d records waiting and %0d held", most_waiting, most_held);
 
     // Phase 3: other frame types and a congested retry queue
     for (int n = 0; n < 30; n++) begin
