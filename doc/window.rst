@@ -587,14 +587,19 @@ low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
 counts failed), a record taken in its first cycle with the compare of the
 previous frame (the check for two records of a handle in flight failed),
 and the registered free entry without the entry freed in the same cycle
-(the waiting recount failed). The depth checks of ``tb_window_unit`` were
-run on the earlier unit, which had 12 entries and a room that counted only
-the waiting entries. They failed on seed 1 with 12 records held and 12 in
-the miss queue, because records in flight parked after the room was
-taken. The new checks of ``tb_trigger_ba`` failed on
+(the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
 protect is out (the BA read check failed).
+
+The depth checks of ``tb_window_unit`` were run on the earlier unit, which
+had 12 entries and a room that counted only the waiting entries. They failed
+on seed 1 with 12 records held and 12 in the miss queue, because records in
+flight parked after the room was taken. The top-level testbench samples
+``waiting`` as the miss queue level (``miss_queue_hwm``). With the earlier
+unit, ``full_overload`` reached 9 on every radio. With 8 entries it reaches
+8, 8, 8 and 7, and the full-load cases reach 3 to 5 against their limit of
+8.
 
 Not checked here: the units inside the real session cache, the schedule that
 waits while both exchanges have ended, four builders sharing the pipeline,
@@ -684,11 +689,16 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 1,764
      - 120.1, 115.7 MHz
      - 10
-   * - ``window_unit``
+   * - ``window_unit``, 12 entries
      - 1,556
      - 2,055
      - 130.6, 136.9 MHz
      - 9
+   * - ``window_unit``
+     - 1,199
+     - 1,910
+     - 145.0, 143.1 MHz
+     - 8
    * - ``trigger_ba``, one-cycle handshake
      - 2,982
      - 2,091
@@ -704,14 +714,20 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 3,216
      - 100.0, 94.3 MHz
      - 11
-   * - both joined
+   * - both joined, 12 entries
      - 4,660
      - 3,845
      - 134.6, 133.4 MHz
      - 8
+   * - both joined
+     - 4,283
+     - 3,700
+     - 131.9, 129.5 MHz
+     - 8
 
 The one-cycle handshake rows are the units before the tracker's input
-registers. Joined, their worst path ran from the record decode through the
+registers, and the rows with 12 entries are the window unit before its
+record store was cut to the miss queue depth. Joined, their worst path ran from the record decode through the
 tracker's schedule and end logic into ``rec_ready`` and on into the
 tracker's request, which is the path that the place and route of the full
 design found. The run record of the window units' out-of-context timing
@@ -719,6 +735,15 @@ gives the steps and the paths.
 
 Known weaknesses
 ----------------
+
+* Records in flight to the cache take entries of the miss queue depth, so
+  fewer records pass a parked one than with the earlier 12 entries (162
+  against 215 overtakes in ``tb_window_unit``, seed 1). Under
+  ``full_overload`` the receive FIFOs lose 3,485 frames in the measured
+  interval against 3,389 before, every one counted.
+* ``miss_queue_hwm`` counts parked entries and entries waiting behind
+  another. A woken record waiting for its reissue and a record in flight are
+  not in it, so the level can stay below 8 while the unit refuses records.
 
 * ``record_plan`` meets 120 MHz with little margin: 121.1 MHz on seed 2
   alone and 123.0 MHz on seed 1 behind a header select like the cache's. In
