@@ -343,22 +343,25 @@ Window unit
 Record store and miss queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every accepted record takes one of 12 entries until its final response. An
-entry is ready, in flight or parked. A new record for a handle that already
+Every accepted record takes one of 8 entries (MISSQ_DEPTH) until its final
+response. An entry is ready, in flight or parked. A new record for a handle that already
 has an entry links to the youngest one (the tail of that handle's chain) and
 is not issued until that entry is freed, so a handle never has two records in
 flight or parked, and its records land in arrival order. Records of other
 handles issue as soon as they are ready, which gives hit under miss. A
 response of RS_MISS parks the entry, and a wake for its handle makes it ready
 again; it may miss again. The miss queue is the set of parked entries and
-entries waiting behind another, and the unit takes no further record while
-it holds 8 (MISSQ_DEPTH). Schedules, exchange ends and link status frames are
-taken whenever their receiver is ready.
+entries waiting behind another. The unit takes a record only when an entry is
+free, so it stops reading its receive FIFO only while it holds 8 records,
+and the miss queue never holds more than 8. The room must count the records
+in flight as well, because each of them can still be answered RS_MISS and
+park. Schedules, exchange ends and link status frames are taken whenever
+their receiver is ready.
 
 A record is taken in its second cycle at the input at the earliest. In its
 first cycle the unit compares its handle with every entry and registers the
-result. The room for it (a free entry and fewer than 8 waiting) and the
-entry it will take are registers too, computed without the accept of the
+result. The room for it (a free entry) and the entry it will take are
+registers too, computed without the accept of the
 cycle before, and the entry is written with the frame in every cycle that
 can take a record. A record accepted in one cycle leaves the next frame in
 its first cycle, so that room and entry are exact whenever they are used.
@@ -541,12 +544,13 @@ testbench fails on its fault.
    * - ``tb_window_unit``
      - stub cache with misses and delayed wakes: every record lands once and
        in arrival order per handle, no handle has two records in flight,
-       records overtake parked ones, a stall only with 8 records waiting,
-       exchange queries, retry entries in order or counted as dropped, lone
+       records overtake parked ones, a stall only with 8 records held, at
+       most 8 records held and at most 8 in the miss queue, exchange queries, retry entries in order or counted as dropped, lone
        entries only after the wait, routing and event counts, RS_PARTIAL
        counted as applied and stale, no record passed while the tracker
        holds a schedule, schedules followed at once by records
-     - pass, 906 records, 215 overtakes, 30 partial
+     - pass, 906 records, 162 overtakes, 30 partial, at most 8 waiting and
+       8 held
    * - ``tb_trigger_ba``
      - stub cache holding window rows: every BA frame against a model of the
        funnel, no gap with one frame taken per 22 cycles, protection back to
@@ -587,6 +591,15 @@ and the registered free entry without the entry freed in the same cycle
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
 protect is out (the BA read check failed).
+
+The depth checks of ``tb_window_unit`` were run on the earlier unit, which
+had 12 entries and a room that counted only the waiting entries. They failed
+on seed 1 with 12 records held and 12 in the miss queue, because records in
+flight parked after the room was taken. The top-level testbench samples
+``waiting`` as the miss queue level (``miss_queue_hwm``). With the earlier
+unit, ``full_overload`` reached 9 on every radio. With 8 entries it reaches
+8, 8, 8 and 7, and the full-load cases reach 3 to 5 against their limit of
+8.
 
 Not checked here: the units inside the real session cache, the schedule that
 waits while both exchanges have ended, four builders sharing the pipeline,
@@ -676,11 +689,16 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 1,764
      - 120.1, 115.7 MHz
      - 10
-   * - ``window_unit``
+   * - ``window_unit``, 12 entries
      - 1,556
      - 2,055
      - 130.6, 136.9 MHz
      - 9
+   * - ``window_unit``
+     - 1,199
+     - 1,910
+     - 145.0, 143.1 MHz
+     - 8
    * - ``trigger_ba``, one-cycle handshake
      - 2,982
      - 2,091
@@ -696,14 +714,20 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 3,216
      - 100.0, 94.3 MHz
      - 11
-   * - both joined
+   * - both joined, 12 entries
      - 4,660
      - 3,845
      - 134.6, 133.4 MHz
      - 8
+   * - both joined
+     - 4,283
+     - 3,700
+     - 131.9, 129.5 MHz
+     - 8
 
 The one-cycle handshake rows are the units before the tracker's input
-registers. Joined, their worst path ran from the record decode through the
+registers, and the rows with 12 entries are the window unit before its
+record store was cut to the miss queue depth. Joined, their worst path ran from the record decode through the
 tracker's schedule and end logic into ``rec_ready`` and on into the
 tracker's request, which is the path that the place and route of the full
 design found. The run record of the window units' out-of-context timing
@@ -711,6 +735,15 @@ gives the steps and the paths.
 
 Known weaknesses
 ----------------
+
+* Records in flight to the cache take entries of the miss queue depth, so
+  fewer records pass a parked one than with the earlier 12 entries (162
+  against 215 overtakes in ``tb_window_unit``, seed 1). Under
+  ``full_overload`` the receive FIFOs lose 3,485 frames in the measured
+  interval against 3,389 before, every one counted.
+* ``miss_queue_hwm`` counts parked entries and entries waiting behind
+  another. A woken record waiting for its reissue and a record in flight are
+  not in it, so the level can stay below 8 while the unit refuses records.
 
 * ``record_plan`` meets 120 MHz with little margin: 121.1 MHz on seed 2
   alone and 123.0 MHz on seed 1 behind a header select like the cache's. In
