@@ -715,8 +715,11 @@ behind it, in order. Records for other handles go ahead. The cache sends a
 wake for the handle when its line becomes valid or when a write-back entry
 that refused merges is freed, and the window unit then reissues the parked
 records of that handle in order. A reissued record can miss again, and is
-parked again in its place. Only while the miss queue is full does the window
-unit stop reading its receive FIFO.
+parked again in its place. The window unit holds at most 8 records of its
+radio (Queues and FIFOs), whether they are in flight to the cache, parked,
+or waiting behind a parked record of their window, because a record in
+flight can still be answered RS_MISS and park. It stops reading its receive
+FIFO only while it holds 8.
 
 Victims
 ~~~~~~~
@@ -1530,10 +1533,13 @@ total                                                           18.1 us
 Receive FIFO
 ~~~~~~~~~~~~
 
-The receive FIFO fills only while its radio's miss queue is full, for at most
-the wait of the oldest parked record (18.1 us), in which 73 records arrive at
-4 M/s. With up to 8 more that arrive while records wait for their S0 grant,
-the FIFO holds at most 81 of the 129 records it can store (Queues and FIFOs).
+The receive FIFO fills only while its window unit holds 8 records. When all
+8 are parked this lasts at most the wait of the oldest parked record
+(18.1 us), in which 73 records arrive at 4 M/s. While some of the 8 are in
+flight, it lasts at most their wait at S0 and their path through the
+pipeline (65 cycles, under 3 records). With up to 8 more that arrive while
+records wait for their S0 grant, the FIFO holds at most 81 of the 129
+records it can store (Queues and FIFOs).
 These waits assume an initialized SDRAM. During the initialization after a
 board or sdram_clk reset no miss is served, and a radio whose records miss
 can overflow its FIFO (Resets).
@@ -1638,8 +1644,8 @@ Queue                              Depth                    Worst use
 receive FIFO, per radio            128 records (512 x 72)   81 records
                                    and the output register
                                    holding one more: 129
-miss queue, per radio              8 records                full stops the
-                                                            FIFO reads
+miss queue, per radio              8 records, those in      full stops the
+                                   flight included          FIFO reads
 BA queue, per radio                64 frames                9 frames
 retry queue, per radio             64 frames                39 frames
 exchange slots, per radio          2                        2
