@@ -51,12 +51,12 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit 26d2b40 (`.ci/run` on a clean clone
-with an empty home, 6 min 25 s). Synthesis, full-length, coverage, netlist and
-four-state figures come from the release run of commit 5e458dc, and place
-and route from commit 922f8c4, whose RTL differs from 5e458dc only in two
-changes to the session cache (runs/2026-12-22-release-5e458dc.md). A line
-that names another run takes its figure from there.
+Test results come from CI at commit f2929fa (`.ci/run` on a clean clone
+with an empty home, 8 min 21 s). Synthesis, full-length, coverage, netlist
+and four-state figures come from the release run of f2929fa, and place and
+route from commit 9c50e4a, whose RTL differs from f2929fa only in the window
+unit's record store (runs/2026-12-22-release-9c50e4a.md). A line that names
+another run takes its figure from there.
 
 ### Met
 
@@ -65,34 +65,34 @@ that names another run takes its figure from there.
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | doc/design_review.rst |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at 26d2b40 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 10 of 10) | `make unit-tests`, `make cache-rules-fault` |
+| Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at f2929fa |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 10 of 10 at fc89438, outside CI) | CI at f2929fa, `make cache-rules-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 0.96 us and without a gap, 94,000 and 96,500 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | release run of 5e458dc, 3 of 3 full-length cases (59, 59 and 18 limits met) |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, every BA within 0.96 us and without a gap, 94,000 and 96,500 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame | release runs of 5e458dc and 9c50e4a (same figures), f2929fa 3 of 3 full-length cases (59, 59 and 18 limits met) |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
-| Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits at most 3 cycles at S0 | specification, Load and budgets; `make cache-rules` |
-| Receive clocks 150 MHz | rx_clk[0..3] 198.3 to 216.4 MHz on seeds 11 and 37 of 922f8c4, 208.7 to 213.0 on seed 1 of 0f05d31 | runs/2026-12-22-release-5e458dc.md |
-| Transmit, SDRAM and host clocks | tx_clk_left 197.9/181.2, tx_clk_right 183.6/186.6, sd_clk 148.4/144.3 against 133.33 on seeds 11/37 of 922f8c4; rgmii_rxc 145.2 MHz on seed 11 (missed on seed 37, see Open) | runs/2026-12-22-release-5e458dc.md |
-| Hold and crossings, routed | hold check and crossing check pass on seeds 11 and 37 of 922f8c4 and seed 1 of 0f05d31, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-5e458dc.md |
-| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; the committed seed 1 routes on 0f05d31 and every clock but the engine clock meets there | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-5e458dc.md |
-| Units out of context at a third above their clock | window_unit 130.6/136.9, trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk and tx_clk above 200 MHz | runs/2026-12-21-window-ooc.md, -datapath-ooc.md, -sdram-host-ooc.md, doc/link.rst |
-| Synthesis and packing | 52,966 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,943 FF, 119 DP16KD | release run of 5e458dc |
+| Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits 2 cycles at S0 (limit 3) | specification, Load and budgets; `make cache-rules` |
+| Receive clocks 150 MHz | rx_clk[0..3] 196.7 to 223.8 MHz on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-9c50e4a.md |
+| Transmit, SDRAM and host clocks | tx_clk_left 179.8/203.1/184.9, tx_clk_right 189.6/191.2/185.5, sd_clk 146.5/151.5/140.8 against 133.33, rgmii_rxc 141.7/145.4/147.4 against 125 on seeds 1 (committed), 11 and 23 of 9c50e4a | runs/2026-12-22-release-9c50e4a.md |
+| Hold and crossings, routed | hold check and crossing check pass on seeds 1, 11 and 23 of 9c50e4a, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-9c50e4a.md |
+| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; seeds 1, 11 and 23 of 9c50e4a route in 3 to 5 hours and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-9c50e4a.md |
+| Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a with the same figures within 3 % | runs/2026-12-22-release-9c50e4a.md |
+| Synthesis and packing | 51,406 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,367 FF, 119 DP16KD | release run of f2929fa |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and in one sequence with the engine reset after the SDRAM initialization; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone_after_init` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
-| Coverage 90 % | 96.5 % of 2,160 RTL lines | release run of 5e458dc |
-| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 5e458dc |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of 5e458dc |
+| Coverage 90 % | 96.5 % of 2,160 RTL lines | release run of f2929fa |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of f2929fa |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of f2929fa |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 64.02 MHz on seed 11 and 61.41 on seed 37 of 922f8c4; 68.01 on the committed seed 1 of 0f05d31 (the cache before the spare inserter); 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision into S3 and into the line engine, 12 to 16 LUT levels with about 80 % routing; the spare inserter and its rules cost about 10 % out of context | runs/2026-12-22-release-5e458dc.md, runs/2026-12-22-cache-ooc-placement.md |
-| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 64.54 / 56.74 MHz (20c4e7d) | four recorded attempts: retiming, the pipeline restructure, placement fences, the action register; twelve levels of the S2 decision put a floor near 100 MHz even with perfect placement, so a second S2 cycle is the next step | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md |
-| Four seeds meeting every clock | 0 of 4: seeds 11 and 37 of 922f8c4 routed and miss the engine clock, seed 37 also rgmii_rxc (116.7 of 125 MHz, the host receive descriptor FIFO, 0.03 ns of slack on 0f05d31 seed 1); seeds 1 and 23 had not finished routing after about 135 minutes | the engine clock | runs/2026-12-22-release-5e458dc.md |
-| Logic size | 75 % of the LUT cells against the 62 % estimate | the cache at about 25,700 LUT4 against 9,700 estimated (TL-5) | release run |
+| Engine clock 90 MHz | 67.76 MHz on the committed seed 1, 66.38 and 65.83 on seeds 11 and 23 of 9c50e4a; best 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision, 11 to 13 LUT levels with about 80 % routing, and on seeds 1 and 11 the line buffer room logic through carry chains | runs/2026-12-22-release-9c50e4a.md, runs/2026-12-22-cache-ooc-placement.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 59.48 / 65.30 MHz (f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
+| Four seeds meeting every clock | 0 of 3 routed seeds of 9c50e4a (1, 11, 23), each missing only the engine clock; seed 37 had not finished routing; place and route of f2929fa, a bitstream of the committed seed and the routed netlist in the testbench not run | the engine clock | runs/2026-12-22-release-9c50e4a.md |
+| Logic size | 76.8 % of the LUT cells against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-9c50e4a.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | |
 
 ### Known issues
@@ -169,12 +169,12 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   takes about 130 minutes a seed on a loaded machine, and two of the four
   seeds of 922f8c4 had not finished after 135 minutes. The annealer can
   still swap a fenced LUT out of its fence.
-- rgmii_rxc has no margin in the host port's receive descriptor FIFO,
-  whose write pointer reaches the read-side logic through a carry chain:
-  116.7 MHz on seed 37 of 922f8c4, 125.49 on seed 1 of 0f05d31 and 145.2 on
-  seed 11 of 922f8c4, against 125. On seed 11 the worst engine path ends in
-  a trigger tracker register fed from the cache's S1d class register without
-  a register between them. Neither was traced further.
+- rgmii_rxc missed 125 MHz on one seed of 922f8c4 (116.7 MHz) through the
+  carry chain of the host receive descriptor FIFO's full flag; 9c50e4a takes
+  the flag from a gray-code compare and routes at 141.7 to 147.4 MHz. The
+  request handshake from the cache to a trigger tracker has no register
+  (on seed 11 of 922f8c4 the worst engine path ended at a tracker load
+  enable); not traced further.
 - The edge clock index of each transmit link follows nextpnr's packing
   order: nextpnr-ecp5 0.11.1 ignores a LOCATE of the ECLKSYNCB, so the flow
   checks the plan on every run and stops on a difference.
@@ -187,7 +187,14 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   radio are two constants that must be kept equal. A BA read of a station
   whose protect is still out waits for that answer, which can leave a gap.
   The tracker testbench's slow-pipeline phase shows a stream gap on 5 of
-  seeds 1 to 40 (seed 1, which CI runs, passes).
+  seeds 1 to 40 (seed 1, which CI runs, passes). Traced: no read waited for
+  a protect there; the builder keeps one BA read out at a time, and with
+  reads of 18 to 24 cycles one-frame stations come slower than the link's
+  22 cycles per frame. The same gap can happen at the pins when BA reads
+  wait at S0 about 6 cycles on average, within the specification's chain, so
+  the specification's no-gap argument holds only for stations of three or
+  more frames. A builder with two reads out for short stations removed the
+  gap in the unit but made `frames_after_drop` fail, so it is not merged.
 - record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
 - After an sdram_clk reset a row open at the reset stays open through the
   200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
@@ -201,8 +208,12 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   drop are not counted, and a queued answer of an exchange finished before
   the drop is lost without a count. An engine reset during the four load
   cycles of a delay request can load a mix of old taps and zero.
-- The miss queue reached 9 to 11 records under overload against the
-  specification's 8. A DP16KD read/write collision in the SDRAM write-back
+- The window unit held up to 12 records, so the miss queue reached 9 to 11
+  under overload against the specification's 8; since 82afa7b it holds 8,
+  in flight included (full_overload 8 of 8). The queue level that the
+  testbench checks counts parked and linked records, not woken or in-flight
+  ones. The receive FIFO bound for a stop while held records are in flight
+  is reasoned in the specification and not measured. A DP16KD read/write collision in the SDRAM write-back
   buffer was seen once at 0d7213c and not again; not traced.
 - A dropped radio stays down about 64 us for one flush walk and 121 us for
   two; the specification gives no limit.
@@ -210,6 +221,11 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - The hold check assumes 0.30 ns primary and 0.15 ns edge clock network
   skew, because nextpnr reports zero delay for global nets. ALIGNWD slip,
   DELAYF direction and PLL phase-step behaviour are modelled as assumed.
+- model_cex_11 does not catch the fault it was written for (an invalid
+  way offered as free while the spare inserter still reads it); that rule
+  is checked by the pipeline model only.
+- `make cache-lint` (outside CI) fails on a SYNCASYNCNET warning at the
+  S0-rule assertion's use of the reset; the top-level lint in CI passes.
 - The protocol models leave out what doc/protocol_models.rst lists (the
   pipeline model has one way, no protection counts, overflow store, merges
   or flush walk, and its spare sequences have one row).
