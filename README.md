@@ -37,17 +37,18 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Documents
 
-| Document | Contents |
-|---|---|
-| doc/specification.rst | link format, window record and rules, ordering, cache, SDRAM, exchanges, host port, link loss, resets, load and budgets |
-| doc/interface.rst, doc/registers.rst | ports and registers at the boundary, where requests meet |
-| doc/design_review.rst | faults found in the plan and later, their fixes and the tests that cover them |
-| doc/microarchitecture.rst | unit split and internal interfaces |
-| doc/pinout.rst, doc/timing_budgets.rst | pin, bank and clock plan, interface timing budgets |
-| doc/protocol_models.rst | the Murphi models, what they cover and what they leave out |
-| doc/link.rst, doc/window.rst, doc/cache.rst, doc/sdram.rst | the units |
-| doc/verification.rst, doc/release.rst, doc/flow.rst | testbench, release checks, flow and sign-off scripts |
-| runs/ | a record of every run that decided something |
+| Document | File | Contents |
+|---|---|---|
+| Specification | doc/specification.rst | link format, window record and rules, ordering, cache, SDRAM, exchanges, host port, link loss, resets, load and budgets |
+| Interface | doc/interface.rst, with the register map in doc/registers.rst | ports and registers at the boundary, where requests meet |
+| Design review | doc/design_review.rst | faults found in the plan and later, their fixes and the tests that cover them |
+| Microarchitecture | doc/microarchitecture.rst | unit split and internal interfaces |
+| Pin, clock and reset plan | doc/pinout.rst | pins, banks, clocks, resets and crossings |
+| Interface timing budgets | doc/timing_budgets.rst | the external interfaces' budgets, assumed figures marked |
+| Protocol models | doc/protocol_models.rst | the Murphi models, what they cover and what they leave out |
+| Link units, Window units, Session cache, SDRAM subsystem | doc/link.rst, doc/window.rst, doc/cache.rst, doc/sdram.rst | the units |
+| Verification, Release checks, Place and route flow and sign-off checks | doc/verification.rst, doc/release.rst, doc/flow.rst | testbench, release checks, flow and sign-off scripts |
+| Run records | runs/ | a record of every run that decided something |
 
 ## Status
 
@@ -62,7 +63,7 @@ another run takes its figure from there.
 
 | Item | Figure | Run |
 |---|---|---|
-| Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | doc/design_review.rst |
+| Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
 | Short testbench suite | 72 of 75 cases pass against the reference model, 3 are listed known misses (so the release item, which accepts none, is missed) | CI at f2929fa |
@@ -93,7 +94,7 @@ another run takes its figure from there.
 | Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 59.48 / 65.30 MHz (f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
 | Four seeds meeting every clock | 0 of 3 routed seeds of 9c50e4a (1, 11, 23), each missing only the engine clock; seed 37 had not finished routing; place and route of f2929fa, a bitstream of the committed seed and the routed netlist in the testbench not run | the engine clock | runs/2026-12-22-release-9c50e4a.md |
 | Logic size | 76.8 % of the LUT cells against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-9c50e4a.md |
-| Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | |
+| Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
 
@@ -226,6 +227,6 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   is checked by the pipeline model only.
 - `make cache-lint` (outside CI) fails on a SYNCASYNCNET warning at the
   S0-rule assertion's use of the reset; the top-level lint in CI passes.
-- The protocol models leave out what doc/protocol_models.rst lists (the
+- The protocol models leave out what the Protocol models document lists (the
   pipeline model has one way, no protection counts, overflow store, merges
   or flush walk, and its spare sequences have one row).
