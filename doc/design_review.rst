@@ -617,8 +617,9 @@ the cache document now says it.
        the builder takes the port while protects wait. Both documents say
        four.
      - ``tests/cases/link_drop_midtrigger.case``, 10 passed, 0 failed;
-       ``tests/cases/prefetch_during_eviction.case``, known miss for two
-       stations that miss at the BA read
+       ``tests/cases/prefetch_during_eviction.case``, known miss: at
+       331488a one late BA of 2,342 ns, every station equal to the model
+       (``runs/2026-12-22-prefetch-during-eviction.md``)
    * - R3-4
      - A late record for a closed, uncached handle reserves a way for its
        fill, and the host then opens the handle. If the open built the

@@ -774,8 +774,9 @@ Known weaknesses
 * A protect that finds no location waits in the line engine and is answered
   only when one is reserved, and the fill it then starts can still be queued
   behind write-backs when the BA read comes. The builder sends that window
-  as missing, as the specification requires (top-level case
-  prefetch_during_eviction).
+  as missing, as the specification requires. The top-level case
+  prefetch_during_eviction showed this at 0d7213c and no longer does at
+  331488a, where its one late BA comes from fills queued behind others.
 * Protects and BA reads share the tracker's one request port and its tag
   space. The limit of four protects out copies the cache's limit per radio
   (``PROTECTS_PER_RADIO`` in ``session_cache``). With a lower limit in the

@@ -105,10 +105,13 @@ The known misses of the testbench are listed with their causes in
   Each exchange names 16 cold windows and its records start 0.5 us after the
   schedule, so the closing record waits for the sixteenth prefetch fill; the
   specification's deadline chain assumes the windows are cached by then.
-- `prefetch_during_eviction`: two stations sent as missing. Their protects
-  wait 4.4 and 4.8 us for a location while every way is dirty and every
-  write-back entry busy, and their fills are not done at the BA reads; the
-  cause is in the cache's protect and fill order.
+- `prefetch_during_eviction`: radio 1's BA of exchange 1 starts 2,342 ns
+  after the closing record. The schedule reaches the cache 5.3 us before the
+  closing record, right after radio 0's burst to the same set, and the last
+  of its four prefetch fills is installed 1.3 us after the closing record.
+  The specification promises 2 us only for windows that are cached when the
+  closing record is read, so the case expects more than it promises
+  (runs/2026-12-22-prefetch-during-eviction.md).
 - `resets_alone`: the engine reset falls inside the SDRAM initialization
   that the sdram_clk reset starts, so every record misses until it ends and
   the receive FIFOs overflow (counted in CR_FIFO_OVF). The specification
@@ -150,6 +153,11 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   the cache testbench. A prefetch fill upgraded by a miss in the cycle after
   S2 can be sent and counted as a prefetch (CG_PREFETCHES) although it
   serves the miss.
+- A window named by a schedule and cached when the schedule arrives can be
+  evicted and fetched again before its protect is sent, because the tracker
+  sends protects in schedule order, four at a time, and holds the rest while
+  four wait for a location; an unrelated demand miss of the set can take the
+  window as victim meanwhile (window 787 in prefetch_during_eviction).
 - Unused ways keep tag 0 from reset, so while an operation of the set's
   tag-0 handle is in flight a host open into that set is answered RS_MISS
   although free ways exist; it costs a fill and a wake.
