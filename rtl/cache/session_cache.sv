@@ -1519,8 +1519,10 @@ module session_cache
 
 `ifndef SYNTHESIS
   // Check the S0 rule, which keeps a second spare-cycle sequence out of S2
-  // while the spare inserter holds one, so S2 needs no hold for it
-  always_ff @(posedge clk)
+  // while the spare inserter holds one, so S2 needs no hold for it. The
+  // check is sensitive to the reset like the flip-flops, because lint
+  // rejects the reset net read as data in a plain clocked block.
+  always_ff @(posedge clk or negedge rst_n)
     if (rst_n && s2.valid && s2_spare && spare_busy && !ins_active)
       $error("session_cache: spare-cycle operation in S2 while the spare inserter is busy");
 `endif
