@@ -282,8 +282,9 @@ Path                                        Use
 ``engine_clk``, ``u_host.all_events``       counter event pulses, indexed by CR_* and CG_*,
                                             as the host port's counters take them
 ``fifo_level[r]``                           receive FIFO level in records (perf_monitor)
-``gen_radio[r].u_window.waiting``           parked entries and entries waiting behind
-                                            another, the miss queue (perf_monitor)
+``gen_radio[r].u_window.state``,            entry states of the window unit, counted as
+``pred_valid``                              the miss queue: parked entries and ready
+                                            entries behind another (perf_monitor)
 ``gen_radio[r].ba_level``,                  BA queue and retry queue levels in frames,
 ``gen_radio[r].u_link_tx.retry_level``      write side (perf_monitor)
 ``u_clocks.u_tx_left_reset``,               reset synchronizers of tx_clk_left,

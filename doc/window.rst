@@ -595,8 +595,9 @@ protect is out (the BA read check failed).
 The depth checks of ``tb_window_unit`` were run on the earlier unit, which
 had 12 entries and a room that counted only the waiting entries. They failed
 on seed 1 with 12 records held and 12 in the miss queue, because records in
-flight parked after the room was taken. The top-level testbench samples
-``waiting`` as the miss queue level (``miss_queue_hwm``). With the earlier
+flight parked after the room was taken. The top-level testbench counts the
+miss queue level (``miss_queue_hwm``) from the unit's entry states in the
+same way as ``tb_window_unit``. With the earlier
 unit, ``full_overload`` reached 9 on every radio. With 8 entries it reaches
 8, 8, 8 and 7, and the full-load cases reach 3 to 5 against their limit of
 8.

@@ -161,7 +161,6 @@ module window_unit
   // frame waits then and no record reaches the tracker ahead of a schedule
   // read before it.
   logic       accept, accept_record, record_room, is_trig;
-  logic [3:0] waiting;     // parked, or ready behind another record
 
   assign record_room = free_slot_ok && lookup_done;
   assign is_trig     = (is_trigger && schedule_ok) || is_end;
@@ -286,22 +285,10 @@ module window_unit
     end
   end
 
-  // Count the waiting entries by their changes, for the testbenches' queue
-  // level; synthesis removes the count. A handle has at most one
-  // record in flight or parked, so a wake readies at most one entry and a
-  // freed entry releases at most one successor.
-  logic link_new, park_new, wake_hit;
-
   // A handle's chain has one tail, so the tail being freed in this cycle is
   // found from the match vector without its index
+  logic link_new;
   assign link_new = tail_any && !(resp_final && tail_match[resp_index]);
-  assign park_new = resp_miss && !(wake_q && wake_handle_q == resp.handle);
-
-  always_comb begin
-    wake_hit = 1'b0;
-    for (int e = 0; e < ENTRIES; e++)
-      if (state[e] == E_PARKED && wake_match[e]) wake_hit = 1'b1;
-  end
 
   // Register the room for the next record, and the entry it will take,
   // without this cycle's accept. A record accepted now leaves the next frame
@@ -310,18 +297,11 @@ module window_unit
   // The room is a free entry and nothing else. A record in flight can still
   // miss and park, so a count of the waiting entries alone would let the
   // miss queue grow past its depth.
-  logic [3:0] waiting_kept;
-
-  assign waiting_kept = waiting + 4'(park_new) - 4'(wake_q && wake_hit)
-                        - 4'(resp_final && has_succ[resp_index]);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting      <= '0;
       free_slot_ok <= 1'b0;
       free_slot    <= '0;
     end else begin
-      waiting      <= waiting_kept + 4'(accept_record && link_new);
       free_slot_ok <= free_any || resp_final;
       free_slot    <= free_any ? free_index : resp_index;
     end

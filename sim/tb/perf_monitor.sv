@@ -14,10 +14,17 @@ module perf_monitor;
     int level[4];
     int last[4] = '{-1, -1, -1, -1};
 
-    // Sample the receive FIFO, miss queue, BA queue and retry queue
+    // Sample the receive FIFO, miss queue, BA queue and retry queue. The
+    // miss queue is counted from the window unit's entries: parked, or ready
+    // behind another record of the handle.
     always @(posedge tb_top.dut.engine_clk) begin
       level[0] = int'(tb_top.dut.fifo_level[r]);
-      level[1] = int'(tb_top.dut.gen_radio[r].u_window.waiting);
+      level[1] = 0;
+      for (int e = 0; e < tb_top.dut.gen_radio[r].u_window.ENTRIES; e++)
+        if (tb_top.dut.gen_radio[r].u_window.state[e] == 2'd3
+            || (tb_top.dut.gen_radio[r].u_window.state[e] == 2'd1
+                && tb_top.dut.gen_radio[r].u_window.pred_valid[e]))
+          level[1]++;
       level[2] = int'(tb_top.dut.gen_radio[r].ba_level);
       level[3] = int'(tb_top.dut.gen_radio[r].u_link_tx.retry_level);
       for (int k = 0; k < 4; k++)
