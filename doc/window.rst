@@ -587,7 +587,9 @@ low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
 counts failed), a record taken in its first cycle with the compare of the
 previous frame (the check for two records of a handle in flight failed),
 and the registered free entry without the entry freed in the same cycle
-(the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
+(the waiting recount failed). The unit no longer keeps the count, so the
+recount is gone, and on seed 1 that fault now fails the stall check (frames
+stopped with 7 records outstanding). The new checks of ``tb_trigger_ba`` failed on
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
 protect is out (the BA read check failed).
