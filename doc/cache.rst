@@ -924,7 +924,7 @@ header on a read in the cycle of a write to the same address, and a record
 does not change the link mask, so the walk's outcome is the same with or
 without the retry.
 
-``make cache-rules-fault`` plants ten faults in copies of
+``make cache-rules-fault`` plants eleven faults in copies of
 ``session_cache.sv`` with sed, one at a time, and passes only if seed 1 fails
 on each. A fault whose edit changes a different number of lines than expected
 fails the target.
@@ -976,6 +976,12 @@ fails the target.
      - way refused up to 64 cycles after the install and taken from 65; the
        directory watch also reports victims 67 and 72 cycles after their
        install
+   * - ``freeway``
+     - the victim choice offers an invalid way as free while the spare
+       inserter still reads its rows
+     - rows 6 and 7 of the window evicted behind the flood differ in the
+       table; the emptied-way case sees a clean line retagged 25 cycles
+       after the eviction's S2, with 3 of its 8 rows written
 
 The testbench does not check the contents of records and BA reads (the
 random testbench does), a dirty victim's choice (the directory shows only

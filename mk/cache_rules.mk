@@ -47,9 +47,11 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #   hdrflag:  a flush visit ignores the flag of a header written while it
 #             was in S1a to S2
 #   grace64:  install grace of 64 cycles
+#   freeway:  the victim choice offers an invalid way as free while the
+#             spare inserter still reads its rows
 # recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
-RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64
+RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64 freeway
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -61,6 +63,7 @@ rules_sed_redo     := $(fault_sed_redo)
 rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
 rules_sed_hdrflag  := -e 's/else if (t_state == LS_FILLING || t_busy || s2_t_new) k\[K_FLUSH\]/else if (t_state == LS_FILLING || t_busy) k[K_FLUSH]/'
 rules_sed_grace64  := -e 's/localparam int YOUNG_CYCLES = 80;/localparam int YOUNG_CYCLES = 64;/'
+rules_sed_freeway  := -e 's/      empty\[w\]     = dir.way\[w\].state == LS_INVALID \&\& !busy\[w\];/      empty[w]     = dir.way[w].state == LS_INVALID;/'
 
 # Every expression of a fault must change one line
 rules_lines_hold := 2
