@@ -587,7 +587,9 @@ low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
 counts failed), a record taken in its first cycle with the compare of the
 previous frame (the check for two records of a handle in flight failed),
 and the registered free entry without the entry freed in the same cycle
-(the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
+(the waiting recount failed). The unit no longer keeps the count, so the
+recount is gone, and on seed 1 that fault now fails the stall check (frames
+stopped with 7 records outstanding). The new checks of ``tb_trigger_ba`` failed on
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
 protect is out (the BA read check failed).
@@ -595,8 +597,9 @@ protect is out (the BA read check failed).
 The depth checks of ``tb_window_unit`` were run on the earlier unit, which
 had 12 entries and a room that counted only the waiting entries. They failed
 on seed 1 with 12 records held and 12 in the miss queue, because records in
-flight parked after the room was taken. The top-level testbench samples
-``waiting`` as the miss queue level (``miss_queue_hwm``). With the earlier
+flight parked after the room was taken. The top-level testbench counts the
+miss queue level (``miss_queue_hwm``) from the unit's entry states in the
+same way as ``tb_window_unit``. With the earlier
 unit, ``full_overload`` reached 9 on every radio. With 8 entries it reaches
 8, 8, 8 and 7, and the full-load cases reach 3 to 5 against their limit of
 8.
