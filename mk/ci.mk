@@ -11,7 +11,7 @@ test:
 
 test-build: pack
 
-test-checks: lint pins-test flow-test refmodel-test unit-tests tb-short mutants
+test-checks: lint cache-lint pins-test flow-test refmodel-test unit-tests tb-short mutants
 
 # Unit testbenches of every unit
 .PHONY: unit-tests

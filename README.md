@@ -15,8 +15,9 @@ make test
 ```
 
 It runs lint (Verilator `-Wall` with the waivers in `flow/lint.vlt`, and Yosys
-read_slang), the pin check and its planted faults, the sign-off script tests,
-the reference model's unit tests, the short top-level testbench cases against
+read_slang, of the whole design and of the session cache alone), the pin
+check and its planted faults, the sign-off script tests, the reference
+model's unit tests, the short top-level testbench cases against
 the reference model, the planted faults of `tests/mutations.tsv`, synthesis of
 the whole design with `synth_ecp5 -nowidelut` and packing with `nextpnr-ecp5
 --pack-only`. CI runs it through `.ci/run`, which installs the Debian packages
@@ -164,7 +165,7 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - `make cache-test-fault` catches 3 of its 4 planted faults: the fault that
   drops the S1b recheck of the way match is not hit by the random traffic
   of seeds 1 and 2 since protects rank after the window units. The directed
-  testbench (`make cache-rules-fault`, 10 of 10, in CI through `cache-rules`)
+  testbench (`make cache-rules-fault`, 11 of 11, in CI through `cache-rules`)
   catches it and the victim redo fault. `cache-test-fault` is not part of
   CI.
 - The netlist smoke test takes the counter totals from the host port's reads
@@ -231,10 +232,11 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   skew, because nextpnr reports zero delay for global nets. ALIGNWD slip,
   DELAYF direction and PLL phase-step behaviour are modelled as assumed.
 - model_cex_11 does not catch the fault it was written for (an invalid
-  way offered as free while the spare inserter still reads it); that rule
-  is checked by the pipeline model only.
-- `make cache-lint` (outside CI) fails on a SYNCASYNCNET warning at the
-  S0-rule assertion's use of the reset; the top-level lint in CI passes.
+  way offered as free while the spare inserter still reads it), because no
+  fill that the pins can produce writes the way before the eviction's last
+  row. The directed cache testbench checks the rule at the boundary of the
+  cache: its starved eviction and emptied-way cases fail on that fault
+  (`freeway` in `make cache-rules-fault`, 11 of 11).
 - The protocol models leave out what the Protocol models document lists (the
   pipeline model has one way, no protection counts, overflow store, merges
   or flush walk, and its spare sequences have one row).
