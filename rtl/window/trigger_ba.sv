@@ -555,19 +555,31 @@ module trigger_ba
   logic         b_slot;
   logic         b_first_sent;
   logic [4:0]   b_count;
+  logic         b_two_reads;   // stations of 64 to 256 bits, two reads out
 
-  // The reader reads one station ahead of the emitter. A station's rows go
-  // to the buffer bank of its station number's parity, so the read of the
-  // next station never overwrites the station being emitted.
-  logic         r_active, r_sent, r_last;
-  handle_t      r_handle;
+  // Stations read ahead of the emitter, one entry per station number
+  // parity. Stations of up to 256 bits keep two reads out, longer ones one,
+  // so that no builder has more than five row operations of reads at S0.
+  logic         r_active, r_last;
+  logic [1:0]   q_busy, q_done, q_last;
+  logic [3:0]   q_station [2];
+  logic [1:0]   q_status [2];
+  header_t      q_header [2];
+  handle_t      q_handle [2];
+  logic [3:0]   n_station;     // next station for the emitter
 
-  // Station whose read has finished, waiting for the emitter
-  logic         s_valid, s_last;
-  logic [3:0]   s_station;
+  // Next station for the emitter, once its read has finished
+  logic         s_valid, s_last, s_entry;
   logic [1:0]   s_status;
   header_t      s_header;
   handle_t      s_handle;
+
+  assign s_entry  = n_station[0];
+  assign s_valid  = q_busy[s_entry] && q_done[s_entry];
+  assign s_last   = q_last[s_entry];
+  assign s_status = q_status[s_entry];
+  assign s_header = q_header[s_entry];
+  assign s_handle = q_handle[s_entry];
 
   // Station being emitted
   logic         e_active, e_last_station;
@@ -593,35 +605,49 @@ module trigger_ba
   assign start_slot    = ready_to_build[older] ? older : !older;
 
   // Read the next station only while the frames queued, in the output
-  // register and still to make for the station being emitted are at most
-  // RUN_AHEAD
-  logic       b_owns, b_abort, b_room;
+  // register, still to make for the station being emitted and at most due
+  // from a station read ahead are at most RUN_AHEAD
+  logic       b_owns, b_abort, b_room, b_entry_free;
   logic [3:0] b_pending;
+  logic [1:0] b_ahead_frames;
 
-  assign b_owns     = job == J_BUILD && job_slot == b_slot;
-  assign b_abort    = link_down;
-  assign b_pending  = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0);
-  assign b_room     = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
-  assign build_want = b_owns && b_state == B_BUILD && r_active && !r_sent && !s_valid && b_room &&
-                      !protect_out[b_station];
+  assign b_owns         = job == J_BUILD && job_slot == b_slot;
+  assign b_abort        = link_down;
+  assign b_ahead_frames = (q_busy == '0) ? 2'd0 : (b_len == 3'd2) ? 2'd2 : 2'd1;
+  assign b_pending      = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0) + 4'(b_ahead_frames);
+  assign b_room         = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
+  assign b_entry_free   = b_two_reads ? !q_busy[b_station[0]] : q_busy == '0;
+  assign build_want     = b_owns && b_state == B_BUILD && r_active && b_entry_free && b_room &&
+                          !protect_out[b_station];
 
   // Station buffer: eight LUT RAMs of 32-bit half words, one per half word
-  // of a row, two banks of eight rows. Half word q of a station is row q / 8
-  // of its BA read, bits [32 (q mod 8) +: 32].
-  logic        row_write, read_end;
+  // of a row. Half word q of a station is row q / 8 of its BA read, bits
+  // [32 (q mod 8) +: 32]. Stations of up to two rows take four banks of four
+  // rows by the low two bits of the station number, since three of them can
+  // be held at once, and longer stations two banks of eight rows by its
+  // parity.
+  logic        resp_entry, resp_read, row_write, read_end;
+  logic [3:0]  row_waddr, row_raddr;
   logic [5:0]  e_source;      // half word read into the funnel next
   logic [31:0] lane_half [8];
   logic [31:0] source_half;
 
-  assign row_write = b_state == B_BUILD && resp_mine && resp_station == b_station && r_sent &&
-                     resp.status == RS_DONE && resp.seq < 3'd5;
-  assign read_end  = b_state == B_BUILD && resp_mine && resp_station == b_station && r_sent && resp.last;
+  // Match a response to its read by the full station number, so that a
+  // protect answer of another station never ends a read
+  assign resp_entry = resp_station[0];
+  assign resp_read  = b_state == B_BUILD && resp_mine && q_busy[resp_entry] && !q_done[resp_entry] &&
+                      q_station[resp_entry] == resp_station;
+  assign row_write  = resp_read && resp.status == RS_DONE && resp.seq < 3'd5;
+  assign read_end   = resp_read && resp.last;
+
+  assign row_waddr = b_two_reads ? {resp_station[1:0], resp.seq[1:0]} : {resp_station[0], resp.seq};
+  assign row_raddr = b_two_reads ? {e_station[1:0], e_source[4:3]} : {e_station[0], e_source[5:3]};
 
   for (genvar h = 0; h < 8; h++) begin : g_lane
     logic [31:0] mem [16];
     always_ff @(posedge clk)
-      if (row_write) mem[{b_station[0], resp.seq}] <= resp.row[32*h +: 32];
-    assign lane_half[h] = mem[{e_station[0], e_source[5:3]}];
+      if (row_write) mem[row_waddr] <= resp.row[32*h +: 32];
+    assign lane_half[h] = mem[row_raddr];
   end
 
   assign source_half = lane_half[e_source[2:0]];
@@ -720,17 +746,20 @@ module trigger_ba
       b_first_sent   <= 1'b0;
       b_count        <= '0;
       b_len          <= '0;
+      b_two_reads    <= 1'b0;
       b_station      <= '0;
       r_active       <= 1'b0;
-      r_sent         <= 1'b0;
       r_last         <= 1'b0;
-      r_handle       <= '0;
-      s_valid        <= 1'b0;
-      s_last         <= 1'b0;
-      s_station      <= '0;
-      s_status       <= BA_OK;
-      s_header       <= '0;
-      s_handle       <= '0;
+      q_busy         <= '0;
+      q_done         <= '0;
+      q_last         <= '0;
+      for (int i = 0; i < 2; i++) begin
+        q_station[i] <= '0;
+        q_status[i]  <= BA_OK;
+        q_header[i]  <= '0;
+        q_handle[i]  <= '0;
+      end
+      n_station      <= '0;
       e_active       <= 1'b0;
       e_last_station <= 1'b0;
       e_station      <= '0;
@@ -762,16 +791,18 @@ module trigger_ba
           b_slot       <= start_slot;
           b_count      <= x_count[start_slot];
           b_len        <= x_len[start_slot];
+          b_two_reads  <= x_len[start_slot] <= 3'd2;
           b_first_sent <= 1'b0;
           b_state      <= B_WAIT;
         end
 
         B_WAIT: if (b_owns && !req_valid && !pick_valid && other_out == '0) begin
           b_station <= '0;
+          n_station <= '0;
           r_last    <= b_count == 5'd1;
           r_active  <= 1'b1;
-          r_sent    <= 1'b0;
-          s_valid   <= 1'b0;
+          q_busy    <= '0;
+          q_done    <= '0;
           e_active  <= 1'b0;
           b_state   <= B_BUILD;
         end
@@ -781,29 +812,32 @@ module trigger_ba
         default: b_state <= B_IDLE;
       endcase
 
-      // Read one station's header and rows, then go on to the next
+      // Issue the read of the next station into its entry
       if (issue && b_owns) begin
-        r_sent   <= 1'b1;
-        r_handle <= req_handle;
-      end
-      if (read_end) begin
-        s_valid   <= 1'b1;
-        s_station <= b_station;
-        s_last    <= r_last;
-        s_header  <= resp.header;
-        s_status  <= station_status(resp.status, resp.header);
-        s_handle  <= r_handle;
-        r_sent    <= 1'b0;
+        q_busy[b_station[0]]    <= 1'b1;
+        q_done[b_station[0]]    <= 1'b0;
+        q_last[b_station[0]]    <= r_last;
+        q_station[b_station[0]] <= b_station;
+        q_handle[b_station[0]]  <= req_handle;
         if (r_last) r_active <= 1'b0;
         b_station <= b_station + 4'd1;
         r_last    <= 5'(b_station) + 5'd2 == b_count;
       end
 
-      // Take the station that was read
+      // Keep the header and status of a finished read
+      if (read_end) begin
+        q_done[resp_entry]   <= 1'b1;
+        q_header[resp_entry] <= resp.header;
+        q_status[resp_entry] <= station_status(resp.status, resp.header);
+      end
+
+      // Take the next station once its read has finished
       if (e_take) begin
-        s_valid        <= 1'b0;
+        q_busy[s_entry] <= 1'b0;
+        q_done[s_entry] <= 1'b0;
+        n_station       <= n_station + 4'd1;
         e_active       <= 1'b1;
-        e_station      <= s_station;
+        e_station      <= n_station;
         e_last_station <= s_last;
         b_status       <= s_status;
         b_header       <= s_header;
@@ -854,7 +888,8 @@ module trigger_ba
       if (b_abort && b_state != B_IDLE) begin
         b_state  <= B_IDLE;
         r_active <= 1'b0;
-        s_valid  <= 1'b0;
+        q_busy   <= '0;
+        q_done   <= '0;
         e_active <= 1'b0;
       end
     end
