@@ -65,6 +65,8 @@ module tb_trigger_ba;
   int          out_due [$];
   int          fill_time = 60;
   int          resp_delay = 6;   // cycles from a grant to its first response
+  int          resp_jitter = 3;  // further random delay, 0 to resp_jitter - 1
+  bit          ready_all = 0;    // grant every request at once
   bit          out_protect [$];  // the response in out_q answers a protect
 
   // Protects of chosen windows are answered late, as when they wait in the
@@ -104,7 +106,7 @@ module tb_trigger_ba;
     return p;
   endfunction
 
-  always @(posedge clk) req_ready <= ($urandom % 10) < 8;
+  always @(posedge clk) req_ready <= (($urandom % 10) < 8) || ready_all;
 
   always @(posedge clk) begin
     resp_valid <= 1'b0;
@@ -115,7 +117,7 @@ module tb_trigger_ba;
       int due;
       r = req;
       p = base_resp(r);
-      due = cycle + resp_delay + $urandom % 3;
+      due = cycle + resp_delay + $urandom % resp_jitter;
       if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
       if (r.kind == OP_BA_READ && protect_pending.exists(r.handle) && protect_pending[r.handle] != 0)
         fail($sformatf("BA read of %0d while its protect is unanswered", r.handle));
@@ -235,6 +237,7 @@ module tb_trigger_ba;
   logic [BODY_W-1:0] expected_body [$];
   logic [7:0]        expected_type [$];
   int drain_count = 0;
+  int drain_period = DRAIN;
   int streaming = 0;
   bit started = 0;
   int last_arrival = -1;
@@ -251,6 +254,20 @@ module tb_trigger_ba;
   end
   int gaps = 0;
   int frames_seen = 0;
+
+  // Cycles from the builder's issue of a BA read to the last response
+  int read_issue_at [16] = '{default: -1};
+  int read_latency_min = 1 << 30;
+  int read_latency_max = 0;
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.issue && dut.b_owns) read_issue_at[dut.b_station] <= cycle;
+      if (resp_valid && resp.last && resp.requester == 4'(REQ_BA0 + RADIO) && read_issue_at[resp.tag] >= 0) begin
+        if (cycle - read_issue_at[resp.tag] < read_latency_min) read_latency_min = cycle - read_issue_at[resp.tag];
+        if (cycle - read_issue_at[resp.tag] > read_latency_max) read_latency_max = cycle - read_issue_at[resp.tag];
+        read_issue_at[resp.tag] <= -1;
+      end
+    end
 
   // Cycle of the first frame handed over after ba_watch is set
   bit ba_watch = 0;
@@ -276,8 +293,8 @@ module tb_trigger_ba;
         queue_body.push_back(ba_body);
         queue_type.push_back(ba_type);
       end
-      drain_count <= (drain_count == DRAIN - 1) ? 0 : drain_count + 1;
-      if (drain_count == DRAIN - 1) begin
+      drain_count <= (drain_count >= drain_period - 1) ? 0 : drain_count + 1;
+      if (drain_count == drain_period - 1) begin
         if (started && streaming > 0 && queue_body.size() == 0) begin
           gaps++;
           fail("gap in the BA stream");
@@ -584,6 +601,54 @@ module tb_trigger_ba;
       for (int n = 0; n < 4; n++) exchange(exch_t'(90 + n), 16, n % 2, 0, 1'b0);
       resp_delay = 6;
       $display("  slow pipeline: %0d gaps, %0d errors", gaps - gaps_before, errors);
+    end
+
+    // Every BA read at the longest wait that the response deadline chain
+    // allows at S0 (24 cycles), so the last of two rows comes 37 cycles
+    // after the read is issued and each further row one cycle later. A read
+    // whose rows queue behind those of the read before comes one cycle
+    // later still. Each
+    // window puts its bitmap across the most rows, and the link takes a
+    // frame every 21 cycles, below its 21.6. Stations of every length must
+    // still follow each other without a gap.
+    begin
+      int gaps_before;
+      gaps_before = gaps;
+      resp_delay = 34;
+      resp_jitter = 1;
+      ready_all = 1;
+      drain_period = 21;
+      for (int code = 0; code < 5; code++) begin
+        handle_t handles [16];
+        bit missing [16];
+        int rows;
+        rows = (code == 3) ? 3 : (code == 4) ? 5 : 2;
+        read_latency_min = 1 << 30;
+        read_latency_max = 0;
+        for (int k = 0; k < 16; k++) begin
+          handles[k] = 13'(2000 + 16 * code + k);
+          missing[k] = 0;
+          new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+          win[handles[k]].header.win_start[7:0] = 8'd255;
+        end
+        send_schedule(exch_t'(100 + code), handles, 16, code);
+        repeat (400) @(posedge clk);
+        record(exch_t'(100 + code), 1'b1);
+        expect_exchange(exch_t'(100 + code), handles, 16, code, missing);
+        streaming = expected_body.size();
+        wait_quiet(20000);
+        $display("  slowest reads, length code %0d: %0d gaps so far, reads answered %0d to %0d cycles after their issue",
+                 code, gaps - gaps_before, read_latency_min, read_latency_max);
+        if (read_latency_min != 35 + rows || read_latency_max > 36 + rows)
+          fail($sformatf("slowest reads of %0d rows answered after %0d to %0d cycles, not %0d or %0d",
+                         rows, read_latency_min, read_latency_max, 35 + rows, 36 + rows));
+      end
+      resp_delay = 6;
+      resp_jitter = 3;
+      ready_all = 0;
+      drain_period = DRAIN;
+      check_protection("slowest reads");
+      $display("  slowest reads: %0d gaps, %0d errors", gaps - gaps_before, errors);
     end
 
     // A late threshold below the build time is counted
