@@ -470,20 +470,48 @@ BA builder
 
 The builder starts on an ended exchange once the window unit reports that no
 record of that exchange is waiting, in flight or parked, the older exchange
-first. It then reads the windows in schedule order with ``OP_BA_READ``. A
-station starts only while the BA queue holds at most 4 frames, counting the
-builder's own output register, so the builders of four radios that start
-together share the pipeline and each stream stays ahead of its link. A read
-that misses gives status missing at once, because a fill would take longer
-than the stream allows.
+first. It then reads the windows in schedule order with ``OP_BA_READ``. The
+next read is issued only while the frames in the BA queue, in the output
+register, still to make for the station being emitted and due from a station
+read ahead add up to at most 4, so the builders of four radios that start
+together share the pipeline and each stream stays ahead of its link. A
+station read ahead counts as 1 frame for lengths of 64 and 128 bits and as 2
+for 256 bits. A read that misses gives status missing at once, because a
+fill would take longer than the stream allows.
 
-The rows of a station are held in a five-row buffer. A 64-bit funnel makes
-one bitmap word per cycle from two consecutive row words, shifted by the low
-six bits of WinStart, starting at the word that holds WinStart. Words at and
-beyond the shorter of the window size and the BA length are zero. Three words
-fill the station frame after its header fields and four words each
-continuation frame, so a station takes 1, 1, 2, 3 or 5 frames for lengths 64
-to 1,024. A station that is not OK is one station frame with zero AID, TID,
+For lengths of 64 to 256 bits the builder keeps up to two reads out, and for
+512 and 1,024 bits one. A read at the longest S0 wait of the response
+deadline chain (24 cycles) returns its last row 37 cycles after its issue
+when it has two rows, and the builder can issue the next read into the same
+entry two cycles later, so each entry is used once every 39 cycles. A
+station of one frame needs a read every 21.6 cycles (one 36-byte frame at
+150 MHz), which two entries give (19.5 cycles) and one does not. Stations of
+two, three and five frames need a read every 43.2, 64.8 and 108 cycles
+against 39, 40 and 42 cycles for their reads of two, three and five rows, so
+one read is enough there. Two reads of at most two rows each hold S0 for at
+most four row operations, within the five per builder that the response
+deadline chain counts. Two reads of 512 or 1,024 bits could hold it for six
+or ten, so those lengths keep one read out.
+
+Reads are answered in the order they were granted, and the builder matches
+each response to its read by the full station number held in the read's
+entry, one entry per station number parity. The emitter takes the stations
+in schedule order, so the BA contents and their order do not depend on the
+number of reads out.
+
+The rows of a station are held in the station buffer, eight 16-word LUT
+RAMs of one 32-bit half word of a row each. For stations of up to 256 bits,
+whose reads return at most two rows, the buffer is four banks of four rows
+addressed by the low two bits of the station number, because the station
+being emitted and two stations read ahead can be held at once. For longer
+stations it is two banks of eight rows addressed by the parity.
+
+A 32-bit funnel makes one bitmap half word per cycle from two consecutive
+half words of the buffer, shifted by the low five bits of WinStart,
+starting at the half word that holds WinStart. Half words at and beyond the
+shorter of the window size and the BA length are zero. Six half words fill
+the station frame after its header fields and eight each continuation
+frame, so a station takes 1, 1, 2, 3 or 5 frames for lengths 64 to 1,024. A station that is not OK is one station frame with zero AID, TID,
 SSN and bitmap. CR_LATE_BA counts an exchange whose first frame leaves the
 builder more than ``late_limit`` cycles after its end was read.
 
@@ -500,9 +528,9 @@ its handle compare. The tracker testbench, whose stub cache answers in 6 to
 on seeds 1 to 3 from the end at its input to the first frame, against 26 on
 each before the input registers. CR_LATE_BA keeps its 120-cycle meaning,
 because the exchange's age starts at 1 when its end leaves the input
-register. After that a station of 1,024 bits takes about 30
-cycles to read and frame against 108 cycles for the link to send its five
-frames, and a 64-bit station 15 cycles against 22, so the stream has no gap.
+register. After that the reads out keep the stream ahead of the link for
+every length while each read waits at most the 24 cycles at S0 that the
+response deadline chain counts (BA builder).
 
 Verification
 ------------
@@ -559,8 +587,11 @@ testbench fails on its fault.
        late count, at most four protects out, no BA read of a window whose
        protect is unanswered, the first frame within 60 cycles of the end
        while three protects are held 300 cycles, the wait for a held
-       protect of the first station
-     - pass, 722 frames
+       protect of the first station, no gap at one frame per 21 cycles
+       with every read answered at the longest S0 wait of the response
+       deadline chain (37 cycles for two rows), for each length with the
+       bitmap across the most rows
+     - pass, 898 frames
 
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
@@ -579,8 +610,8 @@ RS_PARTIAL. It failed on each.
 
 The planted faults are: a row modify that forgets the initialize mask on the
 acknowledged row, a window unit that issues a record while an older one of
-its handle is unfinished, and a funnel shifted by five bits of WinStart
-instead of six. Each testbench failed on its fault. The new checks of
+its handle is unfinished, and a funnel shifted by four bits of WinStart
+instead of five. Each testbench failed on its fault. The new checks of
 ``tb_window_unit`` were also run once on hand-made faults in a copy of the
 unit, outside ``window-test-fault``: records taken while ``trig_ready`` is
 low (the order check failed), RS_PARTIAL left out of CR_STALE (the status
@@ -590,7 +621,13 @@ and the registered free entry without the entry freed in the same cycle
 (the waiting recount failed). The new checks of ``tb_trigger_ba`` failed on
 the tracker before this change (more than four protects out, the first
 frame 325 cycles after the end) and on a builder that reads a station whose
-protect is out (the BA read check failed).
+protect is out (the BA read check failed). The check at the longest read
+waits failed on seed 1 with the builder that kept one read out for every
+length (24 gaps, at lengths of 64 and 128 bits), and
+``window-test-fault`` plants that builder as a second tracker fault. The
+earlier slow-pipeline phase, whose stub answers in 16 to 18 cycles, showed
+gaps with that builder on seeds 5, 10, 21, 22 and 37 of 1 to 40, and none
+with two reads out.
 
 The depth checks of ``tb_window_unit`` were run on the earlier unit, which
 had 12 entries and a room that counted only the waiting entries. They failed

@@ -53,27 +53,34 @@ window-test: window-lint
 	$(call window_sim,tb_trigger_ba,$(WINDOW_BUILD)/ba,$(WINDOW_SRC_tb_trigger_ba))
 	@echo "window-test: passed"
 
-# One fault per testbench, each in its own copy of the sources, written as
-# file::text::replacement. Every testbench must fail on its fault.
+# Faults, each in its own copy of the sources, written as
+# file::text::replacement. A run is named by its testbench, with a suffix
+# after a dot for a further fault, and the testbench must fail on each.
+# The second tracker fault keeps one BA read out for every length.
+WINDOW_FAULT_RUNS := tb_window_rows tb_window_unit tb_trigger_ba tb_trigger_ba.reads
 WINDOW_FAULT_tb_window_rows := row_modify.sv::assign open_pos = ~row_in | prepared.clear;::assign open_pos = ~row_in;
 WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_valid[e]) begin::if (state[e] == E_READY) begin
 WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[4:0])::>> b_header.win_start[3:0])
+WINDOW_FAULT_tb_trigger_ba.reads := trigger_ba.sv::= b_two_reads ? !q_busy::= 1 == 0 ? !q_busy
 
 window-test-fault: SHELL := /bin/bash
 window-test-fault:
-	@status=0; for tb in $(WINDOW_TBS); do \
-	  case $$tb in \
+	@status=0; for run in $(WINDOW_FAULT_RUNS); do \
+	  tb=$${run%%.*}; \
+	  case $$run in \
 	    tb_window_rows) fault='$(WINDOW_FAULT_tb_window_rows)'; src='$(WINDOW_SRC_tb_window_rows)';; \
 	    tb_window_unit) fault='$(WINDOW_FAULT_tb_window_unit)'; src='$(WINDOW_SRC_tb_window_unit)';; \
 	    tb_trigger_ba)  fault='$(WINDOW_FAULT_tb_trigger_ba)';  src='$(WINDOW_SRC_tb_trigger_ba)';; \
+	    tb_trigger_ba.reads) fault='$(WINDOW_FAULT_tb_trigger_ba.reads)'; src='$(WINDOW_SRC_tb_trigger_ba)';; \
+	    *) echo "window-test-fault: $$run: no fault"; status=1; continue;; \
 	  esac; \
-	  dir=$(WINDOW_BUILD)/fault/$$tb; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  dir=$(WINDOW_BUILD)/fault/$$run; rm -rf $$dir; mkdir -p $$dir/rtl; \
 	  file=$${fault%%::*}; rest=$${fault#*::}; from=$${rest%%::*}; to=$${rest#*::}; \
 	  for f in $$src; do cp $$f $$dir/rtl/; done; \
 	  python3 -c 'import sys; p, a, b = sys.argv[1:]; t = open(p).read(); \
 	    sys.exit("fault site not found once") if t.count(a) != 1 else open(p, "w").write(t.replace(a, b))' \
 	    $$dir/rtl/$$file "$$from" "$$to" || { echo "window-test-fault: $$tb: fault not planted"; status=1; continue; }; \
-	  echo "window-test-fault: $$tb with '$$to' in $$file"; \
+	  echo "window-test-fault: $$run, $$tb with '$$to' in $$file"; \
 	  $(VERILATOR) --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $$tb \
 	    -Mdir $$dir/obj -o $$tb $(WINDOW_PKG) $$(for f in $$src; do echo $$dir/rtl/$$(basename $$f); done) \
 	    rtl/window/tb/$$tb.sv > $$dir/build.log 2>&1 || { echo "window-test-fault: $$tb: build failed"; status=1; continue; }; \
