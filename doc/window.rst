@@ -741,11 +741,16 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 2,091
      - 123.0, 119.5 MHz
      - 10
-   * - ``trigger_ba``
+   * - ``trigger_ba``, one read out
      - 3,211
      - 2,359
      - 136.3, 140.6 MHz
      - 7
+   * - ``trigger_ba``
+     - 3,253
+     - 2,404
+     - 134.9, 135.1 MHz
+     - 8
    * - both joined, one-cycle handshake
      - 4,461
      - 3,216
@@ -756,15 +761,27 @@ unit keeps its payloads in 4 DP16KD and its summaries in distributed RAM.
      - 3,845
      - 134.6, 133.4 MHz
      - 8
-   * - both joined
+   * - both joined, one read out
      - 4,283
      - 3,700
      - 131.9, 129.5 MHz
      - 8
+   * - both joined
+     - 4,358
+     - 3,745
+     - 128.8, 122.8 MHz
+     - 9
 
 The one-cycle handshake rows are the units before the tracker's input
-registers, and the rows with 12 entries are the window unit before its
-record store was cut to the miss queue depth. Joined, their worst path ran from the record decode through the
+registers, the rows with 12 entries are the window unit before its record
+store was cut to the miss queue depth, and the rows with one read out are
+the builder before it kept two reads out for short stations. With two reads
+out the worst path of ``trigger_ba`` runs on seed 1 from the request logic
+through the schedule take into the request register, and on seed 2 from the
+job slot into the request. Joined, it runs on seed 1 from the station take
+through the request ready into the request logic, and on seed 2 inside the
+window unit from the response through the retry pairing into the retry
+frame. Joined, their worst path ran from the record decode through the
 tracker's schedule and end logic into ``rec_ready`` and on into the
 tracker's request, which is the path that the place and route of the full
 design found. The run record of the window units' out-of-context timing
@@ -820,8 +837,18 @@ Known weaknesses
   behind it. A BA read of a station whose protect is still out waits for
   that answer, which can leave a gap in the stream. A tag space of its own
   for protects would remove both.
-* The slow-pipeline phase of ``tb_trigger_ba`` (16 stations of 64 bits, a
-  stub that answers in 16 to 18 cycles, about the link's frame time) shows a
-  gap in the BA stream on 5 of seeds 1 to 40 (5, 10, 21, 22, 37). The
-  tracker of 0d7213c shows it on 4 of them (31, 32, 37, 39). Seed 1, which
-  ``make window-test`` runs, passes.
+* Exchanges of 512 and 1,024 bits keep one read out, so a station that is
+  not OK there (missing, closed or an originator window) gives one frame
+  per read. With every read at the longest S0 wait of the response deadline
+  chain, three such stations in a row leave no gap in ``tb_trigger_ba`` and
+  four do (one gap), and sixteen give 11 gaps at either length, while
+  sixteen in exchanges of 64 to 256 bits give none (runs by hand on a copy
+  of the testbench with closed windows, outside ``window-test``). A second
+  read of 512 or 1,024 bits would hold S0 for up to ten row operations,
+  more than the response deadline chain counts per builder.
+* The arbiter ranks the BA requesters by radio, so a read of a higher radio
+  that is issued again after its answer can pass a lower radio's read that
+  waits at S0. The response deadline chain counts one read per other
+  builder. With two reads out a builder can present a third read within
+  another builder's 24-cycle wait, so the wait can be longer than the chain
+  counts, and the unit testbench does not model the other builders.

@@ -605,8 +605,8 @@ module trigger_ba
   assign start_slot    = ready_to_build[older] ? older : !older;
 
   // Read the next station only while the frames queued, in the output
-  // register, still to make for the station being emitted and at most due
-  // from a station read ahead are at most RUN_AHEAD
+  // register, still to make for the station being emitted and due from a
+  // station read ahead, counted at its length, are at most RUN_AHEAD
   logic       b_owns, b_abort, b_room, b_entry_free;
   logic [3:0] b_pending;
   logic [1:0] b_ahead_frames;
@@ -835,7 +835,7 @@ module trigger_ba
       if (e_take) begin
         q_busy[s_entry] <= 1'b0;
         q_done[s_entry] <= 1'b0;
-        n_station       <= n_station + 4'd1;
+        n_station      <= n_station + 4'd1;
         e_active       <= 1'b1;
         e_station      <= n_station;
         e_last_station <= s_last;
