@@ -1048,9 +1048,16 @@ closed, or an originator window              2
 ===========================================  ==========
 
 A BA read that misses starts a fill but the builder does not wait for it,
-because a fill takes longer than the stream allows. The builder starts a
-station only while its BA queue holds at most 4 frames, so that four builders
-starting together share the pipeline and every stream stays ahead of its link.
+because a fill takes longer than the stream allows. The builder issues
+the next BA read only while the frames in its BA queue, in its output
+register, still to make for the station being sent and due from a station
+already read ahead add up to at most 4, so that four builders starting
+together share the pipeline and every stream stays ahead of its link. A
+station read ahead counts as 1 frame for lengths of 64 and 128 bits and as 2
+for 256 bits. For lengths of 64 to 256 bits up to two BA reads can be out,
+and for 512 and 1,024 bits one (Load and budgets, Response deadline).
+Responses are matched to their reads by the station number, and the
+stations are sent in schedule order.
 When the last station's frames are queued, the exchange is answered and its
 protects are released. Each BA frame counts in CR_BA_FRAMES when the
 transmitter starts it.
@@ -1630,10 +1637,49 @@ window units at S0, so the protects of other radios' schedules never hold a
 closing record. Counted from the first byte of the last record instead of
 its last bit, the chain is 240 ns longer (2.03 us) and exceeds 2 us.
 
-Once the queue has dropped to 4 frames (0.96 us of link time), the builder
-delivers the first frame of the next station within 44 cycles (0.49 us), and
-each later frame of that station every 9 cycles (100 ns), faster than the
-link sends them (240 ns), so the stream has no gap.
+The link sends a BA frame of 36 bytes every 240 ns, which is 21.6 engine
+cycles. A BA read that waits at S0 the 24 cycles counted above returns its
+last row 37 cycles after the builder issues it when it reads two rows:
+presented (1), pick and grant (2), the wait (24), S1 (4), S2 (1), S3 to S6
+(4) and the second row (1). Each further row adds one cycle, and a read that
+is answered without rows (a miss, a closed, bad or originator window) takes
+36. The builder takes the station in the cycle after its last row and issues
+the next read into the freed place in the cycle after that, so one read
+place is used once every 39 cycles for two rows.
+
+=====================  ======  ===========  ==============  ==========
+Station                Frames  Link time    One read every  Reads out
+=====================  ======  ===========  ==============  ==========
+64 or 128 bits         1       21.6 cycles  39 cycles       2
+256 bits               2       43.2 cycles  39 cycles       1
+512 bits               3       64.8 cycles  40 cycles       1
+1,024 bits             5       108 cycles   42 cycles       1
+not OK, any length     1       21.6 cycles  38 cycles       2
+=====================  ======  ===========  ==============  ==========
+
+Reads out is the read time divided by the link time, rounded up. With two
+reads out, stations of one frame reach the emitter every 19.5 cycles against
+the link's 21.6, and the emitter makes a frame in 9 cycles. The builder
+therefore keeps two reads out for exchanges of 64 to 256 bits, which covers
+their stations that are not OK as well. Two such reads take at most four row
+operations at S0, within the five per builder that the chain above counts
+for the reads of the other builders. Exchanges of 512 and 1,024 bits keep
+one read out, because two of their reads would take up to six or ten row
+operations and lengthen the chain. The run-ahead rule keeps the BA queue at
+most 4 frames plus the frames of the reads out, 6 for 64 to 256 bits and 9
+for 1,024 bits (Queues and FIFOs).
+
+The stream of an exchange therefore has no gap for stations of every length
+while each BA read waits at most 24 cycles at S0. In an exchange of 512 or
+1,024 bits a station that is not OK is one frame made from one read out,
+about every 38 cycles at the longest waits. Three such stations in a row
+leave no gap, and four or more in a row can leave a gap of one frame time
+when their reads wait the longest.
+
+The chain counts one read of each other builder ahead of a BA read. The BA
+requesters are ranked by radio at S0, so a builder with two reads out can
+present a third read, once its first is answered, while a lower radio's
+read still waits, and that wait can then exceed 24 cycles.
 
 Queues and FIFOs
 ~~~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ another run takes its figure from there.
 | Transmit, SDRAM and host clocks | tx_clk_left 179.8/203.1/184.9, tx_clk_right 189.6/191.2/185.5, sd_clk 146.5/151.5/140.8 against 133.33, rgmii_rxc 141.7/145.4/147.4 against 125 on seeds 1 (committed), 11 and 23 of 9c50e4a | runs/2026-12-22-release-9c50e4a.md |
 | Hold and crossings, routed | hold check and crossing check pass on seeds 1, 11 and 23 of 9c50e4a, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-9c50e4a.md |
 | Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; seeds 1, 11 and 23 of 9c50e4a route in 3 to 5 hours and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-9c50e4a.md |
-| Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 136.3/140.6, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md |
+| Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md |
 | Synthesis and packing | 51,406 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,367 FF, 119 DP16KD | release run of f2929fa |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and in one sequence with the engine reset after the SDRAM initialization; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone_after_init` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
@@ -196,15 +196,16 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - The trigger tracker's limit of four protects out and the cache's four per
   radio are two constants that must be kept equal. A BA read of a station
   whose protect is still out waits for that answer, which can leave a gap.
-  The tracker testbench's slow-pipeline phase shows a stream gap on 5 of
-  seeds 1 to 40 (seed 1, which CI runs, passes). Traced: no read waited for
-  a protect there; the builder keeps one BA read out at a time, and with
-  reads of 18 to 24 cycles one-frame stations come slower than the link's
-  22 cycles per frame. The same gap can happen at the pins when BA reads
-  wait at S0 about 6 cycles on average, within the specification's chain, so
-  the specification's no-gap argument holds only for stations of three or
-  more frames. A builder with two reads out for short stations removed the
-  gap in the unit but made `frames_after_drop` fail, so it is not merged.
+  The builder keeps two BA reads out for exchanges of 64 to 256 bits and
+  one for 512 and 1,024 bits. The tracker testbench answers every read at
+  the deadline chain's longest S0 wait and passes seeds 1 to 40; the
+  builder with one read out failed that check on seed 1 with 24 gaps, and
+  the earlier slow-pipeline phase on seeds 5, 10, 21, 22 and 37. In an
+  exchange of 512 or 1,024 bits, four or more stations in a row that are
+  not OK (missing, closed, originator) leave a gap when their reads wait
+  the longest (hand runs, not in the testbench). A builder with two reads
+  out can present a third read within a lower radio's S0 wait, which the
+  deadline chain does not count.
 - record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
 - After an sdram_clk reset a row open at the reset stays open through the
   200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
