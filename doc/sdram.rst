@@ -340,7 +340,9 @@ cycles that the drain and tRFC take, which is 20 cycles per interval.
 Checks
 ------
 
-The testbench covers: the initialization sequence; write-back then fill of
+The testbench runs the controller with the default ``POWERUP_CYCLES``, so the
+first release waits the full 200 us as on the board. It covers: the power-up
+sequence; write-back then fill of
 eight handles that cover all banks and both column halves, with the SDRAM
 words checked against the table layout and the check bytes against
 ``ecc_check``; a second write-back of one handle; single errors in data and
@@ -359,6 +361,46 @@ cycle after the release. No completion may come for a command from before
 that reset, and the new write-back and its fill must return the new line.
 The model checks the timing rules across both resets and sees the
 initialization again after each SDRAM reset.
+
+The model tells the first release of ``sdram_rst_n`` (the power-up) from
+every later one (a restart of a part that is already initialized). After
+every release it requires NOP or DESELECT up to a PRECHARGE ALL, then exactly
+eight AUTO REFRESH and LOAD MODE REGISTER, with no other command in between.
+The limits that differ are these:
+
+======================================  ===============  ====================
+Check                                   Power-up         Restart
+======================================  ===============  ====================
+NOP or DESELECT before PRECHARGE ALL    at least 200 us  at least tRAS + tWR
+                                                         (8 cycles)
+LOAD MODE REGISTER plus tMRD            none             within 1 us of the
+                                                         release
+``init_done`` at the engine port        200 to 201 us    within 1 us of the
+                                        after the        release
+                                        release
+======================================  ===============  ====================
+
+``init_done`` is taken at the engine port, a few engine cycles after the end
+of the sequence, so the testbench holds the restart to a slightly tighter
+limit than the sequence itself.
+
+Bank state survives a controller reset in the model, so a row that the reset
+leaves open must be closed by that PRECHARGE ALL, which must meet tRAS and
+tWR of the last ACTIVE and WRITE. The model counts these in cycles outside
+reset, which is the safe side, because a write burst suspended by CKE low
+goes on after the release. It also checks every open row against the part's
+tRAS maximum of 100,000 ns in real time, reset included, and an ACTIVE to an
+open bank is an error.
+
+The restart case runs last, after the case below, with traffic on entries 0 to 2 and resets ``sdram_rst_n``
+for 2 us while a write burst is in flight, with two to six words left. At the
+reset it records the commands that have no completion. The write-back of
+entry 3 is offered in the first cycle after the release, and a demand fill
+of a line completed before the reset in the first cycle after ``init_done``.
+The controller must take the recorded commands first, each exactly once, and
+only then the new ones. No completion may come before ``init_done``, every
+command must complete exactly once, and every line completed before the
+reset, the line cut by it and the new line must read back intact.
 
 A last case puts an engine reset inside the initialization after an SDRAM
 reset. The rows of four write-backs to handles with known lines are written
@@ -404,6 +446,25 @@ Fault          Reset planted                                  Checks that must f
 ``reset_cpl``  completion FIFO write side on ``sdram_rst_n``  completion FIFO,
                alone, drained completions kept                SDRAM side
 =============  =============================================  =====================
+
+``make sdram-warm-fault`` plants faults in the restart and requires each to
+fail with its own message. It runs the power-up, eight lines and the restart
+case alone (``+warm_only``). The pin faults change a command in the copy of
+the command pins that the model reads, so they do not depend on the
+controller's RTL.
+
+===============================  ===========================================
+Fault                            Message that must appear
+===============================  ===========================================
+``restart_no_precharge_all``     first command after the release is AUTO
+                                 REFRESH, not PRECHARGE ALL
+``restart_early_precharge_all``  PRECHARGE ALL after 2 NOP cycles
+``restart_seven_refreshes``      7 AUTO REFRESH before LOAD MODE REGISTER
+``powerup_early_precharge_all``  PRECHARGE ALL inside the power-up wait
+``long_reset`` (110 us reset)    tRAS maximum
+``no_replay`` (RTL copy without  recorded commands were sent again
+the replay)
+===============================  ===========================================
 
 Not checked by the unit testbench: clocks other than the nominal pair, a
 reset that asserts within a cycle of a completion (the assertion is

@@ -6,7 +6,7 @@ SDRAM_RTL := rtl/pkg/lipper_pkg.sv rtl/sdram/sdram_pkg.sv rtl/common/sync_bits.s
              rtl/sdram/sdram_subsystem.sv
 SDRAM_TB  := sim/models/DP16KD.sv rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/tb_sdram.sv
 
-.PHONY: sdram-lint sdram-test sdram-fault sdram-timing
+.PHONY: sdram-lint sdram-test sdram-fault sdram-timing sdram-warm-fault
 
 # The shared package holds constants for every unit, and its address
 # functions take whole handles
@@ -101,3 +101,58 @@ sdram-timing:
 	  if grep "Max frequency for clock" $(SDRAM_DIR)/pnr/pnr-$$s.log | tail -2 | grep -q FAIL; then fail=1; fi; \
 	done; \
 	if [ $$fail -ne 0 ]; then echo "sdram-timing: FAIL"; exit 1; fi; echo "sdram-timing: PASS"
+
+# Restart checks, each planted fault must fail with its own message. The pin
+# faults change a command in the copy of the pins that the model sees, the
+# long reset keeps a row open past the tRAS maximum, and no_replay removes
+# the replay from a copy of the RTL.
+SDRAM_WARM_DIR    := $(SDRAM_DIR)/warm-fault
+SDRAM_WARM_FAULTS := restart_no_precharge_all restart_early_precharge_all restart_seven_refreshes \
+                     powerup_early_precharge_all long_reset no_replay
+SDRAM_WARM_ARGS_restart_no_precharge_all    := +pin_fault=restart_no_precharge_all
+SDRAM_WARM_ARGS_restart_early_precharge_all := +pin_fault=restart_early_precharge_all
+SDRAM_WARM_ARGS_restart_seven_refreshes     := +pin_fault=restart_seven_refreshes
+SDRAM_WARM_ARGS_powerup_early_precharge_all := +pin_fault=powerup_early_precharge_all
+SDRAM_WARM_ARGS_long_reset                  := +long_reset
+SDRAM_WARM_EXPECT_restart_no_precharge_all    := restart: first command after the release is AUTO REFRESH, not PRECHARGE ALL
+SDRAM_WARM_EXPECT_restart_early_precharge_all := restart: PRECHARGE ALL after 2 NOP cycles, want at least 8 (tRAS + tWR)
+SDRAM_WARM_EXPECT_restart_seven_refreshes     := restart: 7 AUTO REFRESH before LOAD MODE REGISTER, want 8
+SDRAM_WARM_EXPECT_powerup_early_precharge_all := PRECHARGE ALL inside the power-up wait
+SDRAM_WARM_EXPECT_long_reset                  := tRAS maximum: bank
+SDRAM_WARM_EXPECT_no_replay                   := recorded commands were sent again
+SDRAM_WARM_SED_no_replay := s/if (!eng_link) replay <= outstanding;/if (!eng_link) replay <= '0;/
+
+# Build the testbench: $(call sdram_warm_build,dir,rtl files). The command is
+# that of sdram_sim, so the build of sdram-test is used again when it is current.
+define sdram_warm_build
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
+	  -Mdir $(1)/obj $(2) $(SDRAM_TB) -o tb_sdram > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
+endef
+
+sdram-warm-fault:
+	@echo "sdram-warm-fault: building the testbench"
+	$(call sdram_warm_build,$(SDRAM_DIR)/sim,$(SDRAM_RTL))
+	@rm -rf $(SDRAM_WARM_DIR)/no_replay/rtl; mkdir -p $(SDRAM_WARM_DIR)/no_replay/rtl; cp $(SDRAM_RTL) $(SDRAM_WARM_DIR)/no_replay/rtl/
+	@sed -i "$(SDRAM_WARM_SED_no_replay)" $(SDRAM_WARM_DIR)/no_replay/rtl/sdram_subsystem.sv
+	@cmp -s rtl/sdram/sdram_subsystem.sv $(SDRAM_WARM_DIR)/no_replay/rtl/sdram_subsystem.sv \
+	  && { echo "sdram-warm-fault: no_replay: the edit did not apply"; exit 1; } || true
+	@echo "sdram-warm-fault: building the testbench on the RTL without the replay"
+	$(call sdram_warm_build,$(SDRAM_WARM_DIR)/no_replay,$(addprefix $(SDRAM_WARM_DIR)/no_replay/rtl/,$(notdir $(SDRAM_RTL))))
+	@for f in $(SDRAM_WARM_FAULTS); do \
+	  case $$f in no_replay) b=$(SDRAM_WARM_DIR)/no_replay/obj/tb_sdram; a="";; *) b=$(SDRAM_DIR)/sim/obj/tb_sdram;; esac; \
+	  case $$f in \
+	    restart_no_precharge_all) a="$(SDRAM_WARM_ARGS_restart_no_precharge_all)"; x="$(SDRAM_WARM_EXPECT_restart_no_precharge_all)";; \
+	    restart_early_precharge_all) a="$(SDRAM_WARM_ARGS_restart_early_precharge_all)"; x="$(SDRAM_WARM_EXPECT_restart_early_precharge_all)";; \
+	    restart_seven_refreshes) a="$(SDRAM_WARM_ARGS_restart_seven_refreshes)"; x="$(SDRAM_WARM_EXPECT_restart_seven_refreshes)";; \
+	    powerup_early_precharge_all) a="$(SDRAM_WARM_ARGS_powerup_early_precharge_all)"; x="$(SDRAM_WARM_EXPECT_powerup_early_precharge_all)";; \
+	    long_reset) a="$(SDRAM_WARM_ARGS_long_reset)"; x="$(SDRAM_WARM_EXPECT_long_reset)";; \
+	    no_replay) x="$(SDRAM_WARM_EXPECT_no_replay)";; \
+	  esac; \
+	  echo "sdram-warm-fault: $$f: running"; \
+	  if $$b +verilator+seed+1 +warm_only $$a > $(SDRAM_WARM_DIR)/$$f.log 2>&1; then \
+	    echo "sdram-warm-fault: $$f: NOT caught"; exit 1; fi; \
+	  grep -F -m 1 "$$x" $(SDRAM_WARM_DIR)/$$f.log || { echo "sdram-warm-fault: $$f: the check '$$x' did not fire"; \
+	    grep -m 5 "ERROR\|FAIL" $(SDRAM_WARM_DIR)/$$f.log; exit 1; }; \
+	  echo "sdram-warm-fault: $$f: caught"; \
+	done; echo "sdram-warm-fault: PASS"

@@ -3,8 +3,7 @@
 module sdram_model
   import lipper_pkg::*;
 #(
-  parameter int POWERUP_CYCLES = 100,
-  parameter int RD_LATENCY     = SD_CL + 2
+  parameter int RD_LATENCY = SD_CL + 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +22,13 @@ module sdram_model
 
   localparam int BL = 8;
   localparam longint FAR = 64'h7fff_ffff;
+
+  // Power-up wait of the part, and the limits of the restart after a
+  // controller reset, which leaves the part initialized
+  localparam real POWERUP_WAIT_NS  = 200000.0;
+  localparam real RESTART_LIMIT_NS = 1000.0;
+  localparam int      RESTART_NOPS  = SD_TRAS + SD_TWR;
+  localparam int      INIT_REFS     = 8;
 
   // Storage, unwritten words read as zero, which is a valid code word
   logic [31:0] mem [int unsigned];
@@ -57,6 +63,8 @@ module sdram_model
   bit     open_bank [4];
   logic [11:0] open_row [4];
   longint t_act [4];
+  realtime t_act_real [4];
+  bit     tras_max_seen [4];
   longint t_pre [4];
   longint t_pre_ok [4];
   longint t_last_act = -FAR;
@@ -85,19 +93,64 @@ module sdram_model
     for (int b = 0; b < 4; b++) begin
       open_bank[b] = 0;
       t_act[b] = -FAR;
+      t_act_real[b] = 0;
+      tras_max_seen[b] = 0;
       t_pre[b] = -FAR;
       t_pre_ok[b] = -FAR;
     end
     dq_in = '0;
   end
 
-  // A controller reset cuts the burst in progress, and the controller then
-  // initializes again from the power-up wait
-  longint reset_cycle = 0;
-  int     n_resets = 0;
-  bit     in_reset = 0;
+  // A controller reset cuts the burst in progress. The first release is the
+  // power-up, every later one a restart of an initialized part, whose banks
+  // keep their state.
+  longint  reset_cycle = 0;
+  realtime release_time = 0;
+  realtime release_edge_time = 0;
+  int      n_resets = 0;
+  bit      in_reset = 0;
+
+  // Initialization sequence after each release, and the figures of the last one
+  typedef enum {SEQ_WAIT, SEQ_REF, SEQ_DONE} seq_e;
+  seq_e    seq = SEQ_DONE;
+  string   seq_name = "power-up";
+  int      seq_refs = 0;
+  longint  seq_pre_cycles = -1;
+  realtime seq_pre_time = -1;
+  realtime seq_mrs_time = -1;
+  int      restarts_checked = 0;
+
+  function automatic string op_name(input logic [3:0] c, input logic a10);
+    case (c[2:0])
+      3'b011: return "ACTIVE";
+      3'b101: return "READ";
+      3'b100: return "WRITE";
+      3'b010: return a10 ? "PRECHARGE ALL" : "PRECHARGE";
+      3'b001: return "AUTO REFRESH";
+      3'b000: return "LOAD MODE REGISTER";
+      3'b110: return "BURST TERMINATE";
+      default: return "NOP";
+    endcase
+  endfunction
+
+  // Take the release time from the reset itself, which falls between edges.
+  // The power-up wait is timed from the first edge after it.
+  always @(posedge rst_n) release_time = $realtime;
+
+  // Check every open row against the tRAS maximum, also while the
+  // controller is in reset
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (open_bank[b] && !tras_max_seen[b] && ($realtime - t_act_real[b]) / 1ns > real'(SD_TRAS_MAX_NS)) begin
+        tras_max_seen[b] = 1;
+        fail($sformatf("tRAS maximum: bank %0d row %h open for over %0d ns", b, open_row[b], SD_TRAS_MAX_NS));
+      end
+  end
 
   always @(posedge clk) begin
+    logic [3:0] c;
+
+    // Reset and release, before the commands of the same edge
     if (!rst_n && !in_reset) begin
       in_reset = 1;
       n_resets++;
@@ -109,15 +162,21 @@ module sdram_model
       init_pre = 0;
       init_refs = 0;
       first_cke = -1;
+      if (seq != SEQ_DONE) fail($sformatf("%s sequence cut by a reset", seq_name));
     end
     if (rst_n && in_reset) begin
       in_reset = 0;
       reset_cycle = cycle;
+      release_edge_time = $realtime;
+      seq = SEQ_WAIT;
+      seq_name = n_resets == 1 ? "power-up" : "restart";
+      seq_refs = 0;
+      seq_pre_cycles = -1;
+      seq_pre_time = -1;
+      seq_mrs_time = -1;
     end
-  end
+    if (rst_n && !in_reset) begin
 
-  always @(posedge clk) if (rst_n && !in_reset) begin
-    logic [3:0] c;
     cycle++;
     c = {cs_n, ras_n, cas_n, we_n};
 
@@ -139,9 +198,48 @@ module sdram_model
     if (!cs_n && c != 4'b0111) begin
       if (!cke) fail("command while CKE is low");
       if (first_cke < 0 || cycle - first_cke < 1) fail("command right after CKE");
-      if (cycle - reset_cycle < POWERUP_CYCLES) fail("command inside the power-up wait");
+      if (seq_name == "power-up" && ($realtime - release_edge_time) / 1ns < POWERUP_WAIT_NS)
+        fail($sformatf("%s inside the power-up wait, %0.3f us after the release", op_name(c, a[10]),
+                       ($realtime - release_time) / 1ns / 1000.0));
       if (cycle - t_ref < SD_TRFC) fail($sformatf("tRFC violated (%0d)", cycle - t_ref));
       if (cycle - t_mrs < SD_TMRD) fail("tMRD violated");
+    end
+
+    // Initialization order: NOP only, PRECHARGE ALL, eight AUTO REFRESH,
+    // LOAD MODE REGISTER
+    if (!cs_n && c != 4'b0111 && seq != SEQ_DONE) begin
+      case (seq)
+        SEQ_WAIT: begin
+          if (c == 4'b0010 && a[10]) begin
+            seq_pre_cycles = cycle - reset_cycle - 1;
+            seq_pre_time = $realtime - release_time;
+            if (seq_name == "restart" && seq_pre_cycles < RESTART_NOPS)
+              fail($sformatf("restart: PRECHARGE ALL after %0d NOP cycles, want at least %0d (tRAS + tWR)",
+                             seq_pre_cycles, RESTART_NOPS));
+            seq = SEQ_REF;
+          end else begin
+            fail($sformatf("%s: first command after the release is %s, not PRECHARGE ALL", seq_name, op_name(c, a[10])));
+            seq = SEQ_REF;
+            if (c == 4'b0001) seq_refs++;
+          end
+        end
+        SEQ_REF: begin
+          if (c == 4'b0001) seq_refs++;
+          else if (c == 4'b0000) begin
+            seq_mrs_time = $realtime - release_time;
+            if (seq_refs != INIT_REFS)
+              fail($sformatf("%s: %0d AUTO REFRESH before LOAD MODE REGISTER, want %0d", seq_name, seq_refs, INIT_REFS));
+            if (seq_name == "restart") begin
+              restarts_checked++;
+              if (seq_mrs_time / 1ns + SD_TMRD * SD_TCK_NS > RESTART_LIMIT_NS)
+                fail($sformatf("restart: LOAD MODE REGISTER and tMRD end %0.3f us after the release, want within 1 us",
+                               (seq_mrs_time / 1ns + SD_TMRD * SD_TCK_NS) / 1000.0));
+            end
+            seq = SEQ_DONE;
+          end else fail($sformatf("%s: %s inside the initialization sequence", seq_name, op_name(c, a[10])));
+        end
+        default: ;
+      endcase
     end
 
     if (!cs_n) begin
@@ -156,6 +254,8 @@ module sdram_model
           open_bank[ba] = 1;
           open_row[ba]  = a;
           t_act[ba] = cycle;
+          t_act_real[ba] = $realtime;
+          tras_max_seen[ba] = 0;
           t_last_act = cycle;
         end
         3'b101, 3'b100: begin  // read, write
@@ -195,6 +295,9 @@ module sdram_model
             if (init_ok) fail("precharge all after initialization");
             init_pre = 1;
             for (int b = 0; b < 4; b++) begin
+              if (open_bank[b] && cycle - t_act[b] < SD_TRAS) fail($sformatf("tRAS violated by precharge all on bank %0d", b));
+              if (open_bank[b] && cycle < t_pre_ok[b])
+                fail($sformatf("precharge all too early on bank %0d (tWR or read burst)", b));
               open_bank[b] = 0;
               t_pre_ok[b] = cycle;
             end
@@ -247,6 +350,7 @@ module sdram_model
       dq_in <= rd_sched[cycle + 1];
       rd_sched.delete(cycle + 1);
     end else dq_in <= 32'hDEAD_BEEF;
+    end
   end
 
 endmodule

@@ -6,7 +6,9 @@ module tb_sdram;
 
   import lipper_pkg::*;
 
-  localparam int POWERUP = 200;
+  // The full power-up wait of 200 us, so that the first release is timed as
+  // on the board
+  localparam int POWERUP = 26667;
   localparam int RDL     = SD_CL + 2;
   localparam int FILL_LATENCY = 7;
   localparam int STREAM_SWAPS = 400;
@@ -47,11 +49,58 @@ module tb_sdram;
 
   sdram_subsystem #(.POWERUP_CYCLES(POWERUP), .RD_LATENCY(RDL)) dut (.*);
 
-  sdram_model #(.POWERUP_CYCLES(POWERUP), .RD_LATENCY(RDL)) model (
-    .clk(sdram_clk), .rst_n(sdram_rst_n), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n),
-    .we_n(sd_we_n), .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe),
+  // Command pins as the model sees them. A copy is taken at every falling
+  // edge, so the model samples the same values as from the ports, and a
+  // pin fault chosen with +pin_fault= can change a command in the copy.
+  logic        pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1;
+  logic [1:0]  pin_ba = '0;
+  logic [11:0] pin_a = '0;
+
+  sdram_model #(.RD_LATENCY(RDL)) model (
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .cke(sd_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n),
+    .we_n(pin_we_n), .ba(pin_ba), .a(pin_a), .dqm(sd_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe),
     .dq_in(sd_dq_in)
   );
+
+  string pin_fault = "";
+  bit    warm_phase = 0;
+  int    fault_refs = 0;
+
+  initial begin
+    if (!$value$plusargs("pin_fault=%s", pin_fault)) pin_fault = "";
+    if (pin_fault != "") $display("tb_sdram: pin fault %s planted", pin_fault);
+  end
+
+  always @(negedge sdram_clk) begin
+    bit pre_all;
+    bit in_restart;
+    bit in_powerup;
+    longint since;
+    {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_a} = {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a};
+    pre_all    = {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0010 && sd_a[10];
+    in_restart = warm_phase && model.seq_name == "restart" && model.seq_refs == 0 && model.seq_mrs_time < 0;
+    in_powerup = model.n_resets == 1 && model.seq_pre_time < 0;
+    since      = model.cycle - model.reset_cycle;
+
+    // Drop the PRECHARGE ALL of the restart
+    if (pin_fault == "restart_no_precharge_all" && in_restart && model.seq_pre_time < 0 && pre_all)
+      {pin_ras_n, pin_we_n} = 2'b11;
+
+    // Send PRECHARGE ALL two cycles after the release of the restart
+    if (pin_fault == "restart_early_precharge_all" && in_restart && since == 2 && sdram_rst_n)
+      {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_a[10]} = 5'b00101;
+
+    // Drop the first AUTO REFRESH of the restart
+    if (pin_fault == "restart_seven_refreshes" && warm_phase && model.seq_name == "restart" &&
+        model.seq_pre_time >= 0 && model.seq_mrs_time < 0 && {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0001) begin
+      fault_refs++;
+      if (fault_refs == 1) {pin_ras_n, pin_cas_n} = 2'b11;
+    end
+
+    // Send PRECHARGE ALL halfway through the power-up wait
+    if (pin_fault == "powerup_early_precharge_all" && in_powerup && since == POWERUP / 2)
+      {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_a[10]} = 5'b00101;
+  end
 
   int errors = 0;
 
@@ -159,10 +208,12 @@ module tb_sdram;
   // Engine-side drivers, inputs change 1 ps after the clock edge
   semaphore cmd_lock = new(1);
 
-  task automatic send_cmd(input sdram_cmd_e kind, input logic [1:0] entry, input handle_t h);
+  // Command of each slot, for the order of the commands sent again
+  sdram_cmd_t slot_cmd [8];
+
+  // Offer a command from now until it is taken, the caller holds cmd_lock
+  task automatic offer_cmd(input sdram_cmd_e kind, input logic [1:0] entry, input handle_t h);
     bit ready_now;
-    cmd_lock.get();
-    @(negedge engine_clk);
     if (kind == SC_WRITEBACK) wb_cpl_seen[entry] = 0;
     else fill_cpl_seen[entry] = 0;
     cmd_valid = 1;
@@ -176,6 +227,13 @@ module tb_sdram;
     end
     cmd_valid = 0;
     open_cmds[cmd_slot(kind, entry)]++;
+    slot_cmd[cmd_slot(kind, entry)] = '{cmd: kind, entry: entry, handle: h};
+  endtask
+
+  task automatic send_cmd(input sdram_cmd_e kind, input logic [1:0] entry, input handle_t h);
+    cmd_lock.get();
+    @(negedge engine_clk);
+    offer_cmd(kind, entry, h);
     cmd_lock.put();
   endtask
 
@@ -404,6 +462,7 @@ module tb_sdram;
   handle_t traffic_wb_h [4];
   bit      traffic_wb_busy [4];
   int      traffic_lines = 0;
+  int      traffic_entries = 4;
 
   task automatic traffic();
     line_t lines [4];
@@ -416,7 +475,7 @@ module tb_sdram;
     fork
       begin
         while (!traffic_stop) begin
-          for (int e = 0; e < 4 && !traffic_stop; e++) begin
+          for (int e = 0; e < traffic_entries && !traffic_stop; e++) begin
             if (traffic_wb_busy[e] && wb_cpl_seen[e]) begin
               remember(traffic_wb_h[e], lines[e]);
               traffic_wb_busy[e] = 0;
@@ -444,7 +503,7 @@ module tb_sdram;
       end
       begin
         while (!traffic_stop || fill_busy_e[0] || fill_busy_e[1] || fill_busy_e[2] || fill_busy_e[3]) begin
-          for (int e = 0; e < 4; e++) begin
+          for (int e = 0; e < traffic_entries; e++) begin
             if (fill_busy_e[e] && fill_cpl_seen[e]) begin
               line_t got;
               line_t want;
@@ -681,17 +740,203 @@ module tb_sdram;
     $display("tb_sdram: engine_clk reset inside the initialization: %0d write-backs discarded, their handles read back unchanged", n);
   endtask
 
+
+  // Restart after an sdram_clk reset in mid-traffic. The reset cuts a write
+  // burst, so a row is open, and the recorded commands must be sent again
+  // before the write-back offered in the first cycle after the release.
+  // Entry 3 stays out of the traffic for that write-back and for the fill
+  // offered in the first cycle after init_done.
+  bit         warm_log = 0;
+  bit         warm_cut = 0;
+  int         warm_early_cpl = 0;
+  sdram_cmd_t warm_taken [$];
+
+  always @(posedge sdram_clk)
+    if (warm_log && dut.sd_cmd_valid && dut.sd_cmd_ready) warm_taken.push_back(dut.sd_cmd);
+
+  always @(posedge engine_clk)
+    if (warm_cut && cpl_valid) warm_early_cpl++;
+
+  task automatic warm_restart();
+    line_t      at_start [int];
+    handle_t    earlier [$];
+    line_t      l_wb;
+    handle_t    h_new = 13'h0ABE;
+    handle_t    h_read;
+    handle_t    h_cut;
+    bit         cut_found;
+    sdram_cmd_t recorded [$];
+    int         waited;
+    int         lines_before;
+    realtime    t_release, t_init;
+    line_t      got, want;
+    bit [7:0]   corr, uncorr;
+    bit         timed_out;
+
+    if (known.size() == 0) foreach (table_model[k]) if (k < 2048) known.push_back(handle_t'(k));
+    wait_all_done("before the restart");
+    $display("tb_sdram: %0t restart after an sdram_clk reset in mid-traffic", $time);
+
+    // Write the rows of entry 3 now, its command follows the release
+    l_wb = random_line();
+    write_line(2'd3, l_wb);
+    at_start = table_model;
+    traffic_entries = 3;
+    traffic_stop = 0;
+    lines_before = traffic_lines;
+    timed_out = 0;
+    fork
+      fork
+        traffic();
+        begin
+          repeat (1500) @(posedge engine_clk);
+
+          // Wait for a write burst with words left and no command offered
+          waited = 0;
+          do begin
+            @(posedge sdram_clk);
+            #1;
+            waited++;
+          end while (!(model.wr_left >= 2 && model.wr_left <= 6 && !cmd_valid && cmd_lock.try_get()) && waited < 20000);
+          if (waited >= 20000) begin
+            check(0, "restart: no write burst to cut");
+            cmd_lock.get();
+          end
+          traffic_stop = 1;
+
+          // Record the state at the reset
+          foreach (table_model[k])
+            if (k >= 2048 && k < 4096 && (!at_start.exists(k) || at_start[k] != table_model[k])) earlier.push_back(handle_t'(k));
+          for (int i = 0; i < 8; i++) if (open_cmds[i] != 0) recorded.push_back(slot_cmd[i]);
+          cut_found = 0;
+          for (int e = 0; e < 3; e++)
+            if (traffic_wb_busy[e] && sd_bank(traffic_wb_h[e]) == model.wr_bank && sd_row(traffic_wb_h[e]) == model.wr_row &&
+                traffic_wb_h[e][2] == model.wr_col[7]) begin
+              h_cut = traffic_wb_h[e];
+              cut_found = 1;
+            end
+          check(cut_found, "restart: the write-back cut by the reset is not one of the traffic");
+          $display("tb_sdram: %0t sdram_clk reset in a write burst to bank %0d row %h with %0d words left, %0d commands recorded",
+                   $time, model.wr_bank, model.wr_row, model.wr_left, recorded.size());
+
+          warm_taken.delete();
+          warm_log = 1;
+          warm_cut = 1;
+          warm_early_cpl = 0;
+          warm_phase = 1;
+          sdram_rst_n = 0;
+          if ($test$plusargs("long_reset")) #(110us);
+          else #(2us);
+          @(posedge sdram_clk);
+          #700;
+          sdram_rst_n = 1;
+          t_release = $realtime;
+
+          // Offer the write-back in the first cycle after the release, and
+          // note the end of the restart on the way
+          fork
+            begin
+              offer_cmd(SC_WRITEBACK, 2'd3, h_new);
+              $display("tb_sdram: restart: write-back offered at the release taken %0.0f ns after it",
+                       ($realtime - t_release) / 1ns);
+            end
+            begin
+              @(posedge engine_clk);
+              check(cmd_valid, "restart: nothing offered in the first cycle after the release");
+            end
+            begin
+              wait (init_done);
+              t_init = $realtime;
+              warm_cut = 0;
+            end
+          join
+
+          // Offer a fill of a line written before the reset in the first
+          // cycle after init_done
+          h_read = earlier.size() != 0 ? earlier[0] : known[0];
+          wait (init_done);
+          #1;
+          if (($realtime - t_init) / 1ns > 2.0) check(0, "restart: the fill could not be offered in the first cycle after init_done");
+          offer_cmd(SC_DEMAND_FILL, 2'd3, h_read);
+          cmd_lock.put();
+        end
+      join
+      begin
+        #(2ms);
+        timed_out = 1;
+      end
+    join_any
+    disable fork;
+
+    // Free the ports if the traffic hung, so that the checks below still run
+    if (timed_out) begin
+      check(0, "restart: the traffic did not finish within 2 ms");
+      cmd_valid = 0;
+      wb_row_valid = 0;
+      fill_row_req = 0;
+      cmd_lock = new(1);
+      fill_lock = new(1);
+    end
+    wait_all_done("restart");
+    warm_log = 0;
+    warm_phase = 0;
+    traffic_entries = 4;
+
+    $display("tb_sdram: RESULT restart: PRECHARGE ALL after %0d NOP cycles, LOAD MODE REGISTER %0.0f ns and init_done %0.0f ns after the release",
+             model.seq_pre_cycles, model.seq_mrs_time / 1ns, (t_init - t_release) / 1ns);
+    check((t_init - t_release) / 1ns <= 1000.0,
+          $sformatf("restart: init_done %0.3f us after the release, want within 1 us", (t_init - t_release) / 1us));
+    check(warm_early_cpl == 0, $sformatf("restart: %0d completions before init_done", warm_early_cpl));
+
+    // The recorded commands first, each once, then the new ones
+    foreach (recorded[i]) begin
+      if (i >= warm_taken.size()) check(0, $sformatf("restart: recorded command %p not sent again", recorded[i]));
+      else begin
+        bit found = 0;
+        for (int j = 0; j < recorded.size(); j++) if (warm_taken[i] == recorded[j]) found = 1;
+        check(found, $sformatf("restart: command %p taken in place %0d, before the %0d recorded commands were sent again",
+                               warm_taken[i], i, recorded.size()));
+      end
+    end
+    foreach (recorded[i]) begin
+      int n = 0;
+      foreach (warm_taken[j]) if (warm_taken[j] == recorded[i]) n++;
+      check(n == 1, $sformatf("restart: recorded command %p sent %0d times", recorded[i], n));
+    end
+    $display("tb_sdram: restart: %0d recorded commands sent again, %0d commands taken by the controller after the release",
+             recorded.size(), warm_taken.size());
+
+    // The new write-back and the fill of the old line
+    remember(h_new, l_wb);
+    check_layout(h_new, l_wb);
+    read_line(2'd3, got, corr, uncorr);
+    want = expected(h_read);
+    for (int r = 0; r < 8; r++) check(got[r] == want[r], $sformatf("restart: fill %h row %0d", h_read, r));
+    $display("tb_sdram: restart: %0d lines moved, every command completed once", traffic_lines - lines_before);
+
+    // Lines completed before the reset and the line cut by it
+    if (cut_found) earlier.push_back(h_cut);
+    earlier.push_back(h_new);
+    check(earlier.size() > 10, $sformatf("restart: only %0d lines written before the reset", earlier.size()));
+    check_handles("after the restart", earlier);
+    check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
+  endtask
+
   initial begin
     line_t l;
     handle_t basic [8] = '{13'h0000, 13'h0001, 13'h0002, 13'h0003, 13'h0004, 13'h0007, 13'h1FFF, 13'h0AB5};
     real wb_latency_ns, fill_latency_ns;
     real line_ns, swaps_per_s, refresh_pct;
+    realtime t_powerup;
+    bit warm_only;
 
     repeat (3) @(posedge sdram_clk);
+    #700;
     sdram_rst_n = 1;
     engine_rst_n = 1;
+    t_powerup = $realtime;
 
-    // Initialization
+    // Initialization after the power-up, the full wait and the sequence
     $display("tb_sdram: waiting for initialization");
     fork
       wait (init_done);
@@ -702,8 +947,13 @@ module tb_sdram;
     join_any
     disable fork;
     check(model.init_ok, "mode register not seen");
-    check(model.n_ref >= 2, "fewer than two initialization refreshes");
-    $display("tb_sdram: init done, %0d refreshes, mode register written", model.n_ref);
+    check(model.n_ref == 8, $sformatf("%0d initialization refreshes, want 8", model.n_ref));
+    $display("tb_sdram: RESULT power-up: PRECHARGE ALL %0.3f us, LOAD MODE REGISTER %0.3f us and init_done %0.3f us after the release",
+             model.seq_pre_time / 1us, model.seq_mrs_time / 1us, ($realtime - t_powerup) / 1us);
+    check(model.seq_pre_time / 1ns >= 200000.0,
+          $sformatf("power-up: PRECHARGE ALL %0.3f us after the release, want at least 200 us", model.seq_pre_time / 1us));
+    check(($realtime - t_powerup) / 1ns >= 200000.0 && ($realtime - t_powerup) / 1ns <= 201000.0,
+          $sformatf("power-up: init_done %0.3f us after the release, want 200 to 201 us", ($realtime - t_powerup) / 1us));
 
     // Write-back then fill of the same handle, all banks and both column halves
     $display("tb_sdram: write-back and fill, %0d handles", $size(basic));
@@ -718,98 +968,107 @@ module tb_sdram;
                            model.busy_sum / model.busy_lines, model.busy_lines);
     end
 
-    // Second write of one handle, the fill returns the newer line
-    writeback(2'd1, basic[3], random_line());
-    fill_and_check(SC_PREFETCH_FILL, 2'd0, basic[3], '0, '0);
+    // Only the power-up, a few lines and the restart with +warm_only
+    warm_only = $test$plusargs("warm_only");
+    if (!warm_only) begin
 
-    // Single errors: data bits in rows 2 (two words) and 7, a check bit in
-    // row 5, so three rows count
-    $display("tb_sdram: single-bit errors");
-    flip_bit(basic[5], 9*2 + 3, 5);
-    flip_bit(basic[5], 9*2 + 6, 17);
-    flip_bit(basic[5], 9*5 + 8, 13);
-    flip_bit(basic[5], 9*7 + 7, 31);
-    n_evt_corr = 0;
-    fill_and_check(SC_DEMAND_FILL, 2'd2, basic[5], 8'b1010_0100, '0);
-    repeat (20) @(posedge engine_clk);
-    check(n_evt_corr == 3, $sformatf("ECC corrected rows %0d, want 3", n_evt_corr));
+      // Second write of one handle, the fill returns the newer line
+      writeback(2'd1, basic[3], random_line());
+      fill_and_check(SC_PREFETCH_FILL, 2'd0, basic[3], '0, '0);
 
-    // Double error in one word of row 4, single error in row 0
-    $display("tb_sdram: double-bit error");
-    flip_bit(basic[6], 9*4 + 2, 0);
-    flip_bit(basic[6], 9*4 + 3, 7);
-    flip_bit(basic[6], 9*0 + 0, 0);
-    n_evt_corr = 0;
-    n_evt_uncorr = 0;
-    fill_and_check(SC_DEMAND_FILL, 2'd1, basic[6], 8'b0000_0001, 8'b0001_0000);
-    repeat (20) @(posedge engine_clk);
-    check(n_evt_uncorr == 1, $sformatf("ECC uncorrectable events %0d, want 1", n_evt_uncorr));
-    check(n_evt_corr == 1, $sformatf("ECC corrected events %0d, want 1", n_evt_corr));
+      // Single errors: data bits in rows 2 (two words) and 7, a check bit in
+      // row 5, so three rows count
+      $display("tb_sdram: single-bit errors");
+      flip_bit(basic[5], 9*2 + 3, 5);
+      flip_bit(basic[5], 9*2 + 6, 17);
+      flip_bit(basic[5], 9*5 + 8, 13);
+      flip_bit(basic[5], 9*7 + 7, 31);
+      n_evt_corr = 0;
+      fill_and_check(SC_DEMAND_FILL, 2'd2, basic[5], 8'b1010_0100, '0);
+      repeat (20) @(posedge engine_clk);
+      check(n_evt_corr == 3, $sformatf("ECC corrected rows %0d, want 3", n_evt_corr));
 
-    // Service order: demand fills, then write-backs in order, then prefetch
-    $display("tb_sdram: service order");
-    begin
-      handle_t ha = 13'h0100, hb = 13'h0205, hc = 13'h0302, hd = 13'h0407, he = 13'h0501, hf = 13'h0606;
-      sdram_cpl_t want [6];
-      line_t la, lc, le;
-      int base;
-      la = random_line();
-      lc = random_line();
-      le = random_line();
-      write_line(2'd0, la);
-      write_line(2'd1, lc);
-      write_line(2'd2, le);
-      base = cpl_log.size();
-      send_cmd(SC_WRITEBACK, 2'd0, ha);
-      send_cmd(SC_PREFETCH_FILL, 2'd0, hb);
-      send_cmd(SC_WRITEBACK, 2'd1, hc);
-      send_cmd(SC_DEMAND_FILL, 2'd1, hd);
-      send_cmd(SC_WRITEBACK, 2'd2, he);
-      send_cmd(SC_DEMAND_FILL, 2'd2, hf);
-      want = '{'{SC_WRITEBACK, 2'd0, ha}, '{SC_DEMAND_FILL, 2'd1, hd}, '{SC_DEMAND_FILL, 2'd2, hf},
-               '{SC_WRITEBACK, 2'd1, hc}, '{SC_WRITEBACK, 2'd2, he}, '{SC_PREFETCH_FILL, 2'd0, hb}};
-      while (cpl_log.size() < base + 6) @(posedge engine_clk);
-      for (int i = 0; i < 6; i++)
-        check(cpl_log[base + i] == want[i], $sformatf("completion %0d is %p, want %p", i, cpl_log[base + i], want[i]));
-      remember(ha, la);
-      remember(hc, lc);
-      remember(he, le);
-      wait_fill(2'd0);
-      for (int e = 0; e < 3; e++) begin
-        line_t got;
-        bit [7:0] c, u;
-        read_line(2'(e), got, c, u);
+      // Double error in one word of row 4, single error in row 0
+      $display("tb_sdram: double-bit error");
+      flip_bit(basic[6], 9*4 + 2, 0);
+      flip_bit(basic[6], 9*4 + 3, 7);
+      flip_bit(basic[6], 9*0 + 0, 0);
+      n_evt_corr = 0;
+      n_evt_uncorr = 0;
+      fill_and_check(SC_DEMAND_FILL, 2'd1, basic[6], 8'b0000_0001, 8'b0001_0000);
+      repeat (20) @(posedge engine_clk);
+      check(n_evt_uncorr == 1, $sformatf("ECC uncorrectable events %0d, want 1", n_evt_uncorr));
+      check(n_evt_corr == 1, $sformatf("ECC corrected events %0d, want 1", n_evt_corr));
+
+      // Service order: demand fills, then write-backs in order, then prefetch
+      $display("tb_sdram: service order");
+      begin
+        handle_t ha = 13'h0100, hb = 13'h0205, hc = 13'h0302, hd = 13'h0407, he = 13'h0501, hf = 13'h0606;
+        sdram_cpl_t want [6];
+        line_t la, lc, le;
+        int base;
+        la = random_line();
+        lc = random_line();
+        le = random_line();
+        write_line(2'd0, la);
+        write_line(2'd1, lc);
+        write_line(2'd2, le);
+        base = cpl_log.size();
+        send_cmd(SC_WRITEBACK, 2'd0, ha);
+        send_cmd(SC_PREFETCH_FILL, 2'd0, hb);
+        send_cmd(SC_WRITEBACK, 2'd1, hc);
+        send_cmd(SC_DEMAND_FILL, 2'd1, hd);
+        send_cmd(SC_WRITEBACK, 2'd2, he);
+        send_cmd(SC_DEMAND_FILL, 2'd2, hf);
+        want = '{'{SC_WRITEBACK, 2'd0, ha}, '{SC_DEMAND_FILL, 2'd1, hd}, '{SC_DEMAND_FILL, 2'd2, hf},
+                 '{SC_WRITEBACK, 2'd1, hc}, '{SC_WRITEBACK, 2'd2, he}, '{SC_PREFETCH_FILL, 2'd0, hb}};
+        while (cpl_log.size() < base + 6) @(posedge engine_clk);
+        for (int i = 0; i < 6; i++)
+          check(cpl_log[base + i] == want[i], $sformatf("completion %0d is %p, want %p", i, cpl_log[base + i], want[i]));
+        remember(ha, la);
+        remember(hc, lc);
+        remember(he, le);
+        wait_fill(2'd0);
+        for (int e = 0; e < 3; e++) begin
+          line_t got;
+          bit [7:0] c, u;
+          read_line(2'(e), got, c, u);
+        end
       end
+
+      // Streaming rates
+      $display("tb_sdram: streaming %0d write-backs and %0d fills", STREAM_SWAPS, STREAM_SWAPS);
+      stream();
+      line_ns     = ((stream_end - stream_start) / 1ns) / (2.0 * STREAM_SWAPS);
+      swaps_per_s = 1.0e9 / (2.0 * line_ns);
+      refresh_pct = 100.0 * refresh_cycles / sd_cycles;
+
+      $display("tb_sdram: RESULT single write-back, command to completion: %0.1f ns", wb_latency_ns);
+      $display("tb_sdram: RESULT single demand fill, command to completion: %0.1f ns", fill_latency_ns);
+      $display("tb_sdram: RESULT bank busy per line, ACT to PRE + tRP: min %0d max %0d cycles over %0d lines",
+               model.busy_min, model.busy_max, model.busy_lines);
+      $display("tb_sdram: RESULT streaming time per line: %0.1f ns (%0.1f SDRAM cycles)", line_ns, line_ns / 7.5);
+      $display("tb_sdram: RESULT swap rate: %0.0f swaps/s", swaps_per_s);
+      $display("tb_sdram: RESULT refresh: %0d refreshes, longest interval %0d cycles, scheduler idle for refresh %0.2f %% of %0d cycles",
+               model.n_ref, model.max_ref_gap, refresh_pct, sd_cycles);
+      $display("tb_sdram: RESULT commands ACT %0d READ %0d WRITE %0d PRE %0d REF %0d",
+               model.n_act, model.n_read, model.n_write, model.n_pre, model.n_ref);
+
+      // Resets of one domain alone
+      reset_cases();
+      reset_during_init();
     end
-
-    // Streaming rates
-    $display("tb_sdram: streaming %0d write-backs and %0d fills", STREAM_SWAPS, STREAM_SWAPS);
-    stream();
-    line_ns     = ((stream_end - stream_start) / 1ns) / (2.0 * STREAM_SWAPS);
-    swaps_per_s = 1.0e9 / (2.0 * line_ns);
-    refresh_pct = 100.0 * refresh_cycles / sd_cycles;
-
-    $display("tb_sdram: RESULT single write-back, command to completion: %0.1f ns", wb_latency_ns);
-    $display("tb_sdram: RESULT single demand fill, command to completion: %0.1f ns", fill_latency_ns);
-    $display("tb_sdram: RESULT bank busy per line, ACT to PRE + tRP: min %0d max %0d cycles over %0d lines",
-             model.busy_min, model.busy_max, model.busy_lines);
-    $display("tb_sdram: RESULT streaming time per line: %0.1f ns (%0.1f SDRAM cycles)", line_ns, line_ns / 7.5);
-    $display("tb_sdram: RESULT swap rate: %0.0f swaps/s", swaps_per_s);
-    $display("tb_sdram: RESULT refresh: %0d refreshes, longest interval %0d cycles, scheduler idle for refresh %0.2f %% of %0d cycles",
-             model.n_ref, model.max_ref_gap, refresh_pct, sd_cycles);
-    $display("tb_sdram: RESULT commands ACT %0d READ %0d WRITE %0d PRE %0d REF %0d",
-             model.n_act, model.n_read, model.n_write, model.n_pre, model.n_ref);
-
-    // Resets of one domain alone
-    reset_cases();
-    reset_during_init();
+    warm_restart();
 
     // Idle run through a few refresh intervals
     repeat (3 * SD_TREFI) @(posedge sdram_clk);
 
-    // The power-up reset, the two of the reset cases and the one before the
-    // engine reset inside the initialization
-    check(model.n_resets == 4, $sformatf("the SDRAM model saw %0d controller resets, want 4", model.n_resets));
+    // The power-up reset, the two of the reset cases, the one before the
+    // engine reset inside the initialization and the restart
+    check(model.n_resets == (warm_only ? 2 : 5),
+          $sformatf("the SDRAM model saw %0d controller resets, want %0d", model.n_resets, warm_only ? 2 : 5));
+    check(model.restarts_checked == model.n_resets - 1,
+          $sformatf("%0d restart sequences ended, want %0d", model.restarts_checked, model.n_resets - 1));
     check(model.errors == 0, $sformatf("%0d SDRAM model errors", model.errors));
     if (errors != 0) begin
       $display("tb_sdram: FAIL, %0d errors", errors);
