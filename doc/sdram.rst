@@ -390,7 +390,8 @@ tWR of the last ACTIVE and WRITE. The model counts these in cycles outside
 reset, which is the safe side, because a write burst suspended by CKE low
 goes on after the release. It also checks every open row against the part's
 tRAS maximum of 100,000 ns in real time, reset included, and an ACTIVE to an
-open bank is an error.
+open bank is an error. The words of a write burst that the reset cut go on
+once CKE is high again, so DQM must be high for them.
 
 The restart case runs last, after the case below, with traffic on entries 0 to 2 and resets ``sdram_rst_n``
 for 2 us while a write burst is in flight, with two to six words left. At the
@@ -460,6 +461,8 @@ Fault                            Message that must appear
                                  REFRESH, not PRECHARGE ALL
 ``restart_early_precharge_all``  PRECHARGE ALL after 2 NOP cycles
 ``restart_seven_refreshes``      7 AUTO REFRESH before LOAD MODE REGISTER
+``restart_dqm_low``              DQM low while the write burst cut by the
+                                 reset goes on
 ``powerup_early_precharge_all``  PRECHARGE ALL inside the power-up wait
 ``long_reset`` (110 us reset)    tRAS maximum
 ``no_replay`` (RTL copy without  recorded commands were sent again

@@ -108,15 +108,17 @@ sdram-timing:
 # the replay from a copy of the RTL.
 SDRAM_WARM_DIR    := $(SDRAM_DIR)/warm-fault
 SDRAM_WARM_FAULTS := restart_no_precharge_all restart_early_precharge_all restart_seven_refreshes \
-                     powerup_early_precharge_all long_reset no_replay
+                     restart_dqm_low powerup_early_precharge_all long_reset no_replay
 SDRAM_WARM_ARGS_restart_no_precharge_all    := +pin_fault=restart_no_precharge_all
 SDRAM_WARM_ARGS_restart_early_precharge_all := +pin_fault=restart_early_precharge_all
 SDRAM_WARM_ARGS_restart_seven_refreshes     := +pin_fault=restart_seven_refreshes
+SDRAM_WARM_ARGS_restart_dqm_low             := +pin_fault=restart_dqm_low
 SDRAM_WARM_ARGS_powerup_early_precharge_all := +pin_fault=powerup_early_precharge_all
 SDRAM_WARM_ARGS_long_reset                  := +long_reset
 SDRAM_WARM_EXPECT_restart_no_precharge_all    := restart: first command after the release is AUTO REFRESH, not PRECHARGE ALL
 SDRAM_WARM_EXPECT_restart_early_precharge_all := restart: PRECHARGE ALL after 2 NOP cycles, want at least 8 (tRAS + tWR)
 SDRAM_WARM_EXPECT_restart_seven_refreshes     := restart: 7 AUTO REFRESH before LOAD MODE REGISTER, want 8
+SDRAM_WARM_EXPECT_restart_dqm_low             := DQM low while the write burst cut by the reset goes on
 SDRAM_WARM_EXPECT_powerup_early_precharge_all := PRECHARGE ALL inside the power-up wait
 SDRAM_WARM_EXPECT_long_reset                  := tRAS maximum: bank
 SDRAM_WARM_EXPECT_no_replay                   := recorded commands were sent again
@@ -145,6 +147,7 @@ sdram-warm-fault:
 	    restart_no_precharge_all) a="$(SDRAM_WARM_ARGS_restart_no_precharge_all)"; x="$(SDRAM_WARM_EXPECT_restart_no_precharge_all)";; \
 	    restart_early_precharge_all) a="$(SDRAM_WARM_ARGS_restart_early_precharge_all)"; x="$(SDRAM_WARM_EXPECT_restart_early_precharge_all)";; \
 	    restart_seven_refreshes) a="$(SDRAM_WARM_ARGS_restart_seven_refreshes)"; x="$(SDRAM_WARM_EXPECT_restart_seven_refreshes)";; \
+	    restart_dqm_low) a="$(SDRAM_WARM_ARGS_restart_dqm_low)"; x="$(SDRAM_WARM_EXPECT_restart_dqm_low)";; \
 	    powerup_early_precharge_all) a="$(SDRAM_WARM_ARGS_powerup_early_precharge_all)"; x="$(SDRAM_WARM_EXPECT_powerup_early_precharge_all)";; \
 	    long_reset) a="$(SDRAM_WARM_ARGS_long_reset)"; x="$(SDRAM_WARM_EXPECT_long_reset)";; \
 	    no_replay) x="$(SDRAM_WARM_EXPECT_no_replay)";; \

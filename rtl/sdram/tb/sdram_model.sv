@@ -78,8 +78,10 @@ module sdram_model
   bit          dev_drive [longint];
   bit          fpga_drive [longint];
 
-  // Write burst in progress
+  // Write burst in progress, and the words of one cut by a reset, which the
+  // part takes once CKE is high again, so DQM must mask them
   int     wr_left = 0;
+  int     resume_left = 0;
   logic [1:0]  wr_bank;
   logic [11:0] wr_row;
   logic [7:0]  wr_col;
@@ -154,6 +156,7 @@ module sdram_model
     if (!rst_n && !in_reset) begin
       in_reset = 1;
       n_resets++;
+      resume_left = wr_left;
       wr_left = 0;
       rd_sched.delete();
       dev_drive.delete();
@@ -181,6 +184,11 @@ module sdram_model
     c = {cs_n, ras_n, cas_n, we_n};
 
     if (cke && first_cke < 0) first_cke = cycle;
+
+    if (cke && resume_left > 0) begin
+      if (!dqm) fail("DQM low while the write burst cut by the reset goes on");
+      resume_left--;
+    end
 
     // Write data of the burst in progress
     if (wr_left > 0) begin

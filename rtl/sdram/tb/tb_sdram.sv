@@ -6,9 +6,6 @@ module tb_sdram;
 
   import lipper_pkg::*;
 
-  // The full power-up wait of 200 us, so that the first release is timed as
-  // on the board
-  localparam int POWERUP = 26667;
   localparam int RDL     = SD_CL + 2;
   localparam int FILL_LATENCY = 7;
   localparam int STREAM_SWAPS = 400;
@@ -47,18 +44,20 @@ module tb_sdram;
   logic [11:0] sd_a;
   logic [31:0] sd_dq_out, sd_dq_in;
 
-  sdram_subsystem #(.POWERUP_CYCLES(POWERUP), .RD_LATENCY(RDL)) dut (.*);
+  // The controller keeps its default power-up wait of 200 us, so that the
+  // first release is timed as on the board
+  sdram_subsystem #(.RD_LATENCY(RDL)) dut (.*);
 
-  // Command pins as the model sees them. A copy is taken at every falling
+  // Command pins and DQM as the model sees them. A copy is taken at every falling
   // edge, so the model samples the same values as from the ports, and a
   // pin fault chosen with +pin_fault= can change a command in the copy.
-  logic        pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1;
+  logic        pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1, pin_dqm = 1;
   logic [1:0]  pin_ba = '0;
   logic [11:0] pin_a = '0;
 
   sdram_model #(.RD_LATENCY(RDL)) model (
     .clk(sdram_clk), .rst_n(sdram_rst_n), .cke(sd_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n),
-    .we_n(pin_we_n), .ba(pin_ba), .a(pin_a), .dqm(sd_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe),
+    .we_n(pin_we_n), .ba(pin_ba), .a(pin_a), .dqm(pin_dqm), .dq_out(sd_dq_out), .dq_oe(sd_dq_oe),
     .dq_in(sd_dq_in)
   );
 
@@ -76,7 +75,7 @@ module tb_sdram;
     bit in_restart;
     bit in_powerup;
     longint since;
-    {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_a} = {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a};
+    {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_a, pin_dqm} = {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm};
     pre_all    = {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0010 && sd_a[10];
     in_restart = warm_phase && model.seq_name == "restart" && model.seq_refs == 0 && model.seq_mrs_time < 0;
     in_powerup = model.n_resets == 1 && model.seq_pre_time < 0;
@@ -90,6 +89,9 @@ module tb_sdram;
     if (pin_fault == "restart_early_precharge_all" && in_restart && since == 2 && sdram_rst_n)
       {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_a[10]} = 5'b00101;
 
+    // Drive DQM low from the release of the restart
+    if (pin_fault == "restart_dqm_low" && in_restart && sdram_rst_n) pin_dqm = 0;
+
     // Drop the first AUTO REFRESH of the restart
     if (pin_fault == "restart_seven_refreshes" && warm_phase && model.seq_name == "restart" &&
         model.seq_pre_time >= 0 && model.seq_mrs_time < 0 && {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0001) begin
@@ -98,7 +100,7 @@ module tb_sdram;
     end
 
     // Send PRECHARGE ALL halfway through the power-up wait
-    if (pin_fault == "powerup_early_precharge_all" && in_powerup && since == POWERUP / 2)
+    if (pin_fault == "powerup_early_precharge_all" && in_powerup && since == 13334)
       {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_a[10]} = 5'b00101;
   end
 
@@ -757,6 +759,10 @@ module tb_sdram;
   always @(posedge engine_clk)
     if (warm_cut && cpl_valid) warm_early_cpl++;
 
+  function automatic string cmd_text(input sdram_cmd_t c);
+    return $sformatf("%s entry %0d handle %h", c.cmd.name(), c.entry, c.handle);
+  endfunction
+
   task automatic warm_restart();
     line_t      at_start [int];
     handle_t    earlier [$];
@@ -890,18 +896,18 @@ module tb_sdram;
 
     // The recorded commands first, each once, then the new ones
     foreach (recorded[i]) begin
-      if (i >= warm_taken.size()) check(0, $sformatf("restart: recorded command %p not sent again", recorded[i]));
+      if (i >= warm_taken.size()) check(0, {"restart: recorded command ", cmd_text(recorded[i]), " not sent again"});
       else begin
         bit found = 0;
         for (int j = 0; j < recorded.size(); j++) if (warm_taken[i] == recorded[j]) found = 1;
-        check(found, $sformatf("restart: command %p taken in place %0d, before the %0d recorded commands were sent again",
-                               warm_taken[i], i, recorded.size()));
+        check(found, $sformatf("restart: command %s taken in place %0d, before the %0d recorded commands were sent again",
+                               cmd_text(warm_taken[i]), i, recorded.size()));
       end
     end
     foreach (recorded[i]) begin
       int n = 0;
       foreach (warm_taken[j]) if (warm_taken[j] == recorded[i]) n++;
-      check(n == 1, $sformatf("restart: recorded command %p sent %0d times", recorded[i], n));
+      check(n == 1, $sformatf("restart: recorded command %s sent %0d times", cmd_text(recorded[i]), n));
     end
     $display("tb_sdram: restart: %0d recorded commands sent again, %0d commands taken by the controller after the release",
              recorded.size(), warm_taken.size());
