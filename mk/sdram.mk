@@ -6,7 +6,7 @@ SDRAM_RTL := rtl/pkg/lipper_pkg.sv rtl/sdram/sdram_pkg.sv rtl/common/sync_bits.s
              rtl/sdram/sdram_subsystem.sv
 SDRAM_TB  := sim/models/DP16KD.sv rtl/sdram/tb/sdram_model.sv rtl/sdram/tb/tb_sdram.sv
 
-.PHONY: sdram-lint sdram-test sdram-fault sdram-timing
+.PHONY: sdram-lint sdram-test sdram-fault sdram-timing sdram-restart sdram-restart-fault
 
 # The shared package holds constants for every unit, and its address
 # functions take whole handles
@@ -27,7 +27,51 @@ define sdram_sim
 	@grep -q "^tb_sdram: PASS" $(1)/run.log
 endef
 
-sdram-test: sdram-lint
+# Controller restart after a reset of its own domain, checked at the pins
+SDRAM_RESTART_TB := rtl/sdram/tb/tb_sdram_restart.sv
+
+# Build and run the restart testbench: $(call sdram_restart_sim,dir,rtl files)
+define sdram_restart_sim
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram_restart \
+	  -Mdir $(1)/obj $(2) $(SDRAM_RESTART_TB) -o tb_sdram_restart > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
+	$(1)/obj/tb_sdram_restart +verilator+seed+1 | tee $(1)/run.log
+	@grep -q "^tb_sdram_restart: PASS" $(1)/run.log
+endef
+
+sdram-restart: sdram-lint
+	@echo "sdram-restart: restart testbench"
+	$(call sdram_restart_sim,$(SDRAM_DIR)/restart,$(SDRAM_RTL))
+	@echo "sdram-restart: PASS"
+
+# Planted faults of the restart, each must make its testbench fail: no NOP
+# count of its own, so only the command pipeline's cycles are left, the flag
+# never set, and the flag set from configuration
+SDRAM_RESTART_FAULTS      := short cold warm
+SDRAM_RESTART_FAULT_short := s/16'(SD_RESTART_NOPS)/16'd0/
+SDRAM_RESTART_FAULT_cold  := s/powered_up <= 1'b1/powered_up <= 1'b0/
+SDRAM_RESTART_FAULT_warm  := s/logic powered_up = 1'b0/logic powered_up = 1'b1/
+
+sdram-restart-fault:
+	@for f in $(SDRAM_RESTART_FAULTS); do \
+	  d=$(SDRAM_DIR)/restart-fault/$$f; rm -rf $$d; mkdir -p $$d/rtl; cp $(SDRAM_RTL) $$d/rtl/; \
+	  case $$f in short) e="$(SDRAM_RESTART_FAULT_short)";; cold) e="$(SDRAM_RESTART_FAULT_cold)";; \
+	    warm) e="$(SDRAM_RESTART_FAULT_warm)";; esac; \
+	  sed -i "$$e" $$d/rtl/*.sv; \
+	  if [ -z "$$(for s in $(SDRAM_RTL); do cmp -s $$s $$d/rtl/$$(basename $$s) || echo x; done)" ]; then \
+	    echo "sdram-restart-fault: $$f: the edit did not apply"; exit 1; fi; \
+	  echo "sdram-restart-fault: $$f: running"; \
+	  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram_restart \
+	    -Mdir $$d/obj $$(for s in $(SDRAM_RTL); do echo $$d/rtl/$$(basename $$s); done) $(SDRAM_RESTART_TB) \
+	    -o tb_sdram_restart > $$d/build.log 2>&1 || { echo "sdram-restart-fault: $$f: build failed"; exit 1; }; \
+	  $$d/obj/tb_sdram_restart +verilator+seed+1 > $$d/run.log 2>&1; \
+	  if grep -q "^tb_sdram_restart: PASS" $$d/run.log; then echo "sdram-restart-fault: $$f: NOT caught"; exit 1; fi; \
+	  grep -q "^tb_sdram_restart: FAIL" $$d/run.log || { echo "sdram-restart-fault: $$f: no result"; exit 1; }; \
+	  grep -m 3 "ERROR\|FAIL" $$d/run.log; \
+	  echo "sdram-restart-fault: $$f: caught"; \
+	done
+
+sdram-test: sdram-lint sdram-restart
 	@echo "sdram-test: unit testbench"
 	$(call sdram_sim,$(SDRAM_DIR)/sim,$(SDRAM_RTL))
 	@echo "sdram-test: PASS"

@@ -210,7 +210,7 @@ module sdram_ctrl
   // Initialization
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
-    INIT_POWERUP, INIT_SETTLE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
+    INIT_START, INIT_POWERUP, INIT_SETTLE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
   } init_state_e;
 
   init_state_e init_state;
@@ -218,10 +218,23 @@ module sdram_ctrl
   logic [3:0]  init_refs;
   sd_op_e      init_op;
 
+  // Set once a power-up wait has ended and cleared only by configuration, so
+  // a reset of this domain alone, which leaves the part powered, restarts
+  // without the wait. The flag has no reset. When the reset asserts in the
+  // cycle that sets it, it may take either value, and both are safe because
+  // the wait has already ended.
+  /* verilator lint_off PROCASSINIT */
+  logic powered_up = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (init_state == INIT_POWERUP && init_count == 0) powered_up <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_state <= INIT_POWERUP;
-      init_count <= 16'(POWERUP_CYCLES);
+      init_state <= INIT_START;
+      init_count <= '0;
       init_refs  <= '0;
       sd_cke     <= 1'b0;
       init_done  <= 1'b0;
@@ -229,6 +242,10 @@ module sdram_ctrl
       sd_cke <= 1'b1;
       if (init_count != 0) init_count <= init_count - 1'b1;
       case (init_state)
+        INIT_START: begin
+          init_count <= powered_up ? 16'(SD_RESTART_NOPS) : 16'(POWERUP_CYCLES);
+          init_state <= INIT_POWERUP;
+        end
         INIT_POWERUP: if (init_count == 0) begin
           init_count <= 16'd1;
           init_state <= INIT_SETTLE;
@@ -261,8 +278,7 @@ module sdram_ctrl
   always_comb begin
     init_op = CMD_NOP;
     case (init_state)
-      INIT_POWERUP: init_op = CMD_NOP;
-      INIT_SETTLE:     if (init_count == 0) init_op = CMD_PRE_ALL;
+      INIT_SETTLE:  if (init_count == 0) init_op = CMD_PRE_ALL;
       INIT_PRE:     if (init_count == 0) init_op = CMD_REF;
       INIT_REF:     if (init_count == 0) init_op = (init_refs == 4'(INIT_REFRESHES - 1)) ? CMD_MRS : CMD_REF;
       default:      init_op = CMD_NOP;

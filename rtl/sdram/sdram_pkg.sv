@@ -18,6 +18,18 @@ package sdram_pkg;
   localparam int          LINE_BURSTS = LINE_WORDS / SD_BL;
   localparam logic [11:0] SD_MODE_REG = 12'h033;
 
+  function automatic int larger(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  // NOP cycles with CKE high before the PRECHARGE ALL of a restart. The reset
+  // can cut the controller off right after an ACTIVE (tRAS), an AUTO REFRESH
+  // (tRFC) or a WRITE. CKE low suspends that WRITE's burst, which resumes with
+  // DQM high for up to SD_BL - 1 words before tWR starts. No time in reset is
+  // counted, and two more cycles cover the CKE latency of the suspend exit and
+  // the power-down exit. This comes to 11 cycles (83 ns).
+  localparam int SD_RESTART_NOPS = larger(larger(SD_TRAS, SD_TRFC), SD_BL - 1 + SD_TWR) + 2;
+
   // Code position of data bit i in the extended Hamming code of ecc_check
   function automatic int ecc_data_pos(input int i);
     int pos;

@@ -264,7 +264,7 @@ class Sdram {
   int64_t cyc_ = 0;
   int64_t t_last_act_any = -1000, t_ref = -1000, t_mrs = -1000;
   double t_first_edge = -1, t_last_ref_ns = -1, last_edge_ns = -1;
-  bool refresh_late_flagged = false, reinit = false;
+  bool refresh_late_flagged = false, reinit = false, cke_low = false;
   int init_state = 0;
   int init_refs = 0;
   bool mode_set = false;

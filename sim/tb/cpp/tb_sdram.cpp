@@ -71,7 +71,10 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       default: cmd = NOP;
     }
   }
-  // CKE low is the controller's reset, after which it initializes again
+  // CKE low is the controller's reset, after which it initializes again. The
+  // part stays powered, so the power-up wait counts from the first edge with
+  // CKE high only, and a later initialization needs just one NOP to leave
+  // power-down.
   if (!cke) {
     if (cmd != NOP) violation("command %d with CKE low", cmd);
     if (init_state != 0) {
@@ -81,10 +84,12 @@ void Sdram::edge(double now, int cke, int cs_n, int ras_n, int cas_n, int we_n, 
       init_refs = 0;
       mode_set = false;
     }
-    t_first_edge = -1;
+    cke_low = true;
     return;
   }
   if (t_first_edge < 0) t_first_edge = now;
+  if (cke_low && cmd != NOP) violation("command %d in the power-down exit cycle", cmd);
+  cke_low = false;
 
   // Initialization sequence
   if (cmd != NOP && init_state == 0) {
