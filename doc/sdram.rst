@@ -116,7 +116,8 @@ All engine-side ports are on ``engine_clk`` and all SDRAM pins on
 ====================  ========  ============================================
 Parameter             Default   Meaning
 ====================  ========  ============================================
-``POWERUP_CYCLES``    26,667    NOP cycles with CKE high after reset (200 us)
+``POWERUP_CYCLES``    26,667    NOP cycles with CKE high in the power-up
+                                sequence (200 us)
 ``INIT_REFRESHES``    8         auto refreshes before the mode register
 ``RD_LATENCY``        5         cycles from a READ on ``sd_cas_n`` to its first
                                 word on ``sd_dq_in``, set by the top level to
@@ -179,6 +180,26 @@ by tRFC, and LOAD MODE REGISTER with 0x033 (burst length 8, sequential, CAS
 latency 3, burst writes). After tMRD it sets ``init_done`` and starts taking
 commands. DQM is high until then and low afterwards, so every write writes
 whole words.
+
+The power-up wait is needed only once after power is applied. A flag
+without reset, which configuration clears, is set when the wait ends. Every
+later release of ``sdram_rst_n`` runs the restart sequence instead, which
+replaces the wait by ``SD_RESTART_NOPS`` cycles of NOP and then issues the
+same commands. The restart ends 0.73 us after the release, against about
+200.6 us for the power-up sequence. A reset that cuts the power-up wait
+leaves the flag clear, so the next release waits in full again.
+
+``SD_RESTART_NOPS`` (``sdram_pkg``) is derived from the part's figures. The
+reset can stop the controller just after an ACTIVE, an AUTO REFRESH or a
+WRITE. CKE low suspends that WRITE's burst, which resumes after the release
+for up to 7 words, masked by DQM, and tWR follows its last word. The
+PRECHARGE ALL must therefore come at least tRAS (6), tRFC (9) and 7 + tWR
+(9) cycles after those commands. No time spent in reset is counted, and
+two cycles are added for the CKE latency of the suspend exit and for the
+power-down exit, which gives 11 cycles. The controller counts them before
+its command pipeline, so the pins see 18 cycles of NOP with CKE high before
+the PRECHARGE ALL (135 ns). The eight AUTO REFRESH of the restart also make
+up for refreshes missed during the reset.
 
 Scheduling
 ~~~~~~~~~~
@@ -261,7 +282,9 @@ are on ``engine_rst_n`` alone.
 Reset alone        Outcome
 =================  ===========================================================
 ``sdram_rst_n``    The controller stops with its pins as given below and
-                   initializes again after the release. Commands in the FIFOs
+                   runs the restart sequence after the release, or the
+                   power-up sequence if no power-up wait has ended since
+                   configuration. Commands in the FIFOs
                    and completions not yet delivered are lost. When the SDRAM
                    side is awake again, the engine side sends every recorded
                    command again before it takes a new one, so every command
@@ -282,18 +305,31 @@ because the fill buffer is read in the engine domain.
 
 The controller is idle while it initializes, so after an ``sdram_rst_n``
 reset the SDRAM side is awake again within a few cycles of the release. The
-engine side then sends its recorded commands, and new ones after them, long
-before the initialization ends (about 200 us with the default
-``POWERUP_CYCLES``). They wait in the command FIFO, which the controller
+engine side then sends its recorded commands, and new ones after them,
+before the restart ends. They wait in the command FIFO, which the controller
 does not read before ``init_done``, and no fill or write-back completes in
-that time. A miss in the engine therefore waits for the whole
-initialization. An ``engine_rst_n`` reset in that time discards the waiting
-commands with the FIFO, and none of them reaches the SDRAM.
+that time, which is 0.73 us after the release for a restart and about
+200.6 us for the power-up sequence. An ``engine_rst_n`` reset in that time
+discards the waiting commands with the FIFO, and none of them reaches the
+SDRAM.
 
 While ``sdram_rst_n`` is low, ``sd_cs_n`` is high, ``sd_cke`` low, ``sd_dqm``
-high and ``sd_dq_oe`` low. A row that was open at the reset stays open until
-the PRECHARGE of the new initialization, which comes after the power-up wait
-of 200 us. That is beyond the part's tRAS maximum of 100 us (see Open issues).
+high and ``sd_dq_oe`` low. A row that was open at the reset stays open
+through the reset, and the PRECHARGE ALL of the restart closes it 135 ns
+after the release. It therefore stays within the part's tRAS maximum of
+100 us as long as the reset is shorter than about 99.8 us. The table keeps
+its contents if the reset and the restart last under 4 ms together, the
+refresh margin of the 1,950-cycle interval.
+
+``sdram_rst_n`` is held while the board reset is low or PLL D, which makes
+both ``sdram_clk`` and the SDRAM pin clock, is unlocked (Pin, clock and
+reset plan, Reset plan). Neither source removes power from the part, so
+both are followed by the restart. After a loss of lock the pin clock may
+have been off frequency or stopped for the time of the reset. The restart
+is still the right sequence, because the power-up wait belongs to power-up
+alone, and the PRECHARGE ALL, the refreshes and the mode register rebuild
+every state that a disturbed clock could have changed in the part. A write
+that the part took from a disturbed clock is not repaired.
 
 Measured rates
 --------------
@@ -405,6 +441,32 @@ Fault          Reset planted                                  Checks that must f
                alone, drained completions kept                SDRAM side
 =============  =============================================  =====================
 
+The restart has its own testbench (``make sdram-restart``, which
+``make sdram-test`` runs first). It drives the controller alone with random
+write-backs and demand fills and checks its pins. A reset inside the first
+power-up wait must be followed by the full wait again. Then 40 resets of
+20 ns to 2 us are placed 0 to 10 cycles after an ACTIVE, a WRITE, a READ or
+an AUTO REFRESH, ten of each, and one more cuts a restart. After every
+release the testbench checks that no command comes with CKE low or in the
+power-down exit cycle, that the sequence starts with PRECHARGE ALL after at
+least ``SD_RESTART_NOPS`` NOPs, that it has eight AUTO REFRESH before the
+mode register, and that ``init_done`` rises within 1 us of the release. The
+PRECHARGE ALL must also keep tRAS, tRFC and a resumed write burst with tWR
+after the commands before the reset, counting only cycles with CKE high.
+The run with seed 1 checks 41 restarts, the longest of which ends 727 ns
+after its release.
+
+``make sdram-restart-fault`` requires each of three planted faults to fail
+it:
+
+=========  ===================================================  ====================================
+Fault      Change                                               Caught by
+=========  ===================================================  ====================================
+``short``  restart count of zero, the pipeline's 7 cycles left  NOP count, tWR after a resumed write
+``cold``   flag never set                                       end of the restart (2.9 us)
+``warm``   flag set from configuration                          NOP count of the power-up sequence
+=========  ===================================================  ====================================
+
 Not checked by the unit testbench: clocks other than the nominal pair, a
 reset that asserts within a cycle of a completion (the assertion is
 asynchronous to the engine flops that take the completion), refresh during an
@@ -422,11 +484,11 @@ Out-of-context timing
 ==========  ===========  ============
 Seed        sdram_clk    engine_clk
 ==========  ===========  ============
-1           203.1 MHz    170.4 MHz
-2           190.3 MHz    172.1 MHz
+1           204.6 MHz    164.2 MHz
+2           190.3 MHz    167.3 MHz
 ==========  ===========  ============
 
-The unit takes 1,434 LUT4, 2,031 flip-flops, 42 CCU2C, 29 TRELLIS_DPR16X4
+The unit takes 1,423 LUT4, 2,036 flip-flops, 42 CCU2C, 29 TRELLIS_DPR16X4
 (the FIFOs and queues) and 4 DP16KD. The ports on the engine side leave from
 flops or from one gate of flops (``cmd_ready``, ``wb_row_ready``,
 ``fill_row_ready``), so the figures hold at the unit boundary as long as
@@ -435,9 +497,21 @@ the session cache drives its side from flops too.
 Open issues
 -----------
 
-A row open at an ``sdram_rst_n`` reset stays open through the 200 us
-power-up wait, beyond the part's tRAS maximum of 100 us. Closing it at once
-would need a PRECHARGE inside the power-up wait, which a part that has just
-been powered does not allow. The controller would need to know that the part
-is already initialized, for example from a reset synchronizer on the board
-reset alone, to skip the wait after a reset of its own domain.
+The restart counts on the part having stayed powered since the first
+power-up wait. The flag that skips the wait is cleared only by
+configuration, so a board that removes power from the SDRAM without
+reconfiguring the FPGA would need the full power-up sequence after its
+reset, which the controller does not run.
+
+A row open at an ``sdram_rst_n`` reset stays open for the length of the
+reset, so a reset of more than about 99.8 us, such as a long loss of lock of
+PLL D, still exceeds the part's tRAS maximum of 100 us.
+
+The reset asserts asynchronously into the controller's output registers, and
+the I/O registers take the pins on the next clock edge. A reset that
+asserts close to that edge can leave a mix of old and reset values in one
+command. PRECHARGE ALL and the mode register of the restart repair the
+part's state, but a spurious WRITE is not repaired, and an AUTO REFRESH
+taken with CKE low enters self refresh, whose exit time is not among the
+part's figures in the package. The 18 NOP cycles at the pins have not been
+checked against it.

@@ -109,6 +109,7 @@ module tb_sdram_restart;
   longint restarts_checked = 0;
   longint powerups_checked = 0;
   real     restart_ns_max = 0;
+  int      restart_nops_min = 1 << 30;
 
   always @(posedge clk) begin
     op_e op;
@@ -144,8 +145,10 @@ module tb_sdram_restart;
           if (nops == POWERUP) wait_done = 1;
         end else begin
           check(op == OP_PRE_ALL, $sformatf("sequence starts with command %s, not PRECHARGE ALL", op.name()));
-          if (sequence_warm) check(nops >= SD_RESTART_NOPS,
-                                   $sformatf("%0d NOPs before the restart PRECHARGE ALL", nops));
+          if (sequence_warm) begin
+            check(nops >= SD_RESTART_NOPS, $sformatf("%0d NOPs before the restart PRECHARGE ALL", nops));
+            if (nops < restart_nops_min) restart_nops_min = nops;
+          end
           else check(nops >= POWERUP, $sformatf("%0d NOPs before the power-up PRECHARGE ALL, want %0d", nops, POWERUP));
           check(cke_cycles - last_act >= SD_TRAS,
                 $sformatf("PRECHARGE ALL %0d cycles after an ACTIVE", cke_cycles - last_act));
@@ -271,8 +274,8 @@ module tb_sdram_restart;
     repeat (3000) @(posedge clk);
     check(completions - cpl_before >= 8, $sformatf("%0d completions after the last restart", completions - cpl_before));
 
-    $display("tb_sdram_restart: %0d power-up sequences, %0d restarts checked, longest restart %0.1f ns",
-             powerups_checked, restarts_checked, restart_ns_max);
+    $display("tb_sdram_restart: %0d power-up sequences, %0d restarts checked, longest restart %0.1f ns, at least %0d NOPs before PRECHARGE ALL",
+             powerups_checked, restarts_checked, restart_ns_max, restart_nops_min);
     $display("tb_sdram_restart: resets cut %0d ACTIVE in tRAS, %0d WRITE and %0d READ bursts, %0d AUTO REFRESH in tRFC, %0d with a row open",
              cut_active, cut_write, cut_read, cut_ref, cut_open);
     check(powerups_checked == 1, $sformatf("%0d power-up sequences, want 1", powerups_checked));
