@@ -512,10 +512,9 @@ the first place-and-route of the whole design.
      - Each domain reset alone passes in its own case (``reset_rx_clk``,
        ``reset_tx_left``, ``reset_tx_right``, ``reset_sdram_clk``,
        ``reset_host_clk``, ``reset_engine_clk``). ``resets_alone``, which
-       runs them in one sequence, is a known miss: the SDRAM
-       re-initialization after its reset runs into the engine reset, the
-       receive FIFOs overflow, and one window is committed out of order
-       (not traced)
+       runs them in one sequence, passes since the SDRAM controller restarts
+       without the power-up wait after a reset of its own domain, so the
+       engine reset no longer falls inside a 200 us initialization
    * - TL-5
      - The first integration fills 88 % of the LUTs (74,060 of 83,640)
        against the 62 % of the estimate (specification, Resources), and
