@@ -242,6 +242,8 @@ module sdram_ctrl
       sd_cke <= 1'b1;
       if (init_count != 0) init_count <= init_count - 1'b1;
       case (init_state)
+        // Load the power-up wait or the restart NOPs, the command pipeline
+        // adds seven more NOP cycles at the pins
         INIT_START: begin
           init_count <= powered_up ? 16'(SD_RESTART_NOPS) : 16'(POWERUP_CYCLES);
           init_state <= INIT_POWERUP;
