@@ -138,7 +138,10 @@ accesses a bank before two AUTO REFRESH commands and the mode register, an
 ACTIVE to an open bank, a READ or WRITE to an idle bank, and an AUTO REFRESH
 or mode register load with a bank open. CKE low restarts the initialization
 check, and refresh may then pause for at most 4 ms, the specification's
-retention figure. DQ contention is not checked.
+retention figure. The part stays powered through CKE low, so the power-up
+wait counts from the first edge with CKE high after time zero only, and a
+command in the first cycle with CKE high after CKE low (the power-down exit)
+is a failure. DQ contention is not checked.
 
 Scoreboard
 ----------
