@@ -83,8 +83,8 @@ mapping and the power-up sequence are in the specification, Table in SDRAM.
 
 While sdram_clk is in reset, ``sdram_cs_n`` is high, ``sdram_cke`` low,
 ``sdram_dqm`` high, and ``sdram_dq`` is not driven. After the release the
-controller runs the whole power-up sequence of the specification (Table in
-SDRAM, Initialization). A reset of the engine clock alone leaves the SDRAM
+controller runs the power-up or the restart sequence of the specification
+(Table in SDRAM, Initialization, and Resets). A reset of the engine clock alone leaves the SDRAM
 pins running, and refreshes continue.
 
 Host port

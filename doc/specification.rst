@@ -973,7 +973,9 @@ Initialization
 
 When the sdram_clk domain leaves reset, the controller:
 
-1. holds CKE high with NOP commands for 26,667 cycles (200 us),
+1. holds CKE high with NOP commands for 26,667 cycles (200 us) after the
+   first release since configuration, and for 11 cycles after every release
+   once that wait has ended (Resets),
 2. issues PRECHARGE with A10 high (all banks) and waits tRP,
 3. issues 8 AUTO REFRESH commands, each followed by tRFC,
 4. loads the mode register (BA 00, A as above) and waits tMRD,
@@ -1380,29 +1382,36 @@ engine_clk     Every engine state is lost: cached and overflow lines (dirty
                hold older versions of windows, so the host must open every
                window again.
 sdram_clk      The controller stops, with its pins as the interface
-               description gives them, and runs its initialization after the
-               release. The command and completion FIFOs are reset as a pair,
-               so commands and completions in them are lost. The engine keeps
-               its fill and write-back entries and a record of every command
-               without a completion. Once the controller side is out of
-               reset, the engine sends every recorded command again before
-               any new one, so each command gets exactly one completion. The
-               engine goes on applying records to cached lines while misses
-               wait. No fill or write-back is served until the
-               initialization has ended, about 200.6 us after the release.
-               A radio whose records miss in that time first fills its miss
-               queue and then its receive FIFO, which hold 137 records
-               together (34 us at the specified load), and every later
-               record is lost and counted in CR_FIFO_OVF. A flush walk with a
-               line to write back ends only after the initialization, so a
-               link that drops in that time trains again only then. An
+               description gives them. A release runs the power-up sequence,
+               which ends about 200.6 us after the release, until a power-up
+               wait has once ended since configuration, and the restart
+               sequence after that: NOP with CKE high for at least 11 cycles
+               (the longest of tRAS, tRFC and a write burst with tWR, and two
+               cycles to leave power-down), PRECHARGE ALL, eight AUTO REFRESH
+               and LOAD MODE REGISTER, ending within 1 us of the release.
+               PRECHARGE ALL closes a row that the reset left open. The
+               command and completion FIFOs are reset as a pair, so commands
+               and completions in them are lost. The engine keeps its fill and
+               write-back entries and a record of every command without a
+               completion. Once the controller side is out of reset, the
+               engine sends every recorded command again before any new one,
+               so each command gets exactly one completion. The engine goes on
+               applying records to cached lines while misses wait. No fill or
+               write-back is served until the sequence has ended. After the
+               power-up sequence, a radio whose records miss in that time
+               first fills its miss queue and then its receive FIFO, which
+               hold 137 records together (34 us at the specified load), and
+               every later record is lost and counted in CR_FIFO_OVF. A flush
+               walk with a line to write back ends only after the sequence, so
+               a link that drops in that time trains again only then. An
                engine reset in that time empties the cache, so from its
                release every record misses and waits for the end of the
-               initialization. The table keeps its contents if the reset and the
-               initialization last under 4 ms together. A row that was open
-               at the reset stays open until the PRECHARGE of the
-               initialization, which exceeds the part's tRAS maximum when the
-               reset and the power-up wait last over 100 us.
+               sequence. The table keeps its contents if the reset and the
+               sequence last under 4 ms together. A row that was open at the
+               reset stays open until the PRECHARGE ALL of the sequence, which
+               exceeds the part's tRAS maximum when the reset lasts over about
+               99.8 us, or the reset and the power-up wait together over 100
+               us.
 host_clk       The host port's buffers and descriptor FIFOs are reset as
                pairs with the request logic in the engine domain. A request
                being received or waiting is dropped, and a response being
@@ -1410,10 +1419,12 @@ host_clk       The host port's buffers and descriptor FIFOs are reset as
                already passed to the registers finishes there and its
                response is discarded, and the next request starts after it.
                Registers, counters and windows are kept.
-board (rst_n)  Every domain is reset. The SDRAM is initialized, the cache is
-               empty, the counters are zero and the links train. The table is
-               not cleared, so the host must open every window again before
-               the radios use it.
+board (rst_n)  Every domain is reset. The SDRAM controller runs the restart
+               sequence, or the power-up sequence if no power-up wait has
+               ended since configuration. The cache is empty, the counters
+               are zero and the links train. The table is not cleared, so
+               the host must open every window again before the radios use
+               it.
 =============  ==============================================================
 
 Load and budgets

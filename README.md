@@ -113,12 +113,6 @@ The known misses of the testbench are listed with their causes in
   The specification promises 2 us only for windows that are cached when the
   closing record is read, so the case expects more than it promises
   (runs/2026-12-22-prefetch-during-eviction.md).
-- `resets_alone`: the engine reset falls inside the SDRAM initialization
-  that the sdram_clk reset starts, so every record misses until it ends and
-  the receive FIFOs overflow (counted in CR_FIFO_OVF). The specification
-  serves no miss during the initialization, so the case expects more than it
-  promises; `resets_alone_after_init`, the same sequence with the engine
-  reset after the initialization, passes.
 
 Other weaknesses, found by review, by reasoning or by the unit tests:
 
@@ -207,12 +201,25 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   out can present a third read within a lower radio's S0 wait, which the
   deadline chain does not count.
 - record_plan reaches 121.1 MHz on one seed, inside the noise of synthesis.
-- After an sdram_clk reset a row open at the reset stays open through the
-  200 us power-up wait, beyond the part's tRAS maximum. A reset asserted
-  within a cycle of a completion is not tested. Prefetch fills can starve
-  under constant write-backs, as the priority order allows. A link that
-  drops during the SDRAM initialization trains again only after it, because
-  its flush walk cannot write back.
+- After an sdram_clk reset a row open at the reset stays open for the
+  length of the reset, beyond the part's tRAS maximum only when the reset
+  lasts over about 99.8 us. A reset asserted within a cycle of a completion
+  is not tested. Prefetch fills can starve under constant write-backs, as
+  the priority order allows. A link that drops during the SDRAM power-up
+  sequence (the first after configuration) trains again only after it,
+  because its flush walk cannot write back.
+- The SDRAM restart counts on the part having stayed powered since the
+  first power-up wait. The flag that skips the wait is cleared only by
+  configuration, so a board that removes power from the SDRAM without
+  reconfiguring the FPGA would need the power-up sequence, which the
+  controller then does not run.
+- An sdram_clk reset asserts asynchronously into the controller's output
+  registers, and the I/O registers take the pins on the next edge, so a
+  reset close to that edge can put a mixed command on the pins. The restart
+  repairs the part's bank and mode state but not a spurious WRITE, and an
+  AUTO REFRESH taken with CKE low enters self refresh, whose exit time is
+  not among the part's figures in the package (not checked against the 18
+  NOP cycles at the pins).
 - BAD_HANDLE shows only the last window marked bad.
 - The link status watch starts with the first status frame after lock, so a
   radio that never sends one is never timed out. Discarded BA frames at a
