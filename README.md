@@ -79,7 +79,7 @@ another run takes its figure from there.
 | Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; seeds 1, 11 and 23 of 9c50e4a route in 3 to 5 hours and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-9c50e4a.md |
 | Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 203.1/190.3, host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md |
 | Synthesis and packing | 51,406 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,367 FF, 119 DP16KD | release run of f2929fa |
-| Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and in one sequence with the engine reset after the SDRAM initialization; crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone_after_init` cases, `make link-test-fault`, `sdram-fault`, `host-fault` |
+| Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and all in one sequence with the engine reset inside the SDRAM restart (resets_alone) or after it; the SDRAM controller restarts in 0.73 us without the power-up wait (41 restarts at random points of the command stream in its own testbench); crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone`, `resets_alone_after_init` cases, `make sdram-restart`, `make link-test-fault`, `sdram-fault`, `sdram-warm-fault`, `sdram-restart-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
