@@ -164,6 +164,7 @@ package cache_pkg;
     logic [1:0] fill_installed_entry;
     logic       push_demand;     // demand fill request waits for a location
     logic       push_protect;    // protect waits for a location
+    logic       push_move;       // and found its line, to be moved into the overflow store
     handle_t    push_handle;
     logic [3:0] push_requester;
     logic [3:0] push_tag;
@@ -203,6 +204,7 @@ package cache_pkg;
     logic       keep;      // IK_EVICT: the line stays cached as clean
     logic       demand;    // IK_ALLOC: demand fill, otherwise a waiting protect
     logic [3:0] requester; // IK_ALLOC of a protect: where its response goes
+    logic       move;      // IK_ALLOC of a protect: may move its line, under the S0 rule
     logic [3:0] tag;
   } int_req_t;
 

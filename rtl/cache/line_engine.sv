@@ -232,6 +232,7 @@ module line_engine
     handle_t    handle;
     logic [3:0] requester;
     logic [3:0] tag;
+    logic       move;
   } wait_t;
 
   wait_t demq [DEMQ_DEPTH];
@@ -259,6 +260,18 @@ module line_engine
   logic demq_has, proq_has;
   assign demq_has = demq_wr != demq_rd;
   assign proq_has = proq_wr != proq_rd;
+
+  // Demand requests in the queue, not taken out for an attempt. A fill that
+  // a protect reserves for one of their handles is sent as a demand fill,
+  // because a record is parked on it. The handle lock keeps an attempt of
+  // the same handle out of the pipeline while the protect is in it.
+  logic [DEMQ_DEPTH-1:0] demq_valid;
+  logic                  demq_holds;
+  always_comb begin
+    demq_holds = 1'b0;
+    for (int i = 0; i < DEMQ_DEPTH; i++)
+      if (demq_valid[i] && demq[i].handle == act.fill_handle) demq_holds = 1'b1;
+  end
 
   // Evictions asked for by a fill request or an overflow line
   typedef struct packed {
@@ -379,6 +392,7 @@ module line_engine
         op_req_n[1].handle    = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].handle;
         op_req_n[1].requester = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].requester;
         op_req_n[1].tag       = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].tag;
+        op_req_n[1].move      = proq[proq_rd[$clog2(PROQ_DEPTH)-1:0]].move;
       end
     end
 
@@ -508,6 +522,7 @@ module line_engine
       demq_wr        <= '0;
       demq_rd        <= '0;
       demq_used      <= '0;
+      demq_valid     <= '0;
       proq_wr        <= '0;
       proq_rd        <= '0;
       proq_used      <= '0;
@@ -591,7 +606,7 @@ module line_engine
         fe_state[act.fill_entry]       <= act.fill_from_wb ? FE_WB : FE_WAIT;
         fe_handle[act.fill_entry]      <= act.fill_handle;
         fe_loc[act.fill_entry]         <= act.fill_loc;
-        fe_demand[act.fill_entry]      <= act.fill_demand;
+        fe_demand[act.fill_entry]      <= act.fill_demand || demq_holds;
         fe_wb[act.fill_entry]          <= act.fill_wb;
         fe_install_out[act.fill_entry] <= 1'b0;
       end
@@ -623,16 +638,19 @@ module line_engine
       // Waiting requests
       begin
         if (op_grant[1] && op_req[1].kind == IK_ALLOC) begin
-          if (op_req[1].demand) demq_rd <= demq_rd + 1'b1;
-          else                  proq_rd <= proq_rd + 1'b1;
+          if (op_req[1].demand) begin
+            demq_rd <= demq_rd + 1'b1;
+            demq_valid[demq_rd[$clog2(DEMQ_DEPTH)-1:0]] <= 1'b0;
+          end else proq_rd <= proq_rd + 1'b1;
         end
         if (act_valid && act.push_demand) begin
-          demq[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: '0, tag: '0};
+          demq[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: '0, tag: '0, move: 1'b0};
+          demq_valid[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= 1'b1;
           demq_wr <= demq_wr + 1'b1;
         end
         if (act_valid && act.push_protect) begin
           proq[proq_wr[$clog2(PROQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: act.push_requester,
-                                                     tag: act.push_tag};
+                                                     tag: act.push_tag, move: act.push_move};
           proq_wr <= proq_wr + 1'b1;
         end
         demq_used <= demq_used_next;

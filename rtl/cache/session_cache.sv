@@ -161,7 +161,7 @@ module session_cache
     spare_req = '0;
     for (int r = REQ_BA0; r < REQ_BA0 + NUM_RADIOS; r++) spare_req[r] = req[r].kind == OP_PROTECT;
     spare_req[REQ_HOST]  = req[REQ_HOST].kind == OP_OPEN;
-    spare_req[REQ_EVICT] = int_req[1].kind == IK_EVICT;
+    spare_req[REQ_EVICT] = int_req[1].kind == IK_EVICT || (int_req[1].kind == IK_ALLOC && int_req[1].move);
     spare_req[REQ_FLUSH] = int_req[2].kind == IK_EVICT;
   end
 
@@ -953,6 +953,33 @@ module session_cache
     return d;
   endfunction
 
+  // A protect's line in a way, unprotected in a set with three protected
+  // ways, is copied into a free overflow line
+  function automatic dec_t overflow_move(input dec_t d0);
+    dec_t d;
+    loc_t l;
+    d = d0;
+    l = '{kind: LOC_OVF, index: ovf_free_index};
+    d.mode        = SEQ_ROWS;
+    d.count       = 4'd8;
+    d.mid.rd      = 1'b1;
+    d.mid.wr      = 1'b1;
+    d.mid.wr_loc  = l;
+    d.mid.hdr_loc = l;
+    d.mid.mod     = MOD_PASS;
+    d.fin         = d.mid;
+    d.fin.hdr_wr  = 1'b1;
+    d.fin.resp    = 1'b1;
+    d.fin.last    = 1'b1;
+    d.dn.way[s2_cond.hit_way].state = LS_INVALID;
+    d.dn.way[s2_cond.hit_way].count = '0;
+    d.ovf_we[ovf_free_index] = 1'b1;
+    d.ovf_state = s2_cond.cur_state;
+    d.ovf_count = 4'd1;
+    d.ev[CG_OVF_INSTALLS] = 1'b1;
+    return d;
+  endfunction
+
   pipe_op_t   d_first, d_mid, d_end;
   seq_mode_e  d_mode;
   logic [3:0] d_count;
@@ -1122,29 +1149,14 @@ module session_cache
     // store, refuse, or reserve a location
     k[K_PROTECT] = ext;
     if (c.has_loc) begin
-      noroom = c.count_max || (!c.way_hit && c.match_any && c.count_zero && s2_choice.prot3);
-      if (!noroom && c.way_hit && c.count_zero && s2_choice.prot3) begin
+      noroom = c.count_max;
+      if (!c.way_hit && c.match_any && c.count_zero && s2_choice.prot3) begin
+        // A filling way cannot be moved yet, so wait for the install
+        k[K_PROTECT].fin.resp        = 1'b0;
+        k[K_PROTECT].act.push_protect = 1'b1;
+      end else if (!noroom && c.way_hit && c.count_zero && s2_choice.prot3) begin
         if (!ovf_free_any) noroom = 1'b1;
-        else begin
-          l = '{kind: LOC_OVF, index: ovf_free_index};
-          k[K_PROTECT].mode        = SEQ_ROWS;
-          k[K_PROTECT].count       = 4'd8;
-          k[K_PROTECT].mid.rd      = 1'b1;
-          k[K_PROTECT].mid.wr      = 1'b1;
-          k[K_PROTECT].mid.wr_loc  = l;
-          k[K_PROTECT].mid.hdr_loc = l;
-          k[K_PROTECT].mid.mod     = MOD_PASS;
-          k[K_PROTECT].fin         = k[K_PROTECT].mid;
-          k[K_PROTECT].fin.hdr_wr  = 1'b1;
-          k[K_PROTECT].fin.resp    = 1'b1;
-          k[K_PROTECT].fin.last    = 1'b1;
-          k[K_PROTECT].dn.way[c.hit_way].state = LS_INVALID;
-          k[K_PROTECT].dn.way[c.hit_way].count = '0;
-          k[K_PROTECT].ovf_we[ovf_free_index] = 1'b1;
-          k[K_PROTECT].ovf_state = c.cur_state;
-          k[K_PROTECT].ovf_count = 4'd1;
-          k[K_PROTECT].ev[CG_OVF_INSTALLS] = 1'b1;
-        end
+        else k[K_PROTECT] = overflow_move(k[K_PROTECT]);
       end else if (!noroom) begin
         if (c.match_any) k[K_PROTECT].dn.way[c.hit_way].count = c.cur_count + 1'b1;
         else begin
@@ -1288,17 +1300,23 @@ module session_cache
     k[K_ALLOC_PROTECT].act.push_requester = s2.ireq.requester;
     k[K_ALLOC_PROTECT].act.push_tag       = s2.ireq.tag;
     k[K_ALLOC_PROTECT].act.fill_demand    = 1'b0;
-    if (c.has_loc && s2_redo) begin
+    // A line that must move waits for a try under the S0 rule, because the
+    // move is a spare-cycle sequence
+    if (c.has_loc && (s2_redo || (!c.way_hit && c.match_any && c.count_zero && s2_choice.prot3)
+                      || (c.way_hit && c.count_zero && s2_choice.prot3 && ovf_free_any && !s2.ireq.move))) begin
       k[K_ALLOC_PROTECT].act.alloc_retry  = 1'b1;
       k[K_ALLOC_PROTECT].act.push_protect = 1'b1;
+      k[K_ALLOC_PROTECT].act.push_move    = c.way_hit;
     end else if (c.has_loc) begin
       k[K_ALLOC_PROTECT].act.alloc_done = 1'b1;
       k[K_ALLOC_PROTECT].fin.resp = 1'b1;
       k[K_ALLOC_PROTECT].fin.last = 1'b1;
-      if (c.count_max || (c.match_any && c.count_zero && s2_choice.prot3)) begin
+      if (c.count_max || (c.match_any && c.count_zero && s2_choice.prot3 && !ovf_free_any)) begin
         k[K_ALLOC_PROTECT].fin.status = RS_NOROOM;
         k[K_ALLOC_PROTECT].ev[CG_UNPROTECTED] = 1'b1;
-      end else if (c.match_any) k[K_ALLOC_PROTECT].dn.way[c.hit_way].count = c.cur_count + 1'b1;
+      end else if (c.way_hit && c.count_zero && s2_choice.prot3)
+        k[K_ALLOC_PROTECT] = overflow_move(k[K_ALLOC_PROTECT]);
+      else if (c.match_any) k[K_ALLOC_PROTECT].dn.way[c.hit_way].count = c.cur_count + 1'b1;
       else begin
         k[K_ALLOC_PROTECT].ovf_we[c.loc.index] = 1'b1;
         k[K_ALLOC_PROTECT].ovf_state = c.cur_state;
@@ -1479,7 +1497,8 @@ module session_cache
   logic [3:0] spare_k, spare_n, spare_left;
   seq_mode_e  spare_mode;
 
-  assign s2_spare     = s2_class[K_EVICT] || s2_class[K_OPEN] || s2_class[K_PROTECT];
+  assign s2_spare     = s2_class[K_EVICT] || s2_class[K_OPEN] || s2_class[K_PROTECT]
+                        || (s2_class[K_ALLOC_PROTECT] && s2.ireq.move);
   assign spare_handle = spare_mid.handle;
   assign spare_step   = spare_busy && !ins_busy && !s2_fire;
 
