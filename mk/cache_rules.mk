@@ -25,7 +25,7 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 	  log=$(RULES_BUILD)/tb/seed$$s.log; \
 	  echo "cache-rules: running seed $$s"; \
 	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
-	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came|install grace at S1c" $$log || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came|install grace at S1c|fill command|filling way of|with the move" $$log || true; \
 	  grep -m 20 ERROR $$log || true; \
 	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
 	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
@@ -47,9 +47,17 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #   hdrflag:  a flush visit ignores the flag of a header written while it
 #             was in S1a to S2
 #   grace64:  install grace of 64 cycles
+#   fillkind: a fill that a protect reserves keeps the protect's kind while a
+#             demand request of its handle waits (line_engine.sv)
+#   fillwait: a protect whose way is filling with count 0 in a set with three
+#             protected ways is refused
+#   allocmove: a waiting protect that finds its line present, unprotected, in
+#             a set with three protected ways is refused instead of moving it
+#   movespare: that protect's try with the move is not held by the S0 rule
 # recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
-RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64
+RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64 \
+                fillkind fillwait allocmove movespare
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -61,19 +69,30 @@ rules_sed_redo     := $(fault_sed_redo)
 rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
 rules_sed_hdrflag  := -e 's/else if (t_state == LS_FILLING || t_busy || s2_t_new) k\[K_FLUSH\]/else if (t_state == LS_FILLING || t_busy) k[K_FLUSH]/'
 rules_sed_grace64  := -e 's/localparam int YOUNG_CYCLES = 80;/localparam int YOUNG_CYCLES = 64;/'
+rules_sed_fillkind := -e 's/fe_demand\[act.fill_entry\]      <= act.fill_demand || demq_holds;/fe_demand[act.fill_entry]      <= act.fill_demand;/'
+rules_sed_fillwait := -e 's/^      noroom = c.count_max;$$/      noroom = c.count_max || (!c.way_hit \&\& c.match_any \&\& c.count_zero \&\& s2_choice.prot3);/' \
+                      -e 's/^      if (!c.way_hit \&\& c.match_any \&\& c.count_zero \&\& s2_choice.prot3) begin$$/      if (1'"'"'b0) begin/'
+rules_sed_allocmove := -e 's/(c.match_any \&\& c.count_zero \&\& s2_choice.prot3 \&\& !ovf_free_any)) begin/(c.match_any \&\& c.count_zero \&\& s2_choice.prot3)) begin/'
+rules_sed_movespare := -e 's/spare_req\[REQ_EVICT\] = int_req\[1\].kind == IK_EVICT || (int_req\[1\].kind == IK_ALLOC \&\& int_req\[1\].move);/spare_req[REQ_EVICT] = int_req[1].kind == IK_EVICT;/'
 
-# Every expression of a fault must change one line
-rules_lines_hold := 2
+# Every expression of a fault must change one line. A fault edits
+# session_cache.sv unless it names another file of the cache.
+rules_lines_hold     := 2
+rules_lines_fillwait := 2
+rules_file_fillkind  := line_engine
 
-$(RULES_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
+$(RULES_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv rtl/cache/line_engine.sv
 	@mkdir -p $(@D)
-	sed $(rules_sed_$*) $< > $@
-	@lines=$$(diff $< $@ | grep -c '^>'); want=$(or $(rules_lines_$*),1); \
+	@cp rtl/cache/session_cache.sv rtl/cache/line_engine.sv $(@D)/
+	sed $(rules_sed_$*) rtl/cache/$(or $(rules_file_$*),session_cache).sv > $(@D)/$(or $(rules_file_$*),session_cache).sv
+	@f=$(or $(rules_file_$*),session_cache); lines=$$(diff rtl/cache/$$f.sv $(@D)/$$f.sv | grep -c '^>'); \
+	want=$(or $(rules_lines_$*),1); \
 	if [ "$$lines" -ne "$$want" ]; then \
-	  echo "cache-rules-fault: fault $* changed $$lines lines, expected $$want"; rm -f $@; exit 1; fi
+	  echo "cache-rules-fault: fault $* changed $$lines lines of $$f.sv, expected $$want"; rm -f $@; exit 1; fi
 
 $(RULES_FAULT)/%/obj/tb: $(RULES_FAULT)/%/session_cache.sv $(CACHE_RTL) $(RULES_TB)
-	$(call rules_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $<,$(RULES_FAULT)/$*)
+	$(call rules_build,$(filter-out rtl/cache/session_cache.sv rtl/cache/line_engine.sv,$(CACHE_RTL)) \
+	  $(RULES_FAULT)/$*/line_engine.sv $<,$(RULES_FAULT)/$*)
 
 cache-rules-fault: $(foreach f,$(RULES_FAULTS),$(RULES_FAULT)/$(f)/obj/tb)
 	@pass=0; fail=0; for f in $(RULES_FAULTS); do \

@@ -154,6 +154,7 @@ module tb_cache_rules;
   int          grace_min = 1 << 30;
   int          grace_last_gap = -1;
   int          grace_last_set = -1;
+  int          moves_seen = 0;
 
   always @(negedge clk) begin
     if (rst_n && !dut.init_busy) begin
@@ -278,7 +279,13 @@ module tb_cache_rules;
             installs++;
           end
           else if (line_valid(o.state) && o.count == '0 && (n.tag != o.tag || !line_valid(n.state))) begin
-            if (install_cyc[s][w] >= 0) begin
+            // A line moved into the overflow store by a protect is no victim
+            logic moved;
+            moved = 1'b0;
+            for (int i = 0; i < OVF_LINES; i++)
+              if (dut.ovf_state[i] != LS_INVALID && dut.ovf_handle[i] == handle_of(set_t'(s), o.tag)) moved = 1'b1;
+            if (moved) moves_seen++;
+            else if (install_cyc[s][w] >= 0) begin
               int gap;
               gap = cyc - install_cyc[s][w];
               grace_taken++;
@@ -1553,6 +1560,191 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // 9. Kind of a fill that a protect reserves while a demand request waits
+  // ---------------------------------------------------------------------------
+  // Three protected ways and a fourth way just installed, so no way can be
+  // a victim for 80 cycles. A record of another window P misses and its
+  // demand request waits in the line engine. A protect of P then reserves
+  // an overflow line, and its fill must go to SDRAM as a demand fill, because
+  // a record is parked on P (specification, Fills and priorities).
+  sdram_cmd_t fill_cmd [NUM_WINDOWS];
+  int         fill_cmd_cyc [NUM_WINDOWS];
+  int         unprotected_events = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (cmd_valid && cmd_ready && cmd.cmd != SC_WRITEBACK) begin
+        fill_cmd[cmd.handle] = cmd;
+        fill_cmd_cyc[cmd.handle] = cyc;
+      end
+      if (events[CG_UNPROTECTED]) unprotected_events++;
+    end
+  end
+
+  function automatic string kind_name(input sdram_cmd_e k);
+    if (k == SC_DEMAND_FILL) return "a demand fill";
+    if (k == SC_PREFETCH_FILL) return "a prefetch fill";
+    return "a write-back";
+  endfunction
+
+  // A demand request of the handle in the line engine's queue
+  function automatic logic demand_waiting(input handle_t h);
+    logic [4:0] i;
+    for (i = dut.u_line_engine.demq_rd; i != dut.u_line_engine.demq_wr; i++)
+      if (dut.u_line_engine.demq[i[3:0]].handle == h) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic fill_kind_attempt(input int attempt, output logic produced);
+    int s, n, t_rec, t_prot, prot_s2;
+    handle_t h_young, h_p;
+    logic waiting_at_s2;
+    s = new_set();
+    for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    wait_idle();
+    h_young = hs(s, 3);
+    h_p = hs(s, 4);
+    inst_s2_cyc[h_young] = -1;
+    fill_cmd_cyc[h_p] = -1;
+    void'(present(REQ_HOST, op(OP_FETCH, h_young)));
+    for (n = 0; n < 3000 && inst_s2_cyc[h_young] < 0; n++) step();
+
+    // Record that misses while the fourth way is young, then the protect
+    woken_cyc[h_p] = -1;
+    t_rec = present(WIN_MEAS, record4(h_p));
+    wait_done(WIN_MEAS, t_rec);
+    t_prot = present(BA_PROT, op(OP_PROTECT, h_p));
+    prot_s2 = -1;
+    waiting_at_s2 = 1'b0;
+    for (n = 0; n < 3000 && (pending[BA_PROT][t_prot] || fill_cmd_cyc[h_p] < 0); n++) begin
+      step();
+      if (prot_s2 < 0 && s2_cyc[BA_PROT][t_prot] >= 0) begin
+        prot_s2 = s2_cyc[BA_PROT][t_prot];
+        waiting_at_s2 = demand_waiting(h_p);
+      end
+    end
+    produced = got_status[WIN_MEAS][t_rec] == RS_MISS && waiting_at_s2 && !pending[BA_PROT][t_prot]
+               && got_status[BA_PROT][t_prot] == RS_DONE && fill_cmd_cyc[h_p] > prot_s2;
+    if (!produced)
+      $display("    attempt %0d not produced: record answered %0d, demand request waiting at the protect's S2 %0d, protect answered %0d, fill command at %0d",
+               attempt, got_status[WIN_MEAS][t_rec], waiting_at_s2, got_status[BA_PROT][t_prot], fill_cmd_cyc[h_p]);
+    else begin
+      $display("    attempt %0d: record of handle %0d missed %0d cycles after the install of handle %0d, protect in S2 at %0d with the demand request waiting, fill command %0d cycles later sent as %s",
+               attempt, h_p, s2_cyc[WIN_MEAS][t_rec] - inst_s2_cyc[h_young], h_young, prot_s2,
+               fill_cmd_cyc[h_p] - prot_s2, kind_name(fill_cmd[h_p].cmd));
+      if (fill_cmd[h_p].cmd != SC_DEMAND_FILL)
+        fail($sformatf("fill of handle %0d sent as a prefetch fill while its demand request waited", h_p));
+    end
+
+    // Apply the parked record, then release every protect
+    for (n = 0; n < 3000 && woken_cyc[h_p] < 0; n++) step();
+    expect_op(WIN_MEAS, record4(h_p), RS_DONE, "record after the wake");
+    if (got_status[BA_PROT][t_prot] == RS_DONE) expect_op(BA_PROT, op(OP_UNPROTECT, h_p), RS_DONE, "unprotect");
+    for (int j = 0; j < 3; j++) expect_op(BA_PROT, op(OP_UNPROTECT, hs(s, j)), RS_DONE, "unprotect");
+    wait_idle();
+  endtask
+
+  task automatic check_fill_kind();
+    logic produced;
+    $display("  fill command of a protect's reservation while a demand request of its window waits");
+    for (int h = 0; h < NUM_WINDOWS; h++) fill_cmd_cyc[h] = -1;
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) fill_kind_attempt(attempt, produced);
+    if (!produced) fail("fill kind case not produced in three attempts");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 10. Protect of a window whose way is filling, in a set with three
+  //     protected ways
+  // ---------------------------------------------------------------------------
+  // A fetch reserves the fourth way for F, and a protect of F is presented
+  // while the way fills. The overflow store has free lines, so the protect
+  // must not be refused (specification, Protection). It waits, and once F is
+  // installed it moves F into the overflow store with count 1. A host open
+  // of a window of another set is presented when the protect's try with the
+  // move comes up, so that the two sequences meet at S0.
+  int spare_overlaps = 0;
+
+  always @(negedge clk)
+    if (rst_n && dut.s2.valid && dut.s2_spare && dut.spare_busy && !dut.ins_active) spare_overlaps++;
+
+  task automatic filling_protect_attempt(input int attempt, output logic produced);
+    int s, n, t_f, t_prot, t_open, events_at_start, ovf_rows, retries, inst, overlaps_at_start;
+    handle_t h_f, h_open;
+    logic filling_at_s2;
+    s = new_set();
+    h_open = hs(new_set(), 0);
+    for (int j = 0; j < 3; j++) begin open_window(hs(s, j)); protect(hs(s, j)); end
+    wait_idle();
+    h_f = hs(s, 3);
+    inst_s2_cyc[h_f] = -1;
+    events_at_start = unprotected_events;
+    t_f = present(REQ_HOST, op(OP_FETCH, h_f));
+    wait_done(REQ_HOST, t_f);
+
+    // The protect reaches S2 while the way is filling
+    t_prot = present(BA_PROT, op(OP_PROTECT, h_f));
+    filling_at_s2 = 1'b0;
+    retries = 0;
+    t_open = -1;
+    overlaps_at_start = spare_overlaps;
+    for (n = 0; n < 3000 && (pending[BA_PROT][t_prot] || (t_open >= 0 && pending[REQ_HOST][t_open])); n++) begin
+      step();
+      if (t_open < 0 && dut.int_valid[1] && dut.int_req[1].kind == IK_ALLOC && dut.int_req[1].handle == h_f
+          && dut.int_req[1].move) begin
+        cache_req_t x;
+        x = op(OP_OPEN, h_open);
+        x.open_header = table_hdr[h_open];
+        t_open = present(REQ_HOST, x);
+      end
+      if (dut.s2_fire && !dut.s2.internal && dut.s2.requester == 4'(BA_PROT) && dut.s2.req.tag == 4'(t_prot))
+        filling_at_s2 = dut.s2_cond.match_any && !dut.s2_cond.way_hit && dut.s2_cond.count_zero
+                        && dut.s2_choice.prot3;
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.s2.handle == h_f) retries++;
+    end
+    inst = inst_s2_cyc[h_f];
+    wait_idle();
+    produced = filling_at_s2 && !pending[BA_PROT][t_prot];
+    ovf_rows = inst >= 0 ? rows_after_to(h_f, inst, LOC_OVF) : 0;
+    if (!produced)
+      $display("    attempt %0d not produced: way filling at the protect's S2 %0d, protect answered %0d",
+               attempt, filling_at_s2, got_status[BA_PROT][t_prot]);
+    else begin
+      int c;
+      c = -1;
+      for (int i = 0; i < OVF_LINES; i++)
+        if (dut.ovf_state[i] != LS_INVALID && dut.ovf_handle[i] == h_f) c = int'(dut.ovf_count[i]);
+      $display("    attempt %0d: protect of the filling way of handle %0d answered %0d after %0d tries in the line engine, %0d rows moved to the overflow store, overflow count %0d, unprotected events %0d",
+               attempt, h_f, got_status[BA_PROT][t_prot], retries, ovf_rows, c, unprotected_events - events_at_start);
+      if (got_status[BA_PROT][t_prot] != RS_DONE)
+        fail($sformatf("protect of handle %0d refused while its way filled and the overflow store had free lines", h_f));
+      else if (ovf_rows != ROWS_PER_LINE || c != 1)
+        fail($sformatf("protected window %0d not moved into the overflow store with count 1", h_f));
+      if (unprotected_events != events_at_start) fail("CG_UNPROTECTED counted for a protect that was not refused");
+      if (t_open < 0) fail("the waiting protect was never tried with the move");
+      else begin
+        $display("    host open presented with the protect's try with the move: answered %0d, S0 wait %0d, spare sequences overlapping in S2 %0d",
+                 got_status[REQ_HOST][t_open], grant_cyc[REQ_HOST][t_open] - pres_cyc[REQ_HOST][t_open],
+                 spare_overlaps - overlaps_at_start);
+        if (got_status[REQ_HOST][t_open] != RS_DONE) fail($sformatf("open of handle %0d not done", h_open));
+        if (spare_overlaps != overlaps_at_start) fail("a spare-cycle sequence reached S2 while another was inserted");
+      end
+    end
+
+    if (got_status[BA_PROT][t_prot] == RS_DONE) expect_op(BA_PROT, op(OP_UNPROTECT, h_f), RS_DONE, "unprotect");
+    for (int j = 0; j < 3; j++) expect_op(BA_PROT, op(OP_UNPROTECT, hs(s, j)), RS_DONE, "unprotect");
+    wait_idle();
+  endtask
+
+  task automatic check_filling_protect();
+    logic produced;
+    $display("  protect of a filling way in a set with three protected ways");
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) filling_protect_attempt(attempt, produced);
+    if (!produced) fail("protect of a filling way not produced in three attempts");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1603,6 +1795,8 @@ module tb_cache_rules;
     check_emptied();
     check_flush_retry();
     check_grace_length();
+    check_fill_kind();
+    check_filling_protect();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
