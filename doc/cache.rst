@@ -111,8 +111,10 @@ and every hold keeps S0 to S2 as they are:
 S0 grants only in a cycle in which the front end moves, and no request is
 granted during the directory walk after reset.
 
-An eviction (``IK_EVICT`` on REQ_EVICT or REQ_FLUSH), a host open and a
-protect of a BA requester can each start a spare-cycle sequence (Sequences).
+An eviction (``IK_EVICT`` on REQ_EVICT or REQ_FLUSH), a host open, a
+protect of a BA requester and a waiting protect tried with the move
+(``IK_ALLOC`` with ``move`` set) can each start a spare-cycle sequence
+(Sequences).
 S0 grants one of these only while no other is between its grant and the
 insertion of its last row: not in the waiting pick, not in S1a to S2, and
 not in the spare inserter. The requests it holds back block nobody behind
@@ -447,7 +449,9 @@ Operations
    * - ``OP_PROTECT``
      - count up, or ``RS_NOROOM`` at 8 or when the fourth protected way
        finds no free overflow line. A fourth protected way moves to the
-       overflow store (eight row copies).
+       overflow store (eight row copies). A way that is still filling with
+       count 0 in a set with three protected ways cannot move yet, so the
+       request waits in the line engine until the install.
      - a location is reserved with count 1 (way, or overflow line when the
        set has three protected ways), or ``RS_NOROOM`` when the overflow
        store is full. When no location can be reserved now, the request
@@ -490,10 +494,25 @@ a free fill entry. A fill is served from the write-back entry that holds its
 handle unless that entry has issued its rewrite; otherwise it is sent to
 SDRAM once no write-back entry holds the handle. Demand fills are sent before
 write-backs and prefetch fills, and a prefetch fill becomes a demand fill if
-a miss finds it before its command is sent. A completed fill is staged (eight
+a miss finds it before its command is sent. A fill that a protect reserves
+is a demand fill when the demand queue holds its handle at the allocation,
+because a record is parked on it. The line engine compares the handle with
+every queued demand request when it takes the allocation from the action
+register. A demand request taken out for a try is not in the queue then,
+but the handle lock keeps that try and the protect apart. A completed fill is staged (eight
 ``fill_row_req``) and installed by eight row writes at the highest S0
 priority. A row with an uncorrectable error sets ``bad`` and installs the
 line dirty, so the flag reaches the table.
+
+A protect that waits because its way is filling is tried again like any
+waiting protect. It keeps waiting while the way fills. When it finds the
+line installed, unprotected, in a set with three protected ways and a free
+overflow line, it is queued once more with ``move`` set, and that try,
+which S0 grants under the one-at-a-time rule of the spare-cycle sequences
+(Front end), moves the line into the overflow store as an external protect
+would. A try with ``move`` clear never moves a line, so the other waiting
+protects keep their place at S0. A full overflow store refuses the protect
+(``RS_NOROOM``).
 
 A write-back entry that will serve a fill is pinned from the reservation to
 the install. A write completion for a pinned entry is deferred, and installs
@@ -866,8 +885,8 @@ Further cases:
   follow the eighth row out of the line buffer, and the table must then hold
   the evicted window.
 * Every change of the directory is watched, and a valid way with count 0 that
-  changes its tag or leaves must have been installed at least 80 cycles
-  before, counted from S2 to S2. In a set with three protected ways, a fetch
+  changes its tag or leaves, other than by moving into the overflow store,
+  must have been installed at least 80 cycles before, counted from S2 to S2. In a set with three protected ways, a fetch
   fills the fourth way and a record of another window misses right after the
   install. Its request takes the way 91 cycles after the install, and 102
   cycles after it when fills of four other sets are started at the same
@@ -915,6 +934,21 @@ Further cases:
   young flag must hold through cycle 71 (the grace table above), so a take
   at 71 or earlier fails. The design refuses the way up to cycle 80 and gives
   it from 81, in 7 steps.
+* In a set with three protected ways, a fetch installs a window in the
+  fourth way, and a record of another window P misses 8 cycles later, so
+  its demand request waits in the line engine because the young way cannot
+  be a victim. A protect of P then reserves an overflow line while the
+  demand request is still queued. Its fill command must be a demand fill.
+  The record is applied after the wake.
+* In a set with three protected ways, a fetch reserves the fourth way for a
+  window F, and a protect of F reaches S2 while the way fills. The protect
+  must not be refused. It waits (3 or 4 tries on seeds 1 to 16), and after
+  the install it must move F into the overflow store (eight rows, count 1)
+  with no CG_UNPROTECTED event. A host open of a window of another set is
+  presented when the try with ``move`` comes up. It waits 16 cycles at S0
+  for the move, and no spare-cycle sequence may reach S2 while another is
+  being inserted. The directory watch does not count a line that moved into
+  the overflow store as a victim.
 
 The emptied-way case sees a second victim only when it is clean, because a
 dirty victim's choice shows in the directory only at its eviction, which the
@@ -924,9 +958,9 @@ header on a read in the cycle of a write to the same address, and a record
 does not change the link mask, so the walk's outcome is the same with or
 without the retry.
 
-``make cache-rules-fault`` plants ten faults in copies of
-``session_cache.sv`` with sed, one at a time, and passes only if seed 1 fails
-on each. A fault whose edit changes a different number of lines than expected
+``make cache-rules-fault`` plants fourteen faults in copies of
+``session_cache.sv`` or ``line_engine.sv`` with sed, one at a time, and
+passes only if seed 1 fails on each. A fault whose edit changes a different number of lines than expected
 fails the target.
 
 .. list-table::
@@ -976,6 +1010,23 @@ fails the target.
      - way refused up to 64 cycles after the install and taken from 65; the
        directory watch also reports victims 67 and 72 cycles after their
        install
+   * - ``fillkind``
+     - a fill that a protect reserves keeps the protect's kind while a
+       demand request of its handle waits (``line_engine.sv``)
+     - fill sent as a prefetch fill 3 cycles after the protect's S2
+   * - ``fillwait``
+     - a protect whose way is filling with count 0 in a set with three
+       protected ways is refused, as before the fix
+     - protect answered ``RS_NOROOM`` with CG_UNPROTECTED counted
+   * - ``allocmove``
+     - a waiting protect that finds its line present, unprotected, in a set
+       with three protected ways is refused instead of moving it
+     - protect answered ``RS_NOROOM`` after its tries while the way filled
+   * - ``movespare``
+     - the waiting protect's try with ``move`` is not held by the S0 rule
+     - the host open presented with that try reaches S2 while the move is
+       being inserted, and the S0 rule assertion in ``session_cache`` stops
+       the run
 
 The testbench does not check the contents of records and BA reads (the
 random testbench does), a dirty victim's choice (the directory shows only
