@@ -833,11 +833,15 @@ with no location reserves one at once:
 A protect for a window that is cached in a way, unprotected, in a set whose
 other three ways are protected moves the line into the overflow store
 (eight row copies, CG_OVF_INSTALLS), or is refused as above when the store
-is full. A protect that finds none of these waits in the line engine. At
-most four protects of one radio are granted and not yet resolved, in flight
-or waiting, at a time. A fifth protect of that radio is held at S0, and no
-other request of any requester is held because of waiting protects. A protect that
-would take a count past 8 is refused in the same way as one that finds the
+is full. A protect that finds none of these waits in the line engine. A
+protect whose window's way is still filling with count 0, in a set whose
+other three ways are protected, is one of these. It waits until the
+install, and then moves the line into the overflow store like any protect,
+or is refused when the store is full. At most four protects of one radio
+are granted and not yet resolved, in flight or waiting, at a time. A fifth
+protect of that radio is held at S0, and no other request of any requester
+is held because of waiting protects. A protect that would take a count past
+8 is refused in the same way as one that finds the
 overflow store full. The trigger tracker lowers a count only for the protects
 that succeeded. An overflow store line whose count falls to zero leaves the
 store. It is written back if dirty and is not moved into a way.

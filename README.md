@@ -92,7 +92,7 @@ another run takes its figure from there.
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
 | Engine clock 90 MHz | 67.76 MHz on the committed seed 1, 66.38 and 65.83 on seeds 11 and 23 of 9c50e4a; best 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision, 11 to 13 LUT levels with about 80 % routing, and on seeds 1 and 11 the line buffer room logic through carry chains | runs/2026-12-22-release-9c50e4a.md, runs/2026-12-22-cache-ooc-placement.md |
-| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 59.48 / 65.30 MHz (f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 60.26 / 59.21 MHz with the fill kind and filling-way protect fixes (59.48 / 65.30 at f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
 | Four seeds meeting every clock | 0 of 3 routed seeds of 9c50e4a (1, 11, 23), each missing only the engine clock; seed 37 had not finished routing; place and route of f2929fa, a bitstream of the committed seed and the routed netlist in the testbench not run | the engine clock | runs/2026-12-22-release-9c50e4a.md |
 | Logic size | 76.8 % of the LUT cells against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-9c50e4a.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
@@ -106,13 +106,15 @@ The known misses of the testbench are listed with their causes in
   Each exchange names 16 cold windows and its records start 0.5 us after the
   schedule, so the closing record waits for the sixteenth prefetch fill; the
   specification's deadline chain assumes the windows are cached by then.
-- `prefetch_during_eviction`: radio 1's BA of exchange 1 starts 2,342 ns
-  after the closing record. The schedule reaches the cache 5.3 us before the
-  closing record, right after radio 0's burst to the same set, and the last
-  of its four prefetch fills is installed 1.3 us after the closing record.
+- `prefetch_during_eviction`: radio 1's BA of exchange 1 starts 2,022 ns
+  after the closing record (2,342 ns before fills reserved by a protect
+  while a demand request waits were sent as demand fills; the run now counts
+  37 demand and 4 prefetch fills). The schedule reaches the cache 5.3 us
+  before the closing record, right after radio 0's burst to the same set.
   The specification promises 2 us only for windows that are cached when the
   closing record is read, so the case expects more than it promises
-  (runs/2026-12-22-prefetch-during-eviction.md).
+  (runs/2026-12-22-prefetch-during-eviction.md,
+  runs/2026-12-22-cache-fill-kind-and-filling-protect.md).
 
 Other weaknesses, found by review, by reasoning or by the unit tests:
 
@@ -153,13 +155,23 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   sends protects in schedule order, four at a time, and holds the rest while
   four wait for a location; an unrelated demand miss of the set can take the
   window as victim meanwhile (window 787 in prefetch_during_eviction).
+- A waiting protect that must move its line into the overflow store is
+  tried once more under the S0 rule of the spare-cycle sequences. While
+  that try waits at S0 it holds the line engine's eviction slot, so queued
+  evictions and demand tries wait behind it, as they do behind an eviction
+  held by the same rule; the wait is not measured. A protect waiting on a
+  filling way keeps its radio's protect slot until the install, so its
+  station's BA read waits for the answer. No directed case refuses a
+  waiting protect because the overflow store is full. The `movespare`
+  fault of `make cache-rules-fault` is caught by the S0-rule assertion, so a
+  change to that assertion must keep it failing the run.
 - Unused ways keep tag 0 from reset, so while an operation of the set's
   tag-0 handle is in flight a host open into that set is answered RS_MISS
   although free ways exist; it costs a fill and a wake.
 - `make cache-test-fault` catches 3 of its 4 planted faults: the fault that
   drops the S1b recheck of the way match is not hit by the random traffic
   of seeds 1 and 2 since protects rank after the window units. The directed
-  testbench (`make cache-rules-fault`, 11 of 11, in CI through `cache-rules`)
+  testbench (`make cache-rules-fault`, 15 of 15, in CI through `cache-rules`)
   catches it and the victim redo fault. `cache-test-fault` is not part of
   CI.
 - The netlist smoke test takes the counter totals from the host port's reads
@@ -244,7 +256,7 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   fill that the pins can produce writes the way before the eviction's last
   row. The directed cache testbench checks the rule at the boundary of the
   cache: its starved eviction and emptied-way cases fail on that fault
-  (`freeway` in `make cache-rules-fault`, 11 of 11).
+  (`freeway` in `make cache-rules-fault`).
 - The protocol models leave out what the Protocol models document lists (the
   pipeline model has one way, no protection counts, overflow store, merges
   or flush walk, and its spare sequences have one row).
