@@ -18,30 +18,26 @@ sdram-lint: $(SDRAM_DIR)/lint.vlt
 	@echo "sdram-lint: verilator --lint-only -Wall"
 	verilator --lint-only -Wall --timescale 1ns/1ps $(SDRAM_DIR)/lint.vlt sim/models/DP16KD.sv $(SDRAM_RTL) --top-module sdram_subsystem
 
-# Build and run the testbench on a list of RTL files: $(call sdram_sim,dir,rtl files)
-define sdram_sim
+# Build a testbench: $(call sdram_build,dir,rtl files,top,testbench files)
+define sdram_build
 	@mkdir -p $(1)
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
-	  -Mdir $(1)/obj $(2) $(SDRAM_TB) -o tb_sdram > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
-	$(1)/obj/tb_sdram +verilator+seed+1 | tee $(1)/run.log
-	@grep -q "^tb_sdram: PASS" $(1)/run.log
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(3) \
+	  -Mdir $(1)/obj $(2) $(4) -o $(3) > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
+endef
+
+# Build and run a testbench: $(call sdram_sim,dir,rtl files,top,testbench files)
+define sdram_sim
+	$(call sdram_build,$(1),$(2),$(3),$(4))
+	$(1)/obj/$(3) +verilator+seed+1 | tee $(1)/run.log
+	@grep -q "^$(3): PASS" $(1)/run.log
 endef
 
 # Controller restart after a reset of its own domain, checked at the pins
 SDRAM_RESTART_TB := rtl/sdram/tb/tb_sdram_restart.sv
 
-# Build and run the restart testbench: $(call sdram_restart_sim,dir,rtl files)
-define sdram_restart_sim
-	@mkdir -p $(1)
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram_restart \
-	  -Mdir $(1)/obj $(2) $(SDRAM_RESTART_TB) -o tb_sdram_restart > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
-	$(1)/obj/tb_sdram_restart +verilator+seed+1 | tee $(1)/run.log
-	@grep -q "^tb_sdram_restart: PASS" $(1)/run.log
-endef
-
 sdram-restart: sdram-lint
 	@echo "sdram-restart: restart testbench"
-	$(call sdram_restart_sim,$(SDRAM_DIR)/restart,$(SDRAM_RTL))
+	$(call sdram_sim,$(SDRAM_DIR)/restart,$(SDRAM_RTL),tb_sdram_restart,$(SDRAM_RESTART_TB))
 	@echo "sdram-restart: PASS"
 
 # Planted faults of the restart, each must make its testbench fail: no NOP
@@ -73,7 +69,7 @@ sdram-restart-fault:
 
 sdram-test: sdram-lint sdram-restart
 	@echo "sdram-test: unit testbench"
-	$(call sdram_sim,$(SDRAM_DIR)/sim,$(SDRAM_RTL))
+	$(call sdram_sim,$(SDRAM_DIR)/sim,$(SDRAM_RTL),tb_sdram,$(SDRAM_TB))
 	@echo "sdram-test: PASS"
 
 # Planted faults, each copy of the RTL must make the testbench fail, and the
@@ -168,23 +164,15 @@ SDRAM_WARM_EXPECT_long_reset                  := tRAS maximum: bank
 SDRAM_WARM_EXPECT_no_replay                   := recorded commands were sent again
 SDRAM_WARM_SED_no_replay := s/if (!eng_link) replay <= outstanding;/if (!eng_link) replay <= '0;/
 
-# Build the testbench: $(call sdram_warm_build,dir,rtl files). The command is
-# that of sdram_sim, so the build of sdram-test is used again when it is current.
-define sdram_warm_build
-	@mkdir -p $(1)
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
-	  -Mdir $(1)/obj $(2) $(SDRAM_TB) -o tb_sdram > $(1)/build.log 2>&1 || (cat $(1)/build.log; exit 1)
-endef
-
 sdram-warm-fault:
 	@echo "sdram-warm-fault: building the testbench"
-	$(call sdram_warm_build,$(SDRAM_DIR)/sim,$(SDRAM_RTL))
+	$(call sdram_build,$(SDRAM_DIR)/sim,$(SDRAM_RTL),tb_sdram,$(SDRAM_TB))
 	@rm -rf $(SDRAM_WARM_DIR)/no_replay/rtl; mkdir -p $(SDRAM_WARM_DIR)/no_replay/rtl; cp $(SDRAM_RTL) $(SDRAM_WARM_DIR)/no_replay/rtl/
 	@sed -i "$(SDRAM_WARM_SED_no_replay)" $(SDRAM_WARM_DIR)/no_replay/rtl/sdram_subsystem.sv
 	@cmp -s rtl/sdram/sdram_subsystem.sv $(SDRAM_WARM_DIR)/no_replay/rtl/sdram_subsystem.sv \
 	  && { echo "sdram-warm-fault: no_replay: the edit did not apply"; exit 1; } || true
 	@echo "sdram-warm-fault: building the testbench on the RTL without the replay"
-	$(call sdram_warm_build,$(SDRAM_WARM_DIR)/no_replay,$(addprefix $(SDRAM_WARM_DIR)/no_replay/rtl/,$(notdir $(SDRAM_RTL))))
+	$(call sdram_build,$(SDRAM_WARM_DIR)/no_replay,$(addprefix $(SDRAM_WARM_DIR)/no_replay/rtl/,$(notdir $(SDRAM_RTL))),tb_sdram,$(SDRAM_TB))
 	@for f in $(SDRAM_WARM_FAULTS); do \
 	  case $$f in no_replay) b=$(SDRAM_WARM_DIR)/no_replay/obj/tb_sdram; a="";; *) b=$(SDRAM_DIR)/sim/obj/tb_sdram;; esac; \
 	  case $$f in \
