@@ -213,7 +213,11 @@ module sdram_ctrl
     INIT_START, INIT_POWERUP, INIT_SETTLE, INIT_PRE, INIT_REF, INIT_MRS, INIT_DONE
   } init_state_e;
 
-  init_state_e init_state;
+  // Start in the reset state, which the flops also take at configuration, so
+  // that the flag below never samples an unknown state before the first reset
+  /* verilator lint_off PROCASSINIT */
+  init_state_e init_state = INIT_START;
+  /* verilator lint_on PROCASSINIT */
   logic [15:0] init_count;
   logic [3:0]  init_refs;
   sd_op_e      init_op;
