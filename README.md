@@ -53,11 +53,14 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit f2929fa (`.ci/run` on a clean clone
-with an empty home, 8 min 21 s). Synthesis, full-length, coverage, netlist
-and four-state figures come from the release run of f2929fa, and place and
-route from commit 9c50e4a, whose RTL differs from f2929fa only in the window
-unit's record store (runs/2026-12-22-release-9c50e4a.md). A line that names
+Test results come from CI at commit faba202 (`.ci/run` on a clean clone
+with an empty home, 14 min 22 s on a machine loaded by four routing runs).
+Synthesis, full-length, coverage and netlist figures come from the release
+run of 8f5dbdf, whose RTL differs from faba202 only in the SDRAM
+controller's initial state value, and the four-state run from faba202.
+Place and route comes from 331488a, whose RTL is older: it lacks the BA
+builder's second read, the SDRAM restart and the cache's fill kind and
+filling-way protect (runs/2026-12-22-release-331488a.md). A line that names
 another run takes its figure from there.
 
 ### Met
@@ -67,25 +70,25 @@ another run takes its figure from there.
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at a168dc5 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 15 of 15 at 25d03b4, the SDRAM restart checks on 7 and 3, outside CI) | CI at a168dc5, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
+| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at faba202 |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 15 of 15 at 25d03b4, the SDRAM restart checks on 7 and 3, outside CI) | CI at faba202, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | `make tb-full` at a168dc5, 3 of 3 cases (59, 59 and 18 limits met); release run of 331488a the same |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of 8f5dbdf and `make tb-full` at a168dc5, 3 of 3 cases (59, 59 and 18 limits met); release run of 331488a the same |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
 | Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits 2 cycles at S0 (limit 3) | specification, Load and budgets; `make cache-rules` |
-| Receive clocks 150 MHz | rx_clk[0..3] 196.7 to 223.8 MHz on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-9c50e4a.md |
-| Transmit, SDRAM and host clocks | tx_clk_left 179.8/203.1/184.9, tx_clk_right 189.6/191.2/185.5, sd_clk 146.5/151.5/140.8 against 133.33, rgmii_rxc 141.7/145.4/147.4 against 125 on seeds 1 (committed), 11 and 23 of 9c50e4a | runs/2026-12-22-release-9c50e4a.md |
-| Hold and crossings, routed | hold check and crossing check pass on seeds 1, 11 and 23 of 9c50e4a, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-9c50e4a.md |
-| Every seed places | seeds 1, 11, 23 and 37 place in 2 to 5 minutes with every flip-flop in a region; seeds 1, 11 and 23 of 9c50e4a route in 3 to 5 hours and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-9c50e4a.md |
-| Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 204.6/190.3 with the restart (203.1/190.3 before), host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md |
-| Synthesis and packing | 51,968 LUT4 at a168dc5 (51,406 LUT4, 2,183 CCU2C, 837 TRELLIS_DPR16X4, 33,367 FF, 119 DP16KD at 331488a) | CI at a168dc5, release run of 331488a |
+| Receive clocks 150 MHz | rx_clk[0..3] 190.8 to 221.2 MHz on the committed seed 1 of 331488a; 196.7 to 223.8 MHz on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Transmit, SDRAM and host clocks | tx_clk_left 202.7, tx_clk_right 194.0, sd_clk 156.0 against 133.33, rgmii_rxc 134.9 against 125 on the committed seed 1 of 331488a; tx_clk_left 179.8/203.1/184.9, tx_clk_right 189.6/191.2/185.5, sd_clk 146.5/151.5/140.8, rgmii_rxc 141.7/145.4/147.4 on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Hold and crossings, routed | hold check and crossing check pass on seed 1 of 331488a and on seeds 1, 11 and 23 of 9c50e4a, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Every seed places | seeds 1, 11, 23 and 37 place with every flip-flop in a region; seed 1 of 331488a routes in 4 h 3 min, seeds 1, 11 and 23 of 9c50e4a in 3 to 5 hours, and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 204.6/190.3 with the restart (203.1/190.3 before), host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md; trigger_ba and the joined block runs/2026-12-22-ba-builder-reads.md, sdram_clk runs/2026-12-22-release-331488a.md |
+| Synthesis and packing | 51,968 LUT4, 2,183 CCU2C, 833 TRELLIS_DPR16X4, 33,780 FF, 119 DP16KD (51,406 LUT4 and 33,367 FF at 331488a) | release runs of 8f5dbdf and 331488a |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and all in one sequence with the engine reset inside the SDRAM restart (resets_alone) or after it; the SDRAM controller restarts in 0.73 us without the power-up wait (41 restarts at random points of the command stream in its own testbench); crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone`, `resets_alone_after_init` cases, `make sdram-restart`, `make link-test-fault`, `sdram-fault`, `sdram-warm-fault`, `sdram-restart-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
-| Coverage 90 % | 96.5 % of 2,160 RTL lines | release run of 331488a |
-| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 331488a |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of 331488a |
+| Coverage 90 % | 96.5 % of 2,199 RTL lines | release run of 8f5dbdf |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 8f5dbdf |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | `make fourstate` at faba202 (the release run of 8f5dbdf missed it, see its run record) |
 
 ### Open
 
