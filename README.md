@@ -94,10 +94,10 @@ another run takes its figure from there.
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 67.76 MHz on the committed seed 1, 66.38 and 65.83 on seeds 11 and 23 of 9c50e4a; best 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision, 11 to 13 LUT levels with about 80 % routing, and on seeds 1 and 11 the line buffer room logic through carry chains | runs/2026-12-22-release-9c50e4a.md, runs/2026-12-22-cache-ooc-placement.md |
+| Engine clock 90 MHz | 67.43 MHz on the committed seed 1 of 331488a; 67.76, 66.38 and 65.83 on seeds 1, 11 and 23 of 9c50e4a; best 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision, 11 to 13 LUT levels with about 80 % routing, and on seed 1 the sum of rows in flight for the line buffer room, five additions through carry chains into the line engine (14.83 ns, 9.51 ns of it routing) | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md, runs/2026-12-22-cache-ooc-placement.md |
 | Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 60.26 / 59.21 MHz with the fill kind and filling-way protect fixes (59.48 / 65.30 at f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
-| Four seeds meeting every clock | 0 of 3 routed seeds of 9c50e4a (1, 11, 23), each missing only the engine clock; seed 37 had not finished routing; place and route of f2929fa, a bitstream of the committed seed and the routed netlist in the testbench not run | the engine clock | runs/2026-12-22-release-9c50e4a.md |
-| Logic size | 76.8 % of the LUT cells against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-9c50e4a.md |
+| Four seeds meeting every clock | 0 of 4 at 331488a: seed 1 (committed) misses only the engine clock, seeds 11, 23 and 37 were stopped by the 300-minute timeout still routing (425 to 11,369 wires overused); 0 of 3 routed seeds of 9c50e4a, each missing only the engine clock; the bitstream of seed 1 packs (1,604,206 bytes) but misses timing; the routed netlist in the testbench and place and route of the RTL after 331488a not run | the engine clock; routing takes over 4 hours a seed on a loaded machine | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Logic size | 75.1 % of the LUT cells at 331488a against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-331488a.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
