@@ -137,7 +137,7 @@ by a fence. 13 to 16 tiles of each fence hold an engine flip-flop, against
 
 ## Cache front-end fence
 
-Another engineer's out-of-context trial of a cache fence (x 52-104, y 8-58,
+An out-of-context trial of a cache fence (x 52-104, y 8-58,
 seeds 1 and 2) reached 74.32 and 72.59 MHz against 71.27 MHz without it. In
 the full design the fence was tried with `CACHE_FENCE=1` in a working copy
 of `flow/floorplan.py`, on seed 23 with rule B. It takes the header block

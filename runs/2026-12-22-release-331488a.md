@@ -5,8 +5,8 @@
 PNR_TIMEOUT=300m` in another clean clone of 331488a from 17:45. The RTL of
 331488a is that of f2929fa. The first start of pnr-seeds passed
 `PNR_TIMEOUT=5h10m`, which `timeout` does not take, so every seed failed at
-once with exit 125 and the run was started again with `300m`. Helpers' unit
-runs, three CI runs and a second release run shared the machine (load 8 to
+once with exit 125 and the run was started again with `300m`. Unit
+runs, four CI runs and a second release run shared the machine (load 8 to
 12 on 15 cores) during routing.
 
 After 331488a the RTL changed in four places (merged at 888fd8a, 3afb1f2,
