@@ -636,7 +636,12 @@ of another handle one cycle behind cannot act on the missing outcome.
    * - Line buffer room flags
      - S2
      - They are computed from the FIFO level and the rows in S3 to S6 and
-       both inserters, none of which passes through the register.
+       both inserters, none of which passes through the register. S3 to
+       S6 move every cycle, so the rows of S4 to S6 are summed from S3 to S5
+       one cycle earlier into a register (a two-bit count and a flag per
+       line buffer entry), and only the inserters, S3 and that register are
+       added in the cycle of the compare. A simulation check compares the
+       result with the sum over the stages themselves in every cycle.
    * - Rows in flight of both inserters, the grace list, the directory and
        the overflow state
      - S1c to S2

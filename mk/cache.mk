@@ -45,12 +45,15 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 #            of the same cycle
 #   redo:    S2 decides on a victim chosen before the S2 write of its set
 #   recheck: S1b keeps a way match that the S2 write of the S1a cycle retagged
+#   late:    the registered rows in flight leave out S5, so a row on its way
+#            from S5 to S6 is not counted against the line buffer's room
 CACHE_FAULT  := $(CACHE_BUILD)/fault
-CACHE_FAULTS := lock bypass redo recheck
+CACHE_FAULTS := lock bypass redo recheck late
 fault_sed_lock    := -e 's/lock_valid\[\([4-7]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
 fault_sed_bypass  := -e 's/s2_dir  <= dir_follow(s1d_dir, s1d.set, dir_we, dir_waddr, dir_wdata);/s2_dir  <= s1d_dir;/'
 fault_sed_redo    := -e 's/assign s2_redo = s2.valid \&\& redo_q \&\& s2_uses_choice;/assign s2_redo = 1'"'"'b0;/'
 fault_sed_recheck := -e 's/s1b_match\[w\] = s1b_way_tag\[w\] \&\& s1b_dir.way\[w\].state != LS_INVALID/s1b_match[w] = s1b_way_tag[w] || 1'"'"'b0/'
+fault_sed_late    := -e 's/ + 2'"'"'(s5.valid \&\& s5.wb_out);/;/'
 
 $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(@D)
@@ -60,8 +63,9 @@ $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 $(CACHE_FAULT)/%/obj/tb: $(CACHE_FAULT)/%/session_cache.sv $(CACHE_RTL) $(CACHE_TB)
 	$(call cache_tb_build,$(filter-out rtl/cache/session_cache.sv,$(CACHE_RTL)) $<,$(CACHE_FAULT)/$*)
 
-# A fault counts as caught when the testbench fails on either seed
-CACHE_FAULT_SEEDS ?= 1 2
+# A fault counts as caught when the testbench fails on either seed, by its
+# own FAIL line or by an assertion of the RTL that stops it
+CACHE_FAULT_SEEDS ?= 1 2 3
 
 cache-test-fault: $(foreach f,$(CACHE_FAULTS),$(CACHE_FAULT)/$(f)/obj/tb)
 	@pass=0; fail=0; for f in $(CACHE_FAULTS); do \
@@ -71,7 +75,7 @@ cache-test-fault: $(foreach f,$(CACHE_FAULTS),$(CACHE_FAULT)/$(f)/obj/tb)
 	    timeout 600 $(CACHE_FAULT)/$$f/obj/tb +seed=$$s +cycles=$(CACHE_CYCLES) +open_only=0 \
 	      > $(CACHE_FAULT)/$$f/run$$s.log 2>&1 || true; \
 	    grep -m 2 ERROR $(CACHE_FAULT)/$$f/run$$s.log || true; \
-	    if grep -q "^FAIL" $(CACHE_FAULT)/$$f/run$$s.log; then caught=1; break; fi; \
+	    if grep -q -E "^FAIL|%Error: .*Assertion failed" $(CACHE_FAULT)/$$f/run$$s.log; then caught=1; break; fi; \
 	  done; \
 	  if [ $$caught -eq 1 ]; then echo "cache-test-fault: $$f caught"; pass=$$((pass+1)); \
 	  else echo "cache-test-fault: $$f not caught"; fail=$$((fail+1)); fi; \

@@ -1892,25 +1892,63 @@ module session_cache
 
   // Rows for the line buffer still in S3 to S6 or in the inserters, per
   // entry and in all. The inserters count their rows left in registers, to
-  // keep subtracters out of the line buffer's room.
-  logic [WB_ENTRIES-1:0] wb_inflight;
+  // keep subtracters out of the line buffer's room. S3 to S6 move every
+  // cycle and S5 keeps valid, wb_out and wr_loc on its way to S6, so the
+  // rows of S4 to S6 are those of S3 to S5 one cycle before: they are summed
+  // into a register, which keeps the far stage registers and two of the
+  // additions out of the room compare. The full sum is checked against it
+  // in simulation.
+  logic [WB_ENTRIES-1:0] wb_inflight, late_inflight_q;
   logic [4:0]            rows_inflight;
-  always_comb begin
-    pipe_op_t stage [4];
-    stage = '{s3, s4, s5, s6};
-    wb_inflight   = '0;
-    rows_inflight = (ins_busy && ins_mid.wb_out) ? 5'(ins_left) : 5'd0;
-    if (ins_busy && ins_mid.wb_out) wb_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
-    if (spare_busy && spare_mid.wb_out) begin
-      wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'b1;
-      rows_inflight = rows_inflight + 5'(spare_left);
+  logic [1:0]            late_rows_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_rows_q     <= '0;
+      late_inflight_q <= '0;
+    end else begin
+      late_rows_q     <= 2'(s3.valid && s3.wb_out) + 2'(s4.valid && s4.wb_out) + 2'(s5.valid && s5.wb_out);
+      late_inflight_q <= '0;
+      if (s3.valid && s3.wb_out) late_inflight_q[s3.wr_loc.index[1:0]] <= 1'b1;
+      if (s4.valid && s4.wb_out) late_inflight_q[s4.wr_loc.index[1:0]] <= 1'b1;
+      if (s5.valid && s5.wb_out) late_inflight_q[s5.wr_loc.index[1:0]] <= 1'b1;
     end
-    for (int i = 0; i < 4; i++)
-      if (stage[i].valid && stage[i].wb_out) begin
-        wb_inflight[stage[i].wr_loc.index[1:0]] = 1'b1;
-        rows_inflight = rows_inflight + 5'd1;
-      end
   end
+
+  always_comb begin
+    wb_inflight   = late_inflight_q;
+    rows_inflight = 5'(late_rows_q) + 5'(s3.valid && s3.wb_out)
+                  + ((ins_busy && ins_mid.wb_out) ? 5'(ins_left) : 5'd0)
+                  + ((spare_busy && spare_mid.wb_out) ? 5'(spare_left) : 5'd0);
+    if (ins_busy && ins_mid.wb_out) wb_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
+    if (spare_busy && spare_mid.wb_out) wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'b1;
+    if (s3.valid && s3.wb_out) wb_inflight[s3.wr_loc.index[1:0]] = 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  // The registered part against the sum over the stages themselves
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      automatic logic [WB_ENTRIES-1:0] full_inflight = '0;
+      automatic logic [4:0]            full_rows = '0;
+      automatic pipe_op_t              stage [4] = '{s3, s4, s5, s6};
+      if (ins_busy && ins_mid.wb_out) begin
+        full_inflight[ins_mid.wr_loc.index[1:0]] = 1'b1;
+        full_rows = 5'(ins_left);
+      end
+      if (spare_busy && spare_mid.wb_out) begin
+        full_inflight[spare_mid.wr_loc.index[1:0]] = 1'b1;
+        full_rows = full_rows + 5'(spare_left);
+      end
+      for (int i = 0; i < 4; i++)
+        if (stage[i].valid && stage[i].wb_out) begin
+          full_inflight[stage[i].wr_loc.index[1:0]] = 1'b1;
+          full_rows = full_rows + 5'd1;
+        end
+      if (full_rows != rows_inflight || full_inflight != wb_inflight)
+        $error("session_cache: rows in flight %0d, entries %b; the stages hold %0d, entries %b",
+               rows_inflight, wb_inflight, full_rows, full_inflight);
+    end
+`endif
 
   line_engine u_line_engine (
     .clk, .rst_n,
