@@ -2,16 +2,17 @@
 
 .PHONY: test test-checks test-build
 
-# Run synthesis and packing beside the checks, they take the longest. The
-# short suite takes five cases at a time beside them.
-test: export TB_JOBS = 5
+# Run synthesis and packing beside the checks. The short suite, the longest
+# of them, starts first and takes seven cases at a time, and six targets run
+# at once, so that the unit tests and planted faults do not wait for it.
+test: export TB_JOBS = 7
 test:
 	@echo "test: lint, unit tests, testbench, synthesis and packing"
-	$(MAKE) --no-print-directory -j4 -O test-build test-checks
+	$(MAKE) --no-print-directory -j6 -O test-build test-checks
 
 test-build: pack
 
-test-checks: lint cache-lint pins-test flow-test refmodel-test unit-tests tb-short mutants
+test-checks: tb-short mutants lint cache-lint pins-test flow-test refmodel-test unit-tests
 
 # Unit testbenches of every unit
 .PHONY: unit-tests
