@@ -834,8 +834,8 @@ own, which it fills first, and starts only when no operation, fill entry or
 write-back entry of an earlier case is left. Cases whose timing depends on
 the line engine (an offset behind an eviction, the protect behind a
 reservation) are tried again, and fail when they are not produced. The run
-takes about 40 s, nearly all of it the Verilator build (about 38,000
-simulated cycles, under 0.5 s per seed).
+takes about 40 s, nearly all of it the Verilator build (about 46,000
+simulated cycles, under 1 s per seed).
 
 The S0 wait is counted from the cycle in which a request is first presented
 to the cycle of its grant, and the path to S2 to the cycle in which its S2
@@ -954,6 +954,54 @@ Further cases:
   for the move, and no spare-cycle sequence may reach S2 while another is
   being inserted. The directory watch does not count a line that moved into
   the overflow store as a victim.
+* In a set with three protected ways, protects of uncached windows of the
+  set reserve overflow lines until all 16 are in use, and a record makes each
+  line dirty. A fetch then reserves the fourth way for F, and a protect of F
+  reaches S2 while the way fills. It must be answered ``RS_NOROOM`` only after
+  the install's S2 (21 cycles after it on seeds 1 to 16), with one CG_UNPROTECTED
+  event and no CG_OVF_INSTALLS event. Every overflow line must keep its
+  handle, state, count and rows, and F must stay in its way with count 0,
+  read back as the table holds it and take a record. Once one overflow line
+  is released, a new protect of F must move F into the store. When every
+  protect is released, the table must hold the rows that the overflow lines
+  had. The fresh sets are used up by the cases above, so this case and the
+  next take sets that earlier cases left with three protected ways and one
+  invalid way, with tags from 33 up.
+* A waiting protect of a filling way is tried with ``move`` after the
+  install, and a host open granted just before holds that try in the
+  eviction slot under the S0 rule. While it is held, a BA read misses in a
+  set of four dirty ways and queues an eviction and a demand request. The
+  slot must present the move try unchanged until its grant (specification,
+  Requesters), and the queued requests are granted after it. The evicted
+  window must reach the table as it was cached, and the missing window must
+  be installed. The case prints how long the queued eviction and demand try
+  wait, counted from the miss's S2 to their grants. The documents give no
+  bound for this wait, so it is reported, not checked:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Load
+       - Move try held
+       - Eviction granted
+       - Demand try granted
+       - Of these, behind the move try in the slot
+     * - none but the open
+       - 12
+       - 18
+       - 22
+       - 4
+     * - four window units and a BA requester keep S2 busy for 150 cycles
+       - 145 to 150
+       - 141 to 151
+       - 145 to 155
+       - 127 to 137
+
+  The figures are in engine cycles on seeds 1 to 16. Under load the wait grows
+  with the length of the run of busy S2 cycles, because the held open, the
+  move and the eviction are all spare-cycle sequences. The rest of the wait
+  after the move try's grant is the move's own eight rows, which the
+  eviction waits for under the S0 rule.
 
 The emptied-way case sees a second victim only when it is clean, because a
 dirty victim's choice shows in the directory only at its eviction, which the
@@ -963,7 +1011,7 @@ header on a read in the cycle of a write to the same address, and a record
 does not change the link mask, so the walk's outcome is the same with or
 without the retry.
 
-``make cache-rules-fault`` plants fifteen faults in copies of
+``make cache-rules-fault`` plants eighteen faults in copies of
 ``session_cache.sv`` or ``line_engine.sv`` with sed, one at a time, and
 passes only if seed 1 fails on each. A fault whose edit changes a different
 number of lines than expected fails the target.
@@ -1038,6 +1086,20 @@ number of lines than expected fails the target.
      - the host open presented with that try reaches S2 while the move is
        being inserted, and the S0 rule assertion in ``session_cache`` stops
        the run
+   * - ``ovffull``
+     - that waiting protect moves its line although the overflow store is
+       full
+     - protect answered ``RS_DONE`` with no CG_UNPROTECTED event and a
+       CG_OVF_INSTALLS event, an overflow line of another window overwritten
+       and its record lost in the table
+   * - ``ovfcount``
+     - its refusal for a full overflow store is not counted
+     - no CG_UNPROTECTED event for the refused protect
+   * - ``slotswap``
+     - the eviction slot replaces a held move try by a queued eviction
+       (``line_engine.sv``)
+     - the slot stops presenting the move try before its grant, and the
+       queued eviction and demand try are granted before it
 
 The testbench does not check the contents of records and BA reads (the
 random testbench does), a dirty victim's choice (the directory shows only

@@ -25,7 +25,7 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 	  log=$(RULES_BUILD)/tb/seed$$s.log; \
 	  echo "cache-rules: running seed $$s"; \
 	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
-	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came|install grace at S1c|fill command|filling way of|with the move" $$log || true; \
+	  grep -E "^  [a-zA-Z]|consecutive|after its install|write-back after|rows written from|fired|emptied way|flush_done came|install grace at S1c|fill command|filling way of|with the move|after the refusal|overflow line released|written back, |^RESULT" $$log || true; \
 	  grep -m 20 ERROR $$log || true; \
 	  grep -E "^(PASS|FAIL)" $$log || echo "cache-rules: seed $$s ended without a verdict"; \
 	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
@@ -56,10 +56,15 @@ cache-rules: $(RULES_BUILD)/tb/obj/tb
 #   allocmove: a waiting protect that finds its line present, unprotected, in
 #             a set with three protected ways is refused instead of moving it
 #   movespare: that protect's try with the move is not held by the S0 rule
+#   ovffull:  that protect moves its line although the overflow store is full
+#   ovfcount: its refusal for a full overflow store is not counted in
+#             CG_UNPROTECTED
+#   slotswap: the eviction slot replaces a held move try by a queued
+#             eviction (line_engine.sv)
 # recheck and redo are the faults of the same names in cache-test-fault.
 RULES_FAULT  := $(RULES_BUILD)/fault
 RULES_FAULTS := s0rule hold grace zerofrom wbwait recheck redo emptied hdrflag grace64 freeway \
-                fillkind fillwait allocmove movespare
+                fillkind fillwait allocmove movespare ovffull ovfcount slotswap
 rules_sed_s0rule   := -e 's/assign arb_allowed = resource_ok \& ~(spare_req \& {NUM_REQ{spare_claimed}});/assign arb_allowed = resource_ok;/'
 rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_busy <= d_count > 4'"'"'d1;/' \
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
@@ -77,12 +82,16 @@ rules_sed_fillwait := -e 's/^      noroom = c.count_max;$$/      noroom = c.coun
                       -e 's/^      if (!c.way_hit \&\& c.match_any \&\& c.count_zero \&\& s2_choice.prot3) begin$$/      if (1'"'"'b0) begin/'
 rules_sed_allocmove := -e 's/(c.match_any \&\& c.count_zero \&\& s2_choice.prot3 \&\& !ovf_free_any)) begin/(c.match_any \&\& c.count_zero \&\& s2_choice.prot3)) begin/'
 rules_sed_movespare := -e 's/spare_req\[REQ_EVICT\] = int_req\[1\].kind == IK_EVICT || (int_req\[1\].kind == IK_ALLOC \&\& int_req\[1\].move);/spare_req[REQ_EVICT] = int_req[1].kind == IK_EVICT;/'
+rules_sed_ovffull  := -e 's/^      if (c.count_max || (c.match_any \&\& c.count_zero \&\& s2_choice.prot3 \&\& !ovf_free_any)) begin$$/      if (c.count_max) begin/'
+rules_sed_ovfcount := -e 's/^        k\[K_ALLOC_PROTECT\].ev\[CG_UNPROTECTED\] = 1'"'"'b1;$$/        k[K_ALLOC_PROTECT].ev[CG_UNPROTECTED] = 1'"'"'b0;/'
+rules_sed_slotswap := -e 's/^        else if (!op_valid\[i\]) begin$$/        else if (!op_valid[i] || (i == 1 \&\& evq_has \&\& op_req[1].move)) begin/'
 
 # Every expression of a fault must change one line. A fault edits
 # session_cache.sv unless it names another file of the cache.
 rules_lines_hold     := 2
 rules_lines_fillwait := 2
 rules_file_fillkind  := line_engine
+rules_file_slotswap  := line_engine
 
 $(RULES_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv rtl/cache/line_engine.sv
 	@mkdir -p $(@D)

@@ -112,6 +112,7 @@ module tb_cache_rules;
   header_t     got_header [NUM_REQ][16];
   row_t        got_row    [NUM_REQ][16][8];
   int          got_count  [NUM_REQ][16];
+  int          resp_cyc   [NUM_REQ][16];
   logic [3:0]  next_tag   [NUM_REQ];
 
   int          woken_cyc  [NUM_WINDOWS];
@@ -212,6 +213,7 @@ module tb_cache_rules;
           got_count[r][t]++;
           if (resp.last) begin
             pending[r][t] = 1'b0;
+            resp_cyc[r][t] = cyc;
             check_main_sequence(r, t);
           end
         end
@@ -340,6 +342,7 @@ module tb_cache_rules;
     s2_cyc[r][t] = -1;
     got_count[r][t] = 0;
     got_status[r][t] = RS_MISS;
+    resp_cyc[r][t] = -1;
     return t;
   endfunction
 
@@ -1745,6 +1748,441 @@ module tb_cache_rules;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sets reused from earlier cases
+  // ---------------------------------------------------------------------------
+  // Every fresh set is taken by the cases above. The cases below take sets
+  // that earlier cases left with three protected ways and one invalid way,
+  // and use tags from 33 up, which no earlier case touches.
+  logic reused [CACHE_SETS];
+
+  function automatic int set_of_handle(input handle_t h);
+    return int'(h[6:0] ^ {1'b0, h[12:7]});
+  endfunction
+
+  function automatic int prot3_set();
+    for (int s = 0; s < next_set; s++) begin
+      set_dir_t d;
+      int prot, free;
+      logic in_ovf;
+      if (reused[s]) continue;
+      d = dut.u_dir.mem[s];
+      prot = 0;
+      free = 0;
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        if (line_valid(d.way[w].state) && d.way[w].count != '0) prot++;
+        if (d.way[w].state == LS_INVALID) free++;
+      end
+      in_ovf = 1'b0;
+      for (int i = 0; i < OVF_LINES; i++)
+        if (dut.ovf_state[i] != LS_INVALID && set_of_handle(dut.ovf_handle[i]) == s) in_ovf = 1'b1;
+      if (prot == MAX_PROTECTED_WAYS && free == 1 && !in_ovf) begin
+        reused[s] = 1'b1;
+        return s;
+      end
+    end
+    fail("no used set with three protected ways and an invalid way is left");
+    return -1;
+  endfunction
+
+  // Read the eight rows of a window
+  task automatic read_rows(input handle_t h, output row_t rows [8], output logic ok);
+    ok = 1'b1;
+    for (int k = 0; k < ROWS_PER_LINE; k++) begin
+      cache_req_t q;
+      resp_status_e st;
+      int t;
+      q = op(OP_ROW_READ, h);
+      q.row = 3'(k);
+      do_op(REQ_HOST, q, st, t);
+      rows[k] = got_row[REQ_HOST][t][0];
+      if (st != RS_DONE) ok = 1'b0;
+    end
+  endtask
+
+  function automatic int ovf_line_of(input handle_t h);
+    for (int i = 0; i < OVF_LINES; i++)
+      if (dut.ovf_state[i] != LS_INVALID && dut.ovf_handle[i] == h) return i;
+    return -1;
+  endfunction
+
+  function automatic int ovf_used();
+    int n;
+    n = 0;
+    for (int i = 0; i < OVF_LINES; i++) if (dut.ovf_state[i] != LS_INVALID) n++;
+    return n;
+  endfunction
+
+  int ovf_install_events = 0;
+
+  always @(negedge clk) if (rst_n && events[CG_OVF_INSTALLS]) ovf_install_events++;
+
+  // ---------------------------------------------------------------------------
+  // 11. Protect of a filling way with the overflow store full
+  // ---------------------------------------------------------------------------
+  // In a set with three protected ways, protects of uncached windows of the
+  // set reserve overflow lines until all 16 are taken, and a record makes
+  // each of them dirty. A fetch then reserves the fourth way for F, and a
+  // protect of F reaches S2 while the way fills. It must wait for the
+  // install and then be refused (RS_NOROOM), with one CG_UNPROTECTED event
+  // and no CG_OVF_INSTALLS event (specification, Protection). No overflow
+  // line may change, F must stay in its way with count 0, and once one
+  // overflow line is released a new protect of F must move it into the store.
+  task automatic check_full_store_protect();
+    int s, n, start_used, t_f, t_prot, inst, retries, unprot_start, ovf_start, lost;
+    handle_t h_f;
+    handle_t ovf_window [$];
+    handle_t line_handle [OVF_LINES];
+    line_state_e line_state [OVF_LINES];
+    count_t line_count [OVF_LINES];
+    row_t snapshot [OVF_LINES][8];
+    row_t rows [8];
+    logic ok, filling_at_s2;
+    $display("  protect of a filling way with the overflow store full");
+    wait_idle();
+    s = prot3_set();
+    if (s < 0) return;
+
+    // Fill the overflow store with dirty lines of the set
+    start_used = ovf_used();
+    ovf_start = ovf_install_events;
+    for (int k = 0; k < OVF_LINES - start_used; k++) begin
+      handle_t h;
+      h = hs(s, 33 + k);
+      protect(h);
+      expect_op(WIN_MEAS, record4(h), RS_DONE, "record of an overflow line");
+      ovf_window.push_back(h);
+    end
+    wait_idle();
+    $display("    set %0d: %0d overflow lines in use before, %0d protects reserved the rest, %0d CG_OVF_INSTALLS events, %0d lines in use",
+             s, start_used, ovf_window.size(), ovf_install_events - ovf_start, ovf_used());
+    if (ovf_used() != OVF_LINES) begin
+      fail($sformatf("overflow store holds %0d lines after %0d protects, expected %0d", ovf_used(), ovf_window.size(),
+                     OVF_LINES));
+      return;
+    end
+    if (ovf_install_events - ovf_start != ovf_window.size())
+      fail($sformatf("%0d CG_OVF_INSTALLS events for %0d windows placed in the overflow store",
+                     ovf_install_events - ovf_start, ovf_window.size()));
+    for (int i = 0; i < OVF_LINES; i++) begin
+      line_handle[i] = dut.ovf_handle[i];
+      line_state[i] = dut.ovf_state[i];
+      line_count[i] = dut.ovf_count[i];
+    end
+    foreach (ovf_window[j]) begin
+      read_rows(ovf_window[j], rows, ok);
+      if (!ok) fail($sformatf("row read of overflow window %0d not done", ovf_window[j]));
+      for (int k = 0; k < ROWS_PER_LINE; k++) snapshot[j][k] = rows[k];
+    end
+    wait_idle();
+
+    // Protect F while its way fills
+    h_f = hs(s, 32);
+    inst_s2_cyc[h_f] = -1;
+    unprot_start = unprotected_events;
+    ovf_start = ovf_install_events;
+    t_f = present(REQ_HOST, op(OP_FETCH, h_f));
+    wait_done(REQ_HOST, t_f);
+    t_prot = present(BA_PROT, op(OP_PROTECT, h_f));
+    filling_at_s2 = 1'b0;
+    retries = 0;
+    for (n = 0; n < 3000 && (pending[BA_PROT][t_prot] || inst_s2_cyc[h_f] < 0); n++) begin
+      step();
+      if (dut.s2_fire && !dut.s2.internal && dut.s2.requester == 4'(BA_PROT) && dut.s2.req.tag == 4'(t_prot))
+        filling_at_s2 = dut.s2_cond.match_any && !dut.s2_cond.way_hit && dut.s2_cond.count_zero
+                        && dut.s2_choice.prot3;
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.s2.handle == h_f) retries++;
+    end
+    inst = inst_s2_cyc[h_f];
+    wait_idle();
+    $display("    protect of the filling way of handle %0d: way filling at its S2 %0d, answered %s %0d cycles after the install's S2 after %0d tries, CG_UNPROTECTED %0d, CG_OVF_INSTALLS %0d",
+             h_f, filling_at_s2, got_status[BA_PROT][t_prot].name(), resp_cyc[BA_PROT][t_prot] - inst, retries,
+             unprotected_events - unprot_start, ovf_install_events - ovf_start);
+    if (!filling_at_s2) fail($sformatf("protect of handle %0d did not reach S2 while its way filled", h_f));
+    if (pending[BA_PROT][t_prot]) fail($sformatf("protect of handle %0d never answered", h_f));
+    else if (got_status[BA_PROT][t_prot] != RS_NOROOM)
+      fail($sformatf("protect of handle %0d answered %s with the overflow store full, expected RS_NOROOM", h_f,
+                     got_status[BA_PROT][t_prot].name()));
+    if (inst < 0) fail($sformatf("fill of handle %0d never installed", h_f));
+    else if (resp_cyc[BA_PROT][t_prot] >= 0 && resp_cyc[BA_PROT][t_prot] <= inst)
+      fail($sformatf("protect of handle %0d answered %0d cycles before the install's S2, it must wait for the install",
+                     h_f, inst - resp_cyc[BA_PROT][t_prot]));
+    if (unprotected_events - unprot_start != 1)
+      fail($sformatf("%0d CG_UNPROTECTED events for one refused protect", unprotected_events - unprot_start));
+    if (ovf_install_events != ovf_start)
+      fail($sformatf("%0d CG_OVF_INSTALLS events for a refused protect", ovf_install_events - ovf_start));
+
+    // Nothing in the store is lost or overwritten
+    lost = 0;
+    for (int i = 0; i < OVF_LINES; i++)
+      if (dut.ovf_handle[i] != line_handle[i] || dut.ovf_state[i] != line_state[i] || dut.ovf_count[i] != line_count[i]) begin
+        lost++;
+        fail($sformatf("overflow line %0d changed from handle %0d, %s, count %0d to handle %0d, %s, count %0d", i,
+                       line_handle[i], line_state[i].name(), line_count[i], dut.ovf_handle[i],
+                       dut.ovf_state[i].name(), dut.ovf_count[i]));
+      end
+    foreach (ovf_window[j]) begin
+      read_rows(ovf_window[j], rows, ok);
+      for (int k = 0; k < ROWS_PER_LINE; k++)
+        if (!ok || rows[k] != snapshot[j][k]) begin
+          lost++;
+          fail($sformatf("row %0d of overflow window %0d differs after the refused protect", k, ovf_window[j]));
+          break;
+        end
+    end
+
+    // F stays in its way, unprotected and as filled
+    begin
+      int w;
+      set_dir_t dir;
+      w = way_of(s, h_f);
+      dir = dut.u_dir.mem[s];
+      if (w < 0) fail($sformatf("window %0d left its way after the refused protect", h_f));
+      else if (dir.way[w].count != '0)
+        fail($sformatf("window %0d has count %0d after a refused protect", h_f, dir.way[w].count));
+      if (ovf_line_of(h_f) >= 0) fail($sformatf("refused window %0d is in the overflow store", h_f));
+      read_rows(h_f, rows, ok);
+      for (int k = 0; k < ROWS_PER_LINE; k++)
+        if (!ok || rows[k] != sdram.table_rows[int'(h_f) * 8 + k]) begin
+          fail($sformatf("row %0d of window %0d differs from the table after the refused protect", k, h_f));
+          break;
+        end
+      expect_op(WIN_MEAS, record4(h_f), RS_DONE, "record after the refused protect");
+      $display("    after the refusal: %0d overflow lines or rows changed, window %0d in way %0d with count 0, record applied",
+               lost, h_f, w);
+    end
+
+    // Release one overflow line, then F moves into the store
+    expect_op(BA_PROT, op(OP_UNPROTECT, ovf_window[0]), RS_DONE, "unprotect");
+    wait_idle();
+    ovf_start = ovf_install_events;
+    begin
+      int g, line;
+      t_prot = present(BA_PROT, op(OP_PROTECT, h_f));
+      wait_done(BA_PROT, t_prot);
+      g = grant_cyc[BA_PROT][t_prot];
+      wait_idle();
+      line = ovf_line_of(h_f);
+      $display("    one overflow line released: protect of handle %0d answered %0d, %0d rows to the overflow store, line %0d, count %0d",
+               h_f, got_status[BA_PROT][t_prot], rows_after_to(h_f, g, LOC_OVF), line,
+               line >= 0 ? int'(dut.ovf_count[line]) : -1);
+      if (got_status[BA_PROT][t_prot] != RS_DONE || line < 0 || dut.ovf_count[line] != 4'd1
+          || rows_after_to(h_f, g, LOC_OVF) != ROWS_PER_LINE || ovf_install_events - ovf_start != 1)
+        fail($sformatf("protect of handle %0d after an overflow line was released did not move it into the store", h_f));
+      if (got_status[BA_PROT][t_prot] == RS_DONE) expect_op(BA_PROT, op(OP_UNPROTECT, h_f), RS_DONE, "unprotect");
+    end
+
+    // Release the rest; dirty lines leave through a write-back
+    for (int j = 1; j < ovf_window.size(); j++)
+      expect_op(BA_PROT, op(OP_UNPROTECT, ovf_window[j]), RS_DONE, "unprotect");
+    wait_idle();
+    if (ovf_used() != start_used)
+      fail($sformatf("overflow store holds %0d lines after every protect was released, expected %0d", ovf_used(),
+                     start_used));
+    lost = 0;
+    foreach (ovf_window[j])
+      for (int k = 0; k < ROWS_PER_LINE; k++)
+        if (sdram.table_rows[int'(ovf_window[j]) * 8 + k] != snapshot[j][k]) begin
+          lost++;
+          fail($sformatf("table row %0d of overflow window %0d differs from its cached rows after it left", k,
+                         ovf_window[j]));
+          break;
+        end
+    $display("    every overflow window released and written back, %0d tables differ", lost);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // 12. Eviction and demand try queued behind a waiting protect's move try
+  // ---------------------------------------------------------------------------
+  // The waiting protect of a filling way F is tried with the move after the
+  // install. A host open of another window is granted first, so the S0
+  // rule holds the move try in the line engine's eviction slot. While it is
+  // held, a BA read of a window Y misses in a set of four dirty ways and
+  // queues an eviction and a demand request. The slot must keep presenting
+  // the move try until its grant (specification, Requesters). The case
+  // measures how long the queued eviction and demand try wait for their
+  // grants; the documents give no bound for either, so the figures are
+  // printed as results. With a flood, four window units and a BA requester
+  // keep S2 busy for 150 cycles from the open's presentation.
+  logic    held_watch = 1'b0;
+  handle_t held_f, held_y;
+  int      held_push, held_pres, held_grant, held_changed, held_miss, held_evict, held_demand;
+  handle_t held_victim;
+
+  always @(negedge clk) begin
+    if (rst_n && held_watch) begin
+      logic is_move;
+      is_move = dut.int_valid[1] && dut.int_req[1].kind == IK_ALLOC && dut.int_req[1].move
+                && dut.int_req[1].handle == held_f;
+      if (dut.s2_fire && dut.s2.internal && dut.s2.ireq.kind == IK_ALLOC && dut.s2.handle == held_f
+          && dut.d_act.push_move && held_push < 0)
+        held_push = cyc;
+      if (is_move && held_pres < 0) held_pres = cyc;
+      if (held_pres >= 0 && held_grant < 0) begin
+        if (!is_move) held_changed++;
+        else if (dut.grant[REQ_EVICT]) held_grant = cyc;
+      end
+      if (held_miss >= 0 && cyc > held_miss && dut.grant[REQ_EVICT]) begin
+        if (dut.int_req[1].kind == IK_EVICT && held_evict < 0) begin
+          held_evict = cyc;
+          held_victim = dut.int_req[1].handle;
+        end
+        if (dut.int_req[1].kind == IK_ALLOC && dut.int_req[1].demand && dut.int_req[1].handle == held_y
+            && held_demand < 0)
+          held_demand = cyc;
+      end
+    end
+  end
+
+  // Unprotect the ways of a reused set and make all four dirty
+  task automatic dirty_set(input int s);
+    set_dir_t d;
+    d = dut.u_dir.mem[s];
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (line_valid(d.way[w].state))
+        repeat (int'(d.way[w].count))
+          expect_op(BA_PROT, op(OP_UNPROTECT, handle_of(set_t'(s), d.way[w].tag)), RS_DONE, "unprotect");
+    open_window(hs(s, 34));
+    wait_idle();
+    d = dut.u_dir.mem[s];
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (line_valid(d.way[w].state))
+        expect_op(REQ_WIN0 + 1, record4(handle_of(set_t'(s), d.way[w].tag)), RS_DONE, "record");
+    wait_idle();
+    d = dut.u_dir.mem[s];
+    for (int w = 0; w < CACHE_WAYS; w++)
+      if (d.way[w].state != LS_DIRTY || d.way[w].count != '0)
+        fail($sformatf("way %0d of set %0d is %s with count %0d, expected dirty and unprotected", w, s,
+                       d.way[w].state.name(), d.way[w].count));
+  endtask
+
+  task automatic held_attempt(input logic flood, input int open_at, input int attempt, output logic produced);
+    int s, d, n, t_f, t_prot, t_open, t_y, flood_end, g_move;
+    handle_t h_f, h_y, h_open;
+    handle_t in_set [CACHE_WAYS];
+    row_t cached_rows [CACHE_WAYS][8];
+    row_t rows [8];
+    logic ok;
+    string load;
+    load = flood ? "S2 busy for 150 cycles" : "no other load";
+    produced = 1'b0;
+    s = prot3_set();
+    d = prot3_set();
+    if (s < 0 || d < 0) return;
+    dirty_set(d);
+    for (int w = 0; w < CACHE_WAYS; w++) begin
+      set_dir_t dir;
+      dir = dut.u_dir.mem[d];
+      in_set[w] = handle_of(set_t'(d), dir.way[w].tag);
+      read_rows(in_set[w], rows, ok);
+      for (int k = 0; k < ROWS_PER_LINE; k++) cached_rows[w][k] = rows[k];
+    end
+    h_f = hs(s, 32);
+    h_y = hs(d, 33);
+    h_open = hs(CACHE_SETS - 1 - attempt % 8, 40 + attempt);
+    wait_idle();
+
+    held_f = h_f;
+    held_y = h_y;
+    held_push = -1;
+    held_pres = -1;
+    held_grant = -1;
+    held_changed = 0;
+    held_miss = -1;
+    held_evict = -1;
+    held_demand = -1;
+    held_watch = 1'b1;
+    woken_cyc[h_y] = -1;
+    t_f = present(REQ_HOST, op(OP_FETCH, h_f));
+    wait_done(REQ_HOST, t_f);
+    t_prot = present(BA_PROT, op(OP_PROTECT, h_f));
+    t_open = -1;
+    t_y = -1;
+    flood_end = -1;
+    for (n = 0; n < 4000 && (pending[BA_PROT][t_prot] || t_open < 0 || pending[REQ_HOST][t_open]
+                             || t_y < 0 || woken_cyc[h_y] < 0); n++) begin
+      step();
+      if (held_push >= 0 && t_open < 0 && cyc >= held_push + open_at) begin
+        cache_req_t x;
+        x = op(OP_OPEN, h_open);
+        x.open_header = table_hdr[h_open];
+        t_open = present(REQ_HOST, x);
+        flood_end = cyc + 150;
+      end
+      if (held_pres >= 0 && t_y < 0) t_y = present(BA_PRED, ba_read5(h_y));
+      if (t_y >= 0 && held_miss < 0 && s2_cyc[BA_PRED][t_y] >= 0) held_miss = s2_cyc[BA_PRED][t_y];
+      if (flood && flood_end >= 0 && cyc < flood_end) flood_step();
+    end
+    wait_idle();
+    held_watch = 1'b0;
+    g_move = held_grant;
+
+    produced = t_open >= 0 && t_y >= 0 && held_miss > held_pres && held_grant > held_miss
+               && grant_cyc[REQ_HOST][t_open] >= 0 && grant_cyc[REQ_HOST][t_open] < held_pres;
+    if (!produced) begin
+      $display("    %s, attempt %0d not produced: move try presented %0d and granted %0d cycles after the retry that queued it, open granted at %0d, miss S2 at %0d",
+               load, attempt, held_pres - held_push, held_grant - held_push,
+               t_open >= 0 ? grant_cyc[REQ_HOST][t_open] - held_push : -1, held_miss - held_push);
+    end else begin
+      $display("    %s: move try presented %0d cycles after the open's grant and held %0d cycles; miss of handle %0d in S2 %0d cycles after the move try was presented",
+               load, held_pres - grant_cyc[REQ_HOST][t_open], held_grant - held_pres, h_y, held_miss - held_pres);
+      $display("RESULT queued behind a waiting protect's move try (%s): eviction granted %0d cycles after the miss's S2, demand try %0d, %0d of them with the move try holding the eviction slot (no bound in the documents)",
+               load, held_evict - held_miss, held_demand - held_miss, held_grant - held_miss);
+      if (held_changed != 0)
+        fail($sformatf("the eviction slot stopped presenting the move try of handle %0d for %0d cycles before its grant",
+                       h_f, held_changed));
+      if (held_evict < 0) fail($sformatf("no eviction granted for the miss of handle %0d", h_y));
+      else if (held_evict <= held_grant)
+        fail($sformatf("queued eviction granted %0d cycles before the move try it was queued behind",
+                       held_grant - held_evict));
+      if (held_demand < 0) fail($sformatf("no demand try granted for handle %0d", h_y));
+      else if (held_demand <= held_grant)
+        fail($sformatf("queued demand try granted %0d cycles before the move try it was queued behind",
+                       held_grant - held_demand));
+    end
+
+    // Outcomes: the move, the open, the eviction and the demand fill
+    if (got_status[BA_PROT][t_prot] != RS_DONE || ovf_line_of(h_f) < 0
+        || (g_move >= 0 && rows_after_to(h_f, g_move, LOC_OVF) != ROWS_PER_LINE))
+      fail($sformatf("protect of handle %0d answered %0d and did not move it into the overflow store", h_f,
+                     got_status[BA_PROT][t_prot]));
+    if (t_open >= 0 && got_status[REQ_HOST][t_open] != RS_DONE)
+      fail($sformatf("open of handle %0d answered %0d", h_open, got_status[REQ_HOST][t_open]));
+    if (t_y >= 0 && got_status[BA_PRED][t_y] != RS_MISS)
+      fail($sformatf("BA read of uncached handle %0d answered %0d", h_y, got_status[BA_PRED][t_y]));
+    if (woken_cyc[h_y] < 0) fail($sformatf("handle %0d was never installed", h_y));
+    else expect_op(BA_PRED, ba_read5(h_y), RS_DONE, "BA read after the wake");
+    if (held_evict >= 0) begin
+      int w;
+      w = -1;
+      void'(check_spare_rows("eviction read", held_victim, LOC_WB, held_evict));
+      for (int i = 0; i < CACHE_WAYS; i++) if (in_set[i] == held_victim) w = i;
+      if (w < 0) fail($sformatf("evicted handle %0d was not in set %0d", held_victim, d));
+      else
+        for (int k = 0; k < ROWS_PER_LINE; k++)
+          if (sdram.table_rows[int'(held_victim) * 8 + k] != cached_rows[w][k]) begin
+            fail($sformatf("table row %0d of evicted window %0d differs from its cached row", k, held_victim));
+            break;
+          end
+    end
+    if (got_status[BA_PROT][t_prot] == RS_DONE) expect_op(BA_PROT, op(OP_UNPROTECT, h_f), RS_DONE, "unprotect");
+    wait_idle();
+  endtask
+
+  task automatic check_held_move();
+    logic produced;
+    // Open presentation after the retry that queued the move try; the move
+    // try follows the retry interval of 16 cycles
+    int quiet_at [3] = '{14, 13, 15};
+    $display("  eviction and demand try queued behind a waiting protect's move try");
+    produced = 1'b0;
+    for (int attempt = 0; attempt < 3 && !produced; attempt++) held_attempt(1'b0, quiet_at[attempt], attempt, produced);
+    if (!produced) fail("queued requests behind a held move try not produced without load in three attempts");
+    produced = 1'b0;
+    for (int attempt = 3; attempt < 5 && !produced; attempt++) held_attempt(1'b1, 1, attempt, produced);
+    if (!produced) fail("queued requests behind a held move try not produced under load in two attempts");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -1766,6 +2204,7 @@ module tb_cache_rules;
     for (int i = 0; i < 3; i++) begin int_grant_cyc[i] = -1; int_valid_cyc[i] = -1; end
     for (int s = 0; s < CACHE_SETS; s++) begin
       dir_prev[s] = '0;
+      reused[s] = 1'b0;
       for (int w = 0; w < CACHE_WAYS; w++) install_cyc[s][w] = -1;
     end
     for (int k = 0; k < SPARE_KINDS; k++) for (int m = 0; m < 2; m++) begin
@@ -1797,6 +2236,8 @@ module tb_cache_rules;
     check_grace_length();
     check_fill_kind();
     check_filling_protect();
+    check_full_store_protect();
+    check_held_move();
 
     $display("tb_cache_rules: %0d cycles, %0d sets used, %0d lock probes, %0d victims after an install (closest %0d cycles)",
              cyc, next_set, lock_probes, grace_taken, grace_min);
