@@ -1039,7 +1039,10 @@ number of lines than expected fails the target.
      - count rows 4, 5 and 6 differ
    * - ``wbwait``
      - the write command does not wait for the rows of the spare inserter
-     - write command after 4 of the 8 rows
+     - the simulation check of the line buffer room in ``session_cache``
+       stops the run (entries 0000 against 0001 from the stages), before
+       the testbench sees the write command, which came after 4 of the 8
+       rows when the check did not yet exist
    * - ``recheck``
      - S1b keeps the raw S1a way match (the fault of the same name in
        ``cache-test-fault``)
