@@ -1039,10 +1039,9 @@ number of lines than expected fails the target.
      - count rows 4, 5 and 6 differ
    * - ``wbwait``
      - the write command does not wait for the rows of the spare inserter
-     - the simulation check of the line buffer room in ``session_cache``
-       stops the run (entries 0000 against 0001 from the stages), before
-       the testbench sees the write command, which came after 4 of the 8
-       rows when the check did not yet exist
+     - write command of window 215 after 4 rows, expected 8 (the fault
+       drops the spare inserter's flag from the simulation check of the
+       line buffer room too, which would otherwise stop the run first)
    * - ``recheck``
      - S1b keeps the raw S1a way match (the fault of the same name in
        ``cache-test-fault``)

@@ -70,7 +70,8 @@ rules_sed_hold     := -e 's/ins_busy <= d_count > 4'"'"'d1 \&\& !s2_spare;/ins_b
                       -e 's/spare_busy <= d_count > 4'"'"'d1;/spare_busy <= 1'"'"'b0;/'
 rules_sed_grace    := -e 's/localparam int YOUNG_CYCLES = 80;/localparam int YOUNG_CYCLES = 32;/'
 rules_sed_zerofrom := -e 's/^    if (s5_count_read)$$/    if (1'"'"'b0)/'
-rules_sed_wbwait   := -e 's/^    if (spare_busy \&\& spare_mid.wb_out) wb_inflight\[spare_mid.wr_loc.index\[1:0\]\] = 1'"'"'b1;$$/    if (1'"'"'b0) wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'"'"'b1;/'
+rules_sed_wbwait   := -e 's/^    if (spare_busy \&\& spare_mid.wb_out) wb_inflight\[spare_mid.wr_loc.index\[1:0\]\] = 1'"'"'b1;$$/    if (1'"'"'b0) wb_inflight[spare_mid.wr_loc.index[1:0]] = 1'"'"'b1;/' \
+                      -e 's/^        full_inflight\[spare_mid.wr_loc.index\[1:0\]\] = 1'"'"'b1;$$/        full_inflight = full_inflight;/'
 rules_sed_recheck  := $(fault_sed_recheck)
 rules_sed_redo     := $(fault_sed_redo)
 rules_sed_emptied  := -e 's/c.victim_ok    = empty != '"'"'0 || (evictable != '"'"'0 \&\& pending == '"'"'0);/c.victim_ok    = empty != '"'"'0 || evictable != '"'"'0;/'
@@ -89,6 +90,7 @@ rules_sed_slotswap := -e 's/^        else if (!op_valid\[i\]) begin$$/        el
 # Every expression of a fault must change one line. A fault edits
 # session_cache.sv unless it names another file of the cache.
 rules_lines_hold     := 2
+rules_lines_wbwait   := 2
 rules_lines_fillwait := 2
 rules_file_fillkind  := line_engine
 rules_file_slotswap  := line_engine
