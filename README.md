@@ -71,7 +71,7 @@ another run takes its figure from there.
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
 | Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at faba202 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit and row read checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 3 of its 4, the directed one on 15 of 15 at 25d03b4, the SDRAM restart checks on 7 and 3, outside CI) | CI at faba202, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 5 of 5 with seed 3 added, the directed one on 18 of 18 at 6e3d888, the SDRAM restart checks on 7 and 3, outside CI) | CI at faba202, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
 | Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of 8f5dbdf and `make tb-full` at a168dc5, 3 of 3 cases (59, 59 and 18 limits met); release run of 331488a the same |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
@@ -162,21 +162,28 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   tried once more under the S0 rule of the spare-cycle sequences. While
   that try waits at S0 it holds the line engine's eviction slot, so queued
   evictions and demand tries wait behind it, as they do behind an eviction
-  held by the same rule; the wait is not measured. A protect waiting on a
-  filling way keeps its radio's protect slot until the install, so its
-  station's BA read waits for the answer. No directed case refuses a
-  waiting protect because the overflow store is full. The `movespare`
+  held by the same rule. This departs from the specification (Requesters:
+  a request held back by the rule blocks nobody behind it; Protection: no
+  other request is held because of waiting protects), and the deadline
+  chain does not count it. The directed cache testbench measures the wait
+  and prints it without a limit: with only a host open ahead, a queued
+  eviction is granted 18 cycles and a demand try 22 cycles after the miss's
+  S2 (4 of them with the move try in the slot), and with S2 kept busy for
+  150 cycles the eviction waits 141 to 151 cycles (seeds 1 to 16). The wait
+  has no bound while S2 is busy, like the spare inserter's. A protect
+  waiting on a filling way keeps its radio's protect slot until the
+  install, so its station's BA read waits for the answer. The `movespare`
   fault of `make cache-rules-fault` is caught by the S0-rule assertion, so a
   change to that assertion must keep it failing the run.
 - Unused ways keep tag 0 from reset, so while an operation of the set's
   tag-0 handle is in flight a host open into that set is answered RS_MISS
   although free ways exist; it costs a fill and a wake.
-- `make cache-test-fault` catches 3 of its 4 planted faults: the fault that
-  drops the S1b recheck of the way match is not hit by the random traffic
-  of seeds 1 and 2 since protects rank after the window units. The directed
-  testbench (`make cache-rules-fault`, 15 of 15, in CI through `cache-rules`)
-  catches it and the victim redo fault. `cache-test-fault` is not part of
-  CI.
+- `make cache-test-fault` runs each planted fault on seeds 1 to 3. The
+  fault that drops the S1b recheck of the way match is hit by the random
+  traffic of seed 3 only (of seeds 1 to 8), since protects rank after the
+  window units. The directed testbench (`make cache-rules-fault`, in CI
+  through `cache-rules`) catches it and the victim redo fault on its own.
+  `cache-test-fault` is not part of CI.
 - The netlist smoke test takes the counter totals from the host port's reads
   on the netlist, so its check that a read lies between the totals at
   request and response only shows that reads do not go backwards; pulses
