@@ -982,6 +982,11 @@ module session_cache
 
   pipe_op_t   d_first, d_mid, d_end;
   seq_mode_e  d_mode;
+  // Templates of the full decision, for the check of the inserter templates
+  /* verilator lint_off UNUSEDSIGNAL */
+  pipe_op_t   full_mid, full_end;
+  seq_mode_e  full_mode;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] d_count;
   row_ops_t   d_ops;
   s2_act_t    d_act;
@@ -1007,8 +1012,9 @@ module session_cache
   end
 
   always_comb begin
-    dec_t        dflt, ext, sel;
+    dec_t        dflt, ext, sel, seq;
     dec_t        k [NUM_CLASSES];
+    dec_t        q [NUM_CLASSES];
     // Presence details that only the class needed
     /* verilator lint_off UNUSEDSIGNAL */
     cond_t       c;
@@ -1064,28 +1070,40 @@ module session_cache
     ext.fin.last = 1'b1;
     if (s2.req.kind != OP_NOP) ext.ev[c.ev_hit ? CG_HITS : CG_MISSES] = 1'b1;
 
-    for (int i = 0; i < NUM_CLASSES; i++) k[i] = dflt;
+    // Each class's sequence of more than one row is built in q apart from
+    // the conditions that choose it. Only the inserter templates take q,
+    // and they are read only while a sequence runs, so their select stays
+    // clear of those conditions.
+    for (int i = 0; i < NUM_CLASSES; i++) begin
+      k[i] = dflt;
+      q[i] = dflt;
+    end
 
     // Record or BA read on a present line
+    q[K_PLAN]            = ext;
+    q[K_PLAN].mid.rd     = 1'b1;
+    q[K_PLAN].mid.mod    = MOD_PLAN;
+    q[K_PLAN].mid.header = plan_header;
+    if (s2.req.kind == OP_BA_READ) begin
+      q[K_PLAN].mid.resp = 1'b1;
+      q[K_PLAN].fin      = q[K_PLAN].mid;
+      q[K_PLAN].fin.last = 1'b1;
+    end else begin
+      q[K_PLAN].mid.wr     = 1'b1;
+      q[K_PLAN].fin        = q[K_PLAN].mid;
+      q[K_PLAN].fin.resp   = 1'b1;
+      q[K_PLAN].fin.last   = 1'b1;
+      q[K_PLAN].fin.status = plan_status;
+      q[K_PLAN].fin.hdr_wr = 1'b1;
+    end
     k[K_PLAN] = ext;
     if (!plan_ok) k[K_PLAN].fin.status = plan_status;
     else begin
-      k[K_PLAN].count      = {1'b0, plan_count};
-      k[K_PLAN].mid.rd     = 1'b1;
-      k[K_PLAN].mid.mod    = MOD_PLAN;
-      k[K_PLAN].mid.header = plan_header;
+      k[K_PLAN].count = {1'b0, plan_count};
+      k[K_PLAN].mid   = q[K_PLAN].mid;
+      k[K_PLAN].fin   = q[K_PLAN].fin;
       if (c.way_hit) k[K_PLAN].dn.plru = plru_touch(s2_dir.plru, c.hit_way);
-      if (s2.req.kind == OP_BA_READ) begin
-        k[K_PLAN].mid.resp = 1'b1;
-        k[K_PLAN].fin      = k[K_PLAN].mid;
-        k[K_PLAN].fin.last = 1'b1;
-      end else begin
-        k[K_PLAN].mid.wr     = 1'b1;
-        k[K_PLAN].fin        = k[K_PLAN].mid;
-        k[K_PLAN].fin.resp   = 1'b1;
-        k[K_PLAN].fin.last   = 1'b1;
-        k[K_PLAN].fin.status = plan_status;
-        k[K_PLAN].fin.hdr_wr = 1'b1;
+      if (s2.req.kind != OP_BA_READ) begin
         if (c.way_hit) k[K_PLAN].dn.way[c.hit_way].state = LS_DIRTY;
         else begin
           k[K_PLAN].ovf_we[c.loc.index] = 1'b1;
@@ -1096,28 +1114,32 @@ module session_cache
     end
 
     // Merge into the write-back entry, then refresh its row 0
+    l = '{kind: LOC_WB, index: {2'b00, c.wb_index}};
+    q[K_MERGE]             = ext;
+    q[K_MERGE].mode        = SEQ_MERGE;
+    q[K_MERGE].mid.rd      = 1'b1;
+    q[K_MERGE].mid.wr      = 1'b1;
+    q[K_MERGE].mid.rd_loc  = l;
+    q[K_MERGE].mid.wr_loc  = l;
+    q[K_MERGE].mid.hdr_loc = l;
+    q[K_MERGE].mid.wb_out  = 1'b1;
+    q[K_MERGE].mid.mod     = MOD_PLAN;
+    q[K_MERGE].mid.header  = plan_header;
+    q[K_MERGE].fin         = q[K_MERGE].mid;
+    q[K_MERGE].fin.mod     = MOD_ROW0;
+    q[K_MERGE].fin.prev_header = 1'b1;
+    q[K_MERGE].fin.hdr_wr  = 1'b1;
+    q[K_MERGE].fin.resp    = 1'b1;
+    q[K_MERGE].fin.last    = 1'b1;
+    q[K_MERGE].fin.status  = plan_status;
     k[K_MERGE] = ext;
     k[K_MERGE].fin.header = wb_view[c.wb_index].header;
     if (!plan_ok) k[K_MERGE].fin.status = plan_status;
     else begin
-      l = '{kind: LOC_WB, index: {2'b00, c.wb_index}};
-      k[K_MERGE].mode        = SEQ_MERGE;
-      k[K_MERGE].count       = {1'b0, plan_count} + 4'd1;
-      k[K_MERGE].mid.rd      = 1'b1;
-      k[K_MERGE].mid.wr      = 1'b1;
-      k[K_MERGE].mid.rd_loc  = l;
-      k[K_MERGE].mid.wr_loc  = l;
-      k[K_MERGE].mid.hdr_loc = l;
-      k[K_MERGE].mid.wb_out  = 1'b1;
-      k[K_MERGE].mid.mod     = MOD_PLAN;
-      k[K_MERGE].mid.header  = plan_header;
-      k[K_MERGE].fin         = k[K_MERGE].mid;
-      k[K_MERGE].fin.mod     = MOD_ROW0;
-      k[K_MERGE].fin.prev_header = 1'b1;
-      k[K_MERGE].fin.hdr_wr  = 1'b1;
-      k[K_MERGE].fin.resp    = 1'b1;
-      k[K_MERGE].fin.last    = 1'b1;
-      k[K_MERGE].fin.status  = plan_status;
+      k[K_MERGE].mode  = q[K_MERGE].mode;
+      k[K_MERGE].count = {1'b0, plan_count} + 4'd1;
+      k[K_MERGE].mid   = q[K_MERGE].mid;
+      k[K_MERGE].fin   = q[K_MERGE].fin;
       k[K_MERGE].act.wb_rows_entry = c.wb_index;
       k[K_MERGE].act.wb_merge      = 1'b1;
       k[K_MERGE].ev[CG_MERGES]     = 1'b1;
@@ -1147,6 +1169,7 @@ module session_cache
 
     // Protect: count up, move the fourth protected way to the overflow
     // store, refuse, or reserve a location
+    q[K_PROTECT] = overflow_move(ext);
     k[K_PROTECT] = ext;
     if (c.has_loc) begin
       noroom = c.count_max;
@@ -1198,25 +1221,29 @@ module session_cache
     h.bad       = 1'b0;
     h.high_sn   = h.win_start - 1'b1;
     h.zero_from = {4{ZERO_FROM_NONE}};
+    l = c.present ? c.loc : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
+    q[K_OPEN]             = ext;
+    q[K_OPEN].mode        = SEQ_ROWS;
+    q[K_OPEN].mid.wr      = 1'b1;
+    q[K_OPEN].mid.wr_loc  = l;
+    q[K_OPEN].mid.hdr_loc = l;
+    q[K_OPEN].mid.mod     = MOD_OPEN;
+    q[K_OPEN].mid.header  = h;
+    q[K_OPEN].fin         = q[K_OPEN].mid;
+    q[K_OPEN].fin.resp    = 1'b1;
+    q[K_OPEN].fin.last    = 1'b1;
+    q[K_OPEN].fin.hdr_wr  = 1'b1;
+    // Wake records parked on a demand request that is still waiting for a
+    // location, since the open has now made the line valid
+    q[K_OPEN].fin.wake    = 1'b1;
     k[K_OPEN] = ext;
     if (h.size_code > ((h.role == ROLE_ORIGINATOR) ? 3'd2 : 3'd4)) begin
       k[K_OPEN].fin.status = RS_KEY;
     end else if (c.present || (!c.has_loc && !c.wb_any && s2_choice.victim_ok && !s2_choice.victim_dirty)) begin
-      l = c.present ? c.loc : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
-      k[K_OPEN].mode        = SEQ_ROWS;
-      k[K_OPEN].count       = 4'd8;
-      k[K_OPEN].mid.wr      = 1'b1;
-      k[K_OPEN].mid.wr_loc  = l;
-      k[K_OPEN].mid.hdr_loc = l;
-      k[K_OPEN].mid.mod     = MOD_OPEN;
-      k[K_OPEN].mid.header  = h;
-      k[K_OPEN].fin         = k[K_OPEN].mid;
-      k[K_OPEN].fin.resp    = 1'b1;
-      k[K_OPEN].fin.last    = 1'b1;
-      k[K_OPEN].fin.hdr_wr  = 1'b1;
-      // Wake records parked on a demand request that is still waiting for a
-      // location, since the open has now made the line valid
-      k[K_OPEN].fin.wake    = 1'b1;
+      k[K_OPEN].mode  = q[K_OPEN].mode;
+      k[K_OPEN].count = 4'd8;
+      k[K_OPEN].mid   = q[K_OPEN].mid;
+      k[K_OPEN].fin   = q[K_OPEN].fin;
       if (l.kind == LOC_WAY) begin
         if (!c.present && !s2_choice.empty_any) k[K_OPEN].ev[CG_EVICTIONS] = 1'b1;
         k[K_OPEN].dn.way[l.index[1:0]].tag   = tag_of(s2.handle);
@@ -1269,6 +1296,8 @@ module session_cache
       end
     end
 
+    q[K_INSTALL] = k[K_INSTALL];
+
     // Write completion: rewrite once, wait for the fill it serves, or free
     e = s2.ireq.entry;
     k[K_WB_DONE].act.wb_entry = e;
@@ -1300,6 +1329,7 @@ module session_cache
     k[K_ALLOC_PROTECT].act.push_requester = s2.ireq.requester;
     k[K_ALLOC_PROTECT].act.push_tag       = s2.ireq.tag;
     k[K_ALLOC_PROTECT].act.fill_demand    = 1'b0;
+    q[K_ALLOC_PROTECT] = overflow_move(k[K_ALLOC_PROTECT]);
     // A line that must move waits for a try under the S0 rule, because the
     // move is a spare-cycle sequence
     if (c.has_loc && (s2_redo || (!c.way_hit && c.match_any && c.count_zero && s2_choice.prot3)
@@ -1345,6 +1375,16 @@ module session_cache
     gone = !line_valid(t_state) || t_handle != s2.handle
            || (!s2.ireq.keep && t_count != '0) || (s2.ireq.keep && t_state == LS_CLEAN);
     can_move = wb_free_any && !c.wb_any && wb_room_evict && (!flush_op || wb_free_count >= 3'd2);
+    l = '{kind: LOC_WB, index: {2'b00, wb_free_index}};
+    q[K_EVICT].mode        = SEQ_EVICT;
+    q[K_EVICT].mid.rd      = 1'b1;
+    q[K_EVICT].mid.rd_loc  = t_loc;
+    q[K_EVICT].mid.wr      = 1'b1;
+    q[K_EVICT].mid.wr_loc  = l;
+    q[K_EVICT].mid.wb_out  = 1'b1;
+    q[K_EVICT].mid.mod     = MOD_PASS;
+    q[K_EVICT].mid.header  = s2_t_hdr;
+    q[K_EVICT].fin         = q[K_EVICT].mid;
     if (gone) begin
       k[K_EVICT].act.evict_done = 1'b1;
       k[K_EVICT].act.flush_next = flush_op;
@@ -1358,17 +1398,10 @@ module session_cache
       end
       k[K_EVICT].ev[CG_EVICTIONS] = 1'b1;
     end else if (can_move) begin
-      l = '{kind: LOC_WB, index: {2'b00, wb_free_index}};
-      k[K_EVICT].mode        = SEQ_EVICT;
+      k[K_EVICT].mode        = q[K_EVICT].mode;
       k[K_EVICT].count       = 4'd8;
-      k[K_EVICT].mid.rd      = 1'b1;
-      k[K_EVICT].mid.rd_loc  = t_loc;
-      k[K_EVICT].mid.wr      = 1'b1;
-      k[K_EVICT].mid.wr_loc  = l;
-      k[K_EVICT].mid.wb_out  = 1'b1;
-      k[K_EVICT].mid.mod     = MOD_PASS;
-      k[K_EVICT].mid.header  = s2_t_hdr;
-      k[K_EVICT].fin         = k[K_EVICT].mid;
+      k[K_EVICT].mid         = q[K_EVICT].mid;
+      k[K_EVICT].fin         = q[K_EVICT].fin;
       k[K_EVICT].act.wb_alloc      = 1'b1;
       k[K_EVICT].act.wb_entry      = wb_free_index;
       k[K_EVICT].act.wb_handle     = s2.handle;
@@ -1430,15 +1463,22 @@ module session_cache
     // sequence length is not in front of the S3 register, then select the
     // outputs of the operation's class by AND-OR
     sel = '0;
+    seq = '0;
     for (int i = 0; i < NUM_CLASSES; i++) begin
       k[i].first = seq_op(k[i].mid, k[i].fin, k[i].mode, plan_ops, 4'd0, k[i].count);
-      if (s2_class[i]) sel = sel | k[i];
+      if (s2_class[i]) begin
+        sel = sel | k[i];
+        seq = seq | q[i];
+      end
     end
     d_first      = sel.first;
 
-    d_mid        = sel.mid;
-    d_end        = sel.fin;
-    d_mode       = sel.mode;
+    d_mid        = seq.mid;
+    d_end        = seq.fin;
+    d_mode       = seq.mode;
+    full_mid     = sel.mid;
+    full_end     = sel.fin;
+    full_mode    = sel.mode;
     d_count      = sel.count;
     d_ops        = plan_ops;
     d_act        = sel.act;
@@ -1449,6 +1489,15 @@ module session_cache
     d_ovf_count  = sel.ovf_count;
     d_events     = sel.ev;
   end
+
+`ifndef SYNTHESIS
+  // Compare the inserter templates with the full decision whenever a
+  // sequence of more than one row starts
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && s2_fire && d_count > 4'd1
+        && (d_mid != full_mid || d_end != full_end || d_mode != full_mode))
+      $error("session_cache: inserter template of class %b differs from the decision", s2_class);
+`endif
 
   // A merge waits in S2 until the line buffer has room for its longest
   // sequence
