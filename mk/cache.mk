@@ -47,13 +47,16 @@ cache-test: $(CACHE_BUILD)/tb/obj/tb
 #   recheck: S1b keeps a way match that the S2 write of the S1a cycle retagged
 #   late:    the registered rows in flight leave out S5, so a row on its way
 #            from S5 to S6 is not counted against the line buffer's room
+#   template: the inserter takes the middle template for the last row too,
+#            which the template check must report
 CACHE_FAULT  := $(CACHE_BUILD)/fault
-CACHE_FAULTS := lock bypass redo recheck late
+CACHE_FAULTS := lock bypass redo recheck late template
 fault_sed_lock    := -e 's/lock_valid\[\([4-7]\)\]  = s\([3-6]\).valid;/lock_valid[\1]  = 1'"'"'b0;/'
 fault_sed_bypass  := -e 's/s2_dir  <= dir_follow(s1d_dir, s1d.set, dir_we, dir_waddr, dir_wdata);/s2_dir  <= s1d_dir;/'
 fault_sed_redo    := -e 's/assign s2_redo = s2.valid \&\& redo_q \&\& s2_uses_choice;/assign s2_redo = 1'"'"'b0;/'
 fault_sed_recheck := -e 's/s1b_match\[w\] = s1b_way_tag\[w\] \&\& s1b_dir.way\[w\].state != LS_INVALID/s1b_match[w] = s1b_way_tag[w] || 1'"'"'b0/'
 fault_sed_late    := -e 's/ + 2'"'"'(s5.valid \&\& s5.wb_out);/;/'
+fault_sed_template := -e 's/d_end        = seq.fin;/d_end        = seq.mid;/'
 
 $(CACHE_FAULT)/%/session_cache.sv: rtl/cache/session_cache.sv
 	@mkdir -p $(@D)
