@@ -982,9 +982,10 @@ module session_cache
 
   pipe_op_t   d_first, d_mid, d_end;
   seq_mode_e  d_mode;
-  // Templates of the full decision, for the check of the inserter templates
+  // Outputs of the full decision, for the check of the first operation and
+  // the inserter templates
   /* verilator lint_off UNUSEDSIGNAL */
-  pipe_op_t   full_mid, full_end;
+  pipe_op_t   full_first, full_mid, full_end;
   seq_mode_e  full_mode;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] d_count;
@@ -1476,6 +1477,7 @@ module session_cache
     d_mid        = seq.mid;
     d_end        = seq.fin;
     d_mode       = seq.mode;
+    full_first   = sel.first;
     full_mid     = sel.mid;
     full_end     = sel.fin;
     full_mode    = sel.mode;
@@ -1488,15 +1490,31 @@ module session_cache
     d_ovf_handle = sel.ovf_handle;
     d_ovf_count  = sel.ovf_count;
     d_events     = sel.ev;
+
+    // Take the fields that every class copies from S2 straight from its
+    // registers. Through the class select, synthesis merged them into the
+    // decision logic and built them as deep as the decision itself.
+    d_first.handle  = s2.handle;
+    d_first.set     = s2.set;
+    d_first.base_sn = s2.req.base_sn;
+    d_mid.valid     = 1'b1;
+    d_mid.handle    = s2.handle;
+    d_mid.set       = s2.set;
+    d_mid.base_sn   = s2.req.base_sn;
+    d_end.valid     = 1'b1;
+    d_end.handle    = s2.handle;
+    d_end.set       = s2.set;
+    d_end.base_sn   = s2.req.base_sn;
   end
 
 `ifndef SYNTHESIS
-  // Compare the inserter templates with the full decision whenever a
-  // sequence of more than one row starts
+  // Compare the first operation with the full decision whenever S2 fires,
+  // and the inserter templates whenever a sequence of more than one row
+  // starts
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && s2_fire && d_count > 4'd1
-        && (d_mid != full_mid || d_end != full_end || d_mode != full_mode))
-      $error("session_cache: inserter template of class %b differs from the decision", s2_class);
+    if (rst_n && s2_fire && (d_first != full_first
+        || (d_count > 4'd1 && (d_mid != full_mid || d_end != full_end || d_mode != full_mode))))
+      $error("session_cache: S2 outcome of class %b differs from the full decision", s2_class);
 `endif
 
   // A merge waits in S2 until the line buffer has room for its longest
