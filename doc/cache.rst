@@ -245,7 +245,14 @@ stays valid until S2.
 In S2 each output is a small function of the class, the registered
 condition bits and the plan outputs: the first operation and the inserter
 templates, the directory word, the overflow line write, the line engine
-action and the events. S2 compares nothing across the set. The only
+action and the events. S2 compares nothing across the set. The inserter
+templates take each class's sequence without the conditions that decide
+whether it runs, because they are read only while a sequence of more than
+one row runs. The handle, set and base SN, which every class copies, go
+into the first operation and the templates straight from the S2
+registers. A simulation check compares the first operation with the full
+decision whenever S2 fires, and the templates whenever a sequence starts
+(the ``template`` fault of ``make cache-test-fault`` trips it). The only
 searches left in S2 are the first free fill entry, write-back entry and
 overflow line, each a priority pick over a registered list of four or
 sixteen bits, because other handles' S2 decisions take them in the cycle

@@ -99,7 +99,8 @@ cache-lint:
 # Out-of-context timing of the cache with the window datapath it instantiates,
 # inside a harness that registers every port on the far side. Two seeds run
 # side by side, and the target fails when either misses the aim of 120 MHz
-# (a third faster than the 90 MHz engine clock) or reports nothing.
+# (a third faster than the 90 MHz engine clock), stops before routing ends
+# (its log then holds only the estimate after placement) or reports nothing.
 CACHE_OOC       := $(CACHE_BUILD)/ooc
 CACHE_OOC_SRC   := rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) \
                    $(CACHE_WINDOW)/record_plan.sv $(CACHE_WINDOW)/row_prepare.sv $(CACHE_WINDOW)/row_modify.sv \
@@ -124,6 +125,8 @@ cache-timing: $(CACHE_OOC)/cache_timing.json
 	    > /dev/null 2>&1 & \
 	done; wait; \
 	fail=0; for s in $(CACHE_OOC_SEEDS); do \
+	  if ! grep -q "^Info: Routing complete" $(CACHE_OOC)/seed$$s.log; then \
+	    echo "cache-timing: seed $$s did not finish routing"; fail=1; continue; fi; \
 	  line=$$(grep "Max frequency for clock" $(CACHE_OOC)/seed$$s.log | tail -1); \
 	  if [ -z "$$line" ]; then echo "cache-timing: seed $$s reported no frequency"; fail=1; continue; fi; \
 	  echo "cache-timing: seed $$s: $$line"; \
