@@ -53,15 +53,14 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit faba202 (`.ci/run` on a clean clone
-with an empty home, 14 min 22 s on a machine loaded by four routing runs).
-Synthesis, full-length, coverage and netlist figures come from the release
-run of 8f5dbdf, whose RTL differs from faba202 only in the SDRAM
-controller's initial state value, and the four-state run from faba202.
-Place and route comes from 331488a, whose RTL is older: it lacks the BA
-builder's second read, the SDRAM restart and the cache's fill kind and
-filling-way protect (runs/2026-12-22-release-331488a.md). A line that names
-another run takes its figure from there.
+Test results come from CI at commit fa04aa5 (`.ci/run` on a clean clone
+with an empty home, 16 min 57 s on a machine loaded by four routing runs).
+Synthesis, full-length, coverage, netlist and four-state figures come from
+the release run of 68ce7a1, and place and route from 68ce7a1 too
+(runs/2026-12-23-release-68ce7a1.md). Its RTL is that of fbeefd0, which
+lacks only the session cache's S2 outputs of fa04aa5
+(runs/2026-12-23-cache-s2-routing.md), a change that keeps every cycle of
+the cache. A line that names another run takes its figure from there.
 
 ### Met
 
@@ -70,34 +69,34 @@ another run takes its figure from there.
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at faba202 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 5 of 5 with seed 3 added, the directed one on 18 of 18 at 6e3d888, the SDRAM restart checks on 7 and 3, outside CI) | CI at faba202, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
+| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at fa04aa5 |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 6 of 6 and the directed one on 18 of 18 at fa04aa5, the SDRAM restart checks on 7 and 3, outside CI) | CI at fa04aa5, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of 8f5dbdf and `make tb-full` at a168dc5, 3 of 3 cases (59, 59 and 18 limits met); release run of 331488a the same |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of 68ce7a1, 3 of 3 cases (59, 59 and 18 limits met), the same figures as the release runs of 8f5dbdf and 331488a |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
 | Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits 2 cycles at S0 (limit 3) | specification, Load and budgets; `make cache-rules` |
-| Receive clocks 150 MHz | rx_clk[0..3] 190.8 to 221.2 MHz on the committed seed 1 of 331488a; 196.7 to 223.8 MHz on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
-| Transmit, SDRAM and host clocks | tx_clk_left 202.7, tx_clk_right 194.0, sd_clk 156.0 against 133.33, rgmii_rxc 134.9 against 125 on the committed seed 1 of 331488a; tx_clk_left 179.8/203.1/184.9, tx_clk_right 189.6/191.2/185.5, sd_clk 146.5/151.5/140.8, rgmii_rxc 141.7/145.4/147.4 on seeds 1, 11 and 23 of 9c50e4a | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
-| Hold and crossings, routed | hold check and crossing check pass on seed 1 of 331488a and on seeds 1, 11 and 23 of 9c50e4a, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
-| Every seed places | seeds 1, 11, 23 and 37 place with every flip-flop in a region; seed 1 of 331488a routes in 4 h 3 min, seeds 1, 11 and 23 of 9c50e4a in 3 to 5 hours, and every clock but the engine clock meets on them | runs/2026-12-22-pnr-ff8970f.md, runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
+| Receive clocks 150 MHz | rx_clk[0..3] 191.0 to 210.4 MHz on the committed seed 1 of 68ce7a1, 186.4 to 213.8 on seed 11 and 199.4 to 210.8 on seed 23 (seed 37 stopped by the routing timeout) | runs/2026-12-23-release-68ce7a1.md |
+| Transmit, SDRAM and host clocks | on seeds 1 (committed), 11 and 23 of 68ce7a1: tx_clk_left 194.1/184.6/197.8, tx_clk_right 184.3/179.1/186.0 against 150, sd_clk 142.3/144.4/144.9 against 133.33, rgmii_rxc 131.6/152.0/149.3 against 125 | runs/2026-12-23-release-68ce7a1.md |
+| Hold and crossings, routed | hold check and crossing check pass on seeds 1, 11 and 23 of 68ce7a1, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-23-release-68ce7a1.md |
+| Every seed places | seeds 1, 11, 23 and 37 of 68ce7a1 place with every flip-flop in a region; seeds 1, 11 and 23 route in 4 h 24 min to 4 h 28 min with every clock but the engine clock met | runs/2026-12-23-release-68ce7a1.md |
 | Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 204.6/190.3 with the restart (203.1/190.3 before), host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md; trigger_ba and the joined block runs/2026-12-22-ba-builder-reads.md, sdram_clk runs/2026-12-22-release-331488a.md |
-| Synthesis and packing | 51,968 LUT4, 2,183 CCU2C, 833 TRELLIS_DPR16X4, 33,780 FF, 119 DP16KD (51,406 LUT4 and 33,367 FF at 331488a) | release runs of 8f5dbdf and 331488a |
+| Synthesis and packing | 52,119 LUT4, 2,171 CCU2C, 833 TRELLIS_DPR16X4, 33,783 FF, 119 DP16KD | release run of 68ce7a1 |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and all in one sequence with the engine reset inside the SDRAM restart (resets_alone) or after it; the SDRAM controller restarts in 0.73 us without the power-up wait (41 restarts at random points of the command stream in its own testbench); crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone`, `resets_alone_after_init` cases, `make sdram-restart`, `make link-test-fault`, `sdram-fault`, `sdram-warm-fault`, `sdram-restart-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
-| Coverage 90 % | 96.5 % of 2,199 RTL lines | release run of 8f5dbdf |
-| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 8f5dbdf |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | `make fourstate` at faba202 (the release run of 8f5dbdf missed it, see its run record) |
+| Coverage 90 % | 96.5 % of 2,203 RTL lines | release run of 68ce7a1 |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 68ce7a1 |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of 68ce7a1 |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 67.43 MHz on the committed seed 1 of 331488a; 67.76, 66.38 and 65.83 on seeds 1, 11 and 23 of 9c50e4a; best 69.68 at dfa9cf2, 51.9 to 54.9 at 58f097c | the session cache: its S2 decision, 11 to 13 LUT levels with about 80 % routing, and on seed 1 the sum of rows in flight for the line buffer room, five additions through carry chains into the line engine (14.83 ns, 9.51 ns of it routing) | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md, runs/2026-12-22-cache-ooc-placement.md |
-| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 60.26 / 59.21 MHz with the fill kind and filling-way protect fixes (59.48 / 65.30 at f0b3cef) | five recorded attempts: retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
-| Four seeds meeting every clock | 0 of 4 at 331488a: seed 1 (committed) misses only the engine clock, seeds 11, 23 and 37 were stopped by the 300-minute timeout still routing (425 to 11,369 wires overused); 0 of 3 routed seeds of 9c50e4a, each missing only the engine clock; the bitstream of seed 1 packs (1,604,206 bytes) but misses timing; the routed netlist in the testbench and place and route of the RTL after 331488a not run | the engine clock; routing takes over 4 hours a seed on a loaded machine | runs/2026-12-22-release-331488a.md, runs/2026-12-22-release-9c50e4a.md |
-| Logic size | 75.1 % of the LUT cells at 331488a against the 62 % estimate | the cache at 25,708 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-22-release-331488a.md |
+| Engine clock 90 MHz | 73.05 MHz on the committed seed 1 of 68ce7a1, 68.88 and 73.81 on seeds 11 and 23; 67.43 on seed 1 of 331488a, 51.9 to 54.9 at 58f097c | the session cache's S2 decision: the worst path of seed 1 is 13.70 ns, 11.14 ns of it routing, 12 LUTs from a register of the decision's inputs into an S1d condition register; six recorded attempts, the sixth the registered sum of rows in flight (the worst path at 331488a); fa04aa5's S2 outputs are not yet routed in the full design | runs/2026-12-23-release-68ce7a1.md, runs/2026-12-22-release-331488a.md, runs/2026-12-23-cache-s2-routing.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 70.29 / 72.60 MHz at fa04aa5, from 67.59 / 65.80 at fbeefd0 (registered rows in flight) and 60.26 / 59.21 before it | the worst path of both seeds is now the eviction's check of the line it names (a 16:1 select over the overflow registers and a handle compare) into S3; seven recorded attempts: the registered rows in flight, the S2 outputs taken apart from the class conditions, retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-release-68ce7a1.md, runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
+| Four seeds meeting every clock | 0 of 4 at 68ce7a1: seeds 1 (committed), 11 and 23 miss only the engine clock, seed 37 was stopped by the 290-minute timeout with 26,432 arcs left; the bitstream of seed 1 packs (1,611,621 bytes) but misses timing; the routed netlist in the testbench not run | the engine clock; routing takes about 4 h 25 min a seed on a loaded machine | runs/2026-12-23-release-68ce7a1.md |
+| Logic size | 75.9 % of the LUT cells at 68ce7a1 against the 62 % estimate | the cache at about 26,000 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-23-release-68ce7a1.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
@@ -178,12 +177,19 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - Unused ways keep tag 0 from reset, so while an operation of the set's
   tag-0 handle is in flight a host open into that set is answered RS_MISS
   although free ways exist; it costs a fill and a wake.
-- `make cache-test-fault` runs each planted fault on seeds 1 to 3. The
+- `make cache-test-fault` runs each of its six planted faults on seeds 1 to 3. The
   fault that drops the S1b recheck of the way match is hit by the random
   traffic of seed 3 only (of seeds 1 to 8), since protects rank after the
   window units. The directed testbench (`make cache-rules-fault`, in CI
   through `cache-rules`) catches it and the victim redo fault on its own.
   `cache-test-fault` is not part of CI.
+- The inserter templates take each class's sequence even when the class
+  sends a single operation, so their contents mean something only while a
+  sequence runs. A simulation check compares the first operation and the
+  templates with the full decision (the `template` fault of
+  `make cache-test-fault` trips it); nothing in the netlist guards it.
+  The same holds for the registered rows in flight for the line buffer
+  room, which rely on S3 to S6 moving every cycle (the `late` fault).
 - The netlist smoke test takes the counter totals from the host port's reads
   on the netlist, so its check that a read lies between the totals at
   request and response only shows that reads do not go backwards; pulses
@@ -192,8 +198,11 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - Placement keeps every flip-flop in a region (flow/floorplan.py), because
   nextpnr-ecp5 0.11.1 overflows the heap legaliser's attempt limit on this
   netlist and its annealer checks only the moved cell's region. Routing
-  takes about 130 minutes a seed on a loaded machine, and two of the four
-  seeds of 922f8c4 had not finished after 135 minutes. The annealer can
+  with router1 takes about 4 h 25 min a seed on a loaded machine (seed 37
+  of 68ce7a1 was stopped at 290 minutes); router2 made no headway after
+  ten iterations on seed 1 of 331488a (20,616 wires overused). Routing took
+  27 to 35 minutes a seed at 58f097c, before the fences and with fewer
+  cells, and the fences may add to the congestion (not measured). The annealer can
   still swap a fenced LUT out of its fence.
 - rgmii_rxc missed 125 MHz on one seed of 922f8c4 (116.7 MHz) through the
   carry chain of the host receive descriptor FIFO's full flag; 9c50e4a takes
