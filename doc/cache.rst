@@ -813,15 +813,16 @@ place every case waits 2 and reaches S2 after 7. With every sequence put
 into the main inserter and the S0 rule left out, 22 of the 24 cases fail (8 on the wait at S0, 22 on
 the path to S2), with waits of up to 7 cycles at S0 and 19 to S2.
 
-``make cache-test-fault`` plants four faults in copies of the pipeline, one
-at a time, and passes only if the testbench fails on each (on seed 1 or
-seed 2): S3 and S4 left out of the lock compare, the directory word entering
-S2 without the S2 write of the same cycle, S2 deciding without the victim
-redo, and S1b keeping the raw S1a way match. With the action register the
-first three are caught (the redo fault on seed 2). The raw way match is not
-hit since protects rank after the window units, so the target fails. The
-directed rules testbench below catches both the redo and the recheck
-fault. A stale victim choice is now
+``make cache-test-fault`` plants six faults in copies of the pipeline, one
+at a time, and passes only if the testbench fails on each on one of seeds 1
+to 3: S3 and S4 left out of the lock compare (``lock``), the directory word
+entering S2 without the S2 write of the same cycle (``bypass``), S2 deciding
+without the victim redo (``redo``), S1b keeping the raw S1a way match
+(``recheck``), S5 left out of the registered rows in flight (``late``) and
+the last row of a sequence taken from the middle template (``template``).
+The raw way match is hit by the random traffic of seed 3 only, since
+protects rank after the window units. The directed rules testbench below
+catches both the redo and the recheck fault on its own. A stale victim choice is now
 harmless in nearly every case that the random traffic makes, because a way
 that the S2 write of the cycle before changed is busy for the operation
 behind it, and a busy way is never chosen, also when it is invalid. What
