@@ -53,14 +53,12 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit fa04aa5 (`.ci/run` on a clean clone
-with an empty home, 16 min 57 s on a machine loaded by four routing runs).
-Synthesis, full-length, coverage, netlist and four-state figures come from
-the release run of 68ce7a1, and place and route from 68ce7a1 too
-(runs/2026-12-23-release-68ce7a1.md). Its RTL is that of fbeefd0, which
-lacks only the session cache's S2 outputs of fa04aa5
-(runs/2026-12-23-cache-s2-routing.md), a change that keeps every cycle of
-the cache. A line that names another run takes its figure from there.
+Test results come from CI at commit e745cdb (`.ci/run` on a clean clone
+with an empty home, 16 min 55 s on a machine loaded by four routing runs;
+the later commits change documents only). Synthesis, full-length,
+coverage, netlist and four-state figures and place and route come from the
+release run of d6bc139 (runs/2026-12-23-release-d6bc139.md), whose RTL is
+that of fa04aa5. A line that names another run takes its figure from there.
 
 ### Met
 
@@ -69,34 +67,34 @@ the cache. A line that names another run takes its figure from there.
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins | runs/2026-12-22-protocol-models-spare-inserter.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at fa04aa5 |
-| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 6 of 6 and the directed one on 18 of 18 at fa04aa5, the SDRAM restart checks on 7 and 3, outside CI) | CI at fa04aa5, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
+| Short testbench suite | 73 of 75 cases pass against the reference model, 2 are listed known misses (so the release item, which accepts none, is missed) | CI at e745cdb, release run of d6bc139 |
+| Unit testbenches | link, window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart testbench) and host pass, each seen to fail on its planted faults (the cache's random testbench on 6 of 6 and the directed one on 18 of 18 at fa04aa5, the SDRAM restart checks on 7 and 3, outside CI) | CI at e745cdb, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19 | `make mutants`, `make refmodel-test` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of 68ce7a1, 3 of 3 cases (59, 59 and 18 limits met), the same figures as the release runs of 8f5dbdf and 331488a |
+| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of d6bc139, 3 of 3 cases (59, 59 and 18 limits met), the same figures as the release runs of 8f5dbdf, 331488a and 68ce7a1 |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
 | Response deadline chain | 1.79 us, 211 ns below 2 us, with lower-ranked eight-row sequences inserted in free cycles (R3-2); a record or BA read presented behind them waits 2 cycles at S0 (limit 3) | specification, Load and budgets; `make cache-rules` |
-| Receive clocks 150 MHz | rx_clk[0..3] 191.0 to 210.4 MHz on the committed seed 1 of 68ce7a1, 186.4 to 213.8 on seed 11 and 199.4 to 210.8 on seed 23 (seed 37 stopped by the routing timeout) | runs/2026-12-23-release-68ce7a1.md |
-| Transmit, SDRAM and host clocks | on seeds 1 (committed), 11 and 23 of 68ce7a1: tx_clk_left 194.1/184.6/197.8, tx_clk_right 184.3/179.1/186.0 against 150, sd_clk 142.3/144.4/144.9 against 133.33, rgmii_rxc 131.6/152.0/149.3 against 125 | runs/2026-12-23-release-68ce7a1.md |
-| Hold and crossings, routed | hold check and crossing check pass on seeds 1, 11 and 23 of 68ce7a1, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-23-release-68ce7a1.md |
-| Every seed places | seeds 1, 11, 23 and 37 of 68ce7a1 place with every flip-flop in a region; seeds 1, 11 and 23 route in 4 h 24 min to 4 h 28 min with every clock but the engine clock met | runs/2026-12-23-release-68ce7a1.md |
+| Receive clocks 150 MHz | rx_clk[0..3] on all four seeds of d6bc139: 201.4 to 223.0 MHz on the committed seed 1, 192.7 to 218.0 on seed 11, 198.1 to 212.8 on seed 23, 196.8 to 209.8 on seed 37 | runs/2026-12-23-release-d6bc139.md |
+| Transmit, SDRAM and host clocks | on seeds 1 (committed), 11, 23 and 37 of d6bc139: tx_clk_left 200.4/190.9/183.3/191.0, tx_clk_right 192.4/186.5/183.5/193.4 against 150, sd_clk 144.0/146.3/144.7/144.5 against 133.33, rgmii_rxc 140.4/156.7/154.7/140.3 against 125 | runs/2026-12-23-release-d6bc139.md |
+| Hold and crossings, routed | hold check and crossing check pass on all four seeds of d6bc139, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-23-release-d6bc139.md |
+| Every seed places and routes | seeds 1, 11, 23 and 37 of d6bc139 place with every flip-flop in a region and route in 4 h 38 min to 5 h 23 min of router1 (the 300-minute limit lifted during the run, as the record says), with every clock but the engine clock met | runs/2026-12-23-release-d6bc139.md |
 | Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 204.6/190.3 with the restart (203.1/190.3 before), host_clk 178.8/185.0, link rx_clk 207.2 and tx_clk 207.0 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md; trigger_ba and the joined block runs/2026-12-22-ba-builder-reads.md, sdram_clk runs/2026-12-22-release-331488a.md |
-| Synthesis and packing | 52,119 LUT4, 2,171 CCU2C, 833 TRELLIS_DPR16X4, 33,783 FF, 119 DP16KD | release run of 68ce7a1 |
+| Synthesis and packing | 52,021 LUT4, 2,171 CCU2C, 833 TRELLIS_DPR16X4, 33,607 FF, 119 DP16KD | release run of d6bc139 |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and all in one sequence with the engine reset inside the SDRAM restart (resets_alone) or after it; the SDRAM controller restarts in 0.73 us without the power-up wait (41 restarts at random points of the command stream in its own testbench); crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone`, `resets_alone_after_init` cases, `make sdram-restart`, `make link-test-fault`, `sdram-fault`, `sdram-warm-fault`, `sdram-restart-fault`, `host-fault` |
 | Link loss and radio enable | link status watch, radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
-| Coverage 90 % | 96.5 % of 2,203 RTL lines | release run of 68ce7a1 |
-| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of 68ce7a1 |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of 68ce7a1 |
+| Coverage 90 % | 96.5 % of 2,256 RTL lines | release run of d6bc139 |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of d6bc139 |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of d6bc139 |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 73.05 MHz on the committed seed 1 of 68ce7a1, 68.88 and 73.81 on seeds 11 and 23; 67.43 on seed 1 of 331488a, 51.9 to 54.9 at 58f097c | the session cache's S2 decision: the worst path of seed 1 is 13.70 ns, 11.14 ns of it routing, 12 LUTs from a register of the decision's inputs into an S1d condition register; six recorded attempts, the sixth the registered sum of rows in flight (the worst path at 331488a); fa04aa5's S2 outputs are not yet routed in the full design | runs/2026-12-23-release-68ce7a1.md, runs/2026-12-22-release-331488a.md, runs/2026-12-23-cache-s2-routing.md |
-| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 70.29 / 72.60 MHz at fa04aa5, from 67.59 / 65.80 at fbeefd0 (registered rows in flight) and 60.26 / 59.21 before it | the worst path of both seeds is now the eviction's check of the line it names (a 16:1 select over the overflow registers and a handle compare) into S3; seven recorded attempts: the registered rows in flight, the S2 outputs taken apart from the class conditions, retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-release-68ce7a1.md, runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
-| Four seeds meeting every clock | 0 of 4 at 68ce7a1: seeds 1 (committed), 11 and 23 miss only the engine clock, seed 37 was stopped by the 290-minute timeout with 26,432 arcs left; the bitstream of seed 1 packs (1,611,621 bytes) but misses timing; the routed netlist in the testbench not run | the engine clock; routing takes about 4 h 25 min a seed on a loaded machine | runs/2026-12-23-release-68ce7a1.md |
-| Logic size | 75.9 % of the LUT cells at 68ce7a1 against the 62 % estimate | the cache at about 26,000 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-23-release-68ce7a1.md |
+| Engine clock 90 MHz | 72.49 MHz on the committed seed 1 of d6bc139, 70.72, 67.35 and 70.67 on seeds 11, 23 and 37; best routed 73.81 (seed 23 of 68ce7a1); 51.9 to 54.9 at 58f097c | the worst path of seed 1 is 13.80 ns, 11.42 ns of it routing, 11 LUTs from the cache's S1d class register through the S2 fire and request ready into radio 1's trigger tracker (the unregistered request handshake); the session cache's S2 decision held it in earlier runs; eight recorded attempts on the cache, the latest the named overflow line read in S1d (branch `s1d-read`, out of context only) | runs/2026-12-23-release-d6bc139.md, runs/2026-12-23-release-68ce7a1.md, runs/2026-12-23-cache-s1d-read.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 70.29 / 72.60 MHz at fa04aa5, 72.62 / 73.71 with the named overflow line read in S1d on branch `s1d-read` (not merged, the free overflow line mask on top of it 70.12 / 70.38), from 67.59 / 65.80 at fbeefd0 (registered rows in flight) and 60.26 / 59.21 before it | the worst path of both seeds is now the eviction's check of the line it names (a 16:1 select over the overflow registers and a handle compare) into S3; eight recorded attempts: the S1d read of the named line (worst paths then in S1c and S5), the registered rows in flight, the S2 outputs taken apart from the class conditions, retiming, the pipeline restructure, placement fences, the action register, and S2 in two cycles (66.18 / 70.80 MHz, not merged: the decision keeps 11 to 13 levels and its apply register is placed beside the line engine) | runs/2026-12-23-cache-s1d-read.md, runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-release-68ce7a1.md, runs/2026-12-21-cache-ooc.md, runs/2026-12-21-cache-ooc-restructured.md, runs/2026-12-22-cache-ooc-placement.md, runs/2026-12-22-release-9c50e4a.md |
+| Four seeds meeting every clock | 0 of 4 at d6bc139: every seed misses the engine clock only; the bitstream of seed 1 packs (1,612,574 bytes) but misses timing; the routed netlist in the testbench not run | the engine clock | runs/2026-12-23-release-d6bc139.md |
+| Logic size | 75.8 % of the LUT cells at d6bc139 against the 62 % estimate | the cache at about 26,000 LUT4 in its harness against 9,700 estimated (TL-5) | runs/2026-12-23-release-d6bc139.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
@@ -198,11 +196,13 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - Placement keeps every flip-flop in a region (flow/floorplan.py), because
   nextpnr-ecp5 0.11.1 overflows the heap legaliser's attempt limit on this
   netlist and its annealer checks only the moved cell's region. Routing
-  with router1 takes about 4 h 25 min a seed on a loaded machine (seed 37
-  of 68ce7a1 was stopped at 290 minutes); router2 made no headway after
+  with router1 takes 4 h 38 min to 5 h 23 min a seed (d6bc139; the
+  300-minute limit had to be lifted during the run); router2 made no headway after
   ten iterations on seed 1 of 331488a (20,616 wires overused). Routing took
   27 to 35 minutes a seed at 58f097c, before the fences and with fewer
-  cells, and the fences may add to the congestion (not measured). The annealer can
+  cells, and the fences may add to the congestion. Smaller fences that keep every
+  other cell out routed no faster in a trial on seeds 1 and 37 (more arcs
+  left after 5,000 s than every committed seed; runs/2026-12-23-release-d6bc139.md). The annealer can
   still swap a fenced LUT out of its fence.
 - rgmii_rxc missed 125 MHz on one seed of 922f8c4 (116.7 MHz) through the
   carry chain of the host receive descriptor FIFO's full flag; 9c50e4a takes
