@@ -8,7 +8,7 @@ of fa04aa5, with the session cache's S2 outputs (runs/2026-12-23-cache-s2-routin
 During routing the machine also ran two trial seeds with other fences (below),
 the cache's out-of-context runs of branch `s1d-read` and one CI run.
 
-At 09:30 the four seeds were still routing with 26,000 to 38,000 arcs left,
+At 09:30 the four seeds were still routing with about 27,000 to 41,000 arcs left,
 and the last run's seeds had needed up to 4 h 45 min. The 300-minute limit
 would have stopped them at 10:42, so it was lifted for all four by making
 each `timeout` process ignore its alarm (gdb, `signal(SIGALRM, SIG_IGN)`).
