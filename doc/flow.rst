@@ -20,18 +20,19 @@ You run synthesis and one place-and-route seed with::
 
 ``flow/synth_units.sh`` writes ``build/synth/lipper_top.json``, and
 ``flow/pnr.sh`` places and routes it into ``build/pnr/seed<N>/`` with the LPF
-and ``flow/edge_clocks.py``, then runs the four scripts. nextpnr is stopped
-when its placement has not reached the router after ``PNR_PLACE_TIMEOUT``
-seconds (default 2700) or the run passes ``PNR_TIMEOUT`` (default ``3h``),
-and the run then leaves ``stopped.txt`` with the reason and fails. Outputs
-of an earlier run in the folder are removed first. A release runs four seeds
-side by side::
+and ``flow/edge_clocks.py``, then runs the four scripts. Outputs of an
+earlier run in the folder are removed first. nextpnr is stopped when its
+placement has not reached the router after ``PNR_PLACE_TIMEOUT`` seconds
+(default 2700) or the run passes ``PNR_TIMEOUT`` (default ``3h``), and the
+run then leaves ``stopped.txt`` with the reason and fails. The placement
+limit is there because nextpnr 0.11.1 computes the legaliser's attempt limit
+per cell in a 32-bit ``int``, which can overflow so that a cell that cannot
+be placed stalls the run.
 
-   make pnr-seeds
-
+A release runs four seeds side by side with ``make pnr-seeds``.
 ``flow/pnr_seeds.sh`` runs the committed seed and three of seeds 11, 23, 37
-and 1, at most ``PNR_JOBS`` (default 4) at a time, and writes one table of
-all four to ``build/pnr/seeds.txt`` (figures of an example run):
+and 1, at most ``PNR_JOBS`` (default 4) at a time, and writes one table of all
+four to ``build/pnr/seeds.txt``, in this form:
 
 .. code-block:: text
 
@@ -72,8 +73,8 @@ File                 Written by                  Contents
 ``placement.png``    ``flow/placement_png.py``   the placement by unit
 ===================  ==========================  ===================================
 
-The hold and crossing checks need ``routed.sdf``. You run the scripts by
-hand in this order, so that the summary takes in the checks::
+The hold and crossing checks need ``routed.sdf``. You run the scripts by hand
+in this order, so that the summary takes in the checks::
 
    python3 flow/hold_check.py build/pnr/seed1
    python3 flow/cdc_check.py build/pnr/seed1
@@ -85,30 +86,15 @@ Every script takes ``--lpf`` (default ``$LPF``, else
 with 0 on a pass, 1 on a failure and 2 when a file, section or line cannot be
 read, which is never a pass.
 
-Placement and edge clocks
--------------------------
-
-The design is placed by the heap placer with no region or fence, and
+The design is placed by the heap placer with no region or fence.
 ``flow/edge_clocks.py`` runs in nextpnr after packing (``--pre-place``) on
 every run. It checks the edge clock of every bank against the Pin, clock and
-reset plan (Edge clocks and dividers) and stops the run with
-``edge_clocks: ERROR`` on any difference. It runs after the edge clocks are
-routed, so it can check nextpnr's assignment but not choose it, and a change
-of nextpnr's order becomes a failed run instead of a wrong bitstream.
-
-The receive domains are not fenced. Fences beside each radio's bank, with a
-region for every flip-flop to keep the engine's flip-flops out of them, made
-routing take 4.6 to 5.4 hours a seed. Without them the same netlist routed
-in 1.3 to 1.8 hours on three seeds and met every receive clock, at 150.97
-to 201.86 MHz against 150 (runs/2026-12-23-routing-time.md). ``PNR_PLACE_TIMEOUT`` stops
-a placement that has not reached the router, because nextpnr 0.11.1
-computes the legaliser's attempt limit per cell in a 32-bit ``int``, which
-can overflow so that a cell that cannot be placed stalls the run.
-
-The routing demand is drawn by ``flow/wire_map.py <routed.json> <png>``,
-which counts the general routing wires each tile uses, and
-``flow/route_progress.py <nextpnr.log>...`` tabulates router1's arcs left
-over time, so you can compare runs by the router's own figures.
+reset plan (Edge clocks and dividers) and stops the run with ``edge_clocks:
+ERROR`` on any difference. It runs after the edge clocks are routed, so it
+can check nextpnr's assignment but not choose it. The routing demand is drawn
+by ``flow/wire_map.py <routed.json> <png>``, which counts the general routing
+wires each tile uses, and ``flow/route_progress.py <nextpnr.log>...``
+tabulates router1's arcs left over time.
 
 Timing summary
 --------------
@@ -131,22 +117,17 @@ Result                    Meaning                                               
 ========================  ==========================================================================================================================  ============================
 
 A constraint that nextpnr dropped because its net does not exist, and any
-hold or minimum-delay error that nextpnr itself reports, also miss the run.
-The summary then lists the main resources (LUTs and carries, flip-flops, LUT
-RAM, block RAM, multipliers, PLLs, dividers, edge clock syncs, primary clocks,
-I/O and I/O logic) and the worst paths of the report, each with its start and
-end cell and the top-level unit they are in. Paths between two clocks are
+hold or minimum-delay error that nextpnr reports, also miss the run. The
+summary then lists the main resources and the worst paths of the report, each
+with its start and end cell and top-level unit. Paths between two clocks are
 marked, because nextpnr reports their delay but does not check them. Last, it
 takes in ``hold_report.txt`` and ``cdc_report.txt`` where they exist and says
 plainly when they do not. A report older than ``routed.json`` belongs to an
 earlier run and stops the summary with exit code 2. The summary ends with
 ``result: met`` only when every clock passes and every check that was run
-passes, otherwise with ``result: missed``.
-
-What it does not cover: the summary shows nextpnr's own setup analysis, which
-is single-corner, gives the primary and edge clock trees zero delay, leaves
-pad paths unconstrained and does not check a path between two clocks that it
-sees as unrelated.
+passes, otherwise with ``result: missed``. The setup analysis behind it is
+nextpnr's own: single-corner, with zero delay on the primary and edge clock
+trees, pad paths unconstrained and paths between unrelated clocks unchecked.
 
 Hold check
 ----------
@@ -157,13 +138,11 @@ and placement of ``routed.json``. Registers are the slice flip-flops, the
 write ports of LUT RAM, both ports of every DP16KD and the fabric pins of the
 I/O logic, each with the hold figure that the SDF gives for the pin.
 
-The clock of a register pin is traced back from its clock net through DCCA,
-ECLKSYNCB and edge clock buffers and through single-input LUTs to its
-root: an input pin, a PLL output, a divider output or a register. Two pins with
-the same root are one clock. The trace keeps every interconnect and cell delay
-on the way, so a clock that reaches some registers through fabric routing or
-LUTs arrives late at them, as it does in the device.
-
+The clock of a register pin is traced back through DCCA, ECLKSYNCB, edge
+clock buffers and single-input LUTs to its root: an input pin, a PLL output,
+a divider output or a register. Two pins with the same root are one clock.
+The trace keeps every interconnect and cell delay on the way, so a clock that
+reaches some registers through fabric arrives late at them, as in the device.
 For each endpoint the check first bounds the slack with the earliest arrival
 from any launch register of the same clock::
 
@@ -175,9 +154,10 @@ worst slack of their clock, are then redone launch register by launch register
 with the common part of the two clock paths removed. Only these exact figures
 are reported as violations.
 
-nextpnr's timing database has no delays for the primary and edge clock
-networks and gives them zero delay. The check therefore takes these *assumed*
-skews between two sinks of one network in different tiles:
+nextpnr gives the primary and edge clock networks zero delay, so the check
+takes these *assumed* skews between two sinks of one network in different
+tiles, set in ``hold_check.py``, until the device data sheet's figures replace
+them:
 
 ========================================  ==========================================
 Network                                   Assumed skew, ns
@@ -186,33 +166,27 @@ Primary clock (DCCA and the global tree)  0.30
 Edge clock                                0.15
 ========================================  ==========================================
 
-Both are estimates that must be replaced by the device data sheet's clock
-skew figures. They are set in ``hold_check.py``. Two sinks in one tile share
-their branch and get no skew. When the capture register hangs on a network
-that the launch register does not, the insertion delay of that network
-decides the slack, and no figure for it exists. The check reports such a path
-as ``unbounded`` and fails. The opposite case, launch on the network and
-capture on fabric, is safe to take with zero insertion delay.
-
-Note that nextpnr's own hold report is not enough. On the ``hold_skew`` test
-design it flags only the path from the late fabric clock back to the primary
-clock and misses the hazard in the other direction, which the hold check
-finds.
+Two sinks in one tile share their branch and get no skew. When the capture
+register hangs on a network that the launch register does not, the insertion
+delay of that network decides the slack, and no figure for it exists, so the
+check reports the path as ``unbounded`` and fails. Launch on the network and
+capture on fabric is safe with zero insertion delay. nextpnr's own hold
+report is not enough: on the ``hold_skew`` test design it misses the hazard
+that this check finds.
 
 What it does not cover:
 
 * I/O logic (IDDRX2F, ODDRX2F, DELAYF) is checked at its fabric pins only,
-  with nextpnr's uncharacterized placeholder figures (hold 0, setup 0.1 ns,
-  clock to output 0.5 ns). The transfer between edge clock and system clock
-  inside the gearing and the pad side are not checked. Their timing is part
-  of the interface budgets.
-* Paths between two roots, including CLKOP and CLKOS of one PLL. These belong
+  with nextpnr's placeholder figures (hold 0, setup 0.1 ns, clock to output
+  0.5 ns). The gearing transfer and the pad side belong to the interface
+  budgets.
+* Paths between two roots, including CLKOP and CLKOS of one PLL, which belong
   to the crossing check.
-* Falling-edge registers and inverted clocks. The check compares them as if
-  both edges were rising, which is pessimistic by half a period.
-* Corners. The SDF minimum delays are nextpnr's single set of minimum figures,
-  without a derate. The slice data-input figures (setup 0, hold 0.21 to
-  0.23 ns) are taken as the database gives them.
+* Falling-edge registers and inverted clocks, which are compared as if both
+  edges were rising, pessimistic by half a period.
+* Corners. The SDF minimum delays are nextpnr's single set, without a derate,
+  and the slice data-input figures (setup 0, hold 0.21 to 0.23 ns) are taken
+  as the database gives them.
 
 Clock crossing check
 --------------------
@@ -220,8 +194,8 @@ Clock crossing check
 ``cdc_check.py <folder>`` reads ``routed.json`` (or a synthesized netlist with
 ``--netlist``) and lists every clock crossing: a register input whose logic
 cone contains a register, a block RAM output or a LUT RAM output of another
-clock root. Clock names come from the LPF ``FREQUENCY`` constraints on any net
-of the clock path, else from the root net. A block RAM pin belongs to the
+clock root. Clock names come from the LPF ``FREQUENCY`` constraints on any
+net of the clock path, else from the root net. A block RAM pin belongs to the
 clock of its port, except in the 36-bit mode, where port A writes through
 ``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``. Every
 crossing must end in one of these:
@@ -278,79 +252,66 @@ Synchronizer                                                   Recognised by
 =============================================================  ============================
 
 Any other crossing, and any logic or second source ahead of a ``meta``
-flip-flop, is listed as ``UNSYNCHRONIZED`` with its registers and fails the
-check.
+flip-flop, is listed as ``UNSYNCHRONIZED`` and fails the check.
 
-Every crossing that has a routed path between two registers is then bounded.
-The check takes the latest arrival at the capture pin through the crossing's
-logic, from the launch clock, clock-to-output, cell and interconnect delays
-of ``routed.sdf``, relative to the earliest capture clock, and compares it
-with one period of the destination clock (the derivation is in the interface
-timing budgets, Clock crossings). The release of a ``reset_sync`` is
-listed with its delay but has no bound. The memories have no routed path
-between their clocks and are listed as ``inside the memory``. Each multi-bit
-``sync_bits`` group is also bounded in skew: for every bit the arrival at the
-``meta`` flip-flop is taken at minimum and maximum, and the spread (latest
-maximum minus earliest minimum, plus the assumed network skew of each side
-whose bits span more than one tile) must be below the shorter of the two
-clock periods, because a gray pointer must not change twice within the
-spread. Without an SDF, or without a frequency for either clock, a crossing
-is reported as not bounded and the check fails.
+Every crossing with a routed path between two registers is then bounded. The
+latest arrival at the capture pin, from the launch clock, clock-to-output,
+cell and interconnect delays of ``routed.sdf`` and relative to the earliest
+capture clock, is compared with one period of the destination clock (Interface
+timing budgets, Clock crossings). The release of a ``reset_sync`` is listed
+with its delay but has no bound, and the memories are listed as ``inside the
+memory``. Each multi-bit ``sync_bits`` group is also bounded in skew: the
+spread of the arrivals at its ``meta`` flip-flops (latest maximum minus
+earliest minimum, plus the assumed network skew of each side whose bits span
+more than one tile) must be below the shorter of the two clock periods.
+Without an SDF, or without a frequency for either clock, a crossing is not
+bounded and the check fails.
 
 In the 36-bit mode nextpnr gives ``DOA`` only a clock-to-output arc from
-``CLKA``, also where port B reads through it. The read path from ``DOA`` of a
-dual-clock block RAM therefore looks to nextpnr like a path from the write
-clock, and it is not timed at all. The check times these paths itself: the
-latest arrival at every register of the read clock that ``DOA`` reaches, with
-the ``CLKA`` figure as the clock-to-output and the setup of the capture pin,
+``CLKA``, also where port B reads through it, so the read path of a
+dual-clock block RAM is not timed by nextpnr at all. The check times these
+paths itself. The latest arrival at every register of the read clock that
+``DOA`` reaches, with the ``CLKA`` figure and the setup of the capture pin,
 must be below the read clock period, and the earliest arrival must leave a
-positive hold slack after the hold figure of the pin and the assumed primary
-clock skew of the hold check. Any other path is reported as ``MISSED`` and
-fails the check. The hold check leaves these paths out, because it sees their
-two ends on two clocks.
+positive hold slack after the hold figure and the assumed primary clock skew.
+Any other path is reported as ``MISSED`` and fails. The hold check leaves
+these paths out. The crossings of the design are listed in the Pin, clock and
+reset plan (Clock crossings).
 
-The crossings of the design are listed in the Pin, clock and reset plan
-(Clock crossings).
-
-What it does not cover: it checks structure, not behaviour. It does not show
-that a pointer is gray coded, that pulses into ``pulse_sync`` are four
-destination cycles apart, that handshake data is held while the request is
-high, that resets are released in order, or that the pointer protocol of a
-dual-clock block RAM really guards its data. It does not see that
-``gear_sync`` stops the edge clock around the release of the gearing reset.
-It treats every pair of roots as unrelated, so a path between CLKOP and CLKOS
-of one PLL needs a synchronizer or is reported. Paths from and to pins are
-outside it and are covered by the interface timing budgets.
+The check sees structure, not behaviour. It does not show that a pointer is
+gray coded, that pulses into ``pulse_sync`` are four destination cycles
+apart, that handshake data is held while the request is high, that resets are
+released in order, or that the pointer protocol of a dual-clock block RAM
+guards its data. It does not see that ``gear_sync`` stops the edge clock
+around the release of the gearing reset. It treats every pair of roots as
+unrelated, and paths from and to pins belong to the interface budgets.
 
 Placement picture
 -----------------
 
 ``placement_png.py <routed.json> <picture.png>`` draws a 600 by 600 pixel
-picture of the die, one block of 4 by 5 pixels per tile, in the colour of the
-top-level unit with the most cells in that tile. The unit is the first level
-of the cell's hierarchical name (``u_cache``), or the level below a
-``gen_radio[r]`` block, so that the units of the four radios share one
-colour each (``u_link_rx``). Cells of the top level or of nextpnr's own
-making are grey (``other``). A legend under
-the die gives each unit's colour and cell count. The file is written with
-Python's ``zlib`` and ``struct`` only and stays well under 100 kB.
+picture of the die, 4 by 5 pixels per tile, in the colour of the top-level
+unit with the most cells in that tile. The unit is the first level of the
+cell's name (``u_cache``), or the level below a ``gen_radio[r]`` block, so
+that the four radios share one colour per unit (``u_link_rx``). Other cells
+are grey. A legend gives each unit's colour and cell count. The file is
+written with Python's ``zlib`` and ``struct`` only and stays under 100 kB.
 
 Netlist checks
 --------------
 
 Three scripts read the unit netlists that ``make synth`` leaves in
-``build/synth/units/``, so you can run them after synthesis without place
-and route::
+``build/synth/units/``, without place and route::
 
    make unit-size
    make cache-levels        # CACHE_LEVEL_LIMIT=7 unless set
    make unit-boundaries
    make netlist-checks-test
 
-They exit with 0 on a pass, 1 on a failure and 2 when a netlist, a module,
-a cell type or a file they need cannot be read. None of them is part of CI.
-Each takes a few seconds on the netlists of 49b342c, except the second
-synthesis of the cache that ``unit-size`` needs (about 4 minutes).
+They exit with 0 on a pass, 1 on a failure and 2 when a netlist, a module, a
+cell type or a file they need cannot be read. None of them is part of CI.
+``unit-size`` needs a second synthesis of the cache (about 4 minutes), and
+the others take seconds.
 
 Size by unit
 ~~~~~~~~~~~~
@@ -358,11 +319,9 @@ Size by unit
 ``flow/unit_size.py`` counts the LUT4, CCU2C, LUT RAM (``TRELLIS_DPR16X4``),
 flip-flop and block RAM (``DP16KD`` and ``PDPW16KD``) cells of every unit
 netlist and sets them beside the estimate rows of the requirements (The
-parts). The LUTs column counts two LUT4 for each CCU2C, as a slice does. A
-cell of any other type stops the script. The table reports and judges
-nothing, because the estimate is not a target.
-
-Each estimate row stands for these units:
+parts). The LUTs column counts two LUT4 for each CCU2C. A cell of any other
+type stops the script. The table judges nothing, because the estimate is not
+a target. Each estimate row stands for these units:
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +348,14 @@ Each estimate row stands for these units:
        cells and glue), whose PLL, I/O and clock cells are left out
 
 The window datapath and the line engine are flattened into the cache's unit
-netlist. The target therefore synthesizes ``session_cache`` a second time
-with these four modules kept apart (``read_slang --keep-hierarchy`` and the
+netlist, so the target synthesizes ``session_cache`` a second time with these
+four modules kept apart (``read_slang --keep-hierarchy`` and the
 ``keep_hierarchy`` attribute) and subtracts their cells from the flat unit
-netlist. The rows then add up to the unit netlists, and whatever flattening
-gains or loses across the boundaries of the four modules falls in the
-session cache row. The generated text states the size of that error: the
-difference between the rest of the cache in the second run and the session
-cache row. The last row of the table is the stitched design
-(``lipper_top.stat.txt``) for comparison.
-
-``make unit-size`` writes ``build/netlist/unit_size.rst``. The copy below
-was generated from main and must be replaced with a new one when the RTL
-changes.
+netlist. Whatever flattening gains or loses across their boundaries falls in
+the session cache row, and the generated text states the size of that error.
+The last row is the stitched design (``lipper_top.stat.txt``).
+``make unit-size`` writes ``build/netlist/unit_size.rst``, and the copy below
+must be replaced when the RTL changes.
 
 .. include:: unit_size.rst
 
@@ -410,34 +364,29 @@ LUT levels of the session cache
 
 ``flow/cache_levels.py`` counts the largest number of cells on any path
 through the cache's unit netlist. A LUT4, a CCU2C and a LUT RAM read count
-one level each, and so does every CCU2C along a carry chain, which
-overstates carry paths. Paths start at flip-flops, block RAM outputs, the
-contents of LUT RAM and input ports. They end at every flip-flop input but
-the clock (data, enable and set/reset), the inputs of block RAM, the write
-pins of LUT RAM and output ports.
+one level each, and so does every CCU2C along a carry chain, which overstates
+carry paths. Paths start at flip-flops, block RAM outputs, LUT RAM contents
+and input ports, and end at every flip-flop input but the clock, the inputs
+of block RAM, the write pins of LUT RAM and output ports.
 
 A register is placed in a pipeline stage by its name, with the table at the
-top of the script. A register named after a stage holds the operation in
-that stage (``s2``, ``s2_class``), so the path from an S2 register into an
-S3 register is S2's work. The state that S2 reads and writes (directory walk,
+top of the script. A register named after a stage holds the operation in that
+stage (``s2``, ``s2_class``), so the path from an S2 register into an S3
+register is S2's work. The state that S2 reads and writes (directory walk,
 overflow lines, free lists, grace list, rows in flight) counts as S2, the
 action register as the line engine, and each memory is a group of its own.
 Synthesis leaves about a fifth of the cache's flip-flops without their RTL
-name (2,235 of 10,887 at 49b342c). Such a flip-flop is named
-by the ``always_ff`` block that its ``src`` attribute gives, and is placed
-in the stages of the registers that the block assigns. Where these are
-several stages, the name of the net at its D input can pick one (``s2 <=
-s1d``), and otherwise the group carries all of them (``S1b/S1c/S1d/S2`` for
-the directory words). A register that matches no entry is counted as
-``unassigned`` and listed at the end.
+name. Such a flip-flop is placed by the ``always_ff`` block that its ``src``
+attribute gives, in the stages of the registers that block assigns. Where
+these are several, the net at its D input can pick one (``s2 <= s1d``), and
+otherwise the group carries all of them (``S1b/S1c/S1d/S2``). A register that
+matches no entry is listed as ``unassigned``.
 
-For every pair of start and end stage the script prints the deepest path,
-the number of end pins over the limit and then the path itself, with the
-net name after every cell. It fails when any pair exceeds ``--limit``. The
-full report is written to ``build/netlist/cache_levels.txt``.
-
-Levels are not delays. On the worst routed engine path of the release run
-of d6bc139, 11.42 of the 13.80 ns were routing.
+For every pair of start and end stage the script prints the deepest path, the
+number of end pins over the limit and the path itself, with the net name after
+every cell, and fails when any pair exceeds ``--limit``. The full report goes
+to ``build/netlist/cache_levels.txt``. Levels are not delays, because most of
+a routed engine path is routing.
 
 Registered unit boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,19 +396,14 @@ unit netlists (``session_cache``, ``window_unit_r*``, ``trigger_ba_r*``,
 ``sdram_subsystem``, ``host_port``, ``link_rx``, ``link_tx`` and
 ``link_supervisor``). A bit passes when it comes straight from a flip-flop,
 from a block RAM output in ``OUTREG`` mode, from an input port or from a
-constant. Every other output is listed by port with its bits, the cells
-that drive it, its depth and the registers and inputs behind it. The check
-covers every port of ``sdram_subsystem``, the pin side too.
-
-``flow/unit_boundaries.allow`` lists the outputs that may stay
-unregistered, one a line: a unit, a port (both may hold ``*``) and the
-reason. An entry without a reason stops the check with exit code 2, and an
-entry that matches no unregistered output fails it, so the list cannot
-grow stale. The list is empty.
-
-It checks outputs only, and one unit at a time. A long path from an input
-port into a register, and a path that crosses two units through
-registered outputs, are outside it, as are the clock domains of the ports.
+constant. Every other output is listed by port with its bits, drivers, depth
+and the registers and inputs behind it, on every port of
+``sdram_subsystem`` too. ``flow/unit_boundaries.allow`` lists the outputs that
+may stay unregistered, one a line: a unit, a port (both may hold ``*``) and
+the reason. An entry without a reason stops the check with exit code 2, and
+an entry that matches no unregistered output fails it. The list is empty. The
+check sees outputs only, one unit at a time, so input paths, paths through
+two units and the clock domains of the ports are outside it.
 
 Tests of the netlist checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,6 +438,7 @@ netlists from ``flow/tests/designs/``:
    * - missing unit, multiplier
      - ``link_tx.json`` removed, a ``host_port.json`` with a MULT18X18D
      - exit 2
+
 
 Tests
 -----
@@ -555,7 +500,7 @@ picture                                   ``cdc_sync``, and a missing netlist   
                                                                                                                                                                                                          exit 2 without a netlist
 ========================================  =============================================================================================================================================================  ============================
 
-``make flow-scale`` adds a replicated datapath (``scale.sv``, about
-53,000 LUTs and carries) and checks that the hold and crossing checks finish
-within three minutes on it. It stays outside CI because nextpnr needs about
-a quarter of an hour for the design.
+``make flow-scale`` adds a replicated datapath (``scale.sv``, about 53,000
+LUTs and carries) and checks that the hold and crossing checks finish within
+three minutes on it. It stays outside CI because nextpnr needs about a
+quarter of an hour for the design.

@@ -6,142 +6,83 @@ one supervisor (``link_supervisor``) serves all four radios. The receiver
 turns the two lane nibbles of its forwarded 150 MHz clock into checked frames
 and hands them to the engine through a 128-record FIFO. The transmitter takes
 BA and retry frames from two engine-side queues, adds link status frames and
-sends everything with training whenever the link is not up. The supervisor
-watches every receive clock, receiver lock and transmitter data mode, and
-takes a lost link down and back up without touching the other radios. It
-also carries out the host's radio enable bits and shares the cache's flush
-walk between link drops and the host. All three live in ``rtl/link``
-together with ``link_frame_fifo``, the dual-clock frame FIFO behind both
-transmit queues.
+sends training whenever the link is not up. The supervisor watches every
+receive clock, receiver lock and transmitter data mode, and takes a lost link
+down and back up without touching the other radios. It also carries out the
+host's radio enable bits and shares the cache's flush walk between link drops
+and the host. All three live in ``rtl/link`` with ``link_frame_fifo``, the
+dual-clock frame FIFO behind both transmit queues.
 
-Link format as sent and received
---------------------------------
-
-A link moves one byte per 150 MHz cycle. Bits [3:0] travel on data pair 0
-(lane 0) and bits [7:4] on pair 1 (lane 1), bit 0 of each nibble first. The
-transmitter gives the I/O wrapper D0 to D3 per lane (D0 first) and the
-receiver takes Q0 to Q3 per lane (Q0 earliest).
-
-The training words are eight bytes each and are sent alternately, TS1 first:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bytes in order of transmission
-   * - TS1
-     - ``11 11 11 11 11 11 11 11``
-   * - TS2, receiver locked
-     - ``3C C3 3C C3 F0 0F 3C C3``
-   * - TS2, receiver not locked
-     - ``3C C3 3C C3 0F F0 3C C3``
-
-Byte 4 of TS2 is the state of the sender's own receiver and byte 5 is its
-complement. The state is taken when the word starts.
-
-A frame is the sync byte ``C3``, the type, 32 body bytes and the CRC-16
-(CCITT-FALSE over the type and the body, high byte first). Idle bytes
-``5A`` fill the gaps. Because ``C3`` also occurs inside TS2, the receiver
-takes a ``C3`` as a sync byte only when the byte before it was an idle byte,
-the last CRC byte of a frame, or the last byte of a complete TS1 or TS2 word
-seen between frames. The transmitter always sends at least one idle byte
-between its last training word and its first frame.
+The byte format, the training words and the training rules are those of the
+specification (Link format, Training). Bits [3:0] of a byte travel on lane 0
+and bits [7:4] on lane 1, bit 0 of each nibble first. The transmitter gives
+the I/O wrapper D0 to D3 per lane (D0 first) and the receiver takes Q0 to Q3
+per lane (Q0 earliest).
 
 Receiver
 --------
 
-``link_rx`` is split by clock. ``link_rx_line`` (instance ``u_line``)
-holds every register on the receive clock: alignment, parser, lock rules,
-counts, the FIFO write side and the delay stepping. ``link_rx_engine``
-(``u_engine``) holds every register on the engine clock: the FIFO read
-side, the record fetch, the event and status synchronizers and the delay
-request. Between them sits the FIFO memory ``fifo_mem``, written on the
-receive clock and read on the engine clock. The nets between the halves are
-named ``line_*`` or ``engine_*`` after the side that drives them. A
-placement region can therefore hold a radio's receive clock logic by name
-(Timing, Cell names).
+``link_rx`` is split by clock. ``link_rx_line`` (``u_line``) holds every
+register on the receive clock: alignment, parser, lock rules, counts, the FIFO
+write side and the delay stepping. ``link_rx_engine`` (``u_engine``) holds
+every register on the engine clock: the FIFO read side, the record fetch, the
+event and status synchronizers and the delay request. Between them sits the
+FIFO memory ``fifo_mem``. The nets between the halves are named ``line_*`` or
+``engine_*`` after the side that drives them, so a placement region can pick
+a radio's receive clock logic by name (Cell names).
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
-Each lane is aligned on its own. When a lane shows six equal one-hot nibbles
-in a row, it is aligned if the value is ``1``, otherwise the receiver pulses
-that lane's ALIGNWD once and ignores the next 15 nibbles before it looks
-again. Only TS1 gives such runs, and the direction of the slip does not
-matter because at most three slips reach ``1``.
-
-With both lanes aligned, the receiver matches TS2 on three candidate byte
-streams, with lane 1 taken one cycle early, aligned, or one cycle late
-against lane 0. The first match picks the candidate (``skew_e`` 0 means lane
-1 arrives one cycle after lane 0, 1 aligned, 2 one cycle before). The
-receiver locks when four TS2 words match on that candidate, each exactly 16
-bytes after the previous one. A TS2 that is not there 16 bytes later restarts
-the count. Without any TS2 for 1023 cycles the receiver returns to lane
-alignment.
-
-A locked receiver loses lock when either of these happens:
-
-- four frames in a row end with a bad CRC, or with a good CRC and an unknown
-  type;
-- 16 framing errors fall in one 256-cycle interval. The intervals are counted
-  by a free-running counter that starts at lock, so they do not slide.
-
-A framing error is a byte between frames that is not idle, sync or a training
-byte (``11``, ``3C``, ``C3``, ``F0``, ``0F``), or a frame with a good CRC and
-an unknown type. Note that a sync byte hit by a bit error turns the 35 bytes
-of its frame into bytes between frames, which usually exceeds 16 framing
-errors and costs a retrain.
-
-The other side's lock report is held in ``remote_locked``. It is set by a TS2
-that reports lock or by any frame with a good CRC, and cleared by a TS2 that
-reports not locked or by the loss of the own lock. A TS2 counts only when its
-eight bytes all arrived between frames.
+The receiver aligns each lane, deskews and locks as the specification's
+Training section gives it. The aligner pulses the lane's ALIGNWD for a slip.
+The deskew candidate is reported as ``skew_e``: 0 means lane 1 arrives one
+cycle after lane 0, 1 aligned, and 2 one cycle before. The lock state that
+leaves the receive side, toward the engine and the transmitter, is a
+register, not the aligner's state decode. The other side's lock report is
+held in ``remote_locked``.
 
 Parser and receive FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every frame is 36 bytes long once its sync byte is accepted. The parser
-claims a record slot at the first body byte and writes the record as four
-72-bit words (body bytes 8k to 8k+7 in bits [63:0] of word k, the type in
-bits [71:64] of word 0). The write pointer, which counts records and crosses
-in gray code, moves only after the CRC check passed and the type is known,
-so a bad or partial frame is overwritten by the next one and never becomes
-visible. A good frame that finds no free slot is dropped and counted. Every known
-type is accepted, link status frames included, so the engine side sees the
-other side's link status frames as records of type ``05``. Each CRC-good
-link status frame also inverts ``status_toggle``, whether or not the FIFO
-has room, and the supervisor watches that toggle.
+The parser claims a record slot at the first body byte and writes the record
+as four 72-bit words (body bytes 8k to 8k+7 in bits [63:0] of word k, the type
+in bits [71:64] of word 0). The write pointer counts records, crosses in gray
+code, and moves only after the CRC check passed and the type is known, so a
+bad or partial frame is overwritten by the next one and never becomes
+visible. A good frame that finds no free slot is dropped and counted. Every
+known type is accepted, so the engine side sees the other side's link status
+frames as records of type ``05``. Each CRC-good link status frame also
+inverts ``status_toggle``, whether or not the FIFO has room, and the
+supervisor watches that toggle.
 
-The write pointer is reset by ``hold_n`` alone, not by ``arst_n``. A
-receive reset that reaches ``arst_n`` first, before the supervisor has
-frozen the engine side's view, therefore leaves the pointer where it was.
-The engine side goes on reading the records that were complete, and the
-pair reset of the link drop that follows brings both pointers to zero.
+The write pointer is reset by ``hold_n`` alone, not by ``arst_n``. A receive
+reset that reaches ``arst_n`` before the supervisor has frozen the engine
+side's view therefore leaves the pointer where it was. The engine side goes
+on reading the records that were complete, and the pair reset of the drop
+that follows brings both pointers to zero.
 
 The FIFO is one 512 x 72 memory in two DP16KD blocks. It holds 128 records,
-and the engine-side output register holds one more, so 129 records are
-stored before the first overflow. The engine side reads a record in four
-cycles into the output register. ``fifo_level`` counts the records in the
-memory and the output register, and ``fifo_high_water`` is its maximum since
-reset or the last ``high_water_clear``.
+and the engine-side output register holds one more, so 129 records are stored
+before the first overflow. The engine side reads a record in four cycles.
+``fifo_level`` counts the records in the memory and the output register, and
+``fifo_high_water`` is its maximum since reset or the last
+``high_water_clear``.
 
 Events and status
 ~~~~~~~~~~~~~~~~~
 
-CRC errors and overflows cross to the engine as toggles, which the receive
-side inverts and the engine side turns back into pulses, at most one per
-frame. Framing errors can come every byte, so they are queued in a
-6-bit counter and passed on at most once per eight receive cycles. The
-counter saturates at 63. Because lock is lost after 16 framing errors in an
-interval, it can only fill when the link locks and loses lock again within a
-few hundred cycles, over and over. Counts still queued when the receive
-clock stops are lost.
-``ev_partial_drop`` is raised in the engine domain when the supervisor
-freezes the FIFO while a frame is in progress.
+CRC errors and overflows cross to the engine as toggles and come out as
+pulses, at most one per frame. Framing errors can come every byte, so they
+are queued in a 6-bit counter that saturates at 63 and passed on at most once
+per eight receive cycles. Lock is lost after 16 framing errors in an
+interval, so the counter fills only when the link locks and loses lock again
+within a few hundred cycles, over and over. Counts still queued when the
+receive clock stops are lost. ``ev_partial_drop`` is raised in the engine
+domain when the supervisor freezes the FIFO while a frame is in progress.
 
 Lock, lock report, lane alignment and skew reach the engine through
-``sync_bits``. The lock state that leaves the receive side, toward the
-engine and the transmitter, is a register, not the aligner's state decode. For the link status frames of the own transmitter, the
+``sync_bits``. For the link status frames of its own transmitter, the
 receiver keeps 32-bit counts of CRC errors, good frames and overflows, which
 restart at every receive reset, and hands a snapshot with its FIFO level to
 the transmitter through a four-phase handshake.
@@ -151,16 +92,15 @@ Delay control
 
 A ``delay_start`` pulse takes ``delay_taps`` (lane 0 in bits [6:0], lane 1 in
 [13:7]) into a four-phase handshake with the receive clock. The receive side
-then holds LOADN low for four cycles, which loads the delay value the I/O
-wrapper sets in its DELAYF parameters, and gives each lane its number of MOVE
-pulses, one every four cycles, with DIRECTION 0. DIRECTION 0 is taken to
-increase the delay. The receive side acknowledges a request when it takes
-it and keeps the acknowledge up until its steps are done and the request has
-gone. ``delay_busy`` stays high until then, so a request needs a running
-receive clock. The delay control runs on the board reset only, so a link
-loss leaves the delay lines as they are. After an engine reset alone,
-``delay_busy`` starts high and falls once the receive side has finished any
-request the reset cut, so the next request is carried out in full.
+holds LOADN low for four cycles, which loads the delay value set in the I/O
+wrapper's DELAYF parameters, and then gives each lane its number of MOVE
+pulses, one every four cycles, with DIRECTION 0, which is taken to increase
+the delay. ``delay_busy`` stays high until the steps are done and the request
+has gone, so a request needs a running receive clock. The delay control runs
+on the board reset only, so a link loss leaves the delay lines as they are.
+After an engine reset alone, ``delay_busy`` starts high and falls once the
+receive side has finished any request the reset cut, so the next request is
+carried out in full.
 
 Transmitter
 -----------
@@ -173,58 +113,39 @@ of eight 36-bit words each. The BA type goes into the spare bits of words 0
 and 1, and retry frames always carry type ``13``. A frame is taken in one
 transfer. The retry queue is one DP16KD of 512 x 36 and writes a frame in the
 next eight engine cycles. The BA queue is two DP16KD of 512 x 36, one for the
-even and one for the odd words, of which each uses 256 words. It writes
-words 0 and 1 straight from the port in the cycle of the take and the other
-three pairs in the next three engine cycles. Either port is not ready while
-its writer is busy.
+even and one for the odd words, each using 256 words. It writes words 0 and 1
+straight from the port in the cycle of the take and the other three pairs in
+the next three engine cycles, so only words 2 to 7 pass the holding
+register. Either port is not ready while its writer is busy.
 
 ``link_frame_fifo`` moves its write pointer with the last word of a frame
-(``wr_commit``), and only this pointer crosses to the read side in gray
-code. The transmit side therefore never sees a frame before it is written
-in full, whatever the ratio of the two clocks.
-
-``ba_level`` and ``retry_level`` count the frames written in full and not
-yet released, as the engine side sees them. The BA builder's run-ahead of
-four frames relies on this count.
+(``wr_commit``), and only this pointer crosses to the read side in gray code,
+so the transmit side never sees a frame before it is written in full,
+whatever the ratio of the two clocks. ``ba_level`` and ``retry_level`` count
+the frames written in full and not yet released, as the engine side sees
+them. The BA builder's run-ahead of four frames relies on this count.
 
 BA queue timing
 ~~~~~~~~~~~~~~~
 
-Let t be the engine clock edge that takes a BA frame and Pe the engine clock
-period. The writer writes words 0 and 1 at t, words 2 and 3 at t + Pe, words
-4 and 5 at t + 2 Pe and words 6 and 7 at t + 3 Pe, and the write pointer
-changes at t + 3 Pe. On the transmit side the pointer passes the two
+Let t be the engine clock edge that takes a BA frame, Pe the engine clock
+period and Pt the transmit clock period. Words 0 and 1 are written at t, and
+words 6 and 7 and the write pointer at t + 3 Pe. The pointer then passes two
 synchronizer flip-flops and the ``wr_seen`` register, so the frame shows at
-the third transmit edge after t + 3 Pe at the earliest. The framer sets up
-its reads one cycle ahead and reads word 0 at the fifth edge at the
-earliest. Every word is therefore written at least four transmit cycles
-before it is read, at any clock ratio. Compared with a frame published at
-its take, the BA frame reaches the transmit side three engine cycles later
-(33 ns at 90 MHz).
-
-Writing two words a cycle keeps the added latency at three cycles, where one
-memory would need eight. The pair written at the take comes from the port
-itself and not from the holding register, which saves one more cycle and
-keeps only words 2 to 7 in the holding register.
+the third transmit edge after t + 3 Pe at the earliest, and the framer, which
+sets up its reads one cycle ahead, reads word 0 at the fifth. Every word is
+therefore written at least four transmit cycles before it is read, at any
+clock ratio. From the rise of ``ba_valid`` to the sync byte at the lane
+outputs, an idle transmitter takes 4 Pe + 7 Pt plus up to one Pt for the
+phase, 91.1 to 97.8 ns at 90 and 150 MHz.
 
 In simulation ``link_frame_fifo`` keeps the time of the last write of every
-word and the time at which each slot's present use started, which is its
-first write after the previous commit. A read of the slot at the read pointer
-while its frame shows must find the word written in that use, strictly
-before the read edge, or the FIFO reports ``word k of slot s read before it
-was written``. The check applies to both queues, and the testbench prints
-the smallest write-to-read time seen (``read_margin``). The ``early_commit``
-planted fault, which commits a BA frame one word pair before its last,
-makes the check fail in case 2. In a copy of the testbench with the limit of
-case 22 raised to 100 ns, every case passed and the smallest write-to-read
-time of a BA word was 60.3 ns on side B and 62.2 ns on side A, against about
-12 ns with the frame published at its take.
-
-From the rise of ``ba_valid`` to the sync byte at the ``link_tx`` lane
-outputs, an idle transmitter takes 4 Pe + 7 Pt plus up to one Pt for the
-phase, where Pt is the transmit clock period. That is 91.1 to 97.8 ns at 90
-and 150 MHz. Case 22 measures 93.3 to 97.8 ns on side A and 91.0 to 96.6 ns
-on side B (8.2 to 8.8 engine cycles).
+word and the start of each slot's present use (its first write after the
+previous commit). A read of the slot at the read pointer while its frame
+shows must find the word written in that use, strictly before the read edge,
+or the FIFO reports ``word k of slot s read before it was written``. The check
+applies to both queues, and the testbench prints the smallest write-to-read
+time seen (``read_margin``).
 
 Queue flush
 ~~~~~~~~~~~
@@ -232,148 +153,102 @@ Queue flush
 While ``queue_flush`` is high, nothing enters either queue and the transmit
 side discards every frame in them. A frame offered on ``ba_valid`` or
 ``retry_valid`` is taken in the cycle it is offered and dropped, so a frame
-that the engine made before a drop is never sent after the retrain. Each
-entry of a dropped retry frame gives one ``ev_retry_drop`` pulse, one or
-two per frame, and each dropped BA frame gives one ``ev_ba_discard`` pulse.
-A retry frame is taken only while no dropped entry waits for its pulse, so
-at most one is taken every second cycle. The frame on the wire is sent in full, and so is a
-frame the framer had already chosen when the flush reached it, which can
-happen in the last two bytes of a frame. Each retry frame discarded from a
-queue gives one pulse per valid entry as well. Writes resume a few cycles
-after ``queue_flush`` falls. In the top level ``queue_flush`` is the
-supervisor's ``link_down`` for the radio, so frames are dropped from the
-drop until the receiver locks again.
+made before a drop is never sent after the retrain. Each entry of a dropped
+retry frame gives one ``ev_retry_drop`` pulse, and each dropped BA frame one
+``ev_ba_discard`` pulse. A retry frame is taken only while no dropped entry
+waits for its pulse, so at most one is taken every second cycle. The frame
+on the wire is sent in full, and so is a frame the framer had already chosen
+when the flush reached it, which can happen in the last two bytes of a frame.
+Writes resume a few cycles after ``queue_flush`` falls. In the top level
+``queue_flush`` is the supervisor's ``link_down`` for the radio, so frames are
+dropped from the drop until the receiver locks again.
 
 The flush crosses to the transmit clock as a four-phase handshake:
 
 #. The engine side closes both queues and raises its request.
 #. The transmit side stops choosing queue frames and acknowledges one cycle
-   later. Once the framer has released its last queue frame and read its
-   last word, it discards the frames of both queues side by side. It reads
-   word 0 of each BA frame, which holds its type and station index, counts
-   it one cycle before it releases it, and takes six cycles per frame. It
-   reads word 4 of each retry frame, which holds the valid bit of entry 1,
-   and releases that frame two cycles later, so a retry frame takes four or
-   five cycles.
-#. The engine side withdraws its request once ``queue_flush`` is low, no
-   write is in progress, both levels are zero and the acknowledge is high.
-#. The engine side opens the queues when the acknowledge has fallen. This
-   keeps a new frame away from a transmit side that is still discarding.
+   later. Once the framer has released its last queue frame, it discards the
+   frames of both queues side by side. A BA frame takes six cycles (word 0 is
+   read for its type and station index, and the frame is counted one cycle
+   before its release), and a retry frame four or five (word 4 is read for
+   the valid bit of entry 1).
+#. The engine side withdraws its request once ``queue_flush`` is low, no write
+   is in progress, both levels are zero and the acknowledge is high.
+#. The engine side opens the queues when the acknowledge has fallen, which
+   keeps a new frame away from a transmit side still discarding.
 
-The transmit side counts discarded entries one per cycle in an 8-bit gray
-counter, which crosses through ``sync_bits``. The engine side gives one pulse
-per cycle until its own count has caught up. The queues hold at most 128
-entries, so the two counts never differ by more than 128. A full flush of
-both queues takes about 390 transmit cycles (2.6 us), set by the 64 frames
-of the BA queue.
+The transmit side counts discarded entries in an 8-bit gray counter that
+crosses through ``sync_bits``, and the engine side gives one pulse per cycle
+until its own count has caught up. The queues hold at most 128 entries, so
+the two counts never differ by more than 128. A full flush of both queues
+takes about 390 transmit cycles (2.6 us), set by the 64 frames of the BA
+queue.
 
 Loss counts
 ~~~~~~~~~~~
 
 ``ev_ba_discard`` pulses once for every BA frame discarded, in the queue or
 when offered, and ``ev_answer_lost`` once for the first BA frame discarded
-after a drop and for every later discarded BA station frame of station
-index 0. Both are engine clock pulses, at most one per cycle each.
-
-The transmit side counts its BA discards, and those among them that count as
-answers lost, in two 8-bit gray counters that cross like the retry entries.
-A frame counts as an answer lost there when it is the first BA frame that
-the transmit side discards in a flush, or a station frame of index 0. The
-engine side pulses at once for a frame offered while ``queue_flush`` is
-high, and the frames counted on the transmit side wait in the difference
-between the crossed count and the pulses given. At most 64 frames are
-queued, so these counts never differ by more than 64 in one flush, and no
+after a drop and for every later discarded station frame of station index 0
+(specification, Link loss, flush and retrain, step 1). The transmit side
+counts its BA discards, and those that count as answers lost, in two 8-bit
+gray counters that cross like the retry entries. The engine side pulses at
+once for a frame offered while ``queue_flush`` is high. At most 64 frames are
+queued, so the counts never differ by more than 64 in one flush, and no
 discard is lost when discards come in every cycle.
 
-The first BA frame discarded after a drop is the first one discarded from
-the queue, if the queue holds any, because those frames are older than any
-frame offered after the drop. The engine side therefore holds the answer of
-a first offered frame that is not a station frame of index 0 until the
-queue is seen empty for two cycles with the acknowledge high, and counts it
-only if the crossed count of BA discards has not moved since the drop. The
-transmit side counts each frame one transmit cycle before it releases it,
-and the level takes one more register than the count to cross, so the count
-is complete when the queue shows empty. Such an answer reaches its counter
-once the queue is empty, up to about 2.6 us plus the frames on the wire
-after the drop. A drop that comes while the queue of the previous drop is
-still being discarded can count its first frame wrongly. That needs a
-relock within about 3 us of a drop, which the flush walk rules out.
+The first BA frame discarded after a drop is the first one discarded from the
+queue, if the queue holds any, because those frames are older than any frame
+offered after the drop. The engine side therefore holds the answer of a first
+offered frame that is not a station frame of index 0 until the queue is seen
+empty for two cycles with the acknowledge high, and counts it only if the
+crossed count of BA discards has not moved since the drop. Such an answer
+reaches its counter up to about 2.6 us after the drop, plus the frames on the
+wire. A drop that comes while the queue of the previous drop is still being
+discarded can count its first frame wrongly. That needs a relock within about
+3 us of a drop, which the flush walk rules out.
 
-Framer and training
-~~~~~~~~~~~~~~~~~~~
+Framer
+~~~~~~
 
-While training, the transmitter sends TS1 and TS2 alternately with the
-receiver's lock state in TS2. At the end of any training word it enters data
-mode if its receiver is locked and the other side reported lock. It then
-sends one idle byte and a link status frame. In data mode it chooses the
-next frame two bytes before its sync byte, in this order:
+The framer follows the specification (Training, Framer). It chooses the next
+frame two bytes before its sync byte, and the next decision comes 36 cycles
+after the one that started a frame, or in the next cycle when the link is
+idle. A status frame that is due 4,000 cycles after the previous one
+therefore starts within 35 cycles, which keeps the interval at 4,035 cycles
+or less against the specification's 4,036.
 
-#. a link status frame, if 4000 cycles have passed since the last one started;
-#. a BA frame;
-#. a link status frame, if 1024 cycles have passed;
-#. a retry frame;
-#. otherwise idle bytes.
+At the specified load a BA stream starts at most 1,059 cycles after the last
+status frame, and its last frame (80 frames, one every 36 cycles) is chosen
+at most 1,059 + 79 x 36 = 3,903 cycles after it, before the 4,000-cycle rule
+can apply. Exchanges end at least 50 us (7,500 cycles) apart and a stream is
+over about 3,180 cycles after its exchange ended, so status frames restart
+the count before the next stream. This holds as long as the BA queue shows the next frame of a stream
+at every decision, which the BA builder's run-ahead provides. A stream whose
+queue runs dry in its middle gets an idle gap, and a status frame that is due
+can fall into it.
 
-A frame is never broken. The next decision comes 36 cycles after the one
-that started a frame, or in the next cycle when the link is idle. The first
-rule therefore keeps the interval between status frames at 4035 cycles or
-less under any load, which meets the specification's 4,036.
-
-The third rule keeps the first out of a BA stream at the specified load.
-Without a BA frame waiting, a status frame that is due starts at the next
-decision, at most 35 cycles after it fell due. A BA stream therefore starts
-at most 1059 cycles after the last status frame. The stream of one exchange
-is at most 80 frames (16 stations of 1,024 bits), one every 36 cycles, so its
-last frame is chosen at most 1059 + 79 x 36 = 3903 cycles after the status
-frame, before the first rule can apply at 4000. The status frame follows the
-stream at 3939 cycles at most. A radio's exchanges end at least 50 us (7,500
-cycles) apart, and a stream is over about 2 us + 2,880 cycles (3,180 cycles)
-after its exchange ended, so status frames have restarted the count before
-the next stream. The bound holds as long as the BA queue shows the next frame
-of a stream at every decision, which the BA builder's run-ahead provides. A
-stream whose queue runs dry in its middle gets an idle gap, and a status frame
-that is due can fall into it.
-
-At a frame boundary the transmitter returns to training when its receiver
-has lost lock or the other side reported not locked.
-
-The link status body carries the receiver's lock state (bit 0), data mode
-(bit 1, always set), the receive FIFO level, CRC errors, good frames and
-overflows in the package's field positions. The counts come from the last
-completed snapshot. ``ev_ba_frames`` and ``ev_retry_frames`` pulse for every
-BA or retry frame started.
+The link status body carries the lock state (bit 0), data mode (bit 1, always
+set), the receive FIFO level, CRC errors, good frames and overflows from the
+last completed snapshot. ``ev_ba_frames`` and ``ev_retry_frames`` pulse for
+every BA or retry frame started.
 
 Supervisor
 ----------
 
 Each receive side toggles ``clk_alive`` every eight receive cycles. The
-supervisor counts engine cycles between toggles and declares the clock lost
-after 64 engine cycles without a toggle, which is 0.7 us at 90 MHz. The
-clock is present again after 32 toggles, none more than 64 cycles apart.
+supervisor declares the clock lost after 64 engine cycles without a toggle
+(0.7 us at 90 MHz), and present again after 32 toggles, none more than 64
+cycles apart. A radio whose receiver is locked is up. It is lost for any
+reason the specification gives (Link loss, flush and retrain): clock lost,
+lock lost, ``data_mode`` falling after it had risen since the radio came up,
+no link status frame for 5,120 engine cycles, or its enable bit cleared. A
+transmit reset also takes ``data_mode`` low, so it drops every radio on that
+side. The status watch starts in the first cycle in which ``data_mode`` is
+seen high after the radio came out of reset, and status frames that arrive
+before that cycle are not counted.
 
-A radio whose receiver is locked is up. It is lost when any of these
-happens:
-
-- its receive clock is lost;
-- its receiver loses lock;
-- its transmitter leaves data mode (``data_mode`` falls) after having entered
-  it since the radio came up;
-- no link status frame has arrived for 5,120 engine cycles (56.9 us) since
-  the previous one, or since the transmitter entered data mode;
-- its bit of ``radio_enable`` is cleared.
-
-The third covers a radio that retrains its own receiver alone. Its TS2 words
-then report not locked, which sends this transmitter back to training while
-this receiver stays locked. A transmit reset also takes ``data_mode`` low, so
-it counts as a drop of every radio on that side. The status watch starts in
-the first cycle in which ``data_mode`` is seen high after the radio came
-out of reset, so a radio that never sends a status frame is dropped 5,120
-engine cycles after the link entered data mode. Status frames that arrive
-before that cycle are not counted. Its limit is two of the
-longest status intervals of the specification (4,036 link cycles, 2,422
-engine cycles each) with margin, so one status frame lost to a CRC error
-does not drop the link. The supervisor then does the following for that
-radio alone:
+The supervisor then does the following for that radio alone:
 
 #. pulses ``ev_link_drop`` and raises ``link_down``, which stays high until
    the receiver has locked again and also holds the radio's ``queue_flush``;
@@ -383,35 +258,27 @@ radio alone:
 #. one cycle later pulls ``hold_n`` low, which resets the receive side;
 #. waits until the engine has read every record up to the frozen pointer
    (``fifo_drained``), then pulses ``fifo_clear`` to reset the read pointer;
-#. runs one flush walk of the radio's lines (below);
+#. runs one flush walk of the radio's lines;
 #. waits until the clock is present and the radio is enabled, then releases
    ``hold_n`` and the freeze together. The receive side leaves reset two
    receive cycles later and starts writing at record 0.
 
 A clock lost while the radio was still training runs the same sequence
-without ``link_down``, the drop count and the flush. The other radios keep
-running throughout, because each has its own state machine.
+without ``link_down``, the drop count and the flush.
 
-Radio enable
-~~~~~~~~~~~~
-
-``radio_enable`` comes from the CONTROL register. A radio whose bit is clear
-is held with ``hold_n`` low, so its transmitter sends training words that
-report no lock and the radio stays in training as well. No record of the
-radio is read once its FIFO has drained. Every falling edge of the bit runs
-one flush walk: as part of the drop sequence when the radio was up (counted
-in CR_LINK_DROP), and on its own when the radio was training or held. A
-rising edge releases the radio once its clock is present. The input
-defaults to all radios enabled, so a top level that does not connect it
-behaves as before.
+A radio whose ``radio_enable`` bit (CONTROL) is clear is held with ``hold_n``
+low, so its transmitter sends training words that report no lock. Every
+falling edge of the bit runs one flush walk, as part of the drop sequence
+when the radio was up and on its own otherwise. A rising edge releases the
+radio once its clock is present. The input defaults to all radios enabled.
 
 Flush walks
 ~~~~~~~~~~~
 
-The supervisor issues every flush walk of the cache on ``flush_req``, for
-its own drops and for the host's flush radio command (``host_flush_req``,
-a pulse). The request is held until ``flush_done`` and then falls for at
-least one cycle, because the cache starts a walk on a rising edge.
+The supervisor issues every flush walk of the cache on ``flush_req``, for its
+own drops and for the host's flush radio command (``host_flush_req``, a
+pulse). The request is held until ``flush_done`` and then falls for at least
+one cycle, because the cache starts a walk on a rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +301,6 @@ least one cycle, because the cache starts a walk on a rising edge.
      - the host
      - one more walk after the present one
 
-A link walk never joins a host walk, because the host walk may already have
-passed lines that the radio's last records changed. While ``host_flush_req``
-stays low, ``flush_req`` and ``flush_done`` behave exactly as the former
-link-only request, so the top level can keep its old wiring.
-
 Resets
 ------
 
@@ -448,26 +310,22 @@ Resets
    * - Reset alone
      - Effect
    * - Receive side (``hold_n`` low)
-     - Lock, lane alignment, parser, counts and the FIFO write side are reset,
-       and the frame in progress is lost. The own transmitter sees the
-       receiver unlocked and goes to training, so the other side retrains too.
-       The engine side keeps delivering the records it had seen, because the
-       supervisor freezes its view first. The delay control and the clock
-       toggle run on the board reset (``arst_n``) and keep going.
+     - Lock, alignment, parser, counts and the FIFO write side are reset, and
+       the frame in progress is lost. The transmitter sees its receiver
+       unlocked and trains, so the other side retrains too. The engine side
+       keeps delivering the records it had seen. The delay control and the
+       clock toggle run on ``arst_n`` and keep going.
    * - Receive domain (``arst_n`` low alone)
-     - The parser, lock, counts, delay control and clock toggle are reset,
-       but not the FIFO write pointer. The engine side keeps reading the
-       records that were complete. The loss of lock takes the radio down as
-       above, and the pair reset sets both pointers to zero. A delay request
-       made during the reset is carried out once after it.
+     - Everything but the FIFO write pointer is reset, and the engine side
+       keeps reading the records that were complete. The loss of lock takes
+       the radio down, and the pair reset sets both pointers to zero. A delay
+       request made during the reset is carried out once after it.
    * - Transmit side (``tx_rst_n`` low)
-     - ``link_tx`` carries the reset into its engine side, so both queues are
-       emptied and their frames are lost without a count. ``ba_ready`` and
+     - Both queues are emptied without a count, and ``ba_ready`` and
        ``retry_ready`` are low until both sides are out of reset. The framer
-       restarts with TS1 and ``data_mode_e`` falls, so the supervisor takes
-       the radio down as a link drop. Its receive reset makes the TS2 words
-       report not locked, so the far side retrains as well. A frame on the
-       wire is cut, and the far receiver counts one CRC error.
+       restarts with TS1 and ``data_mode_e`` falls, so the supervisor takes the
+       radio down. A frame on the wire is cut, and the far receiver counts one
+       CRC error.
    * - Engine (``engine_rst_n`` low)
      - The supervisor holds every receive side and releases each once its
        clock is present. The receive FIFOs and both transmit queues of every
@@ -475,10 +333,8 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset. With
 ``queue_flush`` low, ``link_tx`` accepts a frame in the first engine cycle
-after its reset. In the top level the transmit reset is a link drop, so
-frames offered after it are dropped until the receiver locks again. The RTL
-checks each crossing in simulation and stops with an error when a transfer
-meets a side in reset:
+after its reset. The RTL checks each crossing in simulation and stops with an
+error when a transfer meets a side in reset:
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +352,11 @@ meets a side in reset:
    * - transmit queues, transmit side
      - ``link_tx: queue frame shown to the framer while the engine side is in reset``
 
-The delay request and the queue flush handshake have no such check. The
-delay request is tested across an engine reset by case 21. An engine reset
-that falls in the four LOADN cycles of a request changes ``delay_hold``
-while the receive side takes it, so that request can load a mix of the old
-taps and zero.
+The delay request and the queue flush handshake have no such check. The delay
+request is tested across an engine reset by case 21. An engine reset that
+falls in the four LOADN cycles of a request changes ``delay_hold`` while the
+receive side takes it, so that request can load a mix of the old taps and
+zero.
 
 Ports
 -----
@@ -739,17 +595,17 @@ Ports
 Verification
 ------------
 
-You run the unit testbench with ``make link-test`` (or
-``make -f mk/link.mk link-test``). It lints the three units, then connects
-two sides, each with a receiver and a transmitter, through behavioural lanes
-with a different bit offset per lane (1 and 6 bits one way, 6 and 1 the
-other), so that lane 1 arrives one cycle late on one side and one cycle
-early on the other. One supervisor serves both sides as radios 0 and 1 and
-has no clock on radios 2 and 3. The receive clock of each side is the other
-side's transmit clock (150 MHz and 150.4 MHz), and the engine runs at 90 MHz.
-A monitor checks the framing, the CRC and the status interval of everything
-each transmitter sends, and a scoreboard checks the order and contents of
-every record received.
+You run the unit testbench with ``make link-test`` (or ``make -f mk/link.mk
+link-test``). It lints the three units, then connects two sides, each with a
+receiver and a transmitter, through behavioural lanes with a different bit
+offset per lane (1 and 6 bits one way, 6 and 1 the other), so that lane 1
+arrives one cycle late on one side and one cycle early on the other. One
+supervisor serves both sides as radios 0 and 1 and has no clock on radios 2
+and 3. The receive clock of each side is the other side's transmit clock
+(150 MHz and 150.4 MHz), and the engine runs at 90 MHz. A monitor checks the
+framing, the CRC and the status interval of everything each transmitter
+sends, and a scoreboard checks the order and contents of every record
+received.
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +655,7 @@ every record received.
    * - 21, engine reset during a delay request
      - a request of 100 steps cut by an engine reset finishes, and a request made in the first cycle after the reset is carried out after it (eight LOADN cycles, 105 and 3 MOVE pulses in all)
    * - 22, BA queue latency
-     - 12 single BA frames per side into an idle transmitter, each taken at once and sent as the next frame, from ``ba_valid`` to the sync byte at most 65 ns
+     - 12 single BA frames per side into an idle transmitter, each taken at once and sent as the next frame, from ``ba_valid`` to the sync byte at most four engine and eight transmit periods (97.8 ns at 90 and 150 MHz)
    * - every case
      - no queue fills while its radio is down, no frame taken while down is received, status interval at most 4036 cycles on both sides, no reset check of the RTL fires, no BA frame shown to the transmit side before its last word is written
    * - end of run
@@ -807,27 +663,19 @@ every record received.
 
 The publish order check counts, for each BA queue, the frames whose last
 word the engine side has written and the frames that the transmit side can
-see (those released plus the read side's level) before every transmit clock
-edge, and fails when the second count runs ahead. ``make link-test`` then
-builds the testbench again with an engine clock of 48 MHz (parameter
-``ENGINE_HALF``) and runs cases 1 and 2 and 24 single BA frames per side
-into an idle transmitter, whose latency is printed but not held to the limit
-of case 22. At 48 MHz the engine period of 20.8 ns is more than 2.5 transmit
-periods, so a frame published when it is taken would have word 1 read at
-most 40.0 ns after the publish, before it is written at 41.7 ns (BA queue
-timing).
+see (released plus the read side's level) before every transmit clock edge,
+and fails when the second count runs ahead. ``make link-test`` then builds
+the testbench again with an engine clock of 48 MHz (parameter
+``ENGINE_HALF``) and runs cases 1 and 2 and 24 single BA frames per side,
+whose latency is printed but not held to the limit of case 22. At 48 MHz the
+engine period (20.8 ns) is more than 2.5 transmit periods, so a frame
+published at its take would have word 1 read at most 40.0 ns after the
+publish, before it is written at 41.7 ns. A ``link_tx`` that publishes a BA
+frame at its take fails both runs.
 
-A ``link_tx`` that publishes a BA frame in the cycle it is taken fails
-both: the publish order check on the first BA frame of case 2 on each side,
-and the 48 MHz run with the FIFO's check on word 1 of slot 0. Case 22 holds
-a single BA frame from ``ba_valid`` to its sync byte to four engine and eight
-transmit periods (97.8 ns at 90 and 150 MHz), the take, the three cycles of
-word pairs, the pointer crossing and the framer's setup, with one transmit
-period of clock phase. A frame published with its last word takes 91.0 to
-97.8 ns (BA queue timing).
-``make -f mk/link.mk link-test-fault`` plants each of
-the faults below in a copy of the RTL and passes only when the testbench, or
-one of the RTL's reset checks, fails on every one with the message named:
+``make -f mk/link.mk link-test-fault`` plants each of the faults below in a
+copy of the RTL and passes only when the testbench, or one of the RTL's
+reset checks, fails on every one with the message named:
 
 .. list-table::
    :header-rows: 1
@@ -873,19 +721,14 @@ one of the RTL's reset checks, fails on every one with the message named:
    * - a BA frame is committed one word pair before its last
      - the FIFO's check, word read before it was written
 
-The testbench also failed on an aligner that judged a run by the nibble after
-it, which slipped aligned lanes.
-
 The testbench does not cover drifting clocks beyond the 0.27 % between the
 two transmit clocks, the I/O wrapper primitives, or four-state simulation.
 Its radios 0 and 1 are the two ends of one link, so a drop of one is followed
-by a drop of the other, and the testbench cannot show that a drop leaves
-another radio's link running. Case 13 starts its flush while a BA frame is
-on the wire in data mode. No case starts a flush in the last two bytes of a
-frame, where the frame already chosen is sent as well. The flush walks come
-from a model that answers 200 cycles after each rising edge of
-``flush_req``, not from the cache. No case disables a radio while a flush
-walk of it runs.
+by a drop of the other, and it cannot show that a drop leaves another radio's
+link running. No case starts a flush in the last two bytes of a frame, where
+the frame already chosen is sent as well. The flush walks come from a model
+that answers 200 cycles after each rising edge of ``flush_req``, not from the
+cache. No case disables a radio while a flush walk of it runs.
 
 Timing
 ------
@@ -894,80 +737,27 @@ Timing
 ``synth_ecp5 -nowidelut`` and places and routes each with ``nextpnr-ecp5
 --85k --speed 8 --package CABGA381 --out-of-context`` against 200 MHz on the
 150 MHz clock and 120 MHz on the engine clock. It fails when a clock misses
-its target. ``make -j2 link-timing-seeds`` repeats both units on seeds 1 to
-3 and fails when any seed misses. ``make -j2 link-timing-supervisor`` places
-and routes ``link_supervisor`` alone against 120 MHz on the same seeds. You
-can name other seeds and units with ``LINK_SEEDS`` and ``LINK_SEED_UNITS``.
+its target, and when the ``link_tx`` netlist does not hold three DP16KD with
+their output register. ``make -j2 link-timing-seeds`` repeats both units on
+seeds 1 to 3 and fails when any seed misses, and ``make -j2
+link-timing-supervisor`` places and routes ``link_supervisor`` alone against
+120 MHz on the same seeds. ``LINK_SEEDS`` and ``LINK_SEED_UNITS`` name other
+seeds and units. The results are kept in the run records.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - 150 MHz clock, seeds 1, 2, 3
-     - Engine clock, seeds 1, 2, 3
-     - LUT4
-     - CCU2C
-     - FF
-     - DP16KD
-   * - ``link_rx``
-     - 207.2, 212.5, 207.9 MHz
-     - 148.3, 154.7, 146.4 MHz
-     - 632
-     - 111
-     - 948
-     - 2
-   * - ``link_tx``
-     - 200.9, 203.1 MHz
-     - 133.1, 142.8 MHz
-     - 1058
-     - 72
-     - 1034
-     - 3
-   * - ``link_supervisor``
-     - none
-     - 264.8, 240.6 MHz
-     - 347
-     - 56
-     - 220
-     - 0
-
-The ``link_tx`` and ``link_supervisor`` rows were taken on seeds 1 and 2 only,
-at commit 8a7c8a7, and the ``link_rx`` row is older. The queues of ``link_tx``
-instantiate DP16KD with its output register, and ``link-timing`` checks that
-the netlist holds three such blocks. Three
-changes keep the 150 MHz clocks above 200 MHz after the receiver split and
-the drop path of the queues, which had brought seed 1 down to 169.5 MHz on
-``rx_clk`` and 172.7 MHz on ``tx_clk``:
-
-- the receiver keeps the body bytes in a shift register without an enable,
-  which took the parser's decode off 64 clock enables;
-- ``link_tx`` decodes the status due flags and the frame positions one cycle
-  ahead, each with a simulation check that the flag matches its compare;
-- the drop path of the queues stays off the write enables of the holding
-  registers.
-
-With the BA frame published at its take and one memory for the BA queue,
-``link_tx`` reached 207.0 and 213.3 MHz on the transmit clock and 175.7 and
-176.6 MHz on the engine clock on seeds 1 and 2, with 948 LUT4, 64 CCU2C and
-1018 FF, and the supervisor, whose status watch then started at the first
-status frame, 262.3 and 252.1 MHz. The publish with the last word costs the
-engine clock most. Its critical path on both seeds now runs from the BA
-queue's write pointer through the level and the space check into the take,
-which also enables the block RAM writes of the first word pair. On the
-transmit clock the critical path ends in the read enable of the retry queue,
-as it ended in the read pointer increment at the release before. A first
-version that took words 0 and 1 through the select of the two BA memories,
-and classed a discarded frame straight from the memory output, reached only
-181.8 and 198.9 MHz on the transmit clock.
+Three choices keep the 150 MHz clocks above 200 MHz. The receiver keeps the
+body bytes in a shift register without an enable, which keeps the parser's
+decode off 64 clock enables. ``link_tx`` decodes the status due flags and the
+frame positions one cycle ahead, each with a simulation check that the flag
+matches its compare. The drop path of the queues stays off the write enables
+of the holding registers.
 
 Cell names
 ~~~~~~~~~~
 
-A placement region can hold a radio's receive clock logic by cell name.
-``make -f mk/link.mk link-domains`` synthesizes ``link_rx`` alone, sorts
-every cell into the receive or engine clock domain (registers by their
-clock, LUTs and carry cells by the registers they drive) and fails when a
-receive clock cell carries none of these prefixes:
+``make -f mk/link.mk link-domains`` synthesizes ``link_rx`` alone, sorts every
+cell into the receive or engine clock domain (registers by their clock, LUTs
+and carry cells by the registers they drive) and fails when a receive clock
+cell carries none of these prefixes:
 
 .. list-table::
    :header-rows: 1
@@ -982,11 +772,9 @@ receive clock cell carries none of these prefixes:
        ``status_toggle_``, ``stat_ack_``, ``arst_n_``, ``hold_n_``
      - logic named after receive clock ports of ``link_rx``
 
-At commit 0ace8d5 the check finds 1,042 receive clock cells, every one with
-a prefix, and 645 engine clock cells, of which 14 also match
-``delay_loadn_`` because Yosys names them after a neighbouring cell. Both
-block RAMs of the receive FIFO are ``fifo_mem.0.0`` and ``fifo_mem.0.1``.
-The check also runs once without the ``line_`` prefix and must fail. The
-names were taken from the unit netlist alone; the stitched netlist of the
-whole design and the receive logic in ``lipper_io`` (``u_io.g_rx[r]``)
-were not checked.
+A few engine clock cells also match ``delay_loadn_``, because Yosys names them
+after a neighbouring cell. Both block RAMs of the receive FIFO are
+``fifo_mem.0.0`` and ``fifo_mem.0.1``. The check also runs once without the
+``line_`` prefix and must fail. It reads the unit netlist only, so the
+stitched netlist and the receive logic in ``lipper_io`` (``u_io.g_rx[r]``) are
+not checked.

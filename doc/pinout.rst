@@ -57,561 +57,154 @@ The tables are written by ``scripts/check_pins.py --tables``, and
 Bank 0 (3.3 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``rgmii_rx_ctl``
-     - C11
-     - B
-     - PCLKC0_0
-     - LVCMOS33
-   * - ``rgmii_rxc``
-     - B11
-     - A
-     - PCLKT0_0
-     - LVCMOS33
-   * - ``rgmii_rxd[0]``
-     - A10
-     - A
-     - PCLKT0_1
-     - LVCMOS33
-   * - ``rgmii_rxd[1]``
-     - A11
-     - B
-     - PCLKC0_1
-     - LVCMOS33
-   * - ``rgmii_rxd[2]``
-     - A9
-     - A
-     - GR_PCLK0_1
-     - LVCMOS33
-   * - ``rgmii_rxd[3]``
-     - B10
-     - B
-     - GR_PCLK0_0
-     - LVCMOS33
-   * - ``sdram_a[0]``
-     - E6
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[1]``
-     - D6
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_a[2]``
-     - E7
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[3]``
-     - D7
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_a[4]``
-     - C6
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[5]``
-     - C7
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_a[6]``
-     - E8
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[7]``
-     - D8
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_a[8]``
-     - C8
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[9]``
-     - B8
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_a[10]``
-     - A7
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_a[11]``
-     - A8
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_ba[0]``
-     - D9
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_ba[1]``
-     - E9
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_cas_n``
-     - E10
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_cke``
-     - B6
-     - B
-     - ULC_GPLL1C_IN
-     - LVCMOS33
-   * - ``sdram_cs_n``
-     - C9
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dqm``
-     - C10
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_ras_n``
-     - D10
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_we_n``
-     - B9
-     - A
-     - 
-     - LVCMOS33
+================  ====  ===  =============  ========
+Port              Pins  Pad  Function       Standard
+================  ====  ===  =============  ========
+``rgmii_rx_ctl``  C11   B    PCLKC0_0       LVCMOS33
+``rgmii_rxc``     B11   A    PCLKT0_0       LVCMOS33
+``rgmii_rxd[0]``  A10   A    PCLKT0_1       LVCMOS33
+``rgmii_rxd[1]``  A11   B    PCLKC0_1       LVCMOS33
+``rgmii_rxd[2]``  A9    A    GR_PCLK0_1     LVCMOS33
+``rgmii_rxd[3]``  B10   B    GR_PCLK0_0     LVCMOS33
+``sdram_a[0]``    E6    A                   LVCMOS33
+``sdram_a[1]``    D6    B                   LVCMOS33
+``sdram_a[2]``    E7    A                   LVCMOS33
+``sdram_a[3]``    D7    B                   LVCMOS33
+``sdram_a[4]``    C6    A                   LVCMOS33
+``sdram_a[5]``    C7    B                   LVCMOS33
+``sdram_a[6]``    E8    A                   LVCMOS33
+``sdram_a[7]``    D8    B                   LVCMOS33
+``sdram_a[8]``    C8    A                   LVCMOS33
+``sdram_a[9]``    B8    B                   LVCMOS33
+``sdram_a[10]``   A7    A                   LVCMOS33
+``sdram_a[11]``   A8    B                   LVCMOS33
+``sdram_ba[0]``   D9    A                   LVCMOS33
+``sdram_ba[1]``   E9    B                   LVCMOS33
+``sdram_cas_n``   E10   B                   LVCMOS33
+``sdram_cke``     B6    B    ULC_GPLL1C_IN  LVCMOS33
+``sdram_cs_n``    C9    A                   LVCMOS33
+``sdram_dqm``     C10   B                   LVCMOS33
+``sdram_ras_n``   D10   A                   LVCMOS33
+``sdram_we_n``    B9    A                   LVCMOS33
+================  ====  ===  =============  ========
 
 Bank 1 (3.3 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``sdram_clk``
-     - D11
-     - A
-     - PCLKT1_1
-     - LVCMOS33
-   * - ``sdram_dq[0]``
-     - E11
-     - B
-     - PCLKC1_1
-     - LVCMOS33
-   * - ``sdram_dq[1]``
-     - B12
-     - A
-     - PCLKT1_0
-     - LVCMOS33
-   * - ``sdram_dq[2]``
-     - C12
-     - B
-     - PCLKC1_0
-     - LVCMOS33
-   * - ``sdram_dq[3]``
-     - D12
-     - A
-     - GR_PCLK1_0
-     - LVCMOS33
-   * - ``sdram_dq[4]``
-     - E12
-     - B
-     - GR_PCLK1_1
-     - LVCMOS33
-   * - ``sdram_dq[5]``
-     - A12
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[6]``
-     - A13
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[7]``
-     - B13
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[8]``
-     - C13
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[9]``
-     - D13
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[10]``
-     - E13
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[11]``
-     - A14
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[12]``
-     - C14
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[13]``
-     - D14
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[14]``
-     - E14
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[15]``
-     - A15
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[16]``
-     - B15
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[17]``
-     - C15
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[18]``
-     - D15
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[19]``
-     - E15
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[20]``
-     - A16
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[21]``
-     - B16
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[22]``
-     - C16
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[23]``
-     - D16
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[24]``
-     - B17
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[25]``
-     - C17
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[26]``
-     - A17
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[27]``
-     - B18
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[28]``
-     - A18
-     - A
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[29]``
-     - B19
-     - B
-     - 
-     - LVCMOS33
-   * - ``sdram_dq[30]``
-     - A19
-     - A
-     - URC_GPLL1T_IN
-     - LVCMOS33
-   * - ``sdram_dq[31]``
-     - B20
-     - B
-     - URC_GPLL1C_IN
-     - LVCMOS33
+================  ====  ===  =============  ========
+Port              Pins  Pad  Function       Standard
+================  ====  ===  =============  ========
+``sdram_clk``     D11   A    PCLKT1_1       LVCMOS33
+``sdram_dq[0]``   E11   B    PCLKC1_1       LVCMOS33
+``sdram_dq[1]``   B12   A    PCLKT1_0       LVCMOS33
+``sdram_dq[2]``   C12   B    PCLKC1_0       LVCMOS33
+``sdram_dq[3]``   D12   A    GR_PCLK1_0     LVCMOS33
+``sdram_dq[4]``   E12   B    GR_PCLK1_1     LVCMOS33
+``sdram_dq[5]``   A12   A                   LVCMOS33
+``sdram_dq[6]``   A13   B                   LVCMOS33
+``sdram_dq[7]``   B13   A                   LVCMOS33
+``sdram_dq[8]``   C13   B                   LVCMOS33
+``sdram_dq[9]``   D13   A                   LVCMOS33
+``sdram_dq[10]``  E13   B                   LVCMOS33
+``sdram_dq[11]``  A14   A                   LVCMOS33
+``sdram_dq[12]``  C14   B                   LVCMOS33
+``sdram_dq[13]``  D14   A                   LVCMOS33
+``sdram_dq[14]``  E14   B                   LVCMOS33
+``sdram_dq[15]``  A15   A                   LVCMOS33
+``sdram_dq[16]``  B15   A                   LVCMOS33
+``sdram_dq[17]``  C15   B                   LVCMOS33
+``sdram_dq[18]``  D15   A                   LVCMOS33
+``sdram_dq[19]``  E15   B                   LVCMOS33
+``sdram_dq[20]``  A16   A                   LVCMOS33
+``sdram_dq[21]``  B16   B                   LVCMOS33
+``sdram_dq[22]``  C16   A                   LVCMOS33
+``sdram_dq[23]``  D16   B                   LVCMOS33
+``sdram_dq[24]``  B17   A                   LVCMOS33
+``sdram_dq[25]``  C17   B                   LVCMOS33
+``sdram_dq[26]``  A17   A                   LVCMOS33
+``sdram_dq[27]``  B18   B                   LVCMOS33
+``sdram_dq[28]``  A18   A                   LVCMOS33
+``sdram_dq[29]``  B19   B                   LVCMOS33
+``sdram_dq[30]``  A19   A    URC_GPLL1T_IN  LVCMOS33
+``sdram_dq[31]``  B20   B    URC_GPLL1C_IN  LVCMOS33
+================  ====  ===  =============  ========
 
 Bank 2 (2.5 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``radio2_rx_clk``
-     - J20, K20
-     - C
-     - PCLKT2_0
-     - LVDS
-   * - ``radio2_rx_d[0]``
-     - J18, K18
-     - C
-     - GR_PCLK2_0
-     - LVDS
-   * - ``radio2_rx_d[1]``
-     - F20, G20
-     - C
-     - 
-     - LVDS
-   * - ``radio2_tx_clk``
-     - G19, H20
-     - A
-     - GR_PCLK2_1
-     - LVDS
-   * - ``radio2_tx_d[0]``
-     - J19, K19
-     - A
-     - PCLKT2_1
-     - LVDS
-   * - ``radio2_tx_d[1]``
-     - E20, F19
-     - A
-     - 
-     - LVDS
+==================  ========  ===  ==========  ========
+Port                Pins      Pad  Function    Standard
+==================  ========  ===  ==========  ========
+``radio2_rx_clk``   J20, K20  C    PCLKT2_0    LVDS
+``radio2_rx_d[0]``  J18, K18  C    GR_PCLK2_0  LVDS
+``radio2_rx_d[1]``  F20, G20  C                LVDS
+``radio2_tx_clk``   G19, H20  A    GR_PCLK2_1  LVDS
+``radio2_tx_d[0]``  J19, K19  A    PCLKT2_1    LVDS
+``radio2_tx_d[1]``  E20, F19  A                LVDS
+==================  ========  ===  ==========  ========
 
 Bank 3 (2.5 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``radio3_rx_clk``
-     - L19, M19
-     - C
-     - PCLKT3_0
-     - LVDS
-   * - ``radio3_rx_d[0]``
-     - L18, M18
-     - C
-     - GR_PCLK3_1
-     - LVDS
-   * - ``radio3_rx_d[1]``
-     - N18, P17
-     - C
-     - 
-     - LVDS
-   * - ``radio3_tx_clk``
-     - L16, L17
-     - A
-     - GR_PCLK3_0
-     - LVDS
-   * - ``radio3_tx_d[0]``
-     - L20, M20
-     - A
-     - PCLKT3_1
-     - LVDS
-   * - ``radio3_tx_d[1]``
-     - N16, M17
-     - A
-     - 
-     - LVDS
+==================  ========  ===  ==========  ========
+Port                Pins      Pad  Function    Standard
+==================  ========  ===  ==========  ========
+``radio3_rx_clk``   L19, M19  C    PCLKT3_0    LVDS
+``radio3_rx_d[0]``  L18, M18  C    GR_PCLK3_1  LVDS
+``radio3_rx_d[1]``  N18, P17  C                LVDS
+``radio3_tx_clk``   L16, L17  A    GR_PCLK3_0  LVDS
+``radio3_tx_d[0]``  L20, M20  A    PCLKT3_1    LVDS
+``radio3_tx_d[1]``  N16, M17  A                LVDS
+==================  ========  ===  ==========  ========
 
 Bank 6 (2.5 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``led[0]``
-     - M4
-     - A
-     - 
-     - LVCMOS25
-   * - ``led[1]``
-     - N5
-     - B
-     - 
-     - LVCMOS25
-   * - ``led[2]``
-     - N4
-     - C
-     - 
-     - LVCMOS25
-   * - ``radio1_rx_clk``
-     - H2, G1
-     - C
-     - PCLKT6_0
-     - LVDS
-   * - ``radio1_rx_d[0]``
-     - J3, K3
-     - C
-     - GR_PCLK6_1
-     - LVDS
-   * - ``radio1_rx_d[1]``
-     - H1, K1
-     - C
-     - 
-     - LVDS
-   * - ``radio1_tx_clk``
-     - J4, J5
-     - A
-     - GR_PCLK6_0
-     - LVDS
-   * - ``radio1_tx_d[0]``
-     - G2, F1
-     - A
-     - PCLKT6_1
-     - LVDS
-   * - ``radio1_tx_d[1]``
-     - K2, J1
-     - A
-     - 
-     - LVDS
+==================  ======  ===  ==========  ========
+Port                Pins    Pad  Function    Standard
+==================  ======  ===  ==========  ========
+``led[0]``          M4      A                LVCMOS25
+``led[1]``          N5      B                LVCMOS25
+``led[2]``          N4      C                LVCMOS25
+``radio1_rx_clk``   H2, G1  C    PCLKT6_0    LVDS
+``radio1_rx_d[0]``  J3, K3  C    GR_PCLK6_1  LVDS
+``radio1_rx_d[1]``  H1, K1  C                LVDS
+``radio1_tx_clk``   J4, J5  A    GR_PCLK6_0  LVDS
+``radio1_tx_d[0]``  G2, F1  A    PCLKT6_1    LVDS
+``radio1_tx_d[1]``  K2, J1  A                LVDS
+==================  ======  ===  ==========  ========
 
 Bank 7 (2.5 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``clk_25m``
-     - A4
-     - A
-     - ULC_GPLL0T_IN
-     - LVCMOS25
-   * - ``radio0_rx_clk``
-     - F2, E2
-     - C
-     - PCLKT7_0
-     - LVDS
-   * - ``radio0_rx_d[0]``
-     - H5, H3
-     - C
-     - GR_PCLK7_0
-     - LVDS
-   * - ``radio0_rx_d[1]``
-     - D2, E1
-     - C
-     - 
-     - LVDS
-   * - ``radio0_tx_clk``
-     - H4, G5
-     - A
-     - GR_PCLK7_1
-     - LVDS
-   * - ``radio0_tx_d[0]``
-     - G3, F3
-     - A
-     - PCLKT7_1
-     - LVDS
-   * - ``radio0_tx_d[1]``
-     - C1, D1
-     - A
-     - 
-     - LVDS
-   * - ``rst_n``
-     - B5
-     - C
-     - 
-     - LVCMOS25
+==================  ======  ===  =============  ========
+Port                Pins    Pad  Function       Standard
+==================  ======  ===  =============  ========
+``clk_25m``         A4      A    ULC_GPLL0T_IN  LVCMOS25
+``radio0_rx_clk``   F2, E2  C    PCLKT7_0       LVDS
+``radio0_rx_d[0]``  H5, H3  C    GR_PCLK7_0     LVDS
+``radio0_rx_d[1]``  D2, E1  C                   LVDS
+``radio0_tx_clk``   H4, G5  A    GR_PCLK7_1     LVDS
+``radio0_tx_d[0]``  G3, F3  A    PCLKT7_1       LVDS
+``radio0_tx_d[1]``  C1, D1  A                   LVDS
+``rst_n``           B5      C                   LVCMOS25
+==================  ======  ===  =============  ========
 
 Bank 8 (3.3 V)
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+================  ====  ===  ============  ========
+Port              Pins  Pad  Function      Standard
+================  ====  ===  ============  ========
+``host_irq``      T3    A    WRITEN        LVCMOS33
+``rgmii_tx_ctl``  V1    B    D4/MOSI2/IO4  LVCMOS33
+``rgmii_txc``     U1    A    D5/MISO2/IO5  LVCMOS33
+``rgmii_txd[0]``  R1    A    D7/IO7        LVCMOS33
+``rgmii_txd[1]``  T1    B    D6/IO6        LVCMOS33
+``rgmii_txd[2]``  U2    B    CS1N          LVCMOS33
+``rgmii_txd[3]``  R3    B    DOUT/CSON     LVCMOS33
+================  ====  ===  ============  ========
 
-   * - Port
-     - Pins
-     - Pad
-     - Function
-     - Standard
-   * - ``host_irq``
-     - T3
-     - A
-     - WRITEN
-     - LVCMOS33
-   * - ``rgmii_tx_ctl``
-     - V1
-     - B
-     - D4/MOSI2/IO4
-     - LVCMOS33
-   * - ``rgmii_txc``
-     - U1
-     - A
-     - D5/MISO2/IO5
-     - LVCMOS33
-   * - ``rgmii_txd[0]``
-     - R1
-     - A
-     - D7/IO7
-     - LVCMOS33
-   * - ``rgmii_txd[1]``
-     - T1
-     - B
-     - D6/IO6
-     - LVCMOS33
-   * - ``rgmii_txd[2]``
-     - U2
-     - B
-     - CS1N
-     - LVCMOS33
-   * - ``rgmii_txd[3]``
-     - R3
-     - B
-     - DOUT/CSON
-     - LVCMOS33
 .. End of pin tables.
 
 Clock plan
@@ -664,25 +257,21 @@ Bank  ECLK0                               ECLK1                                 
 ====  ==================================  ====================================  ===========================
 
 nextpnr-ecp5 0.11.1 numbers the edge clocks of a bank in the order in which
-it creates the I/O logic cells and reads no constraint for them (a
-``LOCATE COMP`` of an ECLKSYNCB is ignored and the packer overwrites its
-``BEL``). Left alone it gives every transmit clock ECLK0, and both receive
-dividers of a side then compete for CLKDIV1. ``lipper_io`` therefore passes
-the three transmit outputs of radios 0 and 2 through DELAYG cells at zero
-taps, which makes nextpnr create those cells first. The zero-tap delay is
-the same on clock and data, so their relationship is unchanged. Every place
-and route checks the table above after packing and stops with
-``edge_clocks: ERROR`` on a difference, and ``make io-plan`` fails if a PLL,
-ECLKSYNCB or CLKDIVF lands off these sites.
+it creates the I/O logic cells and ignores any constraint on them. Left alone
+it gives every transmit clock ECLK0, and both receive dividers of a side then
+compete for CLKDIV1. ``lipper_io`` therefore passes the three transmit
+outputs of radios 0 and 2 through DELAYG cells at zero taps, which makes
+nextpnr create those cells first and delays clock and data alike. Every place
+and route checks the table above after packing and stops with ``edge_clocks:
+ERROR`` on a difference, and ``make io-plan`` fails if a PLL, ECLKSYNCB or
+CLKDIVF lands off these sites.
 
 PLL settings
 ~~~~~~~~~~~~
 
-Each PLL is fixed to its corner by a BEL attribute. The PFD runs at
-fIN / CLKI_DIV, the VCO at the PFD frequency times CLKFB_DIV times the
-divider of the feedback output, and each output at VCO / DIV. CPHASE = DIV -
-1 with FPHASE 0 is zero phase, each further CPHASE step delays an output by
-one VCO period and each FPHASE step by 1/8 of one.
+Each PLL is fixed to its corner by a BEL attribute. CPHASE = DIV - 1 with
+FPHASE 0 is zero phase, each further CPHASE step delays an output by one VCO
+period and each FPHASE step by 1/8 of one.
 
 =================  ==================  ===========  =====================  =======  ====================  ==================================
 PLL                Site                CLKI_DIV,    Feedback               VCO      CLKOP                 CLKOS

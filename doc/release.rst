@@ -2,9 +2,9 @@ Release checks
 ==============
 
 A release of the FPGA image is signed off by one command that runs every
-check kept outside CI on one revision. Each check is an item whose verdict is
-met, missed or not run, with the figures it was judged on, and the release
-passes only when every item is met.
+check kept outside CI on one revision. Each item is met, missed or not run,
+with the figures it was judged on, and the release passes only when every
+item is met.
 
 Running a release
 -----------------
@@ -16,14 +16,12 @@ You start a release of the current commit with::
 The target exports the revision with ``git archive`` into
 ``build/release/run/src`` and runs every item there, with
 ``build/release/run/build`` as the build folder, so uncommitted edits and
-earlier results never count. The summary says when the working tree had
-changes that the release left out. Every item runs even when an earlier one
-missed. The summary is printed at the end and kept in
-``build/release/summary.txt``, and ``make release`` exits with 0 only when
-every item is met. A missed item keeps its log in
-``build/release/run/build/release/items``. You can also run each item alone
-in your working tree with its target, which writes to
-``build/release/<item>``.
+earlier results never count, and the summary says when the working tree had
+changes that were left out. Every item runs even when an earlier one missed.
+The summary is kept in ``build/release/summary.txt``, a missed item keeps its
+log in ``build/release/run/build/release/items``, and ``make release`` exits
+with 0 only when every item is met. Each item can also run alone in your
+working tree with its target, which writes to ``build/release/<item>``.
 
 ====================  =======  ==============================================
 Variable              Default  Effect
@@ -40,9 +38,8 @@ Variable              Default  Effect
 ``NETLIST_JOBS``      3        parallel jobs of the netlist image build
 ====================  =======  ==============================================
 
-Without place and route a release takes half an hour to an hour, most of it
-in the netlist image build (about 10 minutes) and synthesis. Place and route
-adds the slowest of four nextpnr runs side by side.
+Without place and route a release takes half an hour to an hour, and place
+and route adds the slowest of four nextpnr runs side by side.
 
 =================  ==========================  ==================================
 Item               Target                      Met when
@@ -88,52 +85,44 @@ Item               Target                      Met when
 Line coverage
 -------------
 
-``make coverage`` builds the top-level testbench again with
-``--coverage-line`` and runs the short suite, each case with its own data
-file. The self-check cases run on the stand-in and add nothing.
+``make coverage`` builds the top-level testbench with ``--coverage-line``
+and runs the short suite, each case with its own data file.
 ``verilator_coverage`` merges the files and ``scripts/coverage_report.py``
 counts the RTL lines only. A line counts when a Verilator line point spans
 it, and it is covered when one of those points was hit in any instance.
 Branch points are not counted, and a failing case still adds its coverage.
-The report writes the lines never executed to
-``build/release/coverage/report.txt``. It exits with 0 at or above the bar,
-1 below it, and 2 when data is missing or unreadable (an empty or unparsed
-file, no point in any RTL file, or a case on the RTL that wrote no data),
-naming such a case.
-
-Note that Verilator places line points in procedural code only. Files with
-only continuous assignments and instances (``lipper_clocks.sv``,
-``bram_2clk_outreg.sv``) and the packages are listed without points, and
-continuous assignments elsewhere are not counted.
+The lines never executed go to ``build/release/coverage/report.txt``. The
+script exits with 0 at or above the bar, 1 below it, and 2 when data is
+missing or unreadable (an empty or unparsed file, no point in any RTL file,
+or a case on the RTL that wrote no data). Verilator places line points in
+procedural code only, so continuous assignments are not counted, and files
+with only assignments and instances (``lipper_clocks.sv``,
+``bram_2clk_outreg.sv``) and the packages have no points.
 
 Netlist smoke test
 ------------------
 
 ``make netlist-smoke`` writes ``build/synth/lipper_top.json``, the netlist
 that is placed and routed, as Verilog with ``sim/netlist/write_netlist.tcl``
-and builds the testbench around it with ``TB_NETLIST`` (C++ at ``-O1``, run-once
-code unoptimized). The case ``tests/cases/netlist/netlist_smoke.case`` opens
-16 recipient windows on radio 0, sends records at 0.5 M/s and a four-station
-exchange every 25 us from 220 us to 280 us, and expects at least one answered
-exchange. It sits in its own folder, so the short suite does not run it. A
-flat netlist has no internal names, so the case drives the model in arrival
-order (``commit_monitor off``). The same case runs on the RTL image, and the
-checks whose outcome differs between the two runs are listed.
+and builds the testbench around it with ``TB_NETLIST`` (C++ at ``-O1``). The
+case ``tests/cases/netlist/netlist_smoke.case`` opens 16 recipient windows on
+radio 0, sends records at 0.5 M/s and a four-station exchange every 25 us
+from 220 us to 280 us, and expects at least one answered exchange. It sits in
+its own folder, so the short suite does not run it. A flat netlist has no
+internal names, so the case drives the model in arrival order
+(``commit_monitor off``). The same case runs on the RTL image, and the checks
+whose outcome differs between the two runs are listed.
 
 In the netlist image the commit monitor decodes the host port's responses at
 the RGMII transmit pins, and each counter read raises that counter's event
-total to the value read, one byte time before the host agent handles the
-frame. The end of every run flushes the radios and reads all counters, so
-the end checks compare the counters as the host sees them. CG_HOST_FRAMES is
-taken as the value read plus one, because the port counts a request after
-its last operation.
-
-On the netlist, the check that each counter read lies between the totals at
-request and response only shows that reads do not go backwards. Pulses are
-not timed, so a full-length ``limit`` cannot run there, and neither can a
-case that resets the design. The planted netlist fault (radio 0's CR_RECORDS
-event tied to zero) is not part of ``make checks-test`` because it needs a
-second netlist image.
+total to the value read. The end checks therefore compare the counters as
+the host sees them, with CG_HOST_FRAMES taken as the value read plus one,
+because the port counts a request after its last operation. The check that
+each counter read lies between the totals at request and response only shows
+that reads do not go backwards, and neither a full-length ``limit`` nor a
+case that resets the design can run there. The planted netlist fault (radio
+0's CR_RECORDS event tied to zero) is not part of ``make checks-test``,
+because it needs a second netlist image.
 
 Each netlist cell takes its model from exactly one file:
 
@@ -150,11 +139,11 @@ Cells                                                  Model
 ``ODDRX1F``, ``ODDRX2F``
 =====================================================  ===========================
 
-Yosys's ``cells_sim.v`` declares ``DP16KD`` without behaviour, and its
-``cells_ff.vh`` and ``cells_io.vh`` define ``BB`` and the I/O registers again,
-so only the two fabric files are read. ``sim/netlist/DP16KD.sv`` covers every
-mode that ``synth_ecp5`` writes, including inferred read-before-write memories
-with byte enables on the address pins, and stops on any other.
+Yosys's ``cells_sim.v`` declares ``DP16KD`` without behaviour and defines
+``BB`` and the I/O registers again, so only the two fabric files are read.
+``sim/netlist/DP16KD.sv`` covers every mode that ``synth_ecp5`` writes,
+including inferred read-before-write memories with byte enables on the
+address pins, and stops on any other.
 ``write_netlist.tcl`` writes the ``TRELLIS_IO`` pads of the SDRAM data bus
 back as ``BB``, because Verilator rejects the Yosys model's compare with z,
 and fails on a pad of any other direction.
@@ -172,16 +161,12 @@ Four-state run
 ``sim/fourstate/convert.tcl`` converts the RTL with Yosys ``read_slang``,
 ``proc``, ``pmuxtree`` and ``write_verilog`` and nothing else, because
 ``opt``, ``setundef`` and the mapping passes replace undefined bits with
-constants. In the converted design:
-
-* a register without reset or initial value starts as x, and an initial value
-  in the RTL is kept,
-* memories start as x,
-* an x constant stays x (``proc`` ends with ``opt_expr -keepdc``),
-* ``if`` and ``case`` become ``?:`` trees, so an unknown condition gives x in
-  every bit where the branches differ. This is more pessimistic than an event
-  simulator. Without ``pmuxtree`` a parallel multiplexer would be written as
-  a ``casez`` function that takes its default on an unknown select.
+constants. A register without reset or initial value and every memory start
+as x, and an x constant stays x (``proc`` ends with ``opt_expr -keepdc``).
+``if`` and ``case`` become ``?:`` trees, so an unknown condition gives x in
+every bit where the branches differ, which is more pessimistic than an event
+simulator. Without ``pmuxtree`` a parallel multiplexer would become a
+``casez`` function that takes its default on an unknown select.
 
 The design runs with Yosys's ``simlib.v``, the primitive models of
 ``sim/models`` and ``sim/fourstate/fourstate_tb.sv``. The testbench runs the

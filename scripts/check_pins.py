@@ -367,22 +367,19 @@ def pin_tables(locate, iobuf, sites, by_key):
         out.append(title)
         out.append("~" * len(title))
         out.append("")
-        out.append(".. list-table::")
-        out.append("   :header-rows: 1")
+        header = ("Port", "Pins", "Pad", "Function", "Standard")
+        cells = [(f"``{bit}``", pin, pio, function, io_type) for _, bit, pin, pio, function, io_type in sorted(rows)]
+        widths = [max(len(c[i]) for c in cells + [header]) for i in range(len(header))]
+        rule = "  ".join("=" * w for w in widths)
+        out.append(rule)
+        out.append("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+        out.append(rule)
+        for c in cells:
+            out.append("  ".join(v.ljust(w) for v, w in zip(c, widths)).rstrip())
+        out.append(rule)
         out.append("")
-        out.append("   * - Port")
-        out.append("     - Pins")
-        out.append("     - Pad")
-        out.append("     - Function")
-        out.append("     - Standard")
-        for _, bit, pin, pio, function, io_type in sorted(rows):
-            out.append(f"   * - ``{bit}``")
-            out.append(f"     - {pin}")
-            out.append(f"     - {pio}")
-            out.append(f"     - {function}")
-            out.append(f"     - {io_type}")
-        out.append("")
-    return "\n".join(out)
+    # End on a blank line, which a simple table needs before the closing comment
+    return "\n".join(out) + "\n"
 
 
 def main():
