@@ -304,32 +304,21 @@ one cycle, because the cache starts a walk on a rising edge.
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
+What a reset of each domain alone does at the link is given in the
+specification (Resets). Within the link units:
 
-   * - Reset alone
-     - Effect
-   * - Receive side (``hold_n`` low)
-     - Lock, alignment, parser, counts and the FIFO write side are reset, and
-       the frame in progress is lost. The transmitter sees its receiver
-       unlocked and trains, so the other side retrains too. The engine side
-       keeps delivering the records it had seen. The delay control and the
-       clock toggle run on ``arst_n`` and keep going.
-   * - Receive domain (``arst_n`` low alone)
-     - Everything but the FIFO write pointer is reset, and the engine side
-       keeps reading the records that were complete. The loss of lock takes
-       the radio down, and the pair reset sets both pointers to zero. A delay
-       request made during the reset is carried out once after it.
-   * - Transmit side (``tx_rst_n`` low)
-     - Both queues are emptied without a count, and ``ba_ready`` and
-       ``retry_ready`` are low until both sides are out of reset. The framer
-       restarts with TS1 and ``data_mode_e`` falls, so the supervisor takes the
-       radio down. A frame on the wire is cut, and the far receiver counts one
-       CRC error.
-   * - Engine (``engine_rst_n`` low)
-     - The supervisor holds every receive side and releases each once its
-       clock is present. The receive FIFOs and both transmit queues of every
-       radio are emptied, and every link retrains.
+* ``hold_n`` resets lock, alignment, parser, counts and the FIFO write side.
+  The delay control and the clock toggle run on ``arst_n`` and keep going.
+* ``arst_n`` alone resets everything on the receive clock but the FIFO write
+  pointer, so the engine side keeps reading the records that were complete
+  until the pair reset of the drop. A delay request made during the reset is
+  carried out once after it.
+* ``tx_rst_n`` empties both queues without a count and holds ``ba_ready`` and
+  ``retry_ready`` low until both sides are out of reset. The framer restarts
+  with TS1 and ``data_mode_e`` falls, so the supervisor takes the radio down,
+  and a frame cut on the wire costs the far receiver one CRC error.
+* ``engine_rst_n`` makes the supervisor hold every receive side until its
+  clock is present, and empties every receive FIFO and transmit queue.
 
 No port takes a transfer while the logic behind it is in reset. With
 ``queue_flush`` low, ``link_tx`` accepts a frame in the first engine cycle
@@ -607,59 +596,61 @@ framing, the CRC and the status interval of everything each transmitter
 sends, and a scoreboard checks the order and contents of every record
 received.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Checks
-   * - 1, both sides start untrained
-     - data mode on both sides, skew 0 and 2 found, radios 2 and 3 held
-   * - 2, traffic both ways with random stalls
-     - 300 BA and 150 retry frames one way, 40 and 20 the other, no loss, frame events counted
-   * - 3, CRC errors
-     - one bad frame is dropped and counted without a link drop, four in a row drop the link, flush, retrain
-   * - 4, receive FIFO full
-     - level and high-water mark 129, overflow count equal to the frames beyond 129, high-water clear
-   * - 5, receive clock stopped in a frame
-     - clock loss, partial drop, link drop, flush, hold while the clock is away, far end of the link drops too, retrain, no duplicate or damaged record
-   * - 6, transmit reset alone in traffic
-     - no transfer during reset, one link drop on each end, retrain, traffic resumes
-   * - 7, first cycle after a transmit reset
-     - with the queue flush held off, ready rises in the first engine cycle after the reset, and a frame offered during the reset is taken then and delivered
-   * - 8, one side locks first
-     - after an engine reset with one receive clock stopped, the other side locks and stays in training until the stopped side comes back, for both orders
-   * - 9, garbage on the wire
-     - framing errors drop the link, retrain
-   * - 10, delay control
-     - four LOADN cycles, five and three MOVE pulses
-   * - 11, receive clock lost while training
-     - receive side held, no link drop, no flush, retrain when the clock returns
-   * - 12, longest BA stream late after a status frame
-     - 80 BA frames requested 1230 cycles after a status frame start 36 cycles apart, with no status frame among them
-   * - 13, link drop with both queues holding frames
-     - the drop finds a BA frame on the wire, queues empty while the radio is down, only new frames after the retrain, one CR_RETRY_DROP per discarded retry entry
-   * - 14, far receiver loses lock
-     - radio 0 is taken down while its receiver is locked and its clock present, drop counted, flush, retrain, traffic resumes
-   * - 15, frames offered while the radio is down
-     - the engine offers a BA and a retry frame every cycle from before the drop to after the relock, every frame taken while down is dropped and never received, one CR_RETRY_DROP per entry lost
-   * - 16, radio enable
-     - radio 0 disabled in traffic: one link drop, one flush walk, held, both ends stay in training and no record is read for 20,000 cycles; radio 2 disabled while held: one walk, no drop; both enabled: retrain, traffic resumes
-   * - 17, link status frames stop
-     - a gap of 2,000 cycles keeps the link, a standing status toggle drops it between 5,000 and 5,200 cycles, retrain
-   * - 18, host flush and link flush
-     - host flush of an up radio takes one walk; a host flush during a link walk ends with it; a link drop during a host walk runs a second walk before the release
-   * - 19, engine reset alone in traffic
-     - 2,000 cycles of reset while side A, kept out of the reset as a radio would be, goes on sending; side B commits nothing during the reset, retrain, traffic resumes
-   * - 20, receive reset alone in traffic
-     - ``arst_n`` of side B alone, a delay request made during the reset is carried out once after it (four LOADN cycles, four and two MOVE pulses), one link drop and one walk, no duplicate or damaged record
-   * - 21, engine reset during a delay request
-     - a request of 100 steps cut by an engine reset finishes, and a request made in the first cycle after the reset is carried out after it (eight LOADN cycles, 105 and 3 MOVE pulses in all)
-   * - 22, BA queue latency
-     - 12 single BA frames per side into an idle transmitter, each taken at once and sent as the next frame, from ``ba_valid`` to the sync byte at most four engine and eight transmit periods (97.8 ns at 90 and 150 MHz)
-   * - every case
-     - no queue fills while its radio is down, no frame taken while down is received, status interval at most 4036 cycles on both sides, no reset check of the RTL fires, no BA frame shown to the transmit side before its last word is written
-   * - end of run
-     - no lane slipped again while retraining over unchanged wires
+==========================================  ======================================================
+Case                                        Checks
+==========================================  ======================================================
+1, both sides start untrained               data mode on both sides, skew 0 and 2 found, radios 2
+                                            and 3 held
+2, traffic both ways with random stalls     300 BA and 150 retry frames one way, 40 and 20 the
+                                            other, no loss, frame events counted
+3, CRC errors                               one bad frame dropped and counted without a drop, four
+                                            in a row drop the link
+4, receive FIFO full                        level and high-water mark 129, overflows counted beyond
+                                            129, high-water clear
+5, receive clock stopped in a frame         partial drop, link drop, flush, hold while the clock is
+                                            away, retrain, no duplicate or damaged record
+6, transmit reset alone in traffic          no transfer during reset, one drop on each end, retrain
+7, first cycle after a transmit reset       with the flush held off, ready in the first engine cycle
+                                            after the reset, and a frame offered during the reset
+                                            taken then and delivered
+8, one side locks first                     after an engine reset with one receive clock stopped,
+                                            the other side stays in training until it returns
+9, garbage on the wire                      framing errors drop the link, retrain
+10, delay control                           four LOADN cycles, five and three MOVE pulses
+11, receive clock lost while training       receive side held, no drop, no flush, retrain
+12, longest BA stream after a status frame  80 BA frames requested 1,230 cycles after a status
+                                            frame go 36 cycles apart with no status frame among
+                                            them
+13, drop with both queues holding frames    queues empty while down, only new frames after the
+                                            retrain, one CR_RETRY_DROP per discarded entry
+14, far receiver loses lock                 radio 0 taken down with its receiver locked and clock
+                                            present, retrain
+15, frames offered while down               every frame taken while down is dropped and never
+                                            received, one CR_RETRY_DROP per entry
+16, radio enable                            disable in traffic: one drop, one walk, no record read
+                                            for 20,000 cycles; disable while held: one walk, no
+                                            drop; enable: retrain
+17, link status frames stop                 a gap of 2,000 cycles keeps the link, a standing toggle
+                                            drops it after 5,000 to 5,200 cycles
+18, host flush and link flush               the three overlaps of the Flush walks table
+19, engine reset alone in traffic           2,000 cycles of reset, nothing committed during it,
+                                            retrain
+20, receive reset alone in traffic          ``arst_n`` of side B alone, a delay request made during
+                                            it carried out once after it (four LOADN cycles, four
+                                            and two MOVE pulses), one drop and one walk
+21, engine reset during a delay request     a request of 100 steps cut by the reset finishes, and
+                                            one made in the first cycle after it is carried out
+                                            (eight LOADN cycles, 105 and 3 MOVE pulses in all)
+22, BA queue latency                        12 single BA frames per side into an idle transmitter,
+                                            ``ba_valid`` to sync byte at most 4 Pe + 8 Pt (97.8 ns
+                                            at 90 and 150 MHz)
+every case                                  no queue fills while down, no frame taken while down is
+                                            received, status interval at most 4,036 cycles, no
+                                            reset check fires, no BA frame shown before its last
+                                            word is written
+end of run                                  no lane slipped again while retraining over unchanged
+                                            wires
+==========================================  ======================================================
 
 The publish order check counts, for each BA queue, the frames whose last
 word the engine side has written and the frames that the transmit side can
@@ -675,51 +666,49 @@ frame at its take fails both runs.
 
 ``make -f mk/link.mk link-test-fault`` plants each of the faults below in a
 copy of the RTL and passes only when the testbench, or one of the RTL's
-reset checks, fails on every one with the message named:
+reset checks, fails on every one with its message (N stands for a number):
 
-.. list-table::
-   :header-rows: 1
-
-   * - Fault
-     - Caught by
-   * - the receiver publishes every finished frame whatever its CRC
-     - case 2, BA frame corrupted
-   * - a status frame falls due at 2048 cycles
-     - case 12, BA stream broken
-   * - ``queue_flush`` is ignored
-     - case 13, queues not empty after the drop
-   * - a discarded retry frame counts one entry
-     - case 13, retry entries counted
-   * - no drop when the transmitter leaves data mode
-     - case 14, radio 0 not taken down
-   * - the queues open one cycle late after a reset
-     - case 7, queue not ready in the first cycle
-   * - frames offered while down are refused instead of dropped
-     - case 15, no frame was offered while radio 0 was down
-   * - the enable bit is ignored in data mode
-     - case 16, no link drop on the disable
-   * - the status watch waits 8,191 cycles
-     - case 17, no link drop after the status frames stopped
-   * - a link walk ends with any walk
-     - case 18, one walk for a drop during a host walk
-   * - the status due flag is set one cycle early
-     - status flags disagree with the status age
-   * - the read position flag is set for every fourth byte from byte 2
-     - position flags disagree with the frame position
-   * - the engine side's delay acknowledge leaves reset low
-     - case 21, delay requests across an engine reset
-   * - ``hold_n`` stays high during an engine reset
-     - case 19, record committed while the engine side is in reset
-   * - the write pointer is reset by ``arst_n`` too
-     - case 20, write pointer taken from a receive side in reset
-   * - the snapshot acknowledge resets high
-     - status snapshot acknowledged while the receive side is in reset
-   * - the engine side of the queues ignores the transmit reset
-     - case 6, frame taken while the transmit side is in reset
-   * - the transmit side of the queues ignores the engine reset
-     - case 8, queue frame shown to the framer while the engine side is in reset
-   * - a BA frame is committed one word pair before its last
-     - the FIFO's check, word read before it was written
+============================================  ============================================================
+Fault                                         Message
+============================================  ============================================================
+``crc_publish``, the receiver publishes       BA frame N corrupted
+every finished frame whatever its CRC
+``status_2048``, a status frame falls due at  BA stream broken
+2048 cycles
+``no_flush``, ``queue_flush`` is ignored      queues hold N BA and N retry frames after the drop
+``one_entry``, a discarded retry frame        retry entries counted as dropped
+counts one entry
+``no_mode_drop``, no drop when the            radio 0 not taken down when its transmitter left data mode
+transmitter leaves data mode
+``late_ready``, the queues open one cycle     queue not ready in the first cycle after its reset
+late after a reset
+``no_discard``, frames offered while down     no frame was offered while radio 0 was down
+are refused
+``no_enable``, the enable bit is ignored in   disabling radio 0 in data mode counted no link drop
+data mode
+``slow_status_watch``, the status watch       no link drop after the link status frames stopped
+waits 8,191 cycles
+``link_joins_host``, a link walk ends with    link drop during a host flush took 1 walks
+any walk
+``early_status_flag``, the status due flag    status flags disagree with the status age
+is set one cycle early
+``early_read_flag``, the read position flag   position flags disagree with the frame position
+is set for every fourth byte from byte 2
+``delay_ack_reset``, the delay acknowledge    delay requests across an engine reset
+of the engine side leaves reset low
+``hold_open``, ``hold_n`` stays high during   record committed while the engine side is in reset
+an engine reset
+``ptr_on_rx_reset``, the write pointer is     write pointer taken from a receive side in reset
+reset by ``arst_n`` too
+``ack_in_reset``, the snapshot acknowledge    status snapshot acknowledged while the receive side is in
+resets high                                   reset
+``tx_reset_open``, the engine side of the     frame taken while the transmit side is in reset
+queues ignores the transmit reset
+``engine_reset_open``, the transmit side of   queue frame shown to the framer while the engine side is in
+the queues ignores the engine reset           reset
+``early_commit``, a BA frame is committed     link_frame_fifo: word N of slot N read before it was written
+one word pair before its last
+============================================  ============================================================
 
 The testbench does not cover drifting clocks beyond the 0.27 % between the
 two transmit clocks, the I/O wrapper primitives, or four-state simulation.

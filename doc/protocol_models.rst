@@ -7,11 +7,9 @@ through the way, the overflow store, the write-back entry, the fill entry and
 the table, with pipeline operations as atomic steps and the traffic between
 line engine and SDRAM as queued messages. The pipeline model
 (``models/cache_pipeline.m``) follows the cache pipeline cycle by cycle from
-the S0 pick to S6, as the Session cache document describes it, for two
-handles of one set and the traffic of other sets. The rules they check are
-stated in the specification (Ordering, Handle lock, Requesters and the
-Session cache section), and its subsection Checked by the protocol models
-gives their scope.
+the S0 pick to S6 for two handles of one set and the traffic of other sets.
+The rules they check are stated in the specification (Ordering, Handle lock,
+Requesters, Session cache).
 
 Running the models
 ------------------
@@ -60,9 +58,8 @@ Variant                                       Rule switched off                 
 Message model
 -------------
 
-The model has the smallest size at which requests collide. Two radios send
-records for two windows of one set. Window 0 is used by radio 0 alone and
-window 1 by both, so a flush meets both kinds of line.
+Two radios send records for two windows of one set. Window 0 is used by
+radio 0 alone and window 1 by both, so a flush meets both kinds of line.
 
 =============================================  =============================  ==========================
 Item                                           Model                          Design
@@ -77,45 +74,35 @@ Command FIFO, completion FIFO                  2, 1                           8,
 Link drops                                     one, radio 0                   any
 =============================================  =============================  ==========================
 
-A record is an increment of the window's abstract version, applied exactly
-once to a valid line (hit), to the write-back entry that holds its window and
-takes merges (merge), or parked in its radio's miss queue (miss). Only the
-oldest parked record of a handle may issue. The line engine reserves the way
-for a demand fill, evicting an unprotected victim, and fills from the entry
-when it holds the window and from the table otherwise. The install makes the
-line valid and wakes every parked record of the handle in one step. The
-SDRAM controller writes with the entry as it is at that step. A completion
+A record is an increment of the window's abstract version, applied once to a
+valid line (hit), to the write-back entry that holds its window and takes
+merges (merge), or parked in its radio's miss queue (miss). Only the oldest
+parked record of a handle may issue. The line engine reserves the way for a
+demand fill, evicting an unprotected victim, and fills from the entry when it
+holds the window and from the table otherwise. The install makes the line
+valid and wakes every parked record of the handle in one step. A completion
 that no entry expects, a write command without its entry and a fill from the
-table while an entry holds the window are errors.
+table while an entry holds the window are errors. A schedule protects a
+window by one count. With one way, a second protected window goes to the
+overflow store and a third stays unprotected. A link drop of radio 0 walks
+the set. Once traffic stops, every dirty line is written back, the table is
+compared with the windows, and the model starts again.
 
-A schedule protects a window by one count and its end removes it. With one
-way, the way can be protected, a second protected window goes to the overflow
-store, and a third stays unprotected (the store being full with other sets'
-windows at the start). A link drop of radio 0 walks the set. Once traffic
-stops, every dirty line is written back, the table is compared with the
-windows, and the model starts again.
-
-The model checks that:
-
-* at most one copy of a window takes updates, with at most one location in
-  the set,
-* the owning copy (valid line, fill entry with data, write-back entry,
-  table) equals the abstract window in every state,
-* a clean line equals the table or the write-back entry that holds it,
-* each radio's records for a window are applied once each and in arrival
-  order, and after quiescence the table equals the windows,
-* a protection count equals the open exchanges that protect the line, and
-  a protected window is resident,
-* no fill comes from the table while a write-back entry holds its window,
-* no state is without a successor (rumur's deadlock check),
-* an entry rewrites at most once, and quiescence can be reached from every
-  state (a liveness property; every event source is bounded, so a cycle
-  without quiescence can only be a miss, wake and eviction loop).
-
-Nine cover points must be hit, among them a merge after the write was
-issued, a rewrite, a record parked behind a rewrite, a fill served from the
-entry, a window in the overflow store, a window left unprotected, and both
-kinds of flush write-back.
+The model checks that at most one copy of a window takes updates, with at
+most one location in the set, and that the owning copy (valid line, fill
+entry with data, write-back entry, table) equals the abstract window in every
+state. A clean line must equal the table or the write-back entry that holds
+it. Each radio's records for a window are applied once each and in arrival
+order, and after quiescence the table equals the windows. A protection count
+equals the open exchanges that protect the line, and a protected window is
+resident. No fill comes from the table while a write-back entry holds its
+window, no state is without a successor, and an entry rewrites at most once.
+Quiescence must be reachable from every state, and because every event
+source is bounded, a cycle without quiescence can only be a miss, wake and
+eviction loop. Nine cover points must be hit, among them a merge after the
+write was issued, a rewrite, a record parked behind a rewrite, a fill served
+from the entry, a window in the overflow store, a window left unprotected,
+and both kinds of flush write-back.
 
 To stay within five minutes the model leaves out:
 
@@ -211,34 +198,37 @@ S6              row and header write, response, wake
 ==============  ================================================================================
 
 The pick register, S1a to S1d and S2 move together when S2 is empty or fires.
-S2 holds while the main inserter inserts, and for one cycle to redo an
-open's victim when S2 wrote the set's directory in the cycle the open entered
-S2, which is a free cycle for the spare inserter. A location request in that
-position fires without a victim and tries again. A reserve or open in S2
-marks the way busy for the flags held in S1d and S2, busy counts both
-inserters, and an invalid way is a victim only while it is not busy. The
-lock is the set of handles in the pick register, S1a to S1d, S2 to S5 and
-both inserters. Every stage sees the memories as at the start of the cycle.
-The spare inserter holds one row, where the design's holds up to seven,
-which is enough because a spare row can wait any number of cycles.
+S2 holds while the main inserter inserts, and for one cycle to redo an open's
+victim when S2 wrote the set's directory in the cycle the open entered S2. A
+location request in that position fires without a victim and tries again. A
+reserve or open in S2 marks the way busy for the flags held in S1d and S2,
+and an invalid way is a victim only while it is not busy. The lock is the set
+of handles in the pick register, S1a to S1d, S2 to S5 and both inserters.
+Every stage sees the memories as at the start of the cycle. The spare
+inserter holds one row, where the design's holds up to seven, which is
+enough because a spare row can wait any number of cycles.
 
-The model checks that no operation reads the header or a row that an older
-sequence of its handle has yet to write, that nothing reads or writes between
-a record's first and last S6 write, that a main sequence's two rows reach S5
-in consecutive cycles, that radio 0's records commit in arrival order, that a
-BA read sees one consistent window, that the eviction copy equals the window,
-that a clean line replaced at once equals the table, that the owning copy
-equals a reference updated in commit order, that an eviction or open never
-meets a busy spare inserter in S2, and deadlock. Ownership is checked at
-every reservation and row operation: a way is reserved only when invalid or
-clean, a clean line is replaced only while no operation of its handle has
-read the directory, a row is read or written only by the way's handle, an
-eviction reads only a way still invalid with its handle, and an install
-needs its reservation. Sixteen cover points must be hit, among them misses,
-parking and the wake, a BA read between two records, evictions of H and of
-the opened G, fills from the entry and the table, an open's victim redo, a
-location request decided without a victim, spare rows inserted after other
-operations, and a valid way kept from the victim choice by its flags.
+The model checks these properties, and deadlock:
+
+* no operation reads the header or a row that an older sequence of its
+  handle has yet to write, and nothing reads or writes between a record's
+  first and last S6 write,
+* a main sequence's two rows reach S5 in consecutive cycles,
+* radio 0's records commit in arrival order, and a BA read sees one
+  consistent window,
+* the eviction copy equals the window, a clean line replaced at once equals
+  the table, and the owning copy equals a reference updated in commit order,
+* an eviction or open never meets a busy spare inserter in S2,
+* a way is reserved only when invalid or clean, a clean line is replaced
+  only while no operation of its handle has read the directory, a row is
+  read or written only by the way's handle, an eviction reads only a way
+  still invalid with its handle, and an install needs its reservation.
+
+Sixteen cover points must be hit, among them misses, parking and the wake, a
+BA read between two records, evictions of H and of the opened G, fills from
+the entry and the table, an open's victim redo, a location request decided
+without a victim, spare rows inserted after other operations, and a valid way
+kept from the victim choice by its flags.
 
 The model leaves out:
 
@@ -269,8 +259,8 @@ Findings
 
 Each counterexample has a case description ``tests/cases/model_cex_<n>.txt``
 and a testbench case of the same name (Verification, Protocol model
-counterexamples). The message model found no fault in the protocol but the
-command FIFO depth, and it cannot show faults that need two write-back or
+counterexamples). The message model found no fault in the protocol other than
+the command FIFO depth, and it cannot show faults that need two write-back or
 two fill entries.
 
 ==================  ================================================  ====================================

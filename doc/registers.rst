@@ -94,13 +94,12 @@ Bits       Write
 =========  ==================================================================
 
 An open creates the window with the key, role, size code, retry limit, link
-mask and WinStart of the session registers, with ``open`` set, ``bad``
-clear and the high-water SN at WinStart - 1. A fetch loads the window into
-the cache without reading it. Open, close, read row and fetch go to the
-cache as one request of the host requester. A "miss" answer parks the
+mask and WinStart of the session registers, with ``open`` set, ``bad`` clear
+and the high-water SN at WinStart - 1. Open, close, read row and fetch go to
+the cache as one request of the host requester. A miss answer parks the
 command until the cache reports the handle's line, and the command is then
-sent again, so you see only the final answer. A flush radio starts the
-cache's flush walk for that radio and finishes when the walk has ended.
+sent again, so you see only the final answer. The effect of each command is
+given in the specification (Session commands).
 
 =========  ==================================================================
 Bits       Read
@@ -116,27 +115,8 @@ Bits       Read
            an open refused for its size code, 3 closed or bad, 0 for a flush
 =========  ==================================================================
 
-A write of SESS_CMD while busy is not carried out. It is answered with
-status 0xE3 and sets the rejected bit. Each finished command counts one in
-CG_SESSION_CMDS and sets IRQ_STATUS bit 2.
+A write of SESS_CMD while busy is answered with status 0xE3, is not carried
+out and sets the rejected bit.
 
-Operation status
-~~~~~~~~~~~~~~~~
-
-The response to a request carries each operation with its op code byte
-replaced by a status, its address, and the data read, or for a write the
-data written:
-
-======  ==========================================================
-Status  Meaning
-======  ==========================================================
-0x81    read done
-0x82    write done
-0xE0    unknown op code, nothing done, data returned unchanged
-0xE1    address not mapped or not a multiple of 4, data 0 on read
-0xE2    write to a read-only register, ignored
-0xE3    session command written while one is busy, ignored
-======  ==========================================================
-
-A request with any operation of status 0xE0 still gets its response and
-counts once in CG_HOST_BAD as well as in CG_HOST_FRAMES.
+The status that replaces each op code in a response, and the data returned
+with it, are given in the specification (Host port).

@@ -291,25 +291,22 @@ Resets
 ~~~~~~
 
 What a reset of either domain alone does is given in the specification
-(Resets). The command and completion FIFOs are reset as a pair:
-``engine_rst_n`` and ``sdram_rst_n`` together drive one reset synchronizer in
-each domain. After the release each side sets an awake flag, which the other
-side synchronizes. The engine side takes no command or write-back row until
-it has seen the SDRAM side awake, and the SDRAM side takes no command from the
-FIFO until it has seen the engine side awake. The SDRAM side sets its flag
-only once its controller is idle. The engine ports close in the cycle the
-reset asserts. The queues in the controller and the replay logic follow
-synchronized copies of the awake flags, so none of their own flops sees an
+(Resets). ``engine_rst_n`` and ``sdram_rst_n`` together drive one reset
+synchronizer in each domain, so the command and completion FIFOs are reset as
+a pair. After the release each side sets an awake flag, which the other side
+synchronizes, and neither side takes a transfer until it has seen the other
+awake. The SDRAM side sets its flag only once its controller is idle. The
+engine ports close in the cycle the reset asserts, and ``cmd_ready`` and
+``wb_row_ready`` stay low until both sides are awake. ``fill_row_ready``
+follows ``engine_rst_n`` alone. The controller's queues and the replay logic
+follow synchronized copies of the awake flags, so none of their flops sees an
 asynchronous edge.
 
-The engine side keeps a record of every command it has taken, cleared by its
-completion. These records and the write-back and fill entries are on
-``engine_rst_n`` alone. After an ``sdram_rst_n`` reset the engine side sends
-every recorded command again before it takes a new one. They wait in the
-command FIFO, which the controller does not read before ``init_done``, so an
-``engine_rst_n`` reset in that time discards them and none reaches the SDRAM.
-``cmd_ready`` and ``wb_row_ready`` are low from a reset until both sides are
-awake, and ``fill_row_ready`` follows ``engine_rst_n`` alone.
+The engine side records every command it has taken until its completion.
+The records and the entries are on ``engine_rst_n`` alone, and after an
+``sdram_rst_n`` reset the recorded commands are sent again before any new
+one. They wait in the command FIFO until ``init_done``, so an ``engine_rst_n``
+reset in that time discards them.
 
 The controller and the pin stage take ``sdram_rst_n`` through two flops
 without an asynchronous clear. The pin stage is the last register before the
@@ -334,20 +331,15 @@ Event                  Pin stage (``sd_*`` ports)            I/O registers
 =====================  ====================================  ==============
 
 A command made from a state that the reset disturbed at edge k
-reaches the pin stage at edge k + 5 at the earliest, by which time the pin
-stage is in reset. A write burst cut by the reset is suspended by CKE low and
-goes on after the release with DQM high. If ``sdram_clk`` stops, the ports
-keep what they showed at the last edge, and the part samples nothing new
-either, on the assumption that both outputs of PLL D stop together. A reset
-that asserts while the clock is stopped reaches the pin stage at the third
-edge after the clock returns. An AUTO REFRESH is never shown with CKE low, so
-the part cannot enter self refresh.
+reaches the pin stage at edge k + 5 at the earliest, when the pin stage is
+already in reset. If ``sdram_clk`` stops, the ports keep what they showed at
+the last edge, and a reset that asserts while the clock is stopped reaches
+the pin stage at the third edge after the clock returns. An AUTO REFRESH is
+never shown with CKE low, so the part cannot enter self refresh.
 
 A row open at the reset is closed by the PRECHARGE ALL of the restart 22
-cycles (165 ns) after the release, 18 NOP cycles after CKE rises. It stays
-within the part's tRAS maximum of 100 us as long as the reset is shorter than
-about 99.8 us. The table keeps its contents if the reset and the restart last
-under 4 ms together. ``sdram_rst_n`` is held while the board reset is low or
+cycles (165 ns) after the release, 18 NOP cycles after CKE rises.
+``sdram_rst_n`` is held while the board reset is low or
 PLL D is unlocked (Pin, clock and reset plan, Reset plan). Neither removes
 power from the part, so both are followed by the restart, which rebuilds
 every state that a disturbed clock could have changed in the part. A write
@@ -358,31 +350,27 @@ Unit testbench
 
 ``make sdram-test`` runs the subsystem against its own behavioural SDRAM
 (``rtl/sdram/tb/sdram_model.sv``), after the restart and pin testbenches
-below. The model takes the commands one cycle after the ports, as the I/O
-registers do, returns read data ``RD_LATENCY`` cycles after the READ, and
-checks every timing rule, the initialization, the refresh interval, bank
-state, burst truncation and bus turnaround. It keeps bank state across a
-controller reset, so a row left open must be closed by the PRECHARGE ALL of
-the restart with tRAS and tWR of the last ACTIVE and WRITE, counted in cycles
-outside reset. It checks every open row against the tRAS maximum of
-100,000 ns in real time, reset included, and requires DQM high for the words
-of a write burst that the reset cut.
+below. The model takes the commands one cycle after the ports, returns read
+data ``RD_LATENCY`` cycles after the READ, and checks every timing rule, the
+initialization, the refresh interval, bank state, burst truncation and bus
+turnaround. Bank state survives a controller reset, so a row left open must
+be closed by the PRECHARGE ALL of the restart with tRAS and tWR kept, counted
+in cycles outside reset, and every open row is held to the tRAS maximum of
+100,000 ns in real time. DQM must be high for the words of a write burst that
+the reset cut.
 
-The controller runs with the default ``POWERUP_CYCLES``. The testbench covers
-the power-up sequence, write-back then fill of eight handles over all banks
-and both column halves with the words checked against the table layout and
-the check bytes against ``ecc_check``, a second write-back of one handle,
-single errors in data and check bits (three rows corrected, two errors in one
-row counted once), a double error in one word with a single error in another
-row, the service order of the three queues, the fill row latency of every
-row, and a streaming case that keeps all eight entries busy for 400
-write-backs and 400 fills. The streaming case prints the line time, the swap
-rate, the bank busy time per line and the refresh cost, which the
-architecture puts at 82 cycles (615 ns) per line and under 1 %.
+With the default ``POWERUP_CYCLES``, the testbench runs the power-up,
+write-back then fill of eight handles over all banks and both column halves
+(words checked against the table layout and ``ecc_check``), a second
+write-back of one handle, single errors in data and check bits (three rows
+corrected, two errors in one row counted once), a double error with a single
+error in another row, the service order of the three queues, the fill row
+latency, and a streaming case that keeps all eight entries busy for 400
+write-backs and 400 fills and prints the line time, swap rate, bank busy time
+and refresh cost.
 
 After every release the model requires NOP or DESELECT up to a PRECHARGE ALL,
-then exactly eight AUTO REFRESH and LOAD MODE REGISTER. It tells the first
-release (the power-up) from every later one:
+then exactly eight AUTO REFRESH and LOAD MODE REGISTER, with these limits:
 
 ======================================  ===============  ====================
 Check                                   Power-up         Restart
@@ -396,29 +384,17 @@ LOAD MODE REGISTER plus tMRD            none             within 1 us of the
                                         release
 ======================================  ===============  ====================
 
-``init_done`` is taken at the engine port, a few engine cycles after the
-sequence, so the limit is slightly tighter than the sequence itself.
-
-Resets of one domain alone run with every entry busy. ``sdram_rst_n`` is held
-low for 2 us twice, while a command and while a write-back row is offered,
-and the offered transfer is still offered in the first cycle after the
-release. Every command must complete exactly once and every fill return its
-line. ``engine_rst_n`` is held low for 2 us, longer than the drain of the
-transfer in progress, while a command is offered, and a write-back row is
-offered in the first cycle after the release. No completion may come for a
-command from before that reset, and the new write-back and its fill must
-return the new line.
-
-The restart case resets ``sdram_rst_n`` for 2 us while a write burst has two
-to six words left, offers a write-back in the first cycle after the release
-and a demand fill in the first cycle after ``init_done``. The recorded
-commands must be taken first, each exactly once, no completion may come
-before ``init_done``, and every line completed before the reset, the line cut
-by it and the new line must read back intact. A last case holds
-``engine_rst_n`` low for 200 ns inside the initialization after an SDRAM
-reset, while four recorded write-backs wait in the command FIFO. The new
-write-back and its fill must return the new line, the four handles their old
-lines, and exactly six completions may come.
+Resets of one domain alone run with every entry busy and hold the reset for
+2 us, with a transfer offered during the reset and in the first cycle after
+it. After ``sdram_rst_n`` every command must complete exactly once and every
+fill return its line. After ``engine_rst_n`` no completion may come for an
+older command, and a new write-back and its fill must return the new line.
+The restart case cuts a write burst with two to six words left. The recorded
+commands must be taken first, each once, no completion may come before
+``init_done``, and the lines completed before the reset, the line it cut and
+a new line must read back intact. A last case holds ``engine_rst_n`` low for
+200 ns inside the initialization after an SDRAM reset, while four recorded
+write-backs wait in the command FIFO, and exactly six completions may come.
 
 Five crossing checks fail when a transfer is taken while the logic behind it
 is in reset:
@@ -481,20 +457,17 @@ the replay)
 Restart testbench
 ~~~~~~~~~~~~~~~~~
 
-``make sdram-restart`` drives the controller alone with random write-backs
-and demand fills and checks its pins. A reset inside the first power-up wait
-must be followed by the full wait again. Then 40 resets of 20 ns to 2 us are
-placed 0 to 10 cycles after an ACTIVE, a WRITE, a READ or an AUTO REFRESH, ten
-of each, and one more cuts a restart. After every release no command may come
-with CKE low or in the power-down exit cycle, the sequence must start with
-PRECHARGE ALL after at least ``SD_RESTART_NOPS`` NOPs, with tRAS, tRFC and a
-resumed write burst with tWR kept in cycles with CKE high, it must have eight
-AUTO REFRESH before the mode register, and ``init_done`` must rise within 1 us
-of the release. The testbench drives the controller's ``rst_n`` directly,
-without the synchronizer and the pin stage, so its restart is two cycles
-(15 ns) shorter than at the subsystem. The controller's outputs must show the
-reset state at every edge while ``rst_n`` is low, which the pin stage relies
-on. ``wb_rd_half`` is not checked here. ``make sdram-restart-fault`` requires
+``make sdram-restart`` drives the controller alone, without the synchronizer
+and the pin stage, with random write-backs and demand fills. A reset inside
+the first power-up wait must be followed by the full wait again. Then 40
+resets of 20 ns to 2 us are placed 0 to 10 cycles after an ACTIVE, a WRITE, a
+READ or an AUTO REFRESH, ten of each, and one more cuts a restart. After every
+release no command may come with CKE low or in the power-down exit cycle, the
+sequence must start with PRECHARGE ALL after at least ``SD_RESTART_NOPS``
+NOPs with tRAS, tRFC and tWR of a resumed burst kept, and ``init_done`` must
+rise within 1 us. The controller's outputs must show the reset state at every
+edge while ``rst_n`` is low, which the pin stage relies on. ``wb_rd_half`` is
+not checked here. ``make sdram-restart-fault`` requires
 each of four planted faults to fail it:
 
 =============  ===================================================  ====================================
@@ -510,17 +483,12 @@ Pin testbench
 ~~~~~~~~~~~~~
 
 ``make sdram-pins`` drives two whole subsystems with the same random traffic,
-the device under test six ``sdram_clk`` cycles behind a leader, which serves
-as the reference for the command the device would have driven without its
-reset. The engine side is driven as the cache drives it, and fill rows are not
-read. The engine clock runs at 88.9 MHz, so that the lead is exactly four
-engine cycles. The pins are taken from copies of the output registers of
-``lipper_io`` fed from the ``sd_*`` ports (``lipper_io`` itself needs every
-radio clock, and Verilator cannot read a floating pad).
-
-Each reset is a board reset. The controller sees the same inputs as with
-``sdram_rst_n`` alone, because the engine reset reaches it only through the
-pair reset. The reset is asserted at cycles -2 to +2 of the edge at which a
+the device under test six ``sdram_clk`` cycles behind a leader that gives the
+command the device would have driven without its reset. The engine clock runs
+at 88.9 MHz, so that the lead is exactly four engine cycles. The pins are
+taken from copies of the output registers of ``lipper_io`` fed from the
+``sd_*`` ports. Each reset is a board reset, which the controller sees as
+``sdram_rst_n`` alone. It is asserted at cycles -2 to +2 of the edge at which a
 command leaves the controller, at offsets of -1 ns, -100 ps, -1 ps, 0,
 +1 ps, +100 ps, +1 ns and half a cycle, for ACTIVE, READ, WRITE, PRECHARGE,
 AUTO REFRESH, PRECHARGE ALL, the refreshes of the restart, LOAD MODE REGISTER
@@ -560,21 +528,16 @@ restart                                the sequence after the release differs
 
 The two limits hold the reset timing table above. A pin stage that shows the
 reset state at edge k or k + 1 has taken the reset without both flops of the
-synchronizer, which on the board can reach the pin flops at different edges.
-In a zero-delay simulation a fall at the edge is taken at that edge, so the
-fifth edge is never used. On the board the reset reaches each register at a
-different time, so the checks that show a mix are the ones on the D inputs of
-the pin stage and of the output registers.
+synchronizer. In a zero-delay simulation a fall at the edge is taken at that
+edge, so the fifth edge is never used.
 
 ``make sdram-pins-fault`` requires each of six faults to fail with its own
 message. Five change the testbench's copy of the pins: a glitch of CS#
 between edges, CKE high at the first reset edge, the command stream held for
 five edges, a command during the reset, and PRECHARGE ALL in the first NOP
-cycle of a restart. The sixth, ``no_sync``, builds the testbench on a copy of
-the RTL in which the controller takes ``sdram_rst_n`` directly. Its ports
-still change only at edges, but the pin stage inputs change between edges and
-the reset state comes at the second or third edge, and both messages must
-appear.
+cycle of a restart. The sixth, ``no_sync``, takes ``sdram_rst_n`` into the
+controller directly, and must give both the change of the pin stage inputs
+between edges and the reset state early.
 
 Not checked by the unit testbenches: clocks other than the nominal pair, a
 reset that asserts within a cycle of a completion, refresh during an open row

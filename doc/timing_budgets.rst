@@ -42,14 +42,11 @@ Margin                                                    232   plus and minus 1
 ========================================================  ====  ==============================
 
 The lane delay has 128 taps (about 3.2 ns), almost two unit intervals, so
-the supervisor can centre the sample point whatever the offset between the
-edge clock tree and the data path. If the drift proves larger, a lane can be
-retrained from the link status frames without a loss of link.
-
-Each ``rx_align`` pulse moves the nibble boundary of its lane by one bit,
-and four pulses return to the start. The IDDRX2F model implements this move.
-The real cell's move is taken from the vendor's description of word
-alignment and is not measured.
+the sample point can be centred whatever the offset between the edge clock
+tree and the data path. Each ``rx_align`` pulse moves the nibble boundary of
+its lane by one bit, and four pulses return to the start. The IDDRX2F model
+implements this move, which is taken from the vendor's description of word
+alignment and not measured.
 
 Radio transmit links
 --------------------
@@ -72,21 +69,19 @@ Extra delay on radios 0 and 2        same on clock and data  zero-tap DELAYG on 
 ===================================  ======================  ==============================
 
 The ODDRX2F cells load each nibble from ``tx_clk_left`` or ``tx_clk_right``
-into the 300 MHz edge clock domain. Both clocks come from one PLL, but the
-delay of the 150 MHz primary clock tree is not known, so you set the
-transfer point at bring-up. Step the CLKOS phase of the side's PLL through
-all 32 positions of 208 ps (``tx_phase_step``), note where the radios report
-CRC errors or loss of lock, and settle in the middle of the passing range.
-The tools do not give that range, so it must be measured.
+into the 300 MHz edge clock domain. The delay of the 150 MHz primary clock
+tree is not known, so you set the transfer point at bring-up. Step the CLKOS
+phase of the side's PLL through all 32 positions of 208 ps
+(``tx_phase_step``), note where the radios report CRC errors or loss of lock,
+and settle in the middle of the passing range.
 
 SDRAM at 133.33 MHz
 -------------------
 
 Every SDRAM signal is registered in its I/O cell on ``sd_clk``. The clock pin
 is driven by an ODDRX1F on ``sd_pin_clk``, which PLL D places 2.5 ns (two VCO
-periods, 120 degrees) after ``sd_clk``. The SDRAM therefore sees its clock
-2.5 ns after the command and address, and read data is captured on the
-second ``sd_clk`` edge after the SDRAM clock edge that launches it.
+periods, 120 degrees) after ``sd_clk``. Read data is captured on the second
+``sd_clk`` edge after the SDRAM clock edge that launches it.
 
 =============================================================  ===========  ==============================
 Figure                                                         Value        Source
@@ -147,11 +142,11 @@ tIN, 3.6 to 6.3 ns, 4.9 nominal) to both, and any added delay from 2.5 to
 RGMII
 -----
 
-The host port runs on RXC. The host sends RXC edge aligned with RXD and
-RX_CTL, with its transmit clock delay off. RXC enters on ``PCLKT0_0`` and
-drives a primary clock into the IDDRX1F cells, so the clock tree delay sets
-the sample point. The FPGA sends TXC edge aligned with TXD and TX_CTL from
-ODDRX1F cells on ``host_clk``, and the host receiver adds the clock delay.
+The host port runs on RXC, which the host sends edge aligned with RXD and
+RX_CTL. RXC enters on ``PCLKT0_0`` and drives a primary clock into the
+IDDRX1F cells, so the clock tree delay sets the sample point. The FPGA sends
+TXC edge aligned with TXD and TX_CTL from ODDRX1F cells on ``host_clk``, and
+the host receiver adds the clock delay.
 
 ===========================================================  ==================  ==============================
 Figure                                                       Value               Source

@@ -40,28 +40,16 @@ rows), and ``Window::stored_row`` and ``row_image`` give it as the table holds
 it.
 
 The unit tests (``sim/refmodel/tests/model_tests.cpp``) use values worked out
-by hand. They cover the ECC check bytes, the row 0 image and the slot layout.
-Recipient jumps of 1, 63, 64, 255, 256, 1,023 and 1,024 positions are run in
-windows of 64 and 1,024, with the farthest accepted SN (2,047 ahead of
-WinStart, so the largest jump is ``2048 - W``), the first stale one (2,048
-ahead) and SN wrap at 4,095. A jump of 2,047 positions cannot occur in any
-window size, so that case expects a stale record. Further cases cover
-originator initialization of skipped positions over stale row contents, retry
-limits 0, 1, 2 and 7, the BA bitmap rules, and a first recipient record
-2,047 ahead of a fresh window, which takes the new end as its high-water SN
-(Recipient window, rule 5).
-
-Lazy count initialization has its own cases: the example of the
-specification, a raise over whole rows, a raise from the middle of a row, a
-run that goes around into the record's own row, a first attempt below the
-high-water SN in a row initialized through zero-from, wrap at SN 4,095, and
-partial records (RS_PARTIAL, counted in CR_RECORDS and CR_STALE). Row reads
-of the example's count rows are checked with zero-from applied, bits
-[255:192] and the stored image, and recipient row 4 must stay unchanged. A
-random test compares 72,000 records with an explicit initialization of every
-position of the run and checks that a record changes no row other than row 1
-and its own count row. ``sim/refmodel/tests/mutants.sh`` plants 19 faults in
-a copy of the model and fails unless the tests catch each.
+by hand: ECC check bytes, the row 0 image, the slot layout, recipient jumps of
+1 to 1,024 positions, the farthest accepted SN (2,047 ahead of WinStart) and
+the first stale one (2,048 ahead), SN wrap at 4,095, originator
+initialization over stale row contents, retry limits 0, 1, 2 and 7, the BA
+bitmap rules, and the cases of Lazy count initialization, the example of the
+specification among them. A random test compares 72,000 records with an
+explicit initialization of every position of the run and checks that a
+record changes no row other than row 1 and its own count row.
+``sim/refmodel/tests/mutants.sh`` plants 19 faults in a copy of the model and
+fails unless the tests catch each.
 
 Testbench
 ---------
@@ -460,25 +448,21 @@ hand, and that run is not part of a make target.
 ================================  ============================================
 Self-check case                   Shows
 ================================  ============================================
-``tb_selftest``                   training with offsets and drift, mid-frame
-                                  and garbage drops, retrain, CRC errors, host
-                                  frames with good and bad FCS, SDRAM read-back
+``tb_selftest``                   the agents against the loopback stand-in
 ``tb_standin_smoke``              BA, retry and commit checks pass on a
                                   correct engine
-``tb_fault_sdram_*``              the SDRAM model catches a short tRCD, a
-                                  short tWR, a late refresh, CAS latency 2 and
-                                  a command before the power-up wait
-``tb_fault_ba_bit``,              the scoreboard catches a wrong BA bit, a BA
-``tb_fault_ba_late``,             3 us late, a lost retry entry and a wrong
-``tb_fault_retry_lost``,          WinStart in a commit
+``tb_fault_sdram_*``              a short tRCD, a short tWR, a late refresh,
+                                  CAS latency 2 and an early command fail
+``tb_fault_ba_bit``,              a wrong BA bit, a BA 3 us late, a lost retry
+``tb_fault_ba_late``,             entry and a wrong WinStart fail
+``tb_fault_retry_lost``,
 ``tb_fault_commit_header``
-``tb_fault_ba_after_drop``        BA frames and retry entries kept over a drop
-                                  and sent after the retrain
-``tb_fault_retry_uncounted``      retry entries discarded at a drop without a
-                                  count give ``retry_uncounted`` above 0
+``tb_fault_ba_after_drop``        frames kept over a drop and sent after the
+                                  retrain fail
+``tb_fault_retry_uncounted``      uncounted retry discards give
+                                  ``retry_uncounted`` above 0
 ``tb_fault_ecc_silent``           on ``lipper_top``: unannounced table errors
-                                  fail the ECC counts, the bad window's
-                                  outcomes and its BA station
+                                  fail the ECC counts, outcomes and BA station
 ``tb_fault_host_checks``          on ``lipper_top``: a wrong host_irq level
                                   and a register below its ``min`` fail
 ================================  ============================================
@@ -569,38 +553,29 @@ and checks order, outcomes, BAs and the table.
 ============  ==================================================================
 Case          How close to the counterexample
 ============  ==================================================================
-model_cex_1   Exact in order: R2 reaches the window unit while R1 is parked on
-              its miss, and both are applied in order.
-model_cex_2   Close: a jump record (one to four row clears), a record of radio
-              1 and the BA read meet within 8 to 20 engine cycles, radio 1's
-              record moved by 13 ns per exchange.
-model_cex_3   Order as in the model, with three other ways protected so that
-              the window goes to the overflow store. Whether the fill came from
-              the entry is not visible at the pins.
-model_cex_4   Exact in order: R2 follows the evicting protect by 0.3 to 0.9 us
-              in four sets; four merges, four rewrites, every R2 in the table.
-model_cex_5   Exact in order: records arrive during the rewrite, 1.0 to 1.4 us
-              after the schedule; ``CG_REWRITES`` at most 3, every record once.
-model_cex_6   Not buildable as such, because the command FIFO has one place per
-              entry. The case builds four rewriting entries while parked
-              records wait, and checks every record and the end flush.
-model_cex_7   Close: a clean victim is taken while a record for it arrives,
-              11 ns later in each of eight sets. The record must miss.
-model_cex_8   Close: a protect and a location request reach S2 in consecutive
-              cycles in some set. The second must redo its victim choice.
-model_cex_9   Close: as model_cex_7, about ten engine cycles later.
-model_cex_10  Close: close and reopen of cached windows with records around the
-              reopen. The records must wait for the open's last row.
-model_cex_11  Close: dirty evictions wait behind a busy S2. The way must not be
-              given away before its last row is read.
+model_cex_1   exact in order
+model_cex_2   close, radio 1's record moved by 13 ns per exchange around a jump
+              record and the BA read
+model_cex_3   order as in the model, with three other ways protected so that the
+              window goes to the overflow store. Whether the fill came from the
+              entry is not visible at the pins.
+model_cex_4   exact in order, four merges and four rewrites
+model_cex_5   exact in order, ``CG_REWRITES`` at most 3
+model_cex_6   not buildable, because the command FIFO has one place per entry.
+              The case builds four rewriting entries while parked records wait.
+model_cex_7   close, the record 11 ns later in each of eight sets
+model_cex_8   close, the schedule 33 ns later in each set
+model_cex_9   close, as model_cex_7 about ten engine cycles later
+model_cex_10  close, records around the reopen of cached windows
+model_cex_11  close, dirty evictions behind a busy S2
 ============  ==================================================================
 
 Full-length runs
 ----------------
 
 The full-length cases offer the specified load (Load and budgets) on all four
-links and measure the design over 2 ms after a warm-up. ``full_recipient``
-sends recipient stream records and ``full_originator`` originator ones.
+links and measure the design over 2 ms after a warm-up, with recipient
+(``full_recipient``) or originator (``full_originator``) stream records.
 
 ===========================  ==================================================
 Traffic                      Per radio
@@ -621,20 +596,18 @@ total                        4.005 M frames/s, schedules included
 ===========================  ==================================================
 
 The 208 stream windows and the 48 scheduled windows take exactly two ways of
-every set, which leaves two for prefetched and demand-filled windows. A fill
-into a set whose fourth way is protected must then evict a window in use, so
-the demand fills exceed the specified load whatever the victim choice. The
-radio agent's link status frame every 1,024 cycles (one in 29 frames) makes
-the input link 99.6 % busy, so a burst of exchange records waits at the radio
-and the deadline counts from the closing record's time at the pins.
+every set. A fill into a set whose fourth way is protected must then evict a
+window in use, so the demand fills exceed the specified load whatever the
+victim choice. The radio agent's link status frames make the input link
+99.6 % busy, so a burst of exchange records waits at the radio, and the
+deadline counts from the closing record's time at the pins.
 
-From 220 us to 620 us every stream window gets one record in turn, and every
-scheduled window one in the first 300 us, so that the schedules from 630 us on
-find them cached. The measured interval runs from 720 us to 2,720 us. The
-``perf:`` lines give every figure for the warm-up and the interval, and the
-``limit`` lines, each naming its section of the specification, are checked on
-the interval only. Every scoreboard check applies to the whole run, so an
-overflow in the warm-up still fails through CR_FIFO_OVF.
+The warm-up from 220 us to 620 us sends one record to every window in turn,
+so that the schedules from 630 us on find them cached. The measured interval
+runs from 720 us to 2,720 us. The ``perf:`` lines give every figure for both
+parts, and the ``limit`` lines, each naming its section of the specification,
+are checked on the interval only. Every scoreboard check applies to the whole
+run.
 
 ========================  =====================================================
 Figure                    Measured as
@@ -664,8 +637,7 @@ Figure                    Measured as
 ========================  =====================================================
 
 The limits on ``demand_fills_per_s`` and ``line_reads_per_s`` check the load
-itself, because a demand fill of an evicted window in use counts as well. The
-run prints the miss responses by handle range.
+itself, because a demand fill of an evicted window in use counts as well.
 
 ``full_overload`` sends two records per radio to cold windows every 10 us for
 1 ms, 800,000 demand fills/s against the specified 100,000. The links back up
