@@ -457,7 +457,7 @@ Signal                                         Width            Domain          
 ``sd_dq_out``, ``sd_dq_oe``                    32, 1            ``sd_clk``           write data and its output enable,
                                                                                      registered in the output cells
 ``sd_dq_in``                                   32               ``sd_clk``           read data from the input registers
-                                                                                     (Interface timing budgets, SDRAM)
+                                                                                     (Interface timing budgets, SDRAM at 133.33 MHz)
 ``gmii_rxd``, ``gmii_rx_dv``, ``gmii_rx_er``   8, 1, 1          ``host_clk``         received byte, low nibble from the RXC
                                                                                      rising edge, registered once
 ``gmii_txd``, ``gmii_tx_en``, ``gmii_tx_er``   8, 1, 1          ``host_clk``         byte to send, low nibble and TX_EN with TXC
