@@ -216,22 +216,15 @@ frame two bytes before its sync byte, and the next decision comes 36 cycles
 after the one that started a frame, or in the next cycle when the link is
 idle. A status frame that is due 4,000 cycles after the previous one
 therefore starts within 35 cycles, which keeps the interval at 4,035 cycles
-or less against the specification's 4,036.
+or less against the specification's 4,036. The bound of the specification
+at the specified load holds as long as the BA queue shows the next frame of a
+stream at every decision, which the BA builder's run-ahead provides. A stream
+whose queue runs dry in its middle gets an idle gap, and a status frame that
+is due can fall into it.
 
-At the specified load a BA stream starts at most 1,059 cycles after the last
-status frame, and its last frame (80 frames, one every 36 cycles) is chosen
-at most 1,059 + 79 x 36 = 3,903 cycles after it, before the 4,000-cycle rule
-can apply. Exchanges end at least 50 us (7,500 cycles) apart and a stream is
-over about 3,180 cycles after its exchange ended, so status frames restart
-the count before the next stream. This holds as long as the BA queue shows the next frame of a stream
-at every decision, which the BA builder's run-ahead provides. A stream whose
-queue runs dry in its middle gets an idle gap, and a status frame that is due
-can fall into it.
-
-The link status body carries the lock state (bit 0), data mode (bit 1, always
-set), the receive FIFO level, CRC errors, good frames and overflows from the
-last completed snapshot. ``ev_ba_frames`` and ``ev_retry_frames`` pulse for
-every BA or retry frame started.
+The link status counts come from the last completed snapshot.
+``ev_ba_frames`` and ``ev_retry_frames`` pulse for every BA or retry frame
+started.
 
 Supervisor
 ----------
