@@ -753,9 +753,10 @@ Sizes
        in hand for the sequence S2 may have started in that cycle
    * - Waiting demand requests
      - 16
-     - S0 holds the window units, BA requesters and the host when fewer than 8 places are free, one for each
-operation admitted before its push is counted: the pick, the grant, the
-four cycles of S1, S2 and the action register
+     - S0 holds the window units, BA requesters and the host when fewer
+       than 8 places are free, one for each operation admitted before its
+       push is counted: the pick, the grant, the four cycles of S1, S2 and
+       the action register
    * - Waiting protects
      - 16, four per radio
      - S0 holds a BA requester's protect (and nothing else of it) while four

@@ -2,7 +2,7 @@ Protocol models, restructured cache
 ===================================
 
 These are the protocol models of the restructured session cache
-(doc/restructure/cache.rst), which is not built yet. They are in
+(Session cache, restructured), which is not built yet. They are in
 models/restructure and run with make model-restructure, outside CI; make
 model runs the models of the built design (Protocol models).
 
