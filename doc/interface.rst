@@ -143,8 +143,9 @@ Reset and link down
 Every clock domain has its own reset, and what a reset of one domain alone
 does is given in the specification (Resets). ``rst_n`` asserts every reset
 at once, and each domain leaves reset on the second edge of its clock after
-``rst_n`` is high and its PLL is locked (Pin, clock and reset plan, Reset
-plan). The host domain leaves reset only while ``rgmii_rxc`` runs. The table
+``rst_n`` is high and its PLL is locked. The receive domains leave reset
+after the engine clock, once their gearing has started, and the host domain
+only while ``rgmii_rxc`` runs (Pin, clock and reset plan, Reset plan). The table
 gives what each output drives.
 
 .. list-table::
@@ -262,7 +263,10 @@ alignment and lock.
        status frame for 5,120 engine cycles takes the link down.
      -
    * - recipient or originator record
-     - checked and applied as in the specification (Record outcomes)
+     - checked in the order of the specification (Record outcomes). A base
+       SN that is not a multiple of 64, a closed or bad window, a wrong key
+       or role, and a record with no bit inside the window change nothing.
+       Only the last flag of such a record still takes effect.
      - CR_RECORDS, CR_STALE, CR_CLOSED, CR_KEY_MISMATCH
    * - trigger schedule with a count of 0 or above 16, or a length code
        above 4
@@ -282,8 +286,10 @@ alignment and lock.
        it is aborted
      - CR_ABORT_SUPER
    * - exchange end, or a record with the last flag, for an ID that is not
-       open
+       open, for example one that comes before its schedule
      - the end is ignored. The record itself is still checked and applied.
+       An exchange opened by a later schedule with that ID waits for its own
+       end.
      -
    * - record of an exchange that has been answered or aborted
      - applied to its window, no BA
@@ -340,9 +346,9 @@ loss, flush and retrain, Radio enable). At the pins of radio r you see:
 * Records that were complete and CRC-checked before the drop are applied.
   An originator record that waited for a fill can complete after the relock,
   and its retry entries are then sent.
-* The transmitter sends training words until both sides train again, and
-  the receive side stays held until the flush walk of the radio has ended
-  and its clock is present.
+* The transmitter sends training words until the link has trained again,
+  and the receive side stays held until the flush walk of the radio has
+  ended and its clock is present.
 
 The other three links run on without a stall.
 
@@ -399,62 +405,24 @@ port). The points below add what you see on the wire.
 
 * A received frame may start with any number of 0x55 bytes, none included,
   before its 0xD5. The destination address is not checked, so a broadcast
-  request of EtherType 0x88B5 is executed as well. Every frame of another
-  EtherType counts in CG_HOST_BAD.
+  request of EtherType 0x88B5 is executed as well. Every CRC-good frame of
+  another EtherType counts in CG_HOST_BAD.
 * Every response starts with seven 0x55 bytes and 0xD5, is at least 64
   bytes long from the destination address to the FCS, and is followed by at
   least 12 idle bytes. ``rgmii_tx_ctl`` never signals an error, and no
   in-band status is sent between frames.
-* A response has 18 + 8N bytes before its padding for N operations. Its
-  source address is MAC_LOW and MAC_HIGH as they are when the last operation
-  of the request has finished.
+* A response has 18 + 8N bytes before its padding for N operations.
 * Responses leave in the order of their requests, and each request is
   answered exactly once or dropped with a count, except across a reset
-  (specification, Resets). A response never waits for
-  a session command, because the command runs on after its write is
-  answered.
+  (specification, Resets). A response never waits for a session command,
+  because the command runs on after its write is answered.
 
-Every operation gets one of these outcomes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Operation
-     - Status
-     - Data returned
-     - Effect
-   * - read of a mapped address
-     - 0x81
-     - the register
-     - a read of IRQ_STATUS, SESS_CMD or a counter changes nothing
-   * - write of a writable register
-     - 0x82
-     - as in the request
-     - as the register map gives
-   * - write of SESS_CMD while a command is busy
-     - 0xE3
-     - as in the request
-     - nothing, except the rejected bit of SESS_CMD
-   * - write of SESS_CMD with a code other than 1 to 5
-     - 0x82
-     - as in the request
-     - no command runs. SESS_CMD shows the code with the rejected bit set
-       and neither busy nor done.
-   * - write of a read-only register (ID, VERSION, STATUS, BAD_HANDLE,
-       RX_DROPS, SESS_DATA0-7, COUNTER0-87)
-     - 0xE2
-     - as in the request
-     - nothing
-   * - read or write of an unmapped address or one that is not a multiple
-       of 4
-     - 0xE1
-     - 0 for a read, as in the request for a write
-     - nothing
-   * - op code other than 0x01 and 0x02
-     - 0xE0
-     - as in the request
-     - nothing, and the request counts once in CG_HOST_BAD as well as in
-       CG_HOST_FRAMES
+The operation status codes are those of the register map (Operation
+status). A write of SESS_CMD with a code other than 1 to 5 is answered 0x82
+and runs nothing, and SESS_CMD then shows the code with the rejected bit set
+and neither busy nor done. A write to ID, VERSION, STATUS, BAD_HANDLE,
+RX_DROPS, SESS_DATA0-7 or COUNTER0-87 is answered 0xE2 and changes nothing.
+No read changes a register or a counter.
 
 The mapped addresses are exactly those of the register map: 0x000000 to
 0x000038, 0x000100 to 0x000110, 0x000120 to 0x00013C, 0x000200 to 0x00023C
@@ -510,9 +478,6 @@ Register behaviour
 
    * - Register
      - Behaviour
-   * - CONTROL
-     - clearing or setting a bit acts on the radio at once (specification,
-       Radio enable)
    * - IRQ_STATUS
      - a bit is set in the engine cycle after its event, whether or not it
        is enabled. ``host_irq`` follows IRQ_STATUS and IRQ_ENABLE one engine
@@ -524,21 +489,14 @@ Register behaviour
    * - ABORT_INTERVAL, RETRY_WAIT
      - 20 and 16 bits, read back as written
    * - PLL_STEP, DELAY_STEP
-     - each 1 written to a step bit gives one step. The direction bit is
+     - each 1 written to a step bit requests one step. The direction bit is
        held and read back, and the step bits read 0.
-   * - BAD_HANDLE
-     - kept until the engine clock is reset. Shows the last window marked
-       bad.
    * - RX_DROPS
      - 32 bits, wraps to 0 without an interrupt
    * - HWM0-15
-     - 10 bits. A mark only rises. A write of any value restarts it from the
-       present level. Marks 0 to 3 follow the receive FIFO of radio r
-       (0 to 129 records), 4 to 7 its BA queue (0 to 64 frames), and 8 to 15
-       read 0.
-   * - COUNTER0-87
-     - 32 bits, wrap to 0 and then set IRQ_STATUS bit 1. Cleared only by an
-       engine reset, never by a read.
+     - 10 bits. A mark only rises, and a write of any value restarts it from
+       the level of the cycle of the write. Mark r holds up to 129 records
+       and mark 4 + r up to 64 frames.
 
 Counters
 ~~~~~~~~
@@ -690,10 +648,9 @@ Host commands
    * - Requests
      - Outcome
    * - two session commands
-     - one runs at a time. A SESS_CMD write while one is busy is answered
-       0xE3 and does nothing. Operations of one request run in list order,
-       each after the one before has finished, and requests in arrival
-       order.
+     - one runs at a time, and a SESS_CMD write while one is busy is
+       refused (0xE3). Operations of one request run in list order, each
+       after the one before has finished, and requests in arrival order.
    * - a SESS_HANDLE, SESS_KEY, SESS_PARAMS or SESS_WINSTART write while a
        command is busy
      - not specified
@@ -708,7 +665,7 @@ Host commands
        FIFO or waiting for a fill)
      - as the row above. The close does not wait for them, and each is
        applied or counted in CR_CLOSED by its own order against the close.
-   * - an open of a window that is cached or open
+   * - an open of a window that is already open or protected
      - the window is created again from the session registers and its
        protection count is kept, so exchanges that name it stay protected
    * - a read row and a record or a BA read of the same window
@@ -725,8 +682,8 @@ Host commands
        The command finishes with the first walk, and the receive side is
        released after the second.
    * - a flush radio command and open exchanges of that radio
-     - a line used by the radio alone is written back once its protection
-       count is zero, so the command waits for those exchanges to be
+     - a line used by the radio alone is flushed once its protection count
+       is zero, so the command waits for those exchanges to be
        answered or aborted. The exchanges and their BA are not changed. A
        line changed by a record after the walk has passed it stays cached.
        A bound on the command's time is not specified.
@@ -747,15 +704,10 @@ Links
 
    * - Requests
      - Outcome
-   * - a link drop and an exchange of that radio
-     - an exchange that has not ended is aborted and sends no BA. An exchange
-       that ended before the drop has its BA frames discarded and counted
-       (Link drop). Records of the exchange that were complete before the
-       drop are applied.
-   * - a link drop and a frame for the transmit queues
-     - the frame is discarded from the drop until the receiver locks again,
-       unless it is on the wire or chosen next. A frame offered after the
-       relock is sent.
+   * - a link drop and an exchange of that radio, or a frame for its
+       transmit queues
+     - as Link drop gives. An exchange that ended before the drop is not
+       aborted, but its BA frames are discarded.
    * - a disable of a radio and its link drop
      - the disable is a link drop, and one walk serves both. A disable while
        a walk runs adds one more walk after it.
@@ -787,16 +739,13 @@ Registers
    * - a write of RETRY_WAIT while an entry waits for a partner, or of a
        value above 1,023
      - not specified
-   * - a write of MAC_LOW or MAC_HIGH
-     - the next response carries the new address, the response to the
-       writing request included
-   * - a write of IRQ_ENABLE
-     - ``host_irq`` follows in the next engine cycle
+   * - a write of MAC_LOW or MAC_HIGH and a response
+     - a response takes its source address when the last operation of its
+       request has finished, so the response to the writing request carries
+       the new address
    * - a PLL_STEP while the radios of that side are in data mode
      - the transmit clock moves by one step while frames are sent. Whether
        frames survive is not specified, so step only at bring-up.
    * - a DELAY_STEP while the link is in data mode, or while a request for
        the same radio is still running
      - not specified
-   * - a write of HWM0-15 while the level changes
-     - the mark restarts from the level of that cycle
