@@ -380,9 +380,12 @@ keep the reset state for four more edges before CKE rises. The command pins
 together at an edge of the controller's clock, and the reset reaches them at
 such an edge, whatever its phase. At each edge they therefore show either a
 whole command of the controller or the reset state above, never a mix of the
-two. After the release the controller runs the power-up or the restart
-sequence of the specification (Resets). A reset of the engine clock alone
-leaves the SDRAM pins running, and refreshes continue.
+two. A write burst cut by the reset is suspended by CKE low and goes on
+after the release with DQM high. After the release the controller runs the
+power-up or the restart sequence of the specification (Resets). If the
+SDRAM PLL stops, the pins keep what they showed at its last edge (SDRAM
+subsystem, Resets). A reset of the engine clock alone leaves the SDRAM pins
+running, and refreshes continue.
 
 Host port
 ---------
