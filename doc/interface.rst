@@ -464,9 +464,10 @@ is given in the specification (Session commands).
 
 Each finished command counts once in CG_SESSION_CMDS and sets IRQ_STATUS bit
 2. A command that misses is retried inside the image, and you see only the
-final answer. SESS_DATA0-7 change only when a read row command finishes.
-Keep SESS_HANDLE, SESS_KEY, SESS_PARAMS and SESS_WINSTART unchanged while
-SESS_CMD reads busy, because the outcome of a change then is not specified.
+final answer. SESS_DATA0-7 read 0 after an engine reset and change only
+when a read row command finishes. A command takes SESS_HANDLE, SESS_KEY,
+SESS_PARAMS and SESS_WINSTART at its SESS_CMD write, so you can write them
+for the next command while it runs.
 
 Registers
 ---------
@@ -618,8 +619,9 @@ Records and the cache
        ahead.
    * - records of two radios for one window
      - applied one after the other in an order that is free. Each sees the
-       window left by the other. Whether a record from a radio outside the
-       window's link mask is applied is not specified.
+       window left by the other. A record from a radio outside the
+       window's link mask is applied as any other, because the mask only
+       selects the flush walks that visit the window.
    * - a record and the eviction of its line
      - the record is applied to the line before it leaves, to its write-back
        entry, or, once the entry's rewrite has been issued, to the line
@@ -656,7 +658,7 @@ Host commands
        after the one before has finished, and requests in arrival order.
    * - a SESS_HANDLE, SESS_KEY, SESS_PARAMS or SESS_WINSTART write while a
        command is busy
-     - not specified
+     - changes the register for the next command only
    * - an open or close and a record for the same window
      - a record whose first byte reaches the pins after a read of SESS_CMD
        has returned done for the command is applied after it. A record
@@ -749,6 +751,9 @@ Registers
    * - a PLL_STEP while the radios of that side are in data mode
      - the transmit clock moves by one step while frames are sent. Whether
        frames survive is not specified, so step only at bring-up.
-   * - a DELAY_STEP while the link is in data mode, or while a request for
-       the same radio is still running
-     - not specified
+   * - a DELAY_STEP while a request for the same radio is still running
+     - answered 0xE3 and not carried out
+   * - a DELAY_STEP while the link is in data mode
+     - the request reloads the default and steps again, so the sample point
+       passes the default while it runs and frames can be lost. Step only
+       at bring-up.

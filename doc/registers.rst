@@ -83,7 +83,8 @@ Session commands
 ~~~~~~~~~~~~~~~~
 
 You set SESS_HANDLE, SESS_KEY, SESS_PARAMS and SESS_WINSTART as the command
-needs them and then write SESS_CMD:
+needs them and then write SESS_CMD, which takes their values, so they can be
+written again while the command runs:
 
 =========  ==================================================================
 Bits       Write
@@ -111,8 +112,8 @@ Bits       Read
 [17]       done, the command has finished (cleared by the next command)
 [18]       rejected, a command was written while one was busy, or the code
            was not 1 to 5
-[26:24]    the cache's answer (``resp_status_e``): 0 done, 2 key mismatch or
-           an open refused for its size code, 3 closed or bad, 0 for a flush
+[26:24]    the cache's answer (``resp_status_e``): 0 done, 2 an open
+           refused for its size code
 =========  ==================================================================
 
 A write of SESS_CMD while busy is answered with status 0xE3, is not carried

@@ -321,10 +321,14 @@ Receive delay
 ~~~~~~~~~~~~~
 
 Each lane of a receive link has its own input delay, which the host sets
-at bring-up. A request loads the delay's default and then steps each lane by
-its own number of taps, and needs a running receive clock. A link loss
-leaves the settings as they are, because the delay control is reset only by
-the board reset. The request and
+at bring-up. A DELAY_STEP write moves the lane's tap count by one in the
+given direction, held at 0 and 127, and starts a request that loads the
+delay's default and then steps each lane of the radio by its own count, so
+the sample point passes the default while the request runs. A request needs
+a running receive clock. A DELAY_STEP write for a radio whose request still
+runs is answered with status 0xE3 and is not carried out. The tap counts
+and the delay control are reset only by the board reset, so a link loss or
+an engine reset leaves the settings as they are. The request and
 its timing are described in the link units document (Receiver, Delay
 control).
 
@@ -350,8 +354,8 @@ Bits        Field         Meaning
 [35:33]     size code     W = ``64 << size code``
 [38:36]     retry limit   originator only
 [39]        bad           an uncorrectable ECC error was found
-[43:40]     link mask     bit r set when radio r may send records for the
-                          window
+[43:40]     link mask     bit r set when radio r uses the window, so that
+                          radio r's flush walk visits it
 [59:48]     WinStart      first SN of the window
 [75:64]     high-water    high-water SN
 [80]        open          the window is open
@@ -559,12 +563,13 @@ records of one radio for      free. A record that misses waits in its
 different windows             radio's miss queue while later records that hit
                               go ahead (hit under miss).
 records of different radios   S0 grant order, free with respect to the pins.
-for one window                A multi-link window can receive records on any
-                              of the radios in its link mask.
+for one window                Records are not checked against the link mask,
+                              which only selects the flush walks that visit
+                              the window.
 a host session command and a  S0 grant order. A record whose first byte
-record for its window         reaches the pins after the host port has sent
-                              the command's response is applied after the
-                              command. A record applied before the request
+record for its window         reaches the pins after a read of SESS_CMD has
+                              returned done for the command is applied after
+                              the command. A record applied before the request
                               frame carrying the command reaches the host
                               port is applied before it. In between the order
                               is free, because a record can wait in a miss
@@ -1203,7 +1208,11 @@ host requester, under the handle lock, so it is ordered with records as given
 in Ordering. SESS_CMD reads busy until the command has finished and done from
 then until the next command. One command runs at a time. A write of SESS_CMD
 while one is busy is answered with status 0xE3, is not carried out, and sets
-the rejected bit. Each finished command counts in CG_SESSION_CMDS and sets
+the rejected bit. A command takes SESS_HANDLE, SESS_KEY, SESS_PARAMS and
+SESS_WINSTART at its SESS_CMD write, so they can be written for the next
+command while one runs. The cache answers a command with 0 (done), or with 2
+(RS_KEY) for an open refused for its size code; host commands are not
+checked against the window's key or its open and bad bits. Each finished command counts in CG_SESSION_CMDS and sets
 IRQ_STATUS bit 2.
 
 =============  ==============================================================
