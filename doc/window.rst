@@ -449,8 +449,11 @@ aborts the older exchange that has not ended and waits while its slot is
 released, and waits without an abort if both have ended; a schedule with
 the ID of an open exchange aborts it; the end of the younger exchange aborts
 the older one if it is still open; no record for the abort interval or a
-link drop aborts with CR_ABORT_TIME. A link drop also stops a build in
-progress.
+link drop aborts with CR_ABORT_TIME. None of these aborts an exchange that
+has ended. A build in progress at a link drop runs to its end, and an ended
+exchange that waits is built after it, so every BA frame of an exchange that
+had ended before the drop reaches ``link_tx``, which discards and counts it
+(CR_BA_DISCARD, CR_ANSWER_LOST).
 
 The protect, unprotect and BA read requests share one request port, and the
 tag of each request is its station number. One job (protect all of a slot,
@@ -590,8 +593,10 @@ testbench fails on its fault.
        protect of the first station, no gap at one frame per 21 cycles
        with every read answered at the longest S0 wait of the response
        deadline chain (37 cycles for two rows), for each length with the
-       bitmap across the most rows
-     - pass, 898 frames
+       bitmap across the most rows, a link drop six frames into the stream
+       of one ended exchange while a second ended one waits (all 80 frames
+       of both made during the drop, no abort)
+     - pass, 994 frames
 
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
@@ -627,6 +632,10 @@ protect is out (the BA read check failed). The check at the longest read
 waits failed on seed 1 with the builder that kept one read out for every
 length (24 gaps, at lengths of 64 and 128 bits), and
 ``window-test-fault`` plants that builder as a second tracker fault. The
+link drop phase failed on the tracker that aborted ended exchanges at a
+drop and stopped the build (74 of the 80 frames not made, and both
+exchanges counted as aborted), and on each half of it alone. The tracker
+abort is the third tracker fault of ``window-test-fault``. The
 earlier slow-pipeline phase, whose stub answers in 16 to 18 cycles, showed
 gaps with that builder on seeds 5, 10, 21, 22 and 37 of 1 to 40, and none
 with two reads out.

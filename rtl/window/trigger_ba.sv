@@ -150,7 +150,7 @@ module trigger_ba
     for (int s = 0; s < 2; s++) begin
       if (open_slot[s] && x_expired[s]) abort_time[s] = 1'b1;
       if (open_slot[s] && end_hit[1-s] && older == 1'(s) && !end_hit[s]) abort_super[s] = 1'b1;
-      if (link_down && x_state[s] != X_FREE && x_state[s] != X_CLOSING) abort_time[s] = 1'b1;
+      if (open_slot[s] && link_down) abort_time[s] = 1'b1;
     end
 
     abort_any = abort_time | abort_super | abort_schedule;
@@ -590,13 +590,13 @@ module trigger_ba
   logic [2:0]   e_frames_left;
 
   // Start with an ended exchange none of whose records is still in the
-  // window unit, the older one first. Of the aborts only a link drop can
-  // meet an exchange that has ended, so the start and the build test for
-  // link_down alone and stay off the abort logic.
+  // window unit, the older one first. No abort meets an exchange that has
+  // ended, so a build runs on through a link drop, and the transmitter
+  // discards and counts its frames.
   logic [1:0] ready_to_build;
   always_comb
     for (int s = 0; s < 2; s++)
-      ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s] && !link_down;
+      ready_to_build[s] = x_state[s] == X_OPEN && x_ended[s] && !query_busy[s];
 
   assign build_request = b_state == B_WAIT;
   assign build_active  = b_state == B_BUILD;
@@ -607,12 +607,11 @@ module trigger_ba
   // Read the next station only while the frames queued, in the output
   // register, still to make for the station being emitted and due from a
   // station read ahead, counted at its length, are at most RUN_AHEAD
-  logic       b_owns, b_abort, b_room, b_entry_free;
+  logic       b_owns, b_room, b_entry_free;
   logic [3:0] b_pending;
   logic [1:0] b_ahead_frames;
 
   assign b_owns         = job == J_BUILD && job_slot == b_slot;
-  assign b_abort        = link_down;
   assign b_ahead_frames = (q_busy == '0) ? 2'd0 : (b_len == 3'd2) ? 2'd2 : 2'd1;
   assign b_pending      = 4'(ba_valid) + 4'(e_active ? e_frames_left : 3'd0) + 4'(b_ahead_frames);
   assign b_room         = ba_level[6:3] == '0 && 4'(ba_level[2:0]) + b_pending <= 4'(RUN_AHEAD);
@@ -884,14 +883,6 @@ module trigger_ba
         end
       end
       if (station_end) e_active <= 1'b0;
-
-      if (b_abort && b_state != B_IDLE) begin
-        b_state  <= B_IDLE;
-        r_active <= 1'b0;
-        q_busy   <= '0;
-        q_done   <= '0;
-        e_active <= 1'b0;
-      end
     end
   end
 

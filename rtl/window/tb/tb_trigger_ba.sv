@@ -591,6 +591,55 @@ module tb_trigger_ba;
                event_count[CR_ABORT_SUPER], errors);
     end
 
+    // A link drop while one ended exchange streams and another ended one
+    // waits aborts neither. Both are built in full while the link is down,
+    // since the transmitter discards and counts their frames.
+    begin
+      handle_t handles_a [16], handles_b [16];
+      bit missing [16];
+      int count_before, made_before, made_at_drop;
+      for (int k = 0; k < 16; k++) begin
+        handles_a[k] = 13'(3500 + k);
+        handles_b[k] = 13'(3520 + k);
+        missing[k] = 0;
+        new_window(handles_a[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+        new_window(handles_b[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      count_before = event_count[CR_ABORT_TIME] + event_count[CR_ABORT_SUPER];
+      made_before = frames_seen + queue_body.size();
+      send_schedule(8'd55, handles_a, 8, 4);
+      send_schedule(8'd56, handles_b, 8, 4);
+      repeat (100) @(posedge clk);
+      record(8'd55, 1'b1);
+      expect_exchange(8'd55, handles_a, 8, 4, missing);
+      record(8'd56, 1'b1);
+      expect_exchange(8'd56, handles_b, 8, 4, missing);
+      streaming = expected_body.size();
+
+      // Drop the link after the first station of the stream
+      while (frames_seen + queue_body.size() - made_before < 6) @(posedge clk);
+      made_at_drop = frames_seen + queue_body.size() - made_before;
+      link_down = 1'b1;
+      repeat (3000) @(posedge clk);
+      if (expected_body.size() > queue_body.size()) begin
+        fail($sformatf("link drop: %0d of 80 BA frames of two ended exchanges not made, %0d made before the drop",
+                       expected_body.size() - queue_body.size(), made_at_drop));
+
+        // Clear the stream so that the later phases start clean
+        streaming = 0;
+        queue_body.delete();
+        queue_type.delete();
+        expected_body.delete();
+        expected_type.delete();
+      end
+      link_down = 1'b0;
+      wait_quiet(20000);
+      if (event_count[CR_ABORT_TIME] + event_count[CR_ABORT_SUPER] != count_before)
+        fail("link drop aborted an exchange that had ended");
+      check_protection("link drop after the end");
+      $display("  link drop after the end: %0d frames made before the drop, %0d errors", made_at_drop, errors);
+    end
+
     // A slower pipeline: stations of 64 bits still follow each other
     // without a gap while each read takes about as long as the link needs
     // for one frame
