@@ -488,8 +488,11 @@ aborts the older exchange that has not ended and waits while its slot is
 released, and waits without an abort if both have ended; a schedule with
 the ID of an open exchange aborts it; the end of the younger exchange aborts
 the older one if it is still open; no record for the abort interval or a
-link drop aborts with CR_ABORT_TIME. A link drop also stops a build in
-progress.
+link drop aborts with CR_ABORT_TIME. None of these aborts an exchange that
+has ended. A build in progress at a link drop runs to its end, and an ended
+exchange that waits is built after it, so every BA frame of an exchange that
+had ended before the drop reaches ``link_tx``, which discards and counts it
+(CR_BA_DISCARD, CR_ANSWER_LOST).
 
 The protect, unprotect and BA read requests share one request port, and the
 tag of each request is its station number. One job (protect all of a slot,
