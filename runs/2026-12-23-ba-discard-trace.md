@@ -71,6 +71,7 @@ it, and no test drives a faster relock.
 | `make window-test` | pass, `tb_trigger_ba` 994 frames on seed 1 |
 | `make window-test-fault` | every testbench failed on its fault, the link drop fault included |
 | `make window-timing WINDOW_TIMING_TOPS=trigger_ba_timing` | 140.39 MHz on seed 1, 136.20 MHz on seed 2, against 120 MHz |
+| `make -j2 window-timing WINDOW_TIMING_TOPS=radio_timing` | window unit and tracker joined, 133.56 MHz on seed 1, 121.01 MHz on seed 2, against 120 MHz |
 | `make lint`, `make refmodel-test` | clean, 30 passed |
 | `make link-test`, `make link-test-fault` | pass, 20 of 20 faults caught |
 
