@@ -1308,8 +1308,8 @@ receive clock is lost when no toggle has arrived for 64 engine cycles
 engine cycles after the one before. A drop of radio r has these effects,
 while the other three links run on without a stall:
 
-1. CR_LINK_DROP counts the drop, and the open exchanges of radio r are
-   aborted (CR_ABORT_TIME). The BA and retry queues are emptied after the
+1. CR_LINK_DROP counts the drop, and the exchanges of radio r that have not
+   ended are aborted (CR_ABORT_TIME, Trigger tracker). The BA and retry queues are emptied after the
    frame on the wire and the frame already chosen after it. From the drop
    until the receiver of radio r has locked again, every BA and retry frame
    that the engine offers to the transmitter is taken and dropped, so no
@@ -1318,7 +1318,9 @@ while the other three links run on without a stall:
    Each BA frame discarded, in the BA queue or when offered, counts once in
    CR_BA_DISCARD. An exchange that the drop aborts makes no BA frame, so
    every discarded BA frame belongs to an exchange that had ended before the
-   drop. CR_ANSWER_LOST counts each such exchange once: the first BA frame
+   drop. Such an exchange is built in full while the link is down, so each
+   of its BA frames is discarded in the BA queue or when offered.
+   CR_ANSWER_LOST counts each such exchange once: the first BA frame
    discarded after the drop, and every later discarded BA station frame of
    station index 0.
 2. The receive FIFO is reset as a pair. The engine side keeps the last write
@@ -1333,7 +1335,8 @@ while the other three links run on without a stall:
    is copied into a write-back entry that takes no merges, and stays cached,
    clean, still taking records. A clean line used by r alone is invalidated.
    A line used by r alone that is still protected is handled once its count
-   is zero, which follows from the abort of r's exchanges. The walk has the
+   is zero, which follows from the abort of r's exchanges that had not
+   ended and the end of the builds of those that had. The walk has the
    lowest S0 priority, uses at most two write-back entries, and starts a
    write-back only when no fill is waiting at the SDRAM controller, so that
    the other radios' misses go first.
