@@ -76,7 +76,8 @@ module host_regs
   logic [2:0]  sess_retry;
   logic [3:0]  sess_linkmask;
   sn_t         sess_winstart;
-  sn_t         sess_high_sn;
+  handle_t     command_handle;
+  header_t     command_header;
   logic [3:0]  sess_code;
   logic [2:0]  sess_row;
   logic [1:0]  sess_radio;
@@ -287,7 +288,6 @@ module host_regs
       sess_retry     <= '0;
       sess_linkmask  <= '0;
       sess_winstart  <= '0;
-      sess_high_sn   <= '1;
     end else begin
       pll_step   <= '0;
       delay_step <= '0;
@@ -320,10 +320,7 @@ module host_regs
             sess_retry    <= acc_wdata[PAR_RETRY +: 3];
             sess_linkmask <= acc_wdata[PAR_LINKMASK +: 4];
           end
-          SEL_WINSTART: begin
-            sess_winstart <= acc_wdata[11:0];
-            sess_high_sn  <= acc_wdata[11:0] - 1'b1;
-          end
+          SEL_WINSTART:   sess_winstart <= acc_wdata[11:0];
           default: ;
         endcase
       end
@@ -360,26 +357,43 @@ module host_regs
 
   assign our_resp = resp_valid && resp.requester == 4'(REQ_HOST) && resp.tag == sess_tag;
 
+  logic our_wake;
+
+  assign our_wake = wake_valid && wake_handle == command_handle;
+
   always_comb begin
     req = '0;
     req.tag    = sess_tag;
-    req.handle = sess_handle;
+    req.handle = command_handle;
     req.row    = sess_row;
-    req.aid    = sess_aid;
-    req.tid    = sess_tid;
+    req.aid    = command_header.aid;
+    req.tid    = command_header.tid;
     case (sess_code)
       SESS_OPEN:  req.kind = OP_OPEN;
       SESS_CLOSE: req.kind = OP_CLOSE;
       SESS_READ:  req.kind = OP_ROW_READ;
       default:    req.kind = OP_FETCH;
     endcase
-    req.open_header = '{aid: sess_aid, tid: sess_tid, role: sess_role, size_code: sess_size,
-                        retry_limit: sess_retry, bad: 1'b0, open: 1'b1, link_mask: sess_linkmask,
-                        win_start: sess_winstart, high_sn: sess_high_sn,
-                        zero_from: {4{ZERO_FROM_NONE}}};
+    req.open_header = command_header;
   end
 
   assign req_valid = sess_state == SS_ISSUE;
+
+  // Take the session registers at the command write. The request, its
+  // reissue after a miss and the wake compare use this copy, so the host
+  // can write the registers for the next command while this one runs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_handle <= '0;
+      command_header <= '0;
+    end else if (wr_ok && acc_sel == SEL_CMD && sess_state == SS_IDLE) begin
+      command_handle <= sess_handle;
+      command_header <= '{aid: sess_aid, tid: sess_tid, role: sess_role, size_code: sess_size,
+                          retry_limit: sess_retry, bad: 1'b0, open: 1'b1, link_mask: sess_linkmask,
+                          win_start: sess_winstart, high_sn: sess_winstart - 1'b1,
+                          zero_from: {4{ZERO_FROM_NONE}}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,6 +408,7 @@ module host_regs
       sess_woken    <= 1'b0;
       ev_session    <= 1'b0;
       flush_req     <= '0;
+      sess_data     <= '0;
     end else begin
       ev_session <= 1'b0;
       flush_req  <= '0;
@@ -424,10 +439,10 @@ module host_regs
 
         // A miss parks the command until the line arrives, then it is reissued
         SS_RESPONSE: begin
-          if (wake_valid && wake_handle == sess_handle) sess_woken <= 1'b1;
+          if (our_wake) sess_woken <= 1'b1;
           if (our_resp && resp.status == RS_MISS) begin
             sess_tag   <= sess_tag + 1'b1;
-            sess_state <= (sess_woken || (wake_valid && wake_handle == sess_handle)) ? SS_ISSUE : SS_WAKE;
+            sess_state <= (sess_woken || our_wake) ? SS_ISSUE : SS_WAKE;
           end else if (our_resp && resp.last) begin
             if (sess_code == SESS_READ && resp.status == RS_DONE) sess_data <= resp.row;
             sess_status <= resp.status;
@@ -437,7 +452,7 @@ module host_regs
           end
         end
 
-        SS_WAKE: if (wake_valid && wake_handle == sess_handle) sess_state <= SS_ISSUE;
+        SS_WAKE: if (our_wake) sess_state <= SS_ISSUE;
 
         default: if (flush_done[sess_radio]) begin
           sess_status <= '0;
