@@ -42,6 +42,7 @@ module host_port
   output logic [3:0]              radio_enable,
   output logic [19:0]             abort_interval,
   output logic [15:0]             retry_wait,
+  input  logic [3:0]              delay_busy,
   output logic [7:0]              delay_step,
   output logic                    delay_dir,
   output logic [1:0]              pll_step,
@@ -198,19 +199,22 @@ module host_port
     .ev_frame, .ev_bad(ev_op_bad)
   );
 
-  // Register the event and level inputs at the port, then add the host
-  // port's own events to the counter vector
+  // Register the event, level and delay busy inputs at the port, then add
+  // the host port's own events to the counter vector
   logic [NUM_COUNTERS-1:0] events_q;
   logic [HWM_W-1:0]        hw_level_q [NUM_HWM];
+  logic [3:0]              delay_busy_q;
   logic [NUM_COUNTERS-1:0] all_events;
 
   always_ff @(posedge engine_clk or negedge engine_rst_n) begin
     if (!engine_rst_n) begin
-      events_q <= '0;
+      events_q     <= '0;
       for (int i = 0; i < NUM_HWM; i++) hw_level_q[i] <= '0;
+      delay_busy_q <= '1;
     end else begin
-      events_q <= events;
-      hw_level_q <= hw_level;
+      events_q     <= events;
+      hw_level_q   <= hw_level;
+      delay_busy_q <= delay_busy;
     end
   end
 
@@ -227,7 +231,7 @@ module host_port
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_status,
     .events(all_events),
     .link_locked, .link_data_mode, .pll_locked, .sdram_init_done,
-    .window_bad_valid, .window_bad_handle, .hw_level(hw_level_q), .ev_rx_drop,
+    .window_bad_valid, .window_bad_handle, .hw_level(hw_level_q), .ev_rx_drop, .delay_busy(delay_busy_q),
     .req_valid, .req_ready, .req, .resp_valid, .resp, .wake_valid, .wake_handle,
     .flush_req, .flush_done,
     .radio_enable, .abort_interval, .retry_wait, .delay_step, .delay_dir, .pll_step, .pll_dir,

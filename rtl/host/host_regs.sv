@@ -27,6 +27,7 @@ module host_regs
   input  handle_t                 window_bad_handle,
   input  logic [HWM_W-1:0]        hw_level [NUM_HWM],
   input  logic                    ev_rx_drop,
+  input  logic [3:0]              delay_busy,
 
   // Session commands to the cache
   output logic                    req_valid,
@@ -108,11 +109,19 @@ module host_regs
   } sel_e;
 
   logic        session_busy;
+  logic        delay_refused;
   sel_e        dec_sel;
   bus_status_e dec_status;
   logic        read_only;
 
   assign session_busy = sess_state != SS_IDLE;
+
+  // Refuse a delay step that names a lane of a radio whose request runs
+  always_comb begin
+    delay_refused = 1'b0;
+    for (int r = 0; r < 4; r++)
+      if (|bus_wdata[2*r +: 2] && delay_busy[r]) delay_refused = 1'b1;
+  end
 
   always_comb begin
     dec_sel   = SEL_NONE;
@@ -153,6 +162,7 @@ module host_regs
     if (dec_sel == SEL_NONE) dec_status = BUS_UNMAPPED;
     else if (bus_write && read_only) dec_status = BUS_READ_ONLY;
     else if (bus_write && dec_sel == SEL_CMD && session_busy) dec_status = BUS_BUSY;
+    else if (bus_write && dec_sel == SEL_DELAY && delay_refused) dec_status = BUS_BUSY;
     else dec_status = BUS_OK;
   end
 

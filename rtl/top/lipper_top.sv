@@ -339,7 +339,7 @@ module lipper_top
     .sdram_init_done, .window_bad_valid, .window_bad_handle,
     .hw_level,
     .radio_enable, .abort_interval, .retry_wait(retry_wait_host),
-    .delay_step, .delay_dir, .pll_step, .pll_dir, .mac_addr(), .host_irq(host_irq_req)
+    .delay_busy, .delay_step, .delay_dir, .pll_step, .pll_dir, .mac_addr(), .host_irq(host_irq_req)
   );
 
   assign retry_wait    = (retry_wait_host > 16'd1023) ? 10'd1023 : retry_wait_host[9:0];
@@ -355,21 +355,47 @@ module lipper_top
     assign hw_level[12 + r] = '0;
   end
 
-  // Step the receive delay of a lane by one tap per host request
-  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
-    if (!engine_rst_n) begin
+  // Step the receive delay of a lane by one tap per host request. The tap
+  // counts stand for the DELAYF settings, which an engine reset leaves in
+  // place, so they are reset by the board reset alone.
+  logic delay_rst_n;
+
+  reset_sync u_delay_reset (.clk(engine_clk), .arst_n(rst_n), .rst_n(delay_rst_n));
+
+  always_ff @(posedge engine_clk or negedge delay_rst_n) begin
+    if (!delay_rst_n) begin
       delay_value <= '0;
-      delay_start <= '0;
     end else begin
-      delay_start <= '0;
       for (int r = 0; r < NUM_RADIOS; r++)
         for (int lane = 0; lane < 2; lane++)
           if (delay_step[2*r + lane] && !delay_busy[r]) begin
-            delay_value[r][lane] <= delay_dir ? delay_value[r][lane] - 7'd1 : delay_value[r][lane] + 7'd1;
-            delay_start[r] <= 1'b1;
+            if (delay_dir && delay_value[r][lane] != 7'd0) delay_value[r][lane] <= delay_value[r][lane] - 7'd1;
+            if (!delay_dir && delay_value[r][lane] != 7'd127) delay_value[r][lane] <= delay_value[r][lane] + 7'd1;
           end
     end
   end
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      delay_start <= '0;
+    end else begin
+      for (int r = 0; r < NUM_RADIOS; r++)
+        delay_start[r] <= |delay_step[2*r +: 2] && !delay_busy[r];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The host port refuses a step for a radio whose request runs, judged on
+  // delay_busy registered once. Register operations are at least ten engine
+  // cycles apart and delay_busy rises four cycles after the write that
+  // starts a request, so the busy guard above never drops a step that the
+  // port has answered as done.
+  always @(posedge engine_clk) begin
+    for (int r = 0; r < NUM_RADIOS; r++)
+      if (engine_rst_n && |delay_step[2*r +: 2] && delay_busy[r])
+        $error("lipper_top: DELAY_STEP for radio %0d reached the delay control while its request runs", r);
+  end
+`endif
 
   // Status pins
   assign status_led = {sdram_init_done, &data_mode, &pll_lock};

@@ -44,6 +44,7 @@ module tb_host;
   logic [3:0]  radio_enable;
   logic [19:0] abort_interval;
   logic [15:0] retry_wait;
+  logic [3:0]  delay_busy = 4'b0000;
   logic [7:0]  delay_step;
   logic        delay_dir;
   logic [1:0]  pll_step;
