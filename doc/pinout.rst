@@ -310,7 +310,9 @@ Reset plan
 
 Every domain has one reset, active low, asserted asynchronously and
 released on the second clock edge after its source goes high
-(``reset_sync``).
+(``reset_sync``). The receive delay tap counts in the engine domain have a
+reset of their own, from ``rst_n`` alone, because they must match the
+DELAYF settings, which an engine reset leaves in place.
 
 =======================================  =======================================  ========================================
 Reset                                    Domain                                   Held while
@@ -319,6 +321,8 @@ Reset                                    Domain                                 
                                                                                   unlocked; it also holds the ODDRX2F
                                                                                   gearing of the side
 ``engine_rst_n``                         ``engine_clk``                           ``rst_n`` is low or PLL C is unlocked
+``delay_rst_n``                          ``engine_clk``, receive delay tap        ``rst_n`` is low
+                                         counts only
 ``sd_rst_n``                             ``sd_clk``                               ``rst_n`` is low or PLL D is unlocked
 ``host_rst_n``                           ``host_clk``                             ``rst_n`` is low; it is released only
                                                                                   while RXC runs

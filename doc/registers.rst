@@ -63,6 +63,19 @@ the counter block. A counter that wraps from 0xFFFFFFFF to 0 sets
 IRQ_STATUS bit 1. ``host_irq`` is high while any enabled IRQ_STATUS bit is
 set.
 
+Receive delay steps
+~~~~~~~~~~~~~~~~~~~
+
+Each DELAY_STEP write that is carried out moves the tap count of every lane
+it names by one, held at 0 and 127, and starts a delay request for each
+radio it names (specification, Receive delay). A write that names a lane of
+a radio whose request still runs is answered with status 0xE3 and changes
+nothing, the direction bit included. This holds for the whole write, so a
+write that names lanes of two radios is refused when either of them is
+busy. A write with bits [7:0] clear only sets the direction. The tap counts
+are cleared by the board reset alone and cannot be read back, so you keep
+your own count of the steps you have made.
+
 Bad windows
 ~~~~~~~~~~~
 
