@@ -752,7 +752,9 @@ Registers
      - the transmit clock moves by one step while frames are sent. Whether
        frames survive is not specified, so step only at bring-up.
    * - a DELAY_STEP while a request for the same radio is still running
-     - answered 0xE3 and not carried out
+     - answered 0xE3 and not carried out, for every lane that the write
+       names and for the direction bit, also when only one of the radios
+       that it names is busy
    * - a DELAY_STEP while the link is in data mode
      - the request reloads the default and steps again, so the sample point
        passes the default while it runs and frames can be lost. Step only

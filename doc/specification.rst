@@ -326,7 +326,11 @@ given direction, held at 0 and 127, and starts a request that loads the
 delay's default and then steps each lane of the radio by its own count, so
 the sample point passes the default while the request runs. A request needs
 a running receive clock. A DELAY_STEP write for a radio whose request still
-runs is answered with status 0xE3 and is not carried out. The tap counts
+runs is answered with status 0xE3 and is not carried out. A write that
+names lanes of several radios is refused as a whole when any of them has a
+request running, and a refused write leaves the direction bit as it was. A
+write that names no lane only sets the direction and is never refused. The
+tap counts
 and the delay control are reset only by the board reset, so a link loss or
 an engine reset leaves the settings as they are. The request and
 its timing are described in the link units document (Receiver, Delay
