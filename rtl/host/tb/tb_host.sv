@@ -46,6 +46,7 @@ module tb_host;
   logic [15:0] retry_wait;
   logic [7:0]  delay_step;
   logic        delay_dir;
+  logic [3:0]  delay_busy = '0;
   logic [1:0]  pll_step;
   logic        pll_dir;
   logic [47:0] mac_addr;
@@ -305,10 +306,17 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Cache model: row reads miss once and wake later, flushes finish later
+  // Cache model: row reads miss once and wake later, flushes finish later.
+  // An open whose size code is over the limit of its role is refused with
+  // RS_KEY. hold_requests keeps req_ready low, a handle in miss_once misses
+  // once on any kind, and wake_wait sets the cycles from a miss to its wake.
   // ---------------------------------------------------------------------------
   cache_req_t cache_log [$];
   bit missed [int];
+  bit miss_once [int];
+  bit hold_requests = 0;
+  int wake_wait = 50;
+  int miss_answers = 0;
 
   function automatic row_t row_pattern(input handle_t h, input logic [2:0] r);
     row_t v;
@@ -316,11 +324,15 @@ module tb_host;
     return v;
   endfunction
 
+  function automatic bit open_refused(input cache_req_t q);
+    return q.kind == OP_OPEN && q.open_header.size_code > (q.open_header.role ? 3'd2 : 3'd4);
+  endfunction
+
   initial begin
     forever begin
       @(posedge engine_clk); #1;
       req_ready = 0;
-      if (req_valid && $urandom_range(0, 2) == 0) begin
+      if (req_valid && !hold_requests && $urandom_range(0, 2) == 0) begin
         automatic cache_req_t q = req;
         req_ready = 1;
         @(posedge engine_clk); #1;
@@ -336,9 +348,14 @@ module tb_host;
             resp.tag = qq.tag;
             resp.handle = qq.handle;
             resp.last = 1;
-            if (qq.kind == OP_ROW_READ && !missed.exists(int'(qq.handle))) begin
+            if (miss_once.exists(int'(qq.handle))) begin
+              miss_once.delete(int'(qq.handle));
+              resp.status = RS_MISS;
+            end else if (qq.kind == OP_ROW_READ && !missed.exists(int'(qq.handle))) begin
               missed[int'(qq.handle)] = 1;
               resp.status = RS_MISS;
+            end else if (open_refused(qq)) begin
+              resp.status = RS_KEY;
             end else begin
               resp.status = RS_DONE;
               if (qq.kind == OP_ROW_READ) resp.row = row_pattern(qq.handle, qq.row);
@@ -347,18 +364,23 @@ module tb_host;
             @(posedge engine_clk); #1;
             resp_valid = 0;
             if (resp.status == RS_MISS) begin
-              repeat (50) @(posedge engine_clk);
+              miss_answers++;
+              repeat (wake_wait) @(posedge engine_clk);
               #1;
-              wake_valid = 1;
-              wake_handle = qq.handle;
-              @(posedge engine_clk); #1;
-              wake_valid = 0;
+              send_wake(qq.handle);
             end
           end
         join_none
       end
     end
   end
+
+  task automatic send_wake(input handle_t h);
+    wake_valid = 1;
+    wake_handle = h;
+    @(posedge engine_clk); #1;
+    wake_valid = 0;
+  endtask
 
   int flushes = 0;
   int flush_radio = -1;
@@ -379,9 +401,13 @@ module tb_host;
 
   // Pulses seen on the one-cycle control outputs
   int pll_pulses = 0, delay_pulses = 0;
+  logic [8:0] delay_seen [$];
   always @(posedge engine_clk) begin
     if (pll_step != 0) pll_pulses++;
-    if (delay_step != 0) delay_pulses++;
+    if (delay_step != 0) begin
+      delay_pulses++;
+      delay_seen.push_back({delay_dir, delay_step});
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -537,6 +563,179 @@ module tb_host;
     check(cut_frames == 2, $sformatf("%0d responses cut short, want 2", cut_frames));
     check(crossing_errors == 0, $sformatf("%0d crossing errors", crossing_errors));
     $display("tb_host: resets alone done, %0d responses cut short", cut_frames);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Session registers, refused opens and refused delay steps
+  // ---------------------------------------------------------------------------
+  // Poll SESS_CMD until the command is no longer busy
+  task automatic wait_session(output logic [31:0] v, input int polls = 20);
+    for (int t = 0; t < polls; t++) begin
+      read_reg(REG_SESS_CMD, v);
+      if (!v[CMD_BUSY]) return;
+    end
+  endtask
+
+  // Free a command left busy, so that a failed check does not stop the rest
+  task automatic free_session(input handle_t h);
+    logic [31:0] v;
+    read_reg(REG_SESS_CMD, v);
+    if (!v[CMD_BUSY]) return;
+    $display("tb_host: command still busy, waking handle %h to free it", h);
+    send_wake(h);
+    wait_session(v);
+  endtask
+
+  function automatic bit open_as(input cache_req_t q, input handle_t h, input logic [31:0] key,
+                                 input logic [31:0] params, input logic [11:0] win_start);
+    return q.kind == OP_OPEN && q.handle == h && q.aid == key[KEY_AID +: 12] && q.tid == key[KEY_TID +: 4] &&
+           q.open_header.aid == key[KEY_AID +: 12] && q.open_header.tid == key[KEY_TID +: 4] &&
+           q.open_header.role == params[PAR_ROLE] && q.open_header.size_code == params[PAR_SIZE +: 3] &&
+           q.open_header.retry_limit == params[PAR_RETRY +: 3] &&
+           q.open_header.link_mask == params[PAR_LINKMASK +: 4] &&
+           q.open_header.win_start == win_start && q.open_header.high_sn == win_start - 12'd1 &&
+           q.open_header.open && !q.open_header.bad;
+  endfunction
+
+  task automatic session_capture_cases();
+    op_t r [$];
+    op_t ops [$];
+    logic [31:0] v;
+    int first;
+    int misses;
+
+    // Open: the registers change before the request is taken and again
+    // while the command waits for the wake after its miss
+    $display("tb_host: session registers written while an open waits for the cache and for its wake");
+    hold_requests = 1;
+    wake_wait = 1500;
+    miss_once[int'(13'h0321)] = 1;
+    first = cache_log.size();
+    misses = miss_answers;
+    transact('{wr(REG_SESS_HANDLE, 32'h0321), wr(REG_SESS_KEY, 32'h0003_0456), wr(REG_SESS_PARAMS, 32'h0002_0240),
+               wr(REG_SESS_WINSTART, 32'h0ABC), wr(REG_SESS_CMD, 32'h1),
+               wr(REG_SESS_HANDLE, 32'h0654), wr(REG_SESS_KEY, 32'h000C_0789), wr(REG_SESS_PARAMS, 32'h0005_0031),
+               wr(REG_SESS_WINSTART, 32'h0123)}, r);
+    check(r.size() == 9, "nine operations back");
+    foreach (r[i]) check(r[i].op == OPS_WRITE_OK, $sformatf("operation %0d status %h", i, r[i].op));
+    check(req_valid, "open not offered to the cache");
+    hold_requests = 0;
+    for (int t = 0; t < 3000 && miss_answers == misses; t++) @(posedge engine_clk);
+    transact('{wr(REG_SESS_HANDLE, 32'h0999), wr(REG_SESS_KEY, 32'h0001_0111), wr(REG_SESS_PARAMS, 32'h0008_0120),
+               wr(REG_SESS_WINSTART, 32'h0FFF), rd(REG_SESS_CMD)}, r);
+    check(r.size() == 5 && r[4].data[CMD_BUSY], "open finished before the wake of its miss");
+    wait_session(v, 40);
+    wake_wait = 50;
+    check(v[CMD_DONE] && !v[CMD_BUSY] && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("open with registers changed: SESS_CMD %h", v));
+    check(cache_log.size() - first == 2, $sformatf("%0d open requests, want the first and its reissue", cache_log.size() - first));
+    for (int i = first; i < cache_log.size(); i++)
+      check(open_as(cache_log[i], 13'h0321, 32'h0003_0456, 32'h0002_0240, 12'hABC),
+            $sformatf("open request %0d: handle %h key %h/%h size %0d winstart %h, want those of the SESS_CMD write",
+                      i - first, cache_log[i].handle, cache_log[i].aid, cache_log[i].tid,
+                      cache_log[i].open_header.size_code, cache_log[i].open_header.win_start));
+    free_session(13'h0654);
+    free_session(13'h0999);
+    miss_once.delete();
+
+    // The later writes are kept for the next command
+    transact('{rd(REG_SESS_HANDLE), rd(REG_SESS_KEY), rd(REG_SESS_PARAMS), rd(REG_SESS_WINSTART)}, r);
+    check(r.size() == 4 && r[0].data == 32'h0999 && r[1].data == 32'h0001_0111 && r[2].data == 32'h0008_0120 &&
+          r[3].data == 32'h0FFF, $sformatf("session registers after the open %p", r));
+    first = cache_log.size();
+    transact('{wr(REG_SESS_CMD, 32'h1)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("next open: SESS_CMD %h", v));
+    check(cache_log.size() - first == 1 && open_as(cache_log[$], 13'h0999, 32'h0001_0111, 32'h0008_0120, 12'hFFF),
+          "next open takes the registers written during the one before");
+
+    // Row read: SESS_HANDLE changes while the read waits for its wake
+    $display("tb_host: SESS_HANDLE written while a row read waits for its wake");
+    first = cache_log.size();
+    transact('{wr(REG_SESS_HANDLE, 32'h0777), wr(REG_SESS_CMD, 32'h0503), wr(REG_SESS_HANDLE, 32'h0555)}, r);
+    check(r.size() == 3 && r[1].op == OPS_WRITE_OK && r[2].op == OPS_WRITE_OK, "row read and handle write statuses");
+    wait_session(v);
+    check(v[CMD_DONE] && !v[CMD_BUSY] && v[CMD_STATUS +: 3] == RS_DONE,
+          $sformatf("row read with SESS_HANDLE changed: SESS_CMD %h", v));
+    free_session(13'h0555);
+    check(cache_log.size() - first == 2, $sformatf("%0d row read requests, want the first and its reissue", cache_log.size() - first));
+    for (int i = first; i < cache_log.size(); i++)
+      check(cache_log[i].kind == OP_ROW_READ && cache_log[i].handle == 13'h0777 && cache_log[i].row == 3'd5,
+            $sformatf("row read request %0d for handle %h row %0d, want 0777 row 5", i - first, cache_log[i].handle,
+                      cache_log[i].row));
+    ops.delete();
+    for (int i = 0; i < 8; i++) ops.push_back(rd(REG_SESS_DATA0 + 24'(4 * i)));
+    transact(ops, r);
+    begin
+      automatic row_t want = row_pattern(13'h0777, 3'd5);
+      for (int i = 0; i < 8 && i < r.size(); i++)
+        check(r[i].data == want[32*i +: 32], $sformatf("row read of 0777: word %0d %h, want %h", i, r[i].data, want[32*i +: 32]));
+    end
+  endtask
+
+  task automatic open_refused_cases();
+    op_t r [$];
+    logic [31:0] v;
+    logic [31:0] commands;
+
+    $display("tb_host: opens refused for their size code, answers of other commands");
+    read_reg(REG_COUNTER0 + 24'(4 * CG_SESSION_CMDS), commands);
+    transact('{wr(REG_IRQ_STATUS, 32'h4), wr(REG_SESS_HANDLE, 32'h0200), wr(REG_SESS_KEY, 32'h0001_0022),
+               wr(REG_SESS_PARAMS, 32'h0000_0050), wr(REG_SESS_CMD, 32'h1)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && !v[CMD_REJECTED] && v[CMD_CODE +: 4] == 1 && v[CMD_STATUS +: 3] == RS_KEY,
+          $sformatf("recipient open with size code 5: SESS_CMD %h, want status 2", v));
+    transact('{rd(REG_IRQ_STATUS), rd(REG_COUNTER0 + 24'(4 * CG_SESSION_CMDS))}, r);
+    check(r.size() == 2 && r[0].data[IRQ_SESSION_DONE] && r[1].data == commands + 1,
+          $sformatf("refused open: IRQ_STATUS %h, CG_SESSION_CMDS %0d after %0d", r[0].data, r[1].data, commands));
+
+    // A close answered 0 clears the answer of the refused open
+    transact('{wr(REG_SESS_CMD, 32'h2)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && v[CMD_CODE +: 4] == 2 && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("close: SESS_CMD %h", v));
+
+    transact('{wr(REG_SESS_PARAMS, 32'h0000_0031), wr(REG_SESS_CMD, 32'h1)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && v[CMD_STATUS +: 3] == RS_KEY, $sformatf("originator open with size code 3: SESS_CMD %h, want status 2", v));
+    transact('{wr(REG_SESS_CMD, 32'h5)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && v[CMD_CODE +: 4] == 5 && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("fetch: SESS_CMD %h", v));
+    transact('{wr(REG_SESS_PARAMS, 32'h0000_0021), wr(REG_SESS_CMD, 32'h1)}, r);
+    wait_session(v);
+    check(v[CMD_DONE] && v[CMD_STATUS +: 3] == RS_DONE, $sformatf("originator open with size code 2: SESS_CMD %h", v));
+  endtask
+
+  task automatic delay_refusal_cases();
+    op_t r [$];
+    int seen;
+
+    // Radio 1 has a request running. Writes that step its lanes are refused
+    // and leave the direction, the other radios are stepped.
+    $display("tb_host: DELAY_STEP while a delay request of the radio runs");
+    transact('{wr(REG_DELAY_STEP, 32'h0), rd(REG_DELAY_STEP)}, r);
+    check(r.size() == 2 && r[1].data == 32'h0, "DELAY_STEP direction cleared");
+    repeat (5) @(posedge engine_clk);
+    seen = delay_seen.size();
+    delay_busy = 4'b0010;
+    transact('{wr(REG_DELAY_STEP, 32'h0004), wr(REG_DELAY_STEP, 32'h000C), wr(REG_DELAY_STEP, 32'h0108), rd(REG_DELAY_STEP),
+               wr(REG_DELAY_STEP, 32'h0001), wr(REG_DELAY_STEP, 32'h01C0), rd(REG_DELAY_STEP)}, r);
+    repeat (5) @(posedge engine_clk);
+    if (r.size() == 7) begin
+      check(r[0].op == OPS_BUSY && r[1].op == OPS_BUSY && r[2].op == OPS_BUSY,
+            $sformatf("steps of radio 1 while it is busy answered %h %h %h, want e3", r[0].op, r[1].op, r[2].op));
+      check(r[3].data == 32'h0, $sformatf("DELAY_STEP %h after refused writes, want the direction unchanged", r[3].data));
+      check(r[4].op == OPS_WRITE_OK && r[5].op == OPS_WRITE_OK, "steps of radios 0 and 3 while radio 1 is busy");
+      check(r[6].data == 32'h100, $sformatf("DELAY_STEP %h after a step down of radio 3", r[6].data));
+    end else check(0, "seven operations back");
+    check(delay_seen.size() - seen == 2 && delay_seen[seen] == 9'h001 && delay_seen[seen + 1] == 9'h1C0,
+          $sformatf("%0d step pulses while radio 1 is busy, want 001 and 1c0 only", delay_seen.size() - seen));
+
+    // Once the request has finished the same write is carried out
+    delay_busy = 4'b0000;
+    seen = delay_seen.size();
+    transact('{wr(REG_DELAY_STEP, 32'h000C)}, r);
+    repeat (5) @(posedge engine_clk);
+    check(r.size() == 1 && r[0].op == OPS_WRITE_OK, "step of radio 1 once its request has finished");
+    check(delay_seen.size() - seen == 1 && delay_seen[seen] == 9'h00C, "step pulse of radio 1 once its request has finished");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -778,7 +977,22 @@ module tb_host;
       check(r[i].op == OPS_READ_OK && r[i].data == 32'(sent[i]),
             $sformatf("counter %0d is %0d, want %0d", i, r[i].data, sent[i]));
 
+    delay_refusal_cases();
+    open_refused_cases();
+    session_capture_cases();
+
+    ops.delete();
+    for (int i = 0; i < 8; i++) ops.push_back(rd(REG_SESS_DATA0 + 24'(4 * i)));
+    transact(ops, r);
+    check(r.size() == 8 && r[0].data != 0, "SESS_DATA holds a row before the engine reset");
+
     reset_cases();
+
+    // SESS_DATA0-7 restart with the engine domain
+    transact(ops, r);
+    check(r.size() == 8, "eight operations back");
+    foreach (r[i]) check(r[i].op == OPS_READ_OK && r[i].data == 0,
+                         $sformatf("SESS_DATA%0d %h after the engine reset, want 0", i, r[i].data));
 
     repeat (100) @(posedge engine_clk);
     check(min_gap >= 12, $sformatf("inter-frame gap %0d bytes", min_gap));
