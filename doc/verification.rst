@@ -237,6 +237,7 @@ Path                                        Use
 ``pred_valid``                              the miss queue
 ``gen_radio[r].ba_level``,                  BA and retry queue levels in frames, write
 ``gen_radio[r].u_link_tx.retry_level``      side
+``u_io.g_rx[r].g_lane[l].u_delay.taps``     tap count of the DELAYF model of lane l
 ``u_clocks.u_tx_left_reset``,               reset synchronizers of tx_clk_left,
 ``u_tx_right_reset``, ``u_engine_reset``,   tx_clk_right, engine_clk, sdram_clk and
 ``u_sd_reset``, ``u_host_reset``            host_clk, stages ``meta`` and ``rst_n``
@@ -331,6 +332,11 @@ Directive                                        Meaning
 ``at T host irq V``                              host_irq at level V once earlier steps are
                                                  answered
 ``at T host open H size_code C``                 an open with size code C
+``at T host delay_step M up|down N``             N writes of DELAY_STEP with lane mask M, each
+                                                 200 ns plus 30 ns a tap after the response
+                                                 to the one before
+``at T host delay_taps R L N``                   the DELAYF of lane L of radio R at N taps,
+                                                 4 us after the earlier steps are answered
 ``at T status_stop R D``                         radio R starts no link status frame for D us
 ``at T status_none R``                           no link status frame until the radio next
                                                  leaves data mode (or, while training, in its
@@ -531,7 +537,10 @@ host port                   ``host_registers`` (statuses 0xE0 to 0xE3, the
                             malformed frames, a burst of six 128-read requests
                             dropped in part), ``host_short_frame``,
                             ``host_sessions``, ``host_open_refused`` (size codes
-                            5 and 3), ``host_row_read_zero_from``
+                            5 and 3), ``host_row_read_zero_from``,
+                            ``host_delay_step`` (tap counts held at 0 and 127
+                            and kept over an engine reset, a step refused
+                            while the radio's request runs)
 ECC                         ``ecc_errors`` (CG_ECC_CORR and CG_ECC_UNCORR 2
                             each, BAD_HANDLE, a new open clearing ``bad``),
                             ``ecc_bad_writeback`` (CG_ECC_UNCORR 1)

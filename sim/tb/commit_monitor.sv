@@ -50,6 +50,16 @@ module commit_monitor;
       tb_events($realtime, longint'(tb_top.dut.u_host.all_events[63:0]), int'(tb_top.dut.u_host.all_events[87:64]));
   end
 
+  // Report every change of a receive delay line's tap count. The count is
+  // the DELAYF model's own, so this works only on the RTL with the models.
+  for (genvar r = 0; r < 4; r++) begin : g_delay
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      initial tb_delay_taps($realtime, r, l, tb_top.dut.u_io.g_rx[r].g_lane[l].u_delay.taps);
+      always @(tb_top.dut.u_io.g_rx[r].g_lane[l].u_delay.taps)
+        tb_delay_taps($realtime, r, l, tb_top.dut.u_io.g_rx[r].g_lane[l].u_delay.taps);
+    end
+  end
+
   // Count the cache's flush walks per radio, one per rising edge of its request
   logic [3:0] flush_seen = '0;
   always @(posedge tb_top.dut.engine_clk) begin

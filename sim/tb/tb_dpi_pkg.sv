@@ -35,5 +35,7 @@ package tb_dpi_pkg;
                                            input bit [255:0] body);
   import "DPI-C" function void tb_events(input real now, input longint low, input int high);
   import "DPI-C" function void tb_flush_walk(input real now, input int radio);
+  import "DPI-C" function void tb_delay_taps(input real now, input int radio, input int lane,
+                                             input int taps);
 
 endpackage

@@ -441,6 +441,8 @@ struct Testbench {
   std::array<double, 4> entry_to_drop_ns{{-1, -1, -1, -1}};
   std::array<int, 4> flush_walks{};  // rising edges of the cache's flush request
   int host_irq = 0;                  // level of the host_irq pin
+  std::array<std::array<int, 2>, 4> delay_taps{{{{-1, -1}}, {{-1, -1}}, {{-1, -1}}, {{-1, -1}}}};  // DELAYF taps, -1 unseen
+  std::array<std::array<int, 2>, 4> delay_counts{};      // tap counts that DELAY_STEP writes should have set
   uint64_t ecc_corr_expected = 0, ecc_uncorr_expected = 0;
 };
 

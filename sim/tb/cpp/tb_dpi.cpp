@@ -142,6 +142,60 @@ void run_host_event(Event &e) {
       else pass_check("host_irq is %d", want);
     };
     h.steps.push_back(s);
+  } else if (what == "delay_step") {
+    // delay_step MASK up|down COUNT: COUNT writes of DELAY_STEP, each one
+    // once the request of the one before has had time to finish. A request
+    // loads the default and then steps each lane of the radio every four
+    // receive clock cycles (6.67 ns), so 30 ns a tap and 200 ns for the
+    // handshakes are allowed from the write's response on.
+    uint32_t mask = uint32_t(strtoul(arg(1).c_str(), nullptr, 0)) & 0xff;
+    bool down = arg(2) == "down";
+    if (arg(2) != "up" && !down) {
+      fail_check("host delay_step needs up or down, got '%s'", arg(2).c_str());
+      return;
+    }
+    int count = atoi(arg(3).c_str());
+    for (int k = 0; k < count; k++) {
+      HostStep s;
+      s.ops = {HostOp{}};
+      s.ops[0].op = 2;
+      s.ops[0].addr = 0x000030;
+      s.ops[0].data = mask | uint32_t(down) << 8;
+      s.start = [mask, down]() {
+        for (int lane = 0; lane < 8; lane++) {
+          if (!(mask >> lane & 1)) continue;
+          int &c = g_bench.delay_counts[size_t(lane / 2)][size_t(lane % 2)];
+          c = std::max(0, std::min(127, c + (down ? -1 : 1)));
+        }
+      };
+      s.done = [mask](HostRequest &) {
+        int longest = 0;
+        for (int lane = 0; lane < 8; lane++)
+          if (mask >> (lane & ~1) & 3) longest = std::max(longest, g_bench.delay_counts[size_t(lane / 2)][size_t(lane % 2)]);
+        if (!g_bench.host.steps.empty()) g_bench.host.steps.front().delay_ns = 200 + 30.0 * longest;
+      };
+      h.steps.push_back(s);
+    }
+    HostStep last;
+    last.check_only = true;
+    last.start = [mask, down, count]() {
+      info("host: %d DELAY_STEP writes of lanes %02x %s answered", count, mask, down ? "down" : "up");
+    };
+    h.steps.push_back(last);
+  } else if (what == "delay_taps") {
+    // delay_taps R L N: the tap count of lane L of radio R, once the steps
+    // before it have been answered and a request of 127 taps could finish
+    int r = n1 & 3, lane = atoi(arg(2).c_str()) & 1, want = atoi(arg(3).c_str());
+    HostStep s;
+    s.check_only = true;
+    s.delay_ns = 200 + 30.0 * 127;
+    s.start = [r, lane, want]() {
+      int got = g_bench.delay_taps[size_t(r)][size_t(lane)];
+      if (got < 0) fail_check("radio %d lane %d: no DELAYF tap count seen", r, lane);
+      else if (got != want) fail_check("radio %d lane %d: DELAYF at %d taps, expected %d", r, lane, got, want);
+      else pass_check("radio %d lane %d: DELAYF at %d taps", r, lane, got);
+    };
+    h.steps.push_back(s);
   } else if (what == "open" || what == "close" || what == "read_row" || what == "fetch") {
     lipper::Header hd;
     bool via_host = false;
@@ -657,6 +711,11 @@ void tb_flush_walk(double now, int radio) {
 }
 
 void tb_accept_mode() { g_bench.exact_accept = true; }
+
+void tb_delay_taps(double now, int radio, int lane, int taps) {
+  g_now = now;
+  g_bench.delay_taps[size_t(radio & 3)][size_t(lane & 1)] = taps;
+}
 
 void tb_irq(double now, int level) {
   g_now = now;
