@@ -56,14 +56,15 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit 7896b1f (`.ci/run` on a clean clone
-with an empty home, 12 min 30 s while four routing runs loaded the machine;
-the later commits change documents and run records only). Synthesis and
+Test results come from CI at commit 6a57b65 (`.ci/run` on a clean clone
+with an empty home, 16 min 44 s while other jobs loaded the machine; the
+later commits change README.md and run records only). Synthesis and
 place and route come from the release run of 8cfee64, whose RTL is that of
-7896b1f (runs/2026-12-23-pnr-8cfee64.md). Full-length, coverage, netlist and
+7896b1f (runs/2026-12-23-pnr-8cfee64.md); the RTL changes since then (the
+tracker building ended exchanges through a link drop, the host session
+register capture and DELAY_STEP rules) were not placed and routed. Full-length, coverage, netlist and
 four-state figures come from the release run of d6bc139
-(runs/2026-12-23-release-d6bc139.md) and were not run again on the RTL of
-8cfee64. A line that names another run takes its figure from there.
+(runs/2026-12-23-release-d6bc139.md) and were not run again since. A line that names another run takes its figure from there.
 
 ### Met
 
@@ -72,7 +73,7 @@ four-state figures come from the release run of d6bc139
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins. The models of the restructured cache (not built): 2,558,267 and 2,682,103 states, no counterexample, nineteen variants fail as they must | runs/2026-12-22-protocol-models-spare-inserter.md, runs/2026-12-23-protocol-models-restructured-cache.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 78 of 80 cases pass against the reference model with 4 listed known misses (the release item accepts none): closing_record_corrupt and prefetch_during_eviction, whose schedule leads are below the specification's minimum, and ba_discard_stream and ba_discard_two_exchanges, whose loss counts fall short (not traced) | CI at 7896b1f |
+| Short testbench suite | 79 of 81 cases pass against the reference model with 2 listed known misses (the release item accepts none): closing_record_corrupt and prefetch_during_eviction, whose schedule leads are below the specification's minimum. ba_discard_stream and ba_discard_two_exchanges pass since a link drop aborts only exchanges that have not ended (runs/2026-12-23-ba-discard-trace.md); host_delay_step is new | CI at 6a57b65 |
 | Unit testbenches | link (with the publish order check and a run at a 48 MHz engine clock), window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart and pin testbenches: 440 resets at eight phases of every command, no mix and no change between edges at the pins) and host pass, each seen to fail on its planted faults (the cache's random testbench on 6 of 6 and the directed one on 18 of 18, the SDRAM restart checks on 7 and 4 and the pin checks on 6 of 6, outside CI) | CI at 7896b1f, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault`, `make sdram-pins-fault` |
 | Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19; netlist checks 12 of 12 | `make mutants`, `make refmodel-test`, `make netlist-checks-test` |
 | Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of d6bc139, 3 of 3 cases (59, 59 and 18 limits met), the same figures as the release runs of 8f5dbdf, 331488a and 68ce7a1 |
@@ -101,8 +102,8 @@ four-state figures come from the release run of d6bc139
 | Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 70.29 / 72.60 MHz at fa04aa5, 72.62 / 73.71 with the named overflow line read in S1d (a branch not kept, not merged) | `make cache-levels` finds paths of 10 to 13 LUT levels starting in every stage against a limit of 7; the worst out-of-context paths run from S1c into record_plan, S5 through row_modify into S6 and S2 into S3, with about 11 ns of routing; eight recorded attempts changed single stages, and the restructured cache (designed, reviewed and modelled, not built) changes the structure | runs/2026-12-23-netlist-checks.md, runs/2026-12-23-cache-s1d-read.md, runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-cache-restructure-design.md |
 | Four seeds meeting every clock and sd_clk | 0 of 4 at 8cfee64: every seed misses the engine clock, and seed 11 also sd_clk (132.61 MHz, a 7.54 ns path with 6.43 ns of routing inside the SDRAM controller, which reaches 182 MHz or more alone) | the engine clock; the SDRAM controller placed without a region on a crowded die | runs/2026-12-23-pnr-8cfee64.md |
 | Logic size | 75.8 % of the LUT cells at d6bc139 against the 62 % estimate; by unit 56,812 LUTs against 51,800 (doc/unit_size.rst, 49b342c) | the cache without the window datapath and line engine 15,752 LUTs against 6,500, the four trackers 10,928 against 5,600 | runs/2026-12-23-netlist-checks.md |
-| Registered unit outputs | 64 output ports of 14 engine units driven through logic at 49b342c (`make unit-boundaries`, allow list empty) | among them the request handshake between the cache and its requesters, which is the worst routed engine path; the restructured cache registers every boundary | runs/2026-12-23-netlist-checks.md |
-| Restructured session cache | designed (doc/restructure), reviewed by cases (R4-1 to R4-7, each fixed in the design), modelled (`make model-restructure`); RTL not started. Its chain is 1.59 us in the ordinary case and 1.78 us with one earlier record of the closing record's handle waiting, and 2.01 us or more with two or more such records | the one-record-per-handle rule of the window units serializes such records; a fix is proposed and not modelled | runs/2026-12-23-cache-restructure-design.md |
+| Registered unit outputs | 64 output ports of 14 engine units driven through logic at 49b342c (`make unit-boundaries`, allow list empty); 19 with restructure steps 1 to 6 and 8a built outside main | the request handshake between the cache and its requesters, which is the worst routed engine path; runs/2026-12-23-restructure-steps-1-to-8a.md | runs/2026-12-23-netlist-checks.md |
+| Restructured session cache | designed, reviewed (R4-1 to R4-7), modelled; RTL steps 1 to 6 and 8a of 19 built and tested outside main (cache alone 75.30 MHz out of context, unchanged; chain 1.84 us), not merged: `steady_misses` and `lead_cold_windows_short` fail on them (a closing record waiting in a draining receive FIFO, a prefetch fill starved by demand fills, both below the minimum lead) and the window unit testbench's stall check conflicts with a registered ready | the steps that remove the S2 hold and register the data path (11 to 15) are not started | runs/2026-12-23-restructure-steps-1-to-8a.md, runs/2026-12-23-short-suite-trace-e7f478c.md is on the branch |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
@@ -118,6 +119,25 @@ The known misses of the testbench are listed with their causes in
   us its windows need (runs/2026-12-22-prefetch-during-eviction.md).
 
 Other weaknesses, found by review, by reasoning or by the unit tests:
+
+- A DELAY_STEP while a link is in data mode reloads the default and steps
+  again, so frames can be lost; PLL_STEP in data mode is not specified; a
+  host flush radio of a radio that is up has no time bound while exchanges
+  keep its lines protected (doc/interface.rst, Where requests meet).
+- In the top-level testbench a link with its lanes at 127 and 123 taps did
+  not return to data mode within 360 us; not traced, so `host_delay_step`
+  steps back to 0 before it ends.
+- An ended exchange is built through a link drop; a relock before the build
+  ends would send its remaining frames after the retrain. Builds ended
+  about 6.4 us after the drop and relocks took about 63 us; no case drives
+  a faster relock (runs/2026-12-23-ba-discard-trace.md). Such an exchange
+  also counts in CR_LATE_BA.
+- A closing record that arrives while its receive FIFO drains waits about
+  78 ns per record ahead, which CR_LATE_BA does not count
+  (runs/2026-12-23-restructure-steps-1-to-8a.md).
+- A prefetch fill whose record misses after its command was sent keeps
+  prefetch rank and can wait 54 us behind demand fills above the specified
+  rate, holding a fill entry (same run record).
 
 - The spare inserter has no time bound while S2 fires every cycle, so a
   closing record of a window being moved or reopened waits 17 cycles or
