@@ -103,7 +103,7 @@ four-state figures come from the release run of d6bc139
 | Four seeds meeting every clock and sd_clk | 0 of 4 at 8cfee64: every seed misses the engine clock, and seed 11 also sd_clk (132.61 MHz, a 7.54 ns path with 6.43 ns of routing inside the SDRAM controller, which reaches 182 MHz or more alone) | the engine clock; the SDRAM controller placed without a region on a crowded die | runs/2026-12-23-pnr-8cfee64.md |
 | Logic size | 75.8 % of the LUT cells at d6bc139 against the 62 % estimate; by unit 56,812 LUTs against 51,800 (doc/unit_size.rst, 49b342c) | the cache without the window datapath and line engine 15,752 LUTs against 6,500, the four trackers 10,928 against 5,600 | runs/2026-12-23-netlist-checks.md |
 | Registered unit outputs | 64 output ports of 14 engine units driven through logic at 49b342c (`make unit-boundaries`, allow list empty); 19 with restructure steps 1 to 6 and 8a built outside main | the request handshake between the cache and its requesters, which is the worst routed engine path; runs/2026-12-23-restructure-steps-1-to-8a.md | runs/2026-12-23-netlist-checks.md |
-| Restructured session cache | designed, reviewed (R4-1 to R4-7), modelled; RTL steps 1 to 6 and 8a of 19 built and tested outside main (cache alone 75.30 MHz out of context, unchanged; chain 1.84 us), not merged: `steady_misses` and `lead_cold_windows_short` fail on them (a closing record waiting in a draining receive FIFO, a prefetch fill starved by demand fills, both below the minimum lead) and the window unit testbench's stall check conflicts with a registered ready | the steps that remove the S2 hold and register the data path (11 to 15) are not started | runs/2026-12-23-restructure-steps-1-to-8a.md, runs/2026-12-23-short-suite-trace-e7f478c.md is on the branch |
+| Restructured session cache | designed, reviewed (R4-1 to R4-7), modelled; RTL steps 1 to 6 and 8a of 19 built and tested outside main (cache alone 75.30 MHz out of context, unchanged; chain 1.84 us), not merged: `steady_misses` and `lead_cold_windows_short` fail on them (a closing record waiting in a draining receive FIFO, a prefetch fill starved by demand fills, both below the minimum lead) and the window unit testbench's stall check conflicts with a registered ready | the steps that remove the S2 hold and register the data path (11 to 15) are not started | runs/2026-12-23-restructure-steps-1-to-8a.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues
