@@ -49,5 +49,11 @@ outside the repository and is to be merged when those failures are closed.
   registered-output check passes. The tracker's `drop` fault of
   `make window-test-fault` is no longer caught.
 
-Not run on the branch: place and route of the full design, the full
+The cache's 75.30 MHz is seed 1 only (seed 2 was placed, estimate 59.97 MHz,
+and not routed). Its worst path runs from the S1d directory word through the
+S2 decision into the action register, 13.28 ns with 10.62 ns of routing, so
+the queues are no longer the limit; the S1 and S2 registers still carry the
+full request of about 260 bits.
+
+Not run on the branch: place and route of the full design, `make cache-levels`, the full
 `make sdram-fault`, `make cache-test-fault` after step 3.
