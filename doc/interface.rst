@@ -167,8 +167,9 @@ gives what each output drives.
      -
    * - ``radio<r>_tx_clk``, ``radio<r>_tx_d``
      - held at a constant level with no clock edges while the transmit clock
-       of the side is in reset. After the release the transmitter starts with
-       TS1.
+       of the side is in reset. After the release the transmitter sends idle
+       bytes until the engine clock is also out of reset, and then starts
+       with TS1.
      - training words, with TS2 reporting no lock while the receiver of
        radio r is not locked, and always while the radio is disabled. BA and
        retry frames made by the engine are not sent (Link drop below).
@@ -197,7 +198,8 @@ gives what each output drives.
      - runs whenever ``rgmii_rxc`` runs, in reset too
      -
    * - ``rgmii_tx_ctl``, ``rgmii_txd``
-     - low while the host or engine clock is in reset. A response being sent
+     - low from the first ``rgmii_rxc`` edge while the host or engine clock
+       is in reset. With ``rgmii_rxc`` stopped they keep their level. A response being sent
        is cut short, and the host sees a bad FCS.
      -
    * - ``host_irq``
@@ -312,8 +314,8 @@ in the order of the specification (Framer), and a frame once started is
 never broken, except by a reset of the side's transmit clock. You can rely
 on the following:
 
-* On entering data mode the transmitter sends one idle byte and then a link
-  status frame. Link status frames start at most 4,036 cycles apart
+* On entering data mode the transmitter sends three idle bytes and then a
+  link status frame. Link status frames start at most 4,036 cycles apart
   (specification, Training), and carry the fields of the specification (Link
   status).
 * The BA frames of one exchange are the station frames and continue frames
@@ -421,8 +423,9 @@ port). The points below add what you see on the wire.
   because the command runs on after its write is answered.
 
 The operation status codes are those of the register map (Operation
-status). A write of SESS_CMD with a code other than 1 to 5 is answered 0x82
-and runs nothing, and SESS_CMD then shows the code with the rejected bit set
+status). A write of SESS_CMD while a command is busy is answered 0xE3, whatever its
+code. Otherwise a write of SESS_CMD with a code other than 1 to 5 is
+answered 0x82 and runs nothing, and SESS_CMD then shows the code with the rejected bit set
 and neither busy nor done. A write to ID, VERSION, STATUS, BAD_HANDLE,
 RX_DROPS, SESS_DATA0-7 or COUNTER0-87 is answered 0xE2 and changes nothing.
 No read changes a register or a counter.
@@ -591,7 +594,9 @@ of these hold:
 The figures are derived in the specification (Response deadline). Counted
 from the first byte of the closing frame, the time is longer than 2 us.
 CR_LATE_BA counts an exchange whose first BA frame started late inside the
-engine, and an exchange that it does not count meets 2 us. No counter shows
+engine. Under the conditions above, an exchange that it does not count meets
+2 us. A wait of the closing frame in the receive FIFO, or of the first BA
+frame behind frames already queued, is not counted. No counter shows
 a gap inside a BA stream.
 
 Where requests meet

@@ -124,7 +124,8 @@ Bits       Read
 [16]       busy, the command has not finished
 [17]       done, the command has finished (cleared by the next command)
 [18]       rejected, a command was written while one was busy, or the code
-           was not 1 to 5
+           was not 1 to 5 (cleared by the next SESS_CMD write that is not
+           refused as busy)
 [26:24]    the cache's answer (``resp_status_e``): 0 done, 2 an open
            refused for its size code
 =========  ==================================================================

@@ -210,7 +210,7 @@ Bits         Field       Meaning
 [7:2]        reserved
 [15:8]       FIFO level  records in the sender's receive FIFO for this link
 [47:16]      CRC errors  frames received with a bad CRC
-[79:48]      frames      CRC-good frames received
+[79:48]      frames      CRC-good frames of a known type received
 [111:80]     overflow    frames lost to a full receive FIFO
 [255:112]    reserved
 ===========  ==========  ===================================================
@@ -300,7 +300,7 @@ In data mode a TS1 word or a TS2 that reports lock changes nothing, because
 the other side may still be training after this side has seen its lock. A
 CRC-good frame counts as a lock report because the other side sends frames
 only once it is in data mode, where it sends no training words. A side that
-enters data mode sends one idle byte and then a link status frame.
+enters data mode sends at least one idle byte and then a link status frame.
 
 A side in data mode chooses its next frame two bytes before that frame's
 sync byte (Framer). It sends a link status frame once 1,024 cycles have
@@ -351,7 +351,8 @@ Row 0 holds the header:
 ==========  ============  ===================================================
 Bits        Field         Meaning
 ==========  ============  ===================================================
-[12:0]      handle        handle of the window
+[12:0]      handle        handle of the window, always read as the
+                          window's handle
 [27:16]     AID           key
 [31:28]     TID           key
 [32]        role          0 recipient, 1 originator
@@ -1059,13 +1060,13 @@ window size to zero, and writes the station's frames (see BA station and BA
 continue) to its BA queue. A length of 1,024 bits needs five row reads,
 because the first and last bits share the row of WinStart.
 
-===========================================  ==========
-Window at the BA read                        Status
-===========================================  ==========
-open recipient window, cached, not bad       0, OK
-not cached (the read misses), or bad         1, missing
-closed, or an originator window              2
-===========================================  ==========
+======================================================================  ==========
+Window at the BA read                                                   Status
+======================================================================  ==========
+open recipient window, cached, not bad                                  0, OK
+not cached (the read misses), or bad, whatever its open bit and role    1, missing
+closed, or an originator window                                         2
+======================================================================  ==========
 
 A BA read that misses starts a fill but the builder does not wait for it,
 because a fill takes longer than the stream allows. The builder issues
@@ -1188,6 +1189,8 @@ well formed, with an unknown op code            executed and answered,
                                                 CG_HOST_BAD once
 ==============================================  ==============================
 
+A dropped request counts once, in the first row that it matches.
+
 Requests are executed in arrival order and the operations of one request in
 list order. An operation starts when the one before it has finished. A
 register operation takes about 10 engine cycles and a counter read about
@@ -1196,7 +1199,8 @@ response, so responses are never dropped.
 
 The receive buffer holds 2,048 bytes of requests, counted from the sequence
 number to the last operation (4 + 8N bytes each), and up to six requests,
-the one being executed included. Requests of more than about five
+the one being executed included. A request's bytes are freed as its
+operations are read, and its place among the six when it is answered. Requests of more than about five
 operations sent back to back arrive faster than they are executed, so they
 fill the buffer, and those that find no room are dropped and counted as
 above. You never lose a request if you wait for each response before you send
@@ -1753,8 +1757,10 @@ input register, which adds one cycle to each of these two steps.
 The engine's part, from decode to the frame handed to the transmitter, is
 118 cycles (1,311 ns). The CR_LATE_BA threshold (BA builder) is 1,333 ns
 and leaves 667 ns for the parts outside the engine, which take 511 ns, so
-an exchange that is not counted late meets 2 us. The chain keeps 178 ns
-below 2 us.
+under the conditions of the deadline an exchange that is not counted late
+meets 2 us. A wait of the closing frame in the receive FIFO, or of the first
+BA frame behind frames already queued, is not counted. The chain keeps
+178 ns below 2 us.
 
 The transmitter writes a BA frame into its queue two words a cycle, the
 first two in the engine cycle in which it takes the frame, and publishes
