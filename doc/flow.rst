@@ -20,8 +20,10 @@ You run synthesis and one place-and-route seed with::
 
 ``flow/synth_units.sh`` writes ``build/synth/lipper_top.json``, and
 ``flow/pnr.sh`` places and routes it into ``build/pnr/seed<N>/`` with the LPF
-and ``flow/edge_clocks.py``, then runs the four scripts. Outputs of an
-earlier run in the folder are removed first. nextpnr is stopped when its
+and ``flow/edge_clocks.py``, then runs the four scripts. Each script runs even
+when one before it has failed, and a non-zero exit of nextpnr or of any
+script fails the run. Outputs of an earlier run in the folder are removed
+first. nextpnr is stopped when its
 placement has not reached the router after ``PNR_PLACE_TIMEOUT`` seconds
 (default 2700) or the run passes ``PNR_TIMEOUT`` (default ``3h``), and the
 run then leaves ``stopped.txt`` with the reason and fails. The placement
@@ -84,7 +86,10 @@ in this order, so that the summary takes in the checks::
 Every script takes ``--lpf`` (default ``$LPF``, else
 ``constraints/lipper.lpf``) for the clock names and frequencies, and exits
 with 0 on a pass, 1 on a failure and 2 when a file, section or line cannot be
-read, which is never a pass.
+read or the script stops on an unexpected error, which is never a pass. The
+hold and crossing checks remove their earlier report when they start and,
+when they stop on an error, still write one that ends with the error and
+``result: fail``.
 
 The design is placed by the heap placer with no region or fence.
 ``flow/edge_clocks.py`` runs in nextpnr after packing (``--pre-place``) on
@@ -121,11 +126,13 @@ hold or minimum-delay error that nextpnr reports, also miss the run. The
 summary then lists the main resources and the worst paths of the report, each
 with its start and end cell and top-level unit. Paths between two clocks are
 marked, because nextpnr reports their delay but does not check them. Last, it
-takes in ``hold_report.txt`` and ``cdc_report.txt`` where they exist and says
-plainly when they do not. A report older than ``routed.json`` belongs to an
-earlier run and stops the summary with exit code 2. The summary ends with
-``result: met`` only when every clock passes and every check that was run
-passes, otherwise with ``result: missed``. The setup analysis behind it is
+takes in ``hold_report.txt`` and ``cdc_report.txt``, both of which must be
+there. A report that is absent, empty or does not end with a ``result:`` line
+(as one cut short by a crash) is shown as ``missing`` and misses the run. A
+report older than ``routed.json`` belongs to an earlier run and stops the
+summary with exit code 2. The summary ends with ``result: met`` only when
+every clock passes and both checks report ``result: pass``, otherwise with
+``result: missed``. The setup analysis behind it is
 nextpnr's own: single-corner, with zero delay on the primary and edge clock
 trees, pad paths unconstrained and paths between unrelated clocks unchecked.
 
@@ -451,7 +458,7 @@ fails unless every result is the expected one.
 ========================================  =============================================================================================================================================================  ============================
 Case                                      Design or input                                                                                                                                                Expected
 ========================================  =============================================================================================================================================================  ============================
-met design                                ``pipeline`` at 100 MHz                                                                                                                                        summary exit 0, ``result:
+met design                                ``pipeline`` at 100 MHz, with the hold and crossing checks run first                                                                                           summary exit 0, ``result:
                                                                                                                                                                                                          met``
 missed design                             ``pipeline`` at 500 MHz                                                                                                                                        summary exit 1
 dropped constraint                        ``FREQUENCY`` on a net that does not exist                                                                                                                     summary exit 1
@@ -468,6 +475,12 @@ unparsed or missing SDF                   a garbled ``IOPATH`` line, ``routed.sd
 unsynchronized bus                        ``cdc_unsync``                                                                                                                                                 crossings exit 1, summary
                                                                                                                                                                                                          exit 1
 stale hold report                         a passing ``hold_report.txt`` older than ``routed.json``                                                                                                       summary exit 2
+missing, cut or empty check report        ``hold_report.txt`` of ``cdc_sync`` absent, ``cdc_report.txt`` cut after four lines, and empty                                                                 summary exit 1 with
+                                                                                                                                                                                                         ``missing``, ``result:
+                                                                                                                                                                                                         missed``
+crashed checks                            a cell of ``cdc_sync`` without a type                                                                                                                          hold and crossings exit 2
+                                                                                                                                                                                                         with ``result: fail`` in the
+                                                                                                                                                                                                         report, summary exit 1
 doctored gray skew                        12 ns added to one pointer bit of ``cdc_sync``                                                                                                                 crossings exit 1, ``NOT
                                                                                                                                                                                                          BOUNDED``
 crossings without SDF                     ``routed.sdf`` removed, and the synthesized netlist of ``cdc_sync``                                                                                            crossings exit 1 with every
@@ -496,6 +509,9 @@ stopped placement                         ``flow/pnr.sh`` on ``io_plan_top`` wit
                                                                                                                                                                                                          ``placement not finished``,
                                                                                                                                                                                                          ``nextpnr exit 124`` and
                                                                                                                                                                                                          ``stopped.txt``
+crashed hold check in a run               ``flow/pnr.sh`` on ``pipeline`` with a copy of the hold check that raises an exception and no edge clock plan                                                  exit non-zero with nextpnr
+                                                                                                                                                                                                         exit 0 and ``hold check:
+                                                                                                                                                                                                         fail``
 picture                                   ``cdc_sync``, and a missing netlist                                                                                                                            600 by 600 PNG under 100 kB,
                                                                                                                                                                                                          exit 2 without a netlist
 ========================================  =============================================================================================================================================================  ============================

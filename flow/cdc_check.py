@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import traceback
 
 from timing_summary import read_lpf_clocks, unit_of, Broken
 from hold_check import Netlist, Sdf, ClockTree, PRIMARY_SKEW_NS, EDGE_SKEW_NS
@@ -234,16 +235,27 @@ def main():
     parser.add_argument("--sdf", help="SDF to read instead of <outdir>/routed.sdf")
     args = parser.parse_args()
 
+    # Remove an earlier report first, so that a run that dies leaves none
+    report_path = os.path.join(args.outdir, "cdc_report.txt")
+    if os.path.isfile(report_path):
+        os.remove(report_path)
+
     lines = []
+    failure = None
     try:
         status = check(args, lines)
     except Broken as error:
-        for text in (f"error: {error}", "result: fail"):
+        failure = f"error: {error}"
+    except Exception as error:
+        traceback.print_exc()
+        failure = f"error: check stopped on {type(error).__name__}: {error}"
+    if failure:
+        for text in (failure, "result: fail"):
             print(text)
             lines.append(text)
         status = BROKEN
     if os.path.isdir(args.outdir):
-        with open(os.path.join(args.outdir, "cdc_report.txt"), "w") as report:
+        with open(report_path, "w") as report:
             report.write("\n".join(lines) + "\n")
     return status
 

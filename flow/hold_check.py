@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+import traceback
 
 from timing_summary import read_lpf_clocks, base_net_name, unit_of, Broken
 
@@ -455,17 +456,28 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="worst paths to list")
     args = parser.parse_args()
 
+    # Remove an earlier report first, so that a run that dies leaves none
+    report_path = os.path.join(args.outdir, "hold_report.txt")
+    if os.path.isfile(report_path):
+        os.remove(report_path)
+
     lines = []
+    failure = None
     try:
         status = check(args, lines)
     except Broken as error:
-        for text in (f"error: {error}", "result: fail"):
+        failure = f"error: {error}"
+    except Exception as error:
+        traceback.print_exc()
+        failure = f"error: check stopped on {type(error).__name__}: {error}"
+    if failure:
+        for text in (failure, "result: fail"):
             print(text)
             lines.append(text)
         status = BROKEN
     if not os.path.isdir(args.outdir):
         return status
-    with open(os.path.join(args.outdir, "hold_report.txt"), "w") as report:
+    with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
     return status
 

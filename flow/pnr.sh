@@ -46,10 +46,13 @@ fi
 [ -f "$out/stopped.txt" ] && [ "$status" -ne 124 ] && status=124
 echo "pnr: nextpnr exit $status"
 
-# Check hold and clock crossings, then summarize, fail on any miss
-python3 flow/hold_check.py "$out" || true
-python3 flow/cdc_check.py "$out" || true
+# Check hold and clock crossings, then summarize. Every script runs even
+# after a failure, and any non-zero exit fails the run.
+python3 flow/hold_check.py "$out" || hold=$?
+python3 flow/cdc_check.py "$out" || cdc=$?
 python3 flow/timing_summary.py "$out" > "$out/summary.txt" || summary=$?
 cat "$out/summary.txt"
-python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" || true
-[ "$status" -eq 0 ] && [ "${summary:-0}" -eq 0 ]
+python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" || picture=$?
+echo "pnr: exit codes nextpnr $status, hold ${hold:-0}, cdc ${cdc:-0}, summary ${summary:-0}, picture ${picture:-0}"
+[ "$status" -eq 0 ] && [ "${hold:-0}" -eq 0 ] && [ "${cdc:-0}" -eq 0 ] && [ "${summary:-0}" -eq 0 ] \
+  && [ "${picture:-0}" -eq 0 ]

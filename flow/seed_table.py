@@ -27,7 +27,7 @@ def read_summary(path):
             if not match:
                 return None
             clocks[match.group(1)] = (float(match.group(2)), match.group(3), match.group(5))
-        match = re.match(r"^(hold|cdc) check: (pass|fail|not run)", line)
+        match = re.match(r"^(hold|cdc) check: (pass|fail|missing|not run)", line)
         if match:
             checks[match.group(1)] = match.group(2)
         match = re.match(r"^result: (met|missed)$", line)

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import traceback
 
 # Exit codes
 MET, MISSED, BROKEN = 0, 1, 2
@@ -164,6 +165,25 @@ def clock_of(domain):
     return domain.split(" ", 1)[1] if " " in domain else domain
 
 
+def read_check(outdir, filename, check):
+    """Verdict of one check report and where it came from."""
+    path = os.path.join(outdir, filename)
+    if not os.path.isfile(path):
+        return "missing", f"{filename} absent"
+    routed = os.path.join(outdir, "routed.json")
+    if os.path.isfile(routed) and os.path.getmtime(path) < os.path.getmtime(routed):
+        raise Broken(f"{filename} is older than routed.json; run {check} again")
+    with open(path, errors="replace") as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if not lines:
+        return "missing", f"{filename} empty"
+
+    # A report cut short by a crash has no result line at its end
+    if lines[-1] not in ("result: pass", "result: fail"):
+        return "missing", f"{filename} does not end with a result line"
+    return lines[-1].split()[1], filename
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarize a nextpnr-ecp5 run")
     parser.add_argument("outdir")
@@ -175,8 +195,11 @@ def main():
         return summarize(args)
     except Broken as error:
         print(f"error: {error}")
-        print("result: missed")
-        return BROKEN
+    except Exception as error:
+        traceback.print_exc()
+        print(f"error: summary stopped on {type(error).__name__}: {error}")
+    print("result: missed")
+    return BROKEN
 
 
 def summarize(args):
@@ -294,24 +317,15 @@ def summarize(args):
         print(f"    from {start['cell']}.{start['port']} [{unit_of(start['cell'])}]")
         print(f"    to   {end['cell']}.{end['port']} [{unit_of(end['cell'])}]")
 
-    # Take in the hold and CDC results where they were run
+    # Take in the hold and crossing reports, both of which must be there
     print()
     for check, filename in (("hold", "hold_report.txt"), ("cdc", "cdc_report.txt")):
-        path = os.path.join(args.outdir, filename)
-        if not os.path.isfile(path):
-            print(f"{check} check: not run ({filename} absent)")
-            continue
-        routed = os.path.join(args.outdir, "routed.json")
-        if os.path.isfile(routed) and os.path.getmtime(path) < os.path.getmtime(routed):
-            raise Broken(f"{filename} is older than routed.json; run {check} again")
-        with open(path) as handle:
-            lines = [line.strip() for line in handle if line.startswith("result:")]
-        if not lines or lines[-1] not in ("result: pass", "result: fail"):
-            raise Broken(f"{filename} has no result line")
-        verdict = lines[-1].split()[1]
-        print(f"{check} check: {verdict} ({filename})")
-        if verdict != "pass":
+        verdict, reason = read_check(args.outdir, filename, check)
+        print(f"{check} check: {verdict} ({reason})")
+        if verdict == "fail":
             missed.append(f"{check} check failed")
+        elif verdict != "pass":
+            missed.append(f"{check} check gave no verdict ({reason})")
 
     print()
     for reason in missed:

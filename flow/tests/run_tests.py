@@ -152,6 +152,8 @@ def png_size(path):
 def timing_tests(root):
     print("timing summary", flush=True)
     out = build(root, "meet")
+    expect("met design, hold", script("hold_check.py", out, "--lpf", lpf("meet")), 0, out, "hold.out")
+    expect("met design, crossings", script("cdc_check.py", out, "--lpf", lpf("meet")), 0, out, "cdc.out")
     expect("met design", script("timing_summary.py", out, "--lpf", lpf("meet")), 0, out, "summary.txt",
            r"^result: met$")
     out = build(root, "miss")
@@ -328,6 +330,40 @@ def summary_tests(root):
     out = build(root, "cdc_unsync")
     expect("crossing failure", script("timing_summary.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
            "summary.txt", r"cdc check: fail")
+
+    # A check that left no report, or one cut short, misses the run
+    out = copy_run(root, "cdc_sync", "cdc_sync_no_hold")
+    expect("no hold report, crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out")
+    expect("no hold report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^hold check: missing \(hold_report\.txt absent\)$[\s\S]*^cdc check: pass[\s\S]*^result: missed$")
+    out = copy_run(root, "cdc_sync", "cdc_sync_cut_cdc")
+    expect("cut crossing report, hold", script("hold_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "hold.out")
+    expect("cut crossing report, crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out")
+    report = os.path.join(out, "cdc_report.txt")
+    with open(report) as handle:
+        head = handle.readlines()[:4]
+    with open(report, "w") as handle:
+        handle.writelines(head + ["Traceback (most recent call last):\n"])
+    expect("cut crossing report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^cdc check: missing \(cdc_report\.txt does not end with a result line\)$[\s\S]*^result: missed$")
+    open(os.path.join(out, "cdc_report.txt"), "w").close()
+    expect("empty crossing report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out,
+           "summary_empty.txt", r"^cdc check: missing \(cdc_report\.txt empty\)$[\s\S]*^result: missed$")
+
+    # Crash both checks on a cell without a type
+    out = copy_run(root, "cdc_sync", "cdc_sync_crash")
+    netlist = os.path.join(out, "routed.json")
+    design = json.load(open(netlist))
+    module = next(iter(design["modules"].values()))
+    del module["cells"]["u_wide.u_ram"]["type"]
+    json.dump(design, open(netlist, "w"))
+    expect("crashed hold check", script("hold_check.py", out, "--lpf", lpf("cdc_sync")), 2, out, "hold.out",
+           r"^error: check stopped on KeyError")
+    expect("crashed crossing check", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 2, out, "cdc.out",
+           r"^error: check stopped on KeyError")
+    expect("crashed checks", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^hold check: fail[\s\S]*^cdc check: fail[\s\S]*^result: missed$")
+
     out = copy_run(root, "cdc_sync", "cdc_sync_stale")
     report = os.path.join(out, "hold_report.txt")
     with open(report, "w") as handle:
@@ -411,6 +447,34 @@ def pnr_tests(root):
           f"non-zero with nextpnr exit 124 and stopped.txt", flush=True)
     if not stopped:
         failures.append(f"placement past PNR_PLACE_TIMEOUT (see {log})")
+
+    # Plant a crash in a copy of the hold check and run the flow on a design
+    # that meets its clock, with no edge clock plan
+    out = os.path.join(root, "pnr_hold_crash")
+    shutil.rmtree(out, ignore_errors=True)
+    tree = os.path.join(out, "tree")
+    shutil.copytree(FLOW, os.path.join(tree, "flow"), ignore=shutil.ignore_patterns("tests", "__pycache__"))
+    checker = os.path.join(tree, "flow", "hold_check.py")
+    text = open(checker).read()
+    anchor = "    names = read_lpf_clocks(args.lpf)\n"
+    if text.count(anchor) != 1:
+        raise RuntimeError("start of the hold check not found once in hold_check.py")
+    open(checker, "w").write(text.replace(anchor, anchor + '    raise KeyError("planted")\n'))
+    open(os.path.join(tree, "flow", "edge_clocks.py"), "w").write("# No edge clocks\n")
+    meet = os.path.abspath(build(root, "meet"))
+    environment = dict(os.environ, LPF=lpf("meet"))
+    log = os.path.join(out, "pnr.out")
+    with open(log, "w") as output:
+        status = subprocess.run(["bash", "flow/pnr.sh", os.path.join(meet, "synth.json"),
+                                 os.path.abspath(os.path.join(out, "run")), "1"],
+                                stdout=output, stderr=subprocess.STDOUT, cwd=tree, env=environment).returncode
+    text = open(log).read()
+    caught = (status != 0 and "pnr: nextpnr exit 0" in text
+              and re.search(r"^hold check: fail[\s\S]*^result: missed$", text, re.MULTILINE) is not None)
+    print(f"  {'ok' if caught else 'UNEXPECTED':<10} crashed hold check: exit {status}, expected non-zero "
+          f"with nextpnr exit 0, hold check: fail and result: missed", flush=True)
+    if not caught:
+        failures.append(f"crashed hold check (see {log})")
 
 
 def placement_tests(root):
