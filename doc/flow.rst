@@ -204,7 +204,14 @@ cone contains a register, a block RAM output or a LUT RAM output of another
 clock root. Clock names come from the LPF ``FREQUENCY`` constraints on any
 net of the clock path, else from the root net. A block RAM pin belongs to the
 clock of its port, except in the 36-bit mode, where port A writes through
-``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``. Every
+``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``.
+
+A PLL (``EHXPLLL``) takes part as well. Its ``LOCK`` and ``INTLOCK`` outputs
+change with no clock, so each is a launch point of its own, shown as ``PLL
+lock``, and must reach every register through a synchronizer. Its control
+inputs (``PHASESTEP``, ``PHASEDIR``, ``PHASESEL0``, ``PHASESEL1``,
+``PHASELOADREG``, ``STDBY``, ``PLLWAKESYNC``, ``RST`` and the ``ENCLK`` pins)
+are capture points in the domain of its reference clock ``CLKI``. Every
 crossing must end in one of these:
 
 =============================================================  ============================
@@ -235,6 +242,10 @@ Synchronizer                                                   Recognised by
                                                                ``gear_sync.sv``, which
                                                                releases it while the edge
                                                                clock is stopped
+``PLL control register``                                       a PLL control input driven
+                                                               directly by exactly one
+                                                               flip-flop, with no logic
+                                                               between
 ``req/ack handshake data``                                     a flip-flop that takes a
                                                                register of the other clock,
                                                                directly or through a
@@ -259,7 +270,8 @@ Synchronizer                                                   Recognised by
 =============================================================  ============================
 
 Any other crossing, and any logic or second source ahead of a ``meta``
-flip-flop, is listed as ``UNSYNCHRONIZED`` and fails the check.
+flip-flop or a PLL control input, is listed as ``UNSYNCHRONIZED`` and fails
+the check.
 
 Every crossing with a routed path between two registers is then bounded. The
 latest arrival at the capture pin, from the launch clock, clock-to-output,
@@ -267,12 +279,15 @@ cell and interconnect delays of ``routed.sdf`` and relative to the earliest
 capture clock, is compared with one period of the destination clock (Interface
 timing budgets, Clock crossings). The release of a ``reset_sync`` is listed
 with its delay but has no bound, and the memories are listed as ``inside the
-memory``. Each multi-bit ``sync_bits`` group is also bounded in skew: the
-spread of the arrivals at its ``meta`` flip-flops (latest maximum minus
-earliest minimum, plus the assumed network skew of each side whose bits span
-more than one tile) must be below the shorter of the two clock periods.
-Without an SDF, or without a frequency for either clock, a crossing is not
-bounded and the check fails.
+memory``. A crossing from ``PLL lock`` has no launch clock and is listed as
+``asynchronous, no bound``. A PLL control register is bounded against one
+period of the reference clock. Each multi-bit ``sync_bits`` group is also
+bounded in skew: the spread of the arrivals at its ``meta`` flip-flops (latest
+maximum minus earliest minimum, plus the assumed network skew of each side
+whose bits span more than one tile) must be below the shorter of the two clock
+periods. A group of lock bits gets no such bound, because each bit is an event
+of its own PLL. Without an SDF, or without a frequency for either clock, a
+crossing is not bounded and the check fails.
 
 In the 36-bit mode nextpnr gives ``DOA`` only a clock-to-output arc from
 ``CLKA``, also where port B reads through it, so the read path of a
@@ -286,12 +301,13 @@ these paths out. The crossings of the design are listed in the Pin, clock and
 reset plan (Clock crossings).
 
 The check sees structure, not behaviour. It does not show that a pointer is
-gray coded, that pulses into ``pulse_sync`` are four destination cycles
-apart, that handshake data is held while the request is high, that resets are
-released in order, or that the pointer protocol of a dual-clock block RAM
-guards its data. It does not see that ``gear_sync`` stops the edge clock
-around the release of the gearing reset. It treats every pair of roots as
-unrelated, and paths from and to pins belong to the interface budgets.
+gray coded, that pulses into ``pulse_sync`` are four destination cycles apart,
+that handshake data is held while the request is high, that resets are
+released in order, that ``PHASEDIR`` is set before ``PHASESTEP`` rises, or
+that the pointer protocol of a dual-clock block RAM guards its data. It does
+not see that ``gear_sync`` stops the edge clock around the release of the
+gearing reset. It treats every pair of roots as unrelated, and paths from and
+to pins belong to the interface budgets.
 
 Placement picture
 -----------------
@@ -474,6 +490,9 @@ doctored late clock                       1.5 ns added to one primary clock pin 
 unparsed or missing SDF                   a garbled ``IOPATH`` line, ``routed.sdf`` removed                                                                                                              hold exit 2
 unsynchronized bus                        ``cdc_unsync``                                                                                                                                                 crossings exit 1, summary
                                                                                                                                                                                                          exit 1
+PLL lock and phase control                ``cdc_pll``, a lock bit taken straight into a register and a gate ahead of ``PHASEDIR``, beside a synchronized lock bit, a lock into ``reset_sync`` and a      crossings exit 1 at the lock
+                                          registered ``PHASESTEP``                                                                                                                                       register and ``PHASEDIR``,
+                                                                                                                                                                                                         the other three named
 stale hold report                         a passing ``hold_report.txt`` older than ``routed.json``                                                                                                       summary exit 2
 missing, cut or empty check report        ``hold_report.txt`` of ``cdc_sync`` absent, ``cdc_report.txt`` cut after four lines, and empty                                                                 summary exit 1 with
                                                                                                                                                                                                          ``missing``, ``result:

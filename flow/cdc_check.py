@@ -14,9 +14,16 @@ from hold_check import Netlist, Sdf, ClockTree, PRIMARY_SKEW_NS, EDGE_SKEW_NS
 PASS, FAIL, BROKEN = 0, 1, 2
 
 # Cells that only carry or make clocks
-CLOCK_CELLS = {"PORT", "DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "CLKDIVF", "EHXPLLL",
-               "OSCG", "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK",
-               "SEDGA", "DTR", "EXTREFB", "DCUA", "PCSCLKDIV"}
+CLOCK_CELLS = {"PORT", "DCCA", "DCSC", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS", "CLKDIVF", "OSCG",
+               "DLLDELD", "DDRDLL", "DQSBUFM", "TRELLIS_IO", "GSR", "PUR", "JTAGG", "USRMCLK", "SEDGA", "DTR",
+               "EXTREFB", "DCUA", "PCSCLKDIV"}
+
+# PLL lock outputs change with no clock, and the PLL samples its control
+# inputs on its reference clock (CLKI)
+PLL_STATUS_PINS = {"LOCK", "INTLOCK"}
+PLL_CONTROL_PINS = {"PHASESTEP", "PHASEDIR", "PHASESEL0", "PHASESEL1", "PHASELOADREG", "STDBY", "PLLWAKESYNC",
+                    "RST", "ENCLKOP", "ENCLKOS", "ENCLKOS2", "ENCLKOS3"}
+ASYNC_NAME = "PLL lock"
 
 
 RAM_WRITE_PINS = re.compile(r"^(WD\d*|WAD\d*|WRE|DI\d+|WCK)$")
@@ -46,6 +53,7 @@ class Domains:
         self.capture = {}
         self.comb = {}
         self.memories = []
+        self.asynchronous = set()
         self.reach_cache = {}
         self.names = {}
         for cell_name, cell in netlist.cells.items():
@@ -70,6 +78,17 @@ class Domains:
         inputs = self.connected(cell_name, cell, "input")
         outputs = self.connected(cell_name, cell, "output")
         if kind in CLOCK_CELLS:
+            return
+        if kind == "EHXPLLL":
+            # A lock output is its own asynchronous root
+            reference = (cell_name, "CLKI")
+            for port in inputs:
+                if port in PLL_CONTROL_PINS and reference in self.netlist.pin_net:
+                    self.capture[(cell_name, port)] = reference
+            for port in outputs:
+                if port in PLL_STATUS_PINS:
+                    self.launch[(cell_name, port)] = (cell_name, port)
+                    self.asynchronous.add((cell_name, port))
             return
         if kind == "TRELLIS_FF" or kind.startswith("IOLOGIC") or kind == "SIOLOGIC":
             clock = (cell_name, "CLK")
@@ -150,6 +169,8 @@ class Domains:
         return cache[bit] or frozenset()
 
     def root(self, clock_pin):
+        if clock_pin in self.asynchronous:
+            return clock_pin, ASYNC_NAME
         root, name, _segments, _inverted = self.clocks.trace(*clock_pin)
         return root, self.names.get(root, name)
 
@@ -287,7 +308,7 @@ def check(args, lines):
 
     # Name every clock root
     names = {}
-    for clock_pin in set(domains.launch.values()) | set(domains.capture.values()):
+    for clock_pin in (set(domains.launch.values()) | set(domains.capture.values())) - domains.asynchronous:
         root, name = domains.root(clock_pin)
         if root is not None:
             names.setdefault(root, set()).add(name)
@@ -317,7 +338,12 @@ def check(args, lines):
         for source, logic in sorted(foreign.items()):
             source_root, source_name = domains.root(domains.launch[source])
             source_type = netlist.cell_type(source[0])
-            if source_type in ("TRELLIS_COMB", "TRELLIS_DPR16X4") and source[1] in ("F", "DO0", "DO1", "DO2", "DO3"):
+            if netlist.cell_type(pin[0]) == "EHXPLLL":
+                label, group = "PLL control register", pin[0]
+                if logic or len(sources) > 1 or source_type != "TRELLIS_FF":
+                    label = None
+                    reason = "logic or several sources ahead of a PLL control pin"
+            elif source_type in ("TRELLIS_COMB", "TRELLIS_DPR16X4") and source[1] in ("F", "DO0", "DO1", "DO2", "DO3"):
                 label = memory_kind(netlist, source[0], prefixes) + " read"
                 group = source[0].split(".mem", 1)[0]
             elif gear_reset(netlist, source, pin, logic):
@@ -377,6 +403,9 @@ def check(args, lines):
         source_name, name, label, group = key
         if label.endswith((" memory read", " block RAM")):
             continue
+        if source_name == ASYNC_NAME:
+            delays[key] = "asynchronous, no bound"
+            continue
         parts = [part for clock in (source_name, name) for part in clock.split("+")]
         missing = [part for part in parts if part not in frequencies]
         if sdf is None or missing:
@@ -420,6 +449,9 @@ def check(args, lines):
     say("Multi-bit synchronizers, routed delay spread against the shorter clock period")
     for (source_name, name, label, group), pairs in sorted(crossings.items()):
         if (label != "sync_bits" and not label.endswith("gray pointer")) or len(pairs) < 2:
+            continue
+        if source_name == ASYNC_NAME:
+            say(f"{group:<32} {len(pairs):>3} bits  independent lock bits, no spread bound")
             continue
         parts = [part for clock in (source_name, name) for part in clock.split("+")]
         periods = [1000.0 / frequencies[part] for part in parts if part in frequencies]

@@ -28,6 +28,7 @@ RUNS = {
     "cdc_sync": ("cdc_sync", ["@sync_bits.sv", "@pulse_sync.sv", "@reset_sync.sv", "@async_fifo.sv",
                               "@bram_2clk_outreg.sv", "cdc_sync.sv"], "cdc_sync.lpf"),
     "cdc_unsync": ("cdc_unsync", ["@sync_bits.sv", "cdc_unsync.sv"], "cdc_unsync.lpf"),
+    "cdc_pll": ("cdc_pll", ["@sync_bits.sv", "@reset_sync.sv", "cdc_pll.sv"], "cdc_pll.lpf"),
     "scale": ("scale", ["scale.sv"], "scale.lpf"),
     "io_plan": ("io_plan_top", ["/rtl/common/reset_sync.sv", "/rtl/io/gear_sync.sv", "/rtl/io/lipper_clocks.sv",
                                 "/rtl/io/lipper_io.sv", "/tests/pins/io_plan_top.sv"], "/constraints/lipper.lpf"),
@@ -211,7 +212,8 @@ def cdc_tests(root):
            r"^result: pass$")
     out = build(root, "cdc_sync")
     expect("synchronized crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out",
-           r"\A(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
+           r"\A(?=[\s\S]*^PLL lock\s+clk_p\s+\d+\s+reset_sync\s+asynchronous, no bound\s+u_rst_p$)"
+           r"(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
            r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
            r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
            r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)"
@@ -221,6 +223,17 @@ def cdc_tests(root):
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
     expect("snapshot on a local strobe", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
            "cdc_strobe.out", r"UNSYNCHRONIZED, no synchronizer\n\s+to\s+snapshot_TRELLIS_FF_Q")
+
+    # A lock bit taken straight into a register, and a gate ahead of
+    # PHASEDIR, beside a synchronized lock bit and a registered PHASESTEP
+    out = build(root, "cdc_pll")
+    expect("PLL lock and phase control", script("cdc_check.py", out, "--lpf", lpf("cdc_pll")), 1, out, "cdc.out",
+           r"\A(?=[\s\S]*^PLL lock\s+clk_a\s+1\s+sync_bits\s+asynchronous, no bound\s+u_lock_sync$)"
+           r"(?=[\s\S]*^PLL lock\s+clk_p\s+\d+\s+reset_sync\s+asynchronous, no bound\s+u_rst_p$)"
+           r"(?=[\s\S]*^clk_a\s+clk_ref\s+1\s+PLL control register\s+\d+\.\d+ < 40\.000  bounded\s+u_pll$)"
+           r"(?=[\s\S]*^PLL lock\s+clk_a\s+1\s+UNSYNCHRONIZED, no synchronizer\n\s+to\s+status\S* \[top\]\n\s+from u_pll\.LOCK )"
+           r"(?=[\s\S]*UNSYNCHRONIZED, logic or several sources ahead of a PLL control pin\n\s+to\s+u_pll\.PHASEDIR )"
+           r"(?![\s\S]*PHASESTEP [\s\S]*^result)")
 
     # Read the 36-bit block RAM as if its port B were 18 bits wide, so that
     # DOA belongs to the write clock
