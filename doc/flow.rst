@@ -20,8 +20,10 @@ You run synthesis and one place-and-route seed with::
 
 ``flow/synth_units.sh`` writes ``build/synth/lipper_top.json``, and
 ``flow/pnr.sh`` places and routes it into ``build/pnr/seed<N>/`` with the LPF
-and ``flow/edge_clocks.py``, then runs the four scripts. Outputs of an
-earlier run in the folder are removed first. nextpnr is stopped when its
+and ``flow/edge_clocks.py``, then runs the four scripts. Each script runs even
+when one before it has failed, and a non-zero exit of nextpnr or of any
+script fails the run. Outputs of an earlier run in the folder are removed
+first. nextpnr is stopped when its
 placement has not reached the router after ``PNR_PLACE_TIMEOUT`` seconds
 (default 2700) or the run passes ``PNR_TIMEOUT`` (default ``3h``), and the
 run then leaves ``stopped.txt`` with the reason and fails. The placement
@@ -84,7 +86,10 @@ in this order, so that the summary takes in the checks::
 Every script takes ``--lpf`` (default ``$LPF``, else
 ``constraints/lipper.lpf``) for the clock names and frequencies, and exits
 with 0 on a pass, 1 on a failure and 2 when a file, section or line cannot be
-read, which is never a pass.
+read or the script stops on an unexpected error, which is never a pass. The
+hold and crossing checks remove their earlier report when they start and,
+when they stop on an error, still write one that ends with the error and
+``result: fail``.
 
 The design is placed by the heap placer with no region or fence.
 ``flow/edge_clocks.py`` runs in nextpnr after packing (``--pre-place``) on
@@ -121,11 +126,13 @@ hold or minimum-delay error that nextpnr reports, also miss the run. The
 summary then lists the main resources and the worst paths of the report, each
 with its start and end cell and top-level unit. Paths between two clocks are
 marked, because nextpnr reports their delay but does not check them. Last, it
-takes in ``hold_report.txt`` and ``cdc_report.txt`` where they exist and says
-plainly when they do not. A report older than ``routed.json`` belongs to an
-earlier run and stops the summary with exit code 2. The summary ends with
-``result: met`` only when every clock passes and every check that was run
-passes, otherwise with ``result: missed``. The setup analysis behind it is
+takes in ``hold_report.txt`` and ``cdc_report.txt``, both of which must be
+there. A report that is absent, empty or does not end with a ``result:`` line
+(as one cut short by a crash) is shown as ``missing`` and misses the run. A
+report older than ``routed.json`` belongs to an earlier run and stops the
+summary with exit code 2. The summary ends with ``result: met`` only when
+every clock passes and both checks report ``result: pass``, otherwise with
+``result: missed``. The setup analysis behind it is
 nextpnr's own: single-corner, with zero delay on the primary and edge clock
 trees, pad paths unconstrained and paths between unrelated clocks unchecked.
 
@@ -197,7 +204,14 @@ cone contains a register, a block RAM output or a LUT RAM output of another
 clock root. Clock names come from the LPF ``FREQUENCY`` constraints on any
 net of the clock path, else from the root net. A block RAM pin belongs to the
 clock of its port, except in the 36-bit mode, where port A writes through
-``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``. Every
+``DIA`` and ``DIB`` and port B reads through ``DOA`` and ``DOB``.
+
+A PLL (``EHXPLLL``) takes part as well. Its ``LOCK`` and ``INTLOCK`` outputs
+change with no clock, so each is a launch point of its own, shown as ``PLL
+lock``, and must reach every register through a synchronizer. Its control
+inputs (``PHASESTEP``, ``PHASEDIR``, ``PHASESEL0``, ``PHASESEL1``,
+``PHASELOADREG``, ``STDBY``, ``PLLWAKESYNC``, ``RST`` and the ``ENCLK`` pins)
+are capture points in the domain of its reference clock ``CLKI``. Every
 crossing must end in one of these:
 
 =============================================================  ============================
@@ -228,6 +242,10 @@ Synchronizer                                                   Recognised by
                                                                ``gear_sync.sv``, which
                                                                releases it while the edge
                                                                clock is stopped
+``PLL control register``                                       a PLL control input driven
+                                                               directly by exactly one
+                                                               flip-flop, with no logic
+                                                               between
 ``req/ack handshake data``                                     a flip-flop that takes a
                                                                register of the other clock,
                                                                directly or through a
@@ -252,7 +270,8 @@ Synchronizer                                                   Recognised by
 =============================================================  ============================
 
 Any other crossing, and any logic or second source ahead of a ``meta``
-flip-flop, is listed as ``UNSYNCHRONIZED`` and fails the check.
+flip-flop or a PLL control input, is listed as ``UNSYNCHRONIZED`` and fails
+the check.
 
 Every crossing with a routed path between two registers is then bounded. The
 latest arrival at the capture pin, from the launch clock, clock-to-output,
@@ -260,12 +279,15 @@ cell and interconnect delays of ``routed.sdf`` and relative to the earliest
 capture clock, is compared with one period of the destination clock (Interface
 timing budgets, Clock crossings). The release of a ``reset_sync`` is listed
 with its delay but has no bound, and the memories are listed as ``inside the
-memory``. Each multi-bit ``sync_bits`` group is also bounded in skew: the
-spread of the arrivals at its ``meta`` flip-flops (latest maximum minus
-earliest minimum, plus the assumed network skew of each side whose bits span
-more than one tile) must be below the shorter of the two clock periods.
-Without an SDF, or without a frequency for either clock, a crossing is not
-bounded and the check fails.
+memory``. A crossing from ``PLL lock`` has no launch clock and is listed as
+``asynchronous, no bound``. A PLL control register is bounded against one
+period of the reference clock. Each multi-bit ``sync_bits`` group is also
+bounded in skew: the spread of the arrivals at its ``meta`` flip-flops (latest
+maximum minus earliest minimum, plus the assumed network skew of each side
+whose bits span more than one tile) must be below the shorter of the two clock
+periods. A group of lock bits gets no such bound, because each bit is an event
+of its own PLL. Without an SDF, or without a frequency for either clock, a
+crossing is not bounded and the check fails.
 
 In the 36-bit mode nextpnr gives ``DOA`` only a clock-to-output arc from
 ``CLKA``, also where port B reads through it, so the read path of a
@@ -279,12 +301,13 @@ these paths out. The crossings of the design are listed in the Pin, clock and
 reset plan (Clock crossings).
 
 The check sees structure, not behaviour. It does not show that a pointer is
-gray coded, that pulses into ``pulse_sync`` are four destination cycles
-apart, that handshake data is held while the request is high, that resets are
-released in order, or that the pointer protocol of a dual-clock block RAM
-guards its data. It does not see that ``gear_sync`` stops the edge clock
-around the release of the gearing reset. It treats every pair of roots as
-unrelated, and paths from and to pins belong to the interface budgets.
+gray coded, that pulses into ``pulse_sync`` are four destination cycles apart,
+that handshake data is held while the request is high, that resets are
+released in order, that ``PHASEDIR`` is set before ``PHASESTEP`` rises, or
+that the pointer protocol of a dual-clock block RAM guards its data. It does
+not see that ``gear_sync`` stops the edge clock around the release of the
+gearing reset. It treats every pair of roots as unrelated, and paths from and
+to pins belong to the interface budgets.
 
 Placement picture
 -----------------
@@ -451,7 +474,7 @@ fails unless every result is the expected one.
 ========================================  =============================================================================================================================================================  ============================
 Case                                      Design or input                                                                                                                                                Expected
 ========================================  =============================================================================================================================================================  ============================
-met design                                ``pipeline`` at 100 MHz                                                                                                                                        summary exit 0, ``result:
+met design                                ``pipeline`` at 100 MHz, with the hold and crossing checks run first                                                                                           summary exit 0, ``result:
                                                                                                                                                                                                          met``
 missed design                             ``pipeline`` at 500 MHz                                                                                                                                        summary exit 1
 dropped constraint                        ``FREQUENCY`` on a net that does not exist                                                                                                                     summary exit 1
@@ -467,7 +490,16 @@ doctored late clock                       1.5 ns added to one primary clock pin 
 unparsed or missing SDF                   a garbled ``IOPATH`` line, ``routed.sdf`` removed                                                                                                              hold exit 2
 unsynchronized bus                        ``cdc_unsync``                                                                                                                                                 crossings exit 1, summary
                                                                                                                                                                                                          exit 1
+PLL lock and phase control                ``cdc_pll``, a lock bit taken straight into a register and a gate ahead of ``PHASEDIR``, beside a synchronized lock bit, a lock into ``reset_sync`` and a      crossings exit 1 at the lock
+                                          registered ``PHASESTEP``                                                                                                                                       register and ``PHASEDIR``,
+                                                                                                                                                                                                         the other three named
 stale hold report                         a passing ``hold_report.txt`` older than ``routed.json``                                                                                                       summary exit 2
+missing, cut or empty check report        ``hold_report.txt`` of ``cdc_sync`` absent, ``cdc_report.txt`` cut after four lines, and empty                                                                 summary exit 1 with
+                                                                                                                                                                                                         ``missing``, ``result:
+                                                                                                                                                                                                         missed``
+crashed checks                            a cell of ``cdc_sync`` without a type                                                                                                                          hold and crossings exit 2
+                                                                                                                                                                                                         with ``result: fail`` in the
+                                                                                                                                                                                                         report, summary exit 1
 doctored gray skew                        12 ns added to one pointer bit of ``cdc_sync``                                                                                                                 crossings exit 1, ``NOT
                                                                                                                                                                                                          BOUNDED``
 crossings without SDF                     ``routed.sdf`` removed, and the synthesized netlist of ``cdc_sync``                                                                                            crossings exit 1 with every
@@ -496,6 +528,9 @@ stopped placement                         ``flow/pnr.sh`` on ``io_plan_top`` wit
                                                                                                                                                                                                          ``placement not finished``,
                                                                                                                                                                                                          ``nextpnr exit 124`` and
                                                                                                                                                                                                          ``stopped.txt``
+crashed hold check in a run               ``flow/pnr.sh`` on ``pipeline`` with a copy of the hold check that raises an exception and no edge clock plan                                                  exit non-zero with nextpnr
+                                                                                                                                                                                                         exit 0 and ``hold check:
+                                                                                                                                                                                                         fail``
 picture                                   ``cdc_sync``, and a missing netlist                                                                                                                            600 by 600 PNG under 100 kB,
                                                                                                                                                                                                          exit 2 without a netlist
 ========================================  =============================================================================================================================================================  ============================

@@ -28,6 +28,7 @@ RUNS = {
     "cdc_sync": ("cdc_sync", ["@sync_bits.sv", "@pulse_sync.sv", "@reset_sync.sv", "@async_fifo.sv",
                               "@bram_2clk_outreg.sv", "cdc_sync.sv"], "cdc_sync.lpf"),
     "cdc_unsync": ("cdc_unsync", ["@sync_bits.sv", "cdc_unsync.sv"], "cdc_unsync.lpf"),
+    "cdc_pll": ("cdc_pll", ["@sync_bits.sv", "@reset_sync.sv", "cdc_pll.sv"], "cdc_pll.lpf"),
     "scale": ("scale", ["scale.sv"], "scale.lpf"),
     "io_plan": ("io_plan_top", ["/rtl/common/reset_sync.sv", "/rtl/io/gear_sync.sv", "/rtl/io/lipper_clocks.sv",
                                 "/rtl/io/lipper_io.sv", "/tests/pins/io_plan_top.sv"], "/constraints/lipper.lpf"),
@@ -152,6 +153,8 @@ def png_size(path):
 def timing_tests(root):
     print("timing summary", flush=True)
     out = build(root, "meet")
+    expect("met design, hold", script("hold_check.py", out, "--lpf", lpf("meet")), 0, out, "hold.out")
+    expect("met design, crossings", script("cdc_check.py", out, "--lpf", lpf("meet")), 0, out, "cdc.out")
     expect("met design", script("timing_summary.py", out, "--lpf", lpf("meet")), 0, out, "summary.txt",
            r"^result: met$")
     out = build(root, "miss")
@@ -209,7 +212,8 @@ def cdc_tests(root):
            r"^result: pass$")
     out = build(root, "cdc_sync")
     expect("synchronized crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out",
-           r"\A(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
+           r"\A(?=[\s\S]*^PLL lock\s+clk_p\s+\d+\s+reset_sync\s+asynchronous, no bound\s+u_rst_p$)"
+           r"(?=[\s\S]*pulse_sync .* bounded\s+u_pulse)(?=[\s\S]*async_fifo gray pointer .* bounded\s+u_big\.u_wr2rd)"
            r"(?=[\s\S]*async_fifo memory read\s+inside the memory\s+u_small)(?=[\s\S]*u_big\.u_wr2rd .* bounded)"
            r"(?=[\s\S]*req/ack handshake data .* bounded\s+u_snap_req)"
            r"(?=[\s\S]*bram_2clk_outreg block RAM\s+inside the memory\s+u_wide\.u_ram)"
@@ -219,6 +223,17 @@ def cdc_tests(root):
            r"UNSYNCHRONIZED[\s\S]*to\s+bus_b_TRELLIS_FF_Q")
     expect("snapshot on a local strobe", script("cdc_check.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
            "cdc_strobe.out", r"UNSYNCHRONIZED, no synchronizer\n\s+to\s+snapshot_TRELLIS_FF_Q")
+
+    # A lock bit taken straight into a register, and a gate ahead of
+    # PHASEDIR, beside a synchronized lock bit and a registered PHASESTEP
+    out = build(root, "cdc_pll")
+    expect("PLL lock and phase control", script("cdc_check.py", out, "--lpf", lpf("cdc_pll")), 1, out, "cdc.out",
+           r"\A(?=[\s\S]*^PLL lock\s+clk_a\s+1\s+sync_bits\s+asynchronous, no bound\s+u_lock_sync$)"
+           r"(?=[\s\S]*^PLL lock\s+clk_p\s+\d+\s+reset_sync\s+asynchronous, no bound\s+u_rst_p$)"
+           r"(?=[\s\S]*^clk_a\s+clk_ref\s+1\s+PLL control register\s+\d+\.\d+ < 40\.000  bounded\s+u_pll$)"
+           r"(?=[\s\S]*^PLL lock\s+clk_a\s+1\s+UNSYNCHRONIZED, no synchronizer\n\s+to\s+status\S* \[top\]\n\s+from u_pll\.LOCK )"
+           r"(?=[\s\S]*UNSYNCHRONIZED, logic or several sources ahead of a PLL control pin\n\s+to\s+u_pll\.PHASEDIR )"
+           r"(?![\s\S]*PHASESTEP [\s\S]*^result)")
 
     # Read the 36-bit block RAM as if its port B were 18 bits wide, so that
     # DOA belongs to the write clock
@@ -328,6 +343,40 @@ def summary_tests(root):
     out = build(root, "cdc_unsync")
     expect("crossing failure", script("timing_summary.py", out, "--lpf", lpf("cdc_unsync")), 1, out,
            "summary.txt", r"cdc check: fail")
+
+    # A check that left no report, or one cut short, misses the run
+    out = copy_run(root, "cdc_sync", "cdc_sync_no_hold")
+    expect("no hold report, crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out")
+    expect("no hold report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^hold check: missing \(hold_report\.txt absent\)$[\s\S]*^cdc check: pass[\s\S]*^result: missed$")
+    out = copy_run(root, "cdc_sync", "cdc_sync_cut_cdc")
+    expect("cut crossing report, hold", script("hold_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "hold.out")
+    expect("cut crossing report, crossings", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 0, out, "cdc.out")
+    report = os.path.join(out, "cdc_report.txt")
+    with open(report) as handle:
+        head = handle.readlines()[:4]
+    with open(report, "w") as handle:
+        handle.writelines(head + ["Traceback (most recent call last):\n"])
+    expect("cut crossing report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^cdc check: missing \(cdc_report\.txt does not end with a result line\)$[\s\S]*^result: missed$")
+    open(os.path.join(out, "cdc_report.txt"), "w").close()
+    expect("empty crossing report", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out,
+           "summary_empty.txt", r"^cdc check: missing \(cdc_report\.txt empty\)$[\s\S]*^result: missed$")
+
+    # Crash both checks on a cell without a type
+    out = copy_run(root, "cdc_sync", "cdc_sync_crash")
+    netlist = os.path.join(out, "routed.json")
+    design = json.load(open(netlist))
+    module = next(iter(design["modules"].values()))
+    del module["cells"]["u_wide.u_ram"]["type"]
+    json.dump(design, open(netlist, "w"))
+    expect("crashed hold check", script("hold_check.py", out, "--lpf", lpf("cdc_sync")), 2, out, "hold.out",
+           r"^error: check stopped on KeyError")
+    expect("crashed crossing check", script("cdc_check.py", out, "--lpf", lpf("cdc_sync")), 2, out, "cdc.out",
+           r"^error: check stopped on KeyError")
+    expect("crashed checks", script("timing_summary.py", out, "--lpf", lpf("cdc_sync")), 1, out, "summary.txt",
+           r"^hold check: fail[\s\S]*^cdc check: fail[\s\S]*^result: missed$")
+
     out = copy_run(root, "cdc_sync", "cdc_sync_stale")
     report = os.path.join(out, "hold_report.txt")
     with open(report, "w") as handle:
@@ -411,6 +460,34 @@ def pnr_tests(root):
           f"non-zero with nextpnr exit 124 and stopped.txt", flush=True)
     if not stopped:
         failures.append(f"placement past PNR_PLACE_TIMEOUT (see {log})")
+
+    # Plant a crash in a copy of the hold check and run the flow on a design
+    # that meets its clock, with no edge clock plan
+    out = os.path.join(root, "pnr_hold_crash")
+    shutil.rmtree(out, ignore_errors=True)
+    tree = os.path.join(out, "tree")
+    shutil.copytree(FLOW, os.path.join(tree, "flow"), ignore=shutil.ignore_patterns("tests", "__pycache__"))
+    checker = os.path.join(tree, "flow", "hold_check.py")
+    text = open(checker).read()
+    anchor = "    names = read_lpf_clocks(args.lpf)\n"
+    if text.count(anchor) != 1:
+        raise RuntimeError("start of the hold check not found once in hold_check.py")
+    open(checker, "w").write(text.replace(anchor, anchor + '    raise KeyError("planted")\n'))
+    open(os.path.join(tree, "flow", "edge_clocks.py"), "w").write("# No edge clocks\n")
+    meet = os.path.abspath(build(root, "meet"))
+    environment = dict(os.environ, LPF=lpf("meet"))
+    log = os.path.join(out, "pnr.out")
+    with open(log, "w") as output:
+        status = subprocess.run(["bash", "flow/pnr.sh", os.path.join(meet, "synth.json"),
+                                 os.path.abspath(os.path.join(out, "run")), "1"],
+                                stdout=output, stderr=subprocess.STDOUT, cwd=tree, env=environment).returncode
+    text = open(log).read()
+    caught = (status != 0 and "pnr: nextpnr exit 0" in text
+              and re.search(r"^hold check: fail[\s\S]*^result: missed$", text, re.MULTILINE) is not None)
+    print(f"  {'ok' if caught else 'UNEXPECTED':<10} crashed hold check: exit {status}, expected non-zero "
+          f"with nextpnr exit 0, hold check: fail and result: missed", flush=True)
+    if not caught:
+        failures.append(f"crashed hold check (see {log})")
 
 
 def placement_tests(root):
