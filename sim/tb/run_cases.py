@@ -13,22 +13,49 @@ CASES = "tests/cases"
 EXPECTED = "tests/expected_failures.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 LIMIT = re.compile(r"^\[ *[0-9.]+ us\] (PASS|FAIL) limit (.*)$")
+FAILURE = re.compile(r"^\[ *[0-9.]+ us\] ((ERROR|FAIL) .*)$")
+NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
 
 
 def read_expected(path):
+    """Listed cases as {name: (reason, [failing check patterns])}."""
     expected = {}
     if not os.path.exists(path):
         return expected
+    name = None
     with open(path) as f:
         for number, line in enumerate(f, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
+            text = line.strip()
+            if not text or text.startswith("#"):
                 continue
-            parts = line.split(None, 1)
+
+            # Indented lines name the failing checks of the case above
+            if line[0].isspace():
+                if name is None:
+                    sys.exit(f"{path}:{number}: a failing check before any case")
+                expected[name][1].append(check_pattern(text))
+                continue
+
+            parts = text.split(None, 1)
             if len(parts) != 2:
                 sys.exit(f"{path}:{number}: a case name and a reason are needed")
-            expected[parts[0]] = parts[1]
+            name = parts[0]
+            if name in expected:
+                sys.exit(f"{path}:{number}: {name} is listed twice")
+            if not os.path.exists(f"{CASES}/{name}.case"):
+                sys.exit(f"{path}:{number}: no case {CASES}/{name}.case")
+            expected[name] = (parts[1], [])
+
+    for name, (_, checks) in expected.items():
+        if not checks:
+            sys.exit(f"{path}: {name} names no failing check")
     return expected
+
+
+def check_pattern(text):
+    """A listed failing check, with * standing for one number."""
+    parts = [re.escape(part) for part in text.split("*")]
+    return text, re.compile(NUMBER.join(parts))
 
 
 def suite_cases(suite):
@@ -52,38 +79,94 @@ def run_case(sim, name, logs, timeout):
     log = os.path.join(logs, name + ".log")
     start = time.time()
     cmd = [sim, f"+case={CASES}/{name}.case"]
+    result = {"name": name, "log": log, "rc": None, "closing": None, "failures": [], "errors": [],
+              "limits": []}
     try:
         with open(log, "w") as out:
-            rc = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            result["rc"] = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT,
+                                          timeout=timeout).returncode
     except subprocess.TimeoutExpired:
-        return name, False, f"timed out after {timeout} s", time.time() - start
-    closing = None
+        result["timeout"] = timeout
+        result["seconds"] = time.time() - start
+        return result
+
+    # Collect the closing line, the failing checks and the limits
     with open(log, errors="replace") as f:
         for line in f:
-            m = CLOSING.match(line.strip())
+            line = line.strip()
+            m = CLOSING.match(line)
             if m:
-                closing = (int(m.group(1)), int(m.group(2)))
+                result["closing"] = (int(m.group(1)), int(m.group(2)))
+            m = FAILURE.match(line)
+            if m:
+                result["failures"].append(m.group(1))
+            elif line.startswith("%Error"):
+                result["errors"].append(line)
+            m = LIMIT.match(line)
+            if m:
+                result["limits"].append((m.group(1), m.group(2)))
+    result["seconds"] = time.time() - start
+    return result
+
+
+def classify(result, listed):
+    """PASS, FAIL or KNOWN for a run, with the detail to print."""
+    if "timeout" in result:
+        return "FAIL", f"timed out after {result['timeout']} s"
+    rc, closing, failures = result["rc"], result["closing"], result["failures"]
     if closing is None:
-        return name, False, f"no closing line (exit {rc})", time.time() - start
-    ok = rc == 0 and closing[1] == 0 and closing[0] > 0
+        return "FAIL", f"no closing line (exit {rc})"
+
     detail = f"{closing[0]} passed, {closing[1]} failed, exit {rc}"
-    limits = limit_lines(log)
+    limits = result["limits"]
     if limits:
         missed = [text for verdict, text in limits if verdict == "FAIL"]
         detail += f", {len(limits) - len(missed)} of {len(limits)} limits met"
         detail += "".join(f"\n       limit missed: {text}" for text in missed)
-    return name, ok, detail, time.time() - start
+
+    clean = rc == 0 and closing[0] > 0
+    errors = result["errors"]
+    if listed is None:
+        ok = clean and closing[1] == 0 and not errors
+        return ("PASS" if ok else "FAIL"), detail + "".join(f"\n       {text}" for text in errors)
+    if clean and closing[1] == 0 and not failures and not errors:
+        return "FAIL", detail + "\n       passes: remove it from the expected failures"
+
+    pairs = pair_failures(failures, listed)
+    notes = [f"unlisted failure: {text}" for i, text in enumerate(failures) if i not in pairs.values()]
+    notes += [f"unlisted failure: {text}" for text in errors]
+    notes += [f"listed failure missing: {text}" for i, (text, _) in enumerate(listed) if i not in pairs]
+    if closing[1] != len(failures):
+        notes.append(f"{closing[1]} failed checks counted, {len(failures)} printed")
+    if rc != 0:
+        notes.append(f"exit {rc}")
+    if closing[0] == 0:
+        notes.append("no check passed")
+    detail += "".join(f"\n       {note}" for note in notes)
+    if notes:
+        return "FAIL", detail
+    return "KNOWN", detail + f", the {len(listed)} listed failures"
 
 
-def limit_lines(log):
-    """The limit checks of a full-length case, as (PASS or FAIL, text)."""
-    found = []
-    with open(log, errors="replace") as f:
-        for line in f:
-            m = LIMIT.match(line.strip())
-            if m:
-                found.append((m.group(1), m.group(2)))
-    return found
+def pair_failures(failures, listed):
+    """Pair each listed check with its own failing check, as many as can be,
+    as {listed index: failure index}."""
+    pairs = {}
+
+    def place(i, seen):
+        for j, failure in enumerate(failures):
+            if j in seen or not listed[i][1].fullmatch(failure):
+                continue
+            seen.add(j)
+            holder = next((k for k, v in pairs.items() if v == j), None)
+            if holder is None or place(holder, seen):
+                pairs[i] = j
+                return True
+        return False
+
+    for i in range(len(listed)):
+        place(i, set())
+    return pairs
 
 
 def main():
@@ -114,35 +197,24 @@ def main():
     print(f"{args.suite} suite: {len(names)} cases, {args.jobs} at a time, logs in {args.logs}")
 
     suite_start = time.time()
-    passed, failed, known, fixed = [], [], [], []
+    passed, failed, known = [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_case, standin_sim if self_check(n) else args.sim, n, args.logs, timeout)
                 for n in names]
         for job in concurrent.futures.as_completed(jobs):
-            name, ok, detail, seconds = job.result()
-            if ok and name in expected:
-                tag = "FIXED"
-                fixed.append(name)
-            elif ok:
-                tag = "PASS"
-                passed.append(name)
-            elif name in expected:
-                tag = "KNOWN"
-                known.append(name)
-            else:
-                tag = "FAIL"
-                failed.append(name)
-            print(f"{tag:6} {name:32} {detail} ({seconds:.0f} s)", flush=True)
+            result = job.result()
+            name = result["name"]
+            tag, detail = classify(result, expected[name][1] if name in expected else None)
+            {"PASS": passed, "FAIL": failed, "KNOWN": known}[tag].append(name)
+            print(f"{tag:6} {name:32} {detail} ({result['seconds']:.0f} s)", flush=True)
 
     for name in sorted(known):
-        print(f"known miss: {name}: {expected[name]}")
-    for name in sorted(fixed):
-        print(f"notice: {name} is listed as an expected failure but passes")
+        print(f"known miss: {name}: {expected[name][0]}")
     for name in sorted(failed):
         print(f"failed: {name}, see {args.logs}/{name}.log")
     print(f"{args.suite} suite took {time.time() - suite_start:.0f} s")
     print(f"{len(known)} known misses")
-    print(f"{len(passed) + len(fixed)} passed, {len(failed)} failed")
+    print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 
