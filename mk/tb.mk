@@ -93,3 +93,17 @@ tb-short: tb-build
 # A full-length case runs for about 100 s, so one that takes 15 minutes has hung
 tb-full: tb-build
 	$(TB_RUN) --suite full --timeout 900
+
+# Case runner on synthetic logs. TB_RUNNER names another runner to test.
+.PHONY: tb-runner-test tb-known-fault
+TB_RUNNER ?= sim/tb/run_cases.py
+
+tb-runner-test:
+	@echo "tb-runner-test: known-miss matching of $(TB_RUNNER)"
+	python3 sim/tb/tests/run_cases_test.py --runner $(TB_RUNNER)
+
+# Plant M7, which stops the abort of an exchange whose closing record was
+# lost, and run closing_record_corrupt while it stays a listed known miss
+tb-known-fault:
+	@echo "tb-known-fault: a fault in a listed case's path must fail the suite"
+	scripts/mutate.py run --ids M7 --jobs 1 --logs $(BUILD)/known-fault
