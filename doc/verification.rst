@@ -430,11 +430,43 @@ stops there with ``+vcd_finish``. ``+link_sample_delay=NS`` moves the
 sampling point of the FPGA's link data after each clock edge (0.83 ns, half a
 bit, with ``lipper_top``). Logs are in ``build/tb/logs``.
 
-``sim/tb/run_cases.py`` reads ``tests/expected_failures.txt``, one case name
-and its reason per line. A listed case that fails is a known miss, a listed
-case that passes is printed as a notice, and any other failure fails the
-suite. A case that fails because the design is wrong stays in the suite and
-in the list, and is never weakened.
+Known misses
+~~~~~~~~~~~~
+
+``tests/expected_failures.txt`` lists the known misses of the suite. A line
+gives a case name and its reason, and each indented line below it gives one
+failing check that the reason covers, as the log prints it after the time
+stamp, with ``*`` for a number::
+
+   prefetch_during_eviction  radio 1's BA of exchange 1 starts ... below the minimum lead ...
+       ERROR radio 1: BA of exchange 1 starts * ns after the closing record
+       FAIL expect late_ba == 0, got 1
+
+``sim/tb/run_cases.py`` reports a listed case as KNOWN only when the run
+reaches its closing line with exit code 0 and its ERROR and FAIL lines pair
+one to one with the listed checks. Any other result fails the suite: an
+unlisted failure, a listed failure that did not occur, a Verilator ``%Error``
+line, a crash, a time-out or a missing closing line. The testbench prints
+only the first 40 errors of a run, so a case with more failed checks than
+printed lines fails too. A listed case that passes also fails, and you
+remove it from the list in the same commit. A case that fails because the
+design is wrong stays in the suite and in the list, and is never weakened.
+
+Two targets check this matching:
+
+===========================  ==================================================
+Target                       Runs
+===========================  ==================================================
+``make tb-runner-test``      the runner on the synthetic logs of
+                             ``tests/cases/runner`` with a stand-in simulator.
+                             Only the case with exactly its listed failures
+                             may be KNOWN. ``TB_RUNNER`` names another runner.
+``make tb-known-fault``      fault M7 of ``tests/mutations.tsv``, which stops
+                             the abort of an exchange that a younger one
+                             ends, planted in a copy of the tree, and
+                             ``closing_record_corrupt``, which must fail
+                             while it stays listed
+===========================  ==================================================
 
 Stand-ins
 ---------
