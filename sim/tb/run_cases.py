@@ -79,8 +79,7 @@ def run_case(sim, name, logs, timeout):
     log = os.path.join(logs, name + ".log")
     start = time.time()
     cmd = [sim, f"+case={CASES}/{name}.case"]
-    result = {"name": name, "log": log, "rc": None, "closing": None, "failures": [], "errors": [],
-              "limits": []}
+    result = {"name": name, "rc": None, "closing": None, "failures": [], "errors": [], "limits": []}
     try:
         with open(log, "w") as out:
             result["rc"] = subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT,
