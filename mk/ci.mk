@@ -12,7 +12,7 @@ test:
 
 test-build: pack
 
-test-checks: tb-short mutants lint cache-lint pins-test flow-test refmodel-test unit-tests doc-check doc-check-test
+test-checks: tb-short tb-runner-test mutants lint cache-lint pins-test flow-test refmodel-test unit-tests doc-check doc-check-test
 
 # Unit testbenches of every unit
 .PHONY: unit-tests

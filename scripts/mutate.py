@@ -43,7 +43,8 @@ def read_table():
 
 def write_table(rows):
     with open(TABLE, "w", encoding="utf-8") as out:
-        out.write("# Planted faults, drawn by scripts/mutate.py draw. Rows are only added.\n")
+        out.write("# Planted faults, drawn by scripts/mutate.py draw, or chosen for a path "
+                  "that a check must cover (status chosen). Rows are only added.\n")
         out.write("#" + "\t".join(COLUMNS) + "\n")
         for row in rows:
             out.write("\t".join(row[c] for c in COLUMNS) + "\n")
