@@ -271,7 +271,7 @@ module trigger_ba
   // aborted since is dropped without a request.
   // The pick issues only in its own jobs, so its issue test leaves out the
   // builder's request and the port test is written out here.
-  logic       pick_valid, pick_want, pick_load, pick_stale, pick_issue;
+  logic       pick_valid, pick_want, pick_load, pick_stale, pick_issue, pick_held;
   logic [3:0] pick_station;
   logic [15:0] protect_first, unprotect_first;
   logic [1:0] protect_left, unprotect_left;
@@ -283,10 +283,14 @@ module trigger_ba
     end
 
   logic build_request;   // the builder waits for the port
+  logic b_slot;
 
+  // Stop the protects of the other slot while a build waits, and send those
+  // of the build's own exchange, which it waits for
+  assign pick_held  = build_request && job_slot != b_slot;
   assign pick_stale = job == J_PROTECT && x_state[job_slot] == X_CLOSING;
-  assign pick_want  = (job == J_PROTECT && protect_left[job_slot] && !pick_stale &&
-                       !build_request && protect_busy < 3'(PROTECT_AHEAD)) ||
+  assign pick_want  = (job == J_PROTECT && protect_left[job_slot] && !pick_stale && !pick_held &&
+                       protect_busy < 3'(PROTECT_AHEAD)) ||
                       (job == J_UNPROTECT && unprotect_left[job_slot]);
   assign pick_issue = pick_valid && !pick_stale && (!req_valid || req_ready);
   assign pick_load  = pick_want && (!pick_valid || pick_issue);
@@ -348,7 +352,8 @@ module trigger_ba
     end
   end
 
-  // Job choice: the builder first, then protection, then release
+  // Job choice: the builder once its own protects are sent, then protection
+  // with the older exchange first, then release
   logic       job_idle, req_idle;
   logic [1:0] protect_ready, unprotect_ready;
 
@@ -358,23 +363,24 @@ module trigger_ba
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      protect_ready[s]   = x_protect_todo[s] != '0 && x_state[s] == X_OPEN;
-      unprotect_ready[s] = x_unprotect_todo[s] != '0;
+      protect_ready[s]   = protect_left[s];
+      unprotect_ready[s] = unprotect_left[s];
     end
     unique case (job)
-      J_PROTECT:   job_idle = !protect_left[job_slot];
+      J_PROTECT:   job_idle = !protect_left[job_slot] || pick_held;
       J_UNPROTECT: job_idle = !unprotect_left[job_slot];
       J_BUILD:     job_idle = !build_active;
       default:     job_idle = 1'b1;
     endcase
   end
 
-  // The build takes the port from a protect job, or from an idle job, as
-  // soon as nothing but protects is out
+  // The build takes the port from a protect job, or from an idle job, once
+  // every protect of its exchange has been sent and nothing but protects is
+  // out. Taking it earlier would leave the rest of its protects unsent.
   logic build_take;
 
-  assign build_take = build_request && (job == J_PROTECT || job_idle) && !req_valid && !pick_valid &&
-                      other_out == '0;
+  assign build_take = build_request && !protect_left[b_slot] && (job == J_PROTECT || job_idle) &&
+                      !req_valid && !pick_valid && other_out == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,7 +406,7 @@ module trigger_ba
       end else if (job_idle && req_idle) begin
         if (protect_ready != '0) begin
           job      <= J_PROTECT;
-          job_slot <= !protect_ready[0];
+          job_slot <= build_request ? b_slot : protect_ready[older] ? older : !older;
         end else if (unprotect_ready != '0) begin
           job      <= J_UNPROTECT;
           job_slot <= !unprotect_ready[0];
@@ -552,7 +558,6 @@ module trigger_ba
   localparam int RUN_AHEAD = 4;   // frames queued or still to make before a read
 
   build_state_e b_state;
-  logic         b_slot;
   logic         b_first_sent;
   logic [4:0]   b_count;
   logic         b_two_reads;   // stations of 64 to 256 bits, two reads out
