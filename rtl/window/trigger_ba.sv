@@ -179,8 +179,12 @@ module trigger_ba
         abort_schedule[s] = 1'b1;
   end
 
-  logic schedule_take, new_slot;
+  // A schedule held while the link is down is taken and counted as aborted
+  // by the drop, because the window unit counted it when reading it. No
+  // exchange opens, so an end behind it is ignored.
+  logic schedule_take, schedule_drop, new_slot;
   assign schedule_take = take_slot != '0;
+  assign schedule_drop = schedule && link_down;
   assign new_slot      = take_slot[1];
   assign take_frame    = !schedule || link_down || schedule_take;
 
@@ -420,7 +424,8 @@ module trigger_ba
   // ---------------------------------------------------------------------------
   // Exchange slots
   // ---------------------------------------------------------------------------
-  logic [1:0] abort_time_pending, abort_super_pending;
+  logic [2:0] abort_time_pending;
+  logic [1:0] abort_super_pending;
   logic       late_event;
 
   // Age the exchange since its schedule or its latest record. The
@@ -462,8 +467,8 @@ module trigger_ba
       abort_time_pending  <= '0;
       abort_super_pending <= '0;
     end else begin
-      abort_time_pending  <= abort_time_pending - 2'(abort_time_pending != '0)
-                             + 2'(abort_time[0]) + 2'(abort_time[1]);
+      abort_time_pending  <= abort_time_pending - 3'(abort_time_pending != '0)
+                             + 3'(abort_time[0]) + 3'(abort_time[1]) + 3'(schedule_drop);
       abort_super_pending <= abort_super_pending - 2'(abort_super_pending != '0)
                              + 2'((abort_super[0] || abort_schedule[0]) && !abort_time[0])
                              + 2'((abort_super[1] || abort_schedule[1]) && !abort_time[1]);
