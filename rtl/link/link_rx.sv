@@ -69,7 +69,7 @@ module link_rx
   logic         line_rx_reset_n;
 
   link_rx_line u_line (
-    .rx_clk, .arst_n, .hold_n, .lane0_q, .lane1_q, .alignwd,
+    .rx_clk, .arst_n, .hold_n, .engine_rst_n, .lane0_q, .lane1_q, .alignwd,
     .delay_loadn, .delay_move, .delay_direction, .clk_alive, .rx_locked, .remote_locked,
     .rx_reset_n     (line_rx_reset_n),
     .stat_req, .stat_ack, .stat_level, .stat_crc_errors, .stat_frames, .stat_overflows,

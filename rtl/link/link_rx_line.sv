@@ -6,6 +6,7 @@ module link_rx_line
   input  logic         rx_clk,
   input  logic         arst_n,
   input  logic         hold_n,
+  input  logic         engine_rst_n,
   input  logic [3:0]   lane0_q,
   input  logic [3:0]   lane1_q,
   output logic [1:0]   alignwd,
@@ -56,17 +57,24 @@ module link_rx_line
   // of the link drop that follows brings both pointers back to zero.
   logic ptr_rst_n;
 
+  // The toggles toward the engine side, and the framing queue behind them,
+  // are reset with the engine side, which keeps its copy of each toggle
+  // until then. A toggle at 1 cleared by the gearing restart alone would be
+  // counted there as one more event.
+  logic pair_rst_n;
+
   reset_sync u_por_sync  (.clk(rx_clk), .arst_n(arst_n),          .rst_n(rx_por_n));
   reset_sync u_hold_sync (.clk(rx_clk), .arst_n(arst_n && hold_n), .rst_n(rx_rst_n));
   reset_sync u_ptr_sync  (.clk(rx_clk), .arst_n(hold_n),           .rst_n(ptr_rst_n));
+  reset_sync u_pair_sync (.clk(rx_clk), .arst_n(engine_rst_n),     .rst_n(pair_rst_n));
 
   assign rx_reset_n = ptr_rst_n;
 
   // Toggle for the clock presence check
   logic [2:0] alive_div;
 
-  always_ff @(posedge rx_clk or negedge rx_por_n) begin
-    if (!rx_por_n) begin
+  always_ff @(posedge rx_clk or negedge pair_rst_n) begin
+    if (!pair_rst_n) begin
       alive_div <= '0;
       clk_alive <= 1'b0;
     end else begin
@@ -372,8 +380,8 @@ module link_rx_line
   assign framing_drain = framing_pending != 0 && framing_div == 3'(FRAMING_DRAIN - 1);
   assign framing_next  = 7'(framing_pending) + 7'(fe_count) - 7'(framing_drain);
 
-  always_ff @(posedge rx_clk or negedge rx_por_n) begin
-    if (!rx_por_n) begin
+  always_ff @(posedge rx_clk or negedge pair_rst_n) begin
+    if (!pair_rst_n) begin
       framing_pending <= '0;
       framing_div     <= '0;
     end else begin
@@ -383,8 +391,8 @@ module link_rx_line
   end
 
   // Turn events into toggles for the engine side
-  always_ff @(posedge rx_clk or negedge rx_por_n) begin
-    if (!rx_por_n) begin
+  always_ff @(posedge rx_clk or negedge pair_rst_n) begin
+    if (!pair_rst_n) begin
       crc_toggle     <= 1'b0;
       ovf_toggle     <= 1'b0;
       framing_toggle <= 1'b0;
