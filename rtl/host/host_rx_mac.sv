@@ -133,20 +133,20 @@ module host_rx_mac
           need_bytes <= 11'(HEADER_BYTES + 8);
           if (rxd == 8'h55) state <= RX_PREAMBLE;
           else if (rxd == 8'hD5) state <= RX_BODY;
-          else begin
-            ev_bad <= 1'b1;
-            state  <= RX_DROP;
-          end
+          else state <= RX_DROP;
         end
 
+        // RX_ER on a preamble byte or the SFD marks the frame as errored, as
+        // it does in the body, whatever the byte reads as
         RX_PREAMBLE: begin
           if (!rx_dv) begin
-            ev_bad <= 1'b1;
-            state  <= RX_IDLE;
-          end else if (rxd == 8'hD5) state <= RX_BODY;
-          else if (rxd != 8'h55) begin
-            ev_bad <= 1'b1;
-            state  <= RX_DROP;
+            ev_fcs_err <= err_seen;
+            ev_bad     <= !err_seen;
+            state      <= RX_IDLE;
+          end else begin
+            if (rx_er) err_seen <= 1'b1;
+            if (rxd == 8'hD5) state <= RX_BODY;
+            else if (rxd != 8'h55) state <= RX_DROP;
           end
         end
 
@@ -199,7 +199,14 @@ module host_rx_mac
           end
         end
 
-        default: if (!rx_dv) state <= RX_IDLE;
+        // Count a dropped frame once it has ended
+        default: begin
+          if (!rx_dv) begin
+            ev_fcs_err <= err_seen;
+            ev_bad     <= !err_seen;
+            state      <= RX_IDLE;
+          end else if (rx_er) err_seen <= 1'b1;
+        end
       endcase
     end
   end
