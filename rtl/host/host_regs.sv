@@ -206,6 +206,11 @@ module host_regs
     .rd_ack(cnt_ack), .rd_data(cnt_data), .ev_wrap
   );
 
+  // Synchronize the PLL lock bits, which come straight from the PLLs
+  logic [3:0] pll_locked_s;
+
+  sync_bits #(.WIDTH(4)) u_pll_lock_sync (.clk, .rst_n, .in(pll_locked), .out(pll_locked_s));
+
   always_comb begin
     case (acc_sel)
       SEL_ID:         read_value = ID_VALUE;
@@ -217,7 +222,7 @@ module host_regs
       SEL_IRQ_STATUS: read_value = 32'(irq_status);
       SEL_IRQ_ENABLE: read_value = 32'(irq_enable);
       SEL_STATUS:     read_value = (32'(link_locked) << STAT_LOCKED) | (32'(link_data_mode) << STAT_DATA_MODE) |
-                                   (32'(pll_locked) << STAT_PLL_LOCK) | (32'(sdram_init_done) << STAT_SDRAM_UP);
+                                   (32'(pll_locked_s) << STAT_PLL_LOCK) | (32'(sdram_init_done) << STAT_SDRAM_UP);
       SEL_ABORT:      read_value = 32'(abort_interval);
       SEL_RETRY:      read_value = 32'(retry_wait);
       SEL_PLL:        read_value = 32'(pll_dir) << STEP_DIR;

@@ -5,7 +5,8 @@ module lipper_clocks (
   input  logic       rst_n,
   input  logic       host_clk,
 
-  // CLKOS phase steps of the transmit PLLs, index 0 left, 1 right
+  // CLKOS phase steps of the transmit PLLs, index 0 left, 1 right, engine
+  // clock, one-cycle step requests
   input  logic [1:0] tx_phase_step,
   input  logic [1:0] tx_phase_dir,
 
@@ -29,6 +30,8 @@ module lipper_clocks (
   logic [1:0] tx_pll_lock;
   logic       engine_lock;
   logic       sd_lock;
+  logic [1:0] phase_step;
+  logic [1:0] phase_dir;
 
   // PLL A takes clk_25m from its dedicated input pin, PLLs B, C and D over
   // fabric routing. A DCCA primary clock cannot be used for them, because
@@ -69,8 +72,8 @@ module lipper_clocks (
       .CLKFB(tx_eclk[2 * side]),
       .PHASESEL1(1'b0),
       .PHASESEL0(1'b0),
-      .PHASEDIR(tx_phase_dir[side]),
-      .PHASESTEP(tx_phase_step[side]),
+      .PHASEDIR(phase_dir[side]),
+      .PHASESTEP(phase_step[side]),
       .PHASELOADREG(1'b0),
       .STDBY(1'b0),
       .PLLWAKESYNC(1'b0),
@@ -196,5 +199,40 @@ module lipper_clocks (
   reset_sync u_engine_reset   (.clk(engine_clk),   .arst_n(rst_n & engine_lock),    .rst_n(engine_rst_n));
   reset_sync u_sd_reset       (.clk(sd_clk),       .arst_n(rst_n & sd_lock),        .rst_n(sd_rst_n));
   reset_sync u_host_reset     (.clk(host_clk),     .arst_n(rst_n),                  .rst_n(host_rst_n));
+
+  // Step the transmit PLL phase. PHASEDIR is set one engine cycle before
+  // PHASESTEP rises and held until the next request, and PHASESTEP is high
+  // for two cycles, so the direction is settled three cycles ahead of the
+  // falling edge that applies the step. Both pins come straight from
+  // registers, because the PLL takes them on no fabric clock.
+  logic [1:0] step_request;
+  logic [1:0] step_held;
+
+  always_ff @(posedge engine_clk or negedge engine_rst_n) begin
+    if (!engine_rst_n) begin
+      step_request <= '0;
+      step_held    <= '0;
+    end else begin
+      step_request <= tx_phase_step;
+      step_held    <= step_request;
+    end
+  end
+
+  // The pin registers have no reset, so that a reset in the middle of a step
+  // neither cuts PHASESTEP short nor moves PHASEDIR under its falling edge.
+  // The requests are low in reset, so PHASESTEP falls at the next edge.
+  always_ff @(posedge engine_clk) begin
+    phase_step <= step_request | step_held;
+    for (int side = 0; side < 2; side++)
+      if (tx_phase_step[side]) phase_dir[side] <= tx_phase_dir[side];
+  end
+
+`ifndef SYNTHESIS
+  // Check that a step request never meets the pulse of the one before
+  always @(posedge engine_clk) begin
+    if (engine_rst_n && |(tx_phase_step & (step_request | step_held | phase_step)))
+      $error("lipper_clocks: phase step requested while the previous step is in progress");
+  end
+`endif
 
 endmodule
