@@ -297,13 +297,35 @@ the tools.
 
 The transmit PLLs take their feedback from the edge clock of radio 0 or 2,
 so the edge clocks at the I/O cells are phase locked to the reference. Each
-falling edge of ``tx_phase_step`` (index 0 left, 1 right) moves
+one-cycle request on ``tx_phase_step`` (index 0 left, 1 right) moves
 ``tx_clk_left`` or ``tx_clk_right`` by 1/8 VCO period (208 ps), later when
 ``tx_phase_dir`` is 0 and earlier when it is 1, so a 150 MHz period is 32
 steps. You use it at bring-up to centre the SCLK-to-ECLK transfer of the
-ODDRX2F cells (Interface timing budgets, Radio transmit links). Keep each
-step input high and low for at least one engine cycle. A transmit edge clock
-is never stopped, because that would also stop the PLL feedback.
+ODDRX2F cells (Interface timing budgets, Radio transmit links). A transmit
+edge clock is never stopped, because that would also stop the PLL feedback.
+
+The PLL applies a step on the falling edge of PHASESTEP. It needs PHASEDIR
+settled at least 5 ns before that edge and PHASESTEP high for at least 5 ns.
+Both figures are assumed. They come from the port notes of the Project
+Trellis ``ecppll`` tool (dynamic phase adjustment inputs), not from the
+device's sysCLOCK PLL user guide. ``lipper_clocks`` meets them in whole
+engine cycles:
+
+=========================  ====================================================
+Engine edge                PLL pins of the requested side
+=========================  ====================================================
+n (request taken)          PHASEDIR takes ``tx_phase_dir``
+n + 1                      PHASESTEP rises
+n + 3                      PHASESTEP falls and the step is applied, 33 ns after
+                           PHASEDIR changed and 22 ns after PHASESTEP rose
+=========================  ====================================================
+
+PHASEDIR then holds until the next request of that side. Both pins come
+straight from registers without reset, so a reset during a step lets the
+pulse end at the next engine edge with the direction unchanged. Requests
+must be at least four engine cycles apart, which the register bus ensures,
+and the RTL stops a simulation with ``lipper_clocks: phase step requested
+while the previous step is in progress`` when they are not.
 
 Reset plan
 ----------
@@ -337,7 +359,11 @@ edge clock stopped, resets released with the clock stopped, clock
 restarted), so the divider and both deserializers start on the same edge
 clock cycle. ``rx_gear_ready[r]`` then rises and ``rx_rst_n[r]`` is released
 two ``rx_clk[r]`` edges later. A pulse on ``rx_restart[r]`` asserts
-``rx_rst_n[r]`` at once, even with the receive clock stopped.
+``rx_rst_n[r]`` at once, even with the receive clock stopped. The toggles
+that carry receive events, link status frames and the clock-alive signal to
+the engine clock are not reset by it. They take ``engine_rst_n`` instead,
+as their synchronized copies on the engine clock do, so the two sides are
+only ever cleared together.
 
 The units pair their own resets at each crossing (``reset_sync`` instances
 in the link, SDRAM and host units, listed below), and what a reset of one
@@ -353,15 +379,20 @@ Clock crossings
 
 Every crossing between two clocks passes a synchronizer of ``rtl/common`` or
 a FIFO built on them, as the crossing check of the flow recognises them (Place
-and route flow, Clock crossing check). The bound column names the routed
-limit the check applies, derived in the Interface timing budgets (Clock
-crossings): T_d is one destination period, and a gray pointer or other
-multi-bit group must also have a bit spread below the shorter period. The
-36-bit block RAM reads that nextpnr does not time are timed by the check
-against the read clock period. Instance names are relative to
-``lipper_top``, with ``rx`` for ``gen_radio[r].u_link_rx``, ``tx`` for
-``gen_radio[r].u_link_tx`` and side ``left`` for radios 0 and 1, ``right``
-for radios 2 and 3.
+and route flow, Clock crossing check). The PLL pins are crossings too. LOCK
+changes on no fabric clock, so it reaches every register through a
+synchronizer, and PHASESTEP and PHASEDIR are taken by the PLL on no fabric
+clock, so they come straight from engine clock registers in the order given
+under PLL settings.
+
+The bound column names the routed limit the check applies, derived in the
+Interface timing budgets (Clock crossings): T_d is one destination period,
+and a gray pointer or other multi-bit group must also have a bit spread below
+the shorter period. The 36-bit block RAM reads that nextpnr does not time are
+timed by the check against the read clock period. Instance names are relative
+to ``lipper_top``, with ``rx`` for ``gen_radio[r].u_link_rx``, ``tx`` for
+``gen_radio[r].u_link_tx`` and side ``left`` for radios 0 and 1, ``right`` for
+radios 2 and 3.
 
 ==================  ==================  ==================================  =====================================  ======================================
 From                To                  What crosses                        Synchronizer, bound                    Instances
@@ -403,10 +434,11 @@ From                To                  What crosses                        Sync
                                                                                                                    ``u_supervisor.u_status_sync``
 ``engine_clk``      ``rx_clk[r]``       FIFO read pointer, delay request    gray pointer in ``sync_bits`` (d <     ``rx.u_line.u_rd_sync``,
                                         and its tap counts, receive and     T_d, spread), ``sync_bits`` with       ``rx.u_line.u_delay_req_sync``,
-                                        pointer resets, gearing reset       ``req/ack handshake data`` (d < T_d),  ``rx.u_line.u_hold_sync``,
-                                                                            ``reset_sync`` (none), ``gear_sync``   ``rx.u_line.u_ptr_sync``,
-                                                                            start-up reset (d < T_d, routed        ``u_io.g_rx[r].u_rx_reset``,
-                                                                            netlist only)                          ``u_io.g_rx[r].u_gear_sync``
+                                        pointer resets, reset of the event  ``req/ack handshake data`` (d < T_d),  ``rx.u_line.u_hold_sync``,
+                                        toggles, gearing reset              ``reset_sync`` (none), ``gear_sync``   ``rx.u_line.u_ptr_sync``,
+                                                                            start-up reset (d < T_d, routed        ``rx.u_line.u_pair_sync``,
+                                                                            netlist only)                          ``u_io.g_rx[r].u_rx_reset``,
+                                                                                                                   ``u_io.g_rx[r].u_gear_sync``
 ``engine_clk``      ``tx_clk_<side>``   BA and retry queues, flush          ``link_frame_fifo`` with               ``tx.u_ba_queue``,
                                         request, transmit reset             ``bram_2clk_outreg`` block RAM         ``tx.u_retry_queue``,
                                                                             (inside the memory) and gray           ``tx.u_flush_sync``, ``tx.u_tx_rst``
@@ -424,6 +456,16 @@ From                To                  What crosses                        Sync
 ``rx_clk[r]``       ``tx_clk_<side>``   statistics snapshot and its         ``sync_bits`` with ``req/ack           ``tx.u_stat_ack_sync``,
                                         acknowledge, lock states for        handshake data``, ``sync_bits`` (d <   ``tx.u_train_sync``
                                         training                            T_d, spread)
+PLL A to D LOCK     ``engine_clk``      lock bits into STATUS [11:8]        ``sync_bits`` (none, asynchronous      ``u_host.u_regs.u_pll_lock_sync``
+                                                                            source)
+PLL A to D LOCK     ``tx_clk_<side>``,  domain resets                       ``reset_sync`` (none)                  ``u_clocks.u_tx_left_reset``,
+                    ``engine_clk``,                                                                                ``u_clocks.u_tx_right_reset``,
+                    ``sd_clk``                                                                                     ``u_clocks.u_engine_reset``,
+                                                                                                                   ``u_clocks.u_sd_reset``
+``engine_clk``      PLL A, B            PHASESTEP and PHASEDIR of a         registers driving the pins directly,   ``u_clocks.phase_step``,
+                    PHASESTEP,          PLL_STEP request                    order in engine cycles (none,          ``u_clocks.phase_dir``
+                    PHASEDIR                                                PHASEDIR 33 ns ahead of the applying
+                                                                            edge where 5 ns is needed)
 ==================  ==================  ==================================  =====================================  ======================================
 
 I/O cell interface
