@@ -78,7 +78,10 @@ module tb_host;
   // ---------------------------------------------------------------------------
   // GMII transmitter towards the DUT
   // ---------------------------------------------------------------------------
-  task automatic send_raw(input byte unsigned frame [$], input bit bad_fcs, input bit rx_error);
+  // RX_ER goes with byte error_at of the line, counted from the first
+  // preamble byte
+  task automatic send_raw(input byte unsigned frame [$], input bit bad_fcs, input bit rx_error,
+                          input int error_at = 20);
     logic [31:0] fcs;
     byte unsigned line_bytes [$];
     fcs = fcs_of(frame);
@@ -90,7 +93,7 @@ module tb_host;
     foreach (line_bytes[i]) begin
       gmii_rx_dv = 1;
       gmii_rxd   = line_bytes[i];
-      gmii_rx_er = rx_error && i == 20;
+      gmii_rx_er = rx_error && i == error_at;
       @(posedge host_clk); #1;
     end
     gmii_rx_dv = 0;
@@ -739,6 +742,177 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------------
+  // RX_ER with RX_DV on one byte of a request, preamble and SFD included
+  // ---------------------------------------------------------------------------
+  task automatic read_host_counts(output logic [31:0] fcs_errors, output logic [31:0] bad);
+    op_t r [$];
+    transact('{rd(REG_COUNTER0 + 24'(4 * CG_HOST_FCS_ERR)), rd(REG_COUNTER0 + 24'(4 * CG_HOST_BAD))}, r);
+    check(r.size() == 2, "two counters back");
+    fcs_errors = r.size() == 2 ? r[0].data : 'x;
+    bad        = r.size() == 2 ? r[1].data : 'x;
+  endtask
+
+  task automatic rx_error_cases();
+    byte unsigned f [$];
+    logic [31:0] fcs_before, fcs_after, bad_before, bad_after, v;
+    int n_before, last_fcs;
+    int positions [4];
+    string names [4];
+
+    $display("tb_host: RX_ER on a preamble byte, the SFD, a destination byte and an FCS byte");
+
+    // Line bytes: seven 0x55, the SFD, the frame and its four FCS bytes
+    build_request(f, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd1, 8'h05, '{wr(REG_SCRATCH, 32'hBAD0_0000)});
+    last_fcs = 8 + f.size() + 3;
+    positions = '{2, 7, 8, last_fcs};
+    names = '{"third preamble byte", "SFD", "first destination byte", "last FCS byte"};
+
+    foreach (positions[k]) begin
+      write_reg(REG_SCRATCH, 32'h600D_0000);
+      read_host_counts(fcs_before, bad_before);
+      build_request(f, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd1, 8'h05, '{wr(REG_SCRATCH, 32'hBAD0_0000 + 32'(k))});
+      seq_next++;
+      n_before = rx_frames.size();
+      send_raw(f, 0, 1, positions[k]);
+      repeat (3000) @(posedge host_clk);
+      check(rx_frames.size() == n_before, $sformatf("request with RX_ER on the %s answered", names[k]));
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_back());
+      read_reg(REG_SCRATCH, v);
+      read_host_counts(fcs_after, bad_after);
+      check(v == 32'h600D_0000, $sformatf("request with RX_ER on the %s wrote SCRATCH %h", names[k], v));
+      check(fcs_after == fcs_before + 1,
+            $sformatf("request with RX_ER on the %s counted %0d times in CG_HOST_FCS_ERR, want 1", names[k],
+                      fcs_after - fcs_before));
+      check(bad_after == bad_before,
+            $sformatf("request with RX_ER on the %s counted in CG_HOST_BAD", names[k]));
+      $display("tb_host: RX_ER on the %s: SCRATCH %h, CG_HOST_FCS_ERR +%0d, CG_HOST_BAD +%0d", names[k], v,
+               fcs_after - fcs_before, bad_after - bad_before);
+    end
+
+    // The same request without RX_ER is carried out
+    write_reg(REG_SCRATCH, 32'h0000_0000);
+    write_reg(REG_SCRATCH, 32'hBAD0_0003);
+    read_reg(REG_SCRATCH, v);
+    check(v == 32'hBAD0_0003, "the request without RX_ER did not write SCRATCH");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // PLL lock bits of STATUS and the phase step outputs
+  // ---------------------------------------------------------------------------
+  // Record the lock inputs of every engine cycle, and match each STATUS read
+  // on the register bus against them. A read answered at edge n returns the
+  // locks driven after edge n - lag. Lag 1 means an input taken straight into
+  // the read register, and a change has passed two synchronizer edges before
+  // the read value only from lag 3 on.
+  localparam int LOCK_LAG_MIN = 3;
+  localparam int LOCK_LAG_MAX = 6;
+
+  logic [3:0] lock_driven [int];
+  int         lock_cycle = 0;
+  bit         lock_walk = 0;
+  bit         status_pending [$];
+  int         lag_count [16];
+  int         status_matched = 0;
+  int         lock_bad = 0;
+
+  initial foreach (lag_count[i]) lag_count[i] = 0;
+
+  always @(posedge engine_clk) begin
+    if (lock_walk) begin
+      #1;
+      pll_locked = pll_locked + 4'd1;
+    end
+  end
+
+  always @(negedge engine_clk) begin
+    lock_cycle++;
+    lock_driven[lock_cycle] = pll_locked;
+    if (dut.u_regs.bus_ack && status_pending.size() != 0) begin
+      if (status_pending.pop_front() && lock_walk) begin
+        automatic int lag = -1;
+        for (int j = 0; j < 16 && lag < 0; j++)
+          if (lock_driven.exists(lock_cycle - j) && lock_driven[lock_cycle - j] == dut.u_regs.bus_rdata[STAT_PLL_LOCK +: 4])
+            lag = j;
+        status_matched++;
+        if (lag >= 0) lag_count[lag]++;
+        if (lag < LOCK_LAG_MIN || lag > LOCK_LAG_MAX) begin
+          if (lock_bad == 0)
+            $display("tb_host: %0t STATUS read answered at engine cycle %0d returned PLL locks %h, driven %0d cycles before",
+                     $time, lock_cycle, dut.u_regs.bus_rdata[STAT_PLL_LOCK +: 4], lag);
+          lock_bad++;
+        end
+      end
+    end
+    if (dut.u_regs.bus_valid) status_pending.push_back(!dut.u_regs.bus_write && dut.u_regs.bus_addr == REG_STATUS);
+  end
+
+  // PHASEDIR settles at least one engine cycle before a PHASESTEP pulse
+  // rises and holds until after it falls. Each check runs one step after
+  // the edge, so that a change in the same step is seen.
+  localparam realtime PLL_DIR_SETUP = 11112ps;
+
+  realtime pll_dir_time = 0;
+  int      pll_rises = 0, pll_dir_steps = 0;
+
+  always @(posedge pll_dir or negedge pll_dir) pll_dir_time = $realtime;
+
+  for (genvar side = 0; side < 2; side++) begin : g_pll_order
+    always @(posedge pll_step[side]) begin
+      automatic realtime rise = $realtime, fall;
+      automatic realtime setup;
+      #1ps;
+      setup = rise - pll_dir_time;
+      pll_rises++;
+      @(negedge pll_step[side]);
+      fall = $realtime;
+      #1ps;
+      check(pll_dir_time <= rise - PLL_DIR_SETUP,
+            $sformatf("PHASEDIR of side %0d changed %0t after PHASESTEP rose (pulse %0t to %0t), set-up %0t, want %0t",
+                      side, pll_dir_time - rise, rise, fall, setup, PLL_DIR_SETUP));
+      check(fall - rise >= PLL_DIR_SETUP,
+            $sformatf("PHASESTEP pulse of side %0d lasted %0t, want at least one engine cycle", side, fall - rise));
+    end
+  end
+
+  task automatic pll_cases();
+    op_t r [$];
+    logic [31:0] v;
+    int rises, seen;
+
+    $display("tb_host: STATUS reads while the PLL locks change every engine cycle");
+    lock_walk = 1;
+    begin
+      op_t ops [$];
+      for (int i = 0; i < 48; i++) ops.push_back(rd(REG_STATUS));
+      seen = status_matched;
+      transact(ops, r);
+    end
+    lock_walk = 0;
+    @(posedge engine_clk); #1;
+    pll_locked = 4'b1111;
+    check(status_matched - seen == 48, $sformatf("%0d STATUS reads seen on the register bus, want 48",
+                                                 status_matched - seen));
+    check(lock_bad == 0, $sformatf("%0d of 48 STATUS reads returned PLL locks driven fewer than %0d or more than %0d engine cycles before",
+                                   lock_bad, LOCK_LAG_MIN, LOCK_LAG_MAX));
+    $display("tb_host: STATUS lock bits by lag in engine cycles: %0d at 0, %0d at 1, %0d at 2, %0d at 3, %0d at 4, %0d at 5 or more",
+             lag_count[0], lag_count[1], lag_count[2], lag_count[3], lag_count[4],
+             status_matched - lag_count[0] - lag_count[1] - lag_count[2] - lag_count[3] - lag_count[4]);
+    repeat (10) @(posedge engine_clk);
+    read_reg(REG_STATUS, v);
+    check(v[STAT_PLL_LOCK +: 4] == 4'b1111, $sformatf("STATUS %h once the locks have settled", v));
+
+    // Each write turns the direction and steps at once
+    $display("tb_host: PLL_STEP writes that turn the direction");
+    rises = pll_rises;
+    transact('{wr(REG_PLL_STEP, 32'h001), rd(REG_PLL_STEP), wr(REG_PLL_STEP, 32'h102), rd(REG_PLL_STEP),
+               wr(REG_PLL_STEP, 32'h003)}, r);
+    repeat (20) @(posedge engine_clk);
+    check(r.size() == 5 && r[1].data == 32'h000 && r[3].data == 32'h100, "PLL_STEP direction read back");
+    check(pll_rises - rises == 4, $sformatf("%0d PHASESTEP pulses, want 4", pll_rises - rises));
+    check(pll_dir == 1'b0, "PHASEDIR after the last write");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -980,6 +1154,8 @@ module tb_host;
     delay_refusal_cases();
     open_refused_cases();
     session_capture_cases();
+    rx_error_cases();
+    pll_cases();
 
     ops.delete();
     for (int i = 0; i < 8; i++) ops.push_back(rd(REG_SESS_DATA0 + 24'(4 * i)));
