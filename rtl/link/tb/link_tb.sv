@@ -641,6 +641,45 @@ module link_tb #(
     flip[0][0] = 0;
   endtask
 
+  // Turn one idle byte from A into a framing error at B, a hundred bytes
+  // after a link status frame began, while A has no other frame to send
+  task automatic junk_byte_a_to_b();
+    @(posedge tx_clk_a iff (mon_pos[0] == 1 && mon_type[0] == int'(FT_LINK_STAT)));
+    repeat (100) @(posedge tx_clk_a);
+    check(mon_pos[0] < 0 && ba_level[0] == 0 && retry_level[0] == 0, "junk byte would fall into a frame");
+    flip_a_to_b();
+  endtask
+
+  // One BA frame from A arrives at B with a bad CRC
+  task automatic bad_crc_a_to_b();
+    send(0, 2, 0);
+    wait_ba_byte(12);
+    flip_a_to_b();
+    wait_idle(0);
+  endtask
+
+  // B's receive FIFO fills with its engine side stalled, and exactly one
+  // frame is lost to overflow before the stall ends
+  task automatic one_overflow_at_b();
+    int base = n_ovf[1];
+    int guard = 0;
+    stall[1] = 1;
+    wait_engine(20);
+    if (fifo_level[1] < 8'd100) begin
+      send(0, 100 - int'(fifo_level[1]), 0);
+      wait_idle(0);
+    end
+    while (n_ovf[1] == base && guard < 200) begin
+      send(0, 1, 0);
+      @(posedge engine_clk iff (ba_to_send[0] == 0 && ba_level[0] == 0));
+      wait_engine(150);
+      guard++;
+    end
+    stall[1] = 0;
+    check(n_ovf[1] == base + 1, $sformatf("B counted %0d overflows while filling its FIFO, expected 1", n_ovf[1] - base));
+    wait_engine(2000);
+  endtask
+
   // Offer single BA frames to side s while its transmitter is idle, each
   // just after a link status frame, so that no other frame is due, and time
   // each from ba_valid to its sync byte. The start moves by one engine cycle
@@ -1279,6 +1318,61 @@ module link_tb #(
     check(g_side[0].u_tx.u_ba_queue.read_margin < 1000000 && g_side[1].u_tx.u_ba_queue.read_margin < 1000000 &&
           g_side[0].u_tx.u_retry_queue.read_margin < 1000000 && g_side[1].u_tx.u_retry_queue.read_margin < 1000000,
           "a queue's write-before-read check saw no read");
+
+    // Test 23: B's receive clock stops for 20 us after CRC, framing and
+    // overflow errors, and its receive side is reset alone when the clock
+    // returns, as the gearing restart does. No count may change from the
+    // drop to the retrain, whatever the number of errors before it.
+    $display("link_tb: test 23, counts across a stopped receive clock and a receive reset");
+    begin
+      int rounds_crc [4] = '{1, 2, 1, 3};
+      int rounds_framing [4] = '{1, 1, 2, 3};
+      int rounds_ovf [4] = '{1, 0, 1, 0};
+      int base_framing, crc_at_drop, framing_at_drop, ovf_at_drop;
+
+      for (int round = 0; round < 4; round++) begin
+        wait_idle(0);
+        base_crc  = n_crc[1];
+        base_ovf  = n_ovf[1];
+        base_framing = n_framing[1];
+        for (int i = 0; i < rounds_crc[round]; i++) bad_crc_a_to_b();
+        for (int i = 0; i < rounds_framing[round]; i++) junk_byte_a_to_b();
+        if (rounds_ovf[round] != 0) one_overflow_at_b();
+        wait_engine(1000);
+        crc_at_drop     = n_crc[1];
+        framing_at_drop = n_framing[1];
+        ovf_at_drop     = n_ovf[1];
+        check(crc_at_drop - base_crc == rounds_crc[round] && framing_at_drop - base_framing == rounds_framing[round] &&
+              ovf_at_drop - base_ovf == rounds_ovf[round],
+              $sformatf("round %0d: B counted %0d CRC, %0d framing and %0d overflow errors before the drop, sent %0d %0d %0d",
+                        round + 1, crc_at_drop - base_crc, framing_at_drop - base_framing, ovf_at_drop - base_ovf,
+                        rounds_crc[round], rounds_framing[round], rounds_ovf[round]));
+
+        base_flush = flush_count[1];
+        set_gate(1, 0);
+        wait_engine(1800);
+        set_gate(1, 1);
+        @(posedge engine_clk iff sv_clock_present[1]);
+        rx_arst_n[1] = 0;
+        wait_engine(32);
+        rx_arst_n[1] = 1;
+        wait_data_mode($sformatf("test 23 round %0d", round + 1), 300);
+        wait_engine(2000);
+        check(flush_count[1] == base_flush + 1, $sformatf("round %0d: no flush walk for the drop", round + 1));
+        check(n_crc[1] == crc_at_drop,
+              $sformatf("round %0d: CR_CRC_ERR of B rose by %0d across the drop and the receive reset",
+                        round + 1, n_crc[1] - crc_at_drop));
+        check(n_framing[1] == framing_at_drop,
+              $sformatf("round %0d: CR_FRAMING_ERR of B rose by %0d across the drop and the receive reset",
+                        round + 1, n_framing[1] - framing_at_drop));
+        check(n_ovf[1] == ovf_at_drop,
+              $sformatf("round %0d: CR_FIFO_OVF of B rose by %0d across the drop and the receive reset",
+                        round + 1, n_ovf[1] - ovf_at_drop));
+        $display("%t   round %0d: %0d CRC, %0d framing, %0d overflow errors sent; counts rose by %0d, %0d, %0d across the drop",
+                 $time, round + 1, rounds_crc[round], rounds_framing[round], rounds_ovf[round],
+                 n_crc[1] - crc_at_drop, n_framing[1] - framing_at_drop, n_ovf[1] - ovf_at_drop);
+      end
+    end
 
     end_run();
   end
