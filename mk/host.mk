@@ -19,6 +19,11 @@ host-lint: $(HOST_DIR)/lint.vlt
 	@echo "host-lint: verilator --lint-only -Wall"
 	verilator --lint-only -Wall --timescale 1ns/1ps $(HOST_DIR)/lint.vlt sim/models/DP16KD.sv $(HOST_RTL) --top-module host_port
 
+# The PLL_STEP outputs drive the transmit PLLs through lipper_clocks, whose
+# phase step pins have a testbench of their own
+HOST_PLL_TB := rtl/common/reset_sync.sv sim/models/EHXPLLL.sv sim/models/ECLKSYNCB.sv rtl/io/lipper_clocks.sv \
+               rtl/host/tb/tb_pll_step.sv
+
 host-test: host-lint
 	@echo "host-test: unit testbench"
 	@mkdir -p $(HOST_DIR)/sim
@@ -27,6 +32,13 @@ host-test: host-lint
 	  || (cat $(HOST_DIR)/sim/build.log; exit 1)
 	$(HOST_DIR)/sim/obj/tb_host +verilator+seed+1 | tee $(HOST_DIR)/sim/run.log
 	@grep -q "^tb_host: PASS" $(HOST_DIR)/sim/run.log
+	@echo "host-test: transmit PLL phase steps"
+	@mkdir -p $(HOST_DIR)/pll
+	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_pll_step \
+	  -Mdir $(HOST_DIR)/pll/obj $(HOST_PLL_TB) -o tb_pll_step > $(HOST_DIR)/pll/build.log 2>&1 \
+	  || (cat $(HOST_DIR)/pll/build.log; exit 1)
+	$(HOST_DIR)/pll/obj/tb_pll_step | tee $(HOST_DIR)/pll/run.log
+	@grep -q "^tb_pll_step: PASS" $(HOST_DIR)/pll/run.log
 	@echo "host-test: PASS"
 
 # Planted faults, each copy of the RTL must make the testbench fail, and the

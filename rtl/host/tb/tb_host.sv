@@ -846,32 +846,12 @@ module tb_host;
     if (dut.u_regs.bus_valid) status_pending.push_back(!dut.u_regs.bus_write && dut.u_regs.bus_addr == REG_STATUS);
   end
 
-  // PHASEDIR settles at least one engine cycle before a PHASESTEP pulse
-  // rises and holds until after it falls. Each check runs one step after
-  // the edge, so that a change in the same step is seen.
-  localparam realtime PLL_DIR_SETUP = 11112ps;
+  // Step requests on the PLL_STEP outputs. Their order at the PLL pins is
+  // checked by the phase step testbench.
+  int pll_rises = 0;
 
-  realtime pll_dir_time = 0;
-  int      pll_rises = 0, pll_dir_steps = 0;
-
-  always @(posedge pll_dir or negedge pll_dir) pll_dir_time = $realtime;
-
-  for (genvar side = 0; side < 2; side++) begin : g_pll_order
-    always @(posedge pll_step[side]) begin
-      automatic realtime rise = $realtime, fall;
-      automatic realtime setup;
-      #1ps;
-      setup = rise - pll_dir_time;
-      pll_rises++;
-      @(negedge pll_step[side]);
-      fall = $realtime;
-      #1ps;
-      check(pll_dir_time <= rise - PLL_DIR_SETUP,
-            $sformatf("PHASEDIR of side %0d changed %0t after PHASESTEP rose (pulse %0t to %0t), set-up %0t, want %0t",
-                      side, pll_dir_time - rise, rise, fall, setup, PLL_DIR_SETUP));
-      check(fall - rise >= PLL_DIR_SETUP,
-            $sformatf("PHASESTEP pulse of side %0d lasted %0t, want at least one engine cycle", side, fall - rise));
-    end
+  for (genvar side = 0; side < 2; side++) begin : g_pll_rises
+    always @(posedge pll_step[side]) pll_rises++;
   end
 
   task automatic pll_cases();
@@ -908,8 +888,8 @@ module tb_host;
                wr(REG_PLL_STEP, 32'h003)}, r);
     repeat (20) @(posedge engine_clk);
     check(r.size() == 5 && r[1].data == 32'h000 && r[3].data == 32'h100, "PLL_STEP direction read back");
-    check(pll_rises - rises == 4, $sformatf("%0d PHASESTEP pulses, want 4", pll_rises - rises));
-    check(pll_dir == 1'b0, "PHASEDIR after the last write");
+    check(pll_rises - rises == 4, $sformatf("%0d step requests, want 4", pll_rises - rises));
+    check(pll_dir == 1'b0, "direction after the last write");
   endtask
 
   // ---------------------------------------------------------------------------
