@@ -44,22 +44,27 @@ host-test: host-lint
 # Planted faults, each copy of the RTL must make the testbench fail, and the
 # reset faults must fail on the crossing checks named beside them. The reset
 # faults give one side of the crossings its own reset alone and drop the
-# awake handshake, as the port had it before the pair resets.
-HOST_FAULTS := crc counter status answer reset_host reset_engine
+# awake handshake, as the port had it before the pair resets. The rx_er
+# fault ignores RX_ER after the first byte, which the checks of RX_ER on a
+# destination byte and on an FCS byte must report.
+HOST_FAULTS := crc counter status answer rx_er reset_host reset_engine
 HOST_FAULT_crc          := s/fcs_ok    <= crc == CRC32_RESIDUE \&\& !err_seen;/fcs_ok    <= !err_seen;/
 HOST_FAULT_counter      := s/pending\[i\] <= ((slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending\[i\]) + 8'(events\[i\]);/pending[i] <= (slot_valid \&\& slot == 7'(i)) ? 8'd0 : pending[i] + 8'(events[i]);/
 HOST_FAULT_status       := s/BUS_READ_ONLY: return OPS_READ_ONLY;/BUS_READ_ONLY: return OPS_UNMAPPED;/
 HOST_FAULT_answer       := s/sess_status <= resp.status;/sess_status <= RS_DONE;/
+HOST_FAULT_rx_er        := s/if (rx_er) err_seen <= 1'b1;/;/
 HOST_FAULT_reset_host   := s/\.arst_n(host_rst_n \&\& engine_rst_n), \.rst_n(h_pair_rst_n)/.arst_n(host_rst_n), .rst_n(h_pair_rst_n)/;s/sync_bits u_h_up_sync .*/assign h_up = 1'b1;/
 HOST_FAULT_reset_engine := s/\.arst_n(host_rst_n \&\& engine_rst_n), \.rst_n(e_pair_rst_n)/.arst_n(engine_rst_n), .rst_n(e_pair_rst_n)/;s/sync_bits u_e_up_sync .*/assign e_up = 1'b1;/
 HOST_EXPECT_reset_host   := request descriptor pushed while the engine side|response descriptor taken while the engine side
 HOST_EXPECT_reset_engine := request started while the host side|response descriptor pushed while the host side
+HOST_EXPECT_rx_er        := request with RX_ER on the first destination byte answered|request with RX_ER on the last FCS byte answered
 
 host-fault:
 	@for f in $(HOST_FAULTS); do \
 	  d=$(HOST_DIR)/fault/$$f; rm -rf $$d; mkdir -p $$d/rtl; cp $(HOST_RTL) $$d/rtl/; \
 	  case $$f in crc) e="$(HOST_FAULT_crc)";; counter) e="$(HOST_FAULT_counter)";; status) e="$(HOST_FAULT_status)";; \
 	    answer) e="$(HOST_FAULT_answer)";; \
+	    rx_er) e="$(HOST_FAULT_rx_er)"; x="$(HOST_EXPECT_rx_er)";; \
 	    reset_host) e="$(HOST_FAULT_reset_host)"; x="$(HOST_EXPECT_reset_host)";; \
 	    reset_engine) e="$(HOST_FAULT_reset_engine)"; x="$(HOST_EXPECT_reset_engine)";; esac; \
 	  sed -i "$$e" $$d/rtl/*.sv; \
@@ -74,6 +79,11 @@ host-fault:
 	  case $$f in reset_*) \
 	    echo "$$x" | tr '|' '\n' | while read -r m; do \
 	      grep -q "crossing: $$m" $$d/run.log || { echo "host-fault: $$f: the check '$$m' did not fire"; exit 1; }; \
+	      echo "host-fault: $$f: fired: $$m"; \
+	    done || exit 1;; \
+	  rx_er) \
+	    echo "$$x" | tr '|' '\n' | while read -r m; do \
+	      grep -q "ERROR.*$$m" $$d/run.log || { echo "host-fault: $$f: the check '$$m' did not fire"; exit 1; }; \
 	      echo "host-fault: $$f: fired: $$m"; \
 	    done || exit 1;; esac; \
 	  echo "host-fault: $$f: caught"; \
