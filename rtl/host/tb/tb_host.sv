@@ -789,8 +789,7 @@ module tb_host;
                fcs_after - fcs_before, bad_after - bad_before);
     end
 
-    // The same request without RX_ER is carried out
-    write_reg(REG_SCRATCH, 32'h0000_0000);
+    // Check that the request is carried out without RX_ER
     write_reg(REG_SCRATCH, 32'hBAD0_0003);
     read_reg(REG_SCRATCH, v);
     check(v == 32'hBAD0_0003, "the request without RX_ER did not write SCRATCH");
