@@ -2,7 +2,7 @@
 
 HOST_DIR := $(BUILD)/host
 HOST_RTL := rtl/pkg/lipper_pkg.sv rtl/host/host_eth_pkg.sv rtl/host/host_regs_pkg.sv \
-            rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv \
+            rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/common/event_merge.sv \
             rtl/common/bram_2clk_outreg.sv rtl/host/host_rx_mac.sv rtl/host/host_tx_mac.sv \
             rtl/host/host_request.sv rtl/host/host_counters.sv rtl/host/host_regs.sv rtl/host/host_port.sv
 HOST_TB  := sim/models/DP16KD.sv rtl/host/tb/tb_host.sv

@@ -218,11 +218,21 @@ module host_port
     end
   end
 
+  // Merge the three request-drop events so that two in one cycle count twice
+  logic host_bad_rx, host_bad;
+
+  event_merge u_bad_rx_merge (
+    .clk(engine_clk), .rst_n(engine_rst_n), .a(ev_rx_bad), .b(ev_rx_drop), .out(host_bad_rx)
+  );
+  event_merge u_bad_merge (
+    .clk(engine_clk), .rst_n(engine_rst_n), .a(host_bad_rx), .b(ev_op_bad), .out(host_bad)
+  );
+
   always_comb begin
     all_events = events_q;
     all_events[CG_HOST_FRAMES]  = events_q[CG_HOST_FRAMES] | ev_frame;
     all_events[CG_HOST_FCS_ERR] = events_q[CG_HOST_FCS_ERR] | ev_fcs_err;
-    all_events[CG_HOST_BAD]     = events_q[CG_HOST_BAD] | ev_rx_bad | ev_rx_drop | ev_op_bad;
+    all_events[CG_HOST_BAD]     = events_q[CG_HOST_BAD] | host_bad;
     all_events[CG_SESSION_CMDS] = events_q[CG_SESSION_CMDS] | ev_session;
   end
 
