@@ -278,7 +278,8 @@ alignment and lock.
      - opens an exchange and protects its windows (specification, Trigger
        tracker). With both slots in use, the older exchange that has not
        ended is aborted. With both slots ended and waiting for their BA, the
-       schedule and every frame behind it wait in the receive FIFO.
+       schedule is counted and waits, and every frame behind it waits in the
+       receive FIFO, until one of them is answered.
      - CR_TRIGGERS, CR_ABORT_SUPER
    * - valid trigger schedule with the ID of an open exchange
      - the open exchange is aborted and the new one opened
@@ -340,6 +341,11 @@ loss, flush and retrain, Radio enable). At the pins of radio r you see:
 
 * CR_LINK_DROP counts once, and every exchange of the radio that has not
   ended is aborted (CR_ABORT_TIME).
+* A schedule read from the receive FIFO after the drop is aborted by the
+  drop and counts in CR_ABORT_TIME, as is a schedule that was read before the
+  drop and still waits behind two ended exchanges. An exchange end frame
+  behind it is ignored. Every schedule counted in CR_TRIGGERS is answered or
+  counted aborted.
 * The frame on the wire and the frame already chosen after it are sent in
   full. Every other BA and retry frame queued or made from the drop until the
   receiver of radio r locks again is discarded and counted (CR_BA_DISCARD,
@@ -412,6 +418,10 @@ port). The points below add what you see on the wire.
   before its 0xD5. The destination address is not checked, so a broadcast
   request of EtherType 0x88B5 is executed as well. Every CRC-good frame of
   another EtherType counts in CG_HOST_BAD.
+* RX_ER with RX_DV on any byte of a frame, the 0x55 bytes and the 0xD5
+  included, drops it and counts it in CG_HOST_FCS_ERR, also when the frame
+  breaks another rule. A frame dropped for its preamble is counted when it
+  ends.
 * Every response starts with seven 0x55 bytes and 0xD5, is at least 64
   bytes long from the destination address to the FCS, and is followed by at
   least 12 idle bytes. ``rgmii_tx_ctl`` never signals an error, and no
@@ -583,6 +593,8 @@ of these hold:
   read, which the prefetch gives when the schedule leads the closing frame
   by the time of the specification (Schedule lead for cold windows) for the
   number of windows that were not cached,
+* the schedule was read from the receive FIFO at least 2.4 us before the
+  closing frame, so that every protect of the exchange has been sent,
 * every record of the exchange that arrived before the end has completed,
   so none waits for a fill (specification, Record waiting for a prefetch
   fill),

@@ -78,7 +78,10 @@ are queued in a 6-bit counter that saturates at 63 and passed on at most once
 per eight receive cycles. Lock is lost after 16 framing errors in an
 interval, so the counter fills only when the link locks and loses lock again
 within a few hundred cycles, over and over. Counts still queued when the
-receive clock stops are lost. ``ev_partial_drop`` is raised in the engine
+receive clock stops are passed on once it runs again. The toggles and the
+framing queue are reset by the engine reset, as their synchronized copies
+are, and not by ``arst_n``, so a gearing restart never changes a toggle under
+the engine side. ``ev_partial_drop`` is raised in the engine
 domain when the supervisor freezes the FIFO while a frame is in progress.
 
 Lock, lock report, lane alignment and skew reach the engine through
@@ -301,11 +304,16 @@ What a reset of each domain alone does at the link is given in the
 specification (Resets). Within the link units:
 
 * ``hold_n`` resets lock, alignment, parser, counts and the FIFO write side.
-  The delay control and the clock toggle run on ``arst_n`` and keep going.
+  The delay control runs on ``arst_n`` and keeps going.
 * ``arst_n`` alone resets everything on the receive clock but the FIFO write
-  pointer, so the engine side keeps reading the records that were complete
-  until the pair reset of the drop. A delay request made during the reset is
-  carried out once after it.
+  pointer, the toggles toward the engine clock (CRC, overflow and framing
+  events, link status frames, clock alive) and the framing queue. The engine
+  side keeps reading the records that were complete until the pair reset of
+  the drop. A delay request made during the reset is carried out once after
+  it.
+* ``engine_rst_n`` also resets the toggles toward the engine clock and the
+  framing queue, through a ``reset_sync`` on the receive clock
+  (``u_line.u_pair_sync``), at the same moment as their synchronized copies.
 * ``tx_rst_n`` empties both queues without a count and holds ``ba_ready`` and
   ``retry_ready`` low until both sides are out of reset. The framer restarts
   with TS1 and ``data_mode_e`` falls, so the supervisor takes the radio down,
@@ -637,6 +645,13 @@ Case                                        Checks
 22, BA queue latency                        12 single BA frames per side into an idle transmitter,
                                             ``ba_valid`` to sync byte at most 4 Pe + 8 Pt (97.8 ns
                                             at 90 and 150 MHz)
+23, errors before a stopped receive clock   four rounds of 1, 2, 1 and 3 bad-CRC frames, 1, 1, 2
+                                            and 3 junk bytes between frames and 1, 0, 1 and 0
+                                            frames into a full receive FIFO, then B's receive
+                                            clock stops for 20 us and B's receive side is reset
+                                            alone when it returns: CR_CRC_ERR, CR_FRAMING_ERR and
+                                            CR_FIFO_OVF of B unchanged from the drop to the
+                                            retrain
 every case                                  no queue fills while down, no frame taken while down is
                                             received, status interval at most 4,036 cycles, no
                                             reset check fires, no BA frame shown before its last

@@ -27,7 +27,9 @@ Address     Name                Access  Reset         Meaning
 0x00001C    IRQ_ENABLE          RW      0             [3:0] enable per IRQ_STATUS bit
 0x000020    STATUS              RO      inputs        [3:0] receiver locked per radio,
                                                       [7:4] link in data mode per radio,
-                                                      [11:8] PLL locks, [12] SDRAM ready
+                                                      [11:8] PLL locks, synchronized to the
+                                                      engine clock (two cycles late),
+                                                      [12] SDRAM ready
 0x000024    ABORT_INTERVAL      RW      540000        [19:0] exchange abort interval, engine
                                                       cycles (540000 is 6 ms)
 0x000028    RETRY_WAIT          RW      64            [15:0] wait of a lone retry entry for a

@@ -862,7 +862,10 @@ that succeeded. An overflow store line whose count falls to zero leaves the
 store. It is written back if dirty and is not moved into a way.
 
 A window named by two open exchanges therefore stays protected until both are
-answered or aborted.
+answered or aborted. The trigger tracker sends every protect of an exchange
+before the BA builder reads any window of that exchange, whatever the order
+in which schedules and ends arrive, so every window that a schedule names is
+protected, or refused with CG_UNPROTECTED, before its BA read.
 
 Checked by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1048,7 +1051,9 @@ BA builder
 
 The BA builder of a radio starts on an ended exchange once every record with
 its ID that arrived before the end has been completed by the pipeline, so that
-none is in flight or parked in the miss queue. Records for other exchanges and
+none is in flight or parked in the miss queue, and once every protect of the
+exchange has been sent to the cache. A protect that waits in the cache for a
+location does not hold the builder. Records for other exchanges and
 other windows do not hold it. One exchange is answered at a time.
 
 The builder reads the scheduled windows in schedule order, one BA read each
@@ -1299,8 +1304,8 @@ first.
 The receiver passes framing errors to the engine at most once every 8 receive
 cycles, and holds at most 63 that wait. CR_FRAMING_ERR therefore falls short
 of the errors received when more than 63 wait, which takes a link that locks
-and loses lock again within a few hundred cycles over and over, and by the
-errors still waiting when the receive clock stops.
+and loses lock again within a few hundred cycles over and over. Errors still
+waiting when the receive clock stops are counted once it runs again.
 
 Link loss, flush and retrain
 ----------------------------
@@ -1403,7 +1408,8 @@ rx_clk r       Link r drops as above. The receiver ignores its pins, and after
                the release it restarts lane alignment. Records that were
                complete in the receive FIFO before the reset are still
                applied, because the FIFO write pointer is reset only by the
-               pair reset of the drop.
+               pair reset of the drop. Errors received before the reset are
+               counted once, whatever the reset.
 tx_clk_left    The links of radios 0 and 1 drop. Their transmit pairs are
                held at a constant level, so the radios lose lock too. The
                reset empties both transmitters' BA and retry queues, and
@@ -1776,6 +1782,13 @@ closing record, or a record of its station parked ahead of it, for the rest
 of its fill (Record waiting for a prefetch fill), and the BA can then start
 later than 2 us. The lead that a schedule needs for that is derived in
 Schedule lead for cold windows.
+
+The builder also waits until every protect of the exchange has been sent.
+The tracker keeps four protects out, so the last of sixteen goes out after
+three round trips of a protect at the S0 wait of Schedule lead for cold
+windows (60 cycles), about 215 cycles or 2.4 us after the schedule is read.
+A schedule that leads its closing frame by that much adds nothing to the
+chain.
 
 A BA requester that presents a protect or an unprotect ranks after the
 window units at S0, so the protects of other radios' schedules never hold a

@@ -222,6 +222,18 @@ block RAM, LUT RAM of a FIFO                                     none routed    
                                                                                                                    two destination cycles after
                                                                                                                    its write pointer, which is
                                                                                                                    bounded as above
+PLL LOCK into ``sync_bits`` or ``reset_sync``                    none, d is listed                                 LOCK has no launch clock, so
+                                                                                                                   no arrival can be bounded
+                                                                                                                   against one, and the
+                                                                                                                   synchronizer takes it at any
+                                                                                                                   time
+engine-clock register to PHASESTEP or PHASEDIR                   d < T of the PLL's reference clock (40 ns)        the PLL samples both pins,
+                                                                                                                   and PHASEDIR is set one
+                                                                                                                   engine cycle before PHASESTEP
+                                                                                                                   rises, which stays high two
+                                                                                                                   engine cycles, so neither pin
+                                                                                                                   changes within the bound of
+                                                                                                                   the other
 ===============================================================  ================================================  ==============================
 
 T_d is 11.1 ns at 90 MHz, 8.0 ns at 125 MHz, 7.5 ns at 133.33 MHz and

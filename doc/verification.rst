@@ -553,7 +553,9 @@ link loss and training      ``link_drop_midframe``, ``link_drop_midtrigger``,
                             after the FPGA's first frame), ``status_timeout``
                             (40 us without status keeps the link, 80 us drops
                             it 56.9 to 59 us after the last one),
-                            ``ba_discard_stream`` and
+                            ``link_loss_error_counts`` (CR_CRC_ERR and
+                            CR_FRAMING_ERR read 1 before a clock stop of 20 us
+                            and after the retrain), ``ba_discard_stream`` and
                             ``ba_discard_two_exchanges`` (CR_BA_DISCARD equal
                             to ``ba_unsent``, CR_ANSWER_LOST per exchange),
                             ``radio_disable``, ``radio_disable_no_clock``,

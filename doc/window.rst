@@ -382,7 +382,10 @@ register a cycle after the read.
 A record whose base SN is not a multiple of 64 is discarded and counted in
 CR_STALE, and its last flag still reports the end of its exchange. A record
 answered RS_PARTIAL counts in CR_RECORDS and in CR_STALE and is otherwise
-handled like RS_DONE, retry and drop masks included. A schedule
+handled like RS_DONE, retry and drop masks included. When a record with a
+bad base SN is read in the cycle in which a stale or partial record
+completes, the second event is held in ``stale_extra`` and counted in a later
+cycle without a stale event. A schedule
 with a count of 0 or above 16 or a length code above 4, and a frame of
 unknown type, count in CR_FRAMING_ERR.
 
@@ -449,20 +452,24 @@ aborts the older exchange that has not ended and waits while its slot is
 released, and waits without an abort if both have ended; a schedule with
 the ID of an open exchange aborts it; the end of the younger exchange aborts
 the older one if it is still open; no record for the abort interval or a
-link drop aborts with CR_ABORT_TIME. None of these aborts an exchange that
-has ended. A build in progress at a link drop runs to its end, and an ended
+link drop aborts with CR_ABORT_TIME. A schedule held in the input register
+while the link is down is taken and counted in CR_ABORT_TIME without opening
+an exchange, because the window unit counted it in CR_TRIGGERS when reading
+it. None of these aborts an exchange that has ended. A build in progress at a link drop runs to its end, and an ended
 exchange that waits is built after it, so every BA frame of an exchange that
 had ended before the drop reaches ``link_tx``, which discards and counts it
 (CR_BA_DISCARD, CR_ANSWER_LOST).
 
 The protect, unprotect and BA read requests share one request port, and the
 tag of each request is its station number. One job (protect all of a slot,
-release all of a slot, or build) owns the port at a time, and the build has
-priority. At most four protects are picked and not yet answered, as many as
-the cache holds open for one radio, so that a protect never waits in the
-request register, where it could not be withdrawn. The build takes the port
-from a protect job as soon as the job's last pick has been issued, while its
-protects may still wait in the cache for a location. The tracker keeps, per
+release all of a slot, or build) owns the port at a time. At most four
+protects are picked and not yet answered, as many as the cache holds open for
+one radio, so that a protect never waits in the request register, where it
+could not be withdrawn. Protect jobs serve the older exchange first. A build
+that waits for the port stops the protects of the other slot, lets the
+protect job of its own slot run, and takes the port once every protect of its
+exchange has been issued, while those protects may still wait in the cache
+for a location. The other slot's protects resume after the build. The tracker keeps, per
 station, which protects are out, and the builder reads no station whose
 protect is out, so a response with that station's tag is always the
 protect's. Unprotects are issued only while no other request is out, and BA
