@@ -796,6 +796,147 @@ module tb_host;
   endtask
 
   // ---------------------------------------------------------------------------
+  // CG_HOST_BAD events of both clock domains in one engine cycle
+  // ---------------------------------------------------------------------------
+  // Count the engine cycles in which the answer of an unknown op code meets a
+  // receive drop that has crossed from the host clock. A gap below counts
+  // the idle host cycles from the last byte of one frame to the first
+  // preamble byte of the next, and send_raw leaves 13 at least.
+  int bad_with_op = 0;
+  int drop_with_op = 0;
+
+  always @(posedge engine_clk) begin
+    if (dut.ev_op_bad && dut.ev_rx_bad) bad_with_op++;
+    if (dut.ev_op_bad && dut.ev_rx_drop) drop_with_op++;
+  end
+
+  function automatic op_t bad_op();
+    return '{op: 8'h07, addr: REG_SCRATCH, data: 32'h0BAD_0BAD};
+  endfunction
+
+  // Check the number of responses and the unknown op code's status in the first
+  task automatic check_bad_op_answer(input int n_before, input int answers, input logic [15:0] seq, input int count,
+                                     input string what);
+    frame_t f;
+    check(rx_frames.size() == n_before + answers,
+          $sformatf("%s: %0d responses, want %0d", what, rx_frames.size() - n_before, answers));
+    if (rx_frames.size() <= n_before) return;
+    f = rx_frames[n_before];
+    check({f[14], f[15]} == seq && f[16] == 8'(count) && f.size() >= 18 + 8 * count &&
+          f[18 + 8 * (count - 1)] == OPS_BAD_OP,
+          $sformatf("%s: response to sequence %h does not answer its last operation %h", what, seq, OPS_BAD_OP));
+  endtask
+
+  // Sweep the gap between a request whose last op code is unknown and a
+  // frame of another EtherType, so that the malformed frame's drop reaches
+  // the counters in the engine cycle of the unknown op code at some gaps
+  task automatic bad_frame_with_bad_op_cases();
+    byte unsigned request [$], malformed [$];
+    op_t ops [$];
+    logic [31:0] fcs_count, bad_before, bad_after;
+    logic [15:0] seq;
+    int n_before, together, points_together = 0;
+
+    $display("tb_host: an unknown op code answered in the engine cycle of a malformed frame's drop");
+    for (int i = 0; i < 7; i++) ops.push_back(rd(REG_SCRATCH));
+    ops.push_back(bad_op());
+    read_host_counts(fcs_count, bad_before);
+    for (int gap = 13; gap <= 73; gap++) begin
+      seq = 16'(seq_next);
+      build_request(request, OUR_MAC, 16'h88B5, seq, 8'd8, 8'h05, ops);
+      build_request(malformed, OUR_MAC, 16'h0800, 16'(seq_next + 1), 8'd1, 8'h05, '{rd(REG_SCRATCH)});
+      seq_next += 2;
+      n_before = rx_frames.size();
+      together = bad_with_op;
+
+      // Send both, then wait for the one answer
+      send_raw(request, 0, 0);
+      repeat (gap - 13) @(posedge host_clk);
+      send_raw(malformed, 0, 0);
+      for (int t = 0; t < 5000 && rx_frames.size() == n_before; t++) @(posedge host_clk);
+      repeat (500) @(posedge host_clk);
+      check_bad_op_answer(n_before, 1, seq, 8, $sformatf("gap %0d", gap));
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_back());
+
+      read_host_counts(fcs_count, bad_after);
+      check(bad_after - bad_before == 2,
+            $sformatf("gap %0d: CG_HOST_BAD rose by %0d for an unknown op code and a malformed frame, want 2 (both events in %0d engine cycles)",
+                      gap, bad_after - bad_before, bad_with_op - together));
+      if (bad_with_op != together) begin
+        points_together++;
+        $display("tb_host: gap %0d: both events in one engine cycle, CG_HOST_BAD +%0d", gap,
+                 bad_after - bad_before);
+      end
+      bad_before = bad_after;
+    end
+    $display("tb_host: %0d of 61 gaps put the unknown op code and the malformed frame's drop in one engine cycle",
+             points_together);
+    check(points_together > 0, "no gap put the unknown op code and the malformed frame's drop in one engine cycle");
+  endtask
+
+  // Hold six requests, the first of them long with an unknown last op code,
+  // and send a seventh after idle times around the end of the first, so that
+  // at some of them its drop for want of room reaches the counters in the
+  // engine cycle of the unknown op code. A seventh request that arrives once
+  // the first has been answered is executed instead.
+  task automatic dropped_frame_with_bad_op_cases();
+    byte unsigned request [$], waiting [$];
+    op_t ops [$];
+    logic [31:0] fcs_count, bad_before, bad_after, drops_before, drops_after;
+    logic [15:0] seq;
+    int n_before, answered, together, points_dropped = 0, points_together = 0;
+
+    $display("tb_host: an unknown op code answered in the engine cycle of a drop for want of room");
+    for (int i = 0; i < 63; i++) ops.push_back(rd(REG_SCRATCH));
+    ops.push_back(bad_op());
+    read_host_counts(fcs_count, bad_before);
+    read_reg(REG_RX_DROPS, drops_before);
+    for (int gap = 353; gap <= 413; gap++) begin
+      seq = 16'(seq_next);
+      build_request(request, OUR_MAC, 16'h88B5, seq, 8'd64, 8'h05, ops);
+      seq_next++;
+      n_before = rx_frames.size();
+      together = drop_with_op;
+
+      // Send the long request, five short ones and one more after the gap
+      send_raw(request, 0, 0);
+      for (int k = 0; k < 6; k++) begin
+        build_request(waiting, OUR_MAC, 16'h88B5, 16'(seq_next), 8'd1, 8'h05, '{rd(REG_SCRATCH)});
+        seq_next++;
+        if (k == 5) repeat (gap - 13) @(posedge host_clk);
+        send_raw(waiting, 0, 0);
+      end
+      for (int t = 0; t < 20000 && rx_frames.size() < n_before + 6; t++) @(posedge host_clk);
+      repeat (1500) @(posedge host_clk);
+      answered = rx_frames.size() - n_before;
+      check(answered == 6 || answered == 7, $sformatf("drop gap %0d: %0d of 7 requests answered, want 6 or 7", gap, answered));
+      check_bad_op_answer(n_before, answered, seq, 64, $sformatf("drop gap %0d", gap));
+      while (rx_frames.size() > n_before) void'(rx_frames.pop_back());
+
+      // Check one count for the unknown op code and one for each drop
+      read_host_counts(fcs_count, bad_after);
+      read_reg(REG_RX_DROPS, drops_after);
+      check(drops_after - drops_before == 32'(7 - answered),
+            $sformatf("drop gap %0d: RX_DROPS rose by %0d with %0d of 7 requests answered", gap,
+                      drops_after - drops_before, answered));
+      check(bad_after - bad_before == 32'(1 + 7 - answered),
+            $sformatf("drop gap %0d: CG_HOST_BAD rose by %0d for an unknown op code and %0d dropped requests, want %0d (both events in %0d engine cycles)",
+                      gap, bad_after - bad_before, 7 - answered, 1 + 7 - answered, drop_with_op - together));
+      if (answered == 6) points_dropped++;
+      if (drop_with_op != together) begin
+        points_together++;
+        $display("tb_host: drop gap %0d: both events in one engine cycle, CG_HOST_BAD +%0d", gap,
+                 bad_after - bad_before);
+      end
+      bad_before = bad_after;
+      drops_before = drops_after;
+    end
+    $display("tb_host: %0d of 61 gaps dropped the seventh request, %0d put its drop and the unknown op code in one engine cycle",
+             points_dropped, points_together);
+    check(points_together > 0, "no gap put the unknown op code and the drop for want of room in one engine cycle");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // PLL lock bits of STATUS and the phase step outputs
   // ---------------------------------------------------------------------------
   // Record the lock inputs of every engine cycle, and match each STATUS read
@@ -1134,6 +1275,8 @@ module tb_host;
     open_refused_cases();
     session_capture_cases();
     rx_error_cases();
+    bad_frame_with_bad_op_cases();
+    dropped_frame_with_bad_op_cases();
     pll_cases();
 
     ops.delete();
