@@ -84,7 +84,9 @@ struct StreamSpec {
   double loss = 0.1;                 // fraction of SNs not received / not acked
   std::vector<int> jumps;            // recipient jumps, taken in turn
   int jump_every = 0;                // records between jumps, 0 none
-  double stale = 0;                  // fraction of stale records
+  double stale = 0;                  // fraction of stale records, every SN outside the window
+  double misaligned = 0;             // fraction with a base SN that is not a multiple of 64
+  double behind = 0;                 // originator: fraction that also name an SN behind WinStart
   double key_error = 0;              // fraction with a wrong AID
   bool sequential = false;           // handles in turn, else random
   int ahead = 0;                     // originator: new SNs this far past the shared front

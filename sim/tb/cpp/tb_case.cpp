@@ -187,6 +187,8 @@ bool parse_case(const std::string &path, CaseConfig &cfg, std::string &err) {
       s.loss = num(opt, "loss", 0.1);
       s.jump_every = int(num(opt, "jump_every", 0));
       s.stale = num(opt, "stale", 0);
+      s.misaligned = num(opt, "misaligned", 0);
+      s.behind = num(opt, "behind", 0);
       s.key_error = num(opt, "key_error", 0);
       s.ahead = int(num(opt, "ahead", 0));
       if (opt.count("cold")) s.cold = parse_handles(opt["cold"]);

@@ -195,7 +195,10 @@ void Scoreboard::deliver(int radio, const TxItem &item, double t_start, double t
         x->t_closing_taken = g_now;
       }
     }
-    if (tb_.cfg.commit_monitor) pending_[{radio, handle}].push_back(p);
+    // A base SN off the 64 grid is discarded when the record is read and
+    // never reaches the cache, so no commit follows
+    bool misaligned = f.body.get(32, 12) & 63;
+    if (tb_.cfg.commit_monitor && !misaligned) pending_[{radio, handle}].push_back(p);
     else apply_record(radio, p, t_end, false, 0, 0, 0, 0, 0);
     return;
   }
@@ -283,12 +286,6 @@ void Scoreboard::commit(int requester, int status, int handle, int win_start, in
     return;
   }
   auto &q = pending_[{radio, handle}];
-
-  // Records with a misaligned base SN are discarded before the cache
-  while (!q.empty() && (q.front().body.get(32, 12) & 63)) {
-    apply_record(radio, q.front(), now, false, 0, 0, 0, 0, 0);
-    q.pop_front();
-  }
   if (q.empty()) {
     error("radio %d: commit for handle %d base %d that the radio did not send", radio, handle,
           base_sn);

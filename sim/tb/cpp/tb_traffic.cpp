@@ -85,6 +85,17 @@ struct Generator {
   // Originator record: retries of outstanding SNs and new ones in one block
   Frame originator(int handle, const StreamSpec *s) {
     View &v = views[handle];
+    if (s && s->stale > 0 && uniform() < s->stale) {
+      // Every SN 65 to 191 behind WinStart, so the window stays as it is
+      int base = lipper::sn_add(v.ws, -128) & ~63;
+      Frame f = header(FT_ORIGINATOR, handle, v, base);
+      uint64_t att = rng() | 1;
+      f.body.put(64, 64, att & rng());
+      f.body.put(128, 64, att);
+      return f;
+    }
+    int ws_before = v.ws;
+    bool behind = s && s->behind > 0 && uniform() < s->behind;
     // Outstanding SNs are kept as offsets from the window start, so they sort across the wrap
     int base_sn;
     if (!v.outstanding.empty()) base_sn = lipper::sn_add(v.ws, v.outstanding.begin()->first) & ~63;
@@ -140,6 +151,22 @@ struct Generator {
     Frame f = header(FT_ORIGINATOR, handle, v, base_sn);
     f.body.put(64, 64, ack);
     f.body.put(128, 64, att);
+
+    // Acknowledge the SN just behind WinStart as well, when the block holds it
+    int back = lipper::sn_add(ws_before, -1);
+    if (behind && (back & ~63) == base_sn) f.body.put(64 + (back & 63), 1, 1);
+    return f;
+  }
+
+  // Record whose base SN is off the 64 grid, leaving the radio's view alone
+  Frame misaligned(int handle, int role) {
+    View &v = views[handle];
+    int base = (v.front & ~63) | int(1 + rng() % 63);
+    Frame f = header(role ? FT_ORIGINATOR : FT_RECIPIENT, handle, v, base);
+    uint64_t bits = rng() | 1;
+    f.body.put(64, 64, bits);
+    if (role) f.body.put(128, 64, bits);
+    else f.body.put(48, 8, kBackgroundExch);
     return f;
   }
 
@@ -198,6 +225,10 @@ struct Generator {
         int h = s.sequential ? s.handles[k % s.handles.size()]
                              : s.handles[size_t(rng() % s.handles.size())];
         if (!s.cold.empty() && uniform() < s.cold_fraction) h = s.cold[size_t(rng() % s.cold.size())];
+        if (s.misaligned > 0 && uniform() < s.misaligned) {
+          push(s.radio, tt, misaligned(h, s.role));
+          continue;
+        }
         Frame f = s.role ? originator(h, &s) : recipient(h, &s);
         if (!s.role) f.body.put(48, 8, kBackgroundExch);
         if (s.key_error > 0 && uniform() < s.key_error) f.body.put(16, 12, f.body.get(16, 12) ^ 1);
