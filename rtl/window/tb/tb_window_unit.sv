@@ -68,6 +68,8 @@ module tb_window_unit;
   int          expected_time [$];
   int          stall_mode = 0;
   int          partial_count = 0;
+  bit          meet_mode = 0;    // present a bad base SN with the response of a hit
+  int          meet_at = -1;     // cycle of that response
 
   function automatic resp_status_e class_status(input handle_t h);
     case (h % 16)
@@ -106,6 +108,7 @@ module tb_window_unit;
       in_flight[req.handle] = 1;
       pipe_req.push_back(req);
       pipe_due.push_back(cycle + 6 + $urandom % 5);
+      if (meet_mode && present.exists(req.handle) && present[req.handle]) meet_at = pipe_due[$];
     end
 
     // Respond in due order, one response per cycle
@@ -249,6 +252,17 @@ module tb_window_unit;
         rec_type  <= f.kind;
         rec_body  <= f.body;
       end
+
+      // Raise a record with a bad base SN together with the response
+      if (meet_at == cycle && frames.size() == 0 && (!rec_valid || rec_ready)) begin
+        frame_t f;
+        f = make_record(13'(3), 1'b0);
+        f.body[F_BASE_SN +: SN_W] = 12'd65;
+        rec_valid <= 1'b1;
+        rec_type  <= f.kind;
+        rec_body  <= f.body;
+        meet_at = -1;
+      end
     end
   end
 
@@ -264,6 +278,7 @@ module tb_window_unit;
 
   int triggers_seen = 0, status_seen = 0, seen_count = 0, done_count = 0;
   int recipients_sent = 0, recipients_done = 0, misaligned_seen = 0;
+  int meets = 0;
   int event_count [CNT_PER_RADIO];
   logic [127:0] received_entries [$];
   int lone_frames = 0, pair_frames = 0;
@@ -279,6 +294,10 @@ module tb_window_unit;
       if (rec_valid && rec_ready && rec_type == FT_RECIPIENT && rec_body[F_BASE_SN +: 6] != 0)
         misaligned_seen++;
       if (stat_valid && rec_ready) status_seen++;
+      if (meet_mode && resp_valid && resp.requester == 4'(REQ_WIN0 + RADIO) &&
+          (resp.status == RS_STALE || resp.status == RS_PARTIAL) &&
+          rec_valid && rec_body[F_BASE_SN +: 6] != 0)
+        meets++;
       for (int k = 0; k < CNT_PER_RADIO; k++) if (events[k]) event_count[k]++;
       if (retry_valid && retry_ready) begin
         logic [127:0] first, second;
@@ -549,6 +568,27 @@ module tb_window_unit;
                        event_count[CR_RECORDS], done_n, event_count[CR_STALE],
                        stale_n + misaligned_sent + partial_count, partial_count));
       if (partial_count == 0) fail("no partial record was answered");
+    end
+
+    // Phase 4: a record with a bad base SN offered in the cycle in which a
+    // stale or partial record completes. CR_STALE counts each of them.
+    begin
+      int stale_before;
+      stale_before = event_count[CR_STALE];
+      present[13'd15] = 1;
+      present[13'd28] = 1;
+      meet_mode = 1;
+      for (int n = 0; n < 16; n++) begin
+        frames.push_back(make_record((n % 2 == 0) ? 13'd15 : 13'd28, n % 2 == 1));
+        run_until_idle(2000);
+      end
+      meet_mode = 0;
+      $display("  stale meets: %0d of 16 stale responses met a bad base SN, CR_STALE counted %0d of 32",
+               meets, event_count[CR_STALE] - stale_before);
+      if (meets != 16) fail($sformatf("only %0d of 16 stale responses met an offered record with a bad base SN", meets));
+      if (event_count[CR_STALE] - stale_before != 32)
+        fail($sformatf("CR_STALE counted %0d for 16 stale records and 16 with a bad base SN",
+                       event_count[CR_STALE] - stale_before));
     end
 
     if (errors != 0) begin
