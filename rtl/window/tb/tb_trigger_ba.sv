@@ -78,6 +78,11 @@ module tb_trigger_ba;
   int          protects_out_max = 0;
   int          protect_pending [bit [12:0]];
 
+  // Protects granted per window, and BA reads of windows without one
+  bit          protect_watch = 0;
+  int          protects_granted [bit [12:0]];
+  int          reads_unprotected = 0;
+
   task automatic new_window(input handle_t h, input bit present, input logic role,
                             input logic [2:0] code, input bit open, input bit bad);
     window_t w;
@@ -121,6 +126,11 @@ module tb_trigger_ba;
       if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
       if (r.kind == OP_BA_READ && protect_pending.exists(r.handle) && protect_pending[r.handle] != 0)
         fail($sformatf("BA read of %0d while its protect is unanswered", r.handle));
+      if (protect_watch && r.kind == OP_PROTECT)
+        protects_granted[r.handle] = protects_granted.exists(r.handle) ? protects_granted[r.handle] + 1 : 1;
+      if (protect_watch && r.kind == OP_BA_READ && win.exists(r.handle) && win[r.handle].protect == 0) begin
+        if (reads_unprotected++ < 4) fail($sformatf("BA read of %0d, which no open exchange protects", r.handle));
+      end
       if (r.kind == OP_PROTECT) begin
         if (protect_pending.exists(r.handle)) protect_pending[r.handle]++;
         else protect_pending[r.handle] = 1;
@@ -767,6 +777,52 @@ module tb_trigger_ba;
       slow_protect.delete();
       $display("  slow first protect: first frame %0d cycles after the end, %0d errors",
                first_ba_at - end_at, errors);
+    end
+
+    // Two exchanges naming the same 16 windows, each schedule followed at
+    // once by its end, so that the first build starts while protects are
+    // still to be sent. Each schedule protects every window it names, and
+    // every BA read finds its window protected.
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      logic [BODY_W-1:0] b;
+      int errors_before;
+      errors_before = errors;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3601 + 16 * k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      protects_granted.delete();
+      protect_watch = 1;
+      for (int x = 110; x < 112; x++) begin
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        b[F_TRIG_COUNT +: 5] = 5'd16;
+        b[F_TRIG_LENCODE +: 3] = 3'd4;
+        for (int k = 0; k < 16; k++) b[F_TRIG_HANDLES + 13 * k +: 13] = handles[k];
+        trig_q_type.push_back(FT_TRIGGER);
+        trig_q_body.push_back(b);
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        trig_q_type.push_back(FT_EXCH_END);
+        trig_q_body.push_back(b);
+      end
+      expect_exchange(8'd110, handles, 16, 4, missing);
+      expect_exchange(8'd111, handles, 16, 4, missing);
+      streaming = expected_body.size();
+      wait_quiet(40000);
+      protect_watch = 0;
+      for (int k = 0; k < 16; k++) begin
+        int n;
+        n = protects_granted.exists(handles[k]) ? protects_granted[handles[k]] : 0;
+        if (n != 2) fail($sformatf("two schedules ended at once: window %0d (station %0d) protected %0d times, not twice",
+                                   handles[k], k, n));
+      end
+      check_protection("two schedules ended at once");
+      $display("  two schedules ended at once: %0d BA reads of unprotected windows, %0d errors",
+               reads_unprotected, errors - errors_before);
     end
 
     if (errors != 0) begin
