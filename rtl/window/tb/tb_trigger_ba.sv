@@ -80,6 +80,7 @@ module tb_trigger_ba;
 
   // Protects granted per window, and BA reads of windows without one
   bit          protect_watch = 0;
+  int          schedules_taken = 0;
   int          protects_granted [bit [12:0]];
   int          reads_unprotected = 0;
 
@@ -278,6 +279,10 @@ module tb_trigger_ba;
         read_issue_at[resp.tag] <= -1;
       end
     end
+
+  // Schedules the tracker takes
+  always @(posedge clk)
+    if (rst_n && trig_valid && trig_ready && trig_type == FT_TRIGGER) schedules_taken++;
 
   // Cycle of the first frame handed over after ba_watch is set
   bit ba_watch = 0;
@@ -823,6 +828,62 @@ module tb_trigger_ba;
       check_protection("two schedules ended at once");
       $display("  two schedules ended at once: %0d BA reads of unprotected windows, %0d errors",
                reads_unprotected, errors - errors_before);
+    end
+
+    // Schedule 3 comes behind two ended exchanges and the link drops while
+    // the first of them is built. Schedule 3 is aborted by the drop
+    // (CR_ABORT_TIME) and makes no BA frame, and the two ended exchanges
+    // are built in full.
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      logic [BODY_W-1:0] b;
+      int time_before, super_before, errors_before, taken_before, made_before, made_at_drop;
+      errors_before = errors;
+      taken_before = schedules_taken;
+      made_before = frames_seen + queue_body.size();
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3901 + 16 * k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      time_before = event_count[CR_ABORT_TIME];
+      super_before = event_count[CR_ABORT_SUPER];
+      for (int x = 121; x < 124; x++) begin
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        b[F_TRIG_COUNT +: 5] = (x == 123) ? 5'd4 : 5'd16;
+        b[F_TRIG_LENCODE +: 3] = 3'd4;
+        for (int k = 0; k < 16; k++) b[F_TRIG_HANDLES + 13 * k +: 13] = handles[k];
+        trig_q_type.push_back(FT_TRIGGER);
+        trig_q_body.push_back(b);
+      end
+      b = '0;
+      b[F_TRIG_EXCH +: 8] = 8'd121;
+      trig_q_type.insert(1, FT_EXCH_END);
+      trig_q_body.insert(1, b);
+      b[F_TRIG_EXCH +: 8] = 8'd122;
+      trig_q_type.insert(3, FT_EXCH_END);
+      trig_q_body.insert(3, b);
+      expect_exchange(8'd121, handles, 16, 4, missing);
+      expect_exchange(8'd122, handles, 16, 4, missing);
+      streaming = expected_body.size();
+      repeat (200) @(posedge clk);
+      made_at_drop = frames_seen + queue_body.size() - made_before;
+      if (made_at_drop >= 80) fail($sformatf("%0d frames made before the drop, so the first exchange was answered", made_at_drop));
+      link_down = 1'b1;
+      repeat (6000) @(posedge clk);
+      link_down = 1'b0;
+      wait_quiet(20000);
+      if (schedules_taken - taken_before != 3)
+        fail($sformatf("%0d of 3 schedules taken by the tracker", schedules_taken - taken_before));
+      if (event_count[CR_ABORT_TIME] - time_before != 1)
+        fail($sformatf("schedule behind two ended exchanges at a drop: CR_ABORT_TIME counted %0d, not 1",
+                       event_count[CR_ABORT_TIME] - time_before));
+      if (event_count[CR_ABORT_SUPER] != super_before) fail("schedule behind two ended exchanges at a drop: CR_ABORT_SUPER counted");
+      check_protection("schedule behind two ended exchanges at a drop");
+      $display("  schedule behind two ended exchanges at a drop: %0d frames made before the drop, CR_ABORT_TIME %0d, %0d errors",
+               made_at_drop, event_count[CR_ABORT_TIME] - time_before, errors - errors_before);
     end
 
     if (errors != 0) begin
