@@ -830,10 +830,10 @@ module tb_trigger_ba;
                reads_unprotected, errors - errors_before);
     end
 
-    // Schedule 3 comes behind two ended exchanges and the link drops while
-    // the first of them is built. Schedule 3 is aborted by the drop
-    // (CR_ABORT_TIME) and makes no BA frame, and the two ended exchanges
-    // are built in full.
+    // Schedule 3 and its end come behind two ended exchanges, and the link
+    // drops while the first of them is built. Schedule 3 is aborted by the
+    // drop (CR_ABORT_TIME), its end is ignored and it makes no BA frame, and
+    // the two ended exchanges are built in full.
     begin
       handle_t handles [16];
       bit missing [16];
@@ -865,6 +865,9 @@ module tb_trigger_ba;
       b[F_TRIG_EXCH +: 8] = 8'd122;
       trig_q_type.insert(3, FT_EXCH_END);
       trig_q_body.insert(3, b);
+      b[F_TRIG_EXCH +: 8] = 8'd123;
+      trig_q_type.push_back(FT_EXCH_END);
+      trig_q_body.push_back(b);
       expect_exchange(8'd121, handles, 16, 4, missing);
       expect_exchange(8'd122, handles, 16, 4, missing);
       streaming = expected_body.size();
