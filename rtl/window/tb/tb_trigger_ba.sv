@@ -78,6 +78,12 @@ module tb_trigger_ba;
   int          protects_out_max = 0;
   int          protect_pending [bit [12:0]];
 
+  // Protects granted per window, and BA reads of windows without one
+  bit          protect_watch = 0;
+  int          schedules_taken = 0;
+  int          protects_granted [bit [12:0]];
+  int          reads_unprotected = 0;
+
   task automatic new_window(input handle_t h, input bit present, input logic role,
                             input logic [2:0] code, input bit open, input bit bad);
     window_t w;
@@ -121,6 +127,11 @@ module tb_trigger_ba;
       if (!win.exists(r.handle)) new_window(r.handle, 1'b1, ROLE_RECIPIENT, 3'd0, 1'b1, 1'b0);
       if (r.kind == OP_BA_READ && protect_pending.exists(r.handle) && protect_pending[r.handle] != 0)
         fail($sformatf("BA read of %0d while its protect is unanswered", r.handle));
+      if (protect_watch && r.kind == OP_PROTECT)
+        protects_granted[r.handle] = protects_granted.exists(r.handle) ? protects_granted[r.handle] + 1 : 1;
+      if (protect_watch && r.kind == OP_BA_READ && win.exists(r.handle) && win[r.handle].protect == 0) begin
+        if (reads_unprotected++ < 4) fail($sformatf("BA read of %0d, which no open exchange protects", r.handle));
+      end
       if (r.kind == OP_PROTECT) begin
         if (protect_pending.exists(r.handle)) protect_pending[r.handle]++;
         else protect_pending[r.handle] = 1;
@@ -268,6 +279,10 @@ module tb_trigger_ba;
         read_issue_at[resp.tag] <= -1;
       end
     end
+
+  // Schedules the tracker takes
+  always @(posedge clk)
+    if (rst_n && trig_valid && trig_ready && trig_type == FT_TRIGGER) schedules_taken++;
 
   // Cycle of the first frame handed over after ba_watch is set
   bit ba_watch = 0;
@@ -767,6 +782,111 @@ module tb_trigger_ba;
       slow_protect.delete();
       $display("  slow first protect: first frame %0d cycles after the end, %0d errors",
                first_ba_at - end_at, errors);
+    end
+
+    // Two exchanges naming the same 16 windows, each schedule followed at
+    // once by its end, so that the first build starts while protects are
+    // still to be sent. Each schedule protects every window it names, and
+    // every BA read finds its window protected.
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      logic [BODY_W-1:0] b;
+      int errors_before;
+      errors_before = errors;
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3601 + 16 * k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      protects_granted.delete();
+      protect_watch = 1;
+      for (int x = 110; x < 112; x++) begin
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        b[F_TRIG_COUNT +: 5] = 5'd16;
+        b[F_TRIG_LENCODE +: 3] = 3'd4;
+        for (int k = 0; k < 16; k++) b[F_TRIG_HANDLES + 13 * k +: 13] = handles[k];
+        trig_q_type.push_back(FT_TRIGGER);
+        trig_q_body.push_back(b);
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        trig_q_type.push_back(FT_EXCH_END);
+        trig_q_body.push_back(b);
+      end
+      expect_exchange(8'd110, handles, 16, 4, missing);
+      expect_exchange(8'd111, handles, 16, 4, missing);
+      streaming = expected_body.size();
+      wait_quiet(40000);
+      protect_watch = 0;
+      for (int k = 0; k < 16; k++) begin
+        int n;
+        n = protects_granted.exists(handles[k]) ? protects_granted[handles[k]] : 0;
+        if (n != 2) fail($sformatf("two schedules ended at once: window %0d (station %0d) protected %0d times, not twice",
+                                   handles[k], k, n));
+      end
+      check_protection("two schedules ended at once");
+      $display("  two schedules ended at once: %0d BA reads of unprotected windows, %0d errors",
+               reads_unprotected, errors - errors_before);
+    end
+
+    // Schedule 3 and its end come behind two ended exchanges, and the link
+    // drops while the first of them is built. Schedule 3 is aborted by the
+    // drop (CR_ABORT_TIME), its end is ignored and it makes no BA frame, and
+    // the two ended exchanges are built in full.
+    begin
+      handle_t handles [16];
+      bit missing [16];
+      logic [BODY_W-1:0] b;
+      int time_before, super_before, errors_before, taken_before, made_before, made_at_drop;
+      errors_before = errors;
+      taken_before = schedules_taken;
+      made_before = frames_seen + queue_body.size();
+      for (int k = 0; k < 16; k++) begin
+        handles[k] = 13'(3901 + 16 * k);
+        missing[k] = 0;
+        new_window(handles[k], 1'b1, ROLE_RECIPIENT, 3'd4, 1'b1, 1'b0);
+      end
+      time_before = event_count[CR_ABORT_TIME];
+      super_before = event_count[CR_ABORT_SUPER];
+      for (int x = 121; x < 124; x++) begin
+        b = '0;
+        b[F_TRIG_EXCH +: 8] = 8'(x);
+        b[F_TRIG_COUNT +: 5] = (x == 123) ? 5'd4 : 5'd16;
+        b[F_TRIG_LENCODE +: 3] = 3'd4;
+        for (int k = 0; k < 16; k++) b[F_TRIG_HANDLES + 13 * k +: 13] = handles[k];
+        trig_q_type.push_back(FT_TRIGGER);
+        trig_q_body.push_back(b);
+      end
+      b = '0;
+      b[F_TRIG_EXCH +: 8] = 8'd121;
+      trig_q_type.insert(1, FT_EXCH_END);
+      trig_q_body.insert(1, b);
+      b[F_TRIG_EXCH +: 8] = 8'd122;
+      trig_q_type.insert(3, FT_EXCH_END);
+      trig_q_body.insert(3, b);
+      b[F_TRIG_EXCH +: 8] = 8'd123;
+      trig_q_type.push_back(FT_EXCH_END);
+      trig_q_body.push_back(b);
+      expect_exchange(8'd121, handles, 16, 4, missing);
+      expect_exchange(8'd122, handles, 16, 4, missing);
+      streaming = expected_body.size();
+      repeat (200) @(posedge clk);
+      made_at_drop = frames_seen + queue_body.size() - made_before;
+      if (made_at_drop >= 80) fail($sformatf("%0d frames made before the drop, so the first exchange was answered", made_at_drop));
+      link_down = 1'b1;
+      repeat (6000) @(posedge clk);
+      link_down = 1'b0;
+      wait_quiet(20000);
+      if (schedules_taken - taken_before != 3)
+        fail($sformatf("%0d of 3 schedules taken by the tracker", schedules_taken - taken_before));
+      if (event_count[CR_ABORT_TIME] - time_before != 1)
+        fail($sformatf("schedule behind two ended exchanges at a drop: CR_ABORT_TIME counted %0d, not 1",
+                       event_count[CR_ABORT_TIME] - time_before));
+      if (event_count[CR_ABORT_SUPER] != super_before) fail("schedule behind two ended exchanges at a drop: CR_ABORT_SUPER counted");
+      check_protection("schedule behind two ended exchanges at a drop");
+      $display("  schedule behind two ended exchanges at a drop: %0d frames made before the drop, CR_ABORT_TIME %0d, %0d errors",
+               made_at_drop, event_count[CR_ABORT_TIME] - time_before, errors - errors_before);
     end
 
     if (errors != 0) begin
