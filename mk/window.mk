@@ -58,12 +58,16 @@ window-test: window-lint
 # after a dot for a further fault, and the testbench must fail on each.
 # The second tracker fault keeps one BA read out for every length, the
 # third aborts an exchange that has ended at a link drop.
-WINDOW_FAULT_RUNS := tb_window_rows tb_window_unit tb_trigger_ba tb_trigger_ba.reads tb_trigger_ba.drop
+WINDOW_FAULT_RUNS := tb_window_rows tb_window_unit tb_trigger_ba tb_trigger_ba.reads tb_trigger_ba.drop \
+                     tb_window_unit.stale tb_trigger_ba.protect tb_trigger_ba.held
 WINDOW_FAULT_tb_window_rows := row_modify.sv::assign open_pos = ~row_in | prepared.clear;::assign open_pos = ~row_in;
 WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_valid[e]) begin::if (state[e] == E_READY) begin
 WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[4:0])::>> b_header.win_start[3:0])
 WINDOW_FAULT_tb_trigger_ba.reads := trigger_ba.sv::= b_two_reads ? !q_busy::= 1 == 0 ? !q_busy
 WINDOW_FAULT_tb_trigger_ba.drop := trigger_ba.sv::if (open_slot[s] && link_down)::if (x_state[s] != X_FREE && x_state[s] != X_CLOSING && link_down)
+WINDOW_FAULT_tb_window_unit.stale := window_unit.sv::= stale_done || stale_read || stale_extra != '0;::= stale_done || stale_read;
+WINDOW_FAULT_tb_trigger_ba.protect := trigger_ba.sv::build_request && !protect_left[b_slot] &&::build_request &&
+WINDOW_FAULT_tb_trigger_ba.held := trigger_ba.sv::+ 3'(schedule_drop);::+ 3'(1'b0);
 
 window-test-fault: SHELL := /bin/bash
 window-test-fault:
@@ -75,6 +79,9 @@ window-test-fault:
 	    tb_trigger_ba)  fault='$(WINDOW_FAULT_tb_trigger_ba)';  src='$(WINDOW_SRC_tb_trigger_ba)';; \
 	    tb_trigger_ba.reads) fault='$(WINDOW_FAULT_tb_trigger_ba.reads)'; src='$(WINDOW_SRC_tb_trigger_ba)';; \
 	    tb_trigger_ba.drop) fault='$(WINDOW_FAULT_tb_trigger_ba.drop)'; src='$(WINDOW_SRC_tb_trigger_ba)';; \
+	    tb_window_unit.stale) fault='$(WINDOW_FAULT_tb_window_unit.stale)'; src='$(WINDOW_SRC_tb_window_unit)';; \
+	    tb_trigger_ba.protect) fault='$(WINDOW_FAULT_tb_trigger_ba.protect)'; src='$(WINDOW_SRC_tb_trigger_ba)';; \
+	    tb_trigger_ba.held) fault='$(WINDOW_FAULT_tb_trigger_ba.held)'; src='$(WINDOW_SRC_tb_trigger_ba)';; \
 	    *) echo "window-test-fault: $$run: no fault"; status=1; continue;; \
 	  esac; \
 	  dir=$(WINDOW_BUILD)/fault/$$run; rm -rf $$dir; mkdir -p $$dir/rtl; \
