@@ -297,9 +297,15 @@ Directive                                        Meaning
 ``[key_error F] [sequential] [ahead N]``         stale and wrong-AID fractions, handles in turn
 ``[cold H] [cold_fraction F]``                   or at random, originator SNs N ahead of the
 ``[warm_us W] [every_us P active_us A]``         front, and a fraction F to cold handles.
-                                                 ``warm_us`` first sends each handle one record
+``[misaligned F] [behind F]``                    ``warm_us`` first sends each handle one record
                                                  over W us, ``every_us`` sends only in the first
-                                                 A us of every P us.
+                                                 A us of every P us. A stale originator record
+                                                 names only SNs 65 to 191 behind WinStart.
+                                                 ``misaligned`` sends a fraction F of records
+                                                 with a base SN off the 64 grid, and ``behind``
+                                                 has a fraction F of the other originator
+                                                 records also acknowledge the SN just behind
+                                                 WinStart when their block holds it.
 ``exchanges R H stations N len C records K``     every P us a schedule of N stations from H and
 ``period_us P [start_us T] [stop_us T]``         length code C, then K records per station over
 ``[spread_us S] [exch_end] [first_exch N]``      S us, closed by the last flag or an exchange
@@ -523,12 +529,15 @@ steady traffic              ``steady_misses`` (about 80,000 demand fills/s, four
                             ``multilink_window``, ``orig_hwm_multilink``,
                             ``window_jumps`` (1 to 2,047 positions near SN
                             4,095), ``recipient_jump_edge``, ``orig_lazy_init``,
+                            ``stale_counts_meet`` (CR_STALE 38 with its seed),
                             ``record_lock_ba_race``
 cache races                 ``evict_race_record`` (at least one merge),
                             ``evict_race_burst`` (at least one rewrite),
                             ``rewrite_livelock`` (four merges and a rewrite),
                             ``prefetch_during_eviction``, ``five_in_one_set``,
                             ``protect_two_exchanges``, ``overflow_move_busy``,
+                            ``protect_through_build`` (CG_OVF_INSTALLS 8,
+                            CG_UNPROTECTED 0, every station OK),
                             ``install_grace_woken`` (one miss and one fill per
                             window), ``open_during_fill``
 BA deadline                 ``deadline_unrelated_misses``,
@@ -558,6 +567,11 @@ link loss and training      ``link_drop_midframe``, ``link_drop_midtrigger``,
                             and after the retrain), ``ba_discard_stream`` and
                             ``ba_discard_two_exchanges`` (CR_BA_DISCARD equal
                             to ``ba_unsent``, CR_ANSWER_LOST per exchange),
+                            ``protect_two_builds_disable`` (CR_BA_DISCARD equal
+                            to ``ba_unsent``), ``schedule_queued_at_drop`` and
+                            ``schedule_queued_at_disable`` (CR_TRIGGERS 3,
+                            CR_ABORT_TIME 1, read over the host port before
+                            an abort interval has passed),
                             ``radio_disable``, ``radio_disable_no_clock``,
                             ``flush_during_drop`` (time to data mode not
                             checked)

@@ -586,9 +586,10 @@ testbench fails on its fault.
        most 8 records held and at most 8 in the miss queue, exchange queries, retry entries in order or counted as dropped, lone
        entries only after the wait, routing and event counts, RS_PARTIAL
        counted as applied and stale, no record passed while the tracker
-       holds a schedule, schedules followed at once by records
-     - pass, 906 records, 162 overtakes, 30 partial, at most 8 waiting and
-       8 held
+       holds a schedule, schedules followed at once by records, and a
+       record with a bad base SN offered in the cycle of each of 16 stale
+       and partial responses, which CR_STALE counts 32 times
+     - pass, 922 records, 38 partial, at most 8 waiting and 8 held
    * - ``tb_trigger_ba``
      - stub cache holding window rows: every BA frame against a model of the
        funnel, no gap with one frame taken per 22 cycles, protection back to
@@ -602,8 +603,12 @@ testbench fails on its fault.
        deadline chain (37 cycles for two rows), for each length with the
        bitmap across the most rows, a link drop six frames into the stream
        of one ended exchange while a second ended one waits (all 80 frames
-       of both made during the drop, no abort)
-     - pass, 994 frames
+       of both made during the drop, no abort), two schedules of the same
+       16 windows each ended at once (every window protected twice, no BA
+       read of an unprotected window), and a schedule behind two ended
+       exchanges when the link drops (aborted once in CR_ABORT_TIME, no BA
+       frame, the end behind it ignored)
+     - pass, 1,314 frames
 
 The recipient model takes the new window end as the high-water SN when a
 record moves the window. That end can lie exactly 2,048 from the old
