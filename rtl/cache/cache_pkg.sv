@@ -170,6 +170,7 @@ package cache_pkg;
     logic [3:0] push_tag;
     logic       alloc_done;      // the line engine's pending request is resolved
     logic       alloc_retry;     // the line engine tries it again later
+    logic       alloc_no_victim; // with alloc_retry: the set has no victim and no way being emptied
     logic       evict_request;   // a dirty victim must leave first
     handle_t    evict_handle;
     loc_t       evict_loc;

@@ -293,9 +293,26 @@ module line_engine
     for (int i = OVF_LINES - 1; i >= 0; i--) if (ovf_leave_due[i]) ovf_leave_pick = 4'(i);
   end
 
-  // Wait a little after a failed attempt, then give the other queue a turn
+  // Demand requests go first. A demand request whose set offered no victim
+  // is marked stalled and waits out demand_wait, while protects and the
+  // fresh demand requests behind it are tried. Any other failed demand try
+  // (a victim to evict, no free entry) holds both queues for alloc_backoff,
+  // because a protect tried then would take the entry the demand waits for.
+  // A failed protect waits alone.
   logic [4:0] alloc_backoff;
-  logic       alloc_turn;
+  logic [4:0] demand_wait;
+  logic [4:0] protect_wait;
+  logic [DEMQ_DEPTH-1:0] demq_stalled;
+  logic [$clog2(DEMQ_DEPTH):0] demq_fresh;
+  logic [2:0] demand_tries;
+  logic demand_ready, protect_ready;
+
+  // No protect is tried while a demand try is between its grant and its
+  // outcome, so that an entry freed just after the demand try's S2 is still
+  // left to a demand request
+  assign demand_ready  = demq_has && (!demq_stalled[demq_rd[$clog2(DEMQ_DEPTH)-1:0]] || demand_wait == '0
+                                      || demq_fresh != '0);
+  assign protect_ready = proq_has && protect_wait == '0 && demand_tries == '0;
 
   // ---------------------------------------------------------------------------
   // Flush walk
@@ -382,10 +399,10 @@ module line_engine
       op_req_n[1].kind     = IK_EVICT;
       op_req_n[1].handle   = ovf_leave_handle[ovf_leave_pick];
       op_req_n[1].loc      = '{kind: LOC_OVF, index: ovf_leave_pick};
-    end else if (alloc_backoff == '0 && (demq_has || proq_has)) begin
+    end else if (alloc_backoff == '0 && (demand_ready || protect_ready)) begin
       op_valid_n[1]        = 1'b1;
       op_req_n[1].kind     = IK_ALLOC;
-      if (demq_has && !(proq_has && alloc_turn)) begin
+      if (demand_ready) begin
         op_req_n[1].handle = demq[demq_rd[$clog2(DEMQ_DEPTH)-1:0]].handle;
         op_req_n[1].demand = 1'b1;
       end else begin
@@ -488,6 +505,12 @@ module line_engine
   // ---------------------------------------------------------------------------
   // State updates
   // ---------------------------------------------------------------------------
+  logic demand_grant, demand_outcome, demq_fresh_push, demq_fresh_pop;
+  assign demand_grant    = op_grant[1] && op_req[1].kind == IK_ALLOC && op_req[1].demand;
+  assign demand_outcome  = act_valid && act.fill_demand && (act.alloc_done || act.alloc_retry);
+  assign demq_fresh_push = act_valid && act.push_demand && !(act.alloc_retry && act.alloc_no_victim);
+  assign demq_fresh_pop  = demand_grant && !demq_stalled[demq_rd[$clog2(DEMQ_DEPTH)-1:0]];
+
   logic wb_flush_busy;
   always_comb begin
     wb_flush_busy = 1'b0;
@@ -531,7 +554,11 @@ module line_engine
       ovf_leave_due  <= '0;
       ovf_leave_handle <= '0;
       alloc_backoff  <= '0;
-      alloc_turn     <= 1'b0;
+      demand_wait    <= '0;
+      protect_wait   <= '0;
+      demq_stalled   <= '0;
+      demq_fresh     <= '0;
+      demand_tries   <= '0;
       fw_state       <= FW_IDLE;
       fw_radio       <= '0;
       fw_pos         <= '0;
@@ -646,6 +673,7 @@ module line_engine
         if (act_valid && act.push_demand) begin
           demq[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= '{handle: act.push_handle, requester: '0, tag: '0, move: 1'b0};
           demq_valid[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= 1'b1;
+          demq_stalled[demq_wr[$clog2(DEMQ_DEPTH)-1:0]] <= act.alloc_retry && act.alloc_no_victim;
           demq_wr <= demq_wr + 1'b1;
         end
         if (act_valid && act.push_protect) begin
@@ -657,9 +685,16 @@ module line_engine
         proq_used <= proq_used_next;
       end
 
-      if (act_valid && (act.alloc_retry || act.evict_retry)) alloc_backoff <= 5'd16;
+      // Retry waits and the demand tries in flight
+      if (act_valid && (act.evict_retry || (act.alloc_retry && act.fill_demand && !act.alloc_no_victim)))
+        alloc_backoff <= 5'd16;
       else if (alloc_backoff != '0) alloc_backoff <= alloc_backoff - 1'b1;
-      if (act_valid && act.alloc_retry) alloc_turn <= act.fill_demand;
+      if (act_valid && act.alloc_retry && act.fill_demand && act.alloc_no_victim) demand_wait <= 5'd16;
+      else if (demand_wait != '0) demand_wait <= demand_wait - 1'b1;
+      if (act_valid && act.alloc_retry && !act.fill_demand) protect_wait <= 5'd16;
+      else if (protect_wait != '0) protect_wait <= protect_wait - 1'b1;
+      demq_fresh   <= demq_fresh + ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_push) - ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_pop);
+      demand_tries <= demand_tries + 3'(demand_grant) - 3'(demand_outcome);
 
       // Evictions
       if (op_grant[1] && op_req[1].kind == IK_EVICT && op_req[1].loc.kind == LOC_WAY) evq_rd <= evq_rd + 1'b1;

@@ -648,6 +648,7 @@ module session_cache
     tag_t       victim_tag;
     logic       victim_dirty;
     logic       empty_any;
+    logic       draining;
     logic       prot3;
   } choice_t;
 
@@ -675,6 +676,7 @@ module session_cache
     c.victim_ok    = empty != '0 || (evictable != '0 && pending == '0);
     c.victim_tag   = dir.way[c.victim].tag;
     c.empty_any    = empty != '0;
+    c.draining     = pending != '0;
     c.victim_dirty = empty == '0 && dir.way[c.victim].state == LS_DIRTY;
     c.prot3        = prot >= 3'(MAX_PROTECTED_WAYS);
     return c;
@@ -914,9 +916,10 @@ module session_cache
     if (internal) begin
       if (rs_have || rs_noroom) d.act.alloc_done = 1'b1;
       else begin
-        d.act.alloc_retry  = 1'b1;
-        d.act.push_demand  = !protect;
-        d.act.push_protect = protect;
+        d.act.alloc_retry     = 1'b1;
+        d.act.alloc_no_victim = !s2_choice.victim_ok && !s2_choice.draining && !s2_redo;
+        d.act.push_demand     = !protect;
+        d.act.push_protect    = protect;
       end
       if (protect && (rs_have || rs_noroom)) begin
         d.fin.resp = 1'b1;
