@@ -213,11 +213,14 @@ module line_engine
 
   logic       stage_any;
   logic [1:0] stage_pick;
+  // Stage demand fills ahead of prefetch fills
   always_comb begin
     stage_any  = 1'b0;
     stage_pick = '0;
     for (int f = FILL_ENTRIES - 1; f >= 0; f--)
-      if (fe_state[f] == FE_DONE) begin stage_any = 1'b1; stage_pick = 2'(f); end
+      if (fe_state[f] == FE_DONE && !fe_demand[f]) begin stage_any = 1'b1; stage_pick = 2'(f); end
+    for (int f = FILL_ENTRIES - 1; f >= 0; f--)
+      if (fe_state[f] == FE_DONE && fe_demand[f]) begin stage_any = 1'b1; stage_pick = 2'(f); end
   end
   assign stage_bad = stage_bad_q;
 
@@ -363,7 +366,11 @@ module line_engine
     install_any = 1'b0;
     install_pick = '0;
     for (int f = FILL_ENTRIES - 1; f >= 0; f--)
-      if ((fe_state[f] == FE_READY || fe_state[f] == FE_WB) && !fe_install_out[f]) begin
+      if ((fe_state[f] == FE_READY || fe_state[f] == FE_WB) && !fe_install_out[f] && !fe_demand[f]) begin
+        install_any = 1'b1; install_pick = 2'(f);
+      end
+    for (int f = FILL_ENTRIES - 1; f >= 0; f--)
+      if ((fe_state[f] == FE_READY || fe_state[f] == FE_WB) && !fe_install_out[f] && fe_demand[f]) begin
         install_any = 1'b1; install_pick = 2'(f);
       end
   end
