@@ -118,3 +118,31 @@ cache-rules-fault: $(foreach f,$(RULES_FAULTS),$(RULES_FAULT)/$(f)/obj/tb)
 	done; echo "cache-rules-fault: $$pass caught, $$fail not caught"; test $$fail -eq 0
 
 .PRECIOUS: $(RULES_FAULT)/%/session_cache.sv
+
+# Demand fill wait: eight demand misses alone and beside a schedule's 16
+# prefetch fills, and protects beside a demand miss with no victim
+DEMAND_BUILD := $(BUILD)/cache_demand
+DEMAND_TB    := rtl/cache/tb/tb_cache_pkg.sv rtl/cache/tb/tb_window_doubles.sv \
+                rtl/cache/tb/tb_sdram_stub.sv rtl/cache/tb/tb_cache_demand.sv
+DEMAND_SEEDS ?= 1 2 3
+
+.PHONY: cache-demand
+
+$(DEMAND_BUILD)/obj/tb: $(CACHE_RTL) $(DEMAND_TB) rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv
+	@mkdir -p $(DEMAND_BUILD)
+	@echo "cache-demand: building $(DEMAND_BUILD)"
+	$(subst tb_cache_rules,tb_cache_demand,$(RULES_VERILATOR)) -Mdir $(DEMAND_BUILD)/obj -o tb \
+	  rtl/pkg/lipper_pkg.sv $(CACHE_WINDOW)/window_pkg.sv $(CACHE_RTL) $(DEMAND_TB) \
+	  > $(DEMAND_BUILD)/build.log 2>&1 || (tail -30 $(DEMAND_BUILD)/build.log; exit 1)
+
+# Run every seed and pass only when each prints its PASS line
+cache-demand: $(DEMAND_BUILD)/obj/tb
+	@fail=0; for s in $(DEMAND_SEEDS); do \
+	  log=$(DEMAND_BUILD)/seed$$s.log; \
+	  echo "cache-demand: running seed $$s"; \
+	  timeout 300 $< +seed=$$s > $$log 2>&1 || true; \
+	  grep -E "^(burst|no victim|tb_cache_demand)" $$log || true; \
+	  grep -m 20 ERROR $$log || true; \
+	  grep -E "^(PASS|FAIL)" $$log || echo "cache-demand: seed $$s ended without a verdict"; \
+	  grep -q "^PASS" $$log || fail=$$((fail+1)); \
+	done; echo "cache-demand: $$fail of $(words $(DEMAND_SEEDS)) seeds failed"; test $$fail -eq 0

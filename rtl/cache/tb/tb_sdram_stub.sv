@@ -49,6 +49,15 @@ module tb_sdram_stub
 
   int unsigned ready_percent = 90;
 
+  // A fixed service time replaces the random one when set, and commands of
+  // the held handle are passed over while hold_on is set. The command and
+  // completion places can be raised to the eight of the design.
+  int unsigned service_cycles = 0;
+  int unsigned command_places = 5;
+  int unsigned completion_places = 4;
+  logic        hold_on = 1'b0;
+  handle_t     held_handle = '0;
+
   // Every output comes from a register, so the DUT never sees this
   // block's updates in the cycle they are made
   logic       cmd_ready_q, cpl_valid_q;
@@ -58,10 +67,15 @@ module tb_sdram_stub
   assign cpl       = cpl_q;
 
   // Pick demand fills, then write-backs, then prefetch fills
+  function automatic logic held(input int i);
+    return hold_on && queue[i].handle == held_handle;
+  endfunction
+
   function automatic int pick();
-    foreach (queue[i]) if (queue[i].cmd == SC_DEMAND_FILL) return i;
-    foreach (queue[i]) if (queue[i].cmd == SC_WRITEBACK) return i;
-    return queue.size() > 0 ? 0 : -1;
+    foreach (queue[i]) if (queue[i].cmd == SC_DEMAND_FILL && !held(i)) return i;
+    foreach (queue[i]) if (queue[i].cmd == SC_WRITEBACK && !held(i)) return i;
+    foreach (queue[i]) if (!held(i)) return i;
+    return -1;
   endfunction
 
   function automatic logic writeback_pending(input handle_t h);
@@ -99,11 +113,11 @@ module tb_sdram_stub
       if (!busy) begin
         int i;
         i = pick();
-        if (i >= 0 && done.size() < 4) begin
+        if (i >= 0 && done.size() < completion_places) begin
           current   = queue[i];
           queue.delete(i);
           busy      <= 1'b1;
-          remaining = 18 + $urandom_range(0, 24);
+          remaining = service_cycles > 0 ? int'(service_cycles) - 1 : 18 + $urandom_range(0, 24);
         end
       end else begin
         remaining--;
@@ -129,7 +143,7 @@ module tb_sdram_stub
       end
 
       // Outputs for the next cycle
-      cmd_ready_q <= queue.size() < 5;
+      cmd_ready_q <= queue.size() < command_places;
       cpl_valid_q <= done.size() > 0;
       cpl_q       <= (done.size() > 0) ? done[0] : '0;
 
