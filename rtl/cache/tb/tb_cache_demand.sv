@@ -151,6 +151,9 @@ module tb_cache_demand;
         $display("  trace %0d: response %s to requester %0d handle %0d", cyc, resp.status.name(), resp.requester,
                  resp.handle);
       if (trace && wake_valid) $display("  trace %0d: wake handle %0d", cyc, wake_handle);
+      if (trace && dut.grant[REQ_EVICT])
+        $display("  trace %0d: line engine %s handle %0d%s", cyc, dut.int_req[1].kind.name(), dut.int_req[1].handle,
+                 dut.int_req[1].demand ? " (demand)" : "");
       stub_busy_q = sdram.busy;
     end
   end
