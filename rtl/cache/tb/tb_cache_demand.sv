@@ -542,11 +542,15 @@ module tb_cache_demand;
       if (all_done) break;
       drive_step();
     end
-    foreach (records[k])
+    foreach (records[k]) begin
       if (items[records[k]].state != IT_PARKED || items[records[k]].first_status != RS_MISS)
         fail($sformatf("no victim: the record for handle %0d was not parked on a miss while the fill of %0d was held (%s, %s)",
                        items[records[k]].req.handle, f, items[records[k]].state.name(),
                        items[records[k]].first_status.name()));
+      if (fill_kind(items[records[k]].req.handle, t_fetch) != SC_WRITEBACK)
+        fail($sformatf("no victim: a fill was sent for handle %0d, so its miss found a victim",
+                       items[records[k]].req.handle));
+    end
     foreach (protects[k]) begin
       item_t it;
       it = items[protects[k]];
