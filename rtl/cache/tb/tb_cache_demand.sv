@@ -511,7 +511,7 @@ module tb_cache_demand;
   // answered while the records still wait (specification, Victims and
   // Requesters).
   task automatic no_victim_case(input int s);
-    int t_fetch, hold_until, released, fetch, records [3], protects [4];
+    int t_fetch, hold_until, released, records [3], protects [4];
     handle_t f;
     for (int j = 0; j < 3; j++) begin
       cache_req_t x;
@@ -528,7 +528,7 @@ module tb_cache_demand;
     sdram.hold_on = 1'b1;
     items.delete();
     t_fetch = cyc + 2;
-    fetch = add_item(REQ_HOST, op(OP_FETCH, f), t_fetch);
+    void'(add_item(REQ_HOST, op(OP_FETCH, f), t_fetch));
     for (int k = 0; k < 3; k++) records[k] = add_item(REQ_WIN0 + 1 + k, originator(hs(s, 5 + k)), t_fetch + 30);
     for (int k = 0; k < 4; k++) protects[k] = add_item(RADIO_BA, op(OP_PROTECT, hs(s + 1 + k, 4)), t_fetch + 60);
 
