@@ -65,9 +65,9 @@ WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_
 WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[4:0])::>> b_header.win_start[3:0])
 WINDOW_FAULT_tb_trigger_ba.reads := trigger_ba.sv::= b_two_reads ? !q_busy::= 1 == 0 ? !q_busy
 WINDOW_FAULT_tb_trigger_ba.drop := trigger_ba.sv::if (open_slot[s] && link_down)::if (x_state[s] != X_FREE && x_state[s] != X_CLOSING && link_down)
-WINDOW_FAULT_tb_window_unit.stale := window_unit.sv::= stale_done || stale_read || stale_extra != '0;::= stale_done || stale_read;
+WINDOW_FAULT_tb_window_unit.stale := window_unit.sv::stale_read || stale_extra::stale_read || 1 == 0 && stale_extra
 WINDOW_FAULT_tb_trigger_ba.protect := trigger_ba.sv::build_request && !protect_left[b_slot] &&::build_request &&
-WINDOW_FAULT_tb_trigger_ba.held := trigger_ba.sv::+ 3'(schedule_drop);::+ 3'(1'b0);
+WINDOW_FAULT_tb_trigger_ba.held := trigger_ba.sv::abort_time[1]) + 3::abort_time[1]) + 0 * 3
 
 window-test-fault: SHELL := /bin/bash
 window-test-fault:
