@@ -20,6 +20,9 @@ module line_engine
   input  logic [WB_ENTRIES-1:0]         wb_inflight,
   input  logic [4:0]                    rows_inflight,
   output logic                          demand_room,
+  output logic [2:0]                    evict_owed,
+  output logic [2:0]                    protect_fills,
+  output logic                          demand_waiting,
   input  logic                          act_valid,
   // Some outcome bits only tell the testbench what S2 decided
   /* verilator lint_off UNUSEDSIGNAL */
@@ -288,6 +291,10 @@ module line_engine
   assign evq_has  = evq_wr != evq_rd;
   assign evq_full = (evq_wr - evq_rd) == ($clog2(EVQ_DEPTH)+1)'(EVQ_DEPTH);
 
+  // Evictions asked for that have not taken or given up a write-back entry
+  logic evict_flight;
+  assign evict_owed = 3'(evq_wr - evq_rd) + 3'(evict_flight) + 3'(act_valid && act.evict_request);
+
   logic    [OVF_LINES-1:0] ovf_leave_due;
   handle_t [OVF_LINES-1:0] ovf_leave_handle;
   logic [3:0] ovf_leave_pick;
@@ -316,6 +323,14 @@ module line_engine
   assign demand_ready  = demq_has && (!demq_stalled[demq_rd[$clog2(DEMQ_DEPTH)-1:0]] || demand_wait == '0
                                       || demq_fresh != '0);
   assign protect_ready = proq_has && protect_wait == '0 && demand_tries == '0;
+  assign demand_waiting = demq_fresh != '0 || demand_tries != '0;
+
+  // Fill entries held for prefetch fills, with the one S2 took last cycle
+  always_comb begin
+    protect_fills = 3'(act_valid && act.fill_alloc && !act.fill_demand);
+    for (int f = 0; f < FILL_ENTRIES; f++)
+      if (fe_state[f] != FE_FREE && !fe_demand[f]) protect_fills = protect_fills + 3'd1;
+  end
 
   // ---------------------------------------------------------------------------
   // Flush walk
@@ -558,6 +573,7 @@ module line_engine
       proq_used      <= '0;
       evq_wr         <= '0;
       evq_rd         <= '0;
+      evict_flight   <= 1'b0;
       ovf_leave_due  <= '0;
       ovf_leave_handle <= '0;
       alloc_backoff  <= '0;
@@ -705,6 +721,8 @@ module line_engine
 
       // Evictions
       if (op_grant[1] && op_req[1].kind == IK_EVICT && op_req[1].loc.kind == LOC_WAY) evq_rd <= evq_rd + 1'b1;
+      if (op_grant[1] && op_req[1].kind == IK_EVICT) evict_flight <= 1'b1;
+      else if (act_valid && (act.evict_done || act.evict_retry)) evict_flight <= 1'b0;
       if (act_valid && act.evict_request && !evq_full) begin
         evq[evq_wr[$clog2(EVQ_DEPTH)-1:0]] <= '{handle: act.evict_handle, loc: act.evict_loc};
         evq_wr <= evq_wr + 1'b1;

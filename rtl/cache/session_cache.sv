@@ -88,6 +88,9 @@ module session_cache
   fill_view_t [FILL_ENTRIES-1:0] fill_view;
   logic                          wb_room_merge, wb_room_evict;
   logic                          demand_room;
+  logic [2:0]                    evict_owed;
+  logic [2:0]                    protect_fills;
+  logic                          demand_waiting;
   row_op_t      s3_rop, s4_rop;
   record_bits_t s3_bits, s4_bits;
   prepared_op_t s5_prep;
@@ -700,6 +703,34 @@ module session_cache
   cond_t                  s1d_cond, s2_cond;
   choice_t                s2_choice;
   logic                   redo_q;
+  logic                   s2_fill_barred, s2_evict_barred;
+
+  // Room left to protects. Prefetch fills hold at most two fill entries,
+  // and while a demand request waits a protect takes one only beyond the
+  // two kept for demand fills. A protect asks for an eviction only while
+  // more than two write-back entries are free and not owed to an eviction.
+  // The flags are taken a cycle ahead from registered state, counting the
+  // operation leaving S2 as a taker, so that S2 reads them as flip-flops.
+  localparam int FILL_RESERVE = 2;
+  localparam int WB_RESERVE   = 2;
+  logic [2:0] fill_spare, wb_spare;
+  logic       fill_room_pass, fill_room_hold, wb_room_pass, wb_room_hold;
+  always_comb begin
+    fill_spare = '0;
+    wb_spare   = '0;
+    for (int f = 0; f < FILL_ENTRIES; f++)
+      if (!fill_view[f].valid && !(act_valid_q && act_q.fill_alloc && act_q.fill_entry == 2'(f)))
+        fill_spare = fill_spare + 3'd1;
+    for (int e = 0; e < WB_ENTRIES; e++)
+      if (wb_view[e].state == WB_FREE && !(act_valid_q && act_q.wb_alloc && act_q.wb_entry == 2'(e)))
+        wb_spare = wb_spare + 3'd1;
+    fill_room_hold = 4'(protect_fills) < 4'(FILL_ENTRIES - FILL_RESERVE)
+                     && (!demand_waiting || 4'(fill_spare) > 4'(FILL_RESERVE));
+    fill_room_pass = 4'(protect_fills) + 4'(s2.valid) < 4'(FILL_ENTRIES - FILL_RESERVE)
+                     && (!demand_waiting || 4'(fill_spare) > 4'(FILL_RESERVE) + 4'(s2.valid));
+    wb_room_hold   = 5'(wb_spare) > 5'(WB_RESERVE) + 5'(evict_owed);
+    wb_room_pass   = 5'(wb_spare) > 5'(WB_RESERVE) + 5'(evict_owed) + 5'(s2.valid);
+  end
 
   always_comb begin
     logic [CACHE_WAYS-1:0] match, hit;
@@ -787,14 +818,20 @@ module session_cache
       s2_cond   <= '0;
       s2_choice <= '0;
       redo_q    <= 1'b0;
+      s2_fill_barred  <= 1'b0;
+      s2_evict_barred <= 1'b0;
     end else if (front_adv) begin
       s2_class  <= s1d_class;
       s2_cond   <= s1d_cond;
       s2_choice <= choose(s1d_dir, s1d_busy, s1d_behind, s1d_way_wb, s1d_young, draining_ways(s1d.set));
       redo_q    <= s2_fire && s1d.valid && s1d.set == s2.set;
+      s2_fill_barred  <= (s1d_class[K_PROTECT] || s1d_class[K_ALLOC_PROTECT]) && !fill_room_pass;
+      s2_evict_barred <= (s1d_class[K_PROTECT] || s1d_class[K_ALLOC_PROTECT]) && !wb_room_pass;
     end else begin
       s2_choice <= choose(s2_dir, s2_busy, s2_behind, s2_way_wb, s2_young, draining_ways(s2.set));
       redo_q    <= 1'b0;
+      s2_fill_barred  <= (s2_class[K_PROTECT] || s2_class[K_ALLOC_PROTECT]) && !fill_room_hold;
+      s2_evict_barred <= (s2_class[K_PROTECT] || s2_class[K_ALLOC_PROTECT]) && !wb_room_hold;
     end
   end
 
@@ -869,9 +906,10 @@ module session_cache
     rs_protect  = s2_class[K_PROTECT] || s2_class[K_ALLOC_PROTECT];
     rs_use_ovf  = rs_protect && s2_choice.prot3;
     rs_noroom   = rs_use_ovf && !ovf_free_any && !s2_redo;
-    rs_have_ovf = rs_use_ovf && ovf_free_any && fill_free_any && !s2_redo;
-    rs_evict    = !rs_use_ovf && s2_choice.victim_ok && s2_choice.victim_dirty && !s2_redo;
-    rs_have_way = !rs_use_ovf && s2_choice.victim_ok && !s2_choice.victim_dirty && fill_free_any && !s2_redo;
+    rs_have_ovf = rs_use_ovf && ovf_free_any && fill_free_any && !s2_fill_barred && !s2_redo;
+    rs_evict    = !rs_use_ovf && s2_choice.victim_ok && s2_choice.victim_dirty && !s2_evict_barred && !s2_redo;
+    rs_have_way = !rs_use_ovf && s2_choice.victim_ok && !s2_choice.victim_dirty && fill_free_any
+                  && !s2_fill_barred && !s2_redo;
     rs_have     = rs_have_ovf || rs_have_way;
     rs_loc      = rs_have_ovf ? '{kind: LOC_OVF, index: ovf_free_index}
                               : '{kind: LOC_WAY, index: {2'b00, s2_choice.victim}};
@@ -2026,7 +2064,7 @@ module session_cache
     .op_req          (int_req),
     .op_grant        (int_grant),
     .wb_view, .wb_mai, .fill_view, .wb_room_merge, .wb_room_evict, .wb_inflight, .rows_inflight,
-    .demand_room,
+    .demand_room, .evict_owed, .protect_fills, .demand_waiting,
     .act_valid       (act_valid_q),
     .act             (act_q),
     .s6_wb_row       (s6.valid && s6.wr && s6.wb_out),
