@@ -323,7 +323,12 @@ module line_engine
   assign demand_ready  = demq_has && (!demq_stalled[demq_rd[$clog2(DEMQ_DEPTH)-1:0]] || demand_wait == '0
                                       || demq_fresh != '0);
   assign protect_ready = proq_has && protect_wait == '0 && demand_tries == '0;
-  assign demand_waiting = demq_fresh != '0 || demand_tries != '0;
+
+  // Tries of unmarked demand requests in flight, kept in grant order, so
+  // that a request whose set has no victim holds back no protect's entry
+  logic [7:0] try_fresh;
+  logic [2:0] try_wr, try_rd, fresh_tries;
+  assign demand_waiting = demq_fresh != '0 || fresh_tries != '0;
 
   // Fill entries held for prefetch fills, with the one S2 took last cycle
   always_comb begin
@@ -582,6 +587,10 @@ module line_engine
       demq_stalled   <= '0;
       demq_fresh     <= '0;
       demand_tries   <= '0;
+      try_fresh      <= '0;
+      try_wr         <= '0;
+      try_rd         <= '0;
+      fresh_tries    <= '0;
       fw_state       <= FW_IDLE;
       fw_radio       <= '0;
       fw_pos         <= '0;
@@ -718,6 +727,12 @@ module line_engine
       else if (protect_wait != '0) protect_wait <= protect_wait - 1'b1;
       demq_fresh   <= demq_fresh + ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_push) - ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_pop);
       demand_tries <= demand_tries + 3'(demand_grant) - 3'(demand_outcome);
+      if (demand_grant) begin
+        try_fresh[try_wr] <= demq_fresh_pop;
+        try_wr <= try_wr + 1'b1;
+      end
+      if (demand_outcome) try_rd <= try_rd + 1'b1;
+      fresh_tries <= fresh_tries + 3'(demq_fresh_pop) - 3'(demand_outcome && try_fresh[try_rd]);
 
       // Evictions
       if (op_grant[1] && op_req[1].kind == IK_EVICT && op_req[1].loc.kind == LOC_WAY) evq_rd <= evq_rd + 1'b1;
