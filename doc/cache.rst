@@ -508,8 +508,36 @@ every queued demand request when it takes the allocation from the action
 register. A demand request taken out for a try is not in the queue then,
 but the handle lock keeps that try and the protect apart. A completed fill is staged (eight
 ``fill_row_req``) and installed by eight row writes at the highest S0
-priority. A row with an uncorrectable error sets ``bad`` and installs the
-line dirty, so the flag reaches the table.
+priority. When more than one fill is complete, a demand fill is staged and
+installed before a prefetch fill. A row with an uncorrectable error sets
+``bad`` and installs the line dirty, so the flag reaches the table.
+
+Protects leave room for demand fills. S2 lets a protect reserve a fill
+entry only while ``s2_fill_barred`` is clear and ask for an eviction only
+while ``s2_evict_barred`` is clear. Both are registered together with the
+class of the operation entering S2, from these counts of the cycle before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag set for a protect when
+     - Count
+   * - ``s2_fill_barred``
+     - the fill entries held by prefetch fills (``protect_fills``, with the
+       allocation in the action register), plus one when S2 holds an
+       operation, reach two, or a demand request waits (``demand_waiting``:
+       a demand request queued or tried, between its grant and its S2
+       outcome, that is not marked stalled) and the free fill entries, less
+       one when S2 holds an operation, are two or fewer
+   * - ``s2_evict_barred``
+     - the free write-back entries, less the evictions asked for and not yet
+       resolved (``evict_owed``: the eviction queue, the eviction in flight
+       and the request in the action register) and less one when S2 holds an
+       operation, are two or fewer
+
+A protect that is barred waits in the line engine like one that finds no
+free entry. The counts take S2's operation as a taker whatever it is, so a
+protect right behind another operation can be barred one cycle early.
 
 A protect that waits because its way is filling is tried again like any
 waiting protect. It keeps waiting while the way fills. When it finds the
@@ -524,6 +552,40 @@ protects keep their place at S0. A full overflow store refuses the protect
 A write-back entry that will serve a fill is pinned from the reservation to
 the install. A write completion for a pinned entry is deferred, and installs
 take the fill slot before completions.
+
+Waiting requests
+~~~~~~~~~~~~~~~~
+
+The eviction slot presents queued evictions, then overflow lines that leave,
+then waiting requests for a location. Among the waiting requests the demand
+queue goes first, so that a protect never takes a fill or write-back entry
+that a waiting demand request could use.
+
+A try that cannot reserve a location is queued again at the back of its
+queue. S2 tells the line engine why (``alloc_no_victim``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failed try
+     - Wait
+   * - demand request whose set has no victim and no way being emptied
+     - the request is marked stalled and waits 16 cycles. Meanwhile protects
+       and the unmarked demand requests behind it are tried.
+   * - any other demand request (a dirty victim to evict, a way being
+       emptied, no free fill entry, a victim redo)
+     - both queues wait 16 cycles, and the demand queue goes first after that
+   * - protect
+     - the protect queue waits 16 cycles
+   * - eviction
+     - both queues wait 16 cycles
+
+A stalled request at the head of the demand queue is tried before its wait
+ends when an unmarked demand request is queued behind it. No protect is tried
+while a demand try is between its grant and its S2 outcome. A demand request
+that finds no victim in its own set therefore holds back no protect and no
+other demand request for longer than its own try (specification,
+Requesters).
 
 Evictions and write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,8 +831,7 @@ Sizes
      - a full queue drops the request, and the fill request asks again
    * - Retry interval
      - 16 cycles
-     - after a request or eviction that could not proceed; the demand and
-       protect queues take turns
+     - after a request or eviction that could not proceed (Waiting requests)
 
 Verification
 ------------
@@ -1120,3 +1181,27 @@ its eviction, which comes later), or installs faster than the stub's one per
 The testbench does not check the window rules themselves, the masks and
 hole search of the real ``row_prepare`` and ``row_modify``, the timing of the
 real SDRAM subsystem, or resets during traffic.
+
+Demand fill wait testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cache-demand`` builds ``tb_cache_demand`` and runs it on seeds 1 to 3.
+The SDRAM stub serves every command in 56 cycles, the transfer of the
+specification (0.62 us), and has the eight command and completion places of
+the design. The demand fill wait of Load and budgets is then
+``56 + 7 x 2 x 56 + 2 x 56 + 20 = 972`` cycles, counted from the cycle in
+which a record is first presented to its committing response.
+
+Eight originator records, two from each window unit, miss on cold windows of
+eight sets whose four ways hold dirty lines. They run once alone, as the
+reference, and six times beside radio 0's BA requester presenting the
+protects of 16 cold windows in 16 further sets of dirty lines. The records
+start 40 cycles before the first protect, with it, and 5, 20, 80 and 320
+cycles after it. Every record must finish within the wait, its fill must be
+a demand fill, and at most one prefetch fill may start at the SDRAM after its
+miss and ahead of its own fill.
+
+A last part holds back, in the stub, the fill of the fourth way of a set
+whose other three ways are protected, so three records of that set miss and
+find no victim. Protects of cold windows of four other sets, presented after
+those misses, must all be answered while the records still wait.

@@ -770,8 +770,19 @@ Fills and priorities
 The numbers of fill entries, write-back entries and prefetch fills in flight
 are given in Queues and FIFOs. The SDRAM controller serves demand fills
 first, then write-backs in the order they were issued, then prefetch fills.
-When every fill entry holds a prefetch fill, a demand fill takes the first
-entry that is freed, which costs it no more than the transfer in progress.
+
+Two of the four fill entries and two of the four write-back entries are
+kept for demand fills. Prefetch fills never hold more than two fill entries,
+and while a demand request waits a protect takes a fill entry only when more
+than two are free. A protect asks for the eviction of a dirty victim only
+when more than two write-back entries are free and not already owed to an
+eviction. A burst of demand misses therefore always finds two fill entries
+and two write-back entries that are free or held by demand fills, and at
+most two protect write-backs (the one in progress and one queued) and no
+prefetch fill are served ahead of its transfers. Waiting demand requests are
+tried for a location before waiting protects, and a completed demand fill is
+staged and installed before a completed prefetch fill. A demand request
+whose set has no victim waits apart and holds back no protect.
 
 A fill from SDRAM is sent as a demand fill when a parked record waits for its
 handle at the time its command is sent, and as a prefetch fill otherwise. It
@@ -835,7 +846,9 @@ exchange lowers it again. A line is evicted only while its count is zero.
 The count is held with the line from the protect on, also while the line is
 filling. At most three ways of a set have a non-zero count, so a miss can
 always choose a victim once its set's fills complete. A protect for a handle
-with no location reserves one at once:
+with no location reserves one at once when the entries it needs are free
+for prefetch work (Fills and priorities), and otherwise waits in the line
+engine like a protect that finds no location:
 
 * the way, if it is free or holds an unprotected line that can be evicted
   now,
@@ -1581,7 +1594,10 @@ total                                                           10.7 us
 ==============================================================  ========
 
 Prefetch fills never go ahead of a demand fill, apart from the one in
-progress, and flush write-backs wait for every fill.
+progress, and flush write-backs wait for every fill. The table does not
+count the write-backs of up to two protects issued before the burst, which
+the controller serves in issue order ahead of the demand victims'
+write-backs.
 
 Record waiting for a prefetch fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1615,10 +1631,11 @@ record.
 The trigger tracker protects the windows of a schedule four at a time
 (Protection), and a protect of a cold window reserves a way, evicting its
 victim into a write-back entry if the victim is dirty, and starts its fill.
-With four write-back entries and four fill entries, up to 16 protects of the
-four radios wait for locations together, and each is granted as the
-controller frees an entry. The protects therefore never leave the controller
-idle, and the lead is set by the controller's work. A record that parks on a
+Prefetch work holds up to two write-back entries and two fill entries, so
+while a write-back or fill of one protect is served, the next is queued, and
+up to 16 protects of the four radios wait for locations together, each
+granted as the controller frees an entry. The protects therefore keep the
+controller busy, and the lead is set by the controller's work. A record that parks on a
 cold window turns its fill into a demand fill (Fills and priorities), which
 changes the order of the transfers but not their sum. The radios' protects
 can be served in any order, so the last of the windows can belong to any

@@ -16,7 +16,7 @@ test-checks: tb-short tb-runner-test mutants lint cache-lint pins-test flow-test
 
 # Unit testbenches of every unit
 .PHONY: unit-tests
-unit-tests: link-test window-test datapath-test cache-test cache-rules sdram-test host-test
+unit-tests: link-test window-test datapath-test cache-test cache-rules cache-demand sdram-test host-test
 
 # Check a planted fault: the testbench must build and then fail
 MUTANT_CASES ?= steady_misses training_order link_drop_midframe
