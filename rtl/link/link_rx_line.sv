@@ -390,18 +390,29 @@ module link_rx_line
     end
   end
 
-  // Turn events into toggles for the engine side
+  // Turn events into toggles for the engine side. The frame-end events are
+  // registered first, so the end-of-frame decode does not reach the toggle
+  // enables in the same cycle; frames end at least 36 cycles apart, so the
+  // extra cycle merges nothing.
+  logic crc_event_q, ovf_event_q, status_event_q;
+
   always_ff @(posedge rx_clk or negedge pair_rst_n) begin
     if (!pair_rst_n) begin
+      crc_event_q    <= 1'b0;
+      ovf_event_q    <= 1'b0;
+      status_event_q <= 1'b0;
       crc_toggle     <= 1'b0;
       ovf_toggle     <= 1'b0;
       framing_toggle <= 1'b0;
       status_toggle  <= 1'b0;
     end else begin
-      if (ev_crc_rx)     crc_toggle     <= ~crc_toggle;
-      if (ev_ovf_rx)     ovf_toggle     <= ~ovf_toggle;
-      if (framing_drain) framing_toggle <= ~framing_toggle;
-      if (frame_good && frame_type == FT_LINK_STAT) status_toggle <= ~status_toggle;
+      crc_event_q    <= ev_crc_rx;
+      ovf_event_q    <= ev_ovf_rx;
+      status_event_q <= frame_good && frame_type == FT_LINK_STAT;
+      if (crc_event_q)    crc_toggle     <= ~crc_toggle;
+      if (ovf_event_q)    ovf_toggle     <= ~ovf_toggle;
+      if (framing_drain)  framing_toggle <= ~framing_toggle;
+      if (status_event_q) status_toggle  <= ~status_toggle;
     end
   end
 
