@@ -18,7 +18,7 @@ It runs lint (Verilator `-Wall` with the waivers in `flow/lint.vlt`, and Yosys
 read_slang, of the whole design and of the session cache alone), the pin
 check and its planted faults, the sign-off script tests, the reference
 model's unit tests, the short top-level testbench cases against
-the reference model, the planted faults of `tests/mutations.tsv`, synthesis of
+the reference model, the case runner's self-test on synthetic logs, the planted faults of `tests/mutations.tsv`, synthesis of
 the whole design with `synth_ecp5 -nowidelut` and packing with `nextpnr-ecp5
 --pack-only`. CI runs it through `.ci/run`, which installs the Debian packages
 it uses and checks for the preinstalled tools.
@@ -108,15 +108,22 @@ four-state figures come from the release run of d6bc139
 
 ### Known issues
 
-The known misses of the testbench are listed with their causes in
-`tests/expected_failures.txt`; CI fails on any other failure.
+The known misses of the testbench are listed in `tests/expected_failures.txt`
+with their causes and, for each, the failing checks that the cause covers. A
+listed case that fails any other check, passes, crashes or times out fails CI
+(Verification, Known misses).
 
 - `closing_record_corrupt`: BAs 2.24 to 2.44 us after the closing record.
   Its schedules come 9.70 us ahead, below the 23.8 us that 16 cold windows
   need (specification, Schedule lead for cold windows).
-- `prefetch_during_eviction`: radio 1's BA of exchange 1 starts 2,022 ns
-  after the closing record. Its schedule comes 5.3 us ahead, below the 16.3
-  us its windows need (runs/2026-12-22-prefetch-during-eviction.md).
+- `protect_through_build`: the BA of exchange 7 starts 2,049 ns after the
+  closing record, which comes 0.05 us behind its schedule. The builder waits
+  until every protect has been sent, 1.34 us here, and the interface's
+  Response deadline asks for a lead of 2.4 us. Every station is sent OK.
+- `lead_cold_windows_short`: at a lead of 82 us, below the 103.3 us
+  minimum, the BAs start 8.9 to 12.1 us after the closing records (4.4 to
+  5.5 us before demand fills went first), beyond the testbench's 7 us, so
+  the four exchanges count as having no BA.
 
 Other weaknesses, found by review, by reasoning or by the unit tests:
 
@@ -170,12 +177,58 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
 - A window cached when its schedule arrives can be evicted and fetched again
   before its protect is sent, since the tracker sends four protects at a
   time (window 787 in `prefetch_during_eviction`).
+- The protects of a radio's other exchange wait for a whole BA build (1,593
+  cycles, 17.7 us, in the tracker's unit testbench), where the schedule lead
+  counts 5 cycles; their windows can be evicted meanwhile and, if the
+  closing frame comes before the fill, sent as missing. A build also waits
+  for the unprotects of the previous exchange and for its own protects when
+  four of them wait in the cache for a location; the deadline chain counts
+  neither. Sending protects between BA reads was not chosen, because a
+  protect waiting at S0 would hold the BA read behind it.
+- Up to two protect write-backs issued before a burst of demand misses are
+  served ahead of the demand victims' write-backs (the controller serves
+  write-backs in issue order, and its command carries no kind), so the
+  reasoned worst demand fill wait is 11.9 us against the 10.7 us of Load and
+  budgets; `make cache-demand` measured at most 932 cycles (10.36 us). A
+  prefetch fill can still start during a burst when nothing else is queued
+  (none seen).
+- In 1 or 2 of 16 sets of `make cache-demand` a protect evicts a second
+  dirty line of its set (25 or 26 write-backs for 24 victims), before and
+  after the demand-first queue; not traced. That testbench counts
+  write-backs from the protects' start, so its variant with records 40 cycles
+  early can miscount.
+- The protocol models do not include the entries kept for demand fills (a
+  protect reserves a location only when entries are free for prefetch work)
+  and were not run again.
+- The PLL's PHASEDIR set-up and PHASESTEP width (5 ns each) are taken from
+  the Project Trellis `ecppll` notes, because the ECP5 sysCLOCK PLL usage
+  guide was not available here; the design gives 33 and 22 ns. Two PLL_STEP
+  requests closer than four engine cycles would merge, which only a
+  simulation check reports, and the crossing check sees that PHASESTEP and
+  PHASEDIR come from registers but not their order.
+- The receive side of a delay-line request resets on the gearing restart
+  alone, so a restart in mid-request leaves the taps part-way while the
+  top's tap count records every step. `rx_clk_toggle` in `lipper_io` (not
+  used) also resets on the receive reset alone.
+- `stale_counts_meet` loses a count on the old RTL only on seeds 1 and 4 of
+  1 to 6, so the unit phase of `tb_window_unit` is the dependable check of
+  the CR_STALE merge. The CG_HOST_BAD check of `tb_host` meets its two events
+  at one or two gap settings tuned to today's timing and reads internal net
+  names. `protect_two_builds_disable` fails on the old RTL only because of its
+  station order.
+- `closing_record_corrupt`'s `aborted_expected` counts the aborts that the
+  stimulus sets up, not the RTL's; the planted fault M7 is caught by the
+  case's other checks. Numbers in listed failing checks are not bounded.
+- The hold check passes endpoints with no clock driver as not checked, and
+  `flow/pnr_seeds.sh` judges each seed from its summary, not from the exit
+  code of `flow/pnr.sh`.
 - Unused ways keep tag 0 from reset, so a host open into the set of an
   in-flight tag-0 handle is answered RS_MISS although ways are free; it
   costs a fill and a wake.
-- `make cache-test-fault` (six faults, seeds 1 to 3, not in CI) hits the
-  S1b recheck fault on seed 3 only; the directed testbench in CI catches it
-  and the victim redo fault on its own.
+- `make cache-test-fault` (six faults, seeds 1 to 3, not in CI) misses the
+  S1b recheck fault on seeds 1 to 3 since the demand-first queue (1 of seeds
+  1 to 12); the directed testbench in CI catches it and the victim redo
+  fault on its own.
 - The inserter templates and the registered rows in flight are guarded only
   by simulation checks (the `template` and `late` faults); nothing in the
   netlist guards them.
@@ -256,4 +309,4 @@ Other weaknesses, found by review, by reasoning or by the unit tests:
   two cycles before the reset loses its pulse with the counter; the final
   counter read of a case with an engine or host_clk reset is compared with
   the pulses since the release, not with the model.
-- The short suite takes about 383 s in CI at seven cases at a time.
+- The short suite takes about 322 s in CI at seven cases at a time.
