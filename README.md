@@ -56,15 +56,15 @@ Debian's packages. `build/` holds every result and is never committed.
 
 ## Status
 
-Test results come from CI at commit 6a57b65 (`.ci/run` on a clean clone
-with an empty home, 16 min 44 s while other jobs loaded the machine; the
-later commits change README.md and run records only). Synthesis and
-place and route come from the release run of 8cfee64, whose RTL is that of
-7896b1f (runs/2026-12-23-pnr-8cfee64.md); the RTL changes since then (the
-tracker building ended exchanges through a link drop, the host session
-register capture and DELAY_STEP rules) were not placed and routed. Full-length, coverage, netlist and
-four-state figures come from the release run of d6bc139
-(runs/2026-12-23-release-d6bc139.md) and were not run again since. A line that names another run takes its figure from there.
+Test results come from CI at commit 10edc54 (`.ci/run` on a clean clone
+with an empty home, 9 min 25 s while place and route ran beside it).
+Synthesis, place and route on four seeds, the full-length cases, coverage,
+the netlist smoke test and the four-state run come from the release runs of
+10edc54 (runs/2026-12-25-mends-pnr-10edc54.md); later commits change
+documents, run records and the list of known misses only. No engineering
+change or hand edit of a netlist or placement is used: every result is
+rebuilt from committed files by `make release`. A line that names another
+run takes its figure from there.
 
 ### Met
 
@@ -73,37 +73,37 @@ four-state figures come from the release run of d6bc139
 | Specification, interface, register map, design review record | written; the restructured engine and lazy count initialization reviewed against the specification alone, 13 findings with their cases (R3-1 to R3-13), all closed but R3-9 | Design review |
 | Protocol models | message model 2,355,230 states in 89 s; pipeline model with the spare inserter 902,868 states in 24 s; thirteen variants fail as they must; model_cex_1 to 11 pass at the pins. The models of the restructured cache (not built): 2,558,267 and 2,682,103 states, no counterexample, nineteen variants fail as they must | runs/2026-12-22-protocol-models-spare-inserter.md, runs/2026-12-23-protocol-models-restructured-cache.md |
 | Pin and bank plan | 119 pins on their sites and I/O standards, `make pins` passes, 15 planted bad LPFs rejected | `make pins-test` |
-| Short testbench suite | 79 of 81 cases pass against the reference model with 2 listed known misses (the release item accepts none): closing_record_corrupt and prefetch_during_eviction, whose schedule leads are below the specification's minimum. ba_discard_stream and ba_discard_two_exchanges pass since a link drop aborts only exchanges that have not ended (runs/2026-12-23-ba-discard-trace.md); host_delay_step is new | CI at 6a57b65 |
-| Unit testbenches | link (with the publish order check and a run at a 48 MHz engine clock), window, window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), SDRAM (with the restart and pin testbenches: 440 resets at eight phases of every command, no mix and no change between edges at the pins) and host pass, each seen to fail on its planted faults (the cache's random testbench on 6 of 6 and the directed one on 18 of 18, the SDRAM restart checks on 7 and 4 and the pin checks on 6 of 6, outside CI) | CI at 7896b1f, `make cache-rules-fault`, `make sdram-warm-fault`, `make sdram-restart-fault`, `make sdram-pins-fault` |
-| Planted faults | 6 of 6 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller); reference model 19 of 19; netlist checks 12 of 12 | `make mutants`, `make refmodel-test`, `make netlist-checks-test` |
-| Full-length rates | recipient and originator cases at 4.006 M frames/s per link with the specified miss load: every record committed, no receive FIFO overflow, FIFO high-water 1 of 81, miss queue 5 of 8, no late BA and no gap, 94,500 and 97,000 demand fills/s against 100,000, 392,500 and 394,500 line reads/s, 33.3 and 42.5 M slots/s against 36.8 and 48.8 M, SDRAM bus 37 %, output link 41 and 61 %; the overload case counts every lost frame, miss queue 8 of 8 | release run of d6bc139, 3 of 3 cases (59, 59 and 18 limits met), the same figures as the release runs of 8f5dbdf, 331488a and 68ce7a1 |
+| Short testbench suite | 84 of 87 cases pass against the reference model, with 3 listed known misses whose failing checks are named (the release item accepts none): closing_record_corrupt, protect_through_build and lead_cold_windows_short, whose schedule leads are below the specification's minimum. New cases of protection through a build, schedules left at a drop or a disable, CR_STALE meeting events and error counts across a stopped clock fail on the RTL of 12f9f6c | CI at 10edc54 |
+| Unit testbenches | link (with the publish order check, error counts across a stopped receive clock and a run at a 48 MHz engine clock), window (protects before every BA read, schedule held at a drop, CR_STALE merge), window datapath, cache, cache rules (directed S0, sequence, grace, emptied-way, flush visit, row read, full overflow store and held move try checks), demand fill wait beside a schedule's prefetch fills (`make cache-demand`, worst 932 of 972 cycles), SDRAM (with the restart and pin testbenches) and host (RX_ER on every byte, CG_HOST_BAD events in one cycle, PLL lock synchronizer, PHASEDIR set-up) pass, each seen to fail on its planted faults or on the old RTL (window 8 of 8, host 7 of 7, link 19 of 19; the cache's directed testbench on 18 of 18 and the SDRAM restart and pin checks outside CI) | CI at 10edc54, runs/2026-12-25-mends-pnr-10edc54.md |
+| Planted faults | 7 of 7 caught (link receiver 2, LPF 1, window datapath, session cache, SDRAM controller, the supersede abort under the listed closing_record_corrupt); reference model 19 of 19; netlist checks 12 of 12; the case runner's self-test 18 of 18 | `make mutants` and `make tb-runner-test` in CI at 10edc54, `make refmodel-test`, `make netlist-checks-test` |
 | Issue slots | worst case 50.0 M slots/s (56 %) with lazy count initialization, from 80.8 M (90 %) | specification, Load and budgets |
 | Response deadline chain | 1.82 us, 178 ns below 2 us, with each BA frame written two words a cycle and published three engine cycles after the take (1.79 us before); a record or BA read presented behind lower-ranked eight-row sequences waits 2 cycles at S0 (limit 3) | specification, Load and budgets; `make cache-rules` |
-| Receive clocks 150 MHz | rx_clk[0..3] on all four seeds of 8cfee64 without fences: 170.94 to 207.99 MHz on the committed seed 1, 170.36 to 209.47 on seed 11, 165.84 to 207.56 on seed 23, 180.60 to 211.55 on seed 37 | runs/2026-12-23-pnr-8cfee64.md |
-| Transmit, SDRAM and host clocks | on seeds 1 (committed), 11, 23 and 37 of 8cfee64: tx_clk_left 193.65/181.85/191.61/198.81, tx_clk_right 181.95/193.57/164.55/182.78 against 150, rgmii_rxc 171.50/165.32/156.13/162.92 against 125; sd_clk 135.21/144.65/137.65 against 133.33 on seeds 1, 23 and 37 (seed 11 misses, Open) | runs/2026-12-23-pnr-8cfee64.md |
-| Hold and crossings, routed | hold check and crossing check pass on all four seeds of 8cfee64, with the assumed clock network skew; every crossing recognised and within one destination period | runs/2026-12-23-pnr-8cfee64.md |
-| Every seed places and routes | seeds 1, 11, 23 and 37 of 8cfee64 place with the heap placer and no fences and route in 81 to 85 minutes of router1 (4.6 to 5.4 hours with the fences at d6bc139), no limit lifted; the whole run of four seeds took 1 h 55 min | runs/2026-12-23-pnr-8cfee64.md, runs/2026-12-23-routing-time.md |
+| Receive clocks 150 MHz | rx_clk[0..3] on all four seeds of 10edc54: lowest of the four 176.83 MHz on the committed seed 1, 153.70 on seed 11, 162.84 on seed 23, 175.22 on seed 37 | runs/2026-12-25-mends-pnr-10edc54.md |
+| Transmit, SDRAM and host clocks | on seeds 1 (committed), 11, 23 and 37 of 10edc54: tx_clk_left 196.31/179.12/183.86/192.16, tx_clk_right 178.86/163.91/185.22/184.03 against 150, sd_clk 138.81/140.39/147.43/133.56 against 133.33, rgmii_rxc 165.04/173.04/179.34/177.24 against 125 | runs/2026-12-25-mends-pnr-10edc54.md |
+| Hold and crossings, routed | hold check and crossing check pass on all four seeds of 10edc54, with the assumed clock network skew, the PLL lock and phase step pins counted as crossings; every crossing recognised and within one destination period; an absent, crashed or cut report is a miss | runs/2026-12-25-mends-pnr-10edc54.md, `make flow-test` (52 of 52) |
+| Every seed places and routes | seeds 1, 11, 23 and 37 of 10edc54 place with the heap placer and no fences and route in 53 to 61 minutes of router1, no limit lifted | runs/2026-12-25-mends-pnr-10edc54.md |
 | Units out of context at a third above their clock | the 8-entry window_unit 145.0/143.1 (130.6/136.9 before), trigger_ba 134.9/135.1 with two BA reads out (136.3/140.6 with one), the window unit and tracker joined 128.8/122.8, record_plan 134.1/121.1, row_prepare 163.4/164.0, row_modify 141.5/143.3, SDRAM engine side 170.4/172.1, host engine side 142.2/142.6, sdram_clk 206.3/182.2 with the pin stage (204.6/190.3 before), host_clk 178.8/185.0, link rx_clk 207.2, link_tx 200.9/203.1 on tx_clk and 133.1/142.8 on the engine clock with the BA queue written two words a cycle, link_supervisor 264.8/240.6 MHz; rerun on the RTL of 9c50e4a within 4 % of these figures | runs/2026-12-22-release-9c50e4a.md; trigger_ba and the joined block runs/2026-12-22-ba-builder-reads.md, sdram_clk runs/2026-12-23-sdram-pin-stage-timing.md, link runs/2026-12-23-link-losses-ooc.md |
-| Synthesis and packing | 52,786 LUT4, 2,235 CCU2C, 837 TRELLIS_DPR16X4, 33,886 FF, 123 DP16KD; bitstream of seed 1 packs (1,611,953 bytes, timing missed) | runs/2026-12-23-pnr-8cfee64.md |
+| Synthesis and packing | 53,019 LUT4, 2,268 CCU2C, 837 TRELLIS_DPR16X4, 34,076 FF, 123 DP16KD; bitstream of seed 1 packs (timing missed) | runs/2026-12-25-mends-pnr-10edc54.md |
 | Resets of one domain alone | a reset alone in mid-traffic of one receive domain, each transmit domain, the SDRAM, host and engine domains passes, with an access in the first cycle after the release, and all in one sequence (resets_alone, record counts compared from the engine reset's release) or after the SDRAM restart; the SDRAM controller restarts in about 0.74 us without the power-up wait, and its command pins take a reset at one edge (the fourth after it asserts); crossing assertions in the link, SDRAM and host units fail on planted bad resets | `reset_*`, `resets_alone`, `resets_alone_after_init` cases, `make sdram-restart`, `make sdram-pins`, `make link-test-fault`, `sdram-fault`, `sdram-warm-fault`, `sdram-restart-fault`, `host-fault` |
 | Link loss and radio enable | link status watch from entry into data mode (a radio that never sends a status frame is dropped), radio enable, frames after a drop dropped and counted, host and link flush walks joined; the other radios keep every BA deadline during a flush and retrain | `link_loss_*`, `status_timeout`, `status_watch_data_mode`, `radio_disable*`, `frames_after_drop`, `flush_during_drop` cases |
 | ECC and the bad window | corrected and uncorrectable errors counted, bad window marked, interrupt raised, BAD_HANDLE readable, bad kept through write-back | `ecc_errors`, `ecc_bad_writeback` cases |
 | Host row reads | a count row of an originator window is returned with zero-from applied (R3-6) | `host_row_read_zero_from` case, `make cache-rules` |
 | Schedule lead for cold windows | the minimum lead derived (103.3 us for 16 cold windows on each radio under the specified load); at that lead every BA starts 695 to 829 ns after its closing record with no gap, and at 82 us the BAs are late, as derived | `lead_cold_windows`, `lead_cold_windows_short` cases, runs/2026-12-23-lead-cold-windows.md |
-| Coverage 90 % | 96.5 % of 2,256 RTL lines | release run of d6bc139 |
-| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins; a planted zero on the CR_RECORDS event in the netlist fails 3 | release run of d6bc139 |
-| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | release run of d6bc139 |
+| Coverage 90 % | 97.4 % of 2,360 RTL lines | runs/2026-12-25-mends-pnr-10edc54.md |
+| Netlist smoke test | 10 of 10 checks on the netlist and on the RTL; counters taken from the host port's reads at the pins | runs/2026-12-25-mends-pnr-10edc54.md |
+| Four-state run | all 29 driven outputs known from 2.018 to 252.018 us after reset | runs/2026-12-25-mends-pnr-10edc54.md |
 
 ### Open
 
 | Item | Best figure | Cause | Run |
 |---|---|---|---|
-| Engine clock 90 MHz | 73.68 MHz on the committed seed 1 of 8cfee64, 74.67, 73.12 and 74.61 on seeds 11, 23 and 37; best routed 76.09 (seed 1 of the netlist of d6bc139 without fences) | on every seed the worst path runs from the cache's S1d plan register through the S2 decision into S3: 13.57 ns on seed 1, 12 LUTs, 11.02 ns of routing, longest hop 3.14 ns; eight recorded attempts on single stages, and the restructured cache (not built) changes the structure. At 73.7 MHz the response deadline chain (1.82 us at 90 MHz) becomes about 2.12 us (121 engine cycles at 73.68 MHz), so the routed design misses the 2 us deadline by about 120 ns | runs/2026-12-23-pnr-8cfee64.md, runs/2026-12-23-routing-time.md, runs/2026-12-23-cache-restructure-design.md |
-| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; the committed cache 70.29 / 72.60 MHz at fa04aa5, 72.62 / 73.71 with the named overflow line read in S1d (a branch not kept, not merged) | `make cache-levels` finds paths of 10 to 13 LUT levels starting in every stage against a limit of 7; the worst out-of-context paths run from S1c into record_plan, S5 through row_modify into S6 and S2 into S3, with about 11 ns of routing; eight recorded attempts changed single stages, and the restructured cache (designed, reviewed and modelled, not built) changes the structure | runs/2026-12-23-netlist-checks.md, runs/2026-12-23-cache-s1d-read.md, runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-cache-restructure-design.md |
-| Four seeds meeting every clock and sd_clk | 0 of 4 at 8cfee64: every seed misses the engine clock, and seed 11 also sd_clk (132.61 MHz, a 7.54 ns path with 6.43 ns of routing inside the SDRAM controller, which reaches 182 MHz or more alone) | the engine clock; the SDRAM controller placed without a region on a crowded die | runs/2026-12-23-pnr-8cfee64.md |
+| Engine clock 90 MHz | 75.10 MHz on the committed seed 1 of 10edc54, 76.04, 68.63 and 76.12 on seeds 11, 23 and 37 (73.68 to 74.67 at 8cfee64) | every seed's worst path lies in the cache with 10.4 to 11.7 ns of routing: S5 row select through row_modify into S6 on seed 1 (13.32 ns, 2.56 ns of logic), S1d into S3 on seed 11, and the S2 decision into the line engine's action register or S3 on seeds 23 and 37; eight recorded attempts on single stages, and the restructured cache (not built) changes the structure. At 75.1 MHz the response deadline chain (1.82 us at 90 MHz) becomes about 2.08 us (118 engine cycles and 511 ns outside the engine), so the routed design misses the 2 us deadline by about 80 ns | runs/2026-12-25-mends-pnr-10edc54.md, runs/2026-12-23-routing-time.md, runs/2026-12-23-cache-restructure-design.md |
+| Session cache 120 MHz out of context | 79.10 / 76.01 MHz on 7323558 with the line engine action register; 71.56 MHz on seed 1 with demand fills first and entries kept for them (75.77 at 12f9f6c, one seed each); the committed cache 70.29 / 72.60 MHz at fa04aa5, 72.62 / 73.71 with the named overflow line read in S1d (a branch not kept, not merged) | `make cache-levels` finds paths of 10 to 13 LUT levels starting in every stage against a limit of 7; the worst out-of-context paths run from S1c into record_plan, S5 through row_modify into S6 and S2 into S3, with about 11 ns of routing; eight recorded attempts changed single stages, and the restructured cache (designed, reviewed and modelled, not built) changes the structure | runs/2026-12-23-netlist-checks.md, runs/2026-12-23-cache-s1d-read.md, runs/2026-12-23-cache-s2-routing.md, runs/2026-12-23-cache-restructure-design.md |
+| Four seeds meeting every clock | 0 of 4 at 10edc54: every seed misses the engine clock and meets every other clock (sd_clk on seed 37 with 0.09 ns to spare) | the engine clock | runs/2026-12-25-mends-pnr-10edc54.md |
+| Full-length rates within the specified miss load | at 10edc54 every record committed and no late BA (worst 880 and 994 ns), line reads 396,000 and 399,000/s against 400,000 offered, full_overload 18 of 18 limits; but the recipient and originator cases count 106,000 and 113,000 demand fills/s against 100,000 (58 of 59 limits each; 94,500 and 97,000 at d6bc139), listed known misses | not traced: a prefetch fill that a record finds before its command is sent counts as a demand fill, and with two fill entries left to demand fills more prefetch fills are likely still queued when their records arrive | runs/2026-12-25-mends-pnr-10edc54.md |
 | Logic size | 75.8 % of the LUT cells at d6bc139 against the 62 % estimate; by unit 56,812 LUTs against 51,800 (doc/unit_size.rst, 49b342c) | the cache without the window datapath and line engine 15,752 LUTs against 6,500, the four trackers 10,928 against 5,600 | runs/2026-12-23-netlist-checks.md |
 | Registered unit outputs | 64 output ports of 14 engine units driven through logic at 49b342c (`make unit-boundaries`, allow list empty); 19 with restructure steps 1 to 6 and 8a built outside main | the request handshake between the cache and its requesters, which is the worst routed engine path; runs/2026-12-23-restructure-steps-1-to-8a.md | runs/2026-12-23-netlist-checks.md |
-| Restructured session cache | designed, reviewed (R4-1 to R4-7), modelled; RTL steps 1 to 6 and 8a of 19 built and tested outside main (cache alone 75.30 MHz out of context, unchanged; chain 1.84 us), not merged: `steady_misses` and `lead_cold_windows_short` fail on them (a closing record waiting in a draining receive FIFO, a prefetch fill starved by demand fills, both below the minimum lead) and the window unit testbench's stall check conflicts with a registered ready | the steps that remove the S2 hold and register the data path (11 to 15) are not started | runs/2026-12-23-restructure-steps-1-to-8a.md |
+| Restructured session cache | designed, reviewed (R4-1 to R4-7), modelled; RTL steps 1 to 6 and 8a of 19 were built and tested outside main (cache alone 75.30 MHz out of context, unchanged; chain 1.84 us) and not merged, and those branches are no longer kept, so the steps must be built again from the run record: `steady_misses` and `lead_cold_windows_short` fail on them (a closing record waiting in a draining receive FIFO, a prefetch fill starved by demand fills, both below the minimum lead) and the window unit testbench's stall check conflicts with a registered ready | the steps that remove the S2 hold and register the data path (11 to 15) are not started | runs/2026-12-23-restructure-steps-1-to-8a.md |
 | Per-station retry histograms | not started; 13 M slots/s and row 0 bits [255:128] are kept for them | the release comes first | none |
 
 ### Known issues

@@ -75,6 +75,29 @@ records, against 4.4 to 5.5 us before, so the testbench counts them missing;
 it is listed. At the minimum lead, `lead_cold_windows` starts every BA 729
 to 861 ns after its closing record.
 
+## Full-length suite and release checks
+
+`make tb-full TB_JOBS=3` at 10edc54 (166 s): `full_overload` passes 18 of
+18 limits; `full_recipient` and `full_originator` meet 58 of 59 each, with
+no late BA (worst 880 and 994 ns) and line reads at 396,000 and 399,000/s,
+but demand fills at 106,000 and 113,000/s against the 100,000/s of the
+specified miss load (94,500 and 97,000/s at d6bc139). Not traced: a prefetch
+fill that a record finds before its command is sent counts as a demand fill,
+and with two fill entries left to demand fills more prefetch fills are
+likely still queued when their records arrive. Both are listed known
+misses.
+
+`make release RELEASE_SKIP="lint pins tb-short tb-full pnr-seeds bitstream"`
+on a clean clone of 10edc54:
+
+```
+synth          met      53019 LUT4, 2268 CCU2C, 837 TRELLIS_DPR16X4, 34076 TRELLIS_FF, 123 DP16KD
+coverage       met      coverage: 97.4 % of 2360 RTL lines, bar 90 %, met
+netlist-smoke  met      netlist-smoke: netlist 10 passed, 0 failed, RTL 10 passed, 0 failed
+fourstate      met      fourstate: PASS, 29 outputs known from 2.018 us to 252.018 us
+checks-test    met
+```
+
 ## Intermediate place and route of c72977e
 
 A run of c72977e (the demand-first queue without the entry reserve) placed
@@ -99,4 +122,60 @@ second run started at 5f465e4 was stopped in placement for this change.
 
 ## Place and route of 10edc54
 
-PLACE_AND_ROUTE_RESULTS
+`make release RELEASE_SKIP="lint pins tb-short tb-full coverage netlist-smoke
+fourstate checks-test" PNR_JOBS=4 PNR_TIMEOUT=240m` on a clean clone of
+10edc54, placement and routing from 01:39 to about 03:00 UTC beside
+simulations, no limit lifted and no allow-fail or allow-unconstrained
+option. Utilization of seed 1: 64,683 COMB (77 %), 33,960 FF (40 %). Router1
+took 3,657 / 3,307 / 3,197 / 3,375 s on seeds 1, 11, 23 and 37 (4,865 to
+5,076 s at 8cfee64).
+
+```
+clock              target      seed 1     seed 11     seed 23     seed 37
+tx_clk_left        150.00      196.31      179.12      183.86      192.16
+tx_clk_right       150.00      178.86      163.91      185.22      184.03
+engine_clk          90.00     75.10 F     76.04 F     68.63 F     76.12 F
+sd_clk             133.33      138.81      140.39      147.43      133.56
+rx_clk[0]          150.00      197.32      153.70      164.07      184.37
+rx_clk[1]          150.00      204.83      204.33      209.34      209.91
+rx_clk[2]          150.00      176.83      170.74      162.84      175.22
+rx_clk[3]          150.00      193.05      182.75      187.86      201.69
+rgmii_rxc          125.00      165.04      173.04      179.34      177.24
+hold check                       pass        pass        pass        pass
+cdc check                        pass        pass        pass        pass
+result                         missed      missed      missed      missed
+seeds meeting every clock: 0 of 4 (committed seed met: 0)
+```
+
+| Clock | 8cfee64, seeds 1/11/23/37 | 10edc54, seeds 1/11/23/37 |
+|---|---|---|
+| engine_clk | 73.68 / 74.67 / 73.12 / 74.61 | 75.10 / 76.04 / 68.63 / 76.12 |
+| sd_clk | 135.21 / 132.61 / 144.65 / 137.65 | 138.81 / 140.39 / 147.43 / 133.56 |
+| rx_clk, lowest of four | 170.94 / 170.36 / 165.84 / 180.60 | 176.83 / 153.70 / 162.84 / 175.22 |
+| tx_clk, lower side | 181.95 / 181.85 / 164.55 / 182.78 | 178.86 / 163.91 / 183.86 / 184.03 |
+| rgmii_rxc | 171.50 / 165.32 / 156.13 / 162.92 | 165.04 / 173.04 / 179.34 / 177.24 |
+| router1, s | 5,056 / 5,076 / 4,865 / 4,976 | 3,657 / 3,307 / 3,197 / 3,375 |
+
+Every clock but the engine clock is met on every seed, sd_clk on seed 37
+with 0.09 ns to spare. The engine clock misses on all four. Its worst
+paths all lie in the cache, with 2.56 to 2.84 ns of logic and 10.4 to
+11.7 ns of routing:
+
+```
+seed 1   u_cache.s5_row_sel -> u_cache.s6_search              2.56 ns logic, 10.76 ns routing
+seed 11  u_cache dir_waddr (S1d) -> u_cache.s3                2.73 ns logic, 10.42 ns routing
+seed 23  u_cache.d_act (S2 decision) -> u_cache.act_q LSR     2.84 ns logic, 11.73 ns routing
+seed 37  u_cache.d_act (S2 decision) -> u_cache.s3            2.73 ns logic, 10.40 ns routing
+```
+
+Seed 23's path ends at the line engine's action register, which the
+demand-first queue feeds; the other three are the S1d to S3 and S5 to S6
+paths of the earlier runs. The hold and crossing checks ran and passed on
+every seed, the crossing check now with the PLL lock and phase step pins as
+crossings. The bitstream item packed seed 1 (timing missed). The placement
+picture is runs/2026-12-25-pnr-10edc54-seed1.png.
+
+Not run in this record: lint and the pin check in the release run (both run
+in CI at 10edc54), the session cache alone out of context on more than one
+seed (71.56 MHz on seed 1 after the mends, 75.77 MHz at 12f9f6c), the
+cache's level check and the protocol models.
