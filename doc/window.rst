@@ -384,8 +384,8 @@ CR_STALE, and its last flag still reports the end of its exchange. A record
 answered RS_PARTIAL counts in CR_RECORDS and in CR_STALE and is otherwise
 handled like RS_DONE, retry and drop masks included. When a record with a
 bad base SN is read in the cycle in which a stale or partial record
-completes, the second event is held in ``stale_extra`` and counted in a later
-cycle without a stale event. A schedule
+completes, the two events pass ``event_merge``, which holds the second and
+counts it in a later cycle without a stale event. A schedule
 with a count of 0 or above 16 or a length code above 4, and a frame of
 unknown type, count in CR_FRAMING_ERR.
 

@@ -5,13 +5,13 @@ WINDOW_BUILD := $(BUILD)/window
 
 WINDOW_PKG := rtl/pkg/lipper_pkg.sv rtl/window/window_pkg.sv
 WINDOW_ROWS := rtl/window/record_plan.sv rtl/window/row_prepare.sv rtl/window/row_modify.sv
-WINDOW_RTL := $(WINDOW_ROWS) rtl/window/window_unit.sv rtl/window/trigger_ba.sv
+WINDOW_RTL := $(WINDOW_ROWS) rtl/common/event_merge.sv rtl/window/window_unit.sv rtl/window/trigger_ba.sv
 WINDOW_TOPS := record_plan row_prepare row_modify window_unit trigger_ba
 
 # Row planning and modify against the rule model, then the two units
 WINDOW_TBS := tb_window_rows tb_window_unit tb_trigger_ba
 WINDOW_SRC_tb_window_rows := $(WINDOW_ROWS)
-WINDOW_SRC_tb_window_unit := rtl/window/window_unit.sv
+WINDOW_SRC_tb_window_unit := rtl/common/event_merge.sv rtl/window/window_unit.sv
 WINDOW_SRC_tb_trigger_ba  := rtl/window/trigger_ba.sv
 WINDOW_SEED ?= 1
 
@@ -65,7 +65,7 @@ WINDOW_FAULT_tb_window_unit := window_unit.sv::if (state[e] == E_READY && !pred_
 WINDOW_FAULT_tb_trigger_ba  := trigger_ba.sv::>> b_header.win_start[4:0])::>> b_header.win_start[3:0])
 WINDOW_FAULT_tb_trigger_ba.reads := trigger_ba.sv::= b_two_reads ? !q_busy::= 1 == 0 ? !q_busy
 WINDOW_FAULT_tb_trigger_ba.drop := trigger_ba.sv::if (open_slot[s] && link_down)::if (x_state[s] != X_FREE && x_state[s] != X_CLOSING && link_down)
-WINDOW_FAULT_tb_window_unit.stale := window_unit.sv::stale_read || stale_extra::stale_read || 1 == 0 && stale_extra
+WINDOW_FAULT_tb_window_unit.stale := window_unit.sv::= stale_event;::= stale_done || stale_read;
 WINDOW_FAULT_tb_trigger_ba.protect := trigger_ba.sv::build_request && !protect_left[b_slot] &&::build_request &&
 WINDOW_FAULT_tb_trigger_ba.held := trigger_ba.sv::abort_time[1]) + 3::abort_time[1]) + 0 * 3
 
@@ -152,7 +152,7 @@ endef
 
 $(foreach top,$(WINDOW_TIMING_TOPS),$(foreach seed,$(WINDOW_SEEDS_$(top)),$(eval $(call window_pnr_run,$(top),$(seed)))))
 
-WINDOW_TIMING_SRC := rtl/pkg/lipper_pkg.sv rtl/window/window_unit.sv rtl/window/trigger_ba.sv \
+WINDOW_TIMING_SRC := rtl/pkg/lipper_pkg.sv rtl/common/event_merge.sv rtl/window/window_unit.sv rtl/window/trigger_ba.sv \
                      rtl/window/tb/window_timing.sv
 
 # Synthesize one block and check that its memories went where they belong

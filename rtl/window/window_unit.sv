@@ -484,27 +484,24 @@ module window_unit
   // Events, registered. A partial originator record counts as applied and
   // as stale.
   logic [CNT_PER_RADIO-1:0] events_next;
-  logic                     resp_applied, stale_done, stale_read;
-  logic [INDEX_W:0]         stale_extra;
+  logic                     resp_applied, stale_done, stale_read, stale_event;
 
   assign resp_applied = resp.status == RS_DONE || resp.status == RS_PARTIAL;
   assign stale_done   = resp_final && (resp.status == RS_STALE || resp.status == RS_PARTIAL);
   assign stale_read   = accept && is_record && !base_ok;
 
-  // Hold the second of two stale events of one cycle and count it in a later
-  // cycle that has none. Each completion was read in a cycle of its own and
-  // at most ENTRIES records are held, so the count never passes ENTRIES.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stale_extra <= '0;
-    else stale_extra <= stale_extra + (INDEX_W+1)'(stale_done && stale_read)
-                        - (INDEX_W+1)'(stale_extra != '0 && !stale_done && !stale_read);
-  end
+  // Merge the two stale events so that two in one cycle count twice. Each
+  // completion was read in a cycle of its own and at most ENTRIES records
+  // are held, so the merge's count never passes ENTRIES.
+  event_merge #(.COUNT_W(INDEX_W + 1)) u_stale_merge (
+    .clk, .rst_n, .a(stale_done), .b(stale_read), .out(stale_event)
+  );
 
   always_comb begin
     events_next = '0;
     events_next[CR_RECORDS]      = resp_final && resp_applied;
     events_next[CR_KEY_MISMATCH] = resp_final && resp.status == RS_KEY;
-    events_next[CR_STALE]        = stale_done || stale_read || stale_extra != '0;
+    events_next[CR_STALE]        = stale_event;
     events_next[CR_CLOSED]       = resp_final && resp.status == RS_CLOSED;
     events_next[CR_TRIGGERS]     = accept && is_trigger && schedule_ok;
     events_next[CR_FRAMING_ERR]  = accept && !is_record && !is_trig && !is_status;
