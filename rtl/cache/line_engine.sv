@@ -314,21 +314,21 @@ module line_engine
   logic [4:0] protect_wait;
   logic [DEMQ_DEPTH-1:0] demq_stalled;
   logic [$clog2(DEMQ_DEPTH):0] demq_fresh;
-  logic [2:0] demand_tries;
   logic demand_ready, protect_ready;
+
+  // Demand tries in flight, kept in grant order with whether each was of an
+  // unmarked request, so that a request whose set has no victim holds back
+  // no protect's entry
+  logic [7:0] try_fresh;
+  logic [2:0] try_wr, try_rd, fresh_tries;
+  assign demand_waiting = demq_fresh != '0 || fresh_tries != '0;
 
   // No protect is tried while a demand try is between its grant and its
   // outcome, so that an entry freed just after the demand try's S2 is still
   // left to a demand request
   assign demand_ready  = demq_has && (!demq_stalled[demq_rd[$clog2(DEMQ_DEPTH)-1:0]] || demand_wait == '0
                                       || demq_fresh != '0);
-  assign protect_ready = proq_has && protect_wait == '0 && demand_tries == '0;
-
-  // Tries of unmarked demand requests in flight, kept in grant order, so
-  // that a request whose set has no victim holds back no protect's entry
-  logic [7:0] try_fresh;
-  logic [2:0] try_wr, try_rd, fresh_tries;
-  assign demand_waiting = demq_fresh != '0 || fresh_tries != '0;
+  assign protect_ready = proq_has && protect_wait == '0 && try_wr == try_rd;
 
   // Fill entries held for prefetch fills, with the one S2 took last cycle
   always_comb begin
@@ -586,7 +586,6 @@ module line_engine
       protect_wait   <= '0;
       demq_stalled   <= '0;
       demq_fresh     <= '0;
-      demand_tries   <= '0;
       try_fresh      <= '0;
       try_wr         <= '0;
       try_rd         <= '0;
@@ -726,7 +725,6 @@ module line_engine
       if (act_valid && act.alloc_retry && !act.fill_demand) protect_wait <= 5'd16;
       else if (protect_wait != '0) protect_wait <= protect_wait - 1'b1;
       demq_fresh   <= demq_fresh + ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_push) - ($clog2(DEMQ_DEPTH)+1)'(demq_fresh_pop);
-      demand_tries <= demand_tries + 3'(demand_grant) - 3'(demand_outcome);
       if (demand_grant) begin
         try_fresh[try_wr] <= demq_fresh_pop;
         try_wr <= try_wr + 1'b1;
