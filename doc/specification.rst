@@ -1034,8 +1034,9 @@ An exchange ends when a recipient record with its exchange ID and the last
 flag set, or an exchange end frame with its ID, is read from the receive FIFO.
 An end for an ID that is not open is ignored. A schedule that finds both
 slots in use aborts the older exchange that has not ended. If both have
-ended and wait for their BA, the schedule waits in the receive FIFO until one
-is answered.
+ended and wait for their BA, the schedule is read and counted (CR_TRIGGERS)
+and waits, with every frame behind it in the receive FIFO, until one is
+answered. A link drop meanwhile aborts it (CR_ABORT_TIME).
 
 An open exchange that has not ended is aborted in these cases:
 
@@ -1872,7 +1873,7 @@ retry queue, per radio             64 frames                39 frames
 exchange slots, per radio          2                        2
 fill entries                       4
 write-back entries                 4
-prefetch fills in flight           4
+prefetch fills in flight           2
 overflow store                     16 lines
 SDRAM command FIFO                 8 commands               8
 SDRAM completion FIFO              8 completions            8
