@@ -116,7 +116,7 @@ To stay within five minutes the model leaves out:
 * the exchange logic (an exchange end can come at any time and stands for
   both the BA and an abort) and the BA builder's wait for parked records,
 * originator records, ECC errors, bad windows, host session commands,
-  counters, the limit of four prefetch fills, and resets.
+  counters, the limit on prefetch fills in flight, and resets.
 
 Pipeline model
 --------------
