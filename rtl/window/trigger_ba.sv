@@ -358,18 +358,13 @@ module trigger_ba
 
   // Job choice: the builder once its own protects are sent, then protection
   // with the older exchange first, then release
-  logic       job_idle, req_idle;
-  logic [1:0] protect_ready, unprotect_ready;
+  logic job_idle, req_idle;
 
   // A job issues only from a pick or from the builder's read state, so
   // neither is idle while a request is being issued
   assign req_idle = other_out == '0 && protect_out == '0 && !req_valid && !pick_valid;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      protect_ready[s]   = protect_left[s];
-      unprotect_ready[s] = unprotect_left[s];
-    end
     unique case (job)
       J_PROTECT:   job_idle = !protect_left[job_slot] || pick_held;
       J_UNPROTECT: job_idle = !unprotect_left[job_slot];
@@ -408,12 +403,12 @@ module trigger_ba
         job      <= J_BUILD;
         job_slot <= build_slot;
       end else if (job_idle && req_idle) begin
-        if (protect_ready != '0) begin
+        if (protect_left != '0) begin
           job      <= J_PROTECT;
-          job_slot <= build_request ? b_slot : protect_ready[older] ? older : !older;
-        end else if (unprotect_ready != '0) begin
+          job_slot <= build_request ? b_slot : protect_left[older] ? older : !older;
+        end else if (unprotect_left != '0) begin
           job      <= J_UNPROTECT;
-          job_slot <= !unprotect_ready[0];
+          job_slot <= !unprotect_left[0];
         end else begin
           job      <= J_NONE;
         end
