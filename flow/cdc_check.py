@@ -5,9 +5,8 @@ import argparse
 import os
 import re
 import sys
-import traceback
 
-from timing_summary import read_lpf_clocks, unit_of, Broken
+from timing_summary import read_lpf_clocks, unit_of, Broken, write_check_report
 from hold_check import Netlist, Sdf, ClockTree, PRIMARY_SKEW_NS, EDGE_SKEW_NS
 
 # Exit codes
@@ -256,29 +255,7 @@ def main():
     parser.add_argument("--sdf", help="SDF to read instead of <outdir>/routed.sdf")
     args = parser.parse_args()
 
-    # Remove an earlier report first, so that a run that dies leaves none
-    report_path = os.path.join(args.outdir, "cdc_report.txt")
-    if os.path.isfile(report_path):
-        os.remove(report_path)
-
-    lines = []
-    failure = None
-    try:
-        status = check(args, lines)
-    except Broken as error:
-        failure = f"error: {error}"
-    except Exception as error:
-        traceback.print_exc()
-        failure = f"error: check stopped on {type(error).__name__}: {error}"
-    if failure:
-        for text in (failure, "result: fail"):
-            print(text)
-            lines.append(text)
-        status = BROKEN
-    if os.path.isdir(args.outdir):
-        with open(report_path, "w") as report:
-            report.write("\n".join(lines) + "\n")
-    return status
+    return write_check_report(check, args, "cdc_report.txt")
 
 
 def check(args, lines):

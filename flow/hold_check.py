@@ -7,9 +7,8 @@ import json
 import os
 import re
 import sys
-import traceback
 
-from timing_summary import read_lpf_clocks, base_net_name, unit_of, Broken
+from timing_summary import read_lpf_clocks, base_net_name, unit_of, Broken, write_check_report
 
 # Exit codes
 PASS, FAIL, BROKEN = 0, 1, 2
@@ -456,30 +455,7 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="worst paths to list")
     args = parser.parse_args()
 
-    # Remove an earlier report first, so that a run that dies leaves none
-    report_path = os.path.join(args.outdir, "hold_report.txt")
-    if os.path.isfile(report_path):
-        os.remove(report_path)
-
-    lines = []
-    failure = None
-    try:
-        status = check(args, lines)
-    except Broken as error:
-        failure = f"error: {error}"
-    except Exception as error:
-        traceback.print_exc()
-        failure = f"error: check stopped on {type(error).__name__}: {error}"
-    if failure:
-        for text in (failure, "result: fail"):
-            print(text)
-            lines.append(text)
-        status = BROKEN
-    if not os.path.isdir(args.outdir):
-        return status
-    with open(report_path, "w") as report:
-        report.write("\n".join(lines) + "\n")
-    return status
+    return write_check_report(check, args, "hold_report.txt")
 
 
 def check(args, lines):

@@ -184,6 +184,36 @@ def read_check(outdir, filename, check):
     return lines[-1].split()[1], filename
 
 
+def write_check_report(check, args, filename):
+    """Run a check that appends its lines to a list and returns its status,
+    and write the lines to <outdir>/<filename> with the result line that
+    read_check takes. A check that stops on an error ends its report with
+    'result: fail' and returns BROKEN."""
+    # Remove an earlier report first, so that a run that dies leaves none
+    report_path = os.path.join(args.outdir, filename)
+    if os.path.isfile(report_path):
+        os.remove(report_path)
+
+    lines = []
+    failure = None
+    try:
+        status = check(args, lines)
+    except Broken as error:
+        failure = f"error: {error}"
+    except Exception as error:
+        traceback.print_exc()
+        failure = f"error: check stopped on {type(error).__name__}: {error}"
+    if failure:
+        for text in (failure, "result: fail"):
+            print(text)
+            lines.append(text)
+        status = BROKEN
+    if os.path.isdir(args.outdir):
+        with open(report_path, "w") as report:
+            report.write("\n".join(lines) + "\n")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarize a nextpnr-ecp5 run")
     parser.add_argument("outdir")
