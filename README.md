@@ -61,10 +61,12 @@ with an empty home, 9 min 25 s while place and route ran beside it).
 Synthesis, place and route on four seeds, the full-length cases, coverage,
 the netlist smoke test and the four-state run come from the release runs of
 10edc54 (runs/2026-12-25-mends-pnr-10edc54.md); later commits change
-documents, run records and the list of known misses, and restate two pieces
+documents, run records and the list of known misses, restate three pieces
 of RTL without changing their logic (the window unit's CR_STALE merge through
 the shared `event_merge`, the line engine's count of demand tries from its
-ring pointers), which CI and the unit tests ran but place and route did not. No engineering
+ring pointers, the trigger tracker's job choice without two copied arrays),
+which CI and the unit tests ran but place and route did not, and give the hold
+and crossing checks one report writer (flow-test 52 of 52). No engineering
 change or hand edit of a netlist or placement is used: every result is
 rebuilt from committed files by `make release`. A line that names another
 run takes its figure from there.
